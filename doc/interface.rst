@@ -1,0 +1,209 @@
+.. ===========================================================================
+.. interface.rst
+.. Ports, unit boundaries and contention outcomes
+.. ===========================================================================
+
+==============================
+TRC Mismatch Logger Interfaces
+==============================
+
+1. Conventions
+==============
+
+Every unit port is synchronous to the clock named in its row. A stream port
+uses ``valid`` and ``ready``, and a beat moves in a cycle where both are
+high. A source never lowers ``valid`` or changes data until its beat has
+moved. Resets are active low, asserted asynchronously and released
+synchronously to the port's clock. Field layouts are those of the
+specification (TRC Mismatch Logger Specification).
+
+2. Top-Level Ports
+==================
+
+The pins of ``trc_top`` are listed in section 2 of the pin plan
+(``doc/pin_plan.rst``), which is generated from the constraint file and
+checked against the device database.
+
+3. Unit Ports
+=============
+
+3.1 Lane
+--------
+
+``trc_lane`` is one lane receiver with its ring and FIFO. Its ports are shown
+in the table below. Parameter ``LANE`` gives the lane number.
+
+========================  ===  =====  ==========  =====================================================
+Port                      Dir  Width  Clock       Meaning
+========================  ===  =====  ==========  =====================================================
+``lane_clk``              in   1      --          100 MHz lane clock of the side
+``lane_eclk``             in   1      --          200 MHz edge clock of the side
+``lane_rst_n``            in   1      lane        lane domain reset
+``serial_in``             in   1      --          lane input from its LVDS25 buffer
+``pre_length``            in   9      lane        pre window, already synchronized to the side
+``post_length``           in   8      lane        post window, already synchronized
+``ring_threshold``        in   10     lane        free ring words for XOFF
+``queue_threshold``       in   6      lane        free record places for XOFF
+``xoff_request``          out  1      lane        ring or queue under its threshold
+``lane_counts``           out  48     lane        eight 6-bit Gray counts, order of 5.1 below
+``core_clk``              in   1      --          core clock
+``core_rst_n``            in   1      core        core reset
+``fifo_valid``            out  1      core        a row of a committed entry is at the head
+``fifo_row``              out  36     core        head row
+``fifo_ready``            in   1      core        take the head row
+``ring_address``          in   10     core        address of the first of two words
+``ring_data``             out  72     core        words at address and address + 1, one cycle later
+``written_count``         out  16     core        synchronized written count ``w``
+``record_consumed``       in   1      core        one pulse per record entry consumed
+``drop_done``             in   1      core        leaf has finished a drop
+``status``                out  4      core        aligned, lost, silent, training, synchronized
+``lane_clock_toggle``     out  1      lane        divide-by-two of ``lane_clk`` for the monitor
+========================  ===  =====  ==========  =====================================================
+
+Each ring word is 36 bits, data in bits 31:0 and even parity of byte k in bit
+32 + k. The lane counts are, from bit 0 up, ``EVENTS_SEEN``,
+``EVENTS_LOST``, ``CRC_ERRORS``, ``CODE_ERRORS``, ``HEARTBEAT_ERRORS``,
+``ALIGNMENT_LOSSES``, ``RING_OVERRUNS`` and a zero count.
+
+3.2 Lane FIFO rows
+------------------
+
+A record entry is five rows and a heartbeat entry two, laid out as shown in
+the table below. Bits 35:34 of the first row give the entry type (01 record,
+10 heartbeat).
+
+=====  ==============================================================================
+Row    Record entry
+=====  ==============================================================================
+0      35:34 type, 33 short, 32 0, 31:0 timestamp bits 47 to 16
+1      35:20 timestamp bits 15 to 0, 19:4 checker ID, 3:0 0
+2      31:0 expected value
+3      31:0 actual value
+4      35:20 position ``p``, 19:11 pre length (clamped), 10:3 post length, 2:0 0
+=====  ==============================================================================
+
+A heartbeat entry has row 0 laid out as a record's row 0 with the short bit
+zero, and row 1 with timestamp bits 15 to 0 in bits 35:20 and zero elsewhere.
+
+3.3 Tree link
+-------------
+
+Every link from a leaf or node to its parent has the ports shown in the
+table below, all in ``core_clk``. The beat layout is that of section 7.4 of
+the specification.
+
+=================  ===  =====  ============================================================
+Port               Dir  Width  Meaning
+=================  ===  =====  ============================================================
+``valid``          out  1      a beat is offered
+``ready``          in   1      the parent takes it
+``data``           out  64     beat
+``last``           out  1      last beat of the event
+``parity_error``   out  1      a word of this beat failed parity
+``bound``          out  53     key bound, all ones for infinity
+``join_valid``     out  1      a join token is offered beside the bound, one cycle
+``join_lane``      out  5      lane of the token
+``join_value``     out  53     highest key released so far on the token's path
+=================  ===  =====  ============================================================
+
+The root's join output is registered and returned to every leaf on the join
+return bus (``return_valid``, ``return_lane``, ``return_value``), through one
+register stage per tree level.
+
+3.4 Encoder output
+------------------
+
+The encoder sends bytes to the slot builder as beats of up to eight bytes, as
+shown in the table below. A beat never holds bytes of two events.
+
+=================  ===  =====  ============================================================
+Port               Dir  Width  Meaning
+=================  ===  =====  ============================================================
+``valid``          out  1      a beat is offered
+``ready``          in   1      taken
+``data``           out  64     bytes, the first in bits 63:56
+``count``          out  4      number of bytes, 1 to 8
+``start``          out  1      the beat holds the first byte of an event
+``logged_valid``   out  1      one event of ``logged_lane`` was written
+``logged_lane``    out  5      lane of that event
+=================  ===  =====  ============================================================
+
+3.5 Slot stream
+---------------
+
+The slot builder passes closed slots to the spill manager as 128 beats of 64
+bits, header first and bytes big-endian within a beat, with ``valid``,
+``ready`` and ``last`` in ``core_clk``. The spill manager's input FIFO
+crosses them to ``sdram_clk``.
+
+3.6 SDRAM controller
+--------------------
+
+The spill manager drives the controller with one request per slot, as shown in
+the table below, in ``sdram_clk``.
+
+=================  ===  =====  ============================================================
+Port               Dir  Width  Meaning
+=================  ===  =====  ============================================================
+``request_valid``  in   1      a slot transfer is requested
+``request_ready``  out  1      accepted
+``request_write``  in   1      1 write, 0 read
+``request_slot``   in   16     ring slot index, the slot is 256 words at 256 x index
+``write_data``     in   32     next word of a write, taken when ``write_ready``
+``write_ready``    out  1      word taken
+``read_data``      out  32     next word of a read
+``read_valid``     out  1      ``read_data`` holds a word, the consumer can not stall
+=================  ===  =====  ============================================================
+
+3.7 Transmit items
+------------------
+
+The spill manager passes items to the MAC transmit path through an
+asynchronous FIFO of 33-bit entries in ``tx_clk``. Bit 32 marks the first
+word of an item. The first word names the item (0x01 slot, 0x02 status) in bits
+31:24. A slot item is followed by its sequence number within the session and
+its 256 words. A status item is followed by the nine 32-bit status fields of
+section 10.4 of the specification. The transmit path inserts the current
+session from the register bus.
+
+3.8 Credits
+-----------
+
+The receive path passes each accepted credit and session open to the spill
+manager with a four-phase handshake carrying type, session, ``next``,
+``limit`` and flags (104 bits) from ``rx_clk`` to ``sdram_clk``. A credit
+that arrives while the handshake is busy replaces the waiting one, which is
+safe because credits carry absolute values.
+
+3.9 Register bus
+----------------
+
+Register requests cross from ``rx_clk`` to ``core_clk`` in an asynchronous
+FIFO of whole datagrams, and responses cross back to ``tx_clk`` the same way.
+Inside ``core_clk`` the register bus is a single-cycle read and write port
+(``address``, ``write``, ``write_data``, ``read_data``) on which every unit
+register sits.
+
+4. Contention
+=============
+
+The outcome wherever two requests meet on one address or resource is shown in
+the table below.
+
+======================================================  ========================================================================
+Case                                                    Outcome
+======================================================  ========================================================================
+counter clear and a hardware increment in one cycle     the counter holds the increment, no event is missed
+register write of a counter                             ignored with status 2, counters are read only
+credit and replay start in one cycle                    the credit is applied first, the replay starts from the new acknowledged point
+a credit during a replay                                the replay continues from the later of its position and the acknowledged point
+drop and release at a leaf in one cycle                 the release completes, the drop serves the remaining entries
+equal timestamps on two lanes                           the lower lane leaves first
+two records of one cycle on one lane                    they leave in arrival order
+window length write while captures are open             open captures keep their latched lengths, later records take the new ones
+two register operations in one datagram                 carried out in order, the response lists both
+register write and read of the same register            in datagram order, the read returns the written value
+a session open while slots are being sent               the datagram in progress completes under the old session, the next ones under the new
+status datagram and slot datagram due together          the slot is sent first, the status follows
+ARP reply, register response and log datagram due       ARP reply first, then register response, then log or status
+======================================================  ========================================================================

@@ -1,0 +1,806 @@
+.. ===========================================================================
+.. specification.rst
+.. Mismatch logger datasheet and design rules
+.. ===========================================================================
+
+=====================================
+TRC Mismatch Logger Specification
+=====================================
+
+1. Design
+=========
+
+The TRC card logs checker mismatches from an emulator. Each of 24 emulator
+boards drives one LVDS lane at 400 Mb/s, 8b/10b coded. A lane carries probe
+words and, when a checker fires, a mismatch record. The card keeps the last
+1,024 probe words of every lane in a ring and turns each record into an event
+that holds the record and a window of up to 256 probe words before it and 64
+after it. Events from all lanes are merged in key order by a tree of 23
+two-input nodes, delta encoded, cut into 1 KiB slots, kept in a ring of 65,536
+slots in a 64 MiB SDRAM and sent to the host as UDP datagrams under host
+credit. The host reads and writes registers over the same Ethernet port.
+
+The device is the LFE5U-85F in the CABGA554 package at speed grade 7. The top
+module is ``trc_top``. The card is required to log 60,000 full-context events a
+second with none lost or reordered, and to absorb a one-second burst at
+120,000 events a second.
+
+The units of the data path are listed below with their count and resource
+estimates. The estimates are the requirement's and are not a budget to pad or
+cut to.
+
+=====================================  =====  =========  =========
+Unit                                   Count  LUTs each  EBR each
+=====================================  =====  =========  =========
+Lane receiver                          24     700        1
+Pre-trigger ring and capture           24     350        2
+Merge leaf and node                    24+23  450        0
+Delta encoder and slot builder         1      3,500      8
+Packetizer and spill manager           1      2,500      8
+SDRAM controller                       1      1,500      0
+Gigabit MAC with UDP framing           1      2,500      6
+Register bus, lane control, counters   1      3,000      2
+=====================================  =====  =========  =========
+
+2. Clocks
+=========
+
+The design has six clock domains. No clock is derived from another in fabric
+logic, and every crossing between them is listed in section 16.
+
+===============  =========  ====================================================  ===============================================
+Clock            Frequency  Source                                                Logic
+===============  =========  ====================================================  ===============================================
+``lane_a_clk``   100 MHz    link clock A, ECLKSYNCB and CLKDIVF divide by 2        lanes 0 to 11, their rings, XOFF 0 and 1
+``lane_b_clk``   100 MHz    link clock B, the same way                            lanes 12 to 23, their rings, XOFF 2 and 3
+``core_clk``     75 MHz     PLL 1 from the 25 MHz crystal, VCO 750 MHz            leaves, tree, encoder, slot builder, registers
+``tx_clk``       125 MHz    PLL 1, with a copy at 90 degrees for TXC              MAC transmit
+``rx_clk``       125 MHz    PHY RXC                                               MAC receive
+``sdram_clk``    100 MHz    PLL 2 from the crystal, VCO 600 MHz                    spill manager, SDRAM controller
+===============  =========  ====================================================  ===============================================
+
+The 200 MHz edge clock of each side drives only the IDDRX2F cells of its
+lanes. The two lane domains have unrelated phase. Every lane of a side is
+frequency locked to that side's link clock with a static phase that is not
+known in advance.
+
+3. Lane Format
+==============
+
+3.1 Words
+---------
+
+A lane word is four 8b/10b symbols, sent symbol 0 first. Symbol 0 carries bits
+31 to 24 of the word, so the word is big-endian on the wire. Each symbol is
+sent least significant bit first, as usual for 8b/10b. At 400 Mb/s a lane
+carries 10 M words/s. The word type is set by symbol 0, as shown in the table
+below.
+
+=================  ==========  ========================================================
+Word               Symbol 0    Symbols 1 to 3
+=================  ==========  ========================================================
+probe              data        data (bits 23 to 0 of the probe word)
+heartbeat 0        K28.5       timestamp bits 47 to 24
+heartbeat 1        data        timestamp bits 23 to 0 ... see 3.3
+record start       K27.7       D0.0, D0.0, D0.0
+idle               K28.0       D0.0, D0.0, D0.0
+=================  ==========  ========================================================
+
+A K character in symbols 1 to 3, or K28.0 or K27.7 where the table does not
+place it, is a code error. Heartbeat 1 and the words of a record are data
+words that take their meaning from their position, so a probe word can never
+stand in those positions.
+
+3.2 Record
+----------
+
+A record is six words: the record start word, four data words and a CRC
+word. Its fields are given in the table below, in the order sent.
+
+=====  ===================  ==========================================================
+Word   Bits                 Field
+=====  ===================  ==========================================================
+0      31:24 K27.7          record start, symbols 1 to 3 D0.0
+1      31:0                 timestamp bits 47 to 16
+2      31:16, 15:0          timestamp bits 15 to 0, checker ID
+3      31:0                 expected value
+4      31:0                 actual value
+5      31:16, 15:0          CRC-16, then 0x0000
+=====  ===================  ==========================================================
+
+The CRC is CRC-16/CCITT-FALSE (polynomial 0x1021, initial value 0xFFFF, no
+reflection, no final XOR) over the 16 bytes of words 1 to 4, most significant
+byte first. A record whose CRC word fails, or whose words 1 to 5 hold a K
+character, is discarded and counted as a CRC error. Between the end of one
+record and the start of the next a lane sends at least four probe words. This
+spacing bounds the number of captures open at once (6.3).
+
+3.3 Heartbeat
+-------------
+
+A heartbeat is two words. Word 0 is K28.5 and timestamp bits 47 to 24. Word 1
+holds timestamp bits 23 to 0 in symbols 0 to 2 and a CRC-8 in symbol 3. The
+CRC-8 uses polynomial 0x07, initial value 0x00, no reflection and no final
+XOR, over the six timestamp bytes, most significant first. A heartbeat whose
+CRC-8 fails is ignored and counted.
+
+A heartbeat carrying timestamp H is sent after the last record of emulator
+cycle H. It promises that every later record on the lane has a timestamp
+above H. A lane sends a heartbeat at least once in every 64 words, also while
+the emulator is halted. K28.5 holds the comma, so heartbeats also provide
+symbol and word alignment.
+
+3.4 Emulator obligations
+------------------------
+
+The lane format places the rules below on the emulator side. They are stated
+here because the deadlock and loss arguments of sections 6 and 11 rest on
+them.
+
+* Records on a lane have non-decreasing timestamps. Two records of one cycle
+  on one lane are allowed and keep their order.
+* At least four probe words separate two records on a lane.
+* A heartbeat follows within 64 words of the previous heartbeat or of the
+  lane's alignment.
+* Probe words stop while the emulator is halted, and heartbeats and idle words
+  continue.
+* Any asserted XOFF halts every board of the emulator within 64 lane words.
+  This is an assumed figure until the emulator team confirms it.
+
+4. Lane Receiver
+================
+
+4.1 Front end
+-------------
+
+Each lane enters through an LVDS25 input, a DELAYF and an IDDRX2F clocked by
+the side's 200 MHz edge clock. The IDDRX2F delivers four bits per cycle of the
+100 MHz lane clock, which a gearbox turns into one 40-bit word every ten
+cycles at a bit offset chosen by the aligner.
+
+4.2 Eye training
+----------------
+
+After reset or loss of alignment, the receiver scans the DELAYF from tap 0 to
+tap 127. A tap of about 25 ps makes 128 taps cover one 2.5 ns bit. At each tap
+it decodes 256 symbols at the current bit offset and records whether any code
+or disparity error was seen. The training then sets the tap to the middle of
+the widest error-free span. Spans wrap from tap 127 to tap 0. A span of fewer
+than 16 taps fails the training, which then starts again.
+
+4.3 Alignment
+-------------
+
+The aligner searches the 40 bit offsets of the gearbox for K28.5 at symbol 0.
+The lane is aligned after three heartbeats at the same offset, each with a
+good CRC-8. It loses alignment after 16 code or disparity errors in any 256
+consecutive words, or after 4 consecutive heartbeats with a failed CRC-8.
+Disparity runs across symbol and word boundaries.
+
+4.4 Silent lane
+---------------
+
+A lane that delivers neither a heartbeat nor a record for 128 words (12.8 us)
+is silent. A silent lane is dropped from the merge as in 7.5 and stays
+dropped until its next good heartbeat, which starts a rejoin. It does not
+retrain.
+
+5. Capture
+==========
+
+5.1 Ring
+--------
+
+Every probe word is written into the lane's 1,024-word ring with even byte
+parity (bit 32 + k covers byte k). Words alternate between an even and an odd
+512 x 36 bank, so the core reads two words a cycle. The lane keeps a 16-bit
+written count ``w`` of probe words. Word ``w`` is stored at ring address
+``w mod 1024``.
+
+5.2 Record entry
+----------------
+
+When a record arrives with a good CRC, its capture opens at once. The lane
+latches the pre length and the post length from the registers in that cycle.
+The record's position ``p`` is the written count on arrival, so window word 0
+is at count ``p - pre`` and the last window word at ``p + post - 1``. If fewer
+than ``pre`` words have been written since the lane's alignment, the pre
+length is clamped to that number and the event is flagged short. A record
+entry that holds the record, ``p``, the two lengths and the short flag is
+committed to the lane FIFO in the same word, in arrival order.
+
+The capture closes when the written count reaches ``p + post``. The leaf
+computes this itself from the written count that crosses to ``core_clk``
+(6.2), so the lane domain keeps no capture table. Every record that has
+arrived is therefore visible to the core, also after the lane side stops.
+
+5.3 Heartbeat entry
+-------------------
+
+A heartbeat with a good CRC-8 is written into the FIFO as a heartbeat entry.
+While the FIFO has fewer free rows than a full record queue needs, a new
+heartbeat is held in a register and replaces any held one. A held heartbeat is
+written as soon as there is room, and discarded when a record arrives first,
+because the record's key is then the tighter bound.
+
+5.4 Lane FIFO
+-------------
+
+The lane FIFO is one 512 x 36 EBR, written in the lane domain and read in
+``core_clk``. A record entry takes five rows and a heartbeat entry two. An
+entry becomes visible to the core only when its last row is written, through
+a Gray-coded row pointer. The lane also counts records that are in the FIFO
+and not yet consumed. At most 32 may be. The core returns a count of consumed
+records as a Gray count that steps by one. A record that arrives with 32
+records outstanding is lost and counted, and never written in part.
+
+5.5 Retention
+-------------
+
+The lane keeps the position ``p`` of each outstanding record in a 32-entry
+table indexed by record number. The oldest word that must not be overwritten
+is ``p_oldest - 256``, where ``p_oldest`` is the position of the oldest
+outstanding record. This protects every window with a pre length of up to 256
+without tracking each one. The free ring space is ``1024 - (w - (p_oldest -
+256))``, or 1,024 when no record is outstanding. The ring never overwrites a
+protected word, because XOFF (11) stops probe words first. A probe word that
+would overwrite a protected word is discarded and counted as a ring overrun.
+Such a word can only appear when the emulator ignores XOFF.
+
+6. Lane to Core Crossing
+========================
+
+6.1 Entries
+-----------
+
+The FIFO entries cross through the Gray row pointer. The leaf reads entries in
+order and never reads an entry in part.
+
+6.2 Written count
+----------------
+
+The written count ``w`` crosses to ``core_clk`` as a 16-bit Gray count through
+a two-flop synchronizer. It steps by one at most once in ten lane cycles, so
+every synchronized value is one that ``w`` has held.
+
+6.3 Open captures
+-----------------
+
+A capture is open while the synchronized written count is below ``p +
+post``. Because records are at least ten words apart (six record words and
+four probe words), at most 16 captures of one lane are open at once. The
+first capture closes on the 64th post word, before the 17th record can
+arrive.
+
+6.4 Lane status
+---------------
+
+Alignment lost, silent and training state cross as levels through two-flop
+synchronizers. When alignment is lost the lane stops writing the ring, and it
+raises the lost level 16 lane cycles (160 ns) later, so that the last written
+count has crossed before the leaf acts on the lost level. The routed delay of
+each Gray bit must stay below 120 ns for this to hold, which is checked from
+the routed design.
+
+7. Merge
+========
+
+7.1 Keys and bounds
+-------------------
+
+The key of an event is its 48-bit timestamp followed by its 5-bit lane
+number, 53 bits in all, so timestamps order events and ties go to the lower
+lane. The all-ones key is infinity. A bound on a stream promises that every
+later event on that stream has a key of at least the bound.
+
+A leaf's bound is the key of its head record entry. With no record at its
+head it is the key (H, 31) of the last heartbeat H it has taken, so the
+records of cycle H on every lane can leave while the emulator is halted. A
+dropped leaf has bound infinity. A node's bound is the smaller of its two
+children's bounds and of the key of an event it has started and not finished
+sending. Each link of the tree registers the event beat, the bound and the
+join token in the same stage, so a parent always sees a bound that was true
+for the data that it has received.
+
+7.2 Leaf
+--------
+
+The leaf takes entries from its lane FIFO in order. A heartbeat entry raises
+its bound and is dropped. A record entry stays at the head until its capture
+closes and the node above takes it. The leaf then sends the event, reading
+the window from the ring two words per cycle, and returns the consumed count
+to the lane.
+
+7.3 Node
+--------
+
+A node releases the head event of one child only when that event's key is at
+most the other child's bound. When both heads qualify, the smaller key goes
+first. Equal keys cannot meet at a node, because keys carry the lane number
+and one lane has one path. Two records of one cycle on one lane leave in
+arrival order. A node finishes an event before it starts another, and starts
+the next compare while the last beat of the current event leaves.
+
+7.4 Tree link
+-------------
+
+The link between a child and its parent carries the beats shown in the table
+below, with a valid and ready handshake, a last flag and a parity flag per
+beat. Every link has one register stage with a skid buffer.
+
+======  ===============  ====================================================================
+Beat    Bits             Field
+======  ===============  ====================================================================
+0       63:16            timestamp
+0       15:11            lane
+0       10, 9, 8         late, truncated, short
+0       7:0              0
+1       63:48            checker ID
+1       47:39, 38:31     pre count (0 to 256), post count (0 to 128)
+1       30:0             0
+2       63:32, 31:0      expected value, actual value
+3 on    63:32, 31:0      window word 2n, window word 2n + 1 (0 after the last word)
+======  ===============  ====================================================================
+
+The pre and post counts are the numbers of words actually sent, after any
+clamping or truncation. An event of n window words takes 3 + ceil(n / 2)
+beats. The parity flag of a window beat is set when either word failed its
+parity check on the ring read.
+
+7.5 Drop
+--------
+
+A leaf drops its lane when the lane loses alignment, falls silent, or loses
+its link clock, or when its enable bit is cleared. Loss of a link clock is
+seen in ``core_clk`` by a toggle monitor that finds no edge of the lane
+clock's toggle in 1 us. The leaf drops within 2 us of the cause.
+
+On a drop the leaf stops taking heartbeats and serves the record entries
+already visible. Each is sent when the merge takes it, with its post length
+cut to the words written before the stop and the truncated flag set if it was
+cut. Only then does the bound become infinity. The other lanes are never held
+by a dropped leaf beyond the bound of its last visible entry. Because records
+enter the FIFO on arrival, a record that arrived intact before the stop is
+logged (review item S4 in the review table).
+
+7.6 Rejoin and late events
+--------------------------
+
+When a drop is complete the leaf raises drop done to the lane. A lane that
+lost alignment writes nothing into the FIFO from the loss until it is aligned
+again and sees drop done, and then starts with its next good heartbeat. A
+record that arrives before that heartbeat is lost and counted. A silent lane
+keeps its alignment and writes entries as usual. While its leaf is dropped,
+a record entry ahead of the first heartbeat entry is discarded and counted,
+and its consumed count returned.
+
+The first heartbeat entry H starts the rejoin. The leaf sends a join token up
+its path, beside the bound (H, 31). Each node raises the token's value F to
+the highest key it has released when the token passes, and from then on it
+counts the lane's bound in its minimum. The root returns F to the leaf on the
+join return bus. The leaf holds its events until F returns. Events of the
+lane with keys at or below F are sent with the late flag and counted. Later
+events merge in order.
+
+A late event is the only kind that may appear in the log after an event with
+a larger key. The decoder checks that every other event follows its
+predecessor in key order.
+
+8. Encoder and Log Format
+=========================
+
+8.1 Byte stream
+---------------
+
+The encoder turns each event into a self-delimiting run of bytes. Events
+follow each other with no padding. All multi-byte fields are big-endian. An
+event is an event header, the record, and the window as blocks.
+
+==========  ======  ===========================================================
+Field       Bytes   Content
+==========  ======  ===========================================================
+flags       1       bit 0 late, 1 truncated, 2 short, 3 parity, 4 key event
+lane        1       lane number 0 to 23
+pre count   2       0 to 256
+post count  1       0 to 128
+record      1 to 17 control byte and record fields, 8.2
+blocks      varies  window words in blocks of up to 64, 8.3
+==========  ======  ===========================================================
+
+Bits 7 to 5 of the flags byte are zero. The parity flag is set when any
+window word of the event failed its parity check. The word is logged as read.
+
+8.2 Record
+----------
+
+Each record field is coded against the same field of the previous record in
+the stream. A key event is coded against an all-zero record. The first event of
+a session's stream and every 64th event after it are key events, so a decoder
+that starts at any slot can begin at the next key event.
+
+The control byte holds a 2-bit class for each field: timestamp in bits 1:0,
+checker ID in bits 3:2, expected in bits 5:4 and actual in bits 7:6. The field
+bytes follow in that order. The timestamp difference is the current
+timestamp minus the previous one, as a 48-bit two's complement number. The
+other differences are the current value XOR the previous one.
+
+=====  ============================================================
+Class  Bytes sent
+=====  ============================================================
+0      none, the difference is zero
+1      1 byte, the difference fits in 8 bits
+2      2 bytes, the difference fits in 16 bits
+3      the whole field: 6 bytes timestamp, 2 ID, 4 expected, 4 actual
+=====  ============================================================
+
+For the timestamp, fits means the difference sign-extends from 8 or 16 bits.
+For the XOR fields it means the upper bits are zero. The encoder picks the
+smallest class that fits, and class 2 for a checker ID that does not fit
+in 8 bits.
+
+8.3 Window blocks
+-----------------
+
+The window words are cut into blocks of 64, the last block holding the rest.
+Each block starts with a header byte. Bit 7 set means raw, bits 5:0 hold the
+word count minus one, and bit 6 is zero.
+
+A delta block codes each word against the previous window word of the same
+event, word 0 against zero. The difference is the word minus the previous word
+modulo 2^32. Words go in groups of four. Each group starts with a control byte
+holding a 2-bit class per word, word 0 of the group in bits 1:0, followed by
+the words' bytes in order. Class 0 sends no byte (difference zero), class 1
+one byte and class 2 two bytes (the difference sign-extends from 8 or 16
+bits), class 3 the four bytes of the difference. A last group of fewer than
+four words has zero classes in its unused fields.
+
+A raw block sends the words as four bytes each. The encoder sends a block
+raw when its delta coding would take as many bytes as the raw words or more.
+
+8.4 Size
+--------
+
+The largest event with a 320-word window is 5 header bytes, 17 record bytes
+and five raw blocks of 257 bytes, 1,307 bytes in all, within the 1,312 bytes
+the requirement allows. With a 384-word window it is 1,564 bytes.
+
+9. Slots
+========
+
+9.1 Slot builder
+----------------
+
+The encoder's byte stream is cut into slots of 1,024 bytes, a 16-byte header
+and 1,008 payload bytes. A slot closes when its payload is full, or 1 ms
+after its first payload byte was written, whichever is first. A closed partial
+slot has the unused payload bytes zero. Events span slots freely.
+
+9.2 Slot and log datagram
+-------------------------
+
+A log datagram carries exactly one slot as its UDP payload, header first. The
+session and the sequence number are written by the transmit path when the
+slot is sent, so a resent slot carries the current session. The header fields
+are shown in the table below.
+
+=======  ======  ==============================================================
+Offset   Bytes   Field
+=======  ======  ==============================================================
+0        1       type 0x01
+1        1       version 0x01
+2        2       session
+4        4       sequence number within the session
+8        2       payload length in bytes (1 to 1,008)
+10       2       offset of the first event start, 0xFFFF if none
+12       2       number of event starts in the slot
+14       2       flags, bit 0 set when the slot was closed by the timer
+=======  ======  ==============================================================
+
+10. Ethernet, Sessions and Credits
+==================================
+
+10.1 Framing
+------------
+
+The MAC runs 1000BASE-T full duplex over RGMII. Frames are Ethernet II with
+IPv4 (no options, don't-fragment set, TTL 64) and UDP. The card checks the
+FCS, the destination MAC (its own or broadcast for ARP), the IPv4 header
+checksum and the destination IP, and drops and counts everything else. The UDP
+checksum is sent as zero and ignored on receive. The card answers ARP
+requests for its IP address and sends no other unsolicited frame.
+
+The card's UDP ports are shown in the table below.
+
+======  =================================================================
+Port    Use
+======  =================================================================
+21076   register requests and responses
+21077   session open, credits, log datagrams and status datagrams
+======  =================================================================
+
+10.2 Sessions
+-------------
+
+The host opens a session by sending a session open datagram with a session
+number that is nonzero and differs from the card's current one. The card
+then takes the session number, takes the host's MAC, IP and UDP port from
+the datagram as the log destination, and restarts its sequence numbers so
+that sequence 0 is the oldest unacknowledged slot. Every credit, status and
+log datagram carries the session. A credit from another session is ignored
+and counted, and answered with a status datagram that carries the card's own
+session, so a host learns at once that the card restarted. After a reset the
+card has session 0 and sends no log datagram until a session is opened. This
+closes the restart case of the review table (item S3).
+
+10.3 Credits
+------------
+
+The host's credit datagram holds two sequence numbers of the session, the
+count of slots received in order (``next``) and the count of slots it can
+accept (``limit``). The card keeps four ring pointers: written, sent,
+acknowledged and limit. On a credit the card sets acknowledged to ``next`` if
+``next`` lies between the current acknowledged pointer and sent, and limit to
+``limit``. A credit with ``next`` outside that range is ignored and counted.
+The card sends slots while sent is below both written and limit.
+
+The card resends from the acknowledged point when a credit has its resend
+flag set, or when slots are unacknowledged and no credit has advanced the
+acknowledged pointer for the resend timeout (default 20 ms). While slots wait
+for credit, the card sends a status datagram every status interval (default
+1 ms). The host answers each with a credit, and sends a credit at least every
+10 ms in any case. A credit that arrives while a resend is under way moves the
+acknowledged pointer, and the resend continues from the later of the two
+points. A slot is overwritten only after it is acknowledged.
+
+10.4 Host datagrams
+-------------------
+
+Every datagram starts with a type byte, a version byte (0x01) and a 16-bit
+session or tag. The host datagrams are shown in the table below.
+
+======  =============  ============================================================
+Type    Name           Fields after the first four bytes
+======  =============  ============================================================
+0x11    credit         next (4 bytes), limit (4), flags (4, bit 0 resend)
+0x12    session open   next (4, 0), limit (4), flags (4, 0)
+0x13    register req   count n (1 to 32, 2 bytes), 0 (2), n operations of 8 bytes
+======  =============  ============================================================
+
+A register operation is an op byte (0x01 read, 0x02 write), a zero byte, a
+16-bit byte address and 32 bits of data. The response (type 0x03) echoes the
+tag and count and returns each operation with its status byte in place of the
+zero byte (0 done, 1 no such register, 2 read only) and the data read or
+written. Operations are carried out in order. No register has a read side
+effect, so any request can be retried.
+
+The status datagram (type 0x02, 40 bytes) holds, after the first four bytes,
+the written, sent, acknowledged and limit pointers as sequence numbers of the
+session, the ring fill in slots, the XOFF outputs, the total events logged,
+the total events lost and the credits ignored, each 4 bytes.
+
+11. Flow Control
+================
+
+Four XOFF outputs each serve a group of six lanes. XOFF for a group is
+asserted while any of its lanes has fewer than 96 free ring words or fewer
+than 16 free places in its 32-record queue, and XOFF to all groups is asserted
+while the spill ring holds at least the raise mark (default 61,440 slots,
+60 MiB). The spill part is released when the ring falls below the release
+mark (default 49,152 slots, 48 MiB). The thresholds are registers.
+
+The ring threshold gives 64 words for the emulator's halt and 32 words for
+the card's own delay from the ring count to the pin. In 64 words a lane can
+send at most seven records (ten words each), within the 16 free places.
+
+Open captures are not part of the XOFF condition. During a halt probe words
+stop, so an open capture cannot close, and an XOFF held by open captures
+could never be released (review item S1). A group's XOFF is held only by
+records that can leave the lane. Every record behind the oldest open capture
+of any lane arrived within that capture's 64 post words, because the boards
+advance together. Within that time a lane takes at most 16 records and 64 +
+256 ring words for windows above the capture, which stays below both
+thresholds. The merge therefore always drains enough to release XOFF.
+
+12. Registers
+=============
+
+Registers are 32 bits at word-aligned byte addresses. Reads return zero in
+unused bits, and writes to them are ignored. The map is shown in the table
+below. RW registers take effect in the cycle after the write reaches the
+register bus, and in the lane domains within 1 us.
+
+=======  ====================  ====  ==========  ==================================================
+Address  Name                  Type  Reset       Content
+=======  ====================  ====  ==========  ==================================================
+0x0000   ``ID``                RO    0x54524331  card identifier
+0x0004   ``VERSION``           RO    build       image version
+0x0008   ``CONTROL``           RW    0x0         resets: bit 0 lane A, 1 lane B, 2 SDRAM, 3 TX
+0x000C   ``STATUS``            RO    --          PLL locks, link clocks, XOFF, session open
+0x0010   ``PRE_LENGTH``        RW    256         pre window, 0 to 256
+0x0014   ``POST_LENGTH``       RW    64          post window, 0 to 64
+0x0018   ``LANE_ENABLE``       RW    0xFFFFFF    bit per lane, 0 drops the lane
+0x001C   ``XOFF_ENABLE``       RW    0xF         bit per XOFF output
+0x0020   ``RING_THRESHOLD``    RW    96          free ring words for XOFF
+0x0024   ``QUEUE_THRESHOLD``   RW    16          free record places for XOFF
+0x0028   ``SPILL_RAISE``       RW    61440       slots for XOFF on
+0x002C   ``SPILL_RELEASE``     RW    49152       slots for XOFF off
+0x0030   ``SLOT_TIMEOUT``      RW    1000        partial slot close, us
+0x0034   ``RESEND_TIMEOUT``    RW    20          ms
+0x0038   ``STATUS_INTERVAL``   RW    1000        us
+0x0040   ``CARD_IP``           RW    0xC0A80132  card IPv4 address
+0x0044   ``CARD_MAC_HIGH``     RW    0x0000020A  bits 47 to 32
+0x0048   ``CARD_MAC_LOW``      RW    0x54524300  bits 31 to 0
+0x0050   ``COUNTER_CLEAR``     WO    --          write 1 to clear: bit 0 lane, 1 global
+0x0060   global counters       RO    0           section 13
+0x0100   lane counters         RO    0           lane n at 0x0100 + 0x40 n
+0x0800   ``FLASH_CONTROL``     RW    0           section 14
+0x0804   ``FLASH_ADDRESS``     RW    0           byte address
+0x0808   ``FLASH_STATUS``      RO    0           busy, error, region fault
+0x0900   flash page buffer     RW    0           256 bytes
+0x0FFC   ``RELOAD``            WO    --          0x52454C44 drives PROGRAMN
+=======  ====================  ====  ==========  ==================================================
+
+A length written while captures are open applies to records that arrive
+afterwards. Each capture keeps the lengths latched on its arrival, and
+descriptors keep record order.
+
+13. Counters
+============
+
+Counters are 32 bits and wrap. Lane counters count in the lane domain in
+6-bit Gray counters, which the statistics engine polls in ``core_clk`` and
+adds into 32-bit counters in RAM. Each lane counter is polled once in every
+256 core cycles. The lane counters are shown in the table below, each at its
+offset from the lane's base.
+
+======  ======================  ======  ==================================================
+Offset  Name                    Domain  Counts
+======  ======================  ======  ==================================================
+0x00    ``EVENTS_SEEN``         lane    records with a good CRC
+0x04    ``EVENTS_LOGGED``       core    events of the lane written by the encoder
+0x08    ``EVENTS_LOST``         lane    records lost with 32 outstanding or before rejoin
+0x34    ``EVENTS_DISCARDED``    core    record entries discarded while dropped, 7.6
+0x0C    ``EVENTS_LATE``         core    events sent with the late flag
+0x10    ``EVENTS_TRUNCATED``    core    events sent with the truncated flag
+0x14    ``CRC_ERRORS``          lane    records with a failed CRC
+0x18    ``CODE_ERRORS``         lane    code and disparity errors
+0x1C    ``HEARTBEAT_ERRORS``    lane    heartbeats with a failed CRC-8
+0x20    ``ALIGNMENT_LOSSES``    lane    times alignment was lost
+0x24    ``DROPS``               core    times the leaf dropped
+0x28    ``RING_OVERRUNS``       lane    probe words not written, 5.5
+0x2C    ``PARITY_ERRORS``       core    window words with bad parity
+0x30    ``LANE_STATE``          --      aligned, silent, dropped, DELAYF tap
+======  ======================  ======  ==================================================
+
+Events seen less events logged and lost is the number of events in flight,
+which is zero when the lanes are idle and the tree is empty. A clear and an
+increment of the same counter in the same cycle leave the counter at the
+increment, so no event is missed by a clear. A clear takes effect between two
+polls. Increments still in a synchronizer when it takes effect count after
+it.
+
+14. Flash and Reload
+====================
+
+The configuration flash holds 16 MiB. The layout is shown in the table
+below.
+
+===============  =============  =======================================
+Address          Size           Content
+===============  =============  =======================================
+0x000000         0x700000       update image
+0x700000         0x700000       golden image
+0xFFFF00         0x100          jump table
+===============  =============  =======================================
+
+The device boots the update image and falls back to the golden image when the
+update fails its CRC, as set up by the jump table (ECP5 sysCONFIG Usage Guide,
+dual boot). The image set is assembled with ``ecpmulti``. The flash controller
+reaches the flash through USRMCLK after configuration. It reads, erases 64 KiB
+sectors and programs 256-byte pages, and only erases and programs addresses
+below 0x700000. A request outside that region sets the region fault bit and
+does nothing. A write of 0x52454C44 to ``RELOAD`` drives PROGRAMN low for 1 us
+after the register response has been sent.
+
+15. Resets
+==========
+
+Each domain has its own reset, asserted asynchronously and released
+synchronously. The sources and effects of each are shown in the table below.
+While either side of a crossing is in reset, the other side's port accepts
+nothing.
+
+==============  ====================================  ===================================================================================
+Domain          Source                                What is lost and how it is counted
+==============  ====================================  ===================================================================================
+``lane_a_clk``  link clock A lost, ``CONTROL`` bit 0  alignment, a record being received, open windows are cut and counted as truncated
+``lane_b_clk``  link clock B lost, ``CONTROL`` bit 1  the same for lanes 12 to 23
+``core_clk``    PLL 1 lock, power on                  everything, because it also resets every other domain
+``sdram_clk``   PLL 2 lock, ``CONTROL`` bit 2         unacknowledged slots, counted in ``SLOTS_LOST``, and the session is closed
+``tx_clk``      PLL 1 lock, ``CONTROL`` bit 3         the datagram being sent, which is resent from the acknowledged point
+``rx_clk``      PHY RXC lost, PHY reset               the frame being received, repaired by the next credit or request retry
+==============  ====================================  ===================================================================================
+
+A lane domain reset keeps the FIFO row pointer, the record count and the
+written count ``w``, whose registers have no reset, so the leaf can drain what
+was committed and the pointers on both sides stay consistent. The slots lost
+on an SDRAM domain reset are the written pointer less the acknowledged
+pointer, taken from the core's synchronized copies. The other FIFOs are flushed on both sides
+when either side resets. Each port accepts again in the first cycle after its
+own reset and the reset of the far side have both been released, which the
+testbench checks with an access in that cycle.
+
+16. Clock Crossings
+===================
+
+Every crossing uses one of the methods shown in the table below.
+
+==============  ============  ======================================  ============================================
+From            To            Signal                                  Method
+==============  ============  ======================================  ============================================
+lane            core          FIFO entries                            EBR FIFO, Gray row pointer
+lane            core          written count                           16-bit Gray count, two flops
+lane            core          window words                            dual-clock ring, ordered by the entries
+core            lane          consumed records                        Gray count, two flops
+core            lane          lengths, enables, drop done             request and acknowledge handshake
+core, sdram     lane          XOFF from spill ring                    level, two flops
+lane            core          status, clock toggle                    level, two flops, toggle monitor
+lane            core          lane counters                           6-bit Gray counts, two flops
+core            sdram         slots                                   asynchronous FIFO
+sdram           tx            slot data, status                       asynchronous FIFO
+rx              sdram         credits, session open                   handshake
+rx              core          register requests                       asynchronous FIFO
+core            tx            register responses                      asynchronous FIFO
+rx              tx            ARP replies                             handshake
+==============  ============  ======================================  ============================================
+
+17. Rate Budget
+===============
+
+The requirement states its rates for incompressible windows. The budget for
+each stage is shown in the table below, with the arithmetic behind it.
+
+==================  ====================================================  ==================  ===========
+Stage               Arithmetic                                            Load                Capacity
+==================  ====================================================  ==================  ===========
+lane                400 Mb/s / 10 bits x 4 symbols                        --                  10 M words/s
+tree                163 beats x 120,000 /s                                19.6 M beats/s      75 M beats/s
+encoder input       as the tree                                           19.6 M beats/s      75 M beats/s
+Ethernet payload    125 MB/s x 1,008 / 1,090                              78.4 MB/s steady    115.6 MB/s
+SDRAM               burst writes 159.3 MB/s + reads 101.6 MB/s            260.9 MB/s          380 MB/s
+spill ring          (156.8 - 100) MB/s x 1,024 / 1,008 for 1 s            55.1 MiB            60 MiB
+==================  ====================================================  ==================  ===========
+
+A full event is 1,296 bytes and encodes to at most 1,307. At 60,000 events a
+second that is 78.4 MB/s, and at 120,000 it is 156.8 MB/s. A log frame on the
+wire is 1,090 bytes: preamble 8, Ethernet header 14, IPv4 20, UDP 8, slot
+1,024, FCS 4 and gap 12. The host is taken to drain 100 MB/s of payload during
+the burst, which is the requirement's figure. The SDRAM moves 256-word bursts.
+Each costs at most 8 cycles of activate, CAS latency, precharge and turnaround,
+and refresh takes 1 percent, so 400 MB/s gives 380 MB/s. The load is 69 percent
+of that and 65 percent of the 400 MB/s peak, inside the requirement's 70
+percent. The requirement's own figures are 156 MB/s in, 256 MB/s of SDRAM
+traffic and 56 MB of ring, which agree with these within rounding.
+
+A cluster of 24 full events arriving together takes 24 x 163 = 3,912 cycles,
+52.2 us, to pass the root. Its records' windows close 6.4 us after the
+records, so the last leaves 58.6 us after its record, within the ring's
+retention of 1,024 - 256 - 96 = 672 words (67.2 us). A silent lane that holds
+the merge is dropped 12.8 + 2 = 14.8 us after its last word, which gives 64.6
+us for the last event, still within 67.2 us.
+
+18. Field Update
+================
+
+The field update adds per-checker suppression filters and post windows of up
+to 128 words. It keeps the pins, clocks, rings and flash layout, and grows the
+capture and encoder units by at most a tenth. The formats above already carry
+post counts up to 128 and the tree link carries 8 post-count bits.
+
+At 128 post words an event is 195 beats and encodes to at most 1,564 bytes. A
+cluster of 24 takes 62.4 us after the windows close at 12.8 us, so the last
+events leave 75.2 us after their records, past the 67.2 us retention. XOFF is
+then raised on the last lanes, which the emulator honours, so nothing is lost.
+A one-second burst at 120,000 events a second brings 187.7 MB/s, gains 87.7
+MB/s in the ring and reaches the 60 MiB mark after 0.72 s, after which XOFF
+holds the emulator.

@@ -1,0 +1,87 @@
+// ============================================================================
+// trc_async_fifo.sv
+// Dual-clock FIFO with Gray pointers
+// ============================================================================
+
+module trc_async_fifo #(
+    parameter int WIDTH      = 64,
+    parameter int DEPTH_LOG2 = 9
+) (
+    input  logic             write_clk,
+    input  logic             write_rst_n,
+    input  logic             write_valid,
+    output logic             write_ready,
+    input  logic [WIDTH-1:0] write_data,
+    output logic [DEPTH_LOG2:0] write_used,
+
+    input  logic             read_clk,
+    input  logic             read_rst_n,
+    output logic             read_valid,
+    input  logic             read_ready,
+    output logic [WIDTH-1:0] read_data
+);
+
+    localparam int DEPTH = 1 << DEPTH_LOG2;
+
+    logic [WIDTH-1:0] memory [DEPTH];
+
+    // Pointers
+    logic [DEPTH_LOG2:0] write_pointer, read_pointer;
+    logic [DEPTH_LOG2:0] read_pointer_at_write, write_pointer_at_read;
+
+    trc_gray_sync #(.WIDTH(DEPTH_LOG2 + 1)) read_to_write (
+        .source_clk        (read_clk),
+        .source_rst_n      (read_rst_n),
+        .source_count      (read_pointer),
+        .destination_clk   (write_clk),
+        .destination_rst_n (write_rst_n),
+        .destination_count (read_pointer_at_write)
+    );
+
+    trc_gray_sync #(.WIDTH(DEPTH_LOG2 + 1)) write_to_read (
+        .source_clk        (write_clk),
+        .source_rst_n      (write_rst_n),
+        .source_count      (write_pointer),
+        .destination_clk   (read_clk),
+        .destination_rst_n (read_rst_n),
+        .destination_count (write_pointer_at_read)
+    );
+
+    // Write side
+    assign write_used  = write_pointer - read_pointer_at_write;
+    assign write_ready = write_rst_n && !write_used[DEPTH_LOG2];
+
+    always_ff @(posedge write_clk) begin
+        if (write_valid && write_ready)
+            memory[write_pointer[DEPTH_LOG2-1:0]] <= write_data;
+    end
+
+    always_ff @(posedge write_clk or negedge write_rst_n) begin
+        if (!write_rst_n)                    write_pointer <= '0;
+        else if (write_valid && write_ready) write_pointer <= write_pointer + 1'b1;
+    end
+
+    // Read side with one output register
+    logic [DEPTH_LOG2:0] fetch_pointer;
+    logic                fetch;
+
+    assign fetch = (fetch_pointer != write_pointer_at_read) && (!read_valid || read_ready);
+
+    always_ff @(posedge read_clk) begin
+        if (fetch) read_data <= memory[fetch_pointer[DEPTH_LOG2-1:0]];
+    end
+
+    always_ff @(posedge read_clk or negedge read_rst_n) begin
+        if (!read_rst_n) begin
+            fetch_pointer <= '0;
+            read_pointer  <= '0;
+            read_valid    <= 1'b0;
+        end else begin
+            if (fetch) fetch_pointer <= fetch_pointer + 1'b1;
+            if (read_valid && read_ready) read_pointer <= read_pointer + 1'b1;
+            if (fetch)           read_valid <= 1'b1;
+            else if (read_ready) read_valid <= 1'b0;
+        end
+    end
+
+endmodule

@@ -1,0 +1,40 @@
+// ============================================================================
+// trc_gray_sync.sv
+// Counter crossing as Gray code
+// ============================================================================
+
+// The source count must step by at most one per destination cycle pair, so
+// that every synchronized value is one the source has held.
+module trc_gray_sync #(
+    parameter int WIDTH = 16
+) (
+    input  logic             source_clk,
+    input  logic             source_rst_n,
+    input  logic [WIDTH-1:0] source_count,
+    input  logic             destination_clk,
+    input  logic             destination_rst_n,
+    output logic [WIDTH-1:0] destination_count
+);
+
+    logic [WIDTH-1:0] source_gray;
+    logic [WIDTH-1:0] destination_gray;
+
+    always_ff @(posedge source_clk or negedge source_rst_n) begin
+        if (!source_rst_n) source_gray <= '0;
+        else               source_gray <= source_count ^ (source_count >> 1);
+    end
+
+    trc_sync #(.WIDTH(WIDTH)) sync (
+        .clk      (destination_clk),
+        .rst_n    (destination_rst_n),
+        .async_in (source_gray),
+        .sync_out (destination_gray)
+    );
+
+    always_comb begin
+        destination_count[WIDTH-1] = destination_gray[WIDTH-1];
+        for (int bit_index = WIDTH - 2; bit_index >= 0; bit_index--)
+            destination_count[bit_index] = destination_count[bit_index+1] ^ destination_gray[bit_index];
+    end
+
+endmodule
