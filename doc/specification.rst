@@ -161,21 +161,32 @@ cycles at a bit offset chosen by the aligner.
 4.2 Eye training
 ----------------
 
-After reset or loss of alignment, the receiver scans the DELAYF from tap 0 to
-tap 127. A tap of about 25 ps makes 128 taps cover one 2.5 ns bit. At each tap
-it decodes 256 symbols at the current bit offset and records whether any code
-or disparity error was seen. The training then sets the tap to the middle of
-the widest error-free span. Spans wrap from tap 127 to tap 0. A span of fewer
-than 16 taps fails the training, which then starts again.
+After reset or loss of alignment the receiver first finds K28.5 at symbol 0
+with the DELAYF at tap 0, moving the tap by 32 when no comma is found within
+128 words. It then scans the taps from 0 to 127 at that bit offset. A tap of
+about 25 ps makes 128 taps cover one 2.5 ns bit. At each tap it decodes 16
+words and records whether any word had a code or disparity error. Past an
+edge of the eye the sampling point crosses a bit boundary, so every word
+fails and the error-free span ends there. The tap is set to the middle of
+the widest error-free span, counting spans across the wrap from tap 127 to
+tap 0, and the comma search is repeated at that tap. A span of fewer than 16
+taps fails the training, which then starts again. Training takes about 2,300
+words.
 
 4.3 Alignment
 -------------
 
 The aligner searches the 40 bit offsets of the gearbox for K28.5 at symbol 0.
 The lane is aligned after three heartbeats at the same offset, each with a
-good CRC-8. It loses alignment after 16 code or disparity errors in any 256
-consecutive words, or after 4 consecutive heartbeats with a failed CRC-8.
-Disparity runs across symbol and word boundaries.
+good CRC-8. It loses alignment after 16 words with code or disparity errors
+in any 256 consecutive words, or after 4 consecutive heartbeats with a failed
+CRC-8. Running disparity runs across symbol and word boundaries. After a
+symbol with an error the running disparity is taken from that symbol's own
+disparity, or kept when the symbol is neutral.
+
+A word with a code or disparity error is counted once in ``CODE_ERRORS``. It
+is not a probe word and is not written to the ring, and a record or
+heartbeat that contains it is discarded.
 
 4.4 Silent lane
 ---------------
@@ -659,7 +670,6 @@ Offset  Name                    Domain  Counts
 0x00    ``EVENTS_SEEN``         lane    records with a good CRC
 0x04    ``EVENTS_LOGGED``       core    events of the lane written by the encoder
 0x08    ``EVENTS_LOST``         lane    records lost with 32 outstanding or before rejoin
-0x34    ``EVENTS_DISCARDED``    core    record entries discarded while dropped, 7.6
 0x0C    ``EVENTS_LATE``         core    events sent with the late flag
 0x10    ``EVENTS_TRUNCATED``    core    events sent with the truncated flag
 0x14    ``CRC_ERRORS``          lane    records with a failed CRC
@@ -670,6 +680,7 @@ Offset  Name                    Domain  Counts
 0x28    ``RING_OVERRUNS``       lane    probe words not written, 5.5
 0x2C    ``PARITY_ERRORS``       core    window words with bad parity
 0x30    ``LANE_STATE``          --      aligned, silent, dropped, DELAYF tap
+0x34    ``EVENTS_DISCARDED``    core    record entries discarded while dropped, 7.6
 ======  ======================  ======  ==================================================
 
 Events seen less events logged and lost is the number of events in flight,

@@ -1,0 +1,185 @@
+.. ===========================================================================
+.. design_review.rst
+.. Review findings, fixes and their coverage
+.. ===========================================================================
+
+==========================
+TRC Design Review Findings
+==========================
+
+1. Scope
+========
+
+The architecture was reviewed against the requirements before design work
+started, by working concrete cases through it and recomputing its budgets.
+Items R1 to R12 are the faults found in that review. Items S1 to S4 come from
+a second review of the plan, and items M1 onwards were found while the
+specification and its models were written. Each row gives the failing case,
+its severity, the fix or the reason for none, and the test or run that covers
+it. A cover marked open is not yet in place and is listed in the known issues
+of the README.
+
+2. Findings
+===========
+
+The findings are listed in the table below. Severity is serious where events
+are lost or misordered without notice and moderate where the card stalls,
+wastes margin or reports wrongly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - A stuck checker fires every cycle, one record in every 10 lane words.
+       The lane FIFO fills in about 190 us while the ring mark is never
+       reached, so records are lost.
+     - serious
+     - XOFF on fewer than 16 free places in the 32-record queue, and a
+       record that finds no place is counted lost (specification 5.4, 11).
+     - model test of the stuck-checker case, testbench stuck-checker case
+   * - R2
+     - A rejoining leaf publishes its bound while the root still uses
+       infinity for it through the link registers, so an earlier record of
+       the lane leaves after a later one with no late flag.
+     - serious
+     - Join token beside the bound through the same link registers, value F
+       returned, keys at or below F late (specification 7.6).
+     - merge pipeline model, with the token removed as the counterexample;
+       testbench rejoin
+   * - R3
+     - Link clock A stops with a complete event waiting in the lane FIFO and
+       the lane-side reset flushes both sides of the FIFO.
+     - serious
+     - Only the lane side is reset, and the row pointer, record count and
+       written count keep their values (specification 15).
+     - model clock-stop case, testbench clock-stop case
+   * - R4
+     - After realignment a record 50 words in takes a 256-word pre window,
+       206 words of it from before the drop.
+     - serious
+     - Pre length clamped to the words written since alignment, short flag
+       (specification 5.2).
+     - model realign case, lane unit testbench
+   * - R5
+     - The host's only credit is lost while nothing is unacknowledged, and
+       the stream stops for good.
+     - serious
+     - Status datagram every status interval while slots wait, host credit
+       at least every 10 ms (specification 10.3).
+     - credit model with lossy channel, testbench credit-loss case
+   * - R6
+     - The emulator halts after a record at cycle H, and heartbeat bounds
+       (H, lane) hold the record for the whole halt.
+     - serious
+     - A heartbeat gives the bound (H, 31) (specification 7.1).
+     - merge messages model halt, model halt case, testbench halt
+   * - R7
+     - The post length is written between two close records and the later
+       record's descriptor passes the earlier one.
+     - serious
+     - Lengths latched on arrival, entries committed in arrival order
+       (specification 5.2).
+     - model length-write case, testbench length-write case
+   * - R8
+     - A heartbeat above the second of two open captures is released between
+       their descriptors, so the second record is passed by other lanes.
+     - serious
+     - Records enter the FIFO on arrival, so a heartbeat can never precede
+       an earlier record (specification 5.2, 5.3).
+     - model two-open case, merge messages model
+   * - R9
+     - The consumed address crosses as Gray code but jumps by a whole
+       window, so up to 444 words are read wrong.
+     - moderate
+     - A consumed-record count that steps by one crosses instead
+       (specification 6, 16).
+     - crossing list, rate run with no spurious XOFF
+   * - R10
+     - Under steady light traffic the partial-slot timer restarts on every
+       byte and the first event waits 91 ms.
+     - moderate
+     - A slot closes 1 ms after its first payload byte (specification 9.1).
+     - model light-traffic case, encoder unit testbench timer case
+   * - R11
+     - A 128-word post window breaks the retention and burst budgets.
+     - moderate
+     - The update's limits are derived now, with XOFF taking the excess
+       (specification 18).
+     - update rate run, open
+   * - R12
+     - A silent lane can not be dropped within 10 us with a 256-word limit,
+       and events held behind it outlast the ring.
+     - serious
+     - Heartbeats every 64 words, silent limit 128 words, drop within 2 us,
+       retention 64.6 us against 67.2 us (specification 4.4, 17).
+     - model silent case, testbench silent case
+   * - S1
+     - Post length 64, five records back to back, 11 free capture entries
+       raise XOFF. The emulator halts, probe words stop, the open captures
+       never close and XOFF never releases.
+     - serious
+     - Open captures are removed from the XOFF condition. Records enter the
+       FIFO on arrival, records are at least four probe words apart, so at
+       most 16 captures are open, and the queue threshold counts only
+       records (specification 3.4, 6.3, 11).
+     - merge messages model halt with open captures, model halt case
+   * - S2
+     - One bit error turns heartbeat byte D3.1 into a valid D4.1, the leaf
+       promises 65,536 cycles too much and a later record of the lane is
+       logged out of order with no late flag.
+     - serious
+     - CRC-8 over the heartbeat timestamp in its eighth byte, failing
+       heartbeats ignored and counted (specification 3.3).
+     - model heartbeat bit-error case, lane unit testbench
+   * - S3
+     - After a card restart the host's next credit acknowledges slots 0 to
+       50,000 of the new run before they were received.
+     - serious
+     - Sessions opened by the host, carried in every datagram, credits of
+       another session ignored and answered by status (specification 10.2).
+     - credit model, with sessions removed as the counterexample;
+       testbench session-restart case
+   * - S4
+     - A record with a good CRC waits for its post window, the link clock
+       stops and the lane-side reset clears the capture table, so the record
+       is never logged.
+     - serious
+     - The lane keeps no capture table. Each record is committed to the FIFO
+       on arrival and the leaf closes its capture from the written count, so
+       after a stop it is logged truncated (specification 5.2, 7.5).
+     - model clock-stop case, testbench clock-stop case
+   * - M1
+     - With records entering the FIFO on arrival, heartbeats behind a record
+       that waits for the merge during a halt fill the FIFO.
+     - moderate
+     - Heartbeats are coalesced in a register while the FIFO lacks room for
+       a full record queue (specification 5.3).
+     - lane unit testbench
+   * - M2
+     - On loss of alignment the leaf can act on the lost level before the
+       last written count has crossed, and cut a post window one word short.
+     - moderate
+     - The lost level is raised 16 lane cycles after the ring stops, and the
+       routed delay of the Gray bits is checked (specification 6.4).
+     - routed delay report, open
+   * - M3
+     - Tracking the start of every undelivered window costs a minimum over up
+       to 32 entries in each lane.
+     - moderate
+     - The ring is protected from 256 words before the oldest outstanding
+       record, which costs no retention at the full pre length
+       (specification 5.5).
+     - model and lane unit testbench
+   * - M4
+     - A host that opens a new session after its own restart can not decode
+       a resent slot, because record deltas refer to records it never saw.
+     - moderate
+     - Key events coded against a zero record start the stream and follow
+       every 64 events (specification 8.2).
+     - model and encoder unit tests
