@@ -1,0 +1,159 @@
+.. ===========================================================================
+.. clocks_resets.rst
+.. Clock and reset plan of trc_top
+.. ===========================================================================
+
+========================================
+TRC Mismatch Logger Clock and Reset Plan
+========================================
+
+1. Clocks
+=========
+
+Two PLLs run from the 25 MHz crystal, and each lane side takes its clock from
+the chassis link clock through an edge clock and a divider. The PHY receive
+clock enters on a PCLK ball. No clock is made in fabric logic. The clocks are
+shown in the table below, all generated in ``trc_clocks``.
+
+=====================  =========  ==================================  ==============  ==========================================
+Clock                  Frequency  Source                              Network         Loads
+=====================  =========  ==================================  ==============  ==========================================
+``core_clk``           75 MHz     PLL 1 CLKOP                         global          leaves, tree, encoder, registers, monitors
+``tx_clk``             125 MHz    PLL 1 CLKOS                         global          MAC transmit
+``tx_clk_90``          125 MHz    PLL 1 CLKOS2, 90 degrees            global          TXC output register only
+``sdram_clk``          100 MHz    PLL 2 CLKOP                         global          spill manager, SDRAM controller
+``sdram_clk_shifted``  100 MHz    PLL 2 CLKOS, 180 degrees            global          SDRAM clock output register only
+``lane_a_eclk``        200 MHz    link clock A, ECLKSYNCB of bank 3   edge, bank 3    IDDRX2F of lanes 0 to 11
+``lane_a_clk``         100 MHz    CLKDIVF of bank 3, divide by 2      global          lanes 0 to 11, XOFF 0 and 1
+``lane_b_eclk``        200 MHz    link clock B, ECLKSYNCB of bank 6   edge, bank 6    IDDRX2F of lanes 12 to 23
+``lane_b_clk``         100 MHz    CLKDIVF of bank 6, divide by 2      global          lanes 12 to 23, XOFF 2 and 3
+``rx_clk``             125 MHz    ``rgmii_rxc`` on PCLKT1_0           global          MAC receive
+=====================  =========  ==================================  ==============  ==========================================
+
+The lane clocks of the two sides have unrelated phase. Every crossing between
+domains uses the methods of the specification (TRC Mismatch Logger
+Specification, section 16).
+
+2. PLL Settings
+===============
+
+Both PLLs use CLKI_DIV 1, so the phase detector runs at 25 MHz, and both feed
+back from CLKOP. The VCO frequency is the input frequency times CLKFB_DIV times
+CLKOP_DIV, and each output runs at the VCO frequency divided by its own
+divider. Both VCOs lie inside the 400 to 800 MHz range of the device.
+
+PLL 1 needs 75 MHz and 125 MHz, whose least common multiple below 800 MHz is
+375 MHz. That is under the VCO range, so the VCO runs at twice that. PLL 2 runs
+its VCO at 600 MHz, six times the SDRAM clock. The settings are shown in the
+table below.
+
+=====  ======  =========  ===  ======  ======  =========  =======
+PLL    Output  VCO        DIV  CPHASE  FPHASE  Frequency  Phase
+=====  ======  =========  ===  ======  ======  =========  =======
+1      CLKOP   750 MHz    10   9       0       75 MHz     0
+1      CLKOS   750 MHz    6    5       0       125 MHz    0
+1      CLKOS2  750 MHz    6    6       4       125 MHz    90 deg
+2      CLKOP   600 MHz    6    5       0       100 MHz    0
+2      CLKOS   600 MHz    6    8       0       100 MHz    180 deg
+=====  ======  =========  ===  ======  ======  =========  =======
+
+CLKFB_DIV is 3 for PLL 1 (25 x 3 x 10 = 750) and 4 for PLL 2 (25 x 4 x 6 =
+600). CPHASE counts whole VCO cycles with DIV - 1 as zero phase, and FPHASE
+counts eighths of a VCO cycle. A 90 degree shift of the 8 ns transmit clock is
+2 ns, which is 1.5 cycles of the 1.333 ns VCO, so CLKOS2 has CPHASE 5 + 1 and
+FPHASE 4. A 180 degree shift of the SDRAM clock is 3 cycles of the 1.667 ns
+VCO. The behavioural model (``sim/primitives/EHXPLLL.sv``) uses the same
+convention.
+
+The crystal enters on ULC_GPLL1T_IN, the dedicated input of the upper left
+PLL. The second PLL takes the crystal over the global network.
+
+The SDRAM clock pin is driven by an ODDRX1F on ``sdram_clk_shifted``, so it has
+the same output delay as the command and data pins. With a 180 degree shift
+the SDRAM samples commands and write data 5 ns after they leave, and read data
+returns about half a cycle before the next ``sdram_clk`` edge. The phase is a
+parameter of ``trc_clocks`` and is revisited by the SDRAM timing budget.
+
+3. Edge Clocks
+==============
+
+Each link clock enters as LVDS25 on the PCLKT ball of the C/D pair at row 47
+(PCLKT3_0 on ball H25 and PCLKT6_0 on ball H2). This ball feeds the ECLKSYNCB
+of its bank over dedicated routing. The edge clock reaches only the IDDRX2F
+cells of the bank, and the CLKDIVF output drives a global clock for the lane
+logic.
+
+When a link clock appears, ``trc_link_clock`` stops the edge clock, pulses the
+CLKDIVF reset and restarts the edge clock, 4 core cycles per step. The divider
+therefore leaves reset while the edge clock is stopped, and every IDDRX2F of
+the bank starts from the same divider phase. The lane clock pauses for about
+12 core cycles (160 ns) during the sequence, which is well inside the 1 us
+limit of the clock monitor. The lane domain reset is released only after the
+sequence.
+
+4. Clock Monitors
+=================
+
+A clock monitor watches the lane clock of each side and the PHY receive clock
+from ``core_clk``. A 4-bit counter without reset in the monitored domain makes
+a toggle every 8 cycles, which a two-flop synchronizer brings into
+``core_clk``. The monitor reports the clock absent after 75 core cycles (1 us)
+without an edge, and present again after 4 edges. The counter has no reset
+because the monitored domain is held in reset while its clock is absent, and a
+reset counter would never show the clock return.
+
+A stopped link clock is therefore reported between 1.0 us and 1.1 us after its
+last edge, and the leaf has the remaining 0.9 us of the specification's 2 us to
+drop the lane.
+
+5. Resets
+=========
+
+Each domain has its own active-low reset, asserted asynchronously and released
+by a three-stage synchronizer in its own clock. The configuration clears every
+synchronizer, which gives the power-on reset. The sources of each reset are
+shown in the table below. ``CONTROL`` is the register of the specification
+(section 12), and the core reset is a source of every other reset.
+
+==================  ======================================================  ======================================
+Reset               Sources                                                 Released
+==================  ======================================================  ======================================
+``core_rst_n``      PLL 1 lock, configuration                               3 ``core_clk`` cycles after lock
+``lane_a_rst_n``    core reset, link clock A absent or restarting,          3 ``lane_a_clk`` cycles after the
+                    ``CONTROL`` bit 0                                       start sequence of section 3
+``lane_b_rst_n``    core reset, link clock B absent or restarting,          as lane A
+                    ``CONTROL`` bit 1
+``sdram_rst_n``     core reset, PLL 2 lock, ``CONTROL`` bit 2               3 ``sdram_clk`` cycles
+``tx_rst_n``        core reset (which holds PLL 1 lock), ``CONTROL`` bit 3  3 ``tx_clk`` cycles
+``rx_rst_n``        core reset, PHY RXC absent, PHY reset asserted          3 ``rx_clk`` cycles
+==================  ======================================================  ======================================
+
+The register bits, clock presence and PHY reset are combined in a
+``core_clk`` register before they reach a synchronizer, so the asynchronous
+reset input never sees a glitch from the combination. PLL 2 lock enters the
+SDRAM reset directly, so a lock loss resets that domain at once.
+
+The PHY reset output ``phy_reset_n`` is held low for 750,000 core cycles
+(10 ms) after the core reset ends. The receive domain stays in reset until the
+PHY reset ends and the monitor sees RXC.
+
+A request on the ``RELOAD`` register drives ``program_n`` low for 75 core cycles
+(1 us), and the pin is released otherwise.
+
+6. XOFF Outputs
+===============
+
+Each side drives its two XOFF outputs from a register in its lane clock. An
+output is asserted when its enable bit is set and either one of its six lanes
+requests XOFF or the spill ring is above its mark. The spill level and the
+enables reach the lane clock through two-flop synchronizers. The outputs are
+deasserted while the side is in reset, so a side without its link clock never
+halts the emulator on behalf of the other side.
+
+7. Timing
+=========
+
+The clock and reset logic was placed and routed with every pin of ``trc_top``
+in the probe design ``flow/probe/trc_frame.sv``, by ``make pnr pnr-seeds
+FLOW_TOP=trc_frame``. The results of the committed seed are recorded in
+``runs/link_clock_probe.rst``.

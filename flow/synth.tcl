@@ -1,0 +1,32 @@
+# ============================================================================
+# synth.tcl
+# Whole-design synthesis for the LFE5U-85F
+# ============================================================================
+
+yosys -import
+
+set build $::env(FLOW_BUILD)
+set top   $::env(FLOW_TOP)
+
+set list_file [open $::env(FLOW_FILE_LIST)]
+set sources   [split [string trim [read $list_file]] "\n"]
+close $list_file
+
+# ----------------------------------------------------------------------------
+# Read
+# ----------------------------------------------------------------------------
+# The primitive declarations come from the installed yosys, because slang needs
+# their parameter lists and does not see the blackboxes that synth_ecp5 loads.
+set primitives [file join [exec yosys-config --datdir] ecp5 cells_bb.v]
+
+read_slang $primitives {*}$sources --top $top
+
+# ----------------------------------------------------------------------------
+# Synthesize
+# ----------------------------------------------------------------------------
+synth_ecp5 -nowidelut -top $top -json $build/$top.json
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+tee -q -o $build/$top.stat.txt stat

@@ -1,0 +1,80 @@
+# ============================================================================
+# flow.mk
+# Synthesis, packing and place and route
+# ============================================================================
+
+FLOW        := $(BUILD)/flow
+FLOW_TOP    ?= trc_top
+FLOW_LPF    := constraints/trc_top.lpf
+FLOW_SEED   := $(shell cat flow/seed)
+FLOW_SEEDS  := 2 3 4
+
+# Packages first, because their users import them
+FLOW_SOURCES := $(sort $(wildcard rtl/*/*_pkg.sv)) \
+                $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*/*.sv))) \
+                $(if $(filter trc_frame,$(FLOW_TOP)),flow/probe/trc_frame.sv)
+
+# Clocks that only reach PLLs, edge clocks or I/O registers
+FLOW_IO_CLOCKS := clk_25m,link_a_clk_p,link_b_clk_p,lane_a_eclk,lane_b_eclk,tx_clk_90,sdram_clk_shifted
+
+.PHONY: synth pack pnr pnr-seeds bitstream FORCE
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stamp is rewritten only when the hash of its inputs changes, so targets
+# rebuild on content and never on file dates.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ echo $(2); cat $(2); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(FLOW)/$(FLOW_TOP).synth.hash: FORCE
+	$(call content_stamp,,$(FLOW_SOURCES) flow/synth.tcl)
+
+$(FLOW)/$(FLOW_TOP).place.hash: FORCE
+	$(call content_stamp,,$(FLOW_LPF) flow/pnr.sh flow/seed flow/summary.py)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+$(FLOW)/$(FLOW_TOP).json: $(FLOW)/$(FLOW_TOP).synth.hash
+	@printf '%s\n' $(FLOW_SOURCES) > $(FLOW)/$(FLOW_TOP).files
+	FLOW_BUILD=$(FLOW) FLOW_TOP=$(FLOW_TOP) FLOW_FILE_LIST=$(FLOW)/$(FLOW_TOP).files \
+	    yosys -q -l $(FLOW)/$(FLOW_TOP).yosys.log -c flow/synth.tcl
+	@grep -E "Number of cells|LUT4|TRELLIS_FF|DP16KD" $(FLOW)/$(FLOW_TOP).stat.txt | tail -n 4
+
+synth: $(FLOW)/$(FLOW_TOP).json
+
+# ----------------------------------------------------------------------------
+# Packing
+# ----------------------------------------------------------------------------
+$(FLOW)/$(FLOW_TOP).pack.log: $(FLOW)/$(FLOW_TOP).json $(FLOW)/$(FLOW_TOP).place.hash
+	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $< --lpf $(FLOW_LPF) \
+	    --pack-only --log $@.new > /dev/null
+	@mv $@.new $@
+	@grep -E "TRELLIS_COMB:|TRELLIS_FF:|DP16KD:|TRELLIS_IO:" $@
+
+pack: $(FLOW)/$(FLOW_TOP).pack.log
+
+# ----------------------------------------------------------------------------
+# Place and route
+# ----------------------------------------------------------------------------
+$(FLOW)/$(FLOW_TOP)-seed%/summary.txt: $(FLOW)/$(FLOW_TOP).json $(FLOW)/$(FLOW_TOP).place.hash
+	flow/pnr.sh $< $(FLOW_LPF) $* $(@D)
+	$(PYTHON) flow/summary.py --report $(@D)/report.json --log $(@D)/nextpnr.log \
+	    --lpf $(FLOW_LPF) --io-only $(FLOW_IO_CLOCKS) --output $@.new
+	@mv $@.new $@
+	@command -v rsvg-convert > /dev/null || apt-get install -y -q librsvg2-bin > /dev/null
+	rsvg-convert --width 800 $(@D)/placed.svg -o $(@D)/placed.png
+
+pnr: $(FLOW)/$(FLOW_TOP)-seed$(FLOW_SEED)/summary.txt
+
+pnr-seeds:
+	$(MAKE) -j3 $(foreach seed,$(FLOW_SEEDS),$(FLOW)/$(FLOW_TOP)-seed$(seed)/summary.txt)
+
+bitstream: $(FLOW)/$(FLOW_TOP)-seed$(FLOW_SEED)/summary.txt
+	ecppack --compress $(FLOW)/$(FLOW_TOP)-seed$(FLOW_SEED)/design.config $(FLOW)/$(FLOW_TOP).bit
+
+FORCE:

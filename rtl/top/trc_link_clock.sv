@@ -1,0 +1,125 @@
+// ============================================================================
+// trc_link_clock.sv
+// Link clock edge buffer, divider and lane reset
+// ============================================================================
+
+module trc_link_clock (
+    input  logic link_clk,
+    input  logic core_clk,
+    input  logic core_rst_n,
+    input  logic lane_reset_request,
+    output logic lane_eclk,
+    output logic lane_clk,
+    output logic lane_rst_n,
+    output logic present,
+    output logic ready
+);
+
+    // Edge clock and divider
+    logic eclk_stop, divider_reset;
+
+    ECLKSYNCB edge_sync (
+        .ECLKI (link_clk),
+        .STOP  (eclk_stop),
+        .ECLKO (lane_eclk)
+    );
+
+    CLKDIVF #(
+        .DIV ("2.0")
+    ) divider (
+        .CLKI    (lane_eclk),
+        .RST     (divider_reset),
+        .ALIGNWD (1'b0),
+        .CDIVX   (lane_clk)
+    );
+
+    // Presence seen from core_clk
+    trc_clock_monitor monitor (
+        .monitored_clk (lane_clk),
+        .clk           (core_clk),
+        .rst_n         (core_rst_n),
+        .present       (present)
+    );
+
+    // Gearing start sequence
+    // The divider leaves reset while the edge clock is stopped, so every
+    // IDDRX2F of the bank starts from the same divider phase. The sequence
+    // pauses the lane clock for 12 core cycles, well inside the monitor's
+    // 1 us silence limit, so it does not retrigger itself.
+    typedef enum logic [2:0] {
+        WAIT_CLOCK,
+        STOP_EDGE,
+        RESET_DIVIDER,
+        RELEASE_DIVIDER,
+        RUNNING
+    } gearing_state_t;
+
+    gearing_state_t state;
+    logic [1:0]     step;
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            state         <= WAIT_CLOCK;
+            step          <= '0;
+            eclk_stop     <= 1'b0;
+            divider_reset <= 1'b0;
+            ready         <= 1'b0;
+        end else begin
+            step <= step + 1'b1;
+
+            case (state)
+                WAIT_CLOCK: begin
+                    step <= '0;
+                    if (present) begin
+                        state     <= STOP_EDGE;
+                        eclk_stop <= 1'b1;
+                    end
+                end
+
+                STOP_EDGE:
+                    if (step == 2'd3) begin
+                        state         <= RESET_DIVIDER;
+                        divider_reset <= 1'b1;
+                    end
+
+                RESET_DIVIDER:
+                    if (step == 2'd3) begin
+                        state         <= RELEASE_DIVIDER;
+                        divider_reset <= 1'b0;
+                    end
+
+                RELEASE_DIVIDER:
+                    if (step == 2'd3) begin
+                        state     <= RUNNING;
+                        eclk_stop <= 1'b0;
+                        ready     <= 1'b1;
+                    end
+
+                RUNNING: begin
+                    step <= '0;
+                    if (!present) begin
+                        state <= WAIT_CLOCK;
+                        ready <= 1'b0;
+                    end
+                end
+
+                default: state <= WAIT_CLOCK;
+            endcase
+        end
+    end
+
+    // Lane domain reset
+    logic lane_hold_n;
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) lane_hold_n <= 1'b0;
+        else             lane_hold_n <= ready && !lane_reset_request;
+    end
+
+    trc_reset_sync lane_reset (
+        .clk         (lane_clk),
+        .async_rst_n (lane_hold_n),
+        .rst_n       (lane_rst_n)
+    );
+
+endmodule

@@ -1,0 +1,495 @@
+// ============================================================================
+// trc_top.sv
+// TRC mismatch logger top level
+// ============================================================================
+
+module trc_top (
+    input  logic        clk_25m,
+
+    input  logic        link_a_clk_p,
+    input  logic        link_b_clk_p,
+    input  logic [23:0] lane_p,
+    output logic [3:0]  xoff_p,
+
+    output logic        sdram_clk_pin,
+    output logic        sdram_cke,
+    output logic        sdram_cs_n,
+    output logic        sdram_ras_n,
+    output logic        sdram_cas_n,
+    output logic        sdram_we_n,
+    output logic [1:0]  sdram_ba,
+    output logic [12:0] sdram_a,
+    inout  wire  [31:0] sdram_dq,
+    output logic [3:0]  sdram_dqm,
+
+    output logic        rgmii_txc,
+    output logic        rgmii_tx_ctl,
+    output logic [3:0]  rgmii_txd,
+    input  logic        rgmii_rxc,
+    input  logic        rgmii_rx_ctl,
+    input  logic [3:0]  rgmii_rxd,
+
+    output logic        mdc,
+    input  logic        mdio,
+    output logic        phy_reset_n,
+    inout  wire         program_n,
+    output logic [5:0]  led,
+
+    output logic        flash_cs_n,
+    output logic        flash_mosi,
+    input  logic        flash_miso
+);
+
+    localparam int LANES      = 24;
+    localparam int SIDE_LANES = 12;
+
+    // ========================================================================
+    // Clocks and resets
+    // ========================================================================
+    logic core_clk, tx_clk, tx_clk_90, sdram_clk, sdram_clk_shifted;
+    logic lane_a_clk, lane_a_eclk, lane_b_clk, lane_b_eclk;
+    logic core_rst_n, tx_rst_n, rx_rst_n, sdram_rst_n, lane_a_rst_n, lane_b_rst_n;
+    logic core_pll_locked, sdram_pll_locked, rx_clock_present;
+    logic [1:0] link_present;
+
+    logic [3:0] reset_request;
+    logic       phy_reset_active;
+    logic       rx_clk;
+
+    assign rx_clk = rgmii_rxc;
+
+    trc_clocks clocks (
+        .clk_25m           (clk_25m),
+        .link_a_clk        (link_a_clk_p),
+        .link_b_clk        (link_b_clk_p),
+        .rx_clk            (rx_clk),
+        .reset_request     (reset_request),
+        .phy_reset_active  (phy_reset_active),
+        .core_clk          (core_clk),
+        .tx_clk            (tx_clk),
+        .tx_clk_90         (tx_clk_90),
+        .sdram_clk         (sdram_clk),
+        .sdram_clk_shifted (sdram_clk_shifted),
+        .lane_a_clk        (lane_a_clk),
+        .lane_a_eclk       (lane_a_eclk),
+        .lane_b_clk        (lane_b_clk),
+        .lane_b_eclk       (lane_b_eclk),
+        .core_rst_n        (core_rst_n),
+        .tx_rst_n          (tx_rst_n),
+        .rx_rst_n          (rx_rst_n),
+        .sdram_rst_n       (sdram_rst_n),
+        .lane_a_rst_n      (lane_a_rst_n),
+        .lane_b_rst_n      (lane_b_rst_n),
+        .core_pll_locked   (core_pll_locked),
+        .sdram_pll_locked  (sdram_pll_locked),
+        .link_present      (link_present),
+        .rx_clock_present  (rx_clock_present)
+    );
+
+    // ========================================================================
+    // Register values used at the top
+    // ========================================================================
+    logic [8:0]  pre_length;
+    logic [7:0]  post_length;
+    logic [9:0]  ring_threshold;
+    logic [5:0]  queue_threshold;
+    logic [23:0] lane_enable;
+    logic [3:0]  xoff_enable;
+    logic        reload_request;
+    logic        spill_xoff;
+
+    // ========================================================================
+    // Lanes
+    // ========================================================================
+    logic [1:0]       side_clk, side_eclk, side_rst_n;
+    logic [8:0]       side_pre_length      [2];
+    logic [7:0]       side_post_length     [2];
+    logic [9:0]       side_ring_threshold  [2];
+    logic [5:0]       side_queue_threshold [2];
+
+    assign side_clk   = {lane_b_clk, lane_a_clk};
+    assign side_eclk  = {lane_b_eclk, lane_a_eclk};
+    assign side_rst_n = {lane_b_rst_n, lane_a_rst_n};
+
+    logic [LANES-1:0]  xoff_request;
+    logic [LANES-1:0][47:0] lane_counts;
+    logic [LANES-1:0]  fifo_valid, fifo_ready;
+    logic [35:0]       fifo_row        [LANES];
+    logic [9:0]        ring_address    [LANES];
+    logic [71:0]       ring_data       [LANES];
+    logic [15:0]       written_count   [LANES];
+    logic [LANES-1:0]  record_consumed, drop_done;
+    logic [3:0]        lane_status     [LANES];
+
+    for (genvar side = 0; side < 2; side++) begin : settings
+        trc_side_settings crossing (
+            .core_clk             (core_clk),
+            .core_rst_n           (core_rst_n),
+            .pre_length           (pre_length),
+            .post_length          (post_length),
+            .ring_threshold       (ring_threshold),
+            .queue_threshold      (queue_threshold),
+            .lane_clk             (side_clk[side]),
+            .lane_rst_n           (side_rst_n[side]),
+            .lane_pre_length      (side_pre_length[side]),
+            .lane_post_length     (side_post_length[side]),
+            .lane_ring_threshold  (side_ring_threshold[side]),
+            .lane_queue_threshold (side_queue_threshold[side])
+        );
+    end
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : lanes
+        localparam int SIDE = lane / SIDE_LANES;
+
+        trc_lane #(.LANE(lane)) receiver (
+            .lane_clk          (side_clk[SIDE]),
+            .lane_eclk         (side_eclk[SIDE]),
+            .lane_rst_n        (side_rst_n[SIDE]),
+            .serial_in         (lane_p[lane]),
+            .pre_length        (side_pre_length[SIDE]),
+            .post_length       (side_post_length[SIDE]),
+            .ring_threshold    (side_ring_threshold[SIDE]),
+            .queue_threshold   (side_queue_threshold[SIDE]),
+            .xoff_request      (xoff_request[lane]),
+            .lane_counts       (lane_counts[lane]),
+            .core_clk          (core_clk),
+            .core_rst_n        (core_rst_n),
+            .fifo_valid        (fifo_valid[lane]),
+            .fifo_row          (fifo_row[lane]),
+            .fifo_ready        (fifo_ready[lane]),
+            .ring_address      (ring_address[lane]),
+            .ring_data         (ring_data[lane]),
+            .written_count     (written_count[lane]),
+            .record_consumed   (record_consumed[lane]),
+            .drop_done         (drop_done[lane]),
+            .status            (lane_status[lane]),
+            .lane_clock_toggle ()
+        );
+    end
+
+    // ========================================================================
+    // XOFF outputs
+    // ========================================================================
+    logic [3:0] xoff;
+
+    for (genvar side = 0; side < 2; side++) begin : xoff_sides
+        trc_xoff driver (
+            .lane_clk     (side_clk[side]),
+            .lane_rst_n   (side_rst_n[side]),
+            .lane_request (xoff_request[side*SIDE_LANES +: SIDE_LANES]),
+            .spill_xoff   (spill_xoff),
+            .enable       (xoff_enable[side*2 +: 2]),
+            .xoff         (xoff[side*2 +: 2])
+        );
+    end
+
+    assign xoff_p = xoff;
+
+    // ========================================================================
+    // Merge tree
+    // ========================================================================
+    logic        event_valid, event_ready, event_last, event_parity_error;
+    logic [63:0] event_data;
+    logic [LANES-1:0] count_drop, count_late, count_truncated, count_discarded, count_parity;
+    logic [LANES-1:0][7:0] lane_state;
+
+    trc_merge merge (
+        .core_clk           (core_clk),
+        .core_rst_n         (core_rst_n),
+        .fifo_valid         (fifo_valid),
+        .fifo_row           (fifo_row),
+        .fifo_ready         (fifo_ready),
+        .ring_address       (ring_address),
+        .ring_data          (ring_data),
+        .written_count      (written_count),
+        .record_consumed    (record_consumed),
+        .drop_done          (drop_done),
+        .lane_status        (lane_status),
+        .lane_enable        (lane_enable),
+        .link_present       (link_present),
+        .lane_state         (lane_state),
+        .valid              (event_valid),
+        .ready              (event_ready),
+        .data               (event_data),
+        .last               (event_last),
+        .parity_error       (event_parity_error),
+        .count_drop         (count_drop),
+        .count_late         (count_late),
+        .count_truncated    (count_truncated),
+        .count_discarded    (count_discarded),
+        .count_parity       (count_parity)
+    );
+
+    // ========================================================================
+    // Encoder and slot builder
+    // ========================================================================
+    logic        byte_valid, byte_ready, byte_start, logged_valid;
+    logic [63:0] byte_data;
+    logic [3:0]  byte_count;
+    logic [4:0]  logged_lane;
+
+    trc_encoder encoder (
+        .clk               (core_clk),
+        .rst_n             (core_rst_n),
+        .tree_valid        (event_valid),
+        .tree_ready        (event_ready),
+        .tree_data         (event_data),
+        .tree_last         (event_last),
+        .tree_parity_error (event_parity_error),
+        .byte_valid        (byte_valid),
+        .byte_ready        (byte_ready),
+        .byte_data         (byte_data),
+        .byte_count        (byte_count),
+        .byte_start        (byte_start),
+        .logged_valid      (logged_valid),
+        .logged_lane       (logged_lane)
+    );
+
+    logic        slot_valid, slot_ready, slot_last;
+    logic [63:0] slot_data;
+    logic [15:0] slot_timeout;
+
+    trc_slot_builder slot_builder (
+        .clk          (core_clk),
+        .rst_n        (core_rst_n),
+        .slot_timeout (slot_timeout),
+        .byte_valid   (byte_valid),
+        .byte_ready   (byte_ready),
+        .byte_data    (byte_data),
+        .byte_count   (byte_count),
+        .byte_start   (byte_start),
+        .slot_valid   (slot_valid),
+        .slot_ready   (slot_ready),
+        .slot_data    (slot_data),
+        .slot_last    (slot_last)
+    );
+
+    // ========================================================================
+    // Spill manager and SDRAM
+    // ========================================================================
+    logic        request_valid, request_ready, request_write, write_ready, read_valid;
+    logic [15:0] request_slot;
+    logic [31:0] write_data, read_data;
+
+    logic        tx_item_valid, tx_item_ready;
+    logic [32:0] tx_item_data;
+
+    logic         credit_valid;
+    logic [103:0] credit_data;
+
+    logic [31:0]  spill_raise, spill_release, resend_timeout, status_interval;
+    logic         slots_written, slots_lost_valid;
+    logic [15:0]  slots_lost_count;
+    logic [7:0]   slots_resent_count, credits_ignored_count;
+    logic [16:0]  ring_fill;
+    logic         session_open;
+
+    trc_spill spill (
+        .core_clk        (core_clk),
+        .core_rst_n      (core_rst_n),
+        .slot_valid      (slot_valid),
+        .slot_ready      (slot_ready),
+        .slot_data       (slot_data),
+        .slot_last       (slot_last),
+        .sdram_clk       (sdram_clk),
+        .sdram_rst_n     (sdram_rst_n),
+        .request_valid   (request_valid),
+        .request_ready   (request_ready),
+        .request_write   (request_write),
+        .request_slot    (request_slot),
+        .write_data      (write_data),
+        .write_ready     (write_ready),
+        .read_data       (read_data),
+        .read_valid      (read_valid),
+        .tx_clk          (tx_clk),
+        .tx_rst_n        (tx_rst_n),
+        .tx_item_valid   (tx_item_valid),
+        .tx_item_ready   (tx_item_ready),
+        .tx_item_data    (tx_item_data),
+        .rx_clk          (rx_clk),
+        .rx_rst_n        (rx_rst_n),
+        .credit_valid    (credit_valid),
+        .credit_data     (credit_data),
+        .spill_raise     (spill_raise),
+        .spill_release   (spill_release),
+        .resend_timeout  (resend_timeout),
+        .status_interval (status_interval),
+        .spill_xoff            (spill_xoff),
+        .session_open          (session_open),
+        .slots_written         (slots_written),
+        .slots_lost_valid      (slots_lost_valid),
+        .slots_lost_count      (slots_lost_count),
+        .slots_resent_count    (slots_resent_count),
+        .credits_ignored_count (credits_ignored_count),
+        .ring_fill             (ring_fill)
+    );
+
+    trc_sdram sdram (
+        .sdram_clk     (sdram_clk),
+        .sdram_rst_n   (sdram_rst_n),
+        .request_valid (request_valid),
+        .request_ready (request_ready),
+        .request_write (request_write),
+        .request_slot  (request_slot),
+        .write_data    (write_data),
+        .write_ready   (write_ready),
+        .read_data     (read_data),
+        .read_valid    (read_valid),
+        .sdram_cke     (sdram_cke),
+        .sdram_cs_n    (sdram_cs_n),
+        .sdram_ras_n   (sdram_ras_n),
+        .sdram_cas_n   (sdram_cas_n),
+        .sdram_we_n    (sdram_we_n),
+        .sdram_ba      (sdram_ba),
+        .sdram_a       (sdram_a),
+        .sdram_dq      (sdram_dq),
+        .sdram_dqm     (sdram_dqm)
+    );
+
+    // SDRAM clock pin
+    // The pin clock comes from an output DDR cell on the 180 degree copy, so it
+    // has the same output delay as the address and data pins.
+    ODDRX1F sdram_clock_pin (
+        .SCLK (sdram_clk_shifted),
+        .RST  (1'b0),
+        .D0   (1'b1),
+        .D1   (1'b0),
+        .Q    (sdram_clk_pin)
+    );
+
+    // ========================================================================
+    // Ethernet MAC
+    // ========================================================================
+    logic        request_valid_rx, request_ready_rx;
+    logic [32:0] request_data_rx;
+    logic        response_valid, response_ready, response_complete;
+    logic [32:0] response_data;
+    logic [31:0] card_ip;
+    logic [47:0] card_mac;
+    logic [7:0]  frames_dropped_count, fcs_error_count, slots_sent_count, response_sent_count;
+
+    trc_mac mac (
+        .tx_clk               (tx_clk),
+        .tx_clk_90            (tx_clk_90),
+        .tx_rst_n             (tx_rst_n),
+        .rx_clk               (rx_clk),
+        .rx_rst_n             (rx_rst_n),
+        .core_clk             (core_clk),
+        .core_rst_n           (core_rst_n),
+        .sdram_clk            (sdram_clk),
+        .sdram_rst_n          (sdram_rst_n),
+        .rgmii_txc            (rgmii_txc),
+        .rgmii_txd            (rgmii_txd),
+        .rgmii_tx_ctl         (rgmii_tx_ctl),
+        .rgmii_rxd            (rgmii_rxd),
+        .rgmii_rx_ctl         (rgmii_rx_ctl),
+        .card_ip              (card_ip),
+        .card_mac             (card_mac),
+        .item_valid           (tx_item_valid),
+        .item_ready           (tx_item_ready),
+        .item_data            (tx_item_data),
+        .credit_valid         (credit_valid),
+        .credit_data          (credit_data),
+        .request_valid        (request_valid_rx),
+        .request_ready        (request_ready_rx),
+        .request_data         (request_data_rx),
+        .response_valid       (response_valid),
+        .response_ready       (response_ready),
+        .response_data        (response_data),
+        .response_complete    (response_complete),
+        .frames_dropped_count (frames_dropped_count),
+        .fcs_error_count      (fcs_error_count),
+        .slots_sent_count     (slots_sent_count),
+        .response_sent_count  (response_sent_count)
+    );
+
+    // ========================================================================
+    // Registers, counters and flash
+    // ========================================================================
+    logic [15:0]            status_levels;
+
+    // STATUS bits: PLL locks, link clocks, RXC, XOFF outputs, session
+    assign status_levels = {6'b0, session_open, xoff, rx_clock_present, link_present,
+                            sdram_pll_locked, core_pll_locked};
+
+    trc_regs regs (
+        .core_clk              (core_clk),
+        .core_rst_n            (core_rst_n),
+        .request_valid         (request_valid_rx),
+        .request_ready         (request_ready_rx),
+        .request_data          (request_data_rx),
+        .response_valid        (response_valid),
+        .response_ready        (response_ready),
+        .response_data         (response_data),
+        .response_complete     (response_complete),
+        .response_sent_count   (response_sent_count),
+        .control               (reset_request),
+        .pre_length            (pre_length),
+        .post_length           (post_length),
+        .lane_enable           (lane_enable),
+        .xoff_enable           (xoff_enable),
+        .ring_threshold        (ring_threshold),
+        .queue_threshold       (queue_threshold),
+        .spill_raise           (spill_raise),
+        .spill_release         (spill_release),
+        .slot_timeout          (slot_timeout),
+        .resend_timeout        (resend_timeout),
+        .status_interval       (status_interval),
+        .card_ip               (card_ip),
+        .card_mac              (card_mac),
+        .status_levels         (status_levels),
+        .lane_counts           (lane_counts),
+        .lane_state            (lane_state),
+        .logged_valid          (logged_valid),
+        .logged_lane           (logged_lane),
+        .count_late            (count_late),
+        .count_truncated       (count_truncated),
+        .count_drop            (count_drop),
+        .count_parity          (count_parity),
+        .count_discarded       (count_discarded),
+        .slots_written         (slots_written),
+        .slots_lost_valid      (slots_lost_valid),
+        .slots_lost_count      (slots_lost_count),
+        .slots_sent_count      (slots_sent_count),
+        .frames_dropped_count  (frames_dropped_count),
+        .fcs_error_count       (fcs_error_count),
+        .sdram_clk             (sdram_clk),
+        .sdram_rst_n           (sdram_rst_n),
+        .slots_resent_count    (slots_resent_count),
+        .credits_ignored_count (credits_ignored_count),
+        .ring_fill             (ring_fill),
+        .events_logged_total   (),
+        .events_lost_total     (),
+        .flash_cs_n            (flash_cs_n),
+        .flash_mosi            (flash_mosi),
+        .flash_miso            (flash_miso),
+        .reload_request        (reload_request)
+    );
+
+    // ========================================================================
+    // Board control
+    // ========================================================================
+    logic reload_active;
+
+    trc_board board (
+        .core_clk         (core_clk),
+        .core_rst_n       (core_rst_n),
+        .reload_request   (reload_request),
+        .plls_locked      (core_pll_locked && sdram_pll_locked),
+        .link_present     (link_present),
+        .rx_clock_present (rx_clock_present),
+        .xoff             (xoff),
+        .phy_reset_active (phy_reset_active),
+        .phy_reset_n      (phy_reset_n),
+        .reload_active    (reload_active),
+        .led              (led)
+    );
+
+    // PROGRAMN is pulled up on the board and only ever pulled low from here.
+    assign program_n = reload_active ? 1'b0 : 1'bz;
+
+    // MDC is held low and MDIO is an unused input, so the PHY runs on its
+    // strap settings. A constant z on an inout reads as x in some front ends.
+    assign mdc = 1'b0;
+
+endmodule
