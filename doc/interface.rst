@@ -57,7 +57,6 @@ Port                      Dir  Width  Clock       Meaning
 ``record_consumed``       in   1      core        one pulse per record entry consumed
 ``drop_done``             in   1      core        leaf has finished a drop
 ``status``                out  4      core        aligned, lost, silent, training, synchronized
-``lane_clock_toggle``     out  1      lane        divide-by-two of ``lane_clk`` for the monitor
 ========================  ===  =====  ==========  =====================================================
 
 Each ring word is 36 bits, data in bits 31:0 and even parity of byte k in bit
@@ -114,7 +113,9 @@ register stage per tree level.
 ------------------
 
 The encoder sends bytes to the slot builder as beats of up to eight bytes, as
-shown in the table below. A beat never holds bytes of two events.
+shown in the table below. A beat never holds bytes of two events. Bytes after
+``count`` are zero and are ignored. ``logged_valid`` is asserted for one
+cycle, one cycle after the beat with the first byte of an event is taken.
 
 =================  ===  =====  ============================================================
 Port               Dir  Width  Meaning

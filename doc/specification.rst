@@ -356,7 +356,8 @@ Beat    Bits             Field
 The pre and post counts are the numbers of words actually sent, after any
 clamping or truncation. An event of n window words takes 3 + ceil(n / 2)
 beats. The parity flag of a window beat is set when either word failed its
-parity check on the ring read.
+parity check on the ring read. The parity flag of beats 0 to 2 is zero and
+is ignored.
 
 7.5 Drop
 --------
@@ -364,7 +365,9 @@ parity check on the ring read.
 A leaf drops its lane when the lane loses alignment, falls silent, or loses
 its link clock, or when its enable bit is cleared. Loss of a link clock is
 seen in ``core_clk`` by a toggle monitor that finds no edge of the lane
-clock's toggle in 1 us. The leaf drops within 2 us of the cause.
+clock's toggle in 1 us. The toggle is made next to the side's clock divider
+by a counter without reset, because the lane domain is held in reset while
+its clock is absent. The leaf drops within 2 us of the cause.
 
 On a drop the leaf stops taking heartbeats and serves the record entries
 already visible. Each is sent when the merge takes it, with its post length
@@ -426,8 +429,9 @@ window word of the event failed its parity check. The word is logged as read.
 
 Each record field is coded against the same field of the previous record in
 the stream. A key event is coded against an all-zero record. The first event of
-a session's stream and every 64th event after it are key events, so a decoder
-that starts at any slot can begin at the next key event.
+the stream after a core reset and every 64th event after it are key events,
+so a decoder that starts at any slot, as after a session change, can begin at
+the next key event.
 
 The control byte holds a 2-bit class for each field: timestamp in bits 1:0,
 checker ID in bits 3:2, expected in bits 5:4 and actual in bits 7:6. The field
@@ -441,7 +445,7 @@ Class  Bytes sent
 0      none, the difference is zero
 1      1 byte, the difference fits in 8 bits
 2      2 bytes, the difference fits in 16 bits
-3      the whole field: 6 bytes timestamp, 2 ID, 4 expected, 4 actual
+3      the field itself, not its difference: 6 bytes timestamp, 2 ID, 4 expected, 4 actual
 =====  ============================================================
 
 For the timestamp, fits means the difference sign-extends from 8 or 16 bits.
@@ -482,8 +486,10 @@ the requirement allows. With a 384-word window it is 1,564 bytes.
 ----------------
 
 The encoder's byte stream is cut into slots of 1,024 bytes, a 16-byte header
-and 1,008 payload bytes. A slot closes when its payload is full, or 1 ms
-after its first payload byte was written, whichever is first. A closed partial
+and 1,008 payload bytes. A slot closes when its payload is full, or
+``SLOT_TIMEOUT`` microseconds (75 core cycles each, 1 ms by default, 0 taken
+as 1) after its first payload byte was written, whichever is first. A close
+that is due waits while all four slot buffers hold closed slots. A closed partial
 slot has the unused payload bytes zero. Events span slots freely.
 
 9.2 Slot and log datagram
@@ -502,7 +508,7 @@ Offset   Bytes   Field
 2        2       session
 4        4       sequence number within the session
 8        2       payload length in bytes (1 to 1,008)
-10       2       offset of the first event start, 0xFFFF if none
+10       2       payload offset of the first byte of the first event that starts here, 0xFFFF if none
 12       2       number of event starts in the slot
 14       2       flags, bit 0 set when the slot was closed by the timer
 =======  ======  ==============================================================
@@ -626,7 +632,7 @@ Address  Name                  Type  Reset       Content
 0x0000   ``ID``                RO    0x54524331  card identifier
 0x0004   ``VERSION``           RO    build       image version
 0x0008   ``CONTROL``           RW    0x0         resets: bit 0 lane A, 1 lane B, 2 SDRAM, 3 TX
-0x000C   ``STATUS``            RO    --          PLL locks, link clocks, XOFF, session open
+0x000C   ``STATUS``            RO    --          see the STATUS table below
 0x0010   ``PRE_LENGTH``        RW    256         pre window, 0 to 256
 0x0014   ``POST_LENGTH``       RW    64          post window, 0 to 64
 0x0018   ``LANE_ENABLE``       RW    0xFFFFFF    bit per lane, 0 drops the lane
@@ -650,6 +656,20 @@ Address  Name                  Type  Reset       Content
 0x0900   flash page buffer     RW    0           256 bytes
 0x0FFC   ``RELOAD``            WO    --          0x52454C44 drives PROGRAMN
 =======  ====================  ====  ==========  ==================================================
+
+The ``STATUS`` bits are shown in the table below.
+
+=====  ==============================
+Bit    Meaning
+=====  ==============================
+0      PLL 1 locked
+1      PLL 2 locked
+2      link clock A present
+3      link clock B present
+4      RXC present
+8:5    XOFF outputs 0 to 3
+9      session open
+=====  ==============================
 
 A length written while captures are open applies to records that arrive
 afterwards. Each capture keeps the lengths latched on its arrival, and
@@ -732,6 +752,11 @@ Domain          Source                                What is lost and how it is
 ``rx_clk``      PHY RXC lost, PHY reset               the frame being received, repaired by the next credit or request retry
 ==============  ====================================  ===================================================================================
 
+The core reset is also a source of every other domain's reset. A lane domain
+reset is held while the side's edge clock is restarted, about 160 ns after
+the link clock returns. While a lane side is in reset its two XOFF outputs
+are deasserted, because their registers are in that domain.
+
 A lane domain reset keeps the FIFO row pointer, the record count and the
 written count ``w``, whose registers have no reset, so the leaf can drain what
 was committed and the pointers on both sides stay consistent. The slots lost
@@ -776,7 +801,7 @@ Stage               Arithmetic                                            Load  
 ==================  ====================================================  ==================  ===========
 lane                400 Mb/s / 10 bits x 4 symbols                        --                  10 M words/s
 tree                163 beats x 120,000 /s                                19.6 M beats/s      75 M beats/s
-encoder input       as the tree                                           19.6 M beats/s      75 M beats/s
+encoder input       248 cycles per full event at most                     120,000 events/s    302,000 events/s
 Ethernet payload    125 MB/s x 1,008 / 1,090                              78.4 MB/s steady    115.6 MB/s
 SDRAM               burst writes 159.3 MB/s + reads 101.6 MB/s            260.9 MB/s          380 MB/s
 spill ring          (156.8 - 100) MB/s x 1,024 / 1,008 for 1 s            55.1 MiB            60 MiB
