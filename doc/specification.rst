@@ -184,9 +184,16 @@ CRC-8. Running disparity runs across symbol and word boundaries. After a
 symbol with an error the running disparity is taken from that symbol's own
 disparity, or kept when the symbol is neutral.
 
-A word with a code or disparity error is counted once in ``CODE_ERRORS``. It
-is not a probe word and is not written to the ring, and a record or
-heartbeat that contains it is discarded.
+An error word is a word with a code or disparity error, a K character in
+symbols 1 to 3, a K character other than K28.5, K27.7 or K28.0 in symbol 0,
+or any K character in a heartbeat 1 or record position. It is counted once in
+``CODE_ERRORS``, is not a probe word and is not written to the ring. It still
+takes its position, so a record spans six words and a heartbeat two. A record
+that holds an error word is discarded and counted in ``CRC_ERRORS``, and a
+heartbeat that holds one counts as a failed heartbeat. Symbols 1 to 3 of
+K27.7 and K28.0 words are not checked. Counters count only while the lane is
+aligned. After alignment the FIFO starts with the next good heartbeat after
+the aligning one.
 
 4.4 Silent lane
 ---------------
@@ -372,7 +379,7 @@ its clock is absent. The leaf drops within 2 us of the cause.
 On a drop the leaf stops taking heartbeats and serves the record entries
 already visible. Each is sent when the merge takes it, with its post length
 cut to the words written before the stop and the truncated flag set if it was
-cut. Only then does the bound become infinity. The other lanes are never held
+cut. For a silent lane the stop is the drop itself. Only then does the bound become infinity. The other lanes are never held
 by a dropped leaf beyond the bound of its last visible entry. Because records
 enter the FIFO on arrival, a record that arrived intact before the stop is
 logged (review item S4 in the review table).
@@ -461,7 +468,7 @@ Each block starts with a header byte. Bit 7 set means raw, bits 5:0 hold the
 word count minus one, and bit 6 is zero.
 
 A delta block codes each word against the previous window word of the same
-event, word 0 against zero. The difference is the word minus the previous word
+event, word 0 against zero. The chain runs across block boundaries. The difference is the word minus the previous word
 modulo 2^32. Words go in groups of four. Each group starts with a control byte
 holding a 2-bit class per word, word 0 of the group in bits 1:0, followed by
 the words' bytes in order. Class 0 sends no byte (difference zero), class 1
@@ -678,7 +685,9 @@ descriptors keep record order.
 13. Counters
 ============
 
-Counters are 32 bits and wrap. Lane counters count in the lane domain in
+Counters are 32 bits and wrap. The lane counters have no reset, like the
+written count. A lane domain reset or a clock stop is counted in ``DROPS``,
+not in ``ALIGNMENT_LOSSES``. Lane counters count in the lane domain in
 6-bit Gray counters, which the statistics engine polls in ``core_clk`` and
 adds into 32-bit counters in RAM. Each lane counter is polled once in every
 256 core cycles. The lane counters are shown in the table below, each at its
@@ -703,7 +712,8 @@ Offset  Name                    Domain  Counts
 0x34    ``EVENTS_DISCARDED``    core    record entries discarded while dropped, 7.6
 ======  ======================  ======  ==================================================
 
-Events seen less events logged and lost is the number of events in flight,
+Events seen less events logged, lost and discarded is the number of events
+in flight,
 which is zero when the lanes are idle and the tree is empty. A clear and an
 increment of the same counter in the same cycle leave the counter at the
 increment, so no event is missed by a clear. A clear takes effect between two
