@@ -1,0 +1,383 @@
+// ============================================================================
+// trc_mac.sv
+// Gigabit MAC with UDP framing and its crossings
+// ============================================================================
+
+// The far resets are sampled as data by synchronizers as well as used as
+// resets, which is the intent of the reset pairing below.
+/* verilator lint_off SYNCASYNCNET */
+module trc_mac (
+    input  logic         tx_clk,
+    input  logic         tx_clk_90,
+    input  logic         tx_rst_n,
+    input  logic         rx_clk,
+    input  logic         rx_rst_n,
+    input  logic         core_clk,
+    input  logic         core_rst_n,
+    input  logic         sdram_clk,
+    input  logic         sdram_rst_n,
+
+    // RGMII
+    output logic         rgmii_txc,
+    output logic [3:0]   rgmii_txd,
+    output logic         rgmii_tx_ctl,
+    input  logic [3:0]   rgmii_rxd,
+    input  logic         rgmii_rx_ctl,
+
+    // Card address, core_clk
+    input  logic [31:0]  card_ip,
+    input  logic [47:0]  card_mac,
+
+    // Transmit items, tx_clk
+    input  logic         item_valid,
+    output logic         item_ready,
+    input  logic [32:0]  item_data,
+
+    // Credits and session opens, sdram_clk
+    output logic         credit_valid,
+    output logic [103:0] credit_data,
+
+    // Register requests and responses, core_clk
+    output logic         request_valid,
+    input  logic         request_ready,
+    output logic [32:0]  request_data,
+    input  logic         response_valid,
+    output logic         response_ready,
+    input  logic [32:0]  response_data,
+    input  logic         response_complete,
+
+    // Counts, core_clk
+    output logic [7:0]   frames_dropped_count,
+    output logic [7:0]   fcs_error_count,
+    output logic [7:0]   slots_sent_count,
+    output logic [7:0]   response_sent_count
+);
+
+    localparam logic [31:0] CARD_IP_RESET  = 32'hC0A8_0132;
+    localparam logic [47:0] CARD_MAC_RESET = 48'h020A_5452_4300;
+
+    // ------------------------------------------------------------------------
+    // Reset pairing
+    // ------------------------------------------------------------------------
+
+    // Each crossing port is held while either of its two domains is in reset.
+    // The far reset is sampled by flops without a reset of their own, so a
+    // port opens in the first cycle after its own reset ends when the far
+    // domain is already running.
+    logic core_seen_at_rx, tx_seen_at_rx, sdram_seen_at_rx;
+    logic rx_seen_at_core, tx_seen_at_core;
+    logic rx_seen_at_tx, core_seen_at_tx;
+    logic rx_seen_at_sdram;
+
+    trc_sync #(.WIDTH(3)) far_resets_at_rx (
+        .clk(rx_clk), .rst_n(1'b1),
+        .async_in({core_rst_n, tx_rst_n, sdram_rst_n}),
+        .sync_out({core_seen_at_rx, tx_seen_at_rx, sdram_seen_at_rx})
+    );
+
+    trc_sync #(.WIDTH(2)) far_resets_at_core (
+        .clk(core_clk), .rst_n(1'b1),
+        .async_in({rx_rst_n, tx_rst_n}),
+        .sync_out({rx_seen_at_core, tx_seen_at_core})
+    );
+
+    trc_sync #(.WIDTH(2)) far_resets_at_tx (
+        .clk(tx_clk), .rst_n(1'b1),
+        .async_in({rx_rst_n, core_rst_n}),
+        .sync_out({rx_seen_at_tx, core_seen_at_tx})
+    );
+
+    trc_sync far_reset_at_sdram (
+        .clk(sdram_clk), .rst_n(1'b1),
+        .async_in(rx_rst_n),
+        .sync_out(rx_seen_at_sdram)
+    );
+
+    logic rx_core_rst_n, core_rx_rst_n;
+    logic rx_tx_rst_n, tx_rx_rst_n;
+    logic rx_sdram_rst_n, sdram_rx_rst_n;
+    logic core_tx_rst_n, tx_core_rst_n;
+
+    assign rx_core_rst_n  = rx_rst_n && core_seen_at_rx;
+    assign core_rx_rst_n  = core_rst_n && rx_seen_at_core;
+    assign rx_tx_rst_n    = rx_rst_n && tx_seen_at_rx;
+    assign tx_rx_rst_n    = tx_rst_n && rx_seen_at_tx;
+    assign rx_sdram_rst_n = rx_rst_n && sdram_seen_at_rx;
+    assign sdram_rx_rst_n = sdram_rst_n && rx_seen_at_sdram;
+    assign core_tx_rst_n  = core_rst_n && tx_seen_at_core;
+    assign tx_core_rst_n  = tx_rst_n && core_seen_at_tx;
+
+    // ------------------------------------------------------------------------
+    // Card address to both MAC domains
+    // ------------------------------------------------------------------------
+
+    logic [79:0] address_for_rx, address_for_tx;
+    logic        address_rx_ready, address_tx_ready;
+    logic        address_rx_send, address_tx_send;
+    logic        address_at_rx_valid, address_at_tx_valid;
+    logic [79:0] address_at_rx, address_at_tx;
+
+    assign address_rx_send = {card_mac, card_ip} != address_for_rx;
+    assign address_tx_send = {card_mac, card_ip} != address_for_tx;
+
+    always_ff @(posedge core_clk or negedge core_rx_rst_n) begin
+        if (!core_rx_rst_n)                          address_for_rx <= {CARD_MAC_RESET, CARD_IP_RESET};
+        else if (address_rx_send && address_rx_ready) address_for_rx <= {card_mac, card_ip};
+    end
+
+    always_ff @(posedge core_clk or negedge core_tx_rst_n) begin
+        if (!core_tx_rst_n)                          address_for_tx <= {CARD_MAC_RESET, CARD_IP_RESET};
+        else if (address_tx_send && address_tx_ready) address_for_tx <= {card_mac, card_ip};
+    end
+
+    trc_handshake #(.WIDTH(80)) address_to_rx (
+        .source_clk        (core_clk),
+        .source_rst_n      (core_rx_rst_n),
+        .source_valid      (address_rx_send),
+        .source_ready      (address_rx_ready),
+        .source_data       ({card_mac, card_ip}),
+        .destination_clk   (rx_clk),
+        .destination_rst_n (rx_core_rst_n),
+        .destination_valid (address_at_rx_valid),
+        .destination_data  (address_at_rx)
+    );
+
+    trc_handshake #(.WIDTH(80)) address_to_tx (
+        .source_clk        (core_clk),
+        .source_rst_n      (core_tx_rst_n),
+        .source_valid      (address_tx_send),
+        .source_ready      (address_tx_ready),
+        .source_data       ({card_mac, card_ip}),
+        .destination_clk   (tx_clk),
+        .destination_rst_n (tx_core_rst_n),
+        .destination_valid (address_at_tx_valid),
+        .destination_data  (address_at_tx)
+    );
+
+    logic [79:0] rx_address, tx_address;
+
+    always_ff @(posedge rx_clk or negedge rx_core_rst_n) begin
+        if (!rx_core_rst_n)          rx_address <= {CARD_MAC_RESET, CARD_IP_RESET};
+        else if (address_at_rx_valid) rx_address <= address_at_rx;
+    end
+
+    always_ff @(posedge tx_clk or negedge tx_core_rst_n) begin
+        if (!tx_core_rst_n)          tx_address <= {CARD_MAC_RESET, CARD_IP_RESET};
+        else if (address_at_tx_valid) tx_address <= address_at_tx;
+    end
+
+    // ------------------------------------------------------------------------
+    // Receive path
+    // ------------------------------------------------------------------------
+
+    logic         rx_valid, rx_error;
+    logic [7:0]   rx_byte;
+
+    trc_rgmii_rx rgmii_rx (
+        .rx_clk       (rx_clk),
+        .rx_rst_n     (rx_rst_n),
+        .rgmii_rxd    (rgmii_rxd),
+        .rgmii_rx_ctl (rgmii_rx_ctl),
+        .rx_valid     (rx_valid),
+        .rx_error     (rx_error),
+        .rx_byte      (rx_byte)
+    );
+
+    logic         arp_valid, arp_ready;
+    logic [79:0]  arp_data;
+    logic         destination_valid, destination_ready;
+    logic [111:0] destination_data;
+    logic         credit_source_valid, credit_source_ready;
+    logic [103:0] credit_source_data;
+    logic         staged_valid, staged_ready;
+    logic [32:0]  staged_data;
+    logic [9:0]   staged_used;
+    logic [7:0]   rx_dropped, rx_fcs_errors;
+
+    trc_mac_rx receive (
+        .rx_clk               (rx_clk),
+        .rx_rst_n             (rx_rst_n),
+        .rx_valid             (rx_valid),
+        .rx_error             (rx_error),
+        .rx_byte              (rx_byte),
+        .card_mac             (rx_address[79:32]),
+        .card_ip              (rx_address[31:0]),
+        .arp_valid            (arp_valid),
+        .arp_ready            (arp_ready),
+        .arp_data             (arp_data),
+        .destination_valid    (destination_valid),
+        .destination_ready    (destination_ready),
+        .destination_data     (destination_data),
+        .credit_valid         (credit_source_valid),
+        .credit_ready         (credit_source_ready),
+        .credit_data          (credit_source_data),
+        .request_valid        (staged_valid),
+        .request_ready        (staged_ready),
+        .request_data         (staged_data),
+        .request_used         (staged_used),
+        .frames_dropped_count (rx_dropped),
+        .fcs_error_count      (rx_fcs_errors)
+    );
+
+    // ------------------------------------------------------------------------
+    // Receive crossings
+    // ------------------------------------------------------------------------
+
+    logic         arp_at_tx_valid, destination_at_tx_valid;
+    logic [79:0]  arp_at_tx;
+    logic [111:0] destination_at_tx;
+
+    trc_handshake #(.WIDTH(80)) arp_to_tx (
+        .source_clk        (rx_clk),
+        .source_rst_n      (rx_tx_rst_n),
+        .source_valid      (arp_valid),
+        .source_ready      (arp_ready),
+        .source_data       (arp_data),
+        .destination_clk   (tx_clk),
+        .destination_rst_n (tx_rx_rst_n),
+        .destination_valid (arp_at_tx_valid),
+        .destination_data  (arp_at_tx)
+    );
+
+    trc_handshake #(.WIDTH(112)) destination_to_tx (
+        .source_clk        (rx_clk),
+        .source_rst_n      (rx_tx_rst_n),
+        .source_valid      (destination_valid),
+        .source_ready      (destination_ready),
+        .source_data       (destination_data),
+        .destination_clk   (tx_clk),
+        .destination_rst_n (tx_rx_rst_n),
+        .destination_valid (destination_at_tx_valid),
+        .destination_data  (destination_at_tx)
+    );
+
+    trc_handshake #(.WIDTH(104)) credit_to_sdram (
+        .source_clk        (rx_clk),
+        .source_rst_n      (rx_sdram_rst_n),
+        .source_valid      (credit_source_valid),
+        .source_ready      (credit_source_ready),
+        .source_data       (credit_source_data),
+        .destination_clk   (sdram_clk),
+        .destination_rst_n (sdram_rx_rst_n),
+        .destination_valid (credit_valid),
+        .destination_data  (credit_data)
+    );
+
+    trc_async_fifo #(.WIDTH(33), .DEPTH_LOG2(9)) request_fifo (
+        .write_clk   (rx_clk),
+        .write_rst_n (rx_core_rst_n),
+        .write_valid (staged_valid),
+        .write_ready (staged_ready),
+        .write_data  (staged_data),
+        .write_used  (staged_used),
+        .read_clk    (core_clk),
+        .read_rst_n  (core_rx_rst_n),
+        .read_valid  (request_valid),
+        .read_ready  (request_ready),
+        .read_data   (request_data)
+    );
+
+    trc_gray_sync #(.WIDTH(8)) dropped_to_core (
+        .source_clk(rx_clk), .source_rst_n(rx_rst_n), .source_count(rx_dropped),
+        .destination_clk(core_clk), .destination_rst_n(core_rst_n),
+        .destination_count(frames_dropped_count)
+    );
+
+    trc_gray_sync #(.WIDTH(8)) fcs_errors_to_core (
+        .source_clk(rx_clk), .source_rst_n(rx_rst_n), .source_count(rx_fcs_errors),
+        .destination_clk(core_clk), .destination_rst_n(core_rst_n),
+        .destination_count(fcs_error_count)
+    );
+
+    // ------------------------------------------------------------------------
+    // Response crossing
+    // ------------------------------------------------------------------------
+
+    logic        tx_response_valid, tx_response_ready;
+    logic [32:0] tx_response_data;
+    logic [7:0]  responses_complete, responses_complete_at_tx;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [9:0]  response_used;  // whole responses are counted instead
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    trc_async_fifo #(.WIDTH(33), .DEPTH_LOG2(9)) response_fifo (
+        .write_clk   (core_clk),
+        .write_rst_n (core_tx_rst_n),
+        .write_valid (response_valid),
+        .write_ready (response_ready),
+        .write_data  (response_data),
+        .write_used  (response_used),
+        .read_clk    (tx_clk),
+        .read_rst_n  (tx_core_rst_n),
+        .read_valid  (tx_response_valid),
+        .read_ready  (tx_response_ready),
+        .read_data   (tx_response_data)
+    );
+
+    // Whole responses only, so that the frame never waits for a word
+    always_ff @(posedge core_clk or negedge core_tx_rst_n) begin
+        if (!core_tx_rst_n)         responses_complete <= '0;
+        else if (response_complete) responses_complete <= responses_complete + 1'b1;
+    end
+
+    trc_gray_sync #(.WIDTH(8)) complete_to_tx (
+        .source_clk(core_clk), .source_rst_n(core_tx_rst_n), .source_count(responses_complete),
+        .destination_clk(tx_clk), .destination_rst_n(tx_core_rst_n),
+        .destination_count(responses_complete_at_tx)
+    );
+
+    // ------------------------------------------------------------------------
+    // Transmit path
+    // ------------------------------------------------------------------------
+
+    logic       tx_enable;
+    logic [7:0] tx_byte;
+    logic [7:0] tx_slots_sent, tx_responses_sent;
+
+    trc_mac_tx transmit (
+        .tx_clk                  (tx_clk),
+        .tx_rst_n                (tx_rst_n && tx_core_rst_n),
+        .card_mac                (tx_address[79:32]),
+        .card_ip                 (tx_address[31:0]),
+        .arp_valid               (arp_at_tx_valid),
+        .arp_data                (arp_at_tx),
+        .destination_valid       (destination_at_tx_valid),
+        .destination_data        (destination_at_tx),
+        .response_valid          (tx_response_valid),
+        .response_ready          (tx_response_ready),
+        .response_data           (tx_response_data),
+        .response_complete_count (responses_complete_at_tx),
+        .item_valid              (item_valid),
+        .item_ready              (item_ready),
+        .item_data               (item_data),
+        .tx_enable               (tx_enable),
+        .tx_byte                 (tx_byte),
+        .slots_sent_count        (tx_slots_sent),
+        .response_sent_count     (tx_responses_sent)
+    );
+
+    trc_rgmii_tx rgmii_tx (
+        .tx_clk       (tx_clk),
+        .tx_clk_90    (tx_clk_90),
+        .tx_rst_n     (tx_rst_n),
+        .tx_enable    (tx_enable),
+        .tx_byte      (tx_byte),
+        .rgmii_txc    (rgmii_txc),
+        .rgmii_txd    (rgmii_txd),
+        .rgmii_tx_ctl (rgmii_tx_ctl)
+    );
+
+    trc_gray_sync #(.WIDTH(8)) slots_sent_to_core (
+        .source_clk(tx_clk), .source_rst_n(tx_rst_n), .source_count(tx_slots_sent),
+        .destination_clk(core_clk), .destination_rst_n(core_rst_n),
+        .destination_count(slots_sent_count)
+    );
+
+    trc_gray_sync #(.WIDTH(8)) responses_sent_to_core (
+        .source_clk(tx_clk), .source_rst_n(tx_rst_n), .source_count(tx_responses_sent),
+        .destination_clk(core_clk), .destination_rst_n(core_rst_n),
+        .destination_count(response_sent_count)
+    );
+
+endmodule
+/* verilator lint_on SYNCASYNCNET */

@@ -1,0 +1,337 @@
+// ============================================================================
+// tb_trc_mac.sv
+// Self-checking testbench for the MAC unit
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module tb_trc_mac;
+
+    localparam logic [47:0] CARD_MAC = 48'h020A_5452_4300;
+
+    // ------------------------------------------------------------------------
+    // Clocks and resets
+    // ------------------------------------------------------------------------
+
+    logic tx_clk = 0, tx_clk_90 = 0, core_clk = 0, sdram_clk = 0;
+    logic tx_rst_n = 0, rx_rst_n = 0, core_rst_n = 0, sdram_rst_n = 0;
+    logic rx_clk;
+
+    always #4ns     tx_clk    = !tx_clk;
+    initial begin
+        #2ns;
+        forever #4ns tx_clk_90 = !tx_clk_90;
+    end
+    always #6.667ns core_clk  = !core_clk;
+    always #5ns     sdram_clk = !sdram_clk;
+
+    // ------------------------------------------------------------------------
+    // Unit and host
+    // ------------------------------------------------------------------------
+
+    logic         rgmii_txc, rgmii_tx_ctl, rgmii_rx_ctl;
+    logic [3:0]   rgmii_txd, rgmii_rxd;
+    logic         item_valid = 0, item_ready;
+    logic [32:0]  item_data = '0;
+    logic         credit_valid;
+    logic [103:0] credit_data;
+    logic         request_valid, request_ready;
+    logic [32:0]  request_data;
+    logic         response_valid = 0, response_ready;
+    logic [32:0]  response_data = '0;
+    logic [7:0]   frames_dropped_count, fcs_error_count, slots_sent_count, response_sent_count;
+
+    trc_mac dut (
+        .tx_clk               (tx_clk),
+        .tx_clk_90            (tx_clk_90),
+        .tx_rst_n             (tx_rst_n),
+        .rx_clk               (rx_clk),
+        .rx_rst_n             (rx_rst_n),
+        .core_clk             (core_clk),
+        .core_rst_n           (core_rst_n),
+        .sdram_clk            (sdram_clk),
+        .sdram_rst_n          (sdram_rst_n),
+        .rgmii_txc            (rgmii_txc),
+        .rgmii_txd            (rgmii_txd),
+        .rgmii_tx_ctl         (rgmii_tx_ctl),
+        .rgmii_rxd            (rgmii_rxd),
+        .rgmii_rx_ctl         (rgmii_rx_ctl),
+        .card_ip              (32'hC0A8_0132),
+        .card_mac             (CARD_MAC),
+        .item_valid           (item_valid),
+        .item_ready           (item_ready),
+        .item_data            (item_data),
+        .credit_valid         (credit_valid),
+        .credit_data          (credit_data),
+        .request_valid        (request_valid),
+        .request_ready        (request_ready),
+        .request_data         (request_data),
+        .response_valid       (response_valid),
+        .response_ready       (response_ready),
+        .response_data        (response_data),
+        .response_complete    (response_closing),
+        .frames_dropped_count (frames_dropped_count),
+        .fcs_error_count      (fcs_error_count),
+        .slots_sent_count     (slots_sent_count),
+        .response_sent_count  (response_sent_count)
+    );
+
+    trc_rgmii_host #(.LOG_FILE("build/mac/tb_trc_mac_datagrams.hex")) host (
+        .rgmii_rxc    (rx_clk),
+        .rgmii_rxd    (rgmii_rxd),
+        .rgmii_rx_ctl (rgmii_rx_ctl),
+        .rgmii_txc    (rgmii_txc),
+        .rgmii_txd    (rgmii_txd),
+        .rgmii_tx_ctl (rgmii_tx_ctl)
+    );
+
+    // ------------------------------------------------------------------------
+    // Register bus stand-in, echoes each operation
+    // ------------------------------------------------------------------------
+
+    logic [32:0] request_words[$];
+    logic [32:0] response_words[$];
+
+    assign request_ready = core_rst_n;
+
+    // Outputs change only on the clock edge, after the unit has sampled them
+    always @(posedge core_clk) begin
+        if (response_valid && response_ready) void'(response_words.pop_front());
+        if (!core_rst_n) begin
+            request_words.delete();
+            response_words.delete();
+        end else if (request_valid && request_ready) begin
+            request_words.push_back(request_data);
+            if (request_words.size() >= 5 && request_words.size() == 5 + 2 * request_words[4][31:16]) begin
+                foreach (request_words[index]) begin
+                    if (index == 3)
+                        response_words.push_back({1'b0, 8'h03, request_words[3][23:0]});
+                    else if (index >= 5 && index % 2 == 1 && request_words[index][31:24] == 8'h01)
+                        response_words.push_back({request_words[index][32:24], 8'h00, request_words[index][15:0]});
+                    else if (index >= 6 && index % 2 == 0 && request_words[index-1][31:24] == 8'h01)
+                        response_words.push_back({17'h0, request_words[index-1][15:0] ^ 16'hA5A5});
+                    else
+                        response_words.push_back(request_words[index]);
+                end
+                request_words.delete();
+            end
+        end
+        response_valid    <= core_rst_n && response_words.size() != 0;
+        response_data     <= (response_words.size() != 0) ? response_words[0] : '0;
+        response_last     <= response_words.size() == 1 || (response_words.size() > 1 && response_words[1][32]);
+    end
+
+    // The word written in this cycle closes its datagram
+    logic response_last, response_closing;
+    assign response_closing = response_valid && response_ready && response_last;
+
+    // ------------------------------------------------------------------------
+    // Spill manager stand-in
+    // ------------------------------------------------------------------------
+
+    logic [103:0] credits[$];
+
+    always @(posedge sdram_clk) if (credit_valid) credits.push_back(credit_data);
+
+    task automatic push_word(logic [32:0] word);
+        item_valid <= 1'b1;
+        item_data  <= word;
+        @(posedge tx_clk);
+        while (!item_ready) @(posedge tx_clk);
+        item_valid <= 1'b0;
+    endtask
+
+    task automatic push_slot(logic [15:0] session, logic [31:0] sequence_number);
+        push_word({1'b1, 8'h01, 8'h00, session});
+        push_word({1'b0, sequence_number});
+        for (int index = 0; index < 256; index++)
+            push_word({1'b0, (index < 2) ? 32'hDEAD_BEEF : {sequence_number[15:0], 16'(index)}});
+    endtask
+
+    task automatic push_status(logic [15:0] session);
+        push_word({1'b1, 8'h02, 8'h00, session});
+        for (int index = 0; index < 9; index++) push_word({1'b0, 32'h5000_0000 + 32'(index)});
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Checks
+    // ------------------------------------------------------------------------
+
+    int failures = 0;
+
+    task automatic check(bit condition, string message);
+        if (!condition) begin
+            failures++;
+            $display("FAIL %s", message);
+        end else begin
+            $display("pass %s", message);
+        end
+    endtask
+
+    task automatic wait_tx(int cycles);
+        repeat (cycles) @(posedge tx_clk);
+    endtask
+
+    // Response for the combined write and read of two operations
+    task automatic check_response(logic [15:0] tag, int count, string message);
+        byte unsigned payload[$];
+        wait_tx(3000);
+        check(host.responses.size() != 0, {message, " response arrived"});
+        if (host.responses.size() == 0) return;
+        payload = host.responses.pop_front();
+        check(payload.size() == 8 + 8 * count && payload[0] == 8'h03 && payload[1] == 8'h01
+              && {payload[2], payload[3]} == tag && {payload[4], payload[5]} == 16'(count),
+              {message, " response header"});
+    endtask
+
+    initial begin
+        logic [63:0] operations[$];
+        byte unsigned payload[$];
+        int baseline;
+
+        repeat (4) @(posedge core_clk);
+        @(posedge sdram_clk) sdram_rst_n <= 1'b1;
+        @(posedge core_clk)  core_rst_n  <= 1'b1;
+        @(posedge tx_clk)    tx_rst_n    <= 1'b1;
+        @(posedge rx_clk)    rx_rst_n    <= 1'b1;
+        wait_tx(50);
+
+        // ARP
+        host.send_arp_request();
+        wait_tx(400);
+        check(host.arp_replies == 1 && host.card_mac == CARD_MAC, "ARP reply with the card MAC");
+
+        // Register request of two operations, write then read of one address
+        operations = '{{8'h02, 8'h00, 16'h0010, 32'd100}, {8'h01, 8'h00, 16'h0010, 32'd0}};
+        host.send_register_request(16'h55AA, operations);
+        check_response(16'h55AA, 2, "two operations");
+
+        // Session open reaches the spill side
+        host.open_session(16'h0007);
+        wait_tx(400);
+        check(credits.size() == 1 && credits[0][103:96] == 8'h12 && credits[0][95:80] == 16'h0007
+              && credits[0][47:16] == 32'd64, "session open crosses to sdram_clk");
+        credits.delete();
+
+        // Slot item under the session
+        push_slot(16'h0007, 32'd0);
+        wait_tx(1600);
+        check(host.log_datagrams == 1 && host.next_sequence == 1, "slot sent as log datagram");
+        check(slots_sent_count == 8'd1, "slots sent count in core_clk");
+
+        // Status item answered by a credit
+        push_status(16'h0007);
+        wait_tx(1500);
+        check(host.status_datagrams == 1, "status datagram sent");
+        check(credits.size() == 1 && credits[0][103:96] == 8'h11 && credits[0][79:48] == 32'd1
+              && credits[0][47:16] == 32'd65, "credit answers the status datagram");
+        credits.delete();
+
+        // A dropped credit is repaired by the next status datagram
+        host.drop_credit_number = host.credits_sent + 1;
+        push_status(16'h0007);
+        wait_tx(1500);
+        check(host.credits_dropped == 1 && credits.size() == 0, "chosen credit dropped");
+        push_status(16'h0007);
+        wait_tx(1500);
+        check(credits.size() == 1 && credits[0][79:48] == 32'd1, "next status brings a credit");
+        credits.delete();
+
+        // Item of another session is discarded
+        baseline = host.log_datagrams;
+        push_slot(16'h0009, 32'd0);
+        wait_tx(1600);
+        check(host.log_datagrams == baseline, "item of an unknown session discarded");
+
+        // Receive errors
+        payload = '{8'h11, 8'h01, 8'h00, 8'h07, 0, 0, 0, 1, 0, 0, 0, 65, 0, 0, 0, 0};
+        baseline = int'(fcs_error_count);
+        host.send_udp(16'd21077, payload, 48'h0, 1'b1);
+        wait_tx(300);
+        check(int'(fcs_error_count) == baseline + 1 && credits.size() == 0, "bad FCS counted and ignored");
+        baseline = int'(frames_dropped_count);
+        host.send_udp(16'd21077, payload, 48'h02AA_BBCC_DDEE);
+        wait_tx(300);
+        check(int'(frames_dropped_count) == baseline + 1 && credits.size() == 0, "other MAC dropped");
+        host.send_udp(16'd21077, payload, 48'h0, 1'b0, 1'b1);
+        wait_tx(300);
+        check(int'(frames_dropped_count) == baseline + 2 && credits.size() == 0, "bad IPv4 checksum dropped");
+        host.send_udp(16'd21000, payload);
+        wait_tx(300);
+        check(int'(frames_dropped_count) == baseline + 3, "unknown port dropped");
+
+        // ARP, register response and log datagram due together. A first slot
+        // holds the line while the other three become due.
+        host.frame_kinds.delete();
+        fork
+            begin
+                push_slot(16'h0007, 32'd1);
+                push_slot(16'h0007, 32'd2);
+            end
+            begin
+                wait_tx(700);
+                host.send_arp_request();
+                operations = '{{8'h01, 8'h00, 16'h0000, 32'd0}};
+                host.send_register_request(16'h0101, operations);
+            end
+        join
+        wait_tx(4000);
+        check(host.frame_kinds.size() == 4 && host.frame_kinds[0] == "log" && host.frame_kinds[1] == "arp"
+              && host.frame_kinds[2] == "response" && host.frame_kinds[3] == "log",
+              "priority ARP, then response, then log");
+        void'(host.responses.pop_front());
+
+        // Transmit reset in mid-frame, then an item in the first cycle after it
+        baseline = host.fcs_failures;
+        fork push_slot(16'h0007, 32'd3); join_none
+        wait_tx(1000);
+        tx_rst_n <= 1'b0;
+        wait_tx(20);
+        @(posedge tx_clk) tx_rst_n <= 1'b1;
+        #1ps;
+        check(item_ready == 1'b1, "item port open in the first cycle after transmit reset");
+        wait_tx(400);
+        check(host.fcs_failures == baseline + 1, "cut frame seen by the host as a bad frame");
+        host.fcs_failures = baseline;
+        host.open_session(16'h0008);
+        wait_tx(400);
+        credits.delete();
+        baseline = host.log_datagrams;
+        push_slot(16'h0008, 32'd0);
+        wait_tx(1600);
+        check(host.log_datagrams == baseline + 1, "log datagram after transmit reset");
+
+        // Receive reset in mid-frame, then a request
+        fork host.send_register_request(16'h0202, operations); join_none
+        wait_tx(30);
+        rx_rst_n <= 1'b0;
+        wait_tx(10);
+        @(posedge rx_clk) rx_rst_n <= 1'b1;
+        wait_tx(300);
+        check(host.responses.size() == 0, "request cut by receive reset is lost");
+        host.send_register_request(16'h0203, operations);
+        check_response(16'h0203, 1, "request after receive reset");
+
+        // Core reset flushes both register FIFOs, then a request works again
+        core_rst_n <= 1'b0;
+        wait_tx(10);
+        @(posedge core_clk) core_rst_n <= 1'b1;
+        #1ps;
+        check(dut.request_fifo.read_rst_n == 1'b1, "request FIFO open in the first cycle after core reset");
+        host.send_register_request(16'h0204, operations);
+        check_response(16'h0204, 1, "request after core reset");
+
+        check(host.fcs_failures == 0 && host.header_failures == 0, "every received frame well formed");
+
+        if (failures == 0) $display("tb_trc_mac: PASS");
+        else               $display("tb_trc_mac: FAIL (%0d)", failures);
+        $finish;
+    end
+
+    initial begin
+        #5ms;
+        $display("tb_trc_mac: FAIL (time-out)");
+        $finish;
+    end
+
+endmodule
