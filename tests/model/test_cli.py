@@ -1,0 +1,120 @@
+# ============================================================================
+# test_cli.py
+# Stimulus and decoder command line tests
+# ============================================================================
+
+import os
+import pathlib
+import subprocess
+import sys
+
+import pytest
+
+import trc_model
+from trc_model import decoder, encoder, lane, slots
+
+from support import built_case
+
+MODEL_DIRECTORY = pathlib.Path(trc_model.__file__).resolve().parents[1]
+
+# ----------------------------------------------------------------------------
+# Helpers
+# ----------------------------------------------------------------------------
+
+def run_module(*arguments):
+    environment = dict(os.environ, PYTHONPATH=str(MODEL_DIRECTORY))
+    return subprocess.run([sys.executable, "-m", *arguments], env=environment,
+                          capture_output=True, text=True, timeout=120)
+
+
+def write_slots(path, datagrams):
+    path.write_text("".join(datagram.hex() + "\n" for datagram in datagrams))
+    return path
+
+
+@pytest.fixture(scope="module")
+def smoke_directory(tmp_path_factory):
+    directory = tmp_path_factory.mktemp("smoke")
+    result = run_module("trc_model.stimulus", "--case", "smoke", "--out", str(directory))
+    assert result.returncode == 0, result.stderr
+    return directory
+
+
+@pytest.fixture(scope="module")
+def smoke_stream(smoke_directory):
+    return (smoke_directory / "expected_stream.bin").read_bytes()
+
+
+def decode_command(directory, slot_file):
+    return run_module("trc_model.decoder", "--case", str(directory), "--slots", str(slot_file))
+
+
+# ----------------------------------------------------------------------------
+# Stimulus command
+# ----------------------------------------------------------------------------
+
+def test_stimulus_writes_case_files(smoke_directory):
+    names = sorted(path.name for path in smoke_directory.iterdir())
+    expected = [f"lane_{number:02d}.hex" for number in range(24)]
+    expected += ["config.json", "expected_events.json", "expected_stream.bin", "faults.json"]
+    assert sorted(expected) == [name for name in names if name in expected]
+    for number in range(24):
+        lines = (smoke_directory / f"lane_{number:02d}.hex").read_text().split()
+        assert len(lines) >= 3000
+        assert all(len(line) == 9 and int(line, 16) >> 36 == 0 for line in lines)
+
+
+def test_stimulus_files_match_case(smoke_directory, smoke_stream):
+    scenario, events, stream, _ = built_case("smoke")
+    for number in range(24):
+        lines = (smoke_directory / f"lane_{number:02d}.hex").read_text().split()
+        assert [lane.hex_to_word(line) for line in lines] == list(scenario.lanes[number])
+    assert smoke_stream == stream
+    assert decoder.decode_stream(smoke_stream) == events
+
+
+def test_stimulus_unknown_case_fails(tmp_path):
+    result = run_module("trc_model.stimulus", "--case", "no_such_case", "--out", str(tmp_path))
+    assert result.returncode != 0
+
+
+# ----------------------------------------------------------------------------
+# Decoder command
+# ----------------------------------------------------------------------------
+
+def test_decoder_accepts_matching_slots(smoke_directory, smoke_stream, tmp_path):
+    slot_file = write_slots(tmp_path / "slots.hex", slots.cut_slots(smoke_stream))
+    result = decode_command(smoke_directory, slot_file)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert len(result.stdout.splitlines()) >= 24
+
+
+def test_decoder_fails_on_sequence_gap(smoke_directory, smoke_stream, tmp_path):
+    datagrams = slots.cut_slots(smoke_stream)
+    assert len(datagrams) >= 3
+    slot_file = write_slots(tmp_path / "slots.hex", datagrams[:1] + datagrams[2:])
+    assert decode_command(smoke_directory, slot_file).returncode == 1
+
+
+def test_decoder_fails_on_missing_event(smoke_directory, smoke_stream, tmp_path):
+    events = decoder.decode_stream(smoke_stream)
+    stream = encoder.encode_events(events[:-1])
+    slot_file = write_slots(tmp_path / "slots.hex", slots.cut_slots(stream))
+    result = decode_command(smoke_directory, slot_file)
+    assert result.returncode == 1
+    assert result.stdout
+
+
+def test_decoder_unreadable_slot_line(smoke_directory, tmp_path):
+    slot_file = tmp_path / "slots.hex"
+    slot_file.write_text("not hex\n")
+    assert decode_command(smoke_directory, slot_file).returncode == 2
+
+
+def test_decoder_missing_slot_file(smoke_directory, tmp_path):
+    assert decode_command(smoke_directory, tmp_path / "absent.hex").returncode == 2
+
+
+def test_decoder_missing_case_directory(smoke_stream, tmp_path):
+    slot_file = write_slots(tmp_path / "slots.hex", slots.cut_slots(smoke_stream))
+    assert decode_command(tmp_path / "absent", slot_file).returncode == 2
