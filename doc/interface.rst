@@ -164,15 +164,22 @@ asynchronous FIFO of 33-bit entries in ``tx_clk``. Bit 32 marks the first
 word of an item. The first word names the item (0x01 slot, 0x02 status) in bits
 31:24. A slot item is followed by its sequence number within the session and
 its 256 words. A status item is followed by the nine 32-bit status fields of
-section 10.4 of the specification. The transmit path inserts the current
-session from the register bus.
+section 10.4 of the specification. Bits 15:0 of the first word hold the
+item's session. The transmit path writes that session into bytes 2 and 3 of
+the datagram and the sequence word into bytes 4 to 7 of a slot. An item goes
+to the log destination taken from the session open datagram of the same
+session, and is discarded when there is none, so a datagram in progress
+completes under the session it started with.
 
 3.8 Credits
 -----------
 
 The receive path passes each accepted credit and session open to the spill
-manager with a four-phase handshake carrying type, session, ``next``,
-``limit`` and flags (104 bits) from ``rx_clk`` to ``sdram_clk``. A credit
+manager with a four-phase handshake from ``rx_clk`` to ``sdram_clk``. The 104
+bits are type (103:96), session (95:80), ``next`` (79:48), ``limit`` (47:16)
+and bits 15:0 of the flags word. A waiting session open is not replaced by a
+credit, and a session open is refused while the previous destination is
+still crossing to ``tx_clk``. A credit
 that arrives while the handshake is busy replaces the waiting one, which is
 safe because credits carry absolute values.
 
@@ -181,6 +188,11 @@ safe because credits carry absolute values.
 
 Register requests cross from ``rx_clk`` to ``core_clk`` in an asynchronous
 FIFO of whole datagrams, and responses cross back to ``tx_clk`` the same way.
+Both FIFOs hold 33-bit words with bit 32 set on the first word of a datagram.
+The words are the requester's MAC bits 47:16, MAC bits 15:0 with the UDP
+port, the IP address, type, version and tag, the count, and then two words
+per operation. A response has the same layout with type 0x03. The transmit
+path starts a response only when all of it is in its FIFO.
 Inside ``core_clk`` the register bus is a single-cycle read and write port
 (``address``, ``write``, ``write_data``, ``read_data``) on which every unit
 register sits.

@@ -180,9 +180,13 @@ The aligner searches the 40 bit offsets of the gearbox for K28.5 at symbol 0.
 The lane is aligned after three heartbeats at the same offset, each with a
 good CRC-8. It loses alignment after 16 words with code or disparity errors
 in any 256 consecutive words, or after 4 consecutive heartbeats with a failed
-CRC-8. Running disparity runs across symbol and word boundaries. After a
-symbol with an error the running disparity is taken from that symbol's own
-disparity, or kept when the symbol is neutral.
+CRC-8. Running disparity runs across symbol and word boundaries and is checked and
+recovered per sub-block. After a 6-bit or 4-bit sub-block with an error the
+running disparity is taken from that sub-block's own disparity, or kept when
+the sub-block is neutral. Idle words are balanced but depend on the running
+disparity, so a recovery per whole symbol would keep a wrong disparity until
+the next heartbeat, and one bit error during a halt could cost the lane its
+alignment.
 
 An error word is a word with a code or disparity error, a K character in
 symbols 1 to 3, a K character other than K28.5, K27.7 or K28.0 in symbol 0,
@@ -529,7 +533,9 @@ Offset   Bytes   Field
 The MAC runs 1000BASE-T full duplex over RGMII. Frames are Ethernet II with
 IPv4 (no options, don't-fragment set, TTL 64) and UDP. The card checks the
 FCS, the destination MAC (its own or broadcast for ARP), the IPv4 header
-checksum and the destination IP, and drops and counts everything else. The UDP
+checksum and the destination IP, and drops and counts everything else. A
+frame with RX_ER set or shorter than 64 bytes counts as an FCS error, and
+every other frame not taken counts in ``FRAMES_DROPPED``. The UDP
 checksum is sent as zero and ignored on receive. The card answers ARP
 requests for its IP address and sends no other unsolicited frame.
 
@@ -678,6 +684,23 @@ Bit    Meaning
 9      session open
 =====  ==============================
 
+A ``PRE_LENGTH`` above 256 or a ``POST_LENGTH`` above 64 is stored as 256 or
+64. A read of a write-only register returns 0 with status 0, and an
+operation byte other than 0x01 or 0x02 gets status 1. A write to ``RELOAD``
+of any value other than 0x52454C44 is ignored.
+
+The flash registers work as shown in the table below.
+
+=================  ==================================================================
+Register           Use
+=================  ==================================================================
+``FLASH_CONTROL``  write 1 to read 256 bytes into the page buffer, 2 to erase the
+                   64 KiB sector, 3 to program the page; a read returns the last one
+``FLASH_STATUS``   bit 0 busy, bit 1 error (a flash register written while busy, the
+                   write is ignored), bit 2 region fault; bits 1 and 2 clear on the
+                   next accepted start
+=================  ==================================================================
+
 A length written while captures are open applies to records that arrive
 afterwards. Each capture keeps the lengths latched on its arrival, and
 descriptors keep record order.
@@ -685,7 +708,25 @@ descriptors keep record order.
 13. Counters
 ============
 
-Counters are 32 bits and wrap. The lane counters have no reset, like the
+Counters are 32 bits and wrap. The global counters are shown in the table
+below. Addresses from 0x0088 to 0x00FC answer with status 1.
+
+=======  ========================  ===================================================
+Address  Name                      Counts
+=======  ========================  ===================================================
+0x0060   ``EVENTS_LOGGED_TOTAL``   events written by the encoder
+0x0064   ``EVENTS_LOST_TOTAL``     sum of the lanes' ``EVENTS_LOST``
+0x0068   ``SLOTS_WRITTEN``         slots written into the spill ring
+0x006C   ``SLOTS_SENT``            log datagrams sent
+0x0070   ``SLOTS_RESENT``          log datagrams sent again
+0x0074   ``SLOTS_LOST``            slots lost on a reset of ``sdram_clk``
+0x0078   ``CREDITS_IGNORED``       credits out of range or of another session
+0x007C   ``FRAMES_DROPPED``        received frames not taken
+0x0080   ``FCS_ERRORS``            received frames with a bad FCS or RX_ER
+0x0084   ``RING_FILL``             slots held in the ring, a level that is never cleared
+=======  ========================  ===================================================
+
+The lane counters of each lane follow at its base address. The lane counters have no reset, like the
 written count. A lane domain reset or a clock stop is counted in ``DROPS``,
 not in ``ALIGNMENT_LOSSES``. Lane counters count in the lane domain in
 6-bit Gray counters, which the statistics engine polls in ``core_clk`` and
@@ -708,7 +749,7 @@ Offset  Name                    Domain  Counts
 0x24    ``DROPS``               core    times the leaf dropped
 0x28    ``RING_OVERRUNS``       lane    probe words not written, 5.5
 0x2C    ``PARITY_ERRORS``       core    window words with bad parity
-0x30    ``LANE_STATE``          --      aligned, silent, dropped, DELAYF tap
+0x30    ``LANE_STATE``          --      bits 3:0 aligned, lost, silent, training, bit 4 dropped
 0x34    ``EVENTS_DISCARDED``    core    record entries discarded while dropped, 7.6
 ======  ======================  ======  ==================================================
 
@@ -716,9 +757,10 @@ Events seen less events logged, lost and discarded is the number of events
 in flight,
 which is zero when the lanes are idle and the tree is empty. A clear and an
 increment of the same counter in the same cycle leave the counter at the
-increment, so no event is missed by a clear. A clear takes effect between two
-polls. Increments still in a synchronizer when it takes effect count after
-it.
+increment, so no event is missed by a clear. A clear of the lane counters takes
+effect at each counter's next poll, within 256 cycles, and a clear of the
+global counters in the cycle after the write. Increments still in a
+synchronizer when it takes effect count after it.
 
 14. Flash and Reload
 ====================

@@ -137,15 +137,15 @@ def decode_8b10b(code: int, rd: int):
     if entry is not None:
         return entry[0], entry[1], entry[2], False, False
 
-    # After an error the running disparity follows the symbol's own
-    # disparity, or is kept when the symbol is neutral.
-    ones = bin(code & 0x3FF).count("1")
-    if ones > 5:
-        after = 1
-    elif ones < 5:
-        after = -1
-    else:
-        after = rd
+    # After an error the running disparity is recovered per sub-block, so a
+    # neutral but disparity-dependent symbol such as D0.0 resynchronizes it.
+    after = rd
+    for sub_block, width in ((code & 0x3F, 6), ((code >> 6) & 0xF, 4)):
+        ones = bin(sub_block).count("1")
+        if 2 * ones > width:
+            after = 1
+        elif 2 * ones < width:
+            after = -1
 
     other = _DECODE.get((-rd, code))
     if other is not None:

@@ -320,18 +320,39 @@ def record_entries(result):
 # Code stream faults
 # ----------------------------------------------------------------------------
 
-# Illegal codes that keep the running disparity of the code they replace, so
-# the error stays in one word.
-_ILLEGAL_BY_ONES = {
-    4: bits_to_code("000000 1111"),
-    5: bits_to_code("111110 0000"),
-    6: bits_to_code("111111 0000"),
-}
+def _recovered(rd, code):
+    """Running disparity after an errored code, recovered per sub-block."""
+    for block, width in ((code & 0x3F, 6), ((code >> 6) & 0xF, 4)):
+        ones = bin(block).count("1")
+        if 2 * ones != width:
+            rd = 1 if 2 * ones > width else -1
+    return rd
+
+
+def _legal_codes():
+    return {code for code, _ in reference_table()}
 
 
 def corrupt_word(codes, word_index, symbol=1):
+    """Replace one symbol by an illegal code that leaves the running
+    disparity where the original symbol left it, so the error stays in one
+    word."""
+    table = reference_table()
+    rd = -1
     index = 4 * word_index + symbol
-    codes[index] = _ILLEGAL_BY_ONES[bin(codes[index]).count("1")]
+    def step(rd, code):
+        entry = table.get((code, rd))
+        return entry[2] if entry else _recovered(rd, code)
+
+    for code in codes[:index]:
+        rd = step(rd, code)
+    wanted = step(rd, codes[index])
+    legal = _legal_codes()
+    for candidate in range(1024):
+        if candidate not in legal and _recovered(rd, candidate) == wanted:
+            codes[index] = candidate
+            return
+    raise AssertionError("no illegal code keeps the running disparity")
 
 
 def is_neutral_everywhere(byte):

@@ -149,13 +149,18 @@ def test_illegal_codes_are_code_errors(code):
         assert coding.decode_8b10b(code, rd)[3]
 
 
-def test_disparity_after_error_follows_symbol():
+def test_disparity_after_error_recovers_per_sub_block():
     assert coding.decode_8b10b(0x3FF, -1)[2] == 1
     assert coding.decode_8b10b(0x000, 1)[2] == -1
 
-    neutral = bits_to_code("111110 0000")
-    assert coding.decode_8b10b(neutral, -1)[2] == -1
-    assert coding.decode_8b10b(neutral, 1)[2] == 1
+    # 6-bit block positive, 4-bit block negative: the 4-bit block decides.
+    mixed = bits_to_code("111110 0000")
+    assert coding.decode_8b10b(mixed, -1)[2] == -1
+    assert coding.decode_8b10b(mixed, 1)[2] == -1
+
+    # Neutral 4-bit block: the 6-bit block decides.
+    six_only = bits_to_code("111111 0101")
+    assert coding.decode_8b10b(six_only, -1)[2] == 1
 
 
 # ----------------------------------------------------------------------------
