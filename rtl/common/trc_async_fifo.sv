@@ -61,25 +61,40 @@ module trc_async_fifo #(
         else if (write_valid && write_ready) write_pointer <= write_pointer + 1'b1;
     end
 
-    // Read side with one output register
+    // Read side
+    // The block RAM output register feeds a fabric register, because the
+    // RAM's clock-to-output delay leaves too little of a 125 MHz cycle.
     logic [DEPTH_LOG2:0] fetch_pointer;
     logic                fetch;
+    logic                ram_valid;
+    logic [WIDTH-1:0]    ram_data;
+    logic                ram_moves;
 
-    assign fetch = (fetch_pointer != write_pointer_at_read) && (!read_valid || read_ready);
+    assign ram_moves = ram_valid && (!read_valid || read_ready);
+    assign fetch     = (fetch_pointer != write_pointer_at_read) && (!ram_valid || ram_moves);
 
     always_ff @(posedge read_clk) begin
-        if (fetch) read_data <= memory[fetch_pointer[DEPTH_LOG2-1:0]];
+        if (fetch) ram_data <= memory[fetch_pointer[DEPTH_LOG2-1:0]];
+    end
+
+    always_ff @(posedge read_clk) begin
+        if (ram_moves) read_data <= ram_data;
     end
 
     always_ff @(posedge read_clk or negedge read_rst_n) begin
         if (!read_rst_n) begin
             fetch_pointer <= '0;
             read_pointer  <= '0;
+            ram_valid     <= 1'b0;
             read_valid    <= 1'b0;
         end else begin
             if (fetch) fetch_pointer <= fetch_pointer + 1'b1;
             if (read_valid && read_ready) read_pointer <= read_pointer + 1'b1;
-            if (fetch)           read_valid <= 1'b1;
+
+            if (fetch)          ram_valid <= 1'b1;
+            else if (ram_moves) ram_valid <= 1'b0;
+
+            if (ram_moves)       read_valid <= 1'b1;
             else if (read_ready) read_valid <= 1'b0;
         end
     end
