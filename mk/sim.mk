@@ -1,0 +1,129 @@
+# ============================================================================
+# sim.mk
+# Top-level testbench builds, cases and coverage
+# ============================================================================
+
+SIM_BUILD    := $(BUILD)/sim
+SIM_THREADS  ?= 1
+SIM_WALL_S   ?= 900
+CASE         ?= smoke
+
+# Packages first, because their users import them
+SIM_RTL      := $(sort $(wildcard rtl/*/*_pkg.sv)) \
+                $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*/*.sv)))
+SIM_MODELS   := $(sort $(wildcard sim/primitives/*.sv)) \
+                sim/models/trc_lane_source.sv \
+                sim/models/trc_rgmii_host.sv \
+                sim/models/trc_spi_flash.sv \
+                sim/models/sdram/trc_sdram_model.sv
+SIM_TB       := sim/tb/trc_crossing_check.sv sim/tb/trc_top_tb.sv
+SIM_SOURCES  := sim/tb/trc_timescale.sv $(SIM_RTL) $(SIM_MODELS) $(SIM_TB)
+
+SIM_VERILATOR := verilator --binary --timing -O2 --timescale 1ns/1ps \
+                 --top-module trc_top_tb -Wno-fatal \
+                 --threads $(SIM_THREADS) --build-jobs 8 -CFLAGS -O2
+SIM_RUN       := $(PYTHON) sim/tb/run_case.py --wall-limit $(SIM_WALL_S)
+
+# Review cases and the reset of each domain alone
+SIM_REVIEW_CASES := halt length_write two_open stuck_checker clock_stop realign silent \
+                    credit_loss light_traffic session_restart
+SIM_RESET_CASES  := reset_lane_a reset_lane_b reset_core reset_sdram reset_tx reset_rx
+SIM_COVER_CASES  ?= top_short smoke $(SIM_REVIEW_CASES) $(SIM_RESET_CASES)
+
+.PHONY: sim sim-build sim-short sim-case sim-review sim-resets sim-selfcheck \
+        sim-netlist sim-four-state sim-coverage $(addprefix sim-case-,$(SIM_REVIEW_CASES) $(SIM_RESET_CASES))
+
+sim: sim-short
+
+# ----------------------------------------------------------------------------
+# Build
+# ----------------------------------------------------------------------------
+$(SIM_BUILD)/sources.txt: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(SIM_SOURCES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SIM_BUILD)/obj/Vtrc_top_tb: $(SIM_BUILD)/sources.txt $(SIM_SOURCES)
+	$(SIM_VERILATOR) -Mdir $(SIM_BUILD)/obj -o Vtrc_top_tb $(SIM_SOURCES) > $(SIM_BUILD)/verilator.log 2>&1 \
+	    || { tail -n 40 $(SIM_BUILD)/verilator.log; exit 1; }
+
+sim-build: $(SIM_BUILD)/obj/Vtrc_top_tb
+
+# ----------------------------------------------------------------------------
+# Cases
+# ----------------------------------------------------------------------------
+sim-short: sim-build
+	$(SIM_RUN) --case top_short --binary $(SIM_BUILD)/obj/Vtrc_top_tb --out $(SIM_BUILD)/run/top_short
+
+sim-case: sim-build
+	$(SIM_RUN) --case $(CASE) --binary $(SIM_BUILD)/obj/Vtrc_top_tb --out $(SIM_BUILD)/run/$(CASE)
+
+$(addprefix sim-case-,$(SIM_REVIEW_CASES) $(SIM_RESET_CASES)): sim-case-%: sim-build
+	$(SIM_RUN) --case $* --binary $(SIM_BUILD)/obj/Vtrc_top_tb --out $(SIM_BUILD)/run/$*
+
+# Every case runs, and the target fails at the end if any of them failed
+sim-review: sim-build
+	@failed=""; for name in $(SIM_REVIEW_CASES) $(SIM_RESET_CASES); do \
+	    $(SIM_RUN) --case $$name --binary $(SIM_BUILD)/obj/Vtrc_top_tb --out $(SIM_BUILD)/run/$$name \
+	        > $(SIM_BUILD)/run-$$name.txt 2>&1 && echo "PASS $$name" || { echo "FAIL $$name"; failed="$$failed $$name"; }; \
+	done; test -z "$$failed" || { echo "failed:$$failed"; exit 1; }
+
+# The decoder must reject a corrupted copy of the short case's log
+sim-selfcheck: sim-short
+	$(SIM_RUN) --case top_short --out $(SIM_BUILD)/run/top_short --expect-fail corrupt-slots
+
+# ----------------------------------------------------------------------------
+# Synthesized netlist
+# ----------------------------------------------------------------------------
+SIM_CELLS := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_sim.v
+
+$(SIM_BUILD)/netlist/trc_top.v: $(FLOW)/trc_top.json
+	@mkdir -p $(@D)
+	yosys -q -p "read_json $<; write_verilog -noattr $@"
+
+$(SIM_BUILD)/netlist/Vtrc_top_tb: $(SIM_BUILD)/netlist/trc_top.v $(SIM_MODELS) $(SIM_TB)
+	@test -f $(SIM_CELLS) || { echo "sim-netlist: no ECP5 cell library at $(SIM_CELLS)"; exit 1; }
+	verilator --binary --timing -O2 --timescale 1ns/1ps --top-module trc_top_tb -DNETLIST \
+	    -Wno-fatal --build-jobs 8 -I$(dir $(SIM_CELLS)) -Mdir $(SIM_BUILD)/netlist/obj -o Vtrc_top_tb \
+	    sim/tb/trc_timescale.sv $(SIM_CELLS) $(SIM_BUILD)/netlist/trc_top.v $(sort $(wildcard sim/primitives/*.sv)) \
+	    sim/models/trc_lane_source.sv sim/models/trc_rgmii_host.sv sim/models/trc_spi_flash.sv \
+	    sim/models/sdram/trc_sdram_model.sv sim/tb/trc_top_tb.sv > $(SIM_BUILD)/netlist/verilator.log 2>&1 \
+	    || { tail -n 40 $(SIM_BUILD)/netlist/verilator.log; exit 1; }
+	@cp $(SIM_BUILD)/netlist/obj/Vtrc_top_tb $@
+
+sim-netlist: $(SIM_BUILD)/netlist/Vtrc_top_tb
+	$(PYTHON) sim/tb/run_case.py --wall-limit 7200 --case smoke --binary $< --out $(SIM_BUILD)/run/netlist-smoke --netlist
+
+# ----------------------------------------------------------------------------
+# Four-state run in Icarus, on the synthesized netlist
+# ----------------------------------------------------------------------------
+# Icarus cannot read the RTL's SystemVerilog, so the check runs on the
+# netlist, which also shows the power-up values of the real flip-flops.
+$(SIM_BUILD)/icarus/trc_four_state_tb.vvp: $(SIM_BUILD)/netlist/trc_top.v sim/tb/trc_four_state_tb.sv
+	@mkdir -p $(@D)
+	@test -f $(SIM_CELLS) || { echo "sim-four-state: no ECP5 cell library at $(SIM_CELLS)"; exit 1; }
+	iverilog -g2012 -I $(dir $(SIM_CELLS)) -o $@ -s trc_four_state_tb sim/tb/trc_timescale.sv $(SIM_CELLS) \
+	    $(SIM_BUILD)/netlist/trc_top.v $(sort $(wildcard sim/primitives/*.sv)) sim/tb/trc_four_state_tb.sv \
+	    > $(SIM_BUILD)/icarus/iverilog.log 2>&1 || { tail -n 40 $(SIM_BUILD)/icarus/iverilog.log; exit 1; }
+
+sim-four-state: $(SIM_BUILD)/icarus/trc_four_state_tb.vvp
+	vvp -n $< +start_us=20 +stop_us=60 > $(SIM_BUILD)/icarus/four_state.log 2>&1; \
+	    status=$$?; grep -E "four-state|ERROR|TB RESULT" $(SIM_BUILD)/icarus/four_state.log | head -n 12; \
+	    test $$status -eq 0 && grep -q "^TB RESULT: PASS" $(SIM_BUILD)/icarus/four_state.log
+
+# ----------------------------------------------------------------------------
+# Line coverage
+# ----------------------------------------------------------------------------
+$(SIM_BUILD)/coverage/obj/Vtrc_top_tb: $(SIM_BUILD)/sources.txt $(SIM_SOURCES)
+	$(SIM_VERILATOR) --coverage-line -Mdir $(SIM_BUILD)/coverage/obj -o Vtrc_top_tb $(SIM_SOURCES) \
+	    > $(SIM_BUILD)/coverage/verilator.log 2>&1 || { tail -n 40 $(SIM_BUILD)/coverage/verilator.log; exit 1; }
+
+sim-coverage: $(SIM_BUILD)/coverage/obj/Vtrc_top_tb
+	@rm -f $(SIM_BUILD)/coverage/*.dat
+	-@for name in $(SIM_COVER_CASES); do \
+	    $(SIM_RUN) --case $$name --binary $< --out $(SIM_BUILD)/coverage/run/$$name \
+	        --coverage $(SIM_BUILD)/coverage/$$name.dat > $(SIM_BUILD)/coverage/run-$$name.txt 2>&1 \
+	        && echo "PASS $$name" || echo "FAIL $$name"; \
+	done
+	$(PYTHON) sim/tb/coverage_report.py --output $(SIM_BUILD)/coverage \
+	    --rtl $(SIM_RTL) --data $(addprefix $(SIM_BUILD)/coverage/,$(addsuffix .dat,$(SIM_COVER_CASES)))

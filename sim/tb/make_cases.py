@@ -1,0 +1,146 @@
+#!/usr/bin/env python3
+# ============================================================================
+# make_cases.py
+# Short CI case and domain reset cases
+# ============================================================================
+
+import argparse
+import json
+import shutil
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+
+from trc_model import stimulus  # noqa: E402
+from trc_model.lane import Word  # noqa: E402
+from trc_model.stimulus import PREAMBLE_WORDS, SIDE_LANES, _frame, _run_to, _scenario, write_case  # noqa: E402
+
+GENERATOR = "sim/tb/make_cases.py"
+ACTIVE = (0, 5, 12, 23)
+GAP_WORDS = 1500
+RESET_WORDS = 40
+
+
+def _two_records(builder, rng):
+    builder.probes(rng.randint(260, 300))
+    builder.record()
+    builder.probes(rng.randint(30, 60))
+    builder.record()
+
+
+def _align(builders, active, extra=0):
+    end = max(builder.now for builder in builders) + extra
+    for builder in builders:
+        _run_to(builder, end, probes=builder.lane in active)
+    return end
+
+
+# ----------------------------------------------------------------------------
+# Short CI case
+# ----------------------------------------------------------------------------
+
+
+def top_short():
+    """Two events on every lane with short windows, two bad CRCs and a receive reset."""
+    rng, builders = _frame("top_short", 0x70B5)
+    for builder in builders:
+        _two_records(builder, rng)
+        if builder.lane in (2, 15):
+            builder.probes(20)
+            builder.record()
+            builder.words[-1] = Word(0, builder.words[-1].value ^ 0x00010000)
+        builder.probes(80)
+    end = _align(builders, range(24), 200)
+    config = {"pre": 64, "post": 32, "length_writes": []}
+    faults = [{"kind": "reset_rx", "word": end - 150, "length": RESET_WORDS}]
+    return _scenario("top_short", 0x70B5, builders,
+                     "Every lane with two events, bad CRCs, credit stalls and a receive reset", config, faults)
+
+
+# ----------------------------------------------------------------------------
+# Reset of one domain in mid-traffic
+# ----------------------------------------------------------------------------
+
+
+def reset_case(domain):
+    """Events before and after the reset, probes flowing on the active lanes throughout."""
+    name = f"reset_{domain}"
+    rng, builders = _frame(name, 0x7E50 + len(domain))
+    for lane in ACTIVE:
+        _two_records(builders[lane], rng)
+    start = _align(builders, ACTIVE)
+
+    if domain in ("tx", "rx"):
+        # during the log traffic of the first events
+        word = start + 120
+    else:
+        word = start + GAP_WORDS // 2
+    length = RESET_WORDS
+    faults = [{"kind": name, "word": word, "length": length}]
+
+    if domain in ("lane_a", "lane_b"):
+        side = SIDE_LANES["A" if domain == "lane_a" else "B"]
+        for builder in builders:
+            if builder.lane in side:
+                _run_to(builder, word - 100, probes=builder.lane in ACTIVE)
+                _run_to(builder, word + length + 200, probes=False)
+                builder.preamble()
+        expected_faults = [{"kind": "clock_stop", "side": "A" if domain == "lane_a" else "B",
+                            "word": word, "length": length}]
+    elif domain == "core":
+        for builder in builders:
+            _run_to(builder, word, probes=builder.lane in ACTIVE)
+            builder.idle(length)
+            builder.preamble()
+        expected_faults = [{"kind": "session_restart", "word": word, "length": length,
+                            "old_session": 1, "new_session": 2}]
+    else:
+        expected_faults = []
+
+    _align(builders, ACTIVE, GAP_WORDS if domain not in ("tx", "rx") else 300)
+    for lane in ACTIVE:
+        _two_records(builders[lane], rng)
+    return _scenario(name, 0x7E50 + len(domain), builders,
+                     f"Reset of the {domain} domain alone in mid-traffic", faults=expected_faults), faults
+
+
+# ----------------------------------------------------------------------------
+# Writing
+# ----------------------------------------------------------------------------
+
+
+def write(name, directory):
+    # The expected log is computed with the model's own fault of the same
+    # effect, and faults.json then names the testbench action.
+    stimulus.GENERATOR = GENERATOR
+    if name == "top_short":
+        scenario, faults = top_short(), None
+    else:
+        scenario, faults = reset_case(name[len("reset_"):])
+    if directory.exists():
+        shutil.rmtree(directory)
+    write_case(scenario, directory)
+    if faults is not None:
+        document = {"generated_by": GENERATOR, "case": name, "faults": faults,
+                    "model_faults": scenario.faults}
+        (directory / "faults.json").write_text(json.dumps(document, indent=1) + "\n")
+
+
+def main() -> int:
+    names = ["top_short"] + [f"reset_{domain}" for domain in ("lane_a", "lane_b", "core", "sdram", "tx", "rx")]
+    parser = argparse.ArgumentParser(description="Write the short case and the domain reset cases")
+    parser.add_argument("names", nargs="*", help=f"cases, all of {', '.join(names)} when none are given")
+    parser.add_argument("--out", type=Path, default=ROOT / "build" / "sim" / "cases")
+    arguments = parser.parse_args()
+    for name in arguments.names or names:
+        if name not in names:
+            parser.error(f"unknown case {name}")
+        write(name, arguments.out / name)
+        print(f"{name:16s} {arguments.out / name}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,394 @@
+#!/usr/bin/env python3
+# ============================================================================
+# run_case.py
+# Run one testbench case and check its log
+# ============================================================================
+
+import argparse
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+
+from trc_model.decoder import DecodeError, _parse_event  # noqa: E402
+from trc_model.slots import TYPE_LOG, parse_slot  # noqa: E402
+
+GENERATED_CASES = ("top_short", "reset_lane_a", "reset_lane_b", "reset_core", "reset_sdram", "reset_tx", "reset_rx")
+COMPARED_COUNTERS = ("EVENTS_SEEN", "EVENTS_LOGGED", "EVENTS_LOST", "EVENTS_LATE", "EVENTS_TRUNCATED", "CRC_ERRORS")
+STREAM_FAULTS = ("silence",)
+LANE_FAULTS = ("bit_error", "alignment_loss")
+CARD_FAULTS = ("halt", "clock_stop", "length_write", "credit_drop", "session_restart",
+               "reset_lane_a", "reset_lane_b", "reset_core", "reset_sdram", "reset_tx", "reset_rx")
+WORD_NS = 100
+
+# Per-case settings: partial slot timeout in us, and extra checks
+CASE_SETTINGS = {
+    "light_traffic": {"slot_timeout_us": 1000, "quiet_us": 2500},
+    "halt": {"slot_timeout_us": 20},
+}
+
+
+class CaseError(Exception):
+    pass
+
+
+# ----------------------------------------------------------------------------
+# Case folder and fault table
+# ----------------------------------------------------------------------------
+
+
+def find_case(name: str, build: Path) -> Path:
+    folder = ROOT / "tests" / "cases" / name
+    if (folder / "expected_events.json").exists():
+        return folder
+    if name in GENERATED_CASES:
+        generated = build / "cases" / name
+        subprocess.run([sys.executable, str(ROOT / "sim" / "tb" / "make_cases.py"), name, "--out",
+                        str(generated.parent)], check=True)
+        return generated
+    raise CaseError(f"no case folder tests/cases/{name}")
+
+
+def fault_lines(case: Path) -> list:
+    faults = json.loads((case / "faults.json").read_text())["faults"]
+    lines = []
+    for fault in faults:
+        kind = fault["kind"]
+        if kind in STREAM_FAULTS:
+            continue
+        if kind == "bit_error":
+            lines.append((kind, fault["lane"], fault["word"], 1, fault["bit"], 0))
+        elif kind == "alignment_loss":
+            lines.append((kind, fault["lane"], fault["word"], fault["length"], 0, 0))
+        elif kind == "clock_stop":
+            lines.append((kind, -1, fault["word"], fault["length"], "AB".index(fault["side"]), 0))
+        elif kind == "length_write":
+            lines.append((kind, -1, fault["word"], 0, fault["pre"], fault["post"]))
+        elif kind == "credit_drop":
+            lines.append((kind, -1, 0, 0, fault["credit"], 0))
+        elif kind in CARD_FAULTS:
+            lines.append((kind, -1, fault["word"], fault["length"], 0, 0))
+        else:
+            raise CaseError(f"fault kind {kind!r} has no testbench action")
+    return lines
+
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+
+
+def run_simulation(arguments, case: Path, out: Path) -> float:
+    config = json.loads((case / "config.json").read_text())
+    settings = dict(CASE_SETTINGS.get(case.name, {}))
+    words = max(config["words"])
+    slot_timeout = settings.get("slot_timeout_us", 50)
+    quiet = settings.get("quiet_us", max(150, 3 * slot_timeout))
+    timeout = words * WORD_NS // 1000 + 600 + 4 * quiet
+    if any(line[0] in ("session_restart", "reset_core") for line in fault_lines(case)):
+        timeout += 400
+    if arguments.netlist:
+        # the netlist runs the full 10 ms PHY reset before the host can talk
+        timeout += 10000
+
+    plusargs = [f"+case={case.resolve()}", "+out=.", f"+timeout_us={timeout}", f"+quiet_us={quiet}",
+                f"+slot_timeout_us={slot_timeout}", f"+pre={config['pre']}", f"+post={config['post']}"]
+    if arguments.coverage:
+        plusargs.append(f"+verilator+coverage+file+{Path(arguments.coverage).resolve()}")
+
+    command = [str(Path(arguments.binary).resolve())] + plusargs
+
+    print(f"run_case: {case.name}, {words} words, simulated limit {timeout} us")
+    start = time.monotonic()
+    with open(out / "sim.log", "w") as log:
+        try:
+            result = subprocess.run(command, cwd=out, stdout=log, stderr=subprocess.STDOUT,
+                                    timeout=arguments.wall_limit)
+        except subprocess.TimeoutExpired:
+            raise CaseError(f"simulation passed the wall-time limit of {arguments.wall_limit} s")
+    elapsed = time.monotonic() - start
+    print(f"run_case: simulation took {elapsed:.0f} s of wall time, exit code {result.returncode}")
+    return result.returncode
+
+
+def check_log(out: Path, returncode: int, case_name: str) -> list:
+    problems = []
+    text = (out / "sim.log").read_text(errors="replace")
+    lines = text.splitlines()
+    if returncode != 0:
+        problems.append(f"simulation exit code {returncode}")
+    if not any(line.startswith("TB RESULT: PASS") for line in lines):
+        result = [line for line in lines if "TB RESULT" in line]
+        problems.append(result[-1] if result else "no TB RESULT line in sim.log")
+    errors = [line for line in lines if re.search(r"\bERROR\b|%Error|%Fatal", line)]
+    if errors:
+        problems.append(f"{len(errors)} error lines in sim.log, first: {errors[0].strip()}")
+    for line in lines:
+        if line.startswith("tb: ") or line.startswith("RESET ") or line.startswith("TB RESULT"):
+            print(f"  {line}")
+    return problems
+
+
+# ----------------------------------------------------------------------------
+# Log checks
+# ----------------------------------------------------------------------------
+
+
+def run_decoder(case: Path, slots: Path, seen: Path) -> list:
+    command = [sys.executable, "-m", "trc_model.decoder", "--case", str(case), "--slots", str(slots)]
+    if seen is not None:
+        command += ["--seen", str(seen)]
+    environment = dict(os.environ, PYTHONPATH=str(ROOT / "model"))
+    result = subprocess.run(command, capture_output=True, text=True, env=environment)
+    print(result.stdout.rstrip())
+    if result.stderr:
+        print(result.stderr.rstrip())
+    return [] if result.returncode == 0 else [f"decoder exit code {result.returncode}"]
+
+
+def compare_counters(case: Path, out: Path) -> list:
+    expected = json.loads((case / "expected_events.json").read_text())["counters"]
+    read = json.loads((out / "counters.json").read_text())
+    problems = []
+    print(f"  {'lane':>4}  {'counter':<17} {'expected':>8} {'read':>8}")
+    for lane in sorted(expected, key=int):
+        for name in COMPARED_COUNTERS:
+            want = expected[lane].get(name)
+            got = read.get(lane, {}).get(name)
+            if want != got:
+                print(f"  {lane:>4}  {name:<17} {want!s:>8} {got!s:>8}")
+                problems.append(f"lane {lane} {name} expected {want} read {got}")
+    if not problems:
+        print("  every compared lane counter matches the model")
+    return problems
+
+
+def first_copies(slots: Path):
+    """Log datagrams of one session in sequence order with their line numbers."""
+    copies = {}
+    for number, line in enumerate(slots.read_text().split()):
+        datagram = bytes.fromhex(line)
+        if datagram[0] != TYPE_LOG:
+            continue
+        header, body = parse_slot(datagram)
+        copies.setdefault((header.session, header.sequence), (number, header, body))
+    return [copies[key] for key in sorted(copies)]
+
+
+def event_arrivals(out: Path) -> list:
+    """(lane, timestamp, arrival ns) of each event, arrival being its last slot."""
+    times = {}
+    for line in (out / "datagram_times.txt").read_text().splitlines():
+        number, when = line.split()
+        times[int(number)] = int(when)
+    stream = b""
+    ends = []
+    for number, header, body in first_copies(out / "host_datagrams.hex"):
+        stream += body[:header.length]
+        ends.append((len(stream), times[number]))
+    start = 0
+    for _, header, _ in first_copies(out / "host_datagrams.hex")[:1]:
+        start = header.first_start
+    arrivals = []
+    offset = start
+    while offset < len(stream):
+        event, end, _ = _parse_event(stream, offset, None)
+        lane = stream[offset + 1]
+        arrival = next(when for size, when in ends if size >= end)
+        arrivals.append((lane, offset, arrival))
+        offset = end
+    return arrivals
+
+
+def record_words(case: Path, lane: int) -> list:
+    lines = (case / f"lane_{lane:02d}.hex").read_text().split()
+    return [index for index, line in enumerate(lines) if int(line, 16) >> 24 == 0x8FB]
+
+
+def side_start(out: Path, side: int) -> int:
+    text = (out / "sim.log").read_text()
+    found = re.search(rf"RESET lane_{'ab'[side]} first release\s+(\d+)", text)
+    if not found:
+        raise CaseError("sim.log has no lane start time")
+    return int(found.group(1))
+
+
+def check_latency(case: Path, out: Path) -> list:
+    arrivals = event_arrivals(out)
+    limit_us = 1200
+    worst = 0.0
+    print(f"  {'lane':>4}  {'record word':>11}  {'latency us':>10}")
+    counts = {}
+    for lane, _, arrival in arrivals:
+        index = counts.get(lane, 0)
+        counts[lane] = index + 1
+        words = record_words(case, lane)
+        if index >= len(words):
+            return [f"lane {lane}: more events than records"]
+        sent = side_start(out, lane // 12) + words[index] * WORD_NS
+        latency = (arrival - sent) / 1000
+        worst = max(worst, latency)
+        print(f"  {lane:>4}  {words[index]:>11}  {latency:>10.1f}")
+    print(f"  worst event latency {worst:.1f} us, limit {limit_us} us")
+    if not arrivals:
+        return ["no events to measure latency on"]
+    return [] if worst <= limit_us else [f"event latency {worst:.1f} us above {limit_us} us"]
+
+
+def check_stuck(out: Path) -> list:
+    text = (out / "sim.log").read_text()
+    found = re.search(r"XOFF cycles (\d+) (\d+) (\d+) (\d+)", text)
+    if not found:
+        return ["sim.log has no XOFF figures"]
+    cycles = [int(value) for value in found.groups()]
+    read = json.loads((out / "counters.json").read_text())
+    lost = sum(values["EVENTS_LOST"] for values in read.values())
+    print(f"  XOFF cycles per output {cycles}, EVENTS_LOST over all lanes {lost}")
+    problems = []
+    if not any(cycles):
+        problems.append("XOFF never asserted")
+    if lost:
+        problems.append(f"{lost} events lost")
+    return problems
+
+
+def check_halt(case: Path, out: Path) -> list:
+    text = (out / "sim.log").read_text()
+    found = re.search(r"halt released\s+(\d+)", text)
+    if not found:
+        return ["sim.log has no halt release time"]
+    released = int(found.group(1))
+    events = json.loads((case / "expected_events.json").read_text())["events"]
+    faults = json.loads((case / "faults.json").read_text())["faults"]
+    word = next(fault["word"] for fault in faults if fault["kind"] == "halt")
+    lines = (case / "lane_00.hex").read_text().split()
+    stamp = None
+    for index in range(word - 1, 0, -1):
+        if int(lines[index], 16) >> 24 == 0x8BC:
+            stamp = ((int(lines[index], 16) & 0xFFFFFF) << 24) | (int(lines[index + 1], 16) >> 8 & 0xFFFFFF)
+            break
+    held = [event for event in events if stamp is not None and event["timestamp"] <= stamp]
+    arrivals = event_arrivals(out)
+    early = sum(1 for _, _, arrival in arrivals[:len(held)] if arrival < released)
+    print(f"  events at or below the halt timestamp {len(held)}, logged before the halt ended {early}")
+    if not held:
+        return ["no events before the halt"]
+    return [] if early == len(held) else [f"{len(held) - early} events stayed in the tree during the halt"]
+
+
+def check_first_cycle(case_name: str, out: Path) -> list:
+    domain = case_name[len("reset_"):]
+    text = (out / "sim.log").read_text()
+    releases = [int(value) for value in re.findall(rf"RESET {domain} released\s+(\d+)", text)]
+    if not releases:
+        return [f"no release of the {domain} reset in mid-run"]
+    accesses = []
+    for line in text.splitlines():
+        found = re.match(r"FIRST-CYCLE\s+(\d+)\s+(\S+)\s+(\S+)\s+offered=(\d) accepted=(\d)", line)
+        if found and found.group(4) == "1":
+            when = int(found.group(1))
+            if any(0 <= when - release <= 100000 for release in releases):
+                accesses.append(line.strip())
+    for line in accesses:
+        print(f"  {line}")
+    return [] if accesses else [f"no access in the first cycle after the {domain} reset"]
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+
+
+def corrupt_slots(source: Path, target: Path) -> None:
+    lines = source.read_text().split()
+    for index, line in enumerate(lines):
+        datagram = bytearray.fromhex(line)
+        if datagram[0] == TYPE_LOG and len(datagram) > 40:
+            datagram[40] ^= 0x10
+            lines[index] = datagram.hex()
+            break
+    target.write_text("\n".join(lines) + "\n")
+
+
+def main() -> int:
+    parser = argparse.ArgumentParser(description="Run a trc_top testbench case and check its log")
+    parser.add_argument("--case", required=True)
+    parser.add_argument("--out", required=True, type=Path)
+    parser.add_argument("--binary", help="Verilator testbench executable")
+    parser.add_argument("--wall-limit", type=int, default=900, help="wall-time limit in seconds")
+    parser.add_argument("--netlist", action="store_true", help="the binary simulates the synthesized netlist")
+    parser.add_argument("--coverage", help="coverage data file to write")
+    parser.add_argument("--expect-fail", choices=("corrupt-slots",),
+                        help="check a corrupted copy of an earlier run's log, which must fail")
+    arguments = parser.parse_args()
+
+    build = ROOT / "build" / "sim"
+    try:
+        case = find_case(arguments.case, build)
+
+        if arguments.expect_fail:
+            slots = arguments.out / "host_datagrams.hex"
+            if not slots.exists():
+                raise CaseError(f"{slots} is missing, run the case first")
+            bad = arguments.out / "host_datagrams_corrupt.hex"
+            corrupt_slots(slots, bad)
+            problems = run_decoder(case, bad, None)
+            if problems:
+                print(f"run_case: corrupted log rejected as it must be ({problems[0]})")
+                return 0
+            print("run_case: FAIL, the corrupted log passed the decoder")
+            return 1
+
+        if not arguments.binary:
+            raise CaseError("--binary is required to run a case")
+        if arguments.out.exists():
+            shutil.rmtree(arguments.out)
+        arguments.out.mkdir(parents=True)
+        lines = fault_lines(case)
+        (arguments.out / "faults.txt").write_text("".join(" ".join(str(item) for item in line) + "\n"
+                                                          for line in lines) or "none -1 0 0 0 0\n")
+
+        returncode = run_simulation(arguments, case, arguments.out)
+        problems = check_log(arguments.out, returncode, case.name)
+
+        for name in ("host_datagrams.hex", "counters.json", "seen.json", "datagram_times.txt"):
+            if not (arguments.out / name).exists():
+                problems.append(f"output file {name} is missing")
+        if (arguments.out / "host_datagrams.hex").exists():
+            seen = arguments.out / "seen.json"
+            problems += run_decoder(case, arguments.out / "host_datagrams.hex", seen if seen.exists() else None)
+        if (arguments.out / "counters.json").exists():
+            problems += compare_counters(case, arguments.out)
+            try:
+                if case.name == "stuck_checker":
+                    problems += check_stuck(arguments.out)
+                if case.name == "light_traffic":
+                    problems += check_latency(case, arguments.out)
+                if case.name == "halt":
+                    problems += check_halt(case, arguments.out)
+                for kind in sorted({line[0] for line in lines if line[0].startswith("reset_")}):
+                    problems += check_first_cycle(kind, arguments.out)
+            except (DecodeError, ValueError, StopIteration, KeyError, OSError) as error:
+                problems.append(f"case check could not run: {error}")
+    except CaseError as error:
+        print(f"run_case: FAIL {arguments.case}: {error}")
+        return 1
+
+    if problems:
+        print(f"run_case: FAIL {arguments.case}")
+        for problem in problems:
+            print(f"  {problem}")
+        return 1
+    print(f"run_case: PASS {arguments.case}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,693 @@
+// ============================================================================
+// trc_top_tb.sv
+// Self-checking top-level testbench of trc_top
+// ============================================================================
+
+module trc_top_tb;
+
+    localparam int LANES      = 24;
+    localparam int SIDE_LANES = 12;
+
+    // Register map
+    localparam logic [15:0] REG_ID              = 16'h0000;
+    localparam logic [15:0] REG_CONTROL         = 16'h0008;
+    localparam logic [15:0] REG_PRE_LENGTH      = 16'h0010;
+    localparam logic [15:0] REG_POST_LENGTH     = 16'h0014;
+    localparam logic [15:0] REG_SLOT_TIMEOUT    = 16'h0030;
+    localparam logic [15:0] REG_STATUS_INTERVAL = 16'h0038;
+    localparam logic [15:0] REG_LANE_COUNTERS   = 16'h0100;
+
+    localparam logic [7:0] OP_READ  = 8'h01;
+    localparam logic [7:0] OP_WRITE = 8'h02;
+
+    localparam int    COUNTER_COUNT = 7;
+    localparam string COUNTER_NAME [COUNTER_COUNT] = '{
+        "EVENTS_SEEN", "EVENTS_LOGGED", "EVENTS_LOST", "EVENTS_LATE", "EVENTS_TRUNCATED",
+        "CRC_ERRORS", "ALIGNMENT_LOSSES"
+    };
+    localparam logic [7:0] COUNTER_OFFSET [COUNTER_COUNT] = '{
+        8'h00, 8'h04, 8'h08, 8'h0C, 8'h10, 8'h14, 8'h20
+    };
+
+    // ========================================================================
+    // Run settings
+    // ========================================================================
+    string case_dir;
+    string out_dir;
+    int    timeout_us         = 4000;
+    int    quiet_us           = 150;
+    int    slot_timeout_us    = 50;
+    int    status_interval_us = 20;
+    int    credit_period_us   = 100;
+    int    pre_length         = 256;
+    int    post_length        = 64;
+    bit    settings_ready     = 1'b0;
+    int    error_count        = 0;
+
+    // Fault table, one entry per line of faults.txt
+    string fault_kind   [$];
+    int    fault_lane   [$];
+    int    fault_word   [$];
+    int    fault_length [$];
+    int    fault_first  [$];
+    int    fault_second [$];
+
+    task automatic fail(input string text);
+        error_count++;
+        $display("ERROR %t tb: %s", $realtime, text);
+    endtask
+
+    initial begin
+        int    file;
+        string kind;
+        int    lane, word, length, first, second;
+
+        if (!$value$plusargs("case=%s", case_dir)) $fatal(1, "tb: +case=DIR is required");
+        if (!$value$plusargs("out=%s", out_dir)) $fatal(1, "tb: +out=DIR is required");
+        void'($value$plusargs("timeout_us=%d", timeout_us));
+        void'($value$plusargs("quiet_us=%d", quiet_us));
+        void'($value$plusargs("slot_timeout_us=%d", slot_timeout_us));
+        void'($value$plusargs("status_interval_us=%d", status_interval_us));
+        void'($value$plusargs("credit_period_us=%d", credit_period_us));
+        void'($value$plusargs("pre=%d", pre_length));
+        void'($value$plusargs("post=%d", post_length));
+
+        file = $fopen({out_dir, "/faults.txt"}, "r");
+        if (file == 0) $fatal(1, "tb: cannot open %s/faults.txt", out_dir);
+        while ($fscanf(file, "%s %d %d %d %d %d\n", kind, lane, word, length, first, second) == 6) begin
+            fault_kind.push_back(kind);
+            fault_lane.push_back(lane);
+            fault_word.push_back(word);
+            fault_length.push_back(length);
+            fault_first.push_back(first);
+            fault_second.push_back(second);
+        end
+        $fclose(file);
+        $timeformat(-9, 0, "", 0);
+        $display("tb: case %s, %0d faults", case_dir, fault_kind.size());
+        settings_ready = 1'b1;
+    end
+
+    // ========================================================================
+    // Clocks
+    // ========================================================================
+    // The crystal runs 20 ppm slow, so the core drifts against the link
+    // clocks, which are locked to their lanes.
+    logic    clk_25m         = 1'b0;
+    bit      crystal_running = 1'b1;
+    realtime crystal_half    = 20.0004;
+
+    initial forever begin
+        #(crystal_half);
+        clk_25m = crystal_running ? !clk_25m : 1'b0;
+    end
+
+    logic link_a_clk = 1'b0, link_b_clk = 1'b0;
+    bit   link_running [2] = '{1'b1, 1'b1};
+
+    initial begin
+        #0.7;
+        forever begin
+            #2.5;
+            link_a_clk = link_running[0] ? !link_a_clk : 1'b0;
+        end
+    end
+
+    initial begin
+        #3.1;
+        forever begin
+            #2.5;
+            link_b_clk = link_running[1] ? !link_b_clk : 1'b0;
+        end
+    end
+
+    // ========================================================================
+    // Device under test
+    // ========================================================================
+    logic [23:0] lane_serial;
+    logic [3:0]  xoff_p;
+    logic        sdram_clk_pin, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;
+    logic [1:0]  sdram_ba;
+    logic [12:0] sdram_a;
+    wire  [31:0] sdram_dq;
+    logic [3:0]  sdram_dqm;
+    logic        rgmii_txc, rgmii_tx_ctl;
+    logic [3:0]  rgmii_txd;
+    logic        host_rxc, rgmii_rxc, rgmii_rx_ctl;
+    logic [3:0]  rgmii_rxd;
+    logic        mdc, phy_reset_n;
+    wire         program_n;
+    logic [5:0]  led;
+    logic        flash_cs_n, flash_mosi, flash_miso;
+
+    trc_top dut (
+        .clk_25m       (clk_25m),
+        .link_a_clk_p  (link_a_clk),
+        .link_b_clk_p  (link_b_clk),
+        .lane_p        (lane_serial),
+        .xoff_p        (xoff_p),
+        .sdram_clk_pin (sdram_clk_pin),
+        .sdram_cke     (sdram_cke),
+        .sdram_cs_n    (sdram_cs_n),
+        .sdram_ras_n   (sdram_ras_n),
+        .sdram_cas_n   (sdram_cas_n),
+        .sdram_we_n    (sdram_we_n),
+        .sdram_ba      (sdram_ba),
+        .sdram_a       (sdram_a),
+        .sdram_dq      (sdram_dq),
+        .sdram_dqm     (sdram_dqm),
+        .rgmii_txc     (rgmii_txc),
+        .rgmii_tx_ctl  (rgmii_tx_ctl),
+        .rgmii_txd     (rgmii_txd),
+        .rgmii_rxc     (rgmii_rxc),
+        .rgmii_rx_ctl  (rgmii_rx_ctl),
+        .rgmii_rxd     (rgmii_rxd),
+        .mdc           (mdc),
+        .mdio          (1'b1),
+        .phy_reset_n   (phy_reset_n),
+        .program_n     (program_n),
+        .led           (led),
+        .flash_cs_n    (flash_cs_n),
+        .flash_mosi    (flash_mosi),
+        .flash_miso    (flash_miso)
+    );
+
+    // PROGRAMN has a pull-up on the board
+    pullup (program_n);
+
+    // Domain resets seen by the testbench
+`ifdef NETLIST
+    // The netlist keeps no internal names, so the PHY reset runs its full
+    // 10 ms and resets are taken from the pins they drive.
+    wire core_rst_n   = phy_reset_n;
+    wire rx_rst_n     = phy_reset_n;
+    wire tx_rst_n     = 1'b1;
+    wire sdram_rst_n  = 1'b1;
+    wire lane_a_rst_n = 1'b1;
+    wire lane_b_rst_n = 1'b1;
+    wire rx_clk       = rgmii_rxc;
+    wire tx_clk       = rgmii_txc;
+    wire sdram_clk    = sdram_clk_pin;
+`else
+    wire core_rst_n   = dut.core_rst_n;
+    wire rx_rst_n     = dut.rx_rst_n;
+    wire tx_rst_n     = dut.tx_rst_n;
+    wire sdram_rst_n  = dut.sdram_rst_n;
+    wire lane_a_rst_n = dut.lane_a_rst_n;
+    wire lane_b_rst_n = dut.lane_b_rst_n;
+    wire rx_clk       = dut.rx_clk;
+    wire tx_clk       = dut.tx_clk;
+    wire sdram_clk    = dut.sdram_clk;
+
+    // PHY reset shortened
+    // The 10 ms PHY reset of trc_board is held by a force for 20 us after the
+    // core reset, because simulating 10 ms of idle card costs minutes per case.
+    initial begin
+        force dut.phy_reset_active = 1'b1;
+        wait (core_rst_n === 1'b1);
+        #20us;
+        force dut.phy_reset_active = 1'b0;
+    end
+`endif
+
+    // ========================================================================
+    // Lane sources
+    // ========================================================================
+    logic emulator_halt = 1'b0;
+    logic halt_input;
+    int   stream_index [LANES];
+    bit   lane_done    [LANES];
+    bit   side_started [2] = '{1'b0, 1'b0};
+
+    // Any XOFF halts every board of the emulator
+    assign halt_input = emulator_halt || (|xoff_p);
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : lanes
+        localparam int SIDE = lane / SIDE_LANES;
+
+        trc_lane_source source (
+            .xoff   (halt_input),
+            .serial (lane_serial[lane])
+        );
+
+        // Index of the stream word on the wire
+        assign stream_index[lane] = source.stream_sent - 1;
+
+        initial begin
+            int words;
+            wait (settings_ready);
+            words = source.load_file($sformatf("%s/lane_%02d.hex", case_dir, lane));
+            source.phase_ps     = (lane * 1019 + 311) % 2500;
+            source.wander_ps    = 150 + 7 * lane;
+            source.wander_words = 1500 + 173 * lane;
+            wait (side_started[SIDE]);
+            source.start();
+
+            // Injections count transmitted words, which run ahead of the
+            // stream index by the idle words of any halt.
+            foreach (fault_kind[index]) begin
+                int target;
+                if (fault_lane[index] != lane) continue;
+                while (source.stream_sent - 1 < fault_word[index] - 3) #50ns;
+                target = fault_word[index] + source.sent_words - source.stream_sent + 1;
+                if (fault_kind[index] == "bit_error")
+                    source.inject_flip(target, fault_first[index]);
+                else if (fault_kind[index] == "alignment_loss")
+                    source.inject_invalid(target, 4 * fault_length[index]);
+            end
+        end
+
+        initial begin
+            wait (side_started[SIDE]);
+            #1us;
+            while (source.stream.size() != 0) #1us;
+            lane_done[lane] = 1'b1;
+        end
+    end
+
+    // Sources start when their side leaves reset, which leaves the whole
+    // preamble for eye training.
+    initial begin
+        wait (lane_a_rst_n === 1'b1);
+        side_started[0] = 1'b1;
+        $display("RESET lane_a first release %t", $realtime);
+    end
+
+    initial begin
+        wait (lane_b_rst_n === 1'b1);
+        side_started[1] = 1'b1;
+        $display("RESET lane_b first release %t", $realtime);
+    end
+
+    task automatic wait_word(input int word);
+        while (stream_index[0] < word) #10ns;
+    endtask
+
+    // ========================================================================
+    // Ethernet host
+    // ========================================================================
+    bit rxc_running = 1'b1;
+
+    assign rgmii_rxc = host_rxc && rxc_running;
+
+    trc_rgmii_host #(
+        .LOG_FILE ("host_datagrams.hex"),
+        .WINDOW   (8)
+    ) host (
+        .rgmii_rxc    (host_rxc),
+        .rgmii_rxd    (rgmii_rxd),
+        .rgmii_rx_ctl (rgmii_rx_ctl),
+        .rgmii_txc    (rgmii_txc),
+        .rgmii_txd    (rgmii_txd),
+        .rgmii_tx_ctl (rgmii_tx_ctl)
+    );
+
+    // Register requests
+    // One request is outstanding at a time. A request without a response in
+    // 100 us is sent again, which is safe because no register has a read
+    // side effect.
+    bit          register_busy = 1'b0;
+    logic [15:0] next_tag      = 16'h0001;
+
+    task automatic register_access(input logic [63:0] operations [$], output logic [31:0] values [$]);
+        byte unsigned response [$];
+        logic [15:0]  tag;
+        bit           done = 1'b0;
+
+        while (register_busy) #100ns;
+        register_busy = 1'b1;
+        values.delete();
+
+        for (int attempt = 0; attempt < 3 && !done; attempt++) begin
+            realtime deadline;
+            tag = next_tag;
+            next_tag++;
+            host.send_register_request(tag, operations);
+            deadline = $realtime + 100us;
+            while (!done && $realtime < deadline) begin
+                if (host.responses.size() == 0) begin
+                    #200ns;
+                    continue;
+                end
+                response = host.responses.pop_front();
+                if (response.size() < 8 + 8 * operations.size() || response[0] != 8'h03
+                        || {response[2], response[3]} != tag)
+                    continue;
+                foreach (operations[index]) begin
+                    int base = 8 + 8 * index;
+                    if (response[base + 1] != 8'h00)
+                        fail($sformatf("register 0x%04x: status %0d", operations[index][47:32], response[base + 1]));
+                    values.push_back({response[base + 4], response[base + 5], response[base + 6], response[base + 7]});
+                end
+                done = 1'b1;
+            end
+        end
+        if (!done) fail($sformatf("no register response after three tries, tag %0d", tag));
+        register_busy = 1'b0;
+    endtask
+
+    task automatic register_write(input logic [15:0] address, input logic [31:0] value);
+        logic [63:0] operations [$];
+        logic [31:0] values [$];
+        operations.push_back({OP_WRITE, 8'h00, address, value});
+        register_access(operations, values);
+    endtask
+
+    // Periodic host credit
+    bit credits_running = 1'b0;
+
+    initial begin
+        wait (credits_running);
+        forever begin
+            #(credit_period_us * 1us);
+            if (credits_running && host.session != 16'h0) host.send_credit();
+        end
+    end
+
+    // Datagram arrival times, for the latency figures
+    int datagram_times;
+
+    initial begin
+        int seen = 0;
+        wait (settings_ready);
+        datagram_times = $fopen({out_dir, "/datagram_times.txt"}, "w");
+        forever begin
+            #100ns;
+            while (seen < host.log_datagrams + host.status_datagrams) begin
+                $fdisplay(datagram_times, "%0d %0d", seen, longint'($realtime));
+                seen++;
+            end
+        end
+    end
+
+    // ========================================================================
+    // SDRAM and flash
+    // ========================================================================
+    logic [31:0] model_dq;
+    logic        model_dq_oe;
+    int          sdram_errors, sdram_refreshes;
+    logic        controller_dq_oe;
+
+`ifdef NETLIST
+    // A driven bus reads as neither all z nor the model's own word
+    assign controller_dq_oe = !model_dq_oe;
+`else
+    assign controller_dq_oe = dut.sdram.sdram_dq_oe;
+`endif
+
+    trc_sdram_model #(.VERBOSE(1'b1)) sdram_device (
+        .clk              (sdram_clk_pin),
+        .cke              (sdram_cke),
+        .cs_n             (sdram_cs_n),
+        .ras_n            (sdram_ras_n),
+        .cas_n            (sdram_cas_n),
+        .we_n             (sdram_we_n),
+        .ba               (sdram_ba),
+        .a                (sdram_a),
+        .dq_in            (sdram_dq),
+        .controller_dq_oe (controller_dq_oe),
+        .dqm              (sdram_dqm),
+        .dq_out           (model_dq),
+        .dq_oe            (model_dq_oe),
+        .error_count      (sdram_errors),
+        .refresh_count    (sdram_refreshes)
+    );
+
+    assign sdram_dq = model_dq_oe ? model_dq : 32'hzzzz_zzzz;
+
+    logic flash_sck;
+
+`ifdef NETLIST
+    assign flash_sck = 1'b0;
+`else
+    assign flash_sck = dut.regs.flash.flash_clock.mclk_pin;
+`endif
+
+    trc_spi_flash flash_device (
+        .sck  (flash_sck),
+        .cs_n (flash_cs_n),
+        .mosi (flash_mosi),
+        .miso (flash_miso)
+    );
+
+    // ========================================================================
+    // XOFF and reset observation
+    // ========================================================================
+    longint xoff_cycles [4] = '{0, 0, 0, 0};
+
+    always @(posedge link_a_clk or posedge link_b_clk)
+        for (int index = 0; index < 4; index++) if (xoff_p[index] === 1'b1) xoff_cycles[index]++;
+
+    task automatic note_release(input string domain);
+        $display("RESET %s released %t", domain, $realtime);
+    endtask
+
+    // ========================================================================
+    // Faults other than lane injections
+    // ========================================================================
+    logic [15:0] session_number = 16'h0001;
+
+    // The response to a write that resets the transmit or receive path can be
+    // lost, so the set is sent without waiting and the clear is retried.
+    task automatic control_reset(input string domain, input int bit_index, input int word, input int length);
+        logic [63:0] operations [$];
+        wait_word(word);
+        while (register_busy) #100ns;
+        $display("RESET %s asserted by CONTROL %t", domain, $realtime);
+        operations.push_back({OP_WRITE, 8'h00, REG_CONTROL, 32'(1) << bit_index});
+        host.send_register_request(16'hFFFF, operations);
+        wait_word(word + length);
+        register_write(REG_CONTROL, 32'h0);
+    endtask
+
+    task automatic restart_session();
+        session_number++;
+        host.open_session(session_number);
+        $display("tb: session %0d opened %t", session_number, $realtime);
+    endtask
+
+    task automatic run_fault(input int index);
+        string kind = fault_kind[index];
+        int    word = fault_word[index];
+        int    length = fault_length[index];
+
+        if (kind == "halt") begin
+            wait_word(word);
+            emulator_halt = 1'b1;
+            $display("tb: halt asserted %t", $realtime);
+            #(length * 100ns);
+            emulator_halt = 1'b0;
+            $display("tb: halt released %t", $realtime);
+
+        end else if (kind == "clock_stop") begin
+            wait_word(word);
+            link_running[fault_first[index]] = 1'b0;
+            $display("tb: link clock %s stopped %t", fault_first[index] == 0 ? "A" : "B", $realtime);
+            #(length * 100ns);
+            link_running[fault_first[index]] = 1'b1;
+
+        end else if (kind == "length_write") begin
+            logic [63:0] operations [$];
+            logic [31:0] values [$];
+            // A request takes about 1 us from the host to the lane side
+            wait_word(word - 10);
+            operations.push_back({OP_WRITE, 8'h00, REG_PRE_LENGTH, 32'(fault_first[index])});
+            operations.push_back({OP_WRITE, 8'h00, REG_POST_LENGTH, 32'(fault_second[index])});
+            register_access(operations, values);
+
+        end else if (kind == "credit_drop") begin
+            wait (host.session != 16'h0);
+            host.drop_credit_number = fault_first[index] + 1;
+            wait (host.credits_sent >= fault_first[index] + 1);
+
+        end else if (kind == "reset_lane_a") begin
+            control_reset("lane_a", 0, word, length);
+
+        end else if (kind == "reset_lane_b") begin
+            control_reset("lane_b", 1, word, length);
+
+        end else if (kind == "reset_sdram") begin
+            control_reset("sdram", 2, word, length);
+            wait (sdram_rst_n === 1'b1);
+            restart_session();
+
+        end else if (kind == "reset_tx") begin
+            control_reset("tx", 3, word, length);
+
+        end else if (kind == "reset_rx") begin
+            wait_word(word);
+            rxc_running = 1'b0;
+            $display("RESET rx asserted by stopping RXC %t", $realtime);
+            #(length * 100ns);
+            rxc_running = 1'b1;
+            // A credit whose preamble is on the pins in the first cycle after
+            // the release
+`ifndef NETLIST
+            wait (dut.clocks.rx_hold_n === 1'b1);
+`endif
+            fork host.send_credit(); join_none
+            wait (rx_rst_n === 1'b1);
+            @(posedge rx_clk);
+            $display("FIRST-CYCLE %t rx pins offered=%0d accepted=1", $realtime, rgmii_rx_ctl);
+
+        end else if (kind == "session_restart" || kind == "reset_core") begin
+            wait_word(word);
+            crystal_running = 1'b0;
+            $display("RESET core asserted by stopping the crystal %t", $realtime);
+            #(length * 100ns - 10us);
+            crystal_running = 1'b1;
+            wait (core_rst_n === 1'b1);
+            configure();
+            // The host still holds the old session, and its credit must be
+            // answered with a status datagram before it opens a new one.
+            host.send_credit();
+            #20us;
+            restart_session();
+        end
+    endtask
+
+    // Every domain release in mid-run is reported for the first-cycle checks
+    for (genvar domain = 0; domain < 6; domain++) begin : releases
+        initial begin
+            string name;
+            name = domain == 0 ? "core" : domain == 1 ? "lane_a" : domain == 2 ? "lane_b"
+                 : domain == 3 ? "sdram" : domain == 4 ? "tx" : "rx";
+            wait (settings_ready);
+            #50us;
+            forever begin
+                case (domain)
+                    0: begin @(negedge core_rst_n);   @(posedge core_rst_n);   end
+                    1: begin @(negedge lane_a_rst_n); @(posedge lane_a_rst_n); end
+                    2: begin @(negedge lane_b_rst_n); @(posedge lane_b_rst_n); end
+                    3: begin @(negedge sdram_rst_n);  @(posedge sdram_rst_n);  end
+                    4: begin @(negedge tx_rst_n);     @(posedge tx_rst_n);     end
+                    default: begin @(negedge rx_rst_n); @(posedge rx_rst_n); end
+                endcase
+                note_release(name);
+            end
+        end
+    end
+
+    // ========================================================================
+    // Card set-up
+    // ========================================================================
+    task automatic configure();
+        logic [63:0] operations [$];
+        logic [31:0] values [$];
+
+        wait (rx_rst_n === 1'b1 && tx_rst_n === 1'b1);
+        #2us;
+        host.send_arp_request();
+        wait (host.arp_replies > 0);
+
+        operations.push_back({OP_READ, 8'h00, REG_ID, 32'h0});
+        operations.push_back({OP_WRITE, 8'h00, REG_SLOT_TIMEOUT, 32'(slot_timeout_us)});
+        operations.push_back({OP_WRITE, 8'h00, REG_STATUS_INTERVAL, 32'(status_interval_us)});
+        operations.push_back({OP_WRITE, 8'h00, REG_PRE_LENGTH, 32'(pre_length)});
+        operations.push_back({OP_WRITE, 8'h00, REG_POST_LENGTH, 32'(post_length)});
+        register_access(operations, values);
+        if (values.size() != 0 && values[0] != 32'h5452_4331)
+            fail($sformatf("ID reads 0x%08x", values[0]));
+    endtask
+
+    // ========================================================================
+    // Main sequence
+    // ========================================================================
+    initial begin
+        wait (settings_ready);
+        configure();
+        host.open_session(session_number);
+        credits_running = 1'b1;
+        foreach (fault_kind[index]) begin
+            automatic int number = index;
+            fork run_fault(number); join_none
+        end
+    end
+
+    // ========================================================================
+    // End of run
+    // ========================================================================
+    task automatic read_counters();
+        int          file;
+        logic [63:0] operations [$];
+        logic [31:0] values [$];
+        logic [31:0] counters [LANES][COUNTER_COUNT];
+
+        for (int lane = 0; lane < LANES; lane += 4) begin
+            operations.delete();
+            for (int offset = 0; offset < 4; offset++)
+                for (int counter = 0; counter < COUNTER_COUNT; counter++)
+                    operations.push_back({OP_READ, 8'h00,
+                                          REG_LANE_COUNTERS + 16'((lane + offset) * 64) + 16'(COUNTER_OFFSET[counter]),
+                                          32'h0});
+            register_access(operations, values);
+            for (int offset = 0; offset < 4; offset++)
+                for (int counter = 0; counter < COUNTER_COUNT; counter++)
+                    counters[lane + offset][counter] = values.size() > offset * COUNTER_COUNT + counter
+                                                     ? values[offset * COUNTER_COUNT + counter] : 32'hFFFF_FFFF;
+        end
+
+        file = $fopen({out_dir, "/counters.json"}, "w");
+        $fdisplay(file, "{");
+        for (int lane = 0; lane < LANES; lane++) begin
+            $fwrite(file, " \"%0d\": {", lane);
+            for (int counter = 0; counter < COUNTER_COUNT; counter++)
+                $fwrite(file, "\"%s\": %0d%s", COUNTER_NAME[counter], counters[lane][counter],
+                        counter == COUNTER_COUNT - 1 ? "" : ", ");
+            $fdisplay(file, "}%s", lane == LANES - 1 ? "" : ",");
+        end
+        $fdisplay(file, "}");
+        $fclose(file);
+
+        file = $fopen({out_dir, "/seen.json"}, "w");
+        $fwrite(file, "{");
+        for (int lane = 0; lane < LANES; lane++)
+            $fwrite(file, "\"%0d\": %0d%s", lane, counters[lane][0], lane == LANES - 1 ? "" : ", ");
+        $fdisplay(file, "}");
+        $fclose(file);
+    endtask
+
+    initial begin
+        int last_count;
+        realtime last_change;
+
+        wait (settings_ready);
+        begin
+            for (int lane = 0; lane < LANES; lane++) wait (lane_done[lane]);
+            $display("tb: every lane source has sent its stream %t", $realtime);
+
+            last_count  = -1;
+            last_change = $realtime;
+            while ($realtime - last_change < quiet_us * 1us) begin
+                if (host.log_datagrams != last_count) begin
+                    last_count  = host.log_datagrams;
+                    last_change = $realtime;
+                end
+                #1us;
+            end
+
+            credits_running = 1'b0;
+            read_counters();
+
+            $display("tb: log datagrams %0d, status datagrams %0d, credits sent %0d, dropped %0d",
+                     host.log_datagrams, host.status_datagrams, host.credits_sent, host.credits_dropped);
+            $display("tb: XOFF cycles %0d %0d %0d %0d", xoff_cycles[0], xoff_cycles[1], xoff_cycles[2],
+                     xoff_cycles[3]);
+            $display("tb: SDRAM refreshes %0d, timing violations %0d", sdram_refreshes, sdram_errors);
+            if (sdram_errors != 0) fail($sformatf("%0d SDRAM timing violations", sdram_errors));
+            if (host.fcs_failures != 0 || host.header_failures != 0)
+                fail($sformatf("host saw %0d FCS and %0d header failures", host.fcs_failures, host.header_failures));
+            if (flash_device.violations != 0) fail("flash command during a program or erase");
+            if (error_count != 0) $fatal(1, "TB RESULT: FAIL %0d errors", error_count);
+            $display("TB RESULT: PASS %t", $realtime);
+            $finish;
+        end
+    end
+
+    initial begin
+        wait (settings_ready);
+        #(timeout_us * 1us);
+        $fatal(1, "TB RESULT: FAIL time-out after %0d us", timeout_us);
+    end
+
+endmodule
