@@ -97,17 +97,20 @@ table below.
 =================  ==============  ===============  ===========  ===================================
 Run                States          Rules fired      Wall time    Result
 =================  ==============  ===============  ===========  ===================================
-sessions on        13,171,893      89,415,199       192 s        no error, liveness proved
-sessions off       1,821           7,467            under 1 s    acknowledged slot differs
+sessions on        13,171,893      89,415,199       158 s        no error, liveness proved
+sessions off       about 1,800     about 7,300      under 1 s    acknowledged slot differs
 =================  ==============  ===============  ===========  ===================================
 
-With sessions off the counterexample needs no loss of a credit. The card
-sends slot 0 twice through a resend timeout, restarts, and writes three new
-slots. Its old copy of slot 0 is lost, its new slot 0 is sent, and the host
-takes the older copy still in the link as sequence 0. The host's next credit
-(``next`` 1) then acknowledges the new slot 0, which the host never received.
-The testbench case ``sdram_reset`` in ``sim/units/spill/tb_spill_manager.sv``
-repeats the restart with sessions on.
+The sessions-off counts vary a little from run to run, because the verifier
+is multi-threaded and stops at the first error.
+
+With sessions off the counterexample needs no lost datagram. The host
+receives slot 0 and sends a credit with ``next`` 1. The card restarts before
+that credit arrives, writes a new slot 0 and sends it under the same
+sequence number 0. The old credit then acknowledges the new slot 0, which
+the host never received. The testbench case ``sdram_reset`` in
+``sim/units/spill/tb_spill_manager.sv`` repeats the restart with sessions
+on.
 
 Four slots per card life were chosen to stay inside five minutes. With five,
 the same model took 382 s for 29,886,826 states and also found no error.

@@ -558,8 +558,13 @@ the datagram as the log destination, and restarts its sequence numbers so
 that sequence 0 is the oldest unacknowledged slot. Every credit, status and
 log datagram carries the session. A credit from another session is ignored
 and counted, and answered with a status datagram that carries the card's own
-session, so a host learns at once that the card restarted. After a reset the
-card has session 0 and sends no log datagram until a session is opened. This
+session, so a host learns at once that the card restarted. On a session open the card sets the session base, the sent pointer and the
+replay position to the acknowledged pointer, and the limit to the
+acknowledged pointer plus the open's ``limit``. An open that carries session
+0 or the card's current session is ignored. The host uses a new session
+number for every open and never reopens a number while a datagram of its
+earlier use may still arrive. After a reset the card has session 0 and sends
+no log datagram until a session is opened. This
 closes the restart case of the review table (item S3).
 
 10.3 Credits
@@ -569,8 +574,11 @@ The host's credit datagram holds two sequence numbers of the session, the
 count of slots received in order (``next``) and the count of slots it can
 accept (``limit``). The card keeps four ring pointers: written, sent,
 acknowledged and limit. On a credit the card sets acknowledged to ``next`` if
-``next`` lies between the current acknowledged pointer and sent, and limit to
-``limit``. A credit with ``next`` outside that range is ignored and counted.
+``next`` lies between the current acknowledged pointer and the highest slot
+sent in the session, and limit to ``limit``. A resend moves a separate replay
+position and never lowers that mark. A credit whose ``next`` lies outside the
+range is ignored whole, its limit included, and counted in
+``CREDITS_IGNORED``.
 The card sends slots while sent is below both written and limit.
 
 The card resends from the acknowledged point when a credit has its resend
@@ -811,9 +819,11 @@ are deasserted, because their registers are in that domain.
 
 A lane domain reset keeps the FIFO row pointer, the record count and the
 written count ``w``, whose registers have no reset, so the leaf can drain what
-was committed and the pointers on both sides stay consistent. The slots lost
-on an SDRAM domain reset are the written pointer less the acknowledged
-pointer, taken from the core's synchronized copies. The other FIFOs are flushed on both sides
+was committed and the pointers on both sides stay consistent. ``SLOTS_LOST`` adds, on an SDRAM domain reset, the slots accepted from the
+slot builder since the last such reset less the last acknowledged pointer
+seen in ``core_clk``, plus one for a slot cut by the reset, whose remaining
+beats are taken and discarded. A slot acknowledged within one snapshot period
+(about 10 cycles) before the reset can be counted as lost. The other FIFOs are flushed on both sides
 when either side resets. Each port accepts again in the first cycle after its
 own reset and the reset of the far side have both been released, which the
 testbench checks with an access in that cycle.
@@ -837,6 +847,8 @@ lane            core          lane counters                           6-bit Gray
 core            sdram         slots                                   asynchronous FIFO
 sdram           tx            slot data, status                       asynchronous FIFO
 rx              sdram         credits, session open                   handshake
+core            sdram         spill marks, resend and status timers   request and acknowledge handshake
+sdram           core          ring pointers and session for registers handshake snapshot
 rx              core          register requests                       asynchronous FIFO
 core            tx            register responses                      asynchronous FIFO
 rx              tx            ARP replies                             handshake
@@ -863,9 +875,13 @@ A full event is 1,296 bytes and encodes to at most 1,307. At 60,000 events a
 second that is 78.4 MB/s, and at 120,000 it is 156.8 MB/s. A log frame on the
 wire is 1,090 bytes: preamble 8, Ethernet header 14, IPv4 20, UDP 8, slot
 1,024, FCS 4 and gap 12. The host is taken to drain 100 MB/s of payload during
-the burst, which is the requirement's figure. The SDRAM moves 256-word bursts.
-Each costs at most 8 cycles of activate, CAS latency, precharge and turnaround,
-and refresh takes 1 percent, so 400 MB/s gives 380 MB/s. The load is 69 percent
+the burst, which is the requirement's figure. The SDRAM moves 256-word bursts as BL8
+commands with the next activate hidden behind the current burst. A burst
+costs 256 cycles when streaming, 258 between two reads, CAS latency more from
+write to read and one more than that from read to write. A refresh costs 10
+to 13 cycles in every 7.8 us (1.3 to 1.6 percent). The worst case, writes and
+reads alternating, was measured at 262.9 cycles per burst with refresh
+(``make spill-test``), which gives 389 MB/s. The budget below assumes 380 MB/s. The load is 69 percent
 of that and 65 percent of the 400 MB/s peak, inside the requirement's 70
 percent. The requirement's own figures are 156 MB/s in, 256 MB/s of SDRAM
 traffic and 56 MB of ring, which agree with these within rounding.

@@ -31,10 +31,18 @@ module trc_gray_sync #(
         .sync_out (destination_gray)
     );
 
+    // Decode and register, so the XOR chain does not reach the user's logic
+    logic [WIDTH-1:0] decoded;
+
     always_comb begin
-        destination_count[WIDTH-1] = destination_gray[WIDTH-1];
+        decoded[WIDTH-1] = destination_gray[WIDTH-1];
         for (int bit_index = WIDTH - 2; bit_index >= 0; bit_index--)
-            destination_count[bit_index] = destination_count[bit_index+1] ^ destination_gray[bit_index];
+            decoded[bit_index] = decoded[bit_index+1] ^ destination_gray[bit_index];
+    end
+
+    always_ff @(posedge destination_clk or negedge destination_rst_n) begin
+        if (!destination_rst_n) destination_count <= '0;
+        else                    destination_count <= decoded;
     end
 
 endmodule

@@ -1,0 +1,831 @@
+// ============================================================================
+// trc_spill_manager.sv
+// Spill ring pointers, credits, sessions and replay
+// ============================================================================
+
+module trc_spill_manager #(
+    parameter int CYCLES_PER_US = 100,
+    parameter int US_PER_MS     = 1000
+) (
+    input  logic         core_clk,
+    input  logic         core_rst_n,
+    input  logic         slot_valid,
+    output logic         slot_ready,
+    input  logic [63:0]  slot_data,
+    input  logic         slot_last,
+    input  logic [31:0]  events_logged,
+    input  logic [31:0]  events_lost,
+    output logic [31:0]  register_written,
+    output logic [31:0]  register_sent,
+    output logic [31:0]  register_acked,
+    output logic [31:0]  register_limit,
+    output logic [16:0]  register_fill,
+    output logic [15:0]  register_session,
+    output logic [31:0]  register_credits_ignored,
+    output logic [31:0]  slots_lost,
+
+    input  logic         rx_clk,
+    input  logic         rx_rst_n,
+    input  logic         credit_valid,
+    output logic         credit_ready,
+    input  logic [103:0] credit_data,
+
+    input  logic         tx_clk,
+    input  logic         tx_rst_n,
+    output logic         item_valid,
+    input  logic         item_ready,
+    output logic [32:0]  item_data,
+
+    input  logic         sdram_clk,
+    input  logic         sdram_rst_n,
+    input  logic [16:0]  spill_raise,
+    input  logic [16:0]  spill_release,
+    input  logic [15:0]  resend_timeout,
+    input  logic [15:0]  status_interval,
+    input  logic [3:0]   xoff_outputs,
+    output logic         spill_xoff,
+
+    output logic         request_valid,
+    input  logic         request_ready,
+    output logic         request_write,
+    output logic [15:0]  request_slot,
+    output logic [31:0]  write_data,
+    input  logic         write_ready,
+    input  logic [31:0]  read_data,
+    input  logic         read_valid
+);
+
+    localparam logic [7:0] ITEM_SLOT     = 8'h01;
+    localparam logic [7:0] ITEM_STATUS   = 8'h02;
+    localparam logic [7:0] TYPE_CREDIT   = 8'h11;
+    localparam logic [7:0] TYPE_OPEN     = 8'h12;
+    localparam int         SLOT_ITEM     = 258;
+    localparam int         STATUS_ITEM   = 10;
+    localparam int         TX_DEPTH      = 512;
+
+    // ========================================================================
+    // Resets shared by both sides of each FIFO
+    // ========================================================================
+
+    // The FIFO resets are also sampled as levels through trc_sync
+    // verilator lint_off SYNCASYNCNET
+    logic input_core_rst_n, input_sdram_rst_n;
+    logic output_sdram_rst_n, output_tx_rst_n;
+    // verilator lint_on SYNCASYNCNET
+
+    trc_reset_sync input_core_reset (
+        .clk(core_clk), .async_rst_n(core_rst_n & sdram_rst_n), .rst_n(input_core_rst_n)
+    );
+    trc_reset_sync input_sdram_reset (
+        .clk(sdram_clk), .async_rst_n(core_rst_n & sdram_rst_n), .rst_n(input_sdram_rst_n)
+    );
+    trc_reset_sync output_sdram_reset (
+        .clk(sdram_clk), .async_rst_n(sdram_rst_n & tx_rst_n), .rst_n(output_sdram_rst_n)
+    );
+    trc_reset_sync output_tx_reset (
+        .clk(tx_clk), .async_rst_n(sdram_rst_n & tx_rst_n), .rst_n(output_tx_rst_n)
+    );
+
+    // ========================================================================
+    // Core side
+    // ========================================================================
+
+    logic        input_write_ready;
+    logic        discard;
+    logic        in_slot;
+    logic [7:0]  fifo_slots;
+    logic [31:0] slots_accepted;
+
+    // A reset of the far side cuts the slot being written, so its tail is
+    // taken and dropped to keep the FIFO aligned on slot boundaries
+    assign slot_ready = input_core_rst_n && (discard || input_write_ready);
+
+    always_ff @(posedge core_clk or negedge input_core_rst_n) begin
+        if (!input_core_rst_n) fifo_slots <= '0;
+        else if (slot_valid && slot_ready && !discard && slot_last) fifo_slots <= fifo_slots + 1'b1;
+    end
+
+    // Slots lost on an SDRAM reset
+    logic        input_up;
+    logic        input_up_previous;
+    logic        snapshot_open;
+    logic        snapshot_valid;
+    logic [224:0] snapshot_data;
+    logic [31:0] acked_copy;
+    logic [31:0] lost_increment;
+
+    trc_sync input_up_sync (
+        .clk(core_clk), .rst_n(core_rst_n), .async_in(input_core_rst_n), .sync_out(input_up)
+    );
+
+    // Snapshots are shut out from the instant the far side resets, because
+    // a handshake cut by that reset can deliver cleared data
+    always_ff @(posedge core_clk or negedge input_core_rst_n) begin
+        if (!input_core_rst_n) snapshot_open <= 1'b0;
+        else                   snapshot_open <= input_up;
+    end
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            discard                  <= 1'b0;
+            in_slot                  <= 1'b0;
+            slots_accepted           <= '0;
+            slots_lost               <= '0;
+            input_up_previous        <= 1'b0;
+            acked_copy               <= '0;
+            lost_increment           <= '0;
+            register_written         <= '0;
+            register_sent            <= '0;
+            register_acked           <= '0;
+            register_limit           <= '0;
+            register_fill            <= '0;
+            register_session         <= '0;
+            register_credits_ignored <= '0;
+        end else begin
+            if (!input_core_rst_n) begin
+                if (in_slot) discard <= 1'b1;
+                in_slot <= 1'b0;
+            end else if (slot_valid && slot_ready) begin
+                if (discard) begin
+                    if (slot_last) discard <= 1'b0;
+                end else begin
+                    in_slot <= !slot_last;
+                    if (slot_last) slots_accepted <= slots_accepted + 1'b1;
+                end
+            end
+
+            input_up_previous <= input_up;
+
+            if (snapshot_valid && snapshot_open) begin
+                {register_written, register_sent, register_acked, register_limit,
+                 register_fill, register_session, register_credits_ignored, acked_copy}
+                    <= snapshot_data;
+            end
+
+            lost_increment <= slots_accepted - acked_copy + {31'd0, discard};
+            if (input_up_previous && !input_up) begin
+                slots_lost       <= slots_lost + lost_increment;
+                slots_accepted   <= '0;
+                acked_copy       <= '0;
+                register_written <= '0;
+                register_sent    <= '0;
+                register_acked   <= '0;
+                register_limit   <= '0;
+                register_fill    <= '0;
+                register_session <= '0;
+            end
+        end
+    end
+
+    // ========================================================================
+    // Crossings
+    // ========================================================================
+
+    // A write request waits for a whole slot, so the beat is always valid
+    logic [63:0] input_beat;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic        input_beat_valid;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic        input_beat_ready;
+
+    trc_async_fifo #(.WIDTH(64), .DEPTH_LOG2(9)) input_fifo (
+        .write_clk   (core_clk),
+        .write_rst_n (input_core_rst_n),
+        .write_valid (slot_valid && !discard),
+        .write_ready (input_write_ready),
+        .write_data  (slot_data),
+        .write_used  (),
+        .read_clk    (sdram_clk),
+        .read_rst_n  (input_sdram_rst_n),
+        .read_valid  (input_beat_valid),
+        .read_ready  (input_beat_ready),
+        .read_data   (input_beat)
+    );
+
+    logic [7:0] slots_arrived_sync;
+
+    trc_gray_sync #(.WIDTH(8)) slot_count_sync (
+        .source_clk        (core_clk),
+        .source_rst_n      (input_core_rst_n),
+        .source_count      (fifo_slots),
+        .destination_clk   (sdram_clk),
+        .destination_rst_n (input_sdram_rst_n),
+        .destination_count (slots_arrived_sync)
+    );
+
+    // Only bit 0 of the flags, resend, has a meaning
+    logic        credit_arrived;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [103:0] credit_fields;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    trc_handshake #(.WIDTH(104)) credit_crossing (
+        .source_clk        (rx_clk),
+        .source_rst_n      (rx_rst_n),
+        .source_valid      (credit_valid),
+        .source_ready      (credit_ready),
+        .source_data       (credit_data),
+        .destination_clk   (sdram_clk),
+        .destination_rst_n (sdram_rst_n),
+        .destination_valid (credit_arrived),
+        .destination_data  (credit_fields)
+    );
+
+    logic        events_arrived;
+    logic [63:0] events_fields;
+
+    trc_handshake #(.WIDTH(64)) events_crossing (
+        .source_clk        (core_clk),
+        .source_rst_n      (core_rst_n),
+        .source_valid      (1'b1),
+        .source_ready      (),
+        .source_data       ({events_logged, events_lost}),
+        .destination_clk   (sdram_clk),
+        .destination_rst_n (sdram_rst_n),
+        .destination_valid (events_arrived),
+        .destination_data  (events_fields)
+    );
+
+    logic [224:0] snapshot_source;
+
+    trc_handshake #(.WIDTH(225)) snapshot_crossing (
+        .source_clk        (sdram_clk),
+        .source_rst_n      (sdram_rst_n),
+        .source_valid      (1'b1),
+        .source_ready      (),
+        .source_data       (snapshot_source),
+        .destination_clk   (core_clk),
+        .destination_rst_n (core_rst_n),
+        .destination_valid (snapshot_valid),
+        .destination_data  (snapshot_data)
+    );
+
+    // Room is reserved before each read, so the FIFO is never full when written
+    logic        tx_write_valid;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic        tx_write_ready;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [32:0] tx_write_data;
+    logic [9:0]  tx_used;
+
+    trc_async_fifo #(.WIDTH(33), .DEPTH_LOG2(9)) output_fifo (
+        .write_clk   (sdram_clk),
+        .write_rst_n (output_sdram_rst_n),
+        .write_valid (tx_write_valid),
+        .write_ready (tx_write_ready),
+        .write_data  (tx_write_data),
+        .write_used  (tx_used),
+        .read_clk    (tx_clk),
+        .read_rst_n  (output_tx_rst_n),
+        .read_valid  (item_valid),
+        .read_ready  (item_ready),
+        .read_data   (item_data)
+    );
+
+    logic [3:0] xoff_sync;
+
+    trc_sync #(.WIDTH(4)) xoff_outputs_sync (
+        .clk(sdram_clk), .rst_n(sdram_rst_n), .async_in(xoff_outputs), .sync_out(xoff_sync)
+    );
+
+    logic output_up;
+
+    trc_sync output_up_sync (
+        .clk(sdram_clk), .rst_n(sdram_rst_n), .async_in(output_sdram_rst_n), .sync_out(output_up)
+    );
+
+    // ========================================================================
+    // SDRAM side
+    // ========================================================================
+
+    // ------------------------------------------------------------------------
+    // Ring pointers, absolute since the last SDRAM reset
+    // ------------------------------------------------------------------------
+
+    logic [31:0] written, sent, replay, acked, limit, base;
+    logic [15:0] session;
+    logic [31:0] credits_ignored;
+    logic [31:0] logged_copy, lost_copy;
+    logic [16:0] fill;
+
+
+    // Session sequence numbers for status and registers, one cycle behind
+    logic [31:0] sequence_written, sequence_sent, sequence_acked, sequence_limit;
+
+    assign snapshot_source = {sequence_written, sequence_sent, sequence_acked, sequence_limit,
+                              fill, session, credits_ignored, acked};
+
+    always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
+        if (!sdram_rst_n) begin
+            fill             <= '0;
+            sequence_written <= '0;
+            sequence_sent    <= '0;
+            sequence_acked   <= '0;
+            sequence_limit   <= '0;
+            logged_copy      <= '0;
+            lost_copy        <= '0;
+            spill_xoff       <= 1'b0;
+        end else begin
+            fill             <= 17'(written - acked);
+            sequence_written <= written - base;
+            sequence_sent    <= sent - base;
+            sequence_acked   <= acked - base;
+            sequence_limit   <= limit - base;
+            if (events_arrived) {logged_copy, lost_copy} <= events_fields;
+            if (fill >= spill_raise)       spill_xoff <= 1'b1;
+            else if (fill < spill_release) spill_xoff <= 1'b0;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Slots waiting in the input FIFO
+    // ------------------------------------------------------------------------
+
+    // The count is delayed three cycles beyond its synchronizer so that the
+    // FIFO write pointer of the slot's last beat has crossed before it
+    logic [7:0] slots_arrived_delay [3];
+    logic [7:0] slots_taken;
+    logic       slot_waiting;
+    logic       load_write;
+    logic       load_read;
+    logic       resend_due;
+
+    always_ff @(posedge sdram_clk or negedge input_sdram_rst_n) begin
+        if (!input_sdram_rst_n) begin
+            for (int stage = 0; stage < 3; stage++) slots_arrived_delay[stage] <= '0;
+        end else begin
+            slots_arrived_delay[0] <= slots_arrived_sync;
+            slots_arrived_delay[1] <= slots_arrived_delay[0];
+            slots_arrived_delay[2] <= slots_arrived_delay[1];
+        end
+    end
+
+    assign slot_waiting = slots_arrived_delay[2] != slots_taken;
+
+    always_ff @(posedge sdram_clk or negedge input_sdram_rst_n) begin
+        if (!input_sdram_rst_n) slots_taken <= '0;
+        else if (load_write)    slots_taken <= slots_taken + 1'b1;
+    end
+
+    // Write words, high half of each beat first
+    logic word_low;
+
+    assign write_data       = word_low ? input_beat[31:0] : input_beat[63:32];
+    assign input_beat_ready = write_ready && word_low;
+
+    always_ff @(posedge sdram_clk or negedge input_sdram_rst_n) begin
+        if (!input_sdram_rst_n) word_low <= 1'b0;
+        else if (write_ready)   word_low <= !word_low;
+    end
+
+    // ------------------------------------------------------------------------
+    // Timers
+    // ------------------------------------------------------------------------
+
+    logic [$clog2(CYCLES_PER_US)-1:0] microsecond_count;
+    logic [$clog2(US_PER_MS)-1:0]     millisecond_count;
+    logic                             microsecond_tick;
+    logic                             millisecond_tick;
+    logic [15:0]                      resend_timer;
+    logic [15:0]                      status_timer;
+
+    always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
+        if (!sdram_rst_n) begin
+            microsecond_count <= '0;
+            millisecond_count <= '0;
+            microsecond_tick  <= 1'b0;
+            millisecond_tick  <= 1'b0;
+        end else begin
+            microsecond_tick <= 1'b0;
+            millisecond_tick <= 1'b0;
+            if (microsecond_count == $bits(microsecond_count)'(CYCLES_PER_US - 1)) begin
+                microsecond_count <= '0;
+                microsecond_tick  <= 1'b1;
+                if (millisecond_count == $bits(millisecond_count)'(US_PER_MS - 1)) begin
+                    millisecond_count <= '0;
+                    millisecond_tick  <= 1'b1;
+                end else begin
+                    millisecond_count <= millisecond_count + 1'b1;
+                end
+            end else begin
+                microsecond_count <= microsecond_count + 1'b1;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Credit pipeline
+    // ------------------------------------------------------------------------
+
+    logic        credit_stage;
+    logic [7:0]  credit_type;
+    logic [15:0] credit_session;
+    logic [31:0] credit_next;
+    logic [31:0] credit_limit;
+    logic        credit_resend;
+
+    logic        check_stage;
+    logic [7:0]  check_type;
+    logic [15:0] check_session;
+    logic [31:0] check_next;
+    logic [31:0] check_limit;
+    logic        check_resend;
+
+    logic        range_stage;
+    logic [7:0]  range_type;
+    logic [15:0] range_session;
+    logic [31:0] range_next;
+    logic [31:0] range_limit;
+    logic        range_resend;
+    logic [31:0] range_offset;
+    logic [31:0] range_window;
+
+    logic        apply_stage;
+    logic        apply_open;
+    logic        apply_credit;
+    logic        apply_ignore;
+    logic        apply_resend;
+    logic [31:0] apply_next;
+    logic [31:0] apply_limit;
+    logic [15:0] apply_session;
+
+    always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
+        if (!sdram_rst_n) begin
+            credit_stage   <= 1'b0;
+            credit_type    <= '0;
+            credit_session <= '0;
+            credit_next    <= '0;
+            credit_limit   <= '0;
+            credit_resend  <= 1'b0;
+            check_stage    <= 1'b0;
+            check_type     <= '0;
+            check_session  <= '0;
+            check_next     <= '0;
+            check_limit    <= '0;
+            check_resend   <= 1'b0;
+            range_stage    <= 1'b0;
+            range_type     <= '0;
+            range_session  <= '0;
+            range_next     <= '0;
+            range_limit    <= '0;
+            range_resend   <= 1'b0;
+            range_offset   <= '0;
+            range_window   <= '0;
+            apply_stage    <= 1'b0;
+            apply_open     <= 1'b0;
+            apply_credit   <= 1'b0;
+            apply_ignore   <= 1'b0;
+            apply_resend   <= 1'b0;
+            apply_next     <= '0;
+            apply_limit    <= '0;
+            apply_session  <= '0;
+        end else begin
+            credit_stage <= credit_arrived;
+            if (credit_arrived) begin
+                credit_type    <= credit_fields[103:96];
+                credit_session <= credit_fields[95:80];
+                credit_next    <= credit_fields[79:48];
+                credit_limit   <= credit_fields[47:16];
+                credit_resend  <= credit_fields[0];
+            end
+
+            check_stage   <= credit_stage;
+            check_type    <= credit_type;
+            check_session <= credit_session;
+            check_resend  <= credit_resend;
+            check_next    <= base + credit_next;
+            check_limit   <= (credit_type == TYPE_OPEN ? acked : base) + credit_limit;
+
+            // Range check against the highest slot sent, not the replay
+            // position, so a credit during a resend still advances
+            range_stage   <= check_stage;
+            range_type    <= check_type;
+            range_session <= check_session;
+            range_resend  <= check_resend;
+            range_next    <= check_next;
+            range_limit   <= check_limit;
+            range_offset  <= check_next - acked;
+            range_window  <= sent - acked;
+
+            apply_stage   <= range_stage;
+            apply_session <= range_session;
+            apply_resend  <= range_resend;
+            apply_next    <= range_next;
+            apply_limit   <= range_limit;
+            apply_open    <= range_type == TYPE_OPEN && range_session != 16'd0
+                          && range_session != session;
+            apply_credit  <= range_type == TYPE_CREDIT && range_session == session
+                          && range_offset <= range_window;
+            apply_ignore  <= range_type == TYPE_CREDIT && (range_session != session
+                          || range_offset > range_window);
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Requests to the controller
+    // ------------------------------------------------------------------------
+
+    logic        limit_allows;
+    logic        waiting;
+    logic        want_write;
+    logic        want_read;
+    logic        prefer_read;
+    logic [1:0]  reads_outstanding;
+    logic [9:0]  tx_reserved;
+    logic        status_pending;
+    logic        status_busy;
+    logic        dropping;
+
+    logic [3:0]  pointers_moved;
+    logic [9:0]  tx_used_copy;
+    logic        tx_room;
+    logic [15:0] status_interval_last;
+    logic [15:0] resend_timeout_last;
+
+    always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
+        if (!sdram_rst_n) begin
+            limit_allows         <= 1'b0;
+            waiting              <= 1'b0;
+            tx_used_copy         <= '0;
+            tx_room              <= 1'b0;
+            status_interval_last <= '0;
+            resend_timeout_last  <= '0;
+        end else begin
+            limit_allows         <= $signed(limit - replay) > 0;
+            tx_used_copy         <= tx_used;
+            tx_room              <= {1'b0, tx_used_copy} + {1'b0, tx_reserved}
+                                 <= 11'(TX_DEPTH - SLOT_ITEM - 1);
+            waiting              <= written != replay && (session == 16'd0 || !limit_allows);
+            status_interval_last <= status_interval == 16'd0 ? 16'd0 : status_interval - 1'b1;
+            resend_timeout_last  <= resend_timeout == 16'd0 ? 16'd0 : resend_timeout - 1'b1;
+        end
+    end
+
+    // The conditions, the fill, the limit test and the transmit room are
+    // registered, so no load is made in the four cycles after anything that
+    // moves the pointers, and none while a credit applies
+    always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
+        if (!sdram_rst_n) begin
+            want_write     <= 1'b0;
+            want_read      <= 1'b0;
+            pointers_moved <= '0;
+        end else begin
+            want_write     <= slot_waiting && !fill[16];
+            want_read      <= session != 16'd0 && written != replay && limit_allows
+                           && !status_pending && !status_busy && !dropping
+                           && reads_outstanding != 2'd2 && tx_room;
+            pointers_moved <= {pointers_moved[2:0],
+                               load_write || load_read || apply_stage || resend_due || !output_up};
+        end
+    end
+
+    always_comb begin
+        load_write = 1'b0;
+        load_read  = 1'b0;
+        if ((!request_valid || request_ready) && pointers_moved == 4'b0000 && !apply_stage) begin
+            if (want_write && (!want_read || !prefer_read)) load_write = 1'b1;
+            else if (want_read)                             load_read  = 1'b1;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Pointer and session update
+    // ------------------------------------------------------------------------
+
+    logic [31:0] acked_next;
+    logic [31:0] replay_next;
+    logic        acked_advanced;
+
+    always_comb begin
+        acked_next     = acked;
+        acked_advanced = 1'b0;
+        if (apply_stage && apply_credit) begin
+            acked_next     = apply_next;
+            acked_advanced = apply_next != acked;
+        end
+
+        replay_next = load_read ? replay + 1'b1 : replay;
+        if (apply_stage && apply_open)
+            replay_next = acked;
+        else if (apply_stage && apply_credit && (apply_resend || $signed(replay - apply_next) < 0))
+            replay_next = apply_next;
+        if (resend_due || !output_up)
+            replay_next = acked_next;
+    end
+
+    assign resend_due = millisecond_tick && acked != sent && !acked_advanced
+                     && resend_timer >= resend_timeout_last;
+
+    logic [15:0] header_session [2];
+    logic [31:0] header_sequence [2];
+    logic [1:0]  header_count;
+    logic        header_pop;
+    logic        header_slot;
+    logic [31:0] popped_sequence;
+
+    assign header_slot = header_count == 2'd2 || (header_count == 2'd1 && !header_pop);
+
+    always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
+        if (!sdram_rst_n) begin
+            written         <= '0;
+            sent            <= '0;
+            replay          <= '0;
+            acked           <= '0;
+            limit           <= '0;
+            base            <= '0;
+            session         <= '0;
+            credits_ignored <= '0;
+            request_valid   <= 1'b0;
+            request_write   <= 1'b0;
+            request_slot    <= '0;
+            prefer_read     <= 1'b0;
+            resend_timer    <= '0;
+            status_timer    <= '0;
+            status_pending  <= 1'b0;
+            header_count    <= '0;
+            popped_sequence <= '0;
+            for (int entry = 0; entry < 2; entry++) begin
+                header_session[entry]  <= '0;
+                header_sequence[entry] <= '0;
+            end
+        end else begin
+            if (request_valid && request_ready) request_valid <= 1'b0;
+
+            if (load_write) begin
+                request_valid <= 1'b1;
+                request_write <= 1'b1;
+                request_slot  <= written[15:0];
+                written       <= written + 1'b1;
+                prefer_read   <= 1'b1;
+            end
+
+            if (load_read) begin
+                request_valid <= 1'b1;
+                request_write <= 1'b0;
+                request_slot  <= replay[15:0];
+                prefer_read   <= 1'b0;
+                if (replay == sent) sent <= replay + 1'b1;
+            end
+
+            // Slot headers wait until the previous item's data has gone
+            if (header_pop) begin
+                header_session[0]  <= header_session[1];
+                header_sequence[0] <= header_sequence[1];
+                popped_sequence    <= header_sequence[0];
+            end
+            if (load_read) begin
+                header_session[header_slot]  <= session;
+                header_sequence[header_slot] <= replay - base;
+            end
+            if (!output_up)
+                header_count <= '0;
+            else
+                header_count <= header_count + 2'(load_read) - 2'(header_pop);
+
+            // Credits and session opens
+            replay <= replay_next;
+            acked  <= acked_next;
+
+            if (apply_stage && apply_credit) limit <= apply_limit;
+            if (apply_stage && apply_ignore) begin
+                credits_ignored <= credits_ignored + 1'b1;
+                status_pending  <= 1'b1;
+            end
+            if (apply_stage && apply_open) begin
+                session <= apply_session;
+                base    <= acked;
+                sent    <= acked;
+                limit   <= apply_limit;
+            end
+
+            // Resend when no credit advances the acknowledged pointer
+            if (acked == sent || acked_advanced || resend_due)
+                resend_timer <= '0;
+            else if (millisecond_tick)
+                resend_timer <= resend_timer + 1'b1;
+
+            // Status while slots wait for credit
+            if (!waiting) begin
+                status_timer <= '0;
+            end else if (microsecond_tick) begin
+                if (status_timer >= status_interval_last) begin
+                    status_timer   <= '0;
+                    status_pending <= 1'b1;
+                end else begin
+                    status_timer <= status_timer + 1'b1;
+                end
+            end
+            if (status_busy) status_pending <= 1'b0;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Transmit items
+    // ------------------------------------------------------------------------
+
+    logic [8:0]  data_words;
+    logic [7:0]  read_word_count;
+    logic        header_second;
+    logic [3:0]  status_index;
+    logic [31:0] status_word;
+
+    assign header_pop = output_up && !read_valid && data_words == 9'd0 && !header_second
+                     && header_count != 2'd0 && !status_busy;
+
+    always_comb begin
+        case (status_index)
+            4'd0:    status_word = {ITEM_STATUS, 8'h00, session};
+            4'd1:    status_word = sequence_written;
+            4'd2:    status_word = sequence_sent;
+            4'd3:    status_word = sequence_acked;
+            4'd4:    status_word = sequence_limit;
+            4'd5:    status_word = {15'd0, fill};
+            4'd6:    status_word = {28'd0, xoff_sync | {4{spill_xoff}}};
+            4'd7:    status_word = logged_copy;
+            4'd8:    status_word = lost_copy;
+            default: status_word = credits_ignored;
+        endcase
+    end
+
+    logic        stage_valid;
+    logic [32:0] stage_data;
+
+    always_comb begin
+        stage_valid = 1'b0;
+        stage_data  = '0;
+        if (read_valid) begin
+            stage_valid = !dropping;
+            stage_data  = {1'b0, read_data};
+        end else if (header_second) begin
+            stage_valid = 1'b1;
+            stage_data  = {1'b0, popped_sequence};
+        end else if (header_pop) begin
+            stage_valid = 1'b1;
+            stage_data  = {1'b1, ITEM_SLOT, 8'h00, header_session[0]};
+        end else if (status_busy) begin
+            stage_valid = 1'b1;
+            stage_data  = {status_index == 4'd0, status_word};
+        end
+    end
+
+    // One register stage ahead of the FIFO, room is reserved before a read
+    always_ff @(posedge sdram_clk or negedge output_sdram_rst_n) begin
+        if (!output_sdram_rst_n) begin
+            tx_write_valid <= 1'b0;
+            tx_write_data  <= '0;
+        end else begin
+            tx_write_valid <= stage_valid && output_up;
+            tx_write_data  <= stage_data;
+        end
+    end
+
+    always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
+        if (!sdram_rst_n) begin
+            data_words         <= '0;
+            read_word_count    <= '0;
+            reads_outstanding  <= '0;
+            header_second      <= 1'b0;
+            status_busy        <= 1'b0;
+            status_index       <= '0;
+            tx_reserved        <= '0;
+            dropping           <= 1'b0;
+        end else begin
+            if (read_valid) read_word_count <= read_word_count + 1'b1;
+            reads_outstanding <= reads_outstanding + 2'(load_read)
+                               - 2'(read_valid && read_word_count == 8'hFF);
+
+            // A transmit reset loses the queued items, which are then
+            // dropped until every read already requested has returned
+            if (!output_up) dropping <= 1'b1;
+            else if (reads_outstanding == 2'd0 && !load_read) dropping <= 1'b0;
+
+            if (!output_up) begin
+                data_words    <= '0;
+                header_second <= 1'b0;
+                status_busy   <= 1'b0;
+                status_index  <= '0;
+                tx_reserved   <= '0;
+            end else begin
+                header_second <= header_pop;
+                if (header_second)               data_words <= 9'd256;
+                else if (read_valid && data_words != 9'd0) data_words <= data_words - 1'b1;
+
+                tx_reserved <= tx_reserved + (load_read ? 10'(SLOT_ITEM) : 10'd0)
+                             - 10'(stage_valid && !status_busy);
+
+                if (status_busy) begin
+                    status_index <= status_index + 1'b1;
+                    if (status_index == 4'(STATUS_ITEM - 1)) begin
+                        status_busy  <= 1'b0;
+                        status_index <= '0;
+                    end
+                end else if (status_pending && reads_outstanding == 2'd0
+                             && header_count == 2'd0 && data_words == 9'd0 && !header_second
+                             && !dropping && tx_used_copy <= 10'(TX_DEPTH - STATUS_ITEM)) begin
+                    status_busy <= 1'b1;
+                end
+            end
+        end
+    end
+
+endmodule
