@@ -168,8 +168,9 @@ about 25 ps makes 128 taps cover one 2.5 ns bit. At each tap it decodes 16
 words and records whether any word had a code or disparity error. Past an
 edge of the eye the sampling point crosses a bit boundary, so every word
 fails and the error-free span ends there. The tap is set to the middle of
-the widest error-free span, counting spans across the wrap from tap 127 to
-tap 0, and the comma search is repeated at that tap. A span of fewer than 16
+the widest error-free span, and the comma search is repeated at that tap.
+Spans are counted from tap 0 to tap 127 only. Because 128 taps of about 25 ps
+cover 3.2 ns, more than one 2.5 ns bit, every scan contains a whole eye. A span of fewer than 16
 taps fails the training, which then starts again. Training takes about 2,300
 words.
 
@@ -817,6 +818,13 @@ reset is held while the side's edge clock is restarted, about 160 ns after
 the link clock returns. While a lane side is in reset its two XOFF outputs
 are deasserted, because their registers are in that domain.
 
+A crossing resets both of its sides from the AND of the two domain resets,
+each released by a synchronizer in its own clock. The side released first
+may accept transfers for up to three cycles of the far clock before the far
+side leaves reset. Such a transfer is held and delivered after the release,
+and is not lost. A handshake source is not ready while its own side is in
+reset.
+
 A lane domain reset keeps the FIFO row pointer, the record count and the
 written count ``w``, whose registers have no reset, so the leaf can drain what
 was committed and the pointers on both sides stay consistent. ``SLOTS_LOST`` adds, on an SDRAM domain reset, the slots accepted from the
@@ -852,6 +860,9 @@ sdram           core          ring pointers and session for registers handshake 
 rx              core          register requests                       asynchronous FIFO
 core            tx            register responses                      asynchronous FIFO
 rx              tx            ARP replies                             handshake
+core            lane          released rows                           10-bit Gray count, two flops
+core            link clock    ECLKSYNCB stop and CLKDIVF reset        stopped-clock start sequence
+every domain    every domain  reset release                           reset synchronizer
 ==============  ============  ======================================  ============================================
 
 17. Rate Budget

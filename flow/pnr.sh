@@ -19,6 +19,7 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
     --placer static \
     --seed "$seed" \
     --report "$output/report.json" \
+    --detailed-timing-report \
     --placed-svg "$output/placed.svg" \
     --textcfg "$output/design.config" \
     --log "$output/nextpnr.log" \

@@ -33,7 +33,7 @@ module trc_handshake #(
     );
 
     // Source side
-    assign source_ready = !request && !acknowledge_at_source;
+    assign source_ready = source_rst_n && !request && !acknowledge_at_source;
 
     always_ff @(posedge source_clk or negedge source_rst_n) begin
         if (!source_rst_n) begin

@@ -1,0 +1,215 @@
+.. ===========================================================================
+.. crossings.rst
+.. Clock domain crossing list and bounds
+.. ===========================================================================
+
+========================================
+TRC Mismatch Logger Clock Crossing List
+========================================
+
+1. Design
+=========
+
+Every signal that leaves one clock domain for another ends in one of the
+common cells, or in an exception listed in section 3. The cells are the
+two-flop level synchronizer (``trc_sync``), the Gray count
+(``trc_gray_sync``), the dual-clock FIFO (``trc_async_fifo``), the four-phase
+handshake (``trc_handshake``) and the reset synchronizer
+(``trc_reset_sync``). The methods of the specification are those of the TRC
+Mismatch Logger Specification, section 16.
+
+``scripts/check_crossings.py`` finds the crossings in a netlist that yosys
+writes after ``read_slang --keep-hierarchy``, ``hierarchy``, ``proc`` and
+``opt_clean``. The netlist keeps its hierarchy, so each register is known by
+the common cell it belongs to, and the script flattens it itself. It traces
+every clock pin back to a top-level port or to a PLL, ``ECLKSYNCB`` or
+``CLKDIVF`` output, and every register input back through logic to registers,
+RAM writes, ports and primitive outputs. A register whose cone holds a source
+of another domain is a crossing. The check fails on any of the following:
+
+* a crossing that ends in no common cell and in no listed exception,
+* logic between a source register and a synchronizer, or a synchronizer bit
+  fed from two domains,
+* a clock made by fabric logic, a latch, or a gearing cell whose slow clock is
+  not divided from its edge clock,
+* an input port that reaches logic with no declared clock,
+* a cell that is neither a yosys cell nor a primitive of its table, or an
+  unreadable netlist.
+
+2. Crossing List
+================
+
+2.1 Status
+----------
+
+``trc_top`` does not yet elaborate, because ``trc_merge``, ``trc_spill`` and
+``trc_sdram`` are not written. The lists below are therefore written from the
+output of ``make check-crossings-units``, which runs the check on every unit
+with more than one clock. The unit ports are given their clocks in
+``mk/signoff.mk``. ``make check-crossings`` will produce the list of the whole
+design once it elaborates, and this section is then regenerated from its
+``--rst`` output.
+
+The bound column gives the routed delay limit of section 4. A dash marks a
+single-bit level, whose delay does not matter, or a RAM read, which is ordered
+by a bounded pointer.
+
+2.2 Lane
+--------
+
+Each of the 24 lanes contains the crossings shown in the table below. Lanes 0
+to 11 use ``lane_a_clk`` and lanes 12 to 23 ``lane_b_clk`` as the lane clock.
+
+========  ========  ===============================  =============================  ====================  =======
+From      To        Signal                           Method                         Instance              Bound
+========  ========  ===============================  =============================  ====================  =======
+lane      core_clk  FIFO rows (``fifo.memory``)      dual-clock RAM, row pointer    ``fifo``              --
+lane      core_clk  ring words                       dual-clock RAM, written count  ``ring_even``, odd    --
+lane      core_clk  ``rows_to_core.source_gray``     Gray count, 10 bits            ``rows_to_core``      13.3 ns
+lane      core_clk  ``written_to_core.source_gray``  Gray count, 16 bits            ``written_to_core``   120 ns
+lane      core_clk  training, silent, lost, aligned  level, two flops               ``status_sync``       --
+lane      core_clk  drop done acknowledge            handshake                      ``drop_to_lane``      --
+core_clk  lane      ``consumed_to_lane``             Gray count, 6 bits             ``consumed_to_lane``  10.0 ns
+core_clk  lane      ``released_to_lane``             Gray count, 10 bits            ``released_to_lane``  10.0 ns
+core_clk  lane      drop done request and data       handshake                      ``drop_to_lane``      10.0 ns
+core_clk  lane      ``core_rst_n``                   reset synchronizer             ``pointer_reset``     --
+========  ========  ===============================  =============================  ====================  =======
+
+2.3 Top-level clocking
+----------------------
+
+``trc_clocks`` and the side units contain the crossings shown in the table
+below. ``core_lock_raw`` and ``sdram_lock_raw`` are the PLL lock outputs,
+which have no clock.
+
+============  ===========  ======================  ============================  ===============================
+From          To           Signal                  Method                        Instance
+============  ===========  ======================  ============================  ===============================
+PLL 1 lock    core_clk     ``core_lock_raw``       reset synchronizer and level  ``core_reset``, ``lock_status``
+PLL 2 lock    sdram_clk    ``sdram_lock_raw``      reset synchronizer            ``sdram_reset``
+PLL 2 lock    core_clk     ``sdram_lock_raw``      level, two flops              ``lock_status``
+core_clk      each domain  ``*_hold_n``            reset synchronizer            ``*_reset``
+core_clk      link clock   ``eclk_stop``           edge clock stop sequence      ``side_a``, ``side_b``
+core_clk      edge clock   ``divider_reset``       divider reset sequence        ``side_a``, ``side_b``
+lane, rx_clk  core_clk     monitor toggle          level, two flops              ``*monitor.toggle_crossing``
+core_clk      lane         lengths and thresholds  handshake, 33 bits            ``settings[n].crossing``
+spill level   lane         ``spill_xoff``          level, two flops              ``xoff_sides[n].driver``
+============  ===========  ======================  ============================  ===============================
+
+2.4 MAC
+-------
+
+``trc_mac`` contains the crossings shown in the table below. The ``far_resets``
+synchronizers carry each far domain's reset into the near domain, where it is
+combined with the near reset for the crossing cells.
+
+========  =========  =======================================  ===================  =======
+From      To         Signal                                   Method               Bound
+========  =========  =======================================  ===================  =======
+rx_clk    core_clk   register requests (``request_fifo``)     asynchronous FIFO    13.3 ns
+core_clk  tx_clk     register responses (``response_fifo``)   asynchronous FIFO    8.0 ns
+core_clk  rx_clk     card address (``address_to_rx``)         handshake, 80 bits   8.0 ns
+core_clk  tx_clk     card address (``address_to_tx``)         handshake, 80 bits   8.0 ns
+rx_clk    sdram_clk  credits (``credit_to_sdram``)            handshake, 104 bits  10.0 ns
+rx_clk    tx_clk     ARP replies (``arp_to_tx``)              handshake, 80 bits   8.0 ns
+rx_clk    tx_clk     log destination (``destination_to_tx``)  handshake, 112 bits  8.0 ns
+core_clk  tx_clk     ``complete_to_tx``                       Gray count, 8 bits   8.0 ns
+rx_clk    core_clk   ``dropped_to_core``, ``fcs_errors``      Gray count, 8 bits   13.3 ns
+tx_clk    core_clk   ``slots_sent``, ``responses_sent``       Gray count, 8 bits   13.3 ns
+each      each       domain resets (``far_resets_at_*``)      level, two flops     --
+========  =========  =======================================  ===================  =======
+
+The FIFO bound applies to the Gray pointers in both directions, 13.3 ns or
+8.0 ns by the destination clock.
+
+2.5 Spill manager and registers
+-------------------------------
+
+``trc_spill_manager`` and ``trc_regs`` contain the crossings shown in the
+table below.
+
+=========  =========  =======================================  ===================  =======
+From       To         Signal                                   Method               Bound
+=========  =========  =======================================  ===================  =======
+core_clk   sdram_clk  slots (``input_fifo``)                   asynchronous FIFO    10.0 ns
+sdram_clk  tx_clk     transmit items (``output_fifo``)         asynchronous FIFO    8.0 ns
+core_clk   sdram_clk  closed slot count (``slot_count_sync``)  Gray count, 8 bits   10.0 ns
+core_clk   sdram_clk  event totals (``events_crossing``)       handshake, 64 bits   10.0 ns
+sdram_clk  core_clk   ring snapshot (``snapshot_crossing``)    handshake, 225 bits  13.3 ns
+rx_clk     sdram_clk  credits (``credit_crossing``)            handshake, 104 bits  10.0 ns
+lane       sdram_clk  XOFF outputs (``xoff_outputs_sync``)     level, two flops     --
+each pair  each pair  FIFO resets (``input_*``, ``output_*``)  reset synchronizer   --
+sdram_clk  core_clk   ring fill (``stats.fill_to_core``)       handshake, 17 bits   13.3 ns
+sdram_clk  core_clk   resent and ignored counts                Gray count, 8 bits   13.3 ns
+lane       core_clk   lane counters (``stats.lane_sync[n]``)   6-bit Gray, 2 flops  13.3 ns
+mixed      core_clk   ``STATUS`` levels (``status_sync``)      level, two flops     --
+=========  =========  =======================================  ===================  =======
+
+3. Exceptions
+=============
+
+The crossings below end in no common cell and are accepted by rule in
+``check_crossings.py``, each for the reason given.
+
+==================  ===========================================  =================================================
+Module              Crossing                                     Reason
+==================  ===========================================  =================================================
+``trc_lane_ram``    RAM written in the lane clock, read in core  read only behind the row pointer or written count
+``trc_link_clock``  ``ECLKSYNCB`` STOP and ``CLKDIVF`` RST       divider leaves reset with its edge clock stopped
+==================  ===========================================  =================================================
+
+The lane RAM rule follows the TRC Mismatch Logger Specification, sections 6.1
+and 6.2, and the divider rule the clock and reset plan, section 3.
+
+4. Routed Bounds
+================
+
+A Gray count or handshake data bus must reach its synchronizer within one
+destination period, so that a sample never mixes two source values. The
+written count must reach ``core_clk`` within 120 ns (TRC Mismatch Logger
+Specification, section 6.4). nextpnr-ecp5 cannot constrain these paths,
+because it has no maximum delay constraint and ignores ``set_false_path``, so
+they are measured after routing.
+
+``scripts/check_routed_crossings.py`` reads the crossing list that
+``check_crossings.py --json`` writes and the ``detailed_net_timings`` section
+of the nextpnr report. That section is written only with
+``--detailed-timing-report``, and it gives every routed net with its driver
+and, for each endpoint cell and pin, the routed delay as a minimum and
+maximum pair in ns. The script takes every endpoint whose cell is a register
+of the crossing and whose pin is not a clock, reset or enable, adds an
+allowance for clock-to-out and setup (1.0 ns, an assumed figure), and fails
+when the sum reaches the bound, when a bit of the bus is not found, or when
+the section is missing. The skew column it prints is the spread of the net
+delays. Clock skew between the source registers is not included.
+
+``make check-routed-crossings-case`` routes the ``clean`` case of
+``tests/cases/crossings`` out of context and checks it, as shown in the table
+below. It then must fail with a 12 ns allowance and with the detailed section
+removed, and does.
+
+======================  ====  =======  =======  ========
+Instance                Bits  Worst    Skew     Bound
+======================  ====  =======  =======  ========
+``count_cross``         4     2.11 ns  0.05 ns  13.33 ns
+``fifo.write_to_read``  5     2.09 ns  0.20 ns  13.33 ns
+``fifo.read_to_write``  5     2.08 ns  0.03 ns  10.00 ns
+======================  ====  =======  =======  ========
+
+``make check-routed-crossings`` applies the check to the routed design of
+``make pnr``. It has not been run, because ``trc_top`` does not yet
+elaborate and ``flow/pnr.sh`` does not yet pass ``--detailed-timing-report``.
+
+5. Open Findings
+================
+
+The unit runs give the failures below, which must be repaired in the RTL.
+
+* ``trc_lane``: the status levels enter ``status_sync`` through logic.
+  ``aligned`` and ``training`` are decodes of the training state register
+  and ``lost`` is ``lost_held && !aligned``, so a state change can put a
+  glitch on a synchronizer input. The four levels must be registered in the
+  lane clock before ``status_sync``.
+* ``trc_handshake`` asserts ``source_ready`` while its source side is in
+  reset, so a source can see a transfer accepted that is then lost. The
+  testbench of the common cells reports this as an error.

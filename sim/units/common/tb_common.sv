@@ -1,0 +1,682 @@
+// ============================================================================
+// tb_common.sv
+// Crossing cells under unrelated jittered clocks
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+// ============================================================================
+// Reset pair
+// ============================================================================
+// Every crossing in the design resets both of its sides from the AND of the
+// two domain resets, each released in its own clock, and the benches do the
+// same.
+module common_reset_pair (
+    input  logic clk_a,
+    input  logic clk_b,
+    input  logic raw_a_n,
+    input  logic raw_b_n,
+    output logic rst_a_n,
+    output logic rst_b_n
+);
+
+    trc_reset_sync reset_a (.clk(clk_a), .async_rst_n(raw_a_n && raw_b_n), .rst_n(rst_a_n));
+    trc_reset_sync reset_b (.clk(clk_b), .async_rst_n(raw_a_n && raw_b_n), .rst_n(rst_b_n));
+
+endmodule
+
+// ============================================================================
+// Asynchronous FIFO bench
+// ============================================================================
+module common_fifo_bench #(
+    parameter int WIDTH      = 16,
+    parameter int DEPTH_LOG2 = 4
+) (
+    input logic write_clk,
+    input logic read_clk,
+    input logic write_raw_n,
+    input logic read_raw_n,
+    input int   write_percent,
+    input int   read_percent
+);
+
+    localparam int DEPTH = 1 << DEPTH_LOG2;
+
+    logic write_rst_n, read_rst_n;
+
+    common_reset_pair resets (
+        .clk_a(write_clk), .clk_b(read_clk), .raw_a_n(write_raw_n), .raw_b_n(read_raw_n),
+        .rst_a_n(write_rst_n), .rst_b_n(read_rst_n)
+    );
+
+    logic                write_valid = 1'b0, write_ready;
+    logic [WIDTH-1:0]    write_data  = '0;
+    logic [DEPTH_LOG2:0] write_used;
+    logic                read_valid, read_ready = 1'b0;
+    logic [WIDTH-1:0]    read_data;
+
+    trc_async_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2)) dut (
+        .write_clk   (write_clk),
+        .write_rst_n (write_rst_n),
+        .write_valid (write_valid),
+        .write_ready (write_ready),
+        .write_data  (write_data),
+        .write_used  (write_used),
+        .read_clk    (read_clk),
+        .read_rst_n  (read_rst_n),
+        .read_valid  (read_valid),
+        .read_ready  (read_ready),
+        .read_data   (read_data)
+    );
+
+    // Scoreboard and coverage
+    logic [WIDTH-1:0] expected [$];
+    logic [WIDTH-1:0] next_value = '0;
+    int errors        = 0;
+    int writes        = 0;
+    int reads         = 0;
+    int full_hits     = 0;
+    int empty_hits    = 0;
+    int first_writes  = 0;
+    int first_reads   = 0;
+    int resets_loaded = 0;
+    int early_writes  = 0;
+
+    task automatic fail(input string message);
+        errors++;
+        if (errors <= 10) $display("ERROR %t %m: %s", $realtime, message);
+    endtask
+
+    // An entry accepted before a reset is flushed with it
+    logic both_raw_n;
+    assign both_raw_n = write_raw_n && read_raw_n;
+
+    always @(negedge both_raw_n) begin
+        if (expected.size() > 0) resets_loaded++;
+        expected.delete();
+    end
+
+    // Writer
+    logic write_rst_seen = 1'b0;
+
+    always @(posedge write_clk) begin
+        if (!write_rst_n) begin
+            if (write_valid && write_ready) fail("write accepted in reset");
+        end else begin
+            if (write_rst_seen) begin
+                first_writes++;
+                if (!(write_valid && write_ready)) fail("write refused in the first cycle after reset");
+            end
+
+            if (write_valid && write_ready) begin
+                if (!read_rst_n) early_writes++;
+                if (expected.size() >= DEPTH) fail("write accepted into a full FIFO");
+                expected.push_back(write_data);
+                writes++;
+                next_value = next_value + 1'b1;
+            end
+
+            if (write_valid && !write_ready) begin
+                if (write_used == DEPTH[DEPTH_LOG2:0]) full_hits++;
+                else fail($sformatf("write refused with %0d used", write_used));
+            end
+            if (write_used > DEPTH[DEPTH_LOG2:0]) fail($sformatf("used count %0d above depth", write_used));
+        end
+        write_rst_seen = !write_rst_n;
+
+        // The port is offered a beat all through reset, so the first cycle
+        // after it always carries an access.
+        if (!write_rst_n || !write_valid || write_ready) begin
+            write_valid <= !write_rst_n || ($urandom_range(99) < write_percent);
+            write_data  <= next_value;
+        end
+    end
+
+    // Reader
+    logic             read_rst_seen = 1'b0;
+    logic             held_valid    = 1'b0;
+    logic [WIDTH-1:0] held_data;
+
+    always @(posedge read_clk) begin
+        if (!read_rst_n) begin
+            if (read_valid) fail("read valid in reset");
+        end else begin
+            if (read_rst_seen) begin
+                first_reads++;
+                if (!read_ready) fail("no read offered in the first cycle after reset");
+                if (read_valid) fail("entry from before the reset offered");
+            end
+
+            if (held_valid && (!read_valid || read_data != held_data)) fail("read data changed while stalled");
+
+            if (read_valid && read_ready) begin
+                reads++;
+                if (expected.size() == 0) begin
+                    fail($sformatf("read of %h from an empty FIFO", read_data));
+                end else begin
+                    if (read_data != expected[0])
+                        fail($sformatf("read %h, expected %h", read_data, expected[0]));
+                    void'(expected.pop_front());
+                end
+            end
+
+            if (read_ready && !read_valid && expected.size() == 0) empty_hits++;
+        end
+        read_rst_seen = !read_rst_n;
+        held_valid    = read_rst_n && read_valid && !read_ready;
+        held_data     = read_data;
+
+        read_ready <= !read_rst_n || ($urandom_range(99) < read_percent);
+    end
+
+endmodule
+
+// ============================================================================
+// Handshake bench
+// ============================================================================
+module common_handshake_bench #(
+    parameter int WIDTH = 24
+) (
+    input logic source_clk,
+    input logic destination_clk,
+    input logic source_raw_n,
+    input logic destination_raw_n,
+    input int   offer_percent
+);
+
+    logic source_rst_n, destination_rst_n;
+
+    common_reset_pair resets (
+        .clk_a(source_clk), .clk_b(destination_clk), .raw_a_n(source_raw_n), .raw_b_n(destination_raw_n),
+        .rst_a_n(source_rst_n), .rst_b_n(destination_rst_n)
+    );
+
+    logic             source_valid = 1'b0, source_ready;
+    logic [WIDTH-1:0] source_data  = '0;
+    logic             destination_valid;
+    logic [WIDTH-1:0] destination_data;
+
+    trc_handshake #(.WIDTH(WIDTH)) dut (
+        .source_clk        (source_clk),
+        .source_rst_n      (source_rst_n),
+        .source_valid      (source_valid),
+        .source_ready      (source_ready),
+        .source_data       (source_data),
+        .destination_clk   (destination_clk),
+        .destination_rst_n (destination_rst_n),
+        .destination_valid (destination_valid),
+        .destination_data  (destination_data)
+    );
+
+    logic [WIDTH-1:0] expected [$];
+    int errors         = 0;
+    int transfers      = 0;
+    int first_offers   = 0;
+    int resets_loaded  = 0;
+
+    task automatic fail(input string message);
+        errors++;
+        if (errors <= 10) $display("ERROR %t %m: %s", $realtime, message);
+    endtask
+
+    logic both_raw_n;
+    assign both_raw_n = source_raw_n && destination_raw_n;
+
+    always @(negedge both_raw_n) begin
+        if (expected.size() > 0) resets_loaded++;
+        expected.delete();
+    end
+
+    // Source
+    logic source_rst_seen = 1'b0;
+
+    always @(posedge source_clk) begin
+        if (!source_rst_n) begin
+            if (source_valid && source_ready) fail("transfer accepted in reset");
+        end else begin
+            if (source_rst_seen) begin
+                first_offers++;
+                if (!(source_valid && source_ready)) fail("transfer refused in the first cycle after reset");
+            end
+            if (source_valid && source_ready) begin
+                if (expected.size() != 0) fail("transfer accepted before the last one was delivered");
+                expected.push_back(source_data);
+            end
+        end
+        source_rst_seen = !source_rst_n;
+
+        if (!source_rst_n || !source_valid || source_ready) begin
+            source_valid <= !source_rst_n || ($urandom_range(99) < offer_percent);
+            source_data  <= WIDTH'($urandom);
+        end
+    end
+
+    // Destination
+    always @(posedge destination_clk) begin
+        if (!destination_rst_n && destination_valid) fail("delivery in reset");
+        if (destination_rst_n && destination_valid) begin
+            transfers++;
+            if (expected.size() == 0) begin
+                fail($sformatf("delivery of %h with nothing sent", destination_data));
+            end else begin
+                if (destination_data != expected[0])
+                    fail($sformatf("delivered %h, sent %h", destination_data, expected[0]));
+                void'(expected.pop_front());
+            end
+        end
+    end
+
+endmodule
+
+// ============================================================================
+// Gray count bench
+// ============================================================================
+module common_gray_bench #(
+    parameter int WIDTH = 6
+) (
+    input logic source_clk,
+    input logic destination_clk,
+    input logic source_raw_n,
+    input logic destination_raw_n,
+    input int   step_percent,
+    input int   lag_limit
+);
+
+    logic source_rst_n, destination_rst_n;
+
+    common_reset_pair resets (
+        .clk_a(source_clk), .clk_b(destination_clk), .raw_a_n(source_raw_n), .raw_b_n(destination_raw_n),
+        .rst_a_n(source_rst_n), .rst_b_n(destination_rst_n)
+    );
+
+    logic [WIDTH-1:0] source_count = '0;
+    logic [WIDTH-1:0] destination_count;
+
+    trc_gray_sync #(.WIDTH(WIDTH)) dut (
+        .source_clk        (source_clk),
+        .source_rst_n      (source_rst_n),
+        .source_count      (source_count),
+        .destination_clk   (destination_clk),
+        .destination_rst_n (destination_rst_n),
+        .destination_count (destination_count)
+    );
+
+    int errors  = 0;
+    int samples = 0;
+    int wraps   = 0;
+    int largest_step = 0;
+
+    task automatic fail(input string message);
+        errors++;
+        if (errors <= 10) $display("ERROR %t %m: %s", $realtime, message);
+    endtask
+
+    // Source count, one step at most per cycle
+    logic [WIDTH-1:0] gray_before = '0;
+
+    always @(posedge source_clk or negedge source_rst_n) begin
+        if (!source_rst_n) begin
+            source_count <= '0;
+        end else begin
+            if ($countones(dut.source_gray ^ gray_before) > 1)
+                fail($sformatf("Gray register moved %b to %b", gray_before, dut.source_gray));
+            if ($urandom_range(99) < step_percent) source_count <= source_count + 1'b1;
+        end
+        gray_before = dut.source_gray;
+    end
+
+    // Destination value must move forward and trail the source closely
+    // The first cycles after a release still carry the reset value through
+    // the synchronizer, so checking starts on the fourth.
+    logic [WIDTH-1:0] previous = '0;
+    int               settled  = 0;
+    logic [WIDTH-1:0] step, lag;
+
+    always @(posedge destination_clk) begin
+        if (!destination_rst_n) begin
+            settled = 0;
+            if (destination_count != '0) fail("count not zero in reset");
+        end else begin
+            step = destination_count - previous;
+            lag  = source_count - destination_count;
+            if (settled >= 4) begin
+                samples++;
+                if (int'(step) > lag_limit) fail($sformatf("count stepped %0d to %0d", previous, destination_count));
+                if (int'(step) > largest_step) largest_step = int'(step);
+                if (destination_count < previous) wraps++;
+                if (int'(lag) > lag_limit)
+                    fail($sformatf("count %0d is %0d behind the source", destination_count, lag));
+            end
+            previous = destination_count;
+            settled++;
+        end
+    end
+
+endmodule
+
+// ============================================================================
+// Level synchronizer bench
+// ============================================================================
+module common_sync_bench (
+    input logic source_clk,
+    input logic destination_clk,
+    input logic destination_raw_n,
+    input real  settle_ns
+);
+
+    logic destination_rst_n;
+    trc_reset_sync reset (.clk(destination_clk), .async_rst_n(destination_raw_n), .rst_n(destination_rst_n));
+
+    logic level = 1'b1;
+    logic synchronized;
+
+    // A reset value of one checks the parameter path
+    trc_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) dut (
+        .clk      (destination_clk),
+        .rst_n    (destination_rst_n),
+        .async_in (level),
+        .sync_out (synchronized)
+    );
+
+    int  errors  = 0;
+    int  checks  = 0;
+    int  changes = 0;
+    real changed_at = 0.0;
+
+    task automatic fail(input string message);
+        errors++;
+        if (errors <= 10) $display("ERROR %t %m: %s", $realtime, message);
+    endtask
+
+    always @(posedge source_clk) begin
+        if ($urandom_range(99) < 10) begin
+            level      <= !level;
+            changed_at  = $realtime;
+            changes++;
+        end
+    end
+
+    // The configuration, not the reset, gives the first value, so the reset
+    // value is checked from the first release on.
+    int   settled = 0;
+    logic powered = 1'b0;
+
+    always @(posedge destination_clk) begin
+        if (!destination_rst_n) begin
+            settled = 0;
+            if (powered && synchronized != 1'b1) fail("output left its reset value in reset");
+        end else begin
+            if (settled >= 3 && $realtime - changed_at > settle_ns) begin
+                checks++;
+                if (synchronized != level) fail("output did not follow a settled input");
+            end
+            settled++;
+            powered = 1'b1;
+        end
+    end
+
+endmodule
+
+// ============================================================================
+// Reset synchronizer bench
+// ============================================================================
+module common_reset_bench #(
+    parameter int STAGES = 3
+) (
+    input logic clk,
+    input logic raw_n
+);
+
+    logic rst_n;
+    trc_reset_sync #(.STAGES(STAGES)) dut (.clk(clk), .async_rst_n(raw_n), .rst_n(rst_n));
+
+    int errors   = 0;
+    int releases = 0;
+    int asserts  = 0;
+
+    task automatic fail(input string message);
+        errors++;
+        if (errors <= 10) $display("ERROR %t %m: %s", $realtime, message);
+    endtask
+
+    int   edges = 0;
+    logic rst_before = 1'b0;
+
+    // Assertion must not wait for a clock edge
+    always @(negedge raw_n) begin
+        edges = 0;
+        #1ps;
+        asserts++;
+        if (rst_n) fail("reset not asserted at once");
+    end
+
+    always @(posedge clk) begin
+        if (rst_n && !rst_before) begin
+            releases++;
+            if (edges != STAGES) fail($sformatf("released after %0d edges", edges));
+        end
+        if (!raw_n || rst_n) edges = 0;
+        else                 edges++;
+        rst_before = rst_n;
+    end
+
+endmodule
+
+// ============================================================================
+// Top
+// ============================================================================
+module tb_common;
+
+    // ------------------------------------------------------------------------
+    // Clocks
+    // ------------------------------------------------------------------------
+    real a_mhz = 75.0, b_mhz = 100.0, jitter_percent = 5.0;
+    int  phases = 400;
+    int  seed   = 1;
+    logic clk_a = 1'b0, clk_b = 1'b0;
+
+    initial begin
+        void'($value$plusargs("a_mhz=%f", a_mhz));
+        void'($value$plusargs("b_mhz=%f", b_mhz));
+        void'($value$plusargs("jitter=%f", jitter_percent));
+        void'($value$plusargs("phases=%d", phases));
+        void'($value$plusargs("seed=%d", seed));
+        void'($urandom(seed));
+    end
+
+    function automatic real half_period(input real mhz);
+        real spread;
+        spread = (real'($urandom_range(2000)) - 1000.0) / 1000.0 * jitter_percent / 100.0;
+        return 500.0 / mhz * (1.0 + spread);
+    endfunction
+
+    initial begin
+        #0.3;
+        forever #(half_period(a_mhz)) clk_a = !clk_a;
+    end
+
+    initial begin
+        #0.7;
+        forever #(half_period(b_mhz)) clk_b = !clk_b;
+    end
+
+    // ------------------------------------------------------------------------
+    // Benches, each cell in both directions
+    // ------------------------------------------------------------------------
+    logic raw_a_n = 1'b1, raw_b_n = 1'b1;
+    int   write_percent = 50, read_percent = 50, offer_percent = 50, step_percent = 50;
+    int   lag_limit;
+    real  settle_ns;
+
+    // Bound on the Gray lag, three slow cycles of synchronizer and sampling
+    initial begin
+        real slow_ns, fast_ns;
+        void'($value$plusargs("a_mhz=%f", a_mhz));
+        void'($value$plusargs("b_mhz=%f", b_mhz));
+        slow_ns   = 1000.0 / ((a_mhz < b_mhz) ? a_mhz : b_mhz);
+        fast_ns   = 1000.0 / ((a_mhz < b_mhz) ? b_mhz : a_mhz);
+        lag_limit = int'(3.5 * slow_ns * 1.1 / fast_ns) + 2;
+        settle_ns = 3.5 * slow_ns;
+    end
+
+    common_fifo_bench fifo_ab (
+        .write_clk(clk_a), .read_clk(clk_b), .write_raw_n(raw_a_n), .read_raw_n(raw_b_n),
+        .write_percent(write_percent), .read_percent(read_percent)
+    );
+    common_fifo_bench fifo_ba (
+        .write_clk(clk_b), .read_clk(clk_a), .write_raw_n(raw_b_n), .read_raw_n(raw_a_n),
+        .write_percent(write_percent), .read_percent(read_percent)
+    );
+
+    common_handshake_bench handshake_ab (
+        .source_clk(clk_a), .destination_clk(clk_b), .source_raw_n(raw_a_n), .destination_raw_n(raw_b_n),
+        .offer_percent(offer_percent)
+    );
+    common_handshake_bench handshake_ba (
+        .source_clk(clk_b), .destination_clk(clk_a), .source_raw_n(raw_b_n), .destination_raw_n(raw_a_n),
+        .offer_percent(offer_percent)
+    );
+
+    common_gray_bench gray_ab (
+        .source_clk(clk_a), .destination_clk(clk_b), .source_raw_n(raw_a_n), .destination_raw_n(raw_b_n),
+        .step_percent(step_percent), .lag_limit(lag_limit)
+    );
+    common_gray_bench gray_ba (
+        .source_clk(clk_b), .destination_clk(clk_a), .source_raw_n(raw_b_n), .destination_raw_n(raw_a_n),
+        .step_percent(step_percent), .lag_limit(lag_limit)
+    );
+
+    common_sync_bench sync_ab (
+        .source_clk(clk_a), .destination_clk(clk_b), .destination_raw_n(raw_b_n), .settle_ns(settle_ns)
+    );
+    common_sync_bench sync_ba (
+        .source_clk(clk_b), .destination_clk(clk_a), .destination_raw_n(raw_a_n), .settle_ns(settle_ns)
+    );
+
+    common_reset_bench reset_a (.clk(clk_a), .raw_n(raw_a_n));
+    common_reset_bench reset_b (.clk(clk_b), .raw_n(raw_b_n));
+
+    // ------------------------------------------------------------------------
+    // Traffic phases and resets
+    // ------------------------------------------------------------------------
+    typedef enum int {BALANCED, FILL, DRAIN, READ_STALL, WRITE_STALL, TRICKLE} phase_t;
+
+    task automatic pulse_reset(input bit side_b);
+        real width_ns;
+        // Some resets are shorter than one cycle of either clock
+        width_ns = ($urandom_range(3) == 0) ? 0.5 + real'($urandom_range(40)) / 10.0
+                                            : 5.0 + real'($urandom_range(200));
+        if (side_b) raw_b_n = 1'b0;
+        else        raw_a_n = 1'b0;
+        #(width_ns);
+        raw_a_n = 1'b1;
+        raw_b_n = 1'b1;
+    endtask
+
+    int phase_count [6];
+
+    initial begin
+        phase_t kind;
+        real    length_ns;
+
+        // The power-on reset is a real edge, as the configuration gives
+        $timeformat(-9, 3, " ns", 14);
+        #0.1;
+        raw_a_n = 1'b0;
+        raw_b_n = 1'b0;
+        #50;
+        raw_a_n = 1'b1;
+        #17.3;
+        raw_b_n = 1'b1;
+
+        for (int phase = 0; phase < phases; phase++) begin
+            kind = phase_t'($urandom_range(5));
+            phase_count[kind]++;
+            case (kind)
+                BALANCED:    begin write_percent = 50; read_percent = 50; end
+                FILL:        begin write_percent = 90; read_percent = 20; end
+                DRAIN:       begin write_percent = 20; read_percent = 90; end
+                READ_STALL:  begin write_percent = 80; read_percent = 0;  end
+                WRITE_STALL: begin write_percent = 0;  read_percent = 80; end
+                TRICKLE:     begin write_percent = 5;  read_percent = 100; end
+                default:     ;
+            endcase
+            offer_percent = (kind == TRICKLE) ? 5 : 80;
+            step_percent  = (kind == TRICKLE) ? 5 : ((kind == FILL) ? 100 : 60);
+
+            length_ns = 200.0 + real'($urandom_range(1800));
+            if ($urandom_range(3) == 0) begin
+                #(length_ns / 2.0);
+                pulse_reset($urandom_range(1) == 1);
+                #(length_ns / 2.0);
+            end else begin
+                #(length_ns);
+            end
+        end
+
+        finish_run();
+    end
+
+    // ------------------------------------------------------------------------
+    // Summary
+    // ------------------------------------------------------------------------
+    int failures = 0;
+
+    task automatic require(input string what, input int value, input int minimum);
+        if (value < minimum) begin
+            $display("ERROR coverage: %s is %0d, at least %0d needed", what, value, minimum);
+            failures++;
+        end
+    endtask
+
+    task automatic finish_run();
+        int errors;
+        errors = fifo_ab.errors + fifo_ba.errors + handshake_ab.errors + handshake_ba.errors
+               + gray_ab.errors + gray_ba.errors + sync_ab.errors + sync_ba.errors
+               + reset_a.errors + reset_b.errors;
+
+        $display("fifo a to b   writes %0d reads %0d full %0d empty %0d loaded resets %0d first writes %0d first reads %0d early writes %0d",
+                 fifo_ab.writes, fifo_ab.reads, fifo_ab.full_hits, fifo_ab.empty_hits,
+                 fifo_ab.resets_loaded, fifo_ab.first_writes, fifo_ab.first_reads, fifo_ab.early_writes);
+        $display("fifo b to a   writes %0d reads %0d full %0d empty %0d loaded resets %0d first writes %0d first reads %0d early writes %0d",
+                 fifo_ba.writes, fifo_ba.reads, fifo_ba.full_hits, fifo_ba.empty_hits,
+                 fifo_ba.resets_loaded, fifo_ba.first_writes, fifo_ba.first_reads, fifo_ba.early_writes);
+        $display("handshake     a to b %0d, b to a %0d transfers, loaded resets %0d and %0d",
+                 handshake_ab.transfers, handshake_ba.transfers,
+                 handshake_ab.resets_loaded, handshake_ba.resets_loaded);
+        $display("gray          a to b %0d samples %0d wraps step %0d, b to a %0d samples %0d wraps step %0d, lag limit %0d",
+                 gray_ab.samples, gray_ab.wraps, gray_ab.largest_step,
+                 gray_ba.samples, gray_ba.wraps, gray_ba.largest_step, lag_limit);
+        $display("sync          a to b %0d checks, b to a %0d checks", sync_ab.checks, sync_ba.checks);
+        $display("reset sync    a %0d releases, b %0d releases", reset_a.releases, reset_b.releases);
+
+        foreach (phase_count[kind]) require($sformatf("phase %0d count", kind), phase_count[kind], 1);
+        require("fifo a to b full hits", fifo_ab.full_hits, 1);
+        require("fifo b to a full hits", fifo_ba.full_hits, 1);
+        require("fifo a to b empty hits", fifo_ab.empty_hits, 1);
+        require("fifo b to a empty hits", fifo_ba.empty_hits, 1);
+        require("fifo a to b resets with entries", fifo_ab.resets_loaded, 2);
+        require("fifo b to a resets with entries", fifo_ba.resets_loaded, 2);
+        require("fifo a to b first-cycle writes", fifo_ab.first_writes, 4);
+        require("fifo b to a first-cycle writes", fifo_ba.first_writes, 4);
+        require("fifo a to b first-cycle reads", fifo_ab.first_reads, 4);
+        require("fifo b to a first-cycle reads", fifo_ba.first_reads, 4);
+        require("handshake a to b transfers", handshake_ab.transfers, 100);
+        require("handshake b to a transfers", handshake_ba.transfers, 100);
+        require("handshake a to b first-cycle offers", handshake_ab.first_offers, 4);
+        require("handshake b to a first-cycle offers", handshake_ba.first_offers, 4);
+        require("gray a to b wraps", gray_ab.wraps, 2);
+        require("gray b to a wraps", gray_ba.wraps, 2);
+        require("sync a to b checks", sync_ab.checks, 100);
+        require("sync b to a checks", sync_ba.checks, 100);
+        require("reset a releases", reset_a.releases, 4);
+        require("reset b releases", reset_b.releases, 4);
+
+        if (errors == 0 && failures == 0)
+            $display("PASS tb_common a %0.3f MHz b %0.3f MHz jitter %0.1f%% seed %0d", a_mhz, b_mhz, jitter_percent, seed);
+        else
+            $display("FAIL tb_common: %0d errors, %0d coverage misses", errors, failures);
+        $finish;
+    endtask
+
+endmodule
