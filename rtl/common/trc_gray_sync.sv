@@ -34,10 +34,10 @@ module trc_gray_sync #(
     // Decode and register, so the XOR chain does not reach the user's logic
     logic [WIDTH-1:0] decoded;
 
+    // Each bit is a reduction XOR of the bits above it, which maps to a tree
     always_comb begin
-        decoded[WIDTH-1] = destination_gray[WIDTH-1];
-        for (int bit_index = WIDTH - 2; bit_index >= 0; bit_index--)
-            decoded[bit_index] = decoded[bit_index+1] ^ destination_gray[bit_index];
+        for (int bit_index = 0; bit_index < WIDTH; bit_index++)
+            decoded[bit_index] = ^(destination_gray >> bit_index);
     end
 
     always_ff @(posedge destination_clk or negedge destination_rst_n) begin

@@ -1,0 +1,91 @@
+# ============================================================================
+# lane.mk
+# Lane receiver unit test, lint and timing
+# ============================================================================
+
+LANE_BUILD   := $(BUILD)/lane
+LANE_COMMON  := rtl/common/trc_sync.sv rtl/common/trc_reset_sync.sv rtl/common/trc_gray_sync.sv \
+                rtl/common/trc_handshake.sv
+LANE_RTL     := rtl/lane/trc_lane_pkg.sv rtl/lane/trc_lane_ram.sv rtl/lane/trc_lane_front.sv \
+                rtl/lane/trc_lane_parser.sv rtl/lane/trc_lane_training.sv rtl/lane/trc_lane_capture.sv \
+                rtl/lane/trc_lane_core.sv rtl/lane/trc_lane.sv
+LANE_MODELS  := sim/primitives/DELAYF.sv sim/primitives/IDDRX2F.sv sim/primitives/ECLKSYNCB.sv \
+                sim/primitives/CLKDIVF.sv sim/models/trc_lane_source.sv
+LANE_PHASES  ?= 0 350 700 1050 1400 1750 2100 2450
+LANE_SEEDS   ?= 1 2 3 4
+VERILATOR    ?= verilator
+YOSYS        ?= yosys
+NEXTPNR      ?= nextpnr-ecp5
+
+.PHONY: lane-test lane-lint lane-timing
+
+test: lane-test
+lint: lane-lint
+
+# ----------------------------------------------------------------------------
+# Unit test
+# ----------------------------------------------------------------------------
+
+$(LANE_BUILD)/sim/obj/tb_lane: $(LANE_COMMON) $(LANE_RTL) $(LANE_MODELS) sim/units/lane/tb_lane.sv
+	mkdir -p $(LANE_BUILD)/sim
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -O2 -j 8 -Wno-fatal -Wno-lint -Wno-style \
+		--top-module tb_lane -Mdir $(LANE_BUILD)/sim/obj -o tb_lane \
+		$(LANE_MODELS) $(LANE_COMMON) $(LANE_RTL) sim/units/lane/tb_lane.sv
+
+# Every phase must print its PASS line, a crash or time-out fails
+lane-test: $(LANE_BUILD)/sim/obj/tb_lane
+	@for phase in $(LANE_PHASES); do \
+		timeout 900 $< +phase_ps=$$phase +stream=$(LANE_BUILD)/sim/stream_$$phase.hex \
+			> $(LANE_BUILD)/sim/phase_$$phase.log 2>&1; \
+		grep -E "^(PASS|FAIL)" $(LANE_BUILD)/sim/phase_$$phase.log | tail -n 1; \
+		grep -q "^PASS tb_lane phase $$phase:" $(LANE_BUILD)/sim/phase_$$phase.log || exit 1; \
+	done
+
+# ----------------------------------------------------------------------------
+# Lint
+# ----------------------------------------------------------------------------
+
+lane-lint:
+	$(VERILATOR) --lint-only -Wall --timing --timescale 1ns/1ps --top-module trc_lane \
+		sim/primitives/DELAYF.sv sim/primitives/IDDRX2F.sv $(LANE_COMMON) $(LANE_RTL)
+
+# ----------------------------------------------------------------------------
+# Synthesis and out-of-context timing
+# ----------------------------------------------------------------------------
+
+# The DELAYF and IDDRX2F cells need a real pad, so the timing netlist has
+# them removed and their fabric nets made into ports.
+$(LANE_BUILD)/trc_lane.json: $(LANE_COMMON) $(LANE_RTL)
+	mkdir -p $(LANE_BUILD)
+	$(YOSYS) -q -l $(LANE_BUILD)/synth.log -p "read_verilog -lib -specify +/ecp5/cells_bb.v; \
+		read_slang $(LANE_COMMON) $(LANE_RTL) --top trc_lane; \
+		synth_ecp5 -nowidelut -top trc_lane -json $@; tee -q -o $(LANE_BUILD)/synth_stat.txt stat"
+
+$(LANE_BUILD)/trc_lane_ooc.json: $(LANE_BUILD)/trc_lane.json
+	$(YOSYS) -q -p "read_json $<; hierarchy -top trc_lane; \
+		expose w:front.delay_loadn w:front.delay_move; delete t:DELAYF t:IDDRX2F; \
+		expose -input w:front.nibble_raw; opt_clean; write_json $@"
+
+# The lane domain is held to 133 MHz and the core side to 100 MHz, a third
+# above their clocks, because the full device takes that back.
+LANE_LANE_MHZ := 133
+LANE_CORE_MHZ := 100
+
+$(LANE_BUILD)/clocks.py:
+	mkdir -p $(LANE_BUILD)
+	printf 'ctx.addClock("lane_clk", $(LANE_LANE_MHZ))\nctx.addClock("core_clk", $(LANE_CORE_MHZ))\n' > $@
+
+lane-timing: $(LANE_BUILD)/trc_lane_ooc.json $(LANE_BUILD)/clocks.py
+	@grep -E "^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|DP16KD|PDPW16KD|MULT18X18D)$$" $(LANE_BUILD)/synth_stat.txt
+	@for seed in $(LANE_SEEDS); do \
+		timeout 1800 $(NEXTPNR) --85k --package CABGA554 --speed 7 --out-of-context \
+			--json $(LANE_BUILD)/trc_lane_ooc.json --pre-pack $(LANE_BUILD)/clocks.py --seed $$seed \
+			-l $(LANE_BUILD)/pnr_$$seed.log > /dev/null 2>&1 & \
+	done; wait
+	@status=0; for seed in $(LANE_SEEDS); do \
+		for clock in lane_clk core_clk; do \
+			line=$$(grep "Max frequency for clock '$$clock'" $(LANE_BUILD)/pnr_$$seed.log | tail -n 1); \
+			echo "seed $$seed: $${line:-no result for $$clock}"; \
+			echo "$$line" | grep -q "(PASS at" || status=1; \
+		done; \
+	done; exit $$status

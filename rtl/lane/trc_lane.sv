@@ -1,0 +1,386 @@
+// ============================================================================
+// trc_lane.sv
+// Lane receiver with pre-trigger ring and lane FIFO
+// ============================================================================
+
+// LANE has no use inside the lane yet, it names the instance in the design
+/* verilator lint_off UNUSEDPARAM */
+module trc_lane #(
+    parameter int LANE = 0
+) (
+/* verilator lint_on UNUSEDPARAM */
+    input  logic        lane_clk,
+    input  logic        lane_eclk,
+    input  logic        lane_rst_n,
+    input  logic        serial_in,
+    input  logic [8:0]  pre_length,
+    input  logic [7:0]  post_length,
+    input  logic [9:0]  ring_threshold,
+    input  logic [5:0]  queue_threshold,
+    output logic        xoff_request,
+    output logic [47:0] lane_counts,
+
+    input  logic        core_clk,
+    input  logic        core_rst_n,
+    output logic        fifo_valid,
+    output logic [35:0] fifo_row,
+    input  logic        fifo_ready,
+    input  logic [9:0]  ring_address,
+    output logic [71:0] ring_data,
+    output logic [15:0] written_count,
+    input  logic        record_consumed,
+    input  logic        drop_done,
+    output logic [3:0]  status,
+    output logic        lane_clock_toggle
+);
+
+    // ------------------------------------------------------------------------
+    // Lane-side pointer reset
+    // ------------------------------------------------------------------------
+
+    // Pointers and lane counters follow the core reset only, released on the
+    // lane clock, so a lane reset alone keeps both sides of every crossing
+    // consistent.
+    logic pointer_rst_n;
+
+    trc_reset_sync pointer_reset (
+        .clk         (lane_clk),
+        .async_rst_n (core_rst_n),
+        .rst_n       (pointer_rst_n)
+    );
+
+    // ------------------------------------------------------------------------
+    // Receiver
+    // ------------------------------------------------------------------------
+
+    logic        delay_loadn, delay_move;
+    logic        snap_enable, comma_seen, snapped;
+    logic        word_valid;
+    logic [39:0] word;
+
+    trc_lane_front front (
+        .lane_clk    (lane_clk),
+        .lane_eclk   (lane_eclk),
+        .lane_rst_n  (lane_rst_n),
+        .serial_in   (serial_in),
+        .delay_loadn (delay_loadn),
+        .delay_move  (delay_move),
+        .snap_enable (snap_enable),
+        .comma_seen  (comma_seen),
+        .snapped     (snapped),
+        .word_valid  (word_valid),
+        .word        (word)
+    );
+
+    logic        word_done, word_error;
+    logic        probe_valid;
+    logic [31:0] probe_data;
+    logic        heartbeat_done, heartbeat_good;
+    logic [47:0] heartbeat_timestamp;
+    logic        record_done, record_good;
+    logic [47:0] record_timestamp;
+    logic [15:0] record_checker;
+    logic [31:0] record_expected, record_actual;
+
+    trc_lane_parser parser (
+        .lane_clk            (lane_clk),
+        .lane_rst_n          (lane_rst_n),
+        .word_valid          (word_valid),
+        .word                (word),
+        .word_done           (word_done),
+        .word_error          (word_error),
+        .probe_valid         (probe_valid),
+        .probe_data          (probe_data),
+        .heartbeat_done      (heartbeat_done),
+        .heartbeat_good      (heartbeat_good),
+        .heartbeat_timestamp (heartbeat_timestamp),
+        .record_done         (record_done),
+        .record_good         (record_good),
+        .record_timestamp    (record_timestamp),
+        .record_checker      (record_checker),
+        .record_expected     (record_expected),
+        .record_actual       (record_actual)
+    );
+
+    logic aligned, training, silent, lost, loss_event;
+
+    trc_lane_training alignment (
+        .lane_clk       (lane_clk),
+        .lane_rst_n     (lane_rst_n),
+        .delay_loadn    (delay_loadn),
+        .delay_move     (delay_move),
+        .snap_enable    (snap_enable),
+        .comma_seen     (comma_seen),
+        .snapped        (snapped),
+        .word_done      (word_done),
+        .word_error     (word_error),
+        .heartbeat_done (heartbeat_done),
+        .heartbeat_good (heartbeat_good),
+        .record_done    (record_done),
+        .record_good    (record_good),
+        .aligned        (aligned),
+        .training       (training),
+        .silent         (silent),
+        .lost           (lost),
+        .loss_event     (loss_event)
+    );
+
+    // ------------------------------------------------------------------------
+    // Capture
+    // ------------------------------------------------------------------------
+
+    logic        drop_done_lane;
+    logic [5:0]  consumed_lane;
+    logic [9:0]  released_lane;
+    logic        ring_write_even, ring_write_odd;
+    logic [8:0]  ring_write_address;
+    logic [35:0] ring_write_data;
+    logic        fifo_write;
+    logic [8:0]  fifo_write_address;
+    logic [35:0] fifo_write_data;
+    logic [15:0] written_lane;
+    logic [9:0]  published_rows;
+    logic        record_lost, ring_overrun;
+
+    trc_lane_capture capture (
+        .lane_clk            (lane_clk),
+        .lane_rst_n          (lane_rst_n),
+        .pointer_rst_n       (pointer_rst_n),
+        .aligned             (aligned),
+        .drop_done           (drop_done_lane),
+        .probe_valid         (probe_valid),
+        .probe_data          (probe_data),
+        .heartbeat_done      (heartbeat_done),
+        .heartbeat_good      (heartbeat_good),
+        .heartbeat_timestamp (heartbeat_timestamp),
+        .record_done         (record_done),
+        .record_good         (record_good),
+        .record_timestamp    (record_timestamp),
+        .record_checker      (record_checker),
+        .record_expected     (record_expected),
+        .record_actual       (record_actual),
+        .pre_length          (pre_length),
+        .post_length         (post_length),
+        .ring_threshold      (ring_threshold),
+        .queue_threshold     (queue_threshold),
+        .xoff_request        (xoff_request),
+        .consumed_count      (consumed_lane),
+        .released_rows       (released_lane),
+        .ring_write_even     (ring_write_even),
+        .ring_write_odd      (ring_write_odd),
+        .ring_write_address  (ring_write_address),
+        .ring_write_data     (ring_write_data),
+        .fifo_write          (fifo_write),
+        .fifo_write_address  (fifo_write_address),
+        .fifo_write_data     (fifo_write_data),
+        .written_count       (written_lane),
+        .published_rows      (published_rows),
+        .record_lost         (record_lost),
+        .ring_overrun        (ring_overrun)
+    );
+
+    // ------------------------------------------------------------------------
+    // Block RAMs
+    // ------------------------------------------------------------------------
+
+    logic        fifo_read_enable;
+    logic [8:0]  fifo_read_address;
+    logic [35:0] fifo_read_data;
+    logic [8:0]  ring_even_address, ring_odd_address;
+    logic [35:0] ring_even_data, ring_odd_data;
+
+    trc_lane_ram ring_even (
+        .write_clk     (lane_clk),
+        .write_enable  (ring_write_even),
+        .write_address (ring_write_address),
+        .write_data    (ring_write_data),
+        .read_clk      (core_clk),
+        .read_enable   (1'b1),
+        .read_address  (ring_even_address),
+        .read_data     (ring_even_data)
+    );
+
+    trc_lane_ram ring_odd (
+        .write_clk     (lane_clk),
+        .write_enable  (ring_write_odd),
+        .write_address (ring_write_address),
+        .write_data    (ring_write_data),
+        .read_clk      (core_clk),
+        .read_enable   (1'b1),
+        .read_address  (ring_odd_address),
+        .read_data     (ring_odd_data)
+    );
+
+    trc_lane_ram fifo (
+        .write_clk     (lane_clk),
+        .write_enable  (fifo_write),
+        .write_address (fifo_write_address),
+        .write_data    (fifo_write_data),
+        .read_clk      (core_clk),
+        .read_enable   (fifo_read_enable),
+        .read_address  (fifo_read_address),
+        .read_data     (fifo_read_data)
+    );
+
+    // ------------------------------------------------------------------------
+    // Core side
+    // ------------------------------------------------------------------------
+
+    logic [9:0] visible_rows;
+    logic [5:0] consumed_crossing;
+    logic [9:0] released_crossing;
+
+    trc_lane_core core (
+        .core_clk          (core_clk),
+        .core_rst_n        (core_rst_n),
+        .visible_rows      (visible_rows),
+        .fifo_read_enable  (fifo_read_enable),
+        .fifo_read_address (fifo_read_address),
+        .fifo_read_data    (fifo_read_data),
+        .fifo_valid        (fifo_valid),
+        .fifo_row          (fifo_row),
+        .fifo_ready        (fifo_ready),
+        .ring_address      (ring_address),
+        .ring_even_address (ring_even_address),
+        .ring_odd_address  (ring_odd_address),
+        .ring_even_data    (ring_even_data),
+        .ring_odd_data     (ring_odd_data),
+        .ring_data         (ring_data),
+        .record_consumed   (record_consumed),
+        .consumed_crossing (consumed_crossing),
+        .released_crossing (released_crossing)
+    );
+
+    // ------------------------------------------------------------------------
+    // Crossings
+    // ------------------------------------------------------------------------
+
+    trc_gray_sync #(.WIDTH(10)) rows_to_core (
+        .source_clk        (lane_clk),
+        .source_rst_n      (pointer_rst_n),
+        .source_count      (published_rows),
+        .destination_clk   (core_clk),
+        .destination_rst_n (core_rst_n),
+        .destination_count (visible_rows)
+    );
+
+    trc_gray_sync #(.WIDTH(16)) written_to_core (
+        .source_clk        (lane_clk),
+        .source_rst_n      (pointer_rst_n),
+        .source_count      (written_lane),
+        .destination_clk   (core_clk),
+        .destination_rst_n (core_rst_n),
+        .destination_count (written_count)
+    );
+
+    trc_gray_sync #(.WIDTH(6)) consumed_to_lane (
+        .source_clk        (core_clk),
+        .source_rst_n      (core_rst_n),
+        .source_count      (consumed_crossing),
+        .destination_clk   (lane_clk),
+        .destination_rst_n (pointer_rst_n),
+        .destination_count (consumed_lane)
+    );
+
+    trc_gray_sync #(.WIDTH(10)) released_to_lane (
+        .source_clk        (core_clk),
+        .source_rst_n      (core_rst_n),
+        .source_count      (released_crossing),
+        .destination_clk   (lane_clk),
+        .destination_rst_n (pointer_rst_n),
+        .destination_count (released_lane)
+    );
+
+    // A drop done that arrives while the handshake is busy waits here
+    logic drop_pending;
+    logic drop_ready;
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) drop_pending <= 1'b0;
+        else             drop_pending <= drop_done || (drop_pending && !drop_ready);
+    end
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    trc_handshake #(.WIDTH(1)) drop_to_lane (
+        .source_clk        (core_clk),
+        .source_rst_n      (core_rst_n),
+        .source_valid      (drop_pending),
+        .source_ready      (drop_ready),
+        .source_data       (1'b1),
+        .destination_clk   (lane_clk),
+        .destination_rst_n (lane_rst_n),
+        .destination_valid (drop_done_lane),
+        .destination_data  ()
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    // ------------------------------------------------------------------------
+    // Status
+    // ------------------------------------------------------------------------
+
+    // Lost is delayed again in the core, because a lane reset raises it at
+    // once and the last written count must cross first.
+    logic [3:0] status_core;
+    logic [2:0] lost_age;
+
+    trc_sync #(.WIDTH(4), .RESET_VALUE(4'b0000)) status_sync (
+        .clk      (core_clk),
+        .rst_n    (core_rst_n),
+        .async_in ({training, silent, lost, aligned}),
+        .sync_out (status_core)
+    );
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n)         lost_age <= '0;
+        else if (!status_core[1]) lost_age <= '0;
+        else if (lost_age != 3'd4) lost_age <= lost_age + 1'b1;
+    end
+
+    assign status = {status_core[3:2], status_core[1] && lost_age == 3'd4, status_core[0]};
+
+    // ------------------------------------------------------------------------
+    // Lane counters
+    // ------------------------------------------------------------------------
+
+    logic [6:0] count_increment;
+    logic [5:0] counts [7];
+
+    assign count_increment = {
+        ring_overrun,
+        loss_event,
+        aligned && heartbeat_done && !heartbeat_good,
+        aligned && word_error,
+        aligned && record_done && !record_good,
+        record_lost,
+        aligned && record_done && record_good
+    };
+
+    always_ff @(posedge lane_clk or negedge pointer_rst_n) begin
+        if (!pointer_rst_n) begin
+            for (int index = 0; index < 7; index++) counts[index] <= '0;
+            lane_counts <= '0;
+        end else begin
+            for (int index = 0; index < 7; index++) begin
+                if (count_increment[index]) counts[index] <= counts[index] + 1'b1;
+                lane_counts[6*index +: 6] <= counts[index] ^ (counts[index] >> 1);
+            end
+            lane_counts[47:42] <= '0;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Clock monitor toggle
+    // ------------------------------------------------------------------------
+
+    // Cleared with the core only, so the monitor still sees the clock
+    // during a lane reset
+    logic toggle;
+
+    always_ff @(posedge lane_clk or negedge pointer_rst_n) begin
+        if (!pointer_rst_n) toggle <= 1'b0;
+        else                toggle <= !toggle;
+    end
+
+    assign lane_clock_toggle = toggle;
+
+endmodule

@@ -1,0 +1,142 @@
+// ============================================================================
+// trc_lane_core.sv
+// Core-side FIFO rows, ring read and returned counts
+// ============================================================================
+
+module trc_lane_core
+    import trc_lane_pkg::*;
+(
+    input  logic        core_clk,
+    input  logic        core_rst_n,
+
+    input  logic [9:0]  visible_rows,
+    output logic        fifo_read_enable,
+    output logic [8:0]  fifo_read_address,
+    input  logic [35:0] fifo_read_data,
+
+    output logic        fifo_valid,
+    output logic [35:0] fifo_row,
+    input  logic        fifo_ready,
+
+    input  logic [9:0]  ring_address,
+    output logic [8:0]  ring_even_address,
+    output logic [8:0]  ring_odd_address,
+    input  logic [35:0] ring_even_data,
+    input  logic [35:0] ring_odd_data,
+    output logic [71:0] ring_data,
+
+    input  logic        record_consumed,
+    output logic [5:0]  consumed_crossing,
+    output logic [9:0]  released_crossing
+);
+
+    // ------------------------------------------------------------------------
+    // FIFO head
+    // ------------------------------------------------------------------------
+
+    // The block RAM output is the head row. Its type is registered a cycle
+    // after the read, so that the slow RAM clock-to-output only reaches the
+    // row port, and a row 0 is offered only when its whole entry is visible.
+    logic [9:0] visible;
+    logic [9:0] read_pointer;
+    logic [9:0] fetch_pointer;
+    logic       loaded;
+    logic       head_valid;
+    logic [1:0] head_type;
+    logic [2:0] entry_left;
+    logic [2:0] entry_rows;
+    logic       take;
+    logic       in_record;
+
+    always_comb begin
+        case (head_type)
+            ROW_RECORD:    entry_rows = 3'(RECORD_ROWS);
+            ROW_HEARTBEAT: entry_rows = 3'(HEARTBEAT_ROWS);
+            default:       entry_rows = 3'd1;
+        endcase
+    end
+
+    assign fifo_row          = fifo_read_data;
+    assign fifo_valid        = head_valid && (entry_left != 0 || (visible - read_pointer) >= 10'(entry_rows));
+    assign take              = fifo_valid && fifo_ready;
+    assign fifo_read_enable  = (fetch_pointer != visible) && !loaded && (!head_valid || take);
+    assign fifo_read_address = fetch_pointer[8:0];
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            visible       <= '0;
+            read_pointer  <= '0;
+            fetch_pointer <= '0;
+            loaded        <= 1'b0;
+            head_valid    <= 1'b0;
+            head_type     <= '0;
+            entry_left    <= '0;
+        end else begin
+            visible <= visible_rows;
+            loaded  <= fifo_read_enable;
+            if (fifo_read_enable) fetch_pointer <= fetch_pointer + 1'b1;
+            if (loaded) begin
+                head_valid <= 1'b1;
+                head_type  <= fifo_read_data[35:34];
+            end else if (take) begin
+                head_valid <= 1'b0;
+            end
+            if (take) begin
+                read_pointer <= read_pointer + 1'b1;
+                entry_left   <= (entry_left == 0) ? entry_rows - 1'b1 : entry_left - 1'b1;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Ring read
+    // ------------------------------------------------------------------------
+
+    logic odd_first;
+
+    assign ring_odd_address  = ring_address[9:1];
+    assign ring_even_address = ring_address[9:1] + 9'(ring_address[0]);
+    assign ring_data         = odd_first ? {ring_even_data, ring_odd_data} : {ring_odd_data, ring_even_data};
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) odd_first <= 1'b0;
+        else             odd_first <= ring_address[0];
+    end
+
+    // ------------------------------------------------------------------------
+    // Returned counts
+    // ------------------------------------------------------------------------
+
+    // Heartbeat rows are released when taken and the five rows of a record
+    // when it is consumed, so a record in the leaf keeps its FIFO places.
+    // Both crossing counts step at most every second core cycle, which is
+    // slower than two lane cycles, so their Gray codes stay safe.
+    logic [5:0] consumed_total;
+    logic [9:0] released_total;
+    logic       taking_record;
+    logic       step_phase;
+
+    assign taking_record = (entry_left == 0) ? (head_type == ROW_RECORD) : in_record;
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            consumed_total    <= '0;
+            released_total    <= '0;
+            consumed_crossing <= '0;
+            released_crossing <= '0;
+            in_record         <= 1'b0;
+            step_phase        <= 1'b0;
+        end else begin
+            if (take) in_record <= taking_record;
+            if (record_consumed) consumed_total <= consumed_total + 1'b1;
+            released_total <= released_total + (record_consumed ? 10'(RECORD_ROWS) : 10'd0) +
+                              10'(take && !taking_record);
+            step_phase <= !step_phase;
+            if (step_phase) begin
+                if (consumed_crossing != consumed_total) consumed_crossing <= consumed_crossing + 1'b1;
+                if (released_crossing != released_total) released_crossing <= released_crossing + 1'b1;
+            end
+        end
+    end
+
+endmodule

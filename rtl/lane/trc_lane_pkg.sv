@@ -1,0 +1,240 @@
+// ============================================================================
+// trc_lane_pkg.sv
+// Lane code tables, CRCs and FIFO row layout
+// ============================================================================
+
+package trc_lane_pkg;
+
+    // ------------------------------------------------------------------------
+    // Symbols and row types
+    // ------------------------------------------------------------------------
+
+    localparam logic [7:0] K28_0 = 8'h1C;
+    localparam logic [7:0] K28_5 = 8'hBC;
+    localparam logic [7:0] K27_7 = 8'hFB;
+
+    localparam logic [1:0] ROW_RECORD    = 2'b01;
+    localparam logic [1:0] ROW_HEARTBEAT = 2'b10;
+
+    localparam int RECORD_ROWS    = 5;
+    localparam int HEARTBEAT_ROWS = 2;
+    localparam int RECORD_LIMIT   = 32;
+
+    // ------------------------------------------------------------------------
+    // 8b/10b sub-block tables
+    // ------------------------------------------------------------------------
+
+    // Sub-blocks are written a..i and f..j with a and f as the MSB. Index 0
+    // of a 10-bit symbol is bit a, the first bit on the wire.
+
+    function automatic logic [5:0] six_minus(input logic [4:0] x);
+        case (x)
+            5'd0:  return 6'b100111;  5'd1:  return 6'b011101;
+            5'd2:  return 6'b101101;  5'd3:  return 6'b110001;
+            5'd4:  return 6'b110101;  5'd5:  return 6'b101001;
+            5'd6:  return 6'b011001;  5'd7:  return 6'b111000;
+            5'd8:  return 6'b111001;  5'd9:  return 6'b100101;
+            5'd10: return 6'b010101;  5'd11: return 6'b110100;
+            5'd12: return 6'b001101;  5'd13: return 6'b101100;
+            5'd14: return 6'b011100;  5'd15: return 6'b010111;
+            5'd16: return 6'b011011;  5'd17: return 6'b100011;
+            5'd18: return 6'b010011;  5'd19: return 6'b110010;
+            5'd20: return 6'b001011;  5'd21: return 6'b101010;
+            5'd22: return 6'b011010;  5'd23: return 6'b111010;
+            5'd24: return 6'b110011;  5'd25: return 6'b100110;
+            5'd26: return 6'b010110;  5'd27: return 6'b110110;
+            5'd28: return 6'b001110;  5'd29: return 6'b101110;
+            5'd30: return 6'b011110;  default: return 6'b101011;
+        endcase
+    endfunction
+
+    // Unbalanced sub-blocks invert at positive disparity, as does D.07
+    function automatic logic six_unbalanced(input logic [4:0] x);
+        case (x)
+            5'd0, 5'd1, 5'd2, 5'd4, 5'd8, 5'd15, 5'd16, 5'd23,
+            5'd24, 5'd27, 5'd29, 5'd30, 5'd31: return 1'b1;
+            default:                           return 1'b0;
+        endcase
+    endfunction
+
+    function automatic logic [5:0] six_code(input logic [4:0] x, input logic rd);
+        logic [5:0] code;
+        code = six_minus(x);
+        if (rd && (six_unbalanced(x) || x == 5'd7)) code = ~code;
+        return code;
+    endfunction
+
+    function automatic logic [3:0] four_code(input logic [2:0] y, input logic rd, input logic alternate);
+        logic [3:0] code;
+        case (y)
+            3'd0:    code = 4'b1011;
+            3'd1:    code = 4'b1001;
+            3'd2:    code = 4'b0101;
+            3'd3:    code = 4'b1100;
+            3'd4:    code = 4'b1101;
+            3'd5:    code = 4'b1010;
+            3'd6:    code = 4'b0110;
+            default: code = alternate ? 4'b0111 : 4'b1110;
+        endcase
+        if (rd && (y == 3'd0 || y == 3'd3 || y == 3'd4 || y == 3'd7)) code = ~code;
+        return code;
+    endfunction
+
+    function automatic logic [4:0] six_decode(input logic [5:0] code);
+        case (code)
+            6'b100111, 6'b011000: return 5'd0;
+            6'b011101, 6'b100010: return 5'd1;
+            6'b101101, 6'b010010: return 5'd2;
+            6'b110001:            return 5'd3;
+            6'b110101, 6'b001010: return 5'd4;
+            6'b101001:            return 5'd5;
+            6'b011001:            return 5'd6;
+            6'b111000, 6'b000111: return 5'd7;
+            6'b111001, 6'b000110: return 5'd8;
+            6'b100101:            return 5'd9;
+            6'b010101:            return 5'd10;
+            6'b110100:            return 5'd11;
+            6'b001101:            return 5'd12;
+            6'b101100:            return 5'd13;
+            6'b011100:            return 5'd14;
+            6'b010111, 6'b101000: return 5'd15;
+            6'b011011, 6'b100100: return 5'd16;
+            6'b100011:            return 5'd17;
+            6'b010011:            return 5'd18;
+            6'b110010:            return 5'd19;
+            6'b001011:            return 5'd20;
+            6'b101010:            return 5'd21;
+            6'b011010:            return 5'd22;
+            6'b111010, 6'b000101: return 5'd23;
+            6'b110011, 6'b001100: return 5'd24;
+            6'b100110:            return 5'd25;
+            6'b010110:            return 5'd26;
+            6'b110110, 6'b001001: return 5'd27;
+            6'b001110, 6'b001111, 6'b110000: return 5'd28;
+            6'b101110, 6'b010001: return 5'd29;
+            6'b011110, 6'b100001: return 5'd30;
+            default:              return 5'd31;
+        endcase
+    endfunction
+
+    function automatic logic [2:0] four_decode(input logic [3:0] code);
+        case (code)
+            4'b1011, 4'b0100: return 3'd0;
+            4'b1001:          return 3'd1;
+            4'b0101:          return 3'd2;
+            4'b1100, 4'b0011: return 3'd3;
+            4'b1101, 4'b0010: return 3'd4;
+            4'b1010:          return 3'd5;
+            4'b0110:          return 3'd6;
+            default:          return 3'd7;
+        endcase
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // 8b/10b symbol encode and decode
+    // ------------------------------------------------------------------------
+
+    function automatic logic [9:0] symbol_encode(input logic [7:0] value, input logic k, input logic rd);
+        logic [4:0] x;
+        logic [2:0] y;
+        logic [5:0] six;
+        logic [3:0] four;
+        logic       rd_six;
+        logic       alternate;
+        x = value[4:0];
+        y = value[7:5];
+
+        // K28.y at RD- is 001111 followed by the RD+ data sub-block, and
+        // every K symbol at RD+ is the complement of its RD- form.
+        if (k) begin
+            six  = (x == 5'd28) ? 6'b001111 : six_minus(x);
+            four = (x == 5'd28) ? four_code(y, 1'b1, y == 3'd7) : 4'b1000;
+            if (rd) begin
+                six  = ~six;
+                four = ~four;
+            end
+        end else begin
+            six    = six_code(x, rd);
+            rd_six = rd ^ six_unbalanced(x);
+            alternate = rd_six ? (x == 5'd11 || x == 5'd13 || x == 5'd14)
+                               : (x == 5'd17 || x == 5'd18 || x == 5'd20);
+            four = four_code(y, rd_six, alternate);
+        end
+        return {four[0], four[1], four[2], four[3], six[0], six[1], six[2], six[3], six[4], six[5]};
+    endfunction
+
+    typedef struct packed {
+        logic [7:0] value;
+        logic       k;
+    } split_t;
+
+    function automatic split_t symbol_split(input logic [9:0] symbol);
+        split_t     result;
+        logic [5:0] six;
+        logic [3:0] four;
+        logic [4:0] x;
+        six  = {symbol[0], symbol[1], symbol[2], symbol[3], symbol[4], symbol[5]};
+        four = {symbol[6], symbol[7], symbol[8], symbol[9]};
+        x    = six_decode(six);
+        result.value = {four_decode((six == 6'b110000) ? ~four : four), x};
+        result.k     = (six == 6'b001111) || (six == 6'b110000) ||
+                       ((x == 5'd23 || x == 5'd27 || x == 5'd29 || x == 5'd30) &&
+                        (four == 4'b0111 || four == 4'b1000));
+        return result;
+    endfunction
+
+    // After any symbol, valid or not, the running disparity follows the
+    // symbol's own disparity and is kept when the symbol is neutral.
+    function automatic logic symbol_disparity(input logic [9:0] symbol, input logic rd);
+        logic [3:0] ones;
+        ones = 4'($countones(symbol));
+        if (ones > 4'd5)      return 1'b1;
+        else if (ones < 4'd5) return 1'b0;
+        else                  return rd;
+    endfunction
+
+    typedef struct packed {
+        logic [7:0] value;
+        logic       k;
+        logic       error;
+        logic       rd;
+    } decoded_t;
+
+    // A symbol is accepted only if it encodes back to itself at the current
+    // running disparity, which covers code and disparity errors alike.
+    function automatic decoded_t symbol_decode(input logic [9:0] symbol, input logic rd);
+        decoded_t result;
+        split_t   split;
+        split        = symbol_split(symbol);
+        result.value = split.value;
+        result.k     = split.k;
+        result.error = symbol_encode(split.value, split.k, rd) != symbol;
+        result.rd    = symbol_disparity(symbol, rd);
+        return result;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // CRCs, one byte per call, most significant bit first
+    // ------------------------------------------------------------------------
+
+    function automatic logic [15:0] crc16_byte(input logic [15:0] crc, input logic [7:0] data);
+        logic [15:0] next;
+        next = crc ^ {data, 8'h00};
+        for (int i = 0; i < 8; i++)
+            next = next[15] ? {next[14:0], 1'b0} ^ 16'h1021 : {next[14:0], 1'b0};
+        return next;
+    endfunction
+
+    function automatic logic [7:0] crc8_byte(input logic [7:0] crc, input logic [7:0] data);
+        logic [7:0] next;
+        next = crc ^ data;
+        for (int i = 0; i < 8; i++)
+            next = next[7] ? {next[6:0], 1'b0} ^ 8'h07 : {next[6:0], 1'b0};
+        return next;
+    endfunction
+
+    function automatic logic [35:0] with_parity(input logic [31:0] word);
+        return {^word[31:24], ^word[23:16], ^word[15:8], ^word[7:0], word};
+    endfunction
+
+endpackage
