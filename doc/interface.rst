@@ -55,7 +55,8 @@ Port                      Dir  Width  Clock       Meaning
 ``ring_data``             out  72     core        words at address and address + 1, one cycle later
 ``written_count``         out  16     core        synchronized written count ``w``
 ``record_consumed``       in   1      core        one pulse per record entry consumed
-``drop_done``             in   1      core        leaf has finished a drop
+``drop_done``             in   1      core        one-cycle pulse after every rise of lost, once the drop is complete
+``delay_tap``             out  7      core        trained DELAYF tap, synchronized
 ``status``                out  4      core        aligned, lost, silent, training, synchronized
 ========================  ===  =====  ==========  =====================================================
 

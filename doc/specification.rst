@@ -163,16 +163,20 @@ cycles at a bit offset chosen by the aligner.
 
 After reset or loss of alignment the receiver first finds K28.5 at symbol 0
 with the DELAYF at tap 0, moving the tap by 32 when no comma is found within
-128 words. It then scans the taps from 0 to 127 at that bit offset. A tap of
-about 25 ps makes 128 taps cover one 2.5 ns bit. At each tap it decodes 16
+128 words. It then scans the taps from 0 to 127 at that bit offset. A tap is
+about 25 ps, so the 128 taps cover 3.2 ns, 1.28 bits. At each tap it decodes 16
 words and records whether any word had a code or disparity error. Past an
 edge of the eye the sampling point crosses a bit boundary, so every word
 fails and the error-free span ends there. The tap is set to the middle of
 the widest error-free span, and the comma search is repeated at that tap.
 Spans are counted from tap 0 to tap 127 only. Because 128 taps of about 25 ps
-cover 3.2 ns, more than one 2.5 ns bit, every scan contains a whole eye. A span of fewer than 16
-taps fails the training, which then starts again. Training takes about 2,300
-words.
+cover 3.2 ns, more than one 2.5 ns bit, every scan contains a whole eye. At a fixed bit offset the eye can be cut off by tap 0 or
+tap 127, so a span that touches either end is accepted only if it is at least
+32 taps wide, and any other span only if it is at least 16 taps. A failed
+training, a comma search without a comma in 128 words, and an alignment
+without three good heartbeats in 256 words each restart training with the
+comma search at a tap 32 higher. Training takes about 2,400 words, or about
+4,700 when the first comma was found at the edge of the eye.
 
 4.3 Alignment
 -------------
@@ -241,8 +245,11 @@ arrived is therefore visible to the core, also after the lane side stops.
 -------------------
 
 A heartbeat with a good CRC-8 is written into the FIFO as a heartbeat entry.
-While the FIFO has fewer free rows than a full record queue needs, a new
-heartbeat is held in a register and replaces any held one. A held heartbeat is
+A heartbeat is written only while the free rows are at least
+5 x (32 - outstanding) + 2 + 20, where the 20 rows cover the time between the
+released-row and consumed-record crossings. Otherwise it is held in a
+register and replaces any held one. The core releases a heartbeat's rows when
+it takes them, and a record's five rows when the record is consumed. A held heartbeat is
 written as soon as there is room, and discarded when a record arrives first,
 because the record's key is then the tighter bound.
 
@@ -276,8 +283,9 @@ Such a word can only appear when the emulator ignores XOFF.
 6.1 Entries
 -----------
 
-The FIFO entries cross through the Gray row pointer. The leaf reads entries in
-order and never reads an entry in part.
+The FIFO entries cross through the Gray row pointer, which steps by one row
+at most every third lane cycle. The core offers row 0 of an entry only when
+the whole entry is visible, and the leaf never reads an entry in part.
 
 6.2 Written count
 ----------------
@@ -301,7 +309,10 @@ arrive.
 Alignment lost, silent and training state cross as levels through two-flop
 synchronizers. When alignment is lost the lane stops writing the ring, and it
 raises the lost level 16 lane cycles (160 ns) later, so that the last written
-count has crossed before the leaf acts on the lost level. The routed delay of
+count has crossed before the leaf acts on the lost level. A lane reset raises
+lost at once in the lane domain, and the core side delays every rise of lost
+by a further 4 core cycles. The four status levels are registered in the lane
+domain before they cross. The routed delay of
 each Gray bit must stay below 120 ns for this to hold, which is checked from
 the routed design.
 
@@ -826,8 +837,9 @@ and is not lost. A handshake source is not ready while its own side is in
 reset.
 
 A lane domain reset keeps the FIFO row pointer, the record count and the
-written count ``w``, whose registers have no reset, so the leaf can drain what
-was committed and the pointers on both sides stay consistent. ``SLOTS_LOST`` adds, on an SDRAM domain reset, the slots accepted from the
+written count ``w``, whose registers, like the lane counters, are cleared only by the core reset
+released on the lane clock, so the leaf can drain what was committed and the
+pointers on both sides stay consistent. ``SLOTS_LOST`` adds, on an SDRAM domain reset, the slots accepted from the
 slot builder since the last such reset less the last acknowledged pointer
 seen in ``core_clk``, plus one for a slot cut by the reset, whose remaining
 beats are taken and discarded. A slot acknowledged within one snapshot period
