@@ -15,7 +15,7 @@ REGS_PRIMS := sim/primitives/USRMCLK.sv
 
 VERILATOR_SIM := verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style
 
-.PHONY: mac-test mac-lint mac-timing regs-timing
+.PHONY: mac-test mac-lint mac-timing regs-timing mac-seeds
 
 test: mac-test
 lint: mac-lint
@@ -65,10 +65,53 @@ $(MAC_BUILD)/trc_regs.json: $(COMMON_RTL) $(REGS_RTL)
 	    read_slang $(COMMON_RTL) $(REGS_RTL); synth_ecp5 -nowidelut -top trc_regs; \
 	    tee -o $(MAC_BUILD)/trc_regs_stat.txt stat; write_json $@"
 
+MAC_SDC     := rtl/mac/trc_mac_ooc.sdc
+REGS_SDC    := rtl/regs/trc_regs_ooc.sdc
+MAC_CLOCKS  := tx_clk rx_clk core_clk sdram_clk
+REGS_CLOCKS := core_clk sdram_clk
+MAC_SEED    ?= 1
+MAC_SEEDS   ?= 1 2 3
+OOC_PNR     := nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq 1000
+
+# A clock that the constraints miss is held to the 1000 MHz default, and a
+# log passes only when every named clock has a passing final figure.
+# $(1) log, $(2) clocks
+define check_clocks
+	for clock in $(2); do \
+	    grep "Max frequency for clock *'$$clock'" $(1) | tail -1 | grep -q PASS \
+	        || { echo "$(1): $$clock has no passing figure"; exit 1; }; \
+	done
+endef
+
+# $(1) log, $(2) clocks
+define show_clocks
+	for clock in $(2); do \
+	    figure=$$(grep "Max frequency for clock *'$$clock'" $(1) | tail -1 | sed 's/.*: //'); \
+	    echo "$(1) $$clock $${figure:-missing}"; \
+	    test -n "$$figure" || exit 1; \
+	done
+endef
+
 mac-timing: $(MAC_BUILD)/trc_mac.json
-	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --json $< --freq 166 \
-	    --log $(MAC_BUILD)/trc_mac_pnr.log
+	$(OOC_PNR) --json $< --sdc $(MAC_SDC) --seed $(MAC_SEED) --log $(MAC_BUILD)/trc_mac_pnr.log \
+	    --report $(MAC_BUILD)/trc_mac_timing.json > /dev/null
+	$(call check_clocks,$(MAC_BUILD)/trc_mac_pnr.log,$(MAC_CLOCKS))
 
 regs-timing: $(MAC_BUILD)/trc_regs.json
-	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --json $< --freq 100 \
-	    --log $(MAC_BUILD)/trc_regs_pnr.log
+	$(OOC_PNR) --json $< --sdc $(REGS_SDC) --seed $(MAC_SEED) --log $(MAC_BUILD)/trc_regs_pnr.log \
+	    --report $(MAC_BUILD)/trc_regs_timing.json > /dev/null
+	$(call check_clocks,$(MAC_BUILD)/trc_regs_pnr.log,$(REGS_CLOCKS))
+
+# Both units on every seed of MAC_SEEDS side by side, one line per clock.
+# A failing seed is listed, and a log without a figure fails the target.
+mac-seeds: $(MAC_BUILD)/trc_mac.json $(MAC_BUILD)/trc_regs.json
+	for seed in $(MAC_SEEDS); do \
+	    $(OOC_PNR) --json $(MAC_BUILD)/trc_mac.json --sdc $(MAC_SDC) --seed $$seed \
+	        --log $(MAC_BUILD)/trc_mac_pnr_$$seed.log > /dev/null 2>&1 & \
+	    $(OOC_PNR) --json $(MAC_BUILD)/trc_regs.json --sdc $(REGS_SDC) --seed $$seed \
+	        --log $(MAC_BUILD)/trc_regs_pnr_$$seed.log > /dev/null 2>&1 & \
+	done; wait
+	for seed in $(MAC_SEEDS); do \
+	    $(call show_clocks,$(MAC_BUILD)/trc_mac_pnr_$$seed.log,$(MAC_CLOCKS)); \
+	    $(call show_clocks,$(MAC_BUILD)/trc_regs_pnr_$$seed.log,$(REGS_CLOCKS)); \
+	done

@@ -189,7 +189,10 @@ module trc_mac (
     logic [111:0] destination_data;
     logic         credit_source_valid, credit_source_ready;
     logic [103:0] credit_source_data;
-    logic         staged_valid, staged_ready;
+    logic         staged_valid;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic         staged_ready;  // the copy starts only when the request fits
+    /* verilator lint_on UNUSEDSIGNAL */
     logic [32:0]  staged_data;
     logic [9:0]   staged_used;
     logic [7:0]   rx_dropped, rx_fcs_errors;
@@ -212,9 +215,9 @@ module trc_mac (
         .credit_ready         (credit_source_ready),
         .credit_data          (credit_source_data),
         .request_valid        (staged_valid),
-        .request_ready        (staged_ready),
         .request_data         (staged_data),
         .request_used         (staged_used),
+        .request_open         (rx_core_rst_n),
         .frames_dropped_count (rx_dropped),
         .fcs_error_count      (rx_fcs_errors)
     );

@@ -29,9 +29,9 @@ module trc_mac_rx
     output logic [103:0] credit_data,
 
     output logic         request_valid,
-    input  logic         request_ready,
     output logic [32:0]  request_data,
     input  logic [9:0]   request_used,
+    input  logic         request_open,
 
     output logic [7:0]   frames_dropped_count,
     output logic [7:0]   fcs_error_count
@@ -135,49 +135,82 @@ module trc_mac_rx
     // Words 0 to 2 hold the requester's MAC, port and IP, payload from word 3.
     // The copy of one request runs at a word a cycle and the next frame
     // writes a word every four cycles after its 42 header bytes, so the copy
-    // always stays ahead of any overwrite.
-    logic [31:0] staging [128];
+    // always stays ahead of any overwrite and the RAM needs no collision
+    // logic.
+    (* no_rw_check *) logic [31:0] staging [128];
     logic        staging_write;
     logic [6:0]  staging_address;
     logic [31:0] staging_word;
     logic [23:0] payload_shift;
-    logic [10:0] payload_offset;
 
-    assign payload_offset = byte_index - 11'(HEADER_BYTES);
+    // Position flags, registered a byte ahead so that they always describe
+    // the present byte index
+    logic       at_byte_42, at_byte_43, at_byte_44, at_word_end;
+    logic [6:0] word_address;
+
+    always_ff @(posedge rx_clk or negedge rx_rst_n) begin
+        if (!rx_rst_n) begin
+            at_byte_42   <= 1'b0;
+            at_byte_43   <= 1'b0;
+            at_byte_44   <= 1'b0;
+            at_word_end  <= 1'b0;
+            word_address <= 7'd3;
+        end else if (state == IDLE || state == PREAMBLE) begin
+            at_byte_42   <= 1'b0;
+            at_byte_43   <= 1'b0;
+            at_byte_44   <= 1'b0;
+            at_word_end  <= 1'b0;
+            word_address <= 7'd3;
+        end else if (state == FRAME && rx_valid && byte_index != '1) begin
+            at_byte_42   <= byte_index == 11'd41;
+            at_byte_43   <= byte_index == 11'd42;
+            at_byte_44   <= byte_index == 11'd43;
+            at_word_end  <= byte_index >= 11'd44 && byte_index <= 11'd304 && byte_index[1:0] == 2'd0;
+            if (byte_index < 11'd45) word_address <= 7'd3;
+            else if (at_word_end)    word_address <= word_address + 1'b1;
+        end
+    end
 
     always_comb begin
         staging_write   = 1'b0;
         staging_address = '0;
         staging_word    = '0;
         if (taking) begin
-            case (byte_index)
-                11'd42: begin
-                    staging_write = 1'b1;
-                    staging_word  = {header[6], header[7], header[8], header[9]};
-                end
-                11'd43: begin
-                    staging_write   = 1'b1;
-                    staging_address = 7'd1;
-                    staging_word    = {header[10], header[11], header[34], header[35]};
-                end
-                11'd44: begin
-                    staging_write   = 1'b1;
-                    staging_address = 7'd2;
-                    staging_word    = {header[26], header[27], header[28], header[29]};
-                end
-                default: begin
-                    staging_write   = byte_index >= 11'(HEADER_BYTES) && payload_offset < 11'd264
-                                      && payload_offset[1:0] == 2'd3;
-                    staging_address = 7'(payload_offset[8:2] + 7'd3);
-                    staging_word    = {payload_shift, rx_byte};
-                end
-            endcase
+            if (at_byte_42) begin
+                staging_write = 1'b1;
+                staging_word  = {header[6], header[7], header[8], header[9]};
+            end else if (at_byte_43) begin
+                staging_write   = 1'b1;
+                staging_address = 7'd1;
+                staging_word    = {header[10], header[11], header[34], header[35]};
+            end else if (at_byte_44) begin
+                staging_write   = 1'b1;
+                staging_address = 7'd2;
+                staging_word    = {header[26], header[27], header[28], header[29]};
+            end else begin
+                staging_write   = at_word_end;
+                staging_address = word_address;
+                staging_word    = {payload_shift, rx_byte};
+            end
         end
+    end
+
+    // The write is registered once more on its way to the RAM. The copy
+    // reads far behind the writes, so the delay is never seen.
+    logic        staging_write_q;
+    logic [6:0]  staging_address_q;
+    logic [31:0] staging_word_q;
+
+    always_ff @(posedge rx_clk or negedge rx_rst_n) begin
+        if (!rx_rst_n) staging_write_q <= 1'b0;
+        else           staging_write_q <= staging_write;
     end
 
     always_ff @(posedge rx_clk) begin
         if (taking) payload_shift <= {payload_shift[15:0], rx_byte};
-        if (staging_write) staging[staging_address] <= staging_word;
+        staging_address_q <= staging_address;
+        staging_word_q    <= staging_word;
+        if (staging_write_q) staging[staging_address_q] <= staging_word_q;
     end
 
     // ------------------------------------------------------------------------
@@ -187,7 +220,7 @@ module trc_mac_rx
     logic        fcs_good;
     logic        for_card, broadcast;
     logic        arp_request, ipv4_good;
-    logic        log_port, register_port;
+    logic        credit_port, session_port, register_port;
 
     logic [15:0] ethertype, total_length, udp_length, destination_port, request_count;
     logic [31:0] target_ip, destination_ip;
@@ -202,6 +235,28 @@ module trc_mac_rx
     assign request_count    = {payload[4], payload[5]};
     assign checksum_fold    = {1'b0, checksum_sum[15:0]} + {13'h0, checksum_sum[19:16]};
 
+    // Header sums ahead of the frame end. Every frame that can pass the FCS
+    // check has held its header and payload fields for many cycles by then.
+    logic [16:0] checksum_fold_q;
+    logic        checksum_ok, udp_length_ok;
+    logic [15:0] length_limit, request_udp_length;
+
+    always_ff @(posedge rx_clk or negedge rx_rst_n) begin
+        if (!rx_rst_n) begin
+            checksum_fold_q    <= '0;
+            checksum_ok        <= 1'b0;
+            udp_length_ok      <= 1'b0;
+            length_limit       <= '0;
+            request_udp_length <= '0;
+        end else begin
+            checksum_fold_q    <= checksum_fold;
+            checksum_ok        <= (checksum_fold_q[15:0] + {15'h0, checksum_fold_q[16]}) == 16'hFFFF;
+            udp_length_ok      <= udp_length + 16'd20 == total_length;
+            length_limit       <= total_length + 16'd18;
+            request_udp_length <= 16'd16 + {request_count[12:0], 3'b000};
+        end
+    end
+
     // First stage after the frame, all from registers
     logic evaluate;
 
@@ -213,7 +268,8 @@ module trc_mac_rx
             broadcast     <= 1'b0;
             arp_request   <= 1'b0;
             ipv4_good     <= 1'b0;
-            log_port      <= 1'b0;
+            credit_port   <= 1'b0;
+            session_port  <= 1'b0;
             register_port <= 1'b0;
         end else begin
             evaluate     <= frame_end;
@@ -227,16 +283,15 @@ module trc_mac_rx
             ipv4_good    <= ethertype == ETHERTYPE_IPV4 && header[14] == 8'h45
                             && header[20][5:0] == 6'h0 && header[21] == 8'h00
                             && header[23] == 8'd17 && destination_ip == card_ip
-                            && (checksum_fold[15:0] + {15'h0, checksum_fold[16]}) == 16'hFFFF
-                            && {5'h0, byte_index} >= total_length + 16'd18
-                            && udp_length + 16'd20 == total_length;
-            log_port      <= destination_port == LOG_PORT && udp_length == 16'd24
-                             && (payload[0] == TYPE_CREDIT || payload[0] == TYPE_SESSION_OPEN)
-                             && payload[1] == PROTOCOL_VERSION;
+                            && checksum_ok && {5'h0, byte_index} >= length_limit && udp_length_ok;
+            credit_port   <= destination_port == LOG_PORT && udp_length == 16'd24
+                             && payload[0] == TYPE_CREDIT && payload[1] == PROTOCOL_VERSION;
+            session_port  <= destination_port == LOG_PORT && udp_length == 16'd24
+                             && payload[0] == TYPE_SESSION_OPEN && payload[1] == PROTOCOL_VERSION;
             register_port <= destination_port == REGISTER_PORT
                              && payload[0] == TYPE_REQUEST && payload[1] == PROTOCOL_VERSION
                              && request_count >= 16'd1 && request_count <= 16'd32
-                             && udp_length == 16'd16 + {request_count[12:0], 3'b000};
+                             && udp_length == request_udp_length;
         end
     end
 
@@ -250,20 +305,22 @@ module trc_mac_rx
     logic       is_arp, is_credit, is_session, is_request;
     logic       arp_take, credit_take, request_take;
     logic       count_drop, count_fcs;
+    logic       request_room;
+    logic       credit_holds_session;
 
     assign copy_length = 7'(request_count[5:0] * 2 + 5);
+
     assign is_arp      = fcs_good && (for_card || broadcast) && arp_request;
-    assign is_credit   = fcs_good && for_card && ipv4_good && log_port && payload[0] == TYPE_CREDIT;
-    assign is_session  = fcs_good && for_card && ipv4_good && log_port && payload[0] == TYPE_SESSION_OPEN;
+    assign is_credit   = fcs_good && for_card && ipv4_good && credit_port;
+    assign is_session  = fcs_good && for_card && ipv4_good && session_port;
     assign is_request  = fcs_good && for_card && ipv4_good && register_port;
 
     // A waiting session open is kept against a later credit, every other
     // waiting entry is replaced by the newer one.
     assign arp_take     = is_arp && !arp_valid;
-    assign credit_take  = (is_credit && !(credit_valid && credit_data[103:96] == TYPE_SESSION_OPEN))
+    assign credit_take  = (is_credit && !(credit_valid && credit_holds_session))
                           || (is_session && !destination_valid);
-    assign request_take = is_request && !copying && request_ready
-                          && ({1'b0, request_used} + {4'h0, copy_length}) <= 11'(FIFO_WORDS);
+    assign request_take = is_request && !copying && request_open && request_room;
 
     assign count_fcs  = evaluate && !fcs_good;
     assign count_drop = (evaluate && fcs_good && !(arp_take || credit_take || request_take)) || preamble_bad;
@@ -276,6 +333,7 @@ module trc_mac_rx
             destination_data     <= '0;
             credit_valid         <= 1'b0;
             credit_data          <= '0;
+            credit_holds_session <= 1'b0;
             frames_dropped_count <= '0;
             fcs_error_count      <= '0;
         end else begin
@@ -290,11 +348,12 @@ module trc_mac_rx
             end
 
             if (evaluate && credit_take) begin
-                credit_valid <= 1'b1;
-                credit_data  <= {payload[0], payload[2], payload[3],
-                                 payload[4], payload[5], payload[6], payload[7],
-                                 payload[8], payload[9], payload[10], payload[11],
-                                 payload[14], payload[15]};
+                credit_valid         <= 1'b1;
+                credit_holds_session <= is_session;
+                credit_data          <= {payload[0], payload[2], payload[3],
+                                         payload[4], payload[5], payload[6], payload[7],
+                                         payload[8], payload[9], payload[10], payload[11],
+                                         payload[14], payload[15]};
                 if (is_session) begin
                     destination_valid <= 1'b1;
                     destination_data  <= {payload[2], payload[3],
@@ -314,10 +373,16 @@ module trc_mac_rx
     // ------------------------------------------------------------------------
 
     logic [6:0]  copy_total;
-    logic [31:0] staging_read;
+    logic [31:0] staging_read, request_word;
     logic        staging_read_valid, staging_read_first;
+    logic        request_word_valid, request_word_first;
 
-    always_ff @(posedge rx_clk) staging_read <= staging[copy_index];
+    // The staging RAM output passes a fabric register before the FIFO,
+    // because the block RAM clock-to-output leaves too little of the cycle.
+    always_ff @(posedge rx_clk) begin
+        staging_read <= staging[copy_index];
+        request_word <= staging_read;
+    end
 
     always_ff @(posedge rx_clk or negedge rx_rst_n) begin
         if (!rx_rst_n) begin
@@ -326,21 +391,51 @@ module trc_mac_rx
             copy_total         <= '0;
             staging_read_valid <= 1'b0;
             staging_read_first <= 1'b0;
+            request_word_valid <= 1'b0;
+            request_word_first <= 1'b0;
         end else begin
-            staging_read_valid <= copying && request_ready;
+            staging_read_valid <= copying && request_open;
             staging_read_first <= copying && copy_index == '0;
+            request_word_valid <= staging_read_valid && request_open;
+            request_word_first <= staging_read_first;
             if (evaluate && request_take) begin
                 copying    <= 1'b1;
                 copy_index <= '0;
                 copy_total <= copy_length;
             end else if (copying) begin
-                if (!request_ready || copy_index == copy_total - 1'b1) copying <= 1'b0;
+                if (!request_open || copy_index == copy_total - 1'b1) copying <= 1'b0;
                 copy_index <= copy_index + 1'b1;
             end
         end
     end
 
-    assign request_valid = staging_read_valid;
-    assign request_data  = {staging_read_first, staging_read};
+    // FIFO room, decided in the cycle before evaluate. The fill reaches the
+    // compare through two registers, so every word that the last copy may
+    // still write, or has written meanwhile, is added back. The read pointer
+    // only lags, which makes the room look smaller. A request that fits never
+    // meets a full FIFO, so the copy needs no ready of its own.
+    logic [9:0]  used_q;
+    logic        written_q;
+    logic [2:0]  pending_words;
+    logic [10:0] room_limit;
+
+    assign pending_words = 3'(written_q) + 3'(request_word_valid) + 3'(staging_read_valid) + 3'(copying);
+
+    always_ff @(posedge rx_clk or negedge rx_rst_n) begin
+        if (!rx_rst_n) begin
+            used_q       <= '0;
+            written_q    <= 1'b0;
+            room_limit   <= '0;
+            request_room <= 1'b0;
+        end else begin
+            used_q       <= request_used;
+            written_q    <= request_word_valid;
+            room_limit   <= 11'(FIFO_WORDS) - 11'(copy_length);
+            request_room <= ({1'b0, used_q} + 11'(pending_words)) <= room_limit;
+        end
+    end
+
+    assign request_valid = request_word_valid;
+    assign request_data  = {request_word_first, request_word};
 
 endmodule

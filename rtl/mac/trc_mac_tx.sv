@@ -42,10 +42,13 @@ module trc_mac_tx
     // Item buffer, two banks of 256 words
     // ------------------------------------------------------------------------
 
-    logic [31:0] item_buffer [512];
+    // A full bank takes no writes, so the sent bank is never written while
+    // it is read and the RAM needs no collision logic.
+    (* no_rw_check *) logic [31:0] item_buffer [512];
 
     logic [1:0]  bank_full;
     logic [7:0]  bank_type     [2];
+    logic [1:0]  bank_slot;
     logic [15:0] bank_session  [2];
     logic [31:0] bank_sequence [2];
 
@@ -62,8 +65,8 @@ module trc_mac_tx
     // that go to payload words 1 to 9.
     always_comb begin
         fill_write   = filling && item_valid && item_ready && !item_data[32]
-                       && !(bank_type[fill_bank] == TYPE_SLOT && fill_count == '0);
-        fill_address = (bank_type[fill_bank] == TYPE_SLOT) ? 8'(fill_count - 1'b1) : 8'(fill_count + 1'b1);
+                       && !(bank_slot[fill_bank] && fill_count == '0);
+        fill_address = bank_slot[fill_bank] ? 8'(fill_count - 1'b1) : 8'(fill_count + 1'b1);
     end
 
     always_ff @(posedge tx_clk) begin
@@ -78,6 +81,7 @@ module trc_mac_tx
             fill_count    <= '0;
             fill_last     <= '0;
             bank_type     <= '{default: '0};
+            bank_slot     <= '0;
             bank_session  <= '{default: '0};
             bank_sequence <= '{default: '0};
         end else begin
@@ -89,9 +93,10 @@ module trc_mac_tx
                     fill_count              <= '0;
                     fill_last               <= (item_data[31:24] == TYPE_SLOT) ? 9'd256 : 9'd8;
                     bank_type[fill_bank]    <= item_data[31:24];
+                    bank_slot[fill_bank]    <= item_data[31:24] == TYPE_SLOT;
                     bank_session[fill_bank] <= item_data[15:0];
                 end else if (filling) begin
-                    if (bank_type[fill_bank] == TYPE_SLOT && fill_count == '0)
+                    if (bank_slot[fill_bank] && fill_count == '0)
                         bank_sequence[fill_bank] <= item_data[31:0];
                     fill_count <= fill_count + 1'b1;
                     if (fill_count == fill_last) begin
@@ -110,6 +115,10 @@ module trc_mac_tx
 
     logic         pending_valid, current_valid;
     logic [111:0] pending_destination, current_destination;
+    logic         promote;
+    logic [1:0]   session_match, pending_match;
+
+    assign promote = !destination_valid && pending_valid && bank_full[send_bank] && pending_match[send_bank];
 
     always_ff @(posedge tx_clk or negedge tx_rst_n) begin
         if (!tx_rst_n) begin
@@ -121,11 +130,45 @@ module trc_mac_tx
             if (destination_valid) begin
                 pending_valid       <= 1'b1;
                 pending_destination <= destination_data;
-            end else if (pending_valid && bank_full[send_bank]
-                         && pending_destination[111:96] == bank_session[send_bank]) begin
+            end else if (promote) begin
                 pending_valid       <= 1'b0;
                 current_valid       <= 1'b1;
                 current_destination <= pending_destination;
+            end
+        end
+    end
+
+    // Session compares
+    // The compares are registered and kept equal to those of the present
+    // registers, so the arbiter reads them directly. A register that keeps
+    // its value keeps its compare result, and only a new value is compared.
+    logic [15:0] pending_session, current_session, destination_session, item_session;
+    logic [1:0]  session_load;
+
+    assign pending_session     = pending_destination[111:96];
+    assign current_session     = current_destination[111:96];
+    assign destination_session = destination_data[111:96];
+    assign item_session        = item_data[15:0];
+
+    always_comb begin
+        for (int bank = 0; bank < 2; bank++)
+            session_load[bank] = item_valid && item_ready && item_data[32] && fill_bank == 1'(bank);
+    end
+
+    always_ff @(posedge tx_clk or negedge tx_rst_n) begin
+        if (!tx_rst_n) begin
+            session_match <= '1;
+            pending_match <= '1;
+        end else begin
+            for (int bank = 0; bank < 2; bank++) begin
+                if (session_load[bank]) begin
+                    session_match[bank] <= promote ? pending_session == item_session : current_session == item_session;
+                    pending_match[bank] <= destination_valid ? destination_session == item_session
+                                                             : pending_session == item_session;
+                end else begin
+                    if (promote) session_match[bank] <= pending_match[bank];
+                    if (destination_valid) pending_match[bank] <= destination_session == bank_session[bank];
+                end
             end
         end
     end
@@ -166,7 +209,7 @@ module trc_mac_tx
     logic [1:0]  byte_lane;
     logic [31:0] word_shift;
     logic [31:0] next_word;
-    logic [31:0] buffer_read;
+    logic [31:0] buffer_read, buffer_word;
     logic [31:0] crc;
     logic [7:0]  byte_out;
     logic        bank_ok;
@@ -175,23 +218,44 @@ module trc_mac_tx
     assign total_length = payload_bytes + 16'd28;
     assign udp_length   = payload_bytes + 16'd8;
 
-    assign bank_ok = current_valid && current_destination[111:96] == bank_session[send_bank];
+    assign bank_ok = current_valid && session_match[send_bank];
 
-    always_ff @(posedge tx_clk) buffer_read <= item_buffer[{send_bank, 8'(word_index + 1'b1)}];
+    // The block RAM clock-to-output leaves too little of the cycle, so its
+    // word passes a fabric register. The address is steady for the four
+    // cycles of each word, which covers the extra stage.
+    always_ff @(posedge tx_clk) begin
+        buffer_read <= item_buffer[{send_bank, 8'(word_index + 1'b1)}];
+        buffer_word <= buffer_read;
+    end
+
+    // Word position flags, registered. They are read only in the last byte
+    // of a word, and word_index has then been steady for three cycles.
+    logic response_more, payload_last, word_zero;
+
+    always_ff @(posedge tx_clk or negedge tx_rst_n) begin
+        if (!tx_rst_n) begin
+            response_more <= 1'b0;
+            payload_last  <= 1'b0;
+            word_zero     <= 1'b1;
+        end else begin
+            response_more <= word_index >= 9'd1 && word_index + 1'b1 < 9'(payload_bytes[10:2]);
+            payload_last  <= word_index + 1'b1 == 9'(payload_bytes[10:2]);
+            word_zero     <= word_index == 9'd0;
+        end
+    end
 
     // Next payload word
     always_comb begin
-        next_word = buffer_read;
+        next_word = buffer_word;
         if (source == SOURCE_RESPONSE) begin
             next_word = response_data[31:0];
-        end else if (bank_type[send_bank] == TYPE_SLOT && word_index == 9'd0) begin
+        end else if (bank_slot[send_bank] && word_zero) begin
             next_word = bank_sequence[send_bank];
         end
     end
 
     assign response_ready = (state == S_FETCH && response_valid)
-                            || (state == S_PAYLOAD && source == SOURCE_RESPONSE && byte_lane == 2'd3
-                                && word_index >= 9'd1 && word_index + 1'b1 < 9'(payload_bytes[10:2]));
+                            || (state == S_PAYLOAD && source == SOURCE_RESPONSE && byte_lane == 2'd3 && response_more);
 
     // Byte on the wire this cycle
     always_comb begin
@@ -260,12 +324,21 @@ module trc_mac_tx
                 // Arbitration, ARP first, then register responses, then items
                 S_IDLE: begin
                     prepare_step <= '0;
+
+                    // Frame fields are loaded in every idle cycle, to keep
+                    // the arbiter off their enables. A response frame loads
+                    // its own in S_FETCH, and an ARP reply ignores the rest.
+                    frame_mac     <= (arp_pending && !arp_valid) ? arp_request[79:32] : current_destination[95:48];
+                    frame_ip      <= current_destination[47:16];
+                    frame_port    <= current_destination[15:0];
+                    source_port   <= LOG_PORT;
+                    payload_bytes <= (arp_pending && !arp_valid) ? 16'd0
+                                     : bank_slot[send_bank] ? 16'd1024 : 16'd40;
+
                     if (arp_pending && !arp_valid) begin
-                        arp_pending   <= 1'b0;
-                        source        <= SOURCE_ARP;
-                        frame_mac     <= arp_request[79:32];
-                        payload_bytes <= '0;
-                        state         <= S_PREPARE;
+                        arp_pending <= 1'b0;
+                        source      <= SOURCE_ARP;
+                        state       <= S_PREPARE;
                     end else if (response_complete_count != response_started) begin
                         response_started <= response_started + 1'b1;
                         source           <= SOURCE_RESPONSE;
@@ -273,14 +346,9 @@ module trc_mac_tx
                         state            <= S_FETCH;
                     end else if (bank_full[send_bank] && !free_bank) begin
                         if (bank_ok) begin
-                            source        <= SOURCE_ITEM;
-                            frame_mac     <= current_destination[95:48];
-                            frame_ip      <= current_destination[47:16];
-                            frame_port    <= current_destination[15:0];
-                            source_port   <= LOG_PORT;
-                            payload_bytes <= (bank_type[send_bank] == TYPE_SLOT) ? 16'd1024 : 16'd40;
-                            state         <= S_PREPARE;
-                        end else if (!(pending_valid && pending_destination[111:96] == bank_session[send_bank])) begin
+                            source <= SOURCE_ITEM;
+                            state  <= S_PREPARE;
+                        end else if (!(pending_valid && pending_match[send_bank])) begin
                             // No destination for this session, the item is discarded
                             free_bank <= 1'b1;
                         end
@@ -373,12 +441,11 @@ module trc_mac_tx
                     word_shift  <= {word_shift[23:0], 8'h00};
                     if (byte_lane == 2'd3) begin
                         word_index <= word_index + 1'b1;
-                        if (source == SOURCE_RESPONSE && word_index == 9'd0)
+                        if (source == SOURCE_RESPONSE && word_zero)
                             word_shift <= response_header[4];
                         else
                             word_shift <= next_word;
-                        if (word_index + 1'b1 == 9'(payload_bytes[10:2]))
-                            state <= (frame_bytes + 1'b1 < 11'd60) ? S_PAD : S_FCS;
+                        if (payload_last) state <= (frame_bytes < 11'd59) ? S_PAD : S_FCS;
                     end
                 end
 
@@ -394,7 +461,7 @@ module trc_mac_tx
                         state     <= S_IDLE;
                         if (source == SOURCE_ITEM) begin
                             free_bank <= 1'b1;
-                            if (bank_type[send_bank] == TYPE_SLOT) slots_sent_count <= slots_sent_count + 1'b1;
+                            if (bank_slot[send_bank]) slots_sent_count <= slots_sent_count + 1'b1;
                         end
                         if (source == SOURCE_RESPONSE) response_sent_count <= response_sent_count + 1'b1;
                         if (source != SOURCE_ARP) identification <= identification + 1'b1;

@@ -183,6 +183,9 @@ module trc_flash (
     logic [9:0]  byte_count;
     logic [9:0]  last_byte;
     logic [7:0]  shift_in;
+    logic [9:0]  following_count_q;
+    logic [7:0]  following_index_q;
+    logic [7:0]  next_byte_q;
     /* verilator lint_off UNUSEDSIGNAL */
     logic [7:0]  shift_out;  // bit 7 leaves through flash_mosi a cycle early
     logic [3:0]  deselect_count;
@@ -259,8 +262,8 @@ module trc_flash (
                             end
                         end
                         if (bit_count == 3'd7) begin
-                            shift_out  <= next_byte_after;
-                            flash_mosi <= next_byte_after[7];
+                            shift_out  <= next_byte_q;
+                            flash_mosi <= next_byte_q[7];
                         end else begin
                             shift_out  <= {shift_out[6:0], 1'b0};
                             flash_mosi <= shift_out[6];
@@ -273,17 +276,31 @@ module trc_flash (
     end
 
     // Byte that follows the current one
-
+    // Worked out over two registered steps. The byte count, the address and
+    // the page buffer hold still for the 32 cycles of a byte, and the result
+    // is needed only at its end.
     assign following_count = byte_count + 1'b1;
     assign following_index = following_count - (transfer_address ? 10'd4 : 10'd1);
-    assign following_word  = page_buffer[following_index[7:2]];
+    assign following_word  = page_buffer[following_index_q[7:2]];
 
     always_comb begin
-        if (transfer_address && following_count == 1)      next_byte_after = flash_address[23:16];
-        else if (transfer_address && following_count == 2) next_byte_after = flash_address[15:8];
-        else if (transfer_address && following_count == 3) next_byte_after = flash_address[7:0];
-        else if (transfer_read)                            next_byte_after = 8'h00;
-        else                                               next_byte_after = following_word[8*(3 - 32'(following_index[1:0])) +: 8];
+        if (transfer_address && following_count_q == 1)      next_byte_after = flash_address[23:16];
+        else if (transfer_address && following_count_q == 2) next_byte_after = flash_address[15:8];
+        else if (transfer_address && following_count_q == 3) next_byte_after = flash_address[7:0];
+        else if (transfer_read)                              next_byte_after = 8'h00;
+        else                                                 next_byte_after = following_word[8*(3 - 32'(following_index_q[1:0])) +: 8];
+    end
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            following_count_q <= '0;
+            following_index_q <= '0;
+            next_byte_q       <= '0;
+        end else begin
+            following_count_q <= following_count;
+            following_index_q <= following_index[7:0];
+            next_byte_q       <= next_byte_after;
+        end
     end
 
     // The flash clock pin is reached only through USRMCLK

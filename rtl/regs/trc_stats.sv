@@ -120,11 +120,16 @@ module trc_stats #(
 
     logic       sweep_take;
     logic [7:0] sweep_index;
-    logic [4:0] sweep_lane;
     logic [2:0] sweep_kind;
+    logic       capture;
+    logic [4:0] capture_lane;
 
-    assign sweep_lane = sweep_index[7:3];
     assign sweep_kind = sweep_index[2:0];
+
+    // A lane's six accumulators are captured and cleared together in the
+    // last slot of the lane before it, and its eight entries are served from
+    // the capture. Each accumulator still spans at most one lap.
+    assign capture = sweep_take && sweep_kind == 3'd7;
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
@@ -137,20 +142,44 @@ module trc_stats #(
         end else begin
             for (int lane = 0; lane < LANES; lane++) begin
                 logic taken;
-                taken = sweep_take && sweep_lane == 5'(lane);
-                logged_accumulator[lane] <= ((taken && sweep_kind == 3'd0) ? 7'd0 : logged_accumulator[lane])
-                                            + 7'(logged_valid && logged_lane == 5'(lane));
-                late_accumulator[lane] <= ((taken && sweep_kind == 3'd1) ? 7'd0 : late_accumulator[lane])
-                                          + 7'(count_late[lane]);
-                truncated_accumulator[lane] <= ((taken && sweep_kind == 3'd2) ? 7'd0 : truncated_accumulator[lane])
-                                               + 7'(count_truncated[lane]);
-                drop_accumulator[lane] <= ((taken && sweep_kind == 3'd3) ? 4'd0 : drop_accumulator[lane])
-                                          + 4'(count_drop[lane]);
-                parity_accumulator[lane] <= ((taken && sweep_kind == 3'd4) ? 9'd0 : parity_accumulator[lane])
-                                            + 9'(count_parity[lane]);
-                discarded_accumulator[lane] <= ((taken && sweep_kind == 3'd5) ? 6'd0 : discarded_accumulator[lane])
-                                               + 6'(count_discarded[lane]);
+                taken = capture && capture_lane == 5'(lane);
+                logged_accumulator[lane]    <= (taken ? 7'd0 : logged_accumulator[lane])
+                                               + 7'(logged_valid && logged_lane == 5'(lane));
+                late_accumulator[lane]      <= (taken ? 7'd0 : late_accumulator[lane]) + 7'(count_late[lane]);
+                truncated_accumulator[lane] <= (taken ? 7'd0 : truncated_accumulator[lane]) + 7'(count_truncated[lane]);
+                drop_accumulator[lane]      <= (taken ? 4'd0 : drop_accumulator[lane]) + 4'(count_drop[lane]);
+                parity_accumulator[lane]    <= (taken ? 9'd0 : parity_accumulator[lane]) + 9'(count_parity[lane]);
+                discarded_accumulator[lane] <= (taken ? 6'd0 : discarded_accumulator[lane]) + 6'(count_discarded[lane]);
             end
+        end
+    end
+
+    // Lane capture
+    logic [47:0] captured_gray;
+    logic [6:0]  captured_logged, captured_late, captured_truncated;
+    logic [3:0]  captured_drop;
+    logic [8:0]  captured_parity;
+    logic [5:0]  captured_discarded;
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            capture_lane       <= 5'd1;
+            captured_gray      <= '0;
+            captured_logged    <= '0;
+            captured_late      <= '0;
+            captured_truncated <= '0;
+            captured_drop      <= '0;
+            captured_parity    <= '0;
+            captured_discarded <= '0;
+        end else if (capture) begin
+            capture_lane       <= (capture_lane == 5'(LANES - 1)) ? 5'd0 : capture_lane + 1'b1;
+            captured_gray      <= lane_gray[capture_lane];
+            captured_logged    <= logged_accumulator[capture_lane];
+            captured_late      <= late_accumulator[capture_lane];
+            captured_truncated <= truncated_accumulator[capture_lane];
+            captured_drop      <= drop_accumulator[capture_lane];
+            captured_parity    <= parity_accumulator[capture_lane];
+            captured_discarded <= discarded_accumulator[capture_lane];
         end
     end
 
@@ -159,7 +188,7 @@ module trc_stats #(
     // ========================================================================
 
     // Stage A picks one lane count and one core accumulator, stage B reads
-    // the previous lane count and both counter RAMs, stage C writes back.
+    // the previous lane count and both counter RAMs, stage D writes back.
     // A register read takes a stage A slot at most once in four cycles, so
     // a lap of 192 entries never takes more than 256 cycles.
     logic [1:0] steal_cooldown;
@@ -191,19 +220,17 @@ module trc_stats #(
     logic [8:0] core_delta_a;
 
     always_comb begin
-        logic [47:0] lane_word;
-        logic [5:0]  gray;
-        lane_word = lane_gray[sweep_lane];
-        gray      = lane_word[6*sweep_kind +: 6];
+        logic [5:0] gray;
+        gray = captured_gray[6*sweep_kind +: 6];
         for (int bit_index = 5; bit_index >= 0; bit_index--)
             lane_value_a[bit_index] = ^(gray >> bit_index);
         case (sweep_kind)
-            3'd0:    core_delta_a = 9'(logged_accumulator[sweep_lane]);
-            3'd1:    core_delta_a = 9'(late_accumulator[sweep_lane]);
-            3'd2:    core_delta_a = 9'(truncated_accumulator[sweep_lane]);
-            3'd3:    core_delta_a = 9'(drop_accumulator[sweep_lane]);
-            3'd4:    core_delta_a = parity_accumulator[sweep_lane];
-            3'd5:    core_delta_a = 9'(discarded_accumulator[sweep_lane]);
+            3'd0:    core_delta_a = 9'(captured_logged);
+            3'd1:    core_delta_a = 9'(captured_late);
+            3'd2:    core_delta_a = 9'(captured_truncated);
+            3'd3:    core_delta_a = 9'(captured_drop);
+            3'd4:    core_delta_a = captured_parity;
+            3'd5:    core_delta_a = 9'(captured_discarded);
             default: core_delta_a = '0;
         endcase
     end
@@ -267,32 +294,43 @@ module trc_stats #(
     end
 
     // Counter RAMs, lane-domain kinds and core-domain kinds
-    logic [31:0] lane_ram [256];
-    logic [31:0] core_ram [256];
+    // A stolen read that meets a write is served by the forwarding below,
+    // so the RAMs need no collision logic.
+    (* no_rw_check *) logic [31:0] lane_ram [256];
+    (* no_rw_check *) logic [31:0] core_ram [256];
     logic [31:0] lane_ram_out, core_ram_out;
+    logic [31:0] lane_ram_d, core_ram_d;
 
     logic       stage_c_valid, stage_c_steal, stage_c_clear;
     logic [7:0] stage_c_index;
     logic [5:0] stage_c_lane_delta;
     logic [8:0] stage_c_core_delta;
     logic       stage_c_core_side;
-    logic       stage_c_forward;
-    logic [31:0] stage_c_forward_value;
+
+    logic       stage_d_valid, stage_d_steal, stage_d_clear;
+    logic [7:0] stage_d_index;
+    logic [5:0] stage_d_lane_delta;
+    logic [8:0] stage_d_core_delta;
+    logic       stage_d_core_side;
 
     logic [31:0] lane_new, core_new;
     logic        lane_write, core_write;
 
+    // The block RAM clock-to-output leaves too little of the cycle for the
+    // 32-bit add, so the read passes a fabric register (stage D).
     always_ff @(posedge core_clk) begin
         lane_ram_out <= lane_ram[stage_b_index];
         core_ram_out <= core_ram[stage_b_index];
-        if (lane_write) lane_ram[stage_c_index] <= lane_new;
-        if (core_write) core_ram[stage_c_index] <= core_new;
+        lane_ram_d   <= lane_ram_out;
+        core_ram_d   <= core_ram_out;
+        if (lane_write) lane_ram[stage_d_index] <= lane_new;
+        if (core_write) core_ram[stage_d_index] <= core_new;
     end
 
-    assign lane_new   = (stage_c_clear ? 32'd0 : lane_ram_out) + 32'(stage_c_lane_delta);
-    assign core_new   = (stage_c_clear ? 32'd0 : core_ram_out) + 32'(stage_c_core_delta);
-    assign lane_write = stage_c_valid && stage_c_index[2:0] != 3'd7;
-    assign core_write = stage_c_valid && stage_c_index[2:0] < 3'd6;
+    assign lane_new   = (stage_d_clear ? 32'd0 : lane_ram_d) + 32'(stage_d_lane_delta);
+    assign core_new   = (stage_d_clear ? 32'd0 : core_ram_d) + 32'(stage_d_core_delta);
+    assign lane_write = stage_d_valid && stage_d_index[2:0] != 3'd7;
+    assign core_write = stage_d_valid && stage_d_index[2:0] < 3'd6;
 
     // Offset to RAM and kind
     function automatic logic [3:0] counter_place(input logic [3:0] offset);
@@ -319,15 +357,20 @@ module trc_stats #(
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
-            stage_c_valid         <= 1'b0;
-            stage_c_steal         <= 1'b0;
-            stage_c_clear         <= 1'b0;
-            stage_c_index         <= '0;
-            stage_c_lane_delta    <= '0;
-            stage_c_core_delta    <= '0;
-            stage_c_core_side     <= 1'b0;
-            stage_c_forward       <= 1'b0;
-            stage_c_forward_value <= '0;
+            stage_c_valid      <= 1'b0;
+            stage_c_steal      <= 1'b0;
+            stage_c_clear      <= 1'b0;
+            stage_c_index      <= '0;
+            stage_c_lane_delta <= '0;
+            stage_c_core_delta <= '0;
+            stage_c_core_side  <= 1'b0;
+            stage_d_valid      <= 1'b0;
+            stage_d_steal      <= 1'b0;
+            stage_d_clear      <= 1'b0;
+            stage_d_index      <= '0;
+            stage_d_lane_delta <= '0;
+            stage_d_core_delta <= '0;
+            stage_d_core_side  <= 1'b0;
         end else begin
             stage_c_valid      <= stage_b_valid;
             stage_c_steal      <= stage_b_steal;
@@ -336,11 +379,34 @@ module trc_stats #(
             stage_c_lane_delta <= lane_delta_b;
             stage_c_core_delta <= stage_b_core_delta;
             stage_c_core_side  <= read_place[3];
-            // The RAM read of a stolen slot meets the write of the entry
-            // ahead of it, so that write is forwarded.
-            stage_c_forward       <= stage_c_valid && stage_c_index == {read_lane, read_place[2:0]}
-                                     && ((read_place[3] && core_write) || (!read_place[3] && lane_write));
-            stage_c_forward_value <= read_place[3] ? core_new : lane_new;
+
+            stage_d_valid      <= stage_c_valid;
+            stage_d_steal      <= stage_c_steal;
+            stage_d_clear      <= stage_c_clear;
+            stage_d_index      <= stage_c_index;
+            stage_d_lane_delta <= stage_c_lane_delta;
+            stage_d_core_delta <= stage_c_core_delta;
+            stage_d_core_side  <= stage_c_core_side;
+        end
+    end
+
+    // Stolen read forwarding
+    // The stolen read is issued in stage B while the two sweep entries ahead
+    // of it have still to write back, in the same cycle and the next. Their
+    // writes to the stolen counter are caught here, the later one winning.
+    logic        forward_valid;
+    logic [31:0] forward_value;
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            forward_valid <= 1'b0;
+            forward_value <= '0;
+        end else if (steal) begin
+            forward_valid <= 1'b0;
+        end else if ((stage_b_steal || stage_c_steal) && stage_d_index == {read_lane, read_place[2:0]}
+                     && ((read_place[3] && core_write) || (!read_place[3] && lane_write))) begin
+            forward_valid <= 1'b1;
+            forward_value <= read_place[3] ? core_new : lane_new;
         end
     end
 
@@ -433,11 +499,11 @@ module trc_stats #(
                 read_data <= direct_value;
             end else if (steal_schedule) begin
                 read_busy <= 1'b1;
-            end else if (stage_c_steal) begin
+            end else if (stage_d_steal) begin
                 read_done <= 1'b1;
-                if (stage_c_forward)        read_data <= stage_c_forward_value;
-                else if (stage_c_core_side) read_data <= core_ram_out;
-                else                        read_data <= lane_ram_out;
+                if (forward_valid)          read_data <= forward_value;
+                else if (stage_d_core_side) read_data <= core_ram_d;
+                else                        read_data <= lane_ram_d;
             end
         end
     end

@@ -92,7 +92,9 @@ module tb_trc_mac;
     logic [32:0] request_words[$];
     logic [32:0] response_words[$];
 
-    assign request_ready = core_rst_n;
+    bit core_stall = 1'b0;
+
+    assign request_ready = core_rst_n && !core_stall;
 
     // Outputs change only on the clock edge, after the unit has sampled them
     always @(posedge core_clk) begin
@@ -159,6 +161,37 @@ module tb_trc_mac;
 
     int failures = 0;
 
+    // The request copy has no ready of its own, so a write into a full
+    // request FIFO would be lost without trace.
+    int request_overruns = 0;
+
+    always @(posedge rx_clk)
+        if (dut.staged_valid && !dut.staged_ready && dut.rx_core_rst_n) request_overruns++;
+
+    // The registered position flags must describe the present byte index
+    int position_flag_errors = 0;
+
+    always @(posedge rx_clk) begin
+        automatic int index = int'(dut.receive.byte_index);
+        if (dut.receive.at_byte_42 != (index == 42) || dut.receive.at_byte_43 != (index == 43)
+            || dut.receive.at_byte_44 != (index == 44)
+            || dut.receive.at_word_end != (index >= 45 && index <= 305 && index % 4 == 1)
+            || (index >= 42 && index <= 306 && int'(dut.receive.word_address) != (index - 30) / 4))
+            position_flag_errors++;
+    end
+
+    // The registered session compares must equal compares of the registers
+    int session_compare_errors = 0;
+
+    always @(posedge tx_clk)
+        if (dut.transmit.tx_rst_n)
+            for (int bank = 0; bank < 2; bank++)
+                if (dut.transmit.session_match[bank]
+                        != (dut.transmit.current_session == dut.transmit.bank_session[bank])
+                    || dut.transmit.pending_match[bank]
+                        != (dut.transmit.pending_session == dut.transmit.bank_session[bank]))
+                    session_compare_errors++;
+
     task automatic check(bit condition, string message);
         if (!condition) begin
             failures++;
@@ -188,6 +221,7 @@ module tb_trc_mac;
         logic [63:0] operations[$];
         byte unsigned payload[$];
         int baseline;
+        bit all_whole;
 
         repeat (4) @(posedge core_clk);
         @(posedge sdram_clk) sdram_rst_n <= 1'b1;
@@ -281,6 +315,31 @@ module tb_trc_mac;
               "priority ARP, then response, then log");
         void'(host.responses.pop_front());
 
+        // Request FIFO filled to exactly 512 words while the core stalls
+        baseline = int'(frames_dropped_count);
+        core_stall = 1'b1;
+        operations.delete();
+        for (int index = 0; index < 32; index++) operations.push_back({8'h01, 8'h00, 16'h0010, 32'd0});
+        for (int request = 0; request < 7; request++) host.send_register_request(16'h0300 + 16'(request), operations);
+        operations = operations[0:11];
+        host.send_register_request(16'h0307, operations);
+        operations = operations[0:0];
+        host.send_register_request(16'h0308, operations);
+        wait_tx(300);
+        check(dut.staged_used == 10'd512 && int'(frames_dropped_count) == baseline + 1,
+              "request FIFO fills to 512 words and the next request is dropped");
+        core_stall = 1'b0;
+        wait_tx(8000);
+        all_whole = host.responses.size() == 8;
+        for (int request = 0; request < 8 && all_whole; request++) begin
+            payload = host.responses.pop_front();
+            all_whole = payload.size() == ((request < 7) ? 264 : 104)
+                        && {payload[2], payload[3]} == 16'h0300 + 16'(request);
+        end
+        check(all_whole, "eight whole responses after the stall");
+        host.responses.delete();
+        operations = '{{8'h01, 8'h00, 16'h0000, 32'd0}};
+
         // Transmit reset in mid-frame, then an item in the first cycle after it
         baseline = host.fcs_failures;
         fork push_slot(16'h0007, 32'd3); join_none
@@ -322,6 +381,9 @@ module tb_trc_mac;
         check_response(16'h0204, 1, "request after core reset");
 
         check(host.fcs_failures == 0 && host.header_failures == 0, "every received frame well formed");
+        check(request_overruns == 0, "request FIFO never written while full");
+        check(session_compare_errors == 0, "registered session compares follow their registers");
+        check(position_flag_errors == 0, "registered position flags follow the byte index");
 
         if (failures == 0) $display("tb_trc_mac: PASS");
         else               $display("tb_trc_mac: FAIL (%0d)", failures);

@@ -147,6 +147,36 @@ module tb_trc_regs;
     always @(posedge core_clk)
         if (dut.clear_globals && dut.clear_lanes && logged_valid) same_cycle_seen = 1'b1;
 
+    // ------------------------------------------------------------------------
+    // Shadow of the counter RAMs
+    // ------------------------------------------------------------------------
+
+    // Every counter read stolen from the sweep must return the counter as
+    // written back by the sweep entries ahead of it.
+    logic [31:0] shadow_lane [256];
+    logic [31:0] shadow_core [256];
+    logic [31:0] stolen_expected;
+    bit          stolen_pending = 1'b0;
+    int          stolen_reads = 0, stolen_mismatches = 0, forwarded_reads = 0;
+
+    always @(posedge core_clk) begin
+        if (dut.stats.lane_write) shadow_lane[dut.stats.stage_d_index] <= dut.stats.lane_new;
+        if (dut.stats.core_write) shadow_core[dut.stats.stage_d_index] <= dut.stats.core_new;
+        if (stolen_pending && dut.stats.read_done) begin
+            stolen_pending <= 1'b0;
+            stolen_reads++;
+            if (dut.stats.read_data != stolen_expected) stolen_mismatches++;
+        end
+        if (dut.stats.stage_d_steal) begin
+            stolen_pending  <= 1'b1;
+            stolen_expected <= dut.stats.stage_d_core_side ? shadow_core[dut.stats.stage_d_index]
+                                                           : shadow_lane[dut.stats.stage_d_index];
+            if (dut.stats.forward_valid
+                && dut.stats.forward_value != (dut.stats.stage_d_core_side ? dut.stats.core_ram_d : dut.stats.lane_ram_d))
+                forwarded_reads++;
+        end
+    end
+
     task automatic check(bit condition, string message);
         if (!condition) begin
             failures++;
@@ -306,6 +336,28 @@ module tb_trc_regs;
         check(value == 32'd5, "lane 7 PARITY_ERRORS from pulses");
         read_register(16'h0060, value, status);
         check(value == 32'd17, "EVENTS_LOGGED_TOTAL");
+
+        // Reads of a counter that changes every cycle, at shifting phases of
+        // the sweep, so that some meet the write-back of their own counter
+        fork
+            begin
+                count_parity[9] <= 1'b1;
+                repeat (8000) @(posedge core_clk);
+                count_parity[9] <= 1'b0;
+            end
+            for (int round = 0; round < 12; round++) begin
+                operations.delete();
+                for (int index = 0; index < 32; index++) operations.push_back(read_op(16'h0100 + 16'(9 * 64) + 16'h2C));
+                transact(operations, answer);
+                repeat (round) @(posedge core_clk);
+            end
+        join
+        repeat (600) @(posedge core_clk);
+        read_register(16'h0100 + 16'(9 * 64) + 16'h2C, value, status);
+        check(value == 32'd8000, $sformatf("lane 9 PARITY_ERRORS after 8000 cycles of pulses (%0d)", value));
+        check(stolen_reads > 300 && stolen_mismatches == 0,
+              $sformatf("stolen reads match the counter RAM (%0d reads, %0d wrong)", stolen_reads, stolen_mismatches));
+        check(forwarded_reads != 0, $sformatf("stolen reads served by forwarding (%0d)", forwarded_reads));
 
         // Clear and increment in one cycle leave the increment
         fork
