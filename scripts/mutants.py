@@ -37,12 +37,12 @@ OPERATORS = {
 
 # Files and the make target that must catch a fault in them
 SCOPES = [
-    ("rtl/lane/*.sv",          "test-lane"),
-    ("rtl/encoder/*.sv",       "test-encoder"),
-    ("rtl/merge/*.sv",         "test-merge"),
-    ("rtl/spill/*.sv",         "test-spill"),
-    ("rtl/mac/*.sv",           "test-mac"),
-    ("rtl/regs/*.sv",          "test-regs"),
+    ("rtl/lane/*.sv",           "lane-test"),
+    ("rtl/encoder/*.sv",        "test-encoder"),
+    ("rtl/spill/*.sv",          "spill-test"),
+    ("rtl/sdram/*.sv",          "spill-test"),
+    ("rtl/mac/*.sv",            "mac-test"),
+    ("rtl/regs/*.sv",           "mac-test"),
     ("constraints/trc_top.lpf", "check-pins"),
 ]
 
@@ -131,8 +131,11 @@ def draw(count, seed):
         if not constraint:
             sys.exit("mutants: no constraint line to draw from")
         picks.append(generator.choice(constraint))
+    # A scope is chosen first, so that large files do not crowd out the rest
+    scopes = sorted({check_of for _, check_of in candidates})
     while len(picks) < count:
-        pick = generator.choice(candidates)
+        scope = generator.choice(scopes)
+        pick = generator.choice([item for item in candidates if item[1] == scope])
         if pick not in picks:
             picks.append(pick)
     for (relative, anchor, operator), check in picks:
