@@ -183,3 +183,52 @@ wastes margin or reports wrongly.
      - Key events coded against a zero record start the stream and follow
        every 64 events (specification 8.2).
      - model and encoder unit tests
+   * - M5
+     - A handshake source accepts a transfer while its own side is in reset,
+       so a request raised in reset is delivered after it.
+     - moderate
+     - The source is not ready while its side is in reset (specification
+       15).
+     - common-cell testbench, 14 runs at unrelated jittered clocks
+   * - M6
+     - One bit error turns D0.0 of an idle word into a valid D0.2 during a
+       halt. With disparity recovered per symbol, every later idle word is
+       a disparity error and the lane loses alignment.
+     - serious
+     - Disparity is checked and recovered per 6-bit and 4-bit sub-block
+       (specification 4.3).
+     - model test of the single bit error in idle words, lane decoder table
+       test against the model
+   * - M7
+     - A write of ``CONTROL`` bit 3 resets the transmit domain, and the
+       register bus then waits for response room that never comes, so the
+       card stays in transmit reset until a core reset.
+     - moderate
+     - Responses are discarded while the transmit domain is in reset.
+     - testbench transmit reset case, open
+   * - M8
+     - Writing the current session into every item at transmit time relabels
+       slots queued under the old session, and a new host could accept them.
+     - serious
+     - Each item carries the session it was queued under, and an item with
+       no destination for its session is discarded (interface 3.7).
+     - credit model, MAC unit testbench
+   * - M9
+     - With the SDRAM clock pin at 180 degrees the read capture has no hold
+       margin.
+     - moderate
+     - The pin clock phase is set from the interface budget.
+     - I/O timing budget, open until the routed design is checked
+   * - M10
+     - The flow accepts ``IO_TYPE=LVDS25`` without complaint and writes an
+       input type the device does not have.
+     - moderate
+     - The constraints use ``LVDS``, and the pin check rejects ``LVDS25``.
+     - pin check cases
+   * - M11
+     - The 128 DELAYF taps span 1.28 bits, so the eye can be cut by either
+       end of the scan and a narrow span at the end is taken for the eye.
+     - moderate
+     - A span that touches either end must be 32 taps wide, and training
+       restarts 32 taps higher after a failure (specification 4.2).
+     - lane unit testbench at eight phases
