@@ -22,7 +22,7 @@ Clock                  Frequency  Source                              Network   
 ``tx_clk``             125 MHz    PLL 1 CLKOS                         global          MAC transmit
 ``tx_clk_90``          125 MHz    PLL 1 CLKOS2, 90 degrees            global          TXC output register only
 ``sdram_clk``          100 MHz    PLL 2 CLKOP                         global          spill manager, SDRAM controller
-``sdram_clk_shifted``  100 MHz    PLL 2 CLKOS, 180 degrees            global          SDRAM clock output register only
+``sdram_clk_shifted``  100 MHz    PLL 2 CLKOS, 225 degrees            global          SDRAM clock output register only
 ``lane_a_eclk``        200 MHz    link clock A, ECLKSYNCB of bank 3   edge, bank 3    IDDRX2F of lanes 0 to 11
 ``lane_a_clk``         100 MHz    CLKDIVF of bank 3, divide by 2      global          lanes 0 to 11, XOFF 0 and 1
 ``lane_b_eclk``        200 MHz    link clock B, ECLKSYNCB of bank 6   edge, bank 6    IDDRX2F of lanes 12 to 23
@@ -54,25 +54,31 @@ PLL    Output  VCO        DIV  CPHASE  FPHASE  Frequency  Phase
 1      CLKOS   750 MHz    6    5       0       125 MHz    0
 1      CLKOS2  750 MHz    6    6       4       125 MHz    90 deg
 2      CLKOP   600 MHz    6    5       0       100 MHz    0
-2      CLKOS   600 MHz    6    8       0       100 MHz    180 deg
+2      CLKOS   600 MHz    6    8       6       100 MHz    225 deg
 =====  ======  =========  ===  ======  ======  =========  =======
 
 CLKFB_DIV is 3 for PLL 1 (25 x 3 x 10 = 750) and 4 for PLL 2 (25 x 4 x 6 =
 600). CPHASE counts whole VCO cycles with DIV - 1 as zero phase, and FPHASE
 counts eighths of a VCO cycle. A 90 degree shift of the 8 ns transmit clock is
 2 ns, which is 1.5 cycles of the 1.333 ns VCO, so CLKOS2 has CPHASE 5 + 1 and
-FPHASE 4. A 180 degree shift of the SDRAM clock is 3 cycles of the 1.667 ns
-VCO. The behavioural model (``sim/primitives/EHXPLLL.sv``) uses the same
-convention.
+FPHASE 4. A 225 degree shift of the SDRAM clock is 6.25 ns, which is 3.75
+cycles of the 1.667 ns VCO, so CLKOS has CPHASE 5 + 3 and FPHASE 6. The
+behavioural model (``sim/primitives/EHXPLLL.sv``) uses the same convention.
 
 The crystal enters on ULC_GPLL1T_IN, the dedicated input of the upper left
 PLL. The second PLL takes the crystal over the global network.
 
-The SDRAM clock pin is driven by an ODDRX1F on ``sdram_clk_shifted``, so it has
-the same output delay as the command and data pins. With a 180 degree shift
-the SDRAM samples commands and write data 5 ns after they leave, and read data
-returns about half a cycle before the next ``sdram_clk`` edge. The phase is a
-parameter of ``trc_clocks`` and is revisited by the SDRAM timing budget.
+Every SDRAM command, address, mask and data pin leaves a register in the
+IOLOGIC of its own PIO, clocked by ``sdram_clk``. Each DQ pin also has its
+output enable and its input capture register there (``trc_sdram_io``). The
+SDRAM clock pin is driven by an ODDRX1F on ``sdram_clk_shifted``, so it leaves
+the same IOLOGIC path as the registered pins. With a 225 degree shift the
+SDRAM samples commands and write data 6.25 ns after they leave. Read data is
+captured CAS latency plus one cycle after the command leaves its pin register,
+and the controller's read strobe is delayed by the two pin register stages to
+meet it. The phase is set from the SDRAM read budget (TRC Mismatch Logger
+External Interface Timing, section 3.3), where 180 degrees leaves no hold
+margin.
 
 3. Edge Clocks
 ==============

@@ -56,7 +56,7 @@ Port                      Dir  Width  Clock       Meaning
 ``written_count``         out  16     core        synchronized written count ``w``
 ``record_consumed``       in   1      core        one pulse per record entry consumed
 ``drop_done``             in   1      core        one-cycle pulse after every rise of lost, once the drop is complete
-``delay_tap``             out  7      core        trained DELAYF tap, synchronized
+``delay_tap``             out  7      core        DELAYF tap in use, a handshake snapshot
 ``status``                out  4      core        aligned, lost, silent, training, synchronized
 ========================  ===  =====  ==========  =====================================================
 

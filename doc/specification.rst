@@ -162,21 +162,24 @@ cycles at a bit offset chosen by the aligner.
 ----------------
 
 After reset or loss of alignment the receiver first finds K28.5 at symbol 0
-with the DELAYF at tap 0, moving the tap by 32 when no comma is found within
+with the DELAYF at tap 64, moving the tap by 32 when no comma is found within
 128 words. It then scans the taps from 0 to 127 at that bit offset. A tap is
 about 25 ps, so the 128 taps cover 3.2 ns, 1.28 bits. At each tap it decodes 16
 words and records whether any word had a code or disparity error. Past an
 edge of the eye the sampling point crosses a bit boundary, so every word
 fails and the error-free span ends there. The tap is set to the middle of
-the widest error-free span, and the comma search is repeated at that tap.
+the widest error-free span that meets its width rule, and the comma search is
+repeated at that tap.
 Spans are counted from tap 0 to tap 127 only. Because 128 taps of about 25 ps
 cover 3.2 ns, more than one 2.5 ns bit, every scan contains a whole eye. At a fixed bit offset the eye can be cut off by tap 0 or
 tap 127, so a span that touches either end is accepted only if it is at least
 32 taps wide, and any other span only if it is at least 16 taps. A failed
 training, a comma search without a comma in 128 words, and an alignment
 without three good heartbeats in 256 words each restart training with the
-comma search at a tap 32 higher. Training takes about 2,400 words, or about
-4,700 when the first comma was found at the edge of the eye.
+comma search at a tap 32 higher. Because the first search is at the middle
+of the range, the eye of the offset it finds covers at least 64 scanned taps
+at any phase, so one scan is enough. Training takes about 2,500 words, within
+the 3,000-word preamble of the stimulus cases.
 
 4.3 Alignment
 -------------
@@ -873,6 +876,7 @@ rx              core          register requests                       asynchrono
 core            tx            register responses                      asynchronous FIFO
 rx              tx            ARP replies                             handshake
 core            lane          released rows                           10-bit Gray count, two flops
+lane            core          DELAYF tap                              handshake snapshot, always requesting
 core            link clock    ECLKSYNCB stop and CLKDIVF reset        stopped-clock start sequence
 every domain    every domain  reset release                           reset synchronizer
 ==============  ============  ======================================  ============================================

@@ -12,6 +12,10 @@ LANE_RTL     := rtl/lane/trc_lane_pkg.sv rtl/lane/trc_lane_ram.sv rtl/lane/trc_l
 LANE_MODELS  := sim/primitives/DELAYF.sv sim/primitives/IDDRX2F.sv sim/primitives/ECLKSYNCB.sv \
                 sim/primitives/CLKDIVF.sv sim/models/trc_lane_source.sv
 LANE_PHASES  ?= 0 350 700 1050 1400 1750 2100 2450
+LANE_CASES   ?= smoke:0 smoke:5 smoke:12 smoke:23 realign:9 heartbeat_bit_error:6 crc_errors:2 \
+                length_write:4 two_open:9 ties:7 halt:5 stuck_checker:3 silent:17 \
+                $(addprefix cluster:,$(shell seq 0 23))
+LANE_JOBS    ?= $(shell nproc)
 LANE_SEEDS   ?= 1 2 3 4
 VERILATOR    ?= verilator
 YOSYS        ?= yosys
@@ -23,23 +27,32 @@ test: lane-test
 lint: lane-lint
 
 # ----------------------------------------------------------------------------
-# Unit test
+# Unit tests
 # ----------------------------------------------------------------------------
+
+LANE_VERILATE := $(VERILATOR) --binary --timing --timescale 1ns/1ps -O2 -j 8 -Wno-fatal -Wno-lint -Wno-style
 
 $(LANE_BUILD)/sim/obj/tb_lane: $(LANE_COMMON) $(LANE_RTL) $(LANE_MODELS) sim/units/lane/tb_lane.sv
 	mkdir -p $(LANE_BUILD)/sim
-	$(VERILATOR) --binary --timing --timescale 1ns/1ps -O2 -j 8 -Wno-fatal -Wno-lint -Wno-style \
-		--top-module tb_lane -Mdir $(LANE_BUILD)/sim/obj -o tb_lane \
+	$(LANE_VERILATE) --top-module tb_lane -Mdir $(LANE_BUILD)/sim/obj -o tb_lane \
 		$(LANE_MODELS) $(LANE_COMMON) $(LANE_RTL) sim/units/lane/tb_lane.sv
 
-# Every phase must print its PASS line, a crash or time-out fails
-lane-test: $(LANE_BUILD)/sim/obj/tb_lane
-	@for phase in $(LANE_PHASES); do \
-		timeout 900 $< +phase_ps=$$phase +stream=$(LANE_BUILD)/sim/stream_$$phase.hex \
-			> $(LANE_BUILD)/sim/phase_$$phase.log 2>&1; \
-		grep -E "^(PASS|FAIL)" $(LANE_BUILD)/sim/phase_$$phase.log | tail -n 1; \
-		grep -q "^PASS tb_lane phase $$phase:" $(LANE_BUILD)/sim/phase_$$phase.log || exit 1; \
-	done
+$(LANE_BUILD)/sim/obj_case/tb_lane_case: $(LANE_COMMON) $(LANE_RTL) $(LANE_MODELS) sim/units/lane/tb_lane_case.sv
+	mkdir -p $(LANE_BUILD)/sim
+	$(LANE_VERILATE) --top-module tb_lane_case -Mdir $(LANE_BUILD)/sim/obj_case -o tb_lane_case \
+		$(LANE_MODELS) $(LANE_COMMON) $(LANE_RTL) sim/units/lane/tb_lane_case.sv
+
+$(LANE_BUILD)/sim/code_table.txt: sim/units/lane/code_table.py model/trc_model/coding.py
+	mkdir -p $(LANE_BUILD)/sim
+	$(PYTHON) sim/units/lane/code_table.py --out $@
+
+# The phase runs drive the self-checking stimulus at eight sampling phases.
+# The case runs play one lane of a model case at that lane's phase and
+# wander in the top-level testbench and compare the FIFO entries, windows
+# and lane counters with the model. Every run must print its PASS line.
+lane-test: $(LANE_BUILD)/sim/obj/tb_lane $(LANE_BUILD)/sim/obj_case/tb_lane_case $(LANE_BUILD)/sim/code_table.txt
+	printf '%s\n' $(addprefix phase:,$(LANE_PHASES)) $(LANE_CASES) | \
+		xargs -P $(LANE_JOBS) -n 1 sim/units/lane/run_lane.sh $(LANE_BUILD)/sim
 
 # ----------------------------------------------------------------------------
 # Lint

@@ -30,6 +30,7 @@ module trc_lane #(
     output logic [15:0] written_count,
     input  logic        record_consumed,
     input  logic        drop_done,
+    output logic [6:0]  delay_tap,
     output logic [3:0]  status,
     output logic        lane_clock_toggle
 );
@@ -54,6 +55,7 @@ module trc_lane #(
     // ------------------------------------------------------------------------
 
     logic        delay_loadn, delay_move;
+    logic [6:0]  tap;
     logic        snap_enable, comma_seen, snapped;
     logic        word_valid;
     logic [39:0] word;
@@ -109,6 +111,7 @@ module trc_lane #(
         .lane_rst_n     (lane_rst_n),
         .delay_loadn    (delay_loadn),
         .delay_move     (delay_move),
+        .delay_tap      (tap),
         .snap_enable    (snap_enable),
         .comma_seen     (comma_seen),
         .snapped        (snapped),
@@ -315,23 +318,51 @@ module trc_lane #(
     /* verilator lint_on PINCONNECTEMPTY */
 
     // ------------------------------------------------------------------------
+    // Tap report
+    // ------------------------------------------------------------------------
+
+    // The tap steps every second lane cycle during training, so it crosses
+    // as whole snapshots through a handshake that is always requesting.
+    // A reset on either side is then repaired by the next snapshot.
+    /* verilator lint_off PINCONNECTEMPTY */
+    trc_handshake #(.WIDTH(7)) tap_to_core (
+        .source_clk        (lane_clk),
+        .source_rst_n      (lane_rst_n),
+        .source_valid      (1'b1),
+        .source_ready      (),
+        .source_data       (tap),
+        .destination_clk   (core_clk),
+        .destination_rst_n (core_rst_n),
+        .destination_valid (),
+        .destination_data  (delay_tap)
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    // ------------------------------------------------------------------------
     // Status
     // ------------------------------------------------------------------------
 
-    // Lost is delayed again in the core, because a lane reset raises it at
-    // once and the last written count must cross first.
+    // The levels leave a register so that no state decode reaches the
+    // synchronizer. A lane reset raises lost here at once. Lost is delayed
+    // again in the core, because the last written count must cross first.
+    logic [3:0] status_lane;
     logic [3:0] status_core;
     logic [2:0] lost_age;
+
+    always_ff @(posedge lane_clk or negedge lane_rst_n) begin
+        if (!lane_rst_n) status_lane <= 4'b1010;
+        else             status_lane <= {training, silent, lost, aligned};
+    end
 
     trc_sync #(.WIDTH(4), .RESET_VALUE(4'b0000)) status_sync (
         .clk      (core_clk),
         .rst_n    (core_rst_n),
-        .async_in ({training, silent, lost, aligned}),
+        .async_in (status_lane),
         .sync_out (status_core)
     );
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n)         lost_age <= '0;
+        if (!core_rst_n)          lost_age <= '0;
         else if (!status_core[1]) lost_age <= '0;
         else if (lost_age != 3'd4) lost_age <= lost_age + 1'b1;
     end

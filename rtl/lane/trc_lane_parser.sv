@@ -42,6 +42,11 @@ module trc_lane_parser
     logic [2:0]  remaining;
     logic        rd;
 
+    logic        half_valid;
+    logic [9:0]  half_symbol;
+    logic        half_rd;
+    six_split_t  half;
+
     logic        split_valid;
     logic [9:0]  split_symbol;
     logic        split_rd;
@@ -54,12 +59,12 @@ module trc_lane_parser
             light        <= '0;
             remaining    <= '0;
             rd           <= 1'b0;
-            split_valid  <= 1'b0;
-            split_symbol <= '0;
-            split_rd     <= 1'b0;
-            split        <= '0;
+            half_valid   <= 1'b0;
+            half_symbol  <= '0;
+            half_rd      <= 1'b0;
+            half         <= '0;
         end else begin
-            split_valid <= 1'b0;
+            half_valid <= 1'b0;
             if (word_valid) begin
                 pending   <= word;
                 remaining <= 3'd4;
@@ -72,11 +77,28 @@ module trc_lane_parser
                 heavy        <= {1'b0, heavy[3:1]};
                 light        <= {1'b0, light[3:1]};
                 remaining    <= remaining - 1'b1;
-                split_valid  <= 1'b1;
-                split_symbol <= pending[9:0];
-                split_rd     <= rd;
-                split        <= symbol_split(pending[9:0]);
+                half_valid   <= 1'b1;
+                half_symbol  <= pending[9:0];
+                half_rd      <= rd;
+                half         <= symbol_six(pending[9:0]);
                 rd           <= heavy[0] || (rd && !light[0]);
+            end
+        end
+    end
+
+    // 3b/4b half and K flag
+    always_ff @(posedge lane_clk or negedge lane_rst_n) begin
+        if (!lane_rst_n) begin
+            split_valid  <= 1'b0;
+            split_symbol <= '0;
+            split_rd     <= 1'b0;
+            split        <= '0;
+        end else begin
+            split_valid <= half_valid;
+            if (half_valid) begin
+                split_symbol <= half_symbol;
+                split_rd     <= half_rd;
+                split        <= symbol_join(half);
             end
         end
     end
@@ -210,13 +232,23 @@ module trc_lane_parser
     // Parser
     // ------------------------------------------------------------------------
 
+    // A word in a heartbeat 1 or record position takes that position even
+    // when it is an error word, and any K character there makes it one, so
+    // a record always spans six words and a heartbeat two.
     logic [23:0] heartbeat_high;
+    logic        positional;
+    logic        position_bad;
+    logic        record_bad;
+
+    assign positional   = state != EXPECT_ANY;
+    assign position_bad = is_bad || !is_data;
 
     always_ff @(posedge lane_clk or negedge lane_rst_n) begin
         if (!lane_rst_n) begin
             state               <= EXPECT_ANY;
             crc16               <= 16'hFFFF;
             heartbeat_high      <= '0;
+            record_bad          <= 1'b0;
             word_done           <= 1'b0;
             word_error          <= 1'b0;
             probe_valid         <= 1'b0;
@@ -232,7 +264,7 @@ module trc_lane_parser
             record_actual       <= '0;
         end else begin
             word_done      <= classified;
-            word_error     <= classified && is_bad;
+            word_error     <= classified && (positional ? position_bad : is_bad);
             probe_valid    <= 1'b0;
             heartbeat_done <= 1'b0;
             record_done    <= 1'b0;
@@ -241,65 +273,53 @@ module trc_lane_parser
             if (symbol_valid && in_record_data) crc16 <= crc16_byte(crc16, symbol_value);
 
             if (classified) begin
-                if ((state == EXPECT_HB1 || state == EXPECT_REC5 || in_record_data) && is_data && !is_bad) begin
-                    case (state)
-                        EXPECT_HB1: begin
-                            heartbeat_done      <= 1'b1;
-                            heartbeat_good      <= crc8_match;
-                            heartbeat_timestamp <= {heartbeat_high, bytes[31:8]};
-                            state <= EXPECT_ANY;
-                        end
-                        EXPECT_REC1: begin
-                            record_timestamp[47:16] <= bytes;
-                            state <= EXPECT_REC2;
-                        end
-                        EXPECT_REC2: begin
-                            record_timestamp[15:0] <= bytes[31:16];
-                            record_checker         <= bytes[15:0];
-                            state <= EXPECT_REC3;
-                        end
-                        EXPECT_REC3: begin
-                            record_expected <= bytes;
-                            state <= EXPECT_REC4;
-                        end
-                        EXPECT_REC4: begin
-                            record_actual <= bytes;
-                            state <= EXPECT_REC5;
-                        end
-                        default: begin
-                            record_done <= 1'b1;
-                            record_good <= crc16_match;
-                            state <= EXPECT_ANY;
-                        end
-                    endcase
-                end else begin
-                    // A word that breaks a heartbeat or record fails it and
-                    // is then taken on its own
-                    if (state == EXPECT_HB1) begin
-                        heartbeat_done <= 1'b1;
-                        heartbeat_good <= 1'b0;
-                    end
-                    if (state != EXPECT_ANY && state != EXPECT_HB1) begin
-                        record_done <= 1'b1;
-                        record_good <= 1'b0;
-                    end
+                if (positional) record_bad <= record_bad || position_bad;
 
-                    state <= EXPECT_ANY;
-                    if (!is_bad) begin
-                        if (is_heartbeat) begin
+                case (state)
+                    EXPECT_ANY: begin
+                        if (!is_bad && is_heartbeat) begin
                             heartbeat_high <= bytes[23:0];
                             state <= EXPECT_HB1;
                         end
-                        if (is_start) begin
-                            crc16 <= 16'hFFFF;
+                        if (!is_bad && is_start) begin
+                            crc16      <= 16'hFFFF;
+                            record_bad <= 1'b0;
                             state <= EXPECT_REC1;
                         end
-                        if (is_data) begin
+                        if (!is_bad && is_data) begin
                             probe_valid <= 1'b1;
                             probe_data  <= bytes;
                         end
                     end
-                end
+                    EXPECT_HB1: begin
+                        heartbeat_done      <= 1'b1;
+                        heartbeat_good      <= !position_bad && crc8_match;
+                        heartbeat_timestamp <= {heartbeat_high, bytes[31:8]};
+                        state <= EXPECT_ANY;
+                    end
+                    EXPECT_REC1: begin
+                        record_timestamp[47:16] <= bytes;
+                        state <= EXPECT_REC2;
+                    end
+                    EXPECT_REC2: begin
+                        record_timestamp[15:0] <= bytes[31:16];
+                        record_checker         <= bytes[15:0];
+                        state <= EXPECT_REC3;
+                    end
+                    EXPECT_REC3: begin
+                        record_expected <= bytes;
+                        state <= EXPECT_REC4;
+                    end
+                    EXPECT_REC4: begin
+                        record_actual <= bytes;
+                        state <= EXPECT_REC5;
+                    end
+                    default: begin
+                        record_done <= 1'b1;
+                        record_good <= !record_bad && !position_bad && crc16_match;
+                        state <= EXPECT_ANY;
+                    end
+                endcase
             end
         end
     end

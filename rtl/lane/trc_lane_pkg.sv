@@ -168,29 +168,56 @@ package trc_lane_pkg;
         logic       k;
     } split_t;
 
-    function automatic split_t symbol_split(input logic [9:0] symbol);
-        split_t     result;
-        logic [5:0] six;
-        logic [3:0] four;
+    // The split is done in two halves, so the receiver can register between
+    // the 5b/6b decode and the 3b/4b decode.
+    typedef struct packed {
         logic [4:0] x;
-        six  = {symbol[0], symbol[1], symbol[2], symbol[3], symbol[4], symbol[5]};
-        four = {symbol[6], symbol[7], symbol[8], symbol[9]};
-        x    = six_decode(six);
-        result.value = {four_decode((six == 6'b110000) ? ~four : four), x};
-        result.k     = (six == 6'b001111) || (six == 6'b110000) ||
-                       ((x == 5'd23 || x == 5'd27 || x == 5'd29 || x == 5'd30) &&
-                        (four == 4'b0111 || four == 4'b1000));
+        logic       k28;
+        logic       k28_plus;
+        logic       k_partner;
+        logic [3:0] four;
+    } six_split_t;
+
+    function automatic six_split_t symbol_six(input logic [9:0] symbol);
+        six_split_t result;
+        logic [5:0] six;
+        six              = {symbol[0], symbol[1], symbol[2], symbol[3], symbol[4], symbol[5]};
+        result.x         = six_decode(six);
+        result.k28       = (six == 6'b001111) || (six == 6'b110000);
+        result.k28_plus  = (six == 6'b110000);
+        result.k_partner = (result.x == 5'd23 || result.x == 5'd27 || result.x == 5'd29 || result.x == 5'd30);
+        result.four      = {symbol[6], symbol[7], symbol[8], symbol[9]};
         return result;
     endfunction
 
-    // After any symbol, valid or not, the running disparity follows the
-    // symbol's own disparity and is kept when the symbol is neutral.
+    function automatic split_t symbol_join(input six_split_t part);
+        split_t result;
+        result.value = {four_decode(part.k28_plus ? ~part.four : part.four), part.x};
+        result.k     = part.k28 || (part.k_partner && (part.four == 4'b0111 || part.four == 4'b1000));
+        return result;
+    endfunction
+
+    function automatic split_t symbol_split(input logic [9:0] symbol);
+        return symbol_join(symbol_six(symbol));
+    endfunction
+
+    // The running disparity is recovered per sub-block. After the 6-bit and
+    // then the 4-bit sub-block it follows the sub-block's own disparity and
+    // is kept when the sub-block is neutral. For a valid code this is the
+    // usual rule, and after an error it resynchronizes on the next
+    // unbalanced sub-block.
     function automatic logic symbol_disparity(input logic [9:0] symbol, input logic rd);
-        logic [3:0] ones;
-        ones = 4'($countones(symbol));
-        if (ones > 4'd5)      return 1'b1;
-        else if (ones < 4'd5) return 1'b0;
-        else                  return rd;
+        logic [2:0] six_ones;
+        logic [2:0] four_ones;
+        logic       rd_six;
+        six_ones  = 3'($countones(symbol[5:0]));
+        four_ones = 3'($countones(symbol[9:6]));
+        if (six_ones > 3'd3)      rd_six = 1'b1;
+        else if (six_ones < 3'd3) rd_six = 1'b0;
+        else                      rd_six = rd;
+        if (four_ones > 3'd2)      return 1'b1;
+        else if (four_ones < 3'd2) return 1'b0;
+        else                       return rd_six;
     endfunction
 
     typedef struct packed {

@@ -9,6 +9,7 @@ module trc_lane_training (
 
     output logic       delay_loadn,
     output logic       delay_move,
+    output logic [6:0] delay_tap,
 
     output logic       snap_enable,
     input  logic       comma_seen,
@@ -33,23 +34,27 @@ module trc_lane_training (
     // ------------------------------------------------------------------------
 
     // The tap is only ever loaded to 0 and stepped up, one MOVE pulse every
-    // two cycles, so DIRECTION stays low.
-    logic [6:0] delay_tap;
+    // two cycles, so DIRECTION stays low. Every request clears at_target,
+    // so a settled tap is never taken from a compare against the old target.
     logic [6:0] tap_target;
-    logic       tap_load;
-    logic       tap_busy;
+    logic       tap_request;
+    logic       tap_from_zero;
+    logic       at_target;
+    logic       tap_settled;
 
-    assign tap_busy = tap_load || !delay_loadn || delay_move || (delay_tap != tap_target);
+    assign tap_settled = at_target && delay_loadn && !delay_move && !tap_request;
 
     always_ff @(posedge lane_clk or negedge lane_rst_n) begin
         if (!lane_rst_n) begin
             delay_loadn <= 1'b0;
             delay_move  <= 1'b0;
             delay_tap   <= '0;
+            at_target   <= 1'b0;
         end else begin
             delay_loadn <= 1'b1;
             delay_move  <= 1'b0;
-            if (tap_load) begin
+            at_target   <= !tap_request && delay_tap == tap_target;
+            if (tap_request && tap_from_zero) begin
                 delay_loadn <= 1'b0;
                 delay_tap   <= '0;
             end else if (delay_loadn && !delay_move && delay_tap != tap_target) begin
@@ -60,116 +65,141 @@ module trc_lane_training (
     end
 
     // ------------------------------------------------------------------------
+    // Word counter
+    // ------------------------------------------------------------------------
+
+    // Counts down the words a state waits for. The expiry flag is registered
+    // and cleared on every load, and words are ten cycles apart, so its one
+    // cycle of lag is never seen.
+    logic       count_load;
+    logic [8:0] count_value;
+    logic [8:0] words_left;
+    logic       words_out;
+
+    always_ff @(posedge lane_clk or negedge lane_rst_n) begin
+        if (!lane_rst_n) begin
+            words_left <= '0;
+            words_out  <= 1'b0;
+        end else if (count_load) begin
+            words_left <= count_value;
+            words_out  <= 1'b0;
+        end else begin
+            if (word_done && words_left != 0) words_left <= words_left - 1'b1;
+            words_out <= words_left == 0;
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Training and alignment states
     // ------------------------------------------------------------------------
 
     typedef enum logic [3:0] {
-        LOAD, SEARCH, SCAN_MOVE, SCAN_SETTLE, SCAN_MEASURE, SCAN_JUDGE, SCAN_NEXT, CENTER,
-        ALIGN_MOVE, ALIGN, ALIGNED
+        SEARCH_MOVE, SEARCH, SCAN_MOVE, SCAN_SETTLE, SCAN_MEASURE, SCAN_RUN, SCAN_CLOSE, SCAN_PICK,
+        CENTER, ALIGN_MOVE, ALIGN, ALIGNED
     } state_t;
 
-    localparam int SEARCH_WORDS  = 128;
-    localparam int SETTLE_WORDS  = 2;
-    localparam int FIRST_SETTLE  = 8;
-    localparam int MEASURE_WORDS = 16;
-    localparam int ALIGN_WORDS   = 256;
-    localparam int MINIMUM_SPAN  = 16;
-    localparam int CLIPPED_SPAN  = 32;
+    // The first comma search sits in the middle of the tap range. The eye
+    // of the offset found there then covers at least 64 of the scanned taps
+    // whatever the phase, so one scan is enough and training takes about
+    // 2,500 words.
+    localparam logic [6:0] SEARCH_TAP    = 7'd64;
+    localparam logic [6:0] RESTART_STEP  = 7'd32;
+    localparam logic [8:0] SEARCH_WORDS  = 9'd128;
+    localparam logic [8:0] SETTLE_WORDS  = 9'd2;
+    localparam logic [8:0] FIRST_SETTLE  = 9'd8;
+    localparam logic [8:0] MEASURE_WORDS = 9'd16;
+    localparam logic [8:0] ALIGN_WORDS   = 9'd256;
 
     state_t     state;
     logic [6:0] start_tap;
-    logic [8:0] word_count;
     logic [1:0] heartbeat_count;
     logic       scan_error;
     logic       first_tap;
+    logic       last_tap;
     logic       loss;
 
-    // Span bookkeeping, the run that starts at tap 0 can join the run that
-    // ends at tap 127. A span cut off by tap 0 or tap 127 may be the edge of
-    // an eye that lies mostly outside the scan, because 128 taps of 25 ps
-    // cover 1.28 bits. Such a span must be 32 taps wide to be trusted, or
-    // its centre can sit within a few taps of the real edge.
+    // Spans run from tap 0 to tap 127 only. A span that touches either end
+    // must be 32 taps wide and any other 16, and the widest span that meets
+    // its rule wins.
     logic [6:0] run_start;
     logic [7:0] run_length;
-    logic [7:0] first_length;
+    logic       closing;
+    logic       reach_end;
+    logic       wide_enough;
+    logic       wider;
     logic [6:0] best_start;
     logic [7:0] best_length;
-    logic       best_clipped;
-    logic       tap_good;
-    logic       last_tap;
-    logic       closing;
-    logic [7:0] closing_length;
-    logic [6:0] closing_start;
-    logic       closing_clipped;
-
-    logic [6:0] open_start;
-
-    assign tap_good   = !scan_error;
-    assign last_tap   = (delay_tap == 7'd127);
-    assign open_start = (run_length == 0) ? delay_tap : run_start;
 
     assign snap_enable = (state == SEARCH) || (state == ALIGN_MOVE) || (state == ALIGN);
+    assign count_load  = ((state == SEARCH_MOVE || state == SCAN_MOVE || state == ALIGN_MOVE) && tap_settled) ||
+                         (state == SCAN_SETTLE && words_out) ||
+                         (state == ALIGN && snapped);
+
+    always_comb begin
+        case (state)
+            SEARCH_MOVE: count_value = SEARCH_WORDS;
+            SCAN_MOVE:   count_value = first_tap ? FIRST_SETTLE : SETTLE_WORDS;
+            SCAN_SETTLE: count_value = MEASURE_WORDS;
+            default:     count_value = ALIGN_WORDS;
+        endcase
+    end
 
     always_ff @(posedge lane_clk or negedge lane_rst_n) begin
         if (!lane_rst_n) begin
-            state           <= LOAD;
-            tap_load        <= 1'b1;
-            tap_target      <= '0;
-            start_tap       <= '0;
-            word_count      <= '0;
+            state           <= SEARCH_MOVE;
+            tap_request     <= 1'b1;
+            tap_from_zero   <= 1'b1;
+            tap_target      <= SEARCH_TAP;
+            start_tap       <= SEARCH_TAP;
             heartbeat_count <= '0;
             scan_error      <= 1'b0;
             first_tap       <= 1'b0;
+            last_tap        <= 1'b0;
             run_start       <= '0;
             run_length      <= '0;
-            first_length    <= '0;
+            closing         <= 1'b0;
+            reach_end       <= 1'b0;
+            wide_enough     <= 1'b0;
+            wider           <= 1'b0;
             best_start      <= '0;
             best_length     <= '0;
-            best_clipped    <= 1'b0;
-            closing         <= 1'b0;
-            closing_start   <= '0;
-            closing_length  <= '0;
-            closing_clipped <= 1'b0;
         end else begin
-            tap_load <= 1'b0;
-            if (word_done) word_count <= word_count + 1'b1;
+            tap_request <= 1'b0;
 
             case (state)
-                // Word counts restart in every state that waits for the tap
-                LOAD: begin
-                    word_count <= '0;
-                    if (!tap_busy) state <= SEARCH;
+                // Comma search
+                SEARCH_MOVE: begin
+                    if (tap_settled) state <= SEARCH;
                 end
 
                 SEARCH: begin
                     if (comma_seen) begin
-                        tap_load     <= 1'b1;
-                        tap_target   <= '0;
-                        run_length   <= '0;
-                        first_length <= '0;
-                        best_length  <= '0;
-                        word_count   <= '0;
-                        first_tap    <= 1'b1;
+                        tap_request   <= 1'b1;
+                        tap_from_zero <= 1'b1;
+                        tap_target    <= '0;
+                        run_length    <= '0;
+                        best_length   <= '0;
+                        first_tap     <= 1'b1;
                         state <= SCAN_MOVE;
-                    end else if (word_count == 9'(SEARCH_WORDS)) begin
-                        tap_load   <= 1'b1;
-                        tap_target <= start_tap + 7'd32;
-                        start_tap  <= start_tap + 7'd32;
-                        state <= LOAD;
+                    end else if (words_out) begin
+                        tap_request   <= 1'b1;
+                        tap_from_zero <= 1'b1;
+                        tap_target    <= start_tap + RESTART_STEP;
+                        start_tap     <= start_tap + RESTART_STEP;
+                        state <= SEARCH_MOVE;
                     end
                 end
 
-                // The words in flight while the tap moves are not judged. The
-                // first tap waits longer, because the running disparity may
-                // still be wrong after the comma search.
+                // Tap scan. The words in flight while the tap moves are not
+                // judged, and the first tap waits longer because the running
+                // disparity may still be wrong after the search.
                 SCAN_MOVE: begin
-                    word_count <= '0;
-                    if (!tap_busy) state <= SCAN_SETTLE;
+                    last_tap <= delay_tap == 7'd127;
+                    if (tap_settled) state <= SCAN_SETTLE;
                 end
 
                 SCAN_SETTLE: begin
-                    if (word_count == (first_tap ? 9'(FIRST_SETTLE) : 9'(SETTLE_WORDS))) begin
-                        word_count <= '0;
+                    if (words_out) begin
                         scan_error <= 1'b0;
                         first_tap  <= 1'b0;
                         state <= SCAN_MEASURE;
@@ -177,88 +207,86 @@ module trc_lane_training (
                 end
 
                 SCAN_MEASURE: begin
-                    if (word_done && word_error) scan_error <= 1'b1;
-                    if (word_done && word_count == 9'(MEASURE_WORDS - 1)) begin
-                        word_count <= '0;
-                        state <= SCAN_JUDGE;
-                    end
+                    if (word_done && word_error && words_left != 0) scan_error <= 1'b1;
+                    if (words_out) state <= SCAN_RUN;
                 end
 
-                // A run closes on a failed tap or at tap 127
-                SCAN_JUDGE: begin
-                    closing         <= !tap_good || last_tap;
-                    closing_start   <= open_start;
-                    closing_length  <= run_length + 8'(tap_good) +
-                                       ((last_tap && tap_good && open_start != 0) ? first_length : 8'd0);
-                    closing_clipped <= open_start == 0 || (last_tap && tap_good && first_length == 0);
-                    if (tap_good) begin
+                // Span bookkeeping, one step per cycle
+                SCAN_RUN: begin
+                    if (!scan_error) begin
                         if (run_length == 0) run_start <= delay_tap;
                         run_length <= run_length + 1'b1;
-                    end else begin
-                        run_length <= '0;
-                        if (run_length != 0 && run_start == 0) first_length <= run_length;
                     end
-                    state <= SCAN_NEXT;
+                    closing   <= scan_error || last_tap;
+                    reach_end <= !scan_error && last_tap;
+                    state <= SCAN_CLOSE;
                 end
 
-                SCAN_NEXT: begin
-                    if (closing && closing_length > best_length) begin
-                        best_length  <= closing_length;
-                        best_start   <= closing_start;
-                        best_clipped <= closing_clipped;
+                SCAN_CLOSE: begin
+                    wide_enough <= run_length[7:5] != 0 || (run_length[4] && run_start != 0 && !reach_end);
+                    wider       <= run_length > best_length;
+                    state <= SCAN_PICK;
+                end
+
+                SCAN_PICK: begin
+                    if (closing && run_length != 0 && wide_enough && wider) begin
+                        best_start  <= run_start;
+                        best_length <= run_length;
                     end
-                    word_count <= '0;
+                    if (closing) run_length <= '0;
                     if (last_tap) begin
                         state <= CENTER;
                     end else begin
-                        tap_target <= delay_tap + 1'b1;
+                        tap_request   <= 1'b1;
+                        tap_from_zero <= 1'b0;
+                        tap_target    <= delay_tap + 1'b1;
                         state <= SCAN_MOVE;
                     end
                 end
 
                 CENTER: begin
-                    tap_load <= 1'b1;
-                    if (best_length < (best_clipped ? 8'(CLIPPED_SPAN) : 8'(MINIMUM_SPAN))) begin
-                        start_tap  <= start_tap + 7'd32;
-                        tap_target <= start_tap + 7'd32;
-                        state <= LOAD;
+                    tap_request   <= 1'b1;
+                    tap_from_zero <= 1'b1;
+                    if (best_length == 0) begin
+                        tap_target <= start_tap + RESTART_STEP;
+                        start_tap  <= start_tap + RESTART_STEP;
+                        state <= SEARCH_MOVE;
                     end else begin
                         tap_target <= best_start + best_length[7:1];
                         state <= ALIGN_MOVE;
                     end
-                    word_count      <= '0;
-                    heartbeat_count <= '0;
                 end
 
+                // Alignment at the centred tap
                 ALIGN_MOVE: begin
-                    word_count      <= '0;
                     heartbeat_count <= '0;
-                    if (!tap_busy) state <= ALIGN;
+                    if (tap_settled) state <= ALIGN;
                 end
 
                 ALIGN: begin
                     if (snapped) begin
-                        word_count      <= '0;
                         heartbeat_count <= '0;
                     end else if (heartbeat_done && heartbeat_good) begin
                         if (heartbeat_count == 2'd2) state <= ALIGNED;
                         heartbeat_count <= heartbeat_count + 1'b1;
                     end else if (heartbeat_done) begin
                         heartbeat_count <= '0;
-                    end else if (word_count == 9'(ALIGN_WORDS)) begin
-                        tap_load   <= 1'b1;
-                        tap_target <= start_tap + 7'd32;
-                        start_tap  <= start_tap + 7'd32;
-                        state <= LOAD;
+                    end else if (words_out) begin
+                        tap_request   <= 1'b1;
+                        tap_from_zero <= 1'b1;
+                        tap_target    <= start_tap + RESTART_STEP;
+                        start_tap     <= start_tap + RESTART_STEP;
+                        state <= SEARCH_MOVE;
                     end
                 end
 
                 default: begin
                     if (loss) begin
-                        tap_load   <= 1'b1;
-                        tap_target <= '0;
-                        start_tap  <= '0;
-                        state <= LOAD;
+                        tap_request   <= 1'b1;
+                        tap_from_zero <= 1'b1;
+                        tap_target    <= SEARCH_TAP;
+                        start_tap     <= SEARCH_TAP;
+                        state <= SEARCH_MOVE;
                     end
                 end
             endcase
@@ -271,52 +299,64 @@ module trc_lane_training (
 
     // Error flags sit in a 16 x 16 distributed RAM. A row whose valid bit is
     // clear reads as zero, so the window is empty whenever the lane is not
-    // aligned. Words are ten cycles apart, so the update takes three stages.
+    // aligned. Words are ten cycles apart, so each word takes four
+    // registered steps: read the row, replace the bit, write, count.
     logic [15:0] error_rows [16];
     logic [15:0] row_valid;
     logic [7:0]  window_index;
     logic [4:0]  window_count;
-    logic [15:0] row_old;
-    logic [15:0] row_new;
-    logic        window_word;
-    logic        window_error;
+    logic [15:0] row_read;
+    logic [15:0] row_write;
+    logic        window_read;
+    logic        window_update;
+    logic        window_write;
     logic        window_step;
+    logic        window_error;
     logic        bit_old;
 
-    always_comb begin
-        row_old = row_valid[window_index[7:4]] ? error_rows[window_index[7:4]] : '0;
-        row_new = row_old;
-        row_new[window_index[3:0]] = window_error;
-    end
-
     always_ff @(posedge lane_clk) begin
-        if (window_word) error_rows[window_index[7:4]] <= row_new;
+        if (window_write) error_rows[window_index[7:4]] <= row_write;
     end
 
     always_ff @(posedge lane_clk or negedge lane_rst_n) begin
         if (!lane_rst_n) begin
-            row_valid    <= '0;
-            window_index <= '0;
-            window_count <= '0;
-            window_word  <= 1'b0;
-            window_error <= 1'b0;
-            window_step  <= 1'b0;
-            bit_old      <= 1'b0;
+            row_valid     <= '0;
+            window_index  <= '0;
+            window_count  <= '0;
+            row_read      <= '0;
+            row_write     <= '0;
+            window_read   <= 1'b0;
+            window_update <= 1'b0;
+            window_write  <= 1'b0;
+            window_step   <= 1'b0;
+            window_error  <= 1'b0;
+            bit_old       <= 1'b0;
         end else if (state != ALIGNED) begin
-            row_valid    <= '0;
-            window_index <= '0;
-            window_count <= '0;
-            window_word  <= 1'b0;
-            window_step  <= 1'b0;
+            row_valid     <= '0;
+            window_index  <= '0;
+            window_count  <= '0;
+            window_read   <= 1'b0;
+            window_update <= 1'b0;
+            window_write  <= 1'b0;
+            window_step   <= 1'b0;
         end else begin
-            window_word <= (state == ALIGNED) && word_done;
+            window_read   <= word_done;
+            window_update <= window_read;
+            window_write  <= window_update;
+            window_step   <= window_write;
             if (word_done) window_error <= word_error;
 
-            window_step <= window_word;
-            if (window_word) begin
+            if (window_read) row_read <= row_valid[window_index[7:4]] ? error_rows[window_index[7:4]] : '0;
+
+            if (window_update) begin
+                bit_old   <= row_read[window_index[3:0]];
+                row_write <= row_read;
+                row_write[window_index[3:0]] <= window_error;
+            end
+
+            if (window_write) begin
                 row_valid[window_index[7:4]] <= 1'b1;
                 window_index <= window_index + 1'b1;
-                bit_old      <= row_old[window_index[3:0]];
             end
 
             if (window_step) window_count <= window_count + 5'(window_error) - 5'(bit_old);
@@ -350,14 +390,15 @@ module trc_lane_training (
         end
     end
 
-    assign loss = (window_count >= 5'd16) || (failed_heartbeats >= 3'd4);
+    assign loss = window_count[4] || failed_heartbeats[2];
 
     // ------------------------------------------------------------------------
     // Status
     // ------------------------------------------------------------------------
 
-    // Lost rises 16 cycles after the ring stops, so that the last written
-    // count has crossed to the core before the leaf acts on it.
+    // Lost rises 15 cycles after the ring stops and leaves the status
+    // register one cycle later, so the last written count has crossed to
+    // the core before the leaf acts on it.
     logic [4:0] lost_delay;
     logic       lost_held;
 
@@ -372,7 +413,7 @@ module trc_lane_training (
             lost_delay <= '0;
         end else if (aligned) begin
             lost_held  <= 1'b0;
-            lost_delay <= 5'd16;
+            lost_delay <= 5'd15;
         end else if (lost_delay != 0) begin
             lost_delay <= lost_delay - 1'b1;
             if (lost_delay == 5'd1) lost_held <= 1'b1;

@@ -108,8 +108,11 @@ module trc_lane_source #(
     endfunction
 
     // ------------------------------------------------------------------------
-    // Injections, by transmitted word number
+    // Injections, by transmitted word number or by stream word
     // ------------------------------------------------------------------------
+
+    // Stream word injections follow the word through any halt, so a case's
+    // fault table can be applied as written
 
     int flips [int];
     int invalid_from = -1, invalid_symbols = 0;
@@ -117,6 +120,18 @@ module trc_lane_source #(
     int stop_from = -1;
     int d31_from = -1;
     bit d31_done = 1'b0;
+
+    int stream_flips [int];
+    int stream_invalid_from = -1, stream_invalid_symbols = 0;
+
+    function automatic void inject_stream_flip(int stream_word, int bit_number);
+        stream_flips[stream_word] = bit_number;
+    endfunction
+
+    function automatic void inject_stream_invalid(int stream_word, int symbols);
+        stream_invalid_from    = stream_word;
+        stream_invalid_symbols = symbols;
+    endfunction
 
     function automatic void inject_flip(int word_number, int bit_number);
         flips[word_number] = bit_number;
@@ -149,6 +164,7 @@ module trc_lane_source #(
 
     int         sent_words = 0;
     int         stream_sent = 0;
+    int         current_stream = -1;
     int         xoff_words = 0;
     int         halted_words = 0;
     int         halt_latency = -1;
@@ -161,6 +177,8 @@ module trc_lane_source #(
 
     function automatic lane_word_t next_word();
         lane_word_t chosen;
+
+        current_stream = -1;
 
         // Halt once XOFF has been seen long enough and the next stream word
         // is a probe word
@@ -192,6 +210,7 @@ module trc_lane_source #(
         if (stream.size() == 0) return IDLE_WORD;
 
         chosen = stream.pop_front();
+        current_stream = stream_sent;
         stream_sent++;
         if (positional > 0) begin
             positional--;
@@ -266,6 +285,12 @@ module trc_lane_source #(
                     code = 10'b0000011111;
                 if (flips.exists(sent_words) && flips[sent_words] / 10 == index)
                     code[flips[sent_words] % 10] = !code[flips[sent_words] % 10];
+                if (current_stream >= 0 && stream_invalid_from >= 0 && current_stream >= stream_invalid_from &&
+                    (current_stream - stream_invalid_from) * 4 + index < stream_invalid_symbols)
+                    code = 10'b0000000000;
+                if (current_stream >= 0 && stream_flips.exists(current_stream) &&
+                    stream_flips[current_stream] / 10 == index)
+                    code[stream_flips[current_stream] % 10] = !code[stream_flips[current_stream] % 10];
                 if (stop_from >= 0 && sent_words >= stop_from)
                     code = '0;
 

@@ -42,6 +42,7 @@ module tb_lane;
     logic [15:0] written_count;
     logic        record_consumed = 1'b0;
     logic        drop_done = 1'b0;
+    logic [6:0]  delay_tap;
     logic [3:0]  status;
     logic        lane_clock_toggle;
     logic        xoff_connect = 1'b0;
@@ -67,6 +68,7 @@ module tb_lane;
         .written_count     (written_count),
         .record_consumed   (record_consumed),
         .drop_done         (drop_done),
+        .delay_tap         (delay_tap),
         .status            (status),
         .lane_clock_toggle (lane_clock_toggle)
     );
@@ -551,6 +553,17 @@ module tb_lane;
         previous_silent <= status[2];
     end
 
+    // Each scan's outcome, for the log
+    int scans = 0;
+
+    always @(posedge lane_clk) begin
+        if (dut.alignment.state == dut.alignment.CENTER) begin
+            scans++;
+            $display("tb_lane: scan %0d at word %0d, span from tap %0d, %0d taps", scans, source.sent_words,
+                     dut.alignment.best_start, dut.alignment.best_length);
+        end
+    end
+
     // ------------------------------------------------------------------------
     // Decoder and CRC references
     // ------------------------------------------------------------------------
@@ -624,6 +637,32 @@ module tb_lane;
         check(crc8 == 8'hF4, "CRC-8 check value");
     endtask
 
+    // Every code at both disparities against the model's decoder, running
+    // disparity after errors included. A short table fails the run.
+    task automatic check_model_table(string path);
+        int          file;
+        int          rows = 0;
+        int          mismatches = 0;
+        int          rd_in, code, value, k, error, rd_out;
+        decoded_t    result;
+        file = $fopen(path, "r");
+        if (file == 0) $fatal(1, "tb_lane: cannot open %s", path);
+        while ($fscanf(file, "%d %h %h %d %d %d", rd_in, code, value, k, error, rd_out) == 6) begin
+            rows++;
+            result = symbol_decode(10'(code), 1'(rd_in));
+            if (result.error != 1'(error) || result.rd != 1'(rd_out) ||
+                (!error && {result.k, result.value} != {1'(k), 8'(value)})) begin
+                mismatches++;
+                if (mismatches <= 8)
+                    $display("tb_lane: code %03h at RD %0d decodes to %h k %0d error %0d RD %0d, model %h k %0d error %0d RD %0d",
+                             code, rd_in, result.value, result.k, result.error, result.rd, value, k, error, rd_out);
+            end
+        end
+        $fclose(file);
+        check(rows == 2048, $sformatf("model code table has %0d rows, wanted 2048", rows));
+        check(mismatches == 0, $sformatf("decoder matches the model on all codes (%0d mismatches)", mismatches));
+    endtask
+
     // ------------------------------------------------------------------------
     // Sequence
     // ------------------------------------------------------------------------
@@ -660,22 +699,27 @@ module tb_lane;
     endtask
 
     string stream_path;
+    string table_path;
     int phase_ps = 0;
     int wander_ps = 150;
+    int wander_words = 3000;
     int aligned_at = -1;
 
     initial begin
-        int lost_before, code_before, loss_before;
+        int lost_before, code_before, loss_before, silence_start;
 
         if (!$value$plusargs("phase_ps=%d", phase_ps)) phase_ps = 0;
         if (!$value$plusargs("wander_ps=%d", wander_ps)) wander_ps = 150;
+        if (!$value$plusargs("wander_words=%d", wander_words)) wander_words = 3000;
         source.phase_ps     = phase_ps;
         source.wander_ps    = wander_ps;
-        source.wander_words = 3000;
+        source.wander_words = wander_words;
         source.halt_delay   = 16;
         $display("tb_lane: phase %0d ps, wander %0d ps", phase_ps, wander_ps);
 
         check_code_tables();
+        if (!$value$plusargs("code_table=%s", table_path)) $fatal(1, "tb_lane: +code_table=<file> is required");
+        check_model_table(table_path);
         build();
         if (!$value$plusargs("stream=%s", stream_path)) $fatal(1, "tb_lane: +stream=<hex file> is required");
         write_stream(stream_path);
@@ -700,8 +744,13 @@ module tb_lane;
         // Training
         while (!status[0] && source.sent_words < 7500) @(posedge core_clk);
         check(status[0] == 1'b1, "lane aligned within the preamble");
+        check(source.sent_words <= 2900, $sformatf("aligned after %0d words, a case preamble is 3,000",
+                                                   source.sent_words));
         aligned_at = source.sent_words;
         $display("tb_lane: aligned after %0d words, tap %0d", aligned_at, dut.alignment.delay_tap);
+        repeat (40) @(posedge core_clk);
+        check(delay_tap == dut.alignment.delay_tap, $sformatf("tap %0d reported as %0d", dut.alignment.delay_tap,
+                                                              delay_tap));
         check(status[3] == 1'b0 && status[1] == 1'b0, "training and lost low once aligned");
 
         // Injections are placed by transmitted word, the next one to go is
@@ -768,10 +817,20 @@ module tb_lane;
         drop_hold = 1'b0;
         check(status[3] == 1'b0, "realigned");
 
-        // Silence
+        // Silence, with bit 2 of a D0.0 flipped in the idle words. The
+        // running disparity must recover on that symbol's own sub-blocks,
+        // because idle words never correct it and a whole-symbol rule would
+        // lose alignment here.
         wait_stream(mark_silence);
-        source.inject_silence(source.sent_words + 1, 150);
+        code_before = gray_count(3);
+        loss_before = gray_count(5);
+        silence_start = source.sent_words + 1;
+        source.inject_silence(silence_start, 150);
+        source.inject_flip(silence_start + 40, 12);
         wait_stream(mark_lane_reset);
+        check(gray_count(3) - code_before == 1, $sformatf("one code error in the idle words, %0d",
+                                                          gray_count(3) - code_before));
+        check(gray_count(5) == loss_before, "idle bit error keeps alignment");
         check(silent_rises == 1, $sformatf("silent raised once, %0d", silent_rises));
         check(status[2] == 1'b0, "silent cleared by the next heartbeat");
 
@@ -794,7 +853,7 @@ module tb_lane;
         check(gray_count(1) > 8 && gray_count(1) <= skipped_lost,
               $sformatf("lost %0d records, more than the queue's 8 and at most the %0d skipped", gray_count(1),
                         skipped_lost));
-        check(gray_count(3) == 17, $sformatf("code errors %0d, wanted 17", gray_count(3)));
+        check(gray_count(3) == 18, $sformatf("code errors %0d, wanted 18", gray_count(3)));
         check(gray_count(5) == 1, $sformatf("alignment losses %0d, wanted 1", gray_count(5)));
         foreach (expected_entries[index])
             if (expected_entries[index].kind == EXPECT_RECORD)
