@@ -154,23 +154,40 @@ def tracked_files():
     return [line for line in listing.stdout.splitlines() if line]
 
 
+def copy_tree(copy):
+    if copy.exists():
+        shutil.rmtree(copy)
+    for name in tracked_files():
+        source = ROOT / name
+        if source.is_file():
+            target = copy / name
+            target.parent.mkdir(parents=True, exist_ok=True)
+            shutil.copy2(source, target)
+
+
 def run(selected, work):
     rows = [row for row in read_table() if row["status"] == "active"]
     if selected:
         rows = [row for row in rows if row["id"] in selected]
     if not rows:
         sys.exit("mutants: no active rows")
+    # Baseline
+    # Every check must pass on an unchanged copy, or a fault it "catches"
+    # proves nothing.
+    baseline = work / "baseline"
+    copy_tree(baseline)
+    for check in sorted({row["check"] for row in rows}):
+        result = subprocess.run(["make", "-C", str(baseline), check],
+                                capture_output=True, text=True, timeout=1800)
+        if result.returncode != 0:
+            print(result.stdout[-2000:], result.stderr[-2000:])
+            sys.exit(f"mutants: check {check} fails on the unchanged design")
+        print(f"baseline {check:14} passes")
+
     missed = []
     for row in rows:
         copy = work / row["id"]
-        if copy.exists():
-            shutil.rmtree(copy)
-        for name in tracked_files():
-            source = ROOT / name
-            if source.is_file():
-                target = copy / name
-                target.parent.mkdir(parents=True, exist_ok=True)
-                shutil.copy2(source, target)
+        copy_tree(copy)
         path = copy / row["file"]
         if not path.exists():
             sys.exit(f"mutants: {row['id']} file {row['file']} is gone; mark the row deleted")
