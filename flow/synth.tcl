@@ -24,7 +24,7 @@ read_slang $primitives {*}$sources --top $top
 # ----------------------------------------------------------------------------
 # Synthesize
 # ----------------------------------------------------------------------------
-synth_ecp5 -nowidelut -top $top -json $build/$top.json
+synth_ecp5 -iopad -nowidelut -top $top -json $build/$top.json
 
 # ----------------------------------------------------------------------------
 # Report

@@ -20,7 +20,9 @@ module trc_clock_monitor #(
     // The divider has no reset, because the monitor must see the clock while
     // the monitored domain is held in reset. Its edges are 8 source cycles
     // apart, slow enough for a two-flop synchronizer at the sampling clock.
+    /* verilator lint_off PROCASSINIT */
     logic [3:0] divider = '0;
+    /* verilator lint_on PROCASSINIT */
 
     always_ff @(posedge monitored_clk)
         divider <= divider + 1'b1;

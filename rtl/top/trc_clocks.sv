@@ -102,8 +102,9 @@ module trc_clocks (
     // ------------------------------------------------------------------------
     // PLL 2: SDRAM clocks
     // ------------------------------------------------------------------------
-    // VCO 600 MHz = 25 MHz x CLKFB_DIV 4 x CLKOP_DIV 6. CLKOS is 3 VCO cycles
-    // (5 ns, 180 degrees) late and clocks only the SDRAM clock pin.
+    // VCO 600 MHz = 25 MHz x CLKFB_DIV 4 x CLKOP_DIV 6. CLKOS is 3.75 VCO
+    // cycles (6.25 ns, 225 degrees) late and clocks only the SDRAM clock pin.
+    // 180 degrees leaves no hold margin on the read capture.
     logic sdram_lock_raw;
 
     (* FREQUENCY_PIN_CLKI = "25" *)
@@ -122,7 +123,7 @@ module trc_clocks (
         .CLKOS_ENABLE     ("ENABLED"),
         .CLKOS_DIV        (6),
         .CLKOS_CPHASE     (8),
-        .CLKOS_FPHASE     (0),
+        .CLKOS_FPHASE     (6),
         .CLKOS2_ENABLE    ("DISABLED"),
         .CLKOS3_ENABLE    ("DISABLED"),
         .PLLRST_ENA       ("DISABLED"),

@@ -30,7 +30,9 @@ module trc_top (
     input  logic [3:0]  rgmii_rxd,
 
     output logic        mdc,
+    // verilator lint_off UNUSEDSIGNAL
     input  logic        mdio,
+    // verilator lint_on UNUSEDSIGNAL
     output logic        phy_reset_n,
     inout  wire         program_n,
     output logic [5:0]  led,
@@ -162,6 +164,7 @@ module trc_top (
             .written_count     (written_count[lane]),
             .record_consumed   (record_consumed[lane]),
             .drop_done         (drop_done[lane]),
+            .delay_tap         (),
             .status            (lane_status[lane]),
             .lane_clock_toggle ()
         );
@@ -188,37 +191,48 @@ module trc_top (
     // ========================================================================
     // Merge tree
     // ========================================================================
+    // Each lane's core-side ports (Interfaces, section 3.1) enter the tree,
+    // and the root's link (section 3.3) leaves it without its bound and join
+    // token, which end at the root. The count outputs pulse once per event
+    // in core_clk.
     logic        event_valid, event_ready, event_last, event_parity_error;
     logic [63:0] event_data;
+    logic [LANES-1:0] lane_dropped;
     logic [LANES-1:0] count_drop, count_late, count_truncated, count_discarded, count_parity;
+
+    trc_merge #(.LANES(LANES)) merge (
+        .core_clk        (core_clk),
+        .core_rst_n      (core_rst_n),
+        .lane_enable     (lane_enable),
+        .link_present    (link_present),
+        .fifo_valid      (fifo_valid),
+        .fifo_row        (fifo_row),
+        .fifo_ready      (fifo_ready),
+        .ring_address    (ring_address),
+        .ring_data       (ring_data),
+        .written_count   (written_count),
+        .record_consumed (record_consumed),
+        .drop_done       (drop_done),
+        .lane_status     (lane_status),
+        .lane_dropped    (lane_dropped),
+        .valid           (event_valid),
+        .ready           (event_ready),
+        .data            (event_data),
+        .last            (event_last),
+        .parity_error    (event_parity_error),
+        .count_drop      (count_drop),
+        .count_late      (count_late),
+        .count_truncated (count_truncated),
+        .count_discarded (count_discarded),
+        .count_parity    (count_parity)
+    );
+
+    // LANE_STATE: lane status bits 3:0, dropped in bit 4
     logic [LANES-1:0][7:0] lane_state;
 
-    trc_merge merge (
-        .core_clk           (core_clk),
-        .core_rst_n         (core_rst_n),
-        .fifo_valid         (fifo_valid),
-        .fifo_row           (fifo_row),
-        .fifo_ready         (fifo_ready),
-        .ring_address       (ring_address),
-        .ring_data          (ring_data),
-        .written_count      (written_count),
-        .record_consumed    (record_consumed),
-        .drop_done          (drop_done),
-        .lane_status        (lane_status),
-        .lane_enable        (lane_enable),
-        .link_present       (link_present),
-        .lane_state         (lane_state),
-        .valid              (event_valid),
-        .ready              (event_ready),
-        .data               (event_data),
-        .last               (event_last),
-        .parity_error       (event_parity_error),
-        .count_drop         (count_drop),
-        .count_late         (count_late),
-        .count_truncated    (count_truncated),
-        .count_discarded    (count_discarded),
-        .count_parity       (count_parity)
-    );
+    for (genvar lane = 0; lane < LANES; lane++) begin : states
+        assign lane_state[lane] = {3'b000, lane_dropped[lane], lane_status[lane]};
+    end
 
     // ========================================================================
     // Encoder and slot builder
@@ -265,7 +279,7 @@ module trc_top (
     );
 
     // ========================================================================
-    // Spill manager and SDRAM
+    // Spill ring
     // ========================================================================
     logic        request_valid, request_ready, request_write, write_ready, read_valid;
     logic [15:0] request_slot;
@@ -278,6 +292,7 @@ module trc_top (
     logic [103:0] credit_data;
 
     logic [31:0]  spill_raise, spill_release, resend_timeout, status_interval;
+    logic [31:0]  events_logged_total, events_lost_total;
     logic         slots_written, slots_lost_valid;
     logic [15:0]  slots_lost_count;
     logic [7:0]   slots_resent_count, credits_ignored_count;
@@ -285,46 +300,58 @@ module trc_top (
     logic         session_open;
 
     trc_spill spill (
-        .core_clk        (core_clk),
-        .core_rst_n      (core_rst_n),
-        .slot_valid      (slot_valid),
-        .slot_ready      (slot_ready),
-        .slot_data       (slot_data),
-        .slot_last       (slot_last),
-        .sdram_clk       (sdram_clk),
-        .sdram_rst_n     (sdram_rst_n),
-        .request_valid   (request_valid),
-        .request_ready   (request_ready),
-        .request_write   (request_write),
-        .request_slot    (request_slot),
-        .write_data      (write_data),
-        .write_ready     (write_ready),
-        .read_data       (read_data),
-        .read_valid      (read_valid),
-        .tx_clk          (tx_clk),
-        .tx_rst_n        (tx_rst_n),
-        .tx_item_valid   (tx_item_valid),
-        .tx_item_ready   (tx_item_ready),
-        .tx_item_data    (tx_item_data),
-        .rx_clk          (rx_clk),
-        .rx_rst_n        (rx_rst_n),
-        .credit_valid    (credit_valid),
-        .credit_data     (credit_data),
-        .spill_raise     (spill_raise),
-        .spill_release   (spill_release),
-        .resend_timeout  (resend_timeout),
-        .status_interval (status_interval),
-        .spill_xoff            (spill_xoff),
-        .session_open          (session_open),
+        .core_clk              (core_clk),
+        .core_rst_n            (core_rst_n),
+        .slot_valid            (slot_valid),
+        .slot_ready            (slot_ready),
+        .slot_data             (slot_data),
+        .slot_last             (slot_last),
+        .events_logged         (events_logged_total),
+        .events_lost           (events_lost_total),
+        .spill_raise           (spill_raise),
+        .spill_release         (spill_release),
+        .resend_timeout        (resend_timeout),
+        .status_interval       (status_interval),
         .slots_written         (slots_written),
         .slots_lost_valid      (slots_lost_valid),
         .slots_lost_count      (slots_lost_count),
         .slots_resent_count    (slots_resent_count),
         .credits_ignored_count (credits_ignored_count),
-        .ring_fill             (ring_fill)
+        .ring_fill             (ring_fill),
+        .session_open          (session_open),
+        .sdram_clk             (sdram_clk),
+        .sdram_rst_n           (sdram_rst_n),
+        .credit_valid          (credit_valid),
+        .credit_data           (credit_data),
+        .xoff_outputs          (xoff),
+        .spill_xoff            (spill_xoff),
+        .request_valid         (request_valid),
+        .request_ready         (request_ready),
+        .request_write         (request_write),
+        .request_slot          (request_slot),
+        .write_data            (write_data),
+        .write_ready           (write_ready),
+        .read_data             (read_data),
+        .read_valid            (read_valid),
+        .tx_clk                (tx_clk),
+        .tx_rst_n              (tx_rst_n),
+        .item_valid            (tx_item_valid),
+        .item_ready            (tx_item_ready),
+        .item_data             (tx_item_data)
     );
 
-    trc_sdram sdram (
+    // ========================================================================
+    // SDRAM
+    // ========================================================================
+    logic        sdram_cke_next, sdram_cs_n_next, sdram_ras_n_next, sdram_cas_n_next, sdram_we_n_next;
+    logic [1:0]  sdram_ba_next;
+    logic [12:0] sdram_a_next;
+    logic [3:0]  sdram_dqm_next;
+    logic [31:0] sdram_dq_out, sdram_dq_in;
+    logic        sdram_dq_oe;
+    logic        controller_read_valid;
+
+    trc_sdram_controller sdram_controller (
         .sdram_clk     (sdram_clk),
         .sdram_rst_n   (sdram_rst_n),
         .request_valid (request_valid),
@@ -334,27 +361,47 @@ module trc_top (
         .write_data    (write_data),
         .write_ready   (write_ready),
         .read_data     (read_data),
-        .read_valid    (read_valid),
-        .sdram_cke     (sdram_cke),
-        .sdram_cs_n    (sdram_cs_n),
-        .sdram_ras_n   (sdram_ras_n),
-        .sdram_cas_n   (sdram_cas_n),
-        .sdram_we_n    (sdram_we_n),
-        .sdram_ba      (sdram_ba),
-        .sdram_a       (sdram_a),
-        .sdram_dq      (sdram_dq),
-        .sdram_dqm     (sdram_dqm)
+        .read_valid    (controller_read_valid),
+        .sdram_cke     (sdram_cke_next),
+        .sdram_cs_n    (sdram_cs_n_next),
+        .sdram_ras_n   (sdram_ras_n_next),
+        .sdram_cas_n   (sdram_cas_n_next),
+        .sdram_we_n    (sdram_we_n_next),
+        .sdram_ba      (sdram_ba_next),
+        .sdram_a       (sdram_a_next),
+        .sdram_dq_out  (sdram_dq_out),
+        .sdram_dq_in   (sdram_dq_in),
+        .sdram_dq_oe   (sdram_dq_oe),
+        .sdram_dqm     (sdram_dqm_next)
     );
 
-    // SDRAM clock pin
-    // The pin clock comes from an output DDR cell on the 180 degree copy, so it
-    // has the same output delay as the address and data pins.
-    ODDRX1F sdram_clock_pin (
-        .SCLK (sdram_clk_shifted),
-        .RST  (1'b0),
-        .D0   (1'b1),
-        .D1   (1'b0),
-        .Q    (sdram_clk_pin)
+    trc_sdram_io sdram (
+        .sdram_clk         (sdram_clk),
+        .sdram_clk_shifted (sdram_clk_shifted),
+        .sdram_rst_n       (sdram_rst_n),
+        .cke               (sdram_cke_next),
+        .cs_n              (sdram_cs_n_next),
+        .ras_n             (sdram_ras_n_next),
+        .cas_n             (sdram_cas_n_next),
+        .we_n              (sdram_we_n_next),
+        .ba                (sdram_ba_next),
+        .a                 (sdram_a_next),
+        .dqm               (sdram_dqm_next),
+        .dq_out            (sdram_dq_out),
+        .dq_oe             (sdram_dq_oe),
+        .dq_in             (sdram_dq_in),
+        .read_strobe       (controller_read_valid),
+        .read_valid        (read_valid),
+        .sdram_clk_pin     (sdram_clk_pin),
+        .sdram_cke         (sdram_cke),
+        .sdram_cs_n        (sdram_cs_n),
+        .sdram_ras_n       (sdram_ras_n),
+        .sdram_cas_n       (sdram_cas_n),
+        .sdram_we_n        (sdram_we_n),
+        .sdram_ba          (sdram_ba),
+        .sdram_a           (sdram_a),
+        .sdram_dqm         (sdram_dqm),
+        .sdram_dq          (sdram_dq)
     );
 
     // ========================================================================
@@ -406,12 +453,14 @@ module trc_top (
     // ========================================================================
     // Registers, counters and flash
     // ========================================================================
-    logic [15:0]            status_levels;
+    logic [15:0] status_levels;
 
     // STATUS bits: PLL locks, link clocks, RXC, XOFF outputs, session
     assign status_levels = {6'b0, session_open, xoff, rx_clock_present, link_present,
                             sdram_pll_locked, core_pll_locked};
 
+    // The counter inputs that trc_regs takes in sdram_clk are all given in
+    // core_clk by trc_spill, so its SDRAM clock and reset are the core's.
     trc_regs regs (
         .core_clk              (core_clk),
         .core_rst_n            (core_rst_n),
@@ -453,13 +502,13 @@ module trc_top (
         .slots_sent_count      (slots_sent_count),
         .frames_dropped_count  (frames_dropped_count),
         .fcs_error_count       (fcs_error_count),
-        .sdram_clk             (sdram_clk),
-        .sdram_rst_n           (sdram_rst_n),
+        .sdram_clk             (core_clk),
+        .sdram_rst_n           (core_rst_n),
         .slots_resent_count    (slots_resent_count),
         .credits_ignored_count (credits_ignored_count),
         .ring_fill             (ring_fill),
-        .events_logged_total   (),
-        .events_lost_total     (),
+        .events_logged_total   (events_logged_total),
+        .events_lost_total     (events_lost_total),
         .flash_cs_n            (flash_cs_n),
         .flash_mosi            (flash_mosi),
         .flash_miso            (flash_miso),

@@ -1,0 +1,280 @@
+// ============================================================================
+// trc_spill.sv
+// Spill manager with its settings and counter crossings
+// ============================================================================
+
+module trc_spill (
+    input  logic         core_clk,
+    input  logic         core_rst_n,
+    input  logic         slot_valid,
+    output logic         slot_ready,
+    input  logic [63:0]  slot_data,
+    input  logic         slot_last,
+    input  logic [31:0]  events_logged,
+    input  logic [31:0]  events_lost,
+
+    // Register values, core_clk
+    input  logic [31:0]  spill_raise,
+    input  logic [31:0]  spill_release,
+    input  logic [31:0]  resend_timeout,
+    input  logic [31:0]  status_interval,
+
+    // Counter and status sources for the register bus, core_clk
+    output logic         slots_written,
+    output logic         slots_lost_valid,
+    output logic [15:0]  slots_lost_count,
+    output logic [7:0]   slots_resent_count,
+    output logic [7:0]   credits_ignored_count,
+    output logic [16:0]  ring_fill,
+    output logic         session_open,
+
+    input  logic         sdram_clk,
+    input  logic         sdram_rst_n,
+    input  logic         credit_valid,
+    input  logic [103:0] credit_data,
+    input  logic [3:0]   xoff_outputs,
+    output logic         spill_xoff,
+    output logic         request_valid,
+    input  logic         request_ready,
+    output logic         request_write,
+    output logic [15:0]  request_slot,
+    output logic [31:0]  write_data,
+    input  logic         write_ready,
+    input  logic [31:0]  read_data,
+    input  logic         read_valid,
+
+    input  logic         tx_clk,
+    input  logic         tx_rst_n,
+    output logic         item_valid,
+    input  logic         item_ready,
+    output logic [32:0]  item_data
+);
+
+    // ========================================================================
+    // Settings into sdram_clk
+    // ========================================================================
+    // Values too wide for the manager saturate, so that a large mark means
+    // never rather than wrapping to a small one.
+    function automatic logic [16:0] saturate17(input logic [31:0] value);
+        return (value > 32'h1_FFFF) ? 17'h1_FFFF : value[16:0];
+    endfunction
+
+    function automatic logic [15:0] saturate16(input logic [31:0] value);
+        return (value > 32'hFFFF) ? 16'hFFFF : value[15:0];
+    endfunction
+
+    localparam int SETTINGS_WIDTH = 66;
+
+    logic                      settings_valid;
+    logic [SETTINGS_WIDTH-1:0] settings_data;
+
+    // The handshake runs continuously, so after an SDRAM reset the register
+    // defaults hold for one round trip and the current values follow.
+    trc_handshake #(.WIDTH(SETTINGS_WIDTH)) settings_crossing (
+        .source_clk        (core_clk),
+        .source_rst_n      (core_rst_n),
+        .source_valid      (1'b1),
+        .source_ready      (),
+        .source_data       ({saturate17(spill_raise), saturate17(spill_release),
+                             saturate16(resend_timeout), saturate16(status_interval)}),
+        .destination_clk   (sdram_clk),
+        .destination_rst_n (sdram_rst_n),
+        .destination_valid (settings_valid),
+        .destination_data  (settings_data)
+    );
+
+    logic [16:0] sdram_spill_raise, sdram_spill_release;
+    logic [15:0] sdram_resend_timeout, sdram_status_interval;
+
+    always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
+        if (!sdram_rst_n) begin
+            sdram_spill_raise     <= 17'd61440;
+            sdram_spill_release   <= 17'd49152;
+            sdram_resend_timeout  <= 16'd20;
+            sdram_status_interval <= 16'd1000;
+        end else if (settings_valid) begin
+            {sdram_spill_raise, sdram_spill_release, sdram_resend_timeout, sdram_status_interval}
+                <= settings_data;
+        end
+    end
+
+    // ========================================================================
+    // Spill manager
+    // ========================================================================
+    // Credits arrive already in sdram_clk from the MAC, so the manager's own
+    // receive-side handshake runs with sdram_clk at both ends.
+    logic         credit_ready;
+    logic [31:0]  register_credits_ignored, slots_lost_total;
+    logic [16:0]  register_fill;
+    logic [15:0]  register_session;
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [31:0]  register_written, register_sent, register_acked, register_limit;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    trc_spill_manager manager (
+        .core_clk                 (core_clk),
+        .core_rst_n               (core_rst_n),
+        .slot_valid               (slot_valid),
+        .slot_ready               (slot_ready),
+        .slot_data                (slot_data),
+        .slot_last                (slot_last),
+        .events_logged            (events_logged),
+        .events_lost              (events_lost),
+        .register_written         (register_written),
+        .register_sent            (register_sent),
+        .register_acked           (register_acked),
+        .register_limit           (register_limit),
+        .register_fill            (register_fill),
+        .register_session         (register_session),
+        .register_credits_ignored (register_credits_ignored),
+        .slots_lost               (slots_lost_total),
+        .rx_clk                   (sdram_clk),
+        .rx_rst_n                 (sdram_rst_n),
+        .credit_valid             (credit_valid),
+        .credit_ready             (credit_ready),
+        .credit_data              (credit_data),
+        .tx_clk                   (tx_clk),
+        .tx_rst_n                 (tx_rst_n),
+        .item_valid               (item_valid),
+        .item_ready               (item_ready),
+        .item_data                (item_data),
+        .sdram_clk                (sdram_clk),
+        .sdram_rst_n              (sdram_rst_n),
+        .spill_raise              (sdram_spill_raise),
+        .spill_release            (sdram_spill_release),
+        .resend_timeout           (sdram_resend_timeout),
+        .status_interval          (sdram_status_interval),
+        .xoff_outputs             (xoff_outputs),
+        .spill_xoff               (spill_xoff),
+        .request_valid            (request_valid),
+        .request_ready            (request_ready),
+        .request_write            (request_write),
+        .request_slot             (request_slot),
+        .write_data               (write_data),
+        .write_ready              (write_ready),
+        .read_data                (read_data),
+        .read_valid               (read_valid)
+    );
+
+    // A credit comes at most once per received frame (84 rx_clk cycles), and
+    // the manager's handshake is free again 12 sdram_clk cycles after taking
+    // one, so credit_ready is never low when a credit arrives.
+`ifndef SYNTHESIS
+    always_ff @(posedge sdram_clk)
+        if (sdram_rst_n && credit_valid && !credit_ready)
+            $error("trc_spill: credit arrived while the manager was busy and was lost");
+`endif
+
+    assign ring_fill    = register_fill;
+    assign session_open = register_session != 16'd0;
+
+    // ========================================================================
+    // SDRAM-side counts
+    // ========================================================================
+    // These counts follow only the core reset, so an SDRAM reset alone does
+    // not step them back and the core sees every increment once.
+    logic count_rst_n;
+
+    trc_reset_sync count_reset (
+        .clk         (sdram_clk),
+        .async_rst_n (core_rst_n),
+        .rst_n       (count_rst_n)
+    );
+
+    // Slots written, one per write request to the controller
+    logic [7:0] written_count;
+
+    always_ff @(posedge sdram_clk or negedge count_rst_n) begin
+        if (!count_rst_n)                                     written_count <= '0;
+        else if (request_valid && request_ready && request_write) written_count <= written_count + 1'b1;
+    end
+
+    // Slots resent
+    // A read of any slot other than the next one never read before is a
+    // resend. That covers the replay after a session open as well as a
+    // resend on request or timeout. The ring restarts at slot 0 after an
+    // SDRAM reset, and so does the next fresh slot.
+    logic [15:0] next_fresh;
+    logic [7:0]  resent_count;
+    logic        read_request;
+
+    assign read_request = request_valid && request_ready && !request_write;
+
+    always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
+        if (!sdram_rst_n)                                     next_fresh <= '0;
+        else if (read_request && request_slot == next_fresh) next_fresh <= next_fresh + 1'b1;
+    end
+
+    always_ff @(posedge sdram_clk or negedge count_rst_n) begin
+        if (!count_rst_n)                                     resent_count <= '0;
+        else if (read_request && request_slot != next_fresh) resent_count <= resent_count + 1'b1;
+    end
+
+    // Both counts step at most once per slot request, 256 sdram_clk cycles
+    // apart, well inside the Gray crossing's one step per two core cycles.
+    logic [7:0] written_at_core;
+
+    trc_gray_sync #(.WIDTH(8)) written_crossing (
+        .source_clk        (sdram_clk),
+        .source_rst_n      (count_rst_n),
+        .source_count      (written_count),
+        .destination_clk   (core_clk),
+        .destination_rst_n (core_rst_n),
+        .destination_count (written_at_core)
+    );
+
+    trc_gray_sync #(.WIDTH(8)) resent_crossing (
+        .source_clk        (sdram_clk),
+        .source_rst_n      (count_rst_n),
+        .source_count      (resent_count),
+        .destination_clk   (core_clk),
+        .destination_rst_n (core_rst_n),
+        .destination_count (slots_resent_count)
+    );
+
+    // ========================================================================
+    // Core-side counts
+    // ========================================================================
+    // Slots written as one pulse per slot
+    logic [7:0] written_seen;
+
+    assign slots_written = written_at_core != written_seen;
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n)        written_seen <= '0;
+        else if (slots_written) written_seen <= written_seen + 1'b1;
+    end
+
+    // Slots lost, in steps the 16-bit count can carry
+    logic [31:0] lost_seen, lost_step;
+
+    assign lost_step        = slots_lost_total - lost_seen;
+    assign slots_lost_valid = lost_step != 32'd0;
+    assign slots_lost_count = (lost_step > 32'hFFFF) ? 16'hFFFF : lost_step[15:0];
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n)           lost_seen <= '0;
+        else if (slots_lost_valid) lost_seen <= lost_seen + 32'(slots_lost_count);
+    end
+
+    // Credits ignored
+    // The manager's snapshot of this count starts again from zero after an
+    // SDRAM reset, so a value below the last one seen counts from zero.
+    logic [31:0] ignored_seen;
+    logic [7:0]  ignored_step;
+
+    assign ignored_step = (register_credits_ignored < ignored_seen) ? register_credits_ignored[7:0]
+                                                                    : 8'(register_credits_ignored - ignored_seen);
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            ignored_seen          <= '0;
+            credits_ignored_count <= '0;
+        end else begin
+            ignored_seen          <= register_credits_ignored;
+            credits_ignored_count <= credits_ignored_count + ignored_step;
+        end
+    end
+
+endmodule
