@@ -175,8 +175,9 @@ completes under the session it started with.
 3.8 Credits
 -----------
 
-The receive path passes each accepted credit and session open to the spill
-manager with a four-phase handshake from ``rx_clk`` to ``sdram_clk``. The 104
+The receive path crosses each accepted credit and session open to
+``sdram_clk`` with a four-phase handshake, and the spill manager takes them
+in ``sdram_clk``. The 104
 bits are type (103:96), session (95:80), ``next`` (79:48), ``limit`` (47:16)
 and bits 15:0 of the flags word. A waiting session open is not replaced by a
 credit, and a session open is refused while the previous destination is
@@ -184,7 +185,34 @@ still crossing to ``tx_clk``. A credit
 that arrives while the handshake is busy replaces the waiting one, which is
 safe because credits carry absolute values.
 
-3.9 Register bus
+3.9 Merge tree
+--------------
+
+``trc_merge`` holds the 24 leaves, the 23 nodes and the join return bus, all
+in ``core_clk``. Its ports are shown in the table below. The lane ports are
+those of section 3.1, one per lane, and the root output is a tree link of
+section 3.3 without bound and join ports.
+
+====================  ===  =========  =========================================================
+Port                  Dir  Width      Meaning
+====================  ===  =========  =========================================================
+``lane_enable``       in   24         ``LANE_ENABLE``, 0 drops the lane
+``link_present``      in   2          link clock A and B present, from the toggle monitor
+``fifo_*``            --   per lane   FIFO row stream of each lane
+``ring_*``            --   per lane   ring read port of each lane
+``written_count``     in   16 x 24    synchronized written count of each lane
+``record_consumed``   out  24         one pulse per record entry consumed or discarded
+``drop_done``         out  24         one pulse after every rise of lost, drop complete
+``lane_status``       in   4 x 24     lane status levels
+``lane_dropped``      out  24         ``LANE_STATE`` bit 4
+``valid``, ``ready``  --   1          root link handshake
+``data``              out  64         root link beat
+``last``              out  1          last beat of an event
+``parity_error``      out  1          a word of this beat failed parity
+``count_*``           out  24 each    one-cycle pulses for the core-domain lane counters
+====================  ===  =========  =========================================================
+
+3.10 Register bus
 ----------------
 
 Register requests cross from ``rx_clk`` to ``core_clk`` in an asynchronous

@@ -749,7 +749,12 @@ Address  Name                      Counts
 0x0084   ``RING_FILL``             slots held in the ring, a level that is never cleared
 =======  ========================  ===================================================
 
-The lane counters of each lane follow at its base address. The lane counters have no reset, like the
+``SLOTS_WRITTEN`` counts slot write requests to the SDRAM. ``SLOTS_RESENT``
+counts reads of any slot other than the oldest slot not yet read since the
+last reset of ``sdram_clk``, which includes the replay after a session open.
+``SLOTS_WRITTEN``, ``SLOTS_RESENT`` and ``CREDITS_IGNORED`` continue across a
+reset of ``sdram_clk``. The lane counters of each lane follow at its base
+address. The lane counters have no reset, like the
 written count. A lane domain reset or a clock stop is counted in ``DROPS``,
 not in ``ALIGNMENT_LOSSES``. Lane counters count in the lane domain in
 6-bit Gray counters, which the statistics engine polls in ``core_clk`` and
@@ -872,6 +877,7 @@ sdram           tx            slot data, status                       asynchrono
 rx              sdram         credits, session open                   handshake
 core            sdram         spill marks, resend and status timers   request and acknowledge handshake
 sdram           core          ring pointers and session for registers handshake snapshot
+sdram           core          slots written and slots resent          8-bit Gray counts, two flops
 rx              core          register requests                       asynchronous FIFO
 core            tx            register responses                      asynchronous FIFO
 rx              tx            ARP replies                             handshake
