@@ -395,25 +395,52 @@ module trc_top_tb;
     assign controller_dq_oe = dut.sdram.sdram_dq_oe;
 `endif
 
+    // Pins as seen at the device
+    // Pins reach the device 3.5 ns after the pad registers, and read data
+    // returns 5.5 ns after the device's clock edge, access and board time
+    // together, the typical corner of the interface timing budget.
+    localparam real SDRAM_PIN_NS  = 3.5;
+    localparam real SDRAM_DATA_NS = 5.5;
+
+    logic        device_clk, device_cke, device_cs_n, device_ras_n, device_cas_n, device_we_n;
+    logic        device_dq_oe;
+    logic [1:0]  device_ba;
+    logic [12:0] device_a;
+    logic [3:0]  device_dqm;
+    logic [31:0] device_dq;
+
+    assign #(SDRAM_PIN_NS) device_clk = sdram_clk_pin;
+    assign #(SDRAM_PIN_NS) {device_cke, device_cs_n, device_ras_n, device_cas_n, device_we_n,
+                            device_ba, device_a, device_dqm} =
+                           {sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n,
+                            sdram_ba, sdram_a, sdram_dqm};
+    assign #(SDRAM_PIN_NS) device_dq    = sdram_dq;
+    assign #(SDRAM_PIN_NS) device_dq_oe = controller_dq_oe;
+
     trc_sdram_model #(.VERBOSE(1'b1)) sdram_device (
-        .clk              (sdram_clk_pin),
-        .cke              (sdram_cke),
-        .cs_n             (sdram_cs_n),
-        .ras_n            (sdram_ras_n),
-        .cas_n            (sdram_cas_n),
-        .we_n             (sdram_we_n),
-        .ba               (sdram_ba),
-        .a                (sdram_a),
-        .dq_in            (sdram_dq),
-        .controller_dq_oe (controller_dq_oe),
-        .dqm              (sdram_dqm),
+        .clk              (device_clk),
+        .cke              (device_cke),
+        .cs_n             (device_cs_n),
+        .ras_n            (device_ras_n),
+        .cas_n            (device_cas_n),
+        .we_n             (device_we_n),
+        .ba               (device_ba),
+        .a                (device_a),
+        .dq_in            (device_dq),
+        .controller_dq_oe (device_dq_oe),
+        .dqm              (device_dqm),
         .dq_out           (model_dq),
         .dq_oe            (model_dq_oe),
         .error_count      (sdram_errors),
         .refresh_count    (sdram_refreshes)
     );
 
-    assign sdram_dq = model_dq_oe ? model_dq : 32'hzzzz_zzzz;
+    logic [31:0] returned_dq;
+    logic        returned_oe;
+
+    assign #(SDRAM_DATA_NS) returned_dq = model_dq;
+    assign #(SDRAM_DATA_NS) returned_oe = model_dq_oe;
+    assign sdram_dq = returned_oe ? returned_dq : 32'hzzzz_zzzz;
 
     logic flash_sck;
 
