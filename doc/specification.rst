@@ -137,8 +137,8 @@ The lane format places the rules below on the emulator side. They are stated
 here because the deadlock and loss arguments of sections 6 and 11 rest on
 them.
 
-* Records on a lane have non-decreasing timestamps. Two records of one cycle
-  on one lane are allowed and keep their order.
+* Records on a lane have non-decreasing timestamps. At most two records of
+  one cycle are allowed on one lane, and they keep their order.
 * At least four probe words separate two records on a lane.
 * A heartbeat follows within 64 words of the previous heartbeat or of the
   lane's alignment.
@@ -337,7 +337,9 @@ dropped leaf has bound infinity. A node's bound is the smaller of its two
 children's bounds and of the key of an event it has started and not finished
 sending. Each link of the tree registers the event beat, the bound and the
 join token in the same stage, so a parent always sees a bound that was true
-for the data that it has received.
+for the data that it has received. A child's bound also covers the key of
+every event whose first beat still waits in its output register or skid
+buffer. A late event (7.6) is counted in no bound.
 
 7.2 Leaf
 --------
@@ -356,7 +358,11 @@ most the other child's bound. When both heads qualify, the smaller key goes
 first. Equal keys cannot meet at a node, because keys carry the lane number
 and one lane has one path. Two records of one cycle on one lane leave in
 arrival order. A node finishes an event before it starts another, and starts
-the next compare while the last beat of the current event leaves.
+the next compare while the last beat of the current event leaves. A node
+takes a late event at a child's head without a compare. It counts an event
+as released in the cycle its compare selects it. In the cycle the last beat
+of its current event leaves, the compare does not consider the next event of
+the same child.
 
 7.4 Tree link
 -------------
@@ -421,6 +427,15 @@ counts the lane's bound in its minimum. The root returns F to the leaf on the
 join return bus. The leaf holds its events until F returns. Events of the
 lane with keys at or below F are sent with the late flag and counted. Later
 events merge in order.
+
+While F has not returned, the leaf's bound is the key of its head record.
+With a late event at its head, the leaf's bound is the larger of F and the
+key of its last heartbeat. A leaf publishes its bound (H, 31) and its join
+token from registered state, in the cycle after it reads the heartbeat. A
+node raises a token to the highest key it selected before the cycle in which
+the token is in its input register. When two join tokens reach a node in the
+same cycle, the token of input 0 is forwarded and the other is held for one
+cycle, then raised again and forwarded.
 
 A late event is the only kind that may appear in the log after an event with
 a larger key. The decoder checks that every other event follows its
@@ -636,23 +651,28 @@ the total events lost and the credits ignored, each 4 bytes.
 
 Four XOFF outputs each serve a group of six lanes. XOFF for a group is
 asserted while any of its lanes has fewer than 96 free ring words or fewer
-than 16 free places in its 32-record queue, and XOFF to all groups is asserted
+than 13 free places in its 32-record queue, and XOFF to all groups is asserted
 while the spill ring holds at least the raise mark (default 61,440 slots,
 60 MiB). The spill part is released when the ring falls below the release
 mark (default 49,152 slots, 48 MiB). The thresholds are registers.
 
 The ring threshold gives 64 words for the emulator's halt and 32 words for
-the card's own delay from the ring count to the pin. In 64 words a lane can
-send at most seven records (ten words each), within the 16 free places.
+the card's own delay from the ring count to the pin. In the 96 words from the
+queue count to the halt a lane can send at most ten records (ten words
+each), within the 12 free places left when XOFF is asserted.
 
 Open captures are not part of the XOFF condition. During a halt probe words
 stop, so an open capture cannot close, and an XOFF held by open captures
-could never be released (review item S1). A group's XOFF is held only by
-records that can leave the lane. Every record behind the oldest open capture
-of any lane arrived within that capture's 64 post words, because the boards
-advance together. Within that time a lane takes at most 16 records and 64 +
-256 ring words for windows above the capture, which stays below both
-thresholds. The merge therefore always drains enough to release XOFF.
+could never be released (review item S1). A group's XOFF must be held only by
+records that can leave the lane. The records that cannot leave during a halt
+are those behind the oldest open capture of any lane: the records of that
+capture's own cycle that arrived before it, at most two on a lane, and those
+that arrived within its 64 post words, at most 16, so a lane holds at most 18.
+XOFF from a queue needs at least 20 records (fewer than 13 free places of
+32), which leaves one record of margin for skew between lanes. Within those
+64 post words a lane also takes at most 64 + 256 ring words for windows above
+the capture, below the ring threshold. The merge therefore always drains
+enough to release XOFF.
 
 12. Registers
 =============
@@ -674,7 +694,7 @@ Address  Name                  Type  Reset       Content
 0x0018   ``LANE_ENABLE``       RW    0xFFFFFF    bit per lane, 0 drops the lane
 0x001C   ``XOFF_ENABLE``       RW    0xF         bit per XOFF output
 0x0020   ``RING_THRESHOLD``    RW    96          free ring words for XOFF
-0x0024   ``QUEUE_THRESHOLD``   RW    16          free record places for XOFF
+0x0024   ``QUEUE_THRESHOLD``   RW    13          free record places for XOFF
 0x0028   ``SPILL_RAISE``       RW    61440       slots for XOFF on
 0x002C   ``SPILL_RELEASE``     RW    49152       slots for XOFF off
 0x0030   ``SLOT_TIMEOUT``      RW    1000        partial slot close, us
