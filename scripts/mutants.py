@@ -11,6 +11,7 @@ import re
 import shutil
 import subprocess
 import sys
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -165,7 +166,7 @@ def copy_tree(copy):
             shutil.copy2(source, target)
 
 
-def run(selected, work):
+def run(selected, work, jobs):
     rows = [row for row in read_table() if row["status"] == "active"]
     if selected:
         rows = [row for row in rows if row["id"] in selected]
@@ -184,29 +185,34 @@ def run(selected, work):
             sys.exit(f"mutants: check {check} fails on the unchanged design")
         print(f"baseline {check:14} passes")
 
-    missed = []
-    for row in rows:
+    def attempt(row):
         copy = work / row["id"]
         copy_tree(copy)
         path = copy / row["file"]
         if not path.exists():
-            sys.exit(f"mutants: {row['id']} file {row['file']} is gone; mark the row deleted")
+            return row, None, f"file {row['file']} is gone; mark the row deleted"
         number = find_anchor(path, row["anchor"])
         if number is None:
-            sys.exit(f"mutants: {row['id']} line not found in {row['file']}; follow it or mark it deleted")
+            return row, None, f"line not found in {row['file']}; follow it or mark it deleted"
         lines = path.read_text().splitlines()
         before = lines[number]
         lines[number] = mutate(row["operator"], before)
         if lines[number] == before:
-            sys.exit(f"mutants: {row['id']} operator {row['operator']} does not apply")
+            return row, None, f"operator {row['operator']} does not apply"
         path.write_text("\n".join(lines) + "\n")
         result = subprocess.run(["make", "-C", str(copy), row["check"]],
                                 capture_output=True, text=True, timeout=1800)
-        caught = result.returncode != 0
-        print(f"{row['id']:5} {row['file']}:{number + 1} {row['operator']:26} "
-              f"{row['check']:14} {'caught' if caught else 'MISSED'}")
-        if not caught:
-            missed.append(row["id"])
+        return row, number, result.returncode != 0
+
+    missed = []
+    with ThreadPoolExecutor(max_workers=jobs) as pool:
+        for row, number, outcome in pool.map(attempt, rows):
+            if number is None:
+                sys.exit(f"mutants: {row['id']} {outcome}")
+            print(f"{row['id']:5} {row['file']}:{number + 1} {row['operator']:26} "
+                  f"{row['check']:14} {'caught' if outcome else 'MISSED'}")
+            if not outcome:
+                missed.append(row["id"])
     print(f"{len(rows) - len(missed)} passed, {len(missed)} failed")
     return 1 if missed else 0
 
@@ -219,12 +225,13 @@ def main():
     draw_parser.add_argument("--seed", type=int, required=True)
     run_parser = sub.add_parser("run")
     run_parser.add_argument("--work", type=Path, default=ROOT / "build" / "mutants")
+    run_parser.add_argument("--jobs", type=int, default=4)
     run_parser.add_argument("ids", nargs="*")
     arguments = parser.parse_args()
     if arguments.command == "draw":
         draw(arguments.count, arguments.seed)
         return 0
-    return run(set(arguments.ids), arguments.work)
+    return run(set(arguments.ids), arguments.work, arguments.jobs)
 
 
 if __name__ == "__main__":

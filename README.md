@@ -11,9 +11,29 @@ The device is the Lattice LFE5U-85F, speed grade 7, in the CABGA554 package.
 
 | Document | Content |
 |---|---|
-| `doc/specification.rst` | lane format, capture, merge, log format, slots, credits, registers, rate budget |
-| `doc/interface.rst` | top-level and unit ports, contention outcomes |
+| `doc/specification.rst` | lane format, capture, merge, log format, slots, credits, registers, resets, rate budget |
+| `doc/interface.rst` | unit ports and the outcome wherever requests meet |
 | `doc/design_review.rst` | review findings with their fixes and covers |
+| `doc/pin_plan.rst` | every port with its ball, bank and I/O standard (generated) |
+| `doc/clocks_resets.rst` | clock and reset plan |
+| `doc/crossings.rst` | clock-domain crossings |
+| `doc/io_timing.rst` | external interface timing budgets, assumed figures marked |
+| `doc/formal.rst`, `doc/formal_credit.rst` | the Rumur models of the merge and the credit protocol |
+| `model/README.rst` | the bit-exact reference model and decoder |
+| `runs/` | records of the runs that decided something |
+
+## Layout
+
+| Folder | Content |
+|---|---|
+| `rtl/` | SystemVerilog of every unit, one folder each, and `rtl/top` |
+| `constraints/` | the pin and clock constraints |
+| `flow/` | synthesis and place-and-route scripts |
+| `formal/` | Murphi models, run by `make model` |
+| `model/` | Python reference model, stimulus generator and decoder |
+| `sim/` | primitive models, testbench models, unit and top-level testbenches |
+| `tests/` | model tests, generated stimulus cases, planted-fault table |
+| `scripts/` | pin, crossing and planted-fault checks, case generator |
 
 ## Build and test
 
@@ -21,9 +41,21 @@ The test command, which CI runs through `.ci/run`, is
 
     make test
 
-It needs yosys, nextpnr-ecp5, ecppack, Verilator and Icarus Verilog on the
-path, and Python 3 with pytest.
+It runs the model tests, the pin check, the unit testbenches, the crossing
+cell testbench and the checker self-tests. It needs yosys, nextpnr-ecp5,
+ecppack, Verilator and Icarus Verilog on the path, and Python 3 with pytest.
+The other entry points are shown below.
+
+| Command | What it does |
+|---|---|
+| `make model` | the three Rumur models (not in CI) |
+| `make synth`, `make pack` | whole-design synthesis and packing |
+| `make pnr`, `make pnr-seeds` | full-device place and route, committed seed and three others |
+| `make sim-short`, `make sim-case CASE=name` | top-level testbench cases |
+
+Build products go to `build/`, which is best made a link to a cache folder.
+Stages are redone when the content of their inputs changes.
 
 ## Status
 
-Work has started. Nothing is met yet.
+This section is rewritten with every landing.
