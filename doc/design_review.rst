@@ -204,8 +204,10 @@ wastes margin or reports wrongly.
        register bus then waits for response room that never comes, so the
        card stays in transmit reset until a core reset.
      - moderate
-     - Responses are discarded while the transmit domain is in reset.
-     - testbench transmit reset case, open
+     - Responses are discarded whole while ``CONTROL`` bit 3 is set
+       (specification 15).
+     - register unit testbench transmit reset cases, top-level transmit
+       reset case
    * - M8
      - Writing the current session into every item at transmit time relabels
        slots queued under the old session, and a new host could accept them.

@@ -779,7 +779,10 @@ written count. A lane domain reset or a clock stop is counted in ``DROPS``,
 not in ``ALIGNMENT_LOSSES``. Lane counters count in the lane domain in
 6-bit Gray counters, which the statistics engine polls in ``core_clk`` and
 adds into 32-bit counters in RAM. Each lane counter is polled once in every
-256 core cycles. The lane counters are shown in the table below, each at its
+192 core cycles, and a counter read returns the value written at its next
+poll, within 200 core cycles. The global counters are updated at the same
+rate, and the totals in the status datagram lag by at most 400 core cycles. A
+lane delivers at most one ``DROPS`` pulse in four core cycles. The lane counters are shown in the table below, each at its
 offset from the lane's base.
 
 ======  ======================  ======  ==================================================
@@ -856,6 +859,13 @@ The core reset is also a source of every other domain's reset. A lane domain
 reset is held while the side's edge clock is restarted, about 160 ns after
 the link clock returns. While a lane side is in reset its two XOFF outputs
 are deasserted, because their registers are in that domain.
+
+While ``CONTROL`` bit 3 is set, the register bus carries out every request
+and drops its response whole, and a response in progress when the bit is set
+loses its remaining words. After the bit is cleared the next response waits
+for the response FIFO to leave reset and is written in the first cycle it
+accepts. ``SLOTS_SENT`` continues across a reset of ``tx_clk``. A ``RELOAD``
+whose response is dropped this way reloads at once.
 
 A crossing resets both of its sides from the AND of the two domain resets,
 each released by a synchronizer in its own clock. The side released first

@@ -68,7 +68,7 @@ $(MAC_BUILD)/trc_regs.json: $(COMMON_RTL) $(REGS_RTL)
 MAC_SDC     := rtl/mac/trc_mac_ooc.sdc
 REGS_SDC    := rtl/regs/trc_regs_ooc.sdc
 MAC_CLOCKS  := tx_clk rx_clk core_clk sdram_clk
-REGS_CLOCKS := core_clk sdram_clk
+REGS_CLOCKS := core_clk
 MAC_SEED    ?= 1
 MAC_SEEDS   ?= 1 2 3
 OOC_PNR     := nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq 1000

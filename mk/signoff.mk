@@ -93,9 +93,7 @@ UNIT_PORTS_trc_mac           := --port-clock 'tx_rst_n=tx_clk' --port-clock 'rx_
                                 --port-clock 'sdram_rst_n=sdram_clk' --port-clock 'rgmii_rx*=rx_clk' \
                                 --port-clock 'item_*=tx_clk' --port-clock 'credit_*=sdram_clk' \
                                 --port-clock '*=core_clk'
-UNIT_PORTS_trc_regs          := --port-clock 'sdram_rst_n=sdram_clk' --port-clock 'slots_resent_count=sdram_clk' \
-                                --port-clock 'credits_ignored_count=sdram_clk' --port-clock 'ring_fill=sdram_clk' \
-                                --async-port lane_counts --async-port status_levels --port-clock '*=core_clk'
+UNIT_PORTS_trc_regs          := --async-port lane_counts --async-port status_levels --port-clock '*=core_clk'
 UNIT_PORTS_trc_spill_manager := --port-clock 'rx_rst_n=rx_clk' --port-clock 'credit_*=rx_clk' \
                                 --port-clock 'tx_rst_n=tx_clk' --port-clock 'item_ready=tx_clk' \
                                 --port-clock 'sdram_rst_n=sdram_clk' --port-clock 'request_ready=sdram_clk' \

@@ -49,16 +49,13 @@ module trc_regs #(
     input  logic [LANES-1:0]       count_drop,
     input  logic [LANES-1:0]       count_parity,
     input  logic [LANES-1:0]       count_discarded,
-    input  logic                   slots_written,
-    input  logic                   slots_lost_valid,
-    input  logic [15:0]            slots_lost_count,
+    input  logic [7:0]             slots_written_count,
     input  logic [7:0]             slots_sent_count,
+    input  logic [7:0]             slots_resent_count,
+    input  logic [31:0]            slots_lost_total,
+    input  logic [7:0]             credits_ignored_count,
     input  logic [7:0]             frames_dropped_count,
     input  logic [7:0]             fcs_error_count,
-    input  logic                   sdram_clk,
-    input  logic                   sdram_rst_n,
-    input  logic [7:0]             slots_resent_count,
-    input  logic [7:0]             credits_ignored_count,
     input  logic [16:0]            ring_fill,
     output logic [31:0]            events_logged_total,
     output logic [31:0]            events_lost_total,
@@ -150,15 +147,34 @@ module trc_regs #(
 
     logic [15:0] held_address;
 
+    // ========================================================================
+    // Response discard
+    // ========================================================================
+    // CONTROL bit 3 is the only source that resets tx_clk alone, and the
+    // response FIFO accepts nothing while it is set. A response that starts
+    // then is dropped whole, and one cut by the bit drops its remaining
+    // words, so no part of a datagram ever follows a FIFO reset. After the
+    // bit is cleared the next response waits for the FIFO to open.
+    logic first_word, discarding, discard_now, response_taken;
+    logic response_offered;
+
+    assign first_word  = state == HEADER && header_index == '0 && request_valid && request_data[32];
+    assign discard_now = control[3] || (discarding && !first_word);
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n)                     discarding <= 1'b0;
+        else if (first_word || control[3]) discarding <= discard_now;
+    end
+
     always_comb begin
-        request_ready  = 1'b0;
-        response_valid = 1'b0;
-        response_data  = '0;
+        request_ready    = 1'b0;
+        response_offered = 1'b0;
+        response_data    = '0;
         case (state)
             HEADER: begin
                 // Words 0 to 2 carry the requester and pass through unchanged
-                request_ready  = response_ready || (request_valid && header_index == '0 && !request_data[32]);
-                response_valid = request_valid && !(header_index == '0 && !request_data[32]);
+                response_offered = request_valid && !(header_index == '0 && !request_data[32]);
+                request_ready    = response_taken || (request_valid && header_index == '0 && !request_data[32]);
                 case (header_index)
                     3'd3:    response_data = {1'b0, 8'h03, 8'h01, request_data[15:0]};
                     default: response_data = request_data;
@@ -166,16 +182,19 @@ module trc_regs #(
             end
             OPERATION, DATA: request_ready = 1'b1;
             ANSWER_OPERATION: begin
-                response_valid = 1'b1;
-                response_data  = {1'b0, operation_code, operation_status, held_address};
+                response_offered = 1'b1;
+                response_data    = {1'b0, operation_code, operation_status, held_address};
             end
             ANSWER_DATA: begin
-                response_valid = 1'b1;
-                response_data  = {1'b0, answer_data};
+                response_offered = 1'b1;
+                response_data    = {1'b0, answer_data};
             end
             default: ;
         endcase
     end
+
+    assign response_valid = response_offered && !discard_now;
+    assign response_taken = discard_now || response_ready;
 
     logic [15:0] decode_address;
     place_t      held_place;
@@ -201,7 +220,7 @@ module trc_regs #(
             response_complete <= 1'b0;
             case (state)
                 HEADER: begin
-                    if (request_valid && request_ready && response_valid) begin
+                    if (request_valid && response_offered && response_taken) begin
                         header_index <= header_index + 1'b1;
                         if (header_index == 3'd4) begin
                             header_index <= '0;
@@ -271,14 +290,14 @@ module trc_regs #(
                     end
                 end
 
-                ANSWER_OPERATION: if (response_ready) state <= ANSWER_DATA;
+                ANSWER_OPERATION: if (response_taken) state <= ANSWER_DATA;
 
                 ANSWER_DATA: begin
-                    if (response_ready) begin
+                    if (response_taken) begin
                         remaining <= remaining - 1'b1;
                         if (remaining == 6'd1) begin
-                            response_complete <= 1'b1;
-                            responses_built   <= responses_built + 1'b1;
+                            response_complete <= !discard_now;
+                            if (!discard_now) responses_built <= responses_built + 1'b1;
                             state             <= HEADER;
                         end else begin
                             state <= OPERATION;
@@ -288,6 +307,9 @@ module trc_regs #(
 
                 default: state <= HEADER;
             endcase
+
+            // The transmit side counts responses from zero after its reset
+            if (control[3]) responses_built <= '0;
         end
     end
 
@@ -332,7 +354,7 @@ module trc_regs #(
             lane_enable     <= 24'hFF_FFFF;
             xoff_enable     <= 4'hF;
             ring_threshold  <= 10'd96;
-            queue_threshold <= 6'd16;
+            queue_threshold <= 6'd13;
             spill_raise     <= 32'd61440;
             spill_release   <= 32'd49152;
             slot_timeout    <= 16'd1000;
@@ -382,8 +404,10 @@ module trc_regs #(
                 endcase
             end
 
-            // Reload once the response carrying the write has left the card
-            if (reload_armed && 8'(response_sent_count - reload_after) < 8'd128) begin
+            // Reload once the response carrying the write has left the card,
+            // or at once when a transmit reset has dropped that response
+            if (reload_armed && (8'(response_sent_count - reload_after) < 8'd128
+                                 || control[3] || (discarding && state == HEADER))) begin
                 reload_armed   <= 1'b0;
                 reload_request <= 1'b1;
             end
@@ -406,17 +430,15 @@ module trc_regs #(
         .count_drop            (count_drop),
         .count_parity          (count_parity),
         .count_discarded       (count_discarded),
-        .slots_written         (slots_written),
-        .slots_lost_valid      (slots_lost_valid),
-        .slots_lost_count      (slots_lost_count),
+        .slots_written_count   (slots_written_count),
         .slots_sent_count      (slots_sent_count),
+        .slots_resent_count    (slots_resent_count),
+        .slots_lost_total      (slots_lost_total),
+        .credits_ignored_count (credits_ignored_count),
         .frames_dropped_count  (frames_dropped_count),
         .fcs_error_count       (fcs_error_count),
-        .sdram_clk             (sdram_clk),
-        .sdram_rst_n           (sdram_rst_n),
-        .slots_resent_count    (slots_resent_count),
-        .credits_ignored_count (credits_ignored_count),
         .ring_fill             (ring_fill),
+        .sent_count_hold       (control[3]),
         .clear_lanes           (clear_lanes),
         .clear_globals         (clear_globals),
         .read_request          (bus_read_request),

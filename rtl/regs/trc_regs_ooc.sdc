@@ -11,8 +11,3 @@
 
 create_clock -name core_clk  -period 10.0 [get_nets core_clk]
 
-# ----------------------------------------------------------------------------
-# Ring fill and SDRAM counts, 100 MHz
-# ----------------------------------------------------------------------------
-
-create_clock -name sdram_clk -period 7.5  [get_nets sdram_clk]

@@ -13,7 +13,7 @@ module trc_stats #(
     input  logic [LANES-1:0][47:0] lane_counts,
     input  logic [LANES-1:0][7:0]  lane_state,
 
-    // Core-domain increments
+    // Core-domain pulses
     input  logic                   logged_valid,
     input  logic [4:0]             logged_lane,
     input  logic [LANES-1:0]       count_late,
@@ -21,22 +21,19 @@ module trc_stats #(
     input  logic [LANES-1:0]       count_drop,
     input  logic [LANES-1:0]       count_parity,
     input  logic [LANES-1:0]       count_discarded,
-    input  logic                   slots_written,
-    input  logic                   slots_lost_valid,
-    input  logic [15:0]            slots_lost_count,
 
-    // Counts already in core_clk
+    // Free-running counts and levels in core_clk
+    input  logic [7:0]             slots_written_count,
     input  logic [7:0]             slots_sent_count,
+    input  logic [7:0]             slots_resent_count,
+    input  logic [31:0]            slots_lost_total,
+    input  logic [7:0]             credits_ignored_count,
     input  logic [7:0]             frames_dropped_count,
     input  logic [7:0]             fcs_error_count,
-
-    // SDRAM-domain counts and ring fill
-    input  logic                   sdram_clk,
-    input  logic                   sdram_rst_n,
-    input  logic [7:0]             slots_resent_count,
-    input  logic [7:0]             credits_ignored_count,
     input  logic [16:0]            ring_fill,
+    input  logic                   sent_count_hold,
 
+    // Clears, asserted in the cycle of the register write
     input  logic                   clear_lanes,
     input  logic                   clear_globals,
 
@@ -49,10 +46,22 @@ module trc_stats #(
     output logic [31:0]            events_lost_total
 );
 
-    localparam int ENTRIES = LANES * 8;
+    localparam int ENTRIES      = LANES * 8;
+    localparam int GLOBALS      = 8;
+    localparam int GLOBAL_KIND  = 6;
+
+    // Global slots of the core sweep
+    localparam int G_LOGGED  = 0;
+    localparam int G_LOST    = 1;
+    localparam int G_WRITTEN = 2;
+    localparam int G_SENT    = 3;
+    localparam int G_RESENT  = 4;
+    localparam int G_IGNORED = 5;
+    localparam int G_DROPPED = 6;
+    localparam int G_FCS     = 7;
 
     // ========================================================================
-    // Crossings
+    // Lane count crossing
     // ========================================================================
 
     logic [LANES-1:0][47:0] lane_gray;
@@ -66,423 +75,514 @@ module trc_stats #(
         );
     end
 
-    logic [7:0] resent_at_core, ignored_at_core;
-
-    trc_gray_sync #(.WIDTH(8)) resent_to_core (
-        .source_clk(sdram_clk), .source_rst_n(sdram_rst_n), .source_count(slots_resent_count),
-        .destination_clk(core_clk), .destination_rst_n(core_rst_n),
-        .destination_count(resent_at_core)
-    );
-
-    trc_gray_sync #(.WIDTH(8)) ignored_to_core (
-        .source_clk(sdram_clk), .source_rst_n(sdram_rst_n), .source_count(credits_ignored_count),
-        .destination_clk(core_clk), .destination_rst_n(core_rst_n),
-        .destination_count(ignored_at_core)
-    );
-
-    // Ring fill can jump on a credit, so it crosses as a snapshot
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic        fill_ready;  // the snapshot is offered continuously
-    /* verilator lint_on UNUSEDSIGNAL */
-    logic        fill_valid;
-    logic [16:0] fill_at_core, ring_fill_core;
-
-    trc_handshake #(.WIDTH(17)) fill_to_core (
-        .source_clk        (sdram_clk),
-        .source_rst_n      (sdram_rst_n),
-        .source_valid      (1'b1),
-        .source_ready      (fill_ready),
-        .source_data       (ring_fill),
-        .destination_clk   (core_clk),
-        .destination_rst_n (core_rst_n),
-        .destination_valid (fill_valid),
-        .destination_data  (fill_at_core)
-    );
-
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n)     ring_fill_core <= '0;
-        else if (fill_valid) ring_fill_core <= fill_at_core;
-    end
-
     // ========================================================================
-    // Core increment accumulators
+    // Lane-domain counters
     // ========================================================================
+    // Lanes are swept in order, seven kinds each. Kind 7 of every lane is an
+    // idle slot, in which the next lane's counts are taken into a register,
+    // so each counter is polled once in every 192 cycles.
 
-    // Widths cover one sweep of at most 256 cycles: an event takes at least
-    // three beats, a parity pulse comes at most once a cycle and a discarded
-    // entry takes five FIFO rows.
-    logic [6:0] logged_accumulator    [LANES];
-    logic [6:0] late_accumulator      [LANES];
-    logic [6:0] truncated_accumulator [LANES];
-    logic [3:0] drop_accumulator      [LANES];
-    logic [8:0] parity_accumulator    [LANES];
-    logic [5:0] discarded_accumulator [LANES];
-
-    logic       sweep_take;
-    logic [7:0] sweep_index;
-    logic [2:0] sweep_kind;
-    logic       capture;
-    logic [4:0] capture_lane;
-
-    assign sweep_kind = sweep_index[2:0];
-
-    // A lane's six accumulators are captured and cleared together in the
-    // last slot of the lane before it, and its eight entries are served from
-    // the capture. Each accumulator still spans at most one lap.
-    assign capture = sweep_take && sweep_kind == 3'd7;
+    logic [4:0]       gray_lane;
+    logic [2:0]       gray_kind;
+    logic [LANES-1:0] gray_next;  // one-hot, the lane after gray_lane
+    logic [41:0]      gray_group;
+    logic             gray_first_lap;
+    logic [7:0]       gray_clear_remaining;
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
-            logged_accumulator    <= '{default: '0};
-            late_accumulator      <= '{default: '0};
-            truncated_accumulator <= '{default: '0};
-            drop_accumulator      <= '{default: '0};
-            parity_accumulator    <= '{default: '0};
-            discarded_accumulator <= '{default: '0};
+            gray_lane            <= 5'(LANES - 1);
+            gray_kind            <= 3'd7;
+            gray_next            <= LANES'(1);
+            gray_first_lap       <= 1'b1;
+            gray_clear_remaining <= '0;
         end else begin
-            for (int lane = 0; lane < LANES; lane++) begin
-                logic taken;
-                taken = capture && capture_lane == 5'(lane);
-                logged_accumulator[lane]    <= (taken ? 7'd0 : logged_accumulator[lane])
-                                               + 7'(logged_valid && logged_lane == 5'(lane));
-                late_accumulator[lane]      <= (taken ? 7'd0 : late_accumulator[lane]) + 7'(count_late[lane]);
-                truncated_accumulator[lane] <= (taken ? 7'd0 : truncated_accumulator[lane]) + 7'(count_truncated[lane]);
-                drop_accumulator[lane]      <= (taken ? 4'd0 : drop_accumulator[lane]) + 4'(count_drop[lane]);
-                parity_accumulator[lane]    <= (taken ? 9'd0 : parity_accumulator[lane]) + 9'(count_parity[lane]);
-                discarded_accumulator[lane] <= (taken ? 6'd0 : discarded_accumulator[lane]) + 6'(count_discarded[lane]);
+            gray_kind <= gray_kind + 1'b1;
+            if (gray_kind == 3'd7) begin
+                gray_lane <= (gray_lane == 5'(LANES - 1)) ? 5'd0 : gray_lane + 1'b1;
+                gray_next <= {gray_next[LANES-2:0], gray_next[LANES-1]};
+                if (gray_lane == 5'(LANES - 2)) gray_first_lap <= 1'b0;
             end
+            if (clear_lanes)                    gray_clear_remaining <= 8'(ENTRIES);
+            else if (gray_clear_remaining != 0) gray_clear_remaining <= gray_clear_remaining - 1'b1;
         end
     end
 
-    // Lane capture
-    logic [47:0] captured_gray;
-    logic [6:0]  captured_logged, captured_late, captured_truncated;
-    logic [3:0]  captured_drop;
-    logic [8:0]  captured_parity;
-    logic [5:0]  captured_discarded;
-
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
-            capture_lane       <= 5'd1;
-            captured_gray      <= '0;
-            captured_logged    <= '0;
-            captured_late      <= '0;
-            captured_truncated <= '0;
-            captured_drop      <= '0;
-            captured_parity    <= '0;
-            captured_discarded <= '0;
-        end else if (capture) begin
-            capture_lane       <= (capture_lane == 5'(LANES - 1)) ? 5'd0 : capture_lane + 1'b1;
-            captured_gray      <= lane_gray[capture_lane];
-            captured_logged    <= logged_accumulator[capture_lane];
-            captured_late      <= late_accumulator[capture_lane];
-            captured_truncated <= truncated_accumulator[capture_lane];
-            captured_drop      <= drop_accumulator[capture_lane];
-            captured_parity    <= parity_accumulator[capture_lane];
-            captured_discarded <= discarded_accumulator[capture_lane];
-        end
-    end
-
-    // ========================================================================
-    // Sweep
-    // ========================================================================
-
-    // Stage A picks one lane count and one core accumulator, stage B reads
-    // the previous lane count and both counter RAMs, stage D writes back.
-    // A register read takes a stage A slot at most once in four cycles, so
-    // a lap of 192 entries never takes more than 256 cycles.
-    logic [1:0] steal_cooldown;
-    logic       steal;
-    logic       read_busy;
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [15:0] lane_relative;  // lane number in bits 10:6
-    /* verilator lint_on UNUSEDSIGNAL */
-    logic       counter_read;
-    logic [4:0] read_lane;
-    logic [3:0] read_offset;
-    logic [3:0] read_place;
-
-    assign lane_relative = read_address - 16'h0100;
-    assign read_lane     = lane_relative[10:6];
-    assign read_offset  = read_address[5:2];
-    assign counter_read = read_address[15:8] != 8'h00 && read_offset != 4'hC;
-    // The steal is decided a cycle ahead so that the accumulator clears are
-    // driven from a flop.
-    logic steal_schedule;
-    assign steal_schedule = read_request && counter_read && steal_cooldown == '0 && !read_busy && !steal;
-
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n) steal <= 1'b0;
-        else             steal <= steal_schedule;
-    end
-
-    logic [5:0] lane_value_a;
-    logic [8:0] core_delta_a;
+    // The group is loaded in the idle slot of the lane before, from the
+    // lane that gray_next points at.
+    logic [41:0] gray_selected;
 
     always_comb begin
-        logic [5:0] gray;
-        gray = captured_gray[6*sweep_kind +: 6];
-        for (int bit_index = 5; bit_index >= 0; bit_index--)
-            lane_value_a[bit_index] = ^(gray >> bit_index);
-        case (sweep_kind)
-            3'd0:    core_delta_a = 9'(captured_logged);
-            3'd1:    core_delta_a = 9'(captured_late);
-            3'd2:    core_delta_a = 9'(captured_truncated);
-            3'd3:    core_delta_a = 9'(captured_drop);
-            3'd4:    core_delta_a = captured_parity;
-            3'd5:    core_delta_a = 9'(captured_discarded);
-            default: core_delta_a = '0;
-        endcase
+        gray_selected = '0;
+        for (int lane = 0; lane < LANES; lane++)
+            gray_selected |= gray_next[lane] ? lane_gray[lane][41:0] : '0;
     end
 
-    logic       primed;
-    logic [7:0] clear_remaining;
-    logic       stage_b_valid, stage_b_steal, stage_b_clear, stage_b_priming;
-    logic [7:0] stage_b_index;
-    logic [5:0] stage_b_lane_value;
-    logic [8:0] stage_b_core_delta;
-
-    assign sweep_take = !steal;
-
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
-            sweep_index        <= '0;
-            steal_cooldown     <= '0;
-            primed             <= 1'b0;
-            clear_remaining    <= '0;
-            stage_b_valid      <= 1'b0;
-            stage_b_steal      <= 1'b0;
-            stage_b_clear      <= 1'b0;
-            stage_b_priming    <= 1'b0;
-            stage_b_index      <= '0;
-            stage_b_lane_value <= '0;
-            stage_b_core_delta <= '0;
-        end else begin
-            stage_b_valid <= sweep_take;
-            stage_b_steal <= steal;
-            if (steal) begin
-                steal_cooldown <= 2'd3;
-                stage_b_index  <= {read_lane, read_place[2:0]};
-            end else begin
-                if (steal_cooldown != '0) steal_cooldown <= steal_cooldown - 1'b1;
-                stage_b_index      <= sweep_index;
-                stage_b_lane_value <= lane_value_a;
-                stage_b_core_delta <= core_delta_a;
-                stage_b_clear      <= !primed || clear_remaining != '0;
-                stage_b_priming    <= !primed;
-                sweep_index        <= (sweep_index == 8'(ENTRIES - 1)) ? 8'd0 : sweep_index + 1'b1;
-                if (sweep_index == 8'(ENTRIES - 1)) primed <= 1'b1;
-                if (clear_remaining != '0) clear_remaining <= clear_remaining - 1'b1;
-            end
-            // A clear covers the next full lap, so every counter is cleared
-            // exactly once after the write and keeps what arrives later.
-            if (clear_lanes) clear_remaining <= 8'(ENTRIES);
-        end
+    always_ff @(posedge core_clk) begin
+        if (gray_kind == 3'd7) gray_group <= gray_selected;
     end
 
-    // Previous lane counts, distributed RAM
-    logic [5:0] previous_count [256];
+    // Stage A, Gray decode
+    logic [5:0] gray_value;
+    logic [5:0] count_a;
+
+    always_comb begin
+        gray_value = gray_group[6*gray_kind[2:0] +: 6];
+        for (int bit_index = 0; bit_index < 6; bit_index++)
+            count_a[bit_index] = ^(gray_value >> bit_index);
+    end
+
+    // Stage B, difference against the previous poll
+    logic       gray_valid_b, gray_first_b, gray_clear_b;
+    logic [7:0] gray_index_b;
+    logic [5:0] count_b;
+    logic [5:0] previous_count [ENTRIES];
     logic [5:0] previous_b;
-    logic [5:0] lane_delta_b;
-
-    assign previous_b   = previous_count[stage_b_index];
-    // Previous counts are unknown until the first lap after reset
-    assign lane_delta_b = stage_b_priming ? 6'd0 : stage_b_lane_value - previous_b;
-
-    always_ff @(posedge core_clk) begin
-        if (stage_b_valid) previous_count[stage_b_index] <= stage_b_lane_value;
-    end
-
-    // Counter RAMs, lane-domain kinds and core-domain kinds
-    // A stolen read that meets a write is served by the forwarding below,
-    // so the RAMs need no collision logic.
-    (* no_rw_check *) logic [31:0] lane_ram [256];
-    (* no_rw_check *) logic [31:0] core_ram [256];
-    logic [31:0] lane_ram_out, core_ram_out;
-    logic [31:0] lane_ram_d, core_ram_d;
-
-    logic       stage_c_valid, stage_c_steal, stage_c_clear;
-    logic [7:0] stage_c_index;
-    logic [5:0] stage_c_lane_delta;
-    logic [8:0] stage_c_core_delta;
-    logic       stage_c_core_side;
-
-    logic       stage_d_valid, stage_d_steal, stage_d_clear;
-    logic [7:0] stage_d_index;
-    logic [5:0] stage_d_lane_delta;
-    logic [8:0] stage_d_core_delta;
-    logic       stage_d_core_side;
-
-    logic [31:0] lane_new, core_new;
-    logic        lane_write, core_write;
-
-    // The block RAM clock-to-output leaves too little of the cycle for the
-    // 32-bit add, so the read passes a fabric register (stage D).
-    always_ff @(posedge core_clk) begin
-        lane_ram_out <= lane_ram[stage_b_index];
-        core_ram_out <= core_ram[stage_b_index];
-        lane_ram_d   <= lane_ram_out;
-        core_ram_d   <= core_ram_out;
-        if (lane_write) lane_ram[stage_d_index] <= lane_new;
-        if (core_write) core_ram[stage_d_index] <= core_new;
-    end
-
-    assign lane_new   = (stage_d_clear ? 32'd0 : lane_ram_d) + 32'(stage_d_lane_delta);
-    assign core_new   = (stage_d_clear ? 32'd0 : core_ram_d) + 32'(stage_d_core_delta);
-    assign lane_write = stage_d_valid && stage_d_index[2:0] != 3'd7;
-    assign core_write = stage_d_valid && stage_d_index[2:0] < 3'd6;
-
-    // Offset to RAM and kind
-    function automatic logic [3:0] counter_place(input logic [3:0] offset);
-        // bit 3 set for the core RAM, bits 2:0 the kind
-        case (offset)
-            4'h0:    return 4'b0_000;
-            4'h1:    return 4'b1_000;
-            4'h2:    return 4'b0_001;
-            4'h3:    return 4'b1_001;
-            4'h4:    return 4'b1_010;
-            4'h5:    return 4'b0_010;
-            4'h6:    return 4'b0_011;
-            4'h7:    return 4'b0_100;
-            4'h8:    return 4'b0_101;
-            4'h9:    return 4'b1_011;
-            4'hA:    return 4'b0_110;
-            4'hB:    return 4'b1_100;
-            4'hD:    return 4'b1_101;
-            default: return 4'b0_111;
-        endcase
-    endfunction
-
-    assign read_place = counter_place(read_offset);
+    logic [5:0] gray_delta_b;
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
-            stage_c_valid      <= 1'b0;
-            stage_c_steal      <= 1'b0;
-            stage_c_clear      <= 1'b0;
-            stage_c_index      <= '0;
-            stage_c_lane_delta <= '0;
-            stage_c_core_delta <= '0;
-            stage_c_core_side  <= 1'b0;
-            stage_d_valid      <= 1'b0;
-            stage_d_steal      <= 1'b0;
-            stage_d_clear      <= 1'b0;
-            stage_d_index      <= '0;
-            stage_d_lane_delta <= '0;
-            stage_d_core_delta <= '0;
-            stage_d_core_side  <= 1'b0;
+            gray_valid_b <= 1'b0;
+            gray_first_b <= 1'b0;
+            gray_clear_b <= 1'b0;
+            gray_index_b <= '0;
+            count_b      <= '0;
         end else begin
-            stage_c_valid      <= stage_b_valid;
-            stage_c_steal      <= stage_b_steal;
-            stage_c_clear      <= stage_b_clear;
-            stage_c_index      <= stage_b_steal ? {read_lane, read_place[2:0]} : stage_b_index;
-            stage_c_lane_delta <= lane_delta_b;
-            stage_c_core_delta <= stage_b_core_delta;
-            stage_c_core_side  <= read_place[3];
-
-            stage_d_valid      <= stage_c_valid;
-            stage_d_steal      <= stage_c_steal;
-            stage_d_clear      <= stage_c_clear;
-            stage_d_index      <= stage_c_index;
-            stage_d_lane_delta <= stage_c_lane_delta;
-            stage_d_core_delta <= stage_c_core_delta;
-            stage_d_core_side  <= stage_c_core_side;
+            gray_valid_b <= gray_kind != 3'd7;
+            gray_first_b <= gray_first_lap;
+            gray_clear_b <= gray_first_lap || gray_clear_remaining != 0;
+            gray_index_b <= {gray_lane, gray_kind};
+            count_b      <= count_a;
         end
     end
 
-    // Stolen read forwarding
-    // The stolen read is issued in stage B while the two sweep entries ahead
-    // of it have still to write back, in the same cycle and the next. Their
-    // writes to the stolen counter are caught here, the later one winning.
-    logic        forward_valid;
-    logic [31:0] forward_value;
+    // The lane counts restart from zero with the core reset, so the first
+    // lap takes its previous counts as zero.
+    assign previous_b   = gray_first_b ? 6'd0 : previous_count[gray_index_b];
+    assign gray_delta_b = count_b - previous_b;
+
+    always_ff @(posedge core_clk) begin
+        if (gray_valid_b) previous_count[gray_index_b] <= count_b;
+    end
+
+    // Stages C and D, counter RAM
+    (* no_rw_check *) logic [31:0] lane_ram [ENTRIES];
+    logic [31:0] lane_ram_c, lane_ram_d, lane_new;
+    logic        gray_valid_c, gray_valid_d, gray_clear_c, gray_clear_d;
+    logic [7:0]  gray_index_c, gray_index_d;
+    logic [5:0]  gray_delta_c, gray_delta_d;
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
-            forward_valid <= 1'b0;
-            forward_value <= '0;
-        end else if (steal) begin
-            forward_valid <= 1'b0;
-        end else if ((stage_b_steal || stage_c_steal) && stage_d_index == {read_lane, read_place[2:0]}
-                     && ((read_place[3] && core_write) || (!read_place[3] && lane_write))) begin
-            forward_valid <= 1'b1;
-            forward_value <= read_place[3] ? core_new : lane_new;
+            gray_valid_c <= 1'b0;
+            gray_valid_d <= 1'b0;
+            gray_clear_c <= 1'b0;
+            gray_clear_d <= 1'b0;
+            gray_index_c <= '0;
+            gray_index_d <= '0;
+            gray_delta_c <= '0;
+            gray_delta_d <= '0;
+        end else begin
+            gray_valid_c <= gray_valid_b;
+            gray_clear_c <= gray_clear_b;
+            gray_index_c <= gray_index_b;
+            gray_delta_c <= gray_delta_b;
+            gray_valid_d <= gray_valid_c;
+            gray_clear_d <= gray_clear_c;
+            gray_index_d <= gray_index_c;
+            gray_delta_d <= gray_delta_c;
         end
     end
+
+    // The block RAM output passes a fabric register before the add, because
+    // its clock-to-output delay leaves too little of the cycle.
+    always_ff @(posedge core_clk) begin
+        lane_ram_c <= lane_ram[gray_index_b];
+        lane_ram_d <= lane_ram_c;
+        if (gray_valid_d) lane_ram[gray_index_d] <= lane_new;
+    end
+
+    assign lane_new = (gray_clear_d ? 32'd0 : lane_ram_d) + 32'(gray_delta_d);
 
     // ========================================================================
+    // Core-domain lane counters
+    // ========================================================================
+    // Pulses gather in small per-lane accumulators, which a scan takes one
+    // lane per cycle into wider sums in distributed RAM. The sweep of the
+    // counter RAM runs kind by kind in step with the scan, so the sum of
+    // the kind being swept is handed on and cleared by the same write.
+
+    localparam int KINDS = 6;
+
+    // Kind order in the sums and in the counter RAM
+    localparam int K_LOGGED    = 0;
+    localparam int K_LATE      = 1;
+    localparam int K_TRUNCATED = 2;
+    localparam int K_DROP      = 3;
+    localparam int K_PARITY    = 4;
+    localparam int K_DISCARDED = 5;
+
+    // First-level widths hold 24 cycles of pulses: an event takes at least
+    // three beats, a drop at least four cycles, a discarded entry five
+    // rows, and a parity pulse comes at most once a cycle.
+    localparam int FIRST_WIDTH [KINDS] = '{4, 4, 4, 3, 5, 3};
+    localparam int FIRST_BASE  [KINDS] = '{0, 4, 8, 12, 15, 20};
+    localparam int FIRST_BITS          = 23;
+
+    // Sums hold one sweep of 192 cycles
+    localparam int SUM_WIDTH   [KINDS] = '{7, 7, 7, 6, 8, 6};
+    localparam int SUM_BASE    [KINDS] = '{0, 7, 14, 21, 27, 35};
+    localparam int SUM_BITS            = 41;
+
+    logic [4:0]       scan_lane;
+    logic [2:0]       core_kind;
+    logic [LANES-1:0] scan_select;  // one-hot, scan_lane
+    logic             core_first_lap;
+    logic [7:0]       core_clear_remaining;
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            scan_lane            <= '0;
+            core_kind            <= '0;
+            scan_select          <= LANES'(1);
+            core_first_lap       <= 1'b1;
+            core_clear_remaining <= '0;
+        end else begin
+            scan_select <= {scan_select[LANES-2:0], scan_select[LANES-1]};
+            scan_lane   <= (scan_lane == 5'(LANES - 1)) ? 5'd0 : scan_lane + 1'b1;
+            if (scan_lane == 5'(LANES - 1)) begin
+                core_kind <= core_kind + 1'b1;
+                if (core_kind == 3'd7) core_first_lap <= 1'b0;
+            end
+            if (clear_lanes)                    core_clear_remaining <= 8'(ENTRIES);
+            else if (core_clear_remaining != 0) core_clear_remaining <= core_clear_remaining - 1'b1;
+        end
+    end
+
+    // First-level accumulators
+    logic [LANES-1:0][KINDS-1:0] pulses;
+
+    always_comb begin
+        for (int lane = 0; lane < LANES; lane++) begin
+            pulses[lane][K_LOGGED]    = logged_valid && logged_lane == 5'(lane);
+            pulses[lane][K_LATE]      = count_late[lane];
+            pulses[lane][K_TRUNCATED] = count_truncated[lane];
+            pulses[lane][K_DROP]      = count_drop[lane];
+            pulses[lane][K_PARITY]    = count_parity[lane];
+            pulses[lane][K_DISCARDED] = count_discarded[lane];
+        end
+    end
+
+    logic [FIRST_BITS-1:0] first_selected, taken;
+
+    for (genvar kind = 0; kind < KINDS; kind++) begin : first_kinds
+        localparam int WIDTH = FIRST_WIDTH[kind];
+
+        logic [LANES-1:0][WIDTH-1:0] accumulator;
+        logic [WIDTH-1:0]            selected;
+
+        // A pulse in the cycle of the take starts the next accumulation.
+        // The increment is written out bit by bit, because an adder would
+        // take a carry chain for every accumulator.
+        always_ff @(posedge core_clk or negedge core_rst_n) begin
+            if (!core_rst_n) begin
+                accumulator <= '0;
+            end else begin
+                for (int lane = 0; lane < LANES; lane++) begin
+                    for (int bit_index = 0; bit_index < WIDTH; bit_index++) begin
+                        logic carry;
+                        carry = pulses[lane][kind];
+                        for (int lower = 0; lower < bit_index; lower++) carry &= accumulator[lane][lower];
+                        if (scan_select[lane])
+                            accumulator[lane][bit_index] <= bit_index == 0 && pulses[lane][kind];
+                        else
+                            accumulator[lane][bit_index] <= accumulator[lane][bit_index] ^ carry;
+                    end
+                end
+            end
+        end
+
+        always_comb begin
+            selected = '0;
+            for (int lane = 0; lane < LANES; lane++)
+                selected |= scan_select[lane] ? accumulator[lane] : '0;
+        end
+
+        assign first_selected[FIRST_BASE[kind] +: WIDTH] = selected;
+
+`ifndef SYNTHESIS
+        // The widths rest on the pulse spacing above
+        always_ff @(posedge core_clk)
+            for (int lane = 0; lane < LANES; lane++)
+                if (pulses[lane][kind] && !scan_select[lane] && &accumulator[lane])
+                    $error("trc_stats: accumulator of lane %0d kind %0d overflowed", lane, kind);
+`endif
+    end
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) taken <= '0;
+        else             taken <= first_selected;
+    end
+
+    // Stage B, sums in distributed RAM
+    logic [SUM_BITS-1:0] sums [LANES];
+    logic [SUM_BITS-1:0] sum_row, sum_next;
+    logic [4:0]          scan_lane_b;
+    logic [2:0]          core_kind_b;
+    logic                core_first_b, core_clear_b, core_valid_b;
+    logic [7:0]          sum_out;
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            scan_lane_b  <= '0;
+            core_kind_b  <= '0;
+            core_first_b <= 1'b0;
+            core_clear_b <= 1'b0;
+            core_valid_b <= 1'b0;
+        end else begin
+            scan_lane_b  <= scan_lane;
+            core_kind_b  <= core_kind;
+            core_first_b <= core_first_lap;
+            core_valid_b <= 1'b1;
+            // Lane clears leave the global slots alone
+            core_clear_b <= core_first_lap
+                            || (core_clear_remaining != 0 && core_kind != 3'(GLOBAL_KIND));
+        end
+    end
+
+    // The rows hold nothing until kind 0 of the first lap has written them
+    assign sum_row = (core_first_b && core_kind_b == 3'd0) ? '0 : sums[scan_lane_b];
+
+    logic [KINDS-1:0][7:0] kind_total;
+
+    for (genvar kind = 0; kind < KINDS; kind++) begin : sum_kinds
+        localparam int WIDTH = SUM_WIDTH[kind];
+
+        assign kind_total[kind] = 8'(sum_row[SUM_BASE[kind] +: WIDTH])
+                                  + 8'(taken[FIRST_BASE[kind] +: FIRST_WIDTH[kind]]);
+        assign sum_next[SUM_BASE[kind] +: WIDTH] = (core_kind_b == 3'(kind)) ? '0 : WIDTH'(kind_total[kind]);
+    end
+
+    assign sum_out = (core_kind_b < 3'(KINDS)) ? kind_total[core_kind_b] : 8'd0;
+
+    always_ff @(posedge core_clk) begin
+        if (core_valid_b) sums[scan_lane_b] <= sum_next;
+    end
+
+    // ------------------------------------------------------------------------
     // Global counters
-    // ========================================================================
+    // ------------------------------------------------------------------------
+    // Each global follows a free-running count. A clear takes the count of
+    // the write cycle as its new base and zeroes the counter at its next
+    // visit, so increments from the cycle after the write are kept.
+    logic [7:0]  logged_count;
+    logic [11:0] lost_count;
+    logic [GLOBALS-1:0][11:0] global_count;
+    logic [GLOBALS-1:0][11:0] global_previous;
+    logic [GLOBALS-1:0]       global_pending;
+    logic [GLOBALS-1:0]       global_visit;
+    logic [11:0]              global_delta;
 
-    logic [31:0] slots_written_total, slots_sent_total, slots_resent_total, slots_lost_total;
-    logic [31:0] credits_ignored_total, frames_dropped_total, fcs_errors_total;
-    logic [7:0]  sent_previous, resent_previous, ignored_previous, dropped_previous, fcs_previous;
-    logic [31:0] lost_increment;
-
-    assign lost_increment = (stage_c_valid && stage_c_index[2:0] == 3'd1) ? 32'(stage_c_lane_delta) : 32'd0;
-
-    // A clear in the same cycle as an increment leaves the increment
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
-            events_logged_total   <= '0;
-            events_lost_total     <= '0;
-            slots_written_total   <= '0;
-            slots_sent_total      <= '0;
-            slots_resent_total    <= '0;
-            slots_lost_total      <= '0;
-            credits_ignored_total <= '0;
-            frames_dropped_total  <= '0;
-            fcs_errors_total      <= '0;
-            sent_previous         <= '0;
-            resent_previous       <= '0;
-            ignored_previous      <= '0;
-            dropped_previous      <= '0;
-            fcs_previous          <= '0;
+            logged_count <= '0;
+            lost_count   <= '0;
         end else begin
-            sent_previous    <= slots_sent_count;
-            resent_previous  <= resent_at_core;
-            ignored_previous <= ignored_at_core;
-            dropped_previous <= frames_dropped_count;
-            fcs_previous     <= fcs_error_count;
-
-            events_logged_total   <= (clear_globals ? 32'd0 : events_logged_total) + 32'(logged_valid);
-            events_lost_total     <= (clear_globals ? 32'd0 : events_lost_total) + lost_increment;
-            slots_written_total   <= (clear_globals ? 32'd0 : slots_written_total) + 32'(slots_written);
-            slots_sent_total      <= (clear_globals ? 32'd0 : slots_sent_total) + 32'(8'(slots_sent_count - sent_previous));
-            slots_resent_total    <= (clear_globals ? 32'd0 : slots_resent_total) + 32'(8'(resent_at_core - resent_previous));
-            slots_lost_total      <= (clear_globals ? 32'd0 : slots_lost_total) + (slots_lost_valid ? 32'(slots_lost_count) : 32'd0);
-            credits_ignored_total <= (clear_globals ? 32'd0 : credits_ignored_total) + 32'(8'(ignored_at_core - ignored_previous));
-            frames_dropped_total  <= (clear_globals ? 32'd0 : frames_dropped_total) + 32'(8'(frames_dropped_count - dropped_previous));
-            fcs_errors_total      <= (clear_globals ? 32'd0 : fcs_errors_total) + 32'(8'(fcs_error_count - fcs_previous));
+            logged_count <= logged_count + 8'(logged_valid);
+            if (gray_valid_b && gray_index_b[2:0] == 3'd1) lost_count <= lost_count + 12'(gray_delta_b);
         end
+    end
+
+    assign global_count[G_LOGGED]  = 12'(logged_count);
+    assign global_count[G_LOST]    = lost_count;
+    assign global_count[G_WRITTEN] = 12'(slots_written_count);
+    assign global_count[G_SENT]    = 12'(slots_sent_count);
+    assign global_count[G_RESENT]  = 12'(slots_resent_count);
+    assign global_count[G_IGNORED] = 12'(credits_ignored_count);
+    assign global_count[G_DROPPED] = 12'(frames_dropped_count);
+    assign global_count[G_FCS]     = 12'(fcs_error_count);
+
+    for (genvar global_index = 0; global_index < GLOBALS; global_index++) begin : visits
+        assign global_visit[global_index] = core_kind_b == 3'(GLOBAL_KIND) && scan_lane_b == 5'(global_index);
+    end
+
+    // The sent count restarts while the transmit side is in reset. Its
+    // previous value then follows every step of the count, so the slots
+    // sent before the reset are still owed at the next visit and the jump
+    // to zero adds nothing. Visits wait until the hold ends.
+    logic [7:0]         sent_last;
+    logic [GLOBALS-1:0] global_taken;
+
+    always_comb begin
+        global_taken = global_visit;
+        if (sent_count_hold) global_taken[G_SENT] = 1'b0;
+    end
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            global_previous <= '0;
+            global_pending  <= '0;
+            sent_last       <= '0;
+        end else begin
+            sent_last <= slots_sent_count;
+            for (int global_index = 0; global_index < GLOBALS; global_index++) begin
+                if (clear_globals || global_taken[global_index])
+                    global_previous[global_index] <= global_count[global_index];
+                else if (global_index == G_SENT && sent_count_hold)
+                    global_previous[global_index] <= global_previous[global_index] + 12'(slots_sent_count - sent_last);
+                if (clear_globals)                    global_pending[global_index] <= 1'b1;
+                else if (global_taken[global_index]) global_pending[global_index] <= 1'b0;
+            end
+        end
+    end
+
+    // Only the lost sum is wider than eight bits
+    always_comb begin
+        logic [11:0] difference;
+        difference = global_count[scan_lane_b[2:0]] - global_previous[scan_lane_b[2:0]];
+        if (scan_lane_b[2:0] == 3'(G_LOST))                          global_delta = difference;
+        else if (scan_lane_b[2:0] == 3'(G_SENT) && sent_count_hold) global_delta = '0;
+        else                                                         global_delta = {4'h0, difference[7:0]};
+    end
+
+    // Stages C and D, counter RAM
+    (* no_rw_check *) logic [31:0] core_ram [256];
+    logic [31:0] core_ram_c, core_ram_d, core_new;
+    logic        core_valid_c, core_valid_d, core_clear_c, core_clear_d;
+    logic [7:0]  core_index_c, core_index_d;
+    logic [11:0] core_delta_c, core_delta_d;
+    logic        core_write_b;
+
+    assign core_write_b = core_kind_b < 3'(KINDS) || (core_kind_b == 3'(GLOBAL_KIND) && scan_lane_b < 5'(GLOBALS));
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            core_valid_c <= 1'b0;
+            core_valid_d <= 1'b0;
+            core_clear_c <= 1'b0;
+            core_clear_d <= 1'b0;
+            core_index_c <= '0;
+            core_index_d <= '0;
+            core_delta_c <= '0;
+            core_delta_d <= '0;
+        end else begin
+            core_valid_c <= core_valid_b && core_write_b;
+            core_index_c <= {core_kind_b, scan_lane_b};
+            if (core_kind_b == 3'(GLOBAL_KIND)) begin
+                core_delta_c <= global_delta;
+                core_clear_c <= core_first_b || global_pending[scan_lane_b[2:0]];
+            end else begin
+                core_delta_c <= 12'(sum_out);
+                core_clear_c <= core_clear_b;
+            end
+            core_valid_d <= core_valid_c;
+            core_clear_d <= core_clear_c;
+            core_index_d <= core_index_c;
+            core_delta_d <= core_delta_c;
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        core_ram_c <= core_ram[{core_kind_b, scan_lane_b}];
+        core_ram_d <= core_ram_c;
+        if (core_valid_d) core_ram[core_index_d] <= core_new;
+    end
+
+    assign core_new = (core_clear_d ? 32'd0 : core_ram_d) + 32'(core_delta_d);
+
+    // Totals for the status datagram, one visit behind
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            events_logged_total <= '0;
+            events_lost_total   <= '0;
+        end else if (core_valid_d) begin
+            if (core_index_d == {3'(GLOBAL_KIND), 5'(G_LOGGED)}) events_logged_total <= core_new;
+            if (core_index_d == {3'(GLOBAL_KIND), 5'(G_LOST)})   events_lost_total   <= core_new;
+        end
+    end
+
+    // ========================================================================
+    // Slots lost
+    // ========================================================================
+    // A lost count can jump by a whole ring, so it is kept as a base under
+    // the running total instead of passing the sweep.
+    logic [31:0] lost_base;
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n)        lost_base <= '0;
+        else if (clear_globals) lost_base <= slots_lost_total;
     end
 
     // ========================================================================
     // Read port
     // ========================================================================
+    // A counter read waits for the sweep to write that counter and returns
+    // the value written, so a read never races an update.
 
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [15:0] lane_relative;  // lane number in bits 10:6
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [4:0]  read_lane;
+    logic [3:0]  read_offset;
+    logic        read_global;
+    logic        read_direct, read_gray;
+    logic [7:0]  read_index;
     logic [31:0] direct_value;
 
+    assign lane_relative = read_address - 16'h0100;
+    assign read_lane     = lane_relative[10:6];
+    assign read_offset   = read_address[5:2];
+    assign read_global   = read_address[15:8] == 8'h00;
+
     always_comb begin
+        read_direct  = 1'b0;
+        read_gray    = 1'b0;
+        read_index   = '0;
         direct_value = '0;
-        if (read_address[15:8] == 8'h00) begin
+        if (read_global) begin
+            read_index = {3'(GLOBAL_KIND), 5'd0};
             case (read_address[7:0])
-                8'h60:   direct_value = events_logged_total;
-                8'h64:   direct_value = events_lost_total;
-                8'h68:   direct_value = slots_written_total;
-                8'h6C:   direct_value = slots_sent_total;
-                8'h70:   direct_value = slots_resent_total;
-                8'h74:   direct_value = slots_lost_total;
-                8'h78:   direct_value = credits_ignored_total;
-                8'h7C:   direct_value = frames_dropped_total;
-                8'h80:   direct_value = fcs_errors_total;
-                8'h84:   direct_value = 32'(ring_fill_core);
-                default: direct_value = '0;
+                8'h60:   read_index[4:0] = 5'(G_LOGGED);
+                8'h64:   read_index[4:0] = 5'(G_LOST);
+                8'h68:   read_index[4:0] = 5'(G_WRITTEN);
+                8'h6C:   read_index[4:0] = 5'(G_SENT);
+                8'h70:   read_index[4:0] = 5'(G_RESENT);
+                8'h78:   read_index[4:0] = 5'(G_IGNORED);
+                8'h7C:   read_index[4:0] = 5'(G_DROPPED);
+                8'h80:   read_index[4:0] = 5'(G_FCS);
+                8'h74: begin
+                    read_direct  = 1'b1;
+                    direct_value = slots_lost_total - lost_base;
+                end
+                default: begin
+                    read_direct  = 1'b1;
+                    direct_value = 32'(ring_fill);
+                end
             endcase
         end else begin
-            direct_value = 32'(lane_state[read_lane]);
+            case (read_offset)
+                4'h0: begin read_gray = 1'b1; read_index = {read_lane, 3'd0}; end
+                4'h2: begin read_gray = 1'b1; read_index = {read_lane, 3'd1}; end
+                4'h5: begin read_gray = 1'b1; read_index = {read_lane, 3'd2}; end
+                4'h6: begin read_gray = 1'b1; read_index = {read_lane, 3'd3}; end
+                4'h7: begin read_gray = 1'b1; read_index = {read_lane, 3'd4}; end
+                4'h8: begin read_gray = 1'b1; read_index = {read_lane, 3'd5}; end
+                4'hA: begin read_gray = 1'b1; read_index = {read_lane, 3'd6}; end
+                4'h1:    read_index = {3'(K_LOGGED), read_lane};
+                4'h3:    read_index = {3'(K_LATE), read_lane};
+                4'h4:    read_index = {3'(K_TRUNCATED), read_lane};
+                4'h9:    read_index = {3'(K_DROP), read_lane};
+                4'hB:    read_index = {3'(K_PARITY), read_lane};
+                4'hD:    read_index = {3'(K_DISCARDED), read_lane};
+                default: begin
+                    read_direct  = 1'b1;
+                    direct_value = 32'(lane_state[read_lane]);
+                end
+            endcase
         end
     end
+
+    logic read_busy;
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
@@ -493,17 +593,20 @@ module trc_stats #(
             read_done <= 1'b0;
             if (read_done) begin
                 read_busy <= 1'b0;
-            end else if (read_request && !counter_read && !read_busy) begin
-                read_busy <= 1'b1;
-                read_done <= 1'b1;
-                read_data <= direct_value;
-            end else if (steal_schedule) begin
-                read_busy <= 1'b1;
-            end else if (stage_d_steal) begin
-                read_done <= 1'b1;
-                if (forward_valid)          read_data <= forward_value;
-                else if (stage_d_core_side) read_data <= core_ram_d;
-                else                        read_data <= lane_ram_d;
+            end else if (read_request && !read_busy) begin
+                if (read_direct) begin
+                    read_busy <= 1'b1;
+                    read_done <= 1'b1;
+                    read_data <= direct_value;
+                end else if (read_gray && gray_valid_d && gray_index_d == read_index) begin
+                    read_busy <= 1'b1;
+                    read_done <= 1'b1;
+                    read_data <= lane_new;
+                end else if (!read_gray && core_valid_d && core_index_d == read_index) begin
+                    read_busy <= 1'b1;
+                    read_done <= 1'b1;
+                    read_data <= core_new;
+                end
             end
         end
     end

@@ -20,10 +20,9 @@ module trc_spill (
     input  logic [31:0]  status_interval,
 
     // Counter and status sources for the register bus, core_clk
-    output logic         slots_written,
-    output logic         slots_lost_valid,
-    output logic [15:0]  slots_lost_count,
+    output logic [7:0]   slots_written_count,
     output logic [7:0]   slots_resent_count,
+    output logic [31:0]  slots_lost_total,
     output logic [7:0]   credits_ignored_count,
     output logic [16:0]  ring_fill,
     output logic         session_open,
@@ -104,7 +103,7 @@ module trc_spill (
     // Credits arrive already in sdram_clk from the MAC, so the manager's own
     // receive-side handshake runs with sdram_clk at both ends.
     logic         credit_ready;
-    logic [31:0]  register_credits_ignored, slots_lost_total;
+    logic [31:0]  register_credits_ignored;
     logic [16:0]  register_fill;
     logic [15:0]  register_session;
 
@@ -213,15 +212,13 @@ module trc_spill (
 
     // Both counts step at most once per slot request, 256 sdram_clk cycles
     // apart, well inside the Gray crossing's one step per two core cycles.
-    logic [7:0] written_at_core;
-
     trc_gray_sync #(.WIDTH(8)) written_crossing (
         .source_clk        (sdram_clk),
         .source_rst_n      (count_rst_n),
         .source_count      (written_count),
         .destination_clk   (core_clk),
         .destination_rst_n (core_rst_n),
-        .destination_count (written_at_core)
+        .destination_count (slots_written_count)
     );
 
     trc_gray_sync #(.WIDTH(8)) resent_crossing (
@@ -234,31 +231,8 @@ module trc_spill (
     );
 
     // ========================================================================
-    // Core-side counts
+    // Credits ignored in core_clk
     // ========================================================================
-    // Slots written as one pulse per slot
-    logic [7:0] written_seen;
-
-    assign slots_written = written_at_core != written_seen;
-
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n)        written_seen <= '0;
-        else if (slots_written) written_seen <= written_seen + 1'b1;
-    end
-
-    // Slots lost, in steps the 16-bit count can carry
-    logic [31:0] lost_seen, lost_step;
-
-    assign lost_step        = slots_lost_total - lost_seen;
-    assign slots_lost_valid = lost_step != 32'd0;
-    assign slots_lost_count = (lost_step > 32'hFFFF) ? 16'hFFFF : lost_step[15:0];
-
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n)           lost_seen <= '0;
-        else if (slots_lost_valid) lost_seen <= lost_seen + 32'(slots_lost_count);
-    end
-
-    // Credits ignored
     // The manager's snapshot of this count starts again from zero after an
     // SDRAM reset, so a value below the last one seen counts from zero.
     logic [31:0] ignored_seen;

@@ -293,9 +293,8 @@ module trc_top (
 
     logic [31:0]  spill_raise, spill_release, resend_timeout, status_interval;
     logic [31:0]  events_logged_total, events_lost_total;
-    logic         slots_written, slots_lost_valid;
-    logic [15:0]  slots_lost_count;
-    logic [7:0]   slots_resent_count, credits_ignored_count;
+    logic [7:0]   slots_written_count, slots_resent_count, credits_ignored_count;
+    logic [31:0]  slots_lost_total;
     logic [16:0]  ring_fill;
     logic         session_open;
 
@@ -312,10 +311,9 @@ module trc_top (
         .spill_release         (spill_release),
         .resend_timeout        (resend_timeout),
         .status_interval       (status_interval),
-        .slots_written         (slots_written),
-        .slots_lost_valid      (slots_lost_valid),
-        .slots_lost_count      (slots_lost_count),
+        .slots_written_count   (slots_written_count),
         .slots_resent_count    (slots_resent_count),
+        .slots_lost_total      (slots_lost_total),
         .credits_ignored_count (credits_ignored_count),
         .ring_fill             (ring_fill),
         .session_open          (session_open),
@@ -459,8 +457,6 @@ module trc_top (
     assign status_levels = {6'b0, session_open, xoff, rx_clock_present, link_present,
                             sdram_pll_locked, core_pll_locked};
 
-    // The counter inputs that trc_regs takes in sdram_clk are all given in
-    // core_clk by trc_spill, so its SDRAM clock and reset are the core's.
     trc_regs regs (
         .core_clk              (core_clk),
         .core_rst_n            (core_rst_n),
@@ -496,16 +492,13 @@ module trc_top (
         .count_drop            (count_drop),
         .count_parity          (count_parity),
         .count_discarded       (count_discarded),
-        .slots_written         (slots_written),
-        .slots_lost_valid      (slots_lost_valid),
-        .slots_lost_count      (slots_lost_count),
+        .slots_written_count   (slots_written_count),
         .slots_sent_count      (slots_sent_count),
+        .slots_resent_count    (slots_resent_count),
+        .slots_lost_total      (slots_lost_total),
+        .credits_ignored_count (credits_ignored_count),
         .frames_dropped_count  (frames_dropped_count),
         .fcs_error_count       (fcs_error_count),
-        .sdram_clk             (core_clk),
-        .sdram_rst_n           (core_rst_n),
-        .slots_resent_count    (slots_resent_count),
-        .credits_ignored_count (credits_ignored_count),
         .ring_fill             (ring_fill),
         .events_logged_total   (events_logged_total),
         .events_lost_total     (events_lost_total),

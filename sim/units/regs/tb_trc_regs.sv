@@ -9,12 +9,12 @@ module tb_trc_regs;
 
     localparam int LANES = 24;
 
-    logic core_clk = 0, sdram_clk = 0, lane_clk = 0;
-    logic core_rst_n = 0, sdram_rst_n = 0;
+    logic core_clk = 0, tx_clk = 0, lane_clk = 0;
+    logic core_rst_n = 0;
 
-    always #6.667ns core_clk  = !core_clk;
-    always #5ns     sdram_clk = !sdram_clk;
-    always #5.1ns   lane_clk  = !lane_clk;
+    always #6.667ns core_clk = !core_clk;
+    always #4ns     tx_clk   = !tx_clk;
+    always #5.1ns   lane_clk = !lane_clk;
 
     // ------------------------------------------------------------------------
     // Unit
@@ -22,9 +22,9 @@ module tb_trc_regs;
 
     logic        request_valid = 0, request_ready;
     logic [32:0] request_data = '0;
-    logic        response_valid, response_complete;
+    logic        response_valid, response_ready, response_complete;
     logic [32:0] response_data;
-    logic [7:0]  response_sent_count = '0;
+    logic [7:0]  response_sent_count;
 
     logic [LANES-1:0][47:0] lane_counts = '0;
     logic [LANES-1:0][7:0]  lane_state  = '0;
@@ -32,10 +32,10 @@ module tb_trc_regs;
     logic [4:0]             logged_lane  = '0;
     logic [LANES-1:0]       count_late = '0, count_truncated = '0, count_drop = '0;
     logic [LANES-1:0]       count_parity = '0, count_discarded = '0;
-    logic                   slots_written = 0, slots_lost_valid = 0;
-    logic [15:0]            slots_lost_count = '0;
-    logic [7:0]             slots_sent_count = '0, frames_dropped_count = '0, fcs_error_count = '0;
-    logic [7:0]             slots_resent_count = '0, credits_ignored_count = '0;
+    logic [7:0]             slots_written_count = '0, slots_resent_count = '0, credits_ignored_count = '0;
+    logic [7:0]             frames_dropped_count = '0, fcs_error_count = '0;
+    logic [7:0]             slots_sent_count;
+    logic [31:0]            slots_lost_total = '0;
     logic [16:0]            ring_fill = 17'd1234;
 
     logic        flash_cs_n, flash_mosi, flash_miso, reload_request;
@@ -58,7 +58,7 @@ module tb_trc_regs;
         .request_ready         (request_ready),
         .request_data          (request_data),
         .response_valid        (response_valid),
-        .response_ready        (1'b1),
+        .response_ready        (response_ready),
         .response_data         (response_data),
         .response_complete     (response_complete),
         .response_sent_count   (response_sent_count),
@@ -86,16 +86,13 @@ module tb_trc_regs;
         .count_drop            (count_drop),
         .count_parity          (count_parity),
         .count_discarded       (count_discarded),
-        .slots_written         (slots_written),
-        .slots_lost_valid      (slots_lost_valid),
-        .slots_lost_count      (slots_lost_count),
+        .slots_written_count   (slots_written_count),
         .slots_sent_count      (slots_sent_count),
+        .slots_resent_count    (slots_resent_count),
+        .slots_lost_total      (slots_lost_total),
+        .credits_ignored_count (credits_ignored_count),
         .frames_dropped_count  (frames_dropped_count),
         .fcs_error_count       (fcs_error_count),
-        .sdram_clk             (sdram_clk),
-        .sdram_rst_n           (sdram_rst_n),
-        .slots_resent_count    (slots_resent_count),
-        .credits_ignored_count (credits_ignored_count),
         .ring_fill             (ring_fill),
         .events_logged_total   (events_logged_total),
         .events_lost_total     (events_lost_total),
@@ -113,69 +110,101 @@ module tb_trc_regs;
     );
 
     // ------------------------------------------------------------------------
-    // Request and response streams
+    // Transmit side, built as in the MAC
+    // ------------------------------------------------------------------------
+
+    logic tx_hold_n, tx_rst_n, tx_seen_at_core, core_tx_rst_n;
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) tx_hold_n <= 1'b0;
+        else             tx_hold_n <= !control[3];
+    end
+
+    trc_reset_sync tx_reset (.clk(tx_clk), .async_rst_n(tx_hold_n), .rst_n(tx_rst_n));
+
+    trc_sync tx_seen (.clk(core_clk), .rst_n(core_rst_n), .async_in(tx_rst_n), .sync_out(tx_seen_at_core));
+
+    assign core_tx_rst_n = core_rst_n && tx_seen_at_core;
+
+    logic        tx_word_valid;
+    logic        tx_word_ready = 1'b1;
+    logic [32:0] tx_word;
+
+    trc_async_fifo #(.WIDTH(33), .DEPTH_LOG2(9)) response_fifo (
+        .write_clk   (core_clk),
+        .write_rst_n (core_tx_rst_n),
+        .write_valid (response_valid),
+        .write_ready (response_ready),
+        .write_data  (response_data),
+        .write_used  (),
+        .read_clk    (tx_clk),
+        .read_rst_n  (tx_rst_n),
+        .read_valid  (tx_word_valid),
+        .read_ready  (tx_word_ready),
+        .read_data   (tx_word)
+    );
+
+    // Reader: checks the framing of every datagram and counts whole ones.
+    // A transmit reset throws away a datagram in progress.
+    logic [31:0] tx_words[$];
+    logic [31:0] answers[$][$];
+    int          tx_expected = 0, framing_errors = 0;
+    logic [7:0]  tx_sent = '0, tx_sent_shown;
+    bit          sent_count_frozen = 1'b0;
+
+    always @(posedge tx_clk or negedge tx_rst_n) begin
+        if (!tx_rst_n) begin
+            tx_words.delete();
+            tx_expected = 0;
+            tx_sent <= '0;
+        end else if (tx_word_valid && tx_word_ready) begin
+            if (tx_word[32] != (tx_words.size() == 0)) framing_errors++;
+            if (tx_word[32]) tx_words.delete();
+            tx_words.push_back(tx_word[31:0]);
+            if (tx_words.size() == 5) tx_expected = 5 + 2 * int'(tx_word[31:16]);
+            if (tx_words.size() == tx_expected) begin
+                answers.push_back(tx_words);
+                tx_words.delete();
+                tx_expected = 0;
+                tx_sent <= tx_sent + 1'b1;
+            end
+        end
+    end
+
+    always @(posedge tx_clk or negedge tx_rst_n) begin
+        if (!tx_rst_n)              tx_sent_shown <= '0;
+        else if (!sent_count_frozen) tx_sent_shown <= tx_sent;
+    end
+
+    trc_gray_sync #(.WIDTH(8)) sent_to_core (
+        .source_clk(tx_clk), .source_rst_n(tx_rst_n), .source_count(tx_sent_shown),
+        .destination_clk(core_clk), .destination_rst_n(core_rst_n), .destination_count(response_sent_count)
+    );
+
+    // The slot count restarts with the transmit side, as in the MAC
+    logic [7:0] tx_slots = '0;
+
+    always @(posedge tx_clk or negedge tx_rst_n)
+        if (!tx_rst_n) tx_slots <= '0;
+
+    trc_gray_sync #(.WIDTH(8)) slots_to_core (
+        .source_clk(tx_clk), .source_rst_n(tx_rst_n), .source_count(tx_slots),
+        .destination_clk(core_clk), .destination_rst_n(core_rst_n), .destination_count(slots_sent_count)
+    );
+
+    // ------------------------------------------------------------------------
+    // Request stream
     // ------------------------------------------------------------------------
 
     logic [32:0] request_words[$];
-    logic [31:0] response_words[$];
-    logic [31:0] answers[$][$];
-    bit          sent_count_frozen = 1'b0;
 
     always @(posedge core_clk) begin
         if (request_valid && request_ready) void'(request_words.pop_front());
         request_valid <= core_rst_n && request_words.size() != 0;
         request_data  <= (request_words.size() != 0) ? request_words[0] : '0;
-        if (response_valid) response_words.push_back(response_data[31:0]);
-        if (response_complete) begin
-            answers.push_back(response_words);
-            response_words.delete();
-        end
-    end
-
-    // Transmit stand-in, one response leaves 1 us after it is complete
-    always @(posedge core_clk) begin
-        if (response_complete && !sent_count_frozen)
-            fork begin
-                #1us;
-                response_sent_count <= response_sent_count + 1'b1;
-            end join_none
     end
 
     int failures = 0;
-
-    bit same_cycle_seen = 1'b0;
-    always @(posedge core_clk)
-        if (dut.clear_globals && dut.clear_lanes && logged_valid) same_cycle_seen = 1'b1;
-
-    // ------------------------------------------------------------------------
-    // Shadow of the counter RAMs
-    // ------------------------------------------------------------------------
-
-    // Every counter read stolen from the sweep must return the counter as
-    // written back by the sweep entries ahead of it.
-    logic [31:0] shadow_lane [256];
-    logic [31:0] shadow_core [256];
-    logic [31:0] stolen_expected;
-    bit          stolen_pending = 1'b0;
-    int          stolen_reads = 0, stolen_mismatches = 0, forwarded_reads = 0;
-
-    always @(posedge core_clk) begin
-        if (dut.stats.lane_write) shadow_lane[dut.stats.stage_d_index] <= dut.stats.lane_new;
-        if (dut.stats.core_write) shadow_core[dut.stats.stage_d_index] <= dut.stats.core_new;
-        if (stolen_pending && dut.stats.read_done) begin
-            stolen_pending <= 1'b0;
-            stolen_reads++;
-            if (dut.stats.read_data != stolen_expected) stolen_mismatches++;
-        end
-        if (dut.stats.stage_d_steal) begin
-            stolen_pending  <= 1'b1;
-            stolen_expected <= dut.stats.stage_d_core_side ? shadow_core[dut.stats.stage_d_index]
-                                                           : shadow_lane[dut.stats.stage_d_index];
-            if (dut.stats.forward_valid
-                && dut.stats.forward_value != (dut.stats.stage_d_core_side ? dut.stats.core_ram_d : dut.stats.lane_ram_d))
-                forwarded_reads++;
-        end
-    end
 
     task automatic check(bit condition, string message);
         if (!condition) begin
@@ -188,9 +217,7 @@ module tb_trc_regs;
 
     // Operations are {op, address, data}, the answer is {op, status, address}
     // and data for each.
-    task automatic transact(logic [63:0] operations[$], output logic [31:0] answer[$]);
-        int expected;
-        expected = answers.size() + 1;
+    task automatic send(logic [63:0] operations[$]);
         request_words.push_back({1'b1, 32'h0200_0000});
         request_words.push_back({1'b0, 32'h0010_9C40});
         request_words.push_back({1'b0, 32'hC0A8_010A});
@@ -200,6 +227,12 @@ module tb_trc_regs;
             request_words.push_back({1'b0, operations[index][63:56], 8'h00, operations[index][47:32]});
             request_words.push_back({1'b0, operations[index][31:0]});
         end
+    endtask
+
+    task automatic transact(logic [63:0] operations[$], output logic [31:0] answer[$]);
+        int expected;
+        expected = answers.size() + 1;
+        send(operations);
         for (int cycle = 0; cycle < 20000 && answers.size() < expected; cycle++) @(posedge core_clk);
         if (answers.size() >= expected) answer = answers[expected-1];
         else                            answer = '{};
@@ -269,15 +302,14 @@ module tb_trc_regs;
         int          lane_base;
 
         repeat (4) @(posedge core_clk);
-        @(posedge sdram_clk) sdram_rst_n <= 1'b1;
-        @(posedge core_clk)  core_rst_n  <= 1'b1;
+        core_rst_n <= 1'b1;
         repeat (300) @(posedge core_clk);
 
         // Reset values
         addresses       = '{16'h0000, 16'h0008, 16'h0010, 16'h0014, 16'h0018, 16'h001C, 16'h0020, 16'h0024,
                             16'h0028, 16'h002C, 16'h0030, 16'h0034, 16'h0038, 16'h0040, 16'h0044, 16'h0048,
                             16'h0800, 16'h0804, 16'h0808, 16'h000C, 16'h0084};
-        expected_values = '{32'h5452_4331, 32'h0, 32'd256, 32'd64, 32'h00FF_FFFF, 32'hF, 32'd96, 32'd16,
+        expected_values = '{32'h5452_4331, 32'h0, 32'd256, 32'd64, 32'h00FF_FFFF, 32'hF, 32'd96, 32'd13,
                             32'd61440, 32'd49152, 32'd1000, 32'd20, 32'd1000, 32'hC0A8_0132, 32'h0000_020A,
                             32'h5452_4300, 32'h0, 32'h0, 32'h0, 32'h0103, 32'd1234};
         operations.delete();
@@ -337,52 +369,165 @@ module tb_trc_regs;
         read_register(16'h0060, value, status);
         check(value == 32'd17, "EVENTS_LOGGED_TOTAL");
 
-        // Reads of a counter that changes every cycle, at shifting phases of
-        // the sweep, so that some meet the write-back of their own counter
-        fork
-            begin
-                count_parity[9] <= 1'b1;
-                repeat (8000) @(posedge core_clk);
-                count_parity[9] <= 1'b0;
-            end
-            for (int round = 0; round < 12; round++) begin
-                operations.delete();
-                for (int index = 0; index < 32; index++) operations.push_back(read_op(16'h0100 + 16'(9 * 64) + 16'h2C));
-                transact(operations, answer);
-                repeat (round) @(posedge core_clk);
-            end
-        join
+        // Reads of a counter that changes every cycle never go back, and
+        // the count is exact once the pulses stop
+        begin
+            bit monotonic;
+            logic [31:0] last;
+            monotonic = 1'b1;
+            last      = '0;
+            fork
+                begin
+                    count_parity[9] <= 1'b1;
+                    repeat (8000) @(posedge core_clk);
+                    count_parity[9] <= 1'b0;
+                end
+                for (int round = 0; round < 6; round++) begin
+                    operations.delete();
+                    for (int index = 0; index < 8; index++) operations.push_back(read_op(16'h0100 + 16'(9 * 64) + 16'h2C));
+                    transact(operations, answer);
+                    for (int index = 0; index < 8; index++) begin
+                        if (answer.size() != 21 || answer[6 + 2 * index] < last) monotonic = 1'b0;
+                        if (answer.size() == 21) last = answer[6 + 2 * index];
+                    end
+                end
+            join
+            check(monotonic && last != 0, $sformatf("reads during pulses rise steadily (last %0d)", last));
+        end
         repeat (600) @(posedge core_clk);
         read_register(16'h0100 + 16'(9 * 64) + 16'h2C, value, status);
         check(value == 32'd8000, $sformatf("lane 9 PARITY_ERRORS after 8000 cycles of pulses (%0d)", value));
-        check(stolen_reads > 300 && stolen_mismatches == 0,
-              $sformatf("stolen reads match the counter RAM (%0d reads, %0d wrong)", stolen_reads, stolen_mismatches));
-        check(forwarded_reads != 0, $sformatf("stolen reads served by forwarding (%0d)", forwarded_reads));
 
-        // Clear and increment in one cycle leave the increment
+        // Every lane and kind at its highest rate at once
+        begin
+            int core_expected [LANES][6];
+            int logged_before [LANES];
+            bit all_exact;
+            for (int lane = 0; lane < LANES; lane++) begin
+                for (int kind = 0; kind < 6; kind++) core_expected[lane][kind] = 0;
+            end
+            // Counts so far, read back before the burst
+            for (int lane = 0; lane < LANES; lane++) begin
+                read_register(16'h0100 + 16'(lane * 64) + 16'h04, value, status);
+                logged_before[lane] = int'(value);
+            end
+            fork
+                for (int lane = 0; lane < LANES; lane++)
+                    for (int kind = 0; kind < 7; kind++)
+                        fork
+                            automatic int fork_lane = lane, fork_kind = kind;
+                            bump_lane(fork_lane, fork_kind, 300);
+                        join_none
+                begin
+                    @(negedge core_clk);
+                    for (int cycle = 0; cycle < 3000; cycle++) begin
+                        for (int lane = 0; lane < LANES; lane++) begin
+                            count_parity[lane]    = 1'b1;
+                            count_late[lane]      = (cycle + lane) % 3 == 0;
+                            count_truncated[lane] = (cycle + 2 * lane) % 3 == 1;
+                            count_drop[lane]      = (cycle + lane) % 4 == 0;
+                            count_discarded[lane] = (cycle + lane) % 5 == 2;
+                            core_expected[lane][1] += int'(count_late[lane]);
+                            core_expected[lane][2] += int'(count_truncated[lane]);
+                            core_expected[lane][3] += int'(count_drop[lane]);
+                            core_expected[lane][4] += 1;
+                            core_expected[lane][5] += int'(count_discarded[lane]);
+                        end
+                        logged_valid = cycle % 3 == 0;
+                        logged_lane  = 5'((cycle / 3) % LANES);
+                        if (logged_valid) core_expected[logged_lane][0] += 1;
+                        @(negedge core_clk);
+                    end
+                    count_parity = '0; count_late = '0; count_truncated = '0;
+                    count_drop = '0; count_discarded = '0; logged_valid = 1'b0;
+                end
+            join
+            wait fork;
+            repeat (600) @(posedge core_clk);
+            all_exact = 1'b1;
+            for (int lane = 0; lane < LANES; lane++) begin
+                logic [15:0] offsets[13];
+                int          wanted[13];
+                offsets = '{16'h00, 16'h08, 16'h14, 16'h18, 16'h1C, 16'h20, 16'h28,
+                            16'h04, 16'h0C, 16'h10, 16'h24, 16'h2C, 16'h34};
+                for (int kind = 0; kind < 7; kind++) wanted[kind] = lane_increments[lane][kind];
+                wanted[7]  = logged_before[lane] + core_expected[lane][0];
+                for (int kind = 1; kind < 6; kind++) wanted[7 + kind] = core_expected[lane][kind];
+                if (lane == 9) wanted[11] += 8000;
+                if (lane == 7) wanted[11] += 5;
+                operations.delete();
+                foreach (offsets[index]) operations.push_back(read_op(16'h0100 + 16'(lane * 64) + offsets[index]));
+                transact(operations, answer);
+                if (answer.size() != 31) begin
+                    all_exact = 1'b0;
+                    $display("  lane %0d: no answer", lane);
+                end else begin
+                    foreach (offsets[index])
+                        if (answer[6 + 2 * index] != 32'(wanted[index])) begin
+                            all_exact = 1'b0;
+                            $display("  lane %0d offset 0x%02h read %0d expected %0d", lane, offsets[index],
+                                     answer[6 + 2 * index], wanted[index]);
+                        end
+                end
+            end
+            check(all_exact, "every lane counter exact after all sources ran at their highest rates");
+            read_register(16'h0064, value, status);
+            check(value == 32'(3 + 300 * LANES) && events_lost_total == value,
+                  $sformatf("EVENTS_LOST_TOTAL and its output follow the lane counts (%0d)", value));
+        end
+
+        // Global counts from the other domains, with a lost count that jumps
+        // by a whole ring
+        begin
+            logic [31:0] sent_before;
+            read_register(16'h006C, sent_before, status);
+            slots_written_count   <= 8'd200;
+            slots_resent_count    <= 8'd7;
+            credits_ignored_count <= 8'd3;
+            frames_dropped_count  <= 8'd250;
+            fcs_error_count       <= 8'd1;
+            slots_lost_total      <= 32'd65537;
+            repeat (300) @(posedge core_clk);
+            slots_written_count   <= 8'd44;
+            frames_dropped_count  <= 8'd4;
+            repeat (300) @(posedge core_clk);
+            operations = '{read_op(16'h0068), read_op(16'h0070), read_op(16'h0074), read_op(16'h0078),
+                           read_op(16'h007C), read_op(16'h0080), read_op(16'h0084)};
+            transact(operations, answer);
+            check(answer.size() == 19 && answer[6] == 32'd300 && answer[8] == 32'd7 && answer[10] == 32'd65537
+                  && answer[12] == 32'd3 && answer[14] == 32'd260 && answer[16] == 32'd1 && answer[18] == 32'd1234,
+                  "global counters follow their counts through an 8-bit wrap and a ring-sized jump");
+        end
+
+        // Clear with increments in the write cycle and in the clear cycle.
+        // Globals drop the first and keep the second, lane counters keep
+        // both because a lane clear acts at the next poll.
         fork
             begin
                 operations = '{write_op(16'h0050, 32'h3)};
                 transact(operations, answer);
             end
             begin
-                @(posedge core_clk iff (dut.bus_write && dut.decode_address == 16'h0050));
-                @(posedge core_clk);
-                logged_valid <= 1'b1;
-                logged_lane  <= 5'd2;
-                @(posedge core_clk);
-                logged_valid <= 1'b0;
-                @(posedge core_clk);
-                check(same_cycle_seen, "pulse placed in the clear cycle");
+                @(negedge core_clk iff (dut.bus_write && dut.decode_address == 16'h0050));
+                logged_valid = 1'b1;
+                logged_lane  = 5'd3;
+                @(negedge core_clk);
+                check(dut.clear_globals && dut.clear_lanes, "second pulse placed in the clear cycle");
+                logged_lane  = 5'd2;
+                @(negedge core_clk);
+                logged_valid = 1'b0;
             end
         join
         repeat (600) @(posedge core_clk);
-        read_register(16'h0100 + 16'(2 * 64) + 16'h04, value, status);
-        check(value == 32'd1, "lane counter clear with increment in the same cycle holds 1");
-        read_register(16'h0060, value, status);
-        check(value == 32'd1, $sformatf("global counter clear with increment in the same cycle holds 1 (%0d)", value));
-        read_register(16'h0100 + 16'(5 * 64), value, status);
-        check(value == 32'd0, "cleared lane count reads 0");
+        operations = '{read_op(16'h0100 + 16'(2 * 64) + 16'h04), read_op(16'h0100 + 16'(3 * 64) + 16'h04),
+                       read_op(16'h0060), read_op(16'h0074), read_op(16'h0100 + 16'(5 * 64)), read_op(16'h0068)};
+        transact(operations, answer);
+        check(answer.size() == 17 && answer[6] == 32'd1 && answer[8] == 32'd1,
+              "lane counters keep the increments of the write and clear cycles");
+        check(answer.size() == 17 && answer[10] == 32'd1 && events_logged_total == 32'd1,
+              "global counter keeps only the increment of the clear cycle");
+        check(answer.size() == 17 && answer[12] == 32'd0 && answer[14] == 32'd0 && answer[16] == 32'd0,
+              "cleared counters read 0");
         bump_lane(5, 0, 2);
         repeat (600) @(posedge core_clk);
         read_register(16'h0100 + 16'(5 * 64), value, status);
@@ -445,16 +590,56 @@ module tb_trc_regs;
         transact(operations, answer);
         repeat (300) @(posedge core_clk);
         check(reload_request == 1'b0 && dut.reload_armed, "reload held until the response has gone");
-        fork
-            begin
-                @(posedge core_clk) response_sent_count <= response_sent_count + 1'b1;
-            end
-            begin
-                for (int cycle = 0; cycle < 20 && !reload_request; cycle++) @(posedge core_clk);
-            end
-        join
-        check(reload_request == 1'b1 || !dut.reload_armed, "reload requested after the response");
         sent_count_frozen = 1'b0;
+        for (int cycle = 0; cycle < 40 && !reload_request; cycle++) @(posedge core_clk);
+        check(reload_request == 1'b1, "reload requested after the response");
+
+        // Transmit reset by CONTROL bit 3 with a response in progress, then
+        // a read taken in the first cycle the response port accepts
+        begin
+            int          answers_before, ready_cycle, write_cycle;
+            logic [31:0] sent_before;
+            read_register(16'h006C, sent_before, status);
+            for (int step = 0; step < 5; step++) begin
+                repeat (10) @(posedge tx_clk);
+                tx_slots <= tx_slots + 1'b1;
+            end
+            repeat (50) @(posedge core_clk);
+
+            answers_before = answers.size();
+            send('{write_op(16'h0008, 32'h8)});
+            wait (request_words.size() == 0 && control[3]);
+            repeat (50) @(posedge core_clk);
+            check(!tx_rst_n && !response_ready && answers.size() == answers_before,
+                  "CONTROL bit 3 resets the transmit side and drops the response");
+
+            send('{write_op(16'h0008, 32'h0)});
+            send('{read_op(16'h0000)});
+            ready_cycle = -1;
+            write_cycle = -1;
+            for (int cycle = 0; cycle < 2000 && write_cycle < 0; cycle++) begin
+                @(negedge core_clk);
+                if (response_ready && ready_cycle < 0)       ready_cycle = cycle;
+                if (response_valid && response_ready)        write_cycle = cycle;
+            end
+            check(ready_cycle >= 0 && write_cycle == ready_cycle,
+                  $sformatf("response written in the first cycle the port accepts (%0d, %0d)", ready_cycle, write_cycle));
+            for (int cycle = 0; cycle < 2000 && answers.size() == answers_before; cycle++) @(posedge core_clk);
+            check(answers.size() == answers_before + 1 && answers[answers_before].size() == 7 && answers[answers_before][6] == 32'h5452_4331
+                  && tx_rst_n, "card out of transmit reset answers the read, the two writes got no response");
+
+            // Both bit changes inside one datagram
+            answers_before = answers.size();
+            send('{read_op(16'h0010), write_op(16'h0008, 32'h8), read_op(16'h0014), write_op(16'h0008, 32'h0),
+                   read_op(16'h0018)});
+            operations = '{read_op(16'h0014)};
+            transact(operations, answer);
+            check(answers.size() == answers_before + 1 && answer.size() == 7 && answer[6] == 32'd32 && control == 4'h0,
+                  "datagram that sets and clears bit 3 is dropped whole, the next one answered");
+            read_register(16'h006C, value, status);
+            check(value == sent_before + 32'd5, $sformatf("SLOTS_SENT does not jump over a transmit reset (%0d)", value - sent_before));
+            check(framing_errors == 0, $sformatf("no partial response reached the transmit side (%0d)", framing_errors));
+        end
 
         // Core reset in mid-request, then a request in the first cycle after it
         request_words.push_back({1'b1, 32'h0200_0000});
@@ -462,12 +647,26 @@ module tb_trc_regs;
         repeat (3) @(posedge core_clk);
         core_rst_n <= 1'b0;
         request_words.delete();
-        response_words.delete();
+        answers.delete();
         repeat (5) @(posedge core_clk);
         core_rst_n <= 1'b1;
-        @(posedge core_clk);
-        #1ps;
-        check(request_ready == 1'b1, "request port open in the first cycle after core reset");
+        send('{read_op(16'h0014)});
+        begin
+            int open_cycle, take_cycle;
+            open_cycle = -1;
+            take_cycle = -1;
+            for (int cycle = 0; cycle < 200 && take_cycle < 0; cycle++) begin
+                @(negedge core_clk);
+                if (response_ready && open_cycle < 0)   open_cycle = cycle;
+                if (request_valid && request_ready)     take_cycle = cycle;
+            end
+            check(open_cycle >= 0 && take_cycle == open_cycle,
+                  $sformatf("after core reset a request is taken in the first cycle the response port accepts (%0d, %0d)",
+                            open_cycle, take_cycle));
+        end
+        for (int cycle = 0; cycle < 2000 && answers.size() == 0; cycle++) @(posedge core_clk);
+        check(answers.size() == 1 && answers[0].size() == 7 && answers[0][6] == 32'd64,
+              "that request is answered with the reset value");
         repeat (300) @(posedge core_clk);
         read_register(16'h0014, value, status);
         check(value == 32'd64 && status == 8'd0, "register read after core reset returns the reset value");
