@@ -95,6 +95,7 @@ lane-timing: $(LANE_BUILD)/trc_lane_ooc.json $(LANE_BUILD)/clocks.py
 			--json $(LANE_BUILD)/trc_lane_ooc.json --pre-pack $(LANE_BUILD)/clocks.py --seed $$seed \
 			-l $(LANE_BUILD)/pnr_$$seed.log > /dev/null 2>&1 & \
 	done; wait
+	@grep -E "TRELLIS_COMB: +[0-9]+" $(LANE_BUILD)/pnr_$(firstword $(LANE_SEEDS)).log
 	@status=0; for seed in $(LANE_SEEDS); do \
 		for clock in lane_clk core_clk; do \
 			line=$$(grep "Max frequency for clock '$$clock'" $(LANE_BUILD)/pnr_$$seed.log | tail -n 1); \

@@ -5,7 +5,9 @@
 
 // LANE has no use inside the lane yet, it names the instance in the design
 /* verilator lint_off UNUSEDPARAM */
-module trc_lane #(
+module trc_lane
+    import trc_lane_pkg::*;
+#(
     parameter int LANE = 0
 ) (
 /* verilator lint_on UNUSEDPARAM */
@@ -75,14 +77,11 @@ module trc_lane #(
     );
 
     logic        word_done, word_error;
-    logic        probe_valid;
-    logic [31:0] probe_data;
+    logic        probe_valid, record_word;
+    logic [31:0] word_data;
     logic        heartbeat_done, heartbeat_good;
     logic [47:0] heartbeat_timestamp;
     logic        record_done, record_good;
-    logic [47:0] record_timestamp;
-    logic [15:0] record_checker;
-    logic [31:0] record_expected, record_actual;
 
     trc_lane_parser parser (
         .lane_clk            (lane_clk),
@@ -92,16 +91,13 @@ module trc_lane #(
         .word_done           (word_done),
         .word_error          (word_error),
         .probe_valid         (probe_valid),
-        .probe_data          (probe_data),
+        .record_word         (record_word),
+        .word_data           (word_data),
         .heartbeat_done      (heartbeat_done),
         .heartbeat_good      (heartbeat_good),
         .heartbeat_timestamp (heartbeat_timestamp),
         .record_done         (record_done),
-        .record_good         (record_good),
-        .record_timestamp    (record_timestamp),
-        .record_checker      (record_checker),
-        .record_expected     (record_expected),
-        .record_actual       (record_actual)
+        .record_good         (record_good)
     );
 
     logic aligned, training, silent, lost, loss_event;
@@ -152,16 +148,13 @@ module trc_lane #(
         .aligned             (aligned),
         .drop_done           (drop_done_lane),
         .probe_valid         (probe_valid),
-        .probe_data          (probe_data),
+        .record_word         (record_word),
+        .word_data           (word_data),
         .heartbeat_done      (heartbeat_done),
         .heartbeat_good      (heartbeat_good),
         .heartbeat_timestamp (heartbeat_timestamp),
         .record_done         (record_done),
         .record_good         (record_good),
-        .record_timestamp    (record_timestamp),
-        .record_checker      (record_checker),
-        .record_expected     (record_expected),
-        .record_actual       (record_actual),
         .pre_length          (pre_length),
         .post_length         (post_length),
         .ring_threshold      (ring_threshold),
@@ -392,7 +385,7 @@ module trc_lane #(
             lane_counts <= '0;
         end else begin
             for (int index = 0; index < 7; index++) begin
-                if (count_increment[index]) counts[index] <= counts[index] + 1'b1;
+                if (count_increment[index]) counts[index] <= 6'(increment(16'(counts[index])));
                 lane_counts[6*index +: 6] <= counts[index] ^ (counts[index] >> 1);
             end
             lane_counts[47:42] <= '0;

@@ -14,16 +14,13 @@ module trc_lane_capture
     input  logic         drop_done,
 
     input  logic         probe_valid,
-    input  logic [31:0]  probe_data,
+    input  logic         record_word,
+    input  logic [31:0]  word_data,
     input  logic         heartbeat_done,
     input  logic         heartbeat_good,
     input  logic [47:0]  heartbeat_timestamp,
     input  logic         record_done,
     input  logic         record_good,
-    input  logic [47:0]  record_timestamp,
-    input  logic [15:0]  record_checker,
-    input  logic [31:0]  record_expected,
-    input  logic [31:0]  record_actual,
 
     input  logic [8:0]   pre_length,
     input  logic [7:0]   post_length,
@@ -96,24 +93,25 @@ module trc_lane_capture
     // Free ring words and XOFF
     // ------------------------------------------------------------------------
 
-    // Words from p_oldest - 256 up are protected. The registered value lags
-    // by one cycle, and probe words are ten cycles apart.
-    logic [10:0] protected_span;
+    // Words from p_oldest - 256 up are protected, which leaves
+    // 1024 - (w - p_oldest + 256) free. The registered value lags by one
+    // cycle, and probe words are ten cycles apart.
+    logic [10:0] unprotected;
     logic        span_valid;
     logic [10:0] ring_free;
     logic [5:0]  queue_free;
 
     always_ff @(posedge lane_clk or negedge lane_rst_n) begin
         if (!lane_rst_n) begin
-            protected_span <= '0;
+            unprotected    <= '0;
             span_valid     <= 1'b0;
             ring_free      <= 11'd1024;
             queue_free     <= 6'(RECORD_LIMIT);
             xoff_request   <= 1'b0;
         end else begin
-            protected_span <= 11'(written - oldest_position + 16'd256);
+            unprotected    <= 11'(oldest_position - written + 16'd768);
             span_valid     <= any_outstanding;
-            ring_free      <= span_valid ? 11'd1024 - protected_span : 11'd1024;
+            ring_free      <= span_valid ? unprotected : 11'd1024;
             queue_free     <= 6'(RECORD_LIMIT) - outstanding;
             xoff_request   <= (ring_free < {1'b0, ring_threshold}) || (queue_free < queue_threshold);
         end
@@ -140,15 +138,15 @@ module trc_lane_capture
             ring_write_even    <= ring_write && !written[0];
             ring_write_odd     <= ring_write && written[0];
             ring_write_address <= written[9:1];
-            ring_write_data    <= with_parity(probe_data);
+            ring_write_data    <= with_parity(word_data);
             if (!aligned)                          since_alignment <= '0;
-            else if (ring_write && !since_alignment[8]) since_alignment <= since_alignment + 1'b1;
+            else if (ring_write && !since_alignment[8]) since_alignment <= 9'(increment(16'(since_alignment)));
         end
     end
 
     always_ff @(posedge lane_clk or negedge pointer_rst_n) begin
         if (!pointer_rst_n)  written <= '0;
-        else if (ring_write) written <= written + 1'b1;
+        else if (ring_write) written <= increment(written);
     end
 
     // ------------------------------------------------------------------------
@@ -196,6 +194,26 @@ module trc_lane_capture
     assign heartbeat_take = aligned && heartbeat_done && heartbeat_good && (fifo_open || drop_seen);
 
     // ------------------------------------------------------------------------
+    // Record words
+    // ------------------------------------------------------------------------
+
+    // The four data words of a record queue up as they arrive and shift out
+    // again while rows 0 to 3 are written, so every row is taken from the
+    // head word. The next record word comes at least ten cycles after the
+    // last row is written.
+    logic [31:0] record_words [4];
+    logic        record_shift;
+
+    always_ff @(posedge lane_clk or negedge lane_rst_n) begin
+        if (!lane_rst_n) begin
+            for (int index = 0; index < 4; index++) record_words[index] <= '0;
+        end else if (record_word || record_shift) begin
+            for (int index = 0; index < 3; index++) record_words[index] <= record_words[index + 1];
+            record_words[3] <= word_data;
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Row writer
     // ------------------------------------------------------------------------
 
@@ -212,9 +230,12 @@ module trc_lane_capture
     logic [9:0] reserved_rows;
     logic [1:0] room_age;
     logic       heartbeat_room;
+    logic [6:0] row_step;
     logic [2:0] row;
-    logic       writing_record;
-    logic       writing_heartbeat;
+
+    // Rows step one-hot through record rows 0 to 4 or heartbeat rows 0 and
+    // 1, so each row of the write data is a plain AND-OR of its sources.
+    assign row = {row_step[4], row_step[2] | row_step[3], row_step[1] | row_step[3] | row_step[6]};
 
     always_ff @(posedge lane_clk or negedge lane_rst_n) begin
         if (!lane_rst_n) begin
@@ -241,9 +262,7 @@ module trc_lane_capture
             entry_pre          <= '0;
             entry_post         <= '0;
             entry_short        <= 1'b0;
-            row                <= '0;
-            writing_record     <= 1'b0;
-            writing_heartbeat  <= 1'b0;
+            row_step           <= '0;
             fifo_write         <= 1'b0;
             fifo_write_address <= '0;
             fifo_write_data    <= '0;
@@ -263,35 +282,26 @@ module trc_lane_capture
                 held_timestamp <= heartbeat_timestamp;
             end
 
-            if (!writing_record && !writing_heartbeat) begin
-                row <= '0;
+            if (row_step == '0) begin
                 if (record_pending) begin
-                    writing_record <= 1'b1;
+                    row_step       <= 7'b0000001;
                     record_pending <= 1'b0;
                     held_valid     <= heartbeat_take;
                 end else if (held_valid && heartbeat_room && !heartbeat_take) begin
-                    writing_heartbeat <= 1'b1;
+                    row_step          <= 7'b0100000;
                     held_valid        <= 1'b0;
                     written_timestamp <= held_timestamp;
                 end
             end else begin
                 fifo_write         <= 1'b1;
                 fifo_write_address <= committed_rows[8:0] + 9'(row);
-                row                <= row + 1'b1;
-                if (writing_record) begin
-                    case (row)
-                        3'd0:    fifo_write_data <= {ROW_RECORD, entry_short, 1'b0, record_timestamp[47:16]};
-                        3'd1:    fifo_write_data <= {record_timestamp[15:0], record_checker, 4'b0};
-                        3'd2:    fifo_write_data <= {4'b0, record_expected};
-                        3'd3:    fifo_write_data <= {4'b0, record_actual};
-                        default: fifo_write_data <= {entry_position, entry_pre, entry_post, 3'b0};
-                    endcase
-                    if (row == 3'(RECORD_ROWS - 1)) writing_record <= 1'b0;
-                end else begin
-                    fifo_write_data <= (row == 3'd0) ? {ROW_HEARTBEAT, 2'b0, written_timestamp[47:16]}
-                                                     : {written_timestamp[15:0], 20'b0};
-                    if (row == 3'(HEARTBEAT_ROWS - 1)) writing_heartbeat <= 1'b0;
-                end
+                row_step           <= {row_step[5], 1'b0, row_step[3:0], 1'b0};
+                fifo_write_data    <= ({36{row_step[0]}} & {ROW_RECORD, entry_short, 1'b0, record_words[0]}) |
+                                      ({36{row_step[1]}} & {record_words[0], 4'b0}) |
+                                      ({36{row_step[2] || row_step[3]}} & {4'b0, record_words[0]}) |
+                                      ({36{row_step[4]}} & {entry_position, entry_pre, entry_post, 3'b0}) |
+                                      ({36{row_step[5]}} & {ROW_HEARTBEAT, 2'b0, written_timestamp[47:16]}) |
+                                      ({36{row_step[6]}} & {written_timestamp[15:0], 20'b0});
             end
         end
     end
@@ -302,8 +312,9 @@ module trc_lane_capture
 
     // Rows, record count and position move together on the last row, so a
     // lane reset in mid-entry leaves no partial entry behind.
-    assign commit_record    = writing_record && row == 3'(RECORD_ROWS - 1);
-    assign commit_heartbeat = writing_heartbeat && row == 3'(HEARTBEAT_ROWS - 1);
+    assign record_shift     = |row_step[2:0];
+    assign commit_record    = row_step[RECORD_ROWS - 1];
+    assign commit_heartbeat = row_step[RECORD_ROWS + HEARTBEAT_ROWS - 1];
 
     always_ff @(posedge lane_clk) begin
         if (commit_record) positions[committed_records[4:0]] <= entry_position;
@@ -314,12 +325,9 @@ module trc_lane_capture
             committed_rows    <= '0;
             committed_records <= '0;
         end else begin
-            if (commit_record) begin
-                committed_rows    <= committed_rows + 10'(RECORD_ROWS);
-                committed_records <= committed_records + 1'b1;
-            end else if (commit_heartbeat) begin
-                committed_rows    <= committed_rows + 10'(HEARTBEAT_ROWS);
-            end
+            if (commit_record || commit_heartbeat)
+                committed_rows <= committed_rows + (commit_record ? 10'(RECORD_ROWS) : 10'(HEARTBEAT_ROWS));
+            if (commit_record) committed_records <= 6'(increment(16'(committed_records)));
         end
     end
 
@@ -338,7 +346,7 @@ module trc_lane_capture
         end else if (publish_wait != 0) begin
             publish_wait <= publish_wait - 1'b1;
         end else if (published_rows != committed_rows) begin
-            published_rows <= published_rows + 1'b1;
+            published_rows <= 10'(increment(16'(published_rows)));
             publish_wait   <= 2'd2;
         end
     end

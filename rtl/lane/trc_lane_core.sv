@@ -38,13 +38,13 @@ module trc_lane_core
     // after the read, so that the slow RAM clock-to-output only reaches the
     // row port, and a row 0 is offered only when its whole entry is visible.
     logic [9:0] visible;
-    logic [9:0] read_pointer;
     logic [9:0] fetch_pointer;
     logic       loaded;
     logic       head_valid;
     logic [1:0] head_type;
     logic [2:0] entry_left;
     logic [2:0] entry_rows;
+    logic [9:0] waiting;
     logic       take;
     logic       in_record;
 
@@ -57,7 +57,10 @@ module trc_lane_core
     end
 
     assign fifo_row          = fifo_read_data;
-    assign fifo_valid        = head_valid && (entry_left != 0 || (visible - read_pointer) >= 10'(entry_rows));
+    // The head row is the one just below the fetch pointer, so the rows
+    // still waiting behind the head are counted from there.
+    assign waiting           = visible - fetch_pointer;
+    assign fifo_valid        = head_valid && (entry_left != 0 || waiting[9:3] != 0 || waiting[2:0] >= entry_rows - 1'b1);
     assign take              = fifo_valid && fifo_ready;
     assign fifo_read_enable  = (fetch_pointer != visible) && !loaded && (!head_valid || take);
     assign fifo_read_address = fetch_pointer[8:0];
@@ -65,7 +68,6 @@ module trc_lane_core
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             visible       <= '0;
-            read_pointer  <= '0;
             fetch_pointer <= '0;
             loaded        <= 1'b0;
             head_valid    <= 1'b0;
@@ -74,17 +76,14 @@ module trc_lane_core
         end else begin
             visible <= visible_rows;
             loaded  <= fifo_read_enable;
-            if (fifo_read_enable) fetch_pointer <= fetch_pointer + 1'b1;
+            if (fifo_read_enable) fetch_pointer <= 10'(increment(16'(fetch_pointer)));
             if (loaded) begin
                 head_valid <= 1'b1;
                 head_type  <= fifo_read_data[35:34];
             end else if (take) begin
                 head_valid <= 1'b0;
             end
-            if (take) begin
-                read_pointer <= read_pointer + 1'b1;
-                entry_left   <= (entry_left == 0) ? entry_rows - 1'b1 : entry_left - 1'b1;
-            end
+            if (take) entry_left <= (entry_left == 0) ? entry_rows - 1'b1 : entry_left - 1'b1;
         end
     end
 
@@ -95,7 +94,7 @@ module trc_lane_core
     logic odd_first;
 
     assign ring_odd_address  = ring_address[9:1];
-    assign ring_even_address = ring_address[9:1] + 9'(ring_address[0]);
+    assign ring_even_address = ring_address[0] ? 9'(increment(16'(ring_address[9:1]))) : ring_address[9:1];
     assign ring_data         = odd_first ? {ring_even_data, ring_odd_data} : {ring_odd_data, ring_even_data};
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -128,13 +127,13 @@ module trc_lane_core
             step_phase        <= 1'b0;
         end else begin
             if (take) in_record <= taking_record;
-            if (record_consumed) consumed_total <= consumed_total + 1'b1;
+            if (record_consumed) consumed_total <= 6'(increment(16'(consumed_total)));
             released_total <= released_total + (record_consumed ? 10'(RECORD_ROWS) : 10'd0) +
                               10'(take && !taking_record);
             step_phase <= !step_phase;
             if (step_phase) begin
-                if (consumed_crossing != consumed_total) consumed_crossing <= consumed_crossing + 1'b1;
-                if (released_crossing != released_total) released_crossing <= released_crossing + 1'b1;
+                if (consumed_crossing != consumed_total) consumed_crossing <= 6'(increment(16'(consumed_crossing)));
+                if (released_crossing != released_total) released_crossing <= 10'(increment(16'(released_crossing)));
             end
         end
     end

@@ -16,101 +16,70 @@ module trc_lane_parser
     output logic         word_error,
 
     output logic         probe_valid,
-    output logic [31:0]  probe_data,
+    output logic         record_word,
+    output logic [31:0]  word_data,
 
     output logic         heartbeat_done,
     output logic         heartbeat_good,
     output logic [47:0]  heartbeat_timestamp,
 
     output logic         record_done,
-    output logic         record_good,
-    output logic [47:0]  record_timestamp,
-    output logic [15:0]  record_checker,
-    output logic [31:0]  record_expected,
-    output logic [31:0]  record_actual
+    output logic         record_good
 );
 
     // ------------------------------------------------------------------------
-    // Symbol split, one symbol per cycle
+    // Symbol decode, one symbol per cycle
     // ------------------------------------------------------------------------
 
-    // Each symbol's disparity is classed when the word is loaded, so the
-    // running disparity loop is one gate deep.
+    // The decode takes two registered steps and one plain delay, so a word
+    // still reaches the parser output eight cycles after it is loaded.
     logic [39:0] pending;
-    logic [3:0]  heavy;
-    logic [3:0]  light;
     logic [2:0]  remaining;
     logic        rd;
 
     logic        half_valid;
-    logic [9:0]  half_symbol;
-    logic        half_rd;
     six_split_t  half;
 
     logic        split_valid;
-    logic [9:0]  split_symbol;
-    logic        split_rd;
     split_t      split;
 
     always_ff @(posedge lane_clk or negedge lane_rst_n) begin
         if (!lane_rst_n) begin
-            pending      <= '0;
-            heavy        <= '0;
-            light        <= '0;
-            remaining    <= '0;
-            rd           <= 1'b0;
-            half_valid   <= 1'b0;
-            half_symbol  <= '0;
-            half_rd      <= 1'b0;
-            half         <= '0;
+            pending    <= '0;
+            remaining  <= '0;
+            rd         <= 1'b0;
+            half_valid <= 1'b0;
+            half       <= '0;
         end else begin
             half_valid <= 1'b0;
             if (word_valid) begin
                 pending   <= word;
                 remaining <= 3'd4;
-                for (int index = 0; index < 4; index++) begin
-                    heavy[index] <= symbol_disparity(word[10*index +: 10], 1'b0);
-                    light[index] <= !symbol_disparity(word[10*index +: 10], 1'b1);
-                end
             end else if (remaining != 0) begin
-                pending      <= {10'b0, pending[39:10]};
-                heavy        <= {1'b0, heavy[3:1]};
-                light        <= {1'b0, light[3:1]};
-                remaining    <= remaining - 1'b1;
-                half_valid   <= 1'b1;
-                half_symbol  <= pending[9:0];
-                half_rd      <= rd;
-                half         <= symbol_six(pending[9:0]);
-                rd           <= heavy[0] || (rd && !light[0]);
+                pending    <= {10'b0, pending[39:10]};
+                remaining  <= remaining - 1'b1;
+                half_valid <= 1'b1;
+                half       <= symbol_six(pending[9:0], rd);
+                rd         <= symbol_disparity(pending[9:0], rd);
             end
         end
     end
 
-    // 3b/4b half and K flag
+    // 3b/4b check and K flag
     always_ff @(posedge lane_clk or negedge lane_rst_n) begin
         if (!lane_rst_n) begin
-            split_valid  <= 1'b0;
-            split_symbol <= '0;
-            split_rd     <= 1'b0;
-            split        <= '0;
+            split_valid <= 1'b0;
+            split       <= '0;
         end else begin
             split_valid <= half_valid;
             if (half_valid) begin
-                split_symbol <= half_symbol;
-                split_rd     <= half_rd;
-                split        <= symbol_join(half);
+                split <= symbol_join(half);
             end
         end
     end
 
-    // ------------------------------------------------------------------------
-    // Symbol check, re-encode then compare
-    // ------------------------------------------------------------------------
-
-    logic       encoded_valid;
-    logic [9:0] encoded_symbol;
-    logic [9:0] encoded_expected;
-    split_t     encoded;
+    logic       delay_valid;
+    split_t     delayed;
 
     logic       symbol_valid;
     logic [1:0] symbol_index;
@@ -120,29 +89,23 @@ module trc_lane_parser
 
     always_ff @(posedge lane_clk or negedge lane_rst_n) begin
         if (!lane_rst_n) begin
-            encoded_valid    <= 1'b0;
-            encoded_symbol   <= '0;
-            encoded_expected <= '0;
-            encoded          <= '0;
-            symbol_valid     <= 1'b0;
-            symbol_index     <= '0;
-            symbol_value     <= '0;
-            symbol_k         <= 1'b0;
-            symbol_error     <= 1'b0;
+            delay_valid  <= 1'b0;
+            delayed      <= '0;
+            symbol_valid <= 1'b0;
+            symbol_index <= '0;
+            symbol_value <= '0;
+            symbol_k     <= 1'b0;
+            symbol_error <= 1'b0;
         end else begin
-            encoded_valid <= split_valid;
-            if (split_valid) begin
-                encoded_symbol   <= split_symbol;
-                encoded_expected <= symbol_encode(split.value, split.k, split_rd);
-                encoded          <= split;
-            end
+            delay_valid <= split_valid;
+            if (split_valid) delayed <= split;
 
-            symbol_valid <= encoded_valid;
-            if (encoded_valid) begin
+            symbol_valid <= delay_valid;
+            if (delay_valid) begin
                 symbol_index <= symbol_valid ? symbol_index + 1'b1 : 2'd0;
-                symbol_value <= encoded.value;
-                symbol_k     <= encoded.k;
-                symbol_error <= encoded_expected != encoded_symbol;
+                symbol_value <= delayed.value;
+                symbol_k     <= delayed.k;
+                symbol_error <= delayed.error;
             end
         end
     end
@@ -216,11 +179,10 @@ module trc_lane_parser
             classified <= collected;
             if (collected) begin
                 is_heartbeat <= kmask == 4'b1000 && bytes[31:24] == K28_5;
-                is_start     <= kmask == 4'b1000 && bytes[31:24] == K27_7 && bytes[23:0] == '0;
+                is_start     <= kmask == 4'b1000 && bytes[31:24] == K27_7;
                 is_data      <= kmask == 4'b0000;
-                is_bad       <= errors || !((kmask == 4'b1000 && bytes[31:24] == K28_5) ||
-                                            (kmask == 4'b1000 && bytes[31:24] == K27_7 && bytes[23:0] == '0) ||
-                                            (kmask == 4'b1000 && bytes[31:24] == K28_0 && bytes[23:0] == '0) ||
+                is_bad       <= errors || !((kmask == 4'b1000 && (bytes[31:24] == K28_5 || bytes[31:24] == K27_7 ||
+                                                                  bytes[31:24] == K28_0)) ||
                                             kmask == 4'b0000);
                 crc16_match  <= bytes == {crc16, 16'h0000};
                 crc8_match   <= crc8 == bytes[7:0];
@@ -252,20 +214,18 @@ module trc_lane_parser
             word_done           <= 1'b0;
             word_error          <= 1'b0;
             probe_valid         <= 1'b0;
-            probe_data          <= '0;
+            record_word         <= 1'b0;
+            word_data           <= '0;
             heartbeat_done      <= 1'b0;
             heartbeat_good      <= 1'b0;
             heartbeat_timestamp <= '0;
             record_done         <= 1'b0;
             record_good         <= 1'b0;
-            record_timestamp    <= '0;
-            record_checker      <= '0;
-            record_expected     <= '0;
-            record_actual       <= '0;
         end else begin
             word_done      <= classified;
             word_error     <= classified && (positional ? position_bad : is_bad);
             probe_valid    <= 1'b0;
+            record_word    <= 1'b0;
             heartbeat_done <= 1'b0;
             record_done    <= 1'b0;
 
@@ -288,7 +248,7 @@ module trc_lane_parser
                         end
                         if (!is_bad && is_data) begin
                             probe_valid <= 1'b1;
-                            probe_data  <= bytes;
+                            word_data   <= bytes;
                         end
                     end
                     EXPECT_HB1: begin
@@ -297,22 +257,10 @@ module trc_lane_parser
                         heartbeat_timestamp <= {heartbeat_high, bytes[31:8]};
                         state <= EXPECT_ANY;
                     end
-                    EXPECT_REC1: begin
-                        record_timestamp[47:16] <= bytes;
-                        state <= EXPECT_REC2;
-                    end
-                    EXPECT_REC2: begin
-                        record_timestamp[15:0] <= bytes[31:16];
-                        record_checker         <= bytes[15:0];
-                        state <= EXPECT_REC3;
-                    end
-                    EXPECT_REC3: begin
-                        record_expected <= bytes;
-                        state <= EXPECT_REC4;
-                    end
-                    EXPECT_REC4: begin
-                        record_actual <= bytes;
-                        state <= EXPECT_REC5;
+                    EXPECT_REC1, EXPECT_REC2, EXPECT_REC3, EXPECT_REC4: begin
+                        record_word <= 1'b1;
+                        word_data   <= bytes;
+                        state <= expect_t'(state + 1'b1);
                     end
                     default: begin
                         record_done <= 1'b1;

@@ -21,6 +21,35 @@ package trc_lane_pkg;
     localparam int RECORD_LIMIT   = 32;
 
     // ------------------------------------------------------------------------
+    // Counter steps
+    // ------------------------------------------------------------------------
+
+    // Counters step through these LUT forms rather than a carry chain, which
+    // costs about five cells more than its length once packed. Callers cast
+    // to their width, and the unused bits are trimmed.
+    function automatic logic [15:0] increment(input logic [15:0] value);
+        logic [15:0] result;
+        logic        carry;
+        carry = 1'b1;
+        for (int i = 0; i < 16; i++) begin
+            result[i] = value[i] ^ carry;
+            carry     = carry & value[i];
+        end
+        return result;
+    endfunction
+
+    function automatic logic [15:0] decrement(input logic [15:0] value);
+        logic [15:0] result;
+        logic        borrow;
+        borrow = 1'b1;
+        for (int i = 0; i < 16; i++) begin
+            result[i] = value[i] ^ borrow;
+            borrow    = borrow & !value[i];
+        end
+        return result;
+    endfunction
+
+    // ------------------------------------------------------------------------
     // 8b/10b sub-block tables
     // ------------------------------------------------------------------------
 
@@ -80,41 +109,23 @@ package trc_lane_pkg;
         return code;
     endfunction
 
+    // Most 6-bit codes carry EDCBA as sent in abcde. The rest flip the bits
+    // shown below, and codes that are not valid decode to anything.
     function automatic logic [4:0] six_decode(input logic [5:0] code);
+        logic [4:0] flip;
         case (code)
-            6'b100111, 6'b011000: return 5'd0;
-            6'b011101, 6'b100010: return 5'd1;
-            6'b101101, 6'b010010: return 5'd2;
-            6'b110001:            return 5'd3;
-            6'b110101, 6'b001010: return 5'd4;
-            6'b101001:            return 5'd5;
-            6'b011001:            return 5'd6;
-            6'b111000, 6'b000111: return 5'd7;
-            6'b111001, 6'b000110: return 5'd8;
-            6'b100101:            return 5'd9;
-            6'b010101:            return 5'd10;
-            6'b110100:            return 5'd11;
-            6'b001101:            return 5'd12;
-            6'b101100:            return 5'd13;
-            6'b011100:            return 5'd14;
-            6'b010111, 6'b101000: return 5'd15;
-            6'b011011, 6'b100100: return 5'd16;
-            6'b100011:            return 5'd17;
-            6'b010011:            return 5'd18;
-            6'b110010:            return 5'd19;
-            6'b001011:            return 5'd20;
-            6'b101010:            return 5'd21;
-            6'b011010:            return 5'd22;
-            6'b111010, 6'b000101: return 5'd23;
-            6'b110011, 6'b001100: return 5'd24;
-            6'b100110:            return 5'd25;
-            6'b010110:            return 5'd26;
-            6'b110110, 6'b001001: return 5'd27;
-            6'b001110, 6'b001111, 6'b110000: return 5'd28;
-            6'b101110, 6'b010001: return 5'd29;
-            6'b011110, 6'b100001: return 5'd30;
-            default:              return 5'd31;
+            6'b000101, 6'b000111, 6'b001001, 6'b010001, 6'b100001, 6'b110000: flip = 5'b11111;
+            6'b000110, 6'b001010, 6'b010010, 6'b100010:                       flip = 5'b10000;
+            6'b011101, 6'b101101, 6'b110101, 6'b111001:                       flip = 5'b01111;
+            6'b010100, 6'b010111:                                             flip = 5'b10101;
+            6'b011000, 6'b011011:                                             flip = 5'b00110;
+            6'b100100, 6'b100111:                                             flip = 5'b11001;
+            6'b101000, 6'b101011:                                             flip = 5'b01010;
+            6'b001100:                                                        flip = 5'b10100;
+            6'b110011:                                                        flip = 5'b01011;
+            default:                                                          flip = 5'b00000;
         endcase
+        return {code[1], code[2], code[3], code[4], code[5]} ^ flip;
     endfunction
 
     function automatic logic [2:0] four_decode(input logic [3:0] code);
@@ -131,7 +142,7 @@ package trc_lane_pkg;
     endfunction
 
     // ------------------------------------------------------------------------
-    // 8b/10b symbol encode and decode
+    // 8b/10b symbol encode
     // ------------------------------------------------------------------------
 
     function automatic logic [9:0] symbol_encode(input logic [7:0] value, input logic k, input logic rd);
@@ -163,42 +174,64 @@ package trc_lane_pkg;
         return {four[0], four[1], four[2], four[3], six[0], six[1], six[2], six[3], six[4], six[5]};
     endfunction
 
-    typedef struct packed {
-        logic [7:0] value;
-        logic       k;
-    } split_t;
+    // ------------------------------------------------------------------------
+    // 8b/10b symbol decode
+    // ------------------------------------------------------------------------
 
-    // The split is done in two halves, so the receiver can register between
-    // the 5b/6b decode and the 3b/4b decode.
+    // A symbol is valid only if it encodes back to itself at the current
+    // running disparity. Rather than encode again, the 6-bit sub-block and
+    // the disparity are reduced to a few flags, and the 4-bit sub-block is
+    // checked against them. Value and K are left undefined for an invalid
+    // symbol, because every word holding one is an error word.
     typedef struct packed {
         logic [4:0] x;
+        logic       valid;
         logic       k28;
-        logic       k28_plus;
-        logic       k_partner;
+        logic       rd;
+        logic       alternate;
+        logic       partner;
         logic [3:0] four;
     } six_split_t;
 
-    function automatic six_split_t symbol_six(input logic [9:0] symbol);
+    typedef struct packed {
+        logic [7:0] value;
+        logic       k;
+        logic       error;
+    } split_t;
+
+    function automatic six_split_t symbol_six(input logic [9:0] symbol, input logic rd);
         six_split_t result;
         logic [5:0] six;
+        logic [2:0] ones;
         six              = {symbol[0], symbol[1], symbol[2], symbol[3], symbol[4], symbol[5]};
+        ones             = 3'($countones(symbol[5:0]));
         result.x         = six_decode(six);
-        result.k28       = (six == 6'b001111) || (six == 6'b110000);
-        result.k28_plus  = (six == 6'b110000);
-        result.k_partner = (result.x == 5'd23 || result.x == 5'd27 || result.x == 5'd29 || result.x == 5'd30);
+        result.k28       = six == (rd ? 6'b110000 : 6'b001111);
+        result.valid     = rd ? (ones == 3'd3 && six != 6'b111000) || (ones == 3'd2 && six != 6'b000011)
+                              : (ones == 3'd3 && six != 6'b000111) || (ones == 3'd4 && six != 6'b111100);
+        result.rd        = (ones > 3'd3) || (ones == 3'd3 && rd);
+        result.alternate = result.rd ? (result.x == 5'd11 || result.x == 5'd13 || result.x == 5'd14)
+                                     : (result.x == 5'd17 || result.x == 5'd18 || result.x == 5'd20);
+        result.partner   = result.x == 5'd23 || result.x == 5'd27 || result.x == 5'd29 || result.x == 5'd30;
         result.four      = {symbol[6], symbol[7], symbol[8], symbol[9]};
         return result;
     endfunction
 
+    // Taken at negative disparity, the data and K28 sub-blocks share seven
+    // codes and differ only in the two forms of y = 7.
     function automatic split_t symbol_join(input six_split_t part);
-        split_t result;
-        result.value = {four_decode(part.k28_plus ? ~part.four : part.four), part.x};
-        result.k     = part.k28 || (part.k_partner && (part.four == 4'b0111 || part.four == 4'b1000));
+        split_t     result;
+        logic [3:0] four;
+        logic       common;
+        four   = part.rd ? ~part.four : part.four;
+        common = four == 4'b1011 || four == 4'b1100 || four == 4'b1101 || four == 4'b0110 ||
+                 four == 4'b1010 || four == 4'b0101 || four == 4'b1001;
+        result.value = {four_decode((part.k28 && !part.rd) ? ~part.four : part.four), part.x};
+        result.k     = part.k28 || (part.partner && (part.four == 4'b0111 || part.four == 4'b1000));
+        result.error = !part.valid || !(common ||
+                                        (four == 4'b1110 && !part.k28 && !part.alternate) ||
+                                        (four == 4'b0111 && (part.k28 || part.alternate || part.partner)));
         return result;
-    endfunction
-
-    function automatic split_t symbol_split(input logic [9:0] symbol);
-        return symbol_join(symbol_six(symbol));
     endfunction
 
     // The running disparity is recovered per sub-block. After the 6-bit and
@@ -227,15 +260,13 @@ package trc_lane_pkg;
         logic       rd;
     } decoded_t;
 
-    // A symbol is accepted only if it encodes back to itself at the current
-    // running disparity, which covers code and disparity errors alike.
     function automatic decoded_t symbol_decode(input logic [9:0] symbol, input logic rd);
         decoded_t result;
         split_t   split;
-        split        = symbol_split(symbol);
+        split        = symbol_join(symbol_six(symbol, rd));
         result.value = split.value;
         result.k     = split.k;
-        result.error = symbol_encode(split.value, split.k, rd) != symbol;
+        result.error = split.error;
         result.rd    = symbol_disparity(symbol, rd);
         return result;
     endfunction

@@ -3,7 +3,9 @@
 // Eye training, alignment and loss detection
 // ============================================================================
 
-module trc_lane_training (
+module trc_lane_training
+    import trc_lane_pkg::*;
+(
     input  logic       lane_clk,
     input  logic       lane_rst_n,
 
@@ -59,7 +61,7 @@ module trc_lane_training (
                 delay_tap   <= '0;
             end else if (delay_loadn && !delay_move && delay_tap != tap_target) begin
                 delay_move <= 1'b1;
-                delay_tap  <= delay_tap + 1'b1;
+                delay_tap  <= 7'(increment(16'(delay_tap)));
             end
         end
     end
@@ -84,7 +86,7 @@ module trc_lane_training (
             words_left <= count_value;
             words_out  <= 1'b0;
         end else begin
-            if (word_done && words_left != 0) words_left <= words_left - 1'b1;
+            if (word_done && words_left != 0) words_left <= 9'(decrement(16'(words_left)));
             words_out <= words_left == 0;
         end
     end
@@ -103,15 +105,16 @@ module trc_lane_training (
     // whatever the phase, so one scan is enough and training takes about
     // 2,500 words.
     localparam logic [6:0] SEARCH_TAP    = 7'd64;
-    localparam logic [6:0] RESTART_STEP  = 7'd32;
     localparam logic [8:0] SEARCH_WORDS  = 9'd128;
     localparam logic [8:0] SETTLE_WORDS  = 9'd2;
     localparam logic [8:0] FIRST_SETTLE  = 9'd8;
     localparam logic [8:0] MEASURE_WORDS = 9'd16;
     localparam logic [8:0] ALIGN_WORDS   = 9'd256;
+    localparam logic [8:0] QUIET_WORDS   = 9'd128;
 
     state_t     state;
     logic [6:0] start_tap;
+    logic [6:0] restart_tap;
     logic [1:0] heartbeat_count;
     logic       scan_error;
     logic       first_tap;
@@ -130,16 +133,26 @@ module trc_lane_training (
     logic [6:0] best_start;
     logic [7:0] best_length;
 
+    // A restart moves the search 32 taps up, wrapping in the range
+    assign restart_tap = {start_tap[6:5] + 2'd1, start_tap[4:0]};
+
     assign snap_enable = (state == SEARCH) || (state == ALIGN_MOVE) || (state == ALIGN);
+
+    // While aligned the word counter times the silent limit, restarted by
+    // every good heartbeat or record and first loaded as alignment is made.
     assign count_load  = ((state == SEARCH_MOVE || state == SCAN_MOVE || state == ALIGN_MOVE) && tap_settled) ||
                          (state == SCAN_SETTLE && words_out) ||
-                         (state == ALIGN && snapped);
+                         (state == ALIGN && snapped) ||
+                         (state == ALIGN && heartbeat_done && heartbeat_good && heartbeat_count == 2'd2) ||
+                         (state == ALIGNED && ((heartbeat_done && heartbeat_good) || (record_done && record_good)));
 
     always_comb begin
         case (state)
             SEARCH_MOVE: count_value = SEARCH_WORDS;
             SCAN_MOVE:   count_value = first_tap ? FIRST_SETTLE : SETTLE_WORDS;
             SCAN_SETTLE: count_value = MEASURE_WORDS;
+            ALIGN:       count_value = snapped ? ALIGN_WORDS : QUIET_WORDS;
+            ALIGNED:     count_value = QUIET_WORDS;
             default:     count_value = ALIGN_WORDS;
         endcase
     end
@@ -156,7 +169,6 @@ module trc_lane_training (
             first_tap       <= 1'b0;
             last_tap        <= 1'b0;
             run_start       <= '0;
-            run_length      <= '0;
             closing         <= 1'b0;
             reach_end       <= 1'b0;
             wide_enough     <= 1'b0;
@@ -177,15 +189,14 @@ module trc_lane_training (
                         tap_request   <= 1'b1;
                         tap_from_zero <= 1'b1;
                         tap_target    <= '0;
-                        run_length    <= '0;
                         best_length   <= '0;
                         first_tap     <= 1'b1;
                         state <= SCAN_MOVE;
                     end else if (words_out) begin
                         tap_request   <= 1'b1;
                         tap_from_zero <= 1'b1;
-                        tap_target    <= start_tap + RESTART_STEP;
-                        start_tap     <= start_tap + RESTART_STEP;
+                        tap_target    <= restart_tap;
+                        start_tap     <= restart_tap;
                         state <= SEARCH_MOVE;
                     end
                 end
@@ -213,10 +224,7 @@ module trc_lane_training (
 
                 // Span bookkeeping, one step per cycle
                 SCAN_RUN: begin
-                    if (!scan_error) begin
-                        if (run_length == 0) run_start <= delay_tap;
-                        run_length <= run_length + 1'b1;
-                    end
+                    if (!scan_error && run_length == 0) run_start <= delay_tap;
                     closing   <= scan_error || last_tap;
                     reach_end <= !scan_error && last_tap;
                     state <= SCAN_CLOSE;
@@ -233,13 +241,12 @@ module trc_lane_training (
                         best_start  <= run_start;
                         best_length <= run_length;
                     end
-                    if (closing) run_length <= '0;
                     if (last_tap) begin
                         state <= CENTER;
                     end else begin
                         tap_request   <= 1'b1;
                         tap_from_zero <= 1'b0;
-                        tap_target    <= delay_tap + 1'b1;
+                        tap_target    <= 7'(increment(16'(delay_tap)));
                         state <= SCAN_MOVE;
                     end
                 end
@@ -248,8 +255,8 @@ module trc_lane_training (
                     tap_request   <= 1'b1;
                     tap_from_zero <= 1'b1;
                     if (best_length == 0) begin
-                        tap_target <= start_tap + RESTART_STEP;
-                        start_tap  <= start_tap + RESTART_STEP;
+                        tap_target <= restart_tap;
+                        start_tap  <= restart_tap;
                         state <= SEARCH_MOVE;
                     end else begin
                         tap_target <= best_start + best_length[7:1];
@@ -274,8 +281,8 @@ module trc_lane_training (
                     end else if (words_out) begin
                         tap_request   <= 1'b1;
                         tap_from_zero <= 1'b1;
-                        tap_target    <= start_tap + RESTART_STEP;
-                        start_tap     <= start_tap + RESTART_STEP;
+                        tap_target    <= restart_tap;
+                        start_tap     <= restart_tap;
                         state <= SEARCH_MOVE;
                     end
                 end
@@ -297,16 +304,21 @@ module trc_lane_training (
     // Error window over 256 words
     // ------------------------------------------------------------------------
 
-    // Error flags sit in a 16 x 16 distributed RAM. A row whose valid bit is
-    // clear reads as zero, so the window is empty whenever the lane is not
-    // aligned. Words are ten cycles apart, so each word takes four
-    // registered steps: read the row, replace the bit, write, count.
-    logic [15:0] error_rows [16];
-    logic [15:0] row_valid;
+    // Error flags sit in a 64 x 4 distributed RAM, one cell per four words.
+    // Words are ten cycles apart, so each word takes four registered steps:
+    // read the cell, replace the bit, write, count. Until the index first
+    // wraps after alignment, the bits at and above the current one still
+    // hold whatever was there before and are read as zero, so the window
+    // starts empty without clearing the RAM.
+    logic [3:0]  error_cells [64];
+    logic [5:0]  cell_address;
     logic [7:0]  window_index;
+    logic [7:0]  step_count;
+    logic        window_wrapped;
     logic [4:0]  window_count;
-    logic [15:0] row_read;
-    logic [15:0] row_write;
+    logic [3:0]  cell_keep;
+    logic [3:0]  cell_read;
+    logic [3:0]  cell_write;
     logic        window_read;
     logic        window_update;
     logic        window_write;
@@ -314,31 +326,50 @@ module trc_lane_training (
     logic        window_error;
     logic        bit_old;
 
+    assign cell_address = {window_index[3:2], window_index[7:4]};
+
+    // The scan run length and the window index share one counter. Every
+    // scan ends with the run cleared before alignment, and the next comma
+    // search clears it again after a loss.
+    assign run_length   = step_count;
+    assign window_index = step_count;
+
+    always_ff @(posedge lane_clk or negedge lane_rst_n) begin
+        if (!lane_rst_n)                           step_count <= '0;
+        else if (state == ALIGNED && window_write) step_count <= 8'(increment(16'(step_count)));
+        else if (state == SEARCH && comma_seen)    step_count <= '0;
+        else if (state == SCAN_RUN && !scan_error) step_count <= 8'(increment(16'(step_count)));
+        else if (state == SCAN_PICK && closing)    step_count <= '0;
+    end
+
+    always_comb begin
+        for (int position = 0; position < 4; position++)
+            cell_keep[position] = window_wrapped || position < int'(window_index[1:0]);
+    end
+
     always_ff @(posedge lane_clk) begin
-        if (window_write) error_rows[window_index[7:4]] <= row_write;
+        if (window_write) error_cells[cell_address] <= cell_write;
     end
 
     always_ff @(posedge lane_clk or negedge lane_rst_n) begin
         if (!lane_rst_n) begin
-            row_valid     <= '0;
-            window_index  <= '0;
-            window_count  <= '0;
-            row_read      <= '0;
-            row_write     <= '0;
-            window_read   <= 1'b0;
-            window_update <= 1'b0;
-            window_write  <= 1'b0;
-            window_step   <= 1'b0;
-            window_error  <= 1'b0;
-            bit_old       <= 1'b0;
+            window_wrapped <= 1'b0;
+            window_count   <= '0;
+            cell_read      <= '0;
+            cell_write     <= '0;
+            window_read    <= 1'b0;
+            window_update  <= 1'b0;
+            window_write   <= 1'b0;
+            window_step    <= 1'b0;
+            window_error   <= 1'b0;
+            bit_old        <= 1'b0;
         end else if (state != ALIGNED) begin
-            row_valid     <= '0;
-            window_index  <= '0;
-            window_count  <= '0;
-            window_read   <= 1'b0;
-            window_update <= 1'b0;
-            window_write  <= 1'b0;
-            window_step   <= 1'b0;
+            window_wrapped <= 1'b0;
+            window_count   <= '0;
+            window_read    <= 1'b0;
+            window_update  <= 1'b0;
+            window_write   <= 1'b0;
+            window_step    <= 1'b0;
         end else begin
             window_read   <= word_done;
             window_update <= window_read;
@@ -346,20 +377,18 @@ module trc_lane_training (
             window_step   <= window_write;
             if (word_done) window_error <= word_error;
 
-            if (window_read) row_read <= row_valid[window_index[7:4]] ? error_rows[window_index[7:4]] : '0;
+            if (window_read) cell_read <= error_cells[cell_address] & cell_keep;
 
             if (window_update) begin
-                bit_old   <= row_read[window_index[3:0]];
-                row_write <= row_read;
-                row_write[window_index[3:0]] <= window_error;
+                bit_old    <= cell_read[window_index[1:0]];
+                cell_write <= cell_read;
+                cell_write[window_index[1:0]] <= window_error;
             end
 
-            if (window_write) begin
-                row_valid[window_index[7:4]] <= 1'b1;
-                window_index <= window_index + 1'b1;
-            end
+            if (window_write && window_index == 8'd255) window_wrapped <= 1'b1;
 
-            if (window_step) window_count <= window_count + 5'(window_error) - 5'(bit_old);
+            if (window_step && window_error && !bit_old)      window_count <= 5'(increment(16'(window_count)));
+            else if (window_step && !window_error && bit_old) window_count <= 5'(decrement(16'(window_count)));
         end
     end
 
@@ -368,25 +397,19 @@ module trc_lane_training (
     // ------------------------------------------------------------------------
 
     logic [2:0] failed_heartbeats;
-    logic [7:0] quiet_words;
 
     always_ff @(posedge lane_clk or negedge lane_rst_n) begin
         if (!lane_rst_n) begin
             failed_heartbeats <= '0;
-            quiet_words       <= '0;
             silent            <= 1'b0;
         end else if (state != ALIGNED) begin
             failed_heartbeats <= '0;
-            quiet_words       <= '0;
             silent            <= 1'b0;
         end else begin
             if (heartbeat_done) failed_heartbeats <= heartbeat_good ? 3'd0 : failed_heartbeats + 1'b1;
 
-            if ((heartbeat_done && heartbeat_good) || (record_done && record_good)) quiet_words <= '0;
-            else if (word_done && !quiet_words[7])                                  quiet_words <= quiet_words + 1'b1;
-
             if (heartbeat_done && heartbeat_good) silent <= 1'b0;
-            else if (quiet_words[7])              silent <= 1'b1;
+            else if (words_left == 0)             silent <= 1'b1;
         end
     end
 
@@ -415,7 +438,7 @@ module trc_lane_training (
             lost_held  <= 1'b0;
             lost_delay <= 5'd15;
         end else if (lost_delay != 0) begin
-            lost_delay <= lost_delay - 1'b1;
+            lost_delay <= 5'(decrement(16'(lost_delay)));
             if (lost_delay == 5'd1) lost_held <= 1'b1;
         end
     end

@@ -176,7 +176,7 @@ module tb_lane;
                                          epoch_start: 0, may_lose: 1, stream_index: stream_index});
     endfunction
 
-    function automatic void record(bit corrupt = 1'b0);
+    function automatic void record(bit corrupt = 1'b0, logic [23:0] start_tail = 24'h0);
         logic [15:0]  crc = 16'hFFFF;
         logic [127:0] body;
         logic [15:0]  checker_id;
@@ -188,7 +188,7 @@ module tb_lane;
             crc = crc ^ 16'h0100;
             bad_records++;
         end
-        put(4'b1000, {K27_7, 24'h0});
+        put(4'b1000, {K27_7, start_tail});
         put(4'b0000, body[127:96]);
         put(4'b0000, body[95:64]);
         put(4'b0000, body[63:32]);
@@ -223,7 +223,7 @@ module tb_lane;
     // ------------------------------------------------------------------------
 
     int mark_pause, mark_resume, mark_halt_pause, mark_halt_resume;
-    int mark_burst, mark_silence, mark_lane_reset, mark_end;
+    int mark_burst, mark_pattern, mark_silence, mark_lane_reset, mark_end;
     int mark_d31, overrun_expected;
     int mark_ring_pause, mark_ring_resume;
     int probe_at_burst_first;
@@ -248,10 +248,11 @@ module tb_lane;
         end
         traffic(200);
 
-        // CRC errors, CRC-8 errors and D3.1 turned into D4.1
+        // CRC errors, CRC-8 errors and D3.1 turned into D4.1. Symbols 1 to 3
+        // of a record start are not checked.
         record(1'b1);
         probes(10);
-        record();
+        record(1'b0, 24'h00A5C3);
         heartbeat(1'b1);
         probes(10);
         heartbeat(1'b1);
@@ -315,6 +316,7 @@ module tb_lane;
         mark_burst = stream_index;
         probes(16);
         losing = 1'b1;
+        mark_pattern = stream_index;
         for (int index = 0; index < 280; index++) begin
             heartbeat();
             probes(8);
@@ -493,6 +495,10 @@ module tb_lane;
         logged_heartbeats++;
     endtask
 
+    // After every drop the lane starts again with a heartbeat entry, and a
+    // record that arrives before that heartbeat is lost.
+    bit after_drop = 1'b0;
+
     initial begin
         entry_t entry;
         int     idle;
@@ -511,6 +517,8 @@ module tb_lane;
                 entry.count = (entry.rows[0][35:34] == ROW_RECORD) ? RECORD_ROWS : HEARTBEAT_ROWS;
                 check(entry.rows[0][35:34] == ROW_RECORD || entry.rows[0][35:34] == ROW_HEARTBEAT, "row type");
                 for (int index = 1; index < entry.count; index++) read_row(entry.rows[index]);
+                if (after_drop) check(entry.count == HEARTBEAT_ROWS, "first entry after a drop is a heartbeat");
+                after_drop = 1'b0;
                 if (entry.count == RECORD_ROWS) serve_record(entry);
                 else                            serve_heartbeat(entry);
             end else begin
@@ -520,6 +528,7 @@ module tb_lane;
                     core_cycle();
                     drop_done = 1'b0;
                     drop_pending = 1'b0;
+                    after_drop = 1'b1;
                 end
                 core_cycle();
             end
@@ -814,6 +823,10 @@ module tb_lane;
         check(gray_count(3) - code_before == 16, $sformatf("16 code errors to the loss, %0d", gray_count(3) - code_before));
         while (!status[0]) @(posedge core_clk);
         repeat (100) wait_stream(source.stream_sent + 1);
+
+        // Drop done follows a heartbeat, so the next record comes before
+        // the heartbeat that opens the FIFO
+        while ((source.stream_sent - mark_pattern) % 26 != 6) wait_stream(source.stream_sent + 1);
         drop_hold = 1'b0;
         check(status[3] == 1'b0, "realigned");
 
