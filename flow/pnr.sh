@@ -17,10 +17,12 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
     --json "$netlist" \
     --lpf "$constraints" \
     --placer static \
+    --router router2 \
+    --threads 4 \
     --seed "$seed" \
     --report "$output/report.json" \
     --detailed-timing-report \
-    --placed-svg "$output/placed.svg" \
+    --write "$output/routed.json" \
     --textcfg "$output/design.config" \
     --log "$output/nextpnr.log" \
     > /dev/null 2>&1 || { tail -n 20 "$output/nextpnr.log"; exit 1; }

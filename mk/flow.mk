@@ -66,8 +66,7 @@ $(FLOW)/$(FLOW_TOP)-seed%/summary.txt: $(FLOW)/$(FLOW_TOP).json $(FLOW)/$(FLOW_T
 	$(PYTHON) flow/summary.py --report $(@D)/report.json --log $(@D)/nextpnr.log \
 	    --lpf $(FLOW_LPF) --io-only $(FLOW_IO_CLOCKS) --output $@.new
 	@mv $@.new $@
-	@command -v rsvg-convert > /dev/null || apt-get install -y -q librsvg2-bin > /dev/null
-	rsvg-convert --width 800 $(@D)/placed.svg -o $(@D)/placed.png
+	$(PYTHON) flow/placement_picture.py --design $(@D)/routed.json --output $(@D)/placed.png
 
 pnr: $(FLOW)/$(FLOW_TOP)-seed$(FLOW_SEED)/summary.txt
 
