@@ -836,6 +836,13 @@ below 0x700000. A request outside that region sets the region fault bit and
 does nothing. A write of 0x52454C44 to ``RELOAD`` drives PROGRAMN low for 1 us
 after the register response has been sent.
 
+An update is loaded as follows. The host erases the 64 KiB sectors of
+the update region that the new image needs, programs it in 256-byte pages
+through the page buffer, reads every page back and compares it, and only then
+writes ``RELOAD``. An update interrupted at any step leaves an image that
+fails its CRC, so the device boots the golden image, which the controller can
+never erase. The field update of section 18 keeps this layout.
+
 15. Resets
 ==========
 
