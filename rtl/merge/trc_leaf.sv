@@ -1,0 +1,411 @@
+// ============================================================================
+// trc_leaf.sv
+// Merge leaf for one lane FIFO and ring
+// ============================================================================
+
+module trc_leaf #(
+    parameter int LANE = 0
+) (
+    input  logic        core_clk,
+    input  logic        core_rst_n,
+
+    // Lane core side
+    input  logic        lane_enable,
+    input  logic        link_present,
+    input  logic        fifo_valid,
+    input  logic [35:0] fifo_row,
+    output logic        fifo_ready,
+    output logic [9:0]  ring_address,
+    input  logic [71:0] ring_data,
+    input  logic [15:0] written_count,
+    output logic        record_consumed,
+    output logic        drop_done,
+    // Aligned and training are not drop causes
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic [3:0]  lane_status,
+    /* verilator lint_on UNUSEDSIGNAL */
+    output logic        lane_dropped,
+
+    // Join slot and join return bus
+    input  logic        join_slot,
+    input  logic        return_valid,
+    input  logic [4:0]  return_lane,
+    input  logic [52:0] return_value,
+
+    // Link to the parent node
+    output logic        valid,
+    input  logic        ready,
+    output logic [66:0] beat,
+    output logic [52:0] bound,
+    output logic        join_valid,
+    output logic [4:0]  join_lane,
+    output logic [52:0] join_value,
+
+    // Lane counter pulses
+    output logic        count_drop,
+    output logic        count_late,
+    output logic        count_truncated,
+    output logic        count_discarded,
+    output logic        count_parity
+);
+
+    localparam logic [4:0]  LANE_NUMBER    = 5'(LANE);
+    localparam logic [1:0]  ROW_RECORD     = 2'b01;
+    localparam logic [3:0]  DRAIN_IDLE     = 4'd12;
+
+    typedef enum logic [2:0] {
+        ACTIVE,
+        JOINING,
+        RETURNED,
+        DRAINING,
+        DROPPED
+    } mode_t;
+
+    mode_t mode;
+
+    // ========================================================================
+    // Drop cause and lost tracking
+    // ========================================================================
+    logic cause;
+    logic lost_before;
+    logic done_owed;
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            cause       <= 1'b0;
+            lost_before <= 1'b0;
+        end else begin
+            cause       <= !lane_enable || !link_present || lane_status[1] || lane_status[2];
+            lost_before <= lane_status[1];
+        end
+    end
+
+    // ========================================================================
+    // FIFO rows
+    // ========================================================================
+    logic [2:0]  row;
+    logic        entry_heartbeat;
+    logic        head_loading;
+    logic        head_valid;
+    logic        slot_wait;
+    logic        take;
+
+    logic [47:0] stamp;
+    logic        short_flag;
+    logic [15:0] checker_id;
+    logic [31:0] expected;
+    logic [31:0] actual;
+    logic [15:0] position;
+    logic [8:0]  pre;
+    logic [7:0]  post;
+
+    // A rejoining heartbeat is read only in this leaf's join slot, so that
+    // no two join tokens reach a node in the same cycle.
+    assign slot_wait  = mode == DROPPED && row == 3'd1 && entry_heartbeat && !cause && !join_slot;
+    assign fifo_ready = core_rst_n && !head_loading && !head_valid && !slot_wait;
+    assign take       = fifo_valid && fifo_ready;
+
+    logic heartbeat_done;
+    logic record_done;
+
+    assign heartbeat_done = take && row == 3'd1 && entry_heartbeat;
+    assign record_done    = take && row == 3'd4;
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            row             <= '0;
+            entry_heartbeat <= 1'b0;
+        end else if (take) begin
+            if (row == 3'd0)                        entry_heartbeat <= fifo_row[35:34] != ROW_RECORD;
+            if (heartbeat_done || row == 3'd4)      row <= '0;
+            else                                    row <= row + 3'd1;
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (take) begin
+            case (row)
+                3'd0: begin
+                    stamp[47:16] <= fifo_row[31:0];
+                    short_flag   <= fifo_row[33];
+                end
+                3'd1: begin
+                    stamp[15:0] <= fifo_row[35:20];
+                    checker_id     <= fifo_row[19:4];
+                end
+                3'd2: expected <= fifo_row[31:0];
+                3'd3: actual   <= fifo_row[31:0];
+                default: begin
+                    position <= fifo_row[35:20];
+                    pre      <= fifo_row[19:11];
+                    post     <= fifo_row[10:3];
+                end
+            endcase
+        end
+    end
+
+    // ========================================================================
+    // Keys, join value and late test
+    // ========================================================================
+    logic [52:0] head_key;
+    logic [52:0] heartbeat_key;
+    logic [52:0] limit;
+    logic        limit_valid;
+    logic        head_late;
+    logic        heartbeat_above_limit;
+    logic        token_pending;
+    logic        returned;
+
+    assign head_key = {stamp, LANE_NUMBER};
+    assign returned = return_valid && return_lane == LANE_NUMBER && mode == JOINING;
+
+    // Both tests are registered. The head key is complete a cycle before the
+    // head is valid, and F is loaded a cycle before the leaf turns active.
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            head_late             <= 1'b0;
+            heartbeat_above_limit <= 1'b0;
+        end else begin
+            head_late             <= limit_valid && head_key <= limit;
+            heartbeat_above_limit <= heartbeat_key > limit;
+        end
+    end
+
+    // ========================================================================
+    // Event send
+    // ========================================================================
+    logic        sending;
+    logic [1:0]  beat_index;
+    logic [8:0]  words_left;
+    logic [7:0]  post_sent;
+    logic        link_ready;
+    logic        closed;
+    logic        may_send;
+    logic        push;
+    logic        push_last;
+
+    // Window length against the written count, or against the count at the
+    // drop while draining. A record visible after the stop gets no post words.
+    // The distance is registered, so a capture is seen closed a cycle late.
+    logic [15:0] stop;
+    logic [15:0] distance;
+    logic        before_stop;
+    logic [7:0]  post_now;
+    logic        truncated_now;
+
+    always_ff @(posedge core_clk) begin
+        distance <= ((mode == DRAINING) ? stop : written_count) - position;
+    end
+
+    assign before_stop   = distance[15];
+    assign closed        = !before_stop && distance >= 16'(post);
+    assign truncated_now = !closed;
+    assign post_now      = before_stop ? 8'd0 : (closed ? post : distance[7:0]);
+
+    assign may_send  = head_valid && ((mode == ACTIVE && closed) || mode == DRAINING);
+    assign push      = link_ready && (sending || may_send);
+    assign push_last = (beat_index == 2'd2 && words_left == 9'd0) ||
+                       (beat_index == 2'd3 && words_left <= 9'd2);
+
+    // Window words, even byte parity in bits 35:32 of each word
+    logic [35:0] word_first;
+    logic [35:0] word_second;
+    logic        pad_second;
+    logic        bad_first;
+    logic        bad_second;
+
+    assign word_first  = ring_data[35:0];
+    assign word_second = ring_data[71:36];
+    assign pad_second  = words_left == 9'd1;
+
+    function automatic logic parity_bad(logic [35:0] word);
+        logic bad = 1'b0;
+        for (int byte_index = 0; byte_index < 4; byte_index++)
+            bad |= word[32 + byte_index] != ^word[8*byte_index +: 8];
+        return bad;
+    endfunction
+
+    logic [31:0] data_first;
+    logic [31:0] data_second;
+
+    assign data_first  = word_first[31:0];
+    assign data_second = pad_second ? 32'h0 : word_second[31:0];
+    assign bad_first  = parity_bad(word_first);
+    assign bad_second = parity_bad(word_second) && !pad_second;
+
+    // Beat formats
+    logic [63:0] push_data;
+    logic        push_parity;
+
+    always_comb begin
+        push_parity = 1'b0;
+        case (beat_index)
+            2'd0: push_data = {stamp, LANE_NUMBER, head_late, truncated_now, short_flag, 8'h00};
+            2'd1: push_data = {checker_id, pre, post_sent, 31'h0};
+            2'd2: push_data = {expected, actual};
+            default: begin
+                push_data   = {data_first, data_second};
+                push_parity = bad_first || bad_second;
+            end
+        endcase
+    end
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            sending      <= 1'b0;
+            beat_index   <= '0;
+            head_loading <= 1'b0;
+            head_valid   <= 1'b0;
+        end else begin
+            head_loading <= record_done && mode != DROPPED;
+            if (head_loading) head_valid <= 1'b1;
+            if (push) begin
+                sending    <= !push_last;
+                beat_index <= push_last ? 2'd0 : (beat_index == 2'd3 ? 2'd3 : beat_index + 2'd1);
+                if (push_last) head_valid <= 1'b0;
+            end
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (push && beat_index == 2'd0) begin
+            post_sent  <= post_now;
+            words_left <= 9'(pre) + 9'(post_now);
+        end else if (push && beat_index == 2'd3) begin
+            words_left <= pad_second ? 9'd0 : words_left - 9'd2;
+        end
+    end
+
+    // Ring data follows its address by a cycle and the read port reads every
+    // cycle, so the port is given the pair of the next beat while a window
+    // beat is taken. Link ready is a register, so the address is short.
+    logic [9:0] pair_address;
+    logic       window_push;
+
+    assign window_push  = link_ready && sending && beat_index == 2'd3;
+    assign ring_address = window_push ? pair_address + 10'd2 : pair_address;
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n)                     pair_address <= '0;
+        else if (push && beat_index == 2'd0) pair_address <= position[9:0] - 10'(pre);
+        else if (window_push)                pair_address <= ring_address;
+    end
+
+    // ========================================================================
+    // Mode
+    // ========================================================================
+    logic [3:0] idle;
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            mode          <= ACTIVE;
+            heartbeat_key <= '0;
+            limit_valid   <= 1'b0;
+            token_pending <= 1'b0;
+            idle          <= '0;
+            done_owed     <= 1'b0;
+        end else begin
+            token_pending <= 1'b0;
+
+            if (lane_status[1] && !lost_before) done_owed <= 1'b1;
+            else if (mode == DROPPED)            done_owed <= 1'b0;
+
+            if (heartbeat_done && (mode == ACTIVE || mode == JOINING || mode == RETURNED))
+                heartbeat_key <= {stamp[47:16], fifo_row[35:20], 5'd31};
+
+            if (mode == DRAINING && !head_valid && row == 3'd0 && !fifo_valid) idle <= idle + 4'd1;
+            else                                                               idle <= '0;
+
+            case (mode)
+                ACTIVE: if (cause) begin
+                    mode <= DRAINING;
+                    stop <= written_count;
+                end
+
+                JOINING: if (returned) begin
+                    mode        <= RETURNED;
+                    limit       <= return_value;
+                    limit_valid <= 1'b1;
+                end
+
+                RETURNED: mode <= ACTIVE;
+
+                DRAINING: if (idle == DRAIN_IDLE) begin
+                    mode        <= DROPPED;
+                    limit_valid <= 1'b0;
+                end
+
+                default: if (heartbeat_done && !cause) begin
+                    mode          <= JOINING;
+                    heartbeat_key <= {stamp[47:16], fifo_row[35:20], 5'd31};
+                    token_pending <= 1'b1;
+                end
+            endcase
+        end
+    end
+
+    assign lane_dropped = mode == DRAINING || mode == DROPPED;
+
+    // ========================================================================
+    // Published bound and join token
+    // ========================================================================
+    logic [52:0] leaf_bound;
+
+    always_comb begin
+        if (mode == DROPPED)                              leaf_bound = '1;
+        else if (head_valid && mode == ACTIVE && head_late) leaf_bound = heartbeat_above_limit ? heartbeat_key : limit;
+        else if (head_valid)                              leaf_bound = head_key;
+        else                                              leaf_bound = heartbeat_key;
+    end
+
+    trc_merge_link uplink (
+        .core_clk        (core_clk),
+        .core_rst_n      (core_rst_n),
+        .push_valid      (sending || may_send),
+        .push_ready      (link_ready),
+        .push_beat       ({beat_index == 2'd0, push_last, push_parity, push_data}),
+        .push_bound      (leaf_bound),
+        .push_join_valid (token_pending),
+        .push_join_lane  (LANE_NUMBER),
+        .push_join_value (heartbeat_key),
+        .valid           (valid),
+        .ready           (ready),
+        .beat            (beat),
+        .bound           (bound),
+        .join_valid      (join_valid),
+        .join_lane       (join_lane),
+        .join_value      (join_value)
+    );
+
+    // ========================================================================
+    // Counter pulses
+    // ========================================================================
+    // Two bad words can arrive in one beat, so parity errors queue and leave
+    // as one pulse a cycle.
+    logic [8:0] parity_owed;
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            parity_owed     <= '0;
+            record_consumed <= 1'b0;
+            drop_done       <= 1'b0;
+            count_drop      <= 1'b0;
+            count_late      <= 1'b0;
+            count_truncated <= 1'b0;
+            count_discarded <= 1'b0;
+            count_parity    <= 1'b0;
+        end else begin
+            parity_owed     <= parity_owed - 9'(parity_owed != '0) +
+                               9'(push && beat_index == 2'd3 && bad_first) +
+                               9'(push && beat_index == 2'd3 && bad_second);
+            count_parity    <= parity_owed != '0;
+            record_consumed <= (push && push_last) || (record_done && mode == DROPPED);
+            count_discarded <= record_done && mode == DROPPED;
+            drop_done       <= mode == DROPPED && done_owed;
+            count_drop      <= mode == ACTIVE && cause;
+            count_late      <= push && beat_index == 2'd0 && head_late;
+            count_truncated <= push && beat_index == 2'd0 && truncated_now;
+        end
+    end
+
+endmodule

@@ -1,0 +1,212 @@
+// ============================================================================
+// trc_merge.sv
+// Merge tree of 24 leaves and 23 nodes
+// ============================================================================
+
+module trc_merge #(
+    parameter int LANES = 24
+) (
+    input  logic             core_clk,
+    input  logic             core_rst_n,
+
+    input  logic [LANES-1:0] lane_enable,
+    input  logic [1:0]       link_present,
+
+    // Lane core sides
+    input  logic [LANES-1:0] fifo_valid,
+    input  logic [35:0]      fifo_row        [LANES],
+    output logic [LANES-1:0] fifo_ready,
+    output logic [9:0]       ring_address    [LANES],
+    input  logic [71:0]      ring_data       [LANES],
+    input  logic [15:0]      written_count   [LANES],
+    output logic [LANES-1:0] record_consumed,
+    output logic [LANES-1:0] drop_done,
+    input  logic [3:0]       lane_status     [LANES],
+    output logic [LANES-1:0] lane_dropped,
+
+    // Root link to the encoder
+    output logic             valid,
+    input  logic             ready,
+    output logic [63:0]      data,
+    output logic             last,
+    output logic             parity_error,
+
+    // Lane counter pulses
+    output logic [LANES-1:0] count_drop,
+    output logic [LANES-1:0] count_late,
+    output logic [LANES-1:0] count_truncated,
+    output logic [LANES-1:0] count_discarded,
+    output logic [LANES-1:0] count_parity
+);
+
+    // ========================================================================
+    // Tree shape
+    // ========================================================================
+    // Links 0 to 23 leave the leaves, link 24 + n leaves node n. Each side
+    // has four groups of three lanes: node 2t joins lanes 3t + 1 and 3t + 2,
+    // node 2t + 1 joins lane 3t and node 2t. Nodes 8 and 9 pair the groups,
+    // node 10 is the side's top and node 22 the root.
+    localparam int SIDE_LANES    = 12;
+    localparam int SIDE_NODES    = 11;
+    localparam int NODES         = 2 * SIDE_NODES + 1;
+    localparam int LINKS         = LANES + NODES;
+    localparam int ROOT          = NODES - 1;
+    localparam int RETURN_STAGES = 4;
+
+    function automatic int node_link(int node);
+        return LANES + node;
+    endfunction
+
+    function automatic int child_link(int node, int input_index);
+        int side  = node / SIDE_NODES;
+        int local_node = node % SIDE_NODES;
+        int base  = side * SIDE_LANES;
+        int first = side * SIDE_NODES;
+        if (node == ROOT)
+            return node_link(input_index == 0 ? SIDE_NODES - 1 : 2 * SIDE_NODES - 1);
+        if (local_node < 8) begin
+            int group = local_node / 2;
+            if (local_node % 2 == 0)
+                return base + 3 * group + 1 + input_index;
+            return input_index == 0 ? base + 3 * group : node_link(first + local_node - 1);
+        end
+        if (local_node == 8)  return node_link(first + (input_index == 0 ? 1 : 3));
+        if (local_node == 9)  return node_link(first + (input_index == 0 ? 5 : 7));
+        return node_link(first + (input_index == 0 ? 8 : 9));
+    endfunction
+
+    // ========================================================================
+    // Links
+    // ========================================================================
+    logic [LINKS-1:0]       link_valid;
+    logic [LINKS-1:0]       link_ready;
+    logic [LINKS-1:0][66:0] link_beat;
+    logic [LINKS-1:0][52:0] link_bound;
+    logic [LINKS-1:0]       link_join_valid;
+    logic [LINKS-1:0][4:0]  link_join_lane;
+    logic [LINKS-1:0][52:0] link_join_value;
+
+    // ========================================================================
+    // Join slots and return bus
+    // ========================================================================
+    // Leaf j reads a rejoining heartbeat only when bit 2j of this ring is
+    // set. Two tokens then leave their leaves at least two cycles apart,
+    // more than the one-level difference in path length.
+    logic [2*LANES-1:0] join_slots;
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) join_slots <= (2*LANES)'(1);
+        else             join_slots <= {join_slots[2*LANES-2:0], join_slots[2*LANES-1]};
+    end
+
+    // The root's token register is followed by one register per tree level
+    // below it, five in all, and the last of them is kept apart per side.
+    logic [RETURN_STAGES-1:0]       return_valid;
+    logic [RETURN_STAGES-1:0][4:0]  return_lane;
+    logic [RETURN_STAGES-1:0][52:0] return_value;
+    logic [1:0]             side_return_valid;
+    logic [1:0][4:0]        side_return_lane;
+    logic [1:0][52:0]       side_return_value;
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            return_valid      <= '0;
+            side_return_valid <= '0;
+        end else begin
+            return_valid      <= {return_valid[RETURN_STAGES-2:0], link_join_valid[node_link(ROOT)]};
+            side_return_valid <= {2{return_valid[RETURN_STAGES-1]}};
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        return_lane       <= {return_lane[RETURN_STAGES-2:0], link_join_lane[node_link(ROOT)]};
+        return_value      <= {return_value[RETURN_STAGES-2:0], link_join_value[node_link(ROOT)]};
+        side_return_lane  <= {2{return_lane[RETURN_STAGES-1]}};
+        side_return_value <= {2{return_value[RETURN_STAGES-1]}};
+    end
+
+    // ========================================================================
+    // Leaves
+    // ========================================================================
+    for (genvar lane = 0; lane < LANES; lane++) begin : leaves
+        localparam int SIDE = lane / SIDE_LANES;
+
+        trc_leaf #(.LANE(lane)) leaf (
+            .core_clk        (core_clk),
+            .core_rst_n      (core_rst_n),
+            .lane_enable     (lane_enable[lane]),
+            .link_present    (link_present[SIDE]),
+            .fifo_valid      (fifo_valid[lane]),
+            .fifo_row        (fifo_row[lane]),
+            .fifo_ready      (fifo_ready[lane]),
+            .ring_address    (ring_address[lane]),
+            .ring_data       (ring_data[lane]),
+            .written_count   (written_count[lane]),
+            .record_consumed (record_consumed[lane]),
+            .drop_done       (drop_done[lane]),
+            .lane_status     (lane_status[lane]),
+            .lane_dropped    (lane_dropped[lane]),
+            .join_slot       (join_slots[2*lane]),
+            .return_valid    (side_return_valid[SIDE]),
+            .return_lane     (side_return_lane[SIDE]),
+            .return_value    (side_return_value[SIDE]),
+            .valid           (link_valid[lane]),
+            .ready           (link_ready[lane]),
+            .beat            (link_beat[lane]),
+            .bound           (link_bound[lane]),
+            .join_valid      (link_join_valid[lane]),
+            .join_lane       (link_join_lane[lane]),
+            .join_value      (link_join_value[lane]),
+            .count_drop      (count_drop[lane]),
+            .count_late      (count_late[lane]),
+            .count_truncated (count_truncated[lane]),
+            .count_discarded (count_discarded[lane]),
+            .count_parity    (count_parity[lane])
+        );
+    end
+
+    // ========================================================================
+    // Nodes
+    // ========================================================================
+    for (genvar node = 0; node < NODES; node++) begin : nodes
+        localparam int LEFT  = child_link(node, 0);
+        localparam int RIGHT = child_link(node, 1);
+        localparam int OUT   = node_link(node);
+
+        logic [1:0] child_ready;
+
+        assign link_ready[LEFT]  = child_ready[0];
+        assign link_ready[RIGHT] = child_ready[1];
+
+        trc_merge_node node_unit (
+            .core_clk         (core_clk),
+            .core_rst_n       (core_rst_n),
+            .child_valid      ({link_valid[RIGHT], link_valid[LEFT]}),
+            .child_ready      (child_ready),
+            .child_beat       ({link_beat[RIGHT], link_beat[LEFT]}),
+            .child_bound      ({link_bound[RIGHT], link_bound[LEFT]}),
+            .child_join_valid ({link_join_valid[RIGHT], link_join_valid[LEFT]}),
+            .child_join_lane  ({link_join_lane[RIGHT], link_join_lane[LEFT]}),
+            .child_join_value ({link_join_value[RIGHT], link_join_value[LEFT]}),
+            .valid            (link_valid[OUT]),
+            .ready            (link_ready[OUT]),
+            .beat             (link_beat[OUT]),
+            .bound            (link_bound[OUT]),
+            .join_valid       (link_join_valid[OUT]),
+            .join_lane        (link_join_lane[OUT]),
+            .join_value       (link_join_value[OUT])
+        );
+    end
+
+    // ========================================================================
+    // Root link
+    // ========================================================================
+    localparam int ROOT_LINK = LANES + ROOT;
+
+    assign valid                 = link_valid[ROOT_LINK];
+    assign link_ready[ROOT_LINK] = ready;
+    assign data                  = link_beat[ROOT_LINK][63:0];
+    assign parity_error          = link_beat[ROOT_LINK][64];
+    assign last                  = link_beat[ROOT_LINK][65];
+
+endmodule

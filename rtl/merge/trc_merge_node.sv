@@ -1,0 +1,166 @@
+// ============================================================================
+// trc_merge_node.sv
+// Two-input key compare-select node
+// ============================================================================
+
+module trc_merge_node (
+    input  logic        core_clk,
+    input  logic        core_rst_n,
+
+    // Child links, input 0 and input 1
+    input  logic [1:0]       child_valid,
+    output logic [1:0]       child_ready,
+    input  logic [1:0][66:0] child_beat,
+    input  logic [1:0][52:0] child_bound,
+    input  logic [1:0]       child_join_valid,
+    input  logic [1:0][4:0]  child_join_lane,
+    input  logic [1:0][52:0] child_join_value,
+
+    // Parent link
+    output logic        valid,
+    input  logic        ready,
+    output logic [66:0] beat,
+    output logic [52:0] bound,
+    output logic        join_valid,
+    output logic [4:0]  join_lane,
+    output logic [52:0] join_value
+);
+
+    localparam int FIRST = 66;
+    localparam int LAST  = 65;
+    localparam int LATE  = 10;
+
+    // ------------------------------------------------------------------------
+    // Current event
+    // ------------------------------------------------------------------------
+    logic        current;
+    logic        side;
+    logic        sending;
+    logic [52:0] sending_key;
+    logic        sending_late;
+    logic [52:0] highest;
+
+    logic        parent_ready;
+    logic        forward;
+    logic        finished;
+    logic [66:0] forward_beat;
+
+    assign forward_beat = side ? child_beat[1] : child_beat[0];
+    assign forward      = current && (side ? child_valid[1] : child_valid[0]) && parent_ready;
+    assign finished     = forward && forward_beat[LAST];
+    assign child_ready  = {forward && side, forward && !side};
+
+    // ------------------------------------------------------------------------
+    // Compare
+    // ------------------------------------------------------------------------
+    // Heads and bounds are all link registers. A late head passes without a
+    // compare, and the side still sending is not a candidate in the cycle its
+    // last beat leaves.
+    logic [1:0]       head;
+    logic [1:0][52:0] head_key;
+    logic [1:0]       head_late;
+    logic [1:0]       candidate;
+    logic             compare;
+    logic             select;
+    logic             winner;
+    logic [1:0]       above_highest;
+
+    assign head_key[0]  = child_beat[0][63:11];
+    assign head_key[1]  = child_beat[1][63:11];
+    assign head_late[0] = child_beat[0][LATE];
+    assign head_late[1] = child_beat[1][LATE];
+    assign head[0]      = child_valid[0] && child_beat[0][FIRST] && !(current && !side);
+    assign head[1]      = child_valid[1] && child_beat[1][FIRST] && !(current && side);
+    assign candidate[0] = head[0] && (head_late[0] || head_key[0] <= child_bound[1]);
+    assign candidate[1] = head[1] && (head_late[1] || head_key[1] <= child_bound[0]);
+
+    assign above_highest[0] = head_key[0] > highest;
+    assign above_highest[1] = head_key[1] > highest;
+
+    assign compare = !current || finished;
+    assign select  = compare && (candidate[0] || candidate[1]);
+    assign winner  = candidate[1] && (!candidate[0] || head_key[1] < head_key[0]);
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            current      <= 1'b0;
+            side         <= 1'b0;
+            sending      <= 1'b0;
+            sending_late <= 1'b0;
+            highest      <= '0;
+        end else begin
+            if (compare) current <= candidate[0] || candidate[1];
+            if (select)  side    <= winner;
+
+            // Highest released key, counted at selection
+            if (select && (winner ? above_highest[1] : above_highest[0]))
+                highest <= winner ? head_key[1] : head_key[0];
+
+            // The key of the event in flight is taken from its first beat as
+            // it passes. Until then the child's bound already covers it.
+            if (finished) begin
+                sending <= 1'b0;
+            end else if (forward && forward_beat[FIRST]) begin
+                sending      <= 1'b1;
+                sending_late <= forward_beat[LATE];
+            end
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (forward && forward_beat[FIRST]) sending_key <= forward_beat[63:11];
+    end
+
+    // ------------------------------------------------------------------------
+    // Published bound
+    // ------------------------------------------------------------------------
+    logic [52:0] children_bound;
+    logic [52:0] node_bound;
+
+    assign children_bound = (child_bound[0] <= child_bound[1]) ? child_bound[0] : child_bound[1];
+    assign node_bound     = (sending && !sending_late && sending_key < children_bound) ? sending_key : children_bound;
+
+    // ------------------------------------------------------------------------
+    // Join token
+    // ------------------------------------------------------------------------
+    // Leaves publish tokens in separate slots, so two never meet here.
+    logic        token_valid;
+    logic [4:0]  token_lane;
+    logic [52:0] token_value;
+    logic [52:0] token_raised;
+
+    assign token_valid  = |child_join_valid;
+    assign token_lane   = child_join_valid[0] ? child_join_lane[0] : child_join_lane[1];
+    assign token_value  = child_join_valid[0] ? child_join_value[0] : child_join_value[1];
+    assign token_raised = (token_value < highest) ? highest : token_value;
+
+    // ------------------------------------------------------------------------
+    // Parent link stage
+    // ------------------------------------------------------------------------
+    trc_merge_link uplink (
+        .core_clk        (core_clk),
+        .core_rst_n      (core_rst_n),
+        .push_valid      (forward),
+        .push_ready      (parent_ready),
+        .push_beat       (forward_beat),
+        .push_bound      (node_bound),
+        .push_join_valid (token_valid),
+        .push_join_lane  (token_lane),
+        .push_join_value (token_raised),
+        .valid           (valid),
+        .ready           (ready),
+        .beat            (beat),
+        .bound           (bound),
+        .join_valid      (join_valid),
+        .join_lane       (join_lane),
+        .join_value      (join_value)
+    );
+
+`ifndef SYNTHESIS
+    always @(posedge core_clk) begin
+        if (&child_join_valid)
+            $error("trc_merge_node: two join tokens in one cycle");
+    end
+`endif
+
+endmodule
