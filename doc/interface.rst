@@ -107,8 +107,9 @@ Port               Dir  Width  Meaning
 =================  ===  =====  ============================================================
 
 The root's join output is registered and returned to every leaf on the join
-return bus (``return_valid``, ``return_lane``, ``return_value``), through one
-register stage per tree level.
+return bus (``return_valid``, ``return_lane``, ``return_value``). The root's
+token register is followed by one register per tree level below it, five for
+this tree, the last one per side.
 
 3.4 Encoder output
 ------------------

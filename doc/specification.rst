@@ -348,7 +348,9 @@ The leaf takes entries from its lane FIFO in order. A heartbeat entry raises
 its bound and is dropped. A record entry stays at the head until its capture
 closes and the node above takes it. The leaf then sends the event, reading
 the window from the ring two words per cycle, and returns the consumed count
-to the lane.
+to the lane. A record becomes the leaf's head in the cycle after its last row
+is read, and the leaf sees a capture close one cycle after the written count
+reaches ``p + post``.
 
 7.3 Node
 --------
@@ -404,7 +406,12 @@ its clock is absent. The leaf drops within 2 us of the cause.
 On a drop the leaf stops taking heartbeats and serves the record entries
 already visible. Each is sent when the merge takes it, with its post length
 cut to the words written before the stop and the truncated flag set if it was
-cut. For a silent lane the stop is the drop itself. Only then does the bound become infinity. The other lanes are never held
+cut. For a silent lane the stop is the drop itself. A
+draining leaf serves every record entry the FIFO offers, with a post count of
+zero for a record that arrived after the stop. The drop is complete when no
+entry is in progress and the FIFO has offered no row for 12 consecutive
+cycles. A drop cause that appears before F has returned takes effect in the
+cycle after F returns. Only then does the bound become infinity. The other lanes are never held
 by a dropped leaf beyond the bound of its last visible entry. Because records
 enter the FIFO on arrival, a record that arrived intact before the stop is
 logged (review item S4 in the review table).
@@ -420,7 +427,13 @@ keeps its alignment and writes entries as usual. While its leaf is dropped,
 a record entry ahead of the first heartbeat entry is discarded and counted,
 and its consumed count returned.
 
-The first heartbeat entry H starts the rejoin. The leaf sends a join token up
+The first heartbeat entry H starts the rejoin. A leaf reads a rejoining
+heartbeat entry only in its own join slot, the cycles in which a free-running
+count modulo 48 equals twice its lane number. Join tokens then leave their
+leaves at least two cycles apart, more than the one-level difference between
+path lengths, so no two reach a node in the same cycle and a node holds no
+token. A heartbeat entry read by a dropped leaf while a drop cause is present
+is discarded, and the next one starts the rejoin. The leaf sends a join token up
 its path, beside the bound (H, 31). Each node raises the token's value F to
 the highest key it has released when the token passes, and from then on it
 counts the lane's bound in its minimum. The root returns F to the leaf on the
@@ -799,8 +812,8 @@ Offset  Name                    Domain  Counts
 0x20    ``ALIGNMENT_LOSSES``    lane    times alignment was lost
 0x24    ``DROPS``               core    times the leaf dropped
 0x28    ``RING_OVERRUNS``       lane    probe words not written, 5.5
-0x2C    ``PARITY_ERRORS``       core    window words with bad parity
-0x30    ``LANE_STATE``          --      bits 3:0 aligned, lost, silent, training, bit 4 dropped
+0x2C    ``PARITY_ERRORS``       core    window words with bad parity, one pulse per word
+0x30    ``LANE_STATE``          --      bits 3:0 aligned, lost, silent, training, bit 4 draining or dropped
 0x34    ``EVENTS_DISCARDED``    core    record entries discarded while dropped, 7.6
 ======  ======================  ======  ==================================================
 
