@@ -44,6 +44,17 @@ Every clock misses. The units reached 110 to 173 MHz alone out of context, so
 the full die took back far more than the expected third. No critical path
 was reported, because routing did not finish.
 
+The placement of run A is shown in ``full_device_first_placed.png``, made by
+``flow/placement_picture.py`` from a ``--no-route --write`` run of the same
+netlist and seed. Each tile takes the colour of the unit with most cells in
+it: lanes orange, placeholder merge blue, encoder dark green, slot builder
+light green, spill manager violet, SDRAM pins pink, MAC red, register bus
+grey. The lanes, 75,603 of 107,334 placed cells, cover almost the whole die,
+including its centre, while the encoder, spill manager, MAC and register bus
+are squeezed into the top rows beside the SDRAM and RGMII pins. The lane
+logic is therefore far from the left and right edges where its pins are, and
+the core units are far from the leaves, which explains the timing above.
+
 The default router1 still had 236,519 of 275,163 arcs to route after
 1,306 s, so it was stopped. A second run with ``--router router2 --threads
 8`` reduced the overused wires from 74,379 to 24,826 in six iterations of
