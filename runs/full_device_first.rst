@@ -57,9 +57,12 @@ the core units are far from the leaves, which explains the timing above.
 
 The default router1 still had 236,519 of 275,163 arcs to route after
 1,306 s, so it was stopped. A second run with ``--router router2 --threads
-8`` reduced the overused wires from 74,379 to 24,826 in six iterations of
-about five minutes each on a loaded machine, and had not converged when this
-record was written. ``flow/pnr.sh`` now uses router2.
+8`` reduced the overused wires from 74,379 to 24,504 in eight iterations of
+about five minutes each on a loaded machine, and was stopped there without
+converging::
+
+    Info:     iter=1 wires=1142314 overused=74379 overuse=95769 archfail=NA
+    Info:     iter=8 wires=1233144 overused=24504 overuse=26335 archfail=NA ``flow/pnr.sh`` now uses router2.
 
 3. Run B, whole design
 ======================
