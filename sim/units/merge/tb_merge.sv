@@ -1,0 +1,1300 @@
+// ============================================================================
+// tb_merge.sv
+// Merge tree against 24 modelled lanes
+// ============================================================================
+
+module tb_merge;
+
+    localparam int LANES            = 24;
+    localparam int SIDE_LANES       = 12;
+    localparam int RING_WORDS       = 1024;
+    localparam int FIFO_ROWS        = 512;
+    localparam int RECORD_ROWS      = 5;
+    localparam int HEARTBEAT_ROWS   = 2;
+    localparam int OUTSTANDING_MAX  = 32;
+    localparam int SILENT_WORDS     = 128;
+    localparam int DROP_CYCLES      = 150;
+    localparam int RETENTION_CYCLES = 5040;
+    localparam int EVENT_CYCLES     = 170;
+    localparam int DRAIN_CYCLES     = 40000;
+    localparam int ERROR_LIMIT      = 20;
+
+    // Per-lane lists are fixed arrays, because Verilator 5.046 loses
+    // push_back on an element of an array of queues inside a task called
+    // from an always block.
+    localparam int ENTRY_LIMIT      = 16384;
+    localparam int ROW_LIMIT        = 32768;
+    localparam int HISTORY_LIMIT    = 65536;
+
+    // ========================================================================
+    // Run settings
+    // ========================================================================
+    string  case_name       = "unnamed";
+    string  stimulus_path   = "";
+    string  expect_path     = "";
+    string  wrong           = "";
+    int     ready_percent   = 100;
+    int     seed            = 1;
+    int     retention_check = 0;
+    int     measure_cluster = 0;
+    int     halt_check      = 0;
+    int     written_start   = 0;
+    int     liveness_base   = 1500;
+    int     event_cycles    = EVENT_CYCLES;
+
+    // ========================================================================
+    // Clocks
+    // ========================================================================
+    // 75 MHz core, side A lanes at 100 MHz and side B 0.06 % slower with its
+    // own phase, so the two sides and the core slide past each other
+    logic core_clk   = 1'b0;
+    logic lane_a_clk = 1'b0;
+    logic lane_b_clk = 1'b0;
+
+    always #6.667 core_clk = ~core_clk;
+    always #5.000 lane_a_clk = ~lane_a_clk;
+    initial begin
+        #3.1;
+        forever #5.003 lane_b_clk = ~lane_b_clk;
+    end
+
+    // ========================================================================
+    // Design under test
+    // ========================================================================
+    logic              core_rst_n = 1'b0;
+    logic [LANES-1:0]  lane_enable = '1;
+    logic [1:0]        link_present = 2'b11;
+    logic [LANES-1:0]  fifo_valid = '0, fifo_ready;
+    logic [35:0]       fifo_row        [LANES];
+    logic [9:0]        ring_address    [LANES];
+    logic [71:0]       ring_data       [LANES];
+    logic [15:0]       written_count   [LANES];
+    logic [LANES-1:0]  record_consumed, drop_done;
+    logic [3:0]        lane_status     [LANES];
+    logic [LANES-1:0]  lane_dropped;
+    logic              root_valid, root_ready = 1'b0, root_last, root_parity;
+    logic [63:0]       root_data;
+    logic [LANES-1:0]  count_drop, count_late, count_truncated, count_discarded, count_parity;
+
+    trc_merge #(.LANES(LANES)) dut (
+        .core_clk        (core_clk),
+        .core_rst_n      (core_rst_n),
+        .lane_enable     (lane_enable),
+        .link_present    (link_present),
+        .fifo_valid      (fifo_valid),
+        .fifo_row        (fifo_row),
+        .fifo_ready      (fifo_ready),
+        .ring_address    (ring_address),
+        .ring_data       (ring_data),
+        .written_count   (written_count),
+        .record_consumed (record_consumed),
+        .drop_done       (drop_done),
+        .lane_status     (lane_status),
+        .lane_dropped    (lane_dropped),
+        .valid           (root_valid),
+        .ready           (root_ready),
+        .data            (root_data),
+        .last            (root_last),
+        .parity_error    (root_parity),
+        .count_drop      (count_drop),
+        .count_late      (count_late),
+        .count_truncated (count_truncated),
+        .count_discarded (count_discarded),
+        .count_parity    (count_parity)
+    );
+
+    // ========================================================================
+    // Bookkeeping types
+    // ========================================================================
+    localparam int PENDING   = 0;
+    localparam int LOGGED    = 1;
+    localparam int DISCARDED = 2;
+    localparam int FORGIVEN  = 3;
+
+    typedef struct {
+        int          lane;
+        bit          heartbeat;
+        longint      timestamp;
+        int unsigned checker_id;
+        int unsigned expected;
+        int unsigned actual;
+        longint      position;
+        int          pre;
+        int          post;
+        bit          short_flag;
+        int          end_row;
+        longint      arrival;
+        int          state;
+        bit          may_discard;
+        bit          cut;
+        longint      stop_low;
+        longint      stop_high;
+        longint      ready_since;
+        longint      deadline;
+        bit          late_reported;
+    } entry_t;
+
+    entry_t      entries [$];
+    int          lane_entries [LANES][ENTRY_LIMIT];
+    int          lane_records [LANES][ENTRY_LIMIT];
+    int          entry_count  [LANES];
+    int          record_count [LANES];
+    int          lane_head    [LANES];
+    int          visible_scan [LANES];
+    longint      last_visible_key [LANES];
+
+    // ========================================================================
+    // Core-side and episode state
+    // ========================================================================
+    int          visible_first [LANES];
+    int          visible       [LANES];
+    int          read_row      [LANES];
+    int          row_gap       [LANES];
+    longint      written_first [LANES];
+    longint      written_core  [LANES];
+    logic [3:0]  status_first  [LANES];
+    logic [3:0]  status_core   [LANES];
+    int          lost_age      [LANES];
+    bit          lane_enable_next [LANES];
+
+    bit          joined        [LANES];
+    bit          rejoined      [LANES];
+    bit          cause_before  [LANES];
+    longint      episode_start [LANES];
+    longint      join_cycle    [LANES];
+    bit          lost_before   [LANES];
+    int          expect_drops  [LANES];
+    int          lost_rises    [LANES];
+    int          pending_records = 0;
+    longint      highest_key = -1;
+    longint      last_logged [LANES];
+
+    int          pulses_consumed  [LANES];
+    int          pulses_drop_done [LANES];
+    int          pulses_drop      [LANES];
+    int          pulses_late      [LANES];
+    int          pulses_truncated [LANES];
+    int          pulses_discarded [LANES];
+    int          pulses_parity    [LANES];
+    int          records_taken    [LANES];
+
+    int          marker_records = -1;
+    bit          halt_open = 1'b0;
+    bit          first_access_check = 1'b0;
+    int          reset_count = 0;
+    int          reset_countdown = 10;
+    bit          reset_assert = 1'b0;
+    bit          sides_start = 1'b0;
+
+    // ========================================================================
+    // Error reporting
+    // ========================================================================
+    longint cycle = 0;
+    int     errors = 0;
+
+    task automatic fail(string message);
+        if (errors >= ERROR_LIMIT) return;
+        errors++;
+        $display("ERROR tb_merge %s cycle %0d: %s", case_name, cycle, message);
+        if (errors == 1) dump_lanes();
+        if (errors >= ERROR_LIMIT) begin
+            $display("FAIL tb_merge %s: %0d errors, stopped", case_name, errors);
+            $finish;
+        end
+    endtask
+
+    // Lane state at the first error
+    task automatic dump_lanes();
+        for (int lane = 0; lane < LANES; lane++) begin
+            automatic string head = "none";
+            if (lane_head[lane] < record_count[lane])
+                head = key_text(make_key(entries[lane_records[lane][lane_head[lane]]].timestamp, lane));
+            $display("  lane %2d: bound seen %s, oldest owed %s, rows %0d/%0d/%0d, valid %0d ready %0d, status %04b, dropped %0d, joined %0d",
+                     lane, key_text(last_visible_key[lane]), head, read_row[lane], visible[lane], row_count[lane],
+                     fifo_valid[lane], fifo_ready[lane], lane_status[lane], lane_dropped[lane], joined[lane]);
+        end
+    endtask
+
+    function automatic longint make_key(longint timestamp, int lane);
+        return (timestamp << 5) | longint'(lane);
+    endfunction
+
+    function automatic string key_text(longint key);
+        return $sformatf("(%0h, %0d)", key >> 5, key & 31);
+    endfunction
+
+    // ========================================================================
+    // Stimulus
+    // ========================================================================
+    int          item_word  [$];
+    byte         item_code  [$];
+    int          item_lane  [$];
+    longint      item_a [$];
+    longint      item_b [$];
+    longint      item_c [$];
+    longint      item_d [$];
+    int          first_word, total_words;
+
+    int          expect_lane [$];
+    longint      expect_timestamp [$];
+    int unsigned expect_checker [$];
+    int          expect_next = 0;
+
+    task automatic read_stimulus();
+        int     file, count, word, lane;
+        string  line, code;
+        longint values [4];
+
+        file = $fopen(stimulus_path, "r");
+        if (file == 0) begin
+            $display("FAIL tb_merge %s: cannot open stimulus %s", case_name, stimulus_path);
+            $finish;
+        end
+        void'($fgets(line, file));
+        count = $fscanf(file, "%d %d\n", first_word, total_words);
+        if (count != 2) begin
+            $display("FAIL tb_merge %s: no word range in %s", case_name, stimulus_path);
+            $finish;
+        end
+        while (!$feof(file)) begin
+            count = $fscanf(file, "%d %s %d %h %h %h %h\n", word, code, lane,
+                            values[0], values[1], values[2], values[3]);
+            if (count == -1) break;
+            if (count != 7) begin
+                $display("FAIL tb_merge %s: unparsed stimulus line after word %0d", case_name, word);
+                $finish;
+            end
+            item_word.push_back(word);
+            item_code.push_back(code[0]);
+            item_lane.push_back(lane);
+            item_a.push_back(values[0]);
+            item_b.push_back(values[1]);
+            item_c.push_back(values[2]);
+            item_d.push_back(values[3]);
+        end
+        $fclose(file);
+
+        if (expect_path == "") return;
+        file = $fopen(expect_path, "r");
+        if (file == 0) begin
+            $display("FAIL tb_merge %s: cannot open expected order %s", case_name, expect_path);
+            $finish;
+        end
+        count = $fscanf(file, "%d\n", word);
+        for (int index = 0; index < word; index++) begin
+            longint      timestamp;
+            int unsigned checker_id;
+            int          late;
+            count = $fscanf(file, "%d %h %h %d\n", lane, timestamp, checker_id, late);
+            if (count != 4) begin
+                $display("FAIL tb_merge %s: unparsed expected order line %0d", case_name, index);
+                $finish;
+            end
+            expect_lane.push_back(lane);
+            expect_timestamp.push_back(timestamp);
+            expect_checker.push_back(checker_id);
+        end
+        $fclose(file);
+    endtask
+
+    // ========================================================================
+    // Lane model, lane side
+    // ========================================================================
+    int          pre_length  = 256;
+    int          post_length = 64;
+
+    longint      written       [LANES];
+    longint      written_align [LANES];
+    bit          aligned       [LANES];
+    bit          stopped       [LANES];
+    bit          need_heartbeat[LANES];
+    bit          awaiting_drop [LANES];
+    bit          drop_delivered[LANES];
+    bit          silent_level  [LANES];
+    bit          lost_level    [LANES];
+    bit          training_level[LANES];
+    int          lost_countdown[LANES];
+    int          quiet         [LANES];
+    bit          held_valid    [LANES];
+    longint      held_timestamp[LANES];
+    int          records_lost  [LANES];
+    int          ring_overruns [LANES];
+
+    logic [35:0] ring    [LANES][RING_WORDS];
+    logic [35:0] history       [LANES][HISTORY_LIMIT];
+    int          history_count [LANES];
+    logic [35:0] rows          [LANES][ROW_LIMIT];
+    int          row_end       [LANES][ROW_LIMIT];
+    bit          row_heartbeat [LANES][ROW_LIMIT];
+    int          row_count     [LANES];
+    int          published     [LANES];
+    int          publish_row   [LANES][ENTRY_LIMIT];
+    int          publish_tick  [LANES][ENTRY_LIMIT];
+    int          publish_count [LANES];
+    int          publish_next  [LANES];
+    int          side_ticks    [2];
+    int          word_now      [2];
+    int          item_pointer  [2];
+    bit          side_done     [2];
+
+    int          consumed        [LANES];
+    int          heartbeat_taken [LANES];
+    int          outstanding     [LANES];
+
+    logic [3:0]  status_lane [LANES];
+
+    function automatic logic [3:0] byte_parity(logic [31:0] value);
+        for (int index = 0; index < 4; index++) byte_parity[index] = ^value[8*index +: 8];
+    endfunction
+
+    function automatic int rows_used(int lane);
+        return row_count[lane] - heartbeat_taken[lane] - RECORD_ROWS * consumed[lane];
+    endfunction
+
+    function automatic bit heartbeat_room(int lane);
+        int free_rows = FIFO_ROWS - rows_used(lane);
+        return free_rows >= RECORD_ROWS * (OUTSTANDING_MAX - outstanding[lane]) + HEARTBEAT_ROWS + 20;
+    endfunction
+
+    task automatic push_rows(int lane, logic [35:0] entry_rows [], bit heartbeat, int side);
+        int end_row = row_count[lane] + entry_rows.size();
+        if (rows_used(lane) + entry_rows.size() > FIFO_ROWS)
+            fail($sformatf("lane %0d FIFO overflow, the merge does not drain it", lane));
+        if (end_row > ROW_LIMIT || entry_count[lane] >= ENTRY_LIMIT) begin
+            $display("FAIL tb_merge %s: lane %0d lists full, case too long", case_name, lane);
+            $finish;
+        end
+        foreach (entry_rows[index]) begin
+            rows[lane][row_count[lane]]          = entry_rows[index];
+            row_end[lane][row_count[lane]]       = end_row;
+            row_heartbeat[lane][row_count[lane]] = heartbeat;
+            row_count[lane]++;
+        end
+        publish_row[lane][publish_count[lane]]  = end_row;
+        publish_tick[lane][publish_count[lane]] = side_ticks[side] + 1 + int'($urandom_range(1));
+        publish_count[lane]++;
+    endtask
+
+    task automatic write_heartbeat(int lane, longint timestamp);
+        logic [35:0] entry_rows [] = new [HEARTBEAT_ROWS];
+        entry_t      entry;
+        entry_rows[0] = {2'b10, 2'b00, timestamp[47:16]};
+        entry_rows[1] = {timestamp[15:0], 20'h0};
+        push_rows(lane, entry_rows, 1'b1, lane / SIDE_LANES);
+        entry             = '{default: 0};
+        entry.lane        = lane;
+        entry.heartbeat   = 1'b1;
+        entry.timestamp   = timestamp;
+        entry.end_row     = row_count[lane];
+        entry.arrival     = cycle;
+        entry.state       = LOGGED;
+        entry.ready_since = -1;
+        entries.push_back(entry);
+        lane_entries[lane][entry_count[lane]] = entries.size() - 1;
+        entry_count[lane]++;
+    endtask
+
+    task automatic write_record(int lane, longint timestamp, int unsigned checker_id,
+                                int unsigned expected_value, int unsigned actual_value);
+        logic [35:0] entry_rows [] = new [RECORD_ROWS];
+        entry_t      entry;
+        longint      position = written[lane];
+        int          pre = pre_length;
+        logic [15:0] stamp_position = 16'(longint'(written_start) + position);
+
+        if (history_count[lane] >= HISTORY_LIMIT - 1) begin
+            $display("FAIL tb_merge %s: lane %0d history full, case too long", case_name, lane);
+            $finish;
+        end
+        if (position - written_align[lane] < pre) pre = int'(position - written_align[lane]);
+        entry_rows[0] = {2'b01, pre < pre_length, 1'b0, timestamp[47:16]};
+        entry_rows[1] = {timestamp[15:0], checker_id[15:0], 4'h0};
+        entry_rows[2] = {4'h0, expected_value};
+        entry_rows[3] = {4'h0, actual_value};
+        entry_rows[4] = {stamp_position, 9'(pre), 8'(post_length), 3'b000};
+        push_rows(lane, entry_rows, 1'b0, lane / SIDE_LANES);
+
+        entry             = '{default: 0};
+        entry.lane        = lane;
+        entry.timestamp   = timestamp;
+        entry.checker_id  = checker_id;
+        entry.expected    = expected_value;
+        entry.actual      = actual_value;
+        entry.position    = position;
+        entry.pre         = pre;
+        entry.post        = post_length;
+        entry.short_flag  = pre < pre_length;
+        entry.end_row     = row_count[lane];
+        entry.arrival     = cycle;
+        entry.state       = PENDING;
+        entry.ready_since = -1;
+        if (!joined[lane]) begin
+            entry.may_discard = 1'b1;
+            entry.cut         = 1'b1;
+            entry.stop_low    = position;
+            entry.stop_high   = position + post_length;
+        end
+        entries.push_back(entry);
+        lane_entries[lane][entry_count[lane]] = entries.size() - 1;
+        lane_records[lane][record_count[lane]] = entries.size() - 1;
+        entry_count[lane]++;
+        record_count[lane]++;
+        outstanding[lane]++;
+        pending_records++;
+    endtask
+
+    // Probe word into the ring, refused where it would overwrite a window
+    // that is still protected (the emulator honours XOFF on the card)
+    task automatic write_probe(int lane, logic [31:0] value, logic [3:0] flip);
+        longint ring_index = longint'(written_start) + written[lane];
+        if (outstanding[lane] > 0) begin
+            longint oldest = entries[lane_records[lane][consumed[lane]]].position;
+            if (written[lane] - (oldest - 256) >= RING_WORDS) begin
+                ring_overruns[lane]++;
+                fail($sformatf("lane %0d ring overrun at word %0d, window of record at %0d still held",
+                               lane, written[lane], oldest));
+                return;
+            end
+        end
+        ring[lane][ring_index % RING_WORDS] = {byte_parity(value) ^ flip, value};
+        history[lane][history_count[lane]] = {flip, value};
+        history_count[lane]++;
+        written[lane]++;
+    endtask
+
+    task automatic lane_tick_start(int lane, int side);
+        while (publish_next[lane] < publish_count[lane] &&
+               publish_tick[lane][publish_next[lane]] <= side_ticks[side]) begin
+            published[lane] = publish_row[lane][publish_next[lane]];
+            publish_next[lane]++;
+        end
+        if (drop_delivered[lane] && !stopped[lane]) begin
+            awaiting_drop[lane]  = 1'b0;
+            drop_delivered[lane] = 1'b0;
+        end
+        if (lost_countdown[lane] > 0) begin
+            lost_countdown[lane]--;
+            if (lost_countdown[lane] == 0) lost_level[lane] = 1'b1;
+        end
+        if (held_valid[lane] && heartbeat_room(lane)) begin
+            write_heartbeat(lane, held_timestamp[lane]);
+            held_valid[lane] = 1'b0;
+        end
+        if (aligned[lane] && !stopped[lane]) quiet[lane]++;
+    endtask
+
+    task automatic lane_tick_end(int lane);
+        if (aligned[lane] && !stopped[lane] && !need_heartbeat[lane] && quiet[lane] >= SILENT_WORDS)
+            silent_level[lane] = 1'b1;
+        status_lane[lane] = {training_level[lane], silent_level[lane], lost_level[lane], aligned[lane]};
+    endtask
+
+    task automatic lane_clear(int lane);
+        written[lane]        = 0;
+        written_align[lane]  = 0;
+        aligned[lane]        = !stopped[lane];
+        need_heartbeat[lane] = 1'b1;
+        awaiting_drop[lane]  = 1'b0;
+        drop_delivered[lane] = 1'b0;
+        silent_level[lane]   = 1'b0;
+        lost_level[lane]     = stopped[lane];
+        training_level[lane] = stopped[lane];
+        lost_countdown[lane] = 0;
+        quiet[lane]          = 0;
+        held_valid[lane]     = 1'b0;
+        history_count[lane]  = 0;
+        row_count[lane]      = 0;
+        published[lane]      = 0;
+        publish_count[lane]  = 0;
+        publish_next[lane]   = 0;
+        consumed[lane]        = 0;
+        heartbeat_taken[lane] = 0;
+        outstanding[lane]     = 0;
+        status_lane[lane]     = {training_level[lane], 1'b0, lost_level[lane], aligned[lane]};
+    endtask
+
+    // ========================================================================
+    // Stimulus items
+    // ========================================================================
+
+    task automatic apply_item(int index, int side);
+        int     lane = item_lane[index];
+        longint value [4];
+
+        value = '{item_a[index], item_b[index], item_c[index], item_d[index]};
+
+        case (item_code[index])
+            "P": if (aligned[lane] && !stopped[lane]) write_probe(lane, 32'(value[0]), 4'(value[1]));
+
+            "R": if (aligned[lane] && !stopped[lane]) begin
+                quiet[lane] = 0;
+                if (need_heartbeat[lane] || awaiting_drop[lane] || outstanding[lane] >= OUTSTANDING_MAX) begin
+                    records_lost[lane]++;
+                end else begin
+                    write_record(lane, value[0], 32'(value[1]), 32'(value[2]), 32'(value[3]));
+                    held_valid[lane] = 1'b0;
+                end
+            end
+
+            "H": if (aligned[lane] && !stopped[lane]) begin
+                quiet[lane]        = 0;
+                silent_level[lane] = 1'b0;
+                if (awaiting_drop[lane]) begin
+                end else if (need_heartbeat[lane] || heartbeat_room(lane)) begin
+                    need_heartbeat[lane] = 1'b0;
+                    held_valid[lane]     = 1'b0;
+                    write_heartbeat(lane, value[0]);
+                end else begin
+                    held_valid[lane]     = 1'b1;
+                    held_timestamp[lane] = value[0];
+                end
+            end
+
+            "A": if (value[0] == 0) begin
+                aligned[lane]        = 1'b0;
+                training_level[lane] = 1'b1;
+                need_heartbeat[lane] = 1'b1;
+                awaiting_drop[lane]  = 1'b1;
+                held_valid[lane]     = 1'b0;
+                lost_countdown[lane] = 2;
+            end else begin
+                aligned[lane]        = 1'b1;
+                training_level[lane] = 1'b0;
+                lost_level[lane]     = 1'b0;
+                lost_countdown[lane] = 0;
+                written_align[lane]  = written[lane];
+                need_heartbeat[lane] = 1'b1;
+                quiet[lane]          = 0;
+            end
+
+            "C": for (int other = lane * SIDE_LANES; other < (lane + 1) * SIDE_LANES; other++) begin
+                if (value[0] == 0) begin
+                    stopped[other]        = 1'b1;
+                    aligned[other]        = 1'b0;
+                    lost_level[other]     = 1'b1;
+                    training_level[other] = 1'b1;
+                    silent_level[other]   = 1'b0;
+                    need_heartbeat[other] = 1'b1;
+                    awaiting_drop[other]  = 1'b1;
+                    held_valid[other]     = 1'b0;
+                    status_lane[other]    = 4'b1010;
+                end else begin
+                    stopped[other] = 1'b0;
+                end
+                if (other == lane * SIDE_LANES) set_link_present(lane, value[0] != 0);
+            end
+
+            "E": lane_enable_next[lane] = value[0] != 0;
+
+            "L": begin
+                pre_length  = int'(value[0]);
+                post_length = int'(value[1]);
+            end
+
+            "X": core_reset(int'(value[0]));
+
+            "M": marker(int'(value[0]));
+
+            default: fail($sformatf("unknown stimulus item %c", item_code[index]));
+        endcase
+    endtask
+
+    // The toggle monitor reports a stop or a restart 1 to 2 us later
+    int link_countdown [2] = '{0, 0};
+    bit link_target    [2];
+
+    task automatic set_link_present(int side, bit present);
+        link_countdown[side] = 75 + int'($urandom_range(75));
+        link_target[side]    = present;
+    endtask
+
+    always @(posedge core_clk) begin
+        for (int side = 0; side < 2; side++)
+            if (link_countdown[side] > 0) begin
+                link_countdown[side]--;
+                if (link_countdown[side] == 0) link_present[side] = link_target[side];
+            end
+    end
+
+    function automatic bit item_side(int index, int side);
+        case (item_code[index])
+            "P", "R", "H", "A": return item_lane[index] / SIDE_LANES == side;
+            "C":                return item_lane[index] == side;
+            default:            return side == 0;
+        endcase
+    endfunction
+
+    task automatic side_tick(int side);
+        int word = word_now[side];
+        for (int lane = side * SIDE_LANES; lane < (side + 1) * SIDE_LANES; lane++) lane_tick_start(lane, side);
+        while (item_pointer[side] < item_word.size() && item_word[item_pointer[side]] <= word) begin
+            if (item_side(item_pointer[side], side)) apply_item(item_pointer[side], side);
+            item_pointer[side]++;
+        end
+        for (int lane = side * SIDE_LANES; lane < (side + 1) * SIDE_LANES; lane++) lane_tick_end(lane);
+        side_ticks[side]++;
+        word_now[side]++;
+    endtask
+
+    // One word every ten lane cycles, with an occasional cycle moved
+    // between neighbouring words as jitter
+    int side_cycles [2] = '{0, 0};
+    int side_period [2] = '{10, 10};
+    int side_carry  [2] = '{0, 0};
+
+    task automatic side_clock(int side);
+        if (!sides_start || side_done[side]) return;
+        side_cycles[side]++;
+        if (side_cycles[side] < side_period[side]) return;
+        side_cycles[side] = 0;
+        side_tick(side);
+
+        side_period[side] = 10;
+        if (side_carry[side] != 0) begin
+            side_period[side] = 10 - side_carry[side];
+            side_carry[side]  = 0;
+        end else if ($urandom_range(15) == 0) begin
+            side_carry[side]  = $urandom_range(1) ? 1 : -1;
+            side_period[side] = 10 + side_carry[side];
+        end
+        if (word_now[side] >= total_words) side_done[side] = 1'b1;
+    endtask
+
+    always @(posedge lane_a_clk) side_clock(0);
+    always @(posedge lane_b_clk) side_clock(1);
+
+    // ========================================================================
+    // Core reset
+    // ========================================================================
+
+    task automatic core_reset(int words);
+        reset_count++;
+        reset_assert = 1'b1;
+        for (int lane = 0; lane < LANES; lane++) begin
+            for (int index = lane_head[lane]; index < record_count[lane]; index++)
+                if (entries[lane_records[lane][index]].state == PENDING)
+                    entries[lane_records[lane][index]].state = FORGIVEN;
+            entry_count[lane]      = 0;
+            record_count[lane]     = 0;
+            lane_head[lane]        = 0;
+            visible_scan[lane]     = 0;
+            last_visible_key[lane] = 0;
+            lane_clear(lane);
+            clear_core_lane(lane);
+        end
+        written_start   = 0;
+        pending_records = 0;
+        highest_key     = -1;
+        reset_countdown = words * 15 / 2;
+    endtask
+
+    // ========================================================================
+    // Lane model, core side
+    // ========================================================================
+
+    task automatic clear_core_lane(int lane);
+        visible_first[lane] = 0;
+        visible[lane]       = 0;
+        read_row[lane]      = 0;
+        row_gap[lane]       = 0;
+        written_first[lane] = 0;
+        written_core[lane]  = 0;
+        status_first[lane]  = '0;
+        status_core[lane]   = '0;
+        lost_age[lane]      = 0;
+    endtask
+
+ // Reset is asserted and released just after a rising edge. The release
+    // edge also offers every complete head row, so each lane port sees an
+    // access in the first cycle after reset.
+    bit releasing;
+
+    always @(posedge core_clk) begin
+        releasing = !reset_assert && reset_countdown == 1;
+        first_access_check <= 1'b0;
+        if (reset_assert) begin
+            core_rst_n   <= 1'b0;
+            reset_assert = 1'b0;
+        end else if (reset_countdown > 0) begin
+            reset_countdown--;
+            if (reset_countdown == 0) begin
+                core_rst_n         <= 1'b1;
+                first_access_check <= 1'b1;
+                for (int lane = 0; lane < LANES; lane++) begin
+                    visible_first[lane] = published[lane];
+                    visible[lane]       = published[lane];
+                    if (row_count[lane] > 0 && row_end[lane][0] <= visible[lane]) begin
+                        fifo_valid[lane] <= 1'b1;
+                        fifo_row[lane]   <= rows[lane][0];
+                    end
+                end
+            end
+        end
+
+        for (int lane = 0; lane < LANES; lane++) begin
+            ring_data[lane] <= {ring[lane][(int'(ring_address[lane]) + 1) % RING_WORDS],
+                                ring[lane][ring_address[lane]]};
+            lane_enable[lane] <= lane_enable_next[lane];
+        end
+
+        if (core_rst_n) begin
+            for (int lane = 0; lane < LANES; lane++) begin
+
+                // row stream
+                if (fifo_valid[lane] && fifo_ready[lane]) begin
+                    if (row_heartbeat[lane][read_row[lane]]) heartbeat_taken[lane]++;
+                    else if (row_end[lane][read_row[lane]] == read_row[lane] + 1) records_taken[lane]++;
+                    read_row[lane]++;
+                    row_gap[lane] = 1 + (($urandom_range(7) == 0) ? int'($urandom_range(3)) : 0);
+                end else if (row_gap[lane] > 0) begin
+                    row_gap[lane]--;
+                end
+                if (row_gap[lane] == 0 && read_row[lane] < row_count[lane] &&
+                    row_end[lane][read_row[lane]] <= visible[lane]) begin
+                    fifo_valid[lane] <= 1'b1;
+                    fifo_row[lane]   <= rows[lane][read_row[lane]];
+                end else begin
+                    fifo_valid[lane] <= 1'b0;
+                end
+
+                // crossings
+                visible[lane]       = visible_first[lane];
+                visible_first[lane] = published[lane];
+                written_count[lane] <= 16'(longint'(written_start) + written_first[lane]);
+                written_core[lane]  = written_first[lane];
+                written_first[lane] = written[lane];
+                status_core[lane]   = status_first[lane];
+                status_first[lane]  = status_lane[lane];
+                if (!status_core[lane][1])  lost_age[lane] = 0;
+                else if (lost_age[lane] != 4) lost_age[lane]++;
+                lane_status[lane] <= {status_core[lane][3:2], status_core[lane][1] && lost_age[lane] == 4,
+                                      status_core[lane][0]};
+            end
+        end else if (!releasing) begin
+            for (int lane = 0; lane < LANES; lane++) begin
+                fifo_valid[lane]    <= 1'b0;
+                lane_status[lane]   <= '0;
+                written_count[lane] <= '0;
+            end
+        end
+    end
+
+    // ========================================================================
+    // Root link
+    // ========================================================================
+    always @(posedge core_clk) begin
+        root_ready <= (!reset_assert && reset_countdown == 1) || ($urandom_range(99) < ready_percent);
+    end
+
+    // ========================================================================
+    // Drop episodes and joins
+    // ========================================================================
+
+    function automatic bit drop_cause(int lane);
+        return lane_status[lane][1] || lane_status[lane][2] || !link_present[lane / SIDE_LANES] ||
+               !lane_enable[lane];
+    endfunction
+
+    // A drop cuts every capture still open at the written count that the
+    // core sees. Where the lane domain has stopped writing, the stop is
+    // exact, otherwise the leaf may act up to 2 us (about 20 words) later.
+    task automatic start_episode(int lane);
+        bit     exact = stopped[lane] || !aligned[lane];
+        longint stop  = written_core[lane];
+        episode_start[lane] = cycle;
+        joined[lane]        = 1'b0;
+        expect_drops[lane]++;
+        for (int index = lane_head[lane]; index < record_count[lane]; index++) begin
+            int slot = lane_records[lane][index];
+            if (entries[slot].state != PENDING || entries[slot].cut) continue;
+            if (stop - entries[slot].position < entries[slot].post) begin
+                entries[slot].cut       = 1'b1;
+                entries[slot].stop_low  = stop;
+                entries[slot].stop_high = exact ? stop : stop + 21;
+            end
+        end
+    endtask
+
+    always @(posedge core_clk) begin
+        if (core_rst_n) begin
+            for (int lane = 0; lane < LANES; lane++) begin
+                automatic bit cause = drop_cause(lane);
+
+                if (cause && !cause_before[lane] && joined[lane]) start_episode(lane);
+                cause_before[lane] = cause;
+
+                if (lane_status[lane][1] && !lost_before[lane]) lost_rises[lane]++;
+                lost_before[lane] = lane_status[lane][1];
+
+                while (visible_scan[lane] < entry_count[lane] &&
+                       entries[lane_entries[lane][visible_scan[lane]]].end_row <= visible[lane]) begin
+                    automatic int slot = lane_entries[lane][visible_scan[lane]];
+                    if (entries[slot].heartbeat) begin
+                        last_visible_key[lane] = make_key(entries[slot].timestamp, 31);
+                        if (!joined[lane] && !cause) begin
+                            joined[lane]     = 1'b1;
+                            rejoined[lane]   = 1'b1;
+                            join_cycle[lane] = cycle;
+                        end
+                    end else begin
+                        last_visible_key[lane] = make_key(entries[slot].timestamp, lane);
+                    end
+                    visible_scan[lane]++;
+                end
+            end
+        end
+    end
+
+    // ========================================================================
+    // Pulse counters and port rules
+    // ========================================================================
+
+    logic        root_hold = 1'b0;
+    logic [65:0] root_held;
+
+    always @(posedge core_clk) begin
+        cycle <= cycle + 1;
+
+        if (!core_rst_n) begin
+            if (root_valid) fail("root valid during core reset");
+            if (|fifo_ready) fail("FIFO ready during core reset");
+            if (|{record_consumed, drop_done, count_drop, count_late, count_truncated, count_discarded,
+                  count_parity}) fail("counter or lane pulse during core reset");
+            root_hold <= 1'b0;
+        end else begin
+            if (first_access_check)
+                for (int lane = 0; lane < LANES; lane++)
+                    if (fifo_valid[lane] && !fifo_ready[lane])
+                        fail($sformatf("lane %0d row offered in the first cycle after reset not accepted", lane));
+
+            // valid and data hold until taken
+            if (root_hold && (!root_valid || {root_last, root_parity, root_data} != root_held))
+                fail("root beat changed or withdrawn before it was taken");
+            root_hold <= root_valid && !root_ready;
+            root_held <= {root_last, root_parity, root_data};
+
+            for (int lane = 0; lane < LANES; lane++) begin
+                if (record_consumed[lane]) begin
+                    pulses_consumed[lane]++;
+                    consumed[lane]++;
+                    outstanding[lane]--;
+                    if (pulses_consumed[lane] > records_taken[lane])
+                        fail($sformatf("lane %0d record consumed before its entry was read", lane));
+                end
+                if (drop_done[lane]) begin
+                    pulses_drop_done[lane]++;
+                    drop_delivered[lane] = 1'b1;
+                    if (pulses_drop_done[lane] > lost_rises[lane])
+                        fail($sformatf("lane %0d drop done without a rise of lost", lane));
+                end
+                pulses_drop[lane]      += int'(count_drop[lane]);
+                pulses_late[lane]      += int'(count_late[lane]);
+                pulses_truncated[lane] += int'(count_truncated[lane]);
+                pulses_discarded[lane] += int'(count_discarded[lane]);
+                pulses_parity[lane]    += int'(count_parity[lane]);
+            end
+        end
+    end
+
+    // ========================================================================
+    // Event collection and checks
+    // ========================================================================
+    logic [63:0] beats [$];
+    bit          beat_parity [$];
+    longint      event_start;
+    int          events_logged = 0;
+    int          beats_logged = 0;
+    int          expect_late   [LANES];
+    int          expect_trunc  [LANES];
+    int          expect_parity [LANES];
+    int          logged_count  [LANES];
+    int          discarded_count [LANES];
+    longint      retention_worst = 0;
+    int          wrong_done = 0;
+
+    int          cluster_events = 0;
+    longint      cluster_first, cluster_last;
+    int          cluster_beats = 0;
+
+    function automatic bit entry_matches(int slot, longint timestamp, int unsigned checker_id,
+                                         int unsigned expected_value, int unsigned actual_value);
+        return entries[slot].timestamp == timestamp && entries[slot].checker_id == checker_id &&
+               entries[slot].expected == expected_value && entries[slot].actual == actual_value;
+    endfunction
+
+    task automatic check_event();
+        logic [63:0] head = beats[0];
+        longint      timestamp = longint'(head[63:16]);
+        int          lane = int'(head[15:11]);
+        bit          late = head[10], truncated = head[9], short_flag = head[8];
+        int unsigned checker_id = beats[1][63:48];
+        int          pre = int'(beats[1][47:39]), post = int'(beats[1][38:31]);
+        int unsigned expected_value = beats[2][63:32], actual_value = beats[2][31:0];
+        longint      key = make_key(timestamp, lane);
+        int          words = pre + post;
+        int          slot = -1;
+        string       name = $sformatf("event %s", key_text(key));
+        bit          expect_late_flag;
+
+        events_logged++;
+        beats_logged += beats.size();
+
+        if (head[7:0] != 0 || beats[1][30:0] != 0) fail($sformatf("%s has reserved bits set", name));
+        if (beats.size() != 3 + (words + 1) / 2)
+            fail($sformatf("%s has %0d beats for %0d window words", name, beats.size(), words));
+        if (lane >= LANES) begin
+            fail($sformatf("%s from lane %0d", name, lane));
+            return;
+        end
+
+        // ownership and arrival order of the lane
+        for (int index = lane_head[lane]; index < record_count[lane]; index++) begin
+            int candidate = lane_records[lane][index];
+            if (entries[candidate].state != PENDING) continue;
+            if (entry_matches(candidate, timestamp, checker_id, expected_value, actual_value)) begin
+                slot = candidate;
+                break;
+            end
+            if (!entries[candidate].may_discard) begin
+                fail($sformatf("%s logged while the older record %s of lane %0d is still owed", name,
+                               key_text(make_key(entries[candidate].timestamp, lane)), lane));
+                return;
+            end
+            entries[candidate].state = DISCARDED;
+            discarded_count[lane]++;
+            pending_records--;
+        end
+        if (slot < 0) begin
+            fail($sformatf("%s matches no record entry of lane %0d (checker %04h expected %08h actual %08h, %0d records, head %0d)",
+                           name, lane, checker_id, expected_value, actual_value, record_count[lane], lane_head[lane]));
+            return;
+        end
+        entries[slot].state = LOGGED;
+        pending_records--;
+        logged_count[lane]++;
+        last_logged[lane] = cycle;
+        while (lane_head[lane] < record_count[lane] &&
+               entries[lane_records[lane][lane_head[lane]]].state != PENDING) lane_head[lane]++;
+
+        // model order
+        if (expect_lane.size() > 0) begin
+            if (expect_next >= expect_lane.size()) begin
+                fail($sformatf("%s beyond the %0d events of the model", name, expect_lane.size()));
+            end else begin
+                int index = expect_next++;
+                if (wrong == "expect" && index == 1) index = 0;
+                if (expect_lane[index] != lane || expect_timestamp[index] != timestamp ||
+                    expect_checker[index] != checker_id)
+                    fail($sformatf("%s logged where the model expects %s, position %0d", name,
+                                   key_text(make_key(expect_timestamp[index], expect_lane[index])), index));
+            end
+        end
+
+        // record fields and lengths
+        if (short_flag != entries[slot].short_flag) fail($sformatf("%s short flag %0d", name, short_flag));
+        if (pre != entries[slot].pre) fail($sformatf("%s pre count %0d, entry has %0d", name, pre, entries[slot].pre));
+        if (!entries[slot].cut) begin
+            if (post != entries[slot].post || truncated)
+                fail($sformatf("%s post count %0d truncated %0d, expected %0d whole", name, post, truncated,
+                               entries[slot].post));
+            if (written_core[lane] - entries[slot].position < entries[slot].post)
+                fail($sformatf("%s released before its capture closed", name));
+        end else begin
+            longint low  = entries[slot].stop_low - entries[slot].position;
+            longint high = entries[slot].stop_high - entries[slot].position;
+            if (low > entries[slot].post) low = entries[slot].post;
+            if (high > entries[slot].post) high = entries[slot].post;
+            if (low < 0) low = 0;
+            if (post < low || post > high || truncated != (post < entries[slot].post))
+                fail($sformatf("%s post count %0d truncated %0d, expected %0d to %0d of %0d", name, post,
+                               truncated, low, high, entries[slot].post));
+        end
+
+        // window words and parity flags
+        for (int index = 0; index < 2 * (beats.size() - 3); index++) begin
+            longint      position = entries[slot].position - pre + index;
+            logic [31:0] seen = index[0] ? beats[3 + index / 2][31:0] : beats[3 + index / 2][63:32];
+            logic [35:0] stored;
+            if (index >= words) begin
+                if (seen != 0) fail($sformatf("%s pad word is not zero", name));
+                continue;
+            end
+            if (position < 0 || position >= history_count[lane]) begin
+                fail($sformatf("%s window word %0d at count %0d was never written", name, index, position));
+                continue;
+            end
+            stored = history[lane][position];
+            if (wrong == "data" && wrong_done == 0) begin
+                stored[0] = !stored[0];
+                wrong_done = 1;
+            end
+            if (seen != stored[31:0])
+                fail($sformatf("%s window word %0d is %08h, ring count %0d holds %08h", name, index, seen,
+                               position, stored[31:0]));
+            if (stored[35:32] != 0) expect_parity[lane]++;
+        end
+        for (int beat = 3; beat < beats.size(); beat++) begin
+            int  first = 2 * (beat - 3);
+            bit  flag = history_flip(lane, entries[slot].position - pre + first) ||
+                        (first + 1 < words && history_flip(lane, entries[slot].position - pre + first + 1));
+            if (beat_parity[beat] != flag)
+                fail($sformatf("%s beat %0d parity flag %0d, expected %0d", name, beat, beat_parity[beat], flag));
+        end
+
+        // late flag against everything already logged
+        if (key < highest_key)      expect_late_flag = 1'b1;
+        else if (key > highest_key) expect_late_flag = 1'b0;
+        else                        expect_late_flag = late;
+        if (wrong == "late" && wrong_done == 0) begin
+            expect_late_flag = !late;
+            wrong_done = 1;
+        end
+        if (late != expect_late_flag)
+            fail($sformatf("%s late flag %0d after %s was logged", name, late, key_text(highest_key)));
+        if (late && !rejoined[lane]) fail($sformatf("%s late on a lane that never rejoined", name));
+        if (key > highest_key) highest_key = key;
+
+        expect_late[lane]  += int'(late);
+        expect_trunc[lane] += int'(truncated);
+
+        // retention
+        if (retention_check && !entries[slot].cut) begin
+            longint age = cycle - entries[slot].arrival;
+            if (age > retention_worst) retention_worst = age;
+            if (age > RETENTION_CYCLES)
+                fail($sformatf("%s left the root %0d cycles after its record, over %0d", name, age,
+                               RETENTION_CYCLES));
+        end
+
+        // cluster timing
+        if (marker_records >= 0 && cluster_events < 24) begin
+            if (cluster_events == 0) cluster_first = event_start;
+            cluster_events++;
+            cluster_beats += beats.size();
+            cluster_last = cycle;
+        end
+    endtask
+
+    function automatic bit history_flip(int lane, longint position);
+        if (position < 0 || position >= history_count[lane]) return 1'b0;
+        return history[lane][position][35:32] != 0;
+    endfunction
+
+    always @(posedge core_clk) begin
+        if (!core_rst_n) begin
+            beats.delete();
+            beat_parity.delete();
+        end else if (root_valid && root_ready) begin
+            if (beats.size() == 0) event_start = cycle;
+            beats.push_back(root_data);
+            beat_parity.push_back(root_parity);
+            if (root_last) begin
+                if (beats.size() < 3) fail($sformatf("event of %0d beats", beats.size()));
+                else                  check_event();
+                beats.delete();
+                beat_parity.delete();
+            end else if (beats.size() > 3 + 192) begin
+                fail("event longer than any window without a last beat");
+                beats.delete();
+                beat_parity.delete();
+            end
+        end
+    end
+
+    // ========================================================================
+    // Liveness
+    // ========================================================================
+    // A record must leave the root within a bound once its capture has
+    // closed and every other lane's bound has passed its key.
+    function automatic bit lane_passes(int lane, longint key);
+        if (!joined[lane] && cycle - episode_start[lane] >= DROP_CYCLES) return 1'b1;
+        return last_visible_key[lane] > key;
+    endfunction
+
+    always @(posedge core_clk) begin
+        if (core_rst_n && cycle % 4 == 0) begin
+            for (int lane = 0; lane < LANES; lane++) begin
+                int     slot;
+                longint key;
+                bit     ready;
+                if (lane_head[lane] >= record_count[lane]) continue;
+                slot = lane_records[lane][lane_head[lane]];
+                if (entries[slot].state != PENDING || entries[slot].may_discard) continue;
+                if (entries[slot].end_row > visible[lane]) continue;
+                key   = make_key(entries[slot].timestamp, lane);
+                ready = (written_core[lane] - entries[slot].position >= entries[slot].post) ||
+                        (entries[slot].cut && !joined[lane] && cycle - episode_start[lane] >= DROP_CYCLES);
+                for (int other = 0; other < LANES && ready; other++)
+                    if (other != lane && !lane_passes(other, key)) ready = 1'b0;
+                if (!ready) begin
+                    entries[slot].ready_since = -1;
+                end else if (entries[slot].ready_since < 0) begin
+                    entries[slot].ready_since = cycle;
+                    entries[slot].deadline    = cycle + liveness_base +
+                        longint'(pending_records) * event_cycles * 100 / ready_percent;
+                end else if (cycle > entries[slot].deadline && !entries[slot].late_reported) begin
+                    entries[slot].late_reported = 1'b1;
+                    fail($sformatf("record %s not logged %0d cycles after it could leave", key_text(key),
+                                   cycle - entries[slot].ready_since));
+                end
+            end
+
+            // a lane dropped for a cause is reported within 2 us once it has
+            // served what it owed
+            for (int lane = 0; lane < LANES; lane++) begin
+                if (!joined[lane] && drop_cause(lane) && cycle - episode_start[lane] > DROP_CYCLES &&
+                    cycle - last_logged[lane] > DROP_CYCLES && !owes(lane) && !lane_dropped[lane])
+                    fail($sformatf("lane %0d not dropped %0d cycles after its drop cause", lane,
+                                   cycle - episode_start[lane]));
+                if (joined[lane] && rejoined[lane] && cycle - join_cycle[lane] > liveness_base &&
+                    lane_dropped[lane])
+                    fail($sformatf("lane %0d still dropped %0d cycles after its rejoin heartbeat", lane,
+                                   cycle - join_cycle[lane]));
+            end
+        end
+    end
+
+    function automatic bit owes(int lane);
+        for (int index = lane_head[lane]; index < record_count[lane]; index++)
+            if (entries[lane_records[lane][index]].state == PENDING &&
+                !entries[lane_records[lane][index]].may_discard) return 1'b1;
+        return 1'b0;
+    endfunction
+
+    // ========================================================================
+    // Markers
+    // ========================================================================
+    task automatic marker(int number);
+        case (number)
+            1: marker_records = pending_records;
+            2: halt_open = 1'b1;
+            3: begin
+                halt_open = 1'b0;
+                if (halt_check) halt_release_check();
+            end
+            default: fail($sformatf("unknown marker %0d", number));
+        endcase
+    endtask
+
+    // Every record whose capture closed before the end of a halt must have
+    // left during it, because heartbeats (H, 31) pass every key of cycle H.
+    task automatic halt_release_check();
+        int held = 0;
+        for (int lane = 0; lane < LANES; lane++)
+            for (int index = lane_head[lane]; index < record_count[lane]; index++) begin
+                int slot = lane_records[lane][index];
+                if (entries[slot].state == PENDING && written[lane] - entries[slot].position >= entries[slot].post) begin
+                    held++;
+                    fail($sformatf("record %s closed but still held at the end of the halt",
+                                   key_text(make_key(entries[slot].timestamp, lane))));
+                end
+            end
+        $display("halt: %0d closed records held at its end", held);
+    endtask
+
+    // ========================================================================
+    // Run
+    // ========================================================================
+    task automatic final_checks();
+        int events_owed = 0;
+        for (int lane = 0; lane < LANES; lane++) begin
+            for (int index = lane_head[lane]; index < record_count[lane]; index++) begin
+                int slot = lane_records[lane][index];
+                if (entries[slot].state != PENDING) continue;
+                if (entries[slot].may_discard) begin
+                    entries[slot].state = DISCARDED;
+                    discarded_count[lane]++;
+                end else begin
+                    events_owed++;
+                    if (events_owed <= 5)
+                        fail($sformatf("record %s never logged", key_text(make_key(entries[slot].timestamp, lane))));
+                end
+            end
+            if (wrong == "count" && lane == 0) discarded_count[lane]++;
+            check_count(lane, "record consumed", pulses_consumed[lane], logged_count[lane] + discarded_count[lane]);
+            check_count(lane, "discarded", pulses_discarded[lane], discarded_count[lane]);
+            check_count(lane, "late", pulses_late[lane], expect_late[lane]);
+            check_count(lane, "truncated", pulses_truncated[lane], expect_trunc[lane]);
+            check_count(lane, "parity", pulses_parity[lane], expect_parity[lane]);
+            check_count(lane, "drop", pulses_drop[lane], expect_drops[lane]);
+            check_count(lane, "drop done", pulses_drop_done[lane], lost_rises[lane]);
+        end
+        if (events_owed > 0) fail($sformatf("%0d records never logged", events_owed));
+        if (expect_lane.size() > 0 && expect_next != expect_lane.size())
+            fail($sformatf("%0d events logged, the model expects %0d", expect_next, expect_lane.size()));
+    endtask
+
+    task automatic check_count(int lane, string name, int seen, int expected);
+        if (seen != expected) fail($sformatf("lane %0d %s pulses %0d, expected %0d", lane, name, seen, expected));
+    endtask
+
+    function automatic int sum(int values [LANES]);
+        sum = 0;
+        foreach (values[index]) sum += values[index];
+    endfunction
+
+    initial begin
+        longint drain_start;
+
+        void'($value$plusargs("case=%s", case_name));
+        void'($value$plusargs("stimulus=%s", stimulus_path));
+        void'($value$plusargs("expect=%s", expect_path));
+        void'($value$plusargs("wrong=%s", wrong));
+        void'($value$plusargs("ready_percent=%d", ready_percent));
+        void'($value$plusargs("seed=%d", seed));
+        void'($value$plusargs("retention_check=%d", retention_check));
+        void'($value$plusargs("measure_cluster=%d", measure_cluster));
+        void'($value$plusargs("halt_check=%d", halt_check));
+        void'($value$plusargs("written_start=%d", written_start));
+        if (wrong == "liveness") begin
+            liveness_base = 1;
+            event_cycles  = 0;
+        end
+        void'($urandom(seed));
+
+        read_stimulus();
+        for (int lane = 0; lane < LANES; lane++) begin
+            stopped[lane]          = 1'b0;
+            lane_clear(lane);
+            clear_core_lane(lane);
+            lane_head[lane]        = 0;
+            visible_scan[lane]     = 0;
+            last_visible_key[lane] = 0;
+            joined[lane]           = 1'b1;
+            rejoined[lane]         = 1'b0;
+            lane_enable_next[lane] = 1'b1;
+            last_logged[lane]      = 0;
+        end
+
+        wait (core_rst_n);
+
+        word_now[0]  = first_word;
+        word_now[1]  = first_word;
+        sides_start = 1'b1;
+        wait (side_done[0] && side_done[1]);
+
+        drain_start = cycle;
+        while (pending_records > 0 && cycle - drain_start < DRAIN_CYCLES) @(posedge core_clk);
+        repeat (500) @(posedge core_clk);
+        final_checks();
+
+        if (measure_cluster) begin
+            if (cluster_events < 24) fail($sformatf("cluster: only %0d events logged", cluster_events));
+            else $display("cluster: %0d events, %0d beats, %0d cycles from first beat to last", cluster_events,
+                          cluster_beats, cluster_last - cluster_first + 1);
+        end
+        if (retention_check) $display("retention: worst record to root %0d cycles, limit %0d", retention_worst,
+                                      RETENTION_CYCLES);
+        $display("lanes: %0d records lost at the lane, %0d discarded, %0d late, %0d truncated, %0d drops",
+                 sum(records_lost), sum(discarded_count), sum(expect_late), sum(expect_trunc), sum(expect_drops));
+        if (errors == 0)
+            $display("PASS tb_merge %s: %0d events, %0d beats, %0d core cycles", case_name, events_logged,
+                     beats_logged, cycle);
+        else
+            $display("FAIL tb_merge %s: %0d errors", case_name, errors);
+        $finish;
+    end
+
+endmodule
+
+
