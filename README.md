@@ -42,7 +42,9 @@ The test command, which CI runs through `.ci/run`, is
     make test
 
 It runs the model tests, the pin check, the unit testbenches, the crossing
-cell testbench and the checker self-tests. It needs yosys, nextpnr-ecp5,
+cell testbench, the checker self-tests, the planted faults of
+`tests/mutants.tsv` and whole-design synthesis. A clean run took 27 minutes
+on a loaded machine, against an aim of twenty. It needs yosys, nextpnr-ecp5,
 ecppack, Verilator and Icarus Verilog on the path, and Python 3 with pytest.
 The other entry points are shown below.
 
@@ -73,7 +75,7 @@ given. Where a row names no commit it was run on the landing commit.
 | Encoder and slot builder | 6 cases bit exact with the model | `make test-encoder`, 88e5066 |
 | Spill manager and SDRAM controller | all unit cases pass | `make spill-test`, eae980d |
 | MAC and register bus | both unit testbenches pass | `make mac-test`, ea209a6 |
-| Merge tree | 11 cases of the independent testbench pass | run by hand, 8330cb4 |
+| Merge tree | 11 cases of the independent testbench pass | `sim/units/merge/run_merge.sh` by hand, 8330cb4 |
 | Crossing cells | 14 runs at unrelated jittered clocks pass, 5 planted faults caught | `make test-common`, 7c51a89 |
 | Planted faults | 8 of 8 caught, after a clean baseline | `make planted-faults`, f0b8bf1 |
 | Pin check | 113 ports on 113 balls, 11 broken files rejected | `make check-pins` |
@@ -107,7 +109,8 @@ run.
    `sdram_clk` 117.8 to 130.0 MHz against 133 and `tx_clk` 154.5 to 157.8 MHz
    against 166 (99b407d); the whole merge tree 45.3 MHz after placement
    (8330cb4). The register bus seed 1 did not finish routing.
-4. The top-level testbench has not run end to end with the real merge tree,
+4. The merge tree testbench is not yet a make target of the test command.
+   The top-level testbench has not run end to end with the real merge tree,
    so the short top-level case is not in CI, and the review cases, the
    single-domain reset cases, line coverage, the netlist smoke test and the
    four-state run have no result yet.
