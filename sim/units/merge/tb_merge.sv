@@ -220,6 +220,7 @@ module tb_merge;
     endfunction
 
     function automatic string key_text(longint key);
+        if (key < 0) return "nothing";
         return $sformatf("(%0h, %0d)", key >> 5, key & 31);
     endfunction
 
@@ -670,6 +671,12 @@ module tb_merge;
     task automatic core_reset(int words);
         reset_count++;
         reset_assert = 1'b1;
+        reset_countdown = words * 15 / 2;
+    endtask
+
+    // Every model is cleared at the edge that asserts reset, after that
+    // edge's transfers, which belong to the run before the reset.
+    task automatic clear_models();
         for (int lane = 0; lane < LANES; lane++) begin
             for (int index = lane_head[lane]; index < record_count[lane]; index++)
                 if (entries[lane_records[lane][index]].state == PENDING)
@@ -681,11 +688,12 @@ module tb_merge;
             last_visible_key[lane] = 0;
             lane_clear(lane);
             clear_core_lane(lane);
+            joined[lane]           = 1'b1;
+            cause_before[lane]     = 1'b0;
         end
         written_start   = 0;
         pending_records = 0;
         highest_key     = -1;
-        reset_countdown = words * 15 / 2;
     endtask
 
     // ========================================================================
@@ -713,8 +721,7 @@ module tb_merge;
         releasing = !reset_assert && reset_countdown == 1;
         first_access_check <= 1'b0;
         if (reset_assert) begin
-            core_rst_n   <= 1'b0;
-            reset_assert = 1'b0;
+            core_rst_n <= 1'b0;
         end else if (reset_countdown > 0) begin
             reset_countdown--;
             if (reset_countdown == 0) begin
@@ -776,6 +783,12 @@ module tb_merge;
                 lane_status[lane]   <= '0;
                 written_count[lane] <= '0;
             end
+        end
+
+        if (reset_assert) begin
+            clear_models();
+            for (int lane = 0; lane < LANES; lane++) fifo_valid[lane] <= 1'b0;
+            reset_assert = 1'b0;
         end
     end
 
