@@ -1,0 +1,54 @@
+# ============================================================================
+# merge.mk
+# Merge tree unit test and lint
+# ============================================================================
+
+MERGE_BUILD   := $(BUILD)/merge
+MERGE_RTL     := $(sort $(wildcard rtl/merge/*.sv))
+MERGE_TB      := sim/units/merge/tb_merge.sv
+MERGE_CASES   ?= random random_wrap backpressure ties halt drop_lost drop_clock silent rejoin_busy \
+                 enable cluster core_reset
+MERGE_WRONG   ?= random:expect random_wrap:data backpressure:data ties:expect halt:liveness \
+                 drop_lost:count drop_clock:count silent:late rejoin_busy:late enable:count \
+                 cluster:liveness core_reset:data
+MERGE_JOBS    ?= 8
+
+.PHONY: merge-test merge-lint merge-rtl merge-cases
+
+test: merge-test
+lint: merge-lint
+
+merge-rtl:
+	@[ -n "$(MERGE_RTL)" ] || { echo "FAIL merge: no RTL in rtl/merge"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Stimulus
+# ----------------------------------------------------------------------------
+
+merge-cases:
+	$(PYTHON) sim/units/merge/make_merge_cases.py --out $(MERGE_BUILD)/cases
+
+# ----------------------------------------------------------------------------
+# Unit test
+# ----------------------------------------------------------------------------
+
+# The generated C++ is about 39 MB. It is compiled at -O0, which takes about
+# a minute against over twenty at the default level, and the cases then run
+# in about a minute on eight jobs.
+$(MERGE_BUILD)/obj/tb_merge: $(MERGE_RTL) $(MERGE_TB) | merge-rtl
+	mkdir -p $(MERGE_BUILD)
+	verilator --binary --timing --timescale 1ns/1ps -O2 -j 8 -Wno-fatal -Wno-lint -Wno-style \
+		-CFLAGS -O0 --top-module tb_merge -Mdir $(MERGE_BUILD)/obj -o tb_merge $(MERGE_RTL) $(MERGE_TB)
+
+# Every case must print its PASS line, and every case given a wrong
+# expectation must fail, or the checks are blind.
+merge-test: merge-rtl merge-cases $(MERGE_BUILD)/obj/tb_merge
+	printf '%s\n' $(MERGE_CASES) $(MERGE_WRONG) | \
+		xargs -P $(MERGE_JOBS) -n 1 sim/units/merge/run_merge.sh $(MERGE_BUILD)
+
+# ----------------------------------------------------------------------------
+# Lint
+# ----------------------------------------------------------------------------
+
+merge-lint: merge-rtl
+	verilator --lint-only -Wall --top-module trc_merge $(MERGE_RTL)
