@@ -42,6 +42,9 @@ order                  every logged event that is not late has a key at or above
 late flag              an event is late exactly when its lane rejoined before it and its key is
                        at or below the F returned to that lane
 bound                  every event on a link has a key at or above the bound published ahead of it
+highest key            every event a node selects that is not late has a key at or above the
+                       earlier ones it selected, and F computed from those selections alone
+                       equals F computed from every selection (pipeline model)
 no loss                no record meets a full lane FIFO (message model)
 deadlock               no reachable state other than a finished run has only transitions back to
                        itself (Rumur stuttering detection)
@@ -159,6 +162,18 @@ generated. The constant ``JOIN_TOKEN`` selects the rejoin of the first plan,
 in which the leaf reads the root's highest released key one cycle after it
 publishes its bound. It is set in the committed model.
 
+4.3 Highest key
+---------------
+
+The RTL node keeps as its highest key the key of the last event it selected
+that is not late, which needs no compare. The pipeline model keeps this value
+beside the largest key selected, late events included, raises a second token
+value from it, and asserts that the two values of F are equal when F returns.
+Because a late key is at most F of its lane, and that F was taken from an
+event that left every node of the path ahead of the late event, a late key
+never raises F. A variant that keeps the key of the last selection, late or
+not, fails the assertion after 1,813,416 states.
+
 5. Results
 ==========
 
@@ -172,6 +187,11 @@ Model               States      Time          Result
 merge_messages      3,438,999   29 s, 31 s    no error, 7 covers hit
 merge_pipeline      2,706,655   80 s, 118 s   no error, 6 covers hit
 ==================  ==========  ============  ======================
+
+The highest-key check of 4.3 added no state. The pipeline model with it
+found 2,706,655 states in 305 s on four threads of the loaded host, run with
+``MODEL_THREADS=4 MODEL_TIMEOUT=900``, because the default limit of 300 s is
+set for the whole host.
 
 The counterexamples found while the models were written are listed in the
 table below, with the change that removed each.

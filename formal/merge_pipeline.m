@@ -51,9 +51,10 @@ type
   end;
 
   token_t : record
-    valid : boolean;
-    lane  : lane_t;
-    value : key_t;
+    valid   : boolean;
+    lane    : lane_t;
+    value   : key_t;
+    ordered : key_t;
   end;
 
   -- register stage and skid buffer of one link, with the registered bound
@@ -88,6 +89,8 @@ type
     key     : key_t;
     late    : boolean;
     highest : key_t;
+    -- highest key of the events selected in order, as the node keeps it
+    ordered : key_t;
     held    : token_t;
   end;
 
@@ -298,6 +301,7 @@ begin
     link[l].join.valid := false;
     undefine link[l].join.lane;
     undefine link[l].join.value;
+    undefine link[l].join.ordered;
   endfor;
 
   for n : node_t do
@@ -306,15 +310,18 @@ begin
     undefine node[n].key;
     undefine node[n].late;
     node[n].highest := 0;
+    node[n].ordered := 0;
     node[n].held.valid := false;
     undefine node[n].held.lane;
     undefine node[n].held.value;
+    undefine node[n].held.ordered;
   endfor;
 
   for r : stage_t do
     returns[r].valid := false;
     undefine returns[r].lane;
     undefine returns[r].value;
+    undefine returns[r].ordered;
   endfor;
 
   drop_left   := 1;
@@ -414,9 +421,11 @@ begin
     if leaf[j].token_out then
       join_out[j].lane  := j;
       join_out[j].value := leaf[j].heartbeat;
+      join_out[j].ordered := leaf[j].heartbeat;
     else
       undefine join_out[j].lane;
       undefine join_out[j].value;
+      undefine join_out[j].ordered;
     endif;
   endfor;
   bound_out[UPLINK] := node_0_bound();
@@ -426,9 +435,11 @@ begin
   join_out[UPLINK].valid := false;
   undefine join_out[UPLINK].lane;
   undefine join_out[UPLINK].value;
+  undefine join_out[UPLINK].ordered;
   node[NODE_0].held.valid := false;
   undefine node[NODE_0].held.lane;
   undefine node[NODE_0].held.value;
+  undefine node[NODE_0].held.ordered;
   for k : 0..2 do
     if k = 0 then
       t := old_node[NODE_0].held;
@@ -437,6 +448,7 @@ begin
     endif;
     if t.valid then
       t.value := larger(t.value, old_node[NODE_0].highest);
+      t.ordered := larger(t.ordered, old_node[NODE_0].ordered);
       if !join_out[UPLINK].valid then
         join_out[UPLINK] := t;
       else
@@ -450,11 +462,13 @@ begin
   returns[0].valid := false;
   undefine returns[0].lane;
   undefine returns[0].value;
+  undefine returns[0].ordered;
   for side : side_t do
     t := old_link[input_link(ROOT, side)].join;
     if t.valid then
       assert !returns[0].valid "two join tokens at the root in one cycle";
       t.value := larger(t.value, old_node[ROOT].highest);
+      t.ordered := larger(t.ordered, old_node[ROOT].ordered);
       returns[0] := t;
     endif;
   endfor;
@@ -559,6 +573,10 @@ begin
         node[n].key     := value;
         node[n].late    := old_link[input_link(n, winner)].slot[0].late;
         node[n].highest := larger(old_node[n].highest, value);
+        if !node[n].late then
+          assert value >= old_node[n].ordered "non-late selection below an earlier one";
+          node[n].ordered := value;
+        endif;
       else
         node[n].current := false;
         undefine node[n].side;
@@ -592,6 +610,8 @@ begin
       if old_return[RETURN_REGS - 1].lane = j then
         assert old_leaf[j].mode = joining & old_leaf[j].peek = 0
           "F returned to a leaf that is not joining";
+        assert old_return[RETURN_REGS - 1].value = old_return[RETURN_REGS - 1].ordered
+          "F differs when late keys are left out of the highest key";
         leaf[j].limit := old_return[RETURN_REGS - 1].value;
         leaf[j].mode  := active;
         late_limit[j] := leaf[j].limit;
