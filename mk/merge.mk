@@ -13,7 +13,7 @@ MERGE_WRONG   ?= random:expect random_wrap:data backpressure:data ties:expect ha
                  cluster:liveness core_reset:data
 MERGE_JOBS    ?= 8
 
-.PHONY: merge-test merge-lint merge-rtl merge-cases
+.PHONY: merge-test merge-lint merge-rtl merge-cases merge-equivalence
 
 test: merge-test
 lint: merge-lint
@@ -37,7 +37,7 @@ merge-cases:
 # in about a minute on eight jobs.
 $(MERGE_BUILD)/obj/tb_merge: $(MERGE_RTL) $(MERGE_TB) | merge-rtl
 	mkdir -p $(MERGE_BUILD)
-	verilator --binary --timing --timescale 1ns/1ps -O2 -j 8 -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing --timescale 1ns/1ps -O2 -j $(MERGE_JOBS) -Wno-fatal -Wno-lint -Wno-style \
 		-CFLAGS -O0 --top-module tb_merge -Mdir $(MERGE_BUILD)/obj -o tb_merge $(MERGE_RTL) $(MERGE_TB)
 
 # Every case must print its PASS line, and every case given a wrong
@@ -52,3 +52,33 @@ merge-test: merge-rtl merge-cases $(MERGE_BUILD)/obj/tb_merge
 
 merge-lint: merge-rtl
 	verilator --lint-only -Wall --top-module trc_merge $(MERGE_RTL)
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# The leaf and node are compared at their ports with the RTL of the commit
+# below, then a copy with one changed compare in each must fail, or the
+# check is blind.
+MERGE_EQUIV_BUILD := $(MERGE_BUILD)/equivalence
+MERGE_REFERENCE   ?= 8330cb4bcc091412f263d093a2123b67ec149bc1
+MERGE_EQUIV_DEPTH ?= 48
+MERGE_PLANTED     := $(MERGE_EQUIV_BUILD)/planted
+
+merge-equivalence: merge-rtl
+	scripts/check_merge_equivalence.sh $(MERGE_EQUIV_BUILD)/check $(MERGE_REFERENCE) \
+		$(MERGE_EQUIV_DEPTH) rtl/merge
+	rm -rf $(MERGE_PLANTED)
+	mkdir -p $(MERGE_PLANTED)
+	cp rtl/merge/*.sv $(MERGE_PLANTED)/
+	sed -i 's/!(child_bound\[0\] < head_key\[1\])/!(child_bound[1] < head_key[1])/' \
+		$(MERGE_PLANTED)/trc_merge_node.sv
+	sed -i 's/distance\[14:8\]/distance[14:9]/' $(MERGE_PLANTED)/trc_leaf.sv
+	! cmp -s rtl/merge/trc_merge_node.sv $(MERGE_PLANTED)/trc_merge_node.sv
+	! cmp -s rtl/merge/trc_leaf.sv $(MERGE_PLANTED)/trc_leaf.sv
+	scripts/check_merge_equivalence.sh $(MERGE_EQUIV_BUILD)/check_planted $(MERGE_REFERENCE) \
+		$(MERGE_EQUIV_DEPTH) $(MERGE_PLANTED) > $(MERGE_EQUIV_BUILD)/planted.log; \
+		status=$$?; cat $(MERGE_EQUIV_BUILD)/planted.log; \
+		[ $$status -ne 0 ] && [ $$(grep -c '^FAIL' $(MERGE_EQUIV_BUILD)/planted.log) -eq 3 ] || \
+		{ echo "FAIL merge equivalence: a planted change was not caught"; exit 1; }
+	@echo "PASS merge equivalence: both planted changes caught"

@@ -161,13 +161,15 @@ module trc_leaf #(
 
     // Both tests are registered. The head key is complete a cycle before the
     // head is valid, and F is loaded a cycle before the leaf turns active.
+    // They use < alone, because yosys maps <= and > to a carry chain plus an
+    // inverting LUT per bit.
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             head_late             <= 1'b0;
             heartbeat_above_limit <= 1'b0;
         end else begin
-            head_late             <= limit_valid && head_key <= limit;
-            heartbeat_above_limit <= heartbeat_key > limit;
+            head_late             <= limit_valid && !(limit < head_key);
+            heartbeat_above_limit <= limit < heartbeat_key;
         end
     end
 
@@ -198,7 +200,7 @@ module trc_leaf #(
     end
 
     assign before_stop   = distance[15];
-    assign closed        = !before_stop && distance >= 16'(post);
+    assign closed        = !before_stop && (distance[14:8] != '0 || distance[7:0] >= post);
     assign truncated_now = !closed;
     assign post_now      = before_stop ? 8'd0 : (closed ? post : distance[7:0]);
 
@@ -225,30 +227,26 @@ module trc_leaf #(
         return bad;
     endfunction
 
-    logic [31:0] data_first;
-    logic [31:0] data_second;
-
-    assign data_first  = word_first[31:0];
-    assign data_second = pad_second ? 32'h0 : word_second[31:0];
     assign bad_first  = parity_bad(word_first);
     assign bad_second = parity_bad(word_second) && !pad_second;
 
     // Beat formats
+    // An AND-OR of decoded selects packs the zero fields of beats 0 and 1
+    // and the padded second word into fewer LUTs than a case.
+    logic [3:0]  beat_select;
+    logic        second_select;
     logic [63:0] push_data;
     logic        push_parity;
 
-    always_comb begin
-        push_parity = 1'b0;
-        case (beat_index)
-            2'd0: push_data = {stamp, LANE_NUMBER, head_late, truncated_now, short_flag, 8'h00};
-            2'd1: push_data = {checker_id, pre, post_sent, 31'h0};
-            2'd2: push_data = {expected, actual};
-            default: begin
-                push_data   = {data_first, data_second};
-                push_parity = bad_first || bad_second;
-            end
-        endcase
-    end
+    assign beat_select   = 4'b0001 << beat_index;
+    assign second_select = beat_select[3] && !pad_second;
+    assign push_parity   = beat_select[3] && (bad_first || bad_second);
+
+    assign push_data = ({64{beat_select[0]}} & {stamp, LANE_NUMBER, head_late, truncated_now, short_flag, 8'h00}) |
+                       ({64{beat_select[1]}} & {checker_id, pre, post_sent, 31'h0}) |
+                       ({64{beat_select[2]}} & {expected, actual}) |
+                       ({64{beat_select[3]}} & {word_first[31:0], 32'h0}) |
+                       ({64{second_select}}  & {32'h0, word_second[31:0]});
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
@@ -272,7 +270,7 @@ module trc_leaf #(
             post_sent  <= post_now;
             words_left <= 9'(pre) + 9'(post_now);
         end else if (push && beat_index == 2'd3) begin
-            words_left <= pad_second ? 9'd0 : words_left - 9'd2;
+            words_left <= words_left - 9'd2;
         end
     end
 
@@ -283,7 +281,7 @@ module trc_leaf #(
     logic       window_push;
 
     assign window_push  = link_ready && sending && beat_index == 2'd3;
-    assign ring_address = window_push ? pair_address + 10'd2 : pair_address;
+    assign ring_address = pair_address + {8'd0, window_push, 1'b0};
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n)                     pair_address <= '0;
@@ -330,9 +328,13 @@ module trc_leaf #(
 
                 RETURNED: mode <= ACTIVE;
 
+                // A dropped leaf takes no heartbeat, so its heartbeat key
+                // holds the infinite bound and the bound mux needs no
+                // constant input.
                 DRAINING: if (idle == DRAIN_IDLE) begin
-                    mode        <= DROPPED;
-                    limit_valid <= 1'b0;
+                    mode          <= DROPPED;
+                    limit_valid   <= 1'b0;
+                    heartbeat_key <= '1;
                 end
 
                 default: if (heartbeat_done && !cause) begin
@@ -349,14 +351,17 @@ module trc_leaf #(
     // ========================================================================
     // Published bound and join token
     // ========================================================================
+    logic        late_head;
+    logic        bound_heartbeat;
+    logic        bound_limit;
+    logic [52:0] head_or_heartbeat;
     logic [52:0] leaf_bound;
 
-    always_comb begin
-        if (mode == DROPPED)                              leaf_bound = '1;
-        else if (head_valid && mode == ACTIVE && head_late) leaf_bound = heartbeat_above_limit ? heartbeat_key : limit;
-        else if (head_valid)                              leaf_bound = head_key;
-        else                                              leaf_bound = heartbeat_key;
-    end
+    assign late_head         = head_valid && mode == ACTIVE && head_late;
+    assign bound_heartbeat   = !head_valid || (late_head && heartbeat_above_limit);
+    assign bound_limit       = late_head && !heartbeat_above_limit;
+    assign head_or_heartbeat = bound_heartbeat ? heartbeat_key : head_key;
+    assign leaf_bound        = bound_limit ? limit : head_or_heartbeat;
 
     trc_merge_link uplink (
         .core_clk        (core_clk),
@@ -383,6 +388,12 @@ module trc_leaf #(
     // Two bad words can arrive in one beat, so parity errors queue and leave
     // as one pulse a cycle.
     logic [8:0] parity_owed;
+    logic [1:0] parity_new;
+    logic [8:0] parity_step;
+
+    assign parity_new  = 2'(push && beat_index == 2'd3 && bad_first) +
+                         2'(push && beat_index == 2'd3 && bad_second);
+    assign parity_step = 9'(parity_new) - 9'(parity_owed != '0);
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
@@ -395,9 +406,7 @@ module trc_leaf #(
             count_discarded <= 1'b0;
             count_parity    <= 1'b0;
         end else begin
-            parity_owed     <= parity_owed - 9'(parity_owed != '0) +
-                               9'(push && beat_index == 2'd3 && bad_first) +
-                               9'(push && beat_index == 2'd3 && bad_second);
+            parity_owed     <= parity_owed + parity_step;
             count_parity    <= parity_owed != '0;
             record_consumed <= (push && push_last) || (record_done && mode == DROPPED);
             count_discarded <= record_done && mode == DROPPED;

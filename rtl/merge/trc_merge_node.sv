@@ -55,7 +55,8 @@ module trc_merge_node (
     // ------------------------------------------------------------------------
     // Heads and bounds are all link registers. A late head passes without a
     // compare, and the side still sending is not a candidate in the cycle its
-    // last beat leaves.
+    // last beat leaves. Every compare is written with < alone, because yosys
+    // maps <= and > on 53 bits to a carry chain plus an inverting LUT per bit.
     logic [1:0]       head;
     logic [1:0][52:0] head_key;
     logic [1:0]       head_late;
@@ -63,7 +64,7 @@ module trc_merge_node (
     logic             compare;
     logic             select;
     logic             winner;
-    logic [1:0]       above_highest;
+    logic [52:0]      winner_key;
 
     assign head_key[0]  = child_beat[0][63:11];
     assign head_key[1]  = child_beat[1][63:11];
@@ -71,15 +72,13 @@ module trc_merge_node (
     assign head_late[1] = child_beat[1][LATE];
     assign head[0]      = child_valid[0] && child_beat[0][FIRST] && !(current && !side);
     assign head[1]      = child_valid[1] && child_beat[1][FIRST] && !(current && side);
-    assign candidate[0] = head[0] && (head_late[0] || head_key[0] <= child_bound[1]);
-    assign candidate[1] = head[1] && (head_late[1] || head_key[1] <= child_bound[0]);
+    assign candidate[0] = head[0] && (head_late[0] || !(child_bound[1] < head_key[0]));
+    assign candidate[1] = head[1] && (head_late[1] || !(child_bound[0] < head_key[1]));
 
-    assign above_highest[0] = head_key[0] > highest;
-    assign above_highest[1] = head_key[1] > highest;
-
-    assign compare = !current || finished;
-    assign select  = compare && (candidate[0] || candidate[1]);
-    assign winner  = candidate[1] && (!candidate[0] || head_key[1] < head_key[0]);
+    assign compare    = !current || finished;
+    assign select     = compare && (candidate[0] || candidate[1]);
+    assign winner     = candidate[1] && (!candidate[0] || head_key[1] < head_key[0]);
+    assign winner_key = winner ? head_key[1] : head_key[0];
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
@@ -92,9 +91,10 @@ module trc_merge_node (
             if (compare) current <= candidate[0] || candidate[1];
             if (select)  side    <= winner;
 
-            // Highest released key, counted at selection
-            if (select && (winner ? above_highest[1] : above_highest[0]))
-                highest <= winner ? head_key[1] : head_key[0];
+            // Highest released key, counted at selection. Selections that are
+            // not late come in key order, and a late key never raises F, so
+            // the last such key serves without a compare.
+            if (select && !(winner ? head_late[1] : head_late[0])) highest <= winner_key;
 
             // The key of the event in flight is taken from its first beat as
             // it passes. Until then the child's bound already covers it.
@@ -117,7 +117,7 @@ module trc_merge_node (
     logic [52:0] children_bound;
     logic [52:0] node_bound;
 
-    assign children_bound = (child_bound[0] <= child_bound[1]) ? child_bound[0] : child_bound[1];
+    assign children_bound = (child_bound[1] < child_bound[0]) ? child_bound[1] : child_bound[0];
     assign node_bound     = (sending && !sending_late && sending_key < children_bound) ? sending_key : children_bound;
 
     // ------------------------------------------------------------------------

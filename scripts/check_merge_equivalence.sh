@@ -1,0 +1,334 @@
+#!/bin/sh
+# ============================================================================
+# check_merge_equivalence.sh
+# Merge leaf and node against their reference RTL
+# ============================================================================
+
+# Usage: check_merge_equivalence.sh OUT_DIR COMMIT DEPTH RTL_DIR
+set -u
+out=$1
+commit=$2
+depth=$3
+rtl=$4
+
+fail() {
+    echo "FAIL merge equivalence: $*"
+    exit 1
+}
+
+command -v yosys > /dev/null || fail "yosys not found"
+command -v git > /dev/null || fail "git not found"
+mkdir -p "$out/reference" || fail "cannot create $out"
+
+# ----------------------------------------------------------------------------
+# Reference RTL
+# ----------------------------------------------------------------------------
+# The reference modules take a suffix so that both designs load together.
+for name in trc_merge_link trc_merge_node trc_leaf; do
+    git show "$commit:rtl/merge/$name.sv" > "$out/reference/$name.raw" ||
+        fail "no $name.sv at $commit"
+    sed -E 's/\b(trc_merge_link|trc_merge_node|trc_leaf)\b/\1_reference/g' \
+        "$out/reference/$name.raw" > "$out/reference/$name.sv" || fail "cannot rename $name"
+done
+
+for name in trc_merge_link trc_merge_node trc_leaf; do
+    [ -f "$rtl/$name.sv" ] || fail "no $rtl/$name.sv"
+done
+
+# The node now keeps the key of its last selection that is not late as its
+# highest key, a rule that the pipeline model checks against the old one at
+# the tree level. The reference node is given the same rule, so that the rest
+# of the node, token values included, is compared in full.
+node_reference=$out/reference/trc_merge_node.sv
+cp "$node_reference" "$node_reference.old"
+sed -i 's/if (select \&\& (winner ? above_highest\[1\] : above_highest\[0\]))/if (select \&\& !(winner ? head_late[1] : head_late[0]))/' \
+    "$node_reference"
+cmp -s "$node_reference" "$node_reference.old" && fail "highest-key rule not applied to the reference node"
+
+# ----------------------------------------------------------------------------
+# Node miter
+# ----------------------------------------------------------------------------
+# Both designs get the same inputs. The payload of a beat is compared only
+# while valid is high, and the token lane and value only while join_valid is
+# high, because a parent ignores them otherwise. Every register is compared
+# as well, so that induction can close.
+cat > "$out/miter_node.sv" << 'END_NODE'
+module miter_node (
+    input  logic             core_clk,
+    input  logic             core_rst_n,
+    input  logic [1:0]       child_valid,
+    input  logic [1:0][66:0] child_beat,
+    input  logic [1:0][52:0] child_bound,
+    input  logic [1:0]       child_join_valid,
+    input  logic [1:0][4:0]  child_join_lane,
+    input  logic [1:0][52:0] child_join_value,
+    input  logic             ready,
+    output logic             trigger
+);
+
+    logic [1:0]  child_ready [2];
+    logic        valid       [2];
+    logic [66:0] beat        [2];
+    logic [52:0] bound       [2];
+    logic        join_valid  [2];
+    logic [4:0]  join_lane   [2];
+    logic [52:0] join_value  [2];
+
+    trc_merge_node_reference reference (
+        .core_clk, .core_rst_n, .child_valid, .child_beat, .child_bound,
+        .child_join_valid, .child_join_lane, .child_join_value, .ready,
+        .child_ready (child_ready[0]), .valid (valid[0]), .beat (beat[0]), .bound (bound[0]),
+        .join_valid (join_valid[0]), .join_lane (join_lane[0]), .join_value (join_value[0]));
+
+    trc_merge_node candidate (
+        .core_clk, .core_rst_n, .child_valid, .child_beat, .child_bound,
+        .child_join_valid, .child_join_lane, .child_join_value, .ready,
+        .child_ready (child_ready[1]), .valid (valid[1]), .beat (beat[1]), .bound (bound[1]),
+        .join_valid (join_valid[1]), .join_lane (join_lane[1]), .join_value (join_value[1]));
+
+    // Ports
+    logic ports_differ;
+
+    assign ports_differ = child_ready[0] != child_ready[1] ||
+                          valid[0] != valid[1] ||
+                          (valid[0] && beat[0] != beat[1]) ||
+                          bound[0] != bound[1] ||
+                          join_valid[0] != join_valid[1] ||
+                          (join_valid[0] && (join_lane[0] != join_lane[1] ||
+                                             join_value[0] != join_value[1]));
+
+    // Registers
+    logic state_differs;
+
+    assign state_differs = reference.current != candidate.current ||
+                           reference.side != candidate.side ||
+                           reference.sending != candidate.sending ||
+                           reference.sending_key != candidate.sending_key ||
+                           reference.sending_late != candidate.sending_late ||
+                           reference.highest != candidate.highest ||
+                           reference.uplink.valid != candidate.uplink.valid ||
+                           reference.uplink.skid_valid != candidate.uplink.skid_valid ||
+                           reference.uplink.beat != candidate.uplink.beat ||
+                           reference.uplink.skid_beat != candidate.uplink.skid_beat ||
+                           reference.uplink.bound != candidate.uplink.bound ||
+                           reference.uplink.join_valid != candidate.uplink.join_valid ||
+                           reference.uplink.join_lane != candidate.uplink.join_lane ||
+                           reference.uplink.join_value != candidate.uplink.join_value;
+
+    assign trigger = ports_differ || state_differs;
+
+endmodule
+END_NODE
+
+# ----------------------------------------------------------------------------
+# Leaf miter
+# ----------------------------------------------------------------------------
+cat > "$out/miter_leaf.sv" << 'END_LEAF'
+module miter_leaf #(
+    parameter int LANE = 0
+) (
+    input  logic        core_clk,
+    input  logic        core_rst_n,
+    input  logic        lane_enable,
+    input  logic        link_present,
+    input  logic        fifo_valid,
+    input  logic [35:0] fifo_row,
+    input  logic [71:0] ring_data,
+    input  logic [15:0] written_count,
+    input  logic [3:0]  lane_status,
+    input  logic        join_slot,
+    input  logic        return_valid,
+    input  logic [4:0]  return_lane,
+    input  logic [52:0] return_value,
+    input  logic        ready,
+    output logic        trigger
+);
+
+    logic        fifo_ready      [2];
+    logic [9:0]  ring_address    [2];
+    logic        record_consumed [2];
+    logic        drop_done       [2];
+    logic        lane_dropped    [2];
+    logic        valid           [2];
+    logic [66:0] beat            [2];
+    logic [52:0] bound           [2];
+    logic        join_valid      [2];
+    logic [4:0]  join_lane       [2];
+    logic [52:0] join_value      [2];
+    logic [4:0]  counts          [2];
+
+    trc_leaf_reference #(.LANE(LANE)) reference (
+        .core_clk, .core_rst_n, .lane_enable, .link_present, .fifo_valid, .fifo_row,
+        .ring_data, .written_count, .lane_status, .join_slot, .return_valid,
+        .return_lane, .return_value, .ready,
+        .fifo_ready (fifo_ready[0]), .ring_address (ring_address[0]),
+        .record_consumed (record_consumed[0]), .drop_done (drop_done[0]),
+        .lane_dropped (lane_dropped[0]), .valid (valid[0]), .beat (beat[0]),
+        .bound (bound[0]), .join_valid (join_valid[0]), .join_lane (join_lane[0]),
+        .join_value (join_value[0]), .count_drop (counts[0][0]), .count_late (counts[0][1]),
+        .count_truncated (counts[0][2]), .count_discarded (counts[0][3]),
+        .count_parity (counts[0][4]));
+
+    trc_leaf #(.LANE(LANE)) candidate (
+        .core_clk, .core_rst_n, .lane_enable, .link_present, .fifo_valid, .fifo_row,
+        .ring_data, .written_count, .lane_status, .join_slot, .return_valid,
+        .return_lane, .return_value, .ready,
+        .fifo_ready (fifo_ready[1]), .ring_address (ring_address[1]),
+        .record_consumed (record_consumed[1]), .drop_done (drop_done[1]),
+        .lane_dropped (lane_dropped[1]), .valid (valid[1]), .beat (beat[1]),
+        .bound (bound[1]), .join_valid (join_valid[1]), .join_lane (join_lane[1]),
+        .join_value (join_value[1]), .count_drop (counts[1][0]), .count_late (counts[1][1]),
+        .count_truncated (counts[1][2]), .count_discarded (counts[1][3]),
+        .count_parity (counts[1][4]));
+
+    // Ports
+    logic ports_differ;
+
+    assign ports_differ = fifo_ready[0] != fifo_ready[1] ||
+                          ring_address[0] != ring_address[1] ||
+                          record_consumed[0] != record_consumed[1] ||
+                          drop_done[0] != drop_done[1] ||
+                          lane_dropped[0] != lane_dropped[1] ||
+                          counts[0] != counts[1] ||
+                          valid[0] != valid[1] ||
+                          (valid[0] && beat[0] != beat[1]) ||
+                          bound[0] != bound[1] ||
+                          join_valid[0] != join_valid[1] ||
+                          (join_valid[0] && (join_lane[0] != join_lane[1] ||
+                                             join_value[0] != join_value[1]));
+
+    // Registers
+    // The candidate holds all ones in its heartbeat key while dropped, so its
+    // heartbeat compare may differ while dropped and in the first joining
+    // cycle. Its word count may differ after the last window beat, where it
+    // is not read.
+    localparam logic [2:0] JOINING  = 3'd1;
+    localparam logic [2:0] DRAINING = 3'd3;
+    localparam logic [2:0] DROPPED  = 3'd4;
+
+    logic [2:0] mode;
+    logic       dropped;
+    logic       state_differs;
+
+    assign mode    = reference.mode;
+    assign dropped = mode == DROPPED;
+
+    assign state_differs = reference.cause != candidate.cause ||
+                           reference.lost_before != candidate.lost_before ||
+                           reference.row != candidate.row ||
+                           reference.entry_heartbeat != candidate.entry_heartbeat ||
+                           reference.stamp != candidate.stamp ||
+                           reference.short_flag != candidate.short_flag ||
+                           reference.checker_id != candidate.checker_id ||
+                           reference.expected != candidate.expected ||
+                           reference.actual != candidate.actual ||
+                           reference.position != candidate.position ||
+                           reference.pre != candidate.pre ||
+                           reference.post != candidate.post ||
+                           reference.head_late != candidate.head_late ||
+                           (!dropped && mode != JOINING &&
+                            reference.heartbeat_above_limit != candidate.heartbeat_above_limit) ||
+                           reference.distance != candidate.distance ||
+                           reference.stop != candidate.stop ||
+                           reference.sending != candidate.sending ||
+                           reference.beat_index != candidate.beat_index ||
+                           reference.head_loading != candidate.head_loading ||
+                           reference.head_valid != candidate.head_valid ||
+                           reference.post_sent != candidate.post_sent ||
+                           (reference.beat_index != 2'd0 &&
+                            reference.words_left != candidate.words_left) ||
+                           reference.pair_address != candidate.pair_address ||
+                           reference.mode != candidate.mode ||
+                           candidate.heartbeat_key != (dropped ? '1 : reference.heartbeat_key) ||
+                           reference.limit != candidate.limit ||
+                           reference.limit_valid != candidate.limit_valid ||
+                           reference.token_pending != candidate.token_pending ||
+                           reference.idle != candidate.idle ||
+                           reference.done_owed != candidate.done_owed ||
+                           reference.parity_owed != candidate.parity_owed ||
+                           reference.uplink.valid != candidate.uplink.valid ||
+                           reference.uplink.skid_valid != candidate.uplink.skid_valid ||
+                           reference.uplink.beat != candidate.uplink.beat ||
+                           reference.uplink.skid_beat != candidate.uplink.skid_beat ||
+                           reference.uplink.bound != candidate.uplink.bound ||
+                           reference.uplink.join_valid != candidate.uplink.join_valid ||
+                           (reference.uplink.join_valid &&
+                            (reference.uplink.join_lane != candidate.uplink.join_lane ||
+                             reference.uplink.join_value != candidate.uplink.join_value));
+
+    // Reference invariants
+    // No head is held or loaded while dropped, and none while the idle count
+    // runs beyond one. The candidate's bound depends on the first.
+    logic reference_broken;
+
+    assign reference_broken = (dropped && (reference.head_valid || reference.head_loading)) ||
+                              (mode == DRAINING && reference.idle != '0 &&
+                               (reference.row != '0 || reference.head_loading)) ||
+                              (mode == DRAINING && reference.idle > 4'd1 && reference.head_valid);
+
+    assign trigger = ports_differ || state_differs || reference_broken;
+
+endmodule
+END_LEAF
+
+# ----------------------------------------------------------------------------
+# Proofs
+# ----------------------------------------------------------------------------
+# Every register starts at zero, which is the reset state of both designs.
+# Induction is tried first, and its base case looks for a difference in the
+# first 12 cycles. Where induction does not close, the check runs DEPTH
+# cycles from reset instead. The induction run is given no -set-at, because
+# sat -tempinduct then holds the signal in every step and the base case
+# passes without exercising the design. The three checks run side by side.
+reference="$out/reference/trc_merge_link.sv $out/reference/trc_merge_node.sv $out/reference/trc_leaf.sv"
+design="$rtl/trc_merge_link.sv $rtl/trc_merge_node.sv $rtl/trc_leaf.sv"
+induction_steps=12
+
+prove() {
+    top=$1
+    label=$2
+    parameter=$3
+    load="read_slang -D SYNTHESIS $reference $design $out/$top.sv --top $top $parameter; \
+          prep -top $top; flatten; async2sync; opt_clean"
+
+    result=$out/$label.result
+    rm -f "$result" "$out/$label.log" "$out/$label.bounded.log"
+
+    log=$out/$label.log
+    yosys -q -l "$log" -p "$load; sat -tempinduct -prove trigger 0 -set-init-zero \
+        -maxsteps $induction_steps -timeout 1800" > /dev/null 2>&1
+    if grep -q "Induction step proven: SUCCESS!" "$log"; then
+        steps=$(grep -c "Trying induction with length" "$log")
+        echo "PASS $label: equal at the ports, proven by induction of length $steps" > "$result"
+        return
+    fi
+    if ! grep -q "Reached maximum number of time steps -> proof failed." "$log"; then
+        echo "FAIL $label: outputs or registers differ, or the run did not finish, see $log" > "$result"
+        return
+    fi
+
+    log=$out/$label.bounded.log
+    yosys -q -l "$log" -p "$load; sat -seq $depth -prove trigger 0 -set-init-zero \
+        -set-at 1 core_rst_n 0 -timeout 3600" > /dev/null 2>&1
+    if grep -q "SAT proof finished - no model found: SUCCESS!" "$log"; then
+        echo "PASS $label: induction did not close, equal for $depth cycles from reset" > "$result"
+    else
+        echo "FAIL $label: outputs or registers differ, or the run did not finish, see $log" > "$result"
+    fi
+}
+
+prove miter_node node "" &
+prove miter_leaf leaf_lane_0 "-G LANE=0" &
+prove miter_leaf leaf_lane_23 "-G LANE=23" &
+wait
+
+status=0
+for label in node leaf_lane_0 leaf_lane_23; do
+    if [ -f "$out/$label.result" ]; then
+        cat "$out/$label.result"
+    else
+        echo "FAIL $label: no result"
+    fi
+    grep -q "^PASS" "$out/$label.result" 2> /dev/null || status=1
+done
+exit $status
