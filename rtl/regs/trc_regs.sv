@@ -36,8 +36,10 @@ module trc_regs #(
     output logic [31:0]            card_ip,
     output logic [47:0]            card_mac,
 
-    // STATUS sources, asynchronous levels
+    // STATUS sources, asynchronous levels, bits 15:10 unused
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic [15:0]            status_levels,
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // Counter sources
     input  logic [LANES-1:0][47:0] lane_counts,
@@ -69,9 +71,9 @@ module trc_regs #(
 
     localparam logic [31:0] RELOAD_KEY = 32'h5245_4C44;
 
-    localparam logic [7:0] STATUS_DONE      = 8'd0;
-    localparam logic [7:0] STATUS_MISSING   = 8'd1;
-    localparam logic [7:0] STATUS_READ_ONLY = 8'd2;
+    localparam logic [1:0] STATUS_DONE      = 2'd0;
+    localparam logic [1:0] STATUS_MISSING   = 2'd1;
+    localparam logic [1:0] STATUS_READ_ONLY = 2'd2;
 
     // ========================================================================
     // Bus decode
@@ -81,6 +83,8 @@ module trc_regs #(
         PLACE_NONE, PLACE_LOCAL, PLACE_LOCAL_READ_ONLY, PLACE_WRITE_ONLY, PLACE_COUNTER, PLACE_FLASH,
         PLACE_FLASH_READ_ONLY
     } place_t;
+
+    localparam logic [31:0] LANE_BLOCKS = ((32'd1 << LANES) - 1) << 4;
 
     logic [15:0] bus_address;
     place_t      bus_place;
@@ -98,11 +102,12 @@ module trc_regs #(
                 16'h0800, 16'h0804:                         bus_place = PLACE_FLASH;
                 16'h0808:                                   bus_place = PLACE_FLASH_READ_ONLY;
                 16'h09??:                                   bus_place = PLACE_FLASH;
+                // Counters at 0x0060 to 0x0084, and lane blocks of 64 bytes
+                // from 0x0100 with offsets up to 0x34
                 default: begin
-                    if (bus_address >= 16'h0060 && bus_address <= 16'h0084)
+                    if (bus_address[15:8] == 8'h00 && (bus_address[7:5] == 3'b011 || bus_address[7:3] == 5'b10000))
                         bus_place = PLACE_COUNTER;
-                    else if (bus_address >= 16'h0100 && bus_address < 16'h0100 + 16'(LANES * 64)
-                             && bus_address[5:2] <= 4'hD)
+                    else if (bus_address[15:11] == 5'd0 && LANE_BLOCKS[bus_address[10:6]] && bus_address[5:3] != 3'b111)
                         bus_place = PLACE_COUNTER;
                 end
             endcase
@@ -113,12 +118,12 @@ module trc_regs #(
     // STATUS
     // ========================================================================
 
-    logic [15:0] status_synced;
+    logic [9:0] status_synced;
 
-    trc_sync #(.WIDTH(16)) status_sync (
+    trc_sync #(.WIDTH(10)) status_sync (
         .clk      (core_clk),
         .rst_n    (core_rst_n),
-        .async_in (status_levels),
+        .async_in (status_levels[9:0]),
         .sync_out (status_synced)
     );
 
@@ -127,16 +132,15 @@ module trc_regs #(
     // ========================================================================
 
     typedef enum logic [2:0] {
-        HEADER, OPERATION, DATA, EXECUTE, READ_WAIT, ANSWER_OPERATION, ANSWER_DATA
+        HEADER, OPERATION, DATA, EXECUTE, READ_WAIT, ANSWER_DATA
     } bus_state_t;
 
     bus_state_t  state;
     logic [2:0]  header_index;
     logic [5:0]  remaining;
-    logic [7:0]  operation_code;
+    logic        operation_read, operation_write;
     logic [31:0] operation_data;
-    logic [7:0]  operation_status;
-    logic [31:0] answer_data;
+    logic [1:0]  operation_status;
     logic        bus_write, bus_read_request;
     logic [31:0] local_read, flash_read, stats_read;
     logic        stats_done;
@@ -169,37 +173,60 @@ module trc_regs #(
     always_comb begin
         request_ready    = 1'b0;
         response_offered = 1'b0;
-        response_data    = '0;
         case (state)
             HEADER: begin
-                // Words 0 to 2 carry the requester and pass through unchanged
                 response_offered = request_valid && !(header_index == '0 && !request_data[32]);
                 request_ready    = response_taken || (request_valid && header_index == '0 && !request_data[32]);
-                case (header_index)
-                    3'd3:    response_data = {1'b0, 8'h03, 8'h01, request_data[15:0]};
-                    default: response_data = request_data;
-                endcase
             end
-            OPERATION, DATA: request_ready = 1'b1;
-            ANSWER_OPERATION: begin
-                response_offered = 1'b1;
-                response_data    = {1'b0, operation_code, operation_status, held_address};
+            OPERATION: begin
+                response_offered = request_valid;
+                request_ready    = response_taken;
             end
-            ANSWER_DATA: begin
-                response_offered = 1'b1;
-                response_data    = {1'b0, answer_data};
-            end
+            DATA:        request_ready    = 1'b1;
+            ANSWER_DATA: response_offered = 1'b1;
             default: ;
         endcase
+    end
+
+    // Words 0 to 2 carry the requester and pass through unchanged. Word 3
+    // takes the response type, and the operation word is answered as it
+    // passes, with its status in place of the zero byte.
+    always_comb begin
+        response_data     = request_data;
+        response_data[32] = state == HEADER && request_data[32];
+        if (state == HEADER && header_index == 3'd3) response_data[31:16] = 16'h0301;
+        if (state == OPERATION)                      response_data[23:16] = {6'h00, operation_status};
+        if (state == ANSWER_DATA)                    response_data[31:0]  = operation_data;
     end
 
     assign response_valid = response_offered && !discard_now;
     assign response_taken = discard_now || response_ready;
 
-    logic [15:0] decode_address;
-    place_t      held_place;
+    always_comb begin
+        case (request_data[31:24])
+            8'h01: operation_status = (bus_place == PLACE_NONE) ? STATUS_MISSING : STATUS_DONE;
+            8'h02: begin
+                case (bus_place)
+                    PLACE_NONE:                          operation_status = STATUS_MISSING;
+                    PLACE_LOCAL_READ_ONLY, PLACE_COUNTER,
+                    PLACE_FLASH_READ_ONLY:               operation_status = STATUS_READ_ONLY;
+                    default:                             operation_status = STATUS_DONE;
+                endcase
+            end
+            default: operation_status = STATUS_MISSING;
+        endcase
+    end
 
-    assign bus_write = state == EXECUTE && operation_code == 8'h02
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [15:0] decode_address;  // address of the operation in progress
+    /* verilator lint_on UNUSEDSIGNAL */
+    place_t      held_place;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [31:0] local_select;  // one-hot word address, bits without a register unused
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic        flash_select;
+
+    assign bus_write = state == EXECUTE && operation_write
                        && (held_place == PLACE_LOCAL || held_place == PLACE_WRITE_ONLY || held_place == PLACE_FLASH);
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -207,10 +234,9 @@ module trc_regs #(
             state             <= HEADER;
             header_index      <= '0;
             remaining         <= '0;
-            operation_code    <= '0;
+            operation_read    <= 1'b0;
+            operation_write   <= 1'b0;
             operation_data    <= '0;
-            operation_status  <= '0;
-            answer_data       <= '0;
             held_address      <= '0;
             held_place        <= PLACE_NONE;
             bus_read_request  <= 1'b0;
@@ -231,11 +257,12 @@ module trc_regs #(
                 end
 
                 OPERATION: begin
-                    if (request_valid) begin
-                        operation_code <= request_data[31:24];
-                        held_address   <= request_data[15:0];
-                        held_place     <= bus_place;
-                        state          <= DATA;
+                    if (request_valid && response_taken) begin
+                        operation_read  <= request_data[31:24] == 8'h01;
+                        operation_write <= request_data[31:24] == 8'h02;
+                        held_address    <= request_data[15:0];
+                        held_place      <= bus_place;
+                        state           <= DATA;
                     end
                 end
 
@@ -246,51 +273,26 @@ module trc_regs #(
                     end
                 end
 
+                // Reads leave their answer in operation_data
                 EXECUTE: begin
-                    answer_data <= operation_data;
-                    if (operation_code == 8'h01) begin
-                        operation_status <= (held_place == PLACE_NONE) ? STATUS_MISSING : STATUS_DONE;
-                        case (held_place)
-                            PLACE_LOCAL, PLACE_LOCAL_READ_ONLY: begin
-                                answer_data <= local_read;
-                                state       <= ANSWER_OPERATION;
-                            end
-                            PLACE_FLASH, PLACE_FLASH_READ_ONLY: begin
-                                answer_data <= flash_read;
-                                state       <= ANSWER_OPERATION;
-                            end
-                            PLACE_COUNTER: begin
-                                bus_read_request <= 1'b1;
-                                state            <= READ_WAIT;
-                            end
-                            default: begin
-                                answer_data <= '0;
-                                state       <= ANSWER_OPERATION;
-                            end
-                        endcase
-                    end else if (operation_code == 8'h02) begin
-                        case (held_place)
-                            PLACE_NONE:                                       operation_status <= STATUS_MISSING;
-                            PLACE_LOCAL_READ_ONLY, PLACE_COUNTER,
-                            PLACE_FLASH_READ_ONLY:                            operation_status <= STATUS_READ_ONLY;
-                            default:                                          operation_status <= STATUS_DONE;
-                        endcase
-                        state <= ANSWER_OPERATION;
-                    end else begin
-                        operation_status <= STATUS_MISSING;
-                        state            <= ANSWER_OPERATION;
+                    state <= ANSWER_DATA;
+                    if (operation_read) begin
+                        if (held_place == PLACE_COUNTER) begin
+                            bus_read_request <= 1'b1;
+                            state            <= READ_WAIT;
+                        end else begin
+                            operation_data <= local_read | (flash_select ? flash_read : '0);
+                        end
                     end
                 end
 
                 READ_WAIT: begin
                     if (stats_done) begin
                         bus_read_request <= 1'b0;
-                        answer_data      <= stats_read;
-                        state            <= ANSWER_OPERATION;
+                        operation_data   <= stats_read;
+                        state            <= ANSWER_DATA;
                     end
                 end
-
-                ANSWER_OPERATION: if (response_taken) state <= ANSWER_DATA;
 
                 ANSWER_DATA: begin
                     if (response_taken) begin
@@ -319,28 +321,41 @@ module trc_regs #(
     // Local registers
     // ========================================================================
 
+    // Reads and writes decode registered one-hot selects. The read is an
+    // AND-OR of them, which maps to fewer LUTs than a multiplexer on the
+    // word address. No select is set outside the local places, so the read
+    // is then zero.
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            local_select <= '0;
+            flash_select <= 1'b0;
+        end else if (state == OPERATION && request_valid) begin
+            local_select <= (bus_place == PLACE_LOCAL || bus_place == PLACE_LOCAL_READ_ONLY
+                             || bus_place == PLACE_WRITE_ONLY) ? 32'(1) << bus_address[6:2] : '0;
+            flash_select <= bus_place == PLACE_FLASH || bus_place == PLACE_FLASH_READ_ONLY;
+        end
+    end
+
     always_comb begin
-        case (decode_address)
-            16'h0000: local_read = 32'h5452_4331;
-            16'h0004: local_read = VERSION;
-            16'h0008: local_read = {28'h0, control};
-            16'h000C: local_read = {16'h0, status_synced};
-            16'h0010: local_read = {23'h0, pre_length};
-            16'h0014: local_read = {24'h0, post_length};
-            16'h0018: local_read = {8'h0, lane_enable};
-            16'h001C: local_read = {28'h0, xoff_enable};
-            16'h0020: local_read = {22'h0, ring_threshold};
-            16'h0024: local_read = {26'h0, queue_threshold};
-            16'h0028: local_read = spill_raise;
-            16'h002C: local_read = spill_release;
-            16'h0030: local_read = {16'h0, slot_timeout};
-            16'h0034: local_read = resend_timeout;
-            16'h0038: local_read = status_interval;
-            16'h0040: local_read = card_ip;
-            16'h0044: local_read = {16'h0, card_mac[47:32]};
-            16'h0048: local_read = card_mac[31:0];
-            default:  local_read = '0;
-        endcase
+        local_read = '0;
+        local_read |= local_select[5'h00] ? 32'h5452_4331            : '0;
+        local_read |= local_select[5'h01] ? VERSION                  : '0;
+        local_read |= local_select[5'h02] ? {28'h0, control}         : '0;
+        local_read |= local_select[5'h03] ? {22'h0, status_synced}   : '0;
+        local_read |= local_select[5'h04] ? {23'h0, pre_length}      : '0;
+        local_read |= local_select[5'h05] ? {24'h0, post_length}     : '0;
+        local_read |= local_select[5'h06] ? {8'h0, lane_enable}      : '0;
+        local_read |= local_select[5'h07] ? {28'h0, xoff_enable}     : '0;
+        local_read |= local_select[5'h08] ? {22'h0, ring_threshold}  : '0;
+        local_read |= local_select[5'h09] ? {26'h0, queue_threshold} : '0;
+        local_read |= local_select[5'h0A] ? spill_raise              : '0;
+        local_read |= local_select[5'h0B] ? spill_release            : '0;
+        local_read |= local_select[5'h0C] ? {16'h0, slot_timeout}    : '0;
+        local_read |= local_select[5'h0D] ? resend_timeout           : '0;
+        local_read |= local_select[5'h0E] ? status_interval          : '0;
+        local_read |= local_select[5'h10] ? card_ip                  : '0;
+        local_read |= local_select[5'h11] ? {16'h0, card_mac[47:32]} : '0;
+        local_read |= local_select[5'h12] ? card_mac[31:0]           : '0;
     end
 
     logic reload_armed;
@@ -373,35 +388,32 @@ module trc_regs #(
             reload_request <= 1'b0;
 
             if (bus_write) begin
-                case (decode_address)
-                    16'h0008: control         <= operation_data[3:0];
-                    // Window lengths above the maximum are clamped to it
-                    16'h0010: pre_length      <= (operation_data[8:0] > 9'd256) ? 9'd256 : operation_data[8:0];
-                    16'h0014: post_length     <= (operation_data[7:0] > 8'd64) ? 8'd64 : operation_data[7:0];
-                    16'h0018: lane_enable     <= operation_data[23:0];
-                    16'h001C: xoff_enable     <= operation_data[3:0];
-                    16'h0020: ring_threshold  <= operation_data[9:0];
-                    16'h0024: queue_threshold <= operation_data[5:0];
-                    16'h0028: spill_raise     <= operation_data;
-                    16'h002C: spill_release   <= operation_data;
-                    16'h0030: slot_timeout    <= operation_data[15:0];
-                    16'h0034: resend_timeout  <= operation_data;
-                    16'h0038: status_interval <= operation_data;
-                    16'h0040: card_ip         <= operation_data;
-                    16'h0044: card_mac[47:32] <= operation_data[15:0];
-                    16'h0048: card_mac[31:0]  <= operation_data;
-                    16'h0050: begin
-                        clear_lanes   <= operation_data[0];
-                        clear_globals <= operation_data[1];
-                    end
-                    16'h0FFC: begin
-                        if (operation_data == RELOAD_KEY) begin
-                            reload_armed <= 1'b1;
-                            reload_after <= responses_built + 1'b1;
-                        end
-                    end
-                    default: ;
-                endcase
+                if (local_select[5'h02]) control         <= operation_data[3:0];
+                // Window lengths above the maximum are clamped to it
+                if (local_select[5'h04]) pre_length      <= (operation_data[8] && operation_data[7:0] != 0)
+                                                            ? 9'd256 : operation_data[8:0];
+                if (local_select[5'h05]) post_length     <= (operation_data[7] || (operation_data[6] && operation_data[5:0] != 0))
+                                                            ? 8'd64 : operation_data[7:0];
+                if (local_select[5'h06]) lane_enable     <= operation_data[23:0];
+                if (local_select[5'h07]) xoff_enable     <= operation_data[3:0];
+                if (local_select[5'h08]) ring_threshold  <= operation_data[9:0];
+                if (local_select[5'h09]) queue_threshold <= operation_data[5:0];
+                if (local_select[5'h0A]) spill_raise     <= operation_data;
+                if (local_select[5'h0B]) spill_release   <= operation_data;
+                if (local_select[5'h0C]) slot_timeout    <= operation_data[15:0];
+                if (local_select[5'h0D]) resend_timeout  <= operation_data;
+                if (local_select[5'h0E]) status_interval <= operation_data;
+                if (local_select[5'h10]) card_ip         <= operation_data;
+                if (local_select[5'h11]) card_mac[47:32] <= operation_data[15:0];
+                if (local_select[5'h12]) card_mac[31:0]  <= operation_data;
+                if (local_select[5'h14]) begin
+                    clear_lanes   <= operation_data[0];
+                    clear_globals <= operation_data[1];
+                end
+                if (local_select[5'h1F] && operation_data == RELOAD_KEY) begin
+                    reload_armed <= 1'b1;
+                    reload_after <= responses_built + 1'b1;
+                end
             end
 
             // Reload once the response carrying the write has left the card,
@@ -453,6 +465,8 @@ module trc_regs #(
         .core_clk   (core_clk),
         .core_rst_n (core_rst_n),
         .write      (bus_write && (held_place == PLACE_FLASH)),
+        .read_ahead (state == OPERATION && request_valid && response_taken),
+        .read_word  (request_data[7:2]),
         .address    (held_address),
         .write_data (operation_data),
         .read_data  (flash_read),

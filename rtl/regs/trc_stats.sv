@@ -9,9 +9,12 @@ module trc_stats #(
     input  logic                   core_clk,
     input  logic                   core_rst_n,
 
-    // Lane counts, eight 6-bit Gray counts per lane from the lane domains
+    // Lane counts, seven 6-bit Gray counts per lane and a zero count on
+    // top, and the lane state in bits 4:0
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic [LANES-1:0][47:0] lane_counts,
     input  logic [LANES-1:0][7:0]  lane_state,
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // Core-domain pulses
     input  logic                   logged_valid,
@@ -33,7 +36,7 @@ module trc_stats #(
     input  logic [16:0]            ring_fill,
     input  logic                   sent_count_hold,
 
-    // Clears, asserted in the cycle of the register write
+    // Clears, asserted in the cycle after the register write
     input  logic                   clear_lanes,
     input  logic                   clear_globals,
 
@@ -46,9 +49,9 @@ module trc_stats #(
     output logic [31:0]            events_lost_total
 );
 
-    localparam int ENTRIES      = LANES * 8;
-    localparam int GLOBALS      = 8;
-    localparam int GLOBAL_KIND  = 6;
+    localparam int LANE_KINDS  = 7;
+    localparam int GLOBALS     = 8;
+    localparam int GLOBAL_KIND = 6;
 
     // Global slots of the core sweep
     localparam int G_LOGGED  = 0;
@@ -61,16 +64,38 @@ module trc_stats #(
     localparam int G_FCS     = 7;
 
     // ========================================================================
+    // Sweep timing
+    // ========================================================================
+    // Both sweeps start together after reset and take 192 cycles a lap.
+    // The counter RAMs and sums hold nothing valid until the first lap has
+    // written every row.
+
+    logic       first_lap;
+    logic [7:0] clear_remaining;
+    logic       lap_end;
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            first_lap       <= 1'b1;
+            clear_remaining <= '0;
+        end else begin
+            if (lap_end) first_lap <= 1'b0;
+            if (clear_lanes)               clear_remaining <= 8'(LANES * 8);
+            else if (clear_remaining != 0) clear_remaining <= clear_remaining - 1'b1;
+        end
+    end
+
+    // ========================================================================
     // Lane count crossing
     // ========================================================================
 
-    logic [LANES-1:0][47:0] lane_gray;
+    logic [LANES-1:0][41:0] lane_gray;
 
     for (genvar lane = 0; lane < LANES; lane++) begin : lane_sync
-        trc_sync #(.WIDTH(48)) counts (
+        trc_sync #(.WIDTH(42)) counts (
             .clk      (core_clk),
             .rst_n    (core_rst_n),
-            .async_in (lane_counts[lane]),
+            .async_in (lane_counts[lane][41:0]),
             .sync_out (lane_gray[lane])
         );
     end
@@ -78,44 +103,34 @@ module trc_stats #(
     // ========================================================================
     // Lane-domain counters
     // ========================================================================
-    // Lanes are swept in order, seven kinds each. Kind 7 of every lane is an
-    // idle slot, in which the next lane's counts are taken into a register,
-    // so each counter is polled once in every 192 cycles.
+    // Each lane takes eight slots. Slot 7 loads the lane's counts into a
+    // register and slots 0 to 6 poll its seven kinds from there.
 
     logic [4:0]       gray_lane;
     logic [2:0]       gray_kind;
-    logic [LANES-1:0] gray_next;  // one-hot, the lane after gray_lane
+    logic [LANES-1:0] gray_select;  // one-hot, gray_lane
     logic [41:0]      gray_group;
-    logic             gray_first_lap;
-    logic [7:0]       gray_clear_remaining;
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
-            gray_lane            <= 5'(LANES - 1);
-            gray_kind            <= 3'd7;
-            gray_next            <= LANES'(1);
-            gray_first_lap       <= 1'b1;
-            gray_clear_remaining <= '0;
+            gray_lane   <= '0;
+            gray_kind   <= 3'd7;
+            gray_select <= LANES'(1);
         end else begin
-            gray_kind <= gray_kind + 1'b1;
-            if (gray_kind == 3'd7) begin
-                gray_lane <= (gray_lane == 5'(LANES - 1)) ? 5'd0 : gray_lane + 1'b1;
-                gray_next <= {gray_next[LANES-2:0], gray_next[LANES-1]};
-                if (gray_lane == 5'(LANES - 2)) gray_first_lap <= 1'b0;
+            gray_kind <= (gray_kind == 3'(LANE_KINDS - 1)) ? 3'd7 : gray_kind + 1'b1;
+            if (gray_kind == 3'(LANE_KINDS - 1)) begin
+                gray_lane   <= (gray_lane == 5'(LANES - 1)) ? 5'd0 : gray_lane + 1'b1;
+                gray_select <= {gray_select[LANES-2:0], gray_select[LANES-1]};
             end
-            if (clear_lanes)                    gray_clear_remaining <= 8'(ENTRIES);
-            else if (gray_clear_remaining != 0) gray_clear_remaining <= gray_clear_remaining - 1'b1;
         end
     end
 
-    // The group is loaded in the idle slot of the lane before, from the
-    // lane that gray_next points at.
     logic [41:0] gray_selected;
 
     always_comb begin
         gray_selected = '0;
         for (int lane = 0; lane < LANES; lane++)
-            gray_selected |= gray_next[lane] ? lane_gray[lane][41:0] : '0;
+            gray_selected |= gray_select[lane] ? lane_gray[lane] : '0;
     end
 
     always_ff @(posedge core_clk) begin
@@ -127,18 +142,15 @@ module trc_stats #(
     logic [5:0] count_a;
 
     always_comb begin
-        gray_value = gray_group[6*gray_kind[2:0] +: 6];
+        gray_value = gray_group[6*gray_kind +: 6];
         for (int bit_index = 0; bit_index < 6; bit_index++)
             count_a[bit_index] = ^(gray_value >> bit_index);
     end
 
-    // Stage B, difference against the previous poll
+    // Stage B, polled count
     logic       gray_valid_b, gray_first_b, gray_clear_b;
     logic [7:0] gray_index_b;
     logic [5:0] count_b;
-    logic [5:0] previous_count [ENTRIES];
-    logic [5:0] previous_b;
-    logic [5:0] gray_delta_b;
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
@@ -149,68 +161,75 @@ module trc_stats #(
             count_b      <= '0;
         end else begin
             gray_valid_b <= gray_kind != 3'd7;
-            gray_first_b <= gray_first_lap;
-            gray_clear_b <= gray_first_lap || gray_clear_remaining != 0;
+            gray_first_b <= first_lap;
+            gray_clear_b <= first_lap || clear_remaining != 0;
             gray_index_b <= {gray_lane, gray_kind};
             count_b      <= count_a;
         end
     end
 
-    // The lane counts restart from zero with the core reset, so the first
-    // lap takes its previous counts as zero.
-    assign previous_b   = gray_first_b ? 6'd0 : previous_count[gray_index_b];
-    assign gray_delta_b = count_b - previous_b;
-
-    always_ff @(posedge core_clk) begin
-        if (gray_valid_b) previous_count[gray_index_b] <= count_b;
-    end
-
-    // Stages C and D, counter RAM
-    (* no_rw_check *) logic [31:0] lane_ram [ENTRIES];
-    logic [31:0] lane_ram_c, lane_ram_d, lane_new;
-    logic        gray_valid_c, gray_valid_d, gray_clear_c, gray_clear_d;
+    // Stages C and D, counter RAM. Each row holds the counter and the low
+    // four bits of the count at its last poll, and distributed RAM holds
+    // the high two bits.
+    (* no_rw_check *) logic [35:0] lane_ram [LANES * 8];
+    logic [1:0]  previous_high [LANES * 8];
+    logic [35:0] lane_ram_c;
+    logic [31:0] lane_ram_d, lane_new;
+    logic        gray_valid_c, gray_valid_d, gray_first_c, gray_clear_c;
     logic [7:0]  gray_index_c, gray_index_d;
-    logic [5:0]  gray_delta_c, gray_delta_d;
+    logic [5:0]  count_c, count_d, previous_c, gray_delta_c, gray_delta_d;
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             gray_valid_c <= 1'b0;
             gray_valid_d <= 1'b0;
-            gray_clear_c <= 1'b0;
-            gray_clear_d <= 1'b0;
-            gray_index_c <= '0;
-            gray_index_d <= '0;
-            gray_delta_c <= '0;
-            gray_delta_d <= '0;
         end else begin
             gray_valid_c <= gray_valid_b;
-            gray_clear_c <= gray_clear_b;
-            gray_index_c <= gray_index_b;
-            gray_delta_c <= gray_delta_b;
             gray_valid_d <= gray_valid_c;
-            gray_clear_d <= gray_clear_c;
-            gray_index_d <= gray_index_c;
-            gray_delta_d <= gray_delta_c;
         end
     end
 
-    // The block RAM output passes a fabric register before the add, because
-    // its clock-to-output delay leaves too little of the cycle.
     always_ff @(posedge core_clk) begin
-        lane_ram_c <= lane_ram[gray_index_b];
-        lane_ram_d <= lane_ram_c;
-        if (gray_valid_d) lane_ram[gray_index_d] <= lane_new;
+        gray_first_c <= gray_first_b;
+        gray_clear_c <= gray_clear_b;
+        gray_index_c <= gray_index_b;
+        count_c      <= count_b;
+        gray_index_d <= gray_index_c;
+        count_d      <= count_c;
+        gray_delta_d <= gray_delta_c;
     end
 
-    assign lane_new = (gray_clear_d ? 32'd0 : lane_ram_d) + 32'(gray_delta_d);
+    // The lane counts restart from zero with the core reset, so the first
+    // lap takes its previous counts as zero.
+    assign previous_c   = gray_first_c ? 6'd0 : {previous_high[gray_index_c], lane_ram_c[35:32]};
+    assign gray_delta_c = count_c - previous_c;
+
+    // The block RAM output passes a fabric register before the add, because
+    // its clock-to-output delay leaves too little of the cycle. A clear is
+    // the synchronous reset of that register.
+    always_ff @(posedge core_clk) begin
+        lane_ram_c <= lane_ram[gray_index_b];
+        lane_ram_d <= gray_clear_c ? 32'd0 : lane_ram_c[31:0];
+        if (gray_valid_d) begin
+            lane_ram[gray_index_d]      <= {count_d[3:0], lane_new};
+            previous_high[gray_index_d] <= count_d[5:4];
+        end
+    end
+
+    assign lane_new = lane_ram_d + 32'(gray_delta_d);
 
     // ========================================================================
     // Core-domain lane counters
     // ========================================================================
-    // Pulses gather in small per-lane accumulators, which a scan takes one
-    // lane per cycle into wider sums in distributed RAM. The sweep of the
-    // counter RAM runs kind by kind in step with the scan, so the sum of
-    // the kind being swept is handed on and cleared by the same write.
+    // Pulses step small free-running counters in each lane. A scan reads
+    // one lane per cycle and adds the steps since its last read into wider
+    // sums in distributed RAM. The sweep of the counter RAM runs kind by
+    // kind in step with the scan, so the sum of the kind being swept is
+    // handed on and cleared by the same write. Logged events carry their
+    // lane number instead and count in place.
+    //
+    // The scan reads a lane one cycle ahead (stage P), works out its steps
+    // in stage A and adds them in stage B.
 
     localparam int KINDS = 6;
 
@@ -222,115 +241,80 @@ module trc_stats #(
     localparam int K_PARITY    = 4;
     localparam int K_DISCARDED = 5;
 
-    // First-level widths hold 24 cycles of pulses: an event takes at least
-    // three beats, a drop at least four cycles, a discarded entry five
-    // rows, and a parity pulse comes at most once a cycle.
-    localparam int FIRST_WIDTH [KINDS] = '{4, 4, 4, 3, 5, 3};
-    localparam int FIRST_BASE  [KINDS] = '{0, 4, 8, 12, 15, 20};
-    localparam int FIRST_BITS          = 23;
+    // A first-level counter of w bits takes 2^w - 1 pulses before it
+    // repeats, and the scan reads it every 24 cycles. In that time an event
+    // takes at least three beats, a drop at least four cycles, a discarded
+    // entry five rows, and a parity pulse comes at most once a cycle.
+    localparam int FIRST_WIDTH [KINDS] = '{0, 4, 4, 3, 5, 3};
+    localparam int FIRST_BASE  [KINDS] = '{0, 0, 4, 8, 11, 16};
+    localparam int FIRST_BITS          = 19;
 
-    // Sums hold one sweep of 192 cycles
-    localparam int SUM_WIDTH   [KINDS] = '{7, 7, 7, 6, 8, 6};
-    localparam int SUM_BASE    [KINDS] = '{0, 7, 14, 21, 27, 35};
-    localparam int SUM_BITS            = 41;
+    // A row holds the sums of one sweep of 192 cycles and the logged count
+    // that the sweep last took
+    localparam int SUM_WIDTH   [KINDS] = '{8, 7, 7, 6, 8, 6};
+    localparam int SUM_BASE    [KINDS] = '{0, 8, 15, 22, 28, 36};
+    localparam int SUM_BITS            = 42;
+
+    // The counters are XNOR feedback shift registers from the all-zero
+    // state, with at most two bits that are not a plain shift. The pulse is
+    // the clock enable, so only those bits take a LUT.
+    function automatic logic [4:0] advance(logic [4:0] state, int width);
+        case (width)
+            3:       return {2'b00, ~(state[2] ^ state[0]), state[2:1]};
+            4:       return {1'b0, ~(state[3] ^ state[0]), state[3:1]};
+            default: return {~(state[4] ^ state[0]), state[4] ^ state[3], state[3:1]};
+        endcase
+    endfunction
+
+    typedef logic [4:0] position_table_t [32];
+
+    function automatic position_table_t positions(int width);
+        position_table_t table_out;
+        logic [4:0]      state;
+        for (int index = 0; index < 32; index++) table_out[index] = '0;
+        state = '0;
+        for (int count = 0; count < (1 << width) - 1; count++) begin
+            table_out[state] = 5'(count);
+            state = advance(state, width);
+        end
+        return table_out;
+    endfunction
+
+    // Steps from one position to the next, modulo the period
+    function automatic logic [4:0] steps(logic [4:0] now, logic [4:0] last_read, int width);
+        logic [5:0] difference;
+        difference = {1'b0, now} - {1'b0, last_read};
+        if (difference[5]) difference = difference + 6'((1 << width) - 1);
+        return difference[4:0];
+    endfunction
 
     logic [4:0]       scan_lane;
     logic [2:0]       core_kind;
-    logic [LANES-1:0] scan_select;  // one-hot, scan_lane
-    logic             core_first_lap;
-    logic [7:0]       core_clear_remaining;
+    logic [LANES-1:0] scan_ahead;  // one-hot, the lane after scan_lane
+
+    assign lap_end = scan_lane == 5'(LANES - 1) && core_kind == 3'd7;
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
-            scan_lane            <= '0;
-            core_kind            <= '0;
-            scan_select          <= LANES'(1);
-            core_first_lap       <= 1'b1;
-            core_clear_remaining <= '0;
+            scan_lane  <= '0;
+            core_kind  <= '0;
+            scan_ahead <= LANES'(2);
         end else begin
-            scan_select <= {scan_select[LANES-2:0], scan_select[LANES-1]};
-            scan_lane   <= (scan_lane == 5'(LANES - 1)) ? 5'd0 : scan_lane + 1'b1;
-            if (scan_lane == 5'(LANES - 1)) begin
-                core_kind <= core_kind + 1'b1;
-                if (core_kind == 3'd7) core_first_lap <= 1'b0;
-            end
-            if (clear_lanes)                    core_clear_remaining <= 8'(ENTRIES);
-            else if (core_clear_remaining != 0) core_clear_remaining <= core_clear_remaining - 1'b1;
+            scan_ahead <= {scan_ahead[LANES-2:0], scan_ahead[LANES-1]};
+            scan_lane  <= (scan_lane == 5'(LANES - 1)) ? 5'd0 : scan_lane + 1'b1;
+            if (scan_lane == 5'(LANES - 1)) core_kind <= core_kind + 1'b1;
         end
     end
 
-    // First-level accumulators
-    logic [LANES-1:0][KINDS-1:0] pulses;
+    // Stage B control
+    logic [4:0] scan_lane_b;
+    logic [2:0] core_kind_b;
+    logic       core_first_b, core_clear_b, core_valid_b, row_fresh_b;
+    logic       row_fresh_a;
 
-    always_comb begin
-        for (int lane = 0; lane < LANES; lane++) begin
-            pulses[lane][K_LOGGED]    = logged_valid && logged_lane == 5'(lane);
-            pulses[lane][K_LATE]      = count_late[lane];
-            pulses[lane][K_TRUNCATED] = count_truncated[lane];
-            pulses[lane][K_DROP]      = count_drop[lane];
-            pulses[lane][K_PARITY]    = count_parity[lane];
-            pulses[lane][K_DISCARDED] = count_discarded[lane];
-        end
-    end
-
-    logic [FIRST_BITS-1:0] first_selected, taken;
-
-    for (genvar kind = 0; kind < KINDS; kind++) begin : first_kinds
-        localparam int WIDTH = FIRST_WIDTH[kind];
-
-        logic [LANES-1:0][WIDTH-1:0] accumulator;
-        logic [WIDTH-1:0]            selected;
-
-        // A pulse in the cycle of the take starts the next accumulation.
-        // The increment is written out bit by bit, because an adder would
-        // take a carry chain for every accumulator.
-        always_ff @(posedge core_clk or negedge core_rst_n) begin
-            if (!core_rst_n) begin
-                accumulator <= '0;
-            end else begin
-                for (int lane = 0; lane < LANES; lane++) begin
-                    for (int bit_index = 0; bit_index < WIDTH; bit_index++) begin
-                        logic carry;
-                        carry = pulses[lane][kind];
-                        for (int lower = 0; lower < bit_index; lower++) carry &= accumulator[lane][lower];
-                        if (scan_select[lane])
-                            accumulator[lane][bit_index] <= bit_index == 0 && pulses[lane][kind];
-                        else
-                            accumulator[lane][bit_index] <= accumulator[lane][bit_index] ^ carry;
-                    end
-                end
-            end
-        end
-
-        always_comb begin
-            selected = '0;
-            for (int lane = 0; lane < LANES; lane++)
-                selected |= scan_select[lane] ? accumulator[lane] : '0;
-        end
-
-        assign first_selected[FIRST_BASE[kind] +: WIDTH] = selected;
-
-`ifndef SYNTHESIS
-        // The widths rest on the pulse spacing above
-        always_ff @(posedge core_clk)
-            for (int lane = 0; lane < LANES; lane++)
-                if (pulses[lane][kind] && !scan_select[lane] && &accumulator[lane])
-                    $error("trc_stats: accumulator of lane %0d kind %0d overflowed", lane, kind);
-`endif
-    end
-
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n) taken <= '0;
-        else             taken <= first_selected;
-    end
-
-    // Stage B, sums in distributed RAM
-    logic [SUM_BITS-1:0] sums [LANES];
-    logic [SUM_BITS-1:0] sum_row, sum_next;
-    logic [4:0]          scan_lane_b;
-    logic [2:0]          core_kind_b;
-    logic                core_first_b, core_clear_b, core_valid_b;
-    logic [7:0]          sum_out;
+    // Each row is first visited in the first 24 cycles after reset, when the
+    // counters are still at zero
+    assign row_fresh_a = first_lap && core_kind == 3'd0;
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
@@ -339,35 +323,139 @@ module trc_stats #(
             core_first_b <= 1'b0;
             core_clear_b <= 1'b0;
             core_valid_b <= 1'b0;
+            row_fresh_b  <= 1'b0;
         end else begin
             scan_lane_b  <= scan_lane;
             core_kind_b  <= core_kind;
-            core_first_b <= core_first_lap;
+            core_first_b <= first_lap;
             core_valid_b <= 1'b1;
             // Lane clears leave the global slots alone
-            core_clear_b <= core_first_lap
-                            || (core_clear_remaining != 0 && core_kind != 3'(GLOBAL_KIND));
+            core_clear_b <= first_lap || (clear_remaining != 0 && core_kind != 3'(GLOBAL_KIND));
+            row_fresh_b  <= row_fresh_a;
         end
     end
 
-    // The rows hold nothing until kind 0 of the first lap has written them
-    assign sum_row = (core_first_b && core_kind_b == 3'd0) ? '0 : sums[scan_lane_b];
+    logic [LANES-1:0][KINDS-1:1] pulses;
 
+    always_comb begin
+        for (int lane = 0; lane < LANES; lane++) begin
+            pulses[lane][K_LATE]      = count_late[lane];
+            pulses[lane][K_TRUNCATED] = count_truncated[lane];
+            pulses[lane][K_DROP]      = count_drop[lane];
+            pulses[lane][K_PARITY]    = count_parity[lane];
+            pulses[lane][K_DISCARDED] = count_discarded[lane];
+        end
+    end
+
+    // First-level counters
+    logic [FIRST_BITS-1:0] state_ahead, state_p, position_a, step_a, step;
+    logic [FIRST_BITS-1:0] last_read [LANES];
+    logic [FIRST_BITS-1:0] last_read_a;
+
+    for (genvar kind = 1; kind < KINDS; kind++) begin : first_kinds
+        localparam int              WIDTH    = FIRST_WIDTH[kind];
+        localparam int              BASE     = FIRST_BASE[kind];
+        localparam position_table_t POSITION = positions(WIDTH);
+
+        logic [LANES-1:0][WIDTH-1:0] counter;
+
+        always_ff @(posedge core_clk or negedge core_rst_n) begin
+            if (!core_rst_n) begin
+                counter <= '0;
+            end else begin
+                for (int lane = 0; lane < LANES; lane++)
+                    if (pulses[lane][kind]) counter[lane] <= WIDTH'(advance(5'(counter[lane]), WIDTH));
+            end
+        end
+
+        // Stage P, the counter of the next lane
+        always_comb begin
+            state_ahead[BASE +: WIDTH] = '0;
+            for (int lane = 0; lane < LANES; lane++)
+                state_ahead[BASE +: WIDTH] |= scan_ahead[lane] ? counter[lane] : '0;
+        end
+
+        // Stage A, steps since the last read
+        assign position_a[BASE +: WIDTH] = WIDTH'(POSITION[5'(state_p[BASE +: WIDTH])]);
+        assign step_a[BASE +: WIDTH]     = WIDTH'(steps(5'(position_a[BASE +: WIDTH]),
+                                                        5'(last_read_a[BASE +: WIDTH]), WIDTH));
+
+`ifndef SYNTHESIS
+        // The widths rest on the pulse spacing above
+        int unread [LANES];
+
+        always_ff @(posedge core_clk or negedge core_rst_n) begin
+            if (!core_rst_n) begin
+                for (int lane = 0; lane < LANES; lane++) unread[lane] <= 0;
+            end else begin
+                for (int lane = 0; lane < LANES; lane++) begin
+                    if (!scan_ahead[lane] && pulses[lane][kind] && unread[lane] == (1 << WIDTH) - 2)
+                        $error("trc_stats: counter of lane %0d kind %0d wrapped", lane, kind);
+                    unread[lane] <= (scan_ahead[lane] ? 0 : unread[lane]) + int'(pulses[lane][kind]);
+                end
+            end
+        end
+`endif
+    end
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            state_p <= '0;
+            step    <= '0;
+        end else begin
+            state_p <= state_ahead;
+            step    <= step_a;
+        end
+    end
+
+    // Positions last read, in distributed RAM
+    assign last_read_a = row_fresh_a ? '0 : last_read[scan_lane];
+
+    always_ff @(posedge core_clk) begin
+        last_read[scan_lane] <= position_a;
+    end
+
+    // Stage B, sums in distributed RAM
+    logic [SUM_BITS-1:0] sums [LANES];
+    logic [SUM_BITS-1:0] sum_row, sum_next;
     logic [KINDS-1:0][7:0] kind_total;
 
-    for (genvar kind = 0; kind < KINDS; kind++) begin : sum_kinds
+    // A row holds nothing until its first visit has written it
+    assign sum_row = row_fresh_b ? '0 : sums[scan_lane_b];
+
+    // Logged counts, free-running per lane. They start undefined, so the
+    // first lap takes them as its base and counts nothing, which loses no
+    // event because the tree is empty for far longer than a lap after a
+    // core reset.
+    logic [7:0] logged_counts [LANES];
+    logic [7:0] logged_now, logged_taken;
+
+    always_ff @(posedge core_clk) begin
+        if (logged_valid) logged_counts[logged_lane] <= logged_counts[logged_lane] + 1'b1;
+    end
+
+    assign logged_now   = logged_counts[scan_lane_b];
+    assign logged_taken = sum_row[SUM_BASE[K_LOGGED] +: 8];
+
+    assign kind_total[K_LOGGED] = core_first_b ? 8'd0 : logged_now - logged_taken;
+    assign sum_next[SUM_BASE[K_LOGGED] +: 8] = (core_kind_b == 3'(K_LOGGED)) ? logged_now : logged_taken;
+
+    for (genvar kind = 1; kind < KINDS; kind++) begin : sum_kinds
         localparam int WIDTH = SUM_WIDTH[kind];
 
         assign kind_total[kind] = 8'(sum_row[SUM_BASE[kind] +: WIDTH])
-                                  + 8'(taken[FIRST_BASE[kind] +: FIRST_WIDTH[kind]]);
+                                  + 8'(step[FIRST_BASE[kind] +: FIRST_WIDTH[kind]]);
         assign sum_next[SUM_BASE[kind] +: WIDTH] = (core_kind_b == 3'(kind)) ? '0 : WIDTH'(kind_total[kind]);
     end
-
-    assign sum_out = (core_kind_b < 3'(KINDS)) ? kind_total[core_kind_b] : 8'd0;
 
     always_ff @(posedge core_clk) begin
         if (core_valid_b) sums[scan_lane_b] <= sum_next;
     end
+
+    // Sum of the swept counter
+    logic [7:0] sum_out;
+
+    assign sum_out = (core_kind_b < 3'(KINDS)) ? kind_total[core_kind_b] : 8'd0;
 
     // ------------------------------------------------------------------------
     // Global counters
@@ -389,7 +477,7 @@ module trc_stats #(
             lost_count   <= '0;
         end else begin
             logged_count <= logged_count + 8'(logged_valid);
-            if (gray_valid_b && gray_index_b[2:0] == 3'd1) lost_count <= lost_count + 12'(gray_delta_b);
+            if (gray_valid_d && gray_index_d[2:0] == 3'd1) lost_count <= lost_count + 12'(gray_delta_d);
         end
     end
 
@@ -448,7 +536,7 @@ module trc_stats #(
     // Stages C and D, counter RAM
     (* no_rw_check *) logic [31:0] core_ram [256];
     logic [31:0] core_ram_c, core_ram_d, core_new;
-    logic        core_valid_c, core_valid_d, core_clear_c, core_clear_d;
+    logic        core_valid_c, core_valid_d, core_clear_c;
     logic [7:0]  core_index_c, core_index_d;
     logic [11:0] core_delta_c, core_delta_d;
     logic        core_write_b;
@@ -459,36 +547,32 @@ module trc_stats #(
         if (!core_rst_n) begin
             core_valid_c <= 1'b0;
             core_valid_d <= 1'b0;
-            core_clear_c <= 1'b0;
-            core_clear_d <= 1'b0;
-            core_index_c <= '0;
-            core_index_d <= '0;
-            core_delta_c <= '0;
-            core_delta_d <= '0;
         end else begin
             core_valid_c <= core_valid_b && core_write_b;
-            core_index_c <= {core_kind_b, scan_lane_b};
-            if (core_kind_b == 3'(GLOBAL_KIND)) begin
-                core_delta_c <= global_delta;
-                core_clear_c <= core_first_b || global_pending[scan_lane_b[2:0]];
-            end else begin
-                core_delta_c <= 12'(sum_out);
-                core_clear_c <= core_clear_b;
-            end
             core_valid_d <= core_valid_c;
-            core_clear_d <= core_clear_c;
-            core_index_d <= core_index_c;
-            core_delta_d <= core_delta_c;
         end
     end
 
     always_ff @(posedge core_clk) begin
+        core_index_c <= {core_kind_b, scan_lane_b};
+        if (core_kind_b == 3'(GLOBAL_KIND)) begin
+            core_delta_c <= global_delta;
+            core_clear_c <= core_first_b || global_pending[scan_lane_b[2:0]];
+        end else begin
+            core_delta_c <= 12'(sum_out);
+            core_clear_c <= core_clear_b;
+        end
+        core_index_d <= core_index_c;
+        core_delta_d <= core_delta_c;
+    end
+
+    always_ff @(posedge core_clk) begin
         core_ram_c <= core_ram[{core_kind_b, scan_lane_b}];
-        core_ram_d <= core_ram_c;
+        core_ram_d <= core_clear_c ? 32'd0 : core_ram_c;
         if (core_valid_d) core_ram[core_index_d] <= core_new;
     end
 
-    assign core_new = (core_clear_d ? 32'd0 : core_ram_d) + 32'(core_delta_d);
+    assign core_new = core_ram_d + 32'(core_delta_d);
 
     // Totals for the status datagram, one visit behind
     always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -519,9 +603,6 @@ module trc_stats #(
     // A counter read waits for the sweep to write that counter and returns
     // the value written, so a read never races an update.
 
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [15:0] lane_relative;  // lane number in bits 10:6
-    /* verilator lint_on UNUSEDSIGNAL */
     logic [4:0]  read_lane;
     logic [3:0]  read_offset;
     logic        read_global;
@@ -529,8 +610,8 @@ module trc_stats #(
     logic [7:0]  read_index;
     logic [31:0] direct_value;
 
-    assign lane_relative = read_address - 16'h0100;
-    assign read_lane     = lane_relative[10:6];
+    // Lane blocks start at 0x0100, four blocks up
+    assign read_lane     = read_address[10:6] - 5'd4;
     assign read_offset   = read_address[5:2];
     assign read_global   = read_address[15:8] == 8'h00;
 
@@ -576,37 +657,26 @@ module trc_stats #(
                 4'hD:    read_index = {3'(K_DISCARDED), read_lane};
                 default: begin
                     read_direct  = 1'b1;
-                    direct_value = 32'(lane_state[read_lane]);
+                    direct_value = {27'h0, lane_state[read_lane][4:0]};
                 end
             endcase
         end
     end
 
-    logic read_busy;
-
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
-            read_busy <= 1'b0;
-            read_done <= 1'b0;
-            read_data <= '0;
-        end else begin
-            read_done <= 1'b0;
-            if (read_done) begin
-                read_busy <= 1'b0;
-            end else if (read_request && !read_busy) begin
-                if (read_direct) begin
-                    read_busy <= 1'b1;
-                    read_done <= 1'b1;
-                    read_data <= direct_value;
-                end else if (read_gray && gray_valid_d && gray_index_d == read_index) begin
-                    read_busy <= 1'b1;
-                    read_done <= 1'b1;
-                    read_data <= lane_new;
-                end else if (!read_gray && core_valid_d && core_index_d == read_index) begin
-                    read_busy <= 1'b1;
-                    read_done <= 1'b1;
-                    read_data <= core_new;
-                end
+    // The bus takes the value in the cycle of read_done and drops its
+    // request with the same edge.
+    always_comb begin
+        read_done = 1'b0;
+        read_data = direct_value;
+        if (read_request) begin
+            if (read_direct) begin
+                read_done = 1'b1;
+            end else if (read_gray) begin
+                read_done = gray_valid_d && gray_index_d == read_index;
+                read_data = lane_new;
+            end else begin
+                read_done = core_valid_d && core_index_d == read_index;
+                read_data = core_new;
             end
         end
     end
