@@ -446,9 +446,10 @@ With a late event at its head, the leaf's bound is the larger of F and the
 key of its last heartbeat. A leaf publishes its bound (H, 31) and its join
 token from registered state, in the cycle after it reads the heartbeat. A
 node raises a token to the highest key it selected before the cycle in which
-the token is in its input register. When two join tokens reach a node in the
-same cycle, the token of input 0 is forwarded and the other is held for one
-cycle, then raised again and forwarded.
+the token is in its input register. Selections that are not late come in key
+order, so the node keeps the key of its last such selection as its highest
+key. Late keys are left out, because the merge pipeline model shows that
+they never change the F returned (TRC Merge Protocol Models, section 4.3).
 
 A late event is the only kind that may appear in the log after an event with
 a larger key. The decoder checks that every other event follows its
