@@ -73,6 +73,7 @@ core_clk  lane      ``consumed_to_lane``             Gray count, 6 bits         
 core_clk  lane      ``released_to_lane``             Gray count, 10 bits            ``released_to_lane``  10.0 ns
 core_clk  lane      drop done request and data       handshake                      ``drop_to_lane``      10.0 ns
 core_clk  lane      ``core_rst_n``                   reset synchronizer             ``pointer_reset``     --
+core_clk  lane      ``core_rst_n`` and lane reset    reset synchronizer             ``drop_reset``        --
 ========  ========  ===============================  =============================  ====================  =======
 
 2.3 Top-level clocking

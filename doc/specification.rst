@@ -250,11 +250,13 @@ arrived is therefore visible to the core, also after the lane side stops.
 A heartbeat with a good CRC-8 is written into the FIFO as a heartbeat entry.
 A heartbeat is written only while the free rows are at least
 5 x (32 - outstanding) + 2 + 20, where the 20 rows cover the time between the
-released-row and consumed-record crossings. Otherwise it is held in a
-register and replaces any held one. The core releases a heartbeat's rows when
-it takes them, and a record's five rows when the record is consumed. A held heartbeat is
-written as soon as there is room, and discarded when a record arrives first,
-because the record's key is then the tighter bound.
+released-row and consumed-record crossings. Otherwise it is held in the two
+rows above the written pointer, where the core cannot see it, and replaces
+any held one. The core releases a heartbeat's rows when it takes them, and a
+record's five rows when the record is consumed. A held heartbeat is
+committed as soon as there is room, and discarded when a record arrives
+first or in the same cycle, because the record's key is then the tighter
+bound.
 
 5.4 Lane FIFO
 -------------

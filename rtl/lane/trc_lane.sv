@@ -60,7 +60,7 @@ module trc_lane
     logic [6:0]  tap;
     logic        snap_enable, comma_seen, snapped;
     logic        word_valid;
-    logic [39:0] word;
+    logic [27:0] word;
 
     trc_lane_front front (
         .lane_clk    (lane_clk),
@@ -79,7 +79,8 @@ module trc_lane
     logic        word_done, word_error;
     logic        probe_valid, record_word;
     logic [31:0] word_data;
-    logic        heartbeat_done, heartbeat_good;
+    logic [3:0]  word_parity;
+    logic        entry_next, heartbeat_done, heartbeat_good;
     logic [47:0] heartbeat_timestamp;
     logic        record_done, record_good;
 
@@ -93,6 +94,8 @@ module trc_lane
         .probe_valid         (probe_valid),
         .record_word         (record_word),
         .word_data           (word_data),
+        .word_parity         (word_parity),
+        .entry_next          (entry_next),
         .heartbeat_done      (heartbeat_done),
         .heartbeat_good      (heartbeat_good),
         .heartbeat_timestamp (heartbeat_timestamp),
@@ -150,6 +153,8 @@ module trc_lane
         .probe_valid         (probe_valid),
         .record_word         (record_word),
         .word_data           (word_data),
+        .word_parity         (word_parity),
+        .entry_next          (entry_next),
         .heartbeat_done      (heartbeat_done),
         .heartbeat_good      (heartbeat_good),
         .heartbeat_timestamp (heartbeat_timestamp),
@@ -287,19 +292,28 @@ module trc_lane
         .destination_count (released_lane)
     );
 
-    // A drop done that arrives while the handshake is busy waits here
+    // A drop done that arrives while the handshake is busy waits here. The
+    // sending side is held in reset while the lane is, so a drop done of a
+    // lane reset waits too and arrives after it.
     logic drop_pending;
     logic drop_ready;
+    logic drop_rst_n;
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) drop_pending <= 1'b0;
         else             drop_pending <= drop_done || (drop_pending && !drop_ready);
     end
 
+    trc_reset_sync drop_reset (
+        .clk         (core_clk),
+        .async_rst_n (core_rst_n && lane_rst_n),
+        .rst_n       (drop_rst_n)
+    );
+
     /* verilator lint_off PINCONNECTEMPTY */
     trc_handshake #(.WIDTH(1)) drop_to_lane (
         .source_clk        (core_clk),
-        .source_rst_n      (core_rst_n),
+        .source_rst_n      (drop_rst_n),
         .source_valid      (drop_pending),
         .source_ready      (drop_ready),
         .source_data       (1'b1),
@@ -357,7 +371,7 @@ module trc_lane
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n)          lost_age <= '0;
         else if (!status_core[1]) lost_age <= '0;
-        else if (lost_age != 3'd4) lost_age <= lost_age + 1'b1;
+        else if (lost_age != 3'd4) lost_age <= 3'(increment(16'(lost_age)));
     end
 
     assign status = {status_core[3:2], status_core[1] && lost_age == 3'd4, status_core[0]};
@@ -367,7 +381,7 @@ module trc_lane
     // ------------------------------------------------------------------------
 
     logic [6:0] count_increment;
-    logic [5:0] counts [7];
+    logic [6:0] count_odd;
 
     assign count_increment = {
         ring_overrun,
@@ -381,14 +395,15 @@ module trc_lane
 
     always_ff @(posedge lane_clk or negedge pointer_rst_n) begin
         if (!pointer_rst_n) begin
-            for (int index = 0; index < 7; index++) counts[index] <= '0;
             lane_counts <= '0;
+            count_odd   <= '0;
         end else begin
             for (int index = 0; index < 7; index++) begin
-                if (count_increment[index]) counts[index] <= 6'(increment(16'(counts[index])));
-                lane_counts[6*index +: 6] <= counts[index] ^ (counts[index] >> 1);
+                if (count_increment[index]) begin
+                    lane_counts[6*index +: 6] <= gray_step(lane_counts[6*index +: 6], count_odd[index]);
+                    count_odd[index]          <= !count_odd[index];
+                end
             end
-            lane_counts[47:42] <= '0;
         end
     end
 

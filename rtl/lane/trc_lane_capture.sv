@@ -16,6 +16,8 @@ module trc_lane_capture
     input  logic         probe_valid,
     input  logic         record_word,
     input  logic [31:0]  word_data,
+    input  logic [3:0]   word_parity,
+    input  logic         entry_next,
     input  logic         heartbeat_done,
     input  logic         heartbeat_good,
     input  logic [47:0]  heartbeat_timestamp,
@@ -29,7 +31,10 @@ module trc_lane_capture
     output logic         xoff_request,
 
     input  logic [5:0]   consumed_count,
+    // Only bit 0 of the released count is used, see the heartbeat room
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic [9:0]   released_rows,
+    /* verilator lint_on UNUSEDSIGNAL */
 
     output logic         ring_write_even,
     output logic         ring_write_odd,
@@ -60,32 +65,36 @@ module trc_lane_capture
     assign written_count = written;
 
     // ------------------------------------------------------------------------
-    // Record positions
+    // Record positions and queue room
     // ------------------------------------------------------------------------
 
-    // The returned counts are registered once more, and every figure built
-    // from them lags by a few cycles. A lag only hides space that was just
-    // freed, and the writes that use up space are ten cycles apart.
+    // The returned counts arrive registered from their synchronizers, and
+    // every figure built from them lags by a cycle or two. A lag only hides
+    // space that was just freed, and the writes that use up space are ten
+    // cycles apart.
     logic [15:0] positions [RECORD_LIMIT];
     logic [15:0] oldest_position;
-    logic [5:0]  consumed;
-    logic [9:0]  released;
-    logic [5:0]  outstanding;
+    logic [5:0]  queue_free;
     logic        any_outstanding;
+
+    // Kept by name for probes, the logic uses the free places
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [5:0]  outstanding;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign outstanding = committed_records - consumed_count;
+
+    // Adding 32 modulo 64 only flips the top bit, so the free places take a
+    // single subtraction. All 32 places are free only with none outstanding.
+    assign any_outstanding = !queue_free[5];
 
     always_ff @(posedge lane_clk or negedge pointer_rst_n) begin
         if (!pointer_rst_n) begin
-            consumed        <= '0;
-            released        <= '0;
-            outstanding     <= '0;
-            any_outstanding <= 1'b0;
+            queue_free      <= 6'(RECORD_LIMIT);
             oldest_position <= '0;
         end else begin
-            consumed        <= consumed_count;
-            released        <= released_rows;
-            outstanding     <= committed_records - consumed;
-            any_outstanding <= committed_records != consumed;
-            oldest_position <= positions[consumed[4:0]];
+            queue_free      <= (consumed_count - committed_records) ^ 6'(RECORD_LIMIT);
+            oldest_position <= positions[consumed_count[4:0]];
         end
     end
 
@@ -98,22 +107,19 @@ module trc_lane_capture
     // cycle, and probe words are ten cycles apart.
     logic [10:0] unprotected;
     logic        span_valid;
-    logic [10:0] ring_free;
-    logic [5:0]  queue_free;
+    logic        ring_full;
 
     always_ff @(posedge lane_clk or negedge lane_rst_n) begin
         if (!lane_rst_n) begin
-            unprotected    <= '0;
-            span_valid     <= 1'b0;
-            ring_free      <= 11'd1024;
-            queue_free     <= 6'(RECORD_LIMIT);
-            xoff_request   <= 1'b0;
+            unprotected  <= '0;
+            span_valid   <= 1'b0;
+            ring_full    <= 1'b0;
+            xoff_request <= 1'b0;
         end else begin
-            unprotected    <= 11'(oldest_position - written + 16'd768);
-            span_valid     <= any_outstanding;
-            ring_free      <= span_valid ? unprotected : 11'd1024;
-            queue_free     <= 6'(RECORD_LIMIT) - outstanding;
-            xoff_request   <= (ring_free < {1'b0, ring_threshold}) || (queue_free < queue_threshold);
+            unprotected  <= 11'(oldest_position - written + 16'd768);
+            span_valid   <= any_outstanding;
+            ring_full    <= span_valid && unprotected == 0;
+            xoff_request <= (span_valid && unprotected < {1'b0, ring_threshold}) || (queue_free < queue_threshold);
         end
     end
 
@@ -124,24 +130,17 @@ module trc_lane_capture
     logic       ring_write;
     logic [8:0] since_alignment;
 
-    assign ring_write   = aligned && probe_valid && ring_free != 0;
-    assign ring_overrun = aligned && probe_valid && ring_free == 0;
+    assign ring_write         = aligned && probe_valid && !ring_full;
+    assign ring_overrun       = aligned && probe_valid && ring_full;
+    assign ring_write_even    = ring_write && !written[0];
+    assign ring_write_odd     = ring_write && written[0];
+    assign ring_write_address = written[9:1];
+    assign ring_write_data    = {word_parity, word_data};
 
     always_ff @(posedge lane_clk or negedge lane_rst_n) begin
-        if (!lane_rst_n) begin
-            ring_write_even    <= 1'b0;
-            ring_write_odd     <= 1'b0;
-            ring_write_address <= '0;
-            ring_write_data    <= '0;
-            since_alignment    <= '0;
-        end else begin
-            ring_write_even    <= ring_write && !written[0];
-            ring_write_odd     <= ring_write && written[0];
-            ring_write_address <= written[9:1];
-            ring_write_data    <= with_parity(word_data);
-            if (!aligned)                          since_alignment <= '0;
-            else if (ring_write && !since_alignment[8]) since_alignment <= 9'(increment(16'(since_alignment)));
-        end
+        if (!lane_rst_n)                            since_alignment <= '0;
+        else if (!aligned)                          since_alignment <= '0;
+        else if (ring_write && !since_alignment[8]) since_alignment <= 9'(increment(16'(since_alignment)));
     end
 
     always_ff @(posedge lane_clk or negedge pointer_rst_n) begin
@@ -180,16 +179,10 @@ module trc_lane_capture
 
     logic        record_take;
     logic        heartbeat_take;
-    logic        record_pending;
     logic        held_valid;
-    logic [47:0] held_timestamp;
-    logic [47:0] written_timestamp;
-    logic [15:0] entry_position;
-    logic [8:0]  entry_pre;
-    logic [7:0]  entry_post;
     logic        entry_short;
 
-    assign record_take    = aligned && record_done && record_good && fifo_open && outstanding != 6'(RECORD_LIMIT);
+    assign record_take    = aligned && record_done && record_good && fifo_open && queue_free != 0;
     assign record_lost    = aligned && record_done && record_good && !record_take;
     assign heartbeat_take = aligned && heartbeat_done && heartbeat_good && (fifo_open || drop_seen);
 
@@ -214,95 +207,116 @@ module trc_lane_capture
     end
 
     // ------------------------------------------------------------------------
-    // Row writer
+    // Heartbeat room
     // ------------------------------------------------------------------------
 
-    // Heartbeats wait in the held register while the FIFO could not also
-    // take a full record queue, a record written first discards them. The
-    // room figure is pipelined, so it is trusted only four cycles after the
-    // last commit. Released rows and consumed records cross separately, and
-    // the margin of four records covers the time between the two.
-    localparam int ROOM_MARGIN = 4 * RECORD_ROWS;
+    // A heartbeat needs free rows of at least 5 x (32 - outstanding) + 22,
+    // that is used rows plus five per free record place at most 490. That
+    // sum moves by +2 per heartbeat committed, +5 per record consumed and
+    // -1 per row released, and a record committed leaves it alone. The
+    // returned counts step by one at most per lane cycle, so bit 0 of each
+    // marks its steps.
+    localparam logic [9:0] RESERVE_START = 10'(RECORD_ROWS * RECORD_LIMIT);
+    localparam logic [9:0] RESERVE_LIMIT = 10'(512 - HEARTBEAT_ROWS - 20);
 
     logic       commit_record;
     logic       commit_heartbeat;
-    logic [9:0] free_rows;
-    logic [9:0] reserved_rows;
-    logic [1:0] room_age;
+    logic [9:0] reserve;
+    logic [9:0] reserve_step;
+    logic       consumed_bit;
+    logic       released_bit;
     logic       heartbeat_room;
-    logic [6:0] row_step;
-    logic [2:0] row;
 
-    // Rows step one-hot through record rows 0 to 4 or heartbeat rows 0 and
-    // 1, so each row of the write data is a plain AND-OR of its sources.
-    assign row = {row_step[4], row_step[2] | row_step[3], row_step[1] | row_step[3] | row_step[6]};
+    assign reserve_step   = (commit_heartbeat ? 10'd2 : 10'd0) +
+                            (consumed_count[0] != consumed_bit ? 10'd5 : 10'd0) -
+                            10'(released_rows[0] != released_bit);
 
-    always_ff @(posedge lane_clk or negedge lane_rst_n) begin
-        if (!lane_rst_n) begin
-            free_rows      <= '0;
-            reserved_rows  <= '0;
-            room_age       <= '0;
-            heartbeat_room <= 1'b0;
+    assign heartbeat_room = not_above(16'(reserve), 16'(RESERVE_LIMIT));
+
+    always_ff @(posedge lane_clk or negedge pointer_rst_n) begin
+        if (!pointer_rst_n) begin
+            reserve      <= RESERVE_START;
+            consumed_bit <= 1'b0;
+            released_bit <= 1'b0;
         end else begin
-            free_rows      <= 10'd512 - (committed_rows - released);
-            reserved_rows  <= {2'b0, queue_free, 2'b0} + {4'b0, queue_free} + 10'(HEARTBEAT_ROWS + ROOM_MARGIN);
-            if (commit_record || commit_heartbeat) room_age <= '0;
-            else if (room_age != 2'd3)             room_age <= room_age + 1'b1;
-            heartbeat_room <= free_rows >= reserved_rows && room_age == 2'd3;
+            reserve      <= reserve + reserve_step;
+            consumed_bit <= consumed_count[0];
+            released_bit <= released_rows[0];
         end
     end
 
+    // ------------------------------------------------------------------------
+    // Row writer
+    // ------------------------------------------------------------------------
+
+    // A record writes row 4 in the cycle it arrives, from the live written
+    // count and lengths, and rows 0 to 3 from the head word in the four
+    // cycles after. A heartbeat writes its two rows as it arrives and is
+    // held there, uncommitted, until there is room. A newer heartbeat or a
+    // record overwrites it, which replaces or discards the held one. The
+    // rows above the committed pointer are free, because the room rule
+    // always leaves at least 20 of them.
+    logic       heartbeat_second;
+    logic       heartbeat_written;
+    logic       record_short;
+    logic [8:0] record_pre;
+    logic [3:0] row_step;
+    logic [2:0] row;
+
+    assign record_short = since_alignment < pre_length;
+    assign record_pre   = record_short ? since_alignment : pre_length;
+
+    // Rows 0 to 3 step one-hot, so each row of the write data is a plain
+    // AND-OR of its sources. Row 4 and heartbeat row 0 are selected from
+    // registered signals, not from the take itself, which keeps the take
+    // decode out of the address and data paths. Nothing else is written
+    // in those cycles.
+    logic record_last;
+
+    assign record_last = !(row_step != '0 || heartbeat_second || heartbeat_done);
+    assign row         = {record_last, row_step[2] | row_step[3], row_step[1] | row_step[3] | heartbeat_second};
+
+    assign fifo_write         = record_take || heartbeat_take || heartbeat_second || row_step != 0;
+    assign fifo_write_address = committed_rows[8:0] + 9'(row);
+    assign fifo_write_data    = ({36{record_last}} & {written, record_pre, post_length, 3'b0}) |
+                                ({36{row_step[0]}} & {ROW_RECORD, entry_short, 1'b0, record_words[0]}) |
+                                ({36{row_step[1]}} & {record_words[0], 4'b0}) |
+                                ({36{row_step[2] || row_step[3]}} & {4'b0, record_words[0]}) |
+                                ({36{heartbeat_done}} & {ROW_HEARTBEAT, 2'b0, heartbeat_timestamp[47:16]}) |
+                                ({36{heartbeat_second}} & {heartbeat_timestamp[15:0], 20'b0});
+
+    assign commit_record = row_step[3];
+    assign record_shift  = row_step[0] || row_step[1] || row_step[2];
+
     always_ff @(posedge lane_clk or negedge lane_rst_n) begin
         if (!lane_rst_n) begin
-            record_pending     <= 1'b0;
-            held_valid         <= 1'b0;
-            held_timestamp     <= '0;
-            written_timestamp  <= '0;
-            entry_position     <= '0;
-            entry_pre          <= '0;
-            entry_post         <= '0;
-            entry_short        <= 1'b0;
-            row_step           <= '0;
-            fifo_write         <= 1'b0;
-            fifo_write_address <= '0;
-            fifo_write_data    <= '0;
+            held_valid        <= 1'b0;
+            heartbeat_second  <= 1'b0;
+            heartbeat_written <= 1'b0;
+            commit_heartbeat  <= 1'b0;
+            entry_short       <= 1'b0;
+            row_step          <= '0;
         end else begin
-            fifo_write <= 1'b0;
+            row_step         <= {row_step[2:0], record_take};
+            heartbeat_second <= heartbeat_take;
 
-            if (record_take) begin
-                record_pending <= 1'b1;
-                entry_position <= written;
-                entry_short    <= since_alignment < pre_length;
-                entry_pre      <= (since_alignment < pre_length) ? since_alignment : pre_length;
-                entry_post     <= post_length;
-            end
+            // The commit is decided a cycle ahead from registered state. In
+            // its cycle no row is written and no entry arrives, because a
+            // record takes precedence and a heartbeat arriving replaces the
+            // held one.
+            commit_heartbeat <= held_valid && heartbeat_written && heartbeat_room && row_step[2:0] == '0 &&
+                                !record_done && !heartbeat_done && !entry_next && !commit_heartbeat;
+
+            if (record_take) entry_short <= record_short;
 
             if (heartbeat_take) begin
-                held_valid     <= 1'b1;
-                held_timestamp <= heartbeat_timestamp;
+                held_valid        <= 1'b1;
+                heartbeat_written <= 1'b0;
+            end else if (heartbeat_second) begin
+                heartbeat_written <= 1'b1;
             end
 
-            if (row_step == '0) begin
-                if (record_pending) begin
-                    row_step       <= 7'b0000001;
-                    record_pending <= 1'b0;
-                    held_valid     <= heartbeat_take;
-                end else if (held_valid && heartbeat_room && !heartbeat_take) begin
-                    row_step          <= 7'b0100000;
-                    held_valid        <= 1'b0;
-                    written_timestamp <= held_timestamp;
-                end
-            end else begin
-                fifo_write         <= 1'b1;
-                fifo_write_address <= committed_rows[8:0] + 9'(row);
-                row_step           <= {row_step[5], 1'b0, row_step[3:0], 1'b0};
-                fifo_write_data    <= ({36{row_step[0]}} & {ROW_RECORD, entry_short, 1'b0, record_words[0]}) |
-                                      ({36{row_step[1]}} & {record_words[0], 4'b0}) |
-                                      ({36{row_step[2] || row_step[3]}} & {4'b0, record_words[0]}) |
-                                      ({36{row_step[4]}} & {entry_position, entry_pre, entry_post, 3'b0}) |
-                                      ({36{row_step[5]}} & {ROW_HEARTBEAT, 2'b0, written_timestamp[47:16]}) |
-                                      ({36{row_step[6]}} & {written_timestamp[15:0], 20'b0});
-            end
+            if (record_take || commit_heartbeat) held_valid <= 1'b0;
         end
     end
 
@@ -310,14 +324,12 @@ module trc_lane_capture
     // Commit
     // ------------------------------------------------------------------------
 
-    // Rows, record count and position move together on the last row, so a
-    // lane reset in mid-entry leaves no partial entry behind.
-    assign record_shift     = |row_step[2:0];
-    assign commit_record    = row_step[RECORD_ROWS - 1];
-    assign commit_heartbeat = row_step[RECORD_ROWS + HEARTBEAT_ROWS - 1];
-
+    // Rows and record count move together on the last row, so a lane reset
+    // in mid-entry leaves no partial entry behind. The position is written
+    // on arrival into the first place above the committed records, and is
+    // used only once the record is committed.
     always_ff @(posedge lane_clk) begin
-        if (commit_record) positions[committed_records[4:0]] <= entry_position;
+        if (record_take) positions[committed_records[4:0]] <= written;
     end
 
     always_ff @(posedge lane_clk or negedge pointer_rst_n) begin
@@ -344,7 +356,7 @@ module trc_lane_capture
             published_rows <= '0;
             publish_wait   <= '0;
         end else if (publish_wait != 0) begin
-            publish_wait <= publish_wait - 1'b1;
+            publish_wait <= 2'(decrement(16'(publish_wait)));
         end else if (published_rows != committed_rows) begin
             published_rows <= 10'(increment(16'(published_rows)));
             publish_wait   <= 2'd2;

@@ -37,44 +37,42 @@ module trc_lane_core
     // The block RAM output is the head row. Its type is registered a cycle
     // after the read, so that the slow RAM clock-to-output only reaches the
     // row port, and a row 0 is offered only when its whole entry is visible.
-    logic [9:0] visible;
+    // The visible rows arrive registered from their synchronizer.
     logic [9:0] fetch_pointer;
     logic       loaded;
     logic       head_valid;
     logic [1:0] head_type;
     logic [2:0] entry_left;
-    logic [2:0] entry_rows;
+    logic [2:0] entry_last;
     logic [9:0] waiting;
     logic       take;
     logic       in_record;
 
     always_comb begin
         case (head_type)
-            ROW_RECORD:    entry_rows = 3'(RECORD_ROWS);
-            ROW_HEARTBEAT: entry_rows = 3'(HEARTBEAT_ROWS);
-            default:       entry_rows = 3'd1;
+            ROW_RECORD:    entry_last = 3'(RECORD_ROWS - 1);
+            ROW_HEARTBEAT: entry_last = 3'(HEARTBEAT_ROWS - 1);
+            default:       entry_last = 3'd0;
         endcase
     end
 
     assign fifo_row          = fifo_read_data;
     // The head row is the one just below the fetch pointer, so the rows
     // still waiting behind the head are counted from there.
-    assign waiting           = visible - fetch_pointer;
-    assign fifo_valid        = head_valid && (entry_left != 0 || waiting[9:3] != 0 || waiting[2:0] >= entry_rows - 1'b1);
+    assign waiting           = visible_rows - fetch_pointer;
+    assign fifo_valid        = head_valid && (entry_left != 0 || waiting[9:3] != 0 || !less_than(16'(waiting[2:0]), 16'(entry_last)));
     assign take              = fifo_valid && fifo_ready;
-    assign fifo_read_enable  = (fetch_pointer != visible) && !loaded && (!head_valid || take);
+    assign fifo_read_enable  = waiting != 0 && !loaded && (!head_valid || take);
     assign fifo_read_address = fetch_pointer[8:0];
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
-            visible       <= '0;
             fetch_pointer <= '0;
             loaded        <= 1'b0;
             head_valid    <= 1'b0;
             head_type     <= '0;
             entry_left    <= '0;
         end else begin
-            visible <= visible_rows;
             loaded  <= fifo_read_enable;
             if (fifo_read_enable) fetch_pointer <= 10'(increment(16'(fetch_pointer)));
             if (loaded) begin
@@ -83,7 +81,7 @@ module trc_lane_core
             end else if (take) begin
                 head_valid <= 1'b0;
             end
-            if (take) entry_left <= (entry_left == 0) ? entry_rows - 1'b1 : entry_left - 1'b1;
+            if (take) entry_left <= (entry_left == 0) ? entry_last : 3'(decrement(16'(entry_left)));
         end
     end
 

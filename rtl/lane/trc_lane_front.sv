@@ -3,7 +3,9 @@
 // DELAYF, IDDRX2F, 4:40 gearbox and comma snap
 // ============================================================================
 
-module trc_lane_front (
+module trc_lane_front
+    import trc_lane_pkg::*;
+(
     input  logic        lane_clk,
     input  logic        lane_eclk,
     input  logic        lane_rst_n,
@@ -17,7 +19,7 @@ module trc_lane_front (
     output logic        snapped,
 
     output logic        word_valid,
-    output logic [39:0] word
+    output logic [27:0] word
 );
 
     // ------------------------------------------------------------------------
@@ -91,15 +93,18 @@ module trc_lane_front (
     // ------------------------------------------------------------------------
 
     // A comma seen now starts the word that completes eight cycles later,
-    // so it is already at symbol 0 when the phase reads 1.
+    // so it is already at symbol 0 when the phase reads 1. The word is not
+    // copied out. It keeps shifting by a nibble a cycle, and the parser
+    // picks each symbol from where it has reached.
     logic [1:0]  bit_offset;
     logic [3:0]  phase;
     logic [3:0]  nibble;
-    logic [35:0] assembly;
+    logic [39:0] assembly;
     logic        aligned_comma;
     logic        discard;
 
     assign nibble        = history[4 + bit_offset +: 4];
+    assign word          = assembly[27:0];
     assign aligned_comma = (comma_offset == bit_offset) && (phase == 4'd1);
 
     always_ff @(posedge lane_clk or negedge lane_rst_n) begin
@@ -107,24 +112,22 @@ module trc_lane_front (
             bit_offset <= '0;
             phase      <= '0;
             assembly   <= '0;
-            word       <= '0;
             word_valid <= 1'b0;
             comma_seen <= 1'b0;
             snapped    <= 1'b0;
             discard    <= 1'b0;
         end else begin
-            assembly   <= {nibble, assembly[35:4]};
+            assembly   <= {nibble, assembly[39:4]};
             word_valid <= 1'b0;
             comma_seen <= |comma_at;
             snapped    <= 1'b0;
 
             if (phase == 4'd9) begin
                 phase <= '0;
-                word  <= {nibble, assembly};
                 word_valid <= !discard;
                 discard    <= 1'b0;
             end else begin
-                phase <= phase + 1'b1;
+                phase <= 4'(increment(16'(phase)));
             end
 
             // The word in flight mixes two offsets and is dropped

@@ -10,7 +10,7 @@ module trc_lane_parser
     input  logic         lane_rst_n,
 
     input  logic         word_valid,
-    input  logic [39:0]  word,
+    input  logic [27:0]  word,
 
     output logic         word_done,
     output logic         word_error,
@@ -18,7 +18,9 @@ module trc_lane_parser
     output logic         probe_valid,
     output logic         record_word,
     output logic [31:0]  word_data,
+    output logic [3:0]   word_parity,
 
+    output logic         entry_next,
     output logic         heartbeat_done,
     output logic         heartbeat_good,
     output logic [47:0]  heartbeat_timestamp,
@@ -31,10 +33,14 @@ module trc_lane_parser
     // Symbol decode, one symbol per cycle
     // ------------------------------------------------------------------------
 
-    // The decode takes two registered steps and one plain delay, so a word
-    // still reaches the parser output eight cycles after it is loaded.
-    logic [39:0] pending;
-    logic [2:0]  remaining;
+    // The front word moves down by a nibble every cycle, so symbol s of a
+    // word is picked at bit 6s, s cycles after the word arrives, into a
+    // register in front of the decode. The decode takes two registered
+    // steps and one plain delay, so a word still reaches the parser output
+    // eight cycles after it is loaded.
+    logic [1:0]  symbol_select;
+    logic        symbol_busy;
+    logic [9:0]  symbol_bits;
     logic        rd;
 
     logic        half_valid;
@@ -45,22 +51,29 @@ module trc_lane_parser
 
     always_ff @(posedge lane_clk or negedge lane_rst_n) begin
         if (!lane_rst_n) begin
-            pending    <= '0;
-            remaining  <= '0;
-            rd         <= 1'b0;
-            half_valid <= 1'b0;
-            half       <= '0;
+            symbol_select <= '0;
+            symbol_busy   <= 1'b0;
+            symbol_bits   <= '0;
+            rd            <= 1'b0;
+            half_valid    <= 1'b0;
+            half          <= '0;
         end else begin
-            half_valid <= 1'b0;
+            half_valid  <= symbol_busy;
+            symbol_busy <= word_valid || symbol_select != 0;
             if (word_valid) begin
-                pending   <= word;
-                remaining <= 3'd4;
-            end else if (remaining != 0) begin
-                pending    <= {10'b0, pending[39:10]};
-                remaining  <= remaining - 1'b1;
-                half_valid <= 1'b1;
-                half       <= symbol_six(pending[9:0], rd);
-                rd         <= symbol_disparity(pending[9:0], rd);
+                symbol_bits   <= word[9:0];
+                symbol_select <= 2'd1;
+            end else if (symbol_select != 0) begin
+                case (symbol_select)
+                    2'd1:    symbol_bits <= word[15:6];
+                    2'd2:    symbol_bits <= word[21:12];
+                    default: symbol_bits <= word[27:18];
+                endcase
+                symbol_select <= 2'(increment(16'(symbol_select)));
+            end
+            if (symbol_busy) begin
+                half <= symbol_six(symbol_bits, rd);
+                rd   <= symbol_disparity(symbol_bits, rd);
             end
         end
     end
@@ -102,7 +115,7 @@ module trc_lane_parser
 
             symbol_valid <= delay_valid;
             if (delay_valid) begin
-                symbol_index <= symbol_valid ? symbol_index + 1'b1 : 2'd0;
+                symbol_index <= symbol_valid ? 2'(increment(16'(symbol_index))) : 2'd0;
                 symbol_value <= delayed.value;
                 symbol_k     <= delayed.k;
                 symbol_error <= delayed.error;
@@ -120,40 +133,53 @@ module trc_lane_parser
 
     expect_t     state;
     logic [31:0] bytes;
+    logic [3:0]  byte_parity;
     logic [3:0]  kmask;
     logic        errors;
     logic        collected;
     logic [15:0] crc16;
     logic [7:0]  crc8;
 
+    // The CRC-16 also takes the two CRC bytes of word 5, and the CRC-8 the
+    // CRC byte of heartbeat word 1, so that a good CRC leaves zero behind.
+    // A zero test is half the size of a compare.
     logic        in_record_data;
     assign in_record_data = (state == EXPECT_REC1) || (state == EXPECT_REC2) ||
-                            (state == EXPECT_REC3) || (state == EXPECT_REC4);
+                            (state == EXPECT_REC3) || (state == EXPECT_REC4) ||
+                            (state == EXPECT_REC5 && !symbol_index[1]);
 
     always_ff @(posedge lane_clk or negedge lane_rst_n) begin
         if (!lane_rst_n) begin
-            bytes     <= '0;
-            kmask     <= '0;
-            errors    <= 1'b0;
-            collected <= 1'b0;
-            crc8      <= '0;
+            bytes       <= '0;
+            byte_parity <= '0;
+            kmask       <= '0;
+            errors      <= 1'b0;
+            collected   <= 1'b0;
         end else begin
             collected <= symbol_valid && symbol_index == 2'd3;
             if (symbol_valid) begin
-                bytes <= {bytes[23:0], symbol_value};
-                kmask <= {kmask[2:0], symbol_k};
-                errors <= (symbol_index == 2'd0) ? symbol_error : errors | symbol_error;
-
-                // CRC-8 restarts on every word that may be heartbeat word 0
-                if (state == EXPECT_HB1) begin
-                    if (symbol_index != 2'd3) crc8 <= crc8_byte(crc8, symbol_value);
-                end else if (symbol_index == 2'd0) begin
-                    crc8 <= '0;
-                end else begin
-                    crc8 <= crc8_byte(crc8, symbol_value);
-                end
+                bytes       <= {bytes[23:0], symbol_value};
+                byte_parity <= {byte_parity[2:0], ^symbol_value};
+                kmask       <= {kmask[2:0], symbol_k};
+                errors      <= (symbol_index == 2'd0) ? symbol_error : errors | symbol_error;
             end
         end
+    end
+
+    // The CRC registers have no reset, so that their restart maps to the
+    // synchronous set of the flip-flops. Both restart before any use.
+    // CRC-8 restarts on every word that may be heartbeat word 0, and
+    // CRC-16 runs over the four record data words.
+    always_ff @(posedge lane_clk) begin
+        if (symbol_valid && state != EXPECT_HB1 && symbol_index == 2'd0)
+            crc8 <= '0;
+        else if (symbol_valid)
+            crc8 <= crc8_byte(crc8, symbol_value);
+
+        if (state == EXPECT_ANY)
+            crc16 <= 16'hFFFF;
+        else if (symbol_valid && in_record_data)
+            crc16 <= crc16_byte(crc16, symbol_value);
     end
 
     // ------------------------------------------------------------------------
@@ -184,8 +210,8 @@ module trc_lane_parser
                 is_bad       <= errors || !((kmask == 4'b1000 && (bytes[31:24] == K28_5 || bytes[31:24] == K27_7 ||
                                                                   bytes[31:24] == K28_0)) ||
                                             kmask == 4'b0000);
-                crc16_match  <= bytes == {crc16, 16'h0000};
-                crc8_match   <= crc8 == bytes[7:0];
+                crc16_match  <= crc16 == 0 && bytes[15:0] == 0;
+                crc8_match   <= crc8 == 0;
             end
         end
     end
@@ -205,20 +231,27 @@ module trc_lane_parser
     assign positional   = state != EXPECT_ANY;
     assign position_bad = is_bad || !is_data;
 
+    // A heartbeat or record ends in the next cycle
+    assign entry_next   = classified && (state == EXPECT_HB1 || state == EXPECT_REC5);
+
+    // The collected word stays in place until the next word's first symbol,
+    // at least four cycles after the outputs below, so it is passed on
+    // without a copy. Byte parity is taken once per symbol on the way in.
+    assign word_data           = bytes;
+    assign word_parity         = byte_parity;
+    assign heartbeat_timestamp = {heartbeat_high, bytes[31:8]};
+
     always_ff @(posedge lane_clk or negedge lane_rst_n) begin
         if (!lane_rst_n) begin
             state               <= EXPECT_ANY;
-            crc16               <= 16'hFFFF;
             heartbeat_high      <= '0;
             record_bad          <= 1'b0;
             word_done           <= 1'b0;
             word_error          <= 1'b0;
             probe_valid         <= 1'b0;
             record_word         <= 1'b0;
-            word_data           <= '0;
             heartbeat_done      <= 1'b0;
             heartbeat_good      <= 1'b0;
-            heartbeat_timestamp <= '0;
             record_done         <= 1'b0;
             record_good         <= 1'b0;
         end else begin
@@ -228,9 +261,6 @@ module trc_lane_parser
             record_word    <= 1'b0;
             heartbeat_done <= 1'b0;
             record_done    <= 1'b0;
-
-            // CRC-16 runs over the four record data words
-            if (symbol_valid && in_record_data) crc16 <= crc16_byte(crc16, symbol_value);
 
             if (classified) begin
                 if (positional) record_bad <= record_bad || position_bad;
@@ -242,25 +272,19 @@ module trc_lane_parser
                             state <= EXPECT_HB1;
                         end
                         if (!is_bad && is_start) begin
-                            crc16      <= 16'hFFFF;
                             record_bad <= 1'b0;
                             state <= EXPECT_REC1;
                         end
-                        if (!is_bad && is_data) begin
-                            probe_valid <= 1'b1;
-                            word_data   <= bytes;
-                        end
+                        if (!is_bad && is_data) probe_valid <= 1'b1;
                     end
                     EXPECT_HB1: begin
                         heartbeat_done      <= 1'b1;
                         heartbeat_good      <= !position_bad && crc8_match;
-                        heartbeat_timestamp <= {heartbeat_high, bytes[31:8]};
                         state <= EXPECT_ANY;
                     end
                     EXPECT_REC1, EXPECT_REC2, EXPECT_REC3, EXPECT_REC4: begin
                         record_word <= 1'b1;
-                        word_data   <= bytes;
-                        state <= expect_t'(state + 1'b1);
+                        state <= expect_t'(3'(increment(16'(state))));
                     end
                     default: begin
                         record_done <= 1'b1;

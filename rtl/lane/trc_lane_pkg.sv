@@ -49,6 +49,38 @@ package trc_lane_pkg;
         return result;
     endfunction
 
+    // Compares in LUT form, for the same reason. Against a constant the
+    // chain folds to a few LUTs.
+    function automatic logic not_above(input logic [15:0] value, input logic [15:0] limit);
+        logic result;
+        result = 1'b1;
+        for (int i = 0; i < 16; i++)
+            result = limit[i] ? (!value[i] || result) : (!value[i] && result);
+        return result;
+    endfunction
+
+    function automatic logic less_than(input logic [15:0] value, input logic [15:0] limit);
+        return !not_above(limit, value);
+    endfunction
+
+    // A 6-bit Gray count steps in place, so the register that crosses is
+    // the count itself. At even parity bit 0 flips, otherwise the bit above
+    // the lowest set bit, and the top bit also takes the wrap. The caller
+    // keeps the parity in a flip-flop of its own. Written out bit by bit,
+    // because a loop form maps to half as many LUTs again.
+    function automatic logic [5:0] gray_step(input logic [5:0] gray, input logic odd);
+        logic from_one;
+        logic from_three;
+        from_one   = odd && !gray[0];
+        from_three = from_one && !gray[1] && !gray[2];
+        return {gray[5] ^ (from_three && !gray[3]),
+                gray[4] ^ (from_three && gray[3]),
+                gray[3] ^ (from_one && !gray[1] && gray[2]),
+                gray[2] ^ (from_one && gray[1]),
+                gray[1] ^ (odd && gray[0]),
+                gray[0] ^ !odd};
+    endfunction
+
     // ------------------------------------------------------------------------
     // 8b/10b sub-block tables
     // ------------------------------------------------------------------------

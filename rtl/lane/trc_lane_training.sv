@@ -134,7 +134,7 @@ module trc_lane_training
     logic [7:0] best_length;
 
     // A restart moves the search 32 taps up, wrapping in the range
-    assign restart_tap = {start_tap[6:5] + 2'd1, start_tap[4:0]};
+    assign restart_tap = {start_tap[6] ^ start_tap[5], !start_tap[5], start_tap[4:0]};
 
     assign snap_enable = (state == SEARCH) || (state == ALIGN_MOVE) || (state == ALIGN);
 
@@ -172,7 +172,6 @@ module trc_lane_training
             closing         <= 1'b0;
             reach_end       <= 1'b0;
             wide_enough     <= 1'b0;
-            wider           <= 1'b0;
             best_start      <= '0;
             best_length     <= '0;
         end else begin
@@ -232,7 +231,6 @@ module trc_lane_training
 
                 SCAN_CLOSE: begin
                     wide_enough <= run_length[7:5] != 0 || (run_length[4] && run_start != 0 && !reach_end);
-                    wider       <= run_length > best_length;
                     state <= SCAN_PICK;
                 end
 
@@ -275,7 +273,7 @@ module trc_lane_training
                         heartbeat_count <= '0;
                     end else if (heartbeat_done && heartbeat_good) begin
                         if (heartbeat_count == 2'd2) state <= ALIGNED;
-                        heartbeat_count <= heartbeat_count + 1'b1;
+                        heartbeat_count <= 2'(increment(16'(heartbeat_count)));
                     end else if (heartbeat_done) begin
                         heartbeat_count <= '0;
                     end else if (words_out) begin
@@ -304,91 +302,74 @@ module trc_lane_training
     // Error window over 256 words
     // ------------------------------------------------------------------------
 
-    // Error flags sit in a 64 x 4 distributed RAM, one cell per four words.
-    // Words are ten cycles apart, so each word takes four registered steps:
-    // read the cell, replace the bit, write, count. Until the index first
-    // wraps after alignment, the bits at and above the current one still
-    // hold whatever was there before and are read as zero, so the window
-    // starts empty without clearing the RAM.
-    logic [3:0]  error_cells [64];
-    logic [5:0]  cell_address;
+    // The window keeps the word index of each error word still inside it,
+    // oldest first, in a 16 x 8 distributed RAM. Each word first drops the
+    // oldest entry when it is 256 words old, which is when its index comes
+    // round again, and then adds itself if it is an error word. The 16th
+    // entry is a loss, so the queue never holds more. It starts empty at
+    // every alignment.
+    logic [7:0]  error_words [16];
     logic [7:0]  window_index;
     logic [7:0]  step_count;
-    logic        window_wrapped;
+    logic [3:0]  window_head;
+    logic [3:0]  window_tail;
     logic [4:0]  window_count;
-    logic [3:0]  cell_keep;
-    logic [3:0]  cell_read;
-    logic [3:0]  cell_write;
-    logic        window_read;
-    logic        window_update;
-    logic        window_write;
     logic        window_step;
     logic        window_error;
-    logic        bit_old;
-
-    assign cell_address = {window_index[3:2], window_index[7:4]};
+    logic        window_expire;
 
     // The scan run length and the window index share one counter. Every
     // scan ends with the run cleared before alignment, and the next comma
     // search clears it again after a loss.
-    assign run_length   = step_count;
-    assign window_index = step_count;
+    assign run_length    = step_count;
+    assign window_index  = step_count;
+    assign window_expire = window_count != 0 && error_words[window_head] == window_index;
 
     always_ff @(posedge lane_clk or negedge lane_rst_n) begin
         if (!lane_rst_n)                           step_count <= '0;
-        else if (state == ALIGNED && window_write) step_count <= 8'(increment(16'(step_count)));
+        else if (state == ALIGNED && window_step)  step_count <= 8'(increment(16'(step_count)));
         else if (state == SEARCH && comma_seen)    step_count <= '0;
         else if (state == SCAN_RUN && !scan_error) step_count <= 8'(increment(16'(step_count)));
         else if (state == SCAN_PICK && closing)    step_count <= '0;
     end
 
-    always_comb begin
-        for (int position = 0; position < 4; position++)
-            cell_keep[position] = window_wrapped || position < int'(window_index[1:0]);
+    // A run grows one tap at a time from zero, so it becomes wider than the
+    // best span in the step that leaves the best length, and a flag set
+    // there replaces a compare. Both are cleared together.
+    always_ff @(posedge lane_clk or negedge lane_rst_n) begin
+        if (!lane_rst_n)
+            wider <= 1'b0;
+        else if ((state == SEARCH && comma_seen) || (state == SCAN_PICK && closing))
+            wider <= 1'b0;
+        else if (state == SCAN_RUN && !scan_error && step_count == best_length)
+            wider <= 1'b1;
     end
 
     always_ff @(posedge lane_clk) begin
-        if (window_write) error_cells[cell_address] <= cell_write;
+        if (window_step && window_error) error_words[window_tail] <= window_index;
     end
 
     always_ff @(posedge lane_clk or negedge lane_rst_n) begin
         if (!lane_rst_n) begin
-            window_wrapped <= 1'b0;
-            window_count   <= '0;
-            cell_read      <= '0;
-            cell_write     <= '0;
-            window_read    <= 1'b0;
-            window_update  <= 1'b0;
-            window_write   <= 1'b0;
-            window_step    <= 1'b0;
-            window_error   <= 1'b0;
-            bit_old        <= 1'b0;
+            window_head  <= '0;
+            window_tail  <= '0;
+            window_count <= '0;
+            window_step  <= 1'b0;
+            window_error <= 1'b0;
         end else if (state != ALIGNED) begin
-            window_wrapped <= 1'b0;
-            window_count   <= '0;
-            window_read    <= 1'b0;
-            window_update  <= 1'b0;
-            window_write   <= 1'b0;
-            window_step    <= 1'b0;
+            window_head  <= '0;
+            window_tail  <= '0;
+            window_count <= '0;
+            window_step  <= 1'b0;
         end else begin
-            window_read   <= word_done;
-            window_update <= window_read;
-            window_write  <= window_update;
-            window_step   <= window_write;
+            window_step <= word_done;
             if (word_done) window_error <= word_error;
 
-            if (window_read) cell_read <= error_cells[cell_address] & cell_keep;
+            if (window_step && window_expire) window_head <= 4'(increment(16'(window_head)));
+            if (window_step && window_error)  window_tail <= 4'(increment(16'(window_tail)));
 
-            if (window_update) begin
-                bit_old    <= cell_read[window_index[1:0]];
-                cell_write <= cell_read;
-                cell_write[window_index[1:0]] <= window_error;
-            end
-
-            if (window_write && window_index == 8'd255) window_wrapped <= 1'b1;
-
-            if (window_step && window_error && !bit_old)      window_count <= 5'(increment(16'(window_count)));
-            else if (window_step && !window_error && bit_old) window_count <= 5'(decrement(16'(window_count)));
+            if (window_step && window_error && !window_expire)      window_count <= 5'(increment(16'(window_count)));
+            else if (window_step && !window_error && window_expire) window_count <= 5'(decrement(16'(window_count)));
         end
     end
 
@@ -406,7 +387,7 @@ module trc_lane_training
             failed_heartbeats <= '0;
             silent            <= 1'b0;
         end else begin
-            if (heartbeat_done) failed_heartbeats <= heartbeat_good ? 3'd0 : failed_heartbeats + 1'b1;
+            if (heartbeat_done) failed_heartbeats <= heartbeat_good ? 3'd0 : 3'(increment(16'(failed_heartbeats)));
 
             if (heartbeat_done && heartbeat_good) silent <= 1'b0;
             else if (words_left == 0)             silent <= 1'b1;
