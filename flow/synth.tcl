@@ -17,9 +17,11 @@ close $list_file
 # ----------------------------------------------------------------------------
 # The primitive declarations come from the installed yosys, because slang needs
 # their parameter lists and does not see the blackboxes that synth_ecp5 loads.
+# TRC_RAM_PRIMITIVES selects block RAMs instantiated with their output
+# register, which simulation replaces by the equivalent inferred code.
 set primitives [file join [exec yosys-config --datdir] ecp5 cells_bb.v]
 
-read_slang $primitives {*}$sources --top $top
+read_slang -D TRC_RAM_PRIMITIVES $primitives {*}$sources --top $top
 
 # ----------------------------------------------------------------------------
 # Synthesize

@@ -8,7 +8,7 @@ MAC_BUILD := $(BUILD)/mac
 COMMON_RTL := rtl/common/trc_sync.sv rtl/common/trc_reset_sync.sv rtl/common/trc_gray_sync.sv \
               rtl/common/trc_handshake.sv rtl/common/trc_async_fifo.sv
 MAC_RTL    := rtl/mac/trc_mac_pkg.sv rtl/mac/trc_rgmii_tx.sv rtl/mac/trc_rgmii_rx.sv \
-              rtl/mac/trc_mac_rx.sv rtl/mac/trc_mac_tx.sv rtl/mac/trc_mac.sv
+              rtl/mac/trc_mac_ram.sv rtl/mac/trc_mac_rx.sv rtl/mac/trc_mac_tx.sv rtl/mac/trc_mac.sv
 REGS_RTL   := rtl/regs/trc_flash.sv rtl/regs/trc_stats.sv rtl/regs/trc_regs.sv
 MAC_PRIMS  := sim/primitives/IDDRX1F.sv sim/primitives/ODDRX1F.sv
 REGS_PRIMS := sim/primitives/USRMCLK.sv
@@ -52,17 +52,22 @@ mac-lint:
 # ----------------------------------------------------------------------------
 
 # The DDR cells must drive top-level pins, so they are removed from the
-# out-of-context netlist. Their register stages stay in the timing.
+# out-of-context netlist. Their register stages stay in the timing. The block
+# RAMs are taken as primitives with their output register (TRC_RAM_PRIMITIVES),
+# and slang reads their parameter lists from the installed cell declarations.
+MAC_DEFINES := -D TRC_RAM_PRIMITIVES
+MAC_CELLS   := $(shell yosys-config --datdir)/ecp5/cells_bb.v
+
 $(MAC_BUILD)/trc_mac.json: $(COMMON_RTL) $(MAC_RTL)
 	mkdir -p $(MAC_BUILD)
-	yosys -q -l $(MAC_BUILD)/trc_mac_synth.log -p "read_verilog -lib +/ecp5/cells_bb.v; \
-	    read_slang $(COMMON_RTL) $(MAC_RTL); synth_ecp5 -nowidelut -top trc_mac; \
+	yosys -q -l $(MAC_BUILD)/trc_mac_synth.log -p "read_slang $(MAC_DEFINES) $(MAC_CELLS) \
+	    $(COMMON_RTL) $(MAC_RTL) --top trc_mac; synth_ecp5 -nowidelut -top trc_mac; \
 	    tee -o $(MAC_BUILD)/trc_mac_stat.txt stat; delete t:ODDRX1F t:IDDRX1F; write_json $@"
 
 $(MAC_BUILD)/trc_regs.json: $(COMMON_RTL) $(REGS_RTL)
 	mkdir -p $(MAC_BUILD)
-	yosys -q -l $(MAC_BUILD)/trc_regs_synth.log -p "read_verilog -lib +/ecp5/cells_bb.v; \
-	    read_slang $(COMMON_RTL) $(REGS_RTL); synth_ecp5 -nowidelut -top trc_regs; \
+	yosys -q -l $(MAC_BUILD)/trc_regs_synth.log -p "read_slang $(MAC_DEFINES) $(MAC_CELLS) \
+	    $(COMMON_RTL) $(REGS_RTL) --top trc_regs; synth_ecp5 -nowidelut -top trc_regs; \
 	    tee -o $(MAC_BUILD)/trc_regs_stat.txt stat; write_json $@"
 
 MAC_SDC     := rtl/mac/trc_mac_ooc.sdc
@@ -102,15 +107,17 @@ regs-timing: $(MAC_BUILD)/trc_regs.json
 	    --report $(MAC_BUILD)/trc_regs_timing.json > /dev/null
 	$(call check_clocks,$(MAC_BUILD)/trc_regs_pnr.log,$(REGS_CLOCKS))
 
-# Both units on every seed of MAC_SEEDS side by side, one line per clock.
+# Both units on every seed of MAC_SEEDS, the seeds of one unit side by side
+# and the units one after the other, so that three seeds take three cores.
 # A failing seed is listed, and a log without a figure fails the target.
 mac-seeds: $(MAC_BUILD)/trc_mac.json $(MAC_BUILD)/trc_regs.json
-	for seed in $(MAC_SEEDS); do \
-	    $(OOC_PNR) --json $(MAC_BUILD)/trc_mac.json --sdc $(MAC_SDC) --seed $$seed \
-	        --log $(MAC_BUILD)/trc_mac_pnr_$$seed.log > /dev/null 2>&1 & \
-	    $(OOC_PNR) --json $(MAC_BUILD)/trc_regs.json --sdc $(REGS_SDC) --seed $$seed \
-	        --log $(MAC_BUILD)/trc_regs_pnr_$$seed.log > /dev/null 2>&1 & \
-	done; wait
+	for unit in mac regs; do \
+	    sdc=$(MAC_SDC); test $$unit = regs && sdc=$(REGS_SDC); \
+	    for seed in $(MAC_SEEDS); do \
+	        $(OOC_PNR) --json $(MAC_BUILD)/trc_$$unit.json --sdc $$sdc --seed $$seed \
+	            --log $(MAC_BUILD)/trc_$${unit}_pnr_$$seed.log > /dev/null 2>&1 & \
+	    done; wait; \
+	done
 	for seed in $(MAC_SEEDS); do \
 	    $(call show_clocks,$(MAC_BUILD)/trc_mac_pnr_$$seed.log,$(MAC_CLOCKS)); \
 	    $(call show_clocks,$(MAC_BUILD)/trc_regs_pnr_$$seed.log,$(REGS_CLOCKS)); \

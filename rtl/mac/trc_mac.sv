@@ -53,9 +53,6 @@ module trc_mac (
     output logic [7:0]   response_sent_count
 );
 
-    localparam logic [31:0] CARD_IP_RESET  = 32'hC0A8_0132;
-    localparam logic [47:0] CARD_MAC_RESET = 48'h020A_5452_4300;
-
     // ------------------------------------------------------------------------
     // Reset pairing
     // ------------------------------------------------------------------------
@@ -111,30 +108,19 @@ module trc_mac (
     // Card address to both MAC domains
     // ------------------------------------------------------------------------
 
-    logic [79:0] address_for_rx, address_for_tx;
-    logic        address_rx_ready, address_tx_ready;
-    logic        address_rx_send, address_tx_send;
+    // Both crossings repeat without pause, so a new address arrives within
+    // a few cycles of either clock and no copy is kept for a change compare.
     logic        address_at_rx_valid, address_at_tx_valid;
     logic [79:0] address_at_rx, address_at_tx;
-
-    assign address_rx_send = {card_mac, card_ip} != address_for_rx;
-    assign address_tx_send = {card_mac, card_ip} != address_for_tx;
-
-    always_ff @(posedge core_clk or negedge core_rx_rst_n) begin
-        if (!core_rx_rst_n)                          address_for_rx <= {CARD_MAC_RESET, CARD_IP_RESET};
-        else if (address_rx_send && address_rx_ready) address_for_rx <= {card_mac, card_ip};
-    end
-
-    always_ff @(posedge core_clk or negedge core_tx_rst_n) begin
-        if (!core_tx_rst_n)                          address_for_tx <= {CARD_MAC_RESET, CARD_IP_RESET};
-        else if (address_tx_send && address_tx_ready) address_for_tx <= {card_mac, card_ip};
-    end
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [1:0]  address_taken;  // always requesting
+    /* verilator lint_on UNUSEDSIGNAL */
 
     trc_handshake #(.WIDTH(80)) address_to_rx (
         .source_clk        (core_clk),
         .source_rst_n      (core_rx_rst_n),
-        .source_valid      (address_rx_send),
-        .source_ready      (address_rx_ready),
+        .source_valid      (1'b1),
+        .source_ready      (address_taken[0]),
         .source_data       ({card_mac, card_ip}),
         .destination_clk   (rx_clk),
         .destination_rst_n (rx_core_rst_n),
@@ -145,26 +131,14 @@ module trc_mac (
     trc_handshake #(.WIDTH(80)) address_to_tx (
         .source_clk        (core_clk),
         .source_rst_n      (core_tx_rst_n),
-        .source_valid      (address_tx_send),
-        .source_ready      (address_tx_ready),
+        .source_valid      (1'b1),
+        .source_ready      (address_taken[1]),
         .source_data       ({card_mac, card_ip}),
         .destination_clk   (tx_clk),
         .destination_rst_n (tx_core_rst_n),
         .destination_valid (address_at_tx_valid),
         .destination_data  (address_at_tx)
     );
-
-    logic [79:0] rx_address, tx_address;
-
-    always_ff @(posedge rx_clk or negedge rx_core_rst_n) begin
-        if (!rx_core_rst_n)          rx_address <= {CARD_MAC_RESET, CARD_IP_RESET};
-        else if (address_at_rx_valid) rx_address <= address_at_rx;
-    end
-
-    always_ff @(posedge tx_clk or negedge tx_core_rst_n) begin
-        if (!tx_core_rst_n)          tx_address <= {CARD_MAC_RESET, CARD_IP_RESET};
-        else if (address_at_tx_valid) tx_address <= address_at_tx;
-    end
 
     // ------------------------------------------------------------------------
     // Receive path
@@ -203,8 +177,9 @@ module trc_mac (
         .rx_valid             (rx_valid),
         .rx_error             (rx_error),
         .rx_byte              (rx_byte),
-        .card_mac             (rx_address[79:32]),
-        .card_ip              (rx_address[31:0]),
+        .address_rst_n        (rx_core_rst_n),
+        .address_valid        (address_at_rx_valid),
+        .address_data         (address_at_rx),
         .arp_valid            (arp_valid),
         .arp_ready            (arp_ready),
         .arp_data             (arp_data),
@@ -340,8 +315,8 @@ module trc_mac (
     trc_mac_tx transmit (
         .tx_clk                  (tx_clk),
         .tx_rst_n                (tx_rst_n && tx_core_rst_n),
-        .card_mac                (tx_address[79:32]),
-        .card_ip                 (tx_address[31:0]),
+        .address_valid           (address_at_tx_valid),
+        .address_data            (address_at_tx),
         .arp_valid               (arp_at_tx_valid),
         .arp_data                (arp_at_tx),
         .destination_valid       (destination_at_tx_valid),

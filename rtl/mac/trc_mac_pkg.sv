@@ -10,6 +10,10 @@ package trc_mac_pkg;
     localparam logic [15:0] ETHERTYPE_IPV4 = 16'h0800;
     localparam logic [15:0] ETHERTYPE_ARP  = 16'h0806;
 
+    // Card address after reset
+    localparam logic [31:0] CARD_IP_RESET  = 32'hC0A8_0132;
+    localparam logic [47:0] CARD_MAC_RESET = 48'h020A_5452_4300;
+
     // Datagram types
     localparam logic [7:0] TYPE_SLOT         = 8'h01;
     localparam logic [7:0] TYPE_STATUS       = 8'h02;

@@ -13,8 +13,9 @@ module trc_mac_rx
     input  logic         rx_error,
     input  logic [7:0]   rx_byte,
 
-    input  logic [47:0]  card_mac,
-    input  logic [31:0]  card_ip,
+    input  logic         address_rst_n,
+    input  logic         address_valid,
+    input  logic [79:0]  address_data,
 
     output logic         arp_valid,
     input  logic         arp_ready,
@@ -37,9 +38,7 @@ module trc_mac_rx
     output logic [7:0]   fcs_error_count
 );
 
-    localparam int HEADER_BYTES  = 42;
-    localparam int PAYLOAD_BYTES = 16;
-    localparam int FIFO_WORDS    = 512;
+    localparam int FIFO_WORDS = 512;
 
     // ------------------------------------------------------------------------
     // Frame delineation
@@ -97,25 +96,158 @@ module trc_mac_rx
     end
 
     // ------------------------------------------------------------------------
-    // Header and payload capture
+    // Card address
     // ------------------------------------------------------------------------
 
-    logic [7:0]  header  [HEADER_BYTES];
-    logic [7:0]  payload [PAYLOAD_BYTES];
-    logic [19:0] checksum_sum;
-    logic [7:0]  checksum_high;
+    // The address fields of a frame are compared after its end, so a new
+    // address is taken as soon as it arrives.
+    logic [47:0] card_mac;
+    logic [31:0] card_ip;
+
+    always_ff @(posedge rx_clk or negedge address_rst_n) begin
+        if (!address_rst_n)     {card_mac, card_ip} <= {CARD_MAC_RESET, CARD_IP_RESET};
+        else if (address_valid) {card_mac, card_ip} <= address_data;
+    end
+
+    // ------------------------------------------------------------------------
+    // Header fields
+    // ------------------------------------------------------------------------
+
+    // The fields that the frame checks or passes on are shifted in, and the
+    // fixed bytes are compared as they pass. Each byte's controls are
+    // registered two bytes ahead.
+    typedef struct packed {
+        logic       destination_mac;
+        logic       source_mac;
+        logic       total_length;
+        logic       sender;
+        logic       source_port;
+        logic       destination_port;
+        logic       payload;
+        logic       arp_fixed;
+        logic       ipv4_fixed;
+        logic       ipv4_low_bits;
+        logic       destination_ip;
+        logic       target_ip;
+        logic [7:0] arp_value;
+        logic [7:0] ipv4_value;
+    } position_t;
+
+    function automatic position_t position_controls(input logic [5:0] index);
+        position_t controls;
+        controls                  = '0;
+        controls.destination_mac  = index <= 6'd5;
+        controls.source_mac       = index >= 6'd6 && index <= 6'd11;
+        controls.total_length     = index == 6'd16 || index == 6'd17;
+        controls.sender           = index >= 6'd22 && index <= 6'd31;
+        controls.source_port      = index == 6'd34 || index == 6'd35;
+        controls.destination_port = index == 6'd36 || index == 6'd37;
+        controls.payload          = (index >= 6'd42 && index <= 6'd53) || index == 6'd56 || index == 6'd57;
+        controls.destination_ip   = index >= 6'd30 && index <= 6'd33;
+        controls.target_ip        = index >= 6'd38 && index <= 6'd41;
+        case (index)
+            // Ethertype, the ARP request up to its operation, and the IPv4
+            // version, fragment and protocol fields
+            6'd12: begin controls.arp_fixed = 1'b1; controls.arp_value = 8'h08;
+                         controls.ipv4_fixed = 1'b1; controls.ipv4_value = 8'h08; end
+            6'd13: begin controls.arp_fixed = 1'b1; controls.arp_value = 8'h06;
+                         controls.ipv4_fixed = 1'b1; controls.ipv4_value = 8'h00; end
+            6'd14: begin controls.arp_fixed = 1'b1; controls.arp_value = 8'h00;
+                         controls.ipv4_fixed = 1'b1; controls.ipv4_value = 8'h45; end
+            6'd15: begin controls.arp_fixed = 1'b1; controls.arp_value = 8'h01; end
+            6'd16: begin controls.arp_fixed = 1'b1; controls.arp_value = 8'h08; end
+            6'd17: begin controls.arp_fixed = 1'b1; controls.arp_value = 8'h00; end
+            6'd18: begin controls.arp_fixed = 1'b1; controls.arp_value = 8'h06; end
+            6'd19: begin controls.arp_fixed = 1'b1; controls.arp_value = 8'h04; end
+            6'd20: begin controls.arp_fixed = 1'b1; controls.arp_value = 8'h00;
+                         controls.ipv4_low_bits = 1'b1; end
+            6'd21: begin controls.arp_fixed = 1'b1; controls.arp_value = 8'h01;
+                         controls.ipv4_fixed = 1'b1; controls.ipv4_value = 8'h00; end
+            6'd23: begin controls.ipv4_fixed = 1'b1; controls.ipv4_value = 8'd17; end
+            default: ;
+        endcase
+        return controls;
+    endfunction
+
+    position_t   position, position_ahead;
+    logic [5:0]  next_index;
     logic        taking;
 
     assign taking = (state == FRAME) && rx_valid;
 
+    // The controls pass two registers, so next_index runs two bytes ahead
+    // of the byte that position describes. It stops at 63, where the table
+    // is empty.
+    always_ff @(posedge rx_clk or negedge rx_rst_n) begin
+        if (!rx_rst_n) begin
+            next_index     <= '0;
+            position_ahead <= '0;
+            position       <= '0;
+        end else if (state != FRAME) begin
+            next_index     <= 6'd2;
+            position_ahead <= position_controls(6'd1);
+            position       <= position_controls(6'd0);
+        end else if (rx_valid) begin
+            if (next_index != 6'd63) next_index <= next_index + 1'b1;
+            position_ahead <= position_controls(next_index);
+            position       <= position_ahead;
+        end
+    end
+
+    logic [47:0]  destination_mac, source_mac;
+    logic [79:0]  sender;
+    logic [31:0]  destination_ip, target_ip;
+    logic [15:0]  total_length, source_port, destination_port, udp_length;
+    logic [111:0] payload;  // payload bytes 0 to 11, 14 and 15
+
     always_ff @(posedge rx_clk) begin
-        if (taking && byte_index < 11'(HEADER_BYTES))
-            header[byte_index[5:0]] <= rx_byte;
-        if (taking && byte_index >= 11'(HEADER_BYTES) && byte_index < 11'(HEADER_BYTES + PAYLOAD_BYTES))
-            payload[4'(byte_index - HEADER_BYTES)] <= rx_byte;
+        if (taking && position.destination_mac)  destination_mac  <= {destination_mac[39:0], rx_byte};
+        if (taking && position.source_mac)       source_mac       <= {source_mac[39:0], rx_byte};
+        if (taking && position.total_length)     total_length     <= {total_length[7:0], rx_byte};
+        if (taking && position.sender)           sender           <= {sender[71:0], rx_byte};
+        if (taking && position.destination_ip)   destination_ip   <= {destination_ip[23:0], rx_byte};
+        if (taking && position.source_port)      source_port      <= {source_port[7:0], rx_byte};
+        if (taking && position.destination_port) destination_port <= {destination_port[7:0], rx_byte};
+        if (taking && position.target_ip)        target_ip        <= {target_ip[23:0], rx_byte};
+        if (taking && position.payload)          payload          <= {payload[103:0], rx_byte};
+    end
+
+    // Bytes 38 and 39 are the ARP target address or the UDP length
+    assign udp_length = target_ip[31:16];
+
+    // Each byte's compare results are registered first and folded into the
+    // frame flags a cycle later, long before the frame ends.
+    logic arp_fields_good, ipv4_fields_good;
+    logic arp_miss, ipv4_miss;
+
+    always_ff @(posedge rx_clk or negedge rx_rst_n) begin
+        if (!rx_rst_n) begin
+            arp_miss  <= 1'b0;
+            ipv4_miss <= 1'b0;
+        end else begin
+            arp_miss  <= taking && position.arp_fixed && rx_byte != position.arp_value;
+            ipv4_miss <= taking && ((position.ipv4_fixed && rx_byte != position.ipv4_value)
+                                    || (position.ipv4_low_bits && rx_byte[5:0] != 6'h0));
+        end
+    end
+
+    always_ff @(posedge rx_clk or negedge rx_rst_n) begin
+        if (!rx_rst_n) begin
+            arp_fields_good  <= 1'b0;
+            ipv4_fields_good <= 1'b0;
+        end else if (state != FRAME && rx_valid && rx_byte == 8'hD5) begin
+            arp_fields_good  <= 1'b1;
+            ipv4_fields_good <= 1'b1;
+        end else begin
+            if (arp_miss)  arp_fields_good  <= 1'b0;
+            if (ipv4_miss) ipv4_fields_good <= 1'b0;
+        end
     end
 
     // IPv4 header sum over bytes 14 to 33
+    logic [19:0] checksum_sum;
+    logic [7:0]  checksum_high;
+
     always_ff @(posedge rx_clk or negedge rx_rst_n) begin
         if (!rx_rst_n) begin
             checksum_sum  <= '0;
@@ -137,7 +269,6 @@ module trc_mac_rx
     // writes a word every four cycles after its 42 header bytes, so the copy
     // always stays ahead of any overwrite and the RAM needs no collision
     // logic.
-    (* no_rw_check *) logic [31:0] staging [128];
     logic        staging_write;
     logic [6:0]  staging_address;
     logic [31:0] staging_word;
@@ -161,13 +292,14 @@ module trc_mac_rx
             at_byte_44   <= 1'b0;
             at_word_end  <= 1'b0;
             word_address <= 7'd3;
-        end else if (state == FRAME && rx_valid && byte_index != '1) begin
+        end else if (state == FRAME && rx_valid) begin
+            // word_address holds 3 from the frame start until the first word
+            // end at byte 45, and a saturated byte_index clears every flag.
             at_byte_42   <= byte_index == 11'd41;
             at_byte_43   <= byte_index == 11'd42;
             at_byte_44   <= byte_index == 11'd43;
             at_word_end  <= byte_index >= 11'd44 && byte_index <= 11'd304 && byte_index[1:0] == 2'd0;
-            if (byte_index < 11'd45) word_address <= 7'd3;
-            else if (at_word_end)    word_address <= word_address + 1'b1;
+            if (at_word_end) word_address <= word_address + 1'b1;
         end
     end
 
@@ -178,15 +310,15 @@ module trc_mac_rx
         if (taking) begin
             if (at_byte_42) begin
                 staging_write = 1'b1;
-                staging_word  = {header[6], header[7], header[8], header[9]};
+                staging_word  = source_mac[47:16];
             end else if (at_byte_43) begin
                 staging_write   = 1'b1;
                 staging_address = 7'd1;
-                staging_word    = {header[10], header[11], header[34], header[35]};
+                staging_word    = {source_mac[15:0], source_port};
             end else if (at_byte_44) begin
                 staging_write   = 1'b1;
                 staging_address = 7'd2;
-                staging_word    = {header[26], header[27], header[28], header[29]};
+                staging_word    = sender[47:16];
             end else begin
                 staging_write   = at_word_end;
                 staging_address = word_address;
@@ -210,7 +342,6 @@ module trc_mac_rx
         if (taking) payload_shift <= {payload_shift[15:0], rx_byte};
         staging_address_q <= staging_address;
         staging_word_q    <= staging_word;
-        if (staging_write_q) staging[staging_address_q] <= staging_word_q;
     end
 
     // ------------------------------------------------------------------------
@@ -222,38 +353,57 @@ module trc_mac_rx
     logic        arp_request, ipv4_good;
     logic        credit_port, session_port, register_port;
 
-    logic [15:0] ethertype, total_length, udp_length, destination_port, request_count;
-    logic [31:0] target_ip, destination_ip;
+    logic [7:0]  payload_type, payload_version;
+    logic [15:0] request_count;
     logic [16:0] checksum_fold;
 
-    assign ethertype        = {header[12], header[13]};
-    assign total_length     = {header[16], header[17]};
-    assign destination_ip   = {header[30], header[31], header[32], header[33]};
-    assign destination_port = {header[36], header[37]};
-    assign udp_length       = {header[38], header[39]};
-    assign target_ip        = {header[38], header[39], header[40], header[41]};
-    assign request_count    = {payload[4], payload[5]};
-    assign checksum_fold    = {1'b0, checksum_sum[15:0]} + {13'h0, checksum_sum[19:16]};
+    assign payload_type    = payload[111:104];
+    assign payload_version = payload[103:96];
+    assign request_count   = payload[79:64];
+    assign checksum_fold   = {1'b0, checksum_sum[15:0]} + {13'h0, checksum_sum[19:16]};
 
-    // Header sums ahead of the frame end. Every frame that can pass the FCS
-    // check has held its header and payload fields for many cycles by then.
+    // Header sums and compares ahead of the frame end. Every frame that can
+    // pass the FCS check has held its header and payload fields for at least
+    // six cycles by then, the payload field ending at byte 57. The CRC and
+    // length are final from the cycle after the last byte, one cycle before
+    // the first stage reads them.
     logic [16:0] checksum_fold_q;
-    logic        checksum_ok, udp_length_ok;
-    logic [15:0] length_limit, request_udp_length;
+    logic        checksum_ok, udp_length_ok, request_length_ok, request_count_ok;
+    logic        log_port, register_port_number, short_datagram;
+    logic        crc_good, min_length, length_reached;
+    logic [15:0] length_limit, request_udp_length, ip_payload_length;
 
     always_ff @(posedge rx_clk or negedge rx_rst_n) begin
         if (!rx_rst_n) begin
-            checksum_fold_q    <= '0;
-            checksum_ok        <= 1'b0;
-            udp_length_ok      <= 1'b0;
-            length_limit       <= '0;
-            request_udp_length <= '0;
+            checksum_fold_q      <= '0;
+            checksum_ok          <= 1'b0;
+            udp_length_ok        <= 1'b0;
+            length_limit         <= '0;
+            request_udp_length   <= '0;
+            ip_payload_length    <= '0;
+            request_length_ok    <= 1'b0;
+            request_count_ok     <= 1'b0;
+            log_port             <= 1'b0;
+            register_port_number <= 1'b0;
+            short_datagram       <= 1'b0;
+            crc_good             <= 1'b0;
+            min_length           <= 1'b0;
+            length_reached       <= 1'b0;
         end else begin
-            checksum_fold_q    <= checksum_fold;
-            checksum_ok        <= (checksum_fold_q[15:0] + {15'h0, checksum_fold_q[16]}) == 16'hFFFF;
-            udp_length_ok      <= udp_length + 16'd20 == total_length;
-            length_limit       <= total_length + 16'd18;
-            request_udp_length <= 16'd16 + {request_count[12:0], 3'b000};
+            checksum_fold_q      <= checksum_fold;
+            checksum_ok          <= (checksum_fold_q[15:0] + {15'h0, checksum_fold_q[16]}) == 16'hFFFF;
+            ip_payload_length    <= udp_length + 16'd20;
+            udp_length_ok        <= ip_payload_length == total_length;
+            length_limit         <= total_length + 16'd18;
+            request_udp_length   <= 16'd16 + {request_count[12:0], 3'b000};
+            request_length_ok    <= udp_length == request_udp_length;
+            request_count_ok     <= request_count >= 16'd1 && request_count <= 16'd32;
+            log_port             <= destination_port == LOG_PORT;
+            register_port_number <= destination_port == REGISTER_PORT;
+            short_datagram       <= udp_length == 16'd24;
+            crc_good             <= crc == CRC_RESIDUE;
+            min_length           <= byte_index >= 11'd64;
+            length_reached       <= {5'h0, byte_index} >= length_limit;
         end
     end
 
@@ -273,25 +423,18 @@ module trc_mac_rx
             register_port <= 1'b0;
         end else begin
             evaluate     <= frame_end;
-            fcs_good     <= crc == CRC_RESIDUE && !error_seen && byte_index >= 11'd64;
-            for_card     <= {header[0], header[1], header[2], header[3], header[4], header[5]} == card_mac;
-            broadcast    <= {header[0], header[1], header[2], header[3], header[4], header[5]} == 48'hFFFF_FFFF_FFFF;
-            arp_request  <= ethertype == ETHERTYPE_ARP
-                            && {header[14], header[15], header[16], header[17]} == 32'h0001_0800
-                            && {header[18], header[19], header[20], header[21]} == 32'h0604_0001
-                            && target_ip == card_ip;
-            ipv4_good    <= ethertype == ETHERTYPE_IPV4 && header[14] == 8'h45
-                            && header[20][5:0] == 6'h0 && header[21] == 8'h00
-                            && header[23] == 8'd17 && destination_ip == card_ip
-                            && checksum_ok && {5'h0, byte_index} >= length_limit && udp_length_ok;
-            credit_port   <= destination_port == LOG_PORT && udp_length == 16'd24
-                             && payload[0] == TYPE_CREDIT && payload[1] == PROTOCOL_VERSION;
-            session_port  <= destination_port == LOG_PORT && udp_length == 16'd24
-                             && payload[0] == TYPE_SESSION_OPEN && payload[1] == PROTOCOL_VERSION;
-            register_port <= destination_port == REGISTER_PORT
-                             && payload[0] == TYPE_REQUEST && payload[1] == PROTOCOL_VERSION
-                             && request_count >= 16'd1 && request_count <= 16'd32
-                             && udp_length == request_udp_length;
+            fcs_good     <= crc_good && !error_seen && min_length;
+            for_card     <= destination_mac == card_mac;
+            broadcast    <= destination_mac == 48'hFFFF_FFFF_FFFF;
+            arp_request  <= arp_fields_good && target_ip == card_ip;
+            ipv4_good    <= ipv4_fields_good && destination_ip == card_ip
+                            && checksum_ok && length_reached && udp_length_ok;
+            credit_port   <= log_port && short_datagram
+                             && payload_type == TYPE_CREDIT && payload_version == PROTOCOL_VERSION;
+            session_port  <= log_port && short_datagram
+                             && payload_type == TYPE_SESSION_OPEN && payload_version == PROTOCOL_VERSION;
+            register_port <= register_port_number && request_count_ok && request_length_ok
+                             && payload_type == TYPE_REQUEST && payload_version == PROTOCOL_VERSION;
         end
     end
 
@@ -302,28 +445,43 @@ module trc_mac_rx
     logic [6:0] copy_length;
     logic [6:0] copy_index;
     logic       copying;
+    logic       dispatch, frame_good;
     logic       is_arp, is_credit, is_session, is_request;
-    logic       arp_take, credit_take, request_take;
-    logic       count_drop, count_fcs;
+    logic       arp_take, session_take, credit_take, request_take;
+    logic       count_drop, count_fcs, drop_pulse, fcs_pulse;
     logic       request_room;
     logic       credit_holds_session;
 
     assign copy_length = 7'(request_count[5:0] * 2 + 5);
 
-    assign is_arp      = fcs_good && (for_card || broadcast) && arp_request;
-    assign is_credit   = fcs_good && for_card && ipv4_good && credit_port;
-    assign is_session  = fcs_good && for_card && ipv4_good && session_port;
-    assign is_request  = fcs_good && for_card && ipv4_good && register_port;
+    // Second stage after the frame, the frame kind as one-cycle pulses
+    always_ff @(posedge rx_clk or negedge rx_rst_n) begin
+        if (!rx_rst_n) begin
+            dispatch   <= 1'b0;
+            frame_good <= 1'b0;
+            is_arp     <= 1'b0;
+            is_credit  <= 1'b0;
+            is_session <= 1'b0;
+            is_request <= 1'b0;
+        end else begin
+            dispatch   <= evaluate;
+            frame_good <= fcs_good;
+            is_arp     <= evaluate && fcs_good && (for_card || broadcast) && arp_request;
+            is_credit  <= evaluate && fcs_good && for_card && ipv4_good && credit_port;
+            is_session <= evaluate && fcs_good && for_card && ipv4_good && session_port;
+            is_request <= evaluate && fcs_good && for_card && ipv4_good && register_port;
+        end
+    end
 
     // A waiting session open is kept against a later credit, every other
     // waiting entry is replaced by the newer one.
     assign arp_take     = is_arp && !arp_valid;
-    assign credit_take  = (is_credit && !(credit_valid && credit_holds_session))
-                          || (is_session && !destination_valid);
+    assign session_take = is_session && !destination_valid;
+    assign credit_take  = (is_credit && !(credit_valid && credit_holds_session)) || session_take;
     assign request_take = is_request && !copying && request_open && request_room;
 
-    assign count_fcs  = evaluate && !fcs_good;
-    assign count_drop = (evaluate && fcs_good && !(arp_take || credit_take || request_take)) || preamble_bad;
+    assign count_fcs  = dispatch && !frame_good;
+    assign count_drop = (dispatch && frame_good && !(arp_take || credit_take || request_take)) || preamble_bad;
 
     always_ff @(posedge rx_clk or negedge rx_rst_n) begin
         if (!rx_rst_n) begin
@@ -334,6 +492,8 @@ module trc_mac_rx
             credit_valid         <= 1'b0;
             credit_data          <= '0;
             credit_holds_session <= 1'b0;
+            drop_pulse           <= 1'b0;
+            fcs_pulse            <= 1'b0;
             frames_dropped_count <= '0;
             fcs_error_count      <= '0;
         end else begin
@@ -341,30 +501,26 @@ module trc_mac_rx
             if (destination_valid && destination_ready) destination_valid <= 1'b0;
             if (credit_valid && credit_ready)           credit_valid      <= 1'b0;
 
-            if (evaluate && arp_take) begin
+            if (arp_take) begin
                 arp_valid <= 1'b1;
-                arp_data  <= {header[22], header[23], header[24], header[25], header[26], header[27],
-                              header[28], header[29], header[30], header[31]};
+                arp_data  <= sender;
             end
 
-            if (evaluate && credit_take) begin
+            if (credit_take) begin
                 credit_valid         <= 1'b1;
                 credit_holds_session <= is_session;
-                credit_data          <= {payload[0], payload[2], payload[3],
-                                         payload[4], payload[5], payload[6], payload[7],
-                                         payload[8], payload[9], payload[10], payload[11],
-                                         payload[14], payload[15]};
-                if (is_session) begin
-                    destination_valid <= 1'b1;
-                    destination_data  <= {payload[2], payload[3],
-                                          header[6], header[7], header[8], header[9], header[10], header[11],
-                                          header[26], header[27], header[28], header[29],
-                                          header[34], header[35]};
-                end
+                credit_data          <= {payload_type, payload[95:0]};
             end
 
-            if (count_drop) frames_dropped_count <= frames_dropped_count + 1'b1;
-            if (count_fcs)  fcs_error_count      <= fcs_error_count + 1'b1;
+            if (session_take) begin
+                destination_valid <= 1'b1;
+                destination_data  <= {payload[95:80], source_mac, sender[47:16], source_port};
+            end
+
+            drop_pulse <= count_drop;
+            fcs_pulse  <= count_fcs;
+            if (drop_pulse) frames_dropped_count <= frames_dropped_count + 1'b1;
+            if (fcs_pulse)  fcs_error_count      <= fcs_error_count + 1'b1;
         end
     end
 
@@ -372,23 +528,25 @@ module trc_mac_rx
     // Copy of a whole request into the crossing FIFO
     // ------------------------------------------------------------------------
 
-    logic [6:0]  copy_total;
-    logic [31:0] staging_read, request_word;
+    logic [6:0]  copy_last;
+    logic [31:0] request_word;
     logic        staging_read_valid, staging_read_first;
     logic        request_word_valid, request_word_first;
 
-    // The staging RAM output passes a fabric register before the FIFO,
-    // because the block RAM clock-to-output leaves too little of the cycle.
-    always_ff @(posedge rx_clk) begin
-        staging_read <= staging[copy_index];
-        request_word <= staging_read;
-    end
+    trc_mac_ram staging (
+        .clk           (rx_clk),
+        .write_enable  (staging_write_q),
+        .write_address ({2'b00, staging_address_q}),
+        .write_data    (staging_word_q),
+        .read_address  ({2'b00, copy_index}),
+        .read_data     (request_word)
+    );
 
     always_ff @(posedge rx_clk or negedge rx_rst_n) begin
         if (!rx_rst_n) begin
             copying            <= 1'b0;
             copy_index         <= '0;
-            copy_total         <= '0;
+            copy_last          <= '0;
             staging_read_valid <= 1'b0;
             staging_read_first <= 1'b0;
             request_word_valid <= 1'b0;
@@ -398,26 +556,28 @@ module trc_mac_rx
             staging_read_first <= copying && copy_index == '0;
             request_word_valid <= staging_read_valid && request_open;
             request_word_first <= staging_read_first;
-            if (evaluate && request_take) begin
+            if (request_take) begin
                 copying    <= 1'b1;
                 copy_index <= '0;
-                copy_total <= copy_length;
+                copy_last  <= copy_length - 1'b1;
             end else if (copying) begin
-                if (!request_open || copy_index == copy_total - 1'b1) copying <= 1'b0;
+                if (!request_open || copy_index == copy_last) copying <= 1'b0;
                 copy_index <= copy_index + 1'b1;
             end
         end
     end
 
-    // FIFO room, decided in the cycle before evaluate. The fill reaches the
-    // compare through two registers, so every word that the last copy may
+    // FIFO room, decided in the cycle before dispatch. The fill reaches the
+    // compare through three registers, so every word that the last copy may
     // still write, or has written meanwhile, is added back. The read pointer
     // only lags, which makes the room look smaller. A request that fits never
-    // meets a full FIFO, so the copy needs no ready of its own.
+    // meets a full FIFO, so the copy needs no ready of its own. A copy ends
+    // before the next request frame does, because a frame of n operations is
+    // longer than its 2n + 5 words, so no copy runs when the room is decided.
     logic [9:0]  used_q;
     logic        written_q;
     logic [2:0]  pending_words;
-    logic [10:0] room_limit;
+    logic [10:0] fill_q, room_limit;
 
     assign pending_words = 3'(written_q) + 3'(request_word_valid) + 3'(staging_read_valid) + 3'(copying);
 
@@ -425,13 +585,15 @@ module trc_mac_rx
         if (!rx_rst_n) begin
             used_q       <= '0;
             written_q    <= 1'b0;
+            fill_q       <= '0;
             room_limit   <= '0;
             request_room <= 1'b0;
         end else begin
             used_q       <= request_used;
             written_q    <= request_word_valid;
+            fill_q       <= {1'b0, used_q} + 11'(pending_words);
             room_limit   <= 11'(FIFO_WORDS) - 11'(copy_length);
-            request_room <= ({1'b0, used_q} + 11'(pending_words)) <= room_limit;
+            request_room <= fill_q <= room_limit;
         end
     end
 

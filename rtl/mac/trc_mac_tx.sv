@@ -9,8 +9,8 @@ module trc_mac_tx
     input  logic         tx_clk,
     input  logic         tx_rst_n,
 
-    input  logic [47:0]  card_mac,
-    input  logic [31:0]  card_ip,
+    input  logic         address_valid,
+    input  logic [79:0]  address_data,
 
     input  logic         arp_valid,
     input  logic [79:0]  arp_data,
@@ -44,34 +44,25 @@ module trc_mac_tx
 
     // A full bank takes no writes, so the sent bank is never written while
     // it is read and the RAM needs no collision logic.
-    (* no_rw_check *) logic [31:0] item_buffer [512];
-
     logic [1:0]  bank_full;
     logic [7:0]  bank_type     [2];
     logic [1:0]  bank_slot;
     logic [15:0] bank_session  [2];
-    logic [31:0] bank_sequence [2];
 
     logic        fill_bank, filling;
     logic [8:0]  fill_count, fill_last;
-    logic        fill_write;
+    logic        fill_write, fill_skip;
     logic [7:0]  fill_address;
     logic        free_bank;
     logic        send_bank;
 
     assign item_ready = !bank_full[fill_bank];
 
-    // Slot items carry the sequence and 256 words, status items nine fields
-    // that go to payload words 1 to 9.
-    always_comb begin
-        fill_write   = filling && item_valid && item_ready && !item_data[32]
-                       && !(bank_slot[fill_bank] && fill_count == '0);
-        fill_address = bank_slot[fill_bank] ? 8'(fill_count - 1'b1) : 8'(fill_count + 1'b1);
-    end
-
-    always_ff @(posedge tx_clk) begin
-        if (fill_write) item_buffer[{fill_bank, fill_address}] <= item_data[31:0];
-    end
+    // A slot's sequence goes to word 1 in place of the slot's own words 0
+    // and 1, which the datagram header replaces. Status items carry nine
+    // fields that go to payload words 1 to 9. The address and the skip of
+    // slot word 1 are registered with the count of the word before.
+    assign fill_write = filling && item_valid && item_ready && !item_data[32] && !fill_skip;
 
     always_ff @(posedge tx_clk or negedge tx_rst_n) begin
         if (!tx_rst_n) begin
@@ -79,11 +70,11 @@ module trc_mac_tx
             fill_bank     <= 1'b0;
             filling       <= 1'b0;
             fill_count    <= '0;
+            fill_address  <= '0;
+            fill_skip     <= 1'b0;
             fill_last     <= '0;
             bank_type     <= '{default: '0};
             bank_slot     <= '0;
-            bank_session  <= '{default: '0};
-            bank_sequence <= '{default: '0};
         end else begin
             if (free_bank) bank_full[send_bank] <= 1'b0;
 
@@ -91,14 +82,15 @@ module trc_mac_tx
                 if (item_data[32]) begin
                     filling                 <= item_data[31:24] == TYPE_SLOT || item_data[31:24] == TYPE_STATUS;
                     fill_count              <= '0;
+                    fill_address            <= 8'd1;
+                    fill_skip               <= 1'b0;
                     fill_last               <= (item_data[31:24] == TYPE_SLOT) ? 9'd256 : 9'd8;
                     bank_type[fill_bank]    <= item_data[31:24];
                     bank_slot[fill_bank]    <= item_data[31:24] == TYPE_SLOT;
-                    bank_session[fill_bank] <= item_data[15:0];
                 end else if (filling) begin
-                    if (bank_slot[fill_bank] && fill_count == '0)
-                        bank_sequence[fill_bank] <= item_data[31:0];
-                    fill_count <= fill_count + 1'b1;
+                    fill_count   <= fill_count + 1'b1;
+                    fill_address <= bank_slot[fill_bank] ? 8'(fill_count) : 8'(fill_count + 2'd2);
+                    fill_skip    <= bank_slot[fill_bank] && fill_count == 9'd1;
                     if (fill_count == fill_last) begin
                         filling              <= 1'b0;
                         bank_full[fill_bank] <= 1'b1;
@@ -118,7 +110,33 @@ module trc_mac_tx
     logic         promote;
     logic [1:0]   session_match, pending_match;
 
-    assign promote = !destination_valid && pending_valid && bank_full[send_bank] && pending_match[send_bank];
+    // The crossing holds its data until the next transfer, so a new
+    // destination is taken one cycle after it lands, from a local copy of
+    // its session.
+    logic        destination_arrived;
+    logic [15:0] destination_session;
+
+    always_ff @(posedge tx_clk or negedge tx_rst_n) begin
+        if (!tx_rst_n) begin
+            destination_arrived <= 1'b0;
+            destination_session <= '0;
+        end else begin
+            destination_arrived <= destination_valid;
+            if (destination_valid) destination_session <= destination_data[111:96];
+        end
+    end
+
+    // A promotion is decided a cycle ahead. Nothing that it reads can change
+    // in that cycle except by a new destination, which still wins.
+    logic promote_due;
+
+    always_ff @(posedge tx_clk or negedge tx_rst_n) begin
+        if (!tx_rst_n) promote_due <= 1'b0;
+        else           promote_due <= !destination_arrived && !promote && pending_valid
+                                      && bank_full[send_bank] && pending_match[send_bank];
+    end
+
+    assign promote = promote_due && !destination_arrived;
 
     always_ff @(posedge tx_clk or negedge tx_rst_n) begin
         if (!tx_rst_n) begin
@@ -127,7 +145,7 @@ module trc_mac_tx
             current_valid       <= 1'b0;
             current_destination <= '0;
         end else begin
-            if (destination_valid) begin
+            if (destination_arrived) begin
                 pending_valid       <= 1'b1;
                 pending_destination <= destination_data;
             end else if (promote) begin
@@ -142,39 +160,76 @@ module trc_mac_tx
     // The compares are registered and kept equal to those of the present
     // registers, so the arbiter reads them directly. A register that keeps
     // its value keeps its compare result, and only a new value is compared.
-    logic [15:0] pending_session, current_session, destination_session, item_session;
-    logic [1:0]  session_load;
+    // An item's session is taken one cycle after its first word, and a bank
+    // is read only when full, many cycles later.
+    //
+    // Every compare is made a cycle ahead against the values that the
+    // registers will hold, and only picked in the cycle of use. A pending
+    // session becomes the new destination's or stays, the current one
+    // becomes the pending one or stays, and the same holds for a bank's.
+    logic [15:0] pending_session, current_session, item_session;
+    logic [1:0]  session_load, arrival_matches_bank;
+    logic        new_matches_item, pending_matches_item, current_matches_item, arrival_matches_item;
+    logic        promoted, arrived, landed;
+    logic        pending_will_match, current_will_match, arrival_will_match;
 
-    assign pending_session     = pending_destination[111:96];
-    assign current_session     = current_destination[111:96];
-    assign destination_session = destination_data[111:96];
-    assign item_session        = item_data[15:0];
-
-    always_comb begin
-        for (int bank = 0; bank < 2; bank++)
-            session_load[bank] = item_valid && item_ready && item_data[32] && fill_bank == 1'(bank);
-    end
+    assign pending_session = pending_destination[111:96];
+    assign current_session = current_destination[111:96];
 
     always_ff @(posedge tx_clk or negedge tx_rst_n) begin
         if (!tx_rst_n) begin
+            session_load         <= '0;
+            item_session         <= '0;
+            new_matches_item     <= 1'b0;
+            pending_matches_item <= 1'b0;
+            current_matches_item <= 1'b0;
+            arrival_matches_item <= 1'b0;
+            arrival_matches_bank <= '0;
+            promoted             <= 1'b0;
+            arrived              <= 1'b0;
+            landed               <= 1'b0;
+        end else begin
+            for (int bank = 0; bank < 2; bank++) begin
+                session_load[bank] <= item_valid && item_ready && item_data[32] && fill_bank == 1'(bank);
+                arrival_matches_bank[bank] <= destination_data[111:96]
+                                              == (session_load[bank] ? item_session : bank_session[bank]);
+            end
+            if (item_valid && item_ready && item_data[32]) item_session <= item_data[15:0];
+            new_matches_item     <= destination_data[111:96] == item_data[15:0];
+            pending_matches_item <= pending_session == item_data[15:0];
+            current_matches_item <= current_session == item_data[15:0];
+            arrival_matches_item <= destination_session == item_data[15:0];
+            promoted             <= promote;
+            arrived              <= destination_arrived;
+            landed               <= destination_valid;
+        end
+    end
+
+    assign pending_will_match = arrived ? new_matches_item : pending_matches_item;
+    assign current_will_match = promoted ? pending_matches_item : current_matches_item;
+    assign arrival_will_match = landed ? new_matches_item : arrival_matches_item;
+
+    always_ff @(posedge tx_clk or negedge tx_rst_n) begin
+        if (!tx_rst_n) begin
+            bank_session  <= '{default: '0};
             session_match <= '1;
             pending_match <= '1;
         end else begin
             for (int bank = 0; bank < 2; bank++) begin
                 if (session_load[bank]) begin
-                    session_match[bank] <= promote ? pending_session == item_session : current_session == item_session;
-                    pending_match[bank] <= destination_valid ? destination_session == item_session
-                                                             : pending_session == item_session;
+                    bank_session[bank]  <= item_session;
+                    session_match[bank] <= promote ? pending_will_match : current_will_match;
+                    pending_match[bank] <= destination_arrived ? arrival_will_match : pending_will_match;
                 end else begin
                     if (promote) session_match[bank] <= pending_match[bank];
-                    if (destination_valid) pending_match[bank] <= destination_session == bank_session[bank];
+                    if (destination_arrived) pending_match[bank] <= arrival_matches_bank[bank];
                 end
             end
         end
     end
 
     // ------------------------------------------------------------------------
-    // Frame sequencer
+    // Frame state
     // ------------------------------------------------------------------------
 
     typedef enum logic [3:0] {
@@ -187,85 +242,187 @@ module trc_mac_tx
     tx_source_t  source;
 
     logic        arp_pending;
-    logic [79:0] arp_request;
     logic [7:0]  response_started;
-    logic [2:0]  fetch_count;
-    logic [31:0] response_header [5];
+    logic        response_due;
+    logic [4:0]  fetch_slot;
+    logic [31:0] response_type_word, response_count_word;
 
     logic [47:0] frame_mac;
     logic [31:0] frame_ip;
-    logic [15:0] frame_port, source_port, payload_bytes, identification;
+    logic [15:0] frame_port, payload_bytes, identification;
+    logic        register_frame;
     logic [2:0]  prepare_step;
     logic [16:0] sum_a, sum_b;
     logic [18:0] sum_c;
     logic [17:0] sum_d;
     logic [15:0] header_checksum;
-    logic [335:0] header_shift;
 
-    logic [10:0] byte_count;
+    logic [2:0]  byte_count;
     logic [10:0] frame_bytes;
+    logic        header_end, short_payload, pad_end;
     logic [3:0]  gap_count;
     logic [8:0]  word_index;
     logic [1:0]  byte_lane;
     logic [31:0] word_shift;
     logic [31:0] next_word;
-    logic [31:0] buffer_read, buffer_word;
+    logic [31:0] buffer_word;
     logic [31:0] crc;
-    logic [7:0]  byte_out;
+    logic [7:0]  byte_out, stage_byte;
+    logic        stage_enable, stage_data, stage_fcs;
+    logic [1:0]  stage_lane;
     logic        bank_ok;
 
+    // Registered lengths for the header bytes. The checksum takes its own
+    // sum from payload_bytes, which is set in the cycle before S_PREPARE.
     logic [15:0] total_length, udp_length;
-    assign total_length = payload_bytes + 16'd28;
-    assign udp_length   = payload_bytes + 16'd8;
+
+    always_ff @(posedge tx_clk) begin
+        total_length <= payload_bytes + 16'd28;
+        udp_length   <= payload_bytes + 16'd8;
+    end
 
     assign bank_ok = current_valid && session_match[send_bank];
 
-    // The block RAM clock-to-output leaves too little of the cycle, so its
-    // word passes a fabric register. The address is steady for the four
-    // cycles of each word, which covers the extra stage.
-    always_ff @(posedge tx_clk) begin
-        buffer_read <= item_buffer[{send_bank, 8'(word_index + 1'b1)}];
-        buffer_word <= buffer_read;
-    end
+    // ------------------------------------------------------------------------
+    // Card address
+    // ------------------------------------------------------------------------
 
-    // Word position flags, registered. They are read only in the last byte
-    // of a word, and word_index has then been steady for three cycles.
-    logic response_more, payload_last, word_zero;
+    // The address crossing repeats, so a new value is taken only between
+    // frames and every frame is built from one address.
+    logic [47:0] card_mac;
+    logic [31:0] card_ip;
+    logic        address_seen;
 
     always_ff @(posedge tx_clk or negedge tx_rst_n) begin
         if (!tx_rst_n) begin
+            address_seen <= 1'b0;
+            card_mac     <= CARD_MAC_RESET;
+            card_ip      <= CARD_IP_RESET;
+        end else begin
+            if (address_valid) address_seen <= 1'b1;
+            if (address_seen && state == S_IDLE) {card_mac, card_ip} <= address_data;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Header bytes
+    // ------------------------------------------------------------------------
+
+    // The header is read from the frame fields in two registered steps, a
+    // word and then its byte, so the header position runs two bytes ahead of
+    // the wire. The word is picked by one-hot registers, one set for each
+    // kind of frame, which keeps the selection to a few levels of logic. The
+    // fields hold still from S_PREPARE to the end of the frame.
+    logic [383:0] arp_image, ipv4_image;
+    logic [11:0]  arp_word, ipv4_word;
+    logic [1:0]   header_lane, header_lane_q;
+    logic [31:0]  header_select, header_word;
+    logic [7:0]   header_byte;
+
+    assign arp_image  = {frame_mac, card_mac, ETHERTYPE_ARP,
+                         16'h0001, ETHERTYPE_IPV4, 8'h06, 8'h04, 16'h0002,
+                         card_mac, card_ip, frame_mac, frame_ip, 48'h0};
+    assign ipv4_image = {frame_mac, card_mac, ETHERTYPE_IPV4,
+                         8'h45, 8'h00, total_length, identification,
+                         16'h4000, 8'd64, 8'd17, header_checksum,
+                         card_ip, frame_ip,
+                         register_frame ? REGISTER_PORT : LOG_PORT,
+                         frame_port, udp_length, 16'h0000, 48'h0};
+
+    always_comb begin
+        header_select = '0;
+        for (int word = 0; word < 12; word++)
+            header_select |= ({32{arp_word[word]}} & arp_image[32*(11 - word) +: 32])
+                             | ({32{ipv4_word[word]}} & ipv4_image[32*(11 - word) +: 32]);
+    end
+
+    always_ff @(posedge tx_clk) begin
+        header_word   <= header_select;
+        header_lane_q <= header_lane;
+        header_byte   <= header_word[8*(3 - int'(header_lane_q)) +: 8];
+    end
+
+    // ------------------------------------------------------------------------
+    // Payload words
+    // ------------------------------------------------------------------------
+
+    // The item word arrives two cycles after its address. The address is
+    // steady for the four cycles of each word, which covers both stages.
+    trc_mac_ram item_buffer (
+        .clk           (tx_clk),
+        .write_enable  (fill_write),
+        .write_address ({fill_bank, fill_address}),
+        .write_data    (item_data[31:0]),
+        .read_address  ({send_bank, 8'(word_index + 1'b1)}),
+        .read_data     (buffer_word)
+    );
+
+    // Word position flags, registered. They are read only in the last byte
+    // of a word, and word_index has then been steady for three cycles.
+    logic       response_more, payload_last, word_zero;
+    logic [8:0] last_word;
+
+    always_ff @(posedge tx_clk or negedge tx_rst_n) begin
+        if (!tx_rst_n) begin
+            last_word     <= '0;
             response_more <= 1'b0;
             payload_last  <= 1'b0;
             word_zero     <= 1'b1;
         end else begin
-            response_more <= word_index >= 9'd1 && word_index + 1'b1 < 9'(payload_bytes[10:2]);
-            payload_last  <= word_index + 1'b1 == 9'(payload_bytes[10:2]);
+            last_word     <= 9'(payload_bytes[10:2]) - 1'b1;
+            response_more <= word_index >= 9'd1 && word_index < last_word;
+            payload_last  <= word_index == last_word;
             word_zero     <= word_index == 9'd0;
         end
     end
 
-    // Next payload word
-    always_comb begin
-        next_word = buffer_word;
-        if (source == SOURCE_RESPONSE) begin
-            next_word = response_data[31:0];
-        end else if (bank_slot[send_bank] && word_zero) begin
-            next_word = bank_sequence[send_bank];
-        end
+    assign next_word = (source == SOURCE_RESPONSE) ? response_data[31:0] : buffer_word;
+
+    // The payload read is known a byte ahead, so it comes from a register
+    // and the FIFO sees a short path from its read_ready.
+    logic response_step;
+
+    always_ff @(posedge tx_clk or negedge tx_rst_n) begin
+        if (!tx_rst_n) response_step <= 1'b0;
+        else           response_step <= state == S_PAYLOAD && source == SOURCE_RESPONSE
+                                        && byte_lane == 2'd2 && response_more;
     end
 
-    assign response_ready = (state == S_FETCH && response_valid)
-                            || (state == S_PAYLOAD && source == SOURCE_RESPONSE && byte_lane == 2'd3 && response_more);
+    assign response_ready = (state == S_FETCH && response_valid) || response_step;
 
     // Byte on the wire this cycle
     always_comb begin
         case (state)
-            S_PREAMBLE: byte_out = (byte_count == 11'd7) ? 8'hD5 : 8'h55;
-            S_HEADER:   byte_out = header_shift[335:328];
+            S_PREAMBLE: byte_out = (byte_count == 3'd7) ? 8'hD5 : 8'h55;
+            S_HEADER:   byte_out = header_byte;
             S_PAYLOAD:  byte_out = word_shift[31:24];
-            S_FCS:      byte_out = ~crc[8*byte_count[1:0] +: 8];
             default:    byte_out = 8'h00;
         endcase
+    end
+
+    // ------------------------------------------------------------------------
+    // Frame sequencer
+    // ------------------------------------------------------------------------
+
+    // Frame length flags, registered a byte ahead. frame_bytes steps by one
+    // in every cycle of S_HEADER, S_PAYLOAD and S_PAD.
+    always_ff @(posedge tx_clk or negedge tx_rst_n) begin
+        if (!tx_rst_n) begin
+            header_end    <= 1'b0;
+            short_payload <= 1'b0;
+            pad_end       <= 1'b0;
+        end else begin
+            header_end    <= state == S_HEADER && frame_bytes == 11'd40;
+            short_payload <= frame_bytes < 11'd58;
+            pad_end       <= frame_bytes == 11'd58;
+        end
+    end
+
+    // A response is started only from S_IDLE, which it leaves at once, so the
+    // registered compare is always fresh when S_IDLE reads it.
+    always_ff @(posedge tx_clk or negedge tx_rst_n) begin
+        if (!tx_rst_n) response_due <= 1'b0;
+        else           response_due <= response_complete_count != response_started;
     end
 
     always_ff @(posedge tx_clk or negedge tx_rst_n) begin
@@ -273,14 +430,14 @@ module trc_mac_tx
             state               <= S_IDLE;
             source              <= SOURCE_ARP;
             arp_pending         <= 1'b0;
-            arp_request         <= '0;
             response_started    <= '0;
-            fetch_count         <= '0;
-            response_header     <= '{default: '0};
+            fetch_slot          <= '0;
+            response_type_word  <= '0;
+            response_count_word <= '0;
             frame_mac           <= '0;
             frame_ip            <= '0;
             frame_port          <= '0;
-            source_port         <= '0;
+            register_frame      <= 1'b0;
             payload_bytes       <= '0;
             identification      <= '0;
             prepare_step        <= '0;
@@ -289,7 +446,9 @@ module trc_mac_tx
             sum_c               <= '0;
             sum_d               <= '0;
             header_checksum     <= '0;
-            header_shift        <= '0;
+            header_lane         <= '0;
+            arp_word            <= '0;
+            ipv4_word           <= '0;
             byte_count          <= '0;
             frame_bytes         <= '0;
             gap_count           <= '0;
@@ -297,6 +456,11 @@ module trc_mac_tx
             byte_lane           <= '0;
             word_shift          <= '0;
             crc                 <= '1;
+            stage_enable        <= 1'b0;
+            stage_byte          <= '0;
+            stage_data          <= 1'b0;
+            stage_fcs           <= 1'b0;
+            stage_lane          <= '0;
             free_bank           <= 1'b0;
             send_bank           <= 1'b0;
             tx_enable           <= 1'b0;
@@ -308,17 +472,22 @@ module trc_mac_tx
             if (free_bank) send_bank <= !send_bank;
             if (gap_count != '0) gap_count <= gap_count - 1'b1;
 
-            if (arp_valid) begin
-                arp_pending <= 1'b1;
-                arp_request <= arp_data;
-            end
+            if (arp_valid) arp_pending <= 1'b1;
 
-            tx_enable <= state == S_PREAMBLE || state == S_HEADER || state == S_PAYLOAD
-                         || state == S_PAD || state == S_FCS;
-            tx_byte   <= byte_out;
+            // Every byte passes one register stage before the wire, so the
+            // CRC is taken from a register and the FCS bytes follow the
+            // last data byte on time.
+            stage_enable <= state == S_PREAMBLE || state == S_HEADER || state == S_PAYLOAD
+                            || state == S_PAD || state == S_FCS;
+            stage_byte   <= byte_out;
+            stage_data   <= state == S_HEADER || state == S_PAYLOAD || state == S_PAD;
+            stage_fcs    <= state == S_FCS;
+            stage_lane   <= byte_count[1:0];
 
-            if (state == S_HEADER || state == S_PAYLOAD || state == S_PAD)
-                crc <= crc32_byte(crc, byte_out);
+            tx_enable <= stage_enable;
+            tx_byte   <= stage_fcs ? ~crc[8*stage_lane +: 8] : stage_byte;
+
+            if (stage_data) crc <= crc32_byte(crc, stage_byte);
 
             case (state)
                 // Arbitration, ARP first, then register responses, then items
@@ -327,22 +496,23 @@ module trc_mac_tx
 
                     // Frame fields are loaded in every idle cycle, to keep
                     // the arbiter off their enables. A response frame loads
-                    // its own in S_FETCH, and an ARP reply ignores the rest.
-                    frame_mac     <= (arp_pending && !arp_valid) ? arp_request[79:32] : current_destination[95:48];
-                    frame_ip      <= current_destination[47:16];
+                    // its own in S_FETCH. An ARP reply takes the request
+                    // that the crossing holds, one cycle after it lands.
+                    frame_mac     <= arp_pending ? arp_data[79:32] : current_destination[95:48];
+                    frame_ip      <= arp_pending ? arp_data[31:0] : current_destination[47:16];
                     frame_port    <= current_destination[15:0];
-                    source_port   <= LOG_PORT;
-                    payload_bytes <= (arp_pending && !arp_valid) ? 16'd0
+                    register_frame <= 1'b0;
+                    payload_bytes <= arp_pending ? 16'd0
                                      : bank_slot[send_bank] ? 16'd1024 : 16'd40;
 
                     if (arp_pending && !arp_valid) begin
                         arp_pending <= 1'b0;
                         source      <= SOURCE_ARP;
                         state       <= S_PREPARE;
-                    end else if (response_complete_count != response_started) begin
+                    end else if (response_due) begin
                         response_started <= response_started + 1'b1;
                         source           <= SOURCE_RESPONSE;
-                        fetch_count      <= '0;
+                        fetch_slot       <= 5'b00001;
                         state            <= S_FETCH;
                     end else if (bank_full[send_bank] && !free_bank) begin
                         if (bank_ok) begin
@@ -355,17 +525,20 @@ module trc_mac_tx
                     end
                 end
 
+                // Requester MAC, MAC and port, IP, then the two words that
+                // open the payload
                 S_FETCH: begin
                     if (response_valid) begin
-                        response_header[fetch_count] <= response_data[31:0];
-                        fetch_count <= fetch_count + 1'b1;
-                        if (fetch_count == 3'd4) begin
-                            frame_mac     <= {response_header[0], response_header[1][31:16]};
-                            frame_ip      <= response_header[2];
-                            frame_port    <= response_header[1][15:0];
-                            source_port   <= REGISTER_PORT;
-                            payload_bytes <= 16'd8 + {response_data[28:16], 3'b000};
-                            state         <= S_PREPARE;
+                        fetch_slot <= fetch_slot << 1;
+                        if (fetch_slot[0]) frame_mac[47:16] <= response_data[31:0];
+                        if (fetch_slot[1]) {frame_mac[15:0], frame_port} <= response_data[31:0];
+                        if (fetch_slot[2]) frame_ip <= response_data[31:0];
+                        if (fetch_slot[3]) response_type_word <= response_data[31:0];
+                        if (fetch_slot[4]) begin
+                            response_count_word <= response_data[31:0];
+                            register_frame      <= 1'b1;
+                            payload_bytes       <= 16'd8 + {response_data[28:16], 3'b000};
+                            state               <= S_PREPARE;
                         end
                     end
                 end
@@ -375,7 +548,7 @@ module trc_mac_tx
                     prepare_step <= prepare_step + 1'b1;
                     case (prepare_step)
                         3'd0: begin
-                            sum_a <= 17'h0C511 + {1'b0, total_length};
+                            sum_a <= 17'h0C511 + {1'b0, 16'(payload_bytes + 16'd28)};
                             sum_b <= {1'b0, identification} + {1'b0, card_ip[31:16]};
                             sum_d <= {2'b0, card_ip[15:0]} + {2'b0, frame_ip[31:16]};
                         end
@@ -386,31 +559,23 @@ module trc_mac_tx
                         3'd2: sum_c <= sum_c + {1'b0, sum_d};
                         3'd3: sum_c <= {3'b0, sum_c[15:0]} + {16'h0, sum_c[18:16]};
                         3'd4: header_checksum <= ~(sum_c[15:0] + {15'h0, sum_c[16]});
-                        default: begin
-                            if (source == SOURCE_ARP)
-                                header_shift <= {frame_mac, card_mac, ETHERTYPE_ARP,
-                                                 16'h0001, 16'h0800, 8'h06, 8'h04, 16'h0002,
-                                                 card_mac, card_ip, arp_request[79:32], arp_request[31:0]};
-                            else
-                                header_shift <= {frame_mac, card_mac, ETHERTYPE_IPV4,
-                                                 8'h45, 8'h00, total_length, identification,
-                                                 16'h4000, 8'd64, 8'd17, header_checksum,
-                                                 card_ip, frame_ip,
-                                                 source_port, frame_port, udp_length, 16'h0000};
-                            state <= S_WAIT_GAP;
-                        end
+                        default: state <= S_WAIT_GAP;
                     endcase
                 end
 
                 S_WAIT_GAP: begin
-                    byte_count <= '0;
-                    crc        <= '1;
+                    byte_count   <= '0;
+                    header_lane  <= '0;
+                    arp_word     <= {11'h0, source == SOURCE_ARP};
+                    ipv4_word    <= {11'h0, source != SOURCE_ARP};
+                    crc          <= '1;
                     if (gap_count == '0) state <= S_PREAMBLE;
                 end
 
                 S_PREAMBLE: begin
                     byte_count <= byte_count + 1'b1;
-                    if (byte_count == 11'd7) begin
+                    if (byte_count >= 3'd6) header_lane <= header_lane + 1'b1;
+                    if (byte_count == 3'd7) begin
                         byte_count  <= '0;
                         frame_bytes <= '0;
                         state       <= S_HEADER;
@@ -418,17 +583,21 @@ module trc_mac_tx
                 end
 
                 S_HEADER: begin
-                    header_shift <= {header_shift[327:0], 8'h00};
                     frame_bytes  <= frame_bytes + 1'b1;
+                    header_lane  <= header_lane + 1'b1;
+                    if (header_lane == 2'd3) begin
+                        arp_word  <= arp_word << 1;
+                        ipv4_word <= ipv4_word << 1;
+                    end
                     word_index   <= '0;
                     byte_lane    <= '0;
-                    if (frame_bytes == 11'd41) begin
+                    if (header_end) begin
                         if (source == SOURCE_ARP) begin
                             state <= S_PAD;
                         end else begin
                             state <= S_PAYLOAD;
                             if (source == SOURCE_RESPONSE)
-                                word_shift <= response_header[3];
+                                word_shift <= response_type_word;
                             else
                                 word_shift <= {bank_type[send_bank], PROTOCOL_VERSION, bank_session[send_bank]};
                         end
@@ -442,16 +611,16 @@ module trc_mac_tx
                     if (byte_lane == 2'd3) begin
                         word_index <= word_index + 1'b1;
                         if (source == SOURCE_RESPONSE && word_zero)
-                            word_shift <= response_header[4];
+                            word_shift <= response_count_word;
                         else
                             word_shift <= next_word;
-                        if (payload_last) state <= (frame_bytes < 11'd59) ? S_PAD : S_FCS;
+                        if (payload_last) state <= short_payload ? S_PAD : S_FCS;
                     end
                 end
 
                 S_PAD: begin
                     frame_bytes <= frame_bytes + 1'b1;
-                    if (frame_bytes == 11'd59) state <= S_FCS;
+                    if (pad_end) state <= S_FCS;
                 end
 
                 S_FCS: begin
