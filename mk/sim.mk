@@ -5,7 +5,9 @@
 
 SIM_BUILD    := $(BUILD)/sim
 SIM_THREADS  ?= 1
+SIM_JOBS     ?= 4
 SIM_WALL_S   ?= 900
+SIM_LONG_S   ?= 3600
 CASE         ?= smoke
 
 # Packages first, because their users import them
@@ -21,8 +23,9 @@ SIM_SOURCES  := sim/tb/trc_timescale.sv $(SIM_RTL) $(SIM_MODELS) $(SIM_TB)
 
 SIM_VERILATOR := verilator --binary --timing -O2 --timescale 1ns/1ps \
                  --top-module trc_top_tb -Wno-fatal \
-                 --threads $(SIM_THREADS) --build-jobs 8 -CFLAGS -O2
+                 --threads $(SIM_THREADS) --build-jobs $(SIM_JOBS) -CFLAGS -O2
 SIM_RUN       := $(PYTHON) sim/tb/run_case.py --wall-limit $(SIM_WALL_S)
+SIM_RUN_LONG  := $(PYTHON) sim/tb/run_case.py --wall-limit $(SIM_LONG_S)
 
 # Review cases and the reset of each domain alone
 SIM_REVIEW_CASES := halt length_write two_open stuck_checker clock_stop realign silent \
@@ -30,18 +33,21 @@ SIM_REVIEW_CASES := halt length_write two_open stuck_checker clock_stop realign 
 SIM_RESET_CASES  := reset_lane_a reset_lane_b reset_core reset_sdram reset_tx reset_rx
 SIM_COVER_CASES  ?= top_short smoke $(SIM_REVIEW_CASES) $(SIM_RESET_CASES)
 
-.PHONY: sim sim-build sim-short sim-case sim-review sim-resets sim-selfcheck \
+.PHONY: sim sim-build sim-short sim-case sim-review sim-selfcheck \
         sim-netlist sim-four-state sim-coverage $(addprefix sim-case-,$(SIM_REVIEW_CASES) $(SIM_RESET_CASES))
 
 sim: sim-short
+
+# The self-check needs a passing short run, so CI gets both
+test: sim-selfcheck
 
 # ----------------------------------------------------------------------------
 # Build
 # ----------------------------------------------------------------------------
 $(SIM_BUILD)/sources.txt: FORCE
 	@mkdir -p $(@D)
-	@printf '%s\n' $(SIM_SOURCES) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; printf '%s\n' $(SIM_SOURCES) > $$new; \
+	    if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(SIM_BUILD)/obj/Vtrc_top_tb: $(SIM_BUILD)/sources.txt $(SIM_SOURCES)
 	$(SIM_VERILATOR) -Mdir $(SIM_BUILD)/obj -o Vtrc_top_tb $(SIM_SOURCES) > $(SIM_BUILD)/verilator.log 2>&1 \
@@ -52,24 +58,39 @@ sim-build: $(SIM_BUILD)/obj/Vtrc_top_tb
 # ----------------------------------------------------------------------------
 # Cases
 # ----------------------------------------------------------------------------
-sim-short: sim-build
+# The stamp is written only by a passing run, so the self-check reads the
+# log of a good run without simulating it again.
+SIM_SHORT_PASS := $(SIM_BUILD)/run/top_short.pass
+
+$(SIM_SHORT_PASS): $(SIM_BUILD)/obj/Vtrc_top_tb $(wildcard tests/cases/top_short/*) sim/tb/run_case.py \
+                   $(wildcard model/trc_model/*.py)
+	@rm -f $@
 	$(SIM_RUN) --case top_short --binary $(SIM_BUILD)/obj/Vtrc_top_tb --out $(SIM_BUILD)/run/top_short
+	@touch $@
+
+sim-short: $(SIM_SHORT_PASS)
 
 sim-case: sim-build
 	$(SIM_RUN) --case $(CASE) --binary $(SIM_BUILD)/obj/Vtrc_top_tb --out $(SIM_BUILD)/run/$(CASE)
 
 $(addprefix sim-case-,$(SIM_REVIEW_CASES) $(SIM_RESET_CASES)): sim-case-%: sim-build
-	$(SIM_RUN) --case $* --binary $(SIM_BUILD)/obj/Vtrc_top_tb --out $(SIM_BUILD)/run/$*
+	$(SIM_RUN_LONG) --case $* --binary $(SIM_BUILD)/obj/Vtrc_top_tb --out $(SIM_BUILD)/run/$*
 
-# Every case runs, and the target fails at the end if any of them failed
-sim-review: sim-build
-	@failed=""; for name in $(SIM_REVIEW_CASES) $(SIM_RESET_CASES); do \
-	    $(SIM_RUN) --case $$name --binary $(SIM_BUILD)/obj/Vtrc_top_tb --out $(SIM_BUILD)/run/$$name \
-	        > $(SIM_BUILD)/run-$$name.txt 2>&1 && echo "PASS $$name" || { echo "FAIL $$name"; failed="$$failed $$name"; }; \
-	done; test -z "$$failed" || { echo "failed:$$failed"; exit 1; }
+# Every case runs, and the target fails at the end if any of them failed.
+# The cases are independent, so make -j3 runs three at a time.
+SIM_REVIEW_ALL := $(SIM_REVIEW_CASES) $(SIM_RESET_CASES)
 
-# The decoder must reject a corrupted copy of the short case's log
-sim-selfcheck: sim-short
+$(addprefix $(SIM_BUILD)/review/,$(SIM_REVIEW_ALL)): $(SIM_BUILD)/review/%: sim-build FORCE
+	@mkdir -p $(@D)
+	@$(SIM_RUN_LONG) --case $* --binary $(SIM_BUILD)/obj/Vtrc_top_tb --out $(SIM_BUILD)/run/$* \
+	    > $(SIM_BUILD)/review/$*.txt 2>&1 && echo "PASS $*" > $@ || echo "FAIL $*" > $@; cat $@
+
+sim-review: $(addprefix $(SIM_BUILD)/review/,$(SIM_REVIEW_ALL))
+	@cat $^ | sort -k 2 > $(SIM_BUILD)/review/summary.txt
+	@! grep -q FAIL $(SIM_BUILD)/review/summary.txt || { grep FAIL $(SIM_BUILD)/review/summary.txt; exit 1; }
+
+# The decoder must reject corrupted copies of the short case's log
+sim-selfcheck: $(SIM_SHORT_PASS)
 	$(SIM_RUN) --case top_short --out $(SIM_BUILD)/run/top_short --expect-fail corrupt-slots
 
 # ----------------------------------------------------------------------------
@@ -84,7 +105,7 @@ $(SIM_BUILD)/netlist/trc_top.v: $(FLOW)/trc_top.json
 $(SIM_BUILD)/netlist/Vtrc_top_tb: $(SIM_BUILD)/netlist/trc_top.v $(SIM_MODELS) $(SIM_TB)
 	@test -f $(SIM_CELLS) || { echo "sim-netlist: no ECP5 cell library at $(SIM_CELLS)"; exit 1; }
 	verilator --binary --timing -O2 --timescale 1ns/1ps --top-module trc_top_tb -DNETLIST \
-	    -Wno-fatal --build-jobs 8 -I$(dir $(SIM_CELLS)) -Mdir $(SIM_BUILD)/netlist/obj -o Vtrc_top_tb \
+	    -Wno-fatal --build-jobs $(SIM_JOBS) -I$(dir $(SIM_CELLS)) -Mdir $(SIM_BUILD)/netlist/obj -o Vtrc_top_tb \
 	    sim/tb/trc_timescale.sv $(SIM_CELLS) $(SIM_BUILD)/netlist/trc_top.v $(sort $(wildcard sim/primitives/*.sv)) \
 	    sim/models/trc_lane_source.sv sim/models/trc_rgmii_host.sv sim/models/trc_spi_flash.sv \
 	    sim/models/sdram/trc_sdram_model.sv sim/tb/trc_top_tb.sv > $(SIM_BUILD)/netlist/verilator.log 2>&1 \
@@ -118,12 +139,15 @@ $(SIM_BUILD)/coverage/obj/Vtrc_top_tb: $(SIM_BUILD)/sources.txt $(SIM_SOURCES)
 	$(SIM_VERILATOR) --coverage-line -Mdir $(SIM_BUILD)/coverage/obj -o Vtrc_top_tb $(SIM_SOURCES) \
 	    > $(SIM_BUILD)/coverage/verilator.log 2>&1 || { tail -n 40 $(SIM_BUILD)/coverage/verilator.log; exit 1; }
 
-sim-coverage: $(SIM_BUILD)/coverage/obj/Vtrc_top_tb
-	@rm -f $(SIM_BUILD)/coverage/*.dat
-	-@for name in $(SIM_COVER_CASES); do \
-	    $(SIM_RUN) --case $$name --binary $< --out $(SIM_BUILD)/coverage/run/$$name \
-	        --coverage $(SIM_BUILD)/coverage/$$name.dat > $(SIM_BUILD)/coverage/run-$$name.txt 2>&1 \
-	        && echo "PASS $$name" || echo "FAIL $$name"; \
-	done
-	$(PYTHON) sim/tb/coverage_report.py --output $(SIM_BUILD)/coverage \
-	    --rtl $(SIM_RTL) --data $(addprefix $(SIM_BUILD)/coverage/,$(addsuffix .dat,$(SIM_COVER_CASES)))
+# Every case that ends its simulation writes data, also when a later check
+# fails, and the report names each case that wrote none. The cases are
+# independent, so make -j3 runs three at a time.
+SIM_COVER_DATA := $(addprefix $(SIM_BUILD)/coverage/,$(addsuffix .dat,$(SIM_COVER_CASES)))
+
+$(SIM_COVER_DATA): $(SIM_BUILD)/coverage/%.dat: $(SIM_BUILD)/coverage/obj/Vtrc_top_tb FORCE
+	@rm -f $@
+	@$(SIM_RUN_LONG) --case $* --binary $< --out $(SIM_BUILD)/coverage/run/$* --coverage $@ \
+	    > $(SIM_BUILD)/coverage/run-$*.txt 2>&1 && echo "PASS $*" || echo "FAIL $*"
+
+sim-coverage: $(SIM_COVER_DATA)
+	$(PYTHON) sim/tb/coverage_report.py --output $(SIM_BUILD)/coverage --rtl $(SIM_RTL) --data $^

@@ -205,6 +205,30 @@ module trc_mac (
     logic [79:0]  arp_at_tx;
     logic [111:0] destination_at_tx;
 
+    // The transmit path loses its log destination in its own reset, so the
+    // last one taken is kept here and offered again when that reset ends.
+    logic         destination_kept, destination_owed;
+    logic [111:0] kept_destination;
+    logic         destination_offer, destination_taken;
+
+    assign destination_offer = destination_valid || destination_owed;
+    assign destination_taken = destination_offer && destination_ready;
+
+    always_ff @(posedge rx_clk or negedge rx_rst_n) begin
+        if (!rx_rst_n) begin
+            destination_kept <= 1'b0;
+            destination_owed <= 1'b0;
+            kept_destination <= '0;
+        end else begin
+            if (destination_valid && destination_ready) begin
+                destination_kept <= 1'b1;
+                kept_destination <= destination_data;
+            end
+            if (!rx_tx_rst_n)           destination_owed <= destination_kept;
+            else if (destination_taken) destination_owed <= 1'b0;
+        end
+    end
+
     trc_handshake #(.WIDTH(80)) arp_to_tx (
         .source_clk        (rx_clk),
         .source_rst_n      (rx_tx_rst_n),
@@ -220,9 +244,9 @@ module trc_mac (
     trc_handshake #(.WIDTH(112)) destination_to_tx (
         .source_clk        (rx_clk),
         .source_rst_n      (rx_tx_rst_n),
-        .source_valid      (destination_valid),
+        .source_valid      (destination_offer),
         .source_ready      (destination_ready),
-        .source_data       (destination_data),
+        .source_data       (destination_valid ? destination_data : kept_destination),
         .destination_clk   (tx_clk),
         .destination_rst_n (tx_rx_rst_n),
         .destination_valid (destination_at_tx_valid),

@@ -236,7 +236,7 @@ module trc_spill_manager #(
 
     trc_handshake #(.WIDTH(64)) events_crossing (
         .source_clk        (core_clk),
-        .source_rst_n      (core_rst_n),
+        .source_rst_n      (input_core_rst_n),
         .source_valid      (1'b1),
         .source_ready      (),
         .source_data       ({events_logged, events_lost}),

@@ -26,10 +26,15 @@ module trc_side_settings (
     // current values, without the core tracking the side's reset.
     logic             destination_valid;
     logic [WIDTH-1:0] destination_data;
+    logic             source_rst_n;
+
+    trc_reset_sync source_reset (
+        .clk(core_clk), .async_rst_n(core_rst_n & lane_rst_n), .rst_n(source_rst_n)
+    );
 
     trc_handshake #(.WIDTH(WIDTH)) crossing (
         .source_clk        (core_clk),
-        .source_rst_n      (core_rst_n),
+        .source_rst_n      (source_rst_n),
         .source_valid      (1'b1),
         .source_ready      (),
         .source_data       ({pre_length, post_length, ring_threshold, queue_threshold}),

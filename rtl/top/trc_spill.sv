@@ -69,9 +69,15 @@ module trc_spill (
 
     // The handshake runs continuously, so after an SDRAM reset the register
     // defaults hold for one round trip and the current values follow.
+    logic settings_rst_n;
+
+    trc_reset_sync settings_reset (
+        .clk(core_clk), .async_rst_n(core_rst_n & sdram_rst_n), .rst_n(settings_rst_n)
+    );
+
     trc_handshake #(.WIDTH(SETTINGS_WIDTH)) settings_crossing (
         .source_clk        (core_clk),
-        .source_rst_n      (core_rst_n),
+        .source_rst_n      (settings_rst_n),
         .source_valid      (1'b1),
         .source_ready      (),
         .source_data       ({saturate17(spill_raise), saturate17(spill_release),

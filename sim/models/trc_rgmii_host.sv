@@ -37,7 +37,12 @@ module trc_rgmii_host #(
     int          credits_sent    = 0;
     int          credits_dropped = 0;
     int          drop_credit_number = -1;
+    bit          drop_credit_set [int];
     bit          auto_credit     = 1'b1;
+    bit          resend_on_gap   = 1'b0;
+    bit          cut_allowed     = 1'b0;
+    int          frames_cut      = 0;
+    longint      resend_asked    = -1;
     logic [15:0] session         = 16'h0;
     int unsigned next_sequence   = 0;
     bytes_t      responses[$];
@@ -199,7 +204,7 @@ module trc_rgmii_host #(
 
     task automatic send_credit(bit resend = 1'b0);
         credits_sent++;
-        if (credits_sent == drop_credit_number) begin
+        if (credits_sent == drop_credit_number || drop_credit_set.exists(credits_sent)) begin
             credits_dropped++;
             return;
         end
@@ -245,6 +250,16 @@ module trc_rgmii_host #(
         end
     end
 
+    function automatic void take_bad_frame(string reason, int length);
+        if (cut_allowed) begin
+            frames_cut++;
+            $display("host: frame of %0d bytes cut by a transmit reset, %s", length, reason);
+        end else begin
+            $display("ERROR host: %s", reason);
+            fcs_failures++;
+        end
+    endfunction
+
     task automatic take_frame(bytes_t wire_bytes);
         bytes_t frame, payload, ip_header;
         logic [31:0] fcs;
@@ -254,16 +269,16 @@ module trc_rgmii_host #(
 
         start = 0;
         while (start < wire_bytes.size() && wire_bytes[start] == 8'h55) start++;
-        if (start != 7 || wire_bytes[start] != 8'hD5) begin
-            $display("ERROR ", "host: bad preamble");
-            fcs_failures++;
+        // A frame cut by a transmit reset is dropped like any bad frame, and
+        // is counted apart while the testbench expects one.
+        if (start != 7 || start >= wire_bytes.size() || wire_bytes[start] != 8'hD5) begin
+            take_bad_frame("bad preamble", wire_bytes.size());
             return;
         end
         for (int index = start + 1; index < wire_bytes.size() - 4; index++) frame.push_back(wire_bytes[index]);
         for (int index = 0; index < 4; index++) fcs[8*index +: 8] = wire_bytes[wire_bytes.size() - 4 + index];
         if (fcs != crc32(frame) || frame.size() < 60) begin
-            $display("ERROR ", "host: FCS or length wrong");
-            fcs_failures++;
+            take_bad_frame("FCS or length wrong", wire_bytes.size());
             return;
         end
 
@@ -310,6 +325,16 @@ module trc_rgmii_host #(
                 if ({payload[2], payload[3]} == session
                     && {payload[4], payload[5], payload[6], payload[7]} == next_sequence)
                     next_sequence++;
+
+                // A slot past a missing one asks once for a resend from the
+                // missing slot, as a host does rather than wait for the
+                // card's resend timeout.
+                else if (resend_on_gap && {payload[2], payload[3]} == session
+                         && {payload[4], payload[5], payload[6], payload[7]} > next_sequence
+                         && resend_asked != longint'(next_sequence)) begin
+                    resend_asked = next_sequence;
+                    fork send_credit(1'b1); join_none
+                end
             end else begin
                 status_datagrams++;
                 frame_kinds.push_back("status");

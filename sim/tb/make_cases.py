@@ -132,7 +132,7 @@ def main() -> int:
     names = ["top_short"] + [f"reset_{domain}" for domain in ("lane_a", "lane_b", "core", "sdram", "tx", "rx")]
     parser = argparse.ArgumentParser(description="Write the short case and the domain reset cases")
     parser.add_argument("names", nargs="*", help=f"cases, all of {', '.join(names)} when none are given")
-    parser.add_argument("--out", type=Path, default=ROOT / "build" / "sim" / "cases")
+    parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases")
     arguments = parser.parse_args()
     for name in arguments.names or names:
         if name not in names:

@@ -20,7 +20,6 @@ sys.path.insert(0, str(ROOT / "model"))
 from trc_model.decoder import DecodeError, _parse_event  # noqa: E402
 from trc_model.slots import TYPE_LOG, parse_slot  # noqa: E402
 
-GENERATED_CASES = ("top_short", "reset_lane_a", "reset_lane_b", "reset_core", "reset_sdram", "reset_tx", "reset_rx")
 COMPARED_COUNTERS = ("EVENTS_SEEN", "EVENTS_LOGGED", "EVENTS_LOST", "EVENTS_LATE", "EVENTS_TRUNCATED", "CRC_ERRORS")
 STREAM_FAULTS = ("silence",)
 LANE_FAULTS = ("bit_error", "alignment_loss")
@@ -28,10 +27,16 @@ CARD_FAULTS = ("halt", "clock_stop", "length_write", "credit_drop", "session_res
                "reset_lane_a", "reset_lane_b", "reset_core", "reset_sdram", "reset_tx", "reset_rx")
 WORD_NS = 100
 
-# Per-case settings: partial slot timeout in us, and extra checks
+# Per-case settings: partial slot timeout and host credit period in us. A
+# card restart comes 40 to 75 us after the last record, so the slot holding
+# its tail must close and leave well before it. The credit loss case drops
+# credit 5, which the host reaches within the run only at the shorter period.
 CASE_SETTINGS = {
     "light_traffic": {"slot_timeout_us": 1000, "quiet_us": 2500},
     "halt": {"slot_timeout_us": 20},
+    "session_restart": {"slot_timeout_us": 5},
+    "reset_core": {"slot_timeout_us": 5},
+    "credit_loss": {"credit_period_us": 50},
 }
 
 
@@ -44,16 +49,11 @@ class CaseError(Exception):
 # ----------------------------------------------------------------------------
 
 
-def find_case(name: str, build: Path) -> Path:
+def find_case(name: str) -> Path:
     folder = ROOT / "tests" / "cases" / name
-    if (folder / "expected_events.json").exists():
-        return folder
-    if name in GENERATED_CASES:
-        generated = build / "cases" / name
-        subprocess.run([sys.executable, str(ROOT / "sim" / "tb" / "make_cases.py"), name, "--out",
-                        str(generated.parent)], check=True)
-        return generated
-    raise CaseError(f"no case folder tests/cases/{name}")
+    if not (folder / "expected_events.json").exists():
+        raise CaseError(f"no case folder tests/cases/{name}, sim/tb/make_cases.py writes the top-level ones")
+    return folder
 
 
 def fault_lines(case: Path) -> list:
@@ -99,7 +99,8 @@ def run_simulation(arguments, case: Path, out: Path) -> float:
         timeout += 10000
 
     plusargs = [f"+case={case.resolve()}", "+out=.", f"+timeout_us={timeout}", f"+quiet_us={quiet}",
-                f"+slot_timeout_us={slot_timeout}", f"+pre={config['pre']}", f"+post={config['post']}"]
+                f"+slot_timeout_us={slot_timeout}", f"+credit_period_us={settings.get('credit_period_us', 100)}",
+                f"+pre={config['pre']}", f"+post={config['post']}"]
     if arguments.coverage:
         plusargs.append(f"+verilator+coverage+file+{Path(arguments.coverage).resolve()}")
 
@@ -283,6 +284,15 @@ def check_halt(case: Path, out: Path) -> list:
     return [] if early == len(held) else [f"{len(held) - early} events stayed in the tree during the halt"]
 
 
+def check_credit_drops(out: Path, wanted: int) -> list:
+    found = re.search(r"credits sent (\d+), dropped (\d+)", (out / "sim.log").read_text())
+    if not found:
+        return ["sim.log has no credit figures"]
+    dropped = int(found.group(2))
+    print(f"  host credits dropped {dropped} of {wanted} planned")
+    return [] if dropped == wanted else [f"host dropped {dropped} credits, the case plans {wanted}"]
+
+
 def check_first_cycle(case_name: str, out: Path) -> list:
     domain = case_name[len("reset_"):]
     text = (out / "sim.log").read_text()
@@ -306,15 +316,32 @@ def check_first_cycle(case_name: str, out: Path) -> list:
 # ----------------------------------------------------------------------------
 
 
-def corrupt_slots(source: Path, target: Path) -> None:
+def log_lines(source: Path) -> tuple:
     lines = source.read_text().split()
-    for index, line in enumerate(lines):
-        datagram = bytearray.fromhex(line)
-        if datagram[0] == TYPE_LOG and len(datagram) > 40:
-            datagram[40] ^= 0x10
-            lines[index] = datagram.hex()
-            break
+    logs = [index for index, line in enumerate(lines) if bytes.fromhex(line)[0] == TYPE_LOG]
+    if len(logs) < 2:
+        raise CaseError(f"{source} holds {len(logs)} log datagrams, too few to corrupt")
+    return lines, logs
+
+
+def flip_payload_bit(source: Path, target: Path) -> None:
+    """Invert one bit of the first event in the first log datagram."""
+    lines, logs = log_lines(source)
+    datagram = bytearray.fromhex(lines[logs[0]])
+    datagram[40] ^= 0x10
+    lines[logs[0]] = datagram.hex()
     target.write_text("\n".join(lines) + "\n")
+
+
+def drop_slot(source: Path, target: Path) -> None:
+    """Remove every copy of the second slot of the first session."""
+    lines, logs = log_lines(source)
+    victim = bytes.fromhex(lines[logs[1]])[2:8]
+    kept = [line for line in lines if not (bytes.fromhex(line)[0] == TYPE_LOG and bytes.fromhex(line)[2:8] == victim)]
+    target.write_text("\n".join(kept) + "\n")
+
+
+CORRUPTIONS = {"flipped bit": flip_payload_bit, "dropped slot": drop_slot}
 
 
 def main() -> int:
@@ -329,22 +356,26 @@ def main() -> int:
                         help="check a corrupted copy of an earlier run's log, which must fail")
     arguments = parser.parse_args()
 
-    build = ROOT / "build" / "sim"
     try:
-        case = find_case(arguments.case, build)
+        case = find_case(arguments.case)
 
         if arguments.expect_fail:
             slots = arguments.out / "host_datagrams.hex"
             if not slots.exists():
                 raise CaseError(f"{slots} is missing, run the case first")
-            bad = arguments.out / "host_datagrams_corrupt.hex"
-            corrupt_slots(slots, bad)
-            problems = run_decoder(case, bad, None)
-            if problems:
-                print(f"run_case: corrupted log rejected as it must be ({problems[0]})")
-                return 0
-            print("run_case: FAIL, the corrupted log passed the decoder")
-            return 1
+            passed = []
+            for name, corrupt in CORRUPTIONS.items():
+                bad = arguments.out / f"host_datagrams_{name.replace(' ', '_')}.hex"
+                corrupt(slots, bad)
+                problems = run_decoder(case, bad, None)
+                if problems:
+                    print(f"run_case: log with a {name} rejected as it must be ({problems[0]})")
+                else:
+                    passed.append(name)
+            if passed:
+                print(f"run_case: FAIL, the decoder accepted a log with a {' and a '.join(passed)}")
+                return 1
+            return 0
 
         if not arguments.binary:
             raise CaseError("--binary is required to run a case")
@@ -373,6 +404,9 @@ def main() -> int:
                     problems += check_latency(case, arguments.out)
                 if case.name == "halt":
                     problems += check_halt(case, arguments.out)
+                drops = sum(1 for line in lines if line[0] == "credit_drop")
+                if drops:
+                    problems += check_credit_drops(arguments.out, drops)
                 for kind in sorted({line[0] for line in lines if line[0].startswith("reset_")}):
                     problems += check_first_cycle(kind, arguments.out)
             except (DecodeError, ValueError, StopIteration, KeyError, OSError) as error:

@@ -15,6 +15,7 @@ module trc_top_tb;
     localparam logic [15:0] REG_POST_LENGTH     = 16'h0014;
     localparam logic [15:0] REG_SLOT_TIMEOUT    = 16'h0030;
     localparam logic [15:0] REG_STATUS_INTERVAL = 16'h0038;
+    localparam logic [15:0] REG_GLOBAL_COUNTERS = 16'h0060;
     localparam logic [15:0] REG_LANE_COUNTERS   = 16'h0100;
 
     localparam logic [7:0] OP_READ  = 8'h01;
@@ -27,6 +28,12 @@ module trc_top_tb;
     };
     localparam logic [7:0] COUNTER_OFFSET [COUNTER_COUNT] = '{
         8'h00, 8'h04, 8'h08, 8'h0C, 8'h10, 8'h14, 8'h20
+    };
+
+    localparam int    GLOBAL_COUNT = 10;
+    localparam string GLOBAL_NAME [GLOBAL_COUNT] = '{
+        "EVENTS_LOGGED_TOTAL", "EVENTS_LOST_TOTAL", "SLOTS_WRITTEN", "SLOTS_SENT", "SLOTS_RESENT",
+        "SLOTS_LOST", "CREDITS_IGNORED", "FRAMES_DROPPED", "FCS_ERRORS", "RING_FILL"
     };
 
     // ========================================================================
@@ -247,13 +254,24 @@ module trc_top_tb;
             // stream index by the idle words of any halt.
             foreach (fault_kind[index]) begin
                 int target;
-                if (fault_lane[index] != lane) continue;
+                bit stop;
+                stop = fault_kind[index] == "clock_stop" && fault_first[index] == SIDE;
+                if (fault_lane[index] != lane && !stop) continue;
                 while (source.stream_sent - 1 < fault_word[index] - 3) #50ns;
                 target = fault_word[index] + source.sent_words - source.stream_sent + 1;
                 if (fault_kind[index] == "bit_error")
                     source.inject_flip(target, fault_first[index]);
                 else if (fault_kind[index] == "alignment_loss")
                     source.inject_invalid(target, 4 * fault_length[index]);
+
+                // The line is held low from the stop word until the clock
+                // returns, and the stream runs on underneath.
+                else if (stop) begin
+                    source.inject_stop(target);
+                    wait (link_running[SIDE] == 1'b0);
+                    wait (link_running[SIDE] == 1'b1);
+                    source.stop_from = -1;
+                end
             end
         end
 
@@ -279,8 +297,16 @@ module trc_top_tb;
         $display("RESET lane_b first release %t", $realtime);
     end
 
+    // Word n of every lane leaves in the same word slot, and a lane whose
+    // file has ended stops counting, so the longest stream gives the time.
+    function automatic int stream_word();
+        int word = stream_index[0];
+        for (int lane = 1; lane < LANES; lane++) if (stream_index[lane] > word) word = stream_index[lane];
+        return word;
+    endfunction
+
     task automatic wait_word(input int word);
-        while (stream_index[0] < word) #10ns;
+        while (stream_word() < word) #10ns;
     endtask
 
     // ========================================================================
@@ -301,6 +327,13 @@ module trc_top_tb;
         .rgmii_txd    (rgmii_txd),
         .rgmii_tx_ctl (rgmii_tx_ctl)
     );
+
+    // The host asks for a resend when a slot is missing
+    initial host.resend_on_gap = 1'b1;
+
+    // A frame in progress when the transmit path is reset reaches the host
+    // cut short, as on the wire.
+    always @(tx_rst_n) host.cut_allowed = (tx_rst_n !== 1'b1);
 
     // Register requests
     // One request is outstanding at a time. A request without a response in
@@ -354,10 +387,13 @@ module trc_top_tb;
     endtask
 
     // Periodic host credit
+    // The credits start with the first log datagram, so the credits that a
+    // case drops are sent while slots wait, not before any traffic.
     bit credits_running = 1'b0;
 
     initial begin
         wait (credits_running);
+        wait (host.log_datagrams > 0);
         forever begin
             #(credit_period_us * 1us);
             if (credits_running && host.session != 16'h0) host.send_credit();
@@ -457,6 +493,16 @@ module trc_top_tb;
         .miso (flash_miso)
     );
 
+    // Lengths as the lane sides hold them
+`ifndef NETLIST
+    for (genvar side = 0; side < 2; side++) begin : lengths
+        always @(dut.side_pre_length[side] or dut.side_post_length[side])
+            if (settings_ready && side_started[side])
+                $display("tb: side %s lengths pre %0d post %0d at word %0d %t", side == 0 ? "A" : "B",
+                         dut.side_pre_length[side], dut.side_post_length[side], stream_word(), $realtime);
+    end
+`endif
+
     // ========================================================================
     // XOFF and reset observation
     // ========================================================================
@@ -493,10 +539,15 @@ module trc_top_tb;
         $display("tb: session %0d opened %t", session_number, $realtime);
     endtask
 
+    // A task variable that a wait expression reads gets static storage in
+    // the Verilator build, shared by every forked fault, so no wait below
+    // reads one.
     task automatic run_fault(input int index);
-        string kind = fault_kind[index];
-        int    word = fault_word[index];
+        string kind   = fault_kind[index];
+        int    word   = fault_word[index];
         int    length = fault_length[index];
+        int    first  = fault_first[index];
+        int    second = fault_second[index];
 
         if (kind == "halt") begin
             wait_word(word);
@@ -507,25 +558,32 @@ module trc_top_tb;
             $display("tb: halt released %t", $realtime);
 
         end else if (kind == "clock_stop") begin
-            wait_word(word);
-            link_running[fault_first[index]] = 1'b0;
-            $display("tb: link clock %s stopped %t", fault_first[index] == 0 ? "A" : "B", $realtime);
-            #(length * 100ns);
-            link_running[fault_first[index]] = 1'b1;
+            // The lanes send no code from the stop word on. The clock runs
+            // three words longer, so the receiver writes every word sent
+            // before the stop, as the case expects.
+            wait_word(word + 3);
+            link_running[first] = 1'b0;
+            $display("tb: link clock %s stopped %t", first == 0 ? "A" : "B", $realtime);
+            #((length - 3) * 100ns);
+            link_running[first] = 1'b1;
 
         end else if (kind == "length_write") begin
             logic [63:0] operations [$];
             logic [31:0] values [$];
             // A request takes about 1 us from the host to the lane side
             wait_word(word - 10);
-            operations.push_back({OP_WRITE, 8'h00, REG_PRE_LENGTH, 32'(fault_first[index])});
-            operations.push_back({OP_WRITE, 8'h00, REG_POST_LENGTH, 32'(fault_second[index])});
+            $display("tb: length write pre %0d post %0d sent at word %0d %t", first,
+                     second, stream_word(), $realtime);
+            operations.push_back({OP_WRITE, 8'h00, REG_PRE_LENGTH, 32'(first)});
+            operations.push_back({OP_WRITE, 8'h00, REG_POST_LENGTH, 32'(second)});
             register_access(operations, values);
+            $display("tb: length write answered at word %0d %t", stream_word(), $realtime);
 
         end else if (kind == "credit_drop") begin
-            wait (host.session != 16'h0);
-            host.drop_credit_number = fault_first[index] + 1;
-            wait (host.credits_sent >= fault_first[index] + 1);
+            // Credit n of the case is the host's (n + 1)-th
+            host.drop_credit_set[first + 1] = 1'b1;
+            while (host.credits_sent < first + 1) #100ns;
+            $display("tb: credit %0d dropped %t", first, $realtime);
 
         end else if (kind == "reset_lane_a") begin
             control_reset("lane_a", 0, word, length);
@@ -559,9 +617,12 @@ module trc_top_tb;
 
         end else if (kind == "session_restart" || kind == "reset_core") begin
             wait_word(word);
+            // PLL 1 takes about 8 us to lock again, which comes off the stop.
+            // A stop of 1 us is still far longer than the 160 ns that drop
+            // the lock.
             crystal_running = 1'b0;
             $display("RESET core asserted by stopping the crystal %t", $realtime);
-            #(length * 100ns - 10us);
+            #((length > 110 ? length * 100 - 10000 : 1000) * 1ns);
             crystal_running = 1'b1;
             wait (core_rst_n === 1'b1);
             configure();
@@ -666,6 +727,15 @@ module trc_top_tb;
         $fdisplay(file, "}");
         $fclose(file);
 
+        operations.delete();
+        for (int counter = 0; counter < GLOBAL_COUNT; counter++)
+            operations.push_back({OP_READ, 8'h00, REG_GLOBAL_COUNTERS + 16'(4 * counter), 32'h0});
+        register_access(operations, values);
+        $write("tb: global counters");
+        for (int counter = 0; counter < GLOBAL_COUNT && counter < values.size(); counter++)
+            $write(" %s %0d", GLOBAL_NAME[counter], values[counter]);
+        $display("");
+
         file = $fopen({out_dir, "/seen.json"}, "w");
         $fwrite(file, "{");
         for (int lane = 0; lane < LANES; lane++)
@@ -701,6 +771,7 @@ module trc_top_tb;
             $display("tb: XOFF cycles %0d %0d %0d %0d", xoff_cycles[0], xoff_cycles[1], xoff_cycles[2],
                      xoff_cycles[3]);
             $display("tb: SDRAM refreshes %0d, timing violations %0d", sdram_refreshes, sdram_errors);
+            $display("tb: frames cut by a transmit reset %0d", host.frames_cut);
             if (sdram_errors != 0) fail($sformatf("%0d SDRAM timing violations", sdram_errors));
             if (host.fcs_failures != 0 || host.header_failures != 0)
                 fail($sformatf("host saw %0d FCS and %0d header failures", host.fcs_failures, host.header_failures));
