@@ -10,13 +10,24 @@ netlist=$1
 constraints=$2
 seed=$3
 output=$4
+floorplan=${5:-}
 
 mkdir -p "$output"
 
+# Both placers honour regions only when they legalize. HeAP legalizes in
+# every pass and the static placer once, so floorplanned runs keep the
+# static placer.
+placement="--placer static"
+if [ -n "$floorplan" ]; then
+    placement="$placement --pre-place $floorplan"
+fi
+
+FLOORPLAN_REPORT="$output/floorplan.txt" PLACEMENT_JSON="$output/placed.json" \
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
     --json "$netlist" \
     --lpf "$constraints" \
-    --placer static \
+    $placement \
+    --pre-route "$(dirname "$0")/placement_dump.py" \
     --router router2 \
     --threads 4 \
     --seed "$seed" \

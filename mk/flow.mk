@@ -9,6 +9,10 @@ FLOW_LPF    := constraints/trc_top.lpf
 FLOW_SEED   := $(shell cat flow/seed)
 FLOW_SEEDS  := 2 3 4
 
+# Placement regions, off until a floorplanned placement finishes in
+# reasonable time (doc/floorplan.rst). Set to flow/floorplan.py to use them.
+FLOW_FLOORPLAN ?=
+
 # Packages first, because their users import them
 FLOW_SOURCES := $(sort $(wildcard rtl/*/*_pkg.sv)) \
                 $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*/*.sv))) \
@@ -33,8 +37,11 @@ endef
 $(FLOW)/$(FLOW_TOP).synth.hash: FORCE
 	$(call content_stamp,,$(FLOW_SOURCES) flow/synth.tcl)
 
+FLOW_PLACE_INPUTS := $(FLOW_LPF) flow/pnr.sh flow/seed flow/summary.py flow/placement_dump.py \
+                     $(FLOW_FLOORPLAN)
+
 $(FLOW)/$(FLOW_TOP).place.hash: FORCE
-	$(call content_stamp,,$(FLOW_LPF) flow/pnr.sh flow/seed flow/summary.py)
+	$(call content_stamp,,$(FLOW_PLACE_INPUTS))
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -62,7 +69,7 @@ pack: $(FLOW)/$(FLOW_TOP).pack.log
 # Place and route
 # ----------------------------------------------------------------------------
 $(FLOW)/$(FLOW_TOP)-seed%/summary.txt: $(FLOW)/$(FLOW_TOP).json $(FLOW)/$(FLOW_TOP).place.hash
-	flow/pnr.sh $< $(FLOW_LPF) $* $(@D)
+	flow/pnr.sh $< $(FLOW_LPF) $* $(@D) $(FLOW_FLOORPLAN)
 	$(PYTHON) flow/summary.py --report $(@D)/report.json --log $(@D)/nextpnr.log \
 	    --lpf $(FLOW_LPF) --io-only $(FLOW_IO_CLOCKS) --output $@.new
 	@mv $@.new $@
