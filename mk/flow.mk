@@ -60,10 +60,15 @@ synth: $(FLOW)/$(FLOW_TOP).json
 $(FLOW)/$(FLOW_TOP).pack.log: $(FLOW)/$(FLOW_TOP).json $(FLOW)/$(FLOW_TOP).place.hash
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $< --lpf $(FLOW_LPF) \
 	    --pack-only --log $@.new > /dev/null
+	@grep -E "TRELLIS_COMB:|TRELLIS_FF:|DP16KD:|TRELLIS_IO:" $@.new
 	@mv $@.new $@
-	@grep -E "TRELLIS_COMB:|TRELLIS_FF:|DP16KD:|TRELLIS_IO:" $@
 
+# Packing alone does not stop on a design larger than the device, so every
+# utilization line is checked, and a log without them fails.
 pack: $(FLOW)/$(FLOW_TOP).pack.log
+	@awk '/^Info:[ \t]+[A-Z_0-9]+:[ \t]+[0-9]+\/[ \t]+[0-9]+[ \t]/ { lines++; split($$3, used, "/"); \
+	    if (used[1] + 0 > $$4 + 0) { print "pack: " $$2 " " $$3 " " $$4 " over capacity"; over = 1 } } \
+	    END { if (lines == 0) { print "pack: no utilization lines in $<"; exit 1 } exit over }' $<
 
 # ----------------------------------------------------------------------------
 # Place and route

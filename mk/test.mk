@@ -8,4 +8,4 @@
 test-model:
 	PYTHONPATH=model $(PYTHON) -m pytest -q tests/model
 
-test: test-model planted-faults synth
+test: test-model planted-faults pack
