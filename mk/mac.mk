@@ -32,9 +32,10 @@ $(MAC_BUILD)/tb_trc_regs/tb: $(COMMON_RTL) $(REGS_RTL) $(REGS_PRIMS) sim/models/
 	mkdir -p $(MAC_BUILD)
 	$(VERILATOR_SIM) --top-module tb_trc_regs -Mdir $(MAC_BUILD)/tb_trc_regs -o tb $^
 
-# A run passes only on its own PASS line, so a crash or time-out fails
+# A run passes only on its own PASS line, so a crash or time-out fails. The
+# MAC testbench writes its datagram log into the folder it runs in.
 mac-test: $(MAC_BUILD)/tb_trc_mac/tb $(MAC_BUILD)/tb_trc_regs/tb
-	$(MAC_BUILD)/tb_trc_mac/tb | tee $(MAC_BUILD)/tb_trc_mac.log
+	cd $(MAC_BUILD) && ./tb_trc_mac/tb | tee tb_trc_mac.log
 	grep -q '^tb_trc_mac: PASS' $(MAC_BUILD)/tb_trc_mac.log
 	$(MAC_BUILD)/tb_trc_regs/tb | tee $(MAC_BUILD)/tb_trc_regs.log
 	grep -q '^tb_trc_regs: PASS' $(MAC_BUILD)/tb_trc_regs.log

@@ -76,7 +76,7 @@ module tb_trc_mac;
         .response_sent_count  (response_sent_count)
     );
 
-    trc_rgmii_host #(.LOG_FILE("build/mac/tb_trc_mac_datagrams.hex")) host (
+    trc_rgmii_host #(.LOG_FILE("tb_trc_mac_datagrams.hex")) host (
         .rgmii_rxc    (rx_clk),
         .rgmii_rxd    (rgmii_rxd),
         .rgmii_rx_ctl (rgmii_rx_ctl),
