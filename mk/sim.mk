@@ -136,6 +136,7 @@ sim-four-state: $(SIM_BUILD)/icarus/trc_four_state_tb.vvp
 # Line coverage
 # ----------------------------------------------------------------------------
 $(SIM_BUILD)/coverage/obj/Vtrc_top_tb: $(SIM_BUILD)/sources.txt $(SIM_SOURCES)
+	@mkdir -p $(SIM_BUILD)/coverage
 	$(SIM_VERILATOR) --coverage-line -Mdir $(SIM_BUILD)/coverage/obj -o Vtrc_top_tb $(SIM_SOURCES) \
 	    > $(SIM_BUILD)/coverage/verilator.log 2>&1 || { tail -n 40 $(SIM_BUILD)/coverage/verilator.log; exit 1; }
 
