@@ -57,18 +57,19 @@ mac-lint:
 # RAMs are taken as primitives with their output register (TRC_RAM_PRIMITIVES),
 # and slang reads their parameter lists from the installed cell declarations.
 MAC_DEFINES := -D TRC_RAM_PRIMITIVES
+MAC_RAM     := rtl/common/trc_block_ram.sv
 MAC_CELLS   := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
-$(MAC_BUILD)/trc_mac.json: $(COMMON_RTL) $(MAC_RTL)
+$(MAC_BUILD)/trc_mac.json: $(COMMON_RTL) $(MAC_RAM) $(MAC_RTL)
 	mkdir -p $(MAC_BUILD)
 	yosys -q -l $(MAC_BUILD)/trc_mac_synth.log -p "read_slang $(MAC_DEFINES) $(MAC_CELLS) \
-	    $(COMMON_RTL) $(MAC_RTL) --top trc_mac; synth_ecp5 -nowidelut -top trc_mac; \
+	    $(COMMON_RTL) $(MAC_RAM) $(MAC_RTL) --top trc_mac; synth_ecp5 -nowidelut -top trc_mac; \
 	    tee -o $(MAC_BUILD)/trc_mac_stat.txt stat; delete t:ODDRX1F t:IDDRX1F; write_json $@"
 
-$(MAC_BUILD)/trc_regs.json: $(COMMON_RTL) $(REGS_RTL)
+$(MAC_BUILD)/trc_regs.json: $(COMMON_RTL) $(MAC_RAM) $(REGS_RTL)
 	mkdir -p $(MAC_BUILD)
 	yosys -q -l $(MAC_BUILD)/trc_regs_synth.log -p "read_slang $(MAC_DEFINES) $(MAC_CELLS) \
-	    $(COMMON_RTL) $(REGS_RTL) --top trc_regs; synth_ecp5 -nowidelut -top trc_regs; \
+	    $(COMMON_RTL) $(MAC_RAM) $(REGS_RTL) --top trc_regs; synth_ecp5 -nowidelut -top trc_regs; \
 	    tee -o $(MAC_BUILD)/trc_regs_stat.txt stat; write_json $@"
 
 MAC_SDC     := rtl/mac/trc_mac_ooc.sdc

@@ -87,47 +87,16 @@ module trc_async_fifo #(
             assign write_slice = write_wide[36*slice +: 36];
             assign read_wide[36*slice +: 36] = read_slice;
 
-            PDPW16KD #(
-                .DATA_WIDTH_W (36),
-                .DATA_WIDTH_R (36),
-                .REGMODE      ("OUTREG"),
-                .RESETMODE    ("SYNC"),
-                .GSR          ("DISABLED")
-            ) block (
-                .DI0(write_slice[0]), .DI1(write_slice[1]), .DI2(write_slice[2]), .DI3(write_slice[3]),
-                .DI4(write_slice[4]), .DI5(write_slice[5]), .DI6(write_slice[6]), .DI7(write_slice[7]),
-                .DI8(write_slice[8]), .DI9(write_slice[9]), .DI10(write_slice[10]), .DI11(write_slice[11]),
-                .DI12(write_slice[12]), .DI13(write_slice[13]), .DI14(write_slice[14]), .DI15(write_slice[15]),
-                .DI16(write_slice[16]), .DI17(write_slice[17]), .DI18(write_slice[18]), .DI19(write_slice[19]),
-                .DI20(write_slice[20]), .DI21(write_slice[21]), .DI22(write_slice[22]), .DI23(write_slice[23]),
-                .DI24(write_slice[24]), .DI25(write_slice[25]), .DI26(write_slice[26]), .DI27(write_slice[27]),
-                .DI28(write_slice[28]), .DI29(write_slice[29]), .DI30(write_slice[30]), .DI31(write_slice[31]),
-                .DI32(write_slice[32]), .DI33(write_slice[33]), .DI34(write_slice[34]), .DI35(write_slice[35]),
-                .ADW0(write_pointer[0]), .ADW1(write_pointer[1]), .ADW2(write_pointer[2]), .ADW3(write_pointer[3]),
-                .ADW4(write_pointer[4]), .ADW5(write_pointer[5]), .ADW6(write_pointer[6]), .ADW7(write_pointer[7]),
-                .ADW8(write_pointer[8]),
-                .BE3(1'b1), .BE2(1'b1), .BE1(1'b1), .BE0(1'b1),
-                .CEW(write_valid && write_ready),
-                .CLKW(write_clk),
-                .CSW2(1'b0), .CSW1(1'b0), .CSW0(1'b0),
-                .ADR0(1'b0), .ADR1(1'b0), .ADR2(1'b0), .ADR3(1'b0),
-                .ADR4(1'b0), .ADR5(fetch_pointer[0]), .ADR6(fetch_pointer[1]), .ADR7(fetch_pointer[2]),
-                .ADR8(fetch_pointer[3]), .ADR9(fetch_pointer[4]), .ADR10(fetch_pointer[5]), .ADR11(fetch_pointer[6]),
-                .ADR12(fetch_pointer[7]), .ADR13(fetch_pointer[8]),
-                .CER(fetch),
-                .OCER(ram_moves),
-                .CLKR(read_clk),
-                .CSR2(1'b0), .CSR1(1'b0), .CSR0(1'b0),
-                .RST(1'b0),
-                .DO0(read_slice[0]), .DO1(read_slice[1]), .DO2(read_slice[2]), .DO3(read_slice[3]),
-                .DO4(read_slice[4]), .DO5(read_slice[5]), .DO6(read_slice[6]), .DO7(read_slice[7]),
-                .DO8(read_slice[8]), .DO9(read_slice[9]), .DO10(read_slice[10]), .DO11(read_slice[11]),
-                .DO12(read_slice[12]), .DO13(read_slice[13]), .DO14(read_slice[14]), .DO15(read_slice[15]),
-                .DO16(read_slice[16]), .DO17(read_slice[17]), .DO18(read_slice[18]), .DO19(read_slice[19]),
-                .DO20(read_slice[20]), .DO21(read_slice[21]), .DO22(read_slice[22]), .DO23(read_slice[23]),
-                .DO24(read_slice[24]), .DO25(read_slice[25]), .DO26(read_slice[26]), .DO27(read_slice[27]),
-                .DO28(read_slice[28]), .DO29(read_slice[29]), .DO30(read_slice[30]), .DO31(read_slice[31]),
-                .DO32(read_slice[32]), .DO33(read_slice[33]), .DO34(read_slice[34]), .DO35(read_slice[35])
+            trc_block_ram block (
+                .write_clk     (write_clk),
+                .write_enable  (write_valid && write_ready),
+                .write_address (write_pointer[8:0]),
+                .write_data    (write_slice),
+                .read_clk      (read_clk),
+                .read_enable   (fetch),
+                .output_enable (ram_moves),
+                .read_address  (fetch_pointer[8:0]),
+                .read_data     (read_slice)
             );
         end
     end
