@@ -166,6 +166,9 @@ def copy_tree(copy):
             shutil.copy2(source, target)
 
 
+# Each copy builds in its own folder. BUILD is named on every make call,
+# because a BUILD given to the calling make reaches these through MAKEFLAGS
+# and would otherwise make the copies share one build folder.
 def run(selected, work, jobs):
     rows = [row for row in read_table() if row["status"] == "active"]
     if selected:
@@ -178,7 +181,7 @@ def run(selected, work, jobs):
     baseline = work / "baseline"
     copy_tree(baseline)
     for check in sorted({row["check"] for row in rows}):
-        result = subprocess.run(["make", "-C", str(baseline), check],
+        result = subprocess.run(["make", "-C", str(baseline), f"BUILD={baseline / 'build'}", check],
                                 capture_output=True, text=True, timeout=1800)
         if result.returncode != 0:
             print(result.stdout[-2000:], result.stderr[-2000:])
@@ -200,7 +203,7 @@ def run(selected, work, jobs):
         if lines[number] == before:
             return row, None, f"operator {row['operator']} does not apply"
         path.write_text("\n".join(lines) + "\n")
-        result = subprocess.run(["make", "-C", str(copy), row["check"]],
+        result = subprocess.run(["make", "-C", str(copy), f"BUILD={copy / 'build'}", row["check"]],
                                 capture_output=True, text=True, timeout=1800)
         return row, number, result.returncode != 0
 
