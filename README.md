@@ -39,14 +39,16 @@ The device is the Lattice LFE5U-85F, speed grade 7, in the CABGA554 package.
 
 The test command, which CI runs through `.ci/run`, is
 
-    make test
+    make -j3 test
 
-It runs the model tests, the pin check, the unit testbenches, the crossing
-cell testbench, the checker self-tests, the planted faults of
-`tests/mutants.tsv` and whole-design synthesis. A clean run took 27 minutes
-on a loaded machine, against an aim of twenty. It needs yosys, nextpnr-ecp5,
-ecppack, Verilator and Icarus Verilog on the path, and Python 3 with pytest.
-The other entry points are shown below.
+It runs the model tests, the pin check, the unit testbenches, the merge tree
+testbench, the crossing cell testbench, the checker self-tests, the planted
+faults of `tests/mutants.tsv`, the short top-level case with the decoder's
+self-check, and whole-design synthesis and packing. A clean checkout passed
+it in 16 minutes (ae65e5f), and serial `make test` took 26 minutes on a
+loaded machine (1377d05). It needs yosys, nextpnr-ecp5, ecppack, Verilator
+and Icarus Verilog on the path, and Python 3 with pytest. The other entry
+points are shown below.
 
 | Command | What it does |
 |---|---|
@@ -54,6 +56,8 @@ The other entry points are shown below.
 | `make synth`, `make pack` | whole-design synthesis and packing |
 | `make pnr`, `make pnr-seeds` | full-device place and route, committed seed and three others |
 | `make sim-short`, `make sim-case CASE=name` | top-level testbench cases |
+| `make -j3 sim-review`, `make -j3 sim-coverage` | review and reset cases, line coverage |
+| `make merge-equivalence` | proof that the merge leaf and node match commit 8330cb4 (needs the git history) |
 
 Build products go to `build/`, which is best made a link to a cache folder.
 Stages are redone when the content of their inputs changes.
@@ -61,7 +65,7 @@ Stages are redone when the content of their inputs changes.
 ## Status
 
 The figures below come from the commits named in each row and the command
-given. Where a row names no commit it was run on the landing commit.
+given.
 
 ### Met
 
@@ -69,15 +73,20 @@ given. Where a row names no commit it was run on the landing commit.
 |---|---|---|
 | Reference model tests | 370 passed | `make test-model`, d3dc647 |
 | Merge message model | 3,438,999 states in 31 s, pass | `make model`, 3712988 |
-| Merge pipeline model | 2,706,655 states in 118 s, pass; fails as it must without the join token | `make model`, 3712988 |
+| Merge pipeline model | 2,706,655 states, pass; fails as it must without the join token, and with a highest key that counts late selections | `make model`, 0e5b1c6 |
 | Credit model | 13,171,893 states in 166 s, pass; fails as it must without sessions | `make model`, eae980d |
-| Lane unit | 45 runs pass, 37 of them against the model | `make lane-test`, 8e39d80 |
+| Lane unit | 45 runs pass, 37 of them against the model | `make lane-test`, 555f4f3 |
 | Encoder and slot builder | 6 cases bit exact with the model | `make test-encoder`, 88e5066 |
-| Spill manager and SDRAM controller | all unit cases pass | `make spill-test`, eae980d |
-| MAC and register bus | both unit testbenches pass | `make mac-test`, ea209a6 |
-| Merge tree | 11 cases of the independent testbench pass | `sim/units/merge/run_merge.sh` by hand, 8330cb4 |
-| Crossing cells | 14 runs at unrelated jittered clocks pass, 5 planted faults caught | `make test-common`, 7c51a89 |
-| Planted faults | 8 of 8 caught, after a clean baseline | `make planted-faults`, f0b8bf1 |
+| Spill manager and SDRAM controller | all unit cases pass | `make spill-test`, a2bd1ea |
+| MAC and register bus | both unit testbenches pass | `make mac-test`, a2bd1ea |
+| Merge tree | 12 cases pass, 12 wrong expectations caught | `make merge-test`, 5790dbd |
+| Merge leaf and node against 8330cb4 | equal at every port, proved by induction; a planted change in each caught | `make merge-equivalence`, 5790dbd |
+| Top-level short case | 48 of 48 events logged and matched, every counter as expected; both corrupted logs rejected | `make sim-selfcheck`, a2bd1ea |
+| Top-level review and reset cases | 17 of 18 pass; `reset_sdram` fails (open item 5) | `make -j3 sim-coverage`, ec87d9b |
+| Line coverage of the RTL | 94.5 percent, 2,939 of 3,111 lines, over the same 18 cases | `make -j3 sim-coverage`, ec87d9b |
+| Whole design fits | 77,336 of 83,640 logic cells (92 percent), 56,158 flip-flops, 92 of 208 EBR | `make pack`, ae65e5f |
+| Crossing cells | 14 runs at unrelated jittered clocks pass, 5 planted faults caught | `make test-common`, f13ef9d |
+| Planted faults | 8 of 8 caught, after a clean baseline, each copy in its own build folder | `make planted-faults`, ae65e5f |
 | Pin check | 113 ports on 113 balls, 11 broken files rejected | `make check-pins` |
 
 The out-of-context timing of the units is shown below. Each unit is held a
@@ -85,60 +94,86 @@ third above its clock.
 
 | Unit | Clock, target | Achieved | Command, commit |
 |---|---|---|---|
-| Lane | `lane_clk` 133 MHz | 154.5 to 173.2 MHz, seeds 1 to 4 | `make lane-timing`, 8e39d80 |
-| Lane | `core_clk` 100 MHz | 134.3 to 146.9 MHz | `make lane-timing`, 8e39d80 |
-| Leaf, node | `core_clk` 100 MHz | 127.5 to 140.1 MHz | `make merge-timing`, 8330cb4 |
+| Lane | `lane_clk` 133 MHz | 143.5 to 153.4 MHz, seeds 1 to 4 | `make lane-timing`, 555f4f3 |
+| Lane | `core_clk` 100 MHz | 134.4 to 140.7 MHz | `make lane-timing`, 555f4f3 |
+| Leaf | `core_clk` 100 MHz | 137.6, 143.1 MHz | `make merge-timing`, 5790dbd |
+| Node | `core_clk` 100 MHz | 162.3, 150.0 MHz | `make merge-timing`, 5790dbd |
 | Encoder, slot builder | `core_clk` 100 MHz | 124.4 to 127.5, 113.7 to 117.1 MHz | `make timing-encoder`, 88e5066 |
 | SDRAM controller | `sdram_clk` 133 MHz | 164.8 to 165.5 MHz | `make spill-timing`, eae980d |
-| Register bus | `core_clk` 100 MHz | 114.8, 115.5 MHz (seeds 2, 3) | `make regs-timing`, ea209a6 |
+| MAC | `tx_clk`, `rx_clk` 166 MHz | 194.8 to 198.2, 180.2 to 185.7 MHz, seeds 1 to 3 | `make mac-timing mac-seeds`, f13ef9d |
+| Register bus | `core_clk` 100 MHz | 108.8, 116.7, 117.8 MHz, seeds 1 to 3 | `make regs-timing`, 5990123 |
 
 ### Open
 
 The known issues are listed below. Each stays listed until it is closed by a
 run.
 
-1. The whole design does not fit. Packing needs 94,138 of the 83,640 logic
-   cells (112 percent); the merge tree takes about 46,800 of them
-   (`runs/full_device_first.rst`, run B).
-2. No full-device run has routed. Without the merge tree the design packs to
-   70 percent and every clock misses after placement: `core_clk` 59.4 MHz,
-   lane clocks 88.4 and 75.2 MHz, `sdram_clk` 88.9 MHz, `tx_clk` 94.3 MHz,
-   `rx_clk` 93.2 MHz (run A). Routing did not converge with either router.
-3. Out-of-context margins not met: MAC `tx_clk` 141.5 to 147.3 MHz and
-   `rx_clk` 130.5 to 141.0 MHz against 166 (3d3c40d); spill manager
-   `sdram_clk` 117.8 to 130.0 MHz against 133 and `tx_clk` 154.5 to 157.8 MHz
-   against 166 (99b407d); the whole merge tree 45.3 MHz after placement
-   (8330cb4). The register bus seed 1 did not finish routing.
-4. The merge tree testbench is not yet a make target of the test command.
-   The top-level testbench has not run end to end with the real merge tree,
-   so the short top-level case is not in CI, and the review cases, the
-   single-domain reset cases, line coverage, the netlist smoke test and the
-   four-state run have no result yet.
-5. CI does not pack the design, because it does not fit (item 1).
-6. The full-length rate runs, the routed crossing-delay check
-   (`make check-routed-crossings`), the other three seeds and the bitstream
-   need a routed design and have not run.
-7. Unit sizes against the requirement's estimates: lane 1,431 packed cells
-   against 1,050 LUTs, register bus 4,836 against 3,000, leaf 926 and node
-   1,050 against 450, MAC 3,111 against 2,500. They were neither padded nor
-   cut to match.
-8. The SDRAM pin clock at 225 degrees rests on the assumed figures of the
+1. No full-device run has routed. Run C of the whole design (f13ef9d) packs
+   to 92 percent and misses every clock after placement, at best (HeAP
+   placer) `core_clk` 60.9 MHz, lane clocks 68.6 and 72.5 MHz, `sdram_clk`
+   95.5 MHz, `tx_clk` 94.3 MHz and `rx_clk` 101.0 MHz. Router2 stopped
+   improving at 31,203 to 48,258 overused wires on each of three
+   placements (static, static with lane block RAMs fixed at their pins,
+   HeAP), and the merge tree takes half of the overuse
+   (`runs/full_device_second.rst`). A 58 percent netlist without the merge
+   tree also stalls in router2, and no placement with regions finished
+   (`doc/floorplan.rst`). Hold, critical paths and the other three seeds
+   therefore have no figures.
+2. The design is far above the requirement's estimate of 48,550 LUTs:
+   lane 1,244 logic cells against 1,050, leaf 746 and node 773 against 450,
+   register bus 3,399 against 3,000, MAC 2,765 against 2,500. They were
+   neither padded nor cut to match. The merge links carry a 67-bit beat, a
+   53-bit bound and a 59-bit join token each, which is the next cut.
+3. Out-of-context margins not met: spill manager `sdram_clk` 117.8 to 130.0
+   MHz against 133 and `tx_clk` 154.5 to 157.8 MHz against 166 (99b407d);
+   the whole merge tree 45.3 MHz after placement (8330cb4), not rerun since
+   the leaf and node changed.
+4. Line coverage is lowest in the flash controller (43.0 percent) and in
+   `trc_merge` (53.1 percent), because no top-level case programs the flash
+   or exercises every drop cause of every lane.
+5. The `reset_sdram` case fails. The specification drops unacknowledged
+   slots on an SDRAM reset (5 lost in the case), which the case does not
+   expect, and the first event of the new session is not a key event, which
+   the decoder needs to start a session.
+6. After a card restart, a credit of the old session is counted but not
+   answered by a status datagram, because the transmit path has no
+   destination yet. The specification says it is answered. No case checks
+   it.
+7. The netlist smoke test and the Icarus four-state run have not run.
+   Synthesis takes the block RAMs of the asynchronous FIFO and the MAC as
+   PDPW16KD primitives with their output register (`TRC_RAM_PRIMITIVES`),
+   while RTL simulation uses the equivalent inferred code. The MAC
+   testbench built with the primitives and `sim/primitives/PDPW16KD.sv`
+   passes, but it also passes with a model that ignores the output register
+   enable, so that enable is checked by no test.
+8. The full-length rate runs, the routed crossing-delay check
+   (`make check-routed-crossings`), the other seeds and the bitstream need a
+   routed design and have not run.
+9. The SDRAM pin clock at 225 degrees rests on the assumed figures of the
    interface budget and is not checked on a routed design.
-9. The merge models check the XOFF rule only scaled down, leave out ring
-   space, the silent drop and the enable bit, and detect deadlock by
-   stuttering only. The credit model does not reorder datagrams, and its
-   liveness is reachability of a drained ring, not fairness.
-10. The reference model adds no merge latency, so the join value F of a
+10. The merge models check the XOFF rule only scaled down, leave out ring
+    space, the silent drop and the enable bit, and detect deadlock by
+    stuttering only. The credit model does not reorder datagrams, and its
+    liveness is reachability of a drained ring, not fairness. The pipeline
+    model takes 305 s on four threads of a loaded host, past the 300 s limit
+    that `make model` sets for the whole host.
+11. The reference model adds no merge latency, so the join value F of a
     rejoin is taken from word indices; the testbench checks late flags by
     rule. Its parity flag is always clear.
-11. The spill manager detects a whole slot in its input FIFO from a slot
+12. The spill manager detects a whole slot in its input FIFO from a slot
     count delayed three cycles behind the data pointer, a synchronizer-skew
     argument that is not proved.
-12. The lane testbench never exercises the held-heartbeat path.
-13. XOFF outputs of a side are deasserted while that side's lane domain is
+13. The lane testbench never exercises the held-heartbeat path, which now
+    keeps the heartbeat in uncommitted FIFO rows.
+14. XOFF outputs of a side are deasserted while that side's lane domain is
     in reset.
-14. Encoder, lane and merge RTL is read only by `read_slang`; plain
+15. Encoder, lane and merge RTL is read only by `read_slang`; plain
     `read_verilog -sv` and Icarus reject parts of it, so the four-state run
     must use the synthesized netlist.
-15. The committed stimulus cases take 17 MB, most of it the 3,000-word
+16. The register bus counts per-lane pulses in first-level counters whose
+    widths rely on the pulse spacing (an event takes at least three beats, a
+    drop at least four cycles), checked only in simulation.
+17. `make merge-equivalence` needs the git history that holds 8330cb4, so it
+    is not part of the test command.
+18. The committed stimulus cases take 28 MB, most of it the 3,000-word
     training preamble of every lane.
