@@ -94,6 +94,9 @@ core_clk      link clock   ``eclk_stop``           edge clock stop sequence     
 core_clk      edge clock   ``divider_reset``       divider reset sequence        ``side_a``, ``side_b``
 lane, rx_clk  core_clk     monitor toggle          level, two flops              ``*monitor.toggle_crossing``
 core_clk      lane         lengths and thresholds  handshake, 33 bits            ``settings[n].crossing``
+core_clk      core_clk     core and lane resets    reset synchronizer            ``settings[n].source_reset``
+core_clk      sdram_clk    spill settings          handshake                     ``spill.settings_crossing``
+core_clk      core_clk     core and SDRAM resets   reset synchronizer            ``spill.settings_reset``
 spill level   lane         ``spill_xoff``          level, two flops              ``xoff_sides[n].driver``
 ============  ===========  ======================  ============================  ===============================
 
@@ -121,7 +124,9 @@ each      each       domain resets (``far_resets_at_*``)      level, two flops  
 ========  =========  =======================================  ===================  =======
 
 The FIFO bound applies to the Gray pointers in both directions, 13.3 ns or
-8.0 ns by the destination clock.
+8.0 ns by the destination clock. The two card-address handshakes request
+continuously, and the log destination is offered again from ``rx_clk`` after
+a transmit reset, so the transmit path regains it.
 
 2.5 Spill manager and registers
 -------------------------------
