@@ -87,7 +87,7 @@ given.
 | Whole design fits | 77,336 of 83,640 logic cells (92 percent), 56,158 flip-flops, 92 of 208 EBR | `make pack`, ae65e5f |
 | Crossing cells | 14 runs at unrelated jittered clocks pass, 5 planted faults caught | `make test-common`, f13ef9d |
 | Planted faults | 8 of 8 caught, after a clean baseline, each copy in its own build folder | `make planted-faults`, ae65e5f |
-| Pin check | 113 ports on 113 balls, 11 broken files rejected | `make check-pins` |
+| Pin check | 113 ports on 113 balls, 11 broken files rejected | `make check-pins`, ae65e5f |
 
 The out-of-context timing of the units is shown below. Each unit is held a
 third above its clock.
