@@ -101,10 +101,15 @@ $(SPILL_BUILD)/timing/controller.json: $(SDRAM_RTL)
 	yosys -q -l $(@D)/controller_synth.log -p "read_verilog -sv $^; \
 	    synth_ecp5 -nowidelut -top trc_sdram_controller -json $@"
 
-$(SPILL_BUILD)/timing/spill.json: $(SPILL_COMMON) $(SPILL_RTL)
+# The FIFOs take their block RAMs as primitives with the output register, as
+# in whole-design synthesis, and slang reads the primitive declarations.
+SPILL_RAM   := rtl/common/trc_block_ram.sv
+SPILL_CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v
+
+$(SPILL_BUILD)/timing/spill.json: $(SPILL_COMMON) $(SPILL_RAM) $(SPILL_RTL)
 	mkdir -p $(@D)
-	yosys -q -l $(@D)/spill_synth.log -p "read_verilog -sv $^; \
-	    synth_ecp5 -nowidelut -top trc_spill_manager -json $@"
+	yosys -q -l $(@D)/spill_synth.log -p "read_slang -D TRC_RAM_PRIMITIVES $(SPILL_CELLS) $^ \
+	    --top trc_spill_manager; synth_ecp5 -nowidelut -top trc_spill_manager -json $@"
 
 # Each clock is constrained a third above its own frequency
 spill-timing: $(SPILL_BUILD)/timing/controller.json $(SPILL_BUILD)/timing/spill.json
