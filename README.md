@@ -99,7 +99,8 @@ third above its clock.
 | Leaf | `core_clk` 100 MHz | 137.6, 143.1 MHz | `make merge-timing`, 5790dbd |
 | Node | `core_clk` 100 MHz | 162.3, 150.0 MHz | `make merge-timing`, 5790dbd |
 | Encoder, slot builder | `core_clk` 100 MHz | 124.4 to 127.5, 113.7 to 117.1 MHz | `make timing-encoder`, 88e5066 |
-| SDRAM controller | `sdram_clk` 133 MHz | 164.8 to 165.5 MHz | `make spill-timing`, eae980d |
+| SDRAM controller | `sdram_clk` 133 MHz | 164.8 to 165.5 MHz, seeds 1 to 3 | `make spill-timing`, 0465681 |
+| Spill manager | `tx_clk` 166 MHz, `core_clk` 100 MHz | 166.6 to 178.4, 141.5 to 186.7 MHz, seeds 1 to 3 | `make spill-timing`, 0465681 |
 | MAC | `tx_clk`, `rx_clk` 166 MHz | 194.8 to 198.2, 180.2 to 185.7 MHz, seeds 1 to 3 | `make mac-timing mac-seeds`, f13ef9d |
 | Register bus | `core_clk` 100 MHz | 108.8, 116.7, 117.8 MHz, seeds 1 to 3 | `make regs-timing`, 5990123 |
 
@@ -124,10 +125,11 @@ run.
    register bus 3,399 against 3,000, MAC 2,765 against 2,500. They were
    neither padded nor cut to match. The merge links carry a 67-bit beat, a
    53-bit bound and a 59-bit join token each, which is the next cut.
-3. Out-of-context margins not met: spill manager `sdram_clk` 117.8 to 130.0
-   MHz against 133 and `tx_clk` 154.5 to 157.8 MHz against 166 (99b407d);
-   the whole merge tree 45.3 MHz after placement (8330cb4), not rerun since
-   the leaf and node changed.
+3. Out-of-context margins not met: spill manager `sdram_clk` 125.4 to 132.9
+   MHz against 133 on seeds 1 to 3, on a path from the output FIFO's write
+   count through seven LUT levels into `stage_data` (`make spill-timing`,
+   0465681); the whole merge tree 45.3 MHz after placement (8330cb4),
+   not rerun since the leaf and node changed.
 4. Line coverage is lowest in the flash controller (43.0 percent) and in
    `trc_merge` (53.1 percent), because no top-level case programs the flash
    or exercises every drop cause of every lane.
