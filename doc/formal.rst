@@ -122,8 +122,9 @@ which only adds orders of events that the hardware could also produce.
 ------------
 
 Every transition is one ``core_clk`` cycle. The model holds the leaf head
-registers, each link's register stage and skid buffer with the bound and the
-join token registered in the same stage, node 0 and the root with their
+registers, each link's register stage (with a skid buffer in a node's
+uplink) and the bound and join token registered in the same stage, node 0
+and the root with their
 current event and highest released key, the held token of node 0 and the
 three registers of the return bus. Each cycle chooses, for every lane, no
 entry, a record or a heartbeat, whether the encoder takes a beat, and a drop
@@ -132,7 +133,9 @@ cause.
 The compare of a node uses the link heads and registered bounds of that
 cycle, its result is taken as the node's current event in the next cycle,
 and a node compares again in the cycle the last beat of its current event
-leaves. A link accepts a beat while its skid buffer is empty. A leaf reads a
+leaves. A node's uplink accepts a beat while its skid buffer is empty. A
+leaf link has a single register and accepts a beat while it is empty or
+being emptied by its node in the same cycle. A leaf reads a
 FIFO entry only when its head was empty at the start of the cycle.
 
 The sizes are shown in the table below.
@@ -144,7 +147,8 @@ leaves                              3, carrying lanes 0, 2 and 1
 cycles                              0 to 1
 events                              leaf 1 two of one beat, leaves 0 and 2
                                     one of two beats
-link stage                          register and skid, 2 beats
+node uplink stage                   register and skid, 2 beats
+leaf link stage                     register, 1 beat
 return bus                          root register and 2 stages
 drops                               1 (leaf 0, leaf 2, or leaves 0 and 1)
 ==================================  =====================================
@@ -191,7 +195,12 @@ merge_pipeline      2,706,655   80 s, 118 s   no error, 6 covers hit
 The highest-key check of 4.3 added no state. The pipeline model with it
 found 2,706,655 states in 305 s on four threads of the loaded host, run with
 ``MODEL_THREADS=4 MODEL_TIMEOUT=900``, because the default limit of 300 s is
-set for the whole host.
+set for the whole host. With the leaf links reduced to one register (4.1),
+the model found 1,258,028 states in 154 s on four threads, with no error and
+every cover hit. A copy of the model with the earlier two-beat leaf links
+and three more return bus registers (``RETURN_REGS`` set to 6) found
+4,356,367 states in 505 s with no error, so a later return of F is also safe
+at the model's size.
 
 The counterexamples found while the models were written are listed in the
 table below, with the change that removed each.

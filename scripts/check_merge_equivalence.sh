@@ -45,6 +45,15 @@ sed -i 's/if (select \&\& (winner ? above_highest\[1\] : above_highest\[0\]))/if
     "$node_reference"
 cmp -s "$node_reference" "$node_reference.old" && fail "highest-key rule not applied to the reference node"
 
+# The leaf link has since lost its skid buffer and its token value stage,
+# which the pipeline model checks at the tree level. The reference leaf is
+# given the new link, so that the rest of the leaf is compared in full.
+leaf_reference=$out/reference/trc_leaf.sv
+cp "$leaf_reference" "$leaf_reference.old"
+sed -i "s/trc_merge_link_reference uplink (/trc_merge_link #(.SKID(1'b0), .VALUE_STAGE(1'b0)) uplink (/" \
+    "$leaf_reference"
+cmp -s "$leaf_reference" "$leaf_reference.old" && fail "new link not applied to the reference leaf"
+
 # ----------------------------------------------------------------------------
 # Node miter
 # ----------------------------------------------------------------------------
@@ -107,9 +116,9 @@ module miter_node (
                            reference.sending_late != candidate.sending_late ||
                            reference.highest != candidate.highest ||
                            reference.uplink.valid != candidate.uplink.valid ||
-                           reference.uplink.skid_valid != candidate.uplink.skid_valid ||
+                           reference.uplink.skid_valid != candidate.uplink.skid_stage.skid_valid ||
                            reference.uplink.beat != candidate.uplink.beat ||
-                           reference.uplink.skid_beat != candidate.uplink.skid_beat ||
+                           reference.uplink.skid_beat != candidate.uplink.skid_stage.skid_beat ||
                            reference.uplink.bound != candidate.uplink.bound ||
                            reference.uplink.join_valid != candidate.uplink.join_valid ||
                            reference.uplink.join_lane != candidate.uplink.join_lane ||
@@ -247,9 +256,7 @@ module miter_leaf #(
                            reference.done_owed != candidate.done_owed ||
                            reference.parity_owed != candidate.parity_owed ||
                            reference.uplink.valid != candidate.uplink.valid ||
-                           reference.uplink.skid_valid != candidate.uplink.skid_valid ||
                            reference.uplink.beat != candidate.uplink.beat ||
-                           reference.uplink.skid_beat != candidate.uplink.skid_beat ||
                            reference.uplink.bound != candidate.uplink.bound ||
                            reference.uplink.join_valid != candidate.uplink.join_valid ||
                            (reference.uplink.join_valid &&

@@ -276,7 +276,8 @@ module trc_leaf #(
 
     // Ring data follows its address by a cycle and the read port reads every
     // cycle, so the port is given the pair of the next beat while a window
-    // beat is taken. Link ready is a register, so the address is short.
+    // beat is taken. Link ready comes from the node through the link
+    // without a skid buffer, so it enters only the low bit of the adder.
     logic [9:0] pair_address;
     logic       window_push;
 
@@ -363,7 +364,11 @@ module trc_leaf #(
     assign head_or_heartbeat = bound_heartbeat ? heartbeat_key : head_key;
     assign leaf_bound        = bound_limit ? limit : head_or_heartbeat;
 
-    trc_merge_link uplink (
+    // The link has no skid buffer, because the node's ready is registered
+    // behind its own uplink. The token value is the heartbeat key itself,
+    // which holds for at least two cycles after the token is published,
+    // since the next heartbeat needs two more rows.
+    trc_merge_link #(.SKID(1'b0), .VALUE_STAGE(1'b0)) uplink (
         .core_clk        (core_clk),
         .core_rst_n      (core_rst_n),
         .push_valid      (sending || may_send),

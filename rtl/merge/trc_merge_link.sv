@@ -1,11 +1,18 @@
 // ============================================================================
 // trc_merge_link.sv
-// Tree link register stage with skid buffer
+// Tree link register stage, with or without skid buffer
 // ============================================================================
 
 // A beat is {first, last, parity_error, data[63:0]}. The bound and the join
-// token are registered every cycle beside the beats and never wait.
-module trc_merge_link (
+// token are registered every cycle beside the beats and never wait. Without
+// the skid buffer, push_ready follows ready combinationally, so such a link
+// must sit below a parent whose own ready is registered. Without the value
+// stage, the token lane and value pass straight through, for a source that
+// holds them until the registered join_valid has been seen.
+module trc_merge_link #(
+    parameter bit SKID        = 1'b1,
+    parameter bit VALUE_STAGE = 1'b1
+) (
     input  logic        core_clk,
     input  logic        core_rst_n,
 
@@ -26,32 +33,48 @@ module trc_merge_link (
     output logic [52:0] join_value
 );
 
-    logic        skid_valid;
-    logic [66:0] skid_beat;
-    logic        pop;
-    logic        push;
+    logic pop;
 
-    assign push_ready = !skid_valid;
-    assign pop        = valid && ready;
-    assign push       = push_valid && push_ready;
+    assign pop = valid && ready;
 
-    // The output beat is reset so that last and parity_error are never
-    // unknown. The skid register is read only behind skid_valid.
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
-            valid      <= 1'b0;
-            skid_valid <= 1'b0;
-            beat       <= '0;
-        end else begin
-            if (pop || !valid) valid <= skid_valid || push;
-            if (pop)                   skid_valid <= 1'b0;
-            else if (valid && push)    skid_valid <= 1'b1;
-            if (pop || !valid)         beat <= skid_valid ? skid_beat : push_beat;
+    if (SKID) begin : skid_stage
+        logic        skid_valid;
+        logic [66:0] skid_beat;
+        logic        push;
+
+        assign push_ready = !skid_valid;
+        assign push       = push_valid && push_ready;
+
+        // The output beat is reset so that last and parity_error are never
+        // unknown. The skid register is read only behind skid_valid.
+        always_ff @(posedge core_clk or negedge core_rst_n) begin
+            if (!core_rst_n) begin
+                valid      <= 1'b0;
+                skid_valid <= 1'b0;
+                beat       <= '0;
+            end else begin
+                if (pop || !valid) valid <= skid_valid || push;
+                if (pop)                   skid_valid <= 1'b0;
+                else if (valid && push)    skid_valid <= 1'b1;
+                if (pop || !valid)         beat <= skid_valid ? skid_beat : push_beat;
+            end
         end
-    end
 
-    always_ff @(posedge core_clk) begin
-        if (valid && !pop && push) skid_beat <= push_beat;
+        always_ff @(posedge core_clk) begin
+            if (valid && !pop && push) skid_beat <= push_beat;
+        end
+    end else begin : plain_stage
+        assign push_ready = pop || !valid;
+
+        always_ff @(posedge core_clk or negedge core_rst_n) begin
+            if (!core_rst_n) begin
+                valid <= 1'b0;
+                beat  <= '0;
+            end else if (push_ready) begin
+                valid <= push_valid;
+                beat  <= push_beat;
+            end
+        end
     end
 
     // Bound and join token
@@ -59,14 +82,25 @@ module trc_merge_link (
         if (!core_rst_n) begin
             bound      <= '0;
             join_valid <= 1'b0;
-            join_lane  <= '0;
-            join_value <= '0;
         end else begin
             bound      <= push_bound;
             join_valid <= push_join_valid;
-            join_lane  <= push_join_lane;
-            join_value <= push_join_value;
         end
+    end
+
+    if (VALUE_STAGE) begin : value_stage
+        always_ff @(posedge core_clk or negedge core_rst_n) begin
+            if (!core_rst_n) begin
+                join_lane  <= '0;
+                join_value <= '0;
+            end else begin
+                join_lane  <= push_join_lane;
+                join_value <= push_join_value;
+            end
+        end
+    end else begin : value_through
+        assign join_lane  = push_join_lane;
+        assign join_value = push_join_value;
     end
 
 endmodule
