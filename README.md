@@ -73,14 +73,14 @@ given.
 |---|---|---|
 | Reference model tests | 370 passed | `make test-model`, d3dc647 |
 | Merge message model | 3,438,999 states in 31 s, pass | `make model`, 3712988 |
-| Merge pipeline model | 1,258,028 states in 154 s on four threads, pass (leaf links of one register); fails as it must without the join token, and with a highest key that counts late selections (0e5b1c6) | `make model MODEL_THREADS=4`, COMMIT_R1 |
+| Merge pipeline model | 1,258,028 states in 154 s on four threads, pass (leaf links of one register); fails as it must without the join token, and with a highest key that counts late selections (0e5b1c6) | `make model MODEL_THREADS=4`, e7afdbb |
 | Credit model | 13,171,893 states in 166 s, pass; fails as it must without sessions | `make model`, eae980d |
 | Lane unit | 45 runs pass, 37 of them against the model | `make lane-test`, 555f4f3 |
 | Encoder and slot builder | 6 cases bit exact with the model | `make test-encoder`, 88e5066 |
 | Spill manager and SDRAM controller | all unit cases pass | `make spill-test`, a2bd1ea |
 | MAC and register bus | both unit testbenches pass | `make mac-test`, a2bd1ea |
 | Merge tree | 12 cases pass, 12 wrong expectations caught | `make merge-test`, 5790dbd |
-| Merge leaf and node against 8330cb4 | node equal at every port; leaf equal at every port to the 8330cb4 leaf given the new one-register link; proved by induction; a planted change in each caught | `make merge-equivalence`, COMMIT_R1 |
+| Merge leaf and node against 8330cb4 | node equal at every port; leaf equal at every port to the 8330cb4 leaf given the new one-register link; proved by induction; a planted change in each caught | `make merge-equivalence`, e7afdbb |
 | Top-level short case | 48 of 48 events logged and matched, every counter as expected; both corrupted logs rejected | `make sim-selfcheck`, a2bd1ea |
 | Top-level review and reset cases | 17 of 18 pass; `reset_sdram` fails (open item 5) | `make -j3 sim-coverage`, ec87d9b |
 | Line coverage of the RTL | 94.5 percent, 2,939 of 3,111 lines, over the same 18 cases | `make -j3 sim-coverage`, ec87d9b |
