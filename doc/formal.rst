@@ -166,6 +166,18 @@ generated. The constant ``JOIN_TOKEN`` selects the rejoin of the first plan,
 in which the leaf reads the root's highest released key one cycle after it
 publishes its bound. It is set in the committed model.
 
+The RTL sends the join token and the returned F as 16 nibbles on consecutive
+cycles (TRC Mismatch Logger Specification, section 7.6), while the model
+sends one word in one cycle. A node takes its copy of the highest key in the
+cycle in which the first nibble is in its input register, which is the cycle
+in which the model raises the one-word token, so F is the same. It reaches
+the leaf 15 cycles later than in the model, and the leaf only waits longer in
+joining, sending nothing. The nibble-wise raise is checked against fixed
+values by the node checks (``make merge-node-checks``), and a copy of the
+model with three more return registers passes (section 5). Slot spacing is
+not modelled, because the model's node 0 holds a second token where the RTL
+needs none.
+
 4.3 Highest key
 ---------------
 

@@ -101,13 +101,24 @@ Port               Dir  Width  Meaning
 ``last``           out  1      last beat of the event
 ``parity_error``   out  1      a word of this beat failed parity
 ``bound``          out  53     key bound, all ones for infinity
-``join_valid``     out  1      a join token is offered beside the bound, one cycle
-``join_lane``      out  5      lane of the token
-``join_value``     out  53     highest key released so far on the token's path
+``join_valid``     out  1      a join token nibble is offered, 16 consecutive cycles per token
+``join_nibble``    out  4      token nibble, zero while ``join_valid`` is low
 =================  ===  =====  ============================================================
 
+A join token carries the nibbles shown in the table below, one per cycle and
+most significant first. The first nibble leaves beside the bound (H, 31) of
+the rejoining leaf. The value is the highest key released so far on the
+token's path.
+
+=======  =====  ===============================
+Nibble   Bits   Field
+=======  =====  ===============================
+0, 1     63:56  3 zero bits, lane
+2 to 15  55:0   3 zero bits, value (53 bits)
+=======  =====  ===============================
+
 The root's join output is registered and returned to every leaf on the join
-return bus (``return_valid``, ``return_lane``, ``return_value``). The root's
+return bus (``return_valid``, ``return_nibble``) in the same form. The root's
 token register is followed by one register per tree level below it, five for
 this tree, the last one per side.
 

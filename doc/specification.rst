@@ -433,25 +433,32 @@ a record entry ahead of the first heartbeat entry is discarded and counted,
 and its consumed count returned.
 
 The first heartbeat entry H starts the rejoin. A leaf reads a rejoining
-heartbeat entry only in its own join slot, the cycles in which a free-running
-count modulo 48 equals twice its lane number. Join tokens then leave their
-leaves at least two cycles apart, more than the one-level difference between
-path lengths, so no two reach a node in the same cycle and a node holds no
-token. A heartbeat entry read by a dropped leaf while a drop cause is present
-is discarded, and the next one starts the rejoin. The leaf sends a join token up
-its path, beside the bound (H, 31). Each node raises the token's value F to
-the highest key it has released when the token passes, and from then on it
-counts the lane's bound in its minimum. The root returns F to the leaf on the
-join return bus. The leaf holds its events until F returns. Events of the
-lane with keys at or below F are sent with the late flag and counted. Later
-events merge in order.
+heartbeat entry only in its own join slot, the cycle in which a free-running
+count modulo 768 equals 32 times its lane number. A heartbeat entry read by a
+dropped leaf while a drop cause is present is discarded, and the next one
+starts the rejoin. The leaf sends a join token up its path, its first nibble
+beside the bound (H, 31). Each node raises the token's value F to the highest
+key it has released when the first nibble passes, and from then on it counts
+the lane's bound in its minimum. The root returns F to the leaf on the join
+return bus. The leaf holds its events until F returns. Events of the lane
+with keys at or below F are sent with the late flag and counted. Later events
+merge in order.
+
+A token and a returned F each take 16 consecutive cycles, one nibble per
+cycle, most significant first (TRC Mismatch Logger Interfaces, section 3.3). A
+node compares the token with its copy of the highest key nibble by nibble, so
+it needs no 53-bit compare. The leaf reads no FIFO row while its token leaves,
+so that the token's source stays still. Tokens leave their leaves at least 32
+cycles apart, and path lengths differ by one level, so no two tokens meet at a
+node or on the return bus, and a node holds no token. A leaf then waits at
+most 768 cycles (10.2 us) for its slot.
 
 While F has not returned, the leaf's bound is the key of its head record.
 With a late event at its head, the leaf's bound is the larger of F and the
-key of its last heartbeat. A leaf publishes its bound (H, 31) and its join
-token from registered state, in the cycle after it reads the heartbeat. A
-node raises a token to the highest key it selected before the cycle in which
-the token is in its input register. Selections that are not late come in key
+key of its last heartbeat. A leaf publishes its bound (H, 31) and the first nibble of its join token
+from registered state, in the cycle after it reads the heartbeat. A node
+raises a token to the highest key it selected before the cycle in which the
+token's first nibble is in its input register. Selections that are not late come in key
 order, so the node keeps the key of its last such selection as its highest
 key. Late keys are left out, because the merge pipeline model shows that
 they never change the F returned (TRC Merge Protocol Models, section 4.3).

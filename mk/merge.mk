@@ -13,9 +13,9 @@ MERGE_WRONG   ?= random:expect random_wrap:data backpressure:data ties:expect ha
                  cluster:liveness core_reset:data
 MERGE_JOBS    ?= 8
 
-.PHONY: merge-test merge-lint merge-rtl merge-cases merge-equivalence
+.PHONY: merge-test merge-node-checks merge-lint merge-rtl merge-cases merge-equivalence
 
-test: merge-test
+test: merge-test merge-node-checks
 lint: merge-lint
 
 merge-rtl:
@@ -45,6 +45,27 @@ $(MERGE_BUILD)/obj/tb_merge: $(MERGE_RTL) $(MERGE_TB) | merge-rtl
 merge-test: merge-rtl merge-cases $(MERGE_BUILD)/obj/tb_merge
 	printf '%s\n' $(MERGE_CASES) $(MERGE_WRONG) | \
 		xargs -P $(MERGE_JOBS) -n 1 sim/units/merge/run_merge.sh $(MERGE_BUILD)
+
+# ----------------------------------------------------------------------------
+# Node checks
+# ----------------------------------------------------------------------------
+
+# Directed checks of one node, with its release order and join token raise.
+# The run with two tokens at once must stop on the node's own assertion.
+MERGE_NODE_TB := sim/units/merge/rtl_checks/tb_node_checks.sv
+
+$(MERGE_BUILD)/node_checks/Vtb_node_checks: rtl/merge/trc_merge_link.sv rtl/merge/trc_merge_node.sv $(MERGE_NODE_TB)
+	mkdir -p $(@D)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module tb_node_checks \
+		-Mdir $(@D)/obj -o ../Vtb_node_checks $^ > $(@D)/build.log 2>&1 || { tail -n 20 $(@D)/build.log; exit 1; }
+
+merge-node-checks: $(MERGE_BUILD)/node_checks/Vtb_node_checks
+	$< > $(MERGE_BUILD)/node_checks/run.log 2>&1; grep -q "^PASS tb_node_checks" $(MERGE_BUILD)/node_checks/run.log || \
+		{ cat $(MERGE_BUILD)/node_checks/run.log; echo "FAIL merge node checks"; exit 1; }
+	! $< +collide=1 > $(MERGE_BUILD)/node_checks/collide.log 2>&1
+	grep -q "two join tokens in one cycle" $(MERGE_BUILD)/node_checks/collide.log || \
+		{ echo "FAIL merge node checks: two tokens at once were not stopped"; exit 1; }
+	@echo "PASS merge node checks, two tokens at once stopped as they must be"
 
 # ----------------------------------------------------------------------------
 # Lint

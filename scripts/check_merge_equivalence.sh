@@ -45,22 +45,76 @@ sed -i 's/if (select \&\& (winner ? above_highest\[1\] : above_highest\[0\]))/if
     "$node_reference"
 cmp -s "$node_reference" "$node_reference.old" && fail "highest-key rule not applied to the reference node"
 
-# The leaf link has since lost its skid buffer and its token value stage,
-# which the pipeline model checks at the tree level. The reference leaf is
-# given the new link, so that the rest of the leaf is compared in full.
+# The leaf link has since lost its skid buffer, which the pipeline model
+# checks at the tree level. The reference leaf is given the old link without
+# its skid buffer, so that the rest of the leaf is compared in full.
 leaf_reference=$out/reference/trc_leaf.sv
+link_reference=$out/reference/trc_merge_link.sv
 cp "$leaf_reference" "$leaf_reference.old"
-sed -i "s/trc_merge_link_reference uplink (/trc_merge_link #(.SKID(1'b0), .VALUE_STAGE(1'b0)) uplink (/" \
+sed -i "s/trc_merge_link_reference uplink (/trc_merge_link_reference #(.SKID(1'b0)) uplink (/" \
     "$leaf_reference"
-cmp -s "$leaf_reference" "$leaf_reference.old" && fail "new link not applied to the reference leaf"
+cmp -s "$leaf_reference" "$leaf_reference.old" && fail "one-register link not applied to the reference leaf"
+cat > "$out/reference/plain_stage.sv" << 'END_STAGE'
+    if (SKID) begin : skid_stage
+        logic        skid_valid;
+        logic [66:0] skid_beat;
+        logic        push;
+
+        assign push_ready = !skid_valid;
+        assign push       = push_valid && push_ready;
+
+        always_ff @(posedge core_clk or negedge core_rst_n) begin
+            if (!core_rst_n) begin
+                valid      <= 1'b0;
+                skid_valid <= 1'b0;
+                beat       <= '0;
+            end else begin
+                if (pop || !valid) valid <= skid_valid || push;
+                if (pop)                   skid_valid <= 1'b0;
+                else if (valid && push)    skid_valid <= 1'b1;
+                if (pop || !valid)         beat <= skid_valid ? skid_beat : push_beat;
+            end
+        end
+
+        always_ff @(posedge core_clk) begin
+            if (valid && !pop && push) skid_beat <= push_beat;
+        end
+    end else begin : plain_stage
+        assign push_ready = pop || !valid;
+
+        always_ff @(posedge core_clk or negedge core_rst_n) begin
+            if (!core_rst_n) begin
+                valid <= 1'b0;
+                beat  <= '0;
+            end else if (push_ready) begin
+                valid <= push_valid;
+                beat  <= push_beat;
+            end
+        end
+    end
+END_STAGE
+python3 - "$link_reference" "$out/reference/plain_stage.sv" << 'END_PY' || fail "cannot give the reference link a one-register stage"
+import re, sys
+path, stage = sys.argv[1], open(sys.argv[2]).read()
+text = open(path).read()
+text, found = re.subn(r"module trc_merge_link_reference \(", "module trc_merge_link_reference #(\n    parameter bit SKID = 1'b1\n) (", text)
+start = text.index("    logic        skid_valid;")
+end = text.index("    // Bound and join token")
+body = "    logic pop;\n\n    assign pop = valid && ready;\n\n" + stage + "\n"
+if found != 1:
+    sys.exit("no module header")
+open(path, "w").write(text[:start] + body + text[end:])
+END_PY
 
 # ----------------------------------------------------------------------------
 # Node miter
 # ----------------------------------------------------------------------------
 # Both designs get the same inputs. The payload of a beat is compared only
-# while valid is high, and the token lane and value only while join_valid is
-# high, because a parent ignores them otherwise. Every register is compared
-# as well, so that induction can close.
+# while valid is high, because a parent ignores it otherwise. The join token
+# now travels as 16 nibbles where the reference sends one word, so no token
+# enters either design here, and the token path is left to the node checks
+# and the merge testbench. Every other register is compared as well, so that
+# induction can close.
 cat > "$out/miter_node.sv" << 'END_NODE'
 module miter_node (
     input  logic             core_clk,
@@ -68,9 +122,6 @@ module miter_node (
     input  logic [1:0]       child_valid,
     input  logic [1:0][66:0] child_beat,
     input  logic [1:0][52:0] child_bound,
-    input  logic [1:0]       child_join_valid,
-    input  logic [1:0][4:0]  child_join_lane,
-    input  logic [1:0][52:0] child_join_value,
     input  logic             ready,
     output logic             trigger
 );
@@ -80,20 +131,18 @@ module miter_node (
     logic [66:0] beat        [2];
     logic [52:0] bound       [2];
     logic        join_valid  [2];
-    logic [4:0]  join_lane   [2];
-    logic [52:0] join_value  [2];
 
     trc_merge_node_reference reference (
         .core_clk, .core_rst_n, .child_valid, .child_beat, .child_bound,
-        .child_join_valid, .child_join_lane, .child_join_value, .ready,
+        .child_join_valid ('0), .child_join_lane ('0), .child_join_value ('0), .ready,
         .child_ready (child_ready[0]), .valid (valid[0]), .beat (beat[0]), .bound (bound[0]),
-        .join_valid (join_valid[0]), .join_lane (join_lane[0]), .join_value (join_value[0]));
+        .join_valid (join_valid[0]), .join_lane (), .join_value ());
 
     trc_merge_node candidate (
         .core_clk, .core_rst_n, .child_valid, .child_beat, .child_bound,
-        .child_join_valid, .child_join_lane, .child_join_value, .ready,
+        .child_join_valid ('0), .child_join_nibble ('0), .ready,
         .child_ready (child_ready[1]), .valid (valid[1]), .beat (beat[1]), .bound (bound[1]),
-        .join_valid (join_valid[1]), .join_lane (join_lane[1]), .join_value (join_value[1]));
+        .join_valid (join_valid[1]), .join_nibble ());
 
     // Ports
     logic ports_differ;
@@ -102,9 +151,7 @@ module miter_node (
                           valid[0] != valid[1] ||
                           (valid[0] && beat[0] != beat[1]) ||
                           bound[0] != bound[1] ||
-                          join_valid[0] != join_valid[1] ||
-                          (join_valid[0] && (join_lane[0] != join_lane[1] ||
-                                             join_value[0] != join_value[1]));
+                          join_valid[0] != join_valid[1];
 
     // Registers
     logic state_differs;
@@ -116,13 +163,12 @@ module miter_node (
                            reference.sending_late != candidate.sending_late ||
                            reference.highest != candidate.highest ||
                            reference.uplink.valid != candidate.uplink.valid ||
-                           reference.uplink.skid_valid != candidate.uplink.skid_stage.skid_valid ||
+                           reference.uplink.skid_stage.skid_valid != candidate.uplink.skid_stage.skid_valid ||
                            reference.uplink.beat != candidate.uplink.beat ||
-                           reference.uplink.skid_beat != candidate.uplink.skid_stage.skid_beat ||
+                           reference.uplink.skid_stage.skid_beat != candidate.uplink.skid_stage.skid_beat ||
                            reference.uplink.bound != candidate.uplink.bound ||
                            reference.uplink.join_valid != candidate.uplink.join_valid ||
-                           reference.uplink.join_lane != candidate.uplink.join_lane ||
-                           reference.uplink.join_value != candidate.uplink.join_value;
+                           candidate.token_index != '0;
 
     assign trigger = ports_differ || state_differs;
 
@@ -146,9 +192,6 @@ module miter_leaf #(
     input  logic [15:0] written_count,
     input  logic [3:0]  lane_status,
     input  logic        join_slot,
-    input  logic        return_valid,
-    input  logic [4:0]  return_lane,
-    input  logic [52:0] return_value,
     input  logic        ready,
     output logic        trigger
 );
@@ -162,31 +205,29 @@ module miter_leaf #(
     logic [66:0] beat            [2];
     logic [52:0] bound           [2];
     logic        join_valid      [2];
-    logic [4:0]  join_lane       [2];
-    logic [52:0] join_value      [2];
     logic [4:0]  counts          [2];
 
     trc_leaf_reference #(.LANE(LANE)) reference (
         .core_clk, .core_rst_n, .lane_enable, .link_present, .fifo_valid, .fifo_row,
-        .ring_data, .written_count, .lane_status, .join_slot, .return_valid,
-        .return_lane, .return_value, .ready,
+        .ring_data, .written_count, .lane_status, .join_slot, .return_valid (1'b0),
+        .return_lane ('0), .return_value ('0), .ready,
         .fifo_ready (fifo_ready[0]), .ring_address (ring_address[0]),
         .record_consumed (record_consumed[0]), .drop_done (drop_done[0]),
         .lane_dropped (lane_dropped[0]), .valid (valid[0]), .beat (beat[0]),
-        .bound (bound[0]), .join_valid (join_valid[0]), .join_lane (join_lane[0]),
-        .join_value (join_value[0]), .count_drop (counts[0][0]), .count_late (counts[0][1]),
+        .bound (bound[0]), .join_valid (join_valid[0]), .join_lane (),
+        .join_value (), .count_drop (counts[0][0]), .count_late (counts[0][1]),
         .count_truncated (counts[0][2]), .count_discarded (counts[0][3]),
         .count_parity (counts[0][4]));
 
     trc_leaf #(.LANE(LANE)) candidate (
         .core_clk, .core_rst_n, .lane_enable, .link_present, .fifo_valid, .fifo_row,
-        .ring_data, .written_count, .lane_status, .join_slot, .return_valid,
-        .return_lane, .return_value, .ready,
+        .ring_data, .written_count, .lane_status, .join_slot, .return_valid (1'b0),
+        .return_nibble ('0), .ready,
         .fifo_ready (fifo_ready[1]), .ring_address (ring_address[1]),
         .record_consumed (record_consumed[1]), .drop_done (drop_done[1]),
         .lane_dropped (lane_dropped[1]), .valid (valid[1]), .beat (beat[1]),
-        .bound (bound[1]), .join_valid (join_valid[1]), .join_lane (join_lane[1]),
-        .join_value (join_value[1]), .count_drop (counts[1][0]), .count_late (counts[1][1]),
+        .bound (bound[1]), .join_valid (join_valid[1]), .join_nibble (),
+        .count_drop (counts[1][0]), .count_late (counts[1][1]),
         .count_truncated (counts[1][2]), .count_discarded (counts[1][3]),
         .count_parity (counts[1][4]));
 
@@ -202,9 +243,7 @@ module miter_leaf #(
                           valid[0] != valid[1] ||
                           (valid[0] && beat[0] != beat[1]) ||
                           bound[0] != bound[1] ||
-                          join_valid[0] != join_valid[1] ||
-                          (join_valid[0] && (join_lane[0] != join_lane[1] ||
-                                             join_value[0] != join_value[1]));
+                          join_valid[0] != join_valid[1];
 
     // Registers
     // The candidate holds all ones in its heartbeat key while dropped, so its
@@ -251,17 +290,16 @@ module miter_leaf #(
                            candidate.heartbeat_key != (dropped ? '1 : reference.heartbeat_key) ||
                            reference.limit != candidate.limit ||
                            reference.limit_valid != candidate.limit_valid ||
-                           reference.token_pending != candidate.token_pending ||
+                           reference.token_pending != candidate.token_active ||
+                           candidate.token_index != '0 ||
+                           candidate.return_index != '0 ||
                            reference.idle != candidate.idle ||
                            reference.done_owed != candidate.done_owed ||
                            reference.parity_owed != candidate.parity_owed ||
                            reference.uplink.valid != candidate.uplink.valid ||
                            reference.uplink.beat != candidate.uplink.beat ||
                            reference.uplink.bound != candidate.uplink.bound ||
-                           reference.uplink.join_valid != candidate.uplink.join_valid ||
-                           (reference.uplink.join_valid &&
-                            (reference.uplink.join_lane != candidate.uplink.join_lane ||
-                             reference.uplink.join_value != candidate.uplink.join_value));
+                           reference.uplink.join_valid != candidate.uplink.join_valid;
 
     // Reference invariants
     // No head is held or loaded while dropped, and none while the idle count
@@ -273,7 +311,19 @@ module miter_leaf #(
                                (reference.row != '0 || reference.head_loading)) ||
                               (mode == DRAINING && reference.idle > 4'd1 && reference.head_valid);
 
-    assign trigger = ports_differ || state_differs || reference_broken;
+    // The candidate sends its token as 16 nibbles and holds its FIFO
+    // meanwhile, and takes F as 16 nibbles, so the designs part from the
+    // first cycle of a rejoin. They are compared up to that cycle, and the
+    // rejoin itself is left to the merge testbench. No F returns here. The
+    // flag has no reset, because a reset does not clear the record
+    // registers in which the designs then differ.
+    logic rejoined;
+
+    always_ff @(posedge core_clk) begin
+        if (mode == JOINING) rejoined <= 1'b1;
+    end
+
+    assign trigger = !rejoined && mode != JOINING && (ports_differ || state_differs || reference_broken);
 
 endmodule
 END_LEAF

@@ -29,8 +29,7 @@ module trc_leaf #(
     // Join slot and join return bus
     input  logic        join_slot,
     input  logic        return_valid,
-    input  logic [4:0]  return_lane,
-    input  logic [52:0] return_value,
+    input  logic [3:0]  return_nibble,
 
     // Link to the parent node
     output logic        valid,
@@ -38,8 +37,7 @@ module trc_leaf #(
     output logic [66:0] beat,
     output logic [52:0] bound,
     output logic        join_valid,
-    output logic [4:0]  join_lane,
-    output logic [52:0] join_value,
+    output logic [3:0]  join_nibble,
 
     // Lane counter pulses
     output logic        count_drop,
@@ -88,6 +86,7 @@ module trc_leaf #(
     logic        head_loading;
     logic        head_valid;
     logic        slot_wait;
+    logic        token_active;
     logic        take;
 
     logic [47:0] stamp;
@@ -100,9 +99,10 @@ module trc_leaf #(
     logic [7:0]  post;
 
     // A rejoining heartbeat is read only in this leaf's join slot, so that
-    // no two join tokens reach a node in the same cycle.
+    // no two join tokens meet at a node. No row is read while the token
+    // leaves, because the token is read from the heartbeat key.
     assign slot_wait  = mode == DROPPED && row == 3'd1 && entry_heartbeat && !cause && !join_slot;
-    assign fifo_ready = core_rst_n && !head_loading && !head_valid && !slot_wait;
+    assign fifo_ready = core_rst_n && !head_loading && !head_valid && !slot_wait && !token_active;
     assign take       = fifo_valid && fifo_ready;
 
     logic heartbeat_done;
@@ -153,11 +153,36 @@ module trc_leaf #(
     logic        limit_valid;
     logic        head_late;
     logic        heartbeat_above_limit;
-    logic        token_pending;
+    logic [3:0]  token_index;
+    logic [63:0] token_word;
+    logic [3:0]  token_nibble;
+    logic [3:0]  return_index;
+    logic        return_mine;
     logic        returned;
 
     assign head_key = {stamp, LANE_NUMBER};
-    assign returned = return_valid && return_lane == LANE_NUMBER && mode == JOINING;
+
+    // ========================================================================
+    // Join token and return
+    // ========================================================================
+    // Both carry 16 nibbles on consecutive cycles, most significant first:
+    // 3 zero bits and the lane, then 3 zero bits and the 53-bit key.
+    assign token_word   = {3'd0, LANE_NUMBER, 3'd0, heartbeat_key};
+    assign token_nibble = token_active ? token_word[4*(15 - token_index) +: 4] : 4'd0;
+    assign returned     = mode == JOINING && return_valid && return_index == 4'd15 && return_mine;
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            return_index <= '0;
+            return_mine  <= 1'b0;
+        end else if (!return_valid) begin
+            return_index <= '0;
+        end else begin
+            return_index <= return_index + 4'd1;
+            if (return_index == 4'd0)      return_mine <= return_nibble == {3'd0, LANE_NUMBER[4]};
+            else if (return_index == 4'd1) return_mine <= return_mine && return_nibble == LANE_NUMBER[3:0];
+        end
+    end
 
     // Both tests are registered. The head key is complete a cycle before the
     // head is valid, and F is loaded a cycle before the leaf turns active.
@@ -300,11 +325,19 @@ module trc_leaf #(
             mode          <= ACTIVE;
             heartbeat_key <= '0;
             limit_valid   <= 1'b0;
-            token_pending <= 1'b0;
+            token_active  <= 1'b0;
+            token_index   <= '0;
             idle          <= '0;
             done_owed     <= 1'b0;
         end else begin
-            token_pending <= 1'b0;
+            if (token_active) begin
+                token_index <= token_index + 4'd1;
+                if (token_index == 4'd15) token_active <= 1'b0;
+            end
+
+            // F is shifted in while joining, so the last nibble of this
+            // lane's return leaves the whole value in the register.
+            if (mode == JOINING && return_valid) limit <= {limit[48:0], return_nibble};
 
             if (lane_status[1] && !lost_before) done_owed <= 1'b1;
             else if (mode == DROPPED)            done_owed <= 1'b0;
@@ -323,7 +356,6 @@ module trc_leaf #(
 
                 JOINING: if (returned) begin
                     mode        <= RETURNED;
-                    limit       <= return_value;
                     limit_valid <= 1'b1;
                 end
 
@@ -341,7 +373,8 @@ module trc_leaf #(
                 default: if (heartbeat_done && !cause) begin
                     mode          <= JOINING;
                     heartbeat_key <= {stamp[47:16], fifo_row[35:20], 5'd31};
-                    token_pending <= 1'b1;
+                    token_active  <= 1'b1;
+                    token_index   <= '0;
                 end
             endcase
         end
@@ -365,26 +398,22 @@ module trc_leaf #(
     assign leaf_bound        = bound_limit ? limit : head_or_heartbeat;
 
     // The link has no skid buffer, because the node's ready is registered
-    // behind its own uplink. The token value is the heartbeat key itself,
-    // which holds for at least two cycles after the token is published,
-    // since the next heartbeat needs two more rows.
-    trc_merge_link #(.SKID(1'b0), .VALUE_STAGE(1'b0)) uplink (
-        .core_clk        (core_clk),
-        .core_rst_n      (core_rst_n),
-        .push_valid      (sending || may_send),
-        .push_ready      (link_ready),
-        .push_beat       ({beat_index == 2'd0, push_last, push_parity, push_data}),
-        .push_bound      (leaf_bound),
-        .push_join_valid (token_pending),
-        .push_join_lane  (LANE_NUMBER),
-        .push_join_value (heartbeat_key),
-        .valid           (valid),
-        .ready           (ready),
-        .beat            (beat),
-        .bound           (bound),
-        .join_valid      (join_valid),
-        .join_lane       (join_lane),
-        .join_value      (join_value)
+    // behind its own uplink.
+    trc_merge_link #(.SKID(1'b0)) uplink (
+        .core_clk         (core_clk),
+        .core_rst_n       (core_rst_n),
+        .push_valid       (sending || may_send),
+        .push_ready       (link_ready),
+        .push_beat        ({beat_index == 2'd0, push_last, push_parity, push_data}),
+        .push_bound       (leaf_bound),
+        .push_join_valid  (token_active),
+        .push_join_nibble (token_nibble),
+        .valid            (valid),
+        .ready            (ready),
+        .beat             (beat),
+        .bound            (bound),
+        .join_valid       (join_valid),
+        .join_nibble      (join_nibble)
     );
 
     // ========================================================================

@@ -83,30 +83,37 @@ module trc_merge #(
     logic [LINKS-1:0][66:0] link_beat;
     logic [LINKS-1:0][52:0] link_bound;
     logic [LINKS-1:0]       link_join_valid;
-    logic [LINKS-1:0][4:0]  link_join_lane;
-    logic [LINKS-1:0][52:0] link_join_value;
+    logic [LINKS-1:0][3:0]  link_join_nibble;
 
     // ========================================================================
     // Join slots and return bus
     // ========================================================================
-    // Leaf j reads a rejoining heartbeat only when bit 2j of this ring is
-    // set. Two tokens then leave their leaves at least two cycles apart,
-    // more than the one-level difference in path length.
-    logic [2*LANES-1:0] join_slots;
+    // Leaf j reads a rejoining heartbeat only in the cycle in which the turn
+    // is j and the phase is zero. Tokens of 16 nibbles then leave their
+    // leaves 32 cycles apart, and path lengths differ by one level, so no
+    // two tokens meet at a node or on the return bus.
+    localparam int SLOT_CYCLES = 32;
+
+    logic [4:0] join_phase;
+    logic [4:0] join_turn;
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n) join_slots <= (2*LANES)'(1);
-        else             join_slots <= {join_slots[2*LANES-2:0], join_slots[2*LANES-1]};
+        if (!core_rst_n) begin
+            join_phase <= '0;
+            join_turn  <= '0;
+        end else begin
+            join_phase <= join_phase + 5'd1;
+            if (join_phase == 5'(SLOT_CYCLES - 1))
+                join_turn <= (join_turn == 5'(LANES - 1)) ? 5'd0 : join_turn + 5'd1;
+        end
     end
 
     // The root's token register is followed by one register per tree level
     // below it, five in all, and the last of them is kept apart per side.
-    logic [RETURN_STAGES-1:0]       return_valid;
-    logic [RETURN_STAGES-1:0][4:0]  return_lane;
-    logic [RETURN_STAGES-1:0][52:0] return_value;
-    logic [1:0]             side_return_valid;
-    logic [1:0][4:0]        side_return_lane;
-    logic [1:0][52:0]       side_return_value;
+    logic [RETURN_STAGES-1:0]      return_valid;
+    logic [RETURN_STAGES-1:0][3:0] return_nibble;
+    logic [1:0]                    side_return_valid;
+    logic [1:0][3:0]               side_return_nibble;
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
@@ -119,10 +126,8 @@ module trc_merge #(
     end
 
     always_ff @(posedge core_clk) begin
-        return_lane       <= {return_lane[RETURN_STAGES-2:0], link_join_lane[node_link(ROOT)]};
-        return_value      <= {return_value[RETURN_STAGES-2:0], link_join_value[node_link(ROOT)]};
-        side_return_lane  <= {2{return_lane[RETURN_STAGES-1]}};
-        side_return_value <= {2{return_value[RETURN_STAGES-1]}};
+        return_nibble      <= {return_nibble[RETURN_STAGES-2:0], link_join_nibble[node_link(ROOT)]};
+        side_return_nibble <= {2{return_nibble[RETURN_STAGES-1]}};
     end
 
     // ========================================================================
@@ -146,17 +151,15 @@ module trc_merge #(
             .drop_done       (drop_done[lane]),
             .lane_status     (lane_status[lane]),
             .lane_dropped    (lane_dropped[lane]),
-            .join_slot       (join_slots[2*lane]),
+            .join_slot       (join_turn == 5'(lane) && join_phase == 5'd0),
             .return_valid    (side_return_valid[SIDE]),
-            .return_lane     (side_return_lane[SIDE]),
-            .return_value    (side_return_value[SIDE]),
+            .return_nibble   (side_return_nibble[SIDE]),
             .valid           (link_valid[lane]),
             .ready           (link_ready[lane]),
             .beat            (link_beat[lane]),
             .bound           (link_bound[lane]),
             .join_valid      (link_join_valid[lane]),
-            .join_lane       (link_join_lane[lane]),
-            .join_value      (link_join_value[lane]),
+            .join_nibble     (link_join_nibble[lane]),
             .count_drop      (count_drop[lane]),
             .count_late      (count_late[lane]),
             .count_truncated (count_truncated[lane]),
@@ -179,22 +182,20 @@ module trc_merge #(
         assign link_ready[RIGHT] = child_ready[1];
 
         trc_merge_node node_unit (
-            .core_clk         (core_clk),
-            .core_rst_n       (core_rst_n),
-            .child_valid      ({link_valid[RIGHT], link_valid[LEFT]}),
-            .child_ready      (child_ready),
-            .child_beat       ({link_beat[RIGHT], link_beat[LEFT]}),
-            .child_bound      ({link_bound[RIGHT], link_bound[LEFT]}),
-            .child_join_valid ({link_join_valid[RIGHT], link_join_valid[LEFT]}),
-            .child_join_lane  ({link_join_lane[RIGHT], link_join_lane[LEFT]}),
-            .child_join_value ({link_join_value[RIGHT], link_join_value[LEFT]}),
-            .valid            (link_valid[OUT]),
-            .ready            (link_ready[OUT]),
-            .beat             (link_beat[OUT]),
-            .bound            (link_bound[OUT]),
-            .join_valid       (link_join_valid[OUT]),
-            .join_lane        (link_join_lane[OUT]),
-            .join_value       (link_join_value[OUT])
+            .core_clk          (core_clk),
+            .core_rst_n        (core_rst_n),
+            .child_valid       ({link_valid[RIGHT], link_valid[LEFT]}),
+            .child_ready       (child_ready),
+            .child_beat        ({link_beat[RIGHT], link_beat[LEFT]}),
+            .child_bound       ({link_bound[RIGHT], link_bound[LEFT]}),
+            .child_join_valid  ({link_join_valid[RIGHT], link_join_valid[LEFT]}),
+            .child_join_nibble ({link_join_nibble[RIGHT], link_join_nibble[LEFT]}),
+            .valid             (link_valid[OUT]),
+            .ready             (link_ready[OUT]),
+            .beat              (link_beat[OUT]),
+            .bound             (link_bound[OUT]),
+            .join_valid        (link_join_valid[OUT]),
+            .join_nibble       (link_join_nibble[OUT])
         );
     end
 

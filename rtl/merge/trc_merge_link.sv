@@ -4,14 +4,11 @@
 // ============================================================================
 
 // A beat is {first, last, parity_error, data[63:0]}. The bound and the join
-// token are registered every cycle beside the beats and never wait. Without
-// the skid buffer, push_ready follows ready combinationally, so such a link
-// must sit below a parent whose own ready is registered. Without the value
-// stage, the token lane and value pass straight through, for a source that
-// holds them until the registered join_valid has been seen.
+// token nibble are registered every cycle beside the beats and never wait.
+// Without the skid buffer, push_ready follows ready combinationally, so such
+// a link must sit below a parent whose own ready is registered.
 module trc_merge_link #(
-    parameter bit SKID        = 1'b1,
-    parameter bit VALUE_STAGE = 1'b1
+    parameter bit SKID = 1'b1
 ) (
     input  logic        core_clk,
     input  logic        core_rst_n,
@@ -21,16 +18,14 @@ module trc_merge_link #(
     input  logic [66:0] push_beat,
     input  logic [52:0] push_bound,
     input  logic        push_join_valid,
-    input  logic [4:0]  push_join_lane,
-    input  logic [52:0] push_join_value,
+    input  logic [3:0]  push_join_nibble,
 
     output logic        valid,
     input  logic        ready,
     output logic [66:0] beat,
     output logic [52:0] bound,
     output logic        join_valid,
-    output logic [4:0]  join_lane,
-    output logic [52:0] join_value
+    output logic [3:0]  join_nibble
 );
 
     logic pop;
@@ -80,27 +75,14 @@ module trc_merge_link #(
     // Bound and join token
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
-            bound      <= '0;
-            join_valid <= 1'b0;
+            bound       <= '0;
+            join_valid  <= 1'b0;
+            join_nibble <= '0;
         end else begin
-            bound      <= push_bound;
-            join_valid <= push_join_valid;
+            bound       <= push_bound;
+            join_valid  <= push_join_valid;
+            join_nibble <= push_join_nibble;
         end
-    end
-
-    if (VALUE_STAGE) begin : value_stage
-        always_ff @(posedge core_clk or negedge core_rst_n) begin
-            if (!core_rst_n) begin
-                join_lane  <= '0;
-                join_value <= '0;
-            end else begin
-                join_lane  <= push_join_lane;
-                join_value <= push_join_value;
-            end
-        end
-    end else begin : value_through
-        assign join_lane  = push_join_lane;
-        assign join_value = push_join_value;
     end
 
 endmodule

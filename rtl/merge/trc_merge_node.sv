@@ -13,8 +13,7 @@ module trc_merge_node (
     input  logic [1:0][66:0] child_beat,
     input  logic [1:0][52:0] child_bound,
     input  logic [1:0]       child_join_valid,
-    input  logic [1:0][4:0]  child_join_lane,
-    input  logic [1:0][52:0] child_join_value,
+    input  logic [1:0][3:0]  child_join_nibble,
 
     // Parent link
     output logic        valid,
@@ -22,8 +21,7 @@ module trc_merge_node (
     output logic [66:0] beat,
     output logic [52:0] bound,
     output logic        join_valid,
-    output logic [4:0]  join_lane,
-    output logic [52:0] join_value
+    output logic [3:0]  join_nibble
 );
 
     localparam int FIRST = 66;
@@ -123,43 +121,82 @@ module trc_merge_node (
     // ------------------------------------------------------------------------
     // Join token
     // ------------------------------------------------------------------------
-    // Leaves publish tokens in separate slots, so two never meet here.
+    // A token is 16 nibbles on consecutive cycles, most significant first:
+    // 3 zero bits and the lane, then 3 zero bits and the 53-bit value. Its
+    // first nibble takes a copy of the highest key, and each value nibble
+    // leaves as the larger of the token and the copy until they differ.
+    // Leaves send tokens in separate slots 32 cycles apart, so two never
+    // meet here, and an idle child sends zero nibbles.
     logic        token_valid;
-    logic [4:0]  token_lane;
-    logic [52:0] token_value;
-    logic [52:0] token_raised;
+    logic [3:0]  token_nibble;
+    logic [3:0]  token_index;
+    logic [52:0] token_highest;
+    logic        token_above;
+    logic        token_below;
+    logic [63:0] highest_word;
+    logic [3:0]  highest_nibble;
+    logic [3:0]  raised_nibble;
 
-    assign token_valid  = |child_join_valid;
-    assign token_lane   = child_join_valid[0] ? child_join_lane[0] : child_join_lane[1];
-    assign token_value  = child_join_valid[0] ? child_join_value[0] : child_join_value[1];
-    assign token_raised = (token_value < highest) ? highest : token_value;
+    assign token_valid    = |child_join_valid;
+    assign token_nibble   = child_join_nibble[0] | child_join_nibble[1];
+    assign highest_word   = {11'd0, token_highest};
+    assign highest_nibble = highest_word[4*(15 - token_index) +: 4];
+
+    always_comb begin
+        raised_nibble = token_nibble;
+        if (token_index >= 4'd2 && !token_above &&
+            (token_below || token_nibble < highest_nibble))
+            raised_nibble = highest_nibble;
+    end
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            token_index <= '0;
+            token_above <= 1'b0;
+            token_below <= 1'b0;
+        end else if (!token_valid) begin
+            token_index <= '0;
+            token_above <= 1'b0;
+            token_below <= 1'b0;
+        end else begin
+            token_index <= token_index + 4'd1;
+            if (token_index >= 4'd2 && !token_above && !token_below) begin
+                token_above <= highest_nibble < token_nibble;
+                token_below <= token_nibble < highest_nibble;
+            end
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (token_valid && token_index == 4'd0) token_highest <= highest;
+    end
 
     // ------------------------------------------------------------------------
     // Parent link stage
     // ------------------------------------------------------------------------
     trc_merge_link uplink (
-        .core_clk        (core_clk),
-        .core_rst_n      (core_rst_n),
-        .push_valid      (forward),
-        .push_ready      (parent_ready),
-        .push_beat       (forward_beat),
-        .push_bound      (node_bound),
-        .push_join_valid (token_valid),
-        .push_join_lane  (token_lane),
-        .push_join_value (token_raised),
-        .valid           (valid),
-        .ready           (ready),
-        .beat            (beat),
-        .bound           (bound),
-        .join_valid      (join_valid),
-        .join_lane       (join_lane),
-        .join_value      (join_value)
+        .core_clk         (core_clk),
+        .core_rst_n       (core_rst_n),
+        .push_valid       (forward),
+        .push_ready       (parent_ready),
+        .push_beat        (forward_beat),
+        .push_bound       (node_bound),
+        .push_join_valid  (token_valid),
+        .push_join_nibble (token_valid ? raised_nibble : 4'd0),
+        .valid            (valid),
+        .ready            (ready),
+        .beat             (beat),
+        .bound            (bound),
+        .join_valid       (join_valid),
+        .join_nibble      (join_nibble)
     );
 
 `ifndef SYNTHESIS
     always @(posedge core_clk) begin
         if (&child_join_valid)
             $error("trc_merge_node: two join tokens in one cycle");
+        if (!token_valid && token_index != 4'd0)
+            $error("trc_merge_node: join token of %0d nibbles", token_index);
     end
 `endif
 

@@ -14,12 +14,11 @@ module tb_node_checks;
     logic [1:0][66:0] child_beat = '0;
     logic [1:0][52:0] child_bound = '0;
     logic [1:0]       child_join_valid = '0;
-    logic [1:0][4:0]  child_join_lane = '0;
-    logic [1:0][52:0] child_join_value = '0;
+    logic [1:0][3:0]  child_join_nibble = '0;
     logic             valid, ready = 1'b1, join_valid;
     logic [66:0]      beat;
-    logic [52:0]      bound, join_value;
-    logic [4:0]       join_lane;
+    logic [52:0]      bound;
+    logic [3:0]       join_nibble;
 
     trc_merge_node dut (.*);
 
@@ -59,6 +58,31 @@ module tb_node_checks;
         if (queue_right.size() > 0) child_beat[1] <= queue_right[0];
     end
 
+    // A token is 16 nibbles, most significant first, of 3 zero bits, the
+    // lane, 3 zero bits and the key. It is driven and sampled on the falling
+    // edge, away from the DUT's edge, and leaves one cycle after it enters.
+    task automatic send_token(logic [4:0] lane, logic [52:0] value, logic [52:0] expected);
+        logic [63:0] word_in;
+        logic [63:0] word_out;
+        word_in  = {3'd0, lane, 3'd0, value};
+        word_out = '0;
+        for (int index = 0; index <= 16; index++) begin
+            @(negedge core_clk);
+            if (index > 0) begin
+                if (!join_valid) fail($sformatf("token nibble %0d missing", index - 1));
+                word_out = {word_out[59:0], join_nibble};
+            end
+            child_join_valid  = (index < 16) ? ((collide != 0) ? 2'b11 : 2'b01) : 2'b00;
+            child_join_nibble = (index < 16) ? {4'd0, word_in[4*(15 - index) +: 4]} : '0;
+        end
+        @(negedge core_clk);
+        if (join_valid) fail("token longer than 16 nibbles");
+        if (word_out != {3'd0, lane, 3'd0, expected})
+            fail($sformatf("token lane %0d value %h, expected lane %0d value %h",
+                           word_out[60:56], word_out[52:0], lane, expected));
+        repeat (4) @(negedge core_clk);
+    endtask
+
     task automatic offer(int side, logic [47:0] stamp, logic [4:0] lane, logic late);
         logic [66:0] beats [3];
         beats = '{first_beat(stamp, lane, late), {3'b000, 64'd1}, {3'b010, 64'd2}};
@@ -95,17 +119,11 @@ module tb_node_checks;
         if (logged.size() != 3 || logged[2] != {48'd50, 5'd1})
             fail("late event not passed without a compare");
 
-        // A token is raised to the highest released key, 100 lane 1. It is
-        // driven and checked on the falling edge, away from the DUT's edge.
-        @(negedge core_clk);
-        child_join_valid = (collide != 0) ? 2'b11 : 2'b01;
-        child_join_lane  = {5'd0, 5'd7};
-        child_join_value = {53'd0, {48'd60, 5'd31}};
-        @(negedge core_clk);
-        child_join_valid = '0;
-        if (!join_valid || join_lane != 5'd7 || join_value != {48'd100, 5'd1})
-            fail($sformatf("token valid %0d lane %0d value %h, expected lane 7 at the highest released key",
-                           join_valid, join_lane, join_value));
+        // A token below the highest released key, 100 lane 1, is raised to
+        // it, and one above it passes unchanged.
+        send_token(7, {48'd60, 5'd31}, {48'd100, 5'd1});
+        send_token(9, {48'd120, 5'd31}, {48'd120, 5'd31});
+        send_token(3, {48'd100, 5'd0}, {48'd100, 5'd1});
 
         repeat (4) @(posedge core_clk);
         if (errors == 0) $display("PASS tb_node_checks");
