@@ -42,13 +42,13 @@ The test command, which CI runs through `.ci/run`, is
     make -j3 test
 
 It runs the model tests, the pin check, the unit testbenches, the merge tree
-testbench and node checks, the crossing cell testbench, the checker self-tests, the planted
-faults of `tests/mutants.tsv`, the short top-level case with the decoder's
-self-check, and whole-design synthesis and packing. A clean checkout passed
-it in 16 minutes (ae65e5f), and serial `make test` took 26 minutes on a
-loaded machine (1377d05). It needs yosys, nextpnr-ecp5, ecppack, Verilator
-and Icarus Verilog on the path, and Python 3 with pytest. The other entry
-points are shown below.
+testbench and node checks, the crossing cell testbench, the checker self-
+tests, the planted faults of `tests/mutants.tsv`, the short top-level case
+with the decoder's self-check, and whole-design synthesis and packing. A
+clean checkout passed it in 16 minutes (ae65e5f), and serial `make test`
+took 26 minutes on a loaded machine (1377d05). It needs yosys, nextpnr-ecp5,
+ecppack, Verilator and Icarus Verilog on the path, and Python 3 with pytest.
+The other entry points are shown below.
 
 | Command | What it does |
 |---|---|
@@ -80,8 +80,8 @@ given.
 | Spill manager and SDRAM controller | all unit cases pass | `make spill-test`, a2bd1ea |
 | MAC and register bus | both unit testbenches pass | `make mac-test`, a2bd1ea |
 | Merge tree | 12 cases pass, 12 wrong expectations caught | `make merge-test`, 5790dbd |
-| Merge leaf and node against 8330cb4 | node equal at every port while no join token enters; leaf equal at every port up to its first rejoin, with the 8330cb4 link given one register; proved by induction; a planted change in each caught | `make merge-equivalence`, COMMIT_T1 |
-| Merge node checks | release order, late head and the nibble-wise token raise of one node as expected; two tokens at once stopped by the node's assertion; a planted wrong raise caught | `make merge-node-checks`, COMMIT_T1 |
+| Merge leaf and node against 8330cb4 | node equal at every port while no join token enters; leaf equal at every port up to its first rejoin, with the 8330cb4 link given one register; proved by induction; a planted change in each caught | `make merge-equivalence`, 9908664 |
+| Merge node checks | release order, late head and the nibble-wise token raise of one node as expected; two tokens at once stopped by the node's assertion; a planted wrong raise caught | `make merge-node-checks`, 9908664 |
 | Top-level short case | 48 of 48 events logged and matched, every counter as expected; both corrupted logs rejected | `make sim-selfcheck`, a2bd1ea |
 | Top-level review and reset cases | 17 of 18 pass; `reset_sdram` fails (open item 5) | `make -j3 sim-coverage`, ec87d9b |
 | Line coverage of the RTL | 94.5 percent, 2,939 of 3,111 lines, over the same 18 cases | `make -j3 sim-coverage`, ec87d9b |
