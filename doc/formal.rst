@@ -174,9 +174,10 @@ in which the model raises the one-word token, so F is the same. It reaches
 the leaf 15 cycles later than in the model, and the leaf only waits longer in
 joining, sending nothing. The nibble-wise raise is checked against fixed
 values by the node checks (``make merge-node-checks``), and a copy of the
-model with three more return registers passes (section 5). Slot spacing is
-not modelled, because the model's node 0 holds a second token where the RTL
-needs none.
+model with three more return registers passes (section 5). The join grants
+of the RTL are not modelled, because the model's node 0 holds a second token
+where the RTL needs none, and a leaf of the model reads its heartbeat as soon
+as it arrives.
 
 4.3 Highest key
 ---------------
@@ -212,7 +213,12 @@ the model found 1,258,028 states in 154 s on four threads, with no error and
 every cover hit. A copy of the model with the earlier two-beat leaf links
 and three more return bus registers (``RETURN_REGS`` set to 6) found
 4,356,367 states in 505 s with no error, so a later return of F is also safe
-at the model's size.
+at the model's size. With the late-first rule of 6.4, the model found the
+same 1,258,028 states in 117 s with no error, and the new cover of both heads
+qualifying at an idle node was hit 1,032 times. The assertion of that rule
+rests on the invariant that events keep the bound registered beside them,
+which a copy that publishes an infinite bound for a leaf's head breaks after
+162 states.
 
 The counterexamples found while the models were written are listed in the
 table below, with the change that removed each.
@@ -296,8 +302,11 @@ A node counts an event as released in the cycle its compare selects it. In
 the cycle the last beat of its current event leaves, the compare does not
 consider the next event of the same child. A join token is raised to the
 highest key that the node selected before the cycle in which the token sits
-in its input register. When two tokens reach a node in one cycle, the token
-of input 0 is forwarded and the other is held for one cycle and raised again.
-The lane's bound counts in the node from the cycle its token arrived. A leaf
-publishes its lowered bound and its token from registered state, one cycle
-after it reads the heartbeat.
+in its input register. When two tokens reach a node in one cycle, the model
+forwards the token of input 0 and holds the other for one cycle, raising it
+again. The RTL never lets two tokens meet (TRC Mismatch Logger
+Specification, section 7.6) and stops its simulation if they do. The lane's
+bound counts in the node from the cycle its token arrived. A leaf publishes
+its lowered bound and its token from registered state, one cycle after it
+reads the heartbeat. Both heads of a node qualify only when one of them is
+late, which the model asserts, and the late head goes first.

@@ -358,15 +358,16 @@ reaches ``p + post``.
 --------
 
 A node releases the head event of one child only when that event's key is at
-most the other child's bound. When both heads qualify, the smaller key goes
-first. Equal keys cannot meet at a node, because keys carry the lane number
-and one lane has one path. Two records of one cycle on one lane leave in
-arrival order. A node finishes an event before it starts another, and starts
-the next compare while the last beat of the current event leaves. A node
-takes a late event at a child's head without a compare. It counts an event
-as released in the cycle its compare selects it. In the cycle the last beat
-of its current event leaves, the compare does not consider the next event of
-the same child.
+most the other child's bound. Both heads qualify only when one of them is
+late, because each child's bound covers the key of its own head, and the
+late head then goes first. Equal keys cannot meet at a node, because keys
+carry the lane number and one lane has one path. Two records of one cycle on
+one lane leave in arrival order. A node finishes an event before it starts
+another, and starts the next compare while the last beat of the current
+event leaves. A node takes a late event at a child's head without a compare.
+It counts an event as released in the cycle its compare selects it. In the
+cycle the last beat of its current event leaves, the compare does not
+consider the next event of the same child.
 
 7.4 Tree link
 -------------
@@ -432,26 +433,28 @@ keeps its alignment and writes entries as usual. While its leaf is dropped,
 a record entry ahead of the first heartbeat entry is discarded and counted,
 and its consumed count returned.
 
-The first heartbeat entry H starts the rejoin. A leaf reads a rejoining
-heartbeat entry only in its own join slot, the cycle in which a free-running
-count modulo 768 equals 32 times its lane number. A heartbeat entry read by a
-dropped leaf while a drop cause is present is discarded, and the next one
-starts the rejoin. The leaf sends a join token up its path, its first nibble
-beside the bound (H, 31). Each node raises the token's value F to the highest
-key it has released when the first nibble passes, and from then on it counts
-the lane's bound in its minimum. The root returns F to the leaf on the join
-return bus. The leaf holds its events until F returns. Events of the lane
-with keys at or below F are sent with the late flag and counted. Later events
-merge in order.
+The first heartbeat entry H starts the rejoin. A dropped leaf with a
+heartbeat entry at its head and no drop cause asks the merge for a join
+grant, and reads the entry in the cycle of its grant. A heartbeat entry read
+by a dropped leaf while a drop cause is present is discarded, and the next
+one starts the rejoin. The leaf sends a join token up its path, its first
+nibble beside the bound (H, 31). Each node raises the token's value F to the
+highest key it has released when the first nibble passes, and from then on
+it counts the lane's bound in its minimum. The root returns F to the leaf on
+the join return bus. The leaf holds its events until F returns. Events of
+the lane with keys at or below F are sent with the late flag and counted.
+Later events merge in order.
 
 A token and a returned F each take 16 consecutive cycles, one nibble per
-cycle, most significant first (TRC Mismatch Logger Interfaces, section 3.3). A
-node compares the token with its copy of the highest key nibble by nibble, so
-it needs no 53-bit compare. The leaf reads no FIFO row while its token leaves,
-so that the token's source stays still. Tokens leave their leaves at least 32
-cycles apart, and path lengths differ by one level, so no two tokens meet at a
-node or on the return bus, and a node holds no token. A leaf then waits at
-most 768 cycles (10.2 us) for its slot.
+cycle, most significant first (TRC Mismatch Logger Interfaces, section 3.3).
+A node compares the token with its copy of the highest key nibble by nibble,
+so it needs no 53-bit compare. The leaf reads no FIFO row while its token
+leaves, so that the token's source stays still. The merge grants one leaf at
+a time, round robin, and at most once in 18 cycles, so tokens leave their
+leaves at least 18 cycles apart. Path lengths differ by one level, so no two
+tokens meet at a node or on the return bus, and a node holds no token. A
+leaf waits 18 cycles at most when it rejoins alone, and 432 cycles (5.8 us)
+when every lane rejoins at once.
 
 While F has not returned, the leaf's bound is the key of its head record.
 With a late event at its head, the leaf's bound is the larger of F and the

@@ -564,9 +564,13 @@ begin
         endif;
       endfor;
       if found then
+        -- Each bound covers its own child's head, so both heads qualify
+        -- only when one of them is late, and a late head goes first.
         if candidate[0] & candidate[1] then
-          if old_link[input_link(n, 1)].slot[0].key
-             < old_link[input_link(n, 0)].slot[0].key then
+          assert old_link[input_link(n, 0)].slot[0].late
+                 | old_link[input_link(n, 1)].slot[0].late
+            "two heads qualify and neither is late";
+          if old_link[input_link(n, 1)].slot[0].late then
             winner := 1;
           endif;
         endif;
@@ -775,6 +779,17 @@ cover "F on the return bus"
 
 cover "skid buffer full"
   exists k : link_t do link[k].count = SKID endexists;
+
+cover "both heads qualify at an idle node"
+  exists n : node_t do
+    !node[n].current
+    & link[input_link(n, 0)].count > 0 & link[input_link(n, 0)].slot[0].index = 0
+    & link[input_link(n, 1)].count > 0 & link[input_link(n, 1)].slot[0].index = 0
+    & (link[input_link(n, 0)].slot[0].late
+       | link[input_link(n, 0)].slot[0].key <= link[input_link(n, 1)].bound)
+    & (link[input_link(n, 1)].slot[0].late
+       | link[input_link(n, 1)].slot[0].key <= link[input_link(n, 0)].bound)
+  endexists;
 
 cover "compare while the last beat leaves"
   exists n : node_t do

@@ -45,6 +45,15 @@ sed -i 's/if (select \&\& (winner ? above_highest\[1\] : above_highest\[0\]))/if
     "$node_reference"
 cmp -s "$node_reference" "$node_reference.old" && fail "highest-key rule not applied to the reference node"
 
+# When both heads qualify, one of them is late, because each bound covers its
+# own child's head, and the node now takes the late one first without a key
+# compare. The pipeline model asserts the first and checks the order. The
+# reference node is given the same rule.
+cp "$node_reference" "$node_reference.old"
+sed -i 's/(!candidate\[0\] || head_key\[1\] < head_key\[0\])/(!candidate[0] || head_late[1])/' \
+    "$node_reference"
+cmp -s "$node_reference" "$node_reference.old" && fail "late-first rule not applied to the reference node"
+
 # The leaf link has since lost its skid buffer, which the pipeline model
 # checks at the tree level. The reference leaf is given the old link without
 # its skid buffer, so that the rest of the leaf is compared in full.
@@ -178,6 +187,9 @@ END_NODE
 # ----------------------------------------------------------------------------
 # Leaf miter
 # ----------------------------------------------------------------------------
+# The candidate's join grant takes the reference's join slot input, so both
+# read a rejoining heartbeat in the same cycle. The candidate's request
+# output has no counterpart and is not compared.
 cat > "$out/miter_leaf.sv" << 'END_LEAF'
 module miter_leaf #(
     parameter int LANE = 0
@@ -221,7 +233,8 @@ module miter_leaf #(
 
     trc_leaf #(.LANE(LANE)) candidate (
         .core_clk, .core_rst_n, .lane_enable, .link_present, .fifo_valid, .fifo_row,
-        .ring_data, .written_count, .lane_status, .join_slot, .return_valid (1'b0),
+        .ring_data, .written_count, .lane_status, .join_request (), .join_grant (join_slot),
+        .return_valid (1'b0),
         .return_nibble ('0), .ready,
         .fifo_ready (fifo_ready[1]), .ring_address (ring_address[1]),
         .record_consumed (record_consumed[1]), .drop_done (drop_done[1]),

@@ -26,8 +26,9 @@ module trc_leaf #(
     /* verilator lint_on UNUSEDSIGNAL */
     output logic        lane_dropped,
 
-    // Join slot and join return bus
-    input  logic        join_slot,
+    // Join grant and join return bus
+    output logic        join_request,
+    input  logic        join_grant,
     input  logic        return_valid,
     input  logic [3:0]  return_nibble,
 
@@ -85,7 +86,7 @@ module trc_leaf #(
     logic        entry_heartbeat;
     logic        head_loading;
     logic        head_valid;
-    logic        slot_wait;
+    logic        join_wait;
     logic        token_active;
     logic        take;
 
@@ -98,11 +99,13 @@ module trc_leaf #(
     logic [8:0]  pre;
     logic [7:0]  post;
 
-    // A rejoining heartbeat is read only in this leaf's join slot, so that
-    // no two join tokens meet at a node. No row is read while the token
-    // leaves, because the token is read from the heartbeat key.
-    assign slot_wait  = mode == DROPPED && row == 3'd1 && entry_heartbeat && !cause && !join_slot;
-    assign fifo_ready = core_rst_n && !head_loading && !head_valid && !slot_wait && !token_active;
+    // A rejoining heartbeat is read only in the cycle of this leaf's join
+    // grant, so that no two join tokens meet at a node. No row is read while
+    // the token leaves, because the token is read from the heartbeat key.
+    assign join_wait    = mode == DROPPED && row == 3'd1 && entry_heartbeat && !cause;
+    assign join_request = join_wait && fifo_valid;
+    assign fifo_ready   = core_rst_n && !head_loading && !head_valid && !(join_wait && !join_grant) &&
+                          !token_active;
     assign take       = fifo_valid && fifo_ready;
 
     logic heartbeat_done;

@@ -88,23 +88,41 @@ module trc_merge #(
     // ========================================================================
     // Join slots and return bus
     // ========================================================================
-    // Leaf j reads a rejoining heartbeat only in the cycle in which the turn
-    // is j and the phase is zero. Tokens of 16 nibbles then leave their
-    // leaves 32 cycles apart, and path lengths differ by one level, so no
-    // two tokens meet at a node or on the return bus.
-    localparam int SLOT_CYCLES = 32;
+    // A leaf with a rejoining heartbeat at its head asks for a grant and
+    // reads the heartbeat in the cycle of its grant. Grants go round robin,
+    // at most one in GRANT_CYCLES, so a token of 16 nibbles has passed every
+    // node and the return bus before the next one arrives, path lengths
+    // differing by one level.
+    localparam int GRANT_CYCLES = 18;
 
-    logic [4:0] join_phase;
-    logic [4:0] join_turn;
+    logic [LANES-1:0] join_request;
+    logic [LANES-1:0] join_grant;
+    logic [LANES-1:0] join_after_last;
+    logic [LANES-1:0] join_first;
+    logic [LANES-1:0] join_pick;
+    logic [4:0]       grant_wait;
+
+    // Lowest request above the last grant, else lowest request
+    always_comb begin
+        join_first = join_request & join_after_last;
+        if (join_first == '0) join_first = join_request;
+        join_pick = join_first & (~join_first + LANES'(1));
+    end
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
-            join_phase <= '0;
-            join_turn  <= '0;
+            join_grant      <= '0;
+            join_after_last <= '0;
+            grant_wait      <= '0;
         end else begin
-            join_phase <= join_phase + 5'd1;
-            if (join_phase == 5'(SLOT_CYCLES - 1))
-                join_turn <= (join_turn == 5'(LANES - 1)) ? 5'd0 : join_turn + 5'd1;
+            join_grant <= '0;
+            if (grant_wait != '0) begin
+                grant_wait <= grant_wait - 5'd1;
+            end else if (join_request != '0) begin
+                join_grant      <= join_pick;
+                join_after_last <= ~((join_pick << 1) - LANES'(1));
+                grant_wait      <= 5'(GRANT_CYCLES - 1);
+            end
         end
     end
 
@@ -151,7 +169,8 @@ module trc_merge #(
             .drop_done       (drop_done[lane]),
             .lane_status     (lane_status[lane]),
             .lane_dropped    (lane_dropped[lane]),
-            .join_slot       (join_turn == 5'(lane) && join_phase == 5'd0),
+            .join_request    (join_request[lane]),
+            .join_grant      (join_grant[lane]),
             .return_valid    (side_return_valid[SIDE]),
             .return_nibble   (side_return_nibble[SIDE]),
             .valid           (link_valid[lane]),

@@ -75,7 +75,7 @@ module trc_merge_node (
 
     assign compare    = !current || finished;
     assign select     = compare && (candidate[0] || candidate[1]);
-    assign winner     = candidate[1] && (!candidate[0] || head_key[1] < head_key[0]);
+    assign winner     = candidate[1] && (!candidate[0] || head_late[1]);
     assign winner_key = winner ? head_key[1] : head_key[0];
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin

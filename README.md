@@ -42,10 +42,10 @@ The test command, which CI runs through `.ci/run`, is
     make -j3 test
 
 It runs the model tests, the pin check, the unit testbenches, the merge tree
-testbench and node checks, the crossing cell testbench, the checker self-
-tests, the planted faults of `tests/mutants.tsv`, the short top-level case
-with the decoder's self-check, and whole-design synthesis and packing. A
-clean checkout passed it in 16 minutes (ae65e5f), and serial `make test`
+testbench and node checks, the crossing cell testbench, the checker
+self-tests, the planted faults of `tests/mutants.tsv`, the short top-level
+case with the decoder's self-check, and whole-design synthesis and packing.
+A clean checkout passed it in 16 minutes (ae65e5f), and serial `make test`
 took 26 minutes on a loaded machine (1377d05). It needs yosys, nextpnr-ecp5,
 ecppack, Verilator and Icarus Verilog on the path, and Python 3 with pytest.
 The other entry points are shown below.
