@@ -145,11 +145,20 @@ sdram_clk  core_clk   ring snapshot (``snapshot_crossing``)    handshake, 225 bi
 rx_clk     sdram_clk  credits (``credit_crossing``)            handshake, 104 bits  10.0 ns
 lane       sdram_clk  XOFF outputs (``xoff_outputs_sync``)     level, two flops     --
 each pair  each pair  FIFO resets (``input_*``, ``output_*``)  reset synchronizer   --
+sdram_clk  core_clk   spill restart (``input_core_reset``)     reset synchronizer   --
 sdram_clk  core_clk   ring fill (``stats.fill_to_core``)       handshake, 17 bits   13.3 ns
 sdram_clk  core_clk   resent and ignored counts                Gray count, 8 bits   13.3 ns
 lane       core_clk   lane counters (``stats.lane_sync[n]``)   6-bit Gray, 2 flops  13.3 ns
 mixed      core_clk   ``STATUS`` levels (``status_sync``)      level, two flops     --
 =========  =========  =======================================  ===================  =======
+
+The spill restart of an SDRAM domain reset (TRC Mismatch Logger
+Specification, section 15.1) is the output of ``input_core_reset`` taken
+through ``input_up_sync`` and turned into a one-cycle pulse in ``core_clk``.
+It leaves ``trc_spill_manager`` as the ``restart`` port and reaches the
+encoder and the slot builder in the same clock. The check lists it as the
+``sdram_rst_n`` row of ``input_core_reset``, because ``input_up_sync``
+samples a register of ``core_clk``.
 
 3. Exceptions
 =============

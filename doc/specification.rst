@@ -488,7 +488,9 @@ Each record field is coded against the same field of the previous record in
 the stream. A key event is coded against an all-zero record. The first event of
 the stream after a core reset and every 64th event after it are key events,
 so a decoder that starts at any slot, as after a session change, can begin at
-the next key event.
+the next key event. After a spill restart (15.1) the next event that the
+encoder takes from the tree is a key event, and the count of 64 starts again
+from it.
 
 The control byte holds a 2-bit class for each field: timestamp in bits 1:0,
 checker ID in bits 3:2, expected in bits 5:4 and actual in bits 7:6. The field
@@ -873,7 +875,7 @@ Domain          Source                                What is lost and how it is
 ``lane_a_clk``  link clock A lost, ``CONTROL`` bit 0  alignment, a record being received, open windows are cut and counted as truncated
 ``lane_b_clk``  link clock B lost, ``CONTROL`` bit 1  the same for lanes 12 to 23
 ``core_clk``    PLL 1 lock, power on                  everything, because it also resets every other domain
-``sdram_clk``   PLL 2 lock, ``CONTROL`` bit 2         unacknowledged slots, counted in ``SLOTS_LOST``, and the session is closed
+``sdram_clk``   PLL 2 lock, ``CONTROL`` bit 2         the ring and what the slot builder holds, and the session is closed, see 15.1
 ``tx_clk``      PLL 1 lock, ``CONTROL`` bit 3         the datagram being sent, which is resent from the acknowledged point
 ``rx_clk``      PHY RXC lost, PHY reset               the frame being received, repaired by the next credit or request retry
 ==============  ====================================  ===================================================================================
@@ -900,14 +902,57 @@ reset.
 A lane domain reset keeps the FIFO row pointer, the record count and the
 written count ``w``, whose registers, like the lane counters, are cleared only by the core reset
 released on the lane clock, so the leaf can drain what was committed and the
-pointers on both sides stay consistent. ``SLOTS_LOST`` adds, on an SDRAM domain reset, the slots accepted from the
-slot builder since the last such reset less the last acknowledged pointer
-seen in ``core_clk``, plus one for a slot cut by the reset, whose remaining
-beats are taken and discarded. A slot acknowledged within one snapshot period
-(about 10 cycles) before the reset can be counted as lost. The other FIFOs are flushed on both sides
+pointers on both sides stay consistent. The other FIFOs are flushed on both sides
 when either side resets. Each port accepts again in the first cycle after its
 own reset and the reset of the far side have both been released, which the
 testbench checks with an access in that cycle.
+
+15.1 SDRAM domain reset
+-----------------------
+
+A reset of ``sdram_clk`` empties the spill ring. The ring pointers and the
+session restart at zero, and the input FIFO is flushed on both sides. The
+reset reaches ``core_clk`` through the reset synchronizer of the input FIFO,
+and a two-flop synchronizer behind it gives the spill restart, a one-cycle
+pulse to the encoder and the slot builder. The slot port takes no beat from
+the reset until the pulse, which comes before the input FIFO leaves reset
+unless the reset is shorter than the two synchronizers.
+
+On the spill restart the slot builder drops its closed slots, its open slot
+and the slot that it is passing to the spill manager. When the spill manager
+has already taken part of that slot, the builder sends the remaining beats as
+zero, and the spill manager takes and drops them. The builder then drops every
+byte beat from the encoder up to the first byte of a key event, which begins
+a new slot at payload offset 0. The encoder makes the next event that it takes
+from the tree a key event, so events already in its buffer are dropped by
+the builder unless one of them is a key event. What is lost is shown in the
+table below.
+
+============================================================  ======================
+Held at the reset                                             Counted in
+============================================================  ======================
+slots in the ring not acknowledged, slots in the input FIFO   ``SLOTS_LOST``
+slot cut in transfer to the spill manager                     ``SLOTS_LOST``, one
+slots and bytes of the slot builder                           ``EVENTS_LOGGED`` only
+events of the encoder ahead of the next key event             ``EVENTS_LOGGED`` only
+============================================================  ======================
+
+``SLOTS_LOST`` adds the slots accepted from the slot builder since the last
+SDRAM domain reset less the last acknowledged pointer seen in ``core_clk``,
+plus one for a slot cut by the reset. A slot acknowledged within one snapshot
+period (about 10 cycles, taken as 1 us by the testbench) before the reset can
+be counted as lost. The events of every dropped slot or byte stay counted in
+``EVENTS_LOGGED``, because the encoder wrote them, so the number of events
+that the host lost is ``EVENTS_LOGGED_TOTAL`` less the number it decoded.
+
+The card's session is 0 after the reset, so a credit of the old session is
+ignored, counted in ``CREDITS_IGNORED`` and answered as in 10.2, and the host
+opens a new session. ``SLOTS_LOST`` shows the host that slots were lost. The
+old session ends with the last slot that the host received in order. The slots
+it received and had not acknowledged still decode, although ``SLOTS_LOST``
+counts them, and an event that is not complete in them is lost. Sequence 0 of
+the new session is the first slot written after the reset. It begins with a
+key event at payload offset 0, so every slot of the new session decodes.
 
 16. Clock Crossings
 ===================
@@ -931,6 +976,7 @@ rx              sdram         credits, session open                   handshake
 core            sdram         spill marks, resend and status timers   request and acknowledge handshake
 sdram           core          ring pointers and session for registers handshake snapshot
 sdram           core          slots written and slots resent          8-bit Gray counts, two flops
+sdram           core          spill restart                           reset synchronizer, then two flops
 rx              core          register requests                       asynchronous FIFO
 core            tx            register responses                      asynchronous FIFO
 rx              tx            ARP replies                             handshake

@@ -10,7 +10,7 @@ SPILL_COMMON  := rtl/common/trc_sync.sv rtl/common/trc_reset_sync.sv \
 SPILL_RTL     := rtl/spill/trc_spill_manager.sv
 SDRAM_RTL     := rtl/sdram/trc_sdram_controller.sv
 SDRAM_MODEL   := sim/models/sdram/trc_sdram_model.sv
-SPILL_VFLAGS  := --binary --timing -O2 -j 8 -Wno-fatal -Wno-lint -Wno-style
+SPILL_VFLAGS  := --binary --timing -O2 -j 4 -Wno-fatal -Wno-lint -Wno-style
 SPILL_FREQ    := 133
 SPILL_SEEDS   := 1 2 3
 
@@ -111,7 +111,8 @@ $(SPILL_BUILD)/timing/spill.json: $(SPILL_COMMON) $(SPILL_RAM) $(SPILL_RTL)
 	yosys -q -l $(@D)/spill_synth.log -p "read_slang -D TRC_RAM_PRIMITIVES $(SPILL_CELLS) $^ \
 	    --top trc_spill_manager; synth_ecp5 -nowidelut -top trc_spill_manager -json $@"
 
-# Each clock is constrained a third above its own frequency
+# Each clock is constrained a third above its own frequency. The seeds of one
+# unit run together, and the units one after the other.
 spill-timing: $(SPILL_BUILD)/timing/controller.json $(SPILL_BUILD)/timing/spill.json
 	printf 'ctx.addClock("sdram_clk", 133)\n' > $(SPILL_BUILD)/timing/controller_clocks.py
 	printf 'ctx.addClock("sdram_clk", 133)\nctx.addClock("core_clk", 100)\nctx.addClock("tx_clk", 166)\nctx.addClock("rx_clk", 166)\n' \
@@ -120,7 +121,7 @@ spill-timing: $(SPILL_BUILD)/timing/controller.json $(SPILL_BUILD)/timing/spill.
 	    nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context \
 	        --json $(SPILL_BUILD)/timing/$$unit.json --pre-pack $(SPILL_BUILD)/timing/$${unit}_clocks.py \
 	        --seed $$seed -l $(SPILL_BUILD)/timing/$${unit}_pnr_$$seed.log > /dev/null 2>&1 & \
-	done; done; wait
+	done; wait; done
 	for unit in controller spill; do for seed in $(SPILL_SEEDS); do \
 	    grep -q "Program finished normally" $(SPILL_BUILD)/timing/$${unit}_pnr_$$seed.log || exit 1; \
 	    lines=$$(grep "Max frequency for clock" $(SPILL_BUILD)/timing/$${unit}_pnr_$$seed.log | tail -n $$( [ $$unit = spill ] && echo 4 || echo 1)); \

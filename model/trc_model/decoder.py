@@ -21,6 +21,10 @@ class DecodeError(Exception):
     pass
 
 
+class TruncatedError(DecodeError):
+    pass
+
+
 # ----------------------------------------------------------------------------
 # Event parser
 # ----------------------------------------------------------------------------
@@ -33,7 +37,7 @@ class _Reader:
 
     def take(self, count: int) -> bytes:
         if self.offset + count > len(self.data):
-            raise DecodeError(f"stream truncated at byte {len(self.data)} inside an event")
+            raise TruncatedError(f"stream truncated at byte {len(self.data)} inside an event")
         chunk = self.data[self.offset:self.offset + count]
         self.offset += count
         return chunk
@@ -122,12 +126,18 @@ def _parse_event(data: bytes, offset: int, reference):
     return event, reader.offset, key_event
 
 
-def event_starts(stream: bytes) -> list:
+def event_starts(stream: bytes, allow_cut=False) -> list:
+    """Start offsets of the events. With allow_cut the last one may end past the stream."""
     starts = []
     offset = 0
     while offset < len(stream):
         starts.append(offset)
-        _, offset, _ = _parse_event(stream, offset, None)
+        try:
+            _, offset, _ = _parse_event(stream, offset, None)
+        except TruncatedError:
+            if not allow_cut:
+                raise
+            break
     return starts
 
 
@@ -136,17 +146,25 @@ def event_starts(stream: bytes) -> list:
 # ----------------------------------------------------------------------------
 
 
-def _decode(stream: bytes, leading=False):
-    """Decode one stream. With leading set, events before the first key event are skipped."""
+def _decode(stream: bytes, leading=False, allow_cut=False):
+    """Decode one stream. With leading set, events before the first key event are
+    skipped, and with allow_cut the stream may end inside its last event."""
     events = []
     skipped = 0
+    cut = False
     offset = 0
     reference = None
     since_key = None
     last_key = None
     while offset < len(stream):
         start = offset
-        event, offset, key_event = _parse_event(stream, offset, reference)
+        try:
+            event, offset, key_event = _parse_event(stream, offset, reference)
+        except TruncatedError:
+            if not allow_cut:
+                raise
+            cut = True
+            break
         if since_key is None and not key_event:
             if not leading:
                 raise DecodeError("stream does not start with a key event")
@@ -170,7 +188,7 @@ def _decode(stream: bytes, leading=False):
             last_key = event.key
         reference = (event.timestamp, event.checker, event.expected, event.actual)
         events.append(event)
-    return events, skipped
+    return events, skipped, cut
 
 
 def decode_stream(stream: bytes) -> list:
@@ -186,7 +204,17 @@ def _key_text(key) -> str:
 # ----------------------------------------------------------------------------
 
 
-def _check_session(slots, session):
+@dataclass
+class LoggedSession:
+    session: int
+    first_sequence: int
+    events: list
+    skipped: int
+    first_start: int
+    cut: bool
+
+
+def _check_session(slots, session, allow_cut):
     """Rebuild one session's stream and check every header against it."""
     payload = b""
     for sequence, datagram in enumerate(slots):
@@ -211,9 +239,9 @@ def _check_session(slots, session):
             break
         offset += header.length
     stream = payload[skip:]
-    events, skipped = _decode(stream, leading=True)
+    events, skipped, cut = _decode(stream, leading=True, allow_cut=allow_cut)
 
-    starts = [start + skip for start in event_starts(stream)]
+    starts = [start + skip for start in event_starts(stream, allow_cut)]
     offset = 0
     for sequence, datagram in enumerate(slots):
         header, _ = parse_slot(datagram)
@@ -224,10 +252,13 @@ def _check_session(slots, session):
                 f"session {session} slot {sequence}: header gives first start {header.first_start} and "
                 f"{header.starts} starts, stream gives {expected_first} and {len(inside)}")
         offset += header.length
-    return events, skipped
+    first_header, _ = parse_slot(slots[0])
+    return LoggedSession(session, first_header.sequence, events, skipped, first_header.first_start, cut)
 
 
-def decode_slots(datagrams) -> list:
+def decode_sessions(datagrams) -> list:
+    """Every session of the log in order. Only a session that a later one
+    follows may end inside an event, whose rest the host never gets."""
     sessions = []
     current = None
     first = 0
@@ -286,11 +317,49 @@ def decode_slots(datagrams) -> list:
             accepted.append(waiting.pop(len(accepted)))
     close()
 
-    events = []
-    for session, _, slots in sessions:
-        decoded, _ = _check_session(slots, session)
-        events.extend(decoded)
-    return events
+    return [_check_session(slots, session, index + 1 < len(sessions))
+            for index, (session, _, slots) in enumerate(sessions)]
+
+
+def decode_slots(datagrams) -> list:
+    return [event for part in decode_sessions(datagrams) for event in part.events]
+
+
+def spill_losses(expected, counts, restarts, logged_sessions):
+    """Split off the events that spill restarts lose.
+
+    counts gives the expected events of each session and restarts the
+    sessions that begin at a spill restart. The session before a restart
+    keeps the events the host received whole and loses the rest of it. The
+    session after it must begin at sequence 0 with a key event at payload
+    offset 0. Returns the expected events that must be logged, the lost
+    events and a list of rule breaches.
+    """
+    parts = []
+    start = 0
+    for count in counts:
+        parts.append(expected[start:start + count])
+        start += count
+    if len(logged_sessions) != len(parts):
+        return expected, [], [f"log holds {len(logged_sessions)} sessions, the case expects {len(parts)}"]
+
+    kept, lost, problems = [], [], []
+    for index, (part, logged) in enumerate(zip(parts, logged_sessions)):
+        if index in restarts and (logged.first_sequence != 0 or logged.first_start != 0 or logged.skipped):
+            problems.append(f"session {logged.session} after a spill restart starts at sequence "
+                            f"{logged.first_sequence}, offset {logged.first_start}, after {logged.skipped} "
+                            f"events that are not key events")
+        if index + 1 in restarts:
+            received = min(len(logged.events), len(part))
+            for position in range(received):
+                detail = _difference(part[position], logged.events[position])
+                if detail:
+                    problems.append(f"session {logged.session} event {position}: {detail}")
+            kept += part[:received]
+            lost += part[received:]
+        else:
+            kept += part
+    return kept, lost, problems
 
 
 # ----------------------------------------------------------------------------
@@ -393,12 +462,22 @@ def main(argv=None) -> int:
         return 2
 
     try:
-        logged = decode_slots(datagrams)
+        logged_sessions = decode_sessions(datagrams)
     except DecodeError as error:
         print(f"error: decode failed: {error}")
         return 1
+    logged = [event for part in logged_sessions for event in part.events]
+
+    problems = []
+    restarts = document.get("spill_restarts", [])
+    if restarts:
+        expected, lost, problems = spill_losses(expected, document["sessions"], restarts, logged_sessions)
+        lanes = sorted({event.lane for event in lost})
+        print(f"events lost at spill restarts: {len(lost)}"
+              + "".join(f", lane {lane} {sum(event.lane == lane for event in lost)}" for lane in lanes))
 
     report = compare(expected, logged, seen)
+    report = Report(ok=report.ok and not problems, lines=report.lines, mismatches=problems + report.mismatches)
     print(report.text())
     print("PASS" if report.ok else f"FAIL: {len(report.mismatches)} mismatches")
     return 0 if report.ok else 1

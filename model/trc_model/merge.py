@@ -7,6 +7,9 @@ from dataclasses import dataclass, replace
 
 INFINITY = (1 << 48, 0)
 KEY_PERIOD = 64
+# No event may leave the tree this close to a spill restart, because the
+# card's choice of the first key event then depends on cycle timing.
+SPILL_RESTART_MARGIN = 500
 CORE_COUNTERS = ("EVENTS_LOGGED", "EVENTS_DISCARDED", "EVENTS_LATE", "EVENTS_TRUNCATED", "DROPS", "PARITY_ERRORS")
 
 
@@ -117,9 +120,11 @@ def merge_detail(lane_results, faults=None, join_values=None) -> MergeResult:
         leaves.append(_Leaf(result, overrides))
 
     restarts = sorted(fault["word"] for fault in (faults or []) if fault.get("kind") == "session_restart")
+    spill_restarts = sorted((fault["word"], fault.get("length", 0)) for fault in (faults or [])
+                            if fault.get("kind") == "spill_restart")
 
     # times at which anything can change
-    times = set(restarts)
+    times = set(restarts) | {word for word, _ in spill_restarts}
     for leaf in leaves:
         for entry in leaf.entries:
             times.add(entry.word)
@@ -139,6 +144,10 @@ def merge_detail(lane_results, faults=None, join_values=None) -> MergeResult:
             if waiting:
                 raise MergeError(f"session restart at word {now} with events of lanes {waiting} in flight")
             highest = None
+            session_count = 0
+
+        # The encoder starts a new delta context, the tree goes on as before
+        if any(word == now for word, _ in spill_restarts):
             session_count = 0
 
         for leaf in leaves:
@@ -183,6 +192,12 @@ def merge_detail(lane_results, faults=None, join_values=None) -> MergeResult:
             leaf.counters["EVENTS_LOGGED"] += 1
             leaf.counters["EVENTS_LATE"] += int(late)
             leaf.counters["EVENTS_TRUNCATED"] += int(event.truncated)
+
+    for word, length in spill_restarts:
+        near = [released for released in release_words
+                if word - SPILL_RESTART_MARGIN <= released < word + length + SPILL_RESTART_MARGIN]
+        if near:
+            raise MergeError(f"spill restart at word {word} with events released at words {near[:4]}")
 
     pending = []
     for leaf in leaves:

@@ -632,7 +632,21 @@ def _segments(scenario: Scenario):
     return list(zip(bounds[:-1], bounds[1:]))
 
 
+def _spill_parts(events, release_words, restarts):
+    """Cut one segment's log where the spill path restarts, each part a session."""
+    parts = [[]]
+    bounds = sorted(fault["word"] for fault in restarts)
+    for event, word in zip(events, release_words):
+        while bounds and word >= bounds[0]:
+            bounds.pop(0)
+            parts.append([])
+        parts[-1].append(event)
+    return parts + [[] for _ in bounds]
+
+
 def expected_detail(scenario: Scenario, join_values=None):
+    """Events, stream, counters and sessions. A session is (events, stream,
+    merge result of its segment or None, begins at a spill restart)."""
     codes = [lane_codes(scenario, lane) for lane in range(LANES)]
     config = CaptureConfig.coerce(scenario.config)
     sessions = []
@@ -646,13 +660,17 @@ def expected_detail(scenario: Scenario, join_values=None):
             segment_config = CaptureConfig(config.pre, config.post, writes) if start == 0 else CaptureConfig(
                 256, 64, writes)
             results.append(run_lane(lane, stream, segment_config))
-        merged = merge_detail(results, [], join_values if start == 0 else None)
+        restarts = [dict(fault, word=fault["word"] - start) for fault in scenario.faults
+                    if fault["kind"] == "spill_restart" and fault["word"] >= start
+                    and (end is None or fault["word"] < end)]
+        merged = merge_detail(results, restarts, join_values if start == 0 else None)
         if merged.pending:
             raise ValueError(f"case {scenario.name}: events never released {merged.pending[:4]}")
         for result in results:
             if result.pending:
                 raise ValueError(f"case {scenario.name}: lane {result.lane} ends with open captures")
-        sessions.append((merged.events, encode_events(merged.events), merged))
+        for index, part in enumerate(_spill_parts(merged.events, merged.release_words, restarts)):
+            sessions.append((part, encode_events(part), merged if index == 0 else None, index > 0))
         counters = {}
         for result in results:
             counters[result.lane] = dict(result.counters)
@@ -710,18 +728,23 @@ def write_case(scenario: Scenario, directory) -> None:
     (directory / "expected_stream.bin").write_bytes(stream)
 
     joins = {}
-    for _, _, merged in sessions:
+    for _, _, merged, _ in sessions:
+        if merged is None:
+            continue
         for lane, values in merged.join_values.items():
             joins.setdefault(str(lane), []).extend(
                 [word, None if value is None else [value[0], value[1]]] for word, value in values)
-    _write_json(directory / "expected_events.json", {
-        "generated_by": GENERATOR,
-        "case": scenario.name,
-        "sessions": [len(session[0]) for session in sessions],
+    document = {"generated_by": GENERATOR, "case": scenario.name,
+                "sessions": [len(session[0]) for session in sessions]}
+    restarts = [index for index, session in enumerate(sessions) if session[3]]
+    if restarts:
+        document["spill_restarts"] = restarts
+    document.update({
         "counters": {str(lane): values for lane, values in counters.items()},
         "joins": joins,
         "events": [event.to_json() for event in events],
-    }, compact=True)
+    })
+    _write_json(directory / "expected_events.json", document, compact=True)
 
 
 def _write_json(path: Path, document, compact=False) -> None:

@@ -11,6 +11,9 @@ module trc_encoder
     input  logic        clk,
     input  logic        rst_n,
 
+    // The next event taken from the tree is a key event
+    input  logic        restart = 1'b0,
+
     // Root of the merge tree
     input  logic        tree_valid,
     output logic        tree_ready,
@@ -43,6 +46,7 @@ module trc_encoder
     trc_encoder_ingest #(.BUFFER_LOG2(BUFFER_LOG2)) ingest (
         .clk               (clk),
         .rst_n             (rst_n),
+        .restart           (restart),
         .tree_valid        (tree_valid),
         .tree_ready        (tree_ready),
         .tree_data         (tree_data),
@@ -76,6 +80,7 @@ module trc_encoder
     trc_small_fifo #(.WIDTH($bits(event_descriptor_t)), .DEPTH_LOG2(5)) descriptor_fifo (
         .clk         (clk),
         .rst_n       (rst_n),
+        .flush       (1'b0),
         .write_valid (descriptor_write),
         .write_data  (descriptor_in),
         .read_valid  (descriptor_valid),

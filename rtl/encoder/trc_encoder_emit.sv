@@ -366,6 +366,7 @@ module trc_encoder_emit
     trc_small_fifo #(.WIDTH(74), .DEPTH_LOG2(OUTPUT_LOG2)) output_fifo (
         .clk         (clk),
         .rst_n       (rst_n),
+        .flush       (1'b0),
         .write_valid (e4_valid),
         .write_data  ({e4_lane, e4_start, e4_count, e4_data}),
         .read_valid  (byte_valid),

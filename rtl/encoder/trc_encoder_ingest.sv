@@ -10,6 +10,7 @@ module trc_encoder_ingest
 ) (
     input  logic                   clk,
     input  logic                   rst_n,
+    input  logic                   restart,
 
     input  logic                   tree_valid,
     output logic                   tree_ready,
@@ -133,7 +134,8 @@ module trc_encoder_ingest
             s1_valid     <= 1'b0;
         end else begin
             s1_valid <= s0_valid;
-            if (s0_valid && s0_kind == KIND_HEAD) event_number <= event_number + 1'b1;
+            if (restart)                               event_number <= '0;
+            else if (s0_valid && s0_kind == KIND_HEAD) event_number <= event_number + 1'b1;
         end
     end
 

@@ -10,6 +10,9 @@ module trc_slot_builder #(
     input  logic        rst_n,
     input  logic [15:0] slot_timeout,
 
+    // Spill path restart, every slot held is dropped
+    input  logic        restart = 1'b0,
+
     // Byte beats from the encoder
     input  logic        byte_valid,
     output logic        byte_ready,
@@ -42,13 +45,25 @@ module trc_slot_builder #(
     logic [63:0] in_data;
     logic [3:0]  in_count;
     logic        consume;
+    logic        seeking;
+    logic        skip;
 
-    assign consume    = in_valid && writable && !timer_due;
-    assign byte_ready = rst_n && (!in_valid || consume);
+    // After a restart, beats are dropped until a key event starts, because
+    // the events before it are coded against records the host never gets.
+    // Bit 4 of an event's first byte marks a key event.
+    assign skip       = in_valid && seeking && !(in_start && in_data[60]);
+    assign consume    = in_valid && !skip && writable && !timer_due;
+    assign byte_ready = rst_n && (!in_valid || consume || skip);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) in_valid <= 1'b0;
-        else        in_valid <= (byte_valid && byte_ready) || (in_valid && !consume);
+        else        in_valid <= (byte_valid && byte_ready) || (in_valid && !consume && !skip);
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)       seeking <= 1'b0;
+        else if (restart) seeking <= 1'b1;
+        else if (consume) seeking <= 1'b0;
     end
 
     always_ff @(posedge clk) begin
@@ -136,6 +151,13 @@ module trc_slot_builder #(
             has_start   <= 1'b0;
             first_start <= '0;
             start_count <= '0;
+        end else if (restart) begin
+            partial     <= '0;
+            fill        <= '0;
+            word_count  <= '0;
+            write_slot  <= '0;
+            has_start   <= 1'b0;
+            start_count <= '0;
         end else if (close_by_timer) begin
             partial     <= '0;
             fill        <= '0;
@@ -172,8 +194,8 @@ module trc_slot_builder #(
             timer_due    <= 1'b0;
             prescaler    <= '0;
             elapsed_us   <= '0;
-        end else if (timer_start || timer_stop) begin
-            timer_active <= timer_start;
+        end else if (restart || timer_start || timer_stop) begin
+            timer_active <= timer_start && !restart;
             timer_due    <= 1'b0;
             prescaler    <= '0;
             elapsed_us   <= '0;
@@ -202,6 +224,10 @@ module trc_slot_builder #(
             closed_slots <= '0;
             read_slot    <= '0;
             read_word    <= '0;
+        end else if (restart) begin
+            closed_slots <= '0;
+            read_slot    <= '0;
+            read_word    <= '0;
         end else begin
             closed_slots <= closed_slots + {2'd0, slot_closed} - {2'd0, drain && read_word == 7'd127};
             if (drain) begin
@@ -221,7 +247,7 @@ module trc_slot_builder #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) o1_valid <= 1'b0;
-        else        o1_valid <= drain;
+        else        o1_valid <= drain && !restart;
     end
 
     always_ff @(posedge clk) begin
@@ -244,21 +270,46 @@ module trc_slot_builder #(
     end
 
     logic [OUTPUT_LOG2:0] output_used;
+    logic                 queued_valid, queued_last;
+    logic [63:0]          queued_data;
+    logic [6:0]           output_beat;
+    logic                 finishing;
 
     trc_small_fifo #(.WIDTH(65), .DEPTH_LOG2(OUTPUT_LOG2)) output_fifo (
         .clk         (clk),
         .rst_n       (rst_n),
+        .flush       (restart),
         .write_valid (o1_valid),
         .write_data  ({o1_last, o1_data}),
-        .read_valid  (slot_valid),
-        .read_ready  (slot_ready),
-        .read_data   ({slot_last, slot_data}),
+        .read_valid  (queued_valid),
+        .read_ready  (slot_ready && !finishing),
+        .read_data   ({queued_last, queued_data}),
         .used        (output_used)
     );
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) credit <= 1'b1;
         else        credit <= (int'(output_used) <= CREDIT_THRESHOLD);
+    end
+
+    // A restart in the middle of a slot leaves the spill manager waiting for
+    // the rest of it, which it drops. The remaining beats are sent as zero.
+    assign slot_valid = finishing || queued_valid;
+    assign slot_data  = finishing ? 64'd0 : queued_data;
+    assign slot_last  = finishing ? output_beat == 7'd127 : queued_last;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            output_beat <= '0;
+            finishing   <= 1'b0;
+        end else begin
+            if (slot_valid && slot_ready) output_beat <= output_beat + 1'b1;
+
+            if (restart)
+                finishing <= output_beat != 7'd0;
+            else if (slot_valid && slot_ready && slot_last)
+                finishing <= 1'b0;
+        end
     end
 
 endmodule

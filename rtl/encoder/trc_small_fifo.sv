@@ -11,6 +11,7 @@ module trc_small_fifo #(
 ) (
     input  logic                clk,
     input  logic                rst_n,
+    input  logic                flush,
     input  logic                write_valid,
     input  logic [WIDTH-1:0]    write_data,
     output logic                read_valid,
@@ -32,6 +33,9 @@ module trc_small_fifo #(
         if (!rst_n) begin
             write_pointer <= '0;
             read_pointer  <= '0;
+        end else if (flush) begin
+            write_pointer <= '0;
+            read_pointer  <= '0;
         end else begin
             if (write_valid)               write_pointer <= write_pointer + 1'b1;
             if (read_valid && read_ready)  read_pointer  <= read_pointer + 1'b1;
@@ -44,7 +48,7 @@ module trc_small_fifo #(
 
 `ifndef SYNTHESIS
     always @(posedge clk) begin
-        if (write_valid && used == DEPTH[DEPTH_LOG2:0] && !read_ready)
+        if (!flush && write_valid && used == DEPTH[DEPTH_LOG2:0] && !read_ready)
             $error("trc_small_fifo: write into a full FIFO");
     end
 `endif

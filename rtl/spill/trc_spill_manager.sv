@@ -23,6 +23,7 @@ module trc_spill_manager #(
     output logic [15:0]  register_session,
     output logic [31:0]  register_credits_ignored,
     output logic [31:0]  slots_lost,
+    output logic         restart,
 
     input  logic         rx_clk,
     input  logic         rx_rst_n,
@@ -96,15 +97,6 @@ module trc_spill_manager #(
     logic [7:0]  fifo_slots;
     logic [31:0] slots_accepted;
 
-    // A reset of the far side cuts the slot being written, so its tail is
-    // taken and dropped to keep the FIFO aligned on slot boundaries
-    assign slot_ready = input_core_rst_n && (discard || input_write_ready);
-
-    always_ff @(posedge core_clk or negedge input_core_rst_n) begin
-        if (!input_core_rst_n) fifo_slots <= '0;
-        else if (slot_valid && slot_ready && !discard && slot_last) fifo_slots <= fifo_slots + 1'b1;
-    end
-
     // Slots lost on an SDRAM reset
     logic        input_up;
     logic        input_up_previous;
@@ -117,6 +109,24 @@ module trc_spill_manager #(
     trc_sync input_up_sync (
         .clk(core_clk), .rst_n(core_rst_n), .async_in(input_core_rst_n), .sync_out(input_up)
     );
+
+    // No beat is taken after a reset of the far side until the restart
+    // pulse has made the slot builder drop what it held. The synchronized
+    // reset falls before the input FIFO leaves reset, so the port still
+    // accepts in the first cycle after the release. A core reset clears the
+    // slot builder itself, so no restart is owed after it. A slot cut by the
+    // reset has its tail taken and dropped to keep the FIFO aligned on slots.
+    logic restart_sent;
+    logic input_open;
+
+    assign restart    = input_up_previous && !input_up;
+    assign input_open = input_up || restart_sent;
+    assign slot_ready = input_core_rst_n && input_open && (discard || input_write_ready);
+
+    always_ff @(posedge core_clk or negedge input_core_rst_n) begin
+        if (!input_core_rst_n) fifo_slots <= '0;
+        else if (slot_valid && slot_ready && !discard && slot_last) fifo_slots <= fifo_slots + 1'b1;
+    end
 
     // Snapshots are shut out from the instant the far side resets, because
     // a handshake cut by that reset can deliver cleared data
@@ -132,6 +142,7 @@ module trc_spill_manager #(
             slots_accepted           <= '0;
             slots_lost               <= '0;
             input_up_previous        <= 1'b0;
+            restart_sent             <= 1'b1;
             acked_copy               <= '0;
             lost_increment           <= '0;
             register_written         <= '0;
@@ -155,6 +166,7 @@ module trc_spill_manager #(
             end
 
             input_up_previous <= input_up;
+            restart_sent      <= restart || (restart_sent && !input_up);
 
             if (snapshot_valid && snapshot_open) begin
                 {register_written, register_sent, register_acked, register_limit,
@@ -163,7 +175,7 @@ module trc_spill_manager #(
             end
 
             lost_increment <= slots_accepted - acked_copy + {31'd0, discard};
-            if (input_up_previous && !input_up) begin
+            if (restart) begin
                 slots_lost       <= slots_lost + lost_increment;
                 slots_accepted   <= '0;
                 acked_copy       <= '0;
@@ -191,7 +203,7 @@ module trc_spill_manager #(
     trc_async_fifo #(.WIDTH(64), .DEPTH_LOG2(9)) input_fifo (
         .write_clk   (core_clk),
         .write_rst_n (input_core_rst_n),
-        .write_valid (slot_valid && !discard),
+        .write_valid (slot_valid && input_open && !discard),
         .write_ready (input_write_ready),
         .write_data  (slot_data),
         .write_used  (),
@@ -419,6 +431,7 @@ module trc_spill_manager #(
 
     logic        credit_stage;
     logic [7:0]  credit_type;
+    logic        credit_open;
     logic [15:0] credit_session;
     logic [31:0] credit_next;
     logic [31:0] credit_limit;
@@ -443,6 +456,7 @@ module trc_spill_manager #(
     logic        apply_stage;
     logic        apply_open;
     logic        apply_credit;
+    logic        apply_advance;
     logic        apply_ignore;
     logic        apply_resend;
     logic [31:0] apply_next;
@@ -453,6 +467,7 @@ module trc_spill_manager #(
         if (!sdram_rst_n) begin
             credit_stage   <= 1'b0;
             credit_type    <= '0;
+            credit_open    <= 1'b0;
             credit_session <= '0;
             credit_next    <= '0;
             credit_limit   <= '0;
@@ -474,6 +489,7 @@ module trc_spill_manager #(
             apply_stage    <= 1'b0;
             apply_open     <= 1'b0;
             apply_credit   <= 1'b0;
+            apply_advance  <= 1'b0;
             apply_ignore   <= 1'b0;
             apply_resend   <= 1'b0;
             apply_next     <= '0;
@@ -483,6 +499,7 @@ module trc_spill_manager #(
             credit_stage <= credit_arrived;
             if (credit_arrived) begin
                 credit_type    <= credit_fields[103:96];
+                credit_open    <= credit_fields[103:96] == TYPE_OPEN;
                 credit_session <= credit_fields[95:80];
                 credit_next    <= credit_fields[79:48];
                 credit_limit   <= credit_fields[47:16];
@@ -494,7 +511,7 @@ module trc_spill_manager #(
             check_session <= credit_session;
             check_resend  <= credit_resend;
             check_next    <= base + credit_next;
-            check_limit   <= (credit_type == TYPE_OPEN ? acked : base) + credit_limit;
+            check_limit   <= (credit_open ? acked : base) + credit_limit;
 
             // Range check against the highest slot sent, not the replay
             // position, so a credit during a resend still advances
@@ -516,6 +533,9 @@ module trc_spill_manager #(
                           && range_session != session;
             apply_credit  <= range_type == TYPE_CREDIT && range_session == session
                           && range_offset <= range_window;
+            // The acknowledged pointer moves only when a credit applies,
+            // and credits arrive far apart, so this offset still holds
+            apply_advance <= range_offset != 32'd0;
             apply_ignore  <= range_type == TYPE_CREDIT && (range_session != session
                           || range_offset > range_window);
         end
@@ -601,7 +621,7 @@ module trc_spill_manager #(
         acked_advanced = 1'b0;
         if (apply_stage && apply_credit) begin
             acked_next     = apply_next;
-            acked_advanced = apply_next != acked;
+            acked_advanced = apply_advance;
         end
 
         replay_next = load_read ? replay + 1'b1 : replay;
@@ -613,7 +633,11 @@ module trc_spill_manager #(
             replay_next = acked_next;
     end
 
-    assign resend_due = millisecond_tick && acked != sent && !acked_advanced
+    // Acknowledged equals sent, kept as a flag beside the two pointers so
+    // that the resend decision needs no 32-bit compare
+    logic all_acked;
+
+    assign resend_due = millisecond_tick && !all_acked && !acked_advanced
                      && resend_timer >= resend_timeout_last;
 
     logic [15:0] header_session [2];
@@ -632,6 +656,7 @@ module trc_spill_manager #(
             replay          <= '0;
             acked           <= '0;
             limit           <= '0;
+            all_acked       <= 1'b1;
             base            <= '0;
             session         <= '0;
             credits_ignored <= '0;
@@ -698,8 +723,12 @@ module trc_spill_manager #(
                 limit   <= apply_limit;
             end
 
+            if (apply_stage && apply_open)        all_acked <= 1'b1;
+            else if (apply_stage && apply_credit) all_acked <= apply_next == sent;
+            else if (load_read && replay == sent) all_acked <= 1'b0;
+
             // Resend when no credit advances the acknowledged pointer
-            if (acked == sent || acked_advanced || resend_due)
+            if (all_acked || acked_advanced || resend_due)
                 resend_timer <= '0;
             else if (millisecond_tick)
                 resend_timer <= resend_timer + 1'b1;
@@ -719,32 +748,51 @@ module trc_spill_manager #(
         end
     end
 
+`ifndef SYNTHESIS
+    always_ff @(posedge sdram_clk)
+        if (sdram_rst_n && (all_acked != (acked == sent)
+                            || (apply_stage && apply_credit && apply_advance != (apply_next != acked))))
+            $error("trc_spill_manager: acknowledged flags differ from the pointers");
+`endif
+
     // ------------------------------------------------------------------------
     // Transmit items
     // ------------------------------------------------------------------------
 
     logic [8:0]  data_words;
+    logic        data_done;
     logic [7:0]  read_word_count;
     logic        header_second;
     logic [3:0]  status_index;
+    logic [3:0]  status_index_next;
     logic [31:0] status_word;
 
-    assign header_pop = output_up && !read_valid && data_words == 9'd0 && !header_second
+    assign header_pop = output_up && !read_valid && data_done && !header_second
                      && header_count != 2'd0 && !status_busy;
 
-    always_comb begin
-        case (status_index)
-            4'd0:    status_word = {ITEM_STATUS, 8'h00, session};
-            4'd1:    status_word = sequence_written;
-            4'd2:    status_word = sequence_sent;
-            4'd3:    status_word = sequence_acked;
-            4'd4:    status_word = sequence_limit;
-            4'd5:    status_word = {15'd0, fill};
-            4'd6:    status_word = {28'd0, xoff_sync | {4{spill_xoff}}};
-            4'd7:    status_word = logged_copy;
-            4'd8:    status_word = lost_copy;
-            default: status_word = credits_ignored;
-        endcase
+    // The status word is selected a cycle ahead to keep the field multiplexer
+    // off the staging path, so every field is sent as it stood one cycle
+    // earlier.
+    assign status_index_next = status_busy && output_up && status_index != 4'(STATUS_ITEM - 1)
+                             ? status_index + 1'b1 : 4'd0;
+
+    always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
+        if (!sdram_rst_n) begin
+            status_word <= '0;
+        end else begin
+            case (status_index_next)
+                4'd0:    status_word <= {ITEM_STATUS, 8'h00, session};
+                4'd1:    status_word <= sequence_written;
+                4'd2:    status_word <= sequence_sent;
+                4'd3:    status_word <= sequence_acked;
+                4'd4:    status_word <= sequence_limit;
+                4'd5:    status_word <= {15'd0, fill};
+                4'd6:    status_word <= {28'd0, xoff_sync | {4{spill_xoff}}};
+                4'd7:    status_word <= logged_copy;
+                4'd8:    status_word <= lost_copy;
+                default: status_word <= credits_ignored;
+            endcase
+        end
     end
 
     logic        stage_valid;
@@ -782,6 +830,7 @@ module trc_spill_manager #(
     always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
         if (!sdram_rst_n) begin
             data_words         <= '0;
+            data_done          <= 1'b1;
             read_word_count    <= '0;
             reads_outstanding  <= '0;
             header_second      <= 1'b0;
@@ -801,14 +850,20 @@ module trc_spill_manager #(
 
             if (!output_up) begin
                 data_words    <= '0;
+                data_done     <= 1'b1;
                 header_second <= 1'b0;
                 status_busy   <= 1'b0;
                 status_index  <= '0;
                 tx_reserved   <= '0;
             end else begin
                 header_second <= header_pop;
-                if (header_second)               data_words <= 9'd256;
-                else if (read_valid && data_words != 9'd0) data_words <= data_words - 1'b1;
+                if (header_second) begin
+                    data_words <= 9'd256;
+                    data_done  <= 1'b0;
+                end else if (read_valid && !data_done) begin
+                    data_words <= data_words - 1'b1;
+                    data_done  <= data_words == 9'd1;
+                end
 
                 tx_reserved <= tx_reserved + (load_read ? 10'(SLOT_ITEM) : 10'd0)
                              - 10'(stage_valid && !status_busy);
@@ -820,7 +875,7 @@ module trc_spill_manager #(
                         status_index <= '0;
                     end
                 end else if (status_pending && reads_outstanding == 2'd0
-                             && header_count == 2'd0 && data_words == 9'd0 && !header_second
+                             && header_count == 2'd0 && data_done && !header_second
                              && !dropping && tx_used_copy <= 10'(TX_DEPTH - STATUS_ITEM)) begin
                     status_busy <= 1'b1;
                 end

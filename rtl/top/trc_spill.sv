@@ -12,6 +12,7 @@ module trc_spill (
     input  logic         slot_last,
     input  logic [31:0]  events_logged,
     input  logic [31:0]  events_lost,
+    output logic         spill_restart,
 
     // Register values, core_clk
     input  logic [31:0]  spill_raise,
@@ -134,6 +135,7 @@ module trc_spill (
         .register_session         (register_session),
         .register_credits_ignored (register_credits_ignored),
         .slots_lost               (slots_lost_total),
+        .restart                  (spill_restart),
         .rx_clk                   (sdram_clk),
         .rx_rst_n                 (sdram_rst_n),
         .credit_valid             (credit_valid),

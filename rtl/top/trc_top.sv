@@ -241,10 +241,12 @@ module trc_top (
     logic [63:0] byte_data;
     logic [3:0]  byte_count;
     logic [4:0]  logged_lane;
+    logic        spill_restart;
 
     trc_encoder encoder (
         .clk               (core_clk),
         .rst_n             (core_rst_n),
+        .restart           (spill_restart),
         .tree_valid        (event_valid),
         .tree_ready        (event_ready),
         .tree_data         (event_data),
@@ -267,6 +269,7 @@ module trc_top (
         .clk          (core_clk),
         .rst_n        (core_rst_n),
         .slot_timeout (slot_timeout),
+        .restart      (spill_restart),
         .byte_valid   (byte_valid),
         .byte_ready   (byte_ready),
         .byte_data    (byte_data),
@@ -307,6 +310,7 @@ module trc_top (
         .slot_last             (slot_last),
         .events_logged         (events_logged_total),
         .events_lost           (events_lost_total),
+        .spill_restart         (spill_restart),
         .spill_raise           (spill_raise),
         .spill_release         (spill_release),
         .resend_timeout        (resend_timeout),

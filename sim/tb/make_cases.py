@@ -96,6 +96,8 @@ def reset_case(domain):
             builder.preamble()
         expected_faults = [{"kind": "session_restart", "word": word, "length": length,
                             "old_session": 1, "new_session": 2}]
+    elif domain == "sdram":
+        expected_faults = [{"kind": "spill_restart", "word": word, "length": length}]
     else:
         expected_faults = []
 

@@ -5,6 +5,7 @@
 # ============================================================================
 
 import argparse
+import itertools
 import json
 import os
 import re
@@ -17,7 +18,8 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
-from trc_model.decoder import DecodeError, _parse_event  # noqa: E402
+from trc_model.decoder import DecodeError, _parse_event, decode_sessions, spill_losses  # noqa: E402
+from trc_model.events import Event  # noqa: E402
 from trc_model.slots import TYPE_LOG, parse_slot  # noqa: E402
 
 COMPARED_COUNTERS = ("EVENTS_SEEN", "EVENTS_LOGGED", "EVENTS_LOST", "EVENTS_LATE", "EVENTS_TRUNCATED", "CRC_ERRORS")
@@ -293,6 +295,50 @@ def check_credit_drops(out: Path, wanted: int) -> list:
     return [] if dropped == wanted else [f"host dropped {dropped} credits, the case plans {wanted}"]
 
 
+def global_counter(text: str, name: str) -> int:
+    found = re.search(rf"tb: global counters.* {name} (\d+)", text)
+    if not found:
+        raise CaseError(f"sim.log has no {name} figure")
+    return int(found.group(1))
+
+
+def check_spill_restart(case: Path, out: Path) -> list:
+    """SLOTS_LOST and the events lost at each SDRAM reset, as the specification states them."""
+    text = (out / "sim.log").read_text()
+    restarts = re.findall(r"RESET sdram spill restart accepted (\d+) cut (\d+) acknowledged (\d+) "
+                          r"before (\d+) age (\d+) ns", text)
+    if not restarts:
+        return ["sim.log has no spill restart figures"]
+
+    # A credit taken within 1 us of the restart may or may not have reached core_clk
+    choices = []
+    for accepted, cut, acknowledged, before, age in (tuple(map(int, item)) for item in restarts):
+        values = {accepted + cut - acknowledged}
+        if age < 1000:
+            values.add(accepted + cut - before)
+        choices.append(sorted(values))
+        print(f"  spill restart: {accepted} slots accepted, {cut} cut, {acknowledged} acknowledged, "
+              f"SLOTS_LOST step {' or '.join(str(value) for value in sorted(values))}")
+    allowed = sorted({sum(combination) for combination in itertools.product(*choices)})
+    slots_lost = global_counter(text, "SLOTS_LOST")
+    problems = []
+    if slots_lost not in allowed:
+        problems.append(f"SLOTS_LOST {slots_lost}, the specification gives {' or '.join(map(str, allowed))}")
+
+    document = json.loads((case / "expected_events.json").read_text())
+    expected = [Event.from_json(item) for item in document["events"]]
+    datagrams = [bytes.fromhex(line) for line in (out / "host_datagrams.hex").read_text().split()]
+    sessions = decode_sessions(datagrams)
+    decoded = sum(len(part.events) for part in sessions)
+    _, lost, rules = spill_losses(expected, document["sessions"], document.get("spill_restarts", []), sessions)
+    logged = global_counter(text, "EVENTS_LOGGED_TOTAL")
+    print(f"  SLOTS_LOST {slots_lost}, events logged {logged}, decoded {decoded}, lost at restarts {len(lost)}")
+    problems += rules
+    if logged - decoded != len(lost):
+        problems.append(f"{logged} events logged and {decoded} decoded, but {len(lost)} lost at spill restarts")
+    return problems
+
+
 def check_first_cycle(case_name: str, out: Path) -> list:
     domain = case_name[len("reset_"):]
     text = (out / "sim.log").read_text()
@@ -409,7 +455,9 @@ def main() -> int:
                     problems += check_credit_drops(arguments.out, drops)
                 for kind in sorted({line[0] for line in lines if line[0].startswith("reset_")}):
                     problems += check_first_cycle(kind, arguments.out)
-            except (DecodeError, ValueError, StopIteration, KeyError, OSError) as error:
+                if any(line[0] == "reset_sdram" for line in lines):
+                    problems += check_spill_restart(case, arguments.out)
+            except (CaseError, DecodeError, ValueError, StopIteration, KeyError, OSError) as error:
                 problems.append(f"case check could not run: {error}")
     except CaseError as error:
         print(f"run_case: FAIL {arguments.case}: {error}")

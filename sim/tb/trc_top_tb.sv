@@ -539,6 +539,52 @@ module trc_top_tb;
         $display("tb: session %0d opened %t", session_number, $realtime);
     endtask
 
+    // Spill restart
+    // SLOTS_LOST of an SDRAM reset follows from the slots the spill path took
+    // from the slot builder and the credits it took from the MAC, both seen
+    // at its ports. A credit taken less than 1 us before the restart may not
+    // have reached core_clk, so the run also reports the value before it.
+`ifndef NETLIST
+    int          spill_accepted = 0;
+    bit          spill_in_slot = 1'b0;
+    longint      spill_acked = 0, spill_acked_before = 0, spill_base = 0;
+    realtime     spill_acked_at = 0;
+    logic [15:0] spill_session = 16'h0;
+
+    always @(posedge dut.core_clk) begin
+        if (dut.spill_restart) begin
+            $display("RESET sdram spill restart accepted %0d cut %0d acknowledged %0d before %0d age %0d ns",
+                     spill_accepted, spill_in_slot, spill_acked, spill_acked_before,
+                     longint'(($realtime - spill_acked_at) / 1ns));
+            spill_accepted = 0;
+            spill_in_slot  = 1'b0;
+            spill_acked    = 0;
+            spill_base     = 0;
+            spill_session  = 16'h0;
+        end else if (dut.slot_valid && dut.slot_ready) begin
+            spill_in_slot = !dut.slot_last;
+            if (dut.slot_last) spill_accepted++;
+        end
+    end
+
+    // No credit is taken while the SDRAM domain is in reset, so the ring
+    // pointers restart from zero at the restart pulse
+    always @(posedge sdram_clk) begin
+        if (dut.credit_valid && dut.spill.credit_ready) begin
+            if (dut.credit_data[103:96] == 8'h12 && dut.credit_data[95:80] != 16'h0
+                && dut.credit_data[95:80] != spill_session) begin
+                spill_session = dut.credit_data[95:80];
+                spill_base    = spill_acked;
+            end else if (dut.credit_data[103:96] == 8'h11 && dut.credit_data[95:80] == spill_session
+                         && spill_base + longint'(dut.credit_data[79:48]) != spill_acked) begin
+                spill_acked_before = spill_acked;
+                spill_acked        = spill_base + longint'(dut.credit_data[79:48]);
+                spill_acked_at     = $realtime;
+            end
+        end
+    end
+`endif
+
     // A task variable that a wait expression reads gets static storage in
     // the Verilator build, shared by every forked fault, so no wait below
     // reads one.

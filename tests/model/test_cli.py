@@ -3,6 +3,7 @@
 # Stimulus and decoder command line tests
 # ============================================================================
 
+import json
 import os
 import pathlib
 import subprocess
@@ -118,3 +119,46 @@ def test_decoder_missing_slot_file(smoke_directory, tmp_path):
 def test_decoder_missing_case_directory(smoke_stream, tmp_path):
     slot_file = write_slots(tmp_path / "slots.hex", slots.cut_slots(smoke_stream))
     assert decode_command(tmp_path / "absent", slot_file).returncode == 2
+
+
+# ----------------------------------------------------------------------------
+# Decoder command on the SDRAM reset case
+# ----------------------------------------------------------------------------
+
+RESET_SDRAM = MODEL_DIRECTORY.parent / "tests" / "cases" / "reset_sdram"
+
+
+@pytest.fixture(scope="module")
+def reset_sdram_sessions():
+    """The committed case's two session streams, the second after the spill restart."""
+    document = json.loads((RESET_SDRAM / "expected_events.json").read_text())
+    assert document["spill_restarts"] == [1]
+    stream = (RESET_SDRAM / "expected_stream.bin").read_bytes()
+    events = decoder.decode_stream(stream)
+    first = len(encoder.encode_events(events[:document["sessions"][0]]))
+    return stream[:first], stream[first:]
+
+
+def test_decoder_accepts_the_tail_lost_at_a_spill_restart(reset_sdram_sessions, tmp_path):
+    old, new = reset_sdram_sessions
+    datagrams = slots.cut_slots(old, session=1)[:2] + slots.cut_slots(new, session=2)
+    result = decode_command(RESET_SDRAM, write_slots(tmp_path / "slots.hex", datagrams))
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "events lost at spill restarts: " in result.stdout
+
+
+def test_decoder_fails_when_the_new_session_keeps_the_old_context(reset_sdram_sessions, tmp_path):
+    old, new = reset_sdram_sessions
+    events = decoder.decode_stream(old + new)
+    carried = encoder.encode_events(events)[len(old):]
+    datagrams = slots.cut_slots(old, session=1)[:2] + slots.cut_slots(carried, session=2)
+    result = decode_command(RESET_SDRAM, write_slots(tmp_path / "slots.hex", datagrams))
+    assert result.returncode == 1, result.stdout + result.stderr
+
+
+def test_decoder_fails_on_an_event_lost_after_a_spill_restart(reset_sdram_sessions, tmp_path):
+    old, new = reset_sdram_sessions
+    events = decoder.decode_stream(new)
+    datagrams = slots.cut_slots(old, session=1)[:2] + slots.cut_slots(encoder.encode_events(events[:-1]), session=2)
+    result = decode_command(RESET_SDRAM, write_slots(tmp_path / "slots.hex", datagrams))
+    assert result.returncode == 1, result.stdout + result.stderr

@@ -3,6 +3,7 @@
 # Decoder round trip, error and report tests
 # ============================================================================
 
+import dataclasses
 import random
 import re
 
@@ -321,3 +322,80 @@ def test_compare_uses_seen_counts_per_lane(report_events):
     report = decoder.compare(report_events, list(report_events), seen_per_lane=seen)
     assert has_lane_line(report.lines, 5, 7, 5)
     assert has_lane_line(report.lines, 0, 5, 5)
+
+
+# ----------------------------------------------------------------------------
+# Spill restart
+# ----------------------------------------------------------------------------
+
+SPLIT = 40
+
+
+@pytest.fixture(scope="module")
+def restart_log():
+    """An old session whose host got only its first slots, and a new session
+    that begins with a key event, as after an SDRAM reset."""
+    events = random_events(31, count=80)
+    events = events[:SPLIT] + [dataclasses.replace(event, key_event=index % 64 == 0)
+                               for index, event in enumerate(events[SPLIT:])]
+    old = slots.cut_slots(encoder.encode_events(events[:SPLIT]), session=1)
+    new = slots.cut_slots(encoder.encode_events(events[SPLIT:]), session=2)
+    return events, old, new
+
+
+def test_old_session_may_end_inside_an_event(restart_log):
+    events, old, new = restart_log
+    sessions = decoder.decode_sessions(old[:3] + new)
+    assert [part.session for part in sessions] == [1, 2]
+    assert sessions[0].cut
+    assert sessions[0].events == events[:len(sessions[0].events)]
+    assert len(sessions[0].events) < SPLIT
+    assert sessions[1].events == events[SPLIT:]
+    assert (sessions[1].first_sequence, sessions[1].first_start, sessions[1].skipped) == (0, 0, 0)
+
+
+def test_last_session_ending_inside_an_event_raises(restart_log):
+    _, old, _ = restart_log
+    stream = b"".join(slots.parse_slot(datagram)[1] for datagram in old[:3])
+    with pytest.raises(DecodeError):
+        decoder.decode_slots(slots.cut_slots(stream, session=1))
+
+
+def test_spill_losses_give_the_unreceived_tail(restart_log):
+    events, old, new = restart_log
+    sessions = decoder.decode_sessions(old[:3] + new)
+    received = len(sessions[0].events)
+    kept, lost, problems = decoder.spill_losses(events, [SPLIT, len(events) - SPLIT], [1], sessions)
+    assert problems == []
+    assert lost == events[received:SPLIT]
+    assert kept == events[:received] + events[SPLIT:]
+    assert decoder.compare(kept, [event for part in sessions for event in part.events]).ok
+
+
+def test_new_session_without_a_key_event_is_reported(restart_log):
+    """The new session carries on the old delta context, so it does not
+    begin with a key event."""
+    events, old, _ = restart_log
+    stream = encoder.encode_events(events)
+    start = len(encoder.encode_events(events[:SPLIT]))
+    carried = slots.cut_slots(stream[start:], session=2)
+    sessions = decoder.decode_sessions(old[:3] + carried)
+    _, _, problems = decoder.spill_losses(events, [SPLIT, len(events) - SPLIT], [1], sessions)
+    assert problems and "key" in problems[0]
+
+
+def test_old_session_differing_from_the_expected_is_reported(restart_log):
+    events, old, new = restart_log
+    sessions = decoder.decode_sessions(old[:3] + new)
+    changed = list(events)
+    changed[1] = make_event(lane=changed[1].lane, timestamp=changed[1].timestamp, checker=changed[1].checker ^ 1)
+    _, _, problems = decoder.spill_losses(changed, [SPLIT, len(events) - SPLIT], [1], sessions)
+    assert problems and "event 1" in problems[0]
+
+
+def test_session_count_differing_from_the_expected_is_reported(restart_log):
+    events, old, _ = restart_log
+    sessions = decoder.decode_sessions(old)
+    _, lost, problems = decoder.spill_losses(events, [SPLIT, len(events) - SPLIT], [1], sessions)
+    assert problems and "sessions" in problems[0]
+    assert lost == []

@@ -349,3 +349,39 @@ def test_r12_silent_lane_record_before_heartbeat_discarded():
     assert record_identity(kept) in logged
     assert record_identity(builders[3].records[0]) in logged
     assert_key_order(events)
+
+
+# ----------------------------------------------------------------------------
+# Spill restart
+# ----------------------------------------------------------------------------
+
+def restart_chassis():
+    """Two events, a quiet stretch holding the restart word, then two more."""
+    builders = chassis()
+    start(builders)
+    for lane_number in (2, 14):
+        builders[lane_number].record()
+    finish(builders, 1200)
+    restart_word = len(builders[0].words)
+    finish(builders, 800)
+    for lane_number in (5, 20):
+        builders[lane_number].record()
+    finish(builders)
+    return builders, restart_word
+
+
+def test_spill_restart_makes_the_next_event_a_key_event():
+    builders, restart_word = restart_chassis()
+    fault = {"kind": "spill_restart", "word": restart_word, "length": 40}
+    detail = merge.merge_detail(run_all(builders), [fault])
+    assert [event.lane for event in detail.events] == [2, 14, 5, 20]
+    assert [event.key_event for event in detail.events] == [True, False, True, False]
+    assert all((word < restart_word) == (index < 2) for index, word in enumerate(detail.release_words))
+
+
+def test_spill_restart_next_to_a_release_raises():
+    builders, restart_word = restart_chassis()
+    released = merge.merge_detail(run_all(builders), []).release_words[1]
+    fault = {"kind": "spill_restart", "word": released + 100, "length": 40}
+    with pytest.raises(merge.MergeError):
+        merge.merge_detail(run_all(builders), [fault])
