@@ -291,8 +291,8 @@ and keep room for the records that arrive before the halt.
 A child's published bound also covers the key of every event whose first
 beat waits in its output register or skid buffer, because the parent reads
 the registered bound beside those beats. A late event is counted in no bound.
-With a late event at its head, a leaf's bound is the larger of F and its last
-heartbeat key. A node takes a late event at a child's head without a compare.
+With a late event at its head, a leaf's bound is F, which equals the larger
+of F and its last heartbeat key, because that heartbeat came before the head. A node takes a late event at a child's head without a compare.
 While F has not returned, the leaf's bound is its head key.
 
 6.4 Nodes and tokens

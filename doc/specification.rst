@@ -457,14 +457,16 @@ leaf waits 18 cycles at most when it rejoins alone, and 432 cycles (5.8 us)
 when every lane rejoins at once.
 
 While F has not returned, the leaf's bound is the key of its head record.
-With a late event at its head, the leaf's bound is the larger of F and the
-key of its last heartbeat. A leaf publishes its bound (H, 31) and the first nibble of its join token
-from registered state, in the cycle after it reads the heartbeat. A node
-raises a token to the highest key it selected before the cycle in which the
-token's first nibble is in its input register. Selections that are not late come in key
-order, so the node keeps the key of its last such selection as its highest
-key. Late keys are left out, because the merge pipeline model shows that
-they never change the F returned (TRC Merge Protocol Models, section 4.3).
+With a late event at its head, the leaf's bound is F. The larger of F and
+the key of its last heartbeat is the same, because that heartbeat came
+before the head and lies below its key. A leaf publishes its bound (H, 31)
+and the first nibble of its join token from registered state, in the cycle
+after it reads the heartbeat. A node raises a token to the highest key it
+selected before the cycle in which the token's first nibble is in its input
+register. Selections that are not late come in key order, so the node keeps
+the key of its last such selection as its highest key. Late keys are left
+out, because the merge pipeline model shows that they never change the F
+returned (TRC Merge Protocol Models, section 4.3).
 
 A late event is the only kind that may appear in the log after an event with
 a larger key. The decoder checks that every other event follows its

@@ -224,7 +224,9 @@ begin
   if leaf[j].mode = dropped then
     return INFINITY;
   elsif head_late(j) then
-    return larger(leaf[j].heartbeat, leaf[j].limit);
+    -- The last heartbeat came before the head, so the larger of it and F
+    -- is F.
+    return leaf[j].limit;
   elsif front_entry_is(j, record_entry) then
     return key_of(lane[j].row[0].stamp, j);
   else

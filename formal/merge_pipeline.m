@@ -200,8 +200,10 @@ begin
   if leaf[j].mode = dropped then
     b := INFINITY;
   elsif leaf[j].head & leaf[j].mode = active & !isundefined(leaf[j].limit) then
+    -- The last heartbeat came before the head, so it lies below the
+    -- head's key and below F, and the larger of the two is F.
     if leaf[j].key <= leaf[j].limit then
-      b := larger(leaf[j].heartbeat, leaf[j].limit);
+      b := leaf[j].limit;
     else
       b := leaf[j].key;
     endif;

@@ -63,6 +63,13 @@ cp "$leaf_reference" "$leaf_reference.old"
 sed -i "s/trc_merge_link_reference uplink (/trc_merge_link_reference #(.SKID(1'b0)) uplink (/" \
     "$leaf_reference"
 cmp -s "$leaf_reference" "$leaf_reference.old" && fail "one-register link not applied to the reference leaf"
+
+# With a late head the leaf now publishes F, not the larger of F and its last
+# heartbeat key, because that heartbeat lies below the head's key, which is
+# at most F. Both models pass with the rule. The reference leaf is given it.
+cp "$leaf_reference" "$leaf_reference.old"
+sed -i 's/leaf_bound = heartbeat_above_limit ? heartbeat_key : limit;/leaf_bound = limit;/' "$leaf_reference"
+cmp -s "$leaf_reference" "$leaf_reference.old" && fail "late-head bound not applied to the reference leaf"
 cat > "$out/reference/plain_stage.sv" << 'END_STAGE'
     if (SKID) begin : skid_stage
         logic        skid_valid;
@@ -259,10 +266,9 @@ module miter_leaf #(
                           join_valid[0] != join_valid[1];
 
     // Registers
-    // The candidate holds all ones in its heartbeat key while dropped, so its
-    // heartbeat compare may differ while dropped and in the first joining
-    // cycle. Its word count may differ after the last window beat, where it
-    // is not read.
+    // The candidate holds all ones in its heartbeat key while dropped. Its
+    // word count may differ after the last window beat, where it is not
+    // read.
     localparam logic [2:0] JOINING  = 3'd1;
     localparam logic [2:0] DRAINING = 3'd3;
     localparam logic [2:0] DROPPED  = 3'd4;
@@ -287,8 +293,6 @@ module miter_leaf #(
                            reference.pre != candidate.pre ||
                            reference.post != candidate.post ||
                            reference.head_late != candidate.head_late ||
-                           (!dropped && mode != JOINING &&
-                            reference.heartbeat_above_limit != candidate.heartbeat_above_limit) ||
                            reference.distance != candidate.distance ||
                            reference.stop != candidate.stop ||
                            reference.sending != candidate.sending ||

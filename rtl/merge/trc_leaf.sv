@@ -155,7 +155,6 @@ module trc_leaf #(
     logic [52:0] limit;
     logic        limit_valid;
     logic        head_late;
-    logic        heartbeat_above_limit;
     logic [3:0]  token_index;
     logic [63:0] token_word;
     logic [3:0]  token_nibble;
@@ -187,18 +186,13 @@ module trc_leaf #(
         end
     end
 
-    // Both tests are registered. The head key is complete a cycle before the
+    // The test is registered. The head key is complete a cycle before the
     // head is valid, and F is loaded a cycle before the leaf turns active.
-    // They use < alone, because yosys maps <= and > to a carry chain plus an
+    // It uses < alone, because yosys maps <= and > to a carry chain plus an
     // inverting LUT per bit.
     always_ff @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
-            head_late             <= 1'b0;
-            heartbeat_above_limit <= 1'b0;
-        end else begin
-            head_late             <= limit_valid && !(limit < head_key);
-            heartbeat_above_limit <= limit < heartbeat_key;
-        end
+        if (!core_rst_n) head_late <= 1'b0;
+        else             head_late <= limit_valid && !(limit < head_key);
     end
 
     // ========================================================================
@@ -388,17 +382,16 @@ module trc_leaf #(
     // ========================================================================
     // Published bound and join token
     // ========================================================================
+    // With a late head the bound is F. The larger of F and the last
+    // heartbeat key is the same, because that heartbeat came before the head
+    // and so lies below its key, which is at most F.
     logic        late_head;
-    logic        bound_heartbeat;
-    logic        bound_limit;
     logic [52:0] head_or_heartbeat;
     logic [52:0] leaf_bound;
 
     assign late_head         = head_valid && mode == ACTIVE && head_late;
-    assign bound_heartbeat   = !head_valid || (late_head && heartbeat_above_limit);
-    assign bound_limit       = late_head && !heartbeat_above_limit;
-    assign head_or_heartbeat = bound_heartbeat ? heartbeat_key : head_key;
-    assign leaf_bound        = bound_limit ? limit : head_or_heartbeat;
+    assign head_or_heartbeat = head_valid ? head_key : heartbeat_key;
+    assign leaf_bound        = late_head ? limit : head_or_heartbeat;
 
     // The link has no skid buffer, because the node's ready is registered
     // behind its own uplink.
