@@ -310,6 +310,7 @@ module miter_leaf #(
                            reference.token_pending != candidate.token_active ||
                            candidate.token_index != '0 ||
                            candidate.return_index != '0 ||
+                           candidate.cause_owed != 1'b0 ||
                            reference.idle != candidate.idle ||
                            reference.done_owed != candidate.done_owed ||
                            reference.parity_owed != candidate.parity_owed ||

@@ -66,15 +66,23 @@ module trc_leaf #(
     // Drop cause and lost tracking
     // ========================================================================
     logic cause;
+    logic cause_owed;
+    logic drop_now;
     logic lost_before;
     logic done_owed;
+
+    // A cause seen while joining is kept until F has returned, even if it
+    // has gone by then, and takes effect in the first active cycle.
+    assign drop_now = mode == ACTIVE && (cause || cause_owed);
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             cause       <= 1'b0;
+            cause_owed  <= 1'b0;
             lost_before <= 1'b0;
         end else begin
             cause       <= !lane_enable || !link_present || lane_status[1] || lane_status[2];
+            cause_owed  <= (mode == JOINING || mode == RETURNED) && (cause_owed || cause);
             lost_before <= lane_status[1];
         end
     end
@@ -346,7 +354,7 @@ module trc_leaf #(
             else                                                               idle <= '0;
 
             case (mode)
-                ACTIVE: if (cause) begin
+                ACTIVE: if (drop_now) begin
                     mode <= DRAINING;
                     stop <= written_count;
                 end
@@ -441,7 +449,7 @@ module trc_leaf #(
             record_consumed <= (push && push_last) || (record_done && mode == DROPPED);
             count_discarded <= record_done && mode == DROPPED;
             drop_done       <= mode == DROPPED && done_owed;
-            count_drop      <= mode == ACTIVE && cause;
+            count_drop      <= drop_now;
             count_late      <= push && beat_index == 2'd0 && head_late;
             count_truncated <= push && beat_index == 2'd0 && truncated_now;
         end

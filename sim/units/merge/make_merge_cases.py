@@ -42,6 +42,15 @@ class Case:
         self.flips = {}
         self.model_order = False
         self.plusargs = []
+        self.lane_counts = None
+
+    def counts(self, lane, late=(0, 0), discarded=(0, 0), drops=(0, 0)):
+        if self.lane_counts is None:
+            self.lane_counts = {index: (0, 0, 0, 0, 0, 0) for index in range(LANES)}
+        self.lane_counts[lane] = (*late, *discarded, *drops)
+
+    def trigger(self, word, lane, reference, delay, duration, action):
+        self.control(word, "J", lane, reference, delay, duration, action)
 
     def control(self, word, code, lane=0, *values):
         self.controls.append((word, code, lane, list(values)))
@@ -90,6 +99,77 @@ def even_out(builders, probes=True, lanes=None):
     for builder in builders:
         _run_to(builder, end, probes=probes and (lanes is None or builder.lane in lanes))
     return end
+
+
+# ----------------------------------------------------------------------------
+# Rejoin stimulus
+# ----------------------------------------------------------------------------
+
+TOKEN = 0
+RETURN = 1
+ENABLE = 0
+ALIGNMENT = 1
+
+
+def freeze(builder):
+    stamp = builder.last_heartbeat
+    if builder.last_record is not None:
+        stamp = max(stamp, builder.last_record[0])
+    builder.cap = stamp
+    return stamp
+
+
+def fall_silent(builder, words, discarded_at=None):
+    builder.heartbeat()
+    start = builder.now
+    if discarded_at is not None:
+        builder.quiet(discarded_at)
+        stamp = builder.cap + 1 if builder.cap is not None else None
+        builder.record(stamp)
+        if builder.cap is not None:
+            builder.cap = stamp
+    builder.quiet(start + words - builder.now)
+
+
+# The preamble ends after its third heartbeat, which aligns the lane, so
+# the next heartbeat is the first entry. A trigger is armed at the loss.
+def realign(case, lane, word, quiet, trigger=None):
+    builder = case.builders[lane]
+    _run_to(builder, word, probes=True)
+    if trigger is not None:
+        case.trigger(word, lane, *trigger)
+    case.lose(lane, word)
+    builder.quiet(quiet)
+    builder.preamble(90)
+
+
+# A silent lane sends a second heartbeat, because the first may be read
+# while its silent level is still high and be discarded.
+def rejoin(builder, stale=0, near=0, wake=False):
+    """Heartbeat, then records on the held time base or just above H."""
+    word = builder.now
+    builder.heartbeat()
+    if wake:
+        builder.heartbeat()
+    if builder.cap is not None:
+        for _ in range(stale):
+            builder.probes(RECORD_GAP)
+            builder.record(builder.cap + 1)
+            builder.cap += 1
+        builder.probes(RECORD_GAP)
+        builder.cap = None
+        builder.heartbeat()
+    for _ in range(near):
+        builder.probes(RECORD_GAP)
+        builder.record()
+    return word
+
+
+def in_order_tail(rng, builder, records, first_gap=220):
+    builder.probes(first_gap)
+    for _ in range(records):
+        builder.record()
+        builder.probes(rng.randint(60, 140))
 
 
 def parity_flips(case, rng, chance):
@@ -381,11 +461,185 @@ def case_core_reset(name, seed):
     return case
 
 
+# Eight lanes, four on each side, drop within 2 us of each other and rejoin
+# within 1.6 us, so their join grants follow each other. Lanes 8 to 11 resume on
+# the time base they stopped with, so their first three records lie below
+# anything the merge has released. Lanes 12 to 15 resume on the current time
+# with two records just above H, which may or may not fall at or below F.
+# Around the rejoins the post length is 0, so that records close as they
+# arrive and wait behind a heartbeat that waits for its join grant.
+def case_rejoin_many(name, seed):
+    rng, builders = _frame(name, seed)
+    case = Case(name, seed, builders)
+    case.length(START_WORD + 1, 16, 8)
+    joining = range(8, 16)
+    steady = [lane for lane in range(LANES) if lane not in joining]
+    held = (8, 9, 10, 11)
+    silent = (9, 11, 13, 15)
+
+    random_traffic(rng, builders, range(LANES), PREAMBLE_WORDS + 600, 40, 120)
+    start = even_out(builders)
+    random_traffic(rng, builders, steady, start + 1700, 40, 120)
+    case.length(start + 540, 16, 0)
+    case.length(start + 700, 16, 8)
+
+    for lane in joining:
+        builder = builders[lane]
+        offset = 2 * (lane - 8)
+        if lane in silent:
+            _run_to(builder, start + offset, probes=True)
+            if lane in held:
+                freeze(builder)
+            fall_silent(builder, 560, discarded_at=250)
+        else:
+            _run_to(builder, start + 130 + offset, probes=True)
+            if lane in held:
+                freeze(builder)
+            realign(case, lane, start + 130 + offset, 306)
+        rejoin(builder, stale=3 if lane in held else 0, near=0 if lane in held else 2, wake=lane in silent)
+        in_order_tail(rng, builder, 5)
+        case.counts(lane, late=(3, 3) if lane in held else (0, 2),
+                    discarded=(1, 1) if lane in silent else (0, 0), drops=(1, 1))
+
+    case.plusargs = ["+ready_percent=90", "+token_spacing=32", "+row_burst=1"]
+    return case
+
+
+# Lane 5 loses alignment again 140 words after its rejoin heartbeat, when F
+# has returned, then loses it as its next token leaves, and is disabled six
+# cycles after the F of the join after that. Lane 17 falls silent twice and
+# is disabled three cycles after its second token leaves.
+def case_rejoin_again(name, seed):
+    rng, builders = _frame(name, seed)
+    case = Case(name, seed, builders)
+    case.length(START_WORD + 1, 16, 8)
+    others = [lane for lane in range(LANES) if lane not in (5, 17)]
+    five = builders[5]
+    seventeen = builders[17]
+
+    random_traffic(rng, builders, range(LANES), PREAMBLE_WORDS + 500, 60, 160)
+    start = even_out(builders)
+    random_traffic(rng, builders, others, start + 3400, 80, 240)
+
+    # lane 5, first rejoin and a loss after F
+    _run_to(five, start + 50, probes=True)
+    freeze(five)
+    realign(case, 5, start + 50, 150)
+    heartbeat = rejoin(five, stale=2)
+    _run_to(five, heartbeat + 137, probes=True)
+    five.record()
+    five.probes(3)
+
+    # loss as the token leaves
+    freeze(five)
+    realign(case, 5, five.now, 120, (TOKEN, 0, 0, ALIGNMENT))
+    heartbeat = rejoin(five, stale=2)
+
+    # disabled just after F
+    freeze(five)
+    realign(case, 5, heartbeat + 220, 60, (RETURN, 6, 300, ENABLE))
+    heartbeat = rejoin(five, stale=0)
+    five.cap = five.last_heartbeat
+    _run_to(five, heartbeat + 260, probes=True)
+    rejoin(five, stale=2)
+    in_order_tail(rng, five, 4)
+    case.counts(5, late=(4, 6), discarded=(0, 0), drops=(4, 4))
+
+    # lane 17, silent twice
+    _run_to(seventeen, start + 200, probes=True)
+    freeze(seventeen)
+    fall_silent(seventeen, 300)
+    rejoin(seventeen, stale=2, wake=True)
+    seventeen.probes(200)
+    freeze(seventeen)
+    fall_silent(seventeen, 300)
+    case.trigger(seventeen.now, 17, TOKEN, 3, 0, ENABLE)
+    heartbeat = rejoin(seventeen, stale=2, wake=True)
+    seventeen.cap = seventeen.last_heartbeat
+    case.control(heartbeat + 250, "E", 17, 1)
+    _run_to(seventeen, heartbeat + 300, probes=True)
+    rejoin(seventeen, stale=2)
+    in_order_tail(rng, seventeen, 4)
+    case.counts(17, late=(4, 6), discarded=(0, 2), drops=(3, 3))
+
+    case.plusargs = ["+ready_percent=85", "+join_causes=2"]
+    return case
+
+
+# Lane 2 is disabled three cycles after its token leaves and enabled again
+# eight cycles later, before F returns. Lane 7 gets the same short pulse
+# while it is joined. Lane 14 is disabled while it is silent, once up to its
+# wake heartbeat and once past it. Lane 20 is disabled one cycle after its F
+# returns.
+def case_rejoin_enable(name, seed):
+    rng, builders = _frame(name, seed)
+    case = Case(name, seed, builders)
+    case.length(START_WORD + 1, 16, 8)
+    others = [lane for lane in range(LANES) if lane not in (2, 7, 14, 20)]
+    two, seven, fourteen, twenty = builders[2], builders[7], builders[14], builders[20]
+
+    random_traffic(rng, builders, range(LANES), PREAMBLE_WORDS + 500, 60, 160)
+    start = even_out(builders)
+    random_traffic(rng, builders, others, start + 2600, 60, 200)
+
+    # lane 2, enable pulse during the join
+    _run_to(two, start + 40, probes=True)
+    freeze(two)
+    realign(case, 2, start + 40, 150, (TOKEN, 3, 8, ENABLE))
+    rejoin(two)
+    in_order_tail(rng, two, 4, first_gap=300)
+    case.counts(2, drops=(2, 2))
+
+    # lane 7, one-word enable pulse while joined
+    _run_to(seven, start + 300, probes=True)
+    seven.record()
+    _run_to(seven, start + 600, probes=True)
+    case.control(start + 600, "E", 7, 0)
+    case.control(start + 601, "E", 7, 1)
+    seven.probes(300)
+    in_order_tail(rng, seven, 3, first_gap=0)
+    case.counts(7, drops=(1, 1))
+
+    # lane 14, disabled while silent
+    _run_to(fourteen, start + 100, probes=True)
+    freeze(fourteen)
+    silence = fourteen.now
+    fall_silent(fourteen, 360)
+    case.control(silence + 200, "E", 14, 0)
+    case.control(silence + 260, "E", 14, 1)
+    rejoin(fourteen, stale=2, wake=True)
+    fourteen.probes(200)
+    freeze(fourteen)
+    silence = fourteen.now
+    fall_silent(fourteen, 300)
+    case.control(silence + 200, "E", 14, 0)
+    fourteen.cap = fourteen.last_heartbeat
+    fourteen.idle(200)
+    case.control(silence + 500, "E", 14, 1)
+    _run_to(fourteen, silence + 560)
+    rejoin(fourteen, stale=2)
+    in_order_tail(rng, fourteen, 3)
+    case.counts(14, late=(4, 4), discarded=(0, 0), drops=(2, 2))
+
+    # lane 20, disabled as F returns
+    _run_to(twenty, start + 160, probes=True)
+    freeze(twenty)
+    realign(case, 20, start + 160, 150, (RETURN, 1, 150, ENABLE))
+    rejoin(twenty)
+    in_order_tail(rng, twenty, 4, first_gap=300)
+    case.counts(20, drops=(2, 2))
+
+    case.plusargs = ["+ready_percent=85", "+join_causes=1"]
+    return case
+
+
 CASES = {
     "random": (case_random, 11), "backpressure": (case_backpressure, 12), "ties": (case_ties, 13),
     "halt": (case_halt, 14), "drop_lost": (case_drop_lost, 15), "drop_clock": (case_drop_clock, 16),
     "silent": (case_silent, 17), "rejoin_busy": (case_rejoin_busy, 18), "enable": (case_enable, 19),
     "cluster": (case_cluster, 20), "core_reset": (case_core_reset, 21),
+    "rejoin_many": (case_rejoin_many, 22), "rejoin_again": (case_rejoin_again, 23),
+    "rejoin_enable": (case_rejoin_enable, 24),
 }
 
 
@@ -475,7 +729,7 @@ def build(case, directory):
         results.append(result)
         items.extend(lane_items(case, lane, slots, result))
 
-    order = {"X": 0, "C": 1, "E": 2, "L": 3, "M": 4, "A": 5, "H": 6, "P": 7, "R": 8}
+    order = {"X": 0, "C": 1, "E": 2, "J": 2, "L": 3, "M": 4, "A": 5, "H": 6, "P": 7, "R": 8}
     lines = sorted(items + case.controls, key=lambda item: (item[0], order[item[1]], item[2]))
     words = max(len(builder.words) for builder in case.builders)
 
@@ -502,6 +756,14 @@ def build(case, directory):
     plusargs = list(case.plusargs) + [f"+seed={case.seed}"]
     if case.model_order:
         plusargs.append(f"+expect={expected}")
+    counts = directory / "lane_counts.txt"
+    if case.lane_counts is not None:
+        with open(counts, "w") as handle:
+            for lane in range(LANES):
+                handle.write(f"{lane} " + " ".join(str(value) for value in case.lane_counts[lane]) + "\n")
+        plusargs.append(f"+lane_expect={counts}")
+    elif counts.exists():
+        counts.unlink()
     (directory / "plusargs").write_text(" ".join(plusargs) + "\n")
     records = sum(1 for item in items if item[1] == "R")
     return records, words - START_WORD

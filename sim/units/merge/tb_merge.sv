@@ -18,6 +18,10 @@ module tb_merge;
     localparam int EVENT_CYCLES     = 170;
     localparam int DRAIN_CYCLES     = 40000;
     localparam int ERROR_LIMIT      = 20;
+    localparam int GRANT_CYCLES     = 18;
+    localparam int GRANT_WAIT       = LANES * GRANT_CYCLES;
+    localparam int RETURN_CYCLES    = 200;
+    localparam int NIBBLES          = 16;
 
     // Per-lane lists are fixed arrays, because Verilator 5.046 loses
     // push_back on an element of an array of queues inside a task called
@@ -32,6 +36,7 @@ module tb_merge;
     string  case_name       = "unnamed";
     string  stimulus_path   = "";
     string  expect_path     = "";
+    string  lane_expect_path = "";
     string  wrong           = "";
     int     ready_percent   = 100;
     int     seed            = 1;
@@ -41,6 +46,10 @@ module tb_merge;
     int     written_start   = 0;
     int     liveness_base   = 1500;
     int     event_cycles    = EVENT_CYCLES;
+    int     spacing_limit   = 0;
+    int     join_trace      = 0;
+    int     join_causes     = 0;
+    int     row_burst       = 0;
 
     // ========================================================================
     // Clocks
@@ -103,6 +112,22 @@ module tb_merge;
         .count_parity    (count_parity)
     );
 
+    // The join token and return ports of each leaf are watched inside
+    // trc_merge, which does not bring them out, so that F is known exactly.
+    logic [LANES-1:0] tap_join_valid, tap_return_valid, tap_valid;
+    logic [3:0]       tap_join_nibble   [LANES];
+    logic [3:0]       tap_return_nibble [LANES];
+    logic [52:0]      tap_bound         [LANES];
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : taps
+        assign tap_join_valid[lane]    = dut.leaves[lane].leaf.join_valid;
+        assign tap_join_nibble[lane]   = dut.leaves[lane].leaf.join_nibble;
+        assign tap_return_valid[lane]  = dut.leaves[lane].leaf.return_valid;
+        assign tap_return_nibble[lane] = dut.leaves[lane].leaf.return_nibble;
+        assign tap_bound[lane]         = dut.leaves[lane].leaf.bound;
+        assign tap_valid[lane]         = dut.leaves[lane].leaf.valid;
+    end
+
     // ========================================================================
     // Bookkeeping types
     // ========================================================================
@@ -160,6 +185,7 @@ module tb_merge;
     bit          joined        [LANES];
     bit          rejoined      [LANES];
     bit          cause_before  [LANES];
+    bit          cause_earlier [LANES];
     longint      episode_start [LANES];
     longint      join_cycle    [LANES];
     bit          lost_before   [LANES];
@@ -168,6 +194,59 @@ module tb_merge;
     int          pending_records = 0;
     longint      highest_key = -1;
     longint      last_logged [LANES];
+
+    // ========================================================================
+    // Join tokens and returned F
+    // ========================================================================
+    int          token_nibbles   [LANES];
+    logic [63:0] token_shift     [LANES];
+    int          return_nibbles  [LANES];
+    logic [63:0] return_shift    [LANES];
+    bit          token_out       [LANES];
+    longint      token_start     [LANES];
+    longint      token_value     [LANES];
+    bit          token_reported  [LANES];
+    longint      join_floor      [LANES];
+    bit          episode_valid   [LANES];
+    int          episode_slot    [LANES];
+    bit          episode_logged  [LANES];
+    bit          f_known         [LANES];
+    longint      f_value         [LANES];
+    longint      f_cycle         [LANES];
+    bit          cause_in_join   [LANES];
+    bit          drop_in_join    [LANES];
+    longint      drop_due        [LANES];
+    longint      heartbeat_clear [LANES];
+    longint      last_token_cycle = -1;
+
+    bit          trigger_armed     [LANES];
+    int          trigger_reference [LANES];
+    int          trigger_delay     [LANES];
+    int          trigger_duration  [LANES];
+    int          trigger_action    [LANES];
+    longint      trigger_fire      [LANES];
+    longint      trigger_restore   [LANES];
+    bit          trigger_on_token  [LANES];
+
+    int          tokens_sent = 0;
+    int          joins_with_cause = 0;
+    int          in_flight = 0;
+    int          in_flight_most = 0;
+    longint      token_last = -1;
+    longint      token_spacing = -1;
+    bit          logged_keys [longint];
+    longint      returned_value [$];
+    longint      returned_token [$];
+    int          returned_lane  [$];
+    bit          flate_done = 1'b0;
+
+    int          expect_late_low  [LANES];
+    int          expect_late_high [LANES];
+    int          expect_disc_low  [LANES];
+    int          expect_disc_high [LANES];
+    int          expect_drop_low  [LANES];
+    int          expect_drop_high [LANES];
+    bit          lane_expect_given = 1'b0;
 
     int          pulses_consumed  [LANES];
     int          pulses_drop_done [LANES];
@@ -296,6 +375,42 @@ module tb_merge;
             expect_checker.push_back(checker_id);
         end
         $fclose(file);
+    endtask
+
+    // One line per lane: late, discarded and drop pulses, each as a low and
+    // a high count
+    task automatic read_lane_expect();
+        int file, count, lane;
+        int values [6];
+        bit changed = 1'b0;
+
+        if (lane_expect_path == "") return;
+        file = $fopen(lane_expect_path, "r");
+        if (file == 0) begin
+            $display("FAIL tb_merge %s: cannot open lane counts %s", case_name, lane_expect_path);
+            $finish;
+        end
+        for (int line = 0; line < LANES; line++) begin
+            count = $fscanf(file, "%d %d %d %d %d %d %d\n", lane, values[0], values[1], values[2], values[3],
+                            values[4], values[5]);
+            if (count != 7 || lane != line) begin
+                $display("FAIL tb_merge %s: unparsed lane count line %0d", case_name, line);
+                $finish;
+            end
+            expect_late_low[lane]  = values[0];
+            expect_late_high[lane] = values[1];
+            expect_disc_low[lane]  = values[2];
+            expect_disc_high[lane] = values[3];
+            expect_drop_low[lane]  = values[4];
+            expect_drop_high[lane] = values[5];
+            if (wrong == "lanecount" && values[1] > 0 && !changed) begin
+                expect_late_low[lane]  = values[1] + 1;
+                expect_late_high[lane] = values[1] + 1;
+                changed = 1'b1;
+            end
+        end
+        $fclose(file);
+        lane_expect_given = 1'b1;
     endtask
 
     // ========================================================================
@@ -551,13 +666,10 @@ module tb_merge;
                 end
             end
 
+            // A lane already out of alignment, after a loss forced by a
+            // join trigger, cannot lose it again.
             "A": if (value[0] == 0) begin
-                aligned[lane]        = 1'b0;
-                training_level[lane] = 1'b1;
-                need_heartbeat[lane] = 1'b1;
-                awaiting_drop[lane]  = 1'b1;
-                held_valid[lane]     = 1'b0;
-                lost_countdown[lane] = 2;
+                if (aligned[lane]) lose_alignment(lane);
             end else begin
                 aligned[lane]        = 1'b1;
                 training_level[lane] = 1'b0;
@@ -587,6 +699,16 @@ module tb_merge;
 
             "E": lane_enable_next[lane] = value[0] != 0;
 
+            "J": begin
+                if (trigger_armed[lane] || trigger_fire[lane] >= 0)
+                    fail($sformatf("lane %0d join trigger armed twice", lane));
+                trigger_armed[lane]     = 1'b1;
+                trigger_reference[lane] = int'(value[0]);
+                trigger_delay[lane]     = int'(value[1]);
+                trigger_duration[lane]  = int'(value[2]);
+                trigger_action[lane]    = int'(value[3]);
+            end
+
             "L": begin
                 pre_length  = int'(value[0]);
                 post_length = int'(value[1]);
@@ -598,6 +720,15 @@ module tb_merge;
 
             default: fail($sformatf("unknown stimulus item %c", item_code[index]));
         endcase
+    endtask
+
+    task automatic lose_alignment(int lane);
+        aligned[lane]        = 1'b0;
+        training_level[lane] = 1'b1;
+        need_heartbeat[lane] = 1'b1;
+        awaiting_drop[lane]  = 1'b1;
+        held_valid[lane]     = 1'b0;
+        lost_countdown[lane] = 2;
     endtask
 
     // The toggle monitor reports a stop or a restart 1 to 2 us later
@@ -690,7 +821,11 @@ module tb_merge;
             clear_core_lane(lane);
             joined[lane]           = 1'b1;
             cause_before[lane]     = 1'b0;
+            cause_earlier[lane]    = 1'b0;
+            clear_join(lane);
         end
+        last_token_cycle = -1;
+        in_flight       = 0;
         written_start   = 0;
         pending_records = 0;
         highest_key     = -1;
@@ -752,7 +887,8 @@ module tb_merge;
                     if (row_heartbeat[lane][read_row[lane]]) heartbeat_taken[lane]++;
                     else if (row_end[lane][read_row[lane]] == read_row[lane] + 1) records_taken[lane]++;
                     read_row[lane]++;
-                    row_gap[lane] = 1 + (($urandom_range(7) == 0) ? int'($urandom_range(3)) : 0);
+                    if (row_burst && $urandom_range(3) != 0) row_gap[lane] = 0;
+                    else row_gap[lane] = 1 + (($urandom_range(7) == 0) ? int'($urandom_range(3)) : 0);
                 end else if (row_gap[lane] > 0) begin
                     row_gap[lane]--;
                 end
@@ -828,13 +964,235 @@ module tb_merge;
         end
     endtask
 
+    task automatic clear_join(int lane);
+        token_nibbles[lane]   = 0;
+        return_nibbles[lane]  = 0;
+        token_out[lane]       = 1'b0;
+        token_reported[lane]   = 1'b0;
+        episode_valid[lane]   = 1'b0;
+        f_known[lane]         = 1'b0;
+        cause_in_join[lane]   = 1'b0;
+        drop_in_join[lane]    = 1'b0;
+        drop_due[lane]        = -1;
+        heartbeat_clear[lane] = -1;
+        trigger_armed[lane]   = 1'b0;
+        trigger_fire[lane]    = -1;
+        trigger_restore[lane] = -1;
+    endtask
+
+    // The lane joins when its token leaves, in the cycle after the leaf has
+    // read the heartbeat, and no FIFO row is read while the token leaves.
+    task automatic token_leaves(int lane);
+        int     index = entry_count[lane] - 1;
+        int     slot;
+
+        if (token_out[lane]) fail($sformatf("lane %0d sent a join token before its last F returned", lane));
+        if (cause_before[lane] && cause_earlier[lane])
+            fail($sformatf("lane %0d sent a join token for a heartbeat read while a drop cause was present", lane));
+        while (index >= 0 && entries[lane_entries[lane][index]].end_row > read_row[lane]) index--;
+        if (index < 0 || entries[lane_entries[lane][index]].end_row != read_row[lane] ||
+            !entries[lane_entries[lane][index]].heartbeat) begin
+            fail($sformatf("lane %0d join token without a heartbeat entry just read (row %0d)", lane, read_row[lane]));
+            return;
+        end
+        slot = lane_entries[lane][index];
+
+        // join grant spacing and bound
+        if (last_token_cycle >= 0 && cycle - last_token_cycle < GRANT_CYCLES)
+            fail($sformatf("lane %0d join token %0d cycles after the last one, at least %0d expected", lane,
+                           cycle - last_token_cycle, GRANT_CYCLES));
+        last_token_cycle = cycle;
+        if (longint'(tap_bound[lane]) != make_key(entries[slot].timestamp, 31))
+            fail($sformatf("lane %0d bound %s beside its join token, heartbeat gives %s", lane,
+                           key_text(longint'(tap_bound[lane])), key_text(make_key(entries[slot].timestamp, 31))));
+
+        // entries behind the heartbeat belong to the rejoin
+        for (int later = index + 1; later < entry_count[lane]; later++) begin
+            automatic int record = lane_entries[lane][later];
+            if (!entries[record].heartbeat && entries[record].state == PENDING && entries[record].may_discard) begin
+                entries[record].may_discard = 1'b0;
+                entries[record].cut         = 1'b0;
+            end
+        end
+
+        joined[lane]          = 1'b1;
+        rejoined[lane]        = 1'b1;
+        join_cycle[lane]      = cycle;
+        cause_before[lane]    = 1'b0;
+        heartbeat_clear[lane] = -1;
+        episode_valid[lane]   = 1'b1;
+        episode_slot[lane]    = slot;
+        episode_logged[lane]  = 1'b0;
+        f_known[lane]         = 1'b0;
+        cause_in_join[lane]   = 1'b0;
+        drop_in_join[lane]    = 1'b0;
+        token_out[lane]       = 1'b1;
+        token_reported[lane]   = 1'b0;
+        token_start[lane]     = cycle;
+        join_floor[lane]      = highest_key;
+
+        tokens_sent++;
+        if (join_trace)
+            $display("join cycle %0d: lane %0d token leaves, H %0h written at cycle %0d, %0d entries behind, floor %s, drop cause %0d",
+                     cycle, lane, entries[slot].timestamp, entries[slot].arrival, entry_count[lane] - 1 - index,
+                     key_text(highest_key), drop_cause(lane));
+        if (token_last >= 0 && (token_spacing < 0 || cycle - token_last < token_spacing))
+            token_spacing = cycle - token_last;
+        token_last = cycle;
+        in_flight++;
+        if (in_flight > in_flight_most) in_flight_most = in_flight;
+
+        if (trigger_armed[lane] && trigger_reference[lane] == 0) arm_fire(lane);
+    endtask
+
+    task automatic f_returns(int lane, longint value);
+        token_out[lane] = 1'b0;
+        f_known[lane]   = 1'b1;
+        f_value[lane]   = value;
+        f_cycle[lane]   = cycle;
+        in_flight--;
+        if (join_floor[lane] >= 0 && value < join_floor[lane])
+            fail($sformatf("lane %0d F %s below %s, logged before its token left", lane, key_text(value),
+                           key_text(join_floor[lane])));
+        if (join_trace)
+            $display("join cycle %0d: lane %0d F %s after %0d cycles, drop cause met %0d", cycle, lane,
+                     key_text(value), cycle - token_start[lane], cause_in_join[lane]);
+        returned_value.push_back(value);
+        returned_token.push_back(token_value[lane]);
+        returned_lane.push_back(lane);
+        if (cause_in_join[lane]) begin
+            joins_with_cause++;
+            if (wrong == "deferral" && !drop_in_join[lane])
+                fail($sformatf("lane %0d drop cause during its join did not drop it before F returned", lane));
+            if (!count_drop[lane]) drop_due[lane] = cycle + DROP_CYCLES;
+        end
+        if (trigger_armed[lane] && trigger_reference[lane] == 1) arm_fire(lane);
+    endtask
+
+    task automatic arm_fire(int lane);
+        trigger_armed[lane]    = 1'b0;
+        trigger_fire[lane]     = cycle + trigger_delay[lane];
+        trigger_on_token[lane] = trigger_reference[lane] == 0;
+    endtask
+
+    // Enable cleared, or alignment lost, a set time after a token leaves or
+    // F returns
+    task automatic fire_trigger(int lane);
+        trigger_fire[lane] = -1;
+        if (trigger_on_token[lane] && !token_out[lane])
+            fail($sformatf("lane %0d join trigger fired after F returned, the case is too slow", lane));
+        if (trigger_action[lane] == 0) begin
+            lane_enable_next[lane] = 1'b0;
+            if (trigger_duration[lane] > 0) trigger_restore[lane] = cycle + trigger_duration[lane];
+        end else if (!aligned[lane] || stopped[lane]) begin
+            fail($sformatf("lane %0d join trigger found the lane out of alignment already", lane));
+        end else begin
+            lose_alignment(lane);
+        end
+    endtask
+
+    task automatic watch_join(int lane, bit cause);
+        bit     returned = 1'b0;
+        longint value = 0;
+
+        // token nibbles, most significant first
+        if (tap_join_valid[lane]) begin
+            if (token_nibbles[lane] == 0) token_leaves(lane);
+            token_shift[lane] = {token_shift[lane][59:0], tap_join_nibble[lane]};
+            token_nibbles[lane]++;
+            if (token_nibbles[lane] == NIBBLES) begin
+                token_nibbles[lane] = 0;
+                token_value[lane]   = longint'(token_shift[lane][52:0]);
+                if (token_shift[lane][63:61] != 0 || token_shift[lane][60:56] != 5'(lane) ||
+                    token_shift[lane][55:53] != 0)
+                    fail($sformatf("lane %0d join token %016h does not carry its lane", lane, token_shift[lane]));
+            end
+        end else if (token_nibbles[lane] != 0) begin
+            fail($sformatf("lane %0d join token broken after %0d nibbles", lane, token_nibbles[lane]));
+            token_nibbles[lane] = 0;
+        end
+
+        // returned F on the side's bus
+        if (tap_return_valid[lane]) begin
+            return_shift[lane] = {return_shift[lane][59:0], tap_return_nibble[lane]};
+            return_nibbles[lane]++;
+            if (return_nibbles[lane] == NIBBLES) begin
+                return_nibbles[lane] = 0;
+                if (return_shift[lane][60:56] == 5'(lane)) begin
+                    if (!token_out[lane]) fail($sformatf("lane %0d F returned with no token out", lane));
+                    else begin
+                        returned = 1'b1;
+                        value    = longint'(return_shift[lane][52:0]);
+                    end
+                end
+            end
+        end else if (return_nibbles[lane] != 0) begin
+            fail($sformatf("lane %0d sees a returned F broken after %0d nibbles", lane, return_nibbles[lane]));
+            return_nibbles[lane] = 0;
+        end
+
+        // a drop cause met while joining waits for F
+        if (token_out[lane]) begin
+            if (cause) cause_in_join[lane] = 1'b1;
+            if (count_drop[lane] && !returned) begin
+                drop_in_join[lane] = 1'b1;
+                if (wrong != "deferral")
+                    fail($sformatf("lane %0d dropped %0d cycles after its token left, before F returned", lane,
+                                   cycle - token_start[lane]));
+            end
+            if (tap_valid[lane] && !token_reported[lane]) begin
+                token_reported[lane] = 1'b1;
+                fail($sformatf("lane %0d offers a beat %0d cycles after its token left, before F returned", lane,
+                               cycle - token_start[lane]));
+            end
+            if (!token_reported[lane] && cycle - token_start[lane] > RETURN_CYCLES) begin
+                token_reported[lane] = 1'b1;
+                fail($sformatf("lane %0d F not returned %0d cycles after its token left", lane, RETURN_CYCLES));
+            end
+        end
+        if (returned) f_returns(lane, value);
+        else if (drop_due[lane] >= 0) begin
+            if (count_drop[lane]) drop_due[lane] = -1;
+            else if (cycle > drop_due[lane]) begin
+                drop_due[lane] = -1;
+                fail($sformatf("lane %0d not dropped %0d cycles after F returned, a drop cause came while joining",
+                               lane, DROP_CYCLES));
+                if (!drop_cause(lane)) follow_joined(lane);
+            end
+        end
+
+        // triggers, also those armed in this cycle
+        if (trigger_fire[lane] >= 0 && trigger_fire[lane] <= cycle) fire_trigger(lane);
+        if (trigger_restore[lane] >= 0 && trigger_restore[lane] <= cycle) begin
+            lane_enable_next[lane] = 1'b1;
+            trigger_restore[lane]  = -1;
+        end
+    endtask
+
+    // After a missed drop has been reported, the model takes the lane as
+    // joined again, so that one fault is not reported over and over.
+    task automatic follow_joined(int lane);
+        joined[lane] = 1'b1;
+        expect_drops[lane]--;
+        for (int index = lane_head[lane]; index < record_count[lane]; index++) begin
+            automatic int record = lane_records[lane][index];
+            if (entries[record].state == PENDING && entries[record].may_discard) begin
+                entries[record].may_discard = 1'b0;
+                entries[record].cut         = 1'b0;
+            end
+        end
+    endtask
+
     always @(posedge core_clk) begin
         if (core_rst_n) begin
             for (int lane = 0; lane < LANES; lane++) begin
                 automatic bit cause = drop_cause(lane);
 
+                watch_join(lane, cause);
+
                 if (cause && !cause_before[lane] && joined[lane]) start_episode(lane);
-                cause_before[lane] = cause;
+                cause_earlier[lane] = cause_before[lane];
+                cause_before[lane]  = cause;
 
                 if (lane_status[lane][1] && !lost_before[lane]) lost_rises[lane]++;
                 lost_before[lane] = lane_status[lane][1];
@@ -844,16 +1202,13 @@ module tb_merge;
                     automatic int slot = lane_entries[lane][visible_scan[lane]];
                     if (entries[slot].heartbeat) begin
                         last_visible_key[lane] = make_key(entries[slot].timestamp, 31);
-                        if (!joined[lane] && !cause) begin
-                            joined[lane]     = 1'b1;
-                            rejoined[lane]   = 1'b1;
-                            join_cycle[lane] = cycle;
-                        end
+                        if (!joined[lane] && !cause && heartbeat_clear[lane] < 0) heartbeat_clear[lane] = cycle;
                     end else begin
                         last_visible_key[lane] = make_key(entries[slot].timestamp, lane);
                     end
                     visible_scan[lane]++;
                 end
+                if (cause || joined[lane]) heartbeat_clear[lane] = -1;
             end
         end
     end
@@ -1065,6 +1420,26 @@ module tb_merge;
         if (late != expect_late_flag)
             fail($sformatf("%s late flag %0d after %s was logged", name, late, key_text(highest_key)));
         if (late && !rejoined[lane]) fail($sformatf("%s late on a lane that never rejoined", name));
+
+        // late flag against the F of the lane's rejoin
+        if (episode_valid[lane] && slot > episode_slot[lane]) begin
+            if (!f_known[lane] || event_start <= f_cycle[lane]) begin
+                fail($sformatf("%s left the root before the F of its rejoin returned", name));
+            end else begin
+                bit rule_late = key <= f_value[lane];
+                if (wrong == "flate" && !flate_done) begin
+                    rule_late  = !rule_late;
+                    flate_done = 1'b1;
+                end
+                if (late != rule_late)
+                    fail($sformatf("%s late flag %0d, F of its rejoin is %s", name, late, key_text(f_value[lane])));
+                if (!episode_logged[lane] && f_value[lane] > highest_key && f_value[lane] != token_value[lane])
+                    fail($sformatf("%s is the first of its rejoin, but F %s is above every key logged (%s)", name,
+                                   key_text(f_value[lane]), key_text(highest_key)));
+                episode_logged[lane] = 1'b1;
+            end
+        end
+        if (!late) logged_keys[key] = 1'b1;
         if (key > highest_key) highest_key = key;
 
         expect_late[lane]  += int'(late);
@@ -1159,6 +1534,13 @@ module tb_merge;
                     cycle - last_logged[lane] > DROP_CYCLES && !owes(lane) && !lane_dropped[lane])
                     fail($sformatf("lane %0d not dropped %0d cycles after its drop cause", lane,
                                    cycle - episode_start[lane]));
+                if (!joined[lane] && heartbeat_clear[lane] >= 0 &&
+                    cycle - max_of(heartbeat_clear[lane], episode_start[lane] + DROP_CYCLES) >
+                    GRANT_WAIT + 3 * GRANT_CYCLES) begin
+                    fail($sformatf("lane %0d sent no join token %0d cycles after a heartbeat with no drop cause",
+                                   lane, cycle - heartbeat_clear[lane]));
+                    heartbeat_clear[lane] = -1;
+                end
                 if (joined[lane] && rejoined[lane] && cycle - join_cycle[lane] > liveness_base &&
                     lane_dropped[lane])
                     fail($sformatf("lane %0d still dropped %0d cycles after its rejoin heartbeat", lane,
@@ -1166,6 +1548,10 @@ module tb_merge;
             end
         end
     end
+
+    function automatic longint max_of(longint first, longint second);
+        return first > second ? first : second;
+    endfunction
 
     function automatic bit owes(int lane);
         for (int index = lane_head[lane]; index < record_count[lane]; index++)
@@ -1233,8 +1619,37 @@ module tb_merge;
             check_count(lane, "drop done", pulses_drop_done[lane], lost_rises[lane]);
         end
         if (events_owed > 0) fail($sformatf("%0d records never logged", events_owed));
+        join_checks();
         if (expect_lane.size() > 0 && expect_next != expect_lane.size())
             fail($sformatf("%0d events logged, the model expects %0d", expect_next, expect_lane.size()));
+    endtask
+
+    // Per-lane counts that the case fixes, and the joins it must produce
+    task automatic join_checks();
+        for (int lane = 0; lane < LANES; lane++) begin
+            if (trigger_armed[lane] || trigger_fire[lane] >= 0)
+                fail($sformatf("lane %0d join trigger never fired", lane));
+            if (token_out[lane]) fail($sformatf("lane %0d F never returned", lane));
+            if (!lane_expect_given) continue;
+            check_range(lane, "late", pulses_late[lane], expect_late_low[lane], expect_late_high[lane]);
+            check_range(lane, "discarded", pulses_discarded[lane], expect_disc_low[lane], expect_disc_high[lane]);
+            check_range(lane, "drop", pulses_drop[lane], expect_drop_low[lane], expect_drop_high[lane]);
+        end
+        foreach (returned_value[index])
+            if (!logged_keys.exists(returned_value[index]) && returned_value[index] != returned_token[index])
+                fail($sformatf("lane %0d F %s is neither a logged key nor the value its token left with",
+                               returned_lane[index], key_text(returned_value[index])));
+        if (spacing_limit > 0 && (token_spacing < 0 || token_spacing > spacing_limit))
+            fail($sformatf("join tokens at least %0d cycles apart, the case needs two within %0d", token_spacing,
+                           spacing_limit));
+        if (joins_with_cause < join_causes)
+            fail($sformatf("%0d joins met a drop cause before F returned, the case needs %0d", joins_with_cause,
+                           join_causes));
+    endtask
+
+    task automatic check_range(int lane, string name, int seen, int low, int high);
+        if (seen < low || seen > high)
+            fail($sformatf("lane %0d %s pulses %0d, the case expects %0d to %0d", lane, name, seen, low, high));
     endtask
 
     task automatic check_count(int lane, string name, int seen, int expected);
@@ -1259,6 +1674,11 @@ module tb_merge;
         void'($value$plusargs("measure_cluster=%d", measure_cluster));
         void'($value$plusargs("halt_check=%d", halt_check));
         void'($value$plusargs("written_start=%d", written_start));
+        void'($value$plusargs("lane_expect=%s", lane_expect_path));
+        void'($value$plusargs("token_spacing=%d", spacing_limit));
+        void'($value$plusargs("join_trace=%d", join_trace));
+        void'($value$plusargs("row_burst=%d", row_burst));
+        void'($value$plusargs("join_causes=%d", join_causes));
         if (wrong == "liveness") begin
             liveness_base = 1;
             event_cycles  = 0;
@@ -1266,6 +1686,7 @@ module tb_merge;
         void'($urandom(seed));
 
         read_stimulus();
+        read_lane_expect();
         for (int lane = 0; lane < LANES; lane++) begin
             stopped[lane]          = 1'b0;
             lane_clear(lane);
@@ -1277,6 +1698,7 @@ module tb_merge;
             rejoined[lane]         = 1'b0;
             lane_enable_next[lane] = 1'b1;
             last_logged[lane]      = 0;
+            clear_join(lane);
         end
 
         wait (core_rst_n);
@@ -1300,6 +1722,12 @@ module tb_merge;
                                       RETENTION_CYCLES);
         $display("lanes: %0d records lost at the lane, %0d discarded, %0d late, %0d truncated, %0d drops",
                  sum(records_lost), sum(discarded_count), sum(expect_late), sum(expect_trunc), sum(expect_drops));
+        $display("joins: %0d tokens, closest %0d cycles apart, at most %0d out at once, %0d met a drop cause",
+                 tokens_sent, token_spacing, in_flight_most, joins_with_cause);
+        for (int lane = 0; lane < LANES; lane++)
+            if (pulses_late[lane] + pulses_drop[lane] + pulses_discarded[lane] > 0)
+                $display("  lane %2d: %0d late, %0d discarded, %0d drops", lane, pulses_late[lane],
+                         pulses_discarded[lane], pulses_drop[lane]);
         if (errors == 0)
             $display("PASS tb_merge %s: %0d events, %0d beats, %0d core cycles", case_name, events_logged,
                      beats_logged, cycle);
