@@ -79,7 +79,7 @@ given.
 | Encoder and slot builder | 6 cases bit exact with the model | `make test-encoder`, 88e5066 |
 | Spill manager and SDRAM controller | all unit cases pass | `make spill-test`, a2bd1ea |
 | MAC and register bus | both unit testbenches pass | `make mac-test`, a2bd1ea |
-| Merge tree | 12 cases pass, 12 wrong expectations caught | `make merge-test`, 5790dbd |
+| Merge tree | 15 cases pass, among them three of rejoins under load; 16 wrong expectations caught | `make merge-test`, 9a4cbdf |
 | Merge leaf and node against 8330cb4 | node equal at every port while no join token enters; leaf equal at every port up to its first rejoin, with the 8330cb4 link given one register; proved by induction; a planted change in each caught | `make merge-equivalence`, 9908664 |
 | Merge node checks | release order, late head and the nibble-wise token raise of one node as expected; two tokens at once stopped by the node's assertion; a planted wrong raise caught | `make merge-node-checks`, 9908664 |
 | Top-level short case | 48 of 48 events logged and matched, every counter as expected; both corrupted logs rejected | `make sim-selfcheck`, a2bd1ea |
@@ -97,11 +97,11 @@ third above its clock.
 |---|---|---|---|
 | Lane | `lane_clk` 133 MHz | 143.5 to 153.4 MHz, seeds 1 to 4 | `make lane-timing`, 555f4f3 |
 | Lane | `core_clk` 100 MHz | 134.4 to 140.7 MHz | `make lane-timing`, 555f4f3 |
-| Leaf | `core_clk` 100 MHz | 137.6, 143.1 MHz | `make merge-timing`, 5790dbd |
-| Node | `core_clk` 100 MHz | 162.3, 150.0 MHz | `make merge-timing`, 5790dbd |
+| Leaf | `core_clk` 100 MHz | 142.9, 140.8 MHz | `make merge-timing`, 86355e3 |
+| Node | `core_clk` 100 MHz | 126.7, 125.2 MHz | `make merge-timing`, 86355e3 |
 | Encoder, slot builder | `core_clk` 100 MHz | 124.4 to 127.5, 113.7 to 117.1 MHz | `make timing-encoder`, 88e5066 |
 | SDRAM controller | `sdram_clk` 133 MHz | 164.8 to 165.5 MHz, seeds 1 to 3 | `make spill-timing`, 0465681 |
-| Spill manager | `tx_clk` 166 MHz, `core_clk` 100 MHz | 166.6 to 178.4, 141.5 to 186.7 MHz, seeds 1 to 3 | `make spill-timing`, 0465681 |
+| Spill manager | `sdram_clk` 133 MHz, `tx_clk` 166 MHz, `core_clk` 100 MHz | 142.5 to 153.1, 180.3 to 206.6, 161.6 to 178.2 MHz, seeds 1 to 3 | `make spill-timing`, 5c2e3e5 |
 | MAC | `tx_clk`, `rx_clk` 166 MHz | 194.8 to 198.2, 180.2 to 185.7 MHz, seeds 1 to 3 | `make mac-timing mac-seeds`, f13ef9d |
 | Register bus | `core_clk` 100 MHz | 108.8, 116.7, 117.8 MHz, seeds 1 to 3 | `make regs-timing`, 5990123 |
 
@@ -110,34 +110,37 @@ third above its clock.
 The known issues are listed below. Each stays listed until it is closed by a
 run.
 
-1. No full-device run has routed. Run C of the whole design (f13ef9d) packs
-   to 92 percent and misses every clock after placement, at best (HeAP
-   placer) `core_clk` 60.9 MHz, lane clocks 68.6 and 72.5 MHz, `sdram_clk`
-   95.5 MHz, `tx_clk` 94.3 MHz and `rx_clk` 101.0 MHz. Router2 stopped
-   improving at 31,203 to 48,258 overused wires on each of three
-   placements (static, static with lane block RAMs fixed at their pins,
-   HeAP), and the merge tree takes half of the overuse
-   (`runs/full_device_second.rst`). A 58 percent netlist without the merge
-   tree also stalls in router2, and no placement with regions finished
-   (`doc/floorplan.rst`). Hold, critical paths and the other three seeds
-   therefore have no figures.
-2. The design is far above the requirement's estimate of 48,550 LUTs:
-   lane 1,244 logic cells against 1,050, leaf 746 and node 773 against 450,
-   register bus 3,399 against 3,000, MAC 2,765 against 2,500. They were
-   neither padded nor cut to match. The merge links carry a 67-bit beat, a
-   53-bit bound and a 59-bit join token each, which is the next cut.
-3. Out-of-context margins not met: spill manager `sdram_clk` 125.4 to 132.9
-   MHz against 133 on seeds 1 to 3, on a path from the output FIFO's write
-   count through seven LUT levels into `stage_data` (`make spill-timing`,
-   0465681); the whole merge tree 45.3 MHz after placement (8330cb4),
-   not rerun since the leaf and node changed.
+1. No full-device run has routed. Run D (86355e3) packs to 72,756 of
+   83,640 logic cells (87 percent) and misses every clock after placement
+   (`core_clk` 33.5 MHz). Router2 reached its lowest overuse, 4,687
+   overused wires, after 15 iterations and then rose
+   (`runs/full_device_third.rst`). Each cut of the merge tree lowered that
+   figure (12,539 at 92 percent, 8,873, 7,002, 4,687), placement by wire
+   length alone lowered it from 31,203 to 12,539, and no router2 setting
+   helped. The overuse lies in the top band of the die, where block RAM row
+   22 meets the units at the SDRAM and RGMII pins, and the lanes take 40
+   percent of it. Hold, critical paths and the other three seeds therefore
+   have no figures.
+2. The design is above the requirement's estimate of 48,550 LUTs. The
+   whole design synthesizes to 55,138 LUT4 and 6,350 CCU2C (86355e3,
+   `make synth`). Out of context a leaf takes 529 LUT4 and 60 CCU2C and a
+   node 395 LUT4 and 104 CCU2C, against the estimate of 450 LUTs for a
+   node and none for a leaf. The lane takes 1,244 logic cells against
+   1,050, the register bus 3,399 against 3,000 and the MAC 2,765 against
+   2,500. They were neither padded nor cut to match.
+3. Out of context the whole merge tree reaches 64.6 and 54.4 MHz after
+   placement on seeds 1 and 2 against 100 MHz (`make merge-timing`,
+   86355e3), although a node alone reaches 126.7 and 125.2 MHz and a leaf
+   142.9 and 140.8 MHz. The node's worst path now runs through the join
+   token's nibble select.
 4. Line coverage is lowest in the flash controller (43.0 percent) and in
    `trc_merge` (53.1 percent), because no top-level case programs the flash
    or exercises every drop cause of every lane.
-5. The `reset_sdram` case fails. The specification drops unacknowledged
-   slots on an SDRAM reset (5 lost in the case), which the case does not
-   expect, and the first event of the new session is not a key event, which
-   the decoder needs to start a session.
+5. The SDRAM restart (specification section 15.1) is checked only with the
+   slot builder and the encoder idle: no case cuts a slot in mid-transfer
+   or finds events held in the encoder, and the 1 us allowance for a credit
+   that arrives just before the reset is not tested. The slot builder's
+   `slot_ready` still sees the asynchronous edge of that reset.
 6. After a card restart, a credit of the old session is counted but not
    answered by a status datagram, because the transmit path has no
    destination yet. The specification says it is answered. No case checks
@@ -158,8 +161,8 @@ run.
     space, the silent drop and the enable bit, and detect deadlock by
     stuttering only. The credit model does not reorder datagrams, and its
     liveness is reachability of a drained ring, not fairness. The pipeline
-    model takes 305 s on four threads of a loaded host, past the 300 s limit
-    that `make model` sets for the whole host.
+    model sends the join token as one word where the RTL sends 16 nibbles,
+    and does not model the join grants (`doc/formal.rst`, section 4.2).
 11. The reference model adds no merge latency, so the join value F of a
     rejoin is taken from word indices; the testbench checks late flags by
     rule. Its parity flag is always clear.
@@ -177,6 +180,21 @@ run.
     widths rely on the pulse spacing (an event takes at least three beats, a
     drop at least four cycles), checked only in simulation.
 17. `make merge-equivalence` needs the git history that holds 8330cb4, so it
-    is not part of the test command.
+    is not part of the test command. It proves the node equal only while no
+    join token enters, and the leaf only up to its first rejoin, because the
+    token now travels as nibbles. The token path is checked by the node
+    checks and the merge testbench, and the node checks do not pin the cycle
+    in which a node copies its highest key: a copy one cycle late passes
+    them.
 18. The committed stimulus cases take 28 MB, most of it the 3,000-word
     training preamble of every lane.
+19. A drop cause that appears while a dropped leaf waits for its join grant
+    makes the leaf discard the rejoining heartbeat and the records behind
+    it. A leaf that rejoins alone waits at most 18 cycles, and one of 24
+    lanes that rejoin at once up to 432. The same race existed with the
+    earlier fixed join slots, inside 48 cycles.
+20. Probe runs of the merge testbench with short lane-enable pulses (cases
+    `en_k40` to `en_k116`) and with core resets at many offsets fail on the
+    current RTL and on commit a194633 alike, on the post counts after a
+    short enable pulse and on one extra consumed pulse at a core reset. The
+    cause has not been found, and the cases are not yet in `tests/cases`.
