@@ -70,56 +70,23 @@ cmp -s "$leaf_reference" "$leaf_reference.old" && fail "one-register link not ap
 cp "$leaf_reference" "$leaf_reference.old"
 sed -i 's/leaf_bound = heartbeat_above_limit ? heartbeat_key : limit;/leaf_bound = limit;/' "$leaf_reference"
 cmp -s "$leaf_reference" "$leaf_reference.old" && fail "late-head bound not applied to the reference leaf"
-cat > "$out/reference/plain_stage.sv" << 'END_STAGE'
-    if (SKID) begin : skid_stage
-        logic        skid_valid;
-        logic [66:0] skid_beat;
-        logic        push;
 
-        assign push_ready = !skid_valid;
-        assign push       = push_valid && push_ready;
-
-        always_ff @(posedge core_clk or negedge core_rst_n) begin
-            if (!core_rst_n) begin
-                valid      <= 1'b0;
-                skid_valid <= 1'b0;
-                beat       <= '0;
-            end else begin
-                if (pop || !valid) valid <= skid_valid || push;
-                if (pop)                   skid_valid <= 1'b0;
-                else if (valid && push)    skid_valid <= 1'b1;
-                if (pop || !valid)         beat <= skid_valid ? skid_beat : push_beat;
-            end
-        end
-
-        always_ff @(posedge core_clk) begin
-            if (valid && !pop && push) skid_beat <= push_beat;
-        end
-    end else begin : plain_stage
-        assign push_ready = pop || !valid;
-
-        always_ff @(posedge core_clk or negedge core_rst_n) begin
-            if (!core_rst_n) begin
-                valid <= 1'b0;
-                beat  <= '0;
-            end else if (push_ready) begin
-                valid <= push_valid;
-                beat  <= push_beat;
-            end
-        end
-    end
-END_STAGE
-python3 - "$link_reference" "$out/reference/plain_stage.sv" << 'END_PY' || fail "cannot give the reference link a one-register stage"
+# The reference link takes the register stages of the current link, the one
+# with a skid buffer for the node and the one without for the leaf, and keeps
+# its own token stage. The stages themselves are therefore not compared here;
+# the merge testbench and the pipeline model cover them.
+python3 - "$link_reference" "$rtl/trc_merge_link.sv" << 'END_PY' || fail "cannot give the reference link the current register stages"
 import re, sys
-path, stage = sys.argv[1], open(sys.argv[2]).read()
+path, current = sys.argv[1], open(sys.argv[2]).read()
+stages = current[current.index("    logic pop;"):current.index("    // Bound and join token")]
 text = open(path).read()
-text, found = re.subn(r"module trc_merge_link_reference \(", "module trc_merge_link_reference #(\n    parameter bit SKID = 1'b1\n) (", text)
+text, found = re.subn(r"module trc_merge_link_reference \(",
+                      "module trc_merge_link_reference #(\n    parameter bit SKID = 1'b1\n) (", text)
+if found != 1 or "plain_stage" not in stages:
+    sys.exit("no module header or no register stages")
 start = text.index("    logic        skid_valid;")
 end = text.index("    // Bound and join token")
-body = "    logic pop;\n\n    assign pop = valid && ready;\n\n" + stage + "\n"
-if found != 1:
-    sys.exit("no module header")
-open(path, "w").write(text[:start] + body + text[end:])
+open(path, "w").write(text[:start] + stages + text[end:])
 END_PY
 
 # ----------------------------------------------------------------------------

@@ -182,10 +182,11 @@ run.
 17. `make merge-equivalence` needs the git history that holds 8330cb4, so it
     is not part of the test command. It proves the node equal only while no
     join token enters, and the leaf only up to its first rejoin, because the
-    token now travels as nibbles. The token path is checked by the node
-    checks and the merge testbench, and the node checks do not pin the cycle
-    in which a node copies its highest key: a copy one cycle late passes
-    them.
+    token now travels as nibbles, and both sides use the current link
+    register stages, which it therefore does not compare. The token path and
+    the link stages are checked by the node checks, the merge testbench and
+    the pipeline model. The node checks do not pin the cycle in which a node
+    copies its highest key: a copy one cycle late passes them.
 18. The committed stimulus cases take 28 MB, most of it the 3,000-word
     training preamble of every lane.
 19. A drop cause that appears while a dropped leaf waits for its join grant
