@@ -225,7 +225,7 @@ Port                  Dir  Width      Meaning
 ====================  ===  =========  =========================================================
 
 3.10 Register bus
-----------------
+-----------------
 
 Register requests cross from ``rx_clk`` to ``core_clk`` in an asynchronous
 FIFO of whole datagrams, and responses cross back to ``tx_clk`` the same way.

@@ -293,7 +293,7 @@ at most every third lane cycle. The core offers row 0 of an entry only when
 the whole entry is visible, and the leaf never reads an entry in part.
 
 6.2 Written count
-----------------
+-----------------
 
 The written count ``w`` crosses to ``core_clk`` as a 16-bit Gray count through
 a two-flop synchronizer. It steps by one at most once in ten lane cycles, so
@@ -482,16 +482,16 @@ The encoder turns each event into a self-delimiting run of bytes. Events
 follow each other with no padding. All multi-byte fields are big-endian. An
 event is an event header, the record, and the window as blocks.
 
-==========  ======  ===========================================================
-Field       Bytes   Content
-==========  ======  ===========================================================
-flags       1       bit 0 late, 1 truncated, 2 short, 3 parity, 4 key event
-lane        1       lane number 0 to 23
-pre count   2       0 to 256
-post count  1       0 to 128
-record      1 to 17 control byte and record fields, 8.2
-blocks      varies  window words in blocks of up to 64, 8.3
-==========  ======  ===========================================================
+==========  =======  ===========================================================
+Field       Bytes    Content
+==========  =======  ===========================================================
+flags       1        bit 0 late, 1 truncated, 2 short, 3 parity, 4 key event
+lane        1        lane number 0 to 23
+pre count   2        0 to 256
+post count  1        0 to 128
+record      1 to 17  control byte and record fields, 8.2
+blocks      varies   window words in blocks of up to 64, 8.3
+==========  =======  ===========================================================
 
 Bits 7 to 5 of the flags byte are zero. The parity flag is set when any
 window word of the event failed its parity check. The word is logged as read.
@@ -974,32 +974,32 @@ key event at payload offset 0, so every slot of the new session decodes.
 
 Every crossing uses one of the methods shown in the table below.
 
-==============  ============  ======================================  ============================================
-From            To            Signal                                  Method
-==============  ============  ======================================  ============================================
-lane            core          FIFO entries                            EBR FIFO, Gray row pointer
-lane            core          written count                           16-bit Gray count, two flops
-lane            core          window words                            dual-clock ring, ordered by the entries
-core            lane          consumed records                        Gray count, two flops
-core            lane          lengths, enables, drop done             request and acknowledge handshake
-core, sdram     lane          XOFF from spill ring                    level, two flops
-lane            core          status, clock toggle                    level, two flops, toggle monitor
-lane            core          lane counters                           6-bit Gray counts, two flops
-core            sdram         slots                                   asynchronous FIFO
-sdram           tx            slot data, status                       asynchronous FIFO
-rx              sdram         credits, session open                   handshake
-core            sdram         spill marks, resend and status timers   request and acknowledge handshake
-sdram           core          ring pointers and session for registers handshake snapshot
-sdram           core          slots written and slots resent          8-bit Gray counts, two flops
-sdram           core          spill restart                           reset synchronizer, then two flops
-rx              core          register requests                       asynchronous FIFO
-core            tx            register responses                      asynchronous FIFO
-rx              tx            ARP replies                             handshake
-core            lane          released rows                           10-bit Gray count, two flops
-lane            core          DELAYF tap                              handshake snapshot, always requesting
-core            link clock    ECLKSYNCB stop and CLKDIVF reset        stopped-clock start sequence
-every domain    every domain  reset release                           reset synchronizer
-==============  ============  ======================================  ============================================
+============  ============  =======================================  =======================================
+From          To            Signal                                   Method
+============  ============  =======================================  =======================================
+lane          core          FIFO entries                             EBR FIFO, Gray row pointer
+lane          core          written count                            16-bit Gray count, two flops
+lane          core          window words                             dual-clock ring, ordered by the entries
+core          lane          consumed records                         Gray count, two flops
+core          lane          lengths, enables, drop done              request and acknowledge handshake
+core, sdram   lane          XOFF from spill ring                     level, two flops
+lane          core          status, clock toggle                     level, two flops, toggle monitor
+lane          core          lane counters                            6-bit Gray counts, two flops
+core          sdram         slots                                    asynchronous FIFO
+sdram         tx            slot data, status                        asynchronous FIFO
+rx            sdram         credits, session open                    handshake
+core          sdram         spill marks, resend and status timers    request and acknowledge handshake
+sdram         core          ring pointers and session for registers  handshake snapshot
+sdram         core          slots written and slots resent           8-bit Gray counts, two flops
+sdram         core          spill restart                            reset synchronizer, then two flops
+rx            core          register requests                        asynchronous FIFO
+core          tx            register responses                       asynchronous FIFO
+rx            tx            ARP replies                              handshake
+core          lane          released rows                            10-bit Gray count, two flops
+lane          core          DELAYF tap                               handshake snapshot, always requesting
+core          link clock    ECLKSYNCB stop and CLKDIVF reset         stopped-clock start sequence
+every domain  every domain  reset release                            reset synchronizer
+============  ============  =======================================  =======================================
 
 17. Rate Budget
 ===============

@@ -14,6 +14,9 @@ floorplan=${5:-}
 
 mkdir -p "$output"
 
+# ----------------------------------------------------------------------------
+# Place
+# ----------------------------------------------------------------------------
 # Both placers honour regions only when they legalize. HeAP legalizes in
 # every pass and the static placer once, so floorplanned runs keep the
 # static placer. The placement is driven by wire length alone, because at
@@ -24,19 +27,37 @@ if [ -n "$floorplan" ]; then
     placement="$placement --pre-place $floorplan"
 fi
 
-# Router2 has no iteration limit and can circle for hours on a placement
-# that does not route, so the run is stopped after PNR_TIMEOUT seconds.
-FLOORPLAN_REPORT="$output/floorplan.txt" PLACEMENT_JSON="$output/placed.json" \
-timeout "${PNR_TIMEOUT:-14400}" \
+FLOORPLAN_REPORT="$output/floorplan.txt" \
+timeout "${PLACE_TIMEOUT:-7200}" \
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
     --json "$netlist" \
     --lpf "$constraints" \
     $placement \
-    --pre-route "$(dirname "$0")/placement_dump.py" \
-    --router router2 \
-    --threads 6 \
-    --router2-heatmap "$output/heat" \
     --seed "$seed" \
+    --no-route \
+    --write "$output/placed.json" \
+    --log "$output/place.log" \
+    > /dev/null 2>&1 || { tail -n 20 "$output/place.log"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------------------
+# The clocks of a placed netlist are on the global networks, where the LPF's
+# FREQUENCY lines no longer reach, so router2 sees no clock target here and
+# is not driven by timing. Given the targets, it came within 68 overused
+# wires and then rose again twice. flow/summary.py judges the clocks against
+# the LPF. Router2 has no iteration limit and can circle for hours on a
+# placement that does not route, so the run is stopped after PNR_TIMEOUT
+# seconds.
+timeout "${PNR_TIMEOUT:-14400}" \
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
+    --json "$output/placed_settings.json" \
+    --lpf "$constraints" \
+    --no-pack \
+    --no-place \
+    --router router2 \
+    --threads 7 \
+    --router2-heatmap "$output/heat" \
     --report "$output/report.json" \
     --detailed-timing-report \
     --write "$output/routed.json" \

@@ -27,8 +27,14 @@ class SummaryError(Exception):
     pass
 
 
+# The RGMII receive clock is constrained at its pin and timed on the net
+# behind its input buffer
+CLOCK_ALIASES = {"rx_clk": "rgmii_rxc"}
+
+
 def clock_name(net):
-    return net.removeprefix("$glbnet$").removesuffix("$TRELLIS_IO_IN")
+    name = net.removeprefix("$glbnet$").removesuffix("$TRELLIS_IO_IN")
+    return CLOCK_ALIASES.get(name, name)
 
 
 def constrained_clocks(lpf):
@@ -59,8 +65,10 @@ def summarize(report_path, log_path, lpf, io_only):
     lines.append("Clock                      Constraint    Achieved   Result")
     for name, target in constrained_clocks(lpf).items():
         if name in achieved:
+            # Judged against the LPF, because a routed netlist may carry
+            # other targets than the LPF gives
             value = achieved[name]["achieved"]
-            result = "pass" if value >= achieved[name]["constraint"] else "FAIL"
+            result = "pass" if value >= target else "FAIL"
             if result == "FAIL":
                 failures.append(f"{name} reaches {value:.1f} MHz against {target:g} MHz")
             lines.append(f"{name:<26} {target:7.1f} MHz {value:7.1f} MHz   {result}")

@@ -7,7 +7,7 @@ FLOW        := $(BUILD)/flow
 FLOW_TOP    ?= trc_top
 FLOW_LPF    := constraints/trc_top.lpf
 FLOW_SEED   := $(shell cat flow/seed)
-FLOW_SEEDS  := 2 3 4
+FLOW_SEEDS  := 1 3 4
 
 # Placement regions, off until a floorplanned placement finishes in
 # reasonable time (doc/floorplan.rst). Set to flow/floorplan.py to use them.
@@ -37,7 +37,7 @@ endef
 $(FLOW)/$(FLOW_TOP).synth.hash: FORCE
 	$(call content_stamp,,$(FLOW_SOURCES) flow/synth.tcl)
 
-FLOW_PLACE_INPUTS := $(FLOW_LPF) flow/pnr.sh flow/seed flow/summary.py flow/placement_dump.py \
+FLOW_PLACE_INPUTS := $(FLOW_LPF) flow/pnr.sh flow/seed flow/summary.py \
                      $(FLOW_FLOORPLAN)
 
 $(FLOW)/$(FLOW_TOP).place.hash: FORCE
@@ -75,10 +75,10 @@ pack: $(FLOW)/$(FLOW_TOP).pack.log
 # ----------------------------------------------------------------------------
 $(FLOW)/$(FLOW_TOP)-seed%/summary.txt: $(FLOW)/$(FLOW_TOP).json $(FLOW)/$(FLOW_TOP).place.hash
 	flow/pnr.sh $< $(FLOW_LPF) $* $(@D) $(FLOW_FLOORPLAN)
+	$(PYTHON) flow/placement_picture.py --design $(@D)/placed.json --output $(@D)/placed.png
 	$(PYTHON) flow/summary.py --report $(@D)/report.json --log $(@D)/nextpnr.log \
 	    --lpf $(FLOW_LPF) --io-only $(FLOW_IO_CLOCKS) --output $@.new
 	@mv $@.new $@
-	$(PYTHON) flow/placement_picture.py --design $(@D)/routed.json --output $(@D)/placed.png
 
 pnr: $(FLOW)/$(FLOW_TOP)-seed$(FLOW_SEED)/summary.txt
 

@@ -138,16 +138,16 @@ RAMs), and the static placer did the rest in 33 minutes. In the second, the
 default HeAP placer ran without constraints and took 91 minutes. The clock
 estimates after placement are shown in the table below.
 
-==============  ==========  ======  ==============  ======
+==============  ==========  ======  ===============  ======
 Clock           Constraint  Static  Static, anchors  HeAP
-==============  ==========  ======  ==============  ======
-``core_clk``    75 MHz      37.2    47.3            60.9
-``lane_a_clk``  100 MHz     55.6    76.1            68.6
-``lane_b_clk``  100 MHz     85.3    66.6            72.5
-``sdram_clk``   100 MHz     91.6    72.6            95.5
-``tx_clk``      125 MHz     76.9    70.3            94.3
-``rx_clk``      125 MHz     65.1    70.7            101.0
-==============  ==========  ======  ==============  ======
+==============  ==========  ======  ===============  ======
+``core_clk``    75 MHz      37.2    47.3             60.9
+``lane_a_clk``  100 MHz     55.6    76.1             68.6
+``lane_b_clk``  100 MHz     85.3    66.6             72.5
+``sdram_clk``   100 MHz     91.6    72.6             95.5
+``tx_clk``      125 MHz     76.9    70.3             94.3
+``rx_clk``      125 MHz     65.1    70.7             101.0
+==============  ==========  ======  ===============  ======
 
 With anchors, router2 on six threads stopped improving at 48,258 overused
 wires after six iterations, worse than without them, so it was stopped

@@ -26,24 +26,25 @@ the iterations, with the iteration in brackets. The settings were injected
 into the ``settings`` section of the placed netlist, because nextpnr-ecp5 0.11
 takes router2 settings only from there.
 
-====================================  ===========================  ===================
-Placement and setting                 Lowest overused wires        Trend after
-====================================  ===========================  ===================
-HeAP, defaults                        31,203 (8)                   rising
-HeAP, ``router2/bbMargin`` 8          30,011 (8)                   rising
-HeAP, ``--router2-alt-weights``       43,715 (5)                   stopped at 5
-HeAP, router1                         301,601 arcs left after 7 min  rip-up rising
-static wire length, defaults          12,539 (13)                  rising
-static wire length, ``histCongWeight`` 3    24,916 (7)             falling slowly
-static wire length, ``estimateWeight`` 1.0  11,013 (16)            rising
-static wire length, ``currCongWeightMult`` 1.3  10,554 (15)       level
-static wire length, ``currCongWeightMult`` 1.5  10,911 (15)       level
-====================================  ===========================  ===================
+==============================================  =======================  ======================
+Placement and setting                           Lowest overused wires    Trend after
+==============================================  =======================  ======================
+HeAP, defaults                                  31,203 (8)               rising
+HeAP, ``router2/bbMargin`` 8                    30,011 (8)               rising
+HeAP, ``--router2-alt-weights``                 43,715 (5)               stopped at 5
+HeAP, router1                                   about 300,000 arcs left  rip-up rising, stopped
+                                                after 8 minutes
+static wire length, defaults                    12,539 (13)              rising
+static wire length, ``histCongWeight`` 3        24,916 (7)               rising
+static wire length, ``estimateWeight`` 1.0      11,013 (16)              rising
+static wire length, ``currCongWeightMult`` 1.3  10,554 (15)              level
+static wire length, ``currCongWeightMult`` 1.5  10,911 (15)              rising slowly
+==============================================  =======================  ======================
 
-A larger search box (``bbMargin``) made no difference, which shows that the
-nets are not held in by their boxes. A slower growth of the present
-congestion cost stopped the late rise but not the stall. The router settings
-are therefore not the cause.
+At run C's fill a larger search box (``bbMargin``) made no difference, so
+the nets were not held in by their boxes. A slower growth of the present
+congestion cost stopped the late rise but not the stall. At this fill the
+router settings were not the cause.
 
 3. Placement
 ============
@@ -95,8 +96,8 @@ late head first, F as late bound (86355e3)     30,174       87 %        4,687 (1
 The whole fill of the first three rows is estimated from the LUT4 and CCU2C
 counts. Run D, the last row, packs to 72,756 of 83,640 logic cells and
 53,486 flip-flops. Every run reached its lowest overuse after 12 to 15
-iterations and then rose, so none routed. The overuse fell by a quarter to a
-third for each 2 percent of the device removed.
+iterations and then rose, so none of these routed. The overuse fell by a
+quarter to a third for each 2 percent of the device removed.
 
 Two block RAM placements were also tried. Fixing each lane's three block
 RAMs to spread sites of the lower three rows (side A in the right half, side
@@ -111,35 +112,105 @@ and the two pre-place scripts were not kept.
 5. Run D
 ========
 
-Run D used commit 86355e3, placed by ``--placer static --no-tmdriv`` on seed
-1 in 27 minutes to a wire length of 474,280. The clock estimates after
-placement were ``core_clk`` 33.5 MHz, lane clocks 67.7 and 70.2 MHz,
-``sdram_clk`` 73.7 MHz, ``tx_clk`` 101.0 MHz and ``rx_clk`` 76.1 MHz. Router2
-on six threads gave::
+Run D used commit 86355e3. It packs to 72,756 of 83,640 logic cells (87
+percent), 53,486 flip-flops and 92 of 208 block RAMs. Seven placements by
+wire length alone were made, one per seed, in about half an hour each, and
+routed with router2 on four to seven threads. The lowest overuse of each is
+shown in the table below, with the iteration in brackets. With the default
+settings every run rose again after its lowest point, so three settings that
+slow the rise were tried on seed 2, the shortest placement, and then
+combined.
 
-    Info:     iter=1 wires=1367424 overused=104010 overuse=124157 archfail=NA
-    Info:     iter=10 wires=1473254 overused=6226 overuse=6268 archfail=NA
-    Info:     iter=15 wires=1489361 overused=4687 overuse=4717 archfail=NA
-    Info:     iter=20 wires=1503197 overused=5896 overuse=5944 archfail=NA
+====  ==========  ==================================  ========================
+Seed  Wire        Router2 settings                    Lowest overused wires
+      length
+====  ==========  ==================================  ========================
+1     474,280     defaults                            4,687 (15)
+2     455,488     defaults                            1,583 (24)
+3     459,798     defaults                            3,141 (19)
+5     467,792     ``currCongWeightMult`` 1.3          2,453 (22)
+6     471,831     ``currCongWeightMult`` 1.3          2,903 (24)
+7     461,771     ``currCongWeightMult`` 1.3          1,845 (28)
+2     455,488     ``currCongWeightMult`` 1.3          990 (39)
+2     455,488     ``estimateWeight`` 1.0              1,037 (32)
+2     455,488     both                                183 (59)
+4     457,989     both                                1,896 (25)
+2     455,488     both, ``bbMargin`` 8                0 (119), routed
+====  ==========  ==================================  ========================
 
-At the fifteenth iteration the lanes took 39.8 percent of the overuse (their
-capture logic alone 10.6 percent), the leaves 15.9, the nodes 12.8, the MAC
-9.1, the spill manager 4.0 and the register bus 3.7 percent. The overuse lies
-in three patches of the top band, left, middle and right of the die, where
-block RAM row 22 meets the units at the SDRAM and RGMII pins. The placement
-is drawn in ``full_device_third_placed.png`` (lanes orange, merge tree blue).
+The run that routed used ``currCongWeightMult`` 1.3, ``estimateWeight`` 1.0
+and ``bbMargin`` 8 on both axes. Router2 took 343 s and 119 iterations, and
+router1's legality check passed::
 
-No routed figure, hold figure or critical path exists yet.
+    Info:     iter=60 wires=1464000 overused=20 overuse=20 archfail=NA
+    Info:     iter=119 wires=1464787 overused=0 overuse=0 archfail=0
+    Info: Router2 time 343.34s
+    Info: Running router1 to check that route is legal...
+    Info: Routing complete.
+
+The routed design was written as a text configuration, and ``ecppack
+--compress`` packed it into a 1.66 MB bitstream (not kept). The route step
+read a placed netlist, whose clocks sit on the global networks where the
+LPF's FREQUENCY lines no longer reach, so nextpnr timed it against its
+default 12 MHz and did not drive the routing by timing. The achieved clocks,
+judged against the LPF by ``flow/summary.py``, are shown below. Every clock
+misses.
+
+==================  ==========  ==========
+Clock               Target      Achieved
+==================  ==========  ==========
+``core_clk``        75 MHz      38.1 MHz
+``lane_a_clk``      100 MHz     65.8 MHz
+``lane_b_clk``      100 MHz     66.1 MHz
+``sdram_clk``       100 MHz     71.1 MHz
+``tx_clk``          125 MHz     113.3 MHz
+``rx_clk``          125 MHz     68.9 MHz
+==================  ==========  ==========
+
+The log has no hold section, which nextpnr prints only for violating paths,
+so no hold violation was found. The worst path of each clock is shown below.
+Routing takes 83 to 94 percent of each.
+
+==============  ======================================  ==========================  =========  =========
+Clock           From                                    To                          Logic, ns  Route, ns
+==============  ======================================  ==========================  =========  =========
+``core_clk``    status synchronizer of lane 20          register bus read data      1.46       24.32
+``lane_a_clk``  capture of lane 5                       FIFO block RAM of lane 7    1.66       12.89
+``lane_b_clk``  capture of lane 23                      FIFO block RAM of lane 16   1.79       12.68
+``rx_clk``      ``rx_clk`` reset synchronizer           destination handshake       0.83       13.21
+``sdram_clk``   spill manager read choice               input FIFO block RAM        1.87       11.43
+``tx_clk``      UDP length                              header word                 0.83       7.53
+==============  ======================================  ==========================  =========  =========
+
+The lane paths run from one lane's capture logic into another lane's FIFO,
+which shows that synthesis shared logic between the lanes of a side, so
+that one lane's cells drive nets across the die. The placement is drawn in
+``full_device_third_placed.png`` (lanes orange, merge tree blue).
+
+A repeat of the routing run on seven threads routed again, in 143
+iterations and 508 s, with clocks within 4 MHz of the first (``core_clk``
+37.3 MHz, ``tx_clk`` 121.3 MHz), so router2 on several threads does not give
+the same result twice. Given the clock targets by an SDC file, router2 on
+the same placement came within 68 overused wires, on six and on seven
+threads, and then rose again both times. The committed flow therefore
+routes without clock targets and judges the clocks against the LPF
+afterwards. With the same settings seeds 1, 3 and 4 came within 1,994, 697
+and 433 overused wires without clock targets, and 1,897, 704 and 571 with
+them, and then rose, so seed 2 is now the committed seed and the other seeds
+have no routed result.
 
 6. Next
 =======
 
-The design must shrink by about 5 percent more, or the top band must be
-relieved, before router2 converges. The candidates are the lane capture and
-parser logic, which now take the largest share of the overuse, the number of
-block RAMs and units that crowd row 22, and the 24-way star of lane counts
-into the register bus. The merge tree is the largest unit still (30,174
-cells against the estimate of 23 x 450), and its node and leaf logic is now
-close to what their protocol needs. Timing is far from met after placement
-in every run, so placement regions or pipelining across the die will be
-needed once the design routes.
+The design now routes at 87 percent, on one seed and only with router2 not
+driven by timing. Every clock misses by far, and the worst paths are long
+routes across the die, not deep logic. The next steps follow from the
+paths above. Synthesis must be kept from sharing logic between lanes, the
+register bus must read lane status and counters through registered stages
+near the lanes, and the reset trees need a stage per region. The merge tree
+is the largest unit (30,174 cells against the estimate of 23 x 450), and
+alone and out of context, at 36 percent of the device, it did not finish
+routing with router1 within an hour (``make merge-timing``, 86355e3), so its
+wiring is dense in itself. A floorplan that keeps each side's lanes, leaves
+and subtree together, and fewer 53-bit compares per node, would give the
+placer room for timing-driven placement and routing.

@@ -71,21 +71,22 @@ given.
 
 | Item | Figure | Command, commit |
 |---|---|---|
-| Reference model tests | 370 passed | `make test-model`, d3dc647 |
-| Merge message model | 3,438,999 states in 31 s, pass | `make model`, 3712988 |
-| Merge pipeline model | 1,258,028 states in 154 s on four threads, pass (leaf links of one register); fails as it must without the join token, and with a highest key that counts late selections (0e5b1c6) | `make model MODEL_THREADS=4`, e7afdbb |
+| Reference model tests | 381 passed | `make test-model`, 5c2e3e5 |
+| Merge message model | 3,438,999 states in 70 s on four threads, pass | `make model MODEL_THREADS=4`, 86355e3 |
+| Merge pipeline model | 1,258,028 states in 113 s on four threads, pass, the case of two qualifying heads covered 1,032 times; fails as it must without the join token, and with a highest key that counts late selections (0e5b1c6) | `make model MODEL_THREADS=4`, 86355e3 |
 | Credit model | 13,171,893 states in 166 s, pass; fails as it must without sessions | `make model`, eae980d |
 | Lane unit | 45 runs pass, 37 of them against the model | `make lane-test`, 555f4f3 |
 | Encoder and slot builder | 6 cases bit exact with the model | `make test-encoder`, 88e5066 |
-| Spill manager and SDRAM controller | all unit cases pass | `make spill-test`, a2bd1ea |
+| Spill manager and SDRAM controller | all unit cases pass | `make spill-test`, 5c2e3e5 |
 | MAC and register bus | both unit testbenches pass | `make mac-test`, a2bd1ea |
 | Merge tree | 15 cases pass, among them three of rejoins under load; 16 wrong expectations caught | `make merge-test`, 9a4cbdf |
-| Merge leaf and node against 8330cb4 | node equal at every port while no join token enters; leaf equal at every port up to its first rejoin, with the 8330cb4 link given one register; proved by induction; a planted change in each caught | `make merge-equivalence`, 9908664 |
+| Merge leaf and node against 8330cb4 | node equal at every port while no join token enters; leaf equal at every port up to its first rejoin; the reference given the link stages and the three rules of the merge models; proved by induction; a planted change in each caught | `make merge-equivalence`, d8270a9 |
 | Merge node checks | release order, late head and the nibble-wise token raise of one node as expected; two tokens at once stopped by the node's assertion; a planted wrong raise caught | `make merge-node-checks`, 9908664 |
 | Top-level short case | 48 of 48 events logged and matched, every counter as expected; both corrupted logs rejected | `make sim-selfcheck`, a2bd1ea |
-| Top-level review and reset cases | 17 of 18 pass; `reset_sdram` fails (open item 5) | `make -j3 sim-coverage`, ec87d9b |
-| Line coverage of the RTL | 94.5 percent, 2,939 of 3,111 lines, over the same 18 cases | `make -j3 sim-coverage`, ec87d9b |
-| Whole design fits | 77,336 of 83,640 logic cells (92 percent), 56,158 flip-flops, 92 of 208 EBR | `make pack`, ae65e5f |
+| Top-level review and reset cases | 18 of 18 pass, `reset_sdram` with exactly 5 slots and one event lost | `make -j3 sim-coverage`, d8270a9 |
+| Line coverage of the RTL | 94.6 percent, 3,040 of 3,212 lines, over the same 18 cases | `make -j3 sim-coverage`, d8270a9 |
+| Whole design fits | 72,756 of 83,640 logic cells (87 percent), 53,486 flip-flops, 92 of 208 EBR | packing in run D, 86355e3 |
+| Whole design routes | run D, seed 2: no overused wire after 119 router2 iterations (343 s), router1 check passed, no hold violation reported, bitstream packed by `ecppack`; a repeat routed in 143 iterations; every clock misses (open item 1) | `flow/pnr.sh` settings, 86355e3 |
 | Crossing cells | 14 runs at unrelated jittered clocks pass, 5 planted faults caught | `make test-common`, f13ef9d |
 | Planted faults | 8 of 8 caught, after a clean baseline, each copy in its own build folder | `make planted-faults`, ae65e5f |
 | Pin check | 113 ports on 113 balls, 11 broken files rejected | `make check-pins`, ae65e5f |
@@ -110,17 +111,16 @@ third above its clock.
 The known issues are listed below. Each stays listed until it is closed by a
 run.
 
-1. No full-device run has routed. Run D (86355e3) packs to 72,756 of
-   83,640 logic cells (87 percent) and misses every clock after placement
-   (`core_clk` 33.5 MHz). Router2 reached its lowest overuse, 4,687
-   overused wires, after 15 iterations and then rose
-   (`runs/full_device_third.rst`). Each cut of the merge tree lowered that
-   figure (12,539 at 92 percent, 8,873, 7,002, 4,687), placement by wire
-   length alone lowered it from 31,203 to 12,539, and no router2 setting
-   helped. The overuse lies in the top band of the die, where block RAM row
-   22 meets the units at the SDRAM and RGMII pins, and the lanes take 40
-   percent of it. Hold, critical paths and the other three seeds therefore
-   have no figures.
+1. Every clock misses its target on the full device. Run D (86355e3,
+   seed 2) routes with the router2 settings of `flow/pnr.sh`, and reaches
+   `core_clk` 38.1 MHz against 75, `lane_a_clk` 65.8 and `lane_b_clk` 66.1
+   against 100, `sdram_clk` 71.1 against 100, `tx_clk` 113.3 and `rx_clk`
+   68.9 against 125 (`runs/full_device_third.rst`). The worst paths are 83
+   to 94 percent routing, across the die. Router2 routes only without clock
+   targets: given them, it came within 68 overused wires and rose again.
+   Seeds 1, 3 and 4 did not route with the same settings (lowest overuse
+   1,994, 697 and 433 without clock targets, 1,897, 704 and 571 with
+   them), so the other seeds have no figures.
 2. The design is above the requirement's estimate of 48,550 LUTs. The
    whole design synthesizes to 55,138 LUT4 and 6,350 CCU2C (86355e3,
    `make synth`). Out of context a leaf takes 529 LUT4 and 60 CCU2C and a
@@ -129,15 +129,16 @@ run.
    1,050, the register bus 3,399 against 3,000 and the MAC 2,765 against
    2,500. They were neither padded nor cut to match.
 3. Out of context the whole merge tree reaches 64.6 and 54.4 MHz after
-   placement on seeds 1 and 2 against 100 MHz (`make merge-timing`,
-   86355e3), although a node alone reaches 126.7 and 125.2 MHz and a leaf
-   142.9 and 140.8 MHz. The node's worst path now runs through the join
-   token's nibble select.
+   placement on seeds 1 and 2 against 100 MHz, and router1 did not finish
+   routing it within the hour that `make merge-timing` allows, although it
+   takes only 30,612 logic cells, 36 percent of the device (86355e3). A
+   node alone reaches 126.7 and 125.2 MHz and a leaf 142.9 and 140.8 MHz.
+   The node's worst path now runs through the join token's nibble select.
 4. Line coverage is lowest in the flash controller (43.0 percent) and in
-   `trc_merge` (53.1 percent), because no top-level case programs the flash
-   or exercises every drop cause of every lane.
+   `trc_merge` (65.9 percent), because no top-level case programs the flash
+   or exercises every drop cause of every lane (d8270a9).
 5. The SDRAM restart (specification section 15.1) is checked only with the
-   slot builder and the encoder idle: no case cuts a slot in mid-transfer
+   slot builder and the encoder idle. No case cuts a slot in mid-transfer
    or finds events held in the encoder, and the 1 us allowance for a credit
    that arrives just before the reset is not tested. The slot builder's
    `slot_ready` still sees the asynchronous edge of that reset.
@@ -152,9 +153,8 @@ run.
    testbench built with the primitives and `sim/primitives/PDPW16KD.sv`
    passes, but it also passes with a model that ignores the output register
    enable, so that enable is checked by no test.
-8. The full-length rate runs, the routed crossing-delay check
-   (`make check-routed-crossings`), the other seeds and the bitstream need a
-   routed design and have not run.
+8. The full-length rate runs and the routed crossing-delay check
+   (`make check-routed-crossings`) have not run on the routed design.
 9. The SDRAM pin clock at 225 degrees rests on the assumed figures of the
    interface budget and is not checked on a routed design.
 10. The merge models check the XOFF rule only scaled down, leave out ring
