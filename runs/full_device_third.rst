@@ -152,9 +152,9 @@ The routed design was written as a text configuration, and ``ecppack
 --compress`` packed it into a 1.66 MB bitstream (not kept). The route step
 read a placed netlist, whose clocks sit on the global networks where the
 LPF's FREQUENCY lines no longer reach, so nextpnr timed it against its
-default 12 MHz and did not drive the routing by timing. The achieved clocks,
-judged against the LPF by ``flow/summary.py``, are shown below. Every clock
-misses.
+default 12 MHz and did not drive the routing by timing. The achieved clocks
+of this first routing, judged against the LPF by ``flow/summary.py``, are
+shown below. Every clock misses.
 
 ==================  ==========  ==========
 Clock               Target      Achieved
@@ -187,7 +187,13 @@ which shows that synthesis shared logic between the lanes of a side, so
 that one lane's cells drive nets across the die. The placement is drawn in
 ``full_device_third_placed.png`` (lanes orange, merge tree blue).
 
-A repeat of the routing run on seven threads routed again, in 143
+The committed ``flow/pnr.sh`` (2f0cce5) run on the same netlist and seed
+placed it again to the same wire length, 455,488, and routed it in 114
+iterations (467 s). Its clocks, judged by ``flow/summary.py``, were
+``core_clk`` 35.8, ``lane_a_clk`` 61.7, ``lane_b_clk`` 61.1, ``sdram_clk``
+75.6, ``tx_clk`` 100.9 and ``rx_clk`` 76.7 MHz, with no hold violation, and
+``ecppack`` packed its bitstream. A repeat of the first routing run on seven
+threads routed again, in 143
 iterations and 508 s, with clocks within 4 MHz of the first (``core_clk``
 37.3 MHz, ``tx_clk`` 121.3 MHz), so router2 on several threads does not give
 the same result twice. Given the clock targets by an SDC file, router2 on

@@ -86,7 +86,7 @@ given.
 | Top-level review and reset cases | 18 of 18 pass, `reset_sdram` with exactly 5 slots and one event lost | `make -j3 sim-coverage`, d8270a9 |
 | Line coverage of the RTL | 94.6 percent, 3,040 of 3,212 lines, over the same 18 cases | `make -j3 sim-coverage`, d8270a9 |
 | Whole design fits | 72,756 of 83,640 logic cells (87 percent), 53,486 flip-flops, 92 of 208 EBR | packing in run D, 86355e3 |
-| Whole design routes | run D, seed 2: no overused wire after 119 router2 iterations (343 s), router1 check passed, no hold violation reported, bitstream packed by `ecppack`; a repeat routed in 143 iterations; every clock misses (open item 1) | `flow/pnr.sh` settings, 86355e3 |
+| Whole design routes | run D, seed 2: no overused wire after 114 router2 iterations (467 s), router1 check passed, no hold violation reported, bitstream packed by `ecppack`; two earlier runs of the same settings routed in 119 and 143 iterations; every clock misses (open item 1) | `flow/pnr.sh` 2f0cce5 on the 86355e3 netlist |
 | Crossing cells | 14 runs at unrelated jittered clocks pass, 5 planted faults caught | `make test-common`, f13ef9d |
 | Planted faults | 8 of 8 caught, after a clean baseline, each copy in its own build folder | `make planted-faults`, ae65e5f |
 | Pin check | 113 ports on 113 balls, 11 broken files rejected | `make check-pins`, ae65e5f |
@@ -111,16 +111,18 @@ third above its clock.
 The known issues are listed below. Each stays listed until it is closed by a
 run.
 
-1. Every clock misses its target on the full device. Run D (86355e3,
-   seed 2) routes with the router2 settings of `flow/pnr.sh`, and reaches
-   `core_clk` 38.1 MHz against 75, `lane_a_clk` 65.8 and `lane_b_clk` 66.1
-   against 100, `sdram_clk` 71.1 against 100, `tx_clk` 113.3 and `rx_clk`
-   68.9 against 125 (`runs/full_device_third.rst`). The worst paths are 83
-   to 94 percent routing, across the die. Router2 routes only without clock
-   targets: given them, it came within 68 overused wires and rose again.
+1. Every clock misses its target on the full device. Run D (86355e3, seed 2)
+   routes with `flow/pnr.sh` (2f0cce5) and reaches `core_clk` 35.8 MHz
+   against 75, `lane_a_clk` 61.7 and `lane_b_clk` 61.1 against 100,
+   `sdram_clk` 75.6 against 100, `tx_clk` 100.9 and `rx_clk` 76.7 against
+   125. Router2 on several threads does not repeat itself, and the first
+   routing of the same placement reached 38.1, 65.8, 66.1, 71.1, 113.3 and
+   68.9 MHz (`runs/full_device_third.rst`). The worst paths are 83 to 94
+   percent routing, across the die. Router2 routes only without clock
+   targets. Given them, it came within 68 overused wires and rose again.
    Seeds 1, 3 and 4 did not route with the same settings (lowest overuse
-   1,994, 697 and 433 without clock targets, 1,897, 704 and 571 with
-   them), so the other seeds have no figures.
+   1,994, 697 and 433 without clock targets, 1,897, 704 and 571 with them),
+   so the other seeds have no figures.
 2. The design is above the requirement's estimate of 48,550 LUTs. The
    whole design synthesizes to 55,138 LUT4 and 6,350 CCU2C (86355e3,
    `make synth`). Out of context a leaf takes 529 LUT4 and 60 CCU2C and a
