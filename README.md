@@ -45,10 +45,10 @@ It runs the model tests, the pin check, the unit testbenches, the merge tree
 testbench and node checks, the crossing cell testbench, the checker
 self-tests, the planted faults of `tests/mutants.tsv`, the short top-level
 case with the decoder's self-check, and whole-design synthesis and packing.
-A clean checkout passed it in 16 minutes (ae65e5f), and serial `make test`
-took 26 minutes on a loaded machine (1377d05). It needs yosys, nextpnr-ecp5,
-ecppack, Verilator and Icarus Verilog on the path, and Python 3 with pytest.
-The other entry points are shown below.
+A clean checkout with an empty HOME passed it in 21 minutes 43 seconds on a
+loaded machine (d8270a9), and serial `make test` took 26 minutes (1377d05).
+It needs yosys, nextpnr-ecp5, ecppack, Verilator and Icarus Verilog on the
+path, and Python 3 with pytest. The other entry points are shown below.
 
 | Command | What it does |
 |---|---|
