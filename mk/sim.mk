@@ -96,40 +96,65 @@ sim-selfcheck: $(SIM_SHORT_PASS)
 # ----------------------------------------------------------------------------
 # Synthesized netlist
 # ----------------------------------------------------------------------------
-SIM_CELLS := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_sim.v
+# The cell models are read from the installed yosys. Its cells_sim.v is left
+# out, because it declares DP16KD as an empty blackbox and includes the
+# flip-flop and I/O wrappers twice. Its two include files are read instead,
+# and DP16KD comes from sim/netlist.
+NETLIST_CELL_DIR := $(shell yosys-config --datdir 2>/dev/null)/ecp5
+NETLIST_CELLS    := $(NETLIST_CELL_DIR)/common_sim.vh $(NETLIST_CELL_DIR)/ccu2c_sim.vh
+NETLIST_MODELS   := sim/netlist/DP16KD.sv $(sort $(wildcard sim/primitives/*.sv))
+NETLIST_BUILD_S  ?= 7200
+NETLIST_WALL_S   ?= 14400
+FOUR_STATE_S     ?= 7200
 
-$(SIM_BUILD)/netlist/trc_top.v: $(FLOW)/trc_top.json
+# Icarus reads every cell model, and Verilator gets a copy of the netlist in
+# which the pads are plain assignments.
+NETLIST_VERILOG := $(SIM_BUILD)/netlist/trc_top.v $(SIM_BUILD)/netlist/trc_top_verilator.v
+
+$(NETLIST_VERILOG) &: $(FLOW)/trc_top.json sim/netlist/write_netlist.tcl sim/netlist/trellis_io_map.v
 	@mkdir -p $(@D)
-	yosys -q -p "read_json $<; write_verilog -noattr $@"
+	@rm -f $(NETLIST_VERILOG)
+	NETLIST_JSON=$< NETLIST_VERILOG=$(word 1,$(NETLIST_VERILOG)) NETLIST_VERILATOR=$(word 2,$(NETLIST_VERILOG)) \
+	    yosys -q -l $(@D)/write_netlist.log -c sim/netlist/write_netlist.tcl || { rm -f $(NETLIST_VERILOG); exit 1; }
 
-$(SIM_BUILD)/netlist/Vtrc_top_tb: $(SIM_BUILD)/netlist/trc_top.v $(SIM_MODELS) $(SIM_TB)
-	@test -f $(SIM_CELLS) || { echo "sim-netlist: no ECP5 cell library at $(SIM_CELLS)"; exit 1; }
-	verilator --binary --timing -O2 --timescale 1ns/1ps --top-module trc_top_tb -DNETLIST \
-	    -Wno-fatal --build-jobs $(SIM_JOBS) -I$(dir $(SIM_CELLS)) -Mdir $(SIM_BUILD)/netlist/obj -o Vtrc_top_tb \
-	    sim/tb/trc_timescale.sv $(SIM_CELLS) $(SIM_BUILD)/netlist/trc_top.v $(sort $(wildcard sim/primitives/*.sv)) \
-	    sim/models/trc_lane_source.sv sim/models/trc_rgmii_host.sv sim/models/trc_spi_flash.sv \
-	    sim/models/sdram/trc_sdram_model.sv sim/tb/trc_top_tb.sv > $(SIM_BUILD)/netlist/verilator.log 2>&1 \
-	    || { tail -n 40 $(SIM_BUILD)/netlist/verilator.log; exit 1; }
+$(SIM_BUILD)/netlist/Vtrc_top_tb: $(SIM_BUILD)/netlist/trc_top_verilator.v $(NETLIST_MODELS) $(SIM_MODELS) $(SIM_TB)
+	@for file in $(NETLIST_CELLS); do test -f $$file || { echo "sim-netlist: no ECP5 cell model $$file"; exit 1; }; done
+	@start=$$(date +%s); \
+	    timeout $(NETLIST_BUILD_S) verilator --binary --timing -O2 --timescale 1ns/1ps --top-module trc_top_tb \
+	    -DNETLIST -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN --build-jobs $(SIM_JOBS) -CFLAGS -O2 -I$(NETLIST_CELL_DIR) \
+	    -Mdir $(SIM_BUILD)/netlist/obj -o Vtrc_top_tb sim/tb/trc_timescale.sv $(NETLIST_CELLS) $< \
+	    $(filter-out sim/primitives/%,$(NETLIST_MODELS)) $(SIM_MODELS) sim/tb/trc_top_tb.sv \
+	    > $(SIM_BUILD)/netlist/verilator.log 2>&1; status=$$?; \
+	    echo "sim-netlist: Verilator build took $$(( $$(date +%s) - start )) s, exit code $$status"; \
+	    test $$status -eq 0 || { grep -m 20 "%Error" $(SIM_BUILD)/netlist/verilator.log; \
+	                             tail -n 20 $(SIM_BUILD)/netlist/verilator.log; exit 1; }
 	@cp $(SIM_BUILD)/netlist/obj/Vtrc_top_tb $@
 
 sim-netlist: $(SIM_BUILD)/netlist/Vtrc_top_tb
-	$(PYTHON) sim/tb/run_case.py --wall-limit 7200 --case smoke --binary $< --out $(SIM_BUILD)/run/netlist-smoke --netlist
+	$(PYTHON) sim/tb/run_case.py --wall-limit $(NETLIST_WALL_S) --case smoke --binary $< \
+	    --out $(SIM_BUILD)/run/netlist-smoke
 
 # ----------------------------------------------------------------------------
 # Four-state run in Icarus, on the synthesized netlist
 # ----------------------------------------------------------------------------
 # Icarus cannot read the RTL's SystemVerilog, so the check runs on the
 # netlist, which also shows the power-up values of the real flip-flops.
-$(SIM_BUILD)/icarus/trc_four_state_tb.vvp: $(SIM_BUILD)/netlist/trc_top.v sim/tb/trc_four_state_tb.sv
+$(SIM_BUILD)/icarus/trc_four_state_tb.vvp: $(SIM_BUILD)/netlist/trc_top.v $(NETLIST_MODELS) sim/tb/trc_four_state_tb.sv
 	@mkdir -p $(@D)
-	@test -f $(SIM_CELLS) || { echo "sim-four-state: no ECP5 cell library at $(SIM_CELLS)"; exit 1; }
-	iverilog -g2012 -I $(dir $(SIM_CELLS)) -o $@ -s trc_four_state_tb sim/tb/trc_timescale.sv $(SIM_CELLS) \
-	    $(SIM_BUILD)/netlist/trc_top.v $(sort $(wildcard sim/primitives/*.sv)) sim/tb/trc_four_state_tb.sv \
-	    > $(SIM_BUILD)/icarus/iverilog.log 2>&1 || { tail -n 40 $(SIM_BUILD)/icarus/iverilog.log; exit 1; }
+	@for file in $(NETLIST_CELLS); do test -f $$file || { echo "sim-four-state: no ECP5 cell model $$file"; exit 1; }; done
+	@start=$$(date +%s); \
+	    timeout $(NETLIST_BUILD_S) iverilog -g2012 -I $(NETLIST_CELL_DIR) -o $@.new -s trc_four_state_tb sim/tb/trc_timescale.sv \
+	    $(NETLIST_CELLS) $< $(NETLIST_MODELS) sim/tb/trc_four_state_tb.sv > $(SIM_BUILD)/icarus/iverilog.log 2>&1; \
+	    status=$$?; echo "sim-four-state: Icarus build took $$(( $$(date +%s) - start )) s, exit code $$status"; \
+	    test $$status -eq 0 || { tail -n 40 $(SIM_BUILD)/icarus/iverilog.log; exit 1; }
+	@mv $@.new $@
 
+# The run passes only on its own result line, so a crash or a time-out fails
 sim-four-state: $(SIM_BUILD)/icarus/trc_four_state_tb.vvp
-	vvp -n $< +start_us=20 +stop_us=60 > $(SIM_BUILD)/icarus/four_state.log 2>&1; \
-	    status=$$?; grep -E "four-state|ERROR|TB RESULT" $(SIM_BUILD)/icarus/four_state.log | head -n 12; \
+	@start=$$(date +%s); \
+	    timeout $(FOUR_STATE_S) vvp -n $< > $(SIM_BUILD)/icarus/four_state.log 2>&1; status=$$?; \
+	    echo "sim-four-state: run took $$(( $$(date +%s) - start )) s, exit code $$status"; \
+	    grep -E "^(four-state|ERROR|TB RESULT)|^  " $(SIM_BUILD)/icarus/four_state.log | head -n 40; \
 	    test $$status -eq 0 && grep -q "^TB RESULT: PASS" $(SIM_BUILD)/icarus/four_state.log
 
 # ----------------------------------------------------------------------------

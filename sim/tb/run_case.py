@@ -96,9 +96,6 @@ def run_simulation(arguments, case: Path, out: Path) -> float:
     timeout = words * WORD_NS // 1000 + 600 + 4 * quiet
     if any(line[0] in ("session_restart", "reset_core") for line in fault_lines(case)):
         timeout += 400
-    if arguments.netlist:
-        # the netlist runs the full 10 ms PHY reset before the host can talk
-        timeout += 10000
 
     plusargs = [f"+case={case.resolve()}", "+out=.", f"+timeout_us={timeout}", f"+quiet_us={quiet}",
                 f"+slot_timeout_us={slot_timeout}", f"+credit_period_us={settings.get('credit_period_us', 100)}",
@@ -396,7 +393,6 @@ def main() -> int:
     parser.add_argument("--out", required=True, type=Path)
     parser.add_argument("--binary", help="Verilator testbench executable")
     parser.add_argument("--wall-limit", type=int, default=900, help="wall-time limit in seconds")
-    parser.add_argument("--netlist", action="store_true", help="the binary simulates the synthesized netlist")
     parser.add_argument("--coverage", help="coverage data file to write")
     parser.add_argument("--expect-fail", choices=("corrupt-slots",),
                         help="check a corrupted copy of an earlier run's log, which must fail")

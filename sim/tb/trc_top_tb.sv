@@ -184,17 +184,27 @@ module trc_top_tb;
 
     // Domain resets seen by the testbench
 `ifdef NETLIST
-    // The netlist keeps no internal names, so the PHY reset runs its full
-    // 10 ms and resets are taken from the pins they drive.
-    wire core_rst_n   = phy_reset_n;
-    wire rx_rst_n     = phy_reset_n;
-    wire tx_rst_n     = 1'b1;
-    wire sdram_rst_n  = 1'b1;
-    wire lane_a_rst_n = 1'b1;
-    wire lane_b_rst_n = 1'b1;
-    wire rx_clk       = rgmii_rxc;
-    wire tx_clk       = rgmii_txc;
-    wire sdram_clk    = sdram_clk_pin;
+    // The netlist keeps the names of the top-level nets but not those of
+    // the lane resets, so the lane sources start with the core reset. That
+    // takes under 1 us off the 3,000-word preamble.
+    wire core_rst_n   = dut.core_rst_n;
+    wire rx_rst_n     = dut.rx_rst_n;
+    wire tx_rst_n     = dut.tx_rst_n;
+    wire sdram_rst_n  = dut.sdram_rst_n;
+    wire lane_a_rst_n = dut.core_rst_n;
+    wire lane_b_rst_n = dut.core_rst_n;
+    wire rx_clk       = dut.rx_clk;
+    wire tx_clk       = dut.tx_clk;
+    wire sdram_clk    = dut.sdram_clk;
+
+    // PHY reset shortened
+    // The 10 ms PHY reset is cut to 20 us as in the RTL runs, by a force on
+    // the output of its flip-flop, whose name the netlist keeps.
+    initial begin
+        wait (core_rst_n === 1'b1);
+        #20us;
+        force dut.phy_reset_active = 1'b0;
+    end
 `else
     wire core_rst_n   = dut.core_rst_n;
     wire rx_rst_n     = dut.rx_rst_n;
@@ -425,8 +435,7 @@ module trc_top_tb;
     logic        controller_dq_oe;
 
 `ifdef NETLIST
-    // A driven bus reads as neither all z nor the model's own word
-    assign controller_dq_oe = !model_dq_oe;
+    assign controller_dq_oe = !dut.\sdram.dq_registers[0].float_pin ;
 `else
     assign controller_dq_oe = dut.sdram.sdram_dq_oe;
 `endif
@@ -481,7 +490,7 @@ module trc_top_tb;
     logic flash_sck;
 
 `ifdef NETLIST
-    assign flash_sck = 1'b0;
+    assign flash_sck = dut.\regs.flash.flash_clock .mclk_pin;
 `else
     assign flash_sck = dut.regs.flash.flash_clock.mclk_pin;
 `endif

@@ -1,0 +1,53 @@
+# ============================================================================
+# write_netlist.tcl
+# Simulation Verilog of the synthesized netlist
+# ============================================================================
+
+yosys -import
+
+read_json $::env(NETLIST_JSON)
+
+# ----------------------------------------------------------------------------
+# Block RAM parameters
+# ----------------------------------------------------------------------------
+# The RAM models ignore the initial contents that configuration loads, so a
+# block with contents other than zero stops the script. The parameters are
+# then removed, because the PDPW16KD model does not declare them.
+foreach high {0 1 2 3} {
+    foreach low {0 1 2 3 4 5 6 7 8 9 A B C D E F} {
+        set name INITVAL_$high$low
+        select -assert-none t:DP16KD t:PDPW16KD %u r:$name %i r:$name=320'h0 %d
+        setparam -unset $name t:DP16KD t:PDPW16KD
+    }
+}
+
+# The PDPW16KD model takes its clocks as they are and leaves chip selects
+# out, so the parameters it does not declare must hold these values.
+select -assert-none t:PDPW16KD r:CLKWMUX=INV %i
+select -assert-none t:PDPW16KD r:CLKRMUX=INV %i
+select -assert-none t:PDPW16KD r:CSDECODE_W=0b000 %d
+select -assert-none t:PDPW16KD r:CSDECODE_R=0b000 %d
+setparam -unset CLKWMUX -unset CLKRMUX -unset CSDECODE_W -unset CSDECODE_R \
+    -unset ASYNC_RESET_RELEASE -unset INIT_DATA t:PDPW16KD
+
+# ----------------------------------------------------------------------------
+# Pads
+# ----------------------------------------------------------------------------
+# The TRELLIS_IO model takes an open T as low, but it does so in an always
+# @(*) block that never runs when T has no driver, so Icarus sees x on every
+# output pad. T of the input and output pads, which none of them connects,
+# is tied low instead.
+select -assert-none t:TRELLIS_IO r:DIR=BIDIR %d {%x1:+[T]} w:* %i
+foreach pad [tee -q -s result.string select -list t:TRELLIS_IO r:DIR=BIDIR %d] {
+    connect -nomap -port [string range $pad [expr {[string first / $pad] + 1}] end] T 1'b0
+}
+
+# ----------------------------------------------------------------------------
+# Write
+# ----------------------------------------------------------------------------
+write_verilog -noattr $::env(NETLIST_VERILOG)
+
+# Verilator copy, with the pads as plain assignments
+techmap -map [file join [file dirname [info script]] trellis_io_map.v] t:TRELLIS_IO
+opt_clean
+write_verilog -noattr $::env(NETLIST_VERILATOR)

@@ -89,6 +89,8 @@ given.
 | Whole design routes | run D, seed 2: no overused wire after 114 router2 iterations (467 s), router1 check passed, no hold violation reported, bitstream packed by `ecppack`; two earlier runs of the same settings routed in 119 and 143 iterations; every clock misses (open item 1) | `flow/pnr.sh` 2f0cce5 on the 86355e3 netlist |
 | Crossing cells | 14 runs at unrelated jittered clocks pass, 5 planted faults caught | `make test-common`, f13ef9d |
 | Planted faults | 8 of 8 caught, after a clean baseline, each copy in its own build folder | `make planted-faults`, ae65e5f |
+| Netlist smoke test | smoke case on the synthesized netlist: 16 of 16 events logged and matched, every counter as expected; a RAM model with one read bit inverted fails it | `make sim-netlist`, netlist of a194633 |
+| Four-state run | Icarus on the synthesized netlist: no unknown control output in 4,000 samples from 13.1 to 53.1 us after reset; a forced unknown on `phy_reset_active` fails it | `make sim-four-state`, netlist of a194633 |
 | Pin check | 113 ports on 113 balls, 11 broken files rejected | `make check-pins`, ae65e5f |
 
 The out-of-context timing of the units is shown below. Each unit is held a
@@ -148,8 +150,13 @@ run.
    answered by a status datagram, because the transmit path has no
    destination yet. The specification says it is answered. No case checks
    it.
-7. The netlist smoke test and the Icarus four-state run have not run.
-   Synthesis takes the block RAMs of the asynchronous FIFO and the MAC as
+7. The netlist smoke test and the Icarus four-state run have run only on
+   the netlist of commit a194633, not on the current RTL, and each takes
+   about an hour, so neither is in the test command. The four-state run
+   starts every netlist flip-flop at its reset value, so it cannot find a
+   flip-flop without reset, and it sees the outputs only at idle. The
+   netlist runs depend on a few internal net names that synthesis keeps,
+   and only the smoke case has run on the netlist. Synthesis takes the block RAMs of the asynchronous FIFO and the MAC as
    PDPW16KD primitives with their output register (`TRC_RAM_PRIMITIVES`),
    while RTL simulation uses the equivalent inferred code. The MAC
    testbench built with the primitives and `sim/primitives/PDPW16KD.sv`
