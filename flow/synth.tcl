@@ -51,7 +51,30 @@ setattr -set keep 1 {*}$domain_resets
 # ----------------------------------------------------------------------------
 # Synthesize
 # ----------------------------------------------------------------------------
-synth_ecp5 -iopad -nowidelut -top $top -json $build/$top.json
+# The flip-flop step of synth_ecp5 is replaced, for two reasons that both
+# concern the control sets of the logic tiles (nextpnr-ecp5 lets the eight
+# flip-flops of a tile share one clock and one LSR net):
+# - Active-low resets are kept, and flow/trellis_ff_low_reset.v maps them
+#   with the slice's LSR inversion. The stock step puts an inverter LUT in
+#   front of each, and every copy of it is a set of its own.
+# - A synchronous reset or set of fewer than SYNC_RESET_MIN flip-flops is
+#   left to the LUT logic, so that it does not claim whole tiles for a few
+#   flip-flops. Larger ones stay on the LSR input.
+# The rest of the step is that of synth_ecp5 (help synth_lattice, map_ffs).
+set SYNC_RESET_MIN 16
+synth_ecp5 -iopad -nowidelut -top $top -run :map_ffs
+opt_clean
+dfflegalize -cell {$_DFF_?_} 01 -cell {$_DFF_???_} r -cell {$_DFFE_??_} 01 -cell {$_DFFE_????_} r \
+    -cell {$_SDFF_???_} r -cell {$_SDFFE_????_} r -cell {$_DLATCH_?_} x -minsrst $SYNC_RESET_MIN
+opt_merge
+techmap -map flow/trellis_ff_low_reset.v
+techmap -D NO_LUT -map +/lattice/cells_map_trellis.v
+opt_expr -undriven -mux_undef
+simplemap
+lattice_gsr
+attrmvcp -copy -attr syn_useioff
+opt_clean
+synth_ecp5 -iopad -nowidelut -top $top -run map_luts: -json $build/$top.json
 
 # ----------------------------------------------------------------------------
 # Report

@@ -26,5 +26,10 @@ $(FLOW)/$(FLOW_TOP).flat.json: $(FLOW)/$(FLOW_TOP).json
 	    opt_clean; write_json $@.new"
 	@mv $@.new $@
 
+# synthesis maps active-low resets with the slice's LSR inversion
+# (flow/synth.tcl), so no flip-flop may take its LSR from an inverter LUT.
 control-sets: $(FLOW)/$(FLOW_TOP).flat.json scripts/control_sets.py
-	$(PYTHON) scripts/control_sets.py --netlist $< --top $(FLOW_TOP) --text $(FLOW)/$(FLOW_TOP).control_sets.txt
+	$(PYTHON) scripts/control_sets.py --netlist $< --top $(FLOW_TOP) --text $(FLOW)/$(FLOW_TOP).control_sets.txt \
+	    --max-lut-resets 0
+
+test: control-sets

@@ -51,6 +51,27 @@ def net_names(module):
     return names
 
 
+def lut_resets(module):
+    """Flip-flops whose LSR comes from a LUT4 of one live input.
+
+    Such a LUT is an inverter or a buffer of a reset net. Every copy of it
+    makes a new LSR net and so a control set of its own, where the slice's
+    LSR inversion would have shared the net.
+    """
+    one_input = set()
+    for cell in module["cells"].values():
+        if cell["type"] != "LUT4":
+            continue
+        connections = cell["connections"]
+        if "Z" not in connections:
+            raise NetlistError("a LUT4 has no Z connection")
+        live = [port for port in "ABCD" if connections.get(port, ["0"])[0] not in ("0", "1", "x")]
+        if len(live) == 1:
+            one_input.add(connections["Z"][0])
+    return sum(1 for cell in module["cells"].values()
+               if cell["type"] == "TRELLIS_FF" and cell["connections"].get("LSR", ["0"])[0] in one_input)
+
+
 def control_sets(module):
     """Flip-flop counts by tile control set and, inside it, by CE."""
     sets = defaultdict(Counter)
@@ -120,21 +141,30 @@ def main():
     parser.add_argument("--netlist", required=True, help="flattened synthesized netlist (JSON)")
     parser.add_argument("--top", required=True)
     parser.add_argument("--text", help="report file")
+    parser.add_argument("--max-lut-resets", type=int,
+                        help="fail when more flip-flops than this take their LSR from a LUT of one input")
     args = parser.parse_args()
 
     try:
         module = load(args.netlist, args.top)
         rows, small = summarize(control_sets(module), net_names(module))
+        through_luts = lut_resets(module)
     except (NetlistError, OSError, ValueError, KeyError) as error:
         print(f"control_sets: {error}", file=sys.stderr)
         return 1
 
     lines, _ = report(rows, small)
+    lines.append("")
+    lines.append(f"Flip-flops with their LSR from a LUT of one input: {through_luts:,}")
     text = "\n".join(lines) + "\n"
     if args.text:
         with open(args.text, "w") as handle:
             handle.write(text)
     sys.stdout.write(text)
+    if args.max_lut_resets is not None and through_luts > args.max_lut_resets:
+        print(f"control_sets: {through_luts} flip-flops take their LSR from a LUT of one input, "
+              f"at most {args.max_lut_resets} allowed", file=sys.stderr)
+        return 1
     return 0
 
 
