@@ -19,7 +19,6 @@ ENCODER_UNITS := trc_encoder trc_slot_builder
 
 lint: lint-encoder
 test: test-encoder
-release: timing-encoder
 
 # ----------------------------------------------------------------------------
 # Lint
@@ -40,7 +39,10 @@ vectors-encoder:
 # ----------------------------------------------------------------------------
 # Unit test
 # ----------------------------------------------------------------------------
+# The folder is made first: verilator makes only the last level of -Mdir,
+# which races with the vector step's folder in a parallel make.
 $(ENCODER_BUILD)/obj/tb_encoder: $(ENCODER_RTL) $(ENCODER_TB)
+	@mkdir -p $(ENCODER_BUILD)/obj
 	verilator --binary --timing --timescale 1ns/1ps -O2 --top-module tb_encoder \
 	    -Mdir $(ENCODER_BUILD)/obj -o tb_encoder $(ENCODER_RTL) $(ENCODER_TB)
 
