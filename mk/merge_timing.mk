@@ -15,8 +15,6 @@ MERGE_TIMING_MHZ   ?= 100
 
 .PHONY: merge-timing
 
-release: merge-timing
-
 $(MERGE_TIMING_BUILD)/%.json: $(MERGE_TIMING_RTL)
 	@mkdir -p $(MERGE_TIMING_BUILD)
 	yosys -q -l $(MERGE_TIMING_BUILD)/$*.yosys.log \
