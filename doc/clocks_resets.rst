@@ -152,9 +152,32 @@ A request on the ``RELOAD`` register drives ``program_n`` low for 75 core cycles
 No synchronizer drives a whole domain. Each one drives a tree of registered
 stages (``trc_reset_stage``), and every unit that takes a reset holds the
 final stage of each of its domains inside its own hierarchy. A stage is
-asserted asynchronously with its input and released one clock edge after it.
+cleared asynchronously by its parent and released one clock edge after it.
 Its flip-flop is kept in synthesis, because the final stages of different
 units are identical and would otherwise be merged back into one long net.
+
+A flip-flop behind a final stage takes two signals. The stage's parent, a
+pass stage shared by a group of units, is its asynchronous clear, and the
+final stage itself is its clock enable, so it keeps its cleared value until
+its own unit is released. Each pass stage is therefore the LSR net of one
+control set for all the units below it, where a clear from every final stage
+gave one set per unit and 346 sets in all, which nextpnr-ecp5 could not
+legalize (``runs/full_device_sixth.rst``). The clear and the release give
+the same value at every clock edge as a clear from the final stage, because
+the final stage falls only when its parent falls, and ``trc_reset_stage``
+stops the simulation when it falls otherwise. The parent's release reaches
+the flip-flop one edge before the final stage can enable it, so the clear's
+release has two clock periods by construction, although nextpnr times it
+in one.
+
+A reset that is a combination, a register or a synchronizer output, and the
+reset of the far side of a crossing, keep their own asynchronous clear, as
+before. The lane's crossing synchronizers take a clear shared by the group:
+``pointer_reset`` is cleared by the core pass stage of the lane's group and
+samples the lane's core stage, and ``registers.lane_reset_seen``, which also
+resets the lane's drop handshake, is cleared by ``crossing_clr_group_n``,
+which falls with the core pass stage, the side's hold and the lane pass
+stage of the group, and samples the same terms of the lane.
 Pass stages in ``trc_top`` split each domain by region and by group of six
 lanes, so that no reset net spans more than about a quarter of the die. The
 stages of each domain are shown in the table below.

@@ -77,13 +77,15 @@ core_clk  lane      ``released_to_lane``             Gray count, 10 bits        
 core_clk  lane      drop done request and data       handshake                      ``drop_to_lane``                  10.0 ns
 core_clk  lane      lengths and thresholds           handshake, 33 bits             ``registers.settings_to_lane``    10.0 ns
 core_clk  lane      ``core_rst_n``                   reset synchronizer             ``pointer_reset``                 --
-core_clk  lane      ``core_rst_n`` and lane reset    reset synchronizer             ``drop_reset``                    --
 ========  ========  ===============================  =============================  ================================  =======
 
-The settings handshake is reset from ``registers.lane_reset_seen``, whose
-input falls with the core-side hold of the lane reset (``lane_hold_n``) as
-well as with the lane reset itself, so the handshake is not ready from the
-cycle the core starts a lane reset until the release has crossed back.
+The settings handshake and the sending side of the drop handshake are reset
+from ``registers.lane_reset_seen``, whose input falls with the core-side hold
+of the lane reset (``lane_hold_n``) as well as with the lane reset itself, so
+neither handshake is ready from the cycle the core starts a lane reset until
+the release has crossed back. The synchronizer is cleared by the group's
+``crossing_clr_group_n``, which falls with each of these terms for all six
+lanes of the group (TRC Mismatch Logger Clock and Reset Plan, section 5.1).
 
 2.3 Top-level clocking
 ----------------------

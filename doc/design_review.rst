@@ -16,8 +16,11 @@ Items R1 to R12 are the faults found in that review. Items S1 to S4 come from
 a second review of the plan, and items M1 onwards were found while the
 specification and its models were written. Items P1 to P5 come from the
 review of the physical architecture that followed the first routed runs, and
-items P6 onwards from the review of the reset tree and the merge node changes
-that followed it. Each row gives the failing case, its severity, the fix or
+items P6 to P8 from the review of the reset tree and the merge node changes
+that followed it. Items P9 onwards come from the review of the split of each
+reset into a clear and a release (TRC Mismatch Logger Clock and Reset Plan,
+section 5.1), which was made on a proposal that cleared every flip-flop from
+its domain's synchronizer. Each row gives the failing case, its severity, the fix or
 the reason for none, and the test or run that covers it. A cover marked
 open is not yet in place and is listed in the known issues of the README.
 
@@ -363,3 +366,81 @@ wastes margin or reports wrongly.
      - moderate
      - Rewrite the table of section 7 for the ``core_clk`` register.
      - none, a document
+   * - P9
+     - The proposal defined the split for every flip-flop behind a final
+       stage and left combined, registered and synchronized resets open. A
+       MAC request FIFO whose write side clears on a lost RXC while its read
+       side is only held would read as full for good and replay 1,014 stale
+       words as register requests.
+     - serious
+     - Only a reset port fed by a final stage of the flip-flop's own clock
+       takes the stage's parent as its clear. Every combination, register
+       and synchronizer output is its own clear, exactly as before.
+     - the reset and SDRAM reset cases of ``make sim-review``, and the
+       crossing check, which rejects a clear or enable from another clock
+   * - P10
+     - A reset synchronizer in one clock whose chain is cleared by a stage
+       of another clock (``spill.count_reset``) would take the wrong clear,
+       and an SDRAM reset would add phantom slots to ``SLOTS_WRITTEN``.
+     - moderate
+     - Every ``trc_reset_sync`` takes an explicit clear, which is its old
+       asynchronous input except for the lane's crossing synchronizers,
+       whose input falls only with the new clear.
+     - open, a top-level SDRAM reset case that checks ``SLOTS_WRITTEN`` and
+       ``SLOTS_RESENT`` across the reset
+   * - P11
+     - A clear from the synchronizer would span the whole domain, 18,216
+       flip-flops in the core, and nextpnr-ecp5 times LSR and CE in one
+       period with no multicycle constraint.
+     - moderate
+     - The clear is the pass stage just above each final stage, about 15
+       nets of up to 5,029 clears.
+     - open, the routed timing of the clear nets and a routed check of them
+   * - P12
+     - The per-lane crossing synchronizers would keep about 110 control sets
+       of four flip-flops or fewer, and run e7 did not legalize with small
+       sets alone.
+     - moderate
+     - ``pointer_reset`` is cleared by the core pass stage of the lane's
+       group, and ``registers.lane_reset_seen`` by ``crossing_clr_group_n``,
+       which also resets the drop handshake in place of ``drop_reset``. The
+       netlist has 142 sets, 24 of them small.
+     - ``make control-sets``, ``runs/full_device_sixth.rst``
+   * - P13
+     - The release enable is ANDed into about 2,000 existing enables, at a
+       fill where LUT sites are the scarce resource.
+     - moderate
+     - Measured: 57,448 LUT4 against 56,039 before the split. Removing the
+       reset from datapath registers that a valid bit qualifies would cost
+       none, and is not made.
+     - ``make synth``, ``runs/full_device_sixth.rst``
+   * - P14
+     - ``make check-resets`` counts only asynchronous clears, on the netlist
+       with kept hierarchy, where it sees the flip-flops of ``trc_top`` alone.
+     - minor
+     - not made
+     - open
+   * - P15
+     - The crossing check read the netlist without ``opt_dff``, so the release
+       enable of every synchronizer arrived as a multiplexer in front of it
+       and was rejected as logic before the synchronizer.
+     - minor
+     - The check's netlist is optimized (``opt -nosdff``), which turns the
+       hold into an enable of the same clock, and an enable from another
+       clock is still a crossing.
+     - ``make check-crossings-cases`` (the clean case holds enabled
+       synchronizers and passes, the case with logic before a synchronizer
+       still fails)
+   * - P16
+     - Ports whose ready comes from a combined reset net could rest on an
+       enable alone.
+     - minor
+     - Combined nets keep their own clear (P9), so every such ready still
+       reads the clear of the logic behind its port.
+     - the first-cycle access checks of the six reset cases
+   * - P17
+     - No rule forbids a final stage as a synchronous reset, which would now
+       be a release without a clear.
+     - minor
+     - none, no flip-flop uses one
+     - open, a netlist check

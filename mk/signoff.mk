@@ -64,7 +64,7 @@ CROSSINGS_PRIMITIVES := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 define crossings_netlist
 	@mkdir -p $(@D)
 	@yosys -q -l $(basename $@).yosys.log -p "read_slang --keep-hierarchy $(CROSSINGS_PRIMITIVES) $(1) --top $(2); \
-	    hierarchy -top $(2); proc; opt_clean; write_json $@" > /dev/null || { grep -m 5 error $(basename $@).yosys.log; exit 1; }
+	    hierarchy -top $(2); proc; opt -nosdff; opt_clean; write_json $@" > /dev/null || { grep -m 5 error $(basename $@).yosys.log; exit 1; }
 endef
 
 CROSSINGS_SOURCES := $(sort $(wildcard rtl/*/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*/*.sv)))
@@ -131,7 +131,7 @@ check-crossings-cases: $(SIGNOFF_COMMON) $(CROSSINGS_CASES)
 	    case $$case in \
 	    *.sv) expect=$$(sed -n 's|^// expect: ||p' $$case); arguments=$$(sed -n 's|^// arguments: ||p' $$case); \
 	          yosys -q -l $$out.yosys.log -p "read_slang --keep-hierarchy $(SIGNOFF_COMMON) $$case --top $$name; \
-	              hierarchy -top $$name; proc; opt_clean; write_json $$out.json" > /dev/null \
+	              hierarchy -top $$name; proc; opt -nosdff; opt_clean; write_json $$out.json" > /dev/null \
 	              || { echo "case $$name does not synthesize"; exit 1; }; netlist=$$out.json ;; \
 	    *.json) expect=$$($(PYTHON) -c "import json,sys; print(json.load(open(sys.argv[1]))['expect'])" $$case); \
 	          arguments=$$($(PYTHON) -c "import json,sys; print(json.load(open(sys.argv[1]))['arguments'])" $$case); \

@@ -21,7 +21,7 @@ SIM_MODELS   := $(sort $(wildcard sim/primitives/*.sv)) \
 SIM_TB       := sim/tb/trc_crossing_check.sv sim/tb/trc_top_tb.sv
 SIM_SOURCES  := sim/tb/trc_timescale.sv $(SIM_RTL) $(SIM_MODELS) $(SIM_TB)
 
-SIM_VERILATOR := verilator --binary --timing -O2 --timescale 1ns/1ps \
+SIM_VERILATOR := verilator --binary --timing -O2 --timescale 1ns/1ps -DTRC_RESET_CHECKS \
                  --top-module trc_top_tb -Wno-fatal \
                  --threads $(SIM_THREADS) --build-jobs $(SIM_JOBS) -CFLAGS -O2
 SIM_RUN       := $(PYTHON) sim/tb/run_case.py --wall-limit $(SIM_WALL_S)

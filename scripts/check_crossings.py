@@ -613,8 +613,8 @@ class Checker:
             else:
                 method = "level, two flops"
 
-        # Reset synchronizer
-        elif reset_sync is not None and port in FLOP_ASYNC:
+        # Reset synchronizer, cleared or entered by the far reset
+        elif reset_sync is not None and (port in FLOP_ASYNC or port == "D"):
             instance, method = reset_sync, "reset synchronizer"
 
         # FIFO read side

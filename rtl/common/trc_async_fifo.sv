@@ -8,6 +8,7 @@ module trc_async_fifo #(
     parameter int DEPTH_LOG2 = 9
 ) (
     input  logic             write_clk,
+    input  logic             write_clr_n,
     input  logic             write_rst_n,
     input  logic             write_valid,
     output logic             write_ready,
@@ -15,6 +16,7 @@ module trc_async_fifo #(
     output logic [DEPTH_LOG2:0] write_used,
 
     input  logic             read_clk,
+    input  logic             read_clr_n,
     input  logic             read_rst_n,
     output logic             read_valid,
     input  logic             read_ready,
@@ -30,18 +32,22 @@ module trc_async_fifo #(
 
     trc_gray_sync #(.WIDTH(DEPTH_LOG2 + 1)) read_to_write (
         .source_clk        (read_clk),
+        .source_clr_n      (read_clr_n),
         .source_rst_n      (read_rst_n),
         .source_count      (read_pointer),
         .destination_clk   (write_clk),
+        .destination_clr_n (write_clr_n),
         .destination_rst_n (write_rst_n),
         .destination_count (read_pointer_at_write)
     );
 
     trc_gray_sync #(.WIDTH(DEPTH_LOG2 + 1)) write_to_read (
         .source_clk        (write_clk),
+        .source_clr_n      (write_clr_n),
         .source_rst_n      (write_rst_n),
         .source_count      (write_pointer),
         .destination_clk   (read_clk),
+        .destination_clr_n (read_clr_n),
         .destination_rst_n (read_rst_n),
         .destination_count (write_pointer_at_read)
     );
@@ -50,9 +56,11 @@ module trc_async_fifo #(
     assign write_used  = write_pointer - read_pointer_at_write;
     assign write_ready = write_rst_n && !write_used[DEPTH_LOG2];
 
-    always_ff @(posedge write_clk or negedge write_rst_n) begin
-        if (!write_rst_n)                    write_pointer <= '0;
-        else if (write_valid && write_ready) write_pointer <= write_pointer + 1'b1;
+    always_ff @(posedge write_clk or negedge write_clr_n) begin
+        if (!write_clr_n)                    write_pointer <= '0;
+        else if (write_rst_n) begin
+            if (write_valid && write_ready) write_pointer <= write_pointer + 1'b1;
+        end
     end
 
     // Read side
@@ -125,13 +133,13 @@ module trc_async_fifo #(
         end
     end
 
-    always_ff @(posedge read_clk or negedge read_rst_n) begin
-        if (!read_rst_n) begin
+    always_ff @(posedge read_clk or negedge read_clr_n) begin
+        if (!read_clr_n) begin
             fetch_pointer <= '0;
             read_pointer  <= '0;
             ram_valid     <= 1'b0;
             read_valid    <= 1'b0;
-        end else begin
+        end else if (read_rst_n) begin
             if (fetch) fetch_pointer <= fetch_pointer + 1'b1;
             if (read_valid && read_ready) read_pointer <= read_pointer + 1'b1;
 

@@ -9,9 +9,11 @@ module trc_gray_sync #(
     parameter int WIDTH = 16
 ) (
     input  logic             source_clk,
+    input  logic             source_clr_n,
     input  logic             source_rst_n,
     input  logic [WIDTH-1:0] source_count,
     input  logic             destination_clk,
+    input  logic             destination_clr_n,
     input  logic             destination_rst_n,
     output logic [WIDTH-1:0] destination_count
 );
@@ -19,13 +21,14 @@ module trc_gray_sync #(
     logic [WIDTH-1:0] source_gray;
     logic [WIDTH-1:0] destination_gray;
 
-    always_ff @(posedge source_clk or negedge source_rst_n) begin
-        if (!source_rst_n) source_gray <= '0;
-        else               source_gray <= source_count ^ (source_count >> 1);
+    always_ff @(posedge source_clk or negedge source_clr_n) begin
+        if (!source_clr_n) source_gray <= '0;
+        else if (source_rst_n) source_gray <= source_count ^ (source_count >> 1);
     end
 
     trc_sync #(.WIDTH(WIDTH)) sync (
         .clk      (destination_clk),
+        .clr_n    (destination_clr_n),
         .rst_n    (destination_rst_n),
         .async_in (source_gray),
         .sync_out (destination_gray)
@@ -40,9 +43,9 @@ module trc_gray_sync #(
             decoded[bit_index] = ^(destination_gray >> bit_index);
     end
 
-    always_ff @(posedge destination_clk or negedge destination_rst_n) begin
-        if (!destination_rst_n) destination_count <= '0;
-        else                    destination_count <= decoded;
+    always_ff @(posedge destination_clk or negedge destination_clr_n) begin
+        if (!destination_clr_n) destination_count <= '0;
+        else if (destination_rst_n) destination_count <= decoded;
     end
 
 endmodule

@@ -7,12 +7,14 @@ module trc_handshake #(
     parameter int WIDTH = 32
 ) (
     input  logic             source_clk,
+    input  logic             source_clr_n,
     input  logic             source_rst_n,
     input  logic             source_valid,
     output logic             source_ready,
     input  logic [WIDTH-1:0] source_data,
 
     input  logic             destination_clk,
+    input  logic             destination_clr_n,
     input  logic             destination_rst_n,
     output logic             destination_valid,
     output logic [WIDTH-1:0] destination_data
@@ -23,37 +25,39 @@ module trc_handshake #(
     logic [WIDTH-1:0] held;
 
     trc_sync ack_sync (
-        .clk(source_clk), .rst_n(source_rst_n),
+        .clk(source_clk), .clr_n(source_clr_n), .rst_n(source_rst_n),
         .async_in(acknowledge), .sync_out(acknowledge_at_source)
     );
 
     trc_sync request_sync (
-        .clk(destination_clk), .rst_n(destination_rst_n),
+        .clk(destination_clk), .clr_n(destination_clr_n), .rst_n(destination_rst_n),
         .async_in(request), .sync_out(request_at_destination)
     );
 
     // Source side
     assign source_ready = source_rst_n && !request && !acknowledge_at_source;
 
-    always_ff @(posedge source_clk or negedge source_rst_n) begin
-        if (!source_rst_n) begin
+    always_ff @(posedge source_clk or negedge source_clr_n) begin
+        if (!source_clr_n) begin
             request <= 1'b0;
             held    <= '0;
-        end else if (source_valid && source_ready) begin
-            request <= 1'b1;
-            held    <= source_data;
-        end else if (acknowledge_at_source) begin
-            request <= 1'b0;
+        end else if (source_rst_n) begin
+            if (source_valid && source_ready) begin
+                request <= 1'b1;
+                held    <= source_data;
+            end else if (acknowledge_at_source) begin
+                request <= 1'b0;
+            end
         end
     end
 
     // Destination side, data is stable while request is high
-    always_ff @(posedge destination_clk or negedge destination_rst_n) begin
-        if (!destination_rst_n) begin
+    always_ff @(posedge destination_clk or negedge destination_clr_n) begin
+        if (!destination_clr_n) begin
             acknowledge       <= 1'b0;
             destination_valid <= 1'b0;
             destination_data  <= '0;
-        end else begin
+        end else if (destination_rst_n) begin
             destination_valid <= request_at_destination && !acknowledge;
             if (request_at_destination && !acknowledge) destination_data <= held;
             acknowledge <= request_at_destination;

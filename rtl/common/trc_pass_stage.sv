@@ -10,6 +10,7 @@ module trc_pass_stage #(
     parameter int WIDTH = 8
 ) (
     input  logic             clk,
+    input  logic             clr_n,
     input  logic             rst_n,
 
     input  logic             in_valid,
@@ -23,11 +24,11 @@ module trc_pass_stage #(
 
     assign in_ready = rst_n;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge clk or negedge clr_n) begin
+        if (!clr_n) begin
             out_valid <= 1'b0;
             out_data  <= '0;
-        end else begin
+        end else if (rst_n) begin
             out_valid <= in_valid;
             out_data  <= in_data;
         end

@@ -8,6 +8,7 @@ module trc_sync #(
     parameter logic [WIDTH-1:0] RESET_VALUE = '0
 ) (
     input  logic             clk,
+    input  logic             clr_n,
     input  logic             rst_n,
     input  logic [WIDTH-1:0] async_in,
     output logic [WIDTH-1:0] sync_out
@@ -15,11 +16,11 @@ module trc_sync #(
 
     (* keep *) logic [WIDTH-1:0] meta;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge clk or negedge clr_n) begin
+        if (!clr_n) begin
             meta     <= RESET_VALUE;
             sync_out <= RESET_VALUE;
-        end else begin
+        end else if (rst_n) begin
             meta     <= async_in;
             sync_out <= meta;
         end

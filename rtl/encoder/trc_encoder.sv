@@ -9,6 +9,7 @@ module trc_encoder
     parameter int BUFFER_LOG2 = 11
 ) (
     input  logic        clk,
+    input  logic        clr_n,
     input  logic        rst_in_n,
 
     // The next event taken from the tree is a key event
@@ -36,6 +37,7 @@ module trc_encoder
 
     trc_reset_stage reset_stage (
         .clk      (clk),
+        .clr_n    (rst_in_n),
         .rst_in_n (rst_in_n),
         .rst_n    (rst_n)
     );
@@ -54,6 +56,7 @@ module trc_encoder
 
     trc_encoder_ingest #(.BUFFER_LOG2(BUFFER_LOG2)) ingest (
         .clk               (clk),
+        .clr_n             (clr_n),
         .rst_n             (rst_n),
         .restart           (restart),
         .tree_valid        (tree_valid),
@@ -88,6 +91,7 @@ module trc_encoder
 
     trc_small_fifo #(.WIDTH($bits(event_descriptor_t)), .DEPTH_LOG2(5)) descriptor_fifo (
         .clk         (clk),
+        .clr_n       (clr_n),
         .rst_n       (rst_n),
         .flush       (1'b0),
         .write_valid (descriptor_write),
@@ -103,6 +107,7 @@ module trc_encoder
     // ========================================================================
     trc_encoder_emit #(.BUFFER_LOG2(BUFFER_LOG2)) emit (
         .clk              (clk),
+        .clr_n            (clr_n),
         .rst_n            (rst_n),
         .descriptor_valid (descriptor_valid),
         .descriptor       (descriptor_out),

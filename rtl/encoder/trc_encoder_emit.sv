@@ -9,6 +9,7 @@ module trc_encoder_emit
     parameter int BUFFER_LOG2 = 11
 ) (
     input  logic                   clk,
+    input  logic                   clr_n,
     input  logic                   rst_n,
 
     input  logic                   descriptor_valid,
@@ -130,23 +131,25 @@ module trc_encoder_emit
     assign buffer_address  = read_pointer[BUFFER_LOG2-1:0];
     assign release_pointer = read_pointer;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge clk or negedge clr_n) begin
+        if (!clr_n) begin
             phase        <= PHASE_HEADER;
             read_pointer <= '0;
-        end else if (issue) begin
-            if (item_reads_buffer) read_pointer <= read_pointer + 1'b1;
+        end else if (rst_n) begin
+            if (issue) begin
+                if (item_reads_buffer) read_pointer <= read_pointer + 1'b1;
 
-            case (phase)
-                PHASE_HEADER:   phase <= PHASE_RECORD_A;
-                PHASE_RECORD_A: phase <= PHASE_RECORD_B;
-                PHASE_RECORD_B: phase <= (words_left == '0) ? PHASE_HEADER : PHASE_BLOCK;
-                PHASE_BLOCK:    phase <= PHASE_ENTRY;
-                default: begin
-                    if (entry_index == last_entry)      phase <= PHASE_HEADER;
-                    else if (entry_index[4:0] == 5'd31) phase <= PHASE_BLOCK;
-                end
-            endcase
+                case (phase)
+                    PHASE_HEADER:   phase <= PHASE_RECORD_A;
+                    PHASE_RECORD_A: phase <= PHASE_RECORD_B;
+                    PHASE_RECORD_B: phase <= (words_left == '0) ? PHASE_HEADER : PHASE_BLOCK;
+                    PHASE_BLOCK:    phase <= PHASE_ENTRY;
+                    default: begin
+                        if (entry_index == last_entry)      phase <= PHASE_HEADER;
+                        else if (entry_index[4:0] == 5'd31) phase <= PHASE_BLOCK;
+                    end
+                endcase
+            end
         end
     end
 
@@ -186,13 +189,15 @@ module trc_encoder_emit
     logic [63:0] e2_words;
     logic        e2_split;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge clk or negedge clr_n) begin
+        if (!clr_n) begin
             e1_valid <= 1'b0;
             e2_valid <= 1'b0;
-        end else if (!stall) begin
-            e1_valid <= issue;
-            e2_valid <= e1_valid;
+        end else if (rst_n) begin
+            if (!stall) begin
+                e1_valid <= issue;
+                e2_valid <= e1_valid;
+            end
         end
     end
 
@@ -243,11 +248,11 @@ module trc_encoder_emit
     logic [31:0] e3_high_delta, e3_low_delta;
     logic [31:0] previous_word;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge clk or negedge clr_n) begin
+        if (!clr_n) begin
             e3_valid <= 1'b0;
             stall    <= 1'b0;
-        end else begin
+        end else if (rst_n) begin
             stall <= !stall && e2_split;
             if (!stall) e3_valid <= e2_valid;
         end
@@ -345,9 +350,9 @@ module trc_encoder_emit
     logic [3:0]  e4_count;
     logic [4:0]  e4_lane;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) e4_valid <= 1'b0;
-        else        e4_valid <= e3_valid && (chunk_count != '0);
+    always_ff @(posedge clk or negedge clr_n) begin
+        if (!clr_n) e4_valid <= 1'b0;
+        else if (rst_n) e4_valid <= e3_valid && (chunk_count != '0);
     end
 
     always_ff @(posedge clk) begin
@@ -365,6 +370,7 @@ module trc_encoder_emit
 
     trc_small_fifo #(.WIDTH(74), .DEPTH_LOG2(OUTPUT_LOG2)) output_fifo (
         .clk         (clk),
+        .clr_n       (clr_n),
         .rst_n       (rst_n),
         .flush       (1'b0),
         .write_valid (e4_valid),
@@ -379,12 +385,12 @@ module trc_encoder_emit
     assign byte_count = output_head[67:64];
     assign byte_start = output_head[68];
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge clk or negedge clr_n) begin
+        if (!clr_n) begin
             credit       <= 1'b1;
             logged_valid <= 1'b0;
             logged_lane  <= '0;
-        end else begin
+        end else if (rst_n) begin
             credit       <= (int'(output_used) <= CREDIT_THRESHOLD);
             logged_valid <= byte_valid && byte_ready && byte_start;
             logged_lane  <= output_head[73:69];

@@ -9,6 +9,7 @@ module trc_encoder_ingest
     parameter int BUFFER_LOG2 = 11
 ) (
     input  logic                   clk,
+    input  logic                   clr_n,
     input  logic                   rst_n,
     input  logic                   restart,
 
@@ -48,9 +49,9 @@ module trc_encoder_ingest
     assign buffer_used = write_pointer - release_pointer;
     assign tree_ready  = rst_n && room;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) room <= 1'b1;
-        else        room <= (int'(buffer_used) < BUFFER_DEPTH - BUFFER_MARGIN)
+    always_ff @(posedge clk or negedge clr_n) begin
+        if (!clr_n) room <= 1'b1;
+        else if (rst_n) room <= (int'(buffer_used) < BUFFER_DEPTH - BUFFER_MARGIN)
                          && (int'(descriptor_used) < 32 - DESCRIPTOR_MARGIN);
     end
 
@@ -68,12 +69,12 @@ module trc_encoder_ingest
 
     assign take = tree_valid && tree_ready;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge clk or negedge clr_n) begin
+        if (!clr_n) begin
             arrival_kind         <= KIND_HEAD;
             arrival_window_index <= '0;
             s0_valid             <= 1'b0;
-        end else begin
+        end else if (rst_n) begin
             s0_valid <= take;
             if (take) begin
                 if (tree_last) begin
@@ -128,11 +129,11 @@ module trc_encoder_ingest
     assign actual_reference    = key_event ? '0 : previous_actual;
     assign word_reference      = (s0_window_index == '0) ? '0 : previous_word;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge clk or negedge clr_n) begin
+        if (!clr_n) begin
             event_number <= '0;
             s1_valid     <= 1'b0;
-        end else begin
+        end else if (rst_n) begin
             s1_valid <= s0_valid;
             if (restart)                               event_number <= '0;
             else if (s0_valid && s0_kind == KIND_HEAD) event_number <= event_number + 1'b1;
@@ -198,9 +199,9 @@ module trc_encoder_ingest
     assign high_word_class     = word_class(s1_high_delta);
     assign low_word_class      = s1_second_valid ? word_class(s1_low_delta) : 2'd0;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) s2_valid <= 1'b0;
-        else        s2_valid <= s1_valid;
+    always_ff @(posedge clk or negedge clr_n) begin
+        if (!clr_n) s2_valid <= 1'b0;
+        else if (rst_n) s2_valid <= s1_valid;
     end
 
     always_ff @(posedge clk) begin
@@ -273,12 +274,12 @@ module trc_encoder_ingest
             raw_blocks_next[block_index] = 1'b1;
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge clk or negedge clr_n) begin
+        if (!clr_n) begin
             write_pointer    <= '0;
             buffer_write     <= 1'b0;
             descriptor_write <= 1'b0;
-        end else begin
+        end else if (rst_n) begin
             buffer_write     <= s2_valid && (s2_kind != KIND_HEAD);
             descriptor_write <= s2_valid && s2_last;
             if (s2_valid && s2_kind != KIND_HEAD) write_pointer <= write_pointer + 1'b1;

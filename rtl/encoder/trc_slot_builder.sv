@@ -7,6 +7,7 @@ module trc_slot_builder #(
     parameter int CYCLES_PER_US = 75
 ) (
     input  logic        clk,
+    input  logic        clr_n,
     input  logic        rst_in_n,
     input  logic [15:0] slot_timeout,
 
@@ -32,6 +33,7 @@ module trc_slot_builder #(
 
     trc_reset_stage reset_stage (
         .clk      (clk),
+        .clr_n    (rst_in_n),
         .rst_in_n (rst_in_n),
         .rst_n    (rst_n)
     );
@@ -64,15 +66,17 @@ module trc_slot_builder #(
     assign consume    = in_valid && !skip && writable && !timer_due;
     assign byte_ready = rst_n && (!in_valid || consume || skip);
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) in_valid <= 1'b0;
-        else        in_valid <= (byte_valid && byte_ready) || (in_valid && !consume && !skip);
+    always_ff @(posedge clk or negedge clr_n) begin
+        if (!clr_n) in_valid <= 1'b0;
+        else if (rst_n) in_valid <= (byte_valid && byte_ready) || (in_valid && !consume && !skip);
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n)       seeking <= 1'b0;
-        else if (restart) seeking <= 1'b1;
-        else if (consume) seeking <= 1'b0;
+    always_ff @(posedge clk or negedge clr_n) begin
+        if (!clr_n)       seeking <= 1'b0;
+        else if (rst_n) begin
+            if (restart) seeking <= 1'b1;
+            else if (consume) seeking <= 1'b0;
+        end
     end
 
     always_ff @(posedge clk) begin
@@ -151,8 +155,8 @@ module trc_slot_builder #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge clk or negedge clr_n) begin
+        if (!clr_n) begin
             partial     <= '0;
             fill        <= '0;
             word_count  <= '0;
@@ -160,28 +164,30 @@ module trc_slot_builder #(
             has_start   <= 1'b0;
             first_start <= '0;
             start_count <= '0;
-        end else if (restart) begin
-            partial     <= '0;
-            fill        <= '0;
-            word_count  <= '0;
-            write_slot  <= '0;
-            has_start   <= 1'b0;
-            start_count <= '0;
-        end else if (close_by_timer) begin
-            partial     <= '0;
-            fill        <= '0;
-            word_count  <= '0;
-            write_slot  <= write_slot + 1'b1;
-            has_start   <= 1'b0;
-            start_count <= '0;
-        end else if (consume) begin
-            partial     <= word_done ? spread[63:0] : spread[127:64];
-            fill        <= combined[2:0];
-            word_count  <= slot_full ? 7'd0 : word_count + {6'd0, word_done};
-            has_start   <= has_start_next && !slot_full;
-            first_start <= first_start_next;
-            start_count <= slot_full ? 8'd0 : start_count_next;
-            if (slot_full) write_slot <= write_slot + 1'b1;
+        end else if (rst_n) begin
+            if (restart) begin
+                partial     <= '0;
+                fill        <= '0;
+                word_count  <= '0;
+                write_slot  <= '0;
+                has_start   <= 1'b0;
+                start_count <= '0;
+            end else if (close_by_timer) begin
+                partial     <= '0;
+                fill        <= '0;
+                word_count  <= '0;
+                write_slot  <= write_slot + 1'b1;
+                has_start   <= 1'b0;
+                start_count <= '0;
+            end else if (consume) begin
+                partial     <= word_done ? spread[63:0] : spread[127:64];
+                fill        <= combined[2:0];
+                word_count  <= slot_full ? 7'd0 : word_count + {6'd0, word_done};
+                has_start   <= has_start_next && !slot_full;
+                first_start <= first_start_next;
+                start_count <= slot_full ? 8'd0 : start_count_next;
+                if (slot_full) write_slot <= write_slot + 1'b1;
+            end
         end
     end
 
@@ -197,22 +203,24 @@ module trc_slot_builder #(
     assign timer_stop  = close_by_timer || (slot_full && combined[2:0] == '0);
     assign microsecond = timer_active && (prescaler == 7'(CYCLES_PER_US - 1));
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge clk or negedge clr_n) begin
+        if (!clr_n) begin
             timer_active <= 1'b0;
             timer_due    <= 1'b0;
             prescaler    <= '0;
             elapsed_us   <= '0;
-        end else if (restart || timer_start || timer_stop) begin
-            timer_active <= timer_start && !restart;
-            timer_due    <= 1'b0;
-            prescaler    <= '0;
-            elapsed_us   <= '0;
-        end else if (timer_active) begin
-            prescaler <= microsecond ? 7'd0 : prescaler + 1'b1;
-            if (microsecond) begin
-                elapsed_us <= elapsed_us + 1'b1;
-                if (elapsed_us + 1'b1 >= slot_timeout) timer_due <= 1'b1;
+        end else if (rst_n) begin
+            if (restart || timer_start || timer_stop) begin
+                timer_active <= timer_start && !restart;
+                timer_due    <= 1'b0;
+                prescaler    <= '0;
+                elapsed_us   <= '0;
+            end else if (timer_active) begin
+                prescaler <= microsecond ? 7'd0 : prescaler + 1'b1;
+                if (microsecond) begin
+                    elapsed_us <= elapsed_us + 1'b1;
+                    if (elapsed_us + 1'b1 >= slot_timeout) timer_due <= 1'b1;
+                end
             end
         end
     end
@@ -228,20 +236,22 @@ module trc_slot_builder #(
     assign slot_closed = slot_full || close_by_timer;
     assign drain       = (closed_slots != '0) && credit;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge clk or negedge clr_n) begin
+        if (!clr_n) begin
             closed_slots <= '0;
             read_slot    <= '0;
             read_word    <= '0;
-        end else if (restart) begin
-            closed_slots <= '0;
-            read_slot    <= '0;
-            read_word    <= '0;
-        end else begin
-            closed_slots <= closed_slots + {2'd0, slot_closed} - {2'd0, drain && read_word == 7'd127};
-            if (drain) begin
-                read_word <= read_word + 1'b1;
-                if (read_word == 7'd127) read_slot <= read_slot + 1'b1;
+        end else if (rst_n) begin
+            if (restart) begin
+                closed_slots <= '0;
+                read_slot    <= '0;
+                read_word    <= '0;
+            end else begin
+                closed_slots <= closed_slots + {2'd0, slot_closed} - {2'd0, drain && read_word == 7'd127};
+                if (drain) begin
+                    read_word <= read_word + 1'b1;
+                    if (read_word == 7'd127) read_slot <= read_slot + 1'b1;
+                end
             end
         end
     end
@@ -254,9 +264,9 @@ module trc_slot_builder #(
         if (drain) buffer_q <= slot_buffer[{read_slot, read_word}];
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) o1_valid <= 1'b0;
-        else        o1_valid <= drain && !restart;
+    always_ff @(posedge clk or negedge clr_n) begin
+        if (!clr_n) o1_valid <= 1'b0;
+        else if (rst_n) o1_valid <= drain && !restart;
     end
 
     always_ff @(posedge clk) begin
@@ -286,6 +296,7 @@ module trc_slot_builder #(
 
     trc_small_fifo #(.WIDTH(65), .DEPTH_LOG2(OUTPUT_LOG2)) output_fifo (
         .clk         (clk),
+        .clr_n       (clr_n),
         .rst_n       (rst_n),
         .flush       (restart),
         .write_valid (o1_valid),
@@ -296,9 +307,9 @@ module trc_slot_builder #(
         .used        (output_used)
     );
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) credit <= 1'b1;
-        else        credit <= (int'(output_used) <= CREDIT_THRESHOLD);
+    always_ff @(posedge clk or negedge clr_n) begin
+        if (!clr_n) credit <= 1'b1;
+        else if (rst_n) credit <= (int'(output_used) <= CREDIT_THRESHOLD);
     end
 
     // A restart in the middle of a slot leaves the spill manager waiting for
@@ -307,11 +318,11 @@ module trc_slot_builder #(
     assign slot_data  = finishing ? 64'd0 : queued_data;
     assign slot_last  = finishing ? output_beat == 7'd127 : queued_last;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge clk or negedge clr_n) begin
+        if (!clr_n) begin
             output_beat <= '0;
             finishing   <= 1'b0;
-        end else begin
+        end else if (rst_n) begin
             if (slot_valid && slot_ready) output_beat <= output_beat + 1'b1;
 
             if (restart)

@@ -10,6 +10,7 @@ module trc_small_fifo #(
     parameter int DEPTH_LOG2 = 4
 ) (
     input  logic                clk,
+    input  logic                clr_n,
     input  logic                rst_n,
     input  logic                flush,
     input  logic                write_valid,
@@ -29,16 +30,18 @@ module trc_small_fifo #(
         if (write_valid) memory[write_pointer[DEPTH_LOG2-1:0]] <= write_data;
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge clk or negedge clr_n) begin
+        if (!clr_n) begin
             write_pointer <= '0;
             read_pointer  <= '0;
-        end else if (flush) begin
-            write_pointer <= '0;
-            read_pointer  <= '0;
-        end else begin
-            if (write_valid)               write_pointer <= write_pointer + 1'b1;
-            if (read_valid && read_ready)  read_pointer  <= read_pointer + 1'b1;
+        end else if (rst_n) begin
+            if (flush) begin
+                write_pointer <= '0;
+                read_pointer  <= '0;
+            end else begin
+                if (write_valid)               write_pointer <= write_pointer + 1'b1;
+                if (read_valid && read_ready)  read_pointer  <= read_pointer + 1'b1;
+            end
         end
     end
 

@@ -11,14 +11,17 @@ module trc_lane
 ) (
     input  logic           lane_clk,
     input  logic           lane_eclk,
+    input  logic           lane_clr_n,
     input  logic           lane_rst_in_n,
     input  logic           serial_in,
     output logic           xoff_request,
     output logic [47:0]    lane_counts,
 
     input  logic           core_clk,
+    input  logic           core_clr_n,
     input  logic           core_rst_in_n,
     input  logic           lane_hold_n,
+    input  logic           crossing_clr_n,
     output logic           fifo_valid,
     output logic [35:0]    fifo_row,
     input  logic           fifo_ready,
@@ -54,12 +57,14 @@ module trc_lane
 
     trc_reset_stage lane_reset_stage (
         .clk      (lane_clk),
+        .clr_n    (lane_rst_in_n),
         .rst_in_n (lane_rst_in_n),
         .rst_n    (lane_rst_n)
     );
 
     trc_reset_stage core_reset_stage (
         .clk      (core_clk),
+        .clr_n    (core_rst_in_n),
         .rst_in_n (core_rst_in_n),
         .rst_n    (core_rst_n)
     );
@@ -72,9 +77,12 @@ module trc_lane
     // lane clock, so a lane reset alone keeps both sides of every crossing
     // consistent.
     logic pointer_rst_n;
+    logic pointer_clr_n;
+    assign pointer_clr_n = pointer_rst_n;
 
     trc_reset_sync pointer_reset (
         .clk         (lane_clk),
+        .clr_n       (core_clr_n),
         .async_rst_n (core_rst_n),
         .rst_n       (pointer_rst_n)
     );
@@ -107,6 +115,7 @@ module trc_lane
     trc_lane_front front (
         .lane_clk    (lane_clk),
         .lane_eclk   (lane_eclk),
+        .lane_clr_n  (lane_clr_n),
         .lane_rst_n  (lane_rst_n),
         .serial_in   (serial_in),
         .delay_loadn (delay_loadn),
@@ -129,6 +138,7 @@ module trc_lane
 
     trc_lane_parser parser (
         .lane_clk            (lane_clk),
+        .lane_clr_n          (lane_clr_n),
         .lane_rst_n          (lane_rst_n),
         .word_valid          (word_valid),
         .word                (word),
@@ -150,6 +160,7 @@ module trc_lane
 
     trc_lane_training alignment (
         .lane_clk       (lane_clk),
+        .lane_clr_n     (lane_clr_n),
         .lane_rst_n     (lane_rst_n),
         .delay_loadn    (delay_loadn),
         .delay_move     (delay_move),
@@ -193,7 +204,9 @@ module trc_lane
 
     trc_lane_capture capture (
         .lane_clk            (lane_clk),
+        .lane_clr_n          (lane_clr_n),
         .lane_rst_n          (lane_rst_n),
+        .pointer_clr_n       (pointer_clr_n),
         .pointer_rst_n       (pointer_rst_n),
         .aligned             (aligned),
         .drop_done           (drop_done_lane),
@@ -280,6 +293,7 @@ module trc_lane
 
     trc_lane_core core (
         .core_clk          (core_clk),
+        .core_clr_n        (core_clr_n),
         .core_rst_n        (core_rst_n),
         .visible_rows      (visible_rows),
         .fifo_read_enable  (fifo_read_enable),
@@ -305,36 +319,44 @@ module trc_lane
 
     trc_gray_sync #(.WIDTH(10)) rows_to_core (
         .source_clk        (lane_clk),
+        .source_clr_n      (pointer_clr_n),
         .source_rst_n      (pointer_rst_n),
         .source_count      (published_rows),
         .destination_clk   (core_clk),
+        .destination_clr_n (core_clr_n),
         .destination_rst_n (core_rst_n),
         .destination_count (visible_rows)
     );
 
     trc_gray_sync #(.WIDTH(16)) written_to_core (
         .source_clk        (lane_clk),
+        .source_clr_n      (pointer_clr_n),
         .source_rst_n      (pointer_rst_n),
         .source_count      (written_lane),
         .destination_clk   (core_clk),
+        .destination_clr_n (core_clr_n),
         .destination_rst_n (core_rst_n),
         .destination_count (written_count)
     );
 
     trc_gray_sync #(.WIDTH(6)) consumed_to_lane (
         .source_clk        (core_clk),
+        .source_clr_n      (core_clr_n),
         .source_rst_n      (core_rst_n),
         .source_count      (consumed_crossing),
         .destination_clk   (lane_clk),
+        .destination_clr_n (pointer_clr_n),
         .destination_rst_n (pointer_rst_n),
         .destination_count (consumed_lane)
     );
 
     trc_gray_sync #(.WIDTH(10)) released_to_lane (
         .source_clk        (core_clk),
+        .source_clr_n      (core_clr_n),
         .source_rst_n      (core_rst_n),
         .source_count      (released_crossing),
         .destination_clk   (lane_clk),
+        .destination_clr_n (pointer_clr_n),
         .destination_rst_n (pointer_rst_n),
         .destination_count (released_lane)
     );
@@ -344,27 +366,23 @@ module trc_lane
     // lane reset waits too and arrives after it.
     logic drop_pending;
     logic drop_ready;
-    logic drop_rst_n;
+    logic crossing_rst_n;
 
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n) drop_pending <= 1'b0;
-        else             drop_pending <= drop_done || (drop_pending && !drop_ready);
+    always_ff @(posedge core_clk or negedge core_clr_n) begin
+        if (!core_clr_n) drop_pending <= 1'b0;
+        else if (core_rst_n) drop_pending <= drop_done || (drop_pending && !drop_ready);
     end
-
-    trc_reset_sync drop_reset (
-        .clk         (core_clk),
-        .async_rst_n (core_rst_n && lane_rst_n),
-        .rst_n       (drop_rst_n)
-    );
 
     /* verilator lint_off PINCONNECTEMPTY */
     trc_handshake #(.WIDTH(1)) drop_to_lane (
         .source_clk        (core_clk),
-        .source_rst_n      (drop_rst_n),
+        .source_clr_n      (crossing_rst_n),
+        .source_rst_n      (crossing_rst_n),
         .source_valid      (drop_pending),
         .source_ready      (drop_ready),
         .source_data       (1'b1),
         .destination_clk   (lane_clk),
+        .destination_clr_n (lane_clr_n),
         .destination_rst_n (lane_rst_n),
         .destination_valid (drop_done_lane),
         .destination_data  ()
@@ -381,11 +399,13 @@ module trc_lane
     /* verilator lint_off PINCONNECTEMPTY */
     trc_handshake #(.WIDTH(7)) tap_to_core (
         .source_clk        (lane_clk),
+        .source_clr_n      (lane_clr_n),
         .source_rst_n      (lane_rst_n),
         .source_valid      (1'b1),
         .source_ready      (),
         .source_data       (tap),
         .destination_clk   (core_clk),
+        .destination_clr_n (core_clr_n),
         .destination_rst_n (core_rst_n),
         .destination_valid (),
         .destination_data  (delay_tap)
@@ -403,22 +423,25 @@ module trc_lane
     logic [3:0] status_core;
     logic [2:0] lost_age;
 
-    always_ff @(posedge lane_clk or negedge lane_rst_n) begin
-        if (!lane_rst_n) status_lane <= 4'b1010;
-        else             status_lane <= {training, silent, lost, aligned};
+    always_ff @(posedge lane_clk or negedge lane_clr_n) begin
+        if (!lane_clr_n) status_lane <= 4'b1010;
+        else if (lane_rst_n) status_lane <= {training, silent, lost, aligned};
     end
 
     trc_sync #(.WIDTH(4), .RESET_VALUE(4'b0000)) status_sync (
         .clk      (core_clk),
+        .clr_n    (core_clr_n),
         .rst_n    (core_rst_n),
         .async_in (status_lane),
         .sync_out (status_core)
     );
 
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n)          lost_age <= '0;
-        else if (!status_core[1]) lost_age <= '0;
-        else if (lost_age != 3'd4) lost_age <= 3'(increment(16'(lost_age)));
+    always_ff @(posedge core_clk or negedge core_clr_n) begin
+        if (!core_clr_n)          lost_age <= '0;
+        else if (core_rst_n) begin
+            if (!status_core[1]) lost_age <= '0;
+            else if (lost_age != 3'd4) lost_age <= 3'(increment(16'(lost_age)));
+        end
     end
 
     assign status = {status_core[3:2], status_core[1] && lost_age == 3'd4, status_core[0]};
@@ -440,11 +463,11 @@ module trc_lane
         aligned && record_done && record_good
     };
 
-    always_ff @(posedge lane_clk or negedge pointer_rst_n) begin
-        if (!pointer_rst_n) begin
+    always_ff @(posedge lane_clk or negedge pointer_clr_n) begin
+        if (!pointer_clr_n) begin
             lane_counts <= '0;
             count_odd   <= '0;
-        end else begin
+        end else if (pointer_rst_n) begin
             for (int index = 0; index < 7; index++) begin
                 if (count_increment[index]) begin
                     lane_counts[6*index +: 6] <= gray_step(lane_counts[6*index +: 6], count_odd[index]);
@@ -462,9 +485,9 @@ module trc_lane
     // during a lane reset
     logic toggle;
 
-    always_ff @(posedge lane_clk or negedge pointer_rst_n) begin
-        if (!pointer_rst_n) toggle <= 1'b0;
-        else                toggle <= !toggle;
+    always_ff @(posedge lane_clk or negedge pointer_clr_n) begin
+        if (!pointer_clr_n) toggle <= 1'b0;
+        else if (pointer_rst_n) toggle <= !toggle;
     end
 
     assign lane_clock_toggle = toggle;
@@ -475,9 +498,13 @@ module trc_lane
 
     trc_lane_regs #(.LANE(LANE)) registers (
         .core_clk        (core_clk),
+        .core_clr_n      (core_clr_n),
         .core_rst_n      (core_rst_n),
         .lane_hold_n     (lane_hold_n),
+        .crossing_clr_n  (crossing_clr_n),
+        .crossing_rst_n  (crossing_rst_n),
         .lane_clk        (lane_clk),
+        .lane_clr_n      (lane_clr_n),
         .lane_rst_n      (lane_rst_n),
         .lane_counts     (lane_counts[41:0]),
         .pre_length      (pre_length),

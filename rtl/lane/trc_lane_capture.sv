@@ -7,7 +7,9 @@ module trc_lane_capture
     import trc_lane_pkg::*;
 (
     input  logic         lane_clk,
+    input  logic         lane_clr_n,
     input  logic         lane_rst_n,
+    input  logic         pointer_clr_n,
     input  logic         pointer_rst_n,
 
     input  logic         aligned,
@@ -102,11 +104,11 @@ module trc_lane_capture
         position_read <= positions[consumed_count[4:0]];
     end
 
-    always_ff @(posedge lane_clk or negedge pointer_rst_n) begin
-        if (!pointer_rst_n) begin
+    always_ff @(posedge lane_clk or negedge pointer_clr_n) begin
+        if (!pointer_clr_n) begin
             queue_free      <= 6'(RECORD_LIMIT);
             oldest_position <= '0;
-        end else begin
+        end else if (pointer_rst_n) begin
             queue_free      <= (consumed_count - committed_records) ^ 6'(RECORD_LIMIT);
             oldest_position <= position_read;
         end
@@ -123,13 +125,13 @@ module trc_lane_capture
     logic        span_valid;
     logic        ring_full;
 
-    always_ff @(posedge lane_clk or negedge lane_rst_n) begin
-        if (!lane_rst_n) begin
+    always_ff @(posedge lane_clk or negedge lane_clr_n) begin
+        if (!lane_clr_n) begin
             unprotected  <= '0;
             span_valid   <= 1'b0;
             ring_full    <= 1'b0;
             xoff_request <= 1'b0;
-        end else begin
+        end else if (lane_rst_n) begin
             unprotected  <= 11'(oldest_position - written + 16'd768);
             span_valid   <= any_outstanding;
             ring_full    <= span_valid && unprotected == 0;
@@ -151,15 +153,19 @@ module trc_lane_capture
     assign ring_write_address = written[9:1];
     assign ring_write_data    = {word_parity, word_data};
 
-    always_ff @(posedge lane_clk or negedge lane_rst_n) begin
-        if (!lane_rst_n)                            since_alignment <= '0;
-        else if (!aligned)                          since_alignment <= '0;
-        else if (ring_write && !since_alignment[8]) since_alignment <= 9'(increment(16'(since_alignment)));
+    always_ff @(posedge lane_clk or negedge lane_clr_n) begin
+        if (!lane_clr_n)                            since_alignment <= '0;
+        else if (lane_rst_n) begin
+            if (!aligned)                          since_alignment <= '0;
+            else if (ring_write && !since_alignment[8]) since_alignment <= 9'(increment(16'(since_alignment)));
+        end
     end
 
-    always_ff @(posedge lane_clk or negedge pointer_rst_n) begin
-        if (!pointer_rst_n)  written <= '0;
-        else if (ring_write) written <= increment(written);
+    always_ff @(posedge lane_clk or negedge pointer_clr_n) begin
+        if (!pointer_clr_n)  written <= '0;
+        else if (pointer_rst_n) begin
+            if (ring_write) written <= increment(written);
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -172,12 +178,12 @@ module trc_lane_capture
     logic fifo_open;
     logic was_aligned;
 
-    always_ff @(posedge lane_clk or negedge lane_rst_n) begin
-        if (!lane_rst_n) begin
+    always_ff @(posedge lane_clk or negedge lane_clr_n) begin
+        if (!lane_clr_n) begin
             drop_seen   <= 1'b0;
             fifo_open   <= 1'b0;
             was_aligned <= 1'b0;
-        end else begin
+        end else if (lane_rst_n) begin
             was_aligned <= aligned;
             if (was_aligned && !aligned) drop_seen <= 1'b0;
             else if (drop_done)          drop_seen <= 1'b1;
@@ -211,12 +217,14 @@ module trc_lane_capture
     logic [31:0] record_words [4];
     logic        record_shift;
 
-    always_ff @(posedge lane_clk or negedge lane_rst_n) begin
-        if (!lane_rst_n) begin
+    always_ff @(posedge lane_clk or negedge lane_clr_n) begin
+        if (!lane_clr_n) begin
             for (int index = 0; index < 4; index++) record_words[index] <= '0;
-        end else if (record_word || record_shift) begin
-            for (int index = 0; index < 3; index++) record_words[index] <= record_words[index + 1];
-            record_words[3] <= word_data;
+        end else if (lane_rst_n) begin
+            if (record_word || record_shift) begin
+                for (int index = 0; index < 3; index++) record_words[index] <= record_words[index + 1];
+                record_words[3] <= word_data;
+            end
         end
     end
 
@@ -247,12 +255,12 @@ module trc_lane_capture
 
     assign heartbeat_room = not_above(16'(reserve), 16'(RESERVE_LIMIT));
 
-    always_ff @(posedge lane_clk or negedge pointer_rst_n) begin
-        if (!pointer_rst_n) begin
+    always_ff @(posedge lane_clk or negedge pointer_clr_n) begin
+        if (!pointer_clr_n) begin
             reserve      <= RESERVE_START;
             consumed_bit <= 1'b0;
             released_bit <= 1'b0;
-        end else begin
+        end else if (pointer_rst_n) begin
             reserve      <= reserve + reserve_step;
             consumed_bit <= consumed_count[0];
             released_bit <= released_rows[0];
@@ -303,15 +311,15 @@ module trc_lane_capture
     assign commit_record = row_step[3];
     assign record_shift  = row_step[0] || row_step[1] || row_step[2];
 
-    always_ff @(posedge lane_clk or negedge lane_rst_n) begin
-        if (!lane_rst_n) begin
+    always_ff @(posedge lane_clk or negedge lane_clr_n) begin
+        if (!lane_clr_n) begin
             held_valid        <= 1'b0;
             heartbeat_second  <= 1'b0;
             heartbeat_written <= 1'b0;
             commit_heartbeat  <= 1'b0;
             entry_short       <= 1'b0;
             row_step          <= '0;
-        end else begin
+        end else if (lane_rst_n) begin
             row_step         <= {row_step[2:0], record_take};
             heartbeat_second <= heartbeat_take;
 
@@ -347,11 +355,11 @@ module trc_lane_capture
         if (record_take) positions[committed_records[4:0]] <= written;
     end
 
-    always_ff @(posedge lane_clk or negedge pointer_rst_n) begin
-        if (!pointer_rst_n) begin
+    always_ff @(posedge lane_clk or negedge pointer_clr_n) begin
+        if (!pointer_clr_n) begin
             committed_rows    <= '0;
             committed_records <= '0;
-        end else begin
+        end else if (pointer_rst_n) begin
             if (commit_record || commit_heartbeat)
                 committed_rows <= committed_rows + (commit_record ? 10'(RECORD_ROWS) : 10'(HEARTBEAT_ROWS));
             if (commit_record) committed_records <= 6'(increment(16'(committed_records)));
@@ -366,15 +374,17 @@ module trc_lane_capture
     // slower than two core cycles, so its Gray code stays safe.
     logic [1:0] publish_wait;
 
-    always_ff @(posedge lane_clk or negedge pointer_rst_n) begin
-        if (!pointer_rst_n) begin
+    always_ff @(posedge lane_clk or negedge pointer_clr_n) begin
+        if (!pointer_clr_n) begin
             published_rows <= '0;
             publish_wait   <= '0;
-        end else if (publish_wait != 0) begin
-            publish_wait <= 2'(decrement(16'(publish_wait)));
-        end else if (published_rows != committed_rows) begin
-            published_rows <= 10'(increment(16'(published_rows)));
-            publish_wait   <= 2'd2;
+        end else if (pointer_rst_n) begin
+            if (publish_wait != 0) begin
+                publish_wait <= 2'(decrement(16'(publish_wait)));
+            end else if (published_rows != committed_rows) begin
+                published_rows <= 10'(increment(16'(published_rows)));
+                publish_wait   <= 2'd2;
+            end
         end
     end
 

@@ -7,6 +7,7 @@ module trc_lane_core
     import trc_lane_pkg::*;
 (
     input  logic        core_clk,
+    input  logic        core_clr_n,
     input  logic        core_rst_n,
 
     input  logic [9:0]  visible_rows,
@@ -65,14 +66,14 @@ module trc_lane_core
     assign fifo_read_enable  = waiting != 0 && !loaded && (!head_valid || take);
     assign fifo_read_address = fetch_pointer[8:0];
 
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
+    always_ff @(posedge core_clk or negedge core_clr_n) begin
+        if (!core_clr_n) begin
             fetch_pointer <= '0;
             loaded        <= 1'b0;
             head_valid    <= 1'b0;
             head_type     <= '0;
             entry_left    <= '0;
-        end else begin
+        end else if (core_rst_n) begin
             loaded  <= fifo_read_enable;
             if (fifo_read_enable) fetch_pointer <= 10'(increment(16'(fetch_pointer)));
             if (loaded) begin
@@ -95,9 +96,9 @@ module trc_lane_core
     assign ring_even_address = ring_address[0] ? 9'(increment(16'(ring_address[9:1]))) : ring_address[9:1];
     assign ring_data         = odd_first ? {ring_even_data, ring_odd_data} : {ring_odd_data, ring_even_data};
 
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n) odd_first <= 1'b0;
-        else             odd_first <= ring_address[0];
+    always_ff @(posedge core_clk or negedge core_clr_n) begin
+        if (!core_clr_n) odd_first <= 1'b0;
+        else if (core_rst_n) odd_first <= ring_address[0];
     end
 
     // ------------------------------------------------------------------------
@@ -115,15 +116,15 @@ module trc_lane_core
 
     assign taking_record = (entry_left == 0) ? (head_type == ROW_RECORD) : in_record;
 
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
+    always_ff @(posedge core_clk or negedge core_clr_n) begin
+        if (!core_clr_n) begin
             consumed_total    <= '0;
             released_total    <= '0;
             consumed_crossing <= '0;
             released_crossing <= '0;
             in_record         <= 1'b0;
             step_phase        <= 1'b0;
-        end else begin
+        end else if (core_rst_n) begin
             if (take) in_record <= taking_record;
             if (record_consumed) consumed_total <= 6'(increment(16'(consumed_total)));
             released_total <= released_total + (record_consumed ? 10'(RECORD_ROWS) : 10'd0) +

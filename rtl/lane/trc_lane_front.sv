@@ -8,6 +8,7 @@ module trc_lane_front
 (
     input  logic        lane_clk,
     input  logic        lane_eclk,
+    input  logic        lane_clr_n,
     input  logic        lane_rst_n,
     input  logic        serial_in,
 
@@ -63,9 +64,9 @@ module trc_lane_front
 
     logic [15:0] history;
 
-    always_ff @(posedge lane_clk or negedge lane_rst_n) begin
-        if (!lane_rst_n) history <= '0;
-        else             history <= {nibble_raw, history[15:4]};
+    always_ff @(posedge lane_clk or negedge lane_clr_n) begin
+        if (!lane_clr_n) history <= '0;
+        else if (lane_rst_n) history <= {nibble_raw, history[15:4]};
     end
 
     // ------------------------------------------------------------------------
@@ -107,8 +108,8 @@ module trc_lane_front
     assign word          = assembly[27:0];
     assign aligned_comma = (comma_offset == bit_offset) && (phase == 4'd1);
 
-    always_ff @(posedge lane_clk or negedge lane_rst_n) begin
-        if (!lane_rst_n) begin
+    always_ff @(posedge lane_clk or negedge lane_clr_n) begin
+        if (!lane_clr_n) begin
             bit_offset <= '0;
             phase      <= '0;
             assembly   <= '0;
@@ -116,7 +117,7 @@ module trc_lane_front
             comma_seen <= 1'b0;
             snapped    <= 1'b0;
             discard    <= 1'b0;
-        end else begin
+        end else if (lane_rst_n) begin
             assembly   <= {nibble, assembly[39:4]};
             word_valid <= 1'b0;
             comma_seen <= |comma_at;

@@ -7,6 +7,7 @@ module trc_lane_parser
     import trc_lane_pkg::*;
 (
     input  logic         lane_clk,
+    input  logic         lane_clr_n,
     input  logic         lane_rst_n,
 
     input  logic         word_valid,
@@ -49,15 +50,15 @@ module trc_lane_parser
     logic        split_valid;
     split_t      split;
 
-    always_ff @(posedge lane_clk or negedge lane_rst_n) begin
-        if (!lane_rst_n) begin
+    always_ff @(posedge lane_clk or negedge lane_clr_n) begin
+        if (!lane_clr_n) begin
             symbol_select <= '0;
             symbol_busy   <= 1'b0;
             symbol_bits   <= '0;
             rd            <= 1'b0;
             half_valid    <= 1'b0;
             half          <= '0;
-        end else begin
+        end else if (lane_rst_n) begin
             half_valid  <= symbol_busy;
             symbol_busy <= word_valid || symbol_select != 0;
             if (word_valid) begin
@@ -79,11 +80,11 @@ module trc_lane_parser
     end
 
     // 3b/4b check and K flag
-    always_ff @(posedge lane_clk or negedge lane_rst_n) begin
-        if (!lane_rst_n) begin
+    always_ff @(posedge lane_clk or negedge lane_clr_n) begin
+        if (!lane_clr_n) begin
             split_valid <= 1'b0;
             split       <= '0;
-        end else begin
+        end else if (lane_rst_n) begin
             split_valid <= half_valid;
             if (half_valid) begin
                 split <= symbol_join(half);
@@ -100,8 +101,8 @@ module trc_lane_parser
     logic       symbol_k;
     logic       symbol_error;
 
-    always_ff @(posedge lane_clk or negedge lane_rst_n) begin
-        if (!lane_rst_n) begin
+    always_ff @(posedge lane_clk or negedge lane_clr_n) begin
+        if (!lane_clr_n) begin
             delay_valid  <= 1'b0;
             delayed      <= '0;
             symbol_valid <= 1'b0;
@@ -109,7 +110,7 @@ module trc_lane_parser
             symbol_value <= '0;
             symbol_k     <= 1'b0;
             symbol_error <= 1'b0;
-        end else begin
+        end else if (lane_rst_n) begin
             delay_valid <= split_valid;
             if (split_valid) delayed <= split;
 
@@ -148,14 +149,14 @@ module trc_lane_parser
                             (state == EXPECT_REC3) || (state == EXPECT_REC4) ||
                             (state == EXPECT_REC5 && !symbol_index[1]);
 
-    always_ff @(posedge lane_clk or negedge lane_rst_n) begin
-        if (!lane_rst_n) begin
+    always_ff @(posedge lane_clk or negedge lane_clr_n) begin
+        if (!lane_clr_n) begin
             bytes       <= '0;
             byte_parity <= '0;
             kmask       <= '0;
             errors      <= 1'b0;
             collected   <= 1'b0;
-        end else begin
+        end else if (lane_rst_n) begin
             collected <= symbol_valid && symbol_index == 2'd3;
             if (symbol_valid) begin
                 bytes       <= {bytes[23:0], symbol_value};
@@ -192,8 +193,8 @@ module trc_lane_parser
     logic crc16_match, crc8_match;
     logic classified;
 
-    always_ff @(posedge lane_clk or negedge lane_rst_n) begin
-        if (!lane_rst_n) begin
+    always_ff @(posedge lane_clk or negedge lane_clr_n) begin
+        if (!lane_clr_n) begin
             classified   <= 1'b0;
             is_heartbeat <= 1'b0;
             is_start     <= 1'b0;
@@ -201,7 +202,7 @@ module trc_lane_parser
             is_bad       <= 1'b0;
             crc16_match  <= 1'b0;
             crc8_match   <= 1'b0;
-        end else begin
+        end else if (lane_rst_n) begin
             classified <= collected;
             if (collected) begin
                 is_heartbeat <= kmask == 4'b1000 && bytes[31:24] == K28_5;
@@ -241,8 +242,8 @@ module trc_lane_parser
     assign word_parity         = byte_parity;
     assign heartbeat_timestamp = {heartbeat_high, bytes[31:8]};
 
-    always_ff @(posedge lane_clk or negedge lane_rst_n) begin
-        if (!lane_rst_n) begin
+    always_ff @(posedge lane_clk or negedge lane_clr_n) begin
+        if (!lane_clr_n) begin
             state               <= EXPECT_ANY;
             heartbeat_high      <= '0;
             record_bad          <= 1'b0;
@@ -254,7 +255,7 @@ module trc_lane_parser
             heartbeat_good      <= 1'b0;
             record_done         <= 1'b0;
             record_good         <= 1'b0;
-        end else begin
+        end else if (lane_rst_n) begin
             word_done      <= classified;
             word_error     <= classified && (positional ? position_bad : is_bad);
             probe_valid    <= 1'b0;

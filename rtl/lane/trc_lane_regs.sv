@@ -9,9 +9,13 @@ module trc_lane_regs
     parameter int LANE = 0
 ) (
     input  logic           core_clk,
+    input  logic           core_clr_n,
     input  logic           core_rst_n,
     input  logic           lane_hold_n,
+    input  logic           crossing_clr_n,
+    output logic           crossing_rst_n,
     input  logic           lane_clk,
+    input  logic           lane_clr_n,
     input  logic           lane_rst_n,
 
     // Lane domain
@@ -52,10 +56,12 @@ module trc_lane_regs
     // Assertion comes from the core-side request that starts the lane reset,
     // so it is seen at once even with the link clock stopped. Release waits
     // for the lane reset itself through the synchronizer.
-    logic crossing_rst_n;
+    // The clear is that of the lane's group, and falls with each term. The
+    // lane's drop handshake is reset from the same synchronizer.
 
     trc_reset_sync lane_reset_seen (
         .clk         (core_clk),
+        .clr_n       (crossing_clr_n),
         .async_rst_n (core_rst_n && lane_hold_n && lane_rst_n),
         .rst_n       (crossing_rst_n)
     );
@@ -65,9 +71,9 @@ module trc_lane_regs
     // ========================================================================
     lane_settings_t held;
 
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n) held <= SETTINGS_RESET;
-        else             held <= settings_in;
+    always_ff @(posedge core_clk or negedge core_clr_n) begin
+        if (!core_clr_n) held <= SETTINGS_RESET;
+        else if (core_rst_n) held <= settings_in;
     end
 
     assign settings_out = held;
@@ -82,25 +88,29 @@ module trc_lane_regs
     /* verilator lint_off PINCONNECTEMPTY */
     trc_handshake #(.WIDTH(33)) settings_to_lane (
         .source_clk        (core_clk),
+        .source_clr_n      (crossing_rst_n),
         .source_rst_n      (crossing_rst_n),
         .source_valid      (1'b1),
         .source_ready      (),
         .source_data       ({held.pre_length, held.post_length, held.ring_threshold, held.queue_threshold}),
         .destination_clk   (lane_clk),
+        .destination_clr_n (lane_clr_n),
         .destination_rst_n (lane_rst_n),
         .destination_valid (settings_valid),
         .destination_data  (settings_lane)
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
-    always_ff @(posedge lane_clk or negedge lane_rst_n) begin
-        if (!lane_rst_n) begin
+    always_ff @(posedge lane_clk or negedge lane_clr_n) begin
+        if (!lane_clr_n) begin
             pre_length      <= SETTINGS_RESET.pre_length;
             post_length     <= SETTINGS_RESET.post_length;
             ring_threshold  <= SETTINGS_RESET.ring_threshold;
             queue_threshold <= SETTINGS_RESET.queue_threshold;
-        end else if (settings_valid) begin
-            {pre_length, post_length, ring_threshold, queue_threshold} <= settings_lane;
+        end else if (lane_rst_n) begin
+            if (settings_valid) begin
+                {pre_length, post_length, ring_threshold, queue_threshold} <= settings_lane;
+            end
         end
     end
 
@@ -111,6 +121,7 @@ module trc_lane_regs
 
     trc_sync #(.WIDTH(42)) counts_to_core (
         .clk      (core_clk),
+        .clr_n    (core_clr_n),
         .rst_n    (core_rst_n),
         .async_in (lane_counts),
         .sync_out (gray_core)
@@ -126,9 +137,11 @@ module trc_lane_regs
         localparam int WIDTH = FIRST_WIDTH[kind];
         localparam int BASE  = FIRST_BASE[kind];
 
-        always_ff @(posedge core_clk or negedge core_rst_n) begin
-            if (!core_rst_n)        first_state[BASE +: WIDTH] <= '0;
-            else if (pulses[kind]) first_state[BASE +: WIDTH] <= WIDTH'(advance(5'(first_state[BASE +: WIDTH]), WIDTH));
+        always_ff @(posedge core_clk or negedge core_clr_n) begin
+            if (!core_clr_n)        first_state[BASE +: WIDTH] <= '0;
+            else if (core_rst_n) begin
+                if (pulses[kind]) first_state[BASE +: WIDTH] <= WIDTH'(advance(5'(first_state[BASE +: WIDTH]), WIDTH));
+            end
         end
     end
 
@@ -164,6 +177,7 @@ module trc_lane_regs
 
     trc_pass_stage #(.WIDTH($bits(chain_slot_t))) stage (
         .clk       (core_clk),
+        .clr_n     (core_clr_n),
         .rst_n     (core_rst_n),
         .in_valid  (chain_in_valid),
         .in_ready  (chain_in_ready),
@@ -183,14 +197,14 @@ module trc_lane_regs
     int unread      [KINDS];
     int since_sample;
 
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
+    always_ff @(posedge core_clk or negedge core_clr_n) begin
+        if (!core_clr_n) begin
             for (int kind = 1; kind < KINDS; kind++) begin
                 since_pulse[kind] <= FIRST_SPACING[kind];
                 unread[kind]      <= 0;
             end
             since_sample <= -1;
-        end else begin
+        end else if (core_rst_n) begin
             if (sampled)                since_sample <= 1;
             else if (since_sample >= 0) since_sample <= since_sample + 1;
             if (sampled && since_sample > SCAN_PERIOD)

@@ -7,6 +7,7 @@ module trc_lane_training
     import trc_lane_pkg::*;
 (
     input  logic       lane_clk,
+    input  logic       lane_clr_n,
     input  logic       lane_rst_n,
 
     output logic       delay_loadn,
@@ -46,13 +47,13 @@ module trc_lane_training
 
     assign tap_settled = at_target && delay_loadn && !delay_move && !tap_request;
 
-    always_ff @(posedge lane_clk or negedge lane_rst_n) begin
-        if (!lane_rst_n) begin
+    always_ff @(posedge lane_clk or negedge lane_clr_n) begin
+        if (!lane_clr_n) begin
             delay_loadn <= 1'b0;
             delay_move  <= 1'b0;
             delay_tap   <= '0;
             at_target   <= 1'b0;
-        end else begin
+        end else if (lane_rst_n) begin
             delay_loadn <= 1'b1;
             delay_move  <= 1'b0;
             at_target   <= !tap_request && delay_tap == tap_target;
@@ -78,16 +79,18 @@ module trc_lane_training
     logic [8:0] words_left;
     logic       words_out;
 
-    always_ff @(posedge lane_clk or negedge lane_rst_n) begin
-        if (!lane_rst_n) begin
+    always_ff @(posedge lane_clk or negedge lane_clr_n) begin
+        if (!lane_clr_n) begin
             words_left <= '0;
             words_out  <= 1'b0;
-        end else if (count_load) begin
-            words_left <= count_value;
-            words_out  <= 1'b0;
-        end else begin
-            if (word_done && words_left != 0) words_left <= 9'(decrement(16'(words_left)));
-            words_out <= words_left == 0;
+        end else if (lane_rst_n) begin
+            if (count_load) begin
+                words_left <= count_value;
+                words_out  <= 1'b0;
+            end else begin
+                if (word_done && words_left != 0) words_left <= 9'(decrement(16'(words_left)));
+                words_out <= words_left == 0;
+            end
         end
     end
 
@@ -157,8 +160,8 @@ module trc_lane_training
         endcase
     end
 
-    always_ff @(posedge lane_clk or negedge lane_rst_n) begin
-        if (!lane_rst_n) begin
+    always_ff @(posedge lane_clk or negedge lane_clr_n) begin
+        if (!lane_clr_n) begin
             state           <= SEARCH_MOVE;
             tap_request     <= 1'b1;
             tap_from_zero   <= 1'b1;
@@ -174,7 +177,7 @@ module trc_lane_training
             wide_enough     <= 1'b0;
             best_start      <= '0;
             best_length     <= '0;
-        end else begin
+        end else if (lane_rst_n) begin
             tap_request <= 1'b0;
 
             case (state)
@@ -325,51 +328,57 @@ module trc_lane_training
     assign window_index  = step_count;
     assign window_expire = window_count != 0 && error_words[window_head] == window_index;
 
-    always_ff @(posedge lane_clk or negedge lane_rst_n) begin
-        if (!lane_rst_n)                           step_count <= '0;
-        else if (state == ALIGNED && window_step)  step_count <= 8'(increment(16'(step_count)));
-        else if (state == SEARCH && comma_seen)    step_count <= '0;
-        else if (state == SCAN_RUN && !scan_error) step_count <= 8'(increment(16'(step_count)));
-        else if (state == SCAN_PICK && closing)    step_count <= '0;
+    always_ff @(posedge lane_clk or negedge lane_clr_n) begin
+        if (!lane_clr_n)                           step_count <= '0;
+        else if (lane_rst_n) begin
+            if (state == ALIGNED && window_step)  step_count <= 8'(increment(16'(step_count)));
+            else if (state == SEARCH && comma_seen)    step_count <= '0;
+            else if (state == SCAN_RUN && !scan_error) step_count <= 8'(increment(16'(step_count)));
+            else if (state == SCAN_PICK && closing)    step_count <= '0;
+        end
     end
 
     // A run grows one tap at a time from zero, so it becomes wider than the
     // best span in the step that leaves the best length, and a flag set
     // there replaces a compare. Both are cleared together.
-    always_ff @(posedge lane_clk or negedge lane_rst_n) begin
-        if (!lane_rst_n)
+    always_ff @(posedge lane_clk or negedge lane_clr_n) begin
+        if (!lane_clr_n)
             wider <= 1'b0;
-        else if ((state == SEARCH && comma_seen) || (state == SCAN_PICK && closing))
-            wider <= 1'b0;
-        else if (state == SCAN_RUN && !scan_error && step_count == best_length)
-            wider <= 1'b1;
+        else if (lane_rst_n) begin
+            if ((state == SEARCH && comma_seen) || (state == SCAN_PICK && closing))
+                wider <= 1'b0;
+            else if (state == SCAN_RUN && !scan_error && step_count == best_length)
+                wider <= 1'b1;
+        end
     end
 
     always_ff @(posedge lane_clk) begin
         if (window_step && window_error) error_words[window_tail] <= window_index;
     end
 
-    always_ff @(posedge lane_clk or negedge lane_rst_n) begin
-        if (!lane_rst_n) begin
+    always_ff @(posedge lane_clk or negedge lane_clr_n) begin
+        if (!lane_clr_n) begin
             window_head  <= '0;
             window_tail  <= '0;
             window_count <= '0;
             window_step  <= 1'b0;
             window_error <= 1'b0;
-        end else if (state != ALIGNED) begin
-            window_head  <= '0;
-            window_tail  <= '0;
-            window_count <= '0;
-            window_step  <= 1'b0;
-        end else begin
-            window_step <= word_done;
-            if (word_done) window_error <= word_error;
+        end else if (lane_rst_n) begin
+            if (state != ALIGNED) begin
+                window_head  <= '0;
+                window_tail  <= '0;
+                window_count <= '0;
+                window_step  <= 1'b0;
+            end else begin
+                window_step <= word_done;
+                if (word_done) window_error <= word_error;
 
-            if (window_step && window_expire) window_head <= 4'(increment(16'(window_head)));
-            if (window_step && window_error)  window_tail <= 4'(increment(16'(window_tail)));
+                if (window_step && window_expire) window_head <= 4'(increment(16'(window_head)));
+                if (window_step && window_error)  window_tail <= 4'(increment(16'(window_tail)));
 
-            if (window_step && window_error && !window_expire)      window_count <= 5'(increment(16'(window_count)));
-            else if (window_step && !window_error && window_expire) window_count <= 5'(decrement(16'(window_count)));
+                if (window_step && window_error && !window_expire)      window_count <= 5'(increment(16'(window_count)));
+                else if (window_step && !window_error && window_expire) window_count <= 5'(decrement(16'(window_count)));
+            end
         end
     end
 
@@ -379,18 +388,20 @@ module trc_lane_training
 
     logic [2:0] failed_heartbeats;
 
-    always_ff @(posedge lane_clk or negedge lane_rst_n) begin
-        if (!lane_rst_n) begin
+    always_ff @(posedge lane_clk or negedge lane_clr_n) begin
+        if (!lane_clr_n) begin
             failed_heartbeats <= '0;
             silent            <= 1'b0;
-        end else if (state != ALIGNED) begin
-            failed_heartbeats <= '0;
-            silent            <= 1'b0;
-        end else begin
-            if (heartbeat_done) failed_heartbeats <= heartbeat_good ? 3'd0 : 3'(increment(16'(failed_heartbeats)));
+        end else if (lane_rst_n) begin
+            if (state != ALIGNED) begin
+                failed_heartbeats <= '0;
+                silent            <= 1'b0;
+            end else begin
+                if (heartbeat_done) failed_heartbeats <= heartbeat_good ? 3'd0 : 3'(increment(16'(failed_heartbeats)));
 
-            if (heartbeat_done && heartbeat_good) silent <= 1'b0;
-            else if (words_left == 0)             silent <= 1'b1;
+                if (heartbeat_done && heartbeat_good) silent <= 1'b0;
+                else if (words_left == 0)             silent <= 1'b1;
+            end
         end
     end
 
@@ -411,16 +422,18 @@ module trc_lane_training
     assign loss_event = aligned && loss;
     assign lost       = lost_held && !aligned;
 
-    always_ff @(posedge lane_clk or negedge lane_rst_n) begin
-        if (!lane_rst_n) begin
+    always_ff @(posedge lane_clk or negedge lane_clr_n) begin
+        if (!lane_clr_n) begin
             lost_held  <= 1'b1;
             lost_delay <= '0;
-        end else if (aligned) begin
-            lost_held  <= 1'b0;
-            lost_delay <= 5'd15;
-        end else if (lost_delay != 0) begin
-            lost_delay <= 5'(decrement(16'(lost_delay)));
-            if (lost_delay == 5'd1) lost_held <= 1'b1;
+        end else if (lane_rst_n) begin
+            if (aligned) begin
+                lost_held  <= 1'b0;
+                lost_delay <= 5'd15;
+            end else if (lost_delay != 0) begin
+                lost_delay <= 5'(decrement(16'(lost_delay)));
+                if (lost_delay == 5'd1) lost_held <= 1'b1;
+            end
         end
     end
 

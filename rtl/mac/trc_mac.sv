@@ -9,12 +9,16 @@
 module trc_mac (
     input  logic         tx_clk,
     input  logic         tx_clk_90,
+    input  logic         tx_clr_n,
     input  logic         tx_rst_in_n,
     input  logic         rx_clk,
+    input  logic         rx_clr_n,
     input  logic         rx_rst_in_n,
     input  logic         core_clk,
+    input  logic         core_clr_n,
     input  logic         core_rst_in_n,
     input  logic         sdram_clk,
+    input  logic         sdram_clr_n,
     input  logic         sdram_rst_in_n,
 
     // RGMII
@@ -58,24 +62,28 @@ module trc_mac (
 
     trc_reset_stage tx_reset_stage (
         .clk      (tx_clk),
+        .clr_n    (tx_rst_in_n),
         .rst_in_n (tx_rst_in_n),
         .rst_n    (tx_rst_n)
     );
 
     trc_reset_stage rx_reset_stage (
         .clk      (rx_clk),
+        .clr_n    (rx_rst_in_n),
         .rst_in_n (rx_rst_in_n),
         .rst_n    (rx_rst_n)
     );
 
     trc_reset_stage core_reset_stage (
         .clk      (core_clk),
+        .clr_n    (core_rst_in_n),
         .rst_in_n (core_rst_in_n),
         .rst_n    (core_rst_n)
     );
 
     trc_reset_stage sdram_reset_stage (
         .clk      (sdram_clk),
+        .clr_n    (sdram_rst_in_n),
         .rst_in_n (sdram_rst_in_n),
         .rst_n    (sdram_rst_n)
     );
@@ -94,25 +102,25 @@ module trc_mac (
     logic rx_seen_at_sdram;
 
     trc_sync #(.WIDTH(3)) far_resets_at_rx (
-        .clk(rx_clk), .rst_n(1'b1),
+        .clk(rx_clk), .clr_n(1'b1), .rst_n(1'b1),
         .async_in({core_rst_n, tx_rst_n, sdram_rst_n}),
         .sync_out({core_seen_at_rx, tx_seen_at_rx, sdram_seen_at_rx})
     );
 
     trc_sync #(.WIDTH(2)) far_resets_at_core (
-        .clk(core_clk), .rst_n(1'b1),
+        .clk(core_clk), .clr_n(1'b1), .rst_n(1'b1),
         .async_in({rx_rst_n, tx_rst_n}),
         .sync_out({rx_seen_at_core, tx_seen_at_core})
     );
 
     trc_sync #(.WIDTH(2)) far_resets_at_tx (
-        .clk(tx_clk), .rst_n(1'b1),
+        .clk(tx_clk), .clr_n(1'b1), .rst_n(1'b1),
         .async_in({rx_rst_n, core_rst_n}),
         .sync_out({rx_seen_at_tx, core_seen_at_tx})
     );
 
     trc_sync far_reset_at_sdram (
-        .clk(sdram_clk), .rst_n(1'b1),
+        .clk(sdram_clk), .clr_n(1'b1), .rst_n(1'b1),
         .async_in(rx_rst_n),
         .sync_out(rx_seen_at_sdram)
     );
@@ -131,6 +139,16 @@ module trc_mac (
     assign core_tx_rst_n  = core_rst_n && tx_seen_at_core;
     assign tx_core_rst_n  = tx_rst_n && core_seen_at_tx;
 
+    logic core_rx_clr_n, core_tx_clr_n, rx_core_clr_n, rx_sdram_clr_n, rx_tx_clr_n, sdram_rx_clr_n, tx_core_clr_n, tx_rx_clr_n;
+    assign core_rx_clr_n = core_rx_rst_n;
+    assign core_tx_clr_n = core_tx_rst_n;
+    assign rx_core_clr_n = rx_core_rst_n;
+    assign rx_sdram_clr_n = rx_sdram_rst_n;
+    assign rx_tx_clr_n = rx_tx_rst_n;
+    assign sdram_rx_clr_n = sdram_rx_rst_n;
+    assign tx_core_clr_n = tx_core_rst_n;
+    assign tx_rx_clr_n = tx_rx_rst_n;
+
     // ------------------------------------------------------------------------
     // Card address to both MAC domains
     // ------------------------------------------------------------------------
@@ -145,11 +163,13 @@ module trc_mac (
 
     trc_handshake #(.WIDTH(80)) address_to_rx (
         .source_clk        (core_clk),
+        .source_clr_n      (core_rx_clr_n),
         .source_rst_n      (core_rx_rst_n),
         .source_valid      (1'b1),
         .source_ready      (address_taken[0]),
         .source_data       ({card_mac, card_ip}),
         .destination_clk   (rx_clk),
+        .destination_clr_n (rx_core_clr_n),
         .destination_rst_n (rx_core_rst_n),
         .destination_valid (address_at_rx_valid),
         .destination_data  (address_at_rx)
@@ -157,11 +177,13 @@ module trc_mac (
 
     trc_handshake #(.WIDTH(80)) address_to_tx (
         .source_clk        (core_clk),
+        .source_clr_n      (core_tx_clr_n),
         .source_rst_n      (core_tx_rst_n),
         .source_valid      (1'b1),
         .source_ready      (address_taken[1]),
         .source_data       ({card_mac, card_ip}),
         .destination_clk   (tx_clk),
+        .destination_clr_n (tx_core_clr_n),
         .destination_rst_n (tx_core_rst_n),
         .destination_valid (address_at_tx_valid),
         .destination_data  (address_at_tx)
@@ -176,6 +198,7 @@ module trc_mac (
 
     trc_rgmii_rx rgmii_rx (
         .rx_clk       (rx_clk),
+        .rx_clr_n     (rx_clr_n),
         .rx_rst_n     (rx_rst_n),
         .rgmii_rxd    (rgmii_rxd),
         .rgmii_rx_ctl (rgmii_rx_ctl),
@@ -202,10 +225,12 @@ module trc_mac (
 
     trc_mac_rx receive (
         .rx_clk               (rx_clk),
+        .rx_clr_n             (rx_clr_n),
         .rx_rst_n             (rx_rst_n),
         .rx_valid             (rx_valid),
         .rx_error             (rx_error),
         .rx_byte              (rx_byte),
+        .address_clr_n        (rx_core_clr_n),
         .address_rst_n        (rx_core_rst_n),
         .address_valid        (address_at_rx_valid),
         .address_data         (address_at_rx),
@@ -245,12 +270,12 @@ module trc_mac (
     assign destination_offer = destination_valid || destination_owed;
     assign destination_taken = destination_offer && destination_ready;
 
-    always_ff @(posedge rx_clk or negedge rx_rst_n) begin
-        if (!rx_rst_n) begin
+    always_ff @(posedge rx_clk or negedge rx_clr_n) begin
+        if (!rx_clr_n) begin
             destination_kept <= 1'b0;
             destination_owed <= 1'b0;
             kept_destination <= '0;
-        end else begin
+        end else if (rx_rst_n) begin
             if (destination_valid && destination_ready) begin
                 destination_kept <= 1'b1;
                 kept_destination <= destination_data;
@@ -266,25 +291,29 @@ module trc_mac (
     logic         reply_owed, reply_ready, reply_at_tx_valid;
     logic [95:0]  reply_waiting, reply_at_tx;
 
-    always_ff @(posedge rx_clk or negedge rx_rst_n) begin
-        if (!rx_rst_n) begin
+    always_ff @(posedge rx_clk or negedge rx_clr_n) begin
+        if (!rx_clr_n) begin
             reply_owed    <= 1'b0;
             reply_waiting <= '0;
-        end else if (reply_valid) begin
-            reply_owed    <= 1'b1;
-            reply_waiting <= reply_data;
-        end else if (reply_owed && reply_ready) begin
-            reply_owed    <= 1'b0;
+        end else if (rx_rst_n) begin
+            if (reply_valid) begin
+                reply_owed    <= 1'b1;
+                reply_waiting <= reply_data;
+            end else if (reply_owed && reply_ready) begin
+                reply_owed    <= 1'b0;
+            end
         end
     end
 
     trc_handshake #(.WIDTH(96)) reply_to_tx (
         .source_clk        (rx_clk),
+        .source_clr_n      (rx_tx_clr_n),
         .source_rst_n      (rx_tx_rst_n),
         .source_valid      (reply_owed),
         .source_ready      (reply_ready),
         .source_data       (reply_waiting),
         .destination_clk   (tx_clk),
+        .destination_clr_n (tx_rx_clr_n),
         .destination_rst_n (tx_rx_rst_n),
         .destination_valid (reply_at_tx_valid),
         .destination_data  (reply_at_tx)
@@ -292,11 +321,13 @@ module trc_mac (
 
     trc_handshake #(.WIDTH(80)) arp_to_tx (
         .source_clk        (rx_clk),
+        .source_clr_n      (rx_tx_clr_n),
         .source_rst_n      (rx_tx_rst_n),
         .source_valid      (arp_valid),
         .source_ready      (arp_ready),
         .source_data       (arp_data),
         .destination_clk   (tx_clk),
+        .destination_clr_n (tx_rx_clr_n),
         .destination_rst_n (tx_rx_rst_n),
         .destination_valid (arp_at_tx_valid),
         .destination_data  (arp_at_tx)
@@ -304,11 +335,13 @@ module trc_mac (
 
     trc_handshake #(.WIDTH(112)) destination_to_tx (
         .source_clk        (rx_clk),
+        .source_clr_n      (rx_tx_clr_n),
         .source_rst_n      (rx_tx_rst_n),
         .source_valid      (destination_offer),
         .source_ready      (destination_ready),
         .source_data       (destination_valid ? destination_data : kept_destination),
         .destination_clk   (tx_clk),
+        .destination_clr_n (tx_rx_clr_n),
         .destination_rst_n (tx_rx_rst_n),
         .destination_valid (destination_at_tx_valid),
         .destination_data  (destination_at_tx)
@@ -316,11 +349,13 @@ module trc_mac (
 
     trc_handshake #(.WIDTH(104)) credit_to_sdram (
         .source_clk        (rx_clk),
+        .source_clr_n      (rx_sdram_clr_n),
         .source_rst_n      (rx_sdram_rst_n),
         .source_valid      (credit_source_valid),
         .source_ready      (credit_source_ready),
         .source_data       (credit_source_data),
         .destination_clk   (sdram_clk),
+        .destination_clr_n (sdram_rx_clr_n),
         .destination_rst_n (sdram_rx_rst_n),
         .destination_valid (credit_valid),
         .destination_data  (credit_data)
@@ -328,12 +363,14 @@ module trc_mac (
 
     trc_async_fifo #(.WIDTH(33), .DEPTH_LOG2(9)) request_fifo (
         .write_clk   (rx_clk),
+        .write_clr_n (rx_core_clr_n),
         .write_rst_n (rx_core_rst_n),
         .write_valid (staged_valid),
         .write_ready (staged_ready),
         .write_data  (staged_data),
         .write_used  (staged_used),
         .read_clk    (core_clk),
+        .read_clr_n  (core_rx_clr_n),
         .read_rst_n  (core_rx_rst_n),
         .read_valid  (request_valid),
         .read_ready  (request_ready),
@@ -344,14 +381,14 @@ module trc_mac (
     );
 
     trc_gray_sync #(.WIDTH(8)) dropped_to_core (
-        .source_clk(rx_clk), .source_rst_n(rx_rst_n), .source_count(rx_dropped),
-        .destination_clk(core_clk), .destination_rst_n(core_rst_n),
+        .source_clk(rx_clk), .source_clr_n(rx_clr_n), .source_rst_n(rx_rst_n), .source_count(rx_dropped),
+        .destination_clk(core_clk), .destination_clr_n(core_clr_n), .destination_rst_n(core_rst_n),
         .destination_count(frames_dropped_count)
     );
 
     trc_gray_sync #(.WIDTH(8)) fcs_errors_to_core (
-        .source_clk(rx_clk), .source_rst_n(rx_rst_n), .source_count(rx_fcs_errors),
-        .destination_clk(core_clk), .destination_rst_n(core_rst_n),
+        .source_clk(rx_clk), .source_clr_n(rx_clr_n), .source_rst_n(rx_rst_n), .source_count(rx_fcs_errors),
+        .destination_clk(core_clk), .destination_clr_n(core_clr_n), .destination_rst_n(core_rst_n),
         .destination_count(fcs_error_count)
     );
 
@@ -368,12 +405,14 @@ module trc_mac (
 
     trc_async_fifo #(.WIDTH(33), .DEPTH_LOG2(9)) response_fifo (
         .write_clk   (core_clk),
+        .write_clr_n (core_tx_clr_n),
         .write_rst_n (core_tx_rst_n),
         .write_valid (response_valid),
         .write_ready (response_ready),
         .write_data  (response_data),
         .write_used  (response_used),
         .read_clk    (tx_clk),
+        .read_clr_n  (tx_core_clr_n),
         .read_rst_n  (tx_core_rst_n),
         .read_valid  (tx_response_valid),
         .read_ready  (tx_response_ready),
@@ -384,14 +423,16 @@ module trc_mac (
     );
 
     // Whole responses only, so that the frame never waits for a word
-    always_ff @(posedge core_clk or negedge core_tx_rst_n) begin
-        if (!core_tx_rst_n)         responses_complete <= '0;
-        else if (response_complete) responses_complete <= responses_complete + 1'b1;
+    always_ff @(posedge core_clk or negedge core_tx_clr_n) begin
+        if (!core_tx_clr_n)         responses_complete <= '0;
+        else if (core_tx_rst_n) begin
+            if (response_complete) responses_complete <= responses_complete + 1'b1;
+        end
     end
 
     trc_gray_sync #(.WIDTH(8)) complete_to_tx (
-        .source_clk(core_clk), .source_rst_n(core_tx_rst_n), .source_count(responses_complete),
-        .destination_clk(tx_clk), .destination_rst_n(tx_core_rst_n),
+        .source_clk(core_clk), .source_clr_n(core_tx_clr_n), .source_rst_n(core_tx_rst_n), .source_count(responses_complete),
+        .destination_clk(tx_clk), .destination_clr_n(tx_core_clr_n), .destination_rst_n(tx_core_rst_n),
         .destination_count(responses_complete_at_tx)
     );
 
@@ -405,6 +446,7 @@ module trc_mac (
 
     trc_mac_tx transmit (
         .tx_clk                  (tx_clk),
+        .tx_clr_n                (tx_rst_n && tx_core_rst_n),
         .tx_rst_n                (tx_rst_n && tx_core_rst_n),
         .address_valid           (address_at_tx_valid),
         .address_data            (address_at_tx),
@@ -430,6 +472,7 @@ module trc_mac (
     trc_rgmii_tx rgmii_tx (
         .tx_clk       (tx_clk),
         .tx_clk_90    (tx_clk_90),
+        .tx_clr_n     (tx_clr_n),
         .tx_rst_n     (tx_rst_n),
         .tx_enable    (tx_enable),
         .tx_byte      (tx_byte),
@@ -439,14 +482,14 @@ module trc_mac (
     );
 
     trc_gray_sync #(.WIDTH(8)) slots_sent_to_core (
-        .source_clk(tx_clk), .source_rst_n(tx_rst_n), .source_count(tx_slots_sent),
-        .destination_clk(core_clk), .destination_rst_n(core_rst_n),
+        .source_clk(tx_clk), .source_clr_n(tx_clr_n), .source_rst_n(tx_rst_n), .source_count(tx_slots_sent),
+        .destination_clk(core_clk), .destination_clr_n(core_clr_n), .destination_rst_n(core_rst_n),
         .destination_count(slots_sent_count)
     );
 
     trc_gray_sync #(.WIDTH(8)) responses_sent_to_core (
-        .source_clk(tx_clk), .source_rst_n(tx_rst_n), .source_count(tx_responses_sent),
-        .destination_clk(core_clk), .destination_rst_n(core_rst_n),
+        .source_clk(tx_clk), .source_clr_n(tx_clr_n), .source_rst_n(tx_rst_n), .source_count(tx_responses_sent),
+        .destination_clk(core_clk), .destination_clr_n(core_clr_n), .destination_rst_n(core_rst_n),
         .destination_count(response_sent_count)
     );
 

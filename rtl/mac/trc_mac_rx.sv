@@ -7,12 +7,14 @@ module trc_mac_rx
     import trc_mac_pkg::*;
 (
     input  logic         rx_clk,
+    input  logic         rx_clr_n,
     input  logic         rx_rst_n,
 
     input  logic         rx_valid,
     input  logic         rx_error,
     input  logic [7:0]   rx_byte,
 
+    input  logic         address_clr_n,
     input  logic         address_rst_n,
     input  logic         address_valid,
     input  logic [79:0]  address_data,
@@ -57,15 +59,15 @@ module trc_mac_rx
     logic        frame_end;
     logic        preamble_bad;
 
-    always_ff @(posedge rx_clk or negedge rx_rst_n) begin
-        if (!rx_rst_n) begin
+    always_ff @(posedge rx_clk or negedge rx_clr_n) begin
+        if (!rx_clr_n) begin
             state        <= IDLE;
             byte_index   <= '0;
             crc          <= '1;
             error_seen   <= 1'b0;
             frame_end    <= 1'b0;
             preamble_bad <= 1'b0;
-        end else begin
+        end else if (rx_rst_n) begin
             frame_end    <= 1'b0;
             preamble_bad <= 1'b0;
             case (state)
@@ -108,9 +110,11 @@ module trc_mac_rx
     logic [47:0] card_mac;
     logic [31:0] card_ip;
 
-    always_ff @(posedge rx_clk or negedge address_rst_n) begin
-        if (!address_rst_n)     {card_mac, card_ip} <= {CARD_MAC_RESET, CARD_IP_RESET};
-        else if (address_valid) {card_mac, card_ip} <= address_data;
+    always_ff @(posedge rx_clk or negedge address_clr_n) begin
+        if (!address_clr_n)     {card_mac, card_ip} <= {CARD_MAC_RESET, CARD_IP_RESET};
+        else if (address_rst_n) begin
+            if (address_valid) {card_mac, card_ip} <= address_data;
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -182,19 +186,21 @@ module trc_mac_rx
     // The controls pass two registers, so next_index runs two bytes ahead
     // of the byte that position describes. It stops at 63, where the table
     // is empty.
-    always_ff @(posedge rx_clk or negedge rx_rst_n) begin
-        if (!rx_rst_n) begin
+    always_ff @(posedge rx_clk or negedge rx_clr_n) begin
+        if (!rx_clr_n) begin
             next_index     <= '0;
             position_ahead <= '0;
             position       <= '0;
-        end else if (state != FRAME) begin
-            next_index     <= 6'd2;
-            position_ahead <= position_controls(6'd1);
-            position       <= position_controls(6'd0);
-        end else if (rx_valid) begin
-            if (next_index != 6'd63) next_index <= next_index + 1'b1;
-            position_ahead <= position_controls(next_index);
-            position       <= position_ahead;
+        end else if (rx_rst_n) begin
+            if (state != FRAME) begin
+                next_index     <= 6'd2;
+                position_ahead <= position_controls(6'd1);
+                position       <= position_controls(6'd0);
+            end else if (rx_valid) begin
+                if (next_index != 6'd63) next_index <= next_index + 1'b1;
+                position_ahead <= position_controls(next_index);
+                position       <= position_ahead;
+            end
         end
     end
 
@@ -224,27 +230,29 @@ module trc_mac_rx
     logic arp_fields_good, ipv4_fields_good;
     logic arp_miss, ipv4_miss;
 
-    always_ff @(posedge rx_clk or negedge rx_rst_n) begin
-        if (!rx_rst_n) begin
+    always_ff @(posedge rx_clk or negedge rx_clr_n) begin
+        if (!rx_clr_n) begin
             arp_miss  <= 1'b0;
             ipv4_miss <= 1'b0;
-        end else begin
+        end else if (rx_rst_n) begin
             arp_miss  <= taking && position.arp_fixed && rx_byte != position.arp_value;
             ipv4_miss <= taking && ((position.ipv4_fixed && rx_byte != position.ipv4_value)
                                     || (position.ipv4_low_bits && rx_byte[5:0] != 6'h0));
         end
     end
 
-    always_ff @(posedge rx_clk or negedge rx_rst_n) begin
-        if (!rx_rst_n) begin
+    always_ff @(posedge rx_clk or negedge rx_clr_n) begin
+        if (!rx_clr_n) begin
             arp_fields_good  <= 1'b0;
             ipv4_fields_good <= 1'b0;
-        end else if (state != FRAME && rx_valid && rx_byte == 8'hD5) begin
-            arp_fields_good  <= 1'b1;
-            ipv4_fields_good <= 1'b1;
-        end else begin
-            if (arp_miss)  arp_fields_good  <= 1'b0;
-            if (ipv4_miss) ipv4_fields_good <= 1'b0;
+        end else if (rx_rst_n) begin
+            if (state != FRAME && rx_valid && rx_byte == 8'hD5) begin
+                arp_fields_good  <= 1'b1;
+                ipv4_fields_good <= 1'b1;
+            end else begin
+                if (arp_miss)  arp_fields_good  <= 1'b0;
+                if (ipv4_miss) ipv4_fields_good <= 1'b0;
+            end
         end
     end
 
@@ -252,15 +260,17 @@ module trc_mac_rx
     logic [19:0] checksum_sum;
     logic [7:0]  checksum_high;
 
-    always_ff @(posedge rx_clk or negedge rx_rst_n) begin
-        if (!rx_rst_n) begin
+    always_ff @(posedge rx_clk or negedge rx_clr_n) begin
+        if (!rx_clr_n) begin
             checksum_sum  <= '0;
             checksum_high <= '0;
-        end else if (state != FRAME) begin
-            checksum_sum <= '0;
-        end else if (taking && byte_index >= 14 && byte_index < 34) begin
-            if (!byte_index[0]) checksum_high <= rx_byte;
-            else                checksum_sum  <= checksum_sum + {4'h0, checksum_high, rx_byte};
+        end else if (rx_rst_n) begin
+            if (state != FRAME) begin
+                checksum_sum <= '0;
+            end else if (taking && byte_index >= 14 && byte_index < 34) begin
+                if (!byte_index[0]) checksum_high <= rx_byte;
+                else                checksum_sum  <= checksum_sum + {4'h0, checksum_high, rx_byte};
+            end
         end
     end
 
@@ -283,27 +293,29 @@ module trc_mac_rx
     logic       at_byte_42, at_byte_43, at_byte_44, at_word_end;
     logic [6:0] word_address;
 
-    always_ff @(posedge rx_clk or negedge rx_rst_n) begin
-        if (!rx_rst_n) begin
+    always_ff @(posedge rx_clk or negedge rx_clr_n) begin
+        if (!rx_clr_n) begin
             at_byte_42   <= 1'b0;
             at_byte_43   <= 1'b0;
             at_byte_44   <= 1'b0;
             at_word_end  <= 1'b0;
             word_address <= 7'd3;
-        end else if (state == IDLE || state == PREAMBLE) begin
-            at_byte_42   <= 1'b0;
-            at_byte_43   <= 1'b0;
-            at_byte_44   <= 1'b0;
-            at_word_end  <= 1'b0;
-            word_address <= 7'd3;
-        end else if (state == FRAME && rx_valid) begin
-            // word_address holds 3 from the frame start until the first word
-            // end at byte 45, and a saturated byte_index clears every flag.
-            at_byte_42   <= byte_index == 11'd41;
-            at_byte_43   <= byte_index == 11'd42;
-            at_byte_44   <= byte_index == 11'd43;
-            at_word_end  <= byte_index >= 11'd44 && byte_index <= 11'd304 && byte_index[1:0] == 2'd0;
-            if (at_word_end) word_address <= word_address + 1'b1;
+        end else if (rx_rst_n) begin
+            if (state == IDLE || state == PREAMBLE) begin
+                at_byte_42   <= 1'b0;
+                at_byte_43   <= 1'b0;
+                at_byte_44   <= 1'b0;
+                at_word_end  <= 1'b0;
+                word_address <= 7'd3;
+            end else if (state == FRAME && rx_valid) begin
+                // word_address holds 3 from the frame start until the first word
+                // end at byte 45, and a saturated byte_index clears every flag.
+                at_byte_42   <= byte_index == 11'd41;
+                at_byte_43   <= byte_index == 11'd42;
+                at_byte_44   <= byte_index == 11'd43;
+                at_word_end  <= byte_index >= 11'd44 && byte_index <= 11'd304 && byte_index[1:0] == 2'd0;
+                if (at_word_end) word_address <= word_address + 1'b1;
+            end
         end
     end
 
@@ -337,9 +349,9 @@ module trc_mac_rx
     logic [6:0]  staging_address_q;
     logic [31:0] staging_word_q;
 
-    always_ff @(posedge rx_clk or negedge rx_rst_n) begin
-        if (!rx_rst_n) staging_write_q <= 1'b0;
-        else           staging_write_q <= staging_write;
+    always_ff @(posedge rx_clk or negedge rx_clr_n) begin
+        if (!rx_clr_n) staging_write_q <= 1'b0;
+        else if (rx_rst_n) staging_write_q <= staging_write;
     end
 
     always_ff @(posedge rx_clk) begin
@@ -377,8 +389,8 @@ module trc_mac_rx
     logic        crc_good, min_length, length_reached;
     logic [15:0] length_limit, request_udp_length, ip_payload_length;
 
-    always_ff @(posedge rx_clk or negedge rx_rst_n) begin
-        if (!rx_rst_n) begin
+    always_ff @(posedge rx_clk or negedge rx_clr_n) begin
+        if (!rx_clr_n) begin
             checksum_fold_q      <= '0;
             checksum_ok          <= 1'b0;
             udp_length_ok        <= 1'b0;
@@ -393,7 +405,7 @@ module trc_mac_rx
             crc_good             <= 1'b0;
             min_length           <= 1'b0;
             length_reached       <= 1'b0;
-        end else begin
+        end else if (rx_rst_n) begin
             checksum_fold_q      <= checksum_fold;
             checksum_ok          <= (checksum_fold_q[15:0] + {15'h0, checksum_fold_q[16]}) == 16'hFFFF;
             ip_payload_length    <= udp_length + 16'd20;
@@ -414,8 +426,8 @@ module trc_mac_rx
     // First stage after the frame, all from registers
     logic evaluate;
 
-    always_ff @(posedge rx_clk or negedge rx_rst_n) begin
-        if (!rx_rst_n) begin
+    always_ff @(posedge rx_clk or negedge rx_clr_n) begin
+        if (!rx_clr_n) begin
             evaluate      <= 1'b0;
             fcs_good      <= 1'b0;
             for_card      <= 1'b0;
@@ -425,7 +437,7 @@ module trc_mac_rx
             credit_port   <= 1'b0;
             session_port  <= 1'b0;
             register_port <= 1'b0;
-        end else begin
+        end else if (rx_rst_n) begin
             evaluate     <= frame_end;
             fcs_good     <= crc_good && !error_seen && min_length;
             for_card     <= destination_mac == card_mac;
@@ -459,15 +471,15 @@ module trc_mac_rx
     assign copy_length = 7'(request_count[5:0] * 2 + 5);
 
     // Second stage after the frame, the frame kind as one-cycle pulses
-    always_ff @(posedge rx_clk or negedge rx_rst_n) begin
-        if (!rx_rst_n) begin
+    always_ff @(posedge rx_clk or negedge rx_clr_n) begin
+        if (!rx_clr_n) begin
             dispatch   <= 1'b0;
             frame_good <= 1'b0;
             is_arp     <= 1'b0;
             is_credit  <= 1'b0;
             is_session <= 1'b0;
             is_request <= 1'b0;
-        end else begin
+        end else if (rx_rst_n) begin
             dispatch   <= evaluate;
             frame_good <= fcs_good;
             is_arp     <= evaluate && fcs_good && (for_card || broadcast) && arp_request;
@@ -487,8 +499,8 @@ module trc_mac_rx
     assign count_fcs  = dispatch && !frame_good;
     assign count_drop = (dispatch && frame_good && !(arp_take || credit_take || request_take)) || preamble_bad;
 
-    always_ff @(posedge rx_clk or negedge rx_rst_n) begin
-        if (!rx_rst_n) begin
+    always_ff @(posedge rx_clk or negedge rx_clr_n) begin
+        if (!rx_clr_n) begin
             arp_valid            <= 1'b0;
             arp_data             <= '0;
             destination_valid    <= 1'b0;
@@ -502,7 +514,7 @@ module trc_mac_rx
             fcs_pulse            <= 1'b0;
             frames_dropped_count <= '0;
             fcs_error_count      <= '0;
-        end else begin
+        end else if (rx_rst_n) begin
             if (arp_valid && arp_ready)                 arp_valid         <= 1'b0;
             if (destination_valid && destination_ready) destination_valid <= 1'b0;
             if (credit_valid && credit_ready)           credit_valid      <= 1'b0;
@@ -551,8 +563,8 @@ module trc_mac_rx
         .read_data     (request_word)
     );
 
-    always_ff @(posedge rx_clk or negedge rx_rst_n) begin
-        if (!rx_rst_n) begin
+    always_ff @(posedge rx_clk or negedge rx_clr_n) begin
+        if (!rx_clr_n) begin
             copying            <= 1'b0;
             copy_index         <= '0;
             copy_last          <= '0;
@@ -560,7 +572,7 @@ module trc_mac_rx
             staging_read_first <= 1'b0;
             request_word_valid <= 1'b0;
             request_word_first <= 1'b0;
-        end else begin
+        end else if (rx_rst_n) begin
             staging_read_valid <= copying && request_open;
             staging_read_first <= copying && copy_index == '0;
             request_word_valid <= staging_read_valid && request_open;
@@ -590,14 +602,14 @@ module trc_mac_rx
 
     assign pending_words = 3'(written_q) + 3'(request_word_valid) + 3'(staging_read_valid) + 3'(copying);
 
-    always_ff @(posedge rx_clk or negedge rx_rst_n) begin
-        if (!rx_rst_n) begin
+    always_ff @(posedge rx_clk or negedge rx_clr_n) begin
+        if (!rx_clr_n) begin
             used_q       <= '0;
             written_q    <= 1'b0;
             fill_q       <= '0;
             room_limit   <= '0;
             request_room <= 1'b0;
-        end else begin
+        end else if (rx_rst_n) begin
             used_q       <= request_used;
             written_q    <= request_word_valid;
             fill_q       <= {1'b0, used_q} + 11'(pending_words);

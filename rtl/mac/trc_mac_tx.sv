@@ -7,6 +7,7 @@ module trc_mac_tx
     import trc_mac_pkg::*;
 (
     input  logic         tx_clk,
+    input  logic         tx_clr_n,
     input  logic         tx_rst_n,
 
     input  logic         address_valid,
@@ -67,8 +68,8 @@ module trc_mac_tx
     // slot word 1 are registered with the count of the word before.
     assign fill_write = filling && item_valid && item_ready && !item_data[32] && !fill_skip;
 
-    always_ff @(posedge tx_clk or negedge tx_rst_n) begin
-        if (!tx_rst_n) begin
+    always_ff @(posedge tx_clk or negedge tx_clr_n) begin
+        if (!tx_clr_n) begin
             bank_full     <= '0;
             fill_bank     <= 1'b0;
             filling       <= 1'b0;
@@ -78,7 +79,7 @@ module trc_mac_tx
             fill_last     <= '0;
             bank_type     <= '{default: '0};
             bank_slot     <= '0;
-        end else begin
+        end else if (tx_rst_n) begin
             if (free_bank) bank_full[send_bank] <= 1'b0;
 
             if (item_valid && item_ready) begin
@@ -119,11 +120,11 @@ module trc_mac_tx
     logic        destination_arrived;
     logic [15:0] destination_session;
 
-    always_ff @(posedge tx_clk or negedge tx_rst_n) begin
-        if (!tx_rst_n) begin
+    always_ff @(posedge tx_clk or negedge tx_clr_n) begin
+        if (!tx_clr_n) begin
             destination_arrived <= 1'b0;
             destination_session <= '0;
-        end else begin
+        end else if (tx_rst_n) begin
             destination_arrived <= destination_valid;
             if (destination_valid) destination_session <= destination_data[111:96];
         end
@@ -133,21 +134,21 @@ module trc_mac_tx
     // in that cycle except by a new destination, which still wins.
     logic promote_due;
 
-    always_ff @(posedge tx_clk or negedge tx_rst_n) begin
-        if (!tx_rst_n) promote_due <= 1'b0;
-        else           promote_due <= !destination_arrived && !promote && pending_valid
+    always_ff @(posedge tx_clk or negedge tx_clr_n) begin
+        if (!tx_clr_n) promote_due <= 1'b0;
+        else if (tx_rst_n) promote_due <= !destination_arrived && !promote && pending_valid
                                       && bank_full[send_bank] && pending_match[send_bank];
     end
 
     assign promote = promote_due && !destination_arrived;
 
-    always_ff @(posedge tx_clk or negedge tx_rst_n) begin
-        if (!tx_rst_n) begin
+    always_ff @(posedge tx_clk or negedge tx_clr_n) begin
+        if (!tx_clr_n) begin
             pending_valid       <= 1'b0;
             pending_destination <= '0;
             current_valid       <= 1'b0;
             current_destination <= '0;
-        end else begin
+        end else if (tx_rst_n) begin
             if (destination_arrived) begin
                 pending_valid       <= 1'b1;
                 pending_destination <= destination_data;
@@ -162,9 +163,11 @@ module trc_mac_tx
     // Sender of the latest credit, held by the crossing until the next one
     logic reply_known;
 
-    always_ff @(posedge tx_clk or negedge tx_rst_n) begin
-        if (!tx_rst_n)        reply_known <= 1'b0;
-        else if (reply_valid) reply_known <= 1'b1;
+    always_ff @(posedge tx_clk or negedge tx_clr_n) begin
+        if (!tx_clr_n)        reply_known <= 1'b0;
+        else if (tx_rst_n) begin
+            if (reply_valid) reply_known <= 1'b1;
+        end
     end
 
     // Session compares
@@ -187,8 +190,8 @@ module trc_mac_tx
     assign pending_session = pending_destination[111:96];
     assign current_session = current_destination[111:96];
 
-    always_ff @(posedge tx_clk or negedge tx_rst_n) begin
-        if (!tx_rst_n) begin
+    always_ff @(posedge tx_clk or negedge tx_clr_n) begin
+        if (!tx_clr_n) begin
             session_load         <= '0;
             item_session         <= '0;
             new_matches_item     <= 1'b0;
@@ -199,7 +202,7 @@ module trc_mac_tx
             promoted             <= 1'b0;
             arrived              <= 1'b0;
             landed               <= 1'b0;
-        end else begin
+        end else if (tx_rst_n) begin
             for (int bank = 0; bank < 2; bank++) begin
                 session_load[bank] <= item_valid && item_ready && item_data[32] && fill_bank == 1'(bank);
                 arrival_matches_bank[bank] <= destination_data[111:96]
@@ -223,13 +226,13 @@ module trc_mac_tx
     // An item of session 0 is a status of a card without a session
     logic [1:0] bank_reply;
 
-    always_ff @(posedge tx_clk or negedge tx_rst_n) begin
-        if (!tx_rst_n) begin
+    always_ff @(posedge tx_clk or negedge tx_clr_n) begin
+        if (!tx_clr_n) begin
             bank_session  <= '{default: '0};
             bank_reply    <= '0;
             session_match <= '1;
             pending_match <= '1;
-        end else begin
+        end else if (tx_rst_n) begin
             for (int bank = 0; bank < 2; bank++) begin
                 if (session_load[bank]) begin
                     bank_session[bank]  <= item_session;
@@ -309,12 +312,12 @@ module trc_mac_tx
     logic [31:0] card_ip;
     logic        address_seen;
 
-    always_ff @(posedge tx_clk or negedge tx_rst_n) begin
-        if (!tx_rst_n) begin
+    always_ff @(posedge tx_clk or negedge tx_clr_n) begin
+        if (!tx_clr_n) begin
             address_seen <= 1'b0;
             card_mac     <= CARD_MAC_RESET;
             card_ip      <= CARD_IP_RESET;
-        end else begin
+        end else if (tx_rst_n) begin
             if (address_valid) address_seen <= 1'b1;
             if (address_seen && state == S_IDLE) {card_mac, card_ip} <= address_data;
         end
@@ -378,13 +381,13 @@ module trc_mac_tx
     logic       response_more, payload_last, word_zero;
     logic [8:0] last_word;
 
-    always_ff @(posedge tx_clk or negedge tx_rst_n) begin
-        if (!tx_rst_n) begin
+    always_ff @(posedge tx_clk or negedge tx_clr_n) begin
+        if (!tx_clr_n) begin
             last_word     <= '0;
             response_more <= 1'b0;
             payload_last  <= 1'b0;
             word_zero     <= 1'b1;
-        end else begin
+        end else if (tx_rst_n) begin
             last_word     <= 9'(payload_bytes[10:2]) - 1'b1;
             response_more <= word_index >= 9'd1 && word_index < last_word;
             payload_last  <= word_index == last_word;
@@ -398,9 +401,9 @@ module trc_mac_tx
     // and the FIFO sees a short path from its read_ready.
     logic response_step;
 
-    always_ff @(posedge tx_clk or negedge tx_rst_n) begin
-        if (!tx_rst_n) response_step <= 1'b0;
-        else           response_step <= state == S_PAYLOAD && source == SOURCE_RESPONSE
+    always_ff @(posedge tx_clk or negedge tx_clr_n) begin
+        if (!tx_clr_n) response_step <= 1'b0;
+        else if (tx_rst_n) response_step <= state == S_PAYLOAD && source == SOURCE_RESPONSE
                                         && byte_lane == 2'd2 && response_more;
     end
 
@@ -422,12 +425,12 @@ module trc_mac_tx
 
     // Frame length flags, registered a byte ahead. frame_bytes steps by one
     // in every cycle of S_HEADER, S_PAYLOAD and S_PAD.
-    always_ff @(posedge tx_clk or negedge tx_rst_n) begin
-        if (!tx_rst_n) begin
+    always_ff @(posedge tx_clk or negedge tx_clr_n) begin
+        if (!tx_clr_n) begin
             header_end    <= 1'b0;
             short_payload <= 1'b0;
             pad_end       <= 1'b0;
-        end else begin
+        end else if (tx_rst_n) begin
             header_end    <= state == S_HEADER && frame_bytes == 11'd40;
             short_payload <= frame_bytes < 11'd58;
             pad_end       <= frame_bytes == 11'd58;
@@ -436,13 +439,13 @@ module trc_mac_tx
 
     // A response is started only from S_IDLE, which it leaves at once, so the
     // registered compare is always fresh when S_IDLE reads it.
-    always_ff @(posedge tx_clk or negedge tx_rst_n) begin
-        if (!tx_rst_n) response_due <= 1'b0;
-        else           response_due <= response_complete_count != response_started;
+    always_ff @(posedge tx_clk or negedge tx_clr_n) begin
+        if (!tx_clr_n) response_due <= 1'b0;
+        else if (tx_rst_n) response_due <= response_complete_count != response_started;
     end
 
-    always_ff @(posedge tx_clk or negedge tx_rst_n) begin
-        if (!tx_rst_n) begin
+    always_ff @(posedge tx_clk or negedge tx_clr_n) begin
+        if (!tx_clr_n) begin
             state               <= S_IDLE;
             source              <= SOURCE_ARP;
             arp_pending         <= 1'b0;
@@ -483,7 +486,7 @@ module trc_mac_tx
             tx_byte             <= '0;
             slots_sent_count    <= '0;
             response_sent_count <= '0;
-        end else begin
+        end else if (tx_rst_n) begin
             free_bank <= 1'b0;
             if (free_bank) send_bank <= !send_bank;
             if (gap_count != '0) gap_count <= gap_count - 1'b1;

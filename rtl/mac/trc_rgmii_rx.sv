@@ -5,6 +5,7 @@
 
 module trc_rgmii_rx (
     input  logic       rx_clk,
+    input  logic       rx_clr_n,
     input  logic       rx_rst_n,
     input  logic [3:0] rgmii_rxd,
     input  logic       rgmii_rx_ctl,
@@ -36,12 +37,12 @@ module trc_rgmii_rx (
     );
 
     // RX_CTL falling sample is RX_DV xor RX_ER
-    always_ff @(posedge rx_clk or negedge rx_rst_n) begin
-        if (!rx_rst_n) begin
+    always_ff @(posedge rx_clk or negedge rx_clr_n) begin
+        if (!rx_clr_n) begin
             rx_valid <= 1'b0;
             rx_error <= 1'b0;
             rx_byte  <= '0;
-        end else begin
+        end else if (rx_rst_n) begin
             rx_valid <= control_rise;
             rx_error <= control_rise ^ control_fall;
             rx_byte  <= {high_nibble, low_nibble};

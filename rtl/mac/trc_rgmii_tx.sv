@@ -6,6 +6,7 @@
 module trc_rgmii_tx (
     input  logic       tx_clk,
     input  logic       tx_clk_90,
+    input  logic       tx_clr_n,
     input  logic       tx_rst_n,
     input  logic       tx_enable,
     input  logic [7:0] tx_byte,
@@ -19,11 +20,11 @@ module trc_rgmii_tx (
     logic       enable_q;
     logic [7:0] byte_q;
 
-    always_ff @(posedge tx_clk or negedge tx_rst_n) begin
-        if (!tx_rst_n) begin
+    always_ff @(posedge tx_clk or negedge tx_clr_n) begin
+        if (!tx_clr_n) begin
             enable_q <= 1'b0;
             byte_q   <= '0;
-        end else begin
+        end else if (tx_rst_n) begin
             enable_q <= tx_enable;
             byte_q   <= tx_enable ? tx_byte : 8'h00;
         end

@@ -7,6 +7,7 @@ module trc_leaf #(
     parameter int LANE = 0
 ) (
     input  logic        core_clk,
+    input  logic        core_clr_n,
     input  logic        core_rst_in_n,
 
     // Lane core side
@@ -53,6 +54,7 @@ module trc_leaf #(
 
     trc_reset_stage core_reset_stage (
         .clk      (core_clk),
+        .clr_n    (core_rst_in_n),
         .rst_in_n (core_rst_in_n),
         .rst_n    (core_rst_n)
     );
@@ -87,12 +89,12 @@ module trc_leaf #(
 
     assign drop_now = mode == ACTIVE && (cause || cause_owed);
 
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
+    always_ff @(posedge core_clk or negedge core_clr_n) begin
+        if (!core_clr_n) begin
             cause       <= 1'b0;
             cause_owed  <= 1'b0;
             lost_before <= 1'b0;
-        end else begin
+        end else if (core_rst_n) begin
             cause       <= !lane_enable || !link_present || lane_status[1] || lane_status[2];
             cause_owed  <= (mode == JOINING || mode == RETURNED || join_asked) && (cause_owed || cause);
             lost_before <= lane_status[1];
@@ -127,9 +129,9 @@ module trc_leaf #(
     assign join_wait    = mode == DROPPED && row == 3'd1 && entry_heartbeat && (join_asked || !cause);
     assign join_request = join_wait && fifo_valid;
 
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n) join_asked <= 1'b0;
-        else             join_asked <= join_request && !join_grant;
+    always_ff @(posedge core_clk or negedge core_clr_n) begin
+        if (!core_clr_n) join_asked <= 1'b0;
+        else if (core_rst_n) join_asked <= join_request && !join_grant;
     end
 
     assign fifo_ready   = core_rst_n && !head_loading && !head_valid && !(join_wait && !join_grant) &&
@@ -142,14 +144,16 @@ module trc_leaf #(
     assign heartbeat_done = take && row == 3'd1 && entry_heartbeat;
     assign record_done    = take && row == 3'd4;
 
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
+    always_ff @(posedge core_clk or negedge core_clr_n) begin
+        if (!core_clr_n) begin
             row             <= '0;
             entry_heartbeat <= 1'b0;
-        end else if (take) begin
-            if (row == 3'd0)                        entry_heartbeat <= fifo_row[35:34] != ROW_RECORD;
-            if (heartbeat_done || row == 3'd4)      row <= '0;
-            else                                    row <= row + 3'd1;
+        end else if (core_rst_n) begin
+            if (take) begin
+                if (row == 3'd0)                        entry_heartbeat <= fifo_row[35:34] != ROW_RECORD;
+                if (heartbeat_done || row == 3'd4)      row <= '0;
+                else                                    row <= row + 3'd1;
+            end
         end
     end
 
@@ -201,16 +205,18 @@ module trc_leaf #(
     assign token_nibble = token_active ? token_word[4*(15 - token_index) +: 4] : 4'd0;
     assign returned     = mode == JOINING && return_valid && return_index == 4'd15 && return_mine;
 
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
+    always_ff @(posedge core_clk or negedge core_clr_n) begin
+        if (!core_clr_n) begin
             return_index <= '0;
             return_mine  <= 1'b0;
-        end else if (!return_valid) begin
-            return_index <= '0;
-        end else begin
-            return_index <= return_index + 4'd1;
-            if (return_index == 4'd0)      return_mine <= return_nibble == {3'd0, LANE_NUMBER[4]};
-            else if (return_index == 4'd1) return_mine <= return_mine && return_nibble == LANE_NUMBER[3:0];
+        end else if (core_rst_n) begin
+            if (!return_valid) begin
+                return_index <= '0;
+            end else begin
+                return_index <= return_index + 4'd1;
+                if (return_index == 4'd0)      return_mine <= return_nibble == {3'd0, LANE_NUMBER[4]};
+                else if (return_index == 4'd1) return_mine <= return_mine && return_nibble == LANE_NUMBER[3:0];
+            end
         end
     end
 
@@ -218,9 +224,9 @@ module trc_leaf #(
     // head is valid, and F is loaded a cycle before the leaf turns active.
     // It uses < alone, because yosys maps <= and > to a carry chain plus an
     // inverting LUT per bit.
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n) head_late <= 1'b0;
-        else             head_late <= limit_valid && !(limit < head_key);
+    always_ff @(posedge core_clk or negedge core_clr_n) begin
+        if (!core_clr_n) head_late <= 1'b0;
+        else if (core_rst_n) head_late <= limit_valid && !(limit < head_key);
     end
 
     // ========================================================================
@@ -301,13 +307,13 @@ module trc_leaf #(
                        ({64{beat_select[3]}} & {word_first[31:0], 32'h0}) |
                        ({64{second_select}}  & {32'h0, word_second[31:0]});
 
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
+    always_ff @(posedge core_clk or negedge core_clr_n) begin
+        if (!core_clr_n) begin
             sending      <= 1'b0;
             beat_index   <= '0;
             head_loading <= 1'b0;
             head_valid   <= 1'b0;
-        end else begin
+        end else if (core_rst_n) begin
             head_loading <= record_done && mode != DROPPED;
             if (head_loading) head_valid <= 1'b1;
             if (push) begin
@@ -337,10 +343,12 @@ module trc_leaf #(
     assign window_push  = link_ready && sending && beat_index == 2'd3;
     assign ring_address = pair_address + {8'd0, window_push, 1'b0};
 
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n)                     pair_address <= '0;
-        else if (push && beat_index == 2'd0) pair_address <= position[9:0] - 10'(pre);
-        else if (window_push)                pair_address <= ring_address;
+    always_ff @(posedge core_clk or negedge core_clr_n) begin
+        if (!core_clr_n)                     pair_address <= '0;
+        else if (core_rst_n) begin
+            if (push && beat_index == 2'd0) pair_address <= position[9:0] - 10'(pre);
+            else if (window_push)                pair_address <= ring_address;
+        end
     end
 
     // ========================================================================
@@ -348,8 +356,8 @@ module trc_leaf #(
     // ========================================================================
     logic [3:0] idle;
 
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
+    always_ff @(posedge core_clk or negedge core_clr_n) begin
+        if (!core_clr_n) begin
             mode          <= ACTIVE;
             heartbeat_key <= '0;
             limit_valid   <= 1'b0;
@@ -357,7 +365,7 @@ module trc_leaf #(
             token_index   <= '0;
             idle          <= '0;
             done_owed     <= 1'b0;
-        end else begin
+        end else if (core_rst_n) begin
             if (token_active) begin
                 token_index <= token_index + 4'd1;
                 if (token_index == 4'd15) token_active <= 1'b0;
@@ -427,6 +435,7 @@ module trc_leaf #(
     // behind its own uplink.
     trc_merge_link #(.SKID(1'b0)) uplink (
         .core_clk         (core_clk),
+        .core_clr_n       (core_clr_n),
         .core_rst_n       (core_rst_n),
         .push_valid       (sending || may_send),
         .push_ready       (link_ready),
@@ -455,8 +464,8 @@ module trc_leaf #(
                          2'(push && beat_index == 2'd3 && bad_second);
     assign parity_step = 9'(parity_new) - 9'(parity_owed != '0);
 
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
+    always_ff @(posedge core_clk or negedge core_clr_n) begin
+        if (!core_clr_n) begin
             parity_owed     <= '0;
             record_consumed <= 1'b0;
             drop_done       <= 1'b0;
@@ -465,7 +474,7 @@ module trc_leaf #(
             count_truncated <= 1'b0;
             count_discarded <= 1'b0;
             count_parity    <= 1'b0;
-        end else begin
+        end else if (core_rst_n) begin
             parity_owed     <= parity_owed + parity_step;
             count_parity    <= parity_owed != '0;
             record_consumed <= (push && push_last) || (record_done && mode == DROPPED);

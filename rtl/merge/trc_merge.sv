@@ -7,6 +7,7 @@ module trc_merge #(
     parameter int LANES = 24
 ) (
     input  logic             core_clk,
+    input  logic             core_clr_n,
     input  logic             core_rst_in_n,
     input  logic [3:0]       core_rst_group_in_n,
 
@@ -96,6 +97,7 @@ module trc_merge #(
 
     trc_reset_stage core_reset_stage (
         .clk      (core_clk),
+        .clr_n    (core_rst_in_n),
         .rst_in_n (core_rst_in_n),
         .rst_n    (core_rst_n)
     );
@@ -134,12 +136,12 @@ module trc_merge #(
         join_pick = join_first & (~join_first + LANES'(1));
     end
 
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
+    always_ff @(posedge core_clk or negedge core_clr_n) begin
+        if (!core_clr_n) begin
             join_grant      <= '0;
             join_after_last <= '0;
             grant_wait      <= '0;
-        end else begin
+        end else if (core_rst_n) begin
             join_grant <= '0;
             if (grant_wait != '0) begin
                 grant_wait <= grant_wait - 5'd1;
@@ -158,11 +160,11 @@ module trc_merge #(
     logic [1:0]                    side_return_valid;
     logic [1:0][3:0]               side_return_nibble;
 
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
+    always_ff @(posedge core_clk or negedge core_clr_n) begin
+        if (!core_clr_n) begin
             return_valid      <= '0;
             side_return_valid <= '0;
-        end else begin
+        end else if (core_rst_n) begin
             return_valid      <= {return_valid[RETURN_STAGES-2:0], link_join_valid[node_link(ROOT)]};
             side_return_valid <= {2{return_valid[RETURN_STAGES-1]}};
         end
@@ -181,6 +183,7 @@ module trc_merge #(
 
         trc_leaf #(.LANE(lane)) leaf (
             .core_clk        (core_clk),
+            .core_clr_n      (core_rst_group_in_n[lane / 6]),
             .core_rst_in_n   (core_rst_group_in_n[lane / 6]),
             .lane_enable     (lane_enable[lane]),
             .link_present    (link_present[SIDE]),
@@ -227,6 +230,7 @@ module trc_merge #(
 
         trc_merge_node node_unit (
             .core_clk          (core_clk),
+            .core_clr_n        (node == ROOT ? core_rst_in_n : core_rst_group_in_n[node_group(node)]),
             .core_rst_in_n     (node == ROOT ? core_rst_in_n : core_rst_group_in_n[node_group(node)]),
             .child_valid       ({link_valid[RIGHT], link_valid[LEFT]}),
             .child_ready       (child_ready),

@@ -11,6 +11,7 @@ module trc_merge_link #(
     parameter bit SKID = 1'b1
 ) (
     input  logic        core_clk,
+    input  logic        core_clr_n,
     input  logic        core_rst_n,
 
     input  logic        push_valid,
@@ -42,12 +43,12 @@ module trc_merge_link #(
 
         // The output beat is reset so that last and parity_error are never
         // unknown. The skid register is read only behind skid_valid.
-        always_ff @(posedge core_clk or negedge core_rst_n) begin
-            if (!core_rst_n) begin
+        always_ff @(posedge core_clk or negedge core_clr_n) begin
+            if (!core_clr_n) begin
                 valid      <= 1'b0;
                 skid_valid <= 1'b0;
                 beat       <= '0;
-            end else begin
+            end else if (core_rst_n) begin
                 if (pop || !valid) valid <= skid_valid || push;
                 if (pop)                   skid_valid <= 1'b0;
                 else if (valid && push)    skid_valid <= 1'b1;
@@ -61,24 +62,26 @@ module trc_merge_link #(
     end else begin : plain_stage
         assign push_ready = pop || !valid;
 
-        always_ff @(posedge core_clk or negedge core_rst_n) begin
-            if (!core_rst_n) begin
+        always_ff @(posedge core_clk or negedge core_clr_n) begin
+            if (!core_clr_n) begin
                 valid <= 1'b0;
                 beat  <= '0;
-            end else if (push_ready) begin
-                valid <= push_valid;
-                beat  <= push_beat;
+            end else if (core_rst_n) begin
+                if (push_ready) begin
+                    valid <= push_valid;
+                    beat  <= push_beat;
+                end
             end
         end
     end
 
     // Bound and join token
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
+    always_ff @(posedge core_clk or negedge core_clr_n) begin
+        if (!core_clr_n) begin
             bound       <= '0;
             join_valid  <= 1'b0;
             join_nibble <= '0;
-        end else begin
+        end else if (core_rst_n) begin
             bound       <= push_bound;
             join_valid  <= push_join_valid;
             join_nibble <= push_join_nibble;

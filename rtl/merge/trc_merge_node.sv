@@ -5,6 +5,7 @@
 
 module trc_merge_node (
     input  logic        core_clk,
+    input  logic        core_clr_n,
     input  logic        core_rst_in_n,
 
     // Child links, input 0 and input 1
@@ -29,6 +30,7 @@ module trc_merge_node (
 
     trc_reset_stage core_reset_stage (
         .clk      (core_clk),
+        .clr_n    (core_rst_in_n),
         .rst_in_n (core_rst_in_n),
         .rst_n    (core_rst_n)
     );
@@ -90,14 +92,14 @@ module trc_merge_node (
     assign winner     = candidate[1] && (!candidate[0] || head_late[1]);
     assign winner_key = winner ? head_key[1] : head_key[0];
 
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
+    always_ff @(posedge core_clk or negedge core_clr_n) begin
+        if (!core_clr_n) begin
             current      <= 1'b0;
             side         <= 1'b0;
             sending      <= 1'b0;
             sending_late <= 1'b0;
             highest      <= '0;
-        end else begin
+        end else if (core_rst_n) begin
             if (compare) current <= candidate[0] || candidate[1];
             if (select)  side    <= winner;
 
@@ -166,20 +168,22 @@ module trc_merge_node (
             raised_nibble = highest_nibble;
     end
 
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
+    always_ff @(posedge core_clk or negedge core_clr_n) begin
+        if (!core_clr_n) begin
             token_index <= '0;
             token_above <= 1'b0;
             token_below <= 1'b0;
-        end else if (!token_valid) begin
-            token_index <= '0;
-            token_above <= 1'b0;
-            token_below <= 1'b0;
-        end else begin
-            token_index <= token_index + 4'd1;
-            if (token_index >= 4'd2 && !token_above && !token_below) begin
-                token_above <= highest_nibble < token_nibble;
-                token_below <= token_nibble < highest_nibble;
+        end else if (core_rst_n) begin
+            if (!token_valid) begin
+                token_index <= '0;
+                token_above <= 1'b0;
+                token_below <= 1'b0;
+            end else begin
+                token_index <= token_index + 4'd1;
+                if (token_index >= 4'd2 && !token_above && !token_below) begin
+                    token_above <= highest_nibble < token_nibble;
+                    token_below <= token_nibble < highest_nibble;
+                end
             end
         end
     end
@@ -193,6 +197,7 @@ module trc_merge_node (
     // ------------------------------------------------------------------------
     trc_merge_link uplink (
         .core_clk         (core_clk),
+        .core_clr_n       (core_clr_n),
         .core_rst_n       (core_rst_n),
         .push_valid       (forward),
         .push_ready       (parent_ready),

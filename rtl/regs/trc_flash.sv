@@ -5,6 +5,7 @@
 
 module trc_flash (
     input  logic        core_clk,
+    input  logic        core_clr_n,
     input  logic        core_rst_n,
 
     // Register access, 0x0800 to 0x09FF, already decoded by the bus. A page
@@ -102,8 +103,8 @@ module trc_flash (
     logic       transfer_read;
     logic       write_in_progress;
 
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
+    always_ff @(posedge core_clk or negedge core_clr_n) begin
+        if (!core_clr_n) begin
             state            <= IDLE;
             operation        <= '0;
             flash_address    <= '0;
@@ -116,7 +117,7 @@ module trc_flash (
             transfer_data    <= 1'b0;
             transfer_page    <= 1'b0;
             transfer_read    <= 1'b0;
-        end else begin
+        end else if (core_rst_n) begin
             transfer_start <= 1'b0;
 
             if (write && busy)                                   error         <= 1'b1;
@@ -230,8 +231,8 @@ module trc_flash (
         endcase
     end
 
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
+    always_ff @(posedge core_clk or negedge core_clr_n) begin
+        if (!core_clr_n) begin
             active            <= 1'b0;
             sck               <= 1'b0;
             phase             <= '0;
@@ -247,7 +248,7 @@ module trc_flash (
             flash_mosi        <= 1'b0;
             transfer_done     <= 1'b0;
             write_in_progress <= 1'b0;
-        end else begin
+        end else if (core_rst_n) begin
             transfer_done <= 1'b0;
 
             if (deselect_count != '0) begin
@@ -302,12 +303,12 @@ module trc_flash (
     end
 
     // Next page byte, MSB of the word first
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
+    always_ff @(posedge core_clk or negedge core_clr_n) begin
+        if (!core_clr_n) begin
             bus_read_last <= 1'b0;
             page_read     <= '0;
             next_byte     <= '0;
-        end else begin
+        end else if (core_rst_n) begin
             bus_read_last <= read_ahead;
             if (bus_read_last) page_read <= page_word;
             else               next_byte <= page_word[8*(3 - 32'(data_index[1:0])) +: 8];

@@ -10,6 +10,7 @@ module trc_regs
     parameter logic [31:0] VERSION = 32'h0001_0000
 ) (
     input  logic                   core_clk,
+    input  logic                   core_clr_n,
     input  logic                   core_rst_in_n,
 
     // Requests and responses, whole datagrams
@@ -78,6 +79,7 @@ module trc_regs
 
     trc_reset_stage core_reset_stage (
         .clk      (core_clk),
+        .clr_n    (core_rst_in_n),
         .rst_in_n (core_rst_in_n),
         .rst_n    (core_rst_n)
     );
@@ -148,6 +150,7 @@ module trc_regs
 
     trc_sync #(.WIDTH(10)) status_sync (
         .clk      (core_clk),
+        .clr_n    (core_clr_n),
         .rst_n    (core_rst_n),
         .async_in (status_levels[9:0]),
         .sync_out (status_synced)
@@ -199,9 +202,11 @@ module trc_regs
     assign first_word  = state == HEADER && header_index == '0 && request_valid && request_data[32];
     assign discard_now = control[3] || (discarding && !first_word);
 
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n)                     discarding <= 1'b0;
-        else if (first_word || control[3]) discarding <= discard_now;
+    always_ff @(posedge core_clk or negedge core_clr_n) begin
+        if (!core_clr_n)                     discarding <= 1'b0;
+        else if (core_rst_n) begin
+            if (first_word || control[3]) discarding <= discard_now;
+        end
     end
 
     always_comb begin
@@ -268,8 +273,8 @@ module trc_regs
     assign bus_write = state == EXECUTE && operation_write
                        && (held_place == PLACE_LOCAL || held_place == PLACE_WRITE_ONLY || held_place == PLACE_FLASH);
 
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
+    always_ff @(posedge core_clk or negedge core_clr_n) begin
+        if (!core_clr_n) begin
             state             <= HEADER;
             header_index      <= '0;
             remaining         <= '0;
@@ -286,7 +291,7 @@ module trc_regs
             bus_read_request  <= 1'b0;
             response_complete <= 1'b0;
             responses_built   <= '0;
-        end else begin
+        end else if (core_rst_n) begin
             response_complete <= 1'b0;
             if (lane_pending && poll_issue) lane_pending <= 1'b0;
 
@@ -425,23 +430,27 @@ module trc_regs
             end
         end
 
-        always_ff @(posedge core_clk or negedge core_rst_n) begin
-            if (!core_rst_n) begin
+        always_ff @(posedge core_clk or negedge core_clr_n) begin
+            if (!core_clr_n) begin
                 chain_out_valid[side] <= 1'b0;
                 chain_out[side]       <= '0;
-            end else if (poll_issue) begin
-                chain_out_valid[side] <= 1'b1;
-                chain_out[side]       <= slot;
-            end else if (chain_out_ready[side]) begin
-                chain_out_valid[side] <= 1'b0;
+            end else if (core_rst_n) begin
+                if (poll_issue) begin
+                    chain_out_valid[side] <= 1'b1;
+                    chain_out[side]       <= slot;
+                end else if (chain_out_ready[side]) begin
+                    chain_out_valid[side] <= 1'b0;
+                end
             end
         end
     end
 
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n)                     lane_sent <= 1'b0;
-        else if (state == EXECUTE)           lane_sent <= 1'b0;
-        else if (poll_issue && lane_pending) lane_sent <= 1'b1;
+    always_ff @(posedge core_clk or negedge core_clr_n) begin
+        if (!core_clr_n)                     lane_sent <= 1'b0;
+        else if (core_rst_n) begin
+            if (state == EXECUTE)           lane_sent <= 1'b0;
+            else if (poll_issue && lane_pending) lane_sent <= 1'b1;
+        end
     end
 
     // Tails
@@ -457,8 +466,8 @@ module trc_regs
     logic [5:0]            back_gray_count;
     logic [FIRST_BITS-1:0] back_scan_state;
 
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
+    always_ff @(posedge core_clk or negedge core_clr_n) begin
+        if (!core_clr_n) begin
             back_gray_valid <= 1'b0;
             back_gray_lane  <= '0;
             back_gray_kind  <= '0;
@@ -467,7 +476,7 @@ module trc_regs
             back_scan_lane  <= '0;
             back_scan_kind  <= '0;
             back_scan_state <= '0;
-        end else begin
+        end else if (core_rst_n) begin
             back_gray_valid <= 1'b0;
             back_scan_valid <= 1'b0;
             for (int side = 0; side < 2; side++) begin
@@ -506,14 +515,16 @@ module trc_regs
     // AND-OR of them, which maps to fewer LUTs than a multiplexer on the
     // word address. No select is set outside the local places, so the read
     // is then zero.
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
+    always_ff @(posedge core_clk or negedge core_clr_n) begin
+        if (!core_clr_n) begin
             local_select <= '0;
             flash_select <= 1'b0;
-        end else if (state == OPERATION && request_valid) begin
-            local_select <= (bus_place == PLACE_LOCAL || bus_place == PLACE_LOCAL_READ_ONLY
-                             || bus_place == PLACE_WRITE_ONLY) ? 32'(1) << bus_address[6:2] : '0;
-            flash_select <= bus_place == PLACE_FLASH || bus_place == PLACE_FLASH_READ_ONLY;
+        end else if (core_rst_n) begin
+            if (state == OPERATION && request_valid) begin
+                local_select <= (bus_place == PLACE_LOCAL || bus_place == PLACE_LOCAL_READ_ONLY
+                                 || bus_place == PLACE_WRITE_ONLY) ? 32'(1) << bus_address[6:2] : '0;
+                flash_select <= bus_place == PLACE_FLASH || bus_place == PLACE_FLASH_READ_ONLY;
+            end
         end
     end
 
@@ -542,8 +553,8 @@ module trc_regs
     logic reload_armed;
     logic [7:0] reload_after;
 
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
+    always_ff @(posedge core_clk or negedge core_clr_n) begin
+        if (!core_clr_n) begin
             control         <= '0;
             pre_length      <= 9'd256;
             post_length     <= 8'd64;
@@ -563,7 +574,7 @@ module trc_regs
             reload_armed    <= 1'b0;
             reload_after    <= '0;
             reload_request  <= 1'b0;
-        end else begin
+        end else if (core_rst_n) begin
             clear_lanes    <= 1'b0;
             clear_globals  <= 1'b0;
             reload_request <= 1'b0;
@@ -613,6 +624,7 @@ module trc_regs
 
     trc_stats #(.LANES(LANES)) stats (
         .core_clk              (core_clk),
+        .core_clr_n            (core_clr_n),
         .core_rst_n            (core_rst_n),
         .poll_gray_valid       (poll_gray_valid),
         .poll_gray_lane        (poll_gray_lane),
@@ -651,6 +663,7 @@ module trc_regs
 
     trc_flash flash (
         .core_clk   (core_clk),
+        .core_clr_n (core_clr_n),
         .core_rst_n (core_rst_n),
         .write      (bus_write && (held_place == PLACE_FLASH)),
         .read_ahead (state == OPERATION && request_valid && response_taken),

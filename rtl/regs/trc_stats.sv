@@ -9,6 +9,7 @@ module trc_stats
     parameter int LANES = 24
 ) (
     input  logic                   core_clk,
+    input  logic                   core_clr_n,
     input  logic                   core_rst_n,
 
     // Sweep positions to issue, stepped by poll_issue
@@ -83,11 +84,11 @@ module trc_stats
     logic [7:0] clear_remaining;
     logic       lap_end;
 
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
+    always_ff @(posedge core_clk or negedge core_clr_n) begin
+        if (!core_clr_n) begin
             first_lap       <= 1'b1;
             clear_remaining <= '0;
-        end else begin
+        end else if (core_rst_n) begin
             if (lap_end) first_lap <= 1'b0;
             if (clear_lanes)               clear_remaining <= 8'(LANES * 8);
             else if (clear_remaining != 0) clear_remaining <= clear_remaining - 1'b1;
@@ -103,17 +104,19 @@ module trc_stats
     logic [4:0] gray_lane, scan_lane;
     logic [2:0] gray_kind, core_kind;
 
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
+    always_ff @(posedge core_clk or negedge core_clr_n) begin
+        if (!core_clr_n) begin
             gray_lane <= '0;
             gray_kind <= '0;
             scan_lane <= '0;
             core_kind <= '0;
-        end else if (poll_issue) begin
-            gray_kind <= gray_kind + 1'b1;
-            if (gray_kind == 3'd7) gray_lane <= (gray_lane == 5'(LANES - 1)) ? 5'd0 : gray_lane + 1'b1;
-            scan_lane <= (scan_lane == 5'(LANES - 1)) ? 5'd0 : scan_lane + 1'b1;
-            if (scan_lane == 5'(LANES - 1)) core_kind <= core_kind + 1'b1;
+        end else if (core_rst_n) begin
+            if (poll_issue) begin
+                gray_kind <= gray_kind + 1'b1;
+                if (gray_kind == 3'd7) gray_lane <= (gray_lane == 5'(LANES - 1)) ? 5'd0 : gray_lane + 1'b1;
+                scan_lane <= (scan_lane == 5'(LANES - 1)) ? 5'd0 : scan_lane + 1'b1;
+                if (scan_lane == 5'(LANES - 1)) core_kind <= core_kind + 1'b1;
+            end
         end
     end
 
@@ -140,14 +143,14 @@ module trc_stats
     logic [7:0] gray_index_b;
     logic [5:0] count_b;
 
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
+    always_ff @(posedge core_clk or negedge core_clr_n) begin
+        if (!core_clr_n) begin
             gray_valid_b <= 1'b0;
             gray_first_b <= 1'b0;
             gray_clear_b <= 1'b0;
             gray_index_b <= '0;
             count_b      <= '0;
-        end else begin
+        end else if (core_rst_n) begin
             gray_valid_b <= back_gray_valid;
             gray_first_b <= first_lap;
             gray_clear_b <= first_lap || clear_remaining != 0;
@@ -167,11 +170,11 @@ module trc_stats
     logic [7:0]  gray_index_c, gray_index_d;
     logic [5:0]  count_c, count_d, previous_c, gray_delta_c, gray_delta_d;
 
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
+    always_ff @(posedge core_clk or negedge core_clr_n) begin
+        if (!core_clr_n) begin
             gray_valid_c <= 1'b0;
             gray_valid_d <= 1'b0;
-        end else begin
+        end else if (core_rst_n) begin
             gray_valid_c <= gray_valid_b;
             gray_valid_d <= gray_valid_c;
         end
@@ -259,15 +262,15 @@ module trc_stats
     // counters are still at zero
     assign row_fresh_a = first_lap && back_scan_kind == 3'd0;
 
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
+    always_ff @(posedge core_clk or negedge core_clr_n) begin
+        if (!core_clr_n) begin
             scan_lane_b  <= '0;
             core_kind_b  <= '0;
             core_first_b <= 1'b0;
             core_clear_b <= 1'b0;
             core_valid_b <= 1'b0;
             row_fresh_b  <= 1'b0;
-        end else begin
+        end else if (core_rst_n) begin
             scan_lane_b  <= back_scan_lane;
             core_kind_b  <= back_scan_kind;
             core_first_b <= first_lap;
@@ -293,9 +296,9 @@ module trc_stats
                                                         5'(last_read_a[BASE +: WIDTH]), WIDTH));
     end
 
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n) step <= '0;
-        else             step <= step_a;
+    always_ff @(posedge core_clk or negedge core_clr_n) begin
+        if (!core_clr_n) step <= '0;
+        else if (core_rst_n) step <= step_a;
     end
 
     // Positions last read, in distributed RAM
@@ -361,11 +364,11 @@ module trc_stats
     logic [GLOBALS-1:0]       global_visit;
     logic [11:0]              global_delta;
 
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
+    always_ff @(posedge core_clk or negedge core_clr_n) begin
+        if (!core_clr_n) begin
             logged_count <= '0;
             lost_count   <= '0;
-        end else begin
+        end else if (core_rst_n) begin
             logged_count <= logged_count + 8'(logged_valid);
             if (gray_valid_d && gray_index_d[2:0] == 3'd1) lost_count <= lost_count + 12'(gray_delta_d);
         end
@@ -396,12 +399,12 @@ module trc_stats
         if (sent_count_hold) global_taken[G_SENT] = 1'b0;
     end
 
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
+    always_ff @(posedge core_clk or negedge core_clr_n) begin
+        if (!core_clr_n) begin
             global_previous <= '0;
             global_pending  <= '0;
             sent_last       <= '0;
-        end else begin
+        end else if (core_rst_n) begin
             sent_last <= slots_sent_count;
             for (int global_index = 0; global_index < GLOBALS; global_index++) begin
                 if (clear_globals || global_taken[global_index])
@@ -433,11 +436,11 @@ module trc_stats
 
     assign core_write_b = core_kind_b < 3'(KINDS) || (core_kind_b == 3'(GLOBAL_KIND) && scan_lane_b < 5'(GLOBALS));
 
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
+    always_ff @(posedge core_clk or negedge core_clr_n) begin
+        if (!core_clr_n) begin
             core_valid_c <= 1'b0;
             core_valid_d <= 1'b0;
-        end else begin
+        end else if (core_rst_n) begin
             core_valid_c <= core_valid_b && core_write_b;
             core_valid_d <= core_valid_c;
         end
@@ -465,13 +468,15 @@ module trc_stats
     assign core_new = core_ram_d + 32'(core_delta_d);
 
     // Totals for the status datagram, one visit behind
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
+    always_ff @(posedge core_clk or negedge core_clr_n) begin
+        if (!core_clr_n) begin
             events_logged_total <= '0;
             events_lost_total   <= '0;
-        end else if (core_valid_d) begin
-            if (core_index_d == {3'(GLOBAL_KIND), 5'(G_LOGGED)}) events_logged_total <= core_new;
-            if (core_index_d == {3'(GLOBAL_KIND), 5'(G_LOST)})   events_lost_total   <= core_new;
+        end else if (core_rst_n) begin
+            if (core_valid_d) begin
+                if (core_index_d == {3'(GLOBAL_KIND), 5'(G_LOGGED)}) events_logged_total <= core_new;
+                if (core_index_d == {3'(GLOBAL_KIND), 5'(G_LOST)})   events_lost_total   <= core_new;
+            end
         end
     end
 
@@ -482,9 +487,11 @@ module trc_stats
     // the running total instead of passing the sweep.
     logic [31:0] lost_base;
 
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n)        lost_base <= '0;
-        else if (clear_globals) lost_base <= slots_lost_total;
+    always_ff @(posedge core_clk or negedge core_clr_n) begin
+        if (!core_clr_n)        lost_base <= '0;
+        else if (core_rst_n) begin
+            if (clear_globals) lost_base <= slots_lost_total;
+        end
     end
 
     // ========================================================================

@@ -10,6 +10,7 @@ module trc_sdram_controller #(
     parameter int READ_GAP         = 2
 ) (
     input  logic        sdram_clk,
+    input  logic        sdram_clr_n,
     input  logic        sdram_rst_in_n,
 
     input  logic        request_valid,
@@ -44,6 +45,7 @@ module trc_sdram_controller #(
 
     trc_reset_stage sdram_reset_stage (
         .clk      (sdram_clk),
+        .clr_n    (sdram_rst_in_n),
         .rst_in_n (sdram_rst_in_n),
         .rst_n    (sdram_rst_n)
     );
@@ -187,8 +189,8 @@ module trc_sdram_controller #(
         end
     end
 
-    always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
-        if (!sdram_rst_n) begin
+    always_ff @(posedge sdram_clk or negedge sdram_clr_n) begin
+        if (!sdram_clr_n) begin
             phase            <= INIT_WAIT;
             init_count       <= 16'(INIT_CYCLES);
             init_refreshes   <= '0;
@@ -221,7 +223,7 @@ module trc_sdram_controller #(
             sdram_dqm        <= 4'hF;
             read_data        <= '0;
             read_valid       <= 1'b0;
-        end else begin
+        end else if (sdram_rst_n) begin
             {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} <= COMMAND_NOP;
 
             // Timers

@@ -8,6 +8,7 @@ module trc_spill_manager #(
     parameter int US_PER_MS     = 1000
 ) (
     input  logic         core_clk,
+    input  logic         core_clr_n,
     input  logic         core_rst_in_n,
     input  logic         sdram_reset_request,
     input  logic         slot_valid,
@@ -27,18 +28,21 @@ module trc_spill_manager #(
     output logic         restart,
 
     input  logic         rx_clk,
+    input  logic         rx_clr_n,
     input  logic         rx_rst_in_n,
     input  logic         credit_valid,
     output logic         credit_ready,
     input  logic [103:0] credit_data,
 
     input  logic         tx_clk,
+    input  logic         tx_clr_n,
     input  logic         tx_rst_in_n,
     output logic         item_valid,
     input  logic         item_ready,
     output logic [32:0]  item_data,
 
     input  logic         sdram_clk,
+    input  logic         sdram_clr_n,
     input  logic         sdram_rst_in_n,
     input  logic [16:0]  spill_raise,
     input  logic [16:0]  spill_release,
@@ -62,24 +66,28 @@ module trc_spill_manager #(
 
     trc_reset_stage core_reset_stage (
         .clk      (core_clk),
+        .clr_n    (core_rst_in_n),
         .rst_in_n (core_rst_in_n),
         .rst_n    (core_rst_n)
     );
 
     trc_reset_stage rx_reset_stage (
         .clk      (rx_clk),
+        .clr_n    (rx_rst_in_n),
         .rst_in_n (rx_rst_in_n),
         .rst_n    (rx_rst_n)
     );
 
     trc_reset_stage tx_reset_stage (
         .clk      (tx_clk),
+        .clr_n    (tx_rst_in_n),
         .rst_in_n (tx_rst_in_n),
         .rst_n    (tx_rst_n)
     );
 
     trc_reset_stage sdram_reset_stage (
         .clk      (sdram_clk),
+        .clr_n    (sdram_rst_in_n),
         .rst_in_n (sdram_rst_in_n),
         .rst_n    (sdram_rst_n)
     );
@@ -99,7 +107,15 @@ module trc_spill_manager #(
     // The FIFO resets are also sampled as levels
     // verilator lint_off SYNCASYNCNET
     logic input_core_rst_n, input_sdram_rst_n;
+    logic input_sdram_clr_n;
+    assign input_sdram_clr_n = input_sdram_rst_n;
+    logic input_core_clr_n;
+    assign input_core_clr_n = input_core_rst_n;
     logic output_sdram_rst_n, output_tx_rst_n;
+    logic output_tx_clr_n;
+    assign output_tx_clr_n = output_tx_rst_n;
+    logic output_sdram_clr_n;
+    assign output_sdram_clr_n = output_sdram_rst_n;
     // verilator lint_on SYNCASYNCNET
     logic sdram_up;
 
@@ -109,22 +125,22 @@ module trc_spill_manager #(
     // core side, so it never sees a write pointer from before the flush.
 
     trc_sync sdram_up_sync (
-        .clk(core_clk), .rst_n(core_rst_n), .async_in(sdram_rst_n), .sync_out(sdram_up)
+        .clk(core_clk), .clr_n(core_clr_n), .rst_n(core_rst_n), .async_in(sdram_rst_n), .sync_out(sdram_up)
     );
 
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n) input_core_rst_n <= 1'b0;
-        else             input_core_rst_n <= sdram_up;
+    always_ff @(posedge core_clk or negedge core_clr_n) begin
+        if (!core_clr_n) input_core_rst_n <= 1'b0;
+        else if (core_rst_n) input_core_rst_n <= sdram_up;
     end
 
     trc_reset_sync input_sdram_reset (
-        .clk(sdram_clk), .async_rst_n(sdram_rst_n & input_core_rst_n), .rst_n(input_sdram_rst_n)
+        .clk(sdram_clk), .clr_n(sdram_rst_n & input_core_rst_n), .async_rst_n(sdram_rst_n & input_core_rst_n), .rst_n(input_sdram_rst_n)
     );
     trc_reset_sync output_sdram_reset (
-        .clk(sdram_clk), .async_rst_n(sdram_rst_n & tx_rst_n), .rst_n(output_sdram_rst_n)
+        .clk(sdram_clk), .clr_n(sdram_rst_n & tx_rst_n), .async_rst_n(sdram_rst_n & tx_rst_n), .rst_n(output_sdram_rst_n)
     );
     trc_reset_sync output_tx_reset (
-        .clk(tx_clk), .async_rst_n(sdram_rst_n & tx_rst_n), .rst_n(output_tx_rst_n)
+        .clk(tx_clk), .clr_n(sdram_rst_n & tx_rst_n), .async_rst_n(sdram_rst_n & tx_rst_n), .rst_n(output_tx_rst_n)
     );
 
     // ========================================================================
@@ -142,11 +158,11 @@ module trc_spill_manager #(
     logic [31:0] acked_copy;
     logic [31:0] lost_increment;
 
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
+    always_ff @(posedge core_clk or negedge core_clr_n) begin
+        if (!core_clr_n) begin
             restart       <= 1'b0;
             restart_count <= 1'b0;
-        end else begin
+        end else if (core_rst_n) begin
             restart       <= input_core_rst_n && !sdram_up;
             restart_count <= restart;
         end
@@ -169,14 +185,16 @@ module trc_spill_manager #(
 
     assign snapshot_take = snapshot_age[2] && input_core_rst_n;
 
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n)            snapshot_age <= '0;
-        else if (!input_core_rst_n) snapshot_age <= '0;
-        else                        snapshot_age <= {snapshot_age[1:0], snapshot_valid};
+    always_ff @(posedge core_clk or negedge core_clr_n) begin
+        if (!core_clr_n)            snapshot_age <= '0;
+        else if (core_rst_n) begin
+            if (!input_core_rst_n) snapshot_age <= '0;
+            else                        snapshot_age <= {snapshot_age[1:0], snapshot_valid};
+        end
     end
 
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
+    always_ff @(posedge core_clk or negedge core_clr_n) begin
+        if (!core_clr_n) begin
             discard                  <= 1'b0;
             in_slot                  <= 1'b0;
             slots_accepted           <= '0;
@@ -190,7 +208,7 @@ module trc_spill_manager #(
             register_fill            <= '0;
             register_session         <= '0;
             register_credits_ignored <= '0;
-        end else begin
+        end else if (core_rst_n) begin
             if (!input_core_rst_n) begin
                 if (in_slot) discard <= 1'b1;
                 in_slot <= 1'b0;
@@ -237,12 +255,14 @@ module trc_spill_manager #(
 
     trc_async_fifo #(.WIDTH(64), .DEPTH_LOG2(9)) input_fifo (
         .write_clk   (core_clk),
+        .write_clr_n (input_core_clr_n),
         .write_rst_n (input_core_rst_n),
         .write_valid (slot_valid && slot_ready && !discard),
         .write_ready (input_write_ready),
         .write_data  (slot_data),
         .write_used  (),
         .read_clk    (sdram_clk),
+        .read_clr_n  (input_sdram_clr_n),
         .read_rst_n  (input_sdram_rst_n),
         .read_valid  (input_beat_valid),
         .read_ready  (input_beat_ready),
@@ -258,11 +278,13 @@ module trc_spill_manager #(
 
     trc_handshake #(.WIDTH(104)) credit_crossing (
         .source_clk        (rx_clk),
+        .source_clr_n      (rx_clr_n),
         .source_rst_n      (rx_rst_n),
         .source_valid      (credit_valid),
         .source_ready      (credit_ready),
         .source_data       (credit_data),
         .destination_clk   (sdram_clk),
+        .destination_clr_n (sdram_clr_n),
         .destination_rst_n (sdram_rst_n),
         .destination_valid (credit_arrived),
         .destination_data  (credit_fields)
@@ -273,11 +295,13 @@ module trc_spill_manager #(
 
     trc_handshake #(.WIDTH(64)) events_crossing (
         .source_clk        (core_clk),
+        .source_clr_n      (input_core_clr_n),
         .source_rst_n      (input_core_rst_n),
         .source_valid      (1'b1),
         .source_ready      (),
         .source_data       ({events_logged, events_lost}),
         .destination_clk   (sdram_clk),
+        .destination_clr_n (sdram_clr_n),
         .destination_rst_n (sdram_rst_n),
         .destination_valid (events_arrived),
         .destination_data  (events_fields)
@@ -287,11 +311,13 @@ module trc_spill_manager #(
 
     trc_handshake #(.WIDTH(225)) snapshot_crossing (
         .source_clk        (sdram_clk),
+        .source_clr_n      (sdram_clr_n),
         .source_rst_n      (sdram_rst_n),
         .source_valid      (1'b1),
         .source_ready      (),
         .source_data       (snapshot_source),
         .destination_clk   (core_clk),
+        .destination_clr_n (core_clr_n),
         .destination_rst_n (core_rst_n),
         .destination_valid (snapshot_valid),
         .destination_data  (snapshot_data)
@@ -307,12 +333,14 @@ module trc_spill_manager #(
 
     trc_async_fifo #(.WIDTH(33), .DEPTH_LOG2(9)) output_fifo (
         .write_clk   (sdram_clk),
+        .write_clr_n (output_sdram_clr_n),
         .write_rst_n (output_sdram_rst_n),
         .write_valid (tx_write_valid),
         .write_ready (tx_write_ready),
         .write_data  (tx_write_data),
         .write_used  (tx_used),
         .read_clk    (tx_clk),
+        .read_clr_n  (output_tx_clr_n),
         .read_rst_n  (output_tx_rst_n),
         .read_valid  (item_valid),
         .read_ready  (item_ready),
@@ -323,13 +351,13 @@ module trc_spill_manager #(
     logic [3:0] xoff_sync;
 
     trc_sync #(.WIDTH(4)) xoff_outputs_sync (
-        .clk(sdram_clk), .rst_n(sdram_rst_n), .async_in(xoff_outputs), .sync_out(xoff_sync)
+        .clk(sdram_clk), .clr_n(sdram_clr_n), .rst_n(sdram_rst_n), .async_in(xoff_outputs), .sync_out(xoff_sync)
     );
 
     logic output_up;
 
     trc_sync output_up_sync (
-        .clk(sdram_clk), .rst_n(sdram_rst_n), .async_in(output_sdram_rst_n), .sync_out(output_up)
+        .clk(sdram_clk), .clr_n(sdram_clr_n), .rst_n(sdram_rst_n), .async_in(output_sdram_rst_n), .sync_out(output_up)
     );
 
     // ========================================================================
@@ -353,8 +381,8 @@ module trc_spill_manager #(
     assign snapshot_source = {sequence_written, sequence_sent, sequence_acked, sequence_limit,
                               fill, session, credits_ignored, acked};
 
-    always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
-        if (!sdram_rst_n) begin
+    always_ff @(posedge sdram_clk or negedge sdram_clr_n) begin
+        if (!sdram_clr_n) begin
             fill             <= '0;
             sequence_written <= '0;
             sequence_sent    <= '0;
@@ -363,7 +391,7 @@ module trc_spill_manager #(
             logged_copy      <= '0;
             lost_copy        <= '0;
             spill_xoff       <= 1'b0;
-        end else begin
+        end else if (sdram_rst_n) begin
             fill             <= 17'(written - acked);
             sequence_written <= written - base;
             sequence_sent    <= sent - base;
@@ -390,9 +418,11 @@ module trc_spill_manager #(
 
     assign slot_waiting = input_words_written[9:7] != slots_taken;
 
-    always_ff @(posedge sdram_clk or negedge input_sdram_rst_n) begin
-        if (!input_sdram_rst_n) slots_taken <= '0;
-        else if (load_write)    slots_taken <= slots_taken + 1'b1;
+    always_ff @(posedge sdram_clk or negedge input_sdram_clr_n) begin
+        if (!input_sdram_clr_n) slots_taken <= '0;
+        else if (input_sdram_rst_n) begin
+            if (load_write)    slots_taken <= slots_taken + 1'b1;
+        end
     end
 
     // Write words, high half of each beat first
@@ -401,9 +431,11 @@ module trc_spill_manager #(
     assign write_data       = word_low ? input_beat[31:0] : input_beat[63:32];
     assign input_beat_ready = write_ready && word_low;
 
-    always_ff @(posedge sdram_clk or negedge input_sdram_rst_n) begin
-        if (!input_sdram_rst_n) word_low <= 1'b0;
-        else if (write_ready)   word_low <= !word_low;
+    always_ff @(posedge sdram_clk or negedge input_sdram_clr_n) begin
+        if (!input_sdram_clr_n) word_low <= 1'b0;
+        else if (input_sdram_rst_n) begin
+            if (write_ready)   word_low <= !word_low;
+        end
     end
 
 `ifndef SYNTHESIS
@@ -423,13 +455,13 @@ module trc_spill_manager #(
     logic [15:0]                      resend_timer;
     logic [15:0]                      status_timer;
 
-    always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
-        if (!sdram_rst_n) begin
+    always_ff @(posedge sdram_clk or negedge sdram_clr_n) begin
+        if (!sdram_clr_n) begin
             microsecond_count <= '0;
             millisecond_count <= '0;
             microsecond_tick  <= 1'b0;
             millisecond_tick  <= 1'b0;
-        end else begin
+        end else if (sdram_rst_n) begin
             microsecond_tick <= 1'b0;
             millisecond_tick <= 1'b0;
             if (microsecond_count == $bits(microsecond_count)'(CYCLES_PER_US - 1)) begin
@@ -485,8 +517,8 @@ module trc_spill_manager #(
     logic [31:0] apply_limit;
     logic [15:0] apply_session;
 
-    always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
-        if (!sdram_rst_n) begin
+    always_ff @(posedge sdram_clk or negedge sdram_clr_n) begin
+        if (!sdram_clr_n) begin
             credit_stage   <= 1'b0;
             credit_type    <= '0;
             credit_open    <= 1'b0;
@@ -517,7 +549,7 @@ module trc_spill_manager #(
             apply_next     <= '0;
             apply_limit    <= '0;
             apply_session  <= '0;
-        end else begin
+        end else if (sdram_rst_n) begin
             credit_stage <= credit_arrived;
             if (credit_arrived) begin
                 credit_type    <= credit_fields[103:96];
@@ -584,15 +616,15 @@ module trc_spill_manager #(
     logic [15:0] status_interval_last;
     logic [15:0] resend_timeout_last;
 
-    always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
-        if (!sdram_rst_n) begin
+    always_ff @(posedge sdram_clk or negedge sdram_clr_n) begin
+        if (!sdram_clr_n) begin
             limit_allows         <= 1'b0;
             waiting              <= 1'b0;
             tx_used_copy         <= '0;
             tx_room              <= 1'b0;
             status_interval_last <= '0;
             resend_timeout_last  <= '0;
-        end else begin
+        end else if (sdram_rst_n) begin
             limit_allows         <= $signed(limit - replay) > 0;
             tx_used_copy         <= tx_used;
             tx_room              <= {1'b0, tx_used_copy} + {1'b0, tx_reserved}
@@ -606,12 +638,12 @@ module trc_spill_manager #(
     // The conditions, the fill, the limit test and the transmit room are
     // registered, so no load is made in the four cycles after anything that
     // moves the pointers, and none while a credit applies
-    always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
-        if (!sdram_rst_n) begin
+    always_ff @(posedge sdram_clk or negedge sdram_clr_n) begin
+        if (!sdram_clr_n) begin
             want_write     <= 1'b0;
             want_read      <= 1'b0;
             pointers_moved <= '0;
-        end else begin
+        end else if (sdram_rst_n) begin
             want_write     <= slot_waiting && !fill[16];
             want_read      <= session != 16'd0 && written != replay && limit_allows
                            && !status_pending && !status_busy && !dropping
@@ -671,8 +703,8 @@ module trc_spill_manager #(
 
     assign header_slot = header_count == 2'd2 || (header_count == 2'd1 && !header_pop);
 
-    always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
-        if (!sdram_rst_n) begin
+    always_ff @(posedge sdram_clk or negedge sdram_clr_n) begin
+        if (!sdram_clr_n) begin
             written         <= '0;
             sent            <= '0;
             replay          <= '0;
@@ -695,7 +727,7 @@ module trc_spill_manager #(
                 header_session[entry]  <= '0;
                 header_sequence[entry] <= '0;
             end
-        end else begin
+        end else if (sdram_rst_n) begin
             if (request_valid && request_ready) request_valid <= 1'b0;
 
             if (load_write) begin
@@ -798,10 +830,10 @@ module trc_spill_manager #(
     assign status_index_next = status_busy && output_up && status_index != 4'(STATUS_ITEM - 1)
                              ? status_index + 1'b1 : 4'd0;
 
-    always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
-        if (!sdram_rst_n) begin
+    always_ff @(posedge sdram_clk or negedge sdram_clr_n) begin
+        if (!sdram_clr_n) begin
             status_word <= '0;
-        end else begin
+        end else if (sdram_rst_n) begin
             case (status_index_next)
                 4'd0:    status_word <= {ITEM_STATUS, 8'h00, session};
                 4'd1:    status_word <= sequence_written;
@@ -839,18 +871,18 @@ module trc_spill_manager #(
     end
 
     // One register stage ahead of the FIFO, room is reserved before a read
-    always_ff @(posedge sdram_clk or negedge output_sdram_rst_n) begin
-        if (!output_sdram_rst_n) begin
+    always_ff @(posedge sdram_clk or negedge output_sdram_clr_n) begin
+        if (!output_sdram_clr_n) begin
             tx_write_valid <= 1'b0;
             tx_write_data  <= '0;
-        end else begin
+        end else if (output_sdram_rst_n) begin
             tx_write_valid <= stage_valid && output_up;
             tx_write_data  <= stage_data;
         end
     end
 
-    always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
-        if (!sdram_rst_n) begin
+    always_ff @(posedge sdram_clk or negedge sdram_clr_n) begin
+        if (!sdram_clr_n) begin
             data_words         <= '0;
             data_done          <= 1'b1;
             read_word_count    <= '0;
@@ -860,7 +892,7 @@ module trc_spill_manager #(
             status_index       <= '0;
             tx_reserved        <= '0;
             dropping           <= 1'b0;
-        end else begin
+        end else if (sdram_rst_n) begin
             if (read_valid) read_word_count <= read_word_count + 1'b1;
             reads_outstanding <= reads_outstanding + 2'(load_read)
                                - 2'(read_valid && read_word_count == 8'hFF);

@@ -9,6 +9,7 @@ module trc_board #(
     parameter int BLINK_BIT        = 25
 ) (
     input  logic       core_clk,
+    input  logic       core_clr_n,
     input  logic       core_rst_in_n,
 
     input  logic       reload_request,
@@ -28,6 +29,7 @@ module trc_board #(
 
     trc_reset_stage core_reset_stage (
         .clk      (core_clk),
+        .clr_n    (core_rst_in_n),
         .rst_in_n (core_rst_in_n),
         .rst_n    (core_rst_n)
     );
@@ -37,13 +39,15 @@ module trc_board #(
 
     logic [PHY_WIDTH-1:0] phy_count;
 
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
+    always_ff @(posedge core_clk or negedge core_clr_n) begin
+        if (!core_clr_n) begin
             phy_count        <= '0;
             phy_reset_active <= 1'b1;
-        end else if (phy_reset_active) begin
-            phy_count        <= phy_count + 1'b1;
-            phy_reset_active <= phy_count != PHY_WIDTH'(PHY_RESET_CYCLES - 1);
+        end else if (core_rst_n) begin
+            if (phy_reset_active) begin
+                phy_count        <= phy_count + 1'b1;
+                phy_reset_active <= phy_count != PHY_WIDTH'(PHY_RESET_CYCLES - 1);
+            end
         end
     end
 
@@ -54,16 +58,18 @@ module trc_board #(
 
     logic [RELOAD_WIDTH-1:0] reload_count;
 
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
+    always_ff @(posedge core_clk or negedge core_clr_n) begin
+        if (!core_clr_n) begin
             reload_count  <= '0;
             reload_active <= 1'b0;
-        end else if (reload_active) begin
-            reload_count  <= reload_count + 1'b1;
-            reload_active <= reload_count != RELOAD_WIDTH'(RELOAD_CYCLES - 1);
-        end else if (reload_request) begin
-            reload_count  <= '0;
-            reload_active <= 1'b1;
+        end else if (core_rst_n) begin
+            if (reload_active) begin
+                reload_count  <= reload_count + 1'b1;
+                reload_active <= reload_count != RELOAD_WIDTH'(RELOAD_CYCLES - 1);
+            end else if (reload_request) begin
+                reload_count  <= '0;
+                reload_active <= 1'b1;
+            end
         end
     end
 
@@ -73,16 +79,17 @@ module trc_board #(
 
     trc_sync #(.WIDTH(4)) xoff_crossing (
         .clk      (core_clk),
+        .clr_n    (core_clr_n),
         .rst_n    (core_rst_n),
         .async_in (xoff),
         .sync_out (xoff_sync)
     );
 
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
+    always_ff @(posedge core_clk or negedge core_clr_n) begin
+        if (!core_clr_n) begin
             blink <= '0;
             led   <= '0;
-        end else begin
+        end else if (core_rst_n) begin
             blink <= blink + 1'b1;
             led   <= {|xoff_sync, rx_clock_present, link_present, plls_locked, blink[BLINK_BIT]};
         end

@@ -9,6 +9,7 @@ module trc_clock_monitor #(
 ) (
     input  logic monitored_clk,
     input  logic clk,
+    input  logic clr_n,
     input  logic rst_n,
     output logic present
 );
@@ -32,6 +33,7 @@ module trc_clock_monitor #(
 
     trc_sync toggle_crossing (
         .clk      (clk),
+        .clr_n    (clr_n),
         .rst_n    (rst_n),
         .async_in (divider[3]),
         .sync_out (toggle_sync)
@@ -44,13 +46,13 @@ module trc_clock_monitor #(
     assign toggled = toggle_sync != toggle_previous;
     assign silent  = silence == SILENCE_WIDTH'(SILENCE_LIMIT);
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge clk or negedge clr_n) begin
+        if (!clr_n) begin
             toggle_previous <= 1'b0;
             silence         <= '0;
             edges           <= '0;
             present         <= 1'b0;
-        end else begin
+        end else if (rst_n) begin
             toggle_previous <= toggle_sync;
 
             if (toggled)     silence <= '0;

@@ -167,13 +167,18 @@ module trc_clocks (
     // reset until PLL 1 has locked and core_clk has run three cycles.
     trc_reset_sync core_reset (
         .clk         (core_clk),
+        .clr_n       (core_lock_raw),
         .async_rst_n (core_lock_raw),
         .rst_n       (core_rst_n)
     );
 
+    logic core_clr_n;
+    assign core_clr_n = core_rst_n;
+
     // Lock status
     trc_sync #(.WIDTH(2)) lock_status (
         .clk      (core_clk),
+        .clr_n    (core_clr_n),
         .rst_n    (core_rst_n),
         .async_in ({sdram_lock_raw, core_lock_raw}),
         .sync_out ({sdram_pll_locked, core_pll_locked})
@@ -185,6 +190,7 @@ module trc_clocks (
     trc_link_clock side_a (
         .link_clk           (link_a_clk),
         .core_clk           (core_clk),
+        .core_clr_n         (core_rst_n),
         .core_rst_in_n      (core_rst_n),
         .lane_reset_request (reset_request[0]),
         .lane_eclk          (lane_a_eclk),
@@ -198,6 +204,7 @@ module trc_clocks (
     trc_link_clock side_b (
         .link_clk           (link_b_clk),
         .core_clk           (core_clk),
+        .core_clr_n         (core_rst_n),
         .core_rst_in_n      (core_rst_n),
         .lane_reset_request (reset_request[1]),
         .lane_eclk          (lane_b_eclk),
@@ -214,18 +221,19 @@ module trc_clocks (
     trc_clock_monitor rx_monitor (
         .monitored_clk (rx_clk),
         .clk           (core_clk),
+        .clr_n         (core_clr_n),
         .rst_n         (core_rst_n),
         .present       (rx_clock_present)
     );
 
     logic sdram_hold_n, tx_hold_n, rx_hold_n;
 
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
+    always_ff @(posedge core_clk or negedge core_clr_n) begin
+        if (!core_clr_n) begin
             sdram_hold_n <= 1'b0;
             tx_hold_n    <= 1'b0;
             rx_hold_n    <= 1'b0;
-        end else begin
+        end else if (core_rst_n) begin
             sdram_hold_n <= !reset_request[2];
             tx_hold_n    <= !reset_request[3];
             rx_hold_n    <= rx_clock_present && !phy_reset_active;
@@ -235,18 +243,21 @@ module trc_clocks (
     // PLL 2 lock enters directly so that a lock loss resets at once.
     trc_reset_sync sdram_reset (
         .clk         (sdram_clk),
+        .clr_n       (sdram_hold_n && sdram_lock_raw),
         .async_rst_n (sdram_hold_n && sdram_lock_raw),
         .rst_n       (sdram_rst_n)
     );
 
     trc_reset_sync tx_reset (
         .clk         (tx_clk),
+        .clr_n       (tx_hold_n),
         .async_rst_n (tx_hold_n),
         .rst_n       (tx_rst_n)
     );
 
     trc_reset_sync rx_reset (
         .clk         (rx_clk),
+        .clr_n       (rx_hold_n),
         .async_rst_n (rx_hold_n),
         .rst_n       (rx_rst_n)
     );

@@ -6,6 +6,7 @@
 module trc_link_clock (
     input  logic link_clk,
     input  logic core_clk,
+    input  logic core_clr_n,
     input  logic core_rst_in_n,
     input  logic lane_reset_request,
     output logic lane_eclk,
@@ -21,6 +22,7 @@ module trc_link_clock (
 
     trc_reset_stage core_reset_stage (
         .clk      (core_clk),
+        .clr_n    (core_rst_in_n),
         .rst_in_n (core_rst_in_n),
         .rst_n    (core_rst_n)
     );
@@ -47,6 +49,7 @@ module trc_link_clock (
     trc_clock_monitor monitor (
         .monitored_clk (lane_clk),
         .clk           (core_clk),
+        .clr_n         (core_clr_n),
         .rst_n         (core_rst_n),
         .present       (present)
     );
@@ -67,14 +70,14 @@ module trc_link_clock (
     gearing_state_t state;
     logic [1:0]     step;
 
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
+    always_ff @(posedge core_clk or negedge core_clr_n) begin
+        if (!core_clr_n) begin
             state         <= WAIT_CLOCK;
             step          <= '0;
             eclk_stop     <= 1'b0;
             divider_reset <= 1'b0;
             ready         <= 1'b0;
-        end else begin
+        end else if (core_rst_n) begin
             step <= step + 1'b1;
 
             case (state)
@@ -121,13 +124,14 @@ module trc_link_clock (
     // Lane domain reset
     // The hold also leaves the unit, because the core side must see the
     // start of the reset while the link clock is stopped.
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n) lane_hold_n <= 1'b0;
-        else             lane_hold_n <= ready && !lane_reset_request;
+    always_ff @(posedge core_clk or negedge core_clr_n) begin
+        if (!core_clr_n) lane_hold_n <= 1'b0;
+        else if (core_rst_n) lane_hold_n <= ready && !lane_reset_request;
     end
 
     trc_reset_sync lane_reset (
         .clk         (lane_clk),
+        .clr_n       (lane_hold_n),
         .async_rst_n (lane_hold_n),
         .rst_n       (lane_rst_n)
     );

@@ -6,6 +6,7 @@
 module trc_sdram_io (
     input  logic        sdram_clk,
     input  logic        sdram_clk_shifted,
+    input  logic        sdram_clr_n,
     input  logic        sdram_rst_in_n,
 
     input  logic        cke,
@@ -39,6 +40,7 @@ module trc_sdram_io (
 
     trc_reset_stage sdram_reset_stage (
         .clk      (sdram_clk),
+        .clr_n    (sdram_rst_in_n),
         .rst_in_n (sdram_rst_in_n),
         .rst_n    (sdram_rst_n)
     );
@@ -62,9 +64,9 @@ module trc_sdram_io (
         (* syn_useioff *) logic pin;
 
         (* keep *)
-        always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
-            if (!sdram_rst_n) pin <= command_reset[bit_index];
-            else              pin <= command_next[bit_index];
+        always_ff @(posedge sdram_clk or negedge sdram_clr_n) begin
+            if (!sdram_clr_n) pin <= command_reset[bit_index];
+            else if (sdram_rst_n) pin <= command_next[bit_index];
         end
 
         assign command_pin[bit_index] = pin;
@@ -83,12 +85,12 @@ module trc_sdram_io (
         (* syn_useioff *) logic out_pin, float_pin, in_pin;
 
         (* keep *)
-        always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
-            if (!sdram_rst_n) begin
+        always_ff @(posedge sdram_clk or negedge sdram_clr_n) begin
+            if (!sdram_clr_n) begin
                 out_pin   <= 1'b0;
                 float_pin <= 1'b1;
                 in_pin    <= 1'b0;
-            end else begin
+            end else if (sdram_rst_n) begin
                 out_pin   <= dq_out[bit_index];
                 float_pin <= !dq_oe;
                 in_pin    <= sdram_dq[bit_index];
@@ -114,11 +116,11 @@ module trc_sdram_io (
     // on the way in, so its strobe is delayed two cycles to meet the data.
     logic read_strobe_delayed;
 
-    always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
-        if (!sdram_rst_n) begin
+    always_ff @(posedge sdram_clk or negedge sdram_clr_n) begin
+        if (!sdram_clr_n) begin
             read_strobe_delayed <= 1'b0;
             read_valid          <= 1'b0;
-        end else begin
+        end else if (sdram_rst_n) begin
             read_strobe_delayed <= read_strobe;
             read_valid          <= read_strobe_delayed;
         end

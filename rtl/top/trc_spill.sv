@@ -5,6 +5,7 @@
 
 module trc_spill (
     input  logic         core_clk,
+    input  logic         core_clr_n,
     input  logic         core_rst_in_n,
     input  logic         sdram_reset_request,
     input  logic         slot_valid,
@@ -30,6 +31,7 @@ module trc_spill (
     output logic         session_open,
 
     input  logic         sdram_clk,
+    input  logic         sdram_clr_n,
     input  logic         sdram_rst_in_n,
     input  logic         credit_valid,
     input  logic [103:0] credit_data,
@@ -45,6 +47,7 @@ module trc_spill (
     input  logic         read_valid,
 
     input  logic         tx_clk,
+    input  logic         tx_clr_n,
     input  logic         tx_rst_in_n,
     output logic         item_valid,
     input  logic         item_ready,
@@ -56,12 +59,14 @@ module trc_spill (
 
     trc_reset_stage core_reset_stage (
         .clk      (core_clk),
+        .clr_n    (core_rst_in_n),
         .rst_in_n (core_rst_in_n),
         .rst_n    (core_rst_n)
     );
 
     trc_reset_stage sdram_reset_stage (
         .clk      (sdram_clk),
+        .clr_n    (sdram_rst_in_n),
         .rst_in_n (sdram_rst_in_n),
         .rst_n    (sdram_rst_n)
     );
@@ -87,19 +92,23 @@ module trc_spill (
     // The handshake runs continuously, so after an SDRAM reset the register
     // defaults hold for one round trip and the current values follow.
     logic settings_rst_n;
+    logic settings_clr_n;
+    assign settings_clr_n = settings_rst_n;
 
     trc_reset_sync settings_reset (
-        .clk(core_clk), .async_rst_n(core_rst_n & sdram_rst_n), .rst_n(settings_rst_n)
+        .clk(core_clk), .clr_n(core_rst_n & sdram_rst_n), .async_rst_n(core_rst_n & sdram_rst_n), .rst_n(settings_rst_n)
     );
 
     trc_handshake #(.WIDTH(SETTINGS_WIDTH)) settings_crossing (
         .source_clk        (core_clk),
+        .source_clr_n      (settings_clr_n),
         .source_rst_n      (settings_rst_n),
         .source_valid      (1'b1),
         .source_ready      (),
         .source_data       ({saturate17(spill_raise), saturate17(spill_release),
                              saturate16(resend_timeout), saturate16(status_interval)}),
         .destination_clk   (sdram_clk),
+        .destination_clr_n (sdram_clr_n),
         .destination_rst_n (sdram_rst_n),
         .destination_valid (settings_valid),
         .destination_data  (settings_data)
@@ -108,15 +117,17 @@ module trc_spill (
     logic [16:0] sdram_spill_raise, sdram_spill_release;
     logic [15:0] sdram_resend_timeout, sdram_status_interval;
 
-    always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
-        if (!sdram_rst_n) begin
+    always_ff @(posedge sdram_clk or negedge sdram_clr_n) begin
+        if (!sdram_clr_n) begin
             sdram_spill_raise     <= 17'd61440;
             sdram_spill_release   <= 17'd49152;
             sdram_resend_timeout  <= 16'd20;
             sdram_status_interval <= 16'd1000;
-        end else if (settings_valid) begin
-            {sdram_spill_raise, sdram_spill_release, sdram_resend_timeout, sdram_status_interval}
-                <= settings_data;
+        end else if (sdram_rst_n) begin
+            if (settings_valid) begin
+                {sdram_spill_raise, sdram_spill_release, sdram_resend_timeout, sdram_status_interval}
+                    <= settings_data;
+            end
         end
     end
 
@@ -136,6 +147,7 @@ module trc_spill (
 
     trc_spill_manager manager (
         .core_clk                 (core_clk),
+        .core_clr_n               (core_rst_in_n),
         .core_rst_in_n            (core_rst_in_n),
         .sdram_reset_request      (sdram_reset_request),
         .slot_valid               (slot_valid),
@@ -154,16 +166,19 @@ module trc_spill (
         .slots_lost               (slots_lost_total),
         .restart                  (spill_restart),
         .rx_clk                   (sdram_clk),
+        .rx_clr_n                 (sdram_rst_in_n),
         .rx_rst_in_n              (sdram_rst_in_n),
         .credit_valid             (credit_valid),
         .credit_ready             (credit_ready),
         .credit_data              (credit_data),
         .tx_clk                   (tx_clk),
+        .tx_clr_n                 (tx_rst_in_n),
         .tx_rst_in_n              (tx_rst_in_n),
         .item_valid               (item_valid),
         .item_ready               (item_ready),
         .item_data                (item_data),
         .sdram_clk                (sdram_clk),
+        .sdram_clr_n              (sdram_rst_in_n),
         .sdram_rst_in_n           (sdram_rst_in_n),
         .spill_raise              (sdram_spill_raise),
         .spill_release            (sdram_spill_release),
@@ -199,9 +214,12 @@ module trc_spill (
     // These counts follow only the core reset, so an SDRAM reset alone does
     // not step them back and the core sees every increment once.
     logic count_rst_n;
+    logic count_clr_n;
+    assign count_clr_n = count_rst_n;
 
     trc_reset_sync count_reset (
         .clk         (sdram_clk),
+        .clr_n       (core_rst_n),
         .async_rst_n (core_rst_n),
         .rst_n       (count_rst_n)
     );
@@ -209,9 +227,11 @@ module trc_spill (
     // Slots written, one per write request to the controller
     logic [7:0] written_count;
 
-    always_ff @(posedge sdram_clk or negedge count_rst_n) begin
-        if (!count_rst_n)                                     written_count <= '0;
-        else if (request_valid && request_ready && request_write) written_count <= written_count + 1'b1;
+    always_ff @(posedge sdram_clk or negedge count_clr_n) begin
+        if (!count_clr_n)                                     written_count <= '0;
+        else if (count_rst_n) begin
+            if (request_valid && request_ready && request_write) written_count <= written_count + 1'b1;
+        end
     end
 
     // Slots resent
@@ -225,32 +245,40 @@ module trc_spill (
 
     assign read_request = request_valid && request_ready && !request_write;
 
-    always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
-        if (!sdram_rst_n)                                     next_fresh <= '0;
-        else if (read_request && request_slot == next_fresh) next_fresh <= next_fresh + 1'b1;
+    always_ff @(posedge sdram_clk or negedge sdram_clr_n) begin
+        if (!sdram_clr_n)                                     next_fresh <= '0;
+        else if (sdram_rst_n) begin
+            if (read_request && request_slot == next_fresh) next_fresh <= next_fresh + 1'b1;
+        end
     end
 
-    always_ff @(posedge sdram_clk or negedge count_rst_n) begin
-        if (!count_rst_n)                                     resent_count <= '0;
-        else if (read_request && request_slot != next_fresh) resent_count <= resent_count + 1'b1;
+    always_ff @(posedge sdram_clk or negedge count_clr_n) begin
+        if (!count_clr_n)                                     resent_count <= '0;
+        else if (count_rst_n) begin
+            if (read_request && request_slot != next_fresh) resent_count <= resent_count + 1'b1;
+        end
     end
 
     // Both counts step at most once per slot request, 256 sdram_clk cycles
     // apart, well inside the Gray crossing's one step per two core cycles.
     trc_gray_sync #(.WIDTH(8)) written_crossing (
         .source_clk        (sdram_clk),
+        .source_clr_n      (count_clr_n),
         .source_rst_n      (count_rst_n),
         .source_count      (written_count),
         .destination_clk   (core_clk),
+        .destination_clr_n (core_clr_n),
         .destination_rst_n (core_rst_n),
         .destination_count (slots_written_count)
     );
 
     trc_gray_sync #(.WIDTH(8)) resent_crossing (
         .source_clk        (sdram_clk),
+        .source_clr_n      (count_clr_n),
         .source_rst_n      (count_rst_n),
         .source_count      (resent_count),
         .destination_clk   (core_clk),
+        .destination_clr_n (core_clr_n),
         .destination_rst_n (core_rst_n),
         .destination_count (slots_resent_count)
     );
@@ -266,11 +294,11 @@ module trc_spill (
     assign ignored_step = (register_credits_ignored < ignored_seen) ? register_credits_ignored[7:0]
                                                                     : 8'(register_credits_ignored - ignored_seen);
 
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
+    always_ff @(posedge core_clk or negedge core_clr_n) begin
+        if (!core_clr_n) begin
             ignored_seen          <= '0;
             credits_ignored_count <= '0;
-        end else begin
+        end else if (core_rst_n) begin
             ignored_seen          <= register_credits_ignored;
             credits_ignored_count <= credits_ignored_count + ignored_step;
         end

@@ -103,24 +103,24 @@ module trc_top
 
     // Core regions: side A, side B, centre, top band
     for (genvar region = 0; region < 4; region++) begin : core_regions
-        trc_reset_stage stage (.clk(core_clk), .rst_in_n(core_rst_n), .rst_n(core_rst_region_n[region]));
+        trc_reset_stage stage (.clk(core_clk), .clr_n(core_rst_n), .rst_in_n(core_rst_n), .rst_n(core_rst_region_n[region]));
     end
 
     for (genvar group = 0; group < 4; group++) begin : core_groups
-        trc_reset_stage stage (.clk(core_clk), .rst_in_n(core_rst_region_n[group / 2]), .rst_n(core_rst_group_n[group]));
+        trc_reset_stage stage (.clk(core_clk), .clr_n(core_rst_region_n[group / 2]), .rst_in_n(core_rst_region_n[group / 2]), .rst_n(core_rst_group_n[group]));
     end
 
-    trc_reset_stage core_centre_stage (.clk(core_clk), .rst_in_n(core_rst_region_n[2]), .rst_n(core_rst_centre_n));
-    trc_reset_stage core_top_stage    (.clk(core_clk), .rst_in_n(core_rst_region_n[3]), .rst_n(core_rst_top_n));
+    trc_reset_stage core_centre_stage (.clk(core_clk), .clr_n(core_rst_region_n[2]), .rst_in_n(core_rst_region_n[2]), .rst_n(core_rst_centre_n));
+    trc_reset_stage core_top_stage    (.clk(core_clk), .clr_n(core_rst_region_n[3]), .rst_in_n(core_rst_region_n[3]), .rst_n(core_rst_top_n));
 
     // SDRAM, transmit and receive
     logic sdram_rst_centre_n, sdram_rst_top_n, tx_rst_centre_n, tx_rst_top_n, rx_rst_top_n;
 
-    trc_reset_stage sdram_centre_stage (.clk(sdram_clk), .rst_in_n(sdram_rst_n), .rst_n(sdram_rst_centre_n));
-    trc_reset_stage sdram_top_stage    (.clk(sdram_clk), .rst_in_n(sdram_rst_n), .rst_n(sdram_rst_top_n));
-    trc_reset_stage tx_centre_stage    (.clk(tx_clk),    .rst_in_n(tx_rst_n),    .rst_n(tx_rst_centre_n));
-    trc_reset_stage tx_top_stage       (.clk(tx_clk),    .rst_in_n(tx_rst_n),    .rst_n(tx_rst_top_n));
-    trc_reset_stage rx_top_stage       (.clk(rx_clk),    .rst_in_n(rx_rst_n),    .rst_n(rx_rst_top_n));
+    trc_reset_stage sdram_centre_stage (.clk(sdram_clk), .clr_n(sdram_rst_n), .rst_in_n(sdram_rst_n), .rst_n(sdram_rst_centre_n));
+    trc_reset_stage sdram_top_stage    (.clk(sdram_clk), .clr_n(sdram_rst_n), .rst_in_n(sdram_rst_n), .rst_n(sdram_rst_top_n));
+    trc_reset_stage tx_centre_stage    (.clk(tx_clk),    .clr_n(tx_rst_n), .rst_in_n(tx_rst_n),    .rst_n(tx_rst_centre_n));
+    trc_reset_stage tx_top_stage       (.clk(tx_clk),    .clr_n(tx_rst_n), .rst_in_n(tx_rst_n),    .rst_n(tx_rst_top_n));
+    trc_reset_stage rx_top_stage       (.clk(rx_clk),    .clr_n(rx_rst_n), .rst_in_n(rx_rst_n),    .rst_n(rx_rst_top_n));
 
     // ========================================================================
     // Register values used at the top
@@ -142,7 +142,15 @@ module trc_top
     logic [3:0] lane_rst_group_n;
 
     for (genvar group = 0; group < 4; group++) begin : lane_groups
-        trc_reset_stage stage (.clk(side_clk[group / 2]), .rst_in_n(side_rst_n[group / 2]), .rst_n(lane_rst_group_n[group]));
+        trc_reset_stage stage (.clk(side_clk[group / 2]), .clr_n(side_rst_n[group / 2]), .rst_in_n(side_rst_n[group / 2]), .rst_n(lane_rst_group_n[group]));
+    end
+
+    // Clear of each group's lane reset seen from the core, falling with the
+    // core stage, the side's hold or the lane stage of the group
+    logic [3:0] crossing_clr_group_n;
+
+    for (genvar group = 0; group < 4; group++) begin : crossing_groups
+        assign crossing_clr_group_n[group] = core_rst_group_n[group] && lane_hold_n[group / 2] && lane_rst_group_n[group];
     end
 
     logic [LANES-1:0]  xoff_request;
@@ -192,6 +200,7 @@ module trc_top
         for (genvar stage = 0; stage < PASS_DOWN; stage++) begin : down
             trc_pass_stage #(.WIDTH($bits(chain_slot_t))) pass (
                 .clk       (core_clk),
+                .clr_n     (core_rst_group_n[2 * side]),
                 .rst_n     (core_rst_group_n[2 * side]),
                 .in_valid  (down_valid[stage]),
                 .in_ready  (down_ready[stage]),
@@ -203,7 +212,7 @@ module trc_top
 
             always_ff @(posedge core_clk or negedge core_rst_group_n[2 * side]) begin
                 if (!core_rst_group_n[2 * side]) down_settings[stage+1] <= SETTINGS_RESET;
-                else             down_settings[stage+1] <= down_settings[stage];
+                else                             down_settings[stage+1] <= down_settings[stage];
             end
         end
 
@@ -226,6 +235,7 @@ module trc_top
         for (genvar stage = 0; stage < PASS_UP; stage++) begin : up
             trc_pass_stage #(.WIDTH($bits(chain_slot_t))) pass (
                 .clk       (core_clk),
+                .clr_n     (core_rst_group_n[2 * side]),
                 .rst_n     (core_rst_group_n[2 * side]),
                 .in_valid  (up_valid[stage]),
                 .in_ready  (up_ready[stage]),
@@ -243,6 +253,7 @@ module trc_top
         // The register unit answers a request of a side in reset at once
         trc_reset_sync side_reset_seen (
             .clk         (core_clk),
+            .clr_n       (core_rst_group_n[2 * side] && lane_hold_n[side] && side_rst_n[side]),
             .async_rst_n (core_rst_group_n[2 * side] && lane_hold_n[side] && side_rst_n[side]),
             .rst_n       (side_ready[side])
         );
@@ -254,13 +265,16 @@ module trc_top
         trc_lane #(.LANE(lane)) receiver (
             .lane_clk          (side_clk[SIDE]),
             .lane_eclk         (side_eclk[SIDE]),
+            .lane_clr_n        (lane_rst_group_n[lane / 6]),
             .lane_rst_in_n     (lane_rst_group_n[lane / 6]),
             .serial_in         (lane_p[lane]),
             .xoff_request      (xoff_request[lane]),
             .lane_counts       (),
             .core_clk          (core_clk),
+            .core_clr_n        (core_rst_group_n[lane / 6]),
             .core_rst_in_n     (core_rst_group_n[lane / 6]),
             .lane_hold_n       (lane_hold_n[SIDE]),
+            .crossing_clr_n    (crossing_clr_group_n[lane / 6]),
             .fifo_valid        (fifo_valid[lane]),
             .fifo_row          (fifo_row[lane]),
             .fifo_ready        (fifo_ready[lane]),
@@ -298,9 +312,11 @@ module trc_top
     for (genvar side = 0; side < 2; side++) begin : xoff_sides
         trc_xoff driver (
             .lane_clk      (side_clk[side]),
+            .lane_clr_n    (lane_rst_group_n[2 * side + 1]),
             .lane_rst_in_n (lane_rst_group_n[2 * side + 1]),
             .lane_request  (xoff_request[side*SIDE_LANES +: SIDE_LANES]),
             .core_clk      (core_clk),
+            .core_clr_n    (core_rst_group_n[2 * side + 1]),
             .core_rst_in_n (core_rst_group_n[2 * side + 1]),
             .link_present  (link_present[side]),
             .spill_xoff    (spill_xoff),
@@ -323,6 +339,7 @@ module trc_top
 
     trc_merge #(.LANES(LANES)) merge (
         .core_clk        (core_clk),
+        .core_clr_n          (core_rst_centre_n),
         .core_rst_in_n       (core_rst_centre_n),
         .core_rst_group_in_n (core_rst_group_n),
         .lane_enable     (lane_enable),
@@ -360,6 +377,7 @@ module trc_top
 
     trc_encoder encoder (
         .clk               (core_clk),
+        .clr_n             (core_rst_centre_n),
         .rst_in_n          (core_rst_centre_n),
         .restart           (spill_restart),
         .tree_valid        (event_valid),
@@ -382,6 +400,7 @@ module trc_top
 
     trc_slot_builder slot_builder (
         .clk          (core_clk),
+        .clr_n        (core_rst_centre_n),
         .rst_in_n     (core_rst_centre_n),
         .slot_timeout (slot_timeout),
         .restart      (spill_restart),
@@ -418,6 +437,7 @@ module trc_top
 
     trc_spill spill (
         .core_clk              (core_clk),
+        .core_clr_n            (core_rst_centre_n),
         .core_rst_in_n         (core_rst_centre_n),
         .sdram_reset_request   (reset_request[2]),
         .slot_valid            (slot_valid),
@@ -438,6 +458,7 @@ module trc_top
         .ring_fill             (ring_fill),
         .session_open          (session_open),
         .sdram_clk             (sdram_clk),
+        .sdram_clr_n           (sdram_rst_centre_n),
         .sdram_rst_in_n        (sdram_rst_centre_n),
         .credit_valid          (credit_valid),
         .credit_data           (credit_data),
@@ -452,6 +473,7 @@ module trc_top
         .read_data             (read_data),
         .read_valid            (read_valid),
         .tx_clk                (tx_clk),
+        .tx_clr_n              (tx_rst_centre_n),
         .tx_rst_in_n           (tx_rst_centre_n),
         .item_valid            (tx_item_valid),
         .item_ready            (tx_item_ready),
@@ -471,6 +493,7 @@ module trc_top
 
     trc_sdram_controller sdram_controller (
         .sdram_clk     (sdram_clk),
+        .sdram_clr_n    (sdram_rst_top_n),
         .sdram_rst_in_n (sdram_rst_top_n),
         .request_valid (request_valid),
         .request_ready (request_ready),
@@ -496,6 +519,7 @@ module trc_top
     trc_sdram_io sdram (
         .sdram_clk         (sdram_clk),
         .sdram_clk_shifted (sdram_clk_shifted),
+        .sdram_clr_n       (sdram_rst_top_n),
         .sdram_rst_in_n    (sdram_rst_top_n),
         .cke               (sdram_cke_next),
         .cs_n              (sdram_cs_n_next),
@@ -536,12 +560,16 @@ module trc_top
     trc_mac mac (
         .tx_clk               (tx_clk),
         .tx_clk_90            (tx_clk_90),
+        .tx_clr_n             (tx_rst_top_n),
         .tx_rst_in_n          (tx_rst_top_n),
         .rx_clk               (rx_clk),
+        .rx_clr_n             (rx_rst_top_n),
         .rx_rst_in_n          (rx_rst_top_n),
         .core_clk             (core_clk),
+        .core_clr_n           (core_rst_top_n),
         .core_rst_in_n        (core_rst_top_n),
         .sdram_clk            (sdram_clk),
+        .sdram_clr_n          (sdram_rst_top_n),
         .sdram_rst_in_n       (sdram_rst_top_n),
         .rgmii_txc            (rgmii_txc),
         .rgmii_txd            (rgmii_txd),
@@ -579,6 +607,7 @@ module trc_top
 
     trc_regs regs (
         .core_clk              (core_clk),
+        .core_clr_n            (core_rst_top_n),
         .core_rst_in_n         (core_rst_top_n),
         .request_valid         (request_valid_rx),
         .request_ready         (request_ready_rx),
@@ -631,6 +660,7 @@ module trc_top
 
     trc_board board (
         .core_clk         (core_clk),
+        .core_clr_n       (core_rst_top_n),
         .core_rst_in_n    (core_rst_top_n),
         .reload_request   (reload_request),
         .plls_locked      (core_pll_locked && sdram_pll_locked),

@@ -20,8 +20,8 @@ module common_reset_pair (
     output logic rst_b_n
 );
 
-    trc_reset_sync reset_a (.clk(clk_a), .async_rst_n(raw_a_n && raw_b_n), .rst_n(rst_a_n));
-    trc_reset_sync reset_b (.clk(clk_b), .async_rst_n(raw_a_n && raw_b_n), .rst_n(rst_b_n));
+    trc_reset_sync reset_a (.clk(clk_a), .clr_n(raw_a_n && raw_b_n), .async_rst_n(raw_a_n && raw_b_n), .rst_n(rst_a_n));
+    trc_reset_sync reset_b (.clk(clk_b), .clr_n(raw_a_n && raw_b_n), .async_rst_n(raw_a_n && raw_b_n), .rst_n(rst_b_n));
 
 endmodule
 
@@ -62,12 +62,14 @@ module common_fifo_bench #(
 
     trc_async_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2)) dut (
         .write_clk   (write_clk),
+        .write_clr_n (write_rst_n),
         .write_rst_n (write_rst_n),
         .write_valid (write_valid),
         .write_ready (write_ready),
         .write_data  (write_data),
         .write_used  (write_used),
         .read_clk    (read_clk),
+        .read_clr_n  (read_rst_n),
         .read_rst_n  (read_rst_n),
         .read_valid  (read_valid),
         .read_ready  (read_ready),
@@ -204,11 +206,13 @@ module common_handshake_bench #(
 
     trc_handshake #(.WIDTH(WIDTH)) dut (
         .source_clk        (source_clk),
+        .source_clr_n      (source_rst_n),
         .source_rst_n      (source_rst_n),
         .source_valid      (source_valid),
         .source_ready      (source_ready),
         .source_data       (source_data),
         .destination_clk   (destination_clk),
+        .destination_clr_n (destination_rst_n),
         .destination_rst_n (destination_rst_n),
         .destination_valid (destination_valid),
         .destination_data  (destination_data)
@@ -300,9 +304,11 @@ module common_gray_bench #(
 
     trc_gray_sync #(.WIDTH(WIDTH)) dut (
         .source_clk        (source_clk),
+        .source_clr_n      (source_rst_n),
         .source_rst_n      (source_rst_n),
         .source_count      (source_count),
         .destination_clk   (destination_clk),
+        .destination_clr_n (destination_rst_n),
         .destination_rst_n (destination_rst_n),
         .destination_count (destination_count)
     );
@@ -371,7 +377,7 @@ module common_sync_bench (
 );
 
     logic destination_rst_n;
-    trc_reset_sync reset (.clk(destination_clk), .async_rst_n(destination_raw_n), .rst_n(destination_rst_n));
+    trc_reset_sync reset (.clk(destination_clk), .clr_n(destination_raw_n), .async_rst_n(destination_raw_n), .rst_n(destination_rst_n));
 
     logic level = 1'b1;
     logic synchronized;
@@ -379,6 +385,7 @@ module common_sync_bench (
     // A reset value of one checks the parameter path
     trc_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) dut (
         .clk      (destination_clk),
+        .clr_n    (destination_rst_n),
         .rst_n    (destination_rst_n),
         .async_in (level),
         .sync_out (synchronized)
@@ -434,7 +441,7 @@ module common_reset_bench #(
 );
 
     logic rst_n;
-    trc_reset_sync #(.STAGES(STAGES)) dut (.clk(clk), .async_rst_n(raw_n), .rst_n(rst_n));
+    trc_reset_sync #(.STAGES(STAGES)) dut (.clk(clk), .clr_n(raw_n), .async_rst_n(raw_n), .rst_n(rst_n));
 
     int errors   = 0;
     int releases = 0;

@@ -47,6 +47,7 @@ module tb_encoder;
 
     trc_encoder encoder (
         .clk               (clk),
+        .clr_n             (rst_n),
         .rst_in_n          (rst_n),
         .tree_valid        (tree_valid),
         .tree_ready        (tree_ready),
@@ -64,6 +65,7 @@ module tb_encoder;
 
     trc_slot_builder builder (
         .clk          (clk),
+        .clr_n        (rst_n),
         .rst_in_n     (rst_n),
         .slot_timeout (slot_timeout),
         .byte_valid   (builder_valid),

@@ -88,6 +88,7 @@ module tb_merge;
 
     trc_merge #(.LANES(LANES)) dut (
         .core_clk        (core_clk),
+        .core_clr_n          (core_rst_n),
         .core_rst_in_n       (core_rst_n),
         .core_rst_group_in_n ({4{core_rst_n}}),
         .lane_enable     (lane_enable),

@@ -57,6 +57,7 @@ module tb_trc_regs;
 
     trc_regs #(.LANES(LANES)) dut (
         .core_clk              (core_clk),
+        .core_clr_n            (core_rst_n),
         .core_rst_in_n         (core_rst_n),
         .request_valid         (request_valid),
         .request_ready         (request_ready),
@@ -135,7 +136,7 @@ module tb_trc_regs;
 
         for (genvar stage = 0; stage < PASS_DOWN; stage++) begin : down
             trc_pass_stage #(.WIDTH($bits(chain_slot_t))) pass (
-                .clk(core_clk), .rst_n(core_rst_n),
+                .clk(core_clk), .clr_n(core_rst_n), .rst_n(core_rst_n),
                 .in_valid(down_valid[stage]), .in_ready(down_ready[stage]), .in_data(down_slot[stage]),
                 .out_valid(down_valid[stage+1]), .out_ready(down_ready[stage+1]), .out_data(down_slot[stage+1])
             );
@@ -163,7 +164,7 @@ module tb_trc_regs;
 
         for (genvar stage = 0; stage < PASS_UP; stage++) begin : up
             trc_pass_stage #(.WIDTH($bits(chain_slot_t))) pass (
-                .clk(core_clk), .rst_n(core_rst_n),
+                .clk(core_clk), .clr_n(core_rst_n), .rst_n(core_rst_n),
                 .in_valid(up_valid[stage]), .in_ready(up_ready[stage]), .in_data(up_slot[stage]),
                 .out_valid(up_valid[stage+1]), .out_ready(up_ready[stage+1]), .out_data(up_slot[stage+1])
             );
@@ -174,7 +175,7 @@ module tb_trc_regs;
         assign tail_slot[side]   = up_slot[PASS_UP];
 
         trc_reset_sync side_reset_seen (
-            .clk(core_clk), .async_rst_n(core_rst_n && side_hold_n[side] && side_rst_n[side]), .rst_n(side_ready[side])
+            .clk(core_clk), .clr_n(core_rst_n && side_hold_n[side] && side_rst_n[side]), .async_rst_n(core_rst_n && side_hold_n[side] && side_rst_n[side]), .rst_n(side_ready[side])
         );
     end
 
@@ -188,9 +189,13 @@ module tb_trc_regs;
         /* verilator lint_off PINCONNECTEMPTY */
         trc_lane_regs #(.LANE(lane)) registers (
             .core_clk        (core_clk),
+            .core_clr_n      (core_rst_n),
             .core_rst_n      (core_rst_n),
             .lane_hold_n     (side_hold_n[SIDE]),
+            .crossing_clr_n  (core_rst_n && side_hold_n[SIDE] && side_rst_n[SIDE] && lane_rst_n[lane]),
+            .crossing_rst_n  (),
             .lane_clk        (lane_clk),
+            .lane_clr_n      (side_rst_n[SIDE] && lane_rst_n[lane]),
             .lane_rst_n      (side_rst_n[SIDE] && lane_rst_n[lane]),
             .lane_counts     (lane_counts[lane][41:0]),
             .pre_length      (lane_pre_length[lane]),
@@ -263,9 +268,9 @@ module tb_trc_regs;
         else             tx_hold_n <= !control[3];
     end
 
-    trc_reset_sync tx_reset (.clk(tx_clk), .async_rst_n(tx_hold_n), .rst_n(tx_rst_n));
+    trc_reset_sync tx_reset (.clk(tx_clk), .clr_n(tx_hold_n), .async_rst_n(tx_hold_n), .rst_n(tx_rst_n));
 
-    trc_sync tx_seen (.clk(core_clk), .rst_n(core_rst_n), .async_in(tx_rst_n), .sync_out(tx_seen_at_core));
+    trc_sync tx_seen (.clk(core_clk), .clr_n(core_rst_n), .rst_n(core_rst_n), .async_in(tx_rst_n), .sync_out(tx_seen_at_core));
 
     assign core_tx_rst_n = core_rst_n && tx_seen_at_core;
 
@@ -275,12 +280,14 @@ module tb_trc_regs;
 
     trc_async_fifo #(.WIDTH(33), .DEPTH_LOG2(9)) response_fifo (
         .write_clk   (core_clk),
+        .write_clr_n (core_tx_rst_n),
         .write_rst_n (core_tx_rst_n),
         .write_valid (response_valid),
         .write_ready (response_ready),
         .write_data  (response_data),
         .write_used  (),
         .read_clk    (tx_clk),
+        .read_clr_n  (tx_rst_n),
         .read_rst_n  (tx_rst_n),
         .read_valid  (tx_word_valid),
         .read_ready  (tx_word_ready),
@@ -320,8 +327,8 @@ module tb_trc_regs;
     end
 
     trc_gray_sync #(.WIDTH(8)) sent_to_core (
-        .source_clk(tx_clk), .source_rst_n(tx_rst_n), .source_count(tx_sent_shown),
-        .destination_clk(core_clk), .destination_rst_n(core_rst_n), .destination_count(response_sent_count)
+        .source_clk(tx_clk), .source_clr_n(tx_rst_n), .source_rst_n(tx_rst_n), .source_count(tx_sent_shown),
+        .destination_clk(core_clk), .destination_clr_n(core_rst_n), .destination_rst_n(core_rst_n), .destination_count(response_sent_count)
     );
 
     // The slot count restarts with the transmit side, as in the MAC
@@ -331,8 +338,8 @@ module tb_trc_regs;
         if (!tx_rst_n) tx_slots <= '0;
 
     trc_gray_sync #(.WIDTH(8)) slots_to_core (
-        .source_clk(tx_clk), .source_rst_n(tx_rst_n), .source_count(tx_slots),
-        .destination_clk(core_clk), .destination_rst_n(core_rst_n), .destination_count(slots_sent_count)
+        .source_clk(tx_clk), .source_clr_n(tx_rst_n), .source_rst_n(tx_rst_n), .source_count(tx_slots),
+        .destination_clk(core_clk), .destination_clr_n(core_rst_n), .destination_rst_n(core_rst_n), .destination_count(slots_sent_count)
     );
 
     // ------------------------------------------------------------------------

@@ -52,6 +52,7 @@ module tb_sdram_controller;
         .INIT_CYCLES (INIT_CYCLES)
     ) dut (
         .sdram_clk     (clk),
+        .sdram_clr_n    (rst_n),
         .sdram_rst_in_n (rst_n),
         .request_valid (request_valid),
         .request_ready (request_ready),

@@ -55,6 +55,7 @@ module tb_spill_manager;
     // One millisecond is shortened to ten microseconds
     trc_spill_manager #(.CYCLES_PER_US(100), .US_PER_MS(10)) dut (
         .core_clk                 (core_clk),
+        .core_clr_n               (core_rst_n),
         .core_rst_in_n            (core_rst_n),
         .sdram_reset_request      (sdram_reset_request),
         .slot_valid               (slot_valid),
@@ -72,16 +73,19 @@ module tb_spill_manager;
         .register_credits_ignored (register_credits_ignored),
         .slots_lost               (slots_lost),
         .rx_clk                   (rx_clk),
+        .rx_clr_n                 (rx_rst_n),
         .rx_rst_in_n              (rx_rst_n),
         .credit_valid             (credit_valid),
         .credit_ready             (credit_ready),
         .credit_data              (credit_data),
         .tx_clk                   (tx_clk),
+        .tx_clr_n                 (tx_rst_n),
         .tx_rst_in_n              (tx_rst_n),
         .item_valid               (item_valid),
         .item_ready               (item_ready),
         .item_data                (item_data),
         .sdram_clk                (sdram_clk),
+        .sdram_clr_n              (sdram_rst_n),
         .sdram_rst_in_n           (sdram_rst_n),
         .spill_raise              (spill_raise),
         .spill_release            (spill_release),
@@ -101,6 +105,7 @@ module tb_spill_manager;
 
     trc_sdram_controller #(.READ_GAP(READ_GAP)) controller (
         .sdram_clk     (sdram_clk),
+        .sdram_clr_n    (sdram_rst_n),
         .sdram_rst_in_n (sdram_rst_n),
         .request_valid (request_valid),
         .request_ready (request_ready),

@@ -29,7 +29,7 @@ module tb_xoff_release;
     logic span_valid;
     logic request;
 
-    trc_reset_stage lane_stage (.clk(lane_clk), .rst_in_n(lane_rst_in_n), .rst_n(lane_rst_n));
+    trc_reset_stage lane_stage (.clk(lane_clk), .clr_n(lane_rst_in_n), .rst_in_n(lane_rst_in_n), .rst_n(lane_rst_n));
 
     always_ff @(posedge lane_clk or negedge lane_rst_n) begin
         if (!lane_rst_n) begin
@@ -45,9 +45,11 @@ module tb_xoff_release;
 
     trc_xoff dut (
         .lane_clk      (lane_clk),
+        .lane_clr_n    (lane_rst_in_n),
         .lane_rst_in_n (lane_rst_in_n),
         .lane_request  ({11'd0, request}),
         .core_clk      (core_clk),
+        .core_clr_n    (core_rst_in_n),
         .core_rst_in_n (core_rst_in_n),
         .link_present  (1'b1),
         .spill_xoff    (1'b0),

@@ -21,8 +21,8 @@ module handshake_bypass (
     always_ff @(posedge clk_a) if (send && ready) source_value <= value;
 
     trc_handshake #(.WIDTH(8)) value_cross (
-        .source_clk(clk_a), .source_rst_n(rst_n), .source_valid(send), .source_ready(ready),
-        .source_data(value), .destination_clk(clk_b), .destination_rst_n(1'b1),
+        .source_clk(clk_a), .source_clr_n(rst_n), .source_rst_n(rst_n), .source_valid(send), .source_ready(ready),
+        .source_data(value), .destination_clk(clk_b), .destination_clr_n(1'b1), .destination_rst_n(1'b1),
         .destination_valid(arrived), .destination_data(unused_data)
     );
 

@@ -16,6 +16,6 @@ module logic_before_sync (
 
     always_ff @(posedge clk_a) if (step) state <= state + 1'b1;
 
-    trc_sync done_cross (.clk(clk_b), .rst_n(1'b1), .async_in(state == 2'd3), .sync_out(done));
+    trc_sync done_cross (.clk(clk_b), .clr_n(1'b1), .rst_n(1'b1), .async_in(state == 2'd3), .sync_out(done));
 
 endmodule

@@ -19,6 +19,6 @@ module two_sources (
     always_ff @(posedge clk_a) a_level <= a_in;
     always_ff @(posedge clk_c) c_level <= c_in;
 
-    trc_sync both_cross (.clk(clk_b), .rst_n(1'b1), .async_in(a_level & c_level), .sync_out(both));
+    trc_sync both_cross (.clk(clk_b), .clr_n(1'b1), .rst_n(1'b1), .async_in(a_level & c_level), .sync_out(both));
 
 endmodule

@@ -20,7 +20,7 @@ module tb_node_checks;
     logic [52:0]      bound;
     logic [3:0]       join_nibble;
 
-    trc_merge_node dut (.*, .core_rst_in_n(core_rst_n));
+    trc_merge_node dut (.*, .core_clr_n(core_rst_n), .core_rst_in_n(core_rst_n));
 
     int errors = 0;
     int collide = 0;
