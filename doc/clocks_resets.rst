@@ -229,9 +229,12 @@ core synchronizer, so their start sequence waits one cycle more.
 
 ``make check-resets`` counts the asynchronous clears on every reset net of
 the synthesized netlist and fails when one net clears more than 4,096
-flip-flops. The largest final stage, that of the register bus, clears 3,388,
-and a synchronizer that drove its domain directly cleared 18,216 in the core
-domain and 6,030 on each lane side (``runs/reset_tree.rst``).
+flip-flops. It reads the netlist with kept hierarchy, so it sees only the
+flip-flops of ``trc_top`` itself. On the flattened netlist the largest clear
+net is the core pass stage of lanes 0 to 5, with 5,029 clears, and the lane
+pass stages clear 3,402 to 3,409 each. A synchronizer that drove its domain
+directly cleared 18,216 in the core domain and 6,030 on each lane side
+(``runs/reset_tree.rst``).
 
 A unit port takes its ready from the final stage of its own unit, either
 directly or through registers that this stage clears, so no port accepts a

@@ -47,16 +47,16 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the model tests, the host program tests against a model of the
 card's ports, the floorplan's region checks, the control set count's
-self-tests, the pin check, the unit
-testbenches, the merge tree testbench and node checks, the crossing cell
-testbench, the XOFF release testbench, the checker self-tests, the planted
-faults of `tests/mutants.tsv`, the short top-level case with the decoder's
-self-check, the flash image set of the flash controller routed alone with
-its bad copies, whole-design synthesis and packing, and the reset fan-out
-check of the synthesized netlist. From a clean clone it took 22 minutes 46
-seconds at 166046b. It needs yosys,
-nextpnr-ecp5, ecppack, ecpmulti, ecpunpack, Verilator and Icarus Verilog on
-the path, and Python 3 with pytest. The other entry points are shown below.
+self-tests, the pin check, the unit testbenches, the merge tree testbench
+and node checks, the crossing cell testbench, the XOFF release testbench,
+the checker self-tests, the planted faults of `tests/mutants.tsv`, the short
+top-level case with the decoder's self-check, the flash image set of the
+flash controller routed alone with its bad copies, whole-design synthesis
+and packing, the control set count of the synthesized netlist, which fails
+on a flip-flop cleared through an inverter LUT, and the reset fan-out check.
+From a clean clone it took 10 minutes 34 seconds at 0549f75. It needs
+yosys, nextpnr-ecp5, ecppack, ecpmulti, ecpunpack, Verilator and Icarus
+Verilog on the path, and Python 3 with pytest. The other entry points are shown below.
 
 | Command | What it does |
 |---|---|
@@ -72,6 +72,7 @@ the path, and Python 3 with pytest. The other entry points are shown below.
 | `make -j3 sim-review`, `make -j3 sim-coverage` | review and reset cases, line coverage |
 | `PYTHONPATH=host:model python3 -m trc_host --help` | the host program's commands, run from the repository root |
 | `make -j3 rate-runs` | the three full-length rate runs of `trc_top` in Verilator (not in CI) |
+| `make release` | every release check, each in a make of its own, with a summary in `build/release/summary.txt` (not in CI) |
 | `make merge-equivalence` | proof that the merge leaf and node match commit 8330cb4 outside rejoins (needs the git history) |
 
 Build products go to `build/`, which is best made a link to a cache folder.
@@ -116,7 +117,8 @@ The checks that ran again on the merged tree name the merged commit.
 | Line coverage of the RTL | 98.6 percent, 3,274 of 3,321 lines; lowest units `trc_lane_training` 92.1, `trc_stats` 94.8 and `trc_regs` 97.0 percent | `make -j5 sim-coverage`, 166046b |
 | Reset cases at each port's own release | the six reset cases pass; no port of the reset domain is ready in the cycle before its own final stage releases, and those that must accept at once are ready in the cycle after it; a planted ready that ignores its stage fails `reset_core` | `make sim-case-reset_*`, 8e804fb on f194fe7 |
 | XOFF across a side reset | held through the reset with the link clock present in 461 of 461 samples of each lane reset case; held across four side releases at five clock phases (`make test-xoff`), which the driver of 8e804fb fails | `make test-xoff`, 3cb397a |
-| Reset tree | no reset net above 4,096 clears, the largest 405, against 18,216 on the core synchronizer of f194fe7 | `make check-resets`, 23a62e3 |
+| Review and reset cases on the split reset | 20 of 20 pass, the eleven review cases and the nine reset cases, with every first-cycle port check and no stage falling without its clear | `make -j6 sim-review`, 0549f75 |
+| Flip-flop control sets | 142 tile sets, 24 of four flip-flops or fewer, no LSR from an inverter LUT; 485 and 242 at 1dd7ff4, 346 and 125 at 1d5772d | `make synth control-sets`, 0549f75 |
 | SDRAM resets with events in flight | `reset_sdram_cut` (slot cut at beat 40), `reset_sdram_held` (events held in the encoder) and `reset_sdram_credit` (credit 167 ns before the reset) pass, with the lost slots and events counted | `make sim-case-reset_sdram_cut` and the two others, 94a1697 on f194fe7 |
 | Old-session credit after a card restart | answered by a status datagram of session 0 in `session_restart` and `reset_core`; the RTL of f194fe7 sends none and fails `session_restart` | `make sim-case-session_restart`, 94a1697 on f194fe7 |
 | Register requests with link clock B stopped | `register_side_stop`: lanes 14, 20 and 3 answered with status 3, 3 and 0 after 3, 3 and 22 core cycles, within the bounds of specification 12.1 | `make sim-case-register_side_stop`, b4f8376 on f194fe7 |
@@ -126,13 +128,15 @@ The checks that ran again on the merged tree name the merged commit.
 | Rate run at 60,000 events a second | 6,000 full events in 100 ms on 24 lanes, every one logged and matched, seen and logged equal on every lane, peak ring fill 19 slots, no XOFF; 100.9 ms simulated in 3,283 s | `make -j3 rate-runs`, 23a62e3 on f194fe7 (`runs/rate_runs.rst`) |
 | Rate run at 120,000 events a second | 12,000 full events in 100 ms with the host at line rate, every one logged and matched, peak ring fill 4,072 slots (4.17 MB) growing 40.6 slots a ms, no XOFF; 136.4 ms simulated in 4,369 s | `make -j3 rate-runs RATE_BURST_MS=100`, 23a62e3 on f194fe7 |
 | Rate run past the spill mark | 2,400 events at 120,000 a second, `SPILL_RAISE` lowered to 512 slots, host paced at 100 MB/s: XOFF raised 5 times, worst halt 55 words after XOFF, every event logged and matched | `make -j3 rate-runs`, 23a62e3 on f194fe7 |
-| Unit table | every unit against its estimate from the netlist with kept hierarchy; the design packs to 71,510 of 83,640 logic cells (85.5 percent), 60,986 flip-flops, 116 of 208 EBR | `make synth unit-table pack`, 23a62e3 |
+| Unit table | every unit against its estimate from the netlist with kept hierarchy | `make synth unit-table`, 23a62e3 |
+| Packed design | 72,834 of 83,640 logic cells (87.1 percent), 60,802 flip-flops, 116 of 208 EBR, with 57,448 LUT4 | `make pack`, 0549f75 |
 | Region check | the floorplan stops on an oversized tree strip, a region outside the die and two overlapping regions | `make test-flow`, f0b70c9 |
 | Crossing cells | 14 runs at unrelated jittered clocks pass, 5 planted faults caught | `make test-common`, f13ef9d |
 | Planted faults | 8 of 8 caught, after a clean baseline | `make planted-faults`, ae65e5f |
+| Four-state run | the netlist with Icarus, resets released at 8.1 us, no unknown control output in 4,000 samples from 13.1 to 53.1 us; 3,698 s of build; the same result on the netlist of e8c9c4f | `make sim-four-state`, 0549f75 |
 | Netlist smoke test | smoke case on the synthesized netlist, 16 of 16 events logged and matched, PASS at 936 us; the netlist of 166046b failed with four domain reset names left undriven by synthesis (`runs/netlist_reset_names.rst`) | `make sim-netlist`, 337e983 |
 | Pin check | 113 ports on 113 balls, 11 broken files rejected | `make check-pins`, ae65e5f |
-| Clean-checkout test command | passed in 22 minutes 46 seconds from a clean clone with an empty HOME | `.ci/run`, 166046b |
+| Clean-checkout test command | passed in 10 minutes 34 seconds from a clean clone with an empty HOME, beside four placement runs on the same host | `.ci/run`, 0549f75 |
 
 The out-of-context timing of the units is shown below. Each unit is held a
 third above its clock.
@@ -159,30 +163,33 @@ run.
    at 2f0cce5 and reached `core_clk` 35.8 MHz against 75, `lane_a_clk`
    61.7 and `lane_b_clk` 61.1 against 100, `sdram_clk` 75.6 against 100,
    `tx_clk` 100.9 and `rx_clk` 76.7 against 125, routed without clock
-   targets (`runs/full_device_third.rst`). Every placement of the netlists
-   with kept hierarchy, and of the flattened netlists of the RTL with reset
-   stages, stopped in the static placer's strict legalization after 12 to
-   88 minutes, and HeAP found no legal site for single lane or MAC cells,
-   while run D's flow placed the flattened netlist of f194fe7 in 14 minutes
-   on the same host (`runs/full_device_fourth.rst`). The cause is the
-   number of flip-flop control sets. The reset tree raised them from 107 to
-   485, 242 of them of four flip-flops or fewer, and nextpnr-ecp5 lets only
-   one set use the flip-flops of a logic tile. With every reset tied off the
-   same netlist places, and with either the small or the large sets tied off
-   it does not (`runs/full_device_fifth.rst`, `make control-sets`). The fix,
-   reset-free datapath registers and reset stages that share a set with
-   their neighbours, is not made. So the register chains, the reset
-   stages, the kept hierarchy, the node changes and the regions have no
-   routed figure yet, timing-driven
-   routing with the clock targets has not run, no seed has been compared
-   with a repeat (design review P5), and the routed crossing check has not
-   run.
+   targets (`runs/full_device_third.rst`). The placements of the design
+   with the reset tree stop in legalization, because nextpnr-ecp5 lets only
+   one flip-flop control set use the flip-flops of a logic tile
+   (`runs/full_device_fifth.rst`). The sets came down from 485 to 142,
+   24 of them small, through the LSR inversion in synthesis and the clear
+   and release split of the reset (0549f75), and the placements of that
+   netlist were still legalizing at the 2-hour limit (static placer, seeds
+   1 and 2, and HeAP). The same logic with one clear net per clock and
+   region placed in 19 minutes, which points to clears from the region
+   stages in place of the group stages (`runs/full_device_sixth.rst`,
+   section 5).
+   A diagnostic netlist with one LSR net per clock placed in 15 minutes,
+   and its routing with the flow's router settings did not converge: the
+   overuse fell to 27,491 wires at iteration 10 and rose to 48,747 at
+   iteration 20 (`runs/full_device_sixth.rst`). So the register chains,
+   the reset stages, the kept hierarchy, the node changes and the regions
+   have no routed figure yet, timing-driven routing with the clock targets
+   has not run, no seed has been compared with a repeat (design review P5),
+   and the routed crossing check has not run.
 2. The design is above the requirement's estimate of 48,550 LUTs and above
-   the aim of 80 percent. With the hierarchy of every unit kept it packs to
-   71,510 of 83,640 logic cells, 85.5 percent, with 116 of 208 EBR (23a62e3,
-   `make synth unit-table pack`). A lane takes about 1,230 cells with its
+   the aim of 80 percent. It packs to 72,834 of 83,640 logic cells, 87.1
+   percent, with 116 of 208 EBR (0549f75, `make pack`), of which the release
+   enables of the reset split take 1,409 LUT4. Removing the reset from
+   datapath registers that a valid bit qualifies would take them back, and
+   is not done (design review P13). A lane takes about 1,230 cells with its
    register slice against 1,050, a node 562 against 450 and a leaf up to
-   679 with no estimate. The causes are function, not overhead
+   679 with no estimate (23a62e3). The causes are function, not overhead
    (`runs/unit_table.rst`). Three proposals of that record are made and
    removed 2,336 cells. The plain link stage at nodes 8 and 9, the MAC
    header template and the narrowed lane counters would remove about 1,100
@@ -194,14 +201,10 @@ run.
    One of the compares is gone (2096d56), but the tree has not been timed
    again. Tree links that leave a region have no pass stage yet, so the
    pipeline model has not been run with a deeper stage count.
-4. The four-state run has not passed on the current netlist. On the netlist
-   of 166046b it failed with `resets core z sdram z tx z still asserted at
-   60 us` (`make sim-four-state`, 45 minutes of Icarus build and 11 of run),
-   because synthesis had left the four domain reset names undriven. That is
-   fixed in 337e983, which the smoke test passes, but the four-state run was
-   not repeated. It starts every netlist flip-flop at its reset value, so it
-   cannot find a flip-flop without reset, and it sees the outputs only at
-   idle. The PDPW16KD output register enable is checked by no test.
+4. The four-state run starts every netlist flip-flop at its reset value, so
+   it cannot find a flip-flop without reset, and it sees the outputs only
+   at idle, not under traffic. The PDPW16KD output register
+   enable is checked by no test.
 5. The one-second burst has not run. The rate testbench takes 29 to 39 s of
    wall time per simulated ms on one thread, so the full second and its
    drain would take 12 to 15 hours, and the burst ran for 100 ms. Its ring
@@ -276,16 +279,23 @@ run.
     jump table (`runs/flash_image_assembly.rst`). The CRC rule of the check
     was worked out from `ecppack` output, and nothing was loaded into a
     device.
-19. The test command took 22 minutes 46 seconds from a clean clone at
-    166046b, above the aim of about twenty minutes. The host tests, the
-    flash image check and the XOFF testbench added about a minute.
-20. Specification section 15 says both that a crossing port accepts nothing
+19. Specification section 15 says both that a crossing port accepts nothing
     while either side is in reset and that the side released first may
     accept for up to three far-clock cycles.
-21. `trc_merge`'s tree-shape function, which runs only at elaboration, is
+20. `trc_merge`'s tree-shape function, which runs only at elaboration, is
     kept out of line coverage by pragmas.
-22. The merge testbench runs `MERGE_JOBS` simulations at once, 8 by default,
+21. The merge testbench runs `MERGE_JOBS` simulations at once, 8 by default,
     whatever `SIM_JOBS` says.
-23. Release 1.0 has not been cut: `make release` does not exist yet, and the
-    full-device runs, the routed checks and the one-second burst that it
-    would need have not run.
+22. Release 1.0 has not been cut. `make release` runs every release check
+    and records each result, but it has not been run, because the
+    full-device runs that it needs do not finish.
+23. `make check-resets` reads the netlist with kept hierarchy and counts
+    only the flip-flops of `trc_top`, so its figure of 405 clears (23a62e3)
+    says nothing of the units. On the flattened netlist of 0549f75 the
+    largest clear net, the core pass stage of lanes 0 to 5, clears 5,029
+    flip-flops, above the 4,096 of the check (design review P14). The clear
+    nets have no routed timing figure (P11).
+24. No check rejects a final reset stage used as a synchronous reset, which
+    would now be a release without a clear (design review P17), and no
+    top-level case checks `SLOTS_WRITTEN` and `SLOTS_RESENT` across an
+    SDRAM reset (P10).
