@@ -59,6 +59,8 @@ x6    x4 with one LSR net per clock    6      1      57,448  static, seed 2: pla
 x7    x4 with one LSR net per clock,   44     1      57,448  static, seed 2: placed in about 19 minutes
       inversion and region (side A,
       side B, the rest)
+x8    0549f75 with side clears, not    94     24     57,618  static, seeds 1 and 2: still legalizing
+      committed                                              when stopped after 27 minutes
 ====  ===============================  =====  =====  ======  ==============================================
 
 Runs x3 and x6 show that the fill is not what stops the legalizer, and
@@ -159,13 +161,23 @@ Run x7 keeps the 24 synchronous-reset sets of the lane parsers and moves
 every asynchronous clear to one net per clock and region, and it places,
 while run x5, with one clear net per clock and group of six lanes, does
 not. In x5 each lane's area holds four asynchronous sets (lane group, core
-group, pointer and lane reset seen), and in x7 two. The clears should
-therefore come from the region pass stages (``core_regions[0..3]`` and the
-lane synchronizers of each side), with the per-lane pointer and lane reset
-seen flip-flops cleared by the same region nets and released by their own
-synchronizers through the clock enable. In run x7 the clear nets of a side
-hold 9,901 flip-flops in the core domain and 9,084 in the lane domain, so
-their routed timing must be shown (design review P11).
+group, pointer and lane reset seen), and in x7 two.
+
+Run x8 tried the first half of that in the RTL. The lanes, leaves, nodes
+and side units of each side took the side's core region stage and lane
+synchronizer as their clears, and the pointer and lane reset seen
+flip-flops of a side took the outputs of two side synchronizers, one in
+each far clock. ``make test`` and the 20 review and reset cases passed, and
+the netlist had 94 sets, 24 of them small, for 170 more LUT4, but each
+lane's area still held four asynchronous sets and the placement did not
+legalize, so the change was not committed. Run x7 puts the pointer and
+lane reset seen flip-flops on the region nets too, which would not clear
+them on a lane reset, so it cannot be copied into the RTL as it stands. The
+way left is fewer flip-flops with a reset at all: data registers that a
+valid bit qualifies need none (Fifth Full-Device Runs Record, section 4),
+which also takes back the LUTs of the release enables. In run x7 the clear nets of a side hold 9,901
+flip-flops in the core domain and 9,084 in the lane domain, so their routed
+timing must be shown (design review P11).
 
 6. Not Run
 ==========

@@ -171,9 +171,11 @@ run.
    and release split of the reset (0549f75), and the placements of that
    netlist were still legalizing at the 2-hour limit (static placer, seeds
    1 and 2, and HeAP). The same logic with one clear net per clock and
-   region placed in 19 minutes, which points to clears from the region
-   stages in place of the group stages (`runs/full_device_sixth.rst`,
-   section 5).
+   region placed in 19 minutes as a diagnostic netlist, but clears from the
+   region stages in the RTL, with the lane crossing flip-flops still on
+   clears of their own, did not legalize in 27 minutes and were not
+   committed. The next step is to take the reset off the data registers
+   that a valid bit qualifies (`runs/full_device_sixth.rst`, section 5).
    A diagnostic netlist with one LSR net per clock placed in 15 minutes,
    and its routing with the flow's router settings did not converge: the
    overuse fell to 27,491 wires at iteration 10 and rose to 48,747 at
