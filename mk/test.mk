@@ -12,4 +12,4 @@ test-model:
 test-flow:
 	$(PYTHON) -m pytest -q tests/flow
 
-test: test-model test-flow planted-faults pack
+test: lint test-model test-flow planted-faults pack

@@ -37,7 +37,7 @@ module trc_encoder
 
     trc_reset_stage reset_stage (
         .clk      (clk),
-        .clr_n    (rst_in_n),
+        .clr_n    (clr_n),
         .rst_in_n (rst_in_n),
         .rst_n    (rst_n)
     );

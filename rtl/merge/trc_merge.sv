@@ -97,7 +97,7 @@ module trc_merge #(
 
     trc_reset_stage core_reset_stage (
         .clk      (core_clk),
-        .clr_n    (core_rst_in_n),
+        .clr_n    (core_clr_n),
         .rst_in_n (core_rst_in_n),
         .rst_n    (core_rst_n)
     );

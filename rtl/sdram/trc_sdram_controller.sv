@@ -45,7 +45,7 @@ module trc_sdram_controller #(
 
     trc_reset_stage sdram_reset_stage (
         .clk      (sdram_clk),
-        .clr_n    (sdram_rst_in_n),
+        .clr_n    (sdram_clr_n),
         .rst_in_n (sdram_rst_in_n),
         .rst_n    (sdram_rst_n)
     );

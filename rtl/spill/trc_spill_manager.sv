@@ -66,28 +66,28 @@ module trc_spill_manager #(
 
     trc_reset_stage core_reset_stage (
         .clk      (core_clk),
-        .clr_n    (core_rst_in_n),
+        .clr_n    (core_clr_n),
         .rst_in_n (core_rst_in_n),
         .rst_n    (core_rst_n)
     );
 
     trc_reset_stage rx_reset_stage (
         .clk      (rx_clk),
-        .clr_n    (rx_rst_in_n),
+        .clr_n    (rx_clr_n),
         .rst_in_n (rx_rst_in_n),
         .rst_n    (rx_rst_n)
     );
 
     trc_reset_stage tx_reset_stage (
         .clk      (tx_clk),
-        .clr_n    (tx_rst_in_n),
+        .clr_n    (tx_clr_n),
         .rst_in_n (tx_rst_in_n),
         .rst_n    (tx_rst_n)
     );
 
     trc_reset_stage sdram_reset_stage (
         .clk      (sdram_clk),
-        .clr_n    (sdram_rst_in_n),
+        .clr_n    (sdram_clr_n),
         .rst_in_n (sdram_rst_in_n),
         .rst_n    (sdram_rst_n)
     );

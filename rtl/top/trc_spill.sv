@@ -59,14 +59,14 @@ module trc_spill (
 
     trc_reset_stage core_reset_stage (
         .clk      (core_clk),
-        .clr_n    (core_rst_in_n),
+        .clr_n    (core_clr_n),
         .rst_in_n (core_rst_in_n),
         .rst_n    (core_rst_n)
     );
 
     trc_reset_stage sdram_reset_stage (
         .clk      (sdram_clk),
-        .clr_n    (sdram_rst_in_n),
+        .clr_n    (sdram_clr_n),
         .rst_in_n (sdram_rst_in_n),
         .rst_n    (sdram_rst_n)
     );

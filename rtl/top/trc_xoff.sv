@@ -25,14 +25,14 @@ module trc_xoff #(
 
     trc_reset_stage lane_reset_stage (
         .clk      (lane_clk),
-        .clr_n    (lane_rst_in_n),
+        .clr_n    (lane_clr_n),
         .rst_in_n (lane_rst_in_n),
         .rst_n    (lane_rst_n)
     );
 
     trc_reset_stage core_reset_stage (
         .clk      (core_clk),
-        .clr_n    (core_rst_in_n),
+        .clr_n    (core_clr_n),
         .rst_in_n (core_rst_in_n),
         .rst_n    (core_rst_n)
     );
