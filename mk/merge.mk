@@ -35,13 +35,15 @@ merge-cases:
 # Unit test
 # ----------------------------------------------------------------------------
 
+# Lint warnings are not fatal here, but a missing port is, because the
+# design's port would then float and the cases would fail without saying why.
 # The generated C++ is about 39 MB. It is compiled at -O0, which takes about
 # a minute against over twenty at the default level, and the cases then run
 # in about a minute on eight jobs.
 $(MERGE_BUILD)/obj/tb_merge: $(MERGE_RTL) $(MERGE_TB) | merge-rtl
 	mkdir -p $(MERGE_BUILD)
 	verilator --binary --timing --timescale 1ns/1ps -O2 -j $(MERGE_JOBS) -Wno-fatal -Wno-lint -Wno-style \
-		-CFLAGS -O0 --top-module tb_merge -Mdir $(MERGE_BUILD)/obj -o tb_merge $(MERGE_RTL) $(MERGE_TB)
+		-Wwarn-PINMISSING -Werror-PINMISSING -CFLAGS -O0 --top-module tb_merge -Mdir $(MERGE_BUILD)/obj -o tb_merge $(MERGE_RTL) $(MERGE_TB)
 
 # Every case must print its PASS line, and every case given a wrong
 # expectation must fail, or the checks are blind.
@@ -60,7 +62,7 @@ MERGE_NODE_TB := sim/units/merge/rtl_checks/tb_node_checks.sv
 $(MERGE_BUILD)/node_checks/Vtb_node_checks: rtl/common/trc_reset_stage.sv rtl/merge/trc_merge_link.sv \
                                              rtl/merge/trc_merge_node.sv $(MERGE_NODE_TB)
 	mkdir -p $(@D)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module tb_node_checks \
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wwarn-PINMISSING -Werror-PINMISSING --top-module tb_node_checks \
 		-Mdir $(@D)/obj -o ../Vtb_node_checks $^ > $(@D)/build.log 2>&1 || { tail -n 20 $(@D)/build.log; exit 1; }
 
 merge-node-checks: $(MERGE_BUILD)/node_checks/Vtb_node_checks
