@@ -176,6 +176,39 @@ def register_side_stop():
                      faults=[stop]), faults
 
 
+def stop_core_reset():
+    """Link clock B stops in mid-traffic, and the core is reset during the stop."""
+    name = "stop_core_reset"
+    rng, builders = _frame(name, 0x5C0E)
+    for lane in ACTIVE:
+        _two_records(builders[lane], rng)
+    start = _align(builders, ACTIVE)
+
+    # The lanes of side B hold their pointers and counts from before the
+    # reset until their clock returns, and the core must not see them.
+    word = start + GAP_WORDS // 2
+    reset_word = word + 150
+    length = 3 * STOP_WORDS
+    for builder in builders:
+        if builder.lane in SIDE_LANES["B"]:
+            _run_to(builder, word - 100, probes=builder.lane in ACTIVE)
+            _run_to(builder, word + length + 200, probes=False)
+        else:
+            _run_to(builder, reset_word, probes=builder.lane in ACTIVE)
+            builder.idle(RESET_WORDS)
+        builder.preamble()
+    stop = {"kind": "clock_stop", "side": "B", "word": word, "length": length}
+    core = {"kind": "reset_core", "word": reset_word, "length": RESET_WORDS}
+    restart = {"kind": "session_restart", "word": reset_word, "length": RESET_WORDS,
+               "old_session": 1, "new_session": 2}
+
+    _align(builders, ACTIVE, GAP_WORDS)
+    for lane in ACTIVE:
+        _two_records(builders[lane], rng)
+    return _scenario(name, 0x5C0E, builders, "Core reset while link clock B is stopped",
+                     faults=[stop, restart]), [stop, core]
+
+
 # ----------------------------------------------------------------------------
 # Flash update during log traffic
 # ----------------------------------------------------------------------------
@@ -213,9 +246,8 @@ def write(name, directory):
         scenario, faults = sdram_in_flight(name[len("reset_sdram_"):])
     elif name == "register_side_stop":
         scenario, faults = register_side_stop()
-
-
-# ----------------------------------------------------------------------------
+    elif name == "stop_core_reset":
+        scenario, faults = stop_core_reset()
     elif name == "flash_update":
         scenario, faults, image = flash_update()
     else:
@@ -235,14 +267,9 @@ def write(name, directory):
 
 def main() -> int:
     names = (["top_short"] + [f"reset_{domain}" for domain in ("lane_a", "lane_b", "core", "sdram", "tx", "rx")]
-             + [f"reset_sdram_{trigger}" for trigger in SDRAM_TRIGGERS] + ["register_side_stop"])
-    parser = argparse.ArgumentParser(description="Write the short case and the domain reset cases")
-
-
-# ----------------------------------------------------------------------------
-    names = ["top_short"] + [f"reset_{domain}" for domain in ("lane_a", "lane_b", "core", "sdram", "tx", "rx")]
-    names.append("flash_update")
-    parser = argparse.ArgumentParser(description="Write the short case, the domain reset cases and the flash case")
+             + [f"reset_sdram_{trigger}" for trigger in SDRAM_TRIGGERS]
+             + ["register_side_stop", "stop_core_reset", "flash_update"])
+    parser = argparse.ArgumentParser(description="Write the short case, the reset cases and the flash case")
     parser.add_argument("names", nargs="*", help=f"cases, all of {', '.join(names)} when none are given")
     parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases")
     arguments = parser.parse_args()
