@@ -150,19 +150,28 @@ def sdram_in_flight(trigger):
 STOP_WORDS = 100
 
 
-def register_side_stop():
-    """Link clock B stops in mid-traffic, and lanes 14, 20 and 3 are addressed during the stop."""
-    name = "register_side_stop"
-    rng, builders = _frame(name, 0x5E14)
+def _stop_start(name, seed):
+    """Two records on the active lanes, and the word half a gap after them."""
+    rng, builders = _frame(name, seed)
     for lane in ACTIVE:
         _two_records(builders[lane], rng)
     start = _align(builders, ACTIVE)
+    return rng, builders, start + GAP_WORDS // 2
 
-    word = start + GAP_WORDS // 2
+
+def _stop_lane(builder, word, length):
+    """Words up to the stop, then silence until 200 words after the clock returns."""
+    _run_to(builder, word - 100, probes=builder.lane in ACTIVE)
+    _run_to(builder, word + length + 200, probes=False)
+
+
+def register_side_stop():
+    """Link clock B stops in mid-traffic, and lanes 14, 20 and 3 are addressed during the stop."""
+    name = "register_side_stop"
+    rng, builders, word = _stop_start(name, 0x5E14)
     for builder in builders:
         if builder.lane in SIDE_LANES["B"]:
-            _run_to(builder, word - 100, probes=builder.lane in ACTIVE)
-            _run_to(builder, word + STOP_WORDS + 200, probes=False)
+            _stop_lane(builder, word, STOP_WORDS)
             builder.preamble()
     stop = {"kind": "clock_stop", "side": "B", "word": word, "length": STOP_WORDS}
 
@@ -179,20 +188,15 @@ def register_side_stop():
 def stop_core_reset():
     """Link clock B stops in mid-traffic, and the core is reset during the stop."""
     name = "stop_core_reset"
-    rng, builders = _frame(name, 0x5C0E)
-    for lane in ACTIVE:
-        _two_records(builders[lane], rng)
-    start = _align(builders, ACTIVE)
+    rng, builders, word = _stop_start(name, 0x5C0E)
 
     # The lanes of side B hold their pointers and counts from before the
     # reset until their clock returns, and the core must not see them.
-    word = start + GAP_WORDS // 2
     reset_word = word + 150
     length = 3 * STOP_WORDS
     for builder in builders:
         if builder.lane in SIDE_LANES["B"]:
-            _run_to(builder, word - 100, probes=builder.lane in ACTIVE)
-            _run_to(builder, word + length + 200, probes=False)
+            _stop_lane(builder, word, length)
         else:
             _run_to(builder, reset_word, probes=builder.lane in ACTIVE)
             builder.idle(RESET_WORDS)

@@ -45,8 +45,8 @@ The test command, which CI runs through `.ci/run`, is
 
     make -j3 test
 
-It runs the model tests, the host program tests against a model of the
-card's ports, the floorplan's region checks, the control set count's
+It runs the Verilator lint of every unit, the model tests, the host program
+tests against a model of the card's ports, the floorplan's region checks, the control set count's
 self-tests, the pin check, the unit testbenches, the merge tree testbench
 and node checks, the crossing cell testbench, the XOFF release testbench,
 the checker self-tests, the planted faults of `tests/mutants.tsv`, the short
@@ -183,7 +183,13 @@ run.
    the reset stages, the kept hierarchy, the node changes and the regions
    have no routed figure yet, timing-driven routing with the clock targets
    has not run, no seed has been compared with a repeat (design review P5),
-   and the routed crossing check has not run.
+   and the routed crossing check has not run. Six more diagnostic netlists
+   and a branch that gave each side one clear per clock (52 sets, 2,500
+   more LUT4) showed no rule by set count alone. Only netlists in which one
+   set of each clock holds most of a lane's flip-flops placed, and the
+   lane's pointers, which a lane reset keeps, need a second reset in the
+   lane clock, so the branch did not place and was not merged
+   (`runs/full_device_seventh.rst`).
 2. The design is above the requirement's estimate of 48,550 LUTs and above
    the aim of 80 percent. It packs to 72,834 of 83,640 logic cells, 87.1
    percent, with 116 of 208 EBR (0549f75, `make pack`), of which the release
