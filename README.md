@@ -117,7 +117,7 @@ The checks that ran again on the merged tree name the merged commit.
 | Line coverage of the RTL | 98.6 percent, 3,274 of 3,321 lines; lowest units `trc_lane_training` 92.1, `trc_stats` 94.8 and `trc_regs` 97.0 percent | `make -j5 sim-coverage`, 166046b |
 | Reset cases at each port's own release | the six reset cases pass; no port of the reset domain is ready in the cycle before its own final stage releases, and those that must accept at once are ready in the cycle after it; a planted ready that ignores its stage fails `reset_core` | `make sim-case-reset_*`, 8e804fb on f194fe7 |
 | XOFF across a side reset | held through the reset with the link clock present in 461 of 461 samples of each lane reset case; held across four side releases at five clock phases (`make test-xoff`), which the driver of 8e804fb fails | `make test-xoff`, 3cb397a |
-| Review and reset cases on the split reset | 20 of 20 pass, the eleven review cases and the nine reset cases, with every first-cycle port check and no stage falling without its clear | `make -j6 sim-review`, 0549f75 |
+| Review and reset cases on the split reset | 21 of 21 pass, the twelve review cases and the nine reset cases, with every first-cycle port check and no stage falling without its clear; among them `stop_core_reset`, a core reset during a link clock B stop, whose lane counters a branch with lane counters kept through the stop failed with 64 phantom counts | `make -j6 sim-review`, 5dc75a7 |
 | Flip-flop control sets | 142 tile sets, 24 of four flip-flops or fewer, no LSR from an inverter LUT; 485 and 242 at 1dd7ff4, 346 and 125 at 1d5772d | `make synth control-sets`, 0549f75 |
 | SDRAM resets with events in flight | `reset_sdram_cut` (slot cut at beat 40), `reset_sdram_held` (events held in the encoder) and `reset_sdram_credit` (credit 167 ns before the reset) pass, with the lost slots and events counted | `make sim-case-reset_sdram_cut` and the two others, 94a1697 on f194fe7 |
 | Old-session credit after a card restart | answered by a status datagram of session 0 in `session_restart` and `reset_core`; the RTL of f194fe7 sends none and fails `session_restart` | `make sim-case-session_restart`, 94a1697 on f194fe7 |
@@ -183,13 +183,14 @@ run.
    the reset stages, the kept hierarchy, the node changes and the regions
    have no routed figure yet, timing-driven routing with the clock targets
    has not run, no seed has been compared with a repeat (design review P5),
-   and the routed crossing check has not run. Six more diagnostic netlists
-   and a branch that gave each side one clear per clock (52 sets, 2,500
-   more LUT4) showed no rule by set count alone. Only netlists in which one
-   set of each clock holds most of a lane's flip-flops placed, and the
-   lane's pointers, which a lane reset keeps, need a second reset in the
-   lane clock, so the branch did not place and was not merged
-   (`runs/full_device_seventh.rst`).
+   and the routed crossing check has not run. A branch that gave each side
+   one clear per clock (52 sets, 2,500 more LUT4) did not place either and
+   was not merged, because the lane's pointers and lane counters, which a
+   lane reset keeps, need a second reset in the lane clock. The same
+   netlist with every lane clock flip-flop on the side's lane clear placed
+   in 18 minutes as a diagnostic. The next step is a lane reset that also
+   clears the pointers and lane counters, which changes what a lane reset
+   does (`runs/full_device_seventh.rst`).
 2. The design is above the requirement's estimate of 48,550 LUTs and above
    the aim of 80 percent. It packs to 72,834 of 83,640 logic cells, 87.1
    percent, with 116 of 208 EBR (0549f75, `make pack`), of which the release
