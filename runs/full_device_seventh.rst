@@ -86,6 +86,18 @@ placed. Its estimates are ``core_clk`` 48.71, ``lane_a_clk`` 69.95,
 ``lane_b_clk`` 88.35, ``sdram_clk`` 94.95, ``tx_clk`` 67.60 and ``rx_clk``
 52.52 MHz.
 
+The placement of p7 was then routed with the router settings of
+``flow/pnr.sh``, the clock targets as SDC and one thread. As with run x3 of
+the last record, router2 did not converge, and the run was stopped after 14
+iterations::
+
+    Info:     iter=1 wires=1520051 overused=125934 overuse=153821 archfail=NA
+    Info:     iter=10 wires=1652211 overused=34003 overuse=34742 archfail=NA
+    Info:     iter=14 wires=1688091 overused=40986 overuse=41935 archfail=NA
+
+At 86.6 percent of the LUTs the placements that legalize do not route with
+these settings, so the fill must come down as well.
+
 3. Side Clears
 ==============
 
@@ -159,12 +171,13 @@ clear of section 3 covers every lane clock flip-flop. The lane FIFO and ring
 are then flushed on both sides, and the leaf and the register slice restart
 with the lane. What the emulator and host see on a lane reset changes, so
 the specification (section 15), the reference model and the reset cases
-change with it. A fill low enough for the legalizer is the other way. Neither
-was tried.
+change with it. The routing of p7 shows that the fill must come down too,
+toward the 80 percent of the closure aim. Neither was tried.
 
 6. Not Run
 ==========
 
-No placement of a correct netlist finished, so nothing was routed and no
-clock has a routed figure. Runs p1, p3 and p4 to p6 were stopped and did not
+No placement of a correct netlist finished, so no clock has a routed
+figure. Only the diagnostic placement p7 was routed, and that run was
+stopped. Runs p1, p3 and p4 to p6 were stopped and did not
 fail, so a longer run could still have legalized.

@@ -54,7 +54,7 @@ top-level case with the decoder's self-check, the flash image set of the
 flash controller routed alone with its bad copies, whole-design synthesis
 and packing, the control set count of the synthesized netlist, which fails
 on a flip-flop cleared through an inverter LUT, and the reset fan-out check.
-From a clean clone it took 10 minutes 34 seconds at 0549f75. It needs
+From a clean clone with an empty HOME it took 9 minutes 16 seconds at 5d07fcb. It needs
 yosys, nextpnr-ecp5, ecppack, ecpmulti, ecpunpack, Verilator and Icarus
 Verilog on the path, and Python 3 with pytest. The other entry points are shown below.
 
@@ -136,7 +136,7 @@ The checks that ran again on the merged tree name the merged commit.
 | Four-state run | the netlist with Icarus, resets released at 8.1 us, no unknown control output in 4,000 samples from 13.1 to 53.1 us; 3,698 s of build; the same result on the netlist of e8c9c4f | `make sim-four-state`, 0549f75 |
 | Netlist smoke test | smoke case on the synthesized netlist, 16 of 16 events logged and matched, PASS at 936 us; the netlist of 166046b failed with four domain reset names left undriven by synthesis (`runs/netlist_reset_names.rst`) | `make sim-netlist`, 337e983 |
 | Pin check | 113 ports on 113 balls, 11 broken files rejected | `make check-pins`, ae65e5f |
-| Clean-checkout test command | passed in 10 minutes 34 seconds from a clean clone with an empty HOME, beside four placement runs on the same host | `.ci/run`, 0549f75 |
+| Clean-checkout test command | passed in 9 minutes 16 seconds from a clean clone with an empty HOME, with lint now in it, beside one routing run on the same host | `.ci/run`, 5d07fcb |
 
 The out-of-context timing of the units is shown below. Each unit is held a
 third above its clock.
@@ -188,9 +188,10 @@ run.
    was not merged, because the lane's pointers and lane counters, which a
    lane reset keeps, need a second reset in the lane clock. The same
    netlist with every lane clock flip-flop on the side's lane clear placed
-   in 18 minutes as a diagnostic. The next step is a lane reset that also
-   clears the pointers and lane counters, which changes what a lane reset
-   does (`runs/full_device_seventh.rst`).
+   in 18 minutes as a diagnostic, and its routing diverged as that of x3
+   did. The next steps are a lane reset that also clears the pointers and
+   lane counters, which changes what a lane reset does, and a lower fill
+   (`runs/full_device_seventh.rst`).
 2. The design is above the requirement's estimate of 48,550 LUTs and above
    the aim of 80 percent. It packs to 72,834 of 83,640 logic cells, 87.1
    percent, with 116 of 208 EBR (0549f75, `make pack`), of which the release
