@@ -118,7 +118,7 @@ The checks that ran again on the merged tree name the merged commit.
 | Reset cases at each port's own release | the six reset cases pass; no port of the reset domain is ready in the cycle before its own final stage releases, and those that must accept at once are ready in the cycle after it; a planted ready that ignores its stage fails `reset_core` | `make sim-case-reset_*`, 8e804fb on f194fe7 |
 | XOFF across a side reset | held through the reset with the link clock present in 461 of 461 samples of each lane reset case; held across four side releases at five clock phases (`make test-xoff`), which the driver of 8e804fb fails | `make test-xoff`, 3cb397a |
 | Review and reset cases on the split reset | 21 of 21 pass, the twelve review cases and the nine reset cases, with every first-cycle port check and no stage falling without its clear; among them `stop_core_reset`, a core reset during a link clock B stop, whose lane counters a branch with lane counters kept through the stop failed with 64 phantom counts | `make -j6 sim-review`, 5dc75a7 |
-| Flip-flop control sets | 142 tile sets, 24 of four flip-flops or fewer, no LSR from an inverter LUT; 485 and 242 at 1dd7ff4, 346 and 125 at 1d5772d | `make synth control-sets`, 0549f75 |
+| Flip-flop control sets | 142 tile sets, 24 of four flip-flops or fewer, no LSR from an inverter LUT; 485 and 242 at 1dd7ff4, 346 and 125 at 1d5772d | `make synth control-sets`, 0549f75 and 23f4a0c |
 | SDRAM resets with events in flight | `reset_sdram_cut` (slot cut at beat 40), `reset_sdram_held` (events held in the encoder) and `reset_sdram_credit` (credit 167 ns before the reset) pass, with the lost slots and events counted | `make sim-case-reset_sdram_cut` and the two others, 94a1697 on f194fe7 |
 | Old-session credit after a card restart | answered by a status datagram of session 0 in `session_restart` and `reset_core`; the RTL of f194fe7 sends none and fails `session_restart` | `make sim-case-session_restart`, 94a1697 on f194fe7 |
 | Register requests with link clock B stopped | `register_side_stop`: lanes 14, 20 and 3 answered with status 3, 3 and 0 after 3, 3 and 22 core cycles, within the bounds of specification 12.1 | `make sim-case-register_side_stop`, b4f8376 on f194fe7 |
@@ -129,7 +129,7 @@ The checks that ran again on the merged tree name the merged commit.
 | Rate run at 120,000 events a second | 12,000 full events in 100 ms with the host at line rate, every one logged and matched, peak ring fill 4,072 slots (4.17 MB) growing 40.6 slots a ms, no XOFF; 136.4 ms simulated in 4,369 s | `make -j3 rate-runs RATE_BURST_MS=100`, 23a62e3 on f194fe7 |
 | Rate run past the spill mark | 2,400 events at 120,000 a second, `SPILL_RAISE` lowered to 512 slots, host paced at 100 MB/s: XOFF raised 5 times, worst halt 55 words after XOFF, every event logged and matched | `make -j3 rate-runs`, 23a62e3 on f194fe7 |
 | Unit table | every unit against its estimate from the netlist with kept hierarchy | `make synth unit-table`, 23a62e3 |
-| Packed design | 72,834 of 83,640 logic cells (87.1 percent), 60,802 flip-flops, 116 of 208 EBR, with 57,448 LUT4 | `make pack`, 0549f75 |
+| Packed design | 72,762 of 83,640 logic cells (87.0 percent), 60,802 flip-flops, 116 of 208 EBR, with 57,406 LUT4; 72,834 and 57,448 at 0549f75 | `make pack`, 23f4a0c |
 | Region check | the floorplan stops on an oversized tree strip, a region outside the die and two overlapping regions | `make test-flow`, f0b70c9 |
 | Crossing cells | 14 runs at unrelated jittered clocks pass, 5 planted faults caught | `make test-common`, f13ef9d |
 | Planted faults | 8 of 8 caught, after a clean baseline | `make planted-faults`, ae65e5f |
@@ -193,8 +193,8 @@ run.
    lane counters, which changes what a lane reset does, and a lower fill
    (`runs/full_device_seventh.rst`).
 2. The design is above the requirement's estimate of 48,550 LUTs and above
-   the aim of 80 percent. It packs to 72,834 of 83,640 logic cells, 87.1
-   percent, with 116 of 208 EBR (0549f75, `make pack`), of which the release
+   the aim of 80 percent. It packs to 72,762 of 83,640 logic cells, 87.0
+   percent, with 116 of 208 EBR (23f4a0c, `make pack`), of which the release
    enables of the reset split take 1,409 LUT4. Removing the reset from
    datapath registers that a valid bit qualifies would take them back, and
    is not done (design review P13). A lane takes about 1,230 cells with its
