@@ -68,7 +68,7 @@ lane      core_clk  ring words                       dual-clock RAM, written cou
 lane      core_clk  ``rows_to_core.source_gray``     Gray count, 10 bits            ``rows_to_core``                  13.3 ns
 lane      core_clk  ``written_to_core.source_gray``  Gray count, 16 bits            ``written_to_core``               120 ns
 lane      core_clk  training, silent, lost, aligned  level, two flops               ``status_sync``                   --
-lane      core_clk  lane counters                    seven 6-bit Gray counts        ``registers.counts_to_core``      13.3 ns
+lane      core_clk  lane counters                    Gray counts, 2 to 6 bits       ``registers.counts_to_core``      13.3 ns
 lane      core_clk  lane reset with the core hold    reset synchronizer             ``registers.lane_reset_seen``     --
 lane      core_clk  drop done acknowledge            handshake                      ``drop_to_lane``                  --
 lane      core_clk  settings acknowledge             handshake                      ``registers.settings_to_lane``    --

@@ -44,7 +44,7 @@ Port                      Dir  Width  Clock       Meaning
 ``lane_rst_in_n``         in   1      lane        lane domain reset from the group's pass stage
 ``serial_in``             in   1      --          lane input from its LVDS25 buffer
 ``xoff_request``          out  1      lane        ring or queue under its threshold
-``lane_counts``           out  48     lane        eight 6-bit Gray counts, order of 5.1 below
+``lane_counts``           out  28     lane        seven Gray counts, bit order of ``LANE_BASE``
 ``core_clk``              in   1      --          core clock
 ``core_rst_in_n``         in   1      core        core reset from the group's pass stage
 ``lane_hold_n``           in   1      core        low from the cycle the core side starts a lane reset

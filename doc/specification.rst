@@ -924,7 +924,7 @@ reset of ``sdram_clk``. The lane counters of each lane follow at its base
 address. The lane counters have no reset, like the
 written count. A lane domain reset or a clock stop is counted in ``DROPS``,
 not in ``ALIGNMENT_LOSSES``. Lane counters count in the lane domain in
-6-bit Gray counters, which the lane's register slice synchronizes to
+small Gray counters, which the lane's register slice synchronizes to
 ``core_clk``. The statistics engine polls them through the lane chain of
 section 12.1 and adds them into 32-bit counters in RAM. Each lane counter is
 polled once in every 192 core cycles, and a counter read returns the value
@@ -952,6 +952,32 @@ Offset  Name                    Domain  Counts
 0x30    ``LANE_STATE``          --      bits 3:0 aligned, lost, silent, training, bit 4 draining or dropped
 0x34    ``EVENTS_DISCARDED``    core    record entries discarded while dropped, 7.6
 ======  ======================  ======  ==================================================
+
+A lane-domain counter is polled every 192 core cycles, and with the
+synchronizer's own cycle two polls are at most 193 core cycles or 258 lane
+cycles apart. Its Gray count must move at most half its range between two
+polls, so a counter of w bits may take at most 2^(w-1) pulses in 258 lane
+cycles. The widths and the bounds they rest on are shown in the table below.
+Good records rest on the four probe words between records (3.2). Failed
+records do not, because a bit error can turn any word into a record start,
+so they rest only on the six words of a record.
+
+=====================  ====  ============  ========  ===========================================
+Counter                Bits  Spacing       Per poll  Bound
+=====================  ====  ============  ========  ===========================================
+``EVENTS_SEEN``        3     100 cycles    3         ten words from record to record
+``EVENTS_LOST``        3     100 cycles    3         a lost record is a good record
+``CRC_ERRORS``         4     60 cycles     5         six words of a record
+``CODE_ERRORS``        5     10 cycles     16        the 16th error word in 256 loses alignment
+``HEARTBEAT_ERRORS``   5     20 cycles     13        two words of a heartbeat
+``ALIGNMENT_LOSSES``   2     2,560 cycles  1         retraining takes more than 256 words
+``RING_OVERRUNS``      6     10 cycles     26        one probe word in ten lane cycles
+=====================  ====  ============  ========  ===========================================
+
+In simulation every lane stops the run when two pulses of one counter come
+closer than the table allows, and every slice stops it when a count moves
+more than half its range between two polls or when two polls are more than
+192 cycles apart.
 
 The core-domain lane counters step small counters in each lane's slice,
 which the scan samples every 24 cycles. Their widths, shown in the table
@@ -1163,7 +1189,7 @@ core          lane          lengths, thresholds, drop done           request and
 sdram         core          XOFF from spill ring                     level, two flops
 lane          core          XOFF group requests, side reset          level, two flops
 lane          core          status, clock toggle                     level, two flops, toggle monitor
-lane          core          lane counters                            6-bit Gray counts, two flops
+lane          core          lane counters                            Gray counts of 2 to 6 bits, two flops
 core          sdram         slots                                    asynchronous FIFO
 sdram         tx            slot data, status                        asynchronous FIFO
 rx            sdram         credits, session open                    handshake

@@ -87,6 +87,23 @@ package trc_chain_pkg;
     localparam int FIRST_BITS            = 19;
     localparam int SCAN_PERIOD           = 24;
 
+    // ------------------------------------------------------------------------
+    // Lane-domain counters
+    // ------------------------------------------------------------------------
+
+    // Gray counts in the lane clock, in the order seen, lost, CRC errors,
+    // code errors, heartbeat errors, alignment losses and ring overruns. A
+    // poll reads each one every 192 core cycles, at most 258 lane cycles
+    // with the synchronizer's cycle, and a count may move at most half its
+    // range between polls. The widths are derived from the pulses a poll
+    // can see (TRC Mismatch Logger Specification, section 13).
+    localparam int LANE_KINDS                = 7;
+    localparam int LANE_WIDTH   [LANE_KINDS] = '{3, 3, 4, 5, 5, 2, 6};
+    localparam int LANE_BASE    [LANE_KINDS] = '{0, 3, 6, 10, 15, 20, 22};
+    localparam int LANE_SPACING [LANE_KINDS] = '{100, 100, 60, 10, 20, 2560, 10};
+    localparam int LANE_BITS                 = 28;
+    localparam int POLL_PERIOD               = 192;
+
     // The counters are XNOR feedback shift registers from the all-zero
     // state, with at most two bits that are not a plain shift. The pulse is
     // the clock enable, so only those bits take a LUT.

@@ -15,7 +15,7 @@ module trc_lane
     input  logic           lane_rst_in_n,
     input  logic           serial_in,
     output logic           xoff_request,
-    output logic [47:0]    lane_counts,
+    output logic [LANE_BITS-1:0] lane_counts,
 
     input  logic           core_clk,
     input  logic           core_clr_n,
@@ -450,8 +450,8 @@ module trc_lane
     // Lane counters
     // ------------------------------------------------------------------------
 
-    logic [6:0] count_increment;
-    logic [6:0] count_odd;
+    logic [LANE_KINDS-1:0] count_increment;
+    logic [LANE_KINDS-1:0] count_odd;
 
     assign count_increment = {
         ring_overrun,
@@ -463,19 +463,41 @@ module trc_lane
         aligned && record_done && record_good
     };
 
-    always_ff @(posedge lane_clk or negedge pointer_clr_n) begin
-        if (!pointer_clr_n) begin
-            lane_counts <= '0;
-            count_odd   <= '0;
-        end else if (pointer_rst_n) begin
-            for (int index = 0; index < 7; index++) begin
-                if (count_increment[index]) begin
-                    lane_counts[6*index +: 6] <= gray_step(lane_counts[6*index +: 6], count_odd[index]);
-                    count_odd[index]          <= !count_odd[index];
+    for (genvar kind = 0; kind < LANE_KINDS; kind++) begin : counters
+        localparam int WIDTH = LANE_WIDTH[kind];
+        localparam int BASE  = LANE_BASE[kind];
+
+        always_ff @(posedge lane_clk or negedge pointer_clr_n) begin
+            if (!pointer_clr_n) begin
+                lane_counts[BASE +: WIDTH] <= '0;
+                count_odd[kind]            <= 1'b0;
+            end else if (pointer_rst_n) begin
+                if (count_increment[kind]) begin
+                    lane_counts[BASE +: WIDTH] <= WIDTH'(gray_step(6'(lane_counts[BASE +: WIDTH]), count_odd[kind], WIDTH));
+                    count_odd[kind]            <= !count_odd[kind];
                 end
             end
         end
     end
+
+`ifndef SYNTHESIS
+    // Counter pulse spacing
+    int since_count [LANE_KINDS];
+
+    always_ff @(posedge lane_clk or negedge pointer_clr_n) begin
+        if (!pointer_clr_n) begin
+            for (int kind = 0; kind < LANE_KINDS; kind++) since_count[kind] <= LANE_SPACING[kind];
+        end else if (pointer_rst_n) begin
+            for (int kind = 0; kind < LANE_KINDS; kind++) begin
+                if (count_increment[kind] && since_count[kind] < LANE_SPACING[kind])
+                    $error("trc_lane: lane %0d count %0d pulses %0d lane cycles apart, at least %0d expected",
+                           LANE, kind, since_count[kind], LANE_SPACING[kind]);
+                if (count_increment[kind])                        since_count[kind] <= 1;
+                else if (since_count[kind] < LANE_SPACING[kind]) since_count[kind] <= since_count[kind] + 1;
+            end
+        end
+    end
+`endif
 
     // ------------------------------------------------------------------------
     // Clock monitor toggle
@@ -506,7 +528,7 @@ module trc_lane
         .lane_clk        (lane_clk),
         .lane_clr_n      (lane_clr_n),
         .lane_rst_n      (lane_rst_n),
-        .lane_counts     (lane_counts[41:0]),
+        .lane_counts     (lane_counts),
         .pre_length      (pre_length),
         .post_length     (post_length),
         .ring_threshold  (ring_threshold),

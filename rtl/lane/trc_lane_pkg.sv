@@ -63,22 +63,23 @@ package trc_lane_pkg;
         return !not_above(limit, value);
     endfunction
 
-    // A 6-bit Gray count steps in place, so the register that crosses is
-    // the count itself. At even parity bit 0 flips, otherwise the bit above
-    // the lowest set bit, and the top bit also takes the wrap. The caller
-    // keeps the parity in a flip-flop of its own. Written out bit by bit,
-    // because a loop form maps to half as many LUTs again.
-    function automatic logic [5:0] gray_step(input logic [5:0] gray, input logic odd);
-        logic from_one;
-        logic from_three;
-        from_one   = odd && !gray[0];
-        from_three = from_one && !gray[1] && !gray[2];
-        return {gray[5] ^ (from_three && !gray[3]),
-                gray[4] ^ (from_three && gray[3]),
-                gray[3] ^ (from_one && !gray[1] && gray[2]),
-                gray[2] ^ (from_one && gray[1]),
-                gray[1] ^ (odd && gray[0]),
-                gray[0] ^ !odd};
+    // A Gray count of 2 to 6 bits steps in place, so the register that
+    // crosses is the count itself. At even parity bit 0 flips, otherwise
+    // the bit above the lowest set bit, and the top bit also takes the
+    // wrap. The caller keeps the parity in a flip-flop of its own. The
+    // width must be a constant, so that each bit folds to its own term.
+    function automatic logic [5:0] gray_step(input logic [5:0] gray, input logic odd, input int width);
+        logic [5:0] result;
+        logic       clear_below;
+        result      = gray;
+        result[0]   = gray[0] ^ !odd;
+        clear_below = odd;
+        for (int i = 1; i < 6; i++) begin
+            if (i == width - 1)     result[i] = gray[i] ^ clear_below;
+            else if (i < width - 1) result[i] = gray[i] ^ (clear_below && gray[i-1]);
+            clear_below = clear_below && !gray[i-1];
+        end
+        return result;
     endfunction
 
     // ------------------------------------------------------------------------

@@ -19,7 +19,7 @@ module trc_lane_regs
     input  logic           lane_rst_n,
 
     // Lane domain
-    input  logic [41:0]    lane_counts,
+    input  logic [LANE_BITS-1:0] lane_counts,
     output logic [8:0]     pre_length,
     output logic [7:0]     post_length,
     output logic [9:0]     ring_threshold,
@@ -117,15 +117,24 @@ module trc_lane_regs
     // ========================================================================
     // Counter sources
     // ========================================================================
-    logic [41:0] gray_core;
+    logic [LANE_BITS-1:0] gray_core;
+    logic [5:0]           gray_kinds [8];
 
-    trc_sync #(.WIDTH(42)) counts_to_core (
+    trc_sync #(.WIDTH(LANE_BITS)) counts_to_core (
         .clk      (core_clk),
         .clr_n    (core_clr_n),
         .rst_n    (core_rst_n),
         .async_in (lane_counts),
         .sync_out (gray_core)
     );
+
+    for (genvar kind = 0; kind < 8; kind++) begin : lane_kinds
+        if (kind < LANE_KINDS) begin : count
+            assign gray_kinds[kind] = 6'(gray_core[LANE_BASE[kind] +: LANE_WIDTH[kind]]);
+        end else begin : idle
+            assign gray_kinds[kind] = '0;
+        end
+    end
 
     logic [KINDS-1:1] pulses;
 
@@ -150,12 +159,13 @@ module trc_lane_regs
     // ========================================================================
     chain_slot_t filled;
     logic        sampled;
+    logic        polled;
 
     always_comb begin
         filled = chain_in;
 
         if (chain_in.gray_valid && chain_in.gray_lane == LOCAL)
-            filled.gray_count = gray_core[6*chain_in.gray_kind +: 6];
+            filled.gray_count = gray_kinds[chain_in.gray_kind];
 
         if (chain_in.scan_valid && chain_in.scan_lane == LOCAL)
             filled.scan_state = first_state;
@@ -174,6 +184,7 @@ module trc_lane_regs
     end
 
     assign sampled = chain_in_valid && chain_in_ready && chain_in.scan_valid && chain_in.scan_lane == LOCAL;
+    assign polled  = chain_in_valid && chain_in_ready && chain_in.gray_valid && chain_in.gray_lane == LOCAL;
 
     trc_pass_stage #(.WIDTH($bits(chain_slot_t))) stage (
         .clk       (core_clk),
@@ -218,6 +229,53 @@ module trc_lane_regs
                     $error("trc_lane_regs: lane %0d kind %0d counter wrapped", LANE, kind);
                 since_pulse[kind] <= pulses[kind] ? 1 : (since_pulse[kind] < 64 ? since_pulse[kind] + 1 : 64);
                 unread[kind]      <= (sampled ? 0 : unread[kind]) + int'(pulses[kind]);
+            end
+        end
+    end
+
+    // ========================================================================
+    // Lane count moves
+    // ========================================================================
+    // The lane-domain widths rest on a poll of each count every POLL_PERIOD
+    // cycles and on at most half the count's range between two polls. The
+    // moves are taken from the synchronized count, which steps at most once
+    // a core cycle, so they are exact whatever the width.
+    logic [LANE_BITS-1:0] gray_last;
+    int                   moved      [LANE_KINDS];
+    int                   since_poll [LANE_KINDS];
+
+    function automatic int gray_value(logic [5:0] gray);
+        int value;
+        value = 0;
+        for (int bit_index = 0; bit_index < 6; bit_index++) value ^= int'(6'(gray >> bit_index));
+        return value;
+    endfunction
+
+    always_ff @(posedge core_clk or negedge core_clr_n) begin
+        if (!core_clr_n) begin
+            gray_last <= '0;
+            for (int kind = 0; kind < LANE_KINDS; kind++) begin
+                moved[kind]      <= 0;
+                since_poll[kind] <= -1;
+            end
+        end else if (core_rst_n) begin
+            gray_last <= gray_core;
+
+            for (int kind = 0; kind < LANE_KINDS; kind++) begin
+                automatic int range = 1 << LANE_WIDTH[kind];
+                automatic int step  = (gray_value(gray_kinds[kind]) - gray_value(6'(gray_last >> LANE_BASE[kind]) &
+                                       6'(range - 1)) + range) % range;
+                automatic bit taken = polled && chain_in.gray_kind == 3'(kind);
+
+                if (taken && moved[kind] + step > range / 2)
+                    $error("trc_lane_regs: lane %0d count %0d moved %0d between polls, at most %0d expected",
+                           LANE, kind, moved[kind] + step, range / 2);
+                if (taken && since_poll[kind] > POLL_PERIOD)
+                    $error("trc_lane_regs: lane %0d count %0d polled %0d cycles after the last poll",
+                           LANE, kind, since_poll[kind]);
+                moved[kind] <= taken ? 0 : moved[kind] + step;
+                if (taken)                      since_poll[kind] <= 1;
+                else if (since_poll[kind] >= 0) since_poll[kind] <= since_poll[kind] + 1;
             end
         end
     end

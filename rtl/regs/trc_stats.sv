@@ -169,6 +169,16 @@ module trc_stats
     logic        gray_valid_c, gray_valid_d, gray_first_c, gray_clear_c;
     logic [7:0]  gray_index_c, gray_index_d;
     logic [5:0]  count_c, count_d, previous_c, gray_delta_c, gray_delta_d;
+    logic [5:0]  gray_mask_c;
+    logic [5:0]  lane_masks [8];
+
+    for (genvar kind = 0; kind < 8; kind++) begin : lane_kinds
+        if (kind < LANE_KINDS) begin : count
+            assign lane_masks[kind] = 6'((1 << LANE_WIDTH[kind]) - 1);
+        end else begin : idle
+            assign lane_masks[kind] = '0;
+        end
+    end
 
     always_ff @(posedge core_clk or negedge core_clr_n) begin
         if (!core_clr_n) begin
@@ -185,15 +195,17 @@ module trc_stats
         gray_clear_c <= gray_clear_b;
         gray_index_c <= gray_index_b;
         count_c      <= count_b;
+        gray_mask_c  <= lane_masks[gray_index_b[2:0]];
         gray_index_d <= gray_index_c;
         count_d      <= count_c;
         gray_delta_d <= gray_delta_c;
     end
 
     // The lane counts restart from zero with the core reset, so the first
-    // lap takes its previous counts as zero.
+    // lap takes its previous counts as zero. A narrow count arrives zero
+    // extended, and its step is taken modulo its own range.
     assign previous_c   = gray_first_c ? 6'd0 : {previous_high[gray_index_c], lane_ram_c[35:32]};
-    assign gray_delta_c = count_c - previous_c;
+    assign gray_delta_c = (count_c - previous_c) & gray_mask_c;
 
     // The block RAM output passes a fabric register before the add, because
     // its clock-to-output delay leaves too little of the cycle. A clear is

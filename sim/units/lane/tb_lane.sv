@@ -5,6 +5,7 @@
 
 module tb_lane;
     import trc_lane_pkg::*;
+    import trc_chain_pkg::*;
 
     // ------------------------------------------------------------------------
     // Clocks and resets
@@ -33,7 +34,7 @@ module tb_lane;
     logic [9:0]  ring_threshold = 10'd96;
     logic [5:0]  queue_threshold = 6'd16;
     logic        xoff_request;
-    logic [47:0] lane_counts;
+    logic [LANE_BITS-1:0] lane_counts;
     logic        fifo_valid;
     logic [35:0] fifo_row;
     logic        fifo_ready = 1'b0;
@@ -777,13 +778,34 @@ module tb_lane;
         check(!$isunknown({status, written_count, fifo_valid, xoff_request, lane_counts}), "no unknown after core reset");
     endtask
 
+    // The lane counts are narrower than their totals, so the totals are
+    // kept here from the count's step in every lane cycle.
+    logic [LANE_BITS-1:0] counts_last;
+    int                   count_totals [LANE_KINDS];
+
+    function automatic int gray_value(logic [LANE_BITS-1:0] counts, int index);
+        int value;
+        value = 0;
+        for (int bit_index = LANE_WIDTH[index] - 1; bit_index >= 0; bit_index--)
+            value = (value << 1) | ((value & 1) ^ int'(counts[LANE_BASE[index] + bit_index]));
+        return value;
+    endfunction
+
+    always @(negedge lane_clk) begin
+        if (!dut.pointer_clr_n) begin
+            counts_last = '0;
+            for (int index = 0; index < LANE_KINDS; index++) count_totals[index] = 0;
+        end else begin
+            for (int index = 0; index < LANE_KINDS; index++) begin
+                automatic int range = 1 << LANE_WIDTH[index];
+                count_totals[index] += (gray_value(lane_counts, index) - gray_value(counts_last, index) + range) % range;
+            end
+            counts_last = lane_counts;
+        end
+    end
+
     function automatic int gray_count(int index);
-        logic [5:0] gray;
-        logic [5:0] binary;
-        gray = lane_counts[6*index +: 6];
-        binary[5] = gray[5];
-        for (int bit_index = 4; bit_index >= 0; bit_index--) binary[bit_index] = binary[bit_index+1] ^ gray[bit_index];
-        return int'(binary);
+        return count_totals[index];
     endfunction
 
     task automatic wait_stream(int index);
@@ -899,8 +921,8 @@ module tb_lane;
         repeat (200) @(posedge lane_clk);
         check(int'(dut.capture.outstanding) == 32, $sformatf("32 records outstanding, %0d", dut.capture.outstanding));
         check(gray_count(1) - lost_before == 8, $sformatf("8 records lost, %0d", gray_count(1) - lost_before));
-        check(gray_count(6) == overrun_expected % 64,
-              $sformatf("ring overruns %0d, wanted %0d mod 64", gray_count(6), overrun_expected));
+        check(gray_count(6) == overrun_expected,
+              $sformatf("ring overruns %0d, wanted %0d", gray_count(6), overrun_expected));
         check(xoff_request == 1'b1, "XOFF requested with a full queue");
         check(queue_at_xoff == 17, $sformatf("XOFF rose at %0d outstanding", queue_at_xoff));
         consume_enable = 1'b1;
@@ -1009,7 +1031,7 @@ module tb_lane;
         check(gray_count(4) == bad_heartbeats + 1,
               $sformatf("heartbeat errors %0d, wanted %0d", gray_count(4), bad_heartbeats + 1));
         check(source.d31_done, "D3.1 flip was injected");
-        check(gray_count(0) == (logged_records + gray_count(1)) % 64,
+        check(gray_count(0) == logged_records + gray_count(1),
               $sformatf("seen %0d = logged %0d + lost %0d", gray_count(0), logged_records, gray_count(1)));
         check(gray_count(1) > 8 && gray_count(1) <= skipped_lost,
               $sformatf("lost %0d records, more than the queue's 8 and at most the %0d skipped", gray_count(1),

@@ -5,6 +5,7 @@
 
 module tb_lane_case;
     import trc_lane_pkg::*;
+    import trc_chain_pkg::*;
 
     // ------------------------------------------------------------------------
     // Clocks and resets
@@ -31,7 +32,7 @@ module tb_lane_case;
     logic [8:0]  pre_length = 9'd256;
     logic [7:0]  post_length = 8'd64;
     logic        xoff_request;
-    logic [47:0] lane_counts;
+    logic [LANE_BITS-1:0] lane_counts;
     logic        fifo_valid;
     logic [35:0] fifo_row;
     logic        fifo_ready = 1'b0;
@@ -383,13 +384,34 @@ module tb_lane_case;
     // Sequence
     // ------------------------------------------------------------------------
 
+    // The lane counts are narrower than their totals, so the totals are
+    // kept here from the count's step in every lane cycle.
+    logic [LANE_BITS-1:0] counts_last;
+    int                   count_totals [LANE_KINDS];
+
+    function automatic int gray_value(logic [LANE_BITS-1:0] counts, int index);
+        int value;
+        value = 0;
+        for (int bit_index = LANE_WIDTH[index] - 1; bit_index >= 0; bit_index--)
+            value = (value << 1) | ((value & 1) ^ int'(counts[LANE_BASE[index] + bit_index]));
+        return value;
+    endfunction
+
+    always @(negedge lane_clk) begin
+        if (!dut.pointer_clr_n) begin
+            counts_last = '0;
+            for (int index = 0; index < LANE_KINDS; index++) count_totals[index] = 0;
+        end else begin
+            for (int index = 0; index < LANE_KINDS; index++) begin
+                automatic int range = 1 << LANE_WIDTH[index];
+                count_totals[index] += (gray_value(lane_counts, index) - gray_value(counts_last, index) + range) % range;
+            end
+            counts_last = lane_counts;
+        end
+    end
+
     function automatic int gray_count(int index);
-        logic [5:0] gray;
-        logic [5:0] binary;
-        gray = lane_counts[6*index +: 6];
-        binary[5] = gray[5];
-        for (int bit_index = 4; bit_index >= 0; bit_index--) binary[bit_index] = binary[bit_index+1] ^ gray[bit_index];
-        return int'(binary);
+        return count_totals[index];
     endfunction
 
     string label;
@@ -443,10 +465,9 @@ module tb_lane_case;
             check(0, $sformatf("model %s %h never left the FIFO", wanted[index].is_record ? "record" : "heartbeat",
                                wanted[index].timestamp));
         for (int index = 0; index < 7; index++)
-            check(gray_count(index) == wanted_counts[index] % 64,
-                  $sformatf("%s %0d, model %0d (mod 64)", counter_names[index], gray_count(index),
+            check(gray_count(index) == wanted_counts[index],
+                  $sformatf("%s %0d, model %0d", counter_names[index], gray_count(index),
                             wanted_counts[index]));
-        check(lane_counts[47:42] == 0, "zero count stays zero");
 
         $display("tb_lane_case %s: %0d records, %0d heartbeats, %0d repeated in halts, %0d taken before alignment",
                  label, records_seen, heartbeats_seen, heartbeats_repeated, heartbeats_skipped);

@@ -32,7 +32,7 @@ module tb_trc_regs;
     logic [32:0] response_data;
     logic [7:0]  response_sent_count;
 
-    logic [LANES-1:0][47:0] lane_counts = '0;
+    logic [LANES-1:0][LANE_BITS-1:0] lane_counts = '0;
     logic [3:0]             lane_status [LANES] = '{default: '0};
     logic [LANES-1:0]       lane_dropped = '0;
     logic [1:0]             side_rst_n = 2'b00, side_hold_n = 2'b00;
@@ -197,7 +197,7 @@ module tb_trc_regs;
             .lane_clk        (lane_clk),
             .lane_clr_n      (side_rst_n[SIDE] && lane_rst_n[lane]),
             .lane_rst_n      (side_rst_n[SIDE] && lane_rst_n[lane]),
-            .lane_counts     (lane_counts[lane][41:0]),
+            .lane_counts     (lane_counts[lane]),
             .pre_length      (lane_pre_length[lane]),
             .post_length     (lane_post_length[lane]),
             .ring_threshold  (),
@@ -431,15 +431,29 @@ module tb_trc_regs;
     // Lane count source, Gray count in a lane clock
     // ------------------------------------------------------------------------
 
+    // Each kind steps at its highest lasting rate. Code errors stop at 16
+    // in 256 words with an alignment loss, so they are spread one in 16
+    // words here.
+    localparam int BUMP_SPACING [LANE_KINDS] = '{100, 100, 60, 160, 20, 2560, 10};
+
     int lane_increments [LANES][8];
+    int bumps_running = 0;
+
+    // The lane counts restart with the core reset, as in the lanes
+    always @(negedge core_rst_n) begin
+        lane_counts <= '0;
+        for (int lane = 0; lane < LANES; lane++)
+            for (int kind = 0; kind < 8; kind++) lane_increments[lane][kind] = 0;
+    end
 
     task automatic bump_lane(int lane, int kind, int times);
         for (int step = 0; step < times; step++) begin
-            logic [5:0] binary;
-            repeat (10) @(posedge lane_clk);
+            logic [6:0] binary;
+            repeat (BUMP_SPACING[kind]) @(posedge lane_clk);
             lane_increments[lane][kind]++;
-            binary = 6'(lane_increments[lane][kind]);
-            lane_counts[lane][6*kind +: 6] <= binary ^ (binary >> 1);
+            binary = 7'(lane_increments[lane][kind] % (1 << LANE_WIDTH[kind]));
+            for (int bit_index = 0; bit_index < LANE_WIDTH[kind]; bit_index++)
+                lane_counts[lane][LANE_BASE[kind] + bit_index] <= binary[bit_index] ^ binary[bit_index + 1];
         end
     endtask
 
@@ -670,7 +684,11 @@ module tb_trc_regs;
                     for (int kind = 0; kind < 7; kind++)
                         fork
                             automatic int fork_lane = lane, fork_kind = kind;
-                            bump_lane(fork_lane, fork_kind, 300);
+                            begin
+                                bumps_running++;
+                                bump_lane(fork_lane, fork_kind, (fork_kind == 5) ? 12 : 300);
+                                bumps_running--;
+                            end
                         join_none
                 begin
                     @(negedge core_clk);
@@ -697,6 +715,7 @@ module tb_trc_regs;
                 end
             join
             wait fork;
+            wait (bumps_running == 0);
             repeat (600) @(posedge core_clk);
             all_exact = 1'b1;
             for (int lane = 0; lane < LANES; lane++) begin
