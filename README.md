@@ -54,7 +54,7 @@ top-level case with the decoder's self-check, the flash image set of the
 flash controller routed alone with its bad copies, whole-design synthesis
 and packing, the control set count of the synthesized netlist, which fails
 on a flip-flop cleared through an inverter LUT, and the reset fan-out check.
-From a clean clone with an empty HOME it took 9 minutes 16 seconds at 5d07fcb. It needs
+From a clean clone with an empty HOME it took 12 minutes 24 seconds at a632d7b. It needs
 yosys, nextpnr-ecp5, ecppack, ecpmulti, ecpunpack, Verilator and Icarus
 Verilog on the path, and Python 3 with pytest. The other entry points are shown below.
 
@@ -118,7 +118,7 @@ The checks that ran again on the merged tree name the merged commit.
 | Reset cases at each port's own release | the six reset cases pass; no port of the reset domain is ready in the cycle before its own final stage releases, and those that must accept at once are ready in the cycle after it; a planted ready that ignores its stage fails `reset_core` | `make sim-case-reset_*`, 8e804fb on f194fe7 |
 | XOFF across a side reset | held through the reset with the link clock present in 461 of 461 samples of each lane reset case; held across four side releases at five clock phases (`make test-xoff`), which the driver of 8e804fb fails | `make test-xoff`, 3cb397a |
 | Review and reset cases on the split reset | 21 of 21 pass, the twelve review cases and the nine reset cases, with every first-cycle port check and no stage falling without its clear; among them `stop_core_reset`, a core reset during a link clock B stop, whose lane counters a branch with lane counters kept through the stop failed with 64 phantom counts | `make -j6 sim-review`, 5dc75a7 |
-| Flip-flop control sets | 142 tile sets, 24 of four flip-flops or fewer, no LSR from an inverter LUT; 485 and 242 at 1dd7ff4, 346 and 125 at 1d5772d | `make synth control-sets`, 0549f75 and 23f4a0c |
+| Flip-flop control sets | 142 tile sets, 24 of four flip-flops or fewer, no LSR from an inverter LUT; 485 and 242 at 1dd7ff4, 346 and 125 at 1d5772d | `make synth control-sets`, 0549f75, 23f4a0c and a632d7b |
 | SDRAM resets with events in flight | `reset_sdram_cut` (slot cut at beat 40), `reset_sdram_held` (events held in the encoder) and `reset_sdram_credit` (credit 167 ns before the reset) pass, with the lost slots and events counted | `make sim-case-reset_sdram_cut` and the two others, 94a1697 on f194fe7 |
 | Old-session credit after a card restart | answered by a status datagram of session 0 in `session_restart` and `reset_core`; the RTL of f194fe7 sends none and fails `session_restart` | `make sim-case-session_restart`, 94a1697 on f194fe7 |
 | Register requests with link clock B stopped | `register_side_stop`: lanes 14, 20 and 3 answered with status 3, 3 and 0 after 3, 3 and 22 core cycles, within the bounds of specification 12.1 | `make sim-case-register_side_stop`, b4f8376 on f194fe7 |
@@ -129,14 +129,14 @@ The checks that ran again on the merged tree name the merged commit.
 | Rate run at 120,000 events a second | 12,000 full events in 100 ms with the host at line rate, every one logged and matched, peak ring fill 4,072 slots (4.17 MB) growing 40.6 slots a ms, no XOFF; 136.4 ms simulated in 4,369 s | `make -j3 rate-runs RATE_BURST_MS=100`, 23a62e3 on f194fe7 |
 | Rate run past the spill mark | 2,400 events at 120,000 a second, `SPILL_RAISE` lowered to 512 slots, host paced at 100 MB/s: XOFF raised 5 times, worst halt 55 words after XOFF, every event logged and matched | `make -j3 rate-runs`, 23a62e3 on f194fe7 |
 | Unit table | every unit against its estimate from the netlist with kept hierarchy | `make synth unit-table`, 23a62e3 |
-| Packed design | 72,762 of 83,640 logic cells (87.0 percent), 60,802 flip-flops, 116 of 208 EBR, with 57,406 LUT4; 72,834 and 57,448 at 0549f75 | `make pack`, 23f4a0c |
+| Packed design | 72,260 of 83,640 logic cells (86.4 percent), 59,799 flip-flops, 116 of 208 EBR, with 56,904 LUT4; 72,762 and 57,406 at 23f4a0c, 72,834 and 57,448 at 0549f75 | `make pack`, a632d7b |
 | Region check | the floorplan stops on an oversized tree strip, a region outside the die and two overlapping regions | `make test-flow`, f0b70c9 |
 | Crossing cells | 14 runs at unrelated jittered clocks pass, 5 planted faults caught | `make test-common`, f13ef9d |
 | Planted faults | 8 of 8 caught, after a clean baseline | `make planted-faults`, ae65e5f |
 | Four-state run | the netlist with Icarus, resets released at 8.1 us, no unknown control output in 4,000 samples from 13.1 to 53.1 us; 3,698 s of build; the same result on the netlist of e8c9c4f | `make sim-four-state`, 0549f75 |
 | Netlist smoke test | smoke case on the synthesized netlist, 16 of 16 events logged and matched, PASS at 936 us; the netlist of 166046b failed with four domain reset names left undriven by synthesis (`runs/netlist_reset_names.rst`) | `make sim-netlist`, 337e983 |
 | Pin check | 113 ports on 113 balls, 11 broken files rejected | `make check-pins`, ae65e5f |
-| Clean-checkout test command | passed in 9 minutes 16 seconds from a clean clone with an empty HOME, with lint now in it, beside one routing run on the same host | `.ci/run`, 5d07fcb |
+| Clean-checkout test command | passed in 12 minutes 24 seconds from a clean clone with an empty HOME, with lint now in it; 9 minutes 16 seconds at 5d07fcb beside one routing run | `.ci/run`, a632d7b |
 
 The out-of-context timing of the units is shown below. Each unit is held a
 third above its clock.
@@ -193,17 +193,17 @@ run.
    lane counters, which changes what a lane reset does, and a lower fill
    (`runs/full_device_seventh.rst`).
 2. The design is above the requirement's estimate of 48,550 LUTs and above
-   the aim of 80 percent. It packs to 72,762 of 83,640 logic cells, 87.0
-   percent, with 116 of 208 EBR (23f4a0c, `make pack`), of which the release
+   the aim of 80 percent. It packs to 72,260 of 83,640 logic cells, 86.4
+   percent, with 116 of 208 EBR (a632d7b, `make pack`), of which the release
    enables of the reset split take 1,409 LUT4. Removing the reset from
    datapath registers that a valid bit qualifies would take them back, and
    is not done (design review P13). A lane takes about 1,230 cells with its
    register slice against 1,050, a node 562 against 450 and a leaf up to
    679 with no estimate (23a62e3). The causes are function, not overhead
-   (`runs/unit_table.rst`). Three proposals of that record are made and
-   removed 2,336 cells. The plain link stage at nodes 8 and 9, the MAC
-   header template and the narrowed lane counters would remove about 1,100
-   more.
+   (`runs/unit_table.rst`). Four proposals of that record are made and
+   removed 2,838 cells, the narrowed lane counters 502 of them (a632d7b,
+   `make synth unit-table`). The plain link stage at nodes 8 and 9 and the
+   MAC header template would remove about 430 more.
 3. Out of context the whole merge tree reaches 64.6 and 54.4 MHz after
    placement on seeds 1 and 2 against 100 MHz (86355e3), and it has not
    been placed in its regions. Its worst path ran from one node's bound
@@ -265,8 +265,15 @@ run.
     counters whose widths rely on the pulse spacing (late and truncated
     pulses at least 3 cycles apart, drops 4, discarded entries 5) and on a
     sample every 24 cycles. Each slice checks both rules in simulation, and
-    a planted run with drops 3 cycles apart stops. Nothing checks them in
-    hardware.
+    a planted run with drops 3 cycles apart stops. The seven counts that a
+    lane keeps in its own clock are 2 to 6 bits wide, from the pulses one
+    poll of 192 core cycles can see (specification section 13). Good and
+    lost records get 3 bits, which holds only while the emulator keeps
+    records at least 10 words apart, as the lane format does. The lane and
+    the slice stop the simulation when a rule is broken, and planted runs
+    with good records 6 words apart and with the count stepping on every
+    record word stop.
+    Nothing checks them in hardware.
 14. `make merge-equivalence` needs the git history that holds 8330cb4, so it
     is not part of the test command. It proves the node equal only while no
     join token enters and the leaf only up to its first join request, and
