@@ -12,6 +12,8 @@ LANE_RTL     := rtl/lane/trc_lane_pkg.sv rtl/lane/trc_lane_ram.sv rtl/lane/trc_l
                 rtl/lane/trc_lane_core.sv rtl/lane/trc_lane_regs.sv rtl/lane/trc_lane.sv
 LANE_MODELS  := sim/primitives/DELAYF.sv sim/primitives/IDDRX2F.sv sim/primitives/ECLKSYNCB.sv \
                 sim/primitives/CLKDIVF.sv sim/models/trc_lane_source.sv
+# The totals model imports the chain package, so it follows the RTL
+LANE_TOTALS  := sim/models/trc_lane_count_totals.sv
 LANE_PHASES  ?= 0 350 700 1050 1400 1750 2100 2450
 LANE_CASES   ?= smoke:0 smoke:5 smoke:12 smoke:23 realign:9 heartbeat_bit_error:6 crc_errors:2 \
                 length_write:4 two_open:9 ties:7 halt:5 stuck_checker:3 silent:17 \
@@ -33,15 +35,15 @@ lint: lane-lint
 
 LANE_VERILATE := $(VERILATOR) --binary --timing --timescale 1ns/1ps -O2 -j 8 -Wno-fatal -Wno-lint -Wno-style
 
-$(LANE_BUILD)/sim/obj/tb_lane: $(LANE_COMMON) $(LANE_RTL) $(LANE_MODELS) sim/units/lane/tb_lane.sv
+$(LANE_BUILD)/sim/obj/tb_lane: $(LANE_COMMON) $(LANE_RTL) $(LANE_MODELS) $(LANE_TOTALS) sim/units/lane/tb_lane.sv
 	mkdir -p $(LANE_BUILD)/sim
 	$(LANE_VERILATE) --top-module tb_lane -Mdir $(LANE_BUILD)/sim/obj -o tb_lane \
-		$(LANE_MODELS) $(LANE_COMMON) $(LANE_RTL) sim/units/lane/tb_lane.sv
+		$(LANE_MODELS) $(LANE_COMMON) $(LANE_RTL) $(LANE_TOTALS) sim/units/lane/tb_lane.sv
 
-$(LANE_BUILD)/sim/obj_case/tb_lane_case: $(LANE_COMMON) $(LANE_RTL) $(LANE_MODELS) sim/units/lane/tb_lane_case.sv
+$(LANE_BUILD)/sim/obj_case/tb_lane_case: $(LANE_COMMON) $(LANE_RTL) $(LANE_MODELS) $(LANE_TOTALS) sim/units/lane/tb_lane_case.sv
 	mkdir -p $(LANE_BUILD)/sim
 	$(LANE_VERILATE) --top-module tb_lane_case -Mdir $(LANE_BUILD)/sim/obj_case -o tb_lane_case \
-		$(LANE_MODELS) $(LANE_COMMON) $(LANE_RTL) sim/units/lane/tb_lane_case.sv
+		$(LANE_MODELS) $(LANE_COMMON) $(LANE_RTL) $(LANE_TOTALS) sim/units/lane/tb_lane_case.sv
 
 $(LANE_BUILD)/sim/code_table.txt: sim/units/lane/code_table.py model/trc_model/coding.py
 	mkdir -p $(LANE_BUILD)/sim

@@ -384,31 +384,14 @@ module tb_lane_case;
     // Sequence
     // ------------------------------------------------------------------------
 
-    // The lane counts are narrower than their totals, so the totals are
-    // kept here from the count's step in every lane cycle.
-    logic [LANE_BITS-1:0] counts_last;
-    int                   count_totals [LANE_KINDS];
+    int count_totals [LANE_KINDS];
 
-    function automatic int gray_value(logic [LANE_BITS-1:0] counts, int index);
-        int value;
-        value = 0;
-        for (int bit_index = LANE_WIDTH[index] - 1; bit_index >= 0; bit_index--)
-            value = (value << 1) | ((value & 1) ^ int'(counts[LANE_BASE[index] + bit_index]));
-        return value;
-    endfunction
-
-    always @(negedge lane_clk) begin
-        if (!dut.pointer_clr_n) begin
-            counts_last = '0;
-            for (int index = 0; index < LANE_KINDS; index++) count_totals[index] = 0;
-        end else begin
-            for (int index = 0; index < LANE_KINDS; index++) begin
-                automatic int range = 1 << LANE_WIDTH[index];
-                count_totals[index] += (gray_value(lane_counts, index) - gray_value(counts_last, index) + range) % range;
-            end
-            counts_last = lane_counts;
-        end
-    end
+    trc_lane_count_totals totals (
+        .lane_clk    (lane_clk),
+        .clear_n     (dut.pointer_clr_n),
+        .lane_counts (lane_counts),
+        .totals      (count_totals)
+    );
 
     function automatic int gray_count(int index);
         return count_totals[index];
