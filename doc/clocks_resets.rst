@@ -136,7 +136,14 @@ Reset               Sources                                                 Rele
 
 The register bits, clock presence and PHY reset are combined in a
 ``core_clk`` register before they reach a synchronizer, so the asynchronous
-reset input never sees a glitch from the combination. PLL 2 lock enters the
+reset input never sees a glitch from the combination. A lane reset starts
+with that register, the hold ``lane_hold_n``, which the register unit, XOFF
+and the lanes see at once. The clear ``lane_clear_n`` of the lane reset
+synchronizer falls ``LANE_STOP_CYCLES`` + 1 core cycles later, one cycle
+after the freeze ``lane_freeze_n`` at which the lanes' core sides hold their
+copies of the lane pointers and counts (TRC Mismatch Logger Specification,
+section 15). All three are registers of ``trc_link_clock``, so the order
+holds by construction. PLL 2 lock enters the
 SDRAM reset directly, so a lock loss resets that domain at once.
 
 The PHY reset output ``phy_reset_n`` is held low for 750,000 core cycles
@@ -173,8 +180,7 @@ in one.
 A reset that is a combination, a register or a synchronizer output, and the
 reset of the far side of a crossing, keep their own asynchronous clear, as
 before. The lane's crossing synchronizers take a clear shared by the group:
-``pointer_reset`` is cleared by the core pass stage of the lane's group and
-samples the lane's core stage, and ``registers.lane_reset_seen``, which also
+``registers.lane_reset_seen``, which also
 resets the lane's drop handshake, is cleared by ``crossing_clr_group_n``,
 which falls with the core pass stage, the side's hold and the lane pass
 stage of the group, and samples the same terms of the lane.

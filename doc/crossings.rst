@@ -76,8 +76,15 @@ core_clk  lane      ``consumed_to_lane``             Gray count, 6 bits         
 core_clk  lane      ``released_to_lane``             Gray count, 10 bits            ``released_to_lane``              10.0 ns
 core_clk  lane      drop done request and data       handshake                      ``drop_to_lane``                  10.0 ns
 core_clk  lane      lengths and thresholds           handshake, 33 bits             ``registers.settings_to_lane``    10.0 ns
-core_clk  lane      ``core_rst_n``                   reset synchronizer             ``pointer_reset``                 --
+core_clk  lane      ``lane_hold_n``                  level, two flops               ``hold_to_lane``                  --
 ========  ========  ===============================  =============================  ================================  =======
+
+The core-side flops of ``rows_to_core``, ``written_to_core`` and
+``registers.counts_to_core`` hold from the first core edge after the freeze
+of a lane reset, while the lane's sources are cleared, and follow the lane
+again only after the lane's clear has been seen (TRC Mismatch Logger
+Specification, section 15). The lane sources cannot move until the lane has
+had a drop done, so the resumed copies see cleared values that stand still.
 
 The settings handshake and the sending side of the drop handshake are reset
 from ``registers.lane_reset_seen``, whose input falls with the core-side hold

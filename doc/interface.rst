@@ -48,6 +48,7 @@ Port                      Dir  Width  Clock       Meaning
 ``core_clk``              in   1      --          core clock
 ``core_rst_in_n``         in   1      core        core reset from the group's pass stage
 ``lane_hold_n``           in   1      core        low from the cycle the core side starts a lane reset
+``lane_freeze_n``         in   1      core        low from ``LANE_STOP_CYCLES`` cycles later, a cycle before the lane clear
 ``fifo_valid``            out  1      core        a row of a committed entry is at the head
 ``fifo_row``              out  36     core        head row
 ``fifo_ready``            in   1      core        take the head row
@@ -321,7 +322,7 @@ lane operation and the other side in reset              answered through its own
 ``LANE_STATE`` read while the lane state changes        the state sampled in the cycle the slot passes the lane
 settings write while a lane is in reset                 the lane takes the value of the last write after its release
 two settings writes in quick succession                 every lane ends with the later value, an earlier one can be skipped
-counter read of a lane in reset                         status 0 and the counter, which survives the lane reset
+counter read of a lane in reset                         status 0 and the 32-bit counter, which survives the lane reset
 a session open while slots are being sent               the datagram in progress completes under the old session, the next ones under the new
 status datagram and slot datagram due together          the slot is sent first, the status follows
 credits from two senders to a card without a session    its status datagrams go to the sender of the later credit

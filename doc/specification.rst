@@ -324,8 +324,9 @@ Alignment lost, silent and training state cross as levels through two-flop
 synchronizers. When alignment is lost the lane stops writing the ring, and it
 raises the lost level 16 lane cycles (160 ns) later, so that the last written
 count has crossed before the leaf acts on the lost level. A lane reset raises
-lost at once in the lane domain, and the core side delays every rise of lost
-by a further 4 core cycles. The four status levels are registered in the lane
+lost when its clear reaches the lane, after the core side has frozen its copy
+of the written count (section 15), and the core side delays every rise of
+lost by a further 4 core cycles. The four status levels are registered in the lane
 domain before they cross. The routed delay of
 each Gray bit must stay below 120 ns for this to hold, which is checked from
 the routed design.
@@ -889,8 +890,8 @@ write to a lane block              status 2, data echoed   status 3, data echoed
 read of a lane counter             status 0, the counter   status 0, the counter
 =================================  ======================  ======================
 
-Counter reads keep status 0 because the counters survive a lane reset
-(section 13). The settings handshake of a slice is held in reset by the same
+Counter reads keep status 0 because the 32-bit counters survive a lane
+reset (section 13). The settings handshake of a slice is held in reset by the same
 flag, so it accepts nothing while either of its domains is in reset, and the
 lane holds the reset values of the settings until the first transfer after
 the release.
@@ -921,8 +922,15 @@ counts reads of any slot other than the oldest slot not yet read since the
 last reset of ``sdram_clk``, which includes the replay after a session open.
 ``SLOTS_WRITTEN``, ``SLOTS_RESENT`` and ``CREDITS_IGNORED`` continue across a
 reset of ``sdram_clk``. The lane counters of each lane follow at its base
-address. The lane counters have no reset, like the
-written count. A lane domain reset or a clock stop is counted in ``DROPS``,
+address. The 32-bit counters are cleared only by the core reset or a
+``CLEAR``. The small lane-domain counts restart from zero with a lane reset.
+The register slice holds its synchronized copy of them from the freeze of
+section 15 until each count has been polled once and the core side has seen
+the clear, so the polls take every count made before the freeze. The first
+poll of each count after that is marked, and the statistics engine takes its
+last count as zero. Every count needs an aligned lane, and a lane retrains
+for more than 2,560 lane cycles after its reset, so no count moves more than
+half its range before that poll. A lane domain reset or a clock stop is counted in ``DROPS``,
 not in ``ALIGNMENT_LOSSES``. Lane counters count in the lane domain in
 small Gray counters, which the lane's register slice synchronizes to
 ``core_clk``. The statistics engine polls them through the lane chain of
@@ -1051,7 +1059,7 @@ nothing.
 ==============  ====================================  ===================================================================================
 Domain          Source                                What is lost and how it is counted
 ==============  ====================================  ===================================================================================
-``lane_a_clk``  link clock A lost, ``CONTROL`` bit 0  alignment, a record being received, open windows are cut and counted as truncated
+``lane_a_clk``  link clock A lost, ``CONTROL`` bit 0  alignment, a record being received, open windows are cut and counted as truncated, the FIFO is drained and flushed, see below
 ``lane_b_clk``  link clock B lost, ``CONTROL`` bit 1  the same for lanes 12 to 23
 ``core_clk``    PLL 1 lock, power on                  everything, because it also resets every other domain
 ``sdram_clk``   PLL 2 lock, ``CONTROL`` bit 2         the ring and what the slot builder holds, and the session is closed, see 15.1
@@ -1072,10 +1080,10 @@ the link clock returns.
 While a lane side is in reset and its link clock is present, its two XOFF
 outputs are asserted, so that the emulator halts instead of sending records
 that the side cannot take. This covers a reset by ``CONTROL`` and the
-restart after the link clock returns. XOFF follows the side's reset within 5
-core cycles (67 ns) and is released within 4 core cycles after the side's
-lanes leave reset, because the XOFF registers are in ``core_clk`` and see the
-side's reset through a two-flop synchronizer. A side whose link clock is
+restart after the link clock returns. XOFF follows the start of the side's
+reset, the hold, in the next core cycle, and is released within 4 core cycles
+after the side's lanes leave reset, because the XOFF registers are in
+``core_clk`` and see the side's reset through a two-flop synchronizer. A side whose link clock is
 absent does not assert XOFF for its reset, because a halt would stall the
 other side for as long as the clock is away. The emulator then sends into
 lanes that are dropped (section 7.5), and the host sees the clock as absent
@@ -1102,11 +1110,41 @@ the far clock before the far side leaves reset. Such a transfer is held and
 delivered after the release, and is not lost. A handshake source is not ready
 while its own side is in reset.
 
-A lane domain reset keeps the FIFO row pointer, the record count and the
-written count ``w``, whose registers, like the lane counters, are cleared only by the core reset
-released on the lane clock, so the leaf can drain what was committed and the
-pointers on both sides stay consistent. The other FIFOs are flushed on both sides
-when either side resets. Each port takes its ready from the final reset
+A lane domain reset clears the whole lane, its FIFO row pointer, record count,
+written count ``w`` and lane counters included, and the lane FIFO and the
+ring are flushed on both sides in this order:
+
+1. The core starts the reset with a register, the hold, which is the reset
+   seen by the register unit (12.2) and by XOFF. The lane sees the hold
+   through a two-flop synchronizer and from then on takes no entry into its
+   FIFO. A record that arrives after that is counted as seen and lost.
+2. ``LANE_STOP_CYCLES`` (32) core cycles after the hold, when every entry
+   taken before it is visible to the core, the freeze falls, and the clear
+   of the lane domain follows one core cycle later. From the first core
+   edge after the freeze, the core's copies of the row pointer, the written
+   count and the lane counters hold, with values from before the clear.
+3. The leaf drops the lane and drains the entries that the frozen row
+   pointer shows, with post lengths cut at the frozen written count
+   (7.5).
+4. When the freeze has lasted four core cycles, no whole entry is left and
+   the leaf holds no record, the core side is flushed in one cycle: its read
+   pointer and returned counts restart from zero, an entry that the copy
+   showed only in part is dropped, and the copies follow the lane again.
+5. The lane writes neither the ring nor the FIFO until the drop done that
+   follows, which the core sends once the leaf has been dropped for 16
+   cycles with no row offered. After it the lane starts with its next good
+   heartbeat, as after any drop (7.6).
+
+Every record that the lane counts as seen before the freeze is therefore
+logged or counted as lost, and a lane reset loses without a count only the
+record being received when the clear comes. The counts that the lane makes
+between the freeze and the clear, one core cycle, are lost, a record counted
+there as seen and lost included. A link clock that stops while an entry is being committed or published
+leaves that entry invisible, and its record counted as seen and not logged.
+A reset that has started runs to its clear, so the hold lasts at least
+``LANE_STOP_CYCLES`` + 2 core cycles, and the clear is asserted before the
+side's edge clock restarts. The other FIFOs are flushed on both sides when
+either side resets. Each port takes its ready from the final reset
 stage of its own unit and accepts nothing while that stage is asserted. It
 accepts again in the first cycle after that stage and the reset of the far
 side have both been released. The testbench checks each port in that cycle,

@@ -33,6 +33,7 @@ package trc_chain_pkg;
         logic [3:0]  gray_lane;
         logic [2:0]  gray_kind;
         logic [5:0]  gray_count;
+        logic        gray_restart;
 
         logic        scan_valid;
         logic [3:0]  scan_lane;

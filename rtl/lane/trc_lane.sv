@@ -21,6 +21,7 @@ module trc_lane
     input  logic           core_clr_n,
     input  logic           core_rst_in_n,
     input  logic           lane_hold_n,
+    input  logic           lane_freeze_n,
     input  logic           crossing_clr_n,
     output logic           fifo_valid,
     output logic [35:0]    fifo_row,
@@ -32,7 +33,6 @@ module trc_lane
     input  logic           drop_done,
     output logic [6:0]     delay_tap,
     output logic [3:0]     status,
-    output logic           lane_clock_toggle,
 
     // Register slice
     input  logic           dropped,
@@ -67,24 +67,6 @@ module trc_lane
         .clr_n    (core_clr_n),
         .rst_in_n (core_rst_in_n),
         .rst_n    (core_rst_n)
-    );
-
-    // ------------------------------------------------------------------------
-    // Lane-side pointer reset
-    // ------------------------------------------------------------------------
-
-    // Pointers and lane counters follow the core reset only, released on the
-    // lane clock, so a lane reset alone keeps both sides of every crossing
-    // consistent.
-    logic pointer_rst_n;
-    logic pointer_clr_n;
-    assign pointer_clr_n = pointer_rst_n;
-
-    trc_reset_sync pointer_reset (
-        .clk         (lane_clk),
-        .clr_n       (core_clr_n),
-        .async_rst_n (core_rst_n),
-        .rst_n       (pointer_rst_n)
     );
 
     // ------------------------------------------------------------------------
@@ -185,6 +167,18 @@ module trc_lane
     // Capture
     // ------------------------------------------------------------------------
 
+    // The hold of a lane reset stops the taking of entries, so that those
+    // already taken are visible before the core side freezes
+    logic hold_lane_n;
+
+    trc_sync hold_to_lane (
+        .clk      (lane_clk),
+        .clr_n    (lane_clr_n),
+        .rst_n    (lane_rst_n),
+        .async_in (lane_hold_n),
+        .sync_out (hold_lane_n)
+    );
+
     logic        drop_done_lane;
     logic [5:0]  consumed_lane;
     logic [9:0]  released_lane;
@@ -206,8 +200,7 @@ module trc_lane
         .lane_clk            (lane_clk),
         .lane_clr_n          (lane_clr_n),
         .lane_rst_n          (lane_rst_n),
-        .pointer_clr_n       (pointer_clr_n),
-        .pointer_rst_n       (pointer_rst_n),
+        .stop                (!hold_lane_n),
         .aligned             (aligned),
         .drop_done           (drop_done_lane),
         .probe_valid         (probe_valid),
@@ -284,6 +277,65 @@ module trc_lane
     );
 
     // ------------------------------------------------------------------------
+    // Restart after a lane reset
+    // ------------------------------------------------------------------------
+
+    // A lane reset clears the lane's pointers and counters. The lane stops
+    // taking entries when it sees the hold, and LANE_STOP_CYCLES later,
+    // when every entry taken before is visible, the freeze falls. It is a
+    // core register, and the clear follows it a cycle later, so the copies
+    // of the row pointer, the written count and the lane counters stop in
+    // the first core edge after it with values from before the clear. The
+    // leaf drains the entries that the frozen copies show. Once the freeze
+    // has lasted four cycles, so that the lane's clear has been seen, and
+    // nothing from before the reset is left, the flush clears the core side
+    // and lets the copies follow the lane again. The lane waits for a drop
+    // done before it writes the ring or the FIFO, and that drop done is
+    // sent only once the leaf has been dropped with no row offered for 16
+    // cycles, so it is dropped and idle.
+    typedef enum logic [1:0] {
+        RUNNING,
+        FROZEN,
+        CLEARED
+    } restart_t;
+
+    restart_t   restart;
+    logic       flush;
+    logic       drained;
+    logic       hold_before_n;
+    logic       hold_start;
+    logic       frozen;
+    logic [1:0] hold_age;
+    logic [4:0] idle_age;
+
+    assign hold_start = !lane_freeze_n && hold_before_n;
+    assign frozen     = hold_start || restart == FROZEN;
+    assign flush      = restart == FROZEN && hold_age == 2'd3 && drained;
+
+    always_ff @(posedge core_clk or negedge core_clr_n) begin
+        if (!core_clr_n) begin
+            restart       <= RUNNING;
+            hold_before_n <= 1'b0;
+            hold_age      <= '0;
+            idle_age      <= '0;
+        end else if (core_rst_n) begin
+            hold_before_n <= lane_freeze_n;
+            if (restart == FROZEN && hold_age != 2'd3) hold_age <= hold_age + 2'd1;
+            if (restart == CLEARED && dropped && !fifo_valid) idle_age <= 5'(increment(16'(idle_age)));
+            else                                               idle_age <= '0;
+
+            if (hold_start) begin
+                restart  <= FROZEN;
+                hold_age <= '0;
+            end else if (flush) begin
+                restart <= CLEARED;
+            end else if (restart == CLEARED && idle_age == 5'd16) begin
+                restart <= RUNNING;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Core side
     // ------------------------------------------------------------------------
 
@@ -310,32 +362,36 @@ module trc_lane
         .ring_data         (ring_data),
         .record_consumed   (record_consumed),
         .consumed_crossing (consumed_crossing),
-        .released_crossing (released_crossing)
+        .released_crossing (released_crossing),
+        .read_hold         (restart == CLEARED),
+        .flush             (flush),
+        .drained           (drained)
     );
 
     // ------------------------------------------------------------------------
     // Crossings
     // ------------------------------------------------------------------------
 
+    // The copies in the core hold while frozen, in every flop
     trc_gray_sync #(.WIDTH(10)) rows_to_core (
         .source_clk        (lane_clk),
-        .source_clr_n      (pointer_clr_n),
-        .source_rst_n      (pointer_rst_n),
+        .source_clr_n      (lane_clr_n),
+        .source_rst_n      (lane_rst_n),
         .source_count      (published_rows),
         .destination_clk   (core_clk),
         .destination_clr_n (core_clr_n),
-        .destination_rst_n (core_rst_n),
+        .destination_rst_n (core_rst_n && !frozen),
         .destination_count (visible_rows)
     );
 
     trc_gray_sync #(.WIDTH(16)) written_to_core (
         .source_clk        (lane_clk),
-        .source_clr_n      (pointer_clr_n),
-        .source_rst_n      (pointer_rst_n),
+        .source_clr_n      (lane_clr_n),
+        .source_rst_n      (lane_rst_n),
         .source_count      (written_lane),
         .destination_clk   (core_clk),
         .destination_clr_n (core_clr_n),
-        .destination_rst_n (core_rst_n),
+        .destination_rst_n (core_rst_n && !frozen),
         .destination_count (written_count)
     );
 
@@ -345,8 +401,8 @@ module trc_lane
         .source_rst_n      (core_rst_n),
         .source_count      (consumed_crossing),
         .destination_clk   (lane_clk),
-        .destination_clr_n (pointer_clr_n),
-        .destination_rst_n (pointer_rst_n),
+        .destination_clr_n (lane_clr_n),
+        .destination_rst_n (lane_rst_n),
         .destination_count (consumed_lane)
     );
 
@@ -356,21 +412,25 @@ module trc_lane
         .source_rst_n      (core_rst_n),
         .source_count      (released_crossing),
         .destination_clk   (lane_clk),
-        .destination_clr_n (pointer_clr_n),
-        .destination_rst_n (pointer_rst_n),
+        .destination_clr_n (lane_clr_n),
+        .destination_rst_n (lane_rst_n),
         .destination_count (released_lane)
     );
 
     // A drop done that arrives while the handshake is busy waits here. The
-    // sending side is held in reset while the lane is, so a drop done of a
-    // lane reset waits too and arrives after it.
+    // sending side is held in reset while the lane is, so the drop done of
+    // a restart waits too and arrives after it. The leaf's drop done counts
+    // only while running, and a new lane reset cancels one still waiting.
     logic drop_pending;
     logic drop_ready;
     logic crossing_rst_n;
 
     always_ff @(posedge core_clk or negedge core_clr_n) begin
         if (!core_clr_n) drop_pending <= 1'b0;
-        else if (core_rst_n) drop_pending <= drop_done || (drop_pending && !drop_ready);
+        else if (core_rst_n) drop_pending <= !hold_start &&
+                                             ((drop_done && restart == RUNNING) ||
+                                              (restart == CLEARED && idle_age == 5'd16) ||
+                                              (drop_pending && !drop_ready));
     end
 
     /* verilator lint_off PINCONNECTEMPTY */
@@ -467,11 +527,11 @@ module trc_lane
         localparam int WIDTH = LANE_WIDTH[kind];
         localparam int BASE  = LANE_BASE[kind];
 
-        always_ff @(posedge lane_clk or negedge pointer_clr_n) begin
-            if (!pointer_clr_n) begin
+        always_ff @(posedge lane_clk or negedge lane_clr_n) begin
+            if (!lane_clr_n) begin
                 lane_counts[BASE +: WIDTH] <= '0;
                 count_odd[kind]            <= 1'b0;
-            end else if (pointer_rst_n) begin
+            end else if (lane_rst_n) begin
                 if (count_increment[kind]) begin
                     lane_counts[BASE +: WIDTH] <= WIDTH'(gray_step(6'(lane_counts[BASE +: WIDTH]), count_odd[kind], WIDTH));
                     count_odd[kind]            <= !count_odd[kind];
@@ -484,10 +544,10 @@ module trc_lane
     // Counter pulse spacing
     int since_count [LANE_KINDS];
 
-    always_ff @(posedge lane_clk or negedge pointer_clr_n) begin
-        if (!pointer_clr_n) begin
+    always_ff @(posedge lane_clk or negedge lane_clr_n) begin
+        if (!lane_clr_n) begin
             for (int kind = 0; kind < LANE_KINDS; kind++) since_count[kind] <= LANE_SPACING[kind];
-        end else if (pointer_rst_n) begin
+        end else if (lane_rst_n) begin
             for (int kind = 0; kind < LANE_KINDS; kind++) begin
                 if (count_increment[kind] && since_count[kind] < LANE_SPACING[kind])
                     $error("trc_lane: lane %0d count %0d pulses %0d lane cycles apart, at least %0d expected",
@@ -500,21 +560,6 @@ module trc_lane
 `endif
 
     // ------------------------------------------------------------------------
-    // Clock monitor toggle
-    // ------------------------------------------------------------------------
-
-    // Cleared with the core only, so the monitor still sees the clock
-    // during a lane reset
-    logic toggle;
-
-    always_ff @(posedge lane_clk or negedge pointer_clr_n) begin
-        if (!pointer_clr_n) toggle <= 1'b0;
-        else if (pointer_rst_n) toggle <= !toggle;
-    end
-
-    assign lane_clock_toggle = toggle;
-
-    // ------------------------------------------------------------------------
     // Register slice
     // ------------------------------------------------------------------------
 
@@ -523,6 +568,8 @@ module trc_lane
         .core_clr_n      (core_clr_n),
         .core_rst_n      (core_rst_n),
         .lane_hold_n     (lane_hold_n),
+        .counts_hold     (hold_start),
+        .counts_thaw     (restart != FROZEN),
         .crossing_clr_n  (crossing_clr_n),
         .crossing_rst_n  (crossing_rst_n),
         .lane_clk        (lane_clk),

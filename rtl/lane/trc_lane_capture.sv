@@ -9,9 +9,8 @@ module trc_lane_capture
     input  logic         lane_clk,
     input  logic         lane_clr_n,
     input  logic         lane_rst_n,
-    input  logic         pointer_clr_n,
-    input  logic         pointer_rst_n,
 
+    input  logic         stop,
     input  logic         aligned,
     input  logic         drop_done,
 
@@ -55,14 +54,19 @@ module trc_lane_capture
 );
 
     // ------------------------------------------------------------------------
-    // Pointers kept through a lane reset
+    // Pointers
     // ------------------------------------------------------------------------
 
-    // The written count, committed rows and committed records are cleared
-    // only with the core, so the leaf can drain across a lane reset.
+    // The written count, committed rows and committed records start from
+    // zero at every lane reset. The core keeps its copies from before the
+    // reset until the leaf has drained the entries that they show, then
+    // clears them and sends a drop done. Until that drop done the returned
+    // counts may still be those of before the reset, so they are not used,
+    // and the ring is not written.
     logic [15:0] written;
     logic [9:0]  committed_rows;
     logic [5:0]  committed_records;
+    logic        restarted;
 
     assign written_count = written;
 
@@ -104,12 +108,12 @@ module trc_lane_capture
         position_read <= positions[consumed_count[4:0]];
     end
 
-    always_ff @(posedge lane_clk or negedge pointer_clr_n) begin
-        if (!pointer_clr_n) begin
+    always_ff @(posedge lane_clk or negedge lane_clr_n) begin
+        if (!lane_clr_n) begin
             queue_free      <= 6'(RECORD_LIMIT);
             oldest_position <= '0;
-        end else if (pointer_rst_n) begin
-            queue_free      <= (consumed_count - committed_records) ^ 6'(RECORD_LIMIT);
+        end else if (lane_rst_n) begin
+            queue_free      <= restarted ? (consumed_count - committed_records) ^ 6'(RECORD_LIMIT) : 6'(RECORD_LIMIT);
             oldest_position <= position_read;
         end
     end
@@ -146,7 +150,7 @@ module trc_lane_capture
     logic       ring_write;
     logic [8:0] since_alignment;
 
-    assign ring_write         = aligned && probe_valid && !ring_full;
+    assign ring_write         = aligned && probe_valid && !ring_full && restarted;
     assign ring_overrun       = aligned && probe_valid && ring_full;
     assign ring_write_even    = ring_write && !written[0];
     assign ring_write_odd     = ring_write && written[0];
@@ -161,9 +165,9 @@ module trc_lane_capture
         end
     end
 
-    always_ff @(posedge lane_clk or negedge pointer_clr_n) begin
-        if (!pointer_clr_n)  written <= '0;
-        else if (pointer_rst_n) begin
+    always_ff @(posedge lane_clk or negedge lane_clr_n) begin
+        if (!lane_clr_n)  written <= '0;
+        else if (lane_rst_n) begin
             if (ring_write) written <= increment(written);
         end
     end
@@ -173,7 +177,8 @@ module trc_lane_capture
     // ------------------------------------------------------------------------
 
     // After a loss or reset nothing enters the FIFO until the leaf reports
-    // its drop done and a good heartbeat arrives at alignment.
+    // its drop done and a good heartbeat arrives at alignment. After a reset
+    // the ring waits for the drop done too.
     logic drop_seen;
     logic fifo_open;
     logic was_aligned;
@@ -183,8 +188,10 @@ module trc_lane_capture
             drop_seen   <= 1'b0;
             fifo_open   <= 1'b0;
             was_aligned <= 1'b0;
+            restarted   <= 1'b0;
         end else if (lane_rst_n) begin
             was_aligned <= aligned;
+            if (drop_done) restarted <= 1'b1;
             if (was_aligned && !aligned) drop_seen <= 1'b0;
             else if (drop_done)          drop_seen <= 1'b1;
 
@@ -202,9 +209,9 @@ module trc_lane_capture
     logic        held_valid;
     logic        entry_short;
 
-    assign record_take    = aligned && record_done && record_good && fifo_open && queue_free != 0;
+    assign record_take    = aligned && record_done && record_good && fifo_open && queue_free != 0 && !stop;
     assign record_lost    = aligned && record_done && record_good && !record_take;
-    assign heartbeat_take = aligned && heartbeat_done && heartbeat_good && (fifo_open || drop_seen);
+    assign heartbeat_take = aligned && heartbeat_done && heartbeat_good && (fifo_open || drop_seen) && !stop;
 
     // ------------------------------------------------------------------------
     // Record words
@@ -255,13 +262,13 @@ module trc_lane_capture
 
     assign heartbeat_room = not_above(16'(reserve), 16'(RESERVE_LIMIT));
 
-    always_ff @(posedge lane_clk or negedge pointer_clr_n) begin
-        if (!pointer_clr_n) begin
+    always_ff @(posedge lane_clk or negedge lane_clr_n) begin
+        if (!lane_clr_n) begin
             reserve      <= RESERVE_START;
             consumed_bit <= 1'b0;
             released_bit <= 1'b0;
-        end else if (pointer_rst_n) begin
-            reserve      <= reserve + reserve_step;
+        end else if (lane_rst_n) begin
+            reserve      <= restarted ? reserve + reserve_step : RESERVE_START;
             consumed_bit <= consumed_count[0];
             released_bit <= released_rows[0];
         end
@@ -347,19 +354,19 @@ module trc_lane_capture
     // Commit
     // ------------------------------------------------------------------------
 
-    // Rows and record count move together on the last row, so a lane reset
-    // in mid-entry leaves no partial entry behind. The position is written
+    // Rows and record count move together on the last row, so the committed
+    // rows never end in mid-entry. The position is written
     // on arrival into the first place above the committed records, and is
     // used only once the record is committed.
     always_ff @(posedge lane_clk) begin
         if (record_take) positions[committed_records[4:0]] <= written;
     end
 
-    always_ff @(posedge lane_clk or negedge pointer_clr_n) begin
-        if (!pointer_clr_n) begin
+    always_ff @(posedge lane_clk or negedge lane_clr_n) begin
+        if (!lane_clr_n) begin
             committed_rows    <= '0;
             committed_records <= '0;
-        end else if (pointer_rst_n) begin
+        end else if (lane_rst_n) begin
             if (commit_record || commit_heartbeat)
                 committed_rows <= committed_rows + (commit_record ? 10'(RECORD_ROWS) : 10'(HEARTBEAT_ROWS));
             if (commit_record) committed_records <= 6'(increment(16'(committed_records)));
@@ -374,11 +381,11 @@ module trc_lane_capture
     // slower than two core cycles, so its Gray code stays safe.
     logic [1:0] publish_wait;
 
-    always_ff @(posedge lane_clk or negedge pointer_clr_n) begin
-        if (!pointer_clr_n) begin
+    always_ff @(posedge lane_clk or negedge lane_clr_n) begin
+        if (!lane_clr_n) begin
             published_rows <= '0;
             publish_wait   <= '0;
-        end else if (pointer_rst_n) begin
+        end else if (lane_rst_n) begin
             if (publish_wait != 0) begin
                 publish_wait <= 2'(decrement(16'(publish_wait)));
             end else if (published_rows != committed_rows) begin

@@ -28,7 +28,12 @@ module trc_lane_core
 
     input  logic        record_consumed,
     output logic [5:0]  consumed_crossing,
-    output logic [9:0]  released_crossing
+    output logic [9:0]  released_crossing,
+
+    // Restart after a lane reset
+    input  logic        read_hold,
+    input  logic        flush,
+    output logic        drained
 );
 
     // ------------------------------------------------------------------------
@@ -63,7 +68,7 @@ module trc_lane_core
     assign waiting           = visible_rows - fetch_pointer;
     assign fifo_valid        = head_valid && (entry_left != 0 || waiting[9:3] != 0 || !less_than(16'(waiting[2:0]), 16'(entry_last)));
     assign take              = fifo_valid && fifo_ready;
-    assign fifo_read_enable  = waiting != 0 && !loaded && (!head_valid || take);
+    assign fifo_read_enable  = waiting != 0 && !loaded && (!head_valid || take) && !read_hold;
     assign fifo_read_address = fetch_pointer[8:0];
 
     always_ff @(posedge core_clk or negedge core_clr_n) begin
@@ -75,8 +80,11 @@ module trc_lane_core
             entry_left    <= '0;
         end else if (core_rst_n) begin
             loaded  <= fifo_read_enable;
-            if (fifo_read_enable) fetch_pointer <= 10'(increment(16'(fetch_pointer)));
-            if (loaded) begin
+            if (flush)                 fetch_pointer <= '0;
+            else if (fifo_read_enable) fetch_pointer <= 10'(increment(16'(fetch_pointer)));
+            if (flush) begin
+                head_valid <= 1'b0;
+            end else if (loaded) begin
                 head_valid <= 1'b1;
                 head_type  <= fifo_read_data[35:34];
             end else if (take) begin
@@ -85,6 +93,17 @@ module trc_lane_core
             if (take) entry_left <= (entry_left == 0) ? entry_last : 3'(decrement(16'(entry_left)));
         end
     end
+
+    // The rows of the copy from before a lane reset are drained when no
+    // whole entry is left and the leaf holds no record. A head row that is
+    // not offered belongs to an entry that the copy shows in part, which is
+    // dropped by the flush. The flush comes only with no read in flight and
+    // no entry in part, so it leaves no row behind.
+    logic [5:0] read_total;
+    logic [5:0] consumed_total;
+
+    assign drained = !fifo_valid && !loaded && entry_left == 0 && (head_valid || waiting == 0) &&
+                     read_total == consumed_total;
 
     // ------------------------------------------------------------------------
     // Ring read
@@ -109,15 +128,17 @@ module trc_lane_core
     // when it is consumed, so a record in the leaf keeps its FIFO places.
     // Both crossing counts step at most every second core cycle, which is
     // slower than two lane cycles, so their Gray codes stay safe.
-    logic [5:0] consumed_total;
     logic [9:0] released_total;
     logic       taking_record;
     logic       step_phase;
 
     assign taking_record = (entry_left == 0) ? (head_type == ROW_RECORD) : in_record;
 
+    // A flush restarts every count with the lane, whose copies of the
+    // returned counts are unused until the drop done that follows
     always_ff @(posedge core_clk or negedge core_clr_n) begin
         if (!core_clr_n) begin
+            read_total        <= '0;
             consumed_total    <= '0;
             released_total    <= '0;
             consumed_crossing <= '0;
@@ -125,14 +146,24 @@ module trc_lane_core
             in_record         <= 1'b0;
             step_phase        <= 1'b0;
         end else if (core_rst_n) begin
-            if (take) in_record <= taking_record;
-            if (record_consumed) consumed_total <= 6'(increment(16'(consumed_total)));
-            released_total <= released_total + (record_consumed ? 10'(RECORD_ROWS) : 10'd0) +
-                              10'(take && !taking_record);
             step_phase <= !step_phase;
-            if (step_phase) begin
-                if (consumed_crossing != consumed_total) consumed_crossing <= 6'(increment(16'(consumed_crossing)));
-                if (released_crossing != released_total) released_crossing <= 10'(increment(16'(released_crossing)));
+            if (flush) begin
+                read_total        <= '0;
+                consumed_total    <= '0;
+                released_total    <= '0;
+                consumed_crossing <= '0;
+                released_crossing <= '0;
+                in_record         <= 1'b0;
+            end else begin
+                if (take) in_record <= taking_record;
+                if (take && taking_record && entry_left == 3'd1) read_total <= 6'(increment(16'(read_total)));
+                if (record_consumed) consumed_total <= 6'(increment(16'(consumed_total)));
+                released_total <= released_total + (record_consumed ? 10'(RECORD_ROWS) : 10'd0) +
+                                  10'(take && !taking_record);
+                if (step_phase) begin
+                    if (consumed_crossing != consumed_total) consumed_crossing <= 6'(increment(16'(consumed_crossing)));
+                    if (released_crossing != released_total) released_crossing <= 10'(increment(16'(released_crossing)));
+                end
             end
         end
     end

@@ -167,20 +167,25 @@ module trc_lane_parser
         end
     end
 
-    // The CRC registers have no reset, so that their restart maps to the
-    // synchronous set of the flip-flops. Both restart before any use.
     // CRC-8 restarts on every word that may be heartbeat word 0, and
-    // CRC-16 runs over the four record data words.
-    always_ff @(posedge lane_clk) begin
-        if (symbol_valid && state != EXPECT_HB1 && symbol_index == 2'd0)
-            crc8 <= '0;
-        else if (symbol_valid)
-            crc8 <= crc8_byte(crc8, symbol_value);
-
-        if (state == EXPECT_ANY)
+    // CRC-16 runs over the four record data words. Both restart before any
+    // use. They take the lane clear, so that every lane clock flip-flop of
+    // the lane shares one LSR net and the restarts go to the LUTs.
+    always_ff @(posedge lane_clk or negedge lane_clr_n) begin
+        if (!lane_clr_n) begin
+            crc8  <= '0;
             crc16 <= 16'hFFFF;
-        else if (symbol_valid && in_record_data)
-            crc16 <= crc16_byte(crc16, symbol_value);
+        end else begin
+            if (symbol_valid && state != EXPECT_HB1 && symbol_index == 2'd0)
+                crc8 <= '0;
+            else if (symbol_valid)
+                crc8 <= crc8_byte(crc8, symbol_value);
+
+            if (state == EXPECT_ANY)
+                crc16 <= 16'hFFFF;
+            else if (symbol_valid && in_record_data)
+                crc16 <= crc16_byte(crc16, symbol_value);
+        end
     end
 
     // ------------------------------------------------------------------------

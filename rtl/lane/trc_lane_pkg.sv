@@ -20,6 +20,17 @@ package trc_lane_pkg;
     localparam int HEARTBEAT_ROWS = 2;
     localparam int RECORD_LIMIT   = 32;
 
+    // Core cycles from the start of a lane reset to the freeze of the core
+    // side's copies. The lane sees the hold within 3 lane cycles and then
+    // takes no entry. An entry taken before is committed within 5 more and
+    // published within 15 more, 230 ns at 100 MHz, and its row pointer
+    // reaches the core's copy 3 core cycles later. 32 core cycles are
+    // 320 ns even at 100 MHz.
+    // It is used by the link clock unit, which starts the reset.
+    /* verilator lint_off UNUSEDPARAM */
+    localparam int LANE_STOP_CYCLES = 32;
+    /* verilator lint_on UNUSEDPARAM */
+
     // ------------------------------------------------------------------------
     // Counter steps
     // ------------------------------------------------------------------------

@@ -12,6 +12,8 @@ module trc_lane_regs
     input  logic           core_clr_n,
     input  logic           core_rst_n,
     input  logic           lane_hold_n,
+    input  logic           counts_hold,
+    input  logic           counts_thaw,
     input  logic           crossing_clr_n,
     output logic           crossing_rst_n,
     input  logic           lane_clk,
@@ -120,13 +122,58 @@ module trc_lane_regs
     logic [LANE_BITS-1:0] gray_core;
     logic [5:0]           gray_kinds [8];
 
+    // A lane reset clears the lane counts at once. The synchronizer holds
+    // from the first core edge after the hold, so every poll until the thaw
+    // returns the counts of before the reset. The thaw waits until each
+    // count has been polled since the hold and the restart has seen the
+    // lane's clear. Two cycles after the thaw the synchronizer shows the
+    // lane again, and the first poll of each count from then on is marked,
+    // so that the statistics engine takes its last count as zero.
+    logic                  counts_frozen;
+    logic [LANE_KINDS-1:0] counts_taken;
+    logic [LANE_KINDS-1:0] restart_owed;
+    logic [2:0]            thaw;
+    logic                  polled;
+    logic [7:0]            owed_kinds;
+
+    assign owed_kinds = 8'(restart_owed);
+
     trc_sync #(.WIDTH(LANE_BITS)) counts_to_core (
         .clk      (core_clk),
         .clr_n    (core_clr_n),
-        .rst_n    (core_rst_n),
+        .rst_n    (core_rst_n && !counts_hold && !counts_frozen),
         .async_in (lane_counts),
         .sync_out (gray_core)
     );
+
+    always_ff @(posedge core_clk or negedge core_clr_n) begin
+        if (!core_clr_n) begin
+            counts_frozen <= 1'b0;
+            counts_taken  <= '0;
+            restart_owed  <= '0;
+            thaw          <= '0;
+        end else if (core_rst_n) begin
+            thaw <= {thaw[1:0], 1'b0};
+            if (counts_hold) begin
+                counts_frozen <= 1'b1;
+                counts_taken  <= '0;
+                restart_owed  <= '0;
+                thaw          <= '0;
+            end else begin
+                for (int kind = 0; kind < LANE_KINDS; kind++) begin
+                    if (polled && chain_in.gray_kind == 3'(kind)) begin
+                        if (counts_frozen) counts_taken[kind] <= 1'b1;
+                        else               restart_owed[kind] <= 1'b0;
+                    end
+                end
+                if (counts_frozen && counts_taken == '1 && counts_thaw) begin
+                    counts_frozen <= 1'b0;
+                    thaw[0]       <= 1'b1;
+                end
+                if (thaw[1]) restart_owed <= '1;
+            end
+        end
+    end
 
     for (genvar kind = 0; kind < 8; kind++) begin : lane_kinds
         if (kind < LANE_KINDS) begin : count
@@ -159,13 +206,14 @@ module trc_lane_regs
     // ========================================================================
     chain_slot_t filled;
     logic        sampled;
-    logic        polled;
 
     always_comb begin
         filled = chain_in;
 
-        if (chain_in.gray_valid && chain_in.gray_lane == LOCAL)
-            filled.gray_count = gray_kinds[chain_in.gray_kind];
+        if (chain_in.gray_valid && chain_in.gray_lane == LOCAL) begin
+            filled.gray_count   = gray_kinds[chain_in.gray_kind];
+            filled.gray_restart = owed_kinds[chain_in.gray_kind];
+        end
 
         if (chain_in.scan_valid && chain_in.scan_lane == LOCAL)
             filled.scan_state = first_state;
@@ -266,14 +314,17 @@ module trc_lane_regs
                 automatic int step  = (gray_value(gray_kinds[kind]) - gray_value(6'(gray_last >> LANE_BASE[kind]) &
                                        6'(range - 1)) + range) % range;
                 automatic bit taken = polled && chain_in.gray_kind == 3'(kind);
+                // In the first cycle of a restart the count has moved from
+                // zero, not from the count held through the reset
+                automatic int moves = thaw[2] ? gray_value(gray_kinds[kind]) : moved[kind] + step;
 
-                if (taken && moved[kind] + step > range / 2)
+                if (taken && moves > range / 2)
                     $error("trc_lane_regs: lane %0d count %0d moved %0d between polls, at most %0d expected",
-                           LANE, kind, moved[kind] + step, range / 2);
+                           LANE, kind, moves, range / 2);
                 if (taken && since_poll[kind] > POLL_PERIOD)
                     $error("trc_lane_regs: lane %0d count %0d polled %0d cycles after the last poll",
                            LANE, kind, since_poll[kind]);
-                moved[kind] <= taken ? 0 : moved[kind] + step;
+                moved[kind] <= taken ? 0 : moves;
                 if (taken)                      since_poll[kind] <= 1;
                 else if (since_poll[kind] >= 0) since_poll[kind] <= since_poll[kind] + 1;
             end

@@ -464,33 +464,36 @@ module trc_regs
     logic [4:0]            back_gray_lane, back_scan_lane;
     logic [2:0]            back_gray_kind, back_scan_kind;
     logic [5:0]            back_gray_count;
+    logic                  back_gray_restart;
     logic [FIRST_BITS-1:0] back_scan_state;
 
     always_ff @(posedge core_clk or negedge core_clr_n) begin
         if (!core_clr_n) begin
-            back_gray_valid <= 1'b0;
-            back_gray_lane  <= '0;
-            back_gray_kind  <= '0;
-            back_gray_count <= '0;
-            back_scan_valid <= 1'b0;
-            back_scan_lane  <= '0;
-            back_scan_kind  <= '0;
-            back_scan_state <= '0;
+            back_gray_valid   <= 1'b0;
+            back_gray_lane    <= '0;
+            back_gray_kind    <= '0;
+            back_gray_count   <= '0;
+            back_gray_restart <= 1'b0;
+            back_scan_valid   <= 1'b0;
+            back_scan_lane    <= '0;
+            back_scan_kind    <= '0;
+            back_scan_state   <= '0;
         end else if (core_rst_n) begin
-            back_gray_valid <= 1'b0;
-            back_scan_valid <= 1'b0;
+            back_gray_valid   <= 1'b0;
+            back_scan_valid   <= 1'b0;
             for (int side = 0; side < 2; side++) begin
                 if (chain_in_valid[side] && chain_in[side].gray_valid) begin
-                    back_gray_valid <= 1'b1;
-                    back_gray_lane  <= 5'(chain_in[side].gray_lane) + 5'(side * SIDE_LANES);
-                    back_gray_kind  <= chain_in[side].gray_kind;
-                    back_gray_count <= chain_in[side].gray_count;
+                    back_gray_valid   <= 1'b1;
+                    back_gray_lane    <= 5'(chain_in[side].gray_lane) + 5'(side * SIDE_LANES);
+                    back_gray_kind    <= chain_in[side].gray_kind;
+                    back_gray_count   <= chain_in[side].gray_count;
+                    back_gray_restart <= chain_in[side].gray_restart;
                 end
                 if (chain_in_valid[side] && chain_in[side].scan_valid) begin
-                    back_scan_valid <= 1'b1;
-                    back_scan_lane  <= 5'(chain_in[side].scan_lane) + 5'(side * SIDE_LANES);
-                    back_scan_kind  <= chain_in[side].scan_kind;
-                    back_scan_state <= chain_in[side].scan_state;
+                    back_scan_valid   <= 1'b1;
+                    back_scan_lane    <= 5'(chain_in[side].scan_lane) + 5'(side * SIDE_LANES);
+                    back_scan_kind    <= chain_in[side].scan_kind;
+                    back_scan_state   <= chain_in[side].scan_state;
                 end
             end
         end
@@ -636,6 +639,7 @@ module trc_regs
         .back_gray_lane        (back_gray_lane),
         .back_gray_kind        (back_gray_kind),
         .back_gray_count       (back_gray_count),
+        .back_gray_restart     (back_gray_restart),
         .back_scan_valid       (back_scan_valid),
         .back_scan_lane        (back_scan_lane),
         .back_scan_kind        (back_scan_kind),

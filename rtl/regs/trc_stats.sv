@@ -25,6 +25,7 @@ module trc_stats
     input  logic [4:0]             back_gray_lane,
     input  logic [2:0]             back_gray_kind,
     input  logic [5:0]             back_gray_count,
+    input  logic                   back_gray_restart,
     input  logic                   back_scan_valid,
     input  logic [4:0]             back_scan_lane,
     input  logic [2:0]             back_scan_kind,
@@ -139,23 +140,25 @@ module trc_stats
     end
 
     // Stage B, polled count
-    logic       gray_valid_b, gray_first_b, gray_clear_b;
+    logic       gray_valid_b, gray_first_b, gray_clear_b, gray_restart_b;
     logic [7:0] gray_index_b;
     logic [5:0] count_b;
 
     always_ff @(posedge core_clk or negedge core_clr_n) begin
         if (!core_clr_n) begin
-            gray_valid_b <= 1'b0;
-            gray_first_b <= 1'b0;
-            gray_clear_b <= 1'b0;
-            gray_index_b <= '0;
-            count_b      <= '0;
+            gray_valid_b   <= 1'b0;
+            gray_first_b   <= 1'b0;
+            gray_clear_b   <= 1'b0;
+            gray_restart_b <= 1'b0;
+            gray_index_b   <= '0;
+            count_b        <= '0;
         end else if (core_rst_n) begin
-            gray_valid_b <= back_gray_valid;
-            gray_first_b <= first_lap;
-            gray_clear_b <= first_lap || clear_remaining != 0;
-            gray_index_b <= {back_gray_lane, back_gray_kind};
-            count_b      <= count_a;
+            gray_valid_b   <= back_gray_valid;
+            gray_first_b   <= first_lap;
+            gray_clear_b   <= first_lap || clear_remaining != 0;
+            gray_restart_b <= back_gray_restart;
+            gray_index_b   <= {back_gray_lane, back_gray_kind};
+            count_b        <= count_a;
         end
     end
 
@@ -166,7 +169,7 @@ module trc_stats
     logic [1:0]  previous_high [LANES * 8];
     logic [35:0] lane_ram_c;
     logic [31:0] lane_ram_d, lane_new;
-    logic        gray_valid_c, gray_valid_d, gray_first_c, gray_clear_c;
+    logic        gray_valid_c, gray_valid_d, gray_first_c, gray_clear_c, gray_restart_c;
     logic [7:0]  gray_index_c, gray_index_d;
     logic [5:0]  count_c, count_d, previous_c, gray_delta_c, gray_delta_d;
     logic [5:0]  gray_mask_c;
@@ -182,29 +185,31 @@ module trc_stats
 
     always_ff @(posedge core_clk or negedge core_clr_n) begin
         if (!core_clr_n) begin
-            gray_valid_c <= 1'b0;
-            gray_valid_d <= 1'b0;
+            gray_valid_c   <= 1'b0;
+            gray_valid_d   <= 1'b0;
         end else if (core_rst_n) begin
-            gray_valid_c <= gray_valid_b;
-            gray_valid_d <= gray_valid_c;
+            gray_valid_c   <= gray_valid_b;
+            gray_valid_d   <= gray_valid_c;
         end
     end
 
     always_ff @(posedge core_clk) begin
-        gray_first_c <= gray_first_b;
-        gray_clear_c <= gray_clear_b;
-        gray_index_c <= gray_index_b;
-        count_c      <= count_b;
-        gray_mask_c  <= lane_masks[gray_index_b[2:0]];
-        gray_index_d <= gray_index_c;
-        count_d      <= count_c;
-        gray_delta_d <= gray_delta_c;
+        gray_first_c   <= gray_first_b;
+        gray_restart_c <= gray_restart_b;
+        gray_clear_c   <= gray_clear_b;
+        gray_index_c   <= gray_index_b;
+        count_c        <= count_b;
+        gray_mask_c    <= lane_masks[gray_index_b[2:0]];
+        gray_index_d   <= gray_index_c;
+        count_d        <= count_c;
+        gray_delta_d   <= gray_delta_c;
     end
 
     // The lane counts restart from zero with the core reset, so the first
-    // lap takes its previous counts as zero. A narrow count arrives zero
-    // extended, and its step is taken modulo its own range.
-    assign previous_c   = gray_first_c ? 6'd0 : {previous_high[gray_index_c], lane_ram_c[35:32]};
+    // lap takes its previous counts as zero, and so does the first poll of
+    // a count after a lane reset, which its lane marks. A narrow count
+    // arrives zero extended, and its step is taken modulo its own range.
+    assign previous_c   = (gray_first_c || gray_restart_c) ? 6'd0 : {previous_high[gray_index_c], lane_ram_c[35:32]};
     assign gray_delta_c = (count_c - previous_c) & gray_mask_c;
 
     // The block RAM output passes a fabric register before the add, because

@@ -3,7 +3,9 @@
 // Link clock edge buffer, divider and lane reset
 // ============================================================================
 
-module trc_link_clock (
+module trc_link_clock
+    import trc_lane_pkg::*;
+(
     input  logic link_clk,
     input  logic core_clk,
     input  logic core_clr_n,
@@ -13,12 +15,18 @@ module trc_link_clock (
     output logic lane_clk,
     output logic lane_rst_n,
     output logic lane_hold_n,
+    output logic lane_freeze_n,
     output logic present,
     output logic ready
 );
 
     // Final reset stage
     logic core_rst_n;
+
+    // Lane reset count, see below
+    logic [5:0] hold_count;
+    logic       lane_clear_n;
+    logic       cleared;
 
     trc_reset_stage core_reset_stage (
         .clk      (core_clk),
@@ -81,9 +89,11 @@ module trc_link_clock (
             step <= step + 1'b1;
 
             case (state)
+                // A lane reset that has started reaches its clear before the
+                // edge clock restarts
                 WAIT_CLOCK: begin
                     step <= '0;
-                    if (present) begin
+                    if (present && cleared) begin
                         state     <= STOP_EDGE;
                         eclk_stop <= 1'b1;
                     end
@@ -122,17 +132,34 @@ module trc_link_clock (
     end
 
     // Lane domain reset
-    // The hold also leaves the unit, because the core side must see the
-    // start of the reset while the link clock is stopped.
+    // The hold starts a lane reset and leaves the unit, because the core
+    // side must see the start of the reset while the link clock is stopped.
+    // The lanes stop taking entries when they see the hold, the core side
+    // freezes its copies LANE_STOP_CYCLES later, once the entries already
+    // taken are visible, and the clear follows a cycle after the freeze. A
+    // reset that has started runs to its clear, so the hold lasts at least
+    // LANE_STOP_CYCLES + 2 cycles.
+    assign cleared = hold_count == 6'(LANE_STOP_CYCLES + 1);
+
     always_ff @(posedge core_clk or negedge core_clr_n) begin
-        if (!core_clr_n) lane_hold_n <= 1'b0;
-        else if (core_rst_n) lane_hold_n <= ready && !lane_reset_request;
+        if (!core_clr_n) begin
+            lane_hold_n   <= 1'b0;
+            lane_freeze_n <= 1'b0;
+            lane_clear_n  <= 1'b0;
+            hold_count    <= '0;
+        end else if (core_rst_n) begin
+            lane_hold_n   <= ready && !lane_reset_request && (lane_hold_n || cleared);
+            lane_freeze_n <= lane_hold_n || hold_count < 6'(LANE_STOP_CYCLES);
+            lane_clear_n  <= lane_freeze_n;
+            if (lane_hold_n)   hold_count <= '0;
+            else if (!cleared) hold_count <= hold_count + 6'd1;
+        end
     end
 
     trc_reset_sync lane_reset (
         .clk         (lane_clk),
-        .clr_n       (lane_hold_n),
-        .async_rst_n (lane_hold_n),
+        .clr_n       (lane_clear_n),
+        .async_rst_n (lane_clear_n),
         .rst_n       (lane_rst_n)
     );
 

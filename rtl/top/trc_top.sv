@@ -53,7 +53,7 @@ module trc_top
     logic lane_a_clk, lane_a_eclk, lane_b_clk, lane_b_eclk;
     logic core_rst_n, tx_rst_n, rx_rst_n, sdram_rst_n, lane_a_rst_n, lane_b_rst_n;
     logic core_pll_locked, sdram_pll_locked, rx_clock_present;
-    logic [1:0] link_present, lane_hold_n;
+    logic [1:0] link_present, lane_hold_n, lane_freeze_n;
 
     logic [3:0] reset_request;
     logic       phy_reset_active;
@@ -84,6 +84,7 @@ module trc_top
         .lane_a_rst_n      (lane_a_rst_n),
         .lane_b_rst_n      (lane_b_rst_n),
         .lane_hold_n       (lane_hold_n),
+        .lane_freeze_n     (lane_freeze_n),
         .core_pll_locked   (core_pll_locked),
         .sdram_pll_locked  (sdram_pll_locked),
         .link_present      (link_present),
@@ -274,6 +275,7 @@ module trc_top
             .core_clr_n        (core_rst_group_n[lane / 6]),
             .core_rst_in_n     (core_rst_group_n[lane / 6]),
             .lane_hold_n       (lane_hold_n[SIDE]),
+            .lane_freeze_n     (lane_freeze_n[SIDE]),
             .crossing_clr_n    (crossing_clr_group_n[lane / 6]),
             .fifo_valid        (fifo_valid[lane]),
             .fifo_row          (fifo_row[lane]),
@@ -285,7 +287,6 @@ module trc_top
             .drop_done         (drop_done[lane]),
             .delay_tap         (),
             .status            (lane_status[lane]),
-            .lane_clock_toggle (),
             .dropped           (lane_dropped[lane]),
             .count_late        (count_late[lane]),
             .count_truncated   (count_truncated[lane]),
@@ -319,6 +320,7 @@ module trc_top
             .core_clr_n    (core_rst_group_n[2 * side + 1]),
             .core_rst_in_n (core_rst_group_n[2 * side + 1]),
             .link_present  (link_present[side]),
+            .lane_hold_n   (lane_hold_n[side]),
             .spill_xoff    (spill_xoff),
             .enable        (xoff_enable[side*2 +: 2]),
             .xoff          (xoff[side*2 +: 2])

@@ -15,6 +15,7 @@ module trc_xoff #(
     input  logic                     core_clr_n,
     input  logic                     core_rst_in_n,
     input  logic                     link_present,
+    input  logic                     lane_hold_n,
     input  logic                     spill_xoff,
     input  logic [1:0]               enable,
     output logic [1:0]               xoff
@@ -77,15 +78,17 @@ module trc_xoff #(
     // Output registers
     // They run on core_clk, so that XOFF stays asserted while the side is in
     // reset with its link clock present and its lanes cannot take records.
-    // A side without its link clock leaves XOFF to the spill level, because
-    // a halt would stall the other side for as long as the clock is away.
+    // The hold of a lane reset raises XOFF in the next cycle, because the
+    // lanes stop taking entries when they see it, before the clear. A side
+    // without its link clock leaves XOFF to the spill level, because a halt
+    // would stall the other side for as long as the clock is away.
     always_ff @(posedge core_clk or negedge core_clr_n) begin
         if (!core_clr_n) begin
             xoff <= '0;
         end else if (core_rst_n) begin
             for (int group = 0; group < 2; group++)
                 xoff[group] <= enable[group]
-                             && (spill_sync || request_sync[group] || (link_present && !side_up));
+                             && (spill_sync || request_sync[group] || (link_present && (!side_up || !lane_hold_n)));
         end
     end
 

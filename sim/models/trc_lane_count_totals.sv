@@ -4,12 +4,14 @@
 // ============================================================================
 
 // The lane counts are narrower than their totals, so the totals are kept
-// here from each count's step in every lane cycle.
+// here from each count's step in every lane cycle. A lane reset clears the
+// counts and keeps the totals, and a core reset clears both.
 module trc_lane_count_totals
     import trc_chain_pkg::*;
 (
     input  logic                 lane_clk,
     input  logic                 clear_n,
+    input  logic                 restart_n,
     input  logic [LANE_BITS-1:0] lane_counts,
     output int                   totals [LANE_KINDS]
 );
@@ -28,6 +30,8 @@ module trc_lane_count_totals
         if (!clear_n) begin
             counts_last = '0;
             for (int index = 0; index < LANE_KINDS; index++) totals[index] = 0;
+        end else if (!restart_n) begin
+            counts_last = '0;
         end else begin
             for (int index = 0; index < LANE_KINDS; index++) begin
                 automatic int range = 1 << LANE_WIDTH[index];

@@ -43,9 +43,11 @@ module tb_lane;
     logic [15:0] written_count;
     logic        record_consumed = 1'b0;
     logic        drop_done = 1'b0;
+    logic        leaf_dropped = 1'b0;
+    logic        lane_hold_n = 1'b1;
+    logic        lane_freeze_n = 1'b1;
     logic [6:0]  delay_tap;
     logic [3:0]  status;
-    logic        lane_clock_toggle;
     logic        xoff_connect = 1'b0;
 
     trc_lane #(.LANE(5)) dut (
@@ -59,8 +61,9 @@ module tb_lane;
         .core_clk          (core_clk),
         .core_clr_n        (core_rst_n),
         .core_rst_in_n     (core_rst_n),
-        .lane_hold_n       (1'b1),
-        .crossing_clr_n    (core_rst_n && lane_rst_n),
+        .lane_hold_n       (lane_hold_n),
+        .lane_freeze_n     (lane_freeze_n),
+        .crossing_clr_n    (core_rst_n && lane_hold_n && lane_rst_n),
         .fifo_valid        (fifo_valid),
         .fifo_row          (fifo_row),
         .fifo_ready        (fifo_ready),
@@ -71,8 +74,7 @@ module tb_lane;
         .drop_done         (drop_done),
         .delay_tap         (delay_tap),
         .status            (status),
-        .lane_clock_toggle (lane_clock_toggle),
-        .dropped           (1'b0),
+        .dropped           (leaf_dropped),
         .count_late        (1'b0),
         .count_truncated   (1'b0),
         .count_drop        (1'b0),
@@ -565,6 +567,7 @@ module tb_lane;
         forever begin
             if (status[1] && !previous_lost) begin
                 drop_pending = 1'b1;
+                leaf_dropped = 1'b1;
                 lost_rises++;
             end
             previous_lost = status[1];
@@ -579,6 +582,7 @@ module tb_lane;
                                          {entry.rows[0][31:0], entry.count == RECORD_ROWS ? entry.rows[1][31:16]
                                                                                           : entry.rows[1][15:0]}});
                 if (after_drop) check(entry.count == HEARTBEAT_ROWS, "first entry after a drop is a heartbeat");
+                if (after_drop) leaf_dropped = 1'b0;
                 after_drop = 1'b0;
                 if (entry.count == RECORD_ROWS) serve_record(entry);
                 else                            serve_heartbeat(entry);
@@ -760,9 +764,13 @@ module tb_lane;
     // Sequence
     // ------------------------------------------------------------------------
 
+    // The core reset also clears the hold and the lane domain, as in the top
     task automatic core_reset_test();
         @(negedge core_clk);
-        core_rst_n = 1'b0;
+        core_rst_n    = 1'b0;
+        lane_hold_n   = 1'b0;
+        lane_freeze_n = 1'b0;
+        lane_rst_n    = 1'b0;
         repeat (4) @(negedge core_clk);
         check(fifo_valid == 1'b0 && written_count == 0, "core reset clears the core side at once");
         core_rst_n = 1'b1;
@@ -770,6 +778,10 @@ module tb_lane;
         #0;
         check(fifo_valid == 1'b0, "no row offered in the first cycle after core reset");
         @(negedge core_clk);
+        lane_hold_n   = 1'b1;
+        lane_freeze_n = 1'b1;
+        repeat (3) @(negedge lane_clk);
+        lane_rst_n = 1'b1;
         fifo_ready = 1'b0;
         repeat (10) @(negedge lane_clk);
         check(dut.capture.written == 0 && dut.capture.committed_rows == 0 && dut.capture.committed_records == 0,
@@ -782,7 +794,8 @@ module tb_lane;
 
     trc_lane_count_totals totals (
         .lane_clk    (lane_clk),
-        .clear_n     (dut.pointer_clr_n),
+        .clear_n     (core_rst_n),
+        .restart_n   (lane_rst_n),
         .lane_counts (lane_counts),
         .totals      (count_totals)
     );
@@ -869,15 +882,6 @@ module tb_lane;
         @(negedge lane_clk);
         lane_rst_n = 1'b1;
         source.start();
-
-        // The monitor toggle runs at half the lane clock
-        begin
-            logic toggle_before;
-            @(negedge lane_clk);
-            toggle_before = lane_clock_toggle;
-            @(negedge lane_clk);
-            check(lane_clock_toggle != toggle_before, "lane clock toggle changes every lane cycle");
-        end
 
         // Training
         while (!status[0] && source.sent_words < 7500) @(posedge core_clk);
@@ -1002,9 +1006,21 @@ module tb_lane;
 
         // Lane reset with records in flight, the core side stays readable
         wait_stream(mark_lane_reset + 30);
-        @(negedge lane_clk);
-        lane_rst_n = 1'b0;
+        // The hold, the freeze and the clear fall as in the link clock
+        // unit, each just after a core edge. The release of the hold comes
+        // first.
+        @(posedge core_clk);
+        #1 lane_hold_n = 1'b0;
+        repeat (LANE_STOP_CYCLES + 1) @(posedge core_clk);
+        #1 lane_freeze_n = 1'b0;
+        @(posedge core_clk);
+        #1 lane_rst_n = 1'b0;
         repeat (20) @(negedge lane_clk);
+        @(posedge core_clk);
+        #1 lane_hold_n   = 1'b1;
+        @(posedge core_clk);
+        #1 lane_freeze_n = 1'b1;
+        repeat (3) @(negedge lane_clk);
         lane_rst_n = 1'b1;
         wait_stream(mark_end);
         repeat (3000) @(posedge lane_clk);

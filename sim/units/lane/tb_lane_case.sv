@@ -43,7 +43,6 @@ module tb_lane_case;
     logic        drop_done = 1'b0;
     logic [6:0]  delay_tap;
     logic [3:0]  status;
-    logic        lane_clock_toggle;
 
     trc_lane #(.LANE(0)) dut (
         .lane_clk          (lane_clk),
@@ -57,6 +56,7 @@ module tb_lane_case;
         .core_clr_n        (core_rst_n),
         .core_rst_in_n     (core_rst_n),
         .lane_hold_n       (1'b1),
+        .lane_freeze_n     (1'b1),
         .crossing_clr_n    (core_rst_n && lane_rst_n),
         .fifo_valid        (fifo_valid),
         .fifo_row          (fifo_row),
@@ -68,7 +68,6 @@ module tb_lane_case;
         .drop_done         (drop_done),
         .delay_tap         (delay_tap),
         .status            (status),
-        .lane_clock_toggle (lane_clock_toggle),
         .dropped           (1'b0),
         .count_late        (1'b0),
         .count_truncated   (1'b0),
@@ -388,7 +387,8 @@ module tb_lane_case;
 
     trc_lane_count_totals totals (
         .lane_clk    (lane_clk),
-        .clear_n     (dut.pointer_clr_n),
+        .clear_n     (core_rst_n),
+        .restart_n   (lane_rst_n),
         .lane_counts (lane_counts),
         .totals      (count_totals)
     );

@@ -52,6 +52,7 @@ module tb_xoff_release;
         .core_clr_n    (core_rst_in_n),
         .core_rst_in_n (core_rst_in_n),
         .link_present  (1'b1),
+        .lane_hold_n   (1'b1),
         .spill_xoff    (1'b0),
         .enable        (2'b11),
         .xoff          (xoff)
