@@ -180,8 +180,9 @@ module trc_lane
     );
 
     logic        drop_done_lane;
+    logic        restarted;
     logic [5:0]  consumed_lane;
-    logic [9:0]  released_lane;
+    logic        released_lane;
     logic        ring_write_even, ring_write_odd;
     logic [8:0]  ring_write_address;
     logic [35:0] ring_write_data;
@@ -219,7 +220,7 @@ module trc_lane
         .queue_threshold     (queue_threshold),
         .xoff_request        (xoff_request),
         .consumed_count      (consumed_lane),
-        .released_rows       (released_lane),
+        .released_toggle     (released_lane),
         .ring_write_even     (ring_write_even),
         .ring_write_odd      (ring_write_odd),
         .ring_write_address  (ring_write_address),
@@ -229,6 +230,7 @@ module trc_lane
         .fifo_write_data     (fifo_write_data),
         .written_count       (written_lane),
         .published_rows      (published_rows),
+        .restarted           (restarted),
         .record_lost         (record_lost),
         .ring_overrun        (ring_overrun)
     );
@@ -341,7 +343,7 @@ module trc_lane
 
     logic [9:0] visible_rows;
     logic [5:0] consumed_crossing;
-    logic [9:0] released_crossing;
+    logic       released_crossing;
 
     trc_lane_core core (
         .core_clk          (core_clk),
@@ -362,7 +364,7 @@ module trc_lane
         .ring_data         (ring_data),
         .record_consumed   (record_consumed),
         .consumed_crossing (consumed_crossing),
-        .released_crossing (released_crossing),
+        .released_toggle   (released_crossing),
         .read_hold         (restart == CLEARED),
         .flush             (flush),
         .drained           (drained)
@@ -402,19 +404,18 @@ module trc_lane
         .source_count      (consumed_crossing),
         .destination_clk   (lane_clk),
         .destination_clr_n (lane_clr_n),
-        .destination_rst_n (lane_rst_n),
+        .destination_rst_n (lane_rst_n && restarted),
         .destination_count (consumed_lane)
     );
 
-    trc_gray_sync #(.WIDTH(10)) released_to_lane (
-        .source_clk        (core_clk),
-        .source_clr_n      (core_clr_n),
-        .source_rst_n      (core_rst_n),
-        .source_count      (released_crossing),
-        .destination_clk   (lane_clk),
-        .destination_clr_n (lane_clr_n),
-        .destination_rst_n (lane_rst_n),
-        .destination_count (released_lane)
+    // Both returned counts hold their cleared values in the lane until the
+    // drop done after a reset, which comes after the core's flush
+    trc_sync released_to_lane (
+        .clk      (lane_clk),
+        .clr_n    (lane_clr_n),
+        .rst_n    (lane_rst_n && restarted),
+        .async_in (released_crossing),
+        .sync_out (released_lane)
     );
 
     // A drop done that arrives while the handshake is busy waits here. The

@@ -32,10 +32,7 @@ module trc_lane_capture
     output logic         xoff_request,
 
     input  logic [5:0]   consumed_count,
-    // Only bit 0 of the released count is used, see the heartbeat room
-    /* verilator lint_off UNUSEDSIGNAL */
-    input  logic [9:0]   released_rows,
-    /* verilator lint_on UNUSEDSIGNAL */
+    input  logic         released_toggle,
 
     output logic         ring_write_even,
     output logic         ring_write_odd,
@@ -48,6 +45,7 @@ module trc_lane_capture
 
     output logic [15:0]  written_count,
     output logic [9:0]   published_rows,
+    output logic         restarted,
 
     output logic         record_lost,
     output logic         ring_overrun
@@ -61,12 +59,11 @@ module trc_lane_capture
     // zero at every lane reset. The core keeps its copies from before the
     // reset until the leaf has drained the entries that they show, then
     // clears them and sends a drop done. Until that drop done the returned
-    // counts may still be those of before the reset, so they are not used,
-    // and the ring is not written.
+    // counts may still be those of before the reset, so their synchronizers
+    // hold their cleared values, and the ring is not written.
     logic [15:0] written;
     logic [9:0]  committed_rows;
     logic [5:0]  committed_records;
-    logic        restarted;
 
     assign written_count = written;
 
@@ -113,7 +110,7 @@ module trc_lane_capture
             queue_free      <= 6'(RECORD_LIMIT);
             oldest_position <= '0;
         end else if (lane_rst_n) begin
-            queue_free      <= restarted ? (consumed_count - committed_records) ^ 6'(RECORD_LIMIT) : 6'(RECORD_LIMIT);
+            queue_free      <= (consumed_count - committed_records) ^ 6'(RECORD_LIMIT);
             oldest_position <= position_read;
         end
     end
@@ -243,8 +240,8 @@ module trc_lane_capture
     // that is used rows plus five per free record place at most 490. That
     // sum moves by +2 per heartbeat committed, +5 per record consumed and
     // -1 per row released, and a record committed leaves it alone. The
-    // returned counts step by one at most per lane cycle, so bit 0 of each
-    // marks its steps.
+    // consumed count steps by one at most per lane cycle, so its bit 0 marks
+    // its steps, and each release toggles the released level.
     localparam logic [9:0] RESERVE_START = 10'(RECORD_ROWS * RECORD_LIMIT);
     localparam logic [9:0] RESERVE_LIMIT = 10'(512 - HEARTBEAT_ROWS - 20);
 
@@ -258,7 +255,7 @@ module trc_lane_capture
 
     assign reserve_step   = (commit_heartbeat ? 10'd2 : 10'd0) +
                             (consumed_count[0] != consumed_bit ? 10'd5 : 10'd0) -
-                            10'(released_rows[0] != released_bit);
+                            10'(released_toggle != released_bit);
 
     assign heartbeat_room = not_above(16'(reserve), 16'(RESERVE_LIMIT));
 
@@ -268,9 +265,9 @@ module trc_lane_capture
             consumed_bit <= 1'b0;
             released_bit <= 1'b0;
         end else if (lane_rst_n) begin
-            reserve      <= restarted ? reserve + reserve_step : RESERVE_START;
+            reserve      <= reserve + reserve_step;
             consumed_bit <= consumed_count[0];
-            released_bit <= released_rows[0];
+            released_bit <= released_toggle;
         end
     end
 

@@ -28,7 +28,7 @@ module trc_lane_core
 
     input  logic        record_consumed,
     output logic [5:0]  consumed_crossing,
-    output logic [9:0]  released_crossing,
+    output logic        released_toggle,
 
     // Restart after a lane reset
     input  logic        read_hold,
@@ -99,11 +99,9 @@ module trc_lane_core
     // not offered belongs to an entry that the copy shows in part, which is
     // dropped by the flush. The flush comes only with no read in flight and
     // no entry in part, so it leaves no row behind.
-    logic [5:0] read_total;
-    logic [5:0] consumed_total;
+    logic holding;
 
-    assign drained = !fifo_valid && !loaded && entry_left == 0 && (head_valid || waiting == 0) &&
-                     read_total == consumed_total;
+    assign drained = !fifo_valid && !loaded && entry_left == 0 && (head_valid || waiting == 0) && !holding;
 
     // ------------------------------------------------------------------------
     // Ring read
@@ -126,46 +124,61 @@ module trc_lane_core
 
     // Heartbeat rows are released when taken and the five rows of a record
     // when it is consumed, so a record in the leaf keeps its FIFO places.
-    // Both crossing counts step at most every second core cycle, which is
-    // slower than two lane cycles, so their Gray codes stay safe.
-    logic [9:0] released_total;
+    // The leaf holds one record at a time, from the take of its last row to
+    // its consume, and consumes are at least three cycles apart, so the
+    // consumed count crosses as it steps. Released rows cross as a toggle
+    // that steps every second core cycle while any are owed, which is
+    // slower than two lane cycles.
+    logic [9:0] release_owed;
     logic       taking_record;
+    logic       release_step;
     logic       step_phase;
 
     assign taking_record = (entry_left == 0) ? (head_type == ROW_RECORD) : in_record;
+    assign release_step  = step_phase && release_owed != 0;
 
-    // A flush restarts every count with the lane, whose copies of the
-    // returned counts are unused until the drop done that follows
+    // A flush restarts the returned counts with the lane
     always_ff @(posedge core_clk or negedge core_clr_n) begin
         if (!core_clr_n) begin
-            read_total        <= '0;
-            consumed_total    <= '0;
-            released_total    <= '0;
             consumed_crossing <= '0;
-            released_crossing <= '0;
+            release_owed      <= '0;
+            released_toggle   <= 1'b0;
+            holding           <= 1'b0;
             in_record         <= 1'b0;
             step_phase        <= 1'b0;
         end else if (core_rst_n) begin
             step_phase <= !step_phase;
             if (flush) begin
-                read_total        <= '0;
-                consumed_total    <= '0;
-                released_total    <= '0;
+                released_toggle   <= 1'b0;
                 consumed_crossing <= '0;
-                released_crossing <= '0;
+                release_owed      <= '0;
+                holding           <= 1'b0;
                 in_record         <= 1'b0;
             end else begin
+                if (release_step) released_toggle <= !released_toggle;
                 if (take) in_record <= taking_record;
-                if (take && taking_record && entry_left == 3'd1) read_total <= 6'(increment(16'(read_total)));
-                if (record_consumed) consumed_total <= 6'(increment(16'(consumed_total)));
-                released_total <= released_total + (record_consumed ? 10'(RECORD_ROWS) : 10'd0) +
-                                  10'(take && !taking_record);
-                if (step_phase) begin
-                    if (consumed_crossing != consumed_total) consumed_crossing <= 6'(increment(16'(consumed_crossing)));
-                    if (released_crossing != released_total) released_crossing <= 10'(increment(16'(released_crossing)));
-                end
+                if (take && taking_record && entry_left == 3'd1) holding <= 1'b1;
+                else if (record_consumed)                         holding <= 1'b0;
+                if (record_consumed) consumed_crossing <= 6'(increment(16'(consumed_crossing)));
+                release_owed <= release_owed + (record_consumed ? 10'(RECORD_ROWS) : 10'd0) +
+                                10'(take && !taking_record) - 10'(release_step);
             end
         end
     end
+
+`ifndef SYNTHESIS
+    // Consume spacing
+    int since_consumed;
+
+    always_ff @(posedge core_clk or negedge core_clr_n) begin
+        if (!core_clr_n) begin
+            since_consumed <= 3;
+        end else begin
+            if (record_consumed && since_consumed < 3)
+                $error("trc_lane_core: records consumed %0d cycles apart, at least 3 expected", since_consumed);
+            since_consumed <= record_consumed ? 1 : (since_consumed < 3 ? since_consumed + 1 : 3);
+        end
+    end
+`endif
 
 endmodule

@@ -122,21 +122,20 @@ module trc_lane_regs
     logic [LANE_BITS-1:0] gray_core;
     logic [5:0]           gray_kinds [8];
 
-    // A lane reset clears the lane counts at once. The synchronizer holds
-    // from the first core edge after the hold, so every poll until the thaw
-    // returns the counts of before the reset. The thaw waits until each
-    // count has been polled since the hold and the restart has seen the
-    // lane's clear. Two cycles after the thaw the synchronizer shows the
-    // lane again, and the first poll of each count from then on is marked,
-    // so that the statistics engine takes its last count as zero.
-    logic                  counts_frozen;
-    logic [LANE_KINDS-1:0] counts_taken;
-    logic [LANE_KINDS-1:0] restart_owed;
-    logic [2:0]            thaw;
-    logic                  polled;
-    logic [7:0]            owed_kinds;
+    // A lane reset clears the lane counts. The synchronizer holds from the
+    // first core edge after the freeze, so every poll until the thaw
+    // returns the counts of before the reset. The thaw comes with the poll
+    // of the last count in a sweep of this lane that began after the
+    // freeze, once the restart has seen the lane's clear. The next sweep of
+    // the lane, 185 cycles later, is marked, so that the statistics engine
+    // takes each last count as zero.
+    logic counts_frozen;
+    logic sweep_seen;
+    logic restart_sweep;
+    logic thaw;
+    logic polled;
 
-    assign owed_kinds = 8'(restart_owed);
+    assign thaw = polled && chain_in.gray_kind == 3'(LANE_KINDS - 1) && counts_frozen && sweep_seen && counts_thaw;
 
     trc_sync #(.WIDTH(LANE_BITS)) counts_to_core (
         .clk      (core_clk),
@@ -149,28 +148,19 @@ module trc_lane_regs
     always_ff @(posedge core_clk or negedge core_clr_n) begin
         if (!core_clr_n) begin
             counts_frozen <= 1'b0;
-            counts_taken  <= '0;
-            restart_owed  <= '0;
-            thaw          <= '0;
+            sweep_seen    <= 1'b0;
+            restart_sweep <= 1'b0;
         end else if (core_rst_n) begin
-            thaw <= {thaw[1:0], 1'b0};
             if (counts_hold) begin
                 counts_frozen <= 1'b1;
-                counts_taken  <= '0;
-                restart_owed  <= '0;
-                thaw          <= '0;
+                sweep_seen    <= 1'b0;
+                restart_sweep <= 1'b0;
+            end else if (thaw) begin
+                counts_frozen <= 1'b0;
+                restart_sweep <= 1'b1;
             end else begin
-                for (int kind = 0; kind < LANE_KINDS; kind++) begin
-                    if (polled && chain_in.gray_kind == 3'(kind)) begin
-                        if (counts_frozen) counts_taken[kind] <= 1'b1;
-                        else               restart_owed[kind] <= 1'b0;
-                    end
-                end
-                if (counts_frozen && counts_taken == '1 && counts_thaw) begin
-                    counts_frozen <= 1'b0;
-                    thaw[0]       <= 1'b1;
-                end
-                if (thaw[1]) restart_owed <= '1;
+                if (polled && counts_frozen && chain_in.gray_kind == 3'd0) sweep_seen <= 1'b1;
+                if (polled && !counts_frozen && chain_in.gray_kind == 3'(LANE_KINDS - 1)) restart_sweep <= 1'b0;
             end
         end
     end
@@ -212,7 +202,7 @@ module trc_lane_regs
 
         if (chain_in.gray_valid && chain_in.gray_lane == LOCAL) begin
             filled.gray_count   = gray_kinds[chain_in.gray_kind];
-            filled.gray_restart = owed_kinds[chain_in.gray_kind];
+            filled.gray_restart = restart_sweep && !counts_frozen;
         end
 
         if (chain_in.scan_valid && chain_in.scan_lane == LOCAL)
@@ -291,6 +281,7 @@ module trc_lane_regs
     logic [LANE_BITS-1:0] gray_last;
     int                   moved      [LANE_KINDS];
     int                   since_poll [LANE_KINDS];
+    int                   since_thaw;
 
     function automatic int gray_value(logic [5:0] gray);
         int value;
@@ -301,22 +292,25 @@ module trc_lane_regs
 
     always_ff @(posedge core_clk or negedge core_clr_n) begin
         if (!core_clr_n) begin
-            gray_last <= '0;
+            gray_last  <= '0;
+            since_thaw <= 3;
             for (int kind = 0; kind < LANE_KINDS; kind++) begin
                 moved[kind]      <= 0;
                 since_poll[kind] <= -1;
             end
         end else if (core_rst_n) begin
-            gray_last <= gray_core;
+            gray_last  <= gray_core;
+            since_thaw <= thaw ? 0 : (since_thaw < 3 ? since_thaw + 1 : 3);
 
             for (int kind = 0; kind < LANE_KINDS; kind++) begin
                 automatic int range = 1 << LANE_WIDTH[kind];
                 automatic int step  = (gray_value(gray_kinds[kind]) - gray_value(6'(gray_last >> LANE_BASE[kind]) &
                                        6'(range - 1)) + range) % range;
                 automatic bit taken = polled && chain_in.gray_kind == 3'(kind);
-                // In the first cycle of a restart the count has moved from
-                // zero, not from the count held through the reset
-                automatic int moves = thaw[2] ? gray_value(gray_kinds[kind]) : moved[kind] + step;
+                // Once the synchronizer follows the lane again after a
+                // thaw, the count has moved from zero, not from the count
+                // held through the reset
+                automatic int moves = since_thaw == 2 ? gray_value(gray_kinds[kind]) : moved[kind] + step;
 
                 if (taken && moves > range / 2)
                     $error("trc_lane_regs: lane %0d count %0d moved %0d between polls, at most %0d expected",
