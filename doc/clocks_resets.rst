@@ -179,11 +179,13 @@ in one.
 
 A reset that is a combination, a register or a synchronizer output, and the
 reset of the far side of a crossing, keep their own asynchronous clear, as
-before. The lane's crossing synchronizers take a clear shared by the group:
-``registers.lane_reset_seen``, which also
-resets the lane's drop handshake, is cleared by ``crossing_clr_group_n``,
-which falls with the core pass stage, the side's hold and the lane pass
-stage of the group, and samples the same terms of the lane.
+before. The lane's crossing synchronizers take a clear shared by the group.
+``registers.lane_reset_seen`` is cleared by ``crossing_clr_group_n``, which
+falls with the core pass stage, the side's hold and the lane pass stage of
+the group, and samples the same terms of the lane. The sources of the lane's
+drop and settings handshakes take the same clear and the synchronizer's
+output as their release, and the settings handshake's held data has no
+reset, so the core clock has no set of its own for the crossing in a lane.
 Pass stages in ``trc_top`` split each domain by region and by group of six
 lanes, so that no reset net spans more than about a quarter of the die. The
 stages of each domain are shown in the table below.

@@ -4,7 +4,8 @@
 // ============================================================================
 
 module trc_handshake #(
-    parameter int WIDTH = 32
+    parameter int WIDTH      = 32,
+    parameter bit HOLD_RESET = 1'b1
 ) (
     input  logic             source_clk,
     input  logic             source_clr_n,
@@ -40,14 +41,23 @@ module trc_handshake #(
     always_ff @(posedge source_clk or negedge source_clr_n) begin
         if (!source_clr_n) begin
             request <= 1'b0;
-            held    <= '0;
         end else if (source_rst_n) begin
-            if (source_valid && source_ready) begin
-                request <= 1'b1;
-                held    <= source_data;
-            end else if (acknowledge_at_source) begin
-                request <= 1'b0;
-            end
+            if (source_valid && source_ready) request <= 1'b1;
+            else if (acknowledge_at_source)   request <= 1'b0;
+        end
+    end
+
+    // The held data is read only while the request is high, so it can go
+    // without a reset. That keeps it out of the control set of the source's
+    // reset, which for a lane's settings is a set of its own.
+    if (HOLD_RESET) begin : held_cleared
+        always_ff @(posedge source_clk or negedge source_clr_n) begin
+            if (!source_clr_n)                      held <= '0;
+            else if (source_valid && source_ready) held <= source_data;
+        end
+    end else begin : held_plain
+        always_ff @(posedge source_clk) begin
+            if (source_valid && source_ready) held <= source_data;
         end
     end
 

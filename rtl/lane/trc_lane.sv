@@ -437,7 +437,7 @@ module trc_lane
     /* verilator lint_off PINCONNECTEMPTY */
     trc_handshake #(.WIDTH(1)) drop_to_lane (
         .source_clk        (core_clk),
-        .source_clr_n      (crossing_rst_n),
+        .source_clr_n      (crossing_clr_n),
         .source_rst_n      (crossing_rst_n),
         .source_valid      (drop_pending),
         .source_ready      (drop_ready),

@@ -105,7 +105,7 @@ The checks that ran again on the merged tree name the merged commit.
 | Merge message model | 3,438,999 states in 172 s on two threads, pass | `make model MODEL_THREADS=2`, dbafa01 on f194fe7 |
 | Merge pipeline model | 1,281,698 states in 284 s on two threads, pass, with the node's in-flight bound rule; a copy that publishes an infinite bound in flight fails after 3,790 states; fails as it must without the join token, and with a highest key that counts late selections (0e5b1c6) | `make model MODEL_THREADS=2`, 8e804fb |
 | Credit model | 13,171,893 states in 166 s, pass; fails as it must without sessions | `make model`, eae980d |
-| Lane unit | 45 runs pass, 37 of them against the model; every phase run stalls the leaf into the held-heartbeat path and checks the oldest protected position in every cycle; a record that fails to discard the held heartbeat and a positions table read one place ahead are caught | `make lane-test`, e47564e |
+| Lane unit | 45 runs pass, 37 of them against the model; every phase run stalls the leaf into the held-heartbeat path and checks the oldest protected position in every cycle, and its lane reset drains and flushes the FIFO with seen equal to logged and lost; a record that fails to discard the held heartbeat and a positions table read one place ahead are caught (e47564e) | `make lane-test`, 68caacd |
 | Encoder and slot builder | 6 cases bit exact with the model | `make test-encoder`, 8e804fb on f194fe7 |
 | Spill manager and SDRAM controller | all unit cases pass, among them an SDRAM reset by request and an unannounced one that cuts a slot at beat 60; the slot port moves only on `core_clk` edges (the RTL of f194fe7 fails this check) | `make spill-test`, 94a1697 |
 | MAC and register unit | both unit testbenches pass; a status of session 0 goes to the sender of the latest credit (the RTL of f194fe7 fails this); lane answers within 22 core cycles, a side in reset answered in 3 with status 3; a planted run with drops 3 cycles apart stopped by the spacing check | `make mac-test`, b4f8376 |
@@ -117,8 +117,8 @@ The checks that ran again on the merged tree name the merged commit.
 | Line coverage of the RTL | 98.6 percent, 3,274 of 3,321 lines; lowest units `trc_lane_training` 92.1, `trc_stats` 94.8 and `trc_regs` 97.0 percent | `make -j5 sim-coverage`, 166046b |
 | Reset cases at each port's own release | the six reset cases pass; no port of the reset domain is ready in the cycle before its own final stage releases, and those that must accept at once are ready in the cycle after it; a planted ready that ignores its stage fails `reset_core` | `make sim-case-reset_*`, 8e804fb on f194fe7 |
 | XOFF across a side reset | held through the reset with the link clock present in 461 of 461 samples of each lane reset case; held across four side releases at five clock phases (`make test-xoff`), which the driver of 8e804fb fails | `make test-xoff`, 3cb397a |
-| Review and reset cases on the split reset | 21 of 21 pass, the twelve review cases and the nine reset cases, with every first-cycle port check and no stage falling without its clear; among them `stop_core_reset`, a core reset during a link clock B stop, whose lane counters a branch with lane counters kept through the stop failed with 64 phantom counts | `make -j6 sim-review`, 5dc75a7 |
-| Flip-flop control sets | 142 tile sets, 24 of four flip-flops or fewer, no LSR from an inverter LUT; 485 and 242 at 1dd7ff4, 346 and 125 at 1d5772d | `make synth control-sets`, 0549f75, 23f4a0c and a632d7b |
+| Review and reset cases on the split reset | 21 of 21 pass, the twelve review cases and the nine reset cases, with every first-cycle port check and no stage falling without its clear; among them `stop_core_reset`, a core reset during a link clock B stop, whose lane counters a branch with lane counters kept through the stop failed with 64 phantom counts, and the lane reset cases with the lane FIFO drained and flushed; 17 minutes | `make -j4 sim-review`, 68caacd; 5dc75a7 before the lane restart |
+| Flip-flop control sets | 90 tile sets, 26 of four flip-flops or fewer, no LSR from an inverter LUT, one lane clock set in each lane; 142 and 24 at a632d7b, 485 and 242 at 1dd7ff4 | `make synth control-sets`, 68caacd |
 | SDRAM resets with events in flight | `reset_sdram_cut` (slot cut at beat 40), `reset_sdram_held` (events held in the encoder) and `reset_sdram_credit` (credit 167 ns before the reset) pass, with the lost slots and events counted | `make sim-case-reset_sdram_cut` and the two others, 94a1697 on f194fe7 |
 | Old-session credit after a card restart | answered by a status datagram of session 0 in `session_restart` and `reset_core`; the RTL of f194fe7 sends none and fails `session_restart` | `make sim-case-session_restart`, 94a1697 on f194fe7 |
 | Register requests with link clock B stopped | `register_side_stop`: lanes 14, 20 and 3 answered with status 3, 3 and 0 after 3, 3 and 22 core cycles, within the bounds of specification 12.1 | `make sim-case-register_side_stop`, b4f8376 on f194fe7 |
@@ -129,7 +129,7 @@ The checks that ran again on the merged tree name the merged commit.
 | Rate run at 120,000 events a second | 12,000 full events in 100 ms with the host at line rate, every one logged and matched, peak ring fill 4,072 slots (4.17 MB) growing 40.6 slots a ms, no XOFF; 136.4 ms simulated in 4,369 s | `make -j3 rate-runs RATE_BURST_MS=100`, 23a62e3 on f194fe7 |
 | Rate run past the spill mark | 2,400 events at 120,000 a second, `SPILL_RAISE` lowered to 512 slots, host paced at 100 MB/s: XOFF raised 5 times, worst halt 55 words after XOFF, every event logged and matched | `make -j3 rate-runs`, 23a62e3 on f194fe7 |
 | Unit table | every unit against its estimate from the netlist with kept hierarchy | `make synth unit-table`, 23a62e3 |
-| Packed design | 72,260 of 83,640 logic cells (86.4 percent), 59,799 flip-flops, 116 of 208 EBR, with 56,904 LUT4; 72,762 and 57,406 at 23f4a0c, 72,834 and 57,448 at 0549f75 | `make pack`, a632d7b |
+| Packed design | 72,915 of 83,640 logic cells (87.2 percent), 59,132 flip-flops, 116 of 208 EBR, with 57,539 LUT4; 72,260 and 56,904 at a632d7b before the lane restart, 75,242 and 59,856 at bed2a17 | `make pack`, 68caacd |
 | Region check | the floorplan stops on an oversized tree strip, a region outside the die and two overlapping regions | `make test-flow`, f0b70c9 |
 | Crossing cells | 14 runs at unrelated jittered clocks pass, 5 planted faults caught | `make test-common`, f13ef9d |
 | Planted faults | 8 of 8 caught, after a clean baseline | `make planted-faults`, ae65e5f |
@@ -252,12 +252,13 @@ run.
    synchronizer skew.
 10. The lane testbench drives the held-heartbeat path only with the leaf
     stalled from an empty FIFO and no record outstanding.
-11. XOFF of a side is asserted while the side is in reset with its link
-    clock present. While the link clock is absent it is not asserted, so
-    records that the emulator sends to that side meanwhile are lost and show
-    only as drops. After a side reset XOFF is released while the side's
-    lanes still train for about 2,500 words, so records sent in that time
-    are lost and only the lane drop is counted (design review P7).
+11. XOFF of a side is asserted from the start of a lane reset while the
+    side's link clock is present. While the link clock is absent it is not
+    asserted, so records that the emulator sends to that side meanwhile are
+    lost and show only as drops. After a side reset XOFF is released while
+    the side's lanes still train for about 2,500 words, so records sent in
+    that time are lost and only the lane drop is counted (design review
+    P7).
 12. Encoder, lane and merge RTL is read only by `read_slang`; plain
     `read_verilog -sv` and Icarus reject parts of it, so the four-state run
     must use the synthesized netlist.
@@ -267,13 +268,14 @@ run.
     sample every 24 cycles. Each slice checks both rules in simulation, and
     a planted run with drops 3 cycles apart stops. The seven counts that a
     lane keeps in its own clock are 2 to 6 bits wide, from the pulses one
-    poll of 192 core cycles can see (specification section 13). Good and
-    lost records get 3 bits, which holds only while the emulator keeps
-    records at least 10 words apart, as the lane format does. The lane and
-    the slice stop the simulation when a rule is broken, and planted runs
-    with good records 6 words apart and with the count stepping on every
-    record word stop.
-    Nothing checks them in hardware.
+    poll of 192 core cycles can see (specification section 13). They
+    restart from zero with a lane reset, which the register slice marks
+    for the statistics engine. Good and lost records get 3 bits, which
+    holds only while the emulator keeps records at least 10 words apart, as
+    the lane format does. The lane and the slice stop the simulation when a
+    rule is broken, and planted runs with good records 6 words apart and
+    with the count stepping on every record word stop. Nothing checks them
+    in hardware.
 14. `make merge-equivalence` needs the git history that holds 8330cb4, so it
     is not part of the test command. It proves the node equal only while no
     join token enters and the leaf only up to its first join request, and
