@@ -15,7 +15,7 @@ sys.path.insert(0, str(ROOT / "model"))
 
 from trc_model import stimulus  # noqa: E402
 from trc_model.lane import Word  # noqa: E402
-from trc_model.stimulus import PREAMBLE_WORDS, SIDE_LANES, _frame, _run_to, _scenario, write_case  # noqa: E402
+from trc_model.stimulus import LOSS_BURST, PREAMBLE_WORDS, SIDE_LANES, _frame, _run_to, _scenario, write_case  # noqa: E402
 
 GENERATOR = "sim/tb/make_cases.py"
 ACTIVE = (0, 5, 12, 23)
@@ -214,6 +214,164 @@ def stop_core_reset():
 
 
 # ----------------------------------------------------------------------------
+# Lane reset with records in flight
+# ----------------------------------------------------------------------------
+
+OPEN_POST_WORDS = {0: 20, 3: 0, 5: 10}
+RETRAIN_LANE = 7
+CLOSED_LANE = 9
+
+# Core cycles from the join request to the forced reset. The freeze of
+# either comes while lane 7 is joining and its leaf is not yet dropped.
+JOIN_DELAYS = {"reset_lane_a_join": 0, "reset_lane_a_joining": 12}
+
+
+def reset_lane_open():
+    """Side A is reset with open captures, a queued record and a retraining lane."""
+    name = "reset_lane_a_open"
+    seed = 0x7E0B
+    rng, builders = _frame(name, seed)
+    for lane in ACTIVE:
+        _two_records(builders[lane], rng)
+    start = _align(builders, ACTIVE)
+    word = start + GAP_WORDS // 2
+    length = RESET_WORDS
+
+    # Every capture of lanes 0, 3 and 5 is still open at the reset, because
+    # their probe words stop short of the post length. Lane 5 queues a second
+    # record behind the first.
+    for lane, post in OPEN_POST_WORDS.items():
+        builder = builders[lane]
+        _run_to(builder, word - 300, probes=True)
+        builder.record()
+        builder.probes(post)
+        if lane == 5:
+            builder.record()
+            builder.probes(post)
+
+    # Lane 9 closes its capture long before the reset
+    _run_to(builders[CLOSED_LANE], word - 400, probes=True)
+    builders[CLOSED_LANE].record()
+    builders[CLOSED_LANE].probes(80)
+
+    # Lane 7 loses alignment and is still retraining, dropped and lost, when
+    # the reset comes
+    loss = word - 200
+    _run_to(builders[RETRAIN_LANE], loss, probes=True)
+    faults = [{"kind": "alignment_loss", "lane": RETRAIN_LANE, "word": loss, "length": LOSS_BURST}]
+
+    for builder in builders:
+        if builder.lane in SIDE_LANES["A"]:
+            _run_to(builder, word - 100, probes=builder.lane in (CLOSED_LANE,))
+            _run_to(builder, word + length + 200, probes=False)
+            builder.preamble()
+    reset = {"kind": "reset_lane_a", "word": word, "length": length}
+    stop = {"kind": "clock_stop", "side": "A", "word": word, "length": length}
+
+    _align(builders, ACTIVE + (RETRAIN_LANE,), GAP_WORDS)
+    for lane in ACTIVE + (RETRAIN_LANE,):
+        _two_records(builders[lane], rng)
+    return _scenario(name, seed, builders, "Side A lane reset with open captures and a retraining lane",
+                     faults=faults + [stop]), faults + [reset]
+
+
+def reset_lane_pulses():
+    """Two short lane resets of side A, the second soon after the counts of the first thaw."""
+    name = "reset_lane_a_twice"
+    seed = 0x7E2B
+    rng, builders = _frame(name, seed)
+    for lane in ACTIVE:
+        _two_records(builders[lane], rng)
+    start = _align(builders, ACTIVE)
+    word = start + GAP_WORDS // 2
+
+    # The testbench times the second reset, so the side stays idle for long
+    # enough to hold both
+    length = 4 * RESET_WORDS
+    for builder in builders:
+        if builder.lane in SIDE_LANES["A"]:
+            _run_to(builder, word - 100, probes=builder.lane in ACTIVE)
+            _run_to(builder, word + length + 200, probes=False)
+            builder.preamble()
+    pulses = {"kind": "lane_reset_pulses", "side": "A", "word": word, "length": length}
+    stop = {"kind": "clock_stop", "side": "A", "word": word, "length": length}
+
+    _align(builders, ACTIVE, GAP_WORDS)
+    for lane in ACTIVE:
+        _two_records(builders[lane], rng)
+    return _scenario(name, seed, builders, "Two short lane resets of side A, the second soon after the first",
+                     faults=[stop]), [pulses]
+
+
+def reset_lane_core():
+    """A core reset arrives while side A is in a lane reset."""
+    name = "reset_lane_a_core"
+    seed = 0x7E3C
+    rng, builders = _frame(name, seed)
+    for lane in ACTIVE:
+        _two_records(builders[lane], rng)
+    start = _align(builders, ACTIVE)
+    word = start + GAP_WORDS // 2
+    reset_word = word + RESET_WORDS // 2
+
+    # Side A is idle from before its reset until after the core restart
+    length = 3 * STOP_WORDS
+    for builder in builders:
+        if builder.lane in SIDE_LANES["A"]:
+            _run_to(builder, word - 100, probes=builder.lane in ACTIVE)
+            _run_to(builder, word + length + 200, probes=False)
+        else:
+            _run_to(builder, reset_word, probes=builder.lane in ACTIVE)
+            builder.idle(RESET_WORDS)
+        builder.preamble()
+    lane = {"kind": "reset_lane_a", "word": word, "length": RESET_WORDS}
+    core = {"kind": "reset_core", "word": reset_word, "length": RESET_WORDS}
+    stop = {"kind": "clock_stop", "side": "A", "word": word, "length": length}
+    restart = {"kind": "session_restart", "word": reset_word, "length": RESET_WORDS,
+               "old_session": 1, "new_session": 2}
+
+    _align(builders, ACTIVE, GAP_WORDS)
+    for lane_number in ACTIVE:
+        _two_records(builders[lane_number], rng)
+    return _scenario(name, seed, builders, "Core reset during a lane reset of side A",
+                     faults=[stop, restart]), [lane, core]
+
+
+def reset_lane_join(name, delay):
+    """Side A is reset as lane 7 rejoins after retraining."""
+    seed = 0x7E4D + delay
+    rng, builders = _frame(name, seed)
+    for lane in ACTIVE:
+        _two_records(builders[lane], rng)
+    start = _align(builders, ACTIVE)
+    loss = start + 200
+    for builder in builders:
+        if builder.lane in SIDE_LANES["A"]:
+            _run_to(builder, loss, probes=builder.lane in ACTIVE)
+    builders[RETRAIN_LANE].quiet(LOSS_BURST)
+    builders[RETRAIN_LANE].preamble()
+
+    # The testbench starts the reset at the join request of lane 7, which
+    # comes early in its preamble. The model's stop is placed later in the
+    # same idle stretch, which gives the same log.
+    word = loss + LOSS_BURST + PREAMBLE_WORDS // 2
+    length = RESET_WORDS
+    for builder in builders:
+        if builder.lane in SIDE_LANES["A"]:
+            _run_to(builder, word + length + 200, probes=False)
+            builder.preamble()
+    loss_fault = {"kind": "alignment_loss", "lane": RETRAIN_LANE, "word": loss, "length": LOSS_BURST}
+    join = {"kind": "lane_reset_join", "lane": RETRAIN_LANE, "word": loss, "length": length, "delay": delay}
+    stop = {"kind": "clock_stop", "side": "A", "word": word, "length": length}
+
+    _align(builders, ACTIVE + (RETRAIN_LANE,), GAP_WORDS)
+    for lane in ACTIVE + (RETRAIN_LANE,):
+        _two_records(builders[lane], rng)
+    return _scenario(name, seed, builders, "Side A lane reset while lane 7 rejoins",
+                     faults=[loss_fault, stop]), [loss_fault, join]
+
+
+# ----------------------------------------------------------------------------
 # Flash update during log traffic
 # ----------------------------------------------------------------------------
 FLASH_IMAGE_BYTES = 768
@@ -254,6 +412,14 @@ def write(name, directory):
         scenario, faults = stop_core_reset()
     elif name == "flash_update":
         scenario, faults, image = flash_update()
+    elif name == "reset_lane_a_open":
+        scenario, faults = reset_lane_open()
+    elif name == "reset_lane_a_twice":
+        scenario, faults = reset_lane_pulses()
+    elif name == "reset_lane_a_core":
+        scenario, faults = reset_lane_core()
+    elif name in JOIN_DELAYS:
+        scenario, faults = reset_lane_join(name, JOIN_DELAYS[name])
     else:
         scenario, faults = reset_case(name[len("reset_"):])
     if directory.exists():
@@ -272,7 +438,8 @@ def write(name, directory):
 def main() -> int:
     names = (["top_short"] + [f"reset_{domain}" for domain in ("lane_a", "lane_b", "core", "sdram", "tx", "rx")]
              + [f"reset_sdram_{trigger}" for trigger in SDRAM_TRIGGERS]
-             + ["register_side_stop", "stop_core_reset", "flash_update"])
+             + ["register_side_stop", "stop_core_reset", "flash_update", "reset_lane_a_open",
+                "reset_lane_a_twice", "reset_lane_a_core"] + list(JOIN_DELAYS))
     parser = argparse.ArgumentParser(description="Write the short case, the reset cases and the flash case")
     parser.add_argument("names", nargs="*", help=f"cases, all of {', '.join(names)} when none are given")
     parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases")

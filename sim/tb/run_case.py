@@ -28,7 +28,7 @@ STREAM_FAULTS = ("silence",)
 LANE_FAULTS = ("bit_error", "alignment_loss")
 CARD_FAULTS = ("halt", "clock_stop", "length_write", "credit_drop", "session_restart",
                "reset_lane_a", "reset_lane_b", "reset_core", "reset_sdram", "reset_tx", "reset_rx",
-               "lane_registers", "flash_update")
+               "lane_registers", "flash_update", "lane_reset_pulses")
 WORD_NS = 100
 SDRAM_TRIGGERS = ("control", "cut", "held", "credit")
 
@@ -41,6 +41,7 @@ CASE_SETTINGS = {
     "halt": {"slot_timeout_us": 20},
     "session_restart": {"slot_timeout_us": 5},
     "reset_core": {"slot_timeout_us": 5},
+    "reset_lane_a_core": {"slot_timeout_us": 5},
     "credit_loss": {"credit_period_us": 50},
     "reset_sdram_credit": {"credit_period_us": 20},
 }
@@ -73,7 +74,9 @@ def fault_lines(case: Path) -> list:
             lines.append((kind, fault["lane"], fault["word"], 1, fault["bit"], 0))
         elif kind == "alignment_loss":
             lines.append((kind, fault["lane"], fault["word"], fault["length"], 0, 0))
-        elif kind == "clock_stop":
+        elif kind == "lane_reset_join":
+            lines.append((kind, -1, fault["word"], fault["length"], fault["lane"], fault["delay"]))
+        elif kind in ("clock_stop", "lane_reset_pulses"):
             lines.append((kind, -1, fault["word"], fault["length"], "AB".index(fault["side"]), 0))
         elif kind == "length_write":
             lines.append((kind, -1, fault["word"], 0, fault["pre"], fault["post"]))
@@ -180,6 +183,21 @@ def compare_counters(case: Path, out: Path) -> list:
                 problems.append(f"lane {lane} {name} expected {want} read {got}")
     if not problems:
         print("  every compared lane counter matches the model")
+    return problems
+
+
+def check_balance(out: Path) -> list:
+    """Events seen equal those logged, lost and discarded once the lanes are idle."""
+    read = json.loads((out / "counters.json").read_text())
+    problems = []
+    for lane in sorted(read, key=int):
+        values = read[lane]
+        settled = values["EVENTS_LOGGED"] + values["EVENTS_LOST"] + values["EVENTS_DISCARDED"]
+        if values["EVENTS_SEEN"] != settled:
+            problems.append(f"lane {lane} EVENTS_SEEN {values['EVENTS_SEEN']}, logged, lost and discarded "
+                            f"{values['EVENTS_LOGGED']} + {values['EVENTS_LOST']} + {values['EVENTS_DISCARDED']}")
+    if not problems:
+        print("  every lane has seen as many events as it logged, lost and discarded")
     return problems
 
 
@@ -547,6 +565,7 @@ def main() -> int:
         if (arguments.out / "counters.json").exists():
             problems += compare_counters(case, arguments.out)
             try:
+                problems += check_balance(arguments.out)
                 if case.name == "stuck_checker":
                     problems += check_stuck(arguments.out)
                 if case.name == "light_traffic":

@@ -27,13 +27,13 @@ module trc_top_tb;
     localparam logic [7:0] OP_READ  = 8'h01;
     localparam logic [7:0] OP_WRITE = 8'h02;
 
-    localparam int    COUNTER_COUNT = 7;
+    localparam int    COUNTER_COUNT = 9;
     localparam string COUNTER_NAME [COUNTER_COUNT] = '{
         "EVENTS_SEEN", "EVENTS_LOGGED", "EVENTS_LOST", "EVENTS_LATE", "EVENTS_TRUNCATED",
-        "CRC_ERRORS", "ALIGNMENT_LOSSES"
+        "CRC_ERRORS", "ALIGNMENT_LOSSES", "DROPS", "EVENTS_DISCARDED"
     };
     localparam logic [7:0] COUNTER_OFFSET [COUNTER_COUNT] = '{
-        8'h00, 8'h04, 8'h08, 8'h0C, 8'h10, 8'h14, 8'h20
+        8'h00, 8'h04, 8'h08, 8'h0C, 8'h10, 8'h14, 8'h20, 8'h24, 8'h34
     };
 
     localparam int    GLOBAL_COUNT = 10;
@@ -590,6 +590,16 @@ module trc_top_tb;
         register_write(REG_CONTROL, 32'h0);
     endtask
 
+    // Set and clear in one request, which gives the shortest hold
+    task automatic lane_reset_pulse(input int side);
+        logic [63:0] operations [$];
+        while (register_busy) #100ns;
+        $display("RESET lane_%s pulse by CONTROL %t", side == 0 ? "a" : "b", $realtime);
+        operations.push_back({OP_WRITE, 8'h00, REG_CONTROL, 32'(1) << side});
+        operations.push_back({OP_WRITE, 8'h00, REG_CONTROL, 32'h0});
+        host.send_register_request(16'hFFFE, operations);
+    endtask
+
     task automatic restart_session();
         session_number++;
         host.open_session(session_number);
@@ -630,6 +640,13 @@ module trc_top_tb;
     always @(dut.slot_ready)
         if (core_rst_n === 1'b1 && $realtime != core_edge_at && $realtime != control_forced_at)
             fail($sformatf("slot_ready changed %0d ps after a core_clk edge", longint'(($realtime - core_edge_at) / 1ps)));
+
+    // Join request of the lane that a lane reset waits for
+    int join_lane  = -1;
+    bit join_asked = 1'b0;
+
+    always @(posedge dut.core_clk)
+        if (join_lane >= 0 && dut.merge.join_request[join_lane]) join_asked = 1'b1;
 
     always @(posedge dut.core_clk) begin
         if (sdram_trigger == 2 && !sdram_triggered && dut.encoder.descriptor_used >= 2) sdram_triggered = 1'b1;
@@ -1037,6 +1054,50 @@ module trc_top_tb;
         end else if (kind == "reset_lane_b") begin
             control_reset("lane_b", 1, word, length);
 
+        end else if (kind == "lane_reset_pulses") begin
+            wait_word(word);
+            lane_reset_pulse(first);
+`ifndef NETLIST
+            // The second pulse leaves as the first lane of the side thaws its
+            // counts, so that its freeze falls before that lane's next poll
+            if (first == 0) wait (dut.lanes[0].receiver.registers.thaw[2] === 1'b1);
+            else            wait (dut.lanes[12].receiver.registers.thaw[2] === 1'b1);
+`else
+            #3us;
+`endif
+            $display("tb: lane counts of side %s thawed %t", first == 0 ? "A" : "B", $realtime);
+            lane_reset_pulse(first);
+
+        end else if (kind == "lane_reset_join") begin
+`ifndef NETLIST
+            // CONTROL bit 0 is forced a given number of core cycles after
+            // the lane asks for its join grant, which no register write can
+            // aim at
+            wait_word(word);
+            join_lane = first;
+            wait (join_asked);
+            repeat (second) @(negedge dut.core_clk);
+            control_forced_at = $realtime;
+            force dut.regs.control = 4'b0001;
+            $display("RESET lane_a asserted by forcing CONTROL bit 0, %0d cycles after the join request of lane %0d %t",
+                     second, first, $realtime);
+            fork
+                begin
+                    @(negedge dut.lane_hold_n[0]);
+                    $display("tb: lane %0d at the hold, join request %0d, dropped %0d %t", first,
+                             dut.merge.join_request[first], dut.lane_dropped[first], $realtime);
+                    @(negedge dut.lane_freeze_n[0]);
+                    $display("tb: lane %0d at the freeze, join request %0d, dropped %0d %t", first,
+                             dut.merge.join_request[first], dut.lane_dropped[first], $realtime);
+                end
+            join_none
+            #(length * 100ns);
+            release dut.regs.control;
+            register_write(REG_CONTROL, 32'h0);
+`else
+            fail("the join request cannot be seen in the netlist");
+`endif
+
         end else if (kind == "reset_sdram") begin
             if (first == 0) begin
                 control_reset("sdram", 2, word, length);
@@ -1180,15 +1241,16 @@ module trc_top_tb;
         logic [31:0] values [$];
         logic [31:0] counters [LANES][COUNTER_COUNT];
 
-        for (int lane = 0; lane < LANES; lane += 4) begin
+        // Three lanes a request, which stays within 32 operations
+        for (int lane = 0; lane < LANES; lane += 3) begin
             operations.delete();
-            for (int offset = 0; offset < 4; offset++)
+            for (int offset = 0; offset < 3; offset++)
                 for (int counter = 0; counter < COUNTER_COUNT; counter++)
                     operations.push_back({OP_READ, 8'h00,
                                           REG_LANE_COUNTERS + 16'((lane + offset) * 64) + 16'(COUNTER_OFFSET[counter]),
                                           32'h0});
             register_access(operations, values);
-            for (int offset = 0; offset < 4; offset++)
+            for (int offset = 0; offset < 3; offset++)
                 for (int counter = 0; counter < COUNTER_COUNT; counter++)
                     counters[lane + offset][counter] = values.size() > offset * COUNTER_COUNT + counter
                                                      ? values[offset * COUNTER_COUNT + counter] : 32'hFFFF_FFFF;

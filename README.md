@@ -316,3 +316,11 @@ run.
     would now be a release without a clear (design review P17), and no
     top-level case checks `SLOTS_WRITTEN` and `SLOTS_RESENT` across an
     SDRAM reset (P10).
+25. The case `reset_lane_a_twice` fails. A second lane reset whose freeze
+    falls after a register slice has thawed its lane counts, and before the
+    first poll of each count after that thaw, clears the slice's restart
+    marks. The polls during the second freeze are then not marked, and the
+    statistics engine adds the step from the count of before the first
+    reset. Lanes 0 and 5 read `EVENTS_SEEN` 10 against 4, six phantom counts
+    each. Keeping the marks through the hold and clearing each one at its
+    poll, frozen or not, makes the case pass, and is not yet in the RTL.
