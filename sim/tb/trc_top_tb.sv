@@ -535,6 +535,44 @@ module trc_top_tb;
         $display("RESET %s released %t", domain, $realtime);
     endtask
 
+    // Lane reset release in mid-run
+    // A lane domain leaves reset only after its link clock unit has
+    // restarted the edge clock, after a core reset too.
+`ifndef NETLIST
+    for (genvar side = 0; side < 2; side++) begin : lane_release
+        wire side_rst_n = side == 0 ? lane_a_rst_n : lane_b_rst_n;
+        wire side_ready = side == 0 ? dut.clocks.side_a.ready : dut.clocks.side_b.ready;
+
+        initial begin
+            wait (settings_ready);
+            #50us;
+            forever begin
+                @(posedge side_rst_n);
+                if (side_ready !== 1'b1)
+                    fail($sformatf("lane %s reset released before its edge clock restart", side == 0 ? "A" : "B"));
+            end
+        end
+    end
+`endif
+
+    // Lane FIFO after a flush
+    // From the flush of a lane reset to the drop done that follows, the core
+    // side offers no row, because the lane writes none.
+`ifndef NETLIST
+    for (genvar lane = 0; lane < LANES; lane++) begin : flushed_rows
+        bit flushed = 1'b0;
+
+        always @(posedge dut.core_clk) begin
+            if (dut.lanes[lane].receiver.flush)             flushed <= 1'b1;
+            else if (dut.lanes[lane].receiver.drop_pending) flushed <= 1'b0;
+            if (flushed && dut.fifo_valid[lane] === 1'b1) begin
+                fail($sformatf("lane %0d offered a FIFO row after its flush and before its drop done", lane));
+                flushed <= 1'b0;
+            end
+        end
+    end
+`endif
+
     // XOFF of a side in reset
     // A sample is taken once the link clock has been present and the core
     // out of reset for 100 ns, which covers the reset stages and the

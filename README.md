@@ -324,3 +324,18 @@ run.
     reset. Lanes 0 and 5 read `EVENTS_SEEN` 10 against 4, six phantom counts
     each. Keeping the marks through the hold and clearing each one at its
     poll, frozen or not, makes the case pass, and is not yet in the RTL.
+26. After every core reset, power-on included, the lane domain resets are
+    released about 30 core cycles early, before the link clock units restart
+    the edge clocks, and are asserted again at `LANE_STOP_CYCLES`.
+    `hold_count` restarts from zero, so the freeze and the clear rise while
+    the hold is still low. The mid-run release check of the top-level
+    testbench fails `reset_core`, `stop_core_reset` and `reset_lane_a_core`
+    on this. Resetting `hold_count` to `LANE_STOP_CYCLES + 1` keeps the
+    clear low until the hold rises.
+27. A lane reset whose freeze falls within four core cycles after the flush
+    of the previous one makes the core side read the FIFO rows of before the
+    flush again, because the row copy has not yet followed the cleared lane
+    when it freezes, and the leaf sends those events a second time, out of
+    key order. No case reaches the window, and the FIFO check after a flush
+    is there to catch it. Clearing the row and written copies with the flush
+    closes it.
