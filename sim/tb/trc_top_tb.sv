@@ -686,6 +686,19 @@ module trc_top_tb;
     always @(posedge dut.core_clk)
         if (join_lane >= 0 && dut.merge.join_request[join_lane]) join_asked = 1'b1;
 
+    // The leaf's state at the hold and the freeze of that reset. A fork in
+    // run_fault would give its arguments static storage, so the report is
+    // made here.
+    always @(negedge dut.lane_hold_n[0])
+        if (join_asked)
+            $display("tb: lane %0d at the hold, join request %0d, dropped %0d %t", join_lane,
+                     dut.merge.join_request[join_lane], dut.lane_dropped[join_lane], $realtime);
+
+    always @(negedge dut.lane_freeze_n[0])
+        if (join_asked)
+            $display("tb: lane %0d at the freeze, join request %0d, dropped %0d %t", join_lane,
+                     dut.merge.join_request[join_lane], dut.lane_dropped[join_lane], $realtime);
+
     always @(posedge dut.core_clk) begin
         if (sdram_trigger == 2 && !sdram_triggered && dut.encoder.descriptor_used >= 2) sdram_triggered = 1'b1;
         if (sdram_rst_n === 1'b1) spill_held = int'(dut.encoder.descriptor_used);
@@ -1119,16 +1132,6 @@ module trc_top_tb;
             force dut.regs.control = 4'b0001;
             $display("RESET lane_a asserted by forcing CONTROL bit 0, %0d cycles after the join request of lane %0d %t",
                      second, first, $realtime);
-            fork
-                begin
-                    @(negedge dut.lane_hold_n[0]);
-                    $display("tb: lane %0d at the hold, join request %0d, dropped %0d %t", first,
-                             dut.merge.join_request[first], dut.lane_dropped[first], $realtime);
-                    @(negedge dut.lane_freeze_n[0]);
-                    $display("tb: lane %0d at the freeze, join request %0d, dropped %0d %t", first,
-                             dut.merge.join_request[first], dut.lane_dropped[first], $realtime);
-                end
-            join_none
             #(length * 100ns);
             release dut.regs.control;
             register_write(REG_CONTROL, 32'h0);
