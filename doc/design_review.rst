@@ -20,7 +20,10 @@ items P6 to P8 from the review of the reset tree and the merge node changes
 that followed it. Items P9 onwards come from the review of the split of each
 reset into a clear and a release (TRC Mismatch Logger Clock and Reset Plan,
 section 5.1), which was made on a proposal that cleared every flip-flop from
-its domain's synchronizer. Each row gives the failing case, its severity, the fix or
+its domain's synchronizer. Items P18 onwards come from the review of the lane
+restart, in which a lane reset clears the lane's pointers and counters and
+the lane FIFO is drained and flushed (TRC Mismatch Logger Specification,
+section 15). Each row gives the failing case, its severity, the fix or
 the reason for none, and the test or run that covers it. A cover marked
 open is not yet in place and is listed in the known issues of the README.
 
@@ -444,3 +447,57 @@ wastes margin or reports wrongly.
      - minor
      - none, no flip-flop uses one
      - open, a netlist check
+   * - P18
+     - A lane reset of a lane whose leaf was already dropped, with its lost
+       level already high, cleared the lane's wait for a drop done that the
+       leaf never sent again, so the lane stayed out of the merge.
+     - serious
+     - Every lane restart ends with a drop done from the lane's core side
+       once the leaf has been dropped and idle for 16 cycles.
+     - ``reset_lane_a_open`` (lane 7 fails on e9321fa)
+   * - P19
+     - A second lane reset whose freeze fell in the flush cycle or in the
+       three cycles after it froze the row copy before it had followed the
+       cleared lane, with the read pointer at zero, so the leaf sent old
+       events a second time and out of order.
+     - serious
+     - A reset that starts before the drop done of the previous one waits
+       again without a drain, and no flush is taken in a freeze cycle.
+     - open, the FIFO check after a flush in ``trc_top_tb`` (no case
+       reaches the window)
+   * - P20
+     - A second lane reset between a count thaw and the marked polls that
+       follow it cleared the marks, so the statistics engine stepped from
+       the count of before the first reset (six phantom ``EVENTS_SEEN`` on
+       lanes 0 and 5).
+     - moderate
+     - The mark of a sweep stays through a new freeze until its sweep has
+       passed.
+     - ``reset_lane_a_twice`` (fails on bed2a17)
+   * - P21
+     - After every core reset the lane domain reset was released about 30
+       core cycles early, before the edge clock restart, and asserted again.
+     - moderate
+     - The hold count leaves the core reset at its end, so the clear stays
+       low until the hold rises.
+     - the release check of ``trc_top_tb`` in ``reset_core``,
+       ``stop_core_reset`` and ``reset_lane_a_core`` (fail on bed2a17)
+   * - P22
+     - The count thaw waited for the drain, so a drain longer than the
+       lane's retraining let the lane count past half a Gray range while its
+       copy was frozen.
+     - moderate
+     - The thaw waits for the clear to be seen, not for the flush.
+     - open, no case drains that long
+   * - P23
+     - The frozen copies show the lane two core cycles before the freeze,
+       so three cycles of counts are lost, not the one cycle stated.
+     - minor
+     - The specification states three cycles.
+     - none needed
+   * - P24
+     - A link clock that stops while an entry is committed or published
+       leaves its record counted as seen and neither logged nor lost.
+     - minor
+     - none, the one exception to the balance of specification section 13
+     - open, no case stops the clock in that window

@@ -926,9 +926,11 @@ address. The 32-bit counters are cleared only by the core reset or a
 ``CLEAR``. The small lane-domain counts restart from zero with a lane reset.
 The register slice holds its synchronized copy of them from the freeze of
 section 15 until each count has been polled once and the core side has seen
-the clear, so the polls take every count made before the freeze. The first
+the clear, so the polls take every count made before the freeze. The next
 poll of each count after that is marked, and the statistics engine takes its
-last count as zero. Every count needs an aligned lane, and a lane retrains
+last count as zero. A mark that is still owed when the next lane reset
+freezes the copy stays, because the count held then is also counted from
+zero. Every count needs an aligned lane, and a lane retrains
 for more than 2,560 lane cycles after its reset, so no count moves more than
 half its range before that poll. A lane domain reset or a clock stop is counted in ``DROPS``,
 not in ``ALIGNMENT_LOSSES``. Lane counters count in the lane domain in
@@ -1006,8 +1008,8 @@ a counter would wrap between two samples, or when two samples are more than
 24 cycles apart.
 
 Events seen less events logged, lost and discarded is the number of events
-in flight,
-which is zero when the lanes are idle and the tree is empty. A clear and an
+in flight, which is zero when the lanes are idle and the tree is empty,
+apart from a record cut by a link clock stop (section 15). A clear and an
 increment of the same counter in the same cycle leave the counter at the
 increment, so no event is missed by a clear. A clear of the lane counters takes
 effect at each counter's next poll, within 256 cycles, and a clear of the
@@ -1137,10 +1139,15 @@ ring are flushed on both sides in this order:
 
 Every record that the lane counts as seen before the freeze is therefore
 logged or counted as lost, and a lane reset loses without a count only the
-record being received when the clear comes. The counts that the lane makes
-between the freeze and the clear, one core cycle, are lost, a record counted
-there as seen and lost included. A link clock that stops while an entry is being committed or published
-leaves that entry invisible, and its record counted as seen and not logged.
+record being received when the clear comes. The frozen copies show the lane as it was
+two core cycles before the freeze, so the counts that the lane makes from
+then to the clear, three core cycles, are lost, a record counted there as
+seen and lost included. A link clock that stops while an entry is being
+committed or published leaves that entry invisible, and its record counted
+as seen and neither logged nor lost, which is the one exception to the
+balance of section 13. A lane reset that starts before the drop done of the
+previous one finds the lane empty and waits again for the leaf without a
+drain.
 A reset that has started runs to its clear, so the hold lasts at least
 ``LANE_STOP_CYCLES`` + 2 core cycles, and the clear is asserted before the
 side's edge clock restarts. The other FIFOs are flushed on both sides when

@@ -312,7 +312,7 @@ module trc_lane
 
     assign hold_start = !lane_freeze_n && hold_before_n;
     assign frozen     = hold_start || restart == FROZEN;
-    assign flush      = restart == FROZEN && hold_age == 2'd3 && drained;
+    assign flush      = restart == FROZEN && hold_age == 2'd3 && drained && !hold_start;
 
     always_ff @(posedge core_clk or negedge core_clr_n) begin
         if (!core_clr_n) begin
@@ -326,7 +326,13 @@ module trc_lane
             if (restart == CLEARED && dropped && !fifo_valid) idle_age <= 5'(increment(16'(idle_age)));
             else                                               idle_age <= '0;
 
-            if (hold_start) begin
+            // A lane reset that starts before the drop done of the last
+            // one finds the lane empty, since the lane has written nothing
+            // since its clear, and waits again without a drain. The copies
+            // may not yet show the cleared lane, so they must not be read.
+            if (hold_start && restart == CLEARED) begin
+                idle_age <= '0;
+            end else if (hold_start) begin
                 restart  <= FROZEN;
                 hold_age <= '0;
             end else if (flush) begin
@@ -570,7 +576,7 @@ module trc_lane
         .core_rst_n      (core_rst_n),
         .lane_hold_n     (lane_hold_n),
         .counts_hold     (hold_start),
-        .counts_thaw     (restart != FROZEN),
+        .counts_thaw     (restart != FROZEN || hold_age == 2'd3),
         .crossing_clr_n  (crossing_clr_n),
         .crossing_rst_n  (crossing_rst_n),
         .lane_clk        (lane_clk),

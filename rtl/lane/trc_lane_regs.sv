@@ -128,14 +128,17 @@ module trc_lane_regs
     // of the last count in a sweep of this lane that began after the
     // freeze, once the restart has seen the lane's clear. The next sweep of
     // the lane, 185 cycles later, is marked, so that the statistics engine
-    // takes each last count as zero.
+    // takes each last count as zero. A mark stays through a new freeze
+    // until its sweep has passed, because the counts held then are also
+    // counted from zero.
     logic counts_frozen;
     logic sweep_seen;
     logic restart_sweep;
     logic thaw;
     logic polled;
 
-    assign thaw = polled && chain_in.gray_kind == 3'(LANE_KINDS - 1) && counts_frozen && sweep_seen && counts_thaw;
+    assign thaw = polled && chain_in.gray_kind == 3'(LANE_KINDS - 1) && counts_frozen && sweep_seen &&
+                  counts_thaw && !counts_hold;
 
     trc_sync #(.WIDTH(LANE_BITS)) counts_to_core (
         .clk      (core_clk),
@@ -151,17 +154,14 @@ module trc_lane_regs
             sweep_seen    <= 1'b0;
             restart_sweep <= 1'b0;
         end else if (core_rst_n) begin
-            if (counts_hold) begin
-                counts_frozen <= 1'b1;
-                sweep_seen    <= 1'b0;
-                restart_sweep <= 1'b0;
-            end else if (thaw) begin
-                counts_frozen <= 1'b0;
-                restart_sweep <= 1'b1;
-            end else begin
-                if (polled && counts_frozen && chain_in.gray_kind == 3'd0) sweep_seen <= 1'b1;
-                if (polled && !counts_frozen && chain_in.gray_kind == 3'(LANE_KINDS - 1)) restart_sweep <= 1'b0;
-            end
+            if (counts_hold)                                               counts_frozen <= 1'b1;
+            else if (thaw)                                                 counts_frozen <= 1'b0;
+
+            if (counts_hold)                                               sweep_seen <= 1'b0;
+            else if (polled && counts_frozen && chain_in.gray_kind == 3'd0) sweep_seen <= 1'b1;
+
+            if (thaw)                                                      restart_sweep <= 1'b1;
+            else if (polled && chain_in.gray_kind == 3'(LANE_KINDS - 1))   restart_sweep <= 1'b0;
         end
     end
 
@@ -202,7 +202,7 @@ module trc_lane_regs
 
         if (chain_in.gray_valid && chain_in.gray_lane == LOCAL) begin
             filled.gray_count   = gray_kinds[chain_in.gray_kind];
-            filled.gray_restart = restart_sweep && !counts_frozen;
+            filled.gray_restart = restart_sweep;
         end
 
         if (chain_in.scan_valid && chain_in.scan_lane == LOCAL)
@@ -281,7 +281,6 @@ module trc_lane_regs
     logic [LANE_BITS-1:0] gray_last;
     int                   moved      [LANE_KINDS];
     int                   since_poll [LANE_KINDS];
-    int                   since_thaw;
 
     function automatic int gray_value(logic [5:0] gray);
         int value;
@@ -292,25 +291,22 @@ module trc_lane_regs
 
     always_ff @(posedge core_clk or negedge core_clr_n) begin
         if (!core_clr_n) begin
-            gray_last  <= '0;
-            since_thaw <= 3;
+            gray_last <= '0;
             for (int kind = 0; kind < LANE_KINDS; kind++) begin
                 moved[kind]      <= 0;
                 since_poll[kind] <= -1;
             end
         end else if (core_rst_n) begin
-            gray_last  <= gray_core;
-            since_thaw <= thaw ? 0 : (since_thaw < 3 ? since_thaw + 1 : 3);
+            gray_last <= gray_core;
 
             for (int kind = 0; kind < LANE_KINDS; kind++) begin
                 automatic int range = 1 << LANE_WIDTH[kind];
                 automatic int step  = (gray_value(gray_kinds[kind]) - gray_value(6'(gray_last >> LANE_BASE[kind]) &
                                        6'(range - 1)) + range) % range;
                 automatic bit taken = polled && chain_in.gray_kind == 3'(kind);
-                // Once the synchronizer follows the lane again after a
-                // thaw, the count has moved from zero, not from the count
-                // held through the reset
-                automatic int moves = since_thaw == 2 ? gray_value(gray_kinds[kind]) : moved[kind] + step;
+                // A marked poll counts from zero, not from the count held
+                // through the reset
+                automatic int moves = restart_sweep ? gray_value(gray_kinds[kind]) : moved[kind] + step;
 
                 if (taken && moves > range / 2)
                     $error("trc_lane_regs: lane %0d count %0d moved %0d between polls, at most %0d expected",

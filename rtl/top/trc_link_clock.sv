@@ -138,7 +138,9 @@ module trc_link_clock
     // freezes its copies LANE_STOP_CYCLES later, once the entries already
     // taken are visible, and the clear follows a cycle after the freeze. A
     // reset that has started runs to its clear, so the hold lasts at least
-    // LANE_STOP_CYCLES + 2 cycles.
+    // LANE_STOP_CYCLES + 2 cycles. The core reset clears all three at once
+    // and leaves the count at its end, so the clear stays low until the
+    // hold rises.
     assign cleared = hold_count == 6'(LANE_STOP_CYCLES + 1);
 
     always_ff @(posedge core_clk or negedge core_clr_n) begin
@@ -146,7 +148,7 @@ module trc_link_clock
             lane_hold_n   <= 1'b0;
             lane_freeze_n <= 1'b0;
             lane_clear_n  <= 1'b0;
-            hold_count    <= '0;
+            hold_count    <= 6'(LANE_STOP_CYCLES + 1);
         end else if (core_rst_n) begin
             lane_hold_n   <= ready && !lane_reset_request && (lane_hold_n || cleared);
             lane_freeze_n <= lane_hold_n || hold_count < 6'(LANE_STOP_CYCLES);

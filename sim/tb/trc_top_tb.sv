@@ -1111,8 +1111,8 @@ module trc_top_tb;
 `ifndef NETLIST
             // The second pulse leaves as the first lane of the side thaws its
             // counts, so that its freeze falls before that lane's next poll
-            if (first == 0) wait (dut.lanes[0].receiver.registers.thaw[2] === 1'b1);
-            else            wait (dut.lanes[12].receiver.registers.thaw[2] === 1'b1);
+            if (first == 0) wait (dut.lanes[0].receiver.registers.restart_sweep === 1'b1);
+            else            wait (dut.lanes[12].receiver.registers.restart_sweep === 1'b1);
 `else
             #3us;
 `endif

@@ -318,26 +318,12 @@ run.
     would now be a release without a clear (design review P17), and no
     top-level case checks `SLOTS_WRITTEN` and `SLOTS_RESENT` across an
     SDRAM reset (P10).
-25. The case `reset_lane_a_twice` fails. A second lane reset whose freeze
-    falls after a register slice has thawed its lane counts, and before the
-    first poll of each count after that thaw, clears the slice's restart
-    marks. The polls during the second freeze are then not marked, and the
-    statistics engine adds the step from the count of before the first
-    reset. Lanes 0 and 5 read `EVENTS_SEEN` 10 against 4, six phantom counts
-    each. Keeping the marks through the hold and clearing each one at its
-    poll, frozen or not, makes the case pass, and is not yet in the RTL.
-26. After every core reset, power-on included, the lane domain resets are
-    released about 30 core cycles early, before the link clock units restart
-    the edge clocks, and are asserted again at `LANE_STOP_CYCLES`.
-    `hold_count` restarts from zero, so the freeze and the clear rise while
-    the hold is still low. The mid-run release check of the top-level
-    testbench fails `reset_core`, `stop_core_reset` and `reset_lane_a_core`
-    on this. Resetting `hold_count` to `LANE_STOP_CYCLES + 1` keeps the
-    clear low until the hold rises.
-27. A lane reset whose freeze falls within four core cycles after the flush
-    of the previous one makes the core side read the FIFO rows of before the
-    flush again, because the row copy has not yet followed the cleared lane
-    when it freezes, and the leaf sends those events a second time, out of
-    key order. No case reaches the window, and the FIFO check after a flush
-    is there to catch it. Clearing the row and written copies with the flush
-    closes it.
+25. A record cut by a link clock stop while its entry is committed or
+    published stays counted as seen and is neither logged nor lost
+    (specification section 15, design review P24). No case stops the clock
+    in that window.
+26. A second lane reset within four core cycles of the flush of the first
+    (design review P19) and a drain longer than the lane's retraining (P22)
+    were fixed from the worked cases and have no case of their own. The
+    FIFO check after a flush in `trc_top_tb` would catch P19, but no
+    committed case reaches its window.
