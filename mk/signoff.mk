@@ -18,6 +18,7 @@ test: test-common check-crossings-cases check-routed-crossings-case
 COMMON_TB      := sim/units/common/tb_common.sv
 COMMON_CLOCKS  := 75:100 100:75 125:75 75:125 100:125 125:100 100:100.003
 COMMON_SEEDS   := 1 2
+COMMON_COMMA   := ,
 COMMON_VERILATOR := verilator --binary --timing --no-sched-zero-delay --timescale 1ns/1ps -O2 \
                     -Wall -Wno-BLKSEQ -Wno-DECLFILENAME -Wno-PROCASSINIT -Wno-SYNCASYNCNET \
                     --top-module tb_common
@@ -47,6 +48,9 @@ test-common: $(SIGNOFF_BUILD)/common/obj/tb_common
 	$(call common_mutant,gray_binary,trc_gray_sync.sv,s/source_count ^ (source_count >> 1)/source_count/,Gray register moved)
 	$(call common_mutant,handshake_repeat,trc_handshake.sv,s/request_at_destination && !acknowledge;/request_at_destination;/,with nothing sent)
 	$(call common_mutant,reset_stages,trc_reset_sync.sv,s/chain\[STAGES-1\]/chain[STAGES-2]/,released after 2 edges)
+	$(call common_mutant,handshake_request_reset,trc_handshake.sv,s/if (!source_rst_n) *request <= 1'b0;/if (1'b0) request <= 1'b0;/,delivered after a source reset dropped its request)
+	$(call common_mutant,handshake_held,trc_handshake.sv,s/if (source_valid \&\& source_ready) held <= source_data;/held <= source_data;/,delivered [0-9a-f]*$(COMMON_COMMA) sent)
+	$(call common_mutant,sync_free_reset,trc_sync.sv,s/always_ff @(posedge clk) begin/always_ff @(posedge clk) if (rst_n) begin/,did not follow a settled input in reset)
 	@status=0; for pair in $(COMMON_CLOCKS); do for seed in $(COMMON_SEEDS); do \
 	    a=$${pair%:*}; b=$${pair#*:}; log=$(SIGNOFF_BUILD)/common/run_$${a}_$${b}_$$seed.log; \
 	    timeout 300 $< +a_mhz=$$a +b_mhz=$$b +seed=$$seed > $$log 2>&1; \

@@ -4,11 +4,14 @@
 // ============================================================================
 
 module trc_handshake #(
-    parameter int WIDTH      = 32,
-    parameter bit HOLD_RESET = 1'b1
+    parameter int WIDTH             = 32,
+    parameter bit SOURCE_SYNC_RESET = 1'b0
 ) (
     input  logic             source_clk,
+    // Unused where the source resets synchronously
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic             source_clr_n,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  logic             source_rst_n,
     input  logic             source_valid,
     output logic             source_ready,
@@ -25,7 +28,7 @@ module trc_handshake #(
     logic request_at_destination, acknowledge;
     logic [WIDTH-1:0] held;
 
-    trc_sync ack_sync (
+    trc_sync #(.RESET(!SOURCE_SYNC_RESET)) ack_sync (
         .clk(source_clk), .clr_n(source_clr_n), .rst_n(source_rst_n),
         .async_in(acknowledge), .sync_out(acknowledge_at_source)
     );
@@ -38,26 +41,34 @@ module trc_handshake #(
     // Source side
     assign source_ready = source_rst_n && !request && !acknowledge_at_source;
 
-    always_ff @(posedge source_clk or negedge source_clr_n) begin
-        if (!source_clr_n) begin
-            request <= 1'b0;
-        end else if (source_rst_n) begin
-            if (source_valid && source_ready) request <= 1'b1;
-            else if (acknowledge_at_source)   request <= 1'b0;
+    if (SOURCE_SYNC_RESET) begin : source_sync_reset
+        // The request is reset on the source clock, so the source takes no
+        // LSR net of its own, and the held data needs no reset, because the
+        // destination takes it only on a request. The acknowledge flops
+        // have no reset, so the source must stay in reset for two cycles
+        // after the destination's reset has cleared the acknowledge.
+        always_ff @(posedge source_clk) begin
+            if (!source_rst_n)                      request <= 1'b0;
+            else if (source_valid && source_ready) request <= 1'b1;
+            else if (acknowledge_at_source)         request <= 1'b0;
         end
-    end
 
-    // The held data is read only while the request is high, so it can go
-    // without a reset. That keeps it out of the control set of the source's
-    // reset, which for a lane's settings is a set of its own.
-    if (HOLD_RESET) begin : held_cleared
-        always_ff @(posedge source_clk or negedge source_clr_n) begin
-            if (!source_clr_n)                      held <= '0;
-            else if (source_valid && source_ready) held <= source_data;
-        end
-    end else begin : held_plain
         always_ff @(posedge source_clk) begin
             if (source_valid && source_ready) held <= source_data;
+        end
+    end else begin : source_clear
+        always_ff @(posedge source_clk or negedge source_clr_n) begin
+            if (!source_clr_n) begin
+                request <= 1'b0;
+                held    <= '0;
+            end else if (source_rst_n) begin
+                if (source_valid && source_ready) begin
+                    request <= 1'b1;
+                    held    <= source_data;
+                end else if (acknowledge_at_source) begin
+                    request <= 1'b0;
+                end
+            end
         end
     end
 

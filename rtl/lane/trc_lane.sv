@@ -441,7 +441,7 @@ module trc_lane
     end
 
     /* verilator lint_off PINCONNECTEMPTY */
-    trc_handshake #(.WIDTH(1)) drop_to_lane (
+    trc_handshake #(.WIDTH(1), .SOURCE_SYNC_RESET(1'b1)) drop_to_lane (
         .source_clk        (core_clk),
         .source_clr_n      (crossing_clr_n),
         .source_rst_n      (crossing_rst_n),

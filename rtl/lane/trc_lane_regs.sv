@@ -88,7 +88,7 @@ module trc_lane_regs
     logic [32:0] settings_lane;
 
     /* verilator lint_off PINCONNECTEMPTY */
-    trc_handshake #(.WIDTH(33), .HOLD_RESET(1'b0)) settings_to_lane (
+    trc_handshake #(.WIDTH(33), .SOURCE_SYNC_RESET(1'b1)) settings_to_lane (
         .source_clk        (core_clk),
         .source_clr_n      (crossing_clr_n),
         .source_rst_n      (crossing_rst_n),

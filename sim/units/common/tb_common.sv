@@ -279,6 +279,159 @@ module common_handshake_bench #(
 endmodule
 
 // ============================================================================
+// Handshake bench, source reset on its clock
+// ============================================================================
+module common_handshake_sync_bench #(
+    parameter int WIDTH = 24
+) (
+    input logic source_clk,
+    input logic destination_clk,
+    input logic source_raw_n,
+    input logic destination_raw_n,
+    input int   offer_percent
+);
+
+    // Resets as the lane builds them for its settings and drop crossings
+    // The destination reset also falls with the source domain reset, as a
+    // lane reset does with the core reset. The source side of the crossing
+    // falls with either and is released in the source clock after the
+    // destination. A source reset alone would leave the destination in the
+    // middle of a handshake that the source no longer knows of.
+    logic source_domain_rst_n, source_rst_n, destination_rst_n;
+    logic destination_clr_n, source_clr_n;
+    assign destination_clr_n = destination_raw_n && source_domain_rst_n;
+    assign source_clr_n      = source_domain_rst_n && destination_rst_n;
+
+    trc_reset_sync source_domain_reset (
+        .clk(source_clk), .clr_n(source_raw_n), .async_rst_n(source_raw_n), .rst_n(source_domain_rst_n)
+    );
+    trc_reset_sync destination_reset (
+        .clk(destination_clk), .clr_n(destination_clr_n), .async_rst_n(destination_clr_n), .rst_n(destination_rst_n)
+    );
+    trc_reset_sync source_reset (
+        .clk(source_clk), .clr_n(source_clr_n), .async_rst_n(source_clr_n), .rst_n(source_rst_n)
+    );
+
+    logic             source_valid = 1'b0, source_ready;
+    logic [WIDTH-1:0] source_data  = '0;
+    logic             destination_valid;
+    logic [WIDTH-1:0] destination_data;
+
+    trc_handshake #(.WIDTH(WIDTH), .SOURCE_SYNC_RESET(1'b1)) dut (
+        .source_clk        (source_clk),
+        .source_clr_n      (1'b1),
+        .source_rst_n      (source_rst_n),
+        .source_valid      (source_valid),
+        .source_ready      (source_ready),
+        .source_data       (source_data),
+        .destination_clk   (destination_clk),
+        .destination_clr_n (destination_rst_n),
+        .destination_rst_n (destination_rst_n),
+        .destination_valid (destination_valid),
+        .destination_data  (destination_data)
+    );
+
+    int errors        = 0;
+    int transfers     = 0;
+    int reset_cycles  = 0;
+    int resets_loaded = 0;
+    int unseen_drops  = 0;
+    int first_offers  = 0;
+    int first_accepts = 0;
+
+    task automatic fail(input string message);
+        errors++;
+        if (errors <= 10) $display("ERROR %t %m: %s", $realtime, message);
+    endtask
+
+    // Scoreboard
+    // One word at most is in flight. A source reset makes it optional,
+    // because the destination may already have sampled its request. A word
+    // whose request was reset before any destination edge must never arrive.
+    logic [WIDTH-1:0] sent, dropped;
+    logic             sent_valid    = 1'b0;
+    logic             sent_optional = 1'b0;
+    logic             dropped_valid = 1'b0;
+    realtime          sent_at       = 0.0;
+    realtime          dropped_at    = 0.0;
+    realtime          last_destination_edge = 0.0;
+
+    // Source
+    logic source_rst_seen = 1'b0;
+
+    always @(posedge source_clk) begin
+        if (!source_rst_n) begin
+            reset_cycles++;
+            if (source_ready) fail("ready in source reset");
+
+            // The request is reset at this edge
+            if (!source_rst_seen && sent_valid) begin
+                resets_loaded++;
+                if (!sent_optional && last_destination_edge <= sent_at) begin
+                    unseen_drops++;
+                    dropped       = sent;
+                    dropped_valid = 1'b1;
+                    dropped_at    = $realtime;
+                    sent_valid    = 1'b0;
+                end else begin
+                    sent_optional = 1'b1;
+                end
+            end
+        end else begin
+            // Only a returning acknowledge may hold off the first offer
+            if (source_rst_seen) begin
+                first_offers++;
+                if (source_valid && source_ready) first_accepts++;
+                else if (!dut.acknowledge_at_source) fail("request survived a source reset");
+            end
+
+            if (source_valid && source_ready) begin
+                if (sent_valid && !sent_optional) fail("transfer accepted before the last one was delivered");
+                sent          = source_data;
+                sent_valid    = 1'b1;
+                sent_optional = 1'b0;
+                sent_at       = $realtime;
+                dropped_valid = 1'b0;
+            end
+        end
+        source_rst_seen = !source_rst_n;
+
+        if (!source_rst_n || !source_valid || source_ready) begin
+            source_valid <= !source_rst_n || ($urandom_range(99) < offer_percent);
+            source_data  <= WIDTH'($urandom);
+        end
+    end
+
+    // Destination
+    always @(posedge destination_clk) begin
+        last_destination_edge = $realtime;
+
+        // An edge at the reset edge itself still sampled the request
+        if (dropped_valid && dropped_at == $realtime) begin
+            unseen_drops--;
+            sent          = dropped;
+            sent_valid    = 1'b1;
+            sent_optional = 1'b1;
+            dropped_valid = 1'b0;
+        end
+
+        if (!destination_rst_n && destination_valid) fail("delivery in reset");
+        if (destination_rst_n && destination_valid) begin
+            transfers++;
+            if (sent_valid && destination_data == sent)
+                sent_valid = 1'b0;
+            else if (dropped_valid && destination_data == dropped)
+                fail($sformatf("word %h delivered after a source reset dropped its request", destination_data));
+            else if (!sent_valid)
+                fail($sformatf("delivery of %h with nothing sent", destination_data));
+            else
+                fail($sformatf("delivered %h, sent %h", destination_data, sent));
+        end
+    end
+
+endmodule
+
+// ============================================================================
 // Gray count bench
 // ============================================================================
 module common_gray_bench #(
@@ -369,7 +522,9 @@ endmodule
 // ============================================================================
 // Level synchronizer bench
 // ============================================================================
-module common_sync_bench (
+module common_sync_bench #(
+    parameter bit RESET = 1'b1
+) (
     input logic source_clk,
     input logic destination_clk,
     input logic destination_raw_n,
@@ -383,7 +538,7 @@ module common_sync_bench (
     logic synchronized;
 
     // A reset value of one checks the parameter path
-    trc_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) dut (
+    trc_sync #(.WIDTH(1), .RESET_VALUE(1'b1), .RESET(RESET)) dut (
         .clk      (destination_clk),
         .clr_n    (destination_rst_n),
         .rst_n    (destination_rst_n),
@@ -394,6 +549,7 @@ module common_sync_bench (
     int  errors  = 0;
     int  checks  = 0;
     int  changes = 0;
+    int  reset_checks = 0;
     real changed_at = 0.0;
 
     task automatic fail(input string message);
@@ -410,18 +566,23 @@ module common_sync_bench (
     end
 
     // The configuration, not the reset, gives the first value, so the reset
-    // value is checked from the first release on.
+    // value is checked from the first release on. Without RESET the output
+    // must follow the input through a reset as well.
     int   settled = 0;
     logic powered = 1'b0;
 
     always @(posedge destination_clk) begin
-        if (!destination_rst_n) begin
+        if (!destination_rst_n && RESET) begin
             settled = 0;
             if (powered && synchronized != 1'b1) fail("output left its reset value in reset");
         end else begin
             if (settled >= 3 && $realtime - changed_at > settle_ns) begin
                 checks++;
-                if (synchronized != level) fail("output did not follow a settled input");
+                if (!destination_rst_n) reset_checks++;
+                if (synchronized != level && !destination_rst_n)
+                    fail("output did not follow a settled input in reset");
+                else if (synchronized != level)
+                    fail("output did not follow a settled input");
             end
             settled++;
             powered = 1'b1;
@@ -513,6 +674,13 @@ module tb_common;
         forever #(half_period(b_mhz)) clk_b = !clk_b;
     end
 
+    // Stoppable copies
+    // A run flag changes only while its clock is low, so no pulse is cut.
+    logic run_a = 1'b1, run_b = 1'b1;
+    logic gated_a, gated_b;
+    assign gated_a = clk_a && run_a;
+    assign gated_b = clk_b && run_b;
+
     // ------------------------------------------------------------------------
     // Benches, each cell in both directions
     // ------------------------------------------------------------------------
@@ -566,6 +734,27 @@ module tb_common;
         .source_clk(clk_b), .destination_clk(clk_a), .destination_raw_n(raw_a_n), .settle_ns(settle_ns)
     );
 
+    // ------------------------------------------------------------------------
+    // Benches of the synchronous reset options
+    // ------------------------------------------------------------------------
+    // Stopping clock a stops the destination of handshake_source_ba, and
+    // stopping clock b that of handshake_source_ab.
+    common_handshake_sync_bench handshake_source_ab (
+        .source_clk(clk_a), .destination_clk(gated_b), .source_raw_n(raw_a_n), .destination_raw_n(raw_b_n),
+        .offer_percent(offer_percent)
+    );
+    common_handshake_sync_bench handshake_source_ba (
+        .source_clk(clk_b), .destination_clk(gated_a), .source_raw_n(raw_b_n), .destination_raw_n(raw_a_n),
+        .offer_percent(offer_percent)
+    );
+
+    common_sync_bench #(.RESET(1'b0)) sync_free_ab (
+        .source_clk(clk_a), .destination_clk(clk_b), .destination_raw_n(raw_b_n), .settle_ns(settle_ns)
+    );
+    common_sync_bench #(.RESET(1'b0)) sync_free_ba (
+        .source_clk(clk_b), .destination_clk(clk_a), .destination_raw_n(raw_a_n), .settle_ns(settle_ns)
+    );
+
     common_reset_bench reset_a (.clk(clk_a), .raw_n(raw_a_n));
     common_reset_bench reset_b (.clk(clk_b), .raw_n(raw_b_n));
 
@@ -584,6 +773,30 @@ module tb_common;
         #(width_ns);
         raw_a_n = 1'b1;
         raw_b_n = 1'b1;
+    endtask
+
+    // Clock stopped across a reset of the other side
+    // The handshakes are drained first, so that the one whose destination
+    // stops takes a new word that its destination cannot have seen when the
+    // reset arrives.
+    task automatic stop_across_reset(input bit side_b);
+        offer_percent = 0;
+        #(400.0);
+
+        if (side_b) begin @(negedge clk_b); run_b = 1'b0; end
+        else        begin @(negedge clk_a); run_a = 1'b0; end
+        offer_percent = 100;
+        #(100.0);
+
+        if (side_b) raw_a_n = 1'b0;
+        else        raw_b_n = 1'b0;
+        #(20.0);
+        raw_a_n = 1'b1;
+        raw_b_n = 1'b1;
+        #(400.0);
+
+        if (side_b) begin @(negedge clk_b); run_b = 1'b1; end
+        else        begin @(negedge clk_a); run_a = 1'b1; end
     endtask
 
     int phase_count [6];
@@ -618,7 +831,10 @@ module tb_common;
             step_percent  = (kind == TRICKLE) ? 5 : ((kind == FILL) ? 100 : 60);
 
             length_ns = 200.0 + real'($urandom_range(1800));
-            if ($urandom_range(3) == 0) begin
+            if (phase % 100 == 50) begin
+                stop_across_reset(phase % 200 == 150);
+                #(length_ns);
+            end else if ($urandom_range(3) == 0) begin
                 #(length_ns / 2.0);
                 pulse_reset($urandom_range(1) == 1);
                 #(length_ns / 2.0);
@@ -646,7 +862,9 @@ module tb_common;
         int errors;
         errors = fifo_ab.errors + fifo_ba.errors + handshake_ab.errors + handshake_ba.errors
                + gray_ab.errors + gray_ba.errors + sync_ab.errors + sync_ba.errors
-               + reset_a.errors + reset_b.errors;
+               + reset_a.errors + reset_b.errors
+               + handshake_source_ab.errors + handshake_source_ba.errors
+               + sync_free_ab.errors + sync_free_ba.errors;
 
         $display("fifo a to b   writes %0d reads %0d full %0d empty %0d loaded resets %0d first writes %0d first reads %0d early writes %0d",
                  fifo_ab.writes, fifo_ab.reads, fifo_ab.full_hits, fifo_ab.empty_hits,
@@ -662,6 +880,14 @@ module tb_common;
                  gray_ba.samples, gray_ba.wraps, gray_ba.largest_step, lag_limit);
         $display("sync          a to b %0d checks, b to a %0d checks", sync_ab.checks, sync_ba.checks);
         $display("reset sync    a %0d releases, b %0d releases", reset_a.releases, reset_b.releases);
+        $display("handshake src a to b %0d transfers %0d loaded resets %0d unseen drops %0d reset cycles %0d first accepts of %0d",
+                 handshake_source_ab.transfers, handshake_source_ab.resets_loaded, handshake_source_ab.unseen_drops,
+                 handshake_source_ab.reset_cycles, handshake_source_ab.first_accepts, handshake_source_ab.first_offers);
+        $display("handshake src b to a %0d transfers %0d loaded resets %0d unseen drops %0d reset cycles %0d first accepts of %0d",
+                 handshake_source_ba.transfers, handshake_source_ba.resets_loaded, handshake_source_ba.unseen_drops,
+                 handshake_source_ba.reset_cycles, handshake_source_ba.first_accepts, handshake_source_ba.first_offers);
+        $display("sync free     a to b %0d checks %0d in reset, b to a %0d checks %0d in reset",
+                 sync_free_ab.checks, sync_free_ab.reset_checks, sync_free_ba.checks, sync_free_ba.reset_checks);
 
         foreach (phase_count[kind]) require($sformatf("phase %0d count", kind), phase_count[kind], 1);
         require("fifo a to b full hits", fifo_ab.full_hits, 1);
@@ -684,6 +910,16 @@ module tb_common;
         require("sync b to a checks", sync_ba.checks, 100);
         require("reset a releases", reset_a.releases, 4);
         require("reset b releases", reset_b.releases, 4);
+        require("handshake source a to b transfers", handshake_source_ab.transfers, 100);
+        require("handshake source b to a transfers", handshake_source_ba.transfers, 100);
+        require("handshake source a to b resets with a word", handshake_source_ab.resets_loaded, 2);
+        require("handshake source b to a resets with a word", handshake_source_ba.resets_loaded, 2);
+        require("handshake source a to b unseen drops", handshake_source_ab.unseen_drops, 1);
+        require("handshake source b to a unseen drops", handshake_source_ba.unseen_drops, 1);
+        require("handshake source a to b first-cycle accepts", handshake_source_ab.first_accepts, 4);
+        require("handshake source b to a first-cycle accepts", handshake_source_ba.first_accepts, 4);
+        require("sync free a to b checks in reset", sync_free_ab.reset_checks, 10);
+        require("sync free b to a checks in reset", sync_free_ba.reset_checks, 10);
 
         if (errors == 0 && failures == 0)
             $display("PASS tb_common a %0.3f MHz b %0.3f MHz jitter %0.1f%% seed %0d", a_mhz, b_mhz, jitter_percent, seed);

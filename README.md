@@ -117,7 +117,7 @@ The checks that ran again on the merged tree name the merged commit.
 | Line coverage of the RTL | 98.6 percent, 3,274 of 3,321 lines; lowest units `trc_lane_training` 92.1, `trc_stats` 94.8 and `trc_regs` 97.0 percent | `make -j5 sim-coverage`, 166046b |
 | Reset cases at each port's own release | the six reset cases pass; no port of the reset domain is ready in the cycle before its own final stage releases, and those that must accept at once are ready in the cycle after it; a planted ready that ignores its stage fails `reset_core` | `make sim-case-reset_*`, 8e804fb on f194fe7 |
 | XOFF across a side reset | held through the reset with the link clock present in 461 of 461 samples of each lane reset case; held across four side releases at five clock phases (`make test-xoff`), which the driver of 8e804fb fails | `make test-xoff`, 3cb397a |
-| Review and reset cases on the split reset | 21 of 21 pass, the twelve review cases and the nine reset cases, with every first-cycle port check and no stage falling without its clear; among them `stop_core_reset`, a core reset during a link clock B stop, whose lane counters a branch with lane counters kept through the stop failed with 64 phantom counts, and the lane reset cases with the lane FIFO drained and flushed; 17 minutes | `make -j4 sim-review`, 68caacd; 5dc75a7 before the lane restart |
+| Review and reset cases on the split reset | 26 of 26 pass, the twelve review cases and the fourteen reset cases, with every first-cycle port check, no stage falling without its clear, no lane reset released before its edge clock restart, no FIFO row offered between a flush and its drop done, and seen equal to logged, lost and discarded on every lane; among them `stop_core_reset`, a core reset during a link clock B stop, whose lane counters a branch with lane counters kept through the stop failed with 64 phantom counts, `reset_lane_a_open` with open captures drained and a retraining lane that rejoins (lane 7 fails on e9321fa), and `reset_lane_a_twice` (fails on bed2a17); 17 minutes | `make -j5 sim-review`, e8ce749 |
 | Flip-flop control sets | 90 tile sets, 26 of four flip-flops or fewer, no LSR from an inverter LUT, one lane clock set in each lane; 142 and 24 at a632d7b, 485 and 242 at 1dd7ff4 | `make synth control-sets`, 68caacd |
 | SDRAM resets with events in flight | `reset_sdram_cut` (slot cut at beat 40), `reset_sdram_held` (events held in the encoder) and `reset_sdram_credit` (credit 167 ns before the reset) pass, with the lost slots and events counted | `make sim-case-reset_sdram_cut` and the two others, 94a1697 on f194fe7 |
 | Old-session credit after a card restart | answered by a status datagram of session 0 in `session_restart` and `reset_core`; the RTL of f194fe7 sends none and fails `session_restart` | `make sim-case-session_restart`, 94a1697 on f194fe7 |
@@ -282,7 +282,7 @@ run.
     the reference is given the current link stages, reset stage and node
     rules, so it does not compare those. The node checks do not pin the
     cycle in which a node copies its highest key.
-15. The committed stimulus cases take 16 MB. The preambles that follow an
+15. The committed stimulus cases take 25 MB. The preambles that follow an
     alignment loss, a clock stop or a restart stay in the files.
 16. A disabled lane that keeps sending records keeps its leaf draining
     without a fixed bound (specification section 7.5).
