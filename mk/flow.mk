@@ -57,7 +57,21 @@ synth: $(FLOW)/$(FLOW_TOP).json
 # ----------------------------------------------------------------------------
 # Packing
 # ----------------------------------------------------------------------------
-$(FLOW)/$(FLOW_TOP).pack.log: $(FLOW)/$(FLOW_TOP).json $(FLOW)/$(FLOW_TOP).place.hash
+# ----------------------------------------------------------------------------
+# Placed netlist
+# ----------------------------------------------------------------------------
+# nextpnr gets the netlist flattened after synthesis, so that every cell
+# keeps the name of its instance and no cell is shared between units, while
+# the logic that a kept module drives only into an unused output is dropped
+# (1,055 flip-flops and 322 logic cells at e8ce749). The placements of the
+# netlist with kept hierarchy stayed in their final strict legalization
+# where the flattened one legalized (runs/full_device_eighth.rst).
+$(FLOW)/$(FLOW_TOP).flat.json: $(FLOW)/$(FLOW_TOP).json
+	yosys -q -p "read_json $<; hierarchy -top $(FLOW_TOP); setattr -mod -unset keep_hierarchy *; flatten; \
+	    opt_clean; write_json $@.new"
+	@mv $@.new $@
+
+$(FLOW)/$(FLOW_TOP).pack.log: $(FLOW)/$(FLOW_TOP).flat.json $(FLOW)/$(FLOW_TOP).place.hash
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $< --lpf $(FLOW_LPF) \
 	    --pack-only --log $@.new > /dev/null
 	@grep -E "TRELLIS_COMB:|TRELLIS_FF:|DP16KD:|TRELLIS_IO:" $@.new
@@ -83,7 +97,7 @@ test: check-resets
 # ----------------------------------------------------------------------------
 # Place and route
 # ----------------------------------------------------------------------------
-$(FLOW)/$(FLOW_TOP)-seed%/summary.txt: $(FLOW)/$(FLOW_TOP).json $(FLOW)/$(FLOW_TOP).place.hash
+$(FLOW)/$(FLOW_TOP)-seed%/summary.txt: $(FLOW)/$(FLOW_TOP).flat.json $(FLOW)/$(FLOW_TOP).place.hash
 	FLOW_IO_CLOCKS=$(FLOW_IO_CLOCKS) flow/pnr.sh $< $(FLOW_LPF) $* $(@D) $(FLOW_FLOORPLAN)
 	$(PYTHON) flow/placement_picture.py --design $(@D)/placed.json --output $(@D)/placed.png
 	$(PYTHON) flow/summary.py --report $(@D)/report.json --log $(@D)/nextpnr.log \

@@ -17,14 +17,9 @@ unit-table: $(UNIT_TABLE).txt
 # ----------------------------------------------------------------------------
 # Control sets
 # ----------------------------------------------------------------------------
-# Counted on a flattened copy, so that a net crossing a kept boundary is one
-# net, as nextpnr sees it.
+# Counted on the flattened netlist that nextpnr places, so that a net
+# crossing a kept boundary is one net.
 .PHONY: control-sets
-
-$(FLOW)/$(FLOW_TOP).flat.json: $(FLOW)/$(FLOW_TOP).json
-	yosys -q -p "read_json $<; hierarchy -top $(FLOW_TOP); setattr -mod -unset keep_hierarchy *; flatten; \
-	    opt_clean; write_json $@.new"
-	@mv $@.new $@
 
 # synthesis maps active-low resets with the slice's LSR inversion
 # (flow/synth.tcl), so no flip-flop may take its LSR from an inverter LUT.

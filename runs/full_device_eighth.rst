@@ -70,15 +70,39 @@ bed2a17    75,242        59,856     90     lane: group 767; core: group 614,
                                            none 264, crossing 39, crossing group 3
 b6eea23    72,719        57,351     66     lane: group 748; core: group 570,
                                            none 297, crossing group 9
+fe9b77a    72,629        57,263     66     lane: group 748; core: group 570,
+                                           none 303, crossing group 3
+p7         74,978        --         --     lane: side 807; core: side 607,
+                                           none 303, crossing side 3
 =========  ============  =========  =====  ========================================
 
-The placements of bed2a17 (seeds 1 to 4) and of 68caacd (seeds 1 to 4) were
-stuck in their final strict legalization and were stopped after 24 and 20
-minutes. In 68caacd each lane still had 39 core clock flip-flops on its own
-``lane_reset_seen`` output, which p7 had without a reset. A copy of the
-68caacd netlist with those moved by hand to the group's core clear (a
-diagnostic, whose resets are wrong) finished the same legalization within 7
-minutes of its start, which is the cause that b6eea23 removes in the RTL.
+The placements of bed2a17, 68caacd and e8ce749 (seeds 1 to 4 each) were
+stuck in their final strict legalization and were stopped after 24, 20 and
+38 minutes. The diagnostic copies of the table below were placed by hand on
+seed 2 from the flattened netlist, with core clock flip-flops of each lane
+moved to the group's core clear, so their resets are wrong.
+
+===========  ========  ================================================  ====================
+Copy         Netlist   Moved in each lane                                Result
+===========  ========  ================================================  ====================
+x15          68caacd   the 42 on ``lane_reset_seen`` and the crossing    placed in 24 minutes
+                       clear
+x16          e8ce749   the 9 on the crossing clear                       placed in 17 minutes
+x17          e8ce749   the 33 settings flip-flops without reset          stuck
+x18          e8ce749   none                                              stuck
+===========  ========  ================================================  ====================
+
+So a set of only nine core clock flip-flops in each lane, on a net shared by
+six lanes, was enough to stop the legalization, where p7 had three. In
+fe9b77a the lane's drop and settings handshakes reset their sources on the
+core clock and leave them without an LSR net, so each lane has the sets of
+p7.
+
+The flattened netlist, written for the control set count with
+``opt_clean``, has 1,055 flip-flops and 322 logic cells fewer than the
+netlist with kept hierarchy that ``flow/pnr.sh`` places (58,077 and 72,453
+against 59,132 and 72,775 at e8ce749), because inside a kept module
+synthesis keeps logic whose outputs the top leaves unused.
 
 4. Placement and Routing of b6eea23
 ===================================

@@ -193,17 +193,20 @@ run.
    lane counters, which changes what a lane reset does, and a lower fill
    (`runs/full_device_seventh.rst`).
 2. The design is above the requirement's estimate of 48,550 LUTs and above
-   the aim of 80 percent. It packs to 72,260 of 83,640 logic cells, 86.4
-   percent, with 116 of 208 EBR (a632d7b, `make pack`), of which the release
-   enables of the reset split take 1,409 LUT4. Removing the reset from
-   datapath registers that a valid bit qualifies would take them back, and
-   is not done (design review P13). A lane takes about 1,230 cells with its
-   register slice against 1,050, a node 562 against 450 and a leaf up to
-   679 with no estimate (23a62e3). The causes are function, not overhead
-   (`runs/unit_table.rst`). Four proposals of that record are made and
-   removed 2,838 cells, the narrowed lane counters 502 of them (a632d7b,
-   `make synth unit-table`). The plain link stage at nodes 8 and 9 and the
-   MAC header template would remove about 430 more.
+   the aim of 80 percent. It packs to 72,629 of 83,640 logic cells, 86.8
+   percent, with 59,132 flip-flops and 116 of 208 EBR (fe9b77a, `make
+   pack`), 369 cells more than a632d7b, which the lane restart costs. The
+   release enables of the reset split take 1,409 LUT4, and removing the
+   reset from datapath registers that a valid bit qualifies would take
+   them back, which is not done (design review P13). A lane takes about
+   1,230 cells with its register slice against 1,050, a node 562 against
+   450 and a leaf up to 679 with no estimate (23a62e3). The causes are
+   function, not overhead (`runs/unit_table.rst`). The plain link stage at
+   nodes 8 and 9 and the MAC header template would remove about 430 more.
+   The netlist that `flow/pnr.sh` places also keeps 1,055 flip-flops and
+   322 logic cells whose outputs the top leaves unused, such as the lanes'
+   tap reports and four register copies of the spill manager, which the
+   flattened netlist drops (`runs/full_device_eighth.rst`).
 3. Out of context the whole merge tree reaches 64.6 and 54.4 MHz after
    placement on seeds 1 and 2 against 100 MHz (86355e3), and it has not
    been placed in its regions. Its worst path ran from one node's bound
