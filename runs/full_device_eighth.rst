@@ -13,7 +13,7 @@ Eighth Full-Device Runs Record
 The seventh record ended with two findings. A lane's area legalizes only
 with one substantial set of lane clock flip-flops, which the pointers and
 lane counters prevented while a lane reset kept them, and the one placement
-that legalized (p7) did not route at 86.6 percent of the logic cells. These
+that legalized (p7) did not route at 86.6 percent of the LUTs. These
 runs had to bring the RTL to one lane clock set in every lane, check that
 it legalizes, and find whether the routing fails on the clock targets or on
 the fill. Placements are ``nextpnr-ecp5 --placer static`` with
@@ -36,8 +36,8 @@ and the run was stopped at iteration 32::
     p7, wire-length placement:    iter=10 overused=11702   iter=15 overused=9583
                                   iter=20 overused=12086   iter=32 overused=40049
 
-At 86.6 percent of the logic cells neither placement routes with these
-settings. Run D routed at 87 percent only with a flattened netlist that
+At 86.6 percent of the LUTs (89.6 percent of the logic cells) neither
+placement routes with these settings. Run D routed at 87 percent only with a flattened netlist that
 shared logic between lanes and had no reset tree, register chains or
 regions.
 
@@ -90,13 +90,17 @@ x15          68caacd   the 42 on ``lane_reset_seen`` and the crossing    placed 
 x16          e8ce749   the 9 on the crossing clear                       placed in 17 minutes
 x17          e8ce749   the 33 settings flip-flops without reset          stuck
 x18          e8ce749   none                                              stuck
+x19          fe9b77a   none                                              placed in 21 minutes
 ===========  ========  ================================================  ====================
 
 So a set of only nine core clock flip-flops in each lane, on a net shared by
 six lanes, was enough to stop the legalization, where p7 had three. In
 fe9b77a the lane's drop and settings handshakes reset their sources on the
 core clock and leave them without an LSR net, so each lane has the sets of
-p7.
+p7. Its flattened netlist (x19) placed with correct resets, while its four
+placements with kept hierarchy by ``make pnr`` and ``make pnr-seeds`` were
+still in their final strict legalization after 17 minutes and were stopped.
+Since 14dafde the flow places the flattened netlist.
 
 The flattened netlist, written for the control set count with
 ``opt_clean``, has 1,055 flip-flops and 322 logic cells fewer than the
@@ -104,12 +108,59 @@ netlist with kept hierarchy that ``flow/pnr.sh`` places (58,077 and 72,453
 against 59,132 and 72,775 at e8ce749), because inside a kept module
 synthesis keeps logic whose outputs the top leaves unused.
 
-4. Placement and Routing of b6eea23
+4. Placement and Routing of fe9b77a
 ===================================
 
-To be completed from the runs.
+``make pnr`` and ``make pnr-seeds`` at 14dafde placed the flattened netlist
+of fe9b77a (72,307 logic cells and 58,077 flip-flops in the packer, 86.5
+percent). Seeds 1, 2 and 4 placed in 16, 21 and 12 minutes, and seed 3 was still
+in its final strict legalization after 28 minutes and was stopped. The
+placement estimates are shown in the table below, in MHz.
+
+======  ==========  ===========  ===========  ===========  ========  ========
+Seed    core_clk    lane_a_clk   lane_b_clk   sdram_clk    tx_clk    rx_clk
+======  ==========  ===========  ===========  ===========  ========  ========
+Target  75          100          100          100          125       125
+1       44.2        69.9         69.4         81.5         76.0      61.7
+2       49.0        69.0         84.1         72.9         71.4      67.0
+4       45.4        74.9         76.6         65.7         71.0      65.4
+======  ==========  ===========  ===========  ===========  ========  ========
+
+The placement of seed 2 is ``full_device_eighth_seed2_placed.png`` (lanes
+orange, merge tree blue). Each placed seed was routed by ``flow/pnr.sh``
+with its router2 settings and the clock targets as SDC. None converged.
+The overused wires of seed 2 fell to a least value and then rose::
+
+    Info:     iter=1 wires=1476980 overused=120901 overuse=147741
+    Info:     iter=5 wires=1555593 overused=41303 overuse=42470
+    Info:     iter=10 wires=1603568 overused=29358 overuse=29975
+    Info:     iter=14 wires=1639006 overused=34762 overuse=35477
+    Info:     iter=18 wires=1671872 overused=45894 overuse=47034
+
+Seed 4 fell to 31,610 at iteration 10 and rose to 49,725 at iteration 18.
+Seed 1 routed more slowly and stood at 51,289 after 7 iterations. All three
+were stopped after 34 to 43 minutes of routing.
+
+The congestion map of seed 4 at its eighth iteration holds most of the
+overuse in the right half of the die, where the lanes of side B meet the
+merge tree. A copy of the seed 2 placement routed by hand (x19) with the
+same settings but no heat map gave 121,049 overused wires at the first
+iteration against 120,901, and a least value of 29,937 at iteration 9, so
+two runs of one placement did not give the same routing.
+
+So the design with correct resets now places, with one lane clock set in
+every lane, but at 86.5 percent of the logic cells (83.0 percent of the
+LUTs) it does not route with nextpnr-ecp5 0.11 and these settings, as p7
+did not at 89.6 percent. The fill must come down before routing can converge, which needs the merge
+tree or the lanes to take less logic (README open item 2).
 
 5. Not Run
 ==========
 
-To be completed from the runs.
+No routing finished, so no clock has a routed figure, hold included, and
+the routed crossing check, the I/O budget check and the flash image of the
+whole design did not run. Seed 3 did not place. The regions of
+``flow/floorplan.py`` were not used. The copies x15 to x18 and the routings
+of p7 are diagnostics whose scripts are not kept, and their resets are
+wrong. Runs counted as stuck were stopped and did not fail, so a longer run
+could still have legalized.

@@ -129,9 +129,10 @@ The checks that ran again on the merged tree name the merged commit.
 | Rate run at 120,000 events a second | 12,000 full events in 100 ms with the host at line rate, every one logged and matched, peak ring fill 4,072 slots (4.17 MB) growing 40.6 slots a ms, no XOFF; 136.4 ms simulated in 4,369 s | `make -j3 rate-runs RATE_BURST_MS=100`, 23a62e3 on f194fe7 |
 | Rate run past the spill mark | 2,400 events at 120,000 a second, `SPILL_RAISE` lowered to 512 slots, host paced at 100 MB/s: XOFF raised 5 times, worst halt 55 words after XOFF, every event logged and matched | `make -j3 rate-runs`, 23a62e3 on f194fe7 |
 | Unit table | every unit against its estimate from the netlist with kept hierarchy | `make synth unit-table`, 23a62e3 |
-| Packed design | 72,915 of 83,640 logic cells (87.2 percent), 59,132 flip-flops, 116 of 208 EBR, with 57,539 LUT4; 72,260 and 56,904 at a632d7b before the lane restart, 75,242 and 59,856 at bed2a17 | `make pack`, 68caacd |
+| Full-device placement | the flattened netlist of fe9b77a, 72,307 logic cells (86.5 percent), places on seeds 1, 2 and 4 in 16, 21 and 12 minutes with one lane clock set in each lane; seed 3 did not finish legalizing in 28 minutes; no seed routes (open item 1) | `make pnr pnr-seeds`, 14dafde |
+| Packed design | 72,307 of 83,640 logic cells (86.5 percent) in the flattened netlist that is placed, 58,077 flip-flops, 116 of 208 EBR; 72,629 with the kept hierarchy, 72,260 at a632d7b before the lane restart, 75,242 at bed2a17 | `make pack`, 14dafde (RTL of fe9b77a) |
 | Region check | the floorplan stops on an oversized tree strip, a region outside the die and two overlapping regions | `make test-flow`, f0b70c9 |
-| Crossing cells | 14 runs at unrelated jittered clocks pass, 5 planted faults caught | `make test-common`, f13ef9d |
+| Crossing cells | 14 runs at unrelated jittered clocks pass, among them the handshake with its source reset on its own clock and a clock stopped across a reset of the other side, and the synchronizer without reset; 8 planted faults caught | `make test-common`, fe9b77a |
 | Planted faults | 8 of 8 caught, after a clean baseline | `make planted-faults`, ae65e5f |
 | Four-state run | the netlist with Icarus, resets released at 8.1 us, no unknown control output in 4,000 samples from 13.1 to 53.1 us; 3,698 s of build; the same result on the netlist of e8c9c4f | `make sim-four-state`, 0549f75 |
 | Netlist smoke test | smoke case on the synthesized netlist, 16 of 16 events logged and matched, PASS at 936 us; the netlist of 166046b failed with four domain reset names left undriven by synthesis (`runs/netlist_reset_names.rst`) | `make sim-netlist`, 337e983 |
@@ -158,40 +159,29 @@ third above its clock.
 The known issues are listed below. Each stays listed until it is closed by a
 run.
 
-1. Every clock misses its target on the full device, and the current design
-   has not been placed. Run D (86355e3, seed 2) routed with `flow/pnr.sh`
-   at 2f0cce5 and reached `core_clk` 35.8 MHz against 75, `lane_a_clk`
-   61.7 and `lane_b_clk` 61.1 against 100, `sdram_clk` 75.6 against 100,
-   `tx_clk` 100.9 and `rx_clk` 76.7 against 125, routed without clock
-   targets (`runs/full_device_third.rst`). The placements of the design
-   with the reset tree stop in legalization, because nextpnr-ecp5 lets only
-   one flip-flop control set use the flip-flops of a logic tile
-   (`runs/full_device_fifth.rst`). The sets came down from 485 to 142,
-   24 of them small, through the LSR inversion in synthesis and the clear
-   and release split of the reset (0549f75), and the placements of that
-   netlist were still legalizing at the 2-hour limit (static placer, seeds
-   1 and 2, and HeAP). The same logic with one clear net per clock and
-   region placed in 19 minutes as a diagnostic netlist, but clears from the
-   region stages in the RTL, with the lane crossing flip-flops still on
-   clears of their own, did not legalize in 27 minutes and were not
-   committed. The next step is to take the reset off the data registers
-   that a valid bit qualifies (`runs/full_device_sixth.rst`, section 5).
-   A diagnostic netlist with one LSR net per clock placed in 15 minutes,
-   and its routing with the flow's router settings did not converge: the
-   overuse fell to 27,491 wires at iteration 10 and rose to 48,747 at
-   iteration 20 (`runs/full_device_sixth.rst`). So the register chains,
-   the reset stages, the kept hierarchy, the node changes and the regions
-   have no routed figure yet, timing-driven routing with the clock targets
-   has not run, no seed has been compared with a repeat (design review P5),
-   and the routed crossing check has not run. A branch that gave each side
-   one clear per clock (52 sets, 2,500 more LUT4) did not place either and
-   was not merged, because the lane's pointers and lane counters, which a
-   lane reset keeps, need a second reset in the lane clock. The same
-   netlist with every lane clock flip-flop on the side's lane clear placed
-   in 18 minutes as a diagnostic, and its routing diverged as that of x3
-   did. The next steps are a lane reset that also clears the pointers and
-   lane counters, which changes what a lane reset does, and a lower fill
-   (`runs/full_device_seventh.rst`).
+1. Every clock misses its target on the full device, and no placement of
+   the current design has been routed. Run D (86355e3, seed 2) routed with
+   `flow/pnr.sh` at 2f0cce5 and reached `core_clk` 35.8 MHz against 75,
+   `lane_a_clk` 61.7 and `lane_b_clk` 61.1 against 100, `sdram_clk` 75.6
+   against 100, `tx_clk` 100.9 and `rx_clk` 76.7 against 125, routed
+   without clock targets (`runs/full_device_third.rst`). The placements of
+   the designs with the reset tree stopped in the final legalization of
+   nextpnr-ecp5, because a logic tile takes flip-flops of one control set
+   only. A lane reset now clears the lane's pointers and counters
+   (bed2a17), the lane crossing sources reset on the core clock (fe9b77a)
+   and the flow places the flattened netlist (14dafde), so that each lane
+   has one lane clock set, and the design places: seeds 1, 2 and 4 of
+   fe9b77a placed with `make pnr pnr-seeds` at 14dafde, with estimates of
+   `core_clk` 44 to 49 MHz, and seed 3 stayed in legalization
+   (`runs/full_device_eighth.rst`). None of the three routes: the overused
+   wires of seed 2 fell to 29,358 at iteration 10 and rose to 45,894 at
+   iteration 18, and seeds 1 and 4 did the same. The routing of the
+   diagnostic placement p7 at 89.6 percent of the logic cells did not
+   converge with a timing-driven or a wire-length placement, with or
+   without clock targets, so routing needs a lower fill (item 2). So the
+   register chains, the reset stages, the kept hierarchy, the node changes
+   and the regions have no routed figure yet, no seed has been compared with
+   a repeat (design review P5), and the routed crossing check has not run.
 2. The design is above the requirement's estimate of 48,550 LUTs and above
    the aim of 80 percent. It packs to 72,629 of 83,640 logic cells, 86.8
    percent, with 59,132 flip-flops and 116 of 208 EBR (fe9b77a, `make
