@@ -54,7 +54,7 @@ top-level case with the decoder's self-check, the flash image set of the
 flash controller routed alone with its bad copies, whole-design synthesis
 and packing, the control set count of the synthesized netlist, which fails
 on a flip-flop cleared through an inverter LUT, and the reset fan-out check.
-From a clean clone with an empty HOME it took 12 minutes 24 seconds at a632d7b. It needs
+From a clean clone with an empty HOME it took 10 minutes 10 seconds at 77651be. It needs
 yosys, nextpnr-ecp5, ecppack, ecpmulti, ecpunpack, Verilator and Icarus
 Verilog on the path, and Python 3 with pytest. The other entry points are shown below.
 
@@ -65,7 +65,7 @@ Verilog on the path, and Python 3 with pytest. The other entry points are shown 
 | `make unit-table` | resources of every unit against the requirement's estimates (`runs/unit_table.rst`) |
 | `make control-sets` | flip-flop control sets and the logic tiles they hold, from the flattened netlist |
 | `make check-resets` | asynchronous clears on each reset net of the synthesized netlist |
-| `make pnr`, `make pnr-seeds` | full-device place and route, committed seed and three others |
+| `make pnr`, `make pnr-seeds` | full-device place and route of the flattened netlist, committed seed and three others |
 | `make flash-image` | update and golden bitstreams and the 16 MiB flash image of the committed seed, checked |
 | `make flash-small` | the same image set and check on the flash controller routed alone |
 | `make sim-short`, `make sim-case CASE=name` | top-level testbench cases |
@@ -117,7 +117,7 @@ The checks that ran again on the merged tree name the merged commit.
 | Line coverage of the RTL | 98.6 percent, 3,274 of 3,321 lines; lowest units `trc_lane_training` 92.1, `trc_stats` 94.8 and `trc_regs` 97.0 percent | `make -j5 sim-coverage`, 166046b |
 | Reset cases at each port's own release | the six reset cases pass; no port of the reset domain is ready in the cycle before its own final stage releases, and those that must accept at once are ready in the cycle after it; a planted ready that ignores its stage fails `reset_core` | `make sim-case-reset_*`, 8e804fb on f194fe7 |
 | XOFF across a side reset | held through the reset with the link clock present in 461 of 461 samples of each lane reset case; held across four side releases at five clock phases (`make test-xoff`), which the driver of 8e804fb fails | `make test-xoff`, 3cb397a |
-| Review and reset cases on the split reset | 26 of 26 pass, the twelve review cases and the fourteen reset cases, with every first-cycle port check, no stage falling without its clear, no lane reset released before its edge clock restart, no FIFO row offered between a flush and its drop done, and seen equal to logged, lost and discarded on every lane; among them `stop_core_reset`, a core reset during a link clock B stop, whose lane counters a branch with lane counters kept through the stop failed with 64 phantom counts, `reset_lane_a_open` with open captures drained and a retraining lane that rejoins (lane 7 fails on e9321fa), and `reset_lane_a_twice` (fails on bed2a17); 17 minutes | `make -j5 sim-review`, e8ce749 |
+| Review and reset cases on the split reset | 26 of 26 pass, the twelve review cases and the fourteen reset cases, with every first-cycle port check, no stage falling without its clear, no lane reset released before its edge clock restart, no FIFO row offered between a flush and its drop done, and seen equal to logged, lost and discarded on every lane; among them `stop_core_reset`, a core reset during a link clock B stop, whose lane counters a branch with lane counters kept through the stop failed with 64 phantom counts, `reset_lane_a_open` with open captures drained and a retraining lane that rejoins (lane 7 fails on e9321fa), and `reset_lane_a_twice` (fails on bed2a17); 13 minutes | `make -j6 sim-review`, 77651be (RTL of fe9b77a); e8ce749 in 17 minutes with `-j5` |
 | Flip-flop control sets | 90 tile sets, 26 of four flip-flops or fewer, no LSR from an inverter LUT, one lane clock set in each lane; 142 and 24 at a632d7b, 485 and 242 at 1dd7ff4 | `make synth control-sets`, 68caacd |
 | SDRAM resets with events in flight | `reset_sdram_cut` (slot cut at beat 40), `reset_sdram_held` (events held in the encoder) and `reset_sdram_credit` (credit 167 ns before the reset) pass, with the lost slots and events counted | `make sim-case-reset_sdram_cut` and the two others, 94a1697 on f194fe7 |
 | Old-session credit after a card restart | answered by a status datagram of session 0 in `session_restart` and `reset_core`; the RTL of f194fe7 sends none and fails `session_restart` | `make sim-case-session_restart`, 94a1697 on f194fe7 |
@@ -137,7 +137,7 @@ The checks that ran again on the merged tree name the merged commit.
 | Four-state run | the netlist with Icarus, resets released at 8.1 us, no unknown control output in 4,000 samples from 13.1 to 53.1 us; 3,698 s of build; the same result on the netlist of e8c9c4f | `make sim-four-state`, 0549f75 |
 | Netlist smoke test | smoke case on the synthesized netlist, 16 of 16 events logged and matched, PASS at 936 us; the netlist of 166046b failed with four domain reset names left undriven by synthesis (`runs/netlist_reset_names.rst`) | `make sim-netlist`, 337e983 |
 | Pin check | 113 ports on 113 balls, 11 broken files rejected | `make check-pins`, ae65e5f |
-| Clean-checkout test command | passed in 12 minutes 24 seconds from a clean clone with an empty HOME, with lint now in it; 9 minutes 16 seconds at 5d07fcb beside one routing run | `.ci/run`, a632d7b |
+| Clean-checkout test command | passed in 10 minutes 10 seconds from a clean clone with an empty HOME; 11 minutes 34 seconds at e8ce749 and 12 minutes 24 seconds at a632d7b | `.ci/run`, 77651be |
 
 The out-of-context timing of the units is shown below. Each unit is held a
 third above its clock.
