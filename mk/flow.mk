@@ -94,6 +94,17 @@ check-resets: $(FLOW)/$(FLOW_TOP).json
 
 test: check-resets
 
+# A flip-flop behind a final stage is cleared by the stage's parent and only
+# held by the stage, so a stage used as a synchronous reset would release
+# logic that was never cleared (design review P17). The check reads the
+# flattened netlist, whose scope cells give every stage its full path.
+.PHONY: check-stage-resets
+
+check-stage-resets: $(FLOW)/$(FLOW_TOP).flat.json scripts/stage_resets.py
+	$(PYTHON) scripts/stage_resets.py --netlist $< --top $(FLOW_TOP)
+
+test: check-stage-resets
+
 # ----------------------------------------------------------------------------
 # Place and route
 # ----------------------------------------------------------------------------
