@@ -47,6 +47,7 @@ module trc_rgmii_host #(
     longint      resend_asked    = -1;
     logic [15:0] session         = 16'h0;
     int unsigned next_sequence   = 0;
+    int unsigned credited_next   = 0;
     bytes_t      responses[$];
     string       frame_kinds[$];
 
@@ -201,6 +202,7 @@ module trc_rgmii_host #(
     task automatic open_session(logic [15:0] new_session);
         session       = new_session;
         next_sequence = 0;
+        credited_next = 0;
         send_log_port(8'h12, new_session, 32'h0, 32'(WINDOW), 32'h0);
     endtask
 
@@ -210,7 +212,14 @@ module trc_rgmii_host #(
             credits_dropped++;
             return;
         end
+        credited_next = next_sequence;
         send_log_port(8'h11, session, next_sequence, next_sequence + WINDOW, {31'h0, resend});
+    endtask
+
+    // A credit that repeats the last acknowledged point with the resend
+    // flag, so that the card sends every slot received since once more
+    task automatic send_repeat_credit();
+        send_log_port(8'h11, session, credited_next, credited_next + WINDOW, 32'h1);
     endtask
 
     // Each operation is {op, address, data}

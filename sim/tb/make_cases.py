@@ -143,6 +143,36 @@ def sdram_in_flight(trigger):
                      faults=expected_faults), faults
 
 
+def sdram_counts():
+    """Slot counters read around an SDRAM reset that cuts a slot of a cluster."""
+    name = "reset_sdram_counts"
+    seed = 0x5D10
+    rng, builders = _frame(name, seed)
+    for lane in ACTIVE:
+        _two_records(builders[lane], rng)
+    first = _align(builders, ACTIVE)
+
+    # The slot of the first events leaves about 500 words after them, and is
+    # asked for again before the cluster starts
+    start = first + 900
+    for builder in builders:
+        _run_to(builder, start + rng.randint(0, 12), probes=True)
+        builder.record()
+        builder.probes(20)
+    word = start + CLUSTER_RESET_WORDS
+    faults = [{"kind": "resend_request", "word": first, "length": 0},
+              {"kind": "slot_counts", "word": start - 150, "length": 0},
+              {"kind": "reset_sdram", "word": word, "length": RESET_WORDS, "trigger": "cut"},
+              {"kind": "slot_counts", "word": word + 400, "length": 0}]
+    expected_faults = [{"kind": "spill_restart", "word": word, "length": RESET_WORDS, "in_flight": True}]
+
+    _align(builders, range(len(builders)), GAP_WORDS)
+    for lane in ACTIVE:
+        _two_records(builders[lane], rng)
+    return _scenario(name, seed, builders, "Slot counters across an SDRAM reset that cuts a slot",
+                     faults=expected_faults), faults
+
+
 # ----------------------------------------------------------------------------
 # Register requests while a side has no link clock
 # ----------------------------------------------------------------------------
@@ -404,7 +434,7 @@ def write(name, directory):
     image = None
     if name == "top_short":
         scenario, faults = top_short(), None
-    elif name.startswith("reset_sdram_"):
+    elif name.startswith("reset_sdram_") and name[len("reset_sdram_"):] in SDRAM_TRIGGERS:
         scenario, faults = sdram_in_flight(name[len("reset_sdram_"):])
     elif name == "register_side_stop":
         scenario, faults = register_side_stop()
@@ -418,6 +448,8 @@ def write(name, directory):
         scenario, faults = reset_lane_pulses()
     elif name == "reset_lane_a_core":
         scenario, faults = reset_lane_core()
+    elif name == "reset_sdram_counts":
+        scenario, faults = sdram_counts()
     elif name in JOIN_DELAYS:
         scenario, faults = reset_lane_join(name, JOIN_DELAYS[name])
     else:
@@ -439,7 +471,8 @@ def main() -> int:
     names = (["top_short"] + [f"reset_{domain}" for domain in ("lane_a", "lane_b", "core", "sdram", "tx", "rx")]
              + [f"reset_sdram_{trigger}" for trigger in SDRAM_TRIGGERS]
              + ["register_side_stop", "stop_core_reset", "flash_update", "reset_lane_a_open",
-                "reset_lane_a_twice", "reset_lane_a_core"] + list(JOIN_DELAYS))
+                "reset_lane_a_twice", "reset_lane_a_core"] + list(JOIN_DELAYS)
+             + ["reset_sdram_counts"])
     parser = argparse.ArgumentParser(description="Write the short case, the reset cases and the flash case")
     parser.add_argument("names", nargs="*", help=f"cases, all of {', '.join(names)} when none are given")
     parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases")

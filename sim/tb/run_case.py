@@ -28,7 +28,7 @@ STREAM_FAULTS = ("silence",)
 LANE_FAULTS = ("bit_error", "alignment_loss")
 CARD_FAULTS = ("halt", "clock_stop", "length_write", "credit_drop", "session_restart",
                "reset_lane_a", "reset_lane_b", "reset_core", "reset_sdram", "reset_tx", "reset_rx",
-               "lane_registers", "flash_update", "lane_reset_pulses")
+               "lane_registers", "flash_update", "lane_reset_pulses", "resend_request", "slot_counts")
 WORD_NS = 100
 SDRAM_TRIGGERS = ("control", "cut", "held", "credit")
 

@@ -17,6 +17,8 @@ module trc_top_tb;
     localparam logic [15:0] REG_SLOT_TIMEOUT    = 16'h0030;
     localparam logic [15:0] REG_STATUS_INTERVAL = 16'h0038;
     localparam logic [15:0] REG_GLOBAL_COUNTERS = 16'h0060;
+    localparam logic [15:0] REG_SLOTS_WRITTEN   = 16'h0068;
+    localparam logic [15:0] REG_SLOTS_RESENT    = 16'h0070;
     localparam logic [15:0] REG_LANE_COUNTERS   = 16'h0100;
     localparam logic [15:0] REG_FLASH_CONTROL   = 16'h0800;
     localparam logic [15:0] REG_FLASH_ADDRESS   = 16'h0804;
@@ -410,13 +412,14 @@ module trc_top_tb;
     // The credits start with the first log datagram, so the credits that a
     // case drops are sent while slots wait, not before any traffic.
     bit credits_running = 1'b0;
+    bit credits_held    = 1'b0;
 
     initial begin
         wait (credits_running);
         wait (host.log_datagrams > 0);
         forever begin
             #(credit_period_us * 1us);
-            if (credits_running && host.session != 16'h0) host.send_credit();
+            if (credits_running && !credits_held && host.session != 16'h0) host.send_credit();
         end
     end
 
@@ -738,6 +741,63 @@ module trc_top_tb;
         end
     end
 `endif
+
+    // Slot requests at the SDRAM controller
+    // SLOTS_WRITTEN counts every write request since the core reset, and
+    // SLOTS_RESENT every read of a slot other than the oldest one not read
+    // since the last SDRAM reset, both across SDRAM resets.
+    int slot_writes   = 0;
+    int slot_resends  = 0;
+    int oldest_unread = 0;
+    bit slot_read [int];
+
+`ifndef NETLIST
+    always @(posedge sdram_clk) begin
+        if (core_rst_n !== 1'b1) begin
+            slot_writes  = 0;
+            slot_resends = 0;
+        end
+        if (sdram_rst_n !== 1'b1) begin
+            oldest_unread = 0;
+            slot_read.delete();
+        end else if (dut.request_valid && dut.request_ready) begin
+            if (dut.request_write) begin
+                slot_writes++;
+            end else begin
+                if (int'(dut.request_slot) != oldest_unread) slot_resends++;
+                slot_read[int'(dut.request_slot)] = 1'b1;
+                while (slot_read.exists(oldest_unread)) oldest_unread = (oldest_unread + 1) % 65536;
+            end
+        end
+    end
+`endif
+
+    // A counter read returns the value of its last poll, which is less than
+    // 3 us old, so it holds every request from 10 us before the read on.
+    task automatic check_slot_counts(input int word);
+        logic [63:0] operations [$];
+        logic [31:0] values [$];
+        int          written_low, resent_low;
+
+        written_low = slot_writes;
+        resent_low  = slot_resends;
+        #10us;
+        operations.push_back({OP_READ, 8'h00, REG_SLOTS_WRITTEN, 32'h0});
+        operations.push_back({OP_READ, 8'h00, REG_SLOTS_RESENT, 32'h0});
+        register_access(operations, values);
+        if (values.size() != 2) begin
+            fail($sformatf("slot counters at word %0d not read", word));
+            return;
+        end
+        $display("tb: slot counters at word %0d SLOTS_WRITTEN %0d for %0d to %0d requests, SLOTS_RESENT %0d for %0d to %0d %t",
+                 word, values[0], written_low, slot_writes, values[1], resent_low, slot_resends, $realtime);
+        if (values[0] < written_low || values[0] > slot_writes)
+            fail($sformatf("SLOTS_WRITTEN %0d at word %0d, the controller took %0d to %0d write requests", values[0],
+                           word, written_low, slot_writes));
+        if (values[1] < resent_low || values[1] > slot_resends)
+            fail($sformatf("SLOTS_RESENT %0d at word %0d, the controller took %0d to %0d reads of slots read before",
+                           values[1], word, resent_low, slot_resends));
+    endtask
 
     // ========================================================================
     // Lane requests during a side reset
@@ -1139,6 +1199,34 @@ module trc_top_tb;
             fail("the join request cannot be seen in the netlist");
 `endif
 
+        end else if (kind == "resend_request") begin
+            // Credits are held until a slot arrives that no credit has
+            // acknowledged, and the last credit is then sent again with the
+            // resend flag, which reads that slot a second time
+            int resends;
+            wait_word(word);
+            credits_held     = 1'b1;
+            host.auto_credit = 1'b0;
+            for (int step = 0; step < 5000 && host.next_sequence == host.credited_next; step++) #100ns;
+            if (host.next_sequence == host.credited_next) begin
+                fail("no slot arrived to ask for again");
+            end else begin
+                resends = slot_resends;
+                host.send_repeat_credit();
+                $display("tb: credit from slot %0d repeated with the resend flag, %0d slots received since %t",
+                         host.credited_next, host.next_sequence - host.credited_next, $realtime);
+`ifndef NETLIST
+                for (int step = 0; step < 1000 && slot_resends == resends; step++) #100ns;
+                if (slot_resends == resends) fail("no slot was read again after the repeated credit");
+`endif
+            end
+            host.auto_credit = 1'b1;
+            credits_held     = 1'b0;
+
+        end else if (kind == "slot_counts") begin
+            wait_word(word);
+            check_slot_counts(word);
+
         end else if (kind == "reset_sdram") begin
             if (first == 0) begin
                 control_reset("sdram", 2, word, length);
@@ -1317,6 +1405,15 @@ module trc_top_tb;
         for (int counter = 0; counter < GLOBAL_COUNT && counter < values.size(); counter++)
             $write(" %s %0d", GLOBAL_NAME[counter], values[counter]);
         $display("");
+
+`ifndef NETLIST
+        $display("tb: slot requests written %0d, resent %0d", slot_writes, slot_resends);
+        if (values.size() != GLOBAL_COUNT)
+            fail("global counters not read");
+        else if (values[2] != slot_writes || values[4] != slot_resends)
+            fail($sformatf("SLOTS_WRITTEN %0d and SLOTS_RESENT %0d, the controller took %0d writes and %0d resends",
+                           values[2], values[4], slot_writes, slot_resends));
+`endif
 
         file = $fopen({out_dir, "/seen.json"}, "w");
         $fwrite(file, "{");
