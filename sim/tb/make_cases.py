@@ -401,6 +401,58 @@ def reset_lane_join(name, delay):
                      faults=[loss_fault, stop]), [loss_fault, join]
 
 
+def _open_captures(builders, word):
+    """Records on lanes 0, 3 and 5 whose captures are still open at a word."""
+    for lane, post in OPEN_POST_WORDS.items():
+        builder = builders[lane]
+        _run_to(builder, word - 300, probes=True)
+        builder.record()
+        builder.probes(post)
+        if lane == 5:
+            builder.record()
+            builder.probes(post)
+
+
+# The second reset is forced at the last window beat of lane 0's drained
+# event. Lane 0 flushes about 33 core cycles later, once the heartbeat
+# entries behind its record have been read, and the freeze follows the
+# force after 35, two cycles after the flush. A force one beat earlier
+# freezes one cycle after the flush, and two beats earlier in the flush
+# cycle itself, which defers the flush.
+FLUSH_LANE = 0
+FLUSH_LEAD_WORDS = 2
+
+
+def reset_lane_flush():
+    """A second reset of side A whose freeze falls just after lane 0's flush."""
+    name = "reset_lane_a_flush"
+    seed = 0x7E5E
+    rng, builders = _frame(name, seed)
+    for lane in ACTIVE:
+        _two_records(builders[lane], rng)
+    start = _align(builders, ACTIVE)
+    word = start + GAP_WORDS // 2
+    _open_captures(builders, word)
+
+    # Both resets fall in the idle stretch of side A, which the model sees
+    # as one clock stop
+    length = 4 * RESET_WORDS
+    for builder in builders:
+        if builder.lane in SIDE_LANES["A"]:
+            _run_to(builder, word - 100, probes=False)
+            _run_to(builder, word + length + 200, probes=False)
+            builder.preamble()
+    flush = {"kind": "lane_reset_flush", "lane": FLUSH_LANE, "word": word, "length": RESET_WORDS,
+             "lead": FLUSH_LEAD_WORDS}
+    stop = {"kind": "clock_stop", "side": "A", "word": word, "length": length}
+
+    _align(builders, ACTIVE, 400)
+    for lane in ACTIVE:
+        _two_records(builders[lane], rng)
+    return _scenario(name, seed, builders, "Second side A reset frozen just after the flush of lane 0",
+                     faults=[stop]), [flush]
+
+
 # ----------------------------------------------------------------------------
 # Flash update during log traffic
 # ----------------------------------------------------------------------------
@@ -448,6 +500,8 @@ def write(name, directory):
         scenario, faults = reset_lane_pulses()
     elif name == "reset_lane_a_core":
         scenario, faults = reset_lane_core()
+    elif name == "reset_lane_a_flush":
+        scenario, faults = reset_lane_flush()
     elif name == "reset_sdram_counts":
         scenario, faults = sdram_counts()
     elif name in JOIN_DELAYS:
@@ -472,7 +526,7 @@ def main() -> int:
              + [f"reset_sdram_{trigger}" for trigger in SDRAM_TRIGGERS]
              + ["register_side_stop", "stop_core_reset", "flash_update", "reset_lane_a_open",
                 "reset_lane_a_twice", "reset_lane_a_core"] + list(JOIN_DELAYS)
-             + ["reset_sdram_counts"])
+             + ["reset_sdram_counts", "reset_lane_a_flush"])
     parser = argparse.ArgumentParser(description="Write the short case, the reset cases and the flash case")
     parser.add_argument("names", nargs="*", help=f"cases, all of {', '.join(names)} when none are given")
     parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases")

@@ -76,6 +76,8 @@ def fault_lines(case: Path) -> list:
             lines.append((kind, fault["lane"], fault["word"], fault["length"], 0, 0))
         elif kind == "lane_reset_join":
             lines.append((kind, -1, fault["word"], fault["length"], fault["lane"], fault["delay"]))
+        elif kind == "lane_reset_flush":
+            lines.append((kind, -1, fault["word"], fault["length"], fault["lane"], fault["lead"]))
         elif kind in ("clock_stop", "lane_reset_pulses"):
             lines.append((kind, -1, fault["word"], fault["length"], "AB".index(fault["side"]), 0))
         elif kind == "length_write":

@@ -576,6 +576,63 @@ module trc_top_tb;
     end
 `endif
 
+    // Lane restart timing
+    // A freeze in the flush cycle or the three after it meets a row copy that
+    // does not yet follow the cleared lane (design review P19). A flush after
+    // the lane has aligned again ends a drain longer than the retraining
+    // (P22). Both are counted for the cases that aim at them.
+    int flush_freezes = 0;
+    int long_drains   = 0;
+    int drain_words [LANES];
+
+`ifndef NETLIST
+    for (genvar lane = 0; lane < LANES; lane++) begin : restarts
+        int      since_flush = 99;
+        bit      draining    = 1'b0;
+        bit      realigned   = 1'b0;
+        realtime frozen_at   = 0;
+        realtime aligned_at  = 0;
+
+        always_comb
+            drain_words[lane] = dut.merge.leaves[lane].leaf.sending && dut.merge.leaves[lane].leaf.beat_index == 2'd3
+                              ? int'(dut.merge.leaves[lane].leaf.words_left) : 1023;
+
+        always @(posedge dut.lanes[lane].receiver.aligned)
+            if (draining) begin
+                realigned  = 1'b1;
+                aligned_at = $realtime;
+            end
+
+        always @(posedge dut.core_clk) begin
+            int offset;
+            offset = dut.lanes[lane].receiver.flush ? 0 : (since_flush < 99 ? since_flush + 1 : 99);
+            since_flush = offset;
+            if (dut.lanes[lane].receiver.hold_start === 1'b1) begin
+                if (offset <= 3) flush_freezes++;
+                if (offset < 99)
+                    $display("tb: lane %0d frozen %0d core cycles after its flush %t", lane, offset, $realtime);
+                else if (draining)
+                    $display("tb: lane %0d frozen again while draining %t", lane, $realtime);
+                if (!draining) frozen_at = $realtime;
+                draining  = 1'b1;
+                realigned = 1'b0;
+            end
+            if (dut.lanes[lane].receiver.flush === 1'b1 && draining) begin
+                draining = 1'b0;
+                if (realigned) begin
+                    long_drains++;
+                    $display("tb: lane %0d flushed %0d us after its freeze and %0d us after it aligned again %t",
+                             lane, longint'(($realtime - frozen_at) / 1us), longint'(($realtime - aligned_at) / 1us),
+                             $realtime);
+                end else begin
+                    $display("tb: lane %0d flushed %0d ns after its freeze %t", lane,
+                             longint'(($realtime - frozen_at) / 1ns), $realtime);
+                end
+            end
+        end
+    end
+`endif
+
     // XOFF of a side in reset
     // A sample is taken once the link clock has been present and the core
     // out of reset for 100 ns, which covers the reset stages and the
@@ -1199,6 +1256,39 @@ module trc_top_tb;
             fail("the join request cannot be seen in the netlist");
 `endif
 
+        end else if (kind == "lane_reset_flush") begin
+`ifndef NETLIST
+            // The first reset is as short as the hold allows. The second is
+            // forced when the last event that lane first drains has second
+            // window words left, so that its freeze comes just after the
+            // lane's flush, which no register write can aim at.
+            int windows;
+            wait_word(word);
+            @(negedge dut.core_clk);
+            control_forced_at = $realtime;
+            force dut.regs.control = 4'b0001;
+            $display("RESET lane_a asserted by forcing CONTROL bit 0 %t", $realtime);
+            while (dut.lane_hold_n[0] !== 1'b0) @(negedge dut.core_clk);
+            force dut.regs.control = 4'b0000;
+            while (dut.lane_hold_n[0] !== 1'b1) @(negedge dut.core_clk);
+            while (drain_words[first] > second) @(negedge dut.core_clk);
+
+            windows = flush_freezes;
+            control_forced_at = $realtime;
+            force dut.regs.control = 4'b0001;
+            $display("RESET lane_a asserted again by forcing CONTROL bit 0, %0d window words of lane %0d left %t",
+                     drain_words[first], first, $realtime);
+            while (dut.lane_hold_n[0] !== 1'b0) @(negedge dut.core_clk);
+            force dut.regs.control = 4'b0000;
+            #(length * 100ns);
+            release dut.regs.control;
+            register_write(REG_CONTROL, 32'h0);
+            if (flush_freezes == windows)
+                fail($sformatf("the second lane reset froze no lane within three cycles of its flush"));
+`else
+            fail("the lane drain cannot be seen in the netlist");
+`endif
+
         end else if (kind == "resend_request") begin
             // Credits are held until a slot arrives that no credit has
             // acknowledged, and the last credit is then sent again with the
@@ -1452,6 +1542,8 @@ module trc_top_tb;
                      xoff_cycles[3]);
             $display("tb: SDRAM refreshes %0d, timing violations %0d", sdram_refreshes, sdram_errors);
             $display("tb: frames cut by a transmit reset %0d", host.frames_cut);
+            $display("tb: lane freezes within three cycles of a flush %0d, drains past a retraining %0d",
+                     flush_freezes, long_drains);
             if (sdram_errors != 0) fail($sformatf("%0d SDRAM timing violations", sdram_errors));
             if (host.fcs_failures != 0 || host.header_failures != 0)
                 fail($sformatf("host saw %0d FCS and %0d header failures", host.fcs_failures, host.header_failures));
