@@ -14,7 +14,7 @@ ROOT = Path(__file__).resolve().parent.parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
 from trc_model import stimulus  # noqa: E402
-from trc_model.lane import Word  # noqa: E402
+from trc_model.lane import Word, idle  # noqa: E402
 from trc_model.stimulus import LOSS_BURST, PREAMBLE_WORDS, SIDE_LANES, _frame, _run_to, _scenario, write_case  # noqa: E402
 
 GENERATOR = "sim/tb/make_cases.py"
@@ -453,6 +453,68 @@ def reset_lane_flush():
                      faults=[stop]), [flush]
 
 
+# Lane 12 keeps a capture open while side A is reset, so that every event
+# with a later key waits for it and side A drains for longer than it trains
+STALL_LANE = 12
+STALL_PROBES = 10
+DRAIN_EXTRA_WORDS = 600
+DRAIN_CODE_ERRORS = 20
+DRAIN_ERROR_SPACING = 24
+
+
+def reset_lane_drain():
+    """Side A drains events held behind an open capture of lane 12 for longer than it retrains."""
+    name = "reset_lane_a_drain"
+    seed = 0x7E6F
+    rng, builders = _frame(name, seed)
+    for lane in ACTIVE:
+        _two_records(builders[lane], rng)
+    start = _align(builders, ACTIVE)
+
+    # No lane writes probe words during the stall. A lane with a record held
+    # in the merge would otherwise fill its ring and raise XOFF, which would
+    # also halt the probe words that close the stalling capture.
+    for builder in builders:
+        _run_to(builder, start + 100, probes=False)
+    stall = builders[STALL_LANE]
+    _run_to(stall, start + 190)
+    stall.probes(10)
+    stall.record()
+    stall.probes(STALL_PROBES)
+    for lane, post in ((0, 80), (5, 20)):
+        _run_to(builders[lane], start + 290)
+        builders[lane].probes(10)
+        builders[lane].record()
+        builders[lane].probes(post)
+
+    word = start + 600
+    length = RESET_WORDS
+    for builder in builders:
+        if builder.lane in SIDE_LANES["A"]:
+            _run_to(builder, word + length + 200, probes=False)
+            builder.preamble()
+    resume = word + length + 200 + PREAMBLE_WORDS + DRAIN_EXTRA_WORDS
+    _run_to(stall, resume)
+    stall.probes(64)
+    reset = {"kind": "reset_lane_a", "word": word, "length": length}
+    stop = {"kind": "clock_stop", "side": "A", "word": word, "length": length}
+
+    # Lane 0 counts more code errors after it has aligned again than half
+    # the range of its 5-bit count, while its drain still runs. Bit 13 is
+    # code bit 3 of symbol 1, a D0.0 of an idle word.
+    for builder in builders:
+        _run_to(builder, resume, probes=False)
+    errors = [{"kind": "bit_error", "lane": 0, "word": index, "bit": 13}
+              for index in range(resume - DRAIN_EXTRA_WORDS + 50, resume - 50, DRAIN_ERROR_SPACING)
+              if builders[0].words[index] == idle()][:DRAIN_CODE_ERRORS]
+
+    _align(builders, ACTIVE, 300)
+    for lane in ACTIVE:
+        _two_records(builders[lane], rng)
+    return _scenario(name, seed, builders, "Side A drains behind an open capture of lane 12 for longer than it retrains",
+                     faults=[stop] + errors), [reset] + errors
+
+
 # ----------------------------------------------------------------------------
 # Flash update during log traffic
 # ----------------------------------------------------------------------------
@@ -502,6 +564,8 @@ def write(name, directory):
         scenario, faults = reset_lane_core()
     elif name == "reset_lane_a_flush":
         scenario, faults = reset_lane_flush()
+    elif name == "reset_lane_a_drain":
+        scenario, faults = reset_lane_drain()
     elif name == "reset_sdram_counts":
         scenario, faults = sdram_counts()
     elif name in JOIN_DELAYS:
@@ -526,7 +590,7 @@ def main() -> int:
              + [f"reset_sdram_{trigger}" for trigger in SDRAM_TRIGGERS]
              + ["register_side_stop", "stop_core_reset", "flash_update", "reset_lane_a_open",
                 "reset_lane_a_twice", "reset_lane_a_core"] + list(JOIN_DELAYS)
-             + ["reset_sdram_counts", "reset_lane_a_flush"])
+             + ["reset_sdram_counts", "reset_lane_a_flush", "reset_lane_a_drain"])
     parser = argparse.ArgumentParser(description="Write the short case, the reset cases and the flash case")
     parser.add_argument("names", nargs="*", help=f"cases, all of {', '.join(names)} when none are given")
     parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases")

@@ -30,6 +30,7 @@ CARD_FAULTS = ("halt", "clock_stop", "length_write", "credit_drop", "session_res
                "reset_lane_a", "reset_lane_b", "reset_core", "reset_sdram", "reset_tx", "reset_rx",
                "lane_registers", "flash_update", "lane_reset_pulses", "resend_request", "slot_counts")
 WORD_NS = 100
+LONG_DRAIN_CASES = ("reset_lane_a_drain",)
 SDRAM_TRIGGERS = ("control", "cut", "held", "credit")
 
 # Per-case settings: partial slot timeout and host credit period in us. A
@@ -316,6 +317,17 @@ def check_halt(case: Path, out: Path) -> list:
     return [] if early == len(held) else [f"{len(held) - early} events stayed in the tree during the halt"]
 
 
+def check_long_drain(out: Path) -> list:
+    """At least one lane reset drained for longer than the lane took to align again."""
+    found = re.search(r"tb: lane freezes within three cycles of a flush (\d+), drains past a retraining (\d+)",
+                      (out / "sim.log").read_text())
+    if not found:
+        return ["sim.log has no lane restart figures"]
+    drains = int(found.group(2))
+    print(f"  lane drains that outlasted the retraining {drains}")
+    return [] if drains else ["no lane drain outlasted the lane's retraining"]
+
+
 def check_credit_drops(out: Path, wanted: int) -> list:
     found = re.search(r"credits sent (\d+), dropped (\d+)", (out / "sim.log").read_text())
     if not found:
@@ -574,6 +586,8 @@ def main() -> int:
                     problems += check_latency(case, arguments.out)
                 if case.name == "halt":
                     problems += check_halt(case, arguments.out)
+                if case.name in LONG_DRAIN_CASES:
+                    problems += check_long_drain(arguments.out)
                 drops = sum(1 for line in lines if line[0] == "credit_drop")
                 if drops:
                     problems += check_credit_drops(arguments.out, drops)
