@@ -244,6 +244,14 @@ pass stages clear 3,402 to 3,409 each. A synchronizer that drove its domain
 directly cleared 18,216 in the core domain and 6,030 on each lane side
 (``runs/reset_tree.rst``).
 
+No stage may be a synchronous reset, because the flip-flops behind it are
+cleared only by its parent. ``make check-stage-resets`` reads the flattened
+netlist and fails when a stage reaches the LSR of a flip-flop in synchronous
+mode, or when a flip-flop of the stage's own unit and clock loads a constant
+while the stage is low and follows its other inputs while it is high. A
+register of the stage itself, a synchronizer that samples it and a port
+ready read in another unit are not counted as resets.
+
 A unit port takes its ready from the final stage of its own unit, either
 directly or through registers that this stage clears, so no port accepts a
 transfer while the logic behind it is in reset. A crossing inside a unit

@@ -389,8 +389,11 @@ wastes margin or reports wrongly.
      - Every ``trc_reset_sync`` takes an explicit clear, which is its old
        asynchronous input except for the lane's crossing synchronizers,
        whose input falls only with the new clear.
-     - open, a top-level SDRAM reset case that checks ``SLOTS_WRITTEN`` and
-       ``SLOTS_RESENT`` across the reset
+     - ``reset_sdram_counts``, which reads both counters before a cluster
+       and after an SDRAM reset that cuts a slot, and the end-of-run check of
+       both against the requests at the SDRAM controller in every case; with
+       ``spill.count_reset`` cleared by the SDRAM stage both read 256 after
+       the reset
    * - P11
      - A clear from the synchronizer would span the whole domain, 18,216
        flip-flops in the core, and nextpnr-ecp5 times LSR and CE in one
@@ -446,7 +449,9 @@ wastes margin or reports wrongly.
        be a release without a clear.
      - minor
      - none, no flip-flop uses one
-     - open, a netlist check
+     - ``make check-stage-resets`` on the flattened netlist, and its netlist
+       cases in ``tests/cases/stage_resets``; a slot builder reset
+       synchronously by its stage fails on 83 LSR and 13 data inputs
    * - P18
      - A lane reset of a lane whose leaf was already dropped, with its lost
        level already high, cleared the lane's wait for a drop done that the
@@ -463,8 +468,9 @@ wastes margin or reports wrongly.
      - serious
      - A reset that starts before the drop done of the previous one waits
        again without a drain, and no flush is taken in a freeze cycle.
-     - open, the FIFO check after a flush in ``trc_top_tb`` (no case
-       reaches the window)
+     - ``reset_lane_a_flush``, whose second reset freezes lane 0 two core
+       cycles after its flush, with the FIFO check after a flush in
+       ``trc_top_tb``
    * - P20
      - A second lane reset between a count thaw and the marked polls that
        follow it cleared the marks, so the statistics engine stepped from
@@ -488,7 +494,9 @@ wastes margin or reports wrongly.
        copy was frozen.
      - moderate
      - The thaw waits for the clear to be seen, not for the flush.
-     - open, no case drains that long
+     - ``reset_lane_a_drain``, whose lanes 0 and 5 flush about 155 us after
+       they align again while lane 0 counts 20 code errors; fails with the
+       thaw at the flush
    * - P23
      - The frozen copies show the lane two core cycles before the freeze,
        so three cycles of counts are lost, not the one cycle stated.

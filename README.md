@@ -53,7 +53,8 @@ the checker self-tests, the planted faults of `tests/mutants.tsv`, the short
 top-level case with the decoder's self-check, the flash image set of the
 flash controller routed alone with its bad copies, whole-design synthesis
 and packing, the control set count of the synthesized netlist, which fails
-on a flip-flop cleared through an inverter LUT, and the reset fan-out check.
+on a flip-flop cleared through an inverter LUT, the reset fan-out check and
+the check that no final reset stage is a synchronous reset.
 From a clean clone with an empty HOME it took 10 minutes 10 seconds at 77651be. It needs
 yosys, nextpnr-ecp5, ecppack, ecpmulti, ecpunpack, Verilator and Icarus
 Verilog on the path, and Python 3 with pytest. The other entry points are shown below.
@@ -65,6 +66,7 @@ Verilog on the path, and Python 3 with pytest. The other entry points are shown 
 | `make unit-table` | resources of every unit against the requirement's estimates (`runs/unit_table.rst`) |
 | `make control-sets` | flip-flop control sets and the logic tiles they hold, from the flattened netlist |
 | `make check-resets` | asynchronous clears on each reset net of the synthesized netlist |
+| `make check-stage-resets` | no final reset stage used as a synchronous reset, on the flattened netlist |
 | `make pnr`, `make pnr-seeds` | full-device place and route of the flattened netlist, committed seed and three others |
 | `make flash-image` | update and golden bitstreams and the 16 MiB flash image of the committed seed, checked |
 | `make flash-small` | the same image set and check on the flash controller routed alone |
@@ -118,6 +120,11 @@ The checks that ran again on the merged tree name the merged commit.
 | Reset cases at each port's own release | the six reset cases pass; no port of the reset domain is ready in the cycle before its own final stage releases, and those that must accept at once are ready in the cycle after it; a planted ready that ignores its stage fails `reset_core` | `make sim-case-reset_*`, 8e804fb on f194fe7 |
 | XOFF across a side reset | held through the reset with the link clock present in 461 of 461 samples of each lane reset case; held across four side releases at five clock phases (`make test-xoff`), which the driver of 8e804fb fails | `make test-xoff`, 3cb397a |
 | Review and reset cases on the split reset | 26 of 26 pass, the twelve review cases and the fourteen reset cases, with every first-cycle port check, no stage falling without its clear, no lane reset released before its edge clock restart, no FIFO row offered between a flush and its drop done, and seen equal to logged, lost and discarded on every lane; among them `stop_core_reset`, a core reset during a link clock B stop, whose lane counters a branch with lane counters kept through the stop failed with 64 phantom counts, `reset_lane_a_open` with open captures drained and a retraining lane that rejoins (lane 7 fails on e9321fa), and `reset_lane_a_twice` (fails on bed2a17); 13 minutes | `make -j6 sim-review`, 77651be (RTL of fe9b77a); e8ce749 in 17 minutes with `-j5` |
+| Review and reset cases with the new covers | 29 of 29 pass, the 26 above and `reset_sdram_counts`, `reset_lane_a_flush` and `reset_lane_a_drain`, and every case now ends with `SLOTS_WRITTEN` and `SLOTS_RESENT` equal to the requests at the SDRAM controller; 11 minutes 51 seconds | `make -j6 sim-review`, 5a0f0ed |
+| Slot counters across an SDRAM reset | `reset_sdram_counts`: `SLOTS_WRITTEN` 6 before the cluster, 6 after the reset that cuts a slot and 25 at the end, `SLOTS_RESENT` 4 throughout after a repeated credit, each equal to the requests at the SDRAM controller; with `spill.count_reset` cleared by the SDRAM stage both read 256 after the reset (design review P10) | `make sim-case CASE=reset_sdram_counts`, 1f45d2c |
+| Reset stages as synchronous resets | none of the 137 stages of the flattened netlist; a slot builder reset synchronously by its stage fails on 83 synchronous LSR and 13 data inputs; a clean, two bad and a stageless netlist case (design review P17) | `make check-stage-resets test-flow`, 17bfc29 |
+| Second lane reset after a flush | `reset_lane_a_flush`: lane 0 frozen 2 core cycles after its flush, with no FIFO row offered before its drop done; forces aimed 70 to 160 window words earlier miss the window and fail (design review P19) | `make sim-case CASE=reset_lane_a_flush`, c7fdfbb |
+| Lane drain longer than the retraining | `reset_lane_a_drain`: lanes 0 and 5 flushed 404 and 407 us after their freeze, 153 and 156 us after they aligned again, 20 code errors on lane 0 meanwhile, seen equal to logged, lost and discarded; with the count thaw at the flush the lane 0 slice stops the run on a count that moved 20 between polls (design review P22) | `make sim-case CASE=reset_lane_a_drain`, 5a0f0ed |
 | Flip-flop control sets | 90 tile sets, 26 of four flip-flops or fewer, no LSR from an inverter LUT, one lane clock set in each lane; 142 and 24 at a632d7b, 485 and 242 at 1dd7ff4 | `make synth control-sets`, 68caacd |
 | SDRAM resets with events in flight | `reset_sdram_cut` (slot cut at beat 40), `reset_sdram_held` (events held in the encoder) and `reset_sdram_credit` (credit 167 ns before the reset) pass, with the lost slots and events counted | `make sim-case-reset_sdram_cut` and the two others, 94a1697 on f194fe7 |
 | Old-session credit after a card restart | answered by a status datagram of session 0 in `session_restart` and `reset_core`; the RTL of f194fe7 sends none and fails `session_restart` | `make sim-case-session_restart`, 94a1697 on f194fe7 |
@@ -307,16 +314,22 @@ run.
     largest clear net, the core pass stage of lanes 0 to 5, clears 5,029
     flip-flops, above the 4,096 of the check (design review P14). The clear
     nets have no routed timing figure (P11).
-24. No check rejects a final reset stage used as a synchronous reset, which
-    would now be a release without a clear (design review P17), and no
-    top-level case checks `SLOTS_WRITTEN` and `SLOTS_RESENT` across an
-    SDRAM reset (P10).
-25. A record cut by a link clock stop while its entry is committed or
+24. A record cut by a link clock stop while its entry is committed or
     published stays counted as seen and is neither logged nor lost
     (specification section 15, design review P24). No case stops the clock
     in that window.
-26. A second lane reset within four core cycles of the flush of the first
-    (design review P19) and a drain longer than the lane's retraining (P22)
-    were fixed from the worked cases and have no case of their own. The
-    FIFO check after a flush in `trc_top_tb` would catch P19, but no
-    committed case reaches its window.
+25. `make check-stage-resets` evaluates only the LUTs between a stage and a
+    flip-flop and takes their other inputs and any carry cell as free, so a
+    reset folded through a carry chain, or one that only correlated inputs
+    make constant, is not found. A stage read as a port ready by another
+    unit and a synchronizer that samples a stage are not counted as resets.
+26. `reset_lane_a_flush` forces its second reset at the last window beat of
+    lane 0, and lane 0 flushes about 33 core cycles later, once the
+    heartbeat entries behind its record are read. A change of that drain
+    time moves the freeze out of the window, and the case then fails on
+    its own check rather than passing without reaching it.
+27. `reset_lane_a_drain` sends no record on side A between the lanes'
+    alignment and their drop done, because the reference model rejoins a
+    lane at its first heartbeat after training and would expect such a
+    record logged, where by specification section 7.6 the card loses it
+    and counts it as lost.
