@@ -14,7 +14,7 @@ ROOT = Path(__file__).resolve().parent.parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
 from trc_model import stimulus  # noqa: E402
-from trc_model.lane import Word  # noqa: E402
+from trc_model.lane import Word, idle  # noqa: E402
 from trc_model.stimulus import LOSS_BURST, PREAMBLE_WORDS, SIDE_LANES, _frame, _run_to, _scenario, write_case  # noqa: E402
 
 GENERATOR = "sim/tb/make_cases.py"
@@ -140,6 +140,36 @@ def sdram_in_flight(trigger):
     for lane in ACTIVE:
         _two_records(builders[lane], rng)
     return _scenario(name, seed, builders, f"SDRAM domain reset on {SDRAM_TRIGGER_TEXT[trigger]}",
+                     faults=expected_faults), faults
+
+
+def sdram_counts():
+    """Slot counters read around an SDRAM reset that cuts a slot of a cluster."""
+    name = "reset_sdram_counts"
+    seed = 0x5D10
+    rng, builders = _frame(name, seed)
+    for lane in ACTIVE:
+        _two_records(builders[lane], rng)
+    first = _align(builders, ACTIVE)
+
+    # The slot of the first events leaves about 500 words after them, and is
+    # asked for again before the cluster starts
+    start = first + 900
+    for builder in builders:
+        _run_to(builder, start + rng.randint(0, 12), probes=True)
+        builder.record()
+        builder.probes(20)
+    word = start + CLUSTER_RESET_WORDS
+    faults = [{"kind": "resend_request", "word": first, "length": 0},
+              {"kind": "slot_counts", "word": start - 150, "length": 0},
+              {"kind": "reset_sdram", "word": word, "length": RESET_WORDS, "trigger": "cut"},
+              {"kind": "slot_counts", "word": word + 400, "length": 0}]
+    expected_faults = [{"kind": "spill_restart", "word": word, "length": RESET_WORDS, "in_flight": True}]
+
+    _align(builders, range(len(builders)), GAP_WORDS)
+    for lane in ACTIVE:
+        _two_records(builders[lane], rng)
+    return _scenario(name, seed, builders, "Slot counters across an SDRAM reset that cuts a slot",
                      faults=expected_faults), faults
 
 
@@ -371,6 +401,120 @@ def reset_lane_join(name, delay):
                      faults=[loss_fault, stop]), [loss_fault, join]
 
 
+def _open_captures(builders, word):
+    """Records on lanes 0, 3 and 5 whose captures are still open at a word."""
+    for lane, post in OPEN_POST_WORDS.items():
+        builder = builders[lane]
+        _run_to(builder, word - 300, probes=True)
+        builder.record()
+        builder.probes(post)
+        if lane == 5:
+            builder.record()
+            builder.probes(post)
+
+
+# The second reset is forced at the last window beat of lane 0's drained
+# event. Lane 0 flushes about 33 core cycles later, once the heartbeat
+# entries behind its record have been read, and the freeze follows the
+# force after 35, two cycles after the flush. A force one beat earlier
+# freezes one cycle after the flush, and two beats earlier in the flush
+# cycle itself, which defers the flush.
+FLUSH_LANE = 0
+FLUSH_LEAD_WORDS = 2
+
+
+def reset_lane_flush():
+    """A second reset of side A whose freeze falls just after lane 0's flush."""
+    name = "reset_lane_a_flush"
+    seed = 0x7E5E
+    rng, builders = _frame(name, seed)
+    for lane in ACTIVE:
+        _two_records(builders[lane], rng)
+    start = _align(builders, ACTIVE)
+    word = start + GAP_WORDS // 2
+    _open_captures(builders, word)
+
+    # Both resets fall in the idle stretch of side A, which the model sees
+    # as one clock stop
+    length = 4 * RESET_WORDS
+    for builder in builders:
+        if builder.lane in SIDE_LANES["A"]:
+            _run_to(builder, word - 100, probes=False)
+            _run_to(builder, word + length + 200, probes=False)
+            builder.preamble()
+    flush = {"kind": "lane_reset_flush", "lane": FLUSH_LANE, "word": word, "length": RESET_WORDS,
+             "lead": FLUSH_LEAD_WORDS}
+    stop = {"kind": "clock_stop", "side": "A", "word": word, "length": length}
+
+    _align(builders, ACTIVE, 400)
+    for lane in ACTIVE:
+        _two_records(builders[lane], rng)
+    return _scenario(name, seed, builders, "Second side A reset frozen just after the flush of lane 0",
+                     faults=[stop]), [flush]
+
+
+# Lane 12 keeps a capture open while side A is reset, so that every event
+# with a later key waits for it and side A drains for longer than it trains
+STALL_LANE = 12
+STALL_PROBES = 10
+DRAIN_EXTRA_WORDS = 600
+DRAIN_CODE_ERRORS = 20
+DRAIN_ERROR_SPACING = 24
+
+
+def reset_lane_drain():
+    """Side A drains events held behind an open capture of lane 12 for longer than it retrains."""
+    name = "reset_lane_a_drain"
+    seed = 0x7E6F
+    rng, builders = _frame(name, seed)
+    for lane in ACTIVE:
+        _two_records(builders[lane], rng)
+    start = _align(builders, ACTIVE)
+
+    # No lane writes probe words during the stall. A lane with a record held
+    # in the merge would otherwise fill its ring and raise XOFF, which would
+    # also halt the probe words that close the stalling capture.
+    for builder in builders:
+        _run_to(builder, start + 100, probes=False)
+    stall = builders[STALL_LANE]
+    _run_to(stall, start + 190)
+    stall.probes(10)
+    stall.record()
+    stall.probes(STALL_PROBES)
+    for lane, post in ((0, 80), (5, 20)):
+        _run_to(builders[lane], start + 290)
+        builders[lane].probes(10)
+        builders[lane].record()
+        builders[lane].probes(post)
+
+    word = start + 600
+    length = RESET_WORDS
+    for builder in builders:
+        if builder.lane in SIDE_LANES["A"]:
+            _run_to(builder, word + length + 200, probes=False)
+            builder.preamble()
+    resume = word + length + 200 + PREAMBLE_WORDS + DRAIN_EXTRA_WORDS
+    _run_to(stall, resume)
+    stall.probes(64)
+    reset = {"kind": "reset_lane_a", "word": word, "length": length}
+    stop = {"kind": "clock_stop", "side": "A", "word": word, "length": length}
+
+    # Lane 0 counts more code errors after it has aligned again than half
+    # the range of its 5-bit count, while its drain still runs. Bit 13 is
+    # code bit 3 of symbol 1, a D0.0 of an idle word.
+    for builder in builders:
+        _run_to(builder, resume, probes=False)
+    errors = [{"kind": "bit_error", "lane": 0, "word": index, "bit": 13}
+              for index in range(resume - DRAIN_EXTRA_WORDS + 50, resume - 50, DRAIN_ERROR_SPACING)
+              if builders[0].words[index] == idle()][:DRAIN_CODE_ERRORS]
+
+    _align(builders, ACTIVE, 300)
+    for lane in ACTIVE:
+        _two_records(builders[lane], rng)
+    return _scenario(name, seed, builders, "Side A drains behind an open capture of lane 12 for longer than it retrains",
+                     faults=[stop] + errors), [reset] + errors
+
+
 # ----------------------------------------------------------------------------
 # Flash update during log traffic
 # ----------------------------------------------------------------------------
@@ -404,7 +548,7 @@ def write(name, directory):
     image = None
     if name == "top_short":
         scenario, faults = top_short(), None
-    elif name.startswith("reset_sdram_"):
+    elif name.startswith("reset_sdram_") and name[len("reset_sdram_"):] in SDRAM_TRIGGERS:
         scenario, faults = sdram_in_flight(name[len("reset_sdram_"):])
     elif name == "register_side_stop":
         scenario, faults = register_side_stop()
@@ -418,6 +562,12 @@ def write(name, directory):
         scenario, faults = reset_lane_pulses()
     elif name == "reset_lane_a_core":
         scenario, faults = reset_lane_core()
+    elif name == "reset_lane_a_flush":
+        scenario, faults = reset_lane_flush()
+    elif name == "reset_lane_a_drain":
+        scenario, faults = reset_lane_drain()
+    elif name == "reset_sdram_counts":
+        scenario, faults = sdram_counts()
     elif name in JOIN_DELAYS:
         scenario, faults = reset_lane_join(name, JOIN_DELAYS[name])
     else:
@@ -439,7 +589,8 @@ def main() -> int:
     names = (["top_short"] + [f"reset_{domain}" for domain in ("lane_a", "lane_b", "core", "sdram", "tx", "rx")]
              + [f"reset_sdram_{trigger}" for trigger in SDRAM_TRIGGERS]
              + ["register_side_stop", "stop_core_reset", "flash_update", "reset_lane_a_open",
-                "reset_lane_a_twice", "reset_lane_a_core"] + list(JOIN_DELAYS))
+                "reset_lane_a_twice", "reset_lane_a_core"] + list(JOIN_DELAYS)
+             + ["reset_sdram_counts", "reset_lane_a_flush", "reset_lane_a_drain"])
     parser = argparse.ArgumentParser(description="Write the short case, the reset cases and the flash case")
     parser.add_argument("names", nargs="*", help=f"cases, all of {', '.join(names)} when none are given")
     parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases")

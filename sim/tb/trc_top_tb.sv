@@ -17,6 +17,8 @@ module trc_top_tb;
     localparam logic [15:0] REG_SLOT_TIMEOUT    = 16'h0030;
     localparam logic [15:0] REG_STATUS_INTERVAL = 16'h0038;
     localparam logic [15:0] REG_GLOBAL_COUNTERS = 16'h0060;
+    localparam logic [15:0] REG_SLOTS_WRITTEN   = 16'h0068;
+    localparam logic [15:0] REG_SLOTS_RESENT    = 16'h0070;
     localparam logic [15:0] REG_LANE_COUNTERS   = 16'h0100;
     localparam logic [15:0] REG_FLASH_CONTROL   = 16'h0800;
     localparam logic [15:0] REG_FLASH_ADDRESS   = 16'h0804;
@@ -410,13 +412,14 @@ module trc_top_tb;
     // The credits start with the first log datagram, so the credits that a
     // case drops are sent while slots wait, not before any traffic.
     bit credits_running = 1'b0;
+    bit credits_held    = 1'b0;
 
     initial begin
         wait (credits_running);
         wait (host.log_datagrams > 0);
         forever begin
             #(credit_period_us * 1us);
-            if (credits_running && host.session != 16'h0) host.send_credit();
+            if (credits_running && !credits_held && host.session != 16'h0) host.send_credit();
         end
     end
 
@@ -568,6 +571,63 @@ module trc_top_tb;
             if (flushed && dut.fifo_valid[lane] === 1'b1) begin
                 fail($sformatf("lane %0d offered a FIFO row after its flush and before its drop done", lane));
                 flushed <= 1'b0;
+            end
+        end
+    end
+`endif
+
+    // Lane restart timing
+    // A freeze in the flush cycle or the three after it meets a row copy that
+    // does not yet follow the cleared lane (design review P19). A flush after
+    // the lane has aligned again ends a drain longer than the retraining
+    // (P22). Both are counted for the cases that aim at them.
+    int flush_freezes = 0;
+    int long_drains   = 0;
+    int drain_words [LANES];
+
+`ifndef NETLIST
+    for (genvar lane = 0; lane < LANES; lane++) begin : restarts
+        int      since_flush = 99;
+        bit      draining    = 1'b0;
+        bit      realigned   = 1'b0;
+        realtime frozen_at   = 0;
+        realtime aligned_at  = 0;
+
+        always_comb
+            drain_words[lane] = dut.merge.leaves[lane].leaf.sending && dut.merge.leaves[lane].leaf.beat_index == 2'd3
+                              ? int'(dut.merge.leaves[lane].leaf.words_left) : 1023;
+
+        always @(posedge dut.lanes[lane].receiver.aligned)
+            if (draining) begin
+                realigned  = 1'b1;
+                aligned_at = $realtime;
+            end
+
+        always @(posedge dut.core_clk) begin
+            int offset;
+            offset = dut.lanes[lane].receiver.flush ? 0 : (since_flush < 99 ? since_flush + 1 : 99);
+            since_flush = offset;
+            if (dut.lanes[lane].receiver.hold_start === 1'b1) begin
+                if (offset <= 3) flush_freezes++;
+                if (offset < 99)
+                    $display("tb: lane %0d frozen %0d core cycles after its flush %t", lane, offset, $realtime);
+                else if (draining)
+                    $display("tb: lane %0d frozen again while draining %t", lane, $realtime);
+                if (!draining) frozen_at = $realtime;
+                draining  = 1'b1;
+                realigned = 1'b0;
+            end
+            if (dut.lanes[lane].receiver.flush === 1'b1 && draining) begin
+                draining = 1'b0;
+                if (realigned) begin
+                    long_drains++;
+                    $display("tb: lane %0d flushed %0d us after its freeze and %0d us after it aligned again %t",
+                             lane, longint'(($realtime - frozen_at) / 1us), longint'(($realtime - aligned_at) / 1us),
+                             $realtime);
+                end else begin
+                    $display("tb: lane %0d flushed %0d ns after its freeze %t", lane,
+                             longint'(($realtime - frozen_at) / 1ns), $realtime);
+                end
             end
         end
     end
@@ -738,6 +798,63 @@ module trc_top_tb;
         end
     end
 `endif
+
+    // Slot requests at the SDRAM controller
+    // SLOTS_WRITTEN counts every write request since the core reset, and
+    // SLOTS_RESENT every read of a slot other than the oldest one not read
+    // since the last SDRAM reset, both across SDRAM resets.
+    int slot_writes   = 0;
+    int slot_resends  = 0;
+    int oldest_unread = 0;
+    bit slot_read [int];
+
+`ifndef NETLIST
+    always @(posedge sdram_clk) begin
+        if (core_rst_n !== 1'b1) begin
+            slot_writes  = 0;
+            slot_resends = 0;
+        end
+        if (sdram_rst_n !== 1'b1) begin
+            oldest_unread = 0;
+            slot_read.delete();
+        end else if (dut.request_valid && dut.request_ready) begin
+            if (dut.request_write) begin
+                slot_writes++;
+            end else begin
+                if (int'(dut.request_slot) != oldest_unread) slot_resends++;
+                slot_read[int'(dut.request_slot)] = 1'b1;
+                while (slot_read.exists(oldest_unread)) oldest_unread = (oldest_unread + 1) % 65536;
+            end
+        end
+    end
+`endif
+
+    // A counter read returns the value of its last poll, which is less than
+    // 3 us old, so it holds every request from 10 us before the read on.
+    task automatic check_slot_counts(input int word);
+        logic [63:0] operations [$];
+        logic [31:0] values [$];
+        int          written_low, resent_low;
+
+        written_low = slot_writes;
+        resent_low  = slot_resends;
+        #10us;
+        operations.push_back({OP_READ, 8'h00, REG_SLOTS_WRITTEN, 32'h0});
+        operations.push_back({OP_READ, 8'h00, REG_SLOTS_RESENT, 32'h0});
+        register_access(operations, values);
+        if (values.size() != 2) begin
+            fail($sformatf("slot counters at word %0d not read", word));
+            return;
+        end
+        $display("tb: slot counters at word %0d SLOTS_WRITTEN %0d for %0d to %0d requests, SLOTS_RESENT %0d for %0d to %0d %t",
+                 word, values[0], written_low, slot_writes, values[1], resent_low, slot_resends, $realtime);
+        if (values[0] < written_low || values[0] > slot_writes)
+            fail($sformatf("SLOTS_WRITTEN %0d at word %0d, the controller took %0d to %0d write requests", values[0],
+                           word, written_low, slot_writes));
+        if (values[1] < resent_low || values[1] > slot_resends)
+            fail($sformatf("SLOTS_RESENT %0d at word %0d, the controller took %0d to %0d reads of slots read before",
+                           values[1], word, resent_low, slot_resends));
+    endtask
 
     // ========================================================================
     // Lane requests during a side reset
@@ -1139,6 +1256,67 @@ module trc_top_tb;
             fail("the join request cannot be seen in the netlist");
 `endif
 
+        end else if (kind == "lane_reset_flush") begin
+`ifndef NETLIST
+            // The first reset is as short as the hold allows. The second is
+            // forced when the last event that lane first drains has second
+            // window words left, so that its freeze comes just after the
+            // lane's flush, which no register write can aim at.
+            int windows;
+            wait_word(word);
+            @(negedge dut.core_clk);
+            control_forced_at = $realtime;
+            force dut.regs.control = 4'b0001;
+            $display("RESET lane_a asserted by forcing CONTROL bit 0 %t", $realtime);
+            while (dut.lane_hold_n[0] !== 1'b0) @(negedge dut.core_clk);
+            force dut.regs.control = 4'b0000;
+            while (dut.lane_hold_n[0] !== 1'b1) @(negedge dut.core_clk);
+            while (drain_words[first] > second) @(negedge dut.core_clk);
+
+            windows = flush_freezes;
+            control_forced_at = $realtime;
+            force dut.regs.control = 4'b0001;
+            $display("RESET lane_a asserted again by forcing CONTROL bit 0, %0d window words of lane %0d left %t",
+                     drain_words[first], first, $realtime);
+            while (dut.lane_hold_n[0] !== 1'b0) @(negedge dut.core_clk);
+            force dut.regs.control = 4'b0000;
+            #(length * 100ns);
+            release dut.regs.control;
+            register_write(REG_CONTROL, 32'h0);
+            if (flush_freezes == windows)
+                fail($sformatf("the second lane reset froze no lane within three cycles of its flush"));
+`else
+            fail("the lane drain cannot be seen in the netlist");
+`endif
+
+        end else if (kind == "resend_request") begin
+            // Credits are held until a slot arrives that no credit has
+            // acknowledged, and the last credit is then sent again with the
+            // resend flag, which reads that slot a second time
+            int resends;
+            wait_word(word);
+            credits_held     = 1'b1;
+            host.auto_credit = 1'b0;
+            for (int step = 0; step < 5000 && host.next_sequence == host.credited_next; step++) #100ns;
+            if (host.next_sequence == host.credited_next) begin
+                fail("no slot arrived to ask for again");
+            end else begin
+                resends = slot_resends;
+                host.send_repeat_credit();
+                $display("tb: credit from slot %0d repeated with the resend flag, %0d slots received since %t",
+                         host.credited_next, host.next_sequence - host.credited_next, $realtime);
+`ifndef NETLIST
+                for (int step = 0; step < 1000 && slot_resends == resends; step++) #100ns;
+                if (slot_resends == resends) fail("no slot was read again after the repeated credit");
+`endif
+            end
+            host.auto_credit = 1'b1;
+            credits_held     = 1'b0;
+
+        end else if (kind == "slot_counts") begin
+            wait_word(word);
+            check_slot_counts(word);
+
         end else if (kind == "reset_sdram") begin
             if (first == 0) begin
                 control_reset("sdram", 2, word, length);
@@ -1318,6 +1496,15 @@ module trc_top_tb;
             $write(" %s %0d", GLOBAL_NAME[counter], values[counter]);
         $display("");
 
+`ifndef NETLIST
+        $display("tb: slot requests written %0d, resent %0d", slot_writes, slot_resends);
+        if (values.size() != GLOBAL_COUNT)
+            fail("global counters not read");
+        else if (values[2] != slot_writes || values[4] != slot_resends)
+            fail($sformatf("SLOTS_WRITTEN %0d and SLOTS_RESENT %0d, the controller took %0d writes and %0d resends",
+                           values[2], values[4], slot_writes, slot_resends));
+`endif
+
         file = $fopen({out_dir, "/seen.json"}, "w");
         $fwrite(file, "{");
         for (int lane = 0; lane < LANES; lane++)
@@ -1355,6 +1542,8 @@ module trc_top_tb;
                      xoff_cycles[3]);
             $display("tb: SDRAM refreshes %0d, timing violations %0d", sdram_refreshes, sdram_errors);
             $display("tb: frames cut by a transmit reset %0d", host.frames_cut);
+            $display("tb: lane freezes within three cycles of a flush %0d, drains past a retraining %0d",
+                     flush_freezes, long_drains);
             if (sdram_errors != 0) fail($sformatf("%0d SDRAM timing violations", sdram_errors));
             if (host.fcs_failures != 0 || host.header_failures != 0)
                 fail($sformatf("host saw %0d FCS and %0d header failures", host.fcs_failures, host.header_failures));
