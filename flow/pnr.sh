@@ -19,9 +19,11 @@ mkdir -p "$output"
 # ----------------------------------------------------------------------------
 # Both placers honour regions only when they legalize. HeAP legalizes in
 # every pass and the static placer once, so floorplanned runs keep the
-# static placer. Placement is driven by timing, with the LPF's clock targets.
-# PLACE_OPTIONS adds options for experiments, for example --no-tmdriv.
-placement="--placer static ${PLACE_OPTIONS:-}"
+# static placer. The placement is driven by wire length alone, because the
+# timing-driven placements of the same netlist left router2 with 29,000 or
+# more overused wires at best, against 2,100 to 4,600 (Ninth Full-Device Runs
+# Record, section 3). PLACE_OPTIONS adds options for experiments.
+placement="--placer static --no-tmdriv ${PLACE_OPTIONS:-}"
 if [ -n "$floorplan" ]; then
     placement="$placement --pre-place $floorplan"
 fi

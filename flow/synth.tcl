@@ -74,7 +74,15 @@ simplemap
 lattice_gsr
 attrmvcp -copy -attr syn_useioff
 opt_clean
-synth_ecp5 -iopad -nowidelut -top $top -run map_luts: -json $build/$top.json
+
+# LUTs are mapped by abc with its default LUT script in place of abc9,
+# because LUT sites are the scarce resource. The RTL of fe9b77a packs to
+# 70,861 logic cells this way, 72,307 with abc9 and 74,279 with abc9 and PFU
+# muxes (runs/full_device_ninth.rst).
+check -latchonly -assert
+abc -lut 4
+clean
+synth_ecp5 -iopad -nowidelut -top $top -run map_cells: -json $build/$top.json
 
 # ----------------------------------------------------------------------------
 # Report

@@ -1,0 +1,102 @@
+.. ===========================================================================
+.. full_device_ninth.rst
+.. Run record of the LUT mapping and wire-length placements
+.. ===========================================================================
+
+==============================
+Ninth Full-Device Runs Record
+==============================
+
+1. Question
+===========
+
+The eighth record left the design placed at 86.5 percent of the logic cells
+and unroutable, with router2's overuse falling to about 30,000 wires and
+rising again. These runs asked whether synthesis can free LUT sites without
+a change of function, whether router1 or other router2 settings route the
+placements that exist, and how close a wire-length placement comes. Every
+run places the flattened netlist of the RTL of fe9b77a (the RTL at 14dafde)
+with ``nextpnr-ecp5 --placer static`` and ``constraints/trc_top.lpf``, and
+routes with the router2 settings of ``flow/pnr.sh`` and its clock targets,
+unless the table says otherwise.
+
+2. LUT Mapping
+==============
+
+``flow/synth.tcl`` mapped LUTs with ``abc9``, the default of
+``synth_ecp5``. The table below gives the packed logic cells of the
+flattened netlist for each mapping. Only the mapping step differs, so the
+flip-flops and block RAMs are the same in every row.
+
+=========================================  ============  ======
+Mapping                                    Logic cells   Fill
+=========================================  ============  ======
+``abc9``, ``-nowidelut`` (14dafde)         72,307        86.5 %
+``abc9`` with PFU muxes                    74,279        88.8 %
+``abc -lut 4``, default script             70,861        84.7 %
+``abc -lut 4``, area script (``if -a``)    72,299        86.4 %
+=========================================  ============  ======
+
+``abc -lut 4`` removes 1,446 cells, so ``flow/synth.tcl`` now maps with it.
+The smoke case passed on its netlist (``make sim-netlist``, 4,054 words,
+every event logged and matched). A copy whose reset stages were tied to one
+removed every hold of the reset split and packed to 69,558 cells, which
+bounds the saving of design review P13 at 1,303 cells, 1,032 of them in the
+lanes. The merge tree gains nothing from it.
+
+3. Placement
+============
+
+The netlist of ``abc -lut 4`` was placed on seeds 1 to 4 twice, driven by
+timing as ``flow/pnr.sh`` did and by wire length alone (``--no-tmdriv``).
+The timing-driven placements took about 13 minutes where they legalized,
+seed 4 did not finish legalizing in 25 minutes, and their routings fell to
+at least 29,480 overused wires and rose again, as in the eighth record. The
+wire-length placements took about 8 minutes each. Their half-perimeter wire
+length after refinement was 510,206 to 527,162 against about 714,000, and
+their placement estimate of ``core_clk`` was 41.2 to 43.0 MHz against 45.4
+to 46.7 MHz, so the timing weight bought almost nothing. The lowest overuse
+of each routing is shown below with its iteration.
+
+======  =====================  ======================
+Seed    Timing-driven          Wire length
+======  =====================  ======================
+1       29,480 (9)             3,270 (19)
+2       40,709 (6), stopped    4,563 (18)
+3       53,490 (5), stopped    2,400 (21)
+4       did not legalize       2,065 (23)
+======  =====================  ======================
+
+``flow/pnr.sh`` places by wire length again. Every wire-length routing then
+rose, to 10,000 to 16,000 overused wires by iteration 40, while the wires in
+use grew from 1.49 million to 1.59 million. At the least overuse of seed 4
+the overused wires sit in two areas of about 32 by 24 tiles, which hold
+leaves 12 to 15, nodes 11 and 12 and lanes 12 to 15, and leaves 0 to 5,
+nodes 0 to 3 and lanes 0 to 5. The nets that cross them are spread over the
+link beats and bounds, the lane FIFO rows, ring words and heartbeat keys,
+and no net group stands out::
+
+    Info:     iter=20 wires=1539959 overused=2143 overuse=2146 archfail=NA
+    Info:     iter=25 wires=1548010 overused=2129 overuse=2130 archfail=NA
+    Info:     iter=30 wires=1555922 overused=2859 overuse=2872 archfail=NA
+    Info:     iter=40 wires=1585844 overused=10291 overuse=10390 archfail=NA
+
+4. Router Settings
+==================
+
+The same four wire-length placements were routed with
+``router2/currCongWeightMult`` at 1.15 in place of 1.3, so that the present
+congestion cost grows more slowly. The least overuse was 2,908, 4,291, 2,227
+and 1,835 wires on seeds 1 to 4, at iterations 18 to 26, and the overuse
+rose after it as before. The growth of the present cost is therefore not
+what stops the routing. The placements of fe9b77a with ``abc9`` (seeds 2
+and 4 of the eighth record) were also routed with router1. On seed 2 it had
+272,864 of 345,595 arcs left after 221,000 iterations and 14 minutes, and on
+seed 4 it ripped up 991 of every 1,000 arcs it routed, so both were stopped.
+
+5. Not Run
+==========
+
+No routing converged, so no clock has a routed figure. The timing-driven
+placements were not routed to their end, and the copy without reset holds is
+a measurement whose resets are wrong.
