@@ -48,14 +48,20 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
 # With the defaults the overuse fell to about 1,600 wires and then rose
 # again. A slower rise of the present congestion cost, a plain A* estimate
 # and a margin of 8 tiles around each net's box let it converge (Third
-# Full-Device Runs Record, section 5).
-sed -E 's|^( *)"router": "router[12]",$|\1"router": "router2",\
+# Full-Device Runs Record, section 5). The wire-length placement leaves
+# timing_driven cleared, and router2 is driven by timing again, because the
+# timing-driven routing of one placement fell to 836 overused wires against
+# 1,835 (Ninth Full-Device Runs Record, section 4).
+sed -E -e 's|^( *)"router": "router[12]",$|\1"router": "router2",\
 \1"router2/currCongWeightMult": "1.3",\
 \1"router2/estimateWeight": "1.0",\
 \1"router2/bbMargin/x": "8",\
-\1"router2/bbMargin/y": "8",|' "$output/placed.json" > "$output/placed_settings.json"
-settings=$(head -c 20000 "$output/placed_settings.json" | grep -c -e '"router2/' -e '"router": "router2"')
-[ "$settings" -eq 5 ] || { echo "pnr: router2 settings not set in the placed netlist ($settings of 5)"; exit 1; }
+\1"router2/bbMargin/y": "8",|' \
+    -e 's|^( *)"timing_driven": "0+",$|\1"timing_driven": "00000000000000000000000000000001",|' \
+    "$output/placed.json" > "$output/placed_settings.json"
+settings=$(head -c 20000 "$output/placed_settings.json" | grep -c -e '"router2/' -e '"router": "router2"' \
+    -e '"timing_driven": "0*1"')
+[ "$settings" -eq 6 ] || { echo "pnr: router2 settings not set in the placed netlist ($settings of 6)"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Clock targets

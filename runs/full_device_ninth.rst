@@ -89,7 +89,18 @@ The same four wire-length placements were routed with
 congestion cost grows more slowly. The least overuse was 2,908, 4,291, 2,227
 and 1,835 wires on seeds 1 to 4, at iterations 18 to 26, and the overuse
 rose after it as before. The growth of the present cost is therefore not
-what stops the routing. The placements of fe9b77a with ``abc9`` (seeds 2
+what stops the routing.
+
+The wire-length placement leaves ``timing_driven`` cleared in the netlist
+settings, so router2 ran without timing as well. Seed 4 routed again with
+the setting raised, the other settings of ``flow/pnr.sh`` unchanged, fell to
+836 overused wires at iteration 36 and then rose, to 9,050 at iteration 68.
+Three quarters of them lay in the area of leaves 12 to 15. Since then
+``flow/pnr.sh`` raises the setting for the route step::
+
+    Info:     iter=28 wires=1529016 overused=947 overuse=947 archfail=NA
+    Info:     iter=36 wires=1533634 overused=836 overuse=837 archfail=NA
+    Info:     iter=52 wires=1544026 overused=1620 overuse=1627 archfail=NA The placements of fe9b77a with ``abc9`` (seeds 2
 and 4 of the eighth record) were also routed with router1. On seed 2 it had
 272,864 of 345,595 arcs left after 221,000 iterations and 14 minutes, and on
 seed 4 it ripped up 991 of every 1,000 arcs it routed, so both were stopped.
