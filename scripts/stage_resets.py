@@ -12,7 +12,9 @@ from collections import defaultdict
 STAGE_MODULE = "trc_reset_stage"
 SYNCHRONIZERS = ("trc_reset_sync", "trc_sync")
 LUT_INPUTS = ("A", "B", "C", "D")
-MAX_LEAVES = 16
+# A cone is evaluated as truth tables of 2 ** leaves bits, so a wider cone
+# stops the check rather than passing unevaluated
+MAX_LEAVES = 20
 
 
 class NetlistError(Exception):
