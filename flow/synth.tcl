@@ -21,23 +21,7 @@ close $list_file
 # register, which simulation replaces by the equivalent inferred code.
 set primitives [file join [exec yosys-config --datdir] ecp5 cells_bb.v]
 
-# DP16KD is declared only among the simulation models, whose other modules
-# clash with cells_bb.v, so its declaration is cut out into the build folder.
-set models_file [open [file join [exec yosys-config --datdir] ecp5 cells_sim.v]]
-set models      [read $models_file]
-close $models_file
-set dp16kd_start [string first "(* blackbox *)\nmodule DP16KD(" $models]
-set dp16kd_end   [string first "\nendmodule" $models $dp16kd_start]
-if {$dp16kd_start < 0 || $dp16kd_end < 0} {
-    error "cells_sim.v holds no DP16KD declaration"
-}
-set dp16kd      [string range $models $dp16kd_start [expr {$dp16kd_end + 10}]]
-set dp16kd_file [file join $build DP16KD_bb.v]
-set dp16kd_out  [open $dp16kd_file w]
-puts $dp16kd_out $dp16kd
-close $dp16kd_out
-
-read_slang -D TRC_RAM_PRIMITIVES $primitives $dp16kd_file {*}$sources --top $top --keep-hierarchy
+read_slang -D TRC_RAM_PRIMITIVES $primitives {*}$sources --top $top --keep-hierarchy
 hierarchy -top $top
 
 # ----------------------------------------------------------------------------

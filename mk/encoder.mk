@@ -6,7 +6,6 @@
 ENCODER_BUILD := $(BUILD)/encoder
 ENCODER_RTL   := rtl/encoder/trc_encoder_pkg.sv \
                  rtl/common/trc_reset_stage.sv \
-                 rtl/common/trc_fifo_ram.sv \
                  rtl/encoder/trc_small_fifo.sv \
                  rtl/encoder/trc_encoder_ingest.sv \
                  rtl/encoder/trc_encoder_emit.sv \
@@ -62,21 +61,10 @@ test-encoder: lint-encoder vectors-encoder $(ENCODER_BUILD)/obj/tb_encoder
 # ----------------------------------------------------------------------------
 # Out-of-context timing, a third above the 75 MHz core clock
 # ----------------------------------------------------------------------------
-# The FIFO RAMs are taken as primitives, as in the whole-design synthesis,
-# because inference merges their two write ports. DP16KD is declared only
-# among the simulation models, so its declaration is cut out of them.
-ENCODER_MODELS := $(shell yosys-config --datdir)/ecp5/cells_sim.v
-
-$(ENCODER_BUILD)/DP16KD_bb.v: $(ENCODER_MODELS)
-	@mkdir -p $(ENCODER_BUILD)
-	awk '/^\(\* blackbox \*\)/ { keep = 1 } keep { print } keep && /^endmodule/ { exit }' $< > $@
-	grep -q '^module DP16KD' $@
-
-$(ENCODER_BUILD)/%.json: $(ENCODER_RTL) $(ENCODER_BUILD)/DP16KD_bb.v
+$(ENCODER_BUILD)/%.json: $(ENCODER_RTL)
 	@mkdir -p $(ENCODER_BUILD)
 	yosys -q -l $(ENCODER_BUILD)/$*.yosys.log \
-	    -p "read_slang -D TRC_RAM_PRIMITIVES $(ENCODER_BUILD)/DP16KD_bb.v $(ENCODER_RTL) --top $*; \
-	    synth_ecp5 -nowidelut -top $* -json $@; tee -q -o $(ENCODER_BUILD)/$*.stat stat"
+	    -p "read_slang $(ENCODER_RTL) --top $*; synth_ecp5 -nowidelut -top $* -json $@; tee -q -o $(ENCODER_BUILD)/$*.stat stat"
 
 $(ENCODER_BUILD)/%.timing: $(ENCODER_BUILD)/%.json
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --json $< \

@@ -440,124 +440,3 @@ Total                        71,506   60,994       48,550      1.47
 ===========================  =======  ===========  ==========  ========
 
 The total is the rule's count, to which the packer adds four cells.
-
-11. Block RAM for Distributed RAM
-=================================
-
-The statistics engine and the encoder's small FIFOs held their storage in
-``TRELLIS_DPR16X4`` cells, each of which takes six logic cells by the rule
-of section 2, while 92 block RAMs were unused. Their storage now sits in
-block RAM. The figures come from the working tree based on bd43e71.
-
-11.1 Changes
-------------
-
-The statistics engine keeps its schedule and poll period. The two high bits
-of each lane-domain count join the 38-bit row of the counter RAM. The sums
-and the positions last read of each lane share one 61-bit row, which is
-read in stage A and registered once more before the step logic, so the
-core-domain scan has two stages more (P and Q). A first version without the
-extra register reached 93.9 MHz on a path from the block RAM output through
-the step logic. The logged counts are read in the cycle after the event and
-written in the next, and an event of the same lane in that cycle takes the
-value being written. The scan reads a copy that every increment also
-writes.
-
-``trc_small_fifo`` holds its words in DP16KD cells of 1,024 x 18
-(``trc_fifo_ram``). The read register of port A is the head. Port A reads
-the next head in every cycle, and a write that becomes the head at once goes
-through port A in write-through mode while port B takes every other write,
-so the head needs no bypass multiplexer. Inference merged the two write
-ports and added a bypass of one LUT per bit, which removed only 52 cells in
-the encoder, so synthesis takes the primitive. Its declaration is cut out
-of the installed simulation models, because ``cells_bb.v`` does not hold
-it.
-
-11.2 Units Alone
-----------------
-
-Each unit was synthesized alone with ``synth_ecp5 -nowidelut`` and counted
-by the rule of section 2, as shown in the table below. The register unit
-contains the statistics engine.
-
-=========================  =====  =====  ===  ===  =====  =====  =======
-Unit                       LUT4   CCU2C  DPR  EBR  FF     Cells  Removed
-=========================  =====  =====  ===  ===  =====  =====  =======
-trc_stats, bd43e71         655    128    52   2    428    1,315  --
-trc_stats                  579    128    0    7    639    927    388
-trc_regs, bd43e71          1,608  146    52   3    1,111  2,324  --
-trc_regs                   1,505  146    0    8    1,322  1,909  415
-trc_encoder, bd43e71       1,528  173    41   8    1,509  2,224  --
-trc_encoder                1,483  173    0    16   1,509  1,933  291
-trc_slot_builder, bd43e71  802    49     28   2    400    1,112  --
-trc_slot_builder           808    49     11   6    400    1,016  96
-=========================  =====  =====  ===  ===  =====  =====  =======
-
-The slot builder keeps 11 DPR16X4 for its slot headers and payload word
-counts.
-
-11.3 Whole Design
------------------
-
-The whole design was synthesized with the hierarchy kept and packed with
-``make BUILD=<folder> synth unit-table pack`` on bd43e71 and on the working
-tree. The result is shown in the table below.
-
-============================  ========  ============  ======
-Figure                        bd43e71   Working tree  Change
-============================  ========  ============  ======
-Encoder and slot builder      3,369     2,911         -458
-Register bus and statistics   2,327     1,917         -410
-Logic cells (rule)            72,625    71,726        -899
-Logic cells (packed)          72,307    71,408        -899
-TRELLIS_DPR16X4               169       59            -110
-Flip-flops (packed)           58,077    58,288        +211
-Block RAMs                    116       133           +17
-Fill                          86.5 %    85.4 %        -1.1 %
-============================  ========  ============  ======
-
-11.4 Timing
------------
-
-The units were placed out of context at 100 MHz. The figures are shown in
-the table below.
-
-==================  ==================  ========================
-Unit                bd43e71, seed 1     Working tree, seeds 1-3
-==================  ==================  ========================
-Register unit       102.9 MHz           101.4, 103.8, 102.2 MHz
-Encoder             125.8 MHz           105.1, 107.0, 103.7 MHz
-Slot builder        116.2 MHz           107.4, 109.1, 103.1 MHz
-==================  ==================  ========================
-
-The register unit's worst path still runs from the counter RAM output
-through the previous count subtraction, as on bd43e71. The encoder's worst
-path now starts at the DP16KD output of the descriptor FIFO head, whose
-clock-to-output delay of 4.85 ns replaces the read of the distributed RAM::
-
-    Info:   clk-to-q  4.85  4.85 Source descriptor_fifo.slices[0].block.block.DOA15
-    Info: Max frequency for clock 'clk': 105.11 MHz (PASS at 100.00 MHz)
-
-11.5 Checks
------------
-
-``make lint``, ``make test-encoder``, ``make mac-test``, ``make
-timing-encoder``, ``make regs-timing``, ``make sim-short`` and ``make -j6
-sim-review`` pass, the last with 26 of 26 cases in 10 minutes 13 seconds.
-The register testbench now also logs five events of one lane in consecutive
-cycles, which a copy without the logged count bypass fails. The new FIFO was
-compared cycle by cycle with the FIFO of bd43e71 in a random run of 400,000
-cycles with flushes and held resets, at four sizes as RTL and at two with
-the primitives on the DP16KD netlist model, with no difference. The only
-difference found is a write into a full FIFO held in reset, which
-overwrote the head in the old FIFO and is now flagged by the simulation
-check. The comparison bench is not kept in the repository.
-
-11.6 Not Checked
-----------------
-
-The whole design with the changes was not placed or routed. The netlist
-smoke test and the four-state run were not repeated. The DP16KD model
-starts its array unknown, so in the four-state run the logged counts stay
-unknown until written, as the distributed RAM did before. The MAC header
-template of section 6 was not made.

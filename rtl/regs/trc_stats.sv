@@ -162,10 +162,12 @@ module trc_stats
         end
     end
 
-    // Stages C and D, counter RAM. Each row holds the counter and the count
-    // at its last poll.
-    (* no_rw_check *) logic [37:0] lane_ram [LANES * 8];
-    logic [37:0] lane_ram_c;
+    // Stages C and D, counter RAM. Each row holds the counter and the low
+    // four bits of the count at its last poll, and distributed RAM holds
+    // the high two bits.
+    (* no_rw_check *) logic [35:0] lane_ram [LANES * 8];
+    logic [1:0]  previous_high [LANES * 8];
+    logic [35:0] lane_ram_c;
     logic [31:0] lane_ram_d, lane_new;
     logic        gray_valid_c, gray_valid_d, gray_first_c, gray_clear_c, gray_restart_c;
     logic [7:0]  gray_index_c, gray_index_d;
@@ -207,7 +209,7 @@ module trc_stats
     // lap takes its previous counts as zero, and so does the first poll of
     // a count after a lane reset, which its lane marks. A narrow count
     // arrives zero extended, and its step is taken modulo its own range.
-    assign previous_c   = (gray_first_c || gray_restart_c) ? 6'd0 : lane_ram_c[37:32];
+    assign previous_c   = (gray_first_c || gray_restart_c) ? 6'd0 : {previous_high[gray_index_c], lane_ram_c[35:32]};
     assign gray_delta_c = (count_c - previous_c) & gray_mask_c;
 
     // The block RAM output passes a fabric register before the add, because
@@ -216,7 +218,10 @@ module trc_stats
     always_ff @(posedge core_clk) begin
         lane_ram_c <= lane_ram[gray_index_b];
         lane_ram_d <= gray_clear_c ? 32'd0 : lane_ram_c[31:0];
-        if (gray_valid_d) lane_ram[gray_index_d] <= {count_d, lane_new};
+        if (gray_valid_d) begin
+            lane_ram[gray_index_d]      <= {count_d[3:0], lane_new};
+            previous_high[gray_index_d] <= count_d[5:4];
+        end
     end
 
     assign lane_new = lane_ram_d + 32'(gray_delta_d);
@@ -226,16 +231,16 @@ module trc_stats
     // ========================================================================
     // Pulses step small free-running counters in each lane. A scan reads
     // one lane per cycle and adds the steps since its last read into wider
-    // sums in block RAM. The sweep of the counter RAM runs kind by kind in
-    // step with the scan, so the sum of the kind being swept is handed on
-    // and cleared by the same write. Logged events carry their lane number
-    // instead and count in place.
+    // sums in distributed RAM. The sweep of the counter RAM runs kind by
+    // kind in step with the scan, so the sum of the kind being swept is
+    // handed on and cleared by the same write. Logged events carry their
+    // lane number instead and count in place.
     //
     // The first-level counters sit in the lanes, and each scan slot brings
     // one lane's counters back as stage A.
 
-    // A row holds the sums of one sweep of 192 cycles, the logged count
-    // that the sweep last took and the positions last read
+    // A row holds the sums of one sweep of 192 cycles and the logged count
+    // that the sweep last took
     localparam int SUM_WIDTH   [KINDS] = '{8, 7, 7, 6, 8, 6};
     localparam int SUM_BASE    [KINDS] = '{0, 8, 15, 22, 28, 36};
     localparam int SUM_BITS            = 42;
@@ -264,9 +269,39 @@ module trc_stats
 
     assign lap_end = back_scan_valid && back_scan_lane == 5'(LANES - 1) && back_scan_kind == 3'd7;
 
-    // Stage A, positions and row read
-    logic [FIRST_BITS-1:0] position_a;
-    logic                  row_fresh_a;
+    // Stage B control
+    logic [4:0] scan_lane_b;
+    logic [2:0] core_kind_b;
+    logic       core_first_b, core_clear_b, core_valid_b, row_fresh_b;
+    logic       row_fresh_a;
+
+    // Each row is first visited in the first 24 cycles after reset, when the
+    // counters are still at zero
+    assign row_fresh_a = first_lap && back_scan_kind == 3'd0;
+
+    always_ff @(posedge core_clk or negedge core_clr_n) begin
+        if (!core_clr_n) begin
+            scan_lane_b  <= '0;
+            core_kind_b  <= '0;
+            core_first_b <= 1'b0;
+            core_clear_b <= 1'b0;
+            core_valid_b <= 1'b0;
+            row_fresh_b  <= 1'b0;
+        end else if (core_rst_n) begin
+            scan_lane_b  <= back_scan_lane;
+            core_kind_b  <= back_scan_kind;
+            core_first_b <= first_lap;
+            core_valid_b <= back_scan_valid;
+            // Lane clears leave the global slots alone
+            core_clear_b <= first_lap || (clear_remaining != 0 && back_scan_kind != 3'(GLOBAL_KIND));
+            row_fresh_b  <= row_fresh_a;
+        end
+    end
+
+    // Stage A, steps since the last read
+    logic [FIRST_BITS-1:0] position_a, step_a, step;
+    logic [FIRST_BITS-1:0] last_read [LANES];
+    logic [FIRST_BITS-1:0] last_read_a;
 
     for (genvar kind = 1; kind < KINDS; kind++) begin : first_kinds
         localparam int              WIDTH    = FIRST_WIDTH[kind];
@@ -274,147 +309,42 @@ module trc_stats
         localparam position_table_t POSITION = positions(WIDTH);
 
         assign position_a[BASE +: WIDTH] = WIDTH'(POSITION[5'(back_scan_state[BASE +: WIDTH])]);
-    end
-
-    // Each row is first visited in the first 24 cycles after reset, when the
-    // counters are still at zero
-    assign row_fresh_a = first_lap && back_scan_kind == 3'd0;
-
-    // Stages P, Q and B control
-    logic [4:0]            scan_lane_p, scan_lane_q, scan_lane_b;
-    logic [2:0]            core_kind_p, core_kind_q, core_kind_b;
-    logic                  core_first_p, core_clear_p, core_valid_p, row_fresh_p;
-    logic                  core_first_q, core_clear_q, core_valid_q, row_fresh_q;
-    logic                  core_first_b, core_clear_b, core_valid_b;
-    logic [FIRST_BITS-1:0] position_p, position_q, position_b;
-
-    always_ff @(posedge core_clk or negedge core_clr_n) begin
-        if (!core_clr_n) begin
-            scan_lane_p  <= '0;
-            core_kind_p  <= '0;
-            core_first_p <= 1'b0;
-            core_clear_p <= 1'b0;
-            core_valid_p <= 1'b0;
-            row_fresh_p  <= 1'b0;
-            scan_lane_q  <= '0;
-            core_kind_q  <= '0;
-            core_first_q <= 1'b0;
-            core_clear_q <= 1'b0;
-            core_valid_q <= 1'b0;
-            row_fresh_q  <= 1'b0;
-            scan_lane_b  <= '0;
-            core_kind_b  <= '0;
-            core_first_b <= 1'b0;
-            core_clear_b <= 1'b0;
-            core_valid_b <= 1'b0;
-        end else if (core_rst_n) begin
-            scan_lane_p  <= back_scan_lane;
-            core_kind_p  <= back_scan_kind;
-            core_first_p <= first_lap;
-            core_valid_p <= back_scan_valid;
-            // Lane clears leave the global slots alone
-            core_clear_p <= first_lap || (clear_remaining != 0 && back_scan_kind != 3'(GLOBAL_KIND));
-            row_fresh_p  <= row_fresh_a;
-            scan_lane_q  <= scan_lane_p;
-            core_kind_q  <= core_kind_p;
-            core_first_q <= core_first_p;
-            core_valid_q <= core_valid_p;
-            core_clear_q <= core_clear_p;
-            row_fresh_q  <= row_fresh_p;
-            scan_lane_b  <= scan_lane_q;
-            core_kind_b  <= core_kind_q;
-            core_first_b <= core_first_q;
-            core_valid_b <= core_valid_q;
-            core_clear_b <= core_clear_q;
-        end
-    end
-
-    always_ff @(posedge core_clk) begin
-        position_p <= position_a;
-        position_q <= position_p;
-        position_b <= position_q;
-    end
-
-    // Lane rows in block RAM. The row read in stage A arrives in stage P and
-    // is registered again before the step logic, because the clock-to-output
-    // delay of the block RAM leaves too little of the cycle. A lane comes
-    // back at most once in 24 cycles, so a row is never read while its write
-    // is pending.
-    (* no_rw_check, ram_style = "block" *) logic [FIRST_BITS+SUM_BITS-1:0] lane_rows [LANES];
-    logic [FIRST_BITS+SUM_BITS-1:0] row_p, row_q;
-    logic [SUM_BITS-1:0]            sum_row, sum_next;
-    logic [FIRST_BITS-1:0]          last_read_q, step_q, step;
-    logic [KINDS-1:0][7:0]          kind_total;
-
-    always_ff @(posedge core_clk) begin
-        row_p <= lane_rows[back_scan_lane];
-        row_q <= row_p;
-        if (core_valid_b) lane_rows[scan_lane_b] <= {position_b, sum_next};
-    end
-
-    // Stage Q, steps since the last read. A row holds nothing until its
-    // first visit has written it.
-    assign last_read_q = row_fresh_q ? '0 : row_q[SUM_BITS +: FIRST_BITS];
-
-    for (genvar kind = 1; kind < KINDS; kind++) begin : step_kinds
-        localparam int WIDTH = FIRST_WIDTH[kind];
-        localparam int BASE  = FIRST_BASE[kind];
-
-        assign step_q[BASE +: WIDTH] = WIDTH'(steps(5'(position_q[BASE +: WIDTH]),
-                                                    5'(last_read_q[BASE +: WIDTH]), WIDTH));
+        assign step_a[BASE +: WIDTH]     = WIDTH'(steps(5'(position_a[BASE +: WIDTH]),
+                                                        5'(last_read_a[BASE +: WIDTH]), WIDTH));
     end
 
     always_ff @(posedge core_clk or negedge core_clr_n) begin
         if (!core_clr_n) step <= '0;
-        else if (core_rst_n) step <= step_q;
+        else if (core_rst_n) step <= step_a;
     end
 
+    // Positions last read, in distributed RAM
+    assign last_read_a = row_fresh_a ? '0 : last_read[back_scan_lane];
+
     always_ff @(posedge core_clk) begin
-        sum_row <= row_fresh_q ? '0 : row_q[SUM_BITS-1:0];
+        if (back_scan_valid) last_read[back_scan_lane] <= position_a;
     end
+
+    // Stage B, sums in distributed RAM
+    logic [SUM_BITS-1:0] sums [LANES];
+    logic [SUM_BITS-1:0] sum_row, sum_next;
+    logic [KINDS-1:0][7:0] kind_total;
+
+    // A row holds nothing until its first visit has written it
+    assign sum_row = row_fresh_b ? '0 : sums[scan_lane_b];
 
     // Logged counts, free-running per lane. They start undefined, so the
     // first lap takes them as its base and counts nothing, which loses no
     // event because the tree is empty for far longer than a lap after a
     // core reset.
-    //
-    // The count is read in the cycle after the event and written in the
-    // next, and an event of the same lane in that cycle takes the value
-    // being written. The scan reads its own copy, which every increment
-    // also writes.
-    (* no_rw_check, ram_style = "block" *) logic [7:0] logged_counts [LANES];
-    (* no_rw_check, ram_style = "block" *) logic [7:0] logged_copy [LANES];
-    logic       logged_step, logged_again;
-    logic [4:0] logged_step_lane, logged_again_lane;
-    logic [7:0] logged_read, logged_written, logged_next;
-    logic [7:0] logged_copy_q, logged_now, logged_taken;
-
-    always_ff @(posedge core_clk or negedge core_clr_n) begin
-        if (!core_clr_n) begin
-            logged_step  <= 1'b0;
-            logged_again <= 1'b0;
-        end else if (core_rst_n) begin
-            logged_step  <= logged_valid;
-            logged_again <= logged_step;
-        end
-    end
-
-    assign logged_next = ((logged_again && logged_again_lane == logged_step_lane) ? logged_written : logged_read) + 1'b1;
+    logic [7:0] logged_counts [LANES];
+    logic [7:0] logged_now, logged_taken;
 
     always_ff @(posedge core_clk) begin
-        logged_step_lane  <= logged_lane;
-        logged_again_lane <= logged_step_lane;
-        logged_written    <= logged_next;
-        logged_read       <= logged_counts[logged_lane];
-        if (logged_step) begin
-            logged_counts[logged_step_lane] <= logged_next;
-            logged_copy[logged_step_lane]   <= logged_next;
-        end
-        logged_copy_q <= logged_copy[scan_lane_p];
-        logged_now    <= logged_copy_q;
+        if (logged_valid) logged_counts[logged_lane] <= logged_counts[logged_lane] + 1'b1;
     end
 
-    // Stage B, sums
+    assign logged_now   = logged_counts[scan_lane_b];
     assign logged_taken = sum_row[SUM_BASE[K_LOGGED] +: 8];
 
     assign kind_total[K_LOGGED] = core_first_b ? 8'd0 : logged_now - logged_taken;
@@ -426,6 +356,10 @@ module trc_stats
         assign kind_total[kind] = 8'(sum_row[SUM_BASE[kind] +: WIDTH])
                                   + 8'(step[FIRST_BASE[kind] +: FIRST_WIDTH[kind]]);
         assign sum_next[SUM_BASE[kind] +: WIDTH] = (core_kind_b == 3'(kind)) ? '0 : WIDTH'(kind_total[kind]);
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (core_valid_b) sums[scan_lane_b] <= sum_next;
     end
 
     // Sum of the swept counter

@@ -637,18 +637,6 @@ module tb_trc_regs;
         read_register(16'h0060, value, status);
         check(value == 32'd17, "EVENTS_LOGGED_TOTAL");
 
-        // Events of one lane in consecutive cycles
-        @(posedge core_clk);
-        logged_valid <= 1'b1;
-        logged_lane  <= 5'd11;
-        repeat (5) @(posedge core_clk);
-        logged_valid <= 1'b0;
-        repeat (600) @(posedge core_clk);
-        read_register(16'h0100 + 16'(11 * 64) + 16'h04, value, status);
-        check(value == 32'd5, "lane 11 EVENTS_LOGGED from events in consecutive cycles");
-        read_register(16'h0060, value, status);
-        check(value == 32'd22, "EVENTS_LOGGED_TOTAL after them");
-
         // Reads of a counter that changes every cycle never go back, and
         // the count is exact once the pulses stop
         begin

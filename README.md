@@ -108,9 +108,9 @@ The checks that ran again on the merged tree name the merged commit.
 | Merge pipeline model | 1,281,698 states in 284 s on two threads, pass, with the node's in-flight bound rule; a copy that publishes an infinite bound in flight fails after 3,790 states; fails as it must without the join token, and with a highest key that counts late selections (0e5b1c6) | `make model MODEL_THREADS=2`, 8e804fb |
 | Credit model | 13,171,893 states in 166 s, pass; fails as it must without sessions | `make model`, eae980d |
 | Lane unit | 45 runs pass, 37 of them against the model; every phase run stalls the leaf into the held-heartbeat path and checks the oldest protected position in every cycle, and its lane reset drains and flushes the FIFO with seen equal to logged and lost; a record that fails to discard the held heartbeat and a positions table read one place ahead are caught (e47564e) | `make lane-test`, 68caacd |
-| Encoder and slot builder | 6 cases bit exact with the model, with the small FIFOs in block RAM | `make test-encoder`, 7de882a |
+| Encoder and slot builder | 6 cases bit exact with the model | `make test-encoder`, 8e804fb on f194fe7 |
 | Spill manager and SDRAM controller | all unit cases pass, among them an SDRAM reset by request and an unannounced one that cuts a slot at beat 60; the slot port moves only on `core_clk` edges (the RTL of f194fe7 fails this check) | `make spill-test`, 94a1697 |
-| MAC and register unit | both unit testbenches pass; a status of session 0 goes to the sender of the latest credit (the RTL of f194fe7 fails this); lane answers within 22 core cycles, a side in reset answered in 3 with status 3; a planted run with drops 3 cycles apart stopped by the spacing check; five logged events of one lane in consecutive cycles counted with the statistics engine in block RAM | `make mac-test`, 7de882a |
+| MAC and register unit | both unit testbenches pass; a status of session 0 goes to the sender of the latest credit (the RTL of f194fe7 fails this); lane answers within 22 core cycles, a side in reset answered in 3 with status 3; a planted run with drops 3 cycles apart stopped by the spacing check | `make mac-test`, b4f8376 |
 | Merge tree | 22 cases pass, among them rejoins under load and below full-window events in flight, drop causes during the join grant wait, a core reset with an event in the tree and short enable pulses; 21 wrong expectations caught; `rejoin_wait` fails on the leaf of f194fe7 | `make merge-test`, 3cb397a |
 | Merge leaf and node against 8330cb4 | node equal at every port while no join token enters, leaf equal up to its first join request; proved by induction; a planted change in each caught | `make merge-equivalence`, e47564e |
 | Merge node checks | release order, late head and the nibble-wise token raise as expected; two tokens at once stopped; a planted wrong raise caught | `make merge-node-checks`, 3cb397a |
@@ -155,11 +155,11 @@ third above its clock.
 | Lane | `core_clk` 100 MHz | 141.4 and 143.0 MHz | the same runs |
 | Leaf | `core_clk` 100 MHz | 142.9, 140.8 MHz | `make merge-timing`, 86355e3 |
 | Node | `core_clk` 100 MHz | 126.7, 125.2 MHz | `make merge-timing`, 86355e3 |
-| Encoder, slot builder | `core_clk` 100 MHz | 103.7 to 107.0, 103.1 to 109.1 MHz, seeds 1 to 3 | `make timing-encoder` and seeds 2 and 3 by hand, 7de882a |
+| Encoder, slot builder | `core_clk` 100 MHz | 124.4 to 127.5, 113.7 to 117.1 MHz | `make timing-encoder`, 88e5066 |
 | SDRAM controller | `sdram_clk` 133 MHz | 164.8 to 165.5 MHz, seeds 1 to 3 | `make spill-timing`, 0465681 |
 | Spill manager | `sdram_clk` 133 MHz, `tx_clk` 166 MHz, `core_clk` 100 MHz | 140.6 to 148.5, 182.4 to 189.4, 140.1 to 165.4 MHz, seeds 1 to 3 | `make spill-timing`, 94a1697 on f194fe7 |
 | MAC | `tx_clk`, `rx_clk` 166 MHz | 194.8 to 198.2, 180.2 to 185.7 MHz, seeds 1 to 3 | `make mac-timing mac-seeds`, f13ef9d |
-| Register unit | `core_clk` 100 MHz | 101.4, 103.8, 102.2 MHz, seeds 1 to 3 (102.9 on seed 1 at bd43e71) | `make regs-timing` and seeds 2 and 3 by hand, 7de882a |
+| Register unit | `core_clk` 100 MHz | 111.4, 112.0, 111.9 MHz, seeds 1 to 3 | `make regs-timing`, b4f8376 on f194fe7 |
 
 ### Open
 
@@ -203,12 +203,7 @@ run.
    The netlist that `flow/pnr.sh` places also keeps 1,055 flip-flops and
    322 logic cells whose outputs the top leaves unused, such as the lanes'
    tap reports and four register copies of the spill manager, which the
-   flattened netlist drops (`runs/full_device_eighth.rst`). The statistics
-   engine and the encoder's small FIFOs now keep their storage in block RAM,
-   which brings the flattened netlist to 71,408 logic cells (85.4 percent)
-   with 133 of 208 EBR, 899 cells fewer than bd43e71 (7de882a, `make
-   pack`, `runs/unit_table.rst`, section 11). This packing has not been
-   placed or routed.
+   flattened netlist drops (`runs/full_device_eighth.rst`).
 3. Out of context the whole merge tree reaches 64.6 and 54.4 MHz after
    placement on seeds 1 and 2 against 100 MHz (86355e3), and it has not
    been placed in its regions. Its worst path ran from one node's bound
