@@ -8,9 +8,9 @@
 // in which port A writes {DIB, DIA} with byte enables ADA3 to ADA0 and port
 // B reads {DOB, DOA}. Output registers, chip selects and RST are not
 // modelled and stop the run when used. INITVAL is not modelled either, and
-// the netlist writer checks that it is zero. The array starts unknown, as
-// the other RAM models do, so a four-state run shows a read of a word that
-// was never written, and the output latches start at zero.
+// the netlist writer checks that it is zero. The array and the output
+// latches start unknown, as in the PDPW16KD model, so a four-state run shows
+// a read of a word that was never written.
 module DP16KD #(
     parameter integer DATA_WIDTH_A = 18,
     parameter integer DATA_WIDTH_B = 18,
@@ -93,8 +93,8 @@ module DP16KD #(
     // Array and ports
     // ========================================================================
     reg [WIDTH-1:0] memory [0:DEPTH-1];
-    reg [35:0]      latch_a = 36'h0;
-    reg [35:0]      latch_b = 36'h0;
+    reg [35:0]      latch_a;
+    reg [35:0]      latch_b;
 
     function [35:0] merge_bytes(input [35:0] old_word, input [35:0] new_word, input [3:0] enable);
         integer byte_index;

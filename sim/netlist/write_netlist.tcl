@@ -25,6 +25,18 @@ foreach name {core_rst_n sdram_rst_n tx_rst_n rx_rst_n} {
 }
 
 # ----------------------------------------------------------------------------
+# Power-up values
+# ----------------------------------------------------------------------------
+# Configuration loads every TRELLIS_FF with its REGSET value, whatever its
+# GSR parameter, which only connects the user GSR primitive. The cell model
+# starts each flip-flop at REGSET, which is therefore exact, and a flip-flop
+# without reset starts known in the device and in the four-state run. A user
+# GSR would also reset the flip-flops in mid-run, and a PRLD flip-flop would
+# start at its M input, so neither is allowed.
+select -assert-none t:GSR t:SGSR
+select -assert-none t:TRELLIS_FF r:LSRMODE=PRLD %i
+
+# ----------------------------------------------------------------------------
 # Block RAM parameters
 # ----------------------------------------------------------------------------
 # The RAM models ignore the initial contents that configuration loads, so a

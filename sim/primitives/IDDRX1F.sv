@@ -14,11 +14,16 @@ module IDDRX1F #(
     input  logic D,
     input  logic SCLK,
     input  logic RST,
-    output logic Q0,
-    output logic Q1
+    /* verilator lint_off PROCASSINIT */
+    output logic Q0 = 1'b0,
+    output logic Q1 = 1'b0
+    /* verilator lint_on PROCASSINIT */
 );
 
-    logic rising_sample, falling_sample;
+    // Configuration clears the registers, as GSR does
+    /* verilator lint_off PROCASSINIT */
+    logic rising_sample = 1'b0, falling_sample = 1'b0;
+    /* verilator lint_on PROCASSINIT */
 
     always_ff @(posedge SCLK or posedge RST) begin
         if (RST) rising_sample <= 1'b0;

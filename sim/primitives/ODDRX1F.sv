@@ -17,9 +17,12 @@ module ODDRX1F #(
     output logic Q
 );
 
-    logic first_d0, first_d1;
-    logic rise_d0, rise_d1;
-    logic high_phase, low_phase;
+    // Configuration clears the registers, as GSR does
+    /* verilator lint_off PROCASSINIT */
+    logic first_d0 = 1'b0, first_d1 = 1'b0;
+    logic rise_d0 = 1'b0, rise_d1 = 1'b0;
+    logic high_phase = 1'b0, low_phase = 1'b0;
+    /* verilator lint_on PROCASSINIT */
 
     always_ff @(posedge SCLK or posedge RST) begin
         if (RST) begin
