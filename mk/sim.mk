@@ -37,12 +37,12 @@ SIM_RESET_CASES  := reset_lane_a reset_lane_b reset_core reset_sdram reset_tx re
 SIM_COVER_CASES  ?= top_short smoke $(SIM_REVIEW_CASES) $(SIM_RESET_CASES) flash_update
 
 .PHONY: sim sim-build sim-short sim-case sim-review sim-selfcheck \
-        sim-netlist sim-four-state sim-coverage $(addprefix sim-case-,$(SIM_REVIEW_CASES) $(SIM_RESET_CASES))
+        sim-netlist sim-four-state sim-four-state-rtl sim-coverage $(addprefix sim-case-,$(SIM_REVIEW_CASES) $(SIM_RESET_CASES))
 
 sim: sim-short
 
 # The self-check needs a passing short run, so CI gets both
-test: sim-selfcheck
+test: sim-selfcheck sim-four-state-rtl
 
 # ----------------------------------------------------------------------------
 # Build
@@ -141,24 +141,47 @@ sim-netlist: $(SIM_BUILD)/netlist/Vtrc_top_tb
 # Four-state run in Icarus, on the synthesized netlist
 # ----------------------------------------------------------------------------
 # Icarus cannot read the RTL's SystemVerilog, so the check runs on the
-# netlist, which also shows the power-up values of the real flip-flops.
-$(SIM_BUILD)/icarus/trc_four_state_tb.vvp: $(SIM_BUILD)/netlist/trc_top.v $(NETLIST_MODELS) sim/tb/trc_four_state_tb.sv
+# netlist. Its lanes play the line codes of a committed case.
+FOUR_STATE_CASE  ?= smoke
+FOUR_STATE_LANES := $(SIM_BUILD)/icarus/lanes
+FOUR_STATE_TB    := sim/tb/trc_four_state_models.sv sim/tb/trc_four_state_tb.sv
+
+$(FOUR_STATE_LANES)/plusargs.txt: sim/tb/lane_codes.py $(wildcard tests/cases/$(FOUR_STATE_CASE)/*) \
+                                  $(wildcard model/trc_model/*.py)
+	$(PYTHON) sim/tb/lane_codes.py --case $(FOUR_STATE_CASE) --out $(@D)
+
+$(SIM_BUILD)/icarus/trc_four_state_tb.vvp: $(SIM_BUILD)/netlist/trc_top.v $(NETLIST_MODELS) $(FOUR_STATE_TB)
 	@mkdir -p $(@D)
 	@for file in $(NETLIST_CELLS); do test -f $$file || { echo "sim-four-state: no ECP5 cell model $$file"; exit 1; }; done
 	@start=$$(date +%s); \
-	    timeout $(NETLIST_BUILD_S) iverilog -g2012 -I $(NETLIST_CELL_DIR) -o $@.new -s trc_four_state_tb sim/tb/trc_timescale.sv \
-	    $(NETLIST_CELLS) $< $(NETLIST_MODELS) sim/tb/trc_four_state_tb.sv > $(SIM_BUILD)/icarus/iverilog.log 2>&1; \
+	    timeout $(NETLIST_BUILD_S) iverilog -g2012 -DNETLIST -I $(NETLIST_CELL_DIR) -o $@.new -s trc_four_state_tb \
+	    sim/tb/trc_timescale.sv $(NETLIST_CELLS) $< $(NETLIST_MODELS) $(FOUR_STATE_TB) > $(SIM_BUILD)/icarus/iverilog.log 2>&1; \
 	    status=$$?; echo "sim-four-state: Icarus build took $$(( $$(date +%s) - start )) s, exit code $$status"; \
 	    test $$status -eq 0 || { tail -n 40 $(SIM_BUILD)/icarus/iverilog.log; exit 1; }
 	@mv $@.new $@
 
 # The run passes only on its own result line, so a crash or a time-out fails
-sim-four-state: $(SIM_BUILD)/icarus/trc_four_state_tb.vvp
+sim-four-state: $(SIM_BUILD)/icarus/trc_four_state_tb.vvp $(FOUR_STATE_LANES)/plusargs.txt
 	@start=$$(date +%s); \
-	    timeout $(FOUR_STATE_S) vvp -n $< > $(SIM_BUILD)/icarus/four_state.log 2>&1; status=$$?; \
-	    echo "sim-four-state: run took $$(( $$(date +%s) - start )) s, exit code $$status"; \
-	    grep -E "^(four-state|ERROR|TB RESULT)|^  " $(SIM_BUILD)/icarus/four_state.log | head -n 40; \
+	    timeout $(FOUR_STATE_S) vvp -n $< $$(cat $(FOUR_STATE_LANES)/plusargs.txt) > $(SIM_BUILD)/icarus/four_state.log 2>&1; \
+	    status=$$?; echo "sim-four-state: run took $$(( $$(date +%s) - start )) s, exit code $$status"; \
+	    grep -E "^(four-state|ERROR|TB RESULT)|^  " $(SIM_BUILD)/icarus/four_state.log | head -n 60; \
 	    test $$status -eq 0 && grep -q "^TB RESULT: PASS" $(SIM_BUILD)/icarus/four_state.log
+
+# The same testbench on the RTL in Verilator, which sees no unknown value,
+# shows within two minutes that the run's traffic reaches the log.
+$(SIM_BUILD)/four_state_rtl/obj/Vtrc_four_state_tb: $(SIM_BUILD)/sources.txt $(SIM_RTL) \
+        $(sort $(wildcard sim/primitives/*.sv)) $(FOUR_STATE_TB)
+	@mkdir -p $(SIM_BUILD)/four_state_rtl
+	verilator --binary --timing -O2 --timescale 1ns/1ps --top-module trc_four_state_tb -Wno-fatal -Wno-lint \
+	    -Wno-style --build-jobs $(SIM_JOBS) -CFLAGS -O2 -Mdir $(@D) -o Vtrc_four_state_tb sim/tb/trc_timescale.sv \
+	    $(SIM_RTL) $(sort $(wildcard sim/primitives/*.sv)) $(FOUR_STATE_TB) \
+	    > $(SIM_BUILD)/four_state_rtl/verilator.log 2>&1 || { tail -n 40 $(SIM_BUILD)/four_state_rtl/verilator.log; exit 1; }
+
+sim-four-state-rtl: $(SIM_BUILD)/four_state_rtl/obj/Vtrc_four_state_tb $(FOUR_STATE_LANES)/plusargs.txt
+	@cd $(SIM_BUILD)/four_state_rtl && timeout $(SIM_WALL_S) obj/Vtrc_four_state_tb \
+	    $$(cat $(abspath $(FOUR_STATE_LANES))/plusargs.txt) > run.log 2>&1; \
+	    grep -E "^(four-state|ERROR|TB RESULT)" run.log | head -n 20; grep -q "^TB RESULT: PASS" run.log
 
 # ----------------------------------------------------------------------------
 # Line coverage
