@@ -161,12 +161,15 @@ $(SIM_BUILD)/icarus/trc_four_state_tb.vvp: $(SIM_BUILD)/netlist/trc_top.v $(NETL
 	@mv $@.new $@
 
 # The run passes only on its own result line, so a crash or a time-out fails
+# FOUR_STATE_ARGUMENTS can add plusargs, for example +dump_from_us=N for a
+# waveform of the netlist in four_state.vcd.
 sim-four-state: $(SIM_BUILD)/icarus/trc_four_state_tb.vvp $(FOUR_STATE_LANES)/plusargs.txt
-	@start=$$(date +%s); \
-	    timeout $(FOUR_STATE_S) vvp -n $< $$(cat $(FOUR_STATE_LANES)/plusargs.txt) > $(SIM_BUILD)/icarus/four_state.log 2>&1; \
+	@cd $(SIM_BUILD)/icarus && start=$$(date +%s); \
+	    timeout $(FOUR_STATE_S) vvp -n trc_four_state_tb.vvp $$(cat lanes/plusargs.txt) $(FOUR_STATE_ARGUMENTS) \
+	    > four_state.log 2>&1; \
 	    status=$$?; echo "sim-four-state: run took $$(( $$(date +%s) - start )) s, exit code $$status"; \
-	    grep -E "^(four-state|ERROR|TB RESULT)|^  " $(SIM_BUILD)/icarus/four_state.log | head -n 60; \
-	    test $$status -eq 0 && grep -q "^TB RESULT: PASS" $(SIM_BUILD)/icarus/four_state.log
+	    grep -E "^(four-state|ERROR|TB RESULT)|^  " four_state.log | head -n 60; \
+	    test $$status -eq 0 && grep -q "^TB RESULT: PASS" four_state.log
 
 # The same testbench on the RTL in Verilator, which sees no unknown value,
 # shows within two minutes that the run's traffic reaches the log.

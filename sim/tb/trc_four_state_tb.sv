@@ -366,6 +366,23 @@ module trc_four_state_tb;
         report;
     end
 
+`ifdef NETLIST
+    // Waveform window to trace an unknown value, taken only when asked for
+    initial begin : waveform
+        integer from_us;
+        integer length_us;
+        length_us = 2;
+        if ($value$plusargs("dump_from_us=%d", from_us)) begin
+            if ($value$plusargs("dump_us=%d", length_us)) ;
+            #(from_us * 1000.0);
+            $dumpfile("four_state.vcd");
+            $dumpvars(0, dut);
+            #(length_us * 1000.0);
+            $dumpoff;
+        end
+    end
+`endif
+
     initial begin
         forever begin
             #50000;
