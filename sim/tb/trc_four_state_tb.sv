@@ -383,11 +383,21 @@ module trc_four_state_tb;
     end
 `endif
 
-    initial begin
+    // Progress, with the running totals in case the run is cut short
+    initial begin : progress
+        integer sum;
+        integer unknown_sum;
+        integer index;
         forever begin
             #50000;
-            $display("four-state: %0.0f us, %0d log datagrams, lane 0 at word %0d", $realtime / 1000.0,
-                     host.log_datagrams, lanes[0].source.sent);
+            sum         = 0;
+            unknown_sum = 0;
+            for (index = 0; index < GROUPS; index = index + 1) begin
+                sum         = sum + samples[index];
+                unknown_sum = unknown_sum + unknown_count[index];
+            end
+            $display("four-state: %0.0f us, lane 0 at word %0d, %0d log datagrams, %0d samples, %0d unknown",
+                     $realtime / 1000.0, lanes[0].source.sent, host.log_datagrams, sum, unknown_sum);
             $fflush;
         end
     end
