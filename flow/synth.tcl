@@ -41,11 +41,12 @@ setattr -mod -set keep_hierarchy 1 {*}$kept
 # ----------------------------------------------------------------------------
 # Domain resets
 # ----------------------------------------------------------------------------
-# The netlist testbenches follow the domain resets by these names. A reset
-# that only reaches clears through an inverter is otherwise absorbed by abc9,
-# which moves the flip-flop output to a new net and leaves the name undriven.
-set domain_resets [lmap name {core_rst_n sdram_rst_n tx_rst_n rx_rst_n} {string cat $top/w:$name}]
-select -assert-count 4 {*}$domain_resets
+# The netlist testbenches follow the domain resets by these names, and
+# force phy_reset_active to cut the 10 ms PHY reset. A net that only reaches
+# its loads through an inverter is otherwise absorbed by abc9, which moves
+# the flip-flop output to a new net and leaves the name undriven.
+set domain_resets [lmap name {core_rst_n sdram_rst_n tx_rst_n rx_rst_n phy_reset_active} {string cat $top/w:$name}]
+select -assert-count 5 {*}$domain_resets
 setattr -set keep 1 {*}$domain_resets
 
 # ----------------------------------------------------------------------------
