@@ -50,7 +50,8 @@ tests against a model of the card's ports, the floorplan's region checks, the co
 self-tests, the pin check, the unit testbenches, the merge tree testbench
 and node checks, the crossing cell testbench, the XOFF release testbench,
 the checker self-tests, the planted faults of `tests/mutants.tsv`, the short
-top-level case with the decoder's self-check, the flash image set of the
+top-level case with the decoder's self-check, the four-state testbench on
+the RTL (its traffic only, since Verilator has no unknown value), the flash image set of the
 flash controller routed alone with its bad copies, whole-design synthesis
 and packing, the control set count of the synthesized netlist, which fails
 on a flip-flop cleared through an inverter LUT, and the reset fan-out check.
@@ -69,6 +70,7 @@ Verilog on the path, and Python 3 with pytest. The other entry points are shown 
 | `make flash-image` | update and golden bitstreams and the 16 MiB flash image of the committed seed, checked |
 | `make flash-small` | the same image set and check on the flash controller routed alone |
 | `make sim-short`, `make sim-case CASE=name` | top-level testbench cases |
+| `make sim-netlist`, `make sim-four-state` | smoke case on the synthesized netlist in Verilator, and the four-state run of the netlist in Icarus under traffic (not in CI) |
 | `make -j3 sim-review`, `make -j3 sim-coverage` | review and reset cases, line coverage |
 | `PYTHONPATH=host:model python3 -m trc_host --help` | the host program's commands, run from the repository root |
 | `make -j3 rate-runs` | the three full-length rate runs of `trc_top` in Verilator (not in CI) |
@@ -134,7 +136,7 @@ The checks that ran again on the merged tree name the merged commit.
 | Region check | the floorplan stops on an oversized tree strip, a region outside the die and two overlapping regions | `make test-flow`, f0b70c9 |
 | Crossing cells | 14 runs at unrelated jittered clocks pass, among them the handshake with its source reset on its own clock and a clock stopped across a reset of the other side, and the synchronizer without reset; 8 planted faults caught | `make test-common`, fe9b77a |
 | Planted faults | 8 of 8 caught, after a clean baseline | `make planted-faults`, ae65e5f |
-| Four-state run | the netlist with Icarus, resets released at 8.1 us, no unknown control output in 4,000 samples from 13.1 to 53.1 us; 3,698 s of build; the same result on the netlist of e8c9c4f | `make sim-four-state`, 0549f75 |
+| Four-state testbench on the RTL | the smoke case's 24 lanes as line codes, the host configuring and crediting, the SDRAM model answering reads: 16 of 16 events logged in 11 log datagrams, 747,050 samples of 12 control output groups from 8.1 to 541.2 us, in 69 s with the build; Verilator has no unknown value, so this shows the traffic only; the idle netlist run of 0549f75 (4,000 samples from 13.1 to 53.1 us, 3,698 s of build) no longer applies | `make sim-four-state-rtl`, f4c3bef |
 | Netlist smoke test | smoke case on the synthesized netlist, 16 of 16 events logged and matched, PASS at 936 us; the netlist of 166046b failed with four domain reset names left undriven by synthesis (`runs/netlist_reset_names.rst`) | `make sim-netlist`, 337e983 |
 | Pin check | 113 ports on 113 balls, 11 broken files rejected | `make check-pins`, ae65e5f |
 | Clean-checkout test command | passed in 10 minutes 10 seconds from a clean clone with an empty HOME; 11 minutes 34 seconds at e8ce749 and 12 minutes 24 seconds at a632d7b | `.ci/run`, 77651be |
@@ -204,10 +206,24 @@ run.
    One of the compares is gone (2096d56), but the tree has not been timed
    again. Tree links that leave a region have no pass stage yet, so the
    pipeline model has not been run with a deeper stage count.
-4. The four-state run starts every netlist flip-flop at its reset value, so
-   it cannot find a flip-flop without reset, and it sees the outputs only
-   at idle, not under traffic. The PDPW16KD output register
-   enable is checked by no test.
+4. The four-state run of the netlist under traffic has not finished. It
+   was built at 092eed7 with `make sim-four-state` (about 41 minutes of
+   Icarus build, 2,448 s for the planted copy), and the run itself, about
+   540 us of simulated time, has not yet given a figure. Its testbench
+   starts every flip-flop at its REGSET value, because configuration loads
+   that value into every TRELLIS_FF whatever its GSR parameter, which only
+   connects a user GSR primitive (the design has none). The device therefore
+   gives all 59,252 flip-flops a known power-up value, the 13,514 without a
+   reset among them, so the run cannot find a flip-flop without reset, and
+   after a domain reset such a flip-flop keeps an old but known value, which
+   no four-state run can show. The DP16KD and PDPW16KD arrays and read
+   latches, and the SDRAM model, start unknown, although configuration
+   clears the block RAMs, because a domain reset leaves old data in them.
+   The 169 TRELLIS_DPR16X4 start at their INITVAL, as configuration loads
+   them. The run plays the smoke case only, without XOFF, lane faults,
+   mid-run resets or flash access, so XOFF, the flash pins and PROGRAMN are
+   seen only at rest. The planted check, a copy that forces the register
+   response FIFO's read register unknown for 5 us, has not run either. The PDPW16KD output register enable is checked by no test.
 5. The one-second burst has not run. The rate testbench takes 29 to 39 s of
    wall time per simulated ms on one thread, so the full second and its
    drain would take 12 to 15 hours, and the burst ran for 100 ms. Its ring
