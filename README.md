@@ -206,10 +206,13 @@ run.
    One of the compares is gone (2096d56), but the tree has not been timed
    again. Tree links that leave a region have no pass stage yet, so the
    pipeline model has not been run with a deeper stage count.
-4. The four-state run of the netlist under traffic has not finished. It
-   was built at 092eed7 with `make sim-four-state` (about 41 minutes of
-   Icarus build, 2,448 s for the planted copy), and the run itself, about
-   540 us of simulated time, has not yet given a figure. Its testbench
+4. The four-state run of the netlist under traffic has not finished. At
+   092eed7 `make sim-four-state` built in 2,280 s and simulates about 11 s
+   of wall time per us (50 us in 9 minutes), so the whole run of about
+   540 us needs about 100 minutes, and it gave no result figure yet. Up to
+   50 us it took 58,584 samples with none unknown. The receive reset of the
+   netlist had not ended by 45 us, where the RTL's had ended by 30 us, so
+   whether the host reaches the card in this run is not yet known. Its testbench
    starts every flip-flop at its REGSET value, because configuration loads
    that value into every TRELLIS_FF whatever its GSR parameter, which only
    connects a user GSR primitive (the design has none). The device therefore
@@ -222,8 +225,10 @@ run.
    The 169 TRELLIS_DPR16X4 start at their INITVAL, as configuration loads
    them. The run plays the smoke case only, without XOFF, lane faults,
    mid-run resets or flash access, so XOFF, the flash pins and PROGRAMN are
-   seen only at rest. The planted check, a copy that forces the register
-   response FIFO's read register unknown for 5 us, has not run either. The PDPW16KD output register enable is checked by no test.
+   seen only at rest. A copy that forces the register response FIFO's read
+   register unknown for 5 us after the host starts failed when cut at 45 us,
+   but only because no event had been logged, since the host had not
+   started, so it does not yet show that an unknown output is caught. The PDPW16KD output register enable is checked by no test.
 5. The one-second burst has not run. The rate testbench takes 29 to 39 s of
    wall time per simulated ms on one thread, so the full second and its
    drain would take 12 to 15 hours, and the burst ran for 100 ms. Its ring
