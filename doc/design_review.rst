@@ -324,8 +324,11 @@ wastes margin or reports wrongly.
        met by one run and missed by the next.
      - moderate
      - Sign-off routing takes router2 on one thread (``ROUTE_THREADS=1``),
-       and the committed seed is routed twice and compared.
-     - open, no placement of the current design has finished
+       and the committed seed is routed twice and compared. One thread is
+       not enough, because two such routings of one placement differed from
+       the first iteration.
+     - open, no routing of the current design converges, and router2 did
+       not repeat (``runs/full_device_ninth.rst``, section 6)
    * - P6
      - Lane 3 asks for XOFF because fewer than 96 ring words are free, and
        ``CONTROL`` bit 0 resets side A. XOFF 0 is held through the reset, but

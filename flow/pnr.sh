@@ -75,11 +75,12 @@ python3 "$(dirname "$0")/route_clocks.py" --lpf "$constraints" --design "$output
 # ----------------------------------------------------------------------------
 # Route
 # ----------------------------------------------------------------------------
-# Router2 is driven by the clock targets. On several threads it routes
-# regions in parallel and does not give the same result twice, so sign-off
-# runs take ROUTE_THREADS=1. Router2 has no iteration limit and can circle
-# for hours on a placement that does not route, so the run is stopped after
-# PNR_TIMEOUT seconds.
+# Router2 is driven by the clock targets. It routes regions of the die in
+# parallel even with ROUTE_THREADS=1, and two runs of one placement on one
+# thread differed from the first iteration (Ninth Full-Device Runs Record,
+# section 6), so a routed figure needs its repeat. Router2 has no iteration
+# limit and can circle for hours on a placement that does not route, so the
+# run is stopped after PNR_TIMEOUT seconds.
 timeout "${PNR_TIMEOUT:-14400}" \
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
     --json "$output/placed_settings.json" \

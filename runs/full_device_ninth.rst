@@ -105,9 +105,55 @@ and 4 of the eighth record) were also routed with router1. On seed 2 it had
 272,864 of 345,595 arcs left after 221,000 iterations and 14 minutes, and on
 seed 4 it ripped up 991 of every 1,000 arcs it routed, so both were stopped.
 
-5. Not Run
+5. Block RAM Moves
+==================
+
+Moving the storage of the statistics engine and of the encoder's small
+FIFOs from 121 TRELLIS_DPR16X4 into 17 more block RAMs brought the design
+to 70,062 logic cells and 133 EBR. Its four wire-length placements, routed
+by the committed flow at 851b9c4, did worse than the netlist without the
+change, as the table below shows (least overused wires, with the iteration
+in brackets).
+
+======  ======================  =======================
+Seed    70,861 cells, 116 EBR   70,062 cells, 133 EBR
+======  ======================  =======================
+1       1,897 (28)              4,638 (18)
+2       3,334 (23)              15,171 (14)
+3       1,464 (33)              12,695 (15)
+4       766 (36)                16,255 (12)
+======  ======================  =======================
+
+At the least overuse of seed 2 the nets of the MAC, spill manager, encoder,
+register unit and slot builder held 11,172 of 31,120 overused wire uses,
+where they held few before. The core units sit in the band beside the
+SDRAM and RGMII pins, and their new block RAMs pull more of them into it.
+The change was taken out again (8b09747).
+
+6. Committed Flow
+=================
+
+``make pnr pnr-seeds`` at 8b09747 placed the netlist of section 2 by wire
+length and routed it driven by timing. The placements were the same as those
+of section 3, and the left column of the table in section 5 gives their
+routings. Each rose after its least value, to 2,404 to 7,038 overused wires
+when the runs were stopped after 35 to 57 iterations. The placement of seed
+2 is ``full_device_ninth_seed2_placed.png`` (lanes orange, merge tree blue).
+
+Seed 4 had been routed before with the same placed netlist, byte for byte,
+and the same settings on one thread. The two runs differed from the first
+iteration on, as shown below, so ``ROUTE_THREADS=1`` does not make router2
+repeat. The likely cause is that router2 routes the nets that lie inside a
+quadrant or half of the die in threads of its own, whatever the thread
+count::
+
+    first run:   iter=1 wires=1417660 overused=108685   iter=36 overused=836
+    second run:  iter=1 wires=1417832 overused=108773   iter=36 overused=766
+
+7. Not Run
 ==========
 
-No routing converged, so no clock has a routed figure. The timing-driven
-placements were not routed to their end, and the copy without reset holds is
-a measurement whose resets are wrong.
+No routing converged, so no clock has a routed figure, hold included. The
+timing-driven placements were not routed to their end, the copy without
+reset holds is a measurement whose resets are wrong, and the lane copy
+without datapath resets (102 cells fewer) was not placed.

@@ -138,15 +138,15 @@ The checks that ran again on the merged tree name the merged commit.
 | Rate run at 120,000 events a second | 12,000 full events in 100 ms with the host at line rate, every one logged and matched, peak ring fill 4,072 slots (4.17 MB) growing 40.6 slots a ms, no XOFF; 136.4 ms simulated in 4,369 s | `make -j3 rate-runs RATE_BURST_MS=100`, 23a62e3 on f194fe7 |
 | Rate run past the spill mark | 2,400 events at 120,000 a second, `SPILL_RAISE` lowered to 512 slots, host paced at 100 MB/s: XOFF raised 5 times, worst halt 55 words after XOFF, every event logged and matched | `make -j3 rate-runs`, 23a62e3 on f194fe7 |
 | Unit table | every unit against its estimate from the netlist with kept hierarchy | `make synth unit-table`, 23a62e3 |
-| Full-device placement | the flattened netlist of fe9b77a, 72,307 logic cells (86.5 percent), places on seeds 1, 2 and 4 in 16, 21 and 12 minutes with one lane clock set in each lane; seed 3 did not finish legalizing in 28 minutes; no seed routes (open item 1) | `make pnr pnr-seeds`, 14dafde |
-| Packed design | 72,307 of 83,640 logic cells (86.5 percent) in the flattened netlist that is placed, 58,077 flip-flops, 116 of 208 EBR; 72,629 with the kept hierarchy, 72,260 at a632d7b before the lane restart, 75,242 at bed2a17 | `make pack`, 14dafde (RTL of fe9b77a) |
+| Full-device placement | the flattened netlist of 8b09747, 70,861 logic cells (84.7 percent), places by wire length on seeds 1 to 4 in about 8 minutes each, with one lane clock set in each lane and `core_clk` estimates of 41.2 to 43.0 MHz; no seed routes (open item 1) | `make pnr pnr-seeds`, 8b09747 |
+| Packed design | 70,861 of 83,640 logic cells (84.7 percent) in the flattened netlist that is placed, 58,077 flip-flops, 116 of 208 EBR, with LUTs mapped by abc; 72,307 with abc9 at 14dafde and 74,279 with abc9 and PFU muxes | `make pack`, 8b09747 |
 | Region check | the floorplan stops on an oversized tree strip, a region outside the die and two overlapping regions | `make test-flow`, f0b70c9 |
 | Crossing cells | 14 runs at unrelated jittered clocks pass, among them the handshake with its source reset on its own clock and a clock stopped across a reset of the other side, and the synchronizer without reset; 8 planted faults caught | `make test-common`, fe9b77a |
 | Planted faults | 8 of 8 caught, after a clean baseline | `make planted-faults`, ae65e5f |
 | Four-state testbench on the RTL | the smoke case's 24 lanes as line codes, the host configuring and crediting, the SDRAM model answering reads: 16 of 16 events logged in 11 log datagrams, 747,050 samples of 12 control output groups from 8.1 to 541.2 us, in 69 s with the build; Verilator has no unknown value, so this shows the traffic only; the idle netlist run of 0549f75 (4,000 samples from 13.1 to 53.1 us, 3,698 s of build) no longer applies | `make sim-four-state-rtl`, f4c3bef |
-| Netlist smoke test | smoke case on the synthesized netlist, 16 of 16 events logged and matched, PASS at 936 us; the netlist of 166046b failed with four domain reset names left undriven by synthesis (`runs/netlist_reset_names.rst`) | `make sim-netlist`, 337e983 |
+| Netlist smoke test | smoke case on the synthesized netlist of the LUTs mapped by abc, 16 of 16 events logged and matched, seen equal to logged, lost and discarded on every lane (the netlist of 8b09747, made by its synthesis before the latch check was added); PASS at 936 us on the abc9 netlist of 337e983; the netlist of 166046b failed with four domain reset names left undriven by synthesis (`runs/netlist_reset_names.rst`) | `make sim-netlist`, 1be91e3 |
 | Pin check | 113 ports on 113 balls, 11 broken files rejected | `make check-pins`, ae65e5f |
-| Clean-checkout test command | passed in 10 minutes 10 seconds from a clean clone with an empty HOME; 11 minutes 34 seconds at e8ce749 and 12 minutes 24 seconds at a632d7b | `.ci/run`, 77651be |
+| Clean-checkout test command | passed in 9 minutes 4 seconds from a clean clone with an empty HOME; 10 minutes 10 seconds at 77651be and 11 minutes 34 seconds at e8ce749 | `.ci/run`, 8b09747 |
 
 The out-of-context timing of the units is shown below. Each unit is held a
 third above its clock.
@@ -168,44 +168,42 @@ third above its clock.
 The known issues are listed below. Each stays listed until it is closed by a
 run.
 
-1. Every clock misses its target on the full device, and no placement of
-   the current design has been routed. Run D (86355e3, seed 2) routed with
-   `flow/pnr.sh` at 2f0cce5 and reached `core_clk` 35.8 MHz against 75,
-   `lane_a_clk` 61.7 and `lane_b_clk` 61.1 against 100, `sdram_clk` 75.6
-   against 100, `tx_clk` 100.9 and `rx_clk` 76.7 against 125, routed
-   without clock targets (`runs/full_device_third.rst`). The placements of
-   the designs with the reset tree stopped in the final legalization of
-   nextpnr-ecp5, because a logic tile takes flip-flops of one control set
-   only. A lane reset now clears the lane's pointers and counters
-   (bed2a17), the lane crossing sources reset on the core clock (fe9b77a)
-   and the flow places the flattened netlist (14dafde), so that each lane
-   has one lane clock set, and the design places: seeds 1, 2 and 4 of
-   fe9b77a placed with `make pnr pnr-seeds` at 14dafde, with estimates of
-   `core_clk` 44 to 49 MHz, and seed 3 stayed in legalization
-   (`runs/full_device_eighth.rst`). None of the three routes: the overused
-   wires of seed 2 fell to 29,358 at iteration 10 and rose to 45,894 at
-   iteration 18, and seeds 1 and 4 did the same. The routing of the
-   diagnostic placement p7 at 89.6 percent of the logic cells did not
-   converge with a timing-driven or a wire-length placement, with or
-   without clock targets, so routing needs a lower fill (item 2). So the
-   register chains, the reset stages, the kept hierarchy, the node changes
-   and the regions have no routed figure yet, no seed has been compared with
-   a repeat (design review P5), and the routed crossing check has not run.
+1. Every clock misses its target on the full device, because no placement
+   of the current design routes. Run D (86355e3, seed 2), the last design
+   that routed, reached `core_clk` 35.8 MHz against 75, `lane_a_clk` 61.7
+   and `lane_b_clk` 61.1 against 100, `sdram_clk` 75.6 against 100,
+   `tx_clk` 100.9 and `rx_clk` 76.7 against 125, without clock targets in
+   the router (`runs/full_device_third.rst`). The design with the reset
+   tree, register chains and lane restart places on all four seeds by wire
+   length in about 8 minutes each, with `core_clk` estimates of 41 to 43
+   MHz, but router2 leaves overused wires in every run: at least 2,065 to
+   4,563 with the routing driven by wire length, and 766 to 3,334 with
+   the routing driven by timing, as the committed flow routes (8b09747),
+   after which the overuse rises again. What remains at the least
+   overuse lies mostly in two areas where leaves, first-level nodes and
+   their lanes meet. Timing-driven placement, router1, a slower growth of the present
+   congestion cost and the earlier settings of the third record did not
+   route either (`runs/full_device_eighth.rst`, `runs/full_device_ninth.rst`).
+   So no clock has a routed figure, hold included. Two routings of one
+   placement of seed 4 on one thread differed from the first iteration
+   (836 and 766 overused wires at best), so router2 does not repeat and
+   design review P5 is not met. The routed crossing check, the
+   I/O budget check and the flash image of the whole design have not run,
+   and the regions of `flow/floorplan.py` are not used.
 2. The design is above the requirement's estimate of 48,550 LUTs and above
-   the aim of 80 percent. It packs to 72,629 of 83,640 logic cells, 86.8
-   percent, with 59,132 flip-flops and 116 of 208 EBR (fe9b77a, `make
-   pack`), 369 cells more than a632d7b, which the lane restart costs. The
-   release enables of the reset split take 1,409 LUT4, and removing the
-   reset from datapath registers that a valid bit qualifies would take
-   them back, which is not done (design review P13). A lane takes about
-   1,230 cells with its register slice against 1,050, a node 562 against
-   450 and a leaf up to 679 with no estimate (23a62e3). The causes are
-   function, not overhead (`runs/unit_table.rst`). The plain link stage at
-   nodes 8 and 9 and the MAC header template would remove about 430 more.
-   The netlist that `flow/pnr.sh` places also keeps 1,055 flip-flops and
-   322 logic cells whose outputs the top leaves unused, such as the lanes'
-   tap reports and four register copies of the spill manager, which the
-   flattened netlist drops (`runs/full_device_eighth.rst`).
+   the aim of 80 percent. It packs to 70,861 of 83,640 logic cells, 84.7
+   percent, with 58,077 flip-flops and 116 of 208 EBR (8b09747, `make
+   pack`), since LUTs are mapped by abc in place of abc9 (72,307 before).
+   A lane takes about 1,270 cells against 1,050, a node 556 against 450
+   and a leaf about 648 with no estimate. The causes are function, not
+   overhead (`runs/unit_table.rst`). Removing every hold of the reset split
+   would save at most 1,303 cells, and stripping the reset from the lane's
+   datapath registers saved 102, which was not kept. Moving the statistics
+   engine's and the encoder FIFOs' storage into 17 more block RAMs saved
+   799 cells, but all four placements then routed worse, with the overuse
+   beside the top pins where the core units sit, so it was taken out again
+   (`runs/full_device_ninth.rst`). The plain link stage at nodes 8 and 9 and
+   the MAC header template would remove about 430 more.
 3. Out of context the whole merge tree reaches 64.6 and 54.4 MHz after
    placement on seeds 1 and 2 against 100 MHz (86355e3), and it has not
    been placed in its regions. Its worst path ran from one node's bound
@@ -213,29 +211,20 @@ run.
    One of the compares is gone (2096d56), but the tree has not been timed
    again. Tree links that leave a region have no pass stage yet, so the
    pipeline model has not been run with a deeper stage count.
-4. The four-state run of the netlist under traffic has not finished. At
-   092eed7 `make sim-four-state` built in 2,280 s and simulates about 11 s
-   of wall time per us (50 us in 9 minutes), so the whole run of about
-   540 us needs about 100 minutes, and it gave no result figure yet. Up to
-   50 us it took 58,584 samples with none unknown. The receive reset of the
-   netlist had not ended by 45 us, where the RTL's had ended by 30 us, so
-   whether the host reaches the card in this run is not yet known. Its testbench
-   starts every flip-flop at its REGSET value, because configuration loads
-   that value into every TRELLIS_FF whatever its GSR parameter, which only
-   connects a user GSR primitive (the design has none). The device therefore
-   gives all 59,252 flip-flops a known power-up value, the 13,514 without a
-   reset among them, so the run cannot find a flip-flop without reset, and
-   after a domain reset such a flip-flop keeps an old but known value, which
-   no four-state run can show. The DP16KD and PDPW16KD arrays and read
-   latches, and the SDRAM model, start unknown, although configuration
-   clears the block RAMs, because a domain reset leaves old data in them.
-   The 169 TRELLIS_DPR16X4 start at their INITVAL, as configuration loads
-   them. The run plays the smoke case only, without XOFF, lane faults,
-   mid-run resets or flash access, so XOFF, the flash pins and PROGRAMN are
-   seen only at rest. A copy that forces the register response FIFO's read
-   register unknown for 5 us after the host starts failed when cut at 45 us,
-   but only because no event had been logged, since the host had not
-   started, so it does not yet show that an unknown output is caught. The PDPW16KD output register enable is checked by no test.
+4. The four-state run of the netlist under traffic (`make sim-four-state`)
+   has no result yet. Its Icarus build takes about 2,300 s and it simulates
+   about 11 s per us, so the 540 us of the smoke case take about 100
+   minutes, which is long for `make release`. Every flip-flop starts at its
+   REGSET value, because configuration loads that value into every
+   TRELLIS_FF whatever its GSR parameter, and the design has no GSR
+   primitive. So no four-state run can find one of the 13,514 flip-flops
+   without reset, and after a domain reset such a flip-flop keeps an old
+   but known value, which no four-state run can show. Block RAM arrays and
+   read latches and the SDRAM model start unknown, the 169 distributed RAMs
+   at their INITVAL. The run plays the smoke case only, without XOFF, lane
+   faults, mid-run resets or flash access, so XOFF, the flash pins and
+   PROGRAMN are seen only at rest. No planted fault has yet been seen to
+   fail it, and the PDPW16KD output register enable is checked by no test.
 5. The one-second burst has not run. The rate testbench takes 29 to 39 s of
    wall time per simulated ms on one thread, so the full second and its
    drain would take 12 to 15 hours, and the burst ran for 100 ms. Its ring
