@@ -150,7 +150,24 @@ count::
     first run:   iter=1 wires=1417660 overused=108685   iter=36 overused=836
     second run:  iter=1 wires=1417832 overused=108773   iter=36 overused=766
 
-7. Not Run
+7. Regions
+==========
+
+``make pnr FLOW_FLOORPLAN=flow/floorplan.py`` at c18af4c, whose netlist keeps
+one more net name and packs to the same 70,861 cells, stopped before
+placement, because the tree strips and the core column between the
+lane strips could not hold their cells at the fill limit of 0.92. The
+region report is quoted below. At this fill the regions of the floorplan
+do not fit, as in the fourth record::
+
+    Group    Columns    Rows       COMB           FF             RAMW         EBR
+    lane_a    91 124      9  93    15236/21216    13449/21216    24/2652      48/56
+    lane_b     2  33      9  93    15247/19968    13449/19968    24/2496      48/56
+    tree_b    34  56      9  93    13903/14352    10055/14352    0/1794       0/40
+    core      57  67      9  93    6693/6864      4809/6864      69/858       13/16
+    tree_a    68  90      9  93    13881/14352    10055/14352    0/1794       0/40
+
+8. Not Run
 ==========
 
 No routing converged, so no clock has a routed figure, hold included. The

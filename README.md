@@ -188,8 +188,10 @@ run.
    placement of seed 4 on one thread differed from the first iteration
    (836 and 766 overused wires at best), so router2 does not repeat and
    design review P5 is not met. The routed crossing check, the
-   I/O budget check and the flash image of the whole design have not run,
-   and the regions of `flow/floorplan.py` are not used.
+   I/O budget check and the flash image of the whole design have not run.
+   The regions of `flow/floorplan.py` are not used, because at this fill
+   the tree strips and the core column would be 97 percent full, above the
+   floorplan's limit of 92 percent, and the flow stops on them.
 2. The design is above the requirement's estimate of 48,550 LUTs and above
    the aim of 80 percent. It packs to 70,861 of 83,640 logic cells, 84.7
    percent, with 58,077 flip-flops and 116 of 208 EBR (8b09747, `make
