@@ -318,8 +318,10 @@ run.
 21. The merge testbench runs `MERGE_JOBS` simulations at once, 8 by default,
     whatever `SIM_JOBS` says.
 22. Release 1.0 has not been cut. `make release` runs every release check
-    and records each result, but it has not been run, because the
-    full-device runs that it needs do not finish.
+    and records each result, but it has not been run, because no routing
+    of the whole design converges (item 1), so the bitstream, the routed
+    crossing check, the I/O register check and the flash image of the whole
+    design cannot be made.
 23. `make check-resets` reads the netlist with kept hierarchy and counts
     only the flip-flops of `trc_top`, so its figure of 405 clears (23a62e3)
     says nothing of the units. On the flattened netlist of 0549f75 the
