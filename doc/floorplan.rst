@@ -240,7 +240,10 @@ whole design with kept hierarchy (73,979 logic cells), regions at an edge
 fill of 0.85 were stopped by the region check, because the centre strips
 would have held the tree at 94 to 99 percent, and regions at 0.92 left 19.9
 percent of the cells overlapping after the analytic passes and stopped in
-legalization (Fourth Full-Device Runs Record, section 4). The
+legalization (Fourth Full-Device Runs Record, section 4). The flattened
+netlist with LUTs mapped by abc (70,861 logic cells) is stopped by the
+region check too, with the tree strips and the core column at 97 percent
+(Ninth Full-Device Runs Record, section 7). The
 placement time must come down before the floorplan can be the default. The
 candidates are a placer that keeps cells in their regions during its
 analytic passes, and looser regions that start where the analytic placement
