@@ -214,9 +214,13 @@ run.
    again. Tree links that leave a region have no pass stage yet, so the
    pipeline model has not been run with a deeper stage count.
 4. The four-state run of the netlist under traffic (`make sim-four-state`)
-   has no result yet. Its Icarus build takes about 2,300 s and it simulates
-   about 11 s per us, so the 540 us of the smoke case take about 100
-   minutes, which is long for `make release`. Every flip-flop starts at its
+   does not pass. On the netlist of 092eed7 it took 758,967 samples of the
+   control outputs to 550 us with none unknown, but no log datagram reached
+   the host model, where the same testbench on the RTL logs 16 of 16 events
+   in 11 datagrams by 541 us. Its receive reset ended later than in the RTL,
+   so the host may never reach the card. The cause was not found, and the
+   run was stopped unfinished. Its Icarus build takes about 2,300 s and it
+   simulates 10 to 12 s per us, which is long for `make release`. Every flip-flop starts at its
    REGSET value, because configuration loads that value into every
    TRELLIS_FF whatever its GSR parameter, and the design has no GSR
    primitive. So no four-state run can find one of the 13,514 flip-flops
