@@ -51,9 +51,14 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
 # Full-Device Runs Record, section 5). The wire-length placement leaves
 # timing_driven cleared, and router2 is driven by timing again, because the
 # timing-driven routing of one placement fell to 836 overused wires against
-# 1,835 (Ninth Full-Device Runs Record, section 4).
+# 1,835 (Ninth Full-Device Runs Record, section 4). The history cost grows
+# at half its default rate, because every routing rose again once the
+# history cost had pushed nets into detours. At half the rate the least
+# overuse of three placements fell from 550, 766 and 1,064 wires to 176 and
+# 631 (two runs), 569 and 887 (Tenth Full-Device Runs Record, section 2).
 sed -E -e 's|^( *)"router": "router[12]",$|\1"router": "router2",\
 \1"router2/currCongWeightMult": "1.3",\
+\1"router2/histCongWeight": "0.5",\
 \1"router2/estimateWeight": "1.0",\
 \1"router2/bbMargin/x": "8",\
 \1"router2/bbMargin/y": "8",|' \
@@ -61,7 +66,7 @@ sed -E -e 's|^( *)"router": "router[12]",$|\1"router": "router2",\
     "$output/placed.json" > "$output/placed_settings.json"
 settings=$(head -c 20000 "$output/placed_settings.json" | grep -c -e '"router2/' -e '"router": "router2"' \
     -e '"timing_driven": "0*1"')
-[ "$settings" -eq 6 ] || { echo "pnr: router2 settings not set in the placed netlist ($settings of 6)"; exit 1; }
+[ "$settings" -eq 7 ] || { echo "pnr: router2 settings not set in the placed netlist ($settings of 7)"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Clock targets
