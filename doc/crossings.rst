@@ -73,7 +73,7 @@ lane      core_clk  lane reset with the core hold    reset synchronizer         
 lane      core_clk  drop done acknowledge            handshake                      ``drop_to_lane``                  --
 lane      core_clk  settings acknowledge             handshake                      ``registers.settings_to_lane``    --
 core_clk  lane      ``consumed_to_lane``             Gray count, 6 bits             ``consumed_to_lane``              10.0 ns
-core_clk  lane      released row toggle              level, two flops               ``released_to_lane``              --
+core_clk  lane      released heartbeat toggle        level, two flops               ``released_to_lane``              --
 core_clk  lane      drop done request and data       handshake                      ``drop_to_lane``                  10.0 ns
 core_clk  lane      lengths and thresholds           handshake, 33 bits             ``registers.settings_to_lane``    10.0 ns
 core_clk  lane      ``lane_hold_n``                  level, two flops               ``hold_to_lane``                  --

@@ -249,14 +249,16 @@ arrived is therefore visible to the core, also after the lane side stops.
 
 A heartbeat with a good CRC-8 is written into the FIFO as a heartbeat entry.
 A heartbeat is written only while the free rows are at least
-5 x (32 - outstanding) + 2 + 20, where the 20 rows cover the time between the
-released-row and consumed-record crossings. Otherwise it is held in the two
-rows above the written pointer, where the core cannot see it, and replaces
-any held one. The core releases a heartbeat's rows when it takes them, and a
-record's five rows when the record is consumed. A held heartbeat is
-committed as soon as there is room, and discarded when a record arrives
-first or in the same cycle, because the record's key is then the tighter
-bound.
+5 x (32 - outstanding) + 2 + 20, which keeps room for a full record queue
+and 20 spare rows. Otherwise it is held in the two rows above the written
+pointer, where the core cannot see it, and replaces any held one. The core
+releases a record's five rows when the record is consumed, which also frees
+its place in the queue, so the rule is the same as a limit of 165 heartbeats
+in the FIFO, (512 - 160 - 22) / 2. The lane counts the heartbeats it
+commits, and the core returns one toggle of a level for each heartbeat whose
+second row it takes. A held heartbeat is committed as soon as there is room,
+and discarded when a record arrives first or in the same cycle, because the
+record's key is then the tighter bound.
 
 5.4 Lane FIFO
 -------------
@@ -1246,7 +1248,7 @@ rx            core          register requests                        asynchronou
 core          tx            register responses                       asynchronous FIFO
 rx            tx            ARP replies                              handshake
 rx            tx            sender of the latest credit              handshake
-core          lane          released rows                            10-bit Gray count, two flops
+core          lane          released heartbeats                      toggle, two flops
 lane          core          DELAYF tap                               handshake snapshot, always requesting
 core          link clock    ECLKSYNCB stop and CLKDIVF reset         stopped-clock start sequence
 lane          core          lane reset seen by the register chain    reset synchronizer, core hold asserts

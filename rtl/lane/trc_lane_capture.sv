@@ -236,37 +236,29 @@ module trc_lane_capture
     // Heartbeat room
     // ------------------------------------------------------------------------
 
-    // A heartbeat needs free rows of at least 5 x (32 - outstanding) + 22,
-    // that is used rows plus five per free record place at most 490. That
-    // sum moves by +2 per heartbeat committed, +5 per record consumed and
-    // -1 per row released, and a record committed leaves it alone. The
-    // consumed count steps by one at most per lane cycle, so its bit 0 marks
-    // its steps, and each release toggles the released level.
-    localparam logic [9:0] RESERVE_START = 10'(RECORD_ROWS * RECORD_LIMIT);
-    localparam logic [9:0] RESERVE_LIMIT = 10'(512 - HEARTBEAT_ROWS - 20);
+    // A heartbeat needs free rows of at least 5 x (32 - outstanding) + 22.
+    // A record's five rows are released by its consume, which also frees its
+    // place, so the rule only limits the heartbeats in the FIFO to
+    // (512 - 160 - 22) / 2 = 165. Each heartbeat taken by the core toggles
+    // the released level once, and the lane counts them back from there.
+    localparam int HEARTBEAT_LIMIT = (512 - RECORD_ROWS * RECORD_LIMIT - HEARTBEAT_ROWS - 20) / HEARTBEAT_ROWS;
 
     logic       commit_record;
     logic       commit_heartbeat;
-    logic [9:0] reserve;
-    logic [9:0] reserve_step;
-    logic       consumed_bit;
+    logic [7:0] heartbeats;
     logic       released_bit;
+    logic       heartbeat_released;
     logic       heartbeat_room;
 
-    assign reserve_step   = (commit_heartbeat ? 10'd2 : 10'd0) +
-                            (consumed_count[0] != consumed_bit ? 10'd5 : 10'd0) -
-                            10'(released_toggle != released_bit);
-
-    assign heartbeat_room = not_above(16'(reserve), 16'(RESERVE_LIMIT));
+    assign heartbeat_released = released_toggle != released_bit;
+    assign heartbeat_room     = not_above(16'(heartbeats), 16'(HEARTBEAT_LIMIT));
 
     always_ff @(posedge lane_clk or negedge lane_clr_n) begin
         if (!lane_clr_n) begin
-            reserve      <= RESERVE_START;
-            consumed_bit <= 1'b0;
+            heartbeats   <= '0;
             released_bit <= 1'b0;
         end else if (lane_rst_n) begin
-            reserve      <= reserve + reserve_step;
-            consumed_bit <= consumed_count[0];
+            heartbeats   <= heartbeats + {{7{heartbeat_released && !commit_heartbeat}}, heartbeat_released != commit_heartbeat};
             released_bit <= released_toggle;
         end
     end

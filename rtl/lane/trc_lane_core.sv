@@ -122,46 +122,37 @@ module trc_lane_core
     // Returned counts
     // ------------------------------------------------------------------------
 
-    // Heartbeat rows are released when taken and the five rows of a record
-    // when it is consumed, so a record in the leaf keeps its FIFO places.
-    // The leaf holds one record at a time, from the take of its last row to
-    // its consume, and consumes are at least three cycles apart, so the
-    // consumed count crosses as it steps. Released rows cross as a toggle
-    // that steps every second core cycle while any are owed, which is
-    // slower than two lane cycles.
-    logic [9:0] release_owed;
-    logic       taking_record;
-    logic       release_step;
-    logic       step_phase;
+    // A record's five rows are released by its consume, so a record in the
+    // leaf keeps its FIFO places, and the lane sees the release in the
+    // consumed count. The leaf holds one record at a time, from the take of
+    // its last row to its consume, and consumes are at least three cycles
+    // apart, so the consumed count crosses as it steps. A heartbeat's rows
+    // are released when its second row is taken, by a toggle of the
+    // released level. Two toggles are at least two core cycles apart, which
+    // is slower than two lane cycles.
+    logic taking_record;
 
     assign taking_record = (entry_left == 0) ? (head_type == ROW_RECORD) : in_record;
-    assign release_step  = step_phase && release_owed != 0;
 
     // A flush restarts the returned counts with the lane
     always_ff @(posedge core_clk or negedge core_clr_n) begin
         if (!core_clr_n) begin
             consumed_crossing <= '0;
-            release_owed      <= '0;
             released_toggle   <= 1'b0;
             holding           <= 1'b0;
             in_record         <= 1'b0;
-            step_phase        <= 1'b0;
         end else if (core_rst_n) begin
-            step_phase <= !step_phase;
             if (flush) begin
                 released_toggle   <= 1'b0;
                 consumed_crossing <= '0;
-                release_owed      <= '0;
                 holding           <= 1'b0;
                 in_record         <= 1'b0;
             end else begin
-                if (release_step) released_toggle <= !released_toggle;
+                if (take && !in_record && entry_left == 3'd1) released_toggle <= !released_toggle;
                 if (take) in_record <= taking_record;
                 if (take && taking_record && entry_left == 3'd1) holding <= 1'b1;
                 else if (record_consumed)                         holding <= 1'b0;
                 if (record_consumed) consumed_crossing <= 6'(increment(16'(consumed_crossing)));
-                release_owed <= release_owed + (record_consumed ? 10'(RECORD_ROWS) : 10'd0) +
-                                10'(take && !taking_record) - 10'(release_step);
             end
         end
     end
