@@ -77,11 +77,15 @@ module trc_lane
     logic [6:0]  tap;
     logic        snap_enable, comma_seen, snapped;
     logic        word_valid;
-    logic [27:0] word;
+    logic [15:0] word;
 
 `ifdef TRC_RATE_WORDS
     // Rate runs feed coded words to the parser from the testbench, so the
     // serial input and edge clock are left unused in that build only.
+    logic [27:0] rate_word;
+
+    assign word = rate_word[15:0];
+
     trc_rate_words #(.LANE(LANE)) front (
         .lane_clk    (lane_clk),
         .lane_rst_n  (lane_rst_n),
@@ -91,7 +95,7 @@ module trc_lane
         .comma_seen  (comma_seen),
         .snapped     (snapped),
         .word_valid  (word_valid),
-        .word        (word)
+        .word        (rate_word)
     );
 `else
     trc_lane_front front (

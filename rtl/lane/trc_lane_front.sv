@@ -20,7 +20,7 @@ module trc_lane_front
     output logic        snapped,
 
     output logic        word_valid,
-    output logic [27:0] word
+    output logic [15:0] word
 );
 
     // ------------------------------------------------------------------------
@@ -105,7 +105,7 @@ module trc_lane_front
     logic        discard;
 
     assign nibble        = history[4 + bit_offset +: 4];
-    assign word          = assembly[27:0];
+    assign word          = assembly[15:0];
     assign aligned_comma = (comma_offset == bit_offset) && (phase == 4'd1);
 
     always_ff @(posedge lane_clk or negedge lane_clr_n) begin

@@ -11,7 +11,7 @@ module trc_lane_parser
     input  logic         lane_rst_n,
 
     input  logic         word_valid,
-    input  logic [27:0]  word,
+    input  logic [15:0]  word,
 
     output logic         word_done,
     output logic         word_error,
@@ -31,95 +31,79 @@ module trc_lane_parser
 );
 
     // ------------------------------------------------------------------------
-    // Symbol decode, one symbol per cycle
+    // Symbol decode
     // ------------------------------------------------------------------------
 
-    // The front word moves down by a nibble every cycle, so symbol s of a
-    // word is picked at bit 6s, s cycles after the word arrives, into a
-    // register in front of the decode. The decode takes two registered
-    // steps and one plain delay, so a word still reaches the parser output
-    // eight cycles after it is loaded.
-    logic [1:0]  symbol_select;
+    // The front word moves down by a nibble every cycle, so symbol s sits at
+    // bit 10s - 4t, t cycles after the word arrives. Symbols 0 and 2 are
+    // picked at bit 0 (t = 0 and 5) and symbols 1 and 3 at bit 6 (t = 1 and
+    // 6), which takes a 2:1 select where one fixed pick time per symbol took
+    // a 4:1. Symbol 3 is collected three cycles before the next word's
+    // symbol 0, which leaves the collected word in place for the heartbeat's
+    // second row.
+    logic [5:0]  pick_wait;
+    logic        pick_high;
     logic        symbol_busy;
+    logic [1:0]  busy_index;
     logic [9:0]  symbol_bits;
     logic        rd;
 
     logic        half_valid;
+    logic [1:0]  half_index;
     six_split_t  half;
 
-    logic        split_valid;
-    split_t      split;
+    assign pick_high = pick_wait[0] || pick_wait[5];
 
     always_ff @(posedge lane_clk or negedge lane_clr_n) begin
         if (!lane_clr_n) begin
-            symbol_select <= '0;
-            symbol_busy   <= 1'b0;
-            symbol_bits   <= '0;
-            rd            <= 1'b0;
-            half_valid    <= 1'b0;
-            half          <= '0;
+            pick_wait   <= '0;
+            symbol_busy <= 1'b0;
+            busy_index  <= '0;
+            symbol_bits <= '0;
+            rd          <= 1'b0;
+            half_valid  <= 1'b0;
+            half_index  <= '0;
+            half        <= '0;
         end else if (lane_rst_n) begin
+            pick_wait   <= {pick_wait[4:0], word_valid};
+            symbol_busy <= word_valid || pick_wait[0] || pick_wait[4] || pick_wait[5];
             half_valid  <= symbol_busy;
-            symbol_busy <= word_valid || symbol_select != 0;
-            if (word_valid) begin
-                symbol_bits   <= word[9:0];
-                symbol_select <= 2'd1;
-            end else if (symbol_select != 0) begin
-                case (symbol_select)
-                    2'd1:    symbol_bits <= word[15:6];
-                    2'd2:    symbol_bits <= word[21:12];
-                    default: symbol_bits <= word[27:18];
-                endcase
-                symbol_select <= 2'(increment(16'(symbol_select)));
+            if (word_valid || pick_wait[0] || pick_wait[4] || pick_wait[5]) begin
+                symbol_bits <= pick_high ? word[15:6] : word[9:0];
+                busy_index  <= {pick_wait[4] || pick_wait[5], pick_high};
             end
             if (symbol_busy) begin
-                half <= symbol_six(symbol_bits, rd);
-                rd   <= symbol_disparity(symbol_bits, rd);
+                half       <= symbol_six(symbol_bits, rd);
+                half_index <= busy_index;
+                rd         <= symbol_disparity(symbol_bits, rd);
             end
         end
     end
 
     // 3b/4b check and K flag
-    always_ff @(posedge lane_clk or negedge lane_clr_n) begin
-        if (!lane_clr_n) begin
-            split_valid <= 1'b0;
-            split       <= '0;
-        end else if (lane_rst_n) begin
-            split_valid <= half_valid;
-            if (half_valid) begin
-                split <= symbol_join(half);
-            end
-        end
-    end
-
-    logic       delay_valid;
-    split_t     delayed;
-
     logic       symbol_valid;
     logic [1:0] symbol_index;
     logic [7:0] symbol_value;
     logic       symbol_k;
     logic       symbol_error;
+    split_t     split;
+
+    assign split = symbol_join(half);
 
     always_ff @(posedge lane_clk or negedge lane_clr_n) begin
         if (!lane_clr_n) begin
-            delay_valid  <= 1'b0;
-            delayed      <= '0;
             symbol_valid <= 1'b0;
             symbol_index <= '0;
             symbol_value <= '0;
             symbol_k     <= 1'b0;
             symbol_error <= 1'b0;
         end else if (lane_rst_n) begin
-            delay_valid <= split_valid;
-            if (split_valid) delayed <= split;
-
-            symbol_valid <= delay_valid;
-            if (delay_valid) begin
-                symbol_index <= symbol_valid ? 2'(increment(16'(symbol_index))) : 2'd0;
-                symbol_value <= delayed.value;
-                symbol_k     <= delayed.k;
-                symbol_error <= delayed.error;
+            symbol_valid <= half_valid;
+            if (half_valid) begin
+                symbol_index <= half_index;
+                symbol_value <= split.value;
+                symbol_k     <= split.k;
+                symbol_error <= split.error;
             end
         end
     end
