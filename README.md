@@ -24,6 +24,7 @@ The device is the Lattice LFE5U-85F, speed grade 7, in the CABGA554 package.
 | `doc/host_guide.rst` | the host program: capture, decode, counters and registers |
 | `runs/` | records of the runs that decided something |
 | `runs/rate_runs.rst` | the full-length rate runs and the simulator speed |
+| `runs/lane_area.rst` | the lane receiver area cut and its whole-design figures |
 
 ## Layout
 
@@ -109,7 +110,7 @@ The checks that ran again on the merged tree name the merged commit.
 | Merge message model | 3,438,999 states in 172 s on two threads, pass | `make model MODEL_THREADS=2`, dbafa01 on f194fe7 |
 | Merge pipeline model | 1,281,698 states in 284 s on two threads, pass, with the node's in-flight bound rule; a copy that publishes an infinite bound in flight fails after 3,790 states; fails as it must without the join token, and with a highest key that counts late selections (0e5b1c6) | `make model MODEL_THREADS=2`, 8e804fb |
 | Credit model | 13,171,893 states in 166 s, pass; fails as it must without sessions | `make model`, eae980d |
-| Lane unit | 45 runs pass, 37 of them against the model; every phase run stalls the leaf into the held-heartbeat path and checks the oldest protected position in every cycle, and its lane reset drains and flushes the FIFO with seen equal to logged and lost; a record that fails to discard the held heartbeat and a positions table read one place ahead are caught (e47564e) | `make lane-test`, 68caacd |
+| Lane unit | 45 runs pass, 37 of them against the model; every phase run stalls the leaf into the held-heartbeat path and checks the oldest protected position in every cycle, and its lane reset drains and flushes the FIFO with seen equal to logged and lost; a record that fails to discard the held heartbeat and a positions table read one place ahead are caught (e47564e) | `make lane-test`, 72729bd |
 | Encoder and slot builder | 6 cases bit exact with the model | `make test-encoder`, 8e804fb on f194fe7 |
 | Spill manager and SDRAM controller | all unit cases pass, among them an SDRAM reset by request and an unannounced one that cuts a slot at beat 60; the slot port moves only on `core_clk` edges (the RTL of f194fe7 fails this check) | `make spill-test`, 94a1697 |
 | MAC and register unit | both unit testbenches pass; a status of session 0 goes to the sender of the latest credit (the RTL of f194fe7 fails this); lane answers within 22 core cycles, a side in reset answered in 3 with status 3; a planted run with drops 3 cycles apart stopped by the spacing check | `make mac-test`, b4f8376 |
@@ -123,6 +124,7 @@ The checks that ran again on the merged tree name the merged commit.
 | XOFF across a side reset | held through the reset with the link clock present in 461 of 461 samples of each lane reset case; held across four side releases at five clock phases (`make test-xoff`), which the driver of 8e804fb fails | `make test-xoff`, 3cb397a |
 | Review and reset cases on the split reset | 26 of 26 pass, the twelve review cases and the fourteen reset cases, with every first-cycle port check, no stage falling without its clear, no lane reset released before its edge clock restart, no FIFO row offered between a flush and its drop done, and seen equal to logged, lost and discarded on every lane; among them `stop_core_reset`, a core reset during a link clock B stop, whose lane counters a branch with lane counters kept through the stop failed with 64 phantom counts, `reset_lane_a_open` with open captures drained and a retraining lane that rejoins (lane 7 fails on e9321fa), and `reset_lane_a_twice` (fails on bed2a17); 13 minutes | `make -j6 sim-review`, 77651be (RTL of fe9b77a); e8ce749 in 17 minutes with `-j5` |
 | Review and reset cases with the new covers | 29 of 29 pass, the 26 above and `reset_sdram_counts`, `reset_lane_a_flush` and `reset_lane_a_drain`, and every case now ends with `SLOTS_WRITTEN` and `SLOTS_RESENT` equal to the requests at the SDRAM controller; 11 minutes 51 seconds | `make -j6 sim-review`, 5a0f0ed |
+| Review and reset cases after the lane area cut | 29 of 29 pass; 18 minutes 48 seconds | `make -j4 sim-review`, f18b0af |
 | Slot counters across an SDRAM reset | `reset_sdram_counts`: `SLOTS_WRITTEN` 6 before the cluster, 6 after the reset that cuts a slot and 25 at the end, `SLOTS_RESENT` 4 throughout after a repeated credit, each equal to the requests at the SDRAM controller; with `spill.count_reset` cleared by the SDRAM stage both read 256 after the reset (design review P10) | `make sim-case CASE=reset_sdram_counts`, 1f45d2c |
 | Reset stages as synchronous resets | none of the 137 stages of the flattened netlist; a slot builder reset synchronously by its stage fails on 83 synchronous LSR and 13 data inputs; a clean, two bad and a stageless netlist case (design review P17) | `make check-stage-resets test-flow`, 17bfc29 |
 | Second lane reset after a flush | `reset_lane_a_flush`: lane 0 frozen 2 core cycles after its flush, with no FIFO row offered before its drop done; forces aimed 70 to 160 window words earlier miss the window and fail (design review P19) | `make sim-case CASE=reset_lane_a_flush`, c7fdfbb |
@@ -139,7 +141,8 @@ The checks that ran again on the merged tree name the merged commit.
 | Rate run past the spill mark | 2,400 events at 120,000 a second, `SPILL_RAISE` lowered to 512 slots, host paced at 100 MB/s: XOFF raised 5 times, worst halt 55 words after XOFF, every event logged and matched | `make -j3 rate-runs`, 23a62e3 on f194fe7 |
 | Unit table | every unit against its estimate from the netlist with kept hierarchy | `make synth unit-table`, 23a62e3 |
 | Full-device placement | the flattened netlist of 8b09747, 70,861 logic cells (84.7 percent), places by wire length on seeds 1 to 4 in about 8 minutes each, with one lane clock set in each lane and `core_clk` estimates of 41.2 to 43.0 MHz; no seed routes (open item 1) | `make pnr pnr-seeds`, 8b09747 |
-| Packed design | 70,861 of 83,640 logic cells (84.7 percent) in the flattened netlist that is placed, 58,077 flip-flops, 116 of 208 EBR, with LUTs mapped by abc; 72,307 with abc9 at 14dafde and 74,279 with abc9 and PFU muxes | `make pack`, 8b09747 |
+| Packed design | 67,501 of 83,640 logic cells (80.7 percent) in the flattened netlist, 57,069 flip-flops, 140 of 208 EBR, with LUTs mapped by abc; 70,861 cells and 116 EBR at 18d878d before the lane area cut (`runs/lane_area.rst`), 72,307 with abc9 at 14dafde and 74,279 with abc9 and PFU muxes | `make synth unit-table pack`, f18b0af |
+| Lane area | 1,131.8 cells per lane in the whole design (1,126 to 1,139), 1,271.5 at 18d878d, with 5 EBR per lane in place of 4; no function, port or exchanged format changed | `make synth unit-table pack`, f18b0af |
 | Region check | the floorplan stops on an oversized tree strip, a region outside the die and two overlapping regions | `make test-flow`, f0b70c9 |
 | Crossing cells | 14 runs at unrelated jittered clocks pass, among them the handshake with its source reset on its own clock and a clock stopped across a reset of the other side, and the synchronizer without reset; 8 planted faults caught | `make test-common`, fe9b77a |
 | Planted faults | 8 of 8 caught, after a clean baseline | `make planted-faults`, ae65e5f |
@@ -153,8 +156,8 @@ third above its clock.
 
 | Unit | Clock, target | Achieved | Command, commit |
 |---|---|---|---|
-| Lane | `lane_clk` 133 MHz | 142.7 and 148.0 MHz, seeds 1 and 2 | `make lane-timing LANE_SEEDS="1 2"`, e47564e on 2da698e |
-| Lane | `core_clk` 100 MHz | 141.4 and 143.0 MHz | the same runs |
+| Lane | `lane_clk` 133 MHz | 149.7 and 142.7 MHz, seeds 1 and 2 | `make lane-timing LANE_SEEDS="1 2"`, f18b0af |
+| Lane | `core_clk` 100 MHz | 143.0 and 151.4 MHz | the same runs |
 | Leaf | `core_clk` 100 MHz | 142.9, 140.8 MHz | `make merge-timing`, 86355e3 |
 | Node | `core_clk` 100 MHz | 126.7, 125.2 MHz | `make merge-timing`, 86355e3 |
 | Encoder, slot builder | `core_clk` 100 MHz | 124.4 to 127.5, 113.7 to 117.1 MHz | `make timing-encoder`, 88e5066 |
@@ -192,20 +195,23 @@ run.
    The regions of `flow/floorplan.py` are not used, because at this fill
    the tree strips and the core column would be 97 percent full, above the
    floorplan's limit of 92 percent, and the flow stops on them.
-2. The design is above the requirement's estimate of 48,550 LUTs and above
-   the aim of 80 percent. It packs to 70,861 of 83,640 logic cells, 84.7
-   percent, with 58,077 flip-flops and 116 of 208 EBR (8b09747, `make
-   pack`), since LUTs are mapped by abc in place of abc9 (72,307 before).
-   A lane takes about 1,270 cells against 1,050, a node 556 against 450
-   and a leaf about 648 with no estimate. The causes are function, not
-   overhead (`runs/unit_table.rst`). Removing every hold of the reset split
-   would save at most 1,303 cells, and stripping the reset from the lane's
-   datapath registers saved 102, which was not kept. Moving the statistics
-   engine's and the encoder FIFOs' storage into 17 more block RAMs saved
-   799 cells, but all four placements then routed worse, with the overuse
-   beside the top pins where the core units sit, so it was taken out again
-   (`runs/full_device_ninth.rst`). The plain link stage at nodes 8 and 9 and
-   the MAC header template would remove about 430 more.
+2. The design is above the requirement's estimate of 48,550 LUTs and just
+   above the aim of 80 percent. It packs to 67,501 of 83,640 logic cells,
+   80.7 percent, with 57,069 flip-flops and 140 of 208 EBR (f18b0af, `make
+   synth unit-table pack`), since LUTs are mapped by abc in place of abc9
+   and the lane decodes its symbols from a block RAM table
+   (`runs/lane_area.rst`). A lane takes about 1,132 cells against 1,050, a
+   node 556 against 450 and a leaf about 648 with no estimate. The design
+   with 5 EBR per lane has not been placed, so its routing is not known.
+   The causes are function, not overhead (`runs/unit_table.rst`). Removing
+   every hold of the reset split would save at most 1,303 cells, and
+   stripping the reset from the lane's datapath registers saved 102, which
+   was not kept. Moving the statistics engine's and the encoder FIFOs'
+   storage into 17 more block RAMs saved 799 cells, but all four placements
+   then routed worse, with the overuse beside the top pins where the core
+   units sit, so it was taken out again (`runs/full_device_ninth.rst`). The
+   plain link stage at nodes 8 and 9 and the MAC header template would
+   remove about 430 more.
 3. Out of context the whole merge tree reaches 64.6 and 54.4 MHz after
    placement on seeds 1 and 2 against 100 MHz (86355e3), and it has not
    been placed in its regions. Its worst path ran from one node's bound
@@ -227,10 +233,11 @@ run.
    without reset, and after a domain reset such a flip-flop keeps an old
    but known value, which no four-state run can show. Block RAM arrays and
    read latches and the SDRAM model start unknown, the 169 distributed RAMs
-   at their INITVAL. The run plays the smoke case only, without XOFF, lane
-   faults, mid-run resets or flash access, so XOFF, the flash pins and
-   PROGRAMN are seen only at rest. No planted fault has yet been seen to
-   fail it, and the PDPW16KD output register enable is checked by no test.
+   and the arrays of the 24 lane decode tables at their INITVAL. The run
+   plays the smoke case only, without XOFF, lane faults, mid-run resets or
+   flash access, so XOFF, the flash pins and PROGRAMN are seen only at rest.
+   No planted fault has yet been seen to fail it, and the PDPW16KD output
+   register enable is checked by no test.
 5. The one-second burst has not run. The rate testbench takes 29 to 39 s of
    wall time per simulated ms on one thread, so the full second and its
    drain would take 12 to 15 hours, and the burst ran for 100 ms. Its ring
