@@ -149,7 +149,7 @@ The checks that ran again on the merged tree name the merged commit.
 | Four-state testbench on the RTL | the smoke case's 24 lanes as line codes, the host configuring and crediting, the SDRAM model answering reads: 16 of 16 events logged in 11 log datagrams, 747,050 samples of 12 control output groups from 8.1 to 541.2 us, in 69 s with the build; Verilator has no unknown value, so this shows the traffic only; the idle netlist run of 0549f75 (4,000 samples from 13.1 to 53.1 us, 3,698 s of build) no longer applies | `make sim-four-state-rtl`, f4c3bef |
 | Netlist smoke test | smoke case on the synthesized netlist of the LUTs mapped by abc, 16 of 16 events logged and matched, seen equal to logged, lost and discarded on every lane (the netlist of 8b09747, made by its synthesis before the latch check was added); PASS at 936 us on the abc9 netlist of 337e983; the netlist of 166046b failed with four domain reset names left undriven by synthesis (`runs/netlist_reset_names.rst`) | `make sim-netlist`, 1be91e3 |
 | Pin check | 113 ports on 113 balls, 11 broken files rejected | `make check-pins`, ae65e5f |
-| Test command after the lane area cut | every other target of `make test` passed in 6 minutes 38 seconds with `-j3` and `LANE_JOBS=2`, in the working tree and not from a clean clone; the planted faults ran apart with two jobs, as in the row above | `make -j3 -k` with the targets of `test` but `planted-faults`, 72729bd |
+| Test command after the lane area cut | every other target of `make test` passed in 6 minutes 38 seconds with `-j3` and `LANE_JOBS=2`, in the working tree and not from a clean clone; the planted faults ran apart with two jobs (row Planted faults) | `make -j3 -k` with the targets of `test` but `planted-faults`, 72729bd |
 | Clean-checkout test command | passed in 9 minutes 40 seconds from a clean clone with an empty HOME; 9 minutes 4 seconds at 8b09747 and 10 minutes 10 seconds at 77651be | `.ci/run`, 894f64c |
 
 The out-of-context timing of the units is shown below. Each unit is held a
