@@ -42,37 +42,17 @@ module trc_lane_parser
     // symbol 0, which leaves the collected word in place for the heartbeat's
     // second row.
     logic [5:0]  pick_wait;
-    logic        pick;
     logic        pick_high;
-    logic [9:0]  pick_bits;
     logic        symbol_busy;
     logic [1:0]  busy_index;
     logic [9:0]  symbol_bits;
     logic        rd;
 
-    assign pick      = word_valid || pick_wait[0] || pick_wait[4] || pick_wait[5];
+    logic        half_valid;
+    logic [1:0]  half_index;
+    six_split_t  half;
+
     assign pick_high = pick_wait[0] || pick_wait[5];
-    assign pick_bits = pick_high ? word[15:6] : word[9:0];
-
-    // The decode is a 1,024-entry table in block RAM, addressed by the
-    // picked symbol in the cycle it is picked. Its output goes straight into
-    // flip-flops, so the slow clock-to-output of the RAM meets no logic.
-    // Only the running disparity stays in the fabric, because each symbol
-    // needs that of the one before.
-    // Each entry is a parameter, because the initial block of read_slang
-    // takes every case item of the decode functions as unmatched.
-    (* rom_style = "block" *) table_entry_t decode_table [1024];
-    table_entry_t busy_entry;
-
-    for (genvar code = 0; code < 1024; code++) begin : decode_entries
-        localparam table_entry_t ENTRY = decode_entry(10'(code));
-
-        initial decode_table[code] = ENTRY;
-    end
-
-    always_ff @(posedge lane_clk) begin
-        if (pick) busy_entry <= decode_table[pick_bits];
-    end
 
     always_ff @(posedge lane_clk or negedge lane_clr_n) begin
         if (!lane_clr_n) begin
@@ -81,42 +61,49 @@ module trc_lane_parser
             busy_index  <= '0;
             symbol_bits <= '0;
             rd          <= 1'b0;
+            half_valid  <= 1'b0;
+            half_index  <= '0;
+            half        <= '0;
         end else if (lane_rst_n) begin
             pick_wait   <= {pick_wait[4:0], word_valid};
-            symbol_busy <= pick;
-            if (pick) begin
-                symbol_bits <= pick_bits;
+            symbol_busy <= word_valid || pick_wait[0] || pick_wait[4] || pick_wait[5];
+            half_valid  <= symbol_busy;
+            if (word_valid || pick_wait[0] || pick_wait[4] || pick_wait[5]) begin
+                symbol_bits <= pick_high ? word[15:6] : word[9:0];
                 busy_index  <= {pick_wait[4] || pick_wait[5], pick_high};
             end
-            if (symbol_busy) rd <= symbol_disparity(symbol_bits, rd);
+            if (symbol_busy) begin
+                half       <= symbol_six(symbol_bits, rd);
+                half_index <= busy_index;
+                rd         <= symbol_disparity(symbol_bits, rd);
+            end
         end
     end
 
-    // Error at the disparity in use
-    logic         symbol_valid;
-    logic [1:0]   symbol_index;
-    logic         symbol_rd;
-    table_entry_t symbol_entry;
-    logic [7:0]   symbol_value;
-    logic         symbol_k;
-    logic         symbol_error;
+    // 3b/4b check and K flag
+    logic       symbol_valid;
+    logic [1:0] symbol_index;
+    logic [7:0] symbol_value;
+    logic       symbol_k;
+    logic       symbol_error;
+    split_t     split;
 
-    assign symbol_value = symbol_entry.value;
-    assign symbol_k     = symbol_entry.k;
-    assign symbol_error = symbol_rd ? symbol_entry.error_positive : symbol_entry.error_negative;
+    assign split = symbol_join(half);
 
     always_ff @(posedge lane_clk or negedge lane_clr_n) begin
         if (!lane_clr_n) begin
             symbol_valid <= 1'b0;
             symbol_index <= '0;
-            symbol_rd    <= 1'b0;
-            symbol_entry <= '0;
+            symbol_value <= '0;
+            symbol_k     <= 1'b0;
+            symbol_error <= 1'b0;
         end else if (lane_rst_n) begin
-            symbol_valid <= symbol_busy;
-            if (symbol_busy) begin
-                symbol_index <= busy_index;
-                symbol_rd    <= rd;
-                symbol_entry <= busy_entry;
+            symbol_valid <= half_valid;
+            if (half_valid) begin
+                symbol_index <= half_index;
+                symbol_value <= split.value;
+                symbol_k     <= split.k;
+                symbol_error <= split.error;
             end
         end
     end
@@ -157,7 +144,7 @@ module trc_lane_parser
             collected <= symbol_valid && symbol_index == 2'd3;
             if (symbol_valid) begin
                 bytes       <= {bytes[23:0], symbol_value};
-                byte_parity <= {byte_parity[2:0], symbol_entry.parity};
+                byte_parity <= {byte_parity[2:0], ^symbol_value};
                 kmask       <= {kmask[2:0], symbol_k};
                 errors      <= (symbol_index == 2'd0) ? symbol_error : errors | symbol_error;
             end

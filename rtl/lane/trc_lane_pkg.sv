@@ -316,41 +316,6 @@ package trc_lane_pkg;
     endfunction
 
     // ------------------------------------------------------------------------
-    // Decode table
-    // ------------------------------------------------------------------------
-
-    // A valid code decodes to the same value and K flag at either running
-    // disparity, so one entry per 10-bit code holds the decode and an error
-    // flag for each disparity. Value and K of a code valid at neither are
-    // left as the negative-disparity decode gives them.
-    typedef struct packed {
-        logic       parity;
-        logic       error_positive;
-        logic       error_negative;
-        logic       k;
-        logic [7:0] value;
-    } table_entry_t;
-
-    function automatic table_entry_t decode_entry(input logic [9:0] symbol);
-        table_entry_t entry;
-        split_t       negative;
-        split_t       positive;
-        negative = symbol_join(symbol_six(symbol, 1'b0));
-        positive = symbol_join(symbol_six(symbol, 1'b1));
-        if (negative.error && !positive.error) begin
-            entry.value = positive.value;
-            entry.k     = positive.k;
-        end else begin
-            entry.value = negative.value;
-            entry.k     = negative.k;
-        end
-        entry.parity         = ^entry.value;
-        entry.error_negative = negative.error;
-        entry.error_positive = positive.error;
-        return entry;
-    endfunction
-
-    // ------------------------------------------------------------------------
     // CRCs, one byte per call, most significant bit first
     // ------------------------------------------------------------------------
 

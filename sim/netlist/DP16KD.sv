@@ -7,12 +7,10 @@
 // both ports of equal width up to 18 bits, and the 36-bit pseudo dual port,
 // in which port A writes {DIB, DIA} with byte enables ADA3 to ADA0 and port
 // B reads {DOB, DOA}. Output registers, chip selects and RST are not
-// modelled and stop the run when used. INITVAL is modelled for ports of up
-// to 18 bits. Each line holds sixteen 18-bit words in 20-bit slots, and
-// entry n of a port of w bits starts at bit n x w of those words. Without
-// INITVAL the array and the output latches start unknown, as in the
-// PDPW16KD model, so a four-state run shows a read of a word that was never
-// written.
+// modelled and stop the run when used. INITVAL is not modelled either, and
+// the netlist writer checks that it is zero. The array and the output
+// latches start unknown, as in the PDPW16KD model, so a four-state run shows
+// a read of a word that was never written.
 module DP16KD #(
     parameter integer DATA_WIDTH_A = 18,
     parameter integer DATA_WIDTH_B = 18,
@@ -24,70 +22,6 @@ module DP16KD #(
     parameter         CLKBMUX      = "CLKB",
     parameter         CSDECODE_A   = "0b000",
     parameter         CSDECODE_B   = "0b000",
-    parameter [319:0] INITVAL_00 = 320'h0,
-    parameter [319:0] INITVAL_01 = 320'h0,
-    parameter [319:0] INITVAL_02 = 320'h0,
-    parameter [319:0] INITVAL_03 = 320'h0,
-    parameter [319:0] INITVAL_04 = 320'h0,
-    parameter [319:0] INITVAL_05 = 320'h0,
-    parameter [319:0] INITVAL_06 = 320'h0,
-    parameter [319:0] INITVAL_07 = 320'h0,
-    parameter [319:0] INITVAL_08 = 320'h0,
-    parameter [319:0] INITVAL_09 = 320'h0,
-    parameter [319:0] INITVAL_0A = 320'h0,
-    parameter [319:0] INITVAL_0B = 320'h0,
-    parameter [319:0] INITVAL_0C = 320'h0,
-    parameter [319:0] INITVAL_0D = 320'h0,
-    parameter [319:0] INITVAL_0E = 320'h0,
-    parameter [319:0] INITVAL_0F = 320'h0,
-    parameter [319:0] INITVAL_10 = 320'h0,
-    parameter [319:0] INITVAL_11 = 320'h0,
-    parameter [319:0] INITVAL_12 = 320'h0,
-    parameter [319:0] INITVAL_13 = 320'h0,
-    parameter [319:0] INITVAL_14 = 320'h0,
-    parameter [319:0] INITVAL_15 = 320'h0,
-    parameter [319:0] INITVAL_16 = 320'h0,
-    parameter [319:0] INITVAL_17 = 320'h0,
-    parameter [319:0] INITVAL_18 = 320'h0,
-    parameter [319:0] INITVAL_19 = 320'h0,
-    parameter [319:0] INITVAL_1A = 320'h0,
-    parameter [319:0] INITVAL_1B = 320'h0,
-    parameter [319:0] INITVAL_1C = 320'h0,
-    parameter [319:0] INITVAL_1D = 320'h0,
-    parameter [319:0] INITVAL_1E = 320'h0,
-    parameter [319:0] INITVAL_1F = 320'h0,
-    parameter [319:0] INITVAL_20 = 320'h0,
-    parameter [319:0] INITVAL_21 = 320'h0,
-    parameter [319:0] INITVAL_22 = 320'h0,
-    parameter [319:0] INITVAL_23 = 320'h0,
-    parameter [319:0] INITVAL_24 = 320'h0,
-    parameter [319:0] INITVAL_25 = 320'h0,
-    parameter [319:0] INITVAL_26 = 320'h0,
-    parameter [319:0] INITVAL_27 = 320'h0,
-    parameter [319:0] INITVAL_28 = 320'h0,
-    parameter [319:0] INITVAL_29 = 320'h0,
-    parameter [319:0] INITVAL_2A = 320'h0,
-    parameter [319:0] INITVAL_2B = 320'h0,
-    parameter [319:0] INITVAL_2C = 320'h0,
-    parameter [319:0] INITVAL_2D = 320'h0,
-    parameter [319:0] INITVAL_2E = 320'h0,
-    parameter [319:0] INITVAL_2F = 320'h0,
-    parameter [319:0] INITVAL_30 = 320'h0,
-    parameter [319:0] INITVAL_31 = 320'h0,
-    parameter [319:0] INITVAL_32 = 320'h0,
-    parameter [319:0] INITVAL_33 = 320'h0,
-    parameter [319:0] INITVAL_34 = 320'h0,
-    parameter [319:0] INITVAL_35 = 320'h0,
-    parameter [319:0] INITVAL_36 = 320'h0,
-    parameter [319:0] INITVAL_37 = 320'h0,
-    parameter [319:0] INITVAL_38 = 320'h0,
-    parameter [319:0] INITVAL_39 = 320'h0,
-    parameter [319:0] INITVAL_3A = 320'h0,
-    parameter [319:0] INITVAL_3B = 320'h0,
-    parameter [319:0] INITVAL_3C = 320'h0,
-    parameter [319:0] INITVAL_3D = 320'h0,
-    parameter [319:0] INITVAL_3E = 320'h0,
-    parameter [319:0] INITVAL_3F = 320'h0,
     /* verilator lint_off UNUSEDPARAM */
     parameter         RESETMODE           = "SYNC",
     parameter         ASYNC_RESET_RELEASE = "SYNC",
@@ -161,30 +95,6 @@ module DP16KD #(
     reg [WIDTH-1:0] memory [0:DEPTH-1];
     reg [35:0]      latch_a;
     reg [35:0]      latch_b;
-
-    // Initial contents
-    localparam [20479:0] INITVALS = {INITVAL_3F, INITVAL_3E, INITVAL_3D, INITVAL_3C, INITVAL_3B, INITVAL_3A, INITVAL_39, INITVAL_38,
-        INITVAL_37, INITVAL_36, INITVAL_35, INITVAL_34, INITVAL_33, INITVAL_32, INITVAL_31, INITVAL_30,
-        INITVAL_2F, INITVAL_2E, INITVAL_2D, INITVAL_2C, INITVAL_2B, INITVAL_2A, INITVAL_29, INITVAL_28,
-        INITVAL_27, INITVAL_26, INITVAL_25, INITVAL_24, INITVAL_23, INITVAL_22, INITVAL_21, INITVAL_20,
-        INITVAL_1F, INITVAL_1E, INITVAL_1D, INITVAL_1C, INITVAL_1B, INITVAL_1A, INITVAL_19, INITVAL_18,
-        INITVAL_17, INITVAL_16, INITVAL_15, INITVAL_14, INITVAL_13, INITVAL_12, INITVAL_11, INITVAL_10,
-        INITVAL_0F, INITVAL_0E, INITVAL_0D, INITVAL_0C, INITVAL_0B, INITVAL_0A, INITVAL_09, INITVAL_08,
-        INITVAL_07, INITVAL_06, INITVAL_05, INITVAL_04, INITVAL_03, INITVAL_02, INITVAL_01, INITVAL_00};
-
-    reg [18431:0] initial_bits;
-    integer       word_index;
-
-    initial begin
-        if (INITVALS != 0) begin
-            if (WIDE)
-                $fatal(1, "DP16KD model %m: INITVAL is not modelled in 36-bit mode");
-            for (word_index = 0; word_index < 1024; word_index = word_index + 1)
-                initial_bits[word_index*18 +: 18] = INITVALS[(word_index/16)*320 + (word_index%16)*20 +: 18];
-            for (word_index = 0; word_index < DEPTH; word_index = word_index + 1)
-                memory[word_index] = initial_bits[word_index*WIDTH +: WIDTH];
-        end
-    end
 
     function [35:0] merge_bytes(input [35:0] old_word, input [35:0] new_word, input [3:0] enable);
         integer byte_index;

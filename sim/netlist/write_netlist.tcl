@@ -39,15 +39,14 @@ select -assert-none t:TRELLIS_FF r:LSRMODE=PRLD %i
 # ----------------------------------------------------------------------------
 # Block RAM parameters
 # ----------------------------------------------------------------------------
-# The PDPW16KD model ignores the initial contents that configuration loads,
-# so a PDPW16KD with contents other than zero stops the script, and the
-# parameters are removed, because the model does not declare them. The
-# DP16KD model loads them (the lane's decode table).
+# The RAM models ignore the initial contents that configuration loads, so a
+# block with contents other than zero stops the script. The parameters are
+# then removed, because the PDPW16KD model does not declare them.
 foreach high {0 1 2 3} {
     foreach low {0 1 2 3 4 5 6 7 8 9 A B C D E F} {
         set name INITVAL_$high$low
-        select -assert-none t:PDPW16KD r:$name %i r:$name=320'h0 %d
-        setparam -unset $name t:PDPW16KD
+        select -assert-none t:DP16KD t:PDPW16KD %u r:$name %i r:$name=320'h0 %d
+        setparam -unset $name t:DP16KD t:PDPW16KD
     }
 }
 
