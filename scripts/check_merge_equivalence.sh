@@ -290,9 +290,8 @@ module miter_leaf #(
                           join_valid[0] != join_valid[1];
 
     // Registers
-    // The candidate holds all ones in its heartbeat key while dropped. Its
-    // word count may differ after the last window beat, where it is not
-    // read.
+    // The candidate's word count may differ after the last window beat,
+    // where it is not read.
     localparam logic [2:0] JOINING  = 3'd1;
     localparam logic [2:0] DRAINING = 3'd3;
     localparam logic [2:0] DROPPED  = 3'd4;
@@ -328,7 +327,7 @@ module miter_leaf #(
                             reference.words_left != candidate.words_left) ||
                            reference.pair_address != candidate.pair_address ||
                            reference.mode != candidate.mode ||
-                           candidate.heartbeat_key != (dropped ? '1 : reference.heartbeat_key) ||
+                           reference.heartbeat_key != candidate.heartbeat_key ||
                            reference.limit != candidate.limit ||
                            reference.limit_valid != candidate.limit_valid ||
                            reference.token_pending != candidate.token_active ||
@@ -345,7 +344,7 @@ module miter_leaf #(
 
     // Reference invariants
     // No head is held or loaded while dropped, and none while the idle count
-    // runs beyond one. The candidate's bound depends on the first.
+    // runs beyond one.
     logic reference_broken;
 
     assign reference_broken = (dropped && (reference.head_valid || reference.head_loading)) ||

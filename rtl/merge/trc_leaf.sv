@@ -263,10 +263,12 @@ module trc_leaf #(
     assign truncated_now = !closed;
     assign post_now      = before_stop ? 8'd0 : (closed ? post : distance[7:0]);
 
+    // At most two words left is tested on the bits, because yosys maps a
+    // compare with a constant to a carry chain.
     assign may_send  = head_valid && ((mode == ACTIVE && closed) || mode == DRAINING);
     assign push      = link_ready && (sending || may_send);
     assign push_last = (beat_index == 2'd2 && words_left == 9'd0) ||
-                       (beat_index == 2'd3 && words_left <= 9'd2);
+                       (beat_index == 2'd3 && words_left[8:2] == '0 && words_left[1:0] != 2'd3);
 
     // Window words, even byte parity in bits 35:32 of each word
     logic [35:0] word_first;
@@ -352,6 +354,22 @@ module trc_leaf #(
     end
 
     // ========================================================================
+    // Heartbeat key
+    // ========================================================================
+    // The key has a single load condition, so that it maps to the flip-flop
+    // enable and takes no LUT. A dropped leaf publishes its infinite bound
+    // from the mode instead of loading ones here, which would put a LUT in
+    // front of every bit.
+    logic heartbeat_load;
+
+    assign heartbeat_load = heartbeat_done && (mode == ACTIVE || mode == JOINING || mode == RETURNED || join_wait);
+
+    always_ff @(posedge core_clk or negedge core_clr_n) begin
+        if (!core_clr_n)                        heartbeat_key <= '0;
+        else if (core_rst_n && heartbeat_load) heartbeat_key <= {stamp[47:16], fifo_row[15:0], 5'd31};
+    end
+
+    // ========================================================================
     // Mode
     // ========================================================================
     logic [3:0] idle;
@@ -359,7 +377,6 @@ module trc_leaf #(
     always_ff @(posedge core_clk or negedge core_clr_n) begin
         if (!core_clr_n) begin
             mode          <= ACTIVE;
-            heartbeat_key <= '0;
             limit_valid   <= 1'b0;
             token_active  <= 1'b0;
             token_index   <= '0;
@@ -378,9 +395,6 @@ module trc_leaf #(
             if (lane_status[1] && !lost_before) done_owed <= 1'b1;
             else if (mode == DROPPED)            done_owed <= 1'b0;
 
-            if (heartbeat_done && (mode == ACTIVE || mode == JOINING || mode == RETURNED))
-                heartbeat_key <= {stamp[47:16], fifo_row[15:0], 5'd31};
-
             if (mode == DRAINING && !head_valid && row == 3'd0 && !fifo_valid) idle <= idle + 4'd1;
             else                                                               idle <= '0;
 
@@ -396,20 +410,15 @@ module trc_leaf #(
 
                 RETURNED: mode <= ACTIVE;
 
-                // A dropped leaf takes no heartbeat, so its heartbeat key
-                // holds the infinite bound and the bound mux needs no
-                // constant input.
                 DRAINING: if (idle == DRAIN_IDLE) begin
-                    mode          <= DROPPED;
-                    limit_valid   <= 1'b0;
-                    heartbeat_key <= '1;
+                    mode        <= DROPPED;
+                    limit_valid <= 1'b0;
                 end
 
                 default: if (heartbeat_done && join_wait) begin
-                    mode          <= JOINING;
-                    heartbeat_key <= {stamp[47:16], fifo_row[15:0], 5'd31};
-                    token_active  <= 1'b1;
-                    token_index   <= '0;
+                    mode         <= JOINING;
+                    token_active <= 1'b1;
+                    token_index  <= '0;
                 end
             endcase
         end
@@ -429,7 +438,7 @@ module trc_leaf #(
 
     assign late_head         = head_valid && mode == ACTIVE && head_late;
     assign head_or_heartbeat = head_valid ? head_key : heartbeat_key;
-    assign leaf_bound        = late_head ? limit : head_or_heartbeat;
+    assign leaf_bound        = (mode == DROPPED) ? '1 : (late_head ? limit : head_or_heartbeat);
 
     // The link has no skid buffer, because the node's ready is registered
     // behind its own uplink.
