@@ -129,21 +129,34 @@ open(path, "w").write(text[:start] + stages + text[end:])
 END_PY
 
 # Every leaf and node now takes its reset through a final reset stage of its
-# own. The reference modules are given the same stage, so that both designs
-# leave reset in the same cycle.
-python3 - "$out/reference/trc_merge_node.sv" "$out/reference/trc_leaf.sv" "$rtl/trc_merge_node.sv" << 'END_PY' || fail "cannot give the reference the final reset stage"
+# own, cleared by the domain clear, and the link registers take the clear
+# with the stage as a hold. The reference modules are given the same stage
+# and clear, so that both designs leave reset in the same cycle. The miters
+# drive the clear and the stage input from one reset.
+python3 - "$out/reference/trc_merge_node.sv" "$out/reference/trc_leaf.sv" "$out/reference/trc_merge_link.sv" \
+    "$rtl/trc_merge_node.sv" << 'END_PY' || fail "cannot give the reference the final reset stage"
 import sys
-current = open(sys.argv[3]).read()
+current = open(sys.argv[4]).read()
 start = current.index("    // Final reset stage")
 stage = current[start:current.index(");\n", start) + 3]
+port = "    input  logic        core_rst_n,"
 for path in sys.argv[1:3]:
     text = open(path).read()
-    port = "    input  logic        core_rst_n,"
     if text.count(port) != 1:
         sys.exit(f"{path}: no single core reset port")
-    text = text.replace(port, "    input  logic        core_rst_in_n,")
+    text = text.replace(port, "    input  logic        core_clr_n,\n    input  logic        core_rst_in_n,")
+    link = "        .core_rst_n      (core_rst_n),"
+    if text.count(link) != 1:
+        sys.exit(f"{path}: no single link reset connection")
+    text = text.replace(link, "        .core_clr_n      (core_clr_n),\n" + link)
     end = text.index("\n);\n") + 4
     open(path, "w").write(text[:end] + "\n" + stage + "\n" + text[end:])
+path = sys.argv[3]
+text = open(path).read()
+if text.count(port) != 1:
+    sys.exit(f"{path}: no single core reset port")
+text = text.replace(port, "    input  logic        core_clr_n,\n" + port)
+open(path, "w").write(text)
 END_PY
 
 # ----------------------------------------------------------------------------
@@ -173,13 +186,13 @@ module miter_node (
     logic        join_valid  [2];
 
     trc_merge_node_reference reference (
-        .core_clk, .core_rst_in_n (core_rst_n), .child_valid, .child_beat, .child_bound,
+        .core_clk, .core_clr_n (core_rst_n), .core_rst_in_n (core_rst_n), .child_valid, .child_beat, .child_bound,
         .child_join_valid ('0), .child_join_lane ('0), .child_join_value ('0), .ready,
         .child_ready (child_ready[0]), .valid (valid[0]), .beat (beat[0]), .bound (bound[0]),
         .join_valid (join_valid[0]), .join_lane (), .join_value ());
 
     trc_merge_node candidate (
-        .core_clk, .core_rst_in_n (core_rst_n), .child_valid, .child_beat, .child_bound,
+        .core_clk, .core_clr_n (core_rst_n), .core_rst_in_n (core_rst_n), .child_valid, .child_beat, .child_bound,
         .child_join_valid ('0), .child_join_nibble ('0), .ready,
         .child_ready (child_ready[1]), .valid (valid[1]), .beat (beat[1]), .bound (bound[1]),
         .join_valid (join_valid[1]), .join_nibble ());
@@ -251,7 +264,7 @@ module miter_leaf #(
     logic [4:0]  counts          [2];
 
     trc_leaf_reference #(.LANE(LANE)) reference (
-        .core_clk, .core_rst_in_n (core_rst_n), .lane_enable, .link_present, .fifo_valid, .fifo_row,
+        .core_clk, .core_clr_n (core_rst_n), .core_rst_in_n (core_rst_n), .lane_enable, .link_present, .fifo_valid, .fifo_row,
         .ring_data, .written_count, .lane_status, .join_slot, .return_valid (1'b0),
         .return_lane ('0), .return_value ('0), .ready,
         .fifo_ready (fifo_ready[0]), .ring_address (ring_address[0]),
@@ -263,7 +276,7 @@ module miter_leaf #(
         .count_parity (counts[0][4]));
 
     trc_leaf #(.LANE(LANE)) candidate (
-        .core_clk, .core_rst_in_n (core_rst_n), .lane_enable, .link_present, .fifo_valid, .fifo_row,
+        .core_clk, .core_clr_n (core_rst_n), .core_rst_in_n (core_rst_n), .lane_enable, .link_present, .fifo_valid, .fifo_row,
         .ring_data, .written_count, .lane_status, .join_request (), .join_grant (join_slot),
         .return_valid (1'b0),
         .return_nibble ('0), .ready,
