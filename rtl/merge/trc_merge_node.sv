@@ -45,8 +45,8 @@ module trc_merge_node (
     logic        current;
     logic        side;
     logic        sending;
-    logic [52:0] sending_key;
     logic        sending_late;
+    logic        highest_due;
     logic [52:0] highest;
 
     logic        parent_ready;
@@ -76,7 +76,10 @@ module trc_merge_node (
     logic             compare;
     logic             select;
     logic             winner;
+    // Read by the merge testbench's covers
+    /* verilator lint_off UNUSEDSIGNAL */
     logic [52:0]      winner_key;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     assign head_key[0]  = child_beat[0][63:11];
     assign head_key[1]  = child_beat[1][63:11];
@@ -98,6 +101,7 @@ module trc_merge_node (
             side         <= 1'b0;
             sending      <= 1'b0;
             sending_late <= 1'b0;
+            highest_due  <= 1'b0;
             highest      <= '0;
         end else if (core_rst_n) begin
             if (compare) current <= candidate[0] || candidate[1];
@@ -105,8 +109,12 @@ module trc_merge_node (
 
             // Highest released key, counted at selection. Selections that are
             // not late come in key order, and a late key never raises F, so
-            // the last such key serves without a compare.
-            if (select && !(winner ? head_late[1] : head_late[0])) highest <= winner_key;
+            // the last such key serves without a compare. It is loaded from
+            // the forward select in the cycle after the selection, while the
+            // winner's first beat still waits in its child's link register,
+            // so the two head keys need no select of their own.
+            highest_due <= select && !(winner ? head_late[1] : head_late[0]);
+            if (highest_due) highest <= forward_beat[63:11];
 
             // The key of the event in flight is taken from its first beat as
             // it passes. Until then the child's bound already covers it.
@@ -119,10 +127,6 @@ module trc_merge_node (
         end
     end
 
-    always_ff @(posedge core_clk) begin
-        if (forward && forward_beat[FIRST]) sending_key <= forward_beat[63:11];
-    end
-
     // ------------------------------------------------------------------------
     // Published bound
     // ------------------------------------------------------------------------
@@ -130,10 +134,14 @@ module trc_merge_node (
     // Both child bounds lie at or above it from its selection on, because
     // the other child qualified it and the sending child's later events
     // follow it, so no compare against the children is needed. The pipeline
-    // model checks the rule through drops and rejoins.
+    // model checks the rule through drops and rejoins. The key in flight is
+    // the highest key, which is loaded no later than the event's first beat
+    // leaves and changes only after the next selection.
+    logic [52:0] sending_key;
     logic [52:0] children_bound;
     logic [52:0] node_bound;
 
+    assign sending_key    = highest;
     assign children_bound = (child_bound[1] < child_bound[0]) ? child_bound[1] : child_bound[0];
     assign node_bound     = (sending && !sending_late) ? sending_key : children_bound;
 
@@ -142,7 +150,8 @@ module trc_merge_node (
     // ------------------------------------------------------------------------
     // A token is 16 nibbles on consecutive cycles, most significant first:
     // 3 zero bits and the lane, then 3 zero bits and the 53-bit value. Its
-    // first nibble takes a copy of the highest key, and each value nibble
+    // second nibble takes a copy of the highest key, which then holds every
+    // selection made before the first nibble arrived, and each value nibble
     // leaves as the larger of the token and the copy until they differ.
     // Leaves send tokens in separate slots 32 cycles apart, so two never
     // meet here, and an idle child sends zero nibbles.
@@ -189,7 +198,7 @@ module trc_merge_node (
     end
 
     always_ff @(posedge core_clk) begin
-        if (token_valid && token_index == 4'd0) token_highest <= highest;
+        if (token_valid && token_index == 4'd1) token_highest <= highest;
     end
 
     // ------------------------------------------------------------------------
