@@ -168,9 +168,11 @@ publishes its bound. It is set in the committed model.
 
 The RTL sends the join token and the returned F as 16 nibbles on consecutive
 cycles (TRC Mismatch Logger Specification, section 7.6), while the model
-sends one word in one cycle. A node takes its copy of the highest key in the
-cycle in which the first nibble is in its input register, which is the cycle
-in which the model raises the one-word token, so F is the same. It reaches
+sends one word in one cycle. A node loads its highest key in the cycle after
+a selection and takes its copy one cycle after the first nibble is in its
+input register, so the copy holds the selections made before that cycle,
+which is the cycle in which the model raises the one-word token. F is
+therefore the same. It reaches
 the leaf 15 cycles later than in the model, and the leaf only waits longer in
 joining, sending nothing. The nibble-wise raise is checked against fixed
 values by the node checks (``make merge-node-checks``), and a copy of the

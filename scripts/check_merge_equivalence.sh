@@ -167,7 +167,12 @@ END_PY
 # now travels as 16 nibbles where the reference sends one word, so no token
 # enters either design here, and the token path is left to the node checks
 # and the merge testbench. Every other register is compared as well, so that
-# induction can close.
+# induction can close. The candidate loads its highest key from the winner's
+# first beat in the cycle after the selection, so the children must follow
+# the link rules. They hold a beat that is offered and not taken, and send
+# no first beat while an event is in flight, where the reference would take
+# a new key in flight. A run that breaks a rule is not compared from that
+# cycle on.
 cat > "$out/miter_node.sv" << 'END_NODE'
 module miter_node (
     input  logic             core_clk,
@@ -206,15 +211,37 @@ module miter_node (
                           bound[0] != bound[1] ||
                           join_valid[0] != join_valid[1];
 
+    // Link rule
+    logic [1:0]       held;
+    logic [1:0][66:0] held_beat;
+    logic             rule_broken;
+    logic             broken_before;
+
+    assign rule_broken = (held[0] && (!child_valid[0] || child_beat[0] != held_beat[0])) ||
+                         (held[1] && (!child_valid[1] || child_beat[1] != held_beat[1])) ||
+                         (candidate.forward && candidate.forward_beat[66] && candidate.sending);
+
+    always_ff @(posedge core_clk) begin
+        held          <= child_valid & ~child_ready[1];
+        held_beat     <= child_beat;
+        broken_before <= broken_before || rule_broken;
+    end
+
     // Registers
-    logic state_differs;
+    // The candidate's highest key is due from the forward select while its
+    // load is pending, and serves as the key in flight.
+    logic        state_differs;
+    logic [52:0] highest;
+
+    assign highest = candidate.highest_due ? candidate.forward_beat[63:11] : candidate.highest;
 
     assign state_differs = reference.current != candidate.current ||
                            reference.side != candidate.side ||
                            reference.sending != candidate.sending ||
-                           reference.sending_key != candidate.sending_key ||
+                           (reference.sending && !reference.sending_late &&
+                            reference.sending_key != candidate.highest) ||
                            reference.sending_late != candidate.sending_late ||
-                           reference.highest != candidate.highest ||
+                           reference.highest != highest ||
                            reference.uplink.valid != candidate.uplink.valid ||
                            reference.uplink.skid_stage.skid_valid != candidate.uplink.skid_stage.skid_valid ||
                            reference.uplink.beat != candidate.uplink.beat ||
@@ -223,7 +250,7 @@ module miter_node (
                            reference.uplink.join_valid != candidate.uplink.join_valid ||
                            candidate.token_index != '0;
 
-    assign trigger = ports_differ || state_differs;
+    assign trigger = !broken_before && !rule_broken && (ports_differ || state_differs);
 
 endmodule
 END_NODE
