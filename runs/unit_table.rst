@@ -440,3 +440,13 @@ Total                        71,506   60,994       48,550      1.47
 ===========================  =======  ===========  ==========  ========
 
 The total is the rule's count, to which the packer adds four cells.
+
+11. Leaf and Node Area
+======================
+
+The figures of sections 5.1 and 5.2 were measured before later changes. At
+18d878d a leaf took 647.8 cells and a node 556.0 in the unit table. Three
+mapping faults of the leaf and node were then removed without a change of
+function, which brings a leaf to 591.5 cells, a node to 504.0 and the whole
+design to 68,318 packed cells, 81.7 percent (5675bbd, Merge Leaf and Node
+Area Run Record).

@@ -113,9 +113,9 @@ The checks that ran again on the merged tree name the merged commit.
 | Encoder and slot builder | 6 cases bit exact with the model | `make test-encoder`, 8e804fb on f194fe7 |
 | Spill manager and SDRAM controller | all unit cases pass, among them an SDRAM reset by request and an unannounced one that cuts a slot at beat 60; the slot port moves only on `core_clk` edges (the RTL of f194fe7 fails this check) | `make spill-test`, 94a1697 |
 | MAC and register unit | both unit testbenches pass; a status of session 0 goes to the sender of the latest credit (the RTL of f194fe7 fails this); lane answers within 22 core cycles, a side in reset answered in 3 with status 3; a planted run with drops 3 cycles apart stopped by the spacing check | `make mac-test`, b4f8376 |
-| Merge tree | 22 cases pass, among them rejoins under load and below full-window events in flight, drop causes during the join grant wait, a core reset with an event in the tree and short enable pulses; 21 wrong expectations caught; `rejoin_wait` fails on the leaf of f194fe7 | `make merge-test`, 3cb397a |
+| Merge tree | 22 cases pass, among them rejoins under load and below full-window events in flight, drop causes during the join grant wait, a core reset with an event in the tree and short enable pulses; 21 wrong expectations caught; `rejoin_wait` fails on the leaf of f194fe7 | `make merge-test`, 3cb397a, again on 5675bbd |
 | Merge leaf and node against 8330cb4 | node equal at every port while no join token enters, leaf equal up to its first join request; proved by induction; a planted change in each caught | `make merge-equivalence`, e47564e |
-| Merge node checks | release order, late head and the nibble-wise token raise as expected; two tokens at once stopped; a planted wrong raise caught | `make merge-node-checks`, 3cb397a |
+| Merge node checks | release order, late head and the nibble-wise token raise as expected; two tokens at once stopped; a planted wrong raise caught | `make merge-node-checks`, 3cb397a, again on 5675bbd |
 | Top-level short case | 48 of 48 events logged and matched, every counter as expected; both corrupted logs rejected | `make sim-selfcheck`, 23a62e3 |
 | Top-level cases and coverage | 23 of 23 cases pass with line coverage, among them the six reset cases, the three SDRAM reset cases with events in flight, `register_side_stop` and `flash_update` | `make -j5 sim-coverage`, 166046b |
 | Line coverage of the RTL | 98.6 percent, 3,274 of 3,321 lines; lowest units `trc_lane_training` 92.1, `trc_stats` 94.8 and `trc_regs` 97.0 percent | `make -j5 sim-coverage`, 166046b |
@@ -123,6 +123,7 @@ The checks that ran again on the merged tree name the merged commit.
 | XOFF across a side reset | held through the reset with the link clock present in 461 of 461 samples of each lane reset case; held across four side releases at five clock phases (`make test-xoff`), which the driver of 8e804fb fails | `make test-xoff`, 3cb397a |
 | Review and reset cases on the split reset | 26 of 26 pass, the twelve review cases and the fourteen reset cases, with every first-cycle port check, no stage falling without its clear, no lane reset released before its edge clock restart, no FIFO row offered between a flush and its drop done, and seen equal to logged, lost and discarded on every lane; among them `stop_core_reset`, a core reset during a link clock B stop, whose lane counters a branch with lane counters kept through the stop failed with 64 phantom counts, `reset_lane_a_open` with open captures drained and a retraining lane that rejoins (lane 7 fails on e9321fa), and `reset_lane_a_twice` (fails on bed2a17); 13 minutes | `make -j6 sim-review`, 77651be (RTL of fe9b77a); e8ce749 in 17 minutes with `-j5` |
 | Review and reset cases with the new covers | 29 of 29 pass, the 26 above and `reset_sdram_counts`, `reset_lane_a_flush` and `reset_lane_a_drain`, and every case now ends with `SLOTS_WRITTEN` and `SLOTS_RESENT` equal to the requests at the SDRAM controller; 11 minutes 51 seconds | `make -j6 sim-review`, 5a0f0ed |
+| Review and reset cases after the leaf and node area changes | 29 of 29 pass in 22 minutes 59 seconds | `make -j4 sim-review`, 5675bbd |
 | Slot counters across an SDRAM reset | `reset_sdram_counts`: `SLOTS_WRITTEN` 6 before the cluster, 6 after the reset that cuts a slot and 25 at the end, `SLOTS_RESENT` 4 throughout after a repeated credit, each equal to the requests at the SDRAM controller; with `spill.count_reset` cleared by the SDRAM stage both read 256 after the reset (design review P10) | `make sim-case CASE=reset_sdram_counts`, 1f45d2c |
 | Reset stages as synchronous resets | none of the 137 stages of the flattened netlist; a slot builder reset synchronously by its stage fails on 83 synchronous LSR and 13 data inputs; a clean, two bad and a stageless netlist case (design review P17) | `make check-stage-resets test-flow`, 17bfc29 |
 | Second lane reset after a flush | `reset_lane_a_flush`: lane 0 frozen 2 core cycles after its flush, with no FIFO row offered before its drop done; forces aimed 70 to 160 window words earlier miss the window and fail (design review P19) | `make sim-case CASE=reset_lane_a_flush`, c7fdfbb |
@@ -139,7 +140,7 @@ The checks that ran again on the merged tree name the merged commit.
 | Rate run past the spill mark | 2,400 events at 120,000 a second, `SPILL_RAISE` lowered to 512 slots, host paced at 100 MB/s: XOFF raised 5 times, worst halt 55 words after XOFF, every event logged and matched | `make -j3 rate-runs`, 23a62e3 on f194fe7 |
 | Unit table | every unit against its estimate from the netlist with kept hierarchy | `make synth unit-table`, 23a62e3 |
 | Full-device placement | the flattened netlist of 8b09747, 70,861 logic cells (84.7 percent), places by wire length on seeds 1 to 4 in about 8 minutes each, with one lane clock set in each lane and `core_clk` estimates of 41.2 to 43.0 MHz; no seed routes (open item 1) | `make pnr pnr-seeds`, 8b09747 |
-| Packed design | 70,861 of 83,640 logic cells (84.7 percent) in the flattened netlist that is placed, 58,077 flip-flops, 116 of 208 EBR, with LUTs mapped by abc; 72,307 with abc9 at 14dafde and 74,279 with abc9 and PFU muxes | `make pack`, 8b09747 |
+| Packed design | 68,318 of 83,640 logic cells (81.7 percent) in the flattened netlist that is placed, 56,838 flip-flops, 116 of 208 EBR, with LUTs mapped by abc; 70,861 at 8b09747 and 18d878d before the leaf and node area changes (`runs/merge_area.rst`), 72,307 with abc9 at 14dafde and 74,279 with abc9 and PFU muxes | `make synth unit-table pack`, 5675bbd |
 | Region check | the floorplan stops on an oversized tree strip, a region outside the die and two overlapping regions | `make test-flow`, f0b70c9 |
 | Crossing cells | 14 runs at unrelated jittered clocks pass, among them the handshake with its source reset on its own clock and a clock stopped across a reset of the other side, and the synchronizer without reset; 8 planted faults caught | `make test-common`, fe9b77a |
 | Planted faults | 8 of 8 caught, after a clean baseline | `make planted-faults`, ae65e5f |
@@ -155,8 +156,8 @@ third above its clock.
 |---|---|---|---|
 | Lane | `lane_clk` 133 MHz | 142.7 and 148.0 MHz, seeds 1 and 2 | `make lane-timing LANE_SEEDS="1 2"`, e47564e on 2da698e |
 | Lane | `core_clk` 100 MHz | 141.4 and 143.0 MHz | the same runs |
-| Leaf | `core_clk` 100 MHz | 142.9, 140.8 MHz | `make merge-timing`, 86355e3 |
-| Node | `core_clk` 100 MHz | 126.7, 125.2 MHz | `make merge-timing`, 86355e3 |
+| Leaf | `core_clk` 100 MHz | 130.9, 130.6 MHz | `make merge-timing`, 5675bbd |
+| Node | `core_clk` 100 MHz | 158.4, 147.9 MHz | `make merge-timing`, 5675bbd |
 | Encoder, slot builder | `core_clk` 100 MHz | 124.4 to 127.5, 113.7 to 117.1 MHz | `make timing-encoder`, 88e5066 |
 | SDRAM controller | `sdram_clk` 133 MHz | 164.8 to 165.5 MHz, seeds 1 to 3 | `make spill-timing`, 0465681 |
 | Spill manager | `sdram_clk` 133 MHz, `tx_clk` 166 MHz, `core_clk` 100 MHz | 140.6 to 148.5, 182.4 to 189.4, 140.1 to 165.4 MHz, seeds 1 to 3 | `make spill-timing`, 94a1697 on f194fe7 |
@@ -193,11 +194,13 @@ run.
    the tree strips and the core column would be 97 percent full, above the
    floorplan's limit of 92 percent, and the flow stops on them.
 2. The design is above the requirement's estimate of 48,550 LUTs and above
-   the aim of 80 percent. It packs to 70,861 of 83,640 logic cells, 84.7
-   percent, with 58,077 flip-flops and 116 of 208 EBR (8b09747, `make
-   pack`), since LUTs are mapped by abc in place of abc9 (72,307 before).
-   A lane takes about 1,270 cells against 1,050, a node 556 against 450
-   and a leaf about 648 with no estimate. The causes are function, not
+   the aim of 80 percent. It packs to 68,318 of 83,640 logic cells, 81.7
+   percent, with 56,838 flip-flops and 116 of 208 EBR (5675bbd, `make
+   synth unit-table pack`), 1,406 cells above the aim. LUTs are mapped by
+   abc in place of abc9 (72,307 before), and the leaf and node area
+   changes removed 2,543 cells (`runs/merge_area.rst`).
+   A lane takes about 1,270 cells against 1,050, a node 504 against 450
+   and a leaf about 592 with no estimate. The causes are function, not
    overhead (`runs/unit_table.rst`). Removing every hold of the reset split
    would save at most 1,303 cells, and stripping the reset from the lane's
    datapath registers saved 102, which was not kept. Moving the statistics
@@ -207,11 +210,14 @@ run.
    (`runs/full_device_ninth.rst`). The plain link stage at nodes 8 and 9 and
    the MAC header template would remove about 430 more.
 3. Out of context the whole merge tree reaches 64.6 and 54.4 MHz after
-   placement on seeds 1 and 2 against 100 MHz (86355e3), and it has not
-   been placed in its regions. Its worst path ran from one node's bound
+   placement on seeds 1 and 2 against 100 MHz (86355e3), and 70.6 MHz
+   routed on seed 2 at 5675bbd, where seed 1 was stopped while routing, so
+   `make merge-timing` did not finish. It has not been placed in its
+   regions. Its worst path at 86355e3 ran from one node's bound
    register through 7 ns of route and two 53-bit compares into its parent.
-   One of the compares is gone (2096d56), but the tree has not been timed
-   again. Tree links that leave a region have no pass stage yet, so the
+   One of the compares is gone (2096d56). The worst path of the 5675bbd run
+   crosses the logic of five leaves, which synthesis
+   shares between leaves when it flattens the tree alone. Tree links that leave a region have no pass stage yet, so the
    pipeline model has not been run with a deeper stage count.
 4. The four-state run of the netlist under traffic (`make sim-four-state`)
    does not pass. On the netlist of 092eed7 it took 758,967 samples of the
