@@ -216,9 +216,10 @@ run.
    regions. Its worst path at 86355e3 ran from one node's bound
    register through 7 ns of route and two 53-bit compares into its parent.
    One of the compares is gone (2096d56). The worst path of the 5675bbd run
-   crosses the logic of five leaves, which synthesis
-   shares between leaves when it flattens the tree alone. Tree links that leave a region have no pass stage yet, so the
-   pipeline model has not been run with a deeper stage count.
+   crosses the logic of five leaves, which synthesis shares between leaves
+   when it flattens the tree alone. Tree links that leave a region have no
+   pass stage yet, so the pipeline model has not been run with a deeper
+   stage count.
 4. The four-state run of the netlist under traffic (`make sim-four-state`)
    does not pass. On the netlist of 092eed7 it took 758,967 samples of the
    control outputs to 550 us with none unknown, but no log datagram reached
