@@ -157,16 +157,33 @@ the decode table.
 ``make lane-test`` passed its 45 runs after each change. The other checks
 are given in the README with their commits.
 
-6. Not Checked
+6. Decode Table Taken Out
+=========================
+
+The whole design was then synthesized, placed and routed by the committed
+flow with and without the decode table, both on the other two changes.
+Without the table it packs to 69,075 cells and 116 block RAMs. With it the
+placements were longer and routed worse, as the table below shows (least
+overused wires, with the iteration in brackets), so the table was taken out
+again, and the netlist ``DP16KD`` model and writer went back with it.
+
+======  ==========================  ==========================
+Seed    Table, 67,501 cells, 140    No table, 69,075 cells,
+        EBR                         116 EBR
+======  ==========================  ==========================
+1       520,932, 1,276 (33)         485,158, 52 (116)
+2       549,296, 1,784 (29)         482,234, 524 (41)
+5       574,992, 8,793 (17)         492,986, 649 (41)
+======  ==========================  ==========================
+
+Each entry gives the wire length after placement and the least overuse.
+The block RAM rows are where the overuse gathers (Tenth Full-Device Runs
+Record, section 3), and each table adds a block RAM beside the three of its
+lane's ring and FIFO. The lane without the table takes 1,197 cells in the
+whole design.
+
+7. Not Checked
 ==============
 
-The whole design was not placed or routed, so the effect of the 24 new
-block RAMs on routing is not known. Each lane now takes 5 block RAMs, 60 per
-side. The lane regions that the floorplan derived for its test netlist hold
-68 and 64 sites, but those of the whole design at 85 percent held 56
-(Ninth Full-Device Runs Record, section 7). At such a fill some lane block
-RAMs would find no site in their region, and the floorplan leaves those to
-the placer. The floorplan was not run. The
-netlist smoke test, the four-state netlist run and the rate runs were not
-repeated, so the ``INITVAL`` loading of the netlist model has been run only
-on a table synthesized alone.
+The netlist smoke test, the four-state netlist run and the rate runs were
+not repeated on the lane changes.

@@ -129,21 +129,34 @@ open(path, "w").write(text[:start] + stages + text[end:])
 END_PY
 
 # Every leaf and node now takes its reset through a final reset stage of its
-# own. The reference modules are given the same stage, so that both designs
-# leave reset in the same cycle.
-python3 - "$out/reference/trc_merge_node.sv" "$out/reference/trc_leaf.sv" "$rtl/trc_merge_node.sv" << 'END_PY' || fail "cannot give the reference the final reset stage"
+# own, cleared by the domain clear, and the link registers take the clear
+# with the stage as a hold. The reference modules are given the same stage
+# and clear, so that both designs leave reset in the same cycle. The miters
+# drive the clear and the stage input from one reset.
+python3 - "$out/reference/trc_merge_node.sv" "$out/reference/trc_leaf.sv" "$out/reference/trc_merge_link.sv" \
+    "$rtl/trc_merge_node.sv" << 'END_PY' || fail "cannot give the reference the final reset stage"
 import sys
-current = open(sys.argv[3]).read()
+current = open(sys.argv[4]).read()
 start = current.index("    // Final reset stage")
 stage = current[start:current.index(");\n", start) + 3]
+port = "    input  logic        core_rst_n,"
 for path in sys.argv[1:3]:
     text = open(path).read()
-    port = "    input  logic        core_rst_n,"
     if text.count(port) != 1:
         sys.exit(f"{path}: no single core reset port")
-    text = text.replace(port, "    input  logic        core_rst_in_n,")
+    text = text.replace(port, "    input  logic        core_clr_n,\n    input  logic        core_rst_in_n,")
+    link = "        .core_rst_n      (core_rst_n),"
+    if text.count(link) != 1:
+        sys.exit(f"{path}: no single link reset connection")
+    text = text.replace(link, "        .core_clr_n      (core_clr_n),\n" + link)
     end = text.index("\n);\n") + 4
     open(path, "w").write(text[:end] + "\n" + stage + "\n" + text[end:])
+path = sys.argv[3]
+text = open(path).read()
+if text.count(port) != 1:
+    sys.exit(f"{path}: no single core reset port")
+text = text.replace(port, "    input  logic        core_clr_n,\n" + port)
+open(path, "w").write(text)
 END_PY
 
 # ----------------------------------------------------------------------------
@@ -154,7 +167,12 @@ END_PY
 # now travels as 16 nibbles where the reference sends one word, so no token
 # enters either design here, and the token path is left to the node checks
 # and the merge testbench. Every other register is compared as well, so that
-# induction can close.
+# induction can close. The candidate loads its highest key from the winner's
+# first beat in the cycle after the selection, so the children must follow
+# the link rules. They hold a beat that is offered and not taken, and send
+# no first beat while an event is in flight, where the reference would take
+# a new key in flight. A run that breaks a rule is not compared from that
+# cycle on.
 cat > "$out/miter_node.sv" << 'END_NODE'
 module miter_node (
     input  logic             core_clk,
@@ -173,13 +191,13 @@ module miter_node (
     logic        join_valid  [2];
 
     trc_merge_node_reference reference (
-        .core_clk, .core_rst_in_n (core_rst_n), .child_valid, .child_beat, .child_bound,
+        .core_clk, .core_clr_n (core_rst_n), .core_rst_in_n (core_rst_n), .child_valid, .child_beat, .child_bound,
         .child_join_valid ('0), .child_join_lane ('0), .child_join_value ('0), .ready,
         .child_ready (child_ready[0]), .valid (valid[0]), .beat (beat[0]), .bound (bound[0]),
         .join_valid (join_valid[0]), .join_lane (), .join_value ());
 
     trc_merge_node candidate (
-        .core_clk, .core_rst_in_n (core_rst_n), .child_valid, .child_beat, .child_bound,
+        .core_clk, .core_clr_n (core_rst_n), .core_rst_in_n (core_rst_n), .child_valid, .child_beat, .child_bound,
         .child_join_valid ('0), .child_join_nibble ('0), .ready,
         .child_ready (child_ready[1]), .valid (valid[1]), .beat (beat[1]), .bound (bound[1]),
         .join_valid (join_valid[1]), .join_nibble ());
@@ -193,15 +211,37 @@ module miter_node (
                           bound[0] != bound[1] ||
                           join_valid[0] != join_valid[1];
 
+    // Link rule
+    logic [1:0]       held;
+    logic [1:0][66:0] held_beat;
+    logic             rule_broken;
+    logic             broken_before;
+
+    assign rule_broken = (held[0] && (!child_valid[0] || child_beat[0] != held_beat[0])) ||
+                         (held[1] && (!child_valid[1] || child_beat[1] != held_beat[1])) ||
+                         (candidate.forward && candidate.forward_beat[66] && candidate.sending);
+
+    always_ff @(posedge core_clk) begin
+        held          <= child_valid & ~child_ready[1];
+        held_beat     <= child_beat;
+        broken_before <= broken_before || rule_broken;
+    end
+
     // Registers
-    logic state_differs;
+    // The candidate's highest key is due from the forward select while its
+    // load is pending, and serves as the key in flight.
+    logic        state_differs;
+    logic [52:0] highest;
+
+    assign highest = candidate.highest_due ? candidate.forward_beat[63:11] : candidate.highest;
 
     assign state_differs = reference.current != candidate.current ||
                            reference.side != candidate.side ||
                            reference.sending != candidate.sending ||
-                           reference.sending_key != candidate.sending_key ||
+                           (reference.sending && !reference.sending_late &&
+                            reference.sending_key != candidate.highest) ||
                            reference.sending_late != candidate.sending_late ||
-                           reference.highest != candidate.highest ||
+                           reference.highest != highest ||
                            reference.uplink.valid != candidate.uplink.valid ||
                            reference.uplink.skid_stage.skid_valid != candidate.uplink.skid_stage.skid_valid ||
                            reference.uplink.beat != candidate.uplink.beat ||
@@ -210,7 +250,7 @@ module miter_node (
                            reference.uplink.join_valid != candidate.uplink.join_valid ||
                            candidate.token_index != '0;
 
-    assign trigger = ports_differ || state_differs;
+    assign trigger = !broken_before && !rule_broken && (ports_differ || state_differs);
 
 endmodule
 END_NODE
@@ -251,7 +291,7 @@ module miter_leaf #(
     logic [4:0]  counts          [2];
 
     trc_leaf_reference #(.LANE(LANE)) reference (
-        .core_clk, .core_rst_in_n (core_rst_n), .lane_enable, .link_present, .fifo_valid, .fifo_row,
+        .core_clk, .core_clr_n (core_rst_n), .core_rst_in_n (core_rst_n), .lane_enable, .link_present, .fifo_valid, .fifo_row,
         .ring_data, .written_count, .lane_status, .join_slot, .return_valid (1'b0),
         .return_lane ('0), .return_value ('0), .ready,
         .fifo_ready (fifo_ready[0]), .ring_address (ring_address[0]),
@@ -263,7 +303,7 @@ module miter_leaf #(
         .count_parity (counts[0][4]));
 
     trc_leaf #(.LANE(LANE)) candidate (
-        .core_clk, .core_rst_in_n (core_rst_n), .lane_enable, .link_present, .fifo_valid, .fifo_row,
+        .core_clk, .core_clr_n (core_rst_n), .core_rst_in_n (core_rst_n), .lane_enable, .link_present, .fifo_valid, .fifo_row,
         .ring_data, .written_count, .lane_status, .join_request (), .join_grant (join_slot),
         .return_valid (1'b0),
         .return_nibble ('0), .ready,
@@ -290,9 +330,8 @@ module miter_leaf #(
                           join_valid[0] != join_valid[1];
 
     // Registers
-    // The candidate holds all ones in its heartbeat key while dropped. Its
-    // word count may differ after the last window beat, where it is not
-    // read.
+    // The candidate's word count may differ after the last window beat,
+    // where it is not read.
     localparam logic [2:0] JOINING  = 3'd1;
     localparam logic [2:0] DRAINING = 3'd3;
     localparam logic [2:0] DROPPED  = 3'd4;
@@ -328,7 +367,7 @@ module miter_leaf #(
                             reference.words_left != candidate.words_left) ||
                            reference.pair_address != candidate.pair_address ||
                            reference.mode != candidate.mode ||
-                           candidate.heartbeat_key != (dropped ? '1 : reference.heartbeat_key) ||
+                           reference.heartbeat_key != candidate.heartbeat_key ||
                            reference.limit != candidate.limit ||
                            reference.limit_valid != candidate.limit_valid ||
                            reference.token_pending != candidate.token_active ||
@@ -345,7 +384,7 @@ module miter_leaf #(
 
     // Reference invariants
     // No head is held or loaded while dropped, and none while the idle count
-    // runs beyond one. The candidate's bound depends on the first.
+    // runs beyond one.
     logic reference_broken;
 
     assign reference_broken = (dropped && (reference.head_valid || reference.head_loading)) ||
