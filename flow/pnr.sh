@@ -85,7 +85,11 @@ python3 "$(dirname "$0")/route_clocks.py" --lpf "$constraints" --design "$output
 # thread differed from the first iteration (Ninth Full-Device Runs Record,
 # section 6), so a routed figure needs its repeat. Router2 has no iteration
 # limit and can circle for hours on a placement that does not route, so the
-# run is stopped after PNR_TIMEOUT seconds.
+# run is stopped after PNR_TIMEOUT seconds. nextpnr stops with an error when
+# a clock misses its target, after it has written the routed design and its
+# report. The step then succeeds, because flow/summary.py judges the clocks,
+# and it fails on any other error.
+status=0
 timeout "${PNR_TIMEOUT:-14400}" \
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
     --json "$output/placed_settings.json" \
@@ -101,4 +105,13 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
     --write "$output/routed.json" \
     --textcfg "$output/design.config" \
     --log "$output/nextpnr.log" \
-    > /dev/null 2>&1 || { tail -n 20 "$output/nextpnr.log"; exit 1; }
+    > /dev/null 2>&1 || status=$?
+
+if [ "$status" -ne 0 ]; then
+    other_errors=$(grep "^ERROR:" "$output/nextpnr.log" | grep -v -c "^ERROR: Max frequency for clock" || true)
+    if [ "$other_errors" -ne 0 ] || ! grep -q "^Info: Routing complete" "$output/nextpnr.log" \
+        || [ ! -s "$output/routed.json" ] || [ ! -s "$output/report.json" ] || [ ! -s "$output/design.config" ]; then
+        tail -n 20 "$output/nextpnr.log"
+        exit 1
+    fi
+fi

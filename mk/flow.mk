@@ -112,13 +112,21 @@ $(FLOW)/$(FLOW_TOP)-seed%/summary.txt: $(FLOW)/$(FLOW_TOP).flat.json $(FLOW)/$(F
 	FLOW_IO_CLOCKS=$(FLOW_IO_CLOCKS) flow/pnr.sh $< $(FLOW_LPF) $* $(@D) $(FLOW_FLOORPLAN)
 	$(PYTHON) flow/placement_picture.py --design $(@D)/placed.json --output $(@D)/placed.png
 	$(PYTHON) flow/summary.py --report $(@D)/report.json --log $(@D)/nextpnr.log \
-	    --lpf $(FLOW_LPF) --io-only $(FLOW_IO_CLOCKS) --output $@.new
+	    --lpf $(FLOW_LPF) --io-only $(FLOW_IO_CLOCKS) --output $@.new > /dev/null || test $$? -eq 1
 	@mv $@.new $@
 
+# A routed design that misses a clock keeps its summary for the routed
+# checks, and the target fails on it.
 pnr: $(FLOW)/$(FLOW_TOP)-seed$(FLOW_SEED)/summary.txt
+	@cat $<
+	@grep -q "^Result: pass" $<
+
+FLOW_SEED_SUMMARIES := $(foreach seed,$(FLOW_SEEDS),$(FLOW)/$(FLOW_TOP)-seed$(seed)/summary.txt)
 
 pnr-seeds:
-	$(MAKE) -j3 $(foreach seed,$(FLOW_SEEDS),$(FLOW)/$(FLOW_TOP)-seed$(seed)/summary.txt)
+	$(MAKE) -j3 $(FLOW_SEED_SUMMARIES)
+	@for summary in $(FLOW_SEED_SUMMARIES); do echo "== $$summary"; cat $$summary; done
+	@! grep -L "^Result: pass" $(FLOW_SEED_SUMMARIES) | grep -q .
 
 bitstream: $(FLOW)/$(FLOW_TOP)-seed$(FLOW_SEED)/summary.txt
 	ecppack --compress $(FLOW)/$(FLOW_TOP)-seed$(FLOW_SEED)/design.config $(FLOW)/$(FLOW_TOP).bit
