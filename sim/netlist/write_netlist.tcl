@@ -25,6 +25,37 @@ foreach name {core_rst_n sdram_rst_n tx_rst_n rx_rst_n} {
 }
 
 # ----------------------------------------------------------------------------
+# Forced nets
+# ----------------------------------------------------------------------------
+# The testbenches cut the PHY reset with a force on phy_reset_active. After
+# flattening, the name is often an alias assigned from the net that the
+# flip-flop drives, and in Icarus a force on such an alias never reaches the
+# logic, so the receive reset would last the full 10 ms. The flip-flop
+# output is therefore moved onto the named net, and the old net is assigned
+# from it.
+yosys cd trc_top
+foreach name {phy_reset_active} {
+    select -assert-count 1 w:$name %a s:1 %i %ci1:+\[Q\] t:TRELLIS_FF %i
+    set flop [string trim [tee -q -s result.string select -list w:$name %a s:1 %i %ci1:+\[Q\] t:TRELLIS_FF %i]]
+    set flop [string range $flop [expr {[string first / $flop] + 1}] end]
+    set dump_file [file join [file dirname $::env(NETLIST_VERILOG)] forced_flop.il]
+    tee -q -o $dump_file dump w:$name %a s:1 %i %ci1:+\[Q\] t:TRELLIS_FF %i
+    set channel [open $dump_file]
+    set text [read $channel]
+    close $channel
+    if {![regexp {\n\s*connect \\Q ([^\n]+)} $text -> driven]} {
+        error "no Q connection found on the flip-flop of $name"
+    }
+    if {$driven ne "\\$name"} {
+        connect -nomap -unset $name
+        connect -nomap -port $flop Q $name
+        connect -nomap -set [string map {" \[" "\["} $driven] $name
+    }
+    select -assert-count 1 w:$name %ci1:+\[Q\] t:TRELLIS_FF %i
+}
+yosys cd
+
+# ----------------------------------------------------------------------------
 # Power-up values
 # ----------------------------------------------------------------------------
 # Configuration loads every TRELLIS_FF with its REGSET value, whatever its

@@ -111,7 +111,8 @@ module trc_four_state_tb;
 
     // PHY reset shortened
     // The 10 ms PHY reset is cut to 20 us by a force on the output of its
-    // flip-flop, whose name the netlist keeps.
+    // flip-flop. The netlist writer moves that output onto the named net,
+    // because a force on an alias of it would not reach the logic.
     initial begin
         wait (core_rst_n === 1'b1);
         #20000;
@@ -358,6 +359,18 @@ module trc_four_state_tb;
         end
     endtask
 
+    // The cut must reach the PHY reset pin, or the receive reset never ends
+    // and the host model never starts.
+    initial begin
+        wait (core_rst_n === 1'b1);
+        #21000;
+        if (phy_reset_n !== 1'b1) begin
+            $display("ERROR phy_reset_n is %b 1 us after the PHY reset was cut", phy_reset_n);
+            failed = 1'b1;
+            report;
+        end
+    end
+
     initial begin
         if ($value$plusargs("deadline_us=%d", deadline_us)) ;
         #(deadline_us * 1000.0);
@@ -367,7 +380,8 @@ module trc_four_state_tb;
     end
 
 `ifdef NETLIST
-    // Waveform window to trace an unknown value, taken only when asked for
+    // Waveform window to trace an unknown value, taken only when asked for.
+    // +dump_pins keeps it to the testbench nets and the host model.
     initial begin : waveform
         integer from_us;
         integer length_us;
@@ -376,7 +390,12 @@ module trc_four_state_tb;
             if ($value$plusargs("dump_us=%d", length_us)) ;
             #(from_us * 1000.0);
             $dumpfile("four_state.vcd");
-            $dumpvars(0, dut);
+            if ($test$plusargs("dump_pins")) begin
+                $dumpvars(1, trc_four_state_tb);
+                $dumpvars(1, host);
+            end else begin
+                $dumpvars(0, dut);
+            end
             #(length_us * 1000.0);
             $dumpoff;
         end
