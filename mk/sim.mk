@@ -37,7 +37,7 @@ SIM_RESET_CASES  := reset_lane_a reset_lane_b reset_core reset_sdram reset_tx re
 SIM_COVER_CASES  ?= top_short smoke $(SIM_REVIEW_CASES) $(SIM_RESET_CASES) flash_update
 
 .PHONY: sim sim-build sim-short sim-case sim-review sim-selfcheck \
-        sim-netlist sim-four-state sim-four-state-rtl sim-coverage $(addprefix sim-case-,$(SIM_REVIEW_CASES) $(SIM_RESET_CASES))
+        sim-netlist sim-four-state sim-four-state-plant sim-four-state-rtl sim-coverage $(addprefix sim-case-,$(SIM_REVIEW_CASES) $(SIM_RESET_CASES))
 
 sim: sim-short
 
@@ -170,6 +170,18 @@ sim-four-state: $(SIM_BUILD)/icarus/trc_four_state_tb.vvp $(FOUR_STATE_LANES)/pl
 	    status=$$?; echo "sim-four-state: run took $$(( $$(date +%s) - start )) s, exit code $$status"; \
 	    grep -E "^(four-state|ERROR|TB RESULT)|^  " four_state.log | head -n 60; \
 	    test $$status -eq 0 && grep -q "^TB RESULT: PASS" four_state.log
+
+# An unknown planted on the PHY reset flip-flop at 40 us must fail the run on
+# phy_reset_n, and the run stops at 50 us.
+sim-four-state-plant: $(SIM_BUILD)/icarus/trc_four_state_tb.vvp $(FOUR_STATE_LANES)/plusargs.txt
+	@cd $(SIM_BUILD)/icarus && start=$$(date +%s); \
+	    timeout $(FOUR_STATE_S) vvp -n trc_four_state_tb.vvp $$(cat lanes/plusargs.txt) +plant_unknown_us=40 \
+	    +deadline_us=50 > four_state_plant.log 2>&1; \
+	    echo "sim-four-state-plant: run took $$(( $$(date +%s) - start )) s"; \
+	    grep -E "^(four-state|ERROR|TB RESULT)|^  " four_state_plant.log | head -n 40; \
+	    grep -q "^TB RESULT: FAIL" four_state_plant.log && \
+	    grep -Eq "^  phy_reset_n and mdc, [0-9]+ samples on core_clk, [0-9]+ unknown from" four_state_plant.log || \
+	    { echo "sim-four-state-plant: the planted unknown was not caught"; exit 1; }
 
 # The same testbench on the RTL in Verilator, which sees no unknown value,
 # shows within two minutes that the run's traffic reaches the log.

@@ -118,6 +118,20 @@ module trc_four_state_tb;
         #20000;
         force dut.phy_reset_active = 1'b0;
     end
+
+    // Planted fault, taken only when asked for
+    // +plant_unknown_us=N holds the PHY reset flip-flop unknown for 100 ns
+    // from N us, after the cut, so the run must fail on phy_reset_n.
+    initial begin : plant
+        integer plant_us;
+        if ($value$plusargs("plant_unknown_us=%d", plant_us)) begin
+            #(plant_us * 1000.0);
+            $display("four-state: PHY reset flip-flop planted unknown at %0.3f us", $realtime / 1000.0);
+            force dut.phy_reset_active = 1'bx;
+            #100;
+            force dut.phy_reset_active = 1'b0;
+        end
+    end
 `else
     wire [31:0] dq_float  = {32{!dut.sdram.sdram_dq_oe}};
     wire        flash_sck = dut.regs.flash.flash_clock.mclk_pin;
