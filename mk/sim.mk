@@ -141,14 +141,21 @@ sim-netlist: $(SIM_BUILD)/netlist/Vtrc_top_tb
 # Four-state run in Icarus, on the synthesized netlist
 # ----------------------------------------------------------------------------
 # Icarus cannot read the RTL's SystemVerilog, so the check runs on the
-# netlist. Its lanes play the line codes of a committed case.
-FOUR_STATE_CASE  ?= smoke
-FOUR_STATE_LANES := $(SIM_BUILD)/icarus/lanes
-FOUR_STATE_TB    := sim/tb/trc_four_state_models.sv sim/tb/trc_four_state_tb.sv
+# netlist. Its lanes play the line codes of a committed case. Only the four
+# lanes with events play by default, and the others are held low, which takes
+# about a third off the run. The host credits every 10 us and ends the drain
+# after 25 us without a datagram.
+comma               := ,
+FOUR_STATE_CASE     ?= four_state
+FOUR_STATE_PLAY     ?= 0,5,12,23
+FOUR_STATE_SETTINGS ?= +credit_us=10 +quiet_us=25
+FOUR_STATE_LANES    := $(SIM_BUILD)/icarus/lanes/$(FOUR_STATE_CASE)-$(subst $(comma),-,$(FOUR_STATE_PLAY))
+FOUR_STATE_TB       := sim/tb/trc_four_state_models.sv sim/tb/trc_four_state_tb.sv
+FOUR_STATE_PLUSARGS  = $$(cat $(abspath $(FOUR_STATE_LANES))/plusargs.txt) $(FOUR_STATE_SETTINGS)
 
 $(FOUR_STATE_LANES)/plusargs.txt: sim/tb/lane_codes.py $(wildcard tests/cases/$(FOUR_STATE_CASE)/*) \
                                   $(wildcard model/trc_model/*.py)
-	$(PYTHON) sim/tb/lane_codes.py --case $(FOUR_STATE_CASE) --out $(@D)
+	$(PYTHON) sim/tb/lane_codes.py --case $(FOUR_STATE_CASE) --play $(FOUR_STATE_PLAY) --out $(@D)
 
 $(SIM_BUILD)/icarus/trc_four_state_tb.vvp: $(SIM_BUILD)/netlist/trc_top.v $(NETLIST_MODELS) $(FOUR_STATE_TB)
 	@mkdir -p $(@D)
@@ -165,7 +172,7 @@ $(SIM_BUILD)/icarus/trc_four_state_tb.vvp: $(SIM_BUILD)/netlist/trc_top.v $(NETL
 # waveform of the netlist in four_state.vcd.
 sim-four-state: $(SIM_BUILD)/icarus/trc_four_state_tb.vvp $(FOUR_STATE_LANES)/plusargs.txt
 	@cd $(SIM_BUILD)/icarus && start=$$(date +%s); \
-	    timeout $(FOUR_STATE_S) vvp -n trc_four_state_tb.vvp $$(cat lanes/plusargs.txt) $(FOUR_STATE_ARGUMENTS) \
+	    timeout $(FOUR_STATE_S) vvp -n trc_four_state_tb.vvp $(FOUR_STATE_PLUSARGS) $(FOUR_STATE_ARGUMENTS) \
 	    > four_state.log 2>&1; \
 	    status=$$?; echo "sim-four-state: run took $$(( $$(date +%s) - start )) s, exit code $$status"; \
 	    grep -E "^(four-state|ERROR|TB RESULT)|^  " four_state.log | head -n 60; \
@@ -175,7 +182,7 @@ sim-four-state: $(SIM_BUILD)/icarus/trc_four_state_tb.vvp $(FOUR_STATE_LANES)/pl
 # phy_reset_n, and the run stops at 50 us.
 sim-four-state-plant: $(SIM_BUILD)/icarus/trc_four_state_tb.vvp $(FOUR_STATE_LANES)/plusargs.txt
 	@cd $(SIM_BUILD)/icarus && start=$$(date +%s); \
-	    timeout $(FOUR_STATE_S) vvp -n trc_four_state_tb.vvp $$(cat lanes/plusargs.txt) +plant_unknown_us=40 \
+	    timeout $(FOUR_STATE_S) vvp -n trc_four_state_tb.vvp $(FOUR_STATE_PLUSARGS) +plant_unknown_us=40 \
 	    +deadline_us=50 > four_state_plant.log 2>&1; \
 	    echo "sim-four-state-plant: run took $$(( $$(date +%s) - start )) s"; \
 	    grep -E "^(four-state|ERROR|TB RESULT)|^  " four_state_plant.log | head -n 40; \
@@ -195,7 +202,7 @@ $(SIM_BUILD)/four_state_rtl/obj/Vtrc_four_state_tb: $(SIM_BUILD)/sources.txt $(S
 
 sim-four-state-rtl: $(SIM_BUILD)/four_state_rtl/obj/Vtrc_four_state_tb $(FOUR_STATE_LANES)/plusargs.txt
 	@cd $(SIM_BUILD)/four_state_rtl && timeout $(SIM_WALL_S) obj/Vtrc_four_state_tb \
-	    $$(cat $(abspath $(FOUR_STATE_LANES))/plusargs.txt) > run.log 2>&1; \
+	    $(FOUR_STATE_PLUSARGS) > run.log 2>&1; \
 	    grep -E "^(four-state|ERROR|TB RESULT)" run.log | head -n 20; grep -q "^TB RESULT: PASS" run.log
 
 # ----------------------------------------------------------------------------

@@ -36,6 +36,8 @@ def main() -> int:
     parser.add_argument("--case", required=True, help="case folder under tests/cases")
     parser.add_argument("--out", required=True, help="output folder")
     parser.add_argument("--idle", type=int, default=16, help="idle words after the longest lane")
+    parser.add_argument("--play", default="all",
+                        help="comma-separated lanes that play the case, the others held low; all by default")
     arguments = parser.parse_args()
 
     case = ROOT / "tests" / "cases" / arguments.case
@@ -44,10 +46,26 @@ def main() -> int:
 
     streams = [read_lane(case, lane) for lane in range(LANES)]
     length = max(len(words) for words in streams) + arguments.idle
+    counters = json.loads((case / "expected_events.json").read_text())["counters"]
+    events = sum(lane["EVENTS_LOGGED"] for lane in counters.values())
+
+    # A lane held low never trains, so it must carry no event of the case
+    if arguments.play == "all":
+        played = set(range(LANES))
+    else:
+        played = {int(lane) for lane in arguments.play.split(",")}
+        if not played or not played <= set(range(LANES)):
+            parser.error(f"--play {arguments.play}: lanes must lie in 0 to {LANES - 1}")
+    for lane, values in counters.items():
+        if int(lane) not in played and values["EVENTS_LOGGED"] != 0:
+            parser.error(f"lane {lane} carries {values['EVENTS_LOGGED']} events but is not played")
 
     # K28.0 D0.0 D0.0 D0.0 is neutral at either disparity, so the testbench
     # can repeat the last word of every file for as long as it runs.
     for lane, words in enumerate(streams):
+        if lane not in played:
+            (out / f"lane_{lane:02d}.hex").write_text("0000000000\n" * length)
+            continue
         disparity = -1
         lines = []
         for word in words:
@@ -58,12 +76,10 @@ def main() -> int:
             lines.append(f"{bits:010x}\n")
         (out / f"lane_{lane:02d}.hex").write_text("".join(lines))
 
-    counters = json.loads((case / "expected_events.json").read_text())["counters"]
-    events = sum(lane["EVENTS_LOGGED"] for lane in counters.values())
-    busy = max(len(words) for words in streams)
+    busy = max(len(streams[lane]) for lane in played)
     (out / "plusargs.txt").write_text(f"+lanes={out.resolve()} +lane_words={length} +busy_words={busy} "
                                       f"+events={events}\n")
-    print(f"lane_codes: case {arguments.case}, {length} words a lane, {events} events")
+    print(f"lane_codes: case {arguments.case}, {length} words a lane, {events} events, {len(played)} lanes played")
     return 0
 
 

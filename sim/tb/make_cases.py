@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # make_cases.py
-# Short CI case, reset cases, register side stop and flash case
+# Short CI case, four-state case, reset cases and flash case
 # ============================================================================
 
 import argparse
@@ -62,6 +62,19 @@ def top_short():
     faults = [{"kind": "reset_rx", "word": end - 150, "length": RESET_WORDS}]
     return _scenario("top_short", 0x70B5, builders,
                      "Every lane with two events, bad CRCs, credit stalls and a receive reset", config, faults)
+
+
+# ----------------------------------------------------------------------------
+# Four-state run
+# ----------------------------------------------------------------------------
+
+
+def four_state():
+    """Two events on each active lane straight after the preamble."""
+    rng, builders = _frame("four_state", 0x45F4)
+    for lane in ACTIVE:
+        _two_records(builders[lane], rng)
+    return _scenario("four_state", 0x45F4, builders, "Two events on each of four lanes, for the Icarus netlist run")
 
 
 # ----------------------------------------------------------------------------
@@ -548,6 +561,8 @@ def write(name, directory):
     image = None
     if name == "top_short":
         scenario, faults = top_short(), None
+    elif name == "four_state":
+        scenario, faults = four_state(), None
     elif name.startswith("reset_sdram_") and name[len("reset_sdram_"):] in SDRAM_TRIGGERS:
         scenario, faults = sdram_in_flight(name[len("reset_sdram_"):])
     elif name == "register_side_stop":
@@ -586,7 +601,7 @@ def write(name, directory):
 
 
 def main() -> int:
-    names = (["top_short"] + [f"reset_{domain}" for domain in ("lane_a", "lane_b", "core", "sdram", "tx", "rx")]
+    names = (["top_short", "four_state"] + [f"reset_{domain}" for domain in ("lane_a", "lane_b", "core", "sdram", "tx", "rx")]
              + [f"reset_sdram_{trigger}" for trigger in SDRAM_TRIGGERS]
              + ["register_side_stop", "stop_core_reset", "flash_update", "reset_lane_a_open",
                 "reset_lane_a_twice", "reset_lane_a_core"] + list(JOIN_DELAYS)
