@@ -73,6 +73,7 @@ Verilog on the path, and Python 3 with pytest. The other entry points are shown 
 | `make flash-small` | the same image set and check on the flash controller routed alone |
 | `make sim-short`, `make sim-case CASE=name` | top-level testbench cases |
 | `make sim-netlist`, `make sim-four-state` | smoke case on the synthesized netlist in Verilator, and the four-state run of the netlist in Icarus under traffic (not in CI) |
+| `make sim-four-state-plant` | the four-state run with an unknown planted on the PHY reset flip-flop, which passes only when the run fails (not in CI) |
 | `make -j3 sim-review`, `make -j3 sim-coverage` | review and reset cases, line coverage |
 | `PYTHONPATH=host:model python3 -m trc_host --help` | the host program's commands, run from the repository root |
 | `make -j3 rate-runs` | the three full-length rate runs of `trc_top` in Verilator (not in CI) |
@@ -143,7 +144,8 @@ The checks that ran again on the merged tree name the merged commit.
 | Region check | the floorplan stops on an oversized tree strip, a region outside the die and two overlapping regions | `make test-flow`, f0b70c9 |
 | Crossing cells | 14 runs at unrelated jittered clocks pass, among them the handshake with its source reset on its own clock and a clock stopped across a reset of the other side, and the synchronizer without reset; 8 planted faults caught | `make test-common`, fe9b77a |
 | Planted faults | 8 of 8 caught, after a clean baseline | `make planted-faults`, ae65e5f |
-| Four-state testbench on the RTL | the smoke case's 24 lanes as line codes, the host configuring and crediting, the SDRAM model answering reads: 16 of 16 events logged in 11 log datagrams, 747,050 samples of 12 control output groups from 8.1 to 541.2 us, in 69 s with the build; Verilator has no unknown value, so this shows the traffic only; the idle netlist run of 0549f75 (4,000 samples from 13.1 to 53.1 us, 3,698 s of build) no longer applies | `make sim-four-state-rtl`, f4c3bef |
+| Four-state testbench on the RTL | the `four_state` case on lanes 0, 5, 12 and 23 with the other lanes held low, the host configuring and crediting, the SDRAM model answering reads: 8 of 8 events logged in 5 log datagrams, 621,363 samples of 12 control output groups from 8.1 to 451.7 us, in 21 s; Verilator has no unknown value, so this shows the traffic only; the smoke case on all 24 lanes ended at 541.2 us in 55 s (e3e7c65) | `make sim-four-state-rtl`, 64165ff |
+| Four-state run of the netlist | the same traffic on the synthesized netlist in Icarus: 8 of 8 events logged in 5 log datagrams, 621,391 samples from 8.1 to 451.7 us, none unknown and no change to an unknown value, in 4,275 s after a build of 1,957 s; the smoke case on all 24 lanes logs 16 of 16 events in 11 datagrams with 747,072 samples to 541.2 us, none unknown, in 5,861 s; an unknown planted on the PHY reset flip-flop at 40 us fails it on 7 samples of `phy_reset_n` in 405 s, and a copy of the netlist in which `phy_reset_active` is only an alias stops at 29.1 us (`runs/four_state_phy_reset.rst`) | `make sim-four-state`, `make sim-four-state-plant`, 64165ff |
 | Netlist smoke test | smoke case on the synthesized netlist of the LUTs mapped by abc, 16 of 16 events logged and matched, seen equal to logged, lost and discarded on every lane (the netlist of 8b09747, made by its synthesis before the latch check was added); PASS at 936 us on the abc9 netlist of 337e983; the netlist of 166046b failed with four domain reset names left undriven by synthesis (`runs/netlist_reset_names.rst`) | `make sim-netlist`, 1be91e3 |
 | Pin check | 113 ports on 113 balls, 11 broken files rejected | `make check-pins`, ae65e5f |
 | Clean-checkout test command | passed in 9 minutes 40 seconds from a clean clone with an empty HOME; 9 minutes 4 seconds at 8b09747 and 10 minutes 10 seconds at 77651be | `.ci/run`, 894f64c |
@@ -213,24 +215,23 @@ run.
    One of the compares is gone (2096d56), but the tree has not been timed
    again. Tree links that leave a region have no pass stage yet, so the
    pipeline model has not been run with a deeper stage count.
-4. The four-state run of the netlist under traffic (`make sim-four-state`)
-   does not pass. On the netlist of 092eed7 it took 758,967 samples of the
-   control outputs to 550 us with none unknown, but no log datagram reached
-   the host model, where the same testbench on the RTL logs 16 of 16 events
-   in 11 datagrams by 541 us. Its receive reset ended later than in the RTL,
-   so the host may never reach the card. The cause was not found, and the
-   run was stopped unfinished. Its Icarus build takes about 2,300 s and it
-   simulates 10 to 12 s per us, which is long for `make release`. Every flip-flop starts at its
+4. The four-state run of the netlist (`make sim-four-state`) passes, but it
+   shows less than its name suggests. Every flip-flop starts at its
    REGSET value, because configuration loads that value into every
    TRELLIS_FF whatever its GSR parameter, and the design has no GSR
    primitive. So no four-state run can find one of the 13,514 flip-flops
    without reset, and after a domain reset such a flip-flop keeps an old
    but known value, which no four-state run can show. Block RAM arrays and
    read latches and the SDRAM model start unknown, the 169 distributed RAMs
-   at their INITVAL. The run plays the smoke case only, without XOFF, lane
-   faults, mid-run resets or flash access, so XOFF, the flash pins and
-   PROGRAMN are seen only at rest. No planted fault has yet been seen to
-   fail it, and the PDPW16KD output register enable is checked by no test.
+   at their INITVAL. The run plays the `four_state` case with 20 lanes held
+   low, so those lanes never train, and it has no XOFF, lane faults,
+   mid-run resets or flash access, so XOFF, the flash pins and PROGRAMN
+   are seen only at rest. The planted fault is an unknown forced onto one
+   flip-flop, not a fault of the design, and the PDPW16KD output register
+   enable is checked by no test. The build takes about 2,000 s and the run
+   about 9.5 s per simulated us, 4,275 s in all, which is long for `make
+   release`. Training takes about 2,500 words of the 3,000-word preamble, so
+   the preamble was not shortened.
 5. The one-second burst has not run. The rate testbench takes 29 to 39 s of
    wall time per simulated ms on one thread, so the full second and its
    drain would take 12 to 15 hours, and the burst ran for 100 ms. Its ring
