@@ -53,8 +53,11 @@ def main() -> int:
     if arguments.play == "all":
         played = set(range(LANES))
     else:
-        played = {int(lane) for lane in arguments.play.split(",")}
-        if not played or not played <= set(range(LANES)):
+        fields = arguments.play.split(",")
+        if not all(field.isdigit() for field in fields):
+            parser.error(f"--play {arguments.play}: give lane numbers separated by commas")
+        played = {int(field) for field in fields}
+        if not played <= set(range(LANES)):
             parser.error(f"--play {arguments.play}: lanes must lie in 0 to {LANES - 1}")
     for lane, values in counters.items():
         if int(lane) not in played and values["EVENTS_LOGGED"] != 0:
