@@ -147,7 +147,9 @@ added after the first proof attempt found a counterexample in which a child
 sent a first beat in the middle of an event. With both rules the node of
 5675bbd is equal for 48 cycles from reset, but induction no longer closes
 within 12 steps, so the node is now proved only to that depth. The bounded
-run took about 25 minutes.
+run took about 25 minutes. ``make merge-equivalence`` then passed as a
+whole at 6698f6e in 23 minutes, with both planted changes caught by
+counterexamples.
 
 6. Not Checked
 ==============

@@ -114,7 +114,7 @@ The checks that ran again on the merged tree name the merged commit.
 | Spill manager and SDRAM controller | all unit cases pass, among them an SDRAM reset by request and an unannounced one that cuts a slot at beat 60; the slot port moves only on `core_clk` edges (the RTL of f194fe7 fails this check) | `make spill-test`, 94a1697 |
 | MAC and register unit | both unit testbenches pass; a status of session 0 goes to the sender of the latest credit (the RTL of f194fe7 fails this); lane answers within 22 core cycles, a side in reset answered in 3 with status 3; a planted run with drops 3 cycles apart stopped by the spacing check | `make mac-test`, b4f8376 |
 | Merge tree | 22 cases pass, among them rejoins under load and below full-window events in flight, drop causes during the join grant wait, a core reset with an event in the tree and short enable pulses; 21 wrong expectations caught; `rejoin_wait` fails on the leaf of f194fe7 | `make merge-test`, 3cb397a, again on 5675bbd |
-| Merge leaf and node against 8330cb4 | node equal at every port while no join token enters, leaf equal up to its first join request; proved by induction; a planted change in each caught | `make merge-equivalence`, e47564e |
+| Merge leaf and node against 8330cb4 | node equal at every port while no join token enters and its children keep the link rules, for 48 cycles from reset (induction no longer closes); leaf equal up to its first join request, proved by induction of length 2 on lanes 0 and 23; a planted change in each caught; the check stopped at elaboration from 0549f75 to 18d878d, and the leaf of 18d878d fails it | `make merge-equivalence`, 6698f6e (RTL of 5675bbd), 23 minutes |
 | Merge node checks | release order, late head and the nibble-wise token raise as expected; two tokens at once stopped; a planted wrong raise caught | `make merge-node-checks`, 3cb397a, again on 5675bbd |
 | Top-level short case | 48 of 48 events logged and matched, every counter as expected; both corrupted logs rejected | `make sim-selfcheck`, 23a62e3 |
 | Top-level cases and coverage | 23 of 23 cases pass with line coverage, among them the six reset cases, the three SDRAM reset cases with events in flight, `register_side_stop` and `flash_update` | `make -j5 sim-coverage`, 166046b |
@@ -303,8 +303,10 @@ run.
     is not part of the test command. It proves the node equal only while no
     join token enters and the leaf only up to its first join request, and
     the reference is given the current link stages, reset stage and node
-    rules, so it does not compare those. The node checks do not pin the
-    cycle in which a node copies its highest key.
+    rules, so it does not compare those. The node is now proved only for
+    48 cycles from reset and only while its children keep the link rules.
+    The node checks do not pin the cycle in which a node copies its
+    highest key.
 15. The committed stimulus cases take 25 MB. The preambles that follow an
     alignment loss, a clock stop or a restart stay in the files.
 16. A disabled lane that keeps sending records keeps its leaf draining
