@@ -1,6 +1,6 @@
 .. ===========================================================================
 .. full_device_tenth.rst
-.. Run record of the router history cost and more seeds
+.. Run record of the first routings of the smaller design
 .. ===========================================================================
 
 ==============================
@@ -117,9 +117,88 @@ With buffers instantiated on the clocks as well, four of the eight resets
 were left off. The order cannot be set from the netlist, so the reset nets
 stay on general routing.
 
-5. Not Run
+5. Smaller Lanes, Leaves and Nodes
+==================================
+
+Four area changes removed 4,329 logic cells without a change of function
+or of any unit's ports (Lane Area Run Record, Merge Area Run Record). The
+lane keeps a count of its heartbeats for the room rule and picks its
+symbols at two word positions, the leaf loads its heartbeat key on one
+enable, and the node takes its highest key from the forward select. The
+design now packs to 66,532 of 83,640 logic cells (79.5 percent), 56,166
+flip-flops and 116 block RAMs. A lane decode table in block RAM would have
+removed 1,464 cells more, but its 24 block RAMs made the placements longer
+and the routings worse (Lane Area Run Record, section 6), so it was not
+kept.
+
+``make pnr pnr-seeds`` at de56309, with the RTL of the merged changes,
+placed the flattened netlist with a wire length of 425,243 to 428,355 on
+seeds 1, 3, 4 and 5, 14 to 21 percent less than seeds 5 to 16 of the
+larger netlist, and every routing
+converged in 181 to 250 iterations and 445 to 524 s of router2. Seed 2 did
+not converge on the same netlist in a trial run (706 overused wires at
+best, then rising), so seed 5 is now committed. The routed figures are
+shown in the table below. No clock is met on every seed, and no hold time
+is violated on any seed.
+
+==============  ===========  =========  =========  =========  =========
+Clock           Target       Seed 5     Seed 1     Seed 3     Seed 4
+==============  ===========  =========  =========  =========  =========
+``core_clk``    75 MHz       45.2       44.1       45.4       42.2
+``lane_a_clk``  100 MHz      99.7       91.1       84.6       99.0
+``lane_b_clk``  100 MHz      93.0       100.0      100.1      98.4
+``sdram_clk``   100 MHz      100.7      87.5       92.9       87.4
+``tx_clk``      125 MHz      77.0       70.3       93.0       94.4
+``rx_clk``      125 MHz      99.3       82.1       83.4       88.3
+Hold            --           met        met        met        met
+==============  ===========  =========  =========  =========  =========
+
+The worst ``core_clk`` path of seed 5 runs from a lane's FIFO fetch pointer
+into the merge root's join logic, 22.11 ns of which 15.76 ns is route. The
+worst paths of ``tx_clk``, ``rx_clk`` and the lane clocks start at a reset
+stage and spread to its loads across the unit, with 8.7 to 12.1 ns of
+route. The report gives::
+
+    core_clk   22.11 ns, routing 15.76  lanes[1].receiver.core.fetch_pointer -> merge.join_after_last
+    tx_clk     12.99 ns, routing 12.11  mac.tx_reset_stage.chain -> mac.destination_to_tx.destination_data
+    lane_b_clk 10.75 ns, routing  9.93  lane_groups[2].stage.chain -> lanes[14].receiver.alignment.words_out
+
+The same placed netlist of seed 5 had been routed once before with the same
+settings. That run reached ``core_clk`` 44.3, ``lane_a_clk`` 108.4,
+``lane_b_clk`` 102.1, ``sdram_clk`` 94.8, ``tx_clk`` 91.0 and ``rx_clk``
+98.6 MHz, so router2 does not repeat its timing either (design review P5).
+The placement of seed 5 is ``full_device_tenth_seed5_placed.png``.
+
+6. Routed Checks
+================
+
+The routed design of seed 5 was checked as follows.
+
+- ``make check-io-registers``: pass, 92 timed pins with their register at
+  the pin on the clock that their budget assumes. This checks the
+  registers only, not the delays of the budgets in the interface timing
+  document.
+- ``make bitstream``: ``ecppack --compress`` packed 1,662,561 bytes.
+- ``make flash-image``: pass, the update at 0x000000 and the golden image
+  at 0x700100 with every frame CRC checked, and the corrupted, misplaced,
+  wrong-jump and reload copies rejected.
+- ``make check-routed-crossings``: fail. Of 168 crossings, 118 are bounded
+  in their routed delays and 50 are not found in full. On every lane the
+  tap report (7 bits) and the drop acknowledgement's data bit are missing,
+  48 crossings in all. The tap report's output is left open at the top, and
+  the acknowledgement carries a constant, so synthesis removed both. The
+  MAC's credit crossing (89 of 104 bits) and the spill manager's snapshot
+  (97 of 225 bits) lost bits that were not traced. The check fails, as it
+  must, on a crossing that it cannot find::
+
+      FAIL lanes[23].receiver.tap_to_core: 0 of 7 bits found in the routed report
+      FAIL mac.credit_to_sdram: 89 of 104 bits found in the routed report
+      check_routed_crossings: 50 failures
+
+7. Not Run
 ==========
 
-No routing converged, so this record has no timing figure. Seeds 11, 14, 15
-and 16 were placed but not routed, because their wire length was above that
-of seeds 5, 12 and 13.
+Seeds 11, 14, 15 and 16 of the larger netlist were placed but not routed,
+because their wire length was above that of seeds 5, 12 and 13. The
+netlist smoke test, the four-state netlist run and the rate runs were not
+repeated on the RTL of the area changes.

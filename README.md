@@ -141,9 +141,11 @@ The checks that ran again on the merged tree name the merged commit.
 | Rate run at 120,000 events a second | 12,000 full events in 100 ms with the host at line rate, every one logged and matched, peak ring fill 4,072 slots (4.17 MB) growing 40.6 slots a ms, no XOFF; 136.4 ms simulated in 4,369 s | `make -j3 rate-runs RATE_BURST_MS=100`, 23a62e3 on f194fe7 |
 | Rate run past the spill mark | 2,400 events at 120,000 a second, `SPILL_RAISE` lowered to 512 slots, host paced at 100 MB/s: XOFF raised 5 times, worst halt 55 words after XOFF, every event logged and matched | `make -j3 rate-runs`, 23a62e3 on f194fe7 |
 | Unit table | every unit against its estimate from the netlist with kept hierarchy | `make synth unit-table`, 23a62e3 |
-| Full-device placement | the flattened netlist of 8b09747, 70,861 logic cells (84.7 percent), places by wire length on seeds 1 to 4 in about 8 minutes each, with one lane clock set in each lane and `core_clk` estimates of 41.2 to 43.0 MHz; no seed routes (open item 1) | `make pnr pnr-seeds`, 8b09747 |
-| Packed design | 66,532 of 83,640 logic cells (79.5 percent) in the flattened netlist that is placed, 56,166 flip-flops, 116 of 208 EBR, with LUTs mapped by abc; 70,861 cells at 18d878d before the lane, leaf and node area changes (`runs/lane_area.rst`, `runs/merge_area.rst`), 72,307 with abc9 at 14dafde and 74,279 with abc9 and PFU muxes | `make synth unit-table pack`, MERGECOMMIT |
-| Unit cells | lane 1,192 to 1,203 (1,271.5 on average at 18d878d), leaf 582 to 599, node 504 to 505 | `make synth unit-table`, MERGECOMMIT |
+| Full-device routing | the flattened netlist of the area changes, 66,532 logic cells (79.5 percent), placed by wire length with 425,243 to 428,355 of wire and routed on seeds 5, 1, 3 and 4 in 445 to 524 s of router2 each, no hold violation; no seed meets every clock (open item 1) | `make pnr pnr-seeds`, de56309 |
+| Flash image of the whole design | update at 0x000000 and golden at 0x700100 from the routed design of seed 5, every frame CRC checked; corrupted, misplaced, wrong-jump and reload copies rejected; the bitstream packs to 1,662,561 bytes | `make flash-image bitstream`, de56309 |
+| I/O registers on the routed design | 92 timed pins with their register at the pin on the clock that their budget assumes (registers only, no delays) | `make check-io-registers`, de56309 |
+| Packed design | 66,532 of 83,640 logic cells (79.5 percent) in the flattened netlist that is placed, 56,166 flip-flops, 116 of 208 EBR, with LUTs mapped by abc; 70,861 cells at 18d878d before the lane, leaf and node area changes (`runs/lane_area.rst`, `runs/merge_area.rst`), 72,307 with abc9 at 14dafde and 74,279 with abc9 and PFU muxes | `make synth unit-table pack`, de56309 |
+| Unit cells | lane 1,192 to 1,203 (1,271.5 on average at 18d878d), leaf 582 to 599, node 504 to 505 | `make synth unit-table`, de56309 |
 | Region check | the floorplan stops on an oversized tree strip, a region outside the die and two overlapping regions | `make test-flow`, f0b70c9 |
 | Crossing cells | 14 runs at unrelated jittered clocks pass, among them the handshake with its source reset on its own clock and a clock stopped across a reset of the other side, and the synchronizer without reset; 8 planted faults caught | `make test-common`, fe9b77a |
 | Planted faults | 8 of 8 caught, after a clean baseline | `make planted-faults`, ae65e5f |
@@ -173,33 +175,27 @@ third above its clock.
 The known issues are listed below. Each stays listed until it is closed by a
 run.
 
-1. Every clock misses its target on the full device, because no placement
-   of the current design routes. Run D (86355e3, seed 2), the last design
-   that routed, reached `core_clk` 35.8 MHz against 75, `lane_a_clk` 61.7
-   and `lane_b_clk` 61.1 against 100, `sdram_clk` 75.6 against 100,
-   `tx_clk` 100.9 and `rx_clk` 76.7 against 125, without clock targets in
-   the router (`runs/full_device_third.rst`). The design with the reset
-   tree, register chains and lane restart places on all four seeds by wire
-   length in about 8 minutes each, with `core_clk` estimates of 41 to 43
-   MHz, but router2 leaves overused wires in every run: at least 2,065 to
-   4,563 with the routing driven by wire length, and 766 to 3,334 with
-   the routing driven by timing, as the committed flow routes (8b09747),
-   after which the overuse rises again. What remains at the least
-   overuse lies mostly in two areas where leaves, first-level nodes and
-   their lanes meet. Timing-driven placement, router1, a slower growth of the present
-   congestion cost and the earlier settings of the third record did not
-   route either (`runs/full_device_eighth.rst`, `runs/full_device_ninth.rst`).
-   So no clock has a routed figure, hold included. Two routings of one
-   placement of seed 4 on one thread differed from the first iteration
-   (836 and 766 overused wires at best), so router2 does not repeat and
-   design review P5 is not met. The routed crossing check, the
-   I/O budget check and the flash image of the whole design have not run.
-   The regions of `flow/floorplan.py` are not used, because at this fill
-   the tree strips and the core column would be 97 percent full, above the
-   floorplan's limit of 92 percent, and the flow stops on them.
+1. No routed seed meets every clock. The committed flow at de56309 routes
+   the design of the area changes (66,532 cells, 79.5 percent) on seeds 5,
+   1, 3 and 4, with no hold violation on any of them, and reaches
+   `core_clk` 42.2 to 45.4 MHz against 75, `lane_a_clk` 84.6 to 99.7 and
+   `lane_b_clk` 93.0 to 100.1 against 100, `sdram_clk` 87.4 to 100.7
+   against 100, `tx_clk` 70.3 to 94.4 and `rx_clk` 82.1 to 99.3 against
+   125 (Tenth Full-Device Runs Record, section 5). The committed seed 5
+   meets `sdram_clk` only, seed 1 and seed 3 `lane_b_clk` only. The worst
+   `core_clk` path runs from a lane's FIFO fetch pointer into the merge
+   root across the die, 15.8 of its 22.1 ns in route, and the worst paths
+   of the other clocks spread a reset stage to its unit's loads with 8.7
+   to 12.1 ns of route. Seed 2 did not converge on this netlist. Router2
+   does not repeat: two routings of one placement of seed 5 reached
+   `core_clk` 44.3 and 45.2 MHz and `tx_clk` 91.0 and 77.0 MHz, so design
+   review P5 is not met. The regions of `flow/floorplan.py` are not used,
+   because at the fill of the ninth record the tree strips and the core
+   column would have been 97 percent full, above the floorplan's limit of
+   92 percent. They were not tried at the new fill.
 2. The design is above the requirement's estimate of 48,550 LUTs. It
    packs to 66,532 of 83,640 logic cells, 79.5 percent, with 56,166
-   flip-flops and 116 of 208 EBR (MERGECOMMIT, `make synth unit-table
+   flip-flops and 116 of 208 EBR (de56309, `make synth unit-table
    pack`), since LUTs are mapped by abc in place of abc9 (72,307 before)
    and the lane, leaf and node area changes removed 4,329 cells
    (`runs/lane_area.rst`, `runs/merge_area.rst`). A lane takes about
@@ -250,10 +246,10 @@ run.
    runs replace the lane front end, use one seed and never lose alignment,
    and they ran before the register chains and reset stages were merged.
 6. The SDRAM pin clock at 225 degrees rests on the assumed figures of the
-   interface budget and is not checked on a routed design. The I/O register
-   check (`make check-io-registers`) has run only on the placement of
-   f194fe7 by run D's flow, where 91 timed pins have their register and
-   clock at the pin and `sdram_cke` is tied high.
+   interface budget, and no interface budget is checked against routed
+   delays. `make check-io-registers` passes on the routed design of seed 5
+   at de56309, with 92 timed pins that have their register at the pin on
+   the clock that their budget assumes, but it does not check delays.
 7. The merge models check the XOFF rule only scaled down, leave out ring
    space, the silent drop and the enable bit, and detect deadlock by
    stuttering only. The credit model does not reorder datagrams, and its
@@ -334,10 +330,12 @@ run.
 21. The merge testbench runs `MERGE_JOBS` simulations at once, 8 by default,
     whatever `SIM_JOBS` says.
 22. Release 1.0 has not been cut. `make release` runs every release check
-    and records each result, but it has not been run, because no routing
-    of the whole design converges (item 1), so the bitstream, the routed
-    crossing check, the I/O register check and the flash image of the whole
-    design cannot be made.
+    and records each result, but it has not been run: no seed meets every
+    clock (item 1), the rate runs take hours (item 5), and the routed
+    crossing check fails (item 28). The bitstream (1,662,561 bytes) and the
+    flash image set of the whole design were built from the routed design
+    of seed 5 at de56309, and the flash image check passed with its four
+    bad copies rejected (Tenth Full-Device Runs Record, section 6).
 23. `make check-resets` reads the netlist with kept hierarchy and counts
     only the flip-flops of `trc_top`, so its figure of 405 clears (23a62e3)
     says nothing of the units. On the flattened netlist of 0549f75 the
@@ -363,3 +361,14 @@ run.
     lane at its first heartbeat after training and would expect such a
     record logged, where by specification section 7.6 the card loses it
     and counts it as lost.
+28. `make check-routed-crossings` fails on the routed design of seed 5 at
+    de56309. 118 of its 168 crossings are bounded in their routed delays.
+    On every lane the tap report and the drop acknowledgement's data bit
+    are missing from the routed design, because the tap report's output is
+    left open at the top and the acknowledgement carries a constant, so
+    synthesis removed them. The MAC's credit crossing (89 of 104 bits) and
+    the spill manager's snapshot (97 of 225 bits) lost bits whose cause was
+    not traced.
+29. The merge pipeline model was not run again on the node that loads its
+    highest key a cycle after the selection, and it does not model that
+    cycle (`runs/merge_area.rst`).
