@@ -57,7 +57,7 @@ flash controller routed alone with its bad copies, whole-design synthesis
 and packing, the control set count of the synthesized netlist, which fails
 on a flip-flop cleared through an inverter LUT, the reset fan-out check and
 the check that no final reset stage is a synchronous reset.
-From a clean clone with an empty HOME it took 9 minutes 40 seconds at 894f64c. It needs
+From a clean clone with an empty HOME it took 10 minutes 58 seconds at 0215df1. It needs
 yosys, nextpnr-ecp5, ecppack, ecpmulti, ecpunpack, Verilator and Icarus
 Verilog on the path, and Python 3 with pytest. The other entry points are shown below.
 
@@ -126,6 +126,7 @@ The checks that ran again on the merged tree name the merged commit.
 | Review and reset cases on the split reset | 26 of 26 pass, the twelve review cases and the fourteen reset cases, with every first-cycle port check, no stage falling without its clear, no lane reset released before its edge clock restart, no FIFO row offered between a flush and its drop done, and seen equal to logged, lost and discarded on every lane; among them `stop_core_reset`, a core reset during a link clock B stop, whose lane counters a branch with lane counters kept through the stop failed with 64 phantom counts, `reset_lane_a_open` with open captures drained and a retraining lane that rejoins (lane 7 fails on e9321fa), and `reset_lane_a_twice` (fails on bed2a17); 13 minutes | `make -j6 sim-review`, 77651be (RTL of fe9b77a); e8ce749 in 17 minutes with `-j5` |
 | Review and reset cases with the new covers | 29 of 29 pass, the 26 above and `reset_sdram_counts`, `reset_lane_a_flush` and `reset_lane_a_drain`, and every case now ends with `SLOTS_WRITTEN` and `SLOTS_RESENT` equal to the requests at the SDRAM controller; 11 minutes 51 seconds | `make -j6 sim-review`, 5a0f0ed |
 | Review and reset cases after the area changes | 29 of 29 pass on the lane change with its decode table (18 minutes 48 seconds, f18b0af) and on the leaf and node change (22 minutes 59 seconds, 5675bbd), each run apart | `make -j4 sim-review`, f18b0af and 5675bbd |
+| Review and reset cases on the merged area changes | 29 of 29 pass, in about 25 minutes beside the place-and-route runs | `make -j5 sim-review`, 46918c1 |
 | Slot counters across an SDRAM reset | `reset_sdram_counts`: `SLOTS_WRITTEN` 6 before the cluster, 6 after the reset that cuts a slot and 25 at the end, `SLOTS_RESENT` 4 throughout after a repeated credit, each equal to the requests at the SDRAM controller; with `spill.count_reset` cleared by the SDRAM stage both read 256 after the reset (design review P10) | `make sim-case CASE=reset_sdram_counts`, 1f45d2c |
 | Reset stages as synchronous resets | none of the 137 stages of the flattened netlist; a slot builder reset synchronously by its stage fails on 83 synchronous LSR and 13 data inputs; a clean, two bad and a stageless netlist case (design review P17) | `make check-stage-resets test-flow`, 17bfc29 |
 | Second lane reset after a flush | `reset_lane_a_flush`: lane 0 frozen 2 core cycles after its flush, with no FIFO row offered before its drop done; forces aimed 70 to 160 window words earlier miss the window and fail (design review P19) | `make sim-case CASE=reset_lane_a_flush`, c7fdfbb |
@@ -153,7 +154,7 @@ The checks that ran again on the merged tree name the merged commit.
 | Four-state run of the netlist | the same traffic on the synthesized netlist in Icarus: 8 of 8 events logged in 5 log datagrams, 621,391 samples from 8.1 to 451.7 us, none unknown and no change to an unknown value, in 4,275 s after a build of 1,957 s; the smoke case on all 24 lanes logs 16 of 16 events in 11 datagrams with 747,072 samples to 541.2 us, none unknown, in 5,861 s; an unknown planted on the PHY reset flip-flop at 40 us fails it on 7 samples of `phy_reset_n` in 405 s, and a copy of the netlist in which `phy_reset_active` is only an alias stops at 29.1 us (`runs/four_state_phy_reset.rst`) | `make sim-four-state`, `make sim-four-state-plant`, 64165ff |
 | Netlist smoke test | smoke case on the synthesized netlist of the LUTs mapped by abc, 16 of 16 events logged and matched, seen equal to logged, lost and discarded on every lane (the netlist of 8b09747, made by its synthesis before the latch check was added); PASS at 936 us on the abc9 netlist of 337e983; the netlist of 166046b failed with four domain reset names left undriven by synthesis (`runs/netlist_reset_names.rst`) | `make sim-netlist`, 1be91e3 |
 | Pin check | 113 ports on 113 balls, 11 broken files rejected | `make check-pins`, ae65e5f |
-| Clean-checkout test command | passed in 9 minutes 40 seconds from a clean clone with an empty HOME; 9 minutes 4 seconds at 8b09747 and 10 minutes 10 seconds at 77651be | `.ci/run`, 894f64c |
+| Clean-checkout test command | passed in 10 minutes 58 seconds from a clean clone with an empty HOME; 9 minutes 40 seconds at 894f64c and 9 minutes 4 seconds at 8b09747 | `.ci/run`, 0215df1 |
 
 The out-of-context timing of the units is shown below. Each unit is held a
 third above its clock.
