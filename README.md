@@ -316,9 +316,9 @@ run.
     decodes about 2 ms per event, a write retried after a lost response is
     carried out twice (which matters for `FLASH_CONTROL` and `RELOAD`), and
     `lanes` reads and writes `LANE_ENABLE` in two requests.
-18. The flash image set has been built only from the flash controller
-    routed alone, because no routed run of the whole design exists, and
-    golden and update are the same design. `ecpmulti` cannot build the
+18. In the flash image set golden and update are the same design, built
+    from the routed design of seed 5 at de56309, which misses its clocks
+    (item 1). `ecpmulti` cannot build the
     layout of specification section 14 by itself, so the flow writes the
     jump table (`runs/flash_image_assembly.rst`). The CRC rule of the check
     was worked out from `ecppack` output, and nothing was loaded into a
