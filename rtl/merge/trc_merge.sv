@@ -129,10 +129,45 @@ module trc_merge #(
     logic [LANES-1:0] join_pick;
     logic [4:0]       grant_wait;
 
+    // A leaf's request follows its lane's FIFO head without a register, and
+    // the leaves lie around the die, so the request passes a register beside
+    // its leaf and another beside the arbiter, and the grant a register
+    // beside the leaf. Every grant reaches its leaf one cycle late, so grants
+    // stay GRANT_CYCLES apart at the leaves too. A leaf asks until its grant
+    // arrives, and its request is seen for at most three cycles after the
+    // grant, while the arbiter waits GRANT_CYCLES - 1, so no stale request
+    // is granted. The leaf-side registers are cleared with their leaf and
+    // load no other value while it is held in reset.
+    logic [LANES-1:0] request_sent;
+    logic [LANES-1:0] request_seen;
+    logic [LANES-1:0] leaf_grant;
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : join_stages
+        logic sent, granted;
+
+        always_ff @(posedge core_clk or negedge core_rst_group_in_n[lane / 6]) begin
+            if (!core_rst_group_in_n[lane / 6]) begin
+                sent    <= 1'b0;
+                granted <= 1'b0;
+            end else begin
+                sent    <= join_request[lane];
+                granted <= join_grant[lane];
+            end
+        end
+
+        assign request_sent[lane] = sent;
+        assign leaf_grant[lane]   = granted;
+    end
+
+    always_ff @(posedge core_clk or negedge core_clr_n) begin
+        if (!core_clr_n)     request_seen <= '0;
+        else if (core_rst_n) request_seen <= request_sent;
+    end
+
     // Lowest request above the last grant, else lowest request
     always_comb begin
-        join_first = join_request & join_after_last;
-        if (join_first == '0) join_first = join_request;
+        join_first = request_seen & join_after_last;
+        if (join_first == '0) join_first = request_seen;
         join_pick = join_first & (~join_first + LANES'(1));
     end
 
@@ -145,7 +180,7 @@ module trc_merge #(
             join_grant <= '0;
             if (grant_wait != '0) begin
                 grant_wait <= grant_wait - 5'd1;
-            end else if (join_request != '0) begin
+            end else if (request_seen != '0) begin
                 join_grant      <= join_pick;
                 join_after_last <= ~((join_pick << 1) - LANES'(1));
                 grant_wait      <= 5'(GRANT_CYCLES - 1);
@@ -198,7 +233,7 @@ module trc_merge #(
             .lane_status     (lane_status[lane]),
             .lane_dropped    (lane_dropped[lane]),
             .join_request    (join_request[lane]),
-            .join_grant      (join_grant[lane]),
+            .join_grant      (leaf_grant[lane]),
             .return_valid    (side_return_valid[SIDE]),
             .return_nibble   (side_return_nibble[SIDE]),
             .valid           (link_valid[lane]),
