@@ -110,6 +110,29 @@ sed -i -e 's/stamp\[15:0\] <= fifo_row\[35:20\];/stamp[15:0] <= fifo_row[31:16];
 [ "$(diff "$leaf_reference.old" "$leaf_reference" | grep -c '^>')" -eq 4 ] ||
     fail "aligned row decode not applied to the reference leaf"
 
+# Bad window words are now counted a cycle after their beat, from a
+# register of the new count, so every parity pulse leaves a cycle later.
+# The reference leaf is given the same register.
+python3 - "$leaf_reference" << 'END_PY' || fail "delayed parity count not applied to the reference leaf"
+import sys
+path = sys.argv[1]
+text = open(path).read()
+old_sum = ("            parity_owed     <= parity_owed - 9'(parity_owed != '0) +\n"
+           "                               9'(push && beat_index == 2'd3 && bad_first) +\n"
+           "                               9'(push && beat_index == 2'd3 && bad_second);\n")
+new_sum = ("            parity_new      <= 2'(push && beat_index == 2'd3 && bad_first) +\n"
+           "                               2'(push && beat_index == 2'd3 && bad_second);\n"
+           "            parity_owed     <= parity_owed - 9'(parity_owed != '0) + 9'(parity_new);\n")
+edits = [("    logic [8:0] parity_owed;\n", "    logic [8:0] parity_owed;\n    logic [1:0] parity_new;\n"),
+         ("            parity_owed     <= '0;\n", "            parity_owed     <= '0;\n            parity_new      <= '0;\n"),
+         (old_sum, new_sum)]
+for old, new in edits:
+    if text.count(old) != 1:
+        sys.exit("no single match for " + old.strip())
+    text = text.replace(old, new)
+open(path, "w").write(text)
+END_PY
+
 # The reference link takes the register stages of the current link, the one
 # with a skid buffer for the node and the one without for the leaf, and keeps
 # its own token stage. The stages themselves are therefore not compared here;
@@ -377,6 +400,9 @@ module miter_leaf #(
                            reference.idle != candidate.idle ||
                            reference.done_owed != candidate.done_owed ||
                            reference.parity_owed != candidate.parity_owed ||
+                           reference.parity_new != candidate.parity_new ||
+                           (candidate.beat_index != 2'd0 &&
+                            candidate.next_pair_address != candidate.pair_address + 10'd2) ||
                            reference.uplink.valid != candidate.uplink.valid ||
                            reference.uplink.beat != candidate.uplink.beat ||
                            reference.uplink.bound != candidate.uplink.bound ||

@@ -53,6 +53,7 @@ module trc_lane_core
     logic [9:0] waiting;
     logic       take;
     logic       in_record;
+    logic       offered;
 
     always_comb begin
         case (head_type)
@@ -66,10 +67,32 @@ module trc_lane_core
     // The head row is the one just below the fetch pointer, so the rows
     // still waiting behind the head are counted from there.
     assign waiting           = visible_rows - fetch_pointer;
-    assign fifo_valid        = head_valid && (entry_left != 0 || waiting[9:3] != 0 || !less_than(16'(waiting[2:0]), 16'(entry_last)));
+    assign fifo_valid        = head_valid && offered;
     assign take              = fifo_valid && fifo_ready;
     assign fifo_read_enable  = waiting != 0 && !loaded && (!head_valid || take) && !read_hold;
     assign fifo_read_address = fetch_pointer[8:0];
+
+    // Head offer
+    // The offer is registered, because the leaf's take fans out widely. It
+    // is decided from the next pointer and entry count, and from the
+    // visible rows of this cycle, which can only grow, so it is never early.
+    // A row 0 just loaded is offered a cycle later, once its type is known.
+    logic [9:0] fetch_next;
+    logic [9:0] waiting_next;
+    logic [2:0] entry_left_next;
+
+    function automatic logic entry_visible(logic [9:0] rows, logic [2:0] last);
+        return rows[9:3] != 0 || !less_than(16'(rows[2:0]), 16'(last));
+    endfunction
+
+    assign fetch_next      = fifo_read_enable ? 10'(increment(16'(fetch_pointer))) : fetch_pointer;
+    assign waiting_next    = visible_rows - fetch_next;
+    assign entry_left_next = !take ? entry_left : (entry_left == 0) ? entry_last : 3'(decrement(16'(entry_left)));
+
+    always_ff @(posedge core_clk or negedge core_clr_n) begin
+        if (!core_clr_n)     offered <= 1'b0;
+        else if (core_rst_n) offered <= !flush && (entry_left_next != 0 || (!loaded && entry_visible(waiting_next, entry_last)));
+    end
 
     always_ff @(posedge core_clk or negedge core_clr_n) begin
         if (!core_clr_n) begin
@@ -81,7 +104,7 @@ module trc_lane_core
         end else if (core_rst_n) begin
             loaded  <= fifo_read_enable;
             if (flush)                 fetch_pointer <= '0;
-            else if (fifo_read_enable) fetch_pointer <= 10'(increment(16'(fetch_pointer)));
+            else                       fetch_pointer <= fetch_next;
             if (flush) begin
                 head_valid <= 1'b0;
             end else if (loaded) begin
@@ -90,7 +113,7 @@ module trc_lane_core
             end else if (take) begin
                 head_valid <= 1'b0;
             end
-            if (take) entry_left <= (entry_left == 0) ? entry_last : 3'(decrement(16'(entry_left)));
+            entry_left <= entry_left_next;
         end
     end
 
@@ -101,7 +124,8 @@ module trc_lane_core
     // no entry in part, so it leaves no row behind.
     logic holding;
 
-    assign drained = !fifo_valid && !loaded && entry_left == 0 && (head_valid || waiting == 0) && !holding;
+    assign drained = !(head_valid && entry_visible(waiting, entry_last)) && !loaded && entry_left == 0 &&
+                     (head_valid || waiting == 0) && !holding;
 
     // ------------------------------------------------------------------------
     // Ring read

@@ -338,18 +338,29 @@ module trc_leaf #(
     // Ring data follows its address by a cycle and the read port reads every
     // cycle, so the port is given the pair of the next beat while a window
     // beat is taken. Link ready comes from the node through the link
-    // without a skid buffer, so it enters only the low bit of the adder.
+    // without a skid buffer, so it only selects between the pair and the
+    // next pair, both held in registers.
     logic [9:0] pair_address;
+    logic [9:0] next_pair_address;
+    logic [9:0] window_start;
     logic       window_push;
 
     assign window_push  = link_ready && sending && beat_index == 2'd3;
-    assign ring_address = pair_address + {8'd0, window_push, 1'b0};
+    assign ring_address = window_push ? next_pair_address : pair_address;
+    assign window_start = position[9:0] - 10'(pre);
 
     always_ff @(posedge core_clk or negedge core_clr_n) begin
-        if (!core_clr_n)                     pair_address <= '0;
-        else if (core_rst_n) begin
-            if (push && beat_index == 2'd0) pair_address <= position[9:0] - 10'(pre);
-            else if (window_push)                pair_address <= ring_address;
+        if (!core_clr_n) begin
+            pair_address      <= '0;
+            next_pair_address <= '0;
+        end else if (core_rst_n) begin
+            if (push && beat_index == 2'd0) begin
+                pair_address      <= window_start;
+                next_pair_address <= window_start + 10'd2;
+            end else if (window_push) begin
+                pair_address      <= next_pair_address;
+                next_pair_address <= next_pair_address + 10'd2;
+            end
         end
     end
 
@@ -469,8 +480,14 @@ module trc_leaf #(
     logic [1:0] parity_new;
     logic [8:0] parity_step;
 
-    assign parity_new  = 2'(push && beat_index == 2'd3 && bad_first) +
-                         2'(push && beat_index == 2'd3 && bad_second);
+    // The bad words are counted a cycle after their beat, because the
+    // parity of the ring read is late and the count is a carry chain.
+    always_ff @(posedge core_clk or negedge core_clr_n) begin
+        if (!core_clr_n)     parity_new <= '0;
+        else if (core_rst_n) parity_new <= 2'(push && beat_index == 2'd3 && bad_first) +
+                                           2'(push && beat_index == 2'd3 && bad_second);
+    end
+
     assign parity_step = 9'(parity_new) - 9'(parity_owed != '0);
 
     always_ff @(posedge core_clk or negedge core_clr_n) begin

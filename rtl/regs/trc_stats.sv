@@ -575,19 +575,42 @@ module trc_stats
         end
     end
 
+    // Registered decode
+    // The bus holds the address from two cycles before its request until
+    // the request drops, so the decode is registered and read_done depends
+    // only on flip-flops.
+    logic       held_direct, held_gray;
+    logic [7:0] held_index;
+
+    always_ff @(posedge core_clk) begin
+        held_direct <= read_direct;
+        held_gray   <= read_gray;
+        held_index  <= read_index;
+    end
+
+`ifndef SYNTHESIS
+    logic [15:0] address_before;
+
+    always_ff @(posedge core_clk) begin
+        address_before <= read_address;
+        if (core_rst_n && read_request && address_before != read_address)
+            $error("trc_stats: read address changed a cycle before or during a read request");
+    end
+`endif
+
     // The bus takes the value in the cycle of read_done and drops its
     // request with the same edge.
     always_comb begin
         read_done = 1'b0;
         read_data = direct_value;
         if (read_request) begin
-            if (read_direct) begin
+            if (held_direct) begin
                 read_done = 1'b1;
-            end else if (read_gray) begin
-                read_done = gray_valid_d && gray_index_d == read_index;
+            end else if (held_gray) begin
+                read_done = gray_valid_d && gray_index_d == held_index;
                 read_data = lane_new;
             end else begin
-                read_done = core_valid_d && core_index_d == read_index;
+                read_done = core_valid_d && core_index_d == held_index;
                 read_data = core_new;
             end
         end
