@@ -73,25 +73,32 @@ module trc_lane_core
     assign fifo_read_address = fetch_pointer[8:0];
 
     // Head offer
-    // The offer is registered, because the leaf's take fans out widely. It
-    // is decided from the next pointer and entry count, and from the
-    // visible rows of this cycle, which can only grow, so it is never early.
-    // A row 0 just loaded is offered a cycle later, once its type is known.
-    logic [9:0] fetch_next;
-    logic [9:0] waiting_next;
-    logic [2:0] entry_left_next;
+    // The offer is registered, because the leaf's take fans out widely. Its
+    // next value is decided for both outcomes of the take from registers
+    // alone, and the take only selects one. The visible rows of this cycle
+    // can only grow, so the offer is never early, and a row 0 just loaded is
+    // offered a cycle later, once its type is known.
+    logic [9:0] waiting_less;
+    logic       read_possible;
+    logic [2:0] entry_left_taken;
+    logic       offer_kept;
+    logic       offer_taken;
 
     function automatic logic entry_visible(logic [9:0] rows, logic [2:0] last);
         return rows[9:3] != 0 || !less_than(16'(rows[2:0]), 16'(last));
     endfunction
 
-    assign fetch_next      = fifo_read_enable ? 10'(increment(16'(fetch_pointer))) : fetch_pointer;
-    assign waiting_next    = visible_rows - fetch_next;
-    assign entry_left_next = !take ? entry_left : (entry_left == 0) ? entry_last : 3'(decrement(16'(entry_left)));
+    assign waiting_less     = visible_rows + ~fetch_pointer;
+    assign read_possible    = waiting != 0 && !loaded && !read_hold;
+    assign entry_left_taken = (entry_left == 0) ? entry_last : 3'(decrement(16'(entry_left)));
+    assign offer_kept       = entry_left != 0 ||
+                              (!loaded && entry_visible((read_possible && !head_valid) ? waiting_less : waiting, entry_last));
+    assign offer_taken      = entry_left_taken != 0 ||
+                              (!loaded && entry_visible(read_possible ? waiting_less : waiting, entry_last));
 
     always_ff @(posedge core_clk or negedge core_clr_n) begin
         if (!core_clr_n)     offered <= 1'b0;
-        else if (core_rst_n) offered <= !flush && (entry_left_next != 0 || (!loaded && entry_visible(waiting_next, entry_last)));
+        else if (core_rst_n) offered <= !flush && (take ? offer_taken : offer_kept);
     end
 
     always_ff @(posedge core_clk or negedge core_clr_n) begin
@@ -104,7 +111,7 @@ module trc_lane_core
         end else if (core_rst_n) begin
             loaded  <= fifo_read_enable;
             if (flush)                 fetch_pointer <= '0;
-            else                       fetch_pointer <= fetch_next;
+            else if (fifo_read_enable) fetch_pointer <= 10'(increment(16'(fetch_pointer)));
             if (flush) begin
                 head_valid <= 1'b0;
             end else if (loaded) begin
@@ -113,7 +120,7 @@ module trc_lane_core
             end else if (take) begin
                 head_valid <= 1'b0;
             end
-            entry_left <= entry_left_next;
+            if (take) entry_left <= entry_left_taken;
         end
     end
 
@@ -124,8 +131,25 @@ module trc_lane_core
     // no entry in part, so it leaves no row behind.
     logic holding;
 
-    assign drained = !(head_valid && entry_visible(waiting, entry_last)) && !loaded && entry_left == 0 &&
-                     (head_valid || waiting == 0) && !holding;
+    // The drain test is registered. It is used only while the lane is held,
+    // when the visible rows stand still and nothing is offered, so it keeps
+    // its value into the flush, which a simulation check confirms.
+    logic drained_now;
+
+    assign drained_now = !(head_valid && entry_visible(waiting, entry_last)) && !loaded && entry_left == 0 &&
+                         (head_valid || waiting == 0) && !holding;
+
+    always_ff @(posedge core_clk or negedge core_clr_n) begin
+        if (!core_clr_n)     drained <= 1'b0;
+        else if (core_rst_n) drained <= drained_now;
+    end
+
+`ifndef SYNTHESIS
+    always_ff @(posedge core_clk) begin
+        if (core_rst_n && flush && !drained_now)
+            $error("trc_lane_core: flush while rows are still held or offered");
+    end
+`endif
 
     // ------------------------------------------------------------------------
     // Ring read

@@ -337,30 +337,18 @@ module trc_leaf #(
 
     // Ring data follows its address by a cycle and the read port reads every
     // cycle, so the port is given the pair of the next beat while a window
-    // beat is taken. Link ready comes from the node through the link
-    // without a skid buffer, so it only selects between the pair and the
-    // next pair, both held in registers.
+    // beat is taken.
     logic [9:0] pair_address;
-    logic [9:0] next_pair_address;
-    logic [9:0] window_start;
     logic       window_push;
 
     assign window_push  = link_ready && sending && beat_index == 2'd3;
-    assign ring_address = window_push ? next_pair_address : pair_address;
-    assign window_start = position[9:0] - 10'(pre);
+    assign ring_address = pair_address + {8'd0, window_push, 1'b0};
 
     always_ff @(posedge core_clk or negedge core_clr_n) begin
-        if (!core_clr_n) begin
-            pair_address      <= '0;
-            next_pair_address <= '0;
-        end else if (core_rst_n) begin
-            if (push && beat_index == 2'd0) begin
-                pair_address      <= window_start;
-                next_pair_address <= window_start + 10'd2;
-            end else if (window_push) begin
-                pair_address      <= next_pair_address;
-                next_pair_address <= next_pair_address + 10'd2;
-            end
+        if (!core_clr_n)                     pair_address <= '0;
+        else if (core_rst_n) begin
+            if (push && beat_index == 2'd0) pair_address <= position[9:0] - 10'(pre);
+            else if (window_push)                pair_address <= ring_address;
         end
     end
 
@@ -451,9 +439,9 @@ module trc_leaf #(
     assign head_or_heartbeat = head_valid ? head_key : heartbeat_key;
     assign leaf_bound        = (mode == DROPPED) ? '1 : (late_head ? limit : head_or_heartbeat);
 
-    // The link has no skid buffer, because the node's ready is registered
-    // behind its own uplink.
-    trc_merge_link #(.SKID(1'b0)) uplink (
+    // The node lies far from the lane, so its ready reaches only the link
+    // registers, and the leaf pushes against the link's skid buffer.
+    trc_merge_link uplink (
         .core_clk         (core_clk),
         .core_clr_n       (core_clr_n),
         .core_rst_n       (core_rst_n),
