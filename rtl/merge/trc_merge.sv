@@ -164,11 +164,15 @@ module trc_merge #(
         else if (core_rst_n) request_seen <= request_sent;
     end
 
-    // Lowest request above the last grant, else lowest request
+    // Lowest request above the last grant, else lowest request. One
+    // decrement gives both the lowest request and the lanes above it.
+    logic [LANES-1:0] first_less;
+
     always_comb begin
         join_first = request_seen & join_after_last;
         if (join_first == '0) join_first = request_seen;
-        join_pick = join_first & (~join_first + LANES'(1));
+        first_less = join_first - LANES'(1);
+        join_pick  = join_first & ~first_less;
     end
 
     always_ff @(posedge core_clk or negedge core_clr_n) begin
@@ -182,7 +186,7 @@ module trc_merge #(
                 grant_wait <= grant_wait - 5'd1;
             end else if (request_seen != '0) begin
                 join_grant      <= join_pick;
-                join_after_last <= ~((join_pick << 1) - LANES'(1));
+                join_after_last <= ~(join_first ^ first_less);
                 grant_wait      <= 5'(GRANT_CYCLES - 1);
             end
         end

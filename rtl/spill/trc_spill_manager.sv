@@ -599,6 +599,7 @@ module trc_spill_manager #(
     // Requests to the controller
     // ------------------------------------------------------------------------
 
+    logic [31:0] limit_gap;
     logic        limit_allows;
     logic        waiting;
     logic        want_write;
@@ -618,6 +619,7 @@ module trc_spill_manager #(
 
     always_ff @(posedge sdram_clk or negedge sdram_clr_n) begin
         if (!sdram_clr_n) begin
+            limit_gap            <= '0;
             limit_allows         <= 1'b0;
             waiting              <= 1'b0;
             tx_used_copy         <= '0;
@@ -625,7 +627,8 @@ module trc_spill_manager #(
             status_interval_last <= '0;
             resend_timeout_last  <= '0;
         end else if (sdram_rst_n) begin
-            limit_allows         <= $signed(limit - replay) > 0;
+            limit_gap            <= limit - replay;
+            limit_allows         <= !limit_gap[31] && limit_gap != '0;
             tx_used_copy         <= tx_used;
             tx_room              <= {1'b0, tx_used_copy} + {1'b0, tx_reserved}
                                  <= 11'(TX_DEPTH - SLOT_ITEM - 1);
@@ -637,7 +640,8 @@ module trc_spill_manager #(
 
     // The conditions, the fill, the limit test and the transmit room are
     // registered, so no load is made in the four cycles after anything that
-    // moves the pointers, and none while a credit applies
+    // moves the pointers, and none while a credit applies. The limit test
+    // takes two of the four, its difference and its sign.
     always_ff @(posedge sdram_clk or negedge sdram_clr_n) begin
         if (!sdram_clr_n) begin
             want_write     <= 1'b0;
