@@ -122,8 +122,7 @@ which only adds orders of events that the hardware could also produce.
 ------------
 
 Every transition is one ``core_clk`` cycle. The model holds the leaf head
-registers, each link's register stage (with a skid buffer in a node's
-uplink) and the bound and join token registered in the same stage, node 0
+registers, each link's register stage and skid buffer and the bound and join token registered in the same stage, node 0
 and the root with their
 current event and highest released key, the held token of node 0 and the
 three registers of the return bus. Each cycle chooses, for every lane, no
@@ -133,9 +132,7 @@ cause.
 The compare of a node uses the link heads and registered bounds of that
 cycle, its result is taken as the node's current event in the next cycle,
 and a node compares again in the cycle the last beat of its current event
-leaves. A node's uplink accepts a beat while its skid buffer is empty. A
-leaf link has a single register and accepts a beat while it is empty or
-being emptied by its node in the same cycle. A leaf reads a
+leaves. A link accepts a beat while its skid buffer is empty. A leaf reads a
 FIFO entry only when its head was empty at the start of the cycle.
 
 The sizes are shown in the table below.
@@ -147,8 +144,7 @@ leaves                              3, carrying lanes 0, 2 and 1
 cycles                              0 to 1
 events                              leaf 1 two of one beat, leaves 0 and 2
                                     one of two beats
-node uplink stage                   register and skid, 2 beats
-leaf link stage                     register, 1 beat
+link stage                          register and skid, 2 beats
 return bus                          root register and 2 stages
 drops                               1 (leaf 0, leaf 2, or leaves 0 and 1)
 ==================================  =====================================

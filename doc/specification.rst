@@ -387,10 +387,9 @@ consider the next event of the same child.
 
 The link between a child and its parent carries the beats shown in the table
 below, with a valid and ready handshake, a last flag and a parity flag per
-beat. Every link has one register stage. A link that leaves a node also
-has a skid buffer, so its ready is a register. A link that leaves a leaf
-has none. It takes a beat in the cycle its register empties, so the leaf's
-ready follows the node's ready within the cycle.
+beat. Every link has one register stage and a skid buffer, so its ready is
+a register and a parent's ready reaches only the link registers of its
+child.
 
 ======  ===============  ====================================================================
 Beat    Bits             Field
@@ -464,7 +463,10 @@ and its consumed count returned.
 
 The first heartbeat entry H starts the rejoin. A dropped leaf with a
 heartbeat entry at its head and no drop cause asks the merge for a join
-grant, and reads the entry in the cycle of its grant. It holds the request
+grant, and reads the entry in the cycle its grant arrives. The request
+passes a register beside the leaf and one beside the merge's arbiter, and
+the grant a register beside the leaf, so a grant arrives three cycles after
+the request at the earliest. The leaf holds the request
 until the grant, also when a drop cause appears meanwhile, and then joins as
 usual and drops again in the cycle after F returns (7.5). The records behind
 H are therefore served and not discarded. A heartbeat entry that reaches the
@@ -485,7 +487,7 @@ leaves, so that the token's source stays still. The merge grants one leaf at
 a time, round robin, and at most once in 18 cycles, so tokens leave their
 leaves at least 18 cycles apart. Path lengths differ by one level, so no two
 tokens meet at a node or on the return bus, and a node holds no token. A
-leaf waits 18 cycles at most when it rejoins alone, and 432 cycles (5.8 us)
+leaf waits 21 cycles at most when it rejoins alone, and 435 cycles (5.8 us)
 when every lane rejoins at once.
 
 While F has not returned, the leaf's bound is the key of its head record.
