@@ -125,29 +125,74 @@ module trc_mac (
         .sync_out(rx_seen_at_sdram)
     );
 
-    logic rx_core_rst_n, core_rx_rst_n;
-    logic rx_tx_rst_n, tx_rx_rst_n;
-    logic rx_sdram_rst_n, sdram_rx_rst_n;
-    logic core_tx_rst_n, tx_core_rst_n;
+    // Each pairing of a near and a far domain has a clear stage and a hold
+    // stage for every crossing cell. They are siblings of the near domain's
+    // final stage and release on its edge, but a far reset reaches them one
+    // edge after its synchronizer. The clear stage is the only asynchronous
+    // clear of the pairing, and each cell takes its hold from its own stage,
+    // which is placed beside the cell. Where one cell is the only user, a
+    // single stage is both.
+    logic rx_core_in_n, rx_tx_in_n, rx_sdram_in_n;
+    logic core_rx_in_n, core_tx_in_n;
+    logic tx_rx_in_n, tx_core_in_n;
+    logic sdram_rx_in_n;
 
-    assign rx_core_rst_n  = rx_rst_n && core_seen_at_rx;
-    assign core_rx_rst_n  = core_rst_n && rx_seen_at_core;
-    assign rx_tx_rst_n    = rx_rst_n && tx_seen_at_rx;
-    assign tx_rx_rst_n    = tx_rst_n && rx_seen_at_tx;
-    assign rx_sdram_rst_n = rx_rst_n && sdram_seen_at_rx;
-    assign sdram_rx_rst_n = sdram_rst_n && rx_seen_at_sdram;
-    assign core_tx_rst_n  = core_rst_n && tx_seen_at_core;
-    assign tx_core_rst_n  = tx_rst_n && core_seen_at_tx;
+    assign rx_core_in_n  = rx_rst_in_n && core_seen_at_rx;
+    assign rx_tx_in_n    = rx_rst_in_n && tx_seen_at_rx;
+    assign rx_sdram_in_n = rx_rst_in_n && sdram_seen_at_rx;
+    assign core_rx_in_n  = core_rst_in_n && rx_seen_at_core;
+    assign core_tx_in_n  = core_rst_in_n && tx_seen_at_core;
+    assign tx_rx_in_n    = tx_rst_in_n && rx_seen_at_tx;
+    assign tx_core_in_n  = tx_rst_in_n && core_seen_at_tx;
+    assign sdram_rx_in_n = sdram_rst_in_n && rx_seen_at_sdram;
 
-    logic core_rx_clr_n, core_tx_clr_n, rx_core_clr_n, rx_sdram_clr_n, rx_tx_clr_n, sdram_rx_clr_n, tx_core_clr_n, tx_rx_clr_n;
-    assign core_rx_clr_n = core_rx_rst_n;
-    assign core_tx_clr_n = core_tx_rst_n;
-    assign rx_core_clr_n = rx_core_rst_n;
-    assign rx_sdram_clr_n = rx_sdram_rst_n;
-    assign rx_tx_clr_n = rx_tx_rst_n;
-    assign sdram_rx_clr_n = sdram_rx_rst_n;
-    assign tx_core_clr_n = tx_core_rst_n;
-    assign tx_rx_clr_n = tx_rx_rst_n;
+    // Receive side
+    logic rx_core_clr_n, address_to_rx_destination_rst_n, receive_core_rst_n, request_fifo_write_rst_n;
+    logic rx_tx_clr_n, reply_to_tx_source_rst_n, arp_to_tx_source_rst_n, destination_to_tx_source_rst_n;
+    logic rx_sdram_rst_n, receive_rst_n;
+
+    trc_reset_stage rx_core_stage                       (.clk(rx_clk),    .clr_n(rx_clr_n),    .rst_in_n(rx_core_in_n),  .rst_n(rx_core_clr_n));
+    trc_reset_stage address_to_rx_destination_stage     (.clk(rx_clk),    .clr_n(rx_clr_n),    .rst_in_n(rx_core_in_n),  .rst_n(address_to_rx_destination_rst_n));
+    trc_reset_stage receive_core_stage                  (.clk(rx_clk),    .clr_n(rx_clr_n),    .rst_in_n(rx_core_in_n),  .rst_n(receive_core_rst_n));
+    trc_reset_stage request_fifo_write_stage            (.clk(rx_clk),    .clr_n(rx_clr_n),    .rst_in_n(rx_core_in_n),  .rst_n(request_fifo_write_rst_n));
+    trc_reset_stage rx_tx_stage                         (.clk(rx_clk),    .clr_n(rx_clr_n),    .rst_in_n(rx_tx_in_n),    .rst_n(rx_tx_clr_n));
+    trc_reset_stage reply_to_tx_source_stage            (.clk(rx_clk),    .clr_n(rx_clr_n),    .rst_in_n(rx_tx_in_n),    .rst_n(reply_to_tx_source_rst_n));
+    trc_reset_stage arp_to_tx_source_stage              (.clk(rx_clk),    .clr_n(rx_clr_n),    .rst_in_n(rx_tx_in_n),    .rst_n(arp_to_tx_source_rst_n));
+    trc_reset_stage destination_to_tx_source_stage      (.clk(rx_clk),    .clr_n(rx_clr_n),    .rst_in_n(rx_tx_in_n),    .rst_n(destination_to_tx_source_rst_n));
+    trc_reset_stage rx_sdram_stage                      (.clk(rx_clk),    .clr_n(rx_clr_n),    .rst_in_n(rx_sdram_in_n), .rst_n(rx_sdram_rst_n));
+    trc_reset_stage receive_stage                       (.clk(rx_clk),    .clr_n(rx_clr_n),    .rst_in_n(rx_rst_in_n),   .rst_n(receive_rst_n));
+
+    // Core side
+    logic core_rx_clr_n, address_to_rx_source_rst_n, request_fifo_read_rst_n;
+    logic core_tx_clr_n, address_to_tx_source_rst_n, response_fifo_write_rst_n, complete_to_tx_source_rst_n;
+
+    trc_reset_stage core_rx_stage                       (.clk(core_clk),  .clr_n(core_clr_n),  .rst_in_n(core_rx_in_n),  .rst_n(core_rx_clr_n));
+    trc_reset_stage address_to_rx_source_stage          (.clk(core_clk),  .clr_n(core_clr_n),  .rst_in_n(core_rx_in_n),  .rst_n(address_to_rx_source_rst_n));
+    trc_reset_stage request_fifo_read_stage             (.clk(core_clk),  .clr_n(core_clr_n),  .rst_in_n(core_rx_in_n),  .rst_n(request_fifo_read_rst_n));
+    trc_reset_stage core_tx_stage                       (.clk(core_clk),  .clr_n(core_clr_n),  .rst_in_n(core_tx_in_n),  .rst_n(core_tx_clr_n));
+    trc_reset_stage address_to_tx_source_stage          (.clk(core_clk),  .clr_n(core_clr_n),  .rst_in_n(core_tx_in_n),  .rst_n(address_to_tx_source_rst_n));
+    trc_reset_stage response_fifo_write_stage           (.clk(core_clk),  .clr_n(core_clr_n),  .rst_in_n(core_tx_in_n),  .rst_n(response_fifo_write_rst_n));
+    trc_reset_stage complete_to_tx_source_stage         (.clk(core_clk),  .clr_n(core_clr_n),  .rst_in_n(core_tx_in_n),  .rst_n(complete_to_tx_source_rst_n));
+
+    // Transmit side
+    logic tx_rx_clr_n, reply_to_tx_destination_rst_n, arp_to_tx_destination_rst_n, destination_to_tx_destination_rst_n;
+    logic tx_core_clr_n, address_to_tx_destination_rst_n, response_fifo_read_rst_n, complete_to_tx_destination_rst_n;
+    logic transmit_rst_n;
+
+    trc_reset_stage tx_rx_stage                         (.clk(tx_clk),    .clr_n(tx_clr_n),    .rst_in_n(tx_rx_in_n),    .rst_n(tx_rx_clr_n));
+    trc_reset_stage reply_to_tx_destination_stage       (.clk(tx_clk),    .clr_n(tx_clr_n),    .rst_in_n(tx_rx_in_n),    .rst_n(reply_to_tx_destination_rst_n));
+    trc_reset_stage arp_to_tx_destination_stage         (.clk(tx_clk),    .clr_n(tx_clr_n),    .rst_in_n(tx_rx_in_n),    .rst_n(arp_to_tx_destination_rst_n));
+    trc_reset_stage destination_to_tx_destination_stage (.clk(tx_clk),    .clr_n(tx_clr_n),    .rst_in_n(tx_rx_in_n),    .rst_n(destination_to_tx_destination_rst_n));
+    trc_reset_stage tx_core_stage                       (.clk(tx_clk),    .clr_n(tx_clr_n),    .rst_in_n(tx_core_in_n),  .rst_n(tx_core_clr_n));
+    trc_reset_stage address_to_tx_destination_stage     (.clk(tx_clk),    .clr_n(tx_clr_n),    .rst_in_n(tx_core_in_n),  .rst_n(address_to_tx_destination_rst_n));
+    trc_reset_stage response_fifo_read_stage            (.clk(tx_clk),    .clr_n(tx_clr_n),    .rst_in_n(tx_core_in_n),  .rst_n(response_fifo_read_rst_n));
+    trc_reset_stage complete_to_tx_destination_stage    (.clk(tx_clk),    .clr_n(tx_clr_n),    .rst_in_n(tx_core_in_n),  .rst_n(complete_to_tx_destination_rst_n));
+    trc_reset_stage transmit_stage                      (.clk(tx_clk),    .clr_n(tx_clr_n),    .rst_in_n(tx_core_in_n),  .rst_n(transmit_rst_n));
+
+    // SDRAM side
+    logic sdram_rx_rst_n;
+
+    trc_reset_stage sdram_rx_stage                      (.clk(sdram_clk), .clr_n(sdram_clr_n), .rst_in_n(sdram_rx_in_n), .rst_n(sdram_rx_rst_n));
 
     // ------------------------------------------------------------------------
     // Card address to both MAC domains
@@ -164,13 +209,13 @@ module trc_mac (
     trc_handshake #(.WIDTH(80)) address_to_rx (
         .source_clk        (core_clk),
         .source_clr_n      (core_rx_clr_n),
-        .source_rst_n      (core_rx_rst_n),
+        .source_rst_n      (address_to_rx_source_rst_n),
         .source_valid      (1'b1),
         .source_ready      (address_taken[0]),
         .source_data       ({card_mac, card_ip}),
         .destination_clk   (rx_clk),
         .destination_clr_n (rx_core_clr_n),
-        .destination_rst_n (rx_core_rst_n),
+        .destination_rst_n (address_to_rx_destination_rst_n),
         .destination_valid (address_at_rx_valid),
         .destination_data  (address_at_rx)
     );
@@ -178,13 +223,13 @@ module trc_mac (
     trc_handshake #(.WIDTH(80)) address_to_tx (
         .source_clk        (core_clk),
         .source_clr_n      (core_tx_clr_n),
-        .source_rst_n      (core_tx_rst_n),
+        .source_rst_n      (address_to_tx_source_rst_n),
         .source_valid      (1'b1),
         .source_ready      (address_taken[1]),
         .source_data       ({card_mac, card_ip}),
         .destination_clk   (tx_clk),
         .destination_clr_n (tx_core_clr_n),
-        .destination_rst_n (tx_core_rst_n),
+        .destination_rst_n (address_to_tx_destination_rst_n),
         .destination_valid (address_at_tx_valid),
         .destination_data  (address_at_tx)
     );
@@ -226,12 +271,12 @@ module trc_mac (
     trc_mac_rx receive (
         .rx_clk               (rx_clk),
         .rx_clr_n             (rx_clr_n),
-        .rx_rst_n             (rx_rst_n),
+        .rx_rst_n             (receive_rst_n),
         .rx_valid             (rx_valid),
         .rx_error             (rx_error),
         .rx_byte              (rx_byte),
         .address_clr_n        (rx_core_clr_n),
-        .address_rst_n        (rx_core_rst_n),
+        .address_rst_n        (receive_core_rst_n),
         .address_valid        (address_at_rx_valid),
         .address_data         (address_at_rx),
         .arp_valid            (arp_valid),
@@ -248,7 +293,7 @@ module trc_mac (
         .request_valid        (staged_valid),
         .request_data         (staged_data),
         .request_used         (staged_used),
-        .request_open         (rx_core_rst_n),
+        .request_open         (receive_core_rst_n),
         .frames_dropped_count (rx_dropped),
         .fcs_error_count      (rx_fcs_errors)
     );
@@ -280,8 +325,8 @@ module trc_mac (
                 destination_kept <= 1'b1;
                 kept_destination <= destination_data;
             end
-            if (!rx_tx_rst_n)           destination_owed <= destination_kept;
-            else if (destination_taken) destination_owed <= 1'b0;
+            if (!destination_to_tx_source_rst_n) destination_owed <= destination_kept;
+            else if (destination_taken)          destination_owed <= 1'b0;
         end
     end
 
@@ -308,13 +353,13 @@ module trc_mac (
     trc_handshake #(.WIDTH(96)) reply_to_tx (
         .source_clk        (rx_clk),
         .source_clr_n      (rx_tx_clr_n),
-        .source_rst_n      (rx_tx_rst_n),
+        .source_rst_n      (reply_to_tx_source_rst_n),
         .source_valid      (reply_owed),
         .source_ready      (reply_ready),
         .source_data       (reply_waiting),
         .destination_clk   (tx_clk),
         .destination_clr_n (tx_rx_clr_n),
-        .destination_rst_n (tx_rx_rst_n),
+        .destination_rst_n (reply_to_tx_destination_rst_n),
         .destination_valid (reply_at_tx_valid),
         .destination_data  (reply_at_tx)
     );
@@ -322,13 +367,13 @@ module trc_mac (
     trc_handshake #(.WIDTH(80)) arp_to_tx (
         .source_clk        (rx_clk),
         .source_clr_n      (rx_tx_clr_n),
-        .source_rst_n      (rx_tx_rst_n),
+        .source_rst_n      (arp_to_tx_source_rst_n),
         .source_valid      (arp_valid),
         .source_ready      (arp_ready),
         .source_data       (arp_data),
         .destination_clk   (tx_clk),
         .destination_clr_n (tx_rx_clr_n),
-        .destination_rst_n (tx_rx_rst_n),
+        .destination_rst_n (arp_to_tx_destination_rst_n),
         .destination_valid (arp_at_tx_valid),
         .destination_data  (arp_at_tx)
     );
@@ -336,26 +381,26 @@ module trc_mac (
     trc_handshake #(.WIDTH(112)) destination_to_tx (
         .source_clk        (rx_clk),
         .source_clr_n      (rx_tx_clr_n),
-        .source_rst_n      (rx_tx_rst_n),
+        .source_rst_n      (destination_to_tx_source_rst_n),
         .source_valid      (destination_offer),
         .source_ready      (destination_ready),
         .source_data       (destination_valid ? destination_data : kept_destination),
         .destination_clk   (tx_clk),
         .destination_clr_n (tx_rx_clr_n),
-        .destination_rst_n (tx_rx_rst_n),
+        .destination_rst_n (destination_to_tx_destination_rst_n),
         .destination_valid (destination_at_tx_valid),
         .destination_data  (destination_at_tx)
     );
 
     trc_handshake #(.WIDTH(104)) credit_to_sdram (
         .source_clk        (rx_clk),
-        .source_clr_n      (rx_sdram_clr_n),
+        .source_clr_n      (rx_sdram_rst_n),
         .source_rst_n      (rx_sdram_rst_n),
         .source_valid      (credit_source_valid),
         .source_ready      (credit_source_ready),
         .source_data       (credit_source_data),
         .destination_clk   (sdram_clk),
-        .destination_clr_n (sdram_rx_clr_n),
+        .destination_clr_n (sdram_rx_rst_n),
         .destination_rst_n (sdram_rx_rst_n),
         .destination_valid (credit_valid),
         .destination_data  (credit_data)
@@ -364,14 +409,14 @@ module trc_mac (
     trc_async_fifo #(.WIDTH(33), .DEPTH_LOG2(9)) request_fifo (
         .write_clk   (rx_clk),
         .write_clr_n (rx_core_clr_n),
-        .write_rst_n (rx_core_rst_n),
+        .write_rst_n (request_fifo_write_rst_n),
         .write_valid (staged_valid),
         .write_ready (staged_ready),
         .write_data  (staged_data),
         .write_used  (staged_used),
         .read_clk    (core_clk),
         .read_clr_n  (core_rx_clr_n),
-        .read_rst_n  (core_rx_rst_n),
+        .read_rst_n  (request_fifo_read_rst_n),
         .read_valid  (request_valid),
         .read_ready  (request_ready),
         .read_data   (request_data),
@@ -406,14 +451,14 @@ module trc_mac (
     trc_async_fifo #(.WIDTH(33), .DEPTH_LOG2(9)) response_fifo (
         .write_clk   (core_clk),
         .write_clr_n (core_tx_clr_n),
-        .write_rst_n (core_tx_rst_n),
+        .write_rst_n (response_fifo_write_rst_n),
         .write_valid (response_valid),
         .write_ready (response_ready),
         .write_data  (response_data),
         .write_used  (response_used),
         .read_clk    (tx_clk),
         .read_clr_n  (tx_core_clr_n),
-        .read_rst_n  (tx_core_rst_n),
+        .read_rst_n  (response_fifo_read_rst_n),
         .read_valid  (tx_response_valid),
         .read_ready  (tx_response_ready),
         .read_data   (tx_response_data),
@@ -425,14 +470,14 @@ module trc_mac (
     // Whole responses only, so that the frame never waits for a word
     always_ff @(posedge core_clk or negedge core_tx_clr_n) begin
         if (!core_tx_clr_n)         responses_complete <= '0;
-        else if (core_tx_rst_n) begin
+        else if (complete_to_tx_source_rst_n) begin
             if (response_complete) responses_complete <= responses_complete + 1'b1;
         end
     end
 
     trc_gray_sync #(.WIDTH(8)) complete_to_tx (
-        .source_clk(core_clk), .source_clr_n(core_tx_clr_n), .source_rst_n(core_tx_rst_n), .source_count(responses_complete),
-        .destination_clk(tx_clk), .destination_clr_n(tx_core_clr_n), .destination_rst_n(tx_core_rst_n),
+        .source_clk(core_clk), .source_clr_n(core_tx_clr_n), .source_rst_n(complete_to_tx_source_rst_n), .source_count(responses_complete),
+        .destination_clk(tx_clk), .destination_clr_n(tx_core_clr_n), .destination_rst_n(complete_to_tx_destination_rst_n),
         .destination_count(responses_complete_at_tx)
     );
 
@@ -446,8 +491,8 @@ module trc_mac (
 
     trc_mac_tx transmit (
         .tx_clk                  (tx_clk),
-        .tx_clr_n                (tx_rst_n && tx_core_rst_n),
-        .tx_rst_n                (tx_rst_n && tx_core_rst_n),
+        .tx_clr_n                (tx_core_clr_n),
+        .tx_rst_n                (transmit_rst_n),
         .address_valid           (address_at_tx_valid),
         .address_data            (address_at_tx),
         .arp_valid               (arp_at_tx_valid),

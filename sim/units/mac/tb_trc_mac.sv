@@ -170,7 +170,7 @@ module tb_trc_mac;
     int request_overruns = 0;
 
     always @(posedge rx_clk)
-        if (dut.staged_valid && !dut.staged_ready && dut.rx_core_rst_n) request_overruns++;
+        if (dut.staged_valid && !dut.staged_ready && dut.request_fifo_write_rst_n) request_overruns++;
 
     // The registered position flags must describe the present byte index
     int position_flag_errors = 0;
