@@ -308,6 +308,9 @@ module trc_mac (
 
     // The transmit path loses its log destination in its own reset, so the
     // last one taken is kept here and offered again when that reset ends.
+    // The copy is loaded while a destination waits, not when it is taken,
+    // which gives the same value because the receive path holds the data
+    // until the transfer. The crossing's ready then stays off its enables.
     logic         destination_kept, destination_owed;
     logic [111:0] kept_destination;
     logic         destination_offer, destination_taken;
@@ -321,10 +324,8 @@ module trc_mac (
             destination_owed <= 1'b0;
             kept_destination <= '0;
         end else if (rx_rst_n) begin
-            if (destination_valid && destination_ready) begin
-                destination_kept <= 1'b1;
-                kept_destination <= destination_data;
-            end
+            if (destination_valid && destination_ready) destination_kept <= 1'b1;
+            if (destination_valid)                      kept_destination <= destination_data;
             if (!destination_to_tx_source_rst_n) destination_owed <= destination_kept;
             else if (destination_taken)          destination_owed <= 1'b0;
         end
