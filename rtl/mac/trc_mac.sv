@@ -275,8 +275,8 @@ module trc_mac (
         .rx_valid             (rx_valid),
         .rx_error             (rx_error),
         .rx_byte              (rx_byte),
-        .address_clr_n        (rx_core_clr_n),
-        .address_rst_n        (receive_core_rst_n),
+        .core_side_clr_n      (rx_core_clr_n),
+        .core_side_rst_n      (receive_core_rst_n),
         .address_valid        (address_at_rx_valid),
         .address_data         (address_at_rx),
         .arp_valid            (arp_valid),
@@ -293,7 +293,6 @@ module trc_mac (
         .request_valid        (staged_valid),
         .request_data         (staged_data),
         .request_used         (staged_used),
-        .request_open         (receive_core_rst_n),
         .frames_dropped_count (rx_dropped),
         .fcs_error_count      (rx_fcs_errors)
     );

@@ -14,8 +14,9 @@ module trc_mac_rx
     input  logic         rx_error,
     input  logic [7:0]   rx_byte,
 
-    input  logic         address_clr_n,
-    input  logic         address_rst_n,
+    // Cleared and held while the core side is in reset
+    input  logic         core_side_clr_n,
+    input  logic         core_side_rst_n,
     input  logic         address_valid,
     input  logic [79:0]  address_data,
 
@@ -38,7 +39,6 @@ module trc_mac_rx
     output logic         request_valid,
     output logic [32:0]  request_data,
     input  logic [9:0]   request_used,
-    input  logic         request_open,
 
     output logic [7:0]   frames_dropped_count,
     output logic [7:0]   fcs_error_count
@@ -110,9 +110,9 @@ module trc_mac_rx
     logic [47:0] card_mac;
     logic [31:0] card_ip;
 
-    always_ff @(posedge rx_clk or negedge address_clr_n) begin
-        if (!address_clr_n)     {card_mac, card_ip} <= {CARD_MAC_RESET, CARD_IP_RESET};
-        else if (address_rst_n) begin
+    always_ff @(posedge rx_clk or negedge core_side_clr_n) begin
+        if (!core_side_clr_n)     {card_mac, card_ip} <= {CARD_MAC_RESET, CARD_IP_RESET};
+        else if (core_side_rst_n) begin
             if (address_valid) {card_mac, card_ip} <= address_data;
         end
     end
@@ -494,7 +494,7 @@ module trc_mac_rx
     assign arp_take     = is_arp && !arp_valid;
     assign session_take = is_session && !destination_valid;
     assign credit_take  = (is_credit && !(credit_valid && credit_holds_session)) || session_take;
-    assign request_take = is_request && !copying && request_open && request_room;
+    assign request_take = is_request && !copying && core_side_rst_n && request_room;
 
     assign count_fcs  = dispatch && !frame_good;
     assign count_drop = (dispatch && frame_good && !(arp_take || credit_take || request_take)) || preamble_bad;
@@ -563,8 +563,10 @@ module trc_mac_rx
         .read_data     (request_word)
     );
 
-    always_ff @(posedge rx_clk or negedge rx_clr_n) begin
-        if (!rx_clr_n) begin
+    // The copy feeds the write side of the crossing FIFO and shares its
+    // reset, so a core reset ends a copy at once.
+    always_ff @(posedge rx_clk or negedge core_side_clr_n) begin
+        if (!core_side_clr_n) begin
             copying            <= 1'b0;
             copy_index         <= '0;
             copy_last          <= '0;
@@ -572,17 +574,17 @@ module trc_mac_rx
             staging_read_first <= 1'b0;
             request_word_valid <= 1'b0;
             request_word_first <= 1'b0;
-        end else if (rx_rst_n) begin
-            staging_read_valid <= copying && request_open;
+        end else if (core_side_rst_n) begin
+            staging_read_valid <= copying;
             staging_read_first <= copying && copy_index == '0;
-            request_word_valid <= staging_read_valid && request_open;
+            request_word_valid <= staging_read_valid;
             request_word_first <= staging_read_first;
             if (request_take) begin
                 copying    <= 1'b1;
                 copy_index <= '0;
                 copy_last  <= copy_length - 1'b1;
             end else if (copying) begin
-                if (!request_open || copy_index == copy_last) copying <= 1'b0;
+                if (copy_index == copy_last) copying <= 1'b0;
                 copy_index <= copy_index + 1'b1;
             end
         end
