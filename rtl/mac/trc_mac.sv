@@ -151,48 +151,70 @@ module trc_mac (
     logic rx_tx_clr_n, reply_to_tx_source_rst_n, arp_to_tx_source_rst_n, destination_to_tx_source_rst_n;
     logic rx_sdram_rst_n, receive_rst_n;
 
-    trc_reset_stage rx_core_stage                       (.clk(rx_clk),    .clr_n(rx_clr_n),    .rst_in_n(rx_core_in_n),  .rst_n(rx_core_clr_n));
-    trc_reset_stage address_to_rx_destination_stage     (.clk(rx_clk),    .clr_n(rx_clr_n),    .rst_in_n(rx_core_in_n),  .rst_n(address_to_rx_destination_rst_n));
-    trc_reset_stage receive_core_stage                  (.clk(rx_clk),    .clr_n(rx_clr_n),    .rst_in_n(rx_core_in_n),  .rst_n(receive_core_rst_n));
-    trc_reset_stage request_fifo_write_stage            (.clk(rx_clk),    .clr_n(rx_clr_n),    .rst_in_n(rx_core_in_n),  .rst_n(request_fifo_write_rst_n));
-    trc_reset_stage rx_tx_stage                         (.clk(rx_clk),    .clr_n(rx_clr_n),    .rst_in_n(rx_tx_in_n),    .rst_n(rx_tx_clr_n));
-    trc_reset_stage reply_to_tx_source_stage            (.clk(rx_clk),    .clr_n(rx_clr_n),    .rst_in_n(rx_tx_in_n),    .rst_n(reply_to_tx_source_rst_n));
-    trc_reset_stage arp_to_tx_source_stage              (.clk(rx_clk),    .clr_n(rx_clr_n),    .rst_in_n(rx_tx_in_n),    .rst_n(arp_to_tx_source_rst_n));
-    trc_reset_stage destination_to_tx_source_stage      (.clk(rx_clk),    .clr_n(rx_clr_n),    .rst_in_n(rx_tx_in_n),    .rst_n(destination_to_tx_source_rst_n));
-    trc_reset_stage rx_sdram_stage                      (.clk(rx_clk),    .clr_n(rx_clr_n),    .rst_in_n(rx_sdram_in_n), .rst_n(rx_sdram_rst_n));
-    trc_reset_stage receive_stage                       (.clk(rx_clk),    .clr_n(rx_clr_n),    .rst_in_n(rx_rst_in_n),   .rst_n(receive_rst_n));
+    trc_reset_stage #(.FAR_RESET(1'b1)) rx_core_stage                       (.clk(rx_clk),    .clr_n(rx_clr_n),    .rst_in_n(rx_core_in_n),  .rst_n(rx_core_clr_n));
+    trc_reset_stage #(.FAR_RESET(1'b1)) address_to_rx_destination_stage     (.clk(rx_clk),    .clr_n(rx_clr_n),    .rst_in_n(rx_core_in_n),  .rst_n(address_to_rx_destination_rst_n));
+    trc_reset_stage #(.FAR_RESET(1'b1)) receive_core_stage                  (.clk(rx_clk),    .clr_n(rx_clr_n),    .rst_in_n(rx_core_in_n),  .rst_n(receive_core_rst_n));
+    trc_reset_stage #(.FAR_RESET(1'b1)) request_fifo_write_stage            (.clk(rx_clk),    .clr_n(rx_clr_n),    .rst_in_n(rx_core_in_n),  .rst_n(request_fifo_write_rst_n));
+    trc_reset_stage #(.FAR_RESET(1'b1)) rx_tx_stage                         (.clk(rx_clk),    .clr_n(rx_clr_n),    .rst_in_n(rx_tx_in_n),    .rst_n(rx_tx_clr_n));
+    trc_reset_stage #(.FAR_RESET(1'b1)) reply_to_tx_source_stage            (.clk(rx_clk),    .clr_n(rx_clr_n),    .rst_in_n(rx_tx_in_n),    .rst_n(reply_to_tx_source_rst_n));
+    trc_reset_stage #(.FAR_RESET(1'b1)) arp_to_tx_source_stage              (.clk(rx_clk),    .clr_n(rx_clr_n),    .rst_in_n(rx_tx_in_n),    .rst_n(arp_to_tx_source_rst_n));
+    trc_reset_stage #(.FAR_RESET(1'b1)) destination_to_tx_source_stage      (.clk(rx_clk),    .clr_n(rx_clr_n),    .rst_in_n(rx_tx_in_n),    .rst_n(destination_to_tx_source_rst_n));
+    trc_reset_stage #(.FAR_RESET(1'b1)) rx_sdram_stage                      (.clk(rx_clk),    .clr_n(rx_clr_n),    .rst_in_n(rx_sdram_in_n), .rst_n(rx_sdram_rst_n));
+    trc_reset_stage                     receive_stage                       (.clk(rx_clk),    .clr_n(rx_clr_n),    .rst_in_n(rx_rst_in_n),   .rst_n(receive_rst_n));
 
     // Core side
     logic core_rx_clr_n, address_to_rx_source_rst_n, request_fifo_read_rst_n;
     logic core_tx_clr_n, address_to_tx_source_rst_n, response_fifo_write_rst_n, complete_to_tx_source_rst_n;
 
-    trc_reset_stage core_rx_stage                       (.clk(core_clk),  .clr_n(core_clr_n),  .rst_in_n(core_rx_in_n),  .rst_n(core_rx_clr_n));
-    trc_reset_stage address_to_rx_source_stage          (.clk(core_clk),  .clr_n(core_clr_n),  .rst_in_n(core_rx_in_n),  .rst_n(address_to_rx_source_rst_n));
-    trc_reset_stage request_fifo_read_stage             (.clk(core_clk),  .clr_n(core_clr_n),  .rst_in_n(core_rx_in_n),  .rst_n(request_fifo_read_rst_n));
-    trc_reset_stage core_tx_stage                       (.clk(core_clk),  .clr_n(core_clr_n),  .rst_in_n(core_tx_in_n),  .rst_n(core_tx_clr_n));
-    trc_reset_stage address_to_tx_source_stage          (.clk(core_clk),  .clr_n(core_clr_n),  .rst_in_n(core_tx_in_n),  .rst_n(address_to_tx_source_rst_n));
-    trc_reset_stage response_fifo_write_stage           (.clk(core_clk),  .clr_n(core_clr_n),  .rst_in_n(core_tx_in_n),  .rst_n(response_fifo_write_rst_n));
-    trc_reset_stage complete_to_tx_source_stage         (.clk(core_clk),  .clr_n(core_clr_n),  .rst_in_n(core_tx_in_n),  .rst_n(complete_to_tx_source_rst_n));
+    trc_reset_stage #(.FAR_RESET(1'b1)) core_rx_stage                       (.clk(core_clk),  .clr_n(core_clr_n),  .rst_in_n(core_rx_in_n),  .rst_n(core_rx_clr_n));
+    trc_reset_stage #(.FAR_RESET(1'b1)) address_to_rx_source_stage          (.clk(core_clk),  .clr_n(core_clr_n),  .rst_in_n(core_rx_in_n),  .rst_n(address_to_rx_source_rst_n));
+    trc_reset_stage #(.FAR_RESET(1'b1)) request_fifo_read_stage             (.clk(core_clk),  .clr_n(core_clr_n),  .rst_in_n(core_rx_in_n),  .rst_n(request_fifo_read_rst_n));
+    trc_reset_stage #(.FAR_RESET(1'b1)) core_tx_stage                       (.clk(core_clk),  .clr_n(core_clr_n),  .rst_in_n(core_tx_in_n),  .rst_n(core_tx_clr_n));
+    trc_reset_stage #(.FAR_RESET(1'b1)) address_to_tx_source_stage          (.clk(core_clk),  .clr_n(core_clr_n),  .rst_in_n(core_tx_in_n),  .rst_n(address_to_tx_source_rst_n));
+    trc_reset_stage #(.FAR_RESET(1'b1)) response_fifo_write_stage           (.clk(core_clk),  .clr_n(core_clr_n),  .rst_in_n(core_tx_in_n),  .rst_n(response_fifo_write_rst_n));
+    trc_reset_stage #(.FAR_RESET(1'b1)) complete_to_tx_source_stage         (.clk(core_clk),  .clr_n(core_clr_n),  .rst_in_n(core_tx_in_n),  .rst_n(complete_to_tx_source_rst_n));
 
     // Transmit side
     logic tx_rx_clr_n, reply_to_tx_destination_rst_n, arp_to_tx_destination_rst_n, destination_to_tx_destination_rst_n;
     logic tx_core_clr_n, address_to_tx_destination_rst_n, response_fifo_read_rst_n, complete_to_tx_destination_rst_n;
     logic transmit_rst_n;
 
-    trc_reset_stage tx_rx_stage                         (.clk(tx_clk),    .clr_n(tx_clr_n),    .rst_in_n(tx_rx_in_n),    .rst_n(tx_rx_clr_n));
-    trc_reset_stage reply_to_tx_destination_stage       (.clk(tx_clk),    .clr_n(tx_clr_n),    .rst_in_n(tx_rx_in_n),    .rst_n(reply_to_tx_destination_rst_n));
-    trc_reset_stage arp_to_tx_destination_stage         (.clk(tx_clk),    .clr_n(tx_clr_n),    .rst_in_n(tx_rx_in_n),    .rst_n(arp_to_tx_destination_rst_n));
-    trc_reset_stage destination_to_tx_destination_stage (.clk(tx_clk),    .clr_n(tx_clr_n),    .rst_in_n(tx_rx_in_n),    .rst_n(destination_to_tx_destination_rst_n));
-    trc_reset_stage tx_core_stage                       (.clk(tx_clk),    .clr_n(tx_clr_n),    .rst_in_n(tx_core_in_n),  .rst_n(tx_core_clr_n));
-    trc_reset_stage address_to_tx_destination_stage     (.clk(tx_clk),    .clr_n(tx_clr_n),    .rst_in_n(tx_core_in_n),  .rst_n(address_to_tx_destination_rst_n));
-    trc_reset_stage response_fifo_read_stage            (.clk(tx_clk),    .clr_n(tx_clr_n),    .rst_in_n(tx_core_in_n),  .rst_n(response_fifo_read_rst_n));
-    trc_reset_stage complete_to_tx_destination_stage    (.clk(tx_clk),    .clr_n(tx_clr_n),    .rst_in_n(tx_core_in_n),  .rst_n(complete_to_tx_destination_rst_n));
-    trc_reset_stage transmit_stage                      (.clk(tx_clk),    .clr_n(tx_clr_n),    .rst_in_n(tx_core_in_n),  .rst_n(transmit_rst_n));
+    trc_reset_stage #(.FAR_RESET(1'b1)) tx_rx_stage                         (.clk(tx_clk),    .clr_n(tx_clr_n),    .rst_in_n(tx_rx_in_n),    .rst_n(tx_rx_clr_n));
+    trc_reset_stage #(.FAR_RESET(1'b1)) reply_to_tx_destination_stage       (.clk(tx_clk),    .clr_n(tx_clr_n),    .rst_in_n(tx_rx_in_n),    .rst_n(reply_to_tx_destination_rst_n));
+    trc_reset_stage #(.FAR_RESET(1'b1)) arp_to_tx_destination_stage         (.clk(tx_clk),    .clr_n(tx_clr_n),    .rst_in_n(tx_rx_in_n),    .rst_n(arp_to_tx_destination_rst_n));
+    trc_reset_stage #(.FAR_RESET(1'b1)) destination_to_tx_destination_stage (.clk(tx_clk),    .clr_n(tx_clr_n),    .rst_in_n(tx_rx_in_n),    .rst_n(destination_to_tx_destination_rst_n));
+    trc_reset_stage #(.FAR_RESET(1'b1)) tx_core_stage                       (.clk(tx_clk),    .clr_n(tx_clr_n),    .rst_in_n(tx_core_in_n),  .rst_n(tx_core_clr_n));
+    trc_reset_stage #(.FAR_RESET(1'b1)) address_to_tx_destination_stage     (.clk(tx_clk),    .clr_n(tx_clr_n),    .rst_in_n(tx_core_in_n),  .rst_n(address_to_tx_destination_rst_n));
+    trc_reset_stage #(.FAR_RESET(1'b1)) response_fifo_read_stage            (.clk(tx_clk),    .clr_n(tx_clr_n),    .rst_in_n(tx_core_in_n),  .rst_n(response_fifo_read_rst_n));
+    trc_reset_stage #(.FAR_RESET(1'b1)) complete_to_tx_destination_stage    (.clk(tx_clk),    .clr_n(tx_clr_n),    .rst_in_n(tx_core_in_n),  .rst_n(complete_to_tx_destination_rst_n));
+    trc_reset_stage #(.FAR_RESET(1'b1)) transmit_stage                      (.clk(tx_clk),    .clr_n(tx_clr_n),    .rst_in_n(tx_core_in_n),  .rst_n(transmit_rst_n));
 
     // SDRAM side
     logic sdram_rx_rst_n;
 
-    trc_reset_stage sdram_rx_stage                      (.clk(sdram_clk), .clr_n(sdram_clr_n), .rst_in_n(sdram_rx_in_n), .rst_n(sdram_rx_rst_n));
+    trc_reset_stage #(.FAR_RESET(1'b1)) sdram_rx_stage                      (.clk(sdram_clk), .clr_n(sdram_clr_n), .rst_in_n(sdram_rx_in_n), .rst_n(sdram_rx_rst_n));
+
+`ifdef TRC_RESET_CHECKS
+    // Crossing stage check
+    // A hold stage falls without its clear on a far reset. The cells behind
+    // it keep their cleared value only if the clear stage of its pairing
+    // falls on the same edge.
+    always @(negedge rx_clk)
+        if ({address_to_rx_destination_rst_n, receive_core_rst_n, request_fifo_write_rst_n} != {3{rx_core_clr_n}}
+            || {reply_to_tx_source_rst_n, arp_to_tx_source_rst_n, destination_to_tx_source_rst_n} != {3{rx_tx_clr_n}})
+            $error("trc_mac: a receive hold stage differs from its clear stage");
+
+    always @(negedge core_clk)
+        if ({address_to_rx_source_rst_n, request_fifo_read_rst_n} != {2{core_rx_clr_n}}
+            || {address_to_tx_source_rst_n, response_fifo_write_rst_n, complete_to_tx_source_rst_n} != {3{core_tx_clr_n}})
+            $error("trc_mac: a core hold stage differs from its clear stage");
+
+    always @(negedge tx_clk)
+        if ({reply_to_tx_destination_rst_n, arp_to_tx_destination_rst_n, destination_to_tx_destination_rst_n} != {3{tx_rx_clr_n}}
+            || {address_to_tx_destination_rst_n, response_fifo_read_rst_n, complete_to_tx_destination_rst_n,
+                transmit_rst_n} != {4{tx_core_clr_n}})
+            $error("trc_mac: a transmit hold stage differs from its clear stage");
+`endif
 
     // ------------------------------------------------------------------------
     // Card address to both MAC domains
