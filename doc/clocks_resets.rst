@@ -235,6 +235,68 @@ monitors, run on the synchronizer outputs, because they start the domains
 that the tree resets. The link clock units take one final stage from the
 core synchronizer, so their start sequence waits one cycle more.
 
+The crossing cells of ``trc_mac`` take their clear and hold from registered
+stages, never from logic. Each pairing of a near domain with a far one has a
+clear stage and a hold stage for every crossing cell on the near side. All
+stages of a pairing are cleared by the near domain's parent stage and load
+the AND of that parent with the far final stage seen through
+``far_resets_at_*``. They are siblings of the near final stage and release
+on its edge. The clear stage is the only asynchronous clear of the pairing,
+and each cell is enabled by its own hold stage, which is placed beside it,
+so no hold or enable of a crossing starts at a LUT far from its loads. Where
+one cell is the only user, a single stage is both. A crossing stage falls
+on a clock edge with a far reset, so it is built with ``FAR_RESET`` set, which
+lifts the check of ``trc_reset_stage``. ``trc_mac`` stops the simulation
+instead when a hold stage differs from the clear stage of its pairing. The
+stages are shown in the table below.
+
+===========  ===================  ============================================================
+Near, far    Clear stage          Hold stages
+===========  ===================  ============================================================
+rx, core     ``rx_core_stage``    ``address_to_rx_destination_stage``, ``receive_core_stage``,
+                                  ``request_fifo_write_stage``
+rx, tx       ``rx_tx_stage``      ``reply_to_tx_source_stage``, ``arp_to_tx_source_stage``,
+                                  ``destination_to_tx_source_stage``
+rx, sdram    ``rx_sdram_stage``   the clear stage
+core, rx     ``core_rx_stage``    ``address_to_rx_source_stage``, ``request_fifo_read_stage``
+core, tx     ``core_tx_stage``    ``address_to_tx_source_stage``, ``response_fifo_write_stage``,
+                                  ``complete_to_tx_source_stage``
+tx, rx       ``tx_rx_stage``      ``reply_to_tx_destination_stage``,
+                                  ``arp_to_tx_destination_stage``,
+                                  ``destination_to_tx_destination_stage``
+tx, core     ``tx_core_stage``    ``address_to_tx_destination_stage``,
+                                  ``response_fifo_read_stage``,
+                                  ``complete_to_tx_destination_stage``, ``transmit_stage``
+sdram, rx    ``sdram_rx_stage``   the clear stage
+===========  ===================  ============================================================
+
+The receive path takes its own final stage (``receive_stage``), a sibling of
+``rx_reset_stage``. Its request copy and card address belong to the write
+side of the request crossing and are cleared by ``rx_core_stage``, so a core
+reset ends a copy with the clear.
+
+A port's own reset closes and opens it as before. A far reset closes it one
+near cycle later than a combination in logic did, at most four near cycles
+after the far final stage falls (three synchronizer edges and the stage), and
+a far release opens it one near cycle later. The near side must be cleared
+before the far side leaves reset and samples it again. Every domain reset
+lasts at least its source's low time plus two cycles of its own clock for
+the synchronizer and one for each stage below it. The shortest resets are
+shown in the table below, with the latest time at which the slowest near side
+is cleared. Every near side is cleared within the far reset.
+
+=================  ======================================  ============  ==================
+Far reset          Shortest source                         Far low time  Near side cleared
+=================  ======================================  ============  ==================
+``tx_rst_n``       ``CONTROL`` bit 3, register writes      85 ns         53 ns (core)
+                   4 core cycles apart
+``sdram_rst_n``    PLL 2 lock glitch                       40 ns         32 ns (receive)
+``rx_rst_n``       RXC back, 4 toggles of 8 ``rx_clk``     256 ns        53 ns (core)
+                   cycles
+``core_rst_n``     PLL 1 lock glitch, 3 stages below the   67 ns         32 ns (receive,
+                   synchronizer                                          transmit)
+=================  ======================================  ============  ==================
+
 ``make check-resets`` counts the asynchronous clears on every reset net of
 the synthesized netlist and fails when one net clears more than 4,096
 flip-flops. It reads the netlist with kept hierarchy, so it sees only the
@@ -255,8 +317,8 @@ ready read in another unit are not counted as resets.
 A unit port takes its ready from the final stage of its own unit, either
 directly or through registers that this stage clears, so no port accepts a
 transfer while the logic behind it is in reset. A crossing inside a unit
-combines the unit's own final stages, and any synchronizer that it holds is
-released after them. The far side of every crossing is therefore released by
+combines the unit's own resets, in ``trc_mac`` through the crossing stages
+above, and any synchronizer that it holds is released with or after them. The far side of every crossing is therefore released by
 the final stage that clears the logic it feeds.
 
 6. XOFF Outputs

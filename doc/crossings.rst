@@ -123,7 +123,8 @@ lane          core_clk     XOFF requests, reset    level, two flops             
 
 ``trc_mac`` contains the crossings shown in the table below. The ``far_resets``
 synchronizers carry each far domain's reset into the near domain, where it is
-combined with the near reset for the crossing cells.
+combined with the near reset in registered crossing stages (TRC Mismatch
+Logger Clock and Reset Plan, section 5.1).
 
 ========  =========  =======================================  ===================  =======
 From      To         Signal                                   Method               Bound

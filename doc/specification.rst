@@ -1109,7 +1109,7 @@ A crossing resets both of its sides from the AND of the two domain resets,
 each released by a synchronizer in its own clock. The domain resets reach
 each unit through a tree of registered stages, and a crossing takes the final
 stages of its own unit (TRC Mismatch Logger Clock and Reset Plan, section
-5.1). The side released first may accept transfers for up to three cycles of
+5.1). The side released first may accept transfers for up to four cycles of
 the far clock before the far side leaves reset. Such a transfer is held and
 delivered after the release, and is not lost. A handshake source is not ready
 while its own side is in reset.
