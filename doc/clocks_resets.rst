@@ -238,17 +238,17 @@ core synchronizer, so their start sequence waits one cycle more.
 The crossing cells of ``trc_mac`` take their clear and hold from registered
 stages, never from logic. Each pairing of a near domain with a far one has a
 clear stage and a hold stage for every crossing cell on the near side. All
-stages of a pairing are cleared by the near domain's parent stage and load
-the AND of that parent with the far final stage seen through
-``far_resets_at_*``. They are siblings of the near final stage and release
-on its edge. The clear stage is the only asynchronous clear of the pairing,
-and each cell is enabled by its own hold stage, which is placed beside it,
-so no hold or enable of a crossing starts at a LUT far from its loads. Where
-one cell is the only user, a single stage is both. A crossing stage falls
-on a clock edge with a far reset, so it is built with ``FAR_RESET`` set, which
-lifts the check of ``trc_reset_stage``. ``trc_mac`` stops the simulation
-instead when a hold stage differs from the clear stage of its pairing. The
-stages are shown in the table below.
+stages of a pairing are cleared by the near domain's parent stage and load the
+AND of that parent with the far final stage seen through ``far_resets_at_*``.
+They are siblings of the near final stage and release on its edge. The clear
+stage is the only asynchronous clear of the pairing, and each cell is enabled
+by its own hold stage, which is placed beside it, so no hold or enable of a
+crossing starts at a LUT far from its loads
+(``runs/mac_crossing_stages.rst``). Where one cell is the only user, a single
+stage is both. A crossing stage falls on a clock edge with a far reset, so it
+is built with ``FAR_RESET`` set, which lifts the check of ``trc_reset_stage``.
+``trc_mac`` stops the simulation instead when a hold stage differs from the
+clear stage of its pairing. The stages are shown in the table below.
 
 ===========  ===================  ============================================================
 Near, far    Clear stage          Hold stages
@@ -318,8 +318,9 @@ A unit port takes its ready from the final stage of its own unit, either
 directly or through registers that this stage clears, so no port accepts a
 transfer while the logic behind it is in reset. A crossing inside a unit
 combines the unit's own resets, in ``trc_mac`` through the crossing stages
-above, and any synchronizer that it holds is released with or after them. The far side of every crossing is therefore released by
-the final stage that clears the logic it feeds.
+above, and any synchronizer that it holds is released with or after them. The
+far side of every crossing is therefore released by the final stage that
+clears the logic it feeds.
 
 6. XOFF Outputs
 ===============

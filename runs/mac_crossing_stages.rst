@@ -91,7 +91,13 @@ MAC flip-flops out of context           3,980        4,007
 MAC LUT4s out of context                2,745        2,755
 ======================================  ===========  ===========
 
+Seeds 2 and 3 of ``make mac-seeds`` on the final tree give ``tx_clk`` 171.7
+and 169.1 MHz and ``rx_clk`` 187.4 and 173.1 MHz, and every clock of both
+units passes. The seeds of 41aff18 other than seed 1 were not run.
+
 ``make mac-lint mac-test``, ``check-resets``, ``check-stage-resets`` and
-``control-sets`` pass on the final tree. No full-device place and route was
-run, so the routed figures of ``tx_clk`` and ``rx_clk`` are not known yet,
-and only seed 1 of the out-of-context timing was run.
+``control-sets`` pass on the final tree, and ``make -j5 sim-review`` passed
+29 of 29 cases in 20 minutes, the reset of each domain alone among them.
+No full-device place and route was run, so the routed figures of ``tx_clk``
+and ``rx_clk`` are not known yet. The four-state run and the netlist smoke
+test were not run.
