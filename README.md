@@ -168,7 +168,7 @@ third above its clock.
 | Encoder, slot builder | `core_clk` 100 MHz | 124.4 to 127.5, 113.7 to 117.1 MHz | `make timing-encoder`, 88e5066 |
 | SDRAM controller | `sdram_clk` 133 MHz | 164.8 to 165.5 MHz, seeds 1 to 3 | `make spill-timing`, 0465681 |
 | Spill manager | `sdram_clk` 133 MHz, `tx_clk` 166 MHz, `core_clk` 100 MHz | 140.6 to 148.5, 182.4 to 189.4, 140.1 to 165.4 MHz, seeds 1 to 3 | `make spill-timing`, 94a1697 on f194fe7 |
-| MAC | `tx_clk`, `rx_clk` 166 MHz | 194.8 to 198.2, 180.2 to 185.7 MHz, seeds 1 to 3 | `make mac-timing mac-seeds`, f13ef9d |
+| MAC | `tx_clk`, `rx_clk` 166 MHz | 169.1 to 181.0, 173.1 to 187.4 MHz, seeds 1 to 3 | `make mac-timing mac-seeds`, 664b1d9 |
 | Register unit | `core_clk` 100 MHz | 111.4, 112.0, 111.9 MHz, seeds 1 to 3 | `make regs-timing`, b4f8376 on f194fe7 |
 
 ### Open
