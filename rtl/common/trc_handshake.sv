@@ -5,7 +5,8 @@
 
 module trc_handshake #(
     parameter int WIDTH             = 32,
-    parameter bit SOURCE_SYNC_RESET = 1'b0
+    parameter bit SOURCE_SYNC_RESET = 1'b0,
+    parameter bit EVENT_ONLY        = 1'b0
 ) (
     input  logic             source_clk,
     // Unused where the source resets synchronously
@@ -15,7 +16,10 @@ module trc_handshake #(
     input  logic             source_rst_n,
     input  logic             source_valid,
     output logic             source_ready,
+    // Unused in an event-only crossing
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic [WIDTH-1:0] source_data,
+    /* verilator lint_on UNUSEDSIGNAL */
 
     input  logic             destination_clk,
     input  logic             destination_clr_n,
@@ -26,7 +30,10 @@ module trc_handshake #(
 
     logic request, acknowledge_at_source;
     logic request_at_destination, acknowledge;
+    // Constant in an event-only crossing
+    /* verilator lint_off UNUSEDSIGNAL */
     logic [WIDTH-1:0] held;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     trc_sync #(.RESET(!SOURCE_SYNC_RESET)) ack_sync (
         .clk(source_clk), .clr_n(source_clr_n), .rst_n(source_rst_n),
@@ -52,23 +59,30 @@ module trc_handshake #(
             else if (source_valid && source_ready) request <= 1'b1;
             else if (acknowledge_at_source)         request <= 1'b0;
         end
-
-        always_ff @(posedge source_clk) begin
-            if (source_valid && source_ready) held <= source_data;
-        end
     end else begin : source_clear
         always_ff @(posedge source_clk or negedge source_clr_n) begin
             if (!source_clr_n) begin
                 request <= 1'b0;
-                held    <= '0;
             end else if (source_rst_n) begin
-                if (source_valid && source_ready) begin
-                    request <= 1'b1;
-                    held    <= source_data;
-                end else if (acknowledge_at_source) begin
-                    request <= 1'b0;
-                end
+                if (source_valid && source_ready) request <= 1'b1;
+                else if (acknowledge_at_source)    request <= 1'b0;
             end
+        end
+    end
+
+    // Held data
+    // An event-only crossing keeps no data register on either side, so the
+    // crossing list shows its request and acknowledge alone.
+    if (EVENT_ONLY) begin : no_data
+        assign held = '0;
+    end else if (SOURCE_SYNC_RESET) begin : held_free
+        always_ff @(posedge source_clk) begin
+            if (source_valid && source_ready) held <= source_data;
+        end
+    end else begin : held_clear
+        always_ff @(posedge source_clk or negedge source_clr_n) begin
+            if (!source_clr_n)                                    held <= '0;
+            else if (source_rst_n && source_valid && source_ready) held <= source_data;
         end
     end
 
@@ -77,11 +91,18 @@ module trc_handshake #(
         if (!destination_clr_n) begin
             acknowledge       <= 1'b0;
             destination_valid <= 1'b0;
-            destination_data  <= '0;
         end else if (destination_rst_n) begin
             destination_valid <= request_at_destination && !acknowledge;
-            if (request_at_destination && !acknowledge) destination_data <= held;
             acknowledge <= request_at_destination;
+        end
+    end
+
+    if (EVENT_ONLY) begin : no_data_out
+        assign destination_data = '0;
+    end else begin : data_out
+        always_ff @(posedge destination_clk or negedge destination_clr_n) begin
+            if (!destination_clr_n)                                               destination_data <= '0;
+            else if (destination_rst_n && request_at_destination && !acknowledge) destination_data <= held;
         end
     end
 

@@ -445,13 +445,13 @@ module trc_lane
     end
 
     /* verilator lint_off PINCONNECTEMPTY */
-    trc_handshake #(.WIDTH(1), .SOURCE_SYNC_RESET(1'b1)) drop_to_lane (
+    trc_handshake #(.WIDTH(1), .SOURCE_SYNC_RESET(1'b1), .EVENT_ONLY(1'b1)) drop_to_lane (
         .source_clk        (core_clk),
         .source_clr_n      (crossing_clr_n),
         .source_rst_n      (crossing_rst_n),
         .source_valid      (drop_pending),
         .source_ready      (drop_ready),
-        .source_data       (1'b1),
+        .source_data       (1'b0),
         .destination_clk   (lane_clk),
         .destination_clr_n (lane_clr_n),
         .destination_rst_n (lane_rst_n),

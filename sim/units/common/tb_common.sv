@@ -282,7 +282,8 @@ endmodule
 // Handshake bench, source reset on its clock
 // ============================================================================
 module common_handshake_sync_bench #(
-    parameter int WIDTH = 24
+    parameter int WIDTH      = 24,
+    parameter bit EVENT_ONLY = 1'b0
 ) (
     input logic source_clk,
     input logic destination_clk,
@@ -317,7 +318,7 @@ module common_handshake_sync_bench #(
     logic             destination_valid;
     logic [WIDTH-1:0] destination_data;
 
-    trc_handshake #(.WIDTH(WIDTH), .SOURCE_SYNC_RESET(1'b1)) dut (
+    trc_handshake #(.WIDTH(WIDTH), .SOURCE_SYNC_RESET(1'b1), .EVENT_ONLY(EVENT_ONLY)) dut (
         .source_clk        (source_clk),
         .source_clr_n      (1'b1),
         .source_rst_n      (source_rst_n),
@@ -396,9 +397,10 @@ module common_handshake_sync_bench #(
         end
         source_rst_seen = !source_rst_n;
 
+        // An event carries no data, so every word is zero
         if (!source_rst_n || !source_valid || source_ready) begin
             source_valid <= !source_rst_n || ($urandom_range(99) < offer_percent);
-            source_data  <= WIDTH'($urandom);
+            source_data  <= EVENT_ONLY ? '0 : WIDTH'($urandom);
         end
     end
 
@@ -748,6 +750,16 @@ module tb_common;
         .offer_percent(offer_percent)
     );
 
+    // Event-only crossings, as the lane's drop done
+    common_handshake_sync_bench #(.WIDTH(1), .EVENT_ONLY(1'b1)) handshake_event_ab (
+        .source_clk(clk_a), .destination_clk(gated_b), .source_raw_n(raw_a_n), .destination_raw_n(raw_b_n),
+        .offer_percent(offer_percent)
+    );
+    common_handshake_sync_bench #(.WIDTH(1), .EVENT_ONLY(1'b1)) handshake_event_ba (
+        .source_clk(clk_b), .destination_clk(gated_a), .source_raw_n(raw_b_n), .destination_raw_n(raw_a_n),
+        .offer_percent(offer_percent)
+    );
+
     common_sync_bench #(.RESET(1'b0)) sync_free_ab (
         .source_clk(clk_a), .destination_clk(clk_b), .destination_raw_n(raw_b_n), .settle_ns(settle_ns)
     );
@@ -864,6 +876,7 @@ module tb_common;
                + gray_ab.errors + gray_ba.errors + sync_ab.errors + sync_ba.errors
                + reset_a.errors + reset_b.errors
                + handshake_source_ab.errors + handshake_source_ba.errors
+               + handshake_event_ab.errors + handshake_event_ba.errors
                + sync_free_ab.errors + sync_free_ba.errors;
 
         $display("fifo a to b   writes %0d reads %0d full %0d empty %0d loaded resets %0d first writes %0d first reads %0d early writes %0d",
@@ -886,6 +899,9 @@ module tb_common;
         $display("handshake src b to a %0d transfers %0d loaded resets %0d unseen drops %0d reset cycles %0d first accepts of %0d",
                  handshake_source_ba.transfers, handshake_source_ba.resets_loaded, handshake_source_ba.unseen_drops,
                  handshake_source_ba.reset_cycles, handshake_source_ba.first_accepts, handshake_source_ba.first_offers);
+        $display("handshake evt a to b %0d events %0d unseen drops, b to a %0d events %0d unseen drops",
+                 handshake_event_ab.transfers, handshake_event_ab.unseen_drops,
+                 handshake_event_ba.transfers, handshake_event_ba.unseen_drops);
         $display("sync free     a to b %0d checks %0d in reset, b to a %0d checks %0d in reset",
                  sync_free_ab.checks, sync_free_ab.reset_checks, sync_free_ba.checks, sync_free_ba.reset_checks);
 
@@ -918,6 +934,10 @@ module tb_common;
         require("handshake source b to a unseen drops", handshake_source_ba.unseen_drops, 1);
         require("handshake source a to b first-cycle accepts", handshake_source_ab.first_accepts, 4);
         require("handshake source b to a first-cycle accepts", handshake_source_ba.first_accepts, 4);
+        require("handshake event a to b events", handshake_event_ab.transfers, 100);
+        require("handshake event b to a events", handshake_event_ba.transfers, 100);
+        require("handshake event a to b unseen drops", handshake_event_ab.unseen_drops, 1);
+        require("handshake event b to a unseen drops", handshake_event_ba.unseen_drops, 1);
         require("sync free a to b checks in reset", sync_free_ab.reset_checks, 10);
         require("sync free b to a checks in reset", sync_free_ba.reset_checks, 10);
 
