@@ -57,15 +57,14 @@ Port                      Dir  Width  Clock       Meaning
 ``written_count``         out  16     core        synchronized written count ``w``
 ``record_consumed``       in   1      core        one pulse per record entry consumed
 ``drop_done``             in   1      core        one-cycle pulse after every rise of lost, once the drop is complete
-``delay_tap``             out  7      core        DELAYF tap in use, a handshake snapshot
 ``status``                out  4      core        aligned, lost, silent, training, synchronized
 ``dropped``               in   1      core        ``LANE_STATE`` bit 4 from the lane's leaf
 ``count_*``               in   1      core        pulses of the late, truncated, drop, parity and discarded counts
 ``lane_enable``           out  1      core        the lane's ``LANE_ENABLE`` bit, to its leaf
 ``settings_in``           in   45     core        settings from the stage before, 3.11
 ``settings_out``          out  45     core        settings to the next lane
-``chain_in_*``            --   62     core        slot stream from the stage before, 3.11
-``chain_out_*``           --   62     core        slot stream to the next stage
+``chain_in_*``            --   67     core        slot stream from the stage before, 3.11
+``chain_out_*``           --   67     core        slot stream to the next stage
 ========================  ===  =====  ==========  =====================================================
 
 Each ring word is 36 bits, data in bits 31:0 and even parity of byte k in bit
@@ -277,6 +276,7 @@ Field              Bits   Meaning
 ``gray_lane``      4      lane polled
 ``gray_kind``      3      lane-domain counter polled, 0 to 6
 ``gray_count``     6      its synchronized Gray count, written by the lane
+``gray_restart``   1      marked poll after a lane reset, whose last count is taken as zero
 ``scan_valid``     1      the slot carries a position of the core-domain scan
 ``scan_lane``      4      lane scanned
 ``scan_kind``      3      kind that the scan hands on in this round
@@ -287,7 +287,7 @@ Field              Bits   Meaning
 ``write``          1      the request is a write
 ``answered``       1      set by the lane that answered
 ``status``         2      response status, 0, 2 or 3
-``data``           8      ``LANE_STATE`` read, zero otherwise
+``data``           12     ``LANE_STATE`` read, zero otherwise
 =================  =====  ======================================================
 
 The settings chain beside it carries the 12 ``LANE_ENABLE`` bits of the

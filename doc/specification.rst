@@ -333,6 +333,12 @@ domain before they cross. The routed delay of
 each Gray bit must stay below 120 ns for this to hold, which is checked from
 the routed design.
 
+The DELAYF tap in use (4.2) crosses to ``core_clk`` as a 7-bit snapshot
+through a handshake that requests continuously, and is read in bits 11:5 of
+``LANE_STATE``. A read returns a tap sampled less than 0.5 us before. While
+the lane trains, the field follows the scan, and once the lane is aligned it
+holds the tap chosen by training.
+
 7. Merge
 ========
 
@@ -963,7 +969,8 @@ Offset  Name                    Domain  Counts
 0x24    ``DROPS``               core    times the leaf dropped
 0x28    ``RING_OVERRUNS``       lane    probe words not written, 5.5
 0x2C    ``PARITY_ERRORS``       core    window words with bad parity, one pulse per word
-0x30    ``LANE_STATE``          --      bits 3:0 aligned, lost, silent, training, bit 4 draining or dropped
+0x30    ``LANE_STATE``          --      bits 3:0 aligned, lost, silent, training, bit 4 draining or dropped,
+                                        bits 11:5 DELAYF tap in use (6.4)
 0x34    ``EVENTS_DISCARDED``    core    record entries discarded while dropped, 7.6
 ======  ======================  ======  ==================================================
 

@@ -78,6 +78,9 @@ def build_parser() -> argparse.ArgumentParser:
     counters.add_argument("--global", dest="global_counters", action="store_true",
                           help="also list the global counters")
 
+    state = commands.add_parser("state", help="lane state and DELAYF tap side by side")
+    state.add_argument("--lanes", default="0-23", metavar="LIST", help="lanes such as 0-3,7 (default 0-23)")
+
     read = commands.add_parser("read", help="read one register")
     read.add_argument("register", metavar="NAME|ADDRESS")
     read.add_argument("--lane", type=int, metavar="N", help="lane of a lane counter")
@@ -188,6 +191,26 @@ def command_counters(arguments, client) -> int:
         for name, result in zip(names, results):
             print(f"{name:<20} {result.data:>11}")
     return 0
+
+
+def command_state(arguments, client) -> int:
+    lanes = registers.parse_lanes(arguments.lanes)
+    offset = registers.LANE_COUNTERS["LANE_STATE"]
+    results = client.read_many([registers.lane_address(lane, offset) for lane in lanes])
+
+    flags = [name for name, _ in registers.LANE_STATE_FLAGS]
+    print(f"{'lane':>5}" + "".join(f"{name:>10}" for name in flags) + f"{'tap':>6}")
+    code = 0
+    for lane, result in zip(lanes, results):
+        # A lane in reset answers with status 3 and no state
+        if result.status:
+            print(f"{lane:>5}  status {result.status}")
+            code = EXIT_CARD
+            continue
+        fields = registers.decode_lane_state(result.data)
+        print(f"{lane:>5}" + "".join(f"{'yes' if fields[name] else 'no':>10}" for name in flags)
+              + f"{fields['tap']:>6}")
+    return code
 
 
 # ----------------------------------------------------------------------------
@@ -338,7 +361,7 @@ def main(argv=None) -> int:
                 return command_capture(arguments, link)
             client = RegisterClient(link, timeout=arguments.timeout, retries=arguments.retries)
             handlers = {"read": command_read, "write": command_write, "lanes": command_lanes,
-                        "window": command_window, "counters": command_counters}
+                        "window": command_window, "counters": command_counters, "state": command_state}
             return handlers[arguments.command](arguments, client)
     except (UsageError, ValueError) as error:
         parser.print_usage(sys.stderr)

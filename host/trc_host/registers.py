@@ -74,6 +74,11 @@ LANE_COUNTERS = {
 }
 
 STATUS_SESSION_OPEN = 1 << 9
+
+# LANE_STATE flags by bit, and the DELAYF tap in bits 11:5
+LANE_STATE_FLAGS = (("aligned", 0), ("lost", 1), ("silent", 2), ("training", 3), ("dropped", 4))
+LANE_STATE_TAP_SHIFT = 5
+LANE_STATE_TAP_MASK = 0x7F
 PRE_LENGTH_MAX = 256
 POST_LENGTH_MAX = 64
 
@@ -123,6 +128,12 @@ def name_of(address: int) -> str:
             if offset % LANE_STRIDE == lane_offset:
                 return name
     return NAMES.get(address, f"0x{address:04X}")
+
+
+def decode_lane_state(value: int) -> dict:
+    fields = {name: bool(value >> bit & 1) for name, bit in LANE_STATE_FLAGS}
+    fields["tap"] = value >> LANE_STATE_TAP_SHIFT & LANE_STATE_TAP_MASK
+    return fields
 
 
 def parse_lanes(text: str) -> list:

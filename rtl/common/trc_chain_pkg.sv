@@ -46,7 +46,7 @@ package trc_chain_pkg;
         logic        write;
         logic        answered;
         logic [1:0]  status;
-        logic [7:0]  data;
+        logic [11:0] data;
     } chain_slot_t;
 
     typedef struct packed {

@@ -31,7 +31,6 @@ module trc_lane
     output logic [15:0]    written_count,
     input  logic           record_consumed,
     input  logic           drop_done,
-    output logic [6:0]     delay_tap,
     output logic [3:0]     status,
 
     // Register slice
@@ -467,6 +466,8 @@ module trc_lane
     // The tap steps every second lane cycle during training, so it crosses
     // as whole snapshots through a handshake that is always requesting.
     // A reset on either side is then repaired by the next snapshot.
+    logic [6:0] tap_core;
+
     /* verilator lint_off PINCONNECTEMPTY */
     trc_handshake #(.WIDTH(7)) tap_to_core (
         .source_clk        (lane_clk),
@@ -479,7 +480,7 @@ module trc_lane
         .destination_clr_n (core_clr_n),
         .destination_rst_n (core_rst_n),
         .destination_valid (),
-        .destination_data  (delay_tap)
+        .destination_data  (tap_core)
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
@@ -592,6 +593,7 @@ module trc_lane
         .ring_threshold  (ring_threshold),
         .queue_threshold (queue_threshold),
         .status          (status),
+        .tap             (tap_core),
         .dropped         (dropped),
         .count_late      (count_late),
         .count_truncated (count_truncated),

@@ -29,6 +29,7 @@ module trc_lane_regs
 
     // Core-domain sources
     input  logic [3:0]     status,
+    input  logic [6:0]     tap,
     input  logic           dropped,
     input  logic           count_late,
     input  logic           count_truncated,
@@ -216,7 +217,7 @@ module trc_lane_regs
             else if (chain_in.write) filled.status = STATUS_READ_ONLY;
             else begin
                 filled.status = STATUS_DONE;
-                filled.data   = {3'b000, dropped, status};
+                filled.data   = {tap, dropped, status};
             end
         end
     end

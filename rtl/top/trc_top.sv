@@ -285,7 +285,6 @@ module trc_top
             .written_count     (written_count[lane]),
             .record_consumed   (record_consumed[lane]),
             .drop_done         (drop_done[lane]),
-            .delay_tap         (),
             .status            (lane_status[lane]),
             .dropped           (lane_dropped[lane]),
             .count_late        (count_late[lane]),
@@ -428,7 +427,7 @@ module trc_top
     logic [32:0] tx_item_data;
 
     logic         credit_valid;
-    logic [103:0] credit_data;
+    logic [88:0]  credit_data;
 
     logic [31:0]  spill_raise, spill_release, resend_timeout, status_interval;
     logic [31:0]  events_logged_total, events_lost_total;

@@ -940,7 +940,11 @@ module trc_top_tb;
                     fail($sformatf("lane registers: operation %0d status %0d, expected %0d", index, statuses[index],
                                    wanted[index]));
             if (values[2][0] !== 1'b1) fail($sformatf("lane registers: lane 3 LANE_STATE 0x%02x, not aligned", values[2]));
+            if (values[2][31:12] !== 20'd0) fail($sformatf("lane registers: lane 3 LANE_STATE 0x%08x above bit 11", values[2]));
 `ifndef NETLIST
+            if (values[2][11:5] !== dut.lanes[3].receiver.alignment.delay_tap)
+                fail($sformatf("lane registers: lane 3 tap %0d in LANE_STATE, %0d in use", values[2][11:5],
+                               dut.lanes[3].receiver.alignment.delay_tap));
             if (lane_latency.size() != 3) fail($sformatf("lane registers: %0d answers timed", lane_latency.size()));
             else
                 for (int index = 0; index < 3; index++)
@@ -948,6 +952,7 @@ module trc_top_tb;
                         fail($sformatf("lane registers: operation %0d answered after %0d cycles, bound %0d", index,
                                        lane_latency[index], limits[index]));
 `endif
+            $display("tb: lane 3 LANE_STATE 0x%03x, tap %0d", values[2][11:0], values[2][11:5]);
             $display("tb: lane registers answered statuses %0d %0d %0d after %0d %0d %0d core cycles, bounds %0d %0d %0d %t",
                      statuses[0], statuses[1], statuses[2], lane_latency.size() > 0 ? lane_latency[0] : -1,
                      lane_latency.size() > 1 ? lane_latency[1] : -1, lane_latency.size() > 2 ? lane_latency[2] : -1,

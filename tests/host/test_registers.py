@@ -157,6 +157,38 @@ def test_counters(counters, lanes):
                      sum(counters[lane]["EVENTS_LOGGED"] for lane in wanted)), f"totals {total}\n{result.stdout}"
 
 
+# Aligned lanes at assorted taps, lane 5 retraining at the last tap and
+# lane 17 dropped
+LANE_STATES = {lane: 0x01 | (lane * 37 % 128) << 5 for lane in range(24)}
+LANE_STATES[5] = 0x0A | 127 << 5
+LANE_STATES[17] = 0x13 | 64 << 5
+
+
+def state_rows(text):
+    rows = {}
+    for line in text.splitlines():
+        fields = line.split()
+        if len(fields) == 7 and fields[0].isdigit():
+            rows[int(fields[0])] = tuple(field == "yes" for field in fields[1:6]) + (int(fields[6]),)
+    return rows
+
+
+@pytest.mark.parametrize("lanes", [None, [0, 5, 17]])
+def test_state(counters, lanes):
+    counters = {lane: dict(values, LANE_STATE=LANE_STATES[lane]) for lane, values in counters.items()}
+    arguments = ["state"] + (["--lanes", ",".join(map(str, lanes))] if lanes else [])
+    with CardPeer([], counters=counters) as peer:
+        result = host(peer, *arguments)
+    assert result.returncode == 0, explain(result)
+    rows = state_rows(result.stdout)
+    wanted = lanes or list(range(24))
+    assert sorted(rows) == wanted, f"rows for lanes {sorted(rows)}\n{result.stdout}"
+    for lane in wanted:
+        value = LANE_STATES[lane]
+        assert rows[lane] == tuple(bool(value >> bit & 1) for bit in range(5)) + (value >> 5 & 0x7F,), \
+            f"lane {lane} row {rows[lane]} for LANE_STATE 0x{value:03x}\n{result.stdout}"
+
+
 def test_lanes_disable_and_enable():
     with CardPeer([]) as peer:
         disabled = host(peer, "lanes", "disable", "3,5,23")

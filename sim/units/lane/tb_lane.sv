@@ -46,8 +46,12 @@ module tb_lane;
     logic        leaf_dropped = 1'b0;
     logic        lane_hold_n = 1'b1;
     logic        lane_freeze_n = 1'b1;
-    logic [6:0]  delay_tap;
     logic [3:0]  status;
+    logic        chain_in_valid = 1'b0;
+    logic        chain_in_ready;
+    chain_slot_t chain_in = '0;
+    logic        chain_out_valid;
+    chain_slot_t chain_out;
     logic        xoff_connect = 1'b0;
 
     trc_lane #(.LANE(5)) dut (
@@ -72,7 +76,6 @@ module tb_lane;
         .written_count     (written_count),
         .record_consumed   (record_consumed),
         .drop_done         (drop_done),
-        .delay_tap         (delay_tap),
         .status            (status),
         .dropped           (leaf_dropped),
         .count_late        (1'b0),
@@ -83,12 +86,12 @@ module tb_lane;
         .lane_enable       (),
         .settings_in       ({12'hFFF, pre_length, post_length, ring_threshold, queue_threshold}),
         .settings_out      (),
-        .chain_in_valid    (1'b0),
-        .chain_in_ready    (),
-        .chain_in          ('0),
-        .chain_out_valid   (),
+        .chain_in_valid    (chain_in_valid),
+        .chain_in_ready    (chain_in_ready),
+        .chain_in          (chain_in),
+        .chain_out_valid   (chain_out_valid),
         .chain_out_ready   (1'b1),
-        .chain_out         ()
+        .chain_out         (chain_out)
     );
 
     trc_lane_source #(.HALT_WORDS(32)) source (
@@ -110,6 +113,30 @@ module tb_lane;
             $display("FAIL %0t ns: %s", $time, what);
         end
     endfunction
+
+    // ------------------------------------------------------------------------
+    // LANE_STATE read through the register chain
+    // ------------------------------------------------------------------------
+
+    task automatic read_lane_state(output logic [1:0] answer_status, output logic [11:0] answer_data);
+        chain_slot_t slot;
+        slot              = '0;
+        slot.request      = 1'b1;
+        slot.tag          = 4'd9;
+        slot.request_lane = 4'(5 % SIDE_LANES);
+
+        @(negedge core_clk);
+        chain_in       = slot;
+        chain_in_valid = 1'b1;
+        while (!chain_in_ready) @(negedge core_clk);
+        @(negedge core_clk);
+        chain_in_valid = 1'b0;
+        chain_in       = '0;
+        while (!(chain_out_valid && chain_out.request && chain_out.tag == 4'd9)) @(negedge core_clk);
+        check(chain_out.answered, "LANE_STATE request answered by the lane");
+        answer_status = chain_out.status;
+        answer_data   = chain_out.data;
+    endtask
 
     // ------------------------------------------------------------------------
     // Stimulus builder
@@ -855,6 +882,8 @@ module tb_lane;
     int wander_ps = 150;
     int wander_words = 3000;
     int aligned_at = -1;
+    logic [1:0]  state_status;
+    logic [11:0] state_data;
 
     initial begin
         int lost_before, code_before, loss_before, silence_start;
@@ -891,8 +920,11 @@ module tb_lane;
         aligned_at = source.sent_words;
         $display("tb_lane: aligned after %0d words, tap %0d", aligned_at, dut.alignment.delay_tap);
         repeat (40) @(posedge core_clk);
-        check(delay_tap == dut.alignment.delay_tap, $sformatf("tap %0d reported as %0d", dut.alignment.delay_tap,
-                                                              delay_tap));
+        read_lane_state(state_status, state_data);
+        check(state_status == STATUS_DONE && state_data[0] == 1'b1,
+              $sformatf("LANE_STATE status %0d data %03h, aligned", state_status, state_data));
+        check(state_data[11:5] == dut.alignment.delay_tap, $sformatf("tap %0d read from LANE_STATE as %0d",
+                                                                     dut.alignment.delay_tap, state_data[11:5]));
         check(status[3] == 1'b0 && status[1] == 1'b0, "training and lost low once aligned");
 
         // Injections are placed by transmitted word, the next one to go is

@@ -41,8 +41,12 @@ module tb_lane_case;
     logic [15:0] written_count;
     logic        record_consumed = 1'b0;
     logic        drop_done = 1'b0;
-    logic [6:0]  delay_tap;
     logic [3:0]  status;
+    logic        chain_in_valid = 1'b0;
+    logic        chain_in_ready;
+    chain_slot_t chain_in = '0;
+    logic        chain_out_valid;
+    chain_slot_t chain_out;
 
     trc_lane #(.LANE(0)) dut (
         .lane_clk          (lane_clk),
@@ -66,7 +70,6 @@ module tb_lane_case;
         .written_count     (written_count),
         .record_consumed   (record_consumed),
         .drop_done         (drop_done),
-        .delay_tap         (delay_tap),
         .status            (status),
         .dropped           (1'b0),
         .count_late        (1'b0),
@@ -77,12 +80,12 @@ module tb_lane_case;
         .lane_enable       (),
         .settings_in       ({12'hFFF, pre_length, post_length, 10'd96, 6'd16}),
         .settings_out      (),
-        .chain_in_valid    (1'b0),
-        .chain_in_ready    (),
-        .chain_in          ('0),
-        .chain_out_valid   (),
+        .chain_in_valid    (chain_in_valid),
+        .chain_in_ready    (chain_in_ready),
+        .chain_in          (chain_in),
+        .chain_out_valid   (chain_out_valid),
         .chain_out_ready   (1'b1),
-        .chain_out         ()
+        .chain_out         (chain_out)
     );
 
     // XOFF halts the source as the emulator would. The halt repeats the
@@ -106,6 +109,30 @@ module tb_lane_case;
             if (errors <= 20) $display("FAIL %0t ns: %s", $time, what);
         end
     endfunction
+
+    // ------------------------------------------------------------------------
+    // LANE_STATE read through the register chain
+    // ------------------------------------------------------------------------
+
+    task automatic read_lane_state(output logic [1:0] answer_status, output logic [11:0] answer_data);
+        chain_slot_t slot;
+        slot              = '0;
+        slot.request      = 1'b1;
+        slot.tag          = 4'd9;
+        slot.request_lane = 4'(0 % SIDE_LANES);
+
+        @(negedge core_clk);
+        chain_in       = slot;
+        chain_in_valid = 1'b1;
+        while (!chain_in_ready) @(negedge core_clk);
+        @(negedge core_clk);
+        chain_in_valid = 1'b0;
+        chain_in       = '0;
+        while (!(chain_out_valid && chain_out.request && chain_out.tag == 4'd9)) @(negedge core_clk);
+        check(chain_out.answered, "LANE_STATE request answered by the lane");
+        answer_status = chain_out.status;
+        answer_data   = chain_out.data;
+    endtask
 
     // ------------------------------------------------------------------------
     // Expected entries from the model
@@ -404,6 +431,8 @@ module tb_lane_case;
     int    wander_ps = 0;
     int    wander_words = 4000;
     int    aligned_at = -1;
+    logic [1:0]  state_status;
+    logic [11:0] state_data;
     string counter_names [7] = '{"EVENTS_SEEN", "EVENTS_LOST", "CRC_ERRORS", "CODE_ERRORS", "HEARTBEAT_ERRORS",
                                  "ALIGNMENT_LOSSES", "RING_OVERRUNS"};
 
@@ -435,8 +464,11 @@ module tb_lane_case;
         aligned_at = source.sent_words;
         $display("tb_lane_case %s: aligned after %0d words at tap %0d", label, aligned_at, dut.alignment.delay_tap);
         repeat (40) @(posedge core_clk);
-        check(delay_tap == dut.alignment.delay_tap, $sformatf("tap %0d reported as %0d", dut.alignment.delay_tap,
-                                                              delay_tap));
+        read_lane_state(state_status, state_data);
+        check(state_status == STATUS_DONE && state_data[0] == 1'b1,
+              $sformatf("LANE_STATE status %0d data %03h, aligned", state_status, state_data));
+        check(state_data[11:5] == dut.alignment.delay_tap, $sformatf("tap %0d read from LANE_STATE as %0d",
+                                                                     dut.alignment.delay_tap, state_data[11:5]));
 
         // Stream end, then the last entries drain
         while (source.stream.size() != 0) @(posedge lane_clk);
