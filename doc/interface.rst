@@ -208,9 +208,10 @@ next item's first word arrives.
 
 The receive path crosses each accepted credit and session open to
 ``sdram_clk`` with a four-phase handshake, and the spill manager takes them
-in ``sdram_clk``. The 104
-bits are type (103:96), session (95:80), ``next`` (79:48), ``limit`` (47:16)
-and bits 15:0 of the flags word. A waiting session open is not replaced by a
+in ``sdram_clk``. The 89
+bits are type (88:81), session (80:65), ``next`` (64:33), ``limit`` (32:1)
+and the resend flag (0), which is bit 0 of the flags word. The other flag
+bits have no meaning and are not crossed. A waiting session open is not replaced by a
 credit, and a session open is refused while the previous destination is
 still crossing to ``tx_clk``. A credit
 that arrives while the handshake is busy replaces the waiting one, which is

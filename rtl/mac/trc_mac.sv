@@ -39,7 +39,7 @@ module trc_mac (
 
     // Credits and session opens, sdram_clk
     output logic         credit_valid,
-    output logic [103:0] credit_data,
+    output logic [88:0]  credit_data,
 
     // Register requests and responses, core_clk
     output logic         request_valid,
@@ -212,7 +212,7 @@ module trc_mac (
     logic         destination_valid, destination_ready;
     logic [111:0] destination_data;
     logic         credit_source_valid, credit_source_ready;
-    logic [103:0] credit_source_data;
+    logic [88:0]  credit_source_data;
     logic         reply_valid;
     logic [95:0]  reply_data;
     logic         staged_valid;
@@ -347,7 +347,7 @@ module trc_mac (
         .destination_data  (destination_at_tx)
     );
 
-    trc_handshake #(.WIDTH(104)) credit_to_sdram (
+    trc_handshake #(.WIDTH(89)) credit_to_sdram (
         .source_clk        (rx_clk),
         .source_clr_n      (rx_sdram_clr_n),
         .source_rst_n      (rx_sdram_rst_n),

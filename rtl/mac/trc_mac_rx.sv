@@ -29,7 +29,7 @@ module trc_mac_rx
 
     output logic         credit_valid,
     input  logic         credit_ready,
-    output logic [103:0] credit_data,
+    output logic [88:0]  credit_data,
 
     // Sender of the latest credit datagram
     output logic         reply_valid,
@@ -527,7 +527,7 @@ module trc_mac_rx
             if (credit_take) begin
                 credit_valid         <= 1'b1;
                 credit_holds_session <= is_session;
-                credit_data          <= {payload_type, payload[95:0]};
+                credit_data          <= {payload_type, payload[95:16], payload[0]};
             end
 
             if (session_take) begin

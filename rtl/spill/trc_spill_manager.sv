@@ -17,10 +17,6 @@ module trc_spill_manager #(
     input  logic         slot_last,
     input  logic [31:0]  events_logged,
     input  logic [31:0]  events_lost,
-    output logic [31:0]  register_written,
-    output logic [31:0]  register_sent,
-    output logic [31:0]  register_acked,
-    output logic [31:0]  register_limit,
     output logic [16:0]  register_fill,
     output logic [15:0]  register_session,
     output logic [31:0]  register_credits_ignored,
@@ -32,7 +28,7 @@ module trc_spill_manager #(
     input  logic         rx_rst_in_n,
     input  logic         credit_valid,
     output logic         credit_ready,
-    input  logic [103:0] credit_data,
+    input  logic [88:0]  credit_data,
 
     input  logic         tx_clk,
     input  logic         tx_clr_n,
@@ -179,7 +175,7 @@ module trc_spill_manager #(
     // side is still up, because a handshake cut by an SDRAM reset can deliver
     // cleared data before the synchronizer has seen that reset.
     logic         snapshot_valid;
-    logic [224:0] snapshot_data;
+    logic [96:0]  snapshot_data;
     logic [2:0]   snapshot_age;
     logic         snapshot_take;
 
@@ -201,10 +197,6 @@ module trc_spill_manager #(
             slots_lost               <= '0;
             acked_copy               <= '0;
             lost_increment           <= '0;
-            register_written         <= '0;
-            register_sent            <= '0;
-            register_acked           <= '0;
-            register_limit           <= '0;
             register_fill            <= '0;
             register_session         <= '0;
             register_credits_ignored <= '0;
@@ -222,9 +214,7 @@ module trc_spill_manager #(
             end
 
             if (snapshot_take) begin
-                {register_written, register_sent, register_acked, register_limit,
-                 register_fill, register_session, register_credits_ignored, acked_copy}
-                    <= snapshot_data;
+                {register_fill, register_session, register_credits_ignored, acked_copy} <= snapshot_data;
             end
 
             lost_increment <= slots_accepted - acked_copy + {31'd0, in_slot};
@@ -232,10 +222,6 @@ module trc_spill_manager #(
                 slots_lost       <= slots_lost + lost_increment;
                 slots_accepted   <= '0;
                 acked_copy       <= '0;
-                register_written <= '0;
-                register_sent    <= '0;
-                register_acked   <= '0;
-                register_limit   <= '0;
                 register_fill    <= '0;
                 register_session <= '0;
             end
@@ -270,13 +256,12 @@ module trc_spill_manager #(
         .read_written(input_words_written)
     );
 
-    // Only bit 0 of the flags, resend, has a meaning
+    // Type, session, next, limit and the resend flag, the only flag with a
+    // meaning
     logic        credit_arrived;
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [103:0] credit_fields;
-    /* verilator lint_on UNUSEDSIGNAL */
+    logic [88:0] credit_fields;
 
-    trc_handshake #(.WIDTH(104)) credit_crossing (
+    trc_handshake #(.WIDTH(89)) credit_crossing (
         .source_clk        (rx_clk),
         .source_clr_n      (rx_clr_n),
         .source_rst_n      (rx_rst_n),
@@ -307,9 +292,9 @@ module trc_spill_manager #(
         .destination_data  (events_fields)
     );
 
-    logic [224:0] snapshot_source;
+    logic [96:0] snapshot_source;
 
-    trc_handshake #(.WIDTH(225)) snapshot_crossing (
+    trc_handshake #(.WIDTH(97)) snapshot_crossing (
         .source_clk        (sdram_clk),
         .source_clr_n      (sdram_clr_n),
         .source_rst_n      (sdram_rst_n),
@@ -374,12 +359,12 @@ module trc_spill_manager #(
     logic [31:0] logged_copy, lost_copy;
     logic [16:0] fill;
 
+    // The core side reads only the fill, session, ignored credits and the
+    // acknowledged pointer, so the snapshot carries nothing else
+    assign snapshot_source = {fill, session, credits_ignored, acked};
 
-    // Session sequence numbers for status and registers, one cycle behind
+    // Session sequence numbers for the status datagram, one cycle behind
     logic [31:0] sequence_written, sequence_sent, sequence_acked, sequence_limit;
-
-    assign snapshot_source = {sequence_written, sequence_sent, sequence_acked, sequence_limit,
-                              fill, session, credits_ignored, acked};
 
     always_ff @(posedge sdram_clk or negedge sdram_clr_n) begin
         if (!sdram_clr_n) begin
@@ -552,11 +537,11 @@ module trc_spill_manager #(
         end else if (sdram_rst_n) begin
             credit_stage <= credit_arrived;
             if (credit_arrived) begin
-                credit_type    <= credit_fields[103:96];
-                credit_open    <= credit_fields[103:96] == TYPE_OPEN;
-                credit_session <= credit_fields[95:80];
-                credit_next    <= credit_fields[79:48];
-                credit_limit   <= credit_fields[47:16];
+                credit_type    <= credit_fields[88:81];
+                credit_open    <= credit_fields[88:81] == TYPE_OPEN;
+                credit_session <= credit_fields[80:65];
+                credit_next    <= credit_fields[64:33];
+                credit_limit   <= credit_fields[32:1];
                 credit_resend  <= credit_fields[0];
             end
 

@@ -34,7 +34,7 @@ module trc_spill (
     input  logic         sdram_clr_n,
     input  logic         sdram_rst_in_n,
     input  logic         credit_valid,
-    input  logic [103:0] credit_data,
+    input  logic [88:0]  credit_data,
     input  logic [3:0]   xoff_outputs,
     output logic         spill_xoff,
     output logic         request_valid,
@@ -141,10 +141,6 @@ module trc_spill (
     logic [16:0]  register_fill;
     logic [15:0]  register_session;
 
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [31:0]  register_written, register_sent, register_acked, register_limit;
-    /* verilator lint_on UNUSEDSIGNAL */
-
     trc_spill_manager manager (
         .core_clk                 (core_clk),
         .core_clr_n               (core_rst_in_n),
@@ -156,10 +152,6 @@ module trc_spill (
         .slot_last                (slot_last),
         .events_logged            (events_logged),
         .events_lost              (events_lost),
-        .register_written         (register_written),
-        .register_sent            (register_sent),
-        .register_acked           (register_acked),
-        .register_limit           (register_limit),
         .register_fill            (register_fill),
         .register_session         (register_session),
         .register_credits_ignored (register_credits_ignored),

@@ -784,14 +784,14 @@ module trc_top_tb;
     // pointers restart from zero at the restart pulse
     always @(posedge sdram_clk) begin
         if (dut.credit_valid && dut.spill.credit_ready) begin
-            if (dut.credit_data[103:96] == 8'h12 && dut.credit_data[95:80] != 16'h0
-                && dut.credit_data[95:80] != spill_session) begin
-                spill_session = dut.credit_data[95:80];
+            if (dut.credit_data[88:81] == 8'h12 && dut.credit_data[80:65] != 16'h0
+                && dut.credit_data[80:65] != spill_session) begin
+                spill_session = dut.credit_data[80:65];
                 spill_base    = spill_acked;
-            end else if (dut.credit_data[103:96] == 8'h11 && dut.credit_data[95:80] == spill_session
-                         && spill_base + longint'(dut.credit_data[79:48]) != spill_acked) begin
+            end else if (dut.credit_data[88:81] == 8'h11 && dut.credit_data[80:65] == spill_session
+                         && spill_base + longint'(dut.credit_data[64:33]) != spill_acked) begin
                 spill_acked_before = spill_acked;
-                spill_acked        = spill_base + longint'(dut.credit_data[79:48]);
+                spill_acked        = spill_base + longint'(dut.credit_data[64:33]);
                 spill_acked_at     = $realtime;
                 if (sdram_trigger == 3 && !sdram_triggered) fork #100ns sdram_triggered = 1'b1; join_none
             end

@@ -34,7 +34,7 @@ module tb_trc_mac;
     logic         item_valid = 0, item_ready;
     logic [32:0]  item_data = '0;
     logic         credit_valid;
-    logic [103:0] credit_data;
+    logic [88:0]  credit_data;
     logic         request_valid, request_ready;
     logic [32:0]  request_data;
     logic         response_valid = 0, response_ready;
@@ -135,7 +135,7 @@ module tb_trc_mac;
     // Spill manager stand-in
     // ------------------------------------------------------------------------
 
-    logic [103:0] credits[$];
+    logic [88:0]  credits[$];
 
     always @(posedge sdram_clk) if (credit_valid) credits.push_back(credit_data);
 
@@ -247,8 +247,8 @@ module tb_trc_mac;
         // Session open reaches the spill side
         host.open_session(16'h0007);
         wait_tx(400);
-        check(credits.size() == 1 && credits[0][103:96] == 8'h12 && credits[0][95:80] == 16'h0007
-              && credits[0][47:16] == 32'd64, "session open crosses to sdram_clk");
+        check(credits.size() == 1 && credits[0][88:81] == 8'h12 && credits[0][80:65] == 16'h0007
+              && credits[0][32:1] == 32'd64, "session open crosses to sdram_clk");
         credits.delete();
 
         // Slot item under the session
@@ -261,8 +261,8 @@ module tb_trc_mac;
         push_status(16'h0007);
         wait_tx(1500);
         check(host.status_datagrams == 1, "status datagram sent");
-        check(credits.size() == 1 && credits[0][103:96] == 8'h11 && credits[0][79:48] == 32'd1
-              && credits[0][47:16] == 32'd65, "credit answers the status datagram");
+        check(credits.size() == 1 && credits[0][88:81] == 8'h11 && credits[0][64:33] == 32'd1
+              && credits[0][32:1] == 32'd65, "credit answers the status datagram");
         credits.delete();
 
         // A dropped credit is repaired by the next status datagram
@@ -272,7 +272,7 @@ module tb_trc_mac;
         check(host.credits_dropped == 1 && credits.size() == 0, "chosen credit dropped");
         push_status(16'h0007);
         wait_tx(1500);
-        check(credits.size() == 1 && credits[0][79:48] == 32'd1, "next status brings a credit");
+        check(credits.size() == 1 && credits[0][64:33] == 32'd1, "next status brings a credit");
         credits.delete();
 
         // Item of another session is discarded

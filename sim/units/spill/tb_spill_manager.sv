@@ -28,12 +28,11 @@ module tb_spill_manager;
 
     logic         slot_valid = 1'b0, slot_ready, slot_last;
     logic [63:0]  slot_data;
-    logic [31:0]  register_written, register_sent, register_acked, register_limit;
     logic [16:0]  register_fill;
     logic [15:0]  register_session;
     logic [31:0]  register_credits_ignored, slots_lost;
     logic         credit_valid = 1'b0, credit_ready;
-    logic [103:0] credit_data = '0;
+    logic [88:0]  credit_data = '0;
     logic         item_valid, item_ready = 1'b0;
     logic [32:0]  item_data;
     logic         spill_xoff;
@@ -64,10 +63,6 @@ module tb_spill_manager;
         .slot_last                (slot_last),
         .events_logged            (32'h1234_5678),
         .events_lost              (32'd0),
-        .register_written         (register_written),
-        .register_sent            (register_sent),
-        .register_acked           (register_acked),
-        .register_limit           (register_limit),
         .register_fill            (register_fill),
         .register_session         (register_session),
         .register_credits_ignored (register_credits_ignored),
@@ -232,7 +227,7 @@ module tb_spill_manager;
     logic [31:0] status_fields [10];
 
     // Credits cross on the receive clock, a newer one replaces a waiting one
-    logic [103:0] credit_waiting;
+    logic [88:0]  credit_waiting;
     bit           credit_waiting_valid = 1'b0;
 
     task automatic send_credit(input logic [7:0] kind, input int session, input longint next,
@@ -241,7 +236,7 @@ module tb_spill_manager;
             drop_credits--;
             return;
         end
-        credit_waiting       = {kind, 16'(session), 32'(next), 32'(limit), 15'd0, resend};
+        credit_waiting       = {kind, 16'(session), 32'(next), 32'(limit), resend};
         credit_waiting_valid = 1'b1;
     endtask
 
