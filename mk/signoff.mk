@@ -167,7 +167,8 @@ $(SIGNOFF_BUILD)/crossings/trc_top.crossings.json: $(SIGNOFF_BUILD)/crossings/tr
 	    || { rm -f $@; exit 1; }
 
 # The clean case is routed out of context, must pass, and must fail once the
-# allowance is larger than its bound or the detailed report is missing.
+# allowance is larger than its bound, the detailed report is missing, or a
+# bit of a bus has no endpoint, which must be named by its source register.
 ROUTED_CASE := $(SIGNOFF_BUILD)/crossings/routed_case
 
 check-routed-crossings-case: check-crossings-cases
@@ -188,6 +189,15 @@ check-routed-crossings-case: check-crossings-cases
 	@! $(PYTHON) scripts/check_routed_crossings.py --crossings $(ROUTED_CASE)/crossings.json \
 	    --report $(ROUTED_CASE)/plain.json > $(ROUTED_CASE)/plain.log || { echo "report without net timings passed"; exit 1; }
 	@cat $(ROUTED_CASE)/plain.log
+	@$(PYTHON) -c "import json,sys; report = json.load(open(sys.argv[1])); \
+	    report['detailed_net_timings'] = [net for net in report['detailed_net_timings'] \
+	                                      if net['net'] != 'count_cross.source_gray[2]']; \
+	    json.dump(report, open(sys.argv[2], 'w'))" $(ROUTED_CASE)/report.json $(ROUTED_CASE)/short.json
+	@! $(PYTHON) scripts/check_routed_crossings.py --crossings $(ROUTED_CASE)/crossings.json \
+	    --report $(ROUTED_CASE)/short.json > $(ROUTED_CASE)/short.log || { echo "report with a bit removed passed"; exit 1; }
+	@grep -q "^FAIL count_cross: 3 of 4 bits found in the routed report, no endpoint driven by count_cross.source_gray\[2\]$$" \
+	    $(ROUTED_CASE)/short.log || { echo "removed bit not named"; cat $(ROUTED_CASE)/short.log; exit 1; }
+	@grep "^FAIL count_cross" $(ROUTED_CASE)/short.log
 
 # ----------------------------------------------------------------------------
 # XOFF across a side release

@@ -22,6 +22,30 @@ def load(path, what):
         raise SystemExit(f"FAIL cannot read the {what} {path}: {error}")
 
 
+def bit_ranges(names):
+    """Name a set of bus bits compactly, held[15:1] for held[1] to held[15]."""
+    buses = {}
+    singles = []
+    for name in names:
+        match = re.fullmatch(r"(.*)\[(\d+)\]", name)
+        if match:
+            buses.setdefault(match.group(1), []).append(int(match.group(2)))
+        else:
+            singles.append(name)
+    parts = []
+    for bus, indices in sorted(buses.items()):
+        indices.sort()
+        start = previous = indices[0]
+        for index in indices[1:] + [None]:
+            if index is not None and index == previous + 1:
+                previous = index
+                continue
+            parts.append(f"{bus}[{previous}:{start}]" if previous != start else f"{bus}[{start}]")
+            if index is not None:
+                start = previous = index
+    return ", ".join(parts + sorted(singles))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check the routed delay into each bounded synchronizer.")
     parser.add_argument("--crossings", required=True, help="crossing list written by check_crossings.py --json")
@@ -56,6 +80,7 @@ def main():
         instance = crossing["instance"]
         registers = crossing["sinks"]
         delays = []
+        driven = set()
         for cell, port, delay, net in endpoints:
             if port in CONTROL_PORTS:
                 continue
@@ -65,9 +90,13 @@ def main():
                 failures.append(f"{instance}: endpoint {cell} of {net} has no delay pair")
                 continue
             delays.append(float(delay[1]))
+            driven.add(net)
 
+        # The source registers that drive no endpoint name the missing bits
         if len(delays) < crossing["bits"]:
-            failures.append(f"{instance}: {len(delays)} of {crossing['bits']} bits found in the routed report")
+            missing = bit_ranges(set(crossing.get("sources", [])) - driven)
+            failures.append(f"{instance}: {len(delays)} of {crossing['bits']} bits found in the routed report"
+                            + (f", no endpoint driven by {missing}" if missing else ""))
         if not delays:
             rows.append((instance, crossing["from"], crossing["to"], 0, "--", "--", f"{bound:.2f}", "FAIL"))
             continue
