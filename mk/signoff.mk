@@ -166,6 +166,15 @@ $(SIGNOFF_BUILD)/crossings/trc_top.crossings.json: $(SIGNOFF_BUILD)/crossings/tr
 	$(PYTHON) scripts/check_crossings.py --netlist $< $(CROSSINGS_TOP_PORTS) $(CROSSINGS_PERIODS) --json $@ \
 	    || { rm -f $@; exit 1; }
 
+# Every bit of a bounded bus must survive synthesis, so the routed check can
+# find it. This reads the netlist that nextpnr is given and needs no routing.
+.PHONY: check-netlist-crossings
+
+test: check-netlist-crossings
+
+check-netlist-crossings: $(SIGNOFF_BUILD)/crossings/trc_top.crossings.json $(FLOW)/$(FLOW_TOP).flat.json
+	$(PYTHON) scripts/check_netlist_crossings.py --crossings $< --netlist $(FLOW)/$(FLOW_TOP).flat.json
+
 # The clean case is routed out of context, must pass, and must fail once the
 # allowance is larger than its bound, the detailed report is missing, or a
 # bit of a bus has no endpoint, which must be named by its source register.
@@ -198,6 +207,18 @@ check-routed-crossings-case: check-crossings-cases
 	@grep -q "^FAIL count_cross: 3 of 4 bits found in the routed report, no endpoint driven by count_cross.source_gray\[2\]$$" \
 	    $(ROUTED_CASE)/short.log || { echo "removed bit not named"; cat $(ROUTED_CASE)/short.log; exit 1; }
 	@grep "^FAIL count_cross" $(ROUTED_CASE)/short.log
+	$(PYTHON) scripts/check_netlist_crossings.py --crossings $(ROUTED_CASE)/crossings.json --netlist $(ROUTED_CASE)/clean.json
+	@$(PYTHON) -c "import json,sys; netlist = json.load(open(sys.argv[1])); cells = netlist['modules']['clean']['cells']; \
+	    names = {bit: name for name, net in netlist['modules']['clean']['netnames'].items() for bit in net['bits'][2:3] \
+	             if name == 'count_cross.source_gray'}; \
+	    [cells.pop(name) for name in [name for name, cell in cells.items() \
+	                                  if cell['type'] == 'TRELLIS_FF' and cell['connections']['DI'][0] in names]]; \
+	    json.dump(netlist, open(sys.argv[2], 'w'))" $(ROUTED_CASE)/clean.json $(ROUTED_CASE)/clean_short.json
+	@! $(PYTHON) scripts/check_netlist_crossings.py --crossings $(ROUTED_CASE)/crossings.json \
+	    --netlist $(ROUTED_CASE)/clean_short.json > $(ROUTED_CASE)/clean_short.log || { echo "netlist with a bit removed passed"; exit 1; }
+	@grep -q "^FAIL count_cross: 3 of 4 bits kept by synthesis, none driven by count_cross.source_gray\[2\]$$" \
+	    $(ROUTED_CASE)/clean_short.log || { echo "removed netlist bit not named"; cat $(ROUTED_CASE)/clean_short.log; exit 1; }
+	@grep "^FAIL count_cross" $(ROUTED_CASE)/clean_short.log
 
 # ----------------------------------------------------------------------------
 # XOFF across a side release
