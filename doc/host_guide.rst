@@ -98,6 +98,7 @@ Command                             Action
 ``capture --log FILE``              open a session and write every slot in sequence order to FILE
 ``decode --log FILE``               list the events of FILE
 ``counters``                        lane counters, one row per lane, and a totals row
+``state``                           ``LANE_STATE`` of each lane, decoded, with its DELAYF tap
 ``read NAME|ADDRESS``               one register read, printed as ``NAME 0xVALUE status S``
 ``write NAME|ADDRESS VALUE``        one register write, printed in the same form
 ``lanes enable LIST``               set the ``LANE_ENABLE`` bits of LIST (such as ``0-3,7``)
@@ -118,6 +119,7 @@ Command           Option                      Meaning
 ``decode``        ``--output FILE``           write the listing to FILE
 ``counters``      ``--lanes LIST``            lanes to show, default ``0-23``
 ``counters``      ``--global``                also list the global counters
+``state``         ``--lanes LIST``            lanes to show, default ``0-23``
 ``read, write``   ``--lane N``                lane of a lane counter
 ================  ==========================  =====================================================
 
@@ -138,6 +140,12 @@ The counter table has the columns ``lane``, ``seen``, ``logged``, ``drops``,
 ``EVENTS_TRUNCATED``, ``EVENTS_DISCARDED``, ``PARITY_ERRORS`` and
 ``EVENTS_LOST``. The rows are not one snapshot, because the card updates each
 lane counter once in 192 core cycles and the table takes several requests.
+
+The state table has the columns ``lane``, ``aligned``, ``lost``, ``silent``,
+``training``, ``dropped`` and ``tap``, which are bits 0 to 4 and bits 11:5 of
+``LANE_STATE`` (specification section 13). A lane in reset answers with
+status 3, so its row shows that status instead, and the command then exits
+with code 1.
 
 4. Log File
 ===========

@@ -27,6 +27,7 @@ VERSION = 0x01
 STATUS_DONE = 0
 STATUS_MISSING = 1
 STATUS_READ_ONLY = 2
+STATUS_LANE_RESET = 3
 
 # ============================================================================
 # Register map
@@ -222,7 +223,8 @@ class CardPeer:
     """
 
     def __init__(self, lives, to_host=None, to_card=None, counters=None, status_interval=0.001,
-                 resend_timeout=0.020, write_rate=None, dropped_responses=(), stale_responses=()):
+                 resend_timeout=0.020, write_rate=None, dropped_responses=(), stale_responses=(),
+                 lanes_in_reset=()):
         self.lives = list(lives)
         self.to_host = to_host or LinkFaults()
         self.to_card = to_card or LinkFaults()
@@ -231,6 +233,7 @@ class CardPeer:
         self.write_rate = write_rate
         self.dropped_responses = set(dropped_responses)
         self.stale_responses = set(stale_responses)
+        self.lanes_in_reset = set(lanes_in_reset)
         self.trace = Trace()
         self.lock = threading.Lock()
         self.registers = {address: reset for address, _, reset, _ in REGISTERS.values()}
@@ -436,6 +439,8 @@ class CardPeer:
             return STATUS_DONE, self.global_counters[name] & 0xFFFFFFFF
         if name in LANE_COUNTERS:
             lane = (address - LANE_BASE) // LANE_STRIDE
+            if name == "LANE_STATE" and lane in self.lanes_in_reset:
+                return STATUS_LANE_RESET, 0
             return STATUS_DONE, self.lane_counters[lane][name] & 0xFFFFFFFF
         return STATUS_DONE, self.registers[address]
 

@@ -189,6 +189,16 @@ def test_state(counters, lanes):
             f"lane {lane} row {rows[lane]} for LANE_STATE 0x{value:03x}\n{result.stdout}"
 
 
+def test_state_of_a_lane_in_reset(counters):
+    counters = {lane: dict(values, LANE_STATE=LANE_STATES[lane]) for lane, values in counters.items()}
+    with CardPeer([], counters=counters, lanes_in_reset={14}) as peer:
+        result = host(peer, "state", "--lanes", "13-15")
+    assert result.returncode == 1, explain(result)
+    rows = state_rows(result.stdout)
+    assert sorted(rows) == [13, 15], f"rows for lanes {sorted(rows)}\n{result.stdout}"
+    assert re.search(r"^\s*14\s+status 3\s*$", result.stdout, re.MULTILINE), result.stdout
+
+
 def test_lanes_disable_and_enable():
     with CardPeer([]) as peer:
         disabled = host(peer, "lanes", "disable", "3,5,23")
