@@ -15,7 +15,8 @@ common cells, or in an exception listed in section 3. The cells are the
 two-flop level synchronizer (``trc_sync``), the Gray count
 (``trc_gray_sync``), the dual-clock FIFO (``trc_async_fifo``), the four-phase
 handshake (``trc_handshake``) and the reset synchronizer
-(``trc_reset_sync``). The methods of the specification are those of the TRC
+(``trc_reset_sync``). A handshake built with ``EVENT_ONLY`` carries an event
+without data and has no data registers. The methods of the specification are those of the TRC
 Mismatch Logger Specification, section 16.
 
 ``scripts/check_crossings.py`` finds the crossings in a netlist that yosys
@@ -42,13 +43,11 @@ of another domain is a crossing. The check fails on any of the following:
 2.1 Status
 ----------
 
-``trc_top`` does not yet elaborate, because ``trc_merge``, ``trc_spill`` and
-``trc_sdram`` are not written. The lists below are therefore written from the
-output of ``make check-crossings-units``, which runs the check on every unit
-with more than one clock. The unit ports are given their clocks in
-``mk/signoff.mk``. ``make check-crossings`` will produce the list of the whole
-design once it elaborates, and this section is then regenerated from its
-``--rst`` output.
+``make check-crossings`` runs the check on ``trc_top`` and writes the whole
+list with ``--rst``. It finds 565 crossings in 16 clock domains, 144 of them
+with a routed bound. The lists below group the crossings by unit, as
+``make check-crossings-units`` gives them for every unit with more than one
+clock. The unit ports are given their clocks in ``mk/signoff.mk``.
 
 The bound column gives the routed delay limit of section 4. A dash marks a
 single-bit level, whose delay does not matter, or a RAM read, which is ordered
@@ -70,14 +69,20 @@ lane      core_clk  ``written_to_core.source_gray``  Gray count, 16 bits        
 lane      core_clk  training, silent, lost, aligned  level, two flops               ``status_sync``                   --
 lane      core_clk  lane counters                    Gray counts, 2 to 6 bits       ``registers.counts_to_core``      13.3 ns
 lane      core_clk  lane reset with the core hold    reset synchronizer             ``registers.lane_reset_seen``     --
+lane      core_clk  DELAYF tap                       handshake, 7 bits              ``tap_to_core``                   13.3 ns
 lane      core_clk  drop done acknowledge            handshake                      ``drop_to_lane``                  --
 lane      core_clk  settings acknowledge             handshake                      ``registers.settings_to_lane``    --
 core_clk  lane      ``consumed_to_lane``             Gray count, 6 bits             ``consumed_to_lane``              10.0 ns
 core_clk  lane      released heartbeat toggle        level, two flops               ``released_to_lane``              --
-core_clk  lane      drop done request and data       handshake                      ``drop_to_lane``                  10.0 ns
+core_clk  lane      drop done request                handshake, event only          ``drop_to_lane``                  --
 core_clk  lane      lengths and thresholds           handshake, 33 bits             ``registers.settings_to_lane``    10.0 ns
 core_clk  lane      ``lane_hold_n``                  level, two flops               ``hold_to_lane``                  --
 ========  ========  ===============================  =============================  ================================  =======
+
+The drop done is an event-only handshake, so only its request and
+acknowledge cross and neither has a bound. The tap report requests
+continuously and is read in ``LANE_STATE`` (TRC Mismatch Logger
+Specification, section 6.4).
 
 The core-side flops of ``rows_to_core``, ``written_to_core`` and
 ``registers.counts_to_core`` hold from the first core edge after the freeze
@@ -132,7 +137,7 @@ rx_clk    core_clk   register requests (``request_fifo``)     asynchronous FIFO 
 core_clk  tx_clk     register responses (``response_fifo``)   asynchronous FIFO    8.0 ns
 core_clk  rx_clk     card address (``address_to_rx``)         handshake, 80 bits   8.0 ns
 core_clk  tx_clk     card address (``address_to_tx``)         handshake, 80 bits   8.0 ns
-rx_clk    sdram_clk  credits (``credit_to_sdram``)            handshake, 104 bits  10.0 ns
+rx_clk    sdram_clk  credits (``credit_to_sdram``)            handshake, 89 bits   10.0 ns
 rx_clk    tx_clk     ARP replies (``arp_to_tx``)              handshake, 80 bits   8.0 ns
 rx_clk    tx_clk     log destination (``destination_to_tx``)  handshake, 112 bits  8.0 ns
 rx_clk    tx_clk     credit sender (``reply_to_tx``)          handshake, 96 bits   8.0 ns
@@ -163,8 +168,8 @@ From       To         Signal                                   Method           
 core_clk   sdram_clk  slots (``input_fifo``)                   asynchronous FIFO    10.0 ns
 sdram_clk  tx_clk     transmit items (``output_fifo``)         asynchronous FIFO    8.0 ns
 core_clk   sdram_clk  event totals (``events_crossing``)       handshake, 64 bits   10.0 ns
-sdram_clk  core_clk   ring snapshot (``snapshot_crossing``)    handshake, 225 bits  13.3 ns
-rx_clk     sdram_clk  credits (``credit_crossing``)            handshake, 104 bits  10.0 ns
+sdram_clk  core_clk   ring snapshot (``snapshot_crossing``)    handshake, 97 bits   13.3 ns
+rx_clk     sdram_clk  credits (``credit_crossing``)            handshake, 89 bits   10.0 ns
 core_clk   sdram_clk  XOFF outputs (``xoff_outputs_sync``)     level, two flops     --
 each pair  each pair  FIFO resets (``input_*``, ``output_*``)  reset synchronizer   --
 sdram_clk  core_clk   spill restart (``sdram_up_sync``)        level, two flops     --
@@ -220,24 +225,39 @@ of the crossing and whose pin is not a clock, reset or enable, adds an
 allowance for clock-to-out and setup (1.0 ns, an assumed figure), and fails
 when the sum reaches the bound, when a bit of the bus is not found, or when
 the section is missing. The skew column it prints is the spread of the net
-delays. Clock skew between the source registers is not included.
+delays. Clock skew between the source registers is not included. A missing
+bit is named by the source register that drives no endpoint.
+
+A bit that synthesis removes cannot be found after routing, so
+``make check-netlist-crossings`` looks for every bit first in the flattened
+netlist that nextpnr is given. It fails on a bounded crossing with fewer
+synchronizer flip-flops than bits and names the source registers that drive
+none. A bit is removed when it is constant or when nothing reads it at the
+destination. Such a bit is taken out of the crossing, and the check never
+accepts its absence.
 
 ``make check-routed-crossings-case`` routes the ``clean`` case of
 ``tests/cases/crossings`` out of context and checks it, as shown in the table
-below. It then must fail with a 12 ns allowance and with the detailed section
-removed, and does.
+below. It then must fail with a 12 ns allowance, with the detailed section
+removed and with the nets of one ``count_cross`` bit removed, and the netlist
+check must fail on the case's netlist without that bit's synchronizer. Each
+does, and the two removed bits are named.
 
 ======================  ====  =======  =======  ========
 Instance                Bits  Worst    Skew     Bound
 ======================  ====  =======  =======  ========
-``count_cross``         4     2.11 ns  0.05 ns  13.33 ns
-``fifo.write_to_read``  5     2.09 ns  0.20 ns  13.33 ns
-``fifo.read_to_write``  5     2.08 ns  0.03 ns  10.00 ns
+``count_cross``         4     2.06 ns  0.02 ns  13.33 ns
+``fifo.write_to_read``  5     2.06 ns  0.16 ns  13.33 ns
+``fifo.read_to_write``  5     2.06 ns  0.07 ns  10.00 ns
 ======================  ====  =======  =======  ========
 
 ``make check-routed-crossings`` applies the check to the routed design of
-``make pnr``. It has not been run, because ``trc_top`` does not yet
-elaborate and ``flow/pnr.sh`` does not yet pass ``--detailed-timing-report``.
+``make pnr``. On the netlist of 8cbf34d, ``make check-netlist-crossings``
+finds every bit of the 144 bounded crossings. No routed design of that RTL
+has been checked. With its crossing list, the routed design of seed 5 at
+de56309 fails only on the 24 tap crossings, which that design does not
+contain, and its other 120 bounded crossings are within their bounds (Routed
+Crossing Bits Record, section 4).
 
 5. Open Findings
 ================

@@ -55,8 +55,9 @@ top-level case with the decoder's self-check, the four-state testbench on
 the RTL (its traffic only, since Verilator has no unknown value), the flash image set of the
 flash controller routed alone with its bad copies, whole-design synthesis
 and packing, the control set count of the synthesized netlist, which fails
-on a flip-flop cleared through an inverter LUT, the reset fan-out check and
-the check that no final reset stage is a synchronous reset.
+on a flip-flop cleared through an inverter LUT, the reset fan-out check,
+the check that no final reset stage is a synchronous reset and the check
+that synthesis keeps every bit of each bounded clock crossing.
 From a clean clone with an empty HOME it took 10 minutes 58 seconds at 0215df1. It needs
 yosys, nextpnr-ecp5, ecppack, ecpmulti, ecpunpack, Verilator and Icarus
 Verilog on the path, and Python 3 with pytest. The other entry points are shown below.
@@ -69,6 +70,8 @@ Verilog on the path, and Python 3 with pytest. The other entry points are shown 
 | `make control-sets` | flip-flop control sets and the logic tiles they hold, from the flattened netlist |
 | `make check-resets` | asynchronous clears on each reset net of the synthesized netlist |
 | `make check-stage-resets` | no final reset stage used as a synchronous reset, on the flattened netlist |
+| `make check-netlist-crossings` | every bit of each bounded clock crossing kept in the flattened netlist |
+| `make check-routed-crossings` | routed delay of each bounded clock crossing against its bound, on the committed seed's routed design |
 | `make pnr`, `make pnr-seeds` | full-device place and route of the flattened netlist, committed seed and three others |
 | `make flash-image` | update and golden bitstreams and the 16 MiB flash image of the committed seed, checked |
 | `make flash-small` | the same image set and check on the flash controller routed alone |
@@ -137,7 +140,7 @@ The checks that ran again on the merged tree name the merged commit.
 | Register requests with link clock B stopped | `register_side_stop`: lanes 14, 20 and 3 answered with status 3, 3 and 0 after 3, 3 and 22 core cycles, within the bounds of specification 12.1 | `make sim-case-register_side_stop`, b4f8376 on f194fe7 |
 | Flash image set | flash controller routed alone: update at 0x000000, golden at 0x700100, every CRC-16 checked, next boot address 0 in both; corrupted, misplaced, wrong-jump and ecpmulti-update copies rejected | `make flash-small`, b3d36ee on e47564e |
 | Top-level flash update | 2 sector erases, 3 pages programmed and read back, golden region and jump table refused, a write while busy flagged, PROGRAMN low for 1.000 us after the RELOAD response reached the host; a copy with three planted faults fails with 9 errors | `make sim-case CASE=flash_update`, b3d36ee on e47564e |
-| Host program | 70 tests against a model of the card's ports pass: capture with lost, duplicated and reordered datagrams and card restarts, decode of every committed case's stream and of corrupted and cut logs, register commands with lost responses; written from the specification apart from the program | `make test-host`, 7444e1f |
+| Host program | 88 tests against a model of the card's ports pass: capture with lost, duplicated and reordered datagrams and card restarts, decode of every committed case's stream and of corrupted and cut logs, register commands with lost responses, the decoded `LANE_STATE` of every lane and of a lane in reset; the 70 tests of 7444e1f were written from the specification apart from the program | `make test-host`, 2e3db44 |
 | Rate run at 60,000 events a second | 6,000 full events in 100 ms on 24 lanes, every one logged and matched, seen and logged equal on every lane, peak ring fill 19 slots, no XOFF; 100.9 ms simulated in 3,283 s | `make -j3 rate-runs`, 23a62e3 on f194fe7 (`runs/rate_runs.rst`) |
 | Rate run at 120,000 events a second | 12,000 full events in 100 ms with the host at line rate, every one logged and matched, peak ring fill 4,072 slots (4.17 MB) growing 40.6 slots a ms, no XOFF; 136.4 ms simulated in 4,369 s | `make -j3 rate-runs RATE_BURST_MS=100`, 23a62e3 on f194fe7 |
 | Rate run past the spill mark | 2,400 events at 120,000 a second, `SPILL_RAISE` lowered to 512 slots, host paced at 100 MB/s: XOFF raised 5 times, worst halt 55 words after XOFF, every event logged and matched | `make -j3 rate-runs`, 23a62e3 on f194fe7 |
@@ -148,11 +151,13 @@ The checks that ran again on the merged tree name the merged commit.
 | Packed design | 66,532 of 83,640 logic cells (79.5 percent) in the flattened netlist that is placed, 56,166 flip-flops, 116 of 208 EBR, with LUTs mapped by abc; 70,861 cells at 18d878d before the lane, leaf and node area changes (`runs/lane_area.rst`, `runs/merge_area.rst`), 72,307 with abc9 at 14dafde and 74,279 with abc9 and PFU muxes | `make synth unit-table pack`, de56309 |
 | Unit cells | lane 1,192 to 1,203 (1,271.5 on average at 18d878d), leaf 582 to 599, node 504 to 505 | `make synth unit-table`, de56309 |
 | Region check | the floorplan stops on an oversized tree strip, a region outside the die and two overlapping regions | `make test-flow`, f0b70c9 |
-| Crossing cells | 14 runs at unrelated jittered clocks pass, among them the handshake with its source reset on its own clock and a clock stopped across a reset of the other side, and the synchronizer without reset; 8 planted faults caught | `make test-common`, fe9b77a |
+| Crossing cells | 14 runs at unrelated jittered clocks pass, among them the handshake with its source reset on its own clock and a clock stopped across a reset of the other side, the event-only handshake and the synchronizer without reset; 8 planted faults caught | `make test-common`, 292035a |
 | Planted faults | 8 of 8 caught, after a clean baseline | `make planted-faults`, ae65e5f |
 | Four-state testbench on the RTL | the `four_state` case on lanes 0, 5, 12 and 23 with the other lanes held low, the host configuring and crediting, the SDRAM model answering reads: 8 of 8 events logged in 5 log datagrams, 621,363 samples of 12 control output groups from 8.1 to 451.7 us, in 21 s; Verilator has no unknown value, so this shows the traffic only; the smoke case on all 24 lanes ended at 541.2 us in 55 s (e3e7c65) | `make sim-four-state-rtl`, 64165ff |
 | Four-state run of the netlist | the same traffic on the synthesized netlist in Icarus: 8 of 8 events logged in 5 log datagrams, 621,391 samples from 8.1 to 451.7 us, none unknown and no change to an unknown value, in 4,275 s after a build of 1,957 s; the smoke case on all 24 lanes logs 16 of 16 events in 11 datagrams with 747,072 samples to 541.2 us, none unknown, in 5,861 s; an unknown planted on the PHY reset flip-flop at 40 us fails it on 7 samples of `phy_reset_n` in 405 s, and a copy of the netlist in which `phy_reset_active` is only an alias stops at 29.1 us (`runs/four_state_phy_reset.rst`) | `make sim-four-state`, `make sim-four-state-plant`, 64165ff |
 | Netlist smoke test | smoke case on the synthesized netlist of the area changes, 16 of 16 events logged and matched in 11 log datagrams, seen equal to logged, lost and discarded on every lane, PASS at 979.7 us; earlier passes on the netlists of 8b09747 and 337e983; the netlist of 166046b failed with four domain reset names left undriven by synthesis (`runs/netlist_reset_names.rst`) | `make sim-netlist`, d63bb14 |
+| Crossing bits after synthesis | all bits of the 144 bounded crossings kept in the flattened netlist; the netlist of 346a4cd fails on the same 50 crossings that the routed check of seed 5 at de56309 found incomplete, each missing bit named; a clean case with one synchronizer bit removed fails (`runs/routed_crossing_bits.rst`) | `make synth check-netlist-crossings check-routed-crossings-case`, 8cbf34d |
+| Lane tap report | the tap read in `LANE_STATE` bits 11:5 equals the tap chosen by training in the 45 lane runs and for lane 3 in `register_side_stop` (tap 49); a slice that reports the tap one higher fails both | `make lane-test`, `make sim-case CASE=register_side_stop`, 24e1fc9 |
 | Pin check | 113 ports on 113 balls, 11 broken files rejected | `make check-pins`, ae65e5f |
 | Clean-checkout test command | passed in 10 minutes 58 seconds from a clean clone with an empty HOME; 9 minutes 40 seconds at 894f64c and 9 minutes 4 seconds at 8b09747 | `.ci/run`, 0215df1 |
 
@@ -333,7 +338,7 @@ run.
 22. Release 1.0 has not been cut. `make release` runs every release check
     and records each result, but it has not been run: no seed meets every
     clock (item 1), the rate runs take hours (item 5), and the routed
-    crossing check fails (item 28). The bitstream (1,662,561 bytes) and the
+    crossing check has not passed (item 28). The bitstream (1,662,561 bytes) and the
     flash image set of the whole design were built from the routed design
     of seed 5 at de56309, and the flash image check passed with its four
     bad copies rejected (Tenth Full-Device Runs Record, section 6).
@@ -362,14 +367,17 @@ run.
     lane at its first heartbeat after training and would expect such a
     record logged, where by specification section 7.6 the card loses it
     and counts it as lost.
-28. `make check-routed-crossings` fails on the routed design of seed 5 at
-    de56309. 118 of its 168 crossings are bounded in their routed delays.
-    On every lane the tap report and the drop acknowledgement's data bit
-    are missing from the routed design, because the tap report's output is
-    left open at the top and the acknowledgement carries a constant, so
-    synthesis removed them. The MAC's credit crossing (89 of 104 bits) and
-    the spill manager's snapshot (97 of 225 bits) lost bits whose cause was
-    not traced.
+28. `make check-routed-crossings` has not passed, because no routed design
+    of 8cbf34d or later has been checked. Synthesis had removed bits of 50
+    of the 168 bounded crossings, all unread at their destination: the tap
+    report of every lane, the drop done's constant data bit, the credit
+    flag bits 15:1 and the four ring sequence numbers of the spill snapshot.
+    The tap is now read in `LANE_STATE`, the drop done carries no data, and
+    the credit and snapshot cross only the bits that are read, so
+    `make check-netlist-crossings` finds every bit of the 144 bounded
+    crossings. With that crossing list the routed design of seed 5 at
+    de56309 fails only on the 24 tap crossings, which it does not contain,
+    so their routed delays are unmeasured (Routed Crossing Bits Record).
 29. The merge pipeline model was not run again on the node that loads its
     highest key a cycle after the selection, and it does not model that
     cycle (`runs/merge_area.rst`).
