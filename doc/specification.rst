@@ -1250,7 +1250,7 @@ core          sdram         slots                                    asynchronou
 sdram         tx            slot data, status                        asynchronous FIFO
 rx            sdram         credits, session open                    handshake
 core          sdram         spill marks, resend and status timers    request and acknowledge handshake
-sdram         core          ring fill, acknowledged pointer, session  handshake snapshot
+sdram         core          fill, session, acknowledged pointer      handshake snapshot
 sdram         core          slots written and slots resent           8-bit Gray counts, two flops
 sdram         core          spill restart, input FIFO core reset     two flops and a register
 rx            core          register requests                        asynchronous FIFO
