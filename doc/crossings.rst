@@ -254,10 +254,10 @@ Instance                Bits  Worst    Skew     Bound
 ``make check-routed-crossings`` applies the check to the routed design of
 ``make pnr``. On the netlist of 8cbf34d, ``make check-netlist-crossings``
 finds every bit of the 144 bounded crossings. No routed design of that RTL
-has been checked. With its crossing list, the routed design of seed 5 at
-de56309 fails only on the 24 tap crossings, which that design does not
-contain, and its other 120 bounded crossings are within their bounds (Routed
-Crossing Bits Record, section 4).
+has been checked. With its crossing list, the routed designs of seed 3 at
+5b6c89e and seed 5 at de56309 fail only on the 24 tap crossings, which
+they do not contain, and their other 120 bounded crossings are within
+their bounds (Routed Crossing Bits Record, section 4).
 
 5. Open Findings
 ================

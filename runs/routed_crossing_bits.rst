@@ -21,8 +21,8 @@ check strict while it passes.
 
 The new ``make check-netlist-crossings`` looks for the synchronizer bits of
 every bounded crossing in the flattened netlist that nextpnr is given, and
-names the source registers that drive none. On the netlist of 346a4cd,
-whose RTL is that of 5b6c89e, it reports the same 50 crossings as the
+names the source registers that drive none. On the netlist of 5b6c89e,
+whose RTL is that of 346a4cd, it reports the same 50 crossings as the
 routed check::
 
     FAIL lanes[0].receiver.drop_to_lane: 0 of 1 bits kept by synthesis, none driven by lanes[0].receiver.drop_to_lane.held
@@ -70,27 +70,29 @@ flip-flops                             60,235      59,942
 4. Routed Check
 ===============
 
-No routed design of the new RTL exists. The routed check was run with the
-new crossing list against the routed design of seed 5 at de56309, the design
-of the Tenth Full-Device Runs Record, in which every other bounded crossing
-of the new list is found in full. It fails only on the 24 tap crossings,
-which that design does not contain::
+No routed design of the new RTL exists. The routed check was therefore run
+with both crossing lists against the routed design of seed 3 at 5b6c89e,
+whose RTL is that of 346a4cd, and against that of seed 5 at de56309 (Tenth
+Full-Device Runs Record). With the new list both fail only on the 24 tap
+crossings, which neither design contains. On seed 3 at 5b6c89e::
 
-    mac.credit_to_sdram              rx_clk     sdram_clk  89  4.51  2.62  10.00  pass
-    spill.manager.snapshot_crossing  sdram_clk  core_clk   97  3.24  1.35  13.33  pass
+    mac.credit_to_sdram              rx_clk     sdram_clk  89  4.91  3.02  10.00  pass
+    spill.manager.snapshot_crossing  sdram_clk  core_clk   97  2.87  0.97  13.33  pass
     FAIL lanes[0].receiver.tap_to_core: 0 of 7 bits found in the routed report, no endpoint driven by lanes[0].receiver.tap_to_core.held[6:0]
     check_routed_crossings: 24 failures
 
-The other 120 bounded crossings are within their bounds. The smallest
-margin is that of ``mac.arp_to_tx``, 4.45 ns against 8.00 ns. The results
-are shown in the table below.
+The other 120 bounded crossings are found in full and are within their
+bounds. The results are shown in the table below, with the crossing of the
+smallest margin.
 
-==============================  =============  =============
-Crossing list                   Bounded        Failures
-==============================  =============  =============
-346a4cd                         168            50
-8cbf34d                         144            24, all taps
-==============================  =============  =============
+=================  ==================  =======  ========  ==========================================
+Crossing list      Routed design       Bounded  Failures  Smallest margin
+=================  ==================  =======  ========  ==========================================
+346a4cd            seed 3 at 5b6c89e   168      50        --
+8cbf34d            seed 3 at 5b6c89e   144      24, taps  ``mac.destination_to_tx``, 5.59 of 8.00 ns
+346a4cd            seed 5 at de56309   168      50        --
+8cbf34d            seed 5 at de56309   144      24, taps  ``mac.arp_to_tx``, 4.45 of 8.00 ns
+=================  ==================  =======  ========  ==========================================
 
 5. Not Run
 ==========
@@ -98,6 +100,7 @@ Crossing list                   Bounded        Failures
 No routed design of the new RTL was made, so the routed delays of the 24
 tap crossings are unmeasured and ``make check-routed-crossings`` has not
 passed. The credit and snapshot crossings keep registers that the routed
-design of de56309 already had, and their routed figures are those of
-section 4. The routed design of seed 5 at 5b6c89e was still routing when
-these runs were made.
+designs above already had, and their routed figures are those of section
+4. The tap, drop done, credit and snapshot changes are checked after
+synthesis only. The routed design of seed 5 at 5b6c89e, the committed
+seed, was still routing when these runs were made.

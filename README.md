@@ -156,7 +156,7 @@ The checks that ran again on the merged tree name the merged commit.
 | Four-state testbench on the RTL | the `four_state` case on lanes 0, 5, 12 and 23 with the other lanes held low, the host configuring and crediting, the SDRAM model answering reads: 8 of 8 events logged in 5 log datagrams, 621,363 samples of 12 control output groups from 8.1 to 451.7 us, in 21 s; Verilator has no unknown value, so this shows the traffic only; the smoke case on all 24 lanes ended at 541.2 us in 55 s (e3e7c65) | `make sim-four-state-rtl`, 64165ff |
 | Four-state run of the netlist | the same traffic on the synthesized netlist in Icarus: 8 of 8 events logged in 5 log datagrams, 621,391 samples from 8.1 to 451.7 us, none unknown and no change to an unknown value, in 4,275 s after a build of 1,957 s; the smoke case on all 24 lanes logs 16 of 16 events in 11 datagrams with 747,072 samples to 541.2 us, none unknown, in 5,861 s; an unknown planted on the PHY reset flip-flop at 40 us fails it on 7 samples of `phy_reset_n` in 405 s, and a copy of the netlist in which `phy_reset_active` is only an alias stops at 29.1 us (`runs/four_state_phy_reset.rst`) | `make sim-four-state`, `make sim-four-state-plant`, 64165ff |
 | Netlist smoke test | smoke case on the synthesized netlist of the area changes, 16 of 16 events logged and matched in 11 log datagrams, seen equal to logged, lost and discarded on every lane, PASS at 979.7 us; earlier passes on the netlists of 8b09747 and 337e983; the netlist of 166046b failed with four domain reset names left undriven by synthesis (`runs/netlist_reset_names.rst`) | `make sim-netlist`, d63bb14 |
-| Crossing bits after synthesis | all bits of the 144 bounded crossings kept in the flattened netlist; the netlist of 346a4cd fails on the same 50 crossings that the routed check of seed 5 at de56309 found incomplete, each missing bit named; a clean case with one synchronizer bit removed fails (`runs/routed_crossing_bits.rst`) | `make synth check-netlist-crossings check-routed-crossings-case`, 8cbf34d |
+| Crossing bits after synthesis | all bits of the 144 bounded crossings kept in the flattened netlist; the netlist of 5b6c89e fails on the same 50 crossings that the routed check of seed 5 at de56309 found incomplete, each missing bit named; a clean case with one synchronizer bit removed fails (`runs/routed_crossing_bits.rst`) | `make synth check-netlist-crossings check-routed-crossings-case`, 8cbf34d |
 | Lane tap report | the tap read in `LANE_STATE` bits 11:5 equals the tap chosen by training in the 45 lane runs and for lane 3 in `register_side_stop` (tap 49); a slice that reports the tap one higher fails both | `make lane-test`, `make sim-case CASE=register_side_stop`, 24e1fc9 |
 | Pin check | 113 ports on 113 balls, 11 broken files rejected | `make check-pins`, ae65e5f |
 | Clean-checkout test command | passed in 10 minutes 58 seconds from a clean clone with an empty HOME; 9 minutes 40 seconds at 894f64c and 9 minutes 4 seconds at 8b09747 | `.ci/run`, 0215df1 |
@@ -375,9 +375,10 @@ run.
     The tap is now read in `LANE_STATE`, the drop done carries no data, and
     the credit and snapshot cross only the bits that are read, so
     `make check-netlist-crossings` finds every bit of the 144 bounded
-    crossings. With that crossing list the routed design of seed 5 at
-    de56309 fails only on the 24 tap crossings, which it does not contain,
-    so their routed delays are unmeasured (Routed Crossing Bits Record).
+    crossings. With that crossing list the routed designs of seed 3 at
+    5b6c89e and seed 5 at de56309 fail only on the 24 tap crossings, which
+    they do not contain, so their routed delays are unmeasured (Routed
+    Crossing Bits Record).
 29. The merge pipeline model was not run again on the node that loads its
     highest key a cycle after the selection, and it does not model that
     cycle (`runs/merge_area.rst`).
