@@ -784,14 +784,14 @@ module trc_top_tb;
     // pointers restart from zero at the restart pulse
     always @(posedge sdram_clk) begin
         if (dut.credit_valid && dut.spill.credit_ready) begin
-            if (dut.credit_data[103:96] == 8'h12 && dut.credit_data[95:80] != 16'h0
-                && dut.credit_data[95:80] != spill_session) begin
-                spill_session = dut.credit_data[95:80];
+            if (dut.credit_data[88:81] == 8'h12 && dut.credit_data[80:65] != 16'h0
+                && dut.credit_data[80:65] != spill_session) begin
+                spill_session = dut.credit_data[80:65];
                 spill_base    = spill_acked;
-            end else if (dut.credit_data[103:96] == 8'h11 && dut.credit_data[95:80] == spill_session
-                         && spill_base + longint'(dut.credit_data[79:48]) != spill_acked) begin
+            end else if (dut.credit_data[88:81] == 8'h11 && dut.credit_data[80:65] == spill_session
+                         && spill_base + longint'(dut.credit_data[64:33]) != spill_acked) begin
                 spill_acked_before = spill_acked;
-                spill_acked        = spill_base + longint'(dut.credit_data[79:48]);
+                spill_acked        = spill_base + longint'(dut.credit_data[64:33]);
                 spill_acked_at     = $realtime;
                 if (sdram_trigger == 3 && !sdram_triggered) fork #100ns sdram_triggered = 1'b1; join_none
             end
@@ -940,7 +940,11 @@ module trc_top_tb;
                     fail($sformatf("lane registers: operation %0d status %0d, expected %0d", index, statuses[index],
                                    wanted[index]));
             if (values[2][0] !== 1'b1) fail($sformatf("lane registers: lane 3 LANE_STATE 0x%02x, not aligned", values[2]));
+            if (values[2][31:12] !== 20'd0) fail($sformatf("lane registers: lane 3 LANE_STATE 0x%08x above bit 11", values[2]));
 `ifndef NETLIST
+            if (values[2][11:5] !== dut.lanes[3].receiver.alignment.delay_tap)
+                fail($sformatf("lane registers: lane 3 tap %0d in LANE_STATE, %0d in use", values[2][11:5],
+                               dut.lanes[3].receiver.alignment.delay_tap));
             if (lane_latency.size() != 3) fail($sformatf("lane registers: %0d answers timed", lane_latency.size()));
             else
                 for (int index = 0; index < 3; index++)
@@ -948,6 +952,7 @@ module trc_top_tb;
                         fail($sformatf("lane registers: operation %0d answered after %0d cycles, bound %0d", index,
                                        lane_latency[index], limits[index]));
 `endif
+            $display("tb: lane 3 LANE_STATE 0x%03x, tap %0d", values[2][11:0], values[2][11:5]);
             $display("tb: lane registers answered statuses %0d %0d %0d after %0d %0d %0d core cycles, bounds %0d %0d %0d %t",
                      statuses[0], statuses[1], statuses[2], lane_latency.size() > 0 ? lane_latency[0] : -1,
                      lane_latency.size() > 1 ? lane_latency[1] : -1, lane_latency.size() > 2 ? lane_latency[2] : -1,
