@@ -122,8 +122,8 @@ which only adds orders of events that the hardware could also produce.
 ------------
 
 Every transition is one ``core_clk`` cycle. The model holds the leaf head
-registers, each link's register stage and skid buffer and the bound and join token registered in the same stage, node 0
-and the root with their
+registers, each link's register stage and skid buffer with the bound and
+join token registered in the same stage, node 0 and the root with their
 current event and highest released key, the held token of node 0 and the
 three registers of the return bus. Each cycle chooses, for every lane, no
 entry, a record or a heartbeat, whether the encoder takes a beat, and a drop

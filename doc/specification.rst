@@ -465,7 +465,7 @@ The first heartbeat entry H starts the rejoin. A dropped leaf with a
 heartbeat entry at its head and no drop cause asks the merge for a join
 grant, and reads the entry in the cycle its grant arrives. The request
 passes a register beside the leaf and one beside the merge's arbiter, and
-the grant a register beside the leaf, so a grant arrives three cycles after
+the grant a register beside the leaf, so a grant arrives four cycles after
 the request at the earliest. The leaf holds the request
 until the grant, also when a drop cause appears meanwhile, and then joins as
 usual and drops again in the cycle after F returns (7.5). The records behind
