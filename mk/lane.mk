@@ -56,6 +56,11 @@ $(LANE_BUILD)/sim/code_table.txt: sim/units/lane/code_table.py model/trc_model/c
 lane-test: $(LANE_BUILD)/sim/obj/tb_lane $(LANE_BUILD)/sim/obj_case/tb_lane_case $(LANE_BUILD)/sim/code_table.txt
 	printf '%s\n' $(addprefix phase:,$(LANE_PHASES)) $(LANE_CASES) | \
 		xargs -P $(LANE_JOBS) -n 1 sim/units/lane/run_lane.sh $(LANE_BUILD)/sim
+	$(LANE_BUILD)/sim/obj/tb_lane +phase_ps=0 +stream=$(LANE_BUILD)/sim/stream_plant.hex \
+	    +code_table=$(LANE_BUILD)/sim/code_table.txt +plant_drain_fault > $(LANE_BUILD)/sim/plant_drain.log 2>&1 || true
+	grep -q 'flush while rows are still held or offered' $(LANE_BUILD)/sim/plant_drain.log \
+	    || { echo "tb_lane: the flush check missed the planted drain fault"; exit 1; }
+	! grep -q '^PASS tb_lane' $(LANE_BUILD)/sim/plant_drain.log
 
 # ----------------------------------------------------------------------------
 # Lint

@@ -44,6 +44,10 @@ mac-test: $(MAC_BUILD)/tb_trc_mac/tb $(MAC_BUILD)/tb_trc_regs/tb
 	grep -q 'lane 4 kind 3 pulses 3 cycles apart' $(MAC_BUILD)/tb_trc_regs_fault.log \
 	    || { echo "tb_trc_regs: the spacing check missed the planted fault"; exit 1; }
 	! grep -q -e '^tb_trc_regs: PASS' -e 'not caught' $(MAC_BUILD)/tb_trc_regs_fault.log
+	$(MAC_BUILD)/tb_trc_regs/tb +plant_address_fault > $(MAC_BUILD)/tb_trc_regs_address.log 2>&1 || true
+	grep -q 'read address changed a cycle before or during a read request' $(MAC_BUILD)/tb_trc_regs_address.log \
+	    || { echo "tb_trc_regs: the address check missed the planted fault"; exit 1; }
+	! grep -q -e '^tb_trc_regs: PASS' -e 'not caught' $(MAC_BUILD)/tb_trc_regs_address.log
 
 # ----------------------------------------------------------------------------
 # Lint

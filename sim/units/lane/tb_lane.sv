@@ -1006,6 +1006,16 @@ module tb_lane;
 
         // Lane reset with records in flight, the core side stays readable
         wait_stream(mark_lane_reset + 30);
+
+        // Planted fault: rows wait unread and the drain test is forced on,
+        // so the flush comes while rows are offered, which the flush check
+        // of the lane core must stop
+        if ($test$plusargs("plant_drain_fault")) begin
+            force fifo_ready = 1'b0;
+            force dut.core.drained = 1'b1;
+            repeat (2000) @(posedge core_clk);
+        end
+
         // The hold, the freeze and the clear fall as in the link clock
         // unit, each just after a core edge. The release of the hold comes
         // first.

@@ -498,6 +498,19 @@ module tb_trc_regs;
             $display("tb_trc_regs: planted spacing fault not caught");
         end
 
+        // Planted fault: the counter address moves while its read waits,
+        // which the address check of the statistics engine must stop
+        if ($test$plusargs("plant_address_fault")) begin
+            operations.delete();
+            operations.push_back(read_op(lane_address(5, 8'h00)));
+            send(operations);
+            @(posedge dut.bus_read_request);
+            @(negedge core_clk) force dut.held_address = lane_address(6, 8'h00);
+            @(negedge core_clk) release dut.held_address;
+            repeat (10) @(posedge core_clk);
+            $display("tb_trc_regs: planted address fault not caught");
+        end
+
         // Reset values
         addresses       = '{16'h0000, 16'h0008, 16'h0010, 16'h0014, 16'h0018, 16'h001C, 16'h0020, 16'h0024,
                             16'h0028, 16'h002C, 16'h0030, 16'h0034, 16'h0038, 16'h0040, 16'h0044, 16'h0048,
