@@ -426,14 +426,15 @@ def _open_captures(builders, word):
             builder.probes(post)
 
 
-# The second reset is forced at the last window beat of lane 0's drained
-# event. Lane 0 flushes about 33 core cycles later, once the heartbeat
-# entries behind its record have been read, and the freeze follows the
-# force after 35, two cycles after the flush. A force one beat earlier
-# freezes one cycle after the flush, and two beats earlier in the flush
-# cycle itself, which defers the flush.
+# Lane 0 flushes about 40 core cycles after the last window beat of its
+# drained event, once the heartbeat entries behind its record have been
+# read. The freeze follows the force of the second reset after 35, so a
+# force 8 cycles after that beat freezes the lane two cycles after its
+# flush. Each cycle less moves the freeze a cycle earlier, and a force 6
+# cycles after the beat freezes the lane in the flush cycle itself, which
+# defers the flush.
 FLUSH_LANE = 0
-FLUSH_LEAD_WORDS = 2
+FLUSH_DELAY_CYCLES = 8
 
 
 def reset_lane_flush():
@@ -456,7 +457,7 @@ def reset_lane_flush():
             _run_to(builder, word + length + 200, probes=False)
             builder.preamble()
     flush = {"kind": "lane_reset_flush", "lane": FLUSH_LANE, "word": word, "length": RESET_WORDS,
-             "lead": FLUSH_LEAD_WORDS}
+             "delay": FLUSH_DELAY_CYCLES}
     stop = {"kind": "clock_stop", "side": "A", "word": word, "length": length}
 
     _align(builders, ACTIVE, 400)

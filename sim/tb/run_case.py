@@ -78,7 +78,7 @@ def fault_lines(case: Path) -> list:
         elif kind == "lane_reset_join":
             lines.append((kind, -1, fault["word"], fault["length"], fault["lane"], fault["delay"]))
         elif kind == "lane_reset_flush":
-            lines.append((kind, -1, fault["word"], fault["length"], fault["lane"], fault["lead"]))
+            lines.append((kind, -1, fault["word"], fault["length"], fault["lane"], fault["delay"]))
         elif kind in ("clock_stop", "lane_reset_pulses"):
             lines.append((kind, -1, fault["word"], fault["length"], "AB".index(fault["side"]), 0))
         elif kind == "length_write":

@@ -1259,9 +1259,10 @@ module trc_top_tb;
         end else if (kind == "lane_reset_flush") begin
 `ifndef NETLIST
             // The first reset is as short as the hold allows. The second is
-            // forced when the last event that lane first drains has second
-            // window words left, so that its freeze comes just after the
-            // lane's flush, which no register write can aim at.
+            // forced second core cycles after the last window beat of the
+            // last event that lane first drains, so that its freeze comes
+            // just after the lane's flush, which no register write can aim
+            // at.
             int windows;
             wait_word(word);
             @(negedge dut.core_clk);
@@ -1271,13 +1272,14 @@ module trc_top_tb;
             while (dut.lane_hold_n[0] !== 1'b0) @(negedge dut.core_clk);
             force dut.regs.control = 4'b0000;
             while (dut.lane_hold_n[0] !== 1'b1) @(negedge dut.core_clk);
-            while (drain_words[first] > second) @(negedge dut.core_clk);
+            while (drain_words[first] > 2) @(negedge dut.core_clk);
+            repeat (second) @(negedge dut.core_clk);
 
             windows = flush_freezes;
             control_forced_at = $realtime;
             force dut.regs.control = 4'b0001;
-            $display("RESET lane_a asserted again by forcing CONTROL bit 0, %0d window words of lane %0d left %t",
-                     drain_words[first], first, $realtime);
+            $display("RESET lane_a asserted again by forcing CONTROL bit 0, %0d cycles after the last beat of lane %0d %t",
+                     second, first, $realtime);
             while (dut.lane_hold_n[0] !== 1'b0) @(negedge dut.core_clk);
             force dut.regs.control = 4'b0000;
             #(length * 100ns);
