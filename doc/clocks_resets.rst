@@ -297,6 +297,14 @@ Far reset          Shortest source                         Far low time  Near si
                    synchronizer                                          transmit)
 =================  ======================================  ============  ==================
 
+The register bus drops every response while ``CONTROL`` bit 3 is set and
+lets the next one wait for the response FIFO, so the FIFO's write side must
+close before the bit can be cleared and a new response offered. With the bit
+set from core cycle c, the write side closes in c + 4, or in c + 5 when the
+synchronizer resolves late, and the first response word after the shortest
+pulse of four cycles is offered in c + 5. The order holds, with no cycle to
+spare in the late case, so no stage may be added on this path.
+
 ``make check-resets`` counts the asynchronous clears on every reset net of
 the synthesized netlist and fails when one net clears more than 4,096
 flip-flops. It reads the netlist with kept hierarchy, so it sees only the

@@ -23,9 +23,13 @@ section 5.1), which was made on a proposal that cleared every flip-flop from
 its domain's synchronizer. Items P18 onwards come from the review of the lane
 restart, in which a lane reset clears the lane's pointers and counters and
 the lane FIFO is drained and flushed (TRC Mismatch Logger Specification,
-section 15). Each row gives the failing case, its severity, the fix or
-the reason for none, and the test or run that covers it. A cover marked
-open is not yet in place and is listed in the known issues of the README.
+section 15). Items P25 onwards come from the review of the timing changes
+that registered the join request and grant, the lane FIFO offer, drain test
+and write port, the leaf's link and parity count, the counter read decode,
+the spill limit test and the MAC's crossing resets. Each row gives the
+failing case, its severity, the fix or the reason for none, and the test or
+run that covers it. A cover marked open is not yet in place and is listed
+in the known issues of the README.
 
 2. Findings
 ===========
@@ -514,3 +518,68 @@ wastes margin or reports wrongly.
      - minor
      - none, the one exception to the balance of specification section 13
      - open, no case stops the clock in that window
+   * - P25
+     - ``reset_lane_a_flush`` forces the second lane reset at the last
+       window beat of lane 0's drained event, and relied on lane 0
+       flushing about 33 core cycles later. With the lane FIFO offer
+       registered, a row 0 is offered a cycle later, so each heartbeat
+       entry behind the record takes 5 cycles instead of 4, and the
+       registered drain test adds one more. Lane 0 now flushes about 40
+       cycles after the beat, the freeze falls 6 cycles before the flush
+       while the lane still drains, and the case failed on 7891147 because
+       the window of P19 was no longer reached. The changes had run the
+       unit tests only, and the 29 passing review cases of the MAC run
+       record were run without them.
+     - moderate
+     - The fault gives its force as a delay of 8 core cycles after that
+       beat, in place of window words left, which freezes lane 0 two
+       cycles after its flush again. The design is unchanged.
+     - ``reset_lane_a_flush`` (fails on 7891147, and with a delay of 12
+       freezes lane 0 six cycles after its flush and fails)
+   * - P26
+     - The registered drain test and the registered counter read decode
+       each rest on a simulation check, the flush check of
+       ``trc_lane_core`` and the address check of ``trc_stats``, but
+       neither check had been seen to fail, so a check that could never
+       fire was not ruled out.
+     - moderate
+     - Each check is run once on a planted fault. In ``tb_lane`` the rows
+       wait unread while the drain test is forced on through a lane reset,
+       and in ``tb_trc_regs`` the held address moves for one cycle while a
+       counter read waits.
+     - ``make lane-test`` (``+plant_drain_fault``) and ``make mac-test``
+       (``+plant_address_fault``), which fail unless each check stops its
+       run
+   * - P27
+     - A leaf asks for its join grant in cycle t. The request is registered
+       beside the leaf (t + 1) and beside the arbiter (t + 2), the arbiter
+       registers its grant (t + 3) and the grant is registered beside the
+       leaf (t + 4). The specification gave three cycles from request to
+       grant. The waits of 21 and 435 cycles already count four.
+     - minor
+     - The specification gives four cycles (section 7.6).
+     - none needed, a document
+   * - P28
+     - A datagram sets ``CONTROL`` bit 3 and clears it four core cycles
+       later, and the host's next datagram waits in the request FIFO. The
+       bit is set from cycle c, the transmit hold falls in c + 1, and the
+       first response word of the next datagram is offered in c + 5. With
+       the registered crossing stage the response FIFO's write side closes
+       in c + 4, or in c + 5 when the synchronizer of the far reset
+       resolves a cycle late, against c + 3 or c + 4 before. The rule of
+       M7 that this response waits for the FIFO to open still holds, with
+       one cycle to spare and none in the late case.
+     - minor
+     - none, the order holds. The clock and reset plan states the count
+       (section 5.1).
+     - open, no case clears the bit four cycles after setting it with a
+       datagram queued behind
+   * - P29
+     - The pipeline model's leaves were changed to push against a skid
+       link, but no run of the changed model was recorded. The last
+       recorded runs had the one-register leaf link.
+     - minor
+     - The model is run and its result recorded (formal models, section
+       5).
+     - ``make model MODELS=formal/merge_pipeline.m``, 2,722,117 states in
+       305 s with no error and every cover hit

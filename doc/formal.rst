@@ -221,7 +221,11 @@ which a copy that publishes an infinite bound for a leaf's head breaks after
 found 1,281,698 states in 277 s on four threads with no error and every
 cover hit, and a copy that publishes an infinite bound while an event is in
 flight breaks the same invariant after 3,790 states (``make model
-MODEL_THREADS=4``, the working tree based on bf78c43).
+MODEL_THREADS=4``, the working tree based on bf78c43). With the skid link
+restored to every leaf, the model found 2,722,117 states in 305 s on three
+threads with no error and all 7 covers hit, the skid buffer full 1,757,294
+times (``make model MODELS=formal/merge_pipeline.m MODEL_THREADS=3
+MODEL_TIMEOUT=1200``, the model of 7891147).
 
 The counterexamples found while the models were written are listed in the
 table below, with the change that removed each.

@@ -352,11 +352,12 @@ run.
     reset folded through a carry chain, or one that only correlated inputs
     make constant, is not found. A stage read as a port ready by another
     unit and a synchronizer that samples a stage are not counted as resets.
-26. `reset_lane_a_flush` forces its second reset at the last window beat of
-    lane 0, and lane 0 flushes about 33 core cycles later, once the
-    heartbeat entries behind its record are read. A change of that drain
-    time moves the freeze out of the window, and the case then fails on
-    its own check rather than passing without reaching it.
+26. `reset_lane_a_flush` forces its second reset 8 core cycles after the
+    last window beat of lane 0, and lane 0 flushes about 40 core cycles
+    after that beat, once the heartbeat entries behind its record are read.
+    A change of that drain time moves the freeze out of the window, and the
+    case then fails on its own check rather than passing without reaching
+    it, as it did on 7891147 (design review P25).
 27. `reset_lane_a_drain` sends no record on side A between the lanes'
     alignment and their drop done, because the reference model rejoins a
     lane at its first heartbeat after training and would expect such a
@@ -373,3 +374,8 @@ run.
 29. The merge pipeline model was not run again on the node that loads its
     highest key a cycle after the selection, and it does not model that
     cycle (`runs/merge_area.rst`).
+30. A transmit reset from `CONTROL` bit 3 closes the response FIFO's write
+    side at most one core cycle before the first response word that may
+    follow the shortest pulse of the bit, and none when the synchronizer
+    resolves late. No case sets and clears the bit four cycles apart with a
+    datagram queued behind (design review P28).
