@@ -535,7 +535,8 @@ wastes margin or reports wrongly.
        beat, in place of window words left, which freezes lane 0 two
        cycles after its flush again. The design is unchanged.
      - ``reset_lane_a_flush`` (fails on 7891147, and with a delay of 12
-       freezes lane 0 six cycles after its flush and fails)
+       freezes lane 0 six cycles after its flush and fails), and
+       ``make sim-review``, which passes 29 of 29 cases with the new aim
    * - P26
      - The registered drain test and the registered counter read decode
        each rest on a simulation check, the flush check of
