@@ -578,7 +578,8 @@ wastes margin or reports wrongly.
    * - P29
      - The pipeline model's leaves were changed to push against a skid
        link, but no run of the changed model was recorded. The last
-       recorded runs had the one-register leaf link.
+       recorded runs had the one-register leaf link. The skid link was
+       later taken out of the leaf again, and the model with it.
      - minor
      - The model is run and its result recorded (formal models, section
        5).

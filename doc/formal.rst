@@ -122,8 +122,9 @@ which only adds orders of events that the hardware could also produce.
 ------------
 
 Every transition is one ``core_clk`` cycle. The model holds the leaf head
-registers, each link's register stage and skid buffer with the bound and
-join token registered in the same stage, node 0 and the root with their
+registers, each link's register stage (with a skid buffer in a node's
+uplink) and the bound and join token registered in the same stage, node 0
+and the root with their
 current event and highest released key, the held token of node 0 and the
 three registers of the return bus. Each cycle chooses, for every lane, no
 entry, a record or a heartbeat, whether the encoder takes a beat, and a drop
@@ -132,7 +133,9 @@ cause.
 The compare of a node uses the link heads and registered bounds of that
 cycle, its result is taken as the node's current event in the next cycle,
 and a node compares again in the cycle the last beat of its current event
-leaves. A link accepts a beat while its skid buffer is empty. A leaf reads a
+leaves. A node's uplink accepts a beat while its skid buffer is empty. A
+leaf link has a single register and accepts a beat while it is empty or
+being emptied by its node in the same cycle. A leaf reads a
 FIFO entry only when its head was empty at the start of the cycle.
 
 The sizes are shown in the table below.
@@ -144,7 +147,8 @@ leaves                              3, carrying lanes 0, 2 and 1
 cycles                              0 to 1
 events                              leaf 1 two of one beat, leaves 0 and 2
                                     one of two beats
-link stage                          register and skid, 2 beats
+node uplink stage                   register and skid, 2 beats
+leaf link stage                     register, 1 beat
 return bus                          root register and 2 stages
 drops                               1 (leaf 0, leaf 2, or leaves 0 and 1)
 ==================================  =====================================
@@ -221,11 +225,13 @@ which a copy that publishes an infinite bound for a leaf's head breaks after
 found 1,281,698 states in 277 s on four threads with no error and every
 cover hit, and a copy that publishes an infinite bound while an event is in
 flight breaks the same invariant after 3,790 states (``make model
-MODEL_THREADS=4``, the working tree based on bf78c43). With the skid link
-restored to every leaf, the model found 2,722,117 states in 305 s on three
-threads with no error and all 7 covers hit, the skid buffer full 1,757,294
-times (``make model MODELS=formal/merge_pipeline.m MODEL_THREADS=3
-MODEL_TIMEOUT=1200``, the model of 7891147).
+MODEL_THREADS=4``, the working tree based on bf78c43). A copy with the skid
+link restored to every leaf found 2,722,117 states in 305 s on three
+threads with no error and all 7 covers hit (``make model
+MODELS=formal/merge_pipeline.m MODEL_THREADS=3 MODEL_TIMEOUT=1200``, the
+model of 7891147). The skid link was taken out again for its wire length
+(Eleventh Full-Device Runs Record, section 4), so the model keeps the
+one-register leaf link.
 
 The counterexamples found while the models were written are listed in the
 table below, with the change that removed each.

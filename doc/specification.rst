@@ -393,9 +393,10 @@ consider the next event of the same child.
 
 The link between a child and its parent carries the beats shown in the table
 below, with a valid and ready handshake, a last flag and a parity flag per
-beat. Every link has one register stage and a skid buffer, so its ready is
-a register and a parent's ready reaches only the link registers of its
-child.
+beat. Every link has one register stage. A link that leaves a node also
+has a skid buffer, so its ready is a register. A link that leaves a leaf
+has none. It takes a beat in the cycle its register empties, so the leaf's
+ready follows the node's ready within the cycle.
 
 ======  ===============  ====================================================================
 Beat    Bits             Field

@@ -13,6 +13,7 @@ const
   RECORDS     : 2;
   INFINITY    : 12;
   SKID        : 2;
+  LEAF_SLOTS  : 1;
   RETURN_REGS : 3;
 
   -- Lane 3 stands for lane 31, the heartbeat lane of a key.
@@ -506,12 +507,13 @@ begin
     endif;
   endif;
 
-  -- Leaves send beats of their head event into a link with a skid
-  -- buffer, whose ready is registered like a node's.
+  -- Leaves send beats of their head event. A leaf link has no skid
+  -- buffer, so it takes a beat in the cycle its register empties.
   for j : lane_t do
     if old_leaf[j].head
      & (old_leaf[j].mode = active | old_leaf[j].mode = draining)
-     & old_link[j].count < SKID then
+     & (old_link[j].count < LEAF_SLOTS
+        | popped[j] & old_link[j].count = LEAF_SLOTS) then
       undefine b;
       b.lane   := j;
       b.serial := old_leaf[j].serial;

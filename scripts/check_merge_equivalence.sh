@@ -71,10 +71,15 @@ sed -i 's/(sending \&\& !sending_late \&\& sending_key < children_bound) ? sendi
     "$node_reference"
 cmp -s "$node_reference" "$node_reference.old" && fail "in-flight bound rule not applied to the reference node"
 
-# The leaf link keeps its skid buffer, as in the reference leaf.
+# The leaf link has since lost its skid buffer, which the pipeline model
+# checks at the tree level. The reference leaf is given the old link without
+# its skid buffer, so that the rest of the leaf is compared in full.
 leaf_reference=$out/reference/trc_leaf.sv
 link_reference=$out/reference/trc_merge_link.sv
-grep -q "trc_merge_link_reference uplink (" "$leaf_reference" || fail "no skid link in the reference leaf"
+cp "$leaf_reference" "$leaf_reference.old"
+sed -i "s/trc_merge_link_reference uplink (/trc_merge_link_reference #(.SKID(1'b0)) uplink (/" \
+    "$leaf_reference"
+cmp -s "$leaf_reference" "$leaf_reference.old" && fail "one-register link not applied to the reference leaf"
 
 # With a late head the leaf now publishes F, not the larger of F and its last
 # heartbeat key, because that heartbeat lies below the head's key, which is
@@ -128,7 +133,8 @@ for old, new in edits:
 open(path, "w").write(text)
 END_PY
 
-# The reference link takes the register stages of the current link and keeps
+# The reference link takes the register stages of the current link, the one
+# with a skid buffer for the node and the one without for the leaf, and keeps
 # its own token stage. The stages themselves are therefore not compared here;
 # the merge testbench and the pipeline model cover them.
 python3 - "$link_reference" "$rtl/trc_merge_link.sv" << 'END_PY' || fail "cannot give the reference link the current register stages"
@@ -397,8 +403,6 @@ module miter_leaf #(
                            reference.parity_new != candidate.parity_new ||
                            reference.uplink.valid != candidate.uplink.valid ||
                            reference.uplink.beat != candidate.uplink.beat ||
-                           reference.uplink.skid_stage.skid_valid != candidate.uplink.skid_stage.skid_valid ||
-                           reference.uplink.skid_stage.skid_beat != candidate.uplink.skid_stage.skid_beat ||
                            reference.uplink.bound != candidate.uplink.bound ||
                            reference.uplink.join_valid != candidate.uplink.join_valid;
 

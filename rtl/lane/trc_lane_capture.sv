@@ -296,31 +296,13 @@ module trc_lane_capture
     assign record_last = !(row_step != '0 || heartbeat_second || heartbeat_done);
     assign row         = {record_last, row_step[2] | row_step[3], row_step[1] | row_step[3] | heartbeat_second};
 
-    // The write port is registered, so each row lands a cycle after it is
-    // formed. The published pointer moves a cycle after the commit at the
-    // earliest, which is the edge that writes the last row, so a row is in
-    // the block RAM before the core can see it.
-    logic        row_write;
-    logic [8:0]  row_address;
-    logic [35:0] row_data;
-
-    assign row_write   = record_take || heartbeat_take || heartbeat_second || row_step != 0;
-    assign row_address = committed_rows[8:0] + 9'(row);
-    assign row_data    = ({36{record_last}} & {written, record_pre, post_length, 3'b0}) |
-                         ({36{row_step[0]}} & {ROW_RECORD, entry_short, 1'b0, 32'b0}) |
-                         ({36{row_step != '0}} & {4'b0, record_words[0]}) |
-                         ({36{heartbeat_done}} & {ROW_HEARTBEAT, 2'b0, heartbeat_timestamp[47:16]}) |
-                         ({36{heartbeat_second}} & {20'b0, heartbeat_timestamp[15:0]});
-
-    always_ff @(posedge lane_clk or negedge lane_clr_n) begin
-        if (!lane_clr_n)     fifo_write <= 1'b0;
-        else if (lane_rst_n) fifo_write <= row_write;
-    end
-
-    always_ff @(posedge lane_clk) begin
-        fifo_write_address <= row_address;
-        fifo_write_data    <= row_data;
-    end
+    assign fifo_write         = record_take || heartbeat_take || heartbeat_second || row_step != 0;
+    assign fifo_write_address = committed_rows[8:0] + 9'(row);
+    assign fifo_write_data    = ({36{record_last}} & {written, record_pre, post_length, 3'b0}) |
+                                ({36{row_step[0]}} & {ROW_RECORD, entry_short, 1'b0, 32'b0}) |
+                                ({36{row_step != '0}} & {4'b0, record_words[0]}) |
+                                ({36{heartbeat_done}} & {ROW_HEARTBEAT, 2'b0, heartbeat_timestamp[47:16]}) |
+                                ({36{heartbeat_second}} & {20'b0, heartbeat_timestamp[15:0]});
 
     assign commit_record = row_step[3];
     assign record_shift  = row_step[0] || row_step[1] || row_step[2];

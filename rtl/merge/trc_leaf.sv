@@ -439,9 +439,9 @@ module trc_leaf #(
     assign head_or_heartbeat = head_valid ? head_key : heartbeat_key;
     assign leaf_bound        = (mode == DROPPED) ? '1 : (late_head ? limit : head_or_heartbeat);
 
-    // The node lies far from the lane, so its ready reaches only the link
-    // registers, and the leaf pushes against the link's skid buffer.
-    trc_merge_link uplink (
+    // The link has no skid buffer, because the node's ready is registered
+    // behind its own uplink.
+    trc_merge_link #(.SKID(1'b0)) uplink (
         .core_clk         (core_clk),
         .core_clr_n       (core_clr_n),
         .core_rst_n       (core_rst_n),

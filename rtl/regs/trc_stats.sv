@@ -577,15 +577,18 @@ module trc_stats
 
     // Registered decode
     // The bus holds the address from two cycles before its request until
-    // the request drops, so the decode is registered and read_done depends
-    // only on flip-flops.
-    logic       held_direct, held_gray;
-    logic [7:0] held_index;
+    // the request drops, so the decode and the direct value are registered,
+    // and read_done and read_data depend only on flip-flops. A direct value
+    // is therefore one cycle old when it is read.
+    logic        held_direct, held_gray;
+    logic [7:0]  held_index;
+    logic [31:0] held_value;
 
     always_ff @(posedge core_clk) begin
         held_direct <= read_direct;
         held_gray   <= read_gray;
         held_index  <= read_index;
+        held_value  <= direct_value;
     end
 
 `ifndef SYNTHESIS
@@ -602,7 +605,7 @@ module trc_stats
     // request with the same edge.
     always_comb begin
         read_done = 1'b0;
-        read_data = direct_value;
+        read_data = held_value;
         if (read_request) begin
             if (held_direct) begin
                 read_done = 1'b1;
