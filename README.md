@@ -130,6 +130,8 @@ The checks that ran again on the merged tree name the merged commit.
 | Review and reset cases with the new covers | 29 of 29 pass, the 26 above and `reset_sdram_counts`, `reset_lane_a_flush` and `reset_lane_a_drain`, and every case now ends with `SLOTS_WRITTEN` and `SLOTS_RESENT` equal to the requests at the SDRAM controller; 11 minutes 51 seconds | `make -j6 sim-review`, 5a0f0ed |
 | Review and reset cases after the area changes | 29 of 29 pass on the lane change with its decode table (18 minutes 48 seconds, f18b0af) and on the leaf and node change (22 minutes 59 seconds, 5675bbd), each run apart | `make -j4 sim-review`, f18b0af and 5675bbd |
 | Review and reset cases on the merged area changes | 29 of 29 pass, in about 25 minutes beside the place-and-route runs | `make -j5 sim-review`, 46918c1 |
+| Review and reset cases on the boundary registers | 29 of 29 pass, with `reset_lane_a_flush` aimed 8 core cycles after lane 0's last window beat (design review P25); 20 minutes 17 seconds beside the place-and-route runs | `make -j4 sim-review`, fa02bf0 |
+| Unit tests on the boundary registers | lane (45 runs), merge (22 cases, 21 wrong expectations failing as they must), node checks, MAC and register unit, spill manager and SDRAM controller pass | `make lane-test merge-test merge-node-checks mac-test spill-test`, fa02bf0 |
 | Slot counters across an SDRAM reset | `reset_sdram_counts`: `SLOTS_WRITTEN` 6 before the cluster, 6 after the reset that cuts a slot and 25 at the end, `SLOTS_RESENT` 4 throughout after a repeated credit, each equal to the requests at the SDRAM controller; with `spill.count_reset` cleared by the SDRAM stage both read 256 after the reset (design review P10) | `make sim-case CASE=reset_sdram_counts`, 1f45d2c |
 | Reset stages as synchronous resets | none of the 137 stages of the flattened netlist; a slot builder reset synchronously by its stage fails on 83 synchronous LSR and 13 data inputs; a clean, two bad and a stageless netlist case (design review P17) | `make check-stage-resets test-flow`, 17bfc29 |
 | Second lane reset after a flush | `reset_lane_a_flush`: lane 0 frozen 2 core cycles after its flush, with no FIFO row offered before its drop done; forces aimed 70 to 160 window words earlier miss the window and fail (design review P19) | `make sim-case CASE=reset_lane_a_flush`, c7fdfbb |
@@ -147,7 +149,9 @@ The checks that ran again on the merged tree name the merged commit.
 | Unit table | every unit against its estimate from the netlist with kept hierarchy | `make synth unit-table`, 23a62e3 |
 | Full-device routing | the flattened netlist of the area changes, 66,532 logic cells (79.5 percent), placed by wire length with 425,243 to 428,355 of wire and routed on seeds 5, 1, 3 and 4 in 445 to 524 s of router2 each, no hold violation; no seed meets every clock (open item 1) | `make pnr pnr-seeds`, de56309 |
 | Flash image of the whole design | update at 0x000000 and golden at 0x700100 from the routed design of seed 5, every frame CRC checked; corrupted, misplaced, wrong-jump and reload copies rejected; the bitstream packs to 1,662,561 bytes | `make flash-image bitstream`, de56309 |
-| I/O registers on the routed design | 92 timed pins with their register at the pin on the clock that their budget assumes (registers only, no delays) | `make check-io-registers`, de56309 |
+| I/O registers on the routed design | 92 timed pins with their register at the pin on the clock that their budget assumes (registers only, no delays) | `make check-io-registers`, fa02bf0 |
+| Routed crossings | all 144 bounded crossings of seed 5 within their bounds (net delay plus 1.0 ns), every bit found; seeds 1 to 4 not checked | `make check-routed-crossings`, fa02bf0 |
+| Bitstream and flash image set | 1,682,928 bytes from seed 5; update at 0x000000 and golden at 0x700100 with every frame CRC checked, and the corrupted, misplaced, wrong-jump and reload copies rejected | `make bitstream flash-image`, fa02bf0 |
 | Packed design | 66,532 of 83,640 logic cells (79.5 percent) in the flattened netlist that is placed, 56,166 flip-flops, 116 of 208 EBR, with LUTs mapped by abc; 70,861 cells at 18d878d before the lane, leaf and node area changes (`runs/lane_area.rst`, `runs/merge_area.rst`), 72,307 with abc9 at 14dafde and 74,279 with abc9 and PFU muxes | `make synth unit-table pack`, de56309 |
 | Unit cells | lane 1,192 to 1,203 (1,271.5 on average at 18d878d), leaf 582 to 599, node 504 to 505 | `make synth unit-table`, de56309 |
 | Region check | the floorplan stops on an oversized tree strip, a region outside the die and two overlapping regions | `make test-flow`, f0b70c9 |
@@ -181,28 +185,36 @@ third above its clock.
 The known issues are listed below. Each stays listed until it is closed by a
 run.
 
-1. No routed seed meets every clock. The committed flow at de56309 routes
-   the design of the area changes (66,532 cells, 79.5 percent) on seeds 5,
-   1, 3 and 4, with no hold violation on any of them, and reaches
-   `core_clk` 42.2 to 45.4 MHz against 75, `lane_a_clk` 84.6 to 99.7 and
-   `lane_b_clk` 93.0 to 100.1 against 100, `sdram_clk` 87.4 to 100.7
-   against 100, `tx_clk` 70.3 to 94.4 and `rx_clk` 82.1 to 99.3 against
-   125 (Tenth Full-Device Runs Record, section 5). The committed seed 5
-   meets `sdram_clk` only, seed 1 and seed 3 `lane_b_clk` only. The worst
-   `core_clk` path runs from a lane's FIFO fetch pointer into the merge
-   root across the die, 15.8 of its 22.1 ns in route, and the worst paths
-   of the other clocks spread a reset stage to its unit's loads with 8.7
-   to 12.1 ns of route. Seed 2 did not converge on this netlist. Router2
-   does not repeat: two routings of one placement of seed 5 reached
-   `core_clk` 44.3 and 45.2 MHz and `tx_clk` 91.0 and 77.0 MHz, so design
-   review P5 is not met. The regions of `flow/floorplan.py` are not used,
-   because at the fill of the ninth record the tree strips and the core
-   column would have been 97 percent full, above the floorplan's limit of
-   92 percent. They were not tried at the new fill.
+1. No routed seed meets every clock. The committed flow at fa02bf0 routes
+   the design (67,545 cells, 80.8 percent) on seeds 5, 1, 3 and 4, and on
+   seed 2, with no hold violation on any of them, and reaches `core_clk`
+   64.0 to 66.8 MHz against 75, `lane_a_clk` 88.7 to 96.7 and
+   `lane_b_clk` 94.5 to 105.5 against 100, `sdram_clk` 77.2 to 95.1
+   against 100, `tx_clk` 106.2 to 125.4 and `rx_clk` 80.9 to 101.0
+   against 125 (Eleventh Full-Device Runs Record, section 5). Seeds 6 to
+   8 did not converge within 30 minutes of routing. The committed seed 5
+   meets no clock; seed 1 meets `lane_b_clk` and `tx_clk`, seed 3
+   `lane_b_clk`. On seed 4 the only failing `core_clk` endpoints (41) lie
+   on the path from a ring block RAM's output through the word swap and
+   the byte parity trees into the leaf's beat parity flag and bad-word
+   count, 1.6 ns short. `sdram_clk` fails on the spill manager's replay
+   position enable, `rx_clk` on the clear of the receive crossing
+   registers, and the lane clocks on the training, alignment and FIFO
+   write logic, which the placer spreads between the pins and the block
+   RAM rows. Registers at the lane-to-merge and MAC boundaries took
+   `core_clk` from 42.2 to 45.4 MHz to these figures; a skid buffer in
+   every leaf link and a registered lane FIFO write port each added about
+   40,000 of wire length and left most seeds unroutable, so both were
+   taken out (same record, section 4). `make pnr` at 41aff18 on a new
+   build host repeated the tenth record's figures of seed 5 exactly, but
+   two routings of one placement differed once before, so design review
+   P5 stays open. The regions of `flow/floorplan.py` were not tried at
+   this fill.
 2. The design is above the requirement's estimate of 48,550 LUTs. It
-   packs to 66,532 of 83,640 logic cells, 79.5 percent, with 56,166
-   flip-flops and 116 of 208 EBR (de56309, `make synth unit-table
-   pack`), since LUTs are mapped by abc in place of abc9 (72,307 before)
+   packs to 67,545 of 83,640 logic cells, 80.8 percent, with 56,908
+   flip-flops and 116 of 208 EBR in the packing of `make pnr` at fa02bf0,
+   after the boundary registers of the eleventh record added about 1,000
+   cells to the 66,532 of de56309 (`make synth unit-table pack`), since LUTs are mapped by abc in place of abc9 (72,307 before)
    and the lane, leaf and node area changes removed 4,329 cells
    (`runs/lane_area.rst`, `runs/merge_area.rst`). A lane takes about
    1,197 cells against 1,050, a node 504 against 450 and a leaf about 592
@@ -337,11 +349,9 @@ run.
     whatever `SIM_JOBS` says.
 22. Release 1.0 has not been cut. `make release` runs every release check
     and records each result, but it has not been run: no seed meets every
-    clock (item 1), the rate runs take hours (item 5), and the routed
-    crossing check has not passed (item 28). The bitstream (1,662,561 bytes) and the
-    flash image set of the whole design were built from the routed design
-    of seed 5 at de56309, and the flash image check passed with its four
-    bad copies rejected (Tenth Full-Device Runs Record, section 6).
+    clock (item 1) and the rate runs take hours (item 5). The bitstream,
+    the flash image set and the routed crossing check pass on the routed
+    design of seed 5 at fa02bf0.
 23. `make check-resets` reads the netlist with kept hierarchy and counts
     only the flip-flops of `trc_top`, so its figure of 405 clears (23a62e3)
     says nothing of the units. On the flattened netlist of 0549f75 the
@@ -368,18 +378,12 @@ run.
     lane at its first heartbeat after training and would expect such a
     record logged, where by specification section 7.6 the card loses it
     and counts it as lost.
-28. `make check-routed-crossings` has not passed, because no routed design
-    of 8cbf34d or later has been checked. Synthesis had removed bits of 50
-    of the 168 bounded crossings, all unread at their destination: the tap
-    report of every lane, the drop done's constant data bit, the credit
-    flag bits 15:1 and the four ring sequence numbers of the spill snapshot.
-    The tap is now read in `LANE_STATE`, the drop done carries no data, and
-    the credit and snapshot cross only the bits that are read, so
-    `make check-netlist-crossings` finds every bit of the 144 bounded
-    crossings. With that crossing list the routed designs of seed 3 at
-    5b6c89e and seed 5 at de56309 fail only on the 24 tap crossings, which
-    they do not contain, so their routed delays are unmeasured (Routed
-    Crossing Bits Record).
+28. `make check-routed-crossings` reads the committed seed only, so the
+    crossings of seeds 1 to 4 have no routed figure. Synthesis had removed
+    bits of 50 of the 168 bounded crossings, all unread at their
+    destination, until the tap was read in `LANE_STATE`, the drop done lost
+    its data bit and the credit and spill snapshot crossed only the bits
+    that are read (Routed Crossing Bits Record).
 29. The merge pipeline model was not run again on the node that loads its
     highest key a cycle after the selection, and it does not model that
     cycle (`runs/merge_area.rst`).
@@ -388,3 +392,6 @@ run.
     follow the shortest pulse of the bit, and none when the synchronizer
     resolves late. No case sets and clears the bit four cycles apart with a
     datagram queued behind (design review P28).
+31. The out-of-context timing of the lane, leaf, node and register unit
+    was not run again after the boundary registers of the eleventh record,
+    so their rows in the table above come from the commits they name.
