@@ -33,14 +33,15 @@ lint: lane-lint
 # Unit tests
 # ----------------------------------------------------------------------------
 
-LANE_VERILATE := $(VERILATOR) --binary --timing --timescale 1ns/1ps -O2 -j 8 -Wno-fatal -Wno-lint -Wno-style
+LANE_VERILATE := $(VERILATOR) --binary --timing --timescale 1ns/1ps -O2 -j 8 -Wno-fatal -Wno-lint -Wno-style \
+                 -Isim/units/lane
 
-$(LANE_BUILD)/sim/obj/tb_lane: $(LANE_COMMON) $(LANE_RTL) $(LANE_MODELS) $(LANE_TOTALS) sim/units/lane/tb_lane.sv
+$(LANE_BUILD)/sim/obj/tb_lane: $(LANE_COMMON) $(LANE_RTL) $(LANE_MODELS) $(LANE_TOTALS) sim/units/lane/tb_lane.sv sim/units/lane/read_lane_state.svh
 	mkdir -p $(LANE_BUILD)/sim
 	$(LANE_VERILATE) --top-module tb_lane -Mdir $(LANE_BUILD)/sim/obj -o tb_lane \
 		$(LANE_MODELS) $(LANE_COMMON) $(LANE_RTL) $(LANE_TOTALS) sim/units/lane/tb_lane.sv
 
-$(LANE_BUILD)/sim/obj_case/tb_lane_case: $(LANE_COMMON) $(LANE_RTL) $(LANE_MODELS) $(LANE_TOTALS) sim/units/lane/tb_lane_case.sv
+$(LANE_BUILD)/sim/obj_case/tb_lane_case: $(LANE_COMMON) $(LANE_RTL) $(LANE_MODELS) $(LANE_TOTALS) sim/units/lane/tb_lane_case.sv sim/units/lane/read_lane_state.svh
 	mkdir -p $(LANE_BUILD)/sim
 	$(LANE_VERILATE) --top-module tb_lane_case -Mdir $(LANE_BUILD)/sim/obj_case -o tb_lane_case \
 		$(LANE_MODELS) $(LANE_COMMON) $(LANE_RTL) $(LANE_TOTALS) sim/units/lane/tb_lane_case.sv

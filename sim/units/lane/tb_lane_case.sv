@@ -113,26 +113,7 @@ module tb_lane_case;
     // ------------------------------------------------------------------------
     // LANE_STATE read through the register chain
     // ------------------------------------------------------------------------
-
-    task automatic read_lane_state(output logic [1:0] answer_status, output logic [11:0] answer_data);
-        chain_slot_t slot;
-        slot              = '0;
-        slot.request      = 1'b1;
-        slot.tag          = 4'd9;
-        slot.request_lane = 4'(0 % SIDE_LANES);
-
-        @(negedge core_clk);
-        chain_in       = slot;
-        chain_in_valid = 1'b1;
-        while (!chain_in_ready) @(negedge core_clk);
-        @(negedge core_clk);
-        chain_in_valid = 1'b0;
-        chain_in       = '0;
-        while (!(chain_out_valid && chain_out.request && chain_out.tag == 4'd9)) @(negedge core_clk);
-        check(chain_out.answered, "LANE_STATE request answered by the lane");
-        answer_status = chain_out.status;
-        answer_data   = chain_out.data;
-    endtask
+    `include "read_lane_state.svh"
 
     // ------------------------------------------------------------------------
     // Expected entries from the model
@@ -464,7 +445,7 @@ module tb_lane_case;
         aligned_at = source.sent_words;
         $display("tb_lane_case %s: aligned after %0d words at tap %0d", label, aligned_at, dut.alignment.delay_tap);
         repeat (40) @(posedge core_clk);
-        read_lane_state(state_status, state_data);
+        read_lane_state(0, state_status, state_data);
         check(state_status == STATUS_DONE && state_data[0] == 1'b1,
               $sformatf("LANE_STATE status %0d data %03h, aligned", state_status, state_data));
         check(state_data[11:5] == dut.alignment.delay_tap, $sformatf("tap %0d read from LANE_STATE as %0d",
