@@ -139,10 +139,15 @@ Wire length     --      441,781 448,732 436,720 436,821 448,163
 
 The path starts at a ring block RAM, whose output without its register
 takes 5.05 ns, and passes the lane's word swap, the byte parity trees and
-the leaf's beat select into the beat's parity flag. Checking the parity of
-the two raw words in the lane core before the swap would take one LUT level
-and one lane-to-leaf hop out of it, and the bad-word count can take its
-flags from registers. Neither was run.
+the leaf's beat select into the beat's parity flag. A change that checks
+the parity of each block RAM's own word in the lane core and swaps the two
+results with the words (6ab58ce, not merged) takes one LUT level out of
+it. Its netlist placed at 450,021 to 462,755 on seeds 1 to 5, and every
+routing rose again, to 5,393 to 7,335 overused wires at iterations 73 to
+85 and to 2,410 at iteration 220 on seed 3, so it was stopped and not
+kept. A change of 48 nets thus turned five converging seeds into five
+failing ones, so routability at this fill is fragile, and the wire length
+figures of section 4 carry that uncertainty.
 
 The remaining ``sdram_clk`` failures enable the spill manager's replay
 position (12.95 ns on seed 4), and those of ``rx_clk`` clear the receive

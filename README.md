@@ -58,7 +58,7 @@ and packing, the control set count of the synthesized netlist, which fails
 on a flip-flop cleared through an inverter LUT, the reset fan-out check,
 the check that no final reset stage is a synchronous reset and the check
 that synthesis keeps every bit of each bounded clock crossing.
-From a clean clone with an empty HOME it took 10 minutes 58 seconds at 0215df1. It needs
+From a clean clone with an empty HOME it took 10 minutes 50 seconds at 9d50daf. It needs
 yosys, nextpnr-ecp5, ecppack, ecpmulti, ecpunpack, Verilator and Icarus
 Verilog on the path, and Python 3 with pytest. The other entry points are shown below.
 
@@ -119,7 +119,7 @@ The checks that ran again on the merged tree name the merged commit.
 | Spill manager and SDRAM controller | all unit cases pass, among them an SDRAM reset by request and an unannounced one that cuts a slot at beat 60; the slot port moves only on `core_clk` edges (the RTL of f194fe7 fails this check) | `make spill-test`, 94a1697 |
 | MAC and register unit | both unit testbenches pass; a status of session 0 goes to the sender of the latest credit (the RTL of f194fe7 fails this); lane answers within 22 core cycles, a side in reset answered in 3 with status 3; a planted run with drops 3 cycles apart stopped by the spacing check | `make mac-test`, b4f8376 |
 | Merge tree | 22 cases pass, among them rejoins under load and below full-window events in flight, drop causes during the join grant wait, a core reset with an event in the tree and short enable pulses; 21 wrong expectations caught; `rejoin_wait` fails on the leaf of f194fe7 | `make merge-test`, 3cb397a, again on 5675bbd |
-| Merge leaf and node against 8330cb4 | node equal at every port while no join token enters and its children keep the link rules, for 48 cycles from reset (induction no longer closes); leaf equal up to its first join request, proved by induction of length 2 on lanes 0 and 23; a planted change in each caught; the check stopped at elaboration from 0549f75 to 18d878d, and the leaf of 18d878d fails it | `make merge-equivalence`, 6698f6e (RTL of 5675bbd), 23 minutes |
+| Merge leaf and node against 8330cb4 | node equal at every port while no join token enters and its children keep the link rules, for 48 cycles from reset (induction no longer closes); leaf equal up to its first join request, proved by induction of length 2 on lanes 0 and 23; a planted change in each caught; the check stopped at elaboration from 0549f75 to 18d878d, and the leaf of 18d878d fails it | `make merge-equivalence`, 6698f6e (RTL of 5675bbd), 23 minutes; the same results with the delayed bad-word count given to the reference leaf, fa02bf0 |
 | Merge node checks | release order, late head and the nibble-wise token raise as expected; two tokens at once stopped; a planted wrong raise caught | `make merge-node-checks`, 3cb397a, again on 5675bbd |
 | Top-level short case | 48 of 48 events logged and matched, every counter as expected; both corrupted logs rejected | `make sim-selfcheck`, 23a62e3 |
 | Top-level cases and coverage | 23 of 23 cases pass with line coverage, among them the six reset cases, the three SDRAM reset cases with events in flight, `register_side_stop` and `flash_update` | `make -j5 sim-coverage`, 166046b |
@@ -163,7 +163,7 @@ The checks that ran again on the merged tree name the merged commit.
 | Crossing bits after synthesis | all bits of the 144 bounded crossings kept in the flattened netlist; the netlist of 5b6c89e fails on the same 50 crossings that the routed check of seed 5 at de56309 found incomplete, each missing bit named; a clean case with one synchronizer bit removed fails (`runs/routed_crossing_bits.rst`) | `make synth check-netlist-crossings check-routed-crossings-case`, 8cbf34d |
 | Lane tap report | the tap read in `LANE_STATE` bits 11:5 equals the tap chosen by training in the 45 lane runs and for lane 3 in `register_side_stop` (tap 49); a slice that reports the tap one higher fails both | `make lane-test`, `make sim-case CASE=register_side_stop`, 24e1fc9 |
 | Pin check | 113 ports on 113 balls, 11 broken files rejected | `make check-pins`, ae65e5f |
-| Clean-checkout test command | passed in 10 minutes 58 seconds from a clean clone with an empty HOME; 9 minutes 40 seconds at 894f64c and 9 minutes 4 seconds at 8b09747 | `.ci/run`, 0215df1 |
+| Clean-checkout test command | passed in 10 minutes 50 seconds from a clean clone with an empty HOME; 10 minutes 58 seconds at 0215df1, 9 minutes 40 seconds at 894f64c | `.ci/run`, 9d50daf |
 
 The out-of-context timing of the units is shown below. Each unit is held a
 third above its clock.
@@ -202,7 +202,10 @@ run.
    registers, and the lane clocks on the training, alignment and FIFO
    write logic, which the placer spreads between the pins and the block
    RAM rows. Registers at the lane-to-merge and MAC boundaries took
-   `core_clk` from 42.2 to 45.4 MHz to these figures; a skid buffer in
+   `core_clk` from 42.2 to 45.4 MHz to these figures. A parity check in
+   the lane that takes one LUT level out of the last `core_clk` path left
+   all five seeds unroutable, so routability at this fill is fragile. A
+   skid buffer in
    every leaf link and a registered lane FIFO write port each added about
    40,000 of wire length and left most seeds unroutable, so both were
    taken out (same record, section 4). `make pnr` at 41aff18 on a new
