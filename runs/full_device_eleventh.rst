@@ -141,7 +141,7 @@ The path starts at a ring block RAM, whose output without its register
 takes 5.05 ns, and passes the lane's word swap, the byte parity trees and
 the leaf's beat select into the beat's parity flag. A change that checks
 the parity of each block RAM's own word in the lane core and swaps the two
-results with the words (6ab58ce, not merged) takes one LUT level out of
+results with the words takes one LUT level out of
 it. Its netlist placed at 450,021 to 462,755 on seeds 1 to 5, and every
 routing rose again, to 5,393 to 7,335 overused wires at iterations 73 to
 85 and to 2,410 at iteration 220 on seed 3, so it was stopped and not
