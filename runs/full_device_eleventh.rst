@@ -84,6 +84,9 @@ registered FIFO write port in each lane. The netlist with both (commit
 5b6c89e) routed on seed 3 only, at ``core_clk`` 62.7 MHz, while seeds 1, 4
 and 5 rose again from 681 to 14,277 overused wires. The placed wire length
 of the four combinations on the RTL of fdf6d80 is shown in the table below.
+These placements ran nextpnr's place step by hand with the options of
+``flow/pnr.sh``, and their routings its route step with the same settings
+and clock targets.
 
 ==============  ==========  ==========  ===============
 Skid, write     Seed 3      Seed 5      Logic cells
