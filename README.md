@@ -175,8 +175,8 @@ third above its clock.
 | Leaf | `core_clk` 100 MHz | 141.9, 152.2 MHz | `make merge-timing`, fa02bf0 |
 | Node | `core_clk` 100 MHz | 158.4, 147.9 MHz | `make merge-timing`, fa02bf0 |
 | Encoder, slot builder | `core_clk` 100 MHz | 124.4 to 127.5, 113.7 to 117.1 MHz | `make timing-encoder`, 88e5066 |
-| SDRAM controller | `sdram_clk` 133 MHz | 164.8 to 165.5 MHz, seeds 1 to 3 | `make spill-timing`, 0465681 |
-| Spill manager | `sdram_clk` 133 MHz, `tx_clk` 166 MHz, `core_clk` 100 MHz | 140.6 to 148.5, 182.4 to 189.4, 140.1 to 165.4 MHz, seeds 1 to 3 | `make spill-timing`, 94a1697 on f194fe7 |
+| SDRAM controller | `sdram_clk` 133 MHz | 159.7, 153.1, 171.3 MHz, seeds 1 to 3 | `make spill-timing`, fa02bf0 |
+| Spill manager | `sdram_clk` 133 MHz, `tx_clk` 166 MHz, `core_clk` 100 MHz | 141.3 to 148.9, 165.1 to 188.2, 132.3 to 157.2 MHz, seeds 1 to 3; `tx_clk` of seed 3 misses by 0.9 MHz (known issue 31) | `make spill-timing`, fa02bf0 |
 | MAC | `tx_clk`, `rx_clk` 166 MHz | 169.1 to 181.0, 173.1 to 187.4 MHz, seeds 1 to 3 | `make mac-timing mac-seeds`, 664b1d9 |
 | Register unit | `core_clk` 100 MHz | 105.2 MHz routed, seed 1 (111.4 to 112.0 MHz at b4f8376 on f194fe7) | `make regs-timing`, fa02bf0 |
 
@@ -397,5 +397,8 @@ run.
     datagram queued behind (design review P28).
 31. The register unit reaches 105.2 MHz out of context against its 100
     MHz aim, down from 111.4 to 112.0 MHz at b4f8376. The cause was not
-    traced. The out-of-context run of the whole merge tree was not repeated
-    on fa02bf0.
+    traced. Out of context the spill manager's `tx_clk` reaches 165.1 MHz
+    on seed 3 against its aim of 166, where seeds 1 and 2 reach 188.2 and
+    186.1 and 182.4 to 189.4 MHz were reached before (94a1697), so `make
+    spill-timing` fails at fa02bf0; the path was not traced. The
+    out-of-context run of the whole merge tree was not repeated on fa02bf0.
