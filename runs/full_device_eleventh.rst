@@ -160,6 +160,14 @@ the training and alignment counters and the FIFO write port, with 8 to 10
 ns of route between logic that the placer spreads from the pins to the
 block RAM row.
 
+``make pnr`` of fa02bf0 was run a second time in an empty build folder. The
+placement had the same checksum and wire length, but router2 converged at
+iteration 226 in place of 177 and reached ``core_clk`` 60.8, ``lane_a_clk``
+92.3, ``lane_b_clk`` 100.5, ``sdram_clk`` 91.3, ``tx_clk`` 121.4 and
+``rx_clk`` 98.1 MHz. The rerun of 41aff18 in section 2 had repeated its
+figures exactly, so router2 repeats on some runs only, and design review P5
+is still not met.
+
 The placement of seed 5 is ``full_device_eleventh_seed5_placed.png``.
 
 6. Not Done

@@ -209,9 +209,10 @@ run.
    every leaf link and a registered lane FIFO write port each added about
    40,000 of wire length and left most seeds unroutable, so both were
    taken out (same record, section 4). `make pnr` at 41aff18 on a new
-   build host repeated the tenth record's figures of seed 5 exactly, but
-   two routings of one placement differed once before, so design review
-   P5 stays open. The regions of `flow/floorplan.py` were not tried at
+   build host repeated the tenth record's figures of seed 5 exactly, but a
+   second `make pnr` of fa02bf0, with the same placement checksum, reached
+   `core_clk` 60.8 in place of 64.7 MHz and different figures on every
+   clock, so router2 does not repeat and design review P5 stays open. The regions of `flow/floorplan.py` were not tried at
    this fill.
 2. The design is above the requirement's estimate of 48,550 LUTs. It
    packs to 67,545 of 83,640 logic cells, 80.8 percent, with 56,908
