@@ -334,7 +334,9 @@ wastes margin or reports wrongly.
      - open, two routings of one placement of seed 5 reached ``core_clk``
        44.3 and 45.2 MHz and ``tx_clk`` 91.0 and 77.0 MHz, so router2 does
        not repeat (``runs/full_device_ninth.rst``, section 6, and
-       ``runs/full_device_tenth.rst``, section 5)
+       ``runs/full_device_tenth.rst``, section 5); two routings of one
+       placement of seed 5 at fa02bf0 reached 64.7 and 60.8 MHz
+       (``runs/full_device_eleventh.rst``, section 5)
    * - P6
      - Lane 3 asks for XOFF because fewer than 96 ring words are free, and
        ``CONTROL`` bit 0 resets side A. XOFF 0 is held through the reset, but
