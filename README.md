@@ -242,8 +242,9 @@ run.
    pass stage yet, so the pipeline model has not been run with a deeper
    stage count.
 4. The four-state run of the netlist (`make sim-four-state`) passes on
-   the netlist of the RTL of 18d878d, and it has not run on the lane, leaf
-   and node area changes. It shows less than its name suggests. Every flip-flop starts at its
+   the netlist of the RTL of 18d878d. It has not finished on a later
+   netlist: a run on fa02bf0 built in about 45 minutes and was stopped
+   with the build host before its 71 minutes of simulation ended. It shows less than its name suggests. Every flip-flop starts at its
    REGSET value, because configuration loads that value into every
    TRELLIS_FF whatever its GSR parameter, and the design has no GSR
    primitive. So no four-state run can find one of the 13,514 flip-flops
