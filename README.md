@@ -232,8 +232,10 @@ run.
    split would save at most 1,303 cells.
 3. Out of context the whole merge tree reaches 64.6 and 54.4 MHz after
    placement on seeds 1 and 2 against 100 MHz (86355e3), and 70.6 MHz
-   routed on seed 2 at 5675bbd, where seed 1 was stopped while routing, so
-   `make merge-timing` did not finish. It has not been placed in its
+   routed on seed 2 at 5675bbd, where seed 1 was stopped while routing.
+   At fa02bf0 it routes to 72.1 MHz on seed 1, and seed 2 had not finished
+   routing at the end of the run, so `make merge-timing` has still not
+   finished on the tree. It has not been placed in its
    regions. Its worst path at 86355e3 ran from one node's bound
    register through 7 ns of route and two 53-bit compares into its parent.
    One of the compares is gone (2096d56). The worst path of the 5675bbd run
