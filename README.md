@@ -404,5 +404,6 @@ run.
     traced. Out of context the spill manager's `tx_clk` reaches 165.1 MHz
     on seed 3 against its aim of 166, where seeds 1 and 2 reach 188.2 and
     186.1 and 182.4 to 189.4 MHz were reached before (94a1697), so `make
-    spill-timing` fails at fa02bf0; the path was not traced. The
-    out-of-context run of the whole merge tree was not repeated on fa02bf0.
+    spill-timing` fails at fa02bf0. Its worst path runs from the output
+    FIFO's write-pointer synchronizer through the read enable into the
+    block RAM's clock enable, 6.06 ns against 6.02.
