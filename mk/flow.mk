@@ -21,7 +21,7 @@ FLOW_SOURCES := $(sort $(wildcard rtl/*/*_pkg.sv)) \
 # Clocks that only reach PLLs, edge clocks or I/O registers
 FLOW_IO_CLOCKS := clk_25m,link_a_clk_p,link_b_clk_p,lane_a_eclk,lane_b_eclk,tx_clk_90,sdram_clk_shifted
 
-.PHONY: synth pack check-resets pnr pnr-seeds bitstream FORCE
+.PHONY: synth pack check-resets pnr pnr-seeds pnr-repeat bitstream FORCE
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -127,6 +127,20 @@ pnr-seeds:
 	$(MAKE) -j3 $(FLOW_SEED_SUMMARIES)
 	@for summary in $(FLOW_SEED_SUMMARIES); do echo "== $$summary"; cat $$summary; done
 	@! grep -L "^Result: pass" $(FLOW_SEED_SUMMARIES) | grep -q .
+
+# ----------------------------------------------------------------------------
+# Repeated routing
+# ----------------------------------------------------------------------------
+# The committed seed is placed and routed again in a folder of its own, after
+# the first run, and both timing reports must match value for value, so that
+# a figure of the sign-off routing repeats (design review P5).
+FLOW_REPEAT := $(FLOW)/$(FLOW_TOP)-seed$(FLOW_SEED)-repeat
+
+$(FLOW_REPEAT)/report.json: $(FLOW)/$(FLOW_TOP)-seed$(FLOW_SEED)/summary.txt
+	FLOW_IO_CLOCKS=$(FLOW_IO_CLOCKS) flow/pnr.sh $(FLOW)/$(FLOW_TOP).flat.json $(FLOW_LPF) $(FLOW_SEED) $(@D) $(FLOW_FLOORPLAN)
+
+pnr-repeat: $(FLOW_REPEAT)/report.json
+	$(PYTHON) scripts/compare_routings.py $(FLOW)/$(FLOW_TOP)-seed$(FLOW_SEED)/report.json $<
 
 bitstream: $(FLOW)/$(FLOW_TOP)-seed$(FLOW_SEED)/summary.txt
 	ecppack --compress $(FLOW)/$(FLOW_TOP)-seed$(FLOW_SEED)/design.config $(FLOW)/$(FLOW_TOP).bit

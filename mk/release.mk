@@ -20,7 +20,7 @@ RELEASE := $(BUILD)/release
 RELEASE_FIRST  := pnr pnr-seeds rate-runs sim-coverage sim-netlist sim-four-state \
                   lane-timing merge-timing timing-encoder spill-timing mac-timing regs-timing
 # Checks that read the committed seed's routed design
-RELEASE_ROUTED := check-routed-crossings check-io-registers flash-image bitstream
+RELEASE_ROUTED := pnr-repeat check-routed-crossings check-io-registers flash-image bitstream
 RELEASE_CHECKS := $(RELEASE_FIRST) $(RELEASE_ROUTED)
 # The check that makes the committed seed's routed design
 RELEASE_ROUTE  := pnr
