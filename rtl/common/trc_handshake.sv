@@ -6,7 +6,8 @@
 module trc_handshake #(
     parameter int WIDTH             = 32,
     parameter bit SOURCE_SYNC_RESET = 1'b0,
-    parameter bit EVENT_ONLY        = 1'b0
+    parameter bit EVENT_ONLY        = 1'b0,
+    parameter bit DATA_CLEAR        = 1'b1
 ) (
     input  logic             source_clk,
     // Unused where the source resets synchronously
@@ -79,6 +80,13 @@ module trc_handshake #(
         always_ff @(posedge source_clk) begin
             if (source_valid && source_ready) held <= source_data;
         end
+    end else if (!DATA_CLEAR) begin : held_open
+        // Without a clear the held data follows the source whenever no
+        // request is out, and so takes the accepted word on the edge that
+        // raises the request. Its enable is then the request flop alone.
+        always_ff @(posedge source_clk) begin
+            if (!request) held <= source_data;
+        end
     end else begin : held_clear
         always_ff @(posedge source_clk or negedge source_clr_n) begin
             if (!source_clr_n)                                    held <= '0;
@@ -99,6 +107,12 @@ module trc_handshake #(
 
     if (EVENT_ONLY) begin : no_data_out
         assign destination_data = '0;
+    end else if (!DATA_CLEAR) begin : data_open
+        // The request synchronizer is cleared and held with this side, so
+        // the load never fires in reset and needs no hold term.
+        always_ff @(posedge destination_clk) begin
+            if (request_at_destination && !acknowledge) destination_data <= held;
+        end
     end else begin : data_out
         always_ff @(posedge destination_clk or negedge destination_clr_n) begin
             if (!destination_clr_n)                                               destination_data <= '0;

@@ -228,7 +228,7 @@ module trc_mac (
     logic [1:0]  address_taken;  // always requesting
     /* verilator lint_on UNUSEDSIGNAL */
 
-    trc_handshake #(.WIDTH(80)) address_to_rx (
+    trc_handshake #(.WIDTH(80), .DATA_CLEAR(1'b0)) address_to_rx (
         .source_clk        (core_clk),
         .source_clr_n      (core_rx_clr_n),
         .source_rst_n      (address_to_rx_source_rst_n),
@@ -242,7 +242,7 @@ module trc_mac (
         .destination_data  (address_at_rx)
     );
 
-    trc_handshake #(.WIDTH(80)) address_to_tx (
+    trc_handshake #(.WIDTH(80), .DATA_CLEAR(1'b0)) address_to_tx (
         .source_clk        (core_clk),
         .source_clr_n      (core_tx_clr_n),
         .source_rst_n      (address_to_tx_source_rst_n),
@@ -343,13 +343,17 @@ module trc_mac (
         if (!rx_clr_n) begin
             destination_kept <= 1'b0;
             destination_owed <= 1'b0;
-            kept_destination <= '0;
         end else if (rx_rst_n) begin
             if (destination_valid && destination_ready) destination_kept <= 1'b1;
-            if (destination_valid)                      kept_destination <= destination_data;
             if (!destination_to_tx_source_rst_n) destination_owed <= destination_kept;
             else if (destination_taken)          destination_owed <= 1'b0;
         end
+    end
+
+    // The copy is read only once destination_kept is set, so it needs no
+    // clear, and destination_valid stays low in reset, so it needs no hold.
+    always_ff @(posedge rx_clk) begin
+        if (destination_valid) kept_destination <= destination_data;
     end
 
     // Status datagrams of session 0 go to the sender of the latest credit,
@@ -359,20 +363,18 @@ module trc_mac (
     logic [95:0]  reply_waiting, reply_at_tx;
 
     always_ff @(posedge rx_clk or negedge rx_clr_n) begin
-        if (!rx_clr_n) begin
-            reply_owed    <= 1'b0;
-            reply_waiting <= '0;
-        end else if (rx_rst_n) begin
-            if (reply_valid) begin
-                reply_owed    <= 1'b1;
-                reply_waiting <= reply_data;
-            end else if (reply_owed && reply_ready) begin
-                reply_owed    <= 1'b0;
-            end
+        if (!rx_clr_n)       reply_owed <= 1'b0;
+        else if (rx_rst_n) begin
+            if (reply_valid)                     reply_owed <= 1'b1;
+            else if (reply_owed && reply_ready) reply_owed <= 1'b0;
         end
     end
 
-    trc_handshake #(.WIDTH(96)) reply_to_tx (
+    always_ff @(posedge rx_clk) begin
+        if (reply_valid) reply_waiting <= reply_data;
+    end
+
+    trc_handshake #(.WIDTH(96), .DATA_CLEAR(1'b0)) reply_to_tx (
         .source_clk        (rx_clk),
         .source_clr_n      (rx_tx_clr_n),
         .source_rst_n      (reply_to_tx_source_rst_n),
@@ -386,7 +388,7 @@ module trc_mac (
         .destination_data  (reply_at_tx)
     );
 
-    trc_handshake #(.WIDTH(80)) arp_to_tx (
+    trc_handshake #(.WIDTH(80), .DATA_CLEAR(1'b0)) arp_to_tx (
         .source_clk        (rx_clk),
         .source_clr_n      (rx_tx_clr_n),
         .source_rst_n      (arp_to_tx_source_rst_n),
@@ -400,7 +402,7 @@ module trc_mac (
         .destination_data  (arp_at_tx)
     );
 
-    trc_handshake #(.WIDTH(112)) destination_to_tx (
+    trc_handshake #(.WIDTH(112), .DATA_CLEAR(1'b0)) destination_to_tx (
         .source_clk        (rx_clk),
         .source_clr_n      (rx_tx_clr_n),
         .source_rst_n      (destination_to_tx_source_rst_n),
@@ -414,7 +416,7 @@ module trc_mac (
         .destination_data  (destination_at_tx)
     );
 
-    trc_handshake #(.WIDTH(89)) credit_to_sdram (
+    trc_handshake #(.WIDTH(89), .DATA_CLEAR(1'b0)) credit_to_sdram (
         .source_clk        (rx_clk),
         .source_clr_n      (rx_sdram_rst_n),
         .source_rst_n      (rx_sdram_rst_n),

@@ -123,7 +123,7 @@ module trc_mac_rx
 
     // The fields that the frame checks or passes on are shifted in, and the
     // fixed bytes are compared as they pass. Each byte's controls are
-    // registered two bytes ahead.
+    // registered two bytes ahead, and each field's shift a byte behind.
     typedef struct packed {
         logic       destination_mac;
         logic       source_mac;
@@ -204,6 +204,41 @@ module trc_mac_rx
         end
     end
 
+    // Field shifts, one byte late
+    // Each shift enable is a flip-flop of its own, because a field of up to
+    // 112 bits spreads far and a LUT in front of its enables did not meet
+    // the clock on the full device.
+    typedef struct packed {
+        logic destination_mac;
+        logic source_mac;
+        logic total_length;
+        logic sender;
+        logic destination_ip;
+        logic source_port;
+        logic destination_port;
+        logic target_ip;
+        logic payload;
+    } shift_t;
+
+    shift_t      shifting;
+    logic [7:0]  field_byte;
+
+    always_ff @(posedge rx_clk or negedge rx_clr_n) begin
+        if (!rx_clr_n)     shifting <= '0;
+        else if (rx_rst_n) shifting <= taking ? '{destination_mac:  position.destination_mac,
+                                                  source_mac:       position.source_mac,
+                                                  total_length:     position.total_length,
+                                                  sender:           position.sender,
+                                                  destination_ip:   position.destination_ip,
+                                                  source_port:      position.source_port,
+                                                  destination_port: position.destination_port,
+                                                  target_ip:        position.target_ip,
+                                                  payload:          position.payload}
+                                               : '0;
+    end
+
+    always_ff @(posedge rx_clk) field_byte <= rx_byte;
+
     logic [47:0]  destination_mac, source_mac;
     logic [79:0]  sender;
     logic [31:0]  destination_ip, target_ip;
@@ -211,15 +246,15 @@ module trc_mac_rx
     logic [111:0] payload;  // payload bytes 0 to 11, 14 and 15
 
     always_ff @(posedge rx_clk) begin
-        if (taking && position.destination_mac)  destination_mac  <= {destination_mac[39:0], rx_byte};
-        if (taking && position.source_mac)       source_mac       <= {source_mac[39:0], rx_byte};
-        if (taking && position.total_length)     total_length     <= {total_length[7:0], rx_byte};
-        if (taking && position.sender)           sender           <= {sender[71:0], rx_byte};
-        if (taking && position.destination_ip)   destination_ip   <= {destination_ip[23:0], rx_byte};
-        if (taking && position.source_port)      source_port      <= {source_port[7:0], rx_byte};
-        if (taking && position.destination_port) destination_port <= {destination_port[7:0], rx_byte};
-        if (taking && position.target_ip)        target_ip        <= {target_ip[23:0], rx_byte};
-        if (taking && position.payload)          payload          <= {payload[103:0], rx_byte};
+        if (shifting.destination_mac)  destination_mac  <= {destination_mac[39:0], field_byte};
+        if (shifting.source_mac)       source_mac       <= {source_mac[39:0], field_byte};
+        if (shifting.total_length)     total_length     <= {total_length[7:0], field_byte};
+        if (shifting.sender)           sender           <= {sender[71:0], field_byte};
+        if (shifting.destination_ip)   destination_ip   <= {destination_ip[23:0], field_byte};
+        if (shifting.source_port)      source_port      <= {source_port[7:0], field_byte};
+        if (shifting.destination_port) destination_port <= {destination_port[7:0], field_byte};
+        if (shifting.target_ip)        target_ip        <= {target_ip[23:0], field_byte};
+        if (shifting.payload)          payload          <= {payload[103:0], field_byte};
     end
 
     // Bytes 38 and 39 are the ARP target address or the UDP length
@@ -380,7 +415,7 @@ module trc_mac_rx
 
     // Header sums and compares ahead of the frame end. Every frame that can
     // pass the FCS check has held its header and payload fields for at least
-    // six cycles by then, the payload field ending at byte 57. The CRC and
+    // five cycles by then, the payload field ending at byte 57. The CRC and
     // length are final from the cycle after the last byte, one cycle before
     // the first stage reads them.
     logic [16:0] checksum_fold_q;
@@ -462,8 +497,9 @@ module trc_mac_rx
     logic [6:0] copy_index;
     logic       copying;
     logic       dispatch, frame_good;
-    logic       is_arp, is_credit, is_session, is_request;
+    logic       is_credit, is_session, is_request;
     logic       arp_take, session_take, credit_take, request_take;
+    logic       arp_next, credit_next, session_next, session_next_take;
     logic       count_drop, count_fcs, drop_pulse, fcs_pulse;
     logic       request_room;
     logic       credit_holds_session;
@@ -471,29 +507,41 @@ module trc_mac_rx
     assign copy_length = 7'(request_count[5:0] * 2 + 5);
 
     // Second stage after the frame, the frame kind as one-cycle pulses
-    always_ff @(posedge rx_clk or negedge rx_clr_n) begin
-        if (!rx_clr_n) begin
-            dispatch   <= 1'b0;
-            frame_good <= 1'b0;
-            is_arp     <= 1'b0;
-            is_credit  <= 1'b0;
-            is_session <= 1'b0;
-            is_request <= 1'b0;
-        end else if (rx_rst_n) begin
-            dispatch   <= evaluate;
-            frame_good <= fcs_good;
-            is_arp     <= evaluate && fcs_good && (for_card || broadcast) && arp_request;
-            is_credit  <= evaluate && fcs_good && for_card && ipv4_good && credit_port;
-            is_session <= evaluate && fcs_good && for_card && ipv4_good && session_port;
-            is_request <= evaluate && fcs_good && for_card && ipv4_good && register_port;
-        end
-    end
+    assign arp_next     = evaluate && fcs_good && (for_card || broadcast) && arp_request;
+    assign credit_next  = evaluate && fcs_good && for_card && ipv4_good && credit_port;
+    assign session_next = evaluate && fcs_good && for_card && ipv4_good && session_port;
 
     // A waiting session open is kept against a later credit, every other
     // waiting entry is replaced by the newer one.
-    assign arp_take     = is_arp && !arp_valid;
-    assign session_take = is_session && !destination_valid;
-    assign credit_take  = (is_credit && !(credit_valid && credit_holds_session)) || session_take;
+    // The takes enable up to 112 data flip-flops, so they are decided a
+    // cycle ahead against the waiting flags of the next cycle. Frame ends
+    // are at least two cycles apart, so no take can set those flags in
+    // between.
+    assign session_next_take = session_next && !(destination_valid && !destination_ready);
+
+    always_ff @(posedge rx_clk or negedge rx_clr_n) begin
+        if (!rx_clr_n) begin
+            dispatch     <= 1'b0;
+            frame_good   <= 1'b0;
+            is_credit    <= 1'b0;
+            is_session   <= 1'b0;
+            is_request   <= 1'b0;
+            arp_take     <= 1'b0;
+            session_take <= 1'b0;
+            credit_take  <= 1'b0;
+        end else if (rx_rst_n) begin
+            dispatch     <= evaluate;
+            frame_good   <= fcs_good;
+            is_credit    <= credit_next;
+            is_session   <= session_next;
+            is_request   <= evaluate && fcs_good && for_card && ipv4_good && register_port;
+            arp_take     <= arp_next && !(arp_valid && !arp_ready);
+            session_take <= session_next_take;
+            credit_take  <= (credit_next && !(credit_valid && !credit_ready && credit_holds_session))
+                            || session_next_take;
+        end
+    end
+
     assign request_take = is_request && !copying && core_side_rst_n && request_room;
 
     assign count_fcs  = dispatch && !frame_good;
@@ -502,13 +550,9 @@ module trc_mac_rx
     always_ff @(posedge rx_clk or negedge rx_clr_n) begin
         if (!rx_clr_n) begin
             arp_valid            <= 1'b0;
-            arp_data             <= '0;
             destination_valid    <= 1'b0;
-            destination_data     <= '0;
             reply_valid          <= 1'b0;
-            reply_data           <= '0;
             credit_valid         <= 1'b0;
-            credit_data          <= '0;
             credit_holds_session <= 1'b0;
             drop_pulse           <= 1'b0;
             fcs_pulse            <= 1'b0;
@@ -519,24 +563,16 @@ module trc_mac_rx
             if (destination_valid && destination_ready) destination_valid <= 1'b0;
             if (credit_valid && credit_ready)           credit_valid      <= 1'b0;
 
-            if (arp_take) begin
-                arp_valid <= 1'b1;
-                arp_data  <= sender;
-            end
+            if (arp_take) arp_valid <= 1'b1;
 
             if (credit_take) begin
                 credit_valid         <= 1'b1;
                 credit_holds_session <= is_session;
-                credit_data          <= {payload_type, payload[95:16], payload[0]};
             end
 
-            if (session_take) begin
-                destination_valid <= 1'b1;
-                destination_data  <= {payload[95:80], source_mac, sender[47:16], source_port};
-            end
+            if (session_take) destination_valid <= 1'b1;
 
             reply_valid <= is_credit;
-            if (is_credit) reply_data <= {source_mac, sender[47:16], source_port};
 
             drop_pulse <= count_drop;
             fcs_pulse  <= count_fcs;
@@ -544,6 +580,33 @@ module trc_mac_rx
             if (fcs_pulse)  fcs_error_count      <= fcs_error_count + 1'b1;
         end
     end
+
+    // Entry data
+    // The data is read only behind its valid, so it needs no clear, and the
+    // takes stay low in reset, so it needs no hold.
+    always_ff @(posedge rx_clk) begin
+        if (arp_take)     arp_data         <= sender;
+        if (credit_take)  credit_data      <= {payload_type, payload[95:16], payload[0]};
+        if (session_take) destination_data <= {payload[95:80], source_mac, sender[47:16], source_port};
+        if (is_credit)    reply_data       <= {source_mac, sender[47:16], source_port};
+    end
+
+`ifndef SYNTHESIS
+    // Early takes against the waiting flags of their own cycle
+    logic arp_seen;
+
+    always_ff @(posedge rx_clk or negedge rx_clr_n) begin
+        if (!rx_clr_n)     arp_seen <= 1'b0;
+        else if (rx_rst_n) arp_seen <= arp_next;
+    end
+
+    always_ff @(posedge rx_clk)
+        if (rx_rst_n && (arp_take != (arp_seen && !arp_valid)
+                         || session_take != (is_session && !destination_valid)
+                         || credit_take != ((is_credit && !(credit_valid && credit_holds_session))
+                                            || (is_session && !destination_valid))))
+            $error("trc_mac_rx: an early take differs from the waiting flags of its cycle");
+`endif
 
     // ------------------------------------------------------------------------
     // Copy of a whole request into the crossing FIFO
