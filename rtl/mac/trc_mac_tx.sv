@@ -60,13 +60,39 @@ module trc_mac_tx
     logic        free_bank;
     logic        send_bank;
 
-    assign item_ready = tx_rst_n && !bank_full[fill_bank];
+    // The port's ready is registered ahead as fill_open, the inverse of
+    // bank_full[fill_bank], so that the many enables behind the item port
+    // start at two flip-flops.
+    logic        fill_open, fill_done, fill_bank_next;
+    logic [1:0]  bank_full_next;
+
+    assign item_ready = tx_rst_n && fill_open;
 
     // A slot's sequence goes to word 1 in place of the slot's own words 0
     // and 1, which the datagram header replaces. Status items carry nine
     // fields that go to payload words 1 to 9. The address and the skip of
     // slot word 1 are registered with the count of the word before.
     assign fill_write = filling && item_valid && item_ready && !item_data[32] && !fill_skip;
+
+    assign fill_done      = item_valid && item_ready && !item_data[32] && filling && fill_count == fill_last;
+    assign fill_bank_next = fill_bank ^ fill_done;
+
+    always_comb begin
+        bank_full_next = bank_full;
+        if (free_bank) bank_full_next[send_bank] = 1'b0;
+        if (fill_done) bank_full_next[fill_bank] = 1'b1;
+    end
+
+    always_ff @(posedge tx_clk or negedge tx_clr_n) begin
+        if (!tx_clr_n)     fill_open <= 1'b1;
+        else if (tx_rst_n) fill_open <= !bank_full_next[fill_bank_next];
+    end
+
+`ifndef SYNTHESIS
+    always_ff @(posedge tx_clk)
+        if (tx_clr_n && fill_open != !bank_full[fill_bank])
+            $error("trc_mac_tx: the registered item ready differs from the fill bank's state");
+`endif
 
     always_ff @(posedge tx_clk or negedge tx_clr_n) begin
         if (!tx_clr_n) begin
@@ -131,32 +157,37 @@ module trc_mac_tx
     end
 
     // A promotion is decided a cycle ahead. Nothing that it reads can change
-    // in that cycle except by a new destination, which still wins.
-    logic promote_due;
-
+    // in that cycle except by a new destination, which still wins, and that
+    // destination is already in the crossing's valid.
     always_ff @(posedge tx_clk or negedge tx_clr_n) begin
-        if (!tx_clr_n) promote_due <= 1'b0;
-        else if (tx_rst_n) promote_due <= !destination_arrived && !promote && pending_valid
-                                      && bank_full[send_bank] && pending_match[send_bank];
+        if (!tx_clr_n) promote <= 1'b0;
+        else if (tx_rst_n) promote <= !destination_arrived && !promote && pending_valid && !destination_valid
+                                  && bank_full[send_bank] && pending_match[send_bank];
     end
-
-    assign promote = promote_due && !destination_arrived;
 
     always_ff @(posedge tx_clk or negedge tx_clr_n) begin
         if (!tx_clr_n) begin
-            pending_valid       <= 1'b0;
-            pending_destination <= '0;
-            current_valid       <= 1'b0;
-            current_destination <= '0;
+            pending_valid <= 1'b0;
+            current_valid <= 1'b0;
         end else if (tx_rst_n) begin
             if (destination_arrived) begin
-                pending_valid       <= 1'b1;
-                pending_destination <= destination_data;
+                pending_valid <= 1'b1;
             end else if (promote) begin
-                pending_valid       <= 1'b0;
-                current_valid       <= 1'b1;
-                current_destination <= pending_destination;
+                pending_valid <= 1'b0;
+                current_valid <= 1'b1;
             end
+        end
+    end
+
+    // Both loads are flags that tx_rst_n holds low, so the 112-bit enables
+    // take no hold term.
+    always_ff @(posedge tx_clk or negedge tx_clr_n) begin
+        if (!tx_clr_n) begin
+            pending_destination <= '0;
+            current_destination <= '0;
+        end else begin
+            if (destination_arrived) pending_destination <= destination_data;
+            if (promote)             current_destination <= pending_destination;
         end
     end
 
@@ -444,6 +475,15 @@ module trc_mac_tx
         else if (tx_rst_n) response_due <= response_complete_count != response_started;
     end
 
+    // Response words
+    // fetch_slot is one-hot only in S_FETCH and is clear in reset, so its
+    // bits alone enable the two words, which are read only in the frame that
+    // loads them.
+    always_ff @(posedge tx_clk) begin
+        if (response_valid && fetch_slot[3]) response_type_word  <= response_data[31:0];
+        if (response_valid && fetch_slot[4]) response_count_word <= response_data[31:0];
+    end
+
     always_ff @(posedge tx_clk or negedge tx_clr_n) begin
         if (!tx_clr_n) begin
             state               <= S_IDLE;
@@ -451,8 +491,6 @@ module trc_mac_tx
             arp_pending         <= 1'b0;
             response_started    <= '0;
             fetch_slot          <= '0;
-            response_type_word  <= '0;
-            response_count_word <= '0;
             frame_mac           <= '0;
             frame_ip            <= '0;
             frame_port          <= '0;
@@ -554,9 +592,7 @@ module trc_mac_tx
                         if (fetch_slot[0]) frame_mac[47:16] <= response_data[31:0];
                         if (fetch_slot[1]) {frame_mac[15:0], frame_port} <= response_data[31:0];
                         if (fetch_slot[2]) frame_ip <= response_data[31:0];
-                        if (fetch_slot[3]) response_type_word <= response_data[31:0];
                         if (fetch_slot[4]) begin
-                            response_count_word <= response_data[31:0];
                             register_frame      <= 1'b1;
                             payload_bytes       <= 16'd8 + {response_data[28:16], 3'b000};
                             state               <= S_PREPARE;
