@@ -361,12 +361,13 @@ module trc_mac_tx
     // The header is read from the frame fields in two registered steps, a
     // word and then its byte, so the header position runs two bytes ahead of
     // the wire. The word is picked by one-hot registers, one set for each
-    // kind of frame, which keeps the selection to a few levels of logic. The
-    // fields hold still from S_PREPARE to the end of the frame.
+    // kind of frame. Each kind's pick has its own register and the two are
+    // merged in the byte step, which keeps either step to a few levels of
+    // logic. The fields hold still from S_PREPARE to the end of the frame.
     logic [383:0] arp_image, ipv4_image;
     logic [11:0]  arp_word, ipv4_word;
     logic [1:0]   header_lane, header_lane_q;
-    logic [31:0]  header_select, header_word;
+    logic [31:0]  arp_select, ipv4_select, arp_header_word, ipv4_header_word, header_word;
     logic [7:0]   header_byte;
 
     assign arp_image  = {frame_mac, card_mac, ETHERTYPE_ARP,
@@ -380,16 +381,21 @@ module trc_mac_tx
                          frame_port, udp_length, 16'h0000, 48'h0};
 
     always_comb begin
-        header_select = '0;
-        for (int word = 0; word < 12; word++)
-            header_select |= ({32{arp_word[word]}} & arp_image[32*(11 - word) +: 32])
-                             | ({32{ipv4_word[word]}} & ipv4_image[32*(11 - word) +: 32]);
+        arp_select  = '0;
+        ipv4_select = '0;
+        for (int word = 0; word < 12; word++) begin
+            arp_select  |= {32{arp_word[word]}} & arp_image[32*(11 - word) +: 32];
+            ipv4_select |= {32{ipv4_word[word]}} & ipv4_image[32*(11 - word) +: 32];
+        end
     end
 
+    assign header_word = arp_header_word | ipv4_header_word;
+
     always_ff @(posedge tx_clk) begin
-        header_word   <= header_select;
-        header_lane_q <= header_lane;
-        header_byte   <= header_word[8*(3 - int'(header_lane_q)) +: 8];
+        arp_header_word  <= arp_select;
+        ipv4_header_word <= ipv4_select;
+        header_lane_q    <= header_lane;
+        header_byte      <= header_word[8*(3 - int'(header_lane_q)) +: 8];
     end
 
     // ------------------------------------------------------------------------
