@@ -313,7 +313,8 @@ module trc_rgmii_host #(
             || {frame[20], frame[21]} != 16'h4000 || frame[22] != 8'd64 || frame[23] != 8'd17
             || ip_length != udp_length + 20 || {frame[40], frame[41]} != 16'h0
             || {frame[30], frame[31], frame[32], frame[33]} != HOST_IP
-            || {frame[36], frame[37]} != HOST_PORT) begin
+            || {frame[36], frame[37]} != HOST_PORT
+            || {frame[0], frame[1], frame[2], frame[3], frame[4], frame[5]} != HOST_MAC) begin
             $display("ERROR host: IPv4 or UDP header wrong %0d %0d %h %h %h", ip_length, udp_length,
                      {frame[30], frame[31], frame[32], frame[33]}, {frame[36], frame[37]}, ip_checksum(ip_header));
             header_failures++;
