@@ -275,6 +275,63 @@ The receive path takes its own final stage (``receive_stage``), a sibling of
 side of the request crossing and are cleared by ``rx_core_stage``, so a core
 reset ends a copy with the clear.
 
+The data registers of the MAC that are read only behind a valid take neither
+a clear nor a hold. Each is loaded by a flag or a request that is itself a
+register cleared and held by the stages of its own side, so the flag is low
+whenever the hold is low, including the cycle between the release of the
+parent and that of the final stage. Every register is loaded again before
+its valid rises, so no reader sees the value that a clear would have given.
+This takes the wide buses off the clear nets and the hold stages out of
+their enables (``runs/mac_enable_paths.rst``). The registers are shown in
+the table below, 1,723 flip-flops in all.
+
+================================================  =====  ==========================  =============================
+Register                                          Bits   Loaded on                   Read behind
+================================================  =====  ==========================  =============================
+``held`` of the six MAC handshakes                537    every cycle without a       the destination's load
+                                                         request
+``destination_data`` of the six MAC handshakes    537    the request's first cycle   ``destination_valid``, or
+                                                         at the destination          ``address_seen`` in transmit
+``receive.arp_data``                              80     ``arp_take``                ``arp_valid``
+``receive.credit_data``                           89     ``credit_take``             ``credit_valid``
+``receive.destination_data``                      112    ``session_take``            ``destination_valid``
+``receive.reply_data``                            96     ``is_credit``               ``reply_valid``
+``kept_destination``                              112    ``destination_valid``       ``destination_owed``, set only
+                                                                                     after ``destination_kept``
+``reply_waiting``                                 96     ``reply_valid``             ``reply_owed``
+``transmit.response_type_word``,                  64     ``fetch_slot`` bits 3, 4    the response frame that
+``response_count_word``                                  with ``response_valid``     loads them
+================================================  =====  ==========================  =============================
+
+The six MAC handshakes are built without ``DATA_CLEAR`` (TRC Mismatch Logger
+Clock Crossing List, section 1). ``transmit.pending_destination`` and
+``current_destination`` keep their clear but load on ``destination_arrived``
+and ``promote`` without the hold term. The registers added are cleared and
+held like their neighbours: the nine field shift flags ``receive.shifting``,
+the early takes ``arp_take``, ``session_take`` and ``credit_take`` (which
+replace ``is_arp``), and ``transmit.fill_open``, which is cleared to 1.
+``promote`` is now a register and replaces ``promote_due``. ``trc_mac_rx``
+stops the simulation when an early take differs from the take that the
+waiting flags of its own cycle give, and ``trc_mac_tx`` when ``fill_open``
+differs from the inverse of ``bank_full[fill_bank]``.
+
+The clear nets of the MAC in the flattened netlist are shown in the table
+below, before and after this change. The control sets stay at 68.
+
+=========================  ==================  ======  =====
+Net                        Stage               Before  After
+=========================  ==================  ======  =====
+``mac.rx_clr_n``           ``rx_top_stage``    905     331
+``mac.rx_core_clr_n``      ``rx_core_stage``   232     152
+``mac.rx_tx_clr_n``        ``rx_tx_stage``     297     9
+``mac.rx_sdram_rst_n``     ``rx_sdram_stage``  92      3
+``mac.core_rx_clr_n``      ``core_rx_stage``   145     65
+``mac.core_tx_clr_n``      ``core_tx_stage``   149     69
+``mac.tx_rx_clr_n``        ``tx_rx_stage``     300     12
+``mac.tx_core_clr_n``      ``tx_core_stage``   1,061   918
+``mac.sdram_rx_rst_n``     ``sdram_rx_stage``  93      4
+=========================  ==================  ======  =====
+
 A port's own reset closes and opens it as before. A far reset closes it one
 near cycle later than a combination in logic did, at most four near cycles
 after the far final stage falls (three synchronizer edges and the stage), and

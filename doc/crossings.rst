@@ -16,7 +16,12 @@ two-flop level synchronizer (``trc_sync``), the Gray count
 (``trc_gray_sync``), the dual-clock FIFO (``trc_async_fifo``), the four-phase
 handshake (``trc_handshake``) and the reset synchronizer
 (``trc_reset_sync``). A handshake built with ``EVENT_ONLY`` carries an event
-without data and has no data registers. The methods of the specification are those of the TRC
+without data and has no data registers. A handshake built with
+``DATA_CLEAR`` off, as are the six of ``trc_mac``, has no clear or hold on
+its data. Its source register follows the source while no request is out,
+so it takes the accepted word on the edge that raises the request and holds
+it until the request falls, and the destination register loads in the first
+cycle that sees the request. The methods of the specification are those of the TRC
 Mismatch Logger Specification, section 16.
 
 ``scripts/check_crossings.py`` finds the crossings in a netlist that yosys

@@ -177,7 +177,7 @@ third above its clock.
 | Encoder, slot builder | `core_clk` 100 MHz | 124.4 to 127.5, 113.7 to 117.1 MHz | `make timing-encoder`, 88e5066 |
 | SDRAM controller | `sdram_clk` 133 MHz | 159.7, 153.1, 171.3 MHz, seeds 1 to 3 | `make spill-timing`, fa02bf0 |
 | Spill manager | `sdram_clk` 133 MHz, `tx_clk` 166 MHz, `core_clk` 100 MHz | 141.3 to 148.9, 165.1 to 188.2, 132.3 to 157.2 MHz, seeds 1 to 3; `tx_clk` of seed 3 misses by 0.9 MHz (known issue 31) | `make spill-timing`, fa02bf0 |
-| MAC | `tx_clk`, `rx_clk` 166 MHz | 169.1 to 181.0, 173.1 to 187.4 MHz, seeds 1 to 3 | `make mac-timing mac-seeds`, 664b1d9 |
+| MAC | `tx_clk`, `rx_clk` 166 MHz | 180.6 to 191.9, 190.1 to 197.6 MHz, seeds 1 to 3 | `make mac-timing mac-seeds`, 2f67215 |
 | Register unit | `core_clk` 100 MHz | 105.2 MHz routed, seed 1 (111.4 to 112.0 MHz at b4f8376 on f194fe7) | `make regs-timing`, fa02bf0 |
 
 ### Open
@@ -199,7 +199,7 @@ run.
    the byte parity trees into the leaf's beat parity flag and bad-word
    count, 1.6 ns short. `sdram_clk` fails on the spill manager's replay
    position enable, `rx_clk` on the clear of the receive crossing
-   registers, and the lane clocks on the training, alignment and FIFO
+   registers (whose RTL has since changed, see below), and the lane clocks on the training, alignment and FIFO
    write logic, which the placer spreads between the pins and the block
    RAM rows. Registers at the lane-to-merge and MAC boundaries took
    `core_clk` from 42.2 to 45.4 MHz to these figures. A parity check in
@@ -213,7 +213,11 @@ run.
    second `make pnr` of fa02bf0, with the same placement checksum, reached
    `core_clk` 60.8 in place of 64.7 MHz and different figures on every
    clock, so router2 does not repeat and design review P5 stays open. The regions of `flow/floorplan.py` were not tried at
-   this fill.
+   this fill. The MAC's failing `rx_clk` and `tx_clk` classes, the
+   clears of its data registers and the wide enables that started at a
+   LUT, were removed in the RTL of 2f67215 (MAC Enable Paths Run Record),
+   but no full-device routing of that RTL has been run, so both clocks
+   stay listed here.
 2. The design is above the requirement's estimate of 48,550 LUTs. It
    packs to 67,545 of 83,640 logic cells, 80.8 percent, with 56,908
    flip-flops and 116 of 208 EBR in the packing of `make pnr` at fa02bf0,
