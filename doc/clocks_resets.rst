@@ -299,8 +299,8 @@ Register                                          Bits   Loaded on              
 ``kept_destination``                              112    ``destination_valid``       ``destination_owed``, set only
                                                                                      after ``destination_kept``
 ``reply_waiting``                                 96     ``reply_valid``             ``reply_owed``
-``transmit.response_type_word``,                  64     ``fetch_slot`` bits 3, 4    the response frame that
-``response_count_word``                                  with ``response_valid``     loads them
+``response_type_word``, ``response_count_word``   64     ``fetch_slot`` bits 3, 4    the response frame that
+                                                         with ``response_valid``     loads them
 ================================================  =====  ==========================  =============================
 
 The six MAC handshakes are built without ``DATA_CLEAR`` (TRC Mismatch Logger

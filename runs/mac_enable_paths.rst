@@ -101,17 +101,16 @@ review cases ran with ``make -j3`` on their targets under
 ``build/sim/review`` before the host model change of 14dbc90, and
 ``make sim-selfcheck`` ran again after it.
 
-==================================================  =======================================
+==================================================  ================================================
 Command                                             Result
-==================================================  =======================================
+==================================================  ================================================
 ``make mac-lint mac-test``                          pass, also with the host change
 ``make mac-timing mac-seeds``                       pass, table above
 ``make check-stage-resets check-resets``            pass, largest clear net 442
 ``make control-sets``                               pass, 68 sets, no LSR from a LUT
-``session_restart``, ``reset_core``,                pass
-``reset_tx``, ``reset_rx``
+``reset_tx``, ``reset_rx``                          pass, as do ``session_restart`` and ``reset_core``
 ``make sim-selfcheck``                              pass, also with the host change
-==================================================  =======================================
+==================================================  ================================================
 
 The item port of the MAC is ready in the first cycle after its transmit
 reset in ``reset_tx``, as before::
