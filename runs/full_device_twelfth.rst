@@ -56,3 +56,39 @@ Pinning removes the spread between runs, not the spread between seeds, so
 every figure still needs the seeds of ``make pnr-seeds``. A race that falls
 at a scheduler switch can still make two pinned runs differ, which is why
 ``make pnr-repeat`` compares them rather than assuming it.
+
+3. Placement Regions
+====================
+
+The regions of ``flow/floorplan.py`` had not been tried at the fill of
+fa02bf0. With its defaults the script stops before placement, because the
+lane strips grow until their 48 block RAMs fit at the edge fill of 0.92,
+which takes 34 columns each and leaves the side A tree strip at 92.5
+percent::
+
+    lane_a    91 124      9  93    14827/21216    13353/21216    24/2652      48/56
+    tree_a    69  90      9  93    12693/13728    9462/13728     0/1716       0/40
+
+With ``FLOORPLAN_EDGE_FILL=0.96`` the top band rises to 94.6 percent and the
+script stops again. A copy of the script outside the repository that fills
+the block RAM sites of a strip completely and keeps 0.92 for the logic
+derived the regions below, every one between 75 and 88 percent full.
+
+==========  ========  =======  =============  =============
+Group       Columns   Rows     COMB           FF
+==========  ========  =======  =============  =============
+``top``     X2-X124   Y2-Y8    5,583/6,888    5,281/6,888
+``lane_a``  X96-X124  Y9-Y93   14,827/18,096  13,353/18,096
+``lane_b``  X2-X28    Y9-Y93   14,830/16,848  13,354/16,848
+``tree_b``  X29-X55   Y9-Y93   12,675/16,848  9,458/16,848
+``core``    X56-X69   Y9-Y93   6,626/8,736    4,926/8,736
+``tree_a``  X70-X95   Y9-Y93   12,693/16,224  9,462/16,224
+==========  ========  =======  =============  =============
+
+The static placer finished its analytic pass on seeds 5, 1 and 3 within
+about two minutes, with the cells still 15 to 16 percent overlapped, and then
+stayed in its strict legalization of all 85,081 cells for 49 minutes on each
+seed, when the runs were stopped. The same legalization without regions
+takes seconds. This repeats the test-netlist runs of the floorplan
+(TRC Mismatch Logger Floorplan, section 6) at 80.8 percent, so the committed
+flow keeps placing without regions.
