@@ -88,7 +88,7 @@ Group       Columns   Rows     COMB           FF
 The static placer finished its analytic pass on seeds 5, 1 and 3 within
 about two minutes, with the cells still 15 to 16 percent overlapped, and then
 stayed in its strict legalization of all 85,081 cells for 49 minutes on each
-seed, when the runs were stopped. The same legalization without regions
-takes seconds. This repeats the test-netlist runs of the floorplan
+seed, when the runs were stopped, where a whole placement without regions
+takes 7 to 10 minutes. This repeats the test-netlist runs of the floorplan
 (TRC Mismatch Logger Floorplan, section 6) at 80.8 percent, so the committed
 flow keeps placing without regions.
