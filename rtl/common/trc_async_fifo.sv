@@ -73,9 +73,16 @@ module trc_async_fifo #(
     logic                fetch;
     logic                ram_valid;
     logic                ram_moves;
+    logic                ram_free;
 
     assign ram_moves = ram_valid && (!read_valid || read_ready);
-    assign fetch     = (fetch_pointer != write_pointer_at_read) && (!ram_valid || ram_moves);
+    assign ram_free  = !ram_valid || ram_moves;
+    assign fetch     = ram_free && (fetch_pointer != write_pointer_at_read);
+
+    // The RAM reads its next row whenever the read register is free, also
+    // before that row has been written, so the pointer compare stays off the
+    // block RAM clock enable. Such a read lands in a register that ram_valid
+    // marks empty, and the row is read again once its pointer has crossed.
 
     // With TRC_RAM_PRIMITIVES defined, synthesis takes that register from
     // the block RAM itself (REGMODE OUTREG), which inference can not do, and
@@ -104,7 +111,7 @@ module trc_async_fifo #(
                 .write_address (write_pointer[8:0]),
                 .write_data    (write_slice),
                 .read_clk      (read_clk),
-                .read_enable   (fetch),
+                .read_enable   (ram_free),
                 .output_enable (ram_moves),
                 .read_address  (fetch_pointer[8:0]),
                 .read_data     (read_slice)
@@ -125,7 +132,7 @@ module trc_async_fifo #(
         end
 
         always_ff @(posedge read_clk) begin
-            if (fetch) ram_data <= memory[fetch_pointer[DEPTH_LOG2-1:0]];
+            if (ram_free) ram_data <= memory[fetch_pointer[DEPTH_LOG2-1:0]];
         end
 
         always_ff @(posedge read_clk) begin
