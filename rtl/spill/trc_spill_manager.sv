@@ -413,8 +413,12 @@ module trc_spill_manager #(
     // Write words, high half of each beat first
     logic word_low;
 
+    // A write burst takes 256 words on consecutive cycles, so every high word
+    // is followed by its low word. The beat is therefore taken on word_low
+    // alone, which keeps the controller's write_ready off the FIFO read
+    // enable.
     assign write_data       = word_low ? input_beat[31:0] : input_beat[63:32];
-    assign input_beat_ready = write_ready && word_low;
+    assign input_beat_ready = word_low;
 
     always_ff @(posedge sdram_clk or negedge input_sdram_clr_n) begin
         if (!input_sdram_clr_n) word_low <= 1'b0;
@@ -427,6 +431,8 @@ module trc_spill_manager #(
     always_ff @(posedge sdram_clk)
         if (input_sdram_rst_n && write_ready && !input_beat_valid)
             $error("trc_spill_manager: slot word written to the SDRAM before it crossed");
+        else if (input_sdram_rst_n && word_low && !write_ready)
+            $error("trc_spill_manager: write burst stopped after a high word");
 `endif
 
     // ------------------------------------------------------------------------
