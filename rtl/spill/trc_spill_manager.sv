@@ -504,6 +504,7 @@ module trc_spill_manager #(
     logic        apply_advance;
     logic        apply_ignore;
     logic        apply_resend;
+    logic        apply_behind;
     logic [31:0] apply_next;
     logic [31:0] apply_limit;
     logic [15:0] apply_session;
@@ -537,6 +538,7 @@ module trc_spill_manager #(
             apply_advance  <= 1'b0;
             apply_ignore   <= 1'b0;
             apply_resend   <= 1'b0;
+            apply_behind   <= 1'b0;
             apply_next     <= '0;
             apply_limit    <= '0;
             apply_session  <= '0;
@@ -583,6 +585,14 @@ module trc_spill_manager #(
             apply_advance <= range_offset != 32'd0;
             apply_ignore  <= range_type == TYPE_CREDIT && (range_session != session
                           || range_offset > range_window);
+
+            // Replay position behind the credit, tested a cycle early to keep
+            // the 32-bit compare off the replay enable. A load in this cycle
+            // moves replay by one, which still ends on the credit's slot. A
+            // resend or transmit reset moves it to acked, which is behind
+            // exactly when the credit advances.
+            apply_behind  <= (resend_due || !output_up) ? range_offset != 32'd0
+                                                        : $signed(replay - range_next) < 0;
         end
     end
 
@@ -606,7 +616,6 @@ module trc_spill_manager #(
     logic [9:0]  tx_used_copy;
     logic        tx_room;
     logic [15:0] status_interval_last;
-    logic [15:0] resend_timeout_last;
 
     always_ff @(posedge sdram_clk or negedge sdram_clr_n) begin
         if (!sdram_clr_n) begin
@@ -616,7 +625,6 @@ module trc_spill_manager #(
             tx_used_copy         <= '0;
             tx_room              <= 1'b0;
             status_interval_last <= '0;
-            resend_timeout_last  <= '0;
         end else if (sdram_rst_n) begin
             limit_gap            <= limit - replay;
             limit_allows         <= !limit_gap[31] && limit_gap != '0;
@@ -625,7 +633,6 @@ module trc_spill_manager #(
                                  <= 11'(TX_DEPTH - SLOT_ITEM - 1);
             waiting              <= written != replay && (session == 16'd0 || !limit_allows);
             status_interval_last <= status_interval == 16'd0 ? 16'd0 : status_interval - 1'b1;
-            resend_timeout_last  <= resend_timeout == 16'd0 ? 16'd0 : resend_timeout - 1'b1;
         end
     end
 
@@ -676,7 +683,7 @@ module trc_spill_manager #(
         replay_next = load_read ? replay + 1'b1 : replay;
         if (apply_stage && apply_open)
             replay_next = acked;
-        else if (apply_stage && apply_credit && (apply_resend || $signed(replay - apply_next) < 0))
+        else if (apply_stage && apply_credit && (apply_resend || apply_behind))
             replay_next = apply_next;
         if (resend_due || !output_up)
             replay_next = acked_next;
@@ -686,8 +693,17 @@ module trc_spill_manager #(
     // that the resend decision needs no 32-bit compare
     logic all_acked;
 
-    assign resend_due = millisecond_tick && !all_acked && !acked_advanced
-                     && resend_timer >= resend_timeout_last;
+    // The timeout test is registered a cycle before its use. The timer moves
+    // only by a clear or on a tick, and ticks are more than a cycle apart, so
+    // the flag is current in every tick cycle. It compares against the
+    // timeout of the cycle before, as the registered limit did.
+    logic [16:0] resend_timer_plus;
+    logic        resend_clear;
+    logic        resend_expired;
+
+    assign resend_timer_plus = {1'b0, resend_timer} + 17'd1;
+    assign resend_clear      = all_acked || acked_advanced || resend_due;
+    assign resend_due        = millisecond_tick && !all_acked && !acked_advanced && resend_expired;
 
     logic [15:0] header_session [2];
     logic [31:0] header_sequence [2];
@@ -714,6 +730,7 @@ module trc_spill_manager #(
             request_slot    <= '0;
             prefer_read     <= 1'b0;
             resend_timer    <= '0;
+            resend_expired  <= 1'b0;
             status_timer    <= '0;
             status_pending  <= 1'b0;
             header_count    <= '0;
@@ -777,10 +794,12 @@ module trc_spill_manager #(
             else if (load_read && replay == sent) all_acked <= 1'b0;
 
             // Resend when no credit advances the acknowledged pointer
-            if (all_acked || acked_advanced || resend_due)
+            if (resend_clear)
                 resend_timer <= '0;
             else if (millisecond_tick)
-                resend_timer <= resend_timer + 1'b1;
+                resend_timer <= resend_timer_plus[15:0];
+            resend_expired <= resend_clear ? (resend_timeout <= 16'd1)
+                                           : (resend_timer_plus >= {1'b0, resend_timeout});
 
             // Status while slots wait for credit
             if (!waiting) begin
@@ -802,6 +821,19 @@ module trc_spill_manager #(
         if (sdram_rst_n && (all_acked != (acked == sent)
                             || (apply_stage && apply_credit && apply_advance != (apply_next != acked))))
             $error("trc_spill_manager: acknowledged flags differ from the pointers");
+
+    // Early tests against the pointers and the timer they stand for
+    logic [15:0] timeout_before;
+
+    always_ff @(posedge sdram_clk) begin
+        timeout_before <= resend_timeout;
+        if (sdram_rst_n && apply_stage && apply_credit
+            && (apply_behind ? apply_next : replay) != ($signed(replay - apply_next) < 0 ? apply_next : replay))
+            $error("trc_spill_manager: early replay test differs from the pointers");
+        if (sdram_rst_n && millisecond_tick
+            && resend_expired != (resend_timer >= (timeout_before == 16'd0 ? 16'd0 : timeout_before - 1'b1)))
+            $error("trc_spill_manager: early timeout test differs from the timer");
+    end
 `endif
 
     // ------------------------------------------------------------------------
