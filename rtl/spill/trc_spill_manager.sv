@@ -845,7 +845,6 @@ module trc_spill_manager #(
     logic [7:0]  read_word_count;
     logic        header_second;
     logic [3:0]  status_index;
-    logic [3:0]  status_index_next;
     logic [31:0] status_word;
 
     assign header_pop = output_up && !read_valid && data_done && !header_second
@@ -853,26 +852,28 @@ module trc_spill_manager #(
 
     // The status word is selected a cycle ahead to keep the field multiplexer
     // off the staging path, so every field is sent as it stood one cycle
-    // earlier.
-    assign status_index_next = status_busy && output_up && status_index != 4'(STATUS_ITEM - 1)
-                             ? status_index + 1'b1 : 4'd0;
-
+    // earlier. The select is the index registers alone. A transmit reset
+    // ends the item, and the word it then holds is never staged.
     always_ff @(posedge sdram_clk or negedge sdram_clr_n) begin
         if (!sdram_clr_n) begin
             status_word <= '0;
         end else if (sdram_rst_n) begin
-            case (status_index_next)
-                4'd0:    status_word <= {ITEM_STATUS, 8'h00, session};
-                4'd1:    status_word <= sequence_written;
-                4'd2:    status_word <= sequence_sent;
-                4'd3:    status_word <= sequence_acked;
-                4'd4:    status_word <= sequence_limit;
-                4'd5:    status_word <= {15'd0, fill};
-                4'd6:    status_word <= {28'd0, xoff_sync | {4{spill_xoff}}};
-                4'd7:    status_word <= logged_copy;
-                4'd8:    status_word <= lost_copy;
-                default: status_word <= credits_ignored;
-            endcase
+            if (!status_busy) begin
+                status_word <= {ITEM_STATUS, 8'h00, session};
+            end else begin
+                case (status_index)
+                    4'd0:    status_word <= sequence_written;
+                    4'd1:    status_word <= sequence_sent;
+                    4'd2:    status_word <= sequence_acked;
+                    4'd3:    status_word <= sequence_limit;
+                    4'd4:    status_word <= {15'd0, fill};
+                    4'd5:    status_word <= {28'd0, xoff_sync | {4{spill_xoff}}};
+                    4'd6:    status_word <= logged_copy;
+                    4'd7:    status_word <= lost_copy;
+                    4'd8:    status_word <= credits_ignored;
+                    default: status_word <= {ITEM_STATUS, 8'h00, session};
+                endcase
+            end
         end
     end
 
