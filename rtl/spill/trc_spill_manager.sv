@@ -420,11 +420,11 @@ module trc_spill_manager #(
     assign write_data       = word_low ? input_beat[31:0] : input_beat[63:32];
     assign input_beat_ready = word_low;
 
+    // The hold is the clear itself here, so write_ready, the latest input of
+    // this side, drives the enable with no gate in front of it
     always_ff @(posedge sdram_clk or negedge input_sdram_clr_n) begin
         if (!input_sdram_clr_n) word_low <= 1'b0;
-        else if (input_sdram_rst_n) begin
-            if (write_ready)   word_low <= !word_low;
-        end
+        else if (write_ready)   word_low <= !word_low;
     end
 
 `ifndef SYNTHESIS
