@@ -822,17 +822,34 @@ module trc_spill_manager #(
                             || (apply_stage && apply_credit && apply_advance != (apply_next != acked))))
             $error("trc_spill_manager: acknowledged flags differ from the pointers");
 
-    // Early tests against the pointers and the timer they stand for
+    // Resend decision and replay step by the direct tests they replace
     logic [15:0] timeout_before;
+    logic        resend_direct;
+    logic [31:0] replay_direct;
+    logic [31:0] replay_expected;
+    logic        replay_checked;
+
+    assign resend_direct = millisecond_tick && !all_acked && !acked_advanced
+                        && resend_timer >= (timeout_before == 16'd0 ? 16'd0 : timeout_before - 1'b1);
+
+    always_comb begin
+        replay_direct = load_read ? replay + 1'b1 : replay;
+        if (apply_stage && apply_open)
+            replay_direct = acked;
+        else if (apply_stage && apply_credit && (apply_resend || $signed(replay - apply_next) < 0))
+            replay_direct = apply_next;
+        if (resend_direct || !output_up)
+            replay_direct = acked_next;
+    end
 
     always_ff @(posedge sdram_clk) begin
-        timeout_before <= resend_timeout;
-        if (sdram_rst_n && apply_stage && apply_credit
-            && (apply_behind ? apply_next : replay) != ($signed(replay - apply_next) < 0 ? apply_next : replay))
-            $error("trc_spill_manager: early replay test differs from the pointers");
-        if (sdram_rst_n && millisecond_tick
-            && resend_expired != (resend_timer >= (timeout_before == 16'd0 ? 16'd0 : timeout_before - 1'b1)))
-            $error("trc_spill_manager: early timeout test differs from the timer");
+        timeout_before  <= resend_timeout;
+        replay_expected <= replay_direct;
+        replay_checked  <= sdram_clr_n && sdram_rst_n;
+        if (sdram_rst_n && resend_due != resend_direct)
+            $error("trc_spill_manager: resend decision differs from the timer");
+        if (sdram_clr_n && replay_checked && replay != replay_expected)
+            $error("trc_spill_manager: replay position differs from its direct update");
     end
 `endif
 
