@@ -14,7 +14,7 @@ SPILL_VFLAGS  := --binary --timing -O2 -j 4 -Wno-fatal -Wno-lint -Wno-style
 SPILL_FREQ    := 133
 SPILL_SEEDS   := 1 2 3
 
-.PHONY: spill-lint spill-test spill-negative spill-model spill-model-negative spill-timing
+.PHONY: spill-lint spill-test spill-negative spill-planted spill-model spill-model-negative spill-timing
 
 lint: spill-lint
 test: spill-test
@@ -67,6 +67,26 @@ spill-negative: sim/units/spill/tb_spill_manager.sv $(SPILL_RTL) $(SDRAM_RTL) $(
 	    -Mdir $(SPILL_BUILD)/negative $^
 	! $(SPILL_BUILD)/negative/Vtb_spill_manager > $(SPILL_BUILD)/negative.log 2>&1
 	grep -q 'FAIL' $(SPILL_BUILD)/negative.log
+
+# A copy of the manager with one planted fault in the early replay and resend
+# tests must fail the manager testbench with the check's own message
+SPILL_TB_SOURCES := $(filter-out $(SPILL_RTL),$(SDRAM_RTL) $(SPILL_COMMON) $(SDRAM_MODEL))
+
+define spill_planted
+	@dir=$(SPILL_BUILD)/planted/$(1); rm -rf $$dir; mkdir -p $$dir; \
+	sed "$(2)" $(SPILL_RTL) > $$dir/trc_spill_manager.sv; \
+	if cmp -s $(SPILL_RTL) $$dir/trc_spill_manager.sv; then echo "planted $(1) did not apply"; exit 1; fi; \
+	verilator $(SPILL_VFLAGS) --top-module tb_spill_manager -Mdir $$dir/obj sim/units/spill/tb_spill_manager.sv \
+	    $$dir/trc_spill_manager.sv $(SPILL_TB_SOURCES) > $$dir/verilator.log 2>&1 || { echo "planted $(1) does not build"; exit 1; }; \
+	$$dir/obj/Vtb_spill_manager > $$dir/run.log 2>&1; \
+	if grep -q "$(3)" $$dir/run.log && ! grep -q '^PASS' $$dir/run.log; \
+	then echo "planted $(1) caught: $(3)"; else echo "planted $(1) not caught"; exit 1; fi
+endef
+
+spill-planted: sim/units/spill/tb_spill_manager.sv $(SPILL_RTL) $(SPILL_TB_SOURCES)
+	$(call spill_planted,replay_late,s/if (apply_stage \&\& apply_credit \&\& (apply_resend || apply_behind))/if (pointers_moved[0] \&\& apply_credit \&\& (apply_resend || apply_behind))/,replay position differs from its direct update)
+	$(call spill_planted,resend_no_clear,s/resend_expired <= resend_clear ? /resend_expired <= 1'b0 ? /,resend decision differs from the timer)
+	$(call spill_planted,behind_no_resend,s/apply_behind  <= (resend_due || !output_up) ? /apply_behind  <= 1'b0 ? /,replay position differs from its direct update)
 
 # ----------------------------------------------------------------------------
 # Credit model

@@ -419,6 +419,71 @@ module tb_spill_manager;
                            slots_lost, slots_produced));
     endtask
 
+    // ------------------------------------------------------------------------
+    // Acknowledging credit beside a resend tick
+    // ------------------------------------------------------------------------
+    // The replay register takes its resend and credit tests a cycle early,
+    // and each has a term for a pointer that moves in that cycle. These
+    // attempts place a credit that acknowledges one more slot in the cycle
+    // before a resend tick, and with its range stage in the tick cycle.
+    longint sdram_cycle = 0;
+    bit     advanced_before = 1'b0;
+    int     timer_before = 0;
+    int     hits_before_tick = 0;
+    int     hits_at_tick = 0;
+
+    always @(posedge sdram_clk) begin
+        sdram_cycle++;
+        if (dut.millisecond_tick && advanced_before && timer_before >= 2 && !dut.all_acked)
+            hits_before_tick++;
+        if (dut.range_stage && dut.resend_due && dut.range_offset != 0)
+            hits_at_tick++;
+        advanced_before = dut.acked_advanced;
+        timer_before    = int'(dut.resend_timer);
+    end
+
+    // Counts of this testbench's shortened millisecond
+    function automatic int cycles_to_tick();
+        return (9 - int'(dut.millisecond_count)) * 100 + (99 - int'(dut.microsecond_count)) + 1;
+    endfunction
+
+    task automatic send_acknowledge();
+        send_credit(8'h11, host_session, longint'(dut.acked - dut.base) + 1,
+                    longint'(dut.limit - dut.base), 1'b0);
+    endtask
+
+    task automatic credit_tick_case();
+        longint sent_at;
+        int     latency;
+        int     target;
+        int     attempts = 0;
+
+        // Received slots stay unacknowledged, and the timer runs
+        credits_enabled = 1'b0;
+        slots_to_send += 10;
+        wait_delivered(delivered + 10, 400);
+        @(negedge sdram_clk);
+        sent_at = sdram_cycle;
+        send_acknowledge();
+        while (!dut.apply_stage) @(negedge sdram_clk);
+        latency = int'(sdram_cycle - sent_at);
+
+        while ((hits_before_tick == 0 || hits_at_tick == 0) && attempts < 12) begin
+            while (dut.resend_timer != 16'd2) @(negedge sdram_clk);
+            target = attempts % 2 == 0 ? latency + 1 : latency - 1;
+            if ((attempts / 2) % 3 == 1) target--;
+            if ((attempts / 2) % 3 == 2) target++;
+            while (cycles_to_tick() != target) @(negedge sdram_clk);
+            send_acknowledge();
+            attempts++;
+            wait_us(2);
+        end
+        $display("case credit_tick: latency %0d, %0d attempts, %0d before a tick, %0d at a tick",
+                 latency, attempts, hits_before_tick, hits_at_tick);
+        if (hits_before_tick == 0) fail("no acknowledging credit in the cycle before a resend tick");
+        if (hits_at_tick == 0) fail("no acknowledging credit in range with a resend tick");
+        credits_enabled = 1'b1;
+    endtask
 
     // The controller's final reset stage starts at zero in simulation and
     // would give it no reset edge before the first clock edge, where the
@@ -515,6 +580,8 @@ module tb_spill_manager;
         // Unannounced SDRAM reset, as on a PLL 2 lock loss, with a slot cut
         // in mid-transfer
         sdram_reset_case("lock_loss", 1'b0, 0, 20, 60);
+
+        credit_tick_case();
 
         if (model_errors != 0) fail($sformatf("%0d SDRAM model errors", model_errors));
         $display("summary: produced %0d delivered %0d lost %0d duplicates %0d statuses %0d opens %0d items cut %0d",
