@@ -190,6 +190,12 @@ side. Whole slots are found from bits 9 to 7 of the FIFO's own write pointer
 at ``sdram_clk`` (``input_fifo.write_to_read``), which replaces a separate
 slot count whose arrival relative to the data rested on synchronizer skew.
 
+The block RAM of every ``trc_async_fifo`` reads its next row whenever its
+read register is free, also before the write pointer of that row has
+crossed, so that the pointer compare stays off the RAM clock enable. Such a
+read is marked empty and repeated once the pointer has crossed, so a word is
+still used only after its pointer. The bounds of the table are unchanged.
+
 3. Exceptions
 =============
 

@@ -183,6 +183,11 @@ Port               Dir  Width  Meaning
 ``read_valid``     out  1      ``read_data`` holds a word, the consumer can not stall
 =================  ===  =====  ============================================================
 
+A write takes its 256 words on consecutive cycles from the first cycle with
+``write_ready`` high. The spill manager relies on this and takes each 64-bit
+beat from its input FIFO with the low word, without waiting for
+``write_ready``. A write that pauses after a high word stops its simulation.
+
 3.7 Transmit items
 ------------------
 

@@ -116,7 +116,7 @@ The checks that ran again on the merged tree name the merged commit.
 | Credit model | 13,171,893 states in 166 s, pass; fails as it must without sessions | `make model`, eae980d |
 | Lane unit | 45 runs pass, 37 of them against the model; every phase run stalls the leaf into the held-heartbeat path and checks the oldest protected position in every cycle, and its lane reset drains and flushes the FIFO with seen equal to logged and lost; a record that fails to discard the held heartbeat and a positions table read one place ahead are caught (e47564e) | `make lane-test`, 72729bd |
 | Encoder and slot builder | 6 cases bit exact with the model | `make test-encoder`, 8e804fb on f194fe7 |
-| Spill manager and SDRAM controller | all unit cases pass, among them an SDRAM reset by request and an unannounced one that cuts a slot at beat 60; the slot port moves only on `core_clk` edges (the RTL of f194fe7 fails this check) | `make spill-test`, 94a1697 |
+| Spill manager and SDRAM controller | all unit cases pass, among them an SDRAM reset by request and an unannounced one that cuts a slot at beat 60; the slot port moves only on `core_clk` edges (the RTL of f194fe7 fails this check); acknowledging credits placed beside a resend tick, with the replay position and resend decision checked in every cycle against their direct compares; three planted faults in the early tests caught | `make spill-test spill-negative spill-planted`, d979660 |
 | MAC and register unit | both unit testbenches pass; a status of session 0 goes to the sender of the latest credit (the RTL of f194fe7 fails this); lane answers within 22 core cycles, a side in reset answered in 3 with status 3; a planted run with drops 3 cycles apart stopped by the spacing check | `make mac-test`, b4f8376 |
 | Merge tree | 22 cases pass, among them rejoins under load and below full-window events in flight, drop causes during the join grant wait, a core reset with an event in the tree and short enable pulses; 21 wrong expectations caught; `rejoin_wait` fails on the leaf of f194fe7 | `make merge-test`, 3cb397a, again on 5675bbd |
 | Merge leaf and node against 8330cb4 | node equal at every port while no join token enters and its children keep the link rules, for 48 cycles from reset (induction no longer closes); leaf equal up to its first join request, proved by induction of length 2 on lanes 0 and 23; a planted change in each caught; the check stopped at elaboration from 0549f75 to 18d878d, and the leaf of 18d878d fails it | `make merge-equivalence`, 6698f6e (RTL of 5675bbd), 23 minutes; the same results with the delayed bad-word count given to the reference leaf, fa02bf0 |
@@ -176,7 +176,7 @@ third above its clock.
 | Node | `core_clk` 100 MHz | 158.4, 147.9 MHz | `make merge-timing`, fa02bf0 |
 | Encoder, slot builder | `core_clk` 100 MHz | 124.4 to 127.5, 113.7 to 117.1 MHz | `make timing-encoder`, 88e5066 |
 | SDRAM controller | `sdram_clk` 133 MHz | 159.7, 153.1, 171.3 MHz, seeds 1 to 3 | `make spill-timing`, fa02bf0 |
-| Spill manager | `sdram_clk` 133 MHz, `tx_clk` 166 MHz, `core_clk` 100 MHz | 141.3 to 148.9, 165.1 to 188.2, 132.3 to 157.2 MHz, seeds 1 to 3; `tx_clk` of seed 3 misses by 0.9 MHz (known issue 31) | `make spill-timing`, fa02bf0 |
+| Spill manager | `sdram_clk` 133 MHz, `tx_clk` 166 MHz, `core_clk` 100 MHz | 158.5 to 165.3, 208.4 to 218.0, 144.3 to 156.3 MHz, seeds 1 to 3 (Spill Manager Paths Run Record) | `make spill-timing`, d979660 |
 | MAC | `tx_clk`, `rx_clk` 166 MHz | 169.1 to 181.0, 173.1 to 187.4 MHz, seeds 1 to 3 | `make mac-timing mac-seeds`, 664b1d9 |
 | Register unit | `core_clk` 100 MHz | 105.2 MHz routed, seed 1 (111.4 to 112.0 MHz at b4f8376 on f194fe7) | `make regs-timing`, fa02bf0 |
 
@@ -198,10 +198,12 @@ run.
    on the path from a ring block RAM's output through the word swap and
    the byte parity trees into the leaf's beat parity flag and bad-word
    count, 1.6 ns short. `sdram_clk` fails on the spill manager's replay
-   position enable, `rx_clk` on the clear of the receive crossing
-   registers, and the lane clocks on the training, alignment and FIFO
-   write logic, which the placer spreads between the pins and the block
-   RAM rows. Registers at the lane-to-merge and MAC boundaries took
+   position enable and input FIFO enables, `rx_clk` on the clear of the
+   receive crossing registers, and the lane clocks on the training,
+   alignment and FIFO write logic, which the placer spreads between the
+   pins and the block RAM rows. The spill manager's causes were removed in
+   d979660, which has not been routed (Spill Manager Paths Run Record).
+   Registers at the lane-to-merge and MAC boundaries took
    `core_clk` from 42.2 to 45.4 MHz to these figures. A parity check in
    the lane that takes one LUT level out of the last `core_clk` path left
    all five seeds unroutable, so routability at this fill is fragile. A
@@ -401,9 +403,8 @@ run.
     datagram queued behind (design review P28).
 31. The register unit reaches 105.2 MHz out of context against its 100
     MHz aim, down from 111.4 to 112.0 MHz at b4f8376. The cause was not
-    traced. Out of context the spill manager's `tx_clk` reaches 165.1 MHz
-    on seed 3 against its aim of 166, where seeds 1 and 2 reach 188.2 and
-    186.1 and 182.4 to 189.4 MHz were reached before (94a1697), so `make
-    spill-timing` fails at fa02bf0. Its worst path runs from the output
-    FIFO's write-pointer synchronizer through the read enable into the
-    block RAM's clock enable, 6.06 ns against 6.02.
+    traced. `make mac-timing` fails on seed 1 with `tx_clk` at 158.3 MHz
+    against 166.7 at d979660, and at 159.4 MHz on the RTL of e110501, in
+    the transmit path's promote and handshake logic. That cause was not
+    traced either. The spill manager's `tx_clk` miss of fa02bf0 is closed
+    (Spill Manager Paths Run Record).
