@@ -413,20 +413,26 @@ module trc_spill_manager #(
     // Write words, high half of each beat first
     logic word_low;
 
+    // A write burst takes 256 words on consecutive cycles, so every high word
+    // is followed by its low word. The beat is therefore taken on word_low
+    // alone, which keeps the controller's write_ready off the FIFO read
+    // enable.
     assign write_data       = word_low ? input_beat[31:0] : input_beat[63:32];
-    assign input_beat_ready = write_ready && word_low;
+    assign input_beat_ready = word_low;
 
+    // The hold is the clear itself here, so write_ready, the latest input of
+    // this side, drives the enable with no gate in front of it
     always_ff @(posedge sdram_clk or negedge input_sdram_clr_n) begin
         if (!input_sdram_clr_n) word_low <= 1'b0;
-        else if (input_sdram_rst_n) begin
-            if (write_ready)   word_low <= !word_low;
-        end
+        else if (write_ready)   word_low <= !word_low;
     end
 
 `ifndef SYNTHESIS
     always_ff @(posedge sdram_clk)
         if (input_sdram_rst_n && write_ready && !input_beat_valid)
             $error("trc_spill_manager: slot word written to the SDRAM before it crossed");
+        else if (input_sdram_rst_n && word_low && !write_ready)
+            $error("trc_spill_manager: write burst stopped after a high word");
 `endif
 
     // ------------------------------------------------------------------------
@@ -498,6 +504,7 @@ module trc_spill_manager #(
     logic        apply_advance;
     logic        apply_ignore;
     logic        apply_resend;
+    logic        apply_behind;
     logic [31:0] apply_next;
     logic [31:0] apply_limit;
     logic [15:0] apply_session;
@@ -531,6 +538,7 @@ module trc_spill_manager #(
             apply_advance  <= 1'b0;
             apply_ignore   <= 1'b0;
             apply_resend   <= 1'b0;
+            apply_behind   <= 1'b0;
             apply_next     <= '0;
             apply_limit    <= '0;
             apply_session  <= '0;
@@ -577,6 +585,14 @@ module trc_spill_manager #(
             apply_advance <= range_offset != 32'd0;
             apply_ignore  <= range_type == TYPE_CREDIT && (range_session != session
                           || range_offset > range_window);
+
+            // Replay position behind the credit, tested a cycle early to keep
+            // the 32-bit compare off the replay enable. A load in this cycle
+            // moves replay by one, which still ends on the credit's slot. A
+            // resend or transmit reset moves it to acked, which is behind
+            // exactly when the credit advances.
+            apply_behind  <= (resend_due || !output_up) ? range_offset != 32'd0
+                                                        : $signed(replay - range_next) < 0;
         end
     end
 
@@ -600,7 +616,6 @@ module trc_spill_manager #(
     logic [9:0]  tx_used_copy;
     logic        tx_room;
     logic [15:0] status_interval_last;
-    logic [15:0] resend_timeout_last;
 
     always_ff @(posedge sdram_clk or negedge sdram_clr_n) begin
         if (!sdram_clr_n) begin
@@ -610,7 +625,6 @@ module trc_spill_manager #(
             tx_used_copy         <= '0;
             tx_room              <= 1'b0;
             status_interval_last <= '0;
-            resend_timeout_last  <= '0;
         end else if (sdram_rst_n) begin
             limit_gap            <= limit - replay;
             limit_allows         <= !limit_gap[31] && limit_gap != '0;
@@ -619,7 +633,6 @@ module trc_spill_manager #(
                                  <= 11'(TX_DEPTH - SLOT_ITEM - 1);
             waiting              <= written != replay && (session == 16'd0 || !limit_allows);
             status_interval_last <= status_interval == 16'd0 ? 16'd0 : status_interval - 1'b1;
-            resend_timeout_last  <= resend_timeout == 16'd0 ? 16'd0 : resend_timeout - 1'b1;
         end
     end
 
@@ -670,7 +683,7 @@ module trc_spill_manager #(
         replay_next = load_read ? replay + 1'b1 : replay;
         if (apply_stage && apply_open)
             replay_next = acked;
-        else if (apply_stage && apply_credit && (apply_resend || $signed(replay - apply_next) < 0))
+        else if (apply_stage && apply_credit && (apply_resend || apply_behind))
             replay_next = apply_next;
         if (resend_due || !output_up)
             replay_next = acked_next;
@@ -680,8 +693,17 @@ module trc_spill_manager #(
     // that the resend decision needs no 32-bit compare
     logic all_acked;
 
-    assign resend_due = millisecond_tick && !all_acked && !acked_advanced
-                     && resend_timer >= resend_timeout_last;
+    // The timeout test is registered a cycle before its use. The timer moves
+    // only by a clear or on a tick, and ticks are more than a cycle apart, so
+    // the flag is current in every tick cycle. It compares against the
+    // timeout of the cycle before, as the registered limit did.
+    logic [16:0] resend_timer_plus;
+    logic        resend_clear;
+    logic        resend_expired;
+
+    assign resend_timer_plus = {1'b0, resend_timer} + 17'd1;
+    assign resend_clear      = all_acked || acked_advanced || resend_due;
+    assign resend_due        = millisecond_tick && !all_acked && !acked_advanced && resend_expired;
 
     logic [15:0] header_session [2];
     logic [31:0] header_sequence [2];
@@ -708,6 +730,7 @@ module trc_spill_manager #(
             request_slot    <= '0;
             prefer_read     <= 1'b0;
             resend_timer    <= '0;
+            resend_expired  <= 1'b0;
             status_timer    <= '0;
             status_pending  <= 1'b0;
             header_count    <= '0;
@@ -771,10 +794,12 @@ module trc_spill_manager #(
             else if (load_read && replay == sent) all_acked <= 1'b0;
 
             // Resend when no credit advances the acknowledged pointer
-            if (all_acked || acked_advanced || resend_due)
+            if (resend_clear)
                 resend_timer <= '0;
             else if (millisecond_tick)
-                resend_timer <= resend_timer + 1'b1;
+                resend_timer <= resend_timer_plus[15:0];
+            resend_expired <= resend_clear ? (resend_timeout <= 16'd1)
+                                           : (resend_timer_plus >= {1'b0, resend_timeout});
 
             // Status while slots wait for credit
             if (!waiting) begin
@@ -796,6 +821,36 @@ module trc_spill_manager #(
         if (sdram_rst_n && (all_acked != (acked == sent)
                             || (apply_stage && apply_credit && apply_advance != (apply_next != acked))))
             $error("trc_spill_manager: acknowledged flags differ from the pointers");
+
+    // Resend decision and replay step by the direct tests they replace
+    logic [15:0] timeout_before;
+    logic        resend_direct;
+    logic [31:0] replay_direct;
+    logic [31:0] replay_expected;
+    logic        replay_checked;
+
+    assign resend_direct = millisecond_tick && !all_acked && !acked_advanced
+                        && resend_timer >= (timeout_before == 16'd0 ? 16'd0 : timeout_before - 1'b1);
+
+    always_comb begin
+        replay_direct = load_read ? replay + 1'b1 : replay;
+        if (apply_stage && apply_open)
+            replay_direct = acked;
+        else if (apply_stage && apply_credit && (apply_resend || $signed(replay - apply_next) < 0))
+            replay_direct = apply_next;
+        if (resend_direct || !output_up)
+            replay_direct = acked_next;
+    end
+
+    always_ff @(posedge sdram_clk) begin
+        timeout_before  <= resend_timeout;
+        replay_expected <= replay_direct;
+        replay_checked  <= sdram_clr_n && sdram_rst_n;
+        if (sdram_rst_n && resend_due != resend_direct)
+            $error("trc_spill_manager: resend decision differs from the timer");
+        if (sdram_clr_n && replay_checked && replay != replay_expected)
+            $error("trc_spill_manager: replay position differs from its direct update");
+    end
 `endif
 
     // ------------------------------------------------------------------------
@@ -807,7 +862,6 @@ module trc_spill_manager #(
     logic [7:0]  read_word_count;
     logic        header_second;
     logic [3:0]  status_index;
-    logic [3:0]  status_index_next;
     logic [31:0] status_word;
 
     assign header_pop = output_up && !read_valid && data_done && !header_second
@@ -815,26 +869,28 @@ module trc_spill_manager #(
 
     // The status word is selected a cycle ahead to keep the field multiplexer
     // off the staging path, so every field is sent as it stood one cycle
-    // earlier.
-    assign status_index_next = status_busy && output_up && status_index != 4'(STATUS_ITEM - 1)
-                             ? status_index + 1'b1 : 4'd0;
-
+    // earlier. The select is the index registers alone. A transmit reset
+    // ends the item, and the word it then holds is never staged.
     always_ff @(posedge sdram_clk or negedge sdram_clr_n) begin
         if (!sdram_clr_n) begin
             status_word <= '0;
         end else if (sdram_rst_n) begin
-            case (status_index_next)
-                4'd0:    status_word <= {ITEM_STATUS, 8'h00, session};
-                4'd1:    status_word <= sequence_written;
-                4'd2:    status_word <= sequence_sent;
-                4'd3:    status_word <= sequence_acked;
-                4'd4:    status_word <= sequence_limit;
-                4'd5:    status_word <= {15'd0, fill};
-                4'd6:    status_word <= {28'd0, xoff_sync | {4{spill_xoff}}};
-                4'd7:    status_word <= logged_copy;
-                4'd8:    status_word <= lost_copy;
-                default: status_word <= credits_ignored;
-            endcase
+            if (!status_busy) begin
+                status_word <= {ITEM_STATUS, 8'h00, session};
+            end else begin
+                case (status_index)
+                    4'd0:    status_word <= sequence_written;
+                    4'd1:    status_word <= sequence_sent;
+                    4'd2:    status_word <= sequence_acked;
+                    4'd3:    status_word <= sequence_limit;
+                    4'd4:    status_word <= {15'd0, fill};
+                    4'd5:    status_word <= {28'd0, xoff_sync | {4{spill_xoff}}};
+                    4'd6:    status_word <= logged_copy;
+                    4'd7:    status_word <= lost_copy;
+                    4'd8:    status_word <= credits_ignored;
+                    default: status_word <= {ITEM_STATUS, 8'h00, session};
+                endcase
+            end
         end
     end
 
