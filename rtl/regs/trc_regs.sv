@@ -350,23 +350,31 @@ module trc_regs
                     end
                 end
 
+                // The read value is taken in every cycle of the wait and is
+                // final in the cycle of the done, which keeps the done out of
+                // the enable of the 32 data flip-flops.
                 READ_WAIT: begin
+                    operation_data <= stats_read;
                     if (stats_done) begin
                         bus_read_request <= 1'b0;
-                        operation_data   <= stats_read;
                         state            <= ANSWER_DATA;
                     end
                 end
 
-                // Only the answer with the tag of this request is taken. The
-                // time-out is never reached while the chain runs.
+                // The answer fields are taken from the chain in every cycle
+                // of the wait and stop with the state, so the tag match
+                // reaches only the state and not the enable of the 32 data
+                // flip-flops. The time-out restores the fields of a lane in
+                // reset. It is never reached while the chain runs.
                 LANE_WAIT: begin
                     lane_waited <= lane_waited + 1'b1;
+                    lane_status <= chain_in[lane_side].status;
+                    if (operation_read) operation_data <= 32'(chain_in[lane_side].data);
                     if (lane_answer) begin
-                        lane_status <= chain_in[lane_side].status;
-                        if (operation_read) operation_data <= 32'(chain_in[lane_side].data);
-                        state       <= ANSWER_OPERATION;
+                        state <= ANSWER_OPERATION;
                     end else if (lane_waited == 6'(ANSWER_TIMEOUT - 1)) begin
+                        lane_status  <= STATUS_LANE_RESET;
+                        if (operation_read) operation_data <= '0;
                         lane_pending <= 1'b0;
                         state        <= ANSWER_OPERATION;
                     end

@@ -270,10 +270,12 @@ module trc_stats
     assign lap_end = back_scan_valid && back_scan_lane == 5'(LANES - 1) && back_scan_kind == 3'd7;
 
     // Stage B control
-    logic [4:0] scan_lane_b;
-    logic [2:0] core_kind_b;
-    logic       core_first_b, core_clear_b, core_valid_b, row_fresh_b;
-    logic       row_fresh_a;
+    logic [4:0]       scan_lane_b;
+    logic [2:0]       core_kind_b;
+    logic [KINDS-1:0] kind_select_b;
+    logic             global_select_b;
+    logic             core_first_b, core_clear_b, core_valid_b, row_fresh_b;
+    logic             row_fresh_a;
 
     // Each row is first visited in the first 24 cycles after reset, when the
     // counters are still at zero
@@ -281,15 +283,19 @@ module trc_stats
 
     always_ff @(posedge core_clk or negedge core_clr_n) begin
         if (!core_clr_n) begin
-            scan_lane_b  <= '0;
-            core_kind_b  <= '0;
-            core_first_b <= 1'b0;
+            scan_lane_b     <= '0;
+            core_kind_b     <= '0;
+            kind_select_b   <= '0;
+            global_select_b <= 1'b0;
+            core_first_b    <= 1'b0;
             core_clear_b <= 1'b0;
             core_valid_b <= 1'b0;
             row_fresh_b  <= 1'b0;
         end else if (core_rst_n) begin
-            scan_lane_b  <= back_scan_lane;
-            core_kind_b  <= back_scan_kind;
+            scan_lane_b     <= back_scan_lane;
+            core_kind_b     <= back_scan_kind;
+            global_select_b <= back_scan_kind == 3'(GLOBAL_KIND);
+            for (int kind = 0; kind < KINDS; kind++) kind_select_b[kind] <= back_scan_kind == 3'(kind);
             core_first_b <= first_lap;
             core_valid_b <= back_scan_valid;
             // Lane clears leave the global slots alone
@@ -363,9 +369,14 @@ module trc_stats
     end
 
     // Sum of the swept counter
+    // The kind is selected by a one-hot copy of the kind register, so the
+    // select behind the adders is a two-level AND-OR.
     logic [7:0] sum_out;
 
-    assign sum_out = (core_kind_b < 3'(KINDS)) ? kind_total[core_kind_b] : 8'd0;
+    always_comb begin
+        sum_out = '0;
+        for (int kind = 0; kind < KINDS; kind++) sum_out |= kind_select_b[kind] ? kind_total[kind] : 8'd0;
+    end
 
     // ------------------------------------------------------------------------
     // Global counters
@@ -465,13 +476,9 @@ module trc_stats
 
     always_ff @(posedge core_clk) begin
         core_index_c <= {core_kind_b, scan_lane_b};
-        if (core_kind_b == 3'(GLOBAL_KIND)) begin
-            core_delta_c <= global_delta;
-            core_clear_c <= core_first_b || global_pending[scan_lane_b[2:0]];
-        end else begin
-            core_delta_c <= 12'(sum_out);
-            core_clear_c <= core_clear_b;
-        end
+        core_delta_c <= (global_select_b ? global_delta : 12'd0) | 12'(sum_out);
+        if (core_kind_b == 3'(GLOBAL_KIND)) core_clear_c <= core_first_b || global_pending[scan_lane_b[2:0]];
+        else                                core_clear_c <= core_clear_b;
         core_index_d <= core_index_c;
         core_delta_d <= core_delta_c;
     end
