@@ -246,6 +246,8 @@ module trc_encoder_emit
     logic [4:0]  e3_lane;
     logic [63:0] e3_words;
     logic [31:0] e3_high_delta, e3_low_delta;
+    logic [2:0]  e3_low_offset;
+    logic [3:0]  e3_entry_count;
     logic [31:0] previous_word;
 
     always_ff @(posedge clk or negedge clr_n) begin
@@ -274,6 +276,9 @@ module trc_encoder_emit
             e3_words           <= e2_words;
             e3_high_delta      <= e2_words[63:32] - (e2_first_window ? 32'd0 : previous_word);
             e3_low_delta       <= e2_words[31:0] - e2_words[63:32];
+            e3_low_offset      <= e2_split ? 3'd0 : {2'd0, e2_group_first} + word_bytes(e2_classes[1:0]);
+            e3_entry_count     <= {3'd0, e2_group_first} + {1'b0, word_bytes(e2_classes[1:0])}
+                                + {1'b0, word_bytes(e2_classes[3:2])};
             if (e2_valid && e2_kind == ITEM_ENTRY) previous_word <= e2_words[31:0];
         end
     end
@@ -286,8 +291,7 @@ module trc_encoder_emit
 
     logic        split_first, split_second, send_control, send_high, send_low;
     logic [7:0]  control;
-    logic [2:0]  timestamp_length, checker_length, high_length, low_length;
-    logic [3:0]  control_length;
+    logic [2:0]  timestamp_length, checker_length;
     logic [63:0] timestamp_part, checker_part, high_part, low_part;
 
     assign split_first  = e3_split && stall;
@@ -295,6 +299,12 @@ module trc_encoder_emit
     assign send_control = e3_group_first && !split_second;
     assign send_high    = !split_second;
     assign send_low     = !split_first;
+
+    // Entry offsets and count
+    // The low field's byte offset and the entry's byte count are added in
+    // stage 3, because the stage 4 shifts would otherwise wait for the add.
+    // Within a split the offset is zero, and the count is five bytes for
+    // the first beat (control and high field) and four for the second.
 
     // The partner entry of a group is one stage behind
     assign control = {e3_has_partner ? e2_classes : 4'd0, e3_classes};
@@ -310,9 +320,6 @@ module trc_encoder_emit
         endcase
         checker_part = word_field({16'd0, e3_words[15:0]}, e3_classes[3:2]);
 
-        high_length    = send_high ? word_bytes(e3_classes[1:0]) : 3'd0;
-        low_length     = send_low  ? word_bytes(e3_classes[3:2]) : 3'd0;
-        control_length = {3'd0, send_control};
         high_part      = send_high ? word_field(e3_high_delta, e3_classes[1:0]) : '0;
         low_part       = send_low  ? word_field(e3_low_delta,  e3_classes[3:2]) : '0;
 
@@ -337,9 +344,9 @@ module trc_encoder_emit
                     chunk_count = e3_two_words ? 4'd8 : 4'd4;
                 end else begin
                     chunk       = (send_control ? {control, 56'd0} : 64'd0)
-                                | shift_bytes(high_part, control_length)
-                                | shift_bytes(low_part, control_length + {1'b0, high_length});
-                    chunk_count = control_length + {1'b0, high_length} + {1'b0, low_length};
+                                | shift_bytes(high_part, {3'd0, e3_group_first})
+                                | shift_bytes(low_part, {1'b0, e3_low_offset});
+                    chunk_count = e3_split ? (stall ? 4'd5 : 4'd4) : e3_entry_count;
                 end
             end
         endcase
