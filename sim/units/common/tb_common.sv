@@ -183,7 +183,8 @@ endmodule
 // Handshake bench
 // ============================================================================
 module common_handshake_bench #(
-    parameter int WIDTH = 24
+    parameter int WIDTH      = 24,
+    parameter bit DATA_CLEAR = 1'b1
 ) (
     input logic source_clk,
     input logic destination_clk,
@@ -204,7 +205,7 @@ module common_handshake_bench #(
     logic             destination_valid;
     logic [WIDTH-1:0] destination_data;
 
-    trc_handshake #(.WIDTH(WIDTH)) dut (
+    trc_handshake #(.WIDTH(WIDTH), .DATA_CLEAR(DATA_CLEAR)) dut (
         .source_clk        (source_clk),
         .source_clr_n      (source_rst_n),
         .source_rst_n      (source_rst_n),
@@ -720,6 +721,16 @@ module tb_common;
         .offer_percent(offer_percent)
     );
 
+    // Data registers without clear, as the MAC builds its handshakes
+    common_handshake_bench #(.DATA_CLEAR(1'b0)) handshake_open_ab (
+        .source_clk(clk_a), .destination_clk(clk_b), .source_raw_n(raw_a_n), .destination_raw_n(raw_b_n),
+        .offer_percent(offer_percent)
+    );
+    common_handshake_bench #(.DATA_CLEAR(1'b0)) handshake_open_ba (
+        .source_clk(clk_b), .destination_clk(clk_a), .source_raw_n(raw_b_n), .destination_raw_n(raw_a_n),
+        .offer_percent(offer_percent)
+    );
+
     common_gray_bench gray_ab (
         .source_clk(clk_a), .destination_clk(clk_b), .source_raw_n(raw_a_n), .destination_raw_n(raw_b_n),
         .step_percent(step_percent), .lag_limit(lag_limit)
@@ -873,6 +884,7 @@ module tb_common;
     task automatic finish_run();
         int errors;
         errors = fifo_ab.errors + fifo_ba.errors + handshake_ab.errors + handshake_ba.errors
+               + handshake_open_ab.errors + handshake_open_ba.errors
                + gray_ab.errors + gray_ba.errors + sync_ab.errors + sync_ba.errors
                + reset_a.errors + reset_b.errors
                + handshake_source_ab.errors + handshake_source_ba.errors
@@ -888,6 +900,9 @@ module tb_common;
         $display("handshake     a to b %0d, b to a %0d transfers, loaded resets %0d and %0d",
                  handshake_ab.transfers, handshake_ba.transfers,
                  handshake_ab.resets_loaded, handshake_ba.resets_loaded);
+        $display("handshake open a to b %0d, b to a %0d transfers, loaded resets %0d and %0d",
+                 handshake_open_ab.transfers, handshake_open_ba.transfers,
+                 handshake_open_ab.resets_loaded, handshake_open_ba.resets_loaded);
         $display("gray          a to b %0d samples %0d wraps step %0d, b to a %0d samples %0d wraps step %0d, lag limit %0d",
                  gray_ab.samples, gray_ab.wraps, gray_ab.largest_step,
                  gray_ba.samples, gray_ba.wraps, gray_ba.largest_step, lag_limit);
@@ -920,6 +935,12 @@ module tb_common;
         require("handshake b to a transfers", handshake_ba.transfers, 100);
         require("handshake a to b first-cycle offers", handshake_ab.first_offers, 4);
         require("handshake b to a first-cycle offers", handshake_ba.first_offers, 4);
+        require("handshake open a to b transfers", handshake_open_ab.transfers, 100);
+        require("handshake open b to a transfers", handshake_open_ba.transfers, 100);
+        require("handshake open a to b resets with a word", handshake_open_ab.resets_loaded, 2);
+        require("handshake open b to a resets with a word", handshake_open_ba.resets_loaded, 2);
+        require("handshake open a to b first-cycle offers", handshake_open_ab.first_offers, 4);
+        require("handshake open b to a first-cycle offers", handshake_open_ba.first_offers, 4);
         require("gray a to b wraps", gray_ab.wraps, 2);
         require("gray b to a wraps", gray_ba.wraps, 2);
         require("sync a to b checks", sync_ab.checks, 100);

@@ -196,6 +196,37 @@ module tb_trc_mac;
                         != (dut.transmit.pending_session == dut.transmit.bank_session[bank]))
                     session_compare_errors++;
 
+    // Race counts
+    // The counts sample the unit's own registers on the falling edge, so
+    // they do not depend on when the testbench drives.
+    int arp_leaving = 0, arp_waiting = 0, session_leaving = 0, session_waiting = 0;
+    int credit_leaving = 0, credit_waiting = 0, credit_kept = 0, fill_frees = 0;
+
+    always @(negedge rx_clk)
+        if (dut.receive.rx_rst_n) begin
+            if (dut.receive.arp_next && dut.receive.arp_valid) begin
+                if (dut.receive.arp_ready) arp_leaving++;
+                else                       arp_waiting++;
+            end
+            if (dut.receive.session_next && dut.receive.destination_valid) begin
+                if (dut.receive.destination_ready) session_leaving++;
+                else                               session_waiting++;
+            end
+            if (dut.receive.credit_next && dut.receive.credit_valid) begin
+                if (dut.receive.credit_ready)                   credit_leaving++;
+                else if (dut.receive.credit_holds_session)      credit_kept++;
+                else                                            credit_waiting++;
+            end
+        end
+
+    logic free_before = 1'b0, last_before = 1'b0;
+
+    always @(negedge tx_clk) begin
+        if (free_before && last_before && !dut.transmit.filling) fill_frees++;
+        free_before = dut.transmit.free_bank;
+        last_before = dut.transmit.filling && dut.transmit.fill_count == dut.transmit.fill_last;
+    end
+
     task automatic check(bit condition, string message);
         if (!condition) begin
             failures++;
@@ -219,6 +250,42 @@ module tb_trc_mac;
         check(payload.size() == 8 + 8 * count && payload[0] == 8'h03 && payload[1] == 8'h01
               && {payload[2], payload[3]} == tag && {payload[4], payload[5]} == 16'(count),
               {message, " response header"});
+    endtask
+
+    // Two frames of one kind while a far reset holds their crossing shut.
+    // The far reset is released a chosen number of receive cycles after
+    // byte 40 of the second frame, so a sweep of offsets moves the opening
+    // of the crossing across the cycle that decides the second take.
+    typedef enum int {RACE_ARP, RACE_SESSION, RACE_CREDIT, RACE_SESSION_CREDIT} race_t;
+
+    task automatic send_race_frame(race_t kind, bit second, int offset);
+        if (kind == RACE_ARP)
+            host.send_arp_request();
+        else if (kind == RACE_SESSION || (kind == RACE_SESSION_CREDIT && !second))
+            host.send_log_port(8'h12, 16'h0020 + 16'(offset), 32'h0, 32'd64, 32'h0);
+        else
+            host.send_log_port(8'h11, 16'h0020, 32'h0, 32'd200 + 32'(2 * offset + int'(second)), 32'h0);
+    endtask
+
+    task automatic take_race(race_t kind, int offset);
+        bit sdram_side;
+        sdram_side = kind == RACE_CREDIT || kind == RACE_SESSION_CREDIT;
+
+        wait_tx(600);
+        if (sdram_side) sdram_rst_n <= 1'b0;
+        else            tx_rst_n    <= 1'b0;
+        wait_tx(20);
+        send_race_frame(kind, 1'b0, offset);
+
+        fork
+            send_race_frame(kind, 1'b1, offset);
+            begin
+                do @(posedge rx_clk); while (dut.receive.byte_index != 11'd40);
+                repeat (offset) @(posedge rx_clk);
+                if (sdram_side) sdram_rst_n <= 1'b1;
+                else            tx_rst_n    <= 1'b1;
+            end
+        join
     endtask
 
     initial begin
@@ -382,6 +449,43 @@ module tb_trc_mac;
               "status of session 0 sent to the sender of the latest credit");
         check(credits.size() == 0, "status of another session not answered by a credit");
 
+        // Receive reset while an ARP request waits behind a log datagram.
+        // The transmit side keeps the requester and the latest credit's
+        // sender, so neither reply goes to a cleared address.
+        baseline = host.arp_replies;
+        fork push_slot(16'h0008, 32'd1); join_none
+        wait (rgmii_tx_ctl === 1'b1);
+        host.send_arp_request();
+        wait_tx(30);
+        check(dut.transmit.arp_pending && rgmii_tx_ctl, "ARP request waits behind a log datagram");
+        rx_rst_n <= 1'b0;
+        wait_tx(10);
+        @(posedge rx_clk) rx_rst_n <= 1'b1;
+        wait_tx(1500);
+        check(host.arp_replies == baseline + 1 && host.header_failures == 0,
+              "ARP reply after a receive reset goes to its requester");
+        baseline = host.status_datagrams;
+        push_status(16'h0000);
+        wait_tx(1500);
+        check(host.status_datagrams == baseline + 1 && host.header_failures == 0,
+              "status of session 0 after a receive reset goes to the latest credit's sender");
+
+        // A fill that completes in the cycle that frees the other bank. The
+        // last word of the second slot is held until the first slot's bank
+        // is freed, and the count shows that both fell in one cycle.
+        baseline = host.log_datagrams;
+        push_slot(16'h0008, 32'd2);
+        wait (rgmii_tx_ctl === 1'b1);
+        push_word({1'b1, 8'h01, 8'h00, 16'h0008});
+        push_word({1'b0, 32'd3});
+        for (int index = 0; index < 255; index++)
+            push_word({1'b0, (index < 2) ? 32'hDEAD_BEEF : {16'd3, 16'(index)}});
+        do @(posedge tx_clk); while (!dut.transmit.free_bank);
+        push_word({1'b0, 32'h0003_00FF});
+        wait_tx(2000);
+        check(fill_frees == 1 && host.log_datagrams == baseline + 2,
+              "a fill completes in the cycle that frees the other bank");
+
         // Receive reset in mid-frame, then a request
         fork host.send_register_request(16'h0202, operations); join_none
         wait_tx(30);
@@ -402,6 +506,17 @@ module tb_trc_mac;
         check(dut.request_fifo.read_rst_n == 1'b1, "request FIFO open in the first cycle after core reset");
         host.send_register_request(16'h0204, operations);
         check_response(16'h0204, 1, "request after core reset");
+
+        // Early takes against an entry that waits or leaves in their cycle
+        for (int kind = 0; kind < 4; kind++)
+            for (int offset = 14; offset < 30; offset++) take_race(race_t'(kind), offset);
+        wait_tx(600);
+        $display("race counts ARP %0d leaving %0d waiting, session %0d leaving %0d waiting, credit %0d leaving %0d waiting %0d kept",
+                 arp_leaving, arp_waiting, session_leaving, session_waiting, credit_leaving, credit_waiting, credit_kept);
+        check(arp_leaving != 0 && arp_waiting != 0, "ARP take decided as a waiting request leaves and stays");
+        check(session_leaving != 0 && session_waiting != 0, "session take decided as a waiting open leaves and stays");
+        check(credit_leaving != 0 && credit_waiting != 0 && credit_kept != 0,
+              "credit take decided as a waiting credit leaves, stays and holds a session open");
 
         check(host.fcs_failures == 0 && host.header_failures == 0, "every received frame well formed");
         check(request_overruns == 0, "request FIFO never written while full");
