@@ -21,7 +21,10 @@ without data and has no data registers. A handshake built with
 its data. Its source register follows the source while no request is out,
 so it takes the accepted word on the edge that raises the request and holds
 it until the request falls, and the destination register loads in the first
-cycle that sees the request. The methods of the specification are those of the TRC
+cycle that sees the request. The source register also follows the source
+while its own side is in reset. A destination that sampled the request
+before a reset of the source alone, and sees that reset only through a
+synchronizer, can therefore load a later word (design review P32). The methods of the specification are those of the TRC
 Mismatch Logger Specification, section 16.
 
 ``scripts/check_crossings.py`` finds the crossings in a netlist that yosys

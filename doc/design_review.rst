@@ -26,7 +26,11 @@ the lane FIFO is drained and flushed (TRC Mismatch Logger Specification,
 section 15). Items P25 onwards come from the review of the timing changes
 that registered the join request and grant, the lane FIFO offer, drain test
 and write port, the leaf's link and parity count, the counter read decode,
-the spill limit test and the MAC's crossing resets. Each row gives the
+the spill limit test and the MAC's crossing resets. Items P30 onwards come
+from the review of the MAC data registers that lost their clears, the
+handshake built without ``DATA_CLEAR``, the receive takes decided a cycle
+early and the registered transmit item ready (MAC Enable Paths Run Record).
+Each row gives the
 failing case, its severity, the fix or the reason for none, and the test or
 run that covers it. A cover marked open is not yet in place and is listed
 in the known issues of the README.
@@ -587,3 +591,88 @@ wastes margin or reports wrongly.
        5).
      - ``make model MODELS=formal/merge_pipeline.m``, 2,722,117 states in
        305 s with no error and every cover hit
+   * - P30
+     - Before the change a receive reset cleared the destination data of
+       ``arp_to_tx`` and ``reply_to_tx`` through ``tx_rx_stage``, while
+       ``arp_pending`` and ``reply_known`` of the transmit path stayed set.
+       An ARP request waiting behind a log datagram was then answered at
+       MAC 0 and IP 0, and a status of session 0 went to MAC 0, IP 0 and
+       port 0. The specification said that such a status is not sent
+       until a credit arrives after a receive reset, and the interface that
+       it goes to the sender of the latest credit.
+     - minor
+     - Without ``DATA_CLEAR`` both crossings keep their data through the
+       receive reset, so the reply and the status reach the requester and
+       the latest sender, as the interface states. The specification now
+       names the transmit reset alone (section 10.2).
+     - ``make mac-test``, the receive reset behind a log datagram in
+       ``tb_trc_mac``, which fails with ``DATA_CLEAR`` on for the two
+       crossings
+   * - P31
+     - The log destination outlives a transmit reset only through
+       ``kept_destination``, whose flag ``destination_kept`` every receive
+       reset clears. After a loss of RXC and any later ``CONTROL`` bit 3,
+       ``destination_owed`` stays low and the transmit path has no
+       destination for the open session, so it discards every slot and
+       status item of that session. The STATUS probe of the host still
+       shows the session open, so the host opens no new one, the ring
+       fills and XOFF halts the emulator. The clear predates the change.
+     - moderate
+     - open. The kept copy must outlive a receive reset that no core reset
+       caused, or the card must report a session without a destination so
+       that the host opens a new one.
+     - open, needs a case that resets the receive path, then the transmit
+       path, and requires the next slot of the open session
+   * - P32
+     - A handshake raises its request at ``rx_clk`` edge r0, and the
+       receive reset arrives after the first synchronizer flop at
+       ``tx_clk`` has taken the request at t1. The request clears at once,
+       but ``tx_rx_stage`` falls only after its far-reset synchronizer, up
+       to four ``tx_clk`` cycles later, so the destination still loads
+       ``held`` at t3. Without ``DATA_CLEAR``, ``held`` follows the source
+       from the first ``rx_clk`` edge of the reset and gives a later word,
+       or bits of two words when that edge meets t3. With ``DATA_CLEAR`` it
+       gave zeros. In ``trc_mac`` the receive reset meets a running
+       ``rx_clk`` only when RXC starts again within about 100 ns of the
+       monitor reporting it lost, and the source data changes only if a
+       frame ended just before RXC stopped.
+     - minor
+     - open. ``held`` must hold while its own side is in reset, which puts
+       the source hold back into its enable or needs an enable flag cleared
+       by the near parent stage, and either needs a routed timing run.
+     - open, needs a bench of ``tb_common`` whose source resets alone while
+       the destination sees the reset through a synchronizer, as in
+       ``trc_mac``
+   * - P33
+     - The early takes of ``trc_mac_rx`` and ``fill_open`` of
+       ``trc_mac_tx`` differ from the logic they replace only when an entry
+       waits, or leaves, in the cycle that decides a take, and when a fill
+       completes in the cycle that frees the other bank. ``tb_trc_mac``
+       reached none of these, so their simulation checks could not fire.
+       Four planted faults passed it, ``arp_take`` and
+       ``session_next_take`` without their ready term, ``credit_take``
+       without the ready term of a waiting session open, and a freed bank
+       ignored when a fill completes with it.
+     - moderate
+     - ``tb_trc_mac`` holds each crossing shut with a far reset, sends two
+       frames of one kind and releases the reset at 16 offsets around the
+       second frame's decision, and holds the last word of a slot until
+       the other bank is freed. It requires every race to occur.
+     - ``make mac-test``, with 1 ARP, 1 session and 2 credit takes decided
+       as the waiting entry leaves, 7 of each as it stays and 7 credits
+       kept behind a session open. Each planted fault stops it with the
+       message of its check.
+   * - P34
+     - The common-cell testbench built no handshake without
+       ``DATA_CLEAR``. The word taken on the edge that raises the request
+       is the accepted one, also when valid and ready change in that cycle,
+       because ``held`` samples the source on that edge as the request
+       flop does and then holds until the request falls. The destination
+       loads only on its synchronized request and its own acknowledge.
+     - minor
+     - ``tb_common`` builds the handshake without ``DATA_CLEAR`` in each
+       direction, both sides reset together, and ``make test-common`` has a
+       mutant whose ``held`` follows the source while a request is out.
+     - ``make test-common``, 3,335 to 5,005 transfers each way in each of
+       the 14 runs and 12 to 53 resets with a word in flight. The mutant is
+       caught.

@@ -666,8 +666,8 @@ session, so a host learns at once that the card restarted. A card without a
 session (session 0, as after a reset of ``core_clk`` or ``sdram_clk``) has no log
 destination, so it sends its status datagrams to the sender of the latest
 credit datagram that it received, at that sender's MAC, IP address and UDP
-port. Until a credit has arrived after a reset of the receive or transmit
-path, such a status datagram is not sent. On a session open the card sets the session base, the sent pointer and the
+port. Until a credit has arrived after a reset of the transmit path, such a
+status datagram is not sent. A reset of the receive path keeps the sender. On a session open the card sets the session base, the sent pointer and the
 replay position to the acknowledged pointer, and the limit to the
 acknowledged pointer plus the open's ``limit``. An open that carries session
 0 or the card's current session is ignored. The host uses a new session

@@ -117,7 +117,7 @@ The checks that ran again on the merged tree name the merged commit.
 | Lane unit | 45 runs pass, 37 of them against the model; every phase run stalls the leaf into the held-heartbeat path and checks the oldest protected position in every cycle, and its lane reset drains and flushes the FIFO with seen equal to logged and lost; a record that fails to discard the held heartbeat and a positions table read one place ahead are caught (e47564e) | `make lane-test`, 72729bd |
 | Encoder and slot builder | 6 cases bit exact with the model | `make test-encoder`, 8e804fb on f194fe7 |
 | Spill manager and SDRAM controller | all unit cases pass, among them an SDRAM reset by request and an unannounced one that cuts a slot at beat 60; the slot port moves only on `core_clk` edges (the RTL of f194fe7 fails this check) | `make spill-test`, 94a1697 |
-| MAC and register unit | both unit testbenches pass; a status of session 0 goes to the sender of the latest credit (the RTL of f194fe7 fails this); lane answers within 22 core cycles, a side in reset answered in 3 with status 3; a planted run with drops 3 cycles apart stopped by the spacing check | `make mac-test`, b4f8376 |
+| MAC and register unit | both unit testbenches pass; a status of session 0 goes to the sender of the latest credit (the RTL of f194fe7 fails this), also after a receive reset, as does an ARP reply waiting behind a log datagram (both fail with `DATA_CLEAR` on); every early receive take is decided once as its waiting entry leaves and once as it stays, and a fill completes as the other bank is freed, four planted faults stopped by their checks (design review P30, P33); lane answers within 22 core cycles, a side in reset answered in 3 with status 3; a planted run with drops 3 cycles apart stopped by the spacing check | `make mac-test`, 3d82291 |
 | Merge tree | 22 cases pass, among them rejoins under load and below full-window events in flight, drop causes during the join grant wait, a core reset with an event in the tree and short enable pulses; 21 wrong expectations caught; `rejoin_wait` fails on the leaf of f194fe7 | `make merge-test`, 3cb397a, again on 5675bbd |
 | Merge leaf and node against 8330cb4 | node equal at every port while no join token enters and its children keep the link rules, for 48 cycles from reset (induction no longer closes); leaf equal up to its first join request, proved by induction of length 2 on lanes 0 and 23; a planted change in each caught; the check stopped at elaboration from 0549f75 to 18d878d, and the leaf of 18d878d fails it | `make merge-equivalence`, 6698f6e (RTL of 5675bbd), 23 minutes; the same results with the delayed bad-word count given to the reference leaf, fa02bf0 |
 | Merge node checks | release order, late head and the nibble-wise token raise as expected; two tokens at once stopped; a planted wrong raise caught | `make merge-node-checks`, 3cb397a, again on 5675bbd |
@@ -155,7 +155,7 @@ The checks that ran again on the merged tree name the merged commit.
 | Packed design | 66,532 of 83,640 logic cells (79.5 percent) in the flattened netlist that is placed, 56,166 flip-flops, 116 of 208 EBR, with LUTs mapped by abc; 70,861 cells at 18d878d before the lane, leaf and node area changes (`runs/lane_area.rst`, `runs/merge_area.rst`), 72,307 with abc9 at 14dafde and 74,279 with abc9 and PFU muxes | `make synth unit-table pack`, de56309 |
 | Unit cells | lane 1,192 to 1,203 (1,271.5 on average at 18d878d), leaf 582 to 599, node 504 to 505 | `make synth unit-table`, de56309 |
 | Region check | the floorplan stops on an oversized tree strip, a region outside the die and two overlapping regions | `make test-flow`, f0b70c9 |
-| Crossing cells | 14 runs at unrelated jittered clocks pass, among them the handshake with its source reset on its own clock and a clock stopped across a reset of the other side, the event-only handshake and the synchronizer without reset; 8 planted faults caught | `make test-common`, 292035a |
+| Crossing cells | 14 runs at unrelated jittered clocks pass, among them the handshake with its source reset on its own clock and a clock stopped across a reset of the other side, the handshake without `DATA_CLEAR`, the event-only handshake and the synchronizer without reset; 9 planted faults caught | `make test-common`, 3d82291 |
 | Planted faults | 8 of 8 caught, after a clean baseline | `make planted-faults`, ae65e5f |
 | Four-state testbench on the RTL | the `four_state` case on lanes 0, 5, 12 and 23 with the other lanes held low, the host configuring and crediting, the SDRAM model answering reads: 8 of 8 events logged in 5 log datagrams, 621,363 samples of 12 control output groups from 8.1 to 451.7 us, in 21 s; Verilator has no unknown value, so this shows the traffic only; the smoke case on all 24 lanes ended at 541.2 us in 55 s (e3e7c65) | `make sim-four-state-rtl`, 64165ff |
 | Four-state run of the netlist | the same traffic on the synthesized netlist in Icarus: 8 of 8 events logged in 5 log datagrams, 621,391 samples from 8.1 to 451.7 us, none unknown and no change to an unknown value, in 4,275 s after a build of 1,957 s; the smoke case on all 24 lanes logs 16 of 16 events in 11 datagrams with 747,072 samples to 541.2 us, none unknown, in 5,861 s; an unknown planted on the PHY reset flip-flop at 40 us fails it on 7 samples of `phy_reset_n` in 405 s, and a copy of the netlist in which `phy_reset_active` is only an alias stops at 29.1 us (`runs/four_state_phy_reset.rst`) | `make sim-four-state`, `make sim-four-state-plant`, 64165ff |
@@ -411,3 +411,13 @@ run.
     spill-timing` fails at fa02bf0. Its worst path runs from the output
     FIFO's write-pointer synchronizer through the read enable into the
     block RAM's clock enable, 6.06 ns against 6.02.
+32. A receive reset clears the MAC's kept log destination, so a later
+    transmit reset leaves the open session without a destination. Its
+    slots and status datagrams are then discarded until the host opens a
+    new session, which the host does not do while `STATUS` shows one open
+    (design review P31). No case covers it.
+33. A handshake whose source side resets alone, while its destination
+    sees that reset through a synchronizer as in `trc_mac`, can deliver a
+    word that was not accepted, with `DATA_CLEAR` on or off (design review
+    P32). In `trc_mac` this needs RXC to restart within about 100 ns of
+    being reported lost. No case covers it.
