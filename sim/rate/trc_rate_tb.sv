@@ -84,22 +84,31 @@ module trc_rate_tb;
     // ========================================================================
     // Clocks
     // ========================================================================
-    // The crystal runs 20 ppm slow against the link clocks, as in the
-    // top-level testbench.
+    // The crystal half period is written 20 ppm long, as in the top-level
+    // testbench, but a delay is rounded to the 1 ps precision, so the
+    // crystal runs at exactly 25 MHz.
     logic clk_25m    = 1'b0;
     logic link_a_clk = 1'b0;
     logic link_b_clk = 1'b0;
 
     initial forever #(20.0004) clk_25m = !clk_25m;
 
+    // Link clocks
+    // Side B rises 2.4 ns after side A. Each clock falls with the other's
+    // rising edge, 0.1 ns off its mid-cycle, so the two take four time steps
+    // a period instead of eight. Only rising edges and the ECLKSYNCB stop
+    // gate see a link clock in this build, and no core_clk edge falls within
+    // 0.1 ns of a link edge, so the lanes are clocked as with a 50% duty.
     initial begin
-        #0.7;
-        forever #2.5 link_a_clk = !link_a_clk;
-    end
-
-    initial begin
-        #3.1;
-        forever #2.5 link_b_clk = !link_b_clk;
+        #3.2;
+        forever begin
+            link_a_clk = 1'b1;
+            link_b_clk = 1'b0;
+            #2.4;
+            link_a_clk = 1'b0;
+            link_b_clk = 1'b1;
+            #2.6;
+        end
     end
 
     // ========================================================================
@@ -263,47 +272,43 @@ module trc_rate_tb;
     logic        model_dq_oe;
     int          sdram_errors, sdram_refreshes;
 
-    localparam real SDRAM_PIN_NS  = 3.5;
-    localparam real SDRAM_DATA_NS = 5.5;
-
-    logic        device_clk, device_cke, device_cs_n, device_ras_n, device_cas_n, device_we_n;
-    logic        device_dq_oe;
-    logic [1:0]  device_ba;
-    logic [12:0] device_a;
-    logic [3:0]  device_dqm;
-    logic [31:0] device_dq;
-
-    assign #(SDRAM_PIN_NS) device_clk = sdram_clk_pin;
-    assign #(SDRAM_PIN_NS) {device_cke, device_cs_n, device_ras_n, device_cas_n, device_we_n,
-                            device_ba, device_a, device_dqm} =
-                           {sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n,
-                            sdram_ba, sdram_a, sdram_dqm};
-    assign #(SDRAM_PIN_NS) device_dq    = sdram_dq;
-    assign #(SDRAM_PIN_NS) device_dq_oe = dut.sdram.sdram_dq_oe;
-
+    // The board delays clock, command and data alike by 3.5 ns on the way
+    // out, which leaves the device's view unchanged. The model therefore
+    // takes the pins directly, and the whole round trip is charged to the
+    // return path.
     trc_sdram_model #(.VERBOSE(1'b0)) sdram_device (
-        .clk              (device_clk),
-        .cke              (device_cke),
-        .cs_n             (device_cs_n),
-        .ras_n            (device_ras_n),
-        .cas_n            (device_cas_n),
-        .we_n             (device_we_n),
-        .ba               (device_ba),
-        .a                (device_a),
-        .dq_in            (device_dq),
-        .controller_dq_oe (device_dq_oe),
-        .dqm              (device_dqm),
+        .clk              (sdram_clk_pin),
+        .cke              (sdram_cke),
+        .cs_n             (sdram_cs_n),
+        .ras_n            (sdram_ras_n),
+        .cas_n            (sdram_cas_n),
+        .we_n             (sdram_we_n),
+        .ba               (sdram_ba),
+        .a                (sdram_a),
+        .dq_in            (sdram_dq),
+        .controller_dq_oe (dut.sdram.sdram_dq_oe),
+        .dqm              (sdram_dqm),
         .dq_out           (model_dq),
         .dq_oe            (model_dq_oe),
         .error_count      (sdram_errors),
         .refresh_count    (sdram_refreshes)
     );
 
+    // Return path
+    // Read data leave the model with its clock, 6.25 ns after an sdram_clk
+    // rising edge, and the board's round trip of 3.5 ns out and 5.5 ns back
+    // brings them to the capture flops 4.75 ns before the edge that takes
+    // them. Any round trip between 8.75 and 13.75 ns gives the same captured
+    // words, so they are passed on at the falling edge of sdram_clk, which
+    // costs no time step of its own.
     logic [31:0] returned_dq;
     logic        returned_oe;
 
-    assign #(SDRAM_DATA_NS) returned_dq = model_dq;
-    assign #(SDRAM_DATA_NS) returned_oe = model_dq_oe;
+    always @(negedge dut.sdram_clk) begin
+        returned_dq <= model_dq;
+        returned_oe <= model_dq_oe;
+    end
+
     assign sdram_dq = returned_oe ? returned_dq : 32'hzzzz_zzzz;
 
     trc_spi_flash flash_device (
