@@ -24,15 +24,29 @@ RATE_DPI     := sim/rate/trc_rate_source.cpp
 
 .PHONY: rate-build rate-runs $(addprefix rate-,$(RATE_RUNS))
 
+RATE_VERILATOR = verilator --binary --timing -O3 --timescale 1ns/1ps --top-module trc_rate_tb -Wno-fatal \
+                 +define+TRC_RATE_WORDS --threads $(RATE_THREADS) --build-jobs $(RATE_JOBS) \
+                 -Mdir $(RATE_BUILD)/obj -o Vtrc_rate_tb $(RATE_SOURCES) $(abspath $(RATE_DPI))
+
 # One thread is the default because a build with four ran 2.5 times slower
 # on a loaded machine. The runs are independent, so make -j3 runs them side
 # by side on one core each.
+#
+# The model is built twice with profile feedback. Most of its time goes to
+# testing one trigger bit after another, and code laid out by a profile runs
+# about twice as fast on these branches. The profile comes from a 1 ms burst
+# of the instrumented model, which must pass. Both builds share one object
+# folder, because gcc finds each profile by the path of its object.
 $(RATE_BUILD)/obj/Vtrc_rate_tb: $(RATE_SOURCES) $(RATE_DPI)
+	@rm -rf $(RATE_BUILD)/obj $(RATE_BUILD)/profile
 	@mkdir -p $(RATE_BUILD)
-	verilator --binary --timing -O2 --timescale 1ns/1ps --top-module trc_rate_tb -Wno-fatal \
-	    +define+TRC_RATE_WORDS --threads $(RATE_THREADS) --build-jobs $(RATE_JOBS) -CFLAGS -O2 \
-	    -Mdir $(RATE_BUILD)/obj -o Vtrc_rate_tb $(RATE_SOURCES) $(abspath $(RATE_DPI)) \
+	$(RATE_VERILATOR) -CFLAGS "-O3 -fprofile-generate -fprofile-update=single" -LDFLAGS -fprofile-generate \
 	    > $(RATE_BUILD)/verilator.log 2>&1 || { tail -n 40 $(RATE_BUILD)/verilator.log; exit 1; }
+	$(PYTHON) sim/rate/run_rate.py --run burst --duration-ms 1 --binary $@ --out $(RATE_BUILD)/profile \
+	    > $(RATE_BUILD)/profile.txt 2>&1 || { tail -n 20 $(RATE_BUILD)/profile.txt; exit 1; }
+	rm -f $(RATE_BUILD)/obj/*.o $(RATE_BUILD)/obj/*.a $@
+	$(RATE_VERILATOR) -CFLAGS "-O3 -fprofile-use -fprofile-correction -Wno-missing-profile" \
+	    >> $(RATE_BUILD)/verilator.log 2>&1 || { tail -n 40 $(RATE_BUILD)/verilator.log; exit 1; }
 
 rate-build: $(RATE_BUILD)/obj/Vtrc_rate_tb
 
