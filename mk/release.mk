@@ -10,8 +10,8 @@
 # time, and the commit that it ran on. The target fails when any check fails
 # or the checkout has changes, because a release is cut only from a commit.
 #
-# The rate runs take hours: the one-second burst alone needs 12 to 15 hours
-# of simulation (README, known issues).
+# The rate runs take hours: the one-second burst alone needs 2 to 5 hours
+# of simulation, with the machine's load (README, known issues).
 
 RELEASE := $(BUILD)/release
 

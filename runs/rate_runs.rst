@@ -55,11 +55,110 @@ with ``EVENTS_LOST`` at zero, the peak ring fill stays under 56 MB and no
 lane halts more than 64 words after XOFF. The XOFF run must also see the spill
 XOFF raised.
 
+The clocks run at fixed phases. Side B's link clock rises 2.4 ns after side
+A's, and each link clock falls with the other's rising edge. The crystal's
+half period is written as 20.0004 ns, but Verilator and Icarus round every
+delay to the 1 ps precision, so the crystal and its PLL outputs run at exactly
+25 MHz times their ratios. The phases of all clocks against each other repeat
+every 40 ns, and the runs show no drift between the link clocks and the core.
+A standalone test of ``#(20.0004)`` counted its 25,000th rising edge at
+999,980 ns in both simulators, which is exact 25 MHz. The top-level testbench
+writes its crystal the same way. The SDRAM model takes the controller's pins
+without the board's 3.5 ns pin delay and passes read data on at the falling
+edge of ``sdram_clk``, which gives the controller the same captured words as
+the 9 ns round trip.
+
 3. Simulator Speed
 ==================
 
-The simulator speeds measured on the shared machine (load average 22 to 27
-on 15 cores) are shown in the table below.
+3.1 Cause
+---------
+
+The old build spent most of its time in Verilator's scheduler rather than in
+the design. Callgrind on the first simulated ms of a burst counted 60.8 G
+instructions in 1.96 M time steps. Each time step took 3.9 evaluations of the
+trigger expressions and 1.8 passes of the active region, and each pass tested
+the trigger bits of about 1,600 blocks one after another. Trigger evaluation
+took 29 percent of the instructions and the active region's own code 33
+percent, nearly all of it in those tests. The DPI lane source took 0.16
+percent and the timing scheduler about 3.5 percent. The stimulus generator
+runs in its own process and used 0.05 s of its core per ms of traffic. The
+RGMII host, SDRAM and primitive models are compiled into the same functions as
+the design, so their share of the work could not be separated, but they set
+the number of time steps.
+
+Of the 1.96 M time steps, 0.80 M were link clock edges, and 0.60 M of these
+clocked nothing but the ECLKSYNCB gate and CLKDIVF. The SDRAM board delays
+added the delayed device clock, the delayed command pins and the returned
+data, each on a time step of its own.
+
+3.2 Fix
+-------
+
+The testbench now takes 1.29 M time steps a ms (section 2). Each link clock
+falls with the other's rising edge, the SDRAM model takes the pins directly
+and read data return at the falling edge of ``sdram_clk``. No edge that the
+design samples moved. The model is verilated and compiled at ``-O3`` and
+compiled a second time with gcc profile feedback from a 1 ms burst of an
+instrumented build (``mk/rate.mk``). The profile lays out the trigger tests
+for the branches that are taken, which halves the wall time and leaves the
+model's behaviour unchanged. The build takes about 6 minutes. Verilator's
+``--x-assign fast`` and ``--x-initial fast`` saved nothing (31.5 G
+instructions with them, 31.0 G without) and were left out.
+
+3.3 Measurements
+----------------
+
+The instruction and time-step counts come from Callgrind on the first
+simulated ms of a burst. They are shown in the table below.
+
+=============================  =====================  ==================
+Build                          Time steps in 1st ms   Instructions
+=============================  =====================  ==================
+old testbench, ``-O2``         1.96 M                 60.8 G
+old testbench, ``-O3``         1.93 M                 40.7 G
+new testbench, ``-O3``         1.29 M                 31.5 G
+=============================  =====================  ==================
+
+The ``-O3`` build of the old testbench also took the XOFF level into the lane
+model as an argument, which on its own saved 0.6 percent at ``-O2`` and was
+not kept.
+
+The wall times come from runs side by side on the shared machine with 15
+cores, one thread each, and are those of the busy part of each run from
+``run_rate.py``'s report. Each pair in the table below ran at the same time.
+
+======================  =============================  ============  ===============
+Run                     Build                          Load average  Wall time per
+                                                                     simulated ms
+======================  =============================  ============  ===============
+steady, 10 ms           old, ``-O2``                   7 to 10       18.2 s
+steady, 10 ms           new, ``-O3`` with profile      7 to 10       5.5 s
+xoff, 20 ms             old, ``-O2``                   7 to 10       18.6 s
+xoff, 20 ms             new, ``-O3`` with profile      7 to 10       6.1 s
+burst, 5 ms             new testbench, ``-O3``         14            12.6 s
+burst, 5 ms             new, ``-O3`` with profile      14            6.1 s
+burst, 5 ms             old, ``-O2``                   15            19.1 s
+burst, 5 ms             new, ``-O3`` with profile      8             6.2 s
+======================  =============================  ============  ===============
+
+The old runs used ``python3 sim/rate/run_rate.py --run <run> --binary <old
+model> --out <folder>``, with ``--duration-ms`` for the steady run and the
+burst. The new steady and XOFF runs used ``make -j2 RATE_STEADY_MS=10
+rate-steady rate-xoff``. Runs of 2 ms from a stimulus file, three at a time
+at a load average of 14, took 45 to 49 s with the old build, 26 to 30 s with
+the new testbench at ``-O3`` and 13 to 16 s with the profile. A build of the
+new testbench with ``--threads 2 --threads-dpi none`` took 25 to 28 s for the
+same 2 ms against 26 to 27 s on one thread, so it gains nothing for its
+second core.
+
+A one-second burst with its drain is about 1.36 s of simulated time. At 5.5 to
+6.2 s per ms it takes 2.1 to 2.3 hours. Under the load of the earlier
+measurements below, which slowed the old build by a factor of 1.6 to 2.1, it
+would take 3.3 to 4.9 hours.
+
+The earlier measurements of the old build, at a load average of 22 to 27, are
+shown in the table below.
 
 =====================================================  =====================
 Testbench and build                                    Wall time per
@@ -71,10 +170,50 @@ Testbench and build                                    Wall time per
 =====================================================  =====================
 
 The four-thread build spent 28 percent of its time waiting for work and ran
-2.5 times slower than one thread, so ``RATE_THREADS`` defaults to 1. One
-thread gives 1,950 to 2,600 ``core_clk`` cycles a second with every lane
-busy. A one-second burst with the ring drained afterwards is about 1.36 s of
-simulated time, which at 32 to 39 s per ms is 12 to 15 hours.
+2.5 times slower than one thread, so ``RATE_THREADS`` defaults to 1.
+
+3.4 Equivalence
+---------------
+
+The new build must log the same events as the old one. Each run of the table
+in section 3.3 ran on both builds with seed 1, and ``sim/rate/compare_rate.py
+<old folder> <new folder>`` compared the decoded events one by one, the lane
+counters and every report figure other than wall time. The results are shown
+in the table below.
+
+==============  ========  ========  =========  ===========  ==================
+Run             Injected  Decoded   Counters   Report       Datagram logs
+==============  ========  ========  =========  ===========  ==================
+steady, 10 ms   600       600       same       same         identical
+xoff, 20 ms     2,400     2,400     same       same         identical
+burst, 5 ms     600       600       same       same         identical
+==============  ========  ========  =========  ===========  ==================
+
+Every run passed its own checks on both builds, and the two ``sim.log`` files
+of each run differed only in Verilator's closing lines. The XOFF run's report
+reads the same on both::
+
+    Events           injected 2400 (120000 a second of traffic), seen 2400, logged 2400, decoded 2400, lost 0
+    Peak ring fill   517 slots (0.53 MB) against 56 MB, growing 54.3 slots/ms, 55.6 MB after 1 s at that rate
+    XOFF             raised 6 times for 6768 us in all, spill XOFF raised
+    Emulator halt    5 halts per lane at most, worst 55 words after XOFF (limit 64)
+
+Both builds count six raises where the run of section 4, on an earlier
+commit, gave five. The first of the six is at 8.4 us, while the card is still
+in reset (``tb: XOFF raised 8367``).
+
+The comparison failed as it should on a copy of the new burst with one log
+datagram removed (``sequence gap, slot 387 never received but slot 388 was``)
+and on one with lane 7's ``EVENTS_SEEN`` lowered by one.
+
+3.5 Save and Restore
+--------------------
+
+Verilator 5.046 rejects ``--savable`` together with ``--timing`` (``Unsupported:
+--timing and --savable not supported together``), and the testbench needs
+``--timing`` for its clocks, delays and waits. Splitting the burst across
+sessions would need a testbench driven from C++ without ``--timing``, which
+was not attempted.
 
 4. Results
 ==========
@@ -130,3 +269,9 @@ the host at 100 MB/s. Neither the 56 MB ceiling nor the default
 lane-side XOFF causes (ring, lane FIFO and capture table) were not reached by
 these runs. Each run used one seed, the lanes never lost alignment, and the
 front-end cells were replaced as described in section 2.
+
+The one-second burst has not run on the faster build either, and section 3.3
+gives its expected wall time. The clocks keep fixed phases (section 2), so no
+run shows the core drifting against the link clocks. The link clocks' duty
+and the SDRAM board delays are simplified as section 2 describes, and the
+equivalence of section 3.4 rests on three runs of one seed.

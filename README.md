@@ -262,14 +262,15 @@ run.
    about 9.5 s per simulated us, 4,275 s in all, which is long for `make
    release`. Training takes about 2,500 words of the 3,000-word preamble, so
    the preamble was not shortened.
-5. The one-second burst has not run. The rate testbench takes 29 to 39 s of
-   wall time per simulated ms on one thread, so the full second and its
-   drain would take 12 to 15 hours, and the burst ran for 100 ms. Its ring
-   grew to 4.17 MB at 40.6 slots a ms, which gives 41.6 MB over a second at
-   line rate, so neither the 56 MB of the requirement nor the 60 MiB mark
-   was reached. XOFF was raised only through a lowered spill mark. The rate
-   runs replace the lane front end, use one seed and never lose alignment,
-   and they ran before the register chains and reset stages were merged.
+5. The one-second burst has not run. The rate build now takes 5.5 to 6.1 s of
+   wall time per simulated ms on one thread, so the full second and its drain
+   should take 2 to 5 hours with the machine's load, but the burst has so far
+   run for 100 ms only, on the old build. Its ring grew to 4.17 MB at 40.6
+   slots a ms, which gives 41.6 MB over a second at line rate, so neither the
+   56 MB of the requirement nor the 60 MiB mark was reached. XOFF was raised
+   only through a lowered spill mark. The rate runs replace the lane front
+   end, use one seed and never lose alignment, and they ran before the
+   register chains and reset stages were merged.
 6. The SDRAM pin clock at 225 degrees rests on the assumed figures of the
    interface budget, and no interface budget is checked against routed
    delays. `make check-io-registers` passes on the routed design of seed 5
@@ -407,3 +408,8 @@ run.
     spill-timing` fails at fa02bf0. Its worst path runs from the output
     FIFO's write-pointer synchronizer through the read enable into the
     block RAM's clock enable, 6.06 ns against 6.02.
+32. No Verilator run shows the core drifting against the link clocks. The
+    rate and top-level testbenches write the crystal's half period as
+    20.0004 ns, 20 ppm long, but every delay is rounded to the 1 ps
+    precision, so the crystal runs at exactly 25 MHz and each clock keeps
+    one phase against the others (Rate Runs Record, section 2).
