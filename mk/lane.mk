@@ -36,12 +36,12 @@ lint: lane-lint
 LANE_VERILATE := $(VERILATOR) --binary --timing --timescale 1ns/1ps -O2 -j 8 -Wno-fatal -Wno-lint -Wno-style \
                  -Isim/units/lane
 
-$(LANE_BUILD)/sim/obj/tb_lane: $(LANE_COMMON) $(LANE_RTL) $(LANE_MODELS) $(LANE_TOTALS) sim/units/lane/tb_lane.sv sim/units/lane/read_lane_state.svh
+$(LANE_BUILD)/sim/obj/tb_lane: $(LANE_COMMON) $(LANE_RTL) $(LANE_MODELS) $(LANE_TOTALS) sim/units/lane/tb_lane.sv sim/units/lane/read_lane_state.svh sim/units/lane/read_ring_window.svh
 	mkdir -p $(LANE_BUILD)/sim
 	$(LANE_VERILATE) --top-module tb_lane -Mdir $(LANE_BUILD)/sim/obj -o tb_lane \
 		$(LANE_MODELS) $(LANE_COMMON) $(LANE_RTL) $(LANE_TOTALS) sim/units/lane/tb_lane.sv
 
-$(LANE_BUILD)/sim/obj_case/tb_lane_case: $(LANE_COMMON) $(LANE_RTL) $(LANE_MODELS) $(LANE_TOTALS) sim/units/lane/tb_lane_case.sv sim/units/lane/read_lane_state.svh
+$(LANE_BUILD)/sim/obj_case/tb_lane_case: $(LANE_COMMON) $(LANE_RTL) $(LANE_MODELS) $(LANE_TOTALS) sim/units/lane/tb_lane_case.sv sim/units/lane/read_lane_state.svh sim/units/lane/read_ring_window.svh
 	mkdir -p $(LANE_BUILD)/sim
 	$(LANE_VERILATE) --top-module tb_lane_case -Mdir $(LANE_BUILD)/sim/obj_case -o tb_lane_case \
 		$(LANE_MODELS) $(LANE_COMMON) $(LANE_RTL) $(LANE_TOTALS) sim/units/lane/tb_lane_case.sv
@@ -50,11 +50,36 @@ $(LANE_BUILD)/sim/code_table.txt: sim/units/lane/code_table.py model/trc_model/c
 	mkdir -p $(LANE_BUILD)/sim
 	$(PYTHON) sim/units/lane/code_table.py --out $@
 
+# Planted ring faults
+# One copy of the lane takes the swap select from the read latch stage, and
+# another answers from the read latch without the output register. Each
+# builds its own testbench, and phase 0 must fail its window checks.
+LANE_PLANTS := $(LANE_BUILD)/plant
+
+$(LANE_PLANTS)/swap_early/trc_lane_core.sv: rtl/lane/trc_lane_core.sv
+	mkdir -p $(@D)
+	sed 's/odd_first   <= odd_fetched;/odd_first   <= ring_address[0];/' $< > $@
+	! cmp -s $< $@
+
+$(LANE_PLANTS)/ring_latency/trc_lane_ram.sv: rtl/lane/trc_lane_ram.sv
+	mkdir -p $(@D)
+	sed 's/if (output_enable) read_data  <= read_latch;/if (read_enable)   read_data  <= memory[read_address];/' $< > $@
+	! cmp -s $< $@
+
+$(LANE_PLANTS)/%/obj/tb_lane: $(LANE_COMMON) $(LANE_RTL) $(LANE_MODELS) $(LANE_TOTALS) sim/units/lane/tb_lane.sv                               sim/units/lane/read_lane_state.svh sim/units/lane/read_ring_window.svh
+	planted=$$(ls $(LANE_PLANTS)/$*/*.sv) && original=rtl/lane/$$(basename $$planted) && \
+	$(LANE_VERILATE) --top-module tb_lane -Mdir $(@D) -o tb_lane $(LANE_MODELS) $(LANE_COMMON) \
+		$$(echo $(LANE_RTL) | sed "s#$$original#$$planted#") $(LANE_TOTALS) sim/units/lane/tb_lane.sv
+
+$(LANE_PLANTS)/swap_early/obj/tb_lane: $(LANE_PLANTS)/swap_early/trc_lane_core.sv
+$(LANE_PLANTS)/ring_latency/obj/tb_lane: $(LANE_PLANTS)/ring_latency/trc_lane_ram.sv
+
 # The phase runs drive the self-checking stimulus at eight sampling phases.
 # The case runs play one lane of a model case at that lane's phase and
 # wander in the top-level testbench and compare the FIFO entries, windows
 # and lane counters with the model. Every run must print its PASS line.
-lane-test: $(LANE_BUILD)/sim/obj/tb_lane $(LANE_BUILD)/sim/obj_case/tb_lane_case $(LANE_BUILD)/sim/code_table.txt
+lane-test: $(LANE_BUILD)/sim/obj/tb_lane $(LANE_BUILD)/sim/obj_case/tb_lane_case $(LANE_BUILD)/sim/code_table.txt \
+           $(LANE_PLANTS)/swap_early/obj/tb_lane $(LANE_PLANTS)/ring_latency/obj/tb_lane
 	printf '%s\n' $(addprefix phase:,$(LANE_PHASES)) $(LANE_CASES) | \
 		xargs -P $(LANE_JOBS) -n 1 sim/units/lane/run_lane.sh $(LANE_BUILD)/sim
 	$(LANE_BUILD)/sim/obj/tb_lane +phase_ps=0 +stream=$(LANE_BUILD)/sim/stream_plant.hex \
@@ -62,6 +87,14 @@ lane-test: $(LANE_BUILD)/sim/obj/tb_lane $(LANE_BUILD)/sim/obj_case/tb_lane_case
 	grep -q 'flush while rows are still held or offered' $(LANE_BUILD)/sim/plant_drain.log \
 	    || { echo "tb_lane: the flush check missed the planted drain fault"; exit 1; }
 	! grep -q '^PASS tb_lane' $(LANE_BUILD)/sim/plant_drain.log
+	for plant in swap_early ring_latency; do \
+	    log=$(LANE_PLANTS)/$$plant/phase_0.log; \
+	    $(LANE_PLANTS)/$$plant/obj/tb_lane +phase_ps=0 +stream=$(LANE_PLANTS)/$$plant/stream_0.hex \
+	        +code_table=$(LANE_BUILD)/sim/code_table.txt > $$log 2>&1; \
+	    grep -Eq '^FAIL .*(window word|ring word)' $$log && ! grep -q '^PASS tb_lane' $$log \
+	        || { echo "tb_lane: the window checks missed the planted $$plant fault"; exit 1; }; \
+	    echo "tb_lane: planted $$plant fault failed the window checks as it must"; \
+	done
 
 # ----------------------------------------------------------------------------
 # Lint

@@ -27,6 +27,7 @@ module trc_lane
     output logic [35:0]    fifo_row,
     input  logic           fifo_ready,
     input  logic [9:0]     ring_address,
+    input  logic           ring_advance,
     output logic [71:0]    ring_data,
     output logic [15:0]    written_count,
     input  logic           record_consumed,
@@ -248,24 +249,26 @@ module trc_lane
     logic [8:0]  ring_even_address, ring_odd_address;
     logic [35:0] ring_even_data, ring_odd_data;
 
-    trc_lane_ram ring_even (
+    trc_lane_ram #(.OUTPUT_REGISTER(1'b1)) ring_even (
         .write_clk     (lane_clk),
         .write_enable  (ring_write_even),
         .write_address (ring_write_address),
         .write_data    (ring_write_data),
         .read_clk      (core_clk),
-        .read_enable   (1'b1),
+        .read_enable   (ring_advance),
+        .output_enable (ring_advance),
         .read_address  (ring_even_address),
         .read_data     (ring_even_data)
     );
 
-    trc_lane_ram ring_odd (
+    trc_lane_ram #(.OUTPUT_REGISTER(1'b1)) ring_odd (
         .write_clk     (lane_clk),
         .write_enable  (ring_write_odd),
         .write_address (ring_write_address),
         .write_data    (ring_write_data),
         .read_clk      (core_clk),
-        .read_enable   (1'b1),
+        .read_enable   (ring_advance),
+        .output_enable (ring_advance),
         .read_address  (ring_odd_address),
         .read_data     (ring_odd_data)
     );
@@ -277,6 +280,7 @@ module trc_lane
         .write_data    (fifo_write_data),
         .read_clk      (core_clk),
         .read_enable   (fifo_read_enable),
+        .output_enable (1'b0),
         .read_address  (fifo_read_address),
         .read_data     (fifo_read_data)
     );
@@ -366,6 +370,7 @@ module trc_lane
         .fifo_row          (fifo_row),
         .fifo_ready        (fifo_ready),
         .ring_address      (ring_address),
+        .ring_advance      (ring_advance),
         .ring_even_address (ring_even_address),
         .ring_odd_address  (ring_odd_address),
         .ring_even_data    (ring_even_data),

@@ -20,6 +20,7 @@ module trc_lane_core
     input  logic        fifo_ready,
 
     input  logic [9:0]  ring_address,
+    input  logic        ring_advance,
     output logic [8:0]  ring_even_address,
     output logic [8:0]  ring_odd_address,
     input  logic [35:0] ring_even_data,
@@ -155,15 +156,20 @@ module trc_lane_core
     // Ring read
     // ------------------------------------------------------------------------
 
+    // The swap select travels beside its pair through the RAM's read latch
+    // and output register, with the same enable and, like them, no reset.
+    logic odd_fetched;
     logic odd_first;
 
     assign ring_odd_address  = ring_address[9:1];
     assign ring_even_address = ring_address[0] ? 9'(increment(16'(ring_address[9:1]))) : ring_address[9:1];
     assign ring_data         = odd_first ? {ring_even_data, ring_odd_data} : {ring_odd_data, ring_even_data};
 
-    always_ff @(posedge core_clk or negedge core_clr_n) begin
-        if (!core_clr_n) odd_first <= 1'b0;
-        else if (core_rst_n) odd_first <= ring_address[0];
+    always_ff @(posedge core_clk) begin
+        if (ring_advance) begin
+            odd_fetched <= ring_address[0];
+            odd_first   <= odd_fetched;
+        end
     end
 
     // ------------------------------------------------------------------------

@@ -17,6 +17,7 @@ module trc_leaf #(
     input  logic [35:0] fifo_row,
     output logic        fifo_ready,
     output logic [9:0]  ring_address,
+    output logic        ring_advance,
     input  logic [71:0] ring_data,
     input  logic [15:0] written_count,
     output logic        record_consumed,
@@ -335,20 +336,18 @@ module trc_leaf #(
         end
     end
 
-    // Ring data follows its address by a cycle and the read port reads every
-    // cycle, so the port is given the pair of the next beat while a window
-    // beat is taken.
-    logic [9:0] pair_address;
-    logic       window_push;
-
-    assign window_push  = link_ready && sending && beat_index == 2'd3;
-    assign ring_address = pair_address + {8'd0, window_push, 1'b0};
+    // The ring answers through its read latch and output register, which
+    // both move in every cycle in which the link can take a beat. During an
+    // event that is every push, so the port is given the pair two pushes
+    // ahead of its beat, and beats 1 and 2 bring in the first two pairs.
+    // Between events the stages move on unused addresses.
+    assign ring_advance = link_ready;
 
     always_ff @(posedge core_clk or negedge core_clr_n) begin
-        if (!core_clr_n)                     pair_address <= '0;
+        if (!core_clr_n) ring_address <= '0;
         else if (core_rst_n) begin
-            if (push && beat_index == 2'd0) pair_address <= position[9:0] - 10'(pre);
-            else if (window_push)                pair_address <= ring_address;
+            if (push && beat_index == 2'd0) ring_address <= position[9:0] - 10'(pre);
+            else if (link_ready)            ring_address <= ring_address + 10'd2;
         end
     end
 

@@ -158,6 +158,7 @@ module trc_top
     logic [LANES-1:0]  fifo_valid, fifo_ready;
     logic [35:0]       fifo_row        [LANES];
     logic [9:0]        ring_address    [LANES];
+    logic [LANES-1:0]  ring_advance;
     logic [71:0]       ring_data       [LANES];
     logic [15:0]       written_count   [LANES];
     logic [LANES-1:0]  record_consumed, drop_done;
@@ -281,6 +282,7 @@ module trc_top
             .fifo_row          (fifo_row[lane]),
             .fifo_ready        (fifo_ready[lane]),
             .ring_address      (ring_address[lane]),
+            .ring_advance      (ring_advance[lane]),
             .ring_data         (ring_data[lane]),
             .written_count     (written_count[lane]),
             .record_consumed   (record_consumed[lane]),
@@ -349,6 +351,7 @@ module trc_top
         .fifo_row        (fifo_row),
         .fifo_ready      (fifo_ready),
         .ring_address    (ring_address),
+        .ring_advance    (ring_advance),
         .ring_data       (ring_data),
         .written_count   (written_count),
         .record_consumed (record_consumed),

@@ -39,6 +39,7 @@ module tb_lane;
     logic [35:0] fifo_row;
     logic        fifo_ready = 1'b0;
     logic [9:0]  ring_address = '0;
+    logic        ring_advance = 1'b0;
     logic [71:0] ring_data;
     logic [15:0] written_count;
     logic        record_consumed = 1'b0;
@@ -72,6 +73,7 @@ module tb_lane;
         .fifo_row          (fifo_row),
         .fifo_ready        (fifo_ready),
         .ring_address      (ring_address),
+        .ring_advance      (ring_advance),
         .ring_data         (ring_data),
         .written_count     (written_count),
         .record_consumed   (record_consumed),
@@ -118,6 +120,7 @@ module tb_lane;
     // LANE_STATE read through the register chain
     // ------------------------------------------------------------------------
     `include "read_lane_state.svh"
+    `include "read_ring_window.svh"
 
     // ------------------------------------------------------------------------
     // Stimulus builder
@@ -464,8 +467,7 @@ module tb_lane;
         expect_t     want;
         int          position, pre, post, found, closed;
         logic [47:0] timestamp;
-        logic [35:0] word;
-        logic [71:0] pair;
+        logic [35:0] window [$];
         bit          cut;
 
         timestamp = {entry.rows[0][31:0], entry.rows[1][31:16]};
@@ -510,22 +512,12 @@ module tb_lane;
         cut = (closed == 2);
         if (cut) post = int'(16'(written_count - 16'(position)));
 
-        // Two words a cycle, the address of one cycle is answered in the next
-        ring_address = 10'((position - pre) % 1024);
-        core_cycle();
-        for (int count = position - pre; count < position + post; count += 2) begin
-            pair = ring_data;
-            ring_address = 10'((count + 2) % 1024);
-            for (int half = 0; half < 2; half++) begin
-                if (count + half < position + post) begin
-                    word = pair[36*half +: 36];
-                    window_words++;
-                    check(word == with_parity(32'(count + half - offset)),
-                          $sformatf("window word %0d of record %h is %h, wanted %h", count + half, timestamp, word,
-                                    with_parity(32'(count + half - offset))));
-                end
-            end
-            core_cycle();
+        read_ring_window(position - pre, pre + post, window);
+        for (int index = 0; index < pre + post; index++) begin
+            window_words++;
+            check(window[index] == with_parity(32'(position - pre + index - offset)),
+                  $sformatf("window word %0d of record %h is %h, wanted %h", position - pre + index, timestamp,
+                            window[index], with_parity(32'(position - pre + index - offset))));
         end
 
         while (!consume_enable && !status[1]) core_cycle();

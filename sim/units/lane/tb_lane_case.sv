@@ -37,6 +37,7 @@ module tb_lane_case;
     logic [35:0] fifo_row;
     logic        fifo_ready = 1'b0;
     logic [9:0]  ring_address = '0;
+    logic        ring_advance = 1'b0;
     logic [71:0] ring_data;
     logic [15:0] written_count;
     logic        record_consumed = 1'b0;
@@ -66,6 +67,7 @@ module tb_lane_case;
         .fifo_row          (fifo_row),
         .fifo_ready        (fifo_ready),
         .ring_address      (ring_address),
+        .ring_advance      (ring_advance),
         .ring_data         (ring_data),
         .written_count     (written_count),
         .record_consumed   (record_consumed),
@@ -114,6 +116,7 @@ module tb_lane_case;
     // LANE_STATE read through the register chain
     // ------------------------------------------------------------------------
     `include "read_lane_state.svh"
+    `include "read_ring_window.svh"
 
     // ------------------------------------------------------------------------
     // Expected entries from the model
@@ -287,8 +290,7 @@ module tb_lane_case;
         entry_t      want;
         logic [47:0] timestamp;
         int          position, pre, post, found, available;
-        logic [71:0] pair;
-        logic [35:0] word;
+        logic [35:0] window [$];
 
         timestamp = {rows[0][31:0], rows[1][31:16]};
         position  = int'(rows[4][35:20]);
@@ -327,22 +329,11 @@ module tb_lane_case;
         check(available == want.post_count, $sformatf("record %h closes with %0d post words, model %0d", timestamp,
                                                       available, want.post_count));
 
-        // Window, two words a cycle, each address answered in the next cycle
-        ring_address = 10'((position - pre) % 1024);
-        core_cycle();
-        for (int count = 0; count < pre + available; count += 2) begin
-            pair = ring_data;
-            ring_address = 10'((position - pre + count + 2) % 1024);
-            for (int half = 0; half < 2; half++) begin
-                if (count + half < pre + available) begin
-                    word = pair[36*half +: 36];
-                    check(word == with_parity(window_words[want.window_first + count + half]),
-                          $sformatf("record %h window word %0d is %h, model %h", timestamp, count + half, word,
-                                    window_words[want.window_first + count + half]));
-                end
-            end
-            core_cycle();
-        end
+        read_ring_window(position - pre, pre + available, window);
+        for (int index = 0; index < pre + available; index++)
+            check(window[index] == with_parity(window_words[want.window_first + index]),
+                  $sformatf("record %h window word %0d is %h, model %h", timestamp, index, window[index],
+                            window_words[want.window_first + index]));
 
         record_consumed = 1'b1;
         core_cycle();
