@@ -13,7 +13,7 @@ MERGE_WRONG   ?= random:expect random_wrap:data backpressure:data ties:expect ha
                  drop_lost:count drop_clock:count silent:late rejoin_busy:late enable:count \
                  cluster:liveness core_reset:data rejoin_many:lanecount rejoin_again:flate \
                  rejoin_again:deferral rejoin_enable:lanecount rejoin_wait:lanecount core_reset_busy:consumed \
-                 enable_pulse:lanecount rejoin_long:flate rejoin_cluster:late
+                 enable_pulse:lanecount rejoin_long:flate rejoin_cluster:late backpressure:ring
 MERGE_JOBS    ?= 8
 
 .PHONY: merge-test merge-node-checks merge-lint merge-rtl merge-cases merge-equivalence

@@ -77,7 +77,9 @@ module tb_merge;
     logic [LANES-1:0]  fifo_valid = '0, fifo_ready;
     logic [35:0]       fifo_row        [LANES];
     logic [9:0]        ring_address    [LANES];
+    logic [LANES-1:0]  ring_advance;
     logic [71:0]       ring_data       [LANES];
+    logic [71:0]       ring_fetched    [LANES];
     logic [15:0]       written_count   [LANES];
     logic [LANES-1:0]  record_consumed, drop_done;
     logic [3:0]        lane_status     [LANES];
@@ -97,6 +99,7 @@ module tb_merge;
         .fifo_row        (fifo_row),
         .fifo_ready      (fifo_ready),
         .ring_address    (ring_address),
+        .ring_advance    (ring_advance),
         .ring_data       (ring_data),
         .written_count   (written_count),
         .record_consumed (record_consumed),
@@ -959,9 +962,17 @@ module tb_merge;
             end
         end
 
+        // The ring answers through a read latch and an output register
+        // that both move on ring_advance. The ring expectation answers from
+        // the latch, a stage early.
         for (int lane = 0; lane < LANES; lane++) begin
-            ring_data[lane] <= {ring[lane][(int'(ring_address[lane]) + 1) % RING_WORDS],
-                                ring[lane][ring_address[lane]]};
+            if (ring_advance[lane]) begin
+                ring_fetched[lane] <= {ring[lane][(int'(ring_address[lane]) + 1) % RING_WORDS],
+                                       ring[lane][ring_address[lane]]};
+                ring_data[lane]    <= (wrong == "ring") ? {ring[lane][(int'(ring_address[lane]) + 1) % RING_WORDS],
+                                                           ring[lane][ring_address[lane]]}
+                                                        : ring_fetched[lane];
+            end
             lane_enable[lane] <= lane_enable_next[lane];
         end
 
