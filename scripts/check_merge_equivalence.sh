@@ -133,6 +133,27 @@ for old, new in edits:
 open(path, "w").write(text)
 END_PY
 
+# The leaf now reads the ring through a read latch and an output register
+# that move whenever its link can take a beat, and gives the ring the pair
+# two such cycles ahead from a plain register. Both designs read ring_data in
+# the same cycles, and the merge testbench checks with a model of the two
+# stages that it holds the same pair. The reference leaf is given the same
+# address rule, and its link ready stands for the candidate's ring advance.
+python3 - "$leaf_reference" << 'END_PY' || fail "two-stage ring read not applied to the reference leaf"
+import sys
+path = sys.argv[1]
+text = open(path).read()
+edits = [("    assign ring_address = window_push ? pair_address + 10'd2 : pair_address;\n",
+          "    assign ring_address = pair_address;\n"),
+         ("        else if (window_push)                pair_address <= ring_address;\n",
+          "        else if (link_ready)                 pair_address <= pair_address + 10'd2;\n")]
+for old, new in edits:
+    if text.count(old) != 1:
+        sys.exit("no single match for " + old.strip())
+    text = text.replace(old, new)
+open(path, "w").write(text)
+END_PY
+
 # The reference link takes the register stages of the current link, the one
 # with a skid buffer for the node and the one without for the leaf, and keeps
 # its own token stage. The stages themselves are therefore not compared here;
@@ -304,6 +325,7 @@ module miter_leaf #(
 
     logic        fifo_ready      [2];
     logic [9:0]  ring_address    [2];
+    logic        ring_advance;
     logic        record_consumed [2];
     logic        drop_done       [2];
     logic        lane_dropped    [2];
@@ -330,7 +352,7 @@ module miter_leaf #(
         .ring_data, .written_count, .lane_status, .join_request (), .join_grant (join_slot),
         .return_valid (1'b0),
         .return_nibble ('0), .ready,
-        .fifo_ready (fifo_ready[1]), .ring_address (ring_address[1]),
+        .fifo_ready (fifo_ready[1]), .ring_address (ring_address[1]), .ring_advance (ring_advance),
         .record_consumed (record_consumed[1]), .drop_done (drop_done[1]),
         .lane_dropped (lane_dropped[1]), .valid (valid[1]), .beat (beat[1]),
         .bound (bound[1]), .join_valid (join_valid[1]), .join_nibble (),
@@ -343,6 +365,7 @@ module miter_leaf #(
 
     assign ports_differ = fifo_ready[0] != fifo_ready[1] ||
                           ring_address[0] != ring_address[1] ||
+                          reference.link_ready != ring_advance ||
                           record_consumed[0] != record_consumed[1] ||
                           drop_done[0] != drop_done[1] ||
                           lane_dropped[0] != lane_dropped[1] ||
@@ -388,7 +411,7 @@ module miter_leaf #(
                            reference.post_sent != candidate.post_sent ||
                            (reference.beat_index != 2'd0 &&
                             reference.words_left != candidate.words_left) ||
-                           reference.pair_address != candidate.pair_address ||
+                           reference.pair_address != candidate.ring_address ||
                            reference.mode != candidate.mode ||
                            reference.heartbeat_key != candidate.heartbeat_key ||
                            reference.limit != candidate.limit ||
