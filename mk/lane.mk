@@ -108,12 +108,18 @@ lane-lint:
 # Synthesis and out-of-context timing
 # ----------------------------------------------------------------------------
 
-# The DELAYF and IDDRX2F cells need a real pad, so the timing netlist has
-# them removed and their fabric nets made into ports.
-$(LANE_BUILD)/trc_lane.json: $(LANE_COMMON) $(LANE_RTL)
+# The ring banks are taken as block RAMs with their output register
+# (TRC_RAM_PRIMITIVES), as in the whole design, and slang reads their
+# parameter lists from the installed cell declarations. The DELAYF and
+# IDDRX2F cells need a real pad, so the timing netlist has them removed and
+# their fabric nets made into ports.
+LANE_CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v
+LANE_RAM   := rtl/common/trc_block_ram.sv
+
+$(LANE_BUILD)/trc_lane.json: $(LANE_COMMON) $(LANE_RAM) $(LANE_RTL)
 	mkdir -p $(LANE_BUILD)
-	$(YOSYS) -q -l $(LANE_BUILD)/synth.log -p "read_verilog -lib -specify +/ecp5/cells_bb.v; \
-		read_slang $(LANE_COMMON) $(LANE_RTL) --top trc_lane; \
+	$(YOSYS) -q -l $(LANE_BUILD)/synth.log -p "read_slang -D TRC_RAM_PRIMITIVES $(LANE_CELLS) \
+		$(LANE_COMMON) $(LANE_RAM) $(LANE_RTL) --top trc_lane; \
 		synth_ecp5 -nowidelut -top trc_lane -json $@; tee -q -o $(LANE_BUILD)/synth_stat.txt stat"
 
 $(LANE_BUILD)/trc_lane_ooc.json: $(LANE_BUILD)/trc_lane.json
