@@ -53,7 +53,8 @@ Port                      Dir  Width  Clock       Meaning
 ``fifo_row``              out  36     core        head row
 ``fifo_ready``            in   1      core        take the head row
 ``ring_address``          in   10     core        address of the first of two words
-``ring_data``             out  72     core        words at address and address + 1, one cycle later
+``ring_advance``          in   1      core        move the ring's read latch and output register
+``ring_data``             out  72     core        words at address and address + 1, two advances later
 ``written_count``         out  16     core        synchronized written count ``w``
 ``record_consumed``       in   1      core        one pulse per record entry consumed
 ``drop_done``             in   1      core        one-cycle pulse after every rise of lost, once the drop is complete
@@ -68,9 +69,16 @@ Port                      Dir  Width  Clock       Meaning
 ========================  ===  =====  ==========  =====================================================
 
 Each ring word is 36 bits, data in bits 31:0 and even parity of byte k in bit
-32 + k. The lane counts are, from bit 0 up, ``EVENTS_SEEN``,
-``EVENTS_LOST``, ``CRC_ERRORS``, ``CODE_ERRORS``, ``HEARTBEAT_ERRORS``,
-``ALIGNMENT_LOSSES``, ``RING_OVERRUNS`` and a zero count.
+32 + k. The ring is read through the read latch and the output register of
+its block RAMs, which both move on the rising edge that ends a cycle with
+``ring_advance`` high. The pair addressed in one such cycle reaches
+``ring_data`` at the end of the next one and stays until the end of the one
+after it, whatever the cycles between them. ``ring_data`` is undefined until
+two advances have been made.
+
+The lane counts are, from bit 0 up, ``EVENTS_SEEN``, ``EVENTS_LOST``,
+``CRC_ERRORS``, ``CODE_ERRORS``, ``HEARTBEAT_ERRORS``, ``ALIGNMENT_LOSSES``,
+``RING_OVERRUNS`` and a zero count.
 
 3.2 Lane FIFO rows
 ------------------

@@ -373,6 +373,14 @@ is read. The leaf measures windows against its own registered copy of the
 synchronized written count, so it sees a capture close two cycles after the
 written count reaches ``p + post``.
 
+The ring is read through the two register stages of its block RAMs, which
+the leaf moves in every cycle in which its link can take a beat. During an
+event this is every beat the leaf sends, so the leaf addresses each pair two
+beats ahead of the beat that carries it. Beats 1 and 2 of an event fill the
+two stages with the first two pairs, and between events the stages move on
+addresses that are never used. The beats therefore leave in the same cycles
+as with a ring read in one cycle.
+
 7.3 Node
 --------
 
