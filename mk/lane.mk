@@ -74,12 +74,32 @@ $(LANE_PLANTS)/%/obj/tb_lane: $(LANE_COMMON) $(LANE_RTL) $(LANE_MODELS) $(LANE_T
 $(LANE_PLANTS)/swap_early/obj/tb_lane: $(LANE_PLANTS)/swap_early/trc_lane_core.sv
 $(LANE_PLANTS)/ring_latency/obj/tb_lane: $(LANE_PLANTS)/ring_latency/trc_lane_ram.sv
 
+# The ring RAM's behavioural model is compared with the block RAM primitive
+# and its simulation model under random enables, and the copy without the
+# output register must differ.
+LANE_RAM_CHECK := sim/primitives/PDPW16KD.sv rtl/common/trc_block_ram.sv
+
+$(LANE_BUILD)/ram/obj/tb_lane_ram: $(LANE_RAM_CHECK) rtl/lane/trc_lane_ram.sv sim/units/lane/tb_lane_ram.sv
+	mkdir -p $(@D)
+	$(LANE_VERILATE) --top-module tb_lane_ram -Mdir $(@D) -o tb_lane_ram $^
+
+$(LANE_PLANTS)/ring_latency/ram/tb_lane_ram: $(LANE_RAM_CHECK) $(LANE_PLANTS)/ring_latency/trc_lane_ram.sv \
+                                              sim/units/lane/tb_lane_ram.sv
+	mkdir -p $(@D)
+	$(LANE_VERILATE) --top-module tb_lane_ram -Mdir $(@D) -o tb_lane_ram $^
+
 # The phase runs drive the self-checking stimulus at eight sampling phases.
 # The case runs play one lane of a model case at that lane's phase and
 # wander in the top-level testbench and compare the FIFO entries, windows
 # and lane counters with the model. Every run must print its PASS line.
 lane-test: $(LANE_BUILD)/sim/obj/tb_lane $(LANE_BUILD)/sim/obj_case/tb_lane_case $(LANE_BUILD)/sim/code_table.txt \
-           $(LANE_PLANTS)/swap_early/obj/tb_lane $(LANE_PLANTS)/ring_latency/obj/tb_lane
+           $(LANE_PLANTS)/swap_early/obj/tb_lane $(LANE_PLANTS)/ring_latency/obj/tb_lane \
+           $(LANE_BUILD)/ram/obj/tb_lane_ram $(LANE_PLANTS)/ring_latency/ram/tb_lane_ram
+	$(LANE_BUILD)/ram/obj/tb_lane_ram > $(LANE_BUILD)/ram/run.log 2>&1
+	grep '^PASS tb_lane_ram' $(LANE_BUILD)/ram/run.log
+	$(LANE_PLANTS)/ring_latency/ram/tb_lane_ram > $(LANE_PLANTS)/ring_latency/ram/run.log 2>&1 || true
+	grep '^FAIL tb_lane_ram' $(LANE_PLANTS)/ring_latency/ram/run.log \
+	    || { echo "tb_lane_ram: the planted ring_latency copy was not told apart"; exit 1; }
 	printf '%s\n' $(addprefix phase:,$(LANE_PHASES)) $(LANE_CASES) | \
 		xargs -P $(LANE_JOBS) -n 1 sim/units/lane/run_lane.sh $(LANE_BUILD)/sim
 	$(LANE_BUILD)/sim/obj/tb_lane +phase_ps=0 +stream=$(LANE_BUILD)/sim/stream_plant.hex \
