@@ -62,7 +62,7 @@ to 11 use ``lane_a_clk`` and lanes 12 to 23 ``lane_b_clk`` as the lane clock.
 ========  ========  ===============================  =============================  ================================  =======
 From      To        Signal                           Method                         Instance                          Bound
 ========  ========  ===============================  =============================  ================================  =======
-lane      core_clk  FIFO rows (``fifo.memory``)      dual-clock RAM, row pointer    ``fifo``                          --
+lane      core_clk  FIFO rows (``inferred.memory``)  dual-clock RAM, row pointer    ``fifo``                          --
 lane      core_clk  ring words                       dual-clock RAM, written count  ``ring_even``, odd                --
 lane      core_clk  ``rows_to_core.source_gray``     Gray count, 10 bits            ``rows_to_core``                  13.3 ns
 lane      core_clk  ``written_to_core.source_gray``  Gray count, 16 bits            ``written_to_core``               120 ns

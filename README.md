@@ -170,9 +170,9 @@ third above its clock.
 
 | Unit | Clock, target | Achieved | Command, commit |
 |---|---|---|---|
-| Lane | `lane_clk` 133 MHz | 159.1, 153.5, 150.2 and 145.7 MHz, seeds 1 to 4 | `make lane-timing`, fa02bf0 |
-| Lane | `core_clk` 100 MHz | 153.9, 149.1, 153.9 and 152.1 MHz | the same runs |
-| Leaf | `core_clk` 100 MHz | 141.9, 152.2 MHz | `make merge-timing`, fa02bf0 |
+| Lane | `lane_clk` 133 MHz | 147.0, 148.5, 144.9 and 134.7 MHz, seeds 1 to 4, with the ring block RAMs as primitives (145.7 to 159.1 MHz at fa02bf0 with inferred ones) | `make lane-timing`, 8c0c5d1 |
+| Lane | `core_clk` 100 MHz | 147.7, 146.8, 148.4 and 149.5 MHz (149.1 to 153.9 MHz at fa02bf0) | the same runs |
+| Leaf | `core_clk` 100 MHz | 143.7, 142.1 MHz (141.9, 152.2 MHz at fa02bf0) | `make merge-timing`, 218eb30 |
 | Node | `core_clk` 100 MHz | 158.4, 147.9 MHz | `make merge-timing`, fa02bf0 |
 | Encoder, slot builder | `core_clk` 100 MHz | 124.4 to 127.5, 113.7 to 117.1 MHz | `make timing-encoder`, 88e5066 |
 | SDRAM controller | `sdram_clk` 133 MHz | 159.7, 153.1, 171.3 MHz, seeds 1 to 3 | `make spill-timing`, fa02bf0 |
@@ -197,7 +197,10 @@ run.
    `lane_b_clk`. On seed 4 the only failing `core_clk` endpoints (41) lie
    on the path from a ring block RAM's output through the word swap and
    the byte parity trees into the leaf's beat parity flag and bad-word
-   count, 1.6 ns short. `sdram_clk` fails on the spill manager's replay
+   count, 1.6 ns short. The ring is now read through the block RAM's
+   output register, which leaves about 0.8 ns after the clock in place of
+   5.05 ns, but the whole design has not been routed with it (Ring Output
+   Register Run Record). `sdram_clk` fails on the spill manager's replay
    position enable, `rx_clk` on the clear of the receive crossing
    registers, and the lane clocks on the training, alignment and FIFO
    write logic, which the placer spreads between the pins and the block
