@@ -331,16 +331,16 @@ wastes margin or reports wrongly.
      - Accepting a spread of repeated routings lets a target be reported as
        met by one run and missed by the next.
      - moderate
-     - Sign-off routing takes router2 on one thread (``ROUTE_THREADS=1``),
-       and the committed seed is routed twice and compared. One thread is
-       not enough, because two such routings of one placement differed from
-       the first iteration.
-     - open, two routings of one placement of seed 5 reached ``core_clk``
-       44.3 and 45.2 MHz and ``tx_clk`` 91.0 and 77.0 MHz, so router2 does
-       not repeat (``runs/full_device_ninth.rst``, section 6, and
-       ``runs/full_device_tenth.rst``, section 5); two routings of one
-       placement of seed 5 at fa02bf0 reached 64.7 and 60.8 MHz
-       (``runs/full_device_eleventh.rst``, section 5)
+     - Sign-off routing pins router2 to one CPU, because its region
+       threads make routings spread over several CPUs differ from the
+       first iteration, and ``make pnr-repeat`` places and routes the
+       committed seed a second time and compares both timing reports value
+       for value (Twelfth Full-Device Runs Record, section 2).
+     - two pinned routings of one placement of seed 5 at fa02bf0 gave
+       byte-identical reports (1,068,516 timed values), where unpinned
+       routings of it reached ``core_clk`` 64.7 and 60.8 MHz; ``make
+       pnr-repeat`` on the committed flow is given in the README with its
+       commit
    * - P6
      - Lane 3 asks for XOFF because fewer than 96 ring words are free, and
        ``CONTROL`` bit 0 resets side A. XOFF 0 is held through the reset, but
