@@ -118,11 +118,12 @@ together, and the copy without the output register differs in 16,069 of
 
 The whole design was not placed or routed, so it is not known whether the 41
 endpoints now meet ``core_clk`` or whether the routability of the earlier
-seeds holds. The merge tree unit (``trc_merge``) and the node were not timed
-out of context, and the node's RTL is unchanged. The netlist smoke case and
-the four-state run, which simulate the synthesized ring cells, were not run.
-``make SIM_JOBS=4 sim-netlist`` was started and stopped after 20 minutes of
-its Verilator build, when 4 MB of the 269 MB of generated C++ had been
-compiled. ``make check-crossings-units`` fails on ``trc_lane`` with the same
-155 failures as on e110501, because the unit check gives ``lane_clr_n`` no
-clock.
+seeds holds. The merge tree unit (``trc_merge``) was not timed out of
+context, because its routing has not finished on earlier commits either. The
+node, whose RTL is unchanged, reached 158.4 and 147.9 MHz as before. The
+netlist smoke case and the four-state run, which simulate the synthesized
+ring cells, were not run. ``make SIM_JOBS=4 sim-netlist`` was started and
+stopped after 20 minutes of its Verilator build, when 4 MB of the 269 MB of
+generated C++ had been compiled. ``make check-crossings-units`` fails on
+``trc_lane`` with the same 155 failures as on e110501, because the unit
+check gives ``lane_clr_n`` no clock.
