@@ -174,11 +174,11 @@ third above its clock.
 | Lane | `core_clk` 100 MHz | 147.7, 146.8, 148.4 and 149.5 MHz (149.1 to 153.9 MHz at fa02bf0) | the same runs |
 | Leaf | `core_clk` 100 MHz | 143.7, 142.1 MHz (141.9, 152.2 MHz at fa02bf0) | `make merge-timing`, 218eb30 |
 | Node | `core_clk` 100 MHz | 158.4, 147.9 MHz | `make merge-timing`, fa02bf0 |
-| Encoder, slot builder | `core_clk` 100 MHz | 124.4 to 127.5, 113.7 to 117.1 MHz | `make timing-encoder`, 88e5066 |
+| Encoder, slot builder | `core_clk` 100 MHz | 132.8, 116.2 MHz, seed 1 (124.4 to 127.5, 113.7 to 117.1 MHz at 88e5066) | `make timing-encoder`, 5d39899 |
 | SDRAM controller | `sdram_clk` 133 MHz | 159.7, 153.1, 171.3 MHz, seeds 1 to 3 | `make spill-timing`, fa02bf0 |
 | Spill manager | `sdram_clk` 133 MHz, `tx_clk` 166 MHz, `core_clk` 100 MHz | 158.5 to 165.3, 208.4 to 218.0, 144.3 to 156.3 MHz, seeds 1 to 3 (Spill Manager Paths Run Record) | `make spill-timing`, d979660 |
-| MAC | `tx_clk`, `rx_clk` 166 MHz | 180.6 to 191.9, 190.1 to 197.6 MHz, seeds 1 to 3 | `make mac-timing mac-seeds`, 2f67215 |
-| Register unit | `core_clk` 100 MHz | 105.2 MHz routed, seed 1 (111.4 to 112.0 MHz at b4f8376 on f194fe7) | `make regs-timing`, fa02bf0 |
+| MAC | `tx_clk`, `rx_clk` 166 MHz | 175.1 to 181.8, 186.2 to 197.2 MHz, seeds 1 to 3, with the shared FIFO of the spill change (180.6 to 191.9, 190.1 to 197.6 MHz at 2f67215 without it) | `make mac-timing mac-seeds`, bb98215 |
+| Register unit | `core_clk` 100 MHz | 103.9 MHz routed, seed 1 (105.2 MHz at fa02bf0, 111.4 to 112.0 MHz at b4f8376 on f194fe7) | `make regs-timing`, 5d39899 |
 
 ### Open
 
