@@ -92,3 +92,76 @@ seed, when the runs were stopped, where a whole placement without regions
 takes 7 to 10 minutes. This repeats the test-netlist runs of the floorplan
 (TRC Mismatch Logger Floorplan, section 6) at 80.8 percent, so the committed
 flow keeps placing without regions.
+
+4. Path Fixes
+=============
+
+The failing endpoints of the five routings of fa02bf0 were grouped with
+``scripts/failing_endpoints.py`` and each class was removed at its cause in
+the unit that holds it, as listed in the table below. Each unit kept its
+tests and its out-of-context target, and none changes the log stream.
+
+==================================  ==================================================  ========================================
+Class (worst routed arrival)        Fix                                                 Record
+==================================  ==================================================  ========================================
+Ring read into the beat parity      ring read through the block RAM output register,    Ring Output Register Run Record
+flag (15.97 ns, ``core_clk``)       ring address a register
+Replay position and input FIFO      pop on the low-word phase alone, resend and credit  Spill Manager Paths Run Record
+enables (12.95 ns, ``sdram_clk``)   tests a cycle early, shared FIFO reads whenever
+                                    its read register is free
+Receive crossing clears and         data registers read behind a valid without clear    MAC Enable Paths Run Record
+enables (12.01 ns, ``rx_clk``)      or hold, receive takes and transmit item ready
+                                    registered
+Register read decode (15.00 ns,     read data taken in every wait cycle, swept counter  commits 49f23c8 and 5d39899
+``core_clk``), emit offset          kind one-hot; emit offset added a stage earlier
+==================================  ==================================================  ========================================
+
+Two further changes were made and left out. A lane capture that registers
+the FIFO row, record-word select and pre length a cycle ahead moved the
+lane's FIFO write port off the critical path out of context, but cost 66
+LUTs a lane, about 1,600 in all, and its last commit had not passed the
+flow checks. A Gray synchronizer that holds only its decoded count needs
+the lane clear to reach the Gray source within 40 ns, a routed figure that
+no check covers, so it was not taken without review.
+
+5. Routings of 04b6472
+======================
+
+The netlist with the fixes of section 4 (04b6472) packs to 67,641 of 83,640
+logic cells (80.9 percent), 56,984 flip-flops and 116 block RAMs. Seeds 5,
+1, 2, 3 and 4 were placed and routed side by side with the pinned route
+step of section 2 and ``PNR_TIMEOUT=3000``. Seeds 5, 1 and 2 routed in 163
+to 217 iterations (738 to 892 s of router2) with no hold violation. Seeds 3
+and 4 rose again to 7,950 and 8,245 overused wires and were stopped by the
+time-out. The routed figures, in MHz, are shown in the table below.
+
+==============  ======  ======  ======  ======  ======================
+Clock           Target  Seed 5  Seed 1  Seed 2  fa02bf0, seeds 1 to 5
+==============  ======  ======  ======  ======  ======================
+``core_clk``    75      69.1    67.9    73.1    64.0 to 66.8
+``lane_a_clk``  100     96.7    87.3    88.0    88.7 to 96.7
+``lane_b_clk``  100     87.2    100.7   108.0   94.5 to 105.5
+``sdram_clk``   100     113.1   102.2   113.9   77.2 to 95.1
+``tx_clk``      125     124.6   116.0   140.8   106.2 to 125.4
+``rx_clk``      125     122.4   106.3   131.4   80.9 to 101.0
+Wire length     --      439,617 445,237 431,559 436,720 to 448,732
+==============  ======  ======  ======  ======  ======================
+
+``sdram_clk`` is met on every routed seed, and seed 2 meets every clock but
+``core_clk`` and ``lane_a_clk``. The failing ``core_clk`` endpoints fell
+from 27 to 61 a seed to 2 to 7::
+
+    seed 2  core_clk: 2 of 90764 endpoints arrive after 13.33 ns
+        13.68       1  merge.nodes[].node_unit.side.CE
+        13.41       1  merge.nodes[].node_unit.highest_due.DI
+    seed 5  core_clk: 7 of 90764 endpoints arrive after 13.33 ns
+        14.47       7  regs.operation_data.DI
+
+The register path runs from the held address through the lane side decode,
+which the read data now follows in every wait cycle, into the data select.
+The node path starts at a leaf's bound, 5.1 ns of route from its node,
+before the 53-bit compare. The lane clocks fail on the lane FIFO write port
+(11.4 ns on seed 2, from the row step through the record-word decode into
+the write address adder) and on the alignment counters of the training
+logic (10.3 ns on seed 5). ``rx_clk`` of seed 1 fails on the routes between
+its reset stages (9.4 ns into ``receive_core_stage``), a placement spread.
