@@ -146,6 +146,7 @@ module trc_lane_capture
 
     logic       ring_write;
     logic [8:0] since_alignment;
+    logic [8:0] since_alignment_next;
 
     assign ring_write         = aligned && probe_valid && !ring_full && restarted;
     assign ring_overrun       = aligned && probe_valid && ring_full;
@@ -154,12 +155,15 @@ module trc_lane_capture
     assign ring_write_address = written[9:1];
     assign ring_write_data    = {word_parity, word_data};
 
+    always_comb begin
+        since_alignment_next = since_alignment;
+        if (!aligned)                               since_alignment_next = '0;
+        else if (ring_write && !since_alignment[8]) since_alignment_next = 9'(increment(16'(since_alignment)));
+    end
+
     always_ff @(posedge lane_clk or negedge lane_clr_n) begin
-        if (!lane_clr_n)                            since_alignment <= '0;
-        else if (lane_rst_n) begin
-            if (!aligned)                          since_alignment <= '0;
-            else if (ring_write && !since_alignment[8]) since_alignment <= 9'(increment(16'(since_alignment)));
-        end
+        if (!lane_clr_n)     since_alignment <= '0;
+        else if (lane_rst_n) since_alignment <= since_alignment_next;
     end
 
     always_ff @(posedge lane_clk or negedge lane_clr_n) begin
@@ -276,31 +280,68 @@ module trc_lane_capture
     // always leaves at least 20 of them.
     logic       heartbeat_second;
     logic       heartbeat_written;
+    logic [3:0] row_step;
+
+    // Pre length of row 4
+    // The pre length and its short flag are registered from the values
+    // that the count and the length take at the coming edge, so they equal
+    // the live compare in every cycle and the carry chain ends in a
+    // flip-flop. The pre_length input is the setting of the next cycle.
     logic       record_short;
     logic [8:0] record_pre;
-    logic [3:0] row_step;
+
+    always_ff @(posedge lane_clk or negedge lane_clr_n) begin
+        if (!lane_clr_n) begin
+            record_short <= 1'b1;
+            record_pre   <= '0;
+        end else if (lane_rst_n) begin
+            record_short <= since_alignment_next < pre_length;
+            record_pre   <= (since_alignment_next < pre_length) ? since_alignment_next : pre_length;
+        end
+    end
+
+    // Row and sources of the next write
+    // The row and the word select are registered a cycle ahead. A record
+    // ends on the word after its fourth data word, so the entry announced
+    // after record_word is a record and any other is a heartbeat. They are
+    // set from the arrival rather than the take, because an entry that is
+    // not taken writes nothing in the cycles that follow. Entries arrive
+    // ten cycles apart, so two sources never meet.
     logic [2:0] row;
+    logic       record_open;
+    logic       word_select;
 
-    assign record_short = since_alignment < pre_length;
-    assign record_pre   = record_short ? since_alignment : pre_length;
+    always_ff @(posedge lane_clk or negedge lane_clr_n) begin
+        if (!lane_clr_n) begin
+            row         <= 3'd4;
+            record_open <= 1'b0;
+            word_select  <= 1'b0;
+        end else if (lane_rst_n) begin
+            if (record_word)      record_open <= 1'b1;
+            else if (record_done) record_open <= 1'b0;
 
-    // Rows 0 to 3 step one-hot, so each row of the write data is a plain
-    // AND-OR of its sources. Every record word sits in bits 31:0, and the
+            word_select <= record_done || row_step[2:0] != '0;
+
+            if (record_done)                     row <= 3'd0;
+            else if (row_step[0])                row <= 3'd1;
+            else if (row_step[1])                row <= 3'd2;
+            else if (row_step[2])                row <= 3'd3;
+            else if (heartbeat_done)             row <= 3'd1;
+            else if (entry_next && !record_open) row <= 3'd0;
+            else                                 row <= 3'd4;
+        end
+    end
+
+    // Each row of the write data is a plain AND-OR of its sources, every
+    // select a flip-flop. Every record word sits in bits 31:0, and the
     // heartbeat's low timestamp in bits 15:0, so those bits take no more
-    // sources than they must. Row 4 and heartbeat row 0 are selected from
-    // registered signals, not from the take itself, which keeps the take
-    // decode out of the address and data paths. Nothing else is written
-    // in those cycles.
-    logic record_last;
-
-    assign record_last = !(row_step != '0 || heartbeat_second || heartbeat_done);
-    assign row         = {record_last, row_step[2] | row_step[3], row_step[1] | row_step[3] | heartbeat_second};
-
+    // sources than they must. Row 4 is selected by the row itself, which is
+    // 4 only outside the other writes.
     assign fifo_write         = record_take || heartbeat_take || heartbeat_second || row_step != 0;
     assign fifo_write_address = committed_rows[8:0] + 9'(row);
-    assign fifo_write_data    = ({36{record_last}} & {written, record_pre, post_length, 3'b0}) |
+    assign fifo_write_data    = ({36{row[2]}} & {written, record_pre, post_length, 3'b0}) |
                                 ({36{row_step[0]}} & {ROW_RECORD, entry_short, 1'b0, 32'b0}) |
-                                ({36{row_step != '0}} & {4'b0, record_words[0]}) |
+                                ({36{word_select}} & {4'b0, record_words[0]}) |
                                 ({36{heartbeat_done}} & {ROW_HEARTBEAT, 2'b0, heartbeat_timestamp[47:16]}) |
                                 ({36{heartbeat_second}} & {20'b0, heartbeat_timestamp[15:0]});
 
@@ -383,5 +424,43 @@ module trc_lane_capture
             end
         end
     end
+
+`ifndef SYNTHESIS
+    // ------------------------------------------------------------------------
+    // Write port against its live decode
+    // ------------------------------------------------------------------------
+
+    // Every write must carry the row and data that the live compare and the
+    // live row decode give, since the registered selects rest on the entry
+    // spacing and on the next pre length.
+    logic [8:0]  pre_now;
+    logic        live_last;
+    logic [2:0]  live_row;
+    logic [8:0]  live_pre;
+    logic [35:0] live_data;
+
+    always_ff @(posedge lane_clk or negedge lane_clr_n) begin
+        if (!lane_clr_n)     pre_now <= trc_chain_pkg::SETTINGS_RESET.pre_length;
+        else if (lane_rst_n) pre_now <= pre_length;
+    end
+
+    assign live_last = !(row_step != '0 || heartbeat_second || heartbeat_done);
+    assign live_row  = {live_last, row_step[2] | row_step[3], row_step[1] | row_step[3] | heartbeat_second};
+    assign live_pre  = (since_alignment < pre_now) ? since_alignment : pre_now;
+    assign live_data = ({36{live_last}} & {written, live_pre, post_length, 3'b0}) |
+                       ({36{row_step[0]}} & {ROW_RECORD, entry_short, 1'b0, 32'b0}) |
+                       ({36{row_step != '0}} & {4'b0, record_words[0]}) |
+                       ({36{heartbeat_done}} & {ROW_HEARTBEAT, 2'b0, heartbeat_timestamp[47:16]}) |
+                       ({36{heartbeat_second}} & {20'b0, heartbeat_timestamp[15:0]});
+
+    always_ff @(posedge lane_clk) begin
+        if (lane_rst_n && fifo_write && (row != live_row || fifo_write_data != live_data))
+            $error("trc_lane_capture: row %0d data %h written where the live decode gives row %0d data %h",
+                   row, fifo_write_data, live_row, live_data);
+        if (lane_rst_n && record_take && record_short != (since_alignment < pre_now))
+            $error("trc_lane_capture: short flag %0d taken where the live compare gives %0d",
+                   record_short, since_alignment < pre_now);
+    end
+`endif
 
 endmodule

@@ -104,18 +104,25 @@ module trc_lane_regs
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
+    logic [8:0] pre_held;
+
     always_ff @(posedge lane_clk or negedge lane_clr_n) begin
         if (!lane_clr_n) begin
-            pre_length      <= SETTINGS_RESET.pre_length;
+            pre_held        <= SETTINGS_RESET.pre_length;
             post_length     <= SETTINGS_RESET.post_length;
             ring_threshold  <= SETTINGS_RESET.ring_threshold;
             queue_threshold <= SETTINGS_RESET.queue_threshold;
         end else if (lane_rst_n) begin
             if (settings_valid) begin
-                {pre_length, post_length, ring_threshold, queue_threshold} <= settings_lane;
+                {pre_held, post_length, ring_threshold, queue_threshold} <= settings_lane;
             end
         end
     end
+
+    // The pre length leaves as the value held from the coming edge, so
+    // that the capture can register its compare a cycle early and still
+    // take the length of the record's own cycle.
+    assign pre_length = (lane_rst_n && settings_valid) ? settings_lane[32:24] : pre_held;
 
     // ========================================================================
     // Counter sources

@@ -518,10 +518,10 @@ module trc_top_tb;
     // Lengths as the lane sides hold them
 `ifndef NETLIST
     for (genvar side = 0; side < 2; side++) begin : lengths
-        always @(dut.lanes[12 * side].receiver.registers.pre_length or dut.lanes[12 * side].receiver.registers.post_length)
+        always @(dut.lanes[12 * side].receiver.registers.pre_held or dut.lanes[12 * side].receiver.registers.post_length)
             if (settings_ready && side_started[side])
                 $display("tb: side %s lengths pre %0d post %0d at word %0d %t", side == 0 ? "A" : "B",
-                         dut.lanes[12 * side].receiver.registers.pre_length,
+                         dut.lanes[12 * side].receiver.registers.pre_held,
                          dut.lanes[12 * side].receiver.registers.post_length, stream_word(), $realtime);
     end
 `endif
