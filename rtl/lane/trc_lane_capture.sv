@@ -77,6 +77,7 @@ module trc_lane_capture
     // cycles apart.
     logic [15:0] oldest_position;
     logic [5:0]  queue_free;
+    logic        queue_room;
     logic        any_outstanding;
 
     // Kept by name for probes, the logic uses the free places
@@ -105,12 +106,16 @@ module trc_lane_capture
         position_read <= positions[consumed_count[4:0]];
     end
 
+    // The room test is registered beside the free places, so the take and
+    // the write enable see one flip-flop in place of a 6-bit zero test.
     always_ff @(posedge lane_clk or negedge lane_clr_n) begin
         if (!lane_clr_n) begin
             queue_free      <= 6'(RECORD_LIMIT);
+            queue_room      <= 1'b1;
             oldest_position <= '0;
         end else if (lane_rst_n) begin
             queue_free      <= (consumed_count - committed_records) ^ 6'(RECORD_LIMIT);
+            queue_room      <= ((consumed_count - committed_records) ^ 6'(RECORD_LIMIT)) != 0;
             oldest_position <= position_read;
         end
     end
@@ -210,7 +215,7 @@ module trc_lane_capture
     logic        held_valid;
     logic        entry_short;
 
-    assign record_take    = aligned && record_done && record_good && fifo_open && queue_free != 0 && !stop;
+    assign record_take    = aligned && record_done && record_good && fifo_open && queue_room && !stop;
     assign record_lost    = aligned && record_done && record_good && !record_take;
     assign heartbeat_take = aligned && heartbeat_done && heartbeat_good && (fifo_open || drop_seen) && !stop;
 
@@ -287,16 +292,34 @@ module trc_lane_capture
     // that the count and the length take at the coming edge, so they equal
     // the live compare in every cycle and the carry chain ends in a
     // flip-flop. The pre_length input is the setting of the next cycle.
+    // The compares for a held and a stepped count run side by side, so the
+    // ring write decode only selects between them.
     logic       record_short;
     logic [8:0] record_pre;
+    logic       count_step;
+    logic [8:0] count_stepped;
+    logic       short_held, short_stepped;
+
+    assign count_step    = ring_write && !since_alignment[8];
+    assign count_stepped = 9'(increment(16'(since_alignment)));
+    assign short_held    = since_alignment < pre_length;
+    assign short_stepped = count_stepped < pre_length;
 
     always_ff @(posedge lane_clk or negedge lane_clr_n) begin
         if (!lane_clr_n) begin
             record_short <= 1'b1;
             record_pre   <= '0;
         end else if (lane_rst_n) begin
-            record_short <= since_alignment_next < pre_length;
-            record_pre   <= (since_alignment_next < pre_length) ? since_alignment_next : pre_length;
+            if (!aligned) begin
+                record_short <= pre_length != 0;
+                record_pre   <= '0;
+            end else if (count_step) begin
+                record_short <= short_stepped;
+                record_pre   <= short_stepped ? count_stepped : pre_length;
+            end else begin
+                record_short <= short_held;
+                record_pre   <= short_held ? since_alignment : pre_length;
+            end
         end
     end
 
