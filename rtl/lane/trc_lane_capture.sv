@@ -115,7 +115,7 @@ module trc_lane_capture
             oldest_position <= '0;
         end else if (lane_rst_n) begin
             queue_free      <= (consumed_count - committed_records) ^ 6'(RECORD_LIMIT);
-            queue_room      <= ((consumed_count - committed_records) ^ 6'(RECORD_LIMIT)) != 0;
+            queue_room      <= 6'((consumed_count - committed_records) ^ 6'(RECORD_LIMIT)) != 6'd0;
             oldest_position <= position_read;
         end
     end
