@@ -121,8 +121,9 @@ module trc_lane_regs
 
     // The pre length leaves as the value held from the coming edge, so
     // that the capture can register its compare a cycle early and still
-    // take the length of the record's own cycle.
-    assign pre_length = (lane_rst_n && settings_valid) ? settings_lane[32:24] : pre_held;
+    // take the length of the record's own cycle. The lane reset is left
+    // out of the select because the capture holds with it.
+    assign pre_length = settings_valid ? settings_lane[32:24] : pre_held;
 
     // ========================================================================
     // Counter sources
