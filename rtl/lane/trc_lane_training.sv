@@ -115,7 +115,10 @@ module trc_lane_training
     localparam logic [8:0] ALIGN_WORDS   = 9'd256;
     localparam logic [8:0] QUIET_WORDS   = 9'd128;
 
-    state_t     state;
+    // The state keeps its own encoding. Recoded as an extracted FSM, its
+    // decodes came out as functions of the parser strobes as well, which put
+    // heartbeat_done five LUTs in front of the window and counter enables.
+    (* fsm_encoding = "none" *) state_t state;
     logic [6:0] start_tap;
     logic [6:0] restart_tap;
     logic [1:0] heartbeat_count;
@@ -324,9 +327,8 @@ module trc_lane_training
     // The scan run length and the window index share one counter. Every
     // scan ends with the run cleared before alignment, and the next comma
     // search clears it again after a loss.
-    assign run_length    = step_count;
-    assign window_index  = step_count;
-    assign window_expire = window_count != 0 && error_words[window_head] == window_index;
+    assign run_length   = step_count;
+    assign window_index = step_count;
 
     always_ff @(posedge lane_clk or negedge lane_clr_n) begin
         if (!lane_clr_n)                           step_count <= '0;
@@ -354,6 +356,14 @@ module trc_lane_training
 
     always_ff @(posedge lane_clk) begin
         if (window_step && window_error) error_words[window_tail] <= window_index;
+    end
+
+    // The expiry test is registered in every cycle. Its inputs change only
+    // in the cycle after a step, and steps follow words, which are ten
+    // cycles apart, so at every step it equals the test of that cycle.
+    always_ff @(posedge lane_clk or negedge lane_clr_n) begin
+        if (!lane_clr_n)     window_expire <= 1'b0;
+        else if (lane_rst_n) window_expire <= window_count != 0 && error_words[window_head] == window_index;
     end
 
     always_ff @(posedge lane_clk or negedge lane_clr_n) begin
@@ -406,6 +416,28 @@ module trc_lane_training
     end
 
     assign loss = window_count[4] || failed_heartbeats[2];
+
+`ifndef SYNTHESIS
+    // ------------------------------------------------------------------------
+    // Registered expiry against its live test
+    // ------------------------------------------------------------------------
+
+    logic window_step_last;
+
+    always_ff @(posedge lane_clk or negedge lane_clr_n) begin
+        if (!lane_clr_n)     window_step_last <= 1'b0;
+        else if (lane_rst_n) window_step_last <= window_step;
+    end
+
+    always_ff @(posedge lane_clk) begin
+        if (lane_rst_n && state == ALIGNED && window_step && window_step_last)
+            $error("trc_lane_training: window steps in two cycles in a row");
+        if (lane_rst_n && state == ALIGNED && window_step &&
+            window_expire != (window_count != 0 && error_words[window_head] == window_index))
+            $error("trc_lane_training: registered expiry %0d where the live test gives %0d",
+                   window_expire, !window_expire);
+    end
+`endif
 
     // ------------------------------------------------------------------------
     // Status
