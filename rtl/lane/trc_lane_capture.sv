@@ -292,34 +292,33 @@ module trc_lane_capture
     // that the count and the length take at the coming edge, so they equal
     // the live compare in every cycle and the carry chain ends in a
     // flip-flop. The pre_length input is the setting of the next cycle.
-    // The compares for a held and a stepped count run side by side, so the
-    // ring write decode only selects between them.
+    // Only the held count goes through a carry chain. A stepped count is
+    // short when the held one is and the step does not reach the length,
+    // so the ring write decode meets the compare in the last LUT.
     logic       record_short;
+    logic       short_next;
     logic [8:0] record_pre;
     logic       count_step;
-    logic [8:0] count_stepped;
-    logic       short_held, short_stepped;
+    logic       short_held;
+    logic       step_reaches;
 
-    assign count_step    = ring_write && !since_alignment[8];
-    assign count_stepped = 9'(increment(16'(since_alignment)));
-    assign short_held    = since_alignment < pre_length;
-    assign short_stepped = count_stepped < pre_length;
+    assign count_step   = ring_write && !since_alignment[8];
+    assign short_held   = since_alignment < pre_length;
+    assign step_reaches = 9'(increment(16'(since_alignment))) == pre_length;
+
+    always_comb begin
+        if (!aligned)        short_next = pre_length != 0;
+        else if (count_step) short_next = short_held && !step_reaches;
+        else                 short_next = short_held;
+    end
 
     always_ff @(posedge lane_clk or negedge lane_clr_n) begin
         if (!lane_clr_n) begin
             record_short <= 1'b1;
             record_pre   <= '0;
         end else if (lane_rst_n) begin
-            if (!aligned) begin
-                record_short <= pre_length != 0;
-                record_pre   <= '0;
-            end else if (count_step) begin
-                record_short <= short_stepped;
-                record_pre   <= short_stepped ? count_stepped : pre_length;
-            end else begin
-                record_short <= short_held;
-                record_pre   <= short_held ? since_alignment : pre_length;
-            end
+            record_short <= short_next;
+            record_pre   <= short_next ? since_alignment_next : pre_length;
         end
     end
 
