@@ -76,10 +76,9 @@ the live pre length compare.
 ==========
 
 The out-of-context figures in MHz are shown in the table below, for seeds 1
-to 4 against 133 MHz for ``lane_clk`` and 100 MHz for ``core_clk``. The
-rows of 340cc3e and a080317 come from ``make lane-timing``. The 85d75fd row
-and the 2a41578 row were run with the same yosys and nextpnr commands on an
-export of 85d75fd and on the working copy before its commit.
+to 4 against 133 MHz for ``lane_clk`` and 100 MHz for ``core_clk``. Every
+row but that of 85d75fd comes from ``make lane-timing``. The 85d75fd row was
+run with the same yosys and nextpnr commands on an export of that commit.
 
 ===========================  ==============================  ==============================
 Lane RTL                     ``lane_clk``                    ``core_clk``
@@ -111,21 +110,28 @@ where the capture path work alone added about 1,780. Keeping the state
 encoding saves 20 LUT4 and 7 flip-flops, and the equality test 15 LUT4 and
 4 carry cells.
 
+The whole design at 2a41578 packs to 68,700 of 83,640 logic cells (82
+percent), against 67,641 at 85d75fd, and 57,200 flip-flops. The log of
+``make pack`` gives::
+
+    Info:          TRELLIS_FF:   57200/  83640    68%
+    Info:        TRELLIS_COMB:   68700/  83640    82%
+
 4. Tests
 ========
 
 ``make lane-test`` passes all 45 runs at a080317 and at 2a41578, with the
 ring RAM comparison and its planted copies. Three faults were planted in
-copies of the RTL and run through ``tb_lane`` phase 0 and the ``realign``
-case of lane 9, as shown in the table below.
+copies of the RTL and run through ``tb_lane`` phase 0, the first two also
+through the ``realign`` case of lane 9, as shown in the table below.
 
-=========================================================  ============================================
+=========================================================  =================================================
 Planted fault                                              Outcome
-=========================================================  ============================================
+=========================================================  =================================================
 expiry registered only in step cycles (a word late)        phase 0 stops at the expiry check
 pre length from the held count, not the next one           passes, equivalent
 pre length one word behind the next count                  phase 0 stops at the write check
-=========================================================  ============================================
+=========================================================  =================================================
 
 The expiry fault stops with::
 
@@ -139,12 +145,15 @@ and the pre length fault with::
 The held-count fault is equivalent because row 4 is written several cycles
 after the last probe word, so the held and the next count are equal then.
 
+At 2a41578 ``make synth pack check-stage-resets check-resets control-sets
+check-netlist-crossings`` passes. It reports 68 control sets, no reset
+stage taken as a synchronous reset, every reset net within 4,096 clears and
+144 bounded crossings with every bit in the netlist.
+
 5. Not Done
 ===========
 
 - No full-device placement or routing was run, so the routed effect on
   the failing endpoints of both classes is not known.
-- ``make synth pack check-stage-resets check-resets control-sets
-  check-netlist-crossings`` had not finished when this record was
-  written, so the whole-design cell count is not given.
-- ``make -j3 sim-review`` and ``make sim-selfcheck`` were not run.
+- ``make -j3 sim-review`` and ``make sim-selfcheck`` were not run, so the
+  top-level testbench has not seen the changed lane.
