@@ -128,7 +128,7 @@ through the ``realign`` case of lane 9, as shown in the table below.
 =========================================================  =================================================
 Planted fault                                              Outcome
 =========================================================  =================================================
-expiry registered only in step cycles (a word late)        phase 0 stops at the expiry check
+expiry registered only in step cycles (a word late)        phase 0 stops at the expiry check, realign passes
 pre length from the held count, not the next one           passes, equivalent
 pre length one word behind the next count                  phase 0 stops at the write check
 =========================================================  =================================================
