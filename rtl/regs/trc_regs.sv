@@ -175,7 +175,11 @@ module trc_regs
     logic        stats_done;
     logic [7:0]  responses_built;
     logic        clear_lanes, clear_globals;
-    logic        lane_pending, lane_sent, lane_answer, lane_side;
+    logic        lane_pending, lane_sent, lane_answer, lane_side, lane_expired;
+    logic [1:0]  answer_side, read_side;
+    logic        request_side;
+    logic [1:0]  side_status [2];
+    logic [11:0] side_data [2];
     logic [3:0]  lane_tag, lane_local;
     logic [5:0]  lane_waited;
     logic [4:0]  poll_gray_lane, poll_scan_lane;
@@ -287,6 +291,9 @@ module trc_regs
             lane_waited       <= '0;
             lane_tag          <= '0;
             lane_pending      <= 1'b0;
+            lane_expired      <= 1'b0;
+            answer_side       <= '0;
+            read_side         <= '0;
             held_place        <= PLACE_NONE;
             bus_read_request  <= 1'b0;
             response_complete <= 1'b0;
@@ -314,6 +321,9 @@ module trc_regs
                         held_operation  <= request_data[31:24];
                         held_address    <= request_data[15:0];
                         held_place      <= lane_operation ? PLACE_LANE : bus_place;
+                        answer_side     <= lane_operation ? {request_side, !request_side} : 2'b00;
+                        read_side       <= lane_operation && request_data[31:24] == 8'h01
+                                           ? {request_side, !request_side} : 2'b00;
                         state           <= DATA;
                     end
                 end
@@ -333,7 +343,7 @@ module trc_regs
                         lane_status  <= STATUS_LANE_RESET;
                         lane_waited  <= '0;
                         if (operation_read) operation_data <= '0;
-                        if (side_ready[lane_side]) begin
+                        if ((side_ready & answer_side) != 2'b00) begin
                             lane_pending <= 1'b1;
                             lane_tag     <= lane_tag + 1'b1;
                             state        <= LANE_WAIT;
@@ -362,25 +372,28 @@ module trc_regs
                 end
 
                 // The answer fields are taken from the chain in every cycle
-                // of the wait and stop with the state, so the tag match
-                // reaches only the state and not the enable of the 32 data
-                // flip-flops. The time-out restores the fields of a lane in
-                // reset. It is never reached while the chain runs.
+                // of the wait and stop with the state. The data select sees
+                // only flip-flops, and the tag match reaches the state and
+                // the status alone. A time-out answers as a lane in reset and
+                // clears the read data in the next cycle, before ANSWER_DATA
+                // can show it. It is never reached while the chain runs.
                 LANE_WAIT: begin
                     lane_waited <= lane_waited + 1'b1;
-                    lane_status <= chain_in[lane_side].status;
-                    if (operation_read) operation_data <= 32'(chain_in[lane_side].data);
+                    lane_status <= side_status[0] | side_status[1];
+                    if (read_side != 2'b00) operation_data <= 32'(side_data[0] | side_data[1]);
                     if (lane_answer) begin
                         state <= ANSWER_OPERATION;
                     end else if (lane_waited == 6'(ANSWER_TIMEOUT - 1)) begin
                         lane_status  <= STATUS_LANE_RESET;
-                        if (operation_read) operation_data <= '0;
+                        lane_expired <= operation_read;
                         lane_pending <= 1'b0;
                         state        <= ANSWER_OPERATION;
                     end
                 end
 
                 ANSWER_OPERATION: begin
+                    lane_expired <= 1'b0;
+                    if (lane_expired) operation_data <= '0;
                     if (response_taken) state <= ANSWER_DATA;
                 end
 
@@ -416,8 +429,9 @@ module trc_regs
     // of its side. The heads issue only when both sides can take a slot,
     // and the tails take every slot.
     assign poll_issue = (!chain_out_valid[0] || chain_out_ready[0]) && (!chain_out_valid[1] || chain_out_ready[1]);
-    assign lane_side  = held_address[10:6] >= 5'(4 + SIDE_LANES);
-    assign lane_local = lane_side ? 4'(held_address[10:6] - 5'(4 + SIDE_LANES)) : 4'(held_address[10:6] - 5'd4);
+    assign request_side = bus_address[10:6] >= 5'(4 + SIDE_LANES);
+    assign lane_side    = held_address[10:6] >= 5'(4 + SIDE_LANES);
+    assign lane_local   = lane_side ? 4'(held_address[10:6] - 5'(4 + SIDE_LANES)) : 4'(held_address[10:6] - 5'd4);
 
     for (genvar side = 0; side < 2; side++) begin : heads
         chain_slot_t slot;
@@ -430,7 +444,7 @@ module trc_regs
             slot.scan_valid = (poll_scan_lane >= 5'(SIDE_LANES)) == side[0];
             slot.scan_lane  = 4'(side == 0 ? poll_scan_lane : poll_scan_lane - 5'(SIDE_LANES));
             slot.scan_kind  = poll_scan_kind;
-            if (lane_pending && lane_side == side[0]) begin
+            if (lane_pending && answer_side[side]) begin
                 slot.request      = 1'b1;
                 slot.tag          = lane_tag;
                 slot.request_lane = lane_local;
@@ -464,8 +478,17 @@ module trc_regs
     // Tails
     assign chain_in_ready = 2'b11;
 
-    assign lane_answer = chain_in_valid[lane_side] && chain_in[lane_side].request
-                         && chain_in[lane_side].tag == lane_tag && lane_sent;
+    // Answer of the side that holds the request
+    logic [1:0] side_answer;
+
+    for (genvar side = 0; side < 2; side++) begin : answers
+        assign side_answer[side] = answer_side[side] && chain_in_valid[side] && chain_in[side].request
+                                   && chain_in[side].tag == lane_tag;
+        assign side_status[side] = answer_side[side] ? chain_in[side].status : 2'b00;
+        assign side_data[side]   = read_side[side] ? chain_in[side].data : 12'h000;
+    end
+
+    assign lane_answer = side_answer != 2'b00 && lane_sent;
 
     // Positions back from both sides, registered before the sweep takes them
     logic                  back_gray_valid, back_scan_valid;
