@@ -874,8 +874,9 @@ lane of a side in reset                     3
 Operations are carried out in datagram order, and the register unit holds at
 most one lane request at a time. It takes only the returning slot whose tag
 matches the request that it waits for. A request with no answer after 64
-cycles is answered with status 3. While the chain runs this cannot happen,
-because every slot returns after 18 stages.
+cycles is answered as a lane in reset, with status 3 and, for a read, data 0.
+While the chain runs this cannot happen, because every slot returns after 18
+stages.
 
 ``PRE_LENGTH``, ``POST_LENGTH``, ``RING_THRESHOLD``, ``QUEUE_THRESHOLD`` and
 ``LANE_ENABLE`` are held in the register unit and follow a settings chain

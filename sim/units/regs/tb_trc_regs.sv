@@ -250,6 +250,24 @@ module tb_trc_regs;
         end
     end
 
+    // Planted fault: every lane read takes its data from the other side's
+    // chain, which the LANE_STATE checks of both sides must stop
+    logic [1:0] planted_side;
+    bit         side_forced = 1'b0;
+
+    always @(negedge core_clk) begin
+        if ($test$plusargs("plant_side_fault")) begin
+            if (dut.state == dut.LANE_WAIT && !side_forced) begin
+                planted_side = {dut.read_side[0], dut.read_side[1]};
+                force dut.read_side = planted_side;
+                side_forced = 1'b1;
+            end else if (dut.state != dut.LANE_WAIT && side_forced) begin
+                release dut.read_side;
+                side_forced = 1'b0;
+            end
+        end
+    end
+
     trc_spi_flash flash_model (
         .sck  (dut.flash.flash_clock.mclk_pin),
         .cs_n (flash_cs_n),
@@ -564,6 +582,27 @@ module tb_trc_regs;
               "LANE_STATE of both sides read through the chains, a lane write is read only");
         check(lane_latency.size() == 5 && latency_within(LANE_ANSWER_CYCLES),
               $sformatf("lane answers within %0d cycles (%p)", LANE_ANSWER_CYCLES, lane_latency));
+
+        // Time-out in the cycle that the answer's data reaches the tail. The
+        // tag match is held off and the wait count moved to its last cycle,
+        // so the answer must be a lane in reset with data 0 and not 0x15.
+        fork
+            begin
+                operations = '{read_op(lane_address(7, 8'h30))};
+                transact(operations, answer);
+            end
+            begin
+                wait (dut.state == dut.LANE_WAIT);
+                @(negedge core_clk) force dut.lane_sent = 1'b0;
+                @(negedge core_clk iff (tail_valid[0] && tail_slot[0].request && tail_slot[0].tag == dut.lane_tag));
+                force dut.lane_waited = 6'd63;
+                @(negedge core_clk) release dut.lane_waited;
+                release dut.lane_sent;
+            end
+        join
+        check(answer.size() == 7 && answer_status(answer, 1) == "3" && answer[6] == 32'h0,
+              $sformatf("lane read that times out as its data arrives answers status 3 and data 0 (0x%0h)",
+                        answer.size() == 7 ? answer[6] : 32'hX));
 
         // Side B in reset: its lanes are answered at once, side A as before,
         // and the crossing port of a side B lane is not ready
