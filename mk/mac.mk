@@ -48,6 +48,10 @@ mac-test: $(MAC_BUILD)/tb_trc_mac/tb $(MAC_BUILD)/tb_trc_regs/tb
 	grep -q 'read address changed a cycle before or during a read request' $(MAC_BUILD)/tb_trc_regs_address.log \
 	    || { echo "tb_trc_regs: the address check missed the planted fault"; exit 1; }
 	! grep -q -e '^tb_trc_regs: PASS' -e 'not caught' $(MAC_BUILD)/tb_trc_regs_address.log
+	$(MAC_BUILD)/tb_trc_regs/tb +plant_side_fault > $(MAC_BUILD)/tb_trc_regs_side.log 2>&1 || true
+	grep -q 'FAIL LANE_STATE of both sides' $(MAC_BUILD)/tb_trc_regs_side.log \
+	    || { echo "tb_trc_regs: the lane read checks missed the planted side fault"; exit 1; }
+	! grep -q '^tb_trc_regs: PASS' $(MAC_BUILD)/tb_trc_regs_side.log
 
 # ----------------------------------------------------------------------------
 # Lint
