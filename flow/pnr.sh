@@ -81,20 +81,24 @@ python3 "$(dirname "$0")/route_clocks.py" --lpf "$constraints" --design "$output
 # Route
 # ----------------------------------------------------------------------------
 # Router2 is driven by the clock targets. It routes four regions of the die
-# in threads of its own whatever ROUTE_THREADS says, and two runs of one
-# placement spread over several CPUs differed from the first iteration
-# (Ninth Full-Device Runs Record, section 6). Pinned to one CPU, two runs
-# gave the same iterations and the same report, so the step runs on one CPU
-# of the allowed set, chosen by the seed so that seeds run side by side on
-# different CPUs (Twelfth Full-Device Runs Record, section 2). Router2 has no
-# iteration limit and can circle for hours on a placement that does not
-# route, so the run is stopped after PNR_TIMEOUT seconds. nextpnr stops with
-# an error when a clock misses its target, after it has written the routed
-# design and its report. The step then succeeds, because flow/summary.py
-# judges the clocks, and it fails on any other error.
+# in threads of its own whatever ROUTE_THREADS says, and their interleaving
+# changes the result from the first iteration (Ninth Full-Device Runs
+# Record, section 6). The route step therefore runs on one CPU under the
+# first-in first-out real-time policy, where a thread keeps the CPU until it
+# blocks, so the region threads run one after another in the order of their
+# creation. Pinning alone was not enough on a loaded machine (Twelfth
+# Full-Device Runs Record, section 2). The CPU is chosen from the allowed
+# set by the seed, so that seeds run side by side. Router2 has no iteration
+# limit and can circle for hours on a placement that does not route, so the
+# run is stopped after PNR_TIMEOUT seconds. nextpnr stops with an error when
+# a clock misses its target, after it has written the routed design and its
+# report. The step then succeeds, because flow/summary.py judges the clocks,
+# and it fails on any other error.
 route_cpu=${ROUTE_CPU:-$(python3 -c "import os, sys; cpus = sorted(os.sched_getaffinity(0)); print(cpus[int(sys.argv[1]) % len(cpus)])" "$seed")}
+chrt -f 1 true || { echo "pnr: the real-time policy is not allowed here, so the routing would not repeat"; exit 1; }
 status=0
 taskset -c "$route_cpu" \
+chrt -f 1 \
 timeout "${PNR_TIMEOUT:-14400}" \
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
     --json "$output/placed_settings.json" \
