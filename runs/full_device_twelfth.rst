@@ -20,11 +20,10 @@ why the routings differ and which settings make the sign-off routing repeat.
 
 Router2 splits the nets of each iteration into four quadrants of the die and
 routes them in four threads, then the nets that cross a split line in two
-more pairs of threads, whatever ``--threads`` says. A net whose earlier route
-left its quadrant is ripped up by one thread while another reads the
-congestion of the same wires, so the result depends on how the threads
-interleave. The first iteration of three unpinned routings of the placement
-of seed 5 at fa02bf0 already differed::
+more pairs of threads, whatever ``--threads`` says. The threads share the
+congestion state of the wires, and the runs below show that the result
+depends on how they interleave. The first iteration of three routings of
+the placement of seed 5 at fa02bf0 already differed::
 
     iter=1 wires=1362333 overused=101309 overuse=124354    first make pnr
     iter=1 wires=1362156 overused=101140 overuse=124185    second make pnr
@@ -34,28 +33,37 @@ Two routings of the same placed netlist, each pinned with ``taskset`` to one
 CPU of its own and run side by side, gave the same 177 iterations and
 byte-identical timing reports (1,068,516 timed values, compared by
 ``scripts/compare_routings.py``). Router2 took 745 s on one CPU, against
-445 to 524 s spread over several. ``flow/pnr.sh`` therefore pins the route
-step to one CPU of the allowed set, chosen by the seed, and ``make
-pnr-repeat`` places and routes the committed seed a second time in a folder
-of its own and compares both reports value for value. The figures of the
-pinned routings are shown in the table below, beside the unpinned routing of
-the eleventh record.
+445 to 524 s spread over several. The figures of these pinned routings are
+shown in the table below, beside the unpinned routing of the eleventh
+record.
 
-==============  ======  ================  ================
+==============  ======  ================  ==================
 Clock           Target  Pinned, twice     Unpinned (fa02bf0)
-==============  ======  ================  ================
+==============  ======  ================  ==================
 ``core_clk``    75      62.6              64.7
 ``lane_a_clk``  100     104.2             96.7
 ``lane_b_clk``  100     100.0             94.5
 ``sdram_clk``   100     97.1              95.1
 ``tx_clk``      125     112.2             118.3
 ``rx_clk``      125     95.1              101.0
-==============  ======  ================  ================
+==============  ======  ================  ==================
 
-Pinning removes the spread between runs, not the spread between seeds, so
-every figure still needs the seeds of ``make pnr-seeds``. A race that falls
-at a scheduler switch can still make two pinned runs differ, which is why
-``make pnr-repeat`` compares them rather than assuming it.
+Pinning was not enough, however. ``make pnr-repeat`` of 04b6472 (section 5)
+routed the committed seed a second time pinned to the same CPU, on the same
+placement (checksum 0x408f6e4d) and clock targets, while the machine ran
+other work, and the routings differed from the first iteration::
+
+    iter=1 wires=1361033 overused=100815 overuse=124020    make pnr
+    iter=1 wires=1360549 overused=101020 overuse=124031    make pnr-repeat
+    compare_routings: FAIL, 292248 of 1059818 values differ
+
+The first reached ``core_clk`` 69.1 MHz and the second 65.3. With other
+processes on the CPU, the scheduler preempts the four region threads at
+different points in each run. The route step now also runs under the
+first-in first-out real-time policy (``chrt -f 1``), where a thread keeps
+its CPU until it blocks and threads of equal priority are not time-sliced,
+so the region threads run one after another in the order of their
+creation, and other work cannot preempt them.
 
 3. Placement Regions
 ====================
