@@ -251,13 +251,16 @@ run.
    pass stage yet, so the pipeline model has not been run with a deeper
    stage count.
 4. The four-state run of the netlist (`make sim-four-state`) passes on
-   the netlist of the RTL of 18d878d. It has not finished on a later
-   netlist: a run on fa02bf0 built in about 45 minutes and was stopped
-   with the build host before its 71 minutes of simulation ended. It shows less than its name suggests. Every flip-flop starts at its
+   the netlist of fa02bf0 (run from e110501, whose RTL is the same): 8 of 8
+   events logged in 5 log datagrams, 621,391 samples of the control
+   outputs from 8.1 to 451.7 us, none unknown, after an Icarus build of
+   3,963 s, 9,455 s in all beside the other runs. It has not finished on
+   the netlist of the path fixes (Twelfth Full-Device Runs Record). It
+   shows less than its name suggests. Every flip-flop starts at its
    REGSET value, because configuration loads that value into every
    TRELLIS_FF whatever its GSR parameter, and the design has no GSR
-   primitive. So no four-state run can find one of the 13,514 flip-flops
-   without reset, and after a domain reset such a flip-flop keeps an old
+   primitive. So no four-state run can find one of the flip-flops without
+   reset (13,514 at 18d878d, and the 1,723 MAC data registers since), and after a domain reset such a flip-flop keeps an old
    but known value, which no four-state run can show. Block RAM arrays and
    read latches and the SDRAM model start unknown, the 169 distributed RAMs
    at their INITVAL. The run plays the `four_state` case with 20 lanes held
