@@ -260,8 +260,8 @@ run.
    REGSET value, because configuration loads that value into every
    TRELLIS_FF whatever its GSR parameter, and the design has no GSR
    primitive. So no four-state run can find one of the flip-flops without
-   reset (13,514 at 18d878d, and the 1,723 MAC data registers since), and after a domain reset such a flip-flop keeps an old
-   but known value, which no four-state run can show. Block RAM arrays and
+   reset (13,514 at 18d878d, and the 1,723 MAC data registers since),
+   and after a domain reset such a flip-flop keeps an old but known value, which no four-state run can show. Block RAM arrays and
    read latches and the SDRAM model start unknown, the 169 distributed RAMs
    at their INITVAL. The run plays the `four_state` case with 20 lanes held
    low, so those lanes never train, and it has no XOFF, lane faults,
