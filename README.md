@@ -72,7 +72,8 @@ Verilog on the path, and Python 3 with pytest. The other entry points are shown 
 | `make check-stage-resets` | no final reset stage used as a synchronous reset, on the flattened netlist |
 | `make check-netlist-crossings` | every bit of each bounded clock crossing kept in the flattened netlist |
 | `make check-routed-crossings` | routed delay of each bounded clock crossing against its bound, on the committed seed's routed design |
-| `make pnr`, `make pnr-seeds` | full-device place and route of the flattened netlist, committed seed and three others |
+| `make pnr`, `make pnr-seeds` | full-device place and route of the flattened netlist, committed seed and three others; the route step runs on one CPU under the real-time policy (`taskset`, `chrt -f 1`, which needs the right to raise the scheduling policy) |
+| `make pnr-repeat` | the committed seed placed and routed a second time, and both timing reports compared value for value |
 | `make flash-image` | update and golden bitstreams and the 16 MiB flash image of the committed seed, checked |
 | `make flash-small` | the same image set and check on the flash controller routed alone |
 | `make sim-short`, `make sim-case CASE=name` | top-level testbench cases |
@@ -261,8 +262,8 @@ run.
    TRELLIS_FF whatever its GSR parameter, and the design has no GSR
    primitive. So no four-state run can find one of the flip-flops without
    reset (13,514 at 18d878d, and the 1,723 MAC data registers since),
-   and after a domain reset such a flip-flop keeps an old but known value, which no four-state run can show. Block RAM arrays and
-   read latches and the SDRAM model start unknown, the 169 distributed RAMs
+   and after a domain reset such a flip-flop keeps an old but known value,
+   which no four-state run can show. Block RAM arrays and read latches and the SDRAM model start unknown, the 169 distributed RAMs
    at their INITVAL. The run plays the `four_state` case with 20 lanes held
    low, so those lanes never train, and it has no XOFF, lane faults,
    mid-run resets or flash access, so XOFF, the flash pins and PROGRAMN
