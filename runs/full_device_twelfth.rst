@@ -173,3 +173,52 @@ before the 53-bit compare. The lane clocks fail on the lane FIFO write port
 the write address adder) and on the alignment counters of the training
 logic (10.3 ns on seed 5). ``rx_clk`` of seed 1 fails on the routes between
 its reset stages (9.4 ns into ``receive_core_stage``), a placement spread.
+
+6. Routings of 49c20bd
+======================
+
+The lane write port and training change (Lane Write Paths Run Record) and
+the register read select (Register Read Path Run Record) were added for the
+remaining lane and register paths of section 5, and the route step ran
+under the real-time policy. The netlist of 49c20bd packs to 68,617 logic
+cells (82.0 percent), 57,205 flip-flops and 116 block RAMs. Seeds 5, 1, 2,
+3, 4 and 6 were placed and routed side by side with ``PNR_TIMEOUT=3000``.
+Seeds 5, 3, 4 and 6 routed in 159 to 366 iterations (826 to 1,323 s of
+router2) with no hold violation, and seeds 1 and 2 rose again to 3,762 and
+3,319 overused wires. The figures, in MHz, are shown in the table below.
+
+==============  ======  ======  ======  ======  ======  ==================
+Clock           Target  Seed 5  Seed 3  Seed 4  Seed 6  04b6472, 3 seeds
+==============  ======  ======  ======  ======  ======  ==================
+``core_clk``    75      72.4    71.6    70.4    74.9    67.9 to 73.1
+``lane_a_clk``  100     84.4    94.5    87.0    90.4    87.3 to 96.7
+``lane_b_clk``  100     89.5    91.5    80.2    105.3   87.2 to 108.0
+``sdram_clk``   100     98.6    117.1   101.4   110.2   102.2 to 113.9
+``tx_clk``      125     119.2   112.1   123.8   113.5   116.0 to 140.8
+``rx_clk``      125     131.8   127.0   109.5   115.6   106.3 to 131.4
+Wire length     --      458,946 445,682 456,562 448,945 431,559 to 445,237
+==============  ======  ======  ======  ======  ======  ==================
+
+``core_clk`` now fails on one to five endpoints a seed, and on seed 6 by
+0.03 ns::
+
+    seed 6  core_clk: 1 of 90779 endpoints arrive after 13.33 ns
+        13.36       1  merge.nodes[].node_unit.highest_due.DI
+    seed 4  core_clk: 1 of 90779 endpoints arrive after 13.33 ns
+        14.20       1  regs.operation_data.DI
+
+The lane clocks did not improve. The write port paths of section 5 are
+shorter, but the lanes took 976 more logic cells, the placed wire length
+rose by 3 percent, and the failing lane paths now start at the training
+state, whose decoded ``aligned`` feeds the parser and the capture across
+3.2 to 3.7 ns of route within one lane::
+
+    seed 4  lane_b_clk: 73 of 29553 endpoints arrive after 10.00 ns
+        12.48       1  lanes[].receiver.count_odd.CE
+        12.43       3  lanes[].receiver.lane_counts.CE
+        11.37      13  lanes[].receiver.fifo.inferred.<ram>.ADA
+
+Out of context the same lane reaches 157.0 to 165.3 MHz on ``lane_clk``, so
+at this fill the placement spreads each lane's logic and the routes, not
+the logic depth, set the lane clocks. ``tx_clk`` fails on a few enables of
+the transmit counters and bank registers (8.1 to 8.7 ns).
