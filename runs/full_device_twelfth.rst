@@ -222,3 +222,5 @@ Out of context the same lane reaches 157.0 to 165.3 MHz on ``lane_clk``, so
 at this fill the placement spreads each lane's logic and the routes, not
 the logic depth, set the lane clocks. ``tx_clk`` fails on a few enables of
 the transmit counters and bank registers (8.1 to 8.7 ns).
+
+The placement of seed 5 is ``full_device_twelfth_seed5_placed.png``.
