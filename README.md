@@ -186,51 +186,42 @@ third above its clock.
 The known issues are listed below. Each stays listed until it is closed by a
 run.
 
-1. No routed seed meets every clock. The committed flow at fa02bf0 routes
-   the design (67,545 cells, 80.8 percent) on seeds 5, 1, 3 and 4, and on
-   seed 2, with no hold violation on any of them, and reaches `core_clk`
-   64.0 to 66.8 MHz against 75, `lane_a_clk` 88.7 to 96.7 and
-   `lane_b_clk` 94.5 to 105.5 against 100, `sdram_clk` 77.2 to 95.1
-   against 100, `tx_clk` 106.2 to 125.4 and `rx_clk` 80.9 to 101.0
-   against 125 (Eleventh Full-Device Runs Record, section 5). Seeds 6 to
-   8 did not converge within 30 minutes of routing. The committed seed 5
-   meets no clock; seed 1 meets `lane_b_clk` and `tx_clk`, seed 3
-   `lane_b_clk`. On seed 4 the only failing `core_clk` endpoints (41) lie
-   on the path from a ring block RAM's output through the word swap and
-   the byte parity trees into the leaf's beat parity flag and bad-word
-   count, 1.6 ns short. `sdram_clk` fails on the spill manager's replay
-   position enable and input FIFO enables, `rx_clk` on the clear of the
-   receive crossing registers, and the lane clocks on the training,
-   alignment and FIFO write logic, which the placer spreads between the
-   pins and the block RAM rows. The causes in the ring read, the spill
-   manager and the MAC have since been removed (Ring Output Register, Spill
-   Manager Paths and MAC Enable Paths Run Records). Registers at the
-   lane-to-merge and MAC boundaries took
-   `core_clk` from 42.2 to 45.4 MHz to these figures. A parity check in
-   the lane that takes one LUT level out of the last `core_clk` path left
-   all five seeds unroutable, so routability at this fill is fragile. A
-   skid buffer in
-   every leaf link and a registered lane FIFO write port each added about
-   40,000 of wire length and left most seeds unroutable, so both were
-   taken out (same record, section 4). `make pnr` at 41aff18 on a new
-   build host repeated the tenth record's figures of seed 5 exactly, but a
-   second `make pnr` of fa02bf0, with the same placement checksum, reached
-   `core_clk` 60.8 in place of 64.7 MHz and different figures on every
-   clock, so router2 does not repeat and design review P5 stays open. The regions of `flow/floorplan.py` were not tried at
-   this fill. The MAC's failing `rx_clk` and `tx_clk` classes, the
-   clears of its data registers and the wide enables that started at a
-   LUT, were removed in the RTL of 2f67215 (MAC Enable Paths Run Record),
-   but no full-device routing of that RTL has been run, so both clocks
-   stay listed here.
+1. No routed seed meets every clock. The committed flow at 49c20bd routes
+   the design (68,617 cells, 82.0 percent) on seeds 5, 3, 4 and 6 with no
+   hold violation, and seeds 1 and 2 did not converge within 3,000 s. It
+   reaches `core_clk` 70.4 to 74.9 MHz against 75, `lane_a_clk` 84.4 to
+   94.5 and `lane_b_clk` 80.2 to 105.3 against 100, `sdram_clk` 98.6 to
+   117.1 against 100, `tx_clk` 112.1 to 123.8 and `rx_clk` 109.5 to 131.8
+   against 125 (Twelfth Full-Device Runs Record, section 6). `core_clk`
+   fails on one to five endpoints a seed, by 0.03 ns on seed 6, in a node's
+   bound compare, the register read select and the lane core's head
+   enables. `tx_clk` fails on a few enables of the transmit counters and
+   bank registers. The lane clocks are the furthest off: their paths run
+   from the training state through the parser and the capture into the
+   FIFO write port and the lane counters, with 3 to 4 ns of route inside
+   one lane, while the same lane reaches 157 to 165 MHz out of context.
+   The fixes of the ring read, the spill manager, the MAC and the register
+   read of the twelfth record (section 4) took `core_clk` from 64.0 to 66.8
+   MHz at fa02bf0 and met `sdram_clk` and `rx_clk` on most seeds. The lane
+   write port change of 49c20bd added 976 cells and did not raise the lane
+   clocks, and the netlist before it (04b6472, 80.9 percent) routed on three
+   of five seeds. A lane parity check, a skid buffer in every leaf link and
+   a registered lane FIFO write port each left most seeds unroutable
+   (Eleventh Full-Device Runs Record, section 4), and the placement regions
+   of `flow/floorplan.py` stayed in legalization for 49 minutes at this fill
+   (Twelfth Full-Device Runs Record, section 3), so routability at this fill
+   limits every further register.
 2. The design is above the requirement's estimate of 48,550 LUTs. It
-   packs to 67,545 of 83,640 logic cells, 80.8 percent, with 56,908
-   flip-flops and 116 of 208 EBR in the packing of `make pnr` at fa02bf0,
-   after the boundary registers of the eleventh record added about 1,000
-   cells to the 66,532 of de56309 (`make synth unit-table pack`), since LUTs are mapped by abc in place of abc9 (72,307 before)
-   and the lane, leaf and node area changes removed 4,329 cells
-   (`runs/lane_area.rst`, `runs/merge_area.rst`). A lane takes about
+   packs to 68,617 of 83,640 logic cells, 82.0 percent, with 57,205
+   flip-flops and 116 of 208 EBR in the packing of `make pnr` at 49c20bd,
+   after the lane write port change added 976 cells to the 67,641 of
+   04b6472 and the boundary registers of the eleventh record about 1,000 to
+   the 66,532 of de56309 (`make synth unit-table pack`). LUTs are mapped by
+   abc in place of abc9 (72,307 before), and the lane, leaf and node area
+   changes removed 4,329 cells (`runs/lane_area.rst`,
+   `runs/merge_area.rst`). In the unit table of de56309 a lane takes about
    1,197 cells against 1,050, a node 504 against 450 and a leaf about 592
-   with no estimate. The causes are function, not overhead
+   with no estimate, and the unit table was not made again since. The causes are function, not overhead
    (`runs/unit_table.rst`). A lane decode table in block RAM saved 61
    cells more per lane, but with its 24 block RAMs the placements were
    longer and routed worse, so it was taken out (Tenth Full-Device Runs
