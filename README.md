@@ -422,3 +422,16 @@ run.
     20.0004 ns, 20 ppm long, but every delay is rounded to the 1 ps
     precision, so the crystal runs at exactly 25 MHz and each clock keeps
     one phase against the others (Rate Runs Record, section 2).
+35. `make check-crossings-units`, which checks the crossings of each unit
+    synthesized alone, fails on `trc_lane`, `trc_mac`, `trc_spill_manager`
+    and `trc_xoff`, because the port list of a unit gives no clock to its
+    clear inputs (`*_clr_n`), so every flip-flop that they clear is taken
+    as an unsynchronized crossing. It failed the same way at e110501 and is
+    not part of `make test`. `make check-crossings` on the whole design
+    passes (565 crossings at the ring change, 218eb30).
+36. The lane capture's write checks, the training expiry check and the
+    ring RAM comparison of the lane testbench stop the run in simulation
+    only. The capture change of 49c20bd left one planted fault, the pre
+    length taken from the held in place of the next count, passing,
+    because row 4 is written several cycles after the last probe word, when
+    both counts are equal (Lane Write Paths Run Record).
