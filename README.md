@@ -429,9 +429,3 @@ run.
     as an unsynchronized crossing. It failed the same way at e110501 and is
     not part of `make test`. `make check-crossings` on the whole design
     passes (565 crossings at the ring change, 218eb30).
-36. The lane capture's write checks, the training expiry check and the
-    ring RAM comparison of the lane testbench stop the run in simulation
-    only. The capture change of 49c20bd left one planted fault, the pre
-    length taken from the held in place of the next count, passing,
-    because row 4 is written several cycles after the last probe word, when
-    both counts are equal (Lane Write Paths Run Record).
