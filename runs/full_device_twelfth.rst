@@ -65,6 +65,13 @@ its CPU until it blocks and threads of equal priority are not time-sliced,
 so the region threads run one after another in the order of their
 creation, and other work cannot preempt them.
 
+Two routings of that placement under the real-time policy, each on a CPU
+of its own while the machine ran 15 to 30 other jobs, gave byte-identical
+reports (1,059,226 timed values), ``core_clk`` 65.3, ``lane_a_clk`` 81.0,
+``lane_b_clk`` 92.9, ``sdram_clk`` 95.9, ``tx_clk`` 126.2 and ``rx_clk``
+115.1 MHz, in 948 and 973 s of router2. ``make pnr-repeat`` of 49c20bd
+(section 6) repeats the committed seed through the flow itself.
+
 3. Placement Regions
 ====================
 
