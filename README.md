@@ -133,6 +133,7 @@ The checks that ran again on the merged tree name the merged commit.
 | Review and reset cases on the merged area changes | 29 of 29 pass, in about 25 minutes beside the place-and-route runs | `make -j5 sim-review`, 46918c1 |
 | Review and reset cases on the boundary registers | 29 of 29 pass, with `reset_lane_a_flush` aimed 8 core cycles after lane 0's last window beat (design review P25); 20 minutes 17 seconds beside the place-and-route runs | `make -j4 sim-review`, fa02bf0 |
 | Unit tests on the boundary registers | lane (45 runs), merge (22 cases, 21 wrong expectations failing as they must), node checks, MAC and register unit, spill manager and SDRAM controller pass | `make lane-test merge-test merge-node-checks mac-test spill-test`, fa02bf0 |
+| Path fixes, unit and review tests | `make -j4 test` passes at 04b6472 (937 s) and at 49c20bd (1,077 s) beside the place-and-route runs; `make -j4 sim-review` 29 of 29 at 04b6472; `make merge-equivalence` at 04b6472: leaves by induction of length 2, node equal for 48 cycles, all three planted changes caught, with the reference leaf given the two-stage ring read | `make test sim-review merge-equivalence`, 04b6472 and 49c20bd |
 | Slot counters across an SDRAM reset | `reset_sdram_counts`: `SLOTS_WRITTEN` 6 before the cluster, 6 after the reset that cuts a slot and 25 at the end, `SLOTS_RESENT` 4 throughout after a repeated credit, each equal to the requests at the SDRAM controller; with `spill.count_reset` cleared by the SDRAM stage both read 256 after the reset (design review P10) | `make sim-case CASE=reset_sdram_counts`, 1f45d2c |
 | Reset stages as synchronous resets | none of the 137 stages of the flattened netlist; a slot builder reset synchronously by its stage fails on 83 synchronous LSR and 13 data inputs; a clean, two bad and a stageless netlist case (design review P17) | `make check-stage-resets test-flow`, 17bfc29 |
 | Second lane reset after a flush | `reset_lane_a_flush`: lane 0 frozen 2 core cycles after its flush, with no FIFO row offered before its drop done; forces aimed 70 to 160 window words earlier miss the window and fail (design review P19) | `make sim-case CASE=reset_lane_a_flush`, c7fdfbb |
@@ -148,12 +149,13 @@ The checks that ran again on the merged tree name the merged commit.
 | Rate run at 120,000 events a second | 12,000 full events in 100 ms with the host at line rate, every one logged and matched, peak ring fill 4,072 slots (4.17 MB) growing 40.6 slots a ms, no XOFF; 136.4 ms simulated in 4,369 s | `make -j3 rate-runs RATE_BURST_MS=100`, 23a62e3 on f194fe7 |
 | Rate run past the spill mark | 2,400 events at 120,000 a second, `SPILL_RAISE` lowered to 512 slots, host paced at 100 MB/s: XOFF raised 5 times, worst halt 55 words after XOFF, every event logged and matched | `make -j3 rate-runs`, 23a62e3 on f194fe7 |
 | Unit table | every unit against its estimate from the netlist with kept hierarchy | `make synth unit-table`, 23a62e3 |
-| Full-device routing | the flattened netlist of the area changes, 66,532 logic cells (79.5 percent), placed by wire length with 425,243 to 428,355 of wire and routed on seeds 5, 1, 3 and 4 in 445 to 524 s of router2 each, no hold violation; no seed meets every clock (open item 1) | `make pnr pnr-seeds`, de56309 |
+| Full-device routing | the flattened netlist of 49c20bd, 68,617 logic cells (82.0 percent), placed by wire length (445,682 to 458,946) and routed on seeds 5, 3, 4 and 6 in 826 to 1,323 s of router2 under the real-time policy, no hold violation; seeds 1 and 2 did not converge; no seed meets every clock (open item 1) | `make pnr` and seeds, 49c20bd (Twelfth Full-Device Runs Record) |
+| Repeatable routing | two routings of the placement of seed 5 at 04b6472 under the real-time route step, beside other load, gave byte-identical reports (1,059,226 timed values); a repeat pinned to one CPU without it differed from the first iteration and `make pnr-repeat` failed on 292,248 values, as it must (design review P5) | route step of `flow/pnr.sh` by hand, 49c20bd; `make pnr-repeat`, 04b6472 |
 | Flash image of the whole design | update at 0x000000 and golden at 0x700100 from the routed design of seed 5, every frame CRC checked; corrupted, misplaced, wrong-jump and reload copies rejected; the bitstream packs to 1,662,561 bytes | `make flash-image bitstream`, de56309 |
 | I/O registers on the routed design | 92 timed pins with their register at the pin on the clock that their budget assumes (registers only, no delays) | `make check-io-registers`, fa02bf0 |
 | Routed crossings | all 144 bounded crossings of seed 5 within their bounds (net delay plus 1.0 ns), every bit found; seeds 1 to 4 not checked | `make check-routed-crossings`, fa02bf0 |
 | Bitstream and flash image set | 1,682,928 bytes from seed 5; update at 0x000000 and golden at 0x700100 with every frame CRC checked, and the corrupted, misplaced, wrong-jump and reload copies rejected | `make bitstream flash-image`, fa02bf0 |
-| Packed design | 66,532 of 83,640 logic cells (79.5 percent) in the flattened netlist that is placed, 56,166 flip-flops, 116 of 208 EBR, with LUTs mapped by abc; 70,861 cells at 18d878d before the lane, leaf and node area changes (`runs/lane_area.rst`, `runs/merge_area.rst`), 72,307 with abc9 at 14dafde and 74,279 with abc9 and PFU muxes | `make synth unit-table pack`, de56309 |
+| Packed design | 68,617 of 83,640 logic cells (82.0 percent) in the flattened netlist that is placed, 57,205 flip-flops, 116 of 208 EBR; 67,641 at 04b6472, 67,545 at fa02bf0, 66,532 at de56309, 70,861 at 18d878d before the lane, leaf and node area changes (`runs/lane_area.rst`, `runs/merge_area.rst`), 72,307 with abc9 at 14dafde | `make pnr`, 49c20bd |
 | Unit cells | lane 1,192 to 1,203 (1,271.5 on average at 18d878d), leaf 582 to 599, node 504 to 505 | `make synth unit-table`, de56309 |
 | Region check | the floorplan stops on an oversized tree strip, a region outside the die and two overlapping regions | `make test-flow`, f0b70c9 |
 | Crossing cells | 14 runs at unrelated jittered clocks pass, among them the handshake with its source reset on its own clock and a clock stopped across a reset of the other side, the handshake without `DATA_CLEAR`, the event-only handshake and the synchronizer without reset; 9 planted faults caught | `make test-common`, 3d82291 |
