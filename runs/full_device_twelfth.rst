@@ -191,8 +191,8 @@ under the real-time policy. The netlist of 49c20bd packs to 68,617 logic
 cells (82.0 percent), 57,205 flip-flops and 116 block RAMs. Seeds 5, 1, 2,
 3, 4 and 6 were placed and routed side by side with ``PNR_TIMEOUT=3000``.
 Seeds 5, 3, 4 and 6 routed in 159 to 366 iterations (826 to 1,323 s of
-router2) with no hold violation, and seeds 1 and 2 rose again to 3,762 and
-3,319 overused wires. The figures, in MHz, are shown in the table below.
+router2) with no hold violation. Seeds 1 and 2 rose again to 4,745 and
+3,868 overused wires by iterations 155 and 99 and were stopped. The figures, in MHz, are shown in the table below.
 
 ==============  ======  ======  ======  ======  ======  ==================
 Clock           Target  Seed 5  Seed 3  Seed 4  Seed 6  04b6472, 3 seeds

@@ -190,7 +190,7 @@ run.
 
 1. No routed seed meets every clock. The committed flow at 49c20bd routes
    the design (68,617 cells, 82.0 percent) on seeds 5, 3, 4 and 6 with no
-   hold violation, and seeds 1 and 2 did not converge within 3,000 s. It
+   hold violation, and seeds 1 and 2 rose again and were stopped. It
    reaches `core_clk` 70.4 to 74.9 MHz against 75, `lane_a_clk` 84.4 to
    94.5 and `lane_b_clk` 80.2 to 105.3 against 100, `sdram_clk` 98.6 to
    117.1 against 100, `tx_clk` 112.1 to 123.8 and `rx_clk` 109.5 to 131.8
