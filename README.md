@@ -133,7 +133,7 @@ The checks that ran again on the merged tree name the merged commit.
 | Review and reset cases on the merged area changes | 29 of 29 pass, in about 25 minutes beside the place-and-route runs | `make -j5 sim-review`, 46918c1 |
 | Review and reset cases on the boundary registers | 29 of 29 pass, with `reset_lane_a_flush` aimed 8 core cycles after lane 0's last window beat (design review P25); 20 minutes 17 seconds beside the place-and-route runs | `make -j4 sim-review`, fa02bf0 |
 | Unit tests on the boundary registers | lane (45 runs), merge (22 cases, 21 wrong expectations failing as they must), node checks, MAC and register unit, spill manager and SDRAM controller pass | `make lane-test merge-test merge-node-checks mac-test spill-test`, fa02bf0 |
-| Path fixes, unit and review tests | `make -j4 test` passes at 04b6472 (937 s) and at 49c20bd (1,077 s) beside the place-and-route runs; `make -j4 sim-review` 29 of 29 at 04b6472; `make merge-equivalence` at 04b6472: leaves by induction of length 2, node equal for 48 cycles, all three planted changes caught, with the reference leaf given the two-stage ring read | `make test sim-review merge-equivalence`, 04b6472 and 49c20bd |
+| Path fixes, unit and review tests | `make -j4 test` passes at 04b6472 (937 s) and at 49c20bd (1,077 s) beside the place-and-route runs; `make -j4 sim-review` 29 of 29 at 04b6472 and at 49c20bd; `make merge-equivalence` at 04b6472: leaves by induction of length 2, node equal for 48 cycles, all three planted changes caught, with the reference leaf given the two-stage ring read | `make test sim-review merge-equivalence`, 04b6472 and 49c20bd |
 | Slot counters across an SDRAM reset | `reset_sdram_counts`: `SLOTS_WRITTEN` 6 before the cluster, 6 after the reset that cuts a slot and 25 at the end, `SLOTS_RESENT` 4 throughout after a repeated credit, each equal to the requests at the SDRAM controller; with `spill.count_reset` cleared by the SDRAM stage both read 256 after the reset (design review P10) | `make sim-case CASE=reset_sdram_counts`, 1f45d2c |
 | Reset stages as synchronous resets | none of the 137 stages of the flattened netlist; a slot builder reset synchronously by its stage fails on 83 synchronous LSR and 13 data inputs; a clean, two bad and a stageless netlist case (design review P17) | `make check-stage-resets test-flow`, 17bfc29 |
 | Second lane reset after a flush | `reset_lane_a_flush`: lane 0 frozen 2 core cycles after its flush, with no FIFO row offered before its drop done; forces aimed 70 to 160 window words earlier miss the window and fail (design review P19) | `make sim-case CASE=reset_lane_a_flush`, c7fdfbb |
