@@ -80,41 +80,47 @@ python3 "$(dirname "$0")/route_clocks.py" --lpf "$constraints" --design "$output
 # ----------------------------------------------------------------------------
 # Route
 # ----------------------------------------------------------------------------
-# Router2 is driven by the clock targets. It routes four regions of the die
-# in threads of its own whatever ROUTE_THREADS says, and their interleaving
-# changes the result from the first iteration (Ninth Full-Device Runs
-# Record, section 6). The route step therefore runs on one CPU under the
-# first-in first-out real-time policy, where a thread keeps the CPU until it
-# blocks, so the region threads run one after another in the order of their
-# creation. Pinning alone was not enough on a loaded machine (Twelfth
-# Full-Device Runs Record, section 2). The CPU is chosen from the allowed
-# set by the seed, so that seeds run side by side. Router2 has no iteration
-# limit and can circle for hours on a placement that does not route, so the
-# run is stopped after PNR_TIMEOUT seconds. nextpnr stops with an error when
-# a clock misses its target, after it has written the routed design and its
-# report. The step then succeeds, because flow/summary.py judges the clocks,
-# and it fails on any other error.
+# Router2 is driven by the clock targets. Its result depends on the command
+# line: two routings of one placement whose file names differed in length
+# differed from the first iteration, while two run from folders of
+# different names with the same relative file names gave the same
+# iterations (Twelfth Full-Device Runs Record, section 2). The route step
+# therefore runs inside the run folder, with a copy of the constraints and
+# the same relative names in every run. Its four region threads run on one
+# CPU under the first-in first-out real-time policy, where a thread keeps
+# the CPU until it blocks, so that they run one after another in the order
+# of their creation and other work cannot interleave them. The CPU is chosen
+# from the allowed set by the seed, so that seeds run side by side. Router2
+# has no iteration limit and can circle for hours on a placement that does
+# not route, so the run is stopped after PNR_TIMEOUT seconds. nextpnr stops
+# with an error when a clock misses its target, after it has written the
+# routed design and its report. The step then succeeds, because
+# flow/summary.py judges the clocks, and it fails on any other error.
 route_cpu=${ROUTE_CPU:-$(python3 -c "import os, sys; cpus = sorted(os.sched_getaffinity(0)); print(cpus[int(sys.argv[1]) % len(cpus)])" "$seed")}
 chrt -f 1 true || { echo "pnr: the real-time policy is not allowed here, so the routing would not repeat"; exit 1; }
+cp "$constraints" "$output/constraints.lpf"
 status=0
-taskset -c "$route_cpu" \
-chrt -f 1 \
-timeout "${PNR_TIMEOUT:-14400}" \
-nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
-    --json "$output/placed_settings.json" \
-    --lpf "$constraints" \
-    --sdc "$output/route_clocks.sdc" \
-    --no-pack \
-    --no-place \
-    --router router2 \
-    --threads "${ROUTE_THREADS:-1}" \
-    --router2-heatmap "$output/heat" \
-    --report "$output/report.json" \
-    --detailed-timing-report \
-    --write "$output/routed.json" \
-    --textcfg "$output/design.config" \
-    --log "$output/nextpnr.log" \
-    > /dev/null 2>&1 || status=$?
+(
+    cd "$output"
+    exec taskset -c "$route_cpu" \
+    chrt -f 1 \
+    timeout "${PNR_TIMEOUT:-14400}" \
+    nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
+        --json placed_settings.json \
+        --lpf constraints.lpf \
+        --sdc route_clocks.sdc \
+        --no-pack \
+        --no-place \
+        --router router2 \
+        --threads "${ROUTE_THREADS:-1}" \
+        --router2-heatmap heat \
+        --report report.json \
+        --detailed-timing-report \
+        --write routed.json \
+        --textcfg design.config \
+        --log nextpnr.log \
+        > /dev/null 2>&1
+) || status=$?
 
 if [ "$status" -ne 0 ]; then
     other_errors=$(grep "^ERROR:" "$output/nextpnr.log" | grep -v -c "^ERROR: Max frequency for clock" || true)
