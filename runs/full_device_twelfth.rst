@@ -72,6 +72,28 @@ reports (1,059,226 timed values), ``core_clk`` 65.3, ``lane_a_clk`` 81.0,
 115.1 MHz, in 948 and 973 s of router2. ``make pnr-repeat`` of 49c20bd
 (section 6) repeats the committed seed through the flow itself.
 
+That repeat failed as well: on the same placement (checksum 0x116f16f2)
+and under the real-time policy, the second routing of seed 5 differed from
+the first iteration. What the pairs that matched had in common was a
+command line of the same length, the ``a`` and ``b`` folders above, while
+every pair that differed named its files under folders of different names
+(``trc_top-seed5`` and ``trc_top-seed5-repeat``, or the build folders of
+two checkouts). Four routings of that placement, started together under
+the real-time policy, settled it::
+
+    /var/cache/.../det/x5/placed_settings.json           iter=1 wires=1382388 overused=103468
+    /var/cache/.../det/x5-repeat/placed_settings.json    iter=1 wires=1382512 overused=103274
+    placed_settings.json, run inside det/c1              iter=1 wires=1382248 overused=103186
+    placed_settings.json, run inside det/c2-longer-name  iter=1 wires=1382248 overused=103186
+
+The length of the file names changes the heap layout of nextpnr, and the
+routing follows it, while the folder that the process runs in does not. The
+route step of ``flow/pnr.sh`` (58d6c56) therefore runs inside its run
+folder with a copy of the constraints, so that every seed, every repeat and
+every checkout gives nextpnr the same command line, and keeps the pinned
+CPU and the real-time policy. The placement step repeated its checksum in
+every pair, so it is unchanged.
+
 3. Placement Regions
 ====================
 
