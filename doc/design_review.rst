@@ -331,15 +331,18 @@ wastes margin or reports wrongly.
      - Accepting a spread of repeated routings lets a target be reported as
        met by one run and missed by the next.
      - moderate
-     - Sign-off routing pins router2 to one CPU, because its region
-       threads make routings spread over several CPUs differ from the
-       first iteration, and ``make pnr-repeat`` places and routes the
-       committed seed a second time and compares both timing reports value
-       for value (Twelfth Full-Device Runs Record, section 2).
-     - two pinned routings of one placement of seed 5 at fa02bf0 gave
-       byte-identical reports (1,068,516 timed values), where unpinned
-       routings of it reached ``core_clk`` 64.7 and 60.8 MHz; ``make
-       pnr-repeat`` on the committed flow is given in the README with its
+     - The route step runs inside its run folder with the same relative
+       file names in every run, because the routing follows the length of
+       the names on nextpnr's command line, and runs on one CPU under the
+       real-time policy, so that router2's region threads run in a fixed
+       order. ``make pnr-repeat`` places and routes the committed seed a
+       second time and compares both timing reports value for value
+       (Twelfth Full-Device Runs Record, section 2).
+     - four routings of one placement at 49c20bd: two whose file names
+       differed in length differed from the first iteration, two run with
+       the same relative names from differently named folders gave the
+       same iterations; ``make pnr-repeat`` and a second checkout's ``make
+       pnr`` on the committed flow are given in the README with their
        commit
    * - P6
      - Lane 3 asks for XOFF because fewer than 96 ring words are free, and
