@@ -58,7 +58,7 @@ and packing, the control set count of the synthesized netlist, which fails
 on a flip-flop cleared through an inverter LUT, the reset fan-out check,
 the check that no final reset stage is a synchronous reset and the check
 that synthesis keeps every bit of each bounded clock crossing.
-From a clean clone with an empty HOME it took 13 minutes 10 seconds at 60a3475, beside other runs on the build host. It needs
+From a clean clone with an empty HOME it took 24 minutes 34 seconds at fe5897e, beside six place-and-route runs and three simulations on the build host, and 10 to 13 minutes on a quieter host. It needs
 yosys, nextpnr-ecp5, ecppack, ecpmulti, ecpunpack, Verilator and Icarus
 Verilog on the path, and Python 3 with pytest. The other entry points are shown below.
 
@@ -166,7 +166,7 @@ The checks that ran again on the merged tree name the merged commit.
 | Crossing bits after synthesis | all bits of the 144 bounded crossings kept in the flattened netlist; the netlist of 5b6c89e fails on the same 50 crossings that the routed check of seed 5 at de56309 found incomplete, each missing bit named; a clean case with one synchronizer bit removed fails (`runs/routed_crossing_bits.rst`) | `make synth check-netlist-crossings check-routed-crossings-case`, 8cbf34d |
 | Lane tap report | the tap read in `LANE_STATE` bits 11:5 equals the tap chosen by training in the 45 lane runs and for lane 3 in `register_side_stop` (tap 49); a slice that reports the tap one higher fails both | `make lane-test`, `make sim-case CASE=register_side_stop`, 24e1fc9 |
 | Pin check | 113 ports on 113 balls, 11 broken files rejected | `make check-pins`, ae65e5f |
-| Clean-checkout test command | passed in 13 minutes 10 seconds from a clean clone with an empty HOME, beside other runs on the build host; 10 minutes 50 seconds at 9d50daf, 10 minutes 58 seconds at 0215df1 | `.ci/run`, 60a3475 |
+| Clean-checkout test command | passed in 24 minutes 34 seconds from a clean clone with an empty HOME, beside six place-and-route runs and three simulations on the build host; 13 minutes 10 seconds at 60a3475, 10 minutes 50 seconds at 9d50daf | `.ci/run`, fe5897e |
 
 The out-of-context timing of the units is shown below. Each unit is held a
 third above its clock.
