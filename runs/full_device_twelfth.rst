@@ -252,4 +252,55 @@ at this fill the placement spreads each lane's logic and the routes, not
 the logic depth, set the lane clocks. ``tx_clk`` fails on a few enables of
 the transmit counters and bank registers (8.1 to 8.7 ns).
 
+
+7. Routings of the Committed Flow
+=================================
+
+The RTL of 49c20bd was placed and routed again with the route step of
+58d6c56, which runs inside its run folder (section 2). The placements are
+those of section 6, with the same checksums and wire lengths. Seeds 5, 3, 4
+and 6 routed in 137 to 183 iterations (779 to 827 s of router2) with no
+hold violation, and seeds 1 and 2 were still above 100 overused wires after
+330 and 133 iterations when this record was written. ``make pnr`` of seed 5
+ran a second time from a second checkout in a build folder of a different
+name, beside the first, and ``scripts/compare_routings.py`` found the two
+timing reports equal in all 1,065,000 values, 151 iterations each. The
+figures, in MHz, are shown in the table below.
+
+==============  ======  ======  ======  ======  ======
+Clock           Target  Seed 5  Seed 3  Seed 4  Seed 6
+==============  ======  ======  ======  ======  ======
+``core_clk``    75      72.7    75.6    74.2    77.8
+``lane_a_clk``  100     88.1    96.6    87.9    80.9
+``lane_b_clk``  100     91.9    92.9    87.6    93.7
+``sdram_clk``   100     95.5    111.4   91.0    113.3
+``tx_clk``      125     110.4   114.7   112.9   113.6
+``rx_clk``      125     124.5   127.6   123.4   125.4
+==============  ======  ======  ======  ======  ======
+
+``core_clk`` is met on seeds 3 and 6, ``sdram_clk`` and ``rx_clk`` on seeds 3
+and 6. The same placements routed in another order in section 6 gave other
+figures on every clock, so each seed's figure carries a spread of a few
+percent that only more seeds show. Seed 3 misses ``tx_clk`` by 0.7 ns on the
+transmit header field enables and the lane clocks by 0.1 to 0.7 ns on the
+lane FIFO write address, the written count enable and the front end's
+discard enable::
+
+    seed 3  tx_clk: 8 of 4135 endpoints arrive after 8.00 ns
+         8.72       3  mac.transmit.frame_ip.CE
+    seed 3  lane_b_clk: 9 of 29553 endpoints arrive after 10.00 ns
+        10.66       1  lanes[].receiver.front.discard.CE
+        10.54       4  lanes[].receiver.fifo.inferred.<ram>.ADA
+
 The placement of seed 5 is ``full_device_twelfth_seed5_placed.png``.
+
+8. Not Done
+===========
+
+- No seed meets every clock. The lane clocks are the furthest off, at 80.9
+  to 96.6 MHz, and ``tx_clk`` misses on every seed of the committed flow.
+- ``make pnr-repeat`` was not run on the committed flow. The repeat of seed
+  5 was made by ``make pnr`` in a second checkout, which also covers a
+  checkout in another folder.
+- The routed checks ran on seed 5 only.
+- The whole merge tree was not timed out of context in this round.
