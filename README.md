@@ -149,8 +149,8 @@ The checks that ran again on the merged tree name the merged commit.
 | Rate run at 120,000 events a second | 12,000 full events in 100 ms with the host at line rate, every one logged and matched, peak ring fill 4,072 slots (4.17 MB) growing 40.6 slots a ms, no XOFF; 136.4 ms simulated in 4,369 s | `make -j3 rate-runs RATE_BURST_MS=100`, 23a62e3 on f194fe7 |
 | Rate run past the spill mark | 2,400 events at 120,000 a second, `SPILL_RAISE` lowered to 512 slots, host paced at 100 MB/s: XOFF raised 5 times, worst halt 55 words after XOFF, every event logged and matched | `make -j3 rate-runs`, 23a62e3 on f194fe7 |
 | Unit table | every unit against its estimate from the netlist with kept hierarchy | `make synth unit-table`, 23a62e3 |
-| Full-device routing | the flattened netlist of 49c20bd, 68,617 logic cells (82.0 percent), placed by wire length (445,682 to 458,946) and routed on seeds 5, 3, 4 and 6 in 826 to 1,323 s of router2 under the real-time policy, no hold violation; seeds 1 and 2 did not converge; no seed meets every clock (open item 1) | `make pnr` and seeds, 49c20bd (Twelfth Full-Device Runs Record) |
-| Repeatable routing | two routings of the placement of seed 5 at 04b6472 under the real-time route step, beside other load, gave byte-identical reports (1,059,226 timed values); a repeat pinned to one CPU without it differed from the first iteration and `make pnr-repeat` failed on 292,248 values, as it must (design review P5) | route step of `flow/pnr.sh` by hand, 49c20bd; `make pnr-repeat`, 04b6472 |
+| Full-device routing | the flattened netlist of 49c20bd, 68,617 logic cells (82.0 percent), placed by wire length (445,682 to 458,946) and routed by the committed flow on seeds 5, 3, 4 and 6 in 779 to 827 s of router2, no hold violation; `core_clk` 75.6 and 77.8 MHz on seeds 3 and 6; no seed meets every clock (open item 1) | `make pnr` and seeds, 58d6c56 (Twelfth Full-Device Runs Record, section 7) |
+| Repeatable routing | `make pnr` of seed 5 from two checkouts in folders of different names, side by side: timing reports equal in all 1,065,000 values; before the route step ran inside its run folder, routings whose file names differed in length differed from the first iteration, and `make pnr-repeat` failed on 292,248 values at 04b6472, as it must (design review P5) | `make pnr`, 58d6c56; `make pnr-repeat`, 04b6472 |
 | Flash image of the whole design | update at 0x000000 and golden at 0x700100 from the routed design of seed 5, every frame CRC checked; corrupted, misplaced, wrong-jump and reload copies rejected; the bitstream packs to 1,662,561 bytes | `make flash-image bitstream`, de56309 |
 | I/O registers on the routed design | 92 timed pins with their register at the pin on the clock that their budget assumes (registers only, no delays) | `make check-io-registers`, fa02bf0 |
 | Routed crossings | all 144 bounded crossings of seed 5 within their bounds (net delay plus 1.0 ns), every bit found; seeds 1 to 4 not checked | `make check-routed-crossings`, fa02bf0 |
@@ -188,23 +188,24 @@ third above its clock.
 The known issues are listed below. Each stays listed until it is closed by a
 run.
 
-1. No routed seed meets every clock. The committed flow at 49c20bd routes
-   the design (68,617 cells, 82.0 percent) on seeds 5, 3, 4 and 6 with no
-   hold violation, and seeds 1 and 2 rose again and were stopped. It
-   reaches `core_clk` 70.4 to 74.9 MHz against 75, `lane_a_clk` 84.4 to
-   94.5 and `lane_b_clk` 80.2 to 105.3 against 100, `sdram_clk` 98.6 to
-   117.1 against 100, `tx_clk` 112.1 to 123.8 and `rx_clk` 109.5 to 131.8
-   against 125 (Twelfth Full-Device Runs Record, section 6). `core_clk`
-   fails on one to five endpoints a seed, by 0.03 ns on seed 6, in a node's
-   bound compare, the register read select and the lane core's head
-   enables. `tx_clk` fails on a few enables of the transmit counters and
-   bank registers. The lane clocks are the furthest off: their paths run
-   from the training state through the parser and the capture into the
-   FIFO write port and the lane counters, with 3 to 4 ns of route inside
-   one lane, while the same lane reaches 157 to 165 MHz out of context.
-   The fixes of the ring read, the spill manager, the MAC and the register
-   read of the twelfth record (section 4) took `core_clk` from 64.0 to 66.8
-   MHz at fa02bf0 and met `sdram_clk` and `rx_clk` on most seeds. The lane
+1. No routed seed meets every clock. The committed flow at 58d6c56 (RTL of
+   49c20bd) routes the design (68,617 cells, 82.0 percent) on seeds 5, 3,
+   4 and 6 with no hold violation, while seeds 1 and 2 had not converged
+   when they were recorded. It reaches `core_clk` 72.7 to 77.8 MHz against
+   75, met on seeds 3 and 6, `lane_a_clk` 80.9 to 96.6 and `lane_b_clk`
+   87.6 to 93.7 against 100, `sdram_clk` 91.0 to 113.3 against 100, met on
+   seeds 3 and 6, `tx_clk` 110.4 to 114.7 and `rx_clk` 123.4 to 127.6
+   against 125 (Twelfth Full-Device Runs Record, section 7). Seed 3 misses
+   only `tx_clk`, by 0.7 ns on the transmit header field enables, and the
+   lane clocks, by 0.1 to 0.7 ns. The same placements routed in another
+   order gave other figures on every clock (section 6), so each figure
+   carries a spread of a few percent. The lane clocks are the furthest off:
+   their paths run from the training state through the parser and the
+   capture into the FIFO write port and the lane counters, with 3 to 4 ns
+   of route inside one lane, while the same lane reaches 157 to 165 MHz
+   out of context. The fixes of the ring read, the spill manager, the MAC
+   and the register read (Twelfth Full-Device Runs Record, section 4) took
+   `core_clk` from 64.0 to 66.8 MHz at fa02bf0 to these figures. The lane
    write port change of 49c20bd added 976 cells and did not raise the lane
    clocks, and the netlist before it (04b6472, 80.9 percent) routed on three
    of five seeds. A lane parity check, a skid buffer in every leaf link and
