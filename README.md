@@ -152,9 +152,9 @@ The checks that ran again on the merged tree name the merged commit.
 | Full-device routing | the flattened netlist of 49c20bd, 68,617 logic cells (82.0 percent), placed by wire length (445,682 to 458,946) and routed by the committed flow on seeds 5, 3, 4 and 6 in 779 to 827 s of router2, no hold violation; `core_clk` 75.6 and 77.8 MHz on seeds 3 and 6; no seed meets every clock (open item 1) | `make pnr` and seeds, 58d6c56 (Twelfth Full-Device Runs Record, section 7) |
 | Repeatable routing | `make pnr` of seed 5 from two checkouts in folders of different names, side by side: timing reports equal in all 1,065,000 values; before the route step ran inside its run folder, routings whose file names differed in length differed from the first iteration, and `make pnr-repeat` failed on 292,248 values at 04b6472, as it must (design review P5) | `make pnr`, 58d6c56; `make pnr-repeat`, 04b6472 |
 | Flash image of the whole design | update at 0x000000 and golden at 0x700100 from the routed design of seed 5, every frame CRC checked; corrupted, misplaced, wrong-jump and reload copies rejected; the bitstream packs to 1,662,561 bytes | `make flash-image bitstream`, de56309 |
-| I/O registers on the routed design | 92 timed pins with their register at the pin on the clock that their budget assumes (registers only, no delays) | `make check-io-registers`, fa02bf0 |
-| Routed crossings | all 144 bounded crossings of seed 5 within their bounds (net delay plus 1.0 ns), every bit found; seeds 1 to 4 not checked | `make check-routed-crossings`, fa02bf0 |
-| Bitstream and flash image set | 1,682,928 bytes from seed 5; update at 0x000000 and golden at 0x700100 with every frame CRC checked, and the corrupted, misplaced, wrong-jump and reload copies rejected | `make bitstream flash-image`, fa02bf0 |
+| I/O registers on the routed design | 92 timed pins with their register at the pin on the clock that their budget assumes (registers only, no delays) | `make check-io-registers`, 58d6c56 (fa02bf0 before) |
+| Routed crossings | all 144 bounded crossings of seed 5 within their bounds (net delay plus 1.0 ns), every bit found; seeds 3, 4 and 6 not checked | `make check-routed-crossings`, 58d6c56 (fa02bf0 before) |
+| Bitstream and flash image set | 1,699,550 bytes from seed 5; update at 0x000000 and golden at 0x700100 with every frame CRC checked, and the corrupted, misplaced, wrong-jump and reload copies rejected | `make bitstream flash-image`, 58d6c56 (1,682,928 bytes at fa02bf0) |
 | Packed design | 68,617 of 83,640 logic cells (82.0 percent) in the flattened netlist that is placed, 57,205 flip-flops, 116 of 208 EBR; 67,641 at 04b6472, 67,545 at fa02bf0, 66,532 at de56309, 70,861 at 18d878d before the lane, leaf and node area changes (`runs/lane_area.rst`, `runs/merge_area.rst`), 72,307 with abc9 at 14dafde | `make pnr`, 49c20bd |
 | Unit cells | lane 1,192 to 1,203 (1,271.5 on average at 18d878d), leaf 582 to 599, node 504 to 505 | `make synth unit-table`, de56309 |
 | Region check | the floorplan stops on an oversized tree strip, a region outside the die and two overlapping regions | `make test-flow`, f0b70c9 |
