@@ -347,9 +347,9 @@ run.
     carried out twice (which matters for `FLASH_CONTROL` and `RELOAD`), and
     `lanes` reads and writes `LANE_ENABLE` in two requests.
 18. In the flash image set golden and update are the same design, built
-    from the routed design of seed 5 at de56309, which misses its clocks
-    (item 1). `ecpmulti` cannot build the
-    layout of specification section 14 by itself, so the flow writes the
+    from the routed design of seed 5 at 58d6c56, which misses its clocks
+    (item 1). `ecpmulti` cannot build the layout of specification section
+    14 by itself, so the flow writes the
     jump table (`runs/flash_image_assembly.rst`). The CRC rule of the check
     was worked out from `ecppack` output, and nothing was loaded into a
     device.
@@ -361,10 +361,12 @@ run.
 21. The merge testbench runs `MERGE_JOBS` simulations at once, 8 by default,
     whatever `SIM_JOBS` says.
 22. Release 1.0 has not been cut. `make release` runs every release check
-    and records each result, but it has not been run: no seed meets every
-    clock (item 1) and the rate runs take hours (item 5). The bitstream,
-    the flash image set and the routed crossing check pass on the routed
-    design of seed 5 at fa02bf0.
+    and records each result, but it has not been run as one command: no
+    seed meets every clock (item 1), and its checks were run one by one on
+    the commits of this round. The rate runs now fit in about three hours
+    (item 5), and the four-state run takes about 2.5 hours beside them.
+    The bitstream, the flash image set, the I/O register check and the
+    routed crossing check pass on the routed design of seed 5 at 58d6c56.
 23. `make check-resets` reads the netlist with kept hierarchy and counts
     only the flip-flops of `trc_top`, so its figure of 405 clears (23a62e3)
     says nothing of the units. On the flattened netlist of 0549f75 the
@@ -392,7 +394,7 @@ run.
     record logged, where by specification section 7.6 the card loses it
     and counts it as lost.
 28. `make check-routed-crossings` reads the committed seed only, so the
-    crossings of seeds 1 to 4 have no routed figure. Synthesis had removed
+    crossings of the other seeds have no routed figure. Synthesis had removed
     bits of 50 of the 168 bounded crossings, all unread at their
     destination, until the tap was read in `LANE_STATE`, the drop done lost
     its data bit and the credit and spill snapshot crossed only the bits
