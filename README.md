@@ -173,15 +173,15 @@ third above its clock.
 
 | Unit | Clock, target | Achieved | Command, commit |
 |---|---|---|---|
-| Lane | `lane_clk` 133 MHz | 147.0, 148.5, 144.9 and 134.7 MHz, seeds 1 to 4, with the ring block RAMs as primitives (145.7 to 159.1 MHz at fa02bf0 with inferred ones) | `make lane-timing`, 8c0c5d1 |
-| Lane | `core_clk` 100 MHz | 147.7, 146.8, 148.4 and 149.5 MHz (149.1 to 153.9 MHz at fa02bf0) | the same runs |
+| Lane | `lane_clk` 133 MHz | 164.5, 158.0, 157.0 and 165.3 MHz, seeds 1 to 4, with the ring block RAMs as primitives (147.0 to 134.7 MHz at 8c0c5d1, 145.7 to 159.1 MHz at fa02bf0) | `make lane-timing`, 2a41578 |
+| Lane | `core_clk` 100 MHz | 151.0, 149.9, 149.9 and 147.3 MHz (149.1 to 153.9 MHz at fa02bf0) | the same runs |
 | Leaf | `core_clk` 100 MHz | 143.7, 142.1 MHz (141.9, 152.2 MHz at fa02bf0) | `make merge-timing`, 218eb30 |
 | Node | `core_clk` 100 MHz | 158.4, 147.9 MHz | `make merge-timing`, fa02bf0 |
 | Encoder, slot builder | `core_clk` 100 MHz | 132.8, 116.2 MHz, seed 1 (124.4 to 127.5, 113.7 to 117.1 MHz at 88e5066) | `make timing-encoder`, 5d39899 |
 | SDRAM controller | `sdram_clk` 133 MHz | 159.7, 153.1, 171.3 MHz, seeds 1 to 3 | `make spill-timing`, fa02bf0 |
 | Spill manager | `sdram_clk` 133 MHz, `tx_clk` 166 MHz, `core_clk` 100 MHz | 158.5 to 165.3, 208.4 to 218.0, 144.3 to 156.3 MHz, seeds 1 to 3 (Spill Manager Paths Run Record) | `make spill-timing`, d979660 |
 | MAC | `tx_clk`, `rx_clk` 166 MHz | 175.1 to 181.8, 186.2 to 197.2 MHz, seeds 1 to 3, with the shared FIFO of the spill change (180.6 to 191.9, 190.1 to 197.6 MHz at 2f67215 without it) | `make mac-timing mac-seeds`, bb98215 |
-| Register unit | `core_clk` 100 MHz | 103.9 MHz routed, seed 1 (105.2 MHz at fa02bf0, 111.4 to 112.0 MHz at b4f8376 on f194fe7) | `make regs-timing`, 5d39899 |
+| Register unit | `core_clk` 100 MHz | 102.8, 104.2 and 103.9 MHz routed, seeds 1 to 3 (105.2 MHz at fa02bf0, 111.4 to 112.0 MHz at b4f8376 on f194fe7); the limit is the counter RAM's output into the statistics delta | `make regs-timing`, ca924b0 |
 
 ### Open
 
@@ -407,11 +407,11 @@ run.
     follow the shortest pulse of the bit, and none when the synchronizer
     resolves late. No case sets and clears the bit four cycles apart with a
     datagram queued behind (design review P28).
-31. The register unit reaches 105.2 MHz out of context against its 100
-    MHz aim, down from 111.4 to 112.0 MHz at b4f8376. The cause was not
-    traced. The register unit change of 49f23c8 was not timed alone. The
-    spill manager's `tx_clk` miss of fa02bf0 is closed (Spill Manager Paths
-    Run Record).
+31. The register unit reaches 102.8 to 104.2 MHz out of context against its
+    100 MHz aim, down from 111.4 to 112.0 MHz at b4f8376. Its limit is the
+    statistics counter RAM, read without its output register (5.05 ns), into
+    the counter delta (Register Read Path Run Record). Taking the output
+    register would add a stage to the counter pipeline and was not done.
 32. A receive reset clears the MAC's kept log destination, so a later
     transmit reset leaves the open session without a destination. Its
     slots and status datagrams are then discarded until the host opens a
