@@ -258,20 +258,51 @@ events, 118,600 a second) and was replaced by the even spread above, but it
 passed every check: peak fill 5,813 slots (5.95 MB), ring growth 38.7 slots a
 ms (39.7 MB over a second at line rate), 201.6 ms simulated in 6,780 s.
 
-5. Not Shown
+5. Runs of the Path Fixes
+=========================
+
+The three runs were made again with the faster build on the RTL of the
+path fixes of the Twelfth Full-Device Runs Record, the burst for its full
+second. They ran beside place-and-route and simulation jobs at a load
+average of 15 to 30. The results are shown in the table below, with the
+ring fill in 1 KiB slots.
+
+=======  ========  =======  =======  =======  ====  =========  =========  ==========  =======
+Run      RTL       Seen     Logged   Decoded  Lost  Peak fill  Simulated  Wall        Per ms
+=======  ========  =======  =======  =======  ====  =========  =========  ==========  =======
+steady   49c20bd   6,000    6,000    6,000    0     19         100.9 ms   794 s       7.9 s
+xoff     49c20bd   2,400    2,400    2,400    0     517        32.0 ms    256 s       8.0 s
+burst    04b6472   120,000  120,000  120,000  0     40,538     1,354.7 ms  9,820 s    7.2 s
+=======  ========  =======  =======  =======  ====  =========  =========  ==========  =======
+
+The one-second burst logged every one of its 120,000 full-window events,
+5,000 on each lane, in key order and bit exact, with 155,094 slots written
+and sent and none resent or lost. Its report reads::
+
+    Events           injected 120000 (120000 a second of traffic), seen 120000, logged 120000, decoded 120000, lost 0
+    Peak ring fill   40538 slots (41.51 MB) against 56 MB, growing 40.5 slots/ms, 41.5 MB after 1 s at that rate
+    Simulated        1354.7 ms, 101601516 core_clk cycles
+    Real time        9820 s, 10346 core cycles/s overall, busy 10347 core cycles/s, 7.2 s a simulated ms
+
+The ring peaked at 41.5 MB, as the 100 ms burst of section 4 had
+projected, and drained within 354 ms of the end of the traffic. The spill
+mark was not reached, so the burst raised no spill XOFF. Every run raised
+XOFF once for less than a microsecond at 8.4 us, while the lanes were
+still in reset and before the card was configured, which the steady run of
+section 4, on the RTL of f194fe7, did not. The XOFF run again held the
+emulator five times, each lane halting at most 55 words after XOFF. The
+burst ran on 04b6472, before the lane write port and register read
+changes of 49c20bd, and was not run again on 49c20bd.
+
+6. Not Shown
 ============
 
-The burst ran for 100 ms, not the full second, so the ring reached only
-4,072 slots (4.17 MB). At the measured growth the full second would end near
-41.6 MB with the host at line rate, and the rate budget gives 55.1 MiB with
-the host at 100 MB/s. Neither the 56 MB ceiling nor the default
-60 MiB mark was reached. XOFF was raised only by the lowered spill mark. The
-lane-side XOFF causes (ring, lane FIFO and capture table) were not reached by
-these runs. Each run used one seed, the lanes never lost alignment, and the
-front-end cells were replaced as described in section 2.
+The lane-side XOFF causes (ring, lane FIFO and capture table) were not
+reached by these runs, and neither the 56 MB ceiling nor the default 60 MiB
+mark was reached. Each run used one seed, the lanes never lost alignment,
+and the front-end cells were replaced as described in section 2.
 
-The one-second burst has not run on the faster build either, and section 3.3
-gives its expected wall time. The clocks keep fixed phases (section 2), so no
-run shows the core drifting against the link clocks. The link clocks' duty
-and the SDRAM board delays are simplified as section 2 describes, and the
-equivalence of section 3.4 rests on three runs of one seed.
+The clocks keep fixed phases (section 2), so no run shows the core
+drifting against the link clocks. The link clocks' duty and the SDRAM board
+delays are simplified as section 2 describes, and the equivalence of
+section 3.4 rests on three runs of one seed.

@@ -145,9 +145,9 @@ The checks that ran again on the merged tree name the merged commit.
 | Flash image set | flash controller routed alone: update at 0x000000, golden at 0x700100, every CRC-16 checked, next boot address 0 in both; corrupted, misplaced, wrong-jump and ecpmulti-update copies rejected | `make flash-small`, b3d36ee on e47564e |
 | Top-level flash update | 2 sector erases, 3 pages programmed and read back, golden region and jump table refused, a write while busy flagged, PROGRAMN low for 1.000 us after the RELOAD response reached the host; a copy with three planted faults fails with 9 errors | `make sim-case CASE=flash_update`, b3d36ee on e47564e |
 | Host program | 88 tests against a model of the card's ports pass: capture with lost, duplicated and reordered datagrams and card restarts, decode of every committed case's stream and of corrupted and cut logs, register commands with lost responses, the decoded `LANE_STATE` of every lane and of a lane in reset; the 70 tests of 7444e1f were written from the specification apart from the program | `make test-host`, 2e3db44 |
-| Rate run at 60,000 events a second | 6,000 full events in 100 ms on 24 lanes, every one logged and matched, seen and logged equal on every lane, peak ring fill 19 slots, no XOFF; 100.9 ms simulated in 3,283 s | `make -j3 rate-runs`, 23a62e3 on f194fe7 (`runs/rate_runs.rst`) |
-| Rate run at 120,000 events a second | 12,000 full events in 100 ms with the host at line rate, every one logged and matched, peak ring fill 4,072 slots (4.17 MB) growing 40.6 slots a ms, no XOFF; 136.4 ms simulated in 4,369 s | `make -j3 rate-runs RATE_BURST_MS=100`, 23a62e3 on f194fe7 |
-| Rate run past the spill mark | 2,400 events at 120,000 a second, `SPILL_RAISE` lowered to 512 slots, host paced at 100 MB/s: XOFF raised 5 times, worst halt 55 words after XOFF, every event logged and matched | `make -j3 rate-runs`, 23a62e3 on f194fe7 |
+| Rate run at 60,000 events a second | 6,000 full events in 100 ms on 24 lanes, every one logged and matched, seen and logged equal on every lane, peak ring fill 19 slots, XOFF only for under 1 us while the lanes were in reset at start; 100.9 ms simulated in 794 s | `make -j3 rate-runs`, 49c20bd (`runs/rate_runs.rst`, section 5) |
+| Rate run at 120,000 events a second | the one-second burst: 120,000 full events in 1 s with the host at line rate, every one logged and matched, 5,000 on each lane, peak ring fill 40,538 slots (41.5 MB) against 56 MB, no spill XOFF, 155,094 slots sent and none resent; 1,354.7 ms simulated in 9,820 s on one thread | `make -j3 rate-runs`, 04b6472 (`runs/rate_runs.rst`, section 5) |
+| Rate run past the spill mark | 2,400 events at 120,000 a second, `SPILL_RAISE` lowered to 512 slots, host paced at 100 MB/s: spill XOFF raised, the emulator held 5 times, worst halt 55 words after XOFF, every event logged and matched | `make -j3 rate-runs`, 49c20bd |
 | Unit table | every unit against its estimate from the netlist with kept hierarchy | `make synth unit-table`, 23a62e3 |
 | Full-device routing | the flattened netlist of 49c20bd, 68,617 logic cells (82.0 percent), placed by wire length (445,682 to 458,946) and routed by the committed flow on seeds 5, 3, 4 and 6 in 779 to 827 s of router2, no hold violation; `core_clk` 75.6 and 77.8 MHz on seeds 3 and 6; no seed meets every clock (open item 1) | `make pnr` and seeds, 58d6c56 (Twelfth Full-Device Runs Record, section 7) |
 | Repeatable routing | `make pnr` of seed 5 from two checkouts in folders of different names, side by side: timing reports equal in all 1,065,000 values; before the route step ran inside its run folder, routings whose file names differed in length differed from the first iteration, and `make pnr-repeat` failed on 292,248 values at 04b6472, as it must (design review P5) | `make pnr`, 58d6c56; `make pnr-repeat`, 04b6472 |
@@ -267,15 +267,12 @@ run.
    about 9.5 s per simulated us, 4,275 s in all, which is long for `make
    release`. Training takes about 2,500 words of the 3,000-word preamble, so
    the preamble was not shortened.
-5. The one-second burst has not run. The rate build now takes 5.5 to 6.1 s of
-   wall time per simulated ms on one thread, so the full second and its drain
-   should take 2 to 5 hours with the machine's load, but the burst has so far
-   run for 100 ms only, on the old build. Its ring grew to 4.17 MB at 40.6
-   slots a ms, which gives 41.6 MB over a second at line rate, so neither the
-   56 MB of the requirement nor the 60 MiB mark was reached. XOFF was raised
-   only through a lowered spill mark. The rate runs replace the lane front
-   end, use one seed and never lose alignment, and they ran before the
-   register chains and reset stages were merged.
+5. The one-second burst ran on 04b6472, before the lane write port and
+   register read changes of 49c20bd, and was not run again on 49c20bd,
+   where the steady and XOFF runs pass. It took 9,820 s on one thread. The
+   rate runs replace the lane front end, use one seed, never lose
+   alignment and never reach the 56 MB ceiling or the 60 MiB mark, and the
+   lane-side XOFF causes are not reached (Rate Runs Record, section 6).
 6. The SDRAM pin clock at 225 degrees rests on the assumed figures of the
    interface budget, and no interface budget is checked against routed
    delays. `make check-io-registers` passes on the routed design of seed 5
