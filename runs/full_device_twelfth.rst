@@ -260,8 +260,8 @@ The RTL of 49c20bd was placed and routed again with the route step of
 58d6c56, which runs inside its run folder (section 2). The placements are
 those of section 6, with the same checksums and wire lengths. Seeds 5, 3, 4
 and 6 routed in 137 to 183 iterations (779 to 827 s of router2) with no
-hold violation, and seeds 1 and 2 were still above 100 overused wires after
-330 and 133 iterations when this record was written. ``make pnr`` of seed 5
+hold violation. Seeds 1 and 2 rose again, to 5,466 and 8,822 overused
+wires by iterations 385 and 148, and were stopped. ``make pnr`` of seed 5
 ran a second time from a second checkout in a build folder of a different
 name, beside the first, and ``scripts/compare_routings.py`` found the two
 timing reports equal in all 1,065,000 values, 151 iterations each. The

@@ -190,8 +190,8 @@ run.
 
 1. No routed seed meets every clock. The committed flow at 58d6c56 (RTL of
    49c20bd) routes the design (68,617 cells, 82.0 percent) on seeds 5, 3,
-   4 and 6 with no hold violation, while seeds 1 and 2 had not converged
-   when they were recorded. It reaches `core_clk` 72.7 to 77.8 MHz against
+   4 and 6 with no hold violation, while seeds 1 and 2 rose again and
+   were stopped. It reaches `core_clk` 72.7 to 77.8 MHz against
    75, met on seeds 3 and 6, `lane_a_clk` 80.9 to 96.6 and `lane_b_clk`
    87.6 to 93.7 against 100, `sdram_clk` 91.0 to 113.3 against 100, met on
    seeds 3 and 6, `tx_clk` 110.4 to 114.7 and `rx_clk` 123.4 to 127.6
