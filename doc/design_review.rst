@@ -341,9 +341,10 @@ wastes margin or reports wrongly.
      - four routings of one placement at 49c20bd: two whose file names
        differed in length differed from the first iteration, two run with
        the same relative names from differently named folders gave the
-       same iterations; ``make pnr-repeat`` and a second checkout's ``make
-       pnr`` on the committed flow are given in the README with their
-       commit
+       same iterations; ``make pnr`` of seed 5 at 58d6c56 from two
+       checkouts in differently named folders gave timing reports equal in
+       all 1,065,000 values (``scripts/compare_routings.py``), and ``make
+       pnr-repeat`` failed at 04b6472, before the fix, as it must
    * - P6
      - Lane 3 asks for XOFF because fewer than 96 ring words are free, and
        ``CONTROL`` bit 0 resets side A. XOFF 0 is held through the reset, but
