@@ -47,20 +47,23 @@ The test command, which CI runs through `.ci/run`, is
     make -j3 test
 
 It runs the Verilator lint of every unit, the model tests, the host program
-tests against a model of the card's ports, the floorplan's region checks, the control set count's
-self-tests, the pin check, the unit testbenches, the merge tree testbench
-and node checks, the crossing cell testbench, the XOFF release testbench,
-the checker self-tests, the planted faults of `tests/mutants.tsv`, the short
-top-level case with the decoder's self-check, the four-state testbench on
-the RTL (its traffic only, since Verilator has no unknown value), the flash image set of the
-flash controller routed alone with its bad copies, whole-design synthesis
-and packing, the control set count of the synthesized netlist, which fails
-on a flip-flop cleared through an inverter LUT, the reset fan-out check,
-the check that no final reset stage is a synchronous reset and the check
-that synthesis keeps every bit of each bounded clock crossing.
-From a clean clone with an empty HOME it took 24 minutes 34 seconds at fe5897e, beside six place-and-route runs and three simulations on the build host, and 10 to 13 minutes on a quieter host. It needs
-yosys, nextpnr-ecp5, ecppack, ecpmulti, ecpunpack, Verilator and Icarus
-Verilog on the path, and Python 3 with pytest. The other entry points are shown below.
+tests against a model of the card's ports, the floorplan's region checks,
+the self-tests of the control set count and of the routed report comparison,
+the pin check, the unit testbenches, the merge tree testbench and node
+checks, the crossing cell testbench, the XOFF release testbench, the checker
+self-tests, the planted faults of `tests/mutants.tsv`, the short top-level
+case with the decoder's self-check, the four-state testbench on the RTL (its
+traffic only, since Verilator has no unknown value), the flash image set of
+the flash controller routed alone with its bad copies, whole-design
+synthesis and packing, the control set count of the synthesized netlist,
+which fails on a flip-flop cleared through an inverter LUT, the reset fan-
+out check, the check that no final reset stage is a synchronous reset and
+the check that synthesis keeps every bit of each bounded clock crossing.
+From a clean clone with an empty HOME it took 24 minutes 34 seconds at
+fe5897e, beside six place-and-route runs and three simulations on the build
+host, and 10 to 13 minutes on a quieter host. It needs yosys, nextpnr-ecp5,
+ecppack, ecpmulti, ecpunpack, Verilator and Icarus Verilog on the path, and
+Python 3 with pytest. The other entry points are shown below.
 
 | Command | What it does |
 |---|---|
