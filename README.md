@@ -56,8 +56,8 @@ case with the decoder's self-check, the four-state testbench on the RTL (its
 traffic only, since Verilator has no unknown value), the flash image set of
 the flash controller routed alone with its bad copies, whole-design
 synthesis and packing, the control set count of the synthesized netlist,
-which fails on a flip-flop cleared through an inverter LUT, the reset fan-
-out check, the check that no final reset stage is a synchronous reset and
+which fails on a flip-flop cleared through an inverter LUT, the reset
+fan-out check, the check that no final reset stage is a synchronous reset and
 the check that synthesis keeps every bit of each bounded clock crossing.
 From a clean clone with an empty HOME it took 24 minutes 34 seconds at
 fe5897e, beside six place-and-route runs and three simulations on the build
