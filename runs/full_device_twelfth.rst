@@ -20,79 +20,52 @@ why the routings differ and which settings make the sign-off routing repeat.
 
 Router2 splits the nets of each iteration into four quadrants of the die and
 routes them in four threads, then the nets that cross a split line in two
-more pairs of threads, whatever ``--threads`` says. The threads share the
-congestion state of the wires, and the runs below show that the result
-depends on how they interleave. The first iteration of three routings of
-the placement of seed 5 at fa02bf0 already differed::
+more pairs of threads, whatever ``--threads`` says. Thread interleaving was
+therefore the first suspect. The first iteration of routings of one
+placement of seed 5 at fa02bf0 already differed::
 
     iter=1 wires=1362333 overused=101309 overuse=124354    first make pnr
-    iter=1 wires=1362156 overused=101140 overuse=124185    second make pnr
-    iter=1 wires=1362180 overused=101053 overuse=124146    pinned, both runs
+    iter=1 wires=1362156 overused=101140 overuse=124185    second make pnr, another build folder
+    iter=1 wires=1362180 overused=101053 overuse=124146    pinned to one CPU, folders a and b
 
-Two routings of the same placed netlist, each pinned with ``taskset`` to one
-CPU of its own and run side by side, gave the same 177 iterations and
-byte-identical timing reports (1,068,516 timed values, compared by
-``scripts/compare_routings.py``). Router2 took 745 s on one CPU, against
-445 to 524 s spread over several. The figures of these pinned routings are
-shown in the table below, beside the unpinned routing of the eleventh
-record.
-
-==============  ======  ================  ==================
-Clock           Target  Pinned, twice     Unpinned (fa02bf0)
-==============  ======  ================  ==================
-``core_clk``    75      62.6              64.7
-``lane_a_clk``  100     104.2             96.7
-``lane_b_clk``  100     100.0             94.5
-``sdram_clk``   100     97.1              95.1
-``tx_clk``      125     112.2             118.3
-``rx_clk``      125     95.1              101.0
-==============  ======  ================  ==================
-
-Pinning was not enough, however. ``make pnr-repeat`` of 04b6472 (section 5)
-routed the committed seed a second time pinned to the same CPU, on the same
-placement (checksum 0x408f6e4d) and clock targets, while the machine ran
-other work, and the routings differed from the first iteration::
+The two pinned routings, run side by side from folders ``a`` and ``b`` with
+``taskset``, gave the same 177 iterations and byte-identical timing reports
+(1,068,516 timed values, compared by ``scripts/compare_routings.py``), in
+745 s of router2 against 445 to 524 s spread over several CPUs. The route
+step was pinned, and ``make pnr-repeat`` was added to place and route the
+committed seed a second time and compare both reports. At 04b6472 it failed
+on the same placement (checksum 0x408f6e4d)::
 
     iter=1 wires=1361033 overused=100815 overuse=124020    make pnr
     iter=1 wires=1360549 overused=101020 overuse=124031    make pnr-repeat
     compare_routings: FAIL, 292248 of 1059818 values differ
 
-The first reached ``core_clk`` 69.1 MHz and the second 65.3. With other
-processes on the CPU, the scheduler preempts the four region threads at
-different points in each run. The route step now also runs under the
-first-in first-out real-time policy (``chrt -f 1``), where a thread keeps
-its CPU until it blocks and threads of equal priority are not time-sliced,
-so the region threads run one after another in the order of their
-creation, and other work cannot preempt them.
-
-Two routings of that placement under the real-time policy, each on a CPU
-of its own while the machine ran 15 to 30 other jobs, gave byte-identical
-reports (1,059,226 timed values), ``core_clk`` 65.3, ``lane_a_clk`` 81.0,
-``lane_b_clk`` 92.9, ``sdram_clk`` 95.9, ``tx_clk`` 126.2 and ``rx_clk``
-115.1 MHz, in 948 and 973 s of router2. ``make pnr-repeat`` of 49c20bd
-(section 6) repeats the committed seed through the flow itself.
-
-That repeat failed as well: on the same placement (checksum 0x116f16f2)
-and under the real-time policy, the second routing of seed 5 differed from
-the first iteration. What the pairs that matched had in common was a
-command line of the same length, the ``a`` and ``b`` folders above, while
-every pair that differed named its files under folders of different names
-(``trc_top-seed5`` and ``trc_top-seed5-repeat``, or the build folders of
-two checkouts). Four routings of that placement, started together under
-the real-time policy, settled it::
+The first reached ``core_clk`` 69.1 MHz and the second 65.3. The route step
+was then also run under the first-in first-out real-time policy (``chrt -f
+1``), where threads of equal priority are not time-sliced and other work
+cannot preempt them. Two such routings from folders ``a`` and ``b`` gave
+byte-identical reports again (1,059,226 values), but ``make pnr-repeat`` of
+49c20bd differed from the first iteration once more (placement checksum
+0x116f16f2). The pairs that matched had command lines of the same length,
+and the pairs that differed named their files under folders of different
+names. Four routings of that placement, started together under the
+real-time policy, settled it::
 
     /var/cache/.../det/x5/placed_settings.json           iter=1 wires=1382388 overused=103468
     /var/cache/.../det/x5-repeat/placed_settings.json    iter=1 wires=1382512 overused=103274
     placed_settings.json, run inside det/c1              iter=1 wires=1382248 overused=103186
     placed_settings.json, run inside det/c2-longer-name  iter=1 wires=1382248 overused=103186
 
-The length of the file names changes the heap layout of nextpnr, and the
-routing follows it, while the folder that the process runs in does not. The
-route step of ``flow/pnr.sh`` (58d6c56) therefore runs inside its run
-folder with a copy of the constraints, so that every seed, every repeat and
-every checkout gives nextpnr the same command line, and keeps the pinned
-CPU and the real-time policy. The placement step repeated its checksum in
-every pair, so it is unchanged.
+The length of the file names on the command line changes the heap layout of
+nextpnr, and the routing follows it, while the folder that the process runs
+in does not. The route step of ``flow/pnr.sh`` (58d6c56) therefore runs
+inside its run folder with a copy of the constraints, so that every seed,
+repeat and checkout gives nextpnr the same command line. It keeps the
+pinned CPU and the real-time policy, which fix the order of the region
+threads, although no run showed that order to matter. The placement step
+repeated its checksum in every pair, so it is unchanged. ``make pnr`` of
+seed 5 from two checkouts in differently named folders then gave equal
+reports (section 7).
 
 3. Placement Regions
 ====================
