@@ -126,8 +126,8 @@ The checks that ran again on the merged tree name the merged commit.
 | Merge leaf and node against 8330cb4 | node equal at every port while no join token enters and its children keep the link rules, for 48 cycles from reset (induction no longer closes); leaf equal up to its first join request, proved by induction of length 2 on lanes 0 and 23; a planted change in each caught; the check stopped at elaboration from 0549f75 to 18d878d, and the leaf of 18d878d fails it | `make merge-equivalence`, 6698f6e (RTL of 5675bbd), 23 minutes; the same results with the delayed bad-word count given to the reference leaf, fa02bf0 |
 | Merge node checks | release order, late head and the nibble-wise token raise as expected; two tokens at once stopped; a planted wrong raise caught | `make merge-node-checks`, 3cb397a, again on 5675bbd |
 | Top-level short case | 48 of 48 events logged and matched, every counter as expected; both corrupted logs rejected | `make sim-selfcheck`, 23a62e3 |
-| Top-level cases and coverage | 23 of 23 cases pass with line coverage, among them the six reset cases, the three SDRAM reset cases with events in flight, `register_side_stop` and `flash_update` | `make -j5 sim-coverage`, 166046b |
-| Line coverage of the RTL | 98.6 percent, 3,274 of 3,321 lines; lowest units `trc_lane_training` 92.1, `trc_stats` 94.8 and `trc_regs` 97.0 percent | `make -j5 sim-coverage`, 166046b |
+| Top-level cases and coverage | 32 of 32 cases pass with line coverage, among them the six reset cases, the three SDRAM reset cases with events in flight, `register_side_stop` and `flash_update` (23 of 23 at 166046b) | `make -j6 sim-coverage`, 49c20bd |
+| Line coverage of the RTL | 98.7 percent, 3,562 of 3,610 lines; lowest units `trc_lane_training` 92.6, `trc_stats` 95.2 and `trc_regs` 96.5 percent (98.6 percent at 166046b) | `make -j6 sim-coverage`, 49c20bd |
 | Reset cases at each port's own release | the six reset cases pass; no port of the reset domain is ready in the cycle before its own final stage releases, and those that must accept at once are ready in the cycle after it; a planted ready that ignores its stage fails `reset_core` | `make sim-case-reset_*`, 8e804fb on f194fe7 |
 | XOFF across a side reset | held through the reset with the link clock present in 461 of 461 samples of each lane reset case; held across four side releases at five clock phases (`make test-xoff`), which the driver of 8e804fb fails | `make test-xoff`, 3cb397a |
 | Review and reset cases on the split reset | 26 of 26 pass, the twelve review cases and the fourteen reset cases, with every first-cycle port check, no stage falling without its clear, no lane reset released before its edge clock restart, no FIFO row offered between a flush and its drop done, and seen equal to logged, lost and discarded on every lane; among them `stop_core_reset`, a core reset during a link clock B stop, whose lane counters a branch with lane counters kept through the stop failed with 64 phantom counts, `reset_lane_a_open` with open captures drained and a retraining lane that rejoins (lane 7 fails on e9321fa), and `reset_lane_a_twice` (fails on bed2a17); 13 minutes | `make -j6 sim-review`, 77651be (RTL of fe9b77a); e8ce749 in 17 minutes with `-j5` |
