@@ -237,8 +237,13 @@ hold violation. Seeds 1 and 2 rose again, to 5,466 and 8,822 overused
 wires by iterations 385 and 148, and were stopped. ``make pnr`` of seed 5
 ran a second time from a second checkout in a build folder of a different
 name, beside the first, and ``scripts/compare_routings.py`` found the two
-timing reports equal in all 1,065,000 values, 151 iterations each. The
-figures, in MHz, are shown in the table below.
+timing reports equal in all 1,065,000 values, 151 iterations each. ``make
+pnr-repeat`` then placed and routed seed 5 again in the ``-repeat`` folder
+of the first build and passed with the same 1,065,000 values::
+
+    compare_routings: PASS, all 1065000 values equal
+
+The figures, in MHz, are shown in the table below.
 
 ==============  ======  ======  ======  ======  ======
 Clock           Target  Seed 5  Seed 3  Seed 4  Seed 6
@@ -272,8 +277,5 @@ The placement of seed 5 is ``full_device_twelfth_seed5_placed.png``.
 
 - No seed meets every clock. The lane clocks are the furthest off, at 80.9
   to 96.6 MHz, and ``tx_clk`` misses on every seed of the committed flow.
-- ``make pnr-repeat`` was not run on the committed flow. The repeat of seed
-  5 was made by ``make pnr`` in a second checkout, which also covers a
-  checkout in another folder.
 - The routed checks ran on seed 5 only.
 - The whole merge tree was not timed out of context in this round.
