@@ -153,7 +153,7 @@ The checks that ran again on the merged tree name the merged commit.
 | Rate run past the spill mark | 2,400 events at 120,000 a second, `SPILL_RAISE` lowered to 512 slots, host paced at 100 MB/s: spill XOFF raised, the emulator held 5 times, worst halt 55 words after XOFF, every event logged and matched | `make -j3 rate-runs`, 49c20bd |
 | Unit table | every unit against its estimate from the netlist with kept hierarchy | `make synth unit-table`, 23a62e3 |
 | Full-device routing | the flattened netlist of 49c20bd, 68,617 logic cells (82.0 percent), placed by wire length (445,682 to 458,946) and routed by the committed flow on seeds 5, 3, 4 and 6 in 779 to 827 s of router2, no hold violation; `core_clk` 75.6 and 77.8 MHz on seeds 3 and 6; no seed meets every clock (open item 1) | `make pnr` and seeds, 58d6c56 (Twelfth Full-Device Runs Record, section 7) |
-| Repeatable routing | `make pnr-repeat` passes: seed 5 placed and routed a second time gives a timing report equal in all 1,065,000 values, and `make pnr` of seed 5 from a second checkout in a differently named folder gives the same; before the route step ran inside its run folder, routings whose file names differed in length differed from the first iteration, and `make pnr-repeat` failed on 292,248 values at 04b6472, as it must (design review P5) | `make pnr pnr-repeat`, a29699b (flow of 58d6c56); `make pnr-repeat`, 04b6472 |
+| Repeatable routing | `make pnr-repeat` passes: seed 5 placed and routed a second time gives a timing report equal in all 1,065,000 values, and `make pnr` of seed 5 from a second checkout in a differently named folder gives the same; before the route step ran inside its run folder, routings whose file names differed in length differed from the first iteration, and `make pnr-repeat` failed on 292,248 values at 04b6472, as it must (design review P5) | `make pnr pnr-repeat`, fea50d4 (flow and RTL of 58d6c56); `make pnr-repeat`, 04b6472 |
 | Flash image of the whole design | update at 0x000000 and golden at 0x700100 from the routed design of seed 5, every frame CRC checked; corrupted, misplaced, wrong-jump and reload copies rejected; the bitstream packs to 1,662,561 bytes | `make flash-image bitstream`, de56309 |
 | I/O registers on the routed design | 92 timed pins with their register at the pin on the clock that their budget assumes (registers only, no delays) | `make check-io-registers`, 58d6c56 (fa02bf0 before) |
 | Routed crossings | all 144 bounded crossings of seed 5 within their bounds (net delay plus 1.0 ns), every bit found; seeds 3, 4 and 6 not checked | `make check-routed-crossings`, 58d6c56 (fa02bf0 before) |
