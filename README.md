@@ -164,7 +164,8 @@ The checks that ran again on the merged tree name the merged commit.
 | Crossing cells | 14 runs at unrelated jittered clocks pass, among them the handshake with its source reset on its own clock and a clock stopped across a reset of the other side, the handshake without `DATA_CLEAR`, the event-only handshake and the synchronizer without reset; 9 planted faults caught | `make test-common`, 3d82291 |
 | Planted faults | 8 of 8 caught, after a clean baseline | `make planted-faults`, ae65e5f |
 | Four-state testbench on the RTL | the `four_state` case on lanes 0, 5, 12 and 23 with the other lanes held low, the host configuring and crediting, the SDRAM model answering reads: 8 of 8 events logged in 5 log datagrams, 621,363 samples of 12 control output groups from 8.1 to 451.7 us, in 21 s; Verilator has no unknown value, so this shows the traffic only; the smoke case on all 24 lanes ended at 541.2 us in 55 s (e3e7c65) | `make sim-four-state-rtl`, 64165ff |
-| Four-state run of the netlist | the same traffic on the synthesized netlist in Icarus: 8 of 8 events logged in 5 log datagrams, 621,391 samples from 8.1 to 451.7 us, none unknown and no change to an unknown value, in 4,275 s after a build of 1,957 s; the smoke case on all 24 lanes logs 16 of 16 events in 11 datagrams with 747,072 samples to 541.2 us, none unknown, in 5,861 s; an unknown planted on the PHY reset flip-flop at 40 us fails it on 7 samples of `phy_reset_n` in 405 s, and a copy of the netlist in which `phy_reset_active` is only an alias stops at 29.1 us (`runs/four_state_phy_reset.rst`) | `make sim-four-state`, `make sim-four-state-plant`, 64165ff |
+| Four-state run of the netlist | the same traffic on the synthesized netlist of 49c20bd in Icarus: 8 of 8 events logged in 5 log datagrams, 621,391 samples from 8.1 to 451.7 us, none unknown and no change to an unknown value, in 6,324 s after a build of 3,056 s, beside other runs; the same on the netlist of fa02bf0 | `make sim-four-state`, 49c20bd |
+| Four-state run of the netlist, earlier | the same traffic on the synthesized netlist in Icarus: 8 of 8 events logged in 5 log datagrams, 621,391 samples from 8.1 to 451.7 us, none unknown and no change to an unknown value, in 4,275 s after a build of 1,957 s; the smoke case on all 24 lanes logs 16 of 16 events in 11 datagrams with 747,072 samples to 541.2 us, none unknown, in 5,861 s; an unknown planted on the PHY reset flip-flop at 40 us fails it on 7 samples of `phy_reset_n` in 405 s, and a copy of the netlist in which `phy_reset_active` is only an alias stops at 29.1 us (`runs/four_state_phy_reset.rst`) | `make sim-four-state`, `make sim-four-state-plant`, 64165ff |
 | Netlist smoke test | smoke case on the synthesized netlist of 49c20bd, 16 of 16 events logged in 11 log datagrams, seen equal to logged, lost and discarded on every lane, PASS at 979.7 us after a Verilator build of 1,999 s; earlier passes on the netlists of fa02bf0, the area changes (d63bb14), 8b09747 and 337e983; the netlist of 166046b failed with four domain reset names left undriven by synthesis (`runs/netlist_reset_names.rst`) | `make sim-netlist`, 49c20bd |
 | Crossing bits after synthesis | all bits of the 144 bounded crossings kept in the flattened netlist; the netlist of 5b6c89e fails on the same 50 crossings that the routed check of seed 5 at de56309 found incomplete, each missing bit named; a clean case with one synchronizer bit removed fails (`runs/routed_crossing_bits.rst`) | `make synth check-netlist-crossings check-routed-crossings-case`, 8cbf34d |
 | Lane tap report | the tap read in `LANE_STATE` bits 11:5 equals the tap chosen by training in the 45 lane runs and for lane 3 in `register_side_stop` (tap 49); a slice that reports the tap one higher fails both | `make lane-test`, `make sim-case CASE=register_side_stop`, 24e1fc9 |
@@ -249,11 +250,10 @@ run.
    pass stage yet, so the pipeline model has not been run with a deeper
    stage count.
 4. The four-state run of the netlist (`make sim-four-state`) passes on
-   the netlist of fa02bf0 (run from e110501, whose RTL is the same): 8 of 8
-   events logged in 5 log datagrams, 621,391 samples of the control
-   outputs from 8.1 to 451.7 us, none unknown, after an Icarus build of
-   3,963 s, 9,455 s in all beside the other runs. It has not finished on
-   the netlist of the path fixes (Twelfth Full-Device Runs Record). It
+   the netlist of 49c20bd: 8 of 8 events logged in 5 log datagrams, 621,391
+   samples of the control outputs from 8.1 to 451.7 us, none unknown,
+   after an Icarus build of 3,056 s and a run of 6,324 s beside the other
+   runs, close to the run's limit of 7,200 s (`FOUR_STATE_S`). It
    shows less than its name suggests. Every flip-flop starts at its
    REGSET value, because configuration loads that value into every
    TRELLIS_FF whatever its GSR parameter, and the design has no GSR
