@@ -450,3 +450,36 @@ mapping faults of the leaf and node were then removed without a change of
 function, which brings a leaf to 591.5 cells, a node to 504.0 and the whole
 design to 68,318 packed cells, 81.7 percent (5675bbd, Merge Leaf and Node
 Area Run Record).
+
+12. Release Netlist
+===================
+
+The netlist that ``make release`` synthesized at 0db6087 (RTL of 49c20bd)
+was tabulated by ``scripts/unit_table.py``, the script behind ``make
+unit-table``. The table below gives the main rows next to those of section
+10. The whole design counts 68,782 cells by the rule of section 2, and the
+packer reports 68,617 for the flattened netlist, because flattening drops
+logic that a kept module drives only into an unused output.
+
+===========================  =======  ===========  ==========  ========  ==============
+Unit                         Cells    Flip-flops   Estimate    Ratio     Cells, 23a62e3
+===========================  =======  ===========  ==========  ========  ==============
+Lane x 24                    30,604   27,072       25,200      1.21      30,282
+Leaves and nodes             25,844   19,248       10,350      2.50      29,244
+Encoder and slot builder     3,423    1,916        3,500       0.98      3,224
+Spill manager                2,404    2,219        2,500       0.96      2,544
+SDRAM controller             253      195          1,500       0.17      248
+MAC                          3,125    4,014        2,500       1.25      2,920
+Register bus and statistics  2,292    1,165        3,000       0.76      2,277
+Clock and top logic          837      1,733        --          --        767
+Total                        68,782   57,562       48,550      1.42      71,506
+===========================  =======  ===========  ==========  ========  ==============
+
+The lanes range from 1,265 to 1,282 cells, the leaves from 585 to 599 and
+the nodes from 504 to 505. Three units stay more than 15 percent above
+their estimates. The causes of the lane and of the leaves and nodes are
+those of sections 5.1 to 5.3 and 10. The MAC rose from 2,920 to 3,125
+cells since section 10, when its receive takes and its transmit item ready
+became registers (MAC Enable Paths Run Record), on top of the causes of
+section 5.4. The leaves and nodes fell from 29,244 to 25,844 cells, most of
+it through the mapping fixes of section 11.
