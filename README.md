@@ -25,6 +25,7 @@ The device is the Lattice LFE5U-85F, speed grade 7, in the CABGA554 package.
 | `runs/` | records of the runs that decided something |
 | `runs/rate_runs.rst` | the full-length rate runs and the simulator speed |
 | `runs/lane_area.rst` | the lane receiver area cut and its whole-design figures |
+| `runs/release_1_0.rst` | the release 1.0 run: every check of `make release` with its result |
 
 ## Layout
 
@@ -110,6 +111,18 @@ given. A figure marked "X on Y" was made on the change of commit X applied
 to commit Y, before it was merged with the other changes of the same day.
 The checks that ran again on the merged tree name the merged commit.
 
+### Release 1.0
+
+Release 1.0 is commit 0db6087, tagged `v1.0`, with the RTL of 49c20bd. It
+was cut with `make release` from a clean clone into an empty build folder
+in 2 hours 50 minutes. Every check passed except three: `pnr` and
+`pnr-seeds`, because no seed meets every clock (open item 1), and
+`merge-timing`, whose run of the whole merge tree did not route within its
+limit (open item 3). Its bitstream and flash image are therefore for
+bring-up only. The results of every check are in the Release 1.0 Record
+(`runs/release_1_0.rst`). The lane and MAC changes after it are not in
+release 1.0.
+
 ### Met
 
 | Item | Figure | Command, commit |
@@ -126,7 +139,7 @@ The checks that ran again on the merged tree name the merged commit.
 | Merge leaf and node against 8330cb4 | node equal at every port while no join token enters and its children keep the link rules, for 48 cycles from reset (induction no longer closes); leaf equal up to its first join request, proved by induction of length 2 on lanes 0 and 23; a planted change in each caught; the check stopped at elaboration from 0549f75 to 18d878d, and the leaf of 18d878d fails it | `make merge-equivalence`, 6698f6e (RTL of 5675bbd), 23 minutes; the same results with the delayed bad-word count given to the reference leaf, fa02bf0 |
 | Merge node checks | release order, late head and the nibble-wise token raise as expected; two tokens at once stopped; a planted wrong raise caught | `make merge-node-checks`, 3cb397a, again on 5675bbd |
 | Top-level short case | 48 of 48 events logged and matched, every counter as expected; both corrupted logs rejected | `make sim-selfcheck`, 23a62e3 |
-| Top-level cases and coverage | 32 of 32 cases pass with line coverage, among them the six reset cases, the three SDRAM reset cases with events in flight, `register_side_stop` and `flash_update` (23 of 23 at 166046b) | `make -j6 sim-coverage`, 49c20bd |
+| Top-level cases and coverage | 32 of 32 cases pass with line coverage, also within `make release` at 0db6087, among them the six reset cases, the three SDRAM reset cases with events in flight, `register_side_stop` and `flash_update` (23 of 23 at 166046b) | `make -j6 sim-coverage`, 49c20bd |
 | Line coverage of the RTL | 98.7 percent, 3,562 of 3,610 lines; lowest units `trc_lane_training` 92.6, `trc_stats` 95.2 and `trc_regs` 96.5 percent (98.6 percent at 166046b) | `make -j6 sim-coverage`, 49c20bd |
 | Reset cases at each port's own release | the six reset cases pass; no port of the reset domain is ready in the cycle before its own final stage releases, and those that must accept at once are ready in the cycle after it; a planted ready that ignores its stage fails `reset_core` | `make sim-case-reset_*`, 8e804fb on f194fe7 |
 | XOFF across a side reset | held through the reset with the link clock present in 461 of 461 samples of each lane reset case; held across four side releases at five clock phases (`make test-xoff`), which the driver of 8e804fb fails | `make test-xoff`, 3cb397a |
@@ -148,25 +161,25 @@ The checks that ran again on the merged tree name the merged commit.
 | Flash image set | flash controller routed alone: update at 0x000000, golden at 0x700100, every CRC-16 checked, next boot address 0 in both; corrupted, misplaced, wrong-jump and ecpmulti-update copies rejected | `make flash-small`, b3d36ee on e47564e |
 | Top-level flash update | 2 sector erases, 3 pages programmed and read back, golden region and jump table refused, a write while busy flagged, PROGRAMN low for 1.000 us after the RELOAD response reached the host; a copy with three planted faults fails with 9 errors | `make sim-case CASE=flash_update`, b3d36ee on e47564e |
 | Host program | 88 tests against a model of the card's ports pass: capture with lost, duplicated and reordered datagrams and card restarts, decode of every committed case's stream and of corrupted and cut logs, register commands with lost responses, the decoded `LANE_STATE` of every lane and of a lane in reset; the 70 tests of 7444e1f were written from the specification apart from the program | `make test-host`, 2e3db44 |
-| Rate run at 60,000 events a second | 6,000 full events in 100 ms on 24 lanes, every one logged and matched, seen and logged equal on every lane, peak ring fill 19 slots, XOFF only for under 1 us while the lanes were in reset at start; 100.9 ms simulated in 794 s | `make -j3 rate-runs`, 49c20bd (`runs/rate_runs.rst`, section 5) |
-| Rate run at 120,000 events a second | the one-second burst: 120,000 full events in 1 s with the host at line rate, every one logged and matched, 5,000 on each lane, peak ring fill 40,538 slots (41.5 MB) against 56 MB, no spill XOFF, 155,094 slots sent and none resent; 1,354.7 ms simulated in 9,820 s on one thread | `make -j3 rate-runs`, 04b6472 (`runs/rate_runs.rst`, section 5) |
-| Rate run past the spill mark | 2,400 events at 120,000 a second, `SPILL_RAISE` lowered to 512 slots, host paced at 100 MB/s: spill XOFF raised, the emulator held 5 times, worst halt 55 words after XOFF, every event logged and matched | `make -j3 rate-runs`, 49c20bd |
+| Rate run at 60,000 events a second | 6,000 full events in 100 ms on 24 lanes, every one logged and matched, seen and logged equal on every lane, peak ring fill 19 slots, XOFF only for under 1 us while the lanes were in reset at start; 100.9 ms simulated in 794 s, and in 666 s within `make release` at 0db6087 | `make -j3 rate-runs`, 49c20bd (`runs/rate_runs.rst`, section 5); `make release`, 0db6087 |
+| Rate run at 120,000 events a second | the one-second burst: 120,000 full events in 1 s with the host at line rate, every one logged and matched, 5,000 on each lane, peak ring fill 40,538 slots (41.5 MB) against 56 MB, no spill XOFF, 155,094 slots sent; 1,354.7 ms simulated in 8,132 s on one thread at 0db6087 (RTL of 49c20bd), and in 9,820 s at 04b6472 with none resent | `make release`, 0db6087; `make -j3 rate-runs`, 04b6472 (`runs/rate_runs.rst`, section 5) |
+| Rate run past the spill mark | 2,400 events at 120,000 a second, `SPILL_RAISE` lowered to 512 slots, host paced at 100 MB/s: spill XOFF raised 6 times, the emulator held 5 times, worst halt 55 words after XOFF against 64, every event logged and matched; 206 s at 0db6087 | `make -j3 rate-runs`, 49c20bd; `make release`, 0db6087 |
 | Unit table | every unit against its estimate from the netlist with kept hierarchy | `make synth unit-table`, 23a62e3 |
 | Full-device routing | the flattened netlist of 49c20bd, 68,617 logic cells (82.0 percent), placed by wire length (445,682 to 458,946) and routed by the committed flow on seeds 5, 3, 4 and 6 in 779 to 827 s of router2, no hold violation; `core_clk` 75.6 and 77.8 MHz on seeds 3 and 6; no seed meets every clock (open item 1) | `make pnr` and seeds, 58d6c56 (Twelfth Full-Device Runs Record, section 7) |
-| Repeatable routing | `make pnr-repeat` passes: seed 5 placed and routed a second time gives a timing report equal in all 1,065,000 values, and `make pnr` of seed 5 from a second checkout in a differently named folder gives the same; before the route step ran inside its run folder, routings whose file names differed in length differed from the first iteration, and `make pnr-repeat` failed on 292,248 values at 04b6472, as it must (design review P5) | `make pnr pnr-repeat`, fea50d4 (flow and RTL of 58d6c56); `make pnr-repeat`, 04b6472 |
+| Repeatable routing | `make pnr-repeat` passes on seed 3 at 0db6087, all 1,065,043 values equal; seed 5 placed and routed a second time gives a timing report equal in all 1,065,000 values, and `make pnr` of seed 5 from a second checkout in a differently named folder gives the same; before the route step ran inside its run folder, routings whose file names differed in length differed from the first iteration, and `make pnr-repeat` failed on 292,248 values at 04b6472, as it must (design review P5) | `make release`, 0db6087; `make pnr pnr-repeat`, fea50d4 (flow and RTL of 58d6c56); `make pnr-repeat`, 04b6472 |
 | Flash image of the whole design | update at 0x000000 and golden at 0x700100 from the routed design of seed 5, every frame CRC checked; corrupted, misplaced, wrong-jump and reload copies rejected; the bitstream packs to 1,662,561 bytes | `make flash-image bitstream`, de56309 |
-| I/O registers on the routed design | 92 timed pins with their register at the pin on the clock that their budget assumes (registers only, no delays) | `make check-io-registers`, 58d6c56 (fa02bf0 before) |
-| Routed crossings | all 144 bounded crossings of seed 5 within their bounds (net delay plus 1.0 ns), every bit found; seeds 3, 4 and 6 not checked | `make check-routed-crossings`, 58d6c56 (fa02bf0 before) |
-| Bitstream and flash image set | 1,699,550 bytes from seed 5; update at 0x000000 and golden at 0x700100 with every frame CRC checked, and the corrupted, misplaced, wrong-jump and reload copies rejected | `make bitstream flash-image`, 58d6c56 (1,682,928 bytes at fa02bf0) |
+| I/O registers on the routed design | 92 timed pins with their register at the pin on the clock that their budget assumes (registers only, no delays), on seed 3 at 0db6087 and seed 5 at 58d6c56 | `make release`, 0db6087; `make check-io-registers`, 58d6c56 |
+| Routed crossings | all 144 bounded crossings within their bounds (net delay plus 1.0 ns), every bit found, on seed 3 at 0db6087 and seed 5 at 58d6c56; the other seeds not checked | `make release`, 0db6087; `make check-routed-crossings`, 58d6c56 |
+| Bitstream and flash image set | 1,691,587 bytes from seed 3 at 0db6087 and 1,699,550 from seed 5 at 58d6c56; update at 0x000000 and golden at 0x700100 with every frame CRC checked, and the corrupted, misplaced, wrong-jump and reload copies rejected | `make release`, 0db6087; `make bitstream flash-image`, 58d6c56 |
 | Packed design | 68,617 of 83,640 logic cells (82.0 percent) in the flattened netlist that is placed, 57,205 flip-flops, 116 of 208 EBR; 67,641 at 04b6472, 67,545 at fa02bf0, 66,532 at de56309, 70,861 at 18d878d before the lane, leaf and node area changes (`runs/lane_area.rst`, `runs/merge_area.rst`), 72,307 with abc9 at 14dafde | `make pnr`, 49c20bd |
 | Unit cells | lane 1,192 to 1,203 (1,271.5 on average at 18d878d), leaf 582 to 599, node 504 to 505 | `make synth unit-table`, de56309 |
 | Region check | the floorplan stops on an oversized tree strip, a region outside the die and two overlapping regions | `make test-flow`, f0b70c9 |
 | Crossing cells | 14 runs at unrelated jittered clocks pass, among them the handshake with its source reset on its own clock and a clock stopped across a reset of the other side, the handshake without `DATA_CLEAR`, the event-only handshake and the synchronizer without reset; 9 planted faults caught | `make test-common`, 3d82291 |
 | Planted faults | 8 of 8 caught, after a clean baseline | `make planted-faults`, ae65e5f |
 | Four-state testbench on the RTL | the `four_state` case on lanes 0, 5, 12 and 23 with the other lanes held low, the host configuring and crediting, the SDRAM model answering reads: 8 of 8 events logged in 5 log datagrams, 621,363 samples of 12 control output groups from 8.1 to 451.7 us, in 21 s; Verilator has no unknown value, so this shows the traffic only; the smoke case on all 24 lanes ended at 541.2 us in 55 s (e3e7c65) | `make sim-four-state-rtl`, 64165ff |
-| Four-state run of the netlist | the same traffic on the synthesized netlist of 49c20bd in Icarus: 8 of 8 events logged in 5 log datagrams, 621,391 samples from 8.1 to 451.7 us, none unknown and no change to an unknown value, in 6,324 s after a build of 3,056 s, beside other runs; the same on the netlist of fa02bf0 | `make sim-four-state`, 49c20bd |
+| Four-state run of the netlist | the same traffic on the synthesized netlist of 49c20bd in Icarus: 8 of 8 events logged in 5 log datagrams, 621,391 samples from 8.1 to 451.7 us, none unknown and no change to an unknown value, in 5,223 s after a build of 3,272 s within `make release` at 0db6087, and in 6,324 s after 3,056 s at 49c20bd; the same on the netlist of fa02bf0 | `make release`, 0db6087; `make sim-four-state`, 49c20bd |
 | Four-state run of the netlist, earlier | the same traffic on the synthesized netlist in Icarus: 8 of 8 events logged in 5 log datagrams, 621,391 samples from 8.1 to 451.7 us, none unknown and no change to an unknown value, in 4,275 s after a build of 1,957 s; the smoke case on all 24 lanes logs 16 of 16 events in 11 datagrams with 747,072 samples to 541.2 us, none unknown, in 5,861 s; an unknown planted on the PHY reset flip-flop at 40 us fails it on 7 samples of `phy_reset_n` in 405 s, and a copy of the netlist in which `phy_reset_active` is only an alias stops at 29.1 us (`runs/four_state_phy_reset.rst`) | `make sim-four-state`, `make sim-four-state-plant`, 64165ff |
-| Netlist smoke test | smoke case on the synthesized netlist of 49c20bd, 16 of 16 events logged in 11 log datagrams, seen equal to logged, lost and discarded on every lane, PASS at 979.7 us after a Verilator build of 1,999 s; earlier passes on the netlists of fa02bf0, the area changes (d63bb14), 8b09747 and 337e983; the netlist of 166046b failed with four domain reset names left undriven by synthesis (`runs/netlist_reset_names.rst`) | `make sim-netlist`, 49c20bd |
+| Netlist smoke test | smoke case on the synthesized netlist of 49c20bd, 16 of 16 events logged in 11 log datagrams, seen equal to logged, lost and discarded on every lane, PASS at 979.7 us after a Verilator build of 1,999 s, and again within `make release` at 0db6087 after a build of 1,526 s; earlier passes on the netlists of fa02bf0, the area changes (d63bb14), 8b09747 and 337e983; the netlist of 166046b failed with four domain reset names left undriven by synthesis (`runs/netlist_reset_names.rst`) | `make sim-netlist`, 49c20bd |
 | Crossing bits after synthesis | all bits of the 144 bounded crossings kept in the flattened netlist; the netlist of 5b6c89e fails on the same 50 crossings that the routed check of seed 5 at de56309 found incomplete, each missing bit named; a clean case with one synchronizer bit removed fails (`runs/routed_crossing_bits.rst`) | `make synth check-netlist-crossings check-routed-crossings-case`, 8cbf34d |
 | Lane tap report | the tap read in `LANE_STATE` bits 11:5 equals the tap chosen by training in the 45 lane runs and for lane 3 in `register_side_stop` (tap 49); a slice that reports the tap one higher fails both | `make lane-test`, `make sim-case CASE=register_side_stop`, 24e1fc9 |
 | Pin check | 113 ports on 113 balls, 11 broken files rejected | `make check-pins`, ae65e5f |
@@ -240,7 +253,9 @@ run.
    placement on seeds 1 and 2 against 100 MHz (86355e3), and 70.6 MHz
    routed on seed 2 at 5675bbd, where seed 1 was stopped while routing.
    At fa02bf0 it routes to 72.1 MHz on seed 1, and seed 2 had not finished
-   routing at the end of the run, so `make merge-timing` has still not
+   routing at the end of the run. Within `make release` at 0db6087 the tree
+   placed at estimates of 46.6 and 48.6 MHz and did not finish routing
+   within the 3,600 s limit, so `make merge-timing` fails and has still not
    finished on the tree. It has not been placed in its
    regions. Its worst path at 86355e3 ran from one node's bound
    register through 7 ns of route and two 53-bit compares into its parent.
@@ -253,7 +268,8 @@ run.
    the netlist of 49c20bd: 8 of 8 events logged in 5 log datagrams, 621,391
    samples of the control outputs from 8.1 to 451.7 us, none unknown,
    after an Icarus build of 3,056 s and a run of 6,324 s beside the other
-   runs, close to the run's limit of 7,200 s (`FOUR_STATE_S`). It
+   runs, and of 3,272 s and 5,223 s within `make release` at 0db6087,
+   against the run's limit of 14,400 s (`FOUR_STATE_S`). It
    shows less than its name suggests. Every flip-flop starts at its
    REGSET value, because configuration loads that value into every
    TRELLIS_FF whatever its GSR parameter, and the design has no GSR
@@ -266,20 +282,19 @@ run.
    mid-run resets or flash access, so XOFF, the flash pins and PROGRAMN
    are seen only at rest. The planted fault is an unknown forced onto one
    flip-flop, not a fault of the design, and the PDPW16KD output register
-   enable is checked by no test. The build takes about 2,000 s and the run
-   about 9.5 s per simulated us, 4,275 s in all, which is long for `make
-   release`. Training takes about 2,500 words of the 3,000-word preamble, so
+   enable is checked by no test. The build takes 2,000 to 3,300 s and the
+   run 9.5 to 14 s per simulated us, which makes it, with the rate runs,
+   the longest check of `make release`. Training takes about 2,500 words of the 3,000-word preamble, so
    the preamble was not shortened.
-5. The one-second burst ran on 04b6472, before the lane write port and
-   register read changes of 49c20bd, and was not run again on 49c20bd,
-   where the steady and XOFF runs pass. It took 9,820 s on one thread. The
+5. The one-second burst took 8,132 s on one thread within `make release`
+   at 0db6087. The
    rate runs replace the lane front end, use one seed, never lose
    alignment and never reach the 56 MB ceiling or the 60 MiB mark, and the
    lane-side XOFF causes are not reached (Rate Runs Record, section 6).
 6. The SDRAM pin clock at 225 degrees rests on the assumed figures of the
    interface budget, and no interface budget is checked against routed
-   delays. `make check-io-registers` passes on the routed design of seed 5
-   at de56309, with 92 timed pins that have their register at the pin on
+   delays. `make check-io-registers` passes on the routed design of seed 3
+   at 0db6087, with 92 timed pins that have their register at the pin on
    the clock that their budget assumes, but it does not check delays.
 7. The merge models check the XOFF rule only scaled down, leave out ring
    space, the silent drop and the enable bit, and detect deadlock by
@@ -347,7 +362,7 @@ run.
     carried out twice (which matters for `FLASH_CONTROL` and `RELOAD`), and
     `lanes` reads and writes `LANE_ENABLE` in two requests.
 18. In the flash image set golden and update are the same design, built
-    from the routed design of seed 5 at 58d6c56, which misses its clocks
+    from the routed design of seed 3 at 0db6087, which misses its clocks
     (item 1). `ecpmulti` cannot build the layout of specification section
     14 by itself, so the flow writes the
     jump table (`runs/flash_image_assembly.rst`). The CRC rule of the check
@@ -360,13 +375,10 @@ run.
     kept out of line coverage by pragmas.
 21. The merge testbench runs `MERGE_JOBS` simulations at once, 8 by default,
     whatever `SIM_JOBS` says.
-22. Release 1.0 has not been cut. `make release` runs every release check
-    and records each result, but it has not been run as one command: no
-    seed meets every clock (item 1), and its checks were run one by one on
-    the commits of this round. The rate runs now fit in about three hours
-    (item 5), and the four-state run takes about 2.5 hours beside them.
-    The bitstream, the flash image set, the I/O register check and the
-    routed crossing check pass on the routed design of seed 5 at 58d6c56.
+22. Release 1.0 (0db6087) was cut with `pnr`, `pnr-seeds` and
+    `merge-timing` failed (items 1 and 3). Its image misses `tx_clk` and
+    both lane clocks, and is for bring-up only. `make release` takes about
+    three hours, led by the rate runs and the four-state run.
 23. `make check-resets` reads the netlist with kept hierarchy and counts
     only the flip-flops of `trc_top`, so its figure of 405 clears (23a62e3)
     says nothing of the units. On the flattened netlist of 0549f75 the
