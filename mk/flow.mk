@@ -7,7 +7,9 @@ FLOW        := $(BUILD)/flow
 FLOW_TOP    ?= trc_top
 FLOW_LPF    := constraints/trc_top.lpf
 FLOW_SEED   := $(shell cat flow/seed)
-FLOW_SEEDS  := 1 3 4
+# Seeds 1 and 2 did not finish routing at 49c20bd, and seed 3 met the most
+# clocks of those that did (Twelfth Full-Device Runs Record, section 7).
+FLOW_SEEDS  := 4 5 6
 
 # Placement regions, off until a floorplanned placement finishes in
 # reasonable time (doc/floorplan.rst). Set to flow/floorplan.py to use them.
@@ -27,11 +29,13 @@ FLOW_IO_CLOCKS := clk_25m,link_a_clk_p,link_b_clk_p,lane_a_eclk,lane_b_eclk,tx_c
 # Content stamps
 # ----------------------------------------------------------------------------
 # A stamp is rewritten only when the hash of its inputs changes, so targets
-# rebuild on content and never on file dates.
+# rebuild on content and never on file dates. Each make writes its own
+# temporary file, because the checks of make release remake the same stamps
+# side by side.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ echo $(2); cat $(2); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; { echo $(2); cat $(2); } | sha256sum > $$new; \
+	    if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 $(FLOW)/$(FLOW_TOP).synth.hash: FORCE

@@ -17,7 +17,8 @@ RELEASE := $(BUILD)/release
 
 # Checks of the netlist and the RTL, independent of place and route, with the
 # out-of-context timing of every unit
-RELEASE_FIRST  := pnr pnr-seeds rate-runs sim-coverage sim-netlist sim-four-state \
+# The longest come first, because make starts them in this order.
+RELEASE_FIRST  := rate-runs sim-four-state pnr pnr-seeds sim-netlist sim-coverage \
                   lane-timing merge-timing timing-encoder spill-timing mac-timing regs-timing
 # Checks that read the committed seed's routed design
 RELEASE_ROUTED := pnr-repeat check-routed-crossings check-io-registers flash-image bitstream
@@ -25,7 +26,16 @@ RELEASE_CHECKS := $(RELEASE_FIRST) $(RELEASE_ROUTED)
 # The check that makes the committed seed's routed design
 RELEASE_ROUTE  := pnr
 
-RELEASE_JOBS ?= 4
+# Every check is one process except the coverage cases, the rate runs and
+# pnr-seeds, which runs its three seeds side by side. Twelve jobs keep the
+# rate runs, the four-state run and the five routings on a core each.
+RELEASE_JOBS ?= 12
+
+# Inputs that several checks share are made once, before the checks start,
+# so that no two makes write them at once: the synthesized and flattened
+# netlists, the netlist for simulation and the stamps of the flow.
+RELEASE_SHARED  = $(FLOW)/$(FLOW_TOP).flat.json $(FLOW)/$(FLOW_TOP).place.hash $(NETLIST_VERILOG) \
+                  $(SIM_BUILD)/sources.txt
 
 .PHONY: release
 
@@ -45,10 +55,14 @@ $(addprefix $(RELEASE)/,$(addsuffix .result,$(RELEASE_ROUTED))): $(RELEASE)/%.re
 release:
 	@mkdir -p $(RELEASE)
 	@rm -f $(RELEASE)/*.result $(RELEASE)/summary.txt
+	@start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $(RELEASE_SHARED) > $(RELEASE)/shared.log 2>&1; then result=pass; else result=FAIL; fi; \
+	    printf '%-24s %-5s %6d s\n' shared-inputs $$result $$(( $$(date +%s) - start )) > $(RELEASE)/shared.result
 	$(MAKE) -j$(RELEASE_JOBS) $(addprefix $(RELEASE)/,$(addsuffix .result,$(RELEASE_CHECKS)))
 	@{ echo "commit $$(git rev-parse HEAD)"; \
 	   if [ -n "$$(git status --porcelain --untracked-files=no)" ]; then echo "checkout CHANGED"; \
 	   else echo "checkout clean"; fi; \
-	   cat $(addprefix $(RELEASE)/,$(addsuffix .result,$(RELEASE_CHECKS))); } > $(RELEASE)/summary.txt
+	   cat $(RELEASE)/shared.result $(addprefix $(RELEASE)/,$(addsuffix .result,$(RELEASE_CHECKS))); } \
+	    > $(RELEASE)/summary.txt
 	@cat $(RELEASE)/summary.txt
 	@! grep -q -e " FAIL " -e "checkout CHANGED" $(RELEASE)/summary.txt

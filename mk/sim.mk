@@ -108,7 +108,9 @@ NETLIST_CELLS    := $(NETLIST_CELL_DIR)/common_sim.vh $(NETLIST_CELL_DIR)/ccu2c_
 NETLIST_MODELS   := sim/netlist/DP16KD.sv $(sort $(wildcard sim/primitives/*.sv))
 NETLIST_BUILD_S  ?= 7200
 NETLIST_WALL_S   ?= 14400
-FOUR_STATE_S     ?= 7200
+# The four-state run took 6,324 s of a 7,200 s limit on a loaded machine,
+# and make release runs it beside a dozen other checks.
+FOUR_STATE_S     ?= 14400
 
 # Icarus reads every cell model, and Verilator gets a copy of the netlist in
 # which the pads are plain assignments.
