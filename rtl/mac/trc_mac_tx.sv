@@ -344,13 +344,18 @@ module trc_mac_tx
     logic        address_seen;
 
     always_ff @(posedge tx_clk or negedge tx_clr_n) begin
+        if (!tx_clr_n)                      address_seen <= 1'b0;
+        else if (tx_rst_n && address_valid) address_seen <= 1'b1;
+    end
+
+    // The load takes no hold term, because address_seen stays low until the
+    // hold is released. This keeps the reset stage out of the 80 enables.
+    always_ff @(posedge tx_clk or negedge tx_clr_n) begin
         if (!tx_clr_n) begin
-            address_seen <= 1'b0;
-            card_mac     <= CARD_MAC_RESET;
-            card_ip      <= CARD_IP_RESET;
-        end else if (tx_rst_n) begin
-            if (address_valid) address_seen <= 1'b1;
-            if (address_seen && state == S_IDLE) {card_mac, card_ip} <= address_data;
+            card_mac <= CARD_MAC_RESET;
+            card_ip  <= CARD_IP_RESET;
+        end else if (address_seen && state == S_IDLE) begin
+            {card_mac, card_ip} <= address_data;
         end
     end
 
@@ -497,18 +502,8 @@ module trc_mac_tx
             arp_pending         <= 1'b0;
             response_started    <= '0;
             fetch_slot          <= '0;
-            frame_mac           <= '0;
-            frame_ip            <= '0;
-            frame_port          <= '0;
-            register_frame      <= 1'b0;
-            payload_bytes       <= '0;
             identification      <= '0;
             prepare_step        <= '0;
-            sum_a               <= '0;
-            sum_b               <= '0;
-            sum_c               <= '0;
-            sum_d               <= '0;
-            header_checksum     <= '0;
             header_lane         <= '0;
             arp_word            <= '0;
             ipv4_word           <= '0;
@@ -557,19 +552,6 @@ module trc_mac_tx
                 S_IDLE: begin
                     prepare_step <= '0;
 
-                    // Frame fields are loaded in every idle cycle, to keep
-                    // the arbiter off their enables. A response frame loads
-                    // its own in S_FETCH. An ARP reply takes the request
-                    // that the crossing holds, one cycle after it lands.
-                    frame_mac     <= arp_pending ? arp_data[79:32]
-                                     : bank_reply[send_bank] ? reply_data[95:48] : current_destination[95:48];
-                    frame_ip      <= arp_pending ? arp_data[31:0]
-                                     : bank_reply[send_bank] ? reply_data[47:16] : current_destination[47:16];
-                    frame_port    <= bank_reply[send_bank] ? reply_data[15:0] : current_destination[15:0];
-                    register_frame <= 1'b0;
-                    payload_bytes <= arp_pending ? 16'd0
-                                     : bank_slot[send_bank] ? 16'd1024 : 16'd40;
-
                     if (arp_pending && !arp_valid) begin
                         arp_pending <= 1'b0;
                         source      <= SOURCE_ARP;
@@ -595,35 +577,13 @@ module trc_mac_tx
                 S_FETCH: begin
                     if (response_valid) begin
                         fetch_slot <= fetch_slot << 1;
-                        if (fetch_slot[0]) frame_mac[47:16] <= response_data[31:0];
-                        if (fetch_slot[1]) {frame_mac[15:0], frame_port} <= response_data[31:0];
-                        if (fetch_slot[2]) frame_ip <= response_data[31:0];
-                        if (fetch_slot[4]) begin
-                            register_frame      <= 1'b1;
-                            payload_bytes       <= 16'd8 + {response_data[28:16], 3'b000};
-                            state               <= S_PREPARE;
-                        end
+                        if (fetch_slot[4]) state <= S_PREPARE;
                     end
                 end
 
-                // IPv4 header checksum over five cycles
                 S_PREPARE: begin
                     prepare_step <= prepare_step + 1'b1;
-                    case (prepare_step)
-                        3'd0: begin
-                            sum_a <= 17'h0C511 + {1'b0, 16'(payload_bytes + 16'd28)};
-                            sum_b <= {1'b0, identification} + {1'b0, card_ip[31:16]};
-                            sum_d <= {2'b0, card_ip[15:0]} + {2'b0, frame_ip[31:16]};
-                        end
-                        3'd1: begin
-                            sum_c <= {2'b0, sum_a} + {2'b0, sum_b};
-                            sum_d <= sum_d + {2'b0, frame_ip[15:0]};
-                        end
-                        3'd2: sum_c <= sum_c + {1'b0, sum_d};
-                        3'd3: sum_c <= {3'b0, sum_c[15:0]} + {16'h0, sum_c[18:16]};
-                        3'd4: header_checksum <= ~(sum_c[15:0] + {15'h0, sum_c[16]});
-                        default: state <= S_WAIT_GAP;
-                    endcase
+                    if (prepare_step >= 3'd5) state <= S_WAIT_GAP;
                 end
 
                 S_WAIT_GAP: begin
@@ -701,6 +661,83 @@ module trc_mac_tx
                 end
 
                 default: state <= S_IDLE;
+            endcase
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Frame fields and header checksum
+    // ------------------------------------------------------------------------
+
+    // These registers keep their clear but take no hold, so their enables are
+    // the state and fetch decode alone and the reset stage stays off them.
+    // The state leaves S_IDLE only with tx_rst_n high, and it reloads every
+    // field in that cycle, so a load made during the hold never reaches a
+    // frame. S_PREPARE is never reached in the hold.
+    always_ff @(posedge tx_clk or negedge tx_clr_n) begin
+        if (!tx_clr_n) begin
+            frame_mac      <= '0;
+            frame_ip       <= '0;
+            frame_port     <= '0;
+            register_frame <= 1'b0;
+            payload_bytes  <= '0;
+        end else begin
+            case (state)
+                // Loaded in every idle cycle, to keep the arbiter off the
+                // enables. An ARP reply takes the request that the crossing
+                // holds, one cycle after it lands.
+                S_IDLE: begin
+                    frame_mac      <= arp_pending ? arp_data[79:32]
+                                      : bank_reply[send_bank] ? reply_data[95:48] : current_destination[95:48];
+                    frame_ip       <= arp_pending ? arp_data[31:0]
+                                      : bank_reply[send_bank] ? reply_data[47:16] : current_destination[47:16];
+                    frame_port     <= bank_reply[send_bank] ? reply_data[15:0] : current_destination[15:0];
+                    register_frame <= 1'b0;
+                    payload_bytes  <= arp_pending ? 16'd0
+                                      : bank_slot[send_bank] ? 16'd1024 : 16'd40;
+                end
+
+                // Requester MAC, MAC and port, IP, then the payload length
+                S_FETCH: begin
+                    if (response_valid) begin
+                        if (fetch_slot[0]) frame_mac[47:16] <= response_data[31:0];
+                        if (fetch_slot[1]) {frame_mac[15:0], frame_port} <= response_data[31:0];
+                        if (fetch_slot[2]) frame_ip <= response_data[31:0];
+                        if (fetch_slot[4]) begin
+                            register_frame <= 1'b1;
+                            payload_bytes  <= 16'd8 + {response_data[28:16], 3'b000};
+                        end
+                    end
+                end
+
+                default: ;
+            endcase
+        end
+    end
+
+    // IPv4 header checksum over five cycles
+    always_ff @(posedge tx_clk or negedge tx_clr_n) begin
+        if (!tx_clr_n) begin
+            sum_a           <= '0;
+            sum_b           <= '0;
+            sum_c           <= '0;
+            sum_d           <= '0;
+            header_checksum <= '0;
+        end else if (state == S_PREPARE) begin
+            case (prepare_step)
+                3'd0: begin
+                    sum_a <= 17'h0C511 + {1'b0, 16'(payload_bytes + 16'd28)};
+                    sum_b <= {1'b0, identification} + {1'b0, card_ip[31:16]};
+                    sum_d <= {2'b0, card_ip[15:0]} + {2'b0, frame_ip[31:16]};
+                end
+                3'd1: begin
+                    sum_c <= {2'b0, sum_a} + {2'b0, sum_b};
+                    sum_d <= sum_d + {2'b0, frame_ip[15:0]};
+                end
+                3'd2: sum_c <= sum_c + {1'b0, sum_d};
+                3'd3: sum_c <= {3'b0, sum_c[15:0]} + {16'h0, sum_c[18:16]};
+                3'd4: header_checksum <= ~(sum_c[15:0] + {15'h0, sum_c[16]});
+                default: ;
             endcase
         end
     end
