@@ -196,6 +196,91 @@ module tb_trc_mac;
                         != (dut.transmit.pending_session == dut.transmit.bank_session[bank]))
                     session_compare_errors++;
 
+    // Frame field copies
+    // Copies loaded like the fields but only while the transmit hold is
+    // released. Every read of a field must see its copy, so a field loaded
+    // during the hold never reaches a frame. The checksum is recomputed from
+    // the copies.
+    localparam logic [3:0] STATE_IDLE = 4'd0, STATE_FETCH = 4'd1, STATE_PREPARE = 4'd2,
+                           STATE_WAIT_GAP = 4'd3, STATE_FCS = 4'd8;
+
+    logic [47:0] copy_frame_mac, copy_card_mac;
+    logic [31:0] copy_frame_ip, copy_card_ip;
+    logic [15:0] copy_frame_port, copy_payload_bytes;
+    logic        copy_register_frame;
+    int          field_errors = 0, field_frames = 0, frames_after_reset = 0;
+    bit          reset_seen = 1'b0;
+
+    function automatic logic [15:0] header_sum(logic [15:0] payload_bytes, logic [15:0] identification,
+                                               logic [31:0] source_ip, logic [31:0] destination_ip);
+        logic [31:0] sum = 32'h0000_C511 + 32'(16'(payload_bytes + 16'd28)) + 32'(identification)
+                           + 32'(source_ip[31:16]) + 32'(source_ip[15:0])
+                           + 32'(destination_ip[31:16]) + 32'(destination_ip[15:0]);
+        sum = {16'h0, sum[15:0]} + {16'h0, sum[31:16]};
+        sum = {16'h0, sum[15:0]} + {16'h0, sum[31:16]};
+        return ~sum[15:0];
+    endfunction
+
+    always @(posedge tx_clk) begin
+        automatic logic [3:0] state = dut.transmit.state;
+        automatic bit send_reply = dut.transmit.bank_reply[dut.transmit.send_bank];
+
+        // Reads
+        if (dut.transmit.tx_clr_n && state >= STATE_PREPARE && state <= STATE_FCS) begin
+            if (dut.transmit.frame_mac != copy_frame_mac || dut.transmit.frame_ip != copy_frame_ip
+                || dut.transmit.frame_port != copy_frame_port || dut.transmit.payload_bytes != copy_payload_bytes
+                || dut.transmit.register_frame != copy_register_frame
+                || dut.transmit.card_mac != copy_card_mac || dut.transmit.card_ip != copy_card_ip)
+                field_errors++;
+            if (state >= STATE_WAIT_GAP && dut.transmit.source != 2'd0
+                && dut.transmit.header_checksum != header_sum(copy_payload_bytes, dut.transmit.identification,
+                                                              copy_card_ip, copy_frame_ip))
+                field_errors++;
+            if (state == STATE_PREPARE && dut.transmit.prepare_step == 3'd0) begin
+                field_frames++;
+                if (reset_seen) frames_after_reset++;
+                reset_seen = 1'b0;
+            end
+        end
+
+        // Loads
+        if (!dut.transmit.tx_clr_n) begin
+            copy_frame_mac      <= '0;
+            copy_frame_ip       <= '0;
+            copy_frame_port     <= '0;
+            copy_payload_bytes  <= '0;
+            copy_register_frame <= 1'b0;
+            copy_card_mac       <= trc_mac_pkg::CARD_MAC_RESET;
+            copy_card_ip        <= trc_mac_pkg::CARD_IP_RESET;
+            reset_seen = 1'b1;
+        end else if (dut.transmit.tx_rst_n) begin
+            if (dut.transmit.address_seen && state == STATE_IDLE)
+                {copy_card_mac, copy_card_ip} <= dut.transmit.address_data;
+            if (state == STATE_IDLE) begin
+                copy_frame_mac      <= dut.transmit.arp_pending ? dut.transmit.arp_data[79:32]
+                                       : send_reply ? dut.transmit.reply_data[95:48]
+                                       : dut.transmit.current_destination[95:48];
+                copy_frame_ip       <= dut.transmit.arp_pending ? dut.transmit.arp_data[31:0]
+                                       : send_reply ? dut.transmit.reply_data[47:16]
+                                       : dut.transmit.current_destination[47:16];
+                copy_frame_port     <= send_reply ? dut.transmit.reply_data[15:0]
+                                       : dut.transmit.current_destination[15:0];
+                copy_register_frame <= 1'b0;
+                copy_payload_bytes  <= dut.transmit.arp_pending ? 16'd0
+                                       : dut.transmit.bank_slot[dut.transmit.send_bank] ? 16'd1024 : 16'd40;
+            end
+            if (state == STATE_FETCH && dut.transmit.response_valid) begin
+                if (dut.transmit.fetch_slot[0]) copy_frame_mac[47:16] <= dut.transmit.response_data[31:0];
+                if (dut.transmit.fetch_slot[1]) {copy_frame_mac[15:0], copy_frame_port} <= dut.transmit.response_data[31:0];
+                if (dut.transmit.fetch_slot[2]) copy_frame_ip <= dut.transmit.response_data[31:0];
+                if (dut.transmit.fetch_slot[4]) begin
+                    copy_register_frame <= 1'b1;
+                    copy_payload_bytes  <= 16'd8 + {dut.transmit.response_data[28:16], 3'b000};
+                end
+            end
+        end
+    end
+
     // Race counts
     // The counts sample the unit's own registers on the falling edge, so
     // they do not depend on when the testbench drives.
@@ -522,6 +607,8 @@ module tb_trc_mac;
         check(request_overruns == 0, "request FIFO never written while full");
         check(session_compare_errors == 0, "registered session compares follow their registers");
         check(position_flag_errors == 0, "registered position flags follow the byte index");
+        $display("frame fields read in %0d frames, %0d of them after a transmit reset", field_frames, frames_after_reset);
+        check(field_errors == 0 && frames_after_reset != 0, "every frame reads the fields loaded outside the transmit hold");
 
         if (failures == 0) $display("tb_trc_mac: PASS");
         else               $display("tb_trc_mac: FAIL (%0d)", failures);
