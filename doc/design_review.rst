@@ -30,6 +30,8 @@ the spill limit test and the MAC's crossing resets. Items P30 onwards come
 from the review of the MAC data registers that lost their clears, the
 handshake built without ``DATA_CLEAR``, the receive takes decided a cycle
 early and the registered transmit item ready (MAC Enable Paths Run Record).
+Item P35 comes from the review of the transmit frame fields that lost their
+hold (Transmit Field Enables Run Record).
 Each row gives the
 failing case, its severity, the fix or the reason for none, and the test or
 run that covers it. A cover marked open is not yet in place and is listed
@@ -680,3 +682,20 @@ wastes margin or reports wrongly.
      - ``make test-common``, 3,335 to 5,005 transfers each way in each of
        the 14 runs and 12 to 53 resets with a word in flight. The mutant is
        caught.
+   * - P35
+     - The frame fields, card address and checksum sums of ``trc_mac_tx``
+       no longer take the ``tx_rst_n`` hold. If their clear were released
+       an edge before the hold, as with a parent stage, the S_IDLE cycle
+       between the two would load ``frame_mac`` and the other fields from
+       ``current_destination`` while the hold is low. A frame that read
+       such a load would go to a cleared destination.
+     - minor
+     - none needed. The state leaves S_IDLE only with the hold high and
+       reloads every field in that cycle, ``card_mac`` and ``card_ip``
+       load only after ``address_seen``, which the hold keeps low, and the
+       sums load only in S_PREPARE. In ``trc_mac`` the clear and the hold
+       of ``trc_mac_tx`` are sibling stages, so the case cannot arise.
+     - ``make mac-test``, whose copies of the fields load only outside the
+       hold and must equal them in every frame, 19 of 53 frames after a
+       transmit reset. A copy of the RTL without the ``frame_ip`` load of
+       fetch slot 2 fails it.
