@@ -31,7 +31,8 @@ from the review of the MAC data registers that lost their clears, the
 handshake built without ``DATA_CLEAR``, the receive takes decided a cycle
 early and the registered transmit item ready (MAC Enable Paths Run Record).
 Item P35 comes from the review of the transmit frame fields that lost their
-hold (Transmit Field Enables Run Record).
+hold (Transmit Field Enables Run Record), and items P36 and P37 from a second
+review of that change by cases worked through the RTL.
 Each row gives the
 failing case, its severity, the fix or the reason for none, and the test or
 run that covers it. A cover marked open is not yet in place and is listed
@@ -699,3 +700,52 @@ wastes margin or reports wrongly.
        hold and must equal them in every frame, 19 of 53 frames after a
        transmit reset. A copy of the RTL without the ``frame_ip`` load of
        fetch slot 2 fails it.
+   * - P36
+     - The P35 cover cannot reach its case. In ``trc_mac`` the clear
+       (``tx_core_stage``) and the hold (``transmit_stage``) of
+       ``trc_mac_tx`` are identical flip-flops with the same clock, clear
+       and input, so they are equal at every edge and ``tb_trc_mac`` never
+       has a cycle with the clear released and the hold low. Its copies
+       that load only outside the hold therefore load exactly when the
+       fields do. A copy of the RTL whose ``address_seen`` sets without the
+       hold passes ``make mac-test`` in full. The stage check of
+       ``trc_mac`` is compiled only with ``TRC_RESET_CHECKS``, which the
+       unit build does not define.
+     - minor
+     - The claims of P35 hold. With the hold tied to the clear, the RTL
+       before and after the change is equivalent, so nothing changes in
+       ``trc_mac``, also in the four-state run. With the clear released
+       at edge c and the hold at edge h, the state stays in S_IDLE and
+       the fields load zeros from the cleared ``current_destination``.
+       ``arp_pending``, ``response_due``, ``bank_full`` and
+       ``address_seen`` rise at h + 1 at the earliest, so the state leaves
+       S_IDLE and ``card_mac`` loads at h + 2 at the earliest, with every
+       field loaded again at that edge. Open: the equivalence run is not a
+       make target, and ``make mac-test`` does not set
+       ``TRC_RESET_CHECKS``.
+     - ``yosys`` ``equiv_make``, ``equiv_simple -seq 5`` and
+       ``equiv_induct -seq 5`` after ``async2sync``, with the item RAM cut
+       to an input. With the hold tied to the clear, all 1,996 equivalence
+       cells are proven. With the hold free, 728 stay unproven, all in the
+       frame fields, card address, sums and header images. The
+       ``card_ip[15:0]`` mutant of ``sum_b`` fails the new check of
+       ``make mac-test``.
+   * - P37
+     - The fields and sums are safe only because the hold never falls
+       while the clear is released, which is true here only through the
+       sibling wiring. ``transmit_stage`` is built with ``FAR_RESET`` and
+       falls on a core reset. With a parent stage as the clear, as for
+       other units (TRC Mismatch Logger Clock and Reset Plan, section 5.1),
+       a core reset in S_PREPARE step 1 adds ``frame_ip[15:0]`` into
+       ``sum_d`` once for every held cycle, and the frame resumes after the
+       hold with a wrong header checksum. Before the change the sums held
+       their value. The plan's section 5.1 does not list the frame fields,
+       card address and sums among the registers loaded without the hold.
+     - minor
+     - none needed in ``trc_mac``, where the clear falls with the hold.
+       Open: the RTL comment and section 5.1 of the plan must state that
+       the clear of ``trc_mac_tx`` is a sibling of its hold and list the
+       registers loaded without it.
+     - The transmit stage check of ``trc_mac`` in the top-level runs, which
+       define ``TRC_RESET_CHECKS``. Those runs were not repeated on this
+       change.

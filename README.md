@@ -434,3 +434,13 @@ run.
     as an unsynchronized crossing. It failed the same way at e110501 and is
     not part of `make test`. `make check-crossings` on the whole design
     passes (565 crossings at the ring change, 218eb30).
+36. The frame field copies in `tb_trc_mac` cannot see a field loaded
+    during the transmit hold, because the clear and hold of `trc_mac_tx`
+    are equal at every edge in `trc_mac`. The equivalence of the RTL before
+    and after the change with the hold tied to the clear was run by hand
+    and is not a make target, and `make mac-test` builds without
+    `TRC_RESET_CHECKS` (design review P36).
+37. The frame fields and checksum sums of `trc_mac_tx` rely on its clear
+    falling with its hold. Neither the RTL comment nor the clock and reset
+    plan states this, and the plan does not list these registers among
+    those loaded without the hold (design review P37).
