@@ -177,6 +177,14 @@ the flip-flop one edge before the final stage can enable it, so the clear's
 release has two clock periods by construction, although nextpnr times it
 in one.
 
+The transmitter of the MAC is the exception. Its clear
+(``mac.tx_core_stage``) is a sibling of its final stage
+(``mac.transmit_stage``), with the same parent and input, so both are equal
+at every edge. Its frame fields, card address and header checksum sums take
+that clear and no hold, which keeps the final stage off their enables
+(Transmit Field Enables Run Record). They are safe only while the clear
+falls with the hold.
+
 A reset that is a combination, a register or a synchronizer output, and the
 reset of the far side of a crossing, keep their own asynchronous clear, as
 before. The lane's crossing synchronizers take a clear shared by the group.

@@ -743,9 +743,9 @@ wastes margin or reports wrongly.
        card address and sums among the registers loaded without the hold.
      - minor
      - none needed in ``trc_mac``, where the clear falls with the hold.
-       Open: the RTL comment and section 5.1 of the plan must state that
-       the clear of ``trc_mac_tx`` is a sibling of its hold and list the
-       registers loaded without it.
+       The RTL comment and section 5.1 of the plan now state that the clear
+       of ``trc_mac_tx`` is a sibling of its hold and name the registers
+       loaded without it.
      - The transmit stage check of ``trc_mac`` in the top-level runs, which
        define ``TRC_RESET_CHECKS``. Those runs were not repeated on this
        change.

@@ -673,7 +673,10 @@ module trc_mac_tx
     // the state and fetch decode alone and the reset stage stays off them.
     // The state leaves S_IDLE only with tx_rst_n high, and it reloads every
     // field in that cycle, so a load made during the hold never reaches a
-    // frame. S_PREPARE is never reached in the hold.
+    // frame. S_PREPARE is never reached in the hold. This relies on
+    // tx_clr_n falling with tx_rst_n, as the sibling stages of trc_mac do.
+    // Under a parent-stage clear a hold in S_PREPARE would add into sum_d
+    // once every held cycle.
     always_ff @(posedge tx_clk or negedge tx_clr_n) begin
         if (!tx_clr_n) begin
             frame_mac      <= '0;

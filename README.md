@@ -440,7 +440,3 @@ run.
     and after the change with the hold tied to the clear was run by hand
     and is not a make target, and `make mac-test` builds without
     `TRC_RESET_CHECKS` (design review P36).
-37. The frame fields and checksum sums of `trc_mac_tx` rely on its clear
-    falling with its hold. Neither the RTL comment nor the clock and reset
-    plan states this, and the plan does not list these registers among
-    those loaded without the hold (design review P37).
