@@ -118,9 +118,9 @@ module trc_lane
     logic        probe_valid, record_word;
     logic [31:0] word_data;
     logic [3:0]  word_parity;
-    logic        entry_next, heartbeat_done, heartbeat_good;
+    logic        entry_next, heartbeat_done, heartbeat_good, good_heartbeat;
     logic [47:0] heartbeat_timestamp;
-    logic        record_done, record_good;
+    logic        record_done, record_good, good_record;
 
     trc_lane_parser parser (
         .lane_clk            (lane_clk),
@@ -137,9 +137,11 @@ module trc_lane
         .entry_next          (entry_next),
         .heartbeat_done      (heartbeat_done),
         .heartbeat_good      (heartbeat_good),
+        .good_heartbeat      (good_heartbeat),
         .heartbeat_timestamp (heartbeat_timestamp),
         .record_done         (record_done),
-        .record_good         (record_good)
+        .record_good         (record_good),
+        .good_record         (good_record)
     );
 
     logic aligned, training, silent, lost, loss_event;
@@ -158,8 +160,8 @@ module trc_lane
         .word_error     (word_error),
         .heartbeat_done (heartbeat_done),
         .heartbeat_good (heartbeat_good),
-        .record_done    (record_done),
-        .record_good    (record_good),
+        .good_heartbeat (good_heartbeat),
+        .good_record    (good_record),
         .aligned        (aligned),
         .training       (training),
         .silent         (silent),
@@ -214,10 +216,10 @@ module trc_lane
         .word_parity         (word_parity),
         .entry_next          (entry_next),
         .heartbeat_done      (heartbeat_done),
-        .heartbeat_good      (heartbeat_good),
+        .good_heartbeat      (good_heartbeat),
         .heartbeat_timestamp (heartbeat_timestamp),
         .record_done         (record_done),
-        .record_good         (record_good),
+        .good_record         (good_record),
         .pre_length          (pre_length),
         .post_length         (post_length),
         .ring_threshold      (ring_threshold),
@@ -537,7 +539,7 @@ module trc_lane
         aligned && word_error,
         aligned && record_done && !record_good,
         record_lost,
-        aligned && record_done && record_good
+        aligned && good_record
     };
 
     for (genvar kind = 0; kind < LANE_KINDS; kind++) begin : counters

@@ -20,10 +20,10 @@ module trc_lane_capture
     input  logic [3:0]   word_parity,
     input  logic         entry_next,
     input  logic         heartbeat_done,
-    input  logic         heartbeat_good,
+    input  logic         good_heartbeat,
     input  logic [47:0]  heartbeat_timestamp,
     input  logic         record_done,
-    input  logic         record_good,
+    input  logic         good_record,
 
     input  logic [8:0]   pre_length,
     input  logic [7:0]   post_length,
@@ -202,7 +202,7 @@ module trc_lane_capture
             else if (drop_done)          drop_seen <= 1'b1;
 
             if (!aligned)                                                fifo_open <= 1'b0;
-            else if (heartbeat_done && heartbeat_good && drop_seen)      fifo_open <= 1'b1;
+            else if (good_heartbeat && drop_seen)                        fifo_open <= 1'b1;
         end
     end
 
@@ -215,9 +215,9 @@ module trc_lane_capture
     logic        held_valid;
     logic        entry_short;
 
-    assign record_take    = aligned && record_done && record_good && fifo_open && queue_room && !stop;
-    assign record_lost    = aligned && record_done && record_good && !record_take;
-    assign heartbeat_take = aligned && heartbeat_done && heartbeat_good && (fifo_open || drop_seen) && !stop;
+    assign record_take    = aligned && good_record && fifo_open && queue_room && !stop;
+    assign record_lost    = aligned && good_record && !record_take;
+    assign heartbeat_take = aligned && good_heartbeat && (fifo_open || drop_seen) && !stop;
 
     // ------------------------------------------------------------------------
     // Record words

@@ -24,10 +24,12 @@ module trc_lane_parser
     output logic         entry_next,
     output logic         heartbeat_done,
     output logic         heartbeat_good,
+    output logic         good_heartbeat,
     output logic [47:0]  heartbeat_timestamp,
 
     output logic         record_done,
-    output logic         record_good
+    output logic         record_good,
+    output logic         good_record
 );
 
     // ------------------------------------------------------------------------
@@ -231,6 +233,9 @@ module trc_lane_parser
     assign word_parity         = byte_parity;
     assign heartbeat_timestamp = {heartbeat_high, bytes[31:8]};
 
+    // The good entry strobes are set in the same branch as the done and
+    // good flags, so each equals done && good in every cycle. The capture
+    // and training enables take one flip-flop in place of an AND of two.
     always_ff @(posedge lane_clk or negedge lane_clr_n) begin
         if (!lane_clr_n) begin
             state               <= EXPECT_ANY;
@@ -242,15 +247,19 @@ module trc_lane_parser
             record_word         <= 1'b0;
             heartbeat_done      <= 1'b0;
             heartbeat_good      <= 1'b0;
+            good_heartbeat      <= 1'b0;
             record_done         <= 1'b0;
             record_good         <= 1'b0;
+            good_record         <= 1'b0;
         end else if (lane_rst_n) begin
             word_done      <= classified;
             word_error     <= classified && (positional ? position_bad : is_bad);
             probe_valid    <= 1'b0;
             record_word    <= 1'b0;
             heartbeat_done <= 1'b0;
+            good_heartbeat <= 1'b0;
             record_done    <= 1'b0;
+            good_record    <= 1'b0;
 
             if (classified) begin
                 if (positional) record_bad <= record_bad || position_bad;
@@ -270,6 +279,7 @@ module trc_lane_parser
                     EXPECT_HB1: begin
                         heartbeat_done      <= 1'b1;
                         heartbeat_good      <= !position_bad && crc8_match;
+                        good_heartbeat      <= !position_bad && crc8_match;
                         state <= EXPECT_ANY;
                     end
                     EXPECT_REC1, EXPECT_REC2, EXPECT_REC3, EXPECT_REC4: begin
@@ -279,11 +289,27 @@ module trc_lane_parser
                     default: begin
                         record_done <= 1'b1;
                         record_good <= !record_bad && !position_bad && crc16_match;
+                        good_record <= !record_bad && !position_bad && crc16_match;
                         state <= EXPECT_ANY;
                     end
                 endcase
             end
         end
     end
+
+`ifndef SYNTHESIS
+    // ------------------------------------------------------------------------
+    // Good entry strobes against done and good
+    // ------------------------------------------------------------------------
+
+    always_ff @(posedge lane_clk) begin
+        if (good_heartbeat != (heartbeat_done && heartbeat_good))
+            $error("trc_lane_parser: good heartbeat %0d where done and good give %0d",
+                   good_heartbeat, heartbeat_done && heartbeat_good);
+        if (good_record != (record_done && record_good))
+            $error("trc_lane_parser: good record %0d where done and good give %0d",
+                   good_record, record_done && record_good);
+    end
+`endif
 
 endmodule

@@ -22,8 +22,8 @@ module trc_lane_training
     input  logic       word_error,
     input  logic       heartbeat_done,
     input  logic       heartbeat_good,
-    input  logic       record_done,
-    input  logic       record_good,
+    input  logic       good_heartbeat,
+    input  logic       good_record,
 
     output logic       aligned,
     output logic       training,
@@ -149,8 +149,8 @@ module trc_lane_training
     assign count_load  = ((state == SEARCH_MOVE || state == SCAN_MOVE || state == ALIGN_MOVE) && tap_settled) ||
                          (state == SCAN_SETTLE && words_out) ||
                          (state == ALIGN && snapped) ||
-                         (state == ALIGN && heartbeat_done && heartbeat_good && heartbeat_count == 2'd2) ||
-                         (state == ALIGNED && ((heartbeat_done && heartbeat_good) || (record_done && record_good)));
+                         (state == ALIGN && good_heartbeat && heartbeat_count == 2'd2) ||
+                         (aligned && (good_heartbeat || good_record));
 
     always_comb begin
         case (state)
@@ -277,7 +277,7 @@ module trc_lane_training
                 ALIGN: begin
                     if (snapped) begin
                         heartbeat_count <= '0;
-                    end else if (heartbeat_done && heartbeat_good) begin
+                    end else if (good_heartbeat) begin
                         if (heartbeat_count == 2'd2) state <= ALIGNED;
                         heartbeat_count <= 2'(increment(16'(heartbeat_count)));
                     end else if (heartbeat_done) begin
@@ -302,6 +302,19 @@ module trc_lane_training
                 end
             endcase
         end
+    end
+
+    // Alignment flag
+    // The flag is loaded from the state's next value, so it equals
+    // state == ALIGNED in every cycle and the capture enables see a
+    // flip-flop in place of a state decode.
+    logic aligned_next;
+
+    assign aligned_next = aligned ? !loss : state == ALIGN && !snapped && good_heartbeat && heartbeat_count == 2'd2;
+
+    always_ff @(posedge lane_clk or negedge lane_clr_n) begin
+        if (!lane_clr_n)     aligned <= 1'b0;
+        else if (lane_rst_n) aligned <= aligned_next;
     end
 
     // ------------------------------------------------------------------------
@@ -333,7 +346,7 @@ module trc_lane_training
     always_ff @(posedge lane_clk or negedge lane_clr_n) begin
         if (!lane_clr_n)                           step_count <= '0;
         else if (lane_rst_n) begin
-            if (state == ALIGNED && window_step)  step_count <= 8'(increment(16'(step_count)));
+            if (aligned && window_step)                step_count <= 8'(increment(16'(step_count)));
             else if (state == SEARCH && comma_seen)    step_count <= '0;
             else if (state == SCAN_RUN && !scan_error) step_count <= 8'(increment(16'(step_count)));
             else if (state == SCAN_PICK && closing)    step_count <= '0;
@@ -374,7 +387,7 @@ module trc_lane_training
             window_step  <= 1'b0;
             window_error <= 1'b0;
         end else if (lane_rst_n) begin
-            if (state != ALIGNED) begin
+            if (!aligned) begin
                 window_head  <= '0;
                 window_tail  <= '0;
                 window_count <= '0;
@@ -403,13 +416,13 @@ module trc_lane_training
             failed_heartbeats <= '0;
             silent            <= 1'b0;
         end else if (lane_rst_n) begin
-            if (state != ALIGNED) begin
+            if (!aligned) begin
                 failed_heartbeats <= '0;
                 silent            <= 1'b0;
             end else begin
                 if (heartbeat_done) failed_heartbeats <= heartbeat_good ? 3'd0 : 3'(increment(16'(failed_heartbeats)));
 
-                if (heartbeat_done && heartbeat_good) silent <= 1'b0;
+                if (good_heartbeat)                   silent <= 1'b0;
                 else if (words_left == 0)             silent <= 1'b1;
             end
         end
@@ -419,7 +432,7 @@ module trc_lane_training
 
 `ifndef SYNTHESIS
     // ------------------------------------------------------------------------
-    // Registered expiry against its live test
+    // Alignment flag and registered expiry against their live tests
     // ------------------------------------------------------------------------
 
     logic window_step_last;
@@ -430,9 +443,11 @@ module trc_lane_training
     end
 
     always_ff @(posedge lane_clk) begin
-        if (lane_rst_n && state == ALIGNED && window_step && window_step_last)
+        if (aligned != (state == ALIGNED))
+            $error("trc_lane_training: aligned flag %0d in state %0d", aligned, state);
+        if (lane_rst_n && aligned && window_step && window_step_last)
             $error("trc_lane_training: window steps in two cycles in a row");
-        if (lane_rst_n && state == ALIGNED && window_step &&
+        if (lane_rst_n && aligned && window_step &&
             window_expire != (window_count != 0 && error_words[window_head] == window_index))
             $error("trc_lane_training: registered expiry %0d where the live test gives %0d",
                    window_expire, !window_expire);
@@ -449,8 +464,7 @@ module trc_lane_training
     logic [4:0] lost_delay;
     logic       lost_held;
 
-    assign aligned    = (state == ALIGNED);
-    assign training   = (state != ALIGNED);
+    assign training   = !aligned;
     assign loss_event = aligned && loss;
     assign lost       = lost_held && !aligned;
 
