@@ -286,6 +286,7 @@ module trc_lane_capture
     logic       heartbeat_second;
     logic       heartbeat_written;
     logic [3:0] row_step;
+    logic       row_follows;
 
     // Pre length of row 4
     // The pre length and its short flag are registered from the values
@@ -359,7 +360,7 @@ module trc_lane_capture
     // heartbeat's low timestamp in bits 15:0, so those bits take no more
     // sources than they must. Row 4 is selected by the row itself, which is
     // 4 only outside the other writes.
-    assign fifo_write         = record_take || heartbeat_take || heartbeat_second || row_step != 0;
+    assign fifo_write         = record_take || heartbeat_take || row_follows;
     assign fifo_write_address = committed_rows[8:0] + 9'(row);
     assign fifo_write_data    = ({36{row[2]}} & {written, record_pre, post_length, 3'b0}) |
                                 ({36{row_step[0]}} & {ROW_RECORD, entry_short, 1'b0, 32'b0}) |
@@ -378,9 +379,15 @@ module trc_lane_capture
             commit_heartbeat  <= 1'b0;
             entry_short       <= 1'b0;
             row_step          <= '0;
+            row_follows       <= 1'b0;
         end else if (lane_rst_n) begin
             row_step         <= {row_step[2:0], record_take};
             heartbeat_second <= heartbeat_take;
+
+            // Set exactly when a row step or the second heartbeat row is
+            // set, so it equals their OR in every cycle and the write enable
+            // takes one term where it took five.
+            row_follows      <= row_step[2:0] != '0 || record_take || heartbeat_take;
 
             // The commit is decided a cycle ahead from registered state. In
             // its cycle no row is written and no entry arrives, because a
@@ -476,6 +483,9 @@ module trc_lane_capture
                        ({36{heartbeat_second}} & {20'b0, heartbeat_timestamp[15:0]});
 
     always_ff @(posedge lane_clk) begin
+        if (row_follows != (heartbeat_second || row_step != '0))
+            $error("trc_lane_capture: row follows %0d where the row steps give %0d",
+                   row_follows, heartbeat_second || row_step != '0);
         if (lane_rst_n && fifo_write && (row != live_row || fifo_write_data != live_data))
             $error("trc_lane_capture: row %0d data %h written where the live decode gives row %0d data %h",
                    row, fifo_write_data, live_row, live_data);
