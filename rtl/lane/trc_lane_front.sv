@@ -63,10 +63,13 @@ module trc_lane_front
     // ------------------------------------------------------------------------
 
     logic [15:0] history;
+    logic [15:0] history_next;
+
+    assign history_next = {nibble_raw, history[15:4]};
 
     always_ff @(posedge lane_clk or negedge lane_clr_n) begin
         if (!lane_clr_n) history <= '0;
-        else if (lane_rst_n) history <= {nibble_raw, history[15:4]};
+        else if (lane_rst_n) history <= history_next;
     end
 
     // ------------------------------------------------------------------------
@@ -74,18 +77,33 @@ module trc_lane_front
     // ------------------------------------------------------------------------
 
     // K28.5 is matched at four start offsets of the oldest nibble, so every
-    // bit position of the stream is tried once.
+    // bit position of the stream is tried once. The match is made on the
+    // next history and registered beside it, so the flag and offset equal
+    // those of the held history in every cycle and the snap enables start
+    // at flip-flops.
     localparam logic [9:0] COMMA_MINUS = 10'b0101111100;
     localparam logic [9:0] COMMA_PLUS  = 10'b1010000011;
 
-    logic [3:0] comma_at;
+    logic [3:0] comma_next;
+    logic [1:0] offset_next;
+    logic       comma_any;
     logic [1:0] comma_offset;
 
     always_comb begin
-        comma_offset = '0;
+        offset_next = '0;
         for (int start = 3; start >= 0; start--) begin
-            comma_at[start] = (history[start +: 10] == COMMA_MINUS) || (history[start +: 10] == COMMA_PLUS);
-            if (comma_at[start]) comma_offset = 2'(start);
+            comma_next[start] = (history_next[start +: 10] == COMMA_MINUS) || (history_next[start +: 10] == COMMA_PLUS);
+            if (comma_next[start]) offset_next = 2'(start);
+        end
+    end
+
+    always_ff @(posedge lane_clk or negedge lane_clr_n) begin
+        if (!lane_clr_n) begin
+            comma_any    <= 1'b0;
+            comma_offset <= '0;
+        end else if (lane_rst_n) begin
+            comma_any    <= |comma_next;
+            comma_offset <= offset_next;
         end
     end
 
@@ -120,7 +138,7 @@ module trc_lane_front
         end else if (lane_rst_n) begin
             assembly   <= {nibble, assembly[39:4]};
             word_valid <= 1'b0;
-            comma_seen <= |comma_at;
+            comma_seen <= comma_any;
             snapped    <= 1'b0;
 
             if (phase == 4'd9) begin
@@ -132,7 +150,7 @@ module trc_lane_front
             end
 
             // The word in flight mixes two offsets and is dropped
-            if (snap_enable && |comma_at && !aligned_comma) begin
+            if (snap_enable && comma_any && !aligned_comma) begin
                 bit_offset <= comma_offset;
                 phase      <= 4'd2;
                 discard    <= 1'b1;
@@ -140,5 +158,28 @@ module trc_lane_front
             end
         end
     end
+
+`ifndef SYNTHESIS
+    // ------------------------------------------------------------------------
+    // Registered comma match against the held history
+    // ------------------------------------------------------------------------
+
+    logic [3:0] comma_at;
+    logic [1:0] offset_at;
+
+    always_comb begin
+        offset_at = '0;
+        for (int start = 3; start >= 0; start--) begin
+            comma_at[start] = (history[start +: 10] == COMMA_MINUS) || (history[start +: 10] == COMMA_PLUS);
+            if (comma_at[start]) offset_at = 2'(start);
+        end
+    end
+
+    always_ff @(posedge lane_clk) begin
+        if (comma_any != |comma_at || comma_offset != offset_at)
+            $error("trc_lane_front: comma %0d at %0d registered where the history gives %0d at %0d",
+                   comma_any, comma_offset, |comma_at, offset_at);
+    end
+`endif
 
 endmodule
