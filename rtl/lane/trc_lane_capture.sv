@@ -78,6 +78,7 @@ module trc_lane_capture
     logic [15:0] oldest_position;
     logic [5:0]  queue_free;
     logic        queue_room;
+    logic        queue_room_next;
     logic        any_outstanding;
 
     // Kept by name for probes, the logic uses the free places
@@ -90,6 +91,7 @@ module trc_lane_capture
     // Adding 32 modulo 64 only flips the top bit, so the free places take a
     // single subtraction. All 32 places are free only with none outstanding.
     assign any_outstanding = !queue_free[5];
+    assign queue_room_next = 6'((consumed_count - committed_records) ^ 6'(RECORD_LIMIT)) != 6'd0;
 
     // The table is a block RAM with a registered read, and the read is
     // registered again into the oldest position, which keeps the RAM's slow
@@ -115,7 +117,7 @@ module trc_lane_capture
             oldest_position <= '0;
         end else if (lane_rst_n) begin
             queue_free      <= (consumed_count - committed_records) ^ 6'(RECORD_LIMIT);
-            queue_room      <= 6'((consumed_count - committed_records) ^ 6'(RECORD_LIMIT)) != 6'd0;
+            queue_room      <= queue_room_next;
             oldest_position <= position_read;
         end
     end
@@ -184,25 +186,42 @@ module trc_lane_capture
 
     // After a loss or reset nothing enters the FIFO until the leaf reports
     // its drop done and a good heartbeat arrives at alignment. After a reset
-    // the ring waits for the drop done too.
+    // the ring waits for the drop done too. The gates of the two takes are
+    // registered from the next gate and room values, so each equals its
+    // live AND or OR in every cycle and a take is a single LUT.
     logic drop_seen;
     logic fifo_open;
     logic was_aligned;
+    logic drop_seen_next;
+    logic fifo_open_next;
+    logic record_gate;
+    logic heartbeat_gate;
+
+    always_comb begin
+        drop_seen_next = drop_seen;
+        if (was_aligned && !aligned) drop_seen_next = 1'b0;
+        else if (drop_done)          drop_seen_next = 1'b1;
+
+        fifo_open_next = fifo_open;
+        if (!aligned)                          fifo_open_next = 1'b0;
+        else if (good_heartbeat && drop_seen)  fifo_open_next = 1'b1;
+    end
 
     always_ff @(posedge lane_clk or negedge lane_clr_n) begin
         if (!lane_clr_n) begin
-            drop_seen   <= 1'b0;
-            fifo_open   <= 1'b0;
-            was_aligned <= 1'b0;
-            restarted   <= 1'b0;
+            drop_seen      <= 1'b0;
+            fifo_open      <= 1'b0;
+            was_aligned    <= 1'b0;
+            restarted      <= 1'b0;
+            record_gate    <= 1'b0;
+            heartbeat_gate <= 1'b0;
         end else if (lane_rst_n) begin
-            was_aligned <= aligned;
+            was_aligned    <= aligned;
             if (drop_done) restarted <= 1'b1;
-            if (was_aligned && !aligned) drop_seen <= 1'b0;
-            else if (drop_done)          drop_seen <= 1'b1;
-
-            if (!aligned)                                                fifo_open <= 1'b0;
-            else if (good_heartbeat && drop_seen)                        fifo_open <= 1'b1;
+            drop_seen      <= drop_seen_next;
+            fifo_open      <= fifo_open_next;
+            record_gate    <= fifo_open_next && queue_room_next;
+            heartbeat_gate <= fifo_open_next || drop_seen_next;
         end
     end
 
@@ -215,9 +234,9 @@ module trc_lane_capture
     logic        held_valid;
     logic        entry_short;
 
-    assign record_take    = aligned && good_record && fifo_open && queue_room && !stop;
+    assign record_take    = aligned && good_record && record_gate && !stop;
     assign record_lost    = aligned && good_record && !record_take;
-    assign heartbeat_take = aligned && good_heartbeat && (fifo_open || drop_seen) && !stop;
+    assign heartbeat_take = aligned && good_heartbeat && heartbeat_gate && !stop;
 
     // ------------------------------------------------------------------------
     // Record words
@@ -483,6 +502,9 @@ module trc_lane_capture
                        ({36{heartbeat_second}} & {20'b0, heartbeat_timestamp[15:0]});
 
     always_ff @(posedge lane_clk) begin
+        if (record_gate != (fifo_open && queue_room) || heartbeat_gate != (fifo_open || drop_seen))
+            $error("trc_lane_capture: take gates %0d %0d where the live gates give %0d %0d",
+                   record_gate, heartbeat_gate, fifo_open && queue_room, fifo_open || drop_seen);
         if (row_follows != (heartbeat_second || row_step != '0))
             $error("trc_lane_capture: row follows %0d where the row steps give %0d",
                    row_follows, heartbeat_second || row_step != '0);
