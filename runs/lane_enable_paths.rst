@@ -139,6 +139,9 @@ comma match on the held history           stops, ``comma 0 at 0 registered where
 These copies were built and run by hand. ``make lane-test`` does not
 plant them.
 
+``make -j2 sim-review`` passes all 29 review and reset cases at 45e8f54,
+in about 44 minutes with the build.
+
 5. Not Done
 ===========
 
