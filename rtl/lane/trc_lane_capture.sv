@@ -20,10 +20,10 @@ module trc_lane_capture
     input  logic [3:0]   word_parity,
     input  logic         entry_next,
     input  logic         heartbeat_done,
-    input  logic         heartbeat_good,
+    input  logic         good_heartbeat,
     input  logic [47:0]  heartbeat_timestamp,
     input  logic         record_done,
-    input  logic         record_good,
+    input  logic         good_record,
 
     input  logic [8:0]   pre_length,
     input  logic [7:0]   post_length,
@@ -78,6 +78,7 @@ module trc_lane_capture
     logic [15:0] oldest_position;
     logic [5:0]  queue_free;
     logic        queue_room;
+    logic        queue_room_next;
     logic        any_outstanding;
 
     // Kept by name for probes, the logic uses the free places
@@ -90,6 +91,7 @@ module trc_lane_capture
     // Adding 32 modulo 64 only flips the top bit, so the free places take a
     // single subtraction. All 32 places are free only with none outstanding.
     assign any_outstanding = !queue_free[5];
+    assign queue_room_next = 6'((consumed_count - committed_records) ^ 6'(RECORD_LIMIT)) != 6'd0;
 
     // The table is a block RAM with a registered read, and the read is
     // registered again into the oldest position, which keeps the RAM's slow
@@ -115,7 +117,7 @@ module trc_lane_capture
             oldest_position <= '0;
         end else if (lane_rst_n) begin
             queue_free      <= (consumed_count - committed_records) ^ 6'(RECORD_LIMIT);
-            queue_room      <= 6'((consumed_count - committed_records) ^ 6'(RECORD_LIMIT)) != 6'd0;
+            queue_room      <= queue_room_next;
             oldest_position <= position_read;
         end
     end
@@ -184,25 +186,42 @@ module trc_lane_capture
 
     // After a loss or reset nothing enters the FIFO until the leaf reports
     // its drop done and a good heartbeat arrives at alignment. After a reset
-    // the ring waits for the drop done too.
+    // the ring waits for the drop done too. The gates of the two takes are
+    // registered from the next gate and room values, so each equals its
+    // live AND or OR in every cycle and a take is a single LUT.
     logic drop_seen;
     logic fifo_open;
     logic was_aligned;
+    logic drop_seen_next;
+    logic fifo_open_next;
+    logic record_gate;
+    logic heartbeat_gate;
+
+    always_comb begin
+        drop_seen_next = drop_seen;
+        if (was_aligned && !aligned) drop_seen_next = 1'b0;
+        else if (drop_done)          drop_seen_next = 1'b1;
+
+        fifo_open_next = fifo_open;
+        if (!aligned)                          fifo_open_next = 1'b0;
+        else if (good_heartbeat && drop_seen)  fifo_open_next = 1'b1;
+    end
 
     always_ff @(posedge lane_clk or negedge lane_clr_n) begin
         if (!lane_clr_n) begin
-            drop_seen   <= 1'b0;
-            fifo_open   <= 1'b0;
-            was_aligned <= 1'b0;
-            restarted   <= 1'b0;
+            drop_seen      <= 1'b0;
+            fifo_open      <= 1'b0;
+            was_aligned    <= 1'b0;
+            restarted      <= 1'b0;
+            record_gate    <= 1'b0;
+            heartbeat_gate <= 1'b0;
         end else if (lane_rst_n) begin
-            was_aligned <= aligned;
+            was_aligned    <= aligned;
             if (drop_done) restarted <= 1'b1;
-            if (was_aligned && !aligned) drop_seen <= 1'b0;
-            else if (drop_done)          drop_seen <= 1'b1;
-
-            if (!aligned)                                                fifo_open <= 1'b0;
-            else if (heartbeat_done && heartbeat_good && drop_seen)      fifo_open <= 1'b1;
+            drop_seen      <= drop_seen_next;
+            fifo_open      <= fifo_open_next;
+            record_gate    <= fifo_open_next && queue_room_next;
+            heartbeat_gate <= fifo_open_next || drop_seen_next;
         end
     end
 
@@ -215,9 +234,9 @@ module trc_lane_capture
     logic        held_valid;
     logic        entry_short;
 
-    assign record_take    = aligned && record_done && record_good && fifo_open && queue_room && !stop;
-    assign record_lost    = aligned && record_done && record_good && !record_take;
-    assign heartbeat_take = aligned && heartbeat_done && heartbeat_good && (fifo_open || drop_seen) && !stop;
+    assign record_take    = aligned && good_record && record_gate && !stop;
+    assign record_lost    = aligned && good_record && !record_take;
+    assign heartbeat_take = aligned && good_heartbeat && heartbeat_gate && !stop;
 
     // ------------------------------------------------------------------------
     // Record words
@@ -286,6 +305,7 @@ module trc_lane_capture
     logic       heartbeat_second;
     logic       heartbeat_written;
     logic [3:0] row_step;
+    logic       row_follows;
 
     // Pre length of row 4
     // The pre length and its short flag are registered from the values
@@ -359,7 +379,7 @@ module trc_lane_capture
     // heartbeat's low timestamp in bits 15:0, so those bits take no more
     // sources than they must. Row 4 is selected by the row itself, which is
     // 4 only outside the other writes.
-    assign fifo_write         = record_take || heartbeat_take || heartbeat_second || row_step != 0;
+    assign fifo_write         = record_take || heartbeat_take || row_follows;
     assign fifo_write_address = committed_rows[8:0] + 9'(row);
     assign fifo_write_data    = ({36{row[2]}} & {written, record_pre, post_length, 3'b0}) |
                                 ({36{row_step[0]}} & {ROW_RECORD, entry_short, 1'b0, 32'b0}) |
@@ -378,9 +398,15 @@ module trc_lane_capture
             commit_heartbeat  <= 1'b0;
             entry_short       <= 1'b0;
             row_step          <= '0;
+            row_follows       <= 1'b0;
         end else if (lane_rst_n) begin
             row_step         <= {row_step[2:0], record_take};
             heartbeat_second <= heartbeat_take;
+
+            // Set exactly when a row step or the second heartbeat row is
+            // set, so it equals their OR in every cycle and the write enable
+            // takes one term where it took five.
+            row_follows      <= row_step[2:0] != '0 || record_take || heartbeat_take;
 
             // The commit is decided a cycle ahead from registered state. In
             // its cycle no row is written and no entry arrives, because a
@@ -476,6 +502,12 @@ module trc_lane_capture
                        ({36{heartbeat_second}} & {20'b0, heartbeat_timestamp[15:0]});
 
     always_ff @(posedge lane_clk) begin
+        if (record_gate != (fifo_open && queue_room) || heartbeat_gate != (fifo_open || drop_seen))
+            $error("trc_lane_capture: take gates %0d %0d where the live gates give %0d %0d",
+                   record_gate, heartbeat_gate, fifo_open && queue_room, fifo_open || drop_seen);
+        if (row_follows != (heartbeat_second || row_step != '0))
+            $error("trc_lane_capture: row follows %0d where the row steps give %0d",
+                   row_follows, heartbeat_second || row_step != '0);
         if (lane_rst_n && fifo_write && (row != live_row || fifo_write_data != live_data))
             $error("trc_lane_capture: row %0d data %h written where the live decode gives row %0d data %h",
                    row, fifo_write_data, live_row, live_data);
