@@ -37,15 +37,27 @@ module trc_rgmii_rx (
     );
 
     // RX_CTL falling sample is RX_DV xor RX_ER
+    // The byte passes two registers, so that the first can sit at the pin
+    // bank and the second at the receiver. With one, the route from the
+    // bank to the receiver's take logic cost 2.8 ns of the 8 ns period.
+    logic       pin_valid, pin_error;
+    logic [7:0] pin_byte;
+
     always_ff @(posedge rx_clk or negedge rx_clr_n) begin
         if (!rx_clr_n) begin
-            rx_valid <= 1'b0;
-            rx_error <= 1'b0;
-            rx_byte  <= '0;
+            pin_valid <= 1'b0;
+            pin_error <= 1'b0;
+            pin_byte  <= '0;
+            rx_valid  <= 1'b0;
+            rx_error  <= 1'b0;
+            rx_byte   <= '0;
         end else if (rx_rst_n) begin
-            rx_valid <= control_rise;
-            rx_error <= control_rise ^ control_fall;
-            rx_byte  <= {high_nibble, low_nibble};
+            pin_valid <= control_rise;
+            pin_error <= control_rise ^ control_fall;
+            pin_byte  <= {high_nibble, low_nibble};
+            rx_valid  <= pin_valid;
+            rx_error  <= pin_error;
+            rx_byte   <= pin_byte;
         end
     end
 
