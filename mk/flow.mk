@@ -7,9 +7,10 @@ FLOW        := $(BUILD)/flow
 FLOW_TOP    ?= trc_top
 FLOW_LPF    := constraints/trc_top.lpf
 FLOW_SEED   := $(shell cat flow/seed)
-# Seeds 1 and 2 did not finish routing at 49c20bd, and seed 3 met the most
-# clocks of those that did (Twelfth Full-Device Runs Record, section 7).
-FLOW_SEEDS  := 4 5 6
+# Seed 4 met every clock but rx_clk on the netlist of the lane and transmit
+# enable changes, and seeds 3 and 5 missed two and three (Thirteenth
+# Full-Device Runs Record, section 4).
+FLOW_SEEDS  := 3 5 6
 
 # Placement regions, off until a floorplanned placement finishes in
 # reasonable time (doc/floorplan.rst). Set to flow/floorplan.py to use them.

@@ -37,33 +37,15 @@ module trc_rgmii_rx (
     );
 
     // RX_CTL falling sample is RX_DV xor RX_ER
-    // The byte passes two registers, so that the first can sit at the pin
-    // bank and the second at the receiver. With one, the route from the
-    // bank to the receiver's take logic cost 2.8 ns of the 8 ns period.
-    // The first register has neither clear nor hold, so that the reset stage
-    // that drives the receiver's clears is not drawn to the pin bank. It
-    // takes the IDDRX1F outputs, which the reset clears at once, so it holds
-    // zero from the first edge in a reset through the edge that releases
-    // rx_rst_n, and the second register, cleared and held, loads zero first
-    // after the release and never passes on a byte sampled before the reset.
-    logic       pin_valid, pin_error;
-    logic [7:0] pin_byte;
-
-    always_ff @(posedge rx_clk) begin
-        pin_valid <= control_rise;
-        pin_error <= control_rise ^ control_fall;
-        pin_byte  <= {high_nibble, low_nibble};
-    end
-
     always_ff @(posedge rx_clk or negedge rx_clr_n) begin
         if (!rx_clr_n) begin
             rx_valid <= 1'b0;
             rx_error <= 1'b0;
             rx_byte  <= '0;
         end else if (rx_rst_n) begin
-            rx_valid <= pin_valid;
-            rx_error <= pin_error;
-            rx_byte  <= pin_byte;
+            rx_valid <= control_rise;
+            rx_error <= control_rise ^ control_fall;
+            rx_byte  <= {high_nibble, low_nibble};
         end
     end
 
