@@ -159,7 +159,10 @@ check-crossings-cases: $(SIGNOFF_COMMON) $(CROSSINGS_CASES)
 # ----------------------------------------------------------------------------
 ROUTED_SEED := $(shell cat flow/seed 2>/dev/null)
 
-check-routed-crossings: $(SIGNOFF_BUILD)/crossings/trc_top.crossings.json
+# The committed seed's routing is made first, as for the other routed checks,
+# so that the check can be asked for beside make pnr.
+check-routed-crossings: $(SIGNOFF_BUILD)/crossings/trc_top.crossings.json \
+                        $(BUILD)/flow/trc_top-seed$(ROUTED_SEED)/summary.txt
 	$(PYTHON) scripts/check_routed_crossings.py --crossings $< \
 	    --report $(BUILD)/flow/trc_top-seed$(ROUTED_SEED)/report.json
 
