@@ -177,3 +177,20 @@ and that of seed 3 of 4334fa6 in
   loaded into a device.
 - The spread of a changed netlist is as large as any change here, so no
   figure above shows by itself that a change helps on the full device.
+
+9. Committed Seed at 93bf0f7
+============================
+
+The merge of 93bf0f7 synthesizes to a flattened netlist equal to that of
+472c9ec (sha256). ``make pnr`` of seed 4 gave the same placement checksum
+(0x0b96f71f) and a timing report equal in all 1,066,664 values to the
+seed 4 run of section 4 from another build folder
+(``scripts/compare_routings.py``)::
+
+    $glbnet$rx_clk                 120.73   120.73 MHz
+    compare_routings: PASS, all 1066664 values equal
+
+On that routing ``make check-routed-crossings`` found all 144 bounded
+crossings within their bounds, ``make check-io-registers`` passed on 92
+pins, and ``make bitstream flash-image`` wrote a 1,691,996-byte bitstream
+and an image set whose bad copies were all rejected.

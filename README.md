@@ -26,6 +26,7 @@ The device is the Lattice LFE5U-85F, speed grade 7, in the CABGA554 package.
 | `runs/rate_runs.rst` | the full-length rate runs and the simulator speed |
 | `runs/lane_area.rst` | the lane receiver area cut and its whole-design figures |
 | `runs/release_1_0.rst` | the release 1.0 run: every check of `make release` with its result |
+| `runs/full_device_thirteenth.rst` | the routings of the lane and transmit enable changes and of the receive pin stage |
 
 ## Layout
 
@@ -109,7 +110,9 @@ shipped, and synthesis never sets the define. Each run writes its report to
 The figures below come from the commits named in each row and the command
 given. A figure marked "X on Y" was made on the change of commit X applied
 to commit Y, before it was merged with the other changes of the same day.
-The checks that ran again on the merged tree name the merged commit.
+The checks that ran again on the merged tree name the merged commit. The
+RTL of the current tree is that of 472c9ec, merged at 93bf0f7, with seed 4
+committed; no seed meets every clock yet (open item 1).
 
 ### Release 1.0
 
@@ -119,9 +122,29 @@ in 2 hours 50 minutes. Every check passed except three: `pnr` and
 `pnr-seeds`, because no seed meets every clock (open item 1), and
 `merge-timing`, whose run of the whole merge tree did not route within its
 limit (open item 3). Its bitstream and flash image are therefore for
-bring-up only. The results of every check are in the Release 1.0 Record
-(`runs/release_1_0.rst`). The lane and MAC changes after it are not in
-release 1.0.
+bring-up only. The results of the checks are shown below; their figures
+are in the Release 1.0 Record (`runs/release_1_0.rst`).
+
+| Check | Result | Time (s) | Figures |
+|---|---|---|---|
+| shared inputs | pass | 316 | netlists and flow stamps made once |
+| `rate-runs` | pass | 8,784 | steady 6,000 of 6,000, burst 120,000 of 120,000 with peak fill 41.51 MB, XOFF run 2,400 of 2,400 with worst halt 55 words |
+| `sim-four-state` | pass | 8,496 | 8 of 8 events, 621,391 samples, none unknown |
+| `pnr` | FAIL | 1,247 | seed 3: `tx_clk` 114.7, `lane_a_clk` 96.6, `lane_b_clk` 92.9 MHz missed |
+| `pnr-seeds` | FAIL | 1,243 | seeds 4, 5 and 6 each miss at least three clocks |
+| `sim-netlist` | pass | 1,814 | 16 of 16 events in 11 log datagrams |
+| `sim-coverage` | pass | 1,837 | 32 cases, 98.7 percent of lines |
+| `lane-timing` | pass | not kept | `lane_clk` 157.0 to 165.3 MHz |
+| `merge-timing` | FAIL | 3,723 | leaf and node pass; the whole tree did not route within 3,600 s |
+| `timing-encoder` | pass | not kept | 132.8 MHz |
+| `spill-timing`, `mac-timing`, `regs-timing` | pass | not kept | |
+| `pnr-repeat` | pass | 1,046 | 1,065,043 values equal |
+| `check-routed-crossings` | pass | not kept | 144 crossings |
+| `check-io-registers` | pass | not kept | 92 pins |
+| `flash-image` | pass | not kept | update 0x000000, golden 0x700100, bad copies rejected |
+| `bitstream` | pass | not kept | 1,691,587 bytes | The lane enable and transmit field changes
+and the committed seed 4 came after it (93bf0f7) and are not in release
+1.0, and `make release` has not been run on them.
 
 ### Met
 
@@ -132,6 +155,9 @@ release 1.0.
 | Merge pipeline model | 1,281,698 states in 284 s on two threads, pass, with the node's in-flight bound rule; a copy that publishes an infinite bound in flight fails after 3,790 states; fails as it must without the join token, and with a highest key that counts late selections (0e5b1c6) | `make model MODEL_THREADS=2`, 8e804fb |
 | Credit model | 13,171,893 states in 166 s, pass; fails as it must without sessions | `make model`, eae980d |
 | Lane unit | 45 runs pass, 37 of them against the model; every phase run stalls the leaf into the held-heartbeat path and checks the oldest protected position in every cycle, and its lane reset drains and flushes the FIFO with seen equal to logged and lost; a record that fails to discard the held heartbeat and a positions table read one place ahead are caught (e47564e) | `make lane-test`, 72729bd |
+| Lane enable paths | the enables of the FIFO write, the written count and the snap loaded from flip-flops that equal the signals they replace in every cycle, each checked in simulation; 45 lane runs pass and none of the new checks fires; each register made one cycle late in a copy is stopped by its check (copies run by hand, `runs/lane_enable_paths.rst`) | `make lane-test`, 45e8f54 |
+| Transmit frame fields | loaded outside the transmit hold, and checked against copies in 53 frames, 19 after a transmit reset; a copy without the `frame_ip` load of fetch slot 2 fails (`runs/transmit_field_enables.rst`) | `make mac-test`, 1c9f03d |
+| Test command and review cases on the enable changes | `make -j6 test sim-review` passes, with the 29 review and reset cases and the 8 planted faults (P6 follows the rewritten capture line); the same RTL with a receive pin stage passes `make mac-test` and `make -j5 sim-review`, 29 of 29 (4334fa6) ; `make -j3 test` passes again at 93bf0f7 (RTL of 472c9ec) in 1,975 s beside a place-and-route run | `make -j6 test sim-review`, 872b0be (RTL of 472c9ec and the pin stage of 6e67b6e); `make -j3 test`, 93bf0f7 |
 | Encoder and slot builder | 6 cases bit exact with the model | `make test-encoder`, 8e804fb on f194fe7 |
 | Spill manager and SDRAM controller | all unit cases pass, among them an SDRAM reset by request and an unannounced one that cuts a slot at beat 60; the slot port moves only on `core_clk` edges (the RTL of f194fe7 fails this check); acknowledging credits placed beside a resend tick, with the replay position and resend decision checked in every cycle against their direct compares; three planted faults in the early tests caught | `make spill-test spill-negative spill-planted`, d979660 |
 | MAC and register unit | both unit testbenches pass; a status of session 0 goes to the sender of the latest credit (the RTL of f194fe7 fails this), also after a receive reset, as does an ARP reply waiting behind a log datagram (both fail with `DATA_CLEAR` on); every early receive take is decided once as its waiting entry leaves and once as it stays, and a fill completes as the other bank is freed, four planted faults stopped by their checks (design review P30, P33); lane answers within 22 core cycles, a side in reset answered in 3 with status 3; a planted run with drops 3 cycles apart stopped by the spacing check | `make mac-test`, 3d82291 |
@@ -165,6 +191,8 @@ release 1.0.
 | Rate run at 120,000 events a second | the one-second burst: 120,000 full events in 1 s with the host at line rate, every one logged and matched, 5,000 on each lane, peak ring fill 40,538 slots (41.5 MB) against 56 MB, no spill XOFF, 155,094 slots sent; 1,354.7 ms simulated in 8,132 s on one thread at 0db6087 (RTL of 49c20bd), and in 9,820 s at 04b6472 with none resent | `make release`, 0db6087; `make -j3 rate-runs`, 04b6472 (`runs/rate_runs.rst`, section 5) |
 | Rate run past the spill mark | 2,400 events at 120,000 a second, `SPILL_RAISE` lowered to 512 slots, host paced at 100 MB/s: spill XOFF raised 6 times, the emulator held 5 times, worst halt 55 words after XOFF against 64, every event logged and matched; 206 s at 0db6087 | `make -j3 rate-runs`, 49c20bd; `make release`, 0db6087 |
 | Unit table | every unit against its estimate from the netlist with kept hierarchy | `make synth unit-table`, 23a62e3 |
+| Full-device routing of the enable changes | the flattened netlist of 472c9ec, 68,487 logic cells (81 percent), routed on seeds 3, 4 and 5 with no hold violation: both lane clocks met on seeds 3 and 4 (103.3 to 107.3 MHz), seed 4 misses only `rx_clk`, 120.7 MHz against 125, and every seed repeats its figures from another build folder on another host; seed 6 stopped (open item 1); at 93bf0f7 the flattened netlist is the same file (sha256) and `make pnr` of seed 4 gives the same placement checksum (0x0b96f71f) and a timing report equal in all 1,066,664 values to that of 472c9ec from another build folder (`scripts/compare_routings.py`) | `make` of the seed summaries, 472c9ec (Thirteenth Full-Device Runs Record, section 4); `make pnr`, 93bf0f7 |
+| Routed checks of the committed seed 4 | all 144 bounded crossings within their bounds; 92 timed pins with their register at the pin; bitstream of 1,691,996 bytes; flash image set with update at 0x000000 and golden at 0x700100, every frame CRC checked, and the corrupted, misplaced, wrong-jump and reload copies rejected | `make check-routed-crossings check-io-registers bitstream flash-image`, 93bf0f7 |
 | Full-device routing | the flattened netlist of 49c20bd, 68,617 logic cells (82.0 percent), placed by wire length (445,682 to 458,946) and routed by the committed flow on seeds 5, 3, 4 and 6 in 779 to 827 s of router2, no hold violation; `core_clk` 75.6 and 77.8 MHz on seeds 3 and 6; no seed meets every clock (open item 1) | `make pnr` and seeds, 58d6c56 (Twelfth Full-Device Runs Record, section 7) |
 | Repeatable routing | `make pnr-repeat` passes on seed 3 at 0db6087, all 1,065,043 values equal; seed 5 placed and routed a second time gives a timing report equal in all 1,065,000 values, and `make pnr` of seed 5 from a second checkout in a differently named folder gives the same; before the route step ran inside its run folder, routings whose file names differed in length differed from the first iteration, and `make pnr-repeat` failed on 292,248 values at 04b6472, as it must (design review P5) | `make release`, 0db6087; `make pnr pnr-repeat`, fea50d4 (flow and RTL of 58d6c56); `make pnr-repeat`, 04b6472 |
 | Flash image of the whole design | update at 0x000000 and golden at 0x700100 from the routed design of seed 5, every frame CRC checked; corrupted, misplaced, wrong-jump and reload copies rejected; the bitstream packs to 1,662,561 bytes | `make flash-image bitstream`, de56309 |
@@ -190,14 +218,14 @@ third above its clock.
 
 | Unit | Clock, target | Achieved | Command, commit |
 |---|---|---|---|
-| Lane | `lane_clk` 133 MHz | 164.5, 158.0, 157.0 and 165.3 MHz, seeds 1 to 4, with the ring block RAMs as primitives (147.0 to 134.7 MHz at 8c0c5d1, 145.7 to 159.1 MHz at fa02bf0) | `make lane-timing`, 2a41578 |
+| Lane | `lane_clk` 133 MHz | 156.2, 157.0, 164.2 and 158.1 MHz, seeds 1 to 4, at 45e8f54 with the enable change; 164.5, 158.0, 157.0 and 165.3 MHz at 2a41578, with the ring block RAMs as primitives (147.0 to 134.7 MHz at 8c0c5d1, 145.7 to 159.1 MHz at fa02bf0) | `make lane-timing`, 45e8f54 and 2a41578 |
 | Lane | `core_clk` 100 MHz | 151.0, 149.9, 149.9 and 147.3 MHz (149.1 to 153.9 MHz at fa02bf0) | the same runs |
 | Leaf | `core_clk` 100 MHz | 143.7, 142.1 MHz (141.9, 152.2 MHz at fa02bf0) | `make merge-timing`, 218eb30 |
 | Node | `core_clk` 100 MHz | 158.4, 147.9 MHz | `make merge-timing`, fa02bf0 |
 | Encoder, slot builder | `core_clk` 100 MHz | 132.8, 116.2 MHz, seed 1 (124.4 to 127.5, 113.7 to 117.1 MHz at 88e5066) | `make timing-encoder`, 5d39899 |
 | SDRAM controller | `sdram_clk` 133 MHz | 159.7, 153.1, 171.3 MHz, seeds 1 to 3 | `make spill-timing`, fa02bf0 |
 | Spill manager | `sdram_clk` 133 MHz, `tx_clk` 166 MHz, `core_clk` 100 MHz | 158.5 to 165.3, 208.4 to 218.0, 144.3 to 156.3 MHz, seeds 1 to 3 (Spill Manager Paths Run Record) | `make spill-timing`, d979660 |
-| MAC | `tx_clk`, `rx_clk` 166 MHz | 175.1 to 181.8, 186.2 to 197.2 MHz, seeds 1 to 3, with the shared FIFO of the spill change (180.6 to 191.9, 190.1 to 197.6 MHz at 2f67215 without it) | `make mac-timing mac-seeds`, bb98215 |
+| MAC | `tx_clk`, `rx_clk` 166 MHz | 177.1 to 185.7, 177.5 to 197.8 MHz, seeds 1 to 3, with the transmit field change at aaa4cdf (`runs/transmit_field_enables.rst`); 175.1 to 181.8, 186.2 to 197.2 MHz at bb98215, with the shared FIFO of the spill change (180.6 to 191.9, 190.1 to 197.6 MHz at 2f67215 without it) | `make mac-timing mac-seeds`, aaa4cdf and bb98215 |
 | Register unit | `core_clk` 100 MHz | 102.8, 104.2 and 103.9 MHz routed, seeds 1 to 3 (105.2 MHz at fa02bf0, 111.4 to 112.0 MHz at b4f8376 on f194fe7); the limit is the counter RAM's output into the statistics delta | `make regs-timing`, ca924b0 |
 
 ### Open
@@ -205,34 +233,37 @@ third above its clock.
 The known issues are listed below. Each stays listed until it is closed by a
 run.
 
-1. No routed seed meets every clock. The committed flow at 58d6c56 (RTL of
-   49c20bd) routes the design (68,617 cells, 82.0 percent) on seeds 5, 3,
-   4 and 6 with no hold violation, while seeds 1 and 2 rose again and
-   were stopped. It reaches `core_clk` 72.7 to 77.8 MHz against
-   75, met on seeds 3 and 6, `lane_a_clk` 80.9 to 96.6 and `lane_b_clk`
-   87.6 to 93.7 against 100, `sdram_clk` 91.0 to 113.3 against 100, met on
-   seeds 3 and 6, `tx_clk` 110.4 to 114.7 and `rx_clk` 123.4 to 127.6
-   against 125 (Twelfth Full-Device Runs Record, section 7). Seed 3 misses
-   only `tx_clk`, by 0.7 ns on the transmit header field enables, and the
-   lane clocks, by 0.1 to 0.7 ns. The same placements routed in another
-   order gave other figures on every clock (section 6), so each figure
-   carries a spread of a few percent. The lane clocks are the furthest off:
-   their paths run from the training state through the parser and the
-   capture into the FIFO write port and the lane counters, with 3 to 4 ns
-   of route inside one lane, while the same lane reaches 157 to 165 MHz
-   out of context. The fixes of the ring read, the spill manager, the MAC
-   and the register read (Twelfth Full-Device Runs Record, section 4) took
-   `core_clk` from 64.0 to 66.8 MHz at fa02bf0 to these figures. The lane
-   write port change of 49c20bd added 976 cells and did not raise the lane
-   clocks, and the netlist before it (04b6472, 80.9 percent) routed on three
-   of five seeds. A lane parity check, a skid buffer in every leaf link and
-   a registered lane FIFO write port each left most seeds unroutable
+1. No routed seed meets every clock. At 93bf0f7 the RTL is that of
+   472c9ec, with the lane enables registered from their next state and the
+   transmit frame fields out of the reset hold. Its netlist (68,487 cells,
+   81 percent) routes on seeds 3, 4 and 5 with no hold violation, and seed
+   6 was stopped while its overuse rose (Thirteenth Full-Device Runs
+   Record, section 4). The committed seed 4 reaches `core_clk` 75.1 MHz
+   against 75, `tx_clk` 128.6 against 125, `sdram_clk` 102.8 against 100,
+   `lane_a_clk` 106.1 and `lane_b_clk` 107.3 against 100, and misses only
+   `rx_clk`, 120.7 against 125, by 0.28 ns on one endpoint: 8.28 ns from
+   `rgmii_rx.rx_valid` to the data input of
+   `mac.receive.staging_address_q`, 2.75 ns of it route. Seed 3 misses
+   `core_clk` (74.5 MHz, one endpoint), `tx_clk` (112.9) and `rx_clk`
+   (111.6), and seed 5 `core_clk` (70.5) and `lane_b_clk` (99.5). A second
+   register between the receive pins and the receiver, with or without the
+   receiver's clear, moved every placement and gave no seed that met more
+   clocks, so it was taken out again (sections 5 and 6). Every netlist
+   change moves every placement, and the figures of one seed move by up
+   to a third with it, so a change is judged on several seeds and none is
+   known to close `rx_clk` on seed 4 without costing another clock. The
+   release 1.0 routings of 49c20bd (Release 1.0 Record, section 2) meet
+   neither lane clock on any seed. Registers that split a lane's
+   enables or the leaf links left most seeds unroutable at 82 percent fill
    (Eleventh Full-Device Runs Record, section 4), and the placement regions
-   of `flow/floorplan.py` stayed in legalization for 49 minutes at this fill
-   (Twelfth Full-Device Runs Record, section 3), so routability at this fill
-   limits every further register.
+   of `flow/floorplan.py` stayed in legalization for 49 minutes at this
+   fill (Twelfth Full-Device Runs Record, section 3), so routability at
+   this fill limits every further register. The routed crossing, I/O
+   register and flash image checks pass on seed 4 at 93bf0f7, and `make
+   pnr-repeat` was not run on it.
 2. The design is above the requirement's estimate of 48,550 LUTs. It
-   packs to 68,617 of 83,640 logic cells, 82.0 percent, with 57,205
+   packs to 68,487 of 83,640 logic cells, 81 percent, at 472c9ec, and to
+   68,617, 82.0 percent, with 57,205
    flip-flops and 116 of 208 EBR in the packing of `make pnr` at 49c20bd,
    after the lane write port change added 976 cells to the 67,641 of
    04b6472 and the boundary registers of the eleventh record about 1,000 to
@@ -293,8 +324,8 @@ run.
    lane-side XOFF causes are not reached (Rate Runs Record, section 6).
 6. The SDRAM pin clock at 225 degrees rests on the assumed figures of the
    interface budget, and no interface budget is checked against routed
-   delays. `make check-io-registers` passes on the routed design of seed 3
-   at 0db6087, with 92 timed pins that have their register at the pin on
+   delays. `make check-io-registers` passes on the routed designs of seed 3
+   at 0db6087 and seed 4 at 93bf0f7, with 92 timed pins that have their register at the pin on
    the clock that their budget assumes, but it does not check delays.
 7. The merge models check the XOFF rule only scaled down, leave out ring
    space, the silent drop and the enable bit, and detect deadlock by
@@ -362,8 +393,8 @@ run.
     carried out twice (which matters for `FLASH_CONTROL` and `RELOAD`), and
     `lanes` reads and writes `LANE_ENABLE` in two requests.
 18. In the flash image set golden and update are the same design, built
-    from the routed design of seed 3 at 0db6087, which misses its clocks
-    (item 1). `ecpmulti` cannot build the layout of specification section
+    from the routed design of seed 4 at 93bf0f7 and of seed 3 in release
+    1.0, both of which miss a clock (item 1). `ecpmulti` cannot build the layout of specification section
     14 by itself, so the flow writes the
     jump table (`runs/flash_image_assembly.rst`). The CRC rule of the check
     was worked out from `ecppack` output, and nothing was loaded into a
@@ -452,3 +483,16 @@ run.
     and after the change with the hold tied to the clear was run by hand
     and is not a make target, and `make mac-test` builds without
     `TRC_RESET_CHECKS` (design review P36).
+37. The one-cycle-late copies of the lane enable registers, and the
+    transmit field copy without its `frame_ip` load, were built and run by
+    hand, and no make target plants them (`runs/lane_enable_paths.rst`,
+    section 4, `runs/transmit_field_enables.rst`, section 3). A copy of
+    `trc_mac_tx` whose card address loads without `address_seen` passes
+    `make mac-test`, because no frame of the testbench is sent before the
+    address crossing delivers.
+38. The MAC alone with the receive pin stage of 4334fa6 reached `tx_clk`
+    158.98 MHz out of context against its 166.67 MHz aim, on a path from
+    `transmit.send_bank` to a clock enable at the response FIFO's output
+    that the pin stage does not touch. The pin stage was taken out, and
+    the MAC of 93bf0f7 was not timed out of context again; its transmit
+    field change gave 177.1 to 185.7 MHz at aaa4cdf.
