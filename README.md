@@ -211,7 +211,7 @@ and the committed seed 4 came after it (93bf0f7) and are not in release
 | Crossing bits after synthesis | all bits of the 144 bounded crossings kept in the flattened netlist; the netlist of 5b6c89e fails on the same 50 crossings that the routed check of seed 5 at de56309 found incomplete, each missing bit named; a clean case with one synchronizer bit removed fails (`runs/routed_crossing_bits.rst`) | `make synth check-netlist-crossings check-routed-crossings-case`, 8cbf34d |
 | Lane tap report | the tap read in `LANE_STATE` bits 11:5 equals the tap chosen by training in the 45 lane runs and for lane 3 in `register_side_stop` (tap 49); a slice that reports the tap one higher fails both | `make lane-test`, `make sim-case CASE=register_side_stop`, 24e1fc9 |
 | Pin check | 113 ports on 113 balls, 11 broken files rejected | `make check-pins`, ae65e5f |
-| Clean-checkout test command | passed in 24 minutes 34 seconds from a clean clone with an empty HOME, beside six place-and-route runs and three simulations on the build host; 13 minutes 10 seconds at 60a3475, 10 minutes 50 seconds at 9d50daf | `.ci/run`, fe5897e |
+| Clean-checkout test command | passed in 30 minutes 46 seconds (1,846 s) from a clean clone with an empty HOME at b7c645d, with no other run on the host; 24 minutes 34 seconds at fe5897e beside six place-and-route runs and three simulations, 13 minutes 10 seconds at 60a3475, 10 minutes 50 seconds at 9d50daf (open item 39) | `.ci/run`, b7c645d and fe5897e |
 
 The out-of-context timing of the units is shown below. Each unit is held a
 third above its clock.
@@ -496,3 +496,7 @@ run.
     that the pin stage does not touch. The pin stage was taken out, and
     the MAC of 93bf0f7 was not timed out of context again; its transmit
     field change gave 177.1 to 185.7 MHz at aaa4cdf.
+39. `.ci/run` took 1,846 s from a clean clone at b7c645d with no other run
+    on the host, above the twenty minutes that CI aims at, against 650 to
+    790 s on an earlier host. The time of each stage was not measured, so
+    the cause is not known.
