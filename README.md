@@ -61,9 +61,10 @@ synthesis and packing, the control set count of the synthesized netlist,
 which fails on a flip-flop cleared through an inverter LUT, the reset
 fan-out check, the check that no final reset stage is a synchronous reset and
 the check that synthesis keeps every bit of each bounded clock crossing.
-From a clean clone with an empty HOME it took 24 minutes 34 seconds at
-fe5897e, beside six place-and-route runs and three simulations on the build
-host, and 10 to 13 minutes on a quieter host. It needs yosys, nextpnr-ecp5,
+From a clean clone with an empty HOME it took 30 minutes 46 seconds at
+b7c645d with no other run on the host (open item 39), 24 minutes 34 seconds
+at fe5897e beside six place-and-route runs and three simulations, and 10 to
+13 minutes on an earlier host. It needs yosys, nextpnr-ecp5,
 ecppack, ecpmulti, ecpunpack, Verilator and Icarus Verilog on the path, and
 Python 3 with pytest. The other entry points are shown below.
 
