@@ -29,7 +29,9 @@ GROUPS = [
     ("RGMII clock",  r"rgmii_rxc",                         {0, 1}, "LVCMOS33", {"pclk": True, "clock": True}),
     ("RGMII",        r"rgmii_\w+(\[\d+\])?",               {0, 1}, "LVCMOS33", {}),
     ("management",   r"(mdc|mdio|phy_reset_n|program_n|led\[\d+\])", {4}, "LVCMOS33", {}),
-    ("flash",        r"flash_(cs_n|mosi|miso)",            {8},    "LVCMOS33", {}),
+    ("flash",        r"flash_cs_n",                        {8},    "LVCMOS33", {"function": "CSSPIN"}),
+    ("flash",        r"flash_mosi",                        {8},    "LVCMOS33", {"function": "MOSI"}),
+    ("flash",        r"flash_miso",                        {8},    "LVCMOS33", {"function": "MISO"}),
 ]
 
 VCCIO = {
@@ -213,6 +215,11 @@ def check(top, lpf, iodb):
             fail("not-pclk", f"{port} on {site} ({pin['function'] or 'no function'}) is not a PCLKT pin")
         if rules.get("pll_input") and not re.fullmatch(r"\w+_GPLL\dT_IN", pin["function"]):
             fail("not-pll-input", f"{port} on {site} ({pin['function'] or 'no function'}) is not a PLL input")
+        # A configuration pin must be the ball of that function, because
+        # the flash is wired to the master SPI balls for booting
+        if rules.get("function") and rules["function"] not in pin["function"].split("/"):
+            fail("wrong-function", f"{port} on {site} ({pin['function'] or 'no function'}) "
+                                   f"is not the {rules['function']} ball")
         if rules.get("clock") and ("PORT", port) not in frequencies:
             fail("no-frequency", f"clock input {port} has no FREQUENCY PORT constraint")
 

@@ -304,7 +304,7 @@ IOBUF PORT  "led[5]"                 IO_TYPE=LVCMOS33;
 # Configuration flash, bank 8
 # ----------------------------------------------------------------------------
 # The flash clock has no pin here. It leaves through USRMCLK on the CCLK ball.
-LOCATE COMP "flash_cs_n"             SITE "AB2";
+LOCATE COMP "flash_cs_n"             SITE "AA2";
 LOCATE COMP "flash_mosi"             SITE "AE2";
 
 IOBUF PORT  "flash_cs_n"             IO_TYPE=LVCMOS33;
