@@ -143,7 +143,11 @@ them.
 * A heartbeat follows within 64 words of the previous heartbeat or of the
   lane's alignment.
 * Probe words stop while the emulator is halted, and heartbeats and idle words
-  continue.
+  continue. Every heartbeat sent during a halt carries the halted cycle. A
+  lower one would hold the merge (7.1), the rings would fill and nothing would
+  release XOFF (11).
+* Idle words may be sent at any time outside a record or a heartbeat, and are
+  not probe words.
 * Any asserted XOFF halts every board of the emulator within 64 lane words.
   This is an assumed figure until the emulator team confirms it.
 
@@ -176,9 +180,9 @@ tap 127, so a span that touches either end is accepted only if it is at least
 32 taps wide, and any other span only if it is at least 16 taps. A failed
 training, a comma search without a comma in 128 words, and an alignment
 without three good heartbeats in 256 words each restart training with the
-comma search at a tap 32 higher. Because the first search is at the middle
-of the range, the eye of the offset it finds covers at least 64 scanned taps
-at any phase, so one scan is enough. Training takes about 2,500 words, within
+comma search at a tap 32 higher, modulo 128 (64, 96, 0, 32). Because the
+first search is at the middle of the range, the eye of the offset it finds
+covers at least 64 scanned taps at any phase, so one scan is enough. Training takes about 2,500 words, within
 the 3,000-word preamble of the stimulus cases.
 
 4.3 Alignment
@@ -202,10 +206,12 @@ or any K character in a heartbeat 1 or record position. It is counted once in
 ``CODE_ERRORS``, is not a probe word and is not written to the ring. It still
 takes its position, so a record spans six words and a heartbeat two. A record
 that holds an error word is discarded and counted in ``CRC_ERRORS``, and a
-heartbeat that holds one counts as a failed heartbeat. Symbols 1 to 3 of
-K27.7 and K28.0 words are not checked. Counters count only while the lane is
-aligned. After alignment the FIFO starts with the next good heartbeat after
-the aligning one.
+heartbeat that holds one counts as a failed heartbeat. In K27.7 and K28.0
+words, data other than D0.0 in symbols 1 to 3 is not checked, and a K
+character there makes an error word, so such a record start starts no record.
+Counters count only while the lane is aligned, and the error word or failed
+heartbeat that ends the alignment is still counted. After alignment the FIFO
+starts with the next good heartbeat after the aligning one.
 
 4.4 Silent lane
 ---------------
@@ -647,8 +653,15 @@ IPv4 (no options, don't-fragment set, TTL 64) and UDP. The card checks the
 FCS, the destination MAC (its own or broadcast for ARP), the IPv4 header
 checksum and the destination IP, and drops and counts everything else. A
 frame with RX_ER set or shorter than 64 bytes counts as an FCS error, and
-every other frame not taken counts in ``FRAMES_DROPPED``. The UDP
-checksum is sent as zero and ignored on receive. The card answers ARP
+every other frame not taken counts in ``FRAMES_DROPPED``. Among these are an
+IPv4 header with options, a fragment (more fragments set or a nonzero offset)
+and a frame with a byte other than 0x55 before its 0xD5. A preamble of any
+length is accepted, none included. The frame length has no upper limit, and
+bytes beyond the IPv4 total length are ignored. A frame of 1,600 bytes whose
+IPv4 and UDP lengths cover it therefore holds no datagram of 10.4 and counts
+in ``FRAMES_DROPPED``, while one that starts with a valid datagram is taken.
+False carrier and in-band status between frames are ignored and not counted.
+The UDP checksum is sent as zero and ignored on receive. The card answers ARP
 requests for its IP address and sends no other unsolicited frame.
 
 The card's UDP ports are shown in the table below.
@@ -670,7 +683,9 @@ the datagram as the log destination, and restarts its sequence numbers so
 that sequence 0 is the oldest unacknowledged slot. Every credit, status and
 log datagram carries the session. A credit from another session is ignored
 and counted, and answered with a status datagram that carries the card's own
-session, so a host learns at once that the card restarted. A card without a
+session, so a host learns at once that the card restarted. While a session is
+open, that datagram goes to the log destination, as every datagram of the
+session does, and not to the sender of the credit. A card without a
 session (session 0, as after a reset of ``core_clk`` or ``sdram_clk``) has no log
 destination, so it sends its status datagrams to the sender of the latest
 credit datagram that it received, at that sender's MAC, IP address and UDP
@@ -720,6 +735,11 @@ Type    Name           Fields after the first four bytes
 0x12    session open   next (4, 0), limit (4), flags (4, 0)
 0x13    register req   count n (1 to 32, 2 bytes), 0 (2), n operations of 8 bytes
 ======  =============  ============================================================
+
+Credits and session opens go to port 21077 with a UDP length of 24 bytes, and
+register requests to port 21076 with 16 + 8n. A datagram of another type, one
+whose version, count or length differs from its row and one that arrives at
+the other port are not taken, and count in ``FRAMES_DROPPED``.
 
 A register operation is an op byte (0x01 read, 0x02 write), a zero byte, a
 16-bit byte address and 32 bits of data. The response (type 0x03) echoes the
@@ -776,25 +796,25 @@ Address  Name                  Type  Reset       Content
 0x0004   ``VERSION``           RO    build       image version
 0x0008   ``CONTROL``           RW    0x0         resets: bit 0 lane A, 1 lane B, 2 SDRAM, 3 TX
 0x000C   ``STATUS``            RO    --          see the STATUS table below
-0x0010   ``PRE_LENGTH``        RW    256         pre window, 0 to 256
-0x0014   ``POST_LENGTH``       RW    64          post window, 0 to 64
+0x0010   ``PRE_LENGTH``        RW    256         pre window, 0 to 256, bits 8:0
+0x0014   ``POST_LENGTH``       RW    64          post window, 0 to 64, bits 7:0
 0x0018   ``LANE_ENABLE``       RW    0xFFFFFF    bit per lane, 0 drops the lane
 0x001C   ``XOFF_ENABLE``       RW    0xF         bit per XOFF output
 0x0020   ``RING_THRESHOLD``    RW    96          free ring words for XOFF
 0x0024   ``QUEUE_THRESHOLD``   RW    13          free record places for XOFF
-0x0028   ``SPILL_RAISE``       RW    61440       slots for XOFF on
-0x002C   ``SPILL_RELEASE``     RW    49152       slots for XOFF off
-0x0030   ``SLOT_TIMEOUT``      RW    1000        partial slot close, us
-0x0034   ``RESEND_TIMEOUT``    RW    20          ms
-0x0038   ``STATUS_INTERVAL``   RW    1000        us
+0x0028   ``SPILL_RAISE``       RW    61440       slots for XOFF on, bits 31:0
+0x002C   ``SPILL_RELEASE``     RW    49152       slots for XOFF off, bits 31:0
+0x0030   ``SLOT_TIMEOUT``      RW    1000        partial slot close, us, bits 15:0
+0x0034   ``RESEND_TIMEOUT``    RW    20          ms, bits 31:0
+0x0038   ``STATUS_INTERVAL``   RW    1000        us, bits 31:0
 0x0040   ``CARD_IP``           RW    0xC0A80132  card IPv4 address
-0x0044   ``CARD_MAC_HIGH``     RW    0x0000020A  bits 47 to 32
+0x0044   ``CARD_MAC_HIGH``     RW    0x0000020A  address bits 47 to 32, in bits 15:0
 0x0048   ``CARD_MAC_LOW``      RW    0x54524300  bits 31 to 0
 0x0050   ``COUNTER_CLEAR``     WO    --          write 1 to clear: bit 0 lane, 1 global
 0x0060   global counters       RO    0           section 13
 0x0100   lane counters         RO    0           lane n at 0x0100 + 0x40 n
-0x0800   ``FLASH_CONTROL``     RW    0           section 14
-0x0804   ``FLASH_ADDRESS``     RW    0           byte address
+0x0800   ``FLASH_CONTROL``     RW    0           section 14, bits 1:0
+0x0804   ``FLASH_ADDRESS``     RW    0           byte address, bits 23:0
 0x0808   ``FLASH_STATUS``      RO    0           busy, error, region fault
 0x0900   flash page buffer     RW    0           256 bytes
 0x0FFC   ``RELOAD``            WO    --          0x52454C44 drives PROGRAMN
@@ -814,9 +834,12 @@ Bit    Meaning
 9      session open
 =====  ==============================
 
-A ``PRE_LENGTH`` above 256 or a ``POST_LENGTH`` above 64 is stored as 256 or
-64. A read of a write-only register returns 0 with status 0, and an
-operation byte other than 0x01 or 0x02 gets status 1. A write to ``RELOAD``
+A value above 256 in bits 8:0 of ``PRE_LENGTH``, or above 64 in bits 7:0 of
+``POST_LENGTH``, is stored as 256 or 64. The bits above are ignored, so a
+write of 0x1000 stores 0. The spill marks take effect as at most 131,071
+slots, and ``RESEND_TIMEOUT`` and ``STATUS_INTERVAL`` as at most 65,535. A
+read of a write-only register returns 0 with status 0, and an operation byte
+other than 0x01 or 0x02 gets status 1. A write to ``RELOAD``
 of any value other than 0x52454C44 is ignored.
 
 The flash registers work as shown in the table below.
@@ -825,7 +848,9 @@ The flash registers work as shown in the table below.
 Register           Use
 =================  ==================================================================
 ``FLASH_CONTROL``  write 1 to read 256 bytes into the page buffer, 2 to erase the
-                   64 KiB sector, 3 to program the page; a read returns the last one
+                   64 KiB sector or 3 to program the page. Only bits 1:0 are kept,
+                   so 7 programs the page and 4 starts nothing. A read returns the
+                   last operation started.
 ``FLASH_STATUS``   bit 0 busy, bit 1 error (a flash register written while busy, the
                    write is ignored), bit 2 region fault; bits 1 and 2 clear on the
                    next accepted start
@@ -850,9 +875,10 @@ The register unit issues one slot per cycle into each chain. A slot carries
 the next position of both counter sweeps of section 13 and at most one
 register request with a 4-bit tag. The slice of the addressed lane writes
 its answer and status into the slot, which returns with its tag. Writes to
-any address of a lane block and reads of ``LANE_STATE`` go to the lane. The
-other reads of a lane block are served from the counter RAM of the register
-unit (section 13).
+offsets 0x00 to 0x34 of a lane block and reads of ``LANE_STATE`` go to the
+lane. The other reads of those offsets are served from the counter RAM of the
+register unit (section 13). Offsets 0x38 and 0x3C of a lane block, like every
+address that is not word aligned, answer reads and writes with status 1.
 
 A lane operation is answered within the number of core cycles shown in the
 table below, counted from the cycle in which its operation word is taken to
@@ -952,10 +978,12 @@ last count as zero. A mark that is still owed when the next lane reset
 freezes the copy stays, because the count held then is also counted from
 zero. Every count needs an aligned lane, and a lane retrains
 for more than 2,560 lane cycles after its reset, so no count moves more than
-half its range before that poll. A lane domain reset or a clock stop is counted in ``DROPS``,
-not in ``ALIGNMENT_LOSSES``. Lane counters count in the lane domain in
-small Gray counters, which the lane's register slice synchronizes to
-``core_clk``. The statistics engine polls them through the lane chain of
+half its range before that poll. A lane domain reset or a clock stop is
+counted in ``DROPS``, not in ``ALIGNMENT_LOSSES``. Every leaf leaves a core
+reset joined and drops at once, because its link clock is not yet reported
+present, so ``DROPS`` reads 1 for every lane after a core reset. Lane
+counters count in the lane domain in small Gray counters, which the lane's
+register slice synchronizes to ``core_clk``. The statistics engine polls them through the lane chain of
 section 12.1 and adds them into 32-bit counters in RAM. Each lane counter is
 polled once in every 192 core cycles, and a counter read returns the value
 written at its next poll, within 200 core cycles. A poll result reaches the
@@ -1060,8 +1088,12 @@ Set). The flash controller
 reaches the flash through USRMCLK after configuration. It reads, erases 64 KiB
 sectors and programs 256-byte pages, and only erases and programs addresses
 below 0x700000. A request outside that region sets the region fault bit and
-does nothing. A write of 0x52454C44 to ``RELOAD`` drives PROGRAMN low for 1 us
-after the register response has been sent.
+does nothing. The controller sends the commands 03h (read), 06h (write
+enable), D8h (64 KiB sector erase), 02h (page program) and 05h (read status),
+each with its own chip select. An erase or program is 06h and then D8h or
+02h, after which 05h is repeated until the write-in-progress bit is clear. A
+write of 0x52454C44 to ``RELOAD`` drives PROGRAMN low for 1 us after the
+register response has been sent.
 
 An update is loaded as follows. The host erases the 64 KiB sectors of
 the update region that the new image needs, programs it in 256-byte pages
@@ -1115,10 +1147,11 @@ output is deasserted. ``XOFF_ENABLE`` applies in every case.
 
 While ``CONTROL`` bit 3 is set, the register bus carries out every request
 and drops its response whole, and a response in progress when the bit is set
-loses its remaining words. After the bit is cleared the next response waits
-for the response FIFO to leave reset and is written in the first cycle it
-accepts. ``SLOTS_SENT`` continues across a reset of ``tx_clk``. A ``RELOAD``
-whose response is dropped this way reloads at once.
+loses its remaining words. The response of the request that clears the bit is
+dropped too. After the bit is cleared the next response waits for the
+response FIFO to leave reset and is written in the first cycle it accepts.
+``SLOTS_SENT`` continues across a reset of ``tx_clk``. A ``RELOAD`` whose
+response is dropped this way reloads at once.
 
 A register request to a lane whose lane domain is in reset is answered at
 once with status 3, as section 12.2 sets out, and never waits in a lane
