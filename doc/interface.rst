@@ -320,7 +320,9 @@ Case                                                    Outcome
 counter clear and a hardware increment in one cycle     the counter holds the increment, no event is missed
 register write of a counter                             ignored with status 2, counters are read only
 credit and replay start in one cycle                    the credit is applied first, the replay starts from the new acknowledged point
-a credit during a replay                                the replay continues from the later of its position and the acknowledged point
+a credit during a replay                                the slots already fetched for the transmit path, at most three with the
+                                                        one being sent, still go out, and the replay then fetches from the later
+                                                        of its next slot and the acknowledged point
 drop and release at a leaf in one cycle                 the release completes, the drop serves the remaining entries
 drop cause while a leaf waits for its join grant        the leaf joins with its heartbeat and drops again after F returns
 core reset while an event is in the merge tree          the event is lost, its record may already be returned as consumed
