@@ -108,9 +108,39 @@ without an edge, and present again after 4 edges. The counter has no reset
 because the monitored domain is held in reset while its clock is absent, and a
 reset counter would never show the clock return.
 
-A stopped link clock is therefore reported between 1.0 us and 1.1 us after its
-last edge, and the leaf has the remaining 0.9 us of the specification's 2 us to
-drop the lane.
+A stop of the monitored clock, from its last edge to its first edge after the
+stop, makes one interval between toggle edges as long as the stop plus 7
+clock periods, whatever the counter held, because the toggle moves on every
+eighth edge and a returning clock is seen only at its next toggle edge. Each
+toggle edge is seen on the first core edge after it, and two seen edges 76
+core cycles apart or more report the loss. An interval shorter than 75 core
+cycles (1,000 ns) is therefore never reported and one longer than 76 core
+cycles (1,013.3 ns) always is, to within the synchronizer's resolution
+window. The limits of the two monitors are shown in the table below.
+
+==========  ======================  ===============================  ===============================
+Monitor     Monitored clock         Never reported, stop below       Always reported, stop above
+==========  ======================  ===============================  ===============================
+link A, B   lane clock, 10 ns       1,000 - 7 x 10 = 930 ns          1,013.3 - 7 x 10 = 943 ns
+RXC         ``rx_clk``, 8 ns        1,000 - 7 x 8 = 944 ns           1,013.3 - 7 x 8 = 957 ns
+==========  ======================  ===============================  ===============================
+
+The lane clock is the link clock divided by two, so a stop of the link clock
+gives a lane clock stop 5 ns longer, and the limits of the link clock itself
+are 925 ns and 938 ns. A clock that stops for good is reported 78 to 79 core
+cycles (1,040 to 1,053 ns) after its last toggle edge, which comes up to 7
+periods before its last edge. The report comes 970 to 1,053 ns after the
+last lane clock edge, which leaves the leaf at least 0.94 us of the
+specification's 2 us to drop the lane.
+
+A link clock stop below the limit resets nothing, and the lanes of the side
+run on. The first clock edge after the stop samples the bits in flight in
+each lane's DELAYF, so a lane whose delay spans a sampling edge loses one bit
+and takes another twice. Such a lane sees one or two corrupted words, which
+are handled as line errors (TRC Mismatch Logger Specification, section 4.3).
+An error word is counted and left out of the ring, so a window across the
+stop misses a word, and a corrupted word that still decodes is written as a
+probe word.
 
 5. Resets
 =========
