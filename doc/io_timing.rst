@@ -25,13 +25,13 @@ The interfaces and their results are shown in the table below.
 Interface              Rate       Capture                              Worst margin
 =====================  =========  ===================================  ======================================
 LVDS lanes             400 Mb/s   IDDRX2F, trained DELAYF tap          467 ps each side, -13 ps at a 16-tap span
-SDRAM commands, write  100 MHz    SDRAM clock 180 degrees late         3.0 ns setup, 3.7 ns hold
-SDRAM read             100 MHz    PIO input register, ``sdram_clk``    3.0 ns setup, 0.0 ns hold (section 3.3)
+SDRAM commands, write  100 MHz    SDRAM clock 225 degrees late         4.25 ns setup, 2.45 ns hold
+SDRAM read             100 MHz    PIO input register, ``sdram_clk``    1.75 ns setup, 1.25 ns hold
 RGMII transmit         125 MHz    PHY, TXC from the 90 degree clock    0.4 ns setup and hold
 RGMII receive          125 MHz    IDDRX1F on RXC, PHY adds the delay   0.3 ns setup and hold
 SPI flash              18.75 MHz  fabric register on ``core_clk``      2.7 ns read setup
 MDC and MDIO           --         not used                             --
-XOFF outputs           level      lane clock register                  about 30 words of the 32-word allowance
+XOFF outputs           level      ``core_clk`` register                about 29 words of the 32-word allowance
 =====================  =========  ===================================  ======================================
 
 2. LVDS Lanes
@@ -76,8 +76,8 @@ but it costs the lane its alignment.
 contains at least one whole eye. Note that the taps then do not close a
 circle over one bit. Tap 127 lies 0.7 ns into the next bit from tap 0, and a
 span counted across the wrap from tap 127 to tap 0 joins two points that are
-not neighbours. The proposed specification change in section 8 removes the
-wrap.
+not neighbours. The training therefore counts spans from tap 0 to tap 127
+only (TRC Mismatch Logger Specification, section 4.2).
 
 2.3 Link clock
 --------------
@@ -95,14 +95,31 @@ link clock adds to the jitter of the table above and is included in its
 ------------
 
 The controller runs on ``sdram_clk`` (100 MHz, PLL 2 CLKOP). The SDRAM clock
-pin is driven by an ODDRX1F on ``sdram_clk_shifted`` (CLKOS, 180 degrees, so
-5.0 ns late), so that the SDRAM samples commands and write data half a cycle
-after they leave. The controller uses CAS latency 2. The budget below holds
-only when every command, address, DQM and DQ output and the DQ input use the
-I/O registers of their PIO (ODDRX1F with equal inputs for an output, IDDRX1F
-for the input), because a fabric register at a pin adds 1 ns to 3 ns of
-unconstrained routing. ``trc_sdram``, which drives the pins, must be written
-that way.
+pin is driven by an ODDRX1F on ``sdram_clk_shifted`` (CLKOS, 225 degrees, so
+6.25 ns late), so that the SDRAM samples commands and write data 6.25 ns
+after they leave. Every command, address, DQM and DQ output, every DQ output
+enable and every DQ input has its register in the IOLOGIC of its own PIO
+(``trc_sdram_io``), because a fabric register at a pin would add 1 ns to 3 ns
+of unconstrained routing. The clock pin leaves through an IOLOGIC cell as
+well, so the clock and the pins that it samples have the same cell delay.
+
+The controller is built for the SDRAM timing shown in the table below, in
+cycles of the 10 ns ``sdram_clk``. A part must meet every figure at 100 MHz.
+
+===================================  ==========  =======================================================
+Parameter                            Controller  Note
+===================================  ==========  =======================================================
+CAS latency                          2           set in the mode register
+burst length                         8           sequential, burst writes
+tRCD, ACTIVATE to READ or WRITE      2 cycles    20 ns
+tRP, PRECHARGE to ACTIVATE           2 cycles    20 ns, auto precharge on the last column
+tWR, last write data to PRECHARGE    2 cycles    20 ns
+tRRD, ACTIVATE to ACTIVATE           2 cycles    20 ns, other bank
+tMRD, mode register to command       2 cycles    most parts give it in cycles
+tRFC, REFRESH to command             7 cycles    70 ns
+refresh interval                     780 cycles  7.8 us, each refresh issued after the burst in progress
+refreshes at initialisation          8           after 20,000 cycles (200 us) and a PRECHARGE of all banks
+===================================  ==========  =======================================================
 
 The device and part figures used in sections 3.2 and 3.3 are shown in the
 table below.
@@ -118,46 +135,48 @@ PIO input register hold          1.0 ns           (A) same table, primary clock
 board delay, each way            0.5 ns           (A) about 75 mm of trace
 SDRAM input setup (tIS)          1.5 ns           (A) typical 64 MiB x32 SDR SDRAM, -7 speed grade
 SDRAM input hold (tIH)           0.8 ns           (A) the same part
-access time, CL 2 (tAC)          6.0 ns           (A) the same part
-output hold (tOH)                2.5 ns           (A) the same part
+access time, CL 2 (tAC)          6.0 ns           (A) the same part, from clock edge CL - 1
+output hold (tOH)                2.5 ns           (A) the same part, after clock edge CL
 ===============================  ===============  ============================================================
 
 3.2 Commands and write data
 ---------------------------
 
-A command or write word leaves its PIO register at a ``sdram_clk`` edge and
-the SDRAM clock edge that samples it leaves its own ODDRX1F 5.0 ns later.
+A command or write word leaves its PIO register at a ``sdram_clk`` edge, and
+the SDRAM clock edge that samples it leaves its own ODDRX1F 6.25 ns later.
 Both paths have the same cell and board delay, so only their skew (0.5 ns A)
-counts. The setup margin is 5.0 - 1.5 - 0.5 = 3.0 ns and the hold margin,
-with the next word launched 10 ns after the first, is 5.0 - 0.8 - 0.5 =
-3.7 ns.
+counts. The setup margin is 6.25 - 1.5 - 0.5 = 4.25 ns and the hold margin,
+with the next word launched 10 ns after the first, is 10 - 6.25 - 0.8 - 0.5 =
+2.45 ns.
 
 3.3 Read capture
 ----------------
 
-Times below are counted from the ``sdram_clk`` edge that launches the read
-command. The SDRAM clock edge n reaches the SDRAM at 10 n + 5.0 + 3.0 ns on
-average (clock-to-out 2.5 to 4.5 ns plus 0.5 ns of board). Data of CAS
-latency 2 is driven from edge 2 and held past edge 3, so at the FPGA pins it
-is valid within the window shown in the table below.
+Times below are counted from the ``sdram_clk`` edge at which the PIO register
+launches the read command. SDRAM clock edge n, where edge 0 samples the
+command, reaches the SDRAM 10 n + 6.25 ns later plus 2.5 to 4.5 ns of
+clock-to-out and 0.5 ns of board. At CAS latency 2 the SDRAM drives a word
+tAC after edge 1 and holds it tOH after edge 2, as JEDEC SDR SDRAM does. The
+PIO input register captures it CAS latency plus one cycle after the command
+leaves, and ``trc_sdram_io`` delays the controller's read strobe by its two
+pin register stages to meet it. The first word is therefore valid at the FPGA
+pins within the window shown in the table below, and each later word of the
+burst 10 ns after the one before, with the same margins.
 
 ========================================  =============================================  ========
 Limit                                     Arithmetic                                     Time
 ========================================  =============================================  ========
-data valid, latest                        20 + 5.0 + 4.5 + 0.5 + 6.0 + 0.5               36.5 ns
-data held, earliest                       30 + 5.0 + 2.5 + 0.5 + 2.5 + 0.5               41.0 ns
-capture edge                              CAS latency plus two cycles                    40.0 ns
-setup margin                              40.0 - 36.5 - 0.5                              3.0 ns
-hold margin                               41.0 - 40.0 - 1.0                              0.0 ns
+data valid, latest                        10 + 6.25 + 4.5 + 0.5 + 6.0 + 0.5              27.75 ns
+data held, earliest                       20 + 6.25 + 2.5 + 0.5 + 2.5 + 0.5              32.25 ns
+capture edge                              CAS latency plus one cycle                     30.0 ns
+setup margin                              30.0 - 27.75 - 0.5                             1.75 ns
+hold margin                               32.25 - 30.0 - 1.0                             1.25 ns
 ========================================  =============================================  ========
 
-The window is 4.5 ns wide and sits late against the capture edge. Moving the
-SDRAM clock to 225 degrees (6.25 ns) moves the window 1.25 ns later and gives
-1.75 ns of setup and 1.25 ns of hold on the read, while the command setup
-becomes 6.25 - 1.5 - 0.5 = 4.25 ns and the command hold 10 - 6.25 - 0.8 - 0.5
-= 2.45 ns. 225 degrees is 3.75 cycles of the 1.667 ns VCO, which CPHASE and
-FPHASE can set (CPHASE 5 + 3, FPHASE 6). The phase should be chosen once the
-part and the board are fixed, because the assumed figures decide it.
+The window is 4.5 ns wide. With the clock pin at 180 degrees it would lie
+1.25 ns earlier and leave 3.0 ns of setup and no hold margin, so the design
+uses 225 degrees (CPHASE 5 + 3, FPHASE 6). The assumed figures decide the
+phase, which must be checked again once the part and the board are fixed.
 
 4. RGMII
 ========
@@ -238,39 +257,41 @@ settings. Neither pin has a timing budget.
 7. XOFF Outputs
 ===============
 
-XOFF is a level. Each side drives its two XOFF pairs from a register in its
-lane clock (TRC Mismatch Logger Specification, section 11). The ring
+XOFF is a level. Each side drives its two XOFF pairs from registers in
+``core_clk`` (``trc_xoff``). The requests of the six lanes of a group are
+combined in a lane clock register and reach ``core_clk`` through a two-flop
+synchronizer (TRC Mismatch Logger Clock and Reset Plan, section 6). The ring
 threshold of 96 free words gives the emulator 64 words to halt, which is the
-specification's assumed figure, and gives the card 32 words (3.2 us) from the
-ring count to the pin. The card path is shown in the table below.
+specification's assumed figure, and gives the card 32 words (3.2 us) from
+the ring count to the pin. The words that the lane receiver still holds when
+the count is made come out of the card's share too. The card path is shown
+in the table below, with a lane cycle of 10 ns, a core cycle of 13.3 ns and a
+lane word every 100 ns.
 
-======================================  ===============  ==================================================
-Step                                    Delay            Note
-======================================  ===============  ==================================================
-free ring count to ``xoff_request``     up to 2 cycles   lane clock registers
-``xoff_request`` to the XOFF register   1 cycle          ``trc_xoff``
-LVDS output buffer and board            under 10 ns      (A)
-spill level to the lane clock           3 cycles         ``trc_sync``, only for the spill part
-total, lane part                        under 0.1 word   40 ns of the 3.2 us allowance
-======================================  ===============  ==================================================
+==================================  ==============  =======  ============================================
+Step                                Cycles          Time     Note
+==================================  ==============  =======  ============================================
+lane pin to ring write              about 17 lane   170 ns   IDDRX2F, gearbox, decode and parser registers
+ring write to ``xoff_request``      2 lane          20 ns    free ring count and compare
+group request register              1 lane          10 ns    OR of six lanes in ``trc_xoff``
+route to the synchronizer           --              10 ns    (A) level crossing with no routed bound
+wait for the sampling core edge     up to 2 core    26.7 ns  one more when the synchronizer resolves late
+synchronizer output, XOFF register  2 core          26.7 ns  ``trc_sync``, ``trc_xoff``
+route, LVDS output buffer, board    --              10 ns    (A)
+total                               --              273 ns   2.7 words
+==================================  ==============  =======  ============================================
 
-The lane part leaves about 30 words of the 32-word allowance. The 64-word
-halt is the emulator's figure and is not checked by the card.
+The card takes 2.7 words and leaves about 29 words of the 32-word allowance.
+The spill level reaches the XOFF register through the same synchronizer
+within 4 core cycles. The 64-word halt is the emulator's figure and is not
+checked by the card.
 
-8. Tap Wrap
-===========
-
-The eye training of the TRC Mismatch Logger Specification, section 4.2,
-counts spans across the wrap from tap 127 to tap 0. That is right only when
-128 taps equal one bit, and 128 taps of 25 ps (A) cover 3.2 ns against a
-2.5 ns bit. Because the scan then always holds a whole eye, the wrap should be
-dropped and spans counted from tap 0 to tap 127 only.
-
-9. Not Checked
+8. Not Checked
 ==============
 
 No figure of this document comes from a measurement, and none of the device
 figures has been read from the data sheet tables while writing it. The
 nextpnr reports give the fabric side of every path but not the pin side, so
-the margins above are hand figures only. ``trc_sdram`` does not exist yet, so
-the requirement of section 3.1 on PIO registers is not yet met or checked.
+the margins above are hand figures only. ``make check-io-registers`` checks
+that every SDRAM, RGMII and lane pin has its register in its own IOLOGIC on
+the clock that its budget assumes, but it checks no delay.
