@@ -133,8 +133,8 @@ periods before its last edge. The report comes 970 to 1,053 ns after the
 last lane clock edge, which leaves the leaf at least 0.94 us of the
 specification's 2 us to drop the lane.
 
-A link clock stop below the limit resets nothing, and the lanes of the side
-run on. The first clock edge after the stop samples the bits in flight in
+A link clock stop that the monitor does not report resets nothing, and the
+lanes of the side run on. The first clock edge after the stop samples the bits in flight in
 each lane's DELAYF, so a lane whose delay spans a sampling edge loses one bit
 and takes another twice. Such a lane sees one or two corrupted words, which
 are handled as line errors (TRC Mismatch Logger Specification, section 4.3).
