@@ -362,4 +362,79 @@ module trc_rgmii_host #(
         end
     endtask
 
+    // ------------------------------------------------------------------------
+    // Frame destinations
+    // ------------------------------------------------------------------------
+
+    // Every whole frame from the card is read a second time for its
+    // addresses, so that a datagram sent anywhere but to this host is named
+    // and counted. The first log datagram after resume_armed is set keeps
+    // its session, sequence and arrival time, and clears the flag.
+    int          misdirected      = 0;
+    string       misdirected_text = "";
+    int          watched_logs     = 0;
+    bit          resume_armed     = 1'b0;
+    logic [15:0] resume_session   = 16'h0;
+    int unsigned resume_sequence  = 0;
+    realtime     resume_at        = 0;
+    bytes_t      watched;
+
+    function automatic string mac_text(logic [47:0] value);
+        return $sformatf("%02x:%02x:%02x:%02x:%02x:%02x", value[47:40], value[39:32], value[31:24],
+                         value[23:16], value[15:8], value[7:0]);
+    endfunction
+
+    function automatic void note_destination(bytes_t wire_bytes);
+        bytes_t      frame;
+        logic [31:0] fcs;
+        logic [47:0] destination_mac;
+        logic [31:0] destination_ip;
+        logic [15:0] source_port, destination_port, udp_length;
+
+        if (wire_bytes.size() < 8 + 64 || wire_bytes[7] != 8'hD5) return;
+        for (int index = 8; index < wire_bytes.size() - 4; index++) frame.push_back(wire_bytes[index]);
+        for (int index = 0; index < 4; index++) fcs[8*index +: 8] = wire_bytes[wire_bytes.size() - 4 + index];
+        if (fcs != crc32(frame)) return;
+
+        destination_mac = {frame[0], frame[1], frame[2], frame[3], frame[4], frame[5]};
+        if ({frame[12], frame[13]} == 16'h0806) begin
+            if (destination_mac != HOST_MAC) begin
+                misdirected++;
+                misdirected_text = $sformatf("ARP reply to MAC %s", mac_text(destination_mac));
+                $display("host: %s", misdirected_text);
+            end
+            return;
+        end
+
+        destination_ip   = {frame[30], frame[31], frame[32], frame[33]};
+        source_port      = {frame[34], frame[35]};
+        destination_port = {frame[36], frame[37]};
+        udp_length       = {frame[38], frame[39]};
+        if (destination_mac != HOST_MAC || destination_ip != HOST_IP || destination_port != HOST_PORT) begin
+            misdirected++;
+            misdirected_text = $sformatf("%0d-byte datagram from port %0d to MAC %s, IP %0d.%0d.%0d.%0d, port %0d",
+                                         udp_length - 16'd8, source_port, mac_text(destination_mac),
+                                         destination_ip[31:24], destination_ip[23:16], destination_ip[15:8],
+                                         destination_ip[7:0], destination_port);
+            $display("host: %s", misdirected_text);
+        end else if (source_port == 16'd21077 && frame[42] == 8'h01) begin
+            watched_logs++;
+            if (resume_armed) begin
+                resume_session  = {frame[44], frame[45]};
+                resume_sequence = {frame[46], frame[47], frame[48], frame[49]};
+                resume_at       = $realtime;
+                resume_armed    = 1'b0;
+            end
+        end
+    endfunction
+
+    always @(negedge rgmii_txc) begin
+        if (low_enable) begin
+            watched.push_back({rgmii_txd, low_nibble});
+        end else if (watched.size() != 0) begin
+            note_destination(watched);
+            watched.delete();
+        end
+    end
+
 endmodule
