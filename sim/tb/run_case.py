@@ -45,6 +45,7 @@ CASE_SETTINGS = {
     "reset_lane_a_core": {"slot_timeout_us": 5},
     "credit_loss": {"credit_period_us": 50},
     "reset_sdram_credit": {"credit_period_us": 20},
+    "reset_rx_cut_request": {"start_session": 0},
 }
 
 
@@ -85,6 +86,10 @@ def fault_lines(case: Path) -> list:
             lines.append((kind, -1, fault["word"], 0, fault["pre"], fault["post"]))
         elif kind == "credit_drop":
             lines.append((kind, -1, 0, 0, fault["credit"], 0))
+        elif kind == "rx_stop_tx_reset":
+            lines.append((kind, -1, fault["word"], fault["length"], fault["tx_word"], fault["tx_length"]))
+        elif kind == "rx_stop_request":
+            lines.append((kind, -1, fault["word"], fault["steps"], fault["stop_ps"], fault["step_ps"]))
         elif kind == "reset_sdram":
             trigger = fault.get("trigger", "control")
             if trigger not in SDRAM_TRIGGERS:
@@ -118,7 +123,8 @@ def run_simulation(arguments, case: Path, out: Path) -> float:
     plusargs = [f"+case={case.resolve()}", f"+lanes={(out / 'lanes').resolve()}", "+out=.",
                 f"+timeout_us={timeout}", f"+quiet_us={quiet}", f"+slot_timeout_us={slot_timeout}",
                 f"+credit_period_us={settings.get('credit_period_us', 100)}",
-                f"+pre={config['pre']}", f"+post={config['post']}"]
+                f"+pre={config['pre']}", f"+post={config['post']}",
+                f"+start_session={settings.get('start_session', 1)}"]
     if arguments.coverage:
         plusargs.append(f"+verilator+coverage+file+{Path(arguments.coverage).resolve()}")
 

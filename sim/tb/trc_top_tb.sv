@@ -12,6 +12,7 @@ module trc_top_tb;
     // Register map
     localparam logic [15:0] REG_ID              = 16'h0000;
     localparam logic [15:0] REG_CONTROL         = 16'h0008;
+    localparam logic [15:0] REG_CARD_MAC_LOW    = 16'h0048;
     localparam logic [15:0] REG_PRE_LENGTH      = 16'h0010;
     localparam logic [15:0] REG_POST_LENGTH     = 16'h0014;
     localparam logic [15:0] REG_SLOT_TIMEOUT    = 16'h0030;
@@ -57,6 +58,7 @@ module trc_top_tb;
     int    credit_period_us   = 100;
     int    pre_length         = 256;
     int    post_length        = 64;
+    int    start_session      = 1;
     bit    settings_ready     = 1'b0;
     int    error_count        = 0;
 
@@ -89,6 +91,7 @@ module trc_top_tb;
         void'($value$plusargs("credit_period_us=%d", credit_period_us));
         void'($value$plusargs("pre=%d", pre_length));
         void'($value$plusargs("post=%d", post_length));
+        void'($value$plusargs("start_session=%d", start_session));
 
         file = $fopen({out_dir, "/faults.txt"}, "r");
         if (file == 0) $fatal(1, "tb: cannot open %s/faults.txt", out_dir);
@@ -961,6 +964,318 @@ module trc_top_tb;
     endtask
 
     // ========================================================================
+    // Receive resets against the log stream and the register bus
+    // ========================================================================
+    // Edges of RXC as the card receives it. The RXC monitor divides RXC by
+    // 16 in a counter without reset, so this count gives the phase of the
+    // toggle that the monitor samples.
+    int rxc_edges = 0;
+
+    always @(posedge rgmii_rxc) rxc_edges++;
+
+    // RXC stop after a frame
+    // RXC stops 16 ns after RX_CTL falls at the end of the frame. It returns
+    // after the stop time with a whole low phase, as a PHY's clock does, so
+    // the return falls on the host's 8 ns grid.
+    bit      cut_armed       = 1'b0;
+    longint  cut_stop_ps     = 0;
+    realtime cut_stopped_at  = 0;
+    realtime cut_returned_at = 0;
+    realtime rx_reset_at     = 0;
+    int      cut_divider     = -1;
+
+    always @(negedge rx_rst_n) rx_reset_at = $realtime;
+
+    initial forever begin
+        wait (cut_armed);
+        @(negedge rgmii_rx_ctl);
+        #16ns;
+        rxc_running    = 1'b0;
+        cut_stopped_at = $realtime;
+`ifndef NETLIST
+        cut_divider = int'(dut.clocks.rx_monitor.divider);
+`endif
+        #(cut_stop_ps * 1ps);
+        if (host_rxc) @(negedge host_rxc);
+        rxc_running     = 1'b1;
+        cut_returned_at = $realtime;
+        cut_armed       = 1'b0;
+    end
+
+    always @(host.misdirected)
+        if (host.misdirected != 0)
+            $display("tb: the card sent a frame elsewhere than the host, a %s %t", host.misdirected_text, $realtime);
+
+    // Datagrams taken by the register unit
+    // Reported as evidence only. A datagram whose word count does not match
+    // its operation count is shown when the next one starts.
+`ifndef NETLIST
+    int taken_words = 0;
+    int taken_count = 0;
+
+    always @(posedge dut.core_clk)
+        if (dut.request_valid_rx && dut.request_ready_rx) begin
+            if (dut.request_data_rx[32]) begin
+                if (taken_words != 0 && taken_words != 5 + 2 * taken_count)
+                    $display("tb: the register unit took a datagram of %0d words with an operation count of %0d %t",
+                             taken_words, taken_count, $realtime);
+                taken_words = 0;
+            end
+            if (taken_words == 4) taken_count = int'(dut.request_data_rx[31:16]);
+            taken_words++;
+        end
+`endif
+
+    // Receive reset, then transmit reset
+    // The session open's sender must outlive the receive reset, so the log
+    // stream resumes after the transmit reset. Slots wait then, so a
+    // datagram is due within one status interval, the credit that answers
+    // it and a slot, far inside 100 us of the write that clears CONTROL.
+    localparam int RESUME_US = 100;
+
+    task automatic rx_then_tx(input int word, input int length, input int tx_word, input int tx_length);
+        logic [63:0] operations [$];
+        int          logs;
+        int          statuses;
+        int unsigned host_next;
+        realtime     cleared_at;
+
+        wait_word(word);
+        if (host.watched_logs == 0) fail("no log datagram arrived before the receive reset");
+        rxc_running = 1'b0;
+        $display("RESET rx asserted by stopping RXC for %0d words after %0d log datagrams %t", length,
+                 host.watched_logs, $realtime);
+        #(length * 100ns);
+        rxc_running = 1'b1;
+        logs = host.watched_logs;
+
+        // CONTROL bit 3 as in control_reset, with the clear timed here
+        wait_word(tx_word);
+        while (register_busy) #100ns;
+        $display("tb: %0d log datagrams between RXC's return and the transmit reset %t", host.watched_logs - logs,
+                 $realtime);
+        if (host.watched_logs == logs)
+            fail("no log datagram arrived between the receive reset and the transmit reset");
+        $display("RESET tx asserted by CONTROL %t", $realtime);
+        operations.push_back({OP_WRITE, 8'h00, REG_CONTROL, 32'h8});
+        host.send_register_request(16'hFFFF, operations);
+        #(tx_length * 100ns);
+
+        statuses          = host.status_datagrams;
+        host_next         = host.next_sequence;
+        host.resume_armed = 1'b1;
+        cleared_at        = $realtime;
+        register_write(REG_CONTROL, 32'h0);
+`ifndef NETLIST
+        $display("tb: spill ring after the transmit reset: written %0d, sent %0d, acknowledged %0d %t",
+                 dut.spill.manager.written, dut.spill.manager.sent, dut.spill.manager.acked, $realtime);
+`endif
+        while (host.resume_armed && $realtime - cleared_at < RESUME_US * 1us) #100ns;
+        if (host.resume_armed || host.resume_at - cleared_at > RESUME_US * 1us) begin
+            fail($sformatf("no log datagram within %0d us of the transmit reset while slots wait, %0d status datagrams since, the host holds slots 0 to %0d of session %0d",
+                           RESUME_US, host.status_datagrams - statuses, host_next - 1, host.session));
+            host.resume_armed = 1'b0;
+        end else begin
+            $display("tb: log datagrams resumed %0d ns after CONTROL was cleared, at slot %0d of session %0d, the host holding slots 0 to %0d %t",
+                     longint'((host.resume_at - cleared_at) / 1ns), host.resume_sequence, host.resume_session,
+                     host_next - 1, $realtime);
+            if (host.resume_session != host.session || host.resume_sequence > host_next)
+                fail($sformatf("log datagrams resumed at slot %0d of session %0d, past the host's next slot %0d of session %0d",
+                               host.resume_sequence, host.resume_session, host_next, host.session));
+        end
+    endtask
+
+    // Request cut by a receive reset
+    // The receive reset ends less than 1 us after RXC returns, so the read
+    // sent 2 us after the return is received whole. Its request and response
+    // frames take under 1 us each, so it is due within 10 us of the return.
+    // It is sent again every 15 us, which shows when a card that failed
+    // takes requests again.
+    localparam int CUT_RETRY_US  = 15;
+    localparam int CUT_ANSWER_US = 10;
+    localparam int CUT_WAIT_US   = 1000;
+
+    // A one-operation request is 72 bytes on the wire, preamble and FCS
+    // included, so the last RXC edge before the stop is the 74th of the frame.
+    localparam int CUT_FRAME_EDGES = 74;
+
+    // Every register that a stray write could change, FLASH_ADDRESS apart
+    function automatic void watched_registers(output logic [15:0] addresses [$]);
+        addresses.delete();
+        addresses.push_back(REG_CONTROL);
+        for (logic [15:0] address = REG_PRE_LENGTH; address <= REG_CARD_MAC_LOW; address += 16'd4)
+            if (address != 16'h003C) addresses.push_back(address);
+        addresses.push_back(REG_FLASH_CONTROL);
+        addresses.push_back(REG_FLASH_STATUS);
+        for (int word = 0; word < 64; word++) addresses.push_back(REG_FLASH_PAGE + 16'(4 * word));
+    endfunction
+
+    task automatic read_registers(input logic [15:0] addresses [$], output logic [31:0] values [$]);
+        logic [63:0] operations [$];
+        logic [31:0] part [$];
+        values.delete();
+        for (int first = 0; first < addresses.size(); first += 32) begin
+            operations.delete();
+            for (int index = first; index < first + 32 && index < addresses.size(); index++)
+                operations.push_back({OP_READ, 8'h00, addresses[index], 32'h0});
+            register_access(operations, part);
+            foreach (part[index]) values.push_back(part[index]);
+        end
+    endtask
+
+    task automatic rx_cut_request(input int step, input longint stop_ps, input logic [31:0] old_address,
+                                  input logic [31:0] new_address, output bit passed, output bit reset_after,
+                                  output logic [31:0] address_read);
+        logic [63:0]  operations [$];
+        byte unsigned response [$];
+        logic [15:0]  write_tag, read_tag;
+        int           write_status;
+        int           misdirected;
+        int           attempts;
+        realtime      returned, sent_at, answered_at;
+        logic [31:0]  card_id;
+        bit           answered;
+
+        passed       = 1'b1;
+        reset_after  = 1'b0;
+        address_read = 32'hFFFF_FFFF;
+        misdirected  = host.misdirected;
+        while (register_busy) #100ns;
+        register_busy = 1'b1;
+
+        // The frame starts on the edge that puts the monitor's toggle on the
+        // last RXC edge before the stop
+        while (rxc_edges % 8 != (16 - CUT_FRAME_EDGES % 8 - 1) % 8) begin
+            @(posedge rgmii_rxc);
+            #1ps;
+        end
+        write_tag = next_tag;
+        next_tag++;
+        operations.push_back({OP_WRITE, 8'h00, REG_FLASH_ADDRESS, new_address});
+        cut_stop_ps = stop_ps;
+        cut_armed   = 1'b1;
+        host.send_register_request(write_tag, operations);
+        while (cut_armed) #10ns;
+        returned = cut_returned_at;
+        #2us;
+        reset_after = rx_reset_at > returned;
+        $display("tb: step %0d RXC stopped after the FLASH_ADDRESS write for %0d ns, monitor divider %0d, receive reset %s %t",
+                 step, longint'((returned - cut_stopped_at) / 1ns), cut_divider,
+                 rx_reset_at < cut_stopped_at ? "not asserted"
+                 : $sformatf("asserted %0d ns after RXC returned", longint'((rx_reset_at - returned) / 1ns)),
+                 $realtime);
+
+        // ID and FLASH_ADDRESS, retried until answered
+        operations.delete();
+        operations.push_back({OP_READ, 8'h00, REG_ID, 32'h0});
+        operations.push_back({OP_READ, 8'h00, REG_FLASH_ADDRESS, 32'h0});
+        write_status = -1;
+        answered     = 1'b0;
+        attempts     = 0;
+        while (!answered && $realtime - returned < CUT_WAIT_US * 1us) begin
+            read_tag = next_tag;
+            next_tag++;
+            host.send_register_request(read_tag, operations);
+            attempts++;
+            sent_at = $realtime;
+            while (!answered && $realtime - sent_at < CUT_RETRY_US * 1us) begin
+                if (host.responses.size() == 0) begin
+                    #200ns;
+                    continue;
+                end
+                response = host.responses.pop_front();
+                if (response.size() >= 16 && response[0] == 8'h03 && {response[2], response[3]} == write_tag) begin
+                    write_status = response[9];
+                end else if (response.size() >= 24 && response[0] == 8'h03
+                             && {response[2], response[3]} >= read_tag - 16'(attempts - 1)
+                             && {response[2], response[3]} <= read_tag) begin
+                    card_id      = {response[12], response[13], response[14], response[15]};
+                    address_read = {response[20], response[21], response[22], response[23]};
+                    answered     = 1'b1;
+                    answered_at  = $realtime;
+                end else begin
+                    $display("tb: step %0d response of %0d bytes with tag %0d ignored", step, response.size(),
+                             response.size() >= 4 ? {response[2], response[3]} : 16'h0);
+                end
+            end
+        end
+        register_busy = 1'b0;
+
+        if (!answered) begin
+            fail($sformatf("step %0d: ID and FLASH_ADDRESS not read within %0d us of RXC's return, %0d attempts unanswered",
+                           step, CUT_WAIT_US, attempts));
+            passed = 1'b0;
+        end else begin
+            $display("tb: step %0d read answered %0d ns after RXC returned, attempt %0d, FLASH_ADDRESS 0x%06x (old 0x%06x, written 0x%06x), write response status %0d",
+                     step, longint'((answered_at - returned) / 1ns), attempts, address_read, old_address,
+                     new_address, write_status);
+            if (answered_at - returned > CUT_ANSWER_US * 1us) begin
+                fail($sformatf("step %0d: ID and FLASH_ADDRESS read %0d us after RXC returned, bound %0d us",
+                               step, longint'((answered_at - returned) / 1us), CUT_ANSWER_US));
+                passed = 1'b0;
+            end
+            if (card_id != 32'h5452_4331) begin
+                fail($sformatf("step %0d: ID reads 0x%08x after the cut request", step, card_id));
+                passed = 1'b0;
+            end
+            if (address_read != old_address && address_read != new_address) begin
+                fail($sformatf("step %0d: FLASH_ADDRESS reads 0x%08x, neither the old 0x%06x nor the written 0x%06x",
+                               step, address_read, old_address, new_address));
+                passed = 1'b0;
+            end
+            if (write_status == 0 && address_read != new_address) begin
+                fail($sformatf("step %0d: the write was answered but FLASH_ADDRESS reads 0x%08x", step, address_read));
+                passed = 1'b0;
+            end
+        end
+        if (host.misdirected != misdirected) begin
+            fail($sformatf("step %0d: %0d frames went elsewhere than the host, the last a %s", step,
+                           host.misdirected - misdirected, host.misdirected_text));
+            passed = 1'b0;
+        end
+    endtask
+
+    task automatic rx_cut_sweep(input int word, input int steps, input int stop_ps, input int step_ps);
+        logic [15:0] addresses [$];
+        logic [31:0] baseline [$];
+        logic [31:0] values [$];
+        logic [31:0] old_address, new_address, address_read;
+        int          pulses;
+        int          cuts;
+        bit          passed, reset_after;
+
+        wait_word(word);
+        watched_registers(addresses);
+        read_registers(addresses, baseline);
+        pulses      = reload_pulses;
+        old_address = 32'h0;
+        cuts        = 0;
+        $display("tb: request cut sweep of %0d steps from %0d ps in steps of %0d ps %t", steps, stop_ps, step_ps,
+                 $realtime);
+
+        for (int step = 0; step < steps; step++) begin
+            new_address = 32'h00C0_0000 | 32'((step + 1) * 32'h0101);
+            rx_cut_request(step, longint'(stop_ps) + longint'(step) * longint'(step_ps), old_address, new_address,
+                           passed, reset_after, address_read);
+            if (reset_after) cuts++;
+            if (!passed) break;
+            old_address = address_read;
+
+            // No other register written
+            read_registers(addresses, values);
+            foreach (addresses[index])
+                if (index < values.size() && index < baseline.size() && values[index] != baseline[index])
+                    fail($sformatf("step %0d: register 0x%04x reads 0x%08x, 0x%08x before the sweep", step,
+                                   addresses[index], values[index], baseline[index]));
+            if (values.size() != baseline.size()) fail($sformatf("step %0d: registers not read back", step));
+            if (reload_pulses != pulses) fail($sformatf("step %0d: PROGRAMN pulsed", step));
+        end
+
+        $display("tb: request cut sweep done, receive reset after RXC returned in %0d steps %t", cuts, $realtime);
+        if (cuts == 0) fail("no step of the sweep reset the receive path after RXC returned, so no request copy was cut");
+    endtask
+
+    // ========================================================================
     // Flash update
     // ========================================================================
     // The update runs while the log stream runs. Its three pages straddle the
@@ -1370,6 +1685,12 @@ module trc_top_tb;
             @(posedge rx_clk);
             $display("FIRST-CYCLE %t rx pins offered=%0d accepted=1", $realtime, rgmii_rx_ctl);
 
+        end else if (kind == "rx_stop_tx_reset") begin
+            rx_then_tx(word, length, first, second);
+
+        end else if (kind == "rx_stop_request") begin
+            rx_cut_sweep(word, length, first, second);
+
         end else if (kind == "flash_update") begin
             wait_word(word);
             flash_update();
@@ -1450,7 +1771,7 @@ module trc_top_tb;
     initial begin
         wait (settings_ready);
         configure();
-        host.open_session(session_number);
+        if (start_session != 0) host.open_session(session_number);
         credits_running = 1'b1;
         foreach (fault_kind[index]) begin
             automatic int number = index;
