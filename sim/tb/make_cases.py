@@ -530,6 +530,38 @@ def reset_lane_drain():
 
 
 # ----------------------------------------------------------------------------
+# Receive resets against the log stream and the register bus
+# ----------------------------------------------------------------------------
+STREAM_ROUNDS = 6
+ROUND_WORDS = 400
+RX_STOP_WORDS = 30
+TX_RESET_WORDS = 40
+
+
+def rx_then_tx():
+    """Events stream to the host across a receive reset and a later transmit reset."""
+    name = "reset_rx_then_tx"
+    seed = 0x7E7B
+    rng, builders = _frame(name, seed)
+
+    # Each active lane sends a record every 400 words, the lanes a quarter
+    # of that apart, so that slots are written before, between and after
+    # both resets
+    first = max(builder.now for builder in builders) + 300
+    spacing = ROUND_WORDS // len(ACTIVE)
+    for round_index in range(STREAM_ROUNDS):
+        for order, lane in enumerate(ACTIVE):
+            _run_to(builders[lane], first + round_index * ROUND_WORDS + order * spacing + rng.randint(0, 20),
+                    probes=True)
+            builders[lane].record()
+    _align(builders, ACTIVE, 300)
+
+    faults = [{"kind": "rx_stop_tx_reset", "word": first + 600, "length": RX_STOP_WORDS,
+               "tx_word": first + 3 * ROUND_WORDS, "tx_length": TX_RESET_WORDS}]
+    return _scenario(name, seed, builders, "Receive reset, then a transmit reset, while log datagrams stream"), faults
+
+
+# ----------------------------------------------------------------------------
 # Flash update during log traffic
 # ----------------------------------------------------------------------------
 FLASH_IMAGE_BYTES = 768
@@ -586,6 +618,8 @@ def write(name, directory):
         scenario, faults = sdram_counts()
     elif name in JOIN_DELAYS:
         scenario, faults = reset_lane_join(name, JOIN_DELAYS[name])
+    elif name == "reset_rx_then_tx":
+        scenario, faults = rx_then_tx()
     else:
         scenario, faults = reset_case(name[len("reset_"):])
     if directory.exists():
@@ -606,7 +640,7 @@ def main() -> int:
              + [f"reset_sdram_{trigger}" for trigger in SDRAM_TRIGGERS]
              + ["register_side_stop", "stop_core_reset", "flash_update", "reset_lane_a_open",
                 "reset_lane_a_twice", "reset_lane_a_core"] + list(JOIN_DELAYS)
-             + ["reset_sdram_counts", "reset_lane_a_flush", "reset_lane_a_drain"])
+             + ["reset_sdram_counts", "reset_lane_a_flush", "reset_lane_a_drain", "reset_rx_then_tx"])
     parser = argparse.ArgumentParser(description="Write the short case, the reset cases and the flash case")
     parser.add_argument("names", nargs="*", help=f"cases, all of {', '.join(names)} when none are given")
     parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases")
