@@ -33,7 +33,8 @@ SIM_REVIEW_CASES := halt length_write two_open stuck_checker clock_stop realign 
 SIM_RESET_CASES  := reset_lane_a reset_lane_b reset_core reset_sdram reset_tx reset_rx \
                     reset_sdram_cut reset_sdram_held reset_sdram_credit reset_sdram_counts \
                     reset_lane_a_open reset_lane_a_twice reset_lane_a_core reset_lane_a_join \
-                    reset_lane_a_joining reset_lane_a_flush reset_lane_a_drain reset_rx_then_tx
+                    reset_lane_a_joining reset_lane_a_flush reset_lane_a_drain reset_rx_then_tx \
+                    reset_rx_cut_request
 SIM_COVER_CASES  ?= top_short smoke $(SIM_REVIEW_CASES) $(SIM_RESET_CASES) flash_update
 
 .PHONY: sim sim-build sim-short sim-case sim-review sim-selfcheck \

@@ -561,6 +561,28 @@ def rx_then_tx():
     return _scenario(name, seed, builders, "Receive reset, then a transmit reset, while log datagrams stream"), faults
 
 
+# The RXC monitor reports the clock absent about 1 us after its last toggle,
+# which the testbench puts on the last edge before the stop. The steps move
+# the return of RXC across that moment on its 8 ns grid, from returns that
+# keep the receive path out of reset to ones whose reset comes as the
+# request copy starts.
+CUT_STOP_PS = 925000
+CUT_STEP_PS = 8000
+CUT_STEPS = 8
+
+
+def rx_cut_request():
+    """Idle lanes and no session, while a sweep of RXC stops cuts register requests."""
+    name = "reset_rx_cut_request"
+    seed = 0x7E7C
+    _, builders = _frame(name, seed)
+    start = _align(builders, ())
+    faults = [{"kind": "rx_stop_request", "word": start + 100, "steps": CUT_STEPS, "stop_ps": CUT_STOP_PS,
+               "step_ps": CUT_STEP_PS}]
+    _align(builders, (), 2500)
+    return _scenario(name, seed, builders, "Register requests cut by a receive reset, no session"), faults
+
+
 # ----------------------------------------------------------------------------
 # Flash update during log traffic
 # ----------------------------------------------------------------------------
@@ -620,6 +642,8 @@ def write(name, directory):
         scenario, faults = reset_lane_join(name, JOIN_DELAYS[name])
     elif name == "reset_rx_then_tx":
         scenario, faults = rx_then_tx()
+    elif name == "reset_rx_cut_request":
+        scenario, faults = rx_cut_request()
     else:
         scenario, faults = reset_case(name[len("reset_"):])
     if directory.exists():
@@ -640,7 +664,8 @@ def main() -> int:
              + [f"reset_sdram_{trigger}" for trigger in SDRAM_TRIGGERS]
              + ["register_side_stop", "stop_core_reset", "flash_update", "reset_lane_a_open",
                 "reset_lane_a_twice", "reset_lane_a_core"] + list(JOIN_DELAYS)
-             + ["reset_sdram_counts", "reset_lane_a_flush", "reset_lane_a_drain", "reset_rx_then_tx"])
+             + ["reset_sdram_counts", "reset_lane_a_flush", "reset_lane_a_drain", "reset_rx_then_tx",
+                "reset_rx_cut_request"])
     parser = argparse.ArgumentParser(description="Write the short case, the reset cases and the flash case")
     parser.add_argument("names", nargs="*", help=f"cases, all of {', '.join(names)} when none are given")
     parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases")
