@@ -1099,6 +1099,13 @@ module trc_top_tb;
     // included, so the last RXC edge before the stop is the 74th of the frame.
     localparam int CUT_FRAME_EDGES = 74;
 
+    // The receive path writes the request's seven FIFO words on the 8th to
+    // the 14th RXC edge after the return, 60 to 108 ns, and the last word
+    // crosses to core_clk about 40 ns later. A reset in that span cuts the
+    // datagram on one side of the crossing or the other.
+    localparam int CUT_FIRST_NS = 60;
+    localparam int CUT_LAST_NS  = 150;
+
     // Every register that a stray write could change, FLASH_ADDRESS apart
     function automatic void watched_registers(output logic [15:0] addresses [$]);
         addresses.delete();
@@ -1124,7 +1131,7 @@ module trc_top_tb;
     endtask
 
     task automatic rx_cut_request(input int step, input longint stop_ps, input logic [31:0] old_address,
-                                  input logic [31:0] new_address, output bit passed, output bit reset_after,
+                                  input logic [31:0] new_address, output bit passed, output bit cut,
                                   output logic [31:0] address_read);
         logic [63:0]  operations [$];
         byte unsigned response [$];
@@ -1137,7 +1144,7 @@ module trc_top_tb;
         bit           answered;
 
         passed       = 1'b1;
-        reset_after  = 1'b0;
+        cut          = 1'b0;
         address_read = 32'hFFFF_FFFF;
         misdirected  = host.misdirected;
         while (register_busy) #100ns;
@@ -1158,7 +1165,7 @@ module trc_top_tb;
         while (cut_armed) #10ns;
         returned = cut_returned_at;
         #2us;
-        reset_after = rx_reset_at > returned;
+        cut = rx_reset_at > returned + CUT_FIRST_NS * 1ns && rx_reset_at < returned + CUT_LAST_NS * 1ns;
         $display("tb: step %0d RXC stopped after the FLASH_ADDRESS write for %0d ns, monitor divider %0d, receive reset %s %t",
                  step, longint'((returned - cut_stopped_at) / 1ns), cut_divider,
                  rx_reset_at < cut_stopped_at ? "not asserted"
@@ -1242,7 +1249,7 @@ module trc_top_tb;
         logic [31:0] old_address, new_address, address_read;
         int          pulses;
         int          cuts;
-        bit          passed, reset_after;
+        bit          passed, cut;
 
         wait_word(word);
         watched_registers(addresses);
@@ -1256,8 +1263,8 @@ module trc_top_tb;
         for (int step = 0; step < steps; step++) begin
             new_address = 32'h00C0_0000 | 32'((step + 1) * 32'h0101);
             rx_cut_request(step, longint'(stop_ps) + longint'(step) * longint'(step_ps), old_address, new_address,
-                           passed, reset_after, address_read);
-            if (reset_after) cuts++;
+                           passed, cut, address_read);
+            if (cut) cuts++;
             if (!passed) break;
             old_address = address_read;
 
@@ -1271,8 +1278,11 @@ module trc_top_tb;
             if (reload_pulses != pulses) fail($sformatf("step %0d: PROGRAMN pulsed", step));
         end
 
-        $display("tb: request cut sweep done, receive reset after RXC returned in %0d steps %t", cuts, $realtime);
-        if (cuts == 0) fail("no step of the sweep reset the receive path after RXC returned, so no request copy was cut");
+        $display("tb: request cut sweep done, %0d steps reset the receive path %0d to %0d ns after RXC returned %t",
+                 cuts, CUT_FIRST_NS, CUT_LAST_NS, $realtime);
+        if (cuts == 0)
+            fail($sformatf("no step reset the receive path %0d to %0d ns after RXC returned, so no request copy was cut",
+                           CUT_FIRST_NS, CUT_LAST_NS));
     endtask
 
     // ========================================================================
