@@ -350,6 +350,7 @@ module trc_rgmii_host #(
             end else begin
                 // A status of another session tells the host that the card
                 // restarted, and is answered by a session open, not a credit
+                take_status(payload);
                 status_datagrams++;
                 frame_kinds.push_back("status");
                 last_status_session = {payload[2], payload[3]};
@@ -360,6 +361,78 @@ module trc_rgmii_host #(
             $display("ERROR ", "host: unexpected source port %0d", source_port);
             header_failures++;
         end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Frames the card must not take, and status fields
+    // ------------------------------------------------------------------------
+
+    logic [31:0] status_logged  = 32'h0;
+    logic [31:0] status_lost    = 32'h0;
+    logic [31:0] status_ignored = 32'h0;
+
+    // Totals of the latest status datagram of any session
+    function automatic void take_status(bytes_t payload);
+        if (payload.size() < 40) return;
+        status_logged  = {payload[28], payload[29], payload[30], payload[31]};
+        status_lost    = {payload[32], payload[33], payload[34], payload[35]};
+        status_ignored = {payload[36], payload[37], payload[38], payload[39]};
+    endfunction
+
+    function automatic bytes_t read_id_request(logic [15:0] tag);
+        bytes_t payload;
+        payload.push_back(8'h13);
+        payload.push_back(8'h01);
+        put16(payload, tag);
+        put16(payload, 16'd1);
+        put16(payload, 16'h0);
+        payload.push_back(8'h01);
+        payload.push_back(8'h00);
+        put16(payload, 16'h0000);
+        put32(payload, 32'h0);
+        return payload;
+    endfunction
+
+    // A register request whose FCS is wrong
+    task automatic send_bad_fcs_request(logic [15:0] tag);
+        send_udp(16'd21076, read_id_request(tag), 48'h0, 1'b1);
+    endtask
+
+    // A register request with a good FCS and checksum for another IPv4
+    // address, sent to the card's MAC
+    task automatic send_other_ip_request(logic [15:0] tag, logic [31:0] destination_ip);
+        bytes_t frame, ip_header, payload;
+        logic [15:0] checksum;
+        payload = read_id_request(tag);
+        put48(frame, card_mac);
+        put48(frame, HOST_MAC);
+        put16(frame, 16'h0800);
+        ip_header.push_back(8'h45);
+        ip_header.push_back(8'h00);
+        put16(ip_header, 16'(28 + payload.size()));
+        put16(ip_header, 16'h1235);
+        put16(ip_header, 16'h4000);
+        ip_header.push_back(8'd64);
+        ip_header.push_back(8'd17);
+        put16(ip_header, 16'h0000);
+        put32(ip_header, HOST_IP);
+        put32(ip_header, destination_ip);
+        checksum = ip_checksum(ip_header);
+        ip_header[10] = checksum[15:8];
+        ip_header[11] = checksum[7:0];
+        foreach (ip_header[index]) frame.push_back(ip_header[index]);
+        put16(frame, HOST_PORT);
+        put16(frame, 16'd21076);
+        put16(frame, 16'(8 + payload.size()));
+        put16(frame, 16'h0000);
+        foreach (payload[index]) frame.push_back(payload[index]);
+        while (frame.size() < 60) frame.push_back(8'h00);
+        send_raw(frame);
+    endtask
+
+    // A credit of a session that the host has not opened
+    task automatic send_other_session_credit(logic [15:0] other_session);
+        send_log_port(8'h11, other_session, next_sequence, next_sequence + WINDOW, 32'h0);
     endtask
 
 endmodule
