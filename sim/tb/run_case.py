@@ -37,6 +37,8 @@ SDRAM_TRIGGERS = ("control", "cut", "held", "credit")
 # card restart comes 40 to 75 us after the last record, so the slot holding
 # its tail must close and leave well before it. The credit loss case drops
 # credit 5, which the host reaches within the run only at the shorter period.
+# The count cases close a partial slot after 10 us, so that the log goes quiet
+# soon after each group of events.
 CASE_SETTINGS = {
     "light_traffic": {"slot_timeout_us": 1000, "quiet_us": 2500},
     "halt": {"slot_timeout_us": 20},
@@ -45,6 +47,9 @@ CASE_SETTINGS = {
     "reset_lane_a_core": {"slot_timeout_us": 5},
     "credit_loss": {"credit_period_us": 50},
     "reset_sdram_credit": {"credit_period_us": 20},
+    "counts_rx_reset": {"slot_timeout_us": 10},
+    "counts_tx_reset": {"slot_timeout_us": 10},
+    "counts_credits_ignored": {"slot_timeout_us": 10},
 }
 
 
@@ -90,6 +95,12 @@ def fault_lines(case: Path) -> list:
             if trigger not in SDRAM_TRIGGERS:
                 raise CaseError(f"SDRAM reset trigger {trigger!r} has no testbench action")
             lines.append((kind, -1, fault["word"], fault["length"], SDRAM_TRIGGERS.index(trigger), 0))
+        elif kind == "receive_counts":
+            lines.append((kind, -1, fault["word"], 0, fault["stops_us"][0], fault["stops_us"][1]))
+        elif kind == "sent_counts":
+            lines.append((kind, -1, fault["word"], 0, fault["apart_us"], 0))
+        elif kind == "ignored_credits":
+            lines.append((kind, -1, fault["word"], 0, fault["resets"], 0))
         elif kind in CARD_FAULTS:
             lines.append((kind, -1, fault["word"], fault["length"], 0, 0))
         else:
@@ -150,7 +161,7 @@ def check_log(out: Path, returncode: int, case_name: str) -> list:
     if errors:
         problems.append(f"{len(errors)} error lines in sim.log, first: {errors[0].strip()}")
     for line in lines:
-        if line.startswith("tb: ") or line.startswith("RESET ") or line.startswith("TB RESULT"):
+        if line.startswith(("tb: ", "RESET ", "TB RESULT", "ERROR ")):
             print(f"  {line}")
     return problems
 

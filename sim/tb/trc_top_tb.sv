@@ -857,6 +857,242 @@ module trc_top_tb;
     endtask
 
     // ========================================================================
+    // Counts across domain resets
+    // ========================================================================
+    localparam int GLOBAL_LOGGED  = 0;
+    localparam int GLOBAL_LOST    = 1;
+    localparam int GLOBAL_SENT    = 3;
+    localparam int GLOBAL_IGNORED = 6;
+    localparam int GLOBAL_DROPPED = 7;
+    localparam int GLOBAL_FCS     = 8;
+    localparam int GLOBAL_FILL    = 9;
+
+    localparam logic [31:0] OTHER_IP = 32'hC0A8_0133;
+
+    typedef logic [31:0] global_values_t [GLOBAL_COUNT];
+    typedef int          global_steps_t  [GLOBAL_COUNT];
+
+    int counts_pending  = 0;
+    int receive_resets  = 0;
+    int transmit_resets = 0;
+    int sdram_resets    = 0;
+
+    always @(negedge rx_rst_n)    if (core_rst_n === 1'b1) receive_resets++;
+    always @(negedge tx_rst_n)    if (core_rst_n === 1'b1) transmit_resets++;
+    always @(negedge sdram_rst_n) if (core_rst_n === 1'b1) sdram_resets++;
+
+    task automatic read_globals(output global_values_t values);
+        logic [63:0] operations [$];
+        logic [31:0] read [$];
+        for (int counter = 0; counter < GLOBAL_COUNT; counter++)
+            operations.push_back({OP_READ, 8'h00, REG_GLOBAL_COUNTERS + 16'(4 * counter), 32'h0});
+        register_access(operations, read);
+        for (int counter = 0; counter < GLOBAL_COUNT; counter++)
+            values[counter] = counter < read.size() ? read[counter] : 32'hFFFF_FFFF;
+    endtask
+
+    // Every count but the ring fill must have moved by exactly its step
+    task automatic compare_globals(input string step, input global_values_t earlier, input global_values_t later,
+                                   input global_steps_t steps);
+        string line = "";
+        for (int counter = 0; counter < GLOBAL_COUNT; counter++) begin
+            if (counter == GLOBAL_FILL) continue;
+            line = {line, $sformatf(" %s %0d", GLOBAL_NAME[counter], later[counter])};
+            if (later[counter] != earlier[counter] + 32'(steps[counter]))
+                fail($sformatf("%s read %0d before and %0d after %s, expected %0d", GLOBAL_NAME[counter],
+                               earlier[counter], later[counter], step, earlier[counter] + 32'(steps[counter])));
+        end
+        $display("tb: counts after %s:%s %t", step, line, $realtime);
+    endtask
+
+    // The log is quiet once no datagram has come for 20 us, and a credit
+    // then acknowledges every slot, so that the card has nothing to send or
+    // resend while the counts are read.
+    task automatic settle_log();
+        int last;
+        do begin
+            last = host.log_datagrams;
+            #20us;
+        end while (host.log_datagrams != last);
+        host.send_credit();
+        #5us;
+    endtask
+
+    // No slot waits, so no log datagram may leave during a check
+    task automatic check_log_quiet(input string step, input int datagrams);
+        if (host.log_datagrams != datagrams)
+            fail($sformatf("%0d log datagrams sent during %s with every slot acknowledged",
+                           host.log_datagrams - datagrams, step));
+    endtask
+
+    // A counter read returns the value of a poll at most 200 core cycles
+    // old, so each read waits 5 us after the step it checks.
+    task automatic receive_counts(input int word, input int first_stop_us, input int second_stop_us);
+        global_values_t earlier, later;
+        global_steps_t  steps;
+        int             stops [2] = '{first_stop_us, second_stop_us};
+        int             datagrams;
+
+        wait_word(word);
+        credits_held     = 1'b1;
+        host.auto_credit = 1'b0;
+        settle_log();
+        datagrams = host.log_datagrams;
+        read_globals(earlier);
+
+        // Bad frames before the first receive reset
+        for (int frame = 0; frame < 3; frame++) host.send_bad_fcs_request(16'hFFF0);
+        for (int frame = 0; frame < 2; frame++) host.send_other_ip_request(16'hFFF1, OTHER_IP);
+        #5us;
+        read_globals(later);
+        steps = '{default: 0};
+        steps[GLOBAL_FCS]     = 3;
+        steps[GLOBAL_DROPPED] = 2;
+        compare_globals("three bad FCS frames and two frames for another IP", earlier, later, steps);
+
+        // Each receive reset, then one more bad frame of each kind
+        foreach (stops[stop]) begin
+            int resets;
+            string name;
+            name    = $sformatf("receive reset %0d", stop + 1);
+            earlier = later;
+            resets  = receive_resets;
+            while (host.line_busy) #100ns;
+            rxc_running = 1'b0;
+            $display("tb: RXC stopped for %0d us %t", stops[stop], $realtime);
+            #(stops[stop] * 1us);
+            rxc_running = 1'b1;
+            for (int step = 0; step < 1000 && rx_rst_n !== 1'b1; step++) #100ns;
+            if (receive_resets == resets) fail($sformatf("the RXC stop of %s left the receive domain running", name));
+            else if (rx_rst_n !== 1'b1) fail($sformatf("the receive domain still in reset 100 us after RXC returned, %s", name));
+            #5us;
+            read_globals(later);
+            compare_globals(name, earlier, later, '{default: 0});
+
+            earlier = later;
+            host.send_bad_fcs_request(16'hFFF0);
+            host.send_other_ip_request(16'hFFF1, OTHER_IP);
+            #5us;
+            read_globals(later);
+            steps = '{default: 0};
+            steps[GLOBAL_FCS]     = 1;
+            steps[GLOBAL_DROPPED] = 1;
+            compare_globals($sformatf("one bad FCS frame and one for another IP after %s", name), earlier, later,
+                            steps);
+        end
+        check_log_quiet("the receive resets", datagrams);
+
+        host.auto_credit = 1'b1;
+        credits_held     = 1'b0;
+    endtask
+
+    // CONTROL bit 3 set and cleared in one request, or in two requests a
+    // given time apart. Neither waits for its response, which the reset can
+    // drop, and the release of the domain shows that both were carried out.
+    task automatic sent_counts(input int word, input int apart_us);
+        logic [63:0]    operations [$];
+        global_values_t earlier, later;
+        int             resets;
+        int             datagrams;
+        string          name;
+
+        wait_word(word);
+        settle_log();
+        datagrams = host.log_datagrams;
+        read_globals(earlier);
+
+        name   = apart_us == 0 ? "a transmit reset in one request"
+                               : $sformatf("a transmit reset from writes %0d us apart", apart_us);
+        resets = transmit_resets;
+        while (register_busy) #100ns;
+        operations.push_back({OP_WRITE, 8'h00, REG_CONTROL, 32'h8});
+        if (apart_us == 0) operations.push_back({OP_WRITE, 8'h00, REG_CONTROL, 32'h0});
+        host.send_register_request(16'hFFF2, operations);
+        $display("tb: %s sent, SLOTS_SENT %0d before %t", name, earlier[GLOBAL_SENT], $realtime);
+        if (apart_us != 0) begin
+            #(apart_us * 1us);
+            operations.delete();
+            operations.push_back({OP_WRITE, 8'h00, REG_CONTROL, 32'h0});
+            host.send_register_request(16'hFFF3, operations);
+        end
+        for (int step = 0; step < 1000 && (transmit_resets == resets || tx_rst_n !== 1'b1); step++) #100ns;
+        if (transmit_resets == resets) fail($sformatf("%s left the transmit domain running", name));
+        else if (tx_rst_n !== 1'b1) fail($sformatf("%s still holds the transmit domain after 100 us", name));
+        #5us;
+        read_globals(later);
+        compare_globals(name, earlier, later, '{default: 0});
+        check_log_quiet(name, datagrams);
+    endtask
+
+    // An SDRAM reset closes the session, so each old-session credit after
+    // it is ignored and answered by a status datagram, as is the credit of
+    // another session at the end.
+    task automatic ignored_credits(input int word, input int resets);
+        global_values_t earlier, later;
+        global_steps_t  steps;
+        int             statuses;
+        int             ignored;
+        int             datagrams;
+
+        wait_word(word);
+        credits_held     = 1'b1;
+        host.auto_credit = 1'b0;
+        settle_log();
+        datagrams = host.log_datagrams;
+        read_globals(earlier);
+        ignored = int'(earlier[GLOBAL_IGNORED]);
+
+        for (int reset = 0; reset <= resets; reset++) begin
+            string name;
+            int    domain_resets;
+            if (reset < resets) begin
+                name          = $sformatf("SDRAM reset %0d and a credit of the old session", reset + 1);
+                domain_resets = sdram_resets;
+                register_write(REG_CONTROL, 32'h4);
+                #2us;
+                register_write(REG_CONTROL, 32'h0);
+                for (int step = 0; step < 1000 && sdram_rst_n !== 1'b1; step++) #100ns;
+                if (sdram_resets == domain_resets) fail($sformatf("CONTROL bit 2 gave no SDRAM reset before %s", name));
+                else if (sdram_rst_n !== 1'b1) fail($sformatf("the SDRAM domain still in reset 100 us after CONTROL was cleared, %s", name));
+                #5us;
+                statuses = host.status_datagrams;
+                host.send_credit();
+            end else begin
+                name     = "a credit of another session";
+                statuses = host.status_datagrams;
+                host.send_other_session_credit(host.session ^ 16'h5A00);
+            end
+            ignored++;
+
+            for (int step = 0; step < 200 && host.status_datagrams == statuses; step++) #100ns;
+            if (host.status_datagrams == statuses) begin
+                fail($sformatf("no status datagram answered %s", name));
+            end else begin
+                $display("tb: status datagram after %s gives %0d credits ignored, %0d events logged, %0d lost %t", name,
+                         host.status_ignored, host.status_logged, host.status_lost, $realtime);
+                if (host.status_ignored != 32'(ignored))
+                    fail($sformatf("status datagram after %s gives %0d credits ignored, expected %0d", name,
+                                   host.status_ignored, ignored));
+            end
+
+            #5us;
+            read_globals(later);
+            steps = '{default: 0};
+            steps[GLOBAL_IGNORED] = 1;
+            compare_globals(name, earlier, later, steps);
+            if (host.status_logged != later[GLOBAL_LOGGED] || host.status_lost != later[GLOBAL_LOST])
+                fail($sformatf("status datagram after %s gives %0d events logged and %0d lost, the counters %0d and %0d",
+                               name, host.status_logged, host.status_lost, later[GLOBAL_LOGGED], later[GLOBAL_LOST]));
+            earlier = later;
+        end
+        check_log_quiet("the SDRAM resets", datagrams);
+
+        restart_session();
+        host.auto_credit = 1'b1;
+        credits_held     = 1'b0;
+    endtask
+
+    // ========================================================================
     // Lane requests during a side reset
     // ========================================================================
     // Each lane operation is timed inside the register unit, from the cycle
@@ -1324,6 +1560,21 @@ module trc_top_tb;
             wait_word(word);
             check_slot_counts(word);
 
+        end else if (kind == "receive_counts") begin
+            counts_pending++;
+            receive_counts(word, first, second);
+            counts_pending--;
+
+        end else if (kind == "sent_counts") begin
+            counts_pending++;
+            sent_counts(word, first);
+            counts_pending--;
+
+        end else if (kind == "ignored_credits") begin
+            counts_pending++;
+            ignored_credits(word, first);
+            counts_pending--;
+
         end else if (kind == "reset_sdram") begin
             if (first == 0) begin
                 control_reset("sdram", 2, word, length);
@@ -1528,6 +1779,7 @@ module trc_top_tb;
         begin
             for (int lane = 0; lane < LANES; lane++) wait (lane_done[lane]);
             wait (flash_pending == 0);
+            wait (counts_pending == 0);
             $display("tb: every lane source has sent its stream %t", $realtime);
 
             last_count  = -1;
