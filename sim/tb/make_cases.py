@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # make_cases.py
-# Short CI case, four-state case, reset cases and flash case
+# Short CI case, four-state case, reset, count and flash cases
 # ============================================================================
 
 import argparse
@@ -530,6 +530,63 @@ def reset_lane_drain():
 
 
 # ----------------------------------------------------------------------------
+# Global counts across a reset of the receive, transmit or SDRAM domain
+# ----------------------------------------------------------------------------
+# Each check waits from its word for the log to go quiet and then needs up to
+# about 150 us, so no record follows it for 1,500 to 2,500 words.
+COUNT_QUIET_WORDS = 500
+COUNT_CHECK_WORDS = 2500
+SENT_CHECKS_US = (0, 0, 0, 0, 3, 3)
+SENT_CHECK_WORDS = 1500
+
+
+def counts_rx_reset():
+    """Bad frames on either side of two receive resets, the log quiet throughout."""
+    name = "counts_rx_reset"
+    seed = 0xC0A1
+    rng, builders = _frame(name, seed)
+    for lane in ACTIVE:
+        _two_records(builders[lane], rng)
+    word = _align(builders, ACTIVE) + COUNT_QUIET_WORDS
+    _align(builders, ACTIVE, COUNT_QUIET_WORDS + COUNT_CHECK_WORDS)
+    faults = [{"kind": "receive_counts", "word": word, "stops_us": [3, 2]}]
+    return _scenario(name, seed, builders, "Receive counts across two receive resets"), faults
+
+
+def counts_tx_reset():
+    """A few events, then a transmit reset in the quiet log, six times over."""
+    name = "counts_tx_reset"
+    seed = 0xC0A2
+    rng, builders = _frame(name, seed)
+    faults = []
+    for apart in SENT_CHECKS_US:
+        for lane in ACTIVE:
+            builders[lane].probes(rng.randint(100, 140))
+            builders[lane].record()
+        word = _align(builders, ACTIVE) + COUNT_QUIET_WORDS
+        _align(builders, ACTIVE, COUNT_QUIET_WORDS + SENT_CHECK_WORDS)
+        faults.append({"kind": "sent_counts", "word": word, "apart_us": apart})
+    return _scenario(name, seed, builders, "Sent count across short transmit resets"), faults
+
+
+def counts_credits_ignored():
+    """Three SDRAM resets, each met by an old-session credit, then a credit of another session."""
+    name = "counts_credits_ignored"
+    seed = 0xC0A3
+    rng, builders = _frame(name, seed)
+    for lane in ACTIVE:
+        _two_records(builders[lane], rng)
+    word = _align(builders, ACTIVE) + COUNT_QUIET_WORDS
+    _align(builders, ACTIVE, COUNT_QUIET_WORDS + COUNT_CHECK_WORDS)
+    faults = [{"kind": "ignored_credits", "word": word, "resets": 3}]
+    return _scenario(name, seed, builders, "Credits ignored across three SDRAM resets"), faults
+
+
+COUNT_CASES = {"counts_rx_reset": counts_rx_reset, "counts_tx_reset": counts_tx_reset,
+               "counts_credits_ignored": counts_credits_ignored}
+
+
+# ----------------------------------------------------------------------------
 # Flash update during log traffic
 # ----------------------------------------------------------------------------
 FLASH_IMAGE_BYTES = 768
@@ -584,6 +641,8 @@ def write(name, directory):
         scenario, faults = reset_lane_drain()
     elif name == "reset_sdram_counts":
         scenario, faults = sdram_counts()
+    elif name in COUNT_CASES:
+        scenario, faults = COUNT_CASES[name]()
     elif name in JOIN_DELAYS:
         scenario, faults = reset_lane_join(name, JOIN_DELAYS[name])
     else:
@@ -606,7 +665,7 @@ def main() -> int:
              + [f"reset_sdram_{trigger}" for trigger in SDRAM_TRIGGERS]
              + ["register_side_stop", "stop_core_reset", "flash_update", "reset_lane_a_open",
                 "reset_lane_a_twice", "reset_lane_a_core"] + list(JOIN_DELAYS)
-             + ["reset_sdram_counts", "reset_lane_a_flush", "reset_lane_a_drain"])
+             + ["reset_sdram_counts", "reset_lane_a_flush", "reset_lane_a_drain"] + list(COUNT_CASES))
     parser = argparse.ArgumentParser(description="Write the short case, the reset cases and the flash case")
     parser.add_argument("names", nargs="*", help=f"cases, all of {', '.join(names)} when none are given")
     parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases")
