@@ -501,3 +501,15 @@ run.
     on the host, above the twenty minutes that CI aims at, against 650 to
     790 s on an earlier host. The time of each stage was not measured, so
     the cause is not known.
+40. `counts_rx_reset`, `counts_tx_reset` and `counts_credits_ignored` fail
+    on the current RTL, because counts kept in a domain that resets alone
+    restart from zero there, and so `make sim-review` fails.
+    `FRAMES_DROPPED` and `FCS_ERRORS` read 2 and 3 before the first
+    receive reset, 256 and 256 after it, and 512 and 512 after the
+    second. `SLOTS_SENT` reads 256, 512, 768 and 1,024 after
+    the four transmit resets set and cleared in one request, from 2, 259,
+    515 and 772 before them. The two transmit resets from writes 3 us
+    apart keep it, because the statistics engine holds the sent count
+    while `CONTROL` bit 3 is set. After each of three SDRAM resets and a
+    credit of another session, `CREDITS_IGNORED` reads 1, 2, 3 and 4, but
+    the status datagrams that answer the credits give 1, 1, 1 and 2.
