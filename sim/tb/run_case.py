@@ -29,6 +29,7 @@ LANE_FAULTS = ("bit_error", "alignment_loss")
 CARD_FAULTS = ("halt", "clock_stop", "length_write", "credit_drop", "session_restart",
                "reset_lane_a", "reset_lane_b", "reset_core", "reset_sdram", "reset_tx", "reset_rx",
                "lane_registers", "flash_update", "lane_reset_pulses", "resend_request", "slot_counts")
+THRESHOLD_FAULTS = ("queue_threshold", "ring_threshold")
 WORD_NS = 100
 LONG_DRAIN_CASES = ("reset_lane_a_drain",)
 SDRAM_TRIGGERS = ("control", "cut", "held", "credit")
@@ -83,6 +84,10 @@ def fault_lines(case: Path) -> list:
             lines.append((kind, -1, fault["word"], fault["length"], "AB".index(fault["side"]), 0))
         elif kind == "length_write":
             lines.append((kind, -1, fault["word"], 0, fault["pre"], fault["post"]))
+        elif kind in THRESHOLD_FAULTS:
+            # The testbench reads the value as a signed 32-bit integer
+            value = fault["value"] - (1 << 32) if fault["value"] >= 1 << 31 else fault["value"]
+            lines.append((kind, -1, fault["word"], fault["length"], value, 0))
         elif kind == "credit_drop":
             lines.append((kind, -1, 0, 0, fault["credit"], 0))
         elif kind == "reset_sdram":
@@ -111,6 +116,8 @@ def run_simulation(arguments, case: Path, out: Path) -> float:
     timeout = words * WORD_NS // 1000 + 600 + 4 * quiet
     if any(line[0] in ("session_restart", "reset_core") for line in fault_lines(case)):
         timeout += 400
+    # Each threshold write may hold the stream for the testbench's XOFF bound
+    timeout += 150 * sum(1 for line in fault_lines(case) if line[0] in THRESHOLD_FAULTS)
     # The flash update takes about 2 ms of register traffic after its word
     if any(line[0] == "flash_update" for line in fault_lines(case)):
         timeout += 3000

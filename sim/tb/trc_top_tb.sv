@@ -1171,6 +1171,116 @@ module trc_top_tb;
         $display("tb: flash update done %t", $realtime);
     endtask
 
+    // ========================================================================
+    // Threshold writes
+    // ========================================================================
+    localparam logic [15:0] REG_RING_THRESHOLD  = 16'h0020;
+    localparam logic [15:0] REG_QUEUE_THRESHOLD = 16'h0024;
+    localparam logic [31:0] RING_RESET          = 32'd96;
+    localparam logic [31:0] QUEUE_RESET         = 32'd13;
+
+    // A record that can leave the lane leaves within about 25 us, so an XOFF
+    // held four times as long is taken as held for good.
+    localparam int XOFF_HOLD_US = 100;
+
+    bit source_halted [LANES];
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : halted_sources
+        assign source_halted[lane] = lanes[lane].source.halted;
+    end
+
+    task automatic threshold_access(input logic [15:0] address, input logic [31:0] value,
+                                    output logic [31:0] prior, output logic [31:0] stored);
+        logic [63:0] operations [$];
+        logic [31:0] values [$];
+        operations.push_back({OP_READ, 8'h00, address, 32'h0});
+        operations.push_back({OP_WRITE, 8'h00, address, value});
+        operations.push_back({OP_READ, 8'h00, address, 32'h0});
+        register_access(operations, values);
+        prior  = values.size() == 3 ? values[0] : 32'hFFFF_FFFF;
+        stored = values.size() == 3 ? values[2] : 32'hFFFF_FFFF;
+    endtask
+
+    // The register is written, one record arrives on the lane side, and the
+    // register is written back to its reset value after length words. An
+    // XOFF held past the bound is reported, and both thresholds are then
+    // written back, so that the stream runs on to the next stage.
+    task automatic threshold_stage(input string name, input logic [15:0] address, input logic [31:0] reset_value,
+                                   input logic [31:0] value, input int word, input int length);
+        logic [31:0] prior, stored, unused;
+        realtime     rise [4] = '{-1, -1, -1, -1};
+        int          rise_word [4];
+        realtime     longest = 0;
+        realtime     deadline;
+        bit          restored = 1'b0;
+        bit          stuck    = 1'b0;
+        bit          stopped  = 1'b0;
+
+        wait_word(word);
+        threshold_access(address, value, prior, stored);
+        $display("tb: %s read %0d, written %0d at word %0d, reads %0d %t", name, prior, value, word, stored,
+                 $realtime);
+        if (prior != reset_value)
+            fail($sformatf("%s reads %0d before the write of %0d, reset value %0d", name, prior, value,
+                           reset_value));
+
+        // A value above the reset value may be stored clamped
+        if (value <= reset_value ? stored != value : stored < reset_value || stored > value)
+            fail($sformatf("%s reads %0d after a write of %0d", name, stored, value));
+
+        deadline = $realtime + length * 100ns + XOFF_HOLD_US * 1us;
+        while (!restored || xoff_p !== 4'b0000) begin
+            for (int index = 0; index < 4; index++) begin
+                if (xoff_p[index] === 1'b1 && rise[index] < 0) begin
+                    rise[index]      = $realtime;
+                    rise_word[index] = stream_word();
+                end else if (xoff_p[index] !== 1'b1 && rise[index] >= 0) begin
+                    $display("tb: XOFF %0d asserted at word %0d for %0d ns under %s %0d %t", index, rise_word[index],
+                             longint'(($realtime - rise[index]) / 1ns), name, value, $realtime);
+                    if ($realtime - rise[index] > longest) longest = $realtime - rise[index];
+                    rise[index] = -1;
+                end
+            end
+
+            // Held for good
+            if (!stuck && xoff_p !== 4'b0000) begin
+                int halted = 0;
+                foreach (source_halted[lane]) if (source_halted[lane]) halted++;
+                for (int index = 0; index < 4; index++)
+                    if (rise[index] >= 0 && $realtime - rise[index] > XOFF_HOLD_US * 1us) begin
+                        fail($sformatf("XOFF %0d asserted at %0d ns (word %0d) with %s %0d (reads %0d) and still asserted %0d us later, %0d of %0d lane sources halted at word %0d",
+                                       index, longint'(rise[index] / 1ns), rise_word[index], name, value, stored,
+                                       XOFF_HOLD_US, halted, LANES, stream_word()));
+                        stuck = 1'b1;
+                    end
+                if (stuck) begin
+                    threshold_access(REG_QUEUE_THRESHOLD, QUEUE_RESET, unused, unused);
+                    threshold_access(REG_RING_THRESHOLD, RING_RESET, unused, unused);
+                    $display("tb: both thresholds written back to their reset values at word %0d %t", stream_word(),
+                             $realtime);
+                end
+            end
+
+            // The stream must reach the stage end even where no XOFF is seen
+            if (!stuck && !stopped && !restored && $realtime > deadline) begin
+                fail($sformatf("stream at word %0d under %s %0d, %0d us after the write, stage end at word %0d",
+                               stream_word(), name, stored, length / 10 + XOFF_HOLD_US, word + length));
+                stopped = 1'b1;
+            end
+
+            if (!restored && stream_word() >= word + length) begin
+                threshold_access(address, reset_value, prior, stored);
+                $display("tb: %s written back to %0d at word %0d, reads %0d %t", name, reset_value, stream_word(),
+                         stored, $realtime);
+                if (stored != reset_value) fail($sformatf("%s reads %0d after it was written back to %0d", name,
+                                                          stored, reset_value));
+                restored = 1'b1;
+            end
+            #100ns;
+        end
+        $display("tb: %s %0d held XOFF for at most %0d ns %t", name, value, longint'(longest / 1ns), $realtime);
+    endtask
+
     // A task variable that a wait expression reads gets static storage in
     // the Verilator build, shared by every forked fault, so no wait below
     // reads one.
@@ -1188,6 +1298,12 @@ module trc_top_tb;
             #(length * 100ns);
             emulator_halt = 1'b0;
             $display("tb: halt released %t", $realtime);
+
+        end else if (kind == "queue_threshold") begin
+            threshold_stage("QUEUE_THRESHOLD", REG_QUEUE_THRESHOLD, QUEUE_RESET, 32'(first), word, length);
+
+        end else if (kind == "ring_threshold") begin
+            threshold_stage("RING_THRESHOLD", REG_RING_THRESHOLD, RING_RESET, 32'(first), word, length);
 
         end else if (kind == "clock_stop") begin
             // The lanes send no code from the stop word on. The clock runs
