@@ -551,6 +551,41 @@ def flash_update():
 
 
 # ----------------------------------------------------------------------------
+# Threshold writes under a halting emulator
+# ----------------------------------------------------------------------------
+
+# Each stage writes one threshold, sends one record on lane 7 and writes the
+# reset value back. Every lane writes probe words throughout, so that every
+# lane source halts on XOFF and the stream stops as a whole.
+THRESHOLD_LANE = 7
+THRESHOLD_WRITES = (("queue_threshold", 32), ("queue_threshold", 63), ("queue_threshold", 0xFFFFFFFF),
+                    ("ring_threshold", 1000), ("ring_threshold", 1023), ("ring_threshold", 0xFFFFFFFF))
+THRESHOLD_LEAD_WORDS = 300
+THRESHOLD_RECORD_WORDS = 60
+THRESHOLD_HOLD_WORDS = 300
+THRESHOLD_STAGE_WORDS = 400
+
+
+def threshold_release():
+    """One record on lane 7 under each threshold value, with probe words on every lane."""
+    name = "threshold_release"
+    seed = 0x7A40
+    rng, builders = _frame(name, seed)
+    start = max(builder.now for builder in builders) + THRESHOLD_LEAD_WORDS
+    faults = []
+    for stage, (kind, value) in enumerate(THRESHOLD_WRITES):
+        word = start + stage * THRESHOLD_STAGE_WORDS
+        for builder in builders:
+            _run_to(builder, word + THRESHOLD_RECORD_WORDS, probes=True)
+        builders[THRESHOLD_LANE].record()
+        faults.append({"kind": kind, "word": word, "length": THRESHOLD_HOLD_WORDS, "value": value})
+    end = start + len(THRESHOLD_WRITES) * THRESHOLD_STAGE_WORDS
+    for builder in builders:
+        _run_to(builder, end, probes=True)
+    return _scenario(name, seed, builders, "Threshold writes that must not stop the emulator for good"), faults
+
+
+# ----------------------------------------------------------------------------
 # Writing
 # ----------------------------------------------------------------------------
 
@@ -586,6 +621,8 @@ def write(name, directory):
         scenario, faults = sdram_counts()
     elif name in JOIN_DELAYS:
         scenario, faults = reset_lane_join(name, JOIN_DELAYS[name])
+    elif name == "threshold_release":
+        scenario, faults = threshold_release()
     else:
         scenario, faults = reset_case(name[len("reset_"):])
     if directory.exists():
@@ -606,7 +643,7 @@ def main() -> int:
              + [f"reset_sdram_{trigger}" for trigger in SDRAM_TRIGGERS]
              + ["register_side_stop", "stop_core_reset", "flash_update", "reset_lane_a_open",
                 "reset_lane_a_twice", "reset_lane_a_core"] + list(JOIN_DELAYS)
-             + ["reset_sdram_counts", "reset_lane_a_flush", "reset_lane_a_drain"])
+             + ["reset_sdram_counts", "reset_lane_a_flush", "reset_lane_a_drain", "threshold_release"])
     parser = argparse.ArgumentParser(description="Write the short case, the reset cases and the flash case")
     parser.add_argument("names", nargs="*", help=f"cases, all of {', '.join(names)} when none are given")
     parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases")
