@@ -501,3 +501,11 @@ run.
     on the host, above the twenty minutes that CI aims at, against 650 to
     790 s on an earlier host. The time of each stage was not measured, so
     the cause is not known.
+40. `threshold_release` fails on the RTL of 472c9ec with 12 errors. The
+    register unit keeps bits 5:0 of a `QUEUE_THRESHOLD` write and bits 9:0
+    of a `RING_THRESHOLD` write, so a queue threshold of 32 or more, or a
+    ring threshold of 1000 or more, asserts XOFF while a single record's
+    window is still open. The emulator halts, the window never closes and
+    XOFF stays asserted, against section 11 of the specification. The case
+    passes only once each threshold is stored no higher than that section
+    allows.
