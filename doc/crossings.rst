@@ -158,8 +158,10 @@ each      each       domain resets (``far_resets_at_*``)      level, two flops  
 
 The FIFO bound applies to the Gray pointers in both directions, 13.3 ns or
 8.0 ns by the destination clock. The two card-address handshakes request
-continuously, and the log destination is offered again from ``rx_clk`` after
-a transmit reset, so the transmit path regains it.
+continuously. The last log destination taken is kept in ``rx_clk`` and is
+offered again after every reset of either side of ``destination_to_tx``, so
+the transmit path regains it. Only the SDRAM reset, which ends the session and
+which the core reset also asserts, clears the kept copy.
 
 The sender of the latest credit datagram is kept in ``rx_clk`` while
 ``reply_to_tx`` is busy, and only the newest one is offered. The transmit path

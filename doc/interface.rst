@@ -209,7 +209,9 @@ item's session. The transmit path writes that session into bytes 2 and 3 of
 the datagram and the sequence word into bytes 4 to 7 of a slot. An item goes
 to the log destination taken from the session open datagram of the same
 session, and is discarded when there is none, so a datagram in progress
-completes under the session it started with. An item of session 0 is a status
+completes under the session it started with. That destination lasts until a
+new session open or a reset of ``core_clk`` or ``sdram_clk``, and a reset of
+``rx_clk`` or ``tx_clk`` keeps it. An item of session 0 is a status
 of a card without a session. It goes to the sender of the latest credit
 datagram (source MAC, IP address and UDP port), and is discarded when no
 credit has arrived since the transmit path left reset. An SDRAM domain reset

@@ -675,8 +675,10 @@ session (session 0, as after a reset of ``core_clk`` or ``sdram_clk``) has no lo
 destination, so it sends its status datagrams to the sender of the latest
 credit datagram that it received, at that sender's MAC, IP address and UDP
 port. Until a credit has arrived after a reset of the transmit path, such a
-status datagram is not sent. A reset of the receive path keeps the sender. On a session open the card sets the session base, the sent pointer and the
-replay position to the acknowledged pointer, and the limit to the
+status datagram is not sent. A reset of the receive path keeps the sender,
+and a reset of the receive or the transmit path keeps the log destination of
+an open session. On a session open the card sets the session base, the sent
+pointer and the replay position to the acknowledged pointer, and the limit to the
 acknowledged pointer plus the open's ``limit``. An open that carries session
 0 or the card's current session is ignored. The host uses a new session
 number for every open and never reopens a number while a datagram of its

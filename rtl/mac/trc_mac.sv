@@ -328,7 +328,9 @@ module trc_mac (
     logic [111:0] destination_at_tx;
 
     // The transmit path loses its log destination in its own reset, so the
-    // last one taken is kept here and offered again when that reset ends.
+    // last one taken is kept here and offered again after every reset of
+    // either side of its crossing. The copy lasts as long as its session,
+    // so only the SDRAM reset clears it, which the core reset also asserts.
     // The copy is loaded while a destination waits, not when it is taken,
     // which gives the same value because the receive path holds the data
     // until the transfer. The crossing's ready then stays off its enables.
@@ -339,11 +341,13 @@ module trc_mac (
     assign destination_offer = destination_valid || destination_owed;
     assign destination_taken = destination_offer && destination_ready;
 
-    always_ff @(posedge rx_clk or negedge rx_clr_n) begin
-        if (!rx_clr_n) begin
+    // Neither the valid nor the ready is high in a receive reset, so the
+    // flags need no hold.
+    always_ff @(posedge rx_clk or negedge sdram_seen_at_rx) begin
+        if (!sdram_seen_at_rx) begin
             destination_kept <= 1'b0;
             destination_owed <= 1'b0;
-        end else if (rx_rst_n) begin
+        end else begin
             if (destination_valid && destination_ready) destination_kept <= 1'b1;
             if (!destination_to_tx_source_rst_n) destination_owed <= destination_kept;
             else if (destination_taken)          destination_owed <= 1'b0;

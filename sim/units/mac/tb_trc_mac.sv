@@ -582,6 +582,21 @@ module tb_trc_mac;
         host.send_register_request(16'h0203, operations);
         check_response(16'h0203, 1, "request after receive reset");
 
+        // Receive reset, then transmit reset. The session keeps its log
+        // destination through both.
+        rx_rst_n <= 1'b0;
+        wait_tx(10);
+        @(posedge rx_clk) rx_rst_n <= 1'b1;
+        wait_tx(100);
+        tx_rst_n <= 1'b0;
+        wait_tx(20);
+        @(posedge tx_clk) tx_rst_n <= 1'b1;
+        wait_tx(100);
+        baseline = host.log_datagrams;
+        push_slot(16'h0008, 32'd4);
+        wait_tx(1600);
+        check(host.log_datagrams == baseline + 1, "log datagram after a receive reset and a transmit reset");
+
         // Core reset flushes both register FIFOs, then a request works again
         core_rst_n <= 1'b0;
         wait_tx(10);
