@@ -244,19 +244,20 @@ that the tree resets. The link clock units take one final stage from the
 core synchronizer, so their start sequence waits one cycle more.
 
 The crossing cells of ``trc_mac`` take their clear and hold from registered
-stages, never from logic. Each pairing of a near domain with a far one has a
-clear stage and a hold stage for every crossing cell on the near side. All
-stages of a pairing are cleared by the near domain's parent stage and load the
-AND of that parent with the far final stage seen through ``far_resets_at_*``.
-They are siblings of the near final stage and release on its edge. The clear
-stage is the only asynchronous clear of the pairing, and each cell is enabled
-by its own hold stage, which is placed beside it, so no hold or enable of a
-crossing starts at a LUT far from its loads
-(``runs/mac_crossing_stages.rst``). Where one cell is the only user, a single
-stage is both. A crossing stage falls on a clock edge with a far reset, so it
-is built with ``FAR_RESET`` set, which lifts the check of ``trc_reset_stage``.
-``trc_mac`` stops the simulation instead when a hold stage differs from the
-clear stage of its pairing. The stages are shown in the table below.
+stages. Each far final stage enters each near domain through a two-stage
+reset synchronizer (``*_reset_at_*``), which it clears. Each pairing of a near
+domain with a far one has a clear stage and a hold stage for every crossing
+cell on the near side. All stages of a pairing are cleared by the AND of the
+near domain's parent stage and that synchronizer, and load the parent. Both
+inputs of the AND are flip-flops, so the clear cannot glitch low, and it is
+released on a near edge. The stages are siblings of the near final stage and
+release on its edge. The clear stage is the only asynchronous clear of the
+pairing, and each cell is enabled by its own hold stage, which is placed
+beside it, so no hold or enable of a crossing starts at a LUT far from its
+loads (``runs/mac_crossing_stages.rst``). Where one cell is the only user, a
+single stage is both. ``trc_mac`` stops the simulation when a hold stage
+differs from the clear stage of its pairing. The stages are shown in the
+table below.
 
 ===========  ===================  ============================================================
 Near, far    Clear stage          Hold stages
@@ -297,7 +298,7 @@ the table below, 1,723 flip-flops in all.
 Register                                          Bits   Loaded on                   Read behind
 ================================================  =====  ==========================  =============================
 ``held`` of the six MAC handshakes                537    every cycle without a       the destination's load
-                                                         request
+                                                         request, source up
 ``destination_data`` of the six MAC handshakes    537    the request's first cycle   ``destination_valid``, or
                                                          at the destination          ``address_seen`` in transmit
 ``receive.arp_data``                              80     ``arp_take``                ``arp_valid``
@@ -312,7 +313,9 @@ Register                                          Bits   Loaded on              
 ================================================  =====  ==========================  =============================
 
 The six MAC handshakes are built without ``DATA_CLEAR`` (TRC Mismatch Logger
-Clock Crossing List, section 1). ``transmit.pending_destination`` and
+Clock Crossing List, section 1). Their ``held`` is the one register of the
+table whose enable takes the hold stage, so that it stands still through a
+reset of its source. ``transmit.pending_destination`` and
 ``current_destination`` keep their clear but load on ``destination_arrived``
 and ``promote`` without the hold term. The registers added are cleared and
 held like their neighbours: the nine field shift flags ``receive.shifting``,
@@ -340,35 +343,25 @@ Net                        Stage               Before  After
 ``mac.sdram_rx_rst_n``     ``sdram_rx_stage``  93      4
 =========================  ==================  ======  =====
 
-A port's own reset closes and opens it as before. A far reset closes it one
-near cycle later than a combination in logic did, at most four near cycles
-after the far final stage falls (three synchronizer edges and the stage), and
-a far release opens it one near cycle later. The near side must be cleared
-before the far side leaves reset and samples it again. Every domain reset
-lasts at least its source's low time plus two cycles of its own clock for
-the synchronizer and one for each stage below it. The shortest resets are
-shown in the table below, with the latest time at which the slowest near side
-is cleared. Every near side is cleared within the far reset.
-
-=================  ======================================  ============  ==================
-Far reset          Shortest source                         Far low time  Near side cleared
-=================  ======================================  ============  ==================
-``tx_rst_n``       ``CONTROL`` bit 3, register writes      85 ns         53 ns (core)
-                   4 core cycles apart
-``sdram_rst_n``    PLL 2 lock glitch                       40 ns         32 ns (receive)
-``rx_rst_n``       RXC back, 4 toggles of 8 ``rx_clk``     256 ns        53 ns (core)
-                   cycles
-``core_rst_n``     PLL 1 lock glitch, 3 stages below the   67 ns         32 ns (receive,
-                   synchronizer                                          transmit)
-=================  ======================================  ============  ==================
+A port's own reset closes and opens it as before. A far reset closes it as
+the far final stage falls, through asynchronous clears only, and a far
+release opens it on the third near edge after the far final stage is
+released (two synchronizer edges and the stage). Both sides of a crossing are
+therefore flushed together, whatever the length of the far reset, and a side
+that resets alone is never followed by a transfer from the other side. The
+one residual window is the skew between the two clear networks, a few
+nanoseconds of routing. A handshake built without ``DATA_CLEAR`` holds its
+source register while its source is in reset, so even in that window its
+destination can load only the word that the source accepted (TRC Mismatch
+Logger Clock Crossing List, section 1).
 
 The register bus drops every response while ``CONTROL`` bit 3 is set and
 lets the next one wait for the response FIFO, so the FIFO's write side must
 close before the bit can be cleared and a new response offered. With the bit
-set from core cycle c, the write side closes in c + 4, or in c + 5 when the
-synchronizer resolves late, and the first response word after the shortest
-pulse of four cycles is offered in c + 5. The order holds, with no cycle to
-spare in the late case, so no stage may be added on this path.
+set from core cycle c, ``tx_hold_n`` falls at edge c + 1, and the transmit
+reset reaches the write side of the FIFO through asynchronous clears within
+that cycle. The first response word after the shortest pulse of four cycles
+is offered in c + 5, three cycles later.
 
 ``make check-resets`` counts the asynchronous clears on every reset net of
 the synthesized netlist and fails when one net clears more than 4,096

@@ -17,15 +17,14 @@ two-flop level synchronizer (``trc_sync``), the Gray count
 handshake (``trc_handshake``) and the reset synchronizer
 (``trc_reset_sync``). A handshake built with ``EVENT_ONLY`` carries an event
 without data and has no data registers. A handshake built with
-``DATA_CLEAR`` off, as are the six of ``trc_mac``, has no clear or hold on
-its data. Its source register follows the source while no request is out,
-so it takes the accepted word on the edge that raises the request and holds
-it until the request falls, and the destination register loads in the first
-cycle that sees the request. The source register also follows the source
-while its own side is in reset. A destination that sampled the request
-before a reset of the source alone, and sees that reset only through a
-synchronizer, can therefore load a later word (design review P32). The methods of the specification are those of the TRC
-Mismatch Logger Specification, section 16.
+``DATA_CLEAR`` off, as are the six of ``trc_mac``, has no clear on its data.
+Its source register follows the source while no request is out and the
+source side is up, so it takes the accepted word on the edge that raises the
+request and holds it until the request falls or through a reset of the
+source. The destination register loads in the first cycle that sees the
+request, so it can load only a word that the source accepted, also when the
+source resets alone (design review P32). The methods of the specification
+are those of the TRC Mismatch Logger Specification, section 16.
 
 ``scripts/check_crossings.py`` finds the crossings in a netlist that yosys
 writes after ``read_slang --keep-hierarchy``, ``hierarchy``, ``proc`` and
@@ -134,10 +133,10 @@ lane          core_clk     XOFF requests, reset    level, two flops             
 2.4 MAC
 -------
 
-``trc_mac`` contains the crossings shown in the table below. The ``far_resets``
-synchronizers carry each far domain's reset into the near domain, where it is
-combined with the near reset in registered crossing stages (TRC Mismatch
-Logger Clock and Reset Plan, section 5.1).
+``trc_mac`` contains the crossings shown in the table below. The
+``*_reset_at_*`` reset synchronizers carry each far domain's reset into the
+near domain, where it clears the registered crossing stages as it asserts
+(TRC Mismatch Logger Clock and Reset Plan, section 5.1).
 
 ========  =========  =======================================  ===================  =======
 From      To         Signal                                   Method               Bound
@@ -153,7 +152,7 @@ rx_clk    tx_clk     credit sender (``reply_to_tx``)          handshake, 96 bits
 core_clk  tx_clk     ``complete_to_tx``                       Gray count, 8 bits   8.0 ns
 rx_clk    core_clk   ``dropped_to_core``, ``fcs_errors``      Gray count, 8 bits   13.3 ns
 tx_clk    core_clk   ``slots_sent``, ``responses_sent``       Gray count, 8 bits   13.3 ns
-each      each       domain resets (``far_resets_at_*``)      level, two flops     --
+each      each       domain resets (``*_reset_at_*``)         reset synchronizer   --
 ========  =========  =======================================  ===================  =======
 
 The FIFO bound applies to the Gray pointers in both directions, 13.3 ns or

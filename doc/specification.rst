@@ -1126,8 +1126,9 @@ A register request to a lane whose lane domain is in reset is answered at
 once with status 3, as section 12.2 sets out, and never waits in a lane
 chain.
 
-A crossing resets both of its sides from the AND of the two domain resets,
-each released by a synchronizer in its own clock. The domain resets reach
+A crossing resets both of its sides from the AND of the two domain resets.
+A reset of either side clears the other side's port as it asserts, and each
+side is released by a synchronizer in its own clock. The domain resets reach
 each unit through a tree of registered stages, and a crossing takes the final
 stages of its own unit (TRC Mismatch Logger Clock and Reset Plan, section
 5.1). The side released first may accept transfers for up to four cycles of

@@ -83,9 +83,11 @@ module trc_handshake #(
     end else if (!DATA_CLEAR) begin : held_open
         // Without a clear the held data follows the source whenever no
         // request is out, and so takes the accepted word on the edge that
-        // raises the request. Its enable is then the request flop alone.
+        // raises the request. It stands still while the source is in reset,
+        // because a destination that sampled the request just before that
+        // reset can still load it before its own clear arrives.
         always_ff @(posedge source_clk) begin
-            if (!request) held <= source_data;
+            if (!request && source_rst_n) held <= source_data;
         end
     end else begin : held_clear
         always_ff @(posedge source_clk or negedge source_clr_n) begin

@@ -7,16 +7,8 @@
 // after its parent. The flip-flops behind it take clr_n as their clear and
 // the stage as a hold, so every flip-flop of a domain shares one LSR net and
 // one control set, and each unit still leaves reset on its own stage.
-//
-// A stage whose rst_in_n carries a far domain's reset (FAR_RESET) also falls
-// on a clock edge. The flip-flops behind it are then cleared on that edge by
-// a sibling stage with the same inputs, which the unit checks.
 module trc_reset_stage #(
-    parameter int STAGES    = 1,
-    // Read only by the simulation check
-    /* verilator lint_off UNUSEDPARAM */
-    parameter bit FAR_RESET = 1'b0
-    /* verilator lint_on UNUSEDPARAM */
+    parameter int STAGES = 1
 ) (
     input  logic clk,
     input  logic clr_n,
@@ -46,7 +38,7 @@ module trc_reset_stage #(
     logic released;
 
     always @(rst_n) begin
-        if (released && !rst_n && clr_n && !FAR_RESET)
+        if (released && !rst_n && clr_n)
             $error("trc_reset_stage: stage fell while its clear stayed released");
         released = rst_n;
     end

@@ -3,9 +3,6 @@
 // Gigabit MAC with UDP framing and its crossings
 // ============================================================================
 
-// The far resets are sampled as data by synchronizers as well as used as
-// resets, which is the intent of the reset pairing below.
-/* verilator lint_off SYNCASYNCNET */
 module trc_mac (
     input  logic         tx_clk,
     input  logic         tx_clk_90,
@@ -93,112 +90,99 @@ module trc_mac (
     // ------------------------------------------------------------------------
 
     // Each crossing port is held while either of its two domains is in reset.
-    // The far reset is sampled by flops without a reset of their own, so a
-    // port opens in the first cycle after its own reset ends when the far
-    // domain is already running.
+    // A far reset enters the near domain through a reset synchronizer, so it
+    // closes the near side of every crossing as it asserts and opens it two
+    // near edges after the far side is released. The two sides of a crossing
+    // are therefore flushed together, and a side that resets alone can never
+    // be followed by a transfer from the other side.
     logic core_seen_at_rx, tx_seen_at_rx, sdram_seen_at_rx;
     logic rx_seen_at_core, tx_seen_at_core;
     logic rx_seen_at_tx, core_seen_at_tx;
     logic rx_seen_at_sdram;
 
-    trc_sync #(.WIDTH(3)) far_resets_at_rx (
-        .clk(rx_clk), .clr_n(1'b1), .rst_n(1'b1),
-        .async_in({core_rst_n, tx_rst_n, sdram_rst_n}),
-        .sync_out({core_seen_at_rx, tx_seen_at_rx, sdram_seen_at_rx})
-    );
-
-    trc_sync #(.WIDTH(2)) far_resets_at_core (
-        .clk(core_clk), .clr_n(1'b1), .rst_n(1'b1),
-        .async_in({rx_rst_n, tx_rst_n}),
-        .sync_out({rx_seen_at_core, tx_seen_at_core})
-    );
-
-    trc_sync #(.WIDTH(2)) far_resets_at_tx (
-        .clk(tx_clk), .clr_n(1'b1), .rst_n(1'b1),
-        .async_in({rx_rst_n, core_rst_n}),
-        .sync_out({rx_seen_at_tx, core_seen_at_tx})
-    );
-
-    trc_sync far_reset_at_sdram (
-        .clk(sdram_clk), .clr_n(1'b1), .rst_n(1'b1),
-        .async_in(rx_rst_n),
-        .sync_out(rx_seen_at_sdram)
-    );
+    trc_reset_sync #(.STAGES(2)) core_reset_at_rx  (.clk(rx_clk),    .clr_n(core_rst_n),  .async_rst_n(1'b1), .rst_n(core_seen_at_rx));
+    trc_reset_sync #(.STAGES(2)) tx_reset_at_rx    (.clk(rx_clk),    .clr_n(tx_rst_n),    .async_rst_n(1'b1), .rst_n(tx_seen_at_rx));
+    trc_reset_sync #(.STAGES(2)) sdram_reset_at_rx (.clk(rx_clk),    .clr_n(sdram_rst_n), .async_rst_n(1'b1), .rst_n(sdram_seen_at_rx));
+    trc_reset_sync #(.STAGES(2)) rx_reset_at_core  (.clk(core_clk),  .clr_n(rx_rst_n),    .async_rst_n(1'b1), .rst_n(rx_seen_at_core));
+    trc_reset_sync #(.STAGES(2)) tx_reset_at_core  (.clk(core_clk),  .clr_n(tx_rst_n),    .async_rst_n(1'b1), .rst_n(tx_seen_at_core));
+    trc_reset_sync #(.STAGES(2)) rx_reset_at_tx    (.clk(tx_clk),    .clr_n(rx_rst_n),    .async_rst_n(1'b1), .rst_n(rx_seen_at_tx));
+    trc_reset_sync #(.STAGES(2)) core_reset_at_tx  (.clk(tx_clk),    .clr_n(core_rst_n),  .async_rst_n(1'b1), .rst_n(core_seen_at_tx));
+    trc_reset_sync #(.STAGES(2)) rx_reset_at_sdram (.clk(sdram_clk), .clr_n(rx_rst_n),    .async_rst_n(1'b1), .rst_n(rx_seen_at_sdram));
 
     // Each pairing of a near and a far domain has a clear stage and a hold
     // stage for every crossing cell. They are siblings of the near domain's
-    // final stage and release on its edge, but a far reset reaches them one
-    // edge after its synchronizer. The clear stage is the only asynchronous
-    // clear of the pairing, and each cell takes its hold from its own stage,
-    // which is placed beside the cell. Where one cell is the only user, a
-    // single stage is both.
-    logic rx_core_in_n, rx_tx_in_n, rx_sdram_in_n;
-    logic core_rx_in_n, core_tx_in_n;
-    logic tx_rx_in_n, tx_core_in_n;
-    logic sdram_rx_in_n;
+    // final stage and release on its edge. Their clear is the AND of the near
+    // parent and the far reset as seen in the near clock, both flip-flop
+    // outputs, so it cannot glitch low, and it releases on a near edge. The
+    // clear stage is the only asynchronous clear of the pairing, and each
+    // cell takes its hold from its own stage, which is placed beside the
+    // cell. Where one cell is the only user, a single stage is both.
+    logic rx_core_parent_n, rx_tx_parent_n, rx_sdram_parent_n;
+    logic core_rx_parent_n, core_tx_parent_n;
+    logic tx_rx_parent_n, tx_core_parent_n;
+    logic sdram_rx_parent_n;
 
-    assign rx_core_in_n  = rx_rst_in_n && core_seen_at_rx;
-    assign rx_tx_in_n    = rx_rst_in_n && tx_seen_at_rx;
-    assign rx_sdram_in_n = rx_rst_in_n && sdram_seen_at_rx;
-    assign core_rx_in_n  = core_rst_in_n && rx_seen_at_core;
-    assign core_tx_in_n  = core_rst_in_n && tx_seen_at_core;
-    assign tx_rx_in_n    = tx_rst_in_n && rx_seen_at_tx;
-    assign tx_core_in_n  = tx_rst_in_n && core_seen_at_tx;
-    assign sdram_rx_in_n = sdram_rst_in_n && rx_seen_at_sdram;
+    assign rx_core_parent_n  = rx_clr_n && core_seen_at_rx;
+    assign rx_tx_parent_n    = rx_clr_n && tx_seen_at_rx;
+    assign rx_sdram_parent_n = rx_clr_n && sdram_seen_at_rx;
+    assign core_rx_parent_n  = core_clr_n && rx_seen_at_core;
+    assign core_tx_parent_n  = core_clr_n && tx_seen_at_core;
+    assign tx_rx_parent_n    = tx_clr_n && rx_seen_at_tx;
+    assign tx_core_parent_n  = tx_clr_n && core_seen_at_tx;
+    assign sdram_rx_parent_n = sdram_clr_n && rx_seen_at_sdram;
 
     // Receive side
     logic rx_core_clr_n, address_to_rx_destination_rst_n, receive_core_rst_n, request_fifo_write_rst_n;
     logic rx_tx_clr_n, reply_to_tx_source_rst_n, arp_to_tx_source_rst_n, destination_to_tx_source_rst_n;
     logic rx_sdram_rst_n, receive_rst_n;
 
-    trc_reset_stage #(.FAR_RESET(1'b1)) rx_core_stage                       (.clk(rx_clk),    .clr_n(rx_clr_n),    .rst_in_n(rx_core_in_n),  .rst_n(rx_core_clr_n));
-    trc_reset_stage #(.FAR_RESET(1'b1)) address_to_rx_destination_stage     (.clk(rx_clk),    .clr_n(rx_clr_n),    .rst_in_n(rx_core_in_n),  .rst_n(address_to_rx_destination_rst_n));
-    trc_reset_stage #(.FAR_RESET(1'b1)) receive_core_stage                  (.clk(rx_clk),    .clr_n(rx_clr_n),    .rst_in_n(rx_core_in_n),  .rst_n(receive_core_rst_n));
-    trc_reset_stage #(.FAR_RESET(1'b1)) request_fifo_write_stage            (.clk(rx_clk),    .clr_n(rx_clr_n),    .rst_in_n(rx_core_in_n),  .rst_n(request_fifo_write_rst_n));
-    trc_reset_stage #(.FAR_RESET(1'b1)) rx_tx_stage                         (.clk(rx_clk),    .clr_n(rx_clr_n),    .rst_in_n(rx_tx_in_n),    .rst_n(rx_tx_clr_n));
-    trc_reset_stage #(.FAR_RESET(1'b1)) reply_to_tx_source_stage            (.clk(rx_clk),    .clr_n(rx_clr_n),    .rst_in_n(rx_tx_in_n),    .rst_n(reply_to_tx_source_rst_n));
-    trc_reset_stage #(.FAR_RESET(1'b1)) arp_to_tx_source_stage              (.clk(rx_clk),    .clr_n(rx_clr_n),    .rst_in_n(rx_tx_in_n),    .rst_n(arp_to_tx_source_rst_n));
-    trc_reset_stage #(.FAR_RESET(1'b1)) destination_to_tx_source_stage      (.clk(rx_clk),    .clr_n(rx_clr_n),    .rst_in_n(rx_tx_in_n),    .rst_n(destination_to_tx_source_rst_n));
-    trc_reset_stage #(.FAR_RESET(1'b1)) rx_sdram_stage                      (.clk(rx_clk),    .clr_n(rx_clr_n),    .rst_in_n(rx_sdram_in_n), .rst_n(rx_sdram_rst_n));
-    trc_reset_stage                     receive_stage                       (.clk(rx_clk),    .clr_n(rx_clr_n),    .rst_in_n(rx_rst_in_n),   .rst_n(receive_rst_n));
+    trc_reset_stage rx_core_stage                       (.clk(rx_clk),    .clr_n(rx_core_parent_n),  .rst_in_n(rx_rst_in_n),    .rst_n(rx_core_clr_n));
+    trc_reset_stage address_to_rx_destination_stage     (.clk(rx_clk),    .clr_n(rx_core_parent_n),  .rst_in_n(rx_rst_in_n),    .rst_n(address_to_rx_destination_rst_n));
+    trc_reset_stage receive_core_stage                  (.clk(rx_clk),    .clr_n(rx_core_parent_n),  .rst_in_n(rx_rst_in_n),    .rst_n(receive_core_rst_n));
+    trc_reset_stage request_fifo_write_stage            (.clk(rx_clk),    .clr_n(rx_core_parent_n),  .rst_in_n(rx_rst_in_n),    .rst_n(request_fifo_write_rst_n));
+    trc_reset_stage rx_tx_stage                         (.clk(rx_clk),    .clr_n(rx_tx_parent_n),    .rst_in_n(rx_rst_in_n),    .rst_n(rx_tx_clr_n));
+    trc_reset_stage reply_to_tx_source_stage            (.clk(rx_clk),    .clr_n(rx_tx_parent_n),    .rst_in_n(rx_rst_in_n),    .rst_n(reply_to_tx_source_rst_n));
+    trc_reset_stage arp_to_tx_source_stage              (.clk(rx_clk),    .clr_n(rx_tx_parent_n),    .rst_in_n(rx_rst_in_n),    .rst_n(arp_to_tx_source_rst_n));
+    trc_reset_stage destination_to_tx_source_stage      (.clk(rx_clk),    .clr_n(rx_tx_parent_n),    .rst_in_n(rx_rst_in_n),    .rst_n(destination_to_tx_source_rst_n));
+    trc_reset_stage rx_sdram_stage                      (.clk(rx_clk),    .clr_n(rx_sdram_parent_n), .rst_in_n(rx_rst_in_n),    .rst_n(rx_sdram_rst_n));
+    trc_reset_stage receive_stage                       (.clk(rx_clk),    .clr_n(rx_clr_n),      .rst_in_n(rx_rst_in_n),    .rst_n(receive_rst_n));
 
     // Core side
     logic core_rx_clr_n, address_to_rx_source_rst_n, request_fifo_read_rst_n;
     logic core_tx_clr_n, address_to_tx_source_rst_n, response_fifo_write_rst_n, complete_to_tx_source_rst_n;
 
-    trc_reset_stage #(.FAR_RESET(1'b1)) core_rx_stage                       (.clk(core_clk),  .clr_n(core_clr_n),  .rst_in_n(core_rx_in_n),  .rst_n(core_rx_clr_n));
-    trc_reset_stage #(.FAR_RESET(1'b1)) address_to_rx_source_stage          (.clk(core_clk),  .clr_n(core_clr_n),  .rst_in_n(core_rx_in_n),  .rst_n(address_to_rx_source_rst_n));
-    trc_reset_stage #(.FAR_RESET(1'b1)) request_fifo_read_stage             (.clk(core_clk),  .clr_n(core_clr_n),  .rst_in_n(core_rx_in_n),  .rst_n(request_fifo_read_rst_n));
-    trc_reset_stage #(.FAR_RESET(1'b1)) core_tx_stage                       (.clk(core_clk),  .clr_n(core_clr_n),  .rst_in_n(core_tx_in_n),  .rst_n(core_tx_clr_n));
-    trc_reset_stage #(.FAR_RESET(1'b1)) address_to_tx_source_stage          (.clk(core_clk),  .clr_n(core_clr_n),  .rst_in_n(core_tx_in_n),  .rst_n(address_to_tx_source_rst_n));
-    trc_reset_stage #(.FAR_RESET(1'b1)) response_fifo_write_stage           (.clk(core_clk),  .clr_n(core_clr_n),  .rst_in_n(core_tx_in_n),  .rst_n(response_fifo_write_rst_n));
-    trc_reset_stage #(.FAR_RESET(1'b1)) complete_to_tx_source_stage         (.clk(core_clk),  .clr_n(core_clr_n),  .rst_in_n(core_tx_in_n),  .rst_n(complete_to_tx_source_rst_n));
+    trc_reset_stage core_rx_stage                       (.clk(core_clk),  .clr_n(core_rx_parent_n),  .rst_in_n(core_rst_in_n),  .rst_n(core_rx_clr_n));
+    trc_reset_stage address_to_rx_source_stage          (.clk(core_clk),  .clr_n(core_rx_parent_n),  .rst_in_n(core_rst_in_n),  .rst_n(address_to_rx_source_rst_n));
+    trc_reset_stage request_fifo_read_stage             (.clk(core_clk),  .clr_n(core_rx_parent_n),  .rst_in_n(core_rst_in_n),  .rst_n(request_fifo_read_rst_n));
+    trc_reset_stage core_tx_stage                       (.clk(core_clk),  .clr_n(core_tx_parent_n),  .rst_in_n(core_rst_in_n),  .rst_n(core_tx_clr_n));
+    trc_reset_stage address_to_tx_source_stage          (.clk(core_clk),  .clr_n(core_tx_parent_n),  .rst_in_n(core_rst_in_n),  .rst_n(address_to_tx_source_rst_n));
+    trc_reset_stage response_fifo_write_stage           (.clk(core_clk),  .clr_n(core_tx_parent_n),  .rst_in_n(core_rst_in_n),  .rst_n(response_fifo_write_rst_n));
+    trc_reset_stage complete_to_tx_source_stage         (.clk(core_clk),  .clr_n(core_tx_parent_n),  .rst_in_n(core_rst_in_n),  .rst_n(complete_to_tx_source_rst_n));
 
     // Transmit side
     logic tx_rx_clr_n, reply_to_tx_destination_rst_n, arp_to_tx_destination_rst_n, destination_to_tx_destination_rst_n;
     logic tx_core_clr_n, address_to_tx_destination_rst_n, response_fifo_read_rst_n, complete_to_tx_destination_rst_n;
     logic transmit_rst_n;
 
-    trc_reset_stage #(.FAR_RESET(1'b1)) tx_rx_stage                         (.clk(tx_clk),    .clr_n(tx_clr_n),    .rst_in_n(tx_rx_in_n),    .rst_n(tx_rx_clr_n));
-    trc_reset_stage #(.FAR_RESET(1'b1)) reply_to_tx_destination_stage       (.clk(tx_clk),    .clr_n(tx_clr_n),    .rst_in_n(tx_rx_in_n),    .rst_n(reply_to_tx_destination_rst_n));
-    trc_reset_stage #(.FAR_RESET(1'b1)) arp_to_tx_destination_stage         (.clk(tx_clk),    .clr_n(tx_clr_n),    .rst_in_n(tx_rx_in_n),    .rst_n(arp_to_tx_destination_rst_n));
-    trc_reset_stage #(.FAR_RESET(1'b1)) destination_to_tx_destination_stage (.clk(tx_clk),    .clr_n(tx_clr_n),    .rst_in_n(tx_rx_in_n),    .rst_n(destination_to_tx_destination_rst_n));
-    trc_reset_stage #(.FAR_RESET(1'b1)) tx_core_stage                       (.clk(tx_clk),    .clr_n(tx_clr_n),    .rst_in_n(tx_core_in_n),  .rst_n(tx_core_clr_n));
-    trc_reset_stage #(.FAR_RESET(1'b1)) address_to_tx_destination_stage     (.clk(tx_clk),    .clr_n(tx_clr_n),    .rst_in_n(tx_core_in_n),  .rst_n(address_to_tx_destination_rst_n));
-    trc_reset_stage #(.FAR_RESET(1'b1)) response_fifo_read_stage            (.clk(tx_clk),    .clr_n(tx_clr_n),    .rst_in_n(tx_core_in_n),  .rst_n(response_fifo_read_rst_n));
-    trc_reset_stage #(.FAR_RESET(1'b1)) complete_to_tx_destination_stage    (.clk(tx_clk),    .clr_n(tx_clr_n),    .rst_in_n(tx_core_in_n),  .rst_n(complete_to_tx_destination_rst_n));
-    trc_reset_stage #(.FAR_RESET(1'b1)) transmit_stage                      (.clk(tx_clk),    .clr_n(tx_clr_n),    .rst_in_n(tx_core_in_n),  .rst_n(transmit_rst_n));
+    trc_reset_stage tx_rx_stage                         (.clk(tx_clk),    .clr_n(tx_rx_parent_n),    .rst_in_n(tx_rst_in_n),    .rst_n(tx_rx_clr_n));
+    trc_reset_stage reply_to_tx_destination_stage       (.clk(tx_clk),    .clr_n(tx_rx_parent_n),    .rst_in_n(tx_rst_in_n),    .rst_n(reply_to_tx_destination_rst_n));
+    trc_reset_stage arp_to_tx_destination_stage         (.clk(tx_clk),    .clr_n(tx_rx_parent_n),    .rst_in_n(tx_rst_in_n),    .rst_n(arp_to_tx_destination_rst_n));
+    trc_reset_stage destination_to_tx_destination_stage (.clk(tx_clk),    .clr_n(tx_rx_parent_n),    .rst_in_n(tx_rst_in_n),    .rst_n(destination_to_tx_destination_rst_n));
+    trc_reset_stage tx_core_stage                       (.clk(tx_clk),    .clr_n(tx_core_parent_n),  .rst_in_n(tx_rst_in_n),    .rst_n(tx_core_clr_n));
+    trc_reset_stage address_to_tx_destination_stage     (.clk(tx_clk),    .clr_n(tx_core_parent_n),  .rst_in_n(tx_rst_in_n),    .rst_n(address_to_tx_destination_rst_n));
+    trc_reset_stage response_fifo_read_stage            (.clk(tx_clk),    .clr_n(tx_core_parent_n),  .rst_in_n(tx_rst_in_n),    .rst_n(response_fifo_read_rst_n));
+    trc_reset_stage complete_to_tx_destination_stage    (.clk(tx_clk),    .clr_n(tx_core_parent_n),  .rst_in_n(tx_rst_in_n),    .rst_n(complete_to_tx_destination_rst_n));
+    trc_reset_stage transmit_stage                      (.clk(tx_clk),    .clr_n(tx_core_parent_n),  .rst_in_n(tx_rst_in_n),    .rst_n(transmit_rst_n));
 
     // SDRAM side
     logic sdram_rx_rst_n;
 
-    trc_reset_stage #(.FAR_RESET(1'b1)) sdram_rx_stage                      (.clk(sdram_clk), .clr_n(sdram_clr_n), .rst_in_n(sdram_rx_in_n), .rst_n(sdram_rx_rst_n));
+    trc_reset_stage sdram_rx_stage                      (.clk(sdram_clk), .clr_n(sdram_rx_parent_n), .rst_in_n(sdram_rst_in_n), .rst_n(sdram_rx_rst_n));
 
 `ifdef TRC_RESET_CHECKS
     // Crossing stage check
-    // A hold stage falls without its clear on a far reset. The cells behind
-    // it keep their cleared value only if the clear stage of its pairing
-    // falls on the same edge.
+    // The cells behind a hold stage are cleared by the clear stage of its
+    // pairing, so the two must be equal at every edge.
     always @(negedge rx_clk)
         if ({address_to_rx_destination_rst_n, receive_core_rst_n, request_fifo_write_rst_n} != {3{rx_core_clr_n}}
             || {reply_to_tx_source_rst_n, arp_to_tx_source_rst_n, destination_to_tx_source_rst_n} != {3{rx_tx_clr_n}})
@@ -567,4 +551,3 @@ module trc_mac (
     );
 
 endmodule
-/* verilator lint_on SYNCASYNCNET */

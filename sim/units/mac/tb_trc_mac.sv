@@ -106,6 +106,8 @@ module tb_trc_mac;
         if (!core_rst_n) begin
             request_words.delete();
             response_words.delete();
+        end else if (!dut.request_fifo_read_rst_n) begin
+            request_words.delete();
         end else if (request_valid && request_ready) begin
             request_words.push_back(request_data);
             if (request_words.size() >= 5 && request_words.size() == 5 + 2 * request_words[4][31:16]) begin
@@ -171,6 +173,62 @@ module tb_trc_mac;
 
     always @(posedge rx_clk)
         if (dut.staged_valid && !dut.staged_ready && dut.request_fifo_write_rst_n) request_overruns++;
+
+    // Crossing sides against the far reset
+    // Each side must accept and deliver nothing from the moment the far
+    // final stage falls. The far stages are sampled on the falling edge, so
+    // a transfer on the next rising edge counts only when the far reset was
+    // already asserted.
+    int far_reset_transfers = 0;
+    bit rx_down_at_core, tx_down_at_core, core_down_at_rx, tx_down_at_rx, sdram_down_at_rx;
+    bit rx_down_at_tx, core_down_at_tx, rx_down_at_sdram;
+
+    always @(negedge core_clk) begin
+        rx_down_at_core = !dut.rx_rst_n;
+        tx_down_at_core = !dut.tx_rst_n;
+    end
+
+    always @(negedge rx_clk) begin
+        core_down_at_rx  = !dut.core_rst_n;
+        tx_down_at_rx    = !dut.tx_rst_n;
+        sdram_down_at_rx = !dut.sdram_rst_n;
+    end
+
+    always @(negedge tx_clk) begin
+        rx_down_at_tx   = !dut.rx_rst_n;
+        core_down_at_tx = !dut.core_rst_n;
+    end
+
+    always @(negedge sdram_clk) rx_down_at_sdram = !dut.rx_rst_n;
+
+    always @(posedge core_clk)
+        if ((rx_down_at_core && (request_valid && request_ready || dut.address_taken[0]))
+            || (tx_down_at_core && (response_valid && response_ready || dut.address_taken[1]))) begin
+            far_reset_transfers++;
+            $display("far reset transfer at core_clk, %t", $realtime);
+        end
+
+    always @(posedge rx_clk)
+        if ((core_down_at_rx && (dut.staged_valid && dut.staged_ready || dut.address_at_rx_valid))
+            || (tx_down_at_rx && (dut.arp_valid && dut.arp_ready || dut.destination_taken
+                                  || dut.reply_owed && dut.reply_ready))
+            || (sdram_down_at_rx && dut.credit_source_valid && dut.credit_source_ready)) begin
+            far_reset_transfers++;
+            $display("far reset transfer at rx_clk, %t", $realtime);
+        end
+
+    always @(posedge tx_clk)
+        if ((rx_down_at_tx && (dut.arp_at_tx_valid || dut.destination_at_tx_valid || dut.reply_at_tx_valid))
+            || (core_down_at_tx && (dut.tx_response_valid && dut.tx_response_ready || dut.address_at_tx_valid))) begin
+            far_reset_transfers++;
+            $display("far reset transfer at tx_clk, %t", $realtime);
+        end
+
+    always @(posedge sdram_clk)
+        if (rx_down_at_sdram && credit_valid) begin
+            far_reset_transfers++;
+            $display("far reset transfer at sdram_clk, %t", $realtime);
+        end
 
     // The registered position flags must describe the present byte index
     int position_flag_errors = 0;
@@ -582,6 +640,22 @@ module tb_trc_mac;
         host.send_register_request(16'h0203, operations);
         check_response(16'h0203, 1, "request after receive reset");
 
+        // Receive reset while a request is copied into the request FIFO. The
+        // core side takes no word after the reset, and the next request is
+        // answered.
+        operations.delete();
+        for (int index = 0; index < 32; index++) operations.push_back({8'h01, 8'h00, 16'h0010, 32'd0});
+        fork host.send_register_request(16'h0205, operations); join_none
+        do @(posedge rx_clk); while (!(dut.receive.copying && dut.receive.copy_index == 7'd20));
+        rx_rst_n <= 1'b0;
+        wait_tx(10);
+        @(posedge rx_clk) rx_rst_n <= 1'b1;
+        wait_tx(3000);
+        check(host.responses.size() == 0, "request cut in its copy is lost");
+        operations = '{{8'h01, 8'h00, 16'h0000, 32'd0}};
+        host.send_register_request(16'h0206, operations);
+        check_response(16'h0206, 1, "request after a receive reset in a copy");
+
         // Receive reset, then transmit reset. The session keeps its log
         // destination through both.
         rx_rst_n <= 1'b0;
@@ -620,6 +694,7 @@ module tb_trc_mac;
 
         check(host.fcs_failures == 0 && host.header_failures == 0, "every received frame well formed");
         check(request_overruns == 0, "request FIFO never written while full");
+        check(far_reset_transfers == 0, "no crossing side moves a word while the far side is in reset");
         check(session_compare_errors == 0, "registered session compares follow their registers");
         check(position_flag_errors == 0, "registered position flags follow the byte index");
         $display("frame fields read in %0d frames, %0d of them after a transmit reset", field_frames, frames_after_reset);
