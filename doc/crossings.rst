@@ -23,8 +23,12 @@ source side is up, so it takes the accepted word on the edge that raises the
 request and holds it until the request falls or through a reset of the
 source. The destination register loads in the first cycle that sees the
 request, so it can load only a word that the source accepted, also when the
-source resets alone (design review P32). The methods of the specification
-are those of the TRC Mismatch Logger Specification, section 16.
+source resets alone (design review P32). A FIFO built with ``COMMIT`` shows
+its read side the words up to the last commit of its writer only, and an
+abort returns the write pointer to that commit. Its write pointer moves by a
+whole datagram at once, so it crosses in a handshake that repeats without
+pause (``commit_to_read``) in place of the Gray count. The methods of the
+specification are those of the TRC Mismatch Logger Specification, section 16.
 
 ``scripts/check_crossings.py`` finds the crossings in a netlist that yosys
 writes after ``read_slang --keep-hierarchy``, ``hierarchy``, ``proc`` and
@@ -142,7 +146,7 @@ near domain, where it clears the registered crossing stages as it asserts
 From      To         Signal                                   Method               Bound
 ========  =========  =======================================  ===================  =======
 rx_clk    core_clk   register requests (``request_fifo``)     asynchronous FIFO    13.3 ns
-core_clk  tx_clk     register responses (``response_fifo``)   asynchronous FIFO    8.0 ns
+core_clk  tx_clk     register responses (``response_fifo``)   FIFO with commits    8.0 ns
 core_clk  rx_clk     card address (``address_to_rx``)         handshake, 80 bits   8.0 ns
 core_clk  tx_clk     card address (``address_to_tx``)         handshake, 80 bits   8.0 ns
 rx_clk    sdram_clk  credits (``credit_to_sdram``)            handshake, 89 bits   10.0 ns
@@ -155,8 +159,10 @@ tx_clk    core_clk   ``slots_sent``, ``responses_sent``       Gray count, 8 bits
 each      each       domain resets (``*_reset_at_*``)         reset synchronizer   --
 ========  =========  =======================================  ===================  =======
 
-The FIFO bound applies to the Gray pointers in both directions, 13.3 ns or
-8.0 ns by the destination clock. The two card-address handshakes request
+The FIFO bound applies to the pointers in both directions, 13.3 ns or 8.0 ns
+by the destination clock. The write pointer of ``response_fifo`` crosses in
+its ``commit_to_read`` handshake, so the transmit path sees only whole
+responses. The two card-address handshakes request
 continuously. The last log destination taken is kept in ``rx_clk`` and is
 offered again after every reset of either side of ``destination_to_tx``, so
 the transmit path regains it. Only the SDRAM reset, which ends the session and
@@ -196,7 +202,7 @@ the ``restart`` port to the encoder and the slot builder in the same clock.
 The SDRAM side of ``input_fifo`` is reset by ``input_sdram_reset`` from both
 the SDRAM reset and the core-side reset, so it is released after the core
 side. Whole slots are found from bits 9 to 7 of the FIFO's own write pointer
-at ``sdram_clk`` (``input_fifo.write_to_read``), which replaces a separate
+at ``sdram_clk`` (``input_fifo.counted.write_to_read``), which replaces a separate
 slot count whose arrival relative to the data rested on synchronizer skew.
 
 The block RAM of every ``trc_async_fifo`` reads its next row whenever its

@@ -625,11 +625,13 @@ wastes margin or reports wrongly.
        shows the session open, so the host opens no new one, the ring
        fills and XOFF halts the emulator. The clear predates the change.
      - moderate
-     - open. The kept copy must outlive a receive reset that no core reset
-       caused, or the card must report a session without a destination so
-       that the host opens a new one.
-     - open, needs a case that resets the receive path, then the transmit
-       path, and requires the next slot of the open session
+     - The kept copy and its flags are cleared only by the SDRAM reset,
+       which ends the session and which the core reset also asserts, and
+       the copy is offered again after every reset of either side of
+       ``destination_to_tx``.
+     - ``make mac-test``, a receive reset, then a transmit reset, then a
+       slot of the open session in ``tb_trc_mac``, which fails on the RTL
+       before the fix
    * - P32
      - A handshake raises its request at ``rx_clk`` edge r0, and the
        receive reset arrives after the first synchronizer flop at
@@ -644,12 +646,17 @@ wastes margin or reports wrongly.
        monitor reporting it lost, and the source data changes only if a
        frame ended just before RXC stopped.
      - minor
-     - open. ``held`` must hold while its own side is in reset, which puts
-       the source hold back into its enable or needs an enable flag cleared
-       by the near parent stage, and either needs a routed timing run.
-     - open, needs a bench of ``tb_common`` whose source resets alone while
-       the destination sees the reset through a synchronizer, as in
-       ``trc_mac``
+     - Every far reset of ``trc_mac`` now clears the near crossing stages as
+       it asserts, through a reset synchronizer, so the destination is
+       cleared with the source. ``held`` also stands still while its source
+       is in reset, with the source hold in its enable. The same hazard cut
+       register requests, which the register unit now drops whole with
+       their response words (TRC Mismatch Logger Interfaces, section 3.10).
+     - ``make mac-test``, whose ``tb_trc_mac`` counts every word moved by a
+       crossing side after the far final stage fell (none, against 26 on
+       the RTL before the fix) and cuts a request in its copy, and
+       whose ``tb_trc_regs`` flushes a request in mid-datagram. The
+       ``tb_common`` bench with a source reset alone was not built.
    * - P33
      - The early takes of ``trc_mac_rx`` and ``fill_open`` of
        ``trc_mac_tx`` differ from the logic they replace only when an entry

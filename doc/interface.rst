@@ -269,6 +269,18 @@ The words are the requester's MAC bits 47:16, MAC bits 15:0 with the UDP
 port, the IP address, type, version and tag, the count, and then two words
 per operation. A response has the same layout with type 0x03. The transmit
 path starts a response only when all of it is in its FIFO.
+
+A receive reset flushes the request FIFO on both sides as it asserts, and
+``request_open`` of the MAC is low while its read side is in reset. The
+register unit sees that level through a two-flop synchronizer. A datagram
+that it has begun and still needs words of is then dropped in the first
+cycle in which it needs another word. In that cycle ``response_abort`` is
+high and no word moves, and the response FIFO returns its write pointer to
+the last response completed. The FIFO shows the transmit path only the words
+of completed responses, so no response is sent for the cut datagram.
+Operations carried out before the cut stay done, and the host repairs the
+loss by retrying the request. A flush after the last word of a datagram has
+been read leaves that datagram whole and answered.
 Inside ``core_clk`` the register bus is a single-cycle read and write port
 (``address``, ``write``, ``write_data``, ``read_data``) on which every unit
 register sits, except the registers of the lanes, which are reached through

@@ -1089,7 +1089,7 @@ Domain          Source                                What is lost and how it is
 ``core_clk``    PLL 1 lock, power on                  everything, because it also resets every other domain
 ``sdram_clk``   PLL 2 lock, ``CONTROL`` bit 2         the ring and what the slot builder holds, and the session is closed, see 15.1
 ``tx_clk``      PLL 1 lock, ``CONTROL`` bit 3         the datagram being sent, which is resent from the acknowledged point
-``rx_clk``      PHY RXC lost, PHY reset               the frame being received, repaired by the next credit or request retry
+``rx_clk``      PHY RXC lost, PHY reset               the frame being received and the requests not yet read whole, repaired by the next credit or request retry
 ==============  ====================================  ===================================================================================
 
 The core reset is also a source of every other domain's reset. It cuts every
@@ -1267,7 +1267,7 @@ sdram         core          fill, session, acknowledged pointer      handshake s
 sdram         core          slots written and slots resent           8-bit Gray counts, two flops
 sdram         core          spill restart, input FIFO core reset     two flops and a register
 rx            core          register requests                        asynchronous FIFO
-core          tx            register responses                       asynchronous FIFO
+core          tx            register responses                       asynchronous FIFO, whole responses
 rx            tx            ARP replies                              handshake
 rx            tx            sender of the latest credit              handshake
 core          lane          released heartbeats                      toggle, two flops

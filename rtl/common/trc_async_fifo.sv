@@ -5,7 +5,8 @@
 
 module trc_async_fifo #(
     parameter int WIDTH      = 64,
-    parameter int DEPTH_LOG2 = 9
+    parameter int DEPTH_LOG2 = 9,
+    parameter bit COMMIT     = 1'b0
 ) (
     input  logic             write_clk,
     input  logic             write_clr_n,
@@ -14,6 +15,11 @@ module trc_async_fifo #(
     output logic             write_ready,
     input  logic [WIDTH-1:0] write_data,
     output logic [DEPTH_LOG2:0] write_used,
+    // Used only with COMMIT
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic             write_commit,
+    input  logic             write_abort,
+    /* verilator lint_on UNUSEDSIGNAL */
 
     input  logic             read_clk,
     input  logic             read_clr_n,
@@ -41,26 +47,65 @@ module trc_async_fifo #(
         .destination_count (read_pointer_at_write)
     );
 
-    trc_gray_sync #(.WIDTH(DEPTH_LOG2 + 1)) write_to_read (
-        .source_clk        (write_clk),
-        .source_clr_n      (write_clr_n),
-        .source_rst_n      (write_rst_n),
-        .source_count      (write_pointer),
-        .destination_clk   (read_clk),
-        .destination_clr_n (read_clr_n),
-        .destination_rst_n (read_rst_n),
-        .destination_count (write_pointer_at_read)
-    );
-
     // Write side
+    logic [DEPTH_LOG2:0] write_restart;
+
     assign write_used  = write_pointer - read_pointer_at_write;
     assign write_ready = write_rst_n && !write_used[DEPTH_LOG2];
 
     always_ff @(posedge write_clk or negedge write_clr_n) begin
-        if (!write_clr_n)                    write_pointer <= '0;
+        if (!write_clr_n)                        write_pointer <= '0;
         else if (write_rst_n) begin
-            if (write_valid && write_ready) write_pointer <= write_pointer + 1'b1;
+            if (COMMIT && write_abort)           write_pointer <= write_restart;
+            else if (write_valid && write_ready) write_pointer <= write_pointer + 1'b1;
         end
+    end
+
+    // Write pointer to the read side
+    // With COMMIT the read side sees the words up to the last commit only,
+    // and an abort returns the write pointer there, so the reader never sees
+    // a datagram that the writer gave up. The committed pointer moves by a
+    // whole datagram at once, which a Gray count can not carry, so it crosses
+    // in a handshake that repeats without pause.
+    if (COMMIT) begin : whole
+        logic [DEPTH_LOG2:0] committed;
+        /* verilator lint_off UNUSEDSIGNAL */
+        logic                commit_taken, commit_arrived;  // always requesting
+        /* verilator lint_on UNUSEDSIGNAL */
+
+        always_ff @(posedge write_clk or negedge write_clr_n) begin
+            if (!write_clr_n)                     committed <= '0;
+            else if (write_rst_n && write_commit) committed <= write_pointer;
+        end
+
+        assign write_restart = write_commit ? write_pointer : committed;
+
+        trc_handshake #(.WIDTH(DEPTH_LOG2 + 1)) commit_to_read (
+            .source_clk        (write_clk),
+            .source_clr_n      (write_clr_n),
+            .source_rst_n      (write_rst_n),
+            .source_valid      (1'b1),
+            .source_ready      (commit_taken),
+            .source_data       (committed),
+            .destination_clk   (read_clk),
+            .destination_clr_n (read_clr_n),
+            .destination_rst_n (read_rst_n),
+            .destination_valid (commit_arrived),
+            .destination_data  (write_pointer_at_read)
+        );
+    end else begin : counted
+        assign write_restart = write_pointer;
+
+        trc_gray_sync #(.WIDTH(DEPTH_LOG2 + 1)) write_to_read (
+            .source_clk        (write_clk),
+            .source_clr_n      (write_clr_n),
+            .source_rst_n      (write_rst_n),
+            .source_count      (write_pointer),
+            .destination_clk   (read_clk),
+            .destination_clr_n (read_clr_n),
+            .destination_rst_n (read_rst_n),
+            .destination_count (write_pointer_at_read)
+        );
     end
 
     // Read side

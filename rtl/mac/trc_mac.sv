@@ -38,14 +38,17 @@ module trc_mac (
     output logic         credit_valid,
     output logic [88:0]  credit_data,
 
-    // Register requests and responses, core_clk
+    // Register requests and responses, core_clk. request_open falls
+    // without notice when a receive reset flushes the request FIFO.
     output logic         request_valid,
     input  logic         request_ready,
     output logic [32:0]  request_data,
+    output logic         request_open,
     input  logic         response_valid,
     output logic         response_ready,
     input  logic [32:0]  response_data,
     input  logic         response_complete,
+    input  logic         response_abort,
 
     // Counts, core_clk
     output logic [7:0]   frames_dropped_count,
@@ -433,9 +436,13 @@ module trc_mac (
         .read_ready  (request_ready),
         .read_data   (request_data),
         /* verilator lint_off PINCONNECTEMPTY */
-        .read_written()
+        .read_written(),
         /* verilator lint_on PINCONNECTEMPTY */
+        .write_commit(1'b0),
+        .write_abort (1'b0)
     );
+
+    assign request_open = request_fifo_read_rst_n;
 
     trc_gray_sync #(.WIDTH(8)) dropped_to_core (
         .source_clk(rx_clk), .source_clr_n(rx_clr_n), .source_rst_n(rx_rst_n), .source_count(rx_dropped),
@@ -460,7 +467,9 @@ module trc_mac (
     logic [9:0]  response_used;  // whole responses are counted instead
     /* verilator lint_on UNUSEDSIGNAL */
 
-    trc_async_fifo #(.WIDTH(33), .DEPTH_LOG2(9)) response_fifo (
+    // The transmit path sees only whole responses. A response whose request
+    // is cut by a receive reset is taken back by the register unit.
+    trc_async_fifo #(.WIDTH(33), .DEPTH_LOG2(9), .COMMIT(1'b1)) response_fifo (
         .write_clk   (core_clk),
         .write_clr_n (core_tx_clr_n),
         .write_rst_n (response_fifo_write_rst_n),
@@ -475,8 +484,10 @@ module trc_mac (
         .read_ready  (tx_response_ready),
         .read_data   (tx_response_data),
         /* verilator lint_off PINCONNECTEMPTY */
-        .read_written()
+        .read_written(),
         /* verilator lint_on PINCONNECTEMPTY */
+        .write_commit(response_complete),
+        .write_abort (response_abort)
     );
 
     // Whole responses only, so that the frame never waits for a word

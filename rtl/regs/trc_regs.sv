@@ -13,14 +13,17 @@ module trc_regs
     input  logic                   core_clr_n,
     input  logic                   core_rst_in_n,
 
-    // Requests and responses, whole datagrams
+    // Requests and responses, whole datagrams. request_open is low while
+    // the request FIFO is flushed and falls without notice.
     input  logic                   request_valid,
     output logic                   request_ready,
     input  logic [32:0]            request_data,
+    input  logic                   request_open,
     output logic                   response_valid,
     input  logic                   response_ready,
     output logic [32:0]            response_data,
     output logic                   response_complete,
+    output logic                   response_abort,
     input  logic [7:0]             response_sent_count,
 
     // Register values, levels in core_clk
@@ -204,6 +207,35 @@ module trc_regs
     logic response_offered;
 
     assign first_word  = state == HEADER && header_index == '0 && request_valid && request_data[32];
+
+    // ========================================================================
+    // Request flush
+    // ========================================================================
+    // A receive reset flushes the request FIFO, and a datagram in progress
+    // then loses its remaining words. It is dropped in the first cycle in
+    // which it needs another word, and its response words are taken back
+    // from the response FIFO, so the transmit path never sees them.
+    // Operations already carried out stay done. A flush after the last word
+    // has been read leaves the datagram whole.
+    logic request_open_seen, request_cut, idle, dropping;
+
+    trc_sync open_sync (
+        .clk      (core_clk),
+        .clr_n    (core_clr_n),
+        .rst_n    (core_rst_n),
+        .async_in (request_open),
+        .sync_out (request_open_seen)
+    );
+
+    assign idle     = state == HEADER && header_index == '0;
+    assign dropping = request_cut && !idle && (state == HEADER || state == OPERATION || state == DATA);
+
+    always_ff @(posedge core_clk or negedge core_clr_n) begin
+        if (!core_clr_n)     request_cut <= 1'b0;
+        else if (core_rst_n) request_cut <= !idle && !dropping && (request_cut || !request_open_seen);
+    end
+
+    assign response_abort = dropping;
     assign discard_now = control[3] || (discarding && !first_word);
 
     always_ff @(posedge core_clk or negedge core_clr_n) begin
@@ -231,7 +263,7 @@ module trc_regs
             ANSWER_DATA:      response_offered = 1'b1;
             default: ;
         endcase
-        if (!core_rst_n) request_ready = 1'b0;
+        if (!core_rst_n || dropping) request_ready = 1'b0;
     end
 
     // Words 0 to 2 carry the requester and pass through unchanged. Word 3
@@ -247,7 +279,7 @@ module trc_regs
         if (state == ANSWER_DATA)                    response_data[31:0]  = operation_data;
     end
 
-    assign response_valid = response_offered && !discard_now;
+    assign response_valid = response_offered && !discard_now && !dropping;
     assign response_taken = discard_now || response_ready;
 
     always_comb begin
@@ -302,7 +334,10 @@ module trc_regs
             response_complete <= 1'b0;
             if (lane_pending && poll_issue) lane_pending <= 1'b0;
 
-            case (state)
+            if (dropping) begin
+                header_index <= '0;
+                state        <= HEADER;
+            end else case (state)
                 HEADER: begin
                     if (request_valid && response_offered && response_taken) begin
                         header_index <= header_index + 1'b1;

@@ -253,7 +253,9 @@ module trc_spill_manager #(
         .read_valid  (input_beat_valid),
         .read_ready  (input_beat_ready),
         .read_data   (input_beat),
-        .read_written(input_words_written)
+        .read_written(input_words_written),
+        .write_commit(1'b0),
+        .write_abort (1'b0)
     );
 
     // Type, session, next, limit and the resend flag, the only flag with a
@@ -330,7 +332,9 @@ module trc_spill_manager #(
         .read_valid  (item_valid),
         .read_ready  (item_ready),
         .read_data   (item_data),
-        .read_written()
+        .read_written(),
+        .write_commit(1'b0),
+        .write_abort (1'b0)
     );
 
     logic [3:0] xoff_sync;

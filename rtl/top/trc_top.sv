@@ -553,9 +553,9 @@ module trc_top
     // ========================================================================
     // Ethernet MAC
     // ========================================================================
-    logic        request_valid_rx, request_ready_rx;
+    logic        request_valid_rx, request_ready_rx, request_open;
     logic [32:0] request_data_rx;
-    logic        response_valid, response_ready, response_complete;
+    logic        response_valid, response_ready, response_complete, response_abort;
     logic [32:0] response_data;
     logic [31:0] card_ip;
     logic [47:0] card_mac;
@@ -590,10 +590,12 @@ module trc_top
         .request_valid        (request_valid_rx),
         .request_ready        (request_ready_rx),
         .request_data         (request_data_rx),
+        .request_open         (request_open),
         .response_valid       (response_valid),
         .response_ready       (response_ready),
         .response_data        (response_data),
         .response_complete    (response_complete),
+        .response_abort       (response_abort),
         .frames_dropped_count (frames_dropped_count),
         .fcs_error_count      (fcs_error_count),
         .slots_sent_count     (slots_sent_count),
@@ -616,10 +618,12 @@ module trc_top
         .request_valid         (request_valid_rx),
         .request_ready         (request_ready_rx),
         .request_data          (request_data_rx),
+        .request_open          (request_open),
         .response_valid        (response_valid),
         .response_ready        (response_ready),
         .response_data         (response_data),
         .response_complete     (response_complete),
+        .response_abort        (response_abort),
         .response_sent_count   (response_sent_count),
         .control               (reset_request),
         .xoff_enable           (xoff_enable),

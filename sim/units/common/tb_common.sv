@@ -74,7 +74,9 @@ module common_fifo_bench #(
         .read_valid  (read_valid),
         .read_ready  (read_ready),
         .read_data   (read_data),
-        .read_written (read_written)
+        .read_written (read_written),
+        .write_commit (1'b0),
+        .write_abort  (1'b0)
     );
 
     // Scoreboard and coverage

@@ -70,10 +70,12 @@ module tb_trc_mac;
         .request_valid        (request_valid),
         .request_ready        (request_ready),
         .request_data         (request_data),
+        .request_open         (),
         .response_valid       (response_valid),
         .response_ready       (response_ready),
         .response_data        (response_data),
         .response_complete    (response_closing),
+        .response_abort       (1'b0),
         .frames_dropped_count (frames_dropped_count),
         .fcs_error_count      (fcs_error_count),
         .slots_sent_count     (slots_sent_count),
@@ -129,9 +131,11 @@ module tb_trc_mac;
         response_last     <= response_words.size() == 1 || (response_words.size() > 1 && response_words[1][32]);
     end
 
-    // The word written in this cycle closes its datagram
-    logic response_last, response_closing;
-    assign response_closing = response_valid && response_ready && response_last;
+    // A datagram is complete in the cycle after its last word, as in the
+    // register unit
+    logic response_last, response_closing = 1'b0;
+
+    always @(posedge core_clk) response_closing <= response_valid && response_ready && response_last;
 
     // ------------------------------------------------------------------------
     // Spill manager stand-in

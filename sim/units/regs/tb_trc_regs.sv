@@ -28,7 +28,8 @@ module tb_trc_regs;
 
     logic        request_valid = 0, request_ready;
     logic [32:0] request_data = '0;
-    logic        response_valid, response_ready, response_complete;
+    logic        response_valid, response_ready, response_complete, response_abort;
+    logic        request_open = 1'b1;
     logic [32:0] response_data;
     logic [7:0]  response_sent_count;
 
@@ -62,10 +63,12 @@ module tb_trc_regs;
         .request_valid         (request_valid),
         .request_ready         (request_ready),
         .request_data          (request_data),
+        .request_open          (request_open),
         .response_valid        (response_valid),
         .response_ready        (response_ready),
         .response_data         (response_data),
         .response_complete     (response_complete),
+        .response_abort        (response_abort),
         .response_sent_count   (response_sent_count),
         .control               (control),
         .xoff_enable           (xoff_enable),
@@ -288,15 +291,17 @@ module tb_trc_regs;
 
     trc_reset_sync tx_reset (.clk(tx_clk), .clr_n(tx_hold_n), .async_rst_n(tx_hold_n), .rst_n(tx_rst_n));
 
-    trc_sync tx_seen (.clk(core_clk), .clr_n(core_rst_n), .rst_n(core_rst_n), .async_in(tx_rst_n), .sync_out(tx_seen_at_core));
+    trc_reset_sync #(.STAGES(2)) tx_seen (.clk(core_clk), .clr_n(tx_rst_n), .async_rst_n(1'b1), .rst_n(tx_seen_at_core));
 
-    assign core_tx_rst_n = core_rst_n && tx_seen_at_core;
+    trc_reset_stage response_write_stage (
+        .clk(core_clk), .clr_n(core_rst_n && tx_seen_at_core), .rst_in_n(core_rst_n), .rst_n(core_tx_rst_n)
+    );
 
     logic        tx_word_valid;
     logic        tx_word_ready = 1'b1;
     logic [32:0] tx_word;
 
-    trc_async_fifo #(.WIDTH(33), .DEPTH_LOG2(9)) response_fifo (
+    trc_async_fifo #(.WIDTH(33), .DEPTH_LOG2(9), .COMMIT(1'b1)) response_fifo (
         .write_clk   (core_clk),
         .write_clr_n (core_tx_rst_n),
         .write_rst_n (core_tx_rst_n),
@@ -309,7 +314,9 @@ module tb_trc_regs;
         .read_rst_n  (tx_rst_n),
         .read_valid  (tx_word_valid),
         .read_ready  (tx_word_ready),
-        .read_data   (tx_word)
+        .read_data   (tx_word),
+        .write_commit(response_complete),
+        .write_abort (response_abort)
     );
 
     // Reader: checks the framing of every datagram and counts whole ones.
@@ -368,7 +375,7 @@ module tb_trc_regs;
 
     always @(posedge core_clk) begin
         if (request_valid && request_ready) void'(request_words.pop_front());
-        request_valid <= core_rst_n && request_words.size() != 0;
+        request_valid <= core_rst_n && request_open && request_words.size() != 0;
         request_data  <= (request_words.size() != 0) ? request_words[0] : '0;
     end
 
@@ -964,6 +971,32 @@ module tb_trc_regs;
             read_register(16'h006C, value, status);
             check(value == sent_before + 32'd5, $sformatf("SLOTS_SENT does not jump over a transmit reset (%0d)", value - sent_before));
             check(framing_errors == 0, $sformatf("no partial response reached the transmit side (%0d)", framing_errors));
+        end
+
+        // Request FIFO flushed in mid-request, as by a receive reset. The
+        // write before the cut stays done, the cut datagram gets no response
+        // and none of its response words reach the transmit side.
+        begin
+            int answers_before, aborts;
+            answers_before = answers.size();
+            aborts = 0;
+            send('{write_op(16'h0034, 32'h1234_5678), read_op(16'h0034), read_op(16'h0014)});
+            repeat (3) void'(request_words.pop_back());
+            wait (request_words.size() == 0);
+            repeat (20) @(posedge core_clk);
+            check(dut.state == dut.DATA, "register unit waits for the data word of the cut datagram");
+            @(negedge core_clk) request_open = 1'b0;
+            for (int cycle = 0; cycle < 20; cycle++) begin
+                @(posedge core_clk);
+                if (response_abort) aborts++;
+            end
+            @(negedge core_clk) request_open = 1'b1;
+            check(aborts == 1 && dut.state == dut.HEADER, "cut datagram dropped once the flush is seen");
+            operations = '{read_op(16'h0034)};
+            transact(operations, answer);
+            check(answers.size() == answers_before + 1 && answer.size() == 7 && answer[6] == 32'h1234_5678,
+                  "only the request after the flush is answered, and the write before the cut was done");
+            check(framing_errors == 0, "no response word of the cut datagram reached the transmit side");
         end
 
         // Core reset in mid-request, then a request in the first cycle after it
