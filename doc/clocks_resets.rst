@@ -327,7 +327,7 @@ waiting flags of its own cycle give, and ``trc_mac_tx`` when ``fill_open``
 differs from the inverse of ``bank_full[fill_bank]``.
 
 The clear nets of the MAC in the flattened netlist are shown in the table
-below, before and after this change. The control sets stay at 68.
+below, before and after this change, which left the control sets at 68.
 
 =========================  ==================  ======  =====
 Net                        Stage               Before  After
@@ -353,7 +353,9 @@ one residual window is the skew between the two clear networks, a few
 nanoseconds of routing. A handshake built without ``DATA_CLEAR`` holds its
 source register while its source is in reset, so even in that window its
 destination can load only the word that the source accepted (TRC Mismatch
-Logger Clock Crossing List, section 1).
+Logger Clock Crossing List, section 1). The pairing clears and the far-reset
+synchronizers raise the control sets of the flattened netlist from 68 to 85,
+and the logic tiles that hold flip-flops from 7,442 to 7,455.
 
 The register bus drops every response while ``CONTROL`` bit 3 is set and
 lets the next one wait for the response FIFO, so the FIFO's write side must

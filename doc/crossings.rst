@@ -55,7 +55,7 @@ of another domain is a crossing. The check fails on any of the following:
 ----------
 
 ``make check-crossings`` runs the check on ``trc_top`` and writes the whole
-list with ``--rst``. It finds 565 crossings in 16 clock domains, 144 of them
+list with ``--rst``. It finds 568 crossings in 16 clock domains, 144 of them
 with a routed bound. The lists below group the crossings by unit, as
 ``make check-crossings-units`` gives them for every unit with more than one
 clock. The unit ports are given their clocks in ``mk/signoff.mk``.
@@ -156,17 +156,21 @@ rx_clk    tx_clk     credit sender (``reply_to_tx``)          handshake, 96 bits
 core_clk  tx_clk     ``complete_to_tx``                       Gray count, 8 bits   8.0 ns
 rx_clk    core_clk   ``dropped_to_core``, ``fcs_errors``      Gray count, 8 bits   13.3 ns
 tx_clk    core_clk   ``slots_sent``, ``responses_sent``       Gray count, 8 bits   13.3 ns
+tx_clk    rx_clk     ``destination_open``                     level, two flops     --
 each      each       domain resets (``*_reset_at_*``)         reset synchronizer   --
 ========  =========  =======================================  ===================  =======
 
 The FIFO bound applies to the pointers in both directions, 13.3 ns or 8.0 ns
 by the destination clock. The write pointer of ``response_fifo`` crosses in
 its ``commit_to_read`` handshake, so the transmit path sees only whole
-responses. The two card-address handshakes request
-continuously. The last log destination taken is kept in ``rx_clk`` and is
-offered again after every reset of either side of ``destination_to_tx``, so
-the transmit path regains it. Only the SDRAM reset, which ends the session and
-which the core reset also asserts, clears the kept copy.
+responses. The two card-address handshakes request continuously. The last
+log destination taken is kept in ``rx_clk`` and is offered again after every
+reset of either side of ``destination_to_tx``, so the transmit path regains
+it. Only the SDRAM reset, which ends the session and which the core reset
+also asserts, clears the kept copy. After a receive reset the receive side of
+the crossing opens a few transmit cycles before the transmit side, so the
+kept copy is offered only once ``destination_open_sync`` shows the transmit
+side open.
 
 The sender of the latest credit datagram is kept in ``rx_clk`` while
 ``reply_to_tx`` is busy, and only the newest one is offered. The transmit path

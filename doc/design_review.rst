@@ -628,7 +628,7 @@ wastes margin or reports wrongly.
      - The kept copy and its flags are cleared only by the SDRAM reset,
        which ends the session and which the core reset also asserts, and
        the copy is offered again after every reset of either side of
-       ``destination_to_tx``.
+       ``destination_to_tx``, once the transmit side is seen open.
      - ``make mac-test``, a receive reset, then a transmit reset, then a
        slot of the open session in ``tb_trc_mac``, which fails on the RTL
        before the fix

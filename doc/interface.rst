@@ -269,6 +269,10 @@ The words are the requester's MAC bits 47:16, MAC bits 15:0 with the UDP
 port, the IP address, type, version and tag, the count, and then two words
 per operation. A response has the same layout with type 0x03. The transmit
 path starts a response only when all of it is in its FIFO.
+Inside ``core_clk`` the register bus is a single-cycle read and write port
+(``address``, ``write``, ``write_data``, ``read_data``) on which every unit
+register sits, except the registers of the lanes, which are reached through
+the lane chains of 3.11.
 
 A receive reset flushes the request FIFO on both sides as it asserts, and
 ``request_open`` of the MAC is low while its read side is in reset. The
@@ -281,10 +285,6 @@ of completed responses, so no response is sent for the cut datagram.
 Operations carried out before the cut stay done, and the host repairs the
 loss by retrying the request. A flush after the last word of a datagram has
 been read leaves that datagram whole and answered.
-Inside ``core_clk`` the register bus is a single-cycle read and write port
-(``address``, ``write``, ``write_data``, ``read_data``) on which every unit
-register sits, except the registers of the lanes, which are reached through
-the lane chains of 3.11.
 
 3.11 Lane chains
 ----------------

@@ -94,10 +94,10 @@ module trc_mac (
 
     // Each crossing port is held while either of its two domains is in reset.
     // A far reset enters the near domain through a reset synchronizer, so it
-    // closes the near side of every crossing as it asserts and opens it two
-    // near edges after the far side is released. The two sides of a crossing
-    // are therefore flushed together, and a side that resets alone can never
-    // be followed by a transfer from the other side.
+    // closes the near side of every crossing as it asserts, and the near side
+    // opens on the third near edge after the far side is released. The two
+    // sides of a crossing are therefore flushed together, and a side that
+    // resets alone is never followed by a transfer from the other side.
     logic core_seen_at_rx, tx_seen_at_rx, sdram_seen_at_rx;
     logic rx_seen_at_core, tx_seen_at_core;
     logic rx_seen_at_tx, core_seen_at_tx;
@@ -148,7 +148,7 @@ module trc_mac (
     trc_reset_stage arp_to_tx_source_stage              (.clk(rx_clk),    .clr_n(rx_tx_parent_n),    .rst_in_n(rx_rst_in_n),    .rst_n(arp_to_tx_source_rst_n));
     trc_reset_stage destination_to_tx_source_stage      (.clk(rx_clk),    .clr_n(rx_tx_parent_n),    .rst_in_n(rx_rst_in_n),    .rst_n(destination_to_tx_source_rst_n));
     trc_reset_stage rx_sdram_stage                      (.clk(rx_clk),    .clr_n(rx_sdram_parent_n), .rst_in_n(rx_rst_in_n),    .rst_n(rx_sdram_rst_n));
-    trc_reset_stage receive_stage                       (.clk(rx_clk),    .clr_n(rx_clr_n),      .rst_in_n(rx_rst_in_n),    .rst_n(receive_rst_n));
+    trc_reset_stage receive_stage                       (.clk(rx_clk),    .clr_n(rx_clr_n),          .rst_in_n(rx_rst_in_n),    .rst_n(receive_rst_n));
 
     // Core side
     logic core_rx_clr_n, address_to_rx_source_rst_n, request_fifo_read_rst_n;
@@ -325,7 +325,20 @@ module trc_mac (
     logic [111:0] kept_destination;
     logic         destination_offer, destination_taken;
 
-    assign destination_offer = destination_valid || destination_owed;
+    // After a receive reset this side of the crossing opens a few transmit
+    // cycles before the other, so the kept copy waits until the transmit
+    // side is seen open.
+    logic         destination_open;
+
+    trc_sync destination_open_sync (
+        .clk      (rx_clk),
+        .clr_n    (rx_tx_clr_n),
+        .rst_n    (destination_to_tx_source_rst_n),
+        .async_in (destination_to_tx_destination_rst_n),
+        .sync_out (destination_open)
+    );
+
+    assign destination_offer = destination_valid || (destination_owed && destination_open);
     assign destination_taken = destination_offer && destination_ready;
 
     // Neither the valid nor the ready is high in a receive reset, so the

@@ -196,19 +196,6 @@ module trc_regs
     logic [1:0]  lane_status;
 
     // ========================================================================
-    // Response discard
-    // ========================================================================
-    // CONTROL bit 3 is the only source that resets tx_clk alone, and the
-    // response FIFO accepts nothing while it is set. A response that starts
-    // then is dropped whole, and one cut by the bit drops its remaining
-    // words, so no part of a datagram ever follows a FIFO reset. After the
-    // bit is cleared the next response waits for the FIFO to open.
-    logic first_word, discarding, discard_now, response_taken;
-    logic response_offered;
-
-    assign first_word  = state == HEADER && header_index == '0 && request_valid && request_data[32];
-
-    // ========================================================================
     // Request flush
     // ========================================================================
     // A receive reset flushes the request FIFO, and a datagram in progress
@@ -236,6 +223,19 @@ module trc_regs
     end
 
     assign response_abort = dropping;
+
+    // ========================================================================
+    // Response discard
+    // ========================================================================
+    // CONTROL bit 3 is the only source that resets tx_clk alone, and the
+    // response FIFO accepts nothing while it is set. A response that starts
+    // then is dropped whole, and one cut by the bit drops its remaining
+    // words, so no part of a datagram ever follows a FIFO reset. After the
+    // bit is cleared the next response waits for the FIFO to open.
+    logic first_word, discarding, discard_now, response_taken;
+    logic response_offered;
+
+    assign first_word  = state == HEADER && header_index == '0 && request_valid && request_data[32];
     assign discard_now = control[3] || (discarding && !first_word);
 
     always_ff @(posedge core_clk or negedge core_clr_n) begin
