@@ -17,15 +17,18 @@ two-flop level synchronizer (``trc_sync``), the Gray count
 handshake (``trc_handshake``) and the reset synchronizer
 (``trc_reset_sync``). A handshake built with ``EVENT_ONLY`` carries an event
 without data and has no data registers. A handshake built with
-``DATA_CLEAR`` off, as are the six of ``trc_mac``, has no clear or hold on
-its data. Its source register follows the source while no request is out,
-so it takes the accepted word on the edge that raises the request and holds
-it until the request falls, and the destination register loads in the first
-cycle that sees the request. The source register also follows the source
-while its own side is in reset. A destination that sampled the request
-before a reset of the source alone, and sees that reset only through a
-synchronizer, can therefore load a later word (design review P32). The methods of the specification are those of the TRC
-Mismatch Logger Specification, section 16.
+``DATA_CLEAR`` off, as are the six of ``trc_mac``, has no clear on its data.
+Its source register follows the source while no request is out and the
+source side is up, so it takes the accepted word on the edge that raises the
+request and holds it until the request falls or through a reset of the
+source. The destination register loads in the first cycle that sees the
+request, so it can load only a word that the source accepted, also when the
+source resets alone (design review P32). A FIFO built with ``COMMIT`` shows
+its read side the words up to the last commit of its writer only, and an
+abort returns the write pointer to that commit. Its write pointer moves by a
+whole datagram at once, so it crosses in a handshake that repeats without
+pause (``commit_to_read``) in place of the Gray count. The methods of the
+specification are those of the TRC Mismatch Logger Specification, section 16.
 
 ``scripts/check_crossings.py`` finds the crossings in a netlist that yosys
 writes after ``read_slang --keep-hierarchy``, ``hierarchy``, ``proc`` and
@@ -52,7 +55,7 @@ of another domain is a crossing. The check fails on any of the following:
 ----------
 
 ``make check-crossings`` runs the check on ``trc_top`` and writes the whole
-list with ``--rst``. It finds 565 crossings in 16 clock domains, 144 of them
+list with ``--rst``. It finds 568 crossings in 16 clock domains, 144 of them
 with a routed bound. The lists below group the crossings by unit, as
 ``make check-crossings-units`` gives them for every unit with more than one
 clock. The unit ports are given their clocks in ``mk/signoff.mk``.
@@ -134,16 +137,16 @@ lane          core_clk     XOFF requests, reset    level, two flops             
 2.4 MAC
 -------
 
-``trc_mac`` contains the crossings shown in the table below. The ``far_resets``
-synchronizers carry each far domain's reset into the near domain, where it is
-combined with the near reset in registered crossing stages (TRC Mismatch
-Logger Clock and Reset Plan, section 5.1).
+``trc_mac`` contains the crossings shown in the table below. The
+``*_reset_at_*`` reset synchronizers carry each far domain's reset into the
+near domain, where it clears the registered crossing stages as it asserts
+(TRC Mismatch Logger Clock and Reset Plan, section 5.1).
 
 ========  =========  =======================================  ===================  =======
 From      To         Signal                                   Method               Bound
 ========  =========  =======================================  ===================  =======
 rx_clk    core_clk   register requests (``request_fifo``)     asynchronous FIFO    13.3 ns
-core_clk  tx_clk     register responses (``response_fifo``)   asynchronous FIFO    8.0 ns
+core_clk  tx_clk     register responses (``response_fifo``)   FIFO with commits    8.0 ns
 core_clk  rx_clk     card address (``address_to_rx``)         handshake, 80 bits   8.0 ns
 core_clk  tx_clk     card address (``address_to_tx``)         handshake, 80 bits   8.0 ns
 rx_clk    sdram_clk  credits (``credit_to_sdram``)            handshake, 89 bits   10.0 ns
@@ -153,13 +156,21 @@ rx_clk    tx_clk     credit sender (``reply_to_tx``)          handshake, 96 bits
 core_clk  tx_clk     ``complete_to_tx``                       Gray count, 8 bits   8.0 ns
 rx_clk    core_clk   ``dropped_to_core``, ``fcs_errors``      Gray count, 8 bits   13.3 ns
 tx_clk    core_clk   ``slots_sent``, ``responses_sent``       Gray count, 8 bits   13.3 ns
-each      each       domain resets (``far_resets_at_*``)      level, two flops     --
+tx_clk    rx_clk     ``destination_open``                     level, two flops     --
+each      each       domain resets (``*_reset_at_*``)         reset synchronizer   --
 ========  =========  =======================================  ===================  =======
 
-The FIFO bound applies to the Gray pointers in both directions, 13.3 ns or
-8.0 ns by the destination clock. The two card-address handshakes request
-continuously, and the log destination is offered again from ``rx_clk`` after
-a transmit reset, so the transmit path regains it.
+The FIFO bound applies to the pointers in both directions, 13.3 ns or 8.0 ns
+by the destination clock. The write pointer of ``response_fifo`` crosses in
+its ``commit_to_read`` handshake, so the transmit path sees only whole
+responses. The two card-address handshakes request continuously. The last
+log destination taken is kept in ``rx_clk`` and is offered again after every
+reset of either side of ``destination_to_tx``, so the transmit path regains
+it. Only the SDRAM reset, which ends the session and which the core reset
+also asserts, clears the kept copy. After a receive reset the receive side of
+the crossing opens a few transmit cycles before the transmit side, so the
+kept copy is offered only once ``destination_open_sync`` shows the transmit
+side open.
 
 The sender of the latest credit datagram is kept in ``rx_clk`` while
 ``reply_to_tx`` is busy, and only the newest one is offered. The transmit path
@@ -195,7 +206,7 @@ the ``restart`` port to the encoder and the slot builder in the same clock.
 The SDRAM side of ``input_fifo`` is reset by ``input_sdram_reset`` from both
 the SDRAM reset and the core-side reset, so it is released after the core
 side. Whole slots are found from bits 9 to 7 of the FIFO's own write pointer
-at ``sdram_clk`` (``input_fifo.write_to_read``), which replaces a separate
+at ``sdram_clk`` (``input_fifo.counted.write_to_read``), which replaces a separate
 slot count whose arrival relative to the data rested on synchronizer skew.
 
 The block RAM of every ``trc_async_fifo`` reads its next row whenever its

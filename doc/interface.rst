@@ -209,7 +209,9 @@ item's session. The transmit path writes that session into bytes 2 and 3 of
 the datagram and the sequence word into bytes 4 to 7 of a slot. An item goes
 to the log destination taken from the session open datagram of the same
 session, and is discarded when there is none, so a datagram in progress
-completes under the session it started with. An item of session 0 is a status
+completes under the session it started with. That destination lasts until a
+new session open or a reset of ``core_clk`` or ``sdram_clk``, and a reset of
+``rx_clk`` or ``tx_clk`` keeps it. An item of session 0 is a status
 of a card without a session. It goes to the sender of the latest credit
 datagram (source MAC, IP address and UDP port), and is discarded when no
 credit has arrived since the transmit path left reset. An SDRAM domain reset
@@ -271,6 +273,18 @@ Inside ``core_clk`` the register bus is a single-cycle read and write port
 (``address``, ``write``, ``write_data``, ``read_data``) on which every unit
 register sits, except the registers of the lanes, which are reached through
 the lane chains of 3.11.
+
+A receive reset flushes the request FIFO on both sides as it asserts, and
+``request_open`` of the MAC is low while its read side is in reset. The
+register unit sees that level through a two-flop synchronizer. A datagram
+that it has begun and still needs words of is then dropped in the first
+cycle in which it needs another word. In that cycle ``response_abort`` is
+high and no word moves, and the response FIFO returns its write pointer to
+the last response completed. The FIFO shows the transmit path only the words
+of completed responses, so no response is sent for the cut datagram.
+Operations carried out before the cut stay done, and the host repairs the
+loss by retrying the request. A flush after the last word of a datagram has
+been read leaves that datagram whole and answered.
 
 3.11 Lane chains
 ----------------

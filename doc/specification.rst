@@ -690,8 +690,10 @@ session (session 0, as after a reset of ``core_clk`` or ``sdram_clk``) has no lo
 destination, so it sends its status datagrams to the sender of the latest
 credit datagram that it received, at that sender's MAC, IP address and UDP
 port. Until a credit has arrived after a reset of the transmit path, such a
-status datagram is not sent. A reset of the receive path keeps the sender. On a session open the card sets the session base, the sent pointer and the
-replay position to the acknowledged pointer, and the limit to the
+status datagram is not sent. A reset of the receive path keeps the sender,
+and a reset of the receive or the transmit path keeps the log destination of
+an open session. On a session open the card sets the session base, the sent
+pointer and the replay position to the acknowledged pointer, and the limit to the
 acknowledged pointer plus the open's ``limit``. An open that carries session
 0 or the card's current session is ignored. The host uses a new session
 number for every open and never reopens a number while a datagram of its
@@ -1119,7 +1121,7 @@ Domain          Source                                What is lost and how it is
 ``core_clk``    PLL 1 lock, power on                  everything, because it also resets every other domain
 ``sdram_clk``   PLL 2 lock, ``CONTROL`` bit 2         the ring and what the slot builder holds, and the session is closed, see 15.1
 ``tx_clk``      PLL 1 lock, ``CONTROL`` bit 3         the datagram being sent, which is resent from the acknowledged point
-``rx_clk``      PHY RXC lost, PHY reset               the frame being received, repaired by the next credit or request retry
+``rx_clk``      PHY RXC lost, PHY reset               the frame being received and the requests not yet read whole, repaired by the next credit or request retry
 ==============  ====================================  ===================================================================================
 
 The core reset is also a source of every other domain's reset. It cuts every
@@ -1157,8 +1159,9 @@ A register request to a lane whose lane domain is in reset is answered at
 once with status 3, as section 12.2 sets out, and never waits in a lane
 chain.
 
-A crossing resets both of its sides from the AND of the two domain resets,
-each released by a synchronizer in its own clock. The domain resets reach
+A crossing resets both of its sides from the AND of the two domain resets.
+A reset of either side clears the other side's port as it asserts, and each
+side is released by a synchronizer in its own clock. The domain resets reach
 each unit through a tree of registered stages, and a crossing takes the final
 stages of its own unit (TRC Mismatch Logger Clock and Reset Plan, section
 5.1). The side released first may accept transfers for up to four cycles of
@@ -1297,7 +1300,7 @@ sdram         core          fill, session, acknowledged pointer      handshake s
 sdram         core          slots written and slots resent           8-bit Gray counts, two flops
 sdram         core          spill restart, input FIFO core reset     two flops and a register
 rx            core          register requests                        asynchronous FIFO
-core          tx            register responses                       asynchronous FIFO
+core          tx            register responses                       asynchronous FIFO, whole responses
 rx            tx            ARP replies                              handshake
 rx            tx            sender of the latest credit              handshake
 core          lane          released heartbeats                      toggle, two flops

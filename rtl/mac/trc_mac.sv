@@ -3,9 +3,6 @@
 // Gigabit MAC with UDP framing and its crossings
 // ============================================================================
 
-// The far resets are sampled as data by synchronizers as well as used as
-// resets, which is the intent of the reset pairing below.
-/* verilator lint_off SYNCASYNCNET */
 module trc_mac (
     input  logic         tx_clk,
     input  logic         tx_clk_90,
@@ -41,14 +38,17 @@ module trc_mac (
     output logic         credit_valid,
     output logic [88:0]  credit_data,
 
-    // Register requests and responses, core_clk
+    // Register requests and responses, core_clk. request_open falls
+    // without notice when a receive reset flushes the request FIFO.
     output logic         request_valid,
     input  logic         request_ready,
     output logic [32:0]  request_data,
+    output logic         request_open,
     input  logic         response_valid,
     output logic         response_ready,
     input  logic [32:0]  response_data,
     input  logic         response_complete,
+    input  logic         response_abort,
 
     // Counts, core_clk
     output logic [7:0]   frames_dropped_count,
@@ -93,112 +93,99 @@ module trc_mac (
     // ------------------------------------------------------------------------
 
     // Each crossing port is held while either of its two domains is in reset.
-    // The far reset is sampled by flops without a reset of their own, so a
-    // port opens in the first cycle after its own reset ends when the far
-    // domain is already running.
+    // A far reset enters the near domain through a reset synchronizer, so it
+    // closes the near side of every crossing as it asserts, and the near side
+    // opens on the third near edge after the far side is released. The two
+    // sides of a crossing are therefore flushed together, and a side that
+    // resets alone is never followed by a transfer from the other side.
     logic core_seen_at_rx, tx_seen_at_rx, sdram_seen_at_rx;
     logic rx_seen_at_core, tx_seen_at_core;
     logic rx_seen_at_tx, core_seen_at_tx;
     logic rx_seen_at_sdram;
 
-    trc_sync #(.WIDTH(3)) far_resets_at_rx (
-        .clk(rx_clk), .clr_n(1'b1), .rst_n(1'b1),
-        .async_in({core_rst_n, tx_rst_n, sdram_rst_n}),
-        .sync_out({core_seen_at_rx, tx_seen_at_rx, sdram_seen_at_rx})
-    );
-
-    trc_sync #(.WIDTH(2)) far_resets_at_core (
-        .clk(core_clk), .clr_n(1'b1), .rst_n(1'b1),
-        .async_in({rx_rst_n, tx_rst_n}),
-        .sync_out({rx_seen_at_core, tx_seen_at_core})
-    );
-
-    trc_sync #(.WIDTH(2)) far_resets_at_tx (
-        .clk(tx_clk), .clr_n(1'b1), .rst_n(1'b1),
-        .async_in({rx_rst_n, core_rst_n}),
-        .sync_out({rx_seen_at_tx, core_seen_at_tx})
-    );
-
-    trc_sync far_reset_at_sdram (
-        .clk(sdram_clk), .clr_n(1'b1), .rst_n(1'b1),
-        .async_in(rx_rst_n),
-        .sync_out(rx_seen_at_sdram)
-    );
+    trc_reset_sync #(.STAGES(2)) core_reset_at_rx  (.clk(rx_clk),    .clr_n(core_rst_n),  .async_rst_n(1'b1), .rst_n(core_seen_at_rx));
+    trc_reset_sync #(.STAGES(2)) tx_reset_at_rx    (.clk(rx_clk),    .clr_n(tx_rst_n),    .async_rst_n(1'b1), .rst_n(tx_seen_at_rx));
+    trc_reset_sync #(.STAGES(2)) sdram_reset_at_rx (.clk(rx_clk),    .clr_n(sdram_rst_n), .async_rst_n(1'b1), .rst_n(sdram_seen_at_rx));
+    trc_reset_sync #(.STAGES(2)) rx_reset_at_core  (.clk(core_clk),  .clr_n(rx_rst_n),    .async_rst_n(1'b1), .rst_n(rx_seen_at_core));
+    trc_reset_sync #(.STAGES(2)) tx_reset_at_core  (.clk(core_clk),  .clr_n(tx_rst_n),    .async_rst_n(1'b1), .rst_n(tx_seen_at_core));
+    trc_reset_sync #(.STAGES(2)) rx_reset_at_tx    (.clk(tx_clk),    .clr_n(rx_rst_n),    .async_rst_n(1'b1), .rst_n(rx_seen_at_tx));
+    trc_reset_sync #(.STAGES(2)) core_reset_at_tx  (.clk(tx_clk),    .clr_n(core_rst_n),  .async_rst_n(1'b1), .rst_n(core_seen_at_tx));
+    trc_reset_sync #(.STAGES(2)) rx_reset_at_sdram (.clk(sdram_clk), .clr_n(rx_rst_n),    .async_rst_n(1'b1), .rst_n(rx_seen_at_sdram));
 
     // Each pairing of a near and a far domain has a clear stage and a hold
     // stage for every crossing cell. They are siblings of the near domain's
-    // final stage and release on its edge, but a far reset reaches them one
-    // edge after its synchronizer. The clear stage is the only asynchronous
-    // clear of the pairing, and each cell takes its hold from its own stage,
-    // which is placed beside the cell. Where one cell is the only user, a
-    // single stage is both.
-    logic rx_core_in_n, rx_tx_in_n, rx_sdram_in_n;
-    logic core_rx_in_n, core_tx_in_n;
-    logic tx_rx_in_n, tx_core_in_n;
-    logic sdram_rx_in_n;
+    // final stage and release on its edge. Their clear is the AND of the near
+    // parent and the far reset as seen in the near clock, both flip-flop
+    // outputs, so it cannot glitch low, and it releases on a near edge. The
+    // clear stage is the only asynchronous clear of the pairing, and each
+    // cell takes its hold from its own stage, which is placed beside the
+    // cell. Where one cell is the only user, a single stage is both.
+    logic rx_core_parent_n, rx_tx_parent_n, rx_sdram_parent_n;
+    logic core_rx_parent_n, core_tx_parent_n;
+    logic tx_rx_parent_n, tx_core_parent_n;
+    logic sdram_rx_parent_n;
 
-    assign rx_core_in_n  = rx_rst_in_n && core_seen_at_rx;
-    assign rx_tx_in_n    = rx_rst_in_n && tx_seen_at_rx;
-    assign rx_sdram_in_n = rx_rst_in_n && sdram_seen_at_rx;
-    assign core_rx_in_n  = core_rst_in_n && rx_seen_at_core;
-    assign core_tx_in_n  = core_rst_in_n && tx_seen_at_core;
-    assign tx_rx_in_n    = tx_rst_in_n && rx_seen_at_tx;
-    assign tx_core_in_n  = tx_rst_in_n && core_seen_at_tx;
-    assign sdram_rx_in_n = sdram_rst_in_n && rx_seen_at_sdram;
+    assign rx_core_parent_n  = rx_clr_n && core_seen_at_rx;
+    assign rx_tx_parent_n    = rx_clr_n && tx_seen_at_rx;
+    assign rx_sdram_parent_n = rx_clr_n && sdram_seen_at_rx;
+    assign core_rx_parent_n  = core_clr_n && rx_seen_at_core;
+    assign core_tx_parent_n  = core_clr_n && tx_seen_at_core;
+    assign tx_rx_parent_n    = tx_clr_n && rx_seen_at_tx;
+    assign tx_core_parent_n  = tx_clr_n && core_seen_at_tx;
+    assign sdram_rx_parent_n = sdram_clr_n && rx_seen_at_sdram;
 
     // Receive side
     logic rx_core_clr_n, address_to_rx_destination_rst_n, receive_core_rst_n, request_fifo_write_rst_n;
     logic rx_tx_clr_n, reply_to_tx_source_rst_n, arp_to_tx_source_rst_n, destination_to_tx_source_rst_n;
     logic rx_sdram_rst_n, receive_rst_n;
 
-    trc_reset_stage #(.FAR_RESET(1'b1)) rx_core_stage                       (.clk(rx_clk),    .clr_n(rx_clr_n),    .rst_in_n(rx_core_in_n),  .rst_n(rx_core_clr_n));
-    trc_reset_stage #(.FAR_RESET(1'b1)) address_to_rx_destination_stage     (.clk(rx_clk),    .clr_n(rx_clr_n),    .rst_in_n(rx_core_in_n),  .rst_n(address_to_rx_destination_rst_n));
-    trc_reset_stage #(.FAR_RESET(1'b1)) receive_core_stage                  (.clk(rx_clk),    .clr_n(rx_clr_n),    .rst_in_n(rx_core_in_n),  .rst_n(receive_core_rst_n));
-    trc_reset_stage #(.FAR_RESET(1'b1)) request_fifo_write_stage            (.clk(rx_clk),    .clr_n(rx_clr_n),    .rst_in_n(rx_core_in_n),  .rst_n(request_fifo_write_rst_n));
-    trc_reset_stage #(.FAR_RESET(1'b1)) rx_tx_stage                         (.clk(rx_clk),    .clr_n(rx_clr_n),    .rst_in_n(rx_tx_in_n),    .rst_n(rx_tx_clr_n));
-    trc_reset_stage #(.FAR_RESET(1'b1)) reply_to_tx_source_stage            (.clk(rx_clk),    .clr_n(rx_clr_n),    .rst_in_n(rx_tx_in_n),    .rst_n(reply_to_tx_source_rst_n));
-    trc_reset_stage #(.FAR_RESET(1'b1)) arp_to_tx_source_stage              (.clk(rx_clk),    .clr_n(rx_clr_n),    .rst_in_n(rx_tx_in_n),    .rst_n(arp_to_tx_source_rst_n));
-    trc_reset_stage #(.FAR_RESET(1'b1)) destination_to_tx_source_stage      (.clk(rx_clk),    .clr_n(rx_clr_n),    .rst_in_n(rx_tx_in_n),    .rst_n(destination_to_tx_source_rst_n));
-    trc_reset_stage #(.FAR_RESET(1'b1)) rx_sdram_stage                      (.clk(rx_clk),    .clr_n(rx_clr_n),    .rst_in_n(rx_sdram_in_n), .rst_n(rx_sdram_rst_n));
-    trc_reset_stage                     receive_stage                       (.clk(rx_clk),    .clr_n(rx_clr_n),    .rst_in_n(rx_rst_in_n),   .rst_n(receive_rst_n));
+    trc_reset_stage rx_core_stage                       (.clk(rx_clk),    .clr_n(rx_core_parent_n),  .rst_in_n(rx_rst_in_n),    .rst_n(rx_core_clr_n));
+    trc_reset_stage address_to_rx_destination_stage     (.clk(rx_clk),    .clr_n(rx_core_parent_n),  .rst_in_n(rx_rst_in_n),    .rst_n(address_to_rx_destination_rst_n));
+    trc_reset_stage receive_core_stage                  (.clk(rx_clk),    .clr_n(rx_core_parent_n),  .rst_in_n(rx_rst_in_n),    .rst_n(receive_core_rst_n));
+    trc_reset_stage request_fifo_write_stage            (.clk(rx_clk),    .clr_n(rx_core_parent_n),  .rst_in_n(rx_rst_in_n),    .rst_n(request_fifo_write_rst_n));
+    trc_reset_stage rx_tx_stage                         (.clk(rx_clk),    .clr_n(rx_tx_parent_n),    .rst_in_n(rx_rst_in_n),    .rst_n(rx_tx_clr_n));
+    trc_reset_stage reply_to_tx_source_stage            (.clk(rx_clk),    .clr_n(rx_tx_parent_n),    .rst_in_n(rx_rst_in_n),    .rst_n(reply_to_tx_source_rst_n));
+    trc_reset_stage arp_to_tx_source_stage              (.clk(rx_clk),    .clr_n(rx_tx_parent_n),    .rst_in_n(rx_rst_in_n),    .rst_n(arp_to_tx_source_rst_n));
+    trc_reset_stage destination_to_tx_source_stage      (.clk(rx_clk),    .clr_n(rx_tx_parent_n),    .rst_in_n(rx_rst_in_n),    .rst_n(destination_to_tx_source_rst_n));
+    trc_reset_stage rx_sdram_stage                      (.clk(rx_clk),    .clr_n(rx_sdram_parent_n), .rst_in_n(rx_rst_in_n),    .rst_n(rx_sdram_rst_n));
+    trc_reset_stage receive_stage                       (.clk(rx_clk),    .clr_n(rx_clr_n),          .rst_in_n(rx_rst_in_n),    .rst_n(receive_rst_n));
 
     // Core side
     logic core_rx_clr_n, address_to_rx_source_rst_n, request_fifo_read_rst_n;
     logic core_tx_clr_n, address_to_tx_source_rst_n, response_fifo_write_rst_n, complete_to_tx_source_rst_n;
 
-    trc_reset_stage #(.FAR_RESET(1'b1)) core_rx_stage                       (.clk(core_clk),  .clr_n(core_clr_n),  .rst_in_n(core_rx_in_n),  .rst_n(core_rx_clr_n));
-    trc_reset_stage #(.FAR_RESET(1'b1)) address_to_rx_source_stage          (.clk(core_clk),  .clr_n(core_clr_n),  .rst_in_n(core_rx_in_n),  .rst_n(address_to_rx_source_rst_n));
-    trc_reset_stage #(.FAR_RESET(1'b1)) request_fifo_read_stage             (.clk(core_clk),  .clr_n(core_clr_n),  .rst_in_n(core_rx_in_n),  .rst_n(request_fifo_read_rst_n));
-    trc_reset_stage #(.FAR_RESET(1'b1)) core_tx_stage                       (.clk(core_clk),  .clr_n(core_clr_n),  .rst_in_n(core_tx_in_n),  .rst_n(core_tx_clr_n));
-    trc_reset_stage #(.FAR_RESET(1'b1)) address_to_tx_source_stage          (.clk(core_clk),  .clr_n(core_clr_n),  .rst_in_n(core_tx_in_n),  .rst_n(address_to_tx_source_rst_n));
-    trc_reset_stage #(.FAR_RESET(1'b1)) response_fifo_write_stage           (.clk(core_clk),  .clr_n(core_clr_n),  .rst_in_n(core_tx_in_n),  .rst_n(response_fifo_write_rst_n));
-    trc_reset_stage #(.FAR_RESET(1'b1)) complete_to_tx_source_stage         (.clk(core_clk),  .clr_n(core_clr_n),  .rst_in_n(core_tx_in_n),  .rst_n(complete_to_tx_source_rst_n));
+    trc_reset_stage core_rx_stage                       (.clk(core_clk),  .clr_n(core_rx_parent_n),  .rst_in_n(core_rst_in_n),  .rst_n(core_rx_clr_n));
+    trc_reset_stage address_to_rx_source_stage          (.clk(core_clk),  .clr_n(core_rx_parent_n),  .rst_in_n(core_rst_in_n),  .rst_n(address_to_rx_source_rst_n));
+    trc_reset_stage request_fifo_read_stage             (.clk(core_clk),  .clr_n(core_rx_parent_n),  .rst_in_n(core_rst_in_n),  .rst_n(request_fifo_read_rst_n));
+    trc_reset_stage core_tx_stage                       (.clk(core_clk),  .clr_n(core_tx_parent_n),  .rst_in_n(core_rst_in_n),  .rst_n(core_tx_clr_n));
+    trc_reset_stage address_to_tx_source_stage          (.clk(core_clk),  .clr_n(core_tx_parent_n),  .rst_in_n(core_rst_in_n),  .rst_n(address_to_tx_source_rst_n));
+    trc_reset_stage response_fifo_write_stage           (.clk(core_clk),  .clr_n(core_tx_parent_n),  .rst_in_n(core_rst_in_n),  .rst_n(response_fifo_write_rst_n));
+    trc_reset_stage complete_to_tx_source_stage         (.clk(core_clk),  .clr_n(core_tx_parent_n),  .rst_in_n(core_rst_in_n),  .rst_n(complete_to_tx_source_rst_n));
 
     // Transmit side
     logic tx_rx_clr_n, reply_to_tx_destination_rst_n, arp_to_tx_destination_rst_n, destination_to_tx_destination_rst_n;
     logic tx_core_clr_n, address_to_tx_destination_rst_n, response_fifo_read_rst_n, complete_to_tx_destination_rst_n;
     logic transmit_rst_n;
 
-    trc_reset_stage #(.FAR_RESET(1'b1)) tx_rx_stage                         (.clk(tx_clk),    .clr_n(tx_clr_n),    .rst_in_n(tx_rx_in_n),    .rst_n(tx_rx_clr_n));
-    trc_reset_stage #(.FAR_RESET(1'b1)) reply_to_tx_destination_stage       (.clk(tx_clk),    .clr_n(tx_clr_n),    .rst_in_n(tx_rx_in_n),    .rst_n(reply_to_tx_destination_rst_n));
-    trc_reset_stage #(.FAR_RESET(1'b1)) arp_to_tx_destination_stage         (.clk(tx_clk),    .clr_n(tx_clr_n),    .rst_in_n(tx_rx_in_n),    .rst_n(arp_to_tx_destination_rst_n));
-    trc_reset_stage #(.FAR_RESET(1'b1)) destination_to_tx_destination_stage (.clk(tx_clk),    .clr_n(tx_clr_n),    .rst_in_n(tx_rx_in_n),    .rst_n(destination_to_tx_destination_rst_n));
-    trc_reset_stage #(.FAR_RESET(1'b1)) tx_core_stage                       (.clk(tx_clk),    .clr_n(tx_clr_n),    .rst_in_n(tx_core_in_n),  .rst_n(tx_core_clr_n));
-    trc_reset_stage #(.FAR_RESET(1'b1)) address_to_tx_destination_stage     (.clk(tx_clk),    .clr_n(tx_clr_n),    .rst_in_n(tx_core_in_n),  .rst_n(address_to_tx_destination_rst_n));
-    trc_reset_stage #(.FAR_RESET(1'b1)) response_fifo_read_stage            (.clk(tx_clk),    .clr_n(tx_clr_n),    .rst_in_n(tx_core_in_n),  .rst_n(response_fifo_read_rst_n));
-    trc_reset_stage #(.FAR_RESET(1'b1)) complete_to_tx_destination_stage    (.clk(tx_clk),    .clr_n(tx_clr_n),    .rst_in_n(tx_core_in_n),  .rst_n(complete_to_tx_destination_rst_n));
-    trc_reset_stage #(.FAR_RESET(1'b1)) transmit_stage                      (.clk(tx_clk),    .clr_n(tx_clr_n),    .rst_in_n(tx_core_in_n),  .rst_n(transmit_rst_n));
+    trc_reset_stage tx_rx_stage                         (.clk(tx_clk),    .clr_n(tx_rx_parent_n),    .rst_in_n(tx_rst_in_n),    .rst_n(tx_rx_clr_n));
+    trc_reset_stage reply_to_tx_destination_stage       (.clk(tx_clk),    .clr_n(tx_rx_parent_n),    .rst_in_n(tx_rst_in_n),    .rst_n(reply_to_tx_destination_rst_n));
+    trc_reset_stage arp_to_tx_destination_stage         (.clk(tx_clk),    .clr_n(tx_rx_parent_n),    .rst_in_n(tx_rst_in_n),    .rst_n(arp_to_tx_destination_rst_n));
+    trc_reset_stage destination_to_tx_destination_stage (.clk(tx_clk),    .clr_n(tx_rx_parent_n),    .rst_in_n(tx_rst_in_n),    .rst_n(destination_to_tx_destination_rst_n));
+    trc_reset_stage tx_core_stage                       (.clk(tx_clk),    .clr_n(tx_core_parent_n),  .rst_in_n(tx_rst_in_n),    .rst_n(tx_core_clr_n));
+    trc_reset_stage address_to_tx_destination_stage     (.clk(tx_clk),    .clr_n(tx_core_parent_n),  .rst_in_n(tx_rst_in_n),    .rst_n(address_to_tx_destination_rst_n));
+    trc_reset_stage response_fifo_read_stage            (.clk(tx_clk),    .clr_n(tx_core_parent_n),  .rst_in_n(tx_rst_in_n),    .rst_n(response_fifo_read_rst_n));
+    trc_reset_stage complete_to_tx_destination_stage    (.clk(tx_clk),    .clr_n(tx_core_parent_n),  .rst_in_n(tx_rst_in_n),    .rst_n(complete_to_tx_destination_rst_n));
+    trc_reset_stage transmit_stage                      (.clk(tx_clk),    .clr_n(tx_core_parent_n),  .rst_in_n(tx_rst_in_n),    .rst_n(transmit_rst_n));
 
     // SDRAM side
     logic sdram_rx_rst_n;
 
-    trc_reset_stage #(.FAR_RESET(1'b1)) sdram_rx_stage                      (.clk(sdram_clk), .clr_n(sdram_clr_n), .rst_in_n(sdram_rx_in_n), .rst_n(sdram_rx_rst_n));
+    trc_reset_stage sdram_rx_stage                      (.clk(sdram_clk), .clr_n(sdram_rx_parent_n), .rst_in_n(sdram_rst_in_n), .rst_n(sdram_rx_rst_n));
 
 `ifdef TRC_RESET_CHECKS
     // Crossing stage check
-    // A hold stage falls without its clear on a far reset. The cells behind
-    // it keep their cleared value only if the clear stage of its pairing
-    // falls on the same edge.
+    // The cells behind a hold stage are cleared by the clear stage of its
+    // pairing, so the two must be equal at every edge.
     always @(negedge rx_clk)
         if ({address_to_rx_destination_rst_n, receive_core_rst_n, request_fifo_write_rst_n} != {3{rx_core_clr_n}}
             || {reply_to_tx_source_rst_n, arp_to_tx_source_rst_n, destination_to_tx_source_rst_n} != {3{rx_tx_clr_n}})
@@ -328,7 +315,9 @@ module trc_mac (
     logic [111:0] destination_at_tx;
 
     // The transmit path loses its log destination in its own reset, so the
-    // last one taken is kept here and offered again when that reset ends.
+    // last one taken is kept here and offered again after every reset of
+    // either side of its crossing. The copy lasts as long as its session,
+    // so only the SDRAM reset clears it, which the core reset also asserts.
     // The copy is loaded while a destination waits, not when it is taken,
     // which gives the same value because the receive path holds the data
     // until the transfer. The crossing's ready then stays off its enables.
@@ -336,14 +325,29 @@ module trc_mac (
     logic [111:0] kept_destination;
     logic         destination_offer, destination_taken;
 
-    assign destination_offer = destination_valid || destination_owed;
+    // After a receive reset this side of the crossing opens a few transmit
+    // cycles before the other, so the kept copy waits until the transmit
+    // side is seen open.
+    logic         destination_open;
+
+    trc_sync destination_open_sync (
+        .clk      (rx_clk),
+        .clr_n    (rx_tx_clr_n),
+        .rst_n    (destination_to_tx_source_rst_n),
+        .async_in (destination_to_tx_destination_rst_n),
+        .sync_out (destination_open)
+    );
+
+    assign destination_offer = destination_valid || (destination_owed && destination_open);
     assign destination_taken = destination_offer && destination_ready;
 
-    always_ff @(posedge rx_clk or negedge rx_clr_n) begin
-        if (!rx_clr_n) begin
+    // Neither the valid nor the ready is high in a receive reset, so the
+    // flags need no hold.
+    always_ff @(posedge rx_clk or negedge sdram_seen_at_rx) begin
+        if (!sdram_seen_at_rx) begin
             destination_kept <= 1'b0;
             destination_owed <= 1'b0;
-        end else if (rx_rst_n) begin
+        end else begin
             if (destination_valid && destination_ready) destination_kept <= 1'b1;
             if (!destination_to_tx_source_rst_n) destination_owed <= destination_kept;
             else if (destination_taken)          destination_owed <= 1'b0;
@@ -445,9 +449,13 @@ module trc_mac (
         .read_ready  (request_ready),
         .read_data   (request_data),
         /* verilator lint_off PINCONNECTEMPTY */
-        .read_written()
+        .read_written(),
         /* verilator lint_on PINCONNECTEMPTY */
+        .write_commit(1'b0),
+        .write_abort (1'b0)
     );
+
+    assign request_open = request_fifo_read_rst_n;
 
     trc_gray_sync #(.WIDTH(8)) dropped_to_core (
         .source_clk(rx_clk), .source_clr_n(rx_clr_n), .source_rst_n(rx_rst_n), .source_count(rx_dropped),
@@ -472,7 +480,9 @@ module trc_mac (
     logic [9:0]  response_used;  // whole responses are counted instead
     /* verilator lint_on UNUSEDSIGNAL */
 
-    trc_async_fifo #(.WIDTH(33), .DEPTH_LOG2(9)) response_fifo (
+    // The transmit path sees only whole responses. A response whose request
+    // is cut by a receive reset is taken back by the register unit.
+    trc_async_fifo #(.WIDTH(33), .DEPTH_LOG2(9), .COMMIT(1'b1)) response_fifo (
         .write_clk   (core_clk),
         .write_clr_n (core_tx_clr_n),
         .write_rst_n (response_fifo_write_rst_n),
@@ -487,8 +497,10 @@ module trc_mac (
         .read_ready  (tx_response_ready),
         .read_data   (tx_response_data),
         /* verilator lint_off PINCONNECTEMPTY */
-        .read_written()
+        .read_written(),
         /* verilator lint_on PINCONNECTEMPTY */
+        .write_commit(response_complete),
+        .write_abort (response_abort)
     );
 
     // Whole responses only, so that the frame never waits for a word
@@ -563,4 +575,3 @@ module trc_mac (
     );
 
 endmodule
-/* verilator lint_on SYNCASYNCNET */
