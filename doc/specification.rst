@@ -731,7 +731,10 @@ effect, so any request can be retried.
 The status datagram (type 0x02, 40 bytes) holds, after the first four bytes,
 the written, sent, acknowledged and limit pointers as sequence numbers of the
 session, the ring fill in slots, the XOFF outputs, the total events logged,
-the total events lost and the credits ignored, each 4 bytes.
+the total events lost and the credits ignored, each 4 bytes. The credits
+ignored count from the core reset and continue across a reset of
+``sdram_clk``, as ``CREDITS_IGNORED`` does. A ``CLEAR`` clears only the
+register.
 
 11. Flow Control
 ================

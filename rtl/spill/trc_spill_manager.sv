@@ -139,6 +139,14 @@ module trc_spill_manager #(
         .clk(tx_clk), .clr_n(sdram_rst_n & tx_rst_n), .async_rst_n(sdram_rst_n & tx_rst_n), .rst_n(output_tx_rst_n)
     );
 
+    // The ignored credits follow only the core reset, so the register and
+    // the status datagram both keep counting across an SDRAM reset
+    logic count_clr_n;
+
+    trc_reset_sync count_reset (
+        .clk(sdram_clk), .clr_n(core_rst_n), .async_rst_n(core_rst_n), .rst_n(count_clr_n)
+    );
+
     // ========================================================================
     // Core side
     // ========================================================================
@@ -724,7 +732,6 @@ module trc_spill_manager #(
             all_acked       <= 1'b1;
             base            <= '0;
             session         <= '0;
-            credits_ignored <= '0;
             request_valid   <= 1'b0;
             request_write   <= 1'b0;
             request_slot    <= '0;
@@ -778,10 +785,7 @@ module trc_spill_manager #(
             acked  <= acked_next;
 
             if (apply_stage && apply_credit) limit <= apply_limit;
-            if (apply_stage && apply_ignore) begin
-                credits_ignored <= credits_ignored + 1'b1;
-                status_pending  <= 1'b1;
-            end
+            if (apply_stage && apply_ignore) status_pending <= 1'b1;
             if (apply_stage && apply_open) begin
                 session <= apply_session;
                 base    <= acked;
@@ -814,6 +818,13 @@ module trc_spill_manager #(
             end
             if (status_busy) status_pending <= 1'b0;
         end
+    end
+
+    // The apply stage is cleared with the SDRAM side, so no credit counts
+    // while that side is in reset
+    always_ff @(posedge sdram_clk or negedge count_clr_n) begin
+        if (!count_clr_n)                     credits_ignored <= '0;
+        else if (apply_stage && apply_ignore) credits_ignored <= credits_ignored + 1'b1;
     end
 
 `ifndef SYNTHESIS

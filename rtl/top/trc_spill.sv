@@ -278,21 +278,21 @@ module trc_spill (
     // ========================================================================
     // Credits ignored in core_clk
     // ========================================================================
-    // The manager's snapshot of this count starts again from zero after an
-    // SDRAM reset, so a value below the last one seen counts from zero.
+    // The manager's count follows only the core reset and never steps back.
+    // The manager keeps a snapshot cut by an SDRAM reset out, and a lower
+    // value is also skipped here, so that it can never show as a wrap.
     logic [31:0] ignored_seen;
-    logic [7:0]  ignored_step;
+    logic [31:0] ignored_step;
 
-    assign ignored_step = (register_credits_ignored < ignored_seen) ? register_credits_ignored[7:0]
-                                                                    : 8'(register_credits_ignored - ignored_seen);
+    assign ignored_step = register_credits_ignored - ignored_seen;
 
     always_ff @(posedge core_clk or negedge core_clr_n) begin
         if (!core_clr_n) begin
             ignored_seen          <= '0;
             credits_ignored_count <= '0;
-        end else if (core_rst_n) begin
+        end else if (core_rst_n && !ignored_step[31]) begin
             ignored_seen          <= register_credits_ignored;
-            credits_ignored_count <= credits_ignored_count + ignored_step;
+            credits_ignored_count <= credits_ignored_count + ignored_step[7:0];
         end
     end
 

@@ -345,10 +345,25 @@ module tb_spill_manager;
         host_next++;
     endtask
 
+    // The ignored credits never step back, in the register or in the status
+    // items, also across an SDRAM reset
+    logic [31:0] ignored_register_last = '0, ignored_status_last = '0;
+
+    always @(posedge core_clk) begin
+        if (register_credits_ignored < ignored_register_last)
+            fail($sformatf("credits ignored stepped back from %0d to %0d", ignored_register_last,
+                           register_credits_ignored));
+        ignored_register_last = register_credits_ignored;
+    end
+
     task automatic take_status();
         statuses++;
         if (status_fields[1] - status_fields[3] != status_fields[5])
             fail("status fill differs from written less acknowledged");
+        if (status_fields[9] < ignored_status_last)
+            fail($sformatf("status credits ignored stepped back from %0d to %0d", ignored_status_last,
+                           status_fields[9]));
+        ignored_status_last = status_fields[9];
         if (auto_open && (item_session != host_session || host_session == 0)) begin
             open_session();
         end else if (credits_enabled && host_session != 0) begin
@@ -580,6 +595,20 @@ module tb_spill_manager;
         // Unannounced SDRAM reset, as on a PLL 2 lock loss, with a slot cut
         // in mid-transfer
         sdram_reset_case("lock_loss", 1'b0, 0, 20, 60);
+
+        // Credit of another session after an SDRAM reset, counted on from
+        // the total before it in the register and in the status answer
+        ignored_before = int'(register_credits_ignored);
+        sdram_reset_case("ignored", 1'b1, 0, 0, -1);
+        statuses_before = statuses;
+        send_credit(8'h11, host_session + 7, 0, 100, 1'b0);
+        wait_us(20);
+        $display("case ignored_after_reset: credits ignored %0d -> %0d, status shows %0d, %0d statuses",
+                 ignored_before, register_credits_ignored, ignored_status_last, statuses - statuses_before);
+        if (int'(register_credits_ignored) < ignored_before + 1)
+            fail("credits ignored restarted with the SDRAM reset");
+        if (statuses == statuses_before || ignored_status_last != register_credits_ignored)
+            fail("status answer differs from the credits ignored register");
 
         credit_tick_case();
 
