@@ -758,11 +758,34 @@ records that can leave the lane. The records that cannot leave during a halt
 are those behind the oldest open capture of any lane: the records of that
 capture's own cycle that arrived before it, at most two on a lane, and those
 that arrived within its 64 post words, at most 16, so a lane holds at most 18.
-XOFF from a queue needs at least 20 records (fewer than 13 free places of
-32), which leaves one record of margin for skew between lanes. Within those
-64 post words a lane also takes at most 64 + 256 ring words for windows above
-the capture, below the ring threshold. The merge therefore always drains
-enough to release XOFF.
+
+Each threshold therefore has an upper limit, derived in the table below from
+what a lane keeps once the merge has drained every record that can leave.
+The lane then holds at most the 18 records above. Its oldest record that
+cannot leave belongs to the cycle of the open capture that holds it or to a
+later one, and that capture would close on its 64th post word, so the lane
+has written at most 63 probe words since that record and protects at most
+256 + 63 ring words. The lane forms both free counts again in every lane
+cycle from the returned consumed count, the position table and the written
+count. They reach these figures once the consumed count has crossed, so no
+pipeline slack is taken off. The 64 words of the halt and the 32 of the
+card's delay only bound how far the ring fills after XOFF is asserted, which
+sets the default of 96 and no upper limit.
+
+===================  =======  ==================================  =====
+Register             Default  Least free after the drain          Limit
+===================  =======  ==================================  =====
+``RING_THRESHOLD``   96       1,024 - (256 + 63) = 705 words      705
+``QUEUE_THRESHOLD``  13       32 - 18 = 14 places                 14
+===================  =======  ==================================  =====
+
+A lane's XOFF request falls once its free words and places reach the
+thresholds, so up to these limits the merge always drains enough to release
+XOFF. A larger value could hold XOFF, and with it the emulator, for good, so
+the register stores it as the limit (section 12). Like the count of 18, both
+limits take the records of one cycle as arriving on every lane together. The
+defaults keep a margin for skew between lanes of one record in the queue,
+since XOFF then needs at least 20 records, and of 609 words in the ring.
 
 12. Registers
 =============
@@ -783,8 +806,8 @@ Address  Name                  Type  Reset       Content
 0x0014   ``POST_LENGTH``       RW    64          post window, 0 to 64
 0x0018   ``LANE_ENABLE``       RW    0xFFFFFF    bit per lane, 0 drops the lane
 0x001C   ``XOFF_ENABLE``       RW    0xF         bit per XOFF output
-0x0020   ``RING_THRESHOLD``    RW    96          free ring words for XOFF
-0x0024   ``QUEUE_THRESHOLD``   RW    13          free record places for XOFF
+0x0020   ``RING_THRESHOLD``    RW    96          free ring words for XOFF, 0 to 705
+0x0024   ``QUEUE_THRESHOLD``   RW    13          free record places for XOFF, 0 to 14
 0x0028   ``SPILL_RAISE``       RW    61440       slots for XOFF on
 0x002C   ``SPILL_RELEASE``     RW    49152       slots for XOFF off
 0x0030   ``SLOT_TIMEOUT``      RW    1000        partial slot close, us
@@ -817,9 +840,11 @@ Bit    Meaning
 9      session open
 =====  ==============================
 
-A ``PRE_LENGTH`` above 256 or a ``POST_LENGTH`` above 64 is stored as 256 or
-64. A read of a write-only register returns 0 with status 0, and an
-operation byte other than 0x01 or 0x02 gets status 1. A write to ``RELOAD``
+A ``PRE_LENGTH`` above 256, a ``POST_LENGTH`` above 64, a ``RING_THRESHOLD``
+above 705 or a ``QUEUE_THRESHOLD`` above 14 is stored as that limit, and the
+limits of the thresholds are derived in section 11. A read of a write-only
+register returns 0 with status 0, and an operation byte other than 0x01 or
+0x02 gets status 1. A write to ``RELOAD``
 of any value other than 0x52454C44 is ignored.
 
 The flash registers work as shown in the table below.

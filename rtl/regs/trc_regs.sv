@@ -86,6 +86,10 @@ module trc_regs
 
     localparam logic [31:0] RELOAD_KEY = 32'h5245_4C44;
 
+    // Largest thresholds whose XOFF the merge can always release in a halt
+    localparam logic [31:0] RING_THRESHOLD_LIMIT  = 32'd705;
+    localparam logic [31:0] QUEUE_THRESHOLD_LIMIT = 32'd14;
+
     // A lane answer comes back within 22 cycles of the operation word
     localparam int ANSWER_TIMEOUT = 64;
 
@@ -615,15 +619,17 @@ module trc_regs
 
             if (bus_write) begin
                 if (local_select[5'h02]) control         <= operation_data[3:0];
-                // Window lengths above the maximum are clamped to it
+                // Lengths and thresholds above their limits are clamped
                 if (local_select[5'h04]) pre_length      <= (operation_data[8] && operation_data[7:0] != 0)
                                                             ? 9'd256 : operation_data[8:0];
                 if (local_select[5'h05]) post_length     <= (operation_data[7] || (operation_data[6] && operation_data[5:0] != 0))
                                                             ? 8'd64 : operation_data[7:0];
                 if (local_select[5'h06]) lane_enable     <= operation_data[23:0];
                 if (local_select[5'h07]) xoff_enable     <= operation_data[3:0];
-                if (local_select[5'h08]) ring_threshold  <= operation_data[9:0];
-                if (local_select[5'h09]) queue_threshold <= operation_data[5:0];
+                if (local_select[5'h08]) ring_threshold  <= (operation_data > RING_THRESHOLD_LIMIT)
+                                                            ? 10'(RING_THRESHOLD_LIMIT) : operation_data[9:0];
+                if (local_select[5'h09]) queue_threshold <= (operation_data > QUEUE_THRESHOLD_LIMIT)
+                                                            ? 6'(QUEUE_THRESHOLD_LIMIT) : operation_data[5:0];
                 if (local_select[5'h0A]) spill_raise     <= operation_data;
                 if (local_select[5'h0B]) spill_release   <= operation_data;
                 if (local_select[5'h0C]) slot_timeout    <= operation_data[15:0];

@@ -566,6 +566,19 @@ module tb_trc_regs;
               && answer[16] == 32'd256 && answer[17][23:16] == 8'd0 && answer[19][23:16] == 8'd1,
               "status codes, read only, missing, bad op, clamp");
 
+        // Thresholds clamped to the largest that a halt can release
+        operations = '{write_op(16'h0020, 32'd1000), write_op(16'h0024, 32'd32), read_op(16'h0020), read_op(16'h0024),
+                       write_op(16'h0020, 32'd706), write_op(16'h0024, 32'd15), read_op(16'h0020), read_op(16'h0024),
+                       write_op(16'h0020, 32'd705), write_op(16'h0024, 32'd14), read_op(16'h0020), read_op(16'h0024),
+                       write_op(16'h0020, 32'h0001_0060), write_op(16'h0024, 32'h0000_004D), read_op(16'h0020),
+                       read_op(16'h0024), write_op(16'h0020, 32'd96), write_op(16'h0024, 32'd13)};
+        transact(operations, answer);
+        check(answer.size() == 5 + 2 * 18 && answer[10] == 32'd705 && answer[12] == 32'd14
+              && answer[18] == 32'd705 && answer[20] == 32'd14 && answer[26] == 32'd705 && answer[28] == 32'd14
+              && answer[34] == 32'd705 && answer[36] == 32'd14 && dut.ring_threshold == 10'd96
+              && dut.queue_threshold == 6'd13,
+              "RING_THRESHOLD above 705 and QUEUE_THRESHOLD above 14 stored as those limits");
+
         // LANE_STATE through both chains, and a lane write, each answered
         // within the chain bound
         lane_status[7]  = 4'b0101;
