@@ -821,10 +821,19 @@ module trc_spill_manager #(
     end
 
     // The apply stage is cleared with the SDRAM side, so no credit counts
-    // while that side is in reset
+    // while that side is in reset. That clear can come at any moment, so the
+    // step passes one more flip-flop of the count's own reset, and a credit
+    // cut at a clock edge steps the count whole or not at all.
+    logic ignore_counted;
+
     always_ff @(posedge sdram_clk or negedge count_clr_n) begin
-        if (!count_clr_n)                     credits_ignored <= '0;
-        else if (apply_stage && apply_ignore) credits_ignored <= credits_ignored + 1'b1;
+        if (!count_clr_n) begin
+            ignore_counted  <= 1'b0;
+            credits_ignored <= '0;
+        end else begin
+            ignore_counted <= apply_stage && apply_ignore;
+            if (ignore_counted) credits_ignored <= credits_ignored + 1'b1;
+        end
     end
 
 `ifndef SYNTHESIS

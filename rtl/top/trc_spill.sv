@@ -216,13 +216,20 @@ module trc_spill (
         .rst_n       (count_rst_n)
     );
 
-    // Slots written, one per write request to the controller
+    // Slots written, one per write request to the controller. The request
+    // is cleared with the SDRAM side at any moment, so each step passes one
+    // more flip-flop of this reset, and a request cut at a clock edge steps
+    // the count whole or not at all. The resent count steps the same way.
+    logic       write_counted;
     logic [7:0] written_count;
 
     always_ff @(posedge sdram_clk or negedge count_clr_n) begin
-        if (!count_clr_n)                                     written_count <= '0;
-        else if (count_rst_n) begin
-            if (request_valid && request_ready && request_write) written_count <= written_count + 1'b1;
+        if (!count_clr_n) begin
+            write_counted <= 1'b0;
+            written_count <= '0;
+        end else if (count_rst_n) begin
+            write_counted <= request_valid && request_ready && request_write;
+            if (write_counted) written_count <= written_count + 1'b1;
         end
     end
 
@@ -244,10 +251,15 @@ module trc_spill (
         end
     end
 
+    logic resend_counted;
+
     always_ff @(posedge sdram_clk or negedge count_clr_n) begin
-        if (!count_clr_n)                                     resent_count <= '0;
-        else if (count_rst_n) begin
-            if (read_request && request_slot != next_fresh) resent_count <= resent_count + 1'b1;
+        if (!count_clr_n) begin
+            resend_counted <= 1'b0;
+            resent_count   <= '0;
+        end else if (count_rst_n) begin
+            resend_counted <= read_request && request_slot != next_fresh;
+            if (resend_counted) resent_count <= resent_count + 1'b1;
         end
     end
 
