@@ -243,6 +243,16 @@ monitors, run on the synchronizer outputs, because they start the domains
 that the tree resets. The link clock units take one final stage from the
 core synchronizer, so their start sequence waits one cycle more.
 
+The counts that reach the register bus from the receive, transmit and SDRAM
+domains, with the sources of their Gray crossings, are cleared by a reset
+synchronizer of the core final stage in their own clock
+(``mac.rx_count_reset``, ``mac.tx_count_reset``, ``spill.count_reset`` and
+``spill.manager.count_reset``). A reset of their own domain therefore never
+clears them (TRC Mismatch Logger Specification, section 13). After a core
+reset the logic of the domain can leave reset a cycle or two before its
+counts. No count can step that early, because a frame, a slot or a credit
+takes far longer to arrive.
+
 The crossing cells of ``trc_mac`` take their clear and hold from registered
 stages, never from logic. Each pairing of a near domain with a far one has a
 clear stage and a hold stage for every crossing cell on the near side. All

@@ -154,12 +154,20 @@ core_clk  tx_clk     ``complete_to_tx``                       Gray count, 8 bits
 rx_clk    core_clk   ``dropped_to_core``, ``fcs_errors``      Gray count, 8 bits   13.3 ns
 tx_clk    core_clk   ``slots_sent``, ``responses_sent``       Gray count, 8 bits   13.3 ns
 each      each       domain resets (``far_resets_at_*``)      level, two flops     --
+core_clk  rx_clk     count reset (``rx_count_reset``)         reset synchronizer   --
+core_clk  tx_clk     count reset (``tx_count_reset``)         reset synchronizer   --
 ========  =========  =======================================  ===================  =======
 
 The FIFO bound applies to the Gray pointers in both directions, 13.3 ns or
 8.0 ns by the destination clock. The two card-address handshakes request
 continuously, and the log destination is offered again from ``rx_clk`` after
 a transmit reset, so the transmit path regains it.
+
+The dropped, FCS error and sent slot counts are cleared on both sides only
+by the core reset, through ``rx_count_reset`` and ``tx_count_reset`` at the
+source, so a receive or transmit reset does not restart them (TRC Mismatch
+Logger Specification, section 13). ``responses_sent`` follows the transmit
+reset.
 
 The sender of the latest credit datagram is kept in ``rx_clk`` while
 ``reply_to_tx`` is busy, and only the newest one is offered. The transmit path
@@ -183,7 +191,8 @@ core_clk   sdram_clk  XOFF outputs (``xoff_outputs_sync``)     level, two flops 
 each pair  each pair  FIFO resets (``input_*``, ``output_*``)  reset synchronizer   --
 sdram_clk  core_clk   spill restart (``sdram_up_sync``)        level, two flops     --
 sdram_clk  core_clk   ring fill (``stats.fill_to_core``)       handshake, 17 bits   13.3 ns
-sdram_clk  core_clk   resent and ignored counts                Gray count, 8 bits   13.3 ns
+sdram_clk  core_clk   written and resent counts                Gray count, 8 bits   13.3 ns
+core_clk   sdram_clk  count resets (``count_reset``)           reset synchronizer   --
 mixed      core_clk   ``STATUS`` levels (``status_sync``)      level, two flops     --
 =========  =========  =======================================  ===================  =======
 

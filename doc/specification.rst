@@ -969,9 +969,25 @@ Address  Name                      Counts
 counts reads of any slot other than the oldest slot not yet read since the
 last reset of ``sdram_clk``, which includes the replay after a session open.
 ``SLOTS_WRITTEN``, ``SLOTS_RESENT`` and ``CREDITS_IGNORED`` continue across a
-reset of ``sdram_clk``. The lane counters of each lane follow at its base
-address. The 32-bit counters are cleared only by the core reset or a
-``CLEAR``. The small lane-domain counts restart from zero with a lane reset.
+reset of ``sdram_clk``, ``FRAMES_DROPPED`` and ``FCS_ERRORS`` across a reset
+of ``rx_clk``, and ``SLOTS_SENT`` across a reset of ``tx_clk``. The lane
+counters of each lane follow at its base address. The 32-bit counters are
+cleared only by the core reset or a ``CLEAR``.
+
+The counts behind these six counters are kept in their own domains and are
+cleared only by the core reset, through a reset synchronizer in that domain,
+as are the source sides of the Gray crossings that carry five of them to
+``core_clk``. A domain reset clears the pulses that step a count but never
+the count, so whatever the length of the reset, even one too short for
+``core_clk`` to see, the statistics engine sees only increments, each taken
+modulo 256. Each pulse passes one flip-flop of the count's own reset before
+it steps the count, so a pulse that the domain reset cuts at a clock edge
+steps the count whole or not at all. The credits ignored reach ``core_clk``
+in the spill snapshot as a 32-bit count, and a value below the last one
+taken is skipped there, so a snapshot cut by an SDRAM reset can never show
+as a wrap.
+
+The small lane-domain counts restart from zero with a lane reset.
 The register slice holds its synchronized copy of them from the freeze of
 section 15 until each count has been polled once and the core side has seen
 the clear, so the polls take every count made before the freeze. The next
@@ -1145,20 +1161,22 @@ While ``CONTROL`` bit 3 is set, the register bus carries out every request
 and drops its response whole, and a response in progress when the bit is set
 loses its remaining words. After the bit is cleared the next response waits
 for the response FIFO to leave reset and is written in the first cycle it
-accepts. ``SLOTS_SENT`` continues across a reset of ``tx_clk``. A ``RELOAD``
-whose response is dropped this way reloads at once.
+accepts. ``SLOTS_SENT`` continues across a reset of ``tx_clk`` (section 13).
+A ``RELOAD`` whose response is dropped this way reloads at once.
 
 A register request to a lane whose lane domain is in reset is answered at
 once with status 3, as section 12.2 sets out, and never waits in a lane
 chain.
 
 A crossing resets both of its sides from the AND of the two domain resets,
-each released by a synchronizer in its own clock. The domain resets reach
-each unit through a tree of registered stages, and a crossing takes the final
-stages of its own unit (TRC Mismatch Logger Clock and Reset Plan, section
-5.1). The side released first may accept transfers for up to four cycles of
-the far clock before the far side leaves reset. Such a transfer is held and
-delivered after the release, and is not lost. A handshake source is not ready
+each released by a synchronizer in its own clock. The Gray crossings of the
+counts of section 13 are the exception, because both of their sides follow
+only the core reset. The domain resets reach each unit through a tree of
+registered stages, and a crossing takes the final stages of its own unit
+(TRC Mismatch Logger Clock and Reset Plan, section 5.1). The side released
+first may accept transfers for up to four cycles of the far clock before the
+far side leaves reset. Such a transfer is held and delivered after the
+release, and is not lost. A handshake source is not ready
 while its own side is in reset.
 
 A lane domain reset clears the whole lane, its FIFO row pointer, record count,

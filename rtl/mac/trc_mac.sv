@@ -257,6 +257,23 @@ module trc_mac (
     );
 
     // ------------------------------------------------------------------------
+    // Count resets
+    // ------------------------------------------------------------------------
+
+    // The dropped, FCS error and sent counts, with the sources of their Gray
+    // crossings, follow only the core reset. A reset of their own domain
+    // then never shows at the counters as a restart, whatever its length.
+    logic rx_count_clr_n, tx_count_clr_n;
+
+    trc_reset_sync rx_count_reset (
+        .clk(rx_clk), .clr_n(core_rst_n), .async_rst_n(core_rst_n), .rst_n(rx_count_clr_n)
+    );
+
+    trc_reset_sync tx_count_reset (
+        .clk(tx_clk), .clr_n(core_rst_n), .async_rst_n(core_rst_n), .rst_n(tx_count_clr_n)
+    );
+
+    // ------------------------------------------------------------------------
     // Receive path
     // ------------------------------------------------------------------------
 
@@ -315,6 +332,7 @@ module trc_mac (
         .request_valid        (staged_valid),
         .request_data         (staged_data),
         .request_used         (staged_used),
+        .count_clr_n          (rx_count_clr_n),
         .frames_dropped_count (rx_dropped),
         .fcs_error_count      (rx_fcs_errors)
     );
@@ -450,13 +468,13 @@ module trc_mac (
     );
 
     trc_gray_sync #(.WIDTH(8)) dropped_to_core (
-        .source_clk(rx_clk), .source_clr_n(rx_clr_n), .source_rst_n(rx_rst_n), .source_count(rx_dropped),
+        .source_clk(rx_clk), .source_clr_n(rx_count_clr_n), .source_rst_n(rx_count_clr_n), .source_count(rx_dropped),
         .destination_clk(core_clk), .destination_clr_n(core_clr_n), .destination_rst_n(core_rst_n),
         .destination_count(frames_dropped_count)
     );
 
     trc_gray_sync #(.WIDTH(8)) fcs_errors_to_core (
-        .source_clk(rx_clk), .source_clr_n(rx_clr_n), .source_rst_n(rx_rst_n), .source_count(rx_fcs_errors),
+        .source_clk(rx_clk), .source_clr_n(rx_count_clr_n), .source_rst_n(rx_count_clr_n), .source_count(rx_fcs_errors),
         .destination_clk(core_clk), .destination_clr_n(core_clr_n), .destination_rst_n(core_rst_n),
         .destination_count(fcs_error_count)
     );
@@ -534,6 +552,7 @@ module trc_mac (
         .item_data               (item_data),
         .tx_enable               (tx_enable),
         .tx_byte                 (tx_byte),
+        .count_clr_n             (tx_count_clr_n),
         .slots_sent_count        (tx_slots_sent),
         .response_sent_count     (tx_responses_sent)
     );
@@ -551,7 +570,7 @@ module trc_mac (
     );
 
     trc_gray_sync #(.WIDTH(8)) slots_sent_to_core (
-        .source_clk(tx_clk), .source_clr_n(tx_clr_n), .source_rst_n(tx_rst_n), .source_count(tx_slots_sent),
+        .source_clk(tx_clk), .source_clr_n(tx_count_clr_n), .source_rst_n(tx_count_clr_n), .source_count(tx_slots_sent),
         .destination_clk(core_clk), .destination_clr_n(core_clr_n), .destination_rst_n(core_rst_n),
         .destination_count(slots_sent_count)
     );

@@ -40,6 +40,8 @@ module trc_mac_rx
     output logic [32:0]  request_data,
     input  logic [9:0]   request_used,
 
+    // Counts, cleared only by the core reset seen in rx_clk
+    input  logic         count_clr_n,
     output logic [7:0]   frames_dropped_count,
     output logic [7:0]   fcs_error_count
 );
@@ -556,8 +558,6 @@ module trc_mac_rx
             credit_holds_session <= 1'b0;
             drop_pulse           <= 1'b0;
             fcs_pulse            <= 1'b0;
-            frames_dropped_count <= '0;
-            fcs_error_count      <= '0;
         end else if (rx_rst_n) begin
             if (arp_valid && arp_ready)                 arp_valid         <= 1'b0;
             if (destination_valid && destination_ready) destination_valid <= 1'b0;
@@ -576,8 +576,26 @@ module trc_mac_rx
 
             drop_pulse <= count_drop;
             fcs_pulse  <= count_fcs;
-            if (drop_pulse) frames_dropped_count <= frames_dropped_count + 1'b1;
-            if (fcs_pulse)  fcs_error_count      <= fcs_error_count + 1'b1;
+        end
+    end
+
+    // A receive reset leaves the counts alone, so the core never sees them
+    // restart. The pulses are cleared with the receive side at any moment,
+    // so each passes one more flip-flop of the counts' own reset, and a
+    // pulse cut at a clock edge steps its count whole or not at all.
+    logic drop_counted, fcs_counted;
+
+    always_ff @(posedge rx_clk or negedge count_clr_n) begin
+        if (!count_clr_n) begin
+            drop_counted         <= 1'b0;
+            fcs_counted          <= 1'b0;
+            frames_dropped_count <= '0;
+            fcs_error_count      <= '0;
+        end else begin
+            drop_counted <= drop_pulse;
+            fcs_counted  <= fcs_pulse;
+            if (drop_counted) frames_dropped_count <= frames_dropped_count + 1'b1;
+            if (fcs_counted)  fcs_error_count      <= fcs_error_count + 1'b1;
         end
     end
 

@@ -36,6 +36,8 @@ module trc_mac_tx
     output logic         tx_enable,
     output logic [7:0]   tx_byte,
 
+    // Cleared only by the core reset seen in tx_clk
+    input  logic         count_clr_n,
     output logic [7:0]   slots_sent_count,
     output logic [7:0]   response_sent_count
 );
@@ -495,6 +497,8 @@ module trc_mac_tx
         if (response_valid && fetch_slot[4]) response_count_word <= response_data[31:0];
     end
 
+    logic slot_sent;
+
     always_ff @(posedge tx_clk or negedge tx_clr_n) begin
         if (!tx_clr_n) begin
             state               <= S_IDLE;
@@ -523,10 +527,11 @@ module trc_mac_tx
             send_bank           <= 1'b0;
             tx_enable           <= 1'b0;
             tx_byte             <= '0;
-            slots_sent_count    <= '0;
+            slot_sent           <= 1'b0;
             response_sent_count <= '0;
         end else if (tx_rst_n) begin
             free_bank <= 1'b0;
+            slot_sent <= 1'b0;
             if (free_bank) send_bank <= !send_bank;
             if (gap_count != '0) gap_count <= gap_count - 1'b1;
 
@@ -653,7 +658,7 @@ module trc_mac_tx
                         state     <= S_IDLE;
                         if (source == SOURCE_ITEM) begin
                             free_bank <= 1'b1;
-                            if (bank_slot[send_bank]) slots_sent_count <= slots_sent_count + 1'b1;
+                            slot_sent <= bank_slot[send_bank];
                         end
                         if (source == SOURCE_RESPONSE) response_sent_count <= response_sent_count + 1'b1;
                         if (source != SOURCE_ARP) identification <= identification + 1'b1;
@@ -662,6 +667,22 @@ module trc_mac_tx
 
                 default: state <= S_IDLE;
             endcase
+        end
+    end
+
+    // A transmit reset leaves the sent count alone, so the core never sees
+    // it restart. The reset can clear slot_sent at any moment, so it passes
+    // one more flip-flop of the count's own reset, and a pulse cut at a
+    // clock edge steps the count whole or not at all.
+    logic slot_counted;
+
+    always_ff @(posedge tx_clk or negedge count_clr_n) begin
+        if (!count_clr_n) begin
+            slot_counted     <= 1'b0;
+            slots_sent_count <= '0;
+        end else begin
+            slot_counted <= slot_sent;
+            if (slot_counted) slots_sent_count <= slots_sent_count + 1'b1;
         end
     end
 

@@ -691,7 +691,6 @@ module trc_regs
         .frames_dropped_count  (frames_dropped_count),
         .fcs_error_count       (fcs_error_count),
         .ring_fill             (ring_fill),
-        .sent_count_hold       (control[3]),
         .clear_lanes           (clear_lanes),
         .clear_globals         (clear_globals),
         .read_request          (bus_read_request),

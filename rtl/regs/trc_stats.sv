@@ -44,7 +44,6 @@ module trc_stats
     input  logic [7:0]             frames_dropped_count,
     input  logic [7:0]             fcs_error_count,
     input  logic [16:0]            ring_fill,
-    input  logic                   sent_count_hold,
 
     // Clears, asserted in the cycle after the register write
     input  logic                   clear_lanes,
@@ -415,32 +414,18 @@ module trc_stats
         assign global_visit[global_index] = core_kind_b == 3'(GLOBAL_KIND) && scan_lane_b == 5'(global_index);
     end
 
-    // The sent count restarts while the transmit side is in reset. Its
-    // previous value then follows every step of the count, so the slots
-    // sent before the reset are still owed at the next visit and the jump
-    // to zero adds nothing. Visits wait until the hold ends.
-    logic [7:0]         sent_last;
-    logic [GLOBALS-1:0] global_taken;
-
-    always_comb begin
-        global_taken = global_visit;
-        if (sent_count_hold) global_taken[G_SENT] = 1'b0;
-    end
-
+    // The counts from the other domains follow only the core reset, so every
+    // step of a count is an increment, taken modulo its width
     always_ff @(posedge core_clk or negedge core_clr_n) begin
         if (!core_clr_n) begin
             global_previous <= '0;
             global_pending  <= '0;
-            sent_last       <= '0;
         end else if (core_rst_n) begin
-            sent_last <= slots_sent_count;
             for (int global_index = 0; global_index < GLOBALS; global_index++) begin
-                if (clear_globals || global_taken[global_index])
+                if (clear_globals || global_visit[global_index])
                     global_previous[global_index] <= global_count[global_index];
-                else if (global_index == G_SENT && sent_count_hold)
-                    global_previous[global_index] <= global_previous[global_index] + 12'(slots_sent_count - sent_last);
                 if (clear_globals)                    global_pending[global_index] <= 1'b1;
-                else if (global_taken[global_index]) global_pending[global_index] <= 1'b0;
+                else if (global_visit[global_index]) global_pending[global_index] <= 1'b0;
             end
         end
     end
@@ -449,9 +434,8 @@ module trc_stats
     always_comb begin
         logic [11:0] difference;
         difference = global_count[scan_lane_b[2:0]] - global_previous[scan_lane_b[2:0]];
-        if (scan_lane_b[2:0] == 3'(G_LOST))                          global_delta = difference;
-        else if (scan_lane_b[2:0] == 3'(G_SENT) && sent_count_hold) global_delta = '0;
-        else                                                         global_delta = {4'h0, difference[7:0]};
+        if (scan_lane_b[2:0] == 3'(G_LOST)) global_delta = difference;
+        else                                global_delta = {4'h0, difference[7:0]};
     end
 
     // Stages C and D, counter RAM

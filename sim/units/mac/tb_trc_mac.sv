@@ -172,6 +172,27 @@ module tb_trc_mac;
     always @(posedge rx_clk)
         if (dut.staged_valid && !dut.staged_ready && dut.request_fifo_write_rst_n) request_overruns++;
 
+    // The dropped, FCS error and sent counts in core_clk step only by one,
+    // also over a receive or transmit reset. A core reset clears them.
+    int         count_step_errors = 0;
+    logic [7:0] dropped_last = '0, fcs_last = '0, sent_last = '0;
+
+    function automatic bit single_step(logic [7:0] now, logic [7:0] last);
+        return now == last || now == last + 8'd1;
+    endfunction
+
+    always @(posedge core_clk) begin
+        if (core_rst_n && !(single_step(frames_dropped_count, dropped_last) && single_step(fcs_error_count, fcs_last)
+                            && single_step(slots_sent_count, sent_last))) begin
+            count_step_errors++;
+            $display("%t counts moved from %0d %0d %0d to %0d %0d %0d", $time, dropped_last, fcs_last, sent_last,
+                     frames_dropped_count, fcs_error_count, slots_sent_count);
+        end
+        dropped_last = frames_dropped_count;
+        fcs_last     = fcs_error_count;
+        sent_last    = slots_sent_count;
+    end
+
     // The registered position flags must describe the present byte index
     int position_flag_errors = 0;
 
@@ -605,6 +626,7 @@ module tb_trc_mac;
 
         check(host.fcs_failures == 0 && host.header_failures == 0, "every received frame well formed");
         check(request_overruns == 0, "request FIFO never written while full");
+        check(count_step_errors == 0, "dropped, FCS error and sent counts step by one over receive and transmit resets");
         check(session_compare_errors == 0, "registered session compares follow their registers");
         check(position_flag_errors == 0, "registered position flags follow the byte index");
         $display("frame fields read in %0d frames, %0d of them after a transmit reset", field_frames, frames_after_reset);

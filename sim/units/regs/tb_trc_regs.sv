@@ -349,14 +349,17 @@ module tb_trc_regs;
         .destination_clk(core_clk), .destination_clr_n(core_rst_n), .destination_rst_n(core_rst_n), .destination_count(response_sent_count)
     );
 
-    // The slot count restarts with the transmit side, as in the MAC
+    // The slot count follows only the core reset, as in the MAC
     logic [7:0] tx_slots = '0;
+    logic       tx_count_clr_n;
 
-    always @(posedge tx_clk or negedge tx_rst_n)
-        if (!tx_rst_n) tx_slots <= '0;
+    trc_reset_sync tx_count_reset (.clk(tx_clk), .clr_n(core_rst_n), .async_rst_n(core_rst_n), .rst_n(tx_count_clr_n));
+
+    always @(posedge tx_clk or negedge tx_count_clr_n)
+        if (!tx_count_clr_n) tx_slots <= '0;
 
     trc_gray_sync #(.WIDTH(8)) slots_to_core (
-        .source_clk(tx_clk), .source_clr_n(tx_rst_n), .source_rst_n(tx_rst_n), .source_count(tx_slots),
+        .source_clk(tx_clk), .source_clr_n(tx_count_clr_n), .source_rst_n(tx_count_clr_n), .source_count(tx_slots),
         .destination_clk(core_clk), .destination_clr_n(core_rst_n), .destination_rst_n(core_rst_n), .destination_count(slots_sent_count)
     );
 
@@ -976,6 +979,21 @@ module tb_trc_regs;
                   "datagram that sets and clears bit 3 is dropped whole, the next one answered");
             read_register(16'h006C, value, status);
             check(value == sent_before + 32'd5, $sformatf("SLOTS_SENT does not jump over a transmit reset (%0d)", value - sent_before));
+
+            // Slots that finish while CONTROL bit 3 is set, before the
+            // transmit reset reaches them, still count
+            send('{write_op(16'h0008, 32'h8)});
+            wait (request_words.size() == 0 && control[3]);
+            for (int step = 0; step < 3; step++) begin
+                repeat (10) @(posedge tx_clk);
+                tx_slots <= tx_slots + 1'b1;
+            end
+            repeat (400) @(posedge core_clk);
+            send('{write_op(16'h0008, 32'h0)});
+            wait (request_words.size() == 0 && !control[3]);
+            read_register(16'h006C, value, status);
+            check(value == sent_before + 32'd8,
+                  $sformatf("SLOTS_SENT keeps the slots counted while CONTROL bit 3 is set (%0d)", value - sent_before));
             check(framing_errors == 0, $sformatf("no partial response reached the transmit side (%0d)", framing_errors));
         end
 
