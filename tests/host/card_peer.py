@@ -427,6 +427,10 @@ class CardPeer:
                     value = min(data, 256)
                 elif name == "POST_LENGTH":
                     value = min(data, 64)
+                elif name == "RING_THRESHOLD":
+                    value = min(data, 705)
+                elif name == "QUEUE_THRESHOLD":
+                    value = min(data, 14)
                 self.registers[REGISTERS[name][0]] = value
             return STATUS_DONE, data
         if access == "WO":
