@@ -52,7 +52,7 @@ of another domain is a crossing. The check fails on any of the following:
 ----------
 
 ``make check-crossings`` runs the check on ``trc_top`` and writes the whole
-list with ``--rst``. It finds 565 crossings in 16 clock domains, 144 of them
+list with ``--rst``. It finds 568 crossings in 16 clock domains, 144 of them
 with a routed bound. The lists below group the crossings by unit, as
 ``make check-crossings-units`` gives them for every unit with more than one
 clock. The unit ports are given their clocks in ``mk/signoff.mk``.

@@ -1308,6 +1308,8 @@ rx            sdram         credits, session open                    handshake
 core          sdram         spill marks, resend and status timers    request and acknowledge handshake
 sdram         core          fill, session, acknowledged pointer      handshake snapshot
 sdram         core          slots written and slots resent           8-bit Gray counts, two flops
+rx            core          frames dropped and FCS errors            8-bit Gray counts, two flops
+tx            core          slots sent and responses sent            8-bit Gray counts, two flops
 sdram         core          spill restart, input FIFO core reset     two flops and a register
 rx            core          register requests                        asynchronous FIFO
 core          tx            register responses                       asynchronous FIFO
