@@ -57,9 +57,12 @@ Testbench               New check                                      Before th
 
 ``make lint``, ``make mac-test spill-test spill-negative spill-planted``,
 ``make test-xoff`` and ``make test-host`` pass, as do the planted faults P5
-and P8 and the top-level cases ``smoke``, ``reset_tx``, ``reset_rx``,
-``reset_sdram_counts`` and ``halt``. On the whole design the checks below
-pass::
+and P8, the four-state run on the RTL (621,363 samples, none unknown), the
+short case with the decoder's self-check, and the top-level cases
+``smoke``, ``halt``, ``reset_tx``, ``reset_rx``, ``reset_core``,
+``reset_sdram``, ``reset_sdram_counts``, ``reset_sdram_credit``,
+``credit_loss`` and ``session_restart``. On the whole design the checks
+below pass::
 
     568 crossings in 16 clock domains
     reset_fanout: every reset net within 4096 clears
@@ -69,9 +72,9 @@ pass::
 
 The three new crossings are the count resets, ``mac.rx_count_reset``,
 ``mac.tx_count_reset`` and ``spill.manager.count_reset``. Synthesis gives
-53,182 LUT4s and 57,662 flip-flops, and ``make pack`` passes. The out-of-context
-figures of the changed units on the RTL before the fix (a69dfee) and after
-it are shown in the table below in MHz.
+53,182 LUT4s and 57,662 flip-flops, and ``make pack`` passes. The
+out-of-context figures of the changed units on the RTL before the fix
+(a69dfee) and after it are shown in the table below in MHz.
 
 =====================  =============  ======  =====  ======  ======  ======
 Unit                   Clock          Target  Seed   Before  After   Change
@@ -89,20 +92,45 @@ Unit                   Clock          Target  Seed   Before  After   Change
 ``trc_spill_manager``  ``rx_clk``     166.0   1      242.4   267.9   +25.5
 =====================  =============  ======  =====  ======  ======  ======
 
-The spill manager's ``sdram_clk`` path runs from ``output_fifo`` through the
-replay and acknowledged pointer logic to an enable of ``acked``, as before
-the change, 6.61 ns against 6.26 ns. The MAC's ``rx_clk`` loss is on one
-seed only. The MAC grows from 4,014 to 4,024 flip-flops, the register unit
-goes from 1,165 to 1,153 flip-flops and from 2,329 to 2,359 LUTs, and the
-spill manager from 2,219 to 2,223 flip-flops.
+The MAC and the register unit were also placed and routed on seeds 2 and
+3 with ``make mac-seeds``, as shown in the table below in MHz. The figures
+before are those of the Transmit Field Enables Run Record, whose MAC and
+register unit equal those of a69dfee, since its seed 1 figures are the
+ones measured here before the change.
+
+=============  =======  =======  =======  =======
+Clock          Seed 2   Seed 2   Seed 3   Seed 3
+               before   after    before   after
+=============  =======  =======  =======  =======
+``tx_clk``     185.7    164.3    177.1    185.4
+``rx_clk``     177.5    189.5    186.5    188.0
+``core_clk``   199.5    193.4    180.4    180.7
+``sdram_clk``  303.3    325.8    369.6    291.9
+regs           104.2    105.0    103.9    103.4
+=============  =======  =======  =======  =======
+
+Seed 2 misses the 166.7 MHz aim of ``tx_clk`` by 0.09 ns. Its path runs
+from ``transmit_stage`` through ``item_ready``, ``item_valid`` and
+``fill_bank`` to the enable of ``promote``, with 4.79 ns of its 6.09 ns in
+routing, and none of it is logic that this change added. It is the item
+port path that already failed on seed 5 of the full device (Transmit Field
+Enables Run Record, section 4), and the ten added flip-flops of the MAC
+change its placement. The spill manager's ``sdram_clk`` path runs from
+``output_fifo`` through the replay and acknowledged pointer logic to an
+enable of ``acked``, as before the change, 6.61 ns against 6.26 ns.
+
+The MAC grows from 4,014 to 4,024 flip-flops, the register unit goes from
+1,165 to 1,153 flip-flops and from 2,329 to 2,359 LUTs, and the spill
+manager from 2,219 to 2,223 flip-flops.
 
 4. Not Run
 ==========
 
 No full-device place and route was run, so the routed crossing check was
-not run either. Of ``make test``, the model tests, the floorplan checks,
-the lane and merge testbenches, the other planted faults, the short case
-with its self-check, the four-state run and the flash image set were not
-run. Of these, only the short case and the four-state run take the changed
-RTL. No top-level case writes a threshold above its limit or resets a
+not run either. The floorplan checks of ``make test-flow`` pass. Of the
+rest of ``make test``, the model tests, the lane and merge testbenches, the
+other planted faults and the flash image set were not run, and none of
+them takes the changed RTL. The other
+review and reset cases of ``make sim-review`` and the line coverage were
+not run. No top-level case writes a threshold above its limit or resets a
 domain between counted frames.
