@@ -337,6 +337,8 @@ lane operation and the other side in reset              answered through its own
 settings write while a lane is in reset                 the lane takes the value of the last write after its release
 two settings writes in quick succession                 every lane ends with the later value, an earlier one can be skipped
 counter read of a lane in reset                         status 0 and the 32-bit counter, which survives the lane reset
+receive, transmit or SDRAM reset as its count steps     the count steps whole or not at all, and its counter never restarts
+threshold write above its limit                         stored as the limit (TRC Mismatch Logger Specification, section 11)
 a session open while slots are being sent               the datagram in progress completes under the old session, the next ones under the new
 status datagram and slot datagram due together          the slot is sent first, the status follows
 credits from two senders to a card without a session    its status datagrams go to the sender of the later credit
