@@ -273,6 +273,16 @@ monitors, run on the synchronizer outputs, because they start the domains
 that the tree resets. The link clock units take one final stage from the
 core synchronizer, so their start sequence waits one cycle more.
 
+The counts that reach the register bus from the receive, transmit and SDRAM
+domains, with the sources of their Gray crossings, are cleared by a reset
+synchronizer of the core final stage in their own clock
+(``mac.rx_count_reset``, ``mac.tx_count_reset``, ``spill.count_reset`` and
+``spill.manager.count_reset``). A reset of their own domain therefore never
+clears them (TRC Mismatch Logger Specification, section 13). After a core
+reset the logic of the domain can leave reset a cycle or two before its
+counts. No count can step that early, because a frame, a slot or a credit
+takes far longer to arrive.
+
 The crossing cells of ``trc_mac`` take their clear and hold from registered
 stages. Each far final stage enters each near domain through a two-stage
 reset synchronizer (``*_reset_at_*``), which it clears. Each pairing of a near

@@ -753,7 +753,10 @@ effect, so any request can be retried.
 The status datagram (type 0x02, 40 bytes) holds, after the first four bytes,
 the written, sent, acknowledged and limit pointers as sequence numbers of the
 session, the ring fill in slots, the XOFF outputs, the total events logged,
-the total events lost and the credits ignored, each 4 bytes.
+the total events lost and the credits ignored, each 4 bytes. The credits
+ignored count from the core reset and continue across a reset of
+``sdram_clk``, as ``CREDITS_IGNORED`` does. A ``CLEAR`` clears only the
+register.
 
 11. Flow Control
 ================
@@ -777,11 +780,34 @@ records that can leave the lane. The records that cannot leave during a halt
 are those behind the oldest open capture of any lane: the records of that
 capture's own cycle that arrived before it, at most two on a lane, and those
 that arrived within its 64 post words, at most 16, so a lane holds at most 18.
-XOFF from a queue needs at least 20 records (fewer than 13 free places of
-32), which leaves one record of margin for skew between lanes. Within those
-64 post words a lane also takes at most 64 + 256 ring words for windows above
-the capture, below the ring threshold. The merge therefore always drains
-enough to release XOFF.
+
+Each threshold therefore has an upper limit, derived in the table below from
+what a lane keeps once the merge has drained every record that can leave.
+The lane then holds at most the 18 records above. Its oldest record that
+cannot leave belongs to the cycle of the open capture that holds it or to a
+later one, and that capture would close on its 64th post word, so the lane
+has written at most 63 probe words since that record and protects at most
+256 + 63 ring words. The lane forms both free counts again in every lane
+cycle from the returned consumed count, the position table and the written
+count. They reach these figures once the consumed count has crossed, so no
+pipeline slack is taken off. The 64 words of the halt and the 32 of the
+card's delay only bound how far the ring fills after XOFF is asserted, which
+sets the default of 96 and no upper limit.
+
+===================  =======  ==================================  =====
+Register             Default  Least free after the drain          Limit
+===================  =======  ==================================  =====
+``RING_THRESHOLD``   96       1,024 - (256 + 63) = 705 words      705
+``QUEUE_THRESHOLD``  13       32 - 18 = 14 places                 14
+===================  =======  ==================================  =====
+
+A lane's XOFF request falls once its free words and places reach the
+thresholds, so up to these limits the merge always drains enough to release
+XOFF. A larger value could hold XOFF, and with it the emulator, for good, so
+the register stores it as the limit (section 12). Like the count of 18, both
+limits take the records of one cycle as arriving on every lane together. The
+defaults keep a margin for skew between lanes of one record in the queue,
+since XOFF then needs at least 20 records, and of 609 words in the ring.
 
 12. Registers
 =============
@@ -802,8 +828,8 @@ Address  Name                  Type  Reset       Content
 0x0014   ``POST_LENGTH``       RW    64          post window, 0 to 64, bits 7:0
 0x0018   ``LANE_ENABLE``       RW    0xFFFFFF    bit per lane, 0 drops the lane
 0x001C   ``XOFF_ENABLE``       RW    0xF         bit per XOFF output
-0x0020   ``RING_THRESHOLD``    RW    96          free ring words for XOFF
-0x0024   ``QUEUE_THRESHOLD``   RW    13          free record places for XOFF
+0x0020   ``RING_THRESHOLD``    RW    96          free ring words for XOFF, 0 to 705
+0x0024   ``QUEUE_THRESHOLD``   RW    13          free record places for XOFF, 0 to 14
 0x0028   ``SPILL_RAISE``       RW    61440       slots for XOFF on, bits 31:0
 0x002C   ``SPILL_RELEASE``     RW    49152       slots for XOFF off, bits 31:0
 0x0030   ``SLOT_TIMEOUT``      RW    1000        partial slot close, us, bits 15:0
@@ -838,10 +864,13 @@ Bit    Meaning
 
 A value above 256 in bits 8:0 of ``PRE_LENGTH``, or above 64 in bits 7:0 of
 ``POST_LENGTH``, is stored as 256 or 64. The bits above are ignored, so a
-write of 0x1000 stores 0. The spill marks take effect as at most 131,071
-slots, and ``RESEND_TIMEOUT`` and ``STATUS_INTERVAL`` as at most 65,535. A
-read of a write-only register returns 0 with status 0, and an operation byte
-other than 0x01 or 0x02 gets status 1. A write to ``RELOAD``
+write of 0x1000 stores 0. A ``RING_THRESHOLD`` above 705 or a
+``QUEUE_THRESHOLD`` above 14, compared on the whole 32-bit value, is stored
+as that limit. The limits of the thresholds are derived in section 11. The
+spill marks take effect as at most 131,071 slots, and ``RESEND_TIMEOUT`` and
+``STATUS_INTERVAL`` as at most 65,535. A read of a write-only register
+returns 0 with status 0, and an operation byte other than 0x01 or 0x02 gets
+status 1. A write to ``RELOAD``
 of any value other than 0x52454C44 is ignored.
 
 The flash registers work as shown in the table below.
@@ -969,9 +998,25 @@ Address  Name                      Counts
 counts reads of any slot other than the oldest slot not yet read since the
 last reset of ``sdram_clk``, which includes the replay after a session open.
 ``SLOTS_WRITTEN``, ``SLOTS_RESENT`` and ``CREDITS_IGNORED`` continue across a
-reset of ``sdram_clk``. The lane counters of each lane follow at its base
-address. The 32-bit counters are cleared only by the core reset or a
-``CLEAR``. The small lane-domain counts restart from zero with a lane reset.
+reset of ``sdram_clk``, ``FRAMES_DROPPED`` and ``FCS_ERRORS`` across a reset
+of ``rx_clk``, and ``SLOTS_SENT`` across a reset of ``tx_clk``. The lane
+counters of each lane follow at its base address. The 32-bit counters are
+cleared only by the core reset or a ``CLEAR``.
+
+The counts behind these six counters are kept in their own domains and are
+cleared only by the core reset, through a reset synchronizer in that domain,
+as are the source sides of the Gray crossings that carry five of them to
+``core_clk``. A domain reset clears the pulses that step a count but never
+the count, so whatever the length of the reset, even one too short for
+``core_clk`` to see, the statistics engine sees only increments, each taken
+modulo 256. Each pulse passes one flip-flop of the count's own reset before
+it steps the count, so a pulse that the domain reset cuts at a clock edge
+steps the count whole or not at all. The credits ignored reach ``core_clk``
+in the spill snapshot as a 32-bit count, and a value below the last one
+taken is skipped there, so a snapshot cut by an SDRAM reset can never show
+as a wrap.
+
+The small lane-domain counts restart from zero with a lane reset.
 The register slice holds its synchronized copy of them from the freeze of
 section 15 until each count has been polled once and the core side has seen
 the clear, so the polls take every count made before the freeze. The next
@@ -1152,7 +1197,7 @@ and drops its response whole, and a response in progress when the bit is set
 loses its remaining words. The response of the request that clears the bit is
 dropped too. After the bit is cleared the next response waits for the
 response FIFO to leave reset and is written in the first cycle it accepts.
-``SLOTS_SENT`` continues across a reset of ``tx_clk``. A ``RELOAD`` whose
+``SLOTS_SENT`` continues across a reset of ``tx_clk`` (section 13). A ``RELOAD`` whose
 response is dropped this way reloads at once.
 
 A register request to a lane whose lane domain is in reset is answered at
@@ -1161,7 +1206,9 @@ chain.
 
 A crossing resets both of its sides from the AND of the two domain resets.
 A reset of either side clears the other side's port as it asserts, and each
-side is released by a synchronizer in its own clock. The domain resets reach
+side is released by a synchronizer in its own clock. The Gray crossings of
+the counts of section 13 are the exception, because both of their sides
+follow only the core reset. The domain resets reach
 each unit through a tree of registered stages, and a crossing takes the final
 stages of its own unit (TRC Mismatch Logger Clock and Reset Plan, section
 5.1). The side released first may accept transfers for up to four cycles of
@@ -1298,6 +1345,8 @@ rx            sdram         credits, session open                    handshake
 core          sdram         spill marks, resend and status timers    request and acknowledge handshake
 sdram         core          fill, session, acknowledged pointer      handshake snapshot
 sdram         core          slots written and slots resent           8-bit Gray counts, two flops
+rx            core          frames dropped and FCS errors            8-bit Gray counts, two flops
+tx            core          slots sent and responses sent            8-bit Gray counts, two flops
 sdram         core          spill restart, input FIFO core reset     two flops and a register
 rx            core          register requests                        asynchronous FIFO
 core          tx            register responses                       asynchronous FIFO, whole responses

@@ -216,13 +216,20 @@ module trc_spill (
         .rst_n       (count_rst_n)
     );
 
-    // Slots written, one per write request to the controller
+    // Slots written, one per write request to the controller. The request
+    // is cleared with the SDRAM side at any moment, so each step passes one
+    // more flip-flop of this reset, and a request cut at a clock edge steps
+    // the count whole or not at all. The resent count steps the same way.
+    logic       write_counted;
     logic [7:0] written_count;
 
     always_ff @(posedge sdram_clk or negedge count_clr_n) begin
-        if (!count_clr_n)                                     written_count <= '0;
-        else if (count_rst_n) begin
-            if (request_valid && request_ready && request_write) written_count <= written_count + 1'b1;
+        if (!count_clr_n) begin
+            write_counted <= 1'b0;
+            written_count <= '0;
+        end else if (count_rst_n) begin
+            write_counted <= request_valid && request_ready && request_write;
+            if (write_counted) written_count <= written_count + 1'b1;
         end
     end
 
@@ -244,10 +251,15 @@ module trc_spill (
         end
     end
 
+    logic resend_counted;
+
     always_ff @(posedge sdram_clk or negedge count_clr_n) begin
-        if (!count_clr_n)                                     resent_count <= '0;
-        else if (count_rst_n) begin
-            if (read_request && request_slot != next_fresh) resent_count <= resent_count + 1'b1;
+        if (!count_clr_n) begin
+            resend_counted <= 1'b0;
+            resent_count   <= '0;
+        end else if (count_rst_n) begin
+            resend_counted <= read_request && request_slot != next_fresh;
+            if (resend_counted) resent_count <= resent_count + 1'b1;
         end
     end
 
@@ -278,21 +290,21 @@ module trc_spill (
     // ========================================================================
     // Credits ignored in core_clk
     // ========================================================================
-    // The manager's snapshot of this count starts again from zero after an
-    // SDRAM reset, so a value below the last one seen counts from zero.
+    // The manager's count follows only the core reset and never steps back.
+    // The manager keeps a snapshot cut by an SDRAM reset out, and a lower
+    // value is also skipped here, so that it can never show as a wrap.
     logic [31:0] ignored_seen;
-    logic [7:0]  ignored_step;
+    logic [31:0] ignored_step;
 
-    assign ignored_step = (register_credits_ignored < ignored_seen) ? register_credits_ignored[7:0]
-                                                                    : 8'(register_credits_ignored - ignored_seen);
+    assign ignored_step = register_credits_ignored - ignored_seen;
 
     always_ff @(posedge core_clk or negedge core_clr_n) begin
         if (!core_clr_n) begin
             ignored_seen          <= '0;
             credits_ignored_count <= '0;
-        end else if (core_rst_n) begin
+        end else if (core_rst_n && !ignored_step[31]) begin
             ignored_seen          <= register_credits_ignored;
-            credits_ignored_count <= credits_ignored_count + ignored_step;
+            credits_ignored_count <= credits_ignored_count + ignored_step[7:0];
         end
     end
 
