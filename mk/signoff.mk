@@ -77,6 +77,12 @@ CROSSINGS_SOURCES := $(sort $(wildcard rtl/*/*_pkg.sv)) $(filter-out %_pkg.sv,$(
 CROSSINGS_PERIODS := --period core_clk=13.333 --period lane_a_clk=10.0 --period lane_b_clk=10.0 \
                      --period tx_clk=8.0 --period rx_clk=8.0 --period sdram_clk=10.0
 
+# Routed bounds beyond those of the common cells, each of which must name an
+# instance. The lane counters are Gray counts that cross through a plain
+# two-flop synchronizer. The written count gets one core period, which is
+# tighter than the 120 ns that the lost level needs.
+CROSSINGS_BOUNDS := --bound '*registers.counts_to_core=period' --bound '*written_to_core=period'
+
 CROSSINGS_TOP_PORTS := --port-clock 'lane_p[11:0]=lane_a_eclk' --port-clock 'lane_p[23:12]=lane_b_eclk' \
                        --port-clock 'rgmii_rx*=rx_clk' --port-clock 'sdram_dq=sdram_clk' \
                        --port-clock 'flash_miso=core_clk' --async-port mdio --async-port program_n
@@ -85,7 +91,7 @@ $(SIGNOFF_BUILD)/crossings/trc_top.json: $(CROSSINGS_SOURCES)
 	$(call crossings_netlist,$(CROSSINGS_SOURCES),trc_top)
 
 check-crossings: $(SIGNOFF_BUILD)/crossings/trc_top.json
-	$(PYTHON) scripts/check_crossings.py --netlist $< $(CROSSINGS_TOP_PORTS) $(CROSSINGS_PERIODS) \
+	$(PYTHON) scripts/check_crossings.py --netlist $< $(CROSSINGS_TOP_PORTS) $(CROSSINGS_PERIODS) $(CROSSINGS_BOUNDS) \
 	    --json $(SIGNOFF_BUILD)/crossings/trc_top.crossings.json --rst $(SIGNOFF_BUILD)/crossings/trc_top.table.rst
 
 # Units with more than one clock, each with the clocks of its input ports
@@ -166,8 +172,8 @@ check-routed-crossings: $(SIGNOFF_BUILD)/crossings/trc_top.crossings.json \
 	$(PYTHON) scripts/check_routed_crossings.py --crossings $< \
 	    --report $(BUILD)/flow/trc_top-seed$(ROUTED_SEED)/report.json
 
-$(SIGNOFF_BUILD)/crossings/trc_top.crossings.json: $(SIGNOFF_BUILD)/crossings/trc_top.json
-	$(PYTHON) scripts/check_crossings.py --netlist $< $(CROSSINGS_TOP_PORTS) $(CROSSINGS_PERIODS) --json $@ \
+$(SIGNOFF_BUILD)/crossings/trc_top.crossings.json: $(SIGNOFF_BUILD)/crossings/trc_top.json scripts/check_crossings.py mk/signoff.mk
+	$(PYTHON) scripts/check_crossings.py --netlist $< $(CROSSINGS_TOP_PORTS) $(CROSSINGS_PERIODS) $(CROSSINGS_BOUNDS) --json $@ \
 	    || { rm -f $@; exit 1; }
 
 # Every bit of a bounded bus must survive synthesis, so the routed check can

@@ -513,13 +513,6 @@ EXCEPTIONS = [
     },
 ]
 
-# Routed bounds by synchronizer instance, in ns or as one destination period
-BOUNDS = [
-    ("*written_to_core", 120.0, "TRC Mismatch Logger Specification, section 6.4"),
-    ("*lane_sync*", "period", "6-bit Gray lane counters"),
-]
-
-
 def scope_of(cell, module):
     for instance, base in reversed(cell["scope"]):
         if base == module:
@@ -667,14 +660,15 @@ class Checker:
 # ============================================================================
 # Report
 # ============================================================================
-def bound_of(crossing_key, periods):
+def bound_of(crossing_key, periods, bounds):
     source, destination, signal, method, instance = crossing_key
     gray = method.startswith(("Gray", "FIFO pointer", "handshake data"))
-    for pattern, bound, reference in BOUNDS:
+    for pattern, bound in bounds:
         if fnmatch.fnmatch(instance, pattern):
             if bound != "period":
-                return bound, reference
+                return bound, f"given for {pattern}"
             gray = True
+            break
     if gray:
         period = periods.get(destination)
         if period is None:
@@ -692,6 +686,18 @@ def rst_table(rows, widths):
             lines.append(rule)
     lines.append(rule)
     return lines
+
+
+def parse_bound(text):
+    pattern, _, value = text.rpartition("=")
+    if not pattern:
+        raise NetlistError(f"cannot read bound {text!r}, expected INSTANCE=NS or INSTANCE=period")
+    if value == "period":
+        return pattern, value
+    try:
+        return pattern, float(value)
+    except ValueError:
+        raise NetlistError(f"cannot read bound {text!r}, expected INSTANCE=NS or INSTANCE=period") from None
 
 
 def parse_port_clock(text):
@@ -721,6 +727,8 @@ def main():
                         help="divided clock that is related to an edge clock, for unit netlists")
     parser.add_argument("--period", action="append", default=[], metavar="CLOCK=NS",
                         help="clock period for the routed delay bound")
+    parser.add_argument("--bound", action="append", default=[], metavar="INSTANCE=NS|period",
+                        help="routed bound of the crossings whose instance matches, first match wins")
     parser.add_argument("--rst", help="write the crossing list as a reStructuredText table")
     parser.add_argument("--json", help="write the crossings with their bounds for the routed check")
     arguments = parser.parse_args()
@@ -740,6 +748,7 @@ def main():
         analysis.declare_related([text.partition("=")[::2] for text in arguments.related])
         analysis.check_gearing()
         analysis.resolve_ports()
+        bounds = [parse_bound(text) for text in arguments.bound]
         checker = Checker(analysis)
         checker.run()
     except NetlistError as error:
@@ -757,7 +766,7 @@ def main():
     records = []
     for key in sorted(checker.crossings):
         entry = checker.crossings[key]
-        bound, reference = bound_of(key, periods)
+        bound, reference = bound_of(key, periods, bounds)
         bound_text = f"{bound:.1f} ns" if bound is not None else (reference if reference.startswith("no ") else "--")
         if reference.startswith("no "):
             failures.append(f"{key[4]}: {reference}")
@@ -770,11 +779,19 @@ def main():
             "sinks": sorted(entry["sinks"]), "sources": sorted(entry["sources"]),
         })
 
+    # A bound that names no instance leaves its crossing unchecked
+    instances = {key[4] for key in checker.crossings}
+    for pattern, _ in bounds:
+        if not any(fnmatch.fnmatch(instance, pattern) for instance in instances):
+            failures.append(f"bound {pattern} matches no crossing instance")
+
     widths = [max(len(str(row[column])) for row in rows) for column in range(len(rows[0]))]
     for row in rows:
         print("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
     print(f"{len(rows) - 1} crossings in {len(analysis.domains)} clock domains: "
           + ", ".join(sorted(analysis.domains.values())))
+    bounded = [record for record in records if record["bound_ns"] is not None]
+    print(f"{len(bounded)} crossings with a routed bound, {sum(record['bits'] for record in bounded)} bits")
     for note in analysis.notes:
         print(f"note: {note}")
 
