@@ -52,8 +52,8 @@ of another domain is a crossing. The check fails on any of the following:
 ----------
 
 ``make check-crossings`` runs the check on ``trc_top`` and writes the whole
-list with ``--rst``. It finds 565 crossings in 16 clock domains, 144 of them
-with a routed bound. The lists below group the crossings by unit, as
+list with ``--rst``. It finds 565 crossings in 16 clock domains, 168 of them
+with a routed bound, which hold 3,300 bits. The lists below group the crossings by unit, as
 ``make check-crossings-units`` gives them for every unit with more than one
 clock. The unit ports are given their clocks in ``mk/signoff.mk``.
 
@@ -73,9 +73,9 @@ From      To        Signal                           Method                     
 lane      core_clk  FIFO rows (``inferred.memory``)  dual-clock RAM, row pointer    ``fifo``                          --
 lane      core_clk  ring words                       dual-clock RAM, written count  ``ring_even``, odd                --
 lane      core_clk  ``rows_to_core.source_gray``     Gray count, 10 bits            ``rows_to_core``                  13.3 ns
-lane      core_clk  ``written_to_core.source_gray``  Gray count, 16 bits            ``written_to_core``               120 ns
+lane      core_clk  ``written_to_core.source_gray``  Gray count, 16 bits            ``written_to_core``               13.3 ns
 lane      core_clk  training, silent, lost, aligned  level, two flops               ``status_sync``                   --
-lane      core_clk  lane counters                    Gray counts, 2 to 6 bits       ``registers.counts_to_core``      13.3 ns
+lane      core_clk  seven lane counters              Gray counts, 28 bits           ``registers.counts_to_core``      13.3 ns
 lane      core_clk  lane reset with the core hold    reset synchronizer             ``registers.lane_reset_seen``     --
 lane      core_clk  DELAYF tap                       handshake, 7 bits              ``tap_to_core``                   13.3 ns
 lane      core_clk  drop done acknowledge            handshake                      ``drop_to_lane``                  --
@@ -225,10 +225,32 @@ and 6.2, and the divider rule the clock and reset plan, section 3.
 
 A Gray count or handshake data bus must reach its synchronizer within one
 destination period, so that a sample never mixes two source values. The
-written count must reach ``core_clk`` within 120 ns (TRC Mismatch Logger
-Specification, section 6.4). nextpnr-ecp5 cannot constrain these paths,
-because it has no maximum delay constraint and ignores ``set_false_path``, so
-they are measured after routing.
+check gives this bound to every FIFO pointer, ``trc_gray_sync`` and
+handshake data bus. The crossings listed in the table below get their bound
+by instance, from the ``--bound`` patterns of ``CROSSINGS_BOUNDS`` in
+``mk/signoff.mk``.
+
+================================  ==================================  =======
+Instance pattern                  Crossing                            Bound
+================================  ==================================  =======
+``*registers.counts_to_core``     lane counters, plain ``trc_sync``   13.3 ns
+``*written_to_core``              written count                       13.3 ns
+================================  ==================================  =======
+
+The seven lane counters are Gray counts of 2 to 6 bits, 28 bits a lane, that
+cross through one ``trc_sync``, so the check cannot tell them from levels by
+their cell. The written count steps at most once in ten lane cycles (TRC
+Mismatch Logger Specification, section 6.2), and the lost level needs it
+within 120 ns (section 6.4). A skew of 120 ns between its bits would let a
+sample mix two values, so it gets one ``core_clk`` period, the smaller of
+the two limits. The check fails when a pattern matches no crossing instance,
+because the crossing of a renamed synchronizer would otherwise drop out of
+the routed check unnoticed. The ``unmatched_bound`` case of
+``tests/cases/crossings`` gives a pattern that matches nothing and must fail.
+
+nextpnr-ecp5 cannot constrain these paths, because it has no maximum delay
+constraint and ignores ``set_false_path``, so they are measured after
+routing.
 
 ``scripts/check_routed_crossings.py`` reads the crossing list that
 ``check_crossings.py --json`` writes and the ``detailed_net_timings`` section
@@ -267,12 +289,11 @@ Instance                Bits  Worst    Skew     Bound
 ======================  ====  =======  =======  ========
 
 ``make check-routed-crossings`` applies the check to the routed design of
-``make pnr``. On the netlist of 8cbf34d, ``make check-netlist-crossings``
-finds every bit of the 144 bounded crossings. No routed design of that RTL
-has been checked. With its crossing list, the routed designs of seed 3 at
-5b6c89e and seed 5 at de56309 fail only on the 24 tap crossings, which
-they do not contain, and their other 120 bounded crossings are within
-their bounds (Routed Crossing Bits Record, section 4).
+``make pnr``. On the netlist of 5ec8063, ``make check-netlist-crossings``
+finds every bit of the 168 bounded crossings. No routed design has been
+checked against this list. The routed designs of seed 3 at 0db6087 and
+seed 4 at 93bf0f7 passed the earlier list of 144 crossings, which left out
+the lane counters and gave the written count 120 ns.
 
 5. Open Findings
 ================
