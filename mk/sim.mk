@@ -216,14 +216,38 @@ $(SIM_BUILD)/coverage/obj/Vtrc_top_tb: $(SIM_BUILD)/sources.txt $(SIM_SOURCES)
 	    > $(SIM_BUILD)/coverage/verilator.log 2>&1 || { tail -n 40 $(SIM_BUILD)/coverage/verilator.log; exit 1; }
 
 # Every case that ends its simulation writes data, also when a later check
-# fails, and the report names each case that wrote none. The cases are
+# fails, so that all cases run and the lines are still counted. The result
+# of each case goes to a file of its own, and the report fails on a failed
+# case, a case without a result and a case without data. The cases are
 # independent, so make -j3 runs three at a time.
-SIM_COVER_DATA := $(addprefix $(SIM_BUILD)/coverage/,$(addsuffix .dat,$(SIM_COVER_CASES)))
+SIM_COVER_OUT  ?= $(SIM_BUILD)/coverage
+SIM_COVER_DATA := $(addprefix $(SIM_COVER_OUT)/,$(addsuffix .dat,$(SIM_COVER_CASES)))
 
-$(SIM_COVER_DATA): $(SIM_BUILD)/coverage/%.dat: $(SIM_BUILD)/coverage/obj/Vtrc_top_tb FORCE
-	@rm -f $@
-	@$(SIM_RUN_LONG) --case $* --binary $< --out $(SIM_BUILD)/coverage/run/$* --coverage $@ \
-	    > $(SIM_BUILD)/coverage/run-$*.txt 2>&1 && echo "PASS $*" || echo "FAIL $*"
+$(SIM_COVER_DATA): $(SIM_COVER_OUT)/%.dat: $(SIM_BUILD)/coverage/obj/Vtrc_top_tb FORCE
+	@mkdir -p $(@D)
+	@rm -f $@ $(@D)/$*.result
+	@$(SIM_RUN_LONG) --case $* --binary $< --out $(@D)/run/$* --coverage $@ $(if $(SIM_PLANT),--plant $(SIM_PLANT)) \
+	    > $(@D)/run-$*.txt 2>&1 && echo "PASS $*" > $(@D)/$*.result || echo "FAIL $*" > $(@D)/$*.result; \
+	    cat $(@D)/$*.result
 
 sim-coverage: $(SIM_COVER_DATA)
-	$(PYTHON) sim/tb/coverage_report.py --output $(SIM_BUILD)/coverage --rtl $(SIM_RTL) --data $^
+	$(PYTHON) sim/tb/coverage_report.py --output $(SIM_COVER_OUT) --rtl $(SIM_RTL) --data $^ \
+	    --results $(SIM_COVER_DATA:.dat=.result)
+
+# The short case run with a slot dropped from its log still writes its
+# data, and the coverage target must fail and name it.
+SIM_COVER_PLANT := $(SIM_BUILD)/coverage-plant
+
+.PHONY: sim-coverage-plant
+
+sim-coverage-plant: $(SIM_BUILD)/coverage/obj/Vtrc_top_tb
+	@rm -rf $(SIM_COVER_PLANT)
+	@mkdir -p $(SIM_COVER_PLANT)
+	@! $(MAKE) --no-print-directory sim-coverage SIM_COVER_CASES=top_short SIM_COVER_OUT=$(SIM_COVER_PLANT) \
+	    SIM_PLANT=dropped-slot > $(SIM_COVER_PLANT)/make.log 2>&1 \
+	    || { cat $(SIM_COVER_PLANT)/make.log; echo "sim-coverage-plant: the failed case passed the target"; exit 1; }
+	@test -s $(SIM_COVER_PLANT)/top_short.dat || { echo "sim-coverage-plant: the planted run wrote no data"; exit 1; }
+	@grep -q "^coverage: case top_short failed" $(SIM_COVER_PLANT)/make.log \
+	    || { cat $(SIM_COVER_PLANT)/make.log; echo "sim-coverage-plant: the failed case was not named"; exit 1; }
+	@grep -E "^(FAIL|PASS|coverage:)" $(SIM_COVER_PLANT)/make.log
+	@grep -E "^(run_case: planted|error: )" $(SIM_COVER_PLANT)/run-top_short.txt

@@ -18,7 +18,22 @@ def main() -> int:
     parser.add_argument("--output", required=True, type=Path)
     parser.add_argument("--rtl", nargs="+", required=True, help="RTL files whose lines count")
     parser.add_argument("--data", nargs="+", required=True, help="coverage data files, one per case")
+    parser.add_argument("--results", nargs="+", required=True, help="result files of the cases, PASS or FAIL and name")
     arguments = parser.parse_args()
+
+    # Case results
+    if sorted(Path(item).stem for item in arguments.results) != sorted(Path(item).stem for item in arguments.data):
+        print("coverage: FAIL, the result files and the data files name different cases")
+        return 1
+    failed = []
+    for item in map(Path, arguments.results):
+        words = item.read_text().split() if item.exists() else []
+        if len(words) != 2 or words[0] not in ("PASS", "FAIL") or words[1] != item.stem:
+            print(f"coverage: case {item.stem} has no result")
+            failed.append(item.stem)
+        elif words[0] == "FAIL":
+            print(f"coverage: case {item.stem} failed, see run-{item.stem}.txt")
+            failed.append(item.stem)
 
     present = [Path(item) for item in arguments.data if Path(item).exists()]
     missing = [Path(item).stem for item in arguments.data if not Path(item).exists()]
@@ -61,9 +76,11 @@ def main() -> int:
     overall = 100.0 * hit / total
     print(f"{'all RTL':<44} {total:>6} {hit:>6} {overall:7.1f}%")
     print(f"cases with data: {', '.join(item.stem for item in present)}")
-    if missing or overall < TARGET:
+    print(f"cases passed: {len(arguments.results) - len(failed)} of {len(arguments.results)}")
+    if missing or failed or overall < TARGET:
         print(f"coverage: FAIL, {overall:.1f}% against the {TARGET:.0f}% target"
-              + (f", {len(missing)} cases without data" if missing else ""))
+              + (f", {len(missing)} cases without data" if missing else "")
+              + (f", {len(failed)} cases failed or without a result" if failed else ""))
         return 1
     print(f"coverage: PASS, {overall:.1f}%")
     return 0

@@ -534,6 +534,8 @@ def main() -> int:
     parser.add_argument("--coverage", help="coverage data file to write")
     parser.add_argument("--expect-fail", choices=("corrupt-slots",),
                         help="check a corrupted copy of an earlier run's log, which must fail")
+    parser.add_argument("--plant", choices=[name.replace(" ", "-") for name in CORRUPTIONS],
+                        help="corrupt the run's log before it is checked, so that the case must fail")
     arguments = parser.parse_args()
 
     try:
@@ -573,9 +575,16 @@ def main() -> int:
         for name in ("host_datagrams.hex", "counters.json", "seen.json", "datagram_times.txt"):
             if not (arguments.out / name).exists():
                 problems.append(f"output file {name} is missing")
-        if (arguments.out / "host_datagrams.hex").exists():
+        slots = arguments.out / "host_datagrams.hex"
+        if arguments.plant and slots.exists():
+            planted = arguments.out / "host_datagrams_planted.hex"
+            CORRUPTIONS[arguments.plant.replace("-", " ")](slots, planted)
+            slots.replace(arguments.out / "host_datagrams_clean.hex")
+            planted.replace(slots)
+            print(f"run_case: planted a {arguments.plant.replace('-', ' ')} in the log")
+        if slots.exists():
             seen = arguments.out / "seen.json"
-            problems += run_decoder(case, arguments.out / "host_datagrams.hex", seen if seen.exists() else None)
+            problems += run_decoder(case, slots, seen if seen.exists() else None)
         if (arguments.out / "counters.json").exists():
             problems += compare_counters(case, arguments.out)
             try:
