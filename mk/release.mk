@@ -18,17 +18,18 @@ RELEASE := $(BUILD)/release
 # Checks of the netlist and the RTL, independent of place and route, with the
 # out-of-context timing of every unit. The longest come first, because make
 # starts them in this order.
-RELEASE_FIRST  := rate-runs sim-four-state pnr pnr-seeds sim-netlist sim-coverage \
-                  lane-timing merge-timing timing-encoder spill-timing mac-timing regs-timing
+RELEASE_FIRST  := rate-runs sim-four-state pnr pnr-seeds sim-netlist sim-coverage sim-review \
+                  lane-timing merge-timing timing-encoder spill-timing mac-timing regs-timing \
+                  sim-coverage-plant
 # Checks that read the committed seed's routed design
 RELEASE_ROUTED := pnr-repeat check-routed-crossings check-io-registers flash-image bitstream
 RELEASE_CHECKS := $(RELEASE_FIRST) $(RELEASE_ROUTED)
 # The check that makes the committed seed's routed design
 RELEASE_ROUTE  := pnr
 
-# Every check is one process except the coverage cases, the rate runs and
-# pnr-seeds, which runs its three seeds side by side. Twelve jobs keep the
-# rate runs, the four-state run and the five routings on a core each.
+# Every check is one process except the coverage and review cases, the rate
+# runs and pnr-seeds, which runs its three seeds side by side. Twelve jobs
+# keep the rate runs, the four-state run and the five routings on a core each.
 RELEASE_JOBS ?= 12
 
 # Inputs that several checks share are made once, before the checks that
@@ -60,6 +61,12 @@ $(addprefix $(RELEASE)/,$(addsuffix .result,$(filter-out $(RELEASE_NETLIST),$(RE
 
 $(addprefix $(RELEASE)/,$(addsuffix .result,$(RELEASE_NETLIST))): $(RELEASE)/%.result: $(RELEASE)/shared-inputs.result FORCE
 	$(call release_check,$*)
+
+# The review cases are also coverage cases, each run on both builds. The
+# review starts when the coverage run has ended, so that the cases of only
+# one of them at a time take the slots that the long runs leave free. The
+# planted coverage run waits for the coverage build.
+$(RELEASE)/sim-review.result $(RELEASE)/sim-coverage-plant.result: $(RELEASE)/sim-coverage.result
 
 $(addprefix $(RELEASE)/,$(addsuffix .result,$(RELEASE_ROUTED))): $(RELEASE)/%.result: $(RELEASE)/$(RELEASE_ROUTE).result FORCE
 	$(call release_check,$*)
