@@ -85,7 +85,8 @@ Python 3 with pytest. The other entry points are shown below.
 | `make sim-short`, `make sim-case CASE=name` | top-level testbench cases |
 | `make sim-netlist`, `make sim-four-state` | smoke case on the synthesized netlist in Verilator, and the four-state run of the netlist in Icarus under traffic (not in CI) |
 | `make sim-four-state-plant` | the four-state run with an unknown planted on the PHY reset flip-flop, which passes only when the run fails (not in CI) |
-| `make -j3 sim-review`, `make -j3 sim-coverage` | review and reset cases, line coverage |
+| `make -j3 sim-review`, `make -j3 sim-coverage` | review and reset cases, and line coverage of all cases; each fails on a failed case |
+| `make sim-coverage-plant` | the coverage target on the short case with a slot dropped from its log, which passes only when the target fails on that case (not in CI) |
 | `PYTHONPATH=host:model python3 -m trc_host --help` | the host program's commands, run from the repository root |
 | `make -j3 rate-runs` | the three full-length rate runs of `trc_top` in Verilator (not in CI) |
 | `make release` | every release check, each in a make of its own, with a summary in `build/release/summary.txt` (not in CI) |
@@ -210,6 +211,8 @@ and the committed seed 4 came after it (93bf0f7) and are not in release
 | Four-state run of the netlist, earlier | the same traffic on the synthesized netlist in Icarus: 8 of 8 events logged in 5 log datagrams, 621,391 samples from 8.1 to 451.7 us, none unknown and no change to an unknown value, in 4,275 s after a build of 1,957 s; the smoke case on all 24 lanes logs 16 of 16 events in 11 datagrams with 747,072 samples to 541.2 us, none unknown, in 5,861 s; an unknown planted on the PHY reset flip-flop at 40 us fails it on 7 samples of `phy_reset_n` in 405 s, and a copy of the netlist in which `phy_reset_active` is only an alias stops at 29.1 us (`runs/four_state_phy_reset.rst`) | `make sim-four-state`, `make sim-four-state-plant`, 64165ff |
 | Netlist smoke test | smoke case on the synthesized netlist of 49c20bd, 16 of 16 events logged in 11 log datagrams, seen equal to logged, lost and discarded on every lane, PASS at 979.7 us after a Verilator build of 1,999 s, and again within `make release` at 0db6087 after a build of 1,526 s; earlier passes on the netlists of fa02bf0, the area changes (d63bb14), 8b09747 and 337e983; the netlist of 166046b failed with four domain reset names left undriven by synthesis (`runs/netlist_reset_names.rst`) | `make sim-netlist`, 49c20bd |
 | Crossing bits after synthesis | all bits of the 144 bounded crossings kept in the flattened netlist; the netlist of 5b6c89e fails on the same 50 crossings that the routed check of seed 5 at de56309 found incomplete, each missing bit named; a clean case with one synchronizer bit removed fails (`runs/routed_crossing_bits.rst`) | `make synth check-netlist-crossings check-routed-crossings-case`, 8cbf34d |
+| Crossing bounds by instance | the 24 lane counter crossings (`registers.counts_to_core`, 28 bits each) and the written count bounded at one core period, 168 bounded crossings with 3,300 bits against 144 with 2,628, every bit kept in the flattened netlist; the old bound table fails on `*lane_sync*`, which matches no instance, and so does the `unmatched_bound` case; the routed check, run by hand on a report made from the flattened netlist's flip-flop names with no routing, finds all 168 and fails on a counter bus of lane 7 or a written count of lane 15 at 21 ns and on a counter bus with one bit removed, where the old list passes the first two | `make check-netlist-crossings check-routed-crossings-case`, 5ec8063 |
+| Coverage target on a failed case | the short case with a slot dropped from its log writes its data and covers 93.1 percent of the lines, above the target, and the target fails with `coverage: case top_short failed` on the decoder's sequence gap; 3 minutes 15 seconds after the coverage build | `make sim-coverage-plant`, f18e47e |
 | Lane tap report | the tap read in `LANE_STATE` bits 11:5 equals the tap chosen by training in the 45 lane runs and for lane 3 in `register_side_stop` (tap 49); a slice that reports the tap one higher fails both | `make lane-test`, `make sim-case CASE=register_side_stop`, 24e1fc9 |
 | Pin check | 113 ports on 113 balls, 11 broken files rejected | `make check-pins`, ae65e5f |
 | Clean-checkout test command | passed in 30 minutes 46 seconds (1,846 s) from a clean clone with an empty HOME at b7c645d, with no other run on the host; 24 minutes 34 seconds at fe5897e beside six place-and-route runs and three simulations, 13 minutes 10 seconds at 60a3475, 10 minutes 50 seconds at 9d50daf (open item 39) | `.ci/run`, b7c645d and fe5897e |
@@ -501,3 +504,11 @@ run.
     on the host, above the twenty minutes that CI aims at, against 650 to
     790 s on an earlier host. The time of each stage was not measured, so
     the cause is not known.
+40. The routed crossing figures of seed 3 at 0db6087 and seed 4 at 93bf0f7
+    come from the list of 144 crossings, which left out the 24 lane
+    counter crossings and judged the written count against 120 ns. No
+    routed design has been checked against the 168 bounded crossings of
+    5ec8063.
+41. Until f18e47e `make sim-coverage` passed with failed cases, and until
+    985975c `make release` ran no `sim-review`, so the `sim-coverage` pass
+    of release 1.0 did not depend on the cases' own checks.
