@@ -55,8 +55,9 @@ of another domain is a crossing. The check fails on any of the following:
 ----------
 
 ``make check-crossings`` runs the check on ``trc_top`` and writes the whole
-list with ``--rst``. It finds 565 crossings in 16 clock domains, 168 of them
-with a routed bound, which hold 3,300 bits. The lists below group the crossings by unit, as
+list with ``--rst``. It finds 571 crossings in 16 clock domains, 168 of them
+with a routed bound, which hold 3,300 bits. The lists below group the
+crossings by unit, as
 ``make check-crossings-units`` gives them for every unit with more than one
 clock. The unit ports are given their clocks in ``mk/signoff.mk``.
 
