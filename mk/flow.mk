@@ -7,10 +7,9 @@ FLOW        := $(BUILD)/flow
 FLOW_TOP    ?= trc_top
 FLOW_LPF    := constraints/trc_top.lpf
 FLOW_SEED   := $(shell cat flow/seed)
-# Seed 4 met every clock but rx_clk on the netlist of the lane and transmit
-# enable changes, and seeds 3 and 5 missed two and three (Thirteenth
-# Full-Device Runs Record, section 4).
-FLOW_SEEDS  := 3 5 6
+# Seed 3 met every clock on the netlist of the reset mends, and seeds 4, 5
+# and 6 missed five, two and one (Fourteenth Full-Device Runs Record).
+FLOW_SEEDS  := 4 5 6
 
 # Placement regions, off until a floorplanned placement finishes in
 # reasonable time (doc/floorplan.rst). Set to flow/floorplan.py to use them.
