@@ -630,8 +630,8 @@ wastes margin or reports wrongly.
        the copy is offered again after every reset of either side of
        ``destination_to_tx``, once the transmit side is seen open.
      - ``make mac-test``, a receive reset, then a transmit reset, then a
-       slot of the open session in ``tb_trc_mac``, which fails on the RTL
-       before the fix
+       slot of the open session in ``tb_trc_mac``, and the top-level case
+       ``reset_rx_then_tx``, both of which fail on the RTL before the fix
    * - P32
      - A handshake raises its request at ``rx_clk`` edge r0, and the
        receive reset arrives after the first synchronizer flop at
@@ -655,8 +655,11 @@ wastes margin or reports wrongly.
      - ``make mac-test``, whose ``tb_trc_mac`` counts every word moved by a
        crossing side after the far final stage fell (none, against 26 on
        the RTL before the fix) and cuts a request in its copy, and
-       whose ``tb_trc_regs`` flushes a request in mid-datagram. The
-       ``tb_common`` bench with a source reset alone was not built.
+       whose ``tb_trc_regs`` flushes a request in mid-datagram, and the
+       top-level case ``reset_rx_cut_request``, which cuts register requests
+       by RXC stops about when the monitor reports RXC lost and fails on the
+       RTL before the fix. The ``tb_common`` bench with a source reset alone
+       was not built.
    * - P33
      - The early takes of ``trc_mac_rx`` and ``fill_open`` of
        ``trc_mac_tx`` differ from the logic they replace only when an entry
