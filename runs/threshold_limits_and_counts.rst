@@ -55,6 +55,10 @@ Testbench               New check                                      Before th
 3. Results
 ==========
 
+The runs below were made on the change alone (a08d127 on a69dfee), before
+it was merged with the MAC crossing change at 52aea5d. The merged design
+is recorded in the Fourteenth Full-Device Runs Record.
+
 ``make lint``, ``make mac-test spill-test spill-negative spill-planted``,
 ``make test-xoff`` and ``make test-host`` pass, as do the planted faults P5
 and P8, the four-state run on the RTL (621,363 samples, none unknown), the
