@@ -27,6 +27,8 @@ The device is the Lattice LFE5U-85F, speed grade 7, in the CABGA554 package.
 | `runs/lane_area.rst` | the lane receiver area cut and its whole-design figures |
 | `runs/release_1_0.rst` | the release 1.0 run: every check of `make release` with its result |
 | `runs/full_device_thirteenth.rst` | the routings of the lane and transmit enable changes and of the receive pin stage |
+| `runs/full_device_fourteenth.rst` | the reset mends, their cases, their layout and every release check run on it |
+| `runs/threshold_limits_and_counts.rst` | the threshold limits and the counts kept across domain resets, unit by unit |
 
 ## Layout
 
@@ -61,8 +63,9 @@ synthesis and packing, the control set count of the synthesized netlist,
 which fails on a flip-flop cleared through an inverter LUT, the reset
 fan-out check, the check that no final reset stage is a synchronous reset and
 the check that synthesis keeps every bit of each bounded clock crossing.
-From a clean clone with an empty HOME it took 30 minutes 46 seconds at
-b7c645d with no other run on the host (open item 39), 24 minutes 34 seconds
+From a clean clone with an empty HOME it took 23 minutes 17 seconds at
+7ed81a1 beside two rate runs and a four-state run, and 30 minutes 46 seconds
+at b7c645d with no other run on the host (open item 37), 24 minutes 34 seconds
 at fe5897e beside six place-and-route runs and three simulations, and 10 to
 13 minutes on an earlier host. It needs yosys, nextpnr-ecp5,
 ecppack, ecpmulti, ecpunpack, Verilator and Icarus Verilog on the path, and
@@ -113,15 +116,66 @@ The figures below come from the commits named in each row and the command
 given. A figure marked "X on Y" was made on the change of commit X applied
 to commit Y, before it was merged with the other changes of the same day.
 The checks that ran again on the merged tree name the merged commit. The
-RTL of the current tree is that of 472c9ec, merged at 93bf0f7, with seed 4
-committed; no seed meets every clock yet (open item 1).
+RTL of the current tree is that of dad8f60, with the reset mends below, and
+the committed seed is 3 since c9aa175.
+Seed 3 meets every clock, and seeds 4, 5 and 6 do not (open item 1).
+
+### Reset mends and their layout
+
+Five defects were mended in one change, and the design was synthesized,
+placed and routed again. The MAC's kept log destination now survives a
+receive reset. Every crossing side of `trc_mac` closes as the far reset
+asserts, and the register unit drops a request cut by a receive reset
+whole. `RING_THRESHOLD` and `QUEUE_THRESHOLD` are stored at most at 705 and
+14. The receive, transmit and ignored-credit counts follow only the core
+reset. `flash_cs_n` is on AA2, the master SPI select ball. Each mend has a
+top-level case that fails on the RTL of a69dfee and passes on dad8f60, and
+the pin check fails on the old constraint file (Fourteenth Full-Device Runs
+Record, section 1). No ECO or metal change was made.
+
+`make release` ran at dad8f60 from a clean clone into an empty build folder,
+with seed 4 still committed, in 3 hours 6 minutes. Seed 3 met every clock, so it
+was committed at c9aa175, and the checks that read the committed seed's
+routing ran again there from another clean clone, with `make pnr pnr-seeds
+pnr-repeat check-routed-crossings check-io-registers bitstream
+flash-image`. The RTL and the flattened netlist are the same at both
+commits (sha256), and seed 3 repeated its release routing in all 1,066,859
+timed values. The results are shown below, at dad8f60 unless c9aa175 is
+named.
+
+| Check | Result | Time (s) | Figures |
+|---|---|---|---|
+| shared inputs | pass | 321 | netlists and flow stamps made once; 68,557 logic cells (81 percent), 57,306 flip-flops, 116 of 208 EBR |
+| `rate-runs` | pass | 11,155 | steady 6,000 of 6,000 events logged and matched, peak ring fill 19 slots; burst 120,000 of 120,000, peak fill 40,538 slots (41.51 MB) against 56 MB, no spill XOFF, 1,354.7 ms simulated in 10,367 s; XOFF run 2,400 of 2,400, spill XOFF raised 6 times, worst halt 55 words after XOFF against 64 |
+| `sim-four-state` | pass | 9,519 | Icarus build 3,594 s, run 5,924 s; 8 of 8 events in 5 log datagrams, 621,391 samples, none unknown |
+| `pnr` | FAIL at dad8f60, pass at c9aa175 | 2,020, 1,533 | seed 4 misses `core_clk` (58.8 MHz), `tx_clk` (116.7), `sdram_clk` (98.9), `lane_a_clk` (98.0) and `rx_clk` (112.9); seed 3 meets every clock: `core_clk` 79.3 MHz against 75, `tx_clk` 137.3 against 125, `sdram_clk` 105.3 against 100, `lane_a_clk` 109.8 and `lane_b_clk` 103.3 against 100, `rx_clk` 134.7 against 125, no hold violation |
+| `pnr-seeds` | FAIL | 1,998, 1,955 | at dad8f60 seed 3 passes, seed 5 misses `tx_clk` (107.2) and `rx_clk` (120.0) and seed 6 `tx_clk` (122.8); at c9aa175 seeds 4, 5 and 6 give the same summaries as at dad8f60 |
+| `sim-netlist` | pass | 2,736 | smoke case on the synthesized netlist, 16 of 16 events in 11 log datagrams |
+| `sim-coverage` | pass | 3,403 | 38 of 38 cases passed, line coverage 98.6 percent, 3,641 of 3,692 lines |
+| `sim-coverage-plant` | pass | 200 | the coverage target fails on the short case with a slot dropped, and names it |
+| `sim-review` | pass | 1,095 | 35 of 35 review and reset cases, among them the six new cases |
+| `lane-timing` | pass | 65 | `lane_clk` 156.2 to 164.2 MHz, seeds 1 to 4 |
+| `merge-timing` | FAIL | 3,756 | leaf 143.7, 142.1 and node 158.4, 147.9 MHz pass; the whole tree placed at estimates of 46.6 and 48.6 MHz and did not route within 3,600 s (open item 3) |
+| `timing-encoder` | pass | 83 | encoder 132.8, slot builder 116.2 MHz |
+| `spill-timing` | pass | 106 | spill manager `sdram_clk` 155.3, 153.9 and 157.5 MHz, seeds 1 to 3 |
+| `mac-timing` | FAIL | 113 | seed 1: `tx_clk` 156.3 and `rx_clk` 161.8 MHz against 166.67 (open item 36) |
+| `regs-timing` | pass | 88 | 105.9 MHz |
+| `pnr-repeat` | pass | 1,594, 1,636 | seed 4 at dad8f60, all 1,066,705 values equal; seed 3 at c9aa175, all 1,066,859 values equal |
+| `check-routed-crossings` | pass | 48, 63 | all 168 bounded crossings within their bounds on seed 4 at dad8f60 and seed 3 at c9aa175 |
+| `check-io-registers` | pass | 3, 4 | 92 pins, both seeds |
+| `flash-image` | pass | 58, 63 | update at 0x000000 and golden at 0x700100, every bad copy rejected, both seeds |
+| `bitstream` | pass | 4, 4 | 1,690,205 bytes from seed 4, 1,689,155 from seed 3 |
+
+The bitstream and flash image of seed 3 at c9aa175 meet every clock. The
+out-of-context MAC run and the whole merge tree fail, and no seed but 3
+meets every clock (open items 1, 3 and 36).
 
 ### Release 1.0
 
 Release 1.0 is commit 0db6087, tagged `v1.0`, with the RTL of 49c20bd. It
 was cut with `make release` from a clean clone into an empty build folder
 in 2 hours 50 minutes. Every check passed except three: `pnr` and
-`pnr-seeds`, because no seed meets every clock (open item 1), and
+`pnr-seeds`, because no seed met every clock on that netlist, and
 `merge-timing`, whose run of the whole merge tree did not route within its
 limit (open item 3). Its bitstream and flash image are therefore for
 bring-up only. The results of the checks are shown below; their figures
@@ -167,8 +221,8 @@ and the committed seed 4 came after it (93bf0f7) and are not in release
 | Merge leaf and node against 8330cb4 | node equal at every port while no join token enters and its children keep the link rules, for 48 cycles from reset (induction no longer closes); leaf equal up to its first join request, proved by induction of length 2 on lanes 0 and 23; a planted change in each caught; the check stopped at elaboration from 0549f75 to 18d878d, and the leaf of 18d878d fails it | `make merge-equivalence`, 6698f6e (RTL of 5675bbd), 23 minutes; the same results with the delayed bad-word count given to the reference leaf, fa02bf0 |
 | Merge node checks | release order, late head and the nibble-wise token raise as expected; two tokens at once stopped; a planted wrong raise caught | `make merge-node-checks`, 3cb397a, again on 5675bbd |
 | Top-level short case | 48 of 48 events logged and matched, every counter as expected; both corrupted logs rejected | `make sim-selfcheck`, 23a62e3 |
-| Top-level cases and coverage | 32 of 32 cases pass with line coverage, also within `make release` at 0db6087, among them the six reset cases, the three SDRAM reset cases with events in flight, `register_side_stop` and `flash_update` (23 of 23 at 166046b) | `make -j6 sim-coverage`, 49c20bd |
-| Line coverage of the RTL | 98.7 percent, 3,562 of 3,610 lines; lowest units `trc_lane_training` 92.6, `trc_stats` 95.2 and `trc_regs` 96.5 percent (98.6 percent at 166046b) | `make -j6 sim-coverage`, 49c20bd |
+| Top-level cases and coverage | 38 of 38 cases pass with line coverage within `make release` at dad8f60, among them the six cases of the reset mends; 32 of 32 within `make release` at 0db6087 | `make release`, dad8f60 and 0db6087 |
+| Line coverage of the RTL | 98.6 percent, 3,641 of 3,692 lines; lowest units `trc_lane_training` 92.8, `trc_stats` 95.1 and `trc_regs` 95.9 percent (98.7 percent at 49c20bd) | `make release`, dad8f60 |
 | Reset cases at each port's own release | the six reset cases pass; no port of the reset domain is ready in the cycle before its own final stage releases, and those that must accept at once are ready in the cycle after it; a planted ready that ignores its stage fails `reset_core` | `make sim-case-reset_*`, 8e804fb on f194fe7 |
 | XOFF across a side reset | held through the reset with the link clock present in 461 of 461 samples of each lane reset case; held across four side releases at five clock phases (`make test-xoff`), which the driver of 8e804fb fails | `make test-xoff`, 3cb397a |
 | Review and reset cases on the split reset | 26 of 26 pass, the twelve review cases and the fourteen reset cases, with every first-cycle port check, no stage falling without its clear, no lane reset released before its edge clock restart, no FIFO row offered between a flush and its drop done, and seen equal to logged, lost and discarded on every lane; among them `stop_core_reset`, a core reset during a link clock B stop, whose lane counters a branch with lane counters kept through the stop failed with 64 phantom counts, `reset_lane_a_open` with open captures drained and a retraining lane that rejoins (lane 7 fails on e9321fa), and `reset_lane_a_twice` (fails on bed2a17); 13 minutes | `make -j6 sim-review`, 77651be (RTL of fe9b77a); e8ce749 in 17 minutes with `-j5` |
@@ -189,9 +243,9 @@ and the committed seed 4 came after it (93bf0f7) and are not in release
 | Flash image set | flash controller routed alone: update at 0x000000, golden at 0x700100, every CRC-16 checked, next boot address 0 in both; corrupted, misplaced, wrong-jump and ecpmulti-update copies rejected | `make flash-small`, b3d36ee on e47564e |
 | Top-level flash update | 2 sector erases, 3 pages programmed and read back, golden region and jump table refused, a write while busy flagged, PROGRAMN low for 1.000 us after the RELOAD response reached the host; a copy with three planted faults fails with 9 errors | `make sim-case CASE=flash_update`, b3d36ee on e47564e |
 | Host program | 88 tests against a model of the card's ports pass: capture with lost, duplicated and reordered datagrams and card restarts, decode of every committed case's stream and of corrupted and cut logs, register commands with lost responses, the decoded `LANE_STATE` of every lane and of a lane in reset; the 70 tests of 7444e1f were written from the specification apart from the program | `make test-host`, 2e3db44 |
-| Rate run at 60,000 events a second | 6,000 full events in 100 ms on 24 lanes, every one logged and matched, seen and logged equal on every lane, peak ring fill 19 slots, XOFF only for under 1 us while the lanes were in reset at start; 100.9 ms simulated in 794 s, and in 666 s within `make release` at 0db6087 | `make -j3 rate-runs`, 49c20bd (`runs/rate_runs.rst`, section 5); `make release`, 0db6087 |
-| Rate run at 120,000 events a second | the one-second burst: 120,000 full events in 1 s with the host at line rate, every one logged and matched, 5,000 on each lane, peak ring fill 40,538 slots (41.5 MB) against 56 MB, no spill XOFF, 155,094 slots sent; 1,354.7 ms simulated in 8,132 s on one thread at 0db6087 (RTL of 49c20bd), and in 9,820 s at 04b6472 with none resent | `make release`, 0db6087; `make -j3 rate-runs`, 04b6472 (`runs/rate_runs.rst`, section 5) |
-| Rate run past the spill mark | 2,400 events at 120,000 a second, `SPILL_RAISE` lowered to 512 slots, host paced at 100 MB/s: spill XOFF raised 6 times, the emulator held 5 times, worst halt 55 words after XOFF against 64, every event logged and matched; 206 s at 0db6087 | `make -j3 rate-runs`, 49c20bd; `make release`, 0db6087 |
+| Rate run at 60,000 events a second | 6,000 of 6,000 events logged and matched within `make release` at dad8f60, peak ring fill 19 slots, in 1,168 s; 6,000 full events in 100 ms on 24 lanes, every one logged and matched, seen and logged equal on every lane, peak ring fill 19 slots, XOFF only for under 1 us while the lanes were in reset at start; 100.9 ms simulated in 794 s, and in 666 s within `make release` at 0db6087 | `make release`, dad8f60; `make -j3 rate-runs`, 49c20bd (`runs/rate_runs.rst`, section 5); `make release`, 0db6087 |
+| Rate run at 120,000 events a second | 120,000 of 120,000 events logged and matched within `make release` at dad8f60, peak ring fill 40,538 slots (41.51 MB), no spill XOFF, 1,354.7 ms simulated in 10,367 s; the one-second burst: 120,000 full events in 1 s with the host at line rate, every one logged and matched, 5,000 on each lane, peak ring fill 40,538 slots (41.5 MB) against 56 MB, no spill XOFF, 155,094 slots sent; 1,354.7 ms simulated in 8,132 s on one thread at 0db6087 (RTL of 49c20bd), and in 9,820 s at 04b6472 with none resent | `make release`, dad8f60; `make release`, 0db6087; `make -j3 rate-runs`, 04b6472 (`runs/rate_runs.rst`, section 5) |
+| Rate run past the spill mark | 2,400 of 2,400 within `make release` at dad8f60, spill XOFF raised 6 times, worst halt 55 words after XOFF against 64, in 434 s; 2,400 events at 120,000 a second, `SPILL_RAISE` lowered to 512 slots, host paced at 100 MB/s: spill XOFF raised 6 times, the emulator held 5 times, worst halt 55 words after XOFF against 64, every event logged and matched; 206 s at 0db6087 | `make release`, dad8f60; `make -j3 rate-runs`, 49c20bd; `make release`, 0db6087 |
 | Unit table | every unit against its estimate from the netlist with kept hierarchy | `make synth unit-table`, 23a62e3 |
 | Full-device routing of the enable changes | the flattened netlist of 472c9ec, 68,487 logic cells (81 percent), routed on seeds 3, 4 and 5 with no hold violation: both lane clocks met on seeds 3 and 4 (103.3 to 107.3 MHz), seed 4 misses only `rx_clk`, 120.7 MHz against 125, and every seed repeats its figures from another build folder on another host; seed 6 stopped (open item 1); at 93bf0f7 the flattened netlist is the same file (sha256) and `make pnr` of seed 4 gives the same placement checksum (0x0b96f71f) and a timing report equal in all 1,066,664 values to that of 472c9ec from another build folder (`scripts/compare_routings.py`) | `make` of the seed summaries, 472c9ec (Thirteenth Full-Device Runs Record, section 4); `make pnr`, 93bf0f7 |
 | Routed checks of the committed seed 4 | all 144 bounded crossings within their bounds; 92 timed pins with their register at the pin; bitstream of 1,691,996 bytes; flash image set with update at 0x000000 and golden at 0x700100, every frame CRC checked, and the corrupted, misplaced, wrong-jump and reload copies rejected | `make check-routed-crossings check-io-registers bitstream flash-image`, 93bf0f7 |
@@ -207,16 +261,20 @@ and the committed seed 4 came after it (93bf0f7) and are not in release
 | Crossing cells | 14 runs at unrelated jittered clocks pass, among them the handshake with its source reset on its own clock and a clock stopped across a reset of the other side, the handshake without `DATA_CLEAR`, the event-only handshake and the synchronizer without reset; 9 planted faults caught | `make test-common`, 3d82291 |
 | Planted faults | 8 of 8 caught, after a clean baseline | `make planted-faults`, ae65e5f |
 | Four-state testbench on the RTL | the `four_state` case on lanes 0, 5, 12 and 23 with the other lanes held low, the host configuring and crediting, the SDRAM model answering reads: 8 of 8 events logged in 5 log datagrams, 621,363 samples of 12 control output groups from 8.1 to 451.7 us, in 21 s; Verilator has no unknown value, so this shows the traffic only; the smoke case on all 24 lanes ended at 541.2 us in 55 s (e3e7c65) | `make sim-four-state-rtl`, 64165ff |
-| Four-state run of the netlist | the same traffic on the synthesized netlist of 49c20bd in Icarus: 8 of 8 events logged in 5 log datagrams, 621,391 samples from 8.1 to 451.7 us, none unknown and no change to an unknown value, in 5,223 s after a build of 3,272 s within `make release` at 0db6087, and in 6,324 s after 3,056 s at 49c20bd; the same on the netlist of fa02bf0 | `make release`, 0db6087; `make sim-four-state`, 49c20bd |
+| Four-state run of the netlist | the netlist of dad8f60 within `make release`: 8 of 8 events, 621,391 samples, none unknown, build 3,594 s and run 5,924 s; the same traffic on the synthesized netlist of 49c20bd in Icarus: 8 of 8 events logged in 5 log datagrams, 621,391 samples from 8.1 to 451.7 us, none unknown and no change to an unknown value, in 5,223 s after a build of 3,272 s within `make release` at 0db6087, and in 6,324 s after 3,056 s at 49c20bd; the same on the netlist of fa02bf0 | `make release`, dad8f60; `make release`, 0db6087; `make sim-four-state`, 49c20bd |
 | Four-state run of the netlist, earlier | the same traffic on the synthesized netlist in Icarus: 8 of 8 events logged in 5 log datagrams, 621,391 samples from 8.1 to 451.7 us, none unknown and no change to an unknown value, in 4,275 s after a build of 1,957 s; the smoke case on all 24 lanes logs 16 of 16 events in 11 datagrams with 747,072 samples to 541.2 us, none unknown, in 5,861 s; an unknown planted on the PHY reset flip-flop at 40 us fails it on 7 samples of `phy_reset_n` in 405 s, and a copy of the netlist in which `phy_reset_active` is only an alias stops at 29.1 us (`runs/four_state_phy_reset.rst`) | `make sim-four-state`, `make sim-four-state-plant`, 64165ff |
-| Netlist smoke test | smoke case on the synthesized netlist of 49c20bd, 16 of 16 events logged in 11 log datagrams, seen equal to logged, lost and discarded on every lane, PASS at 979.7 us after a Verilator build of 1,999 s, and again within `make release` at 0db6087 after a build of 1,526 s; earlier passes on the netlists of fa02bf0, the area changes (d63bb14), 8b09747 and 337e983; the netlist of 166046b failed with four domain reset names left undriven by synthesis (`runs/netlist_reset_names.rst`) | `make sim-netlist`, 49c20bd |
+| Netlist smoke test | the netlist of dad8f60 within `make release`: 16 of 16 events, build 2,276 s, run 459 s; smoke case on the synthesized netlist of 49c20bd, 16 of 16 events logged in 11 log datagrams, seen equal to logged, lost and discarded on every lane, PASS at 979.7 us after a Verilator build of 1,999 s, and again within `make release` at 0db6087 after a build of 1,526 s; earlier passes on the netlists of fa02bf0, the area changes (d63bb14), 8b09747 and 337e983; the netlist of 166046b failed with four domain reset names left undriven by synthesis (`runs/netlist_reset_names.rst`) | `make release`, dad8f60; `make sim-netlist`, 49c20bd |
 | Crossing bits after synthesis | all bits of the 144 bounded crossings kept in the flattened netlist; the netlist of 5b6c89e fails on the same 50 crossings that the routed check of seed 5 at de56309 found incomplete, each missing bit named; a clean case with one synchronizer bit removed fails (`runs/routed_crossing_bits.rst`) | `make synth check-netlist-crossings check-routed-crossings-case`, 8cbf34d |
 | Crossing bounds by instance | the 24 lane counter crossings (`registers.counts_to_core`, 28 bits each) and the written count bounded at one core period, 168 bounded crossings with 3,300 bits against 144 with 2,628, every bit kept in the flattened netlist; the old bound table fails on `*lane_sync*`, which matches no instance, and so does the `unmatched_bound` case; the routed check, run by hand on a report made from the flattened netlist's flip-flop names with no routing, finds all 168 and fails on a counter bus of lane 7 or a written count of lane 15 at 21 ns and on a counter bus with one bit removed, where the old list passes the first two | `make check-netlist-crossings check-routed-crossings-case`, 5ec8063 |
-| Review and reset cases on the current RTL | 29 of 29 pass, in 47 minutes beside whole-design synthesis, with the build | `make -j2 sim-review`, a69dfee (RTL of 472c9ec) |
+| Review and reset cases on the current RTL | 35 of 35 pass within `make release`, the 29 before and the six cases of the reset mends, in 1,095 s; 29 of 29 at a69dfee in 47 minutes beside whole-design synthesis | `make release`, dad8f60; `make -j2 sim-review`, a69dfee (RTL of 472c9ec) |
+| Reset mends at the pins | `reset_rx_then_tx`, `reset_rx_cut_request`, `threshold_release`, `counts_rx_reset`, `counts_tx_reset` and `counts_credits_ignored` each fail on the RTL of a69dfee with the testbench of dad8f60 and pass on dad8f60, as do `reset_rx`, `reset_tx`, `smoke`, `halt` and `reset_sdram_counts` (Fourteenth Full-Device Runs Record, section 1) | `make sim-case CASE=<name>`, dad8f60 and a69dfee |
+| Test command on the reset mends | `make -j3 test` passes in 35 minutes 40 seconds beside `make release` | `make -j3 test`, dad8f60 |
+| Full-device routing of the reset mends | the flattened netlist of dad8f60, 68,557 logic cells (81 percent), routed on seeds 3 to 6 with no hold violation in 809 to 1,007 s of router2; seed 3 meets every clock and is committed (open item 1); seed 3 routed again from another clean clone at c9aa175 gives the same placement checksum (0x47bac6b3) and a timing report equal in all 1,066,859 values | `make release`, dad8f60; `make pnr`, c9aa175 |
+| Routed checks of the committed seed 3 | all 168 bounded crossings within their bounds; 92 timed pins with their register at the pin; bitstream of 1,689,155 bytes; flash image set with update at 0x000000 and golden at 0x700100, every bad copy rejected; the same checks pass on seed 4 at dad8f60 | `make check-routed-crossings check-io-registers bitstream flash-image`, c9aa175 and dad8f60 |
 | Coverage target on a failed case | the short case with a slot dropped from its log writes its data and covers 93.1 percent of the lines, above the target, and the target fails with `coverage: case top_short failed` on the decoder's sequence gap; 3 minutes 15 seconds after the coverage build | `make sim-coverage-plant`, f18e47e |
 | Lane tap report | the tap read in `LANE_STATE` bits 11:5 equals the tap chosen by training in the 45 lane runs and for lane 3 in `register_side_stop` (tap 49); a slice that reports the tap one higher fails both | `make lane-test`, `make sim-case CASE=register_side_stop`, 24e1fc9 |
-| Pin check | 113 ports on 113 balls, 11 broken files rejected | `make check-pins`, ae65e5f |
-| Clean-checkout test command | passed in 30 minutes 46 seconds (1,846 s) from a clean clone with an empty HOME at b7c645d, with no other run on the host; 24 minutes 34 seconds at fe5897e beside six place-and-route runs and three simulations, 13 minutes 10 seconds at 60a3475, 10 minutes 50 seconds at 9d50daf (open item 39) | `.ci/run`, b7c645d and fe5897e |
+| Pin check | 113 ports on 113 balls, 12 broken files rejected; each flash port on the ball of its configuration function, `flash_cs_n` on AA2 (CSSPIN); the constraint file of a69dfee fails with `wrong-function` on AB2 (SN/CSN) | `make check-pins`, ab06f49 |
+| Clean-checkout test command | passed in 23 minutes 17 seconds (1,397 s) from a clean clone with an empty HOME at 7ed81a1 beside two rate runs and a four-state run; 30 minutes 46 seconds at b7c645d with no other run on the host; 24 minutes 34 seconds at fe5897e beside six place-and-route runs and three simulations, 13 minutes 10 seconds at 60a3475, 10 minutes 50 seconds at 9d50daf (open item 37) | `.ci/run`, 7ed81a1, b7c645d and fe5897e |
 
 The out-of-context timing of the units is shown below. Each unit is held a
 third above its clock.
@@ -229,131 +287,119 @@ third above its clock.
 | Node | `core_clk` 100 MHz | 158.4, 147.9 MHz | `make merge-timing`, fa02bf0 |
 | Encoder, slot builder | `core_clk` 100 MHz | 132.8, 116.2 MHz, seed 1 (124.4 to 127.5, 113.7 to 117.1 MHz at 88e5066) | `make timing-encoder`, 5d39899 |
 | SDRAM controller | `sdram_clk` 133 MHz | 159.7, 153.1, 171.3 MHz, seeds 1 to 3 | `make spill-timing`, fa02bf0 |
-| Spill manager | `sdram_clk` 133 MHz, `tx_clk` 166 MHz, `core_clk` 100 MHz | 158.5 to 165.3, 208.4 to 218.0, 144.3 to 156.3 MHz, seeds 1 to 3 (Spill Manager Paths Run Record) | `make spill-timing`, d979660 |
-| MAC | `tx_clk`, `rx_clk` 166 MHz | 177.1 to 185.7, 177.5 to 197.8 MHz, seeds 1 to 3, with the transmit field change at aaa4cdf (`runs/transmit_field_enables.rst`); 175.1 to 181.8, 186.2 to 197.2 MHz at bb98215, with the shared FIFO of the spill change (180.6 to 191.9, 190.1 to 197.6 MHz at 2f67215 without it) | `make mac-timing mac-seeds`, aaa4cdf and bb98215 |
-| Register unit | `core_clk` 100 MHz | 102.8, 104.2 and 103.9 MHz routed, seeds 1 to 3 (105.2 MHz at fa02bf0, 111.4 to 112.0 MHz at b4f8376 on f194fe7); the limit is the counter RAM's output into the statistics delta | `make regs-timing`, ca924b0 |
+| Spill manager | `sdram_clk` 133 MHz, `tx_clk` 166 MHz, `core_clk` 100 MHz | `sdram_clk` 155.3, 153.9 and 157.5 MHz, seeds 1 to 3, at dad8f60; 158.5 to 165.3, 208.4 to 218.0, 144.3 to 156.3 MHz, seeds 1 to 3 (Spill Manager Paths Run Record) | `make spill-timing`, dad8f60 within `make release`; `make spill-timing`, d979660 |
+| MAC | `tx_clk`, `rx_clk` 166 MHz | `tx_clk` 156.3 and `rx_clk` 161.8 MHz on seed 1, which fails, 169.1 and 173.3 on seed 2, 178.8 and 185.7 on seed 3 at dad8f60 (open item 36); 177.1 to 185.7, 177.5 to 197.8 MHz, seeds 1 to 3, with the transmit field change at aaa4cdf (`runs/transmit_field_enables.rst`); 175.1 to 181.8, 186.2 to 197.2 MHz at bb98215, with the shared FIFO of the spill change (180.6 to 191.9, 190.1 to 197.6 MHz at 2f67215 without it) | `make mac-timing`, dad8f60 within `make release`; `make mac-seeds`, aacd0d0; `make mac-timing mac-seeds`, aaa4cdf and bb98215 |
+| Register unit | `core_clk` 100 MHz | 105.9, 103.3 and 104.5 MHz, seeds 1 to 3, at dad8f60; 102.8, 104.2 and 103.9 MHz routed, seeds 1 to 3 (105.2 MHz at fa02bf0, 111.4 to 112.0 MHz at b4f8376 on f194fe7); the limit is the counter RAM's output into the statistics delta | `make regs-timing mac-seeds`, dad8f60 and aacd0d0; `make regs-timing`, ca924b0 |
 
 ### Open
 
 The known issues are listed below. Each stays listed until it is closed by a
 run.
 
-1. No routed seed meets every clock. At 93bf0f7 the RTL is that of
-   472c9ec, with the lane enables registered from their next state and the
-   transmit frame fields out of the reset hold. Its netlist (68,487 cells,
-   81 percent) routes on seeds 3, 4 and 5 with no hold violation, and seed
-   6 was stopped while its overuse rose (Thirteenth Full-Device Runs
-   Record, section 4). The committed seed 4 reaches `core_clk` 75.1 MHz
-   against 75, `tx_clk` 128.6 against 125, `sdram_clk` 102.8 against 100,
-   `lane_a_clk` 106.1 and `lane_b_clk` 107.3 against 100, and misses only
-   `rx_clk`, 120.7 against 125, by 0.28 ns on one endpoint: 8.28 ns from
-   `rgmii_rx.rx_valid` to the data input of
-   `mac.receive.staging_address_q`, 2.75 ns of it route. Seed 3 misses
-   `core_clk` (74.5 MHz, one endpoint), `tx_clk` (112.9) and `rx_clk`
-   (111.6), and seed 5 `core_clk` (70.5) and `lane_b_clk` (99.5). A second
-   register between the receive pins and the receiver, with or without the
-   receiver's clear, moved every placement and gave no seed that met more
-   clocks, so it was taken out again (sections 5 and 6). Every netlist
-   change moves every placement, and the figures of one seed move by up
-   to a third with it, so a change is judged on several seeds and none is
-   known to close `rx_clk` on seed 4 without costing another clock. The
-   release 1.0 routings of 49c20bd (Release 1.0 Record, section 2) meet
-   neither lane clock on any seed. Registers that split a lane's
-   enables or the leaf links left most seeds unroutable at 82 percent fill
-   (Eleventh Full-Device Runs Record, section 4), and the placement regions
-   of `flow/floorplan.py` stayed in legalization for 49 minutes at this
-   fill (Twelfth Full-Device Runs Record, section 3), so routability at
-   this fill limits every further register. The routed crossing, I/O
-   register and flash image checks pass on seed 4 at 93bf0f7, and `make
-   pnr-repeat` was not run on it.
+1. Only seed 3 of the four seeds meets every clock on the netlist of
+    dad8f60 (68,557 cells, 81 percent). Its margins are 3.3 percent on
+    `lane_b_clk` (103.3 MHz), 5.3 percent on `sdram_clk` and 5.7 percent on
+    `core_clk` (79.3 MHz), whose worst path runs 12.61 ns from the output of
+    the request FIFO's block RAM, read without its output register, through
+    the register unit to `regs.held_place`, 10.30 ns of it route. Seed 4
+    misses five clocks, `core_clk` at 58.8 MHz on 17.0 ns from the same block
+    RAM to the response FIFO's input, seed 5 misses `tx_clk` (107.2 MHz) and
+    `rx_clk` (120.0), and seed 6 `tx_clk` (122.8). Every netlist change moves
+    every placement, and the figures of one seed move by up to a third with
+    it, so an RTL change can lose seed 3, and no second seed meets every clock.
+    Registers that split a lane's enables or the leaf links left most seeds
+    unroutable at 82 percent fill (Eleventh Full-Device Runs Record, section
+    4), and the placement regions of `flow/floorplan.py` stayed in
+    legalization for 49 minutes at this fill (Twelfth Full-Device Runs Record,
+    section 3), so routability at this fill limits every further register.
 2. The design is above the requirement's estimate of 48,550 LUTs. It
-   packs to 68,487 of 83,640 logic cells, 81 percent, at 472c9ec, and to
-   68,617, 82.0 percent, with 57,205
-   flip-flops and 116 of 208 EBR in the packing of `make pnr` at 49c20bd,
-   after the lane write port change added 976 cells to the 67,641 of
-   04b6472 and the boundary registers of the eleventh record about 1,000 to
-   the 66,532 of de56309 (`make synth unit-table pack`). LUTs are mapped by
-   abc in place of abc9 (72,307 before), and the lane, leaf and node area
-   changes removed 4,329 cells (`runs/lane_area.rst`,
-   `runs/merge_area.rst`). In the unit table of de56309 a lane takes about
-   1,197 cells against 1,050, a node 504 against 450 and a leaf about 592
-   with no estimate, and the unit table was not made again since. The causes are function, not overhead
-   (`runs/unit_table.rst`). A lane decode table in block RAM saved 61
-   cells more per lane, but with its 24 block RAMs the placements were
-   longer and routed worse, so it was taken out (Tenth Full-Device Runs
-   Record, section 5). Moving the statistics engine's and the encoder
-   FIFOs' storage into 17 more block RAMs was taken out for the same
-   reason (`runs/full_device_ninth.rst`). Removing every hold of the reset
-   split would save at most 1,303 cells.
+    packs to 68,557 of 83,640 logic cells, 81 percent, with 57,306
+    flip-flops and 116 of 208 EBR at dad8f60, to 68,487 at 472c9ec, and to
+    68,617 with 57,205 flip-flops in the packing of `make pnr` at 49c20bd,
+    after the lane write port change added 976 cells to the 67,641 of
+    04b6472 and the boundary registers of the eleventh record about 1,000 to
+    the 66,532 of de56309 (`make synth unit-table pack`). LUTs are mapped by
+    abc in place of abc9 (72,307 before), and the lane, leaf and node area
+    changes removed 4,329 cells (`runs/lane_area.rst`,
+    `runs/merge_area.rst`). In the unit table of de56309 a lane takes about
+    1,197 cells against 1,050, a node 504 against 450 and a leaf about 592
+    with no estimate, and the unit table was not made again since. The causes are function, not overhead
+    (`runs/unit_table.rst`). A lane decode table in block RAM saved 61
+    cells more per lane, but with its 24 block RAMs the placements were
+    longer and routed worse, so it was taken out (Tenth Full-Device Runs
+    Record, section 5). Moving the statistics engine's and the encoder
+    FIFOs' storage into 17 more block RAMs was taken out for the same
+    reason (`runs/full_device_ninth.rst`). Removing every hold of the reset
+    split would save at most 1,303 cells.
 3. Out of context the whole merge tree reaches 64.6 and 54.4 MHz after
-   placement on seeds 1 and 2 against 100 MHz (86355e3), and 70.6 MHz
-   routed on seed 2 at 5675bbd, where seed 1 was stopped while routing.
-   At fa02bf0 it routes to 72.1 MHz on seed 1, and seed 2 had not finished
-   routing at the end of the run. Within `make release` at 0db6087 the tree
-   placed at estimates of 46.6 and 48.6 MHz and did not finish routing
-   within the 3,600 s limit, so `make merge-timing` fails and has still not
-   finished on the tree. It has not been placed in its
-   regions. Its worst path at 86355e3 ran from one node's bound
-   register through 7 ns of route and two 53-bit compares into its parent.
-   One of the compares is gone (2096d56). The worst path of the 5675bbd run
-   crosses the logic of five leaves, which synthesis shares between leaves
-   when it flattens the tree alone. Tree links that leave a region have no
-   pass stage yet, so the pipeline model has not been run with a deeper
-   stage count.
+    placement on seeds 1 and 2 against 100 MHz (86355e3), and 70.6 MHz
+    routed on seed 2 at 5675bbd, where seed 1 was stopped while routing.
+    At fa02bf0 it routes to 72.1 MHz on seed 1, and seed 2 had not finished
+    routing at the end of the run. Within `make release` at 0db6087 the tree
+    placed at estimates of 46.6 and 48.6 MHz and did not finish routing
+    within the 3,600 s limit, so `make merge-timing` fails and has still not
+    finished on the tree. It has not been placed in its
+    regions. Its worst path at 86355e3 ran from one node's bound
+    register through 7 ns of route and two 53-bit compares into its parent.
+    One of the compares is gone (2096d56). The worst path of the 5675bbd run
+    crosses the logic of five leaves, which synthesis shares between leaves
+    when it flattens the tree alone. Tree links that leave a region have no
+    pass stage yet, so the pipeline model has not been run with a deeper
+    stage count.
 4. The four-state run of the netlist (`make sim-four-state`) passes on
-   the netlist of 49c20bd: 8 of 8 events logged in 5 log datagrams, 621,391
-   samples of the control outputs from 8.1 to 451.7 us, none unknown,
-   after an Icarus build of 3,056 s and a run of 6,324 s beside the other
-   runs, and of 3,272 s and 5,223 s within `make release` at 0db6087,
-   against the run's limit of 14,400 s (`FOUR_STATE_S`). It
-   shows less than its name suggests. Every flip-flop starts at its
-   REGSET value, because configuration loads that value into every
-   TRELLIS_FF whatever its GSR parameter, and the design has no GSR
-   primitive. So no four-state run can find one of the flip-flops without
-   reset (13,514 at 18d878d, and the 1,723 MAC data registers since),
-   and after a domain reset such a flip-flop keeps an old but known value,
-   which no four-state run can show. Block RAM arrays and read latches and the SDRAM model start unknown, the 169 distributed RAMs
-   at their INITVAL. The run plays the `four_state` case with 20 lanes held
-   low, so those lanes never train, and it has no XOFF, lane faults,
-   mid-run resets or flash access, so XOFF, the flash pins and PROGRAMN
-   are seen only at rest. The planted fault is an unknown forced onto one
-   flip-flop, not a fault of the design, and the PDPW16KD output register
-   enable is checked by no test. The build takes 2,000 to 3,300 s and the
-   run 9.5 to 14 s per simulated us, which makes it, with the rate runs,
-   the longest check of `make release`. Training takes about 2,500 words of the 3,000-word preamble, so
-   the preamble was not shortened.
-5. The one-second burst took 8,132 s on one thread within `make release`
-   at 0db6087. The
-   rate runs replace the lane front end, use one seed, never lose
-   alignment and never reach the 56 MB ceiling or the 60 MiB mark, and the
-   lane-side XOFF causes are not reached (Rate Runs Record, section 6).
+    the netlist of dad8f60 within `make release`: 8 of 8 events logged in 5
+    log datagrams, 621,391 samples of the control outputs from 8.1 to 451.7
+    us, none unknown, after an Icarus build of 3,594 s and a run of 5,924 s,
+    against the run's limit of 14,400 s (`FOUR_STATE_S`). It
+    shows less than its name suggests. Every flip-flop starts at its
+    REGSET value, because configuration loads that value into every
+    TRELLIS_FF whatever its GSR parameter, and the design has no GSR
+    primitive. So no four-state run can find one of the flip-flops without
+    reset (13,514 at 18d878d, and the 1,723 MAC data registers since),
+    and after a domain reset such a flip-flop keeps an old but known value,
+    which no four-state run can show. Block RAM arrays and read latches and the SDRAM model start unknown, the 169 distributed RAMs
+    at their INITVAL. The run plays the `four_state` case with 20 lanes held
+    low, so those lanes never train, and it has no XOFF, lane faults,
+    mid-run resets or flash access, so XOFF, the flash pins and PROGRAMN
+    are seen only at rest. The planted fault is an unknown forced onto one
+    flip-flop, not a fault of the design, and the PDPW16KD output register
+    enable is checked by no test. The build takes 2,000 to 3,600 s and the
+    run 9.5 to 14 s per simulated us, which makes it, with the rate runs,
+    the longest check of `make release`. Training takes about 2,500 words of the 3,000-word preamble, so
+    the preamble was not shortened.
+5. The one-second burst took 10,367 s on one thread within `make release`
+    at dad8f60, and 8,132 s at 0db6087, so the rate runs lead the three
+    hours of `make release`. The
+    rate runs replace the lane front end, use one seed, never lose
+    alignment and never reach the 56 MB ceiling or the 60 MiB mark, and the
+    lane-side XOFF causes are not reached (Rate Runs Record, section 6).
 6. The SDRAM pin clock at 225 degrees rests on the assumed figures of the
-   interface budget, and no interface budget is checked against routed
-   delays. `make check-io-registers` passes on the routed designs of seed 3
-   at 0db6087 and seed 4 at 93bf0f7, with 92 timed pins that have their register at the pin on
-   the clock that their budget assumes, but it does not check delays.
+    interface budget, and no interface budget is checked against routed
+    delays. `make check-io-registers` passes on the routed designs of seed 3
+    at 0db6087 and seed 4 at 93bf0f7, with 92 timed pins that have their register at the pin on
+    the clock that their budget assumes, but it does not check delays.
 7. The merge models check the XOFF rule only scaled down, leave out ring
-   space, the silent drop and the enable bit, and detect deadlock by
-   stuttering only. The credit model does not reorder datagrams, and its
-   liveness is reachability of a drained ring, not fairness. The pipeline
-   model sends the join token as one word where the RTL sends 16 nibbles,
-   has one node under the root and events of at most two beats, and does
-   not model the join grants (`doc/formal.rst`, section 4.2). The node's
-   in-flight bound rule is checked in a deeper tree only by the merge
-   testbench.
+    space, the silent drop and the enable bit, and detect deadlock by
+    stuttering only. The credit model does not reorder datagrams, and its
+    liveness is reachability of a drained ring, not fairness. The pipeline
+    model sends the join token as one word where the RTL sends 16 nibbles,
+    has one node under the root and events of at most two beats, and does
+    not model the join grants (`doc/formal.rst`, section 4.2). The node's
+    in-flight bound rule is checked in a deeper tree only by the merge
+    testbench.
 8. The reference model adds no merge latency, so the join value F of a
-   rejoin is taken from word indices, and the testbench checks late flags
-   by rule. Its parity flag is always clear. For the same reason it cannot
-   place the cut of an SDRAM reset that meets events in the encoder or the
-   slot path, so the decoder accepts any cut at which the old session keeps
-   a prefix and the new session a suffix of the expected events, and the
-   lost events are checked only in number.
+    rejoin is taken from word indices, and the testbench checks late flags
+    by rule. Its parity flag is always clear. For the same reason it cannot
+    place the cut of an SDRAM reset that meets events in the encoder or the
+    slot path, so the decoder accepts any cut at which the old session keeps
+    a prefix and the new session a suffix of the expected events, and the
+    lost events are checked only in number.
 9. The three SDRAM reset cases with events in flight also pass on the RTL
-   before their fix, because a `CONTROL` reset is asserted on a core clock
-   edge, so only the spill unit testbench fails on the old `slot_ready`. The
-   whole-slot detection from bits 9:7 of the input FIFO's synchronized write
-   pointer has no failing case before the fix, because simulation has no
-   synchronizer skew.
+    before their fix, because a `CONTROL` reset is asserted on a core clock
+    edge, so only the spill unit testbench fails on the old `slot_ready`. The
+    whole-slot detection from bits 9:7 of the input FIFO's synchronized write
+    pointer has no failing case before the fix, because simulation has no
+    synchronizer skew.
 10. The lane testbench drives the held-heartbeat path only with the leaf
     stalled from an empty FIFO and no record outstanding.
 11. XOFF of a side is asserted from the start of a lane reset while the
@@ -398,8 +444,7 @@ run.
     carried out twice (which matters for `FLASH_CONTROL` and `RELOAD`), and
     `lanes` reads and writes `LANE_ENABLE` in two requests.
 18. In the flash image set golden and update are the same design, built
-    from the routed design of seed 4 at 93bf0f7 and of seed 3 in release
-    1.0, both of which miss a clock (item 1). `ecpmulti` cannot build the layout of specification section
+    from the routed design of seed 3 at c9aa175, which meets every clock. `ecpmulti` cannot build the layout of specification section
     14 by itself, so the flow writes the
     jump table (`runs/flash_image_assembly.rst`). The CRC rule of the check
     was worked out from `ecppack` output, and nothing was loaded into a
@@ -414,7 +459,10 @@ run.
 22. Release 1.0 (0db6087) was cut with `pnr`, `pnr-seeds` and
     `merge-timing` failed (items 1 and 3). Its image misses `tx_clk` and
     both lane clocks, and is for bring-up only. `make release` takes about
-    three hours, led by the rate runs and the four-state run.
+    three hours, led by the rate runs and the four-state run. Until f18e47e `make sim-coverage` passed
+    with failed cases, and until 985975c `make release` ran no
+    `sim-review`, so the `sim-coverage` pass of release 1.0 did not depend
+    on the cases' own checks.
 23. `make check-resets` reads the netlist with kept hierarchy and counts
     only the flip-flops of `trc_top`, so its figure of 405 clears (23a62e3)
     says nothing of the units. On the flattened netlist of 0549f75 the
@@ -454,62 +502,91 @@ run.
     side at most one core cycle before the first response word that may
     follow the shortest pulse of the bit, and none when the synchronizer
     resolves late. No case sets and clears the bit four cycles apart with a
-    datagram queued behind (design review P28).
-31. The register unit reaches 102.8 to 104.2 MHz out of context against its
-    100 MHz aim, down from 111.4 to 112.0 MHz at b4f8376. Its limit is the
-    statistics counter RAM, read without its output register (5.05 ns), into
-    the counter delta (Register Read Path Run Record). Taking the output
-    register would add a stage to the counter pipeline and was not done.
-32. A receive reset clears the MAC's kept log destination, so a later
-    transmit reset leaves the open session without a destination. Its
-    slots and status datagrams are then discarded until the host opens a
-    new session, which the host does not do while `STATUS` shows one open
-    (design review P31). No case covers it.
-33. A handshake whose source side resets alone, while its destination
-    sees that reset through a synchronizer as in `trc_mac`, can deliver a
-    word that was not accepted, with `DATA_CLEAR` on or off (design review
-    P32). In `trc_mac` this needs RXC to restart within about 100 ns of
-    being reported lost. No case covers it.
-34. No Verilator run shows the core drifting against the link clocks. The
+    datagram queued behind (design review P28). Since dad8f60 the transmit reset
+    reaches the response FIFO's write side through a reset synchronizer
+    that it clears, and no case has been aimed at that window since.
+31. The register unit reaches 105.9 MHz out of context against its 100
+    MHz aim at dad8f60 (seed 1), and 103.3 and 104.5 MHz on seeds 2 and 3
+    (`make mac-seeds`, aacd0d0). Its limit is the statistics counter RAM,
+    read without its output register, into the counter delta (Register Read
+    Path Run Record). Taking the output register would add a stage to the
+    counter pipeline and was not done.
+32. No Verilator run shows the core drifting against the link clocks. The
     rate and top-level testbenches write the crystal's half period as
     20.0004 ns, 20 ppm long, but every delay is rounded to the 1 ps
     precision, so the crystal runs at exactly 25 MHz and each clock keeps
     one phase against the others (Rate Runs Record, section 2).
-35. `make check-crossings-units`, which checks the crossings of each unit
+33. `make check-crossings-units`, which checks the crossings of each unit
     synthesized alone, fails on `trc_lane`, `trc_mac`, `trc_spill_manager`
     and `trc_xoff`, because the port list of a unit gives no clock to its
     clear inputs (`*_clr_n`), so every flip-flop that they clear is taken
     as an unsynchronized crossing. It failed the same way at e110501 and is
     not part of `make test`. `make check-crossings` on the whole design
-    passes (565 crossings at the ring change, 218eb30).
-36. The frame field copies in `tb_trc_mac` cannot see a field loaded
+    passes (571 crossings at dad8f60).
+34. The frame field copies in `tb_trc_mac` cannot see a field loaded
     during the transmit hold, because the clear and hold of `trc_mac_tx`
     are equal at every edge in `trc_mac`. The equivalence of the RTL before
     and after the change with the hold tied to the clear was run by hand
     and is not a make target, and `make mac-test` builds without
     `TRC_RESET_CHECKS` (design review P36).
-37. The one-cycle-late copies of the lane enable registers, and the
+35. The one-cycle-late copies of the lane enable registers, and the
     transmit field copy without its `frame_ip` load, were built and run by
     hand, and no make target plants them (`runs/lane_enable_paths.rst`,
     section 4, `runs/transmit_field_enables.rst`, section 3). A copy of
     `trc_mac_tx` whose card address loads without `address_seen` passes
     `make mac-test`, because no frame of the testbench is sent before the
     address crossing delivers.
-38. The MAC alone with the receive pin stage of 4334fa6 reached `tx_clk`
-    158.98 MHz out of context against its 166.67 MHz aim, on a path from
-    `transmit.send_bank` to a clock enable at the response FIFO's output
-    that the pin stage does not touch. The pin stage was taken out, and
-    the MAC of 93bf0f7 was not timed out of context again; its transmit
-    field change gave 177.1 to 185.7 MHz at aaa4cdf.
-39. `.ci/run` took 1,846 s from a clean clone at b7c645d with no other run
-    on the host, above the twenty minutes that CI aims at, against 650 to
-    790 s on an earlier host. The time of each stage was not measured, so
-    the cause is not known.
-40. The routed crossing figures of seed 3 at 0db6087 and seed 4 at 93bf0f7
-    come from the list of 144 crossings, which left out the 24 lane
-    counter crossings and judged the written count against 120 ns. No
-    routed design has been checked against the 168 bounded crossings of
-    5ec8063.
-41. Until f18e47e `make sim-coverage` passed with failed cases, and until
-    985975c `make release` ran no `sim-review`, so the `sim-coverage` pass
-    of release 1.0 did not depend on the cases' own checks.
+36. `make mac-timing` fails at dad8f60. The MAC alone reaches `tx_clk`
+    156.3 MHz and `rx_clk` 161.8 MHz on seed 1 against the 166.67 MHz aim,
+    and 169.1 and 173.3 MHz on seed 2 and 178.8 and 185.7 MHz on seed 3
+    (`make mac-seeds`, aacd0d0). The `tx_clk` path of seed 1 runs from
+    `transmit_stage` through `item_ready`, `item_valid` and `fill_bank` to
+    the enable of `promote`, 5.11 ns of its 6.40 ns route, as it did before
+    the reset mends on seed 2 of their change alone (164.3 MHz). The `rx_clk`
+    path runs from the request of `destination_to_tx` through the gate of
+    the kept destination, which waits for `destination_open`, to a clock
+    enable, 4.89 ns of 6.18 ns route. On the full device seed 3 meets both
+    clocks (137.3 and 134.7 MHz).
+37. `.ci/run` took 1,397 s from a clean clone at 7ed81a1 beside two rate
+    runs and a four-state run, and 1,846 s at b7c645d with no other run on
+    the host, above the twenty minutes that CI aims at, against 650 to 790
+    s on an earlier host. The time of each stage was not measured, so the
+    cause is not known.
+38. The limits of `RING_THRESHOLD` (705) and `QUEUE_THRESHOLD` (14) assume
+    that every lane delivers the records of one cycle together. A lane that
+    lags the others by a word or more can keep one more blocked record, or
+    a closed and blocked record with fewer free ring words, and the lane
+    format does not bound that lag, so with skew the largest values could
+    still hold XOFF. The reset values of 96 and 13 keep a margin, and
+    `threshold_release` writes one record at a time.
+39. Since dad8f60 a far reset clears the near side of each `trc_mac`
+    crossing asynchronously, so a valid or ready that it clears can meet a
+    setup window in logic that is not reset with it. The register unit
+    recovers by aborting and taking back the response. The other cases are
+    single-cycle pulses or are offered again, which rests on reading, not on
+    a run. The side that reset alone still opens up to three far cycles
+    before the other (item 19), and only the kept destination's offer waits
+    for it.
+40. The operations of a register request cut by a receive reset that ran
+    before the cut stay done and get no response, so the host's retry
+    carries out a write a second time (item 17).
+41. `response_sent_count` of `trc_mac_tx` still restarts with a transmit
+    reset. It feeds no counter, only the `RELOAD` wait of `trc_regs`, and no
+    case resets the transmit path while a `RELOAD` waits.
+42. The SDRAM read-to-write turnaround, the SDRAM's release of the data bus
+    against the first write word, is in no interface budget
+    (`doc/io_timing.rst`).
+43. The receive path has no upper frame length, so a frame of 1,600 bytes
+    that starts with a valid datagram is taken (specification section 10.1).
+44. `tests/cases/flash_update` is not what `sim/tb/make_cases.py` writes
+    today. Its `config.json` has no preamble entry and its lane files keep
+    the opening preamble, from an earlier generator, and the case passes as
+    it is.
+45. Of the cases of the reset mends, `reset_rx_cut_request` hits its window
+    only while the RXC monitor and the receive pipeline keep their present
+    timing, and fails rather than passes when no step lands 60 to 150 ns
+    after RXC returns. Its register check reads the registers only after each
+    step and cannot see `COUNTER_CLEAR` or lane counter writes.
+    `threshold_release` tests one record at a time and no queue threshold
+    between 15 and 31, and the two `counts_tx_reset` rounds with the writes
+    3 us apart also pass on the RTL before the mend.
