@@ -150,6 +150,12 @@ them.
   not probe words.
 * Any asserted XOFF halts every board of the emulator within 64 lane words.
   This is an assumed figure until the emulator team confirms it.
+* Lanes keep step within 8 probe words. A lane sends the 64th probe word
+  after its record of cycle C before any other lane sends its 72nd probe
+  word after its own record of cycle C or a later one. This is also an
+  assumed figure. A lane that lags further can keep another lane's records
+  in the merge through a halt, and the limits of section 11 then no longer
+  hold.
 
 4. Lane Receiver
 ================
@@ -717,7 +723,11 @@ The card sends slots while sent is below both written and limit.
 
 The card resends from the acknowledged point when a credit has its resend
 flag set, or when slots are unacknowledged and no credit has advanced the
-acknowledged pointer for the resend timeout (default 20 ms). While slots wait
+acknowledged pointer for the resend timeout (default 20 ms). The timeout
+is counted in whole milliseconds from the start of the wait, which is the
+last credit that advanced the pointer, the last resend or the send of the
+first unacknowledged slot. The resend comes at least the timeout and less
+than 1 ms more after that start. While slots wait
 for credit, the card sends a status datagram every status interval (default
 1 ms). The host answers each with a credit, and sends a credit at least every
 10 ms in any case. A credit that arrives while a resend is under way moves the
@@ -776,38 +786,40 @@ each), within the 12 free places left when XOFF is asserted.
 Open captures are not part of the XOFF condition. During a halt probe words
 stop, so an open capture cannot close, and an XOFF held by open captures
 could never be released (review item S1). A group's XOFF must be held only by
-records that can leave the lane. The records that cannot leave during a halt
-are those behind the oldest open capture of any lane: the records of that
-capture's own cycle that arrived before it, at most two on a lane, and those
-that arrived within its 64 post words, at most 16, so a lane holds at most 18.
+records that can leave the lane. During a halt every heartbeat carries the
+halted cycle, so the merge drains every record ahead of the oldest open
+capture of any lane. The records that cannot leave are those behind that
+capture. On each lane they begin with a record of the capture's cycle or a
+later one, and each of them was written before the capture closes.
 
 Each threshold therefore has an upper limit, derived in the table below from
 what a lane keeps once the merge has drained every record that can leave.
-The lane then holds at most the 18 records above. Its oldest record that
-cannot leave belongs to the cycle of the open capture that holds it or to a
-later one, and that capture would close on its 64th post word, so the lane
-has written at most 63 probe words since that record and protects at most
-256 + 63 ring words. The lane forms both free counts again in every lane
-cycle from the returned consumed count, the position table and the written
-count. They reach these figures once the consumed count has crossed, so no
-pipeline slack is taken off. The 64 words of the halt and the 32 of the
-card's delay only bound how far the ring fills after XOFF is asserted, which
-sets the default of 96 and no upper limit.
+The capture closes on its 64th post word, so by the step of section 3.4 a
+lane has then written at most 63 + 8 = 71 probe words since its oldest record
+that cannot leave. It protects at most 256 + 71 ring words. Records are at
+least four probe words apart, so at most 71 / 4 = 17 further records arrive
+in that time, and the lane holds at most 18 records that cannot leave. The
+lane forms both free counts again in every lane cycle from the returned
+consumed count, the position table and the written count. They reach these
+figures once the consumed count has crossed, so no pipeline slack is taken
+off. The 64 words of the halt and the 32 of the card's delay only bound how
+far the ring fills after XOFF is asserted, which sets the default of 96 and
+no upper limit.
 
 ===================  =======  ==================================  =====
 Register             Default  Least free after the drain          Limit
 ===================  =======  ==================================  =====
-``RING_THRESHOLD``   96       1,024 - (256 + 63) = 705 words      705
+``RING_THRESHOLD``   96       1,024 - (256 + 71) = 697 words      697
 ``QUEUE_THRESHOLD``  13       32 - 18 = 14 places                 14
 ===================  =======  ==================================  =====
 
 A lane's XOFF request falls once its free words and places reach the
 thresholds, so up to these limits the merge always drains enough to release
 XOFF. A larger value could hold XOFF, and with it the emulator, for good, so
-the register stores it as the limit (section 12). Like the count of 18, both
-limits take the records of one cycle as arriving on every lane together. The
-defaults keep a margin for skew between lanes of one record in the queue,
-since XOFF then needs at least 20 records, and of 609 words in the ring.
+the register stores it as the limit (section 12). The limits hold for lanes
+that keep the step of section 3.4. The defaults hold for a wider step, of
+12 probe words in the queue, since XOFF then needs at least 20 records, and
+of 609 probe words in the ring.
 
 12. Registers
 =============
@@ -828,7 +840,7 @@ Address  Name                  Type  Reset       Content
 0x0014   ``POST_LENGTH``       RW    64          post window, 0 to 64, bits 7:0
 0x0018   ``LANE_ENABLE``       RW    0xFFFFFF    bit per lane, 0 drops the lane
 0x001C   ``XOFF_ENABLE``       RW    0xF         bit per XOFF output
-0x0020   ``RING_THRESHOLD``    RW    96          free ring words for XOFF, 0 to 705
+0x0020   ``RING_THRESHOLD``    RW    96          free ring words for XOFF, 0 to 697
 0x0024   ``QUEUE_THRESHOLD``   RW    13          free record places for XOFF, 0 to 14
 0x0028   ``SPILL_RAISE``       RW    61440       slots for XOFF on, bits 31:0
 0x002C   ``SPILL_RELEASE``     RW    49152       slots for XOFF off, bits 31:0
@@ -864,7 +876,7 @@ Bit    Meaning
 
 A value above 256 in bits 8:0 of ``PRE_LENGTH``, or above 64 in bits 7:0 of
 ``POST_LENGTH``, is stored as 256 or 64. The bits above are ignored, so a
-write of 0x1000 stores 0. A ``RING_THRESHOLD`` above 705 or a
+write of 0x1000 stores 0. A ``RING_THRESHOLD`` above 697 or a
 ``QUEUE_THRESHOLD`` above 14, compared on the whole 32-bit value, is stored
 as that limit. The limits of the thresholds are derived in section 11. The
 spill marks take effect as at most 131,071 slots, and ``RESEND_TIMEOUT`` and

@@ -90,7 +90,7 @@ module trc_regs
     localparam logic [31:0] RELOAD_KEY = 32'h5245_4C44;
 
     // Largest thresholds whose XOFF the merge can always release in a halt
-    localparam logic [31:0] RING_THRESHOLD_LIMIT  = 32'd705;
+    localparam logic [31:0] RING_THRESHOLD_LIMIT  = 32'd697;
     localparam logic [31:0] QUEUE_THRESHOLD_LIMIT = 32'd14;
 
     // A lane answer comes back within 22 cycles of the operation word

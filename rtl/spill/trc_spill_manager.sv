@@ -708,7 +708,9 @@ module trc_spill_manager #(
     // The timeout test is registered a cycle before its use. The timer moves
     // only by a clear or on a tick, and ticks are more than a cycle apart, so
     // the flag is current in every tick cycle. It compares against the
-    // timeout of the cycle before, as the registered limit did.
+    // timeout of the cycle before, as the registered limit did. The first
+    // tick after a clear can come at once, so the resend waits for the tick
+    // after the one that brings the count to the timeout.
     logic [16:0] resend_timer_plus;
     logic        resend_clear;
     logic        resend_expired;
@@ -806,8 +808,8 @@ module trc_spill_manager #(
                 resend_timer <= '0;
             else if (millisecond_tick)
                 resend_timer <= resend_timer_plus[15:0];
-            resend_expired <= resend_clear ? (resend_timeout <= 16'd1)
-                                           : (resend_timer_plus >= {1'b0, resend_timeout});
+            resend_expired <= resend_clear ? (resend_timeout == 16'd0)
+                                           : (resend_timer_plus > {1'b0, resend_timeout});
 
             // Status while slots wait for credit
             if (!waiting) begin
@@ -853,8 +855,7 @@ module trc_spill_manager #(
     logic [31:0] replay_expected;
     logic        replay_checked;
 
-    assign resend_direct = millisecond_tick && !all_acked && !acked_advanced
-                        && resend_timer >= (timeout_before == 16'd0 ? 16'd0 : timeout_before - 1'b1);
+    assign resend_direct = millisecond_tick && !all_acked && !acked_advanced && resend_timer >= timeout_before;
 
     always_comb begin
         replay_direct = load_read ? replay + 1'b1 : replay;

@@ -428,7 +428,7 @@ class CardPeer:
                 elif name == "POST_LENGTH":
                     value = min(data, 64)
                 elif name == "RING_THRESHOLD":
-                    value = min(data, 705)
+                    value = min(data, 697)
                 elif name == "QUEUE_THRESHOLD":
                     value = min(data, 14)
                 self.registers[REGISTERS[name][0]] = value
