@@ -721,18 +721,19 @@ range is ignored whole, its limit included, and counted in
 ``CREDITS_IGNORED``.
 The card sends slots while sent is below both written and limit.
 
-The card resends from the acknowledged point when a credit has its resend
-flag set, or when slots are unacknowledged and no credit has advanced the
-acknowledged pointer for the resend timeout (default 20 ms). The timeout
-is counted in whole milliseconds from the start of the wait, which is the
-last credit that advanced the pointer, the last resend or the send of the
-first unacknowledged slot. The resend comes at least the timeout and less
-than 1 ms more after that start. While slots wait
-for credit, the card sends a status datagram every status interval (default
-1 ms). The host answers each with a credit, and sends a credit at least every
-10 ms in any case. A credit that arrives while a resend is under way moves the
-acknowledged pointer, and the resend continues from the later of the two
-points. A slot is overwritten only after it is acknowledged.
+The card resends from the acknowledged point when a credit has its resend flag
+set, or when slots are unacknowledged and no credit has advanced the
+acknowledged pointer for the resend timeout (default 20 ms). The timeout is
+counted in whole milliseconds from the start of the wait, which is the last
+credit that advanced the pointer, the last resend or the send of the first
+unacknowledged slot. The resend comes at least the timeout and less than 1 ms
+more after that start. While slots wait for credit, the card sends a status
+datagram every status interval (default 1 ms). The interval is counted on a
+free-running microsecond count, so the first status datagram of a wait can
+come up to 1 us early. The host answers each with a credit, and sends a credit
+at least every 10 ms in any case. A credit that arrives while a resend is
+under way moves the acknowledged pointer, and the resend continues from the
+later of the two points. A slot is overwritten only after it is acknowledged.
 
 10.4 Host datagrams
 -------------------
