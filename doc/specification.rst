@@ -726,7 +726,7 @@ set, or when slots are unacknowledged and no credit has advanced the
 acknowledged pointer for the resend timeout (default 20 ms). The timeout is
 counted in whole milliseconds from the start of the wait, which is the last
 credit that advanced the pointer, the last resend or the send of the first
-unacknowledged slot. The resend comes at least the timeout and less than 1 ms
+unacknowledged slot. The resend comes at least the timeout and at most 1 ms
 more after that start. While slots wait for credit, the card sends a status
 datagram every status interval (default 1 ms). The interval is counted on a
 free-running microsecond count, so the first status datagram of a wait can
