@@ -37,6 +37,7 @@ module tb_spill_manager;
     logic [32:0]  item_data;
     logic         spill_xoff;
     logic [16:0]  spill_raise = 17'd12, spill_release = 17'd6;
+    logic [15:0]  resend_timeout = 16'd3;
 
     logic         request_valid, request_ready, request_write;
     logic [15:0]  request_slot;
@@ -84,7 +85,7 @@ module tb_spill_manager;
         .sdram_rst_in_n           (sdram_rst_n),
         .spill_raise              (spill_raise),
         .spill_release            (spill_release),
-        .resend_timeout           (16'd3),
+        .resend_timeout           (resend_timeout),
         .status_interval          (16'd20),
         .xoff_outputs             (4'b0000),
         .spill_xoff               (spill_xoff),
@@ -378,7 +379,10 @@ module tb_spill_manager;
     task automatic wait_delivered(input int count, input int limit_us);
         longint deadline = longint'($time) + longint'(limit_us) * 1000;
         while (delivered < count && longint'($time) < deadline) @(posedge tx_clk);
-        if (delivered < count) fail($sformatf("only %0d of %0d slots delivered", delivered, count));
+        if (delivered < count)
+            fail($sformatf("only %0d of %0d slots delivered, written %0d sent %0d acknowledged %0d limit %0d",
+                           delivered, count, dut.written - dut.base, dut.sent - dut.base, dut.acked - dut.base,
+                           dut.limit - dut.base));
     endtask
 
     task automatic wait_us(input int microseconds);
@@ -440,7 +444,8 @@ module tb_spill_manager;
     // The replay register takes its resend and credit tests a cycle early,
     // and each has a term for a pointer that moves in that cycle. These
     // attempts place a credit that acknowledges one more slot in the cycle
-    // before a resend tick, and with its range stage in the tick cycle.
+    // before a resend tick, and with its range stage in the tick cycle. The
+    // resend tick is the one that finds the timer at the timeout.
     longint sdram_cycle = 0;
     bit     advanced_before = 1'b0;
     int     timer_before = 0;
@@ -449,7 +454,7 @@ module tb_spill_manager;
 
     always @(posedge sdram_clk) begin
         sdram_cycle++;
-        if (dut.millisecond_tick && advanced_before && timer_before >= 2 && !dut.all_acked)
+        if (dut.millisecond_tick && advanced_before && timer_before >= int'(resend_timeout) && !dut.all_acked)
             hits_before_tick++;
         if (dut.range_stage && dut.resend_due && dut.range_offset != 0)
             hits_at_tick++;
@@ -473,7 +478,9 @@ module tb_spill_manager;
         int     target;
         int     attempts = 0;
 
-        // Received slots stay unacknowledged, and the timer runs
+        // Received slots stay unacknowledged, and the timer runs. The window
+        // is opened whole first, so that all ten slots can be sent.
+        settle_credits();
         credits_enabled = 1'b0;
         slots_to_send += 10;
         wait_delivered(delivered + 10, 400);
@@ -484,7 +491,12 @@ module tb_spill_manager;
         latency = int'(sdram_cycle - sent_at);
 
         while ((hits_before_tick == 0 || hits_at_tick == 0) && attempts < 12) begin
-            while (dut.resend_timer != 16'd2) @(negedge sdram_clk);
+            longint deadline = sdram_cycle + 1000 * (int'(resend_timeout) + 2);
+            while (dut.resend_timer != resend_timeout && sdram_cycle < deadline) @(negedge sdram_clk);
+            if (dut.resend_timer != resend_timeout) begin
+                fail($sformatf("resend timer never reached the timeout of %0d", resend_timeout));
+                break;
+            end
             target = attempts % 2 == 0 ? latency + 1 : latency - 1;
             if ((attempts / 2) % 3 == 1) target--;
             if ((attempts / 2) % 3 == 2) target++;
@@ -498,6 +510,143 @@ module tb_spill_manager;
         if (hits_before_tick == 0) fail("no acknowledging credit in the cycle before a resend tick");
         if (hits_at_tick == 0) fail("no acknowledging credit in range with a resend tick");
         credits_enabled = 1'b1;
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Resend wait measured at the ports
+    // ------------------------------------------------------------------------
+    // Reads of one resend go up the ring from the acknowledged slot, and a
+    // credit during them moves them on, so only a read at or below the last
+    // slot read starts a resend. The wait starts at a credit taken at the
+    // credit port or at the first read of a slot after every earlier one was
+    // acknowledged.
+    localparam int MILLISECOND_NS   = 10000;
+    localparam int RESEND_MARGIN_NS = 500;
+
+    int      last_read_slot = -1;
+    int      highest_read_slot = -1;
+    int      resend_starts = 0;
+    realtime resend_start_at = 0;
+    int      first_reads = 0;
+    realtime first_read_at = 0;
+    int      credits_taken = 0;
+    realtime credit_taken_at = 0;
+
+    always @(negedge sdram_rst_n) begin
+        last_read_slot    = -1;
+        highest_read_slot = -1;
+    end
+
+    always @(posedge sdram_clk)
+        if (sdram_rst_n && request_valid && request_ready && !request_write) begin
+            if (int'(request_slot) <= last_read_slot) begin
+                resend_starts++;
+                resend_start_at = $realtime;
+            end
+            if (int'(request_slot) > highest_read_slot) begin
+                highest_read_slot = int'(request_slot);
+                first_reads++;
+                first_read_at = $realtime;
+            end
+            last_read_slot = int'(request_slot);
+        end
+
+    always @(posedge rx_clk)
+        if (credit_valid && credit_ready) begin
+            credits_taken++;
+            credit_taken_at = $realtime;
+        end
+
+    int resend_wait_failures = 0;
+
+    task automatic check_resend_wait(input string start, input realtime started, input int starts_before);
+        int      timeout;
+        realtime low, high, waited;
+        timeout = resend_timeout;
+        low     = timeout * MILLISECOND_NS;
+        high    = (timeout + 1) * MILLISECOND_NS + RESEND_MARGIN_NS;
+        while (resend_starts == starts_before && $realtime < started + high + MILLISECOND_NS) @(posedge sdram_clk);
+        if (resend_starts == starts_before) begin
+            fail($sformatf("no resend within %0d ns of the %s, RESEND_TIMEOUT %0d", longint'(high), start, timeout));
+            resend_wait_failures++;
+            return;
+        end
+
+        waited = resend_start_at - started;
+        $display("case resend_wait: RESEND_TIMEOUT %0d, resend %0d ns after the %s, window %0d to %0d ns",
+                 timeout, longint'(waited), start, longint'(low), longint'(high));
+        if (waited < low) begin
+            fail($sformatf("resend %0d ns after the %s, below RESEND_TIMEOUT %0d ms", longint'(waited), start,
+                           timeout));
+            resend_wait_failures++;
+        end
+        if (waited > high) begin
+            fail($sformatf("resend %0d ns after the %s, more than 1 ms past RESEND_TIMEOUT %0d ms",
+                           longint'(waited), start, timeout));
+            resend_wait_failures++;
+        end
+    endtask
+
+    // Every slot sent and acknowledged, so that no wait runs
+    task automatic settle_credits();
+        credits_enabled = 1'b1;
+        for (int attempt = 0; attempt < 40 && !(slots_produced == slots_to_send && dut.all_acked
+                                                 && dut.sent == dut.written); attempt++) begin
+            send_credit(8'h11, host_session, host_next, host_next + host_window, 1'b0);
+            wait_us(5);
+        end
+        if (!dut.all_acked || dut.sent != dut.written) fail("slots still unacknowledged before a resend wait");
+    endtask
+
+    // Credits that acknowledge one more slot just after a tick, half-way
+    // and just before one. Each is sent where the next tick resends nothing,
+    // since a resend decided before the credit has crossed is no fault.
+    task automatic resend_wait_case(input int timeout);
+        longint sent_at;
+        int     latency;
+        int     phases [3];
+        int     starts_before;
+
+        // A short timeout is set only once the slots are out, because its
+        // resends would otherwise start again before the last slot is sent
+        resend_timeout = 16'd3;
+        settle_credits();
+        credits_enabled = 1'b0;
+        slots_to_send += 5;
+        wait_delivered(delivered + 5, 400);
+        resend_timeout = 16'(timeout);
+
+        @(negedge sdram_clk);
+        sent_at = sdram_cycle;
+        send_acknowledge();
+        while (!dut.apply_stage) @(negedge sdram_clk);
+        latency = int'(sdram_cycle - sent_at);
+        phases  = '{990, 500, latency + 2};
+        wait_us(1);
+
+        foreach (phases[index]) begin
+            int taken_before;
+            while (cycles_to_tick() != phases[index] || (timeout > 0 && int'(dut.resend_timer) >= timeout))
+                @(negedge sdram_clk);
+            taken_before  = credits_taken;
+            starts_before = resend_starts;
+            send_acknowledge();
+            while (credits_taken == taken_before) @(posedge rx_clk);
+            check_resend_wait($sformatf("credit %0d cycles before a tick", phases[index]), credit_taken_at,
+                              starts_before);
+        end
+        check_resend_wait("last resend", resend_start_at, resend_starts);
+
+        // First slot sent after every earlier one was acknowledged
+        resend_timeout = 16'd3;
+        settle_credits();
+        resend_timeout = 16'(timeout);
+        credits_enabled = 1'b0;
+        starts_before = first_reads;
+        slots_to_send += 1;
+        while (first_reads == starts_before) @(posedge sdram_clk);
+        check_resend_wait("first unacknowledged slot", first_read_at, resend_starts);
+        settle_credits();
     endtask
 
     // The controller's final reset stage starts at zero in simulation and
@@ -519,8 +668,11 @@ module tb_spill_manager;
                  host_session, statuses);
         if (opens != 1) fail($sformatf("%0d session opens", opens));
 
-        // No credit, status every interval while slots wait
+        // No credit, status every interval while slots wait. A credit with
+        // the closed window is sent at once, because the periodic one may
+        // come after the next slots.
         host_window = 0;
+        send_credit(8'h11, host_session, host_next, host_next, 1'b0);
         wait_us(20);
         statuses_before = statuses;
         slots_to_send += 5;
@@ -611,6 +763,11 @@ module tb_spill_manager;
             fail("status answer differs from the credits ignored register");
 
         credit_tick_case();
+
+        resend_wait_case(0);
+        resend_wait_case(1);
+        resend_wait_case(3);
+        $display("case resend_wait: %0d resends outside the wait", resend_wait_failures);
 
         if (model_errors != 0) fail($sformatf("%0d SDRAM model errors", model_errors));
         $display("summary: produced %0d delivered %0d lost %0d duplicates %0d statuses %0d opens %0d items cut %0d",
