@@ -578,16 +578,17 @@ module tb_trc_regs;
 
         // Thresholds clamped to the largest that a halt can release
         operations = '{write_op(16'h0020, 32'd1000), write_op(16'h0024, 32'd32), read_op(16'h0020), read_op(16'h0024),
-                       write_op(16'h0020, 32'd706), write_op(16'h0024, 32'd15), read_op(16'h0020), read_op(16'h0024),
-                       write_op(16'h0020, 32'd705), write_op(16'h0024, 32'd14), read_op(16'h0020), read_op(16'h0024),
+                       write_op(16'h0020, 32'd698), write_op(16'h0024, 32'd15), read_op(16'h0020), read_op(16'h0024),
+                       write_op(16'h0020, 32'd697), write_op(16'h0024, 32'd14), read_op(16'h0020), read_op(16'h0024),
                        write_op(16'h0020, 32'h0001_0060), write_op(16'h0024, 32'h0000_004D), read_op(16'h0020),
-                       read_op(16'h0024), write_op(16'h0020, 32'd96), write_op(16'h0024, 32'd13)};
+                       read_op(16'h0024), write_op(16'h0020, 32'd705), read_op(16'h0020),
+                       write_op(16'h0020, 32'd96), write_op(16'h0024, 32'd13)};
         transact(operations, answer);
-        check(answer.size() == 5 + 2 * 18 && answer[10] == 32'd705 && answer[12] == 32'd14
-              && answer[18] == 32'd705 && answer[20] == 32'd14 && answer[26] == 32'd705 && answer[28] == 32'd14
-              && answer[34] == 32'd705 && answer[36] == 32'd14 && dut.ring_threshold == 10'd96
-              && dut.queue_threshold == 6'd13,
-              "RING_THRESHOLD above 705 and QUEUE_THRESHOLD above 14 stored as those limits");
+        check(answer.size() == 5 + 2 * 20 && answer[10] == 32'd697 && answer[12] == 32'd14
+              && answer[18] == 32'd697 && answer[20] == 32'd14 && answer[26] == 32'd697 && answer[28] == 32'd14
+              && answer[34] == 32'd697 && answer[36] == 32'd14 && answer[40] == 32'd697
+              && dut.ring_threshold == 10'd96 && dut.queue_threshold == 6'd13,
+              "RING_THRESHOLD above 697 and QUEUE_THRESHOLD above 14 stored as those limits");
 
         // LANE_STATE through both chains, and a lane write, each answered
         // within the chain bound
