@@ -5,6 +5,7 @@
 # ============================================================================
 
 import argparse
+import copy
 import json
 import shutil
 import sys
@@ -697,6 +698,95 @@ def threshold_release():
 
 
 # ----------------------------------------------------------------------------
+# Threshold limits with lanes a step apart
+# ----------------------------------------------------------------------------
+
+# In each stage the leading lane sends a record of cycle C, and a lower
+# lane, whose heartbeats stay below C until then, sends its own record of C
+# as late as the step allows. The lower lane's record leaves the merge first,
+# so every record of the leading lane waits for its capture to close.
+STEP_PROBES = 8
+POST_WORDS = 64
+STEP_STAGES = (("ring_threshold", 705, 9, 3, 1), ("queue_threshold", 14, 8, 2, 24))
+STEP_LEAD_WORDS = 300
+STEP_RECORD_WORDS = 60
+STEP_HOLD_WORDS = 500
+STEP_STAGE_WORDS = 700
+
+
+def _probe_words(words, start):
+    """Indices of the probe words of a lane from a word index on."""
+    indices = []
+    index = start
+    while index < len(words):
+        word = words[index]
+        if word.kmask and word.value >> 24 == 0xBC:
+            index += 2
+        elif word.kmask and word.value >> 24 == 0xFB:
+            index += 6
+        else:
+            if not word.kmask:
+                indices.append(index)
+            index += 1
+    return indices
+
+
+def _lagging_record(builder, timestamp, limit, earliest):
+    """Place the record of the lagging lane so that its last post word goes out just before limit."""
+    best = None
+    for delay in range(300):
+        trial = copy.deepcopy(builder)
+        trial.probes(delay)
+        trial.record(timestamp)
+        end = trial.now
+        trial.probes(POST_WORDS + 10)
+        last_post = _probe_words(trial.words, end)[POST_WORDS - 1]
+        if earliest < last_post < limit:
+            best = delay
+    if best is None:
+        raise ValueError(f"lane {builder.lane}: no record position within the step")
+    builder.probes(best)
+    builder.record(timestamp)
+    builder.cap = None
+
+
+def threshold_step():
+    """Threshold limits under a lower lane that lags the leading one by the whole step."""
+    name = "threshold_step"
+    seed = 0x7A58
+    rng, builders = _frame(name, seed)
+    start = max(builder.now for builder in builders) + STEP_LEAD_WORDS
+    faults = []
+    for stage, (kind, value, lead_lane, lag_lane, records) in enumerate(STEP_STAGES):
+        word = start + stage * STEP_STAGE_WORDS
+        for builder in builders:
+            _run_to(builder, word + STEP_RECORD_WORDS, probes=True)
+        lead, lag = builders[lead_lane], builders[lag_lane]
+        timestamp = lead.cycle()
+        lag.cap = timestamp - 1
+
+        # Records of the leading lane four probe words apart from cycle C on
+        lead.record(timestamp)
+        first = lead.now
+        for _ in range(records - 1):
+            lead.probes(4)
+            lead.record()
+        lead.probes(POST_WORDS + 2 * STEP_PROBES)
+        lead_probes = _probe_words(lead.words, first)
+
+        # The lagging lane's 64th post word leaves after the leading lane's
+        # 64th probe word past its first record and before its 72nd
+        earliest = lead_probes[POST_WORDS - 1]
+        limit = lead_probes[POST_WORDS + STEP_PROBES - 1]
+        _lagging_record(lag, timestamp, limit, earliest)
+        faults.append({"kind": kind, "word": word, "length": STEP_HOLD_WORDS, "value": value})
+    end = start + len(STEP_STAGES) * STEP_STAGE_WORDS
+    for builder in builders:
+        _run_to(builder, end, probes=True)
+    return _scenario(name, seed, builders, "Threshold limits with a lower lane a whole step behind"), faults
+
+
+# ----------------------------------------------------------------------------
 # Writing
 # ----------------------------------------------------------------------------
 
@@ -740,6 +830,8 @@ def write(name, directory):
         scenario, faults = rx_cut_request()
     elif name == "threshold_release":
         scenario, faults = threshold_release()
+    elif name == "threshold_step":
+        scenario, faults = threshold_step()
     else:
         scenario, faults = reset_case(name[len("reset_"):])
     if directory.exists():
@@ -761,7 +853,8 @@ def main() -> int:
              + ["register_side_stop", "stop_core_reset", "flash_update", "reset_lane_a_open",
                 "reset_lane_a_twice", "reset_lane_a_core"] + list(JOIN_DELAYS)
              + ["reset_sdram_counts", "reset_lane_a_flush", "reset_lane_a_drain", "reset_rx_then_tx",
-                "reset_rx_cut_request", "threshold_release"] + list(COUNT_CASES))
+                "reset_rx_cut_request", "threshold_release", "threshold_step"]
+             + list(COUNT_CASES))
     parser = argparse.ArgumentParser(description="Write the short case, the reset cases and the flash case")
     parser.add_argument("names", nargs="*", help=f"cases, all of {', '.join(names)} when none are given")
     parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases")

@@ -39,7 +39,9 @@ SDRAM_TRIGGERS = ("control", "cut", "held", "credit")
 # its tail must close and leave well before it. The credit loss case drops
 # credit 5, which the host reaches within the run only at the shorter period.
 # The count cases close a partial slot after 10 us, so that the log goes quiet
-# soon after each group of events.
+# soon after each group of events. In the threshold step case the lane
+# sources halt at the first probe word after XOFF, the shortest halt allowed,
+# so that a capture that XOFF catches open stays open.
 CASE_SETTINGS = {
     "light_traffic": {"slot_timeout_us": 1000, "quiet_us": 2500},
     "halt": {"slot_timeout_us": 20},
@@ -47,6 +49,7 @@ CASE_SETTINGS = {
     "reset_core": {"slot_timeout_us": 5},
     "reset_lane_a_core": {"slot_timeout_us": 5},
     "credit_loss": {"credit_period_us": 50},
+    "threshold_step": {"halt_words": 0},
     "reset_sdram_credit": {"credit_period_us": 20},
     "reset_rx_cut_request": {"start_session": 0},
     "counts_rx_reset": {"slot_timeout_us": 10},
@@ -143,6 +146,8 @@ def run_simulation(arguments, case: Path, out: Path) -> float:
                 f"+credit_period_us={settings.get('credit_period_us', 100)}",
                 f"+pre={config['pre']}", f"+post={config['post']}",
                 f"+start_session={settings.get('start_session', 1)}"]
+    if "halt_words" in settings:
+        plusargs.append(f"+halt_words={settings['halt_words']}")
     if arguments.coverage:
         plusargs.append(f"+verilator+coverage+file+{Path(arguments.coverage).resolve()}")
 

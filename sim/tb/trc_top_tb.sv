@@ -59,6 +59,7 @@ module trc_top_tb;
     int    pre_length         = 256;
     int    post_length        = 64;
     int    start_session      = 1;
+    int    halt_words         = -1;
     bit    settings_ready     = 1'b0;
     int    error_count        = 0;
 
@@ -92,6 +93,7 @@ module trc_top_tb;
         void'($value$plusargs("pre=%d", pre_length));
         void'($value$plusargs("post=%d", post_length));
         void'($value$plusargs("start_session=%d", start_session));
+        void'($value$plusargs("halt_words=%d", halt_words));
 
         file = $fopen({out_dir, "/faults.txt"}, "r");
         if (file == 0) $fatal(1, "tb: cannot open %s/faults.txt", out_dir);
@@ -272,6 +274,7 @@ module trc_top_tb;
             source.phase_ps     = (lane * 1019 + 311) % 2500;
             source.wander_ps    = 150 + 7 * lane;
             source.wander_words = 1500 + 173 * lane;
+            if (halt_words >= 0) source.halt_delay = halt_words;
             wait (side_started[SIDE]);
             source.start();
 
