@@ -29,7 +29,7 @@ SIM_RUN_LONG  := $(PYTHON) sim/tb/run_case.py --wall-limit $(SIM_LONG_S)
 
 # Review cases and the reset of each domain alone
 SIM_REVIEW_CASES := halt length_write two_open stuck_checker clock_stop realign silent threshold_release \
-                    threshold_step \
+                    threshold_step resend_timeout \
                     credit_loss light_traffic session_restart register_side_stop stop_core_reset \
                     counts_rx_reset counts_tx_reset counts_credits_ignored
 SIM_RESET_CASES  := reset_lane_a reset_lane_b reset_core reset_sdram reset_tx reset_rx \

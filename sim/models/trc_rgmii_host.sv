@@ -45,6 +45,11 @@ module trc_rgmii_host #(
     bit          cut_allowed     = 1'b0;
     int          frames_cut      = 0;
     longint      resend_asked    = -1;
+    int          log_repeats     = 0;
+    int unsigned repeat_sequence = 0;
+    realtime     repeat_started  = 0;
+    realtime     frame_started   = 0;
+    realtime     sent_end        = 0;
     logic [15:0] session         = 16'h0;
     int unsigned next_sequence   = 0;
     int unsigned credited_next   = 0;
@@ -133,6 +138,7 @@ module trc_rgmii_host #(
         end
         rgmii_rx_ctl = 1'b0;
         rgmii_rxd    = 4'h0;
+        sent_end     = $realtime;
         repeat (12) @(posedge rgmii_rxc);
         line_busy = 1'b0;
     endtask
@@ -254,6 +260,7 @@ module trc_rgmii_host #(
 
     always @(negedge rgmii_txc) begin
         if (low_enable) begin
+            if (received.size() == 0) frame_started = $realtime;
             received.push_back({rgmii_txd, low_nibble});
         end else if (received.size() != 0) begin
             take_frame(received);
@@ -334,6 +341,14 @@ module trc_rgmii_host #(
             if (payload[0] == 8'h01) begin
                 log_datagrams++;
                 frame_kinds.push_back("log");
+
+                // A slot below the next one expected was sent before
+                if ({payload[2], payload[3]} == session
+                    && {payload[4], payload[5], payload[6], payload[7]} < next_sequence) begin
+                    log_repeats++;
+                    repeat_sequence = {payload[4], payload[5], payload[6], payload[7]};
+                    repeat_started  = frame_started;
+                end
                 if ({payload[2], payload[3]} == session
                     && {payload[4], payload[5], payload[6], payload[7]} == next_sequence)
                     next_sequence++;

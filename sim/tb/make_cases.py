@@ -698,6 +698,30 @@ def threshold_release():
 
 
 # ----------------------------------------------------------------------------
+# Resend timeout after a partial credit
+# ----------------------------------------------------------------------------
+RESEND_TIMEOUT_MS = 1
+RESEND_HOLD_WORDS = 600
+
+
+def resend_timeout():
+    """Events before the credits stop, then a burst whose slots wait for the resend."""
+    name = "resend_timeout"
+    seed = 0x7E5D
+    rng, builders = _frame(name, seed)
+    for lane in ACTIVE:
+        _two_records(builders[lane], rng)
+    word = _align(builders, ACTIVE) + RESEND_HOLD_WORDS
+    for lane in ACTIVE:
+        _run_to(builders[lane], word + 50 + rng.randint(0, 12), probes=True)
+        builders[lane].record()
+    _align(builders, ACTIVE, 300)
+    faults = [{"kind": "resend_wait", "word": word, "length": 0, "timeout_ms": RESEND_TIMEOUT_MS}]
+    return _scenario(name, seed, builders,
+                     "Resend timeout counted from a credit that acknowledges part of the slots"), faults
+
+
+# ----------------------------------------------------------------------------
 # Threshold limits with lanes a step apart
 # ----------------------------------------------------------------------------
 
@@ -832,6 +856,8 @@ def write(name, directory):
         scenario, faults = threshold_release()
     elif name == "threshold_step":
         scenario, faults = threshold_step()
+    elif name == "resend_timeout":
+        scenario, faults = resend_timeout()
     else:
         scenario, faults = reset_case(name[len("reset_"):])
     if directory.exists():
@@ -853,7 +879,7 @@ def main() -> int:
              + ["register_side_stop", "stop_core_reset", "flash_update", "reset_lane_a_open",
                 "reset_lane_a_twice", "reset_lane_a_core"] + list(JOIN_DELAYS)
              + ["reset_sdram_counts", "reset_lane_a_flush", "reset_lane_a_drain", "reset_rx_then_tx",
-                "reset_rx_cut_request", "threshold_release", "threshold_step"]
+                "reset_rx_cut_request", "threshold_release", "threshold_step", "resend_timeout"]
              + list(COUNT_CASES))
     parser = argparse.ArgumentParser(description="Write the short case, the reset cases and the flash case")
     parser.add_argument("names", nargs="*", help=f"cases, all of {', '.join(names)} when none are given")

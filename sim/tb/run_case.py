@@ -114,6 +114,8 @@ def fault_lines(case: Path) -> list:
             lines.append((kind, -1, fault["word"], 0, fault["apart_us"], 0))
         elif kind == "ignored_credits":
             lines.append((kind, -1, fault["word"], 0, fault["resets"], 0))
+        elif kind == "resend_wait":
+            lines.append((kind, -1, fault["word"], 0, fault["timeout_ms"], 0))
         elif kind in CARD_FAULTS:
             lines.append((kind, -1, fault["word"], fault["length"], 0, 0))
         else:
@@ -137,6 +139,8 @@ def run_simulation(arguments, case: Path, out: Path) -> float:
         timeout += 400
     # Each threshold write may hold the stream for the testbench's XOFF bound
     timeout += 150 * sum(1 for line in fault_lines(case) if line[0] in THRESHOLD_FAULTS)
+    # The resend wait holds the end of the run for up to the timeout and 1 ms more
+    timeout += sum(1000 * (line[4] + 2) for line in fault_lines(case) if line[0] == "resend_wait")
     # The flash update takes about 2 ms of register traffic after its word
     if any(line[0] == "flash_update" for line in fault_lines(case)):
         timeout += 3000
@@ -445,6 +449,15 @@ DOMAIN_PORTS = {
            (r"\.mac\.arp_to_tx\.source_port", 1, True)],
 }
 WINDOW_NS = 100000
+def check_resend_wait(out: Path) -> list:
+    """The testbench checks the bounds, and the line shows that the resend was measured."""
+    found = re.search(r"tb: resend of slot (\d+) began (\d+) ns after the credit", (out / "sim.log").read_text())
+    if not found:
+        return ["sim.log has no resend after the partial credit"]
+    print(f"  resend of slot {found.group(1)} began {int(found.group(2)) / 1000:.1f} us after the partial credit")
+    return []
+
+
 def check_flash(out: Path) -> list:
     text = (out / "sim.log").read_text()
     if not re.search(r"^tb: flash update done", text, re.MULTILINE):
@@ -639,6 +652,8 @@ def main() -> int:
                     problems += check_lane_registers(arguments.out)
                 if any(line[0] == "flash_update" for line in lines):
                     problems += check_flash(arguments.out)
+                if any(line[0] == "resend_wait" for line in lines):
+                    problems += check_resend_wait(arguments.out)
             except (CaseError, DecodeError, ValueError, StopIteration, KeyError, OSError) as error:
                 problems.append(f"case check could not run: {error}")
     except CaseError as error:

@@ -1845,6 +1845,74 @@ module trc_top_tb;
         $display("tb: %s %0d held XOFF for at most %0d ns %t", name, value, longint'(longest / 1ns), $realtime);
     endtask
 
+    // ========================================================================
+    // Resend timeout
+    // ========================================================================
+    localparam logic [15:0] REG_RESEND_TIMEOUT = 16'h0034;
+    localparam logic [31:0] RESEND_RESET       = 32'd20;
+
+    // The resend datagram leaves within this time of the card's decision
+    localparam int RESEND_LATENCY_US = 50;
+
+    // Credits are held from the word on. Once two slots have arrived past
+    // the last credit, one credit acknowledges all but the last of them, and
+    // the resend of that slot must start between the timeout and 1 ms more
+    // after the credit reached the card.
+    task automatic resend_wait(input int word, input int timeout_ms);
+        logic [63:0] operations [$];
+        logic [31:0] values [$];
+        int unsigned acknowledged;
+        int          repeats;
+        realtime     credited_at, deadline, waited;
+
+        operations.push_back({OP_WRITE, 8'h00, REG_RESEND_TIMEOUT, 32'(timeout_ms)});
+        register_access(operations, values);
+
+        wait_word(word);
+        credits_held       = 1'b1;
+        host.auto_credit   = 1'b0;
+        host.resend_on_gap = 1'b0;
+        deadline = $realtime + 1ms;
+        while (host.next_sequence < host.credited_next + 2 && $realtime < deadline) #100ns;
+        if (host.next_sequence < host.credited_next + 2) begin
+            fail($sformatf("%0d slots past the last credit at word %0d, two are needed for the resend wait",
+                           host.next_sequence - host.credited_next, stream_word()));
+        end else begin
+            acknowledged = host.next_sequence - 1;
+            repeats      = host.log_repeats;
+            host.send_log_port(8'h11, host.session, acknowledged, acknowledged + 8, 32'h0);
+            credited_at        = host.sent_end;
+            host.credited_next = acknowledged;
+            $display("tb: credit to slot %0d of %0d received, RESEND_TIMEOUT %0d ms, at word %0d %t", acknowledged,
+                     host.next_sequence, timeout_ms, stream_word(), credited_at);
+
+            deadline = credited_at + (timeout_ms + 1) * 1ms + RESEND_LATENCY_US * 1us;
+            while (host.log_repeats == repeats && $realtime < deadline) #1us;
+            if (host.log_repeats == repeats) begin
+                fail($sformatf("no resend within %0d ms and %0d us of the credit", timeout_ms + 1,
+                               RESEND_LATENCY_US));
+            end else begin
+                waited = host.repeat_started - credited_at;
+                $display("tb: resend of slot %0d began %0d ns after the credit, window %0d to %0d ns %t",
+                         host.repeat_sequence, longint'(waited / 1ns), timeout_ms * 1000000,
+                         (timeout_ms + 1) * 1000000 + RESEND_LATENCY_US * 1000, host.repeat_started);
+                if (host.repeat_sequence != acknowledged)
+                    fail($sformatf("resend began at slot %0d, the credit acknowledged up to %0d",
+                                   host.repeat_sequence, acknowledged));
+                if (waited < timeout_ms * 1ms)
+                    fail($sformatf("resend %0d ns after the credit, below RESEND_TIMEOUT %0d ms",
+                                   longint'(waited / 1ns), timeout_ms));
+            end
+        end
+
+        operations.delete();
+        operations.push_back({OP_WRITE, 8'h00, REG_RESEND_TIMEOUT, RESEND_RESET});
+        register_access(operations, values);
+        host.resend_on_gap = 1'b1;
+        host.auto_credit   = 1'b1;
+        credits_held       = 1'b0;
+    endtask
+
     // A task variable that a wait expression reads gets static storage in
     // the Verilator build, shared by every forked fault, so no wait below
     // reads one.
@@ -1999,6 +2067,11 @@ module trc_top_tb;
             end
             host.auto_credit = 1'b1;
             credits_held     = 1'b0;
+
+        end else if (kind == "resend_wait") begin
+            counts_pending++;
+            resend_wait(word, first);
+            counts_pending--;
 
         end else if (kind == "slot_counts") begin
             wait_word(word);
