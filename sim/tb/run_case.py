@@ -39,7 +39,9 @@ SDRAM_TRIGGERS = ("control", "cut", "held", "credit")
 # its tail must close and leave well before it. The credit loss case drops
 # credit 5, which the host reaches within the run only at the shorter period.
 # The count cases close a partial slot after 10 us, so that the log goes quiet
-# soon after each group of events.
+# soon after each group of events. In the threshold step case the lane
+# sources halt at the first probe word after XOFF, the shortest halt allowed,
+# so that a capture that XOFF catches open stays open.
 CASE_SETTINGS = {
     "light_traffic": {"slot_timeout_us": 1000, "quiet_us": 2500},
     "halt": {"slot_timeout_us": 20},
@@ -47,6 +49,7 @@ CASE_SETTINGS = {
     "reset_core": {"slot_timeout_us": 5},
     "reset_lane_a_core": {"slot_timeout_us": 5},
     "credit_loss": {"credit_period_us": 50},
+    "threshold_step": {"halt_words": 0},
     "reset_sdram_credit": {"credit_period_us": 20},
     "reset_rx_cut_request": {"start_session": 0},
     "counts_rx_reset": {"slot_timeout_us": 10},
@@ -111,6 +114,8 @@ def fault_lines(case: Path) -> list:
             lines.append((kind, -1, fault["word"], 0, fault["apart_us"], 0))
         elif kind == "ignored_credits":
             lines.append((kind, -1, fault["word"], 0, fault["resets"], 0))
+        elif kind == "resend_wait":
+            lines.append((kind, -1, fault["word"], 0, fault["timeout_ms"], 0))
         elif kind in CARD_FAULTS:
             lines.append((kind, -1, fault["word"], fault["length"], 0, 0))
         else:
@@ -134,6 +139,8 @@ def run_simulation(arguments, case: Path, out: Path) -> float:
         timeout += 400
     # Each threshold write may hold the stream for the testbench's XOFF bound
     timeout += 150 * sum(1 for line in fault_lines(case) if line[0] in THRESHOLD_FAULTS)
+    # The resend wait holds the end of the run for up to the timeout and 1 ms more
+    timeout += sum(1000 * (line[4] + 2) for line in fault_lines(case) if line[0] == "resend_wait")
     # The flash update takes about 2 ms of register traffic after its word
     if any(line[0] == "flash_update" for line in fault_lines(case)):
         timeout += 3000
@@ -143,6 +150,8 @@ def run_simulation(arguments, case: Path, out: Path) -> float:
                 f"+credit_period_us={settings.get('credit_period_us', 100)}",
                 f"+pre={config['pre']}", f"+post={config['post']}",
                 f"+start_session={settings.get('start_session', 1)}"]
+    if "halt_words" in settings:
+        plusargs.append(f"+halt_words={settings['halt_words']}")
     if arguments.coverage:
         plusargs.append(f"+verilator+coverage+file+{Path(arguments.coverage).resolve()}")
 
@@ -440,6 +449,15 @@ DOMAIN_PORTS = {
            (r"\.mac\.arp_to_tx\.source_port", 1, True)],
 }
 WINDOW_NS = 100000
+def check_resend_wait(out: Path) -> list:
+    """The testbench checks the bounds, and the line shows that the resend was measured."""
+    found = re.search(r"tb: resend of slot (\d+) began (\d+) ns after the credit", (out / "sim.log").read_text())
+    if not found:
+        return ["sim.log has no resend after the partial credit"]
+    print(f"  resend of slot {found.group(1)} began {int(found.group(2)) / 1000:.1f} us after the partial credit")
+    return []
+
+
 def check_flash(out: Path) -> list:
     text = (out / "sim.log").read_text()
     if not re.search(r"^tb: flash update done", text, re.MULTILINE):
@@ -634,6 +652,8 @@ def main() -> int:
                     problems += check_lane_registers(arguments.out)
                 if any(line[0] == "flash_update" for line in lines):
                     problems += check_flash(arguments.out)
+                if any(line[0] == "resend_wait" for line in lines):
+                    problems += check_resend_wait(arguments.out)
             except (CaseError, DecodeError, ValueError, StopIteration, KeyError, OSError) as error:
                 problems.append(f"case check could not run: {error}")
     except CaseError as error:
