@@ -21,14 +21,16 @@ without data and has no data registers. A handshake built with
 Its source register follows the source while no request is out and the
 source side is up, so it takes the accepted word on the edge that raises the
 request and holds it until the request falls or through a reset of the
-source. The destination register loads in the first cycle that sees the
-request, so it can load only a word that the source accepted, also when the
-source resets alone (design review P32). A FIFO built with ``COMMIT`` shows
-its read side the words up to the last commit of its writer only, and an
-abort returns the write pointer to that commit. Its write pointer moves by a
-whole datagram at once, so it crosses in a handshake that repeats without
-pause (``commit_to_read``) in place of the Gray count. The methods of the
-specification are those of the TRC Mismatch Logger Specification, section 16.
+source. Its ready reads a registered inverse of the request (``idle``), so
+that it shares no LUT with the enable of that register. The destination
+register loads in the first cycle that sees the request, so it can load only
+a word that the source accepted, also when the source resets alone (design
+review P32). A FIFO built with ``COMMIT`` shows its read side the words up
+to the last commit of its writer only, and an abort returns the write
+pointer to that commit. Its write pointer moves by a whole datagram at once,
+so it crosses in a handshake that repeats without pause (``commit_to_read``)
+in place of the Gray count. The methods of the specification are those of
+the TRC Mismatch Logger Specification, section 16.
 
 ``scripts/check_crossings.py`` finds the crossings in a netlist that yosys
 writes after ``read_slang --keep-hierarchy``, ``hierarchy``, ``proc`` and

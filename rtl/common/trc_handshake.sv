@@ -47,7 +47,9 @@ module trc_handshake #(
     );
 
     // Source side
-    assign source_ready = source_rst_n && !request && !acknowledge_at_source;
+    logic idle;
+
+    assign source_ready = source_rst_n && idle && !acknowledge_at_source;
 
     if (SOURCE_SYNC_RESET) begin : source_sync_reset
         // The request is reset on the source clock, so the source takes no
@@ -76,7 +78,10 @@ module trc_handshake #(
     // crossing list shows its request and acknowledge alone.
     if (EVENT_ONLY) begin : no_data
         assign held = '0;
+        assign idle = !request;
     end else if (SOURCE_SYNC_RESET) begin : held_free
+        assign idle = !request;
+
         always_ff @(posedge source_clk) begin
             if (source_valid && source_ready) held <= source_data;
         end
@@ -89,7 +94,28 @@ module trc_handshake #(
         always_ff @(posedge source_clk) begin
             if (!request && source_rst_n) held <= source_data;
         end
+
+        // The ready reads idle, a registered inverse of the request, rather
+        // than the request itself. Synthesis otherwise shares the LUT of the
+        // load enable above with the ready, and that LUT is placed among the
+        // held data, far from the source logic that the ready drives.
+        always_ff @(posedge source_clk or negedge source_clr_n) begin
+            if (!source_clr_n) begin
+                idle <= 1'b1;
+            end else if (source_rst_n) begin
+                if (source_valid && source_ready) idle <= 1'b0;
+                else if (acknowledge_at_source)    idle <= 1'b1;
+            end
+        end
+
+`ifndef SYNTHESIS
+        always @(posedge source_clk)
+            if (source_rst_n && idle == request)
+                $error("trc_handshake: idle differs from the inverse of the request");
+`endif
     end else begin : held_clear
+        assign idle = !request;
+
         always_ff @(posedge source_clk or negedge source_clr_n) begin
             if (!source_clr_n)                                    held <= '0;
             else if (source_rst_n && source_valid && source_ready) held <= source_data;
