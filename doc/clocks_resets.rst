@@ -213,7 +213,9 @@ The transmitter of the MAC is the exception. Its clear
 at every edge. Its frame fields, card address and header checksum sums take
 that clear and no hold, which keeps the final stage off their enables
 (Transmit Field Enables Run Record). They are safe only while the clear
-falls with the hold.
+falls with the hold. The item port's ready and the fill registers behind it
+take their hold from a further sibling (``mac.item_port_stage``), which has
+few loads and is placed beside them (MAC Timing Restore Run Record).
 
 A reset that is a combination, a register or a synchronizer output, and the
 reset of the far side of a crossing, keep their own asynchronous clear, as
@@ -315,7 +317,8 @@ tx, rx       ``tx_rx_stage``      ``reply_to_tx_destination_stage``,
                                   ``destination_to_tx_destination_stage``
 tx, core     ``tx_core_stage``    ``address_to_tx_destination_stage``,
                                   ``response_fifo_read_stage``,
-                                  ``complete_to_tx_destination_stage``, ``transmit_stage``
+                                  ``complete_to_tx_destination_stage``, ``transmit_stage``,
+                                  ``item_port_stage``
 sdram, rx    ``sdram_rx_stage``   the clear stage
 ===========  ===================  ============================================================
 

@@ -165,7 +165,7 @@ module trc_mac (
     // Transmit side
     logic tx_rx_clr_n, reply_to_tx_destination_rst_n, arp_to_tx_destination_rst_n, destination_to_tx_destination_rst_n;
     logic tx_core_clr_n, address_to_tx_destination_rst_n, response_fifo_read_rst_n, complete_to_tx_destination_rst_n;
-    logic transmit_rst_n;
+    logic transmit_rst_n, item_port_rst_n;
 
     trc_reset_stage tx_rx_stage                         (.clk(tx_clk),    .clr_n(tx_rx_parent_n),    .rst_in_n(tx_rst_in_n),    .rst_n(tx_rx_clr_n));
     trc_reset_stage reply_to_tx_destination_stage       (.clk(tx_clk),    .clr_n(tx_rx_parent_n),    .rst_in_n(tx_rst_in_n),    .rst_n(reply_to_tx_destination_rst_n));
@@ -176,6 +176,7 @@ module trc_mac (
     trc_reset_stage response_fifo_read_stage            (.clk(tx_clk),    .clr_n(tx_core_parent_n),  .rst_in_n(tx_rst_in_n),    .rst_n(response_fifo_read_rst_n));
     trc_reset_stage complete_to_tx_destination_stage    (.clk(tx_clk),    .clr_n(tx_core_parent_n),  .rst_in_n(tx_rst_in_n),    .rst_n(complete_to_tx_destination_rst_n));
     trc_reset_stage transmit_stage                      (.clk(tx_clk),    .clr_n(tx_core_parent_n),  .rst_in_n(tx_rst_in_n),    .rst_n(transmit_rst_n));
+    trc_reset_stage item_port_stage                     (.clk(tx_clk),    .clr_n(tx_core_parent_n),  .rst_in_n(tx_rst_in_n),    .rst_n(item_port_rst_n));
 
     // SDRAM side
     logic sdram_rx_rst_n;
@@ -199,7 +200,7 @@ module trc_mac (
     always @(negedge tx_clk)
         if ({reply_to_tx_destination_rst_n, arp_to_tx_destination_rst_n, destination_to_tx_destination_rst_n} != {3{tx_rx_clr_n}}
             || {address_to_tx_destination_rst_n, response_fifo_read_rst_n, complete_to_tx_destination_rst_n,
-                transmit_rst_n} != {4{tx_core_clr_n}})
+                transmit_rst_n, item_port_rst_n} != {5{tx_core_clr_n}})
             $error("trc_mac: a transmit hold stage differs from its clear stage");
 `endif
 
@@ -547,6 +548,7 @@ module trc_mac (
         .tx_clk                  (tx_clk),
         .tx_clr_n                (tx_core_clr_n),
         .tx_rst_n                (transmit_rst_n),
+        .item_rst_n              (item_port_rst_n),
         .address_valid           (address_at_tx_valid),
         .address_data            (address_at_tx),
         .arp_valid               (arp_at_tx_valid),

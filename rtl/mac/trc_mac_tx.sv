@@ -9,6 +9,7 @@ module trc_mac_tx
     input  logic         tx_clk,
     input  logic         tx_clr_n,
     input  logic         tx_rst_n,
+    input  logic         item_rst_n,
 
     input  logic         address_valid,
     input  logic [79:0]  address_data,
@@ -64,11 +65,13 @@ module trc_mac_tx
 
     // The port's ready is registered ahead as fill_open, the inverse of
     // bank_full[fill_bank], so that the many enables behind the item port
-    // start at two flip-flops.
+    // start at two flip-flops. The fill registers take their hold from
+    // item_rst_n, a sibling of tx_rst_n with few loads, which is placed
+    // beside them.
     logic        fill_open, fill_done, fill_bank_next;
     logic [1:0]  bank_full_next;
 
-    assign item_ready = tx_rst_n && fill_open;
+    assign item_ready = item_rst_n && fill_open;
 
     // A slot's sequence goes to word 1 in place of the slot's own words 0
     // and 1, which the datagram header replaces. Status items carry nine
@@ -86,8 +89,8 @@ module trc_mac_tx
     end
 
     always_ff @(posedge tx_clk or negedge tx_clr_n) begin
-        if (!tx_clr_n)     fill_open <= 1'b1;
-        else if (tx_rst_n) fill_open <= !bank_full_next[fill_bank_next];
+        if (!tx_clr_n)       fill_open <= 1'b1;
+        else if (item_rst_n) fill_open <= !bank_full_next[fill_bank_next];
     end
 
 `ifndef SYNTHESIS
@@ -107,7 +110,7 @@ module trc_mac_tx
             fill_last     <= '0;
             bank_type     <= '{default: '0};
             bank_slot     <= '0;
-        end else if (tx_rst_n) begin
+        end else if (item_rst_n) begin
             if (free_bank) bank_full[send_bank] <= 1'b0;
 
             if (item_valid && item_ready) begin
@@ -223,10 +226,20 @@ module trc_mac_tx
     assign pending_session = pending_destination[111:96];
     assign current_session = current_destination[111:96];
 
+    // Item session, held with the fill registers
     always_ff @(posedge tx_clk or negedge tx_clr_n) begin
         if (!tx_clr_n) begin
-            session_load         <= '0;
-            item_session         <= '0;
+            session_load <= '0;
+            item_session <= '0;
+        end else if (item_rst_n) begin
+            for (int bank = 0; bank < 2; bank++)
+                session_load[bank] <= item_valid && item_ready && item_data[32] && fill_bank == 1'(bank);
+            if (item_valid && item_ready && item_data[32]) item_session <= item_data[15:0];
+        end
+    end
+
+    always_ff @(posedge tx_clk or negedge tx_clr_n) begin
+        if (!tx_clr_n) begin
             new_matches_item     <= 1'b0;
             pending_matches_item <= 1'b0;
             current_matches_item <= 1'b0;
@@ -236,12 +249,9 @@ module trc_mac_tx
             arrived              <= 1'b0;
             landed               <= 1'b0;
         end else if (tx_rst_n) begin
-            for (int bank = 0; bank < 2; bank++) begin
-                session_load[bank] <= item_valid && item_ready && item_data[32] && fill_bank == 1'(bank);
+            for (int bank = 0; bank < 2; bank++)
                 arrival_matches_bank[bank] <= destination_data[111:96]
                                               == (session_load[bank] ? item_session : bank_session[bank]);
-            end
-            if (item_valid && item_ready && item_data[32]) item_session <= item_data[15:0];
             new_matches_item     <= destination_data[111:96] == item_data[15:0];
             pending_matches_item <= pending_session == item_data[15:0];
             current_matches_item <= current_session == item_data[15:0];
