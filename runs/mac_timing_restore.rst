@@ -10,12 +10,13 @@ MAC Timing Restore Run Record
 1. Cause
 ========
 
-``make mac-timing`` passed at a69dfee (``tx_clk`` 181.65 MHz, ``rx_clk``
-197.82 MHz) and failed on seed 1 after the reset mends of dad8f60, at
-431b645, with ``tx_clk`` 156.27 MHz and ``rx_clk`` 161.79 MHz against the
-166.67 MHz target of ``rtl/mac/trc_mac_ooc.sdc``. Both critical paths pass
-a reset hold that also serves many other loads, so nextpnr placed it far
-from the logic on the path.
+``make mac-timing`` passed at a69dfee (``tx_clk`` 181.7 MHz, ``rx_clk``
+197.8 MHz, Threshold Limits and Domain Counts Record) and failed on seed 1
+after the reset mends of dad8f60, at 431b645, with ``tx_clk`` 156.27 MHz
+and ``rx_clk`` 161.79 MHz against the 166.67 MHz target of
+``rtl/mac/trc_mac_ooc.sdc``. Both critical paths pass a reset hold that
+also serves many other loads, so nextpnr placed it far from the logic on
+the path.
 
 The ``rx_clk`` path runs from the request of ``destination_to_tx`` to the
 enable of ``receive.destination_valid``. The reset mends added the source
