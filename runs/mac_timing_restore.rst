@@ -139,6 +139,10 @@ Command                                           Time       Result
 ``make sim-case CASE=top_short``                  3 min 14   pass
 ``make sim-case CASE=reset_rx``                   3 min 21   pass
 ``make sim-case CASE=reset_tx``                   3 min 34   pass
+``make sim-case CASE=session_restart``            4 min 28   pass
+``make sim-case CASE=reset_core``                 4 min 56   pass
+``make sim-case CASE=reset_sdram``                4 min 11   pass
+``make sim-case CASE=counts_credits_ignored``     4 min 5    pass
 ================================================  =========  ==============================================
 
 The item port opens in the first cycle after the transmit reset of
@@ -153,7 +157,7 @@ after each of the six transmit resets of ``counts_tx_reset``::
 No full-device place and route was run, so the routed figures of
 ``tx_clk`` and ``rx_clk`` on the committed seed and the routed crossing
 bounds are not known for this RTL. ``make sim-review`` was run only for the
-seven cases above, and the four-state run, the netlist smoke test, ``make
+eleven cases above, and the four-state run, the netlist smoke test, ``make
 check-netlist-crossings`` and ``make planted-faults`` were not run. No fault
 was planted in ``idle`` or ``item_port_stage`` to show that their checks
 stop the simulation. The ``idle`` check did stop ``tb_trc_mac`` at its first
