@@ -158,8 +158,12 @@ No full-device place and route was run, so the routed figures of
 ``tx_clk`` and ``rx_clk`` on the committed seed and the routed crossing
 bounds are not known for this RTL. ``make sim-review`` was run only for the
 eleven cases above, and the four-state run, the netlist smoke test, ``make
-check-netlist-crossings`` and ``make planted-faults`` were not run. No fault
-was planted in ``idle`` or ``item_port_stage`` to show that their checks
-stop the simulation. The ``idle`` check did stop ``tb_trc_mac`` at its first
-clock edge in a first version, which compared the flip-flops before their
-clear had been applied, so the check now waits for the source hold.
+check-netlist-crossings`` and ``make planted-faults`` were not run. The ``idle``
+check was seen to fail on a copy of ceea001 whose ``idle`` never returns to 1
+on the acknowledge, where ``make mac-test`` stops at its first crossing::
+
+    [180000] %Error: trc_handshake.sv:114: Assertion failed in tb_trc_mac.dut.address_to_tx.held_open:
+             trc_handshake: idle differs from the inverse of the request
+
+No fault was planted in ``item_port_stage``, whose compare with
+``tx_core_clr_n`` runs only in the top-level testbench.
