@@ -283,8 +283,10 @@ total                               --              273 ns   2.7 words
 
 The card takes 2.7 words and leaves about 29 words of the 32-word allowance.
 The spill level reaches the XOFF register through the same synchronizer
-within 4 core cycles. The 64-word halt is the emulator's figure and is not
-checked by the card.
+within 4 core cycles. The 64-word halt and the step of 8 probe words between
+lanes, from which the specification derives the threshold limits (sections
+3.4 and 11), are the emulator's assumed figures and are not checked by the
+card.
 
 8. Not Checked
 ==============
