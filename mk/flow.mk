@@ -7,8 +7,8 @@ FLOW        := $(BUILD)/flow
 FLOW_TOP    ?= trc_top
 FLOW_LPF    := constraints/trc_top.lpf
 FLOW_SEED   := $(shell cat flow/seed)
-# Seed 3 met every clock on the netlist of the reset mends, and seeds 4, 5
-# and 6 missed five, two and one (Fourteenth Full-Device Runs Record).
+# Seed 3 comes closest on the netlist of ceea001 and misses only rx_clk
+# (Fifteenth Full-Device Runs Record).
 FLOW_SEEDS  := 4 5 6
 
 # Placement regions, off until a floorplanned placement finishes in

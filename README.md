@@ -28,6 +28,8 @@ The device is the Lattice LFE5U-85F, speed grade 7, in the CABGA554 package.
 | `runs/release_1_0.rst` | the release 1.0 run: every check of `make release` with its result |
 | `runs/full_device_thirteenth.rst` | the routings of the lane and transmit enable changes and of the receive pin stage |
 | `runs/full_device_fourteenth.rst` | the reset mends, their cases, their layout and every release check run on it |
+| `runs/full_device_fifteenth.rst` | the step, resend and MAC timing mends, their cases, their layout and every release check run on it |
+| `runs/mac_timing_restore.rst` | the MAC's out-of-context paths after the reset mends and their fix |
 | `runs/threshold_limits_and_counts.rst` | the threshold limits and the counts kept across domain resets, unit by unit |
 
 ## Layout
@@ -65,7 +67,7 @@ fan-out check, the check that no final reset stage is a synchronous reset and
 the check that synthesis keeps every bit of each bounded clock crossing.
 From a clean clone with an empty HOME it took 23 minutes 17 seconds at
 7ed81a1 beside two rate runs and a four-state run, and 30 minutes 46 seconds
-at b7c645d with no other run on the host (open item 37), 24 minutes 34 seconds
+at b7c645d with no other run on the host (open item 36), 24 minutes 34 seconds
 at fe5897e beside six place-and-route runs and three simulations, and 10 to
 13 minutes on an earlier host. It needs yosys, nextpnr-ecp5,
 ecppack, ecpmulti, ecpunpack, Verilator and Icarus Verilog on the path, and
@@ -116,59 +118,55 @@ The figures below come from the commits named in each row and the command
 given. A figure marked "X on Y" was made on the change of commit X applied
 to commit Y, before it was merged with the other changes of the same day.
 The checks that ran again on the merged tree name the merged commit. The
-RTL of the current tree is that of dad8f60, with the reset mends below, and
-the committed seed is 3 since c9aa175.
-Seed 3 meets every clock, and seeds 4, 5 and 6 do not (open item 1).
+RTL of the current tree is that of ceea001, with the step, resend and MAC
+timing mends below, and the committed seed is 3. No seed meets every clock
+on its netlist (open item 1).
 
-### Reset mends and their layout
+### Step, resend and MAC timing mends and their layout
 
-Five defects were mended in one change, and the design was synthesized,
-placed and routed again. The MAC's kept log destination now survives a
-receive reset. Every crossing side of `trc_mac` closes as the far reset
-asserts, and the register unit drops a request cut by a receive reset
-whole. `RING_THRESHOLD` and `QUEUE_THRESHOLD` are stored at most at 705 and
-14. The receive, transmit and ignored-credit counts follow only the core
-reset. `flash_cs_n` is on AA2, the master SPI select ball. Each mend has a
-top-level case that fails on the RTL of a69dfee and passes on dad8f60, and
-the pin check fails on the old constraint file (Fourteenth Full-Device Runs
-Record, section 1). No ECO or metal change was made.
+Three defects were mended in one change, and the design was synthesized,
+placed and routed again. The specification now asks lanes to keep step
+within 8 probe words (section 3.4, an assumed figure), and derives the
+threshold limits from it (section 11), so `RING_THRESHOLD` is stored at
+most at 697 and `QUEUE_THRESHOLD` at 14. A resend comes at least
+`RESEND_TIMEOUT` and at most 1 ms more after its wait began (section
+10.3). The MAC meets its out-of-context target on seed 1 again. Each mend
+has a case that fails on the RTL of 431b645 and passes after it
+(`threshold_step`, `resend_timeout`, the spill manager and register unit
+testbenches, `make mac-timing`), as given in the Fifteenth Full-Device Runs
+Record, section 1. No ECO or metal change was made.
 
-`make release` ran at dad8f60 from a clean clone into an empty build folder,
-with seed 4 still committed, in 3 hours 6 minutes. Seed 3 met every clock, so it
-was committed at c9aa175, and the checks that read the committed seed's
-routing ran again there from another clean clone, with `make pnr pnr-seeds
-pnr-repeat check-routed-crossings check-io-registers bitstream
-flash-image`. The RTL and the flattened netlist are the same at both
-commits (sha256), and seed 3 repeated its release routing in all 1,066,859
-timed values. The results are shown below, at dad8f60 unless c9aa175 is
-named.
+`make release` ran at ceea001 from a clean clone into an empty build folder,
+with seed 3 committed, starting at 02:46 UTC on 2026-12-27. Seeds 1, 2, 7 and 8 were routed
+beside it on the same netlist. The results are shown below.
 
 | Check | Result | Time (s) | Figures |
 |---|---|---|---|
-| shared inputs | pass | 321 | netlists and flow stamps made once; 68,557 logic cells (81 percent), 57,306 flip-flops, 116 of 208 EBR |
-| `rate-runs` | pass | 11,155 | steady 6,000 of 6,000 events logged and matched, peak ring fill 19 slots; burst 120,000 of 120,000, peak fill 40,538 slots (41.51 MB) against 56 MB, no spill XOFF, 1,354.7 ms simulated in 10,367 s; XOFF run 2,400 of 2,400, spill XOFF raised 6 times, worst halt 55 words after XOFF against 64 |
-| `sim-four-state` | pass | 9,519 | Icarus build 3,594 s, run 5,924 s; 8 of 8 events in 5 log datagrams, 621,391 samples, none unknown |
-| `pnr` | FAIL at dad8f60, pass at c9aa175 | 2,020, 1,533 | seed 4 misses `core_clk` (58.8 MHz), `tx_clk` (116.7), `sdram_clk` (98.9), `lane_a_clk` (98.0) and `rx_clk` (112.9); seed 3 meets every clock: `core_clk` 79.3 MHz against 75, `tx_clk` 137.3 against 125, `sdram_clk` 105.3 against 100, `lane_a_clk` 109.8 and `lane_b_clk` 103.3 against 100, `rx_clk` 134.7 against 125, no hold violation |
-| `pnr-seeds` | FAIL | 1,998, 1,955 | at dad8f60 seed 3 passes, seed 5 misses `tx_clk` (107.2) and `rx_clk` (120.0) and seed 6 `tx_clk` (122.8); at c9aa175 seeds 4, 5 and 6 give the same summaries as at dad8f60 |
-| `sim-netlist` | pass | 2,736 | smoke case on the synthesized netlist, 16 of 16 events in 11 log datagrams |
-| `sim-coverage` | pass | 3,403 | 38 of 38 cases passed, line coverage 98.6 percent, 3,641 of 3,692 lines |
-| `sim-coverage-plant` | pass | 200 | the coverage target fails on the short case with a slot dropped, and names it |
-| `sim-review` | pass | 1,095 | 35 of 35 review and reset cases, among them the six new cases |
-| `lane-timing` | pass | 65 | `lane_clk` 156.2 to 164.2 MHz, seeds 1 to 4 |
-| `merge-timing` | FAIL | 3,756 | leaf 143.7, 142.1 and node 158.4, 147.9 MHz pass; the whole tree placed at estimates of 46.6 and 48.6 MHz and did not route within 3,600 s (open item 3) |
-| `timing-encoder` | pass | 83 | encoder 132.8, slot builder 116.2 MHz |
-| `spill-timing` | pass | 106 | spill manager `sdram_clk` 155.3, 153.9 and 157.5 MHz, seeds 1 to 3 |
-| `mac-timing` | FAIL | 113 | seed 1: `tx_clk` 156.3 and `rx_clk` 161.8 MHz against 166.67 (open item 36) |
-| `regs-timing` | pass | 88 | 105.9 MHz |
-| `pnr-repeat` | pass | 1,594, 1,636 | seed 4 at dad8f60, all 1,066,705 values equal; seed 3 at c9aa175, all 1,066,859 values equal |
-| `check-routed-crossings` | pass | 48, 63 | all 168 bounded crossings within their bounds on seed 4 at dad8f60 and seed 3 at c9aa175 |
-| `check-io-registers` | pass | 3, 4 | 92 pins, both seeds |
-| `flash-image` | pass | 58, 63 | update at 0x000000 and golden at 0x700100, every bad copy rejected, both seeds |
-| `bitstream` | pass | 4, 4 | 1,690,205 bytes from seed 4, 1,689,155 from seed 3 |
+| shared inputs | pass | 417 | netlists and flow stamps made once; 68,570 logic cells (81 percent), 57,313 flip-flops, 116 of 208 EBR |
+| `rate-runs` | running | -- | steady 6,000 of 6,000 events logged and matched, peak ring fill 19 slots, in 1,227 s; XOFF run 2,400 of 2,400, spill XOFF raised 6 times, worst halt 55 words after XOFF against 64, in 394 s; the burst had simulated 1,070 of 1,354.7 ms in 11,966 s and was still running when this was written |
+| `sim-four-state` | running | -- | Icarus build 3,792 s; at 400 us of 452 us, 548,882 samples, none unknown, 2 log datagrams, still running when this was written |
+| `pnr` | FAIL | 1,901 | seed 3 meets `core_clk` 75.7 MHz against 75, `tx_clk` 129.0 against 125, `sdram_clk` 114.9 against 100, `lane_a_clk` 102.1 and `lane_b_clk` 111.0 against 100, no hold violation, and misses `rx_clk`, 107.1 MHz against 125 |
+| `pnr-seeds` | FAIL | 4,939 | seed 5 misses `core_clk` (74.1), `tx_clk` (115.5), `lane_b_clk` (97.6) and `rx_clk` (121.2); seed 6 misses five clocks; seed 4 was stopped after 4,148 s with its routing diverging |
+| `sim-netlist` | pass | 2,928 | smoke case on the synthesized netlist, 16 of 16 events in 11 log datagrams |
+| `sim-coverage` | pass | 4,657 | 40 of 40 cases passed, line coverage 98.6 percent, 3,653 of 3,704 lines |
+| `sim-coverage-plant` | pass | 262 | the coverage target fails on the short case with a slot dropped, and names it |
+| `sim-review` | pass | 1,622 | 37 of 37 review and reset cases, among them `threshold_step` and `resend_timeout` |
+| `lane-timing` | pass | 45 | `lane_clk` 150.1 to 160.3 MHz, seeds 1 to 4 |
+| `merge-timing` | FAIL | 3,747 | leaf 143.7, 142.1 and node 158.4, 147.9 MHz pass; the whole tree placed at an estimate of 46.6 MHz and did not route within 3,600 s (open item 3) |
+| `timing-encoder` | pass | 55 | encoder 132.8, slot builder 116.2 MHz |
+| `spill-timing` | pass | 103 | spill manager `sdram_clk` 150.4, 147.3 and 144.9 MHz, seeds 1 to 3 |
+| `mac-timing` | pass | 111 | seed 1: `tx_clk` 181.16 and `rx_clk` 182.65 MHz against 166.67 |
+| `regs-timing` | pass | 54 | 106.2 MHz |
+| `pnr-repeat` | pass | 1,876 | seed 3, all 1,067,052 values equal |
+| `check-routed-crossings` | pass | 62 | all 168 bounded crossings within their bounds on seed 3 |
+| `check-io-registers` | pass | 5 | 92 pins |
+| `flash-image` | pass | 86 | update at 0x000000 and golden at 0x700100, every bad copy rejected |
+| `bitstream` | pass | 6 | 1,686,177 bytes from seed 3 |
 
-The bitstream and flash image of seed 3 at c9aa175 meet every clock. The
-out-of-context MAC run and the whole merge tree fail, and no seed but 3
-meets every clock (open items 1, 3 and 36).
+The bitstream and flash image of seed 3 miss `rx_clk` and are for
+bring-up only. Its worst `rx_clk` path runs through the load enable of the
+held data of the MAC's `reply_to_tx` handshake, 8.67 ns of route of 9.34
+ns (open item 1).
 
 ### Release 1.0
 
@@ -221,8 +219,8 @@ and the committed seed 4 came after it (93bf0f7) and are not in release
 | Merge leaf and node against 8330cb4 | node equal at every port while no join token enters and its children keep the link rules, for 48 cycles from reset (induction no longer closes); leaf equal up to its first join request, proved by induction of length 2 on lanes 0 and 23; a planted change in each caught; the check stopped at elaboration from 0549f75 to 18d878d, and the leaf of 18d878d fails it | `make merge-equivalence`, 6698f6e (RTL of 5675bbd), 23 minutes; the same results with the delayed bad-word count given to the reference leaf, fa02bf0 |
 | Merge node checks | release order, late head and the nibble-wise token raise as expected; two tokens at once stopped; a planted wrong raise caught | `make merge-node-checks`, 3cb397a, again on 5675bbd |
 | Top-level short case | 48 of 48 events logged and matched, every counter as expected; both corrupted logs rejected | `make sim-selfcheck`, 23a62e3 |
-| Top-level cases and coverage | 38 of 38 cases pass with line coverage within `make release` at dad8f60, among them the six cases of the reset mends; 32 of 32 within `make release` at 0db6087 | `make release`, dad8f60 and 0db6087 |
-| Line coverage of the RTL | 98.6 percent, 3,641 of 3,692 lines; lowest units `trc_lane_training` 92.8, `trc_stats` 95.1 and `trc_regs` 95.9 percent (98.7 percent at 49c20bd) | `make release`, dad8f60 |
+| Top-level cases and coverage | 40 of 40 cases pass with line coverage within `make release` at ceea001, among them `threshold_step` and `resend_timeout`; 38 of 38 at dad8f60 and 32 of 32 at 0db6087 | `make release`, ceea001, dad8f60 and 0db6087 |
+| Line coverage of the RTL | 98.6 percent, 3,653 of 3,704 lines; lowest units `trc_lane_training` 92.8, `trc_stats` 95.1 and `trc_regs` 95.9 percent (98.6 percent at dad8f60) | `make release`, ceea001 |
 | Reset cases at each port's own release | the six reset cases pass; no port of the reset domain is ready in the cycle before its own final stage releases, and those that must accept at once are ready in the cycle after it; a planted ready that ignores its stage fails `reset_core` | `make sim-case-reset_*`, 8e804fb on f194fe7 |
 | XOFF across a side reset | held through the reset with the link clock present in 461 of 461 samples of each lane reset case; held across four side releases at five clock phases (`make test-xoff`), which the driver of 8e804fb fails | `make test-xoff`, 3cb397a |
 | Review and reset cases on the split reset | 26 of 26 pass, the twelve review cases and the fourteen reset cases, with every first-cycle port check, no stage falling without its clear, no lane reset released before its edge clock restart, no FIFO row offered between a flush and its drop done, and seen equal to logged, lost and discarded on every lane; among them `stop_core_reset`, a core reset during a link clock B stop, whose lane counters a branch with lane counters kept through the stop failed with 64 phantom counts, `reset_lane_a_open` with open captures drained and a retraining lane that rejoins (lane 7 fails on e9321fa), and `reset_lane_a_twice` (fails on bed2a17); 13 minutes | `make -j6 sim-review`, 77651be (RTL of fe9b77a); e8ce749 in 17 minutes with `-j5` |
@@ -266,52 +264,55 @@ and the committed seed 4 came after it (93bf0f7) and are not in release
 | Netlist smoke test | the netlist of dad8f60 within `make release`: 16 of 16 events, build 2,276 s, run 459 s; smoke case on the synthesized netlist of 49c20bd, 16 of 16 events logged in 11 log datagrams, seen equal to logged, lost and discarded on every lane, PASS at 979.7 us after a Verilator build of 1,999 s, and again within `make release` at 0db6087 after a build of 1,526 s; earlier passes on the netlists of fa02bf0, the area changes (d63bb14), 8b09747 and 337e983; the netlist of 166046b failed with four domain reset names left undriven by synthesis (`runs/netlist_reset_names.rst`) | `make release`, dad8f60; `make sim-netlist`, 49c20bd |
 | Crossing bits after synthesis | all bits of the 144 bounded crossings kept in the flattened netlist; the netlist of 5b6c89e fails on the same 50 crossings that the routed check of seed 5 at de56309 found incomplete, each missing bit named; a clean case with one synchronizer bit removed fails (`runs/routed_crossing_bits.rst`) | `make synth check-netlist-crossings check-routed-crossings-case`, 8cbf34d |
 | Crossing bounds by instance | the 24 lane counter crossings (`registers.counts_to_core`, 28 bits each) and the written count bounded at one core period, 168 bounded crossings with 3,300 bits against 144 with 2,628, every bit kept in the flattened netlist; the old bound table fails on `*lane_sync*`, which matches no instance, and so does the `unmatched_bound` case; the routed check, run by hand on a report made from the flattened netlist's flip-flop names with no routing, finds all 168 and fails on a counter bus of lane 7 or a written count of lane 15 at 21 ns and on a counter bus with one bit removed, where the old list passes the first two | `make check-netlist-crossings check-routed-crossings-case`, 5ec8063 |
-| Review and reset cases on the current RTL | 35 of 35 pass within `make release`, the 29 before and the six cases of the reset mends, in 1,095 s; 29 of 29 at a69dfee in 47 minutes beside whole-design synthesis | `make release`, dad8f60; `make -j2 sim-review`, a69dfee (RTL of 472c9ec) |
+| Review and reset cases on the current RTL | 37 of 37 pass within `make release`, the 35 before and `threshold_step` and `resend_timeout`, in 1,622 s; 35 of 35 at dad8f60 | `make release`, ceea001 and dad8f60 |
+| Step and resend mends at the pins | `threshold_step` (ring stage) and `resend_timeout` fail on the RTL of 431b645 with the testbench of ceea001 and pass on 983787f; the spill manager testbench finds 8 resends below the timeout on 431b645 and none after; the register testbench expects 697 (Fifteenth Full-Device Runs Record, section 1) | `make sim-case CASE=<name>`, `make spill-test mac-test`, 983787f and 431b645 |
 | Reset mends at the pins | `reset_rx_then_tx`, `reset_rx_cut_request`, `threshold_release`, `counts_rx_reset`, `counts_tx_reset` and `counts_credits_ignored` each fail on the RTL of a69dfee with the testbench of dad8f60 and pass on dad8f60, as do `reset_rx`, `reset_tx`, `smoke`, `halt` and `reset_sdram_counts` (Fourteenth Full-Device Runs Record, section 1) | `make sim-case CASE=<name>`, dad8f60 and a69dfee |
-| Test command on the reset mends | `make -j3 test` passes in 35 minutes 40 seconds beside `make release` | `make -j3 test`, dad8f60 |
-| Full-device routing of the reset mends | the flattened netlist of dad8f60, 68,557 logic cells (81 percent), routed on seeds 3 to 6 with no hold violation in 809 to 1,007 s of router2; seed 3 meets every clock and is committed (open item 1); seed 3 routed again from another clean clone at c9aa175 gives the same placement checksum (0x47bac6b3) and a timing report equal in all 1,066,859 values | `make release`, dad8f60; `make pnr`, c9aa175 |
-| Routed checks of the committed seed 3 | all 168 bounded crossings within their bounds; 92 timed pins with their register at the pin; bitstream of 1,689,155 bytes; flash image set with update at 0x000000 and golden at 0x700100, every bad copy rejected; the same checks pass on seed 4 at dad8f60 | `make check-routed-crossings check-io-registers bitstream flash-image`, c9aa175 and dad8f60 |
+| Test command on the step and resend mends | `make -j3 test` passes at ceea001 from a clean clone with an empty HOME beside `make release`, at its third start in the same build folder: the first stopped when the baseline `lane-test` of `make planted-faults` passed its 1,800 s limit, the second when `test_stalled_host_answers_every_status` saw no status datagram in its 100 ms stall, which passes alone in 1.3 s (open item 46); the third, which ran every target not yet passed, took 1,887 s | `make -j3 test`, ceea001 |
+| Routed checks of seed 3 at ceea001 | all 168 bounded crossings within their bounds; 92 timed pins with their register at the pin; bitstream of 1,686,177 bytes; flash image set with update at 0x000000 and golden at 0x700100, every bad copy rejected; seed 3 routed a second time equal in all 1,067,052 values | `make release`, ceea001 |
 | Coverage target on a failed case | the short case with a slot dropped from its log writes its data and covers 93.1 percent of the lines, above the target, and the target fails with `coverage: case top_short failed` on the decoder's sequence gap; 3 minutes 15 seconds after the coverage build | `make sim-coverage-plant`, f18e47e |
 | Lane tap report | the tap read in `LANE_STATE` bits 11:5 equals the tap chosen by training in the 45 lane runs and for lane 3 in `register_side_stop` (tap 49); a slice that reports the tap one higher fails both | `make lane-test`, `make sim-case CASE=register_side_stop`, 24e1fc9 |
 | Pin check | 113 ports on 113 balls, 12 broken files rejected; each flash port on the ball of its configuration function, `flash_cs_n` on AA2 (CSSPIN); the constraint file of a69dfee fails with `wrong-function` on AB2 (SN/CSN) | `make check-pins`, ab06f49 |
-| Clean-checkout test command | passed in 23 minutes 17 seconds (1,397 s) from a clean clone with an empty HOME at 7ed81a1 beside two rate runs and a four-state run; 30 minutes 46 seconds at b7c645d with no other run on the host; 24 minutes 34 seconds at fe5897e beside six place-and-route runs and three simulations, 13 minutes 10 seconds at 60a3475, 10 minutes 50 seconds at 9d50daf (open item 37) | `.ci/run`, 7ed81a1, b7c645d and fe5897e |
+| Clean-checkout test command | passed in 23 minutes 17 seconds (1,397 s) from a clean clone with an empty HOME at 7ed81a1 beside two rate runs and a four-state run; 30 minutes 46 seconds at b7c645d with no other run on the host; 24 minutes 34 seconds at fe5897e beside six place-and-route runs and three simulations, 13 minutes 10 seconds at 60a3475, 10 minutes 50 seconds at 9d50daf (open item 36) | `.ci/run`, 7ed81a1, b7c645d and fe5897e |
 
 The out-of-context timing of the units is shown below. Each unit is held a
 third above its clock.
 
 | Unit | Clock, target | Achieved | Command, commit |
 |---|---|---|---|
-| Lane | `lane_clk` 133 MHz | 156.2, 157.0, 164.2 and 158.1 MHz, seeds 1 to 4, at 45e8f54 with the enable change; 164.5, 158.0, 157.0 and 165.3 MHz at 2a41578, with the ring block RAMs as primitives (147.0 to 134.7 MHz at 8c0c5d1, 145.7 to 159.1 MHz at fa02bf0) | `make lane-timing`, 45e8f54 and 2a41578 |
+| Lane | `lane_clk` 133 MHz | 150.1, 154.1, 154.3 and 160.3 MHz, seeds 1 to 4, at ceea001; 156.2, 157.0, 164.2 and 158.1 MHz at 45e8f54 with the enable change; 164.5, 158.0, 157.0 and 165.3 MHz at 2a41578, with the ring block RAMs as primitives (147.0 to 134.7 MHz at 8c0c5d1, 145.7 to 159.1 MHz at fa02bf0) | `make lane-timing`, ceea001 within `make release`, 45e8f54 and 2a41578 |
 | Lane | `core_clk` 100 MHz | 151.0, 149.9, 149.9 and 147.3 MHz (149.1 to 153.9 MHz at fa02bf0) | the same runs |
 | Leaf | `core_clk` 100 MHz | 143.7, 142.1 MHz (141.9, 152.2 MHz at fa02bf0) | `make merge-timing`, 218eb30 |
 | Node | `core_clk` 100 MHz | 158.4, 147.9 MHz | `make merge-timing`, fa02bf0 |
 | Encoder, slot builder | `core_clk` 100 MHz | 132.8, 116.2 MHz, seed 1 (124.4 to 127.5, 113.7 to 117.1 MHz at 88e5066) | `make timing-encoder`, 5d39899 |
 | SDRAM controller | `sdram_clk` 133 MHz | 159.7, 153.1, 171.3 MHz, seeds 1 to 3 | `make spill-timing`, fa02bf0 |
-| Spill manager | `sdram_clk` 133 MHz, `tx_clk` 166 MHz, `core_clk` 100 MHz | `sdram_clk` 155.3, 153.9 and 157.5 MHz, seeds 1 to 3, at dad8f60; 158.5 to 165.3, 208.4 to 218.0, 144.3 to 156.3 MHz, seeds 1 to 3 (Spill Manager Paths Run Record) | `make spill-timing`, dad8f60 within `make release`; `make spill-timing`, d979660 |
-| MAC | `tx_clk`, `rx_clk` 166 MHz | `tx_clk` 156.3 and `rx_clk` 161.8 MHz on seed 1, which fails, 169.1 and 173.3 on seed 2, 178.8 and 185.7 on seed 3 at dad8f60 (open item 36); 177.1 to 185.7, 177.5 to 197.8 MHz, seeds 1 to 3, with the transmit field change at aaa4cdf (`runs/transmit_field_enables.rst`); 175.1 to 181.8, 186.2 to 197.2 MHz at bb98215, with the shared FIFO of the spill change (180.6 to 191.9, 190.1 to 197.6 MHz at 2f67215 without it) | `make mac-timing`, dad8f60 within `make release`; `make mac-seeds`, aacd0d0; `make mac-timing mac-seeds`, aaa4cdf and bb98215 |
-| Register unit | `core_clk` 100 MHz | 105.9, 103.3 and 104.5 MHz, seeds 1 to 3, at dad8f60; 102.8, 104.2 and 103.9 MHz routed, seeds 1 to 3 (105.2 MHz at fa02bf0, 111.4 to 112.0 MHz at b4f8376 on f194fe7); the limit is the counter RAM's output into the statistics delta | `make regs-timing mac-seeds`, dad8f60 and aacd0d0; `make regs-timing`, ca924b0 |
+| Spill manager | `sdram_clk` 133 MHz, `tx_clk` 166 MHz, `core_clk` 100 MHz | `sdram_clk` 150.4, 147.3 and 144.9 MHz, seeds 1 to 3, at ceea001 (155.3, 153.9 and 157.5 MHz at dad8f60); 158.5 to 165.3, 208.4 to 218.0, 144.3 to 156.3 MHz, seeds 1 to 3 (Spill Manager Paths Run Record) | `make spill-timing`, ceea001 and dad8f60 within `make release`; `make spill-timing`, d979660 |
+| MAC | `tx_clk`, `rx_clk` 166 MHz | `tx_clk` 181.2 and `rx_clk` 182.7 MHz on seed 1, 169.4 and 189.0 on seed 2, 190.7 and 184.6 on seed 3, at 7d969b8 (156.3 and 161.8 MHz on seed 1 at dad8f60, `runs/mac_timing_restore.rst`); 177.1 to 185.7, 177.5 to 197.8 MHz, seeds 1 to 3, with the transmit field change at aaa4cdf | `make mac-timing`, ceea001 within `make release`; `make mac-seeds`, 7d969b8; `make mac-timing mac-seeds`, aaa4cdf |
+| Register unit | `core_clk` 100 MHz | 106.2 MHz, seed 1, at ceea001; 105.9, 103.3 and 104.5 MHz, seeds 1 to 3, at dad8f60; 102.8, 104.2 and 103.9 MHz routed, seeds 1 to 3 (105.2 MHz at fa02bf0, 111.4 to 112.0 MHz at b4f8376 on f194fe7); the limit is the counter RAM's output into the statistics delta | `make regs-timing`, ceea001 within `make release`; `make regs-timing mac-seeds`, dad8f60 and aacd0d0; `make regs-timing`, ca924b0 |
 
 ### Open
 
 The known issues are listed below. Each stays listed until it is closed by a
 run.
 
-1. Only seed 3 of the four seeds meets every clock on the netlist of
-    dad8f60 (68,557 cells, 81 percent). Its margins are 3.3 percent on
-    `lane_b_clk` (103.3 MHz), 5.3 percent on `sdram_clk` and 5.7 percent on
-    `core_clk` (79.3 MHz), whose worst path runs 12.61 ns from the output of
-    the request FIFO's block RAM, read without its output register, through
-    the register unit to `regs.held_place`, 10.30 ns of it route. Seed 4
-    misses five clocks, `core_clk` at 58.8 MHz on 17.0 ns from the same block
-    RAM to the response FIFO's input, seed 5 misses `tx_clk` (107.2 MHz) and
-    `rx_clk` (120.0), and seed 6 `tx_clk` (122.8). Every netlist change moves
-    every placement, and the figures of one seed move by up to a third with
-    it, so an RTL change can lose seed 3, and no second seed meets every clock.
-    Registers that split a lane's enables or the leaf links left most seeds
-    unroutable at 82 percent fill (Eleventh Full-Device Runs Record, section
-    4), and the placement regions of `flow/floorplan.py` stayed in
-    legalization for 49 minutes at this fill (Twelfth Full-Device Runs Record,
-    section 3), so routability at this fill limits every further register.
+1. No seed meets every clock on the netlist of ceea001 (68,570 cells, 81
+    percent). Seed 3, which is committed, misses only `rx_clk`, 107.1 MHz
+    against 125, on the load enable of the held data of the MAC's
+    `reply_to_tx` handshake (`!request && source_rst_n`), 8.67 ns of route of
+    9.34 ns, because the held word is placed beside the transmit logic that
+    reads it. Seed 2 misses `rx_clk` on the same enable of `arp_to_tx`, and
+    `core_clk`, `sdram_clk` and `lane_a_clk` besides. Seeds 5, 6, 7 and 8
+    miss four to six clocks each, and seeds 1 and 4 were stopped while their
+    routing diverged. The worst `core_clk` path of seeds 3 and 5 runs from
+    the lane freeze of side A to the enable of a lane's `holding` register,
+    with 11.7 and 12.0 ns of route (Fifteenth Full-Device Runs Record,
+    section 3). Seed 3 met every clock on
+    the netlist of dad8f60, and every netlist change moves every placement,
+    so the figures of one seed move by up to a third with it. Registers that
+    split a lane's enables or the leaf links left most seeds unroutable at 82
+    percent fill (Eleventh Full-Device Runs Record, section 4), and the
+    placement regions of `flow/floorplan.py` stayed in legalization for 49
+    minutes at this fill (Twelfth Full-Device Runs Record, section 3), so
+    routability at this fill limits every further register.
 2. The design is above the requirement's estimate of 48,550 LUTs. It
     packs to 68,557 of 83,640 logic cells, 81 percent, with 57,306
     flip-flops and 116 of 208 EBR at dad8f60, to 68,487 at 472c9ec, and to
@@ -444,9 +445,10 @@ run.
     carried out twice (which matters for `FLASH_CONTROL` and `RELOAD`), and
     `lanes` reads and writes `LANE_ENABLE` in two requests.
 18. In the flash image set golden and update are the same design, built
-    from the routed design of seed 3 at c9aa175, which meets every clock. `ecpmulti` cannot build the layout of specification section
-    14 by itself, so the flow writes the
-    jump table (`runs/flash_image_assembly.rst`). The CRC rule of the check
+    from the routed design of seed 3 at ceea001, which misses `rx_clk`
+    (item 1). `ecpmulti` cannot build the layout of specification section 14
+    by itself, so the flow writes the jump table
+    (`runs/flash_image_assembly.rst`). The CRC rule of the check
     was worked out from `ecppack` output, and nothing was loaded into a
     device.
 19. Specification section 15 says both that a crossing port accepts nothing
@@ -536,30 +538,12 @@ run.
     `trc_mac_tx` whose card address loads without `address_seen` passes
     `make mac-test`, because no frame of the testbench is sent before the
     address crossing delivers.
-36. `make mac-timing` fails at dad8f60. The MAC alone reaches `tx_clk`
-    156.3 MHz and `rx_clk` 161.8 MHz on seed 1 against the 166.67 MHz aim,
-    and 169.1 and 173.3 MHz on seed 2 and 178.8 and 185.7 MHz on seed 3
-    (`make mac-seeds`, aacd0d0). The `tx_clk` path of seed 1 runs from
-    `transmit_stage` through `item_ready`, `item_valid` and `fill_bank` to
-    the enable of `promote`, 5.11 ns of its 6.40 ns route, as it did before
-    the reset mends on seed 2 of their change alone (164.3 MHz). The `rx_clk`
-    path runs from the request of `destination_to_tx` through the gate of
-    the kept destination, which waits for `destination_open`, to a clock
-    enable, 4.89 ns of 6.18 ns route. On the full device seed 3 meets both
-    clocks (137.3 and 134.7 MHz).
-37. `.ci/run` took 1,397 s from a clean clone at 7ed81a1 beside two rate
+36. `.ci/run` took 1,397 s from a clean clone at 7ed81a1 beside two rate
     runs and a four-state run, and 1,846 s at b7c645d with no other run on
     the host, above the twenty minutes that CI aims at, against 650 to 790
     s on an earlier host. The time of each stage was not measured, so the
     cause is not known.
-38. The limits of `RING_THRESHOLD` (705) and `QUEUE_THRESHOLD` (14) assume
-    that every lane delivers the records of one cycle together. A lane that
-    lags the others by a word or more can keep one more blocked record, or
-    a closed and blocked record with fewer free ring words, and the lane
-    format does not bound that lag, so with skew the largest values could
-    still hold XOFF. The reset values of 96 and 13 keep a margin, and
-    `threshold_release` writes one record at a time.
-39. Since dad8f60 a far reset clears the near side of each `trc_mac`
+37. Since dad8f60 a far reset clears the near side of each `trc_mac`
     crossing asynchronously, so a valid or ready that it clears can meet a
     setup window in logic that is not reset with it. The register unit
     recovers by aborting and taking back the response. The other cases are
@@ -567,22 +551,22 @@ run.
     a run. The side that reset alone still opens up to three far cycles
     before the other (item 19), and only the kept destination's offer waits
     for it.
-40. The operations of a register request cut by a receive reset that ran
+38. The operations of a register request cut by a receive reset that ran
     before the cut stay done and get no response, so the host's retry
     carries out a write a second time (item 17).
-41. `response_sent_count` of `trc_mac_tx` still restarts with a transmit
+39. `response_sent_count` of `trc_mac_tx` still restarts with a transmit
     reset. It feeds no counter, only the `RELOAD` wait of `trc_regs`, and no
     case resets the transmit path while a `RELOAD` waits.
-42. The SDRAM read-to-write turnaround, the SDRAM's release of the data bus
+40. The SDRAM read-to-write turnaround, the SDRAM's release of the data bus
     against the first write word, is in no interface budget
     (`doc/io_timing.rst`).
-43. The receive path has no upper frame length, so a frame of 1,600 bytes
+41. The receive path has no upper frame length, so a frame of 1,600 bytes
     that starts with a valid datagram is taken (specification section 10.1).
-44. `tests/cases/flash_update` is not what `sim/tb/make_cases.py` writes
+42. `tests/cases/flash_update` is not what `sim/tb/make_cases.py` writes
     today. Its `config.json` has no preamble entry and its lane files keep
     the opening preamble, from an earlier generator, and the case passes as
     it is.
-45. Of the cases of the reset mends, `reset_rx_cut_request` hits its window
+43. Of the cases of the reset mends, `reset_rx_cut_request` hits its window
     only while the RXC monitor and the receive pipeline keep their present
     timing, and fails rather than passes when no step lands 60 to 150 ns
     after RXC returns. Its register check reads the registers only after each
@@ -590,3 +574,25 @@ run.
     `threshold_release` tests one record at a time and no queue threshold
     between 15 and 31, and the two `counts_tx_reset` rounds with the writes
     3 us apart also pass on the RTL before the mend.
+44. The threshold limits rest on the lane step of 8 probe words of
+    specification section 3.4, an assumed figure like the 64-word halt, which
+    the card does not check. A lane that lags further can hold XOFF for good
+    at the limits, and at the reset values once it lags by more than 12
+    probe words in the queue or 609 in the ring. The 32-record lane queue
+    sets the step, because every 4 probe words more take one place off the
+    queue limit, so a wider step needs a deeper queue. `threshold_step` tries
+    one lane pair at the whole step for each threshold, and its queue stage
+    also passes on the RTL before the mend, since the queue limit did not
+    change.
+45. `resend_timeout` tries only a timeout of 1 ms after one credit, and the
+    spill manager testbench tries 0, 1 and 3 at several tick phases. The
+    status interval still counts a free-running microsecond, so the first
+    status datagram of a wait can come up to 1 us early (specification
+    section 10.3). No fault was planted in `mac.item_port_stage`, whose
+    compare with `tx_core_clr_n` runs only in the top-level testbench.
+46. Two checks of `make test` depend on the host's load. Beside `make
+    release` at ceea001 the baseline `lane-test` of `make planted-faults` ran
+    past its 1,800 s limit, and `test_stalled_host_answers_every_status`,
+    whose model of the card runs in a thread of the test, saw no status
+    datagram in its 100 ms stall. Both passed when run again, so CI on a
+    loaded host can fail without a fault of the design.
