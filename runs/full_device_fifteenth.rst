@@ -90,9 +90,8 @@ rate-runs                  running  --        steady: 6,000 of 6,000 events logg
                                               times, worst halt 55 words against 64, 394 s;
                                               burst: at 1,070 of 1,354.7 ms after 11,966 s,
                                               still running when this was written
-sim-four-state             running  --        Icarus build 3,792 s; at 400 of 452 us, 548,882
-                                              samples, none unknown, still running when this
-                                              was written
+sim-four-state             pass     13,011    Icarus build 3,792 s, run 9,219 s; 8 of 8
+                                              events, 621,391 samples, none unknown
 pnr                        FAIL     1,901     seed 3 misses only ``rx_clk``, 107.1 MHz against 125
                                               (section 3)
 pnr-seeds                  FAIL     4,939     seeds 5 and 6 miss four and five clocks, seed 4 was

@@ -144,7 +144,7 @@ beside it on the same netlist. The results are shown below.
 |---|---|---|---|
 | shared inputs | pass | 417 | netlists and flow stamps made once; 68,570 logic cells (81 percent), 57,313 flip-flops, 116 of 208 EBR |
 | `rate-runs` | running | -- | steady 6,000 of 6,000 events logged and matched, peak ring fill 19 slots, in 1,227 s; XOFF run 2,400 of 2,400, spill XOFF raised 6 times, worst halt 55 words after XOFF against 64, in 394 s; the burst had simulated 1,070 of 1,354.7 ms in 11,966 s and was still running when this was written |
-| `sim-four-state` | running | -- | Icarus build 3,792 s; at 400 us of 452 us, 548,882 samples, none unknown, 2 log datagrams, still running when this was written |
+| `sim-four-state` | pass | 13,011 | Icarus build 3,792 s, run 9,219 s; 8 of 8 events in 5 log datagrams, 621,391 samples, none unknown |
 | `pnr` | FAIL | 1,901 | seed 3 meets `core_clk` 75.7 MHz against 75, `tx_clk` 129.0 against 125, `sdram_clk` 114.9 against 100, `lane_a_clk` 102.1 and `lane_b_clk` 111.0 against 100, no hold violation, and misses `rx_clk`, 107.1 MHz against 125 |
 | `pnr-seeds` | FAIL | 4,939 | seed 5 misses `core_clk` (74.1), `tx_clk` (115.5), `lane_b_clk` (97.6) and `rx_clk` (121.2); seed 6 misses five clocks; seed 4 was stopped after 4,148 s with its routing diverging |
 | `sim-netlist` | pass | 2,928 | smoke case on the synthesized netlist, 16 of 16 events in 11 log datagrams |
@@ -348,10 +348,11 @@ run.
     pass stage yet, so the pipeline model has not been run with a deeper
     stage count.
 4. The four-state run of the netlist (`make sim-four-state`) passes on
-    the netlist of dad8f60 within `make release`: 8 of 8 events logged in 5
-    log datagrams, 621,391 samples of the control outputs from 8.1 to 451.7
-    us, none unknown, after an Icarus build of 3,594 s and a run of 5,924 s,
-    against the run's limit of 14,400 s (`FOUR_STATE_S`). It
+    the netlist of ceea001 within `make release`: 8 of 8 events logged in 5
+    log datagrams, 621,391 samples of the control outputs up to 451.7 us,
+    none unknown, after an Icarus build of 3,792 s and a run of 9,219 s
+    beside the other release checks, against the run's limit of 14,400 s
+    (`FOUR_STATE_S`). It
     shows less than its name suggests. Every flip-flop starts at its
     REGSET value, because configuration loads that value into every
     TRELLIS_FF whatever its GSR parameter, and the design has no GSR
