@@ -272,7 +272,7 @@ and the committed seed 4 came after it (93bf0f7) and are not in release
 | Coverage target on a failed case | the short case with a slot dropped from its log writes its data and covers 93.1 percent of the lines, above the target, and the target fails with `coverage: case top_short failed` on the decoder's sequence gap; 3 minutes 15 seconds after the coverage build | `make sim-coverage-plant`, f18e47e |
 | Lane tap report | the tap read in `LANE_STATE` bits 11:5 equals the tap chosen by training in the 45 lane runs and for lane 3 in `register_side_stop` (tap 49); a slice that reports the tap one higher fails both | `make lane-test`, `make sim-case CASE=register_side_stop`, 24e1fc9 |
 | Pin check | 113 ports on 113 balls, 12 broken files rejected; each flash port on the ball of its configuration function, `flash_cs_n` on AA2 (CSSPIN); the constraint file of a69dfee fails with `wrong-function` on AB2 (SN/CSN) | `make check-pins`, ab06f49 |
-| Clean-checkout test command | passed in 23 minutes 17 seconds (1,397 s) from a clean clone with an empty HOME at 7ed81a1 beside two rate runs and a four-state run; 30 minutes 46 seconds at b7c645d with no other run on the host; 24 minutes 34 seconds at fe5897e beside six place-and-route runs and three simulations, 13 minutes 10 seconds at 60a3475, 10 minutes 50 seconds at 9d50daf (open item 36) | `.ci/run`, 7ed81a1, b7c645d and fe5897e |
+| Clean-checkout test command | passed in 38 minutes 10 seconds (2,290 s) from a clean clone with an empty HOME at 87f4673 beside the burst rate run, niced; 23 minutes 17 seconds (1,397 s) at 7ed81a1 beside two rate runs and a four-state run; 30 minutes 46 seconds at b7c645d with no other run on the host; 24 minutes 34 seconds at fe5897e beside six place-and-route runs and three simulations, 13 minutes 10 seconds at 60a3475, 10 minutes 50 seconds at 9d50daf (open item 36) | `.ci/run`, 87f4673, 7ed81a1, b7c645d and fe5897e |
 
 The out-of-context timing of the units is shown below. Each unit is held a
 third above its clock.
@@ -539,9 +539,9 @@ run.
     `trc_mac_tx` whose card address loads without `address_seen` passes
     `make mac-test`, because no frame of the testbench is sent before the
     address crossing delivers.
-36. `.ci/run` took 1,397 s from a clean clone at 7ed81a1 beside two rate
-    runs and a four-state run, and 1,846 s at b7c645d with no other run on
-    the host, above the twenty minutes that CI aims at, against 650 to 790
+36. `.ci/run` took 2,290 s from a clean clone at 87f4673 with an empty HOME
+    beside the burst rate run, 1,397 s at 7ed81a1 beside two rate runs and
+    a four-state run, and 1,846 s at b7c645d with no other run on the host, above the twenty minutes that CI aims at, against 650 to 790
     s on an earlier host. The time of each stage was not measured, so the
     cause is not known.
 37. Since dad8f60 a far reset clears the near side of each `trc_mac`
