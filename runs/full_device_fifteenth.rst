@@ -74,7 +74,8 @@ queue limit did not change. All 27 events of the case and all 12 of
 ==============
 
 ``make release`` ran at ceea001 from a clean clone into an empty build
-folder, with twelve checks at a time and seed 3 committed. Seeds 1, 2, 7
+folder, with twelve checks at a time and seed 3 committed, and took 4 hours
+35 minutes (16,480 s), led by the burst rate run. Seeds 1, 2, 7
 and 8 were placed and routed beside it on the same flattened netlist, in
 the same build folder, with ``make build/flow/trc_top-seed<n>/summary.txt``.
 The results are shown in the table below.
@@ -84,12 +85,14 @@ Check                      Result   Time (s)  Figures from its log
 =========================  =======  ========  ======================================================
 shared-inputs              pass     417       68,570 logic cells (81 percent), 57,313 flip-flops,
                                               116 of 208 EBR
-rate-runs                  running  --        steady: 6,000 of 6,000 events logged and
+rate-runs                  pass     16,479    steady: 6,000 of 6,000 events logged and
                                               matched, peak ring fill 19 slots, 1,227 s;
-                                              xoff: 2,400 of 2,400, spill XOFF raised 6
-                                              times, worst halt 55 words against 64, 394 s;
-                                              burst: at 1,070 of 1,354.7 ms after 11,966 s,
-                                              still running when this was written
+                                              burst: 120,000 of 120,000, peak 40,538 slots
+                                              (41.51 MB) against 56 MB, no spill XOFF,
+                                              155,094 slots sent, 1,354.7 ms simulated in
+                                              15,524 s; xoff: 2,400 of 2,400, spill XOFF
+                                              raised 6 times, worst halt 55 words against
+                                              64, 394 s
 sim-four-state             pass     13,011    Icarus build 3,792 s, run 9,219 s; 8 of 8
                                               events, 621,391 samples, none unknown
 pnr                        FAIL     1,901     seed 3 misses only ``rx_clk``, 107.1 MHz against 125

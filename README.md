@@ -137,13 +137,13 @@ testbenches, `make mac-timing`), as given in the Fifteenth Full-Device Runs
 Record, section 1. No ECO or metal change was made.
 
 `make release` ran at ceea001 from a clean clone into an empty build folder,
-with seed 3 committed, starting at 02:46 UTC on 2026-12-27. Seeds 1, 2, 7 and 8 were routed
+with seed 3 committed, in 4 hours 35 minutes (16,480 s), led by the burst rate run. Seeds 1, 2, 7 and 8 were routed
 beside it on the same netlist. The results are shown below.
 
 | Check | Result | Time (s) | Figures |
 |---|---|---|---|
 | shared inputs | pass | 417 | netlists and flow stamps made once; 68,570 logic cells (81 percent), 57,313 flip-flops, 116 of 208 EBR |
-| `rate-runs` | running | -- | steady 6,000 of 6,000 events logged and matched, peak ring fill 19 slots, in 1,227 s; XOFF run 2,400 of 2,400, spill XOFF raised 6 times, worst halt 55 words after XOFF against 64, in 394 s; the burst had simulated 1,070 of 1,354.7 ms in 11,966 s and was still running when this was written |
+| `rate-runs` | pass | 16,479 | steady 6,000 of 6,000 events logged and matched, peak ring fill 19 slots, in 1,227 s; burst 120,000 of 120,000, peak fill 40,538 slots (41.51 MB) against 56 MB, no spill XOFF, 155,094 slots sent and none resent, 1,354.7 ms simulated in 15,524 s; XOFF run 2,400 of 2,400, spill XOFF raised 6 times, worst halt 55 words after XOFF against 64, in 394 s |
 | `sim-four-state` | pass | 13,011 | Icarus build 3,792 s, run 9,219 s; 8 of 8 events in 5 log datagrams, 621,391 samples, none unknown |
 | `pnr` | FAIL | 1,901 | seed 3 meets `core_clk` 75.7 MHz against 75, `tx_clk` 129.0 against 125, `sdram_clk` 114.9 against 100, `lane_a_clk` 102.1 and `lane_b_clk` 111.0 against 100, no hold violation, and misses `rx_clk`, 107.1 MHz against 125 |
 | `pnr-seeds` | FAIL | 4,939 | seed 5 misses `core_clk` (74.1), `tx_clk` (115.5), `lane_b_clk` (97.6) and `rx_clk` (121.2); seed 6 misses five clocks; seed 4 was stopped after 4,148 s with its routing diverging |
@@ -241,9 +241,9 @@ and the committed seed 4 came after it (93bf0f7) and are not in release
 | Flash image set | flash controller routed alone: update at 0x000000, golden at 0x700100, every CRC-16 checked, next boot address 0 in both; corrupted, misplaced, wrong-jump and ecpmulti-update copies rejected | `make flash-small`, b3d36ee on e47564e |
 | Top-level flash update | 2 sector erases, 3 pages programmed and read back, golden region and jump table refused, a write while busy flagged, PROGRAMN low for 1.000 us after the RELOAD response reached the host; a copy with three planted faults fails with 9 errors | `make sim-case CASE=flash_update`, b3d36ee on e47564e |
 | Host program | 88 tests against a model of the card's ports pass: capture with lost, duplicated and reordered datagrams and card restarts, decode of every committed case's stream and of corrupted and cut logs, register commands with lost responses, the decoded `LANE_STATE` of every lane and of a lane in reset; the 70 tests of 7444e1f were written from the specification apart from the program | `make test-host`, 2e3db44 |
-| Rate run at 60,000 events a second | 6,000 of 6,000 events logged and matched within `make release` at dad8f60, peak ring fill 19 slots, in 1,168 s; 6,000 full events in 100 ms on 24 lanes, every one logged and matched, seen and logged equal on every lane, peak ring fill 19 slots, XOFF only for under 1 us while the lanes were in reset at start; 100.9 ms simulated in 794 s, and in 666 s within `make release` at 0db6087 | `make release`, dad8f60; `make -j3 rate-runs`, 49c20bd (`runs/rate_runs.rst`, section 5); `make release`, 0db6087 |
-| Rate run at 120,000 events a second | 120,000 of 120,000 events logged and matched within `make release` at dad8f60, peak ring fill 40,538 slots (41.51 MB), no spill XOFF, 1,354.7 ms simulated in 10,367 s; the one-second burst: 120,000 full events in 1 s with the host at line rate, every one logged and matched, 5,000 on each lane, peak ring fill 40,538 slots (41.5 MB) against 56 MB, no spill XOFF, 155,094 slots sent; 1,354.7 ms simulated in 8,132 s on one thread at 0db6087 (RTL of 49c20bd), and in 9,820 s at 04b6472 with none resent | `make release`, dad8f60; `make release`, 0db6087; `make -j3 rate-runs`, 04b6472 (`runs/rate_runs.rst`, section 5) |
-| Rate run past the spill mark | 2,400 of 2,400 within `make release` at dad8f60, spill XOFF raised 6 times, worst halt 55 words after XOFF against 64, in 434 s; 2,400 events at 120,000 a second, `SPILL_RAISE` lowered to 512 slots, host paced at 100 MB/s: spill XOFF raised 6 times, the emulator held 5 times, worst halt 55 words after XOFF against 64, every event logged and matched; 206 s at 0db6087 | `make release`, dad8f60; `make -j3 rate-runs`, 49c20bd; `make release`, 0db6087 |
+| Rate run at 60,000 events a second | 6,000 of 6,000 events logged and matched within `make release` at ceea001 (1,227 s) and dad8f60, peak ring fill 19 slots; 6,000 full events in 100 ms on 24 lanes, every one logged and matched, seen and logged equal on every lane, peak ring fill 19 slots, XOFF only for under 1 us while the lanes were in reset at start; 100.9 ms simulated in 794 s, and in 666 s within `make release` at 0db6087 | `make release`, ceea001 and dad8f60; `make -j3 rate-runs`, 49c20bd (`runs/rate_runs.rst`, section 5); `make release`, 0db6087 |
+| Rate run at 120,000 events a second | 120,000 of 120,000 events logged and matched within `make release` at ceea001, peak ring fill 40,538 slots (41.51 MB), 1,354.7 ms simulated in 15,524 s; at dad8f60 peak ring fill 40,538 slots (41.51 MB), no spill XOFF, 1,354.7 ms simulated in 10,367 s; the one-second burst: 120,000 full events in 1 s with the host at line rate, every one logged and matched, 5,000 on each lane, peak ring fill 40,538 slots (41.5 MB) against 56 MB, no spill XOFF, 155,094 slots sent; 1,354.7 ms simulated in 8,132 s on one thread at 0db6087 (RTL of 49c20bd), and in 9,820 s at 04b6472 with none resent | `make release`, ceea001 and dad8f60; `make release`, 0db6087; `make -j3 rate-runs`, 04b6472 (`runs/rate_runs.rst`, section 5) |
+| Rate run past the spill mark | 2,400 of 2,400 within `make release` at ceea001 (394 s) and dad8f60, spill XOFF raised 6 times, worst halt 55 words after XOFF against 64, in 434 s; 2,400 events at 120,000 a second, `SPILL_RAISE` lowered to 512 slots, host paced at 100 MB/s: spill XOFF raised 6 times, the emulator held 5 times, worst halt 55 words after XOFF against 64, every event logged and matched; 206 s at 0db6087 | `make release`, ceea001 and dad8f60; `make -j3 rate-runs`, 49c20bd; `make release`, 0db6087 |
 | Unit table | every unit against its estimate from the netlist with kept hierarchy | `make synth unit-table`, 23a62e3 |
 | Full-device routing of the enable changes | the flattened netlist of 472c9ec, 68,487 logic cells (81 percent), routed on seeds 3, 4 and 5 with no hold violation: both lane clocks met on seeds 3 and 4 (103.3 to 107.3 MHz), seed 4 misses only `rx_clk`, 120.7 MHz against 125, and every seed repeats its figures from another build folder on another host; seed 6 stopped (open item 1); at 93bf0f7 the flattened netlist is the same file (sha256) and `make pnr` of seed 4 gives the same placement checksum (0x0b96f71f) and a timing report equal in all 1,066,664 values to that of 472c9ec from another build folder (`scripts/compare_routings.py`) | `make` of the seed summaries, 472c9ec (Thirteenth Full-Device Runs Record, section 4); `make pnr`, 93bf0f7 |
 | Routed checks of the committed seed 4 | all 144 bounded crossings within their bounds; 92 timed pins with their register at the pin; bitstream of 1,691,996 bytes; flash image set with update at 0x000000 and golden at 0x700100, every frame CRC checked, and the corrupted, misplaced, wrong-jump and reload copies rejected | `make check-routed-crossings check-io-registers bitstream flash-image`, 93bf0f7 |
@@ -369,8 +369,8 @@ run.
     run 9.5 to 14 s per simulated us, which makes it, with the rate runs,
     the longest check of `make release`. Training takes about 2,500 words of the 3,000-word preamble, so
     the preamble was not shortened.
-5. The one-second burst took 10,367 s on one thread within `make release`
-    at dad8f60, and 8,132 s at 0db6087, so the rate runs lead the three
+5. The one-second burst took 15,524 s on one thread within `make release`
+    at ceea001, 10,367 s at dad8f60 and 8,132 s at 0db6087, so the rate runs lead the three
     hours of `make release`. The
     rate runs replace the lane front end, use one seed, never lose
     alignment and never reach the 56 MB ceiling or the 60 MiB mark, and the
