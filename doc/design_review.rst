@@ -214,8 +214,8 @@ wastes margin or reports wrongly.
        halt. With disparity recovered per symbol, every later idle word is
        a disparity error and the lane loses alignment.
      - serious
-     - Disparity is checked and recovered per 6-bit and 4-bit sub-block
-       (specification 4.3).
+     - Disparity is checked and recovered per 6-bit and 4-bit sub-block,
+       from the form of D.7 and x.3 too (specification 4.3).
      - model test of the single bit error in idle words, lane decoder table
        test against the model
    * - M7

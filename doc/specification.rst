@@ -199,11 +199,17 @@ The lane is aligned after three heartbeats at the same offset, each with a
 good CRC-8. It loses alignment after 16 words with code or disparity errors
 in any 256 consecutive words, or after 4 consecutive heartbeats with a failed
 CRC-8. Running disparity runs across symbol and word boundaries and is checked and
-recovered per sub-block. After a 6-bit or 4-bit sub-block with an error the
-running disparity is taken from that sub-block's own disparity, or kept when
-the sub-block is neutral. Idle words are balanced but depend on the running
-disparity, so a recovery per whole symbol would keep a wrong disparity until
-the next heartbeat, and one bit error during a halt could cost the lane its
+recovered per sub-block. After each 6-bit and 4-bit sub-block the running
+disparity is taken from that sub-block's own disparity when it is unbalanced,
+and from its form when it is neutral with a form for each disparity: abcdei
+111000 (D.7) and fghj 1100 (x.3) are sent only at negative running
+disparity, and 000111 and 0011 only at positive. It is kept after any other
+neutral sub-block. For a valid code this is the usual rule. After an error
+the disparity is right again at the next unbalanced or two-form sub-block,
+so one corrupted bit costs only the words that it touches, even when every
+word repeats a code such as D.21.3 (0x75). Idle words are balanced but depend on the running disparity, so a
+recovery per whole symbol would keep a wrong disparity until the next
+heartbeat, and one bit error during a halt could cost the lane its
 alignment.
 
 An error word is a word with a code or disparity error, a K character in

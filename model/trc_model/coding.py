@@ -139,12 +139,16 @@ def decode_8b10b(code: int, rd: int):
 
     # After an error the running disparity is recovered per sub-block, so a
     # neutral but disparity-dependent symbol such as D0.0 resynchronizes it.
+    # A neutral sub-block with a form for each disparity sets it too:
+    # abcdei 111000 (D.7) and fghj 1100 (x.3) are sent only at negative
+    # disparity, 000111 and 0011 only at positive.
     after = rd
-    for sub_block, width in ((code & 0x3F, 6), ((code >> 6) & 0xF, 4)):
+    for sub_block, width, negative, positive in ((code & 0x3F, 6, _bits("111000"), _bits("000111")),
+                                                 ((code >> 6) & 0xF, 4, _bits("1100"), _bits("0011"))):
         ones = bin(sub_block).count("1")
-        if 2 * ones > width:
+        if 2 * ones > width or sub_block == positive:
             after = 1
-        elif 2 * ones < width:
+        elif 2 * ones < width or sub_block == negative:
             after = -1
 
     other = _DECODE.get((-rd, code))

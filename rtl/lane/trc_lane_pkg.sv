@@ -279,22 +279,29 @@ package trc_lane_pkg;
     endfunction
 
     // The running disparity is recovered per sub-block. After the 6-bit and
-    // then the 4-bit sub-block it follows the sub-block's own disparity and
-    // is kept when the sub-block is neutral. For a valid code this is the
-    // usual rule, and after an error it resynchronizes on the next
-    // unbalanced sub-block.
+    // then the 4-bit sub-block it follows the sub-block's own disparity. A
+    // neutral sub-block keeps it, except the two that have a form for each
+    // disparity: abcdei 111000 (D.7) and fghj 1100 (x.3) are sent only at
+    // negative disparity, and 000111 and 0011 only at positive. For a valid
+    // code this is the usual rule, and after an error it resynchronizes on
+    // the next unbalanced or two-form sub-block. Index 0 is bit a, so abcdei
+    // 111000 is symbol[5:0] 6'b000111 and fghj 1100 is symbol[9:6] 4'b0011.
     function automatic logic symbol_disparity(input logic [9:0] symbol, input logic rd);
         logic [2:0] six_ones;
         logic [2:0] four_ones;
         logic       rd_six;
         six_ones  = 3'($countones(symbol[5:0]));
         four_ones = 3'($countones(symbol[9:6]));
-        if (six_ones > 3'd3)      rd_six = 1'b1;
-        else if (six_ones < 3'd3) rd_six = 1'b0;
-        else                      rd_six = rd;
-        if (four_ones > 3'd2)      return 1'b1;
-        else if (four_ones < 3'd2) return 1'b0;
-        else                       return rd_six;
+        if (six_ones > 3'd3)                rd_six = 1'b1;
+        else if (six_ones < 3'd3)           rd_six = 1'b0;
+        else if (symbol[5:0] == 6'b000111)  rd_six = 1'b0;
+        else if (symbol[5:0] == 6'b111000)  rd_six = 1'b1;
+        else                                rd_six = rd;
+        if (four_ones > 3'd2)               return 1'b1;
+        else if (four_ones < 3'd2)          return 1'b0;
+        else if (symbol[9:6] == 4'b0011)    return 1'b0;
+        else if (symbol[9:6] == 4'b1100)    return 1'b1;
+        else                                return rd_six;
     endfunction
 
     typedef struct packed {
