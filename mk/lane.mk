@@ -16,7 +16,7 @@ LANE_MODELS  := sim/primitives/DELAYF.sv sim/primitives/IDDRX2F.sv sim/primitive
 LANE_TOTALS  := sim/models/trc_lane_count_totals.sv
 LANE_PHASES  ?= 0 350 700 1050 1400 1750 2100 2450
 LANE_CASES   ?= smoke:0 smoke:5 smoke:12 smoke:23 realign:9 heartbeat_bit_error:6 crc_errors:2 \
-                length_write:4 two_open:9 ties:7 halt:5 stuck_checker:3 silent:17 \
+                length_write:4 two_open:9 ties:7 halt:5 stuck_checker:3 silent:17 neutral_bit_error:5 \
                 $(addprefix cluster:,$(shell seq 0 23))
 LANE_JOBS    ?= $(shell nproc)
 LANE_SEEDS   ?= 1 2 3 4

@@ -30,7 +30,7 @@ GENERATOR = "scripts/make_cases.py"
 CASE_NAMES = (
     "smoke", "ties", "length_write", "two_open", "halt", "stuck_checker", "realign", "clock_stop",
     "silent", "heartbeat_bit_error", "crc_errors", "cluster", "light_traffic", "credit_loss",
-    "session_restart",
+    "session_restart", "neutral_bit_error",
 )
 
 
@@ -484,6 +484,33 @@ def _heartbeat_bit_error(name, seed, scale):
                      faults=faults)
 
 
+def _neutral_bit_error(name, seed, scale):
+    rng, builders = _frame(name, seed)
+    lane = builders[5]
+    faults = []
+
+    # Every sub-block of 0x7553C675 is neutral, and only the fghj of its two
+    # D.21.3 symbols depends on the running disparity.
+    lane.value = 0x7553C675
+    lane.pattern = "same"
+    lane.pattern_left = 1 << 30
+    for _ in range(scale):
+        lane.probes(40)
+
+        # Bit b of the first D.21.3 is flipped in a word sent at negative
+        # disparity, which gives abcdei 111010 (D.23 at negative disparity)
+        # ahead of fghj 1100. The first probe word after a heartbeat is taken,
+        # so 29 copies follow before the next unbalanced sub-block.
+        while not (lane.since_heartbeat == 1 and _disparity_before(lane.words, lane.now - 1, 0) < 0):
+            lane.probes(1)
+        faults.append({"kind": "bit_error", "lane": 5, "word": lane.now - 1, "bit": 1})
+        lane.probes(60)
+        lane.record()
+        lane.probes(40)
+    return _scenario(name, seed, builders, "Single bit error in D21.3 among repeated neutral probe words",
+                     faults=faults)
+
+
 def _disparity_before(words, word_index: int, symbol: int) -> int:
     rd = -1
     for index, word in enumerate(words):
@@ -570,7 +597,7 @@ _CASES = {
     "halt": _halt, "stuck_checker": _stuck_checker, "realign": _realign, "clock_stop": _clock_stop,
     "silent": _silent, "heartbeat_bit_error": _heartbeat_bit_error, "crc_errors": _crc_errors,
     "cluster": _cluster, "light_traffic": _light_traffic, "credit_loss": _credit_loss,
-    "session_restart": _session_restart,
+    "session_restart": _session_restart, "neutral_bit_error": _neutral_bit_error,
 }
 
 

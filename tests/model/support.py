@@ -403,6 +403,7 @@ CASE_NAMES = [
     "smoke", "ties", "length_write", "two_open", "halt", "stuck_checker",
     "realign", "clock_stop", "silent", "heartbeat_bit_error", "crc_errors",
     "cluster", "light_traffic", "credit_loss", "session_restart",
+    "neutral_bit_error",
 ]
 
 

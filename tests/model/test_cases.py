@@ -4,10 +4,12 @@
 # ============================================================================
 
 import collections
+import json
+import pathlib
 
 import pytest
 
-from trc_model import coding, decoder, encoder, slots
+from trc_model import coding, decoder, encoder, slots, stimulus
 
 import support
 from support import built_case, key
@@ -438,6 +440,55 @@ def test_s2_heartbeat_bit_error_case_counts_and_keeps_order():
     assert lanes
     assert sum(counter(counters, number, "HEARTBEAT_ERRORS") for number in lanes) >= 1
     assert not any(event.late for event in events)
+
+
+def kept_disparity_error_words(codes, first, count):
+    """Error words in a range when every neutral sub-block keeps the disparity."""
+    errors = 0
+    rd = -1
+    for word in range(first + count):
+        bad = False
+        for code in codes[4 * word:4 * word + 4]:
+            _, _, rd_after, code_error, disparity_error = coding.decode_8b10b(code, rd)
+            if code_error or disparity_error:
+                bad = True
+                rd_after = rd
+                for sub_block, width in ((code & 0x3F, 6), (code >> 6, 4)):
+                    ones = bin(sub_block).count("1")
+                    if 2 * ones != width:
+                        rd_after = 1 if 2 * ones > width else -1
+            rd = rd_after
+        errors += bad and word >= first
+    return errors
+
+
+def test_m6_neutral_bit_error_costs_one_word():
+    """M6: a bit error among repeated D21.3 probe words keeps the lane aligned."""
+    scenario, events, _, counters = built_case("neutral_bit_error")
+    faults = [fault for fault in scenario.faults if fault["kind"] == "bit_error"]
+    assert faults
+    for fault in faults:
+        lane_number, index = fault["lane"], fault["word"]
+        words = scenario.lanes[lane_number]
+        assert fault["bit"] // 10 in (0, 3)
+        assert words[index].kmask == 0 and words[index].value == 0x7553C675
+
+        following = 0
+        while words[index + 1 + following] == words[index]:
+            following += 1
+        assert following >= 20
+
+        codes = stimulus.lane_codes(scenario, lane_number)
+        assert kept_disparity_error_words(codes, index, 256) >= 16
+
+    folder = pathlib.Path(__file__).resolve().parents[1] / "cases" / "neutral_bit_error"
+    written = json.loads((folder / "expected_events.json").read_text())["counters"]
+    for lane_number in {fault["lane"] for fault in faults}:
+        assert written[str(lane_number)] == counters[lane_number]
+        assert written[str(lane_number)]["ALIGNMENT_LOSSES"] == 0
+        assert 1 <= written[str(lane_number)]["CODE_ERRORS"] <= 2
+        records, _ = lane_records(scenario.lanes[lane_number])
+        assert len(events_of(events, lane_number)) == len(records)
 
 
 def test_crc_errors_case_discards_bad_records():

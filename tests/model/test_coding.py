@@ -164,6 +164,50 @@ def test_disparity_after_error_recovers_per_sub_block():
 
 
 # ----------------------------------------------------------------------------
+# Neutral sub-blocks with two forms
+# ----------------------------------------------------------------------------
+
+TWO_FORM_CODES = [
+    (0x75, False, "101010 1100", "101010 0011"),   # D21.3, fghj only
+    (0x27, False, "111000 1001", "000111 1001"),   # D7.1, abcdei only
+    (0x67, False, "111000 1100", "000111 0011"),   # D7.3, both
+    (0x7C, True,  "001111 0011", "110000 1100"),   # K28.3
+]
+
+
+@pytest.mark.parametrize("byte, k, negative, positive", TWO_FORM_CODES)
+def test_two_form_code_read_at_other_disparity_takes_sender_disparity(byte, k, negative, positive):
+    assert not k or byte in coding.CONTROL_CODES
+    for rd, text in ((-1, negative), (1, positive)):
+        code, sent = coding.encode_8b10b(byte, k, rd)
+        assert code == bits_to_code(text)
+        assert coding.decode_8b10b(code, -rd) == (byte, k, sent, False, True)
+
+
+def test_every_code_read_at_other_disparity_takes_sender_disparity():
+    table = support.reference_table()
+    checked = 0
+    for (code, rd), (byte, k, rd_out) in table.items():
+        if (code, -rd) in table:
+            continue
+        assert coding.decode_8b10b(code, -rd) == (byte, k, rd_out, False, True), (hex(code), rd)
+        checked += 1
+    assert checked
+
+
+def test_bit_b_of_d21_3_at_negative_disparity_recovers_at_once():
+    """A flipped bit b gives abcdei 111010 ahead of fghj 1100, a code error."""
+    code, rd = coding.encode_8b10b(0x75, False, -1)
+    assert rd == -1
+    corrupted = code ^ (1 << 1)
+    assert corrupted == bits_to_code("111010 1100")
+    _, _, rd_out, code_error, _ = coding.decode_8b10b(corrupted, -1)
+    assert code_error
+    assert rd_out == -1
+    assert coding.decode_8b10b(code, rd_out) == (0x75, False, -1, False, False)
+
+
+# ----------------------------------------------------------------------------
 # Single bit error in a heartbeat
 # ----------------------------------------------------------------------------
 
