@@ -15,6 +15,12 @@ module trc_handshake #(
     input  logic             source_clr_n,
     /* verilator lint_on UNUSEDSIGNAL */
     input  logic             source_rst_n,
+    // Clear and input of the one-flop reset stage that drives source_rst_n,
+    // used only without DATA_CLEAR
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic             source_stage_clr_n,
+    input  logic             source_stage_in_n,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  logic             source_valid,
     output logic             source_ready,
     // Unused in an event-only crossing
@@ -91,14 +97,40 @@ module trc_handshake #(
         // raises the request. It stands still while the source is in reset,
         // because a destination that sampled the request just before that
         // reset can still load it before its own clear arrives.
-        always_ff @(posedge source_clk) begin
-            if (!request && source_rst_n) held <= source_data;
+        //
+        // The enable (!request && source_rst_n) is registered one edge ahead,
+        // from the next request and the input of the source's reset stage,
+        // and the register is cleared with that stage. A copy drives each
+        // group of LOAD_GROUP bits and is kept, so that each can be placed
+        // beside its bits. A combinational enable spanned the die from the
+        // source to the held word, which is placed beside the destination.
+        localparam int LOAD_GROUP = 16;
+        localparam int LOADS      = (WIDTH + LOAD_GROUP - 1) / LOAD_GROUP;
+
+        logic request_next;
+        (* keep *) logic [LOADS-1:0] load;
+
+        assign request_next = source_rst_n ? (source_valid && source_ready) || (request && !acknowledge_at_source)
+                                           : request;
+
+        (* keep *)
+        always_ff @(posedge source_clk or negedge source_stage_clr_n) begin
+            if (!source_stage_clr_n) load <= '0;
+            else                     load <= {LOADS{source_stage_in_n && !request_next}};
+        end
+
+        for (genvar group = 0; group < LOADS; group++) begin : held_group
+            localparam int LOW  = group * LOAD_GROUP;
+            localparam int HIGH = (LOW + LOAD_GROUP < WIDTH ? LOW + LOAD_GROUP : WIDTH) - 1;
+
+            always_ff @(posedge source_clk) begin
+                if (load[group]) held[HIGH:LOW] <= source_data[HIGH:LOW];
+            end
         end
 
         // The ready reads idle, a registered inverse of the request, rather
-        // than the request itself. Synthesis otherwise shares the LUT of the
-        // load enable above with the ready, and that LUT is placed among the
-        // held data, far from the source logic that the ready drives.
+        // than the request itself, so that it shares no LUT with the
+        // enable.
         always_ff @(posedge source_clk or negedge source_clr_n) begin
             if (!source_clr_n) begin
                 idle <= 1'b1;
@@ -109,9 +141,12 @@ module trc_handshake #(
         end
 
 `ifndef SYNTHESIS
-        always @(posedge source_clk)
+        always @(posedge source_clk) begin
             if (source_rst_n && idle == request)
                 $error("trc_handshake: idle differs from the inverse of the request");
+            if (load != {LOADS{!request && source_rst_n}})
+                $error("trc_handshake: the held data enable differs from !request && source_rst_n");
+        end
 `endif
     end else begin : held_clear
         assign idle = !request;

@@ -195,12 +195,18 @@ module common_handshake_bench #(
     input int   offer_percent
 );
 
-    logic source_rst_n, destination_rst_n;
+    logic source_root_n, source_rst_n, destination_rst_n;
 
     common_reset_pair resets (
         .clk_a(source_clk), .clk_b(destination_clk), .raw_a_n(source_raw_n), .raw_b_n(destination_raw_n),
-        .rst_a_n(source_rst_n), .rst_b_n(destination_rst_n)
+        .rst_a_n(source_root_n), .rst_b_n(destination_rst_n)
     );
+
+    // Source reset stage, as in the design
+    always_ff @(posedge source_clk or negedge source_root_n) begin
+        if (!source_root_n) source_rst_n <= 1'b0;
+        else                source_rst_n <= source_root_n;
+    end
 
     logic             source_valid = 1'b0, source_ready;
     logic [WIDTH-1:0] source_data  = '0;
@@ -211,6 +217,8 @@ module common_handshake_bench #(
         .source_clk        (source_clk),
         .source_clr_n      (source_rst_n),
         .source_rst_n      (source_rst_n),
+        .source_stage_clr_n(source_root_n),
+        .source_stage_in_n (source_root_n),
         .source_valid      (source_valid),
         .source_ready      (source_ready),
         .source_data       (source_data),
@@ -325,6 +333,8 @@ module common_handshake_sync_bench #(
         .source_clk        (source_clk),
         .source_clr_n      (1'b1),
         .source_rst_n      (source_rst_n),
+        .source_stage_clr_n(1'b1),
+        .source_stage_in_n (1'b1),
         .source_valid      (source_valid),
         .source_ready      (source_ready),
         .source_data       (source_data),
