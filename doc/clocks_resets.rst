@@ -140,7 +140,9 @@ and takes another twice. Such a lane sees one or two corrupted words, which
 are handled as line errors (TRC Mismatch Logger Specification, section 4.3).
 An error word is counted and left out of the ring, so a window across the
 stop misses a word, and a corrupted word that still decodes is written as a
-probe word.
+probe word. A corrupted record start costs the whole record, and its five
+data words are written to the ring as probe words (TRC Mismatch Logger
+Specification, section 4.3).
 
 5. Resets
 =========

@@ -151,9 +151,12 @@ them.
 * Any asserted XOFF halts every board of the emulator within 64 lane words.
   This is an assumed figure until the emulator team confirms it.
 * Lanes keep step within 8 probe words. A lane sends the 64th probe word
-  after its record of cycle C before any other lane sends its 72nd probe
-  word after its own record of cycle C or a later one. This is also an
-  assumed figure. A lane that lags further can keep another lane's records
+  after each of its records of cycle C before any other lane sends its 72nd
+  probe word after the first of its records of cycle C or a later one. This
+  is also an assumed figure. Note that a lane's second record of a cycle
+  comes at least ten words after its first (six words of record and four
+  probe words), so an emulator whose lanes run in lockstep must hold back
+  the other lanes' records of that cycle to keep the step. A lane that lags further can keep another lane's records
   in the merge through a halt, and the limits of section 11 then no longer
   hold.
 
@@ -207,10 +210,10 @@ disparity, and 000111 and 0011 only at positive. It is kept after any other
 neutral sub-block. For a valid code this is the usual rule. After an error
 the disparity is right again at the next unbalanced or two-form sub-block,
 so one corrupted bit costs only the words that it touches, even when every
-word repeats a code such as D.21.3 (0x75). Idle words are balanced but depend on the running disparity, so a
-recovery per whole symbol would keep a wrong disparity until the next
-heartbeat, and one bit error during a halt could cost the lane its
-alignment.
+word repeats a code such as D.21.3 (0x75). Idle words are balanced but
+depend on the running disparity, so a recovery per whole symbol would keep a
+wrong disparity until the next heartbeat, and one bit error during a halt
+could cost the lane its alignment.
 
 An error word is a word with a code or disparity error, a K character in
 symbols 1 to 3, a K character other than K28.5, K27.7 or K28.0 in symbol 0,
@@ -221,6 +224,9 @@ that holds an error word is discarded and counted in ``CRC_ERRORS``, and a
 heartbeat that holds one counts as a failed heartbeat. In K27.7 and K28.0
 words, data other than D0.0 in symbols 1 to 3 is not checked, and a K
 character there makes an error word, so such a record start starts no record.
+An error word where a record starts starts no record either, so that record
+is lost, and its five data words, which cannot be told from probe words, are
+written to the ring as probe words.
 Counters count only while the lane is aligned, and the error word or failed
 heartbeat that ends the alignment is still counted. After alignment the FIFO
 starts with the next good heartbeat after the aligning one.
