@@ -217,7 +217,7 @@ wastes margin or reports wrongly.
      - Disparity is checked and recovered per 6-bit and 4-bit sub-block,
        from the form of D.7 and x.3 too (specification 4.3).
      - model test of the single bit error in idle words, lane decoder table
-       test against the model
+       test against the model, lane case ``neutral_bit_error``
    * - M7
      - A write of ``CONTROL`` bit 3 resets the transmit domain, and the
        register bus then waits for response room that never comes, so the
