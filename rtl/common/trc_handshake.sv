@@ -108,24 +108,31 @@ module trc_handshake #(
         localparam int LOADS      = (WIDTH + LOAD_GROUP - 1) / LOAD_GROUP;
 
         logic request_next;
-        (* keep *) logic [LOADS-1:0] load;
 
         assign request_next = source_rst_n ? (source_valid && source_ready) || (request && !acknowledge_at_source)
                                            : request;
-
-        (* keep *)
-        always_ff @(posedge source_clk or negedge source_stage_clr_n) begin
-            if (!source_stage_clr_n) load <= '0;
-            else                     load <= {LOADS{source_stage_in_n && !request_next}};
-        end
 
         for (genvar group = 0; group < LOADS; group++) begin : held_group
             localparam int LOW  = group * LOAD_GROUP;
             localparam int HIGH = (LOW + LOAD_GROUP < WIDTH ? LOW + LOAD_GROUP : WIDTH) - 1;
 
-            always_ff @(posedge source_clk) begin
-                if (load[group]) held[HIGH:LOW] <= source_data[HIGH:LOW];
+            (* keep *) logic load;
+
+            (* keep *)
+            always_ff @(posedge source_clk or negedge source_stage_clr_n) begin
+                if (!source_stage_clr_n) load <= 1'b0;
+                else                     load <= source_stage_in_n && !request_next;
             end
+
+            always_ff @(posedge source_clk) begin
+                if (load) held[HIGH:LOW] <= source_data[HIGH:LOW];
+            end
+
+`ifndef SYNTHESIS
+            always @(posedge source_clk)
+                if (load != (!request && source_rst_n))
+                    $error("trc_handshake: the held data enable differs from !request && source_rst_n");
+`endif
         end
 
         // The ready reads idle, a registered inverse of the request, rather
@@ -141,12 +148,9 @@ module trc_handshake #(
         end
 
 `ifndef SYNTHESIS
-        always @(posedge source_clk) begin
+        always @(posedge source_clk)
             if (source_rst_n && idle == request)
                 $error("trc_handshake: idle differs from the inverse of the request");
-            if (load != {LOADS{!request && source_rst_n}})
-                $error("trc_handshake: the held data enable differs from !request && source_rst_n");
-        end
 `endif
     end else begin : held_clear
         assign idle = !request;
