@@ -7,9 +7,10 @@ FLOW        := $(BUILD)/flow
 FLOW_TOP    ?= trc_top
 FLOW_LPF    := constraints/trc_top.lpf
 FLOW_SEED   := $(shell cat flow/seed)
-# Seed 3 comes closest on the netlist of ceea001 and misses only rx_clk
-# (Fifteenth Full-Device Runs Record).
-FLOW_SEEDS  := 4 5 6
+# No seed meets every clock on the netlist of 127aeda. Seed 20 misses
+# least, and seeds 1 and 8 miss two clocks each (Sixteenth Full-Device Runs
+# Record).
+FLOW_SEEDS  := 1 8 22
 
 # Placement regions, off until a floorplanned placement finishes in
 # reasonable time (doc/floorplan.rst). Set to flow/floorplan.py to use them.
