@@ -29,6 +29,7 @@ The device is the Lattice LFE5U-85F, speed grade 7, in the CABGA554 package.
 | `runs/full_device_thirteenth.rst` | the routings of the lane and transmit enable changes and of the receive pin stage |
 | `runs/full_device_fourteenth.rst` | the reset mends, their cases, their layout and every release check run on it |
 | `runs/full_device_fifteenth.rst` | the step, resend and MAC timing mends, their cases, their layout and every release check run on it |
+| `runs/full_device_sixteenth.rst` | the held data enable and disparity mends, their cases, sixteen seeds and every release check run on the new layout |
 | `runs/mac_timing_restore.rst` | the MAC's out-of-context paths after the reset mends and their fix |
 | `runs/threshold_limits_and_counts.rst` | the threshold limits and the counts kept across domain resets, unit by unit |
 
@@ -118,55 +119,70 @@ The figures below come from the commits named in each row and the command
 given. A figure marked "X on Y" was made on the change of commit X applied
 to commit Y, before it was merged with the other changes of the same day.
 The checks that ran again on the merged tree name the merged commit. The
-RTL of the current tree is that of ceea001, with the step, resend and MAC
-timing mends below, and the committed seed is 3. No seed meets every clock
-on its netlist (open item 1).
+RTL of the current tree is that of 127aeda, with the held data enable and
+disparity mends below, and the committed seed is 20. No seed meets every
+clock on its netlist (open item 1).
 
-### Step, resend and MAC timing mends and their layout
+### Held data enable and disparity mends and their layout
 
-Three defects were mended in one change, and the design was synthesized,
-placed and routed again. The specification now asks lanes to keep step
-within 8 probe words (section 3.4, an assumed figure), and derives the
-threshold limits from it (section 11), so `RING_THRESHOLD` is stored at
-most at 697 and `QUEUE_THRESHOLD` at 14. A resend comes at least
-`RESEND_TIMEOUT` and at most 1 ms more after its wait began (section
-10.3). The MAC meets its out-of-context target on seed 1 again. Each mend
-has a case that fails on the RTL of 431b645 and passes after it
-(`threshold_step`, `resend_timeout`, the spill manager and register unit
-testbenches, `make mac-timing`), as given in the Fifteenth Full-Device Runs
-Record, section 1. No ECO or metal change was made.
+Two defects were mended in one change, and the design was synthesized,
+placed and routed again. The held data of each handshake without
+`DATA_CLEAR` is now loaded by registered copies of its enable, one for each
+16 bits, which equal `!request && source_rst_n` at every edge, so no cycle
+of the handshake moves. The lane receiver takes the running disparity from
+the form of the neutral sub-blocks of D.7 and x.3 as well (specification
+section 4.3), so one corrupted bit among repeated copies of such a code no
+longer costs the lane its alignment. The lane case `neutral_bit_error`
+fails on the receiver of 0a11f33 and passes after the mend, and the MAC
+meets its out-of-context target on seeds 1 to 3 (Sixteenth Full-Device
+Runs Record, sections 1 and 2). No ECO or metal change was made.
 
-`make release` ran at ceea001 from a clean clone into an empty build folder,
-with seed 3 committed, in 4 hours 35 minutes (16,480 s), led by the burst rate run. Seeds 1, 2, 7 and 8 were routed
-beside it on the same netlist. The results are shown below.
+`make release` started at 127aeda from a clean clone into an empty build
+folder. Its `pnr` route of seed 3 and the `pnr-seeds` routes of seeds 4 and
+5 did not converge and were stopped, and seed 6 missed five clocks. Seeds
+1, 2, 7, 8 and 16 to 23 were placed and routed in a second clean clone of
+127aeda, and none met every clock, so seed 20, which misses least, was
+committed with seeds 1, 8 and 22 (6626803). The release folder was then
+moved to c22556b, which changes only the seeds, a check script and
+documents. The committed seed and the three others were placed and routed
+there, and seed 20 again, with the targets of `make pnr`, `make pnr-seeds`
+and `make pnr-repeat`, and `make release` then ran in that folder at
+c22556b. Checks whose results were up to date took seconds, and the others
+ran again. The results are shown below, with the time of each check from
+the run that did its work. The rate runs, the four-state run and
+`merge-timing` of the run at c22556b had not ended when this table was
+written, so their rows are those of 127aeda, as are the times of
+`sim-netlist`, `sim-coverage`, `sim-coverage-plant` and `sim-review`, which
+passed in both.
 
 | Check | Result | Time (s) | Figures |
 |---|---|---|---|
-| shared inputs | pass | 417 | netlists and flow stamps made once; 68,570 logic cells (81 percent), 57,313 flip-flops, 116 of 208 EBR |
-| `rate-runs` | pass | 16,479 | steady 6,000 of 6,000 events logged and matched, peak ring fill 19 slots, in 1,227 s; burst 120,000 of 120,000, peak fill 40,538 slots (41.51 MB) against 56 MB, no spill XOFF, 155,094 slots sent and none resent, 1,354.7 ms simulated in 15,524 s; XOFF run 2,400 of 2,400, spill XOFF raised 6 times, worst halt 55 words after XOFF against 64, in 394 s |
-| `sim-four-state` | pass | 13,011 | Icarus build 3,792 s, run 9,219 s; 8 of 8 events in 5 log datagrams, 621,391 samples, none unknown |
-| `pnr` | FAIL | 1,901 | seed 3 meets `core_clk` 75.7 MHz against 75, `tx_clk` 129.0 against 125, `sdram_clk` 114.9 against 100, `lane_a_clk` 102.1 and `lane_b_clk` 111.0 against 100, no hold violation, and misses `rx_clk`, 107.1 MHz against 125 |
-| `pnr-seeds` | FAIL | 4,939 | seed 5 misses `core_clk` (74.1), `tx_clk` (115.5), `lane_b_clk` (97.6) and `rx_clk` (121.2); seed 6 misses five clocks; seed 4 was stopped after 4,148 s with its routing diverging |
-| `sim-netlist` | pass | 2,928 | smoke case on the synthesized netlist, 16 of 16 events in 11 log datagrams |
-| `sim-coverage` | pass | 4,657 | 40 of 40 cases passed, line coverage 98.6 percent, 3,653 of 3,704 lines |
-| `sim-coverage-plant` | pass | 262 | the coverage target fails on the short case with a slot dropped, and names it |
-| `sim-review` | pass | 1,622 | 37 of 37 review and reset cases, among them `threshold_step` and `resend_timeout` |
-| `lane-timing` | pass | 45 | `lane_clk` 150.1 to 160.3 MHz, seeds 1 to 4 |
-| `merge-timing` | FAIL | 3,747 | leaf 143.7, 142.1 and node 158.4, 147.9 MHz pass; the whole tree placed at an estimate of 46.6 MHz and did not route within 3,600 s (open item 3) |
-| `timing-encoder` | pass | 55 | encoder 132.8, slot builder 116.2 MHz |
-| `spill-timing` | pass | 103 | spill manager `sdram_clk` 150.4, 147.3 and 144.9 MHz, seeds 1 to 3 |
-| `mac-timing` | pass | 111 | seed 1: `tx_clk` 181.16 and `rx_clk` 182.65 MHz against 166.67 |
-| `regs-timing` | pass | 54 | 106.2 MHz |
-| `pnr-repeat` | pass | 1,876 | seed 3, all 1,067,052 values equal |
-| `check-routed-crossings` | pass | 62 | all 168 bounded crossings within their bounds on seed 3 |
-| `check-io-registers` | pass | 5 | 92 pins |
-| `flash-image` | pass | 86 | update at 0x000000 and golden at 0x700100, every bad copy rejected |
-| `bitstream` | pass | 6 | 1,686,177 bytes from seed 3 |
+| shared inputs | pass | 157 | netlists and flow stamps made once; 68,498 logic cells (82 percent) and 57,347 flip-flops after packing, 116 of 208 EBR |
+| `rate-runs` | pass | 8,315 | steady 6,000 of 6,000 events logged and matched, peak ring fill 19 slots, in 602 s; burst 120,000 of 120,000, peak fill 40,538 slots (41.51 MB) against 56 MB, no spill XOFF, 155,094 slots sent and none resent, 1,354.7 ms simulated in 7,852 s; XOFF run 2,400 of 2,400, spill XOFF raised 6 times, worst halt 55 words after XOFF against 64, in 182 s |
+| `sim-four-state` | pass | 6,940 | Icarus build 2,257 s, run 4,683 s; 8 of 8 events in 5 log datagrams, 621,391 samples, none unknown |
+| `pnr` | FAIL | about 1,000 | seed 20 meets `core_clk` 76.5 MHz against 75, `tx_clk` 126.7 against 125, `lane_a_clk` 105.6 and `lane_b_clk` 103.1 against 100, no hold violation, and misses `sdram_clk`, 96.3 against 100, and `rx_clk`, 115.9 against 125 |
+| `pnr-seeds` | FAIL | about 1,190 | seed 1 misses `core_clk` (68.7) and `lane_a_clk` (95.7); seed 8 misses `lane_a_clk` (85.6) and `rx_clk` (104.8); seed 22 misses `tx_clk` (110.0), `lane_b_clk` (94.0) and `rx_clk` (106.0) |
+| `sim-netlist` | pass | 1,557 | Verilator build 1,220 s; smoke case on the netlist, 16 of 16 events logged in 11 log datagrams |
+| `sim-coverage` | pass | 2,250 | 40 of 40 cases passed, line coverage 98.6 percent, 3,660 of 3,711 lines |
+| `sim-coverage-plant` | pass | 168 | the coverage target fails on the short case with a slot dropped, and names it |
+| `sim-review` | pass | 1,891 | 37 of 37 review and reset cases |
+| `lane-timing` | pass | 21 | `lane_clk` 165.1, 157.1, 164.5 and 153.5 MHz, seeds 1 to 4 |
+| `merge-timing` | FAIL | 3,663 | leaf 143.7, 142.1 and node 158.4, 147.9 MHz pass; the whole tree routed to 68.6 MHz on seed 1 and did not finish routing on seed 2 within 3,600 s (open item 3) |
+| `timing-encoder` | pass | 28 | encoder 132.8, slot builder 116.2 MHz |
+| `spill-timing` | pass | 42 | spill manager `sdram_clk` 145.8, 150.3 and 151.5 MHz, controller 159.7, 153.1 and 171.3 MHz, seeds 1 to 3 |
+| `mac-timing` | pass | 44 | seed 1: `tx_clk` 188.15 and `rx_clk` 191.24 MHz against 166.67 |
+| `regs-timing` | pass | 31 | 106.2 MHz |
+| `pnr-repeat` | pass | about 1,080 | seed 20 routed again, all 1,067,586 values equal; seeds 1, 8, 20 and 22 also equal in every value to their routings in the second clone |
+| `check-routed-crossings` | pass | 6 | all 168 bounded crossings within their bounds on seed 20 |
+| `check-io-registers` | pass | 2 | 92 pins |
+| `flash-image` | pass | 38 | update at 0x000000 and golden at 0x700100, every bad copy rejected |
+| `bitstream` | pass | 2 | 1,689,811 bytes from seed 20 |
 
-The bitstream and flash image of seed 3 miss `rx_clk` and are for
-bring-up only. Its worst `rx_clk` path runs through the load enable of the
-held data of the MAC's `reply_to_tx` handshake, 8.67 ns of route of 9.34
-ns (open item 1).
+The bitstream and flash image of seed 20 miss `sdram_clk` and `rx_clk` and
+are for bring-up only. On nine of the eleven routed seeds the worst
+`rx_clk` path now ends at the data or clear input of a held data enable
+copy, and starts at the receive reset root or at the crossing's source
+stage (open item 1).
 
 ### Release 1.0
 
@@ -269,50 +285,58 @@ and the committed seed 4 came after it (93bf0f7) and are not in release
 | Reset mends at the pins | `reset_rx_then_tx`, `reset_rx_cut_request`, `threshold_release`, `counts_rx_reset`, `counts_tx_reset` and `counts_credits_ignored` each fail on the RTL of a69dfee with the testbench of dad8f60 and pass on dad8f60, as do `reset_rx`, `reset_tx`, `smoke`, `halt` and `reset_sdram_counts` (Fourteenth Full-Device Runs Record, section 1) | `make sim-case CASE=<name>`, dad8f60 and a69dfee |
 | Test command on the step and resend mends | `make -j3 test` passes at ceea001 from a clean clone with an empty HOME beside `make release`, at its third start in the same build folder: the first stopped when the baseline `lane-test` of `make planted-faults` passed its 1,800 s limit, the second when `test_stalled_host_answers_every_status` saw no status datagram in its 100 ms stall, which passes alone in 1.3 s (open item 46); the third, which ran every target not yet passed, took 1,887 s | `make -j3 test`, ceea001 |
 | Routed checks of seed 3 at ceea001 | all 168 bounded crossings within their bounds; 92 timed pins with their register at the pin; bitstream of 1,686,177 bytes; flash image set with update at 0x000000 and golden at 0x700100, every bad copy rejected; seed 3 routed a second time equal in all 1,067,052 values | `make release`, ceea001 |
+| Lane disparity from two-form codes | `neutral_bit_error:5` passes with 277 checks among 46 lane runs; built with the lane package of 0a11f33 it fails with `CODE_ERRORS` 16 and `ALIGNMENT_LOSSES` 1 against 1 and 0; 408 model tests pass, and the new decode tests fail on the model of 0a11f33 (Sixteenth Full-Device Runs Record, section 2) | `make lane-test test-model` (`.ci/run`), c22556b; `tb_lane_case` by hand, 127aeda and 0a11f33 |
+| Held data enable registers | 14 clock pairs pass with each enable copy compared with `!request && source_rst_n` at every source edge, and a copy registered from the present `source_rst_n` is caught; 34 copies kept in the flattened netlist; `make check-stage-resets` passes them as stage copies, and its case of a copy without its clear fails | `make test-common check-stage-resets`, c22556b |
+| Routed checks of seed 20 at c22556b | all 168 bounded crossings within their bounds; 92 timed pins with their register at the pin; bitstream of 1,689,811 bytes; flash image set with update at 0x000000 and golden at 0x700100, every bad copy rejected; seed 20 routed a second time equal in all 1,067,586 values, and seeds 1, 8, 20 and 22 equal in every value to their routings in another clone | `make release`, c22556b |
 | Coverage target on a failed case | the short case with a slot dropped from its log writes its data and covers 93.1 percent of the lines, above the target, and the target fails with `coverage: case top_short failed` on the decoder's sequence gap; 3 minutes 15 seconds after the coverage build | `make sim-coverage-plant`, f18e47e |
 | Lane tap report | the tap read in `LANE_STATE` bits 11:5 equals the tap chosen by training in the 45 lane runs and for lane 3 in `register_side_stop` (tap 49); a slice that reports the tap one higher fails both | `make lane-test`, `make sim-case CASE=register_side_stop`, 24e1fc9 |
 | Pin check | 113 ports on 113 balls, 12 broken files rejected; each flash port on the ball of its configuration function, `flash_cs_n` on AA2 (CSSPIN); the constraint file of a69dfee fails with `wrong-function` on AB2 (SN/CSN) | `make check-pins`, ab06f49 |
-| Clean-checkout test command | passed in 38 minutes 10 seconds (2,290 s) from a clean clone with an empty HOME at 87f4673 beside the burst rate run, niced; 23 minutes 17 seconds (1,397 s) at 7ed81a1 beside two rate runs and a four-state run; 30 minutes 46 seconds at b7c645d with no other run on the host; 24 minutes 34 seconds at fe5897e beside six place-and-route runs and three simulations, 13 minutes 10 seconds at 60a3475, 10 minutes 50 seconds at 9d50daf (open item 36) | `.ci/run`, 87f4673, 7ed81a1, b7c645d and fe5897e |
+| Clean-checkout test command | passed in 15 minutes 49 seconds (949 s) from a clean clone with an empty HOME at c22556b beside the release's rate runs, coverage cases and eight routings; 38 minutes 10 seconds (2,290 s) at 87f4673 beside the burst rate run, niced; 23 minutes 17 seconds (1,397 s) at 7ed81a1 beside two rate runs and a four-state run; 30 minutes 46 seconds at b7c645d with no other run on the host; 24 minutes 34 seconds at fe5897e beside six place-and-route runs and three simulations, 13 minutes 10 seconds at 60a3475, 10 minutes 50 seconds at 9d50daf (open item 36); at 127aeda it failed on `make check-stage-resets`, which took the held data enable copies for synchronous resets | `.ci/run`, c22556b, 127aeda, 87f4673, 7ed81a1, b7c645d and fe5897e |
 
 The out-of-context timing of the units is shown below. Each unit is held a
 third above its clock.
 
 | Unit | Clock, target | Achieved | Command, commit |
 |---|---|---|---|
-| Lane | `lane_clk` 133 MHz | 150.1, 154.1, 154.3 and 160.3 MHz, seeds 1 to 4, at ceea001; 156.2, 157.0, 164.2 and 158.1 MHz at 45e8f54 with the enable change; 164.5, 158.0, 157.0 and 165.3 MHz at 2a41578, with the ring block RAMs as primitives (147.0 to 134.7 MHz at 8c0c5d1, 145.7 to 159.1 MHz at fa02bf0) | `make lane-timing`, ceea001 within `make release`, 45e8f54 and 2a41578 |
-| Lane | `core_clk` 100 MHz | 151.0, 149.9, 149.9 and 147.3 MHz (149.1 to 153.9 MHz at fa02bf0) | the same runs |
+| Lane | `lane_clk` 133 MHz | 165.1, 157.1, 164.5 and 153.5 MHz, seeds 1 to 4, at 127aeda; 150.1, 154.1, 154.3 and 160.3 MHz at ceea001; 156.2, 157.0, 164.2 and 158.1 MHz at 45e8f54 with the enable change; 164.5, 158.0, 157.0 and 165.3 MHz at 2a41578, with the ring block RAMs as primitives (147.0 to 134.7 MHz at 8c0c5d1, 145.7 to 159.1 MHz at fa02bf0) | `make lane-timing`, 127aeda and ceea001 within `make release`, 45e8f54 and 2a41578 |
+| Lane | `core_clk` 100 MHz | 138.5, 136.6, 125.1 and 130.7 MHz at 127aeda; 151.0, 149.9, 149.9 and 147.3 MHz at ceea001 (149.1 to 153.9 MHz at fa02bf0) | the same runs |
 | Leaf | `core_clk` 100 MHz | 143.7, 142.1 MHz (141.9, 152.2 MHz at fa02bf0) | `make merge-timing`, 218eb30 |
 | Node | `core_clk` 100 MHz | 158.4, 147.9 MHz | `make merge-timing`, fa02bf0 |
 | Encoder, slot builder | `core_clk` 100 MHz | 132.8, 116.2 MHz, seed 1 (124.4 to 127.5, 113.7 to 117.1 MHz at 88e5066) | `make timing-encoder`, 5d39899 |
 | SDRAM controller | `sdram_clk` 133 MHz | 159.7, 153.1, 171.3 MHz, seeds 1 to 3 | `make spill-timing`, fa02bf0 |
-| Spill manager | `sdram_clk` 133 MHz, `tx_clk` 166 MHz, `core_clk` 100 MHz | `sdram_clk` 150.4, 147.3 and 144.9 MHz, seeds 1 to 3, at ceea001 (155.3, 153.9 and 157.5 MHz at dad8f60); 158.5 to 165.3, 208.4 to 218.0, 144.3 to 156.3 MHz, seeds 1 to 3 (Spill Manager Paths Run Record) | `make spill-timing`, ceea001 and dad8f60 within `make release`; `make spill-timing`, d979660 |
-| MAC | `tx_clk`, `rx_clk` 166 MHz | `tx_clk` 181.2 and `rx_clk` 182.7 MHz on seed 1, 169.4 and 189.0 on seed 2, 190.7 and 184.6 on seed 3, at 7d969b8 (156.3 and 161.8 MHz on seed 1 at dad8f60, `runs/mac_timing_restore.rst`); 177.1 to 185.7, 177.5 to 197.8 MHz, seeds 1 to 3, with the transmit field change at aaa4cdf | `make mac-timing`, ceea001 within `make release`; `make mac-seeds`, 7d969b8; `make mac-timing mac-seeds`, aaa4cdf |
-| Register unit | `core_clk` 100 MHz | 106.2 MHz, seed 1, at ceea001; 105.9, 103.3 and 104.5 MHz, seeds 1 to 3, at dad8f60; 102.8, 104.2 and 103.9 MHz routed, seeds 1 to 3 (105.2 MHz at fa02bf0, 111.4 to 112.0 MHz at b4f8376 on f194fe7); the limit is the counter RAM's output into the statistics delta | `make regs-timing`, ceea001 within `make release`; `make regs-timing mac-seeds`, dad8f60 and aacd0d0; `make regs-timing`, ca924b0 |
+| Spill manager | `sdram_clk` 133 MHz, `tx_clk` 166 MHz, `core_clk` 100 MHz | `sdram_clk` 145.8, 150.3 and 151.5 MHz, seeds 1 to 3, at 127aeda; 150.4, 147.3 and 144.9 MHz at ceea001 (155.3, 153.9 and 157.5 MHz at dad8f60); 158.5 to 165.3, 208.4 to 218.0, 144.3 to 156.3 MHz, seeds 1 to 3 (Spill Manager Paths Run Record) | `make spill-timing`, 127aeda, ceea001 and dad8f60 within `make release`; `make spill-timing`, d979660 |
+| MAC | `tx_clk`, `rx_clk` 166 MHz | `tx_clk` 188.2 and `rx_clk` 191.2 MHz on seed 1, 183.8 and 191.8 on seed 2, 187.7 and 195.1 on seed 3, at 127aeda with the registered held data enable; 181.2 and 182.7 MHz on seed 1, 169.4 and 189.0 on seed 2, 190.7 and 184.6 on seed 3, at 7d969b8 (156.3 and 161.8 MHz on seed 1 at dad8f60, `runs/mac_timing_restore.rst`); 177.1 to 185.7, 177.5 to 197.8 MHz, seeds 1 to 3, with the transmit field change at aaa4cdf | `make mac-timing`, 127aeda and ceea001 within `make release`; `make mac-seeds`, 127aeda and 7d969b8; `make mac-timing mac-seeds`, aaa4cdf |
+| Register unit | `core_clk` 100 MHz | 106.2 MHz, seed 1, at 127aeda and at ceea001; 105.9, 103.3 and 104.5 MHz, seeds 1 to 3, at dad8f60; 102.8, 104.2 and 103.9 MHz routed, seeds 1 to 3 (105.2 MHz at fa02bf0, 111.4 to 112.0 MHz at b4f8376 on f194fe7); the limit is the counter RAM's output into the statistics delta | `make regs-timing`, 127aeda and ceea001 within `make release`; `make regs-timing mac-seeds`, dad8f60 and aacd0d0; `make regs-timing`, ca924b0 |
 
 ### Open
 
 The known issues are listed below. Each stays listed until it is closed by a
 run.
 
-1. No seed meets every clock on the netlist of ceea001 (68,570 cells, 81
-    percent). Seed 3, which is committed, misses only `rx_clk`, 107.1 MHz
-    against 125, on the load enable of the held data of the MAC's
-    `reply_to_tx` handshake (`!request && source_rst_n`), 8.67 ns of route of
-    9.34 ns, because the held word is placed beside the transmit logic that
-    reads it. Seed 2 misses `rx_clk` on the same enable of `arp_to_tx`, and
-    `core_clk`, `sdram_clk` and `lane_a_clk` besides. Seeds 5, 6, 7 and 8
-    miss four to six clocks each, and seeds 1 and 4 were stopped while their
-    routing diverged. The worst `core_clk` path of seeds 3 and 5 runs from
-    the lane freeze of side A to the enable of a lane's `holding` register,
-    with 11.7 and 12.0 ns of route (Fifteenth Full-Device Runs Record,
-    section 3). Seed 3 met every clock on
-    the netlist of dad8f60, and every netlist change moves every placement,
-    so the figures of one seed move by up to a third with it. Registers that
-    split a lane's enables or the leaf links left most seeds unroutable at 82
-    percent fill (Eleventh Full-Device Runs Record, section 4), and the
-    placement regions of `flow/floorplan.py` stayed in legalization for 49
-    minutes at this fill (Twelfth Full-Device Runs Record, section 3), so
-    routability at this fill limits every further register.
+1. No seed meets every clock on the netlist of 127aeda (68,498 cells, 82
+    percent). Seed 20, which is committed, misses `sdram_clk` at 96.3 MHz
+    and `rx_clk` at 115.9 MHz; of sixteen seeds tried, eleven routed, each
+    missing two to five clocks, and seeds 3, 4, 5, 19 and 21 were stopped
+    while their routing diverged (Sixteenth Full-Device Runs Record, section
+    4). The registered held data enable removed the combinational enable
+    from the worst `rx_clk` paths, but on nine of the eleven routed seeds
+    the worst `rx_clk` path now ends at the data or clear input of an enable
+    copy, mostly of `credit_to_sdram`: the copy takes the input and parent
+    clear of the source's reset stage from the top of the receive reset tree
+    and the request state from the source, and is placed beside its held
+    bits, so those inputs cross the die in its place. On seed 6 a copy of
+    `destination_to_tx` still reaches a held bit 28 columns away (8.03 ns).
+    A local copy of the reset stage input, or a second register of the held
+    word near the source, has not been tried. The worst `core_clk`,
+    `sdram_clk`, `tx_clk` and lane clock paths differ from seed to seed. Seed
+    3 met every clock on the netlist of dad8f60, and every netlist change
+    moves every placement, so the figures of one seed move by up to a third
+    with it. Registers that split a lane's enables or the leaf links left
+    most seeds unroutable at 82 percent fill (Eleventh Full-Device Runs
+    Record, section 4), and the placement regions of `flow/floorplan.py`
+    stayed in legalization for 49 minutes at this fill (Twelfth Full-Device
+    Runs Record, section 3), so routability at this fill limits every
+    further register.
 2. The design is above the requirement's estimate of 48,550 LUTs. It
     packs to 68,557 of 83,640 logic cells, 81 percent, with 57,306
     flip-flops and 116 of 208 EBR at dad8f60, to 68,487 at 472c9ec, and to
@@ -348,11 +372,11 @@ run.
     pass stage yet, so the pipeline model has not been run with a deeper
     stage count.
 4. The four-state run of the netlist (`make sim-four-state`) passes on
-    the netlist of ceea001 within `make release`: 8 of 8 events logged in 5
+    the netlist of 127aeda within `make release`: 8 of 8 events logged in 5
     log datagrams, 621,391 samples of the control outputs up to 451.7 us,
-    none unknown, after an Icarus build of 3,792 s and a run of 9,219 s
-    beside the other release checks, against the run's limit of 14,400 s
-    (`FOUR_STATE_S`). It
+    none unknown, after an Icarus build of 2,257 s and a run of 4,683 s
+    beside the other release checks (3,792 s and 9,219 s at ceea001),
+    against the run's limit of 14,400 s (`FOUR_STATE_S`). It
     shows less than its name suggests. Every flip-flop starts at its
     REGSET value, because configuration loads that value into every
     TRELLIS_FF whatever its GSR parameter, and the design has no GSR
@@ -369,9 +393,9 @@ run.
     run 9.5 to 14 s per simulated us, which makes it, with the rate runs,
     the longest check of `make release`. Training takes about 2,500 words of the 3,000-word preamble, so
     the preamble was not shortened.
-5. The one-second burst took 15,524 s on one thread within `make release`
-    at ceea001, 10,367 s at dad8f60 and 8,132 s at 0db6087, so the rate runs lead the three
-    hours of `make release`. The
+5. The one-second burst took 7,852 s on one thread within `make release`
+    at 127aeda, 15,524 s at ceea001, 10,367 s at dad8f60 and 8,132 s at
+    0db6087, so the rate runs lead `make release`. The
     rate runs replace the lane front end, use one seed, never lose
     alignment and never reach the 56 MB ceiling or the 60 MiB mark, and the
     lane-side XOFF causes are not reached (Rate Runs Record, section 6).
@@ -539,11 +563,13 @@ run.
     `trc_mac_tx` whose card address loads without `address_seen` passes
     `make mac-test`, because no frame of the testbench is sent before the
     address crossing delivers.
-36. `.ci/run` took 2,290 s from a clean clone at 87f4673 with an empty HOME
+36. `.ci/run` took 949 s from a clean clone with an empty HOME at c22556b
+    beside the release's rate runs and coverage cases and eight routings,
+    within the twenty minutes that CI aims at, but 2,290 s at 87f4673
     beside the burst rate run, 1,397 s at 7ed81a1 beside two rate runs and
-    a four-state run, and 1,846 s at b7c645d with no other run on the host, above the twenty minutes that CI aims at, against 650 to 790
-    s on an earlier host. The time of each stage was not measured, so the
-    cause is not known.
+    a four-state run, and 1,846 s at b7c645d with no other run on the
+    host, against 650 to 790 s on an earlier host. The time of each stage
+    was not measured, so the cause of the spread is not known.
 37. Since dad8f60 a far reset clears the near side of each `trc_mac`
     crossing asynchronously, so a valid or ready that it clears can meet a
     setup window in logic that is not reset with it. The register unit
@@ -597,3 +623,13 @@ run.
     whose model of the card runs in a thread of the test, saw no status
     datagram in its 100 ms stall. Both passed when run again, so CI on a
     loaded host can fail without a fault of the design.
+47. When `pnr` ends without a routed design, each of the five routed checks
+    of `make release` makes the committed seed's route itself, so five
+    routes of one seed run at once into one folder, pinned to one CPU.
+    Within the release at 127aeda, whose seed 3 route was stopped, they ran
+    for about 20 minutes and were stopped. They should fail at once on a
+    failed `pnr` instead.
+48. `neutral_bit_error` runs on lane 5 in the lane unit testbench only, at
+    one sampling phase, and no top-level case covers the two-form codes or
+    a corrupted record start word (specification section 4.3). The held
+    data enable check compares each copy in simulation only.
