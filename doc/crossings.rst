@@ -21,8 +21,13 @@ without data and has no data registers. A handshake built with
 Its source register follows the source while no request is out and the
 source side is up, so it takes the accepted word on the edge that raises the
 request and holds it until the request falls or through a reset of the
-source. Its ready reads a registered inverse of the request (``idle``), so
-that it shares no LUT with the enable of that register. The destination
+source. The enable of that register is itself a register, one copy for each
+16 bits, loaded one edge ahead from the next request and from the input of
+the one-flop reset stage that drives ``source_rst_n`` and cleared by that
+stage's parent, so the handshake takes the stage's clear and input as ports
+(``source_stage_clr_n``, ``source_stage_in_n``). Its ready reads a
+registered inverse of the request (``idle``), so that it shares no LUT with
+that enable. The destination
 register loads in the first cycle that sees the request, so it can load only
 a word that the source accepted, also when the source resets alone (design
 review P32). A FIFO built with ``COMMIT`` shows its read side the words up
