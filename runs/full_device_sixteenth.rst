@@ -104,7 +104,7 @@ documents. Seeds 20, 1, 8 and 22 were placed and routed there, and seed 20
 again, with the targets of ``make pnr``, ``make pnr-seeds`` and ``make
 pnr-repeat``, and ``make release`` then ran in that folder at c22556b.
 Checks whose results were up to date took seconds, and the others ran
-again. The result and time in seconds of each check in both runs are
+again, in 7,334 s in all. The result and time in seconds of each check in both runs are
 shown in the table below.
 
 =========================  ==========  ==========  ====================================================
@@ -112,15 +112,17 @@ Check                      127aeda     c22556b     Figures
 =========================  ==========  ==========  ====================================================
 shared-inputs              pass 157    pass 0      68,498 logic cells (82 percent) and 57,347
                                                    flip-flops after packing, 116 of 208 EBR
-rate-runs                  pass 8,315  @R2@        steady: 6,000 of 6,000 events logged and matched,
+rate-runs                  pass 8,315  pass 7,334  steady: 6,000 of 6,000 events logged and matched,
                                                    peak ring fill 19 slots, 602 s; burst: 120,000 of
                                                    120,000, peak 40,538 slots (41.51 MB) against 56
                                                    MB, no spill XOFF, 155,094 slots sent, 1,354.7 ms
                                                    simulated in 7,852 s; xoff: 2,400 of 2,400, spill
                                                    XOFF raised 6 times, worst halt 55 words against
-                                                   64, 182 s (127aeda)
-sim-four-state             pass 6,940  @F2@        Icarus build 2,257 s, run 4,683 s; 8 of 8 events,
-                                                   621,391 samples, none unknown
+                                                   64, 182 s (127aeda); at c22556b
+                                                   the same counts, burst in 7,268 s
+sim-four-state             pass 6,940  pass 3,670  Icarus build 2,257 s, run 4,683 s; 8 of 8 events,
+                                                   621,391 samples, none unknown; at
+                                                   c22556b the run alone, 3,670 s
 pnr                        stopped     FAIL        seed 20 misses ``sdram_clk`` (96.3 MHz) and
                                                    ``rx_clk`` (115.9 MHz), no hold violation
 pnr-seeds                  stopped     FAIL        seeds 1 and 8 miss two clocks, seed 22 three
@@ -129,12 +131,13 @@ sim-netlist                pass 1,557  pass 297    smoke case on the netlist, 16
 sim-coverage               pass 2,250  pass 1,217  40 of 40 cases passed, 98.6 percent of lines (3,660
                                                    of 3,711)
 sim-coverage-plant         pass 168    pass 133    target fails on ``top_short`` with a slot dropped
-sim-review                 pass 1,891  @V2@        37 of 37 review and reset cases
+sim-review                 pass 1,891  pass 663    37 of 37 review and reset cases
 lane-timing                pass 21     pass 28     ``lane_clk`` 165.1, 157.1, 164.5, 153.5 MHz;
                                                    ``core_clk`` 138.5, 136.6, 125.1, 130.7 MHz
-merge-timing               FAIL 3,663  @M2@        leaf 143.7, 142.1 and node 158.4, 147.9 MHz; the
+merge-timing               FAIL 3,663  FAIL 2,702  leaf 143.7, 142.1 and node 158.4, 147.9 MHz; the
                                                    tree routed to 68.6 MHz on seed 1, and seed 2 did
-                                                   not finish routing within 3,600 s
+                                                   not finish routing within 3,600 s at 127aeda and
+                                                   reached 75.2 MHz at c22556b
 timing-encoder             pass 28     pass 0      encoder 132.8, slot builder 116.2 MHz
 spill-timing               pass 42     pass 44     spill manager ``sdram_clk`` 145.8, 150.3, 151.5 MHz
 mac-timing                 pass 44     pass 47     ``tx_clk`` 188.15, ``rx_clk`` 191.24 MHz, seed 1
@@ -235,8 +238,9 @@ the capture and alignment logic of lanes 0 and 19 (``lane_a_clk``,
 - On most seeds the worst ``rx_clk`` path now runs from the receive reset
   root through the data or clear of a held data enable copy. No change was
   tried on it, because any RTL change would need the whole release again.
-- ``merge-timing`` fails because the whole merge tree does not route out of
-  context within its limit, as at release 1.0.
+- ``merge-timing`` fails because the whole merge tree reaches 68.6 and
+  75.2 MHz out of context against 100 MHz, and at 127aeda its seed 2 did
+  not finish routing within 3,600 s.
 - Seeds 3, 4, 5, 19 and 21 were stopped, not routed to their limit of
   14,400 s.
 - In the first release invocation the five routed checks each started a

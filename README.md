@@ -147,32 +147,29 @@ moved to c22556b, which changes only the seeds, a check script and
 documents. The committed seed and the three others were placed and routed
 there, and seed 20 again, with the targets of `make pnr`, `make pnr-seeds`
 and `make pnr-repeat`, and `make release` then ran in that folder at
-c22556b. Checks whose results were up to date took seconds, and the others
-ran again. The results are shown below, with the time of each check from
-the run that did its work. The rate runs, the four-state run and
-`merge-timing` of the run at c22556b had not ended when this table was
-written, so their rows are those of 127aeda, as are the times of
-`sim-netlist`, `sim-coverage`, `sim-coverage-plant` and `sim-review`, which
-passed in both.
+c22556b, in 7,334 s. Checks whose results were up to date took seconds,
+and the others ran again. Its summary is shown below. The place-and-route
+checks found the routings made before it, whose times are given in
+parentheses.
 
 | Check | Result | Time (s) | Figures |
 |---|---|---|---|
-| shared inputs | pass | 157 | netlists and flow stamps made once; 68,498 logic cells (82 percent) and 57,347 flip-flops after packing, 116 of 208 EBR |
-| `rate-runs` | pass | 8,315 | steady 6,000 of 6,000 events logged and matched, peak ring fill 19 slots, in 602 s; burst 120,000 of 120,000, peak fill 40,538 slots (41.51 MB) against 56 MB, no spill XOFF, 155,094 slots sent and none resent, 1,354.7 ms simulated in 7,852 s; XOFF run 2,400 of 2,400, spill XOFF raised 6 times, worst halt 55 words after XOFF against 64, in 182 s |
-| `sim-four-state` | pass | 6,940 | Icarus build 2,257 s, run 4,683 s; 8 of 8 events in 5 log datagrams, 621,391 samples, none unknown |
-| `pnr` | FAIL | about 1,000 | seed 20 meets `core_clk` 76.5 MHz against 75, `tx_clk` 126.7 against 125, `lane_a_clk` 105.6 and `lane_b_clk` 103.1 against 100, no hold violation, and misses `sdram_clk`, 96.3 against 100, and `rx_clk`, 115.9 against 125 |
-| `pnr-seeds` | FAIL | about 1,190 | seed 1 misses `core_clk` (68.7) and `lane_a_clk` (95.7); seed 8 misses `lane_a_clk` (85.6) and `rx_clk` (104.8); seed 22 misses `tx_clk` (110.0), `lane_b_clk` (94.0) and `rx_clk` (106.0) |
-| `sim-netlist` | pass | 1,557 | Verilator build 1,220 s; smoke case on the netlist, 16 of 16 events logged in 11 log datagrams |
-| `sim-coverage` | pass | 2,250 | 40 of 40 cases passed, line coverage 98.6 percent, 3,660 of 3,711 lines |
-| `sim-coverage-plant` | pass | 168 | the coverage target fails on the short case with a slot dropped, and names it |
-| `sim-review` | pass | 1,891 | 37 of 37 review and reset cases |
-| `lane-timing` | pass | 21 | `lane_clk` 165.1, 157.1, 164.5 and 153.5 MHz, seeds 1 to 4 |
-| `merge-timing` | FAIL | 3,663 | leaf 143.7, 142.1 and node 158.4, 147.9 MHz pass; the whole tree routed to 68.6 MHz on seed 1 and did not finish routing on seed 2 within 3,600 s (open item 3) |
-| `timing-encoder` | pass | 28 | encoder 132.8, slot builder 116.2 MHz |
-| `spill-timing` | pass | 42 | spill manager `sdram_clk` 145.8, 150.3 and 151.5 MHz, controller 159.7, 153.1 and 171.3 MHz, seeds 1 to 3 |
-| `mac-timing` | pass | 44 | seed 1: `tx_clk` 188.15 and `rx_clk` 191.24 MHz against 166.67 |
-| `regs-timing` | pass | 31 | 106.2 MHz |
-| `pnr-repeat` | pass | about 1,080 | seed 20 routed again, all 1,067,586 values equal; seeds 1, 8, 20 and 22 also equal in every value to their routings in the second clone |
+| shared inputs | pass | 0 (157 at 127aeda) | netlists and flow stamps made once; 68,498 logic cells (82 percent) and 57,347 flip-flops after packing, 116 of 208 EBR |
+| `rate-runs` | pass | 7,334 | steady 6,000 of 6,000 events logged and matched, peak ring fill 19 slots, in 577 s; burst 120,000 of 120,000, peak fill 40,538 slots (41.51 MB) against 56 MB, no spill XOFF, 155,094 slots sent and none resent, 1,354.7 ms simulated in 7,268 s; XOFF run 2,400 of 2,400, spill XOFF raised 6 times, worst halt 55 words after XOFF against 64, in 171 s |
+| `sim-four-state` | pass | 3,670 | run 3,670 s on the Icarus build of 127aeda (2,257 s); 8 of 8 events in 5 log datagrams, 621,391 samples, none unknown |
+| `pnr` | FAIL | 0 (about 1,000 before) | seed 20 meets `core_clk` 76.5 MHz against 75, `tx_clk` 126.7 against 125, `lane_a_clk` 105.6 and `lane_b_clk` 103.1 against 100, no hold violation, and misses `sdram_clk`, 96.3 against 100, and `rx_clk`, 115.9 against 125 |
+| `pnr-seeds` | FAIL | 0 (about 1,190 before) | seed 1 misses `core_clk` (68.7) and `lane_a_clk` (95.7); seed 8 misses `lane_a_clk` (85.6) and `rx_clk` (104.8); seed 22 misses `tx_clk` (110.0), `lane_b_clk` (94.0) and `rx_clk` (106.0) |
+| `sim-netlist` | pass | 297 | on the Verilator build of 127aeda (1,220 s), smoke case on the netlist, 16 of 16 events logged in 11 log datagrams |
+| `sim-coverage` | pass | 1,217 | 40 of 40 cases passed, line coverage 98.6 percent, 3,660 of 3,711 lines |
+| `sim-coverage-plant` | pass | 133 | the coverage target fails on the short case with a slot dropped, and names it |
+| `sim-review` | pass | 663 | 37 of 37 review and reset cases |
+| `lane-timing` | pass | 28 | `lane_clk` 165.1, 157.1, 164.5 and 153.5 MHz, seeds 1 to 4 |
+| `merge-timing` | FAIL | 2,702 | leaf 143.7, 142.1 and node 158.4, 147.9 MHz pass; the whole tree routed to 68.6 and 75.2 MHz on seeds 1 and 2 against 100 (open item 3) |
+| `timing-encoder` | pass | 0 | encoder 132.8, slot builder 116.2 MHz |
+| `spill-timing` | pass | 44 | spill manager `sdram_clk` 145.8, 150.3 and 151.5 MHz, controller 159.7, 153.1 and 171.3 MHz, seeds 1 to 3 |
+| `mac-timing` | pass | 47 | seed 1: `tx_clk` 188.15 and `rx_clk` 191.24 MHz against 166.67 |
+| `regs-timing` | pass | 32 | 106.2 MHz |
+| `pnr-repeat` | pass | 4 (about 1,080 before) | seed 20 routed again, all 1,067,586 values equal; seeds 1, 8, 20 and 22 also equal in every value to their routings in the second clone |
 | `check-routed-crossings` | pass | 6 | all 168 bounded crossings within their bounds on seed 20 |
 | `check-io-registers` | pass | 2 | 92 pins |
 | `flash-image` | pass | 38 | update at 0x000000 and golden at 0x700100, every bad copy rejected |
@@ -235,7 +232,7 @@ and the committed seed 4 came after it (93bf0f7) and are not in release
 | Merge leaf and node against 8330cb4 | node equal at every port while no join token enters and its children keep the link rules, for 48 cycles from reset (induction no longer closes); leaf equal up to its first join request, proved by induction of length 2 on lanes 0 and 23; a planted change in each caught; the check stopped at elaboration from 0549f75 to 18d878d, and the leaf of 18d878d fails it | `make merge-equivalence`, 6698f6e (RTL of 5675bbd), 23 minutes; the same results with the delayed bad-word count given to the reference leaf, fa02bf0 |
 | Merge node checks | release order, late head and the nibble-wise token raise as expected; two tokens at once stopped; a planted wrong raise caught | `make merge-node-checks`, 3cb397a, again on 5675bbd |
 | Top-level short case | 48 of 48 events logged and matched, every counter as expected; both corrupted logs rejected | `make sim-selfcheck`, 23a62e3 |
-| Top-level cases and coverage | 40 of 40 cases pass with line coverage within `make release` at ceea001, among them `threshold_step` and `resend_timeout`; 38 of 38 at dad8f60 and 32 of 32 at 0db6087 | `make release`, ceea001, dad8f60 and 0db6087 |
+| Top-level cases and coverage | 40 of 40 cases pass with line coverage within `make release` at 127aeda and again at c22556b (98.6 percent, 3,660 of 3,711 lines) and at ceea001, among them `threshold_step` and `resend_timeout`; 38 of 38 at dad8f60 and 32 of 32 at 0db6087 | `make release`, 127aeda, c22556b, ceea001, dad8f60 and 0db6087 |
 | Line coverage of the RTL | 98.6 percent, 3,653 of 3,704 lines; lowest units `trc_lane_training` 92.8, `trc_stats` 95.1 and `trc_regs` 95.9 percent (98.6 percent at dad8f60) | `make release`, ceea001 |
 | Reset cases at each port's own release | the six reset cases pass; no port of the reset domain is ready in the cycle before its own final stage releases, and those that must accept at once are ready in the cycle after it; a planted ready that ignores its stage fails `reset_core` | `make sim-case-reset_*`, 8e804fb on f194fe7 |
 | XOFF across a side reset | held through the reset with the link clock present in 461 of 461 samples of each lane reset case; held across four side releases at five clock phases (`make test-xoff`), which the driver of 8e804fb fails | `make test-xoff`, 3cb397a |
@@ -257,9 +254,9 @@ and the committed seed 4 came after it (93bf0f7) and are not in release
 | Flash image set | flash controller routed alone: update at 0x000000, golden at 0x700100, every CRC-16 checked, next boot address 0 in both; corrupted, misplaced, wrong-jump and ecpmulti-update copies rejected | `make flash-small`, b3d36ee on e47564e |
 | Top-level flash update | 2 sector erases, 3 pages programmed and read back, golden region and jump table refused, a write while busy flagged, PROGRAMN low for 1.000 us after the RELOAD response reached the host; a copy with three planted faults fails with 9 errors | `make sim-case CASE=flash_update`, b3d36ee on e47564e |
 | Host program | 88 tests against a model of the card's ports pass: capture with lost, duplicated and reordered datagrams and card restarts, decode of every committed case's stream and of corrupted and cut logs, register commands with lost responses, the decoded `LANE_STATE` of every lane and of a lane in reset; the 70 tests of 7444e1f were written from the specification apart from the program | `make test-host`, 2e3db44 |
-| Rate run at 60,000 events a second | 6,000 of 6,000 events logged and matched within `make release` at ceea001 (1,227 s) and dad8f60, peak ring fill 19 slots; 6,000 full events in 100 ms on 24 lanes, every one logged and matched, seen and logged equal on every lane, peak ring fill 19 slots, XOFF only for under 1 us while the lanes were in reset at start; 100.9 ms simulated in 794 s, and in 666 s within `make release` at 0db6087 | `make release`, ceea001 and dad8f60; `make -j3 rate-runs`, 49c20bd (`runs/rate_runs.rst`, section 5); `make release`, 0db6087 |
-| Rate run at 120,000 events a second | 120,000 of 120,000 events logged and matched within `make release` at ceea001, peak ring fill 40,538 slots (41.51 MB), 1,354.7 ms simulated in 15,524 s; at dad8f60 peak ring fill 40,538 slots (41.51 MB), no spill XOFF, 1,354.7 ms simulated in 10,367 s; the one-second burst: 120,000 full events in 1 s with the host at line rate, every one logged and matched, 5,000 on each lane, peak ring fill 40,538 slots (41.5 MB) against 56 MB, no spill XOFF, 155,094 slots sent; 1,354.7 ms simulated in 8,132 s on one thread at 0db6087 (RTL of 49c20bd), and in 9,820 s at 04b6472 with none resent | `make release`, ceea001 and dad8f60; `make release`, 0db6087; `make -j3 rate-runs`, 04b6472 (`runs/rate_runs.rst`, section 5) |
-| Rate run past the spill mark | 2,400 of 2,400 within `make release` at ceea001 (394 s) and dad8f60, spill XOFF raised 6 times, worst halt 55 words after XOFF against 64, in 434 s; 2,400 events at 120,000 a second, `SPILL_RAISE` lowered to 512 slots, host paced at 100 MB/s: spill XOFF raised 6 times, the emulator held 5 times, worst halt 55 words after XOFF against 64, every event logged and matched; 206 s at 0db6087 | `make release`, ceea001 and dad8f60; `make -j3 rate-runs`, 49c20bd; `make release`, 0db6087 |
+| Rate run at 60,000 events a second | 6,000 of 6,000 events logged and matched within `make release` at c22556b (577 s), 127aeda (602 s), ceea001 (1,227 s) and dad8f60, peak ring fill 19 slots; 6,000 full events in 100 ms on 24 lanes, every one logged and matched, seen and logged equal on every lane, peak ring fill 19 slots, XOFF only for under 1 us while the lanes were in reset at start; 100.9 ms simulated in 794 s, and in 666 s within `make release` at 0db6087 | `make release`, c22556b, 127aeda, ceea001 and dad8f60; `make -j3 rate-runs`, 49c20bd (`runs/rate_runs.rst`, section 5); `make release`, 0db6087 |
+| Rate run at 120,000 events a second | 120,000 of 120,000 events logged and matched within `make release` at c22556b and 127aeda, peak ring fill 40,538 slots (41.51 MB), 1,354.7 ms simulated in 7,268 and 7,852 s; at ceea001 the same in 15,524 s; at dad8f60 peak ring fill 40,538 slots (41.51 MB), no spill XOFF, 1,354.7 ms simulated in 10,367 s; the one-second burst: 120,000 full events in 1 s with the host at line rate, every one logged and matched, 5,000 on each lane, peak ring fill 40,538 slots (41.5 MB) against 56 MB, no spill XOFF, 155,094 slots sent; 1,354.7 ms simulated in 8,132 s on one thread at 0db6087 (RTL of 49c20bd), and in 9,820 s at 04b6472 with none resent | `make release`, c22556b, 127aeda, ceea001 and dad8f60; `make release`, 0db6087; `make -j3 rate-runs`, 04b6472 (`runs/rate_runs.rst`, section 5) |
+| Rate run past the spill mark | 2,400 of 2,400 within `make release` at c22556b (171 s), 127aeda (182 s), ceea001 (394 s) and dad8f60, spill XOFF raised 6 times, worst halt 55 words after XOFF against 64, in 434 s; 2,400 events at 120,000 a second, `SPILL_RAISE` lowered to 512 slots, host paced at 100 MB/s: spill XOFF raised 6 times, the emulator held 5 times, worst halt 55 words after XOFF against 64, every event logged and matched; 206 s at 0db6087 | `make release`, c22556b, 127aeda, ceea001 and dad8f60; `make -j3 rate-runs`, 49c20bd; `make release`, 0db6087 |
 | Unit table | every unit against its estimate from the netlist with kept hierarchy | `make synth unit-table`, 23a62e3 |
 | Full-device routing of the enable changes | the flattened netlist of 472c9ec, 68,487 logic cells (81 percent), routed on seeds 3, 4 and 5 with no hold violation: both lane clocks met on seeds 3 and 4 (103.3 to 107.3 MHz), seed 4 misses only `rx_clk`, 120.7 MHz against 125, and every seed repeats its figures from another build folder on another host; seed 6 stopped (open item 1); at 93bf0f7 the flattened netlist is the same file (sha256) and `make pnr` of seed 4 gives the same placement checksum (0x0b96f71f) and a timing report equal in all 1,066,664 values to that of 472c9ec from another build folder (`scripts/compare_routings.py`) | `make` of the seed summaries, 472c9ec (Thirteenth Full-Device Runs Record, section 4); `make pnr`, 93bf0f7 |
 | Routed checks of the committed seed 4 | all 144 bounded crossings within their bounds; 92 timed pins with their register at the pin; bitstream of 1,691,996 bytes; flash image set with update at 0x000000 and golden at 0x700100, every frame CRC checked, and the corrupted, misplaced, wrong-jump and reload copies rejected | `make check-routed-crossings check-io-registers bitstream flash-image`, 93bf0f7 |
@@ -280,7 +277,7 @@ and the committed seed 4 came after it (93bf0f7) and are not in release
 | Netlist smoke test | the netlist of dad8f60 within `make release`: 16 of 16 events, build 2,276 s, run 459 s; smoke case on the synthesized netlist of 49c20bd, 16 of 16 events logged in 11 log datagrams, seen equal to logged, lost and discarded on every lane, PASS at 979.7 us after a Verilator build of 1,999 s, and again within `make release` at 0db6087 after a build of 1,526 s; earlier passes on the netlists of fa02bf0, the area changes (d63bb14), 8b09747 and 337e983; the netlist of 166046b failed with four domain reset names left undriven by synthesis (`runs/netlist_reset_names.rst`) | `make release`, dad8f60; `make sim-netlist`, 49c20bd |
 | Crossing bits after synthesis | all bits of the 144 bounded crossings kept in the flattened netlist; the netlist of 5b6c89e fails on the same 50 crossings that the routed check of seed 5 at de56309 found incomplete, each missing bit named; a clean case with one synchronizer bit removed fails (`runs/routed_crossing_bits.rst`) | `make synth check-netlist-crossings check-routed-crossings-case`, 8cbf34d |
 | Crossing bounds by instance | the 24 lane counter crossings (`registers.counts_to_core`, 28 bits each) and the written count bounded at one core period, 168 bounded crossings with 3,300 bits against 144 with 2,628, every bit kept in the flattened netlist; the old bound table fails on `*lane_sync*`, which matches no instance, and so does the `unmatched_bound` case; the routed check, run by hand on a report made from the flattened netlist's flip-flop names with no routing, finds all 168 and fails on a counter bus of lane 7 or a written count of lane 15 at 21 ns and on a counter bus with one bit removed, where the old list passes the first two | `make check-netlist-crossings check-routed-crossings-case`, 5ec8063 |
-| Review and reset cases on the current RTL | 37 of 37 pass within `make release`, the 35 before and `threshold_step` and `resend_timeout`, in 1,622 s; 35 of 35 at dad8f60 | `make release`, ceea001 and dad8f60 |
+| Review and reset cases on the current RTL | 37 of 37 pass within `make release` at 127aeda in 1,891 s and again at c22556b in 663 s, and at ceea001 in 1,622 s, the 35 before and `threshold_step` and `resend_timeout`; 35 of 35 at dad8f60 | `make release`, 127aeda, c22556b, ceea001 and dad8f60 |
 | Step and resend mends at the pins | `threshold_step` (ring stage) and `resend_timeout` fail on the RTL of 431b645 with the testbench of ceea001 and pass on 983787f; the spill manager testbench finds 8 resends below the timeout on 431b645 and none after; the register testbench expects 697 (Fifteenth Full-Device Runs Record, section 1) | `make sim-case CASE=<name>`, `make spill-test mac-test`, 983787f and 431b645 |
 | Reset mends at the pins | `reset_rx_then_tx`, `reset_rx_cut_request`, `threshold_release`, `counts_rx_reset`, `counts_tx_reset` and `counts_credits_ignored` each fail on the RTL of a69dfee with the testbench of dad8f60 and pass on dad8f60, as do `reset_rx`, `reset_tx`, `smoke`, `halt` and `reset_sdram_counts` (Fourteenth Full-Device Runs Record, section 1) | `make sim-case CASE=<name>`, dad8f60 and a69dfee |
 | Test command on the step and resend mends | `make -j3 test` passes at ceea001 from a clean clone with an empty HOME beside `make release`, at its third start in the same build folder: the first stopped when the baseline `lane-test` of `make planted-faults` passed its 1,800 s limit, the second when `test_stalled_host_answers_every_status` saw no status datagram in its 100 ms stall, which passes alone in 1.3 s (open item 46); the third, which ran every target not yet passed, took 1,887 s | `make -j3 test`, ceea001 |
@@ -362,8 +359,8 @@ run.
     At fa02bf0 it routes to 72.1 MHz on seed 1, and seed 2 had not finished
     routing at the end of the run. Within `make release` at 0db6087 the tree
     placed at estimates of 46.6 and 48.6 MHz and did not finish routing
-    within the 3,600 s limit, so `make merge-timing` fails and has still not
-    finished on the tree. It has not been placed in its
+    within the 3,600 s limit. Within `make release` at c22556b it routed to
+    68.6 and 75.2 MHz on seeds 1 and 2, so `make merge-timing` fails. It has not been placed in its
     regions. Its worst path at 86355e3 ran from one node's bound
     register through 7 ns of route and two 53-bit compares into its parent.
     One of the compares is gone (2096d56). The worst path of the 5675bbd run
@@ -393,8 +390,8 @@ run.
     run 9.5 to 14 s per simulated us, which makes it, with the rate runs,
     the longest check of `make release`. Training takes about 2,500 words of the 3,000-word preamble, so
     the preamble was not shortened.
-5. The one-second burst took 7,852 s on one thread within `make release`
-    at 127aeda, 15,524 s at ceea001, 10,367 s at dad8f60 and 8,132 s at
+5. The one-second burst took 7,268 s on one thread within `make release`
+    at c22556b and 7,852 s at 127aeda, 15,524 s at ceea001, 10,367 s at dad8f60 and 8,132 s at
     0db6087, so the rate runs lead `make release`. The
     rate runs replace the lane front end, use one seed, never lose
     alignment and never reach the 56 MB ceiling or the 60 MiB mark, and the
