@@ -288,7 +288,7 @@ and the committed seed 4 came after it (93bf0f7) and are not in release
 | Coverage target on a failed case | the short case with a slot dropped from its log writes its data and covers 93.1 percent of the lines, above the target, and the target fails with `coverage: case top_short failed` on the decoder's sequence gap; 3 minutes 15 seconds after the coverage build | `make sim-coverage-plant`, f18e47e |
 | Lane tap report | the tap read in `LANE_STATE` bits 11:5 equals the tap chosen by training in the 45 lane runs and for lane 3 in `register_side_stop` (tap 49); a slice that reports the tap one higher fails both | `make lane-test`, `make sim-case CASE=register_side_stop`, 24e1fc9 |
 | Pin check | 113 ports on 113 balls, 12 broken files rejected; each flash port on the ball of its configuration function, `flash_cs_n` on AA2 (CSSPIN); the constraint file of a69dfee fails with `wrong-function` on AB2 (SN/CSN) | `make check-pins`, ab06f49 |
-| Clean-checkout test command | passed in 15 minutes 49 seconds (949 s) from a clean clone with an empty HOME at c22556b beside the release's rate runs, coverage cases and eight routings; 38 minutes 10 seconds (2,290 s) at 87f4673 beside the burst rate run, niced; 23 minutes 17 seconds (1,397 s) at 7ed81a1 beside two rate runs and a four-state run; 30 minutes 46 seconds at b7c645d with no other run on the host; 24 minutes 34 seconds at fe5897e beside six place-and-route runs and three simulations, 13 minutes 10 seconds at 60a3475, 10 minutes 50 seconds at 9d50daf (open item 36); at 127aeda it failed on `make check-stage-resets`, which took the held data enable copies for synchronous resets | `.ci/run`, c22556b, 127aeda, 87f4673, 7ed81a1, b7c645d and fe5897e |
+| Clean-checkout test command | passed in 14 minutes 41 seconds (881 s) from a clean clone with an empty HOME at f63b18a with no other run on the host, and in 15 minutes 49 seconds (949 s) at c22556b beside the release's rate runs, coverage cases and eight routings; 38 minutes 10 seconds (2,290 s) at 87f4673 beside the burst rate run, niced; 23 minutes 17 seconds (1,397 s) at 7ed81a1 beside two rate runs and a four-state run; 30 minutes 46 seconds at b7c645d with no other run on the host; 24 minutes 34 seconds at fe5897e beside six place-and-route runs and three simulations, 13 minutes 10 seconds at 60a3475, 10 minutes 50 seconds at 9d50daf (open item 36); at 127aeda it failed on `make check-stage-resets`, which took the held data enable copies for synchronous resets | `.ci/run`, f63b18a, c22556b, 127aeda, 87f4673, 7ed81a1, b7c645d and fe5897e |
 
 The out-of-context timing of the units is shown below. Each unit is held a
 third above its clock.
@@ -560,9 +560,10 @@ run.
     `trc_mac_tx` whose card address loads without `address_seen` passes
     `make mac-test`, because no frame of the testbench is sent before the
     address crossing delivers.
-36. `.ci/run` took 949 s from a clean clone with an empty HOME at c22556b
-    beside the release's rate runs and coverage cases and eight routings,
-    within the twenty minutes that CI aims at, but 2,290 s at 87f4673
+36. `.ci/run` took 881 s from a clean clone with an empty HOME at f63b18a
+    with no other run on the host and 949 s at c22556b beside the release's
+    rate runs and coverage cases and eight routings, within the twenty
+    minutes that CI aims at, but 2,290 s at 87f4673
     beside the burst rate run, 1,397 s at 7ed81a1 beside two rate runs and
     a four-state run, and 1,846 s at b7c645d with no other run on the
     host, against 650 to 790 s on an earlier host. The time of each stage
