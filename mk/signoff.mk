@@ -51,7 +51,7 @@ test-common: $(SIGNOFF_BUILD)/common/obj/tb_common
 	$(call common_mutant,handshake_request_reset,trc_handshake.sv,s/if (!source_rst_n) *request <= 1'b0;/if (1'b0) request <= 1'b0;/,delivered after a source reset dropped its request)
 	$(call common_mutant,handshake_held,trc_handshake.sv,s/if (source_valid \&\& source_ready) held <= source_data;/held <= source_data;/,delivered [0-9a-f]*$(COMMON_COMMA) sent)
 	$(call common_mutant,handshake_open_held,trc_handshake.sv,s/if (load) held/held/,handshake_open_.*: delivered [0-9a-f]*$(COMMON_COMMA) sent)
-	$(call common_mutant,handshake_open_load,trc_handshake.sv,s/source_stage_in_n \&\& !request_next/source_rst_n \&\& !request_next/,held data enable differs)
+	$(call common_mutant,handshake_open_load,trc_handshake.sv,s/assign load = open_copy \&\& source_rst_n;/assign load = open_copy;/,held data enable differs)
 	$(call common_mutant,sync_free_reset,trc_sync.sv,s/always_ff @(posedge clk) begin/always_ff @(posedge clk) if (rst_n) begin/,did not follow a settled input in reset)
 	@status=0; for pair in $(COMMON_CLOCKS); do for seed in $(COMMON_SEEDS); do \
 	    a=$${pair%:*}; b=$${pair#*:}; log=$(SIGNOFF_BUILD)/common/run_$${a}_$${b}_$$seed.log; \

@@ -84,8 +84,6 @@ module trc_async_fifo #(
             .source_clk        (write_clk),
             .source_clr_n      (write_clr_n),
             .source_rst_n      (write_rst_n),
-            .source_stage_clr_n(1'b1),
-            .source_stage_in_n (1'b1),
             .source_valid      (1'b1),
             .source_ready      (commit_taken),
             .source_data       (committed),

@@ -15,12 +15,6 @@ module trc_handshake #(
     input  logic             source_clr_n,
     /* verilator lint_on UNUSEDSIGNAL */
     input  logic             source_rst_n,
-    // Clear and input of the one-flop reset stage that drives source_rst_n,
-    // used only without DATA_CLEAR
-    /* verilator lint_off UNUSEDSIGNAL */
-    input  logic             source_stage_clr_n,
-    input  logic             source_stage_in_n,
-    /* verilator lint_on UNUSEDSIGNAL */
     input  logic             source_valid,
     output logic             source_ready,
     // Unused in an event-only crossing
@@ -98,31 +92,41 @@ module trc_handshake #(
         // because a destination that sampled the request just before that
         // reset can still load it before its own clear arrives.
         //
-        // The enable (!request && source_rst_n) is registered one edge ahead,
-        // from the next request and the input of the source's reset stage,
-        // and the register is cleared with that stage. A copy drives each
-        // group of LOAD_GROUP bits and is kept, so that each can be placed
-        // beside its bits. A combinational enable spanned the die from the
-        // source to the held word, which is placed beside the destination.
+        // The held word is placed beside the destination logic that reads
+        // it, so each group of LOAD_GROUP bits has an enable of its own,
+        // placed beside its bits: the AND of a kept copy of the inverse
+        // request and the source hold. The copy is loaded from the next
+        // request, one LUT of four flip-flop outputs, and has no clear.
+        // While the source is in reset the hold keeps the enable low, and on
+        // the release edge the request is still cleared, so the copy is high
+        // from then on. Each enable therefore equals !request && source_rst_n
+        // at every edge, provided that source_clr_n is never low while
+        // source_rst_n is high, which the check below asserts. Every path
+        // into an enable leaves a flip-flop and passes at most one LUT
+        // before it crosses to the held bits.
         localparam int LOAD_GROUP = 16;
         localparam int LOADS      = (WIDTH + LOAD_GROUP - 1) / LOAD_GROUP;
 
         logic request_next;
 
-        assign request_next = source_rst_n ? (source_valid && source_ready) || (request && !acknowledge_at_source)
-                                           : request;
+        // With the source released, idle is the inverse of the request, so
+        // source_valid && source_ready || request && !acknowledge_at_source
+        // reduces to the four inputs below.
+        assign request_next = source_rst_n ? !acknowledge_at_source && (source_valid || request) : request;
 
         for (genvar group = 0; group < LOADS; group++) begin : held_group
             localparam int LOW  = group * LOAD_GROUP;
             localparam int HIGH = (LOW + LOAD_GROUP < WIDTH ? LOW + LOAD_GROUP : WIDTH) - 1;
 
-            (* keep *) logic load;
+            (* keep *) logic open_copy;
+            logic            load;
 
             (* keep *)
-            always_ff @(posedge source_clk or negedge source_stage_clr_n) begin
-                if (!source_stage_clr_n) load <= 1'b0;
-                else                     load <= source_stage_in_n && !request_next;
+            always_ff @(posedge source_clk) begin
+                open_copy <= !request_next;
             end
+
+            assign load = open_copy && source_rst_n;
 
             always_ff @(posedge source_clk) begin
                 if (load) held[HIGH:LOW] <= source_data[HIGH:LOW];
@@ -148,9 +152,12 @@ module trc_handshake #(
         end
 
 `ifndef SYNTHESIS
-        always @(posedge source_clk)
+        always @(posedge source_clk) begin
             if (source_rst_n && idle == request)
                 $error("trc_handshake: idle differs from the inverse of the request");
+            if (source_rst_n && !source_clr_n)
+                $error("trc_handshake: source_clr_n is low while source_rst_n is high");
+        end
 `endif
     end else begin : held_clear
         assign idle = !request;

@@ -93,8 +93,6 @@ module trc_lane_regs
         .source_clk        (core_clk),
         .source_clr_n      (crossing_clr_n),
         .source_rst_n      (crossing_rst_n),
-        .source_stage_clr_n(1'b1),
-        .source_stage_in_n (1'b1),
         .source_valid      (1'b1),
         .source_ready      (),
         .source_data       ({held.pre_length, held.post_length, held.ring_threshold, held.queue_threshold}),

@@ -29,7 +29,7 @@ module trc_clocks (
     output logic       lane_a_rst_n,
     output logic       lane_b_rst_n,
     output logic [1:0] lane_hold_n,
-    output logic [1:0] lane_freeze_n,
+    output logic [23:0] lane_freeze_n,
 
     output logic       core_pll_locked,
     output logic       sdram_pll_locked,
@@ -198,7 +198,7 @@ module trc_clocks (
         .lane_clk           (lane_a_clk),
         .lane_rst_n         (lane_a_rst_n),
         .lane_hold_n        (lane_hold_n[0]),
-        .lane_freeze_n      (lane_freeze_n[0]),
+        .lane_freeze_n      (lane_freeze_n[11:0]),
         .present            (link_present[0]),
         .ready              ()
     );
@@ -213,7 +213,7 @@ module trc_clocks (
         .lane_clk           (lane_b_clk),
         .lane_rst_n         (lane_b_rst_n),
         .lane_hold_n        (lane_hold_n[1]),
-        .lane_freeze_n      (lane_freeze_n[1]),
+        .lane_freeze_n      (lane_freeze_n[23:12]),
         .present            (link_present[1]),
         .ready              ()
     );

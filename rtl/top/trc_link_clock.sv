@@ -5,7 +5,9 @@
 
 module trc_link_clock
     import trc_lane_pkg::*;
-(
+#(
+    parameter int LANES = 12
+) (
     input  logic link_clk,
     input  logic core_clk,
     input  logic core_clr_n,
@@ -15,7 +17,7 @@ module trc_link_clock
     output logic lane_clk,
     output logic lane_rst_n,
     output logic lane_hold_n,
-    output logic lane_freeze_n,
+    output logic [LANES-1:0] lane_freeze_n,
     output logic present,
     output logic ready
 );
@@ -25,6 +27,7 @@ module trc_link_clock
 
     // Lane reset count, see below
     logic [5:0] hold_count;
+    logic       freeze_n;
     logic       lane_clear_n;
     logic       cleared;
 
@@ -143,19 +146,46 @@ module trc_link_clock
     // hold rises.
     assign cleared = hold_count == 6'(LANE_STOP_CYCLES + 1);
 
+    logic freeze_next_n;
+
+    assign freeze_next_n = lane_hold_n || hold_count < 6'(LANE_STOP_CYCLES);
+
     always_ff @(posedge core_clk or negedge core_clr_n) begin
         if (!core_clr_n) begin
             lane_hold_n   <= 1'b0;
-            lane_freeze_n <= 1'b0;
+            freeze_n      <= 1'b0;
             lane_clear_n  <= 1'b0;
             hold_count    <= 6'(LANE_STOP_CYCLES + 1);
         end else if (core_rst_n) begin
             lane_hold_n   <= ready && !lane_reset_request && (lane_hold_n || cleared);
-            lane_freeze_n <= lane_hold_n || hold_count < 6'(LANE_STOP_CYCLES);
-            lane_clear_n  <= lane_freeze_n;
+            freeze_n      <= freeze_next_n;
+            lane_clear_n  <= freeze_n;
             if (lane_hold_n)   hold_count <= '0;
             else if (!cleared) hold_count <= hold_count + 6'd1;
         end
+    end
+
+    // Each lane takes the freeze from a kept copy of its own, placed beside
+    // the lane's core side. One register fanned out across the side, and its
+    // route to the farthest lane took 6 to 7 ns of the core period before
+    // the lane's own logic. Every copy has the clear, hold and input of the
+    // freeze, so each equals it at every edge.
+    for (genvar lane = 0; lane < LANES; lane++) begin : freeze_copies
+        (* keep *) logic copy_n;
+
+        (* keep *)
+        always_ff @(posedge core_clk or negedge core_clr_n) begin
+            if (!core_clr_n)     copy_n <= 1'b0;
+            else if (core_rst_n) copy_n <= freeze_next_n;
+        end
+
+        assign lane_freeze_n[lane] = copy_n;
+
+`ifndef SYNTHESIS
+        always @(posedge core_clk)
+            if (copy_n != freeze_n)
+                $error("trc_link_clock: a lane freeze copy differs from the freeze");
+`endif
     end
 
     trc_reset_sync lane_reset (

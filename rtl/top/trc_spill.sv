@@ -103,8 +103,6 @@ module trc_spill (
         .source_clk        (core_clk),
         .source_clr_n      (settings_clr_n),
         .source_rst_n      (settings_rst_n),
-        .source_stage_clr_n(1'b1),
-        .source_stage_in_n (1'b1),
         .source_valid      (1'b1),
         .source_ready      (),
         .source_data       ({saturate17(spill_raise), saturate17(spill_release),

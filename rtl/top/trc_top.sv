@@ -53,7 +53,8 @@ module trc_top
     logic lane_a_clk, lane_a_eclk, lane_b_clk, lane_b_eclk;
     logic core_rst_n, tx_rst_n, rx_rst_n, sdram_rst_n, lane_a_rst_n, lane_b_rst_n;
     logic core_pll_locked, sdram_pll_locked, rx_clock_present;
-    logic [1:0] link_present, lane_hold_n, lane_freeze_n;
+    logic [1:0]  link_present, lane_hold_n;
+    logic [23:0] lane_freeze_n;
 
     logic [3:0] reset_request;
     logic       phy_reset_active;
@@ -276,7 +277,7 @@ module trc_top
             .core_clr_n        (core_rst_group_n[lane / 6]),
             .core_rst_in_n     (core_rst_group_n[lane / 6]),
             .lane_hold_n       (lane_hold_n[SIDE]),
-            .lane_freeze_n     (lane_freeze_n[SIDE]),
+            .lane_freeze_n     (lane_freeze_n[lane]),
             .crossing_clr_n    (crossing_clr_group_n[lane / 6]),
             .fifo_valid        (fifo_valid[lane]),
             .fifo_row          (fifo_row[lane]),
