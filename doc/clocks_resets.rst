@@ -175,7 +175,9 @@ synchronizer falls ``LANE_STOP_CYCLES`` + 1 core cycles later, one cycle
 after the freeze ``lane_freeze_n`` at which the lanes' core sides hold their
 copies of the lane pointers and counts (TRC Mismatch Logger Specification,
 section 15). All three are registers of ``trc_link_clock``, so the order
-holds by construction. PLL 2 lock enters the
+holds by construction. Each lane takes the freeze from a kept copy of its
+own, with the clear, hold and input of the freeze, so that the copy can be
+placed beside the lane's core side. PLL 2 lock enters the
 SDRAM reset directly, so a lock loss resets that domain at once.
 
 The PHY reset output ``phy_reset_n`` is held low for 750,000 core cycles

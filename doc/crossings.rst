@@ -21,13 +21,14 @@ without data and has no data registers. A handshake built with
 Its source register follows the source while no request is out and the
 source side is up, so it takes the accepted word on the edge that raises the
 request and holds it until the request falls or through a reset of the
-source. The enable of that register is itself a register, one copy for each
-16 bits, loaded one edge ahead from the next request and from the input of
-the one-flop reset stage that drives ``source_rst_n`` and cleared by that
-stage's parent, so the handshake takes the stage's clear and input as ports
-(``source_stage_clr_n``, ``source_stage_in_n``). Its ready reads a
-registered inverse of the request (``idle``), so that it shares no LUT with
-that enable. The destination
+source. Each group of 16 bits of that register has an enable of its own,
+the AND of the source hold and a kept copy of the inverse request. The copy
+has no clear and is loaded one edge ahead from the next request, one LUT of
+the hold, the acknowledge, the valid and the request, so each enable equals
+``!request && source_rst_n`` at every edge, provided that ``source_clr_n``
+is never low while ``source_rst_n`` is high. A simulation check asserts
+both. Its ready reads a registered inverse of the request (``idle``), so
+that it shares no LUT with those enables. The destination
 register loads in the first cycle that sees the request, so it can load only
 a word that the source accepted, also when the source resets alone (design
 review P32). A FIFO built with ``COMMIT`` shows its read side the words up

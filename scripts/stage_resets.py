@@ -6,7 +6,6 @@
 
 import argparse
 import json
-import re
 import sys
 from collections import defaultdict
 
@@ -16,11 +15,6 @@ LUT_INPUTS = ("A", "B", "C", "D")
 # A cone is evaluated as truth tables of 2 ** leaves bits, so a wider cone
 # stops the check rather than passing unevaluated
 MAX_LEAVES = 20
-# The held data enable of a handshake without DATA_CLEAR is a copy of the
-# source's reset stage gated by the next request. It takes the stage's input
-# as data and the stage's parent as its asynchronous clear, so it is low
-# whenever the stage is low and releases nothing that was not cleared.
-STAGE_COPY = re.compile(r"\.held_open\.held_group\[\d+\]\.load_TRELLIS_FF_Q$")
 
 
 class NetlistError(Exception):
@@ -237,8 +231,6 @@ def check(module):
         # synchronizer, read the stage as a reset. Elsewhere it is a ready.
         path = instance(name, cell)
         if path.startswith(synchronizers) or enable_mux == "0":
-            continue
-        if STAGE_COPY.search(path) and not synchronous and isinstance(lsr, int):
             continue
         for stage in sorted(touched.get(data, ())):
             output, _, unit = stages[stage]
