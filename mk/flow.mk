@@ -42,7 +42,9 @@ endef
 $(FLOW)/$(FLOW_TOP).synth.hash: FORCE
 	$(call content_stamp,,$(FLOW_SOURCES) flow/synth.tcl)
 
-FLOW_PLACE_INPUTS := $(FLOW_LPF) flow/pnr.sh flow/route_clocks.py flow/seed flow/summary.py \
+# The routing of each seed has its own folder, so the committed seed is not
+# an input of any of them.
+FLOW_PLACE_INPUTS := $(FLOW_LPF) flow/pnr.sh flow/route_clocks.py flow/summary.py \
                      $(FLOW_FLOORPLAN)
 
 $(FLOW)/$(FLOW_TOP).place.hash: FORCE

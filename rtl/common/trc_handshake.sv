@@ -29,6 +29,11 @@ module trc_handshake #(
     output logic [WIDTH-1:0] destination_data
 );
 
+    // Held and destination data without a clear are loaded in groups of
+    // LOAD_GROUP bits, each on an enable of its own
+    localparam int LOAD_GROUP = 16;
+    localparam int LOADS      = (WIDTH + LOAD_GROUP - 1) / LOAD_GROUP;
+
     logic request, acknowledge_at_source;
     logic request_at_destination, acknowledge;
     // Constant in an event-only crossing
@@ -104,9 +109,6 @@ module trc_handshake #(
         // source_rst_n is high, which the check below asserts. Every path
         // into an enable leaves a flip-flop and passes at most one LUT
         // before it crosses to the held bits.
-        localparam int LOAD_GROUP = 16;
-        localparam int LOADS      = (WIDTH + LOAD_GROUP - 1) / LOAD_GROUP;
-
         logic request_next;
 
         // With the source released, idle is the inverse of the request, so
@@ -184,8 +186,33 @@ module trc_handshake #(
     end else if (!DATA_CLEAR) begin : data_open
         // The request synchronizer is cleared and held with this side, so
         // the load never fires in reset and needs no hold term.
-        always_ff @(posedge destination_clk) begin
-            if (request_at_destination && !acknowledge) destination_data <= held;
+        //
+        // Each group of LOAD_GROUP bits loads on an enable of its own, from
+        // the request and a kept copy of the acknowledge, so that no enable
+        // net has the fan-out of the whole word. Each copy has the clear,
+        // hold and input of the acknowledge, so it equals it at every edge.
+
+        for (genvar group = 0; group < LOADS; group++) begin : data_group
+            localparam int LOW  = group * LOAD_GROUP;
+            localparam int HIGH = (LOW + LOAD_GROUP < WIDTH ? LOW + LOAD_GROUP : WIDTH) - 1;
+
+            (* keep *) logic acknowledge_copy;
+
+            (* keep *)
+            always_ff @(posedge destination_clk or negedge destination_clr_n) begin
+                if (!destination_clr_n)     acknowledge_copy <= 1'b0;
+                else if (destination_rst_n) acknowledge_copy <= request_at_destination;
+            end
+
+            always_ff @(posedge destination_clk) begin
+                if (request_at_destination && !acknowledge_copy) destination_data[HIGH:LOW] <= held[HIGH:LOW];
+            end
+
+`ifndef SYNTHESIS
+            always @(posedge destination_clk)
+                if (acknowledge_copy != acknowledge)
+                    $error("trc_handshake: an acknowledge copy differs from the acknowledge");
+`endif
         end
     end else begin : data_out
         always_ff @(posedge destination_clk or negedge destination_clr_n) begin

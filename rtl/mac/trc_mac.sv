@@ -4,6 +4,10 @@
 // ============================================================================
 
 module trc_mac (
+    // Each domain's clear reaches its flip-flops and final stages, and its
+    // stage input is the parent of its stages and pairing clears. The two
+    // are copies of one reset stage, equal at every edge, so that each can
+    // be placed beside its own loads.
     input  logic         tx_clk,
     input  logic         tx_clk_90,
     input  logic         tx_clr_n,
@@ -125,14 +129,14 @@ module trc_mac (
     logic tx_rx_parent_n, tx_core_parent_n;
     logic sdram_rx_parent_n;
 
-    assign rx_core_parent_n  = rx_clr_n && core_seen_at_rx;
-    assign rx_tx_parent_n    = rx_clr_n && tx_seen_at_rx;
-    assign rx_sdram_parent_n = rx_clr_n && sdram_seen_at_rx;
-    assign core_rx_parent_n  = core_clr_n && rx_seen_at_core;
-    assign core_tx_parent_n  = core_clr_n && tx_seen_at_core;
-    assign tx_rx_parent_n    = tx_clr_n && rx_seen_at_tx;
-    assign tx_core_parent_n  = tx_clr_n && core_seen_at_tx;
-    assign sdram_rx_parent_n = sdram_clr_n && rx_seen_at_sdram;
+    assign rx_core_parent_n  = rx_rst_in_n && core_seen_at_rx;
+    assign rx_tx_parent_n    = rx_rst_in_n && tx_seen_at_rx;
+    assign rx_sdram_parent_n = rx_rst_in_n && sdram_seen_at_rx;
+    assign core_rx_parent_n  = core_rst_in_n && rx_seen_at_core;
+    assign core_tx_parent_n  = core_rst_in_n && tx_seen_at_core;
+    assign tx_rx_parent_n    = tx_rst_in_n && rx_seen_at_tx;
+    assign tx_core_parent_n  = tx_rst_in_n && core_seen_at_tx;
+    assign sdram_rx_parent_n = sdram_rst_in_n && rx_seen_at_sdram;
 
     // Receive side
     logic rx_core_clr_n, address_to_rx_destination_rst_n, receive_core_rst_n, request_fifo_write_rst_n;

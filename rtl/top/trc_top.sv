@@ -124,6 +124,15 @@ module trc_top
     trc_reset_stage tx_top_stage       (.clk(tx_clk),    .clr_n(tx_rst_n), .rst_in_n(tx_rst_n),    .rst_n(tx_rst_top_n));
     trc_reset_stage rx_top_stage       (.clk(rx_clk),    .clr_n(rx_rst_n), .rst_in_n(rx_rst_n),    .rst_n(rx_rst_top_n));
 
+    // The receive clear reaches about 300 flip-flops of the MAC, and the
+    // placement leaves the driver of so wide a net where its input lies, so
+    // the inputs and pairing clears of the MAC's receive stages take a copy
+    // of their own, which is placed beside those stages. Both copies have
+    // the same clear and input, so they are equal at every edge.
+    logic rx_rst_stages_n;
+
+    trc_reset_stage rx_stages_top_stage (.clk(rx_clk), .clr_n(rx_rst_n), .rst_in_n(rx_rst_n),    .rst_n(rx_rst_stages_n));
+
     // ========================================================================
     // Register values used at the top
     // ========================================================================
@@ -140,11 +149,24 @@ module trc_top
     assign side_eclk  = {lane_b_eclk, lane_a_eclk};
     assign side_rst_n = {lane_b_rst_n, lane_a_rst_n};
 
-    // Lane reset pass stages, one per group of six lanes
-    logic [3:0] lane_rst_group_n;
+    // Lane reset pass stages, one per group of six lanes for the group's
+    // crossing clear and each side's XOFF driver, and one for each lane. A
+    // group stage that cleared the flip-flops of six lanes, about 4,500,
+    // was left by the placement at the edge of its loads, up to 12.75 ns of
+    // route from the farthest, so each lane takes a stage of its own. Every
+    // stage has the side's synchronizer as its clear and input, so all of
+    // them release on the same edge.
+    logic [3:0]       lane_rst_group_n;
+    logic [LANES-1:0] lane_rst_lane_n;
 
     for (genvar group = 0; group < 4; group++) begin : lane_groups
         trc_reset_stage stage (.clk(side_clk[group / 2]), .clr_n(side_rst_n[group / 2]), .rst_in_n(side_rst_n[group / 2]), .rst_n(lane_rst_group_n[group]));
+    end
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : lane_stages
+        localparam int SIDE = lane / SIDE_LANES;
+
+        trc_reset_stage stage (.clk(side_clk[SIDE]), .clr_n(side_rst_n[SIDE]), .rst_in_n(side_rst_n[SIDE]), .rst_n(lane_rst_lane_n[lane]));
     end
 
     // Clear of each group's lane reset seen from the core, falling with the
@@ -268,8 +290,8 @@ module trc_top
         trc_lane #(.LANE(lane)) receiver (
             .lane_clk          (side_clk[SIDE]),
             .lane_eclk         (side_eclk[SIDE]),
-            .lane_clr_n        (lane_rst_group_n[lane / 6]),
-            .lane_rst_in_n     (lane_rst_group_n[lane / 6]),
+            .lane_clr_n        (lane_rst_lane_n[lane]),
+            .lane_rst_in_n     (lane_rst_lane_n[lane]),
             .serial_in         (lane_p[lane]),
             .xoff_request      (xoff_request[lane]),
             .lane_counts       (),
@@ -569,7 +591,7 @@ module trc_top
         .tx_rst_in_n          (tx_rst_top_n),
         .rx_clk               (rx_clk),
         .rx_clr_n             (rx_rst_top_n),
-        .rx_rst_in_n          (rx_rst_top_n),
+        .rx_rst_in_n          (rx_rst_stages_n),
         .core_clk             (core_clk),
         .core_clr_n           (core_rst_top_n),
         .core_rst_in_n        (core_rst_top_n),
