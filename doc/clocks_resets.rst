@@ -231,8 +231,11 @@ drop and settings handshakes take the same clear and the synchronizer's
 output as their release, and the settings handshake's held data has no
 reset, so the core clock has no set of its own for the crossing in a lane.
 Pass stages in ``trc_top`` split each domain by region and by group of six
-lanes, so that no reset net spans more than about a quarter of the die. The
-stages of each domain are shown in the table below.
+lanes, so that no reset net spans more than about a quarter of the die, and
+each lane clears its lane-clock flip-flops from a stage of its own. The
+receive domain has two copies of its top stage: one clears the MAC's
+flip-flops and the other is the input and pairing parent of the MAC's
+stages. The stages of each domain are shown in the table below.
 
 =============  ======================  ===============================================  =================  ======
 Domain         Synchronizer            Pass stages                                      Final stages       Cycles
@@ -240,11 +243,12 @@ Domain         Synchronizer            Pass stages                              
 ``core_clk``   ``clocks.core_reset``   ``core_regions[0..3]`` (side A, side B, centre,  every core unit    3
                                        top band), then ``core_groups[0..3]``,
                                        ``core_centre_stage`` and ``core_top_stage``
-lane side      ``side_*.lane_reset``   ``lane_groups[0..1]`` for side A,                lanes, side        2
-                                       ``lane_groups[2..3]`` for side B                 settings, XOFF
+lane side      ``side_*.lane_reset``   ``lane_stages[0..23]`` for the lanes,            lanes, side        2
+                                       ``lane_groups[0..3]`` for the crossing clears    settings, XOFF
+                                       and XOFF
 ``sdram_clk``  ``clocks.sdram_reset``  ``sdram_centre_stage``, ``sdram_top_stage``      spill, SDRAM, MAC  2
 ``tx_clk``     ``clocks.tx_reset``     ``tx_centre_stage``, ``tx_top_stage``            spill, MAC         2
-``rx_clk``     ``clocks.rx_reset``     ``rx_top_stage``                                 MAC                2
+``rx_clk``     ``clocks.rx_reset``     ``rx_top_stage``, ``rx_stages_top_stage``        MAC                2
 =============  ======================  ===============================================  =================  ======
 
 The cycle count is the number of flip-flops from the synchronizer output to
@@ -256,7 +260,7 @@ unit is shown in the table below.
 =============================  ===================  =================================================
 Unit                           Domains              Pass stage
 =============================  ===================  =================================================
-``lanes[n].receiver``          lane, core           ``lane_groups[n / 6]``, ``core_groups[n / 6]``
+``lanes[n].receiver``          lane, core           ``lane_stages[n]``, ``core_groups[n / 6]``
 ``merge.leaves[n].leaf``       core                 ``core_groups[n / 6]``
 ``merge.nodes[n]``             core                 ``core_groups`` of the lanes below the node, the
                                                     side's top node with the second group of its side
