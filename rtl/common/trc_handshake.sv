@@ -101,14 +101,15 @@ module trc_handshake #(
         // it, so each group of LOAD_GROUP bits has an enable of its own,
         // placed beside its bits: the AND of a kept copy of the inverse
         // request and the source hold. The copy is loaded from the next
-        // request, one LUT of four flip-flop outputs, and has no clear.
+        // request, one LUT after the source's valid, and has no clear.
         // While the source is in reset the hold keeps the enable low, and on
         // the release edge the request is still cleared, so the copy is high
         // from then on. Each enable therefore equals !request && source_rst_n
         // at every edge, provided that source_clr_n is never low while
-        // source_rst_n is high, which the check below asserts. Every path
-        // into an enable leaves a flip-flop and passes at most one LUT
-        // before it crosses to the held bits.
+        // source_rst_n is high, which the check below asserts. A route to
+        // the held bits thus ends at a copy or leaves the source hold, a
+        // flip-flop, with one LUT after it, where one enable net reached
+        // every held bit before.
         logic request_next;
 
         // With the source released, idle is the inverse of the request, so
@@ -191,7 +192,6 @@ module trc_handshake #(
         // the request and a kept copy of the acknowledge, so that no enable
         // net has the fan-out of the whole word. Each copy has the clear,
         // hold and input of the acknowledge, so it equals it at every edge.
-
         for (genvar group = 0; group < LOADS; group++) begin : data_group
             localparam int LOW  = group * LOAD_GROUP;
             localparam int HIGH = (LOW + LOAD_GROUP < WIDTH ? LOW + LOAD_GROUP : WIDTH) - 1;
