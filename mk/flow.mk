@@ -8,8 +8,8 @@ FLOW_TOP    ?= trc_top
 FLOW_LPF    := constraints/trc_top.lpf
 FLOW_SEED   := $(shell cat flow/seed)
 # No seed meets every clock on the netlist of 8250a0a. Seed 2 misses least,
-# core_clk at 74.8 and tx_clk at 124.8 MHz, and seeds 6, 15 and 12 follow it
-# (Seventeenth Full-Device Runs Record).
+# core_clk at 74.8 and tx_clk at 124.8 MHz, and seeds 6, 15 and 12 have the
+# next smallest worst shortfall (Seventeenth Full-Device Runs Record).
 FLOW_SEEDS  := 6 15 12
 
 # Placement regions, off until a floorplanned placement finishes in

@@ -30,6 +30,7 @@ The device is the Lattice LFE5U-85F, speed grade 7, in the CABGA554 package.
 | `runs/full_device_fourteenth.rst` | the reset mends, their cases, their layout and every release check run on it |
 | `runs/full_device_fifteenth.rst` | the step, resend and MAC timing mends, their cases, their layout and every release check run on it |
 | `runs/full_device_sixteenth.rst` | the held data enable and disparity mends, their cases, sixteen seeds and every release check run on the new layout |
+| `runs/full_device_seventeenth.rst` | the held data enable, wide reset net, destination load and lane freeze mends, the seeds of two netlists and the release checks run on the new layout |
 | `runs/mac_timing_restore.rst` | the MAC's out-of-context paths after the reset mends and their fix |
 | `runs/threshold_limits_and_counts.rst` | the threshold limits and the counts kept across domain resets, unit by unit |
 
@@ -66,8 +67,9 @@ synthesis and packing, the control set count of the synthesized netlist,
 which fails on a flip-flop cleared through an inverter LUT, the reset
 fan-out check, the check that no final reset stage is a synchronous reset and
 the check that synthesis keeps every bit of each bounded clock crossing.
-From a clean clone with an empty HOME it took 23 minutes 17 seconds at
-7ed81a1 beside two rate runs and a four-state run, and 30 minutes 46 seconds
+From a clean clone with an empty HOME it took 14 minutes 28 seconds at
+3360970 beside a rate run, a four-state run and four place-and-route runs,
+23 minutes 17 seconds at 7ed81a1 beside two rate runs and a four-state run, and 30 minutes 46 seconds
 at b7c645d with no other run on the host (open item 36), 24 minutes 34 seconds
 at fe5897e beside six place-and-route runs and three simulations, and 10 to
 13 minutes on an earlier host. It needs yosys, nextpnr-ecp5,
@@ -119,67 +121,69 @@ The figures below come from the commits named in each row and the command
 given. A figure marked "X on Y" was made on the change of commit X applied
 to commit Y, before it was merged with the other changes of the same day.
 The checks that ran again on the merged tree name the merged commit. The
-RTL of the current tree is that of 127aeda, with the held data enable and
-disparity mends below, and the committed seed is 20. No seed meets every
-clock on its netlist (open item 1).
+RTL of the current tree is that of 8250a0a, with the enable, wide net and
+lane freeze mends below, apart from a comment of cadeffe, and the committed
+seed is 2. No seed meets every clock on its netlist (open item 1).
 
-### Held data enable and disparity mends and their layout
+### Held data enable, wide net and lane freeze mends and their layout
 
-Two defects were mended in one change, and the design was synthesized,
-placed and routed again. The held data of each handshake without
-`DATA_CLEAR` is now loaded by registered copies of its enable, one for each
-16 bits, which equal `!request && source_rst_n` at every edge, so no cycle
-of the handshake moves. The lane receiver takes the running disparity from
-the form of the neutral sub-blocks of D.7 and x.3 as well (specification
-section 4.3), so one corrupted bit among repeated copies of such a code no
-longer costs the lane its alignment. The lane case `neutral_bit_error`
-fails on the receiver of 0a11f33 and passes after the mend, and the MAC
-meets its out-of-context target on seeds 1 to 3 (Sixteenth Full-Device
-Runs Record, sections 1 and 2). No ECO or metal change was made.
+The worst paths of the layout of 127aeda were read, and their causes were
+mended in two netlist changes, each synthesized, placed and routed again
+(Seventeenth Full-Device Runs Record, sections 1 to 3). Each group of 16
+held bits of a handshake without `DATA_CLEAR` is loaded on the AND of the
+source hold and a kept copy of the inverse request, and each group of 16
+destination bits on the request and a kept copy of the acknowledge, so no
+enable net reaches a whole word and no enable copy takes the reset tree
+through LUTs. The inputs and pairing clears of the MAC's receive stages
+take a copy of the receive reset root of their own, each lane clears its
+lane-clock flip-flops from a reset stage of its own, and each lane takes
+the lane freeze from a kept copy. Every new register has the clear, hold
+and input of the one it copies, so no cycle moves. No ECO or metal change
+was made. The lane disparity mend of 127aeda and its case
+`neutral_bit_error` are unchanged (Sixteenth Full-Device Runs Record).
 
-`make release` started at 127aeda from a clean clone into an empty build
-folder. Its `pnr` route of seed 3 and the `pnr-seeds` routes of seeds 4 and
-5 did not converge and were stopped, and seed 6 missed five clocks. Seeds
-1, 2, 7, 8 and 16 to 23 were placed and routed in a second clean clone of
-127aeda, and none met every clock, so seed 20, which misses least, was
-committed with seeds 1, 8 and 22 (6626803). The release folder was then
-moved to c22556b, which changes only the seeds, a check script and
-documents. The committed seed and the three others were placed and routed
-there, and seed 20 again, with the targets of `make pnr`, `make pnr-seeds`
-and `make pnr-repeat`, and `make release` then ran in that folder at
-c22556b, in 7,334 s. Checks whose results were up to date took seconds,
-and the others ran again. Its summary is shown below. The place-and-route
-checks found the routings made before it, whose times are given in
-parentheses.
+`make release` ran at 8250a0a from a clean clone into an empty build folder,
+with seed 20 committed, in 8,536 s. Sixteen more seeds were placed
+and routed in its build folder beside it. The route of seed 20 diverged and
+was stopped, so `pnr` failed without a routed design and the five routed
+checks, which then began a route of their own, were stopped at once (open
+item 47). No seed of the twenty met every clock, and seed 2, which misses
+least, was committed with seeds 6, 15 and 12 (3360970). The place-and-route
+checks then ran at 3360970 in a clean clone. Its netlist differs from that
+of 8250a0a only in source line attributes (a comment of cadeffe), and its
+seed 2 routed equal in all 1,069,048 timing values to seed 2 in the release
+folder. The results are shown below.
 
 | Check | Result | Time (s) | Figures |
 |---|---|---|---|
-| shared inputs | pass | 0 (157 at 127aeda) | netlists and flow stamps made once; 68,498 logic cells (82 percent) and 57,347 flip-flops after packing, 116 of 208 EBR |
-| `rate-runs` | pass | 7,334 | steady 6,000 of 6,000 events logged and matched, peak ring fill 19 slots, in 577 s; burst 120,000 of 120,000, peak fill 40,538 slots (41.51 MB) against 56 MB, no spill XOFF, 155,094 slots sent and none resent, 1,354.7 ms simulated in 7,268 s; XOFF run 2,400 of 2,400, spill XOFF raised 6 times, worst halt 55 words after XOFF against 64, in 171 s |
-| `sim-four-state` | pass | 3,670 | run 3,670 s on the Icarus build of 127aeda (2,257 s); 8 of 8 events in 5 log datagrams, 621,391 samples, none unknown |
-| `pnr` | FAIL | 0 (about 1,000 before) | seed 20 meets `core_clk` 76.5 MHz against 75, `tx_clk` 126.7 against 125, `lane_a_clk` 105.6 and `lane_b_clk` 103.1 against 100, no hold violation, and misses `sdram_clk`, 96.3 against 100, and `rx_clk`, 115.9 against 125 |
-| `pnr-seeds` | FAIL | 0 (about 1,190 before) | seed 1 misses `core_clk` (68.7) and `lane_a_clk` (95.7); seed 8 misses `lane_a_clk` (85.6) and `rx_clk` (104.8); seed 22 misses `tx_clk` (110.0), `lane_b_clk` (94.0) and `rx_clk` (106.0) |
-| `sim-netlist` | pass | 297 | on the Verilator build of 127aeda (1,220 s), smoke case on the netlist, 16 of 16 events logged in 11 log datagrams |
-| `sim-coverage` | pass | 1,217 | 40 of 40 cases passed, line coverage 98.6 percent, 3,660 of 3,711 lines |
-| `sim-coverage-plant` | pass | 133 | the coverage target fails on the short case with a slot dropped, and names it |
-| `sim-review` | pass | 663 | 37 of 37 review and reset cases |
-| `lane-timing` | pass | 28 | `lane_clk` 165.1, 157.1, 164.5 and 153.5 MHz, seeds 1 to 4 |
-| `merge-timing` | FAIL | 2,702 | leaf 143.7, 142.1 and node 158.4, 147.9 MHz pass; the whole tree routed to 68.6 and 75.2 MHz on seeds 1 and 2 against 100 (open item 3) |
-| `timing-encoder` | pass | 0 | encoder 132.8, slot builder 116.2 MHz |
-| `spill-timing` | pass | 44 | spill manager `sdram_clk` 145.8, 150.3 and 151.5 MHz, controller 159.7, 153.1 and 171.3 MHz, seeds 1 to 3 |
-| `mac-timing` | pass | 47 | seed 1: `tx_clk` 188.15 and `rx_clk` 191.24 MHz against 166.67 |
-| `regs-timing` | pass | 32 | 106.2 MHz |
-| `pnr-repeat` | pass | 4 (about 1,080 before) | seed 20 routed again, all 1,067,586 values equal; seeds 1, 8, 20 and 22 also equal in every value to their routings in the second clone |
-| `check-routed-crossings` | pass | 6 | all 168 bounded crossings within their bounds on seed 20 |
-| `check-io-registers` | pass | 2 | 92 pins |
-| `flash-image` | pass | 38 | update at 0x000000 and golden at 0x700100, every bad copy rejected |
-| `bitstream` | pass | 2 | 1,689,811 bytes from seed 20 |
+| shared inputs | pass | 176 | netlists and flow stamps made once; 68,592 logic cells (82 percent) and 57,422 flip-flops after packing, 116 of 208 EBR |
+| `rate-runs` | pass | 8,536 | steady 6,000 of 6,000 events logged and matched, peak ring fill 19 slots, in 608 s; burst 120,000 of 120,000, peak fill 40,538 slots (41.51 MB) against 56 MB, no spill XOFF, 155,094 slots sent and none resent, 1,354.7 ms simulated in 7,917 s; XOFF run 2,400 of 2,400, spill XOFF raised 6 times, worst halt 55 words after XOFF against 64, in 192 s |
+| `sim-four-state` | pass | 7,092 | 8 of 8 events in 5 log datagrams, 621,391 samples, none unknown, after an Icarus build of about 3,140 s and a run of about 3,990 s |
+| `pnr` | FAIL | 2,494 | seed 20 stopped while its routing diverged (least overuse 9 wires at iteration 282, 3,633 at iteration 528) |
+| `pnr-seeds` | FAIL | 1,832 | seeds 1 and 8 stopped while their routing diverged; seed 22 misses `core_clk` (58.0), `tx_clk` (102.2), `sdram_clk` (96.4), `lane_a_clk` (97.0) and `rx_clk` (116.6) |
+| `sim-netlist` | pass | 2,383 | smoke case on the netlist, 16 of 16 events logged, seen equal to logged, lost and discarded on every lane |
+| `sim-coverage` | pass | 3,294 | 40 of 40 cases passed, line coverage 98.6 percent, 3,669 of 3,720 lines |
+| `sim-coverage-plant` | pass | 150 | the coverage target fails on the short case with a slot dropped, and names it |
+| `sim-review` | pass | 883 | 37 of 37 review and reset cases |
+| `lane-timing` | pass | 29 | `lane_clk` 167.3, 171.1, 156.5 and 169.1 MHz, `core_clk` 155.1, 149.2, 153.1 and 152.8 MHz, seeds 1 to 4 |
+| `merge-timing` | FAIL | 3,677 | leaf 143.7, 142.1 and node 158.4, 147.9 MHz pass; the whole tree placed at estimates of 46.6 and 48.6 MHz and did not finish routing within 3,600 s (open item 3) |
+| `timing-encoder` | pass | 41 | encoder 132.8, slot builder 116.2 MHz |
+| `spill-timing` | pass | 56 | spill manager `sdram_clk` 150.4, 147.3 and 144.9 MHz, controller 159.7, 153.1 and 171.3 MHz, seeds 1 to 3 |
+| `mac-timing` | pass | 55 | seed 1: `tx_clk` 168.12 and `rx_clk` 197.90 MHz against 166.67 |
+| `regs-timing` | pass | 39 | 106.2 MHz |
+| `pnr-repeat`, `check-routed-crossings`, `check-io-registers`, `flash-image`, `bitstream` | FAIL | 1 to 40 | stopped, since seed 20 had no routed design |
+| `make pnr`, 3360970 | FAIL | | seed 2 meets `sdram_clk` 102.3, `lane_a_clk` 102.6, `lane_b_clk` 104.0 and `rx_clk` 125.2 MHz with no hold violation, and misses `core_clk` at 74.8 against 75 and `tx_clk` at 124.8 against 125 |
+| `make pnr-seeds`, 3360970 | FAIL | | seed 6 misses `core_clk` (70.9), `tx_clk` (123.3) and `rx_clk` (118.5); seed 15 misses `core_clk` (69.8), `lane_a_clk` (98.6), `lane_b_clk` (100.0 rounded) and `rx_clk` (110.6); seed 12 misses `core_clk` (66.0) and `tx_clk` (113.4); each routing equal in every value to that of the release folder |
+| `make pnr-repeat`, 3360970 | pass | | seed 2 routed again, all 1,069,048 values equal |
+| `make check-routed-crossings`, 3360970 | pass | | all 168 bounded crossings within their bounds on seed 2 |
+| `make check-io-registers`, 3360970 | pass | | 92 pins |
+| `make flash-image`, 3360970 | pass | | update at 0x000000 and golden at 0x700100, every bad copy rejected |
+| `make bitstream`, 3360970 | pass | | 1,686,763 bytes from seed 2 |
 
-The bitstream and flash image of seed 20 miss `sdram_clk` and `rx_clk` and
-are for bring-up only. On nine of the eleven routed seeds the worst
-`rx_clk` path now ends at the data or clear input of a held data enable
-copy, and starts at the receive reset root or at the crossing's source
-stage (open item 1).
+The bitstream and flash image of seed 2 miss `core_clk` and `tx_clk` and
+are for bring-up only. The worst `core_clk` paths now run through the
+register unit's request decode and the merge links, and the worst `tx_clk`
+paths through the transmit's header selects (open item 1).
 
 ### Release 1.0
 
@@ -232,7 +236,7 @@ and the committed seed 4 came after it (93bf0f7) and are not in release
 | Merge leaf and node against 8330cb4 | node equal at every port while no join token enters and its children keep the link rules, for 48 cycles from reset (induction no longer closes); leaf equal up to its first join request, proved by induction of length 2 on lanes 0 and 23; a planted change in each caught; the check stopped at elaboration from 0549f75 to 18d878d, and the leaf of 18d878d fails it | `make merge-equivalence`, 6698f6e (RTL of 5675bbd), 23 minutes; the same results with the delayed bad-word count given to the reference leaf, fa02bf0 |
 | Merge node checks | release order, late head and the nibble-wise token raise as expected; two tokens at once stopped; a planted wrong raise caught | `make merge-node-checks`, 3cb397a, again on 5675bbd |
 | Top-level short case | 48 of 48 events logged and matched, every counter as expected; both corrupted logs rejected | `make sim-selfcheck`, 23a62e3 |
-| Top-level cases and coverage | 40 of 40 cases pass with line coverage within `make release` at 127aeda and again at c22556b (98.6 percent, 3,660 of 3,711 lines) and at ceea001, among them `threshold_step` and `resend_timeout`; 38 of 38 at dad8f60 and 32 of 32 at 0db6087 | `make release`, 127aeda, c22556b, ceea001, dad8f60 and 0db6087 |
+| Top-level cases and coverage | 40 of 40 cases pass with line coverage within `make release` at 8250a0a (98.6 percent, 3,669 of 3,720 lines), at 127aeda and again at c22556b (98.6 percent, 3,660 of 3,711 lines) and at ceea001, among them `threshold_step` and `resend_timeout`; 38 of 38 at dad8f60 and 32 of 32 at 0db6087 | `make release`, 8250a0a, 127aeda, c22556b, ceea001, dad8f60 and 0db6087 |
 | Line coverage of the RTL | 98.6 percent, 3,653 of 3,704 lines; lowest units `trc_lane_training` 92.8, `trc_stats` 95.1 and `trc_regs` 95.9 percent (98.6 percent at dad8f60) | `make release`, ceea001 |
 | Reset cases at each port's own release | the six reset cases pass; no port of the reset domain is ready in the cycle before its own final stage releases, and those that must accept at once are ready in the cycle after it; a planted ready that ignores its stage fails `reset_core` | `make sim-case-reset_*`, 8e804fb on f194fe7 |
 | XOFF across a side reset | held through the reset with the link clock present in 461 of 461 samples of each lane reset case; held across four side releases at five clock phases (`make test-xoff`), which the driver of 8e804fb fails | `make test-xoff`, 3cb397a |
@@ -254,9 +258,9 @@ and the committed seed 4 came after it (93bf0f7) and are not in release
 | Flash image set | flash controller routed alone: update at 0x000000, golden at 0x700100, every CRC-16 checked, next boot address 0 in both; corrupted, misplaced, wrong-jump and ecpmulti-update copies rejected | `make flash-small`, b3d36ee on e47564e |
 | Top-level flash update | 2 sector erases, 3 pages programmed and read back, golden region and jump table refused, a write while busy flagged, PROGRAMN low for 1.000 us after the RELOAD response reached the host; a copy with three planted faults fails with 9 errors | `make sim-case CASE=flash_update`, b3d36ee on e47564e |
 | Host program | 88 tests against a model of the card's ports pass: capture with lost, duplicated and reordered datagrams and card restarts, decode of every committed case's stream and of corrupted and cut logs, register commands with lost responses, the decoded `LANE_STATE` of every lane and of a lane in reset; the 70 tests of 7444e1f were written from the specification apart from the program | `make test-host`, 2e3db44 |
-| Rate run at 60,000 events a second | 6,000 of 6,000 events logged and matched within `make release` at c22556b (577 s), 127aeda (602 s), ceea001 (1,227 s) and dad8f60, peak ring fill 19 slots; 6,000 full events in 100 ms on 24 lanes, every one logged and matched, seen and logged equal on every lane, peak ring fill 19 slots, XOFF only for under 1 us while the lanes were in reset at start; 100.9 ms simulated in 794 s, and in 666 s within `make release` at 0db6087 | `make release`, c22556b, 127aeda, ceea001 and dad8f60; `make -j3 rate-runs`, 49c20bd (`runs/rate_runs.rst`, section 5); `make release`, 0db6087 |
-| Rate run at 120,000 events a second | 120,000 of 120,000 events logged and matched within `make release` at c22556b and 127aeda, peak ring fill 40,538 slots (41.51 MB), 1,354.7 ms simulated in 7,268 and 7,852 s; at ceea001 the same in 15,524 s; at dad8f60 peak ring fill 40,538 slots (41.51 MB), no spill XOFF, 1,354.7 ms simulated in 10,367 s; the one-second burst: 120,000 full events in 1 s with the host at line rate, every one logged and matched, 5,000 on each lane, peak ring fill 40,538 slots (41.5 MB) against 56 MB, no spill XOFF, 155,094 slots sent; 1,354.7 ms simulated in 8,132 s on one thread at 0db6087 (RTL of 49c20bd), and in 9,820 s at 04b6472 with none resent | `make release`, c22556b, 127aeda, ceea001 and dad8f60; `make release`, 0db6087; `make -j3 rate-runs`, 04b6472 (`runs/rate_runs.rst`, section 5) |
-| Rate run past the spill mark | 2,400 of 2,400 within `make release` at c22556b (171 s), 127aeda (182 s), ceea001 (394 s) and dad8f60, spill XOFF raised 6 times, worst halt 55 words after XOFF against 64, in 434 s; 2,400 events at 120,000 a second, `SPILL_RAISE` lowered to 512 slots, host paced at 100 MB/s: spill XOFF raised 6 times, the emulator held 5 times, worst halt 55 words after XOFF against 64, every event logged and matched; 206 s at 0db6087 | `make release`, c22556b, 127aeda, ceea001 and dad8f60; `make -j3 rate-runs`, 49c20bd; `make release`, 0db6087 |
+| Rate run at 60,000 events a second | 6,000 of 6,000 events logged and matched within `make release` at 8250a0a (608 s), c22556b (577 s), 127aeda (602 s), ceea001 (1,227 s) and dad8f60, peak ring fill 19 slots; 6,000 full events in 100 ms on 24 lanes, every one logged and matched, seen and logged equal on every lane, peak ring fill 19 slots, XOFF only for under 1 us while the lanes were in reset at start; 100.9 ms simulated in 794 s, and in 666 s within `make release` at 0db6087 | `make release`, 8250a0a, c22556b, 127aeda, ceea001 and dad8f60; `make -j3 rate-runs`, 49c20bd (`runs/rate_runs.rst`, section 5); `make release`, 0db6087 |
+| Rate run at 120,000 events a second | 120,000 of 120,000 events logged and matched within `make release` at 8250a0a, c22556b and 127aeda, peak ring fill 40,538 slots (41.51 MB), 1,354.7 ms simulated in 7,917, 7,268 and 7,852 s; at ceea001 the same in 15,524 s; at dad8f60 peak ring fill 40,538 slots (41.51 MB), no spill XOFF, 1,354.7 ms simulated in 10,367 s; the one-second burst: 120,000 full events in 1 s with the host at line rate, every one logged and matched, 5,000 on each lane, peak ring fill 40,538 slots (41.5 MB) against 56 MB, no spill XOFF, 155,094 slots sent; 1,354.7 ms simulated in 8,132 s on one thread at 0db6087 (RTL of 49c20bd), and in 9,820 s at 04b6472 with none resent | `make release`, 8250a0a, c22556b, 127aeda, ceea001 and dad8f60; `make release`, 0db6087; `make -j3 rate-runs`, 04b6472 (`runs/rate_runs.rst`, section 5) |
+| Rate run past the spill mark | 2,400 of 2,400 within `make release` at 8250a0a (192 s), c22556b (171 s), 127aeda (182 s), ceea001 (394 s) and dad8f60, spill XOFF raised 6 times, worst halt 55 words after XOFF against 64, in 434 s; 2,400 events at 120,000 a second, `SPILL_RAISE` lowered to 512 slots, host paced at 100 MB/s: spill XOFF raised 6 times, the emulator held 5 times, worst halt 55 words after XOFF against 64, every event logged and matched; 206 s at 0db6087 | `make release`, 8250a0a, c22556b, 127aeda, ceea001 and dad8f60; `make -j3 rate-runs`, 49c20bd; `make release`, 0db6087 |
 | Unit table | every unit against its estimate from the netlist with kept hierarchy | `make synth unit-table`, 23a62e3 |
 | Full-device routing of the enable changes | the flattened netlist of 472c9ec, 68,487 logic cells (81 percent), routed on seeds 3, 4 and 5 with no hold violation: both lane clocks met on seeds 3 and 4 (103.3 to 107.3 MHz), seed 4 misses only `rx_clk`, 120.7 MHz against 125, and every seed repeats its figures from another build folder on another host; seed 6 stopped (open item 1); at 93bf0f7 the flattened netlist is the same file (sha256) and `make pnr` of seed 4 gives the same placement checksum (0x0b96f71f) and a timing report equal in all 1,066,664 values to that of 472c9ec from another build folder (`scripts/compare_routings.py`) | `make` of the seed summaries, 472c9ec (Thirteenth Full-Device Runs Record, section 4); `make pnr`, 93bf0f7 |
 | Routed checks of the committed seed 4 | all 144 bounded crossings within their bounds; 92 timed pins with their register at the pin; bitstream of 1,691,996 bytes; flash image set with update at 0x000000 and golden at 0x700100, every frame CRC checked, and the corrupted, misplaced, wrong-jump and reload copies rejected | `make check-routed-crossings check-io-registers bitstream flash-image`, 93bf0f7 |
@@ -272,37 +276,39 @@ and the committed seed 4 came after it (93bf0f7) and are not in release
 | Crossing cells | 14 runs at unrelated jittered clocks pass, among them the handshake with its source reset on its own clock and a clock stopped across a reset of the other side, the handshake without `DATA_CLEAR`, the event-only handshake and the synchronizer without reset; 9 planted faults caught | `make test-common`, 3d82291 |
 | Planted faults | 8 of 8 caught, after a clean baseline | `make planted-faults`, ae65e5f |
 | Four-state testbench on the RTL | the `four_state` case on lanes 0, 5, 12 and 23 with the other lanes held low, the host configuring and crediting, the SDRAM model answering reads: 8 of 8 events logged in 5 log datagrams, 621,363 samples of 12 control output groups from 8.1 to 451.7 us, in 21 s; Verilator has no unknown value, so this shows the traffic only; the smoke case on all 24 lanes ended at 541.2 us in 55 s (e3e7c65) | `make sim-four-state-rtl`, 64165ff |
-| Four-state run of the netlist | the netlist of dad8f60 within `make release`: 8 of 8 events, 621,391 samples, none unknown, build 3,594 s and run 5,924 s; the same traffic on the synthesized netlist of 49c20bd in Icarus: 8 of 8 events logged in 5 log datagrams, 621,391 samples from 8.1 to 451.7 us, none unknown and no change to an unknown value, in 5,223 s after a build of 3,272 s within `make release` at 0db6087, and in 6,324 s after 3,056 s at 49c20bd; the same on the netlist of fa02bf0 | `make release`, dad8f60; `make release`, 0db6087; `make sim-four-state`, 49c20bd |
+| Four-state run of the netlist | the netlist of 8250a0a within `make release`: 8 of 8 events, 621,391 samples, none unknown, build about 3,140 s and run about 3,990 s; the netlist of dad8f60 within `make release`: 8 of 8 events, 621,391 samples, none unknown, build 3,594 s and run 5,924 s; the same traffic on the synthesized netlist of 49c20bd in Icarus: 8 of 8 events logged in 5 log datagrams, 621,391 samples from 8.1 to 451.7 us, none unknown and no change to an unknown value, in 5,223 s after a build of 3,272 s within `make release` at 0db6087, and in 6,324 s after 3,056 s at 49c20bd; the same on the netlist of fa02bf0 | `make release`, 8250a0a and dad8f60; `make release`, 0db6087; `make sim-four-state`, 49c20bd |
 | Four-state run of the netlist, earlier | the same traffic on the synthesized netlist in Icarus: 8 of 8 events logged in 5 log datagrams, 621,391 samples from 8.1 to 451.7 us, none unknown and no change to an unknown value, in 4,275 s after a build of 1,957 s; the smoke case on all 24 lanes logs 16 of 16 events in 11 datagrams with 747,072 samples to 541.2 us, none unknown, in 5,861 s; an unknown planted on the PHY reset flip-flop at 40 us fails it on 7 samples of `phy_reset_n` in 405 s, and a copy of the netlist in which `phy_reset_active` is only an alias stops at 29.1 us (`runs/four_state_phy_reset.rst`) | `make sim-four-state`, `make sim-four-state-plant`, 64165ff |
-| Netlist smoke test | the netlist of dad8f60 within `make release`: 16 of 16 events, build 2,276 s, run 459 s; smoke case on the synthesized netlist of 49c20bd, 16 of 16 events logged in 11 log datagrams, seen equal to logged, lost and discarded on every lane, PASS at 979.7 us after a Verilator build of 1,999 s, and again within `make release` at 0db6087 after a build of 1,526 s; earlier passes on the netlists of fa02bf0, the area changes (d63bb14), 8b09747 and 337e983; the netlist of 166046b failed with four domain reset names left undriven by synthesis (`runs/netlist_reset_names.rst`) | `make release`, dad8f60; `make sim-netlist`, 49c20bd |
+| Netlist smoke test | the netlist of 8250a0a within `make release`: 16 of 16 events, seen equal to logged, lost and discarded on every lane, in 2,383 s with its build; the netlist of dad8f60 within `make release`: 16 of 16 events, build 2,276 s, run 459 s; smoke case on the synthesized netlist of 49c20bd, 16 of 16 events logged in 11 log datagrams, seen equal to logged, lost and discarded on every lane, PASS at 979.7 us after a Verilator build of 1,999 s, and again within `make release` at 0db6087 after a build of 1,526 s; earlier passes on the netlists of fa02bf0, the area changes (d63bb14), 8b09747 and 337e983; the netlist of 166046b failed with four domain reset names left undriven by synthesis (`runs/netlist_reset_names.rst`) | `make release`, 8250a0a and dad8f60; `make sim-netlist`, 49c20bd |
 | Crossing bits after synthesis | all bits of the 144 bounded crossings kept in the flattened netlist; the netlist of 5b6c89e fails on the same 50 crossings that the routed check of seed 5 at de56309 found incomplete, each missing bit named; a clean case with one synchronizer bit removed fails (`runs/routed_crossing_bits.rst`) | `make synth check-netlist-crossings check-routed-crossings-case`, 8cbf34d |
 | Crossing bounds by instance | the 24 lane counter crossings (`registers.counts_to_core`, 28 bits each) and the written count bounded at one core period, 168 bounded crossings with 3,300 bits against 144 with 2,628, every bit kept in the flattened netlist; the old bound table fails on `*lane_sync*`, which matches no instance, and so does the `unmatched_bound` case; the routed check, run by hand on a report made from the flattened netlist's flip-flop names with no routing, finds all 168 and fails on a counter bus of lane 7 or a written count of lane 15 at 21 ns and on a counter bus with one bit removed, where the old list passes the first two | `make check-netlist-crossings check-routed-crossings-case`, 5ec8063 |
-| Review and reset cases on the current RTL | 37 of 37 pass within `make release` at 127aeda in 1,891 s and again at c22556b in 663 s, and at ceea001 in 1,622 s, the 35 before and `threshold_step` and `resend_timeout`; 35 of 35 at dad8f60 | `make release`, 127aeda, c22556b, ceea001 and dad8f60 |
+| Review and reset cases on the current RTL | 37 of 37 pass within `make release` at 8250a0a in 883 s, at 127aeda in 1,891 s and again at c22556b in 663 s, and at ceea001 in 1,622 s, the 35 before and `threshold_step` and `resend_timeout`; 35 of 35 at dad8f60 | `make release`, 8250a0a, 127aeda, c22556b, ceea001 and dad8f60 |
 | Step and resend mends at the pins | `threshold_step` (ring stage) and `resend_timeout` fail on the RTL of 431b645 with the testbench of ceea001 and pass on 983787f; the spill manager testbench finds 8 resends below the timeout on 431b645 and none after; the register testbench expects 697 (Fifteenth Full-Device Runs Record, section 1) | `make sim-case CASE=<name>`, `make spill-test mac-test`, 983787f and 431b645 |
 | Reset mends at the pins | `reset_rx_then_tx`, `reset_rx_cut_request`, `threshold_release`, `counts_rx_reset`, `counts_tx_reset` and `counts_credits_ignored` each fail on the RTL of a69dfee with the testbench of dad8f60 and pass on dad8f60, as do `reset_rx`, `reset_tx`, `smoke`, `halt` and `reset_sdram_counts` (Fourteenth Full-Device Runs Record, section 1) | `make sim-case CASE=<name>`, dad8f60 and a69dfee |
 | Test command on the step and resend mends | `make -j3 test` passes at ceea001 from a clean clone with an empty HOME beside `make release`, at its third start in the same build folder: the first stopped when the baseline `lane-test` of `make planted-faults` passed its 1,800 s limit, the second when `test_stalled_host_answers_every_status` saw no status datagram in its 100 ms stall, which passes alone in 1.3 s (open item 46); the third, which ran every target not yet passed, took 1,887 s | `make -j3 test`, ceea001 |
 | Routed checks of seed 3 at ceea001 | all 168 bounded crossings within their bounds; 92 timed pins with their register at the pin; bitstream of 1,686,177 bytes; flash image set with update at 0x000000 and golden at 0x700100, every bad copy rejected; seed 3 routed a second time equal in all 1,067,052 values | `make release`, ceea001 |
 | Lane disparity from two-form codes | `neutral_bit_error:5` passes with 277 checks among 46 lane runs; built with the lane package of 0a11f33 it fails with `CODE_ERRORS` 16 and `ALIGNMENT_LOSSES` 1 against 1 and 0; 408 model tests pass, and the new decode tests fail on the model of 0a11f33 (Sixteenth Full-Device Runs Record, section 2) | `make lane-test test-model` (`.ci/run`), c22556b; `tb_lane_case` by hand, 127aeda and 0a11f33 |
-| Held data enable registers | 14 clock pairs pass with each enable copy compared with `!request && source_rst_n` at every source edge, and a copy registered from the present `source_rst_n` is caught; 34 copies kept in the flattened netlist; `make check-stage-resets` passes them as stage copies, and its case of a copy without its clear fails | `make test-common check-stage-resets`, c22556b |
+| Held data and destination enables | 14 clock pairs pass with each held data group enable compared with `!request && source_rst_n`, and each acknowledge copy with the acknowledge, at every edge, and with `source_clr_n` never low while `source_rst_n` is high; a group enable without the source hold is caught (`handshake_open_load`), 10 of 10 mutants in all | `make test-common`, 8250a0a |
+| Lane freeze and reset stage copies | `top_short` passes with each lane's freeze copy compared with the freeze at every core edge; the flattened netlist keeps 34 held enable copies, 34 acknowledge copies, 24 freeze copies, 24 lane stages and the second receive root, and `make check-resets` and `make check-stage-resets` pass | `make sim-short check-resets check-stage-resets`, 8250a0a |
+| Routed checks of seed 2 at 3360970 | all 168 bounded crossings within their bounds; 92 timed pins with their register at the pin; bitstream of 1,686,763 bytes; flash image set with update at 0x000000 and golden at 0x700100, every bad copy rejected; seed 2 routed a second time equal in all 1,069,048 values, and seeds 2, 6, 12 and 15 equal in every value to their routings at 8250a0a | `make pnr pnr-seeds pnr-repeat check-routed-crossings check-io-registers bitstream flash-image`, 3360970 |
 | Routed checks of seed 20 at c22556b | all 168 bounded crossings within their bounds; 92 timed pins with their register at the pin; bitstream of 1,689,811 bytes; flash image set with update at 0x000000 and golden at 0x700100, every bad copy rejected; seed 20 routed a second time equal in all 1,067,586 values, and seeds 1, 8, 20 and 22 equal in every value to their routings in another clone | `make release`, c22556b |
 | Coverage target on a failed case | the short case with a slot dropped from its log writes its data and covers 93.1 percent of the lines, above the target, and the target fails with `coverage: case top_short failed` on the decoder's sequence gap; 3 minutes 15 seconds after the coverage build | `make sim-coverage-plant`, f18e47e |
 | Lane tap report | the tap read in `LANE_STATE` bits 11:5 equals the tap chosen by training in the 45 lane runs and for lane 3 in `register_side_stop` (tap 49); a slice that reports the tap one higher fails both | `make lane-test`, `make sim-case CASE=register_side_stop`, 24e1fc9 |
 | Pin check | 113 ports on 113 balls, 12 broken files rejected; each flash port on the ball of its configuration function, `flash_cs_n` on AA2 (CSSPIN); the constraint file of a69dfee fails with `wrong-function` on AB2 (SN/CSN) | `make check-pins`, ab06f49 |
-| Clean-checkout test command | passed in 14 minutes 41 seconds (881 s) from a clean clone with an empty HOME at f63b18a with no other run on the host, and in 15 minutes 49 seconds (949 s) at c22556b beside the release's rate runs, coverage cases and eight routings; 38 minutes 10 seconds (2,290 s) at 87f4673 beside the burst rate run, niced; 23 minutes 17 seconds (1,397 s) at 7ed81a1 beside two rate runs and a four-state run; 30 minutes 46 seconds at b7c645d with no other run on the host; 24 minutes 34 seconds at fe5897e beside six place-and-route runs and three simulations, 13 minutes 10 seconds at 60a3475, 10 minutes 50 seconds at 9d50daf (open item 36); at 127aeda it failed on `make check-stage-resets`, which took the held data enable copies for synchronous resets | `.ci/run`, f63b18a, c22556b, 127aeda, 87f4673, 7ed81a1, b7c645d and fe5897e |
+| Clean-checkout test command | passed in 14 minutes 28 seconds (868 s) from a clean clone with an empty HOME at 3360970 beside the release's burst rate run, its four-state run and four routings; in 14 minutes 41 seconds (881 s) at f63b18a with no other run on the host, and in 15 minutes 49 seconds (949 s) at c22556b beside the release's rate runs, coverage cases and eight routings; 38 minutes 10 seconds (2,290 s) at 87f4673 beside the burst rate run, niced; 23 minutes 17 seconds (1,397 s) at 7ed81a1 beside two rate runs and a four-state run; 30 minutes 46 seconds at b7c645d with no other run on the host; 24 minutes 34 seconds at fe5897e beside six place-and-route runs and three simulations, 13 minutes 10 seconds at 60a3475, 10 minutes 50 seconds at 9d50daf (open item 36); at 127aeda it failed on `make check-stage-resets`, which took the held data enable copies for synchronous resets | `.ci/run`, 3360970, f63b18a, c22556b, 127aeda, 87f4673, 7ed81a1, b7c645d and fe5897e |
 
 The out-of-context timing of the units is shown below. Each unit is held a
 third above its clock.
 
 | Unit | Clock, target | Achieved | Command, commit |
 |---|---|---|---|
-| Lane | `lane_clk` 133 MHz | 165.1, 157.1, 164.5 and 153.5 MHz, seeds 1 to 4, at 127aeda; 150.1, 154.1, 154.3 and 160.3 MHz at ceea001; 156.2, 157.0, 164.2 and 158.1 MHz at 45e8f54 with the enable change; 164.5, 158.0, 157.0 and 165.3 MHz at 2a41578, with the ring block RAMs as primitives (147.0 to 134.7 MHz at 8c0c5d1, 145.7 to 159.1 MHz at fa02bf0) | `make lane-timing`, 127aeda and ceea001 within `make release`, 45e8f54 and 2a41578 |
-| Lane | `core_clk` 100 MHz | 138.5, 136.6, 125.1 and 130.7 MHz at 127aeda; 151.0, 149.9, 149.9 and 147.3 MHz at ceea001 (149.1 to 153.9 MHz at fa02bf0) | the same runs |
+| Lane | `lane_clk` 133 MHz | 167.3, 171.1, 156.5 and 169.1 MHz, seeds 1 to 4, at 8250a0a; 165.1, 157.1, 164.5 and 153.5 MHz at 127aeda; 150.1, 154.1, 154.3 and 160.3 MHz at ceea001; 156.2, 157.0, 164.2 and 158.1 MHz at 45e8f54 with the enable change; 164.5, 158.0, 157.0 and 165.3 MHz at 2a41578, with the ring block RAMs as primitives (147.0 to 134.7 MHz at 8c0c5d1, 145.7 to 159.1 MHz at fa02bf0) | `make lane-timing`, 8250a0a, 127aeda and ceea001 within `make release`, 45e8f54 and 2a41578 |
+| Lane | `core_clk` 100 MHz | 155.1, 149.2, 153.1 and 152.8 MHz at 8250a0a; 138.5, 136.6, 125.1 and 130.7 MHz at 127aeda; 151.0, 149.9, 149.9 and 147.3 MHz at ceea001 (149.1 to 153.9 MHz at fa02bf0) | the same runs |
 | Leaf | `core_clk` 100 MHz | 143.7, 142.1 MHz (141.9, 152.2 MHz at fa02bf0) | `make merge-timing`, 218eb30 |
 | Node | `core_clk` 100 MHz | 158.4, 147.9 MHz | `make merge-timing`, fa02bf0 |
 | Encoder, slot builder | `core_clk` 100 MHz | 132.8, 116.2 MHz, seed 1 (124.4 to 127.5, 113.7 to 117.1 MHz at 88e5066) | `make timing-encoder`, 5d39899 |
 | SDRAM controller | `sdram_clk` 133 MHz | 159.7, 153.1, 171.3 MHz, seeds 1 to 3 | `make spill-timing`, fa02bf0 |
-| Spill manager | `sdram_clk` 133 MHz, `tx_clk` 166 MHz, `core_clk` 100 MHz | `sdram_clk` 145.8, 150.3 and 151.5 MHz, seeds 1 to 3, at 127aeda; 150.4, 147.3 and 144.9 MHz at ceea001 (155.3, 153.9 and 157.5 MHz at dad8f60); 158.5 to 165.3, 208.4 to 218.0, 144.3 to 156.3 MHz, seeds 1 to 3 (Spill Manager Paths Run Record) | `make spill-timing`, 127aeda, ceea001 and dad8f60 within `make release`; `make spill-timing`, d979660 |
-| MAC | `tx_clk`, `rx_clk` 166 MHz | `tx_clk` 188.2 and `rx_clk` 191.2 MHz on seed 1, 183.8 and 191.8 on seed 2, 187.7 and 195.1 on seed 3, at 127aeda with the registered held data enable; 181.2 and 182.7 MHz on seed 1, 169.4 and 189.0 on seed 2, 190.7 and 184.6 on seed 3, at 7d969b8 (156.3 and 161.8 MHz on seed 1 at dad8f60, `runs/mac_timing_restore.rst`); 177.1 to 185.7, 177.5 to 197.8 MHz, seeds 1 to 3, with the transmit field change at aaa4cdf | `make mac-timing`, 127aeda and ceea001 within `make release`; `make mac-seeds`, 127aeda and 7d969b8; `make mac-timing mac-seeds`, aaa4cdf |
+| Spill manager | `sdram_clk` 133 MHz, `tx_clk` 166 MHz, `core_clk` 100 MHz | `sdram_clk` 150.4, 147.3 and 144.9 MHz, seeds 1 to 3, at 8250a0a; 145.8, 150.3 and 151.5 MHz at 127aeda; 150.4, 147.3 and 144.9 MHz at ceea001 (155.3, 153.9 and 157.5 MHz at dad8f60); 158.5 to 165.3, 208.4 to 218.0, 144.3 to 156.3 MHz, seeds 1 to 3 (Spill Manager Paths Run Record) | `make spill-timing`, 8250a0a, 127aeda, ceea001 and dad8f60 within `make release`; `make spill-timing`, d979660 |
+| MAC | `tx_clk`, `rx_clk` 166 MHz | `tx_clk` 168.1 and `rx_clk` 197.9 MHz on seed 1 at 8250a0a, with the acknowledge copies, its worst path in the transmit UDP length carry chain; 178.6 and 182.2 MHz on seed 1 at 0ff538b; 188.2 and 191.2 MHz on seed 1, 183.8 and 191.8 on seed 2, 187.7 and 195.1 on seed 3, at 127aeda with the registered held data enable; 181.2 and 182.7 MHz on seed 1, 169.4 and 189.0 on seed 2, 190.7 and 184.6 on seed 3, at 7d969b8 (156.3 and 161.8 MHz on seed 1 at dad8f60, `runs/mac_timing_restore.rst`); 177.1 to 185.7, 177.5 to 197.8 MHz, seeds 1 to 3, with the transmit field change at aaa4cdf | `make mac-timing`, 8250a0a, 127aeda and ceea001 within `make release`, 0ff538b; `make mac-seeds`, 127aeda and 7d969b8; `make mac-timing mac-seeds`, aaa4cdf |
 | Register unit | `core_clk` 100 MHz | 106.2 MHz, seed 1, at 127aeda and at ceea001; 105.9, 103.3 and 104.5 MHz, seeds 1 to 3, at dad8f60; 102.8, 104.2 and 103.9 MHz routed, seeds 1 to 3 (105.2 MHz at fa02bf0, 111.4 to 112.0 MHz at b4f8376 on f194fe7); the limit is the counter RAM's output into the statistics delta | `make regs-timing`, 127aeda and ceea001 within `make release`; `make regs-timing mac-seeds`, dad8f60 and aacd0d0; `make regs-timing`, ca924b0 |
 
 ### Open
@@ -310,30 +316,32 @@ third above its clock.
 The known issues are listed below. Each stays listed until it is closed by a
 run.
 
-1. No seed meets every clock on the netlist of 127aeda (68,498 cells, 82
-    percent). Seed 20, which is committed, misses `sdram_clk` at 96.3 MHz
-    and `rx_clk` at 115.9 MHz; of sixteen seeds tried, eleven routed, each
-    missing two to five clocks, and seeds 3, 4, 5, 19 and 21 were stopped
-    while their routing diverged (Sixteenth Full-Device Runs Record, section
-    4). The registered held data enable removed the combinational enable
-    from the worst `rx_clk` paths, but on nine of the eleven routed seeds
-    the worst `rx_clk` path now ends at the data or clear input of an enable
-    copy, mostly of `credit_to_sdram`: the copy takes the input and parent
-    clear of the source's reset stage from the top of the receive reset tree
-    and the request state from the source, and is placed beside its held
-    bits, so those inputs cross the die in its place. On seed 6 a copy of
-    `destination_to_tx` still reaches a held bit 28 columns away (8.03 ns).
-    A local copy of the reset stage input, or a second register of the held
-    word near the source, has not been tried. The worst `core_clk`,
-    `sdram_clk`, `tx_clk` and lane clock paths differ from seed to seed. Seed
-    3 met every clock on the netlist of dad8f60, and every netlist change
-    moves every placement, so the figures of one seed move by up to a third
-    with it. Registers that split a lane's enables or the leaf links left
-    most seeds unroutable at 82 percent fill (Eleventh Full-Device Runs
-    Record, section 4), and the placement regions of `flow/floorplan.py`
-    stayed in legalization for 49 minutes at this fill (Twelfth Full-Device
-    Runs Record, section 3), so routability at this fill limits every
-    further register.
+1. No seed meets every clock on the netlist of 8250a0a (68,592 cells, 82
+    percent). Seed 2, which is committed, misses `core_clk` at 74.8 MHz
+    against 75 and `tx_clk` at 124.8 against 125, and meets the other
+    clocks with no hold violation; of twenty seeds placed, eight routed,
+    each missing two to five clocks, and twelve were stopped while their
+    routing diverged, seed 20 among them (Seventeenth Full-Device Runs
+    Record, section 5). The held data enables, the receive reset root, the
+    lane group stages and the destination load of the MAC handshakes no
+    longer limit any routed seed, and `rx_clk` now passes on three of the
+    eight. The worst `core_clk` paths run from the request FIFO's block RAM
+    through the register unit's decode into the request FIFO's fetch
+    pointer or the response FIFO (four seeds), from a bound of leaf 14 into
+    node 11 (three seeds), and on seed 6 from the core reset synchronizer to
+    a lane freeze copy through 13.28 ns of route, because the copies placed
+    beside the lanes took the synchronizer's clear with them. The worst
+    `tx_clk` paths run through the transmit's ARP and IPv4 header selects
+    and into its frame address fields, and the MAC reaches `tx_clk` 168.12
+    MHz out of context, 0.9 percent above its target, on the UDP length
+    carry chain. None of these has been changed. A register stage between
+    the request FIFO and the register unit would move the register
+    responses by a cycle, and the lane freeze copies need a clear that is
+    placed with them; neither has been designed. Every netlist change moves
+    every placement, and registers that split a lane's enables or the leaf
+    links left most seeds unroutable at 82 percent fill (Eleventh
+    Full-Device Runs Record, section 4), so routability at this fill limits
+    every further register.
 2. The design is above the requirement's estimate of 48,550 LUTs. It
     packs to 68,557 of 83,640 logic cells, 81 percent, with 57,306
     flip-flops and 116 of 208 EBR at dad8f60, to 68,487 at 472c9ec, and to
@@ -360,7 +368,9 @@ run.
     routing at the end of the run. Within `make release` at 0db6087 the tree
     placed at estimates of 46.6 and 48.6 MHz and did not finish routing
     within the 3,600 s limit. Within `make release` at c22556b it routed to
-    68.6 and 75.2 MHz on seeds 1 and 2, so `make merge-timing` fails. It has not been placed in its
+    68.6 and 75.2 MHz on seeds 1 and 2, and at 8250a0a it placed at
+    estimates of 46.6 and 48.6 MHz and again did not finish routing within
+    3,600 s, so `make merge-timing` fails. It has not been placed in its
     regions. Its worst path at 86355e3 ran from one node's bound
     register through 7 ns of route and two 53-bit compares into its parent.
     One of the compares is gone (2096d56). The worst path of the 5675bbd run
@@ -369,10 +379,11 @@ run.
     pass stage yet, so the pipeline model has not been run with a deeper
     stage count.
 4. The four-state run of the netlist (`make sim-four-state`) passes on
-    the netlist of 127aeda within `make release`: 8 of 8 events logged in 5
+    the netlist of 8250a0a within `make release`: 8 of 8 events logged in 5
     log datagrams, 621,391 samples of the control outputs up to 451.7 us,
-    none unknown, after an Icarus build of 2,257 s and a run of 4,683 s
-    beside the other release checks (3,792 s and 9,219 s at ceea001),
+    none unknown, after an Icarus build of about 3,140 s and a run of about
+    3,990 s beside the other release checks (2,257 s and 4,683 s at 127aeda,
+    3,792 s and 9,219 s at ceea001),
     against the run's limit of 14,400 s (`FOUR_STATE_S`). It
     shows less than its name suggests. Every flip-flop starts at its
     REGSET value, because configuration loads that value into every
@@ -390,8 +401,8 @@ run.
     run 9.5 to 14 s per simulated us, which makes it, with the rate runs,
     the longest check of `make release`. Training takes about 2,500 words of the 3,000-word preamble, so
     the preamble was not shortened.
-5. The one-second burst took 7,268 s on one thread within `make release`
-    at c22556b and 7,852 s at 127aeda, 15,524 s at ceea001, 10,367 s at dad8f60 and 8,132 s at
+5. The one-second burst took 7,917 s on one thread within `make release`
+    at 8250a0a, 7,268 s at c22556b and 7,852 s at 127aeda, 15,524 s at ceea001, 10,367 s at dad8f60 and 8,132 s at
     0db6087, so the rate runs lead `make release`. The
     rate runs replace the lane front end, use one seed, never lose
     alignment and never reach the 56 MB ceiling or the 60 MiB mark, and the
@@ -560,7 +571,9 @@ run.
     `trc_mac_tx` whose card address loads without `address_seen` passes
     `make mac-test`, because no frame of the testbench is sent before the
     address crossing delivers.
-36. `.ci/run` took 881 s from a clean clone with an empty HOME at f63b18a
+36. `.ci/run` took 868 s from a clean clone with an empty HOME at 3360970
+    beside the release's burst rate run and four-state run and four
+    routings, 881 s at f63b18a
     with no other run on the host and 949 s at c22556b beside the release's
     rate runs and coverage cases and eight routings, within the twenty
     minutes that CI aims at, but 2,290 s at 87f4673
@@ -625,9 +638,12 @@ run.
     of `make release` makes the committed seed's route itself, so five
     routes of one seed run at once into one folder, pinned to one CPU.
     Within the release at 127aeda, whose seed 3 route was stopped, they ran
-    for about 20 minutes and were stopped. They should fail at once on a
-    failed `pnr` instead.
+    for about 20 minutes and were stopped, and within the release at
+    8250a0a, whose seed 20 route was stopped, they were stopped at once.
+    They should fail at once on a failed `pnr` instead.
 48. `neutral_bit_error` runs on lane 5 in the lane unit testbench only, at
     one sampling phase, and no top-level case covers the two-form codes or
-    a corrupted record start word (specification section 4.3). The held
-    data enable check compares each copy in simulation only.
+    a corrupted record start word (specification section 4.3). The checks
+    that compare the held data enables, the acknowledge copies and the lane
+    freeze copies with the signals they copy run in simulation only, and no
+    proof covers them.
