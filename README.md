@@ -335,9 +335,13 @@ run.
     and into its frame address fields, and the MAC reaches `tx_clk` 168.12
     MHz out of context, 0.9 percent above its target, on the UDP length
     carry chain. None of these has been changed. A register stage between
-    the request FIFO and the register unit would move the register
-    responses by a cycle, and the lane freeze copies need a clear that is
-    placed with them; neither has been designed. Every netlist change moves
+    the request FIFO and the register unit would take the block RAM's
+    output and its route off the `core_clk` path and delay each response by
+    a cycle, which the bounds of specification section 12.1 allow, since
+    they count from the cycle in which the unit takes the operation word,
+    but it must be flushed with the FIFO's read side. The lane freeze
+    copies need a clear that is placed with them, such as a sibling of the
+    link clock unit's final stage on each side. Neither has been designed. Every netlist change moves
     every placement, and registers that split a lane's enables or the leaf
     links left most seeds unroutable at 82 percent fill (Eleventh
     Full-Device Runs Record, section 4), so routability at this fill limits
