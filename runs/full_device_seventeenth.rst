@@ -82,9 +82,11 @@ Check                              Result
 ``make test-common``, 0ff538b      14 of 14 clock pairs pass; 10 of 10 mutants caught, among them
                                    ``handshake_open_load``, which now drops the hold from the
                                    group enable and is caught by the enable check
-``make test-common``, 8250a0a      the same, with the acknowledge copies
+``make test-common``, 8250a0a      the same, with the acknowledge copies (RTL of 8250a0a, run
+                                   before its commit)
 ``make mac-test``, 8250a0a         ``tb_trc_mac`` and ``tb_trc_regs`` pass, with the planted faults
-                                   of the register unit caught
+                                   of the register unit caught (RTL of 8250a0a, run before its
+                                   commit)
 ``make lane-test``, 0ff538b        every lane run passes, and the planted faults fail as they must
 ``make sim-short``                 ``top_short`` passes at 0ff538b and at 8250a0a, with no enable,
                                    acknowledge or freeze copy check firing
@@ -140,10 +142,10 @@ folder, with twelve checks at a time and seed 20 committed, with seeds 1, 8
 and 22. Beside it, seeds 2 to 7, 9, 10 and 11 to 18 were placed and routed
 in the same build folder with ``make build/flow/trc_top-seed<n>/summary.txt``
 (section 5). The route of seed 20, the committed seed, fell to 9 overused
-wires at iteration 282 and rose again, to 3,633 at iteration 528, and it was
-stopped after 31 minutes of routing, so ``pnr`` failed without a routed design. The
-five routed checks then each started a route of seed 20 of their own and
-were stopped at once. Seeds 1 and 8 of ``pnr-seeds`` were stopped while
+wires at iteration 282 and rose again, to 3,633 at iteration 528, and it
+was stopped after 31 minutes of routing, so ``pnr`` failed without a routed
+design. The five routed checks then each started a route of seed 20 of
+their own and were stopped at once. Seeds 1 and 8 of ``pnr-seeds`` were stopped while
 their routing diverged. The result and time in seconds of each check are
 shown in the table below.
 
@@ -235,9 +237,9 @@ Seed     Least overuse           At stop
 
 No seed meets every clock. Seed 2 misses least, ``core_clk`` at 74.8 MHz
 and ``tx_clk`` at 124.8 MHz, and is now committed (3360970), with seeds 6,
-15 and 12, which have the next smallest worst shortfall. Every lane clock
-and ``sdram_clk`` pass on six of the eight routed seeds, and ``rx_clk`` on
-three, where no seed of 127aeda met ``rx_clk`` but seed 1.
+15 and 12, which have the next smallest worst shortfall. Both lane clocks
+and ``sdram_clk`` pass together on five of the eight routed seeds, and
+``rx_clk`` on three, where no seed of 127aeda met ``rx_clk`` but seed 1.
 
 The worst ``core_clk`` paths of the eight seeds start at the request FIFO's
 block RAM and cross the register unit's decode (seeds 2, 15 and 22, and
