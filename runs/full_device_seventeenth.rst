@@ -127,7 +127,8 @@ routing, with their overuse rising: from a least of 158, 519, 884, 175, 906
 and 167 wires to 10,445, 10,659, 12,196, 6,891, 11,172 and 9,787. Seeds 13
 to 24 were stopped while placing, when the second change was made.
 
-No worst ``rx_clk`` path of these seeds ends at a held data enable. On
+No worst ``rx_clk`` path of these seeds ends at a held data enable; on
+seed 2 it ends at the data input of a held bit of ``destination_to_tx``. On
 five of the six seeds the worst ``core_clk`` path runs from the request
 FIFO's block RAM through the register unit's decode into the response FIFO
 or the request FIFO's fetch pointer (seed 6: 14.11 ns, 5.02 ns of it the
@@ -241,6 +242,13 @@ and ``tx_clk`` at 124.8 MHz, and is now committed (3360970), with seeds 6,
 and ``sdram_clk`` pass together on five of the eight routed seeds, and
 ``rx_clk`` on three, where no seed of 127aeda met ``rx_clk`` but seed 1.
 
+The worst ``rx_clk`` path of seed 7 is a held data enable: the source stage
+of ``credit_to_sdram`` (``rx_sdram_stage``), placed at (89,42), 40 tiles
+from the credit logic, reaches the enable of group 0 through 4.20 ns of
+route, and the enable its 16 bits through 4.18 ns (9.05 ns against 8). The
+worst ``rx_clk`` paths of the other failing seeds (6, 15, 16 and 22) lie in
+the receive logic.
+
 The worst ``core_clk`` paths of the eight seeds start at the request FIFO's
 block RAM and cross the register unit's decode (seeds 2, 15 and 22, and
 seed 7 within the register unit), at a bound of leaf 14 into node 11 (seeds
@@ -310,6 +318,8 @@ comment of cadeffe moved no placement.
   routed to its limit of 14,400 s.
 - ``merge-timing`` fails: the whole merge tree did not finish routing
   within 3,600 s.
+- On seed 7 a held data enable still limits ``rx_clk``, from a source
+  stage placed 40 tiles from its logic (section 5).
 - The worst ``core_clk`` paths, through the register unit's request decode
   and the merge links, and the worst ``tx_clk`` paths, through the
   transmit's header selects and frame address fields, were not changed.

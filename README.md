@@ -322,10 +322,14 @@ run.
     clocks with no hold violation; of twenty seeds placed, eight routed,
     each missing two to five clocks, and twelve were stopped while their
     routing diverged, seed 20 among them (Seventeenth Full-Device Runs
-    Record, section 5). The held data enables, the receive reset root, the
-    lane group stages and the destination load of the MAC handshakes no
-    longer limit any routed seed, and `rx_clk` now passes on three of the
-    eight. The worst `core_clk` paths run from the request FIFO's block RAM
+    Record, section 5). The receive reset root, the lane group stages and
+    the destination load of the MAC handshakes no longer limit any routed
+    seed, and `rx_clk` now passes on three of the eight. A held data enable
+    still limits one: on seed 7 the source stage of `credit_to_sdram`,
+    placed 40 tiles from the credit logic, reaches a group enable through
+    4.20 ns of route and that enable its 16 bits through 4.18 ns (9.05 ns
+    against 8). The worst `rx_clk` paths of the other failing seeds lie in
+    the receive logic. The worst `core_clk` paths run from the request FIFO's block RAM
     through the register unit's decode into the request FIFO's fetch
     pointer or the response FIFO (four seeds), from a bound of leaf 14 into
     node 11 (three seeds), and on seed 6 from the core reset synchronizer to
@@ -341,11 +345,11 @@ run.
     they count from the cycle in which the unit takes the operation word,
     but it must be flushed with the FIFO's read side. The lane freeze
     copies need a clear that is placed with them, such as a sibling of the
-    link clock unit's final stage on each side. Neither has been designed. Every netlist change moves
-    every placement, and registers that split a lane's enables or the leaf
-    links left most seeds unroutable at 82 percent fill (Eleventh
-    Full-Device Runs Record, section 4), so routability at this fill limits
-    every further register.
+    link clock unit's final stage on each side. Neither has been designed.
+    Every netlist change moves every placement, and registers that split a
+    lane's enables or the leaf links left most seeds unroutable at 82
+    percent fill (Eleventh Full-Device Runs Record, section 4), so
+    routability at this fill limits every further register.
 2. The design is above the requirement's estimate of 48,550 LUTs. It
     packs to 68,557 of 83,640 logic cells, 81 percent, with 57,306
     flip-flops and 116 of 208 EBR at dad8f60, to 68,487 at 472c9ec, and to
