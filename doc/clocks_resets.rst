@@ -176,8 +176,14 @@ after the freeze ``lane_freeze_n`` at which the lanes' core sides hold their
 copies of the lane pointers and counts (TRC Mismatch Logger Specification,
 section 15). All three are registers of ``trc_link_clock``, so the order
 holds by construction. Each lane takes the freeze from a kept copy of its
-own, with the clear, hold and input of the freeze, so that the copy can be
-placed beside the lane's core side. PLL 2 lock enters the
+own with the input of the freeze, so that the copy can be placed beside the
+lane's core side. The copies of a side are cleared by a sibling of the link
+clock unit's final stage (``freeze_reset_stage``), which serves them alone
+and is placed with them, and take no hold. The sibling equals the final
+stage at every edge and keeps a copy low until the edge after its release,
+as the clear and hold keep the freeze, so each copy equals the freeze at
+every edge. ``trc_link_clock`` stops the simulation when a copy differs from
+the freeze or the sibling from the final stage. PLL 2 lock enters the
 SDRAM reset directly, so a lock loss resets that domain at once.
 
 The PHY reset output ``phy_reset_n`` is held low for 750,000 core cycles
@@ -305,7 +311,9 @@ release on its edge. The clear stage is the only asynchronous clear of the
 pairing, and each cell is enabled by its own hold stage, which is placed
 beside it, so no hold or enable of a crossing starts at a LUT far from its
 loads (``runs/mac_crossing_stages.rst``). Where one cell is the only user, a
-single stage is both. ``trc_mac`` stops the simulation when a hold stage
+single stage is both, except at the source of the credit crossing, whose
+hold stage drives the enables of its held data and is kept apart from the
+clear stage so that it is placed beside them. ``trc_mac`` stops the simulation when a hold stage
 differs from the clear stage of its pairing. The stages are shown in the
 table below.
 
@@ -316,7 +324,7 @@ rx, core     ``rx_core_stage``    ``address_to_rx_destination_stage``, ``receive
                                   ``request_fifo_write_stage``
 rx, tx       ``rx_tx_stage``      ``reply_to_tx_source_stage``, ``arp_to_tx_source_stage``,
                                   ``destination_to_tx_source_stage``
-rx, sdram    ``rx_sdram_stage``   the clear stage
+rx, sdram    ``rx_sdram_stage``   ``credit_to_sdram_source_stage``
 core, rx     ``core_rx_stage``    ``address_to_rx_source_stage``, ``request_fifo_read_stage``
 core, tx     ``core_tx_stage``    ``address_to_tx_source_stage``, ``response_fifo_write_stage``,
                                   ``complete_to_tx_source_stage``

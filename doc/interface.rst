@@ -264,6 +264,9 @@ Port                  Dir  Width      Meaning
 
 Register requests cross from ``rx_clk`` to ``core_clk`` in an asynchronous
 FIFO of whole datagrams, and responses cross back to ``tx_clk`` the same way.
+The request FIFO holds 512 words and passes them to the register unit
+through a register stage of two words (``request_stage``), whose input ready
+is a flip-flop. A datagram is taken only when all of it fits in the FIFO.
 Both FIFOs hold 33-bit words with bit 32 set on the first word of a datagram.
 The words are the requester's MAC bits 47:16, MAC bits 15:0 with the UDP
 port, the IP address, type, version and tag, the count, and then two words
@@ -274,8 +277,9 @@ Inside ``core_clk`` the register bus is a single-cycle read and write port
 register sits, except the registers of the lanes, which are reached through
 the lane chains of 3.11.
 
-A receive reset flushes the request FIFO on both sides as it asserts, and
-``request_open`` of the MAC is low while its read side is in reset. The
+A receive reset flushes the request FIFO on both sides and the request stage
+as it asserts, and ``request_open`` of the MAC is low while its read side is
+in reset. The
 register unit sees that level through a two-flop synchronizer. A datagram
 that it has begun and still needs words of is then dropped in the first
 cycle in which it needs another word. In that cycle ``response_abort`` is

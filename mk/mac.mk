@@ -7,7 +7,7 @@ MAC_BUILD := $(BUILD)/mac
 
 COMMON_RTL := rtl/common/trc_chain_pkg.sv rtl/common/trc_sync.sv rtl/common/trc_reset_sync.sv \
               rtl/common/trc_gray_sync.sv rtl/common/trc_handshake.sv rtl/common/trc_async_fifo.sv \
-              rtl/common/trc_pass_stage.sv rtl/common/trc_reset_stage.sv
+              rtl/common/trc_pass_stage.sv rtl/common/trc_reset_stage.sv rtl/common/trc_skid_stage.sv
 MAC_RTL    := rtl/mac/trc_mac_pkg.sv rtl/mac/trc_rgmii_tx.sv rtl/mac/trc_rgmii_rx.sv \
               rtl/mac/trc_mac_ram.sv rtl/mac/trc_mac_rx.sv rtl/mac/trc_mac_tx.sv rtl/mac/trc_mac.sv
 REGS_RTL   := rtl/regs/trc_flash.sv rtl/regs/trc_stats.sv rtl/regs/trc_regs.sv

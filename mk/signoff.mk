@@ -5,7 +5,7 @@
 
 SIGNOFF_BUILD  := $(BUILD)/signoff
 SIGNOFF_COMMON := rtl/common/trc_sync.sv rtl/common/trc_reset_sync.sv rtl/common/trc_gray_sync.sv \
-                  rtl/common/trc_handshake.sv rtl/common/trc_async_fifo.sv
+                  rtl/common/trc_handshake.sv rtl/common/trc_async_fifo.sv rtl/common/trc_skid_stage.sv
 
 .PHONY: test-common check-crossings check-crossings-cases check-crossings-units \
         check-routed-crossings check-routed-crossings-case
@@ -53,6 +53,11 @@ test-common: $(SIGNOFF_BUILD)/common/obj/tb_common
 	$(call common_mutant,handshake_open_held,trc_handshake.sv,s/if (load) held/held/,handshake_open_.*: delivered [0-9a-f]*$(COMMON_COMMA) sent)
 	$(call common_mutant,handshake_open_load,trc_handshake.sv,s/assign load = open_copy \&\& source_rst_n;/assign load = open_copy;/,held data enable differs)
 	$(call common_mutant,sync_free_reset,trc_sync.sv,s/always_ff @(posedge clk) begin/always_ff @(posedge clk) if (rst_n) begin/,did not follow a settled input in reset)
+	$(call common_mutant,skid_spare_load,trc_skid_stage.sv,s/if (!spare_valid) spare_data <= in_data;/spare_data <= in_data;/,skid_.*offered in place of)
+	$(call common_mutant,skid_ready_full,trc_skid_stage.sv,s/assign in_ready = rst_n \&\& !spare_valid;/assign in_ready = rst_n;/,skid_.*in_ready high with two words held)
+	$(call common_mutant,skid_valid_kept,trc_skid_stage.sv,s/if (out_free) out_valid <= spare_valid/if (out_free) out_valid <= out_valid || spare_valid/,skid_.*offered again after it left)
+	$(call common_mutant,skid_ready_through,trc_skid_stage.sv,s/assign in_ready = rst_n \&\& !spare_valid;/assign in_ready = rst_n \&\& (!spare_valid || out_ready);/,skid_.*in_ready changed with out_ready)
+	$(call common_mutant,skid_spare_clear,trc_skid_stage.sv,s/spare_valid <= 1'b0;/spare_valid <= spare_valid;/,skid_.*from before the clear offered)
 	@status=0; for pair in $(COMMON_CLOCKS); do for seed in $(COMMON_SEEDS); do \
 	    a=$${pair%:*}; b=$${pair#*:}; log=$(SIGNOFF_BUILD)/common/run_$${a}_$${b}_$$seed.log; \
 	    timeout 300 $< +a_mhz=$$a +b_mhz=$$b +seed=$$seed > $$log 2>&1; \

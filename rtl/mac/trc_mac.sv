@@ -123,7 +123,9 @@ module trc_mac (
     // outputs, so it cannot glitch low, and it releases on a near edge. The
     // clear stage is the only asynchronous clear of the pairing, and each
     // cell takes its hold from its own stage, which is placed beside the
-    // cell. Where one cell is the only user, a single stage is both.
+    // cell. The credit crossing is the only cell of its pairings. Its
+    // destination takes one stage for both, and its source a hold stage of
+    // its own, which drives the held data enables and is placed beside them.
     logic rx_core_parent_n, rx_tx_parent_n, rx_sdram_parent_n;
     logic core_rx_parent_n, core_tx_parent_n;
     logic tx_rx_parent_n, tx_core_parent_n;
@@ -141,7 +143,7 @@ module trc_mac (
     // Receive side
     logic rx_core_clr_n, address_to_rx_destination_rst_n, receive_core_rst_n, request_fifo_write_rst_n;
     logic rx_tx_clr_n, reply_to_tx_source_rst_n, arp_to_tx_source_rst_n, destination_to_tx_source_rst_n;
-    logic rx_sdram_rst_n, receive_rst_n;
+    logic rx_sdram_rst_n, credit_to_sdram_source_rst_n, receive_rst_n;
 
     trc_reset_stage rx_core_stage                       (.clk(rx_clk),    .clr_n(rx_core_parent_n),  .rst_in_n(rx_rst_in_n),    .rst_n(rx_core_clr_n));
     trc_reset_stage address_to_rx_destination_stage     (.clk(rx_clk),    .clr_n(rx_core_parent_n),  .rst_in_n(rx_rst_in_n),    .rst_n(address_to_rx_destination_rst_n));
@@ -152,6 +154,7 @@ module trc_mac (
     trc_reset_stage arp_to_tx_source_stage              (.clk(rx_clk),    .clr_n(rx_tx_parent_n),    .rst_in_n(rx_rst_in_n),    .rst_n(arp_to_tx_source_rst_n));
     trc_reset_stage destination_to_tx_source_stage      (.clk(rx_clk),    .clr_n(rx_tx_parent_n),    .rst_in_n(rx_rst_in_n),    .rst_n(destination_to_tx_source_rst_n));
     trc_reset_stage rx_sdram_stage                      (.clk(rx_clk),    .clr_n(rx_sdram_parent_n), .rst_in_n(rx_rst_in_n),    .rst_n(rx_sdram_rst_n));
+    trc_reset_stage credit_to_sdram_source_stage        (.clk(rx_clk),    .clr_n(rx_sdram_parent_n), .rst_in_n(rx_rst_in_n),    .rst_n(credit_to_sdram_source_rst_n));
     trc_reset_stage receive_stage                       (.clk(rx_clk),    .clr_n(rx_clr_n),          .rst_in_n(rx_rst_in_n),    .rst_n(receive_rst_n));
 
     // Core side
@@ -193,7 +196,8 @@ module trc_mac (
     // pairing, so the two must be equal at every edge.
     always @(negedge rx_clk)
         if ({address_to_rx_destination_rst_n, receive_core_rst_n, request_fifo_write_rst_n} != {3{rx_core_clr_n}}
-            || {reply_to_tx_source_rst_n, arp_to_tx_source_rst_n, destination_to_tx_source_rst_n} != {3{rx_tx_clr_n}})
+            || {reply_to_tx_source_rst_n, arp_to_tx_source_rst_n, destination_to_tx_source_rst_n} != {3{rx_tx_clr_n}}
+            || credit_to_sdram_source_rst_n != rx_sdram_rst_n)
             $error("trc_mac: a receive hold stage differs from its clear stage");
 
     always @(negedge core_clk)
@@ -446,7 +450,7 @@ module trc_mac (
     trc_handshake #(.WIDTH(89), .DATA_CLEAR(1'b0)) credit_to_sdram (
         .source_clk        (rx_clk),
         .source_clr_n      (rx_sdram_rst_n),
-        .source_rst_n      (rx_sdram_rst_n),
+        .source_rst_n      (credit_to_sdram_source_rst_n),
         .source_valid      (credit_source_valid),
         .source_ready      (credit_source_ready),
         .source_data       (credit_source_data),
@@ -456,6 +460,9 @@ module trc_mac (
         .destination_valid (credit_valid),
         .destination_data  (credit_data)
     );
+
+    logic        fifo_request_valid, fifo_request_ready;
+    logic [32:0] fifo_request_data;
 
     trc_async_fifo #(.WIDTH(33), .DEPTH_LOG2(9)) request_fifo (
         .write_clk   (rx_clk),
@@ -468,14 +475,31 @@ module trc_mac (
         .read_clk    (core_clk),
         .read_clr_n  (core_rx_clr_n),
         .read_rst_n  (request_fifo_read_rst_n),
-        .read_valid  (request_valid),
-        .read_ready  (request_ready),
-        .read_data   (request_data),
+        .read_valid  (fifo_request_valid),
+        .read_ready  (fifo_request_ready),
+        .read_data   (fifo_request_data),
         /* verilator lint_off PINCONNECTEMPTY */
         .read_written(),
         /* verilator lint_on PINCONNECTEMPTY */
         .write_commit(1'b0),
         .write_abort (1'b0)
+    );
+
+    // Request stage
+    // The block RAM output route and the register unit's decode did not fit
+    // in one core cycle together, so the words pass a stage whose ready is a
+    // flip-flop. It is cleared and held with the FIFO's read side, which
+    // flushes the two together under request_open.
+    trc_skid_stage #(.WIDTH(33)) request_stage (
+        .clk       (core_clk),
+        .clr_n     (core_rx_clr_n),
+        .rst_n     (request_fifo_read_rst_n),
+        .in_valid  (fifo_request_valid),
+        .in_ready  (fifo_request_ready),
+        .in_data   (fifo_request_data),
+        .out_valid (request_valid),
+        .out_ready (request_ready),
+        .out_data  (request_data)
     );
 
     assign request_open = request_fifo_read_rst_n;

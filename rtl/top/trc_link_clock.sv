@@ -168,15 +168,33 @@ module trc_link_clock
     // Each lane takes the freeze from a kept copy of its own, placed beside
     // the lane's core side. One register fanned out across the side, and its
     // route to the farthest lane took 6 to 7 ns of the core period before
-    // the lane's own logic. Every copy has the clear, hold and input of the
-    // freeze, so each equals it at every edge.
+    // the lane's own logic. The copies are cleared by a sibling of the final
+    // stage, placed with them, in place of the card's core reset net. The
+    // sibling equals the final stage at every edge, and it keeps a copy low
+    // until the edge after its release as the hold keeps the freeze, so a
+    // copy takes no hold and equals the freeze at every edge.
+    logic freeze_rst_n;
+
+    trc_reset_stage freeze_reset_stage (
+        .clk      (core_clk),
+        .clr_n    (core_clr_n),
+        .rst_in_n (core_rst_in_n),
+        .rst_n    (freeze_rst_n)
+    );
+
+`ifndef SYNTHESIS
+    always @(posedge core_clk)
+        if (freeze_rst_n != core_rst_n)
+            $error("trc_link_clock: the freeze copies' reset stage differs from the final stage");
+`endif
+
     for (genvar lane = 0; lane < LANES; lane++) begin : freeze_copies
         (* keep *) logic copy_n;
 
         (* keep *)
-        always_ff @(posedge core_clk or negedge core_clr_n) begin
-            if (!core_clr_n)     copy_n <= 1'b0;
-            else if (core_rst_n) copy_n <= freeze_next_n;
+        always_ff @(posedge core_clk or negedge freeze_rst_n) begin
+            if (!freeze_rst_n) copy_n <= 1'b0;
+            else               copy_n <= freeze_next_n;
         end
 
         assign lane_freeze_n[lane] = copy_n;

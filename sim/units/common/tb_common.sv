@@ -648,6 +648,226 @@ module common_reset_bench #(
 endmodule
 
 // ============================================================================
+// Skid stage bench
+// ============================================================================
+// The source stands in for a FIFO read port, so a word offered stays offered,
+// with its data unchanged, until it is taken. Idle data keeps the last word.
+module common_skid_bench #(
+    parameter int WIDTH = 33    // as the MAC request stage
+) (
+    input logic clk,
+    input logic raw_n
+);
+
+    logic rst_n;
+    trc_reset_sync reset (.clk(clk), .clr_n(raw_n), .async_rst_n(raw_n), .rst_n(rst_n));
+
+    logic             in_valid  = 1'b0, in_ready;
+    logic [WIDTH-1:0] in_data   = '0;
+    logic             out_valid, out_ready = 1'b0;
+    logic [WIDTH-1:0] out_data;
+
+    trc_skid_stage #(.WIDTH(WIDTH)) dut (
+        .clk       (clk),
+        .clr_n     (rst_n),
+        .rst_n     (rst_n),
+        .in_valid  (in_valid),
+        .in_ready  (in_ready),
+        .in_data   (in_data),
+        .out_valid (out_valid),
+        .out_ready (out_ready),
+        .out_data  (out_data)
+    );
+
+    // Scoreboard and coverage
+    logic [WIDTH-1:0] expected [$];
+    logic [WIDTH-1:0] flushed  [$];
+    logic [WIDTH-1:0] last_given = '0;
+    logic             given_any  = 1'b0;
+    int errors        = 0;
+    int takes         = 0;
+    int gives         = 0;
+    int stream_cycles = 0;
+    int fills         = 0;
+    int full_probes   = 0;
+    int clears        = 0;
+    int resets_loaded = 0;
+    int resets_full   = 0;
+    int first_cycles  = 0;
+    int first_takes   = 0;
+
+    task automatic fail(input string message);
+        errors++;
+        if (errors <= 10) $display("ERROR %t %m: %s", $realtime, message);
+    endtask
+
+    function automatic bit was_flushed(input logic [WIDTH-1:0] word);
+        foreach (flushed[i]) if (flushed[i] == word) return 1'b1;
+        return 1'b0;
+    endfunction
+
+    // Clear empties the stage
+    always @(negedge rst_n) begin
+        clears++;
+        if (expected.size() > 0) resets_loaded++;
+        if (expected.size() > 1) resets_full++;
+        foreach (expected[i]) flushed.push_back(expected[i]);
+        while (flushed.size() > 8) void'(flushed.pop_front());
+        expected.delete();
+    end
+
+    // In-cycle probe of the registered outputs
+    logic ready_before, valid_before;
+    int   probe_clears;
+
+    task automatic probe(input string inputs);
+        #0.1;
+        if (rst_n && clears == probe_clears) begin
+            if (in_ready != ready_before)
+                fail($sformatf("in_ready changed with %s in the same cycle", inputs));
+            if (out_valid != valid_before)
+                fail($sformatf("out_valid changed with %s in the same cycle", inputs));
+        end
+    endtask
+
+    // Traffic blocks
+    localparam int PERCENTS [4] = '{0, 30, 70, 100};
+
+    int          offer_percent = 50, take_percent = 50, block = 0;
+    logic [15:0] serial = '0;
+
+    // Cycle loop
+    // Inputs change 0.1 ns after the edge, when the outputs of the stage have
+    // settled. The probe then toggles them and puts them back well before the
+    // next edge, which keeps the handshake that the edge samples intact.
+    logic             took, gave, streaming, streamed = 1'b0, edge_rst_n, first = 1'b0;
+    logic [WIDTH-1:0] taken_word, given_word;
+    int               edge_clears, held, held_before = 0;
+
+    always begin
+        @(posedge clk);
+        edge_rst_n  = rst_n;
+        edge_clears = clears;
+        took        = rst_n && in_valid && in_ready;
+        gave        = rst_n && out_valid && out_ready;
+        streaming   = rst_n && in_valid && out_ready;
+        taken_word  = in_data;
+        given_word  = out_data;
+        #0.1;
+
+        // A clear just after the edge also empties what the edge moved
+        if (clears != edge_clears) begin
+            if (took) flushed.push_back(taken_word);
+            took      = 1'b0;
+            gave      = 1'b0;
+            streaming = 1'b0;
+        end
+
+        if (!rst_n) begin
+            if (out_valid) fail("out_valid high in reset");
+            if (in_ready)  fail("in_ready high in reset");
+            streamed    = 1'b0;
+            first       = 1'b0;
+            held_before = 0;
+        end else begin
+            // Handshakes at the edge
+            if (gave) begin
+                gives++;
+                if (expected.size() == 0) begin
+                    fail($sformatf("word %h left with nothing held", given_word));
+                end else begin
+                    if (given_word != expected[0])
+                        fail($sformatf("word %h left in place of %h", given_word, expected[0]));
+                    void'(expected.pop_front());
+                end
+                last_given = given_word;
+                given_any  = 1'b1;
+            end
+            if (first) begin
+                if (took) first_takes++;
+                else      fail("word refused in the first cycle after the clear");
+            end
+            if (took) begin
+                takes++;
+                expected.push_back(taken_word);
+            end
+            if (streaming && streamed) begin
+                stream_cycles++;
+                if (!(took && gave)) fail("bubble with in_valid and out_ready held high");
+            end
+            streamed = streaming;
+            first    = !edge_rst_n;
+
+            // Occupancy and input ready
+            held = expected.size();
+            if (held > 2) fail($sformatf("%0d words held", held));
+            if (held == 2 && held_before < 2) fills++;
+            held_before = held;
+
+            if (first) begin
+                first_cycles++;
+                if (!in_ready) fail("in_ready low in the first cycle after the clear");
+            end else if (!in_ready && held < 2) begin
+                fail($sformatf("in_ready low with %0d held", held));
+            end
+            if (in_ready && held >= 2) fail("in_ready high with two words held");
+
+            // Offered word
+            if (out_valid && (held == 0 || out_data != expected[0])) begin
+                if (given_any && out_data == last_given)
+                    fail($sformatf("word %h offered again after it left", out_data));
+                else if (was_flushed(out_data))
+                    fail($sformatf("word %h from before the clear offered", out_data));
+                else if (held == 0)
+                    fail($sformatf("word %h offered with nothing held", out_data));
+                else
+                    fail($sformatf("word %h offered in place of %h", out_data, expected[0]));
+            end
+            if (!out_valid && held > 0) fail($sformatf("no word offered with %0d held", held));
+        end
+
+        // Next offer and take
+        // The source offers all through reset, so the first cycle after it
+        // always carries a word.
+        if (block == 0) begin
+            block         = 4 + $urandom_range(60);
+            offer_percent = PERCENTS[$urandom_range(3)];
+            take_percent  = PERCENTS[$urandom_range(3)];
+        end
+        block--;
+
+        if (!rst_n || !in_valid || took) begin
+            in_valid = !rst_n || ($urandom_range(99) < offer_percent);
+            // The low 16 bits count words, so that a word offered twice
+            // can be told from its successor.
+            if (in_valid) begin
+                in_data = (WIDTH'($urandom) << 16) | WIDTH'(serial);
+                serial  = serial + 1'b1;
+            end
+        end
+        out_ready = $urandom_range(99) < take_percent;
+
+        // Toggle each input in turn
+        #0.1;
+        if (rst_n && clears == edge_clears) begin
+            ready_before = in_ready;
+            valid_before = out_valid;
+            probe_clears = clears;
+            if (!in_ready) full_probes++;
+
+            in_valid = !in_valid;
+            probe("in_valid");
+            out_ready = !out_ready;
+            probe("in_valid and out_ready");
+            in_valid = !in_valid;
+            probe("out_ready");
+            out_ready = !out_ready;
+        end
+    end
+
+endmodule
+
+// ============================================================================
 // Top
 // ============================================================================
 module tb_common;
@@ -789,6 +1009,10 @@ module tb_common;
     common_reset_bench reset_a (.clk(clk_a), .raw_n(raw_a_n));
     common_reset_bench reset_b (.clk(clk_b), .raw_n(raw_b_n));
 
+    // Skid stages, one on each clock
+    common_skid_bench skid_a (.clk(clk_a), .raw_n(raw_a_n));
+    common_skid_bench skid_b (.clk(clk_b), .raw_n(raw_b_n));
+
     // ------------------------------------------------------------------------
     // Traffic phases and resets
     // ------------------------------------------------------------------------
@@ -897,7 +1121,8 @@ module tb_common;
                + reset_a.errors + reset_b.errors
                + handshake_source_ab.errors + handshake_source_ba.errors
                + handshake_event_ab.errors + handshake_event_ba.errors
-               + sync_free_ab.errors + sync_free_ba.errors;
+               + sync_free_ab.errors + sync_free_ba.errors
+               + skid_a.errors + skid_b.errors;
 
         $display("fifo a to b   writes %0d reads %0d full %0d empty %0d loaded resets %0d first writes %0d first reads %0d early writes %0d",
                  fifo_ab.writes, fifo_ab.reads, fifo_ab.full_hits, fifo_ab.empty_hits,
@@ -927,6 +1152,12 @@ module tb_common;
                  handshake_event_ba.transfers, handshake_event_ba.unseen_drops);
         $display("sync free     a to b %0d checks %0d in reset, b to a %0d checks %0d in reset",
                  sync_free_ab.checks, sync_free_ab.reset_checks, sync_free_ba.checks, sync_free_ba.reset_checks);
+        $display("skid a        takes %0d gives %0d stream %0d fills %0d full probes %0d loaded resets %0d full resets %0d first takes %0d of %0d",
+                 skid_a.takes, skid_a.gives, skid_a.stream_cycles, skid_a.fills, skid_a.full_probes,
+                 skid_a.resets_loaded, skid_a.resets_full, skid_a.first_takes, skid_a.first_cycles);
+        $display("skid b        takes %0d gives %0d stream %0d fills %0d full probes %0d loaded resets %0d full resets %0d first takes %0d of %0d",
+                 skid_b.takes, skid_b.gives, skid_b.stream_cycles, skid_b.fills, skid_b.full_probes,
+                 skid_b.resets_loaded, skid_b.resets_full, skid_b.first_takes, skid_b.first_cycles);
 
         foreach (phase_count[kind]) require($sformatf("phase %0d count", kind), phase_count[kind], 1);
         require("fifo a to b full hits", fifo_ab.full_hits, 1);
@@ -969,6 +1200,22 @@ module tb_common;
         require("handshake event b to a unseen drops", handshake_event_ba.unseen_drops, 1);
         require("sync free a to b checks in reset", sync_free_ab.reset_checks, 10);
         require("sync free b to a checks in reset", sync_free_ba.reset_checks, 10);
+        require("skid a takes", skid_a.takes, 2000);
+        require("skid b takes", skid_b.takes, 2000);
+        require("skid a gives", skid_a.gives, 2000);
+        require("skid b gives", skid_b.gives, 2000);
+        require("skid a streaming cycles", skid_a.stream_cycles, 500);
+        require("skid b streaming cycles", skid_b.stream_cycles, 500);
+        require("skid a fills to two words", skid_a.fills, 100);
+        require("skid b fills to two words", skid_b.fills, 100);
+        require("skid a probes with two words held", skid_a.full_probes, 500);
+        require("skid b probes with two words held", skid_b.full_probes, 500);
+        require("skid a resets with words", skid_a.resets_loaded, 2);
+        require("skid b resets with words", skid_b.resets_loaded, 2);
+        require("skid a resets with two words", skid_a.resets_full, 1);
+        require("skid b resets with two words", skid_b.resets_full, 1);
+        require("skid a first-cycle takes", skid_a.first_takes, 4);
+        require("skid b first-cycle takes", skid_b.first_takes, 4);
 
         if (errors == 0 && failures == 0)
             $display("PASS tb_common a %0.3f MHz b %0.3f MHz jitter %0.1f%% seed %0d", a_mhz, b_mhz, jitter_percent, seed);

@@ -435,11 +435,11 @@ module tb_trc_mac;
             host.send_log_port(8'h11, 16'h0020, 32'h0, 32'd200 + 32'(2 * offset + int'(second)), 32'h0);
     endtask
 
-    task automatic take_race(race_t kind, int offset);
+    task automatic take_race(race_t kind, int offset, int shift);
         bit sdram_side;
         sdram_side = kind == RACE_CREDIT || kind == RACE_SESSION_CREDIT;
 
-        wait_tx(600);
+        wait_tx(600 + shift);
         if (sdram_side) sdram_rst_n <= 1'b0;
         else            tx_rst_n    <= 1'b0;
         wait_tx(20);
@@ -554,25 +554,28 @@ module tb_trc_mac;
               "priority ARP, then response, then log");
         void'(host.responses.pop_front());
 
-        // Request FIFO filled to exactly 512 words while the core stalls
+        // Request FIFO filled to exactly 512 words while the core stalls.
+        // The stage behind the FIFO takes the first two words, so the
+        // requests hold 514 words.
         baseline = int'(frames_dropped_count);
         core_stall = 1'b1;
         operations.delete();
         for (int index = 0; index < 32; index++) operations.push_back({8'h01, 8'h00, 16'h0010, 32'd0});
         for (int request = 0; request < 7; request++) host.send_register_request(16'h0300 + 16'(request), operations);
-        operations = operations[0:11];
+        operations = operations[0:12];
         host.send_register_request(16'h0307, operations);
         operations = operations[0:0];
         host.send_register_request(16'h0308, operations);
         wait_tx(300);
-        check(dut.staged_used == 10'd512 && int'(frames_dropped_count) == baseline + 1,
-              "request FIFO fills to 512 words and the next request is dropped");
+        check(dut.staged_used == 10'd512 && dut.request_stage.out_valid && dut.request_stage.spare_valid
+              && int'(frames_dropped_count) == baseline + 1,
+              "request FIFO fills to 512 words behind the two of its output stage and the next request is dropped");
         core_stall = 1'b0;
         wait_tx(8000);
         all_whole = host.responses.size() == 8;
         for (int request = 0; request < 8 && all_whole; request++) begin
             payload = host.responses.pop_front();
-            all_whole = payload.size() == ((request < 7) ? 264 : 104)
+            all_whole = payload.size() == ((request < 7) ? 264 : 112)
                         && {payload[2], payload[3]} == 16'h0300 + 16'(request);
         end
         check(all_whole, "eight whole responses after the stall");
@@ -706,9 +709,13 @@ module tb_trc_mac;
         host.send_register_request(16'h0204, operations);
         check_response(16'h0204, 1, "request after core reset");
 
-        // Early takes against an entry that waits or leaves in their cycle
+        // Early takes against an entry that waits or leaves in their cycle.
+        // Whether an offset meets the leaving entry depends on the phase of
+        // the far clock at the release, so every offset runs at three
+        // starting points a transmit cycle apart.
         for (int kind = 0; kind < 4; kind++)
-            for (int offset = 14; offset < 30; offset++) take_race(race_t'(kind), offset);
+            for (int shift = 0; shift < 3; shift++)
+                for (int offset = 14; offset < 30; offset++) take_race(race_t'(kind), offset, shift);
         wait_tx(600);
         $display("race counts ARP %0d leaving %0d waiting, session %0d leaving %0d waiting, credit %0d leaving %0d waiting %0d kept",
                  arp_leaving, arp_waiting, session_leaving, session_waiting, credit_leaving, credit_waiting, credit_kept);
