@@ -33,11 +33,45 @@ $(MAC_BUILD)/tb_trc_regs/tb: $(COMMON_RTL) $(REGS_RTL) rtl/lane/trc_lane_regs.sv
 	mkdir -p $(MAC_BUILD)
 	$(VERILATOR_SIM) --top-module tb_trc_regs -Mdir $(MAC_BUILD)/tb_trc_regs -o tb $^
 
+# The header check of the transmit compares every header byte with the
+# frame fields. A copy whose header position runs two bytes ahead of the
+# wire, as the two-step header read did, must fail it.
+MAC_HEADER_PLANT := $(MAC_BUILD)/plant_header
+
+$(MAC_HEADER_PLANT)/tb: $(COMMON_RTL) $(MAC_RTL) $(MAC_PRIMS) sim/models/trc_rgmii_host.sv sim/units/mac/tb_trc_mac.sv
+	mkdir -p $(@D)
+	sed "s/if (byte_count >= 3'd5) header_lane/if (byte_count >= 3'd6) header_lane/" rtl/mac/trc_mac_tx.sv > $(@D)/trc_mac_tx.sv
+	! cmp -s rtl/mac/trc_mac_tx.sv $(@D)/trc_mac_tx.sv || { echo "mac-test: the header plant did not apply"; exit 1; }
+	$(VERILATOR_SIM) --top-module tb_trc_mac -Mdir $(@D)/obj -o ../tb $(subst rtl/mac/trc_mac_tx.sv,$(@D)/trc_mac_tx.sv,$^) \
+	    > $(@D)/verilator.log 2>&1 || { tail -n 20 $(@D)/verilator.log; exit 1; }
+
+# The bus read value of the register unit is registered a cycle before
+# EXECUTE. A copy that registers it only in the cycle of the operation word,
+# before the operation's own selects are set, must fail the read checks.
+MAC_READ_PLANT := $(MAC_BUILD)/plant_read
+
+$(MAC_READ_PLANT)/tb: $(COMMON_RTL) $(REGS_RTL) rtl/lane/trc_lane_regs.sv $(REGS_PRIMS) sim/models/trc_spi_flash.sv sim/units/regs/tb_trc_regs.sv
+	mkdir -p $(@D)
+	sed "s/^        bus_read_value <= local_read/        if (state == OPERATION) bus_read_value <= local_read/" rtl/regs/trc_regs.sv > $(@D)/trc_regs.sv
+	! cmp -s rtl/regs/trc_regs.sv $(@D)/trc_regs.sv || { echo "mac-test: the read plant did not apply"; exit 1; }
+	$(VERILATOR_SIM) --top-module tb_trc_regs -Mdir $(@D)/obj -o ../tb $(subst rtl/regs/trc_regs.sv,$(@D)/trc_regs.sv,$^) \
+	    > $(@D)/verilator.log 2>&1 || { tail -n 20 $(@D)/verilator.log; exit 1; }
+
 # A run passes only on its own PASS line, so a crash or time-out fails. The
 # MAC testbench writes its datagram log into the folder it runs in.
-mac-test: $(MAC_BUILD)/tb_trc_mac/tb $(MAC_BUILD)/tb_trc_regs/tb
+mac-test: $(MAC_BUILD)/tb_trc_mac/tb $(MAC_BUILD)/tb_trc_regs/tb $(MAC_HEADER_PLANT)/tb $(MAC_READ_PLANT)/tb
 	cd $(MAC_BUILD) && ./tb_trc_mac/tb | tee tb_trc_mac.log
 	grep -q '^tb_trc_mac: PASS' $(MAC_BUILD)/tb_trc_mac.log
+	cd $(MAC_HEADER_PLANT) && timeout 600 ./tb > run.log 2>&1 || true
+	grep -q 'not the byte of the frame fields' $(MAC_HEADER_PLANT)/run.log \
+	    || { echo "tb_trc_mac: the header check missed the planted header offset"; exit 1; }
+	! grep -q '^tb_trc_mac: PASS' $(MAC_HEADER_PLANT)/run.log
+	@echo "tb_trc_mac: the planted header offset failed the header check as it must"
+	cd $(MAC_READ_PLANT) && timeout 600 ./tb > run.log 2>&1 || true
+	grep -q -e '^FAIL' -e 'took a value of another address' $(MAC_READ_PLANT)/run.log \
+	    || { echo "tb_trc_regs: the read checks missed the planted read register"; exit 1; }
+	! grep -q '^tb_trc_regs: PASS' $(MAC_READ_PLANT)/run.log
+	@echo "tb_trc_regs: the planted read register failed the read checks as it must"
 	$(MAC_BUILD)/tb_trc_regs/tb | tee $(MAC_BUILD)/tb_trc_regs.log
 	grep -q '^tb_trc_regs: PASS' $(MAC_BUILD)/tb_trc_regs.log
 	$(MAC_BUILD)/tb_trc_regs/tb +plant_spacing_fault > $(MAC_BUILD)/tb_trc_regs_fault.log 2>&1 || true

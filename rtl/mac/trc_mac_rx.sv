@@ -606,7 +606,32 @@ module trc_mac_rx
         if (arp_take)     arp_data         <= sender;
         if (credit_take)  credit_data      <= {payload_type, payload[95:16], payload[0]};
         if (session_take) destination_data <= {payload[95:80], source_mac, sender[47:16], source_port};
-        if (is_credit)    reply_data       <= {source_mac, sender[47:16], source_port};
+    end
+
+    // The reply entry is written on every credit, and is_credit enabling
+    // all 96 bits took up to 8 ns of route. Each 16 bits load on a kept copy
+    // of is_credit with its clear, hold and input.
+    logic [95:0] reply_entry;
+
+    assign reply_entry = {source_mac, sender[47:16], source_port};
+
+    for (genvar low = 0; low < 96; low += 16) begin : reply_load
+        (* keep *) logic load;
+
+        (* keep *)
+        always_ff @(posedge rx_clk or negedge rx_clr_n) begin
+            if (!rx_clr_n)     load <= 1'b0;
+            else if (rx_rst_n) load <= credit_next;
+        end
+
+        always_ff @(posedge rx_clk)
+            if (load) reply_data[low +: 16] <= reply_entry[low +: 16];
+
+`ifndef SYNTHESIS
+        always @(posedge rx_clk)
+            if (load != is_credit)
+                $error("trc_mac_rx: a reply load copy differs from is_credit");
+`endif
     end
 
 `ifndef SYNTHESIS

@@ -309,6 +309,7 @@ module trc_mac_tx
     logic [4:0]  fetch_slot;
     logic [31:0] response_type_word, response_count_word;
 
+    logic [95:0] frame_address;
     logic [47:0] frame_mac;
     logic [31:0] frame_ip;
     logic [15:0] frame_port, payload_bytes, identification;
@@ -375,17 +376,19 @@ module trc_mac_tx
     // Header bytes
     // ------------------------------------------------------------------------
 
-    // The header is read from the frame fields in two registered steps, a
-    // word and then its byte, so the header position runs two bytes ahead of
-    // the wire. The word is picked by one-hot registers, one set for each
-    // kind of frame. Each kind's pick has its own register and the two are
-    // merged in the byte step, which keeps either step to a few levels of
-    // logic. The fields hold still from S_PREPARE to the end of the frame.
-    logic [383:0] arp_image, ipv4_image;
-    logic [11:0]  arp_word, ipv4_word;
-    logic [1:0]   header_lane, header_lane_q;
-    logic [31:0]  arp_select, ipv4_select, arp_header_word, ipv4_header_word, header_word;
-    logic [7:0]   header_byte;
+    // The header is read from the frame fields in three registered steps, so
+    // the header position runs three bytes ahead of the wire. One-hot
+    // registers, a set for each kind of frame, pick the word. The first step
+    // picks within each third of the twelve words, the second merges the six
+    // picks and the third takes the byte, so no step has more than three
+    // levels of logic. The fields hold still from S_PREPARE to the end of
+    // the frame.
+    logic [383:0]      arp_image, ipv4_image;
+    logic [11:0]       arp_word, ipv4_word;
+    logic [1:0]        header_lane, header_lane_q, header_lane_qq;
+    logic [2:0][31:0]  arp_select, ipv4_select, arp_part, ipv4_part;
+    logic [31:0]       header_word;
+    logic [7:0]        header_byte;
 
     assign arp_image  = {frame_mac, card_mac, ETHERTYPE_ARP,
                          16'h0001, ETHERTYPE_IPV4, 8'h06, 8'h04, 16'h0002,
@@ -401,19 +404,31 @@ module trc_mac_tx
         arp_select  = '0;
         ipv4_select = '0;
         for (int word = 0; word < 12; word++) begin
-            arp_select  |= {32{arp_word[word]}} & arp_image[32*(11 - word) +: 32];
-            ipv4_select |= {32{ipv4_word[word]}} & ipv4_image[32*(11 - word) +: 32];
+            arp_select[word / 4]  |= {32{arp_word[word]}} & arp_image[32*(11 - word) +: 32];
+            ipv4_select[word / 4] |= {32{ipv4_word[word]}} & ipv4_image[32*(11 - word) +: 32];
         end
     end
 
-    assign header_word = arp_header_word | ipv4_header_word;
-
     always_ff @(posedge tx_clk) begin
-        arp_header_word  <= arp_select;
-        ipv4_header_word <= ipv4_select;
-        header_lane_q    <= header_lane;
-        header_byte      <= header_word[8*(3 - int'(header_lane_q)) +: 8];
+        arp_part       <= arp_select;
+        ipv4_part      <= ipv4_select;
+        header_word    <= arp_part[0] | arp_part[1] | arp_part[2] | ipv4_part[0] | ipv4_part[1] | ipv4_part[2];
+        header_lane_q  <= header_lane;
+        header_lane_qq <= header_lane_q;
+        header_byte    <= header_word[8*(3 - int'(header_lane_qq)) +: 8];
     end
+
+`ifndef SYNTHESIS
+    // Each header byte on its way to the wire is the byte of the frame's
+    // image at the header position, read straight from the fields.
+    logic [383:0] frame_image;
+
+    assign frame_image = source == SOURCE_ARP ? arp_image : ipv4_image;
+
+    always @(posedge tx_clk)
+        if (tx_rst_n && state == S_HEADER && header_byte != frame_image[383 - 8*int'(frame_bytes) -: 8])
+            $error("trc_mac_tx: header byte %0d is %02x, not the byte of the frame fields", frame_bytes, header_byte);
+`endif
 
     // ------------------------------------------------------------------------
     // Payload words
@@ -612,7 +627,7 @@ module trc_mac_tx
 
                 S_PREAMBLE: begin
                     byte_count <= byte_count + 1'b1;
-                    if (byte_count >= 3'd6) header_lane <= header_lane + 1'b1;
+                    if (byte_count >= 3'd5) header_lane <= header_lane + 1'b1;
                     if (byte_count == 3'd7) begin
                         byte_count  <= '0;
                         frame_bytes <= '0;
@@ -700,6 +715,34 @@ module trc_mac_tx
     // Frame fields and header checksum
     // ------------------------------------------------------------------------
 
+    // Destination select
+    // Each 16 bits of the frame address take the reply select of the bank
+    // being sent from a kept register of their own, loaded with the next
+    // bank and its next reply flag, because the select decoded from
+    // send_bank took up to 5 ns of route to the far fields.
+    logic [95:0]        arp_address;
+    logic               send_bank_next;
+    (* keep *) logic [5:0] reply_select;
+
+    assign arp_address    = {arp_data, 16'h0000};
+    assign send_bank_next = free_bank ? !send_bank : send_bank;
+    assign frame_mac      = frame_address[95:48];
+    assign frame_ip       = frame_address[47:16];
+    assign frame_port     = frame_address[15:0];
+
+    (* keep *)
+    always_ff @(posedge tx_clk or negedge tx_clr_n) begin
+        if (!tx_clr_n)     reply_select <= '0;
+        else if (tx_rst_n) reply_select <= {6{session_load[send_bank_next] ? item_session == 16'd0
+                                                                          : bank_reply[send_bank_next]}};
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge tx_clk)
+        if (reply_select != {6{bank_reply[send_bank]}})
+            $error("trc_mac_tx: a reply select copy differs from the reply flag of the bank being sent");
+`endif
+
     // These registers keep their clear but take no hold, so their enables are
     // the state and fetch decode alone and the reset stage stays off them.
     // The state leaves S_IDLE only with tx_rst_n high, and it reloads every
@@ -710,9 +753,7 @@ module trc_mac_tx
     // once every held cycle.
     always_ff @(posedge tx_clk or negedge tx_clr_n) begin
         if (!tx_clr_n) begin
-            frame_mac      <= '0;
-            frame_ip       <= '0;
-            frame_port     <= '0;
+            frame_address  <= '0;
             register_frame <= 1'b0;
             payload_bytes  <= '0;
         end else begin
@@ -721,11 +762,10 @@ module trc_mac_tx
                 // enables. An ARP reply takes the request that the crossing
                 // holds, one cycle after it lands.
                 S_IDLE: begin
-                    frame_mac      <= arp_pending ? arp_data[79:32]
-                                      : bank_reply[send_bank] ? reply_data[95:48] : current_destination[95:48];
-                    frame_ip       <= arp_pending ? arp_data[31:0]
-                                      : bank_reply[send_bank] ? reply_data[47:16] : current_destination[47:16];
-                    frame_port     <= bank_reply[send_bank] ? reply_data[15:0] : current_destination[15:0];
+                    for (int group = 0; group < 6; group++)
+                        frame_address[16*group +: 16] <= arp_pending && group > 0 ? arp_address[16*group +: 16]
+                                                         : reply_select[group] ? reply_data[16*group +: 16]
+                                                         : current_destination[16*group +: 16];
                     register_frame <= 1'b0;
                     payload_bytes  <= arp_pending ? 16'd0
                                       : bank_slot[send_bank] ? 16'd1024 : 16'd40;
@@ -734,9 +774,9 @@ module trc_mac_tx
                 // Requester MAC, MAC and port, IP, then the payload length
                 S_FETCH: begin
                     if (response_valid) begin
-                        if (fetch_slot[0]) frame_mac[47:16] <= response_data[31:0];
-                        if (fetch_slot[1]) {frame_mac[15:0], frame_port} <= response_data[31:0];
-                        if (fetch_slot[2]) frame_ip <= response_data[31:0];
+                        if (fetch_slot[0]) frame_address[95:64] <= response_data[31:0];
+                        if (fetch_slot[1]) {frame_address[63:48], frame_address[15:0]} <= response_data[31:0];
+                        if (fetch_slot[2]) frame_address[47:16] <= response_data[31:0];
                         if (fetch_slot[4]) begin
                             register_frame <= 1'b1;
                             payload_bytes  <= 16'd8 + {response_data[28:16], 3'b000};

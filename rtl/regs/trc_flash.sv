@@ -9,7 +9,8 @@ module trc_flash (
     input  logic        core_rst_n,
 
     // Register access, 0x0800 to 0x09FF, already decoded by the bus. A page
-    // read returns the word that read_word named in the cycle of read_ahead.
+    // read returns the word that read_word named in the cycle of read_ahead,
+    // from the next cycle on.
     input  logic        write,
     input  logic        read_ahead,
     input  logic [5:0]  read_word,
@@ -44,6 +45,7 @@ module trc_flash (
     logic        busy, error, region_fault;
     logic        page_access, address_access, start;
     logic [31:0] page_word, page_read;
+    logic        bus_read_last;
 
     assign page_access    = address[8];
     assign address_access = !address[8] && address[2];
@@ -55,7 +57,7 @@ module trc_flash (
             2'd1:    read_data = {8'h00, flash_address};
             default: read_data = {29'h0, region_fault, error, busy};
         endcase
-        if (page_access) read_data = page_read;
+        if (page_access) read_data = bus_read_last ? page_word : page_read;
     end
 
     // ========================================================================
@@ -206,7 +208,6 @@ module trc_flash (
     logic       in_data;      // the current byte is a data byte
     logic [6:0] shift_out;  // bit 7 leaves through flash_mosi at once
     logic [7:0] next_byte;
-    logic       bus_read_last;
     logic [3:0] deselect_count;
     logic       byte_end, next_data;
     logic [7:0] following;

@@ -178,7 +178,7 @@ module trc_regs
     logic [31:0] operation_data;
     logic [1:0]  operation_status;
     logic        bus_write, bus_read_request;
-    logic [31:0] local_read, flash_read, stats_read;
+    logic [31:0] local_read, flash_read, stats_read, bus_read_value;
     logic        stats_done;
     logic [7:0]  responses_built;
     logic        clear_lanes, clear_globals;
@@ -394,7 +394,7 @@ module trc_regs
                             bus_read_request <= 1'b1;
                             state            <= READ_WAIT;
                         end else begin
-                            operation_data <= local_read | (flash_select ? flash_read : '0);
+                            operation_data <= bus_read_value;
                         end
                     end
                 end
@@ -622,6 +622,32 @@ module trc_regs
         local_read |= local_select[5'h11] ? {16'h0, card_mac[47:32]} : '0;
         local_read |= local_select[5'h12] ? card_mac[31:0]           : '0;
     end
+
+    // Bus read value
+    // The read mux of the local and flash registers is registered in every
+    // cycle, so its levels and routes are not in series with the operation
+    // data mux. The selects and address are set with the operation word, a
+    // cycle at least before EXECUTE, so the value taken in EXECUTE is that
+    // of its own address, one cycle old.
+    always_ff @(posedge core_clk)
+        bus_read_value <= local_read | (flash_select ? flash_read : '0);
+
+`ifndef SYNTHESIS
+    logic [15:0] address_before;
+    logic [31:0] select_before;
+    logic        flash_before;
+
+    always_ff @(posedge core_clk) begin
+        address_before <= held_address;
+        select_before  <= local_select;
+        flash_before   <= flash_select;
+    end
+
+    always @(posedge core_clk)
+        if (core_rst_n && state == EXECUTE && operation_read
+            && {address_before, select_before, flash_before} != {held_address, local_select, flash_select})
+            $error("trc_regs: a bus read in EXECUTE took a value of another address");
+`endif
 
     logic reload_armed;
     logic [7:0] reload_after;
