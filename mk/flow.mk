@@ -7,10 +7,10 @@ FLOW        := $(BUILD)/flow
 FLOW_TOP    ?= trc_top
 FLOW_LPF    := constraints/trc_top.lpf
 FLOW_SEED   := $(shell cat flow/seed)
-# No seed meets every clock on the netlist of 8250a0a. Seed 2 misses least,
-# core_clk at 74.8 and tx_clk at 124.8 MHz, and seeds 6, 15 and 12 have the
-# next smallest worst shortfall (Seventeenth Full-Device Runs Record).
-FLOW_SEEDS  := 6 15 12
+# No seed routed so far meets every clock on the netlist of af15abf. Seed 15
+# misses only rx_clk, at 123.7 MHz, and seeds 10, 3 and 12 have the next
+# fewest misses (Eighteenth Full-Device Runs Record).
+FLOW_SEEDS  := 10 3 12
 
 # Placement regions, off until a floorplanned placement finishes in
 # reasonable time (doc/floorplan.rst). Set to flow/floorplan.py to use them.
