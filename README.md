@@ -31,6 +31,7 @@ The device is the Lattice LFE5U-85F, speed grade 7, in the CABGA554 package.
 | `runs/full_device_fifteenth.rst` | the step, resend and MAC timing mends, their cases, their layout and every release check run on it |
 | `runs/full_device_sixteenth.rst` | the held data enable and disparity mends, their cases, sixteen seeds and every release check run on the new layout |
 | `runs/full_device_seventeenth.rst` | the held data enable, wide reset net, destination load and lane freeze mends, the seeds of two netlists and the release checks run on the new layout |
+| `runs/full_device_eighteenth.rst` | the request stage, header read, copy and bus read mends, the seeds of their netlist and the release checks run on the new layout |
 | `runs/mac_timing_restore.rst` | the MAC's out-of-context paths after the reset mends and their fix |
 | `runs/threshold_limits_and_counts.rst` | the threshold limits and the counts kept across domain resets, unit by unit |
 
@@ -67,8 +68,9 @@ synthesis and packing, the control set count of the synthesized netlist,
 which fails on a flip-flop cleared through an inverter LUT, the reset
 fan-out check, the check that no final reset stage is a synchronous reset and
 the check that synthesis keeps every bit of each bounded clock crossing.
-From a clean clone with an empty HOME it took 14 minutes 28 seconds at
-3360970 beside a rate run, a four-state run and four place-and-route runs,
+From a clean clone with an empty HOME it took 36 minutes 49 seconds at
+66891a1 beside the release's rate and four-state runs and twelve
+place-and-route runs, 14 minutes 28 seconds at 3360970 beside a rate run, a four-state run and four place-and-route runs,
 23 minutes 17 seconds at 7ed81a1 beside two rate runs and a four-state run, and 30 minutes 46 seconds
 at b7c645d with no other run on the host (open item 36), 24 minutes 34 seconds
 at fe5897e beside six place-and-route runs and three simulations, and 10 to
@@ -120,70 +122,59 @@ shipped, and synthesis never sets the define. Each run writes its report to
 The figures below come from the commits named in each row and the command
 given. A figure marked "X on Y" was made on the change of commit X applied
 to commit Y, before it was merged with the other changes of the same day.
-The checks that ran again on the merged tree name the merged commit. The
-RTL of the current tree is that of 8250a0a, with the enable, wide net and
-lane freeze mends below, apart from a comment of cadeffe, and the committed
-seed is 2. No seed meets every clock on its netlist (open item 1).
+The RTL of the current tree is that of af15abf, and the committed seed is
+15 (66891a1). No seed meets every clock on its netlist (open item 1).
 
-### Held data enable, wide net and lane freeze mends and their layout
+### Request stage, header read and copy mends and their layout
 
-The worst paths of the layout of 127aeda were read, and their causes were
-mended in two netlist changes, each synthesized, placed and routed again
-(Seventeenth Full-Device Runs Record, sections 1 to 3). Each group of 16
-held bits of a handshake without `DATA_CLEAR` is loaded on the AND of the
-source hold and a kept copy of the inverse request, and each group of 16
-destination bits on the request and a kept copy of the acknowledge, so no
-enable net reaches a whole word and no enable copy takes the reset tree
-through LUTs. The inputs and pairing clears of the MAC's receive stages
-take a copy of the receive reset root of their own, each lane clears its
-lane-clock flip-flops from a reset stage of its own, and each lane takes
-the lane freeze from a kept copy. Every new register has the clear, hold
-and input of the one it copies, so no cycle moves. No ECO or metal change
-was made. The lane disparity mend of 127aeda and its case
-`neutral_bit_error` are unchanged (Sixteenth Full-Device Runs Record).
+The worst paths of seeds 2, 6 and 7 of 8250a0a were read and their causes
+mended in the RTL (cc634de, af15abf; Eighteenth Full-Device Runs Record,
+section 1). The register requests pass a two-word stage with a registered
+ready before the register unit, the transmit header is read in three
+registered steps, the lane freeze copies are cleared by a sibling of the
+link clock unit's final stage, the credit crossing's source takes a hold
+stage of its own, each 16 bits of `reply_data` and of the frame address
+take a kept copy of their enable or select, and the register unit's bus
+read value is registered. Each copy is checked against what it copies in
+simulation, and each new stage by a planted fault. No ECO or metal change
+was made.
 
-`make release` ran at 8250a0a from a clean clone into an empty build folder,
-with seed 20 committed, in 8,536 s. Sixteen more seeds were placed
-and routed in its build folder beside it. The route of seed 20 diverged and
-was stopped, so `pnr` failed without a routed design and the five routed
-checks, which then began a route of their own, were stopped at once (open
-item 47). No seed of the twenty met every clock, and seed 2, which misses
-least, was committed with seeds 6, 15 and 12 (3360970). The place-and-route
-checks then ran at 3360970 in a clean clone. Its netlist differs from that
-of 8250a0a only in source line attributes (a comment of cadeffe), and its
-seed 2 routed equal in all 1,069,048 timing values to seed 2 in the release
-folder. The results are shown below.
+`make release` ran at af15abf from a clean clone into an empty build
+folder, with seed 2 committed. Seed 2 diverged, so `pnr` and the routed
+checks failed within it, and they ran afterwards at 66891a1 on seed 15 in a
+clean clone. Of 23 seeds placed on the netlist of af15abf, 8 routed and 15
+diverged. Seed 15 meets every clock but `rx_clk`, which it misses at 123.7
+MHz against 125. The results are shown below.
 
 | Check | Result | Time (s) | Figures |
 |---|---|---|---|
-| shared inputs | pass | 176 | netlists and flow stamps made once; 68,592 logic cells (82 percent) and 57,422 flip-flops after packing, 116 of 208 EBR |
-| `rate-runs` | pass | 8,536 | steady 6,000 of 6,000 events logged and matched, peak ring fill 19 slots, in 608 s; burst 120,000 of 120,000, peak fill 40,538 slots (41.51 MB) against 56 MB, no spill XOFF, 155,094 slots sent and none resent, 1,354.7 ms simulated in 7,917 s; XOFF run 2,400 of 2,400, spill XOFF raised 6 times, worst halt 55 words after XOFF against 64, in 192 s |
-| `sim-four-state` | pass | 7,092 | 8 of 8 events in 5 log datagrams, 621,391 samples, none unknown, after an Icarus build of about 3,140 s and a run of about 3,990 s |
-| `pnr` | FAIL | 2,494 | seed 20 stopped while its routing diverged (least overuse 9 wires at iteration 282, 3,633 at iteration 528) |
-| `pnr-seeds` | FAIL | 1,832 | seeds 1 and 8 stopped while their routing diverged; seed 22 misses `core_clk` (58.0), `tx_clk` (102.2), `sdram_clk` (96.4), `lane_a_clk` (97.0) and `rx_clk` (116.6) |
-| `sim-netlist` | pass | 2,383 | smoke case on the netlist, 16 of 16 events logged, seen equal to logged, lost and discarded on every lane |
-| `sim-coverage` | pass | 3,294 | 40 of 40 cases passed, line coverage 98.6 percent, 3,669 of 3,720 lines |
-| `sim-coverage-plant` | pass | 150 | the coverage target fails on the short case with a slot dropped, and names it |
-| `sim-review` | pass | 883 | 37 of 37 review and reset cases |
-| `lane-timing` | pass | 29 | `lane_clk` 167.3, 171.1, 156.5 and 169.1 MHz, `core_clk` 155.1, 149.2, 153.1 and 152.8 MHz, seeds 1 to 4 |
-| `merge-timing` | FAIL | 3,677 | leaf 143.7, 142.1 and node 158.4, 147.9 MHz pass; the whole tree placed at estimates of 46.6 and 48.6 MHz and did not finish routing within 3,600 s (open item 3) |
-| `timing-encoder` | pass | 41 | encoder 132.8, slot builder 116.2 MHz |
-| `spill-timing` | pass | 56 | spill manager `sdram_clk` 150.4, 147.3 and 144.9 MHz, controller 159.7, 153.1 and 171.3 MHz, seeds 1 to 3 |
-| `mac-timing` | pass | 55 | seed 1: `tx_clk` 168.12 and `rx_clk` 197.90 MHz against 166.67 |
-| `regs-timing` | pass | 39 | 106.2 MHz |
-| `pnr-repeat`, `check-routed-crossings`, `check-io-registers`, `flash-image`, `bitstream` | FAIL | 1 to 40 | stopped, since seed 20 had no routed design |
-| `make pnr`, 3360970 | FAIL | | seed 2 meets `sdram_clk` 102.3, `lane_a_clk` 102.6, `lane_b_clk` 104.0 and `rx_clk` 125.2 MHz with no hold violation, and misses `core_clk` at 74.8 against 75 and `tx_clk` at 124.8 against 125 |
-| `make pnr-seeds`, 3360970 | FAIL | | seed 6 misses `core_clk` (70.9), `tx_clk` (123.3) and `rx_clk` (118.5); seed 15 misses `core_clk` (69.8), `lane_a_clk` (98.6), `lane_b_clk` (100.0 rounded) and `rx_clk` (110.6); seed 12 misses `core_clk` (66.0) and `tx_clk` (113.4); each routing equal in every value to that of the release folder |
-| `make pnr-repeat`, 3360970 | pass | | seed 2 routed again, all 1,069,048 values equal |
-| `make check-routed-crossings`, 3360970 | pass | | all 168 bounded crossings within their bounds on seed 2 |
-| `make check-io-registers`, 3360970 | pass | | 92 pins |
-| `make flash-image`, 3360970 | pass | | update at 0x000000 and golden at 0x700100, every bad copy rejected |
-| `make bitstream`, 3360970 | pass | | 1,686,763 bytes from seed 2 |
+| shared inputs | pass | 334 | 68,756 logic cells (82 percent) and 57,694 flip-flops after packing, 116 of 208 EBR |
+| `rate-runs` | pass | 13,230 | steady 6,000 of 6,000 events, peak fill 19 slots, in 1,650 s; burst 120,000 of 120,000, peak fill 40,538 slots (41.51 MB) against 56 MB, 155,094 slots sent and none resent, 1,354.7 ms simulated in 12,390 s; XOFF run 2,400 of 2,400, worst halt 55 words after XOFF against 64, in 421 s |
+| `sim-four-state` | pass | 9,288 | 621,391 samples, none unknown |
+| `pnr` | FAIL | 8,813 | seed 2 stopped while its routing diverged |
+| `pnr-seeds` | FAIL | 8,813 | seed 6 stopped while its routing diverged; seeds 15 and 12 miss one and four clocks |
+| `sim-netlist` | pass | 3,728 | smoke case on the netlist, seen equal to logged, lost and discarded on every lane |
+| `sim-coverage` | pass | 4,527 | 40 of 40 cases passed, line coverage 98.6 percent, 3,712 of 3,763 lines |
+| `sim-coverage-plant` | pass | 189 | the coverage target fails on the short case with a slot dropped |
+| `sim-review` | pass | 1,391 | 37 of 37 review and reset cases |
+| `lane-timing` | pass | 55 | `lane_clk` 167.3, 171.1, 156.5 and 169.1 MHz, `core_clk` 155.1, 149.2, 153.1 and 152.8 MHz, seeds 1 to 4 |
+| `merge-timing` | FAIL | 3,727 | leaf 143.7, 142.1 and node 158.4, 147.9 MHz pass; the whole tree did not finish routing within 3,600 s (open item 3) |
+| `timing-encoder` | pass | 56 | encoder 132.8, slot builder 116.2 MHz |
+| `spill-timing` | pass | 84 | spill manager `sdram_clk` 150.4, 147.3 and 144.9 MHz, controller 159.7, 153.1 and 171.3 MHz |
+| `mac-timing` | pass | 86 | seed 1: `tx_clk` 183.52 and `rx_clk` 182.78 MHz against 166.67 |
+| `regs-timing` | pass | 52 | 105.29 MHz |
+| `pnr-repeat`, `check-routed-crossings`, `check-io-registers`, `flash-image`, `bitstream` | FAIL | 10 to 20 | stopped, since seed 2 had no routed design |
+| `make pnr`, 66891a1 | FAIL | | seed 15 meets `core_clk` 81.3, `tx_clk` 129.8, `sdram_clk` 111.4, `lane_a_clk` 105.3 and `lane_b_clk` 111.1 MHz with no hold violation, and misses `rx_clk` at 123.7 against 125 |
+| `make pnr-seeds`, 66891a1 | FAIL | | seed 10 misses `lane_a_clk` (97.9) and `rx_clk` (111.8); seeds 3 and 12 miss four clocks each |
+| `make pnr-repeat`, 66891a1 | pass | | seed 15 routed again, all 1,071,401 values equal |
+| `make check-routed-crossings`, 66891a1 | pass | | all 168 bounded crossings within their bounds on seed 15 |
+| `make check-io-registers`, 66891a1 | pass | | 92 pins |
+| `make flash-image`, 66891a1 | pass | | update and golden images checked, every bad copy rejected |
+| `make bitstream`, 66891a1 | pass | | 1,689,753 bytes from seed 15 |
 
-The bitstream and flash image of seed 2 miss `core_clk` and `tx_clk` and
-are for bring-up only. The worst `core_clk` paths now run through the
-register unit's request decode and the merge links, and the worst `tx_clk`
-paths through the transmit's header selects (open item 1).
+The bitstream and flash image of seed 15 miss `rx_clk` and are for
+bring-up only. Its worst path runs from the RGMII receive registers at the
+pins to the receive logic 26 columns away (open item 1).
 
 ### Release 1.0
 
@@ -289,67 +280,62 @@ and the committed seed 4 came after it (93bf0f7) and are not in release
 | Lane disparity from two-form codes | `neutral_bit_error:5` passes with 277 checks among 46 lane runs; built with the lane package of 0a11f33 it fails with `CODE_ERRORS` 16 and `ALIGNMENT_LOSSES` 1 against 1 and 0; 408 model tests pass, and the new decode tests fail on the model of 0a11f33 (Sixteenth Full-Device Runs Record, section 2) | `make lane-test test-model` (`.ci/run`), c22556b; `tb_lane_case` by hand, 127aeda and 0a11f33 |
 | Held data and destination enables | 14 clock pairs pass with each held data group enable compared with `!request && source_rst_n`, and each acknowledge copy with the acknowledge, at every edge, and with `source_clr_n` never low while `source_rst_n` is high; a group enable without the source hold is caught (`handshake_open_load`), 10 of 10 mutants in all | `make test-common`, 8250a0a |
 | Lane freeze and reset stage copies | `top_short` passes with each lane's freeze copy compared with the freeze at every core edge; the flattened netlist keeps 34 held enable copies, 34 acknowledge copies, 24 freeze copies, 24 lane stages and the second receive root, and `make check-resets` and `make check-stage-resets` pass | `make sim-short check-resets check-stage-resets`, 8250a0a |
+| Request stage | the skid stage bench of `tb_common` passes 14 clock pairs with its own scoreboard, throughput, capacity, reset and combinational-path checks; 5 planted faults of the stage caught by the bench, 15 of 15 mutants in all; `tb_trc_mac` fills the request FIFO to 512 words behind the stage's two | `make test-common mac-test`, cc634de |
+| Header read, reply and select copies, bus read value | `tb_trc_mac` passes with every header byte compared with the frame fields, each reply load copy with `is_credit` and each reply select copy with the bank's reply flag; `tb_trc_regs` passes; a copy with the two-byte header lead and a copy that registers the bus read value with the operation word each fail | `make mac-test`, af15abf |
+| Freeze copy clear and credit source stage | `top_short` passes with the freeze copies compared with the freeze and their reset stage with the final stage at every edge; 40 of 40 top-level cases pass within the release at af15abf with the reset stage checks on | `make sim-short`, RTL of cc634de with the header read of af15abf; `make release`, af15abf |
 | Routed checks of seed 2 at 3360970 | all 168 bounded crossings within their bounds; 92 timed pins with their register at the pin; bitstream of 1,686,763 bytes; flash image set with update at 0x000000 and golden at 0x700100, every bad copy rejected; seed 2 routed a second time equal in all 1,069,048 values, and seeds 2, 6, 12 and 15 equal in every value to their routings at 8250a0a | `make pnr pnr-seeds pnr-repeat check-routed-crossings check-io-registers bitstream flash-image`, 3360970 |
 | Routed checks of seed 20 at c22556b | all 168 bounded crossings within their bounds; 92 timed pins with their register at the pin; bitstream of 1,689,811 bytes; flash image set with update at 0x000000 and golden at 0x700100, every bad copy rejected; seed 20 routed a second time equal in all 1,067,586 values, and seeds 1, 8, 20 and 22 equal in every value to their routings in another clone | `make release`, c22556b |
 | Coverage target on a failed case | the short case with a slot dropped from its log writes its data and covers 93.1 percent of the lines, above the target, and the target fails with `coverage: case top_short failed` on the decoder's sequence gap; 3 minutes 15 seconds after the coverage build | `make sim-coverage-plant`, f18e47e |
 | Lane tap report | the tap read in `LANE_STATE` bits 11:5 equals the tap chosen by training in the 45 lane runs and for lane 3 in `register_side_stop` (tap 49); a slice that reports the tap one higher fails both | `make lane-test`, `make sim-case CASE=register_side_stop`, 24e1fc9 |
 | Pin check | 113 ports on 113 balls, 12 broken files rejected; each flash port on the ball of its configuration function, `flash_cs_n` on AA2 (CSSPIN); the constraint file of a69dfee fails with `wrong-function` on AB2 (SN/CSN) | `make check-pins`, ab06f49 |
-| Clean-checkout test command | passed in 14 minutes 28 seconds (868 s) from a clean clone with an empty HOME at 3360970 beside the release's burst rate run, its four-state run and four routings; in 14 minutes 41 seconds (881 s) at f63b18a with no other run on the host, and in 15 minutes 49 seconds (949 s) at c22556b beside the release's rate runs, coverage cases and eight routings; 38 minutes 10 seconds (2,290 s) at 87f4673 beside the burst rate run, niced; 23 minutes 17 seconds (1,397 s) at 7ed81a1 beside two rate runs and a four-state run; 30 minutes 46 seconds at b7c645d with no other run on the host; 24 minutes 34 seconds at fe5897e beside six place-and-route runs and three simulations, 13 minutes 10 seconds at 60a3475, 10 minutes 50 seconds at 9d50daf (open item 36); at 127aeda it failed on `make check-stage-resets`, which took the held data enable copies for synchronous resets | `.ci/run`, 3360970, f63b18a, c22556b, 127aeda, 87f4673, 7ed81a1, b7c645d and fe5897e |
+| Clean-checkout test command | passed in 36 minutes 49 seconds (2,209 s) from a clean clone with an empty HOME at 66891a1 beside the release's rate and four-state runs and twelve routings; in 14 minutes 28 seconds (868 s) at 3360970 beside the release's burst rate run, its four-state run and four routings; in 14 minutes 41 seconds (881 s) at f63b18a with no other run on the host, and in 15 minutes 49 seconds (949 s) at c22556b beside the release's rate runs, coverage cases and eight routings; 38 minutes 10 seconds (2,290 s) at 87f4673 beside the burst rate run, niced; 23 minutes 17 seconds (1,397 s) at 7ed81a1 beside two rate runs and a four-state run; 30 minutes 46 seconds at b7c645d with no other run on the host; 24 minutes 34 seconds at fe5897e beside six place-and-route runs and three simulations, 13 minutes 10 seconds at 60a3475, 10 minutes 50 seconds at 9d50daf (open item 36); at 127aeda it failed on `make check-stage-resets`, which took the held data enable copies for synchronous resets | `.ci/run`, 66891a1, 3360970, f63b18a, c22556b, 127aeda, 87f4673, 7ed81a1, b7c645d and fe5897e |
 
 The out-of-context timing of the units is shown below. Each unit is held a
 third above its clock.
 
 | Unit | Clock, target | Achieved | Command, commit |
 |---|---|---|---|
-| Lane | `lane_clk` 133 MHz | 167.3, 171.1, 156.5 and 169.1 MHz, seeds 1 to 4, at 8250a0a; 165.1, 157.1, 164.5 and 153.5 MHz at 127aeda; 150.1, 154.1, 154.3 and 160.3 MHz at ceea001; 156.2, 157.0, 164.2 and 158.1 MHz at 45e8f54 with the enable change; 164.5, 158.0, 157.0 and 165.3 MHz at 2a41578, with the ring block RAMs as primitives (147.0 to 134.7 MHz at 8c0c5d1, 145.7 to 159.1 MHz at fa02bf0) | `make lane-timing`, 8250a0a, 127aeda and ceea001 within `make release`, 45e8f54 and 2a41578 |
-| Lane | `core_clk` 100 MHz | 155.1, 149.2, 153.1 and 152.8 MHz at 8250a0a; 138.5, 136.6, 125.1 and 130.7 MHz at 127aeda; 151.0, 149.9, 149.9 and 147.3 MHz at ceea001 (149.1 to 153.9 MHz at fa02bf0) | the same runs |
+| Lane | `lane_clk` 133 MHz | 167.3, 171.1, 156.5 and 169.1 MHz, seeds 1 to 4, at af15abf and at 8250a0a; 165.1, 157.1, 164.5 and 153.5 MHz at 127aeda; 150.1, 154.1, 154.3 and 160.3 MHz at ceea001; 156.2, 157.0, 164.2 and 158.1 MHz at 45e8f54 with the enable change; 164.5, 158.0, 157.0 and 165.3 MHz at 2a41578, with the ring block RAMs as primitives (147.0 to 134.7 MHz at 8c0c5d1, 145.7 to 159.1 MHz at fa02bf0) | `make lane-timing`, af15abf, 8250a0a, 127aeda and ceea001 within `make release`, 45e8f54 and 2a41578 |
+| Lane | `core_clk` 100 MHz | 155.1, 149.2, 153.1 and 152.8 MHz at af15abf and at 8250a0a; 138.5, 136.6, 125.1 and 130.7 MHz at 127aeda; 151.0, 149.9, 149.9 and 147.3 MHz at ceea001 (149.1 to 153.9 MHz at fa02bf0) | the same runs |
 | Leaf | `core_clk` 100 MHz | 143.7, 142.1 MHz (141.9, 152.2 MHz at fa02bf0) | `make merge-timing`, 218eb30 |
 | Node | `core_clk` 100 MHz | 158.4, 147.9 MHz | `make merge-timing`, fa02bf0 |
 | Encoder, slot builder | `core_clk` 100 MHz | 132.8, 116.2 MHz, seed 1 (124.4 to 127.5, 113.7 to 117.1 MHz at 88e5066) | `make timing-encoder`, 5d39899 |
 | SDRAM controller | `sdram_clk` 133 MHz | 159.7, 153.1, 171.3 MHz, seeds 1 to 3 | `make spill-timing`, fa02bf0 |
 | Spill manager | `sdram_clk` 133 MHz, `tx_clk` 166 MHz, `core_clk` 100 MHz | `sdram_clk` 150.4, 147.3 and 144.9 MHz, seeds 1 to 3, at 8250a0a; 145.8, 150.3 and 151.5 MHz at 127aeda; 150.4, 147.3 and 144.9 MHz at ceea001 (155.3, 153.9 and 157.5 MHz at dad8f60); 158.5 to 165.3, 208.4 to 218.0, 144.3 to 156.3 MHz, seeds 1 to 3 (Spill Manager Paths Run Record) | `make spill-timing`, 8250a0a, 127aeda, ceea001 and dad8f60 within `make release`; `make spill-timing`, d979660 |
-| MAC | `tx_clk`, `rx_clk` 166 MHz | `tx_clk` 168.1 and `rx_clk` 197.9 MHz on seed 1 at 8250a0a, with the acknowledge copies, its worst path in the transmit UDP length carry chain; 178.6 and 182.2 MHz on seed 1 at 0ff538b; 188.2 and 191.2 MHz on seed 1, 183.8 and 191.8 on seed 2, 187.7 and 195.1 on seed 3, at 127aeda with the registered held data enable; 181.2 and 182.7 MHz on seed 1, 169.4 and 189.0 on seed 2, 190.7 and 184.6 on seed 3, at 7d969b8 (156.3 and 161.8 MHz on seed 1 at dad8f60, `runs/mac_timing_restore.rst`); 177.1 to 185.7, 177.5 to 197.8 MHz, seeds 1 to 3, with the transmit field change at aaa4cdf | `make mac-timing`, 8250a0a, 127aeda and ceea001 within `make release`, 0ff538b; `make mac-seeds`, 127aeda and 7d969b8; `make mac-timing mac-seeds`, aaa4cdf |
-| Register unit | `core_clk` 100 MHz | 106.2 MHz, seed 1, at 127aeda and at ceea001; 105.9, 103.3 and 104.5 MHz, seeds 1 to 3, at dad8f60; 102.8, 104.2 and 103.9 MHz routed, seeds 1 to 3 (105.2 MHz at fa02bf0, 111.4 to 112.0 MHz at b4f8376 on f194fe7); the limit is the counter RAM's output into the statistics delta | `make regs-timing`, 127aeda and ceea001 within `make release`; `make regs-timing mac-seeds`, dad8f60 and aacd0d0; `make regs-timing`, ca924b0 |
+| MAC | `tx_clk`, `rx_clk` 166 MHz | `tx_clk` 183.5 and `rx_clk` 182.8 MHz on seed 1 at af15abf, with the request stage, the three-step header read and the reply copies, and 168.2 and 179.1 MHz on seed 2, 163.6 (missed) and 190.8 MHz on seed 3 (Eighteenth Full-Device Runs Record, section 2); 168.1 and 197.9 MHz on seed 1 at 8250a0a, with the acknowledge copies, its worst path in the transmit UDP length carry chain; 178.6 and 182.2 MHz on seed 1 at 0ff538b; 188.2 and 191.2 MHz on seed 1, 183.8 and 191.8 on seed 2, 187.7 and 195.1 on seed 3, at 127aeda with the registered held data enable; 181.2 and 182.7 MHz on seed 1, 169.4 and 189.0 on seed 2, 190.7 and 184.6 on seed 3, at 7d969b8 (156.3 and 161.8 MHz on seed 1 at dad8f60, `runs/mac_timing_restore.rst`); 177.1 to 185.7, 177.5 to 197.8 MHz, seeds 1 to 3, with the transmit field change at aaa4cdf | `make mac-timing`, af15abf, 8250a0a, 127aeda and ceea001 within `make release`, 0ff538b; `make mac-seeds`, af15abf; `make mac-seeds`, 127aeda and 7d969b8; `make mac-timing mac-seeds`, aaa4cdf |
+| Register unit | `core_clk` 100 MHz | 105.3 MHz, seed 1, at af15abf, with the registered bus read value; 106.2 MHz, seed 1, at 127aeda and at ceea001; 105.9, 103.3 and 104.5 MHz, seeds 1 to 3, at dad8f60; 102.8, 104.2 and 103.9 MHz routed, seeds 1 to 3 (105.2 MHz at fa02bf0, 111.4 to 112.0 MHz at b4f8376 on f194fe7); the limit is the counter RAM's output into the statistics delta | `make regs-timing`, af15abf, 127aeda and ceea001 within `make release`; `make regs-timing mac-seeds`, dad8f60 and aacd0d0; `make regs-timing`, ca924b0 |
 
 ### Open
 
 The known issues are listed below. Each stays listed until it is closed by a
 run.
 
-1. No seed meets every clock on the netlist of 8250a0a (68,592 cells, 82
-    percent). Seed 2, which is committed, misses `core_clk` at 74.8 MHz
-    against 75 and `tx_clk` at 124.8 against 125, and meets the other
-    clocks with no hold violation; of twenty seeds placed, eight routed,
-    each missing two to five clocks, and twelve were stopped while their
-    routing diverged, seed 20 among them (Seventeenth Full-Device Runs
-    Record, section 5). The receive reset root, the lane group stages and
-    the destination load of the MAC handshakes no longer limit any routed
-    seed, and `rx_clk` now passes on three of the eight. A held data enable
-    still limits one: on seed 7 the source stage of `credit_to_sdram`,
-    placed 40 tiles from the credit logic, reaches a group enable through
-    4.20 ns of route and that enable its 16 bits through 4.18 ns (9.05 ns
-    against 8). The worst `rx_clk` paths of the other failing seeds lie in
-    the receive logic. The worst `core_clk` paths run from the request FIFO's block RAM
-    through the register unit's decode into the request FIFO's fetch
-    pointer or the response FIFO (four seeds), from a bound of leaf 14 into
-    node 11 (three seeds), and on seed 6 from the core reset synchronizer to
-    a lane freeze copy through 13.28 ns of route, because the copies placed
-    beside the lanes took the synchronizer's clear with them. The worst
-    `tx_clk` paths run through the transmit's ARP and IPv4 header selects
-    and into its frame address fields, and the MAC reaches `tx_clk` 168.12
-    MHz out of context, 0.9 percent above its target, on the UDP length
-    carry chain. None of these has been changed. A register stage between
-    the request FIFO and the register unit would take the block RAM's
-    output and its route off the `core_clk` path and delay each response by
-    a cycle, which the bounds of specification section 12.1 allow, since
-    they count from the cycle in which the unit takes the operation word,
-    but it must be flushed with the FIFO's read side. The lane freeze
-    copies need a clear that is placed with them, such as a sibling of the
-    link clock unit's final stage on each side. Neither has been designed.
-    Every netlist change moves every placement, and registers that split a
-    lane's enables or the leaf links left most seeds unroutable at 82
-    percent fill (Eleventh Full-Device Runs Record, section 4), so
-    routability at this fill limits every further register.
+1. No seed meets every clock on the netlist of af15abf (68,756 cells, 82
+    percent). Seed 15, which is committed (66891a1), meets `core_clk` at
+    81.3 and `tx_clk` at 129.8 MHz and every other clock but `rx_clk`,
+    which it misses at 123.7 MHz against 125, with no hold violation. Of 23
+    seeds placed, 8 routed, each missing one to five clocks, and 15 were
+    stopped while their routing diverged, two of them after falling to 11
+    and 1 overused wires (Eighteenth Full-Device Runs Record, section 3).
+    The request stage, the three-step header read, the freeze copy clear,
+    the credit source hold stage, the reply and select copies and the
+    registered bus read value removed the worst paths read on 8250a0a, and
+    `core_clk` is now met on two seeds and `tx_clk` on four. The worst
+    paths left run from the RGMII receive registers at the pins to the
+    receive logic 25 to 30 columns away (seeds 15 and 12), from the request
+    stage through the register unit's decode into the response FIFO (seeds
+    3, 7 and 12), from held data and acknowledge group enables to bits
+    spread over 20 rows (seeds 10 and 7) and from a lane's alignment into
+    its capture (`lane_a_clk`, seeds 10, 3 and 12). None of these has been
+    changed. A receive pin stage was tried at 472c9ec and did not raise
+    `rx_clk` on any seed (Thirteenth Full-Device Runs Record, sections 5
+    and 6). The worst path of the merge, a bound of one node into its
+    parent, met `core_clk` where it was read. Every netlist change moves
+    every placement, and registers that split a lane's enables or the leaf
+    links left most seeds unroutable at 82 percent fill (Eleventh
+    Full-Device Runs Record, section 4), so routability at this fill limits
+    every further register. The MAC reaches `tx_clk` 183.5 MHz out of
+    context on seed 1, but 163.6 MHz on seed 3 of `make mac-seeds`.
 2. The design is above the requirement's estimate of 48,550 LUTs. It
     packs to 68,557 of 83,640 logic cells, 81 percent, with 57,306
     flip-flops and 116 of 208 EBR at dad8f60, to 68,487 at 472c9ec, and to
@@ -378,7 +364,7 @@ run.
     within the 3,600 s limit. Within `make release` at c22556b it routed to
     68.6 and 75.2 MHz on seeds 1 and 2, and at 8250a0a it placed at
     estimates of 46.6 and 48.6 MHz and again did not finish routing within
-    3,600 s, so `make merge-timing` fails. It has not been placed in its
+    3,600 s, as at af15abf, so `make merge-timing` fails. It has not been placed in its
     regions. Its worst path at 86355e3 ran from one node's bound
     register through 7 ns of route and two 53-bit compares into its parent.
     One of the compares is gone (2096d56). The worst path of the 5675bbd run
@@ -387,7 +373,8 @@ run.
     pass stage yet, so the pipeline model has not been run with a deeper
     stage count.
 4. The four-state run of the netlist (`make sim-four-state`) passes on
-    the netlist of 8250a0a within `make release`: 8 of 8 events logged in 5
+    the netlist of af15abf within `make release` in 9,288 s, and on that of
+    8250a0a: 8 of 8 events logged in 5
     log datagrams, 621,391 samples of the control outputs up to 451.7 us,
     none unknown, after an Icarus build of about 3,140 s and a run of about
     3,990 s beside the other release checks (2,257 s and 4,683 s at 127aeda,
@@ -409,8 +396,8 @@ run.
     run 9.5 to 14 s per simulated us, which makes it, with the rate runs,
     the longest check of `make release`. Training takes about 2,500 words of the 3,000-word preamble, so
     the preamble was not shortened.
-5. The one-second burst took 7,917 s on one thread within `make release`
-    at 8250a0a, 7,268 s at c22556b and 7,852 s at 127aeda, 15,524 s at ceea001, 10,367 s at dad8f60 and 8,132 s at
+5. The one-second burst took 12,390 s on one thread within `make release`
+    at af15abf beside up to twelve routings, 7,917 s at 8250a0a, 7,268 s at c22556b and 7,852 s at 127aeda, 15,524 s at ceea001, 10,367 s at dad8f60 and 8,132 s at
     0db6087, so the rate runs lead `make release`. The
     rate runs replace the lane front end, use one seed, never lose
     alignment and never reach the 56 MB ceiling or the 60 MiB mark, and the
@@ -548,8 +535,8 @@ run.
     datagram queued behind (design review P28). Since dad8f60 the transmit reset
     reaches the response FIFO's write side through a reset synchronizer
     that it clears, and no case has been aimed at that window since.
-31. The register unit reaches 105.9 MHz out of context against its 100
-    MHz aim at dad8f60 (seed 1), and 103.3 and 104.5 MHz on seeds 2 and 3
+31. The register unit reaches 105.3 MHz out of context against its 100
+    MHz aim at af15abf and 105.9 MHz at dad8f60 (seed 1), and 103.3 and 104.5 MHz on seeds 2 and 3
     (`make mac-seeds`, aacd0d0). Its limit is the statistics counter RAM,
     read without its output register, into the counter delta (Register Read
     Path Run Record). Taking the output register would add a stage to the
@@ -579,7 +566,9 @@ run.
     `trc_mac_tx` whose card address loads without `address_seen` passes
     `make mac-test`, because no frame of the testbench is sent before the
     address crossing delivers.
-36. `.ci/run` took 868 s from a clean clone with an empty HOME at 3360970
+36. `.ci/run` took 2,209 s from a clean clone with an empty HOME at 66891a1
+    beside the release's rate and four-state runs and twelve routings,
+    above the twenty minutes that CI aims at, and 868 s at 3360970
     beside the release's burst rate run and four-state run and four
     routings, 881 s at f63b18a
     with no other run on the host and 949 s at c22556b beside the release's
